@@ -40,17 +40,23 @@ $(FLOW_DIR)/pack.log: $(FLOW_DIR)/dovetail.json $(LPF_FILES)
 
 pack: $(FLOW_DIR)/pack.log
 
-# Full place and route, outside CI; seeds run side by side with make -j
+# Full place and route, outside CI; seeds run side by side with make -j.
+# A recording run keeps going past a missed clock so its figures and paths are
+# written, and flow_report.py still fails the stage; a release run sets
+# PNR_TIMING empty.
+PNR_TIMING  ?= --timing-allow-fail
+PNR_ROUTER  ?= router1
+
 $(FLOW_DIR)/seed%/report.json: $(FLOW_DIR)/dovetail.json $(LPF_FILES)
 	@mkdir -p $(@D)
 	@echo "pnr: seed $*"
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
-	    --placer static --seed $* --threads 1 \
+	    --placer static --router $(PNR_ROUTER) --seed $* --threads 1 $(PNR_TIMING) \
 	    --report $(@D)/report.json.new --write $(@D)/routed.json \
 	    --textcfg $(@D)/dovetail.config --log $(@D)/pnr.log > /dev/null
 	mv $(@D)/report.json.new $@
-	$(PYTHON) scripts/flow_report.py pnr $(@D)/pnr.log --report $@
 	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
+	$(PYTHON) scripts/flow_report.py pnr $(@D)/pnr.log --report $@
 
 pnr: $(FLOW_DIR)/seed$(SEED)/report.json
 

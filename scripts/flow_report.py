@@ -63,6 +63,21 @@ def pack(log):
     print("pack: completed without error")
 
 
+def describe(path):
+    steps = path.get("path")
+    if not steps:
+        fail(f"critical path {path.get('from')} -> {path.get('to')} has no steps")
+    logic = sum(step["delay"] for step in steps if step["type"] != "routing")
+    routing = sum(step["delay"] for step in steps if step["type"] == "routing")
+    longest = max(steps, key=lambda step: step["delay"] if step["type"] == "routing" else -1.0)
+    print(f"pnr: path {path['from']} -> {path['to']}: {logic + routing:.2f} ns, "
+          f"{logic:.2f} logic, {routing:.2f} routing, {len(steps)} steps")
+    print(f"pnr:   from {steps[0]['from']['cell']} {tuple(steps[0]['from']['loc'])}")
+    print(f"pnr:   to   {steps[-1]['to']['cell']} {tuple(steps[-1]['to']['loc'])}")
+    print(f"pnr:   longest hop {longest['delay']:.2f} ns {tuple(longest['from']['loc'])} -> "
+          f"{tuple(longest['to']['loc'])}")
+
+
 def pnr(log, report):
     text = read(log)
     if "ERROR" in text:
@@ -81,6 +96,11 @@ def pnr(log, report):
         for kind, figures in sorted(data.get("utilization", {}).items()):
             if figures.get("used"):
                 print(f"pnr: {kind:14s} {figures['used']:7d} of {figures['available']:7d}")
+        paths = data.get("critical_paths")
+        if not paths:
+            fail("report has no critical paths")
+        for path in paths:
+            describe(path)
     if failed:
         fail(f"{failed} clock(s) below target")
     print("pnr: every clock meets its target")
