@@ -111,7 +111,15 @@ If the first gate on is both gates at the same sample, pref is 0.
 
 Topology. The open mask ``M`` has bit l set when leg l is ``OPEN``
 (7 bits, legs at or above ``n_legs`` read as 0). The active bank's topology
-map gives ``k(n) = map[M]``; an entry without its valid bit is a plant fault.
+map gives ``k(n) = map[M]``.
+
+Plant fault. Step n is not run when ``map[M]`` lacks its valid bit or when
+the descriptor of the bank that step n uses is refused (see the descriptor
+below). The engine then raises its plant fault bit in ``0x00004`` in step n
+and keeps ``X(n)``, ``T(n)``, its modes and its pref bits until a restart. A
+refused bank therefore faults at the first step that runs with it, which is
+step 0 after a restart into it and step ``n_s`` after a swap to it. The
+restart itself still loads its ``X0``.
 
 After a restart: ``X(n) = X(n-1) = X(n-2) = X0`` (the active bank's initial
 state), every leg ``OPEN`` with ``pref = 0``, every ``T = 0``, extrapolator
@@ -382,6 +390,25 @@ word 1+l   leg l: bits 3..0 current state index, bits 6..4 DC link index
 word 8+q   DC link q: bits 3..0 voltage state index
 word 16+i  ``X0_i``, initial state i
 =========  ====================================================================
+
+The rows of the leg currents and link voltages are fixed. The current of
+leg l is state l (l = 0 .. n_legs-1), and the voltage of DC link q is state
+``15 - q`` (q = 0, 1). Every other state of the plant takes a row between
+them. A row that no state uses has zero coefficients in every topology, shift
+0, no terminal flag and ``X0 = 0``. The fields of words 1+l and 8+q are kept
+and must hold exactly l and ``15 - q``.
+
+A bank is refused, and gives the plant fault above, when its descriptor has
+any of these:
+
+- ``n_links > 2``;
+- ``n_legs + n_links > 8``;
+- a used leg (l < ``n_legs``) whose DC link index is above 1;
+- a used leg on link 1 while ``n_legs = 7``;
+- a used leg whose current state index is not l;
+- a used link (q < ``n_links``) whose voltage state index is not ``15 - q``.
+
+Fields of unused legs and links are not checked.
 
 The topology map has 128 entries per bank: bit 5 valid, bits 4..0 matrix
 index.
