@@ -23,6 +23,11 @@ def images(tmp_path_factory):
     return result
 
 
+def state(meta, name, engine=0):
+    """Sidecar entry of a state, whose index is its engine row."""
+    return next(s for s in meta["engines"][engine]["states"] if s["name"] == name)
+
+
 def test_rl_load_matches_its_phasor(images):
     writes, meta = images["rl_check"]
     engine = Engine(writes, 0)
@@ -37,8 +42,9 @@ def test_rl_load_matches_its_phasor(images):
 
     print("running %d sub-steps of the RL check plant" % steps)
     history = engine.run(steps, counts)
-    lsb = meta["engines"][0]["states"][1]["lsb"]
-    current = np.array([h[0][1] for h in history[settle:]]) * lsb
+    leg_a = state(meta, "l_a")
+    assert leg_a["index"] == 0
+    current = np.array([h[0][leg_a["index"]] for h in history[settle:]]) * leg_a["lsb"]
     end = (np.arange(settle, steps) + 1) * STEP
 
     impedance = complex(2.0, 2 * math.pi * frequency * 2.0e-3)
@@ -57,21 +63,23 @@ def test_open_inverter_terminals_follow_the_link_midpoint(images):
     engine = Engine(writes, 0)
     history = engine.run(1, np.zeros((1, 3)), mask=0b111)
     x, t = history[0]
-    lsb = meta["engines"][0]["states"][1]["lsb"]
-    link = x[1] * lsb
+    c_link = state(meta, "c_link")
+    assert c_link["index"] == 15
+    lsb = c_link["lsb"]
+    link = x[c_link["index"]] * lsb
     phase = 2 * math.pi * 50.0 * STEP
     for leg, angle in enumerate((0.0, -120.0, 120.0)):
         expected = link / 2 + 250.0 * math.sin(phase + math.radians(angle))
         print("leg %d terminal %.4f V, expected %.4f V" % (leg, t[leg] * lsb, expected))
         assert abs(t[leg] * lsb - expected) < 0.003
-    assert list(x[2:5]) == [0, 0, 0]
+    assert list(x[0:3]) == [0, 0, 0]
 
 
 def test_open_charger_terminals_sit_at_the_battery(images):
     writes, meta = images["buck_boost"]
     engine = Engine(writes, 0)
     _, t = engine.run(1, np.zeros((1, 2)), mask=0b11)[0]
-    lsb = meta["engines"][0]["states"][1]["lsb"]
+    lsb = state(meta, "c_link")["lsb"]
     assert abs(t[0] * lsb - 300.0) < 0.05 and abs(t[1] * lsb - 300.0) < 0.05
 
 
@@ -80,8 +88,9 @@ def test_oscillator_keeps_its_amplitude(images):
     engine = Engine(writes, 0)
     steps = 25000
     history = engine.run(steps, np.zeros((steps, 3)), mask=0b111)
-    lsb = meta["engines"][0]["states"][5]["lsb"]
-    cos, sin = history[-1][0][5] * lsb, history[-1][0][6] * lsb
+    cos = state(meta, "oscillator_50Hz_cos")
+    sin = state(meta, "oscillator_50Hz_sin")
+    cos, sin = (history[-1][0][cos["index"]] * cos["lsb"], history[-1][0][sin["index"]] * sin["lsb"])
     angle = 2 * math.pi * 50.0 * steps * STEP
     print("after %d sub-steps: %.4f %.4f" % (steps, cos, sin))
     assert abs(math.hypot(cos, sin) - 250.0) < 250.0 * 1e-4
@@ -94,7 +103,7 @@ def test_slow_network_source_and_port(images):
     u_v = meta["slow"]["voltage_lsb"]
     nodes = {n["name"]: n["index"] for n in meta["slow"]["nodes"]}
     port = meta["slow"]["ports"][0]
-    state_lsb = meta["engines"][0]["states"][port["state"]]["lsb"]
+    state_lsb = next(s["lsb"] for s in meta["engines"][0]["states"] if s["index"] == port["state"])
 
     # Initial voltages from the declared values
     assert abs(slow.v[nodes["mains"]] * u_v - 0.9 * 325.0 * 0.5) < 0.05

@@ -26,6 +26,8 @@ CASES = {
     "capacitor_history": "needs current_full_scale of at least 2.5e+04 A",
     "norton_current": "Norton source current 8e+04 A",
     "three_links": "3 DC links exceed the engine's 2",
+    "shared_leg_current": "inductor l_bridge already carries the current of leg a",
+    "shared_link_state": "every DC link needs a voltage state of its own",
 }
 
 

@@ -98,8 +98,9 @@ def compare(meta_path, model_dir, reference_csv, voltages=(), decay=()):
                 continue
             raw = states[keep, model_index["e%d_x%d" % (engine["index"], state["index"])]]
             signals[name] = (raw * state["lsb"], ref[rows, column[name]])
+        by_row = {state["index"]: state for state in engine["states"]}
         for leg in engine["legs"]:
-            state = engine["states"][leg["current_state"]]
+            state = by_row[leg["current_state"]]
             name = "%s.%s" % (engine["name"], state["name"])
             if name not in signals:
                 raise CompareError("leg current %s missing from the reference" % name)

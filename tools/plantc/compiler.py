@@ -20,17 +20,16 @@ def external_lsb(plant):
 
 
 def port_states(plant, compiled):
-    """Per port: channel, state index, state LSB, sign into the node and initial current."""
+    """Per port: channel, state row, state LSB, sign into the node and initial current."""
     by_name = {c.subnet.name: c for c in compiled}
     result = []
     for port in plant.ports:
         engine = by_name[port.engine]
         names = [s.name for s in engine.states]
-        state = names.index(port.current)
+        state = engine.states[names.index(port.current)]
         sign = -port_sign(engine.subnet, port)
         channel = 4 * engine.subnet.index + engine.subnet.element(port.source).input
-        result.append((channel, state, engine.states[state].lsb, sign,
-                       sign * engine.states[state].initial))
+        result.append((channel, engine.row(port.current), state.lsb, sign, sign * state.initial))
     return result
 
 
@@ -64,7 +63,6 @@ def metadata(plant, path, compiled, tables, check, ext_lsb):
     driven = {(p.engine, p.source): p.name for p in plant.ports}
     for engine in compiled:
         subnet = engine.subnet
-        names = [s.name for s in engine.states]
         externals = []
         for item in subnet.elements:
             if item.type == "V" and item.kind == "external":
@@ -76,14 +74,15 @@ def metadata(plant, path, compiled, tables, check, ext_lsb):
         engines.append({
             "index": subnet.index,
             "name": subnet.name,
-            "states": [{"index": i, "name": s.name, "kind": s.kind, "unit": s.unit,
-                        "lsb": s.lsb, "full_scale": s.full_scale, "initial": engine.initial[i]}
-                       for i, s in enumerate(engine.states)],
+            "states": sorted(({"index": engine.rows[i], "name": s.name, "kind": s.kind,
+                               "unit": s.unit, "lsb": s.lsb, "full_scale": s.full_scale,
+                               "initial": engine.initial[i]}
+                              for i, s in enumerate(engine.states)), key=lambda s: s["index"]),
             "legs": [{"index": l, "name": leg.name, "pins": list(leg.pins),
-                      "current_state": names.index(leg.inductor), "link": leg.link,
+                      "current_state": engine.row(leg.inductor), "link": leg.link,
                       "voltage_column": 16 + l}
                      for l, leg in enumerate(subnet.legs)],
-            "links": [{"index": q, "name": link.name, "voltage_state": names.index(link.state),
+            "links": [{"index": q, "name": link.name, "voltage_state": engine.row(link.state),
                        "current_column": 23 - q}
                       for q, link in enumerate(subnet.links)],
             "external": externals,

@@ -6,7 +6,7 @@ import numpy as np
 
 from . import fixed
 from .netlist import MAX_STATES, PlantError
-from .subnet import Circuit, build_states
+from .subnet import LEG_COLUMN, Circuit, build_states
 
 MAX_MATRICES = 32
 MAP_ENTRIES = 128
@@ -31,10 +31,61 @@ class CompiledEngine:
     initial: list
     radius: float
     circuit: object
+    rows: list = field(default_factory=list)
+
+    def row(self, name):
+        """Engine row of the state with this name."""
+        return self.rows[[s.name for s in self.states].index(name)]
+
+    def placed(self, matrix):
+        """Coefficients, shifts and terminal flags of a matrix in engine row order."""
+        order = np.array(self.rows)
+        size = len(order)
+        coefficients = np.zeros_like(matrix.coefficients)
+        coefficients[order, LEG_COLUMN:] = matrix.coefficients[:size, LEG_COLUMN:]
+        coefficients[np.ix_(order, order)] = matrix.coefficients[:size, :size]
+        shifts = np.zeros_like(matrix.shifts)
+        shifts[order] = matrix.shifts[:size]
+        terminal = np.zeros_like(matrix.terminal)
+        terminal[order] = matrix.terminal[:size]
+        return coefficients, shifts, terminal
+
+
+def state_rows(subnet, states):
+    """Engine row of every state, in the order of the states.
+
+    The data formats fix leg l's current in row l and link q's voltage in row
+    15 - q, and the other states fill the rows between in their own order.
+    """
+    where = "engine %s" % subnet.name
+    index = {s.name: i for i, s in enumerate(states)}
+    rows = [None] * len(states)
+    for l, leg in enumerate(subnet.legs):
+        i = index[leg.inductor]
+        if rows[i] is not None:
+            raise PlantError("%s: legs %s and %s share the current state %s, and every leg needs "
+                             "its own current row" % (where, subnet.legs[rows[i]].name, leg.name,
+                                                      leg.inductor))
+        rows[i] = l
+    for q, link in enumerate(subnet.links):
+        i = index[link.state]
+        if rows[i] is not None:
+            owner = ("link %s" % subnet.links[MAX_STATES - 1 - rows[i]].name
+                     if rows[i] >= len(subnet.legs) else "leg %s" % subnet.legs[rows[i]].name)
+            raise PlantError("%s: the voltage state %s of link %s is also the state of %s, and "
+                             "every DC link needs a voltage state of its own"
+                             % (where, link.state, link.name, owner))
+        rows[i] = MAX_STATES - 1 - q
+    free = iter(range(len(subnet.legs), MAX_STATES - len(subnet.links)))
+    for i in range(len(states)):
+        if rows[i] is None:
+            rows[i] = next(free)
+    return rows
 
 
 def compile_engine(subnet, external_lsb, log=print):
     states = build_states(subnet)
+    placement = state_rows(subnet, states)
     circuit = Circuit(subnet, states)
     columns = fixed.column_lsb(subnet, states, external_lsb)
     where = "engine %s" % subnet.name
@@ -101,4 +152,4 @@ def compile_engine(subnet, external_lsb, log=print):
                 raise PlantError("%s: initial values break a constraint of the circuit "
                                  "(an inductor cut set or a capacitor loop)" % where)
     initial = [int(round(s.initial / s.lsb)) for s in states]
-    return CompiledEngine(subnet, states, columns, matrices, topology_map, initial, radius, circuit)
+    return CompiledEngine(subnet, states, columns, matrices, topology_map, initial, radius, circuit, placement)

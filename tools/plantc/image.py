@@ -39,14 +39,13 @@ def engine_writes(index, compiled):
     descriptor = [0] * DESCRIPTOR_WORDS
     if compiled is not None:
         subnet = compiled.subnet
-        names = [s.name for s in compiled.states]
         descriptor[0] = len(subnet.legs) | len(subnet.links) << 4
         for l, leg in enumerate(subnet.legs):
-            descriptor[1 + l] = names.index(leg.inductor) | leg.link << 4
+            descriptor[1 + l] = compiled.row(leg.inductor) | leg.link << 4
         for q, link in enumerate(subnet.links):
-            descriptor[8 + q] = names.index(link.state)
+            descriptor[8 + q] = compiled.row(link.state)
         for i, value in enumerate(compiled.initial):
-            descriptor[16 + i] = word32(value)
+            descriptor[16 + compiled.rows[i]] = word32(value)
     writes.append(("engine %d descriptor" % index, None))
     writes += [(base + DESCRIPTOR_OFFSET + w, value) for w, value in enumerate(descriptor)]
 
@@ -64,7 +63,7 @@ def engine_writes(index, compiled):
         matrices = [(np.zeros((MAX_STATES, 28), dtype=np.int64),
                      np.zeros(MAX_STATES, dtype=np.int64), np.zeros(MAX_STATES, dtype=np.int64))]
     else:
-        matrices = [(m.coefficients, m.shifts, m.terminal) for m in compiled.matrices]
+        matrices = [compiled.placed(m) for m in compiled.matrices]
     for k, (coefficients, shifts, terminal) in enumerate(matrices):
         writes.append(("engine %d matrix %d" % (index, k), None))
         for i in range(MAX_STATES):

@@ -286,6 +286,10 @@ def _subnet(raw, position):
         if len(inductors) != 1 or len(touching) != 1:
             _fail(spot, "switch node %s must join exactly one inductor and nothing else "
                   "(found %s)" % (leg.switch, ", ".join(e.name for e in touching) or "none"))
+        shared = next((other for other in subnet.legs if other.inductor == inductors[0].name), None)
+        if shared is not None:
+            _fail(spot, "inductor %s already carries the current of leg %s, and every leg needs "
+                  "a current state of its own" % (inductors[0].name, shared.name))
         if inductors[0].nodes[0] != leg.switch:
             _fail(spot, "inductor %s must start at the switch node %s" % (inductors[0].name, leg.switch))
         leg.inductor = inductors[0].name
