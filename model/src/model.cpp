@@ -24,6 +24,24 @@ struct EngineBank {
     int leg_link(int leg) const { return int((desc[1 + leg] >> 4) & 7); }
     int link_voltage(int link) const { return int(desc[8 + link] & 15); }
     int32_t initial(int state) const { return int32_t(desc[16 + state]); }
+
+    // Refuse a descriptor outside the two-link datapath or off the fixed rows
+    bool refused() const
+    {
+        if (links() > 2 || legs() + links() > 8)
+            return true;
+        for (int l = 0; l < legs(); ++l) {
+            if (leg_link(l) > 1 || (leg_link(l) == 1 && legs() == 7))
+                return true;
+            if (leg_current(l) != l)
+                return true;
+        }
+        for (int q = 0; q < links(); ++q) {
+            if (link_voltage(q) != kStates - 1 - q)
+                return true;
+        }
+        return false;
+    }
 };
 
 struct SlowBank {
@@ -477,7 +495,7 @@ void Model::Impl::step_engine(int index, const GateRecord& record)
     view.mode = mode;
     view.pref = pref;
     const uint32_t entry = bank.map[mask];
-    if (!((entry >> 5) & 1)) {
+    if (!((entry >> 5) & 1) || bank.refused()) {
         // Hold the engine in a plant fault
         view.plant_fault = true;
         view.x = state.x;

@@ -27,11 +27,11 @@ def main():
         if actual != expected:
             failures.append(f"{label}: {actual}, expected {expected}")
 
-    # Engine 0 state 0 takes one pulse of 30 upper samples at 16 per sample
+    # Engine 0 state 1 takes one pulse of 30 upper samples at 16 per sample
     states = rows(f"{out}/states.csv")
     expect("states rows", len(states), 260)
-    expect("x0 after step 0", int(states[0]["e0_x0"]), 480)
-    expect("x0 after step 259", int(states[-1]["e0_x0"]), 480)
+    expect("x1 after step 0", int(states[0]["e0_x1"]), 480)
+    expect("x1 after step 259", int(states[-1]["e0_x1"]), 480)
 
     events = [(int(r["n"]), r["event"], int(r["engine"]), int(r["leg"])) for r in rows(f"{out}/events.csv")]
     for wanted in [(0, "cond", 0, 0), (2, "open", 0, 0), (10, "swap_request", -1, -1), (50, "swap", -1, -1)]:

@@ -33,6 +33,14 @@ tail -1 "$out/no_swap/check.log"
 [ $status -ne 0 ]
 report $? "checker catches a wrong run"
 
+echo "running hilmodel on refused_rows, which must halt on a plant fault at step 0"
+mkdir -p "$out/refused"
+"$program" --image $cases/refused_rows.img --stimulus $cases/one_leg.stim --out "$out/refused" 2> "$out/refused/run.log"
+status=$?
+tail -1 "$out/refused/run.log"
+[ $status -eq 2 ] && grep -q "^0,plant_fault,0," "$out/refused/events.csv"
+report $? "refused_rows faults"
+
 for bad in bad_time_order bad_image_line; do
     echo "running hilmodel on $bad, which must be refused"
     if [ $bad = bad_image_line ]; then

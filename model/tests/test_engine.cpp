@@ -6,25 +6,26 @@ using namespace dovetail;
 namespace {
 
 constexpr int32_t kRail = 1 << 24;
+constexpr int kLinkRow = 15;
 constexpr uint64_t kAll = (uint64_t(1) << 60) - 1;
 
 uint64_t from(int sample) { return kAll & ~((uint64_t(1) << sample) - 1); }
 uint64_t until(int sample) { return (uint64_t(1) << sample) - 1; }
 
-// One leg on engine 0: state 0 is the leg current, state 1 the link voltage.
-// The open topology makes row 0 a terminal row with T = gain * (X1 >>> 14).
+// One leg on engine 0: state 0 is the leg current, state 15 the link voltage.
+// The open topology makes row 0 a terminal row with T = gain * (X15 >>> 14).
 void one_leg(Model& model, int32_t current, int32_t terminal_gain, bool map_open = true)
 {
     bench::idle_engines(model);
     bench::descriptor(model, 0, 0, 1 | 1 << 4);
     bench::descriptor(model, 0, 1, 0);
-    bench::descriptor(model, 0, 8, 1);
+    bench::descriptor(model, 0, 8, kLinkRow);
     bench::descriptor(model, 0, 16, uint32_t(current));
-    bench::descriptor(model, 0, 17, uint32_t(kRail));
+    bench::descriptor(model, 0, 16 + kLinkRow, uint32_t(kRail));
     if (map_open)
         bench::topology(model, 0, 1, 1);
     bench::row_control(model, 0, 1, 0, true, 0);
-    bench::coefficient(model, 0, 1, 0, 1, terminal_gain);
+    bench::coefficient(model, 0, 1, 0, kLinkRow, terminal_gain);
 }
 
 GateRecord upper(uint64_t wave) { return bench::record({{0, wave}}); }
@@ -74,7 +75,7 @@ TEST(half_step_prediction)
     for (int sign : {1, -1}) {
         Model model;
         one_leg(model, 0, 20000);
-        bench::coefficient(model, 0, 0, 1, 24, 1);
+        bench::coefficient(model, 0, 0, kLinkRow, 24, 1);
         bench::write(model, reg::kSource, uint32_t(sign * (1 << 30)));
         bench::activate(model);
         EXPECT_EQ(model.step(upper(kAll)).engine[0].operand[16], 960);
@@ -245,6 +246,95 @@ TEST(topology_map_fault)
     bench::write(model, reg::kCommand, reg::kCommandFaultClear | reg::kCommandRestart);
     EXPECT_EQ(model.running(), true);
     EXPECT_EQ(model.step(bench::quiet()).stepped, true);
+}
+
+TEST(refused_descriptor_faults)
+{
+    // Each bank is refused at step 0 and holds X0, with every map entry valid
+    struct Case {
+        const char* name;
+        std::vector<std::pair<int, uint32_t>> words;
+        bool refused;
+    };
+    std::vector<std::pair<int, uint32_t>> seven_legs = {{0, 7 | 1 << 4}};
+    for (int l = 0; l < 7; ++l)
+        seven_legs.push_back({1 + l, uint32_t(l)});
+    auto seven_on_link_one = seven_legs;
+    seven_on_link_one[0].second = 7 | 1 << 4;
+    seven_on_link_one.push_back({7, 6 | 1 << 4});
+    auto seven_with_two_links = seven_legs;
+    seven_with_two_links[0].second = 7 | 2 << 4;
+    seven_with_two_links.push_back({9, kLinkRow - 1});
+
+    const std::vector<Case> cases = {
+        {"leg current off its row", {{1, 2}}, true},
+        {"link voltage off its row", {{8, 1}}, true},
+        {"three links", {{0, 1 | 3 << 4}, {9, kLinkRow - 1}, {10, kLinkRow - 2}}, true},
+        {"leg on link 2", {{0, 1 | 2 << 4}, {1, 2 << 4}, {9, kLinkRow - 1}}, true},
+        {"seven legs and two links", seven_with_two_links, true},
+        {"seventh leg beside a leg on link 1", seven_on_link_one, true},
+        {"unused fields", {{2, 9 | 5 << 4}, {9, 3}}, false},
+        {"seven legs on one link", seven_legs, false},
+    };
+    for (const Case& c : cases) {
+        Model model;
+        one_leg(model, 0, 0);
+        bench::topology(model, 0, 127, 1);
+        for (const auto& [word, value] : c.words)
+            bench::descriptor(model, 0, word, value);
+        bench::activate(model);
+        const StepResult& result = model.step(bench::quiet());
+        if (result.engine[0].plant_fault != c.refused)
+            throw check::Failure(std::string(c.name) + ": plant fault " +
+                                 (c.refused ? "missing" : "raised"));
+        EXPECT_EQ(result.new_faults, c.refused ? 1u << 8 : 0u);
+        EXPECT_EQ(result.engine[0].x[kLinkRow], kRail);
+        EXPECT_EQ(model.running(), !c.refused);
+    }
+}
+
+TEST(refused_bank_faults_at_swap_step)
+{
+    // State 2 counts the steps, so the fault step shows as a count that stops
+    Model model;
+    bench::write(model, reg::kSource, 1 << 14);
+    one_leg(model, 0, 0);
+    bench::coefficient(model, 0, 1, 2, 24, 1);
+    bench::activate(model);
+    one_leg(model, 0, 0);
+    bench::coefficient(model, 0, 1, 2, 24, 1);
+    bench::descriptor(model, 0, 1, 2);
+
+    while (model.substep() < 10)
+        model.step(bench::quiet());
+    bench::write(model, reg::kCommand, reg::kCommandSwap);
+    while (model.substep() < 50)
+        EXPECT_EQ(model.step(bench::quiet()).engine[0].plant_fault, false);
+    EXPECT_EQ(model.last().engine[0].x[2], 50);
+
+    const StepResult& swap = model.step(bench::quiet());
+    EXPECT_EQ(swap.swap_committed, true);
+    EXPECT_EQ(swap.engine[0].plant_fault, true);
+    EXPECT_EQ(swap.new_faults, 1u << 8);
+    EXPECT_EQ(swap.engine[0].x[2], 50);
+    EXPECT_EQ(model.read(reg::kEngineState + 2), 50);
+    EXPECT_EQ(model.running(), false);
+}
+
+TEST(refused_rows_image)
+{
+    // The committed one-leg image off the fixed rows faults, the fixed one runs
+    for (const char* name : {"refused_rows", "one_leg"}) {
+        Model model;
+        for (const auto& w : read_load_image(std::string("tests/cases/model/") + name + ".img"))
+            bench::write(model, w.address, w.data);
+        bench::activate(model);
+        const bool refused = std::string(name) == "refused_rows";
+        const StepResult& result = model.step(bench::quiet());
+        EXPECT_EQ(result.engine[0].plant_fault, refused);
+        EXPECT_EQ(model.read(reg::kFaults), refused ? 1u << 8 : 0u);
+        EXPECT_EQ(result.engine[0].x[refused ? 1 : kLinkRow], kRail);
+    }
 }
 
 TEST(extrapolator_sequence)

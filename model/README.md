@@ -27,7 +27,7 @@ Each call of `Model::step(record)` computes sub-step n with gate record n and re
 | `engine[e].x`, `.t` | X(n+1) and T(n+1) |
 | `engine[e].mode`, `.pref`, `.mask`, `.topology` | leg modes and preferences of step n, open mask and matrix index |
 | `engine[e].operand` | the 28 column operands of step n |
-| `engine[e].plant_fault` | the open mask had no valid map entry, and the engine held its state |
+| `engine[e].plant_fault` | the open mask had no valid map entry or the bank's descriptor is refused, and the engine held its state |
 | `e` | E(n) of the 16 external channels |
 | `y` | the 32 scaled outputs y(n) |
 | `new_faults`, `faults` | fault bits raised in this step, and the latched register |
@@ -63,9 +63,9 @@ States are X(n+1) of step n, so row n of `states.csv` belongs to time 200 (n + 1
 
 `make model-test` builds everything and runs three checks, and `make model-mutants` a fourth:
 
-1. The unit tests, with hand-computed expectations for rounding, saturation, the half-step predictor, gate counts and leg modes, the topology fault, the swap index and its cutoff, the extrapolator, the scaler, the slow network, gate capture, CRC-8 and the auxiliary nibble.
+1. The unit tests, with hand-computed expectations for rounding, saturation, the half-step predictor, gate counts and leg modes, the topology fault, the descriptor refusal at a restart and at a swap, the swap index and its cutoff, the extrapolator, the scaler, the slow network, gate capture, CRC-8 and the auxiliary nibble.
 2. The same tests with every expectation offset by one (`MODEL_TEST_MUTATE=1`), which must fail all of them. This shows in every run that each test can fail.
-3. hilmodel on the handwritten one-leg case in tests/cases/model, with a swap at offset 10, checked by `model/tests/check_cli_outputs.py` against formulas of its own. The same check must reject a run without the second bank, and hilmodel must refuse a stimulus with gates out of order and an image with a short address.
+3. hilmodel on the handwritten one-leg case in tests/cases/model, with a swap at offset 10, checked by `model/tests/check_cli_outputs.py` against formulas of its own. The same check must reject a run without the second bank. hilmodel must halt with a plant fault at step 0 on `refused_rows.img`, whose leg current and link voltage sit off their fixed rows, and it must refuse a stimulus with gates out of order and an image with a short address.
 4. Each fault listed in `model/tests/mutants.txt` is planted in a copy of the model, and the test named beside it must fail. A row whose expression no longer matches its file counts as missed, so a renamed line is noticed. `tests/cases/model/mutants_bad.txt` holds two rows that the check must reject.
 
 `make model-speed` is a full-size run outside CI. It compiles the full-size plant, runs one million sub-steps of PWM on all four engines and fails below 3 million engine steps per minute.
