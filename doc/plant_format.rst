@@ -93,6 +93,13 @@ oscillator pair takes the largest amplitude of its sources as full scale.
 The ``initial`` value goes into the bank's initial state ``X0``. Leg
 currents must start at zero, because every leg is open after a restart.
 
+The compiler places the states in the engine rows that the data formats
+fix. The current of leg l is in row l, and the voltage of link q in row
+``15 - q``. The other states fill the rows from ``n_legs`` upwards in the
+order of the elements, followed by the oscillator pairs. Rows between them
+that no state takes stay empty, with zero coefficients and ``X0 = 0``. The
+sidecar gives every state its row.
+
 An external input that no port drives takes its value from source register
 ``0x00010 + 4 e + q`` (engine e, input q). Every external channel shares the
 slow network's voltage LSB. Without a slow network the LSB follows the
@@ -112,6 +119,8 @@ Key         Contents
 
 Links are numbered in list order, and link q uses current column ``23 - q``.
 A subnet uses at most 8 leg and link columns together (``n_legs + n_links``).
+Every link needs a state of its own, because its voltage has its own row,
+so two links on one capacitor are refused.
 
 Legs
 ----
@@ -129,7 +138,8 @@ Key             Contents
 
 The switch node must join exactly one inductor and no other element. That
 inductor's current is the leg current, and its first node must be the switch
-node. Leg l of engine e takes gate pins ``12 e + 2 l`` (upper) and
+node. An inductor can carry the current of one leg only, so an inductor
+between two switch nodes is refused. Leg l of engine e takes gate pins ``12 e + 2 l`` (upper) and
 ``12 e + 2 l + 1`` (lower). Leg 6 of engines 0 and 1 takes pins 48, 49 and
 50, 51.
 
@@ -367,8 +377,9 @@ Key                      Contents
                          every external input that no port drives
 ``slow``                 ``voltage_lsb``, ``current_lsb``, ``nodes`` (index
                          and name), ``branches`` (index, name, type),
-                         ``ports`` (channel, name, node index, state index,
-                         conductance) and ``interface_radius``, or null
+                         ``ports`` (channel, name, node index, row of the
+                         port current state, conductance) and
+                         ``interface_radius``, or null
 =======================  ====================================================
 
 Each entry of ``engines`` holds:
@@ -377,13 +388,15 @@ Each entry of ``engines`` holds:
 Key                  Contents
 ===================  ========================================================
 ``index``, ``name``  engine number and subnet name
-``states``           ``index``, ``name``, ``kind`` (``L``, ``C``, ``dc``,
-                     ``cos``, ``sin``), ``unit``, ``lsb``, ``full_scale`` and
-                     ``initial`` (integer) of each state
-``legs``             ``index``, ``name``, ``pins``, ``current_state``,
-                     ``link`` and ``voltage_column``
-``links``            ``index``, ``name``, ``voltage_state`` and
-                     ``current_column``
+``states``           ``index`` (the engine row), ``name``, ``kind`` (``L``,
+                     ``C``, ``dc``, ``cos``, ``sin``), ``unit``, ``lsb``,
+                     ``full_scale`` and ``initial`` (integer) of each state,
+                     in row order
+``legs``             ``index``, ``name``, ``pins``, ``current_state`` (the
+                     row, equal to the leg index), ``link`` and
+                     ``voltage_column``
+``links``            ``index``, ``name``, ``voltage_state`` (the row,
+                     ``15 - index``) and ``current_column``
 ``external``         ``input``, ``channel``, ``name``, ``lsb`` and either
                      ``port`` or ``source_register``
 ``matrices``         number of distinct matrices
@@ -392,8 +405,9 @@ Key                  Contents
 ``step_radius``      largest radius found by the switched-step check
 ===================  ========================================================
 
-A state's value is its integer times ``lsb``. A terminal voltage ``T_l`` uses
-the ``lsb`` of the leg's link voltage state.
+A state's value is its integer times ``lsb``, and the model's column
+``e<E>_x<index>`` holds that integer. A terminal voltage ``T_l`` uses the
+``lsb`` of the leg's link voltage state.
 
 Test plants
 -----------
