@@ -11,9 +11,11 @@ from hilref.compare import CompareError, compare
 LSB = 2.0 ** -20
 
 
-def write_run(tmp_path, model_offset=0.0, zero_reference=False):
-    meta = {"engines": [{"index": 0, "name": "leg",
-                         "states": [{"index": 0, "name": "l_out", "lsb": LSB}],
+def write_run(tmp_path, model_offset=0.0, zero_reference=False, link_first=False):
+    states = [{"index": 0, "name": "l_out", "lsb": LSB}]
+    if link_first:
+        states.insert(0, {"index": 15, "name": "c_link", "lsb": LSB})
+    meta = {"engines": [{"index": 0, "name": "leg", "states": states,
                          "legs": [{"index": 0, "current_state": 0}]}],
             "slow": None}
     (tmp_path / "plant.meta.json").write_text(json.dumps(meta))
@@ -37,6 +39,13 @@ def test_matching_run_passes(tmp_path):
     figures = compare(*write_run(tmp_path))
     assert len(figures) == 1 and figures[0].ok
     assert figures[0].percent < 1e-4
+
+
+def test_leg_state_found_by_its_row(tmp_path):
+    # The sidecar's state list is not indexed by row, since rows 1 to 14 are free here
+    figures = compare(*write_run(tmp_path, link_first=True))
+    assert [f.signal for f in figures] == ["leg.l_out"]
+    assert figures[0].ok
 
 
 def test_offset_over_limit_misses(tmp_path):
