@@ -103,7 +103,6 @@ public:
     std::shared_ptr<Access> post(bool write, uint32_t address, uint32_t data, Apply apply, int timeout_cycles);
     void load_image(const std::vector<dovetail::RegisterWrite>& image);
     bool bus_idle() const;
-    void issue_on_solve_release(bool enable) { issue_on_release_ = enable; }
 
     // Gate pins
     void schedule_gates(const std::vector<dovetail::GateEvent>& events, int64_t offset_fs);
@@ -191,8 +190,6 @@ private:
     std::shared_ptr<Access> outstanding_;
     int outstanding_cycles_ = 0;
     bool request_high_ = false;
-    bool issue_on_release_ = false;
-    bool solve_reset_seen_ = false;
     std::vector<PendingWrite> model_writes_;
 
     // pins and samples

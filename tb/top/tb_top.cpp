@@ -367,9 +367,17 @@ void scenario_errors(Bench& bench) {
     summary(bench);
 }
 
+std::string hex(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%05x", value);
+    return text;
+}
+
 // Reset each domain alone while register traffic runs, and issue a request in
 // the first cycle after the reset ends
 void scenario_resets(Bench& bench) {
+    constexpr uint32_t kDomainResetFault = 1u << 17;
+
     bench.calibrate();
     bench.configure_outputs(state_sources({0}), 0x4000);
     auto plant = image("inverter_rl");
@@ -388,7 +396,6 @@ void scenario_resets(Bench& bench) {
         bench.first_trip_fs = -1;
         bench.first_safe_frame_fs = -1;
         bench.write(0x00009, 1u << domain, Apply::kNever);
-        bench.issue_on_solve_release(true);
         for (int round = 0; round < 200 && bench.now() < reset_fs + 12 * kUs; round++) {
             auto access = bench.post(false, reg::kIdentity, 0, Apply::kNever, 100);
             auto safe = bench.post(true, 0x200 + round % 32, bench.safe_table.safe_value(round % 32), Apply::kNever, 3000);
@@ -412,6 +419,37 @@ void scenario_resets(Bench& bench) {
                     std::string(name) + " reset: " + std::to_string(good) + " reads good, " + std::to_string(bad) +
                         " wrong, " + std::to_string(lost) + " dropped");
 
+        if (domain != 1) {
+            const char* probe_name = domain == 0 ? "gate_clk" : "mem_clk";
+            auto in_reset = [&] { return domain == 0 ? bench.top()->probe_gate_rst : bench.top()->probe_mem_rst; };
+
+            // A clear issued while the domain is still in reset leaves bit 17 latched
+            bench.write(0x00009, 1u << domain, Apply::kNever);
+            bench.run_until([&] { return in_reset(); }, 5 * kUs, std::string(probe_name) + " reset");
+            bench.write(reg::kCommand, reg::kCommandFaultClear, Apply::kNever);
+            const bool cleared_in_reset = in_reset();
+            bench.run_until([&] { return !in_reset(); }, 5 * kUs, std::string(probe_name) + " release");
+            bench.run_for(1 * kUs);
+            const uint32_t kept = bench.read(reg::kFaults);
+            bench.check(cleared_in_reset && kept == kDomainResetFault,
+                        std::string("fault clear during the ") + probe_name + " reset leaves bit 17 latched (faults " +
+                            hex(kept) + ")");
+
+            // A clear in the first solve_clk cycle after the reset ends removes it
+            bench.write(0x00009, 1u << domain, Apply::kNever);
+            bench.run_until([&] { return in_reset(); }, 5 * kUs, std::string(probe_name) + " reset");
+            bench.run_until([&] { return !in_reset(); }, 5 * kUs, std::string(probe_name) + " release");
+            const int64_t release_fs = bench.now();
+            auto clear = bench.post(true, reg::kCommand, reg::kCommandFaultClear, Apply::kNever, 50);
+            bench.run_until([&] { return clear->done; }, 2 * kUs, "fault clear after the release");
+            const double issued = double(clear->issued_fs - release_fs) / kNs;
+            bench.run_for(1 * kUs);
+            const uint32_t left = bench.read(reg::kFaults);
+            bench.check(clear->acked && issued < 12 && left == 0,
+                        std::string("fault clear issued ") + std::to_string(issued) + " ns after the " + probe_name +
+                            " reset ended leaves no fault (faults " + hex(left) + ")");
+        }
+
         if (domain == 1) {
             bench.write(0x00009, 1u << 1, Apply::kNever, 50);
             bench.run_until([&] { return bench.top()->probe_solve_rst; }, 5 * kUs, "solve_clk reset");
@@ -422,9 +460,14 @@ void scenario_resets(Bench& bench) {
             bench.configure_outputs(state_sources({0}), 0x4000);
         }
 
-        // Bring the plant back
+        // Drop what is left of the previous stimulus, so that the pins are idle for the alignment burst
+        bench.clear_gate_events();
+        for (int pin = 0; pin < 52; pin++)
+            bench.set_pin(pin, 0);
+        bench.run_substeps(2);
+
+        // Bring the plant back; the safe state may end only with the fault clear and restart
         bench.calibrate();
-        bench.expect_safe_state(false);
         if (domain == 1)
             bench.start_plant(plant);
         else {
@@ -432,15 +475,17 @@ void scenario_resets(Bench& bench) {
             bench.resume_at_restart = true;
             bench.write(reg::kCommand, reg::kCommandFaultClear);
             bench.write(reg::kCommand, reg::kCommandRestart, Apply::kAtRestart);
+            bench.expect_safe_state(false);
         }
-        // Drop what is left of the previous stimulus before starting it again
-        bench.clear_gate_events();
-        for (int pin = 0; pin < 52; pin++)
-            bench.set_pin(pin, 0);
+        const uint64_t steps_before = bench.steps_compared;
+        const uint64_t words_before = bench.words_checked;
         bench.schedule_gates(stimulus("inverter_rl").gates, bench.now() + 10 * kNs);
         bench.run_substeps(60);
+        const uint64_t steps = bench.steps_compared - steps_before;
+        const uint64_t words = bench.words_checked - words_before;
+        bench.check(steps >= 50 && words >= 700, std::string("after the ") + name + " reset the model compared " +
+                                                      std::to_string(steps) + " steps and " + std::to_string(words) + " words");
     }
-    bench.issue_on_solve_release(false);
     summary(bench);
 }
 
