@@ -454,6 +454,14 @@ void Bench::drive_bus() {
 void Bench::on_solve_rise() {
     solve_cycles_++;
 
+    // Count the start of each domain reset; every one lasts several solve_clk cycles
+    const std::array<bool, 3> in_reset{bool(top_->probe_gate_rst), bool(top_->probe_solve_rst), bool(top_->probe_mem_rst)};
+    for (int domain = 0; domain < 3; domain++) {
+        if (in_reset[domain] && !reset_seen_[domain])
+            reset_pulses[domain]++;
+        reset_seen_[domain] = in_reset[domain];
+    }
+
     if (top_->probe_gate_rst || top_->probe_solve_rst) {
         if (locked_offset_ >= 0)
             std::printf("  domain reset seen, records must be aligned again\n");

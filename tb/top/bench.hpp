@@ -160,6 +160,8 @@ public:
     uint64_t step_intervals = 0;
     int64_t safe_values_written_fs = -1;
 
+    std::array<uint64_t, 3> reset_pulses{};             // gate_clk, solve_clk, mem_clk resets seen to start
+
     uint64_t link_interruptions() const { return decoder_->sync_losses(); }
     Vtb_harness* top() { return top_.get(); }
     std::string name;
@@ -216,6 +218,7 @@ private:
     int last_done_cycle_[4] = {-1, -1, -1, -1};
     std::array<int, 4> state_pulses_{};
     uint64_t solve_cycles_ = 0;
+    std::array<bool, 3> reset_seen_{};
 };
 
 }  // namespace tb

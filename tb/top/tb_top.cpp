@@ -392,6 +392,7 @@ void scenario_resets(Bench& bench) {
 
         // Keep reads of the identity register and safe-value writes going through the reset
         int good = 0, bad = 0, lost = 0;
+        const auto pulses_before = bench.reset_pulses;
         const int64_t reset_fs = bench.now();
         bench.first_trip_fs = -1;
         bench.first_safe_frame_fs = -1;
@@ -413,6 +414,14 @@ void scenario_resets(Bench& bench) {
                                                    " ns after the reset request, limit 10000 ns");
         if (domain != 1)
             bench.check((bench.read(reg::kStatus) & 1) == 0, std::string(name) + " reset halted the plant");
+
+        std::string others;
+        for (int other = 0; other < 3; other++)
+            others += " " + std::to_string(bench.reset_pulses[other] - pulses_before[other]);
+        bench.check(bench.reset_pulses[domain] - pulses_before[domain] == 1 &&
+                        bench.reset_pulses[0] + bench.reset_pulses[1] + bench.reset_pulses[2] ==
+                            pulses_before[0] + pulses_before[1] + pulses_before[2] + 1,
+                    std::string(name) + " reset alone (gate_clk, solve_clk and mem_clk resets:" + others + ")");
 
         // Request in the first cycle after release: wait for the reset to end, then read at once
         bench.check(bad == 0 && (domain == 1 || lost == 0),
