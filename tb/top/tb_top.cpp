@@ -444,7 +444,7 @@ void scenario_resets(Bench& bench) {
                         std::string("fault clear during the ") + probe_name + " reset leaves bit 17 latched (faults " +
                             hex(kept) + ")");
 
-            // A clear in the first solve_clk cycle after the reset ends removes it
+            // A clear issued at the first solve_clk edge after the reset ends removes it
             bench.write(0x00009, 1u << domain, Apply::kNever);
             bench.run_until([&] { return in_reset(); }, 5 * kUs, std::string(probe_name) + " reset");
             bench.run_until([&] { return !in_reset(); }, 5 * kUs, std::string(probe_name) + " release");
@@ -457,14 +457,34 @@ void scenario_resets(Bench& bench) {
             bench.check(clear->acked && issued < 12 && left == 0,
                         std::string("fault clear issued ") + std::to_string(issued) + " ns after the " + probe_name +
                             " reset ended leaves no fault (faults " + hex(left) + ")");
+
+            // A clear written 0.5 us after the reset request removes it even with sup_clk 15% slow
+            bench.set_drift(kSup, 1e6 / 0.85 - 1e6);
+            bench.write(0x00009, 1u << domain, Apply::kNever);
+            bench.run_for(500 * kNs);
+            bench.write(reg::kCommand, reg::kCommandFaultClear, Apply::kNever);
+            bench.run_for(1 * kUs);
+            const uint32_t late = bench.read(reg::kFaults);
+            bench.set_drift(kSup, 0);
+            bench.check(late == 0, std::string("fault clear 0.5 us after the ") + probe_name +
+                                       " reset request at sup_clk -15% leaves no fault (faults " + hex(late) + ")");
         }
 
         if (domain == 1) {
             bench.write(0x00009, 1u << 1, Apply::kNever, 50);
             bench.run_until([&] { return bench.top()->probe_solve_rst; }, 5 * kUs, "solve_clk reset");
+            // Queue the requests during the reset, so the read goes out at the first edge without it
+            auto first = bench.post(false, reg::kIdentity, 0, Apply::kNever, 50);
+            auto clear = bench.post(true, reg::kCommand, reg::kCommandFaultClear, Apply::kNever, 50);
             bench.run_until([&] { return !bench.top()->probe_solve_rst; }, 5 * kUs, "solve_clk release");
-            const uint32_t first = bench.read(reg::kIdentity);
-            bench.check(first == reg::kIdentityValue, "read in the first cycle after the solve_clk reset returns the identity");
+            const int64_t release_fs = bench.now();
+            bench.run_until([&] { return first->done && clear->done; }, 2 * kUs, "requests after the release");
+            bench.check(first->acked && first->result == reg::kIdentityValue && first->issued_fs == release_fs,
+                        "read issued at the first solve_clk edge after the reset ended returns the identity");
+            bench.run_for(1 * kUs);
+            const uint32_t left = bench.read(reg::kFaults);
+            bench.check(clear->acked && left == 0,
+                        "fault clear right after the solve_clk reset leaves no fault (faults " + hex(left) + ")");
             bench.model = dovetail::Model();
             bench.configure_outputs(state_sources({0}), 0x4000);
         }

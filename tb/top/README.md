@@ -64,7 +64,7 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `solve_stop` | solve_clk stopped mid-run: first safe frame and trip against 10 µs | 15 µs |
 | `pll_b` | PLL B unlocked mid-run: last frame and trip against 10 µs, no frame after | 15 µs |
 | `errors` | Unused and read-only addresses, a shadow write during a pending swap, a plant fault from a map entry without its valid bit | |
-| `resets` | Each domain reset alone during register traffic, trip within 10 µs, plant halted, then a restart compared for 60 sub-steps. After the gate_clk and mem_clk resets, a fault clear issued during the reset must leave bit 17 latched and one issued in the first cycle after it must clear it. After the solve_clk reset, a read in the first cycle | |
+| `resets` | Each domain reset alone during register traffic, no other domain reset, trip within 10 µs, plant halted, then a restart compared for 60 sub-steps. For gate_clk and mem_clk, a fault clear during the reset leaves bit 17 latched, and one at the first solve_clk edge after the reset, or 0.5 µs after the request with sup_clk 15% slow, clears it. For solve_clk, a read and a fault clear queued during the reset go out at the first edge after it | |
 | `drift` | mem_clk at +300 ppm, eth_clk at -250 ppm, sup_clk at +900 ppm, and six phase steps of mem_clk | 360 sub-steps |
 
 The latency is measured without the model. Two benches run the same script, and in one of them pin 0 opens 0.3 ns before sample 0 of a record while legs A and B of engine 0 conduct. Every scaler channel reads the leg A current at a gain of 0x1FFFF. The first word of a channel that differs between the two runs is that channel's first affected word, and the check takes the last channel to change. The slow-network bank (0x30000 and up) is left out of every image, because the design does not build it and the model would otherwise drive the external inputs from it.
