@@ -126,7 +126,8 @@ Address                Acc.  Contents
 0x00004                RO    latched faults: bit 0 PLL A lost, bit 1 PLL B lost, bit 2 gate_clk
                              stopped, bit 3 solve_clk stopped, bit 4 mem_clk stopped, bit 5
                              host watchdog, bits 11 to 8 plant fault of engines 3 to 0, bits 15
-                             to 12 shoot-through of engines 3 to 0, bit 16 gate overflow
+                             to 12 shoot-through of engines 3 to 0, bit 16 gate overflow, bit
+                             17 gate_clk, solve_clk or mem_clk domain in reset
 0x00005                RW    deglitch D, bits 3 to 0, 1 to 15 (0 acts as 1), reset 4
 0x00006                RO    sub-step count n, low 32 bits
 0x00007                RO    sub-step index of the last committed swap
@@ -154,10 +155,25 @@ last error address, network addresses) have no addresses yet.
 
 A write of 0x00009 resets the domain through a pulse on sup_clk, and the
 specification says what each domain does in a reset of its own. A reset of
-gate_clk, solve_clk or mem_clk alone halts the plant, and afterwards the
-status shows the safe state with no fault bit set. After a solve_clk reset
-every register is back at its reset value and you must load the plant again
-before a restart.
+gate_clk, solve_clk or mem_clk alone halts the plant and latches fault bit
+17, and the status shows the safe state until you clear the fault and
+restart. Only the domain that you name is reset. After a gate_clk or mem_clk
+reset the plant image is kept, so a fault clear and a restart bring the
+plant back. After a solve_clk reset every register is back at its reset
+value, and you must load the plant, the scaler channels and the deglitch
+setting again before the restart. The safe values are kept.
+
+Bit 17 is a present condition from the start of the reset until 3 sup_clk
+cycles after the domain leaves it, so a fault clear that reaches the
+supervisor in that time leaves the bit latched. A clear issued in the first
+solve_clk cycle after the reset ends always removes it, because the clear
+takes longer to cross into sup_clk than the end of the reset does. The
+register bus does not show when a gate_clk or mem_clk reset ends, so write
+the clear at least 0.5 µs after the write of 0x00009. With sup_clk 15% slow,
+the reset ends 15 sup_clk cycles and 3 cycles of its own clock after the
+ack of that write, which is 488 ns, and the clear needs at least 3 solve_clk
+and 3 sup_clk cycles more to arrive. If bit 17 still reads 1 after a clear,
+clear it again.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -185,6 +201,10 @@ Restart with a swap pending                    The swap commits first, the resta
 Fault clear and restart in one write           The clear is applied first, then the restart
 Fault clear against a fault that is present    The bit stays latched (a clear sets each bit to its
                                                present condition)
+Fault clear against a domain reset             Bit 17 stays latched if the clear reaches the
+                                               supervisor during the reset or within 3 sup_clk
+                                               cycles after it. A clear written 0.5 µs after the
+                                               write of 0x00009 removes it.
 Counter clear against an increment in the      The clear wins and the increment counts after it, so
 same cycle                                     the counter reads 1 (SECDED error counts, not built)
 Source register write against the hand-over    A write applied before step 50m + 2 is taken at
@@ -453,18 +473,3 @@ clock network delay as mem_clk. The mem_rd_clk edge therefore belongs
 (349 degrees) in the second cycle. Jitter and the capture register's setup
 and hold (0.2 ns + 0.5 ns A) leave 3.1 ns of margin on each side. The phase
 of PLL B CLKOS3 must be set from this arithmetic with the real figures.
-
-Known deviations of the built RTL
----------------------------------
-
-The built register block deviates from the register map in one point. The
-domain reset register keeps a toggle per domain in the solve_clk register
-block, and the sup_clk side starts a pulse on each change of a toggle. A
-solve_clk reset clears the toggles, so after an odd number of writes to bit 0
-or bit 2, any later solve_clk reset (a write of bit 1, PLL A loss or the
-board reset) also resets gate_clk or mem_clk. A write of bit 1 lengthens its
-own pulse by the synchronizer delay for the same reason. A short Verilator
-run of ``register_block``, ``domain_reset`` and ``reset_sync`` shows it: a
-write of 4 to 0x00009 gives one mem_clk reset pulse, and a later write of 2
-gives a solve_clk pulse and a second mem_clk pulse. Keeping the toggles out
-of the solve_clk reset would remove it.
