@@ -423,7 +423,6 @@ void scenario_resets(Bench& bench) {
                             pulses_before[0] + pulses_before[1] + pulses_before[2] + 1,
                     std::string(name) + " reset alone (gate_clk, solve_clk and mem_clk resets:" + others + ")");
 
-        // Request in the first cycle after release: wait for the reset to end, then read at once
         bench.check(bad == 0 && (domain == 1 || lost == 0),
                     std::string(name) + " reset: " + std::to_string(good) + " reads good, " + std::to_string(bad) +
                         " wrong, " + std::to_string(lost) + " dropped");
@@ -457,17 +456,21 @@ void scenario_resets(Bench& bench) {
             bench.check(clear->acked && issued < 12 && left == 0,
                         std::string("fault clear issued ") + std::to_string(issued) + " ns after the " + probe_name +
                             " reset ended leaves no fault (faults " + hex(left) + ")");
+        }
 
-            // A clear written 0.5 us after the reset request removes it even with sup_clk 15% slow
+        // A clear written 0.5 us after the reset request removes it even with sup_clk 15% slow. Only
+        // mem_clk takes this fourth reset, so that the solve_clk reset follows an odd number of gate_clk
+        // resets and would replay one if the requests were lost in it.
+        if (domain == 2) {
             bench.set_drift(kSup, 1e6 / 0.85 - 1e6);
-            bench.write(0x00009, 1u << domain, Apply::kNever);
+            bench.write(0x00009, 1u << 2, Apply::kNever);
             bench.run_for(500 * kNs);
             bench.write(reg::kCommand, reg::kCommandFaultClear, Apply::kNever);
             bench.run_for(1 * kUs);
             const uint32_t late = bench.read(reg::kFaults);
             bench.set_drift(kSup, 0);
-            bench.check(late == 0, std::string("fault clear 0.5 us after the ") + probe_name +
-                                       " reset request at sup_clk -15% leaves no fault (faults " + hex(late) + ")");
+            bench.check(late == 0, "fault clear 0.5 us after the mem_clk reset request at sup_clk -15% leaves no fault (faults " +
+                                       hex(late) + ")");
         }
 
         if (domain == 1) {
