@@ -53,8 +53,13 @@ module plant_sequencer (
 
     logic        draining;
     logic [5:0]  drain_count;
+    logic        fresh;
+    logic        reload;
 
-    assign go          = run && !halt && !draining;
+    // A swap requested after the engines loaded a restart's initial state, and before its
+    // restart step, restarts them again from the new bank.
+    assign reload      = fresh && !draining && !restart_cmd && (swap_cmd || swap_request);
+    assign go          = run && !halt && !draining && !reload;
     assign restart_now = restart_pending || restart_cmd;
     assign swap_now    = swap_request || swap_cmd;
 
@@ -87,6 +92,7 @@ module plant_sequencer (
             next_restart      <= 1'b0;
             bank_next         <= 1'b0;
             restart_pending   <= 1'b1;
+            fresh             <= 1'b1;
             swap_request      <= 1'b0;
             swap_waiting      <= 1'b0;
             swap_commit_index <= '0;
@@ -94,7 +100,8 @@ module plant_sequencer (
             count_index       <= '0;
             count_offset      <= '0;
         end else if (substep_last) begin
-            step_valid   <= next_valid && !restart_cmd;
+            step_valid   <= next_valid && !restart_cmd && !reload;
+            if (next_valid && next_restart && !restart_cmd && !reload) fresh <= 1'b0;
             step_restart <= next_restart;
             bank         <= bank_next;
             if (next_valid) begin
@@ -111,11 +118,12 @@ module plant_sequencer (
                 count_offset <= (plan_offset == 6'd49) ? 6'd0 : plan_offset + 6'd1;
             end
             if (plan_restart) restart_pending <= 1'b0;
-            if (restart_cmd) begin
+            if (restart_cmd || reload) begin
                 next_valid      <= 1'b0;
                 next_restart    <= 1'b0;
                 restart_pending <= 1'b1;
             end
+            if (restart_cmd) fresh <= 1'b1;
 
             swap_request <= 1'b0;
             if (commit) begin
@@ -129,11 +137,12 @@ module plant_sequencer (
             end
         end else begin
             if (swap_cmd) swap_request <= 1'b1;
-            if (restart_cmd) begin
+            if (restart_cmd || reload) begin
                 next_valid      <= 1'b0;
                 next_restart    <= 1'b0;
                 restart_pending <= 1'b1;
             end
+            if (restart_cmd) fresh <= 1'b1;
         end
 
         // Commit a waiting swap at the end of the drain, so the engines load the new bank
@@ -157,6 +166,10 @@ module plant_sequencer (
             if (restart_cmd) begin
                 draining    <= 1'b1;
                 drain_count <= 6'd36;
+            end else if (reload) begin
+                // Nothing is in flight before a restart step, so a short drain will do
+                draining    <= 1'b1;
+                drain_count <= 6'd4;
             end else if (draining) begin
                 drain_count <= drain_count - 6'd1;
                 if (drain_count == 6'd1)

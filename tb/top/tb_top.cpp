@@ -521,6 +521,56 @@ void scenario_resets(Bench& bench) {
     summary(bench);
 }
 
+// Restart, then request a swap after a range of delays: during the drain, between the drain and the
+// restart step, and after the restart step. The two banks start from different initial states.
+void scenario_restart_swap(Bench& bench) {
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0, 1}), 0x4000);
+    bench.start_plant(image("inverter_rl"));
+    bench.load_image(image("coupled"));
+    bench.run_substeps(20);
+
+    // Step by 100 ns, and by one solve_clk cycle around the restart step
+    std::vector<int> delays;
+    for (int delay = 0; delay <= 1600; delay += 100)
+        delays.push_back(delay);
+    for (int delay = 950; delay <= 1150; delay += 11)
+        delays.push_back(delay);
+    for (int delay : delays) {
+        const uint64_t steps_before = bench.steps_compared;
+        const uint64_t states_before = bench.states_compared;
+        bench.restart_plant();
+        const int64_t restart_fs = bench.now();
+        int64_t restart_step_fs = -1;
+        auto watch = [&] {
+            if (restart_step_fs < 0 && bench.top()->probe_tick && bench.top()->probe_step_valid &&
+                bench.top()->probe_step_restart)
+                restart_step_fs = bench.now();
+            return false;
+        };
+        bench.run_until([&] { watch(); return bench.now() >= restart_fs + delay * kNs; }, 5 * kUs, "swap time");
+        auto swap = bench.post(true, reg::kCommand, reg::kCommandSwap, Apply::kNextStep, 400);
+        bench.run_until([&] { watch(); return swap->done; }, 10 * kUs, "swap request ack");
+        const int64_t swap_fs = swap->acked_fs;
+
+        // A swap before the restart step joins it, a later one commits at step 50
+        bench.run_until([&] { watch(); return bench.now() >= swap_fs + 400 * kNs; }, 1 * kUs, "swap request");
+        bench.run_until([&] { watch(); return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
+        bench.run_substeps(20);
+        const bool joined = restart_step_fs < 0 || restart_step_fs > swap_fs;
+        const uint32_t index = bench.read(reg::kLastSwap);
+        const uint32_t model_index = bench.model.read(reg::kLastSwap);
+        bench.check(index == model_index && index == (joined ? 0u : 50u) && bench.steps_compared - steps_before >= 10 &&
+                        bench.states_compared - states_before >= 10,
+                    "swap acked " + std::to_string((swap_fs - restart_fs) / kNs) + " ns after the restart request, " +
+                        (joined ? "before" : "after") + " the restart step, committed at step " +
+                        std::to_string(index) + ", model " + std::to_string(model_index) + ", " +
+                        std::to_string(bench.steps_compared - steps_before) + " steps compared");
+    }
+    compare_states(bench, {0, 1});
+    summary(bench);
+}
+
 void scenario_drift(Bench& bench) {
     bench.set_drift(kMem, 300);
     bench.set_drift(kEth, -250);
@@ -563,6 +613,7 @@ int main(int argc, char** argv) {
         {"pll_b", scenario_pll_b},
         {"errors", scenario_errors},
         {"resets", scenario_resets},
+        {"restart_swap", scenario_restart_swap},
         {"drift", scenario_drift},
     };
 
