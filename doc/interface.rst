@@ -198,6 +198,11 @@ Second swap request while one is pending       Register bus: ignored, except in 
                                                Host port: answered BUSY.
 Restart with a swap pending                    The swap commits first, the restart loads the new
                                                bank, 0x00007 reads 0
+Swap request after a restart request           Before the restart step, the swap joins the restart
+                                               as above. The engines load the new bank's initial
+                                               state again, so the restart step comes later by the
+                                               time they take. From the restart step on, the swap is
+                                               counted from that step and commits at 50.
 Fault clear and restart in one write           The clear is applied first, then the restart
 Fault clear against a fault that is present    The bit stays latched (a clear sets each bit to its
                                                present condition)
