@@ -1,4 +1,4 @@
-# Planted design faults that the resets scenario must catch
+# Planted design faults that the reset and restart scenarios must catch
 
 TB_BAD_BUILD := $(BUILD)/tb/bad
 

@@ -16,9 +16,9 @@ def read_rows(path):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = [field.strip() for field in line.split(" | ")]
-            if len(fields) != 5:
-                raise SystemExit(f"{path}:{number}: expected 5 fields, found {len(fields)}")
-            rows.append(dict(zip(("name", "file", "original", "faulty", "expected"), fields)))
+            if len(fields) != 6:
+                raise SystemExit(f"{path}:{number}: expected 6 fields, found {len(fields)}")
+            rows.append(dict(zip(("name", "file", "original", "faulty", "scenario", "expected"), fields)))
     return rows
 
 
@@ -62,7 +62,6 @@ def main():
     parser.add_argument("--plants", required=True)
     parser.add_argument("--model-include", required=True)
     parser.add_argument("--model-library", required=True)
-    parser.add_argument("--scenario", default="resets")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
 
@@ -83,8 +82,8 @@ def main():
             empty = os.path.join(root, "no_known_failures.txt")
             open(empty, "w").close()
             command = [os.path.join(root, "obj/Vtb_harness"), "--plants", os.path.abspath(arguments.plants),
-                       "--known", empty, arguments.scenario]
-            print(f"{row['name']}: running {arguments.scenario}", flush=True)
+                       "--known", empty, row["scenario"]]
+            print(f"{row['name']}: running {row['scenario']}", flush=True)
             try:
                 result = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=arguments.timeout)
                 with open(os.path.join(root, "run.log"), "w") as log:
