@@ -428,25 +428,24 @@ void scenario_resets(Bench& bench) {
                         " wrong, " + std::to_string(lost) + " dropped");
 
         if (domain != 1) {
-            const char* probe_name = domain == 0 ? "gate_clk" : "mem_clk";
             auto in_reset = [&] { return domain == 0 ? bench.top()->probe_gate_rst : bench.top()->probe_mem_rst; };
 
             // A clear issued while the domain is still in reset leaves bit 17 latched
             bench.write(0x00009, 1u << domain, Apply::kNever);
-            bench.run_until([&] { return in_reset(); }, 5 * kUs, std::string(probe_name) + " reset");
+            bench.run_until([&] { return in_reset(); }, 5 * kUs, std::string(name) + " reset");
             bench.write(reg::kCommand, reg::kCommandFaultClear, Apply::kNever);
             const bool cleared_in_reset = in_reset();
-            bench.run_until([&] { return !in_reset(); }, 5 * kUs, std::string(probe_name) + " release");
+            bench.run_until([&] { return !in_reset(); }, 5 * kUs, std::string(name) + " release");
             bench.run_for(1 * kUs);
             const uint32_t kept = bench.read(reg::kFaults);
             bench.check(cleared_in_reset && kept == kDomainResetFault,
-                        std::string("fault clear during the ") + probe_name + " reset leaves bit 17 latched (faults " +
+                        std::string("fault clear during the ") + name + " reset leaves bit 17 latched (faults " +
                             hex(kept) + ")");
 
             // A clear issued at the first solve_clk edge after the reset ends removes it
             bench.write(0x00009, 1u << domain, Apply::kNever);
-            bench.run_until([&] { return in_reset(); }, 5 * kUs, std::string(probe_name) + " reset");
-            bench.run_until([&] { return !in_reset(); }, 5 * kUs, std::string(probe_name) + " release");
+            bench.run_until([&] { return in_reset(); }, 5 * kUs, std::string(name) + " reset");
+            bench.run_until([&] { return !in_reset(); }, 5 * kUs, std::string(name) + " release");
             const int64_t release_fs = bench.now();
             auto clear = bench.post(true, reg::kCommand, reg::kCommandFaultClear, Apply::kNever, 50);
             bench.run_until([&] { return clear->done; }, 2 * kUs, "fault clear after the release");
@@ -454,7 +453,7 @@ void scenario_resets(Bench& bench) {
             bench.run_for(1 * kUs);
             const uint32_t left = bench.read(reg::kFaults);
             bench.check(clear->acked && issued < 12 && left == 0,
-                        std::string("fault clear issued ") + std::to_string(issued) + " ns after the " + probe_name +
+                        std::string("fault clear issued ") + std::to_string(issued) + " ns after the " + name +
                             " reset ended leaves no fault (faults " + hex(left) + ")");
         }
 
