@@ -103,7 +103,6 @@ public:
     std::shared_ptr<Access> post(bool write, uint32_t address, uint32_t data, Apply apply, int timeout_cycles);
     void load_image(const std::vector<dovetail::RegisterWrite>& image);
     bool bus_idle() const;
-    void issue_on_solve_release(bool enable) { issue_on_release_ = enable; }
 
     // Gate pins
     void schedule_gates(const std::vector<dovetail::GateEvent>& events, int64_t offset_fs);
@@ -161,6 +160,8 @@ public:
     uint64_t step_intervals = 0;
     int64_t safe_values_written_fs = -1;
 
+    std::array<uint64_t, 3> reset_pulses{};             // gate_clk, solve_clk, mem_clk resets seen to start
+
     uint64_t link_interruptions() const { return decoder_->sync_losses(); }
     Vtb_harness* top() { return top_.get(); }
     std::string name;
@@ -191,8 +192,6 @@ private:
     std::shared_ptr<Access> outstanding_;
     int outstanding_cycles_ = 0;
     bool request_high_ = false;
-    bool issue_on_release_ = false;
-    bool solve_reset_seen_ = false;
     std::vector<PendingWrite> model_writes_;
 
     // pins and samples
@@ -219,6 +218,7 @@ private:
     int last_done_cycle_[4] = {-1, -1, -1, -1};
     std::array<int, 4> state_pulses_{};
     uint64_t solve_cycles_ = 0;
+    std::array<bool, 3> reset_seen_{};
 };
 
 }  // namespace tb

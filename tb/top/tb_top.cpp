@@ -367,9 +367,17 @@ void scenario_errors(Bench& bench) {
     summary(bench);
 }
 
+std::string hex(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%05x", value);
+    return text;
+}
+
 // Reset each domain alone while register traffic runs, and issue a request in
 // the first cycle after the reset ends
 void scenario_resets(Bench& bench) {
+    constexpr uint32_t kDomainResetFault = 1u << 17;
+
     bench.calibrate();
     bench.configure_outputs(state_sources({0}), 0x4000);
     auto plant = image("inverter_rl");
@@ -384,11 +392,11 @@ void scenario_resets(Bench& bench) {
 
         // Keep reads of the identity register and safe-value writes going through the reset
         int good = 0, bad = 0, lost = 0;
+        const auto pulses_before = bench.reset_pulses;
         const int64_t reset_fs = bench.now();
         bench.first_trip_fs = -1;
         bench.first_safe_frame_fs = -1;
         bench.write(0x00009, 1u << domain, Apply::kNever);
-        bench.issue_on_solve_release(true);
         for (int round = 0; round < 200 && bench.now() < reset_fs + 12 * kUs; round++) {
             auto access = bench.post(false, reg::kIdentity, 0, Apply::kNever, 100);
             auto safe = bench.post(true, 0x200 + round % 32, bench.safe_table.safe_value(round % 32), Apply::kNever, 3000);
@@ -407,24 +415,90 @@ void scenario_resets(Bench& bench) {
         if (domain != 1)
             bench.check((bench.read(reg::kStatus) & 1) == 0, std::string(name) + " reset halted the plant");
 
-        // Request in the first cycle after release: wait for the reset to end, then read at once
+        std::string others;
+        for (int other = 0; other < 3; other++)
+            others += " " + std::to_string(bench.reset_pulses[other] - pulses_before[other]);
+        bench.check(bench.reset_pulses[domain] - pulses_before[domain] == 1 &&
+                        bench.reset_pulses[0] + bench.reset_pulses[1] + bench.reset_pulses[2] ==
+                            pulses_before[0] + pulses_before[1] + pulses_before[2] + 1,
+                    std::string(name) + " reset alone (gate_clk, solve_clk and mem_clk resets:" + others + ")");
+
         bench.check(bad == 0 && (domain == 1 || lost == 0),
                     std::string(name) + " reset: " + std::to_string(good) + " reads good, " + std::to_string(bad) +
                         " wrong, " + std::to_string(lost) + " dropped");
 
+        if (domain != 1) {
+            auto in_reset = [&] { return domain == 0 ? bench.top()->probe_gate_rst : bench.top()->probe_mem_rst; };
+
+            // A clear issued while the domain is still in reset leaves bit 17 latched
+            bench.write(0x00009, 1u << domain, Apply::kNever);
+            bench.run_until([&] { return in_reset(); }, 5 * kUs, std::string(name) + " reset");
+            bench.write(reg::kCommand, reg::kCommandFaultClear, Apply::kNever);
+            const bool cleared_in_reset = in_reset();
+            bench.run_until([&] { return !in_reset(); }, 5 * kUs, std::string(name) + " release");
+            bench.run_for(1 * kUs);
+            const uint32_t kept = bench.read(reg::kFaults);
+            bench.check(cleared_in_reset && kept == kDomainResetFault,
+                        std::string("fault clear during the ") + name + " reset leaves bit 17 latched (faults " +
+                            hex(kept) + ")");
+
+            // A clear issued at the first solve_clk edge after the reset ends removes it
+            bench.write(0x00009, 1u << domain, Apply::kNever);
+            bench.run_until([&] { return in_reset(); }, 5 * kUs, std::string(name) + " reset");
+            bench.run_until([&] { return !in_reset(); }, 5 * kUs, std::string(name) + " release");
+            const int64_t release_fs = bench.now();
+            auto clear = bench.post(true, reg::kCommand, reg::kCommandFaultClear, Apply::kNever, 50);
+            bench.run_until([&] { return clear->done; }, 2 * kUs, "fault clear after the release");
+            const double issued = double(clear->issued_fs - release_fs) / kNs;
+            bench.run_for(1 * kUs);
+            const uint32_t left = bench.read(reg::kFaults);
+            bench.check(clear->acked && issued < 12 && left == 0,
+                        std::string("fault clear issued ") + std::to_string(issued) + " ns after the " + name +
+                            " reset ended leaves no fault (faults " + hex(left) + ")");
+        }
+
+        // A clear written 0.5 us after the reset request removes it even with sup_clk 15% slow. Only
+        // mem_clk takes this fourth reset, so that the solve_clk reset follows an odd number of gate_clk
+        // resets and would replay one if the requests were lost in it.
+        if (domain == 2) {
+            bench.set_drift(kSup, 1e6 / 0.85 - 1e6);
+            bench.write(0x00009, 1u << 2, Apply::kNever);
+            bench.run_for(500 * kNs);
+            bench.write(reg::kCommand, reg::kCommandFaultClear, Apply::kNever);
+            bench.run_for(1 * kUs);
+            const uint32_t late = bench.read(reg::kFaults);
+            bench.set_drift(kSup, 0);
+            bench.check(late == 0, "fault clear 0.5 us after the mem_clk reset request at sup_clk -15% leaves no fault (faults " +
+                                       hex(late) + ")");
+        }
+
         if (domain == 1) {
             bench.write(0x00009, 1u << 1, Apply::kNever, 50);
             bench.run_until([&] { return bench.top()->probe_solve_rst; }, 5 * kUs, "solve_clk reset");
+            // Queue the requests during the reset, so the read goes out at the first edge without it
+            auto first = bench.post(false, reg::kIdentity, 0, Apply::kNever, 50);
+            auto clear = bench.post(true, reg::kCommand, reg::kCommandFaultClear, Apply::kNever, 50);
             bench.run_until([&] { return !bench.top()->probe_solve_rst; }, 5 * kUs, "solve_clk release");
-            const uint32_t first = bench.read(reg::kIdentity);
-            bench.check(first == reg::kIdentityValue, "read in the first cycle after the solve_clk reset returns the identity");
+            const int64_t release_fs = bench.now();
+            bench.run_until([&] { return first->done && clear->done; }, 2 * kUs, "requests after the release");
+            bench.check(first->acked && first->result == reg::kIdentityValue && first->issued_fs == release_fs,
+                        "read issued at the first solve_clk edge after the reset ended returns the identity");
+            bench.run_for(1 * kUs);
+            const uint32_t left = bench.read(reg::kFaults);
+            bench.check(clear->acked && left == 0,
+                        "fault clear right after the solve_clk reset leaves no fault (faults " + hex(left) + ")");
             bench.model = dovetail::Model();
             bench.configure_outputs(state_sources({0}), 0x4000);
         }
 
-        // Bring the plant back
+        // Drop what is left of the previous stimulus, so that the pins are idle for the alignment burst
+        bench.clear_gate_events();
+        for (int pin = 0; pin < 52; pin++)
+            bench.set_pin(pin, 0);
+        bench.run_substeps(2);
+
+        // Bring the plant back; the safe state may end only with the fault clear and restart
         bench.calibrate();
-        bench.expect_safe_state(false);
         if (domain == 1)
             bench.start_plant(plant);
         else {
@@ -432,15 +506,67 @@ void scenario_resets(Bench& bench) {
             bench.resume_at_restart = true;
             bench.write(reg::kCommand, reg::kCommandFaultClear);
             bench.write(reg::kCommand, reg::kCommandRestart, Apply::kAtRestart);
+            bench.expect_safe_state(false);
         }
-        // Drop what is left of the previous stimulus before starting it again
-        bench.clear_gate_events();
-        for (int pin = 0; pin < 52; pin++)
-            bench.set_pin(pin, 0);
+        const uint64_t steps_before = bench.steps_compared;
+        const uint64_t words_before = bench.words_checked;
         bench.schedule_gates(stimulus("inverter_rl").gates, bench.now() + 10 * kNs);
         bench.run_substeps(60);
+        const uint64_t steps = bench.steps_compared - steps_before;
+        const uint64_t words = bench.words_checked - words_before;
+        bench.check(steps >= 50 && words >= 700, std::string("after the ") + name + " reset the model compared " +
+                                                      std::to_string(steps) + " steps and " + std::to_string(words) + " words");
     }
-    bench.issue_on_solve_release(false);
+    summary(bench);
+}
+
+// Restart, then request a swap after a range of delays: during the drain, between the drain and the
+// restart step, and after the restart step. The two banks start from different initial states.
+void scenario_restart_swap(Bench& bench) {
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0, 1}), 0x4000);
+    bench.start_plant(image("inverter_rl"));
+    bench.load_image(image("coupled"));
+    bench.run_substeps(20);
+
+    // Step by 100 ns, and by one solve_clk cycle around the restart step
+    std::vector<int> delays;
+    for (int delay = 0; delay <= 1600; delay += 100)
+        delays.push_back(delay);
+    for (int delay = 950; delay <= 1150; delay += 11)
+        delays.push_back(delay);
+    for (int delay : delays) {
+        const uint64_t steps_before = bench.steps_compared;
+        const uint64_t states_before = bench.states_compared;
+        bench.restart_plant();
+        const int64_t restart_fs = bench.now();
+        int64_t restart_step_fs = -1;
+        auto watch = [&] {
+            if (restart_step_fs < 0 && bench.top()->probe_tick && bench.top()->probe_step_valid &&
+                bench.top()->probe_step_restart)
+                restart_step_fs = bench.now();
+            return false;
+        };
+        bench.run_until([&] { watch(); return bench.now() >= restart_fs + delay * kNs; }, 5 * kUs, "swap time");
+        auto swap = bench.post(true, reg::kCommand, reg::kCommandSwap, Apply::kNextStep, 400);
+        bench.run_until([&] { watch(); return swap->done; }, 10 * kUs, "swap request ack");
+        const int64_t swap_fs = swap->acked_fs;
+
+        // A swap before the restart step joins it, a later one commits at step 50
+        bench.run_until([&] { watch(); return bench.now() >= swap_fs + 400 * kNs; }, 1 * kUs, "swap request");
+        bench.run_until([&] { watch(); return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
+        bench.run_substeps(20);
+        const bool joined = restart_step_fs < 0 || restart_step_fs > swap_fs;
+        const uint32_t index = bench.read(reg::kLastSwap);
+        const uint32_t model_index = bench.model.read(reg::kLastSwap);
+        bench.check(index == model_index && index == (joined ? 0u : 50u) && bench.steps_compared - steps_before >= 10 &&
+                        bench.states_compared - states_before >= 10,
+                    "swap acked " + std::to_string((swap_fs - restart_fs) / kNs) + " ns after the restart request, " +
+                        (joined ? "before" : "after") + " the restart step, committed at step " +
+                        std::to_string(index) + ", model " + std::to_string(model_index) + ", " +
+                        std::to_string(bench.steps_compared - steps_before) + " steps compared");
+    }
+    compare_states(bench, {0, 1});
     summary(bench);
 }
 
@@ -486,6 +612,7 @@ int main(int argc, char** argv) {
         {"pll_b", scenario_pll_b},
         {"errors", scenario_errors},
         {"resets", scenario_resets},
+        {"restart_swap", scenario_restart_swap},
         {"drift", scenario_drift},
     };
 
