@@ -194,7 +194,7 @@ std::vector<int64_t> latency_script(Bench& bench, bool with_edge) {
 
     bench.set_deglitch(15);
     bench.calibrate();
-    bench.configure_outputs({{2, 0}}, 0x1ffff);
+    bench.configure_outputs({{0, 0}}, 0x1ffff);
     const auto plant = image("inverter_rl");
     bench.start_plant(plant);
     condition("after a cold start");
@@ -213,7 +213,7 @@ std::vector<int64_t> latency_script(Bench& bench, bool with_edge) {
             // The registers are back at their reset values and the plant must be loaded again
             bench.model = dovetail::Model();
             bench.set_deglitch(15);
-            bench.configure_outputs({{2, 0}}, 0x1ffff);
+            bench.configure_outputs({{0, 0}}, 0x1ffff);
         }
         bench.calibrate();
         bench.start_plant(plant);
