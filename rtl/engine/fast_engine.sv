@@ -109,31 +109,32 @@ module fast_engine
       init_memory[{shadow, desc_index[3:0]}] <= desc_data;
   end
 
-  // Descriptor fields per bank
-  logic [2:0]       leg_count  [2];
-  logic [2:0]       link_count [2];
-  logic [6:0][3:0]  leg_row    [2];
-  logic [6:0][2:0]  leg_link   [2];
-  logic [1:0][3:0]  link_row   [2];
+  // Descriptor fields per bank. The state rows are fixed, so only a mismatch flag is kept
+  // for each row field, reset to the flag of a zero field.
+  logic [2:0]       leg_count   [2];
+  logic [2:0]       link_count  [2];
+  logic [6:0][2:0]  leg_link    [2];
+  logic [6:0]       leg_misrow  [2];
+  logic [1:0]       link_misrow [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int b = 0; b < 2; b++) begin
-        leg_count[b]  <= '0;
-        link_count[b] <= '0;
-        leg_row[b]    <= '0;
-        leg_link[b]   <= '0;
-        link_row[b]   <= '0;
+        leg_count[b]   <= '0;
+        link_count[b]  <= '0;
+        leg_link[b]    <= '0;
+        leg_misrow[b]  <= 7'b111_1110;
+        link_misrow[b] <= 2'b11;
       end
     end else if (desc_write) begin
       if (desc_index == 6'd0) begin
         leg_count[shadow]  <= desc_data[2:0];
         link_count[shadow] <= desc_data[6:4];
       end else if (desc_index <= 6'd7) begin
-        leg_row[shadow][desc_index[2:0] - 3'd1]  <= desc_data[3:0];
-        leg_link[shadow][desc_index[2:0] - 3'd1] <= desc_data[6:4];
+        leg_misrow[shadow][desc_index[2:0] - 3'd1] <= desc_data[3:0] != 4'(desc_index - 6'd1);
+        leg_link[shadow][desc_index[2:0] - 3'd1]   <= desc_data[6:4];
       end else if (desc_index <= 6'd9) begin
-        link_row[shadow][desc_index[0]] <= desc_data[3:0];
+        link_misrow[shadow][desc_index[0]] <= desc_data[3:0] != 4'(6'd23 - desc_index);
       end
     end
   end
@@ -172,9 +173,7 @@ module fast_engine
   logic        topo_valid, plant_refused;
   logic        bank_now;
   logic [2:0]  legs_now, links_now;
-  logic [6:0][3:0] leg_row_now;
   logic [6:0][2:0] leg_link_now;
-  logic [1:0][3:0] link_row_now;
 
   logic [6:0]  rise_up, rise_down, zero_cross, both_zero;
   logic [6:0][1:0] history;
@@ -186,14 +185,19 @@ module fast_engine
 
   logic [1:0] bank_refused;
 
-  // Refuse descriptors outside the two-link datapath, checked for both banks in advance
+  // Refuse descriptors outside the two-link datapath or off the fixed rows, checked for
+  // both banks in advance
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       logic refused;
       refused = link_count[b] > 3'd2 || 4'(leg_count[b]) + 4'(link_count[b]) > 4'd8;
       for (int leg = 0; leg < LEGS; leg++)
         if (3'(leg) < leg_count[b]
-            && (leg_link[b][leg] > 3'd1 || (leg_link[b][leg] == 3'd1 && leg_count[b] == 3'd7)))
+            && (leg_link[b][leg] > 3'd1 || (leg_link[b][leg] == 3'd1 && leg_count[b] == 3'd7)
+                || leg_misrow[b][leg]))
+          refused = 1'b1;
+      for (int link = 0; link < 2; link++)
+        if (3'(link) < link_count[b] && link_misrow[b][link])
           refused = 1'b1;
       bank_refused[b] <= refused;
     end
@@ -377,9 +381,7 @@ module fast_engine
       bank_now     <= restart_bank;
       legs_now     <= leg_count[restart_bank];
       links_now    <= link_count[restart_bank];
-      leg_row_now  <= leg_row[restart_bank];
       leg_link_now <= leg_link[restart_bank];
-      link_row_now <= link_row[restart_bank];
     end else if (at[14] && pending) begin
       open_before  <= open_now;
       open_now     <= open_next;
@@ -394,9 +396,7 @@ module fast_engine
       bank_now     <= bank_next;
       legs_now     <= leg_count[bank_next];
       links_now    <= link_count[bank_next];
-      leg_row_now  <= leg_row[bank_next];
       leg_link_now <= leg_link[bank_next];
-      link_row_now <= link_row[bank_next];
     end
   end
 
@@ -435,27 +435,21 @@ module fast_engine
   assign high_delta    = (at[16] && live) || (restart_busy && restart_count == 5'd16);
   assign row_prev_load = restart_busy && restart_count == 5'd17;
 
-  // Mark the current rows of legs that conduct through a diode alone, the later leg wins.
-  // Only a running step may change the marks, because the pass reads them with the states.
+  // Mark the current rows of legs that conduct through a diode alone. Row l holds the current
+  // of leg l, so rows 7 to 15 are never marked. Only a running step may change the marks,
+  // because the pass reads them with the states.
   always_ff @(posedge clk) begin
     if (rst || restart || restart_busy) begin
-      row_block_up   <= '0;
-      row_block_down <= '0;
+      row_block_up[6:0]   <= '0;
+      row_block_down[6:0] <= '0;
     end else if (at[10] && live) begin
-      for (int row = 0; row < 16; row++) begin
-        logic up, down;
-        up   = 1'b0;
-        down = 1'b0;
-        for (int leg = 0; leg < LEGS; leg++)
-          if (leg_row_now[leg] == 4'(row) && (leg_block_up[leg] || leg_block_down[leg])) begin
-            up   = leg_block_up[leg];
-            down = leg_block_down[leg];
-          end
-        row_block_up[row]   <= up;
-        row_block_down[row] <= down;
-      end
+      row_block_up[6:0]   <= leg_block_up;
+      row_block_down[6:0] <= leg_block_down;
     end
   end
+
+  assign row_block_up[15:7]   = '0;
+  assign row_block_down[15:7] = '0;
 
   for (genvar row = 0; row < 16; row++) begin : g_row
     engine_row row_unit (
@@ -552,15 +546,6 @@ module fast_engine
   localparam logic [2:0] LANE_COLUMN [2][4] = '{'{3'd6, 3'd0, 3'd2, 3'd4},
                                                 '{3'd7, 3'd1, 3'd3, 3'd5}};
 
-  function automatic logic [3:0] column_row(input logic [2:0] column);
-    if (column == 3'd7)
-      return link_row_now[0];
-    else if (column == 3'd6 && legs_now != 3'd7)
-      return link_row_now[1];
-    else
-      return leg_row_now[column];
-  endfunction
-
   function automatic logic is_leg(input logic [2:0] column);
     return column < legs_now;
   endfunction
@@ -574,19 +559,19 @@ module fast_engine
            || (older_neg && !newer_neg) || (older_zero && newer_zero);
   endfunction
 
-  logic             select_valid;
+  logic             select_valid, select_leg6;
+  logic [1:0]       select_slot;
   logic [1:0][2:0]  select_column;
-  logic [1:0][3:0]  select_row;
 
-  // Choose the rows a cycle before the fetch, slots in phases 17, 0, 1 and 2
+  // Choose the slot a cycle before the fetch, slots in phases 17, 0, 1 and 2
   always_ff @(posedge clk) begin
     logic [1:0] slot;
     select_valid <= at[16] || at[17] || at[0] || at[1];
     slot = (at[16]) ? 2'd0 : (at[17]) ? 2'd1 : (at[0]) ? 2'd2 : 2'd3;
-    for (int lane = 0; lane < 2; lane++) begin
+    select_slot <= slot;
+    select_leg6 <= legs_now == 3'd7;
+    for (int lane = 0; lane < 2; lane++)
       select_column[lane] <= LANE_COLUMN[lane][slot];
-      select_row[lane]    <= column_row(LANE_COLUMN[lane][slot]);
-    end
   end
 
   logic [1:0]       fetch_valid, fetch_terminal, fetch_big, fetch_sign;
@@ -617,29 +602,17 @@ module fast_engine
                             row_block_up[row], row_block_down[row], row_previous[row]};
   end
 
-  // Build each 16:1 fetch mux from 4:1 muxes of two LUTs. The first LUT passes the low
-  // select bit on when the high one is set, and keep stops the mapper merging the pair.
-  for (genvar lane = 0; lane < 2; lane++) begin : g_fetch
-    for (genvar position = 0; position < 72; position++) begin : g_bit
-      (* keep *) logic [3:0] first;
-      (* keep *) logic       first_top;
-      logic [3:0]            quarter;
-
-      for (genvar group = 0; group < 4; group++) begin : g_group
-        assign first[group] = select_row[lane][1] ? select_row[lane][0]
-                              : (select_row[lane][0] ? row_word[4 * group + 1][position]
-                                                     : row_word[4 * group][position]);
-        assign quarter[group] = select_row[lane][1]
-                                ? (first[group] ? row_word[4 * group + 3][position]
-                                                : row_word[4 * group + 2][position])
-                                : first[group];
-      end
-
-      assign first_top = select_row[lane][3] ? select_row[lane][2]
-                         : (select_row[lane][2] ? quarter[1] : quarter[0]);
-      assign fetch_word[lane][position] = select_row[lane][3]
-                                          ? (first_top ? quarter[3] : quarter[2]) : first_top;
-    end
+  // Take the row of each slot from its fixed place. Leg l is row l, link 0 row 15 and
+  // link 1 row 14, which shares column 22 with leg 6.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++)
+      case (select_slot)
+        2'd0:    fetch_word[lane] = (lane == 1) ? row_word[15]
+                                    : select_leg6 ? row_word[6] : row_word[14];
+        2'd1:    fetch_word[lane] = row_word[lane];
+        2'd2:    fetch_word[lane] = row_word[2 + lane];
+        default: fetch_word[lane] = row_word[4 + lane];
+      endcase
   end
 
   // Fetch the leg current or link voltage row of each column

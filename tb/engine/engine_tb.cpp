@@ -8,7 +8,6 @@
 #include <deque>
 #include <random>
 #include <string>
-#include <vector>
 
 #include "Vfast_engine.h"
 #include "verilated.h"
@@ -89,6 +88,11 @@ private:
     void request_swap();
 
     // Stimulus
+    bool refused_plant() const
+    {
+        return options_.scenario == "badlinks" || options_.scenario == "badrows"
+               || options_.scenario == "badlinkrow";
+    }
     GateRecord random_record();
     void tick();
 
@@ -258,12 +262,21 @@ void Bench::queue_plant(int variant, bool valid_map)
         writes_.push_back({kBankWindow + 0x4000 + uint32_t(mask), entry});
     }
 
-    // Descriptor with distinct leg current and link voltage rows
-    std::vector<int> rows(kStates);
-    for (int i = 0; i < kStates; ++i)
-        rows[i] = i;
-    std::mt19937_64 order(options_.seed * 31 + 5);
-    std::shuffle(rows.begin(), rows.end(), order);
+    // Descriptor on the fixed rows, leg l in row l and link q in row 15 - q
+    std::array<int, 9> rows{0, 1, 2, 3, 4, 5, 6, 15, 14};
+    if (options_.scenario == "badrows") {
+        // Move the current of the last used leg into a free row, which the engine must refuse
+        rows[options_.legs - 1] = 9;
+    } else if (options_.scenario == "badlinkrow") {
+        // Move the voltage of the last used link into a free row
+        rows[7 + options_.links - 1] = 13;
+    } else if (options_.scenario == "unusedrows") {
+        // Fill the fields of unused legs and links, which the engine must not check
+        for (int l = options_.legs; l < kLegs; ++l)
+            rows[l] = pick(0, 15);
+        for (int q = options_.links; q < 2; ++q)
+            rows[7 + q] = pick(0, 13);
+    }
     std::array<uint32_t, 64> desc{};
     desc[0] = uint32_t(options_.legs) | uint32_t(options_.links) << 4;
     for (int l = 0; l < kLegs; ++l) {
@@ -397,8 +410,8 @@ void Bench::tick()
     const bool steps = run_ && !halt_ && top_.ready && !top_.plant_fault && !stopped_on_fault_;
     GateRecord record = random_record();
 
-    if (steps && options_.scenario == "badlinks") {
-        // The model computes any descriptor, the RTL must refuse this one
+    if (steps && refused_plant()) {
+        // The RTL must refuse this descriptor at its first step, whatever the model computes
         expect_fault_ = true;
         fault_deadline_ = cycle_ + kTickToState;
         stopped_on_fault_ = true;
@@ -500,7 +513,7 @@ int Bench::run()
 
     int progress = std::max(1, options_.steps / 10);
     for (int s = 0; s < options_.steps; ++s) {
-        if (options_.scenario != "capacity" && options_.scenario != "badlinks") {
+        if (options_.scenario != "capacity" && !refused_plant()) {
             // Stop, halt, swap, restart and change sources now and then
             const int dice = int(rng_() % 1000);
             if (dice < 20)
@@ -510,7 +523,7 @@ int Bench::run()
             else if (dice < 28)
                 request_swap();
             else if (dice < 30 && !model_.swap_pending())
-                queue_plant(3 + s, true);
+                queue_plant(3 + s, options_.scenario != "fault");
             else if (dice == 30)
                 restart_both();
             if (dice > 990)
@@ -520,7 +533,7 @@ int Bench::run()
                 halt_ = false;
             }
         }
-        if (stopped_on_fault_ && !expect_fault_ && expected_.empty() && options_.scenario != "badlinks") {
+        if (stopped_on_fault_ && !expect_fault_ && expected_.empty() && !refused_plant()) {
             restart_both();
             for (int c = 0; c < 4 * kStepCycles && !top_.ready; ++c)
                 clock();
@@ -540,9 +553,9 @@ int Bench::run()
                 (unsigned long long)restarts_, (unsigned long long)faults_seen_);
 
     // Every step at full capacity completes in its own 18-cycle slot
-    if (options_.scenario == "badlinks") {
+    if (refused_plant()) {
         if (faults_seen_ == 0 || steps_checked_ != 0)
-            fail("descriptor with three links was not refused");
+            fail("refused descriptor was not refused");
         steps_checked_ = 1;
     }
     if (options_.scenario == "capacity" && back_to_back_ + 1 < steps_checked_)
