@@ -29,10 +29,8 @@ module engine_row
   input  logic               delta_big,
   input  logic               delta_sign,
 
-  output logic        [34:0] raw,
-  output logic               raw_big,
-  output logic               raw_sign,
-  output logic               raw_terminal,
+  output logic        [31:0] value,
+  output logic               value_terminal,
   output logic        [31:0] state,
   output logic        [31:0] previous
 );
@@ -102,12 +100,10 @@ module engine_row
 
   always_ff @(posedge clk) begin
     if (delta_en) begin
-      raw          <= sum;
-      raw_big      <= delta_big;
-      raw_sign     <= delta_sign;
-      raw_terminal <= terminal;
-      state        <= (terminal || blocked) ? 32'd0 : saturated;
-      previous     <= state;
+      value          <= saturated;
+      value_terminal <= terminal;
+      state          <= (terminal || blocked) ? 32'd0 : saturated;
+      previous       <= state;
     end else if (prev_load) begin
       previous <= state;
     end

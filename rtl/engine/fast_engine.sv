@@ -418,8 +418,8 @@ module fast_engine
 
   // ---------------------------------------------------------------- rows
 
-  logic [15:0][34:0] row_raw;
-  logic [15:0]       row_big, row_sign, row_terminal;
+  logic [15:0][31:0] row_value;
+  logic [15:0]       row_terminal;
   logic [15:0][31:0] row_state, row_previous;
   logic signed [39:0] row_acc [16];
   logic [4:0]        row_shift [16];
@@ -453,34 +453,32 @@ module fast_engine
 
   for (genvar row = 0; row < 16; row++) begin : g_row
     engine_row row_unit (
-      .clk          (clk),
-      .operand      (operand),
-      .read_addr    (read_addr),
-      .write_en     (row_write[row]),
-      .write_addr   (write_addr),
-      .write_data   (write_data),
-      .acc_clear    (at[14] || restart_busy),
-      .shift_load   (at[12] && !restart_busy),
-      .shift_clear  (restart_busy),
-      .add_load     (at[13] && !restart_busy),
-      .add_init     (restart_busy && restart_count == 5'(row)),
-      .init_value   (init_value),
-      .delta_en     (row < 8 ? low_delta : high_delta),
-      .prev_load    (row_prev_load),
-      .block_up     (row_block_up[row]),
-      .block_down   (row_block_down[row]),
-      .acc          (row_acc[row]),
-      .shift        (row_shift[row]),
-      .delta        (unit_delta[row % 8]),
-      .delta_round  (unit_round[row % 8]),
-      .delta_big    (unit_big[row % 8]),
-      .delta_sign   (unit_sign[row % 8]),
-      .raw          (row_raw[row]),
-      .raw_big      (row_big[row]),
-      .raw_sign     (row_sign[row]),
-      .raw_terminal (row_terminal[row]),
-      .state        (row_state[row]),
-      .previous     (row_previous[row])
+      .clk            (clk),
+      .operand        (operand),
+      .read_addr      (read_addr),
+      .write_en       (row_write[row]),
+      .write_addr     (write_addr),
+      .write_data     (write_data),
+      .acc_clear      (at[14] || restart_busy),
+      .shift_load     (at[12] && !restart_busy),
+      .shift_clear    (restart_busy),
+      .add_load       (at[13] && !restart_busy),
+      .add_init       (restart_busy && restart_count == 5'(row)),
+      .init_value     (init_value),
+      .delta_en       (row < 8 ? low_delta : high_delta),
+      .prev_load      (row_prev_load),
+      .block_up       (row_block_up[row]),
+      .block_down     (row_block_down[row]),
+      .acc            (row_acc[row]),
+      .shift          (row_shift[row]),
+      .delta          (unit_delta[row % 8]),
+      .delta_round    (unit_round[row % 8]),
+      .delta_big      (unit_big[row % 8]),
+      .delta_sign     (unit_sign[row % 8]),
+      .value          (row_value[row]),
+      .value_terminal (row_terminal[row]),
+      .state          (row_state[row]),
+      .previous       (row_previous[row])
     );
   end
 
@@ -574,10 +572,10 @@ module fast_engine
       select_column[lane] <= LANE_COLUMN[lane][slot];
   end
 
-  logic [1:0]       fetch_valid, fetch_terminal, fetch_big, fetch_sign;
+  logic [1:0]       fetch_valid, fetch_terminal;
   logic [1:0]       fetch_block_up, fetch_block_down;
   logic [1:0][2:0]  fetch_column;
-  logic [1:0][34:0] fetch_raw;
+  logic [1:0][31:0] fetch_value;
   logic [1:0][31:0] fetch_previous;
 
   logic [1:0]       clamp_valid, clamp_terminal;
@@ -594,12 +592,12 @@ module fast_engine
 
   logic [3:0][31:0] terminal_ring [2];
 
-  logic [15:0][71:0] row_word;
-  logic [1:0][71:0]  fetch_word;
+  logic [15:0][66:0] row_word;
+  logic [1:0][66:0]  fetch_word;
 
   for (genvar row = 0; row < 16; row++) begin : g_word
-    assign row_word[row] = {row_raw[row], row_big[row], row_sign[row], row_terminal[row],
-                            row_block_up[row], row_block_down[row], row_previous[row]};
+    assign row_word[row] = {row_value[row], row_terminal[row], row_block_up[row],
+                            row_block_down[row], row_previous[row]};
   end
 
   // Take the row of each slot from its fixed place. Leg l is row l, link 0 row 15 and
@@ -620,16 +618,16 @@ module fast_engine
     for (int lane = 0; lane < 2; lane++) begin
       fetch_valid[lane] <= select_valid;
       fetch_column[lane] <= select_column[lane];
-      {fetch_raw[lane], fetch_big[lane], fetch_sign[lane], fetch_terminal[lane],
-       fetch_block_up[lane], fetch_block_down[lane], fetch_previous[lane]} <= fetch_word[lane];
+      {fetch_value[lane], fetch_terminal[lane], fetch_block_up[lane], fetch_block_down[lane],
+       fetch_previous[lane]} <= fetch_word[lane];
     end
   end
 
-  // Saturate and difference
+  // Clamp and difference
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       logic [31:0] value, current;
-      value   = saturate_state(fetch_raw[lane], fetch_big[lane], fetch_sign[lane]);
+      value   = fetch_value[lane];
       current = (fetch_terminal[lane] || (fetch_block_up[lane] && !value[31])
                  || (fetch_block_down[lane] && value[31])) ? 32'd0 : value;
       clamp_valid[lane]    <= fetch_valid[lane];
