@@ -34,7 +34,10 @@ module fast_engine
   output logic                      step_done,
   output logic                      ready,
   output logic                      plant_fault,
-  output logic                      tick_error
+  output logic                      tick_error,
+
+  input  logic [3:0]                read_row,
+  output logic [31:0]               read_state
 );
 
   // ---------------------------------------------------------------- phase
@@ -844,5 +847,13 @@ module fast_engine
 
   assign state     = row_state;
   assign step_done = state_valid;
+
+  logic [3:0] read_index;
+
+  // Read one state for the register bus, the index is registered first to keep the path local
+  always_ff @(posedge clk) begin
+    read_index <= read_row;
+    read_state <= row_state[read_index];
+  end
 
 endmodule

@@ -149,6 +149,8 @@ module dovetail_top (
     logic [31:0] source_data;
     logic [15:0][31:0] source_value;
     logic [3:0][15:0][31:0] engine_state;
+    logic [3:0]  state_row;
+    logic [3:0][31:0] state_read;
     logic        bank_write_hold;
     logic [3:0]  engine_write_ready;
     logic [3:0]  coef_write, map_write, desc_write;
@@ -186,7 +188,8 @@ module dovetail_top (
         .source_channel      (source_channel),
         .source_data         (source_data),
         .source_value        (source_value),
-        .engine_state        (engine_state),
+        .state_row           (state_row),
+        .state_read          (state_read),
         .bank_write_hold     (bank_write_hold),
         .engine_write_ready  (engine_write_ready),
         .coef_write          (coef_write),
@@ -367,7 +370,9 @@ module dovetail_top (
             .step_count   (step_count),
             .step_done    (step_done),
             .plant_fault  (plant_fault[engine]),
-            .tick_error   (tick_error)
+            .tick_error   (tick_error),
+            .read_row     (state_row),
+            .read_state   (state_read[engine])
         );
     end
 

@@ -39,8 +39,9 @@ module register_block (
     output logic [31:0]        source_data,
     input  logic [15:0][31:0]  source_value,
 
-    // Engine state read-back
-    input  logic [3:0][15:0][31:0] engine_state,
+    // Engine state read-back, two cycles from row to state
+    output logic [3:0]         state_row,
+    input  logic [3:0][31:0]   state_read,
 
     // Engine shadow-bank writes
     input  logic               bank_write_hold,
@@ -71,6 +72,7 @@ module register_block (
     end
 
     assign engine_index = {held_addr[17], held_addr[15]};
+    assign state_row    = held_addr[3:0];
     assign engine_offset = held_addr[14:0];
     assign engine_data   = held_wdata;
 
@@ -79,7 +81,7 @@ module register_block (
     assign slave_wdata = held_wdata;
 
     // Sequence one request at a time
-    typedef enum logic [1:0] {IDLE, DECODE, SLAVE, ENGINE} state_t;
+    typedef enum logic [2:0] {IDLE, DECODE, SLAVE, ENGINE, STATE_WAIT, STATE_READ} state_t;
     state_t state;
 
     always_ff @(posedge clk) begin
@@ -129,6 +131,8 @@ module register_block (
                         state     <= SLAVE;
                     end else if (is_engine && held_we) begin
                         state <= ENGINE;
+                    end else if (is_state && !held_we) begin
+                        state <= STATE_WAIT;
                     end else begin
                         ack   <= 1'b1;
                         state <= IDLE;
@@ -167,10 +171,17 @@ module register_block (
                             end
                             if (is_source)
                                 rdata <= source_value[held_addr[3:0]];
-                            if (is_state)
-                                rdata <= engine_state[held_addr[6:5]][held_addr[3:0]];
                         end
                     end
+                end
+
+                // Wait for the read ports of the engines
+                STATE_WAIT: state <= STATE_READ;
+
+                STATE_READ: begin
+                    rdata <= held_addr[4] ? '0 : state_read[held_addr[6:5]];
+                    ack   <= 1'b1;
+                    state <= IDLE;
                 end
 
                 SLAVE: if (link_ack) begin
