@@ -117,6 +117,7 @@ private:
     uint64_t steps_checked_ = 0;
     uint64_t terminal_checked_ = 0;
     uint64_t faults_seen_ = 0;
+    uint64_t swap_faults_ = 0;
     uint64_t swaps_ = 0;
     uint64_t restarts_ = 0;
     uint64_t back_to_back_ = 0;
@@ -264,7 +265,8 @@ void Bench::queue_plant(int variant, bool valid_map)
 
     // Descriptor on the fixed rows, leg l in row l and link q in row 15 - q
     std::array<int, 9> rows{0, 1, 2, 3, 4, 5, 6, 15, 14};
-    if (options_.scenario == "badrows") {
+    const bool late = variant >= 3;
+    if (options_.scenario == "badrows" || (options_.scenario == "badswap" && late)) {
         // Move the current of the last used leg into a free row, which the engine must refuse
         rows[options_.legs - 1] = 9;
     } else if (options_.scenario == "badlinkrow") {
@@ -410,7 +412,7 @@ void Bench::tick()
     const bool steps = run_ && !halt_ && top_.ready && !top_.plant_fault && !stopped_on_fault_;
     GateRecord record = random_record();
 
-    if (steps && refused_plant()) {
+    if (steps && options_.scenario == "badlinks") {
         // The RTL must refuse this descriptor at its first step, whatever the model computes
         expect_fault_ = true;
         fault_deadline_ = cycle_ + kTickToState;
@@ -428,6 +430,8 @@ void Bench::tick()
         for (int q = 0; q < 4; ++q)
             set_field(top_.external, 18 * q, 18, uint32_t(result.e[q] >> 14) & 0x3FFFF);
         if (view.plant_fault) {
+            if (result.n > 0)
+                ++swap_faults_;
             expect_fault_ = true;
             fault_deadline_ = cycle_ + kTickToState;
             stopped_on_fault_ = true;
@@ -562,8 +566,13 @@ int Bench::run()
         fail("steps at full capacity did not follow each other every 18 cycles");
     if (steps_checked_ == 0)
         fail("no step was compared");
-    if (options_.scenario == "fault" && faults_seen_ == 0)
+    if ((options_.scenario == "fault" || options_.scenario == "badswap") && faults_seen_ == 0)
         fail("fault scenario raised no plant fault");
+    if (options_.scenario == "badswap") {
+        std::printf("engine_tb: %llu faults at a step after the first\n", (unsigned long long)swap_faults_);
+        if (swap_faults_ == 0)
+            fail("no swap into a refused bank faulted");
+    }
 
     passed_ = failed_ == 0 ? 1 : 0;
     std::printf("%d passed, %d failed\n", passed_, failed_);
