@@ -76,6 +76,7 @@ private:
     // Clock and checks
     void clock();
     void check_outputs();
+    void check_read_port(int row);
     void fail(const char* what);
 
     // Host side
@@ -118,6 +119,10 @@ private:
     uint64_t terminal_checked_ = 0;
     uint64_t faults_seen_ = 0;
     uint64_t swap_faults_ = 0;
+    uint64_t reads_checked_ = 0;
+    std::array<int32_t, kStates> read_states_{};
+    int read_row_ = 0;
+    bool read_history_ = false;
     uint64_t swaps_ = 0;
     uint64_t restarts_ = 0;
     uint64_t back_to_back_ = 0;
@@ -134,10 +139,12 @@ void Bench::fail(const char* what)
 
 void Bench::clock()
 {
+    const int row = top_.read_row;
     top_.clk = 1;
     top_.eval();
     ++cycle_;
     check_outputs();
+    check_read_port(row);
     top_.clk = 0;
     top_.eval();
 
@@ -148,6 +155,24 @@ void Bench::clock()
     top_.coef_write = 0;
     top_.map_write = 0;
     top_.desc_write = 0;
+}
+
+// The read port returns the state that a row presented a cycle earlier selected
+void Bench::check_read_port(int row)
+{
+    if (read_history_ && int32_t(top_.read_state) != read_states_[read_row_]) {
+        char text[160];
+        std::snprintf(text, sizeof text, "read port gave %d for X%d, state was %d", int32_t(top_.read_state),
+                      read_row_, read_states_[read_row_]);
+        fail(text);
+    }
+    if (read_history_)
+        ++reads_checked_;
+    for (int i = 0; i < kStates; ++i)
+        read_states_[i] = int32_t(get_word(top_.state, i));
+    read_row_ = row;
+    read_history_ = true;
+    top_.read_row = uint8_t(rng_() % kStates);
 }
 
 void Bench::check_outputs()
@@ -555,6 +580,9 @@ int Bench::run()
                 (unsigned long long)steps_checked_, (unsigned long long)terminal_checked_,
                 (unsigned long long)back_to_back_, (unsigned long long)swaps_,
                 (unsigned long long)restarts_, (unsigned long long)faults_seen_);
+    std::printf("engine_tb: %llu read port cycles compared\n", (unsigned long long)reads_checked_);
+    if (reads_checked_ == 0)
+        fail("read port never compared");
 
     // Every step at full capacity completes in its own 18-cycle slot
     if (refused_plant()) {
