@@ -493,10 +493,11 @@ module fast_engine
     logic               high;
 
     // Give every shifter its own select flop, one flop for all eight cost 3 ns of routing
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk)
       amount <= at[14] ? row_shift[unit + 8] : row_shift[unit];
-      high   <= at[14];
-    end
+
+    (* keep *) always_ff @(posedge clk)
+      high <= at[14];
 
     assign value   = high ? row_acc[unit + 8] : row_acc[unit];
     assign shifted = value >>> amount;
