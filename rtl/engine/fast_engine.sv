@@ -492,7 +492,8 @@ module fast_engine
     logic [40:0]        guard;
     logic               high;
 
-    // Give every shifter its own select flop, one flop for all eight cost 3 ns of routing
+    // Give every shifter its own select flop, one flop for all eight cost 3 ns of routing.
+    // Keep stops synthesis from merging the eight flops, which all register at[14].
     always_ff @(posedge clk)
       amount <= at[14] ? row_shift[unit + 8] : row_shift[unit];
 
