@@ -19,6 +19,8 @@ which also requires exactly 32 MULT18X18D and 32 DP16KD in the synthesis report.
 | 5 | Descriptor check per bank in advance, open-mode compare one stage later | 14,587 | 15,249 | 118.25 MHz | 115.19 MHz |
 | 6 | Shift amount registered ahead, sign flags from the clamp stage, NU chosen from two values | 14,661 | 15,341 | 112.88 MHz | 117.62 MHz |
 | 7 | One select flop per shifter, accumulator clear from a flop in each row, map kept in LUT RAM | 14,771 | 15,647 | 124.38 MHz | 127.44 MHz |
+| 8 | Leg and link rows fixed, rows keep the saturated sum, state read port | 12,368 | 13,246 | 135.87 MHz | 135.35 MHz |
+| 9 | Shifter select flops kept apart | 12,377 | 13,251 | 132.42 MHz | 134.05 MHz |
 
 All runs kept 32 MULT18X18D (input and output registers in the block) and 32 DP16KD.
 Run 2 grew because the diode clamp of the data formats page, added in between, needs two
@@ -107,17 +109,86 @@ synthesis: 12025 LUT4, 1373 CCU2C (14771 LUT4 in all), 7011 FF, 32 MULT18X18D, 3
 The new critical paths are the pass fetch mux (seed 2) and the enable of the zero-cross
 flags from the lane column (seed 1), both about 80% routing.
 
+## Fixed rows and the read port
+
+Run 8 was made on commit 067536c, whose engine RTL is that of 904f90e. The data formats
+page now places the current of leg l in row l and the voltage of DC link q in row
+15 - q. The two 16:1 fetch muxes of 72 bits and the per-row compare that placed the
+diode clamp marks existed only because a descriptor could put these states in any row.
+Each lane now takes its four rows through a slot mux (lane 0 rows 6 or 14, 0, 2 and 4,
+lane 1 rows 15, 1, 3 and 5), the marks of row l come from leg l, and rows 7 to 15 carry
+none. The row fields of the descriptor are kept only as one mismatch flag each, which
+refuses the bank next to the other descriptor checks.
+
+Each row now keeps its saturated sum instead of the 35-bit raw sum with its two flags.
+The row computes that value for its state anyway, so the pass fetches 67 bits and no
+longer saturates. The register block read the 64 states through a 64:1 mux of 32 bits,
+fed by 2,048 wires from the engines. Each engine now has a read port with a registered
+row index and a registered 16:1 mux, and the register block waits two cycles for it.
+
+The figures below are from `synth_ecp5 -nowidelut` (LUT4, CCU2C, FF) and from
+`nextpnr-ecp5 --pack-only` (TRELLIS_COMB) of one engine after each change. The rows
+marked "not kept" were measured and reverted.
+
+| Change | LUT4 | CCU2C | LUT4 + 2 x CCU2C | TRELLIS_COMB | FF |
+|---|---|---|---|---|---|
+| Run 7 | 12,025 | 1,373 | 14,771 | 15,647 | 7,011 |
+| Fixed rows: slot muxes, marks of rows 0 to 6, row mismatch flags | 9,373 | 1,373 | 12,119 | 12,999 | 6,409 |
+| Rows keep the saturated sum | 9,210 | 1,362 | 11,934 | 12,806 | 6,354 |
+| State read port | 9,618 | 1,375 | 12,368 | 13,246 | 6,390 |
+| Rounding bit shifted along with the sum (not kept) | 9,622 | 1,374 | 12,370 | 13,248 | 6,390 |
+| Read mux from two-LUT 4:1 muxes (not kept) | 9,792 | 1,372 | 12,536 | not packed | 6,390 |
+
+The read port costs 408 LUT4 in each engine. The register block alone, synthesized the
+same way, went from 2,391 to 754 LUT4 and from 184 to 186 FF, so across four engines the
+LUT count of the image is unchanged, and 128 wires instead of 2,048 reach the register
+block. A state read is now acknowledged 4 cycles after its request instead of 2.
+
+Both seeds meet 120 MHz with more margin than run 7:
+
+```
+seed 1  Info: Max frequency for clock 'clk': 135.87 MHz (PASS at 120.00 MHz)
+seed 1  Info: 1.84 ns logic, 5.53 ns routing
+seed 2  Info: Max frequency for clock 'clk': 135.35 MHz (PASS at 120.00 MHz)
+seed 2  Info: 2.72 ns logic, 4.67 ns routing
+synthesis: 9618 LUT4, 1375 CCU2C (12368 LUT4 in all), 6390 FF, 32 MULT18X18D, 32 DP16KD
+3 passed, 0 failed
+```
+
+The critical path of seed 1 runs from `issue_low` through shifter 6 into the saturation
+flag of row 14. Synthesis merges the select flops of the eight shifters with
+`issue_low`, because all of them register `at[14]`. The netlists of runs 7 and 8 both
+hold one flop for all nine, so the separate flops described under run 6 never reached
+the placer. Seed 2 is limited by the first-sample compare of the gate record
+(phase 9), one CCU2C chain after three LUTs.
+
+Run 9 marks the select processes with `keep`, which leaves eight flops of their own in
+the netlist (7 FF more, 9 LUT4 more within the noise of synthesis). A `keep` on the
+signal alone did not stop the merge. Both seeds still meet 120 MHz:
+
+```
+seed 1  Info: Max frequency for clock 'clk': 132.42 MHz (PASS at 120.00 MHz)
+seed 1  Info: 1.58 ns logic, 5.97 ns routing
+seed 2  Info: Max frequency for clock 'clk': 134.05 MHz (PASS at 120.00 MHz)
+seed 2  Info: 2.65 ns logic, 4.81 ns routing
+synthesis: 9631 LUT4, 1373 CCU2C (12377 LUT4 in all), 6397 FF, 32 MULT18X18D, 32 DP16KD
+3 passed, 0 failed
+```
+
+Seed 1 now ends at the state enable of row 11, decoded from `restart_count` and
+`at[16]` (`high_delta`) and routed across the rows with 6.0 ns of routing in 7.55 ns.
+Seed 2 is again the first-sample compare. Whether separate select flops help inside the
+full image is not known yet.
+
 ## Open
 
-The margin is small, 3.7% on seed 1 and 6.2% on seed 2, and only two seeds were run.
-The out-of-context runs report no hold time. The engine sits in a full device here,
-while in the image it shares its DSP and EBR rows with the other engines.
+The margin is 10% on seed 1 and 12% on seed 2, and only two seeds were run. The out-of-context runs
+report no hold time. The engine sits in a full device here, while in the image it shares
+its DSP and EBR rows with the other engines.
 
-Size is not met. One engine takes 14,771 LUT4 against the 6,000 per engine of the
-requirements' estimate, so four would take about 59,000 of the 83,640 LUTs. The largest
-parts are the 16 rows with their accumulators and adders (about 3,600, from a
-synthesis of one row), the 8 shared
-shifters (about 2,000), the two 16:1 fetch muxes (about 2,000 in run 1, measured by
-removing them) and the fabric products of NU and NP (about 2,400, measured the same
-way). The two-LUT 4:1 fetch muxes of run 2 did not lower the total measurably. The diode
-clamp came in the same run, and the two effects were not measured apart.
+Size is not met. One engine takes 12,377 LUT4 against the 6,000 per engine of the
+requirements' estimate, so four would take about 49,500 of the 83,640 LUTs. The largest
+parts left are the 16 rows with their accumulators and adders (about 3,600, from a
+synthesis of one row in run 7), the 8 shared shifters (about 2,000) and the fabric
+products of NU and NP (about 2,400, measured in run 1 by removing them). The read port
+adds 408. The two slot muxes were not measured apart.
