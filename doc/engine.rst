@@ -18,13 +18,33 @@ accumulator, which is exact for 28 columns of 18-bit by 18-bit products.
 Eight shifters apply ``rnd_sh`` to the finished sums, each one shared by rows ``i`` and
 ``i + 8``. The rounding bit enters the state adder as a carry, so no rounding adder is
 needed. The state adder saturates to 32 bits, zeroes terminal rows and applies the diode
-clamp of the data formats page.
+clamp of the data formats page. Each row keeps the saturated sum next to its state,
+because a terminal row gives ``T`` from it.
 
-Two pass lanes read the leg current and link voltage rows after each step, form the
-half-step predictions and the leg counts ``NU`` and ``NP``, and multiply them in fabric
-with radix-4 digits. Lane 0 carries columns 22, 16, 18 and 20, lane 1 columns 23, 17, 19
-and 21. The topology map (256 x 6) and the initial states (32 x 32) sit in distributed
-RAM, and the other descriptor fields in registers.
+The data formats page fixes the rows of the pass. The current of leg ``l`` is row ``l``,
+and the voltage of DC link ``q`` is row ``15 - q``. Two pass lanes read these rows after
+each step, form the half-step predictions and the leg counts ``NU`` and ``NP``, and
+multiply them in fabric with radix-4 digits. Each lane takes one row in each of four
+slots through a small multiplexer.
+
+====  ======================================  ============================
+Slot  Lane 0                                  Lane 1
+====  ======================================  ============================
+0     column 22: row 6 (leg 6) when           column 23: row 15 (link 0)
+      ``n_legs = 7``, else row 14 (link 1)
+1     column 16: row 0                        column 17: row 1
+2     column 18: row 2                        column 19: row 3
+3     column 20: row 4                        column 21: row 5
+====  ======================================  ============================
+
+Only rows 0 to 6 can hold a leg current, so only they carry the diode clamp marks.
+The topology map (256 x 6) and the initial states (32 x 32) sit in distributed RAM, and
+the other descriptor fields in registers.
+
+A read port gives the register bus one state. The engine registers ``read_row``, selects
+that row of ``state`` and registers it on ``read_state``, two cycles after ``read_row``.
+The register block reads every state of all four engines through these ports, so 32 bits
+of each engine reach it.
 
 Step schedule
 -------------
@@ -100,6 +120,8 @@ Port                   Dir.   Meaning
 ``ready``              out    The initial state is loaded and the first pass has run
 ``plant_fault``        out    Sticky, cleared by ``restart``
 ``tick_error``         out    Sticky, a tick arrived out of phase while stepping
+``read_row``           in     State index of the read port
+``read_state``         out    ``state[read_row]`` of two cycles before
 =====================  =====  ======================================================
 
 Leg ``l`` of engine ``e`` takes pins ``12e + 2l`` and ``12e + 2l + 1`` for ``l < 6``, and
@@ -131,26 +153,22 @@ Faults
 ------
 
 ``plant_fault`` is set, and the step of that tick does not run, when the open mask of the
-step has no valid map entry, or when the descriptor of the bank asks for more than the
-datapath holds (see below). The engine then holds its state until a restart, as the model
-does for the faulting engine.
+step has no valid map entry, or when the descriptor of the bank of that step is refused.
+The engine then holds its state until a restart, as the model does for the faulting
+engine. A refused bank therefore faults at step 0 after a restart into it, or at the
+swap step after a swap to it. The restart itself still loads the initial state.
 
-Limits
-------
+The engine refuses a descriptor with any of these:
 
-Note that the datapath holds at most two DC links, on columns 23 and 22. A descriptor with
-``n_links > 2``, ``n_legs + n_links > 8``, a used leg on link 2 or higher, or a seventh leg
-together with a leg on link 1 raises ``plant_fault``. The data formats page allows up to
-eight links, and the model computes them.
+- ``n_links > 2``, or ``n_legs + n_links > 8``;
+- a used leg on link 2 or higher, or on link 1 while ``n_legs = 7``;
+- a used leg ``l`` whose current row is not ``l``;
+- a used link ``q`` whose voltage row is not ``15 - q``.
 
-The data formats page has the leg-mode decision of the first step in a new bank (the
-swap step) read the leg currents through the new descriptor. The engine forms the flags
-of that decision during the pass of the step before, through the old descriptor, so it
-follows the page only when both banks have the same leg current and link voltage rows.
-The engine does not check this.
-
-If two legs share a current row, both take ``T`` from it, where the model gives it to the
-first.
+Fields of unused legs and links are not checked. Only a mismatch flag of each row field
+is stored, because the rows themselves are fixed. Both banks therefore place the leg
+currents and link voltages alike, and the leg-mode decision of the swap step, whose flags
+the pass of the step before forms, reads them as the data formats page says.
 
 Verification
 ------------
@@ -165,6 +183,12 @@ through, and the random cases stop, halt, swap and restart the plant. The capaci
 run 7 legs with 1 link and 6 legs with 2 links, all 16 states and 4 externals, and check
 that every step delivers its states 27 cycles after its tick and 18 cycles after the
 previous step. A corrupted expectation and a three-link descriptor must be reported.
+
+Every plant of the testbench uses the fixed rows. Further cases load a leg or a link off
+its row, which the engine and the model must both refuse at the first step, and swap and
+restart into such banks mid-run, where the engine must fault at the same step as the
+model. One case fills the fields of unused legs and links, which must not be refused.
+The read port is compared in every cycle of every case, with a random row each cycle.
 
 The synthesis view (``SYNTHESIS`` defined, as ``read_slang`` does) instantiates DP16KD and
 MULT18X18D, and the simulation view uses behavioural models of the same latency. The
@@ -189,22 +213,22 @@ The last run gave these figures.
 ==========================  ====================================================
 Figure                      Value
 ==========================  ====================================================
-LUT4 (CCU2C counted twice)  14,771 (12,025 LUT4 and 1,373 CCU2C)
-TRELLIS_COMB after packing  15,647 of 83,640 (18%)
-TRELLIS_FF                  7,011
+LUT4 (CCU2C counted twice)  12,377 (9,631 LUT4 and 1,373 CCU2C)
+TRELLIS_COMB after packing  13,251 of 83,640 (16%)
+TRELLIS_FF                  6,397
 MULT18X18D                  32, input and output registers in the block
 DP16KD                      32
 Distributed RAM             48 TRELLIS_DPR16X4 (topology map, initial states)
-Seed 1                      124.38 MHz against 120 MHz
-Seed 2                      127.44 MHz against 120 MHz
+Seed 1                      132.42 MHz against 120 MHz
+Seed 2                      134.05 MHz against 120 MHz
 ==========================  ====================================================
 
 The out-of-context runs do not report hold time, which the full image run checks.
 
 The engine is larger than the 6,000 LUTs per engine of the requirements' estimate, so
-four engines take about 59,000 of the 83,640 LUTs of the device. The largest parts are
-the 16 rows with their accumulators and state adders, the 8 shared shifters, the two
-72-bit fetch muxes and the fabric products of ``NU`` and ``NP``. Two changes outside the
-engine would shrink it most. Fixed rows for the leg currents and link voltages in the
-descriptor would remove the fetch muxes, and synthesis with wide LUTs would halve the
-cost of every mux.
+four engines take about 49,500 of the 83,640 LUTs of the device. The largest parts are
+the 16 rows with their accumulators and state adders, the 8 shared shifters and the
+fabric products of ``NU`` and ``NP``. The fixed rows removed the two 16:1 fetch muxes
+(2,652 LUT4 with the clamp marks), and the read port adds 408 LUT4, which the register
+block saves in its own 64:1 mux. Synthesis with wide LUTs would lower the cost of every
+remaining mux.
