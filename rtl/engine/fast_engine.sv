@@ -34,7 +34,10 @@ module fast_engine
   output logic                      step_done,
   output logic                      ready,
   output logic                      plant_fault,
-  output logic                      tick_error
+  output logic                      tick_error,
+
+  input  logic [3:0]                read_row,
+  output logic [31:0]               read_state
 );
 
   // ---------------------------------------------------------------- phase
@@ -109,31 +112,32 @@ module fast_engine
       init_memory[{shadow, desc_index[3:0]}] <= desc_data;
   end
 
-  // Descriptor fields per bank
-  logic [2:0]       leg_count  [2];
-  logic [2:0]       link_count [2];
-  logic [6:0][3:0]  leg_row    [2];
-  logic [6:0][2:0]  leg_link   [2];
-  logic [1:0][3:0]  link_row   [2];
+  // Descriptor fields per bank. The state rows are fixed, so only a mismatch flag is kept
+  // for each row field, reset to the flag of a zero field.
+  logic [2:0]       leg_count   [2];
+  logic [2:0]       link_count  [2];
+  logic [6:0][2:0]  leg_link    [2];
+  logic [6:0]       leg_misrow  [2];
+  logic [1:0]       link_misrow [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int b = 0; b < 2; b++) begin
-        leg_count[b]  <= '0;
-        link_count[b] <= '0;
-        leg_row[b]    <= '0;
-        leg_link[b]   <= '0;
-        link_row[b]   <= '0;
+        leg_count[b]   <= '0;
+        link_count[b]  <= '0;
+        leg_link[b]    <= '0;
+        leg_misrow[b]  <= 7'b111_1110;
+        link_misrow[b] <= 2'b11;
       end
     end else if (desc_write) begin
       if (desc_index == 6'd0) begin
         leg_count[shadow]  <= desc_data[2:0];
         link_count[shadow] <= desc_data[6:4];
       end else if (desc_index <= 6'd7) begin
-        leg_row[shadow][desc_index[2:0] - 3'd1]  <= desc_data[3:0];
-        leg_link[shadow][desc_index[2:0] - 3'd1] <= desc_data[6:4];
+        leg_misrow[shadow][desc_index[2:0] - 3'd1] <= desc_data[3:0] != 4'(desc_index - 6'd1);
+        leg_link[shadow][desc_index[2:0] - 3'd1]   <= desc_data[6:4];
       end else if (desc_index <= 6'd9) begin
-        link_row[shadow][desc_index[0]] <= desc_data[3:0];
+        link_misrow[shadow][desc_index[0]] <= desc_data[3:0] != 4'(6'd23 - desc_index);
       end
     end
   end
@@ -172,9 +176,7 @@ module fast_engine
   logic        topo_valid, plant_refused;
   logic        bank_now;
   logic [2:0]  legs_now, links_now;
-  logic [6:0][3:0] leg_row_now;
   logic [6:0][2:0] leg_link_now;
-  logic [1:0][3:0] link_row_now;
 
   logic [6:0]  rise_up, rise_down, zero_cross, both_zero;
   logic [6:0][1:0] history;
@@ -186,14 +188,19 @@ module fast_engine
 
   logic [1:0] bank_refused;
 
-  // Refuse descriptors outside the two-link datapath, checked for both banks in advance
+  // Refuse descriptors outside the two-link datapath or off the fixed rows, checked for
+  // both banks in advance
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       logic refused;
       refused = link_count[b] > 3'd2 || 4'(leg_count[b]) + 4'(link_count[b]) > 4'd8;
       for (int leg = 0; leg < LEGS; leg++)
         if (3'(leg) < leg_count[b]
-            && (leg_link[b][leg] > 3'd1 || (leg_link[b][leg] == 3'd1 && leg_count[b] == 3'd7)))
+            && (leg_link[b][leg] > 3'd1 || (leg_link[b][leg] == 3'd1 && leg_count[b] == 3'd7)
+                || leg_misrow[b][leg]))
+          refused = 1'b1;
+      for (int link = 0; link < 2; link++)
+        if (3'(link) < link_count[b] && link_misrow[b][link])
           refused = 1'b1;
       bank_refused[b] <= refused;
     end
@@ -377,9 +384,7 @@ module fast_engine
       bank_now     <= restart_bank;
       legs_now     <= leg_count[restart_bank];
       links_now    <= link_count[restart_bank];
-      leg_row_now  <= leg_row[restart_bank];
       leg_link_now <= leg_link[restart_bank];
-      link_row_now <= link_row[restart_bank];
     end else if (at[14] && pending) begin
       open_before  <= open_now;
       open_now     <= open_next;
@@ -394,9 +399,7 @@ module fast_engine
       bank_now     <= bank_next;
       legs_now     <= leg_count[bank_next];
       links_now    <= link_count[bank_next];
-      leg_row_now  <= leg_row[bank_next];
       leg_link_now <= leg_link[bank_next];
-      link_row_now <= link_row[bank_next];
     end
   end
 
@@ -418,8 +421,8 @@ module fast_engine
 
   // ---------------------------------------------------------------- rows
 
-  logic [15:0][34:0] row_raw;
-  logic [15:0]       row_big, row_sign, row_terminal;
+  logic [15:0][31:0] row_value;
+  logic [15:0]       row_terminal;
   logic [15:0][31:0] row_state, row_previous;
   logic signed [39:0] row_acc [16];
   logic [4:0]        row_shift [16];
@@ -435,58 +438,50 @@ module fast_engine
   assign high_delta    = (at[16] && live) || (restart_busy && restart_count == 5'd16);
   assign row_prev_load = restart_busy && restart_count == 5'd17;
 
-  // Mark the current rows of legs that conduct through a diode alone, the later leg wins.
-  // Only a running step may change the marks, because the pass reads them with the states.
+  // Mark the current rows of legs that conduct through a diode alone. Row l holds the current
+  // of leg l, so rows 7 to 15 are never marked. Only a running step may change the marks,
+  // because the pass reads them with the states.
   always_ff @(posedge clk) begin
     if (rst || restart || restart_busy) begin
-      row_block_up   <= '0;
-      row_block_down <= '0;
+      row_block_up[6:0]   <= '0;
+      row_block_down[6:0] <= '0;
     end else if (at[10] && live) begin
-      for (int row = 0; row < 16; row++) begin
-        logic up, down;
-        up   = 1'b0;
-        down = 1'b0;
-        for (int leg = 0; leg < LEGS; leg++)
-          if (leg_row_now[leg] == 4'(row) && (leg_block_up[leg] || leg_block_down[leg])) begin
-            up   = leg_block_up[leg];
-            down = leg_block_down[leg];
-          end
-        row_block_up[row]   <= up;
-        row_block_down[row] <= down;
-      end
+      row_block_up[6:0]   <= leg_block_up;
+      row_block_down[6:0] <= leg_block_down;
     end
   end
 
+  assign row_block_up[15:7]   = '0;
+  assign row_block_down[15:7] = '0;
+
   for (genvar row = 0; row < 16; row++) begin : g_row
     engine_row row_unit (
-      .clk          (clk),
-      .operand      (operand),
-      .read_addr    (read_addr),
-      .write_en     (row_write[row]),
-      .write_addr   (write_addr),
-      .write_data   (write_data),
-      .acc_clear    (at[14] || restart_busy),
-      .shift_load   (at[12] && !restart_busy),
-      .shift_clear  (restart_busy),
-      .add_load     (at[13] && !restart_busy),
-      .add_init     (restart_busy && restart_count == 5'(row)),
-      .init_value   (init_value),
-      .delta_en     (row < 8 ? low_delta : high_delta),
-      .prev_load    (row_prev_load),
-      .block_up     (row_block_up[row]),
-      .block_down   (row_block_down[row]),
-      .acc          (row_acc[row]),
-      .shift        (row_shift[row]),
-      .delta        (unit_delta[row % 8]),
-      .delta_round  (unit_round[row % 8]),
-      .delta_big    (unit_big[row % 8]),
-      .delta_sign   (unit_sign[row % 8]),
-      .raw          (row_raw[row]),
-      .raw_big      (row_big[row]),
-      .raw_sign     (row_sign[row]),
-      .raw_terminal (row_terminal[row]),
-      .state        (row_state[row]),
-      .previous     (row_previous[row])
+      .clk            (clk),
+      .operand        (operand),
+      .read_addr      (read_addr),
+      .write_en       (row_write[row]),
+      .write_addr     (write_addr),
+      .write_data     (write_data),
+      .acc_clear      (at[14] || restart_busy),
+      .shift_load     (at[12] && !restart_busy),
+      .shift_clear    (restart_busy),
+      .add_load       (at[13] && !restart_busy),
+      .add_init       (restart_busy && restart_count == 5'(row)),
+      .init_value     (init_value),
+      .delta_en       (row < 8 ? low_delta : high_delta),
+      .prev_load      (row_prev_load),
+      .block_up       (row_block_up[row]),
+      .block_down     (row_block_down[row]),
+      .acc            (row_acc[row]),
+      .shift          (row_shift[row]),
+      .delta          (unit_delta[row % 8]),
+      .delta_round    (unit_round[row % 8]),
+      .delta_big      (unit_big[row % 8]),
+      .delta_sign     (unit_sign[row % 8]),
+      .value          (row_value[row]),
+      .value_terminal (row_terminal[row]),
+      .state          (row_state[row]),
+      .previous       (row_previous[row])
     );
   end
 
@@ -497,11 +492,13 @@ module fast_engine
     logic [40:0]        guard;
     logic               high;
 
-    // Give every shifter its own select flop, one flop for all eight cost 3 ns of routing
-    always_ff @(posedge clk) begin
+    // Give every shifter its own select flop, one flop for all eight cost 3 ns of routing.
+    // Keep stops synthesis from merging the eight flops, which all register at[14].
+    always_ff @(posedge clk)
       amount <= at[14] ? row_shift[unit + 8] : row_shift[unit];
-      high   <= at[14];
-    end
+
+    (* keep *) always_ff @(posedge clk)
+      high <= at[14];
 
     assign value   = high ? row_acc[unit + 8] : row_acc[unit];
     assign shifted = value >>> amount;
@@ -552,15 +549,6 @@ module fast_engine
   localparam logic [2:0] LANE_COLUMN [2][4] = '{'{3'd6, 3'd0, 3'd2, 3'd4},
                                                 '{3'd7, 3'd1, 3'd3, 3'd5}};
 
-  function automatic logic [3:0] column_row(input logic [2:0] column);
-    if (column == 3'd7)
-      return link_row_now[0];
-    else if (column == 3'd6 && legs_now != 3'd7)
-      return link_row_now[1];
-    else
-      return leg_row_now[column];
-  endfunction
-
   function automatic logic is_leg(input logic [2:0] column);
     return column < legs_now;
   endfunction
@@ -574,25 +562,25 @@ module fast_engine
            || (older_neg && !newer_neg) || (older_zero && newer_zero);
   endfunction
 
-  logic             select_valid;
+  logic             select_valid, select_leg6;
+  logic [1:0]       select_slot;
   logic [1:0][2:0]  select_column;
-  logic [1:0][3:0]  select_row;
 
-  // Choose the rows a cycle before the fetch, slots in phases 17, 0, 1 and 2
+  // Choose the slot a cycle before the fetch, slots in phases 17, 0, 1 and 2
   always_ff @(posedge clk) begin
     logic [1:0] slot;
     select_valid <= at[16] || at[17] || at[0] || at[1];
     slot = (at[16]) ? 2'd0 : (at[17]) ? 2'd1 : (at[0]) ? 2'd2 : 2'd3;
-    for (int lane = 0; lane < 2; lane++) begin
+    select_slot <= slot;
+    select_leg6 <= legs_now == 3'd7;
+    for (int lane = 0; lane < 2; lane++)
       select_column[lane] <= LANE_COLUMN[lane][slot];
-      select_row[lane]    <= column_row(LANE_COLUMN[lane][slot]);
-    end
   end
 
-  logic [1:0]       fetch_valid, fetch_terminal, fetch_big, fetch_sign;
+  logic [1:0]       fetch_valid, fetch_terminal;
   logic [1:0]       fetch_block_up, fetch_block_down;
   logic [1:0][2:0]  fetch_column;
-  logic [1:0][34:0] fetch_raw;
+  logic [1:0][31:0] fetch_value;
   logic [1:0][31:0] fetch_previous;
 
   logic [1:0]       clamp_valid, clamp_terminal;
@@ -609,37 +597,25 @@ module fast_engine
 
   logic [3:0][31:0] terminal_ring [2];
 
-  logic [15:0][71:0] row_word;
-  logic [1:0][71:0]  fetch_word;
+  logic [15:0][66:0] row_word;
+  logic [1:0][66:0]  fetch_word;
 
   for (genvar row = 0; row < 16; row++) begin : g_word
-    assign row_word[row] = {row_raw[row], row_big[row], row_sign[row], row_terminal[row],
-                            row_block_up[row], row_block_down[row], row_previous[row]};
+    assign row_word[row] = {row_value[row], row_terminal[row], row_block_up[row],
+                            row_block_down[row], row_previous[row]};
   end
 
-  // Build each 16:1 fetch mux from 4:1 muxes of two LUTs. The first LUT passes the low
-  // select bit on when the high one is set, and keep stops the mapper merging the pair.
-  for (genvar lane = 0; lane < 2; lane++) begin : g_fetch
-    for (genvar position = 0; position < 72; position++) begin : g_bit
-      (* keep *) logic [3:0] first;
-      (* keep *) logic       first_top;
-      logic [3:0]            quarter;
-
-      for (genvar group = 0; group < 4; group++) begin : g_group
-        assign first[group] = select_row[lane][1] ? select_row[lane][0]
-                              : (select_row[lane][0] ? row_word[4 * group + 1][position]
-                                                     : row_word[4 * group][position]);
-        assign quarter[group] = select_row[lane][1]
-                                ? (first[group] ? row_word[4 * group + 3][position]
-                                                : row_word[4 * group + 2][position])
-                                : first[group];
-      end
-
-      assign first_top = select_row[lane][3] ? select_row[lane][2]
-                         : (select_row[lane][2] ? quarter[1] : quarter[0]);
-      assign fetch_word[lane][position] = select_row[lane][3]
-                                          ? (first_top ? quarter[3] : quarter[2]) : first_top;
-    end
+  // Take the row of each slot from its fixed place. Leg l is row l, link 0 row 15 and
+  // link 1 row 14, which shares column 22 with leg 6.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++)
+      case (select_slot)
+        2'd0:    fetch_word[lane] = (lane == 1) ? row_word[15]
+                                    : select_leg6 ? row_word[6] : row_word[14];
+        2'd1:    fetch_word[lane] = row_word[lane];
+        2'd2:    fetch_word[lane] = row_word[2 + lane];
+        default: fetch_word[lane] = row_word[4 + lane];
+      endcase
   end
 
   // Fetch the leg current or link voltage row of each column
@@ -647,16 +623,16 @@ module fast_engine
     for (int lane = 0; lane < 2; lane++) begin
       fetch_valid[lane] <= select_valid;
       fetch_column[lane] <= select_column[lane];
-      {fetch_raw[lane], fetch_big[lane], fetch_sign[lane], fetch_terminal[lane],
-       fetch_block_up[lane], fetch_block_down[lane], fetch_previous[lane]} <= fetch_word[lane];
+      {fetch_value[lane], fetch_terminal[lane], fetch_block_up[lane], fetch_block_down[lane],
+       fetch_previous[lane]} <= fetch_word[lane];
     end
   end
 
-  // Saturate and difference
+  // Clamp and difference
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       logic [31:0] value, current;
-      value   = saturate_state(fetch_raw[lane], fetch_big[lane], fetch_sign[lane]);
+      value   = fetch_value[lane];
       current = (fetch_terminal[lane] || (fetch_block_up[lane] && !value[31])
                  || (fetch_block_down[lane] && value[31])) ? 32'd0 : value;
       clamp_valid[lane]    <= fetch_valid[lane];
@@ -873,5 +849,13 @@ module fast_engine
 
   assign state     = row_state;
   assign step_done = state_valid;
+
+  logic [3:0] read_index;
+
+  // Read one state for the register bus, the index is registered first to keep the path local
+  always_ff @(posedge clk) begin
+    read_index <= read_row;
+    read_state <= row_state[read_index];
+  end
 
 endmodule

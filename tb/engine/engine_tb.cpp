@@ -8,7 +8,6 @@
 #include <deque>
 #include <random>
 #include <string>
-#include <vector>
 
 #include "Vfast_engine.h"
 #include "verilated.h"
@@ -77,6 +76,7 @@ private:
     // Clock and checks
     void clock();
     void check_outputs();
+    void check_read_port(int row);
     void fail(const char* what);
 
     // Host side
@@ -89,6 +89,11 @@ private:
     void request_swap();
 
     // Stimulus
+    bool refused_plant() const
+    {
+        return options_.scenario == "badlinks" || options_.scenario == "badrows"
+               || options_.scenario == "badlinkrow";
+    }
     GateRecord random_record();
     void tick();
 
@@ -113,6 +118,11 @@ private:
     uint64_t steps_checked_ = 0;
     uint64_t terminal_checked_ = 0;
     uint64_t faults_seen_ = 0;
+    uint64_t swap_faults_ = 0;
+    uint64_t reads_checked_ = 0;
+    std::array<int32_t, kStates> read_states_{};
+    int read_row_ = 0;
+    bool read_history_ = false;
     uint64_t swaps_ = 0;
     uint64_t restarts_ = 0;
     uint64_t back_to_back_ = 0;
@@ -129,10 +139,12 @@ void Bench::fail(const char* what)
 
 void Bench::clock()
 {
+    const int row = top_.read_row;
     top_.clk = 1;
     top_.eval();
     ++cycle_;
     check_outputs();
+    check_read_port(row);
     top_.clk = 0;
     top_.eval();
 
@@ -143,6 +155,24 @@ void Bench::clock()
     top_.coef_write = 0;
     top_.map_write = 0;
     top_.desc_write = 0;
+}
+
+// The read port returns the state that a row presented a cycle earlier selected
+void Bench::check_read_port(int row)
+{
+    if (read_history_ && int32_t(top_.read_state) != read_states_[read_row_]) {
+        char text[160];
+        std::snprintf(text, sizeof text, "read port gave %d for X%d, state was %d", int32_t(top_.read_state),
+                      read_row_, read_states_[read_row_]);
+        fail(text);
+    }
+    if (read_history_)
+        ++reads_checked_;
+    for (int i = 0; i < kStates; ++i)
+        read_states_[i] = int32_t(get_word(top_.state, i));
+    read_row_ = row;
+    read_history_ = true;
+    top_.read_row = uint8_t(rng_() % kStates);
 }
 
 void Bench::check_outputs()
@@ -258,12 +288,22 @@ void Bench::queue_plant(int variant, bool valid_map)
         writes_.push_back({kBankWindow + 0x4000 + uint32_t(mask), entry});
     }
 
-    // Descriptor with distinct leg current and link voltage rows
-    std::vector<int> rows(kStates);
-    for (int i = 0; i < kStates; ++i)
-        rows[i] = i;
-    std::mt19937_64 order(options_.seed * 31 + 5);
-    std::shuffle(rows.begin(), rows.end(), order);
+    // Descriptor on the fixed rows, leg l in row l and link q in row 15 - q
+    std::array<int, 9> rows{0, 1, 2, 3, 4, 5, 6, 15, 14};
+    const bool late = variant >= 3;
+    if (options_.scenario == "badrows" || (options_.scenario == "badswap" && late)) {
+        // Move the current of the last used leg into a free row, which the engine must refuse
+        rows[options_.legs - 1] = 9;
+    } else if (options_.scenario == "badlinkrow") {
+        // Move the voltage of the last used link into a free row
+        rows[7 + options_.links - 1] = 13;
+    } else if (options_.scenario == "unusedrows") {
+        // Fill the fields of unused legs and links, which the engine must not check
+        for (int l = options_.legs; l < kLegs; ++l)
+            rows[l] = pick(0, 15);
+        for (int q = options_.links; q < 2; ++q)
+            rows[7 + q] = pick(0, 13);
+    }
     std::array<uint32_t, 64> desc{};
     desc[0] = uint32_t(options_.legs) | uint32_t(options_.links) << 4;
     for (int l = 0; l < kLegs; ++l) {
@@ -398,7 +438,7 @@ void Bench::tick()
     GateRecord record = random_record();
 
     if (steps && options_.scenario == "badlinks") {
-        // The model computes any descriptor, the RTL must refuse this one
+        // The RTL must refuse this descriptor at its first step, whatever the model computes
         expect_fault_ = true;
         fault_deadline_ = cycle_ + kTickToState;
         stopped_on_fault_ = true;
@@ -415,6 +455,8 @@ void Bench::tick()
         for (int q = 0; q < 4; ++q)
             set_field(top_.external, 18 * q, 18, uint32_t(result.e[q] >> 14) & 0x3FFFF);
         if (view.plant_fault) {
+            if (result.n > 0)
+                ++swap_faults_;
             expect_fault_ = true;
             fault_deadline_ = cycle_ + kTickToState;
             stopped_on_fault_ = true;
@@ -500,7 +542,7 @@ int Bench::run()
 
     int progress = std::max(1, options_.steps / 10);
     for (int s = 0; s < options_.steps; ++s) {
-        if (options_.scenario != "capacity" && options_.scenario != "badlinks") {
+        if (options_.scenario != "capacity" && !refused_plant()) {
             // Stop, halt, swap, restart and change sources now and then
             const int dice = int(rng_() % 1000);
             if (dice < 20)
@@ -510,7 +552,7 @@ int Bench::run()
             else if (dice < 28)
                 request_swap();
             else if (dice < 30 && !model_.swap_pending())
-                queue_plant(3 + s, true);
+                queue_plant(3 + s, options_.scenario != "fault");
             else if (dice == 30)
                 restart_both();
             if (dice > 990)
@@ -520,7 +562,7 @@ int Bench::run()
                 halt_ = false;
             }
         }
-        if (stopped_on_fault_ && !expect_fault_ && expected_.empty() && options_.scenario != "badlinks") {
+        if (stopped_on_fault_ && !expect_fault_ && expected_.empty() && !refused_plant()) {
             restart_both();
             for (int c = 0; c < 4 * kStepCycles && !top_.ready; ++c)
                 clock();
@@ -538,19 +580,27 @@ int Bench::run()
                 (unsigned long long)steps_checked_, (unsigned long long)terminal_checked_,
                 (unsigned long long)back_to_back_, (unsigned long long)swaps_,
                 (unsigned long long)restarts_, (unsigned long long)faults_seen_);
+    std::printf("engine_tb: %llu read port cycles compared\n", (unsigned long long)reads_checked_);
+    if (reads_checked_ == 0)
+        fail("read port never compared");
 
     // Every step at full capacity completes in its own 18-cycle slot
-    if (options_.scenario == "badlinks") {
+    if (refused_plant()) {
         if (faults_seen_ == 0 || steps_checked_ != 0)
-            fail("descriptor with three links was not refused");
+            fail("refused descriptor was not refused");
         steps_checked_ = 1;
     }
     if (options_.scenario == "capacity" && back_to_back_ + 1 < steps_checked_)
         fail("steps at full capacity did not follow each other every 18 cycles");
     if (steps_checked_ == 0)
         fail("no step was compared");
-    if (options_.scenario == "fault" && faults_seen_ == 0)
+    if ((options_.scenario == "fault" || options_.scenario == "badswap") && faults_seen_ == 0)
         fail("fault scenario raised no plant fault");
+    if (options_.scenario == "badswap") {
+        std::printf("engine_tb: %llu faults at a step after the first\n", (unsigned long long)swap_faults_);
+        if (swap_faults_ == 0)
+            fail("no swap into a refused bank faulted");
+    }
 
     passed_ = failed_ == 0 ? 1 : 0;
     std::printf("%d passed, %d failed\n", passed_, failed_);
