@@ -405,6 +405,7 @@ any of these:
 - ``n_legs + n_links > 8``;
 - a used leg (l < ``n_legs``) whose DC link index is above 1;
 - a used leg on link 1 while ``n_legs = 7``;
+- a used leg whose DC link index is ``n_links`` or above;
 - a used leg whose current state index is not l;
 - a used link (q < ``n_links``) whose voltage state index is not ``15 - q``.
 

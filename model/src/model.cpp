@@ -31,7 +31,7 @@ struct EngineBank {
         if (links() > 2 || legs() + links() > 8)
             return true;
         for (int l = 0; l < legs(); ++l) {
-            if (leg_link(l) > 1 || (leg_link(l) == 1 && legs() == 7))
+            if (leg_link(l) > 1 || (leg_link(l) == 1 && legs() == 7) || leg_link(l) >= links())
                 return true;
             if (leg_current(l) != l)
                 return true;

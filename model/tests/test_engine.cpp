@@ -273,6 +273,7 @@ TEST(refused_descriptor_faults)
         {"leg on link 2", {{0, 1 | 2 << 4}, {1, 2 << 4}, {9, kLinkRow - 1}}, true},
         {"seven legs and two links", seven_with_two_links, true},
         {"seventh leg beside a leg on link 1", seven_on_link_one, true},
+        {"leg on link 1 with one link", {{0, 2 | 1 << 4}, {2, 1 | 1 << 4}}, true},
         {"unused fields", {{2, 9 | 5 << 4}, {9, 3}}, false},
         {"seven legs on one link", seven_legs, false},
     };

@@ -197,7 +197,7 @@ module fast_engine
       for (int leg = 0; leg < LEGS; leg++)
         if (3'(leg) < leg_count[b]
             && (leg_link[b][leg] > 3'd1 || (leg_link[b][leg] == 3'd1 && leg_count[b] == 3'd7)
-                || leg_misrow[b][leg]))
+                || leg_link[b][leg] >= link_count[b] || leg_misrow[b][leg]))
           refused = 1'b1;
       for (int link = 0; link < 2; link++)
         if (3'(link) < link_count[b] && link_misrow[b][link])

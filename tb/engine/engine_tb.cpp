@@ -92,7 +92,7 @@ private:
     bool refused_plant() const
     {
         return options_.scenario == "badlinks" || options_.scenario == "badrows"
-               || options_.scenario == "badlinkrow";
+               || options_.scenario == "badlinkrow" || options_.scenario == "badleglink";
     }
     GateRecord random_record();
     void tick();
@@ -307,7 +307,11 @@ void Bench::queue_plant(int variant, bool valid_map)
     std::array<uint32_t, 64> desc{};
     desc[0] = uint32_t(options_.legs) | uint32_t(options_.links) << 4;
     for (int l = 0; l < kLegs; ++l) {
-        const int link = options_.links == 2 ? (l % 2) : 0;
+        int link = options_.links == 2 ? (l % 2) : 0;
+
+        // Put the last used leg on a link the descriptor does not have
+        if (options_.scenario == "badleglink" && l == options_.legs - 1)
+            link = options_.links;
         desc[1 + l] = uint32_t(rows[l]) | uint32_t(link) << 4;
     }
     desc[8] = uint32_t(rows[7]);

@@ -28,6 +28,7 @@ CASES = [
     ("a corrupted expectation is reported", ["--scenario", "capacity", "--legs", "7", "--links", "1", "--steps", "200", "--corrupt", "57"], 1),
     ("a descriptor with three links is refused", ["--scenario", "badlinks", "--legs", "4", "--links", "3", "--steps", "50"], 0),
     ("a leg current off its fixed row is refused", ["--scenario", "badrows", "--legs", "4", "--links", "1", "--steps", "50"], 0),
+    ("a leg on a link the descriptor does not have is refused", ["--scenario", "badleglink", "--legs", "3", "--links", "1", "--steps", "50"], 0),
     ("a link voltage off its fixed row is refused", ["--scenario", "badlinkrow", "--legs", "6", "--links", "2", "--steps", "50"], 0),
     ("a swap or restart into a bank off the fixed rows faults at its first step", ["--scenario", "badswap", "--legs", "5", "--links", "1", "--steps", "20000", "--seed", "15"], 0),
     ("fields of unused legs and links are not checked", ["--scenario", "unusedrows", "--legs", "4", "--links", "1", "--steps", "5000", "--seed", "14"], 0),
