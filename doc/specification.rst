@@ -226,10 +226,18 @@ Each bank also has a 64-word descriptor of 32 bits and a 128-entry map
 Descriptor    Contents
 ============  =================================================================
 word 0        bits 2 to 0 ``n_legs``, bits 6 to 4 ``n_links``
-word 1 + l    leg l: bits 3 to 0 current state index, bits 6 to 4 DC link index
-word 8 + q    DC link q: bits 3 to 0 voltage state index
+word 1 + l    leg l: bits 3 to 0 current state index (always l), bits 6 to 4 DC link index
+word 8 + q    DC link q: bits 3 to 0 voltage state index (always ``15 - q``)
 word 16 + i   ``X0_i``, initial value of state i
 ============  =================================================================
+
+The current of leg l is always held in state row l and the voltage of DC
+link q in row ``15 - q``, so the engine fetches them from fixed rows. The
+plant compiler orders the states this way, and an engine refuses a bank
+whose descriptor breaks the rule, has more than two links or more than eight
+leg and link columns, or puts a used leg on a link it does not have. A
+refused bank gives the plant fault of an invalid map entry at the first step
+that would use it.
 
 Engine schedule
 ~~~~~~~~~~~~~~~
@@ -707,8 +715,8 @@ the plant, because the analog outputs would otherwise carry a waveform that
 no longer follows the gates. Each of these resets reaches the supervisor
 through a synchronizer on sup_clk, and the supervisor trips as for any other
 fault, with the safe state and the trip outputs following within 10 µs.
-Note that the latched fault register has no bit for a domain reset, so after
-one the host sees the safe state with no fault bit set.
+A domain reset latches fault bit 17, which a fault clear removes once the
+domain has left reset.
 
 Budgets
 -------
