@@ -50,11 +50,11 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 |---|---|---|---|
 | Phase currents within 1% of peak | 8 of 9 cases pass, worst 0.599%. grid_rest misses at 1.061% on one leg | Accuracy of the bit-exact model against the reference (66a167c) | open |
 | Interface voltages within 2% | worst 0.085% | same | met |
-| RTL equals the model word for word, with a swap mid-run | inverter and buck-boost plants with a swap mid-run and the coupled plant with its external inputs from source registers, 321,784 to 335,480 words each, no difference. The full-size plant (four engines) matched until its swap to the coupled plant | Top-level testbench after the restart and reset fixes | met except the full-size swap |
-| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,341.6 ns after a cold start and a restart, 1,301.6 ns after a gate_clk reset, 1,388.3 ns after a solve_clk reset | Top-level testbench after the restart and reset fixes | met |
-| Safe values and trip within 10 µs | solve_clk stopped: first safe frame 1,034.6 ns, trip 488.7 ns. PLL B unlocked: frames stop at once, trip 75.8 ns. A domain reset alone trips in 190 to 213 ns | same | met |
+| RTL equals the model word for word, with a swap mid-run | inverter and buck-boost plants with a swap mid-run, the coupled plant with its external inputs from source registers, and the full-size plant (four engines) with its swap to the coupled plant, 179,928 to 335,544 words each, no difference | Top-level testbench with fixed state rows | met |
+| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,341.6 ns after a cold start and a restart, 1,301.6 ns after a gate_clk reset, 1,388.3 ns after a solve_clk reset, one edge position each | Top-level testbench with fixed state rows | met |
+| Safe values and trip within 10 µs | solve_clk stopped: first safe frame 1,034.6 ns, trip 488.7 ns. PLL B unlocked: frames stop at once, trip 75.8 ns. A domain reset alone trips in 199.8 to 204.8 ns | same | met |
 | Engine step in 18 cycles at full capacity | every step 18 cycles apart in the engine testbench at full capacity and in the top-level testbench | Top-level testbench, first runs | met |
-| Engine alone at 120 MHz | 124.4 and 127.4 MHz | Out-of-context timing of the fast subnet engine | met |
+| Engine alone at 120 MHz | 132.4 and 134.1 MHz, 12,377 LUT4 and 1,373 carry cells | Out-of-context timing of the fast subnet engine (run 9) | met |
 | Gate capture alone at 200 MHz | 202.3 to 221.0 MHz on four seeds | Out-of-context timing of gate capture, sequencer, extrapolator and supervisor | met |
 | Link alone at 133 MHz, scaler at 120 MHz | 143.1 and 132.4 MHz | Out-of-context timing of the analog link | met |
 | Every clock of the whole image, hold included | placement estimates 77 to 84 MHz for gate_clk and 55 to 64 MHz for solve_clk, routing not converged | Place and route of the whole image | open |
@@ -66,17 +66,15 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 Every missed target, failing test, unbuilt part and known weakness is listed here with its reason.
 
 1. **The whole image misses its clocks.** After placement on seeds 1 to 4 of commit 809e6a1, nextpnr estimated gate_clk at 77 to 84 MHz against 150 MHz, solve_clk at 55 to 64 MHz against 90 MHz and mem_clk at 95 to 112 MHz against 100 MHz. Neither router converged in the time the runs had (record Place and route of the whole image), so no routed figure, critical path or hold result exists yet. The units meet their clocks alone, and the full image fills 87% of the logic cells, where routing is congested; the paths that set these figures have not been read yet.
-2. **The engines are 2.5 times their estimate.** One engine takes 14,771 LUTs against 6,000 (fabric accumulators about 3,000, eight shared shifters about 2,000, two fetch muxes about 2,000, fabric products of NU and NP about 2,400). With the units built so far the image uses 73,017 of 83,640 logic cells, so the slow-network solver, the scope, the SDRAM controller and the Ethernet port (about 15,000 LUTs by estimate) do not fit until the engines shrink. Fixed state rows for leg currents and link voltages would remove the fetch muxes.
+2. **The engines are twice their estimate.** One engine takes 12,377 LUT4 and 1,373 carry cells (about 15,100 LUTs counting two per carry cell) against 6,000, down from 14,771 LUT4 before the leg-current and link-voltage rows were fixed (record Out-of-context timing of the fast subnet engine). What remains is mostly the fabric accumulators of the 16 rows, the eight shared shifters and the fabric products of NU and NP. The whole image of commit c36f094 synthesizes to 60,428 LUTs counting carry cells (72%) before the slow-network solver, the scope, the SDRAM controller and the Ethernet port, which are estimated at about 15,000 LUTs.
 3. **Units not built yet.** The slow-network solver RTL, the scope capture and trigger, the SDRAM controller with SECDED and arbiter, the Ethernet MAC and host protocol, and the host watchdog. Their pins keep their I/O cells with safe tie-offs: the SDRAM is deselected with CKE low and its data bus undriven, the PHY is held in reset, the transmit pins are idle. The engines' external inputs come from the 16 source registers through the extrapolator. The register bus is reached through the JTAG user register ER1 (`jtag_bridge`) and, in the testbench, directly. The JTAG bridge has not been simulated.
 4. **The engine loop holds six registers, not five.** A 40-bit shifter and the 35-bit state adder do not close together at 120 MHz, so the shifter takes the spare cycle. The step still takes 18 cycles, with none to spare.
 5. **grid_rest misses 1% on leg a.** After a restart every terminal voltage is 0, so diode conduction starts two sub-steps late, and leg a ends its 1.66 A pulse 0.0176 A low (1.061% of its own peak, 0.02% of the 86 A peak of the other legs).
-6. **Listed testbench failures** (`tb/top/known_failures.txt`). Each domain reset alone trips and halts the plant within 10 µs as specified, but after the mem_clk reset the testbench's record alignment burst times out, and after the solve_clk reset the frames stay safe once the plant is started again; neither is traced to the design or the bench yet. After the full-size plant's swap to the coupled plant (long runs only), whose leg-current rows hold other states, the design opens leg 0 of engine 0 one step after the commit where the model keeps it conducting. Plants with the same state layout in both banks swap without a difference.
-7. **Latency was measured at one edge position only**, and the measured 1,388.3 ns after a solve_clk reset is 73.2 ns above the derived 1,315.1 ns. The difference has not been traced.
-8. **A swap requested after a restart's drain and before its restart step** commits with the restart in the sequencer, but the engines have already loaded the old bank's initial state. The model loads the new one.
-9. **Held register writes can stall the bus.** A shadow-bank write while a swap is pending waits until the swap commits, which needs a stepping plant or a restart, and a safe-value write waits while mem_clk is in reset.
-10. **Timing not analysed.** nextpnr reports no hold time and no I/O timing. The clock-crossing delays of the routed image are printed but not checked against bounds. The OSCG tolerance is assumed as ±15% and sup_clk is constrained at its nominal frequency.
-11. **Other units over their estimates.** The link takes about 3,700 LUTs against 3,000, gate capture 2,808 against 2,500, and the extrapolator 2,358 LUTs and 558 carry cells with no line of its own in the estimate.
-12. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
-13. **Slow-network table limits.** G^-1 entries must stay below 8 u_V/u_I ohms and `current_full_scale` must cover the capacitor history currents, which pull against each other.
-14. **A change of the deglitch setting while gates move** gives one malformed record, and the model applies the change at the next sample where the RTL applies it at the next sub-step.
-15. **Release items not done.** The netlist smoke test, the four-state Icarus run of the whole image after reset (the link unit has its own), every clock met on the committed seed and one of three others, the bitstream pack of the full image, the full-rate SDRAM occupancy run, and the closure run of the later change with four more gates.
+6. **Latency was measured at one edge position only**, and the measured 1,388.3 ns after a solve_clk reset is 73.2 ns above the derived 1,315.1 ns. The difference has not been traced.
+7. **Held register writes can stall the bus.** A safe-value write while mem_clk is in reset is held without an acknowledge, so if PLL B is lost one such write blocks the JTAG bridge for good. A shadow-bank write while a swap is pending is held until the swap commits, and on a stopped plant only a restart commits it, which the held write keeps from being written.
+8. **Timing not analysed.** nextpnr reports no hold time and no I/O timing. The clock-crossing delays of the routed image are printed but not checked against bounds. The OSCG tolerance is assumed as ±15% and sup_clk is constrained at its nominal frequency.
+9. **Other units over their estimates.** The link takes about 3,700 LUTs against 3,000, gate capture 2,808 against 2,500, and the extrapolator 2,358 LUTs and 558 carry cells with no line of its own in the estimate.
+10. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
+11. **Slow-network table limits.** G^-1 entries must stay below 8 u_V/u_I ohms and `current_full_scale` must cover the capacitor history currents, which pull against each other.
+12. **A change of the deglitch setting while gates move** gives one malformed record, and the model applies the change at the next sample where the RTL applies it at the next sub-step.
+13. **Release items not done.** The netlist smoke test, the four-state Icarus run of the whole image after reset (the link unit has its own), every clock met on the committed seed and one of three others, the bitstream pack of the full image, the full-rate SDRAM occupancy run, and the closure run of the later change with four more gates.
