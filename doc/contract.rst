@@ -322,7 +322,7 @@ Table layout
 ~~~~~~~~~~~~
 
 The slow-network shadow bank is written through the register bus (write
-only). Writes are held while a swap is pending, as for the engine banks.
+only). Writes are refused while a swap is pending, as for the engine banks.
 18-bit fields are sign-extended from bit 17. A node field with bit 6 set is
 ground. Other addresses in 0x30000 to 0x3FFFF are ignored.
 
@@ -470,10 +470,11 @@ Address             Acc.  Contents
 0x00000             RO    identity 0x44564831
 0x00001             RW    control: bit 0 run (plant steps while 1)
 0x00002             WO    command, self-clearing: bit 0 restart, bit 1 swap
-                          request, bit 2 fault clear
+                          request, bit 2 fault clear, bit 3 clears status
+                          bit 6
 0x00003             RO    status: bit 0 running, bit 1 swap pending, bit 2
                           active bank, bit 3 safe state, bit 4 PLL A locked,
-                          bit 5 PLL B locked
+                          bit 5 PLL B locked, bit 6 shadow write refused
 0x00004             RO    latched faults: bit 0 PLL A lost, bit 1 PLL B lost,
                           bit 2 gate_clk stopped, bit 3 solve_clk stopped,
                           bit 4 mem_clk stopped, bit 5 host watchdog,
@@ -502,8 +503,16 @@ Address             Acc.  Contents
                           word (0..63)
 ==================  ====  ===================================================
 
-A write to a shadow bank while a swap is pending is held (no ack) until the
-swap commits, then goes to the new shadow bank. A swap requested while the
-plant does not step stays pending until the next restart, and a held
-shadow-bank write blocks the register bus until then, so a master must not
-write a shadow bank while status bit 1 is set.
+A write to a shadow bank (0x10000 to 0x3FFFF) while a swap is pending is
+refused. It is acknowledged as usual, writes nothing and sets status bit 6,
+which stays set until a command write with bit 3 clears it. Status bit 1 is
+set from the cycle after the ack of the swap request until the commit, and a
+write is refused exactly when bit 1 is set in the cycle in which its ack is
+high. The commit clears bit 1 in the first cycle of the commit step's
+sub-step. In sub-step terms, a write applied before step n is refused when the
+swap commits at step n or later. A restart commits a pending swap at the end
+of its drain, 36 solve_clk cycles after the ack of the restart command, and
+bit 1 stays set until then. The model applies a restart at once, so this
+window has no sub-step form. A refused write is never applied later, so the
+master must write it again after the commit. No other write is held or
+refused, and a safe-value write is acknowledged while mem_clk is in reset.

@@ -93,10 +93,16 @@ and reads of unused addresses return 0.
 Access                                       Ack after the request
 ===========================================  =====================================
 Registers 0x00000 to 0x0001F and 0x00400+    2 cycles
-Scaler channel write, safe value             4 cycles, or held during a mem_clk reset
+Scaler channel write, safe value             4 cycles
 Scaler channel read                          5 to 21 cycles (waits for a scaler pass)
-Shadow bank write                            3 cycles, or held while a swap is pending
+Shadow bank write                            2 cycles
 ===========================================  =====================================
+
+Every request is acknowledged within these times, whatever the state of the
+plant and of the mem_clk domain. A safe-value write during a mem_clk reset
+is kept in the solve_clk copy of the table and reaches the frame table
+within 2.2 µs after the reset ends. A shadow-bank write while a swap is
+pending is acknowledged but refused, as Loading a shadow bank describes.
 
 The register bus takes no request while the solve_clk domain is in reset. It
 takes a request in the first cycle after that reset ends. A request that is
@@ -120,9 +126,10 @@ Address                Acc.  Contents
 0x00000                RO    identity 0x44564831
 0x00001                RW    control, bit 0 run (the plant steps while 1), reset 0
 0x00002                WO    command, self-clearing: bit 0 restart, bit 1 swap request, bit 2
-                             fault clear
+                             fault clear, bit 3 clear of status bit 6
 0x00003                RO    status: bit 0 running, bit 1 swap pending, bit 2 active bank, bit 3
-                             safe state, bit 4 PLL A locked, bit 5 PLL B locked
+                             safe state, bit 4 PLL A locked, bit 5 PLL B locked, bit 6 shadow
+                             write refused (set until a command write with bit 3 clears it)
 0x00004                RO    latched faults: bit 0 PLL A lost, bit 1 PLL B lost, bit 2 gate_clk
                              stopped, bit 3 solve_clk stopped, bit 4 mem_clk stopped, bit 5
                              host watchdog, bits 11 to 8 plant fault of engines 3 to 0, bits 15
@@ -175,6 +182,29 @@ ack of that write, which is 488 ns, and the clear needs at least 3 solve_clk
 and 3 sup_clk cycles more to arrive. If bit 17 still reads 1 after a clear,
 clear it again.
 
+Loading a shadow bank
+~~~~~~~~~~~~~~~~~~~~~
+
+You load a plant into the shadow banks while no swap is pending (status bit
+1 reads 0) and then request the swap. A write to a shadow bank (0x10000 to
+0x3FFFF) while a swap is pending is refused. It gets its ack as usual but
+writes nothing, and it sets status bit 6, which stays set until you write
+the command register with bit 3. A refused write is not kept for later.
+
+After a load, read the status. If bit 6 is set, some writes of the load were
+refused, so wait until bit 1 reads 0, write bit 3 of the command register
+and write the load again. While the plant does not step, a pending swap
+commits only at the next restart. The refused writes leave the bus free, so
+you can always write that restart.
+
+Status bit 1 is set from the cycle after the ack of the swap request until
+the commit, and a shadow write is refused exactly when bit 1 is set in the
+cycle in which its ack is high. The commit clears the bit in the first cycle
+of the commit step's sub-step, so a write acked in that cycle or later goes
+to the new shadow bank. A restart with a swap pending commits the swap at
+the end of the restart's drain, 36 solve_clk cycles after the ack of the
+restart command.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -184,12 +214,24 @@ in each of these cases:
 =============================================  =========================================================
 Requests                                       Outcome
 =============================================  =========================================================
-Shadow bank write while a swap is pending      Register bus: held without ack until the swap commits,
-                                               then written into the new shadow bank. While the
-                                               plant does not step, the swap commits only at a
-                                               restart, so the held write blocks the JTAG bridge
-                                               until a reset. Host port: answered BUSY and not
+Shadow bank write while a swap is pending      Register bus: acked in 2 cycles, not written, and
+                                               status bit 6 set. Host port: answered BUSY and not
                                                executed.
+Shadow bank write against the commit           Decided by status bit 1 in the cycle of the ack:
+                                               refused before the first cycle of the commit step's
+                                               sub-step, written to the new shadow bank from that
+                                               cycle on
+Shadow bank write during a restart's drain     Refused while a swap is pending, until the drain
+                                               commits it 36 cycles after the restart's ack
+Refusal against a clear of status bit 6        Cannot meet, because the register bus serves one
+                                               request at a time and the bit is set in the cycle
+                                               of the refused write's ack
+Safe value write during a mem_clk reset        Acked in 4 cycles and kept in the solve_clk copy of
+                                               the table. The copy reaches the frame table within
+                                               2.2 µs after the reset ends, whether the write came
+                                               early in the reset or in its last cycle. A frame
+                                               then carries the old or the new value of a channel,
+                                               never a mix.
 Swap request against the slow-step boundary    Counted at the offset s of the step in which the write
                                                is applied: s < 20 commits at 50 (m+1), s >= 20 at
                                                50 (m+2)

@@ -527,8 +527,9 @@ data. A request is a one-cycle ``req`` with ``we``, ``addr`` and ``wdata``,
 and ``ack`` follows one or more cycles later with ``rdata``. A master issues
 no request until it has its ack. Writes to read-only registers are ignored,
 and reads of unused addresses return 0. A write to a shadow bank while a swap
-is pending is held without ack until the swap commits, and then goes to the
-new shadow bank.
+is pending is acknowledged but refused. It writes nothing and sets status
+bit 6 until the host clears it with bit 3 of the command register, so the
+host knows to write it again after the commit. No write is held without ack.
 
 =============================================  ====  =====================================================
 Address                                        Acc.  Contents
@@ -562,7 +563,7 @@ Address                                        Acc.  Contents
 =============================================  ====  =====================================================
 
 The slow-network shadow bank is written the same way (write only), and its
-writes are also held while a swap is pending. An 18-bit field is
+writes are also refused while a swap is pending. An 18-bit field is
 sign-extended from bit 17, a node field with bit 6 set means ground, and
 other addresses from 0x30000 to 0x3FFFF are ignored.
 
@@ -694,9 +695,10 @@ solve_clk     The plant stops and the registers return to their reset values (ru
 mem_clk       The link holds the frame pair low and the clock pair still, so the card sees
               loss of frame. The SDRAM sees deselect commands, capture and readout take no
               transfer, any held record is marked invalid and its reads return the error
-              status. Register writes of safe values are held without ack. The safe-value
-              table is a memory and keeps its contents. On release the controller runs the
-              SDRAM initialization before the first access.
+              status. A safe-value write is acknowledged at once and kept in the solve_clk
+              copy of the table, which reaches the mem_clk table within 2.2 µs of the
+              release. The mem_clk table is a memory and keeps its contents. On release the
+              controller runs the SDRAM initialization before the first access.
 eth_tx_clk    RGMII transmit goes idle and a frame in progress is cut off. Responses that
               cannot be sent are dropped and the host retries them.
 eth_rx_clk    Received frames are ignored, and a frame in progress at release is dropped.
