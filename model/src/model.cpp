@@ -1,7 +1,6 @@
 // Plant model
 #include <algorithm>
 #include <cmath>
-#include <deque>
 
 #include "dovetail/model.hpp"
 
@@ -136,7 +135,7 @@ struct Model::Impl {
     bool fresh_restart = false;
     uint64_t swap_at = 0;
     uint64_t last_swap = 0;
-    std::deque<RegisterWrite> held;
+    bool refused = false;
 
     std::array<EngineState, kEngines> engine;
     std::array<Channel, kChannels> channel;
@@ -153,7 +152,6 @@ struct Model::Impl {
 
     bool running() const { return (control & 1) && !halted; }
     void apply(uint32_t address, uint32_t data);
-    void flush();
     void request_swap();
     void commit(uint64_t index);
     void restart();
@@ -179,6 +177,8 @@ void Model::Impl::apply(uint32_t address, uint32_t data)
     } else if (address == reg::kCommand) {
         // Clear faults, then request the swap, then restart, so that one write
         // of all three bits restarts a healthy plant from the new bank.
+        if (data & reg::kCommandRefusedClear)
+            refused = false;
         if (data & reg::kCommandFaultClear)
             faults = 0;
         if (data & reg::kCommandSwap)
@@ -250,17 +250,6 @@ void Model::Impl::write_slow_bank(uint32_t address, uint32_t data)
         bank.initial_voltage[local - 0x1400] = int32_t(data);
     else if (local >= 0x1500 && local < 0x1500 + kBranches)
         bank.initial_state[local - 0x1500] = int32_t(data);
-}
-
-void Model::Impl::flush()
-{
-    while (!held.empty()) {
-        const RegisterWrite write = held.front();
-        if (swap_pending && in_shadow_window(write.address))
-            break;
-        held.pop_front();
-        apply(write.address, write.data);
-    }
 }
 
 void Model::Impl::request_swap()
@@ -624,12 +613,11 @@ const StepResult& Model::Impl::step(const GateRecord& record)
         return result;
     }
 
-    // Commit a due swap, then release the held writes
+    // Commit a due swap
     bool committed = false;
     if (swap_pending && n == swap_at) {
         commit(n);
         committed = true;
-        flush();
     }
     result.swap_committed = committed;
     result.n = n;
@@ -701,8 +689,8 @@ bool Model::write(uint32_t address, uint32_t data)
 {
     address &= 0xFFFFF;
     Impl& m = *impl_;
-    if (!m.held.empty() || (m.swap_pending && in_shadow_window(address))) {
-        m.held.push_back(RegisterWrite{address, data});
+    if (m.swap_pending && in_shadow_window(address)) {
+        m.refused = true;
         return false;
     }
     m.apply(address, data);
@@ -718,7 +706,7 @@ uint32_t Model::read(uint32_t address) const
     case reg::kControl: return m.control;
     case reg::kStatus:
         return uint32_t(m.running()) | (uint32_t(m.swap_pending) << 1) | (uint32_t(m.active) << 2) |
-               (uint32_t(m.halted) << 3) | (1u << 4) | (1u << 5);
+               (uint32_t(m.halted) << 3) | (1u << 4) | (1u << 5) | (m.refused ? reg::kStatusRefused : 0);
     case reg::kFaults: return m.faults;
     case reg::kDeglitch: return m.deglitch;
     case reg::kSubstep: return m.n > 0 ? uint32_t(m.n - 1) : 0;
@@ -747,7 +735,6 @@ uint32_t Model::read(uint32_t address) const
     return 0;
 }
 
-size_t Model::held_writes() const { return impl_->held.size(); }
 const StepResult& Model::step(const GateRecord& record) { return impl_->step(record); }
 const StepResult& Model::last() const { return impl_->result; }
 

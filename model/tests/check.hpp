@@ -55,7 +55,7 @@ using namespace dovetail;
 inline void write(Model& model, uint32_t address, uint32_t data)
 {
     if (!model.write(address, data))
-        throw check::Failure("write held unexpectedly");
+        throw check::Failure("write refused unexpectedly");
 }
 
 inline uint32_t engine_base(int engine) { return reg::kEngineBank + reg::kEngineStride * uint32_t(engine); }

@@ -52,13 +52,11 @@ TEST(swap_at_step_index)
     EXPECT_EQ(model.swap_index(), 50);
     EXPECT_EQ((model.read(reg::kStatus) >> 1) & 1, 1);
 
-    // Shadow writes are held until the commit
+    // A shadow write is refused and flagged, other writes go through
     EXPECT_EQ(model.write(bench::engine_base(0) + (24 >> 1), 3), false);
-    EXPECT_EQ(model.held_writes(), 1);
-
-    // A later register write queues behind it and lands at the commit
-    EXPECT_EQ(model.write(reg::kSource + 5, 77), false);
-    EXPECT_EQ(model.read(reg::kSource + 5), 0);
+    EXPECT_EQ((model.read(reg::kStatus) >> 6) & 1, 1);
+    EXPECT_EQ(model.write(reg::kSource + 5, 77), true);
+    EXPECT_EQ(model.read(reg::kSource + 5), 77);
 
     run_to(model, 50);
     EXPECT_EQ(model.last().engine[0].x[0], 50);
@@ -66,16 +64,68 @@ TEST(swap_at_step_index)
     EXPECT_EQ(swap.swap_committed, true);
     EXPECT_EQ(swap.engine[0].x[0], 52);
     EXPECT_EQ(model.read(reg::kLastSwap), 50);
-    EXPECT_EQ(model.held_writes(), 0);
-    EXPECT_EQ(model.read(reg::kSource + 5), 77);
     EXPECT_EQ(model.active_bank(), 0);
 
-    // The held write went to the new shadow bank
+    // The flag stays until command bit 3 clears it
+    EXPECT_EQ((model.read(reg::kStatus) >> 6) & 1, 1);
+    bench::write(model, reg::kCommand, reg::kCommandRefusedClear);
+    EXPECT_EQ((model.read(reg::kStatus) >> 6) & 1, 0);
+
+    // Written again after the commit, the write goes to the new shadow bank
+    bench::write(model, bench::engine_base(0) + (24 >> 1), 3);
     run_to(model, 60);
     bench::write(model, reg::kCommand, reg::kCommandSwap);
     run_to(model, 100);
     const int32_t before = model.last().engine[0].x[0];
     EXPECT_EQ(model.step(bench::quiet()).engine[0].x[0] - before, 3);
+}
+
+TEST(refused_shadow_write_is_dropped)
+{
+    Model model;
+    bench::write(model, reg::kSource, 1 << 14);
+    counter_plant(model, 1);
+    bench::activate(model);
+    counter_plant(model, 2);
+    run_to(model, 10);
+    bench::write(model, reg::kCommand, reg::kCommandSwap);
+
+    // Refused in the last sub-step before the commit and in both bank windows
+    run_to(model, 50);
+    EXPECT_EQ(model.write(bench::engine_base(0) + (24 >> 1), 3), false);
+    EXPECT_EQ(model.write(reg::kSlowBank + 0x1400, 5), false);
+    EXPECT_EQ(model.step(bench::quiet()).swap_committed, true);
+
+    // The old bank comes back with its own rate of 1
+    run_to(model, 60);
+    bench::write(model, reg::kCommand, reg::kCommandSwap);
+    run_to(model, 100);
+    const int32_t before = model.last().engine[0].x[0];
+    EXPECT_EQ(model.step(bench::quiet()).engine[0].x[0] - before, 1);
+    EXPECT_EQ((model.read(reg::kStatus) >> 6) & 1, 1);
+}
+
+TEST(refused_write_on_stopped_plant)
+{
+    // With run 0 the swap waits for the restart, and the restart is still taken
+    Model model;
+    bench::write(model, reg::kSource, 1 << 14);
+    counter_plant(model, 1);
+    bench::activate(model);
+    counter_plant(model, 2);
+    run_to(model, 30);
+    bench::write(model, reg::kControl, 0);
+    bench::write(model, reg::kCommand, reg::kCommandSwap);
+    for (int i = 0; i < 200; ++i)
+        model.step(bench::quiet());
+    EXPECT_EQ(model.swap_pending(), true);
+    EXPECT_EQ(model.write(bench::engine_base(0) + (24 >> 1), 3), false);
+    bench::write(model, reg::kControl, 1);
+    bench::write(model, reg::kCommand, reg::kCommandRestart | reg::kCommandRefusedClear);
+    EXPECT_EQ(model.swap_pending(), false);
+    EXPECT_EQ(model.read(reg::kStatus) & (reg::kStatusRefused | reg::kStatusSwapPending), 0);
+    bench::write(model, bench::engine_base(0) + (24 >> 1), 3);
+    EXPECT_EQ(model.step(bench::quiet()).engine[0].x[0], 2);
 }
 
 TEST(swap_cutoff_deferral)

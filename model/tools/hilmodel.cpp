@@ -239,7 +239,7 @@ int run(const Options& options)
             if (write.address == reg::kCommand && (write.data & reg::kCommandSwap))
                 event(n, "swap_request", -1, -1, int64_t(write.data));
             if (!model.write(write.address, write.data))
-                event(n, "write_held", -1, -1, int64_t(write.address));
+                event(n, "write_refused", -1, -1, int64_t(write.address));
         }
         capture.set_deglitch(model.deglitch());
         while (!capture.ready())

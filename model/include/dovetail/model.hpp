@@ -53,6 +53,10 @@ constexpr uint32_t kIdentityValue = 0x44564831;
 constexpr uint32_t kCommandRestart = 1u << 0;
 constexpr uint32_t kCommandSwap = 1u << 1;
 constexpr uint32_t kCommandFaultClear = 1u << 2;
+constexpr uint32_t kCommandRefusedClear = 1u << 3;
+
+constexpr uint32_t kStatusSwapPending = 1u << 1;
+constexpr uint32_t kStatusRefused = 1u << 6;
 }  // namespace reg
 
 // Latched fault bits (register 0x00004)
@@ -163,11 +167,10 @@ public:
     Model(const Model& other);
     Model& operator=(const Model& other);
 
-    // Register bus. A write returns false when it is held behind a pending
-    // swap; held writes are applied in order when the swap commits.
+    // Register bus. A shadow-bank write while a swap is pending is refused:
+    // it returns false, writes nothing and sets status bit 6.
     bool write(uint32_t address, uint32_t data);
     uint32_t read(uint32_t address) const;
-    size_t held_writes() const;
 
     // Advance one sub-step with gate record n
     const StepResult& step(const GateRecord& record);

@@ -34,7 +34,7 @@ Each call of `Model::step(record)` computes sub-step n with gate record n and re
 
 `Model::slow_voltages()` returns the latest slow solution. `Model::read` returns the registers of the map, and engine states at 0x00400 read X(n+1) of the last step.
 
-A shadow-bank write while a swap is pending returns false and is held, and every later write queues behind it as on the register bus. The held writes are applied in order at the commit, before the step with the commit index is computed. Note that `read` is not held, so you see the current value at once.
+A shadow-bank write (0x10000 to 0x3FFFF) while a swap is pending is refused, as on the register bus. `write` returns false, nothing is written, and status bit 6 is set until a command write with bit 3 clears it. A refused write is not kept, so you write it again after the commit. Every other write is applied at once.
 
 A fault halts the plant after the step that raised it. You clear it with the fault-clear command and restart. For long runs that must continue past a fault, `set_halt_on_fault(false)` keeps the plant stepping with the fault latched.
 
@@ -57,7 +57,7 @@ The first image is made active and restarted before sub-step 0. A second image i
 | `slow.csv` | every slow solution | `m`, `n`, `v0..v63` |
 | `events.csv` | every event | `n`, `event`, `engine`, `leg`, `value` |
 
-States are X(n+1) of step n, so row n of `states.csv` belongs to time 200 (n + 1) ns. Events are leg mode changes (`cond`, `open`, with the pref bit as value), `swap_request`, `write_held`, `swap` and `fault` (with the new fault bits) and `plant_fault` (with the open mask).
+States are X(n+1) of step n, so row n of `states.csv` belongs to time 200 (n + 1) ns. Events are leg mode changes (`cond`, `open`, with the pref bit as value), `swap_request`, `write_refused`, `swap` and `fault` (with the new fault bits) and `plant_fault` (with the open mask).
 
 ## Tests
 
