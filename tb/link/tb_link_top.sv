@@ -110,6 +110,8 @@ module tb_link_top;
   logic signed [17:0] gain_model   [32];
   logic signed [15:0] offset_model [32];
   logic [15:0]        safe_model   [32];
+  logic [15:0]        safe_before  [32];
+  realtime            safe_due     [32];
   realtime            safe_written = 0;
 
   task automatic configure(input int channel);
@@ -122,9 +124,16 @@ module tb_link_top;
   endtask
 
   task automatic set_safe(input int channel, input logic [15:0] value);
-    safe_model[channel] = value;
-    safe_written = $realtime;
+    note_safe(channel, value, $realtime + 5000.0);
     bus_write(20'h00200 + 20'(channel), 32'(value));
+  endtask
+
+  // Until its due time a channel may still show the value before the write
+  task automatic note_safe(input int channel, input logic [15:0] value, input realtime due);
+    safe_before[channel] = safe_model[channel];
+    safe_model[channel]  = value;
+    safe_due[channel]    = due;
+    safe_written         = $realtime;
   endtask
 
   // Engine and external stimulus, one sub-step every 18 solve cycles
@@ -216,8 +225,11 @@ module tb_link_top;
         if (safe_flag) begin
           logic [15:0] expected;
           expected = plant == "safe" ? safe_model[channel] + 16'd1 : safe_model[channel];
-          if ($realtime - safe_written > 5000.0 && word !== expected)
+          if (edge_time[load] > safe_due[channel] && word !== expected)
             fail($sformatf("safe frame channel %0d: %04h, expected %04h", channel, word, expected));
+          else if (word !== expected && word !== safe_before[channel])
+            fail($sformatf("safe frame channel %0d: %04h, neither %04h nor the earlier %04h", channel, word,
+                           expected, safe_before[channel]));
         end else begin
           int found;
           found = -2;
@@ -319,9 +331,47 @@ module tb_link_top;
     #(time_ns);
   endtask
 
+  // Safe-value writes during a mem_clk reset and their arrival in the mem_clk table
+  int          reset_channels [3];
+  logic [15:0] safe_model_pending [32];
+  realtime     delivered [32];
+  bit          watching [32];
+  realtime     worst_delivery = 0;
+
+  always @(posedge mem_clk)
+    if (dut.safe_cdc.table_write && watching[dut.safe_cdc.table_index] &&
+        dut.safe_cdc.table_value === safe_model_pending[dut.safe_cdc.table_index]) begin
+      delivered[dut.safe_cdc.table_index] = $realtime;
+      watching[dut.safe_cdc.table_index]  = 1'b0;
+    end
+
+  // Write a safe value and count the cycles from the request to its ack, -1 for none
+  task automatic safe_write_timed(input int channel, input logic [15:0] value, output int cycles);
+    safe_model_pending[channel] = value;
+    @(negedge solve_clk);
+    bus_req   = 1'b1;
+    bus_we    = 1'b1;
+    bus_addr  = 20'h00200 + 20'(channel);
+    bus_wdata = 32'(value);
+    @(negedge solve_clk);
+    bus_req = 1'b0;
+    cycles = -1;
+    for (int waited = 1; waited <= 40; waited++) begin
+      if (bus_ack) begin
+        cycles = waited;
+        break;
+      end
+      @(negedge solve_clk);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("plant=%s", plant)) plant = "";
-    for (int c = 0; c < 32; c++) safe_model[c] = '0;
+    for (int c = 0; c < 32; c++) begin
+      safe_model[c]  = '0;
+      safe_before[c] = '0;
+      safe_due[c]    = 0;
+    end
     #50;
     @(negedge mem_clk) mem_rst = 1'b0;
     @(negedge solve_clk) solve_rst = 1'b0;
@@ -380,8 +430,7 @@ module tb_link_top;
     bus_we = 1'b1;
     bus_addr = 20'h00205;
     bus_wdata = 32'h00005a5a;
-    safe_model[5] = 16'h5a5a;
-    safe_written = $realtime;
+    note_safe(5, 16'h5a5a, $realtime + 5000.0);
     @(negedge solve_clk);
     bus_req = 1'b0;
     checks++;
@@ -390,37 +439,61 @@ module tb_link_top;
     bus_expect(20'h00205, 32'h00005a5a);
     wait_ns(12000);
 
-    // mem_clk reset alone, with a safe-value write held until it ends
-    $display("tb_link_top: mem_clk reset alone");
-    @(negedge mem_clk) mem_rst = 1'b1;
-    repeat (4) @(negedge mem_clk);
-    begin
-      int waited;
-      @(negedge solve_clk);
-      bus_req = 1'b1;
-      bus_we = 1'b1;
-      bus_addr = 20'h00209;
-      bus_wdata = 32'h0000c3c3;
-      @(negedge solve_clk);
-      bus_req = 1'b0;
-      waited = 0;
-      while (!bus_ack && waited < 200) begin
-        if (waited == 30) begin
-          checks++;
-          if (!mem_rst) fail("test error: mem_clk reset ended early");
+    // mem_clk reset alone, with safe-value writes early in it and in its last cycles
+    $display("tb_link_top: mem_clk resets alone with safe-value writes during them");
+    safe_request = 1'b1;
+    wait_ns(2000);
+    for (int lead = 0; lead < 4; lead++) begin
+      int          channel;
+      logic [15:0] value;
+      realtime     release_time;
+      @(negedge mem_clk) mem_rst = 1'b1;
+      repeat (4) @(negedge mem_clk);
+
+      // Two writes early in the reset, and one whose request is lead cycles before the release
+      for (int k = 0; k < 3; k++) begin
+        int ack_cycles;
+        channel = (7 * lead + 11 * k + 3) % 32;
+        value   = 16'($urandom);
+        if (k == 2) repeat (20) @(negedge solve_clk);
+        safe_write_timed(channel, value, ack_cycles);
+        reset_channels[k] = channel;
+        checks++;
+        if (ack_cycles < 0 || ack_cycles > 2)
+          fail($sformatf("safe-value write to channel %0d in mem_clk reset: ack after %0d cycles", channel,
+                         ack_cycles));
+        checks++;
+        if (!mem_rst) fail("test error: mem_clk reset ended before a write");
+        if (k == 2) begin
+          repeat (lead) @(negedge solve_clk);
           @(negedge mem_clk) mem_rst = 1'b0;
-          exempt_until = $realtime + 600.0;
         end
-        @(negedge solve_clk);
-        waited++;
       end
-      checks++;
-      if (waited <= 30) fail($sformatf("safe-value write acknowledged after %0d cycles in mem_clk reset", waited));
-      if (!bus_ack) fail("safe-value write never acknowledged after mem_clk reset");
-      safe_model[9] = 16'hc3c3;
-      safe_written = $realtime;
-      @(negedge solve_clk);
+      release_time = $realtime;
+      exempt_until = $realtime + 600.0;
+      for (int k = 0; k < 3; k++) begin
+        delivered[reset_channels[k]] = 0;
+        watching[reset_channels[k]]  = 1'b1;
+        note_safe(reset_channels[k], safe_model_pending[reset_channels[k]], release_time + 2200.0);
+      end
+      wait_ns(3000);
+
+      // Every write reached the mem_clk table within 2.2 us of the release
+      for (int k = 0; k < 3; k++) begin
+        realtime took;
+        channel = reset_channels[k];
+        took = delivered[channel] - release_time;
+        checks++;
+        if (watching[channel] || took > 2200.0)
+          fail($sformatf("safe value of channel %0d written during the mem_clk reset not in the table %0.1f ns after the release",
+                         channel, watching[channel] ? 3000.0 : took));
+        else if (took > worst_delivery) worst_delivery = took;
+        bus_expect(20'h00200 + 20'(channel), 32'(safe_model[channel]));
+      end
     end
+    safe_request = 1'b0;
+    $display("tb_link_top: writes during mem_clk resets reached the table at most %0.1f ns after the release",
+             worst_delivery);
     wait_ns(16000);
 
     // solve_clk stops, the link keeps sending, then goes safe
