@@ -41,26 +41,12 @@ module link_top #(
   logic [15:0] value_rdata;
   logic        quick_ack;
 
-  // Hold safe-value writes while mem_clk is in reset, because the table behind them is.
-  logic        mem_in_reset, safe_write, safe_pending;
-  logic [4:0]  safe_index;
-  logic [15:0] safe_data;
+  // Take safe-value writes into the solve_clk copy even while mem_clk is in reset.
+  // The copy loop waits for the release and then delivers every entry, so a
+  // write is never held, and a lost PLL B cannot stall the register bus.
+  logic safe_write;
 
-  link_sync mem_reset_cell (.clk(solve_clk), .level_in(mem_rst), .level_out(mem_in_reset));
-
-  assign safe_write = !solve_rst && !mem_in_reset && (safe_pending || (safe_hit && bus_we));
-
-  always_ff @(posedge solve_clk) begin
-    if (solve_rst) begin
-      safe_pending <= 1'b0;
-    end else if (safe_hit && bus_we && mem_in_reset) begin
-      safe_pending <= 1'b1;
-      safe_index   <= bus_addr[4:0];
-      safe_data    <= bus_wdata[15:0];
-    end else if (!mem_in_reset) begin
-      safe_pending <= 1'b0;
-    end
-  end
+  assign safe_write = !solve_rst && safe_hit && bus_we;
 
   // Writes and the unused word complete in one cycle, reads when their unit answers
   always_ff @(posedge solve_clk) begin
@@ -115,8 +101,8 @@ module link_top #(
     .solve_rst    (solve_rst),
     .value_write  (safe_write),
     .value_read   (safe_hit && !bus_we && !solve_rst),
-    .value_index  (safe_pending ? safe_index : bus_addr[4:0]),
-    .value_wdata  (safe_pending ? safe_data : bus_wdata[15:0]),
+    .value_index  (bus_addr[4:0]),
+    .value_wdata  (bus_wdata[15:0]),
     .value_rvalid (value_rvalid),
     .value_rdata  (value_rdata),
     .mem_clk      (mem_clk),
