@@ -688,9 +688,10 @@ void Bench::on_frame(const ReceivedFrame& frame) {
             first_safe_frame_fs = frame.end_fs;
         for (int slot = 0; slot < 4; slot++) {
             const int channel = 4 * pair + slot;
-            if (uint16_t(frame.sample[slot]) != safe_table.safe_value(channel))
-                error("safe frame channel " + std::to_string(channel) + " carries " +
-                      std::to_string(uint16_t(frame.sample[slot])));
+            const uint16_t value = uint16_t(frame.sample[slot]);
+            const bool settling = frame.start_fs <= safe_due_fs[channel] && value == safe_before[channel];
+            if (value != safe_table.safe_value(channel) && !settling)
+                error("safe frame channel " + std::to_string(channel) + " carries " + std::to_string(value));
         }
         if (!expect_safe && frame.start_fs > safe_cleared_fs + 10 * kUs)
             error("safe flag set on pair " + std::to_string(pair) + " without a fault");
@@ -798,6 +799,13 @@ void Bench::configure_outputs(const std::vector<std::pair<int, int>>& sources, i
         safe_table.set_safe_value(channel, safe);
     }
     run_until([this] { return bus_idle(); }, 200 * kUs, "output configuration");
+    safe_values_written_fs = now_;
+}
+
+void Bench::note_safe_value(int channel, uint16_t value, int64_t due_fs) {
+    safe_before[channel] = safe_table.safe_value(channel);
+    safe_table.set_safe_value(channel, value);
+    safe_due_fs[channel] = due_fs;
     safe_values_written_fs = now_;
 }
 

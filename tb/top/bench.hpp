@@ -160,6 +160,11 @@ public:
     uint64_t step_intervals = 0;
     int64_t safe_values_written_fs = -1;
 
+    // A safe frame may carry a channel's value from before its last write until the due time
+    std::array<uint16_t, 32> safe_before{};
+    std::array<int64_t, 32> safe_due_fs{};
+    void note_safe_value(int channel, uint16_t value, int64_t due_fs);
+
     std::array<uint64_t, 3> reset_pulses{};             // gate_clk, solve_clk, mem_clk resets seen to start
 
     uint64_t link_interruptions() const { return decoder_->sync_losses(); }

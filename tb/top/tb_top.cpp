@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <chrono>
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -307,6 +308,12 @@ void scenario_pll_b(Bench& bench) {
     summary(bench);
 }
 
+std::string hex(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%05x", value);
+    return text;
+}
+
 void scenario_errors(Bench& bench) {
     bench.calibrate();
     bench.configure_outputs(state_sources({0}), 0x4000);
@@ -320,33 +327,42 @@ void scenario_errors(Bench& bench) {
     bench.write(reg::kIdentity, 0x12345678, Apply::kNever);
     bench.check(bench.read(reg::kIdentity) == reg::kIdentityValue, "write to a read-only register is ignored");
 
-    // A shadow write while a swap is pending is held until the commit
+    // A shadow write right after a swap request is refused at once and flagged in status bit 6
     bench.load_image(plant);
     wait_offset(bench, 3);
     bench.write(reg::kCommand, reg::kCommandSwap);
-    const int64_t posted = bench.now();
-    auto held = bench.post(true, reg::kEngineBank + 0x4000 + 0x7f, 0x20, Apply::kNextStep, 2000);
-    bench.run_until([&] { return held->done; }, 60 * kUs, "held shadow write");
-    bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
-    const uint32_t commit = bench.read(reg::kLastSwap);
-    bench.check(held->acked && held->acked_fs - posted > 2 * kUs,
-                "shadow write during a pending swap held " + std::to_string((held->acked_fs - posted) / kNs) +
-                    " ns, until the commit at step " + std::to_string(commit));
+    auto refused = bench.post(true, reg::kEngineBank + 0x4000 + 0x7f, 0x20, Apply::kNextStep, 20);
+    bench.run_until([&] { return refused->done; }, 2 * kUs, "refused shadow write");
+    bench.check(refused->acked, refused->acked ? "shadow write right after a swap request acked in " +
+                                                     std::to_string((refused->acked_fs - refused->issued_fs) / kNs) + " ns"
+                                               : "shadow write right after a swap request not acked");
+    bench.run_substeps(2);
+    const uint32_t flagged = bench.read(reg::kStatus);
+    bench.check((flagged & reg::kStatusRefused) && (flagged & reg::kStatusSwapPending) &&
+                    (bench.model.read(reg::kStatus) & reg::kStatusRefused),
+                "status " + hex(flagged) + " shows the refusal and the pending swap, as the model does");
 
-    // Issue a shadow write once the status shows the swap pending; it must wait for the commit
+    // Once the status shows the swap pending, a shadow write is refused the same way
     std::printf("  shadow write after swap pending is visible\n");
+    bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
+    bench.write(reg::kCommand, reg::kCommandRefusedClear);
     bench.load_image(plant);
     wait_offset(bench, 3);
     bench.write(reg::kCommand, reg::kCommandSwap);
     bench.run_until([&] { return bench.top()->probe_swap_pending; }, 1 * kUs, "swap pending");
-    const int64_t pending_fs = bench.now();
     const uint32_t before = bench.read(reg::kLastSwap);
-    auto stalled = bench.post(true, reg::kEngineBank + 0x4000 + 0x7e, 0x21, Apply::kNextStep, 2000);
-    bench.run_until([&] { return stalled->done; }, 60 * kUs, "stalled shadow write");
-    const uint32_t after = bench.read(reg::kLastSwap);
-    bench.check(stalled->acked && after != before && after == bench.model.read(reg::kLastSwap),
-                "shadow write held " + std::to_string((stalled->acked_fs - pending_fs) / kNs) +
-                    " ns while the swap was pending, acked after the commit at step " + std::to_string(after));
+    auto late = bench.post(true, reg::kEngineBank + 0x4000 + 0x7e, 0x21, Apply::kNextStep, 20);
+    bench.run_until([&] { return late->done; }, 2 * kUs, "refused shadow write");
+    const uint32_t unchanged = bench.read(reg::kLastSwap);
+    bench.run_substeps(2);
+    bench.check(late->acked && unchanged == before && (bench.read(reg::kStatus) & reg::kStatusRefused),
+                "shadow write while the swap was pending acked before the commit and refused");
+    bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
+    bench.write(reg::kCommand, reg::kCommandRefusedClear);
+    bench.run_substeps(2);
+    bench.check((bench.read(reg::kStatus) & reg::kStatusRefused) == 0 &&
+                    (bench.model.read(reg::kStatus) & reg::kStatusRefused) == 0,
+                "command bit 3 clears status bit 6 in the design and the model");
 
     // Take away the map entry of the all-conducting mask in the shadow bank, swap it in
     std::printf("  invalid topology map entry\n");
@@ -367,10 +383,147 @@ void scenario_errors(Bench& bench) {
     summary(bench);
 }
 
-std::string hex(uint32_t value) {
-    char text[16];
-    std::snprintf(text, sizeof text, "0x%05x", value);
-    return text;
+// Writes that the design used to hold without an ack: a shadow write while a swap waits on a
+// stopped plant, shadow writes acked around the commit, and safe values during a mem_clk reset
+// and while PLL B is lost
+void scenario_held_writes(Bench& bench) {
+    constexpr uint32_t kShadowWord = reg::kEngineBank + 0x4000 + 0x7d;
+    const int64_t cycle = 200 * kNs / 18;
+
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0}), 0x4000);
+    auto plant = image("inverter_rl");
+    bench.start_plant(plant);
+    bench.schedule_gates(stimulus("inverter_rl").gates, bench.now());
+    bench.run_substeps(20);
+
+    // A swap on a stopped plant waits for the restart, and the refused write leaves the bus free for it
+    std::printf("  shadow write while a swap waits on a stopped plant\n");
+    bench.load_image(plant);
+    bench.write(reg::kControl, 0, Apply::kPlanned);
+    bench.run_substeps(4);
+    bench.write(reg::kCommand, reg::kCommandSwap);
+    bench.run_substeps(60);
+    auto stuck = bench.post(true, kShadowWord, 0x20, Apply::kNextStep, 20);
+    bench.run_until([&] { return stuck->done; }, 2 * kUs, "shadow write on a stopped plant");
+    const uint32_t waiting = bench.read(reg::kStatus);
+    bench.check(stuck->acked && (waiting & reg::kStatusSwapPending) && (waiting & reg::kStatusRefused),
+                std::string("shadow write during a swap on a stopped plant ") +
+                    (stuck->acked ? "acked in " + std::to_string((stuck->acked_fs - stuck->issued_fs) / kNs) + " ns"
+                                  : "not acked") + " and refused (status " + hex(waiting) + ")");
+    bench.resume_at_restart = true;
+    bench.model_checks = false;
+    bench.write(reg::kControl, 1);
+    bench.write(reg::kCommand, reg::kCommandRestart, Apply::kAtRestart);
+    bench.run_substeps(8);
+    const uint32_t restarted = bench.read(reg::kStatus);
+    bench.check((restarted & reg::kStatusSwapPending) == 0 && (restarted & reg::kStatusRefused) &&
+                    (bench.model.read(reg::kStatus) & reg::kStatusRefused),
+                "the restart committed the swap, and bit 6 stays set in the design and the model (status " +
+                    hex(restarted) + ")");
+    bench.write(reg::kCommand, reg::kCommandRefusedClear);
+    bench.write(kShadowWord, 0x20);
+    bench.run_substeps(2);
+    bench.check((bench.read(reg::kStatus) & reg::kStatusRefused) == 0 &&
+                    (bench.model.read(reg::kStatus) & reg::kStatusRefused) == 0,
+                "after the clear the same write is taken");
+
+    // Acks from 4 cycles before to 4 cycles after the first cycle of the commit step's sub-step
+    std::printf("  shadow writes acked around the commit\n");
+    std::map<int, int> outcomes;
+    for (int phase = 10; phase <= 19; phase++) {
+        wait_offset(bench, 3);
+        bench.write(reg::kCommand, reg::kCommandSwap);
+        const uint32_t commit = (bench.top()->probe_step_index / 50 + 1) * 50;
+        const int post_phase = phase % 18;
+        const uint32_t post_step = phase < 18 ? commit - 1 : commit;
+        int64_t tick_fs = -1;
+        auto watch_tick = [&] {
+            if (tick_fs < 0 && bench.top()->probe_tick && bench.top()->probe_step_index == commit)
+                tick_fs = bench.now();
+        };
+        bench.run_until([&] {
+            watch_tick();
+            return bench.top()->solve_clk && bench.top()->probe_step_index == post_step &&
+                   bench.top()->probe_phase == post_phase;
+        }, 15 * kUs, "phase " + std::to_string(phase));
+        auto access = bench.post(true, kShadowWord, 0x20, Apply::kNextStep, 20);
+        bench.run_until([&] {
+            watch_tick();
+            return access->done && tick_fs >= 0;
+        }, 2 * kUs, "write around the commit");
+        const int offset = int(std::llround(double(access->acked_fs - tick_fs) / double(cycle)));
+        bench.run_substeps(2);
+        const bool design = bench.read(reg::kStatus) & reg::kStatusRefused;
+        const bool model = bench.model.read(reg::kStatus) & reg::kStatusRefused;
+        bench.check(access->acked && design == model && design == (offset < 0),
+                    "shadow write acked " + std::to_string(offset) + " cycles from the commit step: design " +
+                        (design ? "refused" : "took") + " it, model " + (model ? "refused" : "took") + " it");
+        outcomes[offset] = design;
+        bench.write(reg::kCommand, reg::kCommandRefusedClear);
+    }
+    bench.check(outcomes.count(-1) && outcomes.count(0), "acks in the last cycle before the commit and in its first cycle were tried (" +
+                                                              std::to_string(outcomes.size()) + " offsets)");
+    compare_states(bench, {0});
+
+    // Safe values written all through a mem_clk reset, up to its last cycles
+    std::printf("  safe-value writes during a mem_clk reset\n");
+    bench.expect_safe_state(true);
+    bench.model_checks = false;
+    bench.write(0x00009, 1u << 2, Apply::kNever);
+    bench.run_until([&] { return bench.top()->probe_mem_rst; }, 5 * kUs, "mem_clk reset");
+    std::vector<std::pair<int, uint16_t>> written;
+    int slow_acks = 0;
+    int64_t last_in_reset = -1;
+    for (int round = 0; bench.top()->probe_mem_rst && round < 32; round++) {
+        const int channel = (5 * round + 1) % 32;
+        const uint16_t value = uint16_t(0x9000 + 0x0123 * round);
+        auto access = bench.post(true, 0x200 + channel, value, Apply::kNever, 12);
+        bench.run_until([&] { return access->done; }, 1 * kUs, "safe-value write");
+        if (!access->acked || access->acked_fs - access->issued_fs > 6 * cycle)
+            slow_acks++;
+        if (access->acked && bench.top()->probe_mem_rst)
+            last_in_reset = access->acked_fs;
+        written.push_back({channel, value});
+    }
+    bench.run_until([&] { return !bench.top()->probe_mem_rst; }, 5 * kUs, "mem_clk release");
+    const int64_t release_fs = bench.now();
+    for (const auto& [channel, value] : written)
+        bench.note_safe_value(channel, value, release_fs + 2200 * kNs);
+    bench.check(slow_acks == 0 && written.size() >= 2,
+                std::to_string(written.size()) + " safe-value writes during the mem_clk reset, " +
+                    std::to_string(slow_acks) + " without an ack within 6 cycles, the last one acked " +
+                    std::to_string((release_fs - last_in_reset) / kNs) + " ns before the release");
+    bench.run_for(2200 * kNs);
+    bench.first_safe_frame_fs = -1;
+    bench.run_for(3 * kUs);
+    int read_back = 0;
+    for (const auto& [channel, value] : written)
+        read_back += bench.read(0x200 + uint32_t(channel)) == bench.safe_table.safe_value(channel);
+    bench.check(bench.first_safe_frame_fs > release_fs && read_back == int(written.size()),
+                "safe frames 2.2 us after the release carry the values written in the reset, and " +
+                    std::to_string(read_back) + " of " + std::to_string(written.size()) + " read back");
+
+    // With PLL B lost the mem_clk domain stays in reset; safe values and reads must still get their ack
+    std::printf("  safe-value write while PLL B is lost\n");
+    bench.set_lock(false, false);
+    bench.run_until([&] { return bench.top()->probe_mem_rst; }, 5 * kUs, "mem_clk reset from PLL B");
+    bench.run_for(2 * kUs);
+    auto lost = bench.post(true, 0x200 + 7, 0x5a5a, Apply::kNever, 20);
+    bench.run_until([&] { return lost->done; }, 2 * kUs, "safe-value write without PLL B");
+    const uint32_t identity = bench.read(reg::kIdentity, 20);
+    const uint32_t seven = bench.read(0x200 + 7, 20);
+    bench.check(lost->acked && bench.top()->probe_mem_rst && identity == reg::kIdentityValue && seven == 0x5a5a,
+                "with PLL B lost a safe-value write and two reads were acked (channel 7 reads " + hex(seven) + ")");
+    bench.set_lock(false, true);
+    bench.run_until([&] { return !bench.top()->probe_mem_rst; }, 10 * kUs, "mem_clk release after PLL B lock");
+    bench.note_safe_value(7, 0x5a5a, bench.now() + 2200 * kNs);
+    bench.write(reg::kCommand, reg::kCommandFaultClear, Apply::kNever);
+    bench.run_for(2200 * kNs);
+    bench.first_safe_frame_fs = -1;
+    bench.run_for(5 * kUs);
+    bench.check(bench.first_safe_frame_fs > 0, "safe frames again after PLL B locked, with channel 7 at 0x5a5a");
+    summary(bench);
 }
 
 // Reset each domain alone while register traffic runs, and issue a request in
@@ -611,6 +764,7 @@ int main(int argc, char** argv) {
         {"solve_stop", scenario_solve_stop},
         {"pll_b", scenario_pll_b},
         {"errors", scenario_errors},
+        {"held_writes", scenario_held_writes},
         {"resets", scenario_resets},
         {"restart_swap", scenario_restart_swap},
         {"drift", scenario_drift},
