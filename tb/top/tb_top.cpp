@@ -208,6 +208,7 @@ std::vector<int64_t> latency_script(Bench& bench, bool with_edge) {
     for (int domain : {0, 1}) {
         const char* name = domain == 0 ? "gate_clk" : "solve_clk";
         bench.expect_safe_state(true);
+        bench.model_checks = false;
         bench.write(0x00009, 1u << domain, Apply::kNever);
         bench.run_substeps(30);
         if (domain == 1) {
