@@ -56,9 +56,7 @@ module register_block (
     localparam logic [31:0] IDENTITY = 32'h4456_4831;
 
     // Decode the request
-    logic        is_global, is_source, is_link, is_state, is_engine;
-    logic [1:0]  engine_index;
-    logic        engine_wait;
+    logic        is_global, is_source, is_link, is_state, is_shadow;
     logic [19:0] held_addr;
     logic [31:0] held_wdata;
     logic        held_we;
@@ -68,21 +66,28 @@ module register_block (
         is_source = held_addr[19:4] == 16'h0001;
         is_link   = held_addr[19:7] == 13'h0002 || held_addr[19:5] == 15'h0010;
         is_state  = held_addr[19:7] == 13'h0008;
-        is_engine = held_addr[19:16] == 4'h1 || held_addr[19:16] == 4'h2;
+        is_shadow = held_addr[19:16] == 4'h1 || held_addr[19:16] == 4'h2 || held_addr[19:16] == 4'h3;
     end
 
-    assign engine_index = {held_addr[17], held_addr[15]};
-    assign state_row    = held_addr[3:0];
-    assign engine_offset = held_addr[14:0];
-    assign engine_data   = held_wdata;
+    assign state_row = held_addr[3:0];
 
     assign slave_we    = held_we;
     assign slave_addr  = held_addr;
     assign slave_wdata = held_wdata;
 
     // Sequence one request at a time
-    typedef enum logic [2:0] {IDLE, DECODE, SLAVE, ENGINE, STATE_WAIT, STATE_READ} state_t;
+    typedef enum logic [2:0] {IDLE, DECODE, SLAVE, STATE_WAIT, STATE_READ} state_t;
     state_t state;
+
+    // A shadow write is judged in the cycle of its ack, where the swap state is
+    // the one the master sees next, so the write lands one cycle after the ack.
+    logic        shadow_pending, shadow_busy, refused;
+    logic [19:0] shadow_addr;
+    logic [1:0]  shadow_engine;
+
+    assign shadow_engine = {shadow_addr[17], shadow_addr[15]};
+    assign shadow_busy   = bank_write_hold || (shadow_addr[19:16] != 4'h3 && !engine_write_ready[shadow_engine]);
+    assign engine_offset = shadow_addr[14:0];
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -105,6 +110,8 @@ module register_block (
             coef_write          <= '0;
             map_write           <= '0;
             desc_write          <= '0;
+            shadow_pending      <= 1'b0;
+            refused             <= 1'b0;
         end else begin
             ack          <= 1'b0;
             slave_req    <= 1'b0;
@@ -129,8 +136,6 @@ module register_block (
                     if (is_link) begin
                         slave_req <= 1'b1;
                         state     <= SLAVE;
-                    end else if (is_engine && held_we) begin
-                        state <= ENGINE;
                     end else if (is_state && !held_we) begin
                         state <= STATE_WAIT;
                     end else begin
@@ -144,6 +149,7 @@ module register_block (
                                         restart_cmd <= held_wdata[0];
                                         swap_cmd    <= held_wdata[1];
                                         fault_clear <= held_wdata[2];
+                                        if (held_wdata[3]) refused <= 1'b0;
                                     end
                                     4'h5: deglitch <= held_wdata[3:0];
                                     4'h8: watchdog_timeout <= held_wdata;
@@ -155,12 +161,18 @@ module register_block (
                                 source_channel <= held_addr[3:0];
                                 source_data    <= held_wdata;
                             end
+                            if (is_shadow) begin
+                                shadow_pending <= 1'b1;
+                                shadow_addr    <= held_addr;
+                                engine_data    <= held_wdata;
+                            end
                         end else begin
                             if (is_global) begin
                                 case (held_addr[3:0])
                                     4'h0: rdata <= IDENTITY;
                                     4'h1: rdata <= {31'b0, run};
-                                    4'h3: rdata <= {26'b0, status};
+                                    4'h3: rdata <= {25'b0, refused, status[5:2],
+                                                    status[1] || bank_write_hold, status[0]};
                                     4'h4: rdata <= {14'b0, fault_status};
                                     4'h5: rdata <= {28'b0, deglitch};
                                     4'h6: rdata <= step_index;
@@ -190,21 +202,22 @@ module register_block (
                     state <= IDLE;
                 end
 
-                // Hold a shadow-bank write while a swap is pending
-                ENGINE: if (!engine_wait) begin
-                    coef_write[engine_index] <= held_addr[14] == 1'b0;
-                    map_write[engine_index]  <= held_addr[14:7] == 8'h80;
-                    desc_write[engine_index] <= held_addr[14:6] == 9'h104;
-                    ack   <= 1'b1;
-                    state <= IDLE;
-                end
-
                 default: state <= IDLE;
             endcase
+
+            // Write or refuse the shadow write acked in the cycle before
+            if (shadow_pending) begin
+                shadow_pending <= 1'b0;
+                if (shadow_busy) begin
+                    refused <= 1'b1;
+                end else if (shadow_addr[19:16] != 4'h3) begin
+                    coef_write[shadow_engine] <= shadow_addr[14] == 1'b0;
+                    map_write[shadow_engine]  <= shadow_addr[14:7] == 8'h80;
+                    desc_write[shadow_engine] <= shadow_addr[14:6] == 9'h104;
+                end
+            end
         end
     end
-
-    assign engine_wait = bank_write_hold || !engine_write_ready[engine_index];
 
     // Keep the domain reset toggles out of the solve_clk reset, because a
     // reset of this domain must not replay a request to the other domains
