@@ -493,8 +493,10 @@ void scenario_held_writes(Bench& bench) {
         bench.note_safe_value(channel, value, release_fs + 2200 * kNs);
     bench.check(slow_acks == 0 && written.size() >= 2,
                 std::to_string(written.size()) + " safe-value writes during the mem_clk reset, " +
-                    std::to_string(slow_acks) + " without an ack within 6 cycles, the last one acked " +
-                    std::to_string((release_fs - last_in_reset) / kNs) + " ns before the release");
+                    std::to_string(slow_acks) + " without an ack within 6 cycles, " +
+                    (last_in_reset < 0 ? std::string("none acked in the reset")
+                                       : "the last one acked " + std::to_string((release_fs - last_in_reset) / kNs) +
+                                             " ns before the release"));
     bench.run_for(2200 * kNs);
     bench.first_safe_frame_fs = -1;
     bench.run_for(3 * kUs);

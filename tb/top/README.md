@@ -2,7 +2,7 @@
 
 The testbench runs the whole image, `dovetail_top` built with `DOVETAIL_TB`, in Verilator and scores it against the bit-exact model in `model/`. A SystemVerilog harness (`tb_harness.sv`) wraps the top level and brings out a few internal signals as read-only probes. The C++ bench (`bench.cpp`) drives the clocks, the lock inputs, the 52 gate pins and the register bus, decodes the ten LVDS pairs back into frames, and steps a `dovetail::Model` once for every step that the design runs. Every scenario builds a fresh bench, so one scenario cannot leave state behind for the next.
 
-You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text. Plant images come from `make plants` (and `make plants-full` for the full-size image).
+You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text, and `make tb-bad-holds` does the same for the held-write faults of `tests/cases/holds/bad_designs.txt`. Plant images come from `make plants` (and `make plants-full` for the full-size image).
 
 ## Stimulus
 
@@ -18,7 +18,7 @@ The bench keeps its own time in femtoseconds and evaluates the model at every cl
 
 gate_clk and solve_clk always drift together, because they share a VCO in the device. A stopped clock stops low. Gate pins change between clock edges, and the bench records the pin word at every gate_clk edge, which gives the 300 Msample/s sample stream that the model's gate capture takes. The pin stimulus is either a stimulus file from the matrix compiler (`G` lines, shifted to the start of the plant) or pins set by the scenario.
 
-The register bus master issues one request at a time and waits for its ack, with a time-out per request. A shadow write that is held behind a swap gets a time-out long enough for the commit. The master never issues a request while the solve_clk reset probe is high, so the first request after that reset goes out in the first cycle after release.
+The register bus master issues one request at a time and waits for its ack, with a time-out per request. The design holds no request without an ack, so the held-write checks give their requests time-outs of 12 to 20 cycles. The master never issues a request while the solve_clk reset probe is high, so the first request after that reset goes out in the first cycle after release.
 
 ## Record alignment
 
@@ -36,7 +36,7 @@ The record that the design presents at a sub-step tick is matched to the pin sam
 | Auxiliary nibble | Equal to the programmed safe values, from 10 µs after they were written |
 | Sample words | Each word equals the model's y_c(n) for a step n in the window below, and n never decreases on a channel |
 | Safe state | A frame with the safe flag carries the safe value of every channel; the flag must be set within 10 µs of a fault that the model raises or that the scenario causes, and must not be set otherwise |
-| Registers | After the plant is stopped, step index and all engine state registers equal the model |
+| Registers | After the plant is stopped, step index and all engine state registers equal the model. Status bit 6 (shadow write refused) equals the model's after each refused or taken shadow write in `errors` and `held_writes` |
 
 A sample word may carry the values of a step whose tick lies between 300 ns and 700 ns before the word's first bit. The states of step n are valid 34 solve_clk cycles (378 ns) after its tick, the scaler needs 2 to 20 more cycles for the channel, and the crossing into mem_clk takes up to 41 ns, so the newest step can reach a word from about 400 ns and must have reached it by about 660 ns. mem_clk has an unknown phase, so the window holds two or three steps. Words before the first compared step are counted and not checked.
 
@@ -63,7 +63,8 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `latency` | Gate pin to last bit of the first changed word at D = 15, after a cold start, a restart, a gate_clk reset and a solve_clk reset | 4 edges |
 | `solve_stop` | solve_clk stopped mid-run: first safe frame and trip against 10 µs | 15 µs |
 | `pll_b` | PLL B unlocked mid-run: last frame and trip against 10 µs, no frame after | 15 µs |
-| `errors` | Unused and read-only addresses, a shadow write during a pending swap, a plant fault from a map entry without its valid bit | |
+| `errors` | Unused and read-only addresses, shadow writes refused during a pending swap and the clear of status bit 6, a plant fault from a map entry without its valid bit | |
+| `held_writes` | A shadow write during a swap on a stopped plant, which must be refused at once so that the restart can be written. Shadow writes acked from 5 cycles before to 4 cycles after the first cycle of the commit step, each refused or taken as the model does. Safe-value writes all through a mem_clk reset, which must be acked within 6 cycles and reach the safe frames 2.2 µs after the release, and one while PLL B is lost | |
 | `resets` | Each domain reset alone during register traffic, no other domain reset, trip within 10 µs, plant halted, then a restart compared for 60 sub-steps. For gate_clk and mem_clk, a fault clear during the reset leaves bit 17 latched, and one at the first solve_clk edge after the reset, or 0.5 µs after the request with sup_clk 15% slow, clears it. For solve_clk, a read and a fault clear queued during the reset go out at the first edge after it | |
 | `restart_swap` | A swap requested 0 to 1.6 µs after a restart request, in steps of 100 ns and of one solve_clk cycle around the restart step, between `inverter_rl` and `coupled`, whose initial states differ. Before the restart step the swap must join the restart, after it commit at step 50 | |
 | `drift` | mem_clk at +300 ppm, eth_clk at -250 ppm, sup_clk at +900 ppm, and six phase steps of mem_clk | 360 sub-steps |
