@@ -79,8 +79,9 @@ module register_block (
     typedef enum logic [2:0] {IDLE, DECODE, SLAVE, STATE_WAIT, STATE_READ} state_t;
     state_t state;
 
-    // A shadow write is judged in the cycle of its ack, where the swap state is
-    // the one the master sees next, so the write lands one cycle after the ack.
+    // Judge a shadow write in the cycle of its ack, so that one acked in the first
+    // cycle of the commit step goes to the new shadow bank, as in the model. The
+    // write itself lands one cycle after the ack.
     logic        shadow_pending, shadow_busy, refused;
     logic [19:0] shadow_addr;
     logic [1:0]  shadow_engine;
@@ -171,6 +172,7 @@ module register_block (
                                 case (held_addr[3:0])
                                     4'h0: rdata <= IDENTITY;
                                     4'h1: rdata <= {31'b0, run};
+                                    // Show the swap pending from the request on, as the refusal sees it
                                     4'h3: rdata <= {25'b0, refused, status[5:2],
                                                     status[1] || bank_write_hold, status[0]};
                                     4'h4: rdata <= {14'b0, fault_status};
