@@ -112,10 +112,10 @@ While a swap is pending, the port answers BUSY to a request that writes a
 shadow bank (0x10000 to 0x3FFFF) or sets the swap bit. Such a request is not
 executed, its answer is not stored and E does not advance, so the requests
 you sent behind it are dropped as ahead of a gap. Resend it after the commit.
-The register bus would hold the write without ack until the commit instead.
-The port does not forward it, because a plant that does not step (run is 0
-or the supervisor has halted it) never commits the swap, and the held write
-would block every later request, the restart included.
+The register bus refuses the same write with an acknowledge and sets status
+bit 6. A held write would block every later request, the restart included,
+because a plant that does not step (run is 0 or the supervisor has halted
+it) never commits the swap.
 
 A swap commits only while the plant steps or at the next restart. A restart
 takes effect once run is 1 and the supervisor has released its trip, which

@@ -545,10 +545,11 @@ Address                                        Acc.  Contents
 0x00000                                        RO    identity 0x44564831
 0x00001                                        RW    control: bit 0 run (the plant steps while 1)
 0x00002                                        WO    command, self-clearing: bit 0 restart, bit 1 swap
-                                                     request, bit 2 fault clear
+                                                     request, bit 2 fault clear, bit 3 clear of status
+                                                     bit 6
 0x00003                                        RO    status: bit 0 running, bit 1 swap pending, bit 2
                                                      active bank, bit 3 safe state, bit 4 PLL A locked,
-                                                     bit 5 PLL B locked
+                                                     bit 5 PLL B locked, bit 6 shadow write refused
 0x00004                                        RO    latched faults: bit 0 PLL A lost, bit 1 PLL B lost,
                                                      bit 2 gate_clk stopped, bit 3 solve_clk stopped,
                                                      bit 4 mem_clk stopped, bit 5 host watchdog,

@@ -102,8 +102,9 @@ Reads return the field zero-extended. Source selects 80 to 127 read the
 value 0, so such a channel sends ``sat_16(offset)``. The channel
 configuration lives in distributed RAM whose read port the scaler uses during
 a pass, so a configuration read waits for the end of the pass. A safe-value
-write is held without ack while the mem_clk domain is in reset, because the
-table behind it is, and completes in the cycle after that reset ends.
+write is acknowledged in one cycle, also while the mem_clk domain is in
+reset. It goes into the solve_clk copy of the table, and the copy loop
+delivers it to mem_clk after the release.
 
 Scaler
 ------
@@ -227,8 +228,8 @@ solve_clk    The pass in progress is abandoned and no set is sent until the next
              after the reset. The register port takes no request. Frames continue with
              the last set taken, and the safe-value table is unchanged.
 mem_clk      Data and frame pairs are 0 and the clock pair is still. The live set and the
-             safe-value table keep their contents. Safe-value writes are held without ack
-             and sets are refused. After release the held set is taken first and frames
+             safe-value table keep their contents. Safe-value writes go into the solve_clk
+             copy and are delivered after the release, and sets are refused. After release the held set is taken first and frames
              restart with frame count 0.
 ===========  ===========================================================================
 
@@ -239,7 +240,6 @@ Clock crossings
 Signal                     From         To          Method and bound
 =========================  ===========  ==========  ==============================================
 ``safe_request``           sup_clk      mem_clk     Level, ``link_sync``
-``mem_rst``                mem_clk      solve_clk   Level, ``link_sync``, holds safe-value writes
 Set request toggle         solve_clk    mem_clk     ``link_sync``
 Set acknowledge toggle     mem_clk      solve_clk   ``link_sync``
 Hold register, 512 bits    solve_clk    mem_clk     Stable from the toggle until the acknowledge
@@ -356,7 +356,7 @@ Testbench            What it checks
                      vectors), frame pair, clock pair, safe switching and mem_clk resets
 ``tb_link_top``      Register access, foreign addresses, end-to-end samples against the scaling
                      of recent steps, staleness, safe frames, the card's rebuilt safe table,
-                     resets of each domain, a held safe-value write and a stopped solve_clk
+                     resets of each domain, safe-value writes during mem_clk resets and a stopped solve_clk
 ``tb_link_xcheck``   Icarus four-state run with no unknown output after reset
 ===================  ==========================================================================
 
