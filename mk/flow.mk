@@ -46,13 +46,12 @@ pack: $(FLOW_DIR)/pack.log
 # PNR_TIMING empty.
 PNR_TIMING  ?= --timing-allow-fail
 PNR_ROUTER  ?= router1
-PNR_FLOOR   ?= --pre-place flow/floorplan.py
 
-$(FLOW_DIR)/seed%/report.json: $(FLOW_DIR)/dovetail.json $(LPF_FILES) flow/floorplan.py
+$(FLOW_DIR)/seed%/report.json: $(FLOW_DIR)/dovetail.json $(LPF_FILES)
 	@mkdir -p $(@D)
 	@echo "pnr: seed $*"
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
-	    --placer static --router $(PNR_ROUTER) --seed $* --threads 1 $(PNR_TIMING) $(PNR_FLOOR) \
+	    --placer static --router $(PNR_ROUTER) --seed $* --threads 1 $(PNR_TIMING) \
 	    --report $(@D)/report.json.new --write $(@D)/routed.json \
 	    --textcfg $(@D)/dovetail.config --log $(@D)/pnr.log > /dev/null
 	mv $(@D)/report.json.new $@
