@@ -5,6 +5,7 @@ module substep_timer (
     input  logic       solve_rst,
     output logic [4:0] substep_phase,
     output logic       substep_tick,
+    output logic [3:0] engine_tick,
     output logic       substep_last,
     output logic       beacon
 );
@@ -20,7 +21,19 @@ module substep_timer (
         end
     end
 
-    assign substep_tick = (substep_phase == 5'd0);
+    // Register the tick from the phase before it, with one copy per engine. Each engine
+    // takes it as an enable of about 300 flip-flops, so a shared or decoded tick crosses
+    // the device with the whole fan-out.
+    (* keep *) logic       tick;
+    (* keep *) logic [3:0] tick_copy;
+
+    always_ff @(posedge solve_clk) begin
+        tick      <= !solve_rst && substep_phase == 5'd17;
+        tick_copy <= {4{!solve_rst && substep_phase == 5'd17}};
+    end
+
+    assign substep_tick = tick;
+    assign engine_tick  = tick_copy;
     assign substep_last = (substep_phase == 5'd17);
 
 endmodule

@@ -203,6 +203,7 @@ module dovetail_top (
 
     logic [4:0]  substep_phase;
     logic        substep_tick, substep_last, beacon;
+    logic [3:0]  engine_tick;
     logic        step_valid, step_restart, bank, bank_next, swap_at_tick, swap_pending, running;
     logic        next_valid, next_restart;
     logic [31:0] next_index, swap_commit_index;
@@ -217,6 +218,7 @@ module dovetail_top (
         .solve_rst     (solve_rst),
         .substep_phase (substep_phase),
         .substep_tick  (substep_tick),
+        .engine_tick   (engine_tick),
         .substep_last  (substep_last),
         .beacon        (beacon)
     );
@@ -350,7 +352,7 @@ module dovetail_top (
             .halt         (solve_halt),
             .bank         (bank),
             .swap_at_tick (swap_at_tick),
-            .substep_tick (substep_tick),
+            .substep_tick (engine_tick[engine]),
             .gate_record  (leg_record),
             .external     (ext_operand[4 * engine +: 4]),
             .coef_write   (coef_write[engine]),

@@ -29,7 +29,7 @@ module tb_gate_mailbox;
     logic [4:0]            gate_phase;
     logic                  gate_aligned;
 
-    substep_timer timer (.solve_clk, .solve_rst, .substep_phase, .substep_tick, .substep_last, .beacon);
+    substep_timer timer (.solve_clk, .solve_rst, .substep_phase, .substep_tick, .engine_tick(), .substep_last, .beacon);
     gate_capture_unit #(.PINS(PINS)) dut (.*);
 
     // Clocks from one 450 MHz VCO (2222 ps), solve_clk optionally drifting

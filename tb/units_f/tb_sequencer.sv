@@ -10,6 +10,7 @@ module tb_sequencer;
     logic        solve_rst = 1'b1;
     logic [4:0]  substep_phase;
     logic        substep_tick;
+    logic [3:0]  engine_tick;
     logic        substep_last;
     logic        beacon;
 
