@@ -8,10 +8,12 @@ DEVICE_FLAGS  := --85k --package CABGA554 --speed 8
 SEED          ?= 1
 PNR_SEEDS     ?= 1 2 3 4
 
-CHECK_TARGETS += synth pack
+TRELLIS_TIMING ?= /usr/local/share/trellis/database/ECP5/timing/speed_8
+
+CHECK_TARGETS += synth pack hold-check-test
 FULL_TARGETS  += pnr
 
-.PHONY: synth pack pnr pnr-seeds FORCE
+.PHONY: synth pack pnr pnr-seeds hold-check-test FORCE
 .PRECIOUS: $(FLOW_DIR)/seed%/report.json
 FORCE:
 
@@ -52,12 +54,23 @@ $(FLOW_DIR)/seed%/report.json: $(FLOW_DIR)/dovetail.json $(LPF_FILES)
 	@echo "pnr: seed $*"
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
 	    --placer static --router $(PNR_ROUTER) --seed $* --threads 1 $(PNR_TIMING) \
-	    --report $(@D)/report.json.new --write $(@D)/routed.json \
+	    --report $(@D)/report.json.new --detailed-timing-report --write $(@D)/routed.json \
 	    --textcfg $(@D)/dovetail.config --log $(@D)/pnr.log > /dev/null
 	mv $(@D)/report.json.new $@
 	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
+	$(PYTHON) scripts/hold_check.py $@ $(@D)/routed.json --cells $(TRELLIS_TIMING)/cells.json \
+	    > $(@D)/hold.txt; echo $$? > $(@D)/hold.status; cat $(@D)/hold.txt
 	$(PYTHON) scripts/flow_report.py pnr $(@D)/pnr.log --report $@
+	@test "$$(cat $(@D)/hold.status)" = 0
 
 pnr: $(FLOW_DIR)/seed$(SEED)/report.json
 
 pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json)
+
+# Hold check on a short routed report, and its refusal of a short path
+hold-check-test:
+	$(PYTHON) scripts/hold_check.py tests/cases/hold/good_report.json tests/cases/hold/routed.json \
+	    --cells $(TRELLIS_TIMING)/cells.json
+	! $(PYTHON) scripts/hold_check.py tests/cases/hold/short_report.json tests/cases/hold/routed.json \
+	    --cells $(TRELLIS_TIMING)/cells.json
+	@echo "hold-check-test: the short path was refused as expected"
