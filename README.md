@@ -36,6 +36,7 @@ Runs outside CI:
 | `make accuracy` | Full-length comparison of the bit-exact model with the double-precision reference (about 5 minutes) |
 | `make tb-full` | Long top-level testbench runs, including the full-size plant |
 | `make tb-coverage` | Line coverage of the RTL under the short testbench runs |
+| `make tb-bad-designs`, `make tb-bad-holds` | Planted faults in the reset, restart and held-write paths, each of which a top-level scenario must catch |
 | `make ooc-engine`, `make ooc-gate`, `make ooc-link` | Out-of-context timing of each unit |
 | `make model` | The Murphi models of the host protocol and of capture and readout ordering |
 | `make full` | Every run above except the Murphi models |
@@ -71,7 +72,7 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 4. **The engine loop holds six registers, not five.** A 40-bit shifter and the 35-bit state adder do not close together at 120 MHz, so the shifter takes the spare cycle. The step still takes 18 cycles, with none to spare.
 5. **grid_rest misses 1% on leg a.** After a restart every terminal voltage is 0, so diode conduction starts two sub-steps late, and leg a ends its 1.66 A pulse 0.0176 A low (1.061% of its own peak, 0.02% of the 86 A peak of the other legs).
 6. **Latency was measured at one edge position only**, and the measured 1,388.3 ns after a solve_clk reset is 73.2 ns above the derived 1,315.1 ns. The difference has not been traced.
-7. **Held register writes can stall the bus.** A safe-value write while mem_clk is in reset is held without an acknowledge, so if PLL B is lost one such write blocks the JTAG bridge for good. A shadow-bank write while a swap is pending is held until the swap commits, and on a stopped plant only a restart commits it, which the held write keeps from being written.
+7. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap 36 solve_clk cycles after the command, and shadow-bank writes are refused (status bit 6) until then. The model applies the restart at once, so no testbench compares writes in that window.
 8. **Timing not analysed.** nextpnr reports no hold time and no I/O timing. The clock-crossing delays of the routed image are printed but not checked against bounds. The OSCG tolerance is assumed as ±15% and sup_clk is constrained at its nominal frequency.
 9. **Other units over their estimates.** The link takes about 3,700 LUTs against 3,000, gate capture 2,808 against 2,500, and the extrapolator 2,358 LUTs and 558 carry cells with no line of its own in the estimate.
 10. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
