@@ -230,6 +230,10 @@ void Bench::step_clocks() {
         on_mem_edge();
     if (edge[kSup] > 0 && top_->trip_n != 3 && first_trip_fs < 0)
         first_trip_fs = now_;
+    if (edge_hook)
+        for (int index = 0; index < kClockCount; index++)
+            if (edge[index])
+                edge_hook(Clock(index), edge[index]);
 }
 
 // ---------------------------------------------------------------- gate pins and alignment

@@ -124,6 +124,9 @@ public:
     void configure_outputs(const std::vector<std::pair<int, int>>& sources, int gain);
     void restart_plant();
 
+    // Called after every clock edge, with the clock and +1 for a rising edge or -1 for a falling one
+    std::function<void(Clock, int)> edge_hook;
+
     // Checks that run all the time
     bool model_checks = true;
     bool check_start = false;            // compare the steps of the start itself

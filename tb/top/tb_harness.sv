@@ -40,7 +40,14 @@ module tb_harness (
     output logic        probe_solve_rst,
     output logic        probe_mem_rst,
     output logic [3:0]  probe_state_valid,
-    output logic [3:0][15:0][31:0] probe_state
+    output logic [3:0][15:0][31:0] probe_state,
+    output logic        probe_record_close,
+    output logic [13:0] probe_close_pin0,
+    output logic        probe_set_done,
+    output logic [15:0] probe_set_word0,
+    output logic        probe_set_taken,
+    output logic [15:0] probe_live_word0,
+    output logic [5:0]  probe_frame_position
 );
 
     wire [7:0] link_data_pins;
@@ -113,6 +120,15 @@ module tb_harness (
     assign probe_mem_rst      = dut.mem_rst;
     assign probe_state_valid  = dut.state_valid;
     assign probe_state        = dut.engine_state;
+
+    // Latency trace points
+    assign probe_record_close   = dut.gates.capture.record_valid;
+    assign probe_close_pin0     = dut.gates.capture.record_pins[0];
+    assign probe_set_done       = dut.link.set_done;
+    assign probe_set_word0      = dut.link.set_word[0];
+    assign probe_set_taken      = dut.link.set_cdc.acknowledge;
+    assign probe_live_word0     = dut.link.set_cdc.live_word[0];
+    assign probe_frame_position = dut.link.tx.builder.position;
 
     for (genvar engine = 0; engine < 4; engine++) begin : engine_probe
         assign probe_step_done[engine]  = dut.engine_[engine].step_done;

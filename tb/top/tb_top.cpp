@@ -172,92 +172,270 @@ void scenario_full_size(Bench& bench) {
     plant_run(bench, "full_size", "coupled", 10000, {0, 1, 2, 3}, true);
 }
 
-// Hold legs A and B of engine 0 conducting and, in one of two otherwise equal
-// runs, open pin 0 just before sample 0 of a record. The first word that
-// differs between the runs is the first affected word.
-std::vector<int64_t> latency_script(Bench& bench, bool with_edge) {
-    std::vector<int64_t> edges;
-    auto condition = [&](const std::string& label) {
-        std::printf("  latency %s\n", label.c_str());
-        bench.set_pin(0, 1);
-        bench.set_pin(3, 1);
-        bench.run_substeps(40);
-        const int64_t edge = bench.record_start_fs(bench.current_record() + 6) - 300000;
-        if (with_edge)
-            bench.schedule_gates({{edge, 0, 0}}, 0);
-        edges.push_back(edge);
-        bench.run_for(4 * kUs);
-        bench.set_pin(0, 0);
-        bench.set_pin(3, 0);
-        bench.run_substeps(10);
+// Trace points seen by one bench around one gate edge
+struct LatencyTrace {
+    int64_t edge = 0;
+    std::vector<std::pair<int64_t, uint16_t>> closes;   // gate-side record close, pin 0's record
+    std::vector<std::pair<int64_t, uint16_t>> reads;    // tick, pin 0's record
+    std::vector<std::pair<int64_t, int32_t>> states;    // engine 0 state_valid, leg A current
+    std::vector<std::pair<int64_t, int16_t>> sets;      // scaled set published, channel 0
+    std::vector<std::pair<int64_t, int16_t>> takes;     // scaled set taken on mem_clk, channel 0
+    std::map<std::pair<int, int64_t>, int16_t> words;   // channel and start -> value
+};
+
+struct LatencyPoint {
+    std::string condition;
+    bool restart = true;
+    int position = 0;               // sample of the record just after the edge
+    int64_t frame_shift = 0;        // mem_clk phase step before the point
+};
+
+// Stage times of one point, in femtoseconds
+struct LatencyStages {
+    int64_t close = 0, read = 0, state = 0, set = 0, take = 0, word_start = 0, first = 0, last = 0;
+    int stamp = -1;
+    int channels = 0;
+    int64_t state_change = 0;
+};
+
+void watch_strobes(Bench& bench, LatencyTrace& trace) {
+    Vtb_harness* top = bench.top();
+    auto previous_take = std::make_shared<bool>(false);
+    bench.edge_hook = [&bench, &trace, top, previous_take](Clock clock, int direction) {
+        if (direction < 0)
+            return;
+        const int64_t now = bench.now();
+        if (clock == kGate && top->probe_record_close)
+            trace.closes.push_back({now, uint16_t(top->probe_close_pin0)});
+        if (clock == kSolve) {
+            if (top->probe_tick)
+                trace.reads.push_back({now, uint16_t(top->probe_gate_record[0] & 0x3fff)});
+            if (top->probe_state_valid & 1)
+                trace.states.push_back({now, int32_t(top->probe_state[0])});
+            if (top->probe_set_done)
+                trace.sets.push_back({now, int16_t(top->probe_set_word0)});
+        }
+        if (clock == kMem) {
+            if (bool(top->probe_set_taken) != *previous_take)
+                trace.takes.push_back({now, int16_t(top->probe_live_word0)});
+            *previous_take = top->probe_set_taken;
+        }
     };
+}
+
+// Hold legs A and B of engine 0 conducting and, in one of two otherwise equal
+// benches, open pin 0 just before the given sample of a record. Every point
+// starts from a restart, so the two benches hold equal states up to the edge.
+void latency_script(Bench& bench, bool with_edge, const std::vector<LatencyPoint>& plan,
+                    const std::function<void(size_t, LatencyTrace&)>& done) {
+    LatencyTrace trace;
+    watch_strobes(bench, trace);
+    const auto plant = image("inverter_rl");
 
     bench.set_deglitch(15);
     bench.calibrate();
     bench.configure_outputs({{0, 0}}, 0x1ffff);
-    const auto plant = image("inverter_rl");
     bench.start_plant(plant);
-    condition("after a cold start");
 
-    bench.restart_plant();
-    bench.run_substeps(10);
-    condition("after a restart");
+    std::string condition = plan.front().condition;
+    for (size_t index = 0; index < plan.size(); index++) {
+        const LatencyPoint& point = plan[index];
 
-    // Reset gate_clk alone, then solve_clk alone; each halts the plant
-    for (int domain : {0, 1}) {
-        const char* name = domain == 0 ? "gate_clk" : "solve_clk";
-        bench.expect_safe_state(true);
-        bench.write(0x00009, 1u << domain, Apply::kNever);
-        bench.run_substeps(30);
-        if (domain == 1) {
-            // The registers are back at their reset values and the plant must be loaded again
-            bench.model = dovetail::Model();
-            bench.set_deglitch(15);
-            bench.configure_outputs({{0, 0}}, 0x1ffff);
+        // Reset gate_clk or solve_clk alone; each halts the plant
+        if (point.condition != condition) {
+            condition = point.condition;
+            const int domain = condition == "gate_clk reset" ? 0 : condition == "solve_clk reset" ? 1 : -1;
+            if (domain >= 0) {
+                // Words stop following the model while the domain is in reset; start_plant compares again
+                bench.model_checks = false;
+                bench.expect_safe_state(true);
+                bench.write(0x00009, 1u << domain, Apply::kNever);
+                bench.run_substeps(30);
+                if (domain == 1) {
+                    // The registers are back at their reset values and the plant must be loaded again
+                    bench.model = dovetail::Model();
+                    bench.set_deglitch(15);
+                    bench.configure_outputs({{0, 0}}, 0x1ffff);
+                }
+                bench.calibrate();
+                bench.start_plant(plant);
+                bench.run_substeps(20);
+            }
         }
-        bench.calibrate();
-        bench.start_plant(plant);
-        bench.run_substeps(20);
-        condition(std::string("after a reset of ") + name + " alone");
+
+        // Step the frame phase in small steps, so that every word stays inside its window
+        for (int64_t left = point.frame_shift; left > 0; left -= 20 * kNs) {
+            bench.shift_phase(kMem, std::min<int64_t>(left, 20 * kNs));
+            bench.run_substeps(1);
+        }
+
+        if (point.restart) {
+            bench.restart_plant();
+            bench.run_substeps(4);
+        }
+        bench.set_pin(0, 1);
+        bench.set_pin(3, 1);
+        bench.run_substeps(10);
+
+        trace = LatencyTrace();
+        const int64_t sample_fs = 10 * kNs / 3;
+        // Open the pin just after the previous sample, the latest time that the sample still catches
+        const int64_t edge = bench.record_start_fs(bench.current_record() + 2) + point.position * sample_fs - 3 * kNs;
+        trace.edge = edge;
+        if (with_edge)
+            bench.schedule_gates({{edge, 0, 0}}, 0);
+        bench.run_until([&] { return bench.now() >= edge + 2500 * kNs; }, 5 * kUs, "end of the latency window");
+
+        for (const auto& word : bench.words)
+            if (word.start_fs >= edge)
+                trace.words[{word.channel, word.start_fs}] = word.value;
+        done(index, trace);
+
+        bench.set_pin(0, 0);
+        bench.set_pin(3, 0);
+        bench.run_substeps(2);
     }
-    return edges;
+    bench.edge_hook = nullptr;
+}
+
+// Follow the edge from the pin to the last bit of the last affected word
+LatencyStages trace_latency(const LatencyTrace& with, const LatencyTrace& without) {
+    LatencyStages stages;
+    const int64_t edge = with.edge;
+    auto has_edge = [](uint16_t pin) { return ((pin >> 6) & 63) != 60; };
+
+    for (const auto& [time, pin] : with.closes)
+        if (time > edge && has_edge(pin)) {
+            stages.close = time;
+            stages.stamp = (pin >> 6) & 63;
+            break;
+        }
+    for (const auto& [time, pin] : with.reads)
+        if (stages.close && time > stages.close && has_edge(pin)) {
+            stages.read = time;
+            break;
+        }
+    // Take the first state, set and taken set that differ from the bench without the edge
+    auto first_change = [](const auto& with_list, const auto& without_list, int64_t after) -> int64_t {
+        std::map<int64_t, int32_t> reference;
+        for (const auto& [time, value] : without_list)
+            reference[time] = value;
+        for (const auto& [time, value] : with_list) {
+            auto match = reference.find(time);
+            if (after && time > after && match != reference.end() && match->second != value)
+                return time;
+        }
+        return 0;
+    };
+    stages.state = first_change(with.states, without.states, stages.read);
+    for (const auto& [time, value] : with.states)
+        if (time == stages.state)
+            for (const auto& [other_time, other] : without.states)
+                if (other_time == time)
+                    stages.state_change = int64_t(value) - other;
+    stages.set = first_change(with.sets, without.sets, stages.state);
+    stages.take = first_change(with.takes, without.takes, stages.set);
+
+    // The first word of each channel that differs from the bench without the edge
+    std::array<int64_t, 32> changed{};
+    for (const auto& [key, value] : with.words) {
+        auto match = without.words.find(key);
+        if (match != without.words.end() && match->second != value && changed[key.first] == 0)
+            changed[key.first] = key.second;
+    }
+    stages.first = INT64_MAX;
+    for (int64_t start : changed)
+        if (start > 0) {
+            stages.channels++;
+            stages.word_start = std::max(stages.word_start, start);
+            stages.first = std::min(stages.first, start + 16 * 5 * kNs - edge);
+            stages.last = std::max(stages.last, start + 16 * 5 * kNs - edge);
+        }
+    if (!stages.channels)
+        stages.first = 0;
+    return stages;
+}
+
+std::vector<LatencyPoint> latency_plan(bool full) {
+    std::vector<LatencyPoint> plan;
+    plan.push_back({"cold start", false, 0, 0});
+    for (const char* condition : {"restart", "gate_clk reset", "solve_clk reset"}) {
+        if (!full) {
+            // Both ends of the sub-step, and the first sample again a third of a frame later
+            plan.push_back({condition, true, 0, 0});
+            plan.push_back({condition, true, 59, 0});
+            plan.push_back({condition, true, 0, 140 * kNs});
+            continue;
+        }
+        // Every sample of the sub-step at four frame phases, then the first sample at 80 frame phases.
+        // The 5.1 ns step also moves mem_clk against solve_clk within a cycle.
+        for (int phase = 0; phase < 4; phase++)
+            for (int position = 0; position < 60; position++)
+                plan.push_back({condition, true, position, position == 0 && phase > 0 ? 100 * kNs : 0});
+        for (int phase = 0; phase < 80; phase++)
+            plan.push_back({condition, true, 0, 5100000});
+    }
+    return plan;
 }
 
 void scenario_latency(Bench& bench) {
+    const auto plan = latency_plan(options.full);
+    std::printf("  %zu edge positions at D = 15\n", plan.size());
+
     std::printf("  run without the edges\n");
     Bench reference("latency reference");
-    latency_script(reference, false);
+    std::vector<LatencyTrace> without(plan.size());
+    latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); });
     bench.absorb(reference);
-    std::printf("  run with the edges\n");
-    const auto edges = latency_script(bench, true);
 
-    const char* labels[] = {"cold start", "restart", "gate_clk reset", "solve_clk reset"};
-    for (size_t index = 0; index < edges.size(); index++) {
-        const int64_t edge = edges[index];
-        std::map<std::pair<int, int64_t>, int16_t> expected;
-        for (const auto& word : reference.words)
-            if (word.start_fs >= edge && word.start_fs <= edge + 4 * kUs)
-                expected[{word.channel, word.start_fs}] = word.value;
-        std::array<int64_t, 32> changed{};
-        for (const auto& word : bench.words) {
-            auto match = expected.find({word.channel, word.start_fs});
-            if (match != expected.end() && match->second != word.value && changed[word.channel] == 0)
-                changed[word.channel] = word.end_fs - edge;
+    std::printf("  run with the edges\n");
+    struct Worst { int64_t latency = 0; size_t index = 0; LatencyStages stages; int count = 0; int64_t least = INT64_MAX; };
+    std::map<std::string, Worst> worst;
+    int bad = 0;
+    latency_script(bench, true, plan, [&](size_t index, LatencyTrace& trace) {
+        const LatencyPoint& point = plan[index];
+        if (trace.edge != without[index].edge) {
+            bench.error("edge times differ between the benches at point " + std::to_string(index));
+            return;
         }
-        int64_t first = INT64_MAX, worst = 0;
-        int count = 0;
-        for (int64_t latency : changed)
-            if (latency > 0) {
-                count++;
-                first = std::min(first, latency);
-                worst = std::max(worst, latency);
-            }
+        const LatencyStages stages = trace_latency(trace, without[index]);
+        auto ns = [&](int64_t from, int64_t to) { return from && to ? double(to - from) / kNs : -1.0; };
+        const bool traced = stages.close && stages.read && stages.state && stages.set && stages.take;
+        const bool ok = stages.channels == 32 && traced && stages.stamp == point.position && stages.last <= 1500 * kNs;
+        char text[320];
+        std::snprintf(text, sizeof text,
+                      "%s sample %d: close %.1f, read %.1f, states %.1f, set %.1f, taken %.1f, last word starts %.1f, "
+                      "first word ends %.1f, last of %d %.1f ns (stamp %d, leg A current %+lld)",
+                      point.condition.c_str(), point.position, ns(trace.edge, stages.close), ns(stages.close, stages.read),
+                      ns(stages.read, stages.state), ns(stages.state, stages.set), ns(stages.set, stages.take),
+                      ns(stages.take, stages.word_start), double(stages.first) / kNs, stages.channels,
+                      double(stages.last) / kNs, stages.stamp, (long long)stages.state_change);
+        if (!ok) {
+            bad++;
+            bench.error(std::string("latency ") + text);
+        } else {
+            std::printf("  latency %s\n", text);
+        }
+        Worst& entry = worst[point.condition];
+        entry.count++;
+        entry.least = std::min(entry.least, stages.last);
+        if (stages.last >= entry.latency) {
+            entry.latency = stages.last;
+            entry.index = index;
+            entry.stages = stages;
+        }
+    });
+
+    for (const char* condition : {"cold start", "restart", "gate_clk reset", "solve_clk reset"}) {
+        const Worst& entry = worst[condition];
+        const LatencyPoint& point = plan[entry.index];
         char text[240];
-        std::snprintf(text, sizeof text, "latency after a %s at D = 15: first changed word ends %.1f ns after the edge, "
-                      "last of %d channels %.1f ns, limit 1500 ns", labels[index],
-                      count ? double(first) / kNs : 0.0, count, double(worst) / kNs);
-        bench.check(count == 32 && worst <= 1500 * kNs, text);
+        std::snprintf(text, sizeof text,
+                      "latency after a %s at D = 15 over %d points: %.1f to %.1f ns, worst at sample %d, limit 1500 ns",
+                      condition, entry.count, double(entry.least) / kNs, double(entry.latency) / kNs, point.position);
+        bench.check(entry.count > 0 && entry.latency > 0 && entry.latency <= 1500 * kNs, text);
     }
+    bench.check(bad == 0, "every point traced, stamped at its sample and within 1500 ns (" + std::to_string(bad) + " not)");
     summary(bench);
 }
 
