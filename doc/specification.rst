@@ -717,42 +717,53 @@ Gate-to-analog latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A gate edge at the pin must change the analog samples leaving the FPGA within
-1.5 µs. The path is counted from the pin to the last bit of the first
-affected word on its LVDS pair. The worst case is an edge just before sample
-0 of a sub-step, because its record closes only after the whole sub-step and
-the deglitch delay. The affected channel is taken as the last one scaled, and
-its value is taken to arrive just after its word has started.
+1.5 µs. The path is counted from the pin to the end of the last bit of the
+first affected word on its LVDS pair. The worst case is an edge just after the
+last sample of a sub-step, because it is caught by sample 0 of the next record,
+and that record closes only after the whole sub-step and the deglitch delay.
+The affected channel is taken as the one whose word was loaded into the frame
+builder just before the new sample set arrived.
 
 ==================================================  =========  ===========  ============================================
 Step                                                Estimate   Derived      Arithmetic
 ==================================================  =========  ===========  ============================================
-Input register, synchronizer, deglitch, record      47 ns      80.0 ns      5 gate_clk cycles (33.3 ns) plus 14 samples
-                                                                            of the D = 15 read slot (46.7 ns)
+Input register, synchronizer, deglitch, record      47 ns      83.3 ns      1 sample before sample 0 (3.3 ns), 5
+                                                                            gate_clk cycles (33.3 ns) and 14 samples of
+                                                                            the D = 15 read slot (46.7 ns)
 Rest of the sub-step                                200 ns     200.0 ns     60 samples
-Mailbox, read-slot margin, duty calculation         77 ns      77.8 ns      7 solve_clk cycles
-Engine step                                         200 ns     200.0 ns     18 solve_clk cycles
+Mailbox to the read edge                            77 ns      73.3 ns      1 gate_clk cycle and at most 6 solve_clk
+                                                                            cycles
+Record read to engine states                        200 ns     300.0 ns     27 solve_clk cycles
 Scaling of 32 channels and pipeline                 222 ns     222.2 ns     16 issue cycles and 4 pipeline cycles
 Crossing into mem_clk                               40 ns      41.1 ns      1 solve_clk and 3 mem_clk cycles
 Wait for the channel's next word                    400 ns     400.0 ns     one 80-bit frame at 5 ns a bit
-Word on the pair, output register and pad           90 ns      94.0 ns      16 bits (80 ns), ODDRX1F (10 ns), pad
-                                                                            4 ns (assumed)
-Total                                               1,276 ns   1,315.1 ns   limit 1,500 ns, margin 184.9 ns
+Word on the pair, output registers and pad          90 ns      104.0 ns     frame builder output register and ODDRX1F
+                                                                            (20 ns), 16 bits (80 ns), pad 4 ns (assumed)
+Total                                               1,276 ns   1,423.9 ns   limit 1,500 ns, margin 76.1 ns
 ==================================================  =========  ===========  ============================================
 
 The first column is the estimate the design started from, with a deglitch
-setting of 6. Three of its rows were short, and the mailbox and scaling rows
-were rounded down to whole nanoseconds. At D = 6 the input row needs 50.0 ns
-rather than 47 ns, because five register stages are needed (IDDRX1F output,
-two synchronizer stages, deglitch register, record register). The crossing
-row left out the solve_clk register on the sending side, and the output row
-left out the pad delay. The other rows check out.
+setting of 6. Its engine row counted only the 18 cycles of the step itself.
+The record is read at the tick, which reaches the engine at phase 8 of the
+step before, so the step issues its first word 10 cycles after the tick and
+its states are valid 17 cycles after that. The duty calculation and the
+topology decision sit inside those 27 cycles, so the mailbox row holds only
+the crossing and the read-slot margin. The frame builder registers each bit
+before the ODDRX1F, which adds a second 10 ns output register, and an edge can
+arrive up to one sample period before the sample that catches it. At D = 6 the
+input row needs 53.3 ns rather than 47 ns.
+
+The top-level testbench measures this path without the pad delay, so its
+figures must stay below 1,419.9 ns. It times every stage of the path from
+internal strobes, and its measured mailbox and crossing rows stay below
+their derived bounds.
 
 The deglitch setting moves the time at which a record is complete by
 ``(D - 1) x 3.33 ns``. Because the read slot is fixed and placed for the
-largest setting, the latency is 1,315.1 ns for every D. The largest setting,
-D = 15, therefore meets the limit with 184.9 ns to spare. A read slot that
-followed the setting would give ``1,265.1 + 3.33 D`` ns, which meets the
-limit up to D = 70, far beyond the register's range.
+largest setting, the latency is 1,423.9 ns for every D. The largest setting,
+D = 15, therefore meets the limit with 76.1 ns to spare. A read slot that
+followed the setting would give ``1,373.9 + 3.33 D`` ns, which meets the
+limit up to D = 37, beyond the register's range.
 
 SDRAM occupancy
 ~~~~~~~~~~~~~~~
