@@ -20,9 +20,9 @@ constexpr long double kVcoUnit = 200.0L * kNs / 180.0L;
 constexpr int64_t kWordBits = 16;
 constexpr int64_t kBitFs = 5 * kNs;
 
-// A step's states are valid 34 cycles after its tick (378 ns), the scaler
-// needs 2 to 20 more cycles and the crossing up to 41 ns, so a word may carry
-// a step from 300 ns after its tick and must carry one from 700 ns after it
+// A step reaches the first bit of a word 574 to 584 ns after its tick (states
+// 300 ns, scaler 222 ns, crossing 31 to 41 ns, frame builder 20 ns). The window
+// is wider on both sides, and the newest step older than it is tried as well.
 constexpr int64_t kWordEarliest = 300 * kNs;
 constexpr int64_t kWordLatest = 700 * kNs;
 

@@ -38,7 +38,7 @@ The record that the design presents at a sub-step tick is matched to the pin sam
 | Safe state | A frame with the safe flag carries the safe value of every channel; the flag must be set within 10 µs of a fault that the model raises or that the scenario causes, and must not be set otherwise |
 | Registers | After the plant is stopped, step index and all engine state registers equal the model |
 
-A sample word may carry the values of a step whose tick lies between 300 ns and 700 ns before the word's first bit. The states of step n are valid 34 solve_clk cycles (378 ns) after its tick, the scaler needs 2 to 20 more cycles for the channel, and the crossing into mem_clk takes up to 41 ns, so the newest step can reach a word from about 400 ns and must have reached it by about 660 ns. mem_clk has an unknown phase, so the window holds two or three steps. Words before the first compared step are counted and not checked.
+A sample word may carry the values of a step whose tick lies between 300 ns and 700 ns before the word's first bit, or of the newest step older than that. The states of step n are valid 27 solve_clk cycles (300 ns) after its tick, the scaler publishes all 32 channels 20 cycles (222 ns) later, the crossing into mem_clk takes 31 to 41 ns, and the frame builder loads a word 20 ns before its first bit. The newest step can therefore reach a word from 574 ns after its tick and has reached every word that starts 584 ns after it. mem_clk has an unknown phase, so the window holds two or three steps. Words before the first compared step are counted and not checked.
 
 Register writes reach the model at the step at which the design applies them:
 
@@ -60,7 +60,7 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `buck_boost` | `buck_boost` with its duty stimulus, then a swap to `inverter_rl` | 400 sub-steps |
 | `coupled` | `coupled` with its external inputs driven from the source registers in both design and model | 400 sub-steps |
 | `full_size` | The full-size plant on four engines, external inputs from source registers, then a swap to `coupled` (`tb-full` only) | 10,000 sub-steps |
-| `latency` | Gate pin to last bit of the first changed word at D = 15, after a cold start, a restart, a gate_clk reset and a solve_clk reset | 4 edges |
+| `latency` | Gate pin to the end of the last affected word at D = 15, after a cold start, a restart, a gate_clk reset and a solve_clk reset, each stage timed (`tb-full`: every sample of a sub-step at four frame phases and sample 0 at 80 frame phases, 961 edges) | 10 edges |
 | `solve_stop` | solve_clk stopped mid-run: first safe frame and trip against 10 µs | 15 µs |
 | `pll_b` | PLL B unlocked mid-run: last frame and trip against 10 µs, no frame after | 15 µs |
 | `errors` | Unused and read-only addresses, a shadow write during a pending swap, a plant fault from a map entry without its valid bit | |
@@ -68,7 +68,7 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `restart_swap` | A swap requested 0 to 1.6 µs after a restart request, in steps of 100 ns and of one solve_clk cycle around the restart step, between `inverter_rl` and `coupled`, whose initial states differ. Before the restart step the swap must join the restart, after it commit at step 50 | |
 | `drift` | mem_clk at +300 ppm, eth_clk at -250 ppm, sup_clk at +900 ppm, and six phase steps of mem_clk | 360 sub-steps |
 
-The latency is measured without the model. Two benches run the same script, and in one of them pin 0 opens 0.3 ns before sample 0 of a record while legs A and B of engine 0 conduct. Every scaler channel reads the leg A current at a gain of 0x1FFFF. The first word of a channel that differs between the two runs is that channel's first affected word, and the check takes the last channel to change. The slow-network bank (0x30000 and up) is left out of every image, because the design does not build it and the model would otherwise drive the external inputs from it.
+The latency is measured without the model. Two benches run the same script, and in one of them pin 0 opens just after a given sample while legs A and B of engine 0 conduct. Every point starts from a restart, so that both benches hold equal states up to the edge. Every scaler channel reads the leg A current at a gain of 0x1FFFF. The first word of a channel that differs between the two runs is that channel's first affected word, and the check takes the end of the last bit of the last channel to change. Between points the bench steps mem_clk by 20 ns at a time to move the frame against the sub-step grid. The bench also times each stage from internal strobes: the gate-side record close that holds the edge (whose stamp must equal the sample), the tick that reads it, the first engine 0 state, scaled set and set taken on mem_clk that differ between the benches, and the word. A point fails if any stage is missing, if not all 32 channels change, or above 1,500 ns. The slow-network bank (0x30000 and up) is left out of every image, because the design does not build it and the model would otherwise drive the external inputs from it.
 
 ## Known failures
 
