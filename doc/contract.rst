@@ -370,6 +370,14 @@ stamped at sample 0 is already in the level at sample 0, and it is still
 listed with index 0 and counts towards the overflow. Shoot-through
 is flagged per leg pair when both deglitched levels are 1 in one sample.
 
+A write of D applied before sub-step n takes effect from the record of
+sub-step n + 1. No level change is accepted at the last sample of the record
+of sub-step n, and from sample 0 of the record of sub-step n + 1 every pin
+counts its run of equal samples again with the new D. Each record therefore
+uses one D throughout and stays well formed, and a level change that was
+under way at the boundary is stamped at sample 0 of the new record or later.
+A write of the D already in use changes nothing.
+
 Leg l of engine e uses gate pins ``12e + 2l`` (upper) and ``12e + 2l + 1``
 (lower) for l = 0..5. Leg 6 of engine 0 uses pins 48 and 49, leg 6 of engine 1
 pins 50 and 51. Engines 2 and 3 have six legs.
