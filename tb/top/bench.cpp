@@ -26,6 +26,14 @@ constexpr int64_t kBitFs = 5 * kNs;
 constexpr int64_t kWordEarliest = 300 * kNs;
 constexpr int64_t kWordLatest = 700 * kNs;
 
+// Edge indices 0..59 in order, 60 for none, and an overflow only with two edges
+bool well_formed(uint16_t pin) {
+    const int first = (pin >> 6) & 63, second = pin & 63;
+    if (first > 60 || second > 60 || (first == 60 && second != 60) || (second != 60 && first >= second))
+        return false;
+    return !(pin & 0x2000) || second != 60;
+}
+
 bool informative(const std::array<uint16_t, 52>& record) {
     for (uint16_t pin : record)
         if ((pin & 0x1000) || ((pin >> 6) & 63) != 60)
@@ -272,6 +280,15 @@ void Bench::on_gate_edge() {
     const uint64_t sample = samples_++;
     sample_fs_.push_back(now_);
 
+    // Hand a new D to the captures during the record before the one that takes it
+    if (deglitch_record_ >= 0 && locked_offset_ >= 0 &&
+        int64_t(sample) >= 2 * locked_offset_ + 60 * (deglitch_record_ - 1)) {
+        for (auto& capture : candidates_)
+            capture->set_deglitch(deglitch_next_);
+        deglitch_ = deglitch_next_;
+        deglitch_record_ = -1;
+    }
+
     // Feed every candidate record phase; candidate k starts at sample 2k
     for (int offset = 0; offset < 30; offset++) {
         if (sample < uint64_t(2 * offset))
@@ -323,6 +340,15 @@ void Bench::set_deglitch(int deglitch) {
     write(dovetail::reg::kDeglitch, uint32_t(deglitch));
     for (auto& capture : candidates_)
         capture->set_deglitch(deglitch);
+}
+
+void Bench::change_deglitch(int deglitch) {
+    if (!aligned())
+        throw std::runtime_error("a change of D needs aligned records");
+    write(dovetail::reg::kDeglitch, uint32_t(deglitch));
+    // The write is sent at the next tick and applies from the record read deglitch_ticks later
+    deglitch_next_ = deglitch;
+    deglitch_record_ = int64_t(ticks) + 1 + deglitch_ticks + locked_shift_;
 }
 
 int64_t Bench::sample_time(uint64_t sample) const {
@@ -587,6 +613,13 @@ void Bench::on_tick() {
         return;
     }
     records_checked++;
+    for (int pin = 0; pin < 52; pin++)
+        if (!well_formed(record[pin])) {
+            char text[120];
+            std::snprintf(text, sizeof text, "gate record %lld pin %d is malformed: %04x", (long long)wanted, pin, record[pin]);
+            error(text);
+            break;
+        }
     if (found->second != record) {
         for (int pin = 0; pin < 52; pin++)
             if (found->second[pin] != record[pin]) {

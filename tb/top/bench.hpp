@@ -120,6 +120,9 @@ public:
 
     // Plant control shared with the model
     void set_deglitch(int deglitch);
+    // Write D while the plant runs; the model captures take it from the record that the design uses
+    void change_deglitch(int deglitch);
+    int deglitch_ticks = 2;              // record read this many ticks after the tick that sends D
     void start_plant(const std::vector<dovetail::RegisterWrite>& image);
     void configure_outputs(const std::vector<std::pair<int, int>>& sources, int gain);
     void restart_plant();
@@ -211,6 +214,8 @@ private:
     int locked_offset_ = -1;
     int64_t locked_shift_ = 0;
     int deglitch_ = 4;
+    int deglitch_next_ = 0;
+    int64_t deglitch_record_ = -1;       // record of the locked phase that takes deglitch_next_
 
     // link
     std::unique_ptr<LinkDecoder> decoder_;

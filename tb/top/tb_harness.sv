@@ -47,7 +47,8 @@ module tb_harness (
     output logic [15:0] probe_set_word0,
     output logic        probe_set_taken,
     output logic [15:0] probe_live_word0,
-    output logic [5:0]  probe_frame_position
+    output logic [5:0]  probe_frame_position,
+    output logic [3:0]  probe_deglitch_gate
 );
 
     wire [7:0] link_data_pins;
@@ -129,6 +130,7 @@ module tb_harness (
     assign probe_set_taken      = dut.link.set_cdc.acknowledge;
     assign probe_live_word0     = dut.link.set_cdc.live_word[0];
     assign probe_frame_position = dut.link.tx.builder.position;
+    assign probe_deglitch_gate  = dut.gates.deglitch_gate;
 
     for (genvar engine = 0; engine < 4; engine++) begin : engine_probe
         assign probe_step_done[engine]  = dut.engine_[engine].step_done;

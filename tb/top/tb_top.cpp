@@ -748,6 +748,81 @@ void scenario_restart_swap(Bench& bench) {
     summary(bench);
 }
 
+// Change D while the gates move: the plant's PWM on engine 0 and short pulses on the upper
+// pins of engines 2 and 3, which no plant uses. A pulse at least 61 samples after the last
+// one keeps every record below the overflow, and one pin of a pair never shoots through.
+void scenario_deglitch(Bench& bench) {
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0}), 0x4000);
+    bench.start_plant(image("inverter_rl"));
+    const int64_t start = bench.now();
+    bench.schedule_gates(stimulus("inverter_rl").gates, start);
+
+    const int64_t sample_fs = 10 * kNs / 3;
+    std::vector<dovetail::GateEvent> pulses;
+    uint32_t seed = 20261221;
+    auto draw = [&](uint32_t range) {
+        seed = seed * 1103515245u + 12345u;
+        return int64_t((seed >> 8) % range);
+    };
+
+    // Every change of parity in the short run; 240 random settings, 0 included, in the long run
+    std::vector<int> settings = {15, 1, 8, 2, 15, 6, 3, 12, 4, 9, 14, 5};
+    if (options.full) {
+        settings.clear();
+        for (int index = 0; index < 240; index++)
+            settings.push_back(int(draw(16)));
+    }
+    const int64_t span = int64_t(settings.size() + 2) * 2 * kUs;
+    for (int pin = 24; pin < 48; pin += 2)
+        for (int64_t time = start + 200 * kNs + draw(60) * sample_fs; time < start + span;) {
+            const int64_t width = (1 + draw(30)) * sample_fs + draw(3000000);
+            pulses.push_back({time, pin, 1});
+            pulses.push_back({time + width, pin, 0});
+            time += width + (61 + draw(40)) * sample_fs;
+        }
+    bench.schedule_gates(pulses, 0);
+
+    // Note the gate phase at which each new D reaches gate capture; it is taken at phase 27
+    std::vector<int> arrivals;
+    int previous = -1;
+    bench.edge_hook = [&](Clock clock, int direction) {
+        if (clock != kGate || direction < 0)
+            return;
+        const int value = bench.top()->probe_deglitch_gate;
+        if (previous >= 0 && value != previous)
+            arrivals.push_back(bench.top()->probe_gate_phase);
+        previous = value;
+    };
+
+    // Write each setting at another phase of the sub-step
+    for (size_t index = 0; index < settings.size(); index++) {
+        bench.run_substeps(9);
+        bench.run_for(int64_t(index % 12) * 17 * kNs);
+        const uint64_t before = bench.records_checked;
+        bench.change_deglitch(settings[index]);
+        bench.run_substeps(1);
+        std::printf("  D = %d written, %llu records compared so far\n", settings[index],
+                    (unsigned long long)before);
+    }
+    bench.run_substeps(10);
+    bench.edge_hook = nullptr;
+    size_t changes = 0;
+    for (size_t index = 0; index < settings.size(); index++)
+        changes += settings[index] != (index ? settings[index - 1] : 4);
+    const int latest = arrivals.empty() ? 99 : *std::max_element(arrivals.begin(), arrivals.end());
+    const int earliest = arrivals.empty() ? 99 : *std::min_element(arrivals.begin(), arrivals.end());
+    bench.check(arrivals.size() == changes && latest <= 25,
+                std::to_string(arrivals.size()) + " of " + std::to_string(changes) +
+                    " new settings reached gate capture in gate phases " + std::to_string(earliest) + " to " +
+                    std::to_string(latest) + ", at least two cycles before phase 27");
+    bench.check(bench.model.read(dovetail::reg::kDeglitch) == uint32_t(settings.back()) &&
+                    bench.read(dovetail::reg::kDeglitch) == uint32_t(settings.back()),
+                "deglitch register reads " + std::to_string(settings.back()));
+    compare_states(bench, {0});
+    summary(bench);
+}
+
 void scenario_drift(Bench& bench) {
     bench.set_drift(kMem, 300);
     bench.set_drift(kEth, -250);
@@ -791,6 +866,7 @@ int main(int argc, char** argv) {
         {"errors", scenario_errors},
         {"resets", scenario_resets},
         {"restart_swap", scenario_restart_swap},
+        {"deglitch", scenario_deglitch},
         {"drift", scenario_drift},
     };
 
