@@ -64,14 +64,13 @@ int leg_pair(int engine, int leg)
 
 GateCapture::GateCapture(int deglitch)
 {
-    set_deglitch(deglitch);
+    deglitch_ = std::clamp(deglitch, 1, 15);
     last_change_.fill(std::numeric_limits<int64_t>::min() / 4);
-    last_stamp_.fill(-1);
 }
 
 void GateCapture::set_deglitch(int deglitch)
 {
-    deglitch_ = std::clamp(deglitch, 1, 15);
+    pending_deglitch_ = std::clamp(deglitch, 1, 15);
 }
 
 void GateCapture::sample(uint64_t raw)
@@ -88,6 +87,16 @@ void GateCapture::sample(uint64_t raw)
     }
     raw_ = raw;
 
+    // Change D at the last sample of a record: that sample accepts no level, and every run
+    // is counted again from sample 0 of the next record with the new D
+    if (pending_deglitch_ && k % kSamplesPerStep == kSamplesPerStep - 1) {
+        if (pending_deglitch_ != deglitch_) {
+            deglitch_ = pending_deglitch_;
+            last_change_.fill(k + 1);
+        }
+        pending_deglitch_ = 0;
+    }
+
     // Accept levels held for D samples
     uint64_t differ = raw ^ level_;
     while (differ) {
@@ -96,14 +105,7 @@ void GateCapture::sample(uint64_t raw)
         if (k - last_change_[pin] + 1 < deglitch_)
             continue;
         level_ ^= uint64_t(1) << pin;
-
-        // A shorter D after a longer one could stamp before an earlier edge or
-        // into a closed record, so the stamp is clamped to both.
-        int64_t stamp = k - deglitch_ + 1;
-        stamp = std::max(stamp, last_stamp_[pin] + 1);
-        stamp = std::max(stamp, int64_t(next_record_) * kSamplesPerStep);
-        last_stamp_[pin] = stamp;
-        edges_[pin].push_back(stamp);
+        edges_[pin].push_back(k - deglitch_ + 1);
         waiting_ |= uint64_t(1) << pin;
     }
     ++next_sample_;

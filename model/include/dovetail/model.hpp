@@ -98,7 +98,7 @@ class GateCapture {
 public:
     explicit GateCapture(int deglitch = 4);
 
-    // D takes effect from the next sample, 1..15
+    // D takes effect from the first record whose last sample is still to come, 1..15
     void set_deglitch(int deglitch);
     int deglitch() const { return deglitch_; }
 
@@ -114,6 +114,7 @@ private:
     void finalize();
 
     int deglitch_;
+    int pending_deglitch_ = 0;
     uint64_t next_sample_ = 0;
     uint64_t next_record_ = 0;
     uint64_t raw_ = 0;
@@ -121,7 +122,6 @@ private:
     uint64_t stamped_ = 0;
     uint64_t waiting_ = 0;
     std::array<int64_t, kGatePins> last_change_{};
-    std::array<int64_t, kGatePins> last_stamp_{};
     std::array<std::vector<int64_t>, kGatePins> edges_{};
     std::vector<GateRecord> done_;
     size_t done_head_ = 0;
