@@ -77,7 +77,7 @@ Port                         Dir  Clock      Meaning
 ``solve_rst``                in   solve_clk  synchronous reset, active high
 ``gate_q0[51:0]``            in   gate_clk   IDDRX1F Q0 of every gate pin
 ``gate_q1[51:0]``            in   gate_clk   IDDRX1F Q1
-``deglitch[3:0]``            in   solve_clk  register 0x00005, 0 is taken as 1
+``deglitch[3:0]``            in   solve_clk  register 0x00005, 0 is taken as 1, sampled at the tick
 ``beacon``                   in   solve_clk  from ``substep_timer``
 ``substep_last``             in   solve_clk  from ``substep_timer``
 ``gate_record[51:0][13:0]``  out  solve_clk  record of every pin, for the sub-step
@@ -116,11 +116,30 @@ engine's duty calculation included. These units take up to 347 ns to the read
 edge for any D, and the duty calculation follows.
 
 ``record_fresh`` is 0 at a tick that found no new record. The previous record
-is then repeated, because it is still the newest complete one. A change of D
-takes effect at the start of a gate-side sub-step, within 300 ns of the
-register write. The record that spans the change has a window shorter or
-longer by the change in D, and its edge indices may be out of order, so you
-should change D while the gates are quiet.
+is then repeated, because it is still the newest complete one.
+
+Deglitch changes
+~~~~~~~~~~~~~~~~
+
+The deglitch register crosses into gate_clk once a sub-step, in the cycle of
+``substep_last``, and reaches gate capture in gate phase 23. Gate capture
+takes it at the end of phase 27 and applies it from phase 0, where the
+deglitch stage sees sample 0 of the record that is read two ticks after the
+one that sent it. This gives the rule of the data formats page: a write
+applied before sub-step n takes effect from the record of sub-step n + 1.
+Four gate_clk cycles separate the arrival from phase 27, so a realignment by
+one cycle after a reset does not move the change.
+
+When the new D differs from the old one, the last sample of the sub-step is
+not examined and every pin counts its level run again from sample 0. For an
+odd old D that sample is the second of phase 29, whose acceptance is blocked
+by clearing ``remain_two`` (through its reset) and ``length_one`` for that
+cycle. For an even old D it falls into phase 0, where an even new D pairs it
+with sample 0, so the restart loads D + 1 and the sample can only lengthen a
+run that sample 0 continues. An odd new D pairs samples 0 and 1 and skips it.
+No level is then accepted before the new window starts, so every record has
+exactly the edges stamped in its own 60 samples, and you can change D while
+the gates move.
 
 Plant sequencer
 ---------------
@@ -323,7 +342,7 @@ Clock crossings
 Signal                                   From                          To         Method                                       Bound
 =======================================  ============================  =========  ===========================================  ==================================================
 ``beacon``                               solve_clk                     gate_clk   2-flop synchronizer, edge detect             detected 2 to 3 gate_clk cycles after the toggle
-deglitch D                               solve_clk                     gate_clk   handshake mailbox, resent continuously       applied at the next gate sub-step
+deglitch D                               solve_clk                     gate_clk   handshake mailbox, sent at every tick        in gate phase 23, applied from the next phase 0
 gate record, 754 bits                    gate_clk                      solve_clk  handshake mailbox                            data settled 2 solve_clk cycles before any capture
 clear and restart                        solve_clk                     sup_clk    handshake mailbox, 2 bits                    3 sup_clk cycles
 faults, locks, trip state                sup_clk                       solve_clk  handshake mailbox, 21 bits                   4 sup_clk and 3 solve_clk cycles

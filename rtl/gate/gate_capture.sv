@@ -100,6 +100,7 @@ module gate_capture #(
     // Apply a new deglitch length at the start of a sub-step
     logic [3:0] length;
     logic [3:0] length_pending;
+    logic [3:0] length_request;
     logic [3:0] length_following;
     logic [4:0] boundary_before;
     logic       pending_single;
@@ -109,20 +110,41 @@ module gate_capture #(
     logic [3:0] length_less;
     logic       at_boundary;
     logic [4:0] window_count;
+    logic       drop_last;
+    logic       restart;
+    logic       restart_soon;
+    logic [3:0] restart_length;
+    logic       restart_one;
+    logic [3:0] reload_length;
+    logic       reload_one;
 
+    assign length_request   = (deglitch == 4'd0) ? 4'd1 : deglitch;
     assign length_following = (phase == 5'd29) ? length_pending : length;
+    assign restart_length   = length_pending + {3'b000, !length_pending[0]};
+    assign restart_one      = length_pending == 4'd1;
 
-    // Register the pairing select one cycle ahead, because it fans out to every pin
+    // Take the request at the end of phase 27, so that phases 28 and 29 prepare the change.
+    // At a change the last sample of the sub-step is not examined (an odd D would take it as
+    // the second sample of phase 29, so its remain_two and length_one are cleared), and every
+    // pin counts its level run again from sample 0 with the new D. For an even D the first
+    // sample of phase 0 is that last sample, so the restart allows one more. The restart only
+    // blocks the count per pin and loads the restart values into the shared reload registers.
     always_ff @(posedge gate_clk) begin
         if (gate_rst) begin
             length_pending <= 4'd4;
+            drop_last      <= 1'b0;
+            restart_soon   <= 1'b0;
+            restart        <= 1'b0;
             pending_single <= 1'b0;
             shift_next     <= 1'b1;
         end else begin
-            length_pending <= (deglitch == 4'd0) ? 4'd1 : deglitch;
-            pending_single <= (deglitch <= 4'd1);
-            shift_next     <= (phase_step == 5'd29) ? (deglitch[0] == 1'b0 && deglitch != 4'd0)
-                                                    : !length_following[0];
+            if (phase_next == 5'd28)
+                length_pending <= length_request;
+            drop_last      <= phase_next == 5'd28 && length_request != length && length[0];
+            restart_soon   <= phase_next == 5'd28 && length_request != length;
+            restart        <= restart_soon && phase_next == 5'd29;
+            pending_single <= length_pending == 4'd1;
+            shift_next     <= (phase_step == 5'd29) ? !length_pending[0] : !length_following[0];
         end
     end
 
@@ -141,15 +163,19 @@ module gate_capture #(
             length_two      <= 1'b0;
             length_three    <= 1'b0;
             length_less     <= 4'd3;
+            reload_length   <= 4'd4;
+            reload_one      <= 1'b0;
             boundary_before <= 5'd1;
             at_boundary     <= 1'b0;
             window_count    <= '0;
         end else begin
             length          <= length_following;
-            length_one      <= (length_following == 4'd1);
-            length_two      <= (length_following <= 4'd2);
-            length_three    <= (length_following <= 4'd3);
-            length_less     <= length_following - 4'd1;
+            length_one      <= (length_following == 4'd1) && !drop_last;
+            length_two      <= restart_soon ? restart_one    : (length_following <= 4'd2);
+            length_three    <= restart_soon ? restart_one    : (length_following <= 4'd3);
+            length_less     <= restart_soon ? restart_length : length_following - 4'd1;
+            reload_length   <= restart_soon ? restart_length : length_following;
+            reload_one      <= restart_soon ? restart_one    : (length_following == 4'd1);
             boundary_before <= {2'b00, length_following[3:1]} - 5'd1;
             at_boundary     <= boundary_next;
             window_count    <= at_boundary ? 5'd1 : (window_count == 5'd29) ? 5'd0 : window_count + 5'd1;
@@ -214,7 +240,7 @@ module gate_capture #(
                             : (differ1 && length_one);
         assign level_mid[g] = level ^ edge0;
         assign level_end[g] = level_mid[g] ^ edge1;
-        assign count_two    = differ0 && !remain_one && differ1 && !remain_two;
+        assign count_two    = differ0 && !remain_one && differ1 && !remain_two && !restart;
         assign count_one    = !length_one && ((edge0 && !differ1) || (!differ0 && differ1));
 
         always_ff @(posedge gate_clk) begin
@@ -222,23 +248,27 @@ module gate_capture #(
                 level      <= 1'b0;
                 remain     <= 4'd4;
                 remain_one <= 1'b0;
-                remain_two <= 1'b0;
             end else begin
                 level <= level_end[g];
                 if (count_two) begin
                     remain     <= remain - 4'd2;
                     remain_one <= (remain <= 4'd3);
-                    remain_two <= (remain <= 4'd4);
                 end else if (count_one) begin
                     remain     <= length_less;
                     remain_one <= length_two;
-                    remain_two <= length_three;
                 end else begin
-                    remain     <= length;
-                    remain_one <= length_one;
-                    remain_two <= length_two;
+                    remain     <= reload_length;
+                    remain_one <= reload_one;
                 end
             end
+        end
+
+        // Clear remain_two through the reset, so the last-sample hold costs no logic per pin
+        always_ff @(posedge gate_clk) begin
+            if (gate_rst || drop_last) remain_two <= 1'b0;
+            else if (count_two)        remain_two <= (remain <= 4'd4);
+            else if (count_one)        remain_two <= length_three;
+            else                       remain_two <= length_two;
         end
 
         // Register the edges, which splits the path from the deglitch loop to the record

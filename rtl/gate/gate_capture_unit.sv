@@ -37,7 +37,8 @@ module gate_capture_unit #(
         return value;
     endfunction
 
-    // Cross the deglitch length into gate_clk
+    // Cross the deglitch length into gate_clk once a sub-step, at the tick, so that a new
+    // length always reaches the same gate-side boundary
     logic [3:0] deglitch_crossed;
     logic [3:0] deglitch_gate;
     logic       deglitch_new;
@@ -45,7 +46,7 @@ module gate_capture_unit #(
     logic       unused_deglitch_ready;
 
     cdc_mailbox #(.WIDTH(4), .RESET_VALUE(4'd4)) deglitch_mailbox (
-        .src_clk(solve_clk), .src_rst(solve_rst), .src_valid(1'b1), .src_data(deglitch),
+        .src_clk(solve_clk), .src_rst(solve_rst), .src_valid(substep_last), .src_data(deglitch),
         .src_sent(unused_deglitch_sent),
         .dst_clk(gate_clk), .dst_rst(gate_rst), .dst_take(1'b1),
         .dst_ready(unused_deglitch_ready), .dst_new(deglitch_new), .dst_data(deglitch_crossed)
