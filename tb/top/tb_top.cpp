@@ -749,8 +749,9 @@ void scenario_restart_swap(Bench& bench) {
 }
 
 // Change D while the gates move: the plant's PWM on engine 0 and short pulses on the upper
-// pins of engines 2 and 3, which no plant uses. A pulse at least 61 samples after the last
-// one keeps every record below the overflow, and one pin of a pair never shoots through.
+// pins of engines 2 and 3, which no plant uses. A restart can move a fall up to 14 samples
+// later, to sample 0 of the next record, so a pulse starts at least 75 samples after the last
+// one to keep every record below the overflow. One pin of a pair never shoots through.
 void scenario_deglitch(Bench& bench) {
     bench.calibrate();
     bench.configure_outputs(state_sources({0}), 0x4000);
@@ -779,7 +780,7 @@ void scenario_deglitch(Bench& bench) {
             const int64_t width = (1 + draw(30)) * sample_fs + draw(3000000);
             pulses.push_back({time, pin, 1});
             pulses.push_back({time + width, pin, 0});
-            time += width + (61 + draw(40)) * sample_fs;
+            time += width + (75 + draw(40)) * sample_fs;
         }
     bench.schedule_gates(pulses, 0);
 
