@@ -342,13 +342,14 @@ void Bench::set_deglitch(int deglitch) {
         capture->set_deglitch(deglitch);
 }
 
-void Bench::change_deglitch(int deglitch) {
+int64_t Bench::change_deglitch(int deglitch) {
     if (!aligned())
         throw std::runtime_error("a change of D needs aligned records");
     write(dovetail::reg::kDeglitch, uint32_t(deglitch));
     // The write is sent at the next tick and applies from the record read deglitch_ticks later
     deglitch_next_ = deglitch;
     deglitch_record_ = int64_t(ticks) + 1 + deglitch_ticks + locked_shift_;
+    return deglitch_record_;
 }
 
 int64_t Bench::sample_time(uint64_t sample) const {

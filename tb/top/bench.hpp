@@ -120,8 +120,9 @@ public:
 
     // Plant control shared with the model
     void set_deglitch(int deglitch);
-    // Write D while the plant runs; the model captures take it from the record that the design uses
-    void change_deglitch(int deglitch);
+    // Write D while the plant runs; the model captures take it from the record that the design uses,
+    // whose number is returned
+    int64_t change_deglitch(int deglitch);
     int deglitch_ticks = 2;              // record read this many ticks after the tick that sends D
     void start_plant(const std::vector<dovetail::RegisterWrite>& image);
     void configure_outputs(const std::vector<std::pair<int, int>>& sources, int gain);

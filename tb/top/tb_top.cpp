@@ -748,8 +748,9 @@ void scenario_restart_swap(Bench& bench) {
     summary(bench);
 }
 
-// Change D while the gates move: the plant's PWM on engine 0 and short pulses on the upper
-// pins of engines 2 and 3, which no plant uses. A restart can move a fall up to 14 samples
+// Change D while the gates move: the plant's PWM on engine 0, and short pulses and runs that
+// end at the last samples before each change on the upper pins of engines 2 and 3, which no
+// plant uses. A restart can move a fall up to 14 samples
 // later, to sample 0 of the next record, so a pulse starts at least 75 samples after the last
 // one to keep every record below the overflow. One pin of a pair never shoots through.
 void scenario_deglitch(Bench& bench) {
@@ -775,7 +776,7 @@ void scenario_deglitch(Bench& bench) {
             settings.push_back(int(draw(16)));
     }
     const int64_t span = int64_t(settings.size() + 2) * 2 * kUs;
-    for (int pin = 24; pin < 48; pin += 2)
+    for (int pin = 24; pin < 44; pin += 2)
         for (int64_t time = start + 200 * kNs + draw(60) * sample_fs; time < start + span;) {
             const int64_t width = (1 + draw(30)) * sample_fs + draw(3000000);
             pulses.push_back({time, pin, 1});
@@ -801,7 +802,14 @@ void scenario_deglitch(Bench& bench) {
         bench.run_substeps(9);
         bench.run_for(int64_t(index % 12) * 17 * kNs);
         const uint64_t before = bench.records_checked;
-        bench.change_deglitch(settings[index]);
+        const int old_length = std::max(1, index ? settings[index - 1] : 4);
+        const int64_t boundary = bench.record_start_fs(uint64_t(bench.change_deglitch(settings[index])));
+
+        // Complete a run of the old D at the last sample before the change on pin 44, and one sample earlier on pin 46
+        for (const auto& [pin, first] : {std::pair<int, int>{44, old_length}, {46, old_length + 1}}) {
+            const int64_t rise = boundary - first * sample_fs - 3 * kNs;
+            bench.schedule_gates({{rise, pin, 1}, {rise + 40 * sample_fs, pin, 0}}, 0);
+        }
         bench.run_substeps(1);
         std::printf("  D = %d written, %llu records compared so far\n", settings[index],
                     (unsigned long long)before);

@@ -2,7 +2,7 @@
 
 The testbench runs the whole image, `dovetail_top` built with `DOVETAIL_TB`, in Verilator and scores it against the bit-exact model in `model/`. A SystemVerilog harness (`tb_harness.sv`) wraps the top level and brings out a few internal signals as read-only probes. The C++ bench (`bench.cpp`) drives the clocks, the lock inputs, the 52 gate pins and the register bus, decodes the ten LVDS pairs back into frames, and steps a `dovetail::Model` once for every step that the design runs. Every scenario builds a fresh bench, so one scenario cannot leave state behind for the next.
 
-You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text. Plant images come from `make plants` (and `make plants-full` for the full-size image).
+You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text, and `make tb-bad-latency` does the same for `tests/cases/latency/bad_designs.txt` and the latency and deglitch scenarios. Plant images come from `make plants` (and `make plants-full` for the full-size image).
 
 ## Stimulus
 
@@ -67,7 +67,7 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `errors` | Unused and read-only addresses, a shadow write during a pending swap, a plant fault from a map entry without its valid bit | |
 | `resets` | Each domain reset alone during register traffic, no other domain reset, trip within 10 µs, plant halted, then a restart compared for 60 sub-steps. For gate_clk and mem_clk, a fault clear during the reset leaves bit 17 latched, and one at the first solve_clk edge after the reset, or 0.5 µs after the request with sup_clk 15% slow, clears it. For solve_clk, a read and a fault clear queued during the reset go out at the first edge after it | |
 | `restart_swap` | A swap requested 0 to 1.6 µs after a restart request, in steps of 100 ns and of one solve_clk cycle around the restart step, between `inverter_rl` and `coupled`, whose initial states differ. Before the restart step the swap must join the restart, after it commit at step 50 | |
-| `deglitch` | Twelve changes of D, written at twelve phases of the sub-step, while `inverter_rl` runs its PWM and twelve upper pins of engines 2 and 3 carry pulses of 1 to 30 samples at least 75 samples apart, so that level runs are under way at the boundaries. It also requires every new D to reach gate capture by gate phase 25 (`tb-full`: 240 random settings from 0 to 15) | 130 sub-steps |
+| `deglitch` | Twelve changes of D, written at twelve phases of the sub-step, while `inverter_rl` runs its PWM and ten upper pins of engines 2 and 3 carry pulses of 1 to 30 samples at least 75 samples apart, so that level runs are under way at the boundaries. At each change pins 44 and 46 rise so that a run of the old D would be accepted at the last and the second-to-last sample before it. It also requires every new D to reach gate capture by gate phase 25 (`tb-full`: 240 random settings from 0 to 15) | 130 sub-steps |
 | `drift` | mem_clk at +300 ppm, eth_clk at -250 ppm, sup_clk at +900 ppm, and six phase steps of mem_clk | 360 sub-steps |
 
 The latency is measured without the model. Two benches run the same script, and in one of them pin 0 opens just after a given sample while legs A and B of engine 0 conduct. Every point starts from a restart, so that both benches hold equal states up to the edge. Every scaler channel reads the leg A current at a gain of 0x1FFFF. The first word of a channel that differs between the two runs is that channel's first affected word, and the check takes the end of the last bit of the last channel to change. Between points the bench steps mem_clk by 20 ns at a time to move the frame against the sub-step grid. The bench also times each stage from internal strobes: the gate-side record close that holds the edge (whose stamp must equal the sample), the tick that reads it, the first engine 0 state, scaled set and set taken on mem_clk that differ between the benches, and the word. A point fails if any stage is missing, if not all 32 channels change, or above 1,500 ns. The slow-network bank (0x30000 and up) is left out of every image, because the design does not build it and the model would otherwise drive the external inputs from it.
