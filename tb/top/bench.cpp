@@ -20,11 +20,19 @@ constexpr long double kVcoUnit = 200.0L * kNs / 180.0L;
 constexpr int64_t kWordBits = 16;
 constexpr int64_t kBitFs = 5 * kNs;
 
-// A step's states are valid 34 cycles after its tick (378 ns), the scaler
-// needs 2 to 20 more cycles and the crossing up to 41 ns, so a word may carry
-// a step from 300 ns after its tick and must carry one from 700 ns after it
+// A step reaches the first bit of a word 574 to 584 ns after its tick (states
+// 300 ns, scaler 222 ns, crossing 31 to 41 ns, frame builder 20 ns). The window
+// is wider on both sides, and the newest step older than it is tried as well.
 constexpr int64_t kWordEarliest = 300 * kNs;
 constexpr int64_t kWordLatest = 700 * kNs;
+
+// Edge indices 0..59 in order, 60 for none, and an overflow only with two edges
+bool well_formed(uint16_t pin) {
+    const int first = (pin >> 6) & 63, second = pin & 63;
+    if (first > 60 || second > 60 || (first == 60 && second != 60) || (second != 60 && first >= second))
+        return false;
+    return !(pin & 0x2000) || second != 60;
+}
 
 bool informative(const std::array<uint16_t, 52>& record) {
     for (uint16_t pin : record)
@@ -230,6 +238,10 @@ void Bench::step_clocks() {
         on_mem_edge();
     if (edge[kSup] > 0 && top_->trip_n != 3 && first_trip_fs < 0)
         first_trip_fs = now_;
+    if (edge_hook)
+        for (int index = 0; index < kClockCount; index++)
+            if (edge[index])
+                edge_hook(Clock(index), edge[index]);
 }
 
 // ---------------------------------------------------------------- gate pins and alignment
@@ -267,6 +279,15 @@ int64_t Bench::next_gate_event() const {
 void Bench::on_gate_edge() {
     const uint64_t sample = samples_++;
     sample_fs_.push_back(now_);
+
+    // Hand a new D to the captures during the record before the one that takes it
+    if (deglitch_record_ >= 0 && locked_offset_ >= 0 &&
+        int64_t(sample) >= 2 * locked_offset_ + 60 * (deglitch_record_ - 1)) {
+        for (auto& capture : candidates_)
+            capture->set_deglitch(deglitch_next_);
+        deglitch_ = deglitch_next_;
+        deglitch_record_ = -1;
+    }
 
     // Feed every candidate record phase; candidate k starts at sample 2k
     for (int offset = 0; offset < 30; offset++) {
@@ -319,6 +340,16 @@ void Bench::set_deglitch(int deglitch) {
     write(dovetail::reg::kDeglitch, uint32_t(deglitch));
     for (auto& capture : candidates_)
         capture->set_deglitch(deglitch);
+}
+
+int64_t Bench::change_deglitch(int deglitch) {
+    if (!aligned())
+        throw std::runtime_error("a change of D needs aligned records");
+    write(dovetail::reg::kDeglitch, uint32_t(deglitch));
+    // The write is sent at the next tick and applies from the record read deglitch_ticks later
+    deglitch_next_ = deglitch;
+    deglitch_record_ = int64_t(ticks) + 1 + deglitch_ticks + locked_shift_;
+    return deglitch_record_;
 }
 
 int64_t Bench::sample_time(uint64_t sample) const {
@@ -583,6 +614,13 @@ void Bench::on_tick() {
         return;
     }
     records_checked++;
+    for (int pin = 0; pin < 52; pin++)
+        if (!well_formed(record[pin])) {
+            char text[120];
+            std::snprintf(text, sizeof text, "gate record %lld pin %d is malformed: %04x", (long long)wanted, pin, record[pin]);
+            error(text);
+            break;
+        }
     if (found->second != record) {
         for (int pin = 0; pin < 52; pin++)
             if (found->second[pin] != record[pin]) {

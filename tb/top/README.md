@@ -2,7 +2,7 @@
 
 The testbench runs the whole image, `dovetail_top` built with `DOVETAIL_TB`, in Verilator and scores it against the bit-exact model in `model/`. A SystemVerilog harness (`tb_harness.sv`) wraps the top level and brings out a few internal signals as read-only probes. The C++ bench (`bench.cpp`) drives the clocks, the lock inputs, the 52 gate pins and the register bus, decodes the ten LVDS pairs back into frames, and steps a `dovetail::Model` once for every step that the design runs. Every scenario builds a fresh bench, so one scenario cannot leave state behind for the next.
 
-You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text, and `make tb-bad-holds` does the same for the held-write faults of `tests/cases/holds/bad_designs.txt`. Plant images come from `make plants` (and `make plants-full` for the full-size image).
+You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text. `make tb-bad-holds` does the same for the held-write faults of `tests/cases/holds/bad_designs.txt`, and `make tb-bad-latency` for `tests/cases/latency/bad_designs.txt` and the latency and deglitch scenarios. Plant images come from `make plants` (and `make plants-full` for the full-size image).
 
 ## Stimulus
 
@@ -28,7 +28,7 @@ The record that the design presents at a sub-step tick is matched to the pin sam
 
 | Check | Rule |
 |---|---|
-| Gate record | Every record at every tick equals the model's record of the same samples, all 52 pins and 14 bits |
+| Gate record | Every record at every tick equals the model's record of the same samples, all 52 pins and 14 bits, and is well formed (edge indices 0 to 59 in order, 60 for none, an overflow only with two edges) |
 | Steps | The design's step index equals the model's at every step, and the model steps with its own record |
 | Engine states | Each engine gives exactly one `state_valid` pulse per step, and its 16 states then equal the model's X(n+1) |
 | Step cadence | While the plant runs, each engine's state pulses are exactly 18 solve_clk cycles apart, and `tick_error` never rises |
@@ -38,13 +38,14 @@ The record that the design presents at a sub-step tick is matched to the pin sam
 | Safe state | A frame with the safe flag carries the safe value of every channel; the flag must be set within 10 µs of a fault that the model raises or that the scenario causes, and must not be set otherwise |
 | Registers | After the plant is stopped, step index and all engine state registers equal the model. Status bit 6 (shadow write refused) equals the model's after each refused or taken shadow write in `errors` and `held_writes` |
 
-A sample word may carry the values of a step whose tick lies between 300 ns and 700 ns before the word's first bit. The states of step n are valid 34 solve_clk cycles (378 ns) after its tick, the scaler needs 2 to 20 more cycles for the channel, and the crossing into mem_clk takes up to 41 ns, so the newest step can reach a word from about 400 ns and must have reached it by about 660 ns. mem_clk has an unknown phase, so the window holds two or three steps. Words before the first compared step are counted and not checked.
+A sample word may carry the values of a step whose tick lies between 300 ns and 700 ns before the word's first bit, or of the newest step older than that. The states of step n are valid 27 solve_clk cycles (300 ns) after its tick, the scaler publishes all 32 channels 20 cycles (222 ns) later, the crossing into mem_clk takes 31 to 41 ns, and the frame builder loads a word 20 ns before its first bit. The newest step can therefore reach a word from 574 ns after its tick and has reached every word that starts 584 ns after it. mem_clk has an unknown phase, so the window holds two or three steps. Words before the first compared step are counted and not checked.
 
 Register writes reach the model at the step at which the design applies them:
 
 | Write | Model step |
 |---|---|
 | Plant image, scaler, safe values, deglitch, commands while stopped | before the next step |
+| Deglitch while running | the model's gate capture takes it from the record read two ticks after the tick that follows the ack |
 | Run bit and source registers while running | the second step after the sub-step of the ack (the step planned at the end of that sub-step); source writes are issued in phase 4 |
 | Swap request, shadow writes | the step after the sub-step of the ack |
 | Restart | before the design's next restart step |
@@ -60,16 +61,17 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `buck_boost` | `buck_boost` with its duty stimulus, then a swap to `inverter_rl` | 400 sub-steps |
 | `coupled` | `coupled` with its external inputs driven from the source registers in both design and model | 400 sub-steps |
 | `full_size` | The full-size plant on four engines, external inputs from source registers, then a swap to `coupled` (`tb-full` only) | 10,000 sub-steps |
-| `latency` | Gate pin to last bit of the first changed word at D = 15, after a cold start, a restart, a gate_clk reset and a solve_clk reset | 4 edges |
+| `latency` | Gate pin to the end of the last affected word at D = 15, after a cold start, a restart, a gate_clk reset and a solve_clk reset, each stage timed (`tb-full`: every sample of a sub-step at four frame phases and sample 0 at 80 frame phases, 961 edges) | 10 edges |
 | `solve_stop` | solve_clk stopped mid-run: first safe frame and trip against 10 µs | 15 µs |
 | `pll_b` | PLL B unlocked mid-run: last frame and trip against 10 µs, no frame after | 15 µs |
 | `errors` | Unused and read-only addresses, shadow writes refused during a pending swap and the clear of status bit 6, a plant fault from a map entry without its valid bit | |
 | `held_writes` | A shadow write during a swap on a stopped plant, which must be refused at once so that the restart can be written. Shadow writes acked from 5 cycles before to 4 cycles after the first cycle of the commit step, each refused or taken as the model does. Safe-value writes all through a mem_clk reset, which must be acked within 6 cycles and reach the safe frames 2.2 µs after the release, and one while PLL B is lost | |
 | `resets` | Each domain reset alone during register traffic, no other domain reset, trip within 10 µs, plant halted, then a restart compared for 60 sub-steps. For gate_clk and mem_clk, a fault clear during the reset leaves bit 17 latched, and one at the first solve_clk edge after the reset, or 0.5 µs after the request with sup_clk 15% slow, clears it. For solve_clk, a read and a fault clear queued during the reset go out at the first edge after it | |
 | `restart_swap` | A swap requested 0 to 1.6 µs after a restart request, in steps of 100 ns and of one solve_clk cycle around the restart step, between `inverter_rl` and `coupled`, whose initial states differ. Before the restart step the swap must join the restart, after it commit at step 50 | |
+| `deglitch` | Twelve changes of D, written at twelve phases of the sub-step, while `inverter_rl` runs its PWM and ten upper pins of engines 2 and 3 carry pulses of 1 to 30 samples at least 75 samples apart, so that level runs are under way at the boundaries. At each change pins 44 and 46 rise so that a run of the old D would be accepted at the last and the second-to-last sample before it. It also requires every new D to reach gate capture by gate phase 25 (`tb-full`: 240 random settings from 0 to 15) | 130 sub-steps |
 | `drift` | mem_clk at +300 ppm, eth_clk at -250 ppm, sup_clk at +900 ppm, and six phase steps of mem_clk | 360 sub-steps |
 
-The latency is measured without the model. Two benches run the same script, and in one of them pin 0 opens 0.3 ns before sample 0 of a record while legs A and B of engine 0 conduct. Every scaler channel reads the leg A current at a gain of 0x1FFFF. The first word of a channel that differs between the two runs is that channel's first affected word, and the check takes the last channel to change. The slow-network bank (0x30000 and up) is left out of every image, because the design does not build it and the model would otherwise drive the external inputs from it.
+The latency is measured without the model. Two benches run the same script, and in one of them pin 0 opens just after a given sample while legs A and B of engine 0 conduct. Every point starts from a restart, so that both benches hold equal states up to the edge. Every scaler channel reads the leg A current at a gain of 0x1FFFF. The first word of a channel that differs between the two runs is that channel's first affected word, and the check takes the end of the last bit of the last channel to change. Between points the bench steps mem_clk by 20 ns at a time to move the frame against the sub-step grid. The bench also times each stage from internal strobes: the gate-side record close that holds the edge (whose stamp must equal the sample), the tick that reads it, the first engine 0 state, scaled set and set taken on mem_clk that differ between the benches, and the word. A point fails if any stage is missing, if not all 32 channels change, or above 1,500 ns. The slow-network bank (0x30000 and up) is left out of every image, because the design does not build it and the model would otherwise drive the external inputs from it.
 
 ## Known failures
 
