@@ -23,6 +23,11 @@ module gate_capture #(
     localparam logic [5:0] NO_EDGE = 6'd60;
     localparam logic [4:0] DETECT_PHASE = 5'(ALIGN_PHASE - 1);
 
+    // The phase 28 and 29 decodes below rely on a realignment never landing there
+    if (ALIGN_PHASE >= 28) begin : g_align_check
+        $error("ALIGN_PHASE must be below 28");
+    end
+
     typedef struct packed {
         logic [1:0] count;
         logic       overflow;
@@ -113,6 +118,7 @@ module gate_capture #(
     logic [3:0] restart_length;
     logic       restart_one;
 
+    logic       entering_28, entering_29;
     logic       drop_last_next, restart_next, pairing_next;
     logic       length_one_next, length_two_next, length_three_next, reload_one_next;
     logic [3:0] length_less_next, reload_length_next;
@@ -122,9 +128,13 @@ module gate_capture #(
     assign restart_length   = length_pending + {3'b000, !length_pending[0]};
     assign restart_one      = length_pending == 4'd1;
 
-    assign drop_last_next     = phase_next == 5'd28 && length_request != length && length[0];
-    assign restart_next       = restart_soon && phase_next == 5'd29;
-    assign pairing_next    = (phase_step == 5'd29) ? !length_pending[0] : !length_following[0];
+    // Decode phases 28 and 29 from the present phase, which is shorter than through phase_next
+    // and equal to it, because a realignment goes to ALIGN_PHASE and never to 28 or 29
+    assign entering_28        = !realign && phase == 5'd27;
+    assign entering_29        = !realign && phase == 5'd28;
+    assign drop_last_next     = entering_28 && length_request != length && length[0];
+    assign restart_next       = restart_soon && entering_29;
+    assign pairing_next       = (phase_step == 5'd29) ? !length_pending[0] : !length_following[0];
     assign length_one_next    = (length_following == 4'd1) && !drop_last;
     assign length_two_next    = restart_soon ? restart_one    : (length_following <= 4'd2);
     assign length_three_next  = restart_soon ? restart_one    : (length_following <= 4'd3);
@@ -145,10 +155,10 @@ module gate_capture #(
             restart_soon   <= 1'b0;
             pending_single <= 1'b0;
         end else begin
-            if (phase_next == 5'd28)
+            if (entering_28)
                 length_pending <= length_request;
             drop_last      <= drop_last_next;
-            restart_soon   <= phase_next == 5'd28 && length_request != length;
+            restart_soon   <= entering_28 && length_request != length;
             pending_single <= length_pending == 4'd1;
         end
     end
