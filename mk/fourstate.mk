@@ -7,5 +7,5 @@ FOURSTATE_BUILD := $(BUILD)/fourstate
 FULL_TARGETS += fourstate
 
 fourstate:
-	@echo "fourstate: scenarios locked and early, then the planted faults of tests/cases/fourstate/faults.txt"
+	@echo "fourstate: scenarios locked, early and second_reset, then the planted faults of tests/cases/fourstate/faults.txt"
 	$(PYTHON) tb/fourstate/run_fourstate.py --build $(FOURSTATE_BUILD)

@@ -11,7 +11,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CELLS_BB = "/usr/local/share/yosys/ecp5/cells_bb.v"
-SCENARIOS = ["locked", "early"]
+SCENARIOS = ["locked", "early", "second_reset"]
 
 OUTPUT_LINE = re.compile(r"^(tb_fourstate: .*|FAIL .*|RESULT (PASS|FAIL)|\S+:\d+: \$finish called at \d+ \(\w+\))$")
 

@@ -309,7 +309,7 @@ module tb_fourstate;
         if (!$value$plusargs("scenario=%s", scenario)) scenario = "locked";
         $display("tb_fourstate: scenario %s", scenario);
 
-        if (scenario == "locked") begin
+        if (scenario == "locked" || scenario == "second_reset") begin
             // Release the board reset after both PLLs lock
             wait_lock(5000);
             #200 reset_n = 1'b1;
@@ -323,6 +323,10 @@ module tb_fourstate;
             $display("tb_fourstate: reset_n pulsed at %t", $realtime);
             #200 reset_n = 1'b1;
             #3000;
+
+            // The reset latches the PLL faults again, and only a host command may clear them
+            if (scenario == "second_reset" && link_released !== 1'b1)
+                fail("link driven after the second board reset without a fault clear from the host");
         end else if (scenario == "early") begin
             // Release the board reset before the PLLs lock, as at power-up
             #200 reset_n = 1'b1;
