@@ -1,0 +1,75 @@
+# Smoke test of the synthesized netlist under the top-level testbench
+
+NETLIST_BUILD   := $(BUILD)/netlist
+NETLIST_RTL      = $(shell sed -e 's/\#.*//' rtl/sources.f)
+NETLIST_CELLS   := /usr/local/share/yosys/ecp5
+NETLIST_VERILOG := $(NETLIST_BUILD)/netlist.v
+NETLIST_SIM     := $(NETLIST_BUILD)/sim/Vtb_harness
+NETLIST_SCENARIO ?= start
+NETLIST_JOBS    ?= 2
+
+.PHONY: netlist-synth netlist-smoke
+
+FULL_TARGETS += netlist-smoke
+
+# Synthesize the testbench view with the release script, probes brought out as ports
+$(NETLIST_VERILOG): $(NETLIST_RTL) rtl/sources.f flow/synth.ys flow/netlist/probes.ys
+	@mkdir -p $(@D)
+	@echo "netlist-synth: synth_ecp5 of the DOVETAIL_TB view"
+	cd $(@D) && TMPDIR=/tmp yosys -q -l synth.log \
+	    -p "read_slang -DDOVETAIL_TB --allow-lib-module-redef -v $(NETLIST_CELLS)/cells_bb.v -v $(NETLIST_CELLS)/cells_sim.v \
+	        $(addprefix $(CURDIR)/,$(NETLIST_RTL)) --top dovetail_top" \
+	    -p "script $(CURDIR)/flow/netlist/probes.ys" \
+	    -p "script $(CURDIR)/flow/synth.ys" \
+	    -p "write_verilog -noattr netlist.v.new"
+	grep -E '^ +[0-9]+ +[A-Z$$]' $(@D)/utilization.txt
+	@if grep -q 'MUX("INV")' $@.new; then echo "netlist-synth: FAIL an inverted block pin, which the cell models leave out"; exit 1; fi
+	mv $@.new $@
+
+netlist-synth: $(NETLIST_VERILOG)
+
+# Verilate the netlist with the installed cell models and the memory and multiplier models.
+# cells_sim.v declares DP16KD as an empty black box, so the model files come first and the
+# duplicate declaration is waived. The tri-state buffers of the link pins come from simcells.v.
+NETLIST_MODELS := tb/netlist/cells/DP16KD.v tb/netlist/cells/MULT18X18D.v
+NETLIST_DEPENDS = $(NETLIST_VERILOG) tb/netlist/tb_harness.sv $(TB_SOURCES) tb/top/bench.hpp \
+                  tb/top/link_decoder.hpp $(MODEL_LIBRARY)
+
+define netlist_verilate
+	@mkdir -p $(@D)
+	@echo "netlist-build: verilating the netlist, log in $(@D)/verilate.log"
+	/usr/bin/time -f "netlist-build: %e s elapsed, %M kB" \
+	verilator --cc --exe --build -j $(NETLIST_JOBS) --timescale 1ns/1ps --top-module tb_harness --output-split 20000 \
+	  -Wno-fatal -Wno-MODDUP -Wno-SPECIFYIGN -Wno-PINMISSING -y tb/prims -I$(NETLIST_CELLS) --Mdir $(@D) -o Vtb_harness \
+	  -CFLAGS "$(TB_CXXFLAGS)" -LDFLAGS "$(abspath $(MODEL_LIBRARY))" \
+	  $(1) -v $(NETLIST_CELLS)/cells_sim.v -v /usr/local/share/yosys/simcells.v $(NETLIST_VERILOG) \
+	  tb/netlist/tb_harness.sv $(addprefix $(CURDIR)/,$(TB_SOURCES)) > $(@D)/verilate.log 2>&1 \
+	  || { tail -40 $(@D)/verilate.log; exit 1; }
+endef
+
+$(NETLIST_SIM): $(NETLIST_DEPENDS) $(NETLIST_MODELS)
+	$(call netlist_verilate,$(NETLIST_MODELS))
+
+netlist-smoke: $(NETLIST_SIM) plants
+	@echo "netlist-smoke: scenario $(NETLIST_SCENARIO) on the netlist"
+	/usr/bin/time -f "netlist-smoke: %e s elapsed" $(NETLIST_SIM) $(NETLIST_SCENARIO) --plants $(BUILD)/plants
+
+# The same netlist with a multiplier model that ignores the sign inputs must fail the
+# scenario. It takes a second build, so it runs on its own.
+NETLIST_BAD := $(NETLIST_BUILD)/bad
+
+$(NETLIST_BAD)/MULT18X18D.v: tb/netlist/cells/MULT18X18D.v tests/cases/netlist/unsigned_mult.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/netlist/unsigned_mult.sed $< > $@
+	@if cmp -s $< $@; then echo "netlist-smoke-bad: FAIL the sed script changed nothing"; exit 1; fi
+
+$(NETLIST_BAD)/sim/Vtb_harness: $(NETLIST_DEPENDS) $(NETLIST_BAD)/MULT18X18D.v tb/netlist/cells/DP16KD.v
+	$(call netlist_verilate,tb/netlist/cells/DP16KD.v $(NETLIST_BAD)/MULT18X18D.v)
+
+.PHONY: netlist-smoke-bad
+netlist-smoke-bad: $(NETLIST_BAD)/sim/Vtb_harness plants
+	@echo "netlist-smoke-bad: scenario $(NETLIST_SCENARIO) with unsigned multipliers must fail"
+	@if $(NETLIST_BAD)/sim/Vtb_harness $(NETLIST_SCENARIO) --plants $(BUILD)/plants > $(NETLIST_BAD)/run.log 2>&1; then \
+	    echo "netlist-smoke-bad: FAIL the unsigned multipliers passed"; exit 1; \
+	else grep -m5 -i 'fail' $(NETLIST_BAD)/run.log; tail -1 $(NETLIST_BAD)/run.log; \
+	    echo "netlist-smoke-bad: unsigned multipliers refused as expected"; fi
