@@ -258,6 +258,9 @@ module tb_fourstate;
         end
         jtag_cycle(1'b1, 1'b0);
         jtag_cycle(1'b0, 1'b0);
+
+        // TDO is a device pin as well
+        if (unknown(64'(captured), 54)) fail($sformatf("TDO is x or z in a scan, %b", captured));
     endtask
 
     // Launch one request through ER1, then poll until its ack has come back

@@ -1,6 +1,6 @@
 # Four-state run of the whole image
 
-The four-state run simulates `dovetail_top` as it is built for the device, with the PLLs, the oscillator and the JTAG bridge in place, under Icarus Verilog, where every flop and memory that the RTL leaves without a value starts as x. You run it with `make fourstate`. It is a release check and runs outside CI because it takes about 15 minutes, most of it in the planted faults.
+The four-state run simulates `dovetail_top` as it is built for the device, with the PLLs, the oscillator and the JTAG bridge in place, under Icarus Verilog, where every flop and memory that the RTL leaves without a value starts as x. You run it with `make fourstate`. It is a release check and runs outside CI because it takes about 12 minutes, half of it in the planted faults.
 
 ## Flow
 
@@ -33,6 +33,7 @@ The JTAG bridge is reached by forcing `TCK`, `TMS` and `TDI` of the `JTAGG` mode
 | Control pins | From the release of `reset_n`, every change of `trip_n`, `led_n`, the RGMII transmit pins, `mdc`, `phy_reset_n` and every SDRAM pin except `sdram_dq` is checked 50 ps later, and each bit must be 0 or 1 |
 | Link pins | The ten link pins must never be x, and may be z only while the supervisor's `link_disable` is 1, which must itself be 0 or 1 |
 | Frames | Each 80-bit frame is sampled in the middle of its bits. Every pair must have known bits, a correct CRC-8, the safe flag and the same frame count, and the count must step by one between frames that follow without a gap |
+| TDO | Every bit that a JTAG scan shifts out must be 0 or 1 |
 | Fault clear | The identity must read 0x44564831. Within 6 µs of the fault clear the link must be driven with at least 10 safe frames, and `trip_n` must stay 00 |
 
 A run line `RESULT PASS` needs no `FAIL` line. The runner fails on any other output line, on a missing `RESULT` line, on a time-out and on a build error.
@@ -44,5 +45,5 @@ A run line `RESULT PASS` needs no `FAIL` line. The runner fails on any other out
 | Fault | Change | Expected failure |
 |---|---|---|
 | `sdram_cke_unassigned` | The SDRAM idle register never assigns `sdram_cke` | `sdram_cke is x` |
-| `latched_without_reset` | The supervisor's `latched` has no reset | `link_disable is x` |
+| `latched_without_reset` | The supervisor's `latched` has no reset | `TDO is x` |
 | `safe_flag_cut` | The link's `safe_request` is tied to 0 | `without the safe flag` |
