@@ -61,26 +61,35 @@ module jtag_bridge (
         end
     end
 
-    // Cross the request into solve_clk
-    logic [2:0] toggle_meta;
-    logic       pending;
+    // Cross the request into solve_clk. The JTAG side keeps its toggles through a solve_clk
+    // reset, so the receiver waits until its synchronizer holds the present level before it
+    // looks for a toggle, and the result toggle is never reset here. Otherwise the first
+    // cycles after a reset would repeat the last command or return a stale result.
+    logic [2:0]  toggle_meta;
+    logic [1:0]  arm_count;
+    logic        pending;
     logic [31:0] result;
     logic        result_toggle;
+    logic        result_flip;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             toggle_meta   <= '0;
+            arm_count     <= '0;
             req           <= 1'b0;
             pending       <= 1'b0;
             result        <= '0;
-            result_toggle <= 1'b0;
+            result_flip   <= 1'b0;
             we            <= 1'b0;
             addr          <= '0;
             wdata         <= '0;
         end else begin
             toggle_meta <= {toggle_meta[1:0], command_toggle};
-            req <= 1'b0;
-            if (toggle_meta[2] != toggle_meta[1] && !pending) begin
+            if (arm_count != 2'd3)
+                arm_count <= arm_count + 2'd1;
+            req         <= 1'b0;
+            result_flip <= 1'b0;
+            if (arm_count == 2'd3 && toggle_meta[2] != toggle_meta[1] && !pending) begin
                 // The command word is stable for many solve_clk cycles before its toggle arrives
                 we      <= command[WIDTH-1];
                 addr    <= command[WIDTH-2 -: 20];
@@ -89,12 +98,19 @@ module jtag_bridge (
                 pending <= 1'b1;
             end
             if (pending && ack) begin
-                result        <= rdata;
-                result_toggle <= ~result_toggle;
-                pending       <= 1'b0;
+                result      <= rdata;
+                result_flip <= 1'b1;
+                pending     <= 1'b0;
             end
         end
     end
+
+    // Flip the result toggle a cycle after the result is stored, from its configuration value
+    initial result_toggle = 1'b0;
+
+    always_ff @(posedge clk)
+        if (result_flip)
+            result_toggle <= ~result_toggle;
 
     // Return the result to the JTAG clock
     logic result_seen;
