@@ -23,11 +23,6 @@ module gate_capture #(
     localparam logic [5:0] NO_EDGE = 6'd60;
     localparam logic [4:0] DETECT_PHASE = 5'(ALIGN_PHASE - 1);
 
-    // The phase 28 and 29 decodes below rely on a realignment never landing there
-    if (ALIGN_PHASE >= 28) begin : g_align_check
-        $error("ALIGN_PHASE must be below 28");
-    end
-
     typedef struct packed {
         logic [1:0] count;
         logic       overflow;
@@ -42,17 +37,15 @@ module gate_capture #(
     logic [PINS-1:0] q1_held;
     logic [PINS-1:0] sample0;
     logic [PINS-1:0] sample1;
-    logic [GROUPS-1:0] shift_group;
+    logic            shift_next;
 
     // For an even D the stream is paired one sample later, so every window starts with a Q0 sample
     always_ff @(posedge gate_clk) begin
         q0_first <= gate_q0;
         q1_first <= gate_q1;
         q1_held  <= q1_first;
-        for (int g = 0; g < PINS; g++) begin
-            sample0[g] <= shift_group[g / GROUP_PINS] ? q1_held[g] : q0_first[g];
-            sample1[g] <= shift_group[g / GROUP_PINS] ? q0_first[g] : q1_first[g];
-        end
+        sample0  <= shift_next ? q1_held : q0_first;
+        sample1  <= shift_next ? q0_first : q1_first;
     end
 
     // Detect beacon edges
@@ -111,36 +104,24 @@ module gate_capture #(
     logic [3:0] length_following;
     logic [4:0] boundary_before;
     logic       pending_single;
+    logic       length_one;
+    logic       length_two;
+    logic       length_three;
+    logic [3:0] length_less;
     logic       at_boundary;
     logic [4:0] window_count;
     logic       drop_last;
+    logic       restart;
     logic       restart_soon;
     logic [3:0] restart_length;
     logic       restart_one;
-
-    logic       entering_28, entering_29;
-    logic       drop_last_next, restart_next, pairing_next;
-    logic       length_one_next, length_two_next, length_three_next, reload_one_next;
-    logic [3:0] length_less_next, reload_length_next;
+    logic [3:0] reload_length;
+    logic       reload_one;
 
     assign length_request   = (deglitch == 4'd0) ? 4'd1 : deglitch;
     assign length_following = (phase == 5'd29) ? length_pending : length;
     assign restart_length   = length_pending + {3'b000, !length_pending[0]};
     assign restart_one      = length_pending == 4'd1;
-
-    // Decode phases 28 and 29 from the present phase, which is shorter than through phase_next
-    // and equal to it, because a realignment goes to ALIGN_PHASE and never to 28 or 29
-    assign entering_28        = !realign && phase == 5'd27;
-    assign entering_29        = !realign && phase == 5'd28;
-    assign drop_last_next     = entering_28 && length_request != length && length[0];
-    assign restart_next       = restart_soon && entering_29;
-    assign pairing_next       = (phase_step == 5'd29) ? !length_pending[0] : !length_following[0];
-    assign length_one_next    = (length_following == 4'd1) && !drop_last;
-    assign length_two_next    = restart_soon ? restart_one    : (length_following <= 4'd2);
-    assign length_three_next  = restart_soon ? restart_one    : (length_following <= 4'd3);
-    assign length_less_next   = restart_soon ? restart_length : length_following - 4'd1;
-    assign reload_length_next = restart_soon ? restart_length : length_following;
-    assign reload_one_next    = restart_soon ? restart_one    : (length_following == 4'd1);
 
     // Take the request at the end of phase 27, so that phases 28 and 29 prepare the change.
     // At a change the last sample of the sub-step is not examined (an odd D would take it as
@@ -153,13 +134,17 @@ module gate_capture #(
             length_pending <= 4'd4;
             drop_last      <= 1'b0;
             restart_soon   <= 1'b0;
+            restart        <= 1'b0;
             pending_single <= 1'b0;
+            shift_next     <= 1'b1;
         end else begin
-            if (entering_28)
+            if (phase_next == 5'd28)
                 length_pending <= length_request;
-            drop_last      <= drop_last_next;
-            restart_soon   <= entering_28 && length_request != length;
+            drop_last      <= phase_next == 5'd28 && length_request != length && length[0];
+            restart_soon   <= phase_next == 5'd28 && length_request != length;
+            restart        <= restart_soon && phase_next == 5'd29;
             pending_single <= length_pending == 4'd1;
+            shift_next     <= (phase_step == 5'd29) ? !length_pending[0] : !length_following[0];
         end
     end
 
@@ -174,11 +159,23 @@ module gate_capture #(
     always_ff @(posedge gate_clk) begin
         if (gate_rst) begin
             length          <= 4'd4;
+            length_one      <= 1'b0;
+            length_two      <= 1'b0;
+            length_three    <= 1'b0;
+            length_less     <= 4'd3;
+            reload_length   <= 4'd4;
+            reload_one      <= 1'b0;
             boundary_before <= 5'd1;
             at_boundary     <= 1'b0;
             window_count    <= '0;
         end else begin
             length          <= length_following;
+            length_one      <= (length_following == 4'd1) && !drop_last;
+            length_two      <= restart_soon ? restart_one    : (length_following <= 4'd2);
+            length_three    <= restart_soon ? restart_one    : (length_following <= 4'd3);
+            length_less     <= restart_soon ? restart_length : length_following - 4'd1;
+            reload_length   <= restart_soon ? restart_length : length_following;
+            reload_one      <= restart_soon ? restart_one    : (length_following == 4'd1);
             boundary_before <= {2'b00, length_following[3:1]} - 5'd1;
             at_boundary     <= boundary_next;
             window_count    <= at_boundary ? 5'd1 : (window_count == 5'd29) ? 5'd0 : window_count + 5'd1;
@@ -189,7 +186,6 @@ module gate_capture #(
     // The copies carry keep so that synthesis does not merge them back into one net.
     logic [GROUPS-1:0]      boundary_late;
     logic [GROUPS-1:0][4:0] window_late;
-    logic [GROUPS-1:0]      clean_group;
 
     for (genvar c = 0; c < GROUPS; c++) begin : g_group
         (* keep *) always_ff @(posedge gate_clk) begin
@@ -199,38 +195,6 @@ module gate_capture #(
             end else begin
                 boundary_late[c] <= at_boundary;
                 window_late[c]   <= at_boundary ? 5'd0 : window_count;
-            end
-        end
-    end
-
-    // Copy the deglitch controls per group as well. The pins of a group sit next to each
-    // other along the top banks, and one shared register would reach across the device.
-    logic [GROUPS-1:0]      one_group, two_group, three_group, reload_one_group;
-    logic [GROUPS-1:0]      drop_group, restart_group;
-    logic [GROUPS-1:0][3:0] less_group, reload_group;
-
-    for (genvar c = 0; c < GROUPS; c++) begin : g_control
-        (* keep *) always_ff @(posedge gate_clk) begin
-            if (gate_rst) begin
-                shift_group[c]      <= 1'b1;
-                drop_group[c]       <= 1'b0;
-                restart_group[c]    <= 1'b0;
-                one_group[c]        <= 1'b0;
-                two_group[c]        <= 1'b0;
-                three_group[c]      <= 1'b0;
-                less_group[c]       <= 4'd3;
-                reload_group[c]     <= 4'd4;
-                reload_one_group[c] <= 1'b0;
-            end else begin
-                shift_group[c]      <= pairing_next;
-                drop_group[c]       <= drop_last_next;
-                restart_group[c]    <= restart_next;
-                one_group[c]        <= length_one_next;
-                two_group[c]        <= length_two_next;
-                three_group[c]      <= length_three_next;
-                less_group[c]       <= length_less_next;
-                reload_group[c]     <= reload_length_next;
-                reload_one_group[c] <= reload_one_next;
             end
         end
     end
@@ -271,14 +235,13 @@ module gate_capture #(
         assign differ0      = sample0[g] ^ level;
         assign differ1      = sample1[g] ^ level;
         assign edge0        = differ0 && remain_one;
-        assign edge1        = edge0 ? (!differ1 && one_group[g / GROUP_PINS])
+        assign edge1        = edge0 ? (!differ1 && length_one)
                             : differ0 ? (differ1 && remain_two)
-                            : (differ1 && one_group[g / GROUP_PINS]);
+                            : (differ1 && length_one);
         assign level_mid[g] = level ^ edge0;
         assign level_end[g] = level_mid[g] ^ edge1;
-        assign count_two    = differ0 && !remain_one && differ1 && !remain_two
-                              && !restart_group[g / GROUP_PINS];
-        assign count_one    = !one_group[g / GROUP_PINS] && ((edge0 && !differ1) || (!differ0 && differ1));
+        assign count_two    = differ0 && !remain_one && differ1 && !remain_two && !restart;
+        assign count_one    = !length_one && ((edge0 && !differ1) || (!differ0 && differ1));
 
         always_ff @(posedge gate_clk) begin
             if (gate_rst) begin
@@ -291,21 +254,21 @@ module gate_capture #(
                     remain     <= remain - 4'd2;
                     remain_one <= (remain <= 4'd3);
                 end else if (count_one) begin
-                    remain     <= less_group[g / GROUP_PINS];
-                    remain_one <= two_group[g / GROUP_PINS];
+                    remain     <= length_less;
+                    remain_one <= length_two;
                 end else begin
-                    remain     <= reload_group[g / GROUP_PINS];
-                    remain_one <= reload_one_group[g / GROUP_PINS];
+                    remain     <= reload_length;
+                    remain_one <= reload_one;
                 end
             end
         end
 
         // Clear remain_two through the reset, so the last-sample hold costs no logic per pin
         always_ff @(posedge gate_clk) begin
-            if (gate_rst || drop_group[g / GROUP_PINS]) remain_two <= 1'b0;
+            if (gate_rst || drop_last) remain_two <= 1'b0;
             else if (count_two)        remain_two <= (remain <= 4'd4);
-            else if (count_one)        remain_two <= three_group[g / GROUP_PINS];
-            else                       remain_two <= two_group[g / GROUP_PINS];
+            else if (count_one)        remain_two <= length_three;
+            else                       remain_two <= length_two;
         end
 
         // Register the edges, which splits the path from the deglitch loop to the record
@@ -382,22 +345,13 @@ module gate_capture #(
         end
     end
 
-    // Keep a copy of the clean flag per group for the record enables
-    for (genvar c = 0; c < GROUPS; c++) begin : g_clean
-        (* keep *) always_ff @(posedge gate_clk) begin
-            if (gate_rst || realign || realign_late) clean_group[c] <= 1'b0;
-            else if (boundary_late[c])               clean_group[c] <= aligned;
-        end
-    end
-
     always_ff @(posedge gate_clk) begin
         if (boundary_late[0] && window_clean) record_shoot <= shoot_current;
     end
 
     for (genvar g = 0; g < PINS; g++) begin : g_record
         always_ff @(posedge gate_clk) begin
-            if (boundary_late[g / GROUP_PINS] && clean_group[g / GROUP_PINS])
-                record_pins[g] <= building[g][13:0];
+            if (boundary_late[g / GROUP_PINS] && window_clean) record_pins[g] <= building[g][13:0];
         end
     end
 
