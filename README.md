@@ -39,6 +39,9 @@ Runs outside CI:
 | `make tb-bad-designs`, `make tb-bad-holds` | Planted faults in the reset, restart and held-write paths, each of which a top-level scenario must catch |
 | `make ooc-engine`, `make ooc-gate`, `make ooc-link` | Out-of-context timing of each unit |
 | `make model` | The Murphi models of the host protocol and of capture and readout ordering |
+| `make fourstate` | Four-state run of the whole image under Icarus after reset, with three planted faults (about 12 minutes) |
+| `make netlist-smoke` | The `start` scenario of the top-level testbench on the synthesized netlist |
+| `make tb-bad-latency` | Planted faults in the latency and deglitch paths, each caught by its scenario |
 | `make full` | Every run above except the Murphi models |
 
 Every result is rebuilt from committed files into `build/`. A stage is redone when the content of its inputs changes.
@@ -52,11 +55,11 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Phase currents within 1% of peak | 8 of 9 cases pass, worst 0.599%. grid_rest misses at 1.061% on one leg | Accuracy of the bit-exact model against the reference (66a167c) | open |
 | Interface voltages within 2% | worst 0.085% | same | met |
 | RTL equals the model word for word, with a swap mid-run | inverter and buck-boost plants with a swap mid-run, the coupled plant with its external inputs from source registers, and the full-size plant (four engines) with its swap to the coupled plant, 179,928 to 335,544 words each, no difference | Top-level testbench with fixed state rows | met |
-| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,341.6 ns after a cold start and a restart, 1,301.6 ns after a gate_clk reset, 1,388.3 ns after a solve_clk reset, one edge position each | Top-level testbench with fixed state rows | met |
+| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,112.6 to 1,412.8 ns over 961 edge positions (every sample of a sub-step, 84 frame phases) after a cold start, a restart, a gate_clk reset and a solve_clk reset; derived worst case 1,423.9 ns | Gate-to-analog latency and deglitch changes | met |
 | Safe values and trip within 10 µs | solve_clk stopped: first safe frame 1,034.6 ns, trip 488.7 ns. PLL B unlocked: frames stop at once, trip 75.8 ns. A domain reset alone trips in 199.8 to 204.8 ns | same | met |
 | Engine step in 18 cycles at full capacity | every step 18 cycles apart in the engine testbench at full capacity and in the top-level testbench | Top-level testbench, first runs | met |
 | Engine alone at 120 MHz | 132.4 and 134.1 MHz, 12,377 LUT4 and 1,373 carry cells | Out-of-context timing of the fast subnet engine (run 9) | met |
-| Gate capture alone at 200 MHz | 202.3 to 221.0 MHz on four seeds | Out-of-context timing of gate capture, sequencer, extrapolator and supervisor | met |
+| Gate capture alone at 200 MHz | 209.7 to 213.7 MHz on four seeds (gate capture unit) | Gate-to-analog latency and deglitch changes | met |
 | Link alone at 133 MHz, scaler at 120 MHz | 143.1 and 132.4 MHz | Out-of-context timing of the analog link | met |
 | Every clock of the whole image, hold included | placement estimates 77 to 84 MHz for gate_clk and 55 to 64 MHz for solve_clk, routing not converged | Place and route of the whole image | open |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
@@ -71,11 +74,10 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 3. **Units not built yet.** The slow-network solver RTL, the scope capture and trigger, the SDRAM controller with SECDED and arbiter, the Ethernet MAC and host protocol, and the host watchdog. Their pins keep their I/O cells with safe tie-offs: the SDRAM is deselected with CKE low and its data bus undriven, the PHY is held in reset, the transmit pins are idle. The engines' external inputs come from the 16 source registers through the extrapolator. The register bus is reached through the JTAG user register ER1 (`jtag_bridge`) and, in the testbench, directly. The JTAG bridge has not been simulated.
 4. **The engine loop holds six registers, not five.** A 40-bit shifter and the 35-bit state adder do not close together at 120 MHz, so the shifter takes the spare cycle. The step still takes 18 cycles, with none to spare.
 5. **grid_rest misses 1% on leg a.** After a restart every terminal voltage is 0, so diode conduction starts two sub-steps late, and leg a ends its 1.66 A pulse 0.0176 A low (1.061% of its own peak, 0.02% of the 86 A peak of the other legs).
-6. **Latency was measured at one edge position only**, and the measured 1,388.3 ns after a solve_clk reset is 73.2 ns above the derived 1,315.1 ns. The difference has not been traced.
-7. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap 36 solve_clk cycles after the command, and shadow-bank writes are refused (status bit 6) until then. The model applies the restart at once, so no testbench compares writes in that window.
+6. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap 36 solve_clk cycles after the command, and shadow-bank writes are refused (status bit 6) until then. The model applies the restart at once, so no testbench compares writes in that window.
+7. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached in simulation (66.7 to 68.9 ns measured), and latency was measured at D = 15 only.
 8. **Timing not analysed.** nextpnr reports no hold time and no I/O timing. The clock-crossing delays of the routed image are printed but not checked against bounds. The OSCG tolerance is assumed as ±15% and sup_clk is constrained at its nominal frequency.
-9. **Other units over their estimates.** The link takes about 3,700 LUTs against 3,000, gate capture 2,808 against 2,500, and the extrapolator 2,358 LUTs and 558 carry cells with no line of its own in the estimate.
+9. **Other units over their estimates.** The link takes about 3,700 LUTs against 3,000, gate capture 2,736 against 2,500, and the extrapolator 2,358 LUTs and 558 carry cells with no line of its own in the estimate.
 10. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
 11. **Slow-network table limits.** G^-1 entries must stay below 8 u_V/u_I ohms and `current_full_scale` must cover the capacitor history currents, which pull against each other.
-12. **A change of the deglitch setting while gates move** gives one malformed record, and the model applies the change at the next sample where the RTL applies it at the next sub-step.
-13. **Release items not done.** The netlist smoke test, the four-state Icarus run of the whole image after reset (the link unit has its own), every clock met on the committed seed and one of three others, the bitstream pack of the full image, the full-rate SDRAM occupancy run, and the closure run of the later change with four more gates.
+12. **Release items not done.** The netlist smoke test (the Verilator build of the 90,502-cell netlist did not finish: one of its four compile units took 37 minutes; record Four-state run and netlist smoke test of the whole image), every clock met on the committed seed and one of three others, the bitstream pack of the full image, the full-rate SDRAM occupancy run, and the closure run of the later change with four more gates. The four-state run covers the reset and idle state only, with no plant loaded.
