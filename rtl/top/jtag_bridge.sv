@@ -50,46 +50,49 @@ module jtag_bridge (
 
     assign jtdo1 = shift[0];
 
-    // Launch a request on Update-DR
+    // Launch a request on Update-DR. The toggles, their synchronizers and the last toggle
+    // each side served are never reset, only set at configuration, so a reset of either
+    // side can neither repeat the last command nor announce a stale result.
+    initial command_toggle = 1'b0;
+
     always_ff @(posedge jtck or negedge jrstn) begin
-        if (!jrstn) begin
-            command        <= '0;
-            command_toggle <= 1'b0;
-        end else if (jupdate && shift[0]) begin
-            command        <= shift;
-            command_toggle <= ~command_toggle;
-        end
+        if (!jrstn)
+            command <= '0;
+        else if (jupdate && shift[0])
+            command <= shift;
     end
 
-    // Cross the request into solve_clk. The JTAG side keeps its toggles through a solve_clk
-    // reset, so the receiver waits until its synchronizer holds the present level before it
-    // looks for a toggle, and the result toggle is never reset here. Otherwise the first
-    // cycles after a reset would repeat the last command or return a stale result.
+    always_ff @(posedge jtck)
+        if (jrstn && jupdate && shift[0])
+            command_toggle <= ~command_toggle;
+
+    // Cross the request into solve_clk
     logic [2:0]  toggle_meta;
-    logic [1:0]  arm_count;
+    logic        served_toggle;
     logic        pending;
     logic [31:0] result;
     logic        result_toggle;
-    logic        result_flip;
+
+    initial begin
+        toggle_meta   = '0;
+        served_toggle = 1'b0;
+        result_toggle = 1'b0;
+    end
+
+    always_ff @(posedge clk)
+        toggle_meta <= {toggle_meta[1:0], command_toggle};
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            toggle_meta   <= '0;
-            arm_count     <= '0;
-            req           <= 1'b0;
-            pending       <= 1'b0;
-            result        <= '0;
-            result_flip   <= 1'b0;
-            we            <= 1'b0;
-            addr          <= '0;
-            wdata         <= '0;
+            req     <= 1'b0;
+            pending <= 1'b0;
+            result  <= '0;
+            we      <= 1'b0;
+            addr    <= '0;
+            wdata   <= '0;
         end else begin
-            toggle_meta <= {toggle_meta[1:0], command_toggle};
-            if (arm_count != 2'd3)
-                arm_count <= arm_count + 2'd1;
-            req         <= 1'b0;
-            result_flip <= 1'b0;
-            if (arm_count == 2'd3 && toggle_meta[2] != toggle_meta[1] && !pending) begin
+            req <= 1'b0;
+            if (toggle_meta[2] != served_toggle && !pending) begin
                 // The command word is stable for many solve_clk cycles before its toggle arrives
                 we      <= command[WIDTH-1];
                 addr    <= command[WIDTH-2 -: 20];
@@ -98,39 +101,48 @@ module jtag_bridge (
                 pending <= 1'b1;
             end
             if (pending && ack) begin
-                result      <= rdata;
-                result_flip <= 1'b1;
-                pending     <= 1'b0;
+                result  <= rdata;
+                pending <= 1'b0;
             end
         end
     end
 
-    // Flip the result toggle a cycle after the result is stored, from its configuration value
-    initial result_toggle = 1'b0;
+    // Mark the command served and flip the result toggle a cycle after the result is stored
+    logic result_flip;
 
-    always_ff @(posedge clk)
-        if (result_flip)
+    always_ff @(posedge clk) begin
+        result_flip <= !reset && pending && ack;
+        if (!reset && toggle_meta[2] != served_toggle && !pending)
+            served_toggle <= toggle_meta[2];
+        if (!reset && result_flip)
             result_toggle <= ~result_toggle;
+    end
 
     // Return the result to the JTAG clock
     logic result_seen;
 
+    initial begin
+        done_meta   = '0;
+        result_seen = 1'b0;
+    end
+
+    always_ff @(posedge jtck)
+        done_meta <= {done_meta[0], result_toggle};
+
     always_ff @(posedge jtck or negedge jrstn) begin
         if (!jrstn) begin
-            done_meta   <= '0;
-            result_seen <= 1'b0;
             result_sync <= '0;
             done_sync   <= 1'b0;
-        end else begin
-            done_meta <= {done_meta[0], result_toggle};
-            if (done_meta[1] != result_seen) begin
-                result_seen <= done_meta[1];
-                result_sync <= result;
-                done_sync   <= 1'b1;
-            end else if (jupdate) begin
-                done_sync <= 1'b0;
-            end
+        end else if (done_meta[1] != result_seen) begin
+            result_sync <= result;
+            done_sync   <= 1'b1;
+        end else if (jupdate) begin
+            done_sync <= 1'b0;
         end
     end
+
+    always_ff @(posedge jtck)
+        if (jrstn && done_meta[1] != result_seen)
+            result_seen <= done_meta[1];
 
 endmodule
