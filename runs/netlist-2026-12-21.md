@@ -59,3 +59,15 @@ Verilator turns the 49 MB netlist into 210 MB of C++ with an 18 MB root header o
 The netlist model with a multiplier that ignores its sign inputs (`make netlist-smoke-bad`) needs a second build of the same size and was not run, so the smoke test has not yet been seen to fail.
 
 Ways to bring the build within reach, none of them tried yet: `-fno-inline`, so that Verilator emits the code of each cell type once instead of once per instance, compiling the generated code at `-O0` or `-O1`, or many more build jobs on a machine that is not shared.
+
+## Four-state run after the bridge fix
+
+The JTAG bridge now keeps its request and result toggles, their synchronizers and the last toggle it served through any reset, set only at configuration. A first version that instead waited three cycles after a solve_clk reset before looking for a toggle dropped the commands that the bench sends while the solve domain is still in reset, and every scenario failed with "no ack through JTAG for address 00000". With the committed version (commit a40674d) `make fourstate` passed 6 of 6 in 10 minutes, `second_reset` included: the fault clear is no longer repeated after the second reset, and the three planted faults are still caught.
+
+```
+fourstate: PASS second_reset in 98 s
+fourstate: PASS latched_without_reset caught in 97 s: FAIL 14430.0 ns: TDO is x or z in a scan, ...
+6 passed, 0 failed
+```
+
+The supervisor still latches both PLL-loss bits at every board reset, as described above.
