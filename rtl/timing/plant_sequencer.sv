@@ -28,7 +28,8 @@ module plant_sequencer (
     output logic [31:0] last_swap_index,
     output logic        bank_write_hold,
     output logic        running,
-    output logic        engine_restart
+    output logic        engine_restart,
+    output logic [3:0]  engine_start
 );
 
     localparam logic [5:0] SWAP_CUTOFF = 6'd20;
@@ -154,6 +155,15 @@ module plant_sequencer (
             last_swap_index <= '0;
         end
     end
+
+    // Give each engine its own restart register, set by the restart pulse and through a
+    // solve_clk reset. One shared decode reached the resets of four engines across the device.
+    logic restart_next;
+
+    assign restart_next = !restart_cmd && !reload && draining && drain_count == 6'd1;
+
+    (* keep *) always_ff @(posedge solve_clk)
+        engine_start <= {4{solve_rst || restart_next}};
 
     // Let the steps in flight deliver their states before the engines restart
     always_ff @(posedge solve_clk) begin

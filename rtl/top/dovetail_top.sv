@@ -209,7 +209,7 @@ module dovetail_top (
     logic [31:0] next_index, swap_commit_index;
     logic [5:0]  slow_offset, next_offset;
     logic        solve_halt;
-    logic        engine_restart;
+    logic [3:0]  engine_start;
     logic [3:0]  engine_ready;
     logic        engines_ready;
 
@@ -250,7 +250,8 @@ module dovetail_top (
         .last_swap_index   (last_swap_index),
         .bank_write_hold   (bank_write_hold),
         .running           (running),
-        .engine_restart    (engine_restart)
+        .engine_restart    (),
+        .engine_start      (engine_start)
     );
 
     // ------------------------------------------------------------ gate capture
@@ -314,15 +315,6 @@ module dovetail_top (
     localparam logic [13:0] NO_EDGES = {1'b0, 1'b0, 6'd60, 6'd60};
 
     logic [3:0] plant_fault, state_valid;
-    logic       solve_started;
-
-    // Restart the engines after a solve_clk reset and on command
-    always_ff @(posedge solve_clk) begin
-        if (solve_rst)
-            solve_started <= 1'b0;
-        else
-            solve_started <= 1'b1;
-    end
 
     for (genvar engine = 0; engine < 4; engine++) begin : engine_
         logic [6:0][1:0][13:0] leg_record;
@@ -348,7 +340,7 @@ module dovetail_top (
             .clk          (solve_clk),
             .rst          (solve_rst),
             .run          (step_valid),
-            .restart      (engine_restart || !solve_started),
+            .restart      (engine_start[engine]),
             .halt         (solve_halt),
             .bank         (bank),
             .swap_at_tick (swap_at_tick),

@@ -35,6 +35,7 @@ module tb_sequencer;
     logic        bank_write_hold;
     logic        running;
     logic        engine_restart;
+    logic [3:0]  engine_start;
 
     logic                      source_write = 1'b0;
     logic [3:0]                source_channel = '0;
