@@ -32,7 +32,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make -j4 pnr-seeds` | Place and route of the whole image on seeds 1 to 4, with a report, figures and a placement picture per seed in `build/flow/seed<N>/` |
+| `make -j4 pnr-seeds` | Place and route of the whole image on seeds 1 to 4, with a report, figures, a hold estimate and a placement picture per seed in `build/flow/seed<N>/`; each run takes about two hours |
 | `make accuracy` | Full-length comparison of the bit-exact model with the double-precision reference (about 5 minutes) |
 | `make tb-full` | Long top-level testbench runs, including the full-size plant |
 | `make tb-coverage` | Line coverage of the RTL under the short testbench runs |
@@ -61,7 +61,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Engine alone at 120 MHz | 132.4 and 134.1 MHz, 12,377 LUT4 and 1,373 carry cells | Out-of-context timing of the fast subnet engine (run 9) | met |
 | Gate capture alone at 200 MHz | 209.7 to 213.7 MHz on four seeds (gate capture unit) | Gate-to-analog latency and deglitch changes | met |
 | Link alone at 133 MHz, scaler at 120 MHz | 143.1 and 132.4 MHz | Out-of-context timing of the analog link | met |
-| Every clock of the whole image, hold included | placement estimates 77 to 84 MHz for gate_clk and 55 to 64 MHz for solve_clk, routing not converged | Place and route of the whole image | open |
+| Every clock of the whole image, hold included | routed on seed 2 of b11cf9c: gate_clk 116.17 MHz against 150, solve_clk 85.15 MHz against 90, mem_clk 132.42 MHz, sup_clk 148.24 MHz; no hold figure; seeds 1, 3 and 4 did not finish routing | Place and route of the whole image with fixed state rows | open |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
 | Protocol models | host protocol and capture ordering checked, 10 broken variants caught | Protocol models in Murphi | met |
 
@@ -69,14 +69,14 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 
 Every missed target, failing test, unbuilt part and known weakness is listed here with its reason.
 
-1. **The whole image misses its clocks.** After placement on seeds 1 to 4 of commit 809e6a1, nextpnr estimated gate_clk at 77 to 84 MHz against 150 MHz, solve_clk at 55 to 64 MHz against 90 MHz and mem_clk at 95 to 112 MHz against 100 MHz. Neither router converged in the time the runs had (record Place and route of the whole image), so no routed figure, critical path or hold result exists yet. The units meet their clocks alone, and the full image fills 87% of the logic cells, where routing is congested; the paths that set these figures have not been read yet.
-2. **The engines are twice their estimate.** One engine takes 12,377 LUT4 and 1,373 carry cells (about 15,100 LUTs counting two per carry cell) against 6,000, down from 14,771 LUT4 before the leg-current and link-voltage rows were fixed (record Out-of-context timing of the fast subnet engine). What remains is mostly the fabric accumulators of the 16 rows, the eight shared shifters and the fabric products of NU and NP. The whole image of commit c36f094 synthesizes to 60,428 LUTs counting carry cells (72%) before the slow-network solver, the scope, the SDRAM controller and the Ethernet port, which are estimated at about 15,000 LUTs.
+1. **The whole image misses two clocks.** The first routed image (seed 2 of commit b11cf9c, 75.8% of the logic cells, 6,367 s of routing) reaches 116.17 MHz on gate_clk against 150 MHz and 85.15 MHz on solve_clk against 90 MHz (record Place and route of the whole image with fixed state rows). Both critical paths are routing across the device: on gate_clk the record mailbox forms every slice's load enable from one armed flag and one valid flag, while the slices sit next to their pins along the whole top edge; on solve_clk the engines' restart was one decode feeding the resets of all four engines, with engine 0 placed in two separate areas. The restart is now a register per engine (commit after b11cf9c, not yet placed and routed); the mailbox is not changed yet. Seeds 1, 3 and 4 had 230 to 1,200 arcs left after about 7,000 to 10,000 s of routing when the record was written, so only one seed has routed figures, and the routers spend most of their time on the multiplier outputs and coefficient RAM outputs around the three multiplier rows.
+2. **The engines are twice their estimate.** One engine takes 12,377 LUT4 and 1,373 carry cells (about 15,100 LUTs counting two per carry cell) against 6,000, down from 14,771 LUT4 before the leg-current and link-voltage rows were fixed (record Out-of-context timing of the fast subnet engine). What remains is mostly the fabric accumulators of the 16 rows, the eight shared shifters and the fabric products of NU and NP. The whole image of commit c36f094 synthesizes to 60,428 LUTs counting carry cells (72%) and places in 63,405 logic cells (75.8%) before the slow-network solver, the scope, the SDRAM controller and the Ethernet port, which are estimated at about 15,000 LUTs.
 3. **Units not built yet.** The slow-network solver RTL, the scope capture and trigger, the SDRAM controller with SECDED and arbiter, the Ethernet MAC and host protocol, and the host watchdog. Their pins keep their I/O cells with safe tie-offs: the SDRAM is deselected with CKE low and its data bus undriven, the PHY is held in reset, the transmit pins are idle. The engines' external inputs come from the 16 source registers through the extrapolator. The register bus is reached through the JTAG user register ER1 (`jtag_bridge`) and, in the testbench, directly. The JTAG bridge has not been simulated.
 4. **The engine loop holds six registers, not five.** A 40-bit shifter and the 35-bit state adder do not close together at 120 MHz, so the shifter takes the spare cycle. The step still takes 18 cycles, with none to spare.
 5. **grid_rest misses 1% on leg a.** After a restart every terminal voltage is 0, so diode conduction starts two sub-steps late, and leg a ends its 1.66 A pulse 0.0176 A low (1.061% of its own peak, 0.02% of the 86 A peak of the other legs).
 6. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap 36 solve_clk cycles after the command, and shadow-bank writes are refused (status bit 6) until then. The model applies the restart at once, so no testbench compares writes in that window.
 7. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached in simulation (66.7 to 68.9 ns measured), and latency was measured at D = 15 only.
-8. **Timing not analysed.** nextpnr reports no hold time and no I/O timing. The clock-crossing delays of the routed image are printed but not checked against bounds. The OSCG tolerance is assumed as ±15% and sup_clk is constrained at its nominal frequency.
+8. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing. `scripts/hold_check.py` estimates hold from nextpnr's earliest arrivals and the Trellis hold figures without clock skew, and `make pnr` runs it, but the routed run of b11cf9c was made before that and could not be loaded again to write the report, so no hold figure exists yet. The routed clock-crossing delays (0.91 to 2.70 ns, register to first synchronizer stage) were read from the report by hand, not checked by a script. The OSCG tolerance is assumed as ±15% and sup_clk is constrained at its nominal frequency.
 9. **Other units over their estimates.** The link takes about 3,700 LUTs against 3,000, gate capture 2,736 against 2,500, and the extrapolator 2,358 LUTs and 558 carry cells with no line of its own in the estimate.
 10. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
 11. **Slow-network table limits.** G^-1 entries must stay below 8 u_V/u_I ohms and `current_full_scale` must cover the capacitor history currents, which pull against each other.
