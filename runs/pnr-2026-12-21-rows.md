@@ -56,7 +56,7 @@ Info:    routing  2.69 11.46 Net engine_[0].core.restart_busy_LUT4_C_Z[1] (36,75
 Info: 1.22 ns logic, 10.52 ns routing
 ```
 
-The fix is a registered restart per engine, taken from the sequencer's next state so that it keeps its cycle, and the reset conditions of each engine (`rst || restart || restart_busy`) decoded into registers a cycle ahead. Engine 0 split in two is the placer's answer to the density around the multiplier rows (see congestion below).
+The fix is a registered restart per engine, taken from the sequencer's next state so that it keeps its cycle (commit 1caa93a, testbenches pass, not yet placed and routed), and next the reset conditions of each engine (`rst || restart || restart_busy`) decoded into registers a cycle ahead. Engine 0 split in two is the placer's answer to the density around the multiplier rows (see congestion below).
 
 The sub-step tick now also leaves the timer from a register per engine (commit d2aa844 onwards), which this run does not contain.
 
