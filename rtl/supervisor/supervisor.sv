@@ -2,7 +2,8 @@
 
 module supervisor #(
     parameter int STOP_LIMIT = 16,
-    parameter int STRETCH = 8
+    parameter int STRETCH = 8,
+    parameter int LOCK_LIMIT = 1 << 20
 ) (
     input  logic        sup_clk,
     input  logic        sup_reset,
@@ -57,6 +58,35 @@ module supervisor #(
         .async_in({host_timeout, pll_b_locked, pll_a_locked}),
         .sync_out({timeout_synced, pll_b_synced, pll_a_synced})
     );
+
+    // Arm each PLL's loss bit once it has held lock for STOP_LIMIT cycles, or when the lock time runs out.
+    // Until then a PLL that is still locking, its stopped clocks and its domain resets latch nothing,
+    // because they are the normal state after configuration or a board reset.
+    localparam int WAIT_BITS = $clog2(LOCK_LIMIT + 1);
+
+    logic [WAIT_BITS-1:0] lock_wait;
+    logic                 lock_expired;
+    logic [1:0]           lock_synced;
+    logic [1:0][4:0]      lock_held;
+    logic [1:0]           lock_armed;
+
+    assign lock_synced  = {pll_b_synced, pll_a_synced};
+    assign lock_expired = (lock_wait == WAIT_BITS'(LOCK_LIMIT));
+
+    always_ff @(posedge sup_clk) begin
+        if (sup_rst) begin
+            lock_wait  <= '0;
+            lock_held  <= '0;
+            lock_armed <= '0;
+        end else begin
+            if (!lock_expired) lock_wait <= lock_wait + 1'b1;
+            for (int p = 0; p < 2; p++) begin
+                if (!lock_synced[p])                      lock_held[p] <= '0;
+                else if (lock_held[p] != 5'(STOP_LIMIT)) lock_held[p] <= lock_held[p] + 5'd1;
+                if (lock_held[p] == 5'(STOP_LIMIT) || lock_expired) lock_armed[p] <= 1'b1;
+            end
+        end
+    end
 
     // Watch the three PLL clocks
     logic gate_stopped;
@@ -134,15 +164,17 @@ module supervisor #(
     logic        restart_now;
     logic        tripped;
 
-    assign conditions = {|reset_synced, plant_synced[8], plant_synced[7:4], plant_synced[3:0], 2'b00,
-                         timeout_synced, mem_stopped, solve_stopped, gate_stopped,
-                         !pll_b_synced, !pll_a_synced};
+    assign conditions = {|(reset_synced & {lock_armed[1], lock_armed[0], lock_armed[0]}),
+                         plant_synced[8], plant_synced[7:4], plant_synced[3:0], 2'b00, timeout_synced,
+                         mem_stopped && lock_armed[1], solve_stopped && lock_armed[0],
+                         gate_stopped && lock_armed[0], lock_armed & ~lock_synced};
 
     assign clear_now    = command_new && command[1];
     assign restart_now  = command_new && command[0];
     assign latched_next = clear_now ? conditions : (latched | conditions);
 
-    // A clear takes effect before a restart carried in the same write
+    // A clear takes effect before a restart carried in the same write. The trip and the link release
+    // hold until both PLLs are armed, so a restart before then is ignored.
     always_ff @(posedge sup_clk) begin
         if (sup_rst) begin
             latched      <= '0;
@@ -150,9 +182,9 @@ module supervisor #(
             link_disable <= 1'b1;
         end else begin
             latched <= latched_next;
-            if (|latched_next)    tripped <= 1'b1;
-            else if (restart_now) tripped <= 1'b0;
-            link_disable <= latched_next[1] || latched_next[4];
+            if (|latched_next || lock_armed != 2'b11) tripped <= 1'b1;
+            else if (restart_now)                     tripped <= 1'b0;
+            link_disable <= latched_next[1] || latched_next[4] || !lock_armed[1];
         end
     end
 

@@ -37,7 +37,7 @@ RUNS = {
         + [["+scenario=4", f"+half={h}", "+deglitch=15"] for h in (5557, 5553)]
     ),
     "tb_sequencer": [[f"+verilator+seed+{s}"] for s in (1, 2, 3)],
-    "tb_supervisor": [[f"+sup_half={h}"] for h in (15180, 12903, 11220)],
+    "tb_supervisor": [["+sup_half=15180"], ["+sup_half=12903"], ["+sup_half=11220", "+never_locked"]],
 }
 
 # The C++ is compiled at -O0, which builds in a third of the time and still simulates fast enough

@@ -43,9 +43,20 @@ module tb_supervisor;
         void'($value$plusargs("sup_half=%d", sup_half));
         forever #(sup_half) sup_clk = !sup_clk;
     end
-    initial forever #3333 if (gate_run) gate_clk = !gate_clk;
-    initial forever #5555 if (solve_run) solve_clk = !solve_clk;
-    initial forever #5000 if (mem_run) mem_clk = !mem_clk;
+
+    // Sleep while stopped, which keeps the 27 ms lock time run short
+    initial forever begin
+        #3333 if (gate_run) gate_clk = !gate_clk;
+        wait (gate_run);
+    end
+    initial forever begin
+        #5555 if (solve_run) solve_clk = !solve_clk;
+        wait (solve_run);
+    end
+    initial forever begin
+        #5000 if (mem_run) mem_clk = !mem_clk;
+        wait (mem_run);
+    end
 
     localparam longint BOUND = 1_000_000;
 
@@ -140,12 +151,118 @@ module tb_supervisor;
         expect_that(trip === 1'b0 && solve_halt === 1'b0 && status_safe === 1'b0, {name, ": restart releases the trip"});
     endtask
 
+    // Pulse the board reset with the solve side in reset, as the top level holds it
+    task automatic board_reset;
+        sup_reset = 1'b1;
+        solve_rst = 1'b1;
+        #(200_000);
+        sup_reset = 1'b0;
+        if (pll_a_locked) begin
+            #(40_000);
+            solve_rst = 1'b0;
+        end
+    endtask
+
+    // Board reset with both PLLs locked: nothing latched, safe state until a restart
+    task automatic reset_while_locked;
+        expect_that(trip === 1'b0, "running before the board reset");
+        board_reset;
+        #(3_000_000);
+        expect_that(trip === 1'b1 && status_safe === 1'b1 && solve_halt === 1'b1, "locked reset: tripped");
+        expect_that(fault_status === '0, $sformatf("locked reset: no fault latched (%05h)", fault_status));
+        expect_that(link_disable === 1'b0, "locked reset: link driven");
+        expect_that(status_pll_a === 1'b1 && status_pll_b === 1'b1, "locked reset: lock status");
+        host_command(1'b0, 1'b1);
+        expect_that(trip === 1'b0 && solve_halt === 1'b0, "locked reset: a restart alone releases the trip");
+    endtask
+
+    // Board reset with both PLLs locking 5 and 8 us later, their clocks stopped and domains in reset until then
+    task automatic reset_while_locking;
+        pll_a_locked = 1'b0;
+        pll_b_locked = 1'b0;
+        gate_run = 1'b0;
+        solve_run = 1'b0;
+        mem_run = 1'b0;
+        gate_reset = 1'b1;
+        board_reset;
+        #(5_000_000);
+        pll_a_locked = 1'b1;
+        gate_run = 1'b1;
+        solve_run = 1'b1;
+        #(40_000);
+        gate_reset = 1'b0;
+        solve_rst = 1'b0;
+        #(2_000_000);
+        expect_that(fault_status === '0, $sformatf("locking reset: nothing latched with PLL B locking (%05h)", fault_status));
+        expect_that(trip === 1'b1 && link_disable === 1'b1, "locking reset: tripped and link released while PLL B locks");
+        expect_that(status_pll_a === 1'b1 && status_pll_b === 1'b0, "locking reset: lock status with PLL B locking");
+        host_command(1'b1, 1'b1);
+        expect_that(trip === 1'b1, "locking reset: restart ignored while PLL B locks");
+        pll_b_locked = 1'b1;
+        mem_run = 1'b1;
+        #(3_000_000);
+        expect_that(fault_status === '0, $sformatf("locking reset: nothing latched after both locked (%05h)", fault_status));
+        expect_that(trip === 1'b1 && link_disable === 1'b0, "locking reset: tripped with the link driven");
+        host_command(1'b0, 1'b1);
+        expect_that(trip === 1'b0, "locking reset: a restart alone releases the trip");
+    endtask
+
+    // Board reset after which neither PLL locks: both loss bits at the lock time limit, counted in sup_clk
+    // cycles from the release. solve_clk runs only for the last 40 cycles, so the status can cross.
+    localparam longint LOCK_CYCLES = 15 + (1 << 20);
+
+    task automatic reset_never_locked;
+        longint cycles = 0;
+        longint rise_a = -1;
+        longint rise_b = -1;
+        bit     held = 1'b1;
+
+        pll_a_locked = 1'b0;
+        pll_b_locked = 1'b0;
+        gate_run = 1'b0;
+        solve_run = 1'b0;
+        mem_run = 1'b0;
+        board_reset;
+        while (cycles < LOCK_CYCLES + 100) begin
+            @(posedge sup_clk);
+            cycles++;
+            if (cycles == LOCK_CYCLES - 40) begin
+                solve_run = 1'b1;
+                #(40_000);
+                solve_rst = 1'b0;
+            end
+            if (rise_a < 0 && fault_status[0] === 1'b1) rise_a = cycles;
+            if (rise_b < 0 && fault_status[1] === 1'b1) rise_b = cycles;
+            if (cycles > 20 && (trip !== 1'b1 || link_disable !== 1'b1)) held = 1'b0;
+        end
+        $display("never locked: PLL A lost after %0d, PLL B lost after %0d sup_clk cycles, limit %0d",
+                 rise_a, rise_b, LOCK_CYCLES);
+        expect_that(rise_a >= LOCK_CYCLES && rise_a <= LOCK_CYCLES + 8, "never locked: PLL A lost at the lock time limit");
+        expect_that(rise_b >= LOCK_CYCLES && rise_b <= LOCK_CYCLES + 8, "never locked: PLL B lost at the lock time limit");
+        expect_that(held, "never locked: tripped and link released throughout");
+        expect_that(solve_halt === 1'b1, "never locked: plant halted");
+        expect_that(fault_status === 18'h00017,
+                    $sformatf("never locked: PLL losses and stopped gate_clk and mem_clk latched (%05h)", fault_status));
+
+        pll_a_locked = 1'b1;
+        pll_b_locked = 1'b1;
+        gate_run = 1'b1;
+        mem_run = 1'b1;
+        #(2_000_000);
+        host_command(1'b0, 1'b1);
+        expect_that(trip === 1'b1 && fault_status[1:0] === 2'b11, "never locked: losses stay latched after the lock");
+        host_command(1'b1, 1'b1);
+        expect_that(trip === 1'b0 && fault_status === '0 && link_disable === 1'b0, "never locked: clear and restart");
+    endtask
+
     initial begin
         #(200_000);
         solve_rst = 1'b0;
         #(3_000_000);
         expect_that(trip === 1'b1 && status_safe === 1'b1, "starts tripped");
         expect_that(status_pll_a === 1'b1 && status_pll_b === 1'b1, "lock status");
+        expect_that(fault_status === '0, $sformatf("no fault after power-up with both PLLs locked (%05h)", fault_status));
+        expect_that(link_disable === 1'b0, "link driven after power-up with PLL B locked");
         host_command(1'b1, 1'b1);
         expect_that(trip === 1'b0 && fault_status === '0, "clear and restart in one write");
 
@@ -177,6 +294,10 @@ module tb_supervisor;
         restart_cmd <= 1'b0;
         #(2_000_000);
         expect_that(trip === 1'b0 && solve_halt === 1'b0, "clear and restart in the first cycle after a solve reset");
+
+        reset_while_locked;
+        reset_while_locking;
+        if ($test$plusargs("never_locked")) reset_never_locked;
 
         $display("sup_clk half period %0d ps", sup_half);
         $display("%0d passed, %0d failed", passed, failed);
