@@ -483,8 +483,12 @@ Address             Acc.  Contents
 0x00003             RO    status: bit 0 running, bit 1 swap pending, bit 2
                           active bank, bit 3 safe state, bit 4 PLL A locked,
                           bit 5 PLL B locked, bit 6 shadow write refused
-0x00004             RO    latched faults: bit 0 PLL A lost, bit 1 PLL B lost,
-                          bit 2 gate_clk stopped, bit 3 solve_clk stopped,
+0x00004             RO    latched faults: bit 0 PLL A lost, bit 1 PLL B lost
+                          (each latched only after its PLL has held lock for
+                          16 sup_clk cycles since a reset, or when the PLL is
+                          not locked 2^20 sup_clk cycles after the
+                          supervisor's 15-cycle power-on hold), bit 2
+                          gate_clk stopped, bit 3 solve_clk stopped,
                           bit 4 mem_clk stopped, bit 5 host watchdog,
                           bits 11..8 plant fault of engine 3..0, bits 15..12
                           shoot-through of engine 3..0, bit 16 gate overflow,
