@@ -75,9 +75,10 @@ While a part is not built, its pins are held as follows: ``rgmii_txd`` and
 running, CKE low and the devices deselected, and ``sdram_dq`` is not driven.
 
 The LVDS pairs are released to high impedance while the supervisor's
-``link_disable`` is set, which it does while a loss of PLL B or a stopped
-mem_clk is latched. During a mem_clk
-reset the data and frame pairs send 0 and the clock pair stands still.
+``link_disable`` is set. It is set while a loss of PLL B or a stopped mem_clk
+is latched, and after a board reset until PLL B is armed, as Faults after a
+reset describes. During a mem_clk reset the data and frame pairs send 0 and
+the clock pair stands still.
 
 Register bus
 ------------
@@ -182,6 +183,37 @@ ack of that write, which is 488 ns, and the clear needs at least 3 solve_clk
 and 3 sup_clk cycles more to arrive. If bit 17 still reads 1 after a clear,
 clear it again.
 
+Faults after a reset
+~~~~~~~~~~~~~~~~~~~~
+
+A board reset (``reset_n`` low) and configuration latch no fault of their
+own. The supervisor holds its logic in reset for 15 sup_clk cycles after
+``reset_n`` rises, and then arms each PLL's loss bit separately. A PLL is
+armed once it has been locked for 16 sup_clk cycles in a row, or when
+2^20 sup_clk cycles have passed since the end of the hold, whichever comes
+first. From then on a loss of lock latches the PLL's bit. Until a PLL is
+armed, its loss bit, the stopped bits of its clocks (bits 2 and 3 for PLL A,
+bit 4 for PLL B) and bit 17 for its domains are not latched, because a PLL
+that is still locking leaves its clocks unsettled and its domains in reset.
+
+With both PLLs locked before the release of ``reset_n``, the fault register
+therefore reads 0 after the reset, status bits 4 and 5 read 1 and status
+bit 3 shows the safe state. The trip outputs are asserted and the plant is
+halted. The link is driven about 35 sup_clk cycles (0.9 µs) after the
+release and sends safe frames. You restart the plant with bit 0 of the
+command register, and no fault clear is needed. A restart that reaches the
+supervisor before both PLLs are armed is ignored, and the trip stays.
+
+A PLL that is not locked when the 2^20 cycles have passed latches its loss
+bit at that moment, together with the stopped bits of those of its clocks
+that do not run and bit 17. The link stays released as long as PLL B is not
+armed. The limit is 27.1 ms at the nominal 38.75 MHz of sup_clk, and 23.5 to
+31.8 ms over the assumed ±15% tolerance of the OSCG. It must exceed the PLL
+lock time, which is taken as at most 15 ms (assumed, from the ECP5 and
+ECP5-5G Family Data Sheet, section sysCLOCK PLL Timing, which was not among
+the documents at hand). At sup_clk 15% fast, 15 ms are 668,438 cycles, so
+the limit of 1,048,576 cycles leaves 57% margin.
+
 Loading a shadow bank
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -246,6 +278,8 @@ Swap request after a restart request           Before the restart step, the swap
                                                time they take. From the restart step on, the swap is
                                                counted from that step and commits at 50.
 Fault clear and restart in one write           The clear is applied first, then the restart
+Restart against a PLL that is still locking    Ignored, and the trip stays, until both PLLs are
+after a reset                                  armed (Faults after a reset)
 Fault clear against a fault that is present    The bit stays latched (a clear sets each bit to its
                                                present condition)
 Fault clear against a domain reset             Bit 17 stays latched if the clear reaches the

@@ -625,6 +625,15 @@ on a host restart command. If PLL B fails, the supervisor makes the loss of
 frame certain by stopping the link clock pair, and the analog card applies
 the safe values it already holds.
 
+A reset latches no fault of its own. After a board reset or configuration the
+supervisor arms each PLL's loss bit once the PLL has held lock for 16 sup_clk
+cycles, and it latches the bit at once for a PLL that is still not locked
+2^20 sup_clk cycles (27.1 ms nominal) after its power-on hold, which is well
+beyond the PLL lock time. Until a PLL is armed, its stopped clocks and its
+domain resets are not faults either, the trip stays asserted and the link
+stays released if the PLL is PLL B. The page Ports and registers gives the
+rule in full with its margin.
+
 Clocks and resets
 -----------------
 
@@ -688,8 +697,9 @@ Domain        Reset of this domain alone
 ref_clk       The watchdog timer is held at zero and cannot expire. On release it starts a
               full timeout.
 sup_clk       The trip outputs assert and the safe-state and halt requests are active while
-              in reset. After release the supervisor stays tripped until the host clears the
-              fault and restarts the plant. Power-up is such a reset.
+              in reset. After release no fault is latched for a PLL that locks in time, and
+              the supervisor stays tripped until both PLLs have held lock and the host
+              restarts the plant. Power-up is such a reset.
 gate_clk      All deglitched levels read 0 and the mailbox offers no record. An engine step
               that finds no new record before the plant halts uses a record with every gate
               off. On release the gate sub-step counter is realigned to the solve_clk
