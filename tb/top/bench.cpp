@@ -834,9 +834,13 @@ void Bench::configure_outputs(const std::vector<std::pair<int, int>>& sources, i
         post(true, 0x102 + 4 * channel, uint32_t(offset) & 0xffff, Apply::kNextStep, 400);
         const uint16_t safe = uint16_t(0x0800 + 0x0111 * channel);
         post(true, 0x200 + channel, safe, Apply::kNextStep, 400);
-        safe_table.set_safe_value(channel, safe);
+        note_safe_value(channel, safe, INT64_MAX);
     }
     run_until([this] { return bus_idle(); }, 200 * kUs, "output configuration");
+
+    // Accept the old safe values until 2.2 us after the last ack, since safe frames run from the reset on
+    for (int channel = 0; channel < 32; channel++)
+        safe_due_fs[channel] = now_ + 2200 * kNs;
     safe_values_written_fs = now_;
 }
 
