@@ -35,7 +35,7 @@ The record that the design presents at a sub-step tick is matched to the pin sam
 | Frames | Frame marker, double marker at frame count 0 mod 16, count continuity, CRC-8, clock pair toggling |
 | Auxiliary nibble | Equal to the programmed safe values, from 10 µs after they were written |
 | Sample words | Each word equals the model's y_c(n) for a step n in the window below, and n never decreases on a channel |
-| Safe state | A frame with the safe flag carries the safe value of every channel; the flag must be set within 10 µs of a fault that the model raises or that the scenario causes, and must not be set otherwise |
+| Safe state | A frame with the safe flag carries the safe value of every channel, or its previous value until 2.2 µs after a safe-value write; the flag must be set within 10 µs of a fault that the model raises or that the scenario causes, and must not be set otherwise |
 | Registers | After the plant is stopped, step index and all engine state registers equal the model. Status bit 6 (shadow write refused) equals the model's after each refused or taken shadow write in `errors` and `held_writes` |
 
 A sample word may carry the values of a step whose tick lies between 300 ns and 700 ns before the word's first bit, or of the newest step older than that. The states of step n are valid 27 solve_clk cycles (300 ns) after its tick, the scaler publishes all 32 channels 20 cycles (222 ns) later, the crossing into mem_clk takes 31 to 41 ns, and the frame builder loads a word 20 ns before its first bit. The newest step can therefore reach a word from 574 ns after its tick and has reached every word that starts 584 ns after it. mem_clk has an unknown phase, so the window holds two or three steps. Words before the first compared step are counted and not checked.
