@@ -291,12 +291,14 @@ module tb_fourstate;
     task automatic clear_and_watch;
         integer frames_before;
         $display("tb_fourstate: link %s before the fault clear", link_released === 1'b1 ? "released" : "driven");
+        if (link_released !== 1'b0) fail("link released 2 us after the reset with PLL B locked");
         jtag_instruction(8'h32);
         register_access(1'b0, 20'h00000, 32'h0);
         if (result !== 32'h44564831) fail($sformatf("identity %h through JTAG", result));
         else $display("tb_fourstate: identity %h through JTAG", result);
         register_access(1'b0, 20'h00004, 32'h0);
-        $display("tb_fourstate: latched faults %h", result);
+        $display("tb_fourstate: latched faults after reset %h", result);
+        if (result !== 32'h0) fail($sformatf("latched faults %h after a reset with both PLLs locked", result));
         register_access(1'b1, 20'h00002, 32'h4);
         $display("tb_fourstate: fault clear written at %t", $realtime);
         frames_before = safe_frames;
@@ -305,6 +307,17 @@ module tb_fourstate;
         if (safe_frames - frames_before < 10)
             fail($sformatf("%0d safe frames in 6 us after the fault clear", safe_frames - frames_before));
         if (trip_n !== 2'b00) fail($sformatf("trip_n %b, the trip must stay asserted until a restart", trip_n));
+    endtask
+
+    // Expect safe frames and no latched fault after the second reset, without a fault clear
+    task automatic watch_second_reset;
+        integer frames_before;
+        frames_before = safe_frames;
+        #3000;
+        if (link_released !== 1'b0) fail("link released 3 us after the second board reset with PLL B locked");
+        if (safe_frames - frames_before < 3)
+            fail($sformatf("%0d safe frames in 3 us after the second board reset", safe_frames - frames_before));
+        if (trip_n !== 2'b00) fail($sformatf("trip_n %b after the second board reset", trip_n));
     endtask
 
     initial begin
@@ -321,15 +334,27 @@ module tb_fourstate;
             #2000;
             clear_and_watch;
 
+            // End on a write, the fifth command, so that a bridge repeating its last command after the
+            // reset leaves deglitch D at 7 instead of its reset value
+            if (scenario == "second_reset") begin
+                register_access(1'b0, 20'h00005, 32'h0);
+                register_access(1'b1, 20'h00005, 32'h7);
+            end
+
             // Pulse the board reset once more and keep checking through it
             reset_n = 1'b0;
             $display("tb_fourstate: reset_n pulsed at %t", $realtime);
             #200 reset_n = 1'b1;
-            #3000;
+            watch_second_reset;
 
-            // The reset latches the PLL faults again, and only a host command may clear them
-            if (scenario == "second_reset" && link_released !== 1'b1)
-                fail("link driven after the second board reset without a fault clear from the host");
+            if (scenario == "second_reset") begin
+                register_access(1'b0, 20'h00004, 32'h0);
+                $display("tb_fourstate: latched faults after the second reset %h", result);
+                if (result !== 32'h0) fail($sformatf("latched faults %h after the second board reset", result));
+                register_access(1'b0, 20'h00005, 32'h0);
+                $display("tb_fourstate: deglitch D after the second reset %h", result);
+                if (result !== 32'h4) fail($sformatf("deglitch D %h after the second board reset, expected 4", result));
+            end
         end else if (scenario == "early") begin
             // Release the board reset before the PLLs lock, as at power-up
             #200 reset_n = 1'b1;

@@ -22,9 +22,9 @@ The ECP5 primitives come from `tb/prims/` (`EHXPLLL`, `OSCG`, `JTAGG`, `IDDRX1F`
 
 | Scenario | Sequence |
 |---|---|
-| `locked` | `reset_n` low until both PLLs lock, released 200 ns later. After 2 µs the identity and the latched faults are read and the faults cleared through the JTAG bridge, then 6 µs of frames are watched. A second 200 ns board reset follows, with 3 µs after it |
+| `locked` | `reset_n` low until both PLLs lock, released 200 ns later. After 2 µs the identity and the latched faults are read and the faults cleared through the JTAG bridge, then 6 µs of frames are watched. A second 200 ns board reset follows, with 3 µs of safe frames after it |
 | `early` | `reset_n` released at 200 ns, before the PLLs lock, as at power-up. Checking starts at the lock, then the same fault clear and frames as `locked` |
-| `second_reset` | `locked`, and after the second reset the link must stay released, since the reset latches the PLL faults again and no fault clear has been sent |
+| `second_reset` | `locked` with a read and a write of deglitch D (7) before the second reset, which makes the write the fifth and last command. After the reset the faults must read 0 and D its reset value 4, which it would not if the JTAG bridge repeated its last command |
 
 The JTAG bridge is reached by forcing `TCK`, `TMS` and `TDI` of the `JTAGG` model inside the image (`dut.jtag.tap`) at 25 MHz, with the ER1 instruction (0x32) and 54-bit scans as the interface guide gives them.
 
@@ -34,6 +34,7 @@ The JTAG bridge is reached by forcing `TCK`, `TMS` and `TDI` of the `JTAGG` mode
 | Link pins | The ten link pins must never be x, and may be z only while the supervisor's `link_disable` is 1, which must itself be 0 or 1 |
 | Frames | Each 80-bit frame is sampled in the middle of its bits. Every pair must have known bits, a correct CRC-8, the safe flag and the same frame count, and the count must step by one between frames that follow without a gap |
 | TDO | Every bit that a JTAG scan shifts out must be 0 or 1 |
+| After reset | 2 µs after the release the link must be driven and the latched faults must read 0. After the second reset the link must be driven within 3 µs with at least 3 safe frames, and `trip_n` must stay 00 |
 | Fault clear | The identity must read 0x44564831. Within 6 µs of the fault clear the link must be driven with at least 10 safe frames, and `trip_n` must stay 00 |
 
 A run line `RESULT PASS` needs no `FAIL` line. The runner fails on any other output line, on a missing `RESULT` line, on a time-out and on a build error.
@@ -47,3 +48,4 @@ A run line `RESULT PASS` needs no `FAIL` line. The runner fails on any other out
 | `sdram_cke_unassigned` | The SDRAM idle register never assigns `sdram_cke` | `sdram_cke is x` |
 | `latched_without_reset` | The supervisor's `latched` has no reset | `TDO is x` |
 | `safe_flag_cut` | The link's `safe_request` is tied to 0 | `without the safe flag` |
+| `pll_loss_at_reset` | The supervisor arms both PLLs' loss bits at the end of its power-on hold, before its lock synchronizer holds the lock | `latched faults 00000003 after a reset` |
