@@ -173,8 +173,8 @@ module supervisor #(
     assign restart_now  = command_new && command[0];
     assign latched_next = clear_now ? conditions : (latched | conditions);
 
-    // A clear takes effect before a restart carried in the same write. The trip and the link release
-    // hold until both PLLs are armed, so a restart before then is ignored.
+    // A clear takes effect before a restart carried in the same write. The trip holds until both PLLs
+    // are armed, so an earlier restart is ignored, and the link stays released until PLL B is armed.
     always_ff @(posedge sup_clk) begin
         if (sup_rst) begin
             latched      <= '0;
