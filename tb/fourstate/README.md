@@ -46,6 +46,8 @@ A run line `RESULT PASS` needs no `FAIL` line. The runner fails on any other out
 | Fault | Change | Expected failure |
 |---|---|---|
 | `sdram_cke_unassigned` | The SDRAM idle register never assigns `sdram_cke` | `sdram_cke is x` |
-| `latched_without_reset` | The supervisor's `latched` has no reset | `TDO is x` |
+| `latched_without_reset` | The supervisor's `latched` has no reset | `link_disable is x` |
 | `safe_flag_cut` | The link's `safe_request` is tied to 0 | `without the safe flag` |
-| `pll_loss_at_reset` | The supervisor arms both PLLs' loss bits at the end of its power-on hold, before its lock synchronizer holds the lock | `latched faults 00000003 after a reset` |
+| `pll_loss_at_reset` | The supervisor arms both PLLs' loss bits at the end of its power-on hold, before its lock synchronizer holds the lock | `link released 2 us after the reset with PLL B locked` |
+
+With `latched` unknown, `link_disable` turns unknown when PLL B is armed, 0.9 µs after the release, so the x reaches the link pins long before the fault register is read. The bench prints only its first 20 failures, so the TDO check of that read no longer shows among them. `pll_loss_at_reset` also reads the fault register as 0x00000003 when the JTAG bridge answers.
