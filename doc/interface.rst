@@ -199,7 +199,7 @@ that is still locking leaves its clocks unsettled and its domains in reset.
 With both PLLs locked before the release of ``reset_n``, the fault register
 therefore reads 0 after the reset, status bits 4 and 5 read 1 and status
 bit 3 shows the safe state. The trip outputs are asserted and the plant is
-halted. The link is driven about 35 sup_clk cycles (0.9 µs) after the
+halted. The link is driven about 34 sup_clk cycles (0.88 µs) after the
 release and sends safe frames. You restart the plant with bit 0 of the
 command register, and no fault clear is needed. A restart that reaches the
 supervisor before both PLLs are armed is ignored, and the trip stays.
