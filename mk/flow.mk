@@ -10,10 +10,10 @@ PNR_SEEDS     ?= 1 2 3 4
 
 TRELLIS_TIMING ?= /usr/local/share/trellis/database/ECP5/timing/speed_8
 
-CHECK_TARGETS += synth pack hold-check-test
+CHECK_TARGETS += synth pack hold-routed-test
 FULL_TARGETS  += pnr
 
-.PHONY: synth pack pnr pnr-seeds hold-check-test FORCE
+.PHONY: synth pack pnr pnr-seeds hold-routed-test FORCE
 .PRECIOUS: $(FLOW_DIR)/seed%/report.json
 FORCE:
 
@@ -54,12 +54,13 @@ $(FLOW_DIR)/seed%/report.json: $(FLOW_DIR)/dovetail.json $(LPF_FILES)
 	@echo "pnr: seed $*"
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
 	    --placer static --router $(PNR_ROUTER) --seed $* --threads 1 $(PNR_TIMING) \
-	    --report $(@D)/report.json.new --detailed-timing-report --write $(@D)/routed.json \
+	    --report $(@D)/report.json.new --write $(@D)/routed.json \
 	    --textcfg $(@D)/dovetail.config --log $(@D)/pnr.log > /dev/null
 	mv $(@D)/report.json.new $@
 	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
-	$(PYTHON) scripts/hold_check.py $@ $(@D)/routed.json --cells $(TRELLIS_TIMING)/cells.json \
-	    > $(@D)/hold.txt; echo $$? > $(@D)/hold.status; cat $(@D)/hold.txt
+	HOLD_CELLS=$(TRELLIS_TIMING)/cells.json HOLD_OUT=$(@D)/hold.txt nextpnr-ecp5 $(DEVICE_FLAGS) \
+	    --json $(@D)/routed.json --run scripts/hold_routed.py > $(@D)/hold.log 2>&1; \
+	    echo $$? > $(@D)/hold.status; cat $(@D)/hold.txt
 	$(PYTHON) scripts/flow_report.py pnr $(@D)/pnr.log --report $@
 	@test "$$(cat $(@D)/hold.status)" = 0
 
@@ -67,10 +68,21 @@ pnr: $(FLOW_DIR)/seed$(SEED)/report.json
 
 pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json)
 
-# Hold check on a short routed report, and its refusal of a short path
-hold-check-test:
-	$(PYTHON) scripts/hold_check.py tests/cases/hold/good_report.json tests/cases/hold/routed.json \
-	    --cells $(TRELLIS_TIMING)/cells.json
-	! $(PYTHON) scripts/hold_check.py tests/cases/hold/short_report.json tests/cases/hold/routed.json \
-	    --cells $(TRELLIS_TIMING)/cells.json
-	@echo "hold-check-test: the short path was refused as expected"
+# Routed hold estimate on a register pair, and its refusal of a hold time above the route
+HOLD_TEST := $(BUILD)/hold
+
+hold-routed-test:
+	@mkdir -p $(HOLD_TEST)
+	yosys -q -p "read_slang tests/cases/hold/pair.sv --top pair" \
+	    -p "synth_ecp5 -top pair -json $(HOLD_TEST)/pair.json"
+	nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --json $(HOLD_TEST)/pair.json --freq 100 \
+	    --write $(HOLD_TEST)/routed.json --log $(HOLD_TEST)/pnr.log > /dev/null
+	HOLD_CELLS=$(TRELLIS_TIMING)/cells.json HOLD_OUT=$(HOLD_TEST)/pass.txt \
+	    nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --json $(HOLD_TEST)/routed.json \
+	    --run scripts/hold_routed.py > $(HOLD_TEST)/pass.log 2>&1
+	cat $(HOLD_TEST)/pass.txt
+	! HOLD_CELLS=tests/cases/hold/long_hold.json HOLD_OUT=$(HOLD_TEST)/fail.txt \
+	    nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --json $(HOLD_TEST)/routed.json \
+	    --run scripts/hold_routed.py > $(HOLD_TEST)/fail.log 2>&1
+	grep FAIL $(HOLD_TEST)/fail.txt
+	@echo "hold-routed-test: the long hold time was refused as expected"
