@@ -61,7 +61,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Engine alone at 120 MHz | 132.4 and 134.1 MHz, 12,377 LUT4 and 1,373 carry cells | Out-of-context timing of the fast subnet engine (run 9) | met |
 | Gate capture alone at 200 MHz | 209.7 to 213.7 MHz on four seeds (gate capture unit) | Gate-to-analog latency and deglitch changes | met |
 | Link alone at 133 MHz, scaler at 120 MHz | 143.1 and 132.4 MHz | Out-of-context timing of the analog link | met |
-| Every clock of the whole image, hold included | routed on seed 2 of b11cf9c: gate_clk 116.17 MHz against 150, solve_clk 85.15 MHz against 90, mem_clk 132.42 MHz, sup_clk 148.24 MHz; no hold figure; seeds 1, 3 and 4 did not finish routing | Place and route of the whole image with fixed state rows | open |
+| Every clock of the whole image, hold included | routed on seed 2 of b11cf9c: gate_clk 116.17 MHz against 150, solve_clk 85.15 MHz against 90, mem_clk 132.42 MHz, sup_clk 148.24 MHz; hold estimate at least 0.406 ns on every clock (no skew modelled); seeds 1, 3 and 4 did not finish routing | Place and route of the whole image with fixed state rows | open |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
 | Protocol models | host protocol and capture ordering checked, 10 broken variants caught | Protocol models in Murphi | met |
 
@@ -77,7 +77,7 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 6. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap 36 solve_clk cycles after the command, and shadow-bank writes are refused (status bit 6) until then. The model applies the restart at once, so no testbench compares writes in that window.
 7. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached in simulation (66.7 to 68.9 ns measured), and latency was measured at D = 15 only.
 8. **PLL lock time assumed.** A PLL that never locks latches its loss bit 2^20 sup_clk cycles (23.5 to 31.8 ms) after the power-on hold, a limit set against a PLL lock time of at most 15 ms, which is assumed because the data sheet's PLL timing table is not among the reference documents. Lock chatter after a PLL is armed latches its loss bit, and no test covers it.
-9. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing. `scripts/hold_check.py` estimates hold from nextpnr's earliest arrivals and the Trellis hold figures without clock skew, and `make pnr` runs it, but the routed run of b11cf9c was made before that and could not be loaded again to write the report, so no hold figure exists yet. The routed clock-crossing delays (0.91 to 2.70 ns, register to first synchronizer stage) were read from the report by hand, not checked by a script. The OSCG tolerance is assumed as ±15% and sup_clk is constrained at its nominal frequency.
+9. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing. `scripts/hold_routed.py` estimates hold on the routed design from the routed arc delays and the Trellis clock-to-output and hold figures, without clock skew and without block RAM, multiplier and I/O register inputs; on the routed run of b11cf9c every clock keeps at least 0.406 ns. The routed clock-crossing delays (0.91 to 2.70 ns, register to first synchronizer stage) were read from the report by hand, not checked by a script. The OSCG tolerance is assumed as ±15% and sup_clk is constrained at its nominal frequency.
 10. **Other units over their estimates.** The link takes about 3,700 LUTs against 3,000, gate capture 2,736 against 2,500, and the extrapolator 2,358 LUTs and 558 carry cells with no line of its own in the estimate.
 11. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
 12. **Slow-network table limits.** G^-1 entries must stay below 8 u_V/u_I ohms and `current_full_scale` must cover the capacitor history currents, which pull against each other.

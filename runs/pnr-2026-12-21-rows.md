@@ -78,13 +78,18 @@ Every crossing path is a register to the first stage of its synchronizer. The lo
 
 ## Hold
 
-nextpnr-ecp5 reports no hold slack. `scripts/hold_check.py` takes the earliest arrival that nextpnr gives at every same-clock flip-flop input (report written with `--detailed-timing-report`) and subtracts the largest hold figure of that pin in the Trellis timing database for speed grade 8, without clock skew. `make pnr` now writes that report and runs the check, but this run was started before, and loading its routed design into nextpnr again to write the report failed on the global clock routes:
+nextpnr-ecp5 reports no hold slack. `scripts/hold_routed.py` runs inside nextpnr on the routed JSON (`--run`), where the routing of the JSON is restored, and checks every register-to-register arc of one clock as the smallest clock-to-output time of a slice register (328 ps) plus the routed delay minus the largest hold time of the input pin (M and DI 232 ps, CE 116 ps, LSR 0), from the Trellis timing database for speed grade 8. Clock skew is not modelled, and arcs into block RAM, multiplier and I/O registers are not checked. A first attempt, loading the routed design into a full nextpnr flow to write a detailed timing report, failed on the global clock routes (`ERROR: cannot route global from X0/Y0/G_CLKO_LDCC2 to X0/Y0/G_ULPCLK0`).
 
 ```
-ERROR: cannot route global from X0/Y0/G_CLKO_LDCC2 to X0/Y0/G_ULPCLK0.
+$glbnet$gate_clk worst hold slack 0.406 ns PASS (gates.capture.record_shoot_TRELLIS_FF_Q_7 -> gates.record_mailbox.holding_TRELLIS_FF_Q_42.M)
+$glbnet$jtag.jtck worst hold slack 0.406 ns PASS (jtag.shift_TRELLIS_FF_Q_37 -> jtag.command_TRELLIS_FF_Q_9.M)
+$glbnet$mem_clk worst hold slack 0.481 ns PASS (mem_reset.chain_TRELLIS_FF_Q -> mem_reset.chain_TRELLIS_FF_Q_1.M)
+$glbnet$solve_clk worst hold slack 0.406 ns PASS (sequencer.next_index_TRELLIS_FF_Q_8 -> sequencer.step_index_TRELLIS_FF_Q_7.M)
+$glbnet$sup_clk worst hold slack 0.406 ns PASS (supervision.level_sync.chain_TRELLIS_FF_Q -> supervision.pll_b_synced_TRELLIS_FF_Q.M)
+22369 register-to-register arcs checked, 0 unrouted register nets, clock skew not modelled
 ```
 
-So no hold figure exists for this run. The check itself was run on a routed unit (the sequencer out of context, worst slack 0.407 ns on a register-to-register connection) and refuses a short path in `make hold-check-test`.
+Every clock keeps at least 0.406 ns over the hold time on its shortest register-to-register arc. `make pnr` now runs the same script after routing and fails on a negative slack.
 
 ## Runs that decided this
 
@@ -102,4 +107,4 @@ The congestion map of router2 (iteration 7, 31,371 overuse units) put two thirds
 
 ## Not checked
 
-No I/O timing is analysed, and the routed crossing delays are read by hand. The runs on seeds 1, 3 and 4 did not finish routing in the time of this record, so only one seed has routed figures. The head of main has changed since b11cf9c (sub-step tick per engine, latency and deglitch changes in gate capture, JTAG bridge), and none of those has been placed and routed yet.
+No I/O timing is analysed, the hold estimate has no clock skew and leaves out block RAM, multiplier and I/O register inputs, and the routed crossing delays are read by hand. The runs on seeds 1, 3 and 4 did not finish routing in the time of this record, so only one seed has routed figures. The head of main has changed since b11cf9c (sub-step tick per engine, latency and deglitch changes in gate capture, JTAG bridge), and none of those has been placed and routed yet.
