@@ -5,7 +5,8 @@ RTL_SOURCES    = $(shell sed -e 's/#.*//' rtl/sources.f)
 LPF_FILES      = $(wildcard constraints/*.lpf)
 ECP5_CELLS    := -v /usr/local/share/yosys/ecp5/cells_bb.v -v /usr/local/share/yosys/ecp5/cells_sim.v
 DEVICE_FLAGS  := --85k --package CABGA554 --speed 8
-SEED          ?= 1
+# Seed 2 is committed: it was the first of seeds 1 to 4 whose routing finished
+SEED          ?= 2
 PNR_SEEDS     ?= 1 2 3 4
 
 TRELLIS_TIMING ?= /usr/local/share/trellis/database/ECP5/timing/speed_8

@@ -32,7 +32,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make -j4 pnr-seeds` | Place and route of the whole image on seeds 1 to 4, with a report, figures, a hold estimate and a placement picture per seed in `build/flow/seed<N>/`; each run takes about two hours |
+| `make pnr`, `make -j4 pnr-seeds` | Place and route of the whole image on the committed seed (2), or on seeds 1 to 4, with a report, figures, a hold estimate and a placement picture per seed in `build/flow/seed<N>/`; each run takes about two hours |
 | `make accuracy` | Full-length comparison of the bit-exact model with the double-precision reference (about 5 minutes) |
 | `make tb-full` | Long top-level testbench runs, including the full-size plant |
 | `make tb-coverage` | Line coverage of the RTL under the short testbench runs |

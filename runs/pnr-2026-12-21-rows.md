@@ -4,7 +4,7 @@ The leg-current and link-voltage rows of the engines are now fixed, which took o
 
 ## Result
 
-Seed 2 of commit b11cf9c routed completely after 6,367 s of router1. It is the first routed image of the design.
+Seed 2 of commit b11cf9c routed completely after 6,367 s of router1. It is the first routed image of the design, and seed 2 is now the committed seed of `make pnr`.
 
 | Clock | Target | Placement estimate | Routed | Critical path |
 |---|---|---|---|---|
