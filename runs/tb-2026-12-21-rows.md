@@ -35,3 +35,19 @@ Latency figures are unchanged (1,341.6 ns after a cold start and a restart, 1,30
 ## Not checked
 
 The latency sweep over edge positions, the JTAG bridge and the held register writes (a safe-value write during a mem_clk reset and a shadow write while a swap waits on a stopped plant) are not exercised here.
+
+## After the held-write, latency, deglitch and supervisor changes
+
+`make tb-full` ran again on commit 3c37ce1, which adds the held-write refusal, the latency sweep, the deglitch rule, the per-engine sub-step tick, the JTAG bridge fix and the supervisor's arming of each PLL. It passed 160 checks with none failing and no listed failure.
+
+| Long run | Steps | Words compared | Result |
+|---|---|---|---|
+| inverter, swap mid-run | 20,620 | 329,944 | pass |
+| buck_boost, swap mid-run | 20,670 | 330,720 | pass |
+| coupled, sources from registers | 20,115 | 321,848 | pass |
+| full_size, four engines, swap to coupled | 10,885 | 174,304 | pass |
+
+```
+  PASS latency after a solve_clk reset at D = 15 over 320 points: 1128.6 to 1412.8 ns, worst at sample 0, limit 1500 ns
+160 passed, 0 failed
+```
