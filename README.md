@@ -69,7 +69,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 
 Every missed target, failing test, unbuilt part and known weakness is listed here with its reason.
 
-1. **The whole image misses two clocks.** The first routed image (seed 2 of commit b11cf9c, 75.8% of the logic cells, 6,367 s of routing) reaches 116.17 MHz on gate_clk against 150 MHz and 85.15 MHz on solve_clk against 90 MHz (record Place and route of the whole image with fixed state rows). Both critical paths are routing across the device: on gate_clk the record mailbox forms every slice's load enable from one armed flag and one valid flag, while the slices sit next to their pins along the whole top edge; on solve_clk the engines' restart was one decode feeding the resets of all four engines, with engine 0 placed in two separate areas. The restart is now a register per engine (commit 1caa93a, not yet placed and routed); the mailbox is not changed yet. Seeds 1, 3 and 4 had 230 to 1,200 arcs left after about 7,000 to 10,000 s of routing when the record was written, so only one seed has routed figures, and the routers spend most of their time on the multiplier outputs and coefficient RAM outputs around the three multiplier rows.
+1. **The whole image misses two clocks.** The first routed image (seed 2 of commit b11cf9c, 75.8% of the logic cells, 6,367 s of routing) reaches 116.17 MHz on gate_clk against 150 MHz and 85.15 MHz on solve_clk against 90 MHz (record Place and route of the whole image with fixed state rows). Both critical paths are routing across the device: on gate_clk the record mailbox forms every slice's load enable from one armed flag and one valid flag, while the slices sit next to their pins along the whole top edge; on solve_clk the engines' restart was one decode feeding the resets of all four engines, with engine 0 placed in two separate areas. The restart is now a register per engine (commit 1caa93a, not yet placed and routed); the mailbox is not changed yet. Seeds 1, 3 and 4 still had 152 to 315 arcs left after 8,000 to 12,000 s of routing, each batch taking minutes, so only one seed has routed figures, and the routers spend most of their time on the multiplier outputs and coefficient RAM outputs around the three multiplier rows.
 2. **The engines are twice their estimate.** One engine takes 12,377 LUT4 and 1,373 carry cells (about 15,100 LUTs counting two per carry cell) against 6,000, down from 14,771 LUT4 before the leg-current and link-voltage rows were fixed (record Out-of-context timing of the fast subnet engine). What remains is mostly the fabric accumulators of the 16 rows, the eight shared shifters and the fabric products of NU and NP. The whole image of commit c36f094 synthesizes to 60,428 LUTs counting carry cells (72%) and places in 63,405 logic cells (75.8%) before the slow-network solver, the scope, the SDRAM controller and the Ethernet port, which are estimated at about 15,000 LUTs.
 3. **Units not built yet.** The slow-network solver RTL, the scope capture and trigger, the SDRAM controller with SECDED and arbiter, the Ethernet MAC and host protocol, and the host watchdog. Their pins keep their I/O cells with safe tie-offs: the SDRAM is deselected with CKE low and its data bus undriven, the PHY is held in reset, the transmit pins are idle. The engines' external inputs come from the 16 source registers through the extrapolator. The register bus is reached through the JTAG user register ER1 (`jtag_bridge`) and, in the testbench, directly. The JTAG bridge is simulated only in the four-state run (identity, fault register and commands around a solve_clk reset), not under the Verilator testbench.
 4. **The engine loop holds six registers, not five.** A 40-bit shifter and the 35-bit state adder do not close together at 120 MHz, so the shifter takes the spare cycle. The step still takes 18 cycles, with none to spare.

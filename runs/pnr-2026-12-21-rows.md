@@ -96,11 +96,11 @@ Every clock keeps at least 0.406 ns over the hold time on its shortest register-
 | Run | Commit | Placer, router | Seeds | Outcome |
 |---|---|---|---|---|
 | Engine regions (pre-place script) | c36f094 | static, router1 and router2 | 1 to 3 | Each engine filled about 92% of its region; the placer had not legalised after 55 min. Regions dropped. |
-| Free placement | c36f094 | static, router1 | 1 | Legal HPWL 700,415; after 9,900 s of routing still 300 to 900 arcs left, oscillating |
+| Free placement | c36f094 | static, router1 | 1 | Legal HPWL 700,415; after 12,011 s of routing still 315 arcs left, oscillating between 300 and 1,200 |
 | Free placement | c36f094 | static, router2 | 2 | Overuse fell from 102,224 to 23,191 wires in 8 iterations, then stalled at 23,000; stopped |
 | Free placement, congestion map | c36f094 | static, router2 | 1 | 10,779 overused wires at iteration 14, then no progress; stopped, map read |
 | Free placement | b11cf9c | static, router1 | 2 | Routed in 6,367 s, figures above |
-| Free placement | b11cf9c | static, router1 | 3, 4 | 303 and 4,705 arcs left after 6,600 s, still running at the time of this record |
+| Free placement | b11cf9c | static, router1 | 3, 4 | 197 and 152 arcs left after 8,589 and 7,987 s, with batches of 1,000 arcs taking 300 to 540 s; still running when this record was written |
 | Density 0.7 | f200a28 | heap, router1 and router2 | 1, 2 | Legal HPWL 910,000 to 958,000, 40% more than the static placer, estimates worse (53 to 59 MHz on solve_clk) and routing slower; stopped |
 
 The congestion map of router2 (iteration 7, 31,371 overuse units) put two thirds of the overuse inside the engines, and most of that on the multiplier outputs into the fabric accumulators (3,726) and the coefficient RAM outputs into the multipliers (1,419), around the three multiplier rows. The scaler's per-engine state selection (2,515) and the states wired from all four engines to it (2,166) came next.
