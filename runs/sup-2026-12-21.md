@@ -86,3 +86,14 @@ In `locked` the link is driven 883.5 ns after the release of `reset_n` (910.0 ns
 ## Not checked
 
 The 15 ms PLL lock time is assumed. The lock time limit was simulated only at sup_clk +15%, in the unit testbench. A PLL whose lock chatters while it locks is armed only after 16 steady cycles, but a chatter after arming latches its loss bit, and no testbench covers it. The whole image was not placed and routed with the change, and `make tb-full` and the planted faults of the reset and hold scenarios (`make tb-bad-designs`, `make tb-bad-holds`) were not run. The row `reset_not_a_fault` of the reset scenarios follows its rewritten line, but it was not run.
+
+## Four-state run with the bridge fix
+
+After the supervisor change was merged with the JTAG bridge that keeps its toggles through resets (commit 5a836b1), `make fourstate` passed 7 of 7: `locked`, `early` and `second_reset` pass with the fault register at 0 after reset, and the four planted faults are caught, `pll_loss_at_reset` included.
+
+```
+fourstate:   latched faults after reset 00000000
+fourstate:   first known trip_n 12.9 ns, led_n 71.1 ns, link 1793.5 ns, SDRAM 61.0 ns, Ethernet 0.0 ns
+fourstate: PASS pll_loss_at_reset caught in 93 s: FAIL 2910.0 ns: link released 2 us after the reset with PLL B locked
+7 passed, 0 failed
+```
