@@ -62,6 +62,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Gate capture alone at 200 MHz | 209.7 to 213.7 MHz on four seeds (gate capture unit) | Gate-to-analog latency and deglitch changes | met |
 | Link alone at 133 MHz, scaler at 120 MHz | 143.1 and 132.4 MHz | Out-of-context timing of the analog link | met |
 | Every clock of the whole image, hold included | routed on seed 2 of b11cf9c: gate_clk 116.17 MHz against 150, solve_clk 85.15 MHz against 90, mem_clk 132.42 MHz, sup_clk 148.24 MHz; hold estimate at least 0.406 ns on every clock (no skew modelled); seeds 1, 3 and 4 did not finish routing | Place and route of the whole image with fixed state rows | open |
+| No unknown control output after reset (four-state run) | none in the scenarios locked, early and second_reset, fault register 0 after reset, 4 planted faults caught | Supervisor faults after a board reset | met |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
 | Protocol models | host protocol and capture ordering checked, 10 broken variants caught | Protocol models in Murphi | met |
 
