@@ -26,7 +26,7 @@ The test command is:
 make check
 ```
 
-It runs the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the engine, gate and link unit testbenches, the top-level testbench, the pin check, the document check, synthesis of the whole image with `synth_ecp5` and `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit f629b87 with an empty HOME took 20 minutes 14 seconds and passed all 18 stages (record Continuous integration on a clean clone).
+It runs the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the engine, gate and link unit testbenches, the top-level testbench, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554 and the routed hold check on a register pair. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 5da3901 with an empty HOME took 18 minutes 20 seconds and passed all 19 stages (record Continuous integration on a clean clone).
 
 Runs outside CI:
 
@@ -48,7 +48,7 @@ Every result is rebuilt from committed files into `build/`. A stage is redone wh
 
 ## Status
 
-Figures come from the run records in `runs/`, each of which names the commit it ran on. The RTL figures below are from commits between 809e6a1 and the present head; the run records say which.
+Figures come from the run records in `runs/`, each of which names the commit it ran on. The RTL figures below are from commits between 809e6a1 and the present head; the run records say which, and the place-and-route figures are from commit b11cf9c.
 
 | Requirement | Figure | Record | Status |
 |---|---|---|---|

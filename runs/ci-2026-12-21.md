@@ -25,3 +25,18 @@ pack: TRELLIS_COMB     74583/  83640  89%
 The pin check passes its 15 checks on the real plan, and each of the 21 bad plans fails on the check it names. All three rows of the planted-fault table are caught: the two in the constraints by the pin check, the one in the engine RTL by the top-level testbench. The top-level testbench passes with one scenario, resets, failing as listed in `tb/top/known_failures.txt`.
 
 An earlier clean-clone run, on a commit before the engine guide's tables were fixed, failed only the document check on a malformed table in that guide. It took 22 minutes 46 seconds. The pip fallback for a Debian system Python was added after a run with the system Python on PATH refused plain pip installs. That fallback was not itself run through `.ci/run`.
+
+## Run on commit 5da3901
+
+`bash .ci/run` ran the same way on a fresh clone of commit 5da3901 (fixed state rows, held-write refusal, latency sweep, deglitch rule, JTAG bridge and supervisor fixes, routed hold check), while three place-and-route runs and a four-state run shared the machine. It passed all 19 stages in 18 minutes 20 seconds. The new stage `hold-routed-test` routes a register pair, passes it with the Trellis figures and refuses it with a project-written table whose hold time exceeds the route.
+
+```
+check: every stage passed: model-test model-mutants lint mutants compiler-test plants docs-check engine-test synth pack hold-routed-test gate-test link-test protocol-cases pins-check pins-pnr reference-test accuracy-smoke tb-test
+19 passed, 0 failed
+ci: make check passed (1100 s)
+synth: LUT equivalent   60514 of  83640 ( 72.4%)
+pack: TRELLIS_COMB     63486/  83640  75%
+mutate: m02 caught by tb-test in 63 s
+```
+
+A run on commit b553a8d before it failed one stage, `model-mutants`: the planted stamp fault no longer matched a line of the reworked gate capture model ("MISSED the expression no longer matches model/src/gate.cpp"). The row now plants the same fault in the edge list. The commits after 5da3901 change run records and the README only, and `make docs-check` passes on them.
