@@ -71,15 +71,15 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 Every missed target, failing test, unbuilt part and known weakness is listed here with its reason.
 
 1. **The whole image misses two clocks.** The first routed image (seed 2 of commit b11cf9c, 75.8% of the logic cells, 6,367 s of routing) reaches 116.17 MHz on gate_clk against 150 MHz and 85.15 MHz on solve_clk against 90 MHz (record Place and route of the whole image with fixed state rows). Both critical paths are routing across the device: on gate_clk the record mailbox forms every slice's load enable from one armed flag and one valid flag, while the slices sit next to their pins along the whole top edge; on solve_clk the engines' restart was one decode feeding the resets of all four engines, with engine 0 placed in two separate areas. The restart is now a register per engine (commit 1caa93a, not yet placed and routed); the mailbox is not changed yet. Seeds 1, 3 and 4 still had 152 to 315 arcs left after 8,000 to 12,000 s of routing, each batch taking minutes, so only one seed has routed figures, and the routers spend most of their time on the multiplier outputs and coefficient RAM outputs around the three multiplier rows.
-2. **The engines are twice their estimate.** One engine takes 12,377 LUT4 and 1,373 carry cells (about 15,100 LUTs counting two per carry cell) against 6,000, down from 14,771 LUT4 before the leg-current and link-voltage rows were fixed (record Out-of-context timing of the fast subnet engine). What remains is mostly the fabric accumulators of the 16 rows, the eight shared shifters and the fabric products of NU and NP. The whole image of commit c36f094 synthesizes to 60,428 LUTs counting carry cells (72%) and places in 63,405 logic cells (75.8%) before the slow-network solver, the scope, the SDRAM controller and the Ethernet port, which are estimated at about 15,000 LUTs.
+2. **The engines are twice their estimate.** One engine takes 12,377 LUT4 and 1,373 carry cells (about 15,100 LUTs counting two per carry cell) against 6,000, down from 14,771 LUT4 before the leg-current and link-voltage rows were fixed (record Out-of-context timing of the fast subnet engine). What remains is mostly the fabric accumulators of the 16 rows, the eight shared shifters and the fabric products of NU and NP. The whole image of commit 5da3901 synthesizes to 60,514 LUTs counting carry cells (72.4%) and packs into 63,486 logic cells (record Continuous integration on a clean clone) before the slow-network solver, the scope, the SDRAM controller and the Ethernet port, which are estimated at about 15,000 LUTs.
 3. **Units not built yet.** The slow-network solver RTL, the scope capture and trigger, the SDRAM controller with SECDED and arbiter, the Ethernet MAC and host protocol, and the host watchdog. Their pins keep their I/O cells with safe tie-offs: the SDRAM is deselected with CKE low and its data bus undriven, the PHY is held in reset, the transmit pins are idle. The engines' external inputs come from the 16 source registers through the extrapolator. The register bus is reached through the JTAG user register ER1 (`jtag_bridge`) and, in the testbench, directly. The JTAG bridge is simulated only in the four-state run (identity, fault register and commands around a solve_clk reset), not under the Verilator testbench.
 4. **The engine loop holds six registers, not five.** A 40-bit shifter and the 35-bit state adder do not close together at 120 MHz, so the shifter takes the spare cycle. The step still takes 18 cycles, with none to spare.
 5. **grid_rest misses 1% on leg a.** After a restart every terminal voltage is 0, so diode conduction starts two sub-steps late, and leg a ends its 1.66 A pulse 0.0176 A low (1.061% of its own peak, 0.02% of the 86 A peak of the other legs).
 6. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap 36 solve_clk cycles after the command, and shadow-bank writes are refused (status bit 6) until then. The model applies the restart at once, so no testbench compares writes in that window.
-7. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached in simulation (66.7 to 68.9 ns measured), and latency was measured at D = 15 only.
-8. **PLL lock time assumed.** A PLL that never locks latches its loss bit 2^20 sup_clk cycles (23.5 to 31.8 ms) after the power-on hold, a limit set against a PLL lock time of at most 15 ms, which is assumed because the data sheet's PLL timing table is not among the reference documents. Lock chatter after a PLL is armed latches its loss bit, and no test covers it.
-9. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing. `scripts/hold_routed.py` estimates hold on the routed design from the routed arc delays and the Trellis clock-to-output and hold figures, without clock skew and without block RAM, multiplier and I/O register inputs; on the routed run of b11cf9c every clock keeps at least 0.406 ns. The routed clock-crossing delays (0.91 to 2.70 ns, register to first synchronizer stage) were read from the report by hand, not checked by a script. The OSCG tolerance is assumed as ±15% and sup_clk is constrained at its nominal frequency.
-10. **Other units over their estimates.** The link takes about 3,700 LUTs against 3,000, gate capture 2,736 against 2,500, and the extrapolator 2,358 LUTs and 558 carry cells with no line of its own in the estimate.
+7. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached in simulation (66.7 to 68.9 ns measured), and latency was measured at D = 15 only (record Gate-to-analog latency and deglitch changes).
+8. **PLL lock time assumed.** A PLL that never locks latches its loss bit 2^20 sup_clk cycles (23.5 to 31.8 ms) after the power-on hold, a limit set against a PLL lock time of at most 15 ms, which is assumed because the data sheet's PLL timing table is not among the reference documents. Lock chatter after a PLL is armed latches its loss bit, and no test covers it (record Supervisor faults after a board reset).
+9. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing. `scripts/hold_routed.py` estimates hold on the routed design from the routed arc delays and the Trellis clock-to-output and hold figures, without clock skew and without block RAM, multiplier and I/O register inputs; on the routed run of b11cf9c every clock keeps at least 0.406 ns (record Place and route of the whole image with fixed state rows). The routed clock-crossing delays (0.91 to 2.70 ns, register to first synchronizer stage) were read from the report by hand, not checked by a script. The OSCG tolerance is assumed as ±15% and sup_clk is constrained at its nominal frequency.
+10. **Other units over their estimates.** The link takes about 3,700 LUTs against 3,000, gate capture 2,736 against 2,500 (record Gate-to-analog latency and deglitch changes), and the extrapolator 2,358 LUTs and 558 carry cells with no line of its own in the estimate.
 11. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
 12. **Slow-network table limits.** G^-1 entries must stay below 8 u_V/u_I ohms and `current_full_scale` must cover the capacitor history currents, which pull against each other.
 13. **Release items not done.** The netlist smoke test (the Verilator build of the 90,502-cell netlist did not finish: one of its four compile units took 37 minutes; record Four-state run and netlist smoke test of the whole image), every clock met on the committed seed and one of three others, the bitstream pack of the full image, the full-rate SDRAM occupancy run, and the closure run of the later change with four more gates. The four-state run covers the reset and idle state only, with no plant loaded.
