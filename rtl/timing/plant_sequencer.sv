@@ -172,7 +172,7 @@ module plant_sequencer (
             drain_count    <= '0;
             engine_restart <= 1'b0;
         end else begin
-            engine_restart <= 1'b0;
+            engine_restart <= restart_next;
             if (restart_cmd) begin
                 draining    <= 1'b1;
                 drain_count <= 6'd36;
@@ -182,8 +182,6 @@ module plant_sequencer (
                 drain_count <= 6'd4;
             end else if (draining) begin
                 drain_count <= drain_count - 6'd1;
-                if (drain_count == 6'd1)
-                    engine_restart <= 1'b1;
                 if (drain_count == 6'd0)
                     draining <= 1'b0;
             end

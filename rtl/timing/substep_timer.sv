@@ -28,8 +28,8 @@ module substep_timer (
     (* keep *) logic [3:0] tick_copy;
 
     always_ff @(posedge solve_clk) begin
-        tick      <= !solve_rst && substep_phase == 5'd17;
-        tick_copy <= {4{!solve_rst && substep_phase == 5'd17}};
+        tick      <= !solve_rst && substep_last;
+        tick_copy <= {4{!solve_rst && substep_last}};
     end
 
     assign substep_tick = tick;

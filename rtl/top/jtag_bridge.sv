@@ -70,6 +70,7 @@ module jtag_bridge (
     logic [2:0]  toggle_meta;
     logic        served_toggle;
     logic        pending;
+    logic        accept;
     logic [31:0] result;
     logic        result_toggle;
 
@@ -82,6 +83,8 @@ module jtag_bridge (
     always_ff @(posedge clk)
         toggle_meta <= {toggle_meta[1:0], command_toggle};
 
+    assign accept = toggle_meta[2] != served_toggle && !pending;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             req     <= 1'b0;
@@ -92,7 +95,7 @@ module jtag_bridge (
             wdata   <= '0;
         end else begin
             req <= 1'b0;
-            if (toggle_meta[2] != served_toggle && !pending) begin
+            if (accept) begin
                 // The command word is stable for many solve_clk cycles before its toggle arrives
                 we      <= command[WIDTH-1];
                 addr    <= command[WIDTH-2 -: 20];
@@ -112,7 +115,7 @@ module jtag_bridge (
 
     always_ff @(posedge clk) begin
         result_flip <= !reset && pending && ack;
-        if (!reset && toggle_meta[2] != served_toggle && !pending)
+        if (!reset && accept)
             served_toggle <= toggle_meta[2];
         if (!reset && result_flip)
             result_toggle <= ~result_toggle;
