@@ -39,4 +39,4 @@ pack: TRELLIS_COMB     63486/  83640  75%
 mutate: m02 caught by tb-test in 63 s
 ```
 
-A run on commit b553a8d before it failed one stage, `model-mutants`: the planted stamp fault no longer matched a line of the reworked gate capture model ("MISSED the expression no longer matches model/src/gate.cpp"). The row now plants the same fault in the edge list. The commits after 5da3901 change run records and the README only, and `make docs-check` passes on them.
+A run on commit b553a8d before it failed one stage, `model-mutants`: the planted stamp fault no longer matched a line of the reworked gate capture model ("MISSED the expression no longer matches model/src/gate.cpp"). The row now plants the same fault in the edge list. The commits after 5da3901 change run records and the README, except 14c6b14, which decodes three repeated conditions once in the sub-step timer, the sequencer and the JTAG bridge. On 14c6b14 `make lint`, `gate-test`, `tb-test` (153 passed), `mutants`, `synth` (60,519 LUTs counting carry cells), `pack`, `docs-check` and the four-state run (7 of 7) passed; the whole of `.ci/run` was not run again.
