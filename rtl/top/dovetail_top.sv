@@ -137,6 +137,8 @@ module dovetail_top (
 `endif
 
     logic        slave_req, slave_we, link_ack;
+    logic [4:0]  slave_select, slave_ack;
+    logic [4:0][31:0] slave_rdata;
     logic [19:0] slave_addr;
     logic [31:0] slave_wdata, link_rdata;
     logic        run, restart_cmd, swap_cmd, fault_clear;
@@ -154,7 +156,8 @@ module dovetail_top (
     logic        bank_write_hold;
     logic [3:0]  engine_write_ready;
     logic [3:0]  coef_write, map_write, desc_write;
-    logic [14:0] engine_offset;
+    logic [15:0] engine_offset;
+    logic        slow_write;
     logic [31:0] engine_data;
     logic [31:0] step_index, last_swap_index;
 
@@ -168,11 +171,12 @@ module dovetail_top (
         .ack                 (bus_ack),
         .rdata               (bus_rdata),
         .slave_req           (slave_req),
+        .slave_select        (slave_select),
         .slave_we            (slave_we),
         .slave_addr          (slave_addr),
         .slave_wdata         (slave_wdata),
-        .link_ack            (link_ack),
-        .link_rdata          (link_rdata),
+        .slave_ack           (slave_ack),
+        .slave_rdata         (slave_rdata),
         .run                 (run),
         .restart_cmd         (restart_cmd),
         .swap_cmd            (swap_cmd),
@@ -192,10 +196,12 @@ module dovetail_top (
         .state_read          (state_read),
         .bank_write_hold     (bank_write_hold),
         .engine_write_ready  (engine_write_ready),
+        .slow_write_ready    (1'b1),
         .coef_write          (coef_write),
         .map_write           (map_write),
         .desc_write          (desc_write),
-        .engine_offset       (engine_offset),
+        .slow_write          (slow_write),
+        .shadow_offset       (engine_offset),
         .engine_data         (engine_data)
     );
 
@@ -423,7 +429,7 @@ module dovetail_top (
         .solve_rst    (solve_rst),
         .mem_clk      (mem_clk),
         .mem_rst      (mem_rst),
-        .bus_req      (slave_req),
+        .bus_req      (slave_req && slave_select[0]),
         .bus_we       (slave_we),
         .bus_addr     (slave_addr),
         .bus_wdata    (slave_wdata),
@@ -442,6 +448,18 @@ module dovetail_top (
         .clock_d1     (clock_d1),
         .safe_active  (safe_active)
     );
+
+    assign slave_ack[0]   = link_ack;
+    assign slave_rdata[0] = link_rdata;
+
+    // Answer the ranges of units not built yet with 0, one cycle after the request
+    logic [4:1] absent_ack;
+
+    always_ff @(posedge solve_clk)
+        absent_ack <= solve_rst ? '0 : {4{slave_req}} & slave_select[4:1];
+
+    assign slave_ack[4:1] = absent_ack;
+    assign slave_rdata[4:1] = '0;
 
     // Drive the LVDS pairs, released to high impedance when the supervisor cuts the link
     logic [9:0] link_q;

@@ -12,13 +12,14 @@ module register_block (
     output logic               ack,
     output logic [31:0]        rdata,
 
-    // Bus to the link slave
+    // Bus to the unit slaves: 0 link, 1 state snapshot, 2 scope, 3 SDRAM, 4 host port
     output logic               slave_req,
+    output logic [4:0]         slave_select,
     output logic               slave_we,
     output logic [19:0]        slave_addr,
     output logic [31:0]        slave_wdata,
-    input  logic               link_ack,
-    input  logic [31:0]        link_rdata,
+    input  logic [4:0]         slave_ack,
+    input  logic [4:0][31:0]   slave_rdata,
 
     // Control and status
     output logic               run,
@@ -43,20 +44,23 @@ module register_block (
     output logic [3:0]         state_row,
     input  logic [3:0][31:0]   state_read,
 
-    // Engine shadow-bank writes
+    // Engine and slow-network shadow-bank writes
     input  logic               bank_write_hold,
     input  logic [3:0]         engine_write_ready,
+    input  logic               slow_write_ready,
     output logic [3:0]         coef_write,
     output logic [3:0]         map_write,
     output logic [3:0]         desc_write,
-    output logic [14:0]        engine_offset,
+    output logic               slow_write,
+    output logic [15:0]        shadow_offset,
     output logic [31:0]        engine_data
 );
 
     localparam logic [31:0] IDENTITY = 32'h4456_4831;
 
     // Decode the request
-    logic        is_global, is_source, is_link, is_state, is_shadow;
+    logic        is_global, is_source, is_state, is_shadow;
+    logic [4:0]  is_slave;
     logic [19:0] held_addr;
     logic [31:0] held_wdata;
     logic        held_we;
@@ -64,8 +68,12 @@ module register_block (
     always_comb begin
         is_global = held_addr[19:4] == 16'h0000;
         is_source = held_addr[19:4] == 16'h0001;
-        is_link   = held_addr[19:7] == 13'h0002 || held_addr[19:5] == 15'h0010;
         is_state  = held_addr[19:7] == 13'h0008;
+        is_slave[0] = held_addr[19:7] == 13'h0002 || held_addr[19:5] == 15'h0010;
+        is_slave[1] = 1'b0;
+        is_slave[2] = held_addr[19:5] == 15'h0001 || held_addr[19:6] == 14'h000c;
+        is_slave[3] = held_addr[19:5] == 15'h0002;
+        is_slave[4] = held_addr[19:5] == 15'h0003;
         is_shadow = held_addr[19:16] == 4'h1 || held_addr[19:16] == 4'h2 || held_addr[19:16] == 4'h3;
     end
 
@@ -83,12 +91,14 @@ module register_block (
     // cycle of the commit step goes to the new shadow bank, as in the model. The
     // write itself lands one cycle after the ack.
     logic        shadow_pending, shadow_busy, refused;
+    logic [3:0]  slave_wait;
     logic [19:0] shadow_addr;
     logic [1:0]  shadow_engine;
 
     assign shadow_engine = {shadow_addr[17], shadow_addr[15]};
-    assign shadow_busy   = bank_write_hold || (shadow_addr[19:16] != 4'h3 && !engine_write_ready[shadow_engine]);
-    assign engine_offset = shadow_addr[14:0];
+    assign shadow_busy   = bank_write_hold || (shadow_addr[19:16] == 4'h3 ? !slow_write_ready
+                                                                          : !engine_write_ready[shadow_engine]);
+    assign shadow_offset = shadow_addr[15:0];
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -99,6 +109,8 @@ module register_block (
             held_wdata          <= '0;
             held_we             <= 1'b0;
             slave_req           <= 1'b0;
+            slave_select        <= '0;
+            slave_wait          <= '0;
             run                 <= 1'b0;
             restart_cmd         <= 1'b0;
             swap_cmd            <= 1'b0;
@@ -111,6 +123,7 @@ module register_block (
             coef_write          <= '0;
             map_write           <= '0;
             desc_write          <= '0;
+            slow_write          <= 1'b0;
             shadow_pending      <= 1'b0;
             refused             <= 1'b0;
         end else begin
@@ -123,6 +136,7 @@ module register_block (
             coef_write   <= '0;
             map_write    <= '0;
             desc_write   <= '0;
+            slow_write   <= 1'b0;
 
             case (state)
                 IDLE: if (req) begin
@@ -134,7 +148,9 @@ module register_block (
 
                 DECODE: begin
                     rdata <= '0;
-                    if (is_link) begin
+                    slave_select <= is_slave;
+                    slave_wait   <= '0;
+                    if (|is_slave) begin
                         slave_req <= 1'b1;
                         state     <= SLAVE;
                     end else if (is_state && !held_we) begin
@@ -198,10 +214,17 @@ module register_block (
                     state <= IDLE;
                 end
 
-                SLAVE: if (link_ack) begin
-                    rdata <= link_rdata;
-                    ack   <= 1'b1;
-                    state <= IDLE;
+                // Answer 0 for a slave that does not ack in 15 cycles, so the bus never stalls
+                SLAVE: begin
+                    slave_wait <= slave_wait + 4'd1;
+                    if (|(slave_ack & slave_select) || &slave_wait) begin
+                        rdata        <= '0;
+                        for (int unit = 0; unit < 5; unit++)
+                            if (slave_select[unit] && slave_ack[unit]) rdata <= slave_rdata[unit];
+                        ack          <= 1'b1;
+                        slave_select <= '0;
+                        state        <= IDLE;
+                    end
                 end
 
                 default: state <= IDLE;
@@ -212,7 +235,9 @@ module register_block (
                 shadow_pending <= 1'b0;
                 if (shadow_busy) begin
                     refused <= 1'b1;
-                end else if (shadow_addr[19:16] != 4'h3) begin
+                end else if (shadow_addr[19:16] == 4'h3) begin
+                    slow_write <= 1'b1;
+                end else begin
                     coef_write[shadow_engine] <= shadow_addr[14] == 1'b0;
                     map_write[shadow_engine]  <= shadow_addr[14:7] == 8'h80;
                     desc_write[shadow_engine] <= shadow_addr[14:6] == 9'h104;

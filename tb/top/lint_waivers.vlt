@@ -34,7 +34,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'ext_next_
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'shoot_through'*"
 
 // Register decode keeps the full address and a spare domain toggle bit
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'engine_offset'[14]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'engine_offset'[15:14]*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'domain_reset_toggle'[3]*"
 
 // Open issue: the host watchdog is not built, so its timeout register drives nothing
@@ -48,3 +48,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'engine_re
 
 // The testbench build bypasses both PLLs, so the reference clock goes unused there
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'ref_clk'*"
+
+// Open issue: the slow-network solver is not built, so its bank writes reach nothing
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'slow_write'*"
