@@ -142,6 +142,8 @@ struct Model::Impl {
 
     // Slow network
     std::array<int32_t, kNodes> voltage{};
+    std::array<int32_t, kNodes> node_view{};
+    GateRecord last_record;
     std::array<int32_t, kBranches> branch_state{};
     std::array<int32_t, kNodes> injection{};
     std::array<int64_t, kNodes> history_sum{};
@@ -164,6 +166,7 @@ struct Model::Impl {
     void sum_history(const SlowBank& bank);
     void step_channels(int offset);
     void step_engine(int index, const GateRecord& record);
+    int32_t source_value(uint32_t select) const;
     void step_scaler();
     const StepResult& step(const GateRecord& record);
 };
@@ -194,7 +197,7 @@ void Model::Impl::apply(uint32_t address, uint32_t data)
     } else if (address >= reg::kScaler && address < reg::kScaler + 4 * kOutputs) {
         const int c = int(address - reg::kScaler) >> 2;
         switch ((address - reg::kScaler) & 3) {
-        case 0: scaler_source[c] = data & 0x7F; break;
+        case 0: scaler_source[c] = data & 0xFF; break;
         case 1: scaler_gain[c] = data & 0x3FFFF; break;
         case 2: scaler_offset[c] = data & 0xFFFF; break;
         default: break;
@@ -301,6 +304,7 @@ void Model::Impl::restart()
     // Slow network and channels
     const SlowBank& bank = slow_bank[active];
     voltage = bank.initial_voltage;
+    node_view = voltage;
     branch_state = bank.initial_state;
     injection.fill(0);
     history_sum.fill(0);
@@ -520,6 +524,7 @@ void Model::Impl::step_engine(int index, const GateRecord& record)
         const bool conducting = mode[l] == LegMode::Cond;
         const int64_t nu = conducting ? count_upper + (diode_upper ? z : 0) : 0;
         const int64_t np = conducting ? p0 : 0;
+        view.duty[l] = uint8_t(nu);
 
         const int64_t v_rail = sat32(int64_t(state.x[rail]) + asr(int64_t(state.x[rail]) - state.x1[rail], 1));
         const int64_t i_leg = sat32(int64_t(x_current) + asr(int64_t(x_current) - state.x1[current], 1));
@@ -591,17 +596,27 @@ void Model::Impl::step_engine(int index, const GateRecord& record)
 void Model::Impl::step_scaler()
 {
     for (int c = 0; c < kOutputs; ++c) {
-        const uint32_t select = scaler_source[c];
-        int32_t value = 0;
-        if (select < 64)
-            value = engine[select >> 4].x[select & 15];
-        else if (select < 80)
-            value = channel[select - 64].e;
-        const int64_t a = asr(value, 14);
+        const int64_t a = asr(source_value(scaler_source[c]), 14);
         const int64_t gain = sext(scaler_gain[c], 18);
         const int64_t offset = sext(scaler_offset[c], 16);
         result.y[c] = sat16(asr(a * gain, 16) + offset);
     }
+}
+
+// Value of an 8-bit source select of the scaler and the scope, as of step n
+int32_t Model::Impl::source_value(uint32_t select) const
+{
+    if (select < 64)
+        return engine[select >> 4].x[select & 15];
+    if (select < 80)
+        return channel[select - 64].e;
+    if (select >= 80 && select < 80 + kEngines * kLegs)
+        return int32_t(uint32_t(result.engine[(select - 80) / kLegs].duty[(select - 80) % kLegs]) << 16);
+    if (select >= 128 && select < 128 + kNodes)
+        return node_view[select - 128];
+    if (select >= 192 && select < 192 + kGatePins)
+        return last_record.pin[select - 192].level ? 0x10000 : 0;
+    return 0;
 }
 
 const StepResult& Model::Impl::step(const GateRecord& record)
@@ -651,9 +666,13 @@ const StepResult& Model::Impl::step(const GateRecord& record)
         sum_history(slow_bank[next_swaps ? 1 - active : active]);
     }
 
+    if (offset == kNodeViewOffset)
+        node_view = voltage;
+
     step_channels(offset);
     for (int e = 0; e < kEngines; ++e)
         step_engine(e, record);
+    last_record = record;
 
     // Gate faults
     for (int pair = 0; pair < kLegPairs; ++pair)
@@ -755,6 +774,7 @@ int Model::active_bank() const { return impl_->active; }
 uint32_t Model::faults() const { return impl_->faults; }
 int Model::deglitch() const { return impl_->deglitch == 0 ? 1 : int(impl_->deglitch); }
 const std::array<int32_t, kNodes>& Model::slow_voltages() const { return impl_->voltage; }
+int32_t Model::source_value(uint32_t select) const { return impl_->source_value(select & 0xFF); }
 int16_t Model::safe_value(int channel) const { return int16_t(impl_->safe[channel]); }
 
 }  // namespace dovetail

@@ -268,3 +268,26 @@ TEST(swap_before_first_step_joins_restart)
     bench::write(model, reg::kCommand, reg::kCommandSwap);
     EXPECT_EQ(model.swap_index(), 50);
 }
+
+TEST(source_select_node_view_and_gate_level)
+{
+    Model model;
+    source_network(model, 5);
+    bench::activate(model);
+
+    // V(1) reaches the readers at offset 24 of slow step 1, not at the boundary
+    run_to(model, 50 + kNodeViewOffset);
+    EXPECT_EQ(model.slow_voltages()[0], 5 * 64);
+    EXPECT_EQ(model.source_value(128), 0);
+    model.step(bench::quiet());
+    EXPECT_EQ(model.source_value(128), 5 * 64);
+    EXPECT_EQ(model.source_value(127), 0);
+
+    // A gate level reads as bit 16, a leg duty of an idle engine as 0
+    GateRecord record = bench::quiet();
+    record.pin[3].level = 1;
+    model.step(record);
+    EXPECT_EQ(model.source_value(192 + 3), 0x10000);
+    EXPECT_EQ(model.source_value(192 + 4), 0);
+    EXPECT_EQ(model.source_value(80), 0);
+}

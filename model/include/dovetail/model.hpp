@@ -26,6 +26,8 @@ constexpr int kSamplesPerStep = 60;
 constexpr int kStepsPerSlow = 50;
 constexpr int kSwapCutoff = 20;
 constexpr int kNodes = 64;
+// Readers of the node stream (scaler, scope, register bus) see V(m) from this offset of slow step m on
+constexpr int kNodeViewOffset = 24;
 constexpr int kBranches = 128;
 constexpr int kPorts = 16;
 constexpr int kLinkPairs = 8;
@@ -141,6 +143,7 @@ struct EngineView {
     std::array<LegMode, kLegs> mode{};      // mode(n)
     std::array<uint8_t, kLegs> pref{};
     std::array<int32_t, kColumns> operand{};
+    std::array<uint8_t, kLegs> duty{};      // upper conduction count of step n, 0..60
     uint8_t mask = 0;
     uint8_t topology = 0;
     bool plant_fault = false;
@@ -191,6 +194,8 @@ public:
 
     // Slow network V(m) of the latest solution, and the output registers
     const std::array<int32_t, kNodes>& slow_voltages() const;
+    // Value of a scaler or probe source select after the last step (source select coding of the scaler)
+    int32_t source_value(uint32_t select) const;
     int16_t safe_value(int channel) const;
 
     struct Impl;
