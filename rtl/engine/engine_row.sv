@@ -2,6 +2,9 @@
 
 module engine_row
   import engine_pkg::*;
+#(
+  parameter bit LEG_ROW = 1'b0
+)
 (
   input  logic               clk,
 
@@ -21,6 +24,11 @@ module engine_row
   input  logic               prev_load,
   input  logic               block_up,
   input  logic               block_down,
+  // Used only by the leg rows
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic               leg_used,
+  input  logic               terminal_clear,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic signed [39:0] acc,
   output logic        [4:0]  shift,
@@ -29,8 +37,7 @@ module engine_row
   input  logic               delta_big,
   input  logic               delta_sign,
 
-  output logic        [31:0] value,
-  output logic               value_terminal,
+  output logic        [31:0] terminal_value,
   output logic        [31:0] state,
   output logic        [31:0] previous
 );
@@ -100,13 +107,23 @@ module engine_row
 
   always_ff @(posedge clk) begin
     if (delta_en) begin
-      value          <= saturated;
-      value_terminal <= terminal;
-      state          <= (terminal || blocked) ? 32'd0 : saturated;
-      previous       <= state;
+      state    <= (terminal || blocked) ? 32'd0 : saturated;
+      previous <= state;
     end else if (prev_load) begin
       previous <= state;
     end
+  end
+
+  // Keep the terminal voltage of a used leg row, it holds while the row conducts
+  if (LEG_ROW) begin : g_terminal
+    always_ff @(posedge clk) begin
+      if (terminal_clear)
+        terminal_value <= '0;
+      else if (delta_en && terminal && leg_used)
+        terminal_value <= saturated;
+    end
+  end else begin : g_no_terminal
+    assign terminal_value = '0;
   end
 
 endmodule

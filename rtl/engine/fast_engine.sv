@@ -182,7 +182,6 @@ module fast_engine
   logic [6:0][1:0] history;
   logic [6:0]      leg_block_up, leg_block_down;
   logic [15:0]     row_block_up, row_block_down;
-  logic [1:0][31:0] link_state, link_predict;
 
   assign map_entry = map_memory[{bank_next, mask_next}];
 
@@ -421,8 +420,7 @@ module fast_engine
 
   // ---------------------------------------------------------------- rows
 
-  logic [15:0][31:0] row_value;
-  logic [15:0]       row_terminal;
+  logic [6:0][31:0]  row_terminal;
   logic [15:0][31:0] row_state, row_previous;
   logic signed [39:0] row_acc [16];
   logic [4:0]        row_shift [16];
@@ -455,7 +453,19 @@ module fast_engine
   assign row_block_down[15:7] = '0;
 
   for (genvar row = 0; row < 16; row++) begin : g_row
-    engine_row row_unit (
+    // Rows 7 to 15 carry no terminal voltage
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] terminal_value;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        row_used;
+
+    if (row < LEGS) begin : g_used
+      assign row_used = 3'(row) < legs_now;
+    end else begin : g_unused
+      assign row_used = 1'b0;
+    end
+
+    engine_row #(.LEG_ROW(row < LEGS)) row_unit (
       .clk            (clk),
       .operand        (operand),
       .read_addr      (read_addr),
@@ -472,17 +482,22 @@ module fast_engine
       .prev_load      (row_prev_load),
       .block_up       (row_block_up[row]),
       .block_down     (row_block_down[row]),
+      .leg_used       (row_used),
+      .terminal_clear (rst || restart || restart_busy),
       .acc            (row_acc[row]),
       .shift          (row_shift[row]),
       .delta          (unit_delta[row % 8]),
       .delta_round    (unit_round[row % 8]),
       .delta_big      (unit_big[row % 8]),
       .delta_sign     (unit_sign[row % 8]),
-      .value          (row_value[row]),
-      .value_terminal (row_terminal[row]),
+      .terminal_value (terminal_value),
       .state          (row_state[row]),
       .previous       (row_previous[row])
     );
+
+    if (row < LEGS) begin : g_leg
+      assign row_terminal[row] = terminal_value;
+    end
   end
 
   // Shift rows 0 to 7 in phase 14 and rows 8 to 15 in phase 15, one shifter per row pair
@@ -545,14 +560,6 @@ module fast_engine
 
   // ---------------------------------------------------------------- leg and link pass
 
-  // Lane 0 carries columns 22, 16, 18, 20 and lane 1 columns 23, 17, 19, 21
-  localparam logic [2:0] LANE_COLUMN [2][4] = '{'{3'd6, 3'd0, 3'd2, 3'd4},
-                                                '{3'd7, 3'd1, 3'd3, 3'd5}};
-
-  function automatic logic is_leg(input logic [2:0] column);
-    return column < legs_now;
-  endfunction
-
   // Detect a leg current reaching zero from the sign and zero flags of two steps
   function automatic logic crossing(input logic [1:0] older, input logic [1:0] newer);
     logic older_neg, older_zero, newer_neg, newer_zero;
@@ -562,254 +569,232 @@ module fast_engine
            || (older_neg && !newer_neg) || (older_zero && newer_zero);
   endfunction
 
-  logic             select_valid, select_leg6;
-  logic [1:0]       select_slot;
-  logic [1:0][2:0]  select_column;
+  // Multiply a 14-bit unsigned value by two bits of a count
+  function automatic logic [15:0] pair_low(input logic [1:0] factor, input logic [13:0] value);
+    return (factor[0] ? 16'(value) : 16'd0) + (factor[1] ? 16'({value, 1'b0}) : 16'd0);
+  endfunction
 
-  // Choose the slot a cycle before the fetch, slots in phases 17, 0, 1 and 2
+  // Multiply a signed 32-bit value by two bits of a count
+  function automatic logic signed [33:0] pair_wide(input logic [1:0] factor,
+                                                  input logic signed [31:0] value);
+    return (factor[0] ? 34'(value) : 34'sd0) + (factor[1] ? (34'(value) <<< 1) : 34'sd0);
+  endfunction
+
+  // Saturate a 34-bit prediction, flagging the side it clipped
+  function automatic logic [33:0] predict(input logic signed [31:0] current,
+                                          input logic signed [31:0] half_diff);
+    return 34'(current) + 34'(half_diff);
+  endfunction
+
+  // Predict both link voltages, rows 15 and 14, by phase 0
+  logic [1:0][32:0] link_diff;
+  logic [1:0][31:0] link_now, link_predict;
+
   always_ff @(posedge clk) begin
-    logic [1:0] slot;
-    select_valid <= at[16] || at[17] || at[0] || at[1];
-    slot = (at[16]) ? 2'd0 : (at[17]) ? 2'd1 : (at[0]) ? 2'd2 : 2'd3;
-    select_slot <= slot;
-    select_leg6 <= legs_now == 3'd7;
-    for (int lane = 0; lane < 2; lane++)
-      select_column[lane] <= LANE_COLUMN[lane][slot];
-  end
-
-  logic [1:0]       fetch_valid, fetch_terminal;
-  logic [1:0]       fetch_block_up, fetch_block_down;
-  logic [1:0][2:0]  fetch_column;
-  logic [1:0][31:0] fetch_value;
-  logic [1:0][31:0] fetch_previous;
-
-  logic [1:0]       clamp_valid, clamp_terminal;
-  logic [1:0][2:0]  clamp_column;
-  logic [1:0][31:0] clamp_value, clamp_state;
-  logic [1:0][32:0] clamp_diff;
-  logic [1:0]       clamp_negative, clamp_zero;
-
-  logic [1:0]       predict_leg;
-  logic [1:0][2:0]  predict_column;
-  logic [1:0][31:0] predict_value, predict_terminal;
-  logic [1:0][5:0]  predict_drive, predict_start;
-  logic [1:0]       predict_link;
-
-  logic [3:0][31:0] terminal_ring [2];
-
-  logic [15:0][66:0] row_word;
-  logic [1:0][66:0]  fetch_word;
-
-  for (genvar row = 0; row < 16; row++) begin : g_word
-    assign row_word[row] = {row_value[row], row_terminal[row], row_block_up[row],
-                            row_block_down[row], row_previous[row]};
-  end
-
-  // Take the row of each slot from its fixed place. Leg l is row l, link 0 row 15 and
-  // link 1 row 14, which shares column 22 with leg 6.
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++)
-      case (select_slot)
-        2'd0:    fetch_word[lane] = (lane == 1) ? row_word[15]
-                                    : select_leg6 ? row_word[6] : row_word[14];
-        2'd1:    fetch_word[lane] = row_word[lane];
-        2'd2:    fetch_word[lane] = row_word[2 + lane];
-        default: fetch_word[lane] = row_word[4 + lane];
-      endcase
-  end
-
-  // Fetch the leg current or link voltage row of each column
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      fetch_valid[lane] <= select_valid;
-      fetch_column[lane] <= select_column[lane];
-      {fetch_value[lane], fetch_terminal[lane], fetch_block_up[lane], fetch_block_down[lane],
-       fetch_previous[lane]} <= fetch_word[lane];
+    for (int link = 0; link < 2; link++) begin
+      if (at[17]) begin
+        link_now[link]  <= row_state[15 - link];
+        link_diff[link] <= 33'(signed'(row_state[15 - link])) - 33'(signed'(row_previous[15 - link]));
+      end
+      if (at[0])
+        link_predict[link] <= saturate_state(35'(signed'(predict(link_now[link], link_diff[link][32:1]))),
+                                             1'b0, 1'b0);
     end
   end
 
-  // Clamp and difference
+  // Walk the leg rows one a cycle, leg l is fetched in phase 16 + l
+  logic       walk_go;
+  logic [2:0] walk_leg;
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [31:0] value, current;
-      value   = fetch_value[lane];
-      current = (fetch_terminal[lane] || (fetch_block_up[lane] && !value[31])
-                 || (fetch_block_down[lane] && value[31])) ? 32'd0 : value;
-      clamp_valid[lane]    <= fetch_valid[lane];
-      clamp_column[lane]   <= fetch_column[lane];
-      clamp_terminal[lane] <= fetch_terminal[lane];
-      clamp_value[lane]    <= value;
-      clamp_state[lane]    <= current;
-      clamp_diff[lane]     <= 33'(signed'(current)) - 33'(signed'(fetch_previous[lane]));
-      clamp_negative[lane] <= current[31];
-      clamp_zero[lane]     <= current == 32'd0;
-    end
+    walk_go  <= at[15] || at[16] || at[17] || at[0] || at[1] || at[2] || at[3];
+    walk_leg <= at[15] ? 3'd0 : walk_leg + 3'(walk_leg != 3'd6);
   end
 
-  // Predict half a step ahead, count NU and update the terminal voltage ring
+  logic        fetch_valid, fetch_used, fetch_link, fetch_pref, fetch_open, fetch_gate;
+  logic [2:0]  fetch_leg;
+  logic [31:0] fetch_state, fetch_previous, fetch_terminal;
+  logic [5:0]  fetch_upper, fetch_lower, fetch_start;
+
+  // Fetch the current, its last value, T and the leg settings
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic signed [33:0] ahead;
-      logic [31:0]        predicted, terminal_value;
-      logic [2:0]         column;
-      logic [1:0]         sign_flags;
-      logic               diode_upper, leg;
-      column     = clamp_column[lane];
-      leg        = clamp_valid[lane] && is_leg(column);
-      ahead      = 34'(signed'(clamp_state[lane])) + 34'(signed'(clamp_diff[lane][32:1]));
-      predicted  = saturate_state({ahead[33], ahead}, 1'b0, 1'b0);
-      sign_flags = {clamp_negative[lane], clamp_zero[lane]};
-      diode_upper    = sign_flags[1] || (sign_flags[0] && pref_now[column]);
-      terminal_value = (leg && clamp_terminal[lane]) ? clamp_value[lane] : terminal_ring[lane][0];
+    fetch_valid    <= walk_go;
+    fetch_leg      <= walk_leg;
+    fetch_used     <= walk_leg < legs_now;
+    fetch_state    <= row_state[walk_leg];
+    fetch_previous <= row_previous[walk_leg];
+    fetch_terminal <= row_terminal[walk_leg];
+    fetch_upper    <= drive_upper[walk_leg];
+    fetch_lower    <= drive_lower[walk_leg];
+    fetch_start    <= start_now[walk_leg];
+    fetch_link     <= leg_link_now[walk_leg][0];
+    fetch_pref     <= pref_now[walk_leg];
+    fetch_open     <= open_now[walk_leg];
+    fetch_gate     <= gate_now[walk_leg];
+  end
 
-      predict_leg[lane]      <= leg;
-      predict_column[lane]   <= column;
-      predict_value[lane]    <= predicted;
-      predict_terminal[lane] <= terminal_value;
-      predict_drive[lane]    <= diode_upper ? drive_upper[column] : drive_lower[column];
-      predict_start[lane]    <= start_now[column];
-      predict_link[lane]     <= leg_link_now[column][0];
-      if (clamp_valid[lane] && column != 3'd7) begin
-        leg_block_up[column]   <= leg && !open_now[column] && !gate_now[column] && diode_upper;
-        leg_block_down[column] <= leg && !open_now[column] && !gate_now[column] && !diode_upper;
-      end
+  logic        diff_valid, diff_used, diff_link;
+  logic [2:0]  diff_leg;
+  logic [31:0] diff_state, diff_terminal;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] diff_value;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [13:0] diff_low;
+  logic [5:0]  diff_nu, diff_np;
 
-      // Rotate once per slot so each leg comes back to its place after four slots
-      if (rst || restart || restart_busy)
-        terminal_ring[lane] <= '0;
-      else if (clamp_valid[lane])
-        terminal_ring[lane] <= {terminal_value, terminal_ring[lane][3:1]};
+  // Difference the current, choose the diode and the counts, update the leg flags
+  always_ff @(posedge clk) begin
+    logic [1:0]  sign_flags;
+    logic        diode_upper;
+    logic [31:0] rail;
+    sign_flags  = {fetch_state[31], fetch_state == 32'd0};
+    diode_upper = sign_flags[1] || (sign_flags[0] && fetch_pref);
+    rail        = fetch_link ? row_state[14] : row_state[15];
 
-      if (leg && pass_commit) begin
-        history[column]    <= sign_flags;
-        zero_cross[column] <= crossing(history[column], sign_flags);
-        both_zero[column]  <= history[column][0] && sign_flags[0];
-      end
+    // The low 14 bits of the prediction depend on the low 15 bits of the operands only
 
-      if (clamp_valid[lane] && column == 3'd7) begin
-        link_state[0]   <= clamp_state[lane];
-        link_predict[0] <= predicted;
-      end
-      if (clamp_valid[lane] && column == 3'd6 && legs_now != 3'd7) begin
-        link_state[1]   <= clamp_state[lane];
-        link_predict[1] <= predicted;
-      end
+    diff_valid    <= fetch_valid;
+    diff_leg      <= fetch_leg;
+    diff_used     <= fetch_valid && fetch_used;
+    diff_link     <= fetch_link;
+    diff_state    <= fetch_state;
+    diff_terminal <= fetch_terminal;
+    diff_value    <= 33'(signed'(fetch_state)) - 33'(signed'(fetch_previous));
+    diff_low      <= fetch_state[13:0] + 14'((fetch_state[14:0] - fetch_previous[14:0]) >> 1);
+    diff_nu       <= diode_upper ? fetch_upper : fetch_lower;
+    diff_np       <= fetch_start;
+
+    if (fetch_valid) begin
+      leg_block_up[fetch_leg]   <= fetch_used && !fetch_open && !fetch_gate && diode_upper;
+      leg_block_down[fetch_leg] <= fetch_used && !fetch_open && !fetch_gate && !diode_upper;
     end
 
+    if (fetch_valid && fetch_used && pass_commit) begin
+      history[fetch_leg]    <= sign_flags;
+      zero_cross[fetch_leg] <= crossing(history[fetch_leg], sign_flags);
+      both_zero[fetch_leg]  <= history[fetch_leg][0] && sign_flags[0];
+    end
     if (rst || restart || restart_busy) begin
       history    <= '0;
       zero_cross <= '0;
       both_zero  <= '0;
     end
-  end
 
-  // Copy the terminal voltages once the rings are back in place
-  always_ff @(posedge clk)
-    if (at[5])
-      terminal <= {terminal_ring[0][0], terminal_ring[1][3], terminal_ring[0][3],
-                   terminal_ring[1][2], terminal_ring[0][2], terminal_ring[1][1],
-                   terminal_ring[0][1]};
-
-  // ---------------------------------------------------------------- leg products
-
-  logic [1:0]             first_valid;
-  logic [1:0][2:0]        first_column;
-  logic [1:0]             first_link;
-  logic [1:0][31:0]       first_terminal, first_rail;
-  logic signed [35:0]     first_volt  [2][3];
-  logic signed [35:0]     first_term  [2][3];
-  logic signed [35:0]     first_cur   [2][3];
-
-  logic [1:0]             second_valid;
-  logic [1:0][2:0]        second_column;
-  logic [1:0]             second_link;
-  logic signed [41:0]     second_volt [2][3];
-  logic signed [41:0]     second_cur  [2];
-
-  logic [1:0]             third_valid;
-  logic [1:0][2:0]        third_column;
-  logic signed [41:0]     third_volt  [2];
-  logic signed [41:0]     link_sum    [2];
-
-  // Take 0, 1, 2 or 3 times a value for one radix-4 digit
-  function automatic logic signed [35:0] digit_product(input logic [1:0] digit,
-                                                      input logic signed [31:0] value);
-    case (digit)
-      2'd0:    return 36'sd0;
-      2'd1:    return 36'(value);
-      2'd2:    return 36'(value) <<< 1;
-      default: return 36'(value) + (36'(value) <<< 1);
-    endcase
-  endfunction
-
-  // Form partial products of NU and NP
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [2:0]         column;
-      logic [5:0]         nu, np;
-      logic signed [31:0] voltage, terminal_value, current;
-      column         = predict_column[lane];
-      nu             = predict_drive[lane];
-      np             = predict_start[lane];
-      voltage        = link_predict[predict_link[lane]];
-      terminal_value = predict_terminal[lane];
-      current        = predict_value[lane];
-
-      first_terminal[lane] <= terminal_value;
-      first_rail[lane]     <= link_state[predict_link[lane]];
-
-      first_valid[lane]  <= predict_leg[lane];
-      first_column[lane] <= column;
-      first_link[lane]   <= predict_link[lane];
-      for (int part = 0; part < 3; part++) begin
-        first_volt[lane][part] <= digit_product(nu[2 * part +: 2], voltage);
-        first_term[lane][part] <= digit_product(np[2 * part +: 2], terminal_value);
-        first_cur[lane][part]  <= digit_product(nu[2 * part +: 2], current);
-      end
-    end
-  end
-
-  // Reduce the partial products, and compare terminal and link voltages
-  always_ff @(posedge clk) begin
+    // Compare T with the link voltage for the open-mode rules
     if (rst || restart) begin
       rise_up   <= '0;
       rise_down <= '0;
-    end
-
-    for (int lane = 0; lane < 2; lane++) begin
-      if (first_valid[lane] && pass_commit && !restart) begin
-        rise_up[first_column[lane]]   <= signed'(first_terminal[lane]) > signed'(first_rail[lane]);
-        rise_down[first_column[lane]] <= first_terminal[lane][31];
-      end
-
-      second_valid[lane]   <= first_valid[lane];
-      second_column[lane]  <= first_column[lane];
-      second_link[lane]    <= first_link[lane];
-      second_volt[lane][0] <= 42'(first_volt[lane][0]) + (42'(first_volt[lane][1]) <<< 2);
-      second_volt[lane][1] <= (42'(first_volt[lane][2]) <<< 4) + 42'(first_term[lane][0]);
-      second_volt[lane][2] <= (42'(first_term[lane][1]) <<< 2) + (42'(first_term[lane][2]) <<< 4);
-      second_cur[lane]     <= 42'(first_cur[lane][0]) + (42'(first_cur[lane][1]) <<< 2)
-                              + (42'(first_cur[lane][2]) <<< 4);
+    end else if (fetch_valid && fetch_used && pass_commit) begin
+      rise_up[fetch_leg]   <= signed'(fetch_terminal) > signed'(rail);
+      rise_down[fetch_leg] <= fetch_terminal[31];
     end
   end
 
-  // Sum the leg voltage and add leg currents into their links
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      third_valid[lane]  <= second_valid[lane];
-      third_column[lane] <= second_column[lane];
-      third_volt[lane]   <= second_volt[lane][0] + second_volt[lane][1] + second_volt[lane][2];
-    end
+  logic        split_valid, split_used, split_link, split_high, split_low;
+  logic [2:0]  split_leg;
+  logic [5:0]  split_nu;
+  logic [2:0][15:0]        split_current;
+  logic signed [33:0]      split_product [3];
+  logic [17:0]             current_top;
 
-    if (at[3]) begin
-      link_sum[0] <= '0;
-      link_sum[1] <= '0;
-    end else begin
-      for (int link = 0; link < 2; link++) begin
-        logic signed [41:0] add0, add1;
-        add0 = (second_valid[0] && second_link[0] == 1'(link)) ? second_cur[0] : 42'sd0;
-        add1 = (second_valid[1] && second_link[1] == 1'(link)) ? second_cur[1] : 42'sd0;
-        link_sum[link] <= link_sum[link] + add0 + add1;
+  // The low bits of the prediction come from diff_low
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0]             current_ahead;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The products of a count and 18 bits take 24 of the 36 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0]      current_high, voltage_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Predict the current and start the partial products of NU times its low bits and NP times T
+  assign current_ahead = predict(diff_state, diff_value[32:1]);
+
+  always_comb begin
+    if (current_ahead[33:31] == 3'b000 || current_ahead[33:31] == 3'b111)
+      current_top = current_ahead[31:14];
+    else
+      current_top = current_ahead[33] ? 18'h20000 : 18'h1ffff;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] top;
+    top = current_ahead[33:31];
+    split_valid <= diff_valid;
+    split_used  <= diff_used;
+    split_leg   <= diff_leg;
+    split_link  <= diff_link;
+    split_nu    <= diff_nu;
+    split_high  <= top == 3'b001 || top == 3'b010 || top == 3'b011;
+    split_low   <= top == 3'b100 || top == 3'b101 || top == 3'b110;
+    for (int part = 0; part < 3; part++) begin
+      split_current[part] <= pair_low(diff_nu[2 * part +: 2], diff_low);
+      split_product[part] <= pair_wide(diff_np[2 * part +: 2], diff_terminal);
+    end
+  end
+
+  engine_mult current_mult (
+    .clk(clk),
+    .a  (current_top),
+    .b  ({12'd0, diff_nu}),
+    .p  (current_high)
+  );
+
+  logic        sum_valid, sum_used, sum_link;
+  logic [2:0]  sum_leg;
+  logic [19:0] sum_current;
+  logic signed [37:0] sum_terminal;
+  logic [2:0][15:0]   sum_voltage;
+
+  // Finish NU times the low current bits and NP times T, start NU times the low link bits
+  always_ff @(posedge clk) begin
+    logic [13:0] rail_low;
+    rail_low = split_link ? link_predict[1][13:0] : link_predict[0][13:0];
+    sum_valid <= split_valid;
+    sum_used  <= split_used;
+    sum_leg   <= split_leg;
+    sum_link  <= split_link;
+    if (split_high)
+      sum_current <= {split_nu, 14'd0} - 20'(split_nu);
+    else if (split_low)
+      sum_current <= '0;
+    else
+      sum_current <= 20'(split_current[0]) + (20'(split_current[1]) << 2)
+                     + (20'(split_current[2]) << 4);
+    sum_terminal <= 38'(split_product[0]) + (38'(split_product[1]) <<< 2)
+                    + (38'(split_product[2]) <<< 4);
+    for (int part = 0; part < 3; part++)
+      sum_voltage[part] <= pair_low(split_nu[2 * part +: 2], rail_low);
+  end
+
+  engine_mult voltage_mult (
+    .clk(clk),
+    .a  (split_link ? link_predict[1][31:14] : link_predict[0][31:14]),
+    .b  ({12'd0, split_nu}),
+    .p  (voltage_high)
+  );
+
+  logic        low_valid;
+  logic [2:0]  low_leg;
+  logic [19:0] low_voltage;
+  logic signed [37:0] low_terminal;
+  logic signed [27:0] link_high [2];
+  logic [22:0]        link_low  [2];
+
+  // Add the leg currents into their links, finish NU times the low link bits
+  always_ff @(posedge clk) begin
+    low_valid    <= sum_valid && sum_used;
+    low_leg      <= sum_leg;
+    low_voltage  <= 20'(sum_voltage[0]) + (20'(sum_voltage[1]) << 2) + (20'(sum_voltage[2]) << 4);
+    low_terminal <= sum_terminal;
+
+    for (int link = 0; link < 2; link++) begin
+      if (at[1]) begin
+        link_high[link] <= '0;
+        link_low[link]  <= '0;
+      end else if (sum_valid && sum_used && sum_link == 1'(link)) begin
+        link_high[link] <= link_high[link] + 28'(signed'(current_high[23:0]));
+        link_low[link]  <= link_low[link] + 23'(sum_current);
       end
     end
   end
@@ -818,19 +803,26 @@ module fast_engine
   always_ff @(posedge clk) begin
     if (at[3])
       for (int column = 0; column < 7; column++)
-        if (!is_leg(3'(column)))
+        if (3'(column) >= legs_now)
           column_operand[column] <= 18'd0;
 
-    for (int lane = 0; lane < 2; lane++)
-      if (third_valid[lane])
-        column_operand[third_column[lane]] <= operand_of(third_volt[lane]);
+    if (low_valid)
+      column_operand[low_leg] <= operand_of((42'(signed'(voltage_high[23:0])) <<< 14)
+                                            + 42'(low_voltage) + 42'(low_terminal));
 
-    if (at[8]) begin
-      column_operand[7] <= (links_now != 3'd0) ? operand_of(link_sum[0]) : 18'd0;
+    if (at[9]) begin
+      column_operand[7] <= (links_now != 3'd0)
+                           ? operand_of((42'(link_high[0]) <<< 14) + 42'(link_low[0])) : 18'd0;
       if (links_now == 3'd2)
-        column_operand[6] <= operand_of(link_sum[1]);
+        column_operand[6] <= operand_of((42'(link_high[1]) <<< 14) + 42'(link_low[1]));
     end
   end
+
+  // Copy the terminal voltages for the output
+  always_ff @(posedge clk)
+    if (at[5])
+      for (int leg = 0; leg < LEGS; leg++)
+        terminal[leg] <= row_terminal[leg];
 
   // ---------------------------------------------------------------- outputs
 

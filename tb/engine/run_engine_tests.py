@@ -13,7 +13,8 @@ CHECKER_CASES = [
     ("out-of-context checker passes a good run", ["--stat", STAT, "--freq", "120", "tests/cases/engine/pnr_fast.log"], 0),
     ("out-of-context checker rejects a slow run", ["--stat", STAT, "--freq", "120", "tests/cases/engine/pnr_slow.log"], 1),
     ("out-of-context checker rejects an unfinished log", ["--stat", STAT, "--freq", "120", "tests/cases/engine/pnr_truncated.log"], 1),
-    ("out-of-context checker rejects a 33rd multiplier", ["--stat", "tests/cases/engine/stat_extra_mult.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
+    ("out-of-context checker rejects a 35th multiplier", ["--stat", "tests/cases/engine/stat_extra_mult.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
+    ("out-of-context checker rejects duty products left in fabric", ["--stat", "tests/cases/engine/stat_fabric_duty.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
     ("out-of-context checker rejects a missing log", ["--stat", STAT, "--freq", "120", "tests/cases/engine/no_such.log"], 1),
 ]
 
