@@ -15,19 +15,19 @@ module engine_row
   input  logic        [17:0] write_data,
 
   input  logic               acc_clear,
-  input  logic               shift_load,
-  input  logic               shift_clear,
-  input  logic               add_load,
-  input  logic               add_init,
+  input  logic               shift_load_early,
+  input  logic               shift_clear_early,
+  input  logic               add_load_early,
+  input  logic               add_init_early,
   input  logic        [31:0] init_value,
-  input  logic               delta_en,
-  input  logic               prev_load,
+  input  logic               delta_early,
+  input  logic               prev_load_early,
   input  logic               block_up,
   input  logic               block_down,
   // Used only by the leg rows
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic               leg_used,
-  input  logic               terminal_clear,
+  input  logic               terminal_clear_early,
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic signed [39:0] acc,
@@ -67,6 +67,21 @@ module engine_row
   end
 
   logic clear;
+  logic shift_load, shift_clear, add_load, add_init, delta_en, prev_load;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic terminal_clear;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Register the controls, decoded a cycle ahead, so that every row drives its own enables
+  always_ff @(posedge clk) begin
+    shift_load     <= shift_load_early;
+    shift_clear    <= shift_clear_early;
+    add_load       <= add_load_early;
+    add_init       <= add_init_early;
+    delta_en       <= delta_early;
+    prev_load      <= prev_load_early;
+    terminal_clear <= terminal_clear_early;
+  end
 
   // Clear a cycle after the request, from a flop of this row to keep the reset fan-out local
   always_ff @(posedge clk) begin

@@ -36,6 +36,13 @@ module fast_engine
   output logic                      plant_fault,
   output logic                      tick_error,
 
+  output logic                      export_valid,
+  output logic [1:0]                export_beat,
+  output logic [3:0][31:0]          export_word,
+  output logic                      export_last,
+  output logic                      duty_valid,
+  output logic [6:0][5:0]           duty,
+
   input  logic [3:0]                read_row,
   output logic [31:0]               read_state
 );
@@ -369,9 +376,42 @@ module fast_engine
     end
   end
 
-  // Commit the decision and the descriptor for the step that runs next
+  // Decode the restart clears and the commit a cycle ahead, so wide resets and enables leave
+  // flip-flops. A clear acts from the cycle after the restart pulse to the end of the load,
+  // one cycle later than the pulse itself, which nothing reads before the first pass.
+  logic        busy_next, live_next, commit;
+  logic [4:0]  count_next;
+
+  // Only the phases of registered enables are decoded ahead
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] at_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        clear_early, clear_modes, clear_flags, clear_marks;
+
+  assign busy_next   = !rst && (restart || (restart_busy && restart_count != 5'd17));
+  assign count_next  = (rst || restart) ? 5'd0
+                       : restart_busy ? restart_count + 5'd1 : restart_count;
+  assign live_next   = !rst && !restart && ((phase == 5'(STEP_CYCLES - 1)) ? pending : live);
+  assign at_next     = rst ? 18'd1 : 18'd1 << phase_next;
+  assign clear_early = rst || busy_next;
+
+  (* keep *) always_ff @(posedge clk)
+    clear_modes <= clear_early;
+
+  (* keep *) always_ff @(posedge clk)
+    clear_flags <= clear_early;
+
+  (* keep *) always_ff @(posedge clk)
+    clear_marks <= clear_early;
+
+  // A step commits at phase 14 when it is still pending after the fault check of phase 13
+  always_ff @(posedge clk)
+    commit <= !rst && !restart && !substep_tick && at[13] && pending
+              && topo_valid && !plant_refused;
+
+  // Commit the decision for the step that runs next
   always_ff @(posedge clk) begin
-    if (rst || restart) begin
+    if (clear_modes) begin
       open_now    <= '1;
       open_before <= '1;
       gate_now    <= '0;
@@ -379,21 +419,27 @@ module fast_engine
       start_now   <= '0;
       drive_upper <= '0;
       drive_lower <= '0;
-    end else if (restart_busy && restart_count == 5'd17) begin
-      bank_now     <= restart_bank;
-      legs_now     <= leg_count[restart_bank];
-      links_now    <= link_count[restart_bank];
-      leg_link_now <= leg_link[restart_bank];
-    end else if (at[14] && pending) begin
-      open_before  <= open_now;
-      open_now     <= open_next;
-      gate_now     <= gate_next;
-      pref_now     <= pref_next;
-      start_now    <= start_next;
+    end else if (commit) begin
+      open_before <= open_now;
+      open_now    <= open_next;
+      gate_now    <= gate_next;
+      pref_now    <= pref_next;
+      start_now   <= start_next;
       for (int leg = 0; leg < LEGS; leg++) begin
         drive_upper[leg] <= open_next[leg] ? 6'd0 : upper_next[leg] + spare_next[leg];
         drive_lower[leg] <= open_next[leg] ? 6'd0 : upper_next[leg];
       end
+    end
+  end
+
+  // Take the descriptor of the loaded bank, then that of every committed step
+  always_ff @(posedge clk) begin
+    if (restart_busy && restart_count == 5'd17) begin
+      bank_now     <= restart_bank;
+      legs_now     <= leg_count[restart_bank];
+      links_now    <= link_count[restart_bank];
+      leg_link_now <= leg_link[restart_bank];
+    end else if (commit) begin
       topo_now     <= topo_next;
       bank_now     <= bank_next;
       legs_now     <= leg_count[bank_next];
@@ -429,18 +475,18 @@ module fast_engine
   logic [7:0][17:0]  column_operand;
   logic [17:0]       operand [2];
   logic [31:0]       init_value;
-  logic              low_delta, high_delta, row_prev_load;
+  logic              low_early, high_early, prev_early;
 
   assign init_value    = init_memory[{restart_bank, restart_count[3:0]}];
-  assign low_delta     = (at[15] && live) || (restart_busy && restart_count == 5'd16);
-  assign high_delta    = (at[16] && live) || (restart_busy && restart_count == 5'd16);
-  assign row_prev_load = restart_busy && restart_count == 5'd17;
+  assign low_early     = (at_next[15] && live_next) || (busy_next && count_next == 5'd16);
+  assign high_early    = (at_next[16] && live_next) || (busy_next && count_next == 5'd16);
+  assign prev_early    = busy_next && count_next == 5'd17;
 
   // Mark the current rows of legs that conduct through a diode alone. Row l holds the current
   // of leg l, so rows 7 to 15 are never marked. Only a running step may change the marks,
   // because the pass reads them with the states.
   always_ff @(posedge clk) begin
-    if (rst || restart || restart_busy) begin
+    if (clear_marks) begin
       row_block_up[6:0]   <= '0;
       row_block_down[6:0] <= '0;
     end else if (at[10] && live) begin
@@ -473,17 +519,17 @@ module fast_engine
       .write_addr     (write_addr),
       .write_data     (write_data),
       .acc_clear      (at[14] || restart_busy),
-      .shift_load     (at[12] && !restart_busy),
-      .shift_clear    (restart_busy),
-      .add_load       (at[13] && !restart_busy),
-      .add_init       (restart_busy && restart_count == 5'(row)),
+      .shift_load_early  (at_next[12] && !busy_next),
+      .shift_clear_early (busy_next),
+      .add_load_early    (at_next[13] && !busy_next),
+      .add_init_early    (busy_next && count_next == 5'(row)),
       .init_value     (init_value),
-      .delta_en       (row < 8 ? low_delta : high_delta),
-      .prev_load      (row_prev_load),
+      .delta_early    (row < 8 ? low_early : high_early),
+      .prev_load_early (prev_early),
       .block_up       (row_block_up[row]),
       .block_down     (row_block_down[row]),
       .leg_used       (row_used),
-      .terminal_clear (rst || restart || restart_busy),
+      .terminal_clear_early (clear_early),
       .acc            (row_acc[row]),
       .shift          (row_shift[row]),
       .delta          (unit_delta[row % 8]),
@@ -635,12 +681,13 @@ module fast_engine
 
   logic        diff_valid, diff_used, diff_link;
   logic [2:0]  diff_leg;
-  logic [31:0] diff_state, diff_terminal;
+  logic [31:0] diff_state, diff_terminal, diff_rail;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] diff_value;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [13:0] diff_low;
   logic [5:0]  diff_nu, diff_np;
+  logic [6:0][5:0] duty_next;
 
   // Difference the current, choose the diode and the counts, update the leg flags
   always_ff @(posedge clk) begin
@@ -662,6 +709,8 @@ module fast_engine
     diff_value    <= 33'(signed'(fetch_state)) - 33'(signed'(fetch_previous));
     diff_low      <= fetch_state[13:0] + 14'((fetch_state[14:0] - fetch_previous[14:0]) >> 1);
     diff_nu       <= diode_upper ? fetch_upper : fetch_lower;
+    if (fetch_valid)
+      duty_next[fetch_leg] <= fetch_used ? (diode_upper ? fetch_upper : fetch_lower) : 6'd0;
     diff_np       <= fetch_start;
 
     if (fetch_valid) begin
@@ -674,19 +723,23 @@ module fast_engine
       zero_cross[fetch_leg] <= crossing(history[fetch_leg], sign_flags);
       both_zero[fetch_leg]  <= history[fetch_leg][0] && sign_flags[0];
     end
-    if (rst || restart || restart_busy) begin
+    if (clear_flags) begin
       history    <= '0;
       zero_cross <= '0;
       both_zero  <= '0;
     end
 
-    // Compare T with the link voltage for the open-mode rules
-    if (rst || restart) begin
+    diff_rail <= rail;
+  end
+
+  // Compare T with the link voltage for the open-mode rules
+  always_ff @(posedge clk) begin
+    if (clear_flags) begin
       rise_up   <= '0;
       rise_down <= '0;
-    end else if (fetch_valid && fetch_used && pass_commit) begin
-      rise_up[fetch_leg]   <= signed'(fetch_terminal) > signed'(rail);
-      rise_down[fetch_leg] <= fetch_terminal[31];
+    end else if (diff_used && pass_commit) begin
+      rise_up[diff_leg]   <= signed'(diff_terminal) > signed'(diff_rail);
+      rise_down[diff_leg] <= diff_terminal[31];
     end
   end
 
@@ -818,11 +871,12 @@ module fast_engine
     end
   end
 
-  // Copy the terminal voltages for the output
+  // Copy the terminal voltages for the output, as zero while the rows clear theirs
   always_ff @(posedge clk)
-    if (at[5])
-      for (int leg = 0; leg < LEGS; leg++)
-        terminal[leg] <= row_terminal[leg];
+    if (at[5] && clear_marks)
+      terminal <= '0;
+    else if (at[5])
+      terminal <= row_terminal;
 
   // ---------------------------------------------------------------- outputs
 
@@ -841,6 +895,41 @@ module fast_engine
 
   assign state     = row_state;
   assign step_done = state_valid;
+
+  // Stream X(n) in four beats from phase 17, and X0 once after a restart has loaded it
+  logic       export_start;
+  logic [1:0] export_select;
+
+  assign export_start = !restart && ((at[16] && live) || (restart_busy && restart_count == 5'd17));
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      export_valid <= 1'b0;
+      export_last  <= 1'b0;
+    end else if (export_start) begin
+      export_valid <= 1'b1;
+      export_last  <= 1'b0;
+    end else begin
+      export_valid <= export_valid && !export_last;
+      export_last  <= export_valid && !export_last && export_select == 2'd3;
+    end
+  end
+
+  // Capture four rows every cycle, the select runs ahead of the start so it leaves a flop
+  always_ff @(posedge clk) begin
+    export_select <= ((at_next[16] && live_next) || (busy_next && count_next == 5'd17))
+                     ? 2'd0 : export_select + 2'd1;
+    export_beat   <= export_select;
+    for (int word = 0; word < 4; word++)
+      export_word[word] <= row_state[{export_select, 2'(word)}];
+  end
+
+  // Show the duty counts of the step just streamed
+  always_ff @(posedge clk) begin
+    duty_valid <= !rst && !restart && at[16] && live;
+    if (at[16] && live)
+      duty <= duty_next;
+  end
 
   logic [3:0] read_index;
 

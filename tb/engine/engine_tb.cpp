@@ -30,6 +30,7 @@ struct Options {
     int links = 1;
     std::string scenario = "random";
     int corrupt = -1;
+    int corrupt_export = -1;
 };
 
 struct Expectation {
@@ -77,6 +78,7 @@ private:
     void clock();
     void check_outputs();
     void check_read_port(int row);
+    void check_export(const Expectation* step);
     void fail(const char* what);
 
     // Host side
@@ -120,6 +122,14 @@ private:
     uint64_t faults_seen_ = 0;
     uint64_t swap_faults_ = 0;
     uint64_t reads_checked_ = 0;
+    uint64_t streams_checked_ = 0;
+    uint64_t initial_streams_ = 0;
+    uint64_t duty_checked_ = 0;
+    std::array<int32_t, kStates> stream_x_{};
+    int stream_beat_ = -1;
+    bool initial_pending_ = false;
+    std::array<int32_t, kStates> initial_x_{};
+    uint64_t initial_deadline_ = 0;
     std::array<int32_t, kStates> read_states_{};
     int read_row_ = 0;
     bool read_history_ = false;
@@ -175,10 +185,78 @@ void Bench::check_read_port(int row)
     top_.read_row = uint8_t(rng_() % kStates);
 }
 
+// Every step streams X(n) in beats 0 to 3 from its state_valid cycle, and a restart streams X0 once
+void Bench::check_export(const Expectation* step)
+{
+    const bool valid = top_.export_valid;
+    const int beat = top_.export_beat;
+    if (step && !(valid && beat == 0))
+        fail("step without an export stream starting with it");
+    if (stream_beat_ >= 0 && !(valid && beat == stream_beat_ + 1))
+        fail("export stream broken before beat 3");
+    if (valid && beat == 0) {
+        if (stream_beat_ >= 0)
+            fail("export stream restarted before its last beat");
+        if (step) {
+            stream_x_ = step->x;
+            if (int64_t(step->step) == options_.corrupt_export)
+                stream_x_[13] ^= 1 << 3;
+        } else if (initial_pending_) {
+            stream_x_ = initial_x_;
+            initial_pending_ = false;
+            ++initial_streams_;
+        } else {
+            fail("export stream without a step or a restart");
+        }
+        stream_beat_ = -1;
+    }
+    if (valid) {
+        if (beat != stream_beat_ + 1)
+            fail("export beats out of order");
+        for (int j = 0; j < 4; ++j) {
+            const int32_t got = int32_t(get_word(top_.export_word, j));
+            const int32_t want = stream_x_[4 * (beat & 3) + j];
+            if (got != want) {
+                char text[160];
+                std::snprintf(text, sizeof text, "export beat %d word %d = %d, model X%d = %d", beat, j, got,
+                              4 * (beat & 3) + j, want);
+                fail(text);
+            }
+        }
+        if (bool(top_.export_last) != (beat == 3))
+            fail("export_last not with beat 3");
+        stream_beat_ = beat == 3 ? -1 : beat;
+        if (beat == 3)
+            ++streams_checked_;
+    } else if (top_.export_last) {
+        fail("export_last without export_valid");
+    }
+    if (initial_pending_ && cycle_ > initial_deadline_) {
+        fail("no export of the initial state after a restart");
+        initial_pending_ = false;
+    }
+
+    // Duty counts come with every step and never exceed the 60 samples
+    if (top_.duty_valid) {
+        if (!step)
+            fail("duty_valid without a step");
+        for (int l = 0; l < kLegs; ++l) {
+            const uint32_t count = (top_.duty >> (6 * l)) & 0x3F;
+            if (count > 60 || (l >= options_.legs && count != 0))
+                fail("duty count out of range");
+        }
+        ++duty_checked_;
+    } else if (step) {
+        fail("step without duty_valid");
+    }
+}
+
 void Bench::check_outputs()
 {
     if (top_.tick_error)
         fail("tick_error asserted");
+    if (!top_.state_valid)
+        check_export(nullptr);
 
     if (top_.state_valid) {
         if (expected_.empty()) {
@@ -186,6 +264,7 @@ void Bench::check_outputs()
         } else {
             const Expectation e = expected_.front();
             expected_.pop_front();
+            check_export(&e);
             if (cycle_ != e.cycle) {
                 char text[160];
                 std::snprintf(text, sizeof text, "step %llu: state_valid at cycle %llu, expected %llu",
@@ -384,7 +463,15 @@ void Bench::restart_rtl()
     }
     top_.bank = bank_;
     top_.restart = 1;
+
+    // A restart ends any stream at once
+    stream_beat_ = -1;
+    initial_pending_ = false;
     clock();
+    for (int i = 0; i < kStates; ++i)
+        initial_x_[i] = int32_t(model_.read(reg::kEngineState + uint32_t(i)));
+    initial_pending_ = true;
+    initial_deadline_ = cycle_ + 2 * kStepCycles;
     expected_.clear();
     terminal_checks_.clear();
     expect_fault_ = false;
@@ -585,6 +672,11 @@ int Bench::run()
                 (unsigned long long)back_to_back_, (unsigned long long)swaps_,
                 (unsigned long long)restarts_, (unsigned long long)faults_seen_);
     std::printf("engine_tb: %llu read port cycles compared\n", (unsigned long long)reads_checked_);
+    std::printf("engine_tb: %llu export streams compared, %llu of them initial states, %llu duty sets\n",
+                (unsigned long long)streams_checked_, (unsigned long long)initial_streams_,
+                (unsigned long long)duty_checked_);
+    if (streams_checked_ == 0 || initial_streams_ == 0)
+        fail("export stream never compared");
     if (reads_checked_ == 0)
         fail("read port never compared");
 
@@ -634,6 +726,8 @@ int main(int argc, char** argv)
             options.links = std::atoi(v);
         else if (const char* v = value("--scenario"))
             options.scenario = v;
+        else if (const char* v = value("--corrupt-export"))
+            options.corrupt_export = std::atoi(v);
         else if (const char* v = value("--corrupt"))
             options.corrupt = std::atoi(v);
         else if (arg.rfind("+verilator", 0) == 0)
