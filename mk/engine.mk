@@ -1,7 +1,7 @@
 # Fast subnet engine: lint, unit testbench and out-of-context timing
 
 ENGINE_BUILD := $(BUILD)/engine
-ENGINE_RTL := rtl/engine/engine_pkg.sv rtl/engine/engine_mult.sv rtl/engine/engine_ram.sv \
+ENGINE_RTL := rtl/engine/engine_pkg.sv rtl/engine/engine_mult.sv rtl/engine/engine_adder.sv rtl/engine/engine_ram.sv \
               rtl/engine/engine_row.sv rtl/engine/fast_engine.sv
 ENGINE_TB := $(ENGINE_BUILD)/tb/Vfast_engine
 
@@ -16,7 +16,7 @@ YOSYS_LATTICE := /usr/local/share/yosys/lattice
 # SPECIFYIGN is raised by the specify blocks of the cell files before the waiver file applies.
 engine-lint:
 	verilator --lint-only -Wall --top-module fast_engine $(ENGINE_RTL)
-	verilator --lint-only -Wall -Wno-SPECIFYIGN -DSYNTHESIS -DNO_INCLUDES --top-module fast_engine \
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -DSYNTHESIS -DENGINE_CARRY_CELLS -DNO_INCLUDES --top-module fast_engine \
 	  rtl/engine/engine_lint.vlt -I$(YOSYS_LATTICE) \
 	  -v $(YOSYS_LATTICE)/cells_bb_ecp5.v -v $(YOSYS_LATTICE)/cells_sim_ecp5.v $(ENGINE_RTL)
 
@@ -44,7 +44,7 @@ $(ENGINE_OOC)/fast_engine.json: $(ENGINE_RTL)
 	@mkdir -p $(@D)
 	@echo "ooc-engine: synth_ecp5 of fast_engine"
 	yosys -q -l $(@D)/synth.log \
-	  -p "read_slang --allow-lib-module-redef $(ENGINE_CELLS) $(ENGINE_RTL) --top fast_engine" \
+	  -p "read_slang --allow-lib-module-redef --blackboxed-module CCU2C -DENGINE_CARRY_CELLS $(ENGINE_CELLS) $(ENGINE_RTL) --top fast_engine" \
 	  -p "synth_ecp5 -top fast_engine -nowidelut -json $@.new" \
 	  -p "tee -q -o $(@D)/stat.txt stat"
 	mv $@.new $@

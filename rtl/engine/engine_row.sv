@@ -66,6 +66,7 @@ module engine_row
     );
   end
 
+  logic signed [39:0] lane_sum;
   logic clear;
   logic shift_load, shift_clear, add_load, add_init, delta_en, prev_load;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -83,13 +84,20 @@ module engine_row
     terminal_clear <= terminal_clear_early;
   end
 
+  // Add the lanes on a chain of their own, then accumulate
+  engine_adder #(.WIDTH(40)) lanes (
+    .a(40'(product[0])),
+    .b(40'(product[1])),
+    .y(lane_sum)
+  );
+
   // Clear a cycle after the request, from a flop of this row to keep the reset fan-out local
   always_ff @(posedge clk) begin
     clear <= acc_clear;
     if (clear)
       acc <= '0;
     else
-      acc <= acc + 40'(product[0]) + 40'(product[1]);
+      acc <= acc + lane_sum;
   end
 
   // Latch the row shift and terminal flag from word 14

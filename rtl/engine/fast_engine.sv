@@ -548,9 +548,9 @@ module fast_engine
 
   // Shift rows 0 to 7 in phase 14 and rows 8 to 15 in phase 15, one shifter per row pair
   for (genvar unit = 0; unit < 8; unit++) begin : g_shift
-    logic signed [39:0] value, shifted;
+    logic signed [39:0] value;
+    logic signed [40:0] shifted;
     logic [4:0]         amount;
-    logic [40:0]        guard;
     logic               high;
 
     // Give every shifter its own select flop, one flop for all eight cost 3 ns of routing.
@@ -561,15 +561,15 @@ module fast_engine
     (* keep *) always_ff @(posedge clk)
       high <= at[14];
 
+    // Shift one guard bit along, it lands on the rounding bit of rnd_sh
     assign value   = high ? row_acc[unit + 8] : row_acc[unit];
-    assign shifted = value >>> amount;
-    assign guard   = {value, 1'b0};
+    assign shifted = signed'({value, 1'b0}) >>> amount;
 
     // Keep 34 bits of the shifted sum, big marks a value that saturates any state
     always_ff @(posedge clk) begin
-      unit_delta[unit] <= shifted[33:0];
-      unit_round[unit] <= guard[{1'b0, amount}];
-      unit_big[unit]   <= !(shifted[39:33] == 7'h00 || shifted[39:33] == 7'h7f);
+      unit_delta[unit] <= shifted[34:1];
+      unit_round[unit] <= shifted[0];
+      unit_big[unit]   <= !(shifted[40:34] == 7'h00 || shifted[40:34] == 7'h7f);
       unit_sign[unit]  <= value[39];
     end
   end
