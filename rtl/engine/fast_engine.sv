@@ -574,33 +574,28 @@ module fast_engine
     end
   end
 
-  logic       issue_state, issue_column, issue_low, issue_high;
-  logic [2:0] issue_word;
-  logic [1:0] issue_pair;
+  logic [13:0] issue_hot;
 
-  // Decode the source of the next operand a cycle ahead of its load
+  // Decode the word of the next operand a cycle ahead of its load, one flop per word
   always_ff @(posedge clk) begin
-    issue_state  <= at[16] || at[17] || phase <= 5'd5;
-    issue_word   <= at[16] ? 3'd0 : at[17] ? 3'd1 : 3'(phase + 5'd2);
-    issue_column <= phase >= 5'd6 && phase <= 5'd9;
-    issue_pair   <= 2'(phase - 5'd6);
-    issue_low    <= at[14];
-    issue_high   <= at[15];
+    for (int word = 0; word < 12; word++)
+      issue_hot[word] <= at[(word + 16) % STEP_CYCLES];
+    issue_hot[12] <= at[14];
+    issue_hot[13] <= at[15];
   end
 
   // Issue states, then leg and link columns, then the externals of the next step
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      if (issue_state)
-        operand[lane] <= row_state[{issue_word, 1'(lane)}][31:14];
-      else if (issue_column)
-        operand[lane] <= column_operand[{issue_pair, 1'(lane)}];
-      else if (issue_low)
-        operand[lane] <= pending ? external_next[lane] : 18'd0;
-      else if (issue_high)
-        operand[lane] <= pending ? external_next[2 + lane] : 18'd0;
-      else
-        operand[lane] <= 18'd0;
+      logic [17:0] value;
+      value = '0;
+      for (int word = 0; word < 8; word++)
+        value |= {18{issue_hot[word]}} & row_state[2 * word + lane][31:14];
+      for (int pair = 0; pair < 4; pair++)
+        value |= {18{issue_hot[8 + pair]}} & column_operand[2 * pair + lane];
+      value |= {18{issue_hot[12] && pending}} & external_next[lane];
+      value |= {18{issue_hot[13] && pending}} & external_next[2 + lane];
+      operand[lane] <= value;
     end
   end
 
@@ -651,10 +646,13 @@ module fast_engine
   // Walk the leg rows one a cycle, leg l is fetched in phase 16 + l
   logic       walk_go;
   logic [2:0] walk_leg;
+  logic [6:0] walk_hot;
 
   always_ff @(posedge clk) begin
     walk_go  <= at[15] || at[16] || at[17] || at[0] || at[1] || at[2] || at[3];
     walk_leg <= at[15] ? 3'd0 : walk_leg + 3'(walk_leg != 3'd6);
+    for (int leg = 0; leg < LEGS; leg++)
+      walk_hot[leg] <= at[(leg + 15) % STEP_CYCLES];
   end
 
   logic        fetch_valid, fetch_used, fetch_link, fetch_pref, fetch_open, fetch_gate;
@@ -664,12 +662,21 @@ module fast_engine
 
   // Fetch the current, its last value, T and the leg settings
   always_ff @(posedge clk) begin
+    logic [31:0] state_value, previous_value, terminal_value;
+    state_value    = '0;
+    previous_value = '0;
+    terminal_value = '0;
+    for (int leg = 0; leg < LEGS; leg++) begin
+      state_value    |= {32{walk_hot[leg]}} & row_state[leg];
+      previous_value |= {32{walk_hot[leg]}} & row_previous[leg];
+      terminal_value |= {32{walk_hot[leg]}} & row_terminal[leg];
+    end
     fetch_valid    <= walk_go;
     fetch_leg      <= walk_leg;
     fetch_used     <= walk_leg < legs_now;
-    fetch_state    <= row_state[walk_leg];
-    fetch_previous <= row_previous[walk_leg];
-    fetch_terminal <= row_terminal[walk_leg];
+    fetch_state    <= state_value;
+    fetch_previous <= previous_value;
+    fetch_terminal <= terminal_value;
     fetch_upper    <= drive_upper[walk_leg];
     fetch_lower    <= drive_lower[walk_leg];
     fetch_start    <= start_now[walk_leg];
@@ -709,8 +716,6 @@ module fast_engine
     diff_value    <= 33'(signed'(fetch_state)) - 33'(signed'(fetch_previous));
     diff_low      <= fetch_state[13:0] + 14'((fetch_state[14:0] - fetch_previous[14:0]) >> 1);
     diff_nu       <= diode_upper ? fetch_upper : fetch_lower;
-    if (fetch_valid)
-      duty_next[fetch_leg] <= fetch_used ? (diode_upper ? fetch_upper : fetch_lower) : 6'd0;
     diff_np       <= fetch_start;
 
     if (fetch_valid) begin
@@ -731,6 +736,11 @@ module fast_engine
 
     diff_rail <= rail;
   end
+
+  // Keep NU of every leg for the duty output
+  always_ff @(posedge clk)
+    if (diff_valid)
+      duty_next[diff_leg] <= diff_used ? diff_nu : 6'd0;
 
   // Compare T with the link voltage for the open-mode rules
   always_ff @(posedge clk) begin
@@ -931,12 +941,16 @@ module fast_engine
       duty <= duty_next;
   end
 
-  logic [3:0] read_index;
+  logic [15:0] read_hot;
 
-  // Read one state for the register bus, the index is registered first to keep the path local
+  // Read one state for the register bus, the row is registered first to keep the path local
   always_ff @(posedge clk) begin
-    read_index <= read_row;
-    read_state <= row_state[read_index];
+    logic [31:0] value;
+    value = '0;
+    for (int row = 0; row < 16; row++)
+      value |= {32{read_hot[row]}} & row_state[row];
+    read_hot   <= 16'd1 << read_row;
+    read_state <= value;
   end
 
 endmodule
