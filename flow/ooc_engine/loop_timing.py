@@ -85,30 +85,34 @@ def main():
     alus = sum(1 for c in cells if c["type"] == "ALU54B")
     verdict(alus == 0, f"no ALU54B in the netlist ({alus} found)")
 
-    # Every wired multiplier input and output must be part of a timed arc
+    # Every wired multiplier input must be a timed endpoint
     mults = used_mult_ports(netlist)
-    untimed = []
-    for cell, ports in sorted(mults.items()):
-        for port in sorted(ports):
-            key = (cell, port)
-            if port[0] in "AB" and key not in timed_sinks:
-                untimed.append(f"{cell}.{port}")
-            if port[0] == "P" and key not in timed_drivers:
-                untimed.append(f"{cell}.{port}")
-    print(f"loop_timing: {len(mults)} MULT18X18D, "
-          f"{sum(len(p) for p in mults.values())} wired A, B and P pins", flush=True)
+    untimed = [f"{cell}.{port}" for cell, ports in sorted(mults.items()) for port in sorted(ports)
+               if port[0] in "AB" and (cell, port) not in timed_sinks]
+    inputs = sum(1 for ports in mults.values() for port in ports if port[0] in "AB")
     verdict(len(mults) > 0 and not untimed,
-            f"every multiplier pin on the loop is timed"
-            + (f" ({len(untimed)} untimed, first {untimed[:4]})" if untimed else ""))
+            f"{len(mults)} MULT18X18D, all {inputs} wired A and B inputs are timed endpoints"
+            if not untimed else f"{len(untimed)} multiplier inputs untimed, first {untimed[:4]}")
+
+    # The report lists endpoints, not the nets leaving a multiplier, so check that every
+    # multiplier registers its inputs and output, which nextpnr times as clocked pins
+    module_cells = {name: c for m in netlist["modules"].values()
+                    for name, c in m.get("cells", {}).items() if c["type"] == "MULT18X18D"}
+    unregistered = [name for name, c in sorted(module_cells.items())
+                    if any(str(c["parameters"].get(key, "")).strip() != "CLK0"
+                           for key in ("REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_OUTPUT_CLK"))]
+    verdict(bool(module_cells) and not unregistered,
+            "every multiplier registers A, B and P on CLK0"
+            if not unregistered else f"multipliers without their registers: {unregistered[:4]}")
 
     # Every register group of the recurrence must have timed inputs and outputs
     for label, pattern in LOOP_GROUPS:
         inputs = [e for (cell, port), e in timed_sinks.items() if pattern.match(cell)]
-        outputs = [d for d in timed_drivers if pattern.match(d[0])]
-        worst = max((e["delay"] for e in inputs), default=0.0)
-        verdict(bool(inputs) and bool(outputs),
-                f"{label}: {len(inputs)} timed inputs, {len(outputs)} timed outputs, "
-                f"longest routed input net {worst:.2f} ns")
+        worst = max((max(e["delay"]) if isinstance(e["delay"], list) else e["delay"]
+                     for e in inputs), default=0.0)
+        slack = 1000.0 / args.freq - worst
+        verdict(bool(inputs) and slack >= 0,
+                f"{label}: {len(inputs)} timed inputs, latest arrival {worst:.2f} ns, slack {slack:.2f} ns")
 
     # Report the worst register-to-register path of the clock and its slack
     for path in report.get("critical_paths", []):

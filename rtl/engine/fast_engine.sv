@@ -178,7 +178,7 @@ module fast_engine
   logic [6:0]  open_now, open_before, pref_now, open_next, pref_next, mask_next;
   logic [6:0]  gate_now, gate_next;
   logic [6:0][5:0] start_now, drive_upper, drive_lower;
-  logic [6:0][5:0] start_next, upper_next, spare_next;
+  logic [6:0][5:0] start_next;
   logic [4:0]  topo_now, topo_next;
   logic        topo_valid, plant_refused;
   logic        bank_now;
@@ -288,27 +288,26 @@ module fast_engine
 
   // ---------------------------------------------------------------- leg modes
 
-  logic [6:0][6:0] upper_on, lower_on;
-  logic [6:0][5:0] upper_first, lower_first;
+  logic [6:0][11:0] upper_edges, lower_edges;
+  logic [6:0][5:0]  upper_first, lower_first;
 
-  // Count gate samples of the captured record
+  // Sort the edges of every pin and find its first sample on
   always_ff @(posedge clk) begin
     if (at[9]) begin
       for (int leg = 0; leg < LEGS; leg++) begin
-        logic [11:0] upper_edges, lower_edges;
-        upper_edges      = pin_edges(record[leg][0][11:6], record[leg][0][5:0]);
-        lower_edges      = pin_edges(record[leg][1][11:6], record[leg][1][5:0]);
-        upper_on[leg]    <= on_count(record[leg][0][12], upper_edges);
-        lower_on[leg]    <= on_count(record[leg][1][12], lower_edges);
-        upper_first[leg] <= first_on(record[leg][0][12], upper_edges);
-        lower_first[leg] <= first_on(record[leg][1][12], lower_edges);
+        logic [11:0] upper_sorted, lower_sorted;
+        upper_sorted     = pin_edges(record[leg][0][11:6], record[leg][0][5:0]);
+        lower_sorted     = pin_edges(record[leg][1][11:6], record[leg][1][5:0]);
+        upper_edges[leg] <= upper_sorted;
+        lower_edges[leg] <= lower_sorted;
+        upper_first[leg] <= first_on(record[leg][0][12], upper_sorted);
+        lower_first[leg] <= first_on(record[leg][1][12], lower_sorted);
       end
     end
   end
 
   logic [6:0]      leg_used, gate_seen, lower_leads;
   logic [6:0][5:0] first_sample;
-  logic [6:0][6:0] both_on;
 
   // Combine the two pins of each leg
   always_ff @(posedge clk) begin
@@ -319,7 +318,6 @@ module fast_engine
         first_sample[leg] <= (lower_first[leg] < upper_first[leg]) ? lower_first[leg]
                                                                    : upper_first[leg];
         gate_seen[leg]    <= lower_first[leg] < 6'(SAMPLES) || upper_first[leg] < 6'(SAMPLES);
-        both_on[leg]      <= upper_on[leg] + lower_on[leg];
       end
     end
   end
@@ -355,17 +353,7 @@ module fast_engine
         gate_next[leg]  <= gate_seen[leg];
         start_next[leg] <= (leg_used[leg] && open_now[leg] && !open_mode && gate_seen[leg])
                            ? first_sample[leg] : 6'd0;
-        upper_next[leg] <= upper_on[leg][5:0];
         mask_next[leg]  <= open_mode && leg_used[leg];
-      end
-    end
-
-    // Count the diode samples once the start of conduction is known
-    if (at[12]) begin
-      for (int leg = 0; leg < LEGS; leg++) begin
-        logic signed [8:0] spare;
-        spare = 9'sd60 - 9'(both_on[leg]) - 9'(start_next[leg]);
-        spare_next[leg] <= (spare < 0) ? 6'd0 : spare[5:0];
       end
     end
 
@@ -417,18 +405,65 @@ module fast_engine
       gate_now    <= '0;
       pref_now    <= '0;
       start_now   <= '0;
-      drive_upper <= '0;
-      drive_lower <= '0;
     end else if (commit) begin
       open_before <= open_now;
       open_now    <= open_next;
       gate_now    <= gate_next;
       pref_now    <= pref_next;
       start_now   <= start_next;
-      for (int leg = 0; leg < LEGS; leg++) begin
-        drive_upper[leg] <= open_next[leg] ? 6'd0 : upper_next[leg] + spare_next[leg];
-        drive_lower[leg] <= open_next[leg] ? 6'd0 : upper_next[leg];
+    end
+  end
+
+  // Count the gate and diode samples one leg a cycle, leg l in phases 14 + l and 15 + l.
+  // The pass fetches the counts of leg l in phase 16 + l, and nothing reads them earlier,
+  // so they follow the commit of phase 14 leg by leg.
+  logic [6:0]  count_hot, count_done;
+  logic        committed, count_open;
+  logic [6:0]  count_upper, count_lower;
+  logic [5:0]  count_start;
+
+  always_ff @(posedge clk) begin
+    logic [11:0] upper_sorted, lower_sorted;
+    logic        upper_level, lower_level;
+    upper_sorted = '0;
+    lower_sorted = '0;
+    upper_level  = 1'b0;
+    lower_level  = 1'b0;
+    for (int leg = 0; leg < LEGS; leg++) begin
+      count_hot[leg] <= at[(leg + 13) % STEP_CYCLES];
+      upper_sorted |= {12{count_hot[leg]}} & upper_edges[leg];
+      lower_sorted |= {12{count_hot[leg]}} & lower_edges[leg];
+      upper_level  |= count_hot[leg] && record[leg][0][12];
+      lower_level  |= count_hot[leg] && record[leg][1][12];
+    end
+    if (at[14])
+      committed <= commit;
+    count_done  <= count_hot;
+    count_upper <= on_count(upper_level, upper_sorted);
+    count_lower <= on_count(lower_level, lower_sorted);
+    count_start <= start_next[0];
+    count_open  <= 1'b0;
+    for (int leg = 0; leg < LEGS; leg++)
+      if (count_hot[leg]) begin
+        count_start <= start_next[leg];
+        count_open  <= open_next[leg];
       end
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [8:0] spare;
+    logic [5:0]        diode;
+    spare = 9'sd60 - 9'(count_upper) - 9'(count_lower) - 9'(count_start);
+    diode = (spare < 0) ? 6'd0 : spare[5:0];
+    if (clear_modes) begin
+      drive_upper <= '0;
+      drive_lower <= '0;
+    end else if (committed) begin
+      for (int leg = 0; leg < LEGS; leg++)
+        if (count_done[leg]) begin
+          drive_upper[leg] <= count_open ? 6'd0 : count_upper[5:0] + diode;
+          drive_lower[leg] <= count_open ? 6'd0 : count_upper[5:0];
+        end
     end
   end
 
