@@ -54,10 +54,12 @@ $(ENGINE_OOC)/seed%/pnr.log: $(ENGINE_OOC)/fast_engine.json
 	@echo "ooc-engine: nextpnr-ecp5 seed $* at $(ENGINE_FREQ) MHz"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $< \
 	  --freq $(ENGINE_FREQ) --placer static --seed $* --threads 1 \
-	  --report $(@D)/report.json --log $@.new > /dev/null 2>&1 || true
+	  --report $(@D)/report.json --detailed-timing-report --log $@.new > /dev/null 2>&1 || true
 	mv $@.new $@
 
 ooc-engine: $(ENGINE_OOC)/fast_engine.json
 	$(MAKE) -j2 $(foreach s,$(ENGINE_SEEDS),$(ENGINE_OOC)/seed$(s)/pnr.log)
 	$(PYTHON) flow/ooc_engine/check_ooc.py --stat $(ENGINE_OOC)/stat.txt --freq $(ENGINE_FREQ) \
 	  $(foreach s,$(ENGINE_SEEDS),$(ENGINE_OOC)/seed$(s)/pnr.log)
+	$(foreach s,$(ENGINE_SEEDS),$(PYTHON) flow/ooc_engine/loop_timing.py --netlist $(ENGINE_OOC)/fast_engine.json \
+	  --report $(ENGINE_OOC)/seed$(s)/report.json --freq $(ENGINE_FREQ) &&) true

@@ -6,7 +6,9 @@ import sys
 import time
 
 CHECK = "flow/ooc_engine/check_ooc.py"
+LOOP = "flow/ooc_engine/loop_timing.py"
 STAT = "tests/cases/engine/stat_good.txt"
+CASE = "tests/cases/engine/"
 
 # Checker cases: name, arguments, expected exit code
 CHECKER_CASES = [
@@ -16,6 +18,15 @@ CHECKER_CASES = [
     ("out-of-context checker rejects a 35th multiplier", ["--stat", "tests/cases/engine/stat_extra_mult.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
     ("out-of-context checker rejects duty products left in fabric", ["--stat", "tests/cases/engine/stat_fabric_duty.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
     ("out-of-context checker rejects a missing log", ["--stat", STAT, "--freq", "120", "tests/cases/engine/no_such.log"], 1),
+]
+
+# Loop timing checker cases: name, netlist, report, expected exit code
+LOOP_CASES = [
+    ("loop timing checker passes a timed loop", "loop_netlist.json", "loop_report.json", 0),
+    ("loop timing checker rejects an untimed multiplier input", "loop_netlist.json", "loop_report_untimed_input.json", 1),
+    ("loop timing checker rejects a report without net timings", "loop_netlist.json", "loop_report_plain.json", 1),
+    ("loop timing checker rejects an ALU54B", "loop_netlist_alu.json", "loop_report.json", 1),
+    ("loop timing checker rejects a multiplier without its registers", "loop_netlist_unregistered.json", "loop_report.json", 1),
 ]
 
 # Testbench cases: name, arguments, expected exit code
@@ -39,9 +50,12 @@ CASES = [
 
 def run_checker():
     passed = failed = 0
-    for name, arguments, expected in CHECKER_CASES:
+    cases = [(name, [CHECK] + arguments, expected) for name, arguments, expected in CHECKER_CASES]
+    cases += [(name, [LOOP, "--netlist", CASE + netlist, "--report", CASE + report, "--freq", "120"], expected)
+              for name, netlist, report, expected in LOOP_CASES]
+    for name, arguments, expected in cases:
         try:
-            result = subprocess.run([sys.executable, CHECK] + arguments, capture_output=True, text=True, timeout=60)
+            result = subprocess.run([sys.executable] + arguments, capture_output=True, text=True, timeout=60)
             code = result.returncode
             tail = (result.stdout.strip().splitlines() or ["(no output)"])[-1]
         except (OSError, subprocess.TimeoutExpired) as error:
