@@ -2,6 +2,9 @@
 
 module engine_row
   import engine_pkg::*;
+#(
+  parameter bit LEG_ROW = 1'b0
+)
 (
   input  logic               clk,
 
@@ -12,15 +15,20 @@ module engine_row
   input  logic        [17:0] write_data,
 
   input  logic               acc_clear,
-  input  logic               shift_load,
-  input  logic               shift_clear,
-  input  logic               add_load,
-  input  logic               add_init,
+  input  logic               shift_load_early,
+  input  logic               shift_clear_early,
+  input  logic               add_load_early,
+  input  logic               add_init_early,
   input  logic        [31:0] init_value,
-  input  logic               delta_en,
-  input  logic               prev_load,
+  input  logic               delta_early,
+  input  logic               prev_load_early,
   input  logic               block_up,
   input  logic               block_down,
+  // Used only by the leg rows
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic               leg_used,
+  input  logic               terminal_clear_early,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic signed [39:0] acc,
   output logic        [4:0]  shift,
@@ -29,8 +37,7 @@ module engine_row
   input  logic               delta_big,
   input  logic               delta_sign,
 
-  output logic        [31:0] value,
-  output logic               value_terminal,
+  output logic        [31:0] terminal_value,
   output logic        [31:0] state,
   output logic        [31:0] previous
 );
@@ -59,7 +66,30 @@ module engine_row
     );
   end
 
+  logic signed [39:0] lane_sum;
   logic clear;
+  logic shift_load, shift_clear, add_load, add_init, delta_en, prev_load;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic terminal_clear;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Register the controls, decoded a cycle ahead, so that every row drives its own enables
+  always_ff @(posedge clk) begin
+    shift_load     <= shift_load_early;
+    shift_clear    <= shift_clear_early;
+    add_load       <= add_load_early;
+    add_init       <= add_init_early;
+    delta_en       <= delta_early;
+    prev_load      <= prev_load_early;
+    terminal_clear <= terminal_clear_early;
+  end
+
+  // Add the lanes on a chain of their own, then accumulate
+  engine_adder #(.WIDTH(40)) lanes (
+    .a(40'(product[0])),
+    .b(40'(product[1])),
+    .y(lane_sum)
+  );
 
   // Clear a cycle after the request, from a flop of this row to keep the reset fan-out local
   always_ff @(posedge clk) begin
@@ -67,7 +97,7 @@ module engine_row
     if (clear)
       acc <= '0;
     else
-      acc <= acc + 40'(product[0]) + 40'(product[1]);
+      acc <= acc + lane_sum;
   end
 
   // Latch the row shift and terminal flag from word 14
@@ -100,13 +130,23 @@ module engine_row
 
   always_ff @(posedge clk) begin
     if (delta_en) begin
-      value          <= saturated;
-      value_terminal <= terminal;
-      state          <= (terminal || blocked) ? 32'd0 : saturated;
-      previous       <= state;
+      state    <= (terminal || blocked) ? 32'd0 : saturated;
+      previous <= state;
     end else if (prev_load) begin
       previous <= state;
     end
+  end
+
+  // Keep the terminal voltage of a used leg row, it holds while the row conducts
+  if (LEG_ROW) begin : g_terminal
+    always_ff @(posedge clk) begin
+      if (terminal_clear)
+        terminal_value <= '0;
+      else if (delta_en && terminal && leg_used)
+        terminal_value <= saturated;
+    end
+  end else begin : g_no_terminal
+    assign terminal_value = '0;
   end
 
 endmodule

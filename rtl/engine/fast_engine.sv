@@ -36,6 +36,13 @@ module fast_engine
   output logic                      plant_fault,
   output logic                      tick_error,
 
+  output logic                      export_valid,
+  output logic [1:0]                export_beat,
+  output logic [3:0][31:0]          export_word,
+  output logic                      export_last,
+  output logic                      duty_valid,
+  output logic [6:0][5:0]           duty,
+
   input  logic [3:0]                read_row,
   output logic [31:0]               read_state
 );
@@ -171,7 +178,7 @@ module fast_engine
   logic [6:0]  open_now, open_before, pref_now, open_next, pref_next, mask_next;
   logic [6:0]  gate_now, gate_next;
   logic [6:0][5:0] start_now, drive_upper, drive_lower;
-  logic [6:0][5:0] start_next, upper_next, spare_next;
+  logic [6:0][5:0] start_next;
   logic [4:0]  topo_now, topo_next;
   logic        topo_valid, plant_refused;
   logic        bank_now;
@@ -182,7 +189,6 @@ module fast_engine
   logic [6:0][1:0] history;
   logic [6:0]      leg_block_up, leg_block_down;
   logic [15:0]     row_block_up, row_block_down;
-  logic [1:0][31:0] link_state, link_predict;
 
   assign map_entry = map_memory[{bank_next, mask_next}];
 
@@ -282,27 +288,26 @@ module fast_engine
 
   // ---------------------------------------------------------------- leg modes
 
-  logic [6:0][6:0] upper_on, lower_on;
-  logic [6:0][5:0] upper_first, lower_first;
+  logic [6:0][11:0] upper_edges, lower_edges;
+  logic [6:0][5:0]  upper_first, lower_first;
 
-  // Count gate samples of the captured record
+  // Sort the edges of every pin and find its first sample on
   always_ff @(posedge clk) begin
     if (at[9]) begin
       for (int leg = 0; leg < LEGS; leg++) begin
-        logic [11:0] upper_edges, lower_edges;
-        upper_edges      = pin_edges(record[leg][0][11:6], record[leg][0][5:0]);
-        lower_edges      = pin_edges(record[leg][1][11:6], record[leg][1][5:0]);
-        upper_on[leg]    <= on_count(record[leg][0][12], upper_edges);
-        lower_on[leg]    <= on_count(record[leg][1][12], lower_edges);
-        upper_first[leg] <= first_on(record[leg][0][12], upper_edges);
-        lower_first[leg] <= first_on(record[leg][1][12], lower_edges);
+        logic [11:0] upper_sorted, lower_sorted;
+        upper_sorted     = pin_edges(record[leg][0][11:6], record[leg][0][5:0]);
+        lower_sorted     = pin_edges(record[leg][1][11:6], record[leg][1][5:0]);
+        upper_edges[leg] <= upper_sorted;
+        lower_edges[leg] <= lower_sorted;
+        upper_first[leg] <= first_on(record[leg][0][12], upper_sorted);
+        lower_first[leg] <= first_on(record[leg][1][12], lower_sorted);
       end
     end
   end
 
   logic [6:0]      leg_used, gate_seen, lower_leads;
   logic [6:0][5:0] first_sample;
-  logic [6:0][6:0] both_on;
 
   // Combine the two pins of each leg
   always_ff @(posedge clk) begin
@@ -313,7 +318,6 @@ module fast_engine
         first_sample[leg] <= (lower_first[leg] < upper_first[leg]) ? lower_first[leg]
                                                                    : upper_first[leg];
         gate_seen[leg]    <= lower_first[leg] < 6'(SAMPLES) || upper_first[leg] < 6'(SAMPLES);
-        both_on[leg]      <= upper_on[leg] + lower_on[leg];
       end
     end
   end
@@ -349,17 +353,7 @@ module fast_engine
         gate_next[leg]  <= gate_seen[leg];
         start_next[leg] <= (leg_used[leg] && open_now[leg] && !open_mode && gate_seen[leg])
                            ? first_sample[leg] : 6'd0;
-        upper_next[leg] <= upper_on[leg][5:0];
         mask_next[leg]  <= open_mode && leg_used[leg];
-      end
-    end
-
-    // Count the diode samples once the start of conduction is known
-    if (at[12]) begin
-      for (int leg = 0; leg < LEGS; leg++) begin
-        logic signed [8:0] spare;
-        spare = 9'sd60 - 9'(both_on[leg]) - 9'(start_next[leg]);
-        spare_next[leg] <= (spare < 0) ? 6'd0 : spare[5:0];
       end
     end
 
@@ -370,31 +364,117 @@ module fast_engine
     end
   end
 
-  // Commit the decision and the descriptor for the step that runs next
+  // Decode the restart clears and the commit a cycle ahead, so wide resets and enables leave
+  // flip-flops. A clear acts from the cycle after the restart pulse to the end of the load,
+  // one cycle later than the pulse itself, which nothing reads before the first pass.
+  logic        busy_next, live_next, commit;
+  logic [4:0]  count_next;
+
+  // Only the phases of registered enables are decoded ahead
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] at_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        clear_early, clear_modes, clear_flags, clear_marks;
+
+  assign busy_next   = !rst && (restart || (restart_busy && restart_count != 5'd17));
+  assign count_next  = (rst || restart) ? 5'd0
+                       : restart_busy ? restart_count + 5'd1 : restart_count;
+  assign live_next   = !rst && !restart && ((phase == 5'(STEP_CYCLES - 1)) ? pending : live);
+  assign at_next     = rst ? 18'd1 : 18'd1 << phase_next;
+  assign clear_early = rst || busy_next;
+
+  (* keep *) always_ff @(posedge clk)
+    clear_modes <= clear_early;
+
+  (* keep *) always_ff @(posedge clk)
+    clear_flags <= clear_early;
+
+  (* keep *) always_ff @(posedge clk)
+    clear_marks <= clear_early;
+
+  // A step commits at phase 14 when it is still pending after the fault check of phase 13
+  always_ff @(posedge clk)
+    commit <= !rst && !restart && !substep_tick && at[13] && pending
+              && topo_valid && !plant_refused;
+
+  // Commit the decision for the step that runs next
   always_ff @(posedge clk) begin
-    if (rst || restart) begin
+    if (clear_modes) begin
       open_now    <= '1;
       open_before <= '1;
       gate_now    <= '0;
       pref_now    <= '0;
       start_now   <= '0;
+    end else if (commit) begin
+      open_before <= open_now;
+      open_now    <= open_next;
+      gate_now    <= gate_next;
+      pref_now    <= pref_next;
+      start_now   <= start_next;
+    end
+  end
+
+  // Count the gate and diode samples one leg a cycle, leg l in phases 14 + l and 15 + l.
+  // The pass fetches the counts of leg l in phase 16 + l, and nothing reads them earlier,
+  // so they follow the commit of phase 14 leg by leg.
+  logic [6:0]  count_hot, count_done;
+  logic        committed, count_open;
+  logic [6:0]  count_upper, count_lower;
+  logic [5:0]  count_start;
+
+  always_ff @(posedge clk) begin
+    logic [11:0] upper_sorted, lower_sorted;
+    logic        upper_level, lower_level;
+    upper_sorted = '0;
+    lower_sorted = '0;
+    upper_level  = 1'b0;
+    lower_level  = 1'b0;
+    for (int leg = 0; leg < LEGS; leg++) begin
+      count_hot[leg] <= at[(leg + 13) % STEP_CYCLES];
+      upper_sorted |= {12{count_hot[leg]}} & upper_edges[leg];
+      lower_sorted |= {12{count_hot[leg]}} & lower_edges[leg];
+      upper_level  |= count_hot[leg] && record[leg][0][12];
+      lower_level  |= count_hot[leg] && record[leg][1][12];
+    end
+    if (at[14])
+      committed <= commit;
+    count_done  <= count_hot;
+    count_upper <= on_count(upper_level, upper_sorted);
+    count_lower <= on_count(lower_level, lower_sorted);
+    count_start <= start_next[0];
+    count_open  <= 1'b0;
+    for (int leg = 0; leg < LEGS; leg++)
+      if (count_hot[leg]) begin
+        count_start <= start_next[leg];
+        count_open  <= open_next[leg];
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [8:0] spare;
+    logic [5:0]        diode;
+    spare = 9'sd60 - 9'(count_upper) - 9'(count_lower) - 9'(count_start);
+    diode = (spare < 0) ? 6'd0 : spare[5:0];
+    if (clear_modes) begin
       drive_upper <= '0;
       drive_lower <= '0;
-    end else if (restart_busy && restart_count == 5'd17) begin
+    end else if (committed) begin
+      for (int leg = 0; leg < LEGS; leg++)
+        if (count_done[leg]) begin
+          drive_upper[leg] <= count_open ? 6'd0 : count_upper[5:0] + diode;
+          drive_lower[leg] <= count_open ? 6'd0 : count_upper[5:0];
+        end
+    end
+  end
+
+  // Take the descriptor of the loaded bank, then that of every committed step
+  always_ff @(posedge clk) begin
+    if (restart_busy && restart_count == 5'd17) begin
       bank_now     <= restart_bank;
       legs_now     <= leg_count[restart_bank];
       links_now    <= link_count[restart_bank];
       leg_link_now <= leg_link[restart_bank];
-    end else if (at[14] && pending) begin
-      open_before  <= open_now;
-      open_now     <= open_next;
-      gate_now     <= gate_next;
-      pref_now     <= pref_next;
-      start_now    <= start_next;
-      for (int leg = 0; leg < LEGS; leg++) begin
-        drive_upper[leg] <= open_next[leg] ? 6'd0 : upper_next[leg] + spare_next[leg];
-        drive_lower[leg] <= open_next[leg] ? 6'd0 : upper_next[leg];
-      end
+    end else if (commit) begin
       topo_now     <= topo_next;
       bank_now     <= bank_next;
       legs_now     <= leg_count[bank_next];
@@ -421,8 +501,7 @@ module fast_engine
 
   // ---------------------------------------------------------------- rows
 
-  logic [15:0][31:0] row_value;
-  logic [15:0]       row_terminal;
+  logic [6:0][31:0]  row_terminal;
   logic [15:0][31:0] row_state, row_previous;
   logic signed [39:0] row_acc [16];
   logic [4:0]        row_shift [16];
@@ -431,18 +510,18 @@ module fast_engine
   logic [7:0][17:0]  column_operand;
   logic [17:0]       operand [2];
   logic [31:0]       init_value;
-  logic              low_delta, high_delta, row_prev_load;
+  logic              low_early, high_early, prev_early;
 
   assign init_value    = init_memory[{restart_bank, restart_count[3:0]}];
-  assign low_delta     = (at[15] && live) || (restart_busy && restart_count == 5'd16);
-  assign high_delta    = (at[16] && live) || (restart_busy && restart_count == 5'd16);
-  assign row_prev_load = restart_busy && restart_count == 5'd17;
+  assign low_early     = (at_next[15] && live_next) || (busy_next && count_next == 5'd16);
+  assign high_early    = (at_next[16] && live_next) || (busy_next && count_next == 5'd16);
+  assign prev_early    = busy_next && count_next == 5'd17;
 
   // Mark the current rows of legs that conduct through a diode alone. Row l holds the current
   // of leg l, so rows 7 to 15 are never marked. Only a running step may change the marks,
   // because the pass reads them with the states.
   always_ff @(posedge clk) begin
-    if (rst || restart || restart_busy) begin
+    if (clear_marks) begin
       row_block_up[6:0]   <= '0;
       row_block_down[6:0] <= '0;
     end else if (at[10] && live) begin
@@ -455,7 +534,19 @@ module fast_engine
   assign row_block_down[15:7] = '0;
 
   for (genvar row = 0; row < 16; row++) begin : g_row
-    engine_row row_unit (
+    // Rows 7 to 15 carry no terminal voltage
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] terminal_value;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        row_used;
+
+    if (row < LEGS) begin : g_used
+      assign row_used = 3'(row) < legs_now;
+    end else begin : g_unused
+      assign row_used = 1'b0;
+    end
+
+    engine_row #(.LEG_ROW(row < LEGS)) row_unit (
       .clk            (clk),
       .operand        (operand),
       .read_addr      (read_addr),
@@ -463,33 +554,38 @@ module fast_engine
       .write_addr     (write_addr),
       .write_data     (write_data),
       .acc_clear      (at[14] || restart_busy),
-      .shift_load     (at[12] && !restart_busy),
-      .shift_clear    (restart_busy),
-      .add_load       (at[13] && !restart_busy),
-      .add_init       (restart_busy && restart_count == 5'(row)),
+      .shift_load_early  (at_next[12] && !busy_next),
+      .shift_clear_early (busy_next),
+      .add_load_early    (at_next[13] && !busy_next),
+      .add_init_early    (busy_next && count_next == 5'(row)),
       .init_value     (init_value),
-      .delta_en       (row < 8 ? low_delta : high_delta),
-      .prev_load      (row_prev_load),
+      .delta_early    (row < 8 ? low_early : high_early),
+      .prev_load_early (prev_early),
       .block_up       (row_block_up[row]),
       .block_down     (row_block_down[row]),
+      .leg_used       (row_used),
+      .terminal_clear_early (clear_early),
       .acc            (row_acc[row]),
       .shift          (row_shift[row]),
       .delta          (unit_delta[row % 8]),
       .delta_round    (unit_round[row % 8]),
       .delta_big      (unit_big[row % 8]),
       .delta_sign     (unit_sign[row % 8]),
-      .value          (row_value[row]),
-      .value_terminal (row_terminal[row]),
+      .terminal_value (terminal_value),
       .state          (row_state[row]),
       .previous       (row_previous[row])
     );
+
+    if (row < LEGS) begin : g_leg
+      assign row_terminal[row] = terminal_value;
+    end
   end
 
   // Shift rows 0 to 7 in phase 14 and rows 8 to 15 in phase 15, one shifter per row pair
   for (genvar unit = 0; unit < 8; unit++) begin : g_shift
-    logic signed [39:0] value, shifted;
+    logic signed [39:0] value;
+    logic signed [40:0] shifted;
     logic [4:0]         amount;
-    logic [40:0]        guard;
     logic               high;
 
     // Give every shifter its own select flop, one flop for all eight cost 3 ns of routing.
@@ -500,58 +596,45 @@ module fast_engine
     (* keep *) always_ff @(posedge clk)
       high <= at[14];
 
+    // Shift one guard bit along, it lands on the rounding bit of rnd_sh
     assign value   = high ? row_acc[unit + 8] : row_acc[unit];
-    assign shifted = value >>> amount;
-    assign guard   = {value, 1'b0};
+    assign shifted = signed'({value, 1'b0}) >>> amount;
 
     // Keep 34 bits of the shifted sum, big marks a value that saturates any state
     always_ff @(posedge clk) begin
-      unit_delta[unit] <= shifted[33:0];
-      unit_round[unit] <= guard[{1'b0, amount}];
-      unit_big[unit]   <= !(shifted[39:33] == 7'h00 || shifted[39:33] == 7'h7f);
+      unit_delta[unit] <= shifted[34:1];
+      unit_round[unit] <= shifted[0];
+      unit_big[unit]   <= !(shifted[40:34] == 7'h00 || shifted[40:34] == 7'h7f);
       unit_sign[unit]  <= value[39];
     end
   end
 
-  logic       issue_state, issue_column, issue_low, issue_high;
-  logic [2:0] issue_word;
-  logic [1:0] issue_pair;
+  logic [13:0] issue_hot;
 
-  // Decode the source of the next operand a cycle ahead of its load
+  // Decode the word of the next operand a cycle ahead of its load, one flop per word
   always_ff @(posedge clk) begin
-    issue_state  <= at[16] || at[17] || phase <= 5'd5;
-    issue_word   <= at[16] ? 3'd0 : at[17] ? 3'd1 : 3'(phase + 5'd2);
-    issue_column <= phase >= 5'd6 && phase <= 5'd9;
-    issue_pair   <= 2'(phase - 5'd6);
-    issue_low    <= at[14];
-    issue_high   <= at[15];
+    for (int word = 0; word < 12; word++)
+      issue_hot[word] <= at[(word + 16) % STEP_CYCLES];
+    issue_hot[12] <= at[14];
+    issue_hot[13] <= at[15];
   end
 
   // Issue states, then leg and link columns, then the externals of the next step
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      if (issue_state)
-        operand[lane] <= row_state[{issue_word, 1'(lane)}][31:14];
-      else if (issue_column)
-        operand[lane] <= column_operand[{issue_pair, 1'(lane)}];
-      else if (issue_low)
-        operand[lane] <= pending ? external_next[lane] : 18'd0;
-      else if (issue_high)
-        operand[lane] <= pending ? external_next[2 + lane] : 18'd0;
-      else
-        operand[lane] <= 18'd0;
+      logic [17:0] value;
+      value = '0;
+      for (int word = 0; word < 8; word++)
+        value |= {18{issue_hot[word]}} & row_state[2 * word + lane][31:14];
+      for (int pair = 0; pair < 4; pair++)
+        value |= {18{issue_hot[8 + pair]}} & column_operand[2 * pair + lane];
+      value |= {18{issue_hot[12] && pending}} & external_next[lane];
+      value |= {18{issue_hot[13] && pending}} & external_next[2 + lane];
+      operand[lane] <= value;
     end
   end
 
   // ---------------------------------------------------------------- leg and link pass
-
-  // Lane 0 carries columns 22, 16, 18, 20 and lane 1 columns 23, 17, 19, 21
-  localparam logic [2:0] LANE_COLUMN [2][4] = '{'{3'd6, 3'd0, 3'd2, 3'd4},
-                                                '{3'd7, 3'd1, 3'd3, 3'd5}};
-
-  function automatic logic is_leg(input logic [2:0] column);
-    return column < legs_now;
-  endfunction
 
   // Detect a leg current reaching zero from the sign and zero flags of two steps
   function automatic logic crossing(input logic [1:0] older, input logic [1:0] newer);
@@ -562,254 +645,254 @@ module fast_engine
            || (older_neg && !newer_neg) || (older_zero && newer_zero);
   endfunction
 
-  logic             select_valid, select_leg6;
-  logic [1:0]       select_slot;
-  logic [1:0][2:0]  select_column;
+  // Multiply a 14-bit unsigned value by two bits of a count
+  function automatic logic [15:0] pair_low(input logic [1:0] factor, input logic [13:0] value);
+    return (factor[0] ? 16'(value) : 16'd0) + (factor[1] ? 16'({value, 1'b0}) : 16'd0);
+  endfunction
 
-  // Choose the slot a cycle before the fetch, slots in phases 17, 0, 1 and 2
+  // Multiply a signed 32-bit value by two bits of a count
+  function automatic logic signed [33:0] pair_wide(input logic [1:0] factor,
+                                                  input logic signed [31:0] value);
+    return (factor[0] ? 34'(value) : 34'sd0) + (factor[1] ? (34'(value) <<< 1) : 34'sd0);
+  endfunction
+
+  // Saturate a 34-bit prediction, flagging the side it clipped
+  function automatic logic [33:0] predict(input logic signed [31:0] current,
+                                          input logic signed [31:0] half_diff);
+    return 34'(current) + 34'(half_diff);
+  endfunction
+
+  // Predict both link voltages, rows 15 and 14, by phase 0
+  logic [1:0][32:0] link_diff;
+  logic [1:0][31:0] link_now, link_predict;
+
   always_ff @(posedge clk) begin
-    logic [1:0] slot;
-    select_valid <= at[16] || at[17] || at[0] || at[1];
-    slot = (at[16]) ? 2'd0 : (at[17]) ? 2'd1 : (at[0]) ? 2'd2 : 2'd3;
-    select_slot <= slot;
-    select_leg6 <= legs_now == 3'd7;
-    for (int lane = 0; lane < 2; lane++)
-      select_column[lane] <= LANE_COLUMN[lane][slot];
-  end
-
-  logic [1:0]       fetch_valid, fetch_terminal;
-  logic [1:0]       fetch_block_up, fetch_block_down;
-  logic [1:0][2:0]  fetch_column;
-  logic [1:0][31:0] fetch_value;
-  logic [1:0][31:0] fetch_previous;
-
-  logic [1:0]       clamp_valid, clamp_terminal;
-  logic [1:0][2:0]  clamp_column;
-  logic [1:0][31:0] clamp_value, clamp_state;
-  logic [1:0][32:0] clamp_diff;
-  logic [1:0]       clamp_negative, clamp_zero;
-
-  logic [1:0]       predict_leg;
-  logic [1:0][2:0]  predict_column;
-  logic [1:0][31:0] predict_value, predict_terminal;
-  logic [1:0][5:0]  predict_drive, predict_start;
-  logic [1:0]       predict_link;
-
-  logic [3:0][31:0] terminal_ring [2];
-
-  logic [15:0][66:0] row_word;
-  logic [1:0][66:0]  fetch_word;
-
-  for (genvar row = 0; row < 16; row++) begin : g_word
-    assign row_word[row] = {row_value[row], row_terminal[row], row_block_up[row],
-                            row_block_down[row], row_previous[row]};
-  end
-
-  // Take the row of each slot from its fixed place. Leg l is row l, link 0 row 15 and
-  // link 1 row 14, which shares column 22 with leg 6.
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++)
-      case (select_slot)
-        2'd0:    fetch_word[lane] = (lane == 1) ? row_word[15]
-                                    : select_leg6 ? row_word[6] : row_word[14];
-        2'd1:    fetch_word[lane] = row_word[lane];
-        2'd2:    fetch_word[lane] = row_word[2 + lane];
-        default: fetch_word[lane] = row_word[4 + lane];
-      endcase
-  end
-
-  // Fetch the leg current or link voltage row of each column
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      fetch_valid[lane] <= select_valid;
-      fetch_column[lane] <= select_column[lane];
-      {fetch_value[lane], fetch_terminal[lane], fetch_block_up[lane], fetch_block_down[lane],
-       fetch_previous[lane]} <= fetch_word[lane];
+    for (int link = 0; link < 2; link++) begin
+      if (at[17]) begin
+        link_now[link]  <= row_state[15 - link];
+        link_diff[link] <= 33'(signed'(row_state[15 - link])) - 33'(signed'(row_previous[15 - link]));
+      end
+      if (at[0])
+        link_predict[link] <= saturate_state(35'(signed'(predict(link_now[link], link_diff[link][32:1]))),
+                                             1'b0, 1'b0);
     end
   end
 
-  // Clamp and difference
+  // Walk the leg rows one a cycle, leg l is fetched in phase 16 + l
+  logic       walk_go;
+  logic [2:0] walk_leg;
+  logic [6:0] walk_hot;
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [31:0] value, current;
-      value   = fetch_value[lane];
-      current = (fetch_terminal[lane] || (fetch_block_up[lane] && !value[31])
-                 || (fetch_block_down[lane] && value[31])) ? 32'd0 : value;
-      clamp_valid[lane]    <= fetch_valid[lane];
-      clamp_column[lane]   <= fetch_column[lane];
-      clamp_terminal[lane] <= fetch_terminal[lane];
-      clamp_value[lane]    <= value;
-      clamp_state[lane]    <= current;
-      clamp_diff[lane]     <= 33'(signed'(current)) - 33'(signed'(fetch_previous[lane]));
-      clamp_negative[lane] <= current[31];
-      clamp_zero[lane]     <= current == 32'd0;
-    end
+    walk_go  <= at[15] || at[16] || at[17] || at[0] || at[1] || at[2] || at[3];
+    walk_leg <= at[15] ? 3'd0 : walk_leg + 3'(walk_leg != 3'd6);
+    for (int leg = 0; leg < LEGS; leg++)
+      walk_hot[leg] <= at[(leg + 15) % STEP_CYCLES];
   end
 
-  // Predict half a step ahead, count NU and update the terminal voltage ring
+  logic        fetch_valid, fetch_used, fetch_link, fetch_pref, fetch_open, fetch_gate;
+  logic [2:0]  fetch_leg;
+  logic [31:0] fetch_state, fetch_previous, fetch_terminal;
+  logic [5:0]  fetch_upper, fetch_lower, fetch_start;
+
+  // Fetch the current, its last value, T and the leg settings
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic signed [33:0] ahead;
-      logic [31:0]        predicted, terminal_value;
-      logic [2:0]         column;
-      logic [1:0]         sign_flags;
-      logic               diode_upper, leg;
-      column     = clamp_column[lane];
-      leg        = clamp_valid[lane] && is_leg(column);
-      ahead      = 34'(signed'(clamp_state[lane])) + 34'(signed'(clamp_diff[lane][32:1]));
-      predicted  = saturate_state({ahead[33], ahead}, 1'b0, 1'b0);
-      sign_flags = {clamp_negative[lane], clamp_zero[lane]};
-      diode_upper    = sign_flags[1] || (sign_flags[0] && pref_now[column]);
-      terminal_value = (leg && clamp_terminal[lane]) ? clamp_value[lane] : terminal_ring[lane][0];
+    logic [31:0] state_value, previous_value, terminal_value;
+    state_value    = '0;
+    previous_value = '0;
+    terminal_value = '0;
+    for (int leg = 0; leg < LEGS; leg++) begin
+      state_value    |= {32{walk_hot[leg]}} & row_state[leg];
+      previous_value |= {32{walk_hot[leg]}} & row_previous[leg];
+      terminal_value |= {32{walk_hot[leg]}} & row_terminal[leg];
+    end
+    fetch_valid    <= walk_go;
+    fetch_leg      <= walk_leg;
+    fetch_used     <= walk_leg < legs_now;
+    fetch_state    <= state_value;
+    fetch_previous <= previous_value;
+    fetch_terminal <= terminal_value;
+    fetch_upper    <= drive_upper[walk_leg];
+    fetch_lower    <= drive_lower[walk_leg];
+    fetch_start    <= start_now[walk_leg];
+    fetch_link     <= leg_link_now[walk_leg][0];
+    fetch_pref     <= pref_now[walk_leg];
+    fetch_open     <= open_now[walk_leg];
+    fetch_gate     <= gate_now[walk_leg];
+  end
 
-      predict_leg[lane]      <= leg;
-      predict_column[lane]   <= column;
-      predict_value[lane]    <= predicted;
-      predict_terminal[lane] <= terminal_value;
-      predict_drive[lane]    <= diode_upper ? drive_upper[column] : drive_lower[column];
-      predict_start[lane]    <= start_now[column];
-      predict_link[lane]     <= leg_link_now[column][0];
-      if (clamp_valid[lane] && column != 3'd7) begin
-        leg_block_up[column]   <= leg && !open_now[column] && !gate_now[column] && diode_upper;
-        leg_block_down[column] <= leg && !open_now[column] && !gate_now[column] && !diode_upper;
-      end
+  logic        diff_valid, diff_used, diff_link;
+  logic [2:0]  diff_leg;
+  logic [31:0] diff_state, diff_terminal, diff_rail;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] diff_value;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [13:0] diff_low;
+  logic [5:0]  diff_nu, diff_np;
+  logic [6:0][5:0] duty_next;
 
-      // Rotate once per slot so each leg comes back to its place after four slots
-      if (rst || restart || restart_busy)
-        terminal_ring[lane] <= '0;
-      else if (clamp_valid[lane])
-        terminal_ring[lane] <= {terminal_value, terminal_ring[lane][3:1]};
+  // Difference the current, choose the diode and the counts, update the leg flags
+  always_ff @(posedge clk) begin
+    logic [1:0]  sign_flags;
+    logic        diode_upper;
+    logic [31:0] rail;
+    sign_flags  = {fetch_state[31], fetch_state == 32'd0};
+    diode_upper = sign_flags[1] || (sign_flags[0] && fetch_pref);
+    rail        = fetch_link ? row_state[14] : row_state[15];
 
-      if (leg && pass_commit) begin
-        history[column]    <= sign_flags;
-        zero_cross[column] <= crossing(history[column], sign_flags);
-        both_zero[column]  <= history[column][0] && sign_flags[0];
-      end
+    // The low 14 bits of the prediction depend on the low 15 bits of the operands only
 
-      if (clamp_valid[lane] && column == 3'd7) begin
-        link_state[0]   <= clamp_state[lane];
-        link_predict[0] <= predicted;
-      end
-      if (clamp_valid[lane] && column == 3'd6 && legs_now != 3'd7) begin
-        link_state[1]   <= clamp_state[lane];
-        link_predict[1] <= predicted;
-      end
+    diff_valid    <= fetch_valid;
+    diff_leg      <= fetch_leg;
+    diff_used     <= fetch_valid && fetch_used;
+    diff_link     <= fetch_link;
+    diff_state    <= fetch_state;
+    diff_terminal <= fetch_terminal;
+    diff_value    <= 33'(signed'(fetch_state)) - 33'(signed'(fetch_previous));
+    diff_low      <= fetch_state[13:0] + 14'((fetch_state[14:0] - fetch_previous[14:0]) >> 1);
+    diff_nu       <= diode_upper ? fetch_upper : fetch_lower;
+    diff_np       <= fetch_start;
+
+    if (fetch_valid) begin
+      leg_block_up[fetch_leg]   <= fetch_used && !fetch_open && !fetch_gate && diode_upper;
+      leg_block_down[fetch_leg] <= fetch_used && !fetch_open && !fetch_gate && !diode_upper;
     end
 
-    if (rst || restart || restart_busy) begin
+    if (fetch_valid && fetch_used && pass_commit) begin
+      history[fetch_leg]    <= sign_flags;
+      zero_cross[fetch_leg] <= crossing(history[fetch_leg], sign_flags);
+      both_zero[fetch_leg]  <= history[fetch_leg][0] && sign_flags[0];
+    end
+    if (clear_flags) begin
       history    <= '0;
       zero_cross <= '0;
       both_zero  <= '0;
     end
+
+    diff_rail <= rail;
   end
 
-  // Copy the terminal voltages once the rings are back in place
+  // Keep NU of every leg for the duty output
   always_ff @(posedge clk)
-    if (at[5])
-      terminal <= {terminal_ring[0][0], terminal_ring[1][3], terminal_ring[0][3],
-                   terminal_ring[1][2], terminal_ring[0][2], terminal_ring[1][1],
-                   terminal_ring[0][1]};
+    if (diff_valid)
+      duty_next[diff_leg] <= diff_used ? diff_nu : 6'd0;
 
-  // ---------------------------------------------------------------- leg products
-
-  logic [1:0]             first_valid;
-  logic [1:0][2:0]        first_column;
-  logic [1:0]             first_link;
-  logic [1:0][31:0]       first_terminal, first_rail;
-  logic signed [35:0]     first_volt  [2][3];
-  logic signed [35:0]     first_term  [2][3];
-  logic signed [35:0]     first_cur   [2][3];
-
-  logic [1:0]             second_valid;
-  logic [1:0][2:0]        second_column;
-  logic [1:0]             second_link;
-  logic signed [41:0]     second_volt [2][3];
-  logic signed [41:0]     second_cur  [2];
-
-  logic [1:0]             third_valid;
-  logic [1:0][2:0]        third_column;
-  logic signed [41:0]     third_volt  [2];
-  logic signed [41:0]     link_sum    [2];
-
-  // Take 0, 1, 2 or 3 times a value for one radix-4 digit
-  function automatic logic signed [35:0] digit_product(input logic [1:0] digit,
-                                                      input logic signed [31:0] value);
-    case (digit)
-      2'd0:    return 36'sd0;
-      2'd1:    return 36'(value);
-      2'd2:    return 36'(value) <<< 1;
-      default: return 36'(value) + (36'(value) <<< 1);
-    endcase
-  endfunction
-
-  // Form partial products of NU and NP
+  // Compare T with the link voltage for the open-mode rules
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [2:0]         column;
-      logic [5:0]         nu, np;
-      logic signed [31:0] voltage, terminal_value, current;
-      column         = predict_column[lane];
-      nu             = predict_drive[lane];
-      np             = predict_start[lane];
-      voltage        = link_predict[predict_link[lane]];
-      terminal_value = predict_terminal[lane];
-      current        = predict_value[lane];
-
-      first_terminal[lane] <= terminal_value;
-      first_rail[lane]     <= link_state[predict_link[lane]];
-
-      first_valid[lane]  <= predict_leg[lane];
-      first_column[lane] <= column;
-      first_link[lane]   <= predict_link[lane];
-      for (int part = 0; part < 3; part++) begin
-        first_volt[lane][part] <= digit_product(nu[2 * part +: 2], voltage);
-        first_term[lane][part] <= digit_product(np[2 * part +: 2], terminal_value);
-        first_cur[lane][part]  <= digit_product(nu[2 * part +: 2], current);
-      end
-    end
-  end
-
-  // Reduce the partial products, and compare terminal and link voltages
-  always_ff @(posedge clk) begin
-    if (rst || restart) begin
+    if (clear_flags) begin
       rise_up   <= '0;
       rise_down <= '0;
-    end
-
-    for (int lane = 0; lane < 2; lane++) begin
-      if (first_valid[lane] && pass_commit && !restart) begin
-        rise_up[first_column[lane]]   <= signed'(first_terminal[lane]) > signed'(first_rail[lane]);
-        rise_down[first_column[lane]] <= first_terminal[lane][31];
-      end
-
-      second_valid[lane]   <= first_valid[lane];
-      second_column[lane]  <= first_column[lane];
-      second_link[lane]    <= first_link[lane];
-      second_volt[lane][0] <= 42'(first_volt[lane][0]) + (42'(first_volt[lane][1]) <<< 2);
-      second_volt[lane][1] <= (42'(first_volt[lane][2]) <<< 4) + 42'(first_term[lane][0]);
-      second_volt[lane][2] <= (42'(first_term[lane][1]) <<< 2) + (42'(first_term[lane][2]) <<< 4);
-      second_cur[lane]     <= 42'(first_cur[lane][0]) + (42'(first_cur[lane][1]) <<< 2)
-                              + (42'(first_cur[lane][2]) <<< 4);
+    end else if (diff_used && pass_commit) begin
+      rise_up[diff_leg]   <= signed'(diff_terminal) > signed'(diff_rail);
+      rise_down[diff_leg] <= diff_terminal[31];
     end
   end
 
-  // Sum the leg voltage and add leg currents into their links
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      third_valid[lane]  <= second_valid[lane];
-      third_column[lane] <= second_column[lane];
-      third_volt[lane]   <= second_volt[lane][0] + second_volt[lane][1] + second_volt[lane][2];
-    end
+  logic        split_valid, split_used, split_link, split_high, split_low;
+  logic [2:0]  split_leg;
+  logic [5:0]  split_nu;
+  logic [2:0][15:0]        split_current;
+  logic signed [33:0]      split_product [3];
+  logic [17:0]             current_top;
 
-    if (at[3]) begin
-      link_sum[0] <= '0;
-      link_sum[1] <= '0;
-    end else begin
-      for (int link = 0; link < 2; link++) begin
-        logic signed [41:0] add0, add1;
-        add0 = (second_valid[0] && second_link[0] == 1'(link)) ? second_cur[0] : 42'sd0;
-        add1 = (second_valid[1] && second_link[1] == 1'(link)) ? second_cur[1] : 42'sd0;
-        link_sum[link] <= link_sum[link] + add0 + add1;
+  // The low bits of the prediction come from diff_low
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0]             current_ahead;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The products of a count and 18 bits take 24 of the 36 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0]      current_high, voltage_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Predict the current and start the partial products of NU times its low bits and NP times T
+  assign current_ahead = predict(diff_state, diff_value[32:1]);
+
+  always_comb begin
+    if (current_ahead[33:31] == 3'b000 || current_ahead[33:31] == 3'b111)
+      current_top = current_ahead[31:14];
+    else
+      current_top = current_ahead[33] ? 18'h20000 : 18'h1ffff;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] top;
+    top = current_ahead[33:31];
+    split_valid <= diff_valid;
+    split_used  <= diff_used;
+    split_leg   <= diff_leg;
+    split_link  <= diff_link;
+    split_nu    <= diff_nu;
+    split_high  <= top == 3'b001 || top == 3'b010 || top == 3'b011;
+    split_low   <= top == 3'b100 || top == 3'b101 || top == 3'b110;
+    for (int part = 0; part < 3; part++) begin
+      split_current[part] <= pair_low(diff_nu[2 * part +: 2], diff_low);
+      split_product[part] <= pair_wide(diff_np[2 * part +: 2], diff_terminal);
+    end
+  end
+
+  engine_mult current_mult (
+    .clk(clk),
+    .a  (current_top),
+    .b  ({12'd0, diff_nu}),
+    .p  (current_high)
+  );
+
+  logic        sum_valid, sum_used, sum_link;
+  logic [2:0]  sum_leg;
+  logic [19:0] sum_current;
+  logic signed [37:0] sum_terminal;
+  logic [2:0][15:0]   sum_voltage;
+
+  // Finish NU times the low current bits and NP times T, start NU times the low link bits
+  always_ff @(posedge clk) begin
+    logic [13:0] rail_low;
+    rail_low = split_link ? link_predict[1][13:0] : link_predict[0][13:0];
+    sum_valid <= split_valid;
+    sum_used  <= split_used;
+    sum_leg   <= split_leg;
+    sum_link  <= split_link;
+    if (split_high)
+      sum_current <= {split_nu, 14'd0} - 20'(split_nu);
+    else if (split_low)
+      sum_current <= '0;
+    else
+      sum_current <= 20'(split_current[0]) + (20'(split_current[1]) << 2)
+                     + (20'(split_current[2]) << 4);
+    sum_terminal <= 38'(split_product[0]) + (38'(split_product[1]) <<< 2)
+                    + (38'(split_product[2]) <<< 4);
+    for (int part = 0; part < 3; part++)
+      sum_voltage[part] <= pair_low(split_nu[2 * part +: 2], rail_low);
+  end
+
+  engine_mult voltage_mult (
+    .clk(clk),
+    .a  (split_link ? link_predict[1][31:14] : link_predict[0][31:14]),
+    .b  ({12'd0, split_nu}),
+    .p  (voltage_high)
+  );
+
+  logic        low_valid;
+  logic [2:0]  low_leg;
+  logic [19:0] low_voltage;
+  logic signed [37:0] low_terminal;
+  logic signed [27:0] link_high [2];
+  logic [22:0]        link_low  [2];
+
+  // Add the leg currents into their links, finish NU times the low link bits
+  always_ff @(posedge clk) begin
+    low_valid    <= sum_valid && sum_used;
+    low_leg      <= sum_leg;
+    low_voltage  <= 20'(sum_voltage[0]) + (20'(sum_voltage[1]) << 2) + (20'(sum_voltage[2]) << 4);
+    low_terminal <= sum_terminal;
+
+    for (int link = 0; link < 2; link++) begin
+      if (at[1]) begin
+        link_high[link] <= '0;
+        link_low[link]  <= '0;
+      end else if (sum_valid && sum_used && sum_link == 1'(link)) begin
+        link_high[link] <= link_high[link] + 28'(signed'(current_high[23:0]));
+        link_low[link]  <= link_low[link] + 23'(sum_current);
       end
     end
   end
@@ -818,19 +901,27 @@ module fast_engine
   always_ff @(posedge clk) begin
     if (at[3])
       for (int column = 0; column < 7; column++)
-        if (!is_leg(3'(column)))
+        if (3'(column) >= legs_now)
           column_operand[column] <= 18'd0;
 
-    for (int lane = 0; lane < 2; lane++)
-      if (third_valid[lane])
-        column_operand[third_column[lane]] <= operand_of(third_volt[lane]);
+    if (low_valid)
+      column_operand[low_leg] <= operand_of((42'(signed'(voltage_high[23:0])) <<< 14)
+                                            + 42'(low_voltage) + 42'(low_terminal));
 
-    if (at[8]) begin
-      column_operand[7] <= (links_now != 3'd0) ? operand_of(link_sum[0]) : 18'd0;
+    if (at[9]) begin
+      column_operand[7] <= (links_now != 3'd0)
+                           ? operand_of((42'(link_high[0]) <<< 14) + 42'(link_low[0])) : 18'd0;
       if (links_now == 3'd2)
-        column_operand[6] <= operand_of(link_sum[1]);
+        column_operand[6] <= operand_of((42'(link_high[1]) <<< 14) + 42'(link_low[1]));
     end
   end
+
+  // Copy the terminal voltages for the output, as zero while the rows clear theirs
+  always_ff @(posedge clk)
+    if (at[5] && clear_marks)
+      terminal <= '0;
+    else if (at[5])
+      terminal <= row_terminal;
 
   // ---------------------------------------------------------------- outputs
 
@@ -850,12 +941,51 @@ module fast_engine
   assign state     = row_state;
   assign step_done = state_valid;
 
-  logic [3:0] read_index;
+  // Stream X(n) in four beats from phase 17, and X0 once after a restart has loaded it
+  logic       export_start;
+  logic [1:0] export_select;
 
-  // Read one state for the register bus, the index is registered first to keep the path local
+  assign export_start = !restart && ((at[16] && live) || (restart_busy && restart_count == 5'd17));
+
   always_ff @(posedge clk) begin
-    read_index <= read_row;
-    read_state <= row_state[read_index];
+    if (rst || restart) begin
+      export_valid <= 1'b0;
+      export_last  <= 1'b0;
+    end else if (export_start) begin
+      export_valid <= 1'b1;
+      export_last  <= 1'b0;
+    end else begin
+      export_valid <= export_valid && !export_last;
+      export_last  <= export_valid && !export_last && export_select == 2'd3;
+    end
+  end
+
+  // Capture four rows every cycle, the select runs ahead of the start so it leaves a flop
+  always_ff @(posedge clk) begin
+    export_select <= ((at_next[16] && live_next) || (busy_next && count_next == 5'd17))
+                     ? 2'd0 : export_select + 2'd1;
+    export_beat   <= export_select;
+    for (int word = 0; word < 4; word++)
+      export_word[word] <= row_state[{export_select, 2'(word)}];
+  end
+
+  // Show the duty counts of the step just streamed
+  always_ff @(posedge clk) begin
+    duty_valid <= !rst && !restart && at[16] && live;
+    if (at[16] && live)
+      duty <= duty_next;
+  end
+
+  logic [15:0] read_hot;
+
+  // Read one state for the register bus, the row is registered first to keep the path local
+  always_ff @(posedge clk) begin
+    logic [31:0] value;
+    value = '0;
+    for (int row = 0; row < 16; row++)
+      value |= {32{read_hot[row]}} & row_state[row];
+    read_hot   <= 16'd1 << read_row;
+    read_state <= value;
   end
 
 endmodule
