@@ -10,5 +10,7 @@ FREQUENCY NET "mem_clk" 100 MHZ;
 FREQUENCY NET "eth_txc_clk" 125 MHZ;
 FREQUENCY NET "mem_rd_clk" 100 MHZ;
 
-# OSCG divided by 8, nominal 310 MHz / 8
-FREQUENCY NET "sup_clk" 38.75 MHZ;
+# OSCG divided by 8, nominal 310 MHz / 8 (38.75 MHz)
+# Constrain the fast corner of the assumed +-15% OSCG tolerance, because the
+# supervisor must close timing at the highest frequency the oscillator can reach.
+FREQUENCY NET "sup_clk" 44.6 MHZ;
