@@ -3,61 +3,126 @@
 module link_scaler #(
   parameter int EXT_LAG = 1
 ) (
-  input  logic               clk,
-  input  logic               rst,
-  input  logic [3:0]         x_valid,
-  input  logic signed [31:0] x_state [4][16],
-  input  logic               substep_tick,
-  input  logic signed [31:0] ext_value [16],
-  input  logic               cfg_write,
-  input  logic               cfg_read,
-  input  logic [4:0]         cfg_channel,
-  input  logic [1:0]         cfg_field,
-  input  logic [17:0]        cfg_wdata,
-  output logic               cfg_rvalid,
-  output logic [17:0]        cfg_rdata,
-  output logic               set_done,
-  output logic [15:0]        set_word [32]
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [3:0]            export_valid,
+  input  logic [3:0][1:0]       export_beat,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0][3:0][31:0] export_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]            export_last,
+  input  logic [3:0][6:0][5:0]  leg_duty,
+  input  logic                  node_valid,
+  input  logic [5:0]            node_index,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]           node_value,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  substep_tick,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0][31:0]     ext_value,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [51:0]           gate_level,
+  input  logic                  cfg_write,
+  input  logic                  cfg_read,
+  input  logic [4:0]            cfg_channel,
+  input  logic [1:0]            cfg_field,
+  input  logic [17:0]           cfg_wdata,
+  output logic                  cfg_rvalid,
+  output logic [17:0]           cfg_rdata,
+  output logic                  set_done,
+  output logic [15:0]           set_word [32]
 );
 
-  localparam int BANKS = 5;
+  // Check each engine's stream for four beats in order on consecutive cycles
+  logic [3:0] beat_zero, beat_one, beat_two, complete;
 
-  // Capture operands
-  logic signed [17:0] x_copy [4][16];
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 4; engine++) begin
+      beat_zero[engine] <= export_valid[engine] && export_beat[engine] == 2'd0;
+      beat_one[engine]  <= beat_zero[engine] && export_valid[engine] && export_beat[engine] == 2'd1;
+      beat_two[engine]  <= beat_one[engine] && export_valid[engine] && export_beat[engine] == 2'd2;
+    end
+    if (rst) begin
+      beat_zero <= '0;
+      beat_one  <= '0;
+      beat_two  <= '0;
+    end
+  end
+
+  for (genvar engine = 0; engine < 4; engine++) begin : stream_check
+    assign complete[engine] = beat_two[engine] && export_valid[engine] && export_beat[engine] == 2'd3
+                              && export_last[engine];
+  end
+
+  // Rotate each engine's buffer at the end of a complete stream
+  logic [3:0][1:0] write_buffer, read_buffer, pass_buffer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_buffer <= '0;
+      read_buffer  <= '0;
+    end else begin
+      for (int engine = 0; engine < 4; engine++)
+        if (complete[engine]) begin
+          read_buffer[engine]  <= write_buffer[engine];
+          write_buffer[engine] <= write_buffer[engine] + 2'd1;
+        end
+    end
+  end
+
+  // Hold the leg duties of each engine's newest complete stream
+  logic [27:0][5:0] duty_held;
+
+  initial duty_held = '0;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : duty_capture
+    for (genvar leg = 0; leg < 7; leg++) begin : leg_capture
+      always_ff @(posedge clk)
+        if (complete[engine]) duty_held[7 * engine + leg] <= leg_duty[engine][leg];
+    end
+  end
+
+  // Capture external channels and gate levels at every tick
   logic signed [17:0] ext_now [16], ext_before [16], ext_copy [16];
+  logic [51:0]        level_now, level_before, level_copy;
   logic [3:0]         seen, seen_next;
   logic [1:0]         group_age;
   logic               step_ready, stale;
 
   initial begin
-    for (int i = 0; i < 16; i++) begin
-      for (int engine = 0; engine < 4; engine++) x_copy[engine][i] = '0;
-      ext_now[i]    = '0;
-      ext_before[i] = '0;
-      ext_copy[i]   = '0;
+    for (int p = 0; p < 16; p++) begin
+      ext_now[p]    = '0;
+      ext_before[p] = '0;
+      ext_copy[p]   = '0;
     end
+    level_now    = '0;
+    level_before = '0;
+    level_copy   = '0;
   end
 
-  // Drop a group still incomplete three cycles after its first strobe, such as one split by a reset.
+  // Drop a group still incomplete three cycles after its first stream, such as one split by a reset.
   assign stale      = group_age == 2'd3;
-  assign seen_next  = (stale ? 4'h0 : seen) | x_valid;
+  assign seen_next  = (stale ? 4'h0 : seen) | complete;
   assign step_ready = seen_next == 4'hf;
 
-  for (genvar engine = 0; engine < 4; engine++) begin : capture
+  for (genvar p = 0; p < 16; p++) begin : ext_capture
     always_ff @(posedge clk)
-      if (x_valid[engine])
-        for (int i = 0; i < 16; i++) x_copy[engine][i] <= x_state[engine][i][31:14];
-  end
-
-  always_ff @(posedge clk) begin
-    if (substep_tick)
-      for (int p = 0; p < 16; p++) begin
+      if (substep_tick) begin
         ext_now[p]    <= ext_value[p][31:14];
         ext_before[p] <= ext_now[p];
       end
+  end
 
-    if (step_ready && !rst)
+  always_ff @(posedge clk) begin
+    if (substep_tick) begin
+      level_now    <= gate_level;
+      level_before <= level_now;
+    end
+
+    if (step_ready && !rst) begin
       for (int p = 0; p < 16; p++) ext_copy[p] <= EXT_LAG == 0 ? ext_now[p] : ext_before[p];
+      level_copy <= EXT_LAG == 0 ? level_now : level_before;
+    end
   end
 
   // Pass control
@@ -70,6 +135,7 @@ module link_scaler #(
       group_age   <= '0;
       pass_active <= 1'b0;
       pass_index  <= '0;
+      pass_buffer <= '0;
     end else begin
       seen      <= step_ready ? 4'h0 : seen_next;
       group_age <= step_ready || seen_next == 4'h0 ? 2'd0
@@ -78,6 +144,8 @@ module link_scaler #(
       if (step_ready) begin
         pass_active <= 1'b1;
         pass_index  <= '0;
+        for (int engine = 0; engine < 4; engine++)
+          pass_buffer[engine] <= complete[engine] ? write_buffer[engine] : read_buffer[engine];
       end else if (pass_active) begin
         pass_active <= pass_index != 4'd15;
         pass_index  <= pass_index + 4'd1;
@@ -85,20 +153,65 @@ module link_scaler #(
     end
   end
 
-  // Configuration memories, one set per lane
+  // Fill the node buffers in turn and publish one only between passes. Node channels
+  // read 0 after configuration until a complete stream has been published.
+  logic [5:0] node_expect;
+  logic       node_intact;
+  logic [1:0] node_write_bank, node_newest_bank, node_read_bank;
+  logic       node_published, node_complete, node_loaded;
+
+  assign node_complete = node_valid && node_index == 6'd63 && node_intact && node_expect == 6'd63;
+
+  initial begin
+    node_write_bank  = 2'd1;
+    node_newest_bank = '0;
+    node_read_bank   = '0;
+    node_published   = 1'b1;
+    node_loaded      = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      node_expect <= '0;
+      node_intact <= 1'b0;
+    end else if (node_valid) begin
+      node_intact <= node_index == 6'd0 || (node_intact && node_index == node_expect);
+      node_expect <= node_index + 6'd1;
+    end else begin
+      node_intact <= node_intact && node_expect == 6'd0;
+    end
+  end
+
+  // Keep the published buffer through a reset, as the other copies are kept
+  always_ff @(posedge clk)
+    if (node_complete && !rst) begin
+      node_newest_bank <= node_write_bank;
+      node_write_bank  <= node_write_bank + 2'd1;
+      node_published   <= 1'b0;
+    end else if (!node_published && !pass_active && !step_ready) begin
+      node_read_bank <= node_newest_bank;
+      node_published <= 1'b1;
+      node_loaded    <= 1'b1;
+    end
+
+  // Configuration memories, one set per lane. The source select is read one cycle
+  // ahead of the pass so that the node buffer can be addressed from it.
   logic       read_pending;
   logic [4:0] read_channel;
   logic [1:0] read_field;
-  logic [3:0] cfg_address;
+  logic [3:0] cfg_address, fetch_address;
+  logic       read_blocked;
 
-  assign cfg_address = pass_active ? pass_index : read_channel[4:1];
+  assign read_blocked  = pass_active || step_ready;
+  assign cfg_address   = pass_active ? pass_index : read_channel[4:1];
+  assign fetch_address = step_ready ? 4'd0 : pass_active ? pass_index + 4'd1 : read_channel[4:1];
 
-  logic [6:0]         source_rd [2];
+  logic [7:0]         source_rd [2];
   logic signed [17:0] gain_rd   [2];
   logic signed [15:0] offset_rd [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : config_lane
-    logic [6:0]         source_mem [16];
+    logic [7:0]         source_mem [16];
     logic signed [17:0] gain_mem   [16];
     logic signed [15:0] offset_mem [16];
     logic               lane_write;
@@ -113,12 +226,12 @@ module link_scaler #(
     assign lane_write = cfg_write && cfg_channel[0] == 1'(lane);
 
     always_ff @(posedge clk) begin
-      if (lane_write && cfg_field == 2'd0) source_mem[cfg_channel[4:1]] <= cfg_wdata[6:0];
+      if (lane_write && cfg_field == 2'd0) source_mem[cfg_channel[4:1]] <= cfg_wdata[7:0];
       if (lane_write && cfg_field == 2'd1) gain_mem[cfg_channel[4:1]]   <= cfg_wdata;
       if (lane_write && cfg_field == 2'd2) offset_mem[cfg_channel[4:1]] <= cfg_wdata[15:0];
     end
 
-    assign source_rd[lane] = source_mem[cfg_address];
+    assign source_rd[lane] = source_mem[fetch_address];
     assign gain_rd[lane]   = gain_mem[cfg_address];
     assign offset_rd[lane] = offset_mem[cfg_address];
   end
@@ -132,7 +245,7 @@ module link_scaler #(
       read_pending <= 1'b1;
       read_channel <= cfg_channel;
       read_field   <= cfg_field;
-    end else if (read_pending && !pass_active) begin
+    end else if (read_pending && !read_blocked) begin
       read_pending <= 1'b0;
       cfg_rvalid   <= 1'b1;
       case (read_field)
@@ -159,32 +272,96 @@ module link_scaler #(
     end
   end
 
+  // Bank codes of the operand select
+  localparam logic [2:0] BANK_EXT  = 3'd4;
+  localparam logic [2:0] BANK_DUTY = 3'd5;
+  localparam logic [2:0] BANK_NODE = 3'd6;
+  localparam logic [2:0] BANK_GATE = 3'd7;
+
   // Multiplier lanes
   logic [15:0] staging [2][16];
 
   for (genvar lane = 0; lane < 2; lane++) begin : multiply_lane
-    logic signed [17:0] bank_value [BANKS];
-    logic [2:0]         bank_select;
+    logic [7:0]         source_now;
+    logic [17:0]        state_read [4][4];
+    logic signed [17:0] bank_value [4];
+    logic signed [17:0] ext_1, node_read, node_1;
+    logic [5:0]         duty_1;
+    logic               level_1, zero_1;
+    logic [2:0]         bank_1;
     logic signed [17:0] gain_1, gain_2;
     logic signed [15:0] offset_1, offset_2, offset_3;
     logic signed [17:0] operand;
     logic signed [35:0] product;
     logic signed [20:0] sum;
     logic [15:0]        result;
+    logic [4:0]         duty_index;
 
-    // Select state within each bank
-    always_ff @(posedge clk) begin
-      for (int engine = 0; engine < 4; engine++)
-        bank_value[engine] <= x_copy[engine][source_rd[lane][3:0]];
-      bank_value[4] <= ext_copy[source_rd[lane][3:0]];
-      bank_select   <= source_rd[lane][6:4];
-      gain_1        <= gain_rd[lane];
-      offset_1      <= offset_rd[lane];
+    // Keep each engine's rows in distributed RAM, one memory per word of a beat,
+    // addressed by buffer and beat
+    for (genvar engine = 0; engine < 4; engine++) begin : state_bank
+      for (genvar word = 0; word < 4; word++) begin : state_word
+        logic [17:0] rows [16];
+
+        initial for (int i = 0; i < 16; i++) rows[i] = '0;
+
+        always_ff @(posedge clk)
+          if (export_valid[engine])
+            rows[{write_buffer[engine], export_beat[engine]}] <= export_word[engine][word][31:14];
+
+        assign state_read[engine][word] = rows[{pass_buffer[engine], source_now[3:2]}];
+      end
     end
 
-    // Select bank, sources 80 to 127 read as 0
+    // Keep four node buffers in one block RAM and read one cycle ahead of the lane
+    (* ram_style = "block" *) logic [17:0] nodes [256];
+
+    initial for (int i = 0; i < 256; i++) nodes[i] = '0;
+
     always_ff @(posedge clk) begin
-      operand  <= bank_select < 3'(BANKS) ? bank_value[bank_select] : '0;
+      if (node_valid) nodes[{node_write_bank, node_index}] <= node_value[31:14];
+      node_read <= nodes[{node_read_bank, source_rd[lane][5:0]}];
+    end
+
+    assign duty_index = {source_now[5], source_now[3:0]};
+
+    // Take the source select of this pass cycle
+    always_ff @(posedge clk) source_now <= source_rd[lane];
+
+    // Select the value within each bank
+    always_ff @(posedge clk) begin
+      for (int engine = 0; engine < 4; engine++)
+        bank_value[engine] <= state_read[engine][source_now[1:0]];
+      ext_1    <= ext_copy[source_now[3:0]];
+      node_1   <= node_read;
+      duty_1   <= duty_index < 5'd28 ? duty_held[duty_index] : 6'd0;
+      level_1  <= source_now[5:0] < 6'd52 ? level_copy[source_now[5:0]] : 1'b0;
+      gain_1   <= gain_rd[lane];
+      offset_1 <= offset_rd[lane];
+      casez (source_now)
+        8'b00??_????: begin bank_1 <= {1'b0, source_now[5:4]}; zero_1 <= 1'b0; end
+        8'b0100_????: begin bank_1 <= BANK_EXT;  zero_1 <= 1'b0; end
+        8'b0101_????,
+        8'b0110_????: begin bank_1 <= BANK_DUTY; zero_1 <= 1'b0; end
+        8'b10??_????: begin bank_1 <= BANK_NODE; zero_1 <= !node_loaded; end
+        8'b11??_????: begin bank_1 <= BANK_GATE; zero_1 <= 1'b0; end
+        default:      begin bank_1 <= BANK_EXT;  zero_1 <= 1'b1; end
+      endcase
+    end
+
+    // Select the bank. A duty count sits in value bits 21..16 and a gate level in bit 16,
+    // so their operands are the count and the level times 4.
+    always_ff @(posedge clk) begin
+      if (zero_1)
+        operand <= '0;
+      else
+        case (bank_1)
+          BANK_EXT:  operand <= ext_1;
+          BANK_DUTY: operand <= {10'd0, duty_1, 2'd0};
+          BANK_NODE: operand <= node_1;
+          BANK_GATE: operand <= {15'd0, level_1, 2'd0};
+          default:   operand <= bank_value[bank_1[1:0]];
+        endcase
       gain_2   <= gain_1;
       offset_2 <= offset_1;
     end

@@ -23,6 +23,8 @@ BENCHES = {
         ("scaler reference without saturation", ["+plant=nosat"], True),
         ("scaler reference paired with E(n+1)", ["+plant=lag"], True),
         ("scaler reference shifted by 15", ["+plant=shift"], True),
+        ("scaler reference with the words of a beat reversed", ["+plant=beat"], True),
+        ("scaler reference one node set late", ["+plant=node"], True),
     ]),
     "set_cdc": ("tb_link_set_cdc", ["tb_link_set_cdc.sv"], ["link_sync.sv", "link_set_cdc.sv"], [
         ("set crossing", [], False),

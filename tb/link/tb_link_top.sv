@@ -18,17 +18,25 @@ module tb_link_top;
   logic [31:0]        bus_wdata = '0;
   logic               bus_ack;
   logic [31:0]        bus_rdata;
-  logic [3:0]         x_valid = '0;
-  logic signed [31:0] x_state [4][16];
-  logic               substep_tick = 1'b0;
-  logic signed [31:0] ext_value [16];
+  logic [3:0]            export_valid = '0;
+  logic [3:0][1:0]       export_beat = '0;
+  logic [3:0][3:0][31:0] export_word = '0;
+  logic [3:0]            export_last = '0;
+  logic [3:0][6:0][5:0]  leg_duty = '0;
+  logic                  node_valid = 1'b0;
+  logic [5:0]            node_index = '0;
+  logic [31:0]           node_value = '0;
+  logic                  substep_tick = 1'b0;
+  logic [15:0][31:0]     ext_value = '0;
+  logic [51:0]           gate_level = '0;
   logic               safe_request = 1'b0;
   logic [7:0]         data_d0, data_d1;
   logic               frame_d0, frame_d1, clock_d0, clock_d1, safe_active;
 
   link_top #(.EXT_LAG(1)) dut (
     .solve_clk, .solve_rst, .mem_clk, .mem_rst, .bus_req, .bus_we, .bus_addr, .bus_wdata,
-    .bus_ack, .bus_rdata, .x_valid, .x_state, .substep_tick, .ext_value, .safe_request,
+    .bus_ack, .bus_rdata, .export_valid, .export_beat, .export_word, .export_last, .leg_duty,
+    .node_valid, .node_index, .node_value, .substep_tick, .ext_value, .gate_level, .safe_request,
     .data_d0, .data_d1, .frame_d0, .frame_d1, .clock_d0, .clock_d1, .safe_active
   );
 
@@ -106,7 +114,7 @@ module tb_link_top;
   endtask
 
   // Configuration and safe-value model
-  logic [6:0]         source_model [32];
+  logic [7:0]         source_model [32];
   logic signed [17:0] gain_model   [32];
   logic signed [15:0] offset_model [32];
   logic [15:0]        safe_model   [32];
@@ -115,7 +123,7 @@ module tb_link_top;
   realtime            safe_written = 0;
 
   task automatic configure(input int channel);
-    source_model[channel] = 7'($urandom_range(0, 84));
+    source_model[channel] = 8'($urandom_range(0, 255));
     gain_model[channel]   = $urandom_range(0, 3) == 0 ? 18'($urandom) : 18'($urandom_range(0, 8191)) - 18'sd4096;
     offset_model[channel] = 16'($urandom);
     bus_write(20'h00100 + 20'(4 * channel), 32'(source_model[channel]));
@@ -136,7 +144,22 @@ module tb_link_top;
     safe_written         = $realtime;
   endtask
 
-  // Engine and external stimulus, one sub-step every 18 solve cycles
+  // Slow-network nodes, streamed once before the plant steps
+  logic signed [31:0] node_model [64];
+
+  task automatic stream_nodes();
+    for (int r = 0; r < 64; r++) begin
+      @(negedge solve_clk);
+      node_model[r] = 32'($urandom);
+      node_valid = 1'b1;
+      node_index = 6'(r);
+      node_value = node_model[r];
+    end
+    @(negedge solve_clk);
+    node_valid = 1'b0;
+  endtask
+
+  // Engine streams and external stimulus, one sub-step every 18 solve cycles
   logic [15:0] y_history [STEPS][32];
   realtime     ready_time [STEPS];
   int          steps_done = 0;
@@ -144,40 +167,61 @@ module tb_link_top;
 
   initial begin
     logic signed [31:0] e_now [16], e_previous [16];
+    logic [51:0]        level_now, level_previous;
     logic signed [31:0] x_next [4][16];
-    for (int p = 0; p < 16; p++) begin
-      ext_value[p]  = '0;
-      e_previous[p] = '0;
-    end
-    for (int e = 0; e < 4; e++) for (int i = 0; i < 16; i++) x_state[e][i] = '0;
+    logic [5:0]         duty_next [4][7];
+    for (int p = 0; p < 16; p++) e_previous[p] = '0;
+    level_previous = '0;
     wait (stepping);
     forever begin
-      // Tick n with E(n), then the strobes of step n-1, which pair with E(n-1)
+      // Tick n with E(n), then the streams of step n-1, which pair with E(n-1)
       @(negedge solve_clk);
       for (int p = 0; p < 16; p++) e_now[p] = 32'($urandom);
+      level_now = {$urandom, $urandom};
       substep_tick = 1'b1;
-      ext_value = e_now;
+      for (int p = 0; p < 16; p++) ext_value[p] = e_now[p];
+      gate_level = level_now;
       @(negedge solve_clk);
       substep_tick = 1'b0;
-      @(negedge solve_clk);
       if (steps_done < STEPS) begin
-        for (int e = 0; e < 4; e++) for (int i = 0; i < 16; i++) x_next[e][i] = 32'($urandom);
-        x_valid = 4'hf;
-        x_state = x_next;
+        for (int e = 0; e < 4; e++) begin
+          for (int i = 0; i < 16; i++) x_next[e][i] = 32'($urandom);
+          for (int l = 0; l < 7; l++) duty_next[e][l] = 6'($urandom_range(0, 60));
+        end
+        for (int beat = 0; beat < 4; beat++) begin
+          @(negedge solve_clk);
+          export_valid = 4'hf;
+          export_last  = beat == 3 ? 4'hf : 4'h0;
+          for (int e = 0; e < 4; e++) begin
+            export_beat[e] = 2'(beat);
+            for (int j = 0; j < 4; j++) export_word[e][j] = x_next[e][4 * beat + j];
+            for (int l = 0; l < 7; l++) leg_duty[e][l] = duty_next[e][l];
+          end
+        end
         for (int c = 0; c < 32; c++) begin
           logic signed [31:0] value;
           int                 source;
           source = source_model[c];
-          value = source < 64 ? x_next[source >> 4][source & 15] : source < 80 ? e_previous[source - 64] : 0;
+          value = source < 64 ? x_next[source >> 4][source & 15]
+                : source < 80 ? e_previous[source - 64]
+                : source < 108 ? 32'(duty_next[(source - 80) / 7][(source - 80) % 7]) << 16
+                : source < 128 ? 0
+                : source < 192 ? node_model[source - 128]
+                : source < 244 ? (level_previous[source - 192] ? 32'h0001_0000 : 0)
+                : 0;
           y_history[steps_done][c] = scale(value, gain_model[c], offset_model[c], 1'b1);
         end
         ready_time[steps_done] = $realtime;
         steps_done++;
+        @(negedge solve_clk);
+        export_valid = 4'h0;
+        export_last  = 4'h0;
+        repeat (11) @(negedge solve_clk);
+      end else begin
+        repeat (16) @(negedge solve_clk);
       end
-      @(negedge solve_clk);
-      x_valid = 4'h0;
       e_previous = e_now;
-      repeat (14) @(negedge solve_clk);
+      level_previous = level_now;
     end
   end
 
@@ -404,7 +448,8 @@ module tb_link_top;
     end
 
     // Live frames
-    $display("tb_link_top: live frames");
+    $display("tb_link_top: node stream, then live frames");
+    stream_nodes();
     stepping = 1'b1;
     wait_ns(20000);
 

@@ -14,10 +14,17 @@ module tb_link_xcheck;
   logic [31:0]        bus_wdata = '0;
   logic               bus_ack;
   logic [31:0]        bus_rdata;
-  logic [3:0]         x_valid = '0;
-  logic signed [31:0] x_state [4][16];
-  logic               substep_tick = 1'b0;
-  logic signed [31:0] ext_value [16];
+  logic [3:0]            export_valid = '0;
+  logic [3:0][1:0]       export_beat = '0;
+  logic [3:0][3:0][31:0] export_word = '0;
+  logic [3:0]            export_last = '0;
+  logic [3:0][6:0][5:0]  leg_duty = '0;
+  logic                  node_valid = 1'b0;
+  logic [5:0]            node_index = '0;
+  logic [31:0]           node_value = '0;
+  logic                  substep_tick = 1'b0;
+  logic [15:0][31:0]     ext_value = '0;
+  logic [51:0]           gate_level = '0;
   logic               safe_request = 1'b0;
   logic [7:0]         data_d0, data_d1;
   logic               frame_d0, frame_d1, clock_d0, clock_d1, safe_active;
@@ -31,7 +38,8 @@ module tb_link_xcheck;
 
   link_top dut (
     .solve_clk, .solve_rst, .mem_clk, .mem_rst, .bus_req, .bus_we, .bus_addr, .bus_wdata,
-    .bus_ack, .bus_rdata, .x_valid, .x_state, .substep_tick, .ext_value, .safe_request,
+    .bus_ack, .bus_rdata, .export_valid, .export_beat, .export_word, .export_last, .leg_duty,
+    .node_valid, .node_index, .node_value, .substep_tick, .ext_value, .gate_level, .safe_request,
     .data_d0, .data_d1, .frame_d0, .frame_d1, .clock_d0, .clock_d1, .safe_active
   );
 
@@ -55,13 +63,12 @@ module tb_link_xcheck;
       end
     end
 
-  integer step;
+  integer       step;
+  logic [511:0] words;
   string  plant;
 
   initial begin
     if (!$value$plusargs("plant=%s", plant)) plant = "";
-    for (int p = 0; p < 16; p = p + 1) ext_value[p] = 32'h0;
-    for (int e = 0; e < 4; e = e + 1) for (int i = 0; i < 16; i = i + 1) x_state[e][i] = 32'h0;
     #100;
     @(negedge mem_clk) mem_rst = 1'b0;
     @(negedge solve_clk) solve_rst = 1'b0;
@@ -83,12 +90,18 @@ module tb_link_xcheck;
       if (plant == "x") ext_value[2] = 32'hxxxxxxxx;
       @(negedge solve_clk);
       substep_tick = 1'b0;
+      for (int beat = 0; beat < 4; beat = beat + 1) begin
+        @(negedge solve_clk);
+        export_valid = 4'hf;
+        export_last  = beat == 3 ? 4'hf : 4'h0;
+        export_beat = {4{2'(beat)}};
+        for (int k = 0; k < 16; k = k + 1) words[32 * k +: 32] = 32'(step + 4 * beat + k % 4);
+        export_word = words;
+      end
       @(negedge solve_clk);
-      x_valid = 4'hf;
-      for (int e = 0; e < 4; e = e + 1) for (int i = 0; i < 16; i = i + 1) x_state[e][i] = 32'(step + i);
-      @(negedge solve_clk);
-      x_valid = 4'h0;
-      repeat (14) @(negedge solve_clk);
+      export_valid = 4'h0;
+      export_last  = 4'h0;
+      repeat (11) @(negedge solve_clk);
       if (step == 30) safe_request = 1'b1;
     end
 
