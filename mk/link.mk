@@ -7,13 +7,17 @@ LINK_PNR     := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
 LINK_SEED    ?= 1
 LINK_OOC     := $(LINK_BUILD)/ooc-seed$(LINK_SEED)
 
-CHECK_TARGETS += link-test
+CHECK_TARGETS += link-test snapshot-test
 FULL_TARGETS  += ooc-link
 
-.PHONY: link-test link-coverage ooc-link
+.PHONY: link-test link-coverage ooc-link snapshot-test
 
 link-test:
 	$(PYTHON) tb/link/run_tests.py --build $(LINK_BUILD)
+
+# Register-bus snapshot of the engine and node streams
+snapshot-test:
+	$(PYTHON) tb/snapshot/run_tests.py --build $(BUILD)/snapshot
 
 link-coverage:
 	$(PYTHON) tb/link/run_tests.py --build $(LINK_BUILD)/coverage --coverage

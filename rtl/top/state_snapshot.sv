@@ -1,0 +1,190 @@
+// Engine state and node snapshot
+
+module state_snapshot (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  bus_req,
+  input  logic                  bus_we,
+  input  logic [19:0]           bus_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]           bus_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                  bus_ack,
+  output logic [31:0]           bus_rdata,
+  input  logic [3:0]            export_valid,
+  input  logic [3:0][1:0]       export_beat,
+  input  logic [3:0][3:0][31:0] export_word,
+  input  logic [3:0]            export_last,
+  input  logic                  node_valid,
+  input  logic [5:0]            node_index,
+  input  logic [31:0]           node_value,
+  input  logic [31:0]           node_step
+);
+
+  // Decode the two address windows
+  logic state_hit, node_hit, control_write;
+
+  assign state_hit     = bus_req && bus_addr[19:7] == 13'h0008;
+  assign node_hit      = bus_req && bus_addr[19:6] == 14'h0012;
+  assign control_write = state_hit && bus_we && bus_addr[6:0] == 7'd0;
+
+  // Snapshot control: bit 0 of a write to 0x00400 takes a state snapshot, bit 1 a node
+  // snapshot; a 0 in either bit lets that buffer follow its stream again
+  logic state_frozen, state_pending, node_frozen, node_pending;
+  logic state_write, node_write;
+
+  assign state_write = !state_frozen;
+  assign node_write  = !node_frozen;
+
+  // Restart the stream checks at a control write, so that a snapshot never holds a
+  // stream begun before it. Every beat after the write goes into the buffer.
+  logic [3:0] beat_zero, beat_one, beat_two, complete;
+
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 4; engine++) begin
+      beat_zero[engine] <= export_valid[engine] && export_beat[engine] == 2'd0;
+      beat_one[engine]  <= beat_zero[engine] && export_valid[engine] && export_beat[engine] == 2'd1;
+      beat_two[engine]  <= beat_one[engine] && export_valid[engine] && export_beat[engine] == 2'd2;
+    end
+    if (rst || control_write) begin
+      beat_zero <= '0;
+      beat_one  <= '0;
+      beat_two  <= '0;
+    end
+  end
+
+  for (genvar engine = 0; engine < 4; engine++) begin : stream_check
+    assign complete[engine] = beat_two[engine] && export_valid[engine] && export_beat[engine] == 2'd3
+                              && export_last[engine];
+  end
+
+  // Group the four engines of one step as the scaler does
+  logic [3:0] seen, seen_next;
+  logic [1:0] group_age;
+  logic       stale, set_complete;
+
+  assign stale        = group_age == 2'd3;
+  assign seen_next    = (stale ? 4'h0 : seen) | complete;
+  assign set_complete = seen_next == 4'hf;
+
+  always_ff @(posedge clk) begin
+    if (rst || control_write) begin
+      seen      <= '0;
+      group_age <= '0;
+    end else begin
+      seen      <= set_complete ? 4'h0 : seen_next;
+      group_age <= set_complete || seen_next == 4'h0 ? 2'd0
+                 : seen == 4'h0 || stale             ? 2'd1
+                 : group_age + 2'd1;
+    end
+  end
+
+  // Check the node stream for 64 words in order on consecutive cycles
+  logic [5:0]  node_expect;
+  logic        node_intact, node_complete;
+  logic [31:0] node_step_held;
+
+  assign node_complete = node_valid && node_index == 6'd63 && node_intact && node_expect == 6'd63;
+
+  always_ff @(posedge clk) begin
+    if (rst || control_write) begin
+      node_expect <= '0;
+      node_intact <= 1'b0;
+    end else if (node_valid) begin
+      node_intact <= node_index == 6'd0 || (node_intact && node_index == node_expect);
+      node_expect <= node_index + 6'd1;
+    end else begin
+      node_intact <= node_intact && node_expect == 6'd0;
+    end
+
+    if (node_valid && node_write && node_index == 6'd0) node_step_held <= node_step;
+  end
+
+  initial node_step_held = '0;
+
+  // Freeze a buffer at the first complete set after a request
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_frozen  <= 1'b0;
+      state_pending <= 1'b0;
+      node_frozen   <= 1'b0;
+      node_pending  <= 1'b0;
+    end else if (control_write) begin
+      state_frozen  <= 1'b0;
+      state_pending <= bus_wdata[0];
+      node_frozen   <= 1'b0;
+      node_pending  <= bus_wdata[1];
+    end else begin
+      if (state_pending && set_complete) begin
+        state_frozen  <= 1'b1;
+        state_pending <= 1'b0;
+      end
+      if (node_pending && node_complete) begin
+        node_frozen  <= 1'b1;
+        node_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Keep the states in distributed RAM, one memory per engine and word of a beat
+  logic [3:0]  read_address;
+  logic [31:0] state_read [4][4];
+
+  for (genvar engine = 0; engine < 4; engine++) begin : state_bank
+    for (genvar word = 0; word < 4; word++) begin : state_word
+      logic [31:0] rows [4];
+
+      initial for (int i = 0; i < 4; i++) rows[i] = '0;
+
+      always_ff @(posedge clk)
+        if (state_write && export_valid[engine]) rows[export_beat[engine]] <= export_word[engine][word];
+
+      assign state_read[engine][word] = rows[read_address[3:2]];
+    end
+  end
+
+  // Keep the nodes in block RAM, read in the cycle after the request
+  (* ram_style = "block" *) logic [31:0] nodes [64];
+  logic [31:0] node_read;
+
+  initial for (int r = 0; r < 64; r++) nodes[r] = '0;
+
+  always_ff @(posedge clk) begin
+    if (node_valid && node_write) nodes[node_index] <= node_value;
+    node_read <= nodes[bus_addr[5:0]];
+  end
+
+  // Answer two cycles after the request
+  logic       read_state, read_node, read_status, read_step, answer;
+  logic [1:0] read_engine;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_state  <= 1'b0;
+      read_node   <= 1'b0;
+      read_status <= 1'b0;
+      read_step   <= 1'b0;
+      answer      <= 1'b0;
+      bus_ack     <= 1'b0;
+    end else begin
+      read_state  <= state_hit && !bus_we && !bus_addr[4];
+      read_status <= state_hit && !bus_we && bus_addr[6:0] == 7'h10;
+      read_step   <= state_hit && !bus_we && bus_addr[6:0] == 7'h11;
+      read_node   <= node_hit && !bus_we;
+      answer      <= state_hit || node_hit;
+      bus_ack     <= answer;
+    end
+    read_engine  <= bus_addr[6:5];
+    read_address <= bus_addr[3:0];
+  end
+
+  always_ff @(posedge clk) begin
+    bus_rdata <= '0;
+    if (read_state)  bus_rdata <= state_read[read_engine][read_address[1:0]];
+    if (read_node)   bus_rdata <= node_read;
+    if (read_status) bus_rdata <= {28'd0, node_pending, state_pending, node_frozen, state_frozen};
+    if (read_step)   bus_rdata <= node_step_held;
+    if (rst || !answer) bus_rdata <= '0;
+  end
+
+endmodule
