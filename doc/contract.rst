@@ -425,18 +425,34 @@ index.
 Scaler
 ------
 
-Channel c (0..31) has a source select, an 18-bit signed gain and a 16-bit
-signed offset. Sources 0..63 are engine states ``X_i`` of engine ``src >> 4``,
-state ``src & 15``; sources 64..79 are external channels ``E_p``. With
-``a = value >>> 14`` (18 bits):
+Channel c (0..31) has an 8-bit source select, an 18-bit signed gain and a
+16-bit signed offset. The source select picks a signed 32-bit value:
+
+==========  ====================================================  =================================
+Select      Source                                                Value
+==========  ====================================================  =================================
+0..63       engine ``src >> 4``, state ``src & 15``               ``X_i``
+64..79      external channel ``p = src - 64``                     ``E_p``
+80..107     engine ``(src - 80) / 7``, leg ``(src - 80) % 7``     duty count ``NU_l`` (0..60) in
+                                                                  bits 21..16, other bits 0
+128..191    slow-network node ``r = src - 128``                   ``V_r``
+192..243    gate pin ``g = src - 192``                            level at sample 0 of the record,
+                                                                  0 or 0x0001_0000
+others                                                            0
+==========  ====================================================  =================================
+
+With ``a = value >>> 14`` (18 bits):
 
 .. code-block:: text
 
    y = sat_16(((a * gain) >>> 16) + offset)
 
-Every sub-step n produces ``y_c(n)`` from ``X(n+1)`` of that step and ``E(n)``.
-
-Sources 80 to 127 read the value 0.
+Every sub-step n produces ``y_c(n)`` from ``X(n+1)`` and ``NU(n)`` of that
+step, ``E(n)``, gate record n and the newest slow-network set ``V(m)`` whose
+node stream was complete before the scaler's pass of step n began. Node
+channels read 0 until the first complete node stream after configuration.
+The sub-step at which a new ``V(m)`` takes over follows from the phase of the
+node stream in the slow step, which the slow-network solver's guide gives.
 
 Analog link frame
 -----------------
@@ -502,11 +518,23 @@ Address             Acc.  Contents
                           mem_clk; a 1 resets that domain alone for 8 sup_clk
                           cycles
 0x00010 + p         RW    source register of external channel p (0..15)
-0x00100 + 4c        RW    scaler channel c: bits 6..0 source select
+0x00100 + 4c        RW    scaler channel c: bits 7..0 source select
 0x00101 + 4c        RW    scaler channel c: bits 17..0 gain
 0x00102 + 4c        RW    scaler channel c: bits 15..0 offset
 0x00200 + c         RW    safe value of channel c, bits 15..0
-0x00400 + 32e + i   RO    engine e state X_i, sampled at the end of a step
+0x00400             W     snapshot control (a read returns X_0 of engine 0):
+                          bit 0 freezes the states, bit 1
+                          the slow-network nodes, of the first complete set
+                          whose streams begin after the write; a 0 lets that
+                          buffer follow its stream
+0x00400 + 32e + i   RO    engine e state X_i (i = 0..15) from the snapshot
+                          buffer, the state at the end of a step
+0x00410             RO    snapshot status: bit 0 states frozen, bit 1 nodes
+                          frozen, bit 2 state freeze pending, bit 3 node
+                          freeze pending
+0x00411             RO    slow step m of the node buffer
+0x00480 + r         RO    slow-network node V_r (r = 0..63) from the snapshot
+                          buffer
 0x10000 + 0x8000 e  WO    engine e shadow bank, coefficient at offset
                           ``i<<10 | L<<9 | k<<4 | w``
 0x14000 + 0x8000 e  WO    engine e shadow bank, topology map entry M at offset
