@@ -1,0 +1,17 @@
+# Logic budget of the whole image against the 75% ceiling
+
+BUDGET_BUILD := $(BUILD)/budget
+BUDGET_PACK  := $(BUILD)/flow/pack.log
+
+.PHONY: budget budget-test
+
+# flow.mk is read after this fragment, so the stage reaches the pack log through its prerequisite
+CHECK_TARGETS += budget-test budget
+
+budget-test:
+	$(PYTHON) tests/cases/budget/run_cases.py --build $(BUDGET_BUILD)
+
+budget: $(BUDGET_PACK)
+	@mkdir -p $(BUDGET_BUILD)
+	$(PYTHON) scripts/unit_budget.py --pack $(BUDGET_PACK) --netlist $(BUILD)/flow/dovetail.json \
+	    > $(BUDGET_BUILD)/budget.txt; status=$$?; cat $(BUDGET_BUILD)/budget.txt; exit $$status

@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+"""Logic budget of the whole image"""
+import argparse
+import json
+import re
+import sys
+
+DEVICE_COMB = 83640
+CEILING_PERCENT = 75
+CEILING = DEVICE_COMB * CEILING_PERCENT // 100
+
+# Unit, allocation in LUT4, top-level instance prefixes. The first prefix names the
+# unit's own instance; without it the unit is reported as absent.
+UNITS = [
+    ("fast subnet engine 0", 9000, ["engine_[0]"]),
+    ("fast subnet engine 1", 9000, ["engine_[1]"]),
+    ("fast subnet engine 2", 9000, ["engine_[2]"]),
+    ("fast subnet engine 3", 9000, ["engine_[3]"]),
+    ("slow network solver and interface", 5500, ["slow", "extrapolation"]),
+    ("gate capture", 2800, ["gates"]),
+    ("analog link and scaling", 3200, ["link"]),
+    ("scope capture and trigger", 3500, ["scope"]),
+    ("SDRAM controller and arbiter", 2500, ["sdram"]),
+    ("Ethernet MAC and protocol", 4000, ["host", "mac", "arbiter", "watchdog"]),
+    ("registers and supervision", 1500, ["registers", "supervision", "snapshot", "jtag", "sequencer",
+                                         "timer", "domain_resets", "gate_reset", "solve_reset",
+                                         "mem_reset", "(top)"]),
+]
+
+COMB_LINE = re.compile(r"TRELLIS_COMB:\s+(\d+)/\s*(\d+)\s+(\d+)%")
+
+
+def fail(message):
+    print(f"budget: FAIL {message}", flush=True)
+    sys.exit(1)
+
+
+def packed_comb(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read the pack log: {error}")
+    if "Device utilisation" not in text:
+        fail(f"{path} has no device utilisation")
+    matches = COMB_LINE.findall(text.split("Device utilisation", 1)[1])
+    if len(matches) != 1:
+        fail(f"{path}: expected one TRELLIS_COMB line, found {len(matches)}")
+    used, available, _ = (int(value) for value in matches[0])
+    if available != DEVICE_COMB:
+        fail(f"{path}: TRELLIS_COMB available {available}, expected {DEVICE_COMB} of the LFE5U-85F")
+    return used
+
+
+def instance_counts(path):
+    """Count LUT4, CCU2C and distributed RAM per top-level instance of the flattened netlist.
+
+    synth_ecp5 names every cell after the net it drives, and a flattened net keeps its
+    instance path, so the first component of a cell name is the top-level instance.
+    """
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the netlist: {error}")
+    modules = design.get("modules", {})
+    tops = [m for m in modules.values() if m.get("attributes", {}).get("top")]
+    if len(tops) != 1:
+        fail(f"{path}: expected one top module, found {len(tops)}")
+    counts = {}
+    for name, cell in tops[0].get("cells", {}).items():
+        kind = cell.get("type")
+        if kind not in ("LUT4", "CCU2C", "TRELLIS_DPR16X4"):
+            continue
+        instance = name.split(".", 1)[0] if "." in name else "(top)"
+        entry = counts.setdefault(instance, {"LUT4": 0, "CCU2C": 0, "TRELLIS_DPR16X4": 0})
+        entry[kind] += 1
+    if not counts:
+        fail(f"{path}: no LUT4 or CCU2C cells")
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--pack", required=True, help="log of nextpnr-ecp5 --pack-only")
+    parser.add_argument("--netlist", required=True, help="flattened JSON of synth_ecp5")
+    args = parser.parse_args()
+
+    # Sum each unit
+    print(f"budget: per-unit LUT4 from {args.netlist}", flush=True)
+    counts = instance_counts(args.netlist)
+    assigned = set()
+    misses = []
+    rows = []
+    for unit, allocation, prefixes in UNITS:
+        lut4 = ccu2c = ram = 0
+        present = False
+        for instance, entry in counts.items():
+            matched = [p for p in prefixes if instance == p or instance.startswith(p)]
+            if not matched or instance in assigned:
+                continue
+            assigned.add(instance)
+            present = present or instance.startswith(prefixes[0])
+            lut4 += entry["LUT4"]
+            ccu2c += entry["CCU2C"]
+            ram += entry["TRELLIS_DPR16X4"]
+        total = lut4 + 2 * ccu2c
+        if not present:
+            status = "absent" if total == 0 else f"absent ({prefixes[0]}), others {total}"
+        elif total > allocation:
+            status = f"OVER by {total - allocation}"
+            misses.append(f"{unit} {total} LUT4 against {allocation}")
+        else:
+            status = "within"
+        rows.append((unit, lut4, ccu2c, ram, total, allocation, status))
+
+    print(f"budget: {'unit':36s} {'LUT4':>7s} {'CCU2C':>6s} {'DPR16X4':>7s} {'total':>7s} {'alloc':>7s}  status")
+    for unit, lut4, ccu2c, ram, total, allocation, status in rows:
+        print(f"budget: {unit:36s} {lut4:7d} {ccu2c:6d} {ram:7d} {total:7d} {allocation:7d}  {status}")
+    sum_total = sum(row[4] for row in rows)
+    sum_allocation = sum(row[5] for row in rows)
+    print(f"budget: {'sum':36s} {'':7s} {'':6s} {'':7s} {sum_total:7d} {sum_allocation:7d}")
+
+    # Report instances the table does not name
+    for instance in sorted(set(counts) - assigned):
+        entry = counts[instance]
+        total = entry["LUT4"] + 2 * entry["CCU2C"]
+        print(f"budget: instance {instance} in no unit of the table, {total} LUT4")
+        misses.append(f"instance {instance} not assigned ({total} LUT4)")
+
+    # Check the packed image against the ceiling
+    used = packed_comb(args.pack)
+    percent = 100.0 * used / DEVICE_COMB
+    for miss in misses:
+        print(f"budget: miss: {miss}")
+    print(f"budget: {len(misses)} misses (reported, not failing)")
+    if used > CEILING:
+        fail(f"packed TRELLIS_COMB {used} of {DEVICE_COMB} ({percent:.2f}%) is over the ceiling of "
+             f"{CEILING} ({CEILING_PERCENT}%)")
+    print(f"budget: PASS packed TRELLIS_COMB {used} of {DEVICE_COMB} ({percent:.2f}%), ceiling {CEILING} "
+          f"({CEILING_PERCENT}%), {CEILING - used} to spare")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

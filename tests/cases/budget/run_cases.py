@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Bad and good inputs of the logic budget check"""
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+SCRIPT = os.path.join(HERE, "..", "..", "..", "scripts", "unit_budget.py")
+NETLIST = os.path.join(HERE, "netlist.json")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.build, exist_ok=True)
+
+    # Write a netlist whose link is one LUT4 over its allocation
+    over = os.path.join(args.build, "netlist_link_over.json")
+    cells = {f"link.scaler.n{k}_LUT4_Z": {"type": "LUT4"} for k in range(3201)}
+    top = {"attributes": {"top": "00000000000000000000000000000001"}, "cells": cells}
+    with open(over, "w") as handle:
+        json.dump({"creator": "tests/cases/budget/run_cases.py", "modules": {"dovetail_top": top}}, handle)
+    no_top = os.path.join(args.build, "netlist_no_top.json")
+    with open(no_top, "w") as handle:
+        json.dump({"creator": "tests/cases/budget/run_cases.py", "modules": {"dovetail_top": {"cells": cells}}},
+                  handle)
+
+    # label, pack log, netlist, expected exit code, text the output must contain
+    cases = [
+        ("image at 76% fails", "pack_76.log", NETLIST, 1, "FAIL packed TRELLIS_COMB 63567"),
+        ("image one cell over the ceiling fails", "pack_over_by_one.log", NETLIST, 1, "over the ceiling of 62730"),
+        ("image at the ceiling passes", "pack_75.log", NETLIST, 0, "PASS packed TRELLIS_COMB 62730"),
+        ("pack log without TRELLIS_COMB fails", "pack_no_comb.log", NETLIST, 1, "found 0"),
+        ("missing pack log fails", "no_such.log", NETLIST, 1, "cannot read the pack log"),
+        ("missing netlist fails", "pack_75.log", os.path.join(args.build, "no_such.json"), 1,
+         "cannot read the netlist"),
+        ("netlist without a top module fails", "pack_75.log", no_top, 1, "expected one top module"),
+        ("unit over its allocation is a miss that passes", "pack_75.log", over, 0,
+         "miss: analog link and scaling 3201 LUT4 against 3200"),
+        ("unbuilt units are absent", "pack_75.log", NETLIST, 0, "scope capture and trigger"),
+        ("unknown instance is a miss", "pack_75.log", NETLIST, 0, "instance spare_unit not assigned"),
+    ]
+    passed = failed = 0
+    for label, pack, netlist, code, text in cases:
+        print(f"budget-test: {label}", flush=True)
+        result = subprocess.run([sys.executable, SCRIPT, "--pack", os.path.join(HERE, pack), "--netlist", netlist],
+                                capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        ok = result.returncode == code and text in output
+        if label == "unbuilt units are absent":
+            ok = ok and any(line.startswith("budget: scope capture and trigger") and line.endswith("absent")
+                            for line in output.splitlines())
+        passed += ok
+        failed += not ok
+        print(f"{'PASS' if ok else 'FAIL'}  {label}  exit {result.returncode}", flush=True)
+        if not ok:
+            print(output)
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,55 @@
+# Logic budget check of the whole image
+
+The plan holds the complete image at or below 75% of the device's 83,640 logic cells (TRELLIS_COMB) until a four-seed run shows that a denser image routes on two seeds. `make budget` now checks it in CI, after the `pack` stage, from the utilisation that `nextpnr-ecp5 --pack-only` writes to `build/flow/pack.log`. The ceiling is 62,730 cells. The same stage reports every unit's LUT4 count, each CCU2C counted twice, beside its allocation in the plan's table of units.
+
+## Per-unit figures
+
+The per-unit figures come from the flattened netlist of the `synth` stage (`build/flow/dovetail.json`), so no second synthesis is needed. `synth_ecp5` names each cell after the net it drives, and a flattened net keeps its instance path, so the first part of a cell name is the top-level instance. The script maps instances to units by name prefix. Cells driving a top-level net carry no instance name and are counted under registers and supervision (49 LUT4 on the image below). An instance that no unit names is listed as a miss. These figures include optimisation across unit boundaries and differ from the out-of-context figures of each unit record (an engine has 12,377 LUT4 and 1,373 CCU2C alone, 9,605 and 1,357 inside the image). Distributed RAM is shown beside the LUT4 count and not added to it.
+
+A unit over its allocation is reported and listed as a miss, and the stage still passes. Only the 75% ceiling fails it. A unit whose own instance is missing is reported as absent, and cells of its other instances (the extrapolator for the slow solver) are shown beside it.
+
+## First run
+
+`make pack` and `scripts/unit_budget.py` on the RTL of commit a9ebfc9, the start of this branch. The branch's own image cannot be synthesized yet, because the top level still drives the link with the old state bus. The top level is wired to the streams when the engine streams exist.
+
+```
+budget: unit                                    LUT4  CCU2C DPR16X4   total   alloc  status
+budget: fast subnet engine 0                    9605   1357      48   12319    9000  OVER by 3319
+budget: fast subnet engine 1                    9592   1357      48   12306    9000  OVER by 3306
+budget: fast subnet engine 2                    9524   1318      48   12160    9000  OVER by 3160
+budget: fast subnet engine 3                    9432   1318      48   12068    9000  OVER by 3068
+budget: slow network solver and interface       1802    558       0    2918    5500  absent (slow), others 2918
+budget: gate capture                            2708      6       0    2720    2800  within
+budget: analog link and scaling                 3521     34      62    3589    3200  OVER by 389
+budget: scope capture and trigger                  0      0       0       0    3500  absent
+budget: SDRAM controller and arbiter               0      0       0       0    2500  absent
+budget: Ethernet MAC and protocol                  0      0       0       0    4000  absent
+budget: registers and supervision               1289     67       0    1423    1500  within
+budget: sum                                                           59503   59000
+budget: 5 misses (reported, not failing)
+budget: FAIL packed TRELLIS_COMB 63483 of 83640 (75.90%) is over the ceiling of 62730 (75%)
+```
+
+The image of a9ebfc9 is 753 cells over the ceiling before the slow solver, the scope, the SDRAM controller and the Ethernet port are built, so the stage fails on the present head of main as well. The four engines account for 12,853 LUT4 over their allocations.
+
+## Bad inputs
+
+`make budget-test` runs the script on committed inputs in `tests/cases/budget/`: pack-log excerpts taken from the run above with the TRELLIS_COMB line set to 76%, to one cell over the ceiling, to exactly the ceiling and removed, a hand-written netlist, and two netlists the runner writes (a link one LUT4 over its allocation, and one without a top module).
+
+```
+PASS  image at 76% fails  exit 1
+PASS  image one cell over the ceiling fails  exit 1
+PASS  image at the ceiling passes  exit 0
+PASS  pack log without TRELLIS_COMB fails  exit 1
+PASS  missing pack log fails  exit 1
+PASS  missing netlist fails  exit 1
+PASS  netlist without a top module fails  exit 1
+PASS  unit over its allocation is a miss that passes  exit 0
+PASS  unbuilt units are absent  exit 0
+PASS  unknown instance is a miss  exit 0
+10 passed, 0 failed
+```
+
+## Not checked
+
+The instance names of the units not yet built (`slow`, `scope`, `sdram`, `host`, `mac`, `arbiter`, `watchdog`, `snapshot`) are expected names, and the table in `scripts/unit_budget.py` must follow the names the top level gives them. The budget stage was not run inside a full `make check`, and not on a clean clone.
