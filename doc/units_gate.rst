@@ -252,7 +252,9 @@ Supervisor
 ----------
 
 ``supervisor`` runs on sup_clk from the OSCG (DIV 8, 38.75 MHz nominal), so it
-keeps working when both PLLs have lost lock. It latches every fault of
+keeps working when both PLLs have lost lock. Place and route constrain
+sup_clk at the fast corner of the assumed 15% tolerance, 44.6 MHz, and the
+out-of-context runs a third above that. It latches every fault of
 register 0x00004 and trips on any of them. Bit 17 is set while the gate_clk,
 solve_clk or mem_clk domain is held in reset, because the plant behind it
 stops. Tripping asserts ``trip`` and
@@ -343,7 +345,7 @@ Signal                                   From                          To       
 =======================================  ============================  =========  ===========================================  ==================================================
 ``beacon``                               solve_clk                     gate_clk   2-flop synchronizer, edge detect             detected 2 to 3 gate_clk cycles after the toggle
 deglitch D                               solve_clk                     gate_clk   handshake mailbox, sent at every tick        in gate phase 23, applied from the next phase 0
-gate record, 754 bits                    gate_clk                      solve_clk  handshake mailbox                            data settled 2 solve_clk cycles before any capture
+gate record, 754 bits                    gate_clk                      solve_clk  handshake mailbox                            data settled 15.5 ns before any capture
 clear and restart                        solve_clk                     sup_clk    handshake mailbox, 2 bits                    3 sup_clk cycles
 faults, locks, trip state                sup_clk                       solve_clk  handshake mailbox, 21 bits                   4 sup_clk and 3 solve_clk cycles
 halt                                     sup_clk                       solve_clk  2-flop synchronizer                          3 solve_clk cycles
@@ -355,7 +357,22 @@ PLL locks, host watchdog, domain resets  asynchronous                  sup_clk  
 =======================================  ============================  =========  ===========================================  ==================================================
 
 The mailbox holding registers are never reset, so a reset can never change
-them under a capture. The routed delay of every crossing must stay below one
+them under a capture.
+
+The record mailbox loads its 754-bit holding register in 12 slices of 64
+bits, and each slice is placed beside the pins whose records it holds, along
+the whole top edge. Each slice keeps registered copies of the armed flag, the
+record-valid flag and the synchronized acknowledge, and compares its own copy
+of the request toggle with them one cycle after the send (parameter
+``SPREAD``). Only register-to-register nets then cross the device. The
+request toggle still leaves at the send, so the read margin and the latency
+do not change, and the slices load the record one gate_clk cycle later. The
+record holds until the next close, so the load still takes the record that
+was sent, or a newer complete one if it closed in that very cycle. The
+holding register is then settled at least two solve_clk cycles less one
+gate_clk cycle (15.5 ns) before the solve side can capture it. The other
+mailboxes, whose data may change right after the send, keep the single-cycle
+form. The routed delay of every crossing must stay below one
 period of the destination clock. Out of context the largest were 1.7 ns from
 gate_clk to solve_clk, 1.2 ns from solve_clk to gate_clk and 1.2 ns into and
 out of sup_clk. The figures must be checked again in the full image.

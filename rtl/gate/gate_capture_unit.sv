@@ -83,7 +83,8 @@ module gate_capture_unit #(
     logic             mailbox_new;
     logic [WIDTH-1:0] mailbox_data;
 
-    cdc_mailbox #(.WIDTH(WIDTH), .RESET_VALUE(idle_record())) record_mailbox (
+    // The record holds until the next close, so the slices may load it a cycle late
+    cdc_mailbox #(.WIDTH(WIDTH), .RESET_VALUE(idle_record()), .SPREAD(1'b1)) record_mailbox (
         .src_clk(gate_clk), .src_rst(gate_rst),
         .src_valid(record_pending || record_valid),
         .src_data({record_shoot, record_pins}),

@@ -3,7 +3,8 @@
 module cdc_mailbox #(
     parameter int WIDTH = 8,
     parameter int STAGES = 2,
-    parameter logic [WIDTH-1:0] RESET_VALUE = '0
+    parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+    parameter bit SPREAD = 1'b0
 ) (
     input  logic             src_clk,
     input  logic             src_rst,
@@ -66,7 +67,22 @@ module cdc_mailbox #(
         logic request_copy;
         logic slice_sent;
 
-        assign slice_sent = src_valid && src_armed && (request_copy == ack_synced);
+        if (SPREAD) begin : g_spread
+            // Take registered copies of the flags into the slice and decide there a cycle
+            // after src_sent, so that only flop-to-flop nets cross the device. The slice
+            // then loads src_data one cycle after src_sent, which must still hold it.
+            logic armed_copy, valid_copy, ack_copy;
+
+            (* keep *) always_ff @(posedge src_clk) begin
+                armed_copy <= !src_rst && src_armed;
+                valid_copy <= !src_rst && src_valid;
+                ack_copy   <= ack_synced;
+            end
+
+            assign slice_sent = valid_copy && armed_copy && (request_copy == ack_copy);
+        end else begin : g_local
+            assign slice_sent = src_valid && src_armed && (request_copy == ack_synced);
+        end
 
         (* keep *) always_ff @(posedge src_clk) begin
             if (src_rst)         request_copy <= 1'b0;

@@ -1,0 +1,37 @@
+# Record mailbox with per-slice flag copies
+
+The gate_clk critical path of the first routed image (record Place and route of the whole image with fixed state rows) ran from the mailbox's one `src_armed` flip-flop through the LUT that forms the send condition to the load enable of slice 8, 8.61 ns with 7.85 ns of routing, because the 12 slices of the holding register sit beside their pins along the whole top edge.
+
+## Change
+
+`cdc_mailbox` has a new parameter `SPREAD`, set only for the record mailbox of `gate_capture_unit`. Each slice then registers its own copies of `src_armed`, `src_valid` and the synchronized acknowledge, and compares its own request toggle with them one cycle after the send. The nets that cross the device are now flip-flop to flip-flop, and the send condition is formed again next to each slice. The global request toggle and `src_sent` keep their cycle, so the solve side sees the request at the same time as before, and the slices load the record one gate_clk cycle later. The record holds until the next close, which makes the late load safe. The deglitch, command and status mailboxes keep the old form, because their data may change right after the send.
+
+The first synthesis merged the twelve copies of each flag into one flip-flop, which would have rebuilt the long net. The copies are now in a `(* keep *)` process like the request copies, and the netlist has 12 of each:
+
+```
+Counter({'request_copy': 13, 'ack_copy': 12, 'armed_copy': 12, 'valid_copy': 12})
+```
+
+## Results
+
+`gate_capture_unit` out of context, `synth_ecp5 -nowidelut` (yosys 0.69), nextpnr-ecp5 0.11 `--out-of-context --placer static`, gate_clk at 200 MHz and solve_clk at 120 MHz:
+
+| Version | LUT4 | CCU2C | FF | gate_clk seed 1 | gate_clk seed 2 |
+|---|---|---|---|---|---|
+| Before (record Gate-to-analog latency and deglitch changes) | 2,736 | | 4,149 | 213.7 MHz | 212.5 MHz |
+| Copies merged by synthesis | 2,749 | 9 | 4,152 | 206.61 MHz | 226.19 MHz |
+| Copies kept (committed) | 2,764 | 9 | 4,185 | 220.46 MHz | 225.73 MHz |
+
+```
+PASS gate_capture_unit seed 1: gate_clk 220.46 MHz, target 200 MHz
+PASS gate_capture_unit seed 1: crossing gate_clk -> solve_clk 1.66 ns, bound 11.111 ns
+PASS gate_capture_unit seed 2: gate_clk 225.73 MHz, target 200 MHz
+PASS gate_capture_unit seed 2: crossing gate_clk -> solve_clk 1.87 ns, bound 11.111 ns
+8 passed, 0 failed
+```
+
+The critical path of both seeds is now the gate phase counter (4.53 ns on seed 1, 0.57 ns logic), and no mailbox path is among the worst. `make gate-test` passes with the change, and the mailbox bench still reads a read margin of 3 solve_clk cycles (2 while the clocks drift) and at most 343.3 ns from sample 0 to the read edge without drift, as before, so the latency figures do not move.
+
+## Not checked
+
+Out of context the pins are not spread along an edge, so these runs cannot show the routed path that the change removes. Only a place and route of the whole image can, and none was run for this change. The other units of `make ooc-gate` and seeds 3 and 4 were not run.
