@@ -2,6 +2,7 @@
 rtl/engine/engine_pkg.sv
 rtl/engine/engine_mult.sv
 rtl/engine/engine_ram.sv
+rtl/engine/engine_adder.sv
 rtl/engine/engine_row.sv
 rtl/engine/fast_engine.sv
 rtl/timing/cdc_sync.sv
@@ -26,4 +27,5 @@ rtl/top/domain_reset.sv
 rtl/top/clock_gen.sv
 rtl/top/jtag_bridge.sv
 rtl/top/register_block.sv
+rtl/top/state_snapshot.sv
 rtl/top/dovetail_top.sv

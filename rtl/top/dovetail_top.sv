@@ -150,9 +150,6 @@ module dovetail_top (
     logic [3:0]  source_channel;
     logic [31:0] source_data;
     logic [15:0][31:0] source_value;
-    logic [3:0][15:0][31:0] engine_state;
-    logic [3:0]  state_row;
-    logic [3:0][31:0] state_read;
     logic        bank_write_hold;
     logic [3:0]  engine_write_ready;
     logic [3:0]  coef_write, map_write, desc_write;
@@ -192,8 +189,6 @@ module dovetail_top (
         .source_channel      (source_channel),
         .source_data         (source_data),
         .source_value        (source_value),
-        .state_row           (state_row),
-        .state_read          (state_read),
         .bank_write_hold     (bank_write_hold),
         .engine_write_ready  (engine_write_ready),
         .slow_write_ready    (1'b1),
@@ -322,6 +317,17 @@ module dovetail_top (
 
     logic [3:0] plant_fault, state_valid;
 
+    // State export of every engine, read by the scaler, the snapshot and the slow solver
+    logic [3:0]            export_valid, export_last, duty_valid;
+    logic [3:0][1:0]       export_beat;
+    logic [3:0][3:0][31:0] export_word;
+    logic [3:0][6:0][5:0]  leg_duty;
+
+    // Slow-network node stream
+    logic        node_valid;
+    logic [5:0]  node_index;
+    logic [31:0] node_value, node_step;
+
     for (genvar engine = 0; engine < 4; engine++) begin : engine_
         logic [6:0][1:0][13:0] leg_record;
         logic [6:0][31:0]      terminal;
@@ -365,14 +371,20 @@ module dovetail_top (
             .write_ready  (engine_write_ready[engine]),
             .ready        (engine_ready[engine]),
             .state_valid  (state_valid[engine]),
-            .state        (engine_state[engine]),
+            .state        (),
             .terminal     (terminal),
             .step_count   (step_count),
             .step_done    (step_done),
             .plant_fault  (plant_fault[engine]),
             .tick_error   (tick_error),
-            .read_row     (state_row),
-            .read_state   (state_read[engine])
+            .export_valid (export_valid[engine]),
+            .export_beat  (export_beat[engine]),
+            .export_word  (export_word[engine]),
+            .export_last  (export_last[engine]),
+            .duty_valid   (duty_valid[engine]),
+            .duty         (leg_duty[engine]),
+            .read_row     (4'd0),
+            .read_state   ()
         );
     end
 
@@ -411,17 +423,16 @@ module dovetail_top (
 
     // ------------------------------------------------------------ analog link
 
-    logic signed [31:0] x_state [4][16];
-    logic signed [31:0] ext_channels [16];
-    logic [7:0] data_d0, data_d1;
-    logic       frame_d0, frame_d1, clock_d0, clock_d1, safe_active;
+    logic [7:0]  data_d0, data_d1;
+    logic        frame_d0, frame_d1, clock_d0, clock_d1, safe_active;
+    logic [51:0] gate_level;
+    logic [3:0]  step_export_valid;
 
-    always_comb begin
-        for (int e = 0; e < 4; e++)
-            for (int i = 0; i < 16; i++)
-                x_state[e][i] = engine_state[e][i];
-        for (int p = 0; p < 16; p++)
-            ext_channels[p] = ext_value[p];
+    // Scale only the streams of steps that ran: the stream of X0 after a restart comes while ready is low
+    assign step_export_valid = export_valid & engine_ready;
+
+    for (genvar pin = 0; pin < 52; pin++) begin : level_of
+        assign gate_level[pin] = gate_record[pin][12];
     end
 
     link_top link (
@@ -435,10 +446,17 @@ module dovetail_top (
         .bus_wdata    (slave_wdata),
         .bus_ack      (link_ack),
         .bus_rdata    (link_rdata),
-        .x_valid      (state_valid),
-        .x_state      (x_state),
+        .export_valid (step_export_valid),
+        .export_beat  (export_beat),
+        .export_word  (export_word),
+        .export_last  (export_last),
+        .leg_duty     (leg_duty),
+        .node_valid   (node_valid),
+        .node_index   (node_index),
+        .node_value   (node_value),
         .substep_tick (substep_tick),
-        .ext_value    (ext_channels),
+        .ext_value    (ext_value),
+        .gate_level   (gate_level),
         .safe_request (safe_request),
         .data_d0      (data_d0),
         .data_d1      (data_d1),
@@ -452,14 +470,41 @@ module dovetail_top (
     assign slave_ack[0]   = link_ack;
     assign slave_rdata[0] = link_rdata;
 
+    // ------------------------------------------------------------ state snapshot
+
+    state_snapshot snapshot (
+        .clk          (solve_clk),
+        .rst          (solve_rst),
+        .bus_req      (slave_req && slave_select[1]),
+        .bus_we       (slave_we),
+        .bus_addr     (slave_addr),
+        .bus_wdata    (slave_wdata),
+        .bus_ack      (slave_ack[1]),
+        .bus_rdata    (slave_rdata[1]),
+        .export_valid (export_valid),
+        .export_beat  (export_beat),
+        .export_word  (export_word),
+        .export_last  (export_last),
+        .node_valid   (node_valid),
+        .node_index   (node_index),
+        .node_value   (node_value),
+        .node_step    (node_step)
+    );
+
     // Answer the ranges of units not built yet with 0, one cycle after the request
-    logic [4:1] absent_ack;
+    logic [4:2] absent_ack;
 
     always_ff @(posedge solve_clk)
-        absent_ack <= solve_rst ? '0 : {4{slave_req}} & slave_select[4:1];
+        absent_ack <= solve_rst ? '0 : {3{slave_req}} & slave_select[4:2];
 
-    assign slave_ack[4:1] = absent_ack;
-    assign slave_rdata[4:1] = '0;
+    assign slave_ack[4:2] = absent_ack;
+    assign slave_rdata[4:2] = '0;
+
+    // Slow-network solver not wired yet
+    assign node_valid = 1'b0;
+    assign node_index = '0;
+    assign node_value = '0;
+    assign node_step  = '0;
 
     // Drive the LVDS pairs, released to high impedance when the supervisor cuts the link
     logic [9:0] link_q;

@@ -40,10 +40,6 @@ module register_block (
     output logic [31:0]        source_data,
     input  logic [15:0][31:0]  source_value,
 
-    // Engine state read-back, two cycles from row to state
-    output logic [3:0]         state_row,
-    input  logic [3:0][31:0]   state_read,
-
     // Engine and slow-network shadow-bank writes
     input  logic               bank_write_hold,
     input  logic [3:0]         engine_write_ready,
@@ -59,7 +55,7 @@ module register_block (
     localparam logic [31:0] IDENTITY = 32'h4456_4831;
 
     // Decode the request
-    logic        is_global, is_source, is_state, is_shadow;
+    logic        is_global, is_source, is_shadow;
     logic [4:0]  is_slave;
     logic [19:0] held_addr;
     logic [31:0] held_wdata;
@@ -68,23 +64,20 @@ module register_block (
     always_comb begin
         is_global = held_addr[19:4] == 16'h0000;
         is_source = held_addr[19:4] == 16'h0001;
-        is_state  = held_addr[19:7] == 13'h0008;
         is_slave[0] = held_addr[19:7] == 13'h0002 || held_addr[19:5] == 15'h0010;
-        is_slave[1] = 1'b0;
+        is_slave[1] = held_addr[19:8] == 12'h004 && held_addr[7:6] != 2'b11;
         is_slave[2] = held_addr[19:5] == 15'h0001 || held_addr[19:6] == 14'h000c;
         is_slave[3] = held_addr[19:5] == 15'h0002;
         is_slave[4] = held_addr[19:5] == 15'h0003;
         is_shadow = held_addr[19:16] == 4'h1 || held_addr[19:16] == 4'h2 || held_addr[19:16] == 4'h3;
     end
 
-    assign state_row = held_addr[3:0];
-
     assign slave_we    = held_we;
     assign slave_addr  = held_addr;
     assign slave_wdata = held_wdata;
 
     // Sequence one request at a time
-    typedef enum logic [2:0] {IDLE, DECODE, SLAVE, STATE_WAIT, STATE_READ} state_t;
+    typedef enum logic [1:0] {IDLE, DECODE, SLAVE} state_t;
     state_t state;
 
     // Judge a shadow write in the cycle of its ack, so that one acked in the first
@@ -153,8 +146,6 @@ module register_block (
                     if (|is_slave) begin
                         slave_req <= 1'b1;
                         state     <= SLAVE;
-                    end else if (is_state && !held_we) begin
-                        state <= STATE_WAIT;
                     end else begin
                         ack   <= 1'b1;
                         state <= IDLE;
@@ -203,15 +194,6 @@ module register_block (
                                 rdata <= source_value[held_addr[3:0]];
                         end
                     end
-                end
-
-                // Wait for the read ports of the engines
-                STATE_WAIT: state <= STATE_READ;
-
-                STATE_READ: begin
-                    rdata <= held_addr[4] ? '0 : state_read[held_addr[6:5]];
-                    ack   <= 1'b1;
-                    state <= IDLE;
                 end
 
                 // Answer 0 for a slave that does not ack in 15 cycles, so the bus never stalls

@@ -51,3 +51,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'ref_clk'*
 
 // Open issue: the slow-network solver is not built, so its bank writes reach nothing
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'slow_write'*"
+
+// The engines' step strobes reach only the testbench probes, and the scaler takes the duties with the export stream
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'state_valid'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'duty_valid'*"

@@ -120,7 +120,10 @@ module tb_harness (
     assign probe_solve_rst    = dut.solve_rst;
     assign probe_mem_rst      = dut.mem_rst;
     assign probe_state_valid  = dut.state_valid;
-    assign probe_state        = dut.engine_state;
+    assign probe_state[0]     = dut.engine_[0].core.state;
+    assign probe_state[1]     = dut.engine_[1].core.state;
+    assign probe_state[2]     = dut.engine_[2].core.state;
+    assign probe_state[3]     = dut.engine_[3].core.state;
 
     // Latency trace points
     assign probe_record_close   = dut.gates.capture.record_valid;
