@@ -554,3 +554,32 @@ clock network delay as mem_clk. The mem_rd_clk edge therefore belongs
 (349 degrees) in the second cycle. Jitter and the capture register's setup
 and hold (0.2 ns + 0.5 ns A) leave 3.1 ns of margin on each side. The phase
 of PLL B CLKOS3 must be set from this arithmetic with the real figures.
+
+SDRAM controller registers
+--------------------------
+
+The SDRAM controller answers the words 0x00040 to 0x0005F one solve_clk
+cycle after the request. Reads of its counters return a copy that is at most
+1 µs old, and the unit page SDRAM controller, SECDED and arbiter describes
+the host single-word access and the occupancy count.
+
+=========  ====  ==========================================================================
+Address    Acc.  Contents
+=========  ====  ==========================================================================
+0x00040    RW    arbiter mode, bit 0: 0 fixed, 1 round robin. Reset 0
+0x00041    WO    clear, self-clearing: bit 0 error counts and last error addresses, bit 1
+                 occupied cycles, window and refresh bursts
+0x00042    RO    corrected words since the last clear, saturating
+0x00043    RO    uncorrectable words since the last clear, saturating
+0x00044    RO    last corrected word: bit 31 valid, bits 24..0 word address
+0x00045    RO    last uncorrectable word: bit 31 valid, bits 24..0 word address
+0x00046    RO    occupied mem_clk cycles since the last clear
+0x00047    RO    mem_clk cycles since the last clear, both stop at 2^32 - 1
+0x00048    RO    refresh bursts since the last clear
+0x00049    RO    status, bit 0 initialization done
+0x0004A    RW    host access word address, bits 24..0
+0x0004B    RW    host access write data
+0x0004C    WO    host access start, self-clearing: bit 0 start, bit 1 write (1) or read (0)
+0x0004D    RO    host access result: bit 0 done, bit 1 corrected, bit 2 uncorrectable
+0x0004E    RO    host access read data
+=========  ====  ==========================================================================

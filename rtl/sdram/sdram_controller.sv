@@ -31,7 +31,7 @@ module sdram_controller
     output logic [12:0]       address,
     output logic [39:0]       dq_out,
     output logic              dq_oe,
-    input  logic [39:0]       dq_in,
+    input  logic [39:0]       dq_sample,
 
     output logic              init_done,
     output logic              occupied,
@@ -62,25 +62,38 @@ module sdram_controller
 
     grant_t current, following;
     logic [1:0] last_port;
+    logic       current_last;
 
     // Bank state and waits, each the number of cycles still blocked
     logic [3:0]       bank_open;
     logic [3:0][12:0] open_row;
-    logic [3:0][2:0]  act_wait;
-    logic [3:0][2:0]  column_wait;
-    logic [3:0][2:0]  precharge_wait;
-    logic [2:0]       rrd_wait;
-    logic [2:0]       global_wait;
-    logic [2:0]       write_wait;
+    logic [3:0][2:0]  rc_wait, rc_wait_next;
+    logic [3:0][2:0]  rp_wait, rp_wait_next;
+    logic [3:0][2:0]  column_wait, column_wait_next;
+    logic [3:0][2:0]  ras_wait, ras_wait_next;
+    logic [3:0][2:0]  wr_wait, wr_wait_next;
+    logic [2:0]       rrd_wait, rrd_wait_next;
+    logic [2:0]       global_wait, global_wait_next;
+    logic [2:0]       write_wait, write_wait_next;
     logic [1:0]       read_tail;
+
+    // Registered forms of the waits and row hits, so the issue decision is a few levels deep.
+    // A bank that took ACTIVE or PRECHARGE in the last cycle has stale hits and is left alone for a cycle.
+    logic [3:0] act_free, column_free, precharge_free;
+    logic       rrd_free, global_free, write_free;
+    logic [3:0] hit_current, hit_following;
+    logic [3:0] stale_bank;
+    logic       stale_following;
+    logic       same_bank;
 
     // ------------------------------------------------------------ arbitration
 
     logic [1:0] work;
     logic [2:0] eligible;
-    logic [1:0] pick;
-    logic       pick_valid;
+    logic [2:0] pick;
+    logic [2:0][2:0] ahead;
     logic       take;
+    logic       promote;
 
     always_comb begin
         for (int m = 0; m < 2; m++)
@@ -91,67 +104,63 @@ module sdram_controller
     // Hold host access while capture and readout both have work
     assign eligible = {cmd_valid[2] && !(work[0] && work[1]), cmd_valid[1:0]};
 
+    // Port k comes before port m when ahead[m][k] is set
+    always_ff @(posedge clk) begin
+        for (int m = 0; m < 3; m++)
+            for (int k = 0; k < 3; k++)
+                ahead[m][k] <= round_robin ? ((k - int'(last_port) + 2) % 3 < (m - int'(last_port) + 2) % 3) : (k < m);
+    end
+
     always_comb begin
-        logic [1:0] candidate;
-        pick = '0;
-        pick_valid = 1'b0;
-        for (int step = 2; step >= 0; step--) begin
-            if (round_robin) candidate = 2'((int'(last_port) + step + 1) % 3);
-            else             candidate = 2'(step);
-            if (eligible[candidate]) begin
-                pick = candidate;
-                pick_valid = 1'b1;
-            end
-        end
+        for (int m = 0; m < 3; m++)
+            pick[m] = eligible[m] && !(|(eligible & ahead[m]));
     end
 
     // Decide the next grant once the current one has issued its first column command
-    assign take = pick_valid && maintenance == M_RUN && refresh_owed == '0 && !following.valid
+    assign take = (|eligible) && maintenance == M_RUN && refresh_owed == '0 && !following.valid
                   && (!current.valid || current.started);
 
-    always_comb begin
-        cmd_ready = '0;
-        if (take) cmd_ready[pick] = 1'b1;
-    end
+    assign cmd_ready = take ? pick : 3'b000;
 
     // ------------------------------------------------------------ issue decision
 
-    logic       current_open;
-    logic       column_ok;
-    logic       following_needs;
-    logic       current_needs;
-    logic [1:0] prepare_bank;
+    logic [3:0]  legal;
+    logic [3:0]  column_go;
+    logic        column_ok;
+    logic        current_needs;
+    logic        following_needs;
+    logic [1:0]  prepare_bank;
     logic [12:0] prepare_row;
-    logic       prepare_precharge;
-    logic       prepare_activate;
-    logic       prepare_following;
-    logic       issue_column;
-    logic       issue_prepare;
-    logic       last_column;
+    logic        prepare_precharge;
+    logic        issue_column;
+    logic        issue_prepare;
+    logic        last_column;
 
-    assign current_open = bank_open[current.bank] && open_row[current.bank] == current.row;
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            legal[b]     = bank_open[b] ? precharge_free[b] : (act_free[b] && rrd_free && global_free);
+            column_go[b] = hit_current[b] && column_free[b] && !stale_bank[b];
+        end
+    end
 
-    assign column_ok = current.valid && current_open && column_wait[current.bank] == '0 && global_wait == '0
-                       && (!current.write || (write_wait == '0 && wr_valid[current.port]));
+    assign column_ok = current.valid && column_go[current.bank] && global_free
+                       && (!current.write || (write_free && wr_valid[current.port]));
 
-    assign current_needs   = current.valid && !current_open;
-    assign following_needs = following.valid && !(bank_open[following.bank] && open_row[following.bank] == following.row)
-                             && !(current.valid && current.bank == following.bank);
+    assign current_needs   = current.valid && !hit_current[current.bank] && !stale_bank[current.bank];
+    assign following_needs = following.valid && !stale_following && !same_bank && !hit_following[following.bank]
+                             && !stale_bank[following.bank];
 
-    assign prepare_bank = current_needs ? current.bank : following.bank;
-    assign prepare_row  = current_needs ? current.row : following.row;
-
-    assign prepare_precharge = bank_open[prepare_bank] && precharge_wait[prepare_bank] == '0;
-    assign prepare_activate  = !bank_open[prepare_bank] && act_wait[prepare_bank] == '0 && rrd_wait == '0
-                               && global_wait == '0;
+    assign prepare_bank      = current_needs ? current.bank : following.bank;
+    assign prepare_row       = current_needs ? current.row : following.row;
+    assign prepare_precharge = bank_open[prepare_bank];
 
     // The following grant's ACTIVE or PRECHARGE takes one cycle out of the current burst
-    assign prepare_following = !current_needs && following_needs && (prepare_precharge || prepare_activate);
-
-    assign issue_prepare = maintenance == M_RUN && (prepare_following
-                           || (!column_ok && current_needs && (prepare_precharge || prepare_activate)));
+    assign issue_prepare = maintenance == M_RUN
+                           && (current_needs ? legal[current.bank] : (following_needs && legal[following.bank]));
     assign issue_column  = maintenance == M_RUN && !issue_prepare && column_ok;
-    assign last_column   = issue_column && current.remaining == 11'd1;
+    assign last_column   = issue_column && current_last;
+    // Promote only into an empty slot, so the promotion does not wait on this cycle's decision
+    assign promote       = following.valid && !current.valid;
 
     always_comb begin
         wr_ready = '0;
@@ -169,11 +178,9 @@ module sdram_controller
     logic       issue_mode;
 
     assign refresh_start       = maintenance == M_RUN && refresh_owed != '0 && !current.valid && !following.valid;
-    assign issue_precharge_all = maintenance == M_PRECHARGE && global_wait == '0
-                                 && precharge_wait[0] == '0 && precharge_wait[1] == '0
-                                 && precharge_wait[2] == '0 && precharge_wait[3] == '0;
-    assign issue_refresh       = maintenance == M_REFRESH && global_wait == '0;
-    assign issue_mode          = maintenance == M_MODE && global_wait == '0;
+    assign issue_precharge_all = maintenance == M_PRECHARGE && global_free && (&precharge_free);
+    assign issue_refresh       = maintenance == M_REFRESH && global_free;
+    assign issue_mode          = maintenance == M_MODE && global_free;
 
     always_comb begin
         next_command = CMD_NOP;
@@ -263,101 +270,134 @@ module sdram_controller
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            current   <= '0;
-            following <= '0;
-            last_port <= 2'd2;
+            current      <= '0;
+            following    <= '0;
+            current_last <= 1'b0;
+            last_port    <= 2'd2;
         end else begin
             if (issue_column) begin
                 current.started   <= 1'b1;
                 current.column    <= current.column + 10'd1;
                 current.remaining <= current.remaining - 11'd1;
+                current_last      <= current.remaining == 11'd2;
             end
 
-            if ((!current.valid || last_column) && following.valid) begin
-                current   <= following;
-                following <= '0;
-            end else if (last_column) begin
-                current.valid <= 1'b0;
+            if (promote) begin
+                current      <= following;
+                following    <= '0;
+                current_last <= following.remaining == 11'd1;
             end
+            if (last_column) current.valid <= 1'b0;
 
             if (take) begin
-                following.valid     <= 1'b1;
-                following.started   <= 1'b0;
-                following.port      <= pick;
-                following.write     <= cmd_write[pick];
-                following.row       <= cmd_addr[pick][24:12];
-                following.bank      <= cmd_addr[pick][11:10];
-                following.column    <= cmd_addr[pick][9:0];
-                following.remaining <= cmd_words[pick];
-                last_port           <= pick;
+                following.valid   <= 1'b1;
+                following.started <= 1'b0;
+                following.port    <= 2'(pick[1]) | 2'(pick[2]) << 1;
+                last_port         <= 2'(pick[1]) | 2'(pick[2]) << 1;
+                for (int m = 0; m < 3; m++) begin
+                    if (pick[m]) begin
+                        following.write     <= cmd_write[m];
+                        following.row       <= cmd_addr[m][24:12];
+                        following.bank      <= cmd_addr[m][11:10];
+                        following.column    <= cmd_addr[m][9:0];
+                        following.remaining <= cmd_words[m];
+                    end
+                end
             end
         end
     end
 
     // ------------------------------------------------------------ bank timing
 
-    function automatic logic [2:0] hold(input logic [2:0] wait_now, input int cycles);
-        logic [2:0] decremented;
-        decremented = (wait_now == '0) ? 3'd0 : wait_now - 3'd1;
-        return (decremented > 3'(cycles - 1)) ? decremented : 3'(cycles - 1);
-    endfunction
-
     function automatic logic [2:0] count_down(input logic [2:0] wait_now);
         return (wait_now == '0) ? 3'd0 : wait_now - 3'd1;
     endfunction
 
+    // Every wait has one source, so its next value is a count or a constant
+    logic [3:0] activate_bank;
+    logic [3:0] precharge_bank;
+    logic [3:0] write_bank;
+
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            activate_bank[b]  = issue_prepare && !prepare_precharge && prepare_bank == 2'(b);
+            precharge_bank[b] = issue_precharge_all || (issue_prepare && prepare_precharge && prepare_bank == 2'(b));
+            write_bank[b]     = issue_column && current.write && current.bank == 2'(b);
+            rc_wait_next[b]     = activate_bank[b]  ? 3'(T_RC - 1)  : count_down(rc_wait[b]);
+            column_wait_next[b] = activate_bank[b]  ? 3'(T_RCD - 1) : count_down(column_wait[b]);
+            ras_wait_next[b]    = activate_bank[b]  ? 3'(T_RAS - 1) : count_down(ras_wait[b]);
+            rp_wait_next[b]     = precharge_bank[b] ? 3'(T_RP - 1)  : count_down(rp_wait[b]);
+            wr_wait_next[b]     = write_bank[b]     ? 3'(T_WR - 1)  : count_down(wr_wait[b]);
+        end
+        rrd_wait_next   = (issue_prepare && !prepare_precharge) ? 3'(T_RRD - 1) : count_down(rrd_wait);
+        write_wait_next = (issue_column && !current.write) ? 3'(READ_TO_WRITE - 1) : count_down(write_wait);
+
+        global_wait_next = count_down(global_wait);
+        if (issue_precharge_all) global_wait_next = 3'(T_RP - 1);
+        if (issue_refresh)       global_wait_next = 3'(T_RFC - 1);
+        if (issue_mode)          global_wait_next = 3'(T_MRD - 1);
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            bank_open      <= '0;
-            open_row       <= '0;
-            act_wait       <= '0;
-            column_wait    <= '0;
-            precharge_wait <= '0;
-            rrd_wait       <= '0;
-            global_wait    <= '0;
-            write_wait     <= '0;
-            read_tail      <= '0;
+            bank_open       <= '0;
+            open_row        <= '0;
+            rc_wait         <= '0;
+            rp_wait         <= '0;
+            column_wait     <= '0;
+            ras_wait        <= '0;
+            wr_wait         <= '0;
+            rrd_wait        <= '0;
+            global_wait     <= '0;
+            write_wait      <= '0;
+            read_tail       <= '0;
+            act_free        <= '1;
+            column_free     <= '1;
+            precharge_free  <= '1;
+            rrd_free        <= 1'b1;
+            global_free     <= 1'b1;
+            write_free      <= 1'b1;
+            hit_current     <= '0;
+            hit_following   <= '0;
+            stale_bank      <= '0;
+            stale_following <= 1'b0;
+            same_bank       <= 1'b0;
         end else begin
+            rc_wait     <= rc_wait_next;
+            rp_wait     <= rp_wait_next;
+            column_wait <= column_wait_next;
+            ras_wait    <= ras_wait_next;
+            wr_wait     <= wr_wait_next;
+            rrd_wait    <= rrd_wait_next;
+            global_wait <= global_wait_next;
+            write_wait  <= write_wait_next;
+            rrd_free    <= rrd_wait_next == '0;
+            global_free <= global_wait_next == '0;
+            write_free  <= write_wait_next == '0;
             for (int b = 0; b < 4; b++) begin
-                act_wait[b]       <= count_down(act_wait[b]);
-                column_wait[b]    <= count_down(column_wait[b]);
-                precharge_wait[b] <= count_down(precharge_wait[b]);
-            end
-            rrd_wait    <= count_down(rrd_wait);
-            global_wait <= count_down(global_wait);
-            write_wait  <= count_down(write_wait);
-            read_tail   <= (read_tail == '0) ? 2'd0 : read_tail - 2'd1;
-
-            if (issue_precharge_all) begin
-                bank_open <= '0;
-                for (int b = 0; b < 4; b++) act_wait[b] <= hold(act_wait[b], T_RP);
-                global_wait <= 3'(T_RP - 1);
+                act_free[b]       <= rc_wait_next[b] == '0 && rp_wait_next[b] == '0;
+                column_free[b]    <= column_wait_next[b] == '0;
+                precharge_free[b] <= ras_wait_next[b] == '0 && wr_wait_next[b] == '0;
             end
 
-            if (issue_refresh) global_wait <= 3'(T_RFC - 1);
-            if (issue_mode)    global_wait <= 3'(T_MRD - 1);
+            if (issue_column && !current.write) read_tail <= 2'(CAS_LATENCY);
+            else if (read_tail != '0)           read_tail <= read_tail - 2'd1;
 
-            if (issue_prepare && prepare_precharge) begin
-                bank_open[prepare_bank] <= 1'b0;
-                act_wait[prepare_bank]  <= hold(act_wait[prepare_bank], T_RP);
-            end
-
+            if (issue_precharge_all) bank_open <= '0;
+            if (issue_prepare && prepare_precharge) bank_open[prepare_bank] <= 1'b0;
             if (issue_prepare && !prepare_precharge) begin
-                bank_open[prepare_bank]      <= 1'b1;
-                open_row[prepare_bank]       <= prepare_row;
-                column_wait[prepare_bank]    <= 3'(T_RCD - 1);
-                precharge_wait[prepare_bank] <= 3'(T_RAS - 1);
-                act_wait[prepare_bank]       <= 3'(T_RC - 1);
-                rrd_wait                     <= 3'(T_RRD - 1);
+                bank_open[prepare_bank] <= 1'b1;
+                open_row[prepare_bank]  <= prepare_row;
             end
 
-            if (issue_column && current.write)
-                precharge_wait[current.bank] <= hold(precharge_wait[current.bank], T_WR);
-
-            if (issue_column && !current.write) begin
-                write_wait <= 3'(READ_TO_WRITE - 1);
-                read_tail  <= 2'(CAS_LATENCY);
+            // Hits from this cycle's banks, with the rows the grants will hold next cycle
+            for (int b = 0; b < 4; b++) begin
+                hit_current[b]   <= bank_open[b] && open_row[b] == (promote ? following.row : current.row);
+                hit_following[b] <= bank_open[b] && open_row[b] == following.row;
+                stale_bank[b]    <= activate_bank[b] || precharge_bank[b];
             end
+            stale_following <= take || promote;
+            same_bank       <= current.valid && following.bank == current.bank;
         end
     end
 
@@ -370,6 +410,9 @@ module sdram_controller
     } read_tag_t;
 
     read_tag_t read_pipe [READ_RETURN - 1];
+    logic [39:0] dq_in;
+    logic [31:0] stored;
+    logic [7:0]  syndrome;
     logic [31:0] decoded;
     logic        decoded_corrected;
     logic        decoded_uncorrectable;
@@ -384,8 +427,16 @@ module sdram_controller
         end
     end
 
+    // Bring the rising-edge sample of mem_rd_clk into mem_clk, then form the syndrome
+    always_ff @(posedge clk) begin
+        dq_in    <= dq_sample;
+        stored   <= dq_in[31:0];
+        syndrome <= check_bits(dq_in[31:0]) ^ dq_in[39:32];
+    end
+
     sdram_secded decoder (
-        .stored        (dq_in),
+        .stored        (stored),
+        .syndrome      (syndrome),
         .data          (decoded),
         .corrected     (decoded_corrected),
         .uncorrectable (decoded_uncorrectable)

@@ -11,7 +11,7 @@ module sdram_pins (
     input  logic [12:0] address,
     input  logic [39:0] dq_out,
     input  logic        dq_oe,
-    output logic [39:0] dq_in,
+    output logic [39:0] dq_sample,
 
     output logic        sdram_clk,
     output logic        sdram_cke,
@@ -29,7 +29,6 @@ module sdram_pins (
     logic [20:0] control_pin;
     logic [39:0] dq_pin;
     logic [39:0] dq_enable;
-    logic [39:0] dq_sample;
 
     // Clock, high in the second half of mem_clk
     ODDRX1F clock_driver (.SCLK(mem_clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
@@ -53,8 +52,5 @@ module sdram_pins (
 
         IDDRX1F sampler (.D(sdram_dq[pin]), .SCLK(mem_rd_clk), .RST(1'b0), .Q0(dq_sample[pin]), .Q1());
     end
-
-    // Bring the rising-edge sample into mem_clk
-    always_ff @(posedge mem_clk) dq_in <= dq_sample;
 
 endmodule

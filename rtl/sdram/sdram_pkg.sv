@@ -26,8 +26,9 @@ package sdram_pkg;
     // Burst length 1, sequential, CAS latency 2, burst writes
     localparam logic [12:0] MODE_WORD = 13'h0020;
 
-    // Issue cycle of a READ to the cycle its word leaves the decoder
-    localparam int READ_RETURN = 8;
+    // Issue cycle of a READ to the cycle its word leaves the decoder: two output registers,
+    // three clocks to the IDDRX1F, its output register, mem_clk, syndrome and decoder registers
+    localparam int READ_RETURN = 9;
 
     // Hsiao (40,32) check columns of data bits 0 to 31, every row of weight 12
     localparam logic [7:0] CHECK_COLUMN [32] = '{

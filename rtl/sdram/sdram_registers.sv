@@ -70,7 +70,12 @@ module sdram_registers (
     snapshot_t     copy;
     host_request_t request_out;
 
+    logic          selected;
+
     assign request_out = '{host_id, host_write, host_address, host_write_data};
+
+    // Answer only the words 0x00040 to 0x0005F, so the ack can be ORed with other slaves
+    assign selected = req && addr[19:5] == 15'h0002;
 
     always_ff @(posedge solve_clk) begin
         if (solve_rst) begin
@@ -84,12 +89,12 @@ module sdram_registers (
             host_pending    <= 1'b0;
             host_write      <= 1'b0;
         end else begin
-            ack   <= req;
+            ack   <= selected;
             rdata <= '0;
 
             if (host_sent) host_pending <= 1'b0;
 
-            if (req && we) begin
+            if (selected && we) begin
                 case (addr[4:0])
                     5'h00: mode <= wdata[0];
                     5'h01: clear_toggle <= clear_toggle ^ wdata[1:0];
@@ -105,7 +110,7 @@ module sdram_registers (
                 endcase
             end
 
-            if (req && !we) begin
+            if (selected && !we) begin
                 case (addr[4:0])
                     5'h00: rdata <= {31'd0, mode};
                     5'h02: rdata <= copy.corrected_count;

@@ -3,17 +3,16 @@
 module sdram_secded
     import sdram_pkg::*;
 (
-    input  logic [39:0] stored,
+    input  logic [31:0] stored,
+    input  logic [7:0]  syndrome,
     output logic [31:0] data,
     output logic        corrected,
     output logic        uncorrectable
 );
 
-    logic [7:0] syndrome;
     logic [31:0] flip;
-    logic       odd_weight;
+    logic        odd_weight;
 
-    assign syndrome   = check_bits(stored[31:0]) ^ stored[39:32];
     assign odd_weight = ^syndrome;
 
     // Match the syndrome against every data column
@@ -22,7 +21,7 @@ module sdram_secded
             flip[i] = (syndrome == CHECK_COLUMN[i]);
     end
 
-    assign data = stored[31:0] ^ flip;
+    assign data = stored ^ flip;
 
     // A check bit error has a syndrome of weight one and leaves the data as it is
     assign corrected     = odd_weight && ((|flip) || ($countones(syndrome) == 1));

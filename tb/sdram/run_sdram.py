@@ -12,7 +12,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 CASES = os.path.join(ROOT, "tests", "cases", "sdram")
 
 RTL = ["rtl/timing/cdc_sync.sv", "rtl/timing/cdc_mailbox.sv", "rtl/sdram/sdram_pkg.sv", "rtl/sdram/sdram_secded.sv",
-       "rtl/sdram/sdram_controller.sv", "rtl/sdram/sdram_registers.sv", "rtl/sdram/sdram_pins.sv",
+       "rtl/sdram/sdram_controller.sv", "rtl/sdram/sdram_registers.sv", "rtl/sdram/sdram_core.sv", "rtl/sdram/sdram_pins.sv",
        "rtl/sdram/sdram_subsystem.sv"]
 BENCH = ["tb/sdram/tb_sdram.cpp", "tb/sdram/sdram_model.cpp"]
 WAIVERS = "tb/sdram/sdram_lint.vlt"
@@ -114,22 +114,26 @@ def read_table(path):
     return rows
 
 
-def planted(row, build, results):
+def planted(edits, build, results):
+    row = edits[0]
     root = os.path.join(build, "planted", row["name"])
     shutil.rmtree(root, ignore_errors=True)
     for folder in ("rtl/sdram", "rtl/timing", "tb/sdram", "tb/prims"):
         shutil.copytree(os.path.join(ROOT, folder), os.path.join(root, folder))
-    path = os.path.join(root, row["file"])
-    with open(path) as source:
-        lines = source.read().split("\n")
-    hits = [index for index, line in enumerate(lines) if line.strip() == row["original"]]
-    if len(hits) != 1:
-        results.record(f"planted {row['name']}", False, f"line found {len(hits)} times in {row['file']}")
-        return
-    indent = lines[hits[0]][: len(lines[hits[0]]) - len(lines[hits[0]].lstrip())]
-    lines[hits[0]] = indent + row["faulty"]
-    with open(path, "w") as source:
-        source.write("\n".join(lines))
+
+    # Change each named line, which must occur exactly once
+    for edit in edits:
+        path = os.path.join(root, edit["file"])
+        with open(path) as source:
+            lines = source.read().split("\n")
+        hits = [index for index, line in enumerate(lines) if line.strip() == edit["original"]]
+        if len(hits) != 1:
+            results.record(f"planted {row['name']}", False, f"line found {len(hits)} times in {edit['file']}")
+            return
+        indent = lines[hits[0]][: len(lines[hits[0]]) - len(lines[hits[0]].lstrip())]
+        lines[hits[0]] = indent + edit["faulty"]
+        with open(path, "w") as source:
+            source.write("\n".join(lines))
 
     print(f"run_sdram: planted fault {row['name']}, building", flush=True)
     built, _ = build_bench(root, os.path.join(root, "obj"), os.path.join(root, "build.log"))
@@ -192,6 +196,21 @@ def main():
             outcome = "reads every word" if should_read else "misreads"
             results.record(f"phase {phase:.2f} ns {outcome}", code == 0, last_line(text))
 
+    if not args.skip_unit:
+        print("run_sdram: out-of-context checker on committed reports", flush=True)
+        checker = ["python3", "tb/sdram/check_ooc.py", "--clock", "mem_clk=133", "--clock", "solve_clk=120"]
+        ooc = os.path.join(CASES, "ooc")
+        for label, stat, report, should_pass in [
+                ("figures within limits", "good_stat.txt", "good_report.json", True),
+                ("mem_clk below 133 MHz", "good_stat.txt", "slow_report.json", False),
+                ("clock constrained at 100 MHz", "good_stat.txt", "wrong_constraint_report.json", False),
+                ("2,520 LUT4 and 5 EBR", "large_stat.txt", "good_report.json", False),
+                ("missing report", "good_stat.txt", "missing_report.json", False)]:
+            code, text, _ = run(checker + ["--stat", os.path.join(ooc, stat), "--report", os.path.join(ooc, report)],
+                                os.path.join(build, "check_ooc.log"), 60)
+            verdict = "accepted" if code == 0 else "refused"
+            results.record(f"ooc checker, {label}, {verdict}", (code == 0) == should_pass, last_line(text))
+
     if args.sweep:
         print("run_sdram: read capture phase sweep", flush=True)
         passing = []
@@ -215,12 +234,14 @@ def main():
         results.record("full-rate run", code == 0 and last_line(text).endswith(" 0 failed"),
                        f"{last_line(text)} in {seconds:.0f} s")
 
-    rows = read_table(os.path.join(CASES, "bad_designs.txt"))
-    wanted = [row for row in rows if args.planted == "all" or row["name"] in args.planted.split(",")]
-    if args.planted and args.planted != "none" and not wanted:
+    faults = {}
+    for row in read_table(os.path.join(CASES, "bad_designs.txt")):
+        faults.setdefault(row["name"], []).append(row)
+    wanted = [name for name in faults if args.planted == "all" or name in args.planted.split(",")]
+    if args.planted != "none" and not wanted:
         results.record("planted faults", False, f"none of '{args.planted}' in the table")
-    for row in wanted if args.planted != "none" else []:
-        planted(row, build, results)
+    for name in wanted if args.planted != "none" else []:
+        planted(faults[name], build, results)
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 0 if results.failed == 0 else 1

@@ -1,4 +1,3 @@
 `verilator_config
 lint_off -rule PINCONNECTEMPTY -file "*rtl/sdram/*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/sdram/sdram_registers.sv" -match "*addr*"
 lint_off -rule UNUSEDPARAM -file "*tb/prims/*"

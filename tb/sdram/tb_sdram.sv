@@ -107,10 +107,10 @@ module tb_sdram (
     );
 
     assign fpga_drives        = dut.pins.dq_enable[0];
-    assign probe_clear_errors = dut.registers.clear_errors;
-    assign probe_corrected    = dut.registers.corrected_event;
-    assign probe_occupied     = dut.controller.occupied;
-    assign probe_cmd_valid    = dut.controller.cmd_valid;
-    assign probe_cmd_ready    = dut.controller.cmd_ready;
+    assign probe_clear_errors = dut.core.registers.clear_errors;
+    assign probe_corrected    = dut.core.registers.corrected_event;
+    assign probe_occupied     = dut.core.controller.occupied;
+    assign probe_cmd_valid    = dut.core.controller.cmd_valid;
+    assign probe_cmd_ready    = dut.core.controller.cmd_ready;
 
 endmodule
