@@ -56,7 +56,7 @@ module sdram_controller
     maintenance_t maintenance;
     logic [13:0]  power_count;
     logic [2:0]   refresh_count;
-    logic [12:0]  refresh_timer;
+    logic [$clog2(REFRESH_PERIOD)-1:0] refresh_timer;
     logic [1:0]   refresh_owed;
     logic         in_init;
 
@@ -229,7 +229,7 @@ module sdram_controller
 
     logic refresh_period_end;
 
-    assign refresh_period_end = init_done && refresh_timer == 13'(REFRESH_PERIOD - 1);
+    assign refresh_period_end = init_done && refresh_timer == $bits(refresh_timer)'(REFRESH_PERIOD - 1);
     assign refresh_burst = issue_refresh && refresh_count == '0 && !in_init;
 
     always_ff @(posedge clk) begin
@@ -243,7 +243,7 @@ module sdram_controller
             init_done     <= 1'b0;
         end else begin
             // Count the refresh period from the end of initialization
-            if (init_done) refresh_timer <= refresh_period_end ? '0 : refresh_timer + 13'd1;
+            if (init_done) refresh_timer <= refresh_period_end ? '0 : refresh_timer + 1'b1;
             refresh_owed <= refresh_owed + 2'(refresh_period_end && refresh_owed != 2'd3) - 2'(refresh_start);
 
             case (maintenance)

@@ -4,7 +4,6 @@
 
 #include <cmath>
 #include <cstdio>
-#include <cstdlib>
 #include <limits>
 
 namespace sdram {
@@ -221,9 +220,6 @@ void Model::decode(uint64_t time_ps, const Pins &pins)
             burst.drive_end = last_edge + tck_ps_ + ps(timing_.thz_ns + timing_.data_delay_ns);
             burst.word = word;
             bursts_.push_back(burst);
-            if (std::getenv("SDRAM_MODEL_TRACE"))
-                std::printf("model %.1f READ bank %u row %u column %u valid %.1f..%.1f\n", time_ps / 1000.0, bank,
-                            target.row, column, burst.valid_start / 1000.0, burst.valid_end / 1000.0);
         }
         break;
     }

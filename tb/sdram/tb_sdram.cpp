@@ -124,7 +124,6 @@ public:
         bool solve_rising = solve_edge && !top_.solve_clk;
 
         if (mem_rising) before_mem_rising();
-        if (solve_rising) before_solve_rising();
 
         if (mem_edge) {
             top_.mem_clk = !top_.mem_clk;
@@ -376,25 +375,14 @@ private:
                 (p ? top_.cmd_addr_1 : top_.cmd_addr_0) = command.address;
                 (p ? top_.cmd_words_1 : top_.cmd_words_0) = command.words;
             }
-            if (!port.write_words.empty() && wr_gate_[p]) {
+            if (!port.write_words.empty()) {
                 wr_valid |= 1u << p;
                 (p ? top_.wr_data_1 : top_.wr_data_0) = port.write_words.front();
             }
         }
-        pack_ports(cmd_valid, cmd_write, wr_valid);
-    }
-
-    void pack_ports(unsigned cmd_valid, unsigned cmd_write, unsigned wr_valid)
-    {
         top_.cmd_valid = cmd_valid;
         top_.cmd_write = cmd_write;
         top_.wr_valid = wr_valid;
-    }
-
-    void before_solve_rising()
-    {
-        solve_ack_ = top_.reg_ack;
-        solve_rdata_ = top_.reg_rdata;
     }
 
     void after_solve_rising()
@@ -449,7 +437,6 @@ private:
     bool port_busy_[2] = {false, false};
     bool cmd_fire_[2] = {false, false};
     bool wr_fire_[2] = {false, false};
-    bool wr_gate_[2] = {true, true};
     std::unordered_map<uint32_t, uint32_t> shadow_;
     std::unordered_map<uint32_t, int> flags_;
     uint64_t data_errors_ = 0;
@@ -459,8 +446,6 @@ private:
     bool reg_request_ = false, reg_we_ = false, reg_done_ = false, reg_waiting_ = false, reg_late_ = false;
     uint32_t reg_addr_ = 0, reg_wdata_ = 0, reg_rdata_ = 0;
     int reg_wait_ = 0;
-    bool solve_ack_ = false;
-    uint32_t solve_rdata_ = 0;
 
     uint64_t grants_[3] = {0, 0, 0};
     std::vector<int> grant_order_;
@@ -532,20 +517,25 @@ void scenario_host(Bench &bench)
     value = host_access(bench, false, 2 * 1024 + 17, 0, status);
     bench.check((status & 1) && value == pattern(2 * 1024 + 17, 1), "host: read of a word written on port 0");
 
-    // Held while capture and readout both have work
-    for (uint32_t row = 0; row < 6; ++row) bench.queue_write(0, 0x100000 + row * 1024, 1024, 4);
-    for (uint32_t row = 0; row < 6; ++row) bench.queue_read(1, row * 1024, 1024);
-    bench.run_ps(2000000);
-    uint64_t host_grants = bench.grants(2);
-    bench.reg_write(REG_HOST_ADDRESS, 0x0123456);
-    bench.reg_write(REG_HOST_COMMAND, 1);
-    bench.run_ps(20000000);
-    bool waited = bench.grants(2) == host_grants;
-    bench.check(bench.wait_ports(2000000000), "host: streams complete");
-    bench.run_ps(2000000);
-    status = bench.reg_read(REG_HOST_STATUS);
-    bench.check(waited && (status & 1) && !bench.host_hold_broken(),
-                "host: access waits while capture and readout both run, then completes");
+    // Held while capture and readout both have work, in both modes
+    for (int round_robin = 0; round_robin < 2; ++round_robin) {
+        const char *mode = round_robin ? "round-robin" : "fixed";
+        bench.reg_write(REG_MODE, round_robin);
+        for (uint32_t row = 0; row < 6; ++row) bench.queue_write(0, 0x100000 + row * 1024, 1024, 4);
+        for (uint32_t row = 0; row < 6; ++row) bench.queue_read(1, row * 1024, 1024);
+        bench.run_ps(2000000);
+        uint64_t host_grants = bench.grants(2);
+        bench.reg_write(REG_HOST_ADDRESS, 0x0123456);
+        bench.reg_write(REG_HOST_COMMAND, 1);
+        bench.run_ps(20000000);
+        bool waited = bench.grants(2) == host_grants;
+        bench.check(bench.wait_ports(2000000000), std::string("host: ") + mode + " streams complete");
+        bench.run_ps(2000000);
+        status = bench.reg_read(REG_HOST_STATUS);
+        bench.check(waited && (status & 1) && !bench.host_hold_broken(),
+                    std::string("host: ") + mode + " access waits while capture and readout both run, then completes");
+    }
+    bench.reg_write(REG_MODE, 0);
 }
 
 void scenario_arbiter(Bench &bench, bool round_robin)
@@ -555,11 +545,12 @@ void scenario_arbiter(Bench &bench, bool round_robin)
     bench.reg_write(REG_MODE, round_robin);
     bench.run_ps(200000);
     bench.clear_grant_order();
+    // Writes on port 0 against reads on port 1, so a write grant can follow a read grant
     for (int i = 0; i < 3; ++i) {
-        bench.queue_read(0, 0x40000 + i * 1024, 1024);
+        bench.queue_write(0, 0x40000 + i * 1024, 1024, 10);
         bench.queue_read(1, 0x80000 + i * 1024, 1024);
     }
-    bench.check(bench.wait_ports(2000000000), std::string("arbiter: ") + mode + " reads complete");
+    bench.check(bench.wait_ports(2000000000), std::string("arbiter: ") + mode + " grants complete");
     std::string order;
     for (int port : bench.grant_order()) order += char('0' + port);
     bool ok = round_robin ? (order == "010101" || order == "101010") : order == "000111";
@@ -708,7 +699,6 @@ void scenario_fullrate(Bench &bench, bool round_robin, uint64_t duration_ps, FIL
     double credit = 0.0;
     uint64_t cycle = 0;
     double worst_credit = 0.0;
-    bool measuring = false;
     uint64_t measured_reads = 0, measured_writes = 0;
     uint64_t reads_at_start = 0, writes_at_start = 0;
     uint64_t read_words_start = 0, write_words_start = 0;
@@ -758,7 +748,6 @@ void scenario_fullrate(Bench &bench, bool round_robin, uint64_t duration_ps, FIL
     uint64_t overflow_start = overflow;
     peak = 0;
     worst_credit = credit;
-    measuring = true;
     uint64_t start = bench.now();
     bench.run_ps(duration_ps);
     uint32_t occupancy = bench.reg_read(REG_OCCUPANCY);
@@ -769,7 +758,6 @@ void scenario_fullrate(Bench &bench, bool round_robin, uint64_t duration_ps, FIL
     measured_writes = bench.port(0).words_written - write_words_start;
     bench.on_cycle = nullptr;
     bench.wait_ports(2000000000);
-    (void)measuring;
 
     double share = 100.0 * occupancy / window;
     // Both streams move in rows, so allow one row in the window
