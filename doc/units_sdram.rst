@@ -358,14 +358,25 @@ choose.
 file, runs the model on 18 hand-made command sequences (every timing check
 must fire on its own bad sequence), runs the unit scenarios with a 2 ms
 refresh run, reads at the phases 0, 2.0 and 3.5 ns and must misread at 4.0
-and -0.5 ns, and builds the controller with tRCD one cycle short, which the
-model must report. It takes about a minute.
+and -0.5 ns, runs the out-of-context checker on committed reports (one good,
+four that it must refuse), and builds the controller with tRCD one cycle
+short, which the model must report. It takes about a minute.
+
+``make sdram-bad-designs`` builds each planted fault of
+``tests/cases/sdram/bad_designs.txt`` and runs the unit scenarios on it. Every
+one must fail with its named message: tRCD short with the live row hit, tRFC
+short, refresh every 125 µs, a read-to-write turnaround of CL + 1, read data
+taken a cycle early, a check-bit error not corrected, a clear that drops the
+increment of its cycle, host access not held, and round robin that stays
+fixed. tRRD, tRP, tWR and tRAS have no planted fault, because the scheduler
+holds each of them by its structure even with the constant one cycle short
+(the model test shows that the model catches each of them).
 
 ===========================  ===========================================================================
 Command                      What it does
 ===========================  ===========================================================================
 ``make sdram-test``          The CI stage above
-``make sdram-fullrate``      Capture at 1.28 Gb/s and readout at 900 Mb/s under both modes, 2 ms each,
+``make sdram-fullrate``      Capture at 1.28 Gb/s and readout at 900 Mb/s under both modes, 10 ms each,
                              and a sweep of the read phase from -1 to 5 ns
 ``make sdram-bad-designs``   Every planted fault of ``tests/cases/sdram/bad_designs.txt``
 ``make sdram-refresh-long``  The unit scenarios with a 70 ms refresh run, longer than the 64 ms rule

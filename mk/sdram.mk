@@ -7,10 +7,10 @@ SDRAM_BUILD := $(BUILD)/sdram
 sdram-test:
 	$(PYTHON) tb/sdram/run_sdram.py --build $(SDRAM_BUILD)/test --ms 2 --planted trcd_short
 
-# Capture at 1.28 Gb/s and readout at 900 Mb/s under both arbiter modes
+# Capture at 1.28 Gb/s and readout at 900 Mb/s under both arbiter modes, 10 ms each
 sdram-fullrate:
 	$(PYTHON) tb/sdram/run_sdram.py --build $(SDRAM_BUILD)/fullrate --skip-unit --planted none \
-	  --ms 2 --fullrate $(SDRAM_BUILD)/fullrate/fullrate.csv --sweep
+	  --ms 10 --fullrate $(SDRAM_BUILD)/fullrate/fullrate.csv --sweep
 
 sdram-bad-designs:
 	$(PYTHON) tb/sdram/run_sdram.py --build $(SDRAM_BUILD)/bad --skip-unit --planted all
