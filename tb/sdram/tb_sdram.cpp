@@ -652,10 +652,13 @@ void scenario_occupancy(Bench &bench)
     uint64_t counted = bench.occupied_cycles();
     uint64_t cycles = bench.occupied_window();
     char text[200];
-    std::snprintf(text, sizeof text, "occupancy: register %u of %u cycles, bench %llu of %llu, within 200 cycles",
+    // The register copy may be up to 1 us (100 cycles) old when it is read
+    std::snprintf(text, sizeof text,
+                  "occupancy: register %u of %u cycles, bench %llu of %llu, the copy at most 100 cycles old",
                   occupancy, window, (unsigned long long)counted, (unsigned long long)cycles);
-    bool ok = occupancy >= 8192 && occupancy <= window && std::llabs(int64_t(window) - int64_t(cycles)) <= 200 &&
-              std::llabs(int64_t(occupancy) - int64_t(counted)) <= 200;
+    int64_t age = int64_t(cycles) - int64_t(window);
+    bool ok = occupancy >= 8192 && occupancy <= window && age >= 0 && age <= 100 &&
+              std::llabs(int64_t(occupancy) - int64_t(counted)) <= 100;
     bench.check(ok, text);
 }
 
