@@ -364,13 +364,14 @@ short, which the model must report. It takes about a minute.
 
 ``make sdram-bad-designs`` builds each planted fault of
 ``tests/cases/sdram/bad_designs.txt`` and runs the unit scenarios on it. Every
-one must fail with its named message: tRCD short with the live row hit, tRFC
-short, refresh every 125 µs, a read-to-write turnaround of CL + 1, read data
+one must fail with its named message: tRCD short with the live row hit, tRP
+short (seen between PRECHARGE ALL and AUTO REFRESH), tRFC short, refresh every
+125 µs, a read-to-write turnaround of CL + 1, read data
 taken a cycle early, a check-bit error not corrected, a clear that drops the
 increment of its cycle, host access not held, and round robin that stays
-fixed. tRRD, tRP, tWR and tRAS have no planted fault, because the scheduler
-holds each of them by its structure even with the constant one cycle short
-(the model test shows that the model catches each of them).
+fixed. tRRD, tWR and tRAS have no planted fault, because the scheduler holds
+each of them by its structure even with the constant one cycle short (the
+model test shows that the model catches each of them).
 
 ===========================  ===========================================================================
 Command                      What it does

@@ -151,6 +151,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--planted", default="trcd_short", help="planted faults to run, comma separated, or all")
+    parser.add_argument("--table", default=os.path.join(CASES, "bad_designs.txt"), help="table of planted faults")
     parser.add_argument("--fullrate", help="run the full-rate scenario and write its figures to this CSV file")
     parser.add_argument("--ms", type=float, default=2.0, help="length of the refresh or full-rate run")
     parser.add_argument("--sweep", action="store_true", help="sweep the read capture phase from -1 to 5 ns")
@@ -235,7 +236,7 @@ def main():
                        f"{last_line(text)} in {seconds:.0f} s")
 
     faults = {}
-    for row in read_table(os.path.join(CASES, "bad_designs.txt")):
+    for row in read_table(args.table):
         faults.setdefault(row["name"], []).append(row)
     wanted = [name for name in faults if args.planted == "all" or name in args.planted.split(",")]
     if args.planted != "none" and not wanted:
