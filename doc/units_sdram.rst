@@ -31,8 +31,7 @@ Module                 Clock          Function
 ``sdram_controller``   mem_clk        Arbiter, bank state, command scheduler, refresh, SECDED
 ``sdram_secded``       mem_clk        Decoder of one 40-bit word, combinational
 ``sdram_registers``    both           Register slave, counters, crossings, host single-word port
-``sdram_pins``         mem_clk,       ODDRX1F on every output, tristate enables, IDDRX1F on DQ
-                       mem_rd_clk
+``sdram_pins``         mem_clk        ODDRX1F on every output, tristate enables, IDDRX1F on DQ
 ``sdram_pkg``          none           Timing in cycles, mode word and SECDED check columns
 =====================  =============  ==============================================================
 
@@ -47,7 +46,6 @@ Ports of sdram_subsystem
 Port                            Dir    Clock       Description
 ==============================  =====  ==========  ===========================================================
 ``mem_clk``                     in                 100 MHz
-``mem_rd_clk``                  in                 100 MHz, PLL B CLKOS3, read capture phase (Read timing)
 ``mem_rst``                     in     mem_clk     Reset of the mem_clk domain
 ``solve_clk``                   in                 90 MHz
 ``solve_rst``                   in     solve_clk   Reset of the solve_clk domain
@@ -151,7 +149,7 @@ follows it. A READ may follow a WRITE in the next cycle.
 
 Every command passes through two registers: one in the controller and one in
 the ODDRX1F of its pin. A READ issued in cycle t reaches the pins at the end
-of cycle t + 1, and its word is taken by the IDDRX1F at the third mem_rd_clk
+of cycle t + 1, and its word is taken by the IDDRX1F at the third mem_clk
 edge after that. The IDDRX1F output register, a mem_clk register, the
 syndrome register and the decoder register follow, so the word is on the
 master port with ``rd_valid`` in cycle t + 9.
@@ -161,11 +159,9 @@ Read timing
 
 ``sdram_clk`` rises 5.0 ns after the mem_clk edge that launches a command
 from the I/O cells, and the devices return the word of a READ from tAC after
-the next clock edge until tOH after the one after it. The sampling edge of
-mem_rd_clk must fall inside that window at the IDDRX1F, with the IDDRX1F setup
-and hold and the PLL jitter inside it too. Figures marked A are assumptions.
-mem_rd_clk is taken to reach the IDDRX1F with the same clock network delay
-as mem_clk reaches the output registers.
+the next clock edge until tOH after the one after it. The sampling edge must
+fall inside that window at the IDDRX1F, with the IDDRX1F setup and hold and
+the PLL jitter inside it too. Figures marked A are assumptions.
 
 =====================================================  =============  =============
 Term, from the launching mem_clk edge                  Start, ns      End, ns
@@ -181,21 +177,22 @@ Data valid at the IDDRX1F                              26.4           34.0
 =====================================================  =============  =============
 
 The window is 7.6 ns wide and centred 30.2 ns after the launching edge. The
-third mem_rd_clk edge after the launch comes at 30.0 ns plus the phase of
-mem_rd_clk, so the phase that centres it is 0.2 ns. The IDDRX1F output is
-taken into mem_clk at the next mem_clk edge, which needs the phase to be
-positive and leaves 10 ns minus the phase for that path. With the IDDRX1F
-setup of 0.2 ns (A), its hold of 0.5 ns (A) and 0.2 ns (A) of PLL jitter on
-each side, the phase must lie between 0.5 ns, which keeps the crossing into
-mem_clk clear of its hold edge, and 34.0 - 30.0 - 0.7 = 3.3 ns.
+third mem_clk edge after the launch comes at 30.0 ns, 0.2 ns before the
+centre, so the IDDRX1F samples on mem_clk itself. With the IDDRX1F setup of
+0.2 ns (A), its hold of 0.5 ns (A) and 0.2 ns (A) of PLL jitter on each side
+this leaves 30.0 - 26.4 - 0.4 = 3.2 ns of setup margin and 34.0 - 30.0 - 0.7
+= 3.3 ns of hold margin. The round trip of clock and data may therefore be
+3.2 ns shorter or 3.3 ns longer than assumed.
 
-mem_rd_clk should lag mem_clk by 1.0 ns (CLKOS3_CPHASE 4 and CLKOS3_FPHASE 4
-in PLL B, 0.25 ns steps of the 500 MHz VCO). That leaves 31.0 - 26.4 - 0.4 =
-4.2 ns of setup and 34.0 - 31.0 - 0.7 = 2.3 ns of hold at the IDDRX1F. A lag
-of 2.0 ns (CLKOS3_CPHASE 5) still works with 1.3 ns of hold margin. The 4.0 ns
-lag that ``clock_gen`` sets today (CLKOS3_CPHASE 6) samples at the end of the
-window and must be changed. The board figures must be replaced by measured
-ones before the phase is fixed.
+The read capture cannot run on mem_rd_clk (PLL B CLKOS3). The IDDRX1F and the
+ODDRX1F of a DQ pin sit in one I/O logic cell, which has one clock, and
+nextpnr refuses the two on different clocks ("IOLOGIC ... has conflicting
+clocks"). Moving the write data out of the I/O cells would add an unknown
+routing delay to the write budget, and no mem_rd_clk phase is needed because
+mem_clk already samples near the centre. mem_rd_clk is therefore not used by
+the SDRAM controller. If a board measurement moves the window by more than
+the margins, an input delay on the DQ inputs can move the data later, which
+would be a change to ``sdram_pins``.
 
 The write and command budget is the one on the page Ports and registers,
 section External timing budgets, with the devices sampling 5.0 ns after
@@ -343,10 +340,11 @@ Verification
 ------------
 
 The unit testbench (``tb/sdram/``) runs ``sdram_subsystem`` under Verilator
-with the behavioural SDRAM model on a 1 ps time base. mem_clk, mem_rd_clk
-(with a phase you choose) and solve_clk are separate clocks, and the model
-drives DQ with the read window of the table above, so a read capture at the
-wrong phase reads a fill pattern. The scenarios write and read whole and
+with the behavioural SDRAM model on a 1 ps time base. mem_clk and solve_clk
+are separate clocks, and the model drives DQ with the read window of the
+table above, so a capture outside the window reads a fill pattern. The board
+delay of the model can be moved against its assumed value to show the
+margins. The scenarios write and read whole and
 partial rows on both ports and at once, check single-word host access and its
 hold-off, the grant order in both modes, single and double errors in data and
 check bits in both modes with the counters and last addresses, the clear
@@ -357,8 +355,8 @@ choose.
 ``make sdram-test`` is the CI stage. It lints the RTL and refuses a bad
 file, runs the model on 18 hand-made command sequences (every timing check
 must fire on its own bad sequence), runs the unit scenarios with a 2 ms
-refresh run, reads at the phases 0, 2.0 and 3.5 ns and must misread at 4.0
-and -0.5 ns, runs the out-of-context checker on committed reports (one good,
+refresh run, reads with the board delay at its assumed value and 3.5 ns
+longer or shorter and must misread at 4.0 ns longer and 4.5 ns shorter, runs the out-of-context checker on committed reports (one good,
 four that it must refuse), and builds the controller with tRCD one cycle
 short, which the model must report. It takes about a minute.
 
@@ -378,10 +376,12 @@ Command                      What it does
 ===========================  ===========================================================================
 ``make sdram-test``          The CI stage above
 ``make sdram-fullrate``      Capture at 1.28 Gb/s and readout at 900 Mb/s under both modes, 10 ms each,
-                             and a sweep of the read phase from -1 to 5 ns
+                             and a sweep of the board delay from -5 to 5 ns off its value
 ``make sdram-bad-designs``   Every planted fault of ``tests/cases/sdram/bad_designs.txt``
 ``make sdram-refresh-long``  The unit scenarios with a 70 ms refresh run, longer than the 64 ms rule
 ``make ooc-sdram``           Synthesis of the subsystem and place and route of the core on two seeds
+``make sdram-pin-trial``     The subsystem placed on its real pins, and a copy with the IDDRX1F on a
+                             second clock that nextpnr must refuse
 ===========================  ===========================================================================
 
 In the full-rate run the capture writer gets 16 words every 40 cycles into a
@@ -423,6 +423,6 @@ and column with the address map above.
 
 The model adds the assumed clock and data delays (4.5 ns and 1.5 ns), so the
 word of a READ sampled at edge time T is valid at the FPGA from T + 21.4 ns to
-T + 29.0 ns. A testbench that steps only on clock edges and ties mem_rd_clk
-to mem_clk samples at T + 25 ns, inside that window, so it reads correctly
+T + 29.0 ns. The IDDRX1F samples at the mem_clk edge T + 25 ns, inside that
+window, so a testbench that steps only on clock edges reads correctly
 provided it calls ``dq_output`` at each step.

@@ -61,3 +61,11 @@ ooc-sdram:
 	$(MAKE) -j2 $(SDRAM_OOC)/subsystem/stat.txt $(foreach s,$(SDRAM_SEEDS),$(SDRAM_OOC)/core/seed$(s)/report.json)
 	$(PYTHON) tb/sdram/check_ooc.py --stat $(SDRAM_OOC)/subsystem/stat.txt \
 	  $(foreach s,$(SDRAM_SEEDS),--report $(SDRAM_OOC)/core/seed$(s)/report.json) --clock mem_clk=133 --clock solve_clk=120
+
+# Placement of the subsystem on its real pins, to show that every DQ pin packs its IDDRX1F, ODDRX1F and
+# tristate into one I/O cell. A copy with the IDDRX1F on a second clock must be refused.
+sdram-pin-trial:
+	$(PYTHON) tb/sdram/pin_trial.py --build $(SDRAM_BUILD)/pin-trial
+
+FULL_TARGETS += sdram-pin-trial
+.PHONY: sdram-pin-trial

@@ -427,7 +427,7 @@ module sdram_controller
         end
     end
 
-    // Bring the rising-edge sample of mem_rd_clk into mem_clk, then form the syndrome
+    // Register the rising-edge sample of the IDDRX1F, then form the syndrome
     always_ff @(posedge clk) begin
         dq_in    <= dq_sample;
         stored   <= dq_in[31:0];

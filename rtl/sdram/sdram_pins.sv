@@ -2,7 +2,6 @@
 
 module sdram_pins (
     input  logic        mem_clk,
-    input  logic        mem_rd_clk,
 
     input  logic        cke,
     input  logic [3:0]  command,
@@ -42,7 +41,8 @@ module sdram_pins (
 
     assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dqm, sdram_ba, sdram_a} = control_pin;
 
-    // Data out through the I/O cells, one enable flop per pin
+    // Data out through the I/O cells, one enable flop per pin.
+    // The IDDRX1F samples on mem_clk because it shares the I/O logic and its one clock with the ODDRX1F.
     for (genvar pin = 0; pin < 40; pin++) begin : data
         ODDRX1F driver (.SCLK(mem_clk), .RST(1'b0), .D0(dq_out[pin]), .D1(dq_out[pin]), .Q(dq_pin[pin]));
 
@@ -50,7 +50,7 @@ module sdram_pins (
 
         assign sdram_dq[pin] = dq_enable[pin] ? dq_pin[pin] : 1'bz;
 
-        IDDRX1F sampler (.D(sdram_dq[pin]), .SCLK(mem_rd_clk), .RST(1'b0), .Q0(dq_sample[pin]), .Q1());
+        IDDRX1F sampler (.D(sdram_dq[pin]), .SCLK(mem_clk), .RST(1'b0), .Q0(dq_sample[pin]), .Q1());
     end
 
 endmodule

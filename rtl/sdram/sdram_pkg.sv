@@ -27,7 +27,7 @@ package sdram_pkg;
     localparam logic [12:0] MODE_WORD = 13'h0020;
 
     // Issue cycle of a READ to the cycle its word leaves the decoder: two output registers,
-    // three clocks to the IDDRX1F, its output register, mem_clk, syndrome and decoder registers
+    // three clocks to the IDDRX1F, its output register, then the sample, syndrome and decoder registers
     localparam int READ_RETURN = 9;
 
     // Hsiao (40,32) check columns of data bits 0 to 31, every row of weight 12

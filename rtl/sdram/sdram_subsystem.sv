@@ -2,7 +2,6 @@
 
 module sdram_subsystem (
     input  logic        mem_clk,
-    input  logic        mem_rd_clk,
     input  logic        mem_rst,
 
     input  logic        solve_clk,
@@ -110,7 +109,6 @@ module sdram_subsystem (
 
     sdram_pins pins (
         .mem_clk     (mem_clk),
-        .mem_rd_clk  (mem_rd_clk),
         .cke         (cke),
         .command     (command),
         .dqm         (dqm),

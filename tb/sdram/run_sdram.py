@@ -18,8 +18,8 @@ BENCH = ["tb/sdram/tb_sdram.cpp", "tb/sdram/sdram_model.cpp"]
 WAIVERS = "tb/sdram/sdram_lint.vlt"
 CXXFLAGS = ["-O2", "-std=c++17"]
 
-# Read capture phases, in ns after mem_clk, and whether every word must read back
-PHASES = [(0.0, True), (2.0, True), (3.5, True), (4.0, False), (-0.5, False)]
+# Read window shifts, in ns of board delay against the assumed figure, and whether every word must read back
+SHIFTS = [(0.0, True), (3.5, True), (-3.5, True), (4.0, False), (-4.5, False)]
 
 
 class Results:
@@ -154,7 +154,7 @@ def main():
     parser.add_argument("--table", default=os.path.join(CASES, "bad_designs.txt"), help="table of planted faults")
     parser.add_argument("--fullrate", help="run the full-rate scenario and write its figures to this CSV file")
     parser.add_argument("--ms", type=float, default=2.0, help="length of the refresh or full-rate run")
-    parser.add_argument("--sweep", action="store_true", help="sweep the read capture phase from -1 to 5 ns")
+    parser.add_argument("--sweep", action="store_true", help="sweep the board delay from -5 to 5 ns off its value")
     parser.add_argument("--skip-unit", action="store_true")
     args = parser.parse_args()
 
@@ -190,12 +190,12 @@ def main():
         results.record("unit scenarios", code == 0 and last_line(text).endswith(" 0 failed"),
                        f"{last_line(text)} in {seconds:.0f} s")
 
-        print("run_sdram: read capture phases", flush=True)
-        for phase, should_read in PHASES:
-            arguments = ["--scenario=phase", f"--phase={phase}"] + ([] if should_read else ["--expect-misread"])
-            code, text, _ = bench_run(binary, arguments, os.path.join(build, f"phase_{phase}.log"), 300)
+        print("run_sdram: read window against the mem_clk sample", flush=True)
+        for shift, should_read in SHIFTS:
+            arguments = ["--scenario=delay", f"--delay-shift={shift}"] + ([] if should_read else ["--expect-misread"])
+            code, text, _ = bench_run(binary, arguments, os.path.join(build, f"delay_{shift}.log"), 300)
             outcome = "reads every word" if should_read else "misreads"
-            results.record(f"phase {phase:.2f} ns {outcome}", code == 0, last_line(text))
+            results.record(f"board delay {shift:+.2f} ns {outcome}", code == 0, last_line(text))
 
     if not args.skip_unit:
         print("run_sdram: out-of-context checker on committed reports", flush=True)
@@ -213,17 +213,17 @@ def main():
             results.record(f"ooc checker, {label}, {verdict}", (code == 0) == should_pass, last_line(text))
 
     if args.sweep:
-        print("run_sdram: read capture phase sweep", flush=True)
+        print("run_sdram: board delay sweep", flush=True)
         passing = []
-        for tenth in range(-10, 51, 5):
-            phase = tenth / 10.0
-            code, text, _ = run([binary, "--scenario=phase", f"--phase={phase}"],
-                                os.path.join(build, f"sweep_{phase}.log"), 300)
-            print(f"  sweep {phase:5.2f} ns: {'reads' if code == 0 else 'misreads'}", flush=True)
+        for tenth in range(-50, 51, 5):
+            shift = tenth / 10.0
+            code, text, _ = run([binary, "--scenario=delay", f"--delay-shift={shift}"],
+                                os.path.join(build, f"sweep_{shift}.log"), 300)
+            print(f"  sweep {shift:+5.2f} ns: {'reads' if code == 0 else 'misreads'}", flush=True)
             if code == 0:
-                passing.append(phase)
-        results.record("phase sweep", bool(passing),
-                       f"reads from {min(passing):.2f} to {max(passing):.2f} ns" if passing else "no phase reads")
+                passing.append(shift)
+        results.record("board delay sweep", bool(passing),
+                       f"reads from {min(passing):+.2f} to {max(passing):+.2f} ns" if passing else "no shift reads")
 
     if args.fullrate:
         print(f"run_sdram: full-rate capture and readout, {args.ms} ms per mode", flush=True)

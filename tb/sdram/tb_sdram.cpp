@@ -60,17 +60,13 @@ struct Port {
 
 class Bench {
 public:
-    Bench(double read_phase_ns, const sdram::Timing &timing)
-        : model_(timing), read_phase_ps_(uint64_t(read_phase_ns * 1000.0 + 20000.0) % 10000)
+    explicit Bench(const sdram::Timing &timing) : model_(timing)
     {
         top_.mem_clk = 0;
-        top_.mem_rd_clk = 0;
         top_.solve_clk = 0;
         top_.mem_rst = 1;
         top_.solve_rst = 1;
         next_mem_ = MEM_HALF_PS;
-        // mem_clk rises at 5 ns and every 10 ns after, mem_rd_clk the phase later
-        next_read_ = read_phase_ps_ + MEM_HALF_PS;
         next_solve_ = SOLVE_PERIOD_PS / 2;
         top_.eval();
     }
@@ -115,10 +111,9 @@ public:
     void step()
     {
         uint64_t change = model_.next_change(now_);
-        uint64_t t = std::min({next_mem_, next_read_, next_solve_, change});
+        uint64_t t = std::min({next_mem_, next_solve_, change});
         now_ = t;
         bool mem_edge = t == next_mem_;
-        bool read_edge = t == next_read_;
         bool solve_edge = t == next_solve_;
         bool mem_rising = mem_edge && !top_.mem_clk;
         bool solve_rising = solve_edge && !top_.solve_clk;
@@ -128,10 +123,6 @@ public:
         if (mem_edge) {
             top_.mem_clk = !top_.mem_clk;
             next_mem_ += MEM_HALF_PS;
-        }
-        if (read_edge) {
-            top_.mem_rd_clk = !top_.mem_rd_clk;
-            next_read_ += MEM_HALF_PS;
         }
         if (solve_edge) {
             top_.solve_clk = !top_.solve_clk;
@@ -428,9 +419,8 @@ private:
 
     Vtb_sdram top_;
     sdram::Model model_;
-    uint64_t read_phase_ps_;
     uint64_t now_ = 0;
-    uint64_t next_mem_ = 0, next_read_ = 0, next_solve_ = 0;
+    uint64_t next_mem_ = 0, next_solve_ = 0;
     uint64_t mem_cycles_ = 0;
 
     Port ports_[2];
@@ -785,16 +775,16 @@ void scenario_fullrate(Bench &bench, bool round_robin, uint64_t duration_ps, FIL
                      (unsigned long long)(read_rows - reads_at_start));
 }
 
-void scenario_phase(Bench &bench, double phase_ns, bool expect_pass)
+void scenario_delay(Bench &bench, double shift_ns, bool expect_pass)
 {
-    std::printf("phase: read capture with mem_rd_clk %.2f ns after mem_clk\n", phase_ns);
+    std::printf("delay: read capture with the board delay %.2f ns off its assumed value\n", shift_ns);
     for (uint32_t row = 0; row < 2; ++row) bench.queue_write(0, 0x0300000 + row * 1024, 1024, 9);
     bench.wait_ports(100000000);
     for (uint32_t row = 0; row < 2; ++row) bench.queue_read(1, 0x0300000 + row * 1024, 1024);
     bool done = bench.wait_ports(100000000);
     bool clean = done && bench.data_errors() == 0 && bench.flag_errors() == 0;
     char text[160];
-    std::snprintf(text, sizeof text, "phase: %.2f ns %s (%s expected)", phase_ns,
+    std::snprintf(text, sizeof text, "delay: %+.2f ns %s (%s expected)", shift_ns,
                   clean ? "reads every word" : "misreads", expect_pass ? "read" : "misread");
     bench.check(clean == expect_pass, text);
 }
@@ -805,21 +795,23 @@ int main(int argc, char **argv)
 {
     Verilated::commandArgs(argc, argv);
     std::string scenario = "unit";
-    double phase_ns = 1.0;
+    double shift_ns = 0.0;
     double duration_ms = 2.0;
     const char *record_path = nullptr;
     bool expect_pass = true;
     for (int i = 1; i < argc; ++i) {
         if (!std::strncmp(argv[i], "--scenario=", 11)) scenario = argv[i] + 11;
-        else if (!std::strncmp(argv[i], "--phase=", 8)) phase_ns = std::atof(argv[i] + 8);
+        else if (!std::strncmp(argv[i], "--delay-shift=", 14)) shift_ns = std::atof(argv[i] + 14);
         else if (!std::strncmp(argv[i], "--ms=", 5)) duration_ms = std::atof(argv[i] + 5);
         else if (!std::strncmp(argv[i], "--record=", 9)) record_path = argv[i] + 9;
         else if (!std::strcmp(argv[i], "--expect-misread")) expect_pass = false;
     }
 
+    // Move the read window against the mem_clk sample by changing the assumed data delay
     sdram::Timing timing;
-    Bench bench(phase_ns, timing);
-    std::printf("tb_sdram: scenario %s, mem_rd_clk %.2f ns after mem_clk\n", scenario.c_str(), phase_ns);
+    timing.data_delay_ns += shift_ns;
+    Bench bench(timing);
+    std::printf("tb_sdram: scenario %s, board delay %+.2f ns off its assumed value\n", scenario.c_str(), shift_ns);
     uint64_t duration_ps = uint64_t(duration_ms * 1e9);
 
     if (initialize(bench)) {
@@ -841,15 +833,15 @@ int main(int argc, char **argv)
             scenario_fullrate(bench, false, duration_ps, record);
             scenario_fullrate(bench, true, duration_ps, record);
             if (record) std::fclose(record);
-        } else if (scenario == "phase") {
-            scenario_phase(bench, phase_ns, expect_pass);
+        } else if (scenario == "delay") {
+            scenario_delay(bench, shift_ns, expect_pass);
         } else if (scenario == "timing") {
             scenario_rows(bench);
         } else {
             bench.check(false, "unknown scenario " + scenario);
         }
     }
-    if (scenario != "phase" || expect_pass) bench.model_clean(scenario);
+    if (scenario != "delay" || expect_pass) bench.model_clean(scenario);
     std::printf("%d passed, %d failed\n", bench.passed(), bench.failed());
     return bench.failed() == 0 ? 0 : 1;
 }

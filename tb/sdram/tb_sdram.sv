@@ -2,7 +2,6 @@
 
 module tb_sdram (
     input  logic        mem_clk,
-    input  logic        mem_rd_clk,
     input  logic        mem_rst,
     input  logic        solve_clk,
     input  logic        solve_rst,
@@ -60,7 +59,6 @@ module tb_sdram (
 
     sdram_subsystem dut (
         .mem_clk                  (mem_clk),
-        .mem_rd_clk               (mem_rd_clk),
         .mem_rst                  (mem_rst),
         .solve_clk                (solve_clk),
         .solve_rst                (solve_rst),
