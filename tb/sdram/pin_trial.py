@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Place and route the SDRAM subsystem on its real pins, and refuse a copy whose IDDRX1F has its own clock."""
+"""Place and route the SDRAM subsystem on its real pins at 133 MHz, and refuse a copy whose IDDRX1F has its own clock."""
 
 import argparse
 import os
@@ -16,6 +16,7 @@ CELLS = "/usr/local/share/yosys/ecp5/cells_bb.v"
 SAMPLER = "IDDRX1F sampler (.D(sdram_dq[pin]), .SCLK(mem_clk)"
 PLACED = re.compile(r"IOLOGIC component sdram\.pins\.data\[(\d+)\]\.(\w+) connected to PIO Bel (\S+)")
 USED = re.compile(r"\bS?IOLOGIC:\s+(\d+)/")
+FMAX = re.compile(r"Max frequency for clock '[^']*ref_clk[^']*': ([\d.]+) MHz")
 
 
 def constraints(path):
@@ -28,6 +29,8 @@ def constraints(path):
             if not match:
                 continue
             name = match.group(1)
+            if line.startswith("FREQUENCY"):
+                continue
             if name.startswith("sdram_") or name == "ref_clk":
                 lines.append(line)
             elif name in rename:
@@ -65,7 +68,7 @@ def place(folder, pins_file, lpf):
         return None, "synthesis failed"
     log = os.path.join(folder, "pnr.log")
     code = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--json", netlist,
-                           "--lpf", lpf, "--freq", "100", "--placer", "static", "--threads", "1", "--log", log,
+                           "--lpf", lpf, "--freq", "133", "--placer", "static", "--threads", "1", "--log", log,
                            "--textcfg", os.path.join(folder, "trial.config")],
                           stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT).returncode
     with open(log) as handle:
@@ -111,6 +114,14 @@ def main():
         record(code == 0 and "Routing complete" in log, "subsystem placed and routed on its pins")
         record(len(samplers) == 40 and cells == 62,
                f"{len(samplers)} DQ samplers and 62 output registers in {cells} I/O logic cells")
+
+        # One clock drives the whole trial, so its figure covers the paths to the I/O cells as well
+        figures = FMAX.findall(log)
+        if figures:
+            achieved = float(figures[-1])
+            record(achieved >= 133.0, f"mem_clk {achieved:.2f} MHz on the real pins against 133 MHz")
+        else:
+            record(False, "no frequency in the log")
 
     print("pin_trial: placing the copy with a second sampling clock", flush=True)
     bad = os.path.join(build, "second_clock")
