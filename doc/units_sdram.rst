@@ -231,12 +231,13 @@ Banks stay open after a grant, so a grant that continues in an open row needs
 no ACTIVE.
 
 The decision uses registered forms of every wait and of the row hits of both
-grants, which keeps it a few logic levels deep at 133 MHz. A bank that took
-ACTIVE or PRECHARGE in the previous cycle has stale hits, so it gets no
-command in the next cycle. The following grant is not prepared in the cycle
-after it was decided, and it becomes current in the cycle after the current
-grant has issued its last word, which leaves one idle cycle between two
-grants. One consequence is that the short waits are held twice: a column
+grants, which keeps it a few logic levels deep at 133 MHz. The bank to open
+or close is chosen one cycle before its command, and no two ACTIVE or
+PRECHARGE commands come in consecutive cycles. A bank that took ACTIVE or
+PRECHARGE in the previous cycle has stale hits, so it gets no command in the
+next cycle. The following grant is not prepared in the cycle after it was
+decided, and it becomes current in the cycle after the current grant has
+issued its last word, which leaves one idle cycle between two grants. One consequence is that the short waits are held twice: a column
 command never comes sooner than two cycles after its ACTIVE, nor an ACTIVE
 sooner than two cycles after PRECHARGE, whatever tRCD and tRP say. The
 planted tRCD fault therefore also replaces the registered hit with the live
@@ -358,7 +359,7 @@ must fire on its own bad sequence), runs the unit scenarios with a 2 ms
 refresh run, reads with the board delay at its assumed value and 3.5 ns
 longer or shorter and must misread at 4.0 ns longer and 4.5 ns shorter, runs the out-of-context checker on committed reports (one good,
 four that it must refuse), and builds the controller with tRCD one cycle
-short, which the model must report. It takes about a minute.
+short, which the model must report. It takes about half a minute.
 
 ``make sdram-bad-designs`` builds each planted fault of
 ``tests/cases/sdram/bad_designs.txt`` and runs the unit scenarios on it. Every

@@ -134,6 +134,9 @@ module sdram_controller
     logic        prepare_precharge;
     logic        issue_column;
     logic        issue_prepare;
+    logic        issue_refresh;
+    logic        issue_precharge_all;
+    logic        issue_mode;
     logic        last_column;
 
     always_comb begin
@@ -150,13 +153,33 @@ module sdram_controller
     assign following_needs = following.valid && !stale_following && !same_bank && !hit_following[following.bank]
                              && !stale_bank[following.bank];
 
-    assign prepare_bank      = current_needs ? current.bank : following.bank;
-    assign prepare_row       = current_needs ? current.row : following.row;
+    // Choose the bank to open or close one cycle ahead. The choice stays right through a column
+    // command, a promotion or a new decision, and it is skipped for a cycle after any ACTIVE or PRECHARGE.
+    logic        candidate_valid;
+    logic [1:0]  candidate_bank;
+    logic [12:0] candidate_row;
+    logic        prepared_last;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            candidate_valid <= 1'b0;
+            candidate_bank  <= '0;
+            candidate_row   <= '0;
+            prepared_last   <= 1'b0;
+        end else begin
+            candidate_valid <= current_needs || following_needs;
+            candidate_bank  <= current_needs ? current.bank : following.bank;
+            candidate_row   <= current_needs ? current.row : following.row;
+            prepared_last   <= issue_prepare || issue_precharge_all;
+        end
+    end
+
+    assign prepare_bank      = candidate_bank;
+    assign prepare_row       = candidate_row;
     assign prepare_precharge = bank_open[prepare_bank];
 
     // The following grant's ACTIVE or PRECHARGE takes one cycle out of the current burst
-    assign issue_prepare = maintenance == M_RUN
-                           && (current_needs ? legal[current.bank] : (following_needs && legal[following.bank]));
+    assign issue_prepare = maintenance == M_RUN && candidate_valid && !prepared_last && legal[candidate_bank];
     assign issue_column  = maintenance == M_RUN && !issue_prepare && column_ok;
     assign last_column   = issue_column && current_last;
     // Promote only into an empty slot, so the promotion does not wait on this cycle's decision
@@ -173,9 +196,6 @@ module sdram_controller
     logic [3:0] next_command;
     logic [1:0] next_bank;
     logic [12:0] next_address;
-    logic       issue_refresh;
-    logic       issue_precharge_all;
-    logic       issue_mode;
 
     assign refresh_start       = maintenance == M_RUN && refresh_owed != '0 && !current.valid && !following.valid;
     assign issue_precharge_all = maintenance == M_PRECHARGE && global_free && (&precharge_free);
