@@ -1,8 +1,7 @@
 # SDRAM at full rate: capture and readout together
 
-`make sdram-fullrate` was run on commit 1a5488e (Verilator 5.046, g++ 12
-with -O2), and the full-rate part gave the same figures on 0839ecc, whose
-read capture still ran on mem_rd_clk. A synthetic capture writer puts
+`make sdram-fullrate` was run on commit 6f49939 (Verilator 5.046, g++ 12
+with -O2). A synthetic capture writer puts
 16 words into a 2,048-word buffer every 40 mem_clk cycles (32 probes x 16 bits
 x 2.5 MS/s, 1.28 Gb/s) and asks for a whole row on port 0 once 1,024 words
 are buffered. A synthetic readout reader earns 0.28125 words a cycle
@@ -14,29 +13,30 @@ below are read back through the registers at 0x00046 to 0x00048.
 
 | Mode | Occupied cycles | Window | Occupancy | Refresh bursts | Capture | Readout | Words lost | Peak buffer |
 |---|---|---|---|---|---|---|---|---|
-| fixed | 693,045 | 999,995 | 69.30% | 160 | 1.284 Gb/s | 0.901 Gb/s | 0 | 1,408 of 2,048 |
-| round robin | 693,031 | 999,999 | 69.30% | 160 | 1.284 Gb/s | 0.901 Gb/s | 0 | 1,433 of 2,048 |
+| fixed | 693,671 | 999,995 | 69.37% | 160 | 1.284 Gb/s | 0.901 Gb/s | 0 | 1,408 of 2,048 |
+| round robin | 693,657 | 999,997 | 69.37% | 160 | 1.284 Gb/s | 0.901 Gb/s | 0 | 1,436 of 2,048 |
 
-Both modes stay below 70% with 0.70 points to spare, no capture word is lost,
+Both modes stay below 70% with 0.63 points to spare, no capture word is lost,
 every word read back matches the word written with no error flag, and the
 model reports no timing violation. The rates include one row of allowance
 for the row granularity of both streams. From the log:
 
 ```
-PASS fullrate: fixed occupancy 69.30% (693045 of 999995 cycles) against 70%
+PASS fullrate: fixed occupancy 69.37% (693671 of 999995 cycles) against 70%
 PASS fullrate: fixed no capture overflow (0 words lost, peak buffer 1408 of 2048)
-PASS fullrate: round-robin occupancy 69.30% (693031 of 999999 cycles) against 70%
+PASS fullrate: round-robin occupancy 69.37% (693657 of 999997 cycles) against 70%
 PASS fullrate: model reports no violation (0 found)
-PASS full-rate run: 10 passed, 0 failed in 10 s
+PASS full-rate run: 10 passed, 0 failed in 9 s
 ```
 
 The data words take 68.125% of the cycles. Refresh takes about 60 cycles
-every 6,250 (0.96%), and the rest (about 0.2 points) is the ACTIVE of the
+every 6,250 (0.96%), and the rest (about 0.3 points) is the ACTIVE of the
 next bank inside each burst, the CAS latency tail of each read grant, the
-read-to-write turnaround and the idle cycle between two grants. The two
+read-to-write turnaround, the idle cycle between two grants and the cycle in
+which the bank of a new grant is chosen. The two
 modes give nearly the same figure because the streams seldom ask at the same
 cycle: each asks only when a whole row is ready, so the order of a decision
-rarely has a choice to make. The peak buffer of 1,433 words is below the
+rarely has a choice to make. The peak buffer of 1,436 words is below the
 1,466 words that the specification derives for the worst case of one
 readout grant, one refresh burst and the changes between two capture grants.
 
@@ -44,13 +44,15 @@ readout grant, one refresh burst and the changes between two capture grants.
 
 The scheduler was reworked to close at 133 MHz (record Out-of-context timing
 of the SDRAM controller). It now promotes the decided grant only into an empty
-slot and waits a cycle after an ACTIVE or PRECHARGE before touching that
-bank again, which costs about one cycle per grant.
+slot, waits a cycle after an ACTIVE or PRECHARGE before touching that bank
+again and chooses the bank to open one cycle ahead, which costs one to two
+cycles per grant.
 
 | Commit | Scheduler | Occupancy, fixed mode |
 |---|---|---|
 | cee948e | live row hits, promotion in the cycle of the last word | 69.25% |
 | 0839ecc and 1a5488e | registered waits and hits, promotion into an empty slot | 69.30% |
+| 6f49939 | bank to open chosen a cycle ahead | 69.37% |
 
 ## Read window
 
