@@ -26,7 +26,7 @@ Units
 =====================  =============  ==============================================================
 Module                 Clock          Function
 =====================  =============  ==============================================================
-``sdram_subsystem``    all            Top level for the lead to instantiate: ``sdram_core`` and pins
+``sdram_subsystem``    all            Top level of the unit: ``sdram_core`` and the pins
 ``sdram_core``         all            Controller and registers, everything but the I/O cells
 ``sdram_controller``   mem_clk        Arbiter, bank state, command scheduler, refresh, SECDED
 ``sdram_secded``       mem_clk        Decoder of one 40-bit word, combinational
@@ -35,7 +35,7 @@ Module                 Clock          Function
 ``sdram_pkg``          none           Timing in cycles, mode word and SECDED check columns
 =====================  =============  ==============================================================
 
-The crossings use ``cdc_mailbox`` and ``cdc_sync`` from ``rtl/timing/``. Your
+The crossings use ``cdc_mailbox`` and ``cdc_sync`` from ``rtl/timing/``. The
 unit file list is ``rtl/timing/cdc_sync.sv``, ``rtl/timing/cdc_mailbox.sv``
 and every file in ``rtl/sdram/``, with ``sdram_pkg.sv`` first.
 
@@ -222,13 +222,13 @@ decided until the burst has run. Host single-word access is not eligible while
 capture and readout both have work (a command offered or a grant held), so it
 waits until one of the two stops.
 
-The scheduler issues one command per cycle in this order: ACTIVE or PRECHARGE
-for the bank of the following grant, when it is open on another row or
-closed and its waits have passed, then the column command of the current
-grant, then ACTIVE or PRECHARGE for the bank of the current grant. A following
-grant in the bank of the current grant waits until the current grant ends.
-Banks stay open after a grant, so a grant that continues in an open row needs
-no ACTIVE.
+The scheduler issues one command per cycle. ACTIVE or PRECHARGE comes
+first, for the bank of the current grant when that bank is not open on the
+grant's row, otherwise for the bank of the following grant, once the waits of
+that bank have passed. In every other cycle the current grant issues its next
+column command. A following grant in the bank of the current grant waits
+until the current grant ends. Banks stay open after a grant, so a grant that
+continues in an open row needs no ACTIVE.
 
 The decision uses registered forms of every wait and of the row hits of both
 grants, which keeps it a few logic levels deep at 133 MHz. The bank to open
@@ -237,9 +237,10 @@ PRECHARGE commands come in consecutive cycles. A bank that took ACTIVE or
 PRECHARGE in the previous cycle has stale hits, so it gets no command in the
 next cycle. The following grant is not prepared in the cycle after it was
 decided, and it becomes current in the cycle after the current grant has
-issued its last word, which leaves one idle cycle between two grants. One consequence is that the short waits are held twice: a column
-command never comes sooner than two cycles after its ACTIVE, nor an ACTIVE
-sooner than two cycles after PRECHARGE, whatever tRCD and tRP say. The
+issued its last word, which leaves one idle cycle between two grants. One
+consequence is that the short waits are held twice: a column command never
+comes sooner than two cycles after its ACTIVE, nor an ACTIVE sooner than two
+cycles after a PRECHARGE, even with tRCD or tRP set one cycle short. The
 planted tRCD fault therefore also replaces the registered hit with the live
 one.
 
