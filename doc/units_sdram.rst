@@ -197,7 +197,11 @@ would be a change to ``sdram_pins``.
 The write and command budget is the one on the page Ports and registers,
 section External timing budgets, with the devices sampling 5.0 ns after
 launch. Because nextpnr does not analyse I/O timing, these budgets are the
-only check of the pins.
+only check of the pins. Note that the 40 output enables of DQ are fabric
+flip-flops, one per pin, which the pin trial placed outside the I/O cells. The
+first WRITE after a pause therefore reaches the pins after the routing of its
+enable, which the write budget does not contain. Consecutive WRITEs keep the
+enable high.
 
 Arbiter
 -------

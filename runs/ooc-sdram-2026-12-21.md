@@ -97,6 +97,8 @@ refusal was seen with the trial's second clock on a pin.
 ## Not covered
 
 nextpnr does not analyse I/O timing, so the read and write budgets of the
-unit guide are the only check of the pins. The pin trial ran on seed 1 only,
+unit guide are the only check of the pins. The 40 DQ output enables stayed
+fabric flip-flops in the pin trial, and the routing from them to the pads
+was not measured. The pin trial ran on seed 1 only,
 and its 133 MHz figure is of the trial wrapper, not of the unit with its
 register bus. Only seeds 1 and 2 of the core were run.
