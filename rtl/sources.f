@@ -22,6 +22,13 @@ rtl/link/link_frame.sv
 rtl/link/link_serializer.sv
 rtl/link/link_tx.sv
 rtl/link/link_top.sv
+rtl/sdram/sdram_pkg.sv
+rtl/sdram/sdram_secded.sv
+rtl/sdram/sdram_controller.sv
+rtl/sdram/sdram_core.sv
+rtl/sdram/sdram_pins.sv
+rtl/sdram/sdram_registers.sv
+rtl/sdram/sdram_subsystem.sv
 rtl/top/reset_sync.sv
 rtl/top/domain_reset.sv
 rtl/top/clock_gen.sv

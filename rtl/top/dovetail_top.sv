@@ -53,14 +53,13 @@ module dovetail_top (
 
     // ------------------------------------------------------------ clocks
 
-    logic gate_clk, solve_clk, mem_clk, mem_rd_clk, eth_tx_clk, eth_txc_clk, eth_rx_clk, sup_clk;
+    logic gate_clk, solve_clk, mem_clk, eth_tx_clk, eth_txc_clk, eth_rx_clk, sup_clk;
     logic pll_a_locked, pll_b_locked;
 
 `ifdef DOVETAIL_TB
     assign gate_clk     = tb_gate_clk;
     assign solve_clk    = tb_solve_clk;
     assign mem_clk      = tb_mem_clk;
-    assign mem_rd_clk   = tb_mem_clk;
     assign eth_tx_clk   = tb_eth_clk;
     assign eth_txc_clk  = tb_eth_clk;
     assign sup_clk      = tb_sup_clk;
@@ -72,7 +71,8 @@ module dovetail_top (
         .gate_clk     (gate_clk),
         .solve_clk    (solve_clk),
         .mem_clk      (mem_clk),
-        .mem_rd_clk   (mem_rd_clk),
+        // The SDRAM read data is sampled on mem_clk, because an I/O cell takes one clock for its input and output registers
+        .mem_rd_clk   (),
         .eth_tx_clk   (eth_tx_clk),
         .eth_txc_clk  (eth_txc_clk),
         .sup_clk      (sup_clk),
@@ -492,13 +492,17 @@ module dovetail_top (
     );
 
     // Answer the ranges of units not built yet with 0, one cycle after the request
-    logic [4:2] absent_ack;
+    logic absent_scope_ack, absent_host_ack;
 
-    always_ff @(posedge solve_clk)
-        absent_ack <= solve_rst ? '0 : {3{slave_req}} & slave_select[4:2];
+    always_ff @(posedge solve_clk) begin
+        absent_scope_ack <= !solve_rst && slave_req && slave_select[2];
+        absent_host_ack  <= !solve_rst && slave_req && slave_select[4];
+    end
 
-    assign slave_ack[4:2] = absent_ack;
-    assign slave_rdata[4:2] = '0;
+    assign slave_ack[2]   = absent_scope_ack;
+    assign slave_ack[4]   = absent_host_ack;
+    assign slave_rdata[2] = '0;
+    assign slave_rdata[4] = '0;
 
     // Slow-network solver not wired yet
     assign node_valid = 1'b0;
@@ -541,25 +545,83 @@ module dovetail_top (
     assign mdc         = 1'b0;
     assign phy_reset_n = 1'b0;
 
-    // ------------------------------------------------------------ SDRAM pins, idle until the controller exists
+    // ------------------------------------------------------------ SDRAM controller, SECDED and arbiter
 
-    ODDRX1F sdram_clock (.SCLK(mem_clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
+    logic        capture_cmd_valid, capture_cmd_ready, capture_cmd_write;
+    logic [24:0] capture_cmd_addr;
+    logic [10:0] capture_cmd_words;
+    logic        capture_wr_valid, capture_wr_ready;
+    logic [31:0] capture_wr_data;
+    logic        capture_rd_valid, capture_rd_corrected, capture_rd_uncorrectable;
+    logic [31:0] capture_rd_data;
 
-    // Hold the devices deselected with CKE low
-    always_ff @(posedge mem_clk) begin
-        sdram_cke   <= 1'b0;
-        sdram_cs_n  <= 1'b1;
-        sdram_ras_n <= 1'b1;
-        sdram_cas_n <= 1'b1;
-        sdram_we_n  <= 1'b1;
-        sdram_dqm   <= 1'b1;
-        sdram_ba    <= '0;
-        sdram_a     <= '0;
-    end
+    logic        readout_cmd_valid, readout_cmd_ready, readout_cmd_write;
+    logic [24:0] readout_cmd_addr;
+    logic [10:0] readout_cmd_words;
+    logic        readout_wr_valid, readout_wr_ready;
+    logic [31:0] readout_wr_data;
+    logic        readout_rd_valid, readout_rd_corrected, readout_rd_uncorrectable;
+    logic [31:0] readout_rd_data;
 
-    // Leave the data bus undriven, with its input samplers in place
-    for (genvar bit_index = 0; bit_index < 40; bit_index++) begin : sdram_data
-        (* keep *) IDDRX1F sampler (.D(sdram_dq[bit_index]), .SCLK(mem_rd_clk), .RST(1'b0), .Q0(), .Q1());
-    end
+    sdram_subsystem sdram (
+        .mem_clk                  (mem_clk),
+        .mem_rst                  (mem_rst),
+        .solve_clk                (solve_clk),
+        .solve_rst                (solve_rst),
+        .reg_req                  (slave_req && slave_select[3]),
+        .reg_we                   (slave_we),
+        .reg_addr                 (slave_addr),
+        .reg_wdata                (slave_wdata),
+        .reg_ack                  (slave_ack[3]),
+        .reg_rdata                (slave_rdata[3]),
+        .capture_cmd_valid        (capture_cmd_valid),
+        .capture_cmd_ready        (capture_cmd_ready),
+        .capture_cmd_write        (capture_cmd_write),
+        .capture_cmd_addr         (capture_cmd_addr),
+        .capture_cmd_words        (capture_cmd_words),
+        .capture_wr_valid         (capture_wr_valid),
+        .capture_wr_ready         (capture_wr_ready),
+        .capture_wr_data          (capture_wr_data),
+        .capture_rd_valid         (capture_rd_valid),
+        .capture_rd_data          (capture_rd_data),
+        .capture_rd_corrected     (capture_rd_corrected),
+        .capture_rd_uncorrectable (capture_rd_uncorrectable),
+        .readout_cmd_valid        (readout_cmd_valid),
+        .readout_cmd_ready        (readout_cmd_ready),
+        .readout_cmd_write        (readout_cmd_write),
+        .readout_cmd_addr         (readout_cmd_addr),
+        .readout_cmd_words        (readout_cmd_words),
+        .readout_wr_valid         (readout_wr_valid),
+        .readout_wr_ready         (readout_wr_ready),
+        .readout_wr_data          (readout_wr_data),
+        .readout_rd_valid         (readout_rd_valid),
+        .readout_rd_data          (readout_rd_data),
+        .readout_rd_corrected     (readout_rd_corrected),
+        .readout_rd_uncorrectable (readout_rd_uncorrectable),
+        .sdram_clk                (sdram_clk),
+        .sdram_cke                (sdram_cke),
+        .sdram_cs_n               (sdram_cs_n),
+        .sdram_ras_n              (sdram_ras_n),
+        .sdram_cas_n              (sdram_cas_n),
+        .sdram_we_n               (sdram_we_n),
+        .sdram_dqm                (sdram_dqm),
+        .sdram_ba                 (sdram_ba),
+        .sdram_a                  (sdram_a),
+        .sdram_dq                 (sdram_dq)
+    );
+
+    // Capture writer and readout reader not wired yet
+    assign capture_cmd_valid = 1'b0;
+    assign capture_cmd_write = 1'b0;
+    assign capture_cmd_addr  = '0;
+    assign capture_cmd_words = '0;
+    assign capture_wr_valid  = 1'b0;
+    assign capture_wr_data   = '0;
+    assign readout_cmd_valid = 1'b0;
+    assign readout_cmd_write = 1'b0;
+    assign readout_cmd_addr  = '0;
+    assign readout_cmd_words = '0;
+    assign readout_wr_valid  = 1'b0;
+    assign readout_wr_data   = '0;
 
 endmodule
