@@ -389,11 +389,11 @@ clocks a third above nominal.
 Testbench            What it checks
 ===================  ====================================================================================================================================================================================================================================================
 ``tb_gate_capture``  records of 52 pins against a reference that applies the contract rule to the logged samples, D = 1, 2, 3, 4, 7, 8, 14 and 15, with a reset between lengths
-``tb_gate_mailbox``  every record read equals a closed gate-side record, newest first, none skipped, read margin at least 2 and latency at most 345 ns, over five clock phases and D = 1 and 15, gate reset alone, solve reset alone, both, and drift of 360 ppm each way
+``tb_gate_mailbox``  every record read equals a closed gate-side record, newest first, none skipped, read margin at least 2 and latency at most 345 ns, the holding register loaded only at the edge after a request toggle, over five clock phases and D = 1 and 15, gate reset alone, solve reset alone, both, and drift of 360 ppm each way
 ``tb_sequencer``     step count, offsets, swap commit index before and after the cutoff, restarts that drop the planned steps, restart with a swap pending, and E against a reference, with saturation, halts and a solve reset
 ``tb_supervisor``    each fault's time to trip (bit 17 included), safe request, halt and link disable, latch, clear and restart order, at sup_clk -15%, nominal and +15%
 ===================  ====================================================================================================================================================================================================================================================
 
-Seven planted faults in tests/cases/gate_mutants.txt must each make one of
+Eleven planted faults in tests/cases/gate_mutants.txt must each make one of
 these testbenches fail, and the timing checker must reject the results in
 tests/cases/gate_ooc.

@@ -137,6 +137,27 @@ module tb_gate_mailbox;
         end
     end
 
+    // The record slices load at the first gate_clk edge after the request toggle and at
+    // no other time, so the holding register is stable while the solve side may capture it
+    logic [WIDTH-1:0] holding_seen;
+    logic             request_seen = 1'b0;
+    logic             request_before = 1'b0;
+    int               holding_loads = 0;
+    int               unsafe_loads = 0;
+
+    always @(negedge gate_clk) begin
+        if (dut.record_mailbox.holding !== holding_seen) begin
+            holding_loads++;
+            if (request_seen === request_before) begin
+                unsafe_loads++;
+                if (unsafe_loads <= 5) $display("FAIL %0t: holding register loaded without a request toggle", $time);
+            end
+        end
+        request_before = request_seen;
+        request_seen   = dut.record_mailbox.request;
+        holding_seen   = dut.record_mailbox.holding;
+    end
+
     // Check the deglitch length reaches gate_clk
     task automatic check_deglitch(input logic [3:0] value, inout int failures);
         repeat (40) @(posedge gate_clk);
@@ -207,7 +228,9 @@ module tb_gate_mailbox;
 
         $display("scenario %0d offset %0d half %0d: %0d ticks, %0d fresh, %0d stale, min margin %0d, worst latency %0d ps",
                  scenario, solve_offset, solve_half, ticks, fresh_ticks, stale_ticks, min_margin, worst_latency);
+        $display("%0d holding loads, %0d without a request toggle at the edge before", holding_loads, unsafe_loads);
         if (torn != 0)                 begin failures++; $display("FAIL %0d torn records", torn); end
+        if (unsafe_loads != 0)         begin failures++; $display("FAIL %0d unsafe holding loads", unsafe_loads); end
         if (old_records != 0)          begin failures++; $display("FAIL %0d records older than the newest", old_records); end
         if (skipped != 0)              begin failures++; $display("FAIL %0d records skipped", skipped); end
         if (bad_margin != 0)           begin failures++; $display("FAIL %0d reads with margin below 2", bad_margin); end

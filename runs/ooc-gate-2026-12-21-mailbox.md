@@ -30,7 +30,17 @@ PASS gate_capture_unit seed 2: crossing gate_clk -> solve_clk 1.87 ns, bound 11.
 8 passed, 0 failed
 ```
 
-The critical path of both seeds is now the gate phase counter (4.53 ns on seed 1, 0.57 ns logic), and no mailbox path is among the worst. `make gate-test` passes with the change, and the mailbox bench still reads a read margin of 3 solve_clk cycles (2 while the clocks drift) and at most 343.3 ns from sample 0 to the read edge without drift, as before, so the latency figures do not move.
+The critical path of both seeds is now the gate phase counter (4.53 ns on seed 1, 0.57 ns logic), and no mailbox path is among the worst. `make gate-test` passes with the change (46 passed, 0 failed), and the mailbox bench still reads a read margin of 3 solve_clk cycles (2 while the clocks drift) and at most 343.3 ns from sample 0 to the read edge without drift, as before, so the latency figures do not move.
+
+## Testbench check of the late load
+
+Two planted changes of the slice decision passed the mailbox bench at first: a slice comparing its request copy with the undelayed acknowledge, and a slice loading on every valid flag without the handshake. In a zero-delay simulation the holding register changes only when a record closes, so the solve side still read whole records. The bench now also requires every change of the holding register to come at the first gate_clk edge after a request toggle, which is the rule that keeps it stable while the solve side may capture it. Both changes are rows of `tests/cases/gate_mutants.txt`, and both are caught by the solve_clk reset scenario, the only one in which a record waits for the acknowledge:
+
+```
+PASS mutant 9 in rtl/timing/cdc_mailbox.sv: caught by tb_gate_mailbox +scenario=2 +offset=0 +deglitch=15
+PASS mutant 10 in rtl/timing/cdc_mailbox.sv: caught by tb_gate_mailbox +scenario=2 +offset=0 +deglitch=15
+46 passed, 0 failed
+```
 
 ## Not checked
 
