@@ -306,6 +306,41 @@ JTAG bridge and host port on the register      Served one at a time in arrival o
 bus                                            between the two masters is free
 =============================================  =========================================================
 
+State snapshot
+--------------
+
+You read engine states and slow-network nodes from a snapshot buffer that
+``state_snapshot`` fills from the engines' state streams and the slow
+solver's node stream. While the buffer follows its stream, every word you
+read is the newest one streamed, but two words may come from different
+steps. To read a consistent set, you write 0x00400 with bit 0 set for the
+states or bit 1 set for the nodes. The buffer then takes the first complete
+set whose streams all begin after the cycle of the write, holds it, and sets
+its status bit. A complete state set is one step of all four engines, and a
+complete node set is the 64 nodes of one slow step. You poll 0x00410 until
+the bit is set and then read the words. The set stays frozen until your
+next write to 0x00400, which either takes a new snapshot (bit set) or lets
+the buffer follow its stream again (bit clear). A state snapshot is ready
+within two steps (400 ns) of the write while the plant runs, and a node
+snapshot within two slow steps. After a solve_clk reset both buffers follow
+their streams.
+
+==================  ====  ==========================================================
+Address             Acc.  Contents
+==================  ====  ==========================================================
+0x00400             W     bit 0: 1 takes a state snapshot, 0 lets the states follow
+                          the stream; bit 1: the same for the nodes. A read
+                          returns X_0 of engine 0
+0x00400 + 32e + i   RO    X_i of engine e (i = 0 to 15)
+0x00410             RO    bit 0 states frozen, bit 1 nodes frozen, bit 2 state
+                          snapshot pending, bit 3 node snapshot pending
+0x00411             RO    slow step m of the nodes in the buffer
+0x00480 + r         RO    V_r of slow-network node r (r = 0 to 63)
+==================  ====  ==========================================================
+
+Every other word of 0x00400 to 0x004BF reads 0. Each access is acknowledged
+two cycles after the request.
+
 Host port
 ---------
 

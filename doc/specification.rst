@@ -450,17 +450,18 @@ characteristic polynomial, the Jury conditions and both checks.
 Scaler
 ~~~~~~
 
-Channel c (0 to 31) has a source select, an 18-bit signed gain and a 16-bit
-signed offset. Sources 0 to 63 are state ``src & 15`` of engine ``src >> 4``,
-and sources 64 to 79 are the external channels ``E_p``. With ``a = value >>>
-14`` (18 bits) the output is
+Channel c (0 to 31) has an 8-bit source select, an 18-bit signed gain and a
+16-bit signed offset. A source is an engine state, an external channel
+``E_p``, a leg duty count, a slow-network node or a gate level, as the data
+formats page lists. With ``a = value >>> 14`` (18 bits) the output is
 
 .. code-block:: text
 
    y = sat_16(((a * gain) >>> 16) + offset)
 
 Sub-step n produces ``y_c(n)`` from ``X(n+1)`` of that step and ``E(n)``. Two
-multipliers handle the 32 channels in 16 solve_clk cycles.
+multipliers handle the 32 channels in 16 solve_clk cycles, from copies of the
+engines' state streams and the slow solver's node stream.
 
 Analog link
 ~~~~~~~~~~~
@@ -755,12 +756,13 @@ Rest of the sub-step                                200 ns     200.0 ns     60 s
 Mailbox to the read edge                            77 ns      73.3 ns      1 gate_clk cycle and at most 6 solve_clk
                                                                             cycles
 Record read to engine states                        200 ns     300.0 ns     27 solve_clk cycles
+Engine states to the last beat of the stream        0 ns       33.3 ns      at most 3 solve_clk cycles
 Scaling of 32 channels and pipeline                 222 ns     222.2 ns     16 issue cycles and 4 pipeline cycles
 Crossing into mem_clk                               40 ns      41.1 ns      1 solve_clk and 3 mem_clk cycles
 Wait for the channel's next word                    400 ns     400.0 ns     one 80-bit frame at 5 ns a bit
 Word on the pair, output registers and pad          90 ns      104.0 ns     frame builder output register and ODDRX1F
                                                                             (20 ns), 16 bits (80 ns), pad 4 ns (assumed)
-Total                                               1,276 ns   1,423.9 ns   limit 1,500 ns, margin 76.1 ns
+Total                                               1,276 ns   1,457.2 ns   limit 1,500 ns, margin 42.8 ns
 ==================================================  =========  ===========  ============================================
 
 The first column is the estimate the design started from, with a deglitch
@@ -774,17 +776,37 @@ before the ODDRX1F, which adds a second 10 ns output register, and an edge can
 arrive up to one sample period before the sample that catches it. At D = 6 the
 input row needs 53.3 ns rather than 47 ns.
 
+The engines send their states to the scaler as a stream of four beats of four
+rows, and the last beat may come up to 3 cycles after the cycle in which the
+states used to be complete. The scaler counts from the cycle of the last beat
+of the last engine (cycle 0), as below, so the stream adds those 3 cycles and
+the scaler adds none.
+
+=====  ======================================================================
+Cycle  Scaler step
+=====  ======================================================================
+0      last beat written into the state memories, source select of channels
+       0 and 1 read, node buffers addressed
+1      pass cycle 0: operand of channels 0 and 1 selected within its bank
+2      bank selected
+3      product
+4      shift, offset and saturation into the staging register
+16     pass cycle 15: channels 30 and 31 selected within their bank
+19     last result in the staging register
+20     set published to the crossing
+=====  ======================================================================
+
 The top-level testbench measures this path without the pad delay, so its
-figures must stay below 1,419.9 ns. It times every stage of the path from
+figures must stay below 1,453.2 ns. It times every stage of the path from
 internal strobes, and its measured mailbox and crossing rows stay below
 their derived bounds.
 
 The deglitch setting moves the time at which a record is complete by
 ``(D - 1) x 3.33 ns``. Because the read slot is fixed and placed for the
-largest setting, the latency is 1,423.9 ns for every D. The largest setting,
-D = 15, therefore meets the limit with 76.1 ns to spare. A read slot that
-followed the setting would give ``1,373.9 + 3.33 D`` ns, which meets the
-limit up to D = 37, beyond the register's range.
+largest setting, the latency is 1,457.2 ns for every D. The largest setting,
+D = 15, therefore meets the limit with 42.8 ns to spare. A read slot that
+followed the setting would give ``1,407.2 + 3.33 D`` ns, which meets the
+limit up to D = 27, beyond the register's range.
 
 SDRAM occupancy
 ~~~~~~~~~~~~~~~

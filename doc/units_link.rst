@@ -1,9 +1,10 @@
 Analog output link
 ==================
 
-The link turns engine states and external channels into 32 scaled 16-bit
-samples every sub-step and sends them to the analog card as 80-bit frames on
-eight LVDS data pairs, with a clock pair and a frame pair. The sample
+The link turns engine states, external channels, leg duties, slow-network
+nodes and gate levels into 32 scaled 16-bit samples every sub-step and sends
+them to the analog card as 80-bit frames on eight LVDS data pairs, with a
+clock pair and a frame pair. The sample
 arithmetic and the frame format are those of the data formats page, sections
 "Scaler" and "Analog link frame". This section describes the RTL in
 ``rtl/link/`` and what the analog card must do with it.
@@ -20,7 +21,7 @@ Units
 Module                 Clock      Function
 =====================  =========  ==================================================
 ``link_top``           both       Register decode and the units below
-``link_scaler``        solve_clk  Source capture, channel configuration, two multiplier lanes
+``link_scaler``        solve_clk  Stream capture, node buffers, channel configuration, two multiplier lanes
 ``link_set_cdc``       both       Double-buffered 32-word set with a toggle handshake
 ``link_safe_cdc``      both       Safe-value shadow and its copy into the mem_clk table
 ``link_tx``            mem_clk    Frame builder and serializer
@@ -49,10 +50,17 @@ Port                   Dir   Clock       Description
 ``bus_wdata[31:0]``    in    solve_clk   Write data
 ``bus_ack``            out   solve_clk   One cycle, only for addresses of this unit
 ``bus_rdata[31:0]``    out   solve_clk   Read data with ``bus_ack``, 0 otherwise
-``x_valid[3:0]``       in    solve_clk   Engine e presents X(n+1) in this cycle
-``x_state[4][16]``     in    solve_clk   Engine states, signed 32-bit
-``substep_tick``       in    solve_clk   Start of sub-step n, ``ext_value`` holds E(n)
+``export_valid[3:0]``  in    solve_clk   Engine e drives a beat of its state stream
+``export_beat[4][2]``  in    solve_clk   Beat b of engine e, rows 4b to 4b+3
+``export_word[4][4]``  in    solve_clk   ``[e][j]`` is X_(4b+j), signed 32-bit
+``export_last[3:0]``   in    solve_clk   With beat 3
+``leg_duty[4][7]``     in    solve_clk   ``[e][l]`` duty count NU_l (6 bits), valid with ``export_last[e]``
+``node_valid``         in    solve_clk   A node word is on ``node_value``
+``node_index[5:0]``    in    solve_clk   Node r, 0 to 63 in order on consecutive cycles
+``node_value[31:0]``   in    solve_clk   V_r(m), signed
+``substep_tick``       in    solve_clk   Start of sub-step n, ``ext_value`` and ``gate_level`` hold E(n) and record n
 ``ext_value[16]``      in    solve_clk   External channels E_p, signed 32-bit
+``gate_level[51:0]``   in    solve_clk   Level at sample 0 of the record of pin g (bit 12 of its record)
 ``safe_request``       in    async       Safe-state level from the supervisor
 ``data_d0[7:0]``       out   mem_clk     D0 of data pair p, sent first
 ``data_d1[7:0]``       out   mem_clk     D1 of data pair p
@@ -68,19 +76,22 @@ register slaves. The unit claims the addresses 0x00100 to 0x0017F and 0x00200
 to 0x0021F. It acknowledges every request in them, returns 0 for the unused
 word 0x00103 + 4c and ignores every other address.
 
-``x_state[e]`` needs to be valid only in the cycle of ``x_valid[e]``, because
-the scaler keeps its own copy. The four ``x_valid`` pulses of one step must
-arrive within 2 cycles of each other, and a step's pulses must come at least
-18 cycles after those of the previous step. A group of pulses that is still
-incomplete 3 cycles after its first pulse is dropped, so no set is made from
-two different steps.
+All array ports are packed, ``[3:0]`` for engines and ``[15:0]`` for
+external channels. An engine's stream counts when its beats 0 to 3 come on
+four consecutive cycles with ``export_last`` on beat 3. The last beats of the
+four engines of one step must arrive within 2 cycles of each other, and a
+step's last beats must come at least 16 cycles after those of the previous
+step. A group of streams that is still incomplete 3 cycles after its first
+complete stream is dropped, so no set is made from two different steps. The
+node stream counts when it brings nodes 0 to 63 on 64 consecutive cycles.
+``node_step`` of the slow solver is not used by the link.
 
 The parameter ``EXT_LAG`` (0 or 1, default 1) pairs the external channels
-with the engine states. It is the number of ``substep_tick`` pulses that
-arrive after tick n and before the cycle in which the last ``x_valid`` of
-step n is seen. A tick in that same cycle is not counted. The fast engine
-latches E(n) at tick n, starts step n at its phase 17 and raises
-``state_valid`` at phase 16 after tick n+1, so the image uses 1.
+and the gate levels with the engine states. It is the number of
+``substep_tick`` pulses that arrive after tick n and before the cycle in
+which the last beat of step n is seen. A tick in that same cycle is not
+counted. The fast engine latches E(n) and record n at tick n, and its last
+beat of step n comes 27 to 30 cycles after tick n, so the image uses 1.
 
 Registers
 ---------
@@ -91,17 +102,20 @@ page.
 ==================  ====  ===========================================  ==============
 Address             Acc.  Contents                                     Ack after
 ==================  ====  ===========================================  ==============
-0x00100 + 4c        RW    channel c source select, bits 6..0           write 1, read 2 to 18 cycles
-0x00101 + 4c        RW    channel c gain, bits 17..0                   write 1, read 2 to 18 cycles
-0x00102 + 4c        RW    channel c offset, bits 15..0                 write 1, read 2 to 18 cycles
+0x00100 + 4c        RW    channel c source select, bits 7..0           write 1, read 2 to 19 cycles
+0x00101 + 4c        RW    channel c gain, bits 17..0                   write 1, read 2 to 19 cycles
+0x00102 + 4c        RW    channel c offset, bits 15..0                 write 1, read 2 to 19 cycles
 0x00103 + 4c        RO    reads 0                                      1 cycle
 0x00200 + c         RW    safe value of channel c, bits 15..0          1 cycle, see below
 ==================  ====  ===========================================  ==============
 
-Reads return the field zero-extended. Source selects 80 to 127 read the
-value 0, so such a channel sends ``sat_16(offset)``. The channel
-configuration lives in distributed RAM whose read port the scaler uses during
-a pass, so a configuration read waits for the end of the pass. A safe-value
+Reads return the field zero-extended. The source select codes are those of
+the data formats page, section Scaler. A code without a source (108 to 127
+and 244 to 255) reads the value 0, so such a channel sends
+``sat_16(offset)``. The channel
+configuration lives in distributed RAM whose read port the scaler uses from
+the cycle that starts a pass to its end, so a configuration read waits for
+the end of the pass. A safe-value
 write is acknowledged in one cycle, also while the mem_clk domain is in
 reset. It goes into the solve_clk copy of the table, and the copy loop
 delivers it to mem_clk after the release.
@@ -109,39 +123,61 @@ delivers it to mem_clk after the release.
 Scaler
 ------
 
-When ``x_valid[e]`` is high, the scaler copies bits 31..14 of engine e's 16
-states, which is the operand ``a`` of the scaling. At every ``substep_tick``
-it copies bits 31..14 of the 16 external channels and keeps the previous
-tick's copy. In the cycle in which the last engine of a step has delivered,
-it takes the external copy chosen by ``EXT_LAG`` and starts a pass.
+Each lane keeps its own copy of every source, because each lane reads one
+source per cycle. The engine rows go into distributed RAM, one 16-word memory
+per engine and word of a beat, written at ``{buffer, beat}`` as the beats
+arrive. Each engine has four buffers, and the write buffer moves on after
+every complete stream, so a pass reads the buffer of the newest complete
+stream while the next stream fills another one. The slow-network nodes go
+into one block RAM per lane with four buffers of 64 words. A complete node
+stream is published in the first cycle that is neither a pass cycle nor the
+cycle that starts a pass, so one pass never mixes two slow steps, whatever
+the phase of the node stream. Node channels read 0 until the first node
+stream has been published after configuration. The leg duties are held per
+engine from its last complete stream. At every ``substep_tick`` the scaler
+copies bits 31..14 of the 16 external channels and the 52 gate levels and
+keeps the previous tick's copy. In the cycle in which the last engine of a
+step completes its stream, it takes the copy chosen by ``EXT_LAG`` and starts
+a pass.
+
+Every memory keeps bits 31..14 of a value, which is the operand ``a`` of the
+scaling. A duty count enters as ``a = 4 NU`` and a gate level as ``a = 4``,
+because their values sit in bits 21..16 and bit 16.
 
 A pass takes 16 cycles and handles channels 2t and 2t+1 in cycle t, one on
-each MULT18X18D. Each lane has four pipeline stages: the state within the
-source bank, the bank itself, the product and the shift, offset and
-saturation. The results shift into a staging register. One cycle after the
-last result, ``set_done`` publishes all 32 words to the crossing.
+each MULT18X18D. The source select of each pair is read from the
+configuration one cycle ahead, which addresses the node RAM in time. Each
+lane then has four pipeline stages: the value within each source bank (the
+state memories with a 4-to-1 selection over the words of a beat, the
+external, duty and gate copies, the node RAM output), the bank, the product,
+and the shift, offset and saturation. The results shift into a staging
+register, and one cycle after the last result ``set_done`` publishes all 32
+words to the crossing.
 
 ===========================================  =========================
 Event                                        Cycle
 ===========================================  =========================
-Last ``x_valid`` of step n                   0
+Last beat of the last engine of step n       0
+Source select of channels 0 and 1 read       0
 First pass cycle (channels 0 and 1)          1
 Last pass cycle (channels 30 and 31)         16
 Last result in the staging register          19 (end)
 ``set_done``, set handed to the crossing     20
 ===========================================  =========================
 
-The set reaches ``live_word`` on mem_clk 21 solve_clk cycles (233 ns) plus at
-most three mem_clk edges after the last ``x_valid``. The top-level
-latency budget counts 222 ns for scaling and 40 ns for the crossing, and the
-testbench measured at most 31.8 ns for the crossing. The sum of 265 ns is
-3 ns above those two lines together.
+The scaler adds no cycle to the path: it counts from the last beat exactly as
+it counted from the old state strobe. The stream itself moves that beat up to
+3 cycles (33.3 ns) later, which the specification's latency derivation
+carries as its own row.
 
-A set is made only for a step whose four engines deliver, so while the plant
-is halted the link keeps sending the last set, and a configuration change
-shows with the next step. A solve_clk reset abandons a pass in progress, and
-its set is never sent. The channel configuration and the copies are not
-cleared.
+Two engines whose streams are skewed by up to 2 cycles stay consistent: a
+pass reads the buffers chosen when it started, and the leg duty of an engine
+that completes its next stream during a pass changes only after the pass has
+read it. A set is made only for a step whose four engines deliver complete
+streams, so while the plant is halted the link keeps sending the last set,
+and a configuration change shows with the next step. A solve_clk reset
+abandons a pass in progress, and its set is never sent. The channel
+configuration, the copies and the published node buffer are not cleared.
 
 Sample set crossing
 -------------------
@@ -326,13 +362,14 @@ within the board figure above.
 Latency
 -------
 
-The link's share of the top-level latency budget is the scaling and
-crossing (265 ns, above), the wait for the channel's next word (at most
-400 ns) and the word on the pair. A word's last bit leaves the ODDRX1F ten
-mem_clk cycles (100 ns) after its load edge, assuming the ODDRX1F sends D0
-in the half cycle after the edge that captures it. Against the budget's
-90 ns for that line, the link adds 10 ns plus the pad delay and 3 ns in the
-scaler, which keeps the total below 1,300 ns against the 1.5 µs limit.
+The link's share of the path in the specification's latency derivation
+starts at the last beat of the engine streams. The set reaches ``live_word``
+on mem_clk 21 solve_clk cycles (233 ns) plus at most three mem_clk edges
+after that beat, which the derivation counts as 222.2 ns of scaling and
+41.1 ns of crossing. Then follow the wait for the channel's next word (at
+most 400 ns) and the word on the pair. A word's last bit leaves the ODDRX1F
+ten mem_clk cycles (100 ns) after its load edge, assuming the ODDRX1F sends
+D0 in the half cycle after the edge that captures it.
 
 Verification
 ------------
@@ -345,39 +382,95 @@ with a planted fault in its reference or input and must fail.
 Testbench            What it checks
 ===================  ==========================================================================
 ``tb_link_scaler``   Every word of every set against the bench's own scaling, with saturation
-                     both ways, source selects 0 to 127, strobe skew of 0 to 2 cycles, a reset
-                     in a pass, a one-cycle reset between the strobes of a step, strobes and a
-                     write in the first cycle after reset, and configuration reads during passes
+                     both ways, source selects 0 to 255, and the worst mappings: all 32 channels
+                     on one engine, on the last beat of one engine, on slow-network nodes while
+                     node streams (some broken off) overlap the passes, and on duties and gate
+                     levels. Streams skewed by 0 to 2 cycles, an engine stream without its
+                     beat 1, a reset in a pass, a one-cycle reset between the streams of a step,
+                     beat 0 and a write in the first cycle after reset, and configuration reads
+                     during passes
 ``tb_link_set_cdc``  Sets delivered whole, in order and once, under a drifting mem_clk phase,
                      resets of either side and of both, a stopped mem_clk, and a set in the first
                      cycle after a solve_clk reset, with the crossing latency
 ``tb_link_frame``    Every bit of every frame from the recorded inputs: words at their start,
                      status, auxiliary nibble, CRC (its reference first checked against committed
                      vectors), frame pair, clock pair, safe switching and mem_clk resets
-``tb_link_top``      Register access, foreign addresses, end-to-end samples against the scaling
-                     of recent steps, staleness, safe frames, the card's rebuilt safe table,
+``tb_link_top``      Register access, foreign addresses, end-to-end samples of streamed states,
+                     nodes, duties and gate levels against the scaling of recent steps,
+                     staleness, safe frames, the card's rebuilt safe table,
                      resets of each domain, safe-value writes during mem_clk resets and a stopped solve_clk
 ``tb_link_xcheck``   Icarus four-state run with no unknown output after reset
 ===================  ==========================================================================
 
 ``make link-coverage`` runs the same Verilator benches with line coverage.
-They hit all 192 line points of ``rtl/link/``.
+They hit all 248 line points of ``rtl/link/``.
 
 ``make ooc-link`` places and routes out of context the frame builder with
 the serializer at 133 MHz, the scaler at 120 MHz and then the whole unit with
 both clocks. It fails when a clock is missed or a delay between the clocks
 reaches 15 ns. The run records in ``runs/`` keep the figures.
 
+State snapshot
+--------------
+
+``state_snapshot`` is a register slave beside the link that serves the
+engine states (0x00400 + 32e + i) and the slow-network nodes (0x00480 + r)
+from its own copies of the two streams. It replaces the engines' old read
+ports. The control, status and address rules are on the interface page,
+section State snapshot. The states are kept in 16 distributed RAMs of four
+32-bit words, one per engine and word of a beat, and the nodes in one block
+RAM. While a buffer follows its stream, every beat or node word is written
+as it arrives. A write to 0x00400 restarts the stream checks, so only a set
+whose streams all begin after the write can complete. The buffer stops
+taking words at the end of the first complete set after a snapshot request:
+all four engines of one step, grouped as in the scaler, or nodes 0 to 63 on
+consecutive cycles. The node step ``m`` is taken with node 0.
+
+=====================  ====  ==========  =========================================================
+Port                   Dir   Clock       Description
+=====================  ====  ==========  =========================================================
+``clk``, ``rst``       in                solve_clk and its synchronous reset
+``bus_req``            in    solve_clk   Register bus request, one cycle
+``bus_we``             in    solve_clk   Write when 1
+``bus_addr[19:0]``     in    solve_clk   Word address
+``bus_wdata[31:0]``    in    solve_clk   Write data, bits 1..0 used
+``bus_ack``            out   solve_clk   Two cycles after the request, only for 0x00400 to 0x004BF
+``bus_rdata[31:0]``    out   solve_clk   Read data with ``bus_ack``, 0 otherwise
+``export_valid[3:0]``  in    solve_clk   Engine state streams, as for ``link_top``
+``export_beat[4][2]``  in    solve_clk
+``export_word[4][4]``  in    solve_clk
+``export_last[3:0]``   in    solve_clk
+``node_valid``         in    solve_clk   Node stream, as for ``link_top``
+``node_index[5:0]``    in    solve_clk
+``node_value[31:0]``   in    solve_clk
+``node_step[31:0]``    in    solve_clk   Slow step m, taken with node 0
+=====================  ====  ==========  =========================================================
+
+A reset clears the control and status and lets both buffers follow their
+streams, and it leaves their contents. ``make snapshot-test`` lints the unit
+and runs ``tb/snapshot/tb_state_snapshot.sv``, which drives streams with a
+skew of 0 to 2 cycles between engines, broken streams and node streams at
+random times. It takes 48 state snapshots (half of them requested while the
+previous one is frozen) and 24 node snapshots, reads each back against the
+first complete set that began after the request, reads live words, unused
+words and foreign addresses, and requires every ack within 4 cycles. It
+also runs once with its reference one set late and must fail.
+
 Known limits
 ------------
 
-The unit takes about 3,700 LUTs and 62 distributed RAMs against the 3,000
-LUTs of the unit budget, and no EBR. The
-scaler's operand selection, two 80-to-1 selections of 18 bits, takes about
-2,400 of them. Copying the states into distributed RAM first would save about
-800 LUTs but add 16 cycles (178 ns) of latency. A state stream from the
-engines, two states a cycle, would remove most of the selection for 8 cycles
-of latency.
+The unit takes 2,710 LUT4 and 59 CCU2C (2,828 counted as the unit budget
+counts them, against 3,200), 222 distributed RAMs, two block RAMs and two
+multipliers. The distributed RAMs also take logic cells when packed, so the
+unit packs into about 4,200 logic cells out of context, about as many as the
+earlier form with two 80-to-1 selections in logic. The state memories hold
+each engine's rows twice, once per lane, because a distributed RAM has one
+read port.
+
+The leg duties come from a port that the engines must add (``leg_duty``,
+the duty count NU of each leg with the last beat). The streams are checked
+only by the unit benches, which drive them by the rules above, and no
+top-level run has yet driven the link from the engines and the slow solver.
 
 The card's rules and the external timing figures marked A are not verified
 here. The crossing data-path bound is checked only on the unit's own
