@@ -37,6 +37,8 @@ check_ooc: PASS solve_clk to mem_clk: 1.32 ns against 15.0 ns
 
 The scaler reaches 139.41 and 146.50 MHz against 143.78 and 149.88 MHz before on the same seeds (record Out-of-context timing of the analog link), and `link_tx` did not change. An earlier version of the same RTL, with the node buffer pointers reset by solve_rst, gave 137.68 and 151.63 MHz for the scaler on the same seeds.
 
+`state_snapshot` alone at 120 MHz (the same nextpnr options, `--freq 120`, run by hand) reached 153.87 MHz on seed 1 and 150.38 MHz on seed 2 and packed into 1,385 TRELLIS_COMB. `make snapshot-test` passes 3 of 3, with 48 state snapshots, 24 node snapshots and every ack after 2 cycles. A hand-planted fault that left the stream checks running through a control write was caught (`no complete step after the request`) and removed.
+
 ## Testbenches
 
 `make link-test` passes 21 of 21 (lint, the checker's own bad inputs, 6 scaler runs, set crossing, frame, top and the four-state run). The scaler bench drives the four streams with 0 to 2 cycles of skew and node streams at random times, some broken off, and checks 2,384 sets word for word under five source maps: random over all 256 codes, all channels on one engine, all on the last beat of one engine, all on nodes, and all on duties and gate levels. Its reference also runs with the words of each beat reversed and with the node set one step late, and both runs fail as they must:
