@@ -32,6 +32,20 @@ budget: FAIL packed TRELLIS_COMB 63483 of 83640 (75.90%) is over the ceiling of 
 
 The image of a9ebfc9 is 753 cells over the ceiling before the slow solver, the scope, the SDRAM controller and the Ethernet port are built, so the stage fails on the present head of main as well. The four engines account for 12,853 LUT4 over their allocations.
 
+## Estimate with the stream link and the snapshot
+
+To see what the stream scaler and the snapshot cost in the whole image, a scratch copy of the top level (not committed) formed the four streams from today's state bus with a beat counter and a 4-to-1 selection per engine, tied the node stream and the leg duties to 0, and added `state_snapshot` on the register bus. The engines' read ports and the register block's state read were left in place.
+
+| Figure | a9ebfc9 | Scratch top with stream link and snapshot |
+|---|---|---|
+| TRELLIS_COMB after packing | 63,483 (75.90%) | 65,977 (78.88%) |
+| LUT4 before packing (logic, carry, RAM and RAMW) | 61,027 | 63,517 |
+| RAM and RAMW LUTs (distributed RAM) | 1,016 and 508 | 2,168 and 1,084 |
+| Analog link and scaling, LUT4 with CCU2C twice | 3,589 | 3,207, with 222 DPR16X4 instead of 62 |
+| Registers and supervision, LUT4 with CCU2C twice | 1,423 | 2,558, with 128 DPR16X4 |
+
+Each TRELLIS_DPR16X4 takes four RAM LUTs and two RAMW LUTs of the logic cells, so the link's 160 new distributed RAMs take about 960 cells that the allocation in LUT4 does not show. The registers figure also holds the scratch selection of the streams (about 1,500 LUT4 that synthesis names after top-level nets), which belongs in the engines once they stream, and the engines' own read ports (a 16-to-1 selection of 32 bits each) are still counted. These figures are therefore an upper bound for the link and snapshot, and the real image must be measured once the top level is wired.
+
 ## Bad inputs
 
 `make budget-test` runs the script on committed inputs in `tests/cases/budget/`: pack-log excerpts taken from the run above with the TRELLIS_COMB line set to 76%, to one cell over the ceiling, to exactly the ceiling and removed, a hand-written netlist, and two netlists the runner writes (a link one LUT4 over its allocation, and one without a top module).

@@ -42,6 +42,18 @@ PASS mutant 10 in rtl/timing/cdc_mailbox.sv: caught by tb_gate_mailbox +scenario
 46 passed, 0 failed
 ```
 
+## sup_clk at its fast corner
+
+`constraints/clocks.lpf` now constrains sup_clk at 44.6 MHz, the nominal 38.75 MHz plus the assumed 15%. nextpnr-ecp5 0.11 also derives 38.75 MHz from the OSCG divider and prints a warning whose two figures read the wrong way round, but it keeps the user constraint. A small test design with the same OSCG and LPF line, placed and routed in full, confirms it:
+
+```
+Info: constraining clock net 'sup_clk' to 44.60 MHz
+Warning:     Overriding derived constraint of 44.6 MHz on net sup_clk with user-specified constraint of 38.8 MHz.
+Info: Max frequency for clock '$glbnet$sup_clk': 485.44 MHz (PASS at 44.60 MHz)
+```
+
+The out-of-context supervisor run of `make ooc-gate` already used 60 MHz, a third above 44.6 MHz, and its checker 22.4 ns, so only the LPF changed.
+
 ## Not checked
 
 Out of context the pins are not spread along an edge, so these runs cannot show the routed path that the change removes. Only a place and route of the whole image can, and none was run for this change. The other units of `make ooc-gate` and seeds 3 and 4 were not run.
