@@ -125,8 +125,8 @@ Scaler
 
 Each lane keeps its own copy of every source, because each lane reads one
 source per cycle. The engine rows go into distributed RAM, one 16-word memory
-per engine and word of a beat, written at ``{buffer, beat}`` as the beats
-arrive. Each engine has four buffers, and the write buffer moves on after
+per engine that holds the four words of a beat side by side, written at
+``{buffer, beat}`` as the beats arrive. Each engine has four buffers, and the write buffer moves on after
 every complete stream, so a pass reads the buffer of the newest complete
 stream while the next stream fills another one. The slow-network nodes go
 into one block RAM per lane with four buffers of 64 words. A complete node
@@ -460,11 +460,11 @@ also runs once with its reference one set late and must fail.
 Known limits
 ------------
 
-The unit takes 2,710 LUT4 and 59 CCU2C (2,828 counted as the unit budget
-counts them, against 3,200), 222 distributed RAMs, two block RAMs and two
-multipliers. The distributed RAMs also take logic cells when packed, so the
-unit packs into about 4,200 logic cells out of context, about as many as the
-earlier form with two 80-to-1 selections in logic. The state memories hold
+The unit takes 2,707 LUT4 and 59 CCU2C (2,825 counted as the unit budget
+counts them, against 3,200), 206 distributed RAMs, two block RAMs and two
+multipliers. Each distributed RAM also takes six logic cells when packed, so
+the unit packs into 4,099 logic cells out of context, as many as the earlier
+form with two 80-to-1 selections in logic. The state memories hold
 each engine's rows twice, once per lane, because a distributed RAM has one
 read port.
 

@@ -297,20 +297,23 @@ module link_scaler #(
     logic [15:0]        result;
     logic [4:0]         duty_index;
 
-    // Keep each engine's rows in distributed RAM, one memory per word of a beat,
-    // addressed by buffer and beat
+    // Keep each engine's rows in distributed RAM addressed by buffer and beat. The four
+    // words of a beat share one 72-bit memory, which packs into 18 RAMs rather than 20.
     for (genvar engine = 0; engine < 4; engine++) begin : state_bank
+      logic [3:0][17:0] rows [16];
+      logic [3:0][17:0] beat_words, row_read;
+
+      initial for (int i = 0; i < 16; i++) rows[i] = '0;
+
       for (genvar word = 0; word < 4; word++) begin : state_word
-        logic [17:0] rows [16];
-
-        initial for (int i = 0; i < 16; i++) rows[i] = '0;
-
-        always_ff @(posedge clk)
-          if (export_valid[engine])
-            rows[{write_buffer[engine], export_beat[engine]}] <= export_word[engine][word][31:14];
-
-        assign state_read[engine][word] = rows[{pass_buffer[engine], source_now[3:2]}];
+        assign beat_words[word]         = export_word[engine][word][31:14];
+        assign state_read[engine][word] = row_read[word];
       end
+
+      always_ff @(posedge clk)
+        if (export_valid[engine]) rows[{write_buffer[engine], export_beat[engine]}] <= beat_words;
+
+      assign row_read = rows[{pass_buffer[engine], source_now[3:2]}];
     end
 
     // Keep four node buffers in one block RAM and read one cycle ahead of the lane

@@ -4,7 +4,7 @@ The scaler took a 16 x 32-bit state bus from every engine and selected each chan
 
 ## Change
 
-Each lane writes the beats into 16 distributed RAMs, one per engine and word of a beat, with four buffers per engine that move on after each complete stream. A pass reads the buffers chosen when it starts. The nodes go into one block RAM per lane with four buffers, and a complete node stream is published only in a cycle that is neither a pass cycle nor the cycle that starts a pass. The source select is read from the configuration one cycle ahead, in the cycle of the last beat, which addresses the node RAM in time and takes the configuration RAM out of the first selection stage. The pipeline keeps its four stages, so the set is published 20 cycles after the last beat, as it was 20 cycles after the old strobe. The scaler adds no cycle, and the stream's own delay of up to 3 cycles is a new row in the specification's latency derivation (1,457.2 ns, 42.8 ns margin).
+Each lane writes the beats into distributed RAM, one 72-bit memory per engine that holds the four words of a beat side by side, with four buffers per engine that move on after each complete stream. A pass reads the buffers chosen when it starts. The nodes go into one block RAM per lane with four buffers, and a complete node stream is published only in a cycle that is neither a pass cycle nor the cycle that starts a pass. The source select is read from the configuration one cycle ahead, in the cycle of the last beat, which addresses the node RAM in time and takes the configuration RAM out of the first selection stage. The pipeline keeps its four stages, so the set is published 20 cycles after the last beat, as it was 20 cycles after the old strobe. The scaler adds no cycle, and the stream's own delay of up to 3 cycles is a new row in the specification's latency derivation (1,457.2 ns, 42.8 ns margin).
 
 ## Results
 
@@ -13,29 +13,31 @@ yosys 0.69 `synth_ecp5 -nowidelut`, `stat` of each unit alone:
 | Unit | LUT4 | CCU2C | FF | DPR16X4 | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
 | `link_scaler` before (a9ebfc9) | 2,584 | 50 | 3,003 | 22 | 0 | 2 |
-| `link_scaler` on streams | 1,723 | 53 | 2,341 | 182 | 2 | 2 |
+| `link_scaler` on streams, one memory per word | 1,723 | 53 | 2,341 | 182 | 2 | 2 |
+| `link_scaler` on streams, one memory per engine (committed) | 1,707 | 53 | 2,341 | 166 | 2 | 2 |
 | `link_top` before (a9ebfc9) | 3,552 | 56 | 4,329 | 62 | 0 | 2 |
-| `link_top` on streams | 2,710 | 59 | 3,667 | 222 | 2 | 2 |
+| `link_top` on streams (committed) | 2,707 | 59 | 3,667 | 206 | 2 | 2 |
 | `state_snapshot` (new) | 605 | 3 | 177 | 128 | 1 | 0 |
 
-The link now counts 2,828 LUT4 with each CCU2C twice, within its 3,200 allocation. Packed, the distributed RAMs take logic cells as well, and `link_top` fills 4,198 TRELLIS_COMB out of context against 4,100 before, while it now serves five kinds of source. The snapshot adds about 610 LUT4 and 128 distributed RAMs to registers and supervision, whose allocation of 1,500 already held 1,423 in the image of a9ebfc9, so that unit will be over its allocation once the engines' read ports and the register block's state selection are removed and the snapshot is placed in the top level.
+The link now counts 2,825 LUT4 with each CCU2C twice, within its 3,200 allocation. Packed, each distributed RAM takes six logic cells as well, and `link_top` fills 4,099 TRELLIS_COMB out of context against 4,100 before, while it now serves five kinds of source. Writing the four words of a beat into one wide memory instead of four saved 16 distributed RAMs (99 cells). The snapshot adds about 610 LUT4 and 128 distributed RAMs to registers and supervision, whose allocation of 1,500 already held 1,423 in the image of a9ebfc9, so that unit will be over its allocation once the engines' read ports and the register block's state selection are removed and the snapshot is placed in the top level.
 
 `make ooc-link LINK_SEED=1` and `LINK_SEED=2` on the committed RTL (nextpnr-ecp5 0.11 `--out-of-context --placer static`):
 
 | Seed | link_tx at 133 | link_scaler at 120 | link_top solve_clk at 120 | link_top mem_clk at 133 | Largest delay between clocks |
 |---|---|---|---|---|---|
-| 1 | 147.10 MHz | 139.41 MHz | 154.87 MHz | 137.21 MHz | 1.32 ns |
-| 2 | 143.10 MHz | 146.50 MHz | 149.05 MHz | 145.20 MHz | 1.47 ns |
+| 1 | 147.10 MHz | 149.50 MHz | 143.82 MHz | 138.50 MHz | 1.19 ns |
+| 2 | 143.10 MHz | 149.41 MHz | 141.70 MHz | 134.39 MHz | 1.32 ns |
 
 ```
-check_ooc: PASS clk: 139.41 MHz against 120 MHz
-check_ooc: cells DP16KD 2, MULT18X18D 2, TRELLIS_COMB 2951, TRELLIS_FF 2341, TRELLIS_RAMW 182
-check_ooc: PASS solve_clk: 154.87 MHz against 120 MHz
-check_ooc: PASS mem_clk: 137.21 MHz against 133 MHz
-check_ooc: PASS solve_clk to mem_clk: 1.32 ns against 15.0 ns
+check_ooc: PASS clk: 149.50 MHz against 120 MHz
+check_ooc: cells DP16KD 2, MULT18X18D 2, TRELLIS_COMB 2839, TRELLIS_FF 2341, TRELLIS_RAMW 166
+check_ooc: PASS solve_clk: 143.82 MHz against 120 MHz
+check_ooc: PASS mem_clk: 138.50 MHz against 133 MHz
+check_ooc: cells DP16KD 2, MULT18X18D 2, TRELLIS_COMB 4099, TRELLIS_FF 3667, TRELLIS_RAMW 206
+check_ooc: PASS solve_clk to mem_clk: 1.19 ns against 15.0 ns
 ```
 
-The scaler reaches 139.41 and 146.50 MHz against 143.78 and 149.88 MHz before on the same seeds (record Out-of-context timing of the analog link), and `link_tx` did not change. An earlier version of the same RTL, with the node buffer pointers reset by solve_rst, gave 137.68 and 151.63 MHz for the scaler on the same seeds.
+The scaler reaches 149.50 and 149.41 MHz against 143.78 and 149.88 MHz before on the same seeds (record Out-of-context timing of the analog link), and `link_tx` did not change. The mem_clk side of `link_top` on seed 2 passes by 1.39 MHz, with the frame builder's RTL unchanged, so its placement rather than the scaler sets that figure. Two earlier versions of the stream scaler gave 137.68 and 151.63 MHz (buffer pointers reset by solve_rst) and 139.41 and 146.50 MHz (one memory per word) for the scaler on the same seeds.
 
 `state_snapshot` alone at 120 MHz (the same nextpnr options, `--freq 120`, run by hand) reached 153.87 MHz on seed 1 and 150.38 MHz on seed 2 and packed into 1,385 TRELLIS_COMB. `make snapshot-test` passes 3 of 3, with 48 state snapshots, 24 node snapshots and every ack after 2 cycles. A hand-planted fault that left the stream checks running through a control write was caught (`no complete step after the request`) and removed.
 
