@@ -34,7 +34,7 @@ The image of a9ebfc9 is 753 cells over the ceiling before the slow solver, the s
 
 ## Estimate with the stream link and the snapshot
 
-To see what the stream scaler and the snapshot cost in the whole image, a scratch copy of the top level (not committed) formed the four streams from today's state bus with a beat counter and a 4-to-1 selection per engine, tied the node stream and the leg duties to 0, and added `state_snapshot` on the register bus. The engines' read ports and the register block's state read were left in place.
+To see what the stream scaler and the snapshot cost in the whole image, a scratch copy of the top level (not committed), on the link RTL of commit cac899f, formed the four streams from today's state bus with a beat counter and a 4-to-1 selection per engine, tied the node stream and the leg duties to 0, and added `state_snapshot` on the register bus. The engines' read ports and the register block's state read were left in place.
 
 | Figure | a9ebfc9 | Scratch top with stream link and snapshot |
 |---|---|---|
@@ -44,7 +44,7 @@ To see what the stream scaler and the snapshot cost in the whole image, a scratc
 | Analog link and scaling, LUT4 with CCU2C twice | 3,589 | 3,207, with 222 DPR16X4 instead of 62 |
 | Registers and supervision, LUT4 with CCU2C twice | 1,423 | 2,558, with 128 DPR16X4 |
 
-Each TRELLIS_DPR16X4 takes four RAM LUTs and two RAMW LUTs of the logic cells, so the link's 160 new distributed RAMs take about 960 cells that the allocation in LUT4 does not show. The registers figure also holds the scratch selection of the streams (about 1,500 LUT4 that synthesis names after top-level nets), which belongs in the engines once they stream, and the engines' own read ports (a 16-to-1 selection of 32 bits each) are still counted. These figures are therefore an upper bound for the link and snapshot, and the real image must be measured once the top level is wired.
+Each TRELLIS_DPR16X4 takes four RAM LUTs and two RAMW LUTs of the logic cells, so the link's 160 new distributed RAMs took about 960 cells that the allocation in LUT4 does not show. The committed link has 16 fewer. The registers figure also holds the scratch selection of the streams (about 1,500 LUT4 that synthesis names after top-level nets), which belongs in the engines once they stream, and the engines' own read ports (a 16-to-1 selection of 32 bits each) are still counted. These figures are therefore an upper bound for the link and snapshot, and the real image must be measured once the top level is wired.
 
 ## Bad inputs
 
