@@ -1,0 +1,23 @@
+// Stored answers
+
+module host_answer_ram (
+    input  logic        write_clk,
+    input  logic        write_enable,
+    input  logic [9:0]  write_address,
+    input  logic [31:0] write_data,
+
+    input  logic        read_clk,
+    input  logic        read_enable,
+    input  logic [9:0]  read_address,
+    output logic [31:0] read_data
+);
+
+    logic [31:0] words [1024];
+
+    always_ff @(posedge write_clk)
+        if (write_enable) words[write_address] <= write_data;
+
+    always_ff @(posedge read_clk)
+        if (read_enable) read_data <= words[read_address];
+
+endmodule

@@ -1,0 +1,392 @@
+// Host register protocol
+
+module host_protocol (
+    input  logic         clk,
+    input  logic         reset,
+
+    // Datagrams from the MAC/IP unit
+    input  logic         rx_valid,
+    output logic         rx_ready,
+    input  logic [31:0]  rx_data,
+    input  logic         rx_first,
+    input  logic         rx_last,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [1:0]   rx_bytes,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [47:0]  rx_src_mac,
+    input  logic [31:0]  rx_src_ip,
+    input  logic [15:0]  rx_src_port,
+    input  logic [15:0]  rx_length,
+
+    // Register bus master
+    output logic         bus_req,
+    output logic         bus_we,
+    output logic [19:0]  bus_addr,
+    output logic [31:0]  bus_wdata,
+    input  logic         bus_ack,
+    input  logic [31:0]  bus_rdata,
+
+    input  logic         swap_pending,
+    output logic         host_alive,
+
+    // Answer store write port
+    output logic         answer_write,
+    output logic [9:0]   answer_address,
+    output logic [31:0]  answer_data,
+
+    // Answer descriptor to the mem_clk side, four-phase
+    output logic         desc_req,
+    input  logic         desc_ack,
+    output logic [127:0] desc_header,
+    output logic [1:0]   desc_slot,
+    output logic [8:0]   desc_words,
+    output logic [47:0]  desc_mac,
+    output logic [31:0]  desc_ip,
+    output logic [15:0]  desc_port,
+    output logic         desc_readout,
+    output logic [31:0]  desc_record,
+    output logic [24:0]  desc_offset,
+    output logic [25:0]  desc_length
+);
+
+    localparam logic [15:0] MAGIC = 16'h4448;
+
+    localparam logic [7:0] OP_OPEN    = 8'h01;
+    localparam logic [7:0] OP_READ    = 8'h02;
+    localparam logic [7:0] OP_WRITE   = 8'h03;
+    localparam logic [7:0] OP_READOUT = 8'h04;
+
+    localparam logic [2:0] STATUS_OK    = 3'd0;
+    localparam logic [2:0] STATUS_BUSY  = 3'd1;
+    localparam logic [2:0] STATUS_STALE = 3'd2;
+    localparam logic [2:0] STATUS_ERROR = 3'd3;
+
+    typedef enum logic [3:0] {
+        HEADER, CHECK, PREREAD, DECIDE, EXECUTE, READ_ISSUE, READ_WAIT,
+        WRITE_ISSUE, WRITE_WAIT, FINISH, DRAIN, SEND, SEND_WAIT
+    } state_t;
+    state_t state;
+
+    // Synchronize the descriptor ack
+    logic ack_synced, handshake_idle;
+
+    cdc_sync ack_sync (.clk, .rst(reset), .async_in(desc_ack), .sync_out(ack_synced));
+
+    assign handshake_idle = !desc_req && !ack_synced;
+
+    // Received header
+    logic [1:0]  header_index;
+    logic [15:0] magic, session, sequence_number, count;
+    logic [7:0]  opcode;
+    logic [31:0] argument;
+    logic [15:0] length;
+    logic [47:0] source_mac;
+    logic [31:0] source_ip;
+    logic [15:0] source_port;
+    logic        seen_last;
+
+    logic [2:0][31:0] early;
+    logic [1:0]       early_index, early_total;
+
+    // Session state
+    logic        session_open;
+    logic [15:0] session_id, open_first, expected;
+    logic [31:0] open_tag;
+    logic [15:0] session_counter;
+
+    // Stored answer headers, one per slot q mod 4
+    logic [3:0]       slot_valid;
+    logic [3:0][15:0] slot_sequence;
+    logic [3:0][7:0]  slot_opcode;
+    logic [3:0][2:0]  slot_status;
+    logic [3:0][31:0] slot_argument;
+    logic [3:0][8:0]  slot_count;
+
+    // Execution
+    logic [1:0]  slot;
+    logic [8:0]  word_index;
+    logic [19:0] word_address;
+    logic        send_needed;
+
+    // Judge the received header
+    logic        opcode_known, length_ok, header_ok;
+    logic [16:0] write_length;
+
+    assign write_length = 17'd16 + {count[14:0], 2'b00};
+    assign opcode_known = opcode == OP_OPEN || opcode == OP_READ || opcode == OP_WRITE || opcode == OP_READOUT;
+
+    always_comb begin
+        case (opcode)
+            OP_OPEN:    length_ok = count == 0 && length == 16'd16;
+            OP_READ:    length_ok = count != 0 && count <= 16'd256 && length == 16'd16;
+            OP_WRITE:   length_ok = count != 0 && count <= 16'd256 && {1'b0, length} == write_length;
+            OP_READOUT: length_ok = count == 16'd2 && length == 16'd24;
+            default:    length_ok = 1'b0;
+        endcase
+    end
+
+    assign header_ok = magic == MAGIC && opcode_known && length_ok;
+
+    // Classify a request of the open session by its distance from the expected sequence_number
+    logic [15:0] distance;
+    logic        in_order, recent;
+
+    assign distance = sequence_number - expected;
+    assign in_order = distance == 16'd0;
+    assign recent   = distance >= 16'hFFFC;
+
+    // Refuse shadow writes and swap requests while a swap is pending
+    logic [20:0] write_first, write_end;
+    logic        writes_shadow, writes_command, sets_swap, busy;
+
+    assign write_first    = {1'b0, argument[19:0]};
+    assign write_end      = write_first + {12'b0, count[8:0]};
+    assign writes_shadow  = write_first <= 21'h3FFFF && write_end > 21'h10000;
+    assign writes_command = write_first <= 21'h2 && write_end > 21'h2;
+    assign sets_swap      = writes_command && early[2'd2 - argument[1:0]][1];
+    assign busy           = opcode == OP_WRITE && swap_pending && (writes_shadow || sets_swap);
+
+    // Check a readout range against the size of the SDRAM
+    logic [32:0] readout_end;
+    logic        readout_ok;
+
+    assign readout_end = {1'b0, early[0]} + {1'b0, early[1]};
+    assign readout_ok  = early[1] != 0 && readout_end <= 33'h200_0000;
+
+    // Receive, judge and execute one request at a time
+    assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN
+                                 || (state == WRITE_ISSUE && word_index > 9'd2));
+
+    initial session_counter = '0;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            state        <= HEADER;
+            header_index <= '0;
+            seen_last    <= 1'b0;
+            session_open <= 1'b0;
+            slot_valid   <= '0;
+            bus_req      <= 1'b0;
+            host_alive   <= 1'b0;
+            answer_write <= 1'b0;
+            desc_req     <= 1'b0;
+            send_needed  <= 1'b0;
+        end else begin
+            bus_req      <= 1'b0;
+            host_alive   <= 1'b0;
+            answer_write <= 1'b0;
+
+            case (state)
+                HEADER: if (rx_valid) begin
+                    header_index <= header_index + 1'b1;
+                    seen_last    <= rx_last;
+                    case (header_index)
+                        2'd0: begin
+                            magic       <= rx_data[31:16];
+                            opcode      <= rx_data[15:8];
+                            source_mac  <= rx_src_mac;
+                            source_ip   <= rx_src_ip;
+                            source_port <= rx_src_port;
+                            length      <= rx_length;
+                        end
+                        2'd1: {session, sequence_number} <= rx_data;
+                        2'd2: argument <= rx_data;
+                        default: count <= rx_data[31:16];
+                    endcase
+
+                    // Resynchronize on the first word, and drop a datagram shorter than its header
+                    if (header_index == 2'd0 && !rx_first) begin
+                        header_index <= '0;
+                        if (!rx_last) begin
+                            send_needed <= 1'b0;
+                            state       <= DRAIN;
+                        end
+                    end else if (rx_last && header_index != 2'd3) begin
+                        header_index <= '0;
+                    end else if (header_index == 2'd3) begin
+                        state <= CHECK;
+                    end
+                end
+
+                CHECK: begin
+                    header_index <= '0;
+                    early_index  <= '0;
+                    send_needed  <= 1'b0;
+                    early_total  <= opcode == OP_READOUT ? 2'd2
+                                  : opcode == OP_WRITE   ? (count > 16'd2 ? 2'd3 : count[1:0]) : 2'd0;
+                    if (!header_ok)
+                        state <= seen_last ? HEADER : DRAIN;
+                    else if (opcode == OP_WRITE || opcode == OP_READOUT)
+                        state <= seen_last ? HEADER : PREREAD;
+                    else
+                        state <= DECIDE;
+                end
+
+                // Take the first data words, which decide BUSY and hold the readout range
+                PREREAD: if (rx_valid) begin
+                    early[early_index] <= rx_data;
+                    early_index        <= early_index + 1'b1;
+                    seen_last          <= rx_last;
+                    if (early_index + 1'b1 == early_total)
+                        state <= DECIDE;
+                    else if (rx_last)
+                        state <= HEADER;
+                end
+
+                DECIDE: begin
+                    slot         <= sequence_number[1:0];
+                    word_index   <= '0;
+                    word_address <= argument[19:0];
+                    desc_slot    <= sequence_number[1:0];
+                    desc_words   <= '0;
+                    desc_readout <= 1'b0;
+                    desc_mac     <= source_mac;
+                    desc_ip      <= source_ip;
+                    desc_port    <= source_port;
+                    desc_header  <= {MAGIC, opcode | 8'h80, 8'd0, session, sequence_number, argument, 32'd0};
+
+                    if (opcode == OP_OPEN) begin
+                        host_alive  <= 1'b1;
+                        send_needed <= 1'b1;
+                        if (session_open && argument == open_tag) begin
+                            desc_header <= {MAGIC, 8'h81, 8'd0, session_id, open_first, open_tag, 32'd0};
+                        end else begin
+                            // Skip session number 0, which open requests carry
+                            session_counter <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1;
+                            session_id      <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1;
+                            session_open    <= 1'b1;
+                            open_tag        <= argument;
+                            open_first      <= sequence_number;
+                            expected        <= sequence_number;
+                            slot_valid      <= '0;
+                            desc_header     <= {MAGIC, 8'h81, 8'd0,
+                                                session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1,
+                                                sequence_number, argument, 32'd0};
+                        end
+                        state <= seen_last ? SEND : DRAIN;
+                    end else if (!session_open || session != session_id) begin
+                        desc_header[103:96] <= {5'd0, STATUS_STALE};
+                        send_needed         <= 1'b1;
+                        state               <= seen_last ? SEND : DRAIN;
+                    end else begin
+                        host_alive <= 1'b1;
+                        if (in_order && busy) begin
+                            desc_header[103:96] <= {5'd0, STATUS_BUSY};
+                            send_needed         <= 1'b1;
+                            state               <= seen_last ? SEND : DRAIN;
+                        end else if (in_order) begin
+                            state <= EXECUTE;
+                        end else if (recent && slot_valid[sequence_number[1:0]]
+                                     && slot_sequence[sequence_number[1:0]] == sequence_number) begin
+                            desc_header <= {MAGIC, slot_opcode[sequence_number[1:0]] | 8'h80,
+                                            5'd0, slot_status[sequence_number[1:0]], session_id, sequence_number,
+                                            slot_argument[sequence_number[1:0]],
+                                            7'd0, slot_count[sequence_number[1:0]], 16'd0};
+                            desc_words  <= slot_count[sequence_number[1:0]];
+                            send_needed <= 1'b1;
+                            state       <= seen_last ? SEND : DRAIN;
+                        end else begin
+                            state <= seen_last ? HEADER : DRAIN;
+                        end
+                    end
+                end
+
+                // Keep the answer store still while the mem_clk side reads it
+                EXECUTE: if (handshake_idle) begin
+                    case (opcode)
+                        OP_READ:  state <= READ_ISSUE;
+                        OP_WRITE: state <= WRITE_ISSUE;
+                        default:  state <= FINISH;
+                    endcase
+                end
+
+                READ_ISSUE: begin
+                    bus_req  <= 1'b1;
+                    bus_we   <= 1'b0;
+                    bus_addr <= word_address;
+                    state    <= READ_WAIT;
+                end
+
+                READ_WAIT: if (bus_ack) begin
+                    answer_write   <= 1'b1;
+                    answer_address <= {slot, word_index[7:0]};
+                    answer_data    <= bus_rdata;
+                    state        <= READ_ISSUE;
+                    if (word_index + 1'b1 == count[8:0]) state <= FINISH;
+                end
+
+                WRITE_ISSUE: begin
+                    if (word_index < 9'd3) begin
+                        bus_req   <= 1'b1;
+                        bus_we    <= 1'b1;
+                        bus_addr  <= word_address;
+                        bus_wdata <= early[word_index[1:0]];
+                        state     <= WRITE_WAIT;
+                    end else if (rx_valid) begin
+                        seen_last <= rx_last;
+                        if (rx_last && word_index + 1'b1 != count[8:0]) begin
+                            // The datagram ended early: stop without an answer, as after a reset
+                            state <= HEADER;
+                        end else begin
+                            bus_req   <= 1'b1;
+                            bus_we    <= 1'b1;
+                            bus_addr  <= word_address;
+                            bus_wdata <= rx_data;
+                            state     <= WRITE_WAIT;
+                        end
+                    end
+                end
+
+                WRITE_WAIT: if (bus_ack) begin
+                    word_index   <= word_index + 1'b1;
+                    word_address <= word_address + 1'b1;
+                    state        <= WRITE_ISSUE;
+                    if (word_index + 1'b1 == count[8:0]) state <= FINISH;
+                end
+
+                // Store the answer in its slot and advance the expected sequence_number
+                FINISH: begin
+                    slot_valid[slot]    <= 1'b1;
+                    slot_sequence[slot] <= sequence_number;
+                    slot_opcode[slot]   <= opcode;
+                    slot_argument[slot] <= argument;
+                    slot_count[slot]    <= opcode == OP_READ ? count[8:0] : 9'd0;
+                    slot_status[slot]   <= (opcode == OP_READOUT && !readout_ok) ? STATUS_ERROR : STATUS_OK;
+                    expected            <= expected + 1'b1;
+
+                    desc_header  <= {MAGIC, opcode | 8'h80,
+                                     5'd0, (opcode == OP_READOUT && !readout_ok) ? STATUS_ERROR : STATUS_OK,
+                                     session_id, sequence_number, argument,
+                                     opcode == OP_READ ? count : 16'd0, 16'd0};
+                    desc_words   <= opcode == OP_READ ? count[8:0] : 9'd0;
+                    desc_readout <= opcode == OP_READOUT && readout_ok;
+                    desc_record  <= argument;
+                    desc_offset  <= early[0][24:0];
+                    desc_length  <= early[1][25:0];
+                    send_needed  <= 1'b1;
+                    state        <= seen_last ? SEND : DRAIN;
+                end
+
+                DRAIN: if (rx_valid && rx_last) state <= send_needed ? SEND : HEADER;
+
+                SEND: if (handshake_idle) begin
+                    desc_req <= 1'b1;
+                    state    <= SEND_WAIT;
+                end
+
+                SEND_WAIT: if (ack_synced) begin
+                    desc_req <= 1'b0;
+                    state    <= HEADER;
+                end
+
+                default: state <= HEADER;
+            endcase
+
+            if (state == READ_WAIT && bus_ack) begin
+                word_index   <= word_index + 1'b1;
+                word_address <= word_address + 1'b1;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,197 @@
+// Answer and data frame transmitter
+
+module host_transmit (
+    input  logic         clk,
+    input  logic         reset,
+
+    // Answer descriptor from the solve_clk side, four-phase
+    input  logic         desc_req,
+    output logic         desc_ack,
+    input  logic [127:0] desc_header,
+    input  logic [1:0]   desc_slot,
+    input  logic [8:0]   desc_words,
+    input  logic [47:0]  desc_mac,
+    input  logic [31:0]  desc_ip,
+    input  logic [15:0]  desc_port,
+    input  logic         desc_readout,
+    input  logic [31:0]  desc_record,
+    input  logic [24:0]  desc_offset,
+    input  logic [25:0]  desc_length,
+
+    // Answer store read port
+    output logic         answer_read,
+    output logic [9:0]   answer_address,
+    input  logic [31:0]  answer_data,
+
+    // Readout engine
+    output logic         readout_start,
+    output logic [31:0]  readout_record,
+    output logic [24:0]  readout_offset,
+    output logic [25:0]  readout_length,
+    input  logic         readout_busy,
+    input  logic         frame_valid,
+    input  logic [2:0]   frame_status,
+    input  logic [24:0]  frame_offset,
+    input  logic [8:0]   frame_count,
+    output logic         frame_done,
+    output logic         word_read,
+    input  logic [31:0]  word_data,
+
+    // Transmit FIFO of the MAC/IP unit
+    output logic         tx_valid,
+    input  logic         tx_ready,
+    output logic [31:0]  tx_data,
+    output logic         tx_first,
+    output logic         tx_last,
+    output logic [1:0]   tx_bytes,
+    output logic [47:0]  tx_dst_mac,
+    output logic [31:0]  tx_dst_ip,
+    output logic [15:0]  tx_dst_port,
+    output logic [15:0]  tx_length
+);
+
+    localparam logic [15:0] MAGIC   = 16'h4448;
+    localparam logic [7:0]  OP_DATA = 8'h85;
+
+    typedef enum logic [1:0] {IDLE, ANSWER, DATA} state_t;
+    state_t state;
+
+    logic req_synced;
+
+    cdc_sync req_sync (.clk, .rst(reset), .async_in(desc_req), .sync_out(req_synced));
+
+    // Frame being sent
+    logic [3:0][31:0] header;
+    logic [8:0]       words, index;
+    logic [1:0]       slot;
+    logic [3:0]       position;
+    logic             from_answer;
+    logic             answered;
+
+    // Destination and stamp of the running readout
+    logic [47:0] data_mac;
+    logic [31:0] data_ip;
+    logic [15:0] data_port;
+    logic [15:0] data_session, data_sequence;
+
+    // Output queue, refilled one word a cycle from sources with one cycle of latency
+    logic [3:0][33:0] queue;
+    logic [1:0]       queue_head, queue_tail;
+    logic [2:0]       queue_count;
+    logic             in_flight, flight_header, flight_answer, flight_first, flight_last;
+    logic [31:0]      flight_word;
+    logic             issue, pop;
+
+    assign pop      = tx_valid && tx_ready;
+    assign tx_valid = queue_count != 0;
+    assign tx_data  = queue[queue_head][31:0];
+    assign tx_first = queue[queue_head][33];
+    assign tx_last  = queue[queue_head][32];
+    assign tx_bytes = 2'd0;
+
+    assign issue = (state == ANSWER || state == DATA) && ({1'b0, queue_count} + {3'd0, in_flight}) <= 4'd2;
+
+    assign answer_read    = issue && position == 4'd4;
+    assign answer_address = {slot, index[7:0]};
+    assign word_read      = issue && position == 4'd4 && !from_answer;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            state         <= IDLE;
+            desc_ack      <= 1'b0;
+            answered      <= 1'b0;
+            readout_start <= 1'b0;
+            frame_done    <= 1'b0;
+            queue_head    <= '0;
+            queue_tail    <= '0;
+            queue_count   <= '0;
+            in_flight     <= 1'b0;
+        end else begin
+            readout_start <= 1'b0;
+            frame_done    <= 1'b0;
+
+            // Close the handshake once the request is withdrawn
+            if (desc_ack && !req_synced) begin
+                desc_ack <= 1'b0;
+                answered <= 1'b0;
+            end
+
+            case (state)
+                // Answers go first, a readout request waits for the previous range
+                IDLE: begin
+                    position <= '0;
+                    index    <= '0;
+                    if (req_synced && !answered && !(desc_readout && readout_busy)) begin
+                        header      <= desc_header;
+                        words       <= desc_words;
+                        slot        <= desc_slot;
+                        from_answer <= 1'b1;
+                        tx_dst_mac  <= desc_mac;
+                        tx_dst_ip   <= desc_ip;
+                        tx_dst_port <= desc_port;
+                        tx_length   <= 16'd16 + {5'd0, desc_words, 2'b00};
+                        state       <= ANSWER;
+                    end else if (frame_valid) begin
+                        header      <= {MAGIC, OP_DATA, 5'd0, frame_status, data_session, data_sequence,
+                                        7'd0, frame_offset, 7'd0, frame_count, 16'd0};
+                        words       <= frame_count;
+                        from_answer <= 1'b0;
+                        tx_dst_mac  <= data_mac;
+                        tx_dst_ip   <= data_ip;
+                        tx_dst_port <= data_port;
+                        tx_length   <= 16'd16 + {5'd0, frame_count, 2'b00};
+                        state       <= DATA;
+                    end
+                end
+
+                default: if (issue) begin
+                    if (position != 4'd4) begin
+                        position <= position + 1'b1;
+                    end else begin
+                        index <= index + 1'b1;
+                    end
+
+                    // Finish the frame with its last word
+                    if ((position == 4'd3 && words == 0) || (position == 4'd4 && index + 1'b1 == words)) begin
+                        state <= IDLE;
+                        if (state == ANSWER) begin
+                            answered <= 1'b1;
+                            desc_ack <= 1'b1;
+                            if (desc_readout) begin
+                                readout_start  <= 1'b1;
+                                readout_record <= desc_record;
+                                readout_offset <= desc_offset;
+                                readout_length <= desc_length;
+                                data_mac       <= desc_mac;
+                                data_ip        <= desc_ip;
+                                data_port      <= desc_port;
+                                data_session   <= header[2][31:16];
+                                data_sequence  <= header[2][15:0];
+                            end
+                        end else begin
+                            frame_done <= 1'b1;
+                        end
+                    end
+                end
+            endcase
+
+            // Queue the word issued in the cycle before
+            in_flight <= issue;
+            if (issue) begin
+                flight_header <= position != 4'd4;
+                flight_answer <= from_answer;
+                flight_word   <= header[3 - position[1:0]];
+                flight_first  <= position == 4'd0;
+                flight_last   <= (position == 4'd3 && words == 0) || (position == 4'd4 && index + 1'b1 == words);
+            end
+            if (in_flight) begin
+                queue[queue_tail] <= {flight_first, flight_last,
+                                      flight_header ? flight_word : flight_answer ? answer_data : word_data};
+                queue_tail        <= queue_tail + 1'b1;
+            end
+            queue_count <= queue_count + (in_flight ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
+            if (pop) queue_head <= queue_head + 1'b1;
+        end
+    end
+
+endmodule

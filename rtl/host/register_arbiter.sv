@@ -1,0 +1,96 @@
+// Register bus arbiter
+
+module register_arbiter (
+    input  logic        clk,
+    input  logic        reset,
+
+    // Host port master, served first
+    input  logic        host_req,
+    input  logic        host_we,
+    input  logic [19:0] host_addr,
+    input  logic [31:0] host_wdata,
+    output logic        host_ack,
+    output logic [31:0] host_rdata,
+
+    // JTAG bridge master
+    input  logic        jtag_req,
+    input  logic        jtag_we,
+    input  logic [19:0] jtag_addr,
+    input  logic [31:0] jtag_wdata,
+    output logic        jtag_ack,
+    output logic [31:0] jtag_rdata,
+
+    // Bus to the register block
+    output logic        bus_req,
+    output logic        bus_we,
+    output logic [19:0] bus_addr,
+    output logic [31:0] bus_wdata,
+    input  logic        bus_ack,
+    input  logic [31:0] bus_rdata
+);
+
+    // Hold a request that arrives while the bus is taken
+    logic        host_waiting, jtag_waiting;
+    logic        host_held_we, jtag_held_we;
+    logic [19:0] host_held_addr, jtag_held_addr;
+    logic [31:0] host_held_wdata, jtag_held_wdata;
+
+    logic        host_pending, jtag_pending;
+    logic        busy, owner_jtag;
+
+    assign host_pending = host_req || host_waiting;
+    assign jtag_pending = jtag_req || jtag_waiting;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            host_waiting <= 1'b0;
+            jtag_waiting <= 1'b0;
+            busy         <= 1'b0;
+            owner_jtag   <= 1'b0;
+            bus_req      <= 1'b0;
+        end else begin
+            bus_req <= 1'b0;
+
+            if (host_req) begin
+                host_waiting    <= 1'b1;
+                host_held_we    <= host_we;
+                host_held_addr  <= host_addr;
+                host_held_wdata <= host_wdata;
+            end
+            if (jtag_req) begin
+                jtag_waiting    <= 1'b1;
+                jtag_held_we    <= jtag_we;
+                jtag_held_addr  <= jtag_addr;
+                jtag_held_wdata <= jtag_wdata;
+            end
+
+            // Grant the next request, host port first
+            if (!busy && host_pending) begin
+                busy         <= 1'b1;
+                owner_jtag   <= 1'b0;
+                bus_req      <= 1'b1;
+                bus_we       <= host_req ? host_we    : host_held_we;
+                bus_addr     <= host_req ? host_addr  : host_held_addr;
+                bus_wdata    <= host_req ? host_wdata : host_held_wdata;
+                host_waiting <= 1'b0;
+            end else if (!busy && jtag_pending) begin
+                busy         <= 1'b1;
+                owner_jtag   <= 1'b1;
+                bus_req      <= 1'b1;
+                bus_we       <= jtag_req ? jtag_we    : jtag_held_we;
+                bus_addr     <= jtag_req ? jtag_addr  : jtag_held_addr;
+                bus_wdata    <= jtag_req ? jtag_wdata : jtag_held_wdata;
+                jtag_waiting <= 1'b0;
+            end
+
+            if (busy && bus_ack) busy <= 1'b0;
+        end
+    end
+
+    // Return the ack to the owner
+    assign host_ack   = busy && bus_ack && !owner_jtag;
+    assign jtag_ack   = busy && bus_ack && owner_jtag;
+    assign host_rdata = bus_rdata;
+    assign jtag_rdata = bus_rdata;
+
+endmodule
