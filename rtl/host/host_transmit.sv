@@ -131,7 +131,7 @@ module host_transmit (
                         tx_dst_port <= desc_port;
                         tx_length   <= 16'd16 + {5'd0, desc_words, 2'b00};
                         state       <= ANSWER;
-                    end else if (frame_valid) begin
+                    end else if (frame_valid && !frame_done) begin
                         header      <= {MAGIC, OP_DATA, 5'd0, frame_status, data_session, data_sequence,
                                         7'd0, frame_offset, 7'd0, frame_count, 16'd0};
                         words       <= frame_count;
