@@ -31,3 +31,29 @@ host-faults:
 
 CHECK_TARGETS += host-test host-faults
 FULL_TARGETS  += host-full ooc-host
+
+# Out of context, solve_clk at 120 MHz and mem_clk at 133 MHz in one run per seed
+HOST_OOC   := $(HOST_BUILD)/ooc
+HOST_SEEDS ?= 1 2
+HOST_PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
+
+$(HOST_OOC)/host_port.json: $(HOST_RTL)
+	@mkdir -p $(@D)
+	@echo "ooc-host: synth_ecp5 of host_port"
+	yosys -q -l $(@D)/synth.log -p "read_slang $(abspath $(HOST_RTL)) --top host_port" \
+	  -p "synth_ecp5 -nowidelut -top host_port -json $@.new" -p "tee -q -o $(@D)/stat.txt stat"
+	mv $@.new $@
+
+$(HOST_OOC)/seed%/report.json: $(HOST_OOC)/host_port.json tb/host/ooc_clocks.py
+	@mkdir -p $(@D)
+	@echo "ooc-host: nextpnr-ecp5 seed $*"
+	$(HOST_PNR) --json $< --pre-pack $(CURDIR)/tb/host/ooc_clocks.py --seed $* \
+	  --report $@.new --log $(@D)/pnr.log > /dev/null 2>&1
+	mv $@.new $@
+
+ooc-host: $(foreach s,$(HOST_SEEDS),$(HOST_OOC)/seed$(s)/report.json)
+	@for s in $(HOST_SEEDS); do \
+	    echo "ooc-host: seed $$s"; \
+	    $(PYTHON) tb/link/check_ooc.py $(HOST_OOC)/seed$$s/report.json solve_clk=120 mem_clk=133 \
+	      --log $(HOST_OOC)/seed$$s/pnr.log --cross-max 15 || exit 1; \
+	done

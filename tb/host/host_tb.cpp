@@ -64,7 +64,7 @@ struct Plant {
     int phase = 0;
     uint32_t swap_step_m = 0;
     std::map<uint32_t, uint32_t> words;
-    uint64_t transactions = 0, shadow_writes = 0, shadow_refused = 0;
+    uint64_t transactions = 0, jtag_transactions = 0, shadow_writes = 0, shadow_refused = 0;
 
     void reset() {
         run = running = pending = bank = refused = false;
@@ -98,6 +98,8 @@ struct Plant {
 
     uint32_t access(bool write, uint32_t address, uint32_t data, bool host_timeout) {
         ++transactions;
+        // The JTAG stand-in alone uses 0x0001F
+        if (address == 0x1F) ++jtag_transactions;
         if (address >= 0x10000 && address <= 0x3FFFF) {
             if (!write) return 0;
             if (pending) {
@@ -155,7 +157,16 @@ struct Record {
     bool readable_state = true;
     uint32_t base = 0x1F0000;  // wraps the top of the SDRAM for long ranges
     uint32_t low = 0, high = 1u << 24;
+    double advance = 0, low_exact = 0;
     std::set<uint32_t> uncorrectable;
+    std::map<uint32_t, bool> readable_at_read;
+
+    // The ring overwrites the oldest words at the capture rate
+    void tick() {
+        if (advance == 0) return;
+        low_exact += advance;
+        low = static_cast<uint32_t>(low_exact);
+    }
 
     bool ok(uint32_t record, uint32_t offset, uint32_t words) const {
         return record == number && readable_state && offset >= low && offset + words <= high;
@@ -205,8 +216,12 @@ public:
     bool capture_load = false;
     uint64_t solve_cycle = 0, mem_cycle = 0;
     uint64_t last_alive = 0, timeout_rise = 0;
-    uint64_t refused_before = 0;
-    uint64_t rx_offered_at = 0;
+    uint64_t rx_offered_at = 0, rx_last_taken = 0, alive_after_last = 0;
+    bool jtag_enabled = false;
+    uint64_t jtag_done = 0;
+
+    // Register transfers made for the host port alone
+    uint64_t host_transactions() const { return plant.transactions - plant.jtag_transactions; }
 
     uint64_t now() const { return time_; }
     bool in_reset() const { return dut_.solve_rst; }
@@ -296,12 +311,18 @@ private:
         uint32_t addr = dut_.bus_addr, wdata = dut_.bus_wdata;
         bool alive = dut_.host_alive;
         bool timeout = dut_.host_timeout;
+        bool jtag_ack = dut_.jtag_ack;
+        uint32_t jtag_rdata = dut_.jtag_rdata;
+        if (rx_taken && dut_.rx_last) rx_last_taken = solve_cycle + 1;
 
         dut_.solve_clk = 1;
         dut_.eval();
         ++solve_cycle;
 
-        if (alive) last_alive = solve_cycle;
+        if (alive) {
+            last_alive = solve_cycle;
+            alive_after_last = solve_cycle - rx_last_taken;
+        }
         if (!timeout && dut_.host_timeout) timeout_rise = solve_cycle;
 
         // Domain reset
@@ -328,6 +349,7 @@ private:
             bus_wdata_ = wdata;
             bus_countdown_ = (random_() % 8 == 0) ? 2 + random_() % 4 : 2;
         }
+        jtag(jtag_ack, jtag_rdata, was_reset);
         plant.tick(timeout);
         dut_.swap_pending = plant.pending;
         dut_.watchdog_timeout = plant.timeout;
@@ -355,6 +377,33 @@ private:
         if (state != last_state && getenv("HOST_DEBUG_SOLVE")) std::printf("%llu solve state %d rx_valid %d ready %d\n", (unsigned long long)solve_cycle, state, dut_.rx_valid, dut_.rx_ready);
         last_state = state;
 #endif
+    }
+
+    // JTAG bridge stand-in, reading the identity and writing a source register
+    bool jtag_waiting_ = false, jtag_read_ = false;
+    uint32_t jtag_count_ = 0;
+
+    void jtag(bool ack, uint32_t rdata, bool was_reset) {
+        dut_.jtag_req = 0;
+        if (dut_.solve_rst || was_reset) {
+            jtag_waiting_ = false;
+            return;
+        }
+        if (ack) {
+            if (!jtag_waiting_) fail("JTAG ack without a request");
+            if (jtag_read_ && rdata != jtag_count_) fail("JTAG read returned " + hex(rdata));
+            jtag_waiting_ = false;
+            ++jtag_done;
+        }
+        if (jtag_enabled && !jtag_waiting_ && random_() % 6 == 0) {
+            jtag_read_ = jtag_count_ != 0 && random_() % 2;
+            dut_.jtag_req = 1;
+            dut_.jtag_we = !jtag_read_;
+            dut_.jtag_addr = 0x1F;
+            if (!jtag_read_) ++jtag_count_;
+            dut_.jtag_wdata = jtag_count_;
+            jtag_waiting_ = true;
+        }
     }
 
     void start_datagram(const std::vector<uint32_t>& words) {
@@ -423,6 +472,8 @@ private:
             check_countdown_ = 2 + random_() % 3;
         }
 
+        record.tick();
+
         // SDRAM arbiter: refresh first, then capture rows, then readout commands
         arbiter(cmd, cmd_addr, cmd_words);
 
@@ -451,6 +502,8 @@ private:
             for (uint32_t i = 0; i < cmd_words; ++i) {
                 uint32_t address = (cmd_addr + i) & 0x1FFFFFF;
                 read_data_.push_back({mem_cycle + latency + i, address});
+                record.readable_at_read[address] =
+                    record.ok(record.number, (address - record.base) & 0x1FFFFFF, 1);
             }
             bus_free_at_ = mem_cycle + latency + cmd_words;
         }
@@ -698,11 +751,11 @@ private:
     void expect(const std::string& name, const Request& request, const std::string& outcome_text) {
         std::vector<std::string> outcome = split(outcome_text);
         if (outcome.empty()) fail("no outcome");
-        uint64_t transactions = bench_.plant.transactions;
+        uint64_t transactions = bench_.host_transactions();
         Frame answer;
         if (outcome[0] == "none") {
             if (wait_answer(request, answer, 100'000'000)) fail("answered, expected none");
-            if (bench_.plant.transactions != transactions && !bench_.in_reset())
+            if (bench_.host_transactions() != transactions && !bench_.in_reset())
                 fail("a dropped request reached the register bus");
             return;
         }
@@ -735,7 +788,7 @@ private:
             uint8_t want = kind == "ok" ? 0 : kind == "busy" ? 1 : kind == "stale" ? 2 : 3;
             if (answer.status() != want)
                 fail("status " + std::to_string(answer.status()) + ", expected " + kind);
-            if (kind != "ok" && kind != "error" && bench_.plant.transactions != transactions)
+            if (kind != "ok" && kind != "error" && bench_.host_transactions() != transactions)
                 fail("a " + kind + " request reached the register bus");
             if (kind == "ok" && request.opcode == 2) {
                 if (answer.count() != (request.words[3] >> 16) || answer.words.size() != 4u + answer.count())
@@ -774,7 +827,7 @@ private:
             if (outcome.size() != 2 || !named_.count(outcome[1]) || !named_[outcome[1]].has_answer)
                 fail("replay of a frame without an answer");
             if (answer.words != named_[outcome[1]].answer.words) fail("replay differs from the stored answer");
-            if (bench_.plant.transactions != transactions) fail("a replayed request was executed again");
+            if (bench_.host_transactions() != transactions) fail("a replayed request was executed again");
         } else {
             fail("outcome not understood: " + kind);
         }
@@ -884,15 +937,21 @@ private:
         } else if (verb == "record") {
             // record N low=A high=B [state=held|idle]
             bench_.record.number = number(words.at(1));
+            bench_.record.advance = 0;
             for (size_t i = 2; i < words.size(); ++i) {
                 auto equals = words[i].find('=');
                 std::string key = words[i].substr(0, equals), text = words[i].substr(equals + 1);
-                if (key == "low") bench_.record.low = number(text);
+                if (key == "low") bench_.record.low = number(text), bench_.record.low_exact = bench_.record.low;
                 else if (key == "high") bench_.record.high = number(text);
                 else if (key == "state") bench_.record.readable_state = text == "held" || text == "triggered";
                 else if (key == "base") bench_.record.base = number(text);
+                else if (key == "advance") bench_.record.advance = std::stod(text);
                 else fail("record field " + key);
             }
+        } else if (verb == "jtag") {
+            bench_.jtag_enabled = words.at(1) == "on";
+        } else if (verb == "capture") {
+            bench_.capture_load = words.at(1) == "on";
         } else if (verb == "uncorrectable") {
             bench_.record.uncorrectable.insert(number(words.at(1)));
         } else if (verb == "lose") {
@@ -906,6 +965,7 @@ private:
     }
 
     uint64_t pending_reset_ = 0;
+    uint32_t any_ok_ = 0, any_error_ = 0;
 
     void dispatch(const Request& request, bool at_release) {
         if (at_release) {
@@ -952,6 +1012,8 @@ private:
                 frame.done_ps != 0)
                 fail("more data frames than the range needs: offset " + hex(frame.argument()) + " status " +
                      std::to_string(frame.status()) + " after " + std::to_string(got.size()));
+        bool any = expected.size() == 1 && expected[0] == "any";
+        if (any) expected.assign(want, "any");
         if (expected.size() != want) fail("case lists " + std::to_string(expected.size()) + " frames, range has " + std::to_string(want));
         size_t at = 0;
         for (size_t k = 0; k < want; ++k) {
@@ -963,6 +1025,11 @@ private:
             if (frame.argument() != frame_offset)
                 fail("frame " + std::to_string(k) + " offset " + hex(frame.argument()) + ", expected " + hex(frame_offset));
             uint8_t status = expected[k] == "ok" ? 0 : expected[k] == "error" ? 3 : expected[k] == "uncorrectable" ? 4 : 99;
+            if (expected[k] == "any") {
+                status = frame.status();
+                if (status != 0 && status != 3) fail("frame " + std::to_string(k) + " status " + std::to_string(status));
+                ++(status == 0 ? any_ok_ : any_error_);
+            }
             if (status == 99) fail("frame status " + expected[k] + " not understood");
             if (frame.status() != status)
                 fail("frame " + std::to_string(k) + " status " + std::to_string(frame.status()) + ", expected " + expected[k]);
@@ -973,8 +1040,13 @@ private:
                 uint32_t address = (bench_.record.base + frame_offset + i) & 0x1FFFFFF;
                 if (frame.words[4 + i] != sdram_word(address))
                     fail("frame " + std::to_string(k) + " word " + std::to_string(i) + " differs");
+                // The status must hold at the read command of every word
+                if (!bench_.record.readable_at_read[address])
+                    fail("frame " + std::to_string(k) + " word " + std::to_string(i) +
+                         " was not readable when its read command was issued");
             }
         }
+        if (any) std::printf("    %u frames ok, %u error\n", any_ok_, any_error_);
         if (verbose_) std::printf("    %zu data frames as listed\n", want);
     }
 
@@ -989,8 +1061,11 @@ private:
                 if (bench_.timeout_rise != expected)
                     fail("host_timeout rose " + std::to_string(bench_.timeout_rise - bench_.last_alive) +
                          " cycles after host_alive, expected " + std::to_string(expected - bench_.last_alive));
-                std::printf("    host_timeout rose %llu solve_clk cycles after host_alive\n",
-                            static_cast<unsigned long long>(bench_.timeout_rise - bench_.last_alive));
+                // Both counts are from the cycle in which the earlier signal is high
+                std::printf("    host_alive %llu cycles after the last header word, host_timeout first high %llu "
+                            "solve_clk cycles after host_alive\n",
+                            static_cast<unsigned long long>(bench_.alive_after_last),
+                            static_cast<unsigned long long>(bench_.timeout_rise - bench_.last_alive + 1));
             }
         } else if (words.at(1) == "fault5=1") {
             if (!(bench_.plant.faults & 0x20)) fail("fault bit 5 not latched");
