@@ -67,10 +67,11 @@ module host_protocol (
     } state_t;
     state_t state;
 
-    // Synchronize the descriptor ack
+    // Synchronize the descriptor ack. The synchronizer stays out of the solve_clk reset,
+    // because a cleared copy would let a new descriptor replace one that mem_clk still sends.
     logic ack_synced, handshake_idle;
 
-    cdc_sync ack_sync (.clk, .rst(reset), .async_in(desc_ack), .sync_out(ack_synced));
+    cdc_sync ack_sync (.clk, .rst(1'b0), .async_in(desc_ack), .sync_out(ack_synced));
 
     assign handshake_idle = !desc_req && !ack_synced;
 

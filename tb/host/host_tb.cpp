@@ -231,6 +231,8 @@ public:
     bool rx_idle() const { return pending_rx_.empty() && rx_words_.empty(); }
 
     void solve_reset(int cycles) { reset_left_ = cycles; }
+    void mem_reset(int cycles) { mem_reset_left_ = cycles; }
+    bool mem_in_reset() const { return dut_.mem_rst; }
 
     // Present the next datagram in the first cycle after the reset ends
     void send_at_release(const Request& request) { release_rx_ = request.words; }
@@ -260,7 +262,7 @@ private:
     std::deque<uint32_t> rx_words_;
     std::vector<uint32_t> release_rx_;
     size_t rx_total_ = 0, rx_sent_ = 0;
-    int reset_left_ = 0;
+    int reset_left_ = 0, mem_reset_left_ = 0;
 
     // Register slave
     int bus_countdown_ = 0;
@@ -448,6 +450,20 @@ private:
         dut_.mem_clk = 1;
         dut_.eval();
         ++mem_cycle;
+
+        // Domain reset, which also ends a frame that the MAC/IP unit was taking
+        if (mem_reset_left_ > 0) {
+            --mem_reset_left_;
+            dut_.mem_rst = 1;
+            in_frame_ = false;
+            read_data_.clear();
+            check_countdown_ = 0;
+            tx = false;
+            cmd = false;
+            check = false;
+        } else {
+            dut_.mem_rst = 0;
+        }
 #ifdef HOST_DEBUG
         static int last_readout = -1;
         int readout_state = dut_.rootp->host_port__DOT__readout__DOT__state;
@@ -921,8 +937,12 @@ private:
                 double amount = std::stod(words.at(1));
                 bench_.run_until(bench_.now() + static_cast<uint64_t>(amount * 1e6));
             }
+        } else if (verb == "reset" && words.at(1) == "mem_clk") {
+            // 21 mem_clk cycles, 8 sup_clk cycles at 38.75 MHz
+            bench_.mem_reset(21);
+            bench_.run_cycles(1);
         } else if (verb == "reset") {
-            if (words.at(1) != "solve_clk") fail("only the solve_clk reset is modelled here");
+            if (words.at(1) != "solve_clk") fail("reset of an unknown domain");
             // reset solve_clk [in N cycles]: 19 solve_clk cycles, 8 sup_clk cycles at 38.75 MHz
             if (words.size() >= 4 && words[2] == "in") {
                 uint64_t delay = number(words[3]);
@@ -994,6 +1014,8 @@ private:
         size_t want = (length + FRAME_WORDS - 1) / FRAME_WORDS;
         size_t lost = 0;
         for (auto& text : expected) lost += text == "lost";
+        bool partial = expected.size() == 1 && expected[0] == "partial";
+
         std::vector<Frame> got;
         bench_.run_while_not(
             [&] {
@@ -1005,13 +1027,20 @@ private:
                     }
                 return got.size() + lost >= want;
             },
-            2'000'000'000);
+            partial ? 300'000'000 : 2'000'000'000);
         bench_.run_cycles(2000);
         for (auto& frame : bench_.frames)
             if (frame.opcode() == 0x85 && frame.session() == request.session && frame.sequence() == request.sequence &&
                 frame.done_ps != 0)
                 fail("more data frames than the range needs: offset " + hex(frame.argument()) + " status " +
                      std::to_string(frame.status()) + " after " + std::to_string(got.size()));
+        if (partial) {
+            // A prefix of the frames arrives, every one OK, and at least one is missing
+            if (got.empty() || got.size() >= want) fail(std::to_string(got.size()) + " of " + std::to_string(want) + " frames");
+            expected.assign(want, "lost");
+            for (size_t k = 0; k < got.size(); ++k) expected[k] = "ok";
+            std::printf("    %zu of %zu frames before the reset\n", got.size(), want);
+        }
         bool any = expected.size() == 1 && expected[0] == "any";
         if (any) expected.assign(want, "any");
         if (expected.size() != want) fail("case lists " + std::to_string(expected.size()) + " frames, range has " + std::to_string(want));
