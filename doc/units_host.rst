@@ -1,0 +1,329 @@
+Host port protocol layer
+========================
+
+The host port's protocol layer sits between the UDP datagram interface of the
+MAC/IP unit and the rest of the image. On solve_clk it receives requests,
+applies the session, sequence window, replay, BUSY and reset rules of the
+host protocol page, and runs register reads and writes of up to 256 words as
+a master of the register bus. On mem_clk it sends the answers and reads
+capture records from the SDRAM for bulk readout, as data frames pushed into
+the transmit FIFO of the MAC/IP unit. The stored answers sit in block RAM
+that is written on solve_clk and read on mem_clk, so the answer store is also
+the crossing between the two clocks. The frame layout, opcodes and status
+codes are those of the interface guide, section Host port.
+
+Units
+-----
+
+======================  =========  ===========================================================
+Module                  Clock      Function
+======================  =========  ===========================================================
+``host_port``           both       The units below, instantiated by the top level
+``host_protocol``       solve_clk  Receive, session and window checks, execution, answer slots
+``register_arbiter``    solve_clk  Fixed priority between the host port and the JTAG bridge
+``host_watchdog``       solve_clk  Host timeout in microseconds
+``host_answer_ram``     both       Data words of the four stored answers, 1,024 x 32 bits
+``host_transmit``       mem_clk    Answer and data frames into the transmit FIFO
+``host_readout``        mem_clk    Record checks, SDRAM reads and the readout buffer
+======================  =========  ===========================================================
+
+``host_port`` also uses ``cdc_sync`` from ``rtl/timing``.
+
+Ports of host_port
+------------------
+
+===========================  ====  ==========  ==================================================
+Port                         Dir   Clock       Description
+===========================  ====  ==========  ==================================================
+``solve_clk``                in                90 MHz
+``solve_rst``                in    solve_clk   Reset of the solve_clk domain, synchronous
+``mem_clk``                  in                100 MHz
+``mem_rst``                  in    mem_clk     Reset of the mem_clk domain, synchronous
+``rx_valid``                 in    solve_clk   Receive word valid
+``rx_ready``                 out   solve_clk   Receive word taken, 0 during ``solve_rst``
+``rx_data[31:0]``            in    solve_clk   Payload, first byte in bits 31 to 24
+``rx_first``                 in    solve_clk   First word of a datagram
+``rx_last``                  in    solve_clk   Last word of a datagram
+``rx_bytes[1:0]``            in    solve_clk   Not used, every valid request is whole words
+``rx_src_mac[47:0]``         in    solve_clk   Sender, with ``rx_first``
+``rx_src_ip[31:0]``          in    solve_clk   Sender, with ``rx_first``
+``rx_src_port[15:0]``        in    solve_clk   Sender, with ``rx_first``
+``rx_length[15:0]``          in    solve_clk   UDP payload bytes, with ``rx_first``
+``tx_valid``                 out   mem_clk     Transmit word valid
+``tx_ready``                 in    mem_clk     Transmit word taken
+``tx_data[31:0]``            out   mem_clk     Payload, first byte in bits 31 to 24
+``tx_first``                 out   mem_clk     First word of a frame
+``tx_last``                  out   mem_clk     Last word of a frame
+``tx_bytes[1:0]``            out   mem_clk     Always 0 (four bytes)
+``tx_dst_mac[47:0]``         out   mem_clk     Destination, valid with ``tx_first``
+``tx_dst_ip[31:0]``          out   mem_clk     Destination, valid with ``tx_first``
+``tx_dst_port[15:0]``        out   mem_clk     Destination, valid with ``tx_first``
+``tx_length[15:0]``          out   mem_clk     UDP payload bytes, 16 + 4 x count
+``jtag_req``                 in    solve_clk   JTAG bridge request, one cycle
+``jtag_we``                  in    solve_clk   JTAG bridge write
+``jtag_addr[19:0]``          in    solve_clk   JTAG bridge word address
+``jtag_wdata[31:0]``         in    solve_clk   JTAG bridge write data
+``jtag_ack``                 out   solve_clk   Ack of the JTAG bridge's request
+``jtag_rdata[31:0]``         out   solve_clk   Read data with ``jtag_ack``
+``bus_req``                  out   solve_clk   Register bus request to the register block
+``bus_we``                   out   solve_clk   Register bus write
+``bus_addr[19:0]``           out   solve_clk   Register bus word address
+``bus_wdata[31:0]``          out   solve_clk   Register bus write data
+``bus_ack``                  in    solve_clk   Register bus ack
+``bus_rdata[31:0]``          in    solve_clk   Register bus read data
+``swap_pending``             in    solve_clk   Status bit 1 as the register block reads it
+``watchdog_timeout[31:0]``   in    solve_clk   Register 0x00008, microseconds, 0 disables
+``host_alive``               out   solve_clk   One cycle for every request that passes the
+                                                 session check
+``host_timeout``             out   solve_clk   Level, to the supervisor's ``host_timeout``
+``check_valid``              out   mem_clk     Range check, one cycle
+``check_record[31:0]``       out   mem_clk     Record number of the readout request
+``check_offset[24:0]``       out   mem_clk     First word offset of the range
+``check_words[10:0]``        out   mem_clk     Words in the range, 1 to 364
+``check_done``               in    mem_clk     Answer of the record manager, one cycle
+``check_ok``                 in    mem_clk     The range is readable, with ``check_done``
+``check_base[24:0]``         in    mem_clk     SDRAM word address of offset 0 of the record,
+                                                 with ``check_done``
+``cmd_valid``                out   mem_clk     Arbiter port 1 command
+``cmd_ready``                in    mem_clk     Command taken
+``cmd_write``                out   mem_clk     Always 0
+``cmd_addr[24:0]``           out   mem_clk     First word address
+``cmd_words[10:0]``          out   mem_clk     1 to 1,024, never across a 1,024-word row
+``wr_valid``                 out   mem_clk     Always 0
+``wr_ready``                 in    mem_clk     Not used
+``wr_data[31:0]``            out   mem_clk     Always 0
+``rd_valid``                 in    mem_clk     Read word
+``rd_data[31:0]``            in    mem_clk     Read data
+``rd_corrected``             in    mem_clk     Not used, the controller counts corrected words
+``rd_uncorrectable``         in    mem_clk     Double error in this word
+===========================  ====  ==========  ==================================================
+
+The parameter ``CYCLES_PER_US`` (default 90) is the number of solve_clk
+cycles in a microsecond for the watchdog.
+
+Wiring in the image
+-------------------
+
+The top level connects ``jtag_bridge`` to the ``jtag_*`` ports and the
+``bus_*`` ports to the master side of ``register_block``, so every register
+request passes the arbiter. ``swap_pending`` must be the same signal that
+status bit 1 reads, ``swap_pending || bank_write_hold`` of the plant
+sequencer, because the register block shows the pending swap from the
+request on. ``watchdog_timeout`` comes from the register block and
+``host_timeout`` goes to the supervisor in place of the constant 0.
+
+Clocks and resets
+-----------------
+
+``host_protocol``, ``register_arbiter`` and ``host_watchdog`` run on
+solve_clk and are reset by ``solve_rst``. ``host_transmit`` and
+``host_readout`` run on mem_clk and are reset by ``mem_rst``. The only
+crossing is the answer descriptor. The solve side holds the descriptor
+fields still, raises ``desc_req`` and waits for ``desc_ack`` through a
+two-register synchronizer. The mem side sees ``desc_req`` through its own
+synchronizer, sends the answer from the held fields and the answer store,
+raises ``desc_ack`` and drops it when ``desc_req`` has fallen. The solve side
+writes the answer store only while the handshake is idle, so the mem side
+never reads a slot that is being written.
+
+======================================  ==============================================================
+Reset                                   Effect
+======================================  ==============================================================
+``solve_rst``                           ``rx_ready`` is 0 and no register request is issued. The
+                                        session, the expected sequence and the stored answers are
+                                        gone. A request in the first cycle after the reset ends is
+                                        taken, and only an open-session request is accepted. The
+                                        session counter is not reset, so the next session gets a
+                                        number that the previous one did not have.
+``mem_rst``                             Answers and data frames stop at once, a frame being written to
+                                        the transmit FIFO is cut off, and the readout in progress
+                                        ends. An answer whose descriptor is waiting is sent after the
+                                        reset. You send a new readout request for the missing range.
+======================================  ==============================================================
+
+The MAC/IP unit must drop datagrams while ``solve_rst`` is set (it sees the
+reset through its own synchronizer), and drop a transmit frame that is cut
+off by ``mem_rst``. The descriptor ack synchronizer on solve_clk is kept out
+of ``solve_rst``, because a copy cleared by the reset would let a new
+descriptor replace one that mem_clk is still sending.
+
+What the host sees
+------------------
+
+Requests and answers
+~~~~~~~~~~~~~~~~~~~~
+
+The port answers to the source MAC, IPv4 address and UDP port of the request
+that it answers. A datagram is dropped without an answer when the magic is
+not 0x4448, the opcode is not 1 to 4, or the count and the length disagree as
+follows:
+
+===========  ==========================  ==================
+Opcode       Count                       UDP payload bytes
+===========  ==========================  ==================
+open         0                           16
+read         1 to 256                    16
+write        1 to 256                    16 + 4 x count
+readout      2                           24
+===========  ==========================  ==================
+
+The word address of a read or write is bits 19 to 0 of the argument, and the
+address counts on modulo 2^20 across the words of one request.
+
+=================  ==========  ====================================================  =====
+Answer             Status      Session, sequence, argument                           Count
+=================  ==========  ====================================================  =====
+open               OK          new session (or the open one for a copy), first       0
+                               sequence, tag
+read               OK          request's own, words follow                           N
+write              OK          request's own                                         0
+readout            OK, ERROR   request's own                                         0
+BUSY, STALE        1, 2        request's own                                         0
+data frame         OK, ERROR,  readout request's session and sequence, word offset   words
+                   UNCORR.
+=================  ==========  ====================================================  =====
+
+A readout request is answered ERROR, and streams nothing, when its length is
+0 or its range ends beyond word 2^25 of the record. An ERROR data frame
+carries no words, and its range runs from its offset to the offset of the
+next frame (364 words, or the rest of the range for the last one).
+
+Sequencing
+~~~~~~~~~~
+
+The rules are those of the host protocol page with W = 4, and the port keeps
+them as follows. The expected sequence advances only when a request is
+executed. A request with the expected sequence is executed when it is not
+BUSY. A copy of one of the last four sequences gets the stored answer of its
+slot (sequence mod 4) when the slot holds that sequence, and the register bus
+sees no transfer for it. Every other request of the open session is dropped.
+An open-session request with the tag of the open session gets the open
+answer again. Any other open-session request opens a new session, empties the
+four slots and sets the expected sequence to its first sequence.
+
+A slot holds the answer header in registers (opcode, status, sequence,
+argument and count) and up to 256 data words in ``host_answer_ram``. The
+session is the open one, because a new session empties the slots. The four
+slots therefore take 1,024 words, two DP16KD blocks, and hold the 4,160 bytes
+of four 1,040-byte answers.
+
+BUSY
+~~~~
+
+The port decides BUSY from ``swap_pending``, not from the register block's
+refusal (status bit 6), because bit 6 is set only after the write has been
+acknowledged and would leave part of a block write done. A write request with
+the expected sequence is answered BUSY, and not executed, when
+``swap_pending`` is 1 in the cycle of the decision and the request writes any
+address from 0x10000 to 0x3FFFF or writes 0x00002 with bit 1 set. For this
+check the port reads the first three data words of every write before it
+issues the first transfer. A write of 0x00002 without bit 1, such as 0x5
+(fault clear and restart), is executed, also inside a block that starts at
+0x00001. The decision is taken once per request. A swap that the JTAG bridge
+requests while a block write of the host port is running still meets the
+register block's refusal, which is why the host protocol page forbids loading
+through the JTAG bridge while the host port is in use.
+
+Bulk readout
+~~~~~~~~~~~~
+
+A readout request that is executed sends its answer first. The transmitter
+then starts the readout, which runs one at a time. A second readout request
+waits in execution until the first range has been read, and so do the
+requests behind it. Register requests behind a readout are executed while its
+frames stream, and each answer leaves between two data frames.
+
+The reader works in commands of up to one SDRAM row (1,024 words). It asks
+the record manager for the SDRAM address of offset 0 with a one-word check,
+cuts the command at the row end and at the end of the range, and splits the
+command into pieces at the frame ends (at most four pieces). Each piece is
+checked once before the read command is issued and once after the arbiter
+has taken it. A frame is OK only when every check of every piece returned
+``check_ok`` with the same ``check_base``. Because a written word stays
+written and an overwritten word stays overwritten until the record changes,
+the two checks together give the state of the range in the cycle of the read
+command. A command whose pieces all fail the first check is not issued. A
+frame that is OK becomes UNCORRECTABLE when one of its words comes with
+``rd_uncorrectable``.
+
+The readout buffer holds 1,536 words in three EBR. A frame can span two
+rows, so its first piece (up to 363 words) waits in the buffer until the
+second row command has been checked, while that command reserves up to
+1,024 words. 1,024 + 363 = 1,387 words must fit, and 1,536 is the smallest
+multiple of a 512-word block that holds them. A command is issued only when
+the buffer has room for all its words, because ``rd_valid`` has no
+backpressure.
+
+Watchdog
+--------
+
+The watchdog counts on solve_clk. Every request that passes the session check
+pulses ``host_alive``: every open-session request, and every read, write or
+readout request of the open session, whether it is executed, replayed,
+answered BUSY or dropped by the window. STALE requests and malformed
+datagrams do not count. ``host_alive`` is high 3 cycles after the cycle in
+which the port takes the fourth header word of an open or read request, and
+2 cycles after the cycle in which it takes the last of the first min(count,
+3) data words of a write, or the second data word of a readout.
+
+With a timeout of T microseconds in 0x00008, ``host_timeout`` rises in the
+cycle 90 T + 2 solve_clk cycles after the cycle of the last ``host_alive``
+pulse, T µs + 22.2 ns at 90 MHz. That cycle is the detection time for the
+safe-value and trip limit of 10 µs. ``host_timeout`` stays high until the next
+request that passes the session check, so the supervisor's bit 5 can be
+cleared only after the host is back. A write of 0 disables the watchdog and
+lowers ``host_timeout``. A solve_clk reset returns 0x00008 to 0, so the
+watchdog is off until you write the timeout again. The watchdog stops with
+solve_clk, and the supervisor's clock monitor reports that case.
+
+Where requests meet
+-------------------
+
+==================================================  ======================================================
+Requests                                            Outcome
+==================================================  ======================================================
+Host port and JTAG bridge request in one cycle      The host port's request is issued first, the JTAG
+                                                    bridge's next, each with its own ack
+JTAG request while a host port request runs         Held in the arbiter and issued after the ack
+Shadow write or swap request of the host port       Answered BUSY before any transfer, status bit 6 is
+while a swap is pending                             not set
+Block write to 0x00001 and 0x00002 with 0x5 while   Executed, the restart commits the swap
+a swap is pending
+Copy of a request within the window                 Stored answer, byte for byte, no register transfer
+Copy of a readout request within the window         The acknowledgement again, no data frames
+Readout request while a readout streams             Executed after the last frame of the first range
+                                                    has been queued, with every later request behind it
+Register request behind a readout                   Executed at once, answered between two data frames
+Capture overwrite against a readout read            ERROR unless the range was readable at the read
+                                                    command (checked before and after it)
+Record released or re-armed during a readout        ERROR for every later frame, because the record
+                                                    number or the range no longer checks
+solve_clk reset during a request                    No answer, a write may be partly done
+mem_clk reset during a readout                      The frames stop, the answers of later requests are
+                                                    sent, you ask again for the rest of the range
+==================================================  ======================================================
+
+Resources and timing
+--------------------
+
+The figures and the out-of-context runs are recorded in the run record
+Out-of-context timing of the host port. The unit takes 5 DP16KD: two for the
+answer store and three for the readout buffer.
+
+Testbench
+---------
+
+``make host-test`` builds the Verilator testbench in ``tb/host`` and runs the
+host cases of ``tests/cases/protocol``, the cases of ``tests/cases/host`` and
+a readout of 200 frames at line rate. ``make host-full`` runs every case on
+three seeds and a readout of 10,000 frames. ``make host-faults`` plants each
+fault of ``tests/cases/host/faults.txt`` in a copy of the RTL and requires a
+case to fail.
+
+The testbench stands in for the MAC/IP unit, the register block with the
+plant's swap and restart rules, the record manager and the SDRAM arbiter.
+The arbiter stand-in has the controller's assumed row-burst latency (CAS
+latency 3, tRP 2, tRCD 2, tWR 2 cycles), capture rows of 1,024 words at 40%
+of the bus and refresh bursts of 65 cycles every 6,250 cycles, all with
+fixed priority. The transmit FIFO holds two 1,514-byte frames and is drained
+at 1 Gb/s with the FCS, preamble and gap of every frame.
