@@ -29,8 +29,8 @@ host-full: host-lint $(HOST_TB)
 host-faults:
 	$(PYTHON) tb/host/run_host_tests.py --faults tests/cases/host/faults.txt --build $(HOST_BUILD)/faults
 
-CHECK_TARGETS += host-test host-faults
-FULL_TARGETS  += host-full ooc-host
+CHECK_TARGETS += host-test
+FULL_TARGETS  += host-full host-faults ooc-host
 
 # Out of context, solve_clk at 120 MHz and mem_clk at 133 MHz in one run per seed
 HOST_OOC   := $(HOST_BUILD)/ooc

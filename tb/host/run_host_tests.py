@@ -11,6 +11,7 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 PROTOCOL_CASES = sorted((ROOT / "tests/cases/protocol").glob("host_*.txt"))
 OWN_CASES = sorted(p for p in (ROOT / "tests/cases/host").glob("*.txt") if p.name != "faults.txt")
+BAD_CASES = sorted((ROOT / "tests/cases/host/bad").glob("*.txt"))
 SHORT_FRAMES = 200
 FULL_FRAMES = 10000
 SEEDS_FULL = (1, 2, 3)
@@ -38,6 +39,12 @@ def scenarios(bench, short):
             print("host-test: %s %s: %s" % ("PASS" if ok else "FAIL", label, text), flush=True)
             passed += ok
             failed += not ok
+    # Each refused case must fail, so a runner that passes everything is caught
+    for case in BAD_CASES:
+        ok, text = run(bench, ["--case", str(case)], 300)
+        print("host-test: %s %s refused: %s" % ("FAIL" if ok else "PASS", case.relative_to(ROOT), text), flush=True)
+        passed += not ok
+        failed += ok
     frames = SHORT_FRAMES if short else FULL_FRAMES
     ok, text = run(bench, ["--throughput", str(frames)], 900)
     print("host-test: %s readout rate, %d frames: %s" % ("PASS" if ok else "FAIL", frames, text), flush=True)
@@ -131,7 +138,7 @@ def main():
             print("host-test: FAIL no testbench at %s" % args.bench)
             print("0 passed, 1 failed")
             return 1
-        if not PROTOCOL_CASES or not OWN_CASES:
+        if not PROTOCOL_CASES or not OWN_CASES or not BAD_CASES:
             print("host-test: FAIL no cases found")
             print("0 passed, 1 failed")
             return 1
