@@ -95,13 +95,17 @@ module host_protocol (
     logic [31:0] open_tag;
     logic [15:0] session_counter;
 
-    // Stored answer headers, one per slot q mod 4
-    logic [3:0]       slot_valid;
-    logic [3:0][15:0] slot_sequence;
-    logic [3:0][7:0]  slot_opcode;
-    logic [3:0][2:0]  slot_status;
-    logic [3:0][31:0] slot_argument;
-    logic [3:0][8:0]  slot_count;
+    // Stored answer headers, one per slot q mod 4, in distributed RAM. The slot index is
+    // bits 1..0 of the sequence, so only bits 15..2 are kept.
+    logic [3:0]  slot_valid;
+    logic [58:0] slot_header [4];
+    logic [13:0] slot_sequence;
+    logic [2:0]  slot_opcode;
+    logic        slot_error;
+    logic [31:0] slot_argument;
+    logic [8:0]  slot_count;
+
+    assign {slot_sequence, slot_opcode, slot_error, slot_argument, slot_count} = slot_header[sequence_number[1:0]];
 
     // Execution
     logic [1:0]  slot;
@@ -153,6 +157,11 @@ module host_protocol (
 
     assign readout_end = {1'b0, early[0]} + {1'b0, early[1]};
     assign readout_ok  = early[1] != 0 && readout_end <= 33'h200_0000;
+
+    always_ff @(posedge clk)
+        if (state == FINISH)
+            slot_header[slot] <= {sequence_number[15:2], opcode[2:0], opcode == OP_READOUT && !readout_ok,
+                                  argument, opcode == OP_READ ? count[8:0] : 9'd0};
 
     // Receive, judge and execute one request at a time
     assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN
@@ -278,12 +287,11 @@ module host_protocol (
                         end else if (in_order) begin
                             state <= EXECUTE;
                         end else if (recent && slot_valid[sequence_number[1:0]]
-                                     && slot_sequence[sequence_number[1:0]] == sequence_number) begin
-                            desc_header <= {MAGIC, slot_opcode[sequence_number[1:0]] | 8'h80,
-                                            5'd0, slot_status[sequence_number[1:0]], session_id, sequence_number,
-                                            slot_argument[sequence_number[1:0]],
-                                            7'd0, slot_count[sequence_number[1:0]], 16'd0};
-                            desc_words  <= slot_count[sequence_number[1:0]];
+                                     && slot_sequence == sequence_number[15:2]) begin
+                            desc_header <= {MAGIC, 5'b10000, slot_opcode,
+                                            5'd0, slot_error ? STATUS_ERROR : STATUS_OK, session_id, sequence_number,
+                                            slot_argument, 7'd0, slot_count, 16'd0};
+                            desc_words  <= slot_count;
                             send_needed <= 1'b1;
                             state       <= seen_last ? SEND : DRAIN;
                         end else begin
@@ -347,13 +355,8 @@ module host_protocol (
 
                 // Store the answer in its slot and advance the expected sequence_number
                 FINISH: begin
-                    slot_valid[slot]    <= 1'b1;
-                    slot_sequence[slot] <= sequence_number;
-                    slot_opcode[slot]   <= opcode;
-                    slot_argument[slot] <= argument;
-                    slot_count[slot]    <= opcode == OP_READ ? count[8:0] : 9'd0;
-                    slot_status[slot]   <= (opcode == OP_READOUT && !readout_ok) ? STATUS_ERROR : STATUS_OK;
-                    expected            <= expected + 1'b1;
+                    slot_valid[slot] <= 1'b1;
+                    expected         <= expected + 1'b1;
 
                     desc_header  <= {MAGIC, opcode | 8'h80,
                                      5'd0, (opcode == OP_READOUT && !readout_ok) ? STATUS_ERROR : STATUS_OK,

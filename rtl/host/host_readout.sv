@@ -69,10 +69,10 @@ module host_readout #(
 
     // Range being planned
     logic [31:0] record;
-    logic [25:0] next_offset, end_offset, frame_end;
-    logic [24:0] base;
-    logic [25:0] command_end;
-    logic [10:0] command_words;
+    logic [24:0] next_offset, base, check_position;
+    logic [25:0] range_left, plan_left;
+    logic [8:0]  frame_left;
+    logic [10:0] command_words, command_left;
 
     // Pieces of one command, each inside one frame
     logic [PIECES-1:0][8:0] piece_words;
@@ -80,15 +80,20 @@ module host_readout #(
     logic [PIECES-1:0]      piece_first, piece_last, piece_ok, piece_uncorrectable;
     logic [2:0]             piece_count;
     logic [1:0]             piece_index;
-    logic [25:0]            piece_offset, check_position;
-    logic                   command_read;
+    logic                   command_read, checks_done;
 
-    // Frame table, a ring between planner and transmitter
-    logic [FRAMES-1:0]      frame_ok, frame_uncorrectable, frame_complete;
-    logic [FRAMES-1:0][8:0] frame_words;
-    logic [2:0]             plan_frame, head_frame;
-    logic [3:0]             frames_open;
-    logic                   frame_started;
+    // Frame table, a ring between planner and transmitter. The fields in distributed RAM
+    // are written only when a piece is committed, the complete flags are registers.
+    logic [10:0]       frame_table [FRAMES];
+    logic [FRAMES-1:0] frame_complete;
+    logic [2:0]        plan_frame, head_frame;
+    logic [3:0]        frames_open;
+
+    logic        commit_ok, commit_uncorrectable, head_ok, head_uncorrectable;
+    logic [8:0]  commit_words, head_words;
+
+    assign {commit_ok, commit_uncorrectable, commit_words} = frame_table[piece_frame[piece_index]];
+    assign {head_ok, head_uncorrectable, head_words}       = frame_table[head_frame];
 
     // Buffer between the SDRAM and the transmitter
     logic [31:0] buffer [BUFFER_WORDS];
@@ -100,29 +105,32 @@ module host_readout #(
 
     // Plan the next command up to the row end or the range end
     logic [24:0] command_address;
-    logic [10:0] row_left;
-    logic [25:0] range_left;
-    logic [10:0] plan_words;
+    logic [10:0] row_left, plan_words;
 
-    assign command_address = base + next_offset[24:0];
+    assign command_address = base + next_offset;
     assign row_left        = 11'(ROW_WORDS) - {1'b0, command_address[9:0]};
-    assign range_left      = end_offset - next_offset;
-    assign plan_words      = range_left < {15'd0, row_left} ? range_left[10:0] : row_left;
+    assign plan_words      = range_left[25:11] == 0 && range_left[10:0] < row_left ? range_left[10:0] : row_left;
+
+    // Cut the piece at the end of its frame or of the command
+    logic [8:0] new_frame_words, open_words, split_words;
+    logic       split_first, split_last;
+
+    assign new_frame_words = plan_left > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : plan_left[8:0];
+    assign split_first     = frame_left == 0;
+    assign open_words      = split_first ? new_frame_words : frame_left;
+    assign split_last      = {2'b0, open_words} <= command_left;
+    assign split_words     = split_last ? open_words : command_left[8:0];
 
     // Pusher side
-    logic [25:0] push_offset;
+    logic [24:0] push_offset;
     logic [25:0] push_left;
     logic        skip;
-    logic [8:0]  skip_words;
 
     assign frame_valid  = frames_open != 0 && frame_complete[head_frame];
-    assign frame_status = !frame_ok[head_frame] ? STATUS_ERROR
-                        : frame_uncorrectable[head_frame] ? STATUS_UNCORRECTABLE : STATUS_OK;
-    assign frame_offset = push_offset[24:0];
-    assign frame_count  = !frame_ok[head_frame] ? 9'd0
-                        : push_left > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : push_left[8:0];
-    assign skip         = frame_done && !frame_ok[head_frame];
-    assign skip_words   = frame_words[head_frame];
+    assign frame_status = !head_ok ? STATUS_ERROR : head_uncorrectable ? STATUS_UNCORRECTABLE : STATUS_OK;
+    assign frame_offset = push_offset;
+    assign frame_count  = !head_ok ? 9'd0 : push_left > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : push_left[8:0];
+    assign skip         = frame_done && !head_ok;
 
     assign busy = state != IDLE || frames_open != 0;
 
@@ -132,32 +140,29 @@ module host_readout #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            state         <= IDLE;
-            check_valid   <= 1'b0;
-            cmd_valid     <= 1'b0;
-            frames_open   <= '0;
-            plan_frame    <= '0;
-            head_frame    <= '0;
-            write_pointer <= '0;
-            read_pointer  <= '0;
-            buffer_used   <= '0;
-            received      <= '0;
+            state          <= IDLE;
+            check_valid    <= 1'b0;
+            cmd_valid      <= 1'b0;
+            frames_open    <= '0;
+            plan_frame     <= '0;
+            head_frame     <= '0;
+            write_pointer  <= '0;
+            read_pointer   <= '0;
+            buffer_used    <= '0;
+            received       <= '0;
             frame_complete <= '0;
-            frame_started  <= 1'b0;
         end else begin
             check_valid <= 1'b0;
 
             case (state)
                 IDLE: if (start) begin
                     record      <= start_record;
-                    next_offset <= {1'b0, start_offset};
-                    end_offset  <= {1'b0, start_offset} + start_length;
-                    frame_end   <= start_length > 26'(FRAME_WORDS)
-                                   ? {1'b0, start_offset} + 26'(FRAME_WORDS)
-                                   : {1'b0, start_offset} + start_length;
-                    push_offset <= {1'b0, start_offset};
+                    next_offset <= start_offset;
+                    range_left  <= start_length;
+                    plan_left   <= start_length;
+                    frame_left  <= '0;
+                    push_offset <= start_offset;
                     push_left   <= start_length;
-                    frame_started <= 1'b0;
                     state       <= PROBE;
                 end
 
@@ -165,7 +170,7 @@ module host_readout #(
                 PROBE: begin
                     check_valid  <= 1'b1;
                     check_record <= record;
-                    check_offset <= next_offset[24:0];
+                    check_offset <= next_offset;
                     check_words  <= 11'd1;
                     state        <= PROBE_WAIT;
                 end
@@ -178,55 +183,48 @@ module host_readout #(
                 // Wait for room in the buffer and in the frame ring
                 PLAN: begin
                     command_words <= plan_words;
-                    command_end   <= next_offset + {15'd0, plan_words};
+                    command_left  <= plan_words;
                     piece_count   <= '0;
-                    piece_offset  <= next_offset;
-                    if (frames_open <= 4'(FRAMES - PIECES)
-                        && 11'(BUFFER_WORDS) - buffer_used >= plan_words)
+                    if (frames_open <= 4'(FRAMES - PIECES) && 11'(BUFFER_WORDS) - buffer_used >= plan_words)
                         state <= SPLIT;
                 end
 
-                // Cut the command at frame ends
                 SPLIT: begin
                     piece_frame[piece_count[1:0]] <= plan_frame;
-                    piece_first[piece_count[1:0]] <= !frame_started;
+                    piece_first[piece_count[1:0]] <= split_first;
+                    piece_last[piece_count[1:0]]  <= split_last;
+                    piece_words[piece_count[1:0]] <= split_words;
                     piece_ok[piece_count[1:0]]    <= 1'b1;
-                    frame_started            <= 1'b1;
-                    if (frame_end <= command_end) begin
-                        piece_words[piece_count[1:0]] <= 9'(frame_end - piece_offset);
-                        piece_last[piece_count[1:0]]  <= 1'b1;
-                        piece_offset             <= frame_end;
-                        plan_frame               <= plan_frame + 1'b1;
-                        frame_started            <= 1'b0;
-                        frame_end                <= end_offset - frame_end > 26'(FRAME_WORDS)
-                                                    ? frame_end + 26'(FRAME_WORDS) : end_offset;
-                    end else begin
-                        piece_words[piece_count[1:0]] <= 9'(command_end - piece_offset);
-                        piece_last[piece_count[1:0]]  <= 1'b0;
-                        piece_offset             <= command_end;
-                    end
-                    piece_count <= piece_count + 1'b1;
-                    if (frame_end >= command_end) begin
-                        piece_index <= '0;
-                        state       <= BEFORE;
+                    piece_count                   <= piece_count + 1'b1;
+                    frame_left                    <= open_words - split_words;
+                    command_left                  <= command_left - {2'b0, split_words};
+                    if (split_first) plan_left <= plan_left - {17'd0, new_frame_words};
+                    if (split_last)  plan_frame <= plan_frame + 1'b1;
+                    if (command_left == {2'b0, split_words}) begin
+                        piece_index    <= '0;
+                        check_position <= next_offset;
+                        state          <= BEFORE;
                     end
                 end
 
-                BEFORE: begin
+                // Check every piece before the read command and again after it
+                BEFORE, AFTER: begin
                     check_valid  <= 1'b1;
                     check_record <= record;
-                    check_offset <= check_position[24:0];
+                    check_offset <= check_position;
                     check_words  <= {2'b0, piece_words[piece_index]};
-                    state        <= BEFORE_WAIT;
+                    state        <= state == BEFORE ? BEFORE_WAIT : AFTER_WAIT;
                 end
 
-                BEFORE_WAIT: if (check_done) begin
-                    piece_ok[piece_index] <= check_ok && check_base == base;
+                BEFORE_WAIT, AFTER_WAIT: if (check_done) begin
+                    piece_ok[piece_index] <= piece_ok[piece_index] && check_ok && check_base == base;
                     piece_index           <= piece_index + 1'b1;
-                    state                 <= BEFORE;
-                    if ({1'b0, piece_index} + 3'd1 == piece_count) begin
-                        piece_index <= '0;
-                        state       <= ISSUE;
+                    check_position        <= check_position + {16'd0, piece_words[piece_index]};
+                    state                 <= state == BEFORE_WAIT ? BEFORE : AFTER;
+                    if (checks_done) begin
+                        piece_index    <= '0;
+                        check_position <= next_offset;
+                        state          <= state == BEFORE_WAIT ? ISSUE : RECEIVE;
                     end
                 end
 
@@ -234,8 +232,7 @@ module host_readout #(
                 ISSUE: begin
                     command_read <= piece_ok != 0;
                     if (piece_ok == 0) begin
-                        piece_index <= '0;
-                        state       <= COMMIT;
+                        state <= COMMIT;
                     end else if (cmd_valid && cmd_ready) begin
                         cmd_valid <= 1'b0;
                         state     <= AFTER;
@@ -246,50 +243,17 @@ module host_readout #(
                     end
                 end
 
-                // Check again after the read command, so the answer holds at the command
-                AFTER: begin
-                    check_valid  <= 1'b1;
-                    check_record <= record;
-                    check_offset <= check_position[24:0];
-                    check_words  <= {2'b0, piece_words[piece_index]};
-                    state        <= AFTER_WAIT;
-                end
-
-                AFTER_WAIT: if (check_done) begin
-                    piece_ok[piece_index] <= piece_ok[piece_index] && check_ok && check_base == base;
-                    piece_index           <= piece_index + 1'b1;
-                    state                 <= AFTER;
-                    if ({1'b0, piece_index} + 3'd1 == piece_count) begin
-                        piece_index <= '0;
-                        state       <= RECEIVE;
-                    end
-                end
-
-                RECEIVE: if (received == command_words) begin
-                    piece_index <= '0;
-                    state       <= COMMIT;
-                end
+                RECEIVE: if (received == command_words) state <= COMMIT;
 
                 // Enter each piece into its frame
                 COMMIT: begin
-                    if (piece_first[piece_index]) begin
-                        frame_ok[piece_frame[piece_index]]            <= piece_ok[piece_index];
-                        frame_uncorrectable[piece_frame[piece_index]] <= command_read && piece_uncorrectable[piece_index];
-                        frame_words[piece_frame[piece_index]]         <= command_read ? piece_words[piece_index] : 9'd0;
-                    end else begin
-                        frame_ok[piece_frame[piece_index]] <= frame_ok[piece_frame[piece_index]] && piece_ok[piece_index];
-                        if (command_read) begin
-                            frame_uncorrectable[piece_frame[piece_index]] <= frame_uncorrectable[piece_frame[piece_index]]
-                                                                             || piece_uncorrectable[piece_index];
-                            frame_words[piece_frame[piece_index]] <= frame_words[piece_frame[piece_index]]
-                                                                     + piece_words[piece_index];
-                        end
-                    end
                     if (piece_last[piece_index]) frame_complete[piece_frame[piece_index]] <= 1'b1;
+                    if (piece_first[piece_index]) frames_open <= frames_open + 1'b1;
                     piece_index <= piece_index + 1'b1;
                     if ({1'b0, piece_index} + 3'd1 == piece_count) begin
-                        next_offset <= command_end;
-                        state       <= command_end == end_offset ? DRAINING : PROBE;
+                        next_offset <= next_offset + {14'd0, command_words};
+                        range_left  <= range_left - {15'd0, command_words};
+                        state       <= range_left == {15'd0, command_words} ? DRAINING : PROBE;
                     end
                 end
 
@@ -298,39 +262,32 @@ module host_readout #(
                 default: state <= IDLE;
             endcase
 
-            // Walk the pieces during the checks
-            if (state == SPLIT || ((state == BEFORE_WAIT || state == AFTER_WAIT) && check_done
-                                   && {1'b0, piece_index} + 3'd1 == piece_count))
-                check_position <= next_offset;
-            else if ((state == BEFORE_WAIT || state == AFTER_WAIT) && check_done)
-                check_position <= check_position + {17'd0, piece_words[piece_index]};
-
-            // Count frames opened by the planner and closed by the transmitter
-            frames_open <= frames_open + ((state == SPLIT && !frame_started) ? 4'd1 : 4'd0)
-                                       - (frame_done ? 4'd1 : 4'd0);
+            // Close the frame that the transmitter has sent
             if (frame_done) begin
                 frame_complete[head_frame] <= 1'b0;
                 head_frame                 <= head_frame + 1'b1;
-                push_offset                <= push_offset + 26'(FRAME_WORDS);
+                push_offset                <= push_offset + 25'(FRAME_WORDS);
                 push_left                  <= push_left > 26'(FRAME_WORDS) ? push_left - 26'(FRAME_WORDS) : '0;
+                frames_open                <= frames_open - 1'b1
+                                              + ((state == COMMIT && piece_first[piece_index]) ? 4'd1 : 4'd0);
             end
 
             // Reserve buffer room at the command, free it as words leave
             buffer_used <= buffer_used
                            + ((state == ISSUE && cmd_valid && cmd_ready) ? command_words : 11'd0)
                            - (word_read ? 11'd1 : 11'd0)
-                           - (skip ? {2'd0, skip_words} : 11'd0);
+                           - (skip ? {2'd0, head_words} : 11'd0);
             if (word_read) read_pointer <= wrap({1'b0, read_pointer} + 12'd1);
-            if (skip)      read_pointer <= wrap({1'b0, read_pointer} + {3'd0, skip_words});
+            if (skip)      read_pointer <= wrap({1'b0, read_pointer} + {3'd0, head_words});
 
             // Store read data and note uncorrectable words per piece
             if (state == ISSUE && cmd_valid && cmd_ready) begin
-                received      <= '0;
-                receive_piece <= '0;
-                receive_count <= '0;
+                received            <= '0;
+                receive_piece       <= '0;
+                receive_count       <= '0;
                 piece_uncorrectable <= '0;
             end else if (rd_valid) begin
-                received <= received + 1'b1;
+                received      <= received + 1'b1;
                 write_pointer <= wrap({1'b0, write_pointer} + 12'd1);
                 if (rd_uncorrectable) piece_uncorrectable[receive_piece] <= 1'b1;
                 if (receive_count + 1'b1 == piece_words[receive_piece]) begin
@@ -342,6 +299,18 @@ module host_readout #(
             end
         end
     end
+
+    assign checks_done = {1'b0, piece_index} + 3'd1 == piece_count;
+
+    // Merge a committed piece into its frame, the first piece of a frame starts it
+    always_ff @(posedge clk)
+        if (state == COMMIT)
+            frame_table[piece_frame[piece_index]] <= piece_first[piece_index]
+                ? {piece_ok[piece_index], command_read && piece_uncorrectable[piece_index],
+                   command_read ? piece_words[piece_index] : 9'd0}
+                : {commit_ok && piece_ok[piece_index],
+                   commit_uncorrectable || (command_read && piece_uncorrectable[piece_index]),
+                   commit_words + (command_read ? piece_words[piece_index] : 9'd0)};
 
     always_ff @(posedge clk) begin
         if (rd_valid) buffer[write_pointer] <= rd_data;
