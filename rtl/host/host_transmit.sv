@@ -60,8 +60,9 @@ module host_transmit (
 
     cdc_sync req_sync (.clk, .rst(reset), .async_in(desc_req), .sync_out(req_synced));
 
-    // Frame being sent
-    logic [3:0][31:0] header;
+    // Frame being sent. Answer headers are read from the held descriptor, which stays
+    // still until the ack, and data frame headers from the head frame of the readout.
+    logic [3:0][31:0] answer_header, data_header;
     logic [8:0]       words, index;
     logic [1:0]       slot;
     logic [3:0]       position;
@@ -88,6 +89,10 @@ module host_transmit (
     assign tx_first = queue[queue_head][33];
     assign tx_last  = queue[queue_head][32];
     assign tx_bytes = 2'd0;
+
+    assign answer_header = desc_header;
+    assign data_header   = {MAGIC, OP_DATA, 5'd0, frame_status, data_session, data_sequence,
+                            7'd0, frame_offset, 7'd0, frame_count, 16'd0};
 
     assign issue = (state == ANSWER || state == DATA) && ({1'b0, queue_count} + {3'd0, in_flight}) <= 4'd2;
 
@@ -122,7 +127,6 @@ module host_transmit (
                     position <= '0;
                     index    <= '0;
                     if (req_synced && !answered && !(desc_readout && readout_busy)) begin
-                        header      <= desc_header;
                         words       <= desc_words;
                         slot        <= desc_slot;
                         from_answer <= 1'b1;
@@ -132,8 +136,6 @@ module host_transmit (
                         tx_length   <= 16'd16 + {5'd0, desc_words, 2'b00};
                         state       <= ANSWER;
                     end else if (frame_valid && !frame_done) begin
-                        header      <= {MAGIC, OP_DATA, 5'd0, frame_status, data_session, data_sequence,
-                                        7'd0, frame_offset, 7'd0, frame_count, 16'd0};
                         words       <= frame_count;
                         from_answer <= 1'b0;
                         tx_dst_mac  <= data_mac;
@@ -165,8 +167,8 @@ module host_transmit (
                                 data_mac       <= desc_mac;
                                 data_ip        <= desc_ip;
                                 data_port      <= desc_port;
-                                data_session   <= header[2][31:16];
-                                data_sequence  <= header[2][15:0];
+                                data_session   <= answer_header[2][31:16];
+                                data_sequence  <= answer_header[2][15:0];
                             end
                         end else begin
                             frame_done <= 1'b1;
@@ -180,7 +182,7 @@ module host_transmit (
             if (issue) begin
                 flight_header <= position != 4'd4;
                 flight_answer <= from_answer;
-                flight_word   <= header[3 - position[1:0]];
+                flight_word   <= from_answer ? answer_header[3 - position[1:0]] : data_header[3 - position[1:0]];
                 flight_first  <= position == 4'd0;
                 flight_last   <= (position == 4'd3 && words == 0) || (position == 4'd4 && index + 1'b1 == words);
             end
