@@ -76,6 +76,9 @@ Port                         Dir   Clock       Description
 ``host_alive``               out   solve_clk   One cycle for every request that passes the
                                                  session check
 ``host_timeout``             out   solve_clk   Level, to the supervisor's ``host_timeout``
+``session_open``             out   solve_clk   A session is open
+``session_number[15:0]``     out   solve_clk   Number of the open session
+``session_expected[15:0]``   out   solve_clk   Expected sequence of the open session
 ``check_valid``              out   mem_clk     Range check, one cycle
 ``check_record[31:0]``       out   mem_clk     Record number of the readout request
 ``check_offset[24:0]``       out   mem_clk     First word offset of the range
@@ -110,7 +113,9 @@ request passes the arbiter. ``swap_pending`` must be the same signal that
 status bit 1 reads, ``swap_pending || bank_write_hold`` of the plant
 sequencer, because the register block shows the pending swap from the
 request on. ``watchdog_timeout`` comes from the register block and
-``host_timeout`` goes to the supervisor in place of the constant 0.
+``host_timeout`` goes to the supervisor in place of the constant 0. The
+three session outputs are for the session read-back registers in the host
+port's range 0x00060 to 0x0007F, which the MAC/IP unit decodes.
 
 Clocks and resets
 -----------------

@@ -54,6 +54,11 @@ module host_port #(
     output logic        host_alive,
     output logic        host_timeout,
 
+    // Session state for the register read-back of the MAC/IP unit [solve_clk]
+    output logic        session_open,
+    output logic [15:0] session_number,
+    output logic [15:0] session_expected,
+
     // Record manager [mem_clk]
     output logic        check_valid,
     output logic [31:0] check_record,
@@ -108,6 +113,9 @@ module host_port #(
         .bus_rdata      (port_rdata),
         .swap_pending,
         .host_alive,
+        .session_open,
+        .session_id     (session_number),
+        .expected       (session_expected),
         .answer_write,
         .answer_address (answer_write_address),
         .answer_data    (answer_write_data),

@@ -29,6 +29,11 @@ module host_protocol (
     input  logic         swap_pending,
     output logic         host_alive,
 
+    // Session state for read-back
+    output logic         session_open,
+    output logic [15:0]  session_id,
+    output logic [15:0]  expected,
+
     // Answer store write port
     output logic         answer_write,
     output logic [9:0]   answer_address,
@@ -90,8 +95,7 @@ module host_protocol (
     logic [1:0]       early_index, early_total;
 
     // Session state
-    logic        session_open;
-    logic [15:0] session_id, open_first, expected;
+    logic [15:0] open_first;
     logic [31:0] open_tag;
     logic [15:0] session_counter;
 
