@@ -35,7 +35,8 @@ FULL_TARGETS  += host-full host-faults ooc-host
 # Out of context, solve_clk at 120 MHz and mem_clk at 133 MHz in one run per seed
 HOST_OOC   := $(HOST_BUILD)/ooc
 HOST_SEEDS ?= 1 2
-HOST_PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
+# The static placer left one of the five DP16KD overlapping after 4,900 iterations, so the heap placer is used
+HOST_PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
 
 $(HOST_OOC)/host_port.json: $(HOST_RTL)
 	@mkdir -p $(@D)

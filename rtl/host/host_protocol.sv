@@ -156,11 +156,12 @@ module host_protocol (
     assign busy           = opcode == OP_WRITE && swap_pending && (writes_shadow || sets_swap);
 
     // Check a readout range against the size of the SDRAM
-    logic [32:0] readout_end;
+    logic [26:0] readout_end;
     logic        readout_ok;
 
-    assign readout_end = {1'b0, early[0]} + {1'b0, early[1]};
-    assign readout_ok  = early[1] != 0 && readout_end <= 33'h200_0000;
+    assign readout_end = {2'b0, early[0][24:0]} + {1'b0, early[1][25:0]};
+    assign readout_ok  = early[1] != 0 && early[0][31:25] == 0 && early[1][31:26] == 0
+                         && readout_end <= 27'h200_0000;
 
     always_ff @(posedge clk)
         if (state == FINISH)

@@ -95,10 +95,12 @@ module host_readout #(
     assign {commit_ok, commit_uncorrectable, commit_words} = frame_table[piece_frame[piece_index]];
     assign {head_ok, head_uncorrectable, head_words}       = frame_table[head_frame];
 
-    // Buffer between the SDRAM and the transmitter
+    // Buffer between the SDRAM and the transmitter, addressed as block and word in block
     logic [31:0] buffer [BUFFER_WORDS];
     logic [10:0] write_pointer, read_pointer;
     logic [10:0] buffer_used;
+    logic [8:0]  skip_left;
+    logic        read_step;
     logic [10:0] received;
     logic [1:0]  receive_piece;
     logic [8:0]  receive_count;
@@ -121,12 +123,12 @@ module host_readout #(
     assign split_last      = {2'b0, open_words} <= command_left;
     assign split_words     = split_last ? open_words : command_left[8:0];
 
-    // Pusher side
+    // Pusher side. The words of an ERROR frame are dropped one a cycle before the next frame.
     logic [24:0] push_offset;
     logic [25:0] push_left;
     logic        skip;
 
-    assign frame_valid  = frames_open != 0 && frame_complete[head_frame];
+    assign frame_valid  = frames_open != 0 && frame_complete[head_frame] && skip_left == 0;
     assign frame_status = !head_ok ? STATUS_ERROR : head_uncorrectable ? STATUS_UNCORRECTABLE : STATUS_OK;
     assign frame_offset = push_offset;
     assign frame_count  = !head_ok ? 9'd0 : push_left > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : push_left[8:0];
@@ -134,9 +136,14 @@ module host_readout #(
 
     assign busy = state != IDLE || frames_open != 0;
 
-    function automatic logic [10:0] wrap(input logic [11:0] pointer);
-        return pointer >= 12'(BUFFER_WORDS) ? 11'(pointer - 12'(BUFFER_WORDS)) : pointer[10:0];
+    localparam logic [1:0] LAST_BLOCK = 2'(BUFFER_WORDS / 512 - 1);
+
+    function automatic logic [10:0] advance(input logic [10:0] pointer);
+        if (pointer[8:0] != 9'h1FF) return pointer + 1'b1;
+        return {pointer[10:9] == LAST_BLOCK ? 2'd0 : pointer[10:9] + 1'b1, 9'd0};
     endfunction
+
+    assign read_step = word_read || skip_left != 0;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -149,6 +156,7 @@ module host_readout #(
             write_pointer  <= '0;
             read_pointer   <= '0;
             buffer_used    <= '0;
+            skip_left      <= '0;
             received       <= '0;
             frame_complete <= '0;
         end else begin
@@ -275,10 +283,10 @@ module host_readout #(
             // Reserve buffer room at the command, free it as words leave
             buffer_used <= buffer_used
                            + ((state == ISSUE && cmd_valid && cmd_ready) ? command_words : 11'd0)
-                           - (word_read ? 11'd1 : 11'd0)
-                           - (skip ? {2'd0, head_words} : 11'd0);
-            if (word_read) read_pointer <= wrap({1'b0, read_pointer} + 12'd1);
-            if (skip)      read_pointer <= wrap({1'b0, read_pointer} + {3'd0, head_words});
+                           - (read_step ? 11'd1 : 11'd0);
+            if (read_step) read_pointer <= advance(read_pointer);
+            if (skip)      skip_left <= head_words;
+            else if (skip_left != 0) skip_left <= skip_left - 1'b1;
 
             // Store read data and note uncorrectable words per piece
             if (state == ISSUE && cmd_valid && cmd_ready) begin
@@ -288,7 +296,7 @@ module host_readout #(
                 piece_uncorrectable <= '0;
             end else if (rd_valid) begin
                 received      <= received + 1'b1;
-                write_pointer <= wrap({1'b0, write_pointer} + 12'd1);
+                write_pointer <= advance(write_pointer);
                 if (rd_uncorrectable) piece_uncorrectable[receive_piece] <= 1'b1;
                 if (receive_count + 1'b1 == piece_words[receive_piece]) begin
                     receive_count <= '0;
