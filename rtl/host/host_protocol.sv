@@ -136,7 +136,7 @@ module host_protocol (
 
     assign header_ok = magic == MAGIC && opcode_known && length_ok;
 
-    // Classify a request of the open session by its distance from the expected sequence_number
+    // Classify a request of the open session by its distance from the expected sequence
     logic [15:0] distance;
     logic        in_order, recent;
 
@@ -152,8 +152,13 @@ module host_protocol (
     assign write_end      = write_first + {12'b0, count[8:0]};
     assign writes_shadow  = write_first <= 21'h3FFFF && write_end > 21'h10000;
     assign writes_command = write_first <= 21'h2 && write_end > 21'h2;
-    assign sets_swap      = writes_command && early[2'd2 - argument[1:0]][1];
-    assign busy           = opcode == OP_WRITE && swap_pending && (writes_shadow || sets_swap);
+
+    // Judge the header in CHECK, which is at least a cycle before DECIDE, so the decision
+    // takes registered terms only
+    logic judged_session, judged_in_order, judged_copy, judged_shadow, judged_command;
+
+    assign sets_swap = judged_command && early[2'd2 - argument[1:0]][1];
+    assign busy      = opcode == OP_WRITE && swap_pending && (judged_shadow || sets_swap);
 
     // Check a readout range against the size of the SDRAM
     logic [26:0] readout_end;
@@ -224,7 +229,13 @@ module host_protocol (
                 end
 
                 CHECK: begin
-                    header_index <= '0;
+                    judged_session  <= session_open && session == session_id;
+                    judged_in_order <= in_order;
+                    judged_copy     <= recent && slot_valid[sequence_number[1:0]]
+                                       && slot_sequence == sequence_number[15:2];
+                    judged_shadow   <= writes_shadow;
+                    judged_command  <= writes_command;
+                    header_index    <= '0;
                     early_index  <= '0;
                     send_needed  <= 1'b0;
                     early_total  <= opcode == OP_READOUT ? 2'd2
@@ -279,20 +290,19 @@ module host_protocol (
                                                 sequence_number, argument, 32'd0};
                         end
                         state <= seen_last ? SEND : DRAIN;
-                    end else if (!session_open || session != session_id) begin
+                    end else if (!judged_session) begin
                         desc_header[103:96] <= {5'd0, STATUS_STALE};
                         send_needed         <= 1'b1;
                         state               <= seen_last ? SEND : DRAIN;
                     end else begin
                         host_alive <= 1'b1;
-                        if (in_order && busy) begin
+                        if (judged_in_order && busy) begin
                             desc_header[103:96] <= {5'd0, STATUS_BUSY};
                             send_needed         <= 1'b1;
                             state               <= seen_last ? SEND : DRAIN;
-                        end else if (in_order) begin
+                        end else if (judged_in_order) begin
                             state <= EXECUTE;
-                        end else if (recent && slot_valid[sequence_number[1:0]]
-                                     && slot_sequence == sequence_number[15:2]) begin
+                        end else if (judged_copy) begin
                             desc_header <= {MAGIC, 5'b10000, slot_opcode,
                                             5'd0, slot_error ? STATUS_ERROR : STATUS_OK, session_id, sequence_number,
                                             slot_argument, 7'd0, slot_count, 16'd0};

@@ -61,8 +61,8 @@ module host_readout #(
     assign wr_valid  = 1'b0;
     assign wr_data   = '0;
 
-    typedef enum logic [3:0] {
-        IDLE, PROBE, PROBE_WAIT, PLAN, SPLIT, BEFORE, BEFORE_WAIT, ISSUE,
+    typedef enum logic [4:0] {
+        IDLE, PROBE, PROBE_WAIT, ADDRESS, PLAN, ROOM, SPLIT, BEFORE, BEFORE_WAIT, ISSUE,
         AFTER, AFTER_WAIT, RECEIVE, COMMIT, DRAINING
     } state_t;
     state_t state;
@@ -109,7 +109,6 @@ module host_readout #(
     logic [24:0] command_address;
     logic [10:0] row_left, plan_words;
 
-    assign command_address = base + next_offset;
     assign row_left        = 11'(ROW_WORDS) - {1'b0, command_address[9:0]};
     assign plan_words      = range_left[25:11] == 0 && range_left[10:0] < row_left ? range_left[10:0] : row_left;
 
@@ -125,13 +124,16 @@ module host_readout #(
 
     // Pusher side. The words of an ERROR frame are dropped one a cycle before the next frame.
     logic [24:0] push_offset;
-    logic [25:0] push_left;
+    logic [25:0] push_left, push_rest;
+    logic [8:0]  push_words;
     logic        skip;
+
+    assign push_rest = push_left > 26'(FRAME_WORDS) ? push_left - 26'(FRAME_WORDS) : '0;
 
     assign frame_valid  = frames_open != 0 && frame_complete[head_frame] && skip_left == 0;
     assign frame_status = !head_ok ? STATUS_ERROR : head_uncorrectable ? STATUS_UNCORRECTABLE : STATUS_OK;
     assign frame_offset = push_offset;
-    assign frame_count  = !head_ok ? 9'd0 : push_left > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : push_left[8:0];
+    assign frame_count  = !head_ok ? 9'd0 : push_words;
     assign skip         = frame_done && !head_ok;
 
     assign busy = state != IDLE || frames_open != 0;
@@ -171,6 +173,7 @@ module host_readout #(
                     frame_left  <= '0;
                     push_offset <= start_offset;
                     push_left   <= start_length;
+                    push_words  <= start_length > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : start_length[8:0];
                     state       <= PROBE;
                 end
 
@@ -185,17 +188,25 @@ module host_readout #(
 
                 PROBE_WAIT: if (check_done) begin
                     base  <= check_base;
-                    state <= PLAN;
+                    state <= ADDRESS;
                 end
 
-                // Wait for room in the buffer and in the frame ring
+                // Plan in registered steps, which keeps the address adder out of the decisions
+                ADDRESS: begin
+                    command_address <= base + next_offset;
+                    state           <= PLAN;
+                end
+
                 PLAN: begin
                     command_words <= plan_words;
                     command_left  <= plan_words;
                     piece_count   <= '0;
-                    if (frames_open <= 4'(FRAMES - PIECES) && 11'(BUFFER_WORDS) - buffer_used >= plan_words)
-                        state <= SPLIT;
+                    state         <= ROOM;
                 end
+
+                // Wait for room in the buffer and in the frame ring
+                ROOM: if (frames_open <= 4'(FRAMES - PIECES) && 11'(BUFFER_WORDS) - buffer_used >= command_words)
+                    state <= SPLIT;
 
                 SPLIT: begin
                     piece_frame[piece_count[1:0]] <= plan_frame;
@@ -275,7 +286,8 @@ module host_readout #(
                 frame_complete[head_frame] <= 1'b0;
                 head_frame                 <= head_frame + 1'b1;
                 push_offset                <= push_offset + 25'(FRAME_WORDS);
-                push_left                  <= push_left > 26'(FRAME_WORDS) ? push_left - 26'(FRAME_WORDS) : '0;
+                push_left                  <= push_rest;
+                push_words                 <= push_rest > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : push_rest[8:0];
                 frames_open                <= frames_open - 1'b1
                                               + ((state == COMMIT && piece_first[piece_index]) ? 4'd1 : 4'd0);
             end
