@@ -117,20 +117,24 @@ module host_protocol (
     logic [19:0] word_address;
     logic        send_needed;
 
-    // Judge the received header
-    logic        opcode_known, length_ok, header_ok;
+    // Judge the received header, the count against the length as the count arrives
+    logic        opcode_known, count_fits, length_ok, header_ok;
+    logic [15:0] arriving_count;
     logic [16:0] write_length;
+    logic [8:0]  final_index;
 
-    assign write_length = 17'd16 + {count[14:0], 2'b00};
-    assign opcode_known = opcode == OP_OPEN || opcode == OP_READ || opcode == OP_WRITE || opcode == OP_READOUT;
+    assign arriving_count = rx_data[31:16];
+    assign write_length   = 17'd16 + {arriving_count[14:0], 2'b00};
+    assign opcode_known   = opcode == OP_OPEN || opcode == OP_READ || opcode == OP_WRITE || opcode == OP_READOUT;
 
     always_comb begin
         case (opcode)
-            OP_OPEN:    length_ok = count == 0 && length == 16'd16;
-            OP_READ:    length_ok = count != 0 && count <= 16'd256 && length == 16'd16;
-            OP_WRITE:   length_ok = count != 0 && count <= 16'd256 && {1'b0, length} == write_length;
-            OP_READOUT: length_ok = count == 16'd2 && length == 16'd24;
-            default:    length_ok = 1'b0;
+            OP_OPEN:    count_fits = arriving_count == 0 && length == 16'd16;
+            OP_READ:    count_fits = arriving_count != 0 && arriving_count <= 16'd256 && length == 16'd16;
+            OP_WRITE:   count_fits = arriving_count != 0 && arriving_count <= 16'd256
+                                     && {1'b0, length} == write_length;
+            OP_READOUT: count_fits = arriving_count == 16'd2 && length == 16'd24;
+            default:    count_fits = 1'b0;
         endcase
     end
 
@@ -211,7 +215,10 @@ module host_protocol (
                         end
                         2'd1: {session, sequence_number} <= rx_data;
                         2'd2: argument <= rx_data;
-                        default: count <= rx_data[31:16];
+                        default: begin
+                            count     <= arriving_count;
+                            length_ok <= count_fits;
+                        end
                     endcase
 
                     // Resynchronize on the first word, and drop a datagram shorter than its header
@@ -235,6 +242,7 @@ module host_protocol (
                                        && slot_sequence == sequence_number[15:2];
                     judged_shadow   <= writes_shadow;
                     judged_command  <= writes_command;
+                    final_index     <= count[8:0] - 1'b1;
                     header_index    <= '0;
                     early_index  <= '0;
                     send_needed  <= 1'b0;
@@ -336,7 +344,7 @@ module host_protocol (
                     answer_address <= {slot, word_index[7:0]};
                     answer_data    <= bus_rdata;
                     state        <= READ_ISSUE;
-                    if (word_index + 1'b1 == count[8:0]) state <= FINISH;
+                    if (word_index == final_index) state <= FINISH;
                 end
 
                 WRITE_ISSUE: begin
@@ -348,7 +356,7 @@ module host_protocol (
                         state     <= WRITE_WAIT;
                     end else if (rx_valid) begin
                         seen_last <= rx_last;
-                        if (rx_last && word_index + 1'b1 != count[8:0]) begin
+                        if (rx_last && word_index != final_index) begin
                             // The datagram ended early: stop without an answer, as after a reset
                             state <= HEADER;
                         end else begin
@@ -365,7 +373,7 @@ module host_protocol (
                     word_index   <= word_index + 1'b1;
                     word_address <= word_address + 1'b1;
                     state        <= WRITE_ISSUE;
-                    if (word_index + 1'b1 == count[8:0]) state <= FINISH;
+                    if (word_index == final_index) state <= FINISH;
                 end
 
                 // Store the answer in its slot and advance the expected sequence_number

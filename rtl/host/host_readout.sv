@@ -62,7 +62,7 @@ module host_readout #(
     assign wr_data   = '0;
 
     typedef enum logic [4:0] {
-        IDLE, PROBE, PROBE_WAIT, ADDRESS, PLAN, ROOM, SPLIT, BEFORE, BEFORE_WAIT, ISSUE,
+        IDLE, PROBE, PROBE_WAIT, ADDRESS, PLAN, ROOM, MEASURE, SPLIT, BEFORE, BEFORE_WAIT, ISSUE,
         AFTER, AFTER_WAIT, RECEIVE, COMMIT, DRAINING
     } state_t;
     state_t state;
@@ -70,7 +70,7 @@ module host_readout #(
     // Range being planned
     logic [31:0] record;
     logic [24:0] next_offset, base, check_position;
-    logic [25:0] range_left, plan_left;
+    logic [25:0] range_left, plan_left, plan_rest;
     logic [8:0]  frame_left;
     logic [10:0] command_words, command_left;
 
@@ -112,15 +112,11 @@ module host_readout #(
     assign row_left        = 11'(ROW_WORDS) - {1'b0, command_address[9:0]};
     assign plan_words      = range_left[25:11] == 0 && range_left[10:0] < row_left ? range_left[10:0] : row_left;
 
-    // Cut the piece at the end of its frame or of the command
-    logic [8:0] new_frame_words, open_words, split_words;
-    logic       split_first, split_last;
+    // Cut the piece at the end of its frame or of the command, measured a cycle before the cut
+    logic [8:0] next_frame_words, open_words, split_words;
+    logic       split_first, split_last, split_end;
 
-    assign new_frame_words = plan_left > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : plan_left[8:0];
-    assign split_first     = frame_left == 0;
-    assign open_words      = split_first ? new_frame_words : frame_left;
-    assign split_last      = {2'b0, open_words} <= command_left;
-    assign split_words     = split_last ? open_words : command_left[8:0];
+    assign split_words = split_last ? open_words : command_left[8:0];
 
     // Pusher side. The words of an ERROR frame are dropped one a cycle before the next frame.
     logic [24:0] push_offset;
@@ -170,6 +166,7 @@ module host_readout #(
                     next_offset <= start_offset;
                     range_left  <= start_length;
                     plan_left   <= start_length;
+                    next_frame_words <= start_length > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : start_length[8:0];
                     frame_left  <= '0;
                     push_offset <= start_offset;
                     push_left   <= start_length;
@@ -206,7 +203,16 @@ module host_readout #(
 
                 // Wait for room in the buffer and in the frame ring
                 ROOM: if (frames_open <= 4'(FRAMES - PIECES) && 11'(BUFFER_WORDS) - buffer_used >= command_words)
-                    state <= SPLIT;
+                    state <= MEASURE;
+
+                MEASURE: begin
+                    split_first <= frame_left == 0;
+                    open_words  <= frame_left == 0 ? next_frame_words : frame_left;
+                    split_last  <= {2'b0, (frame_left == 0 ? next_frame_words : frame_left)} <= command_left;
+                    split_end   <= {2'b0, (frame_left == 0 ? next_frame_words : frame_left)} >= command_left;
+                    plan_rest   <= plan_left - {17'd0, next_frame_words};
+                    state       <= SPLIT;
+                end
 
                 SPLIT: begin
                     piece_frame[piece_count[1:0]] <= plan_frame;
@@ -217,9 +223,13 @@ module host_readout #(
                     piece_count                   <= piece_count + 1'b1;
                     frame_left                    <= open_words - split_words;
                     command_left                  <= command_left - {2'b0, split_words};
-                    if (split_first) plan_left <= plan_left - {17'd0, new_frame_words};
-                    if (split_last)  plan_frame <= plan_frame + 1'b1;
-                    if (command_left == {2'b0, split_words}) begin
+                    if (split_first) begin
+                        plan_left        <= plan_rest;
+                        next_frame_words <= plan_rest > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : plan_rest[8:0];
+                    end
+                    if (split_last) plan_frame <= plan_frame + 1'b1;
+                    state <= MEASURE;
+                    if (split_end) begin
                         piece_index    <= '0;
                         check_position <= next_offset;
                         state          <= BEFORE;
