@@ -172,6 +172,7 @@ module host_protocol (
     assign readout_ok  = early[1] != 0 && early[0][31:25] == 0 && early[1][31:26] == 0
                          && readout_end <= 27'h200_0000;
 
+    // Store the answer header
     always_ff @(posedge clk)
         if (state == FINISH)
             slot_header[slot] <= {sequence_number[15:2], opcode[2:0], opcode == OP_READOUT && !readout_ok,
@@ -181,6 +182,8 @@ module host_protocol (
     assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN
                                  || (state == WRITE_ISSUE && word_index > 9'd2));
 
+    // Keep the session counter out of the reset, so a session opened after a solve_clk
+    // reset never gets the number of the session before it
     initial session_counter = '0;
 
     always_ff @(posedge clk) begin
