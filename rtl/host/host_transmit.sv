@@ -75,12 +75,15 @@ module host_transmit (
     logic [15:0] data_port;
     logic [15:0] data_session, data_sequence;
 
-    // Output queue, refilled one word a cycle from sources with one cycle of latency
+    // Output queue, refilled one word a cycle. A word is read in the cycle after its issue
+    // and registered in the next, because the block RAM outputs have no register of their own.
     logic [3:0][33:0] queue;
     logic [1:0]       queue_head, queue_tail;
     logic [2:0]       queue_count;
     logic             in_flight, flight_header, flight_answer, flight_first, flight_last;
     logic [31:0]      flight_word;
+    logic             staged;
+    logic [33:0]      staged_word;
     logic             issue, pop;
 
     assign pop      = tx_valid && tx_ready;
@@ -94,7 +97,8 @@ module host_transmit (
     assign data_header   = {MAGIC, OP_DATA, 5'd0, frame_status, data_session, data_sequence,
                             7'd0, frame_offset, 7'd0, frame_count, 16'd0};
 
-    assign issue = (state == ANSWER || state == DATA) && ({1'b0, queue_count} + {3'd0, in_flight}) <= 4'd2;
+    assign issue = (state == ANSWER || state == DATA)
+                   && ({1'b0, queue_count} + {3'd0, in_flight} + {3'd0, staged}) <= 4'd2;
 
     assign answer_read    = issue && position == 4'd4;
     assign answer_address = {slot, index[7:0]};
@@ -111,6 +115,7 @@ module host_transmit (
             queue_tail    <= '0;
             queue_count   <= '0;
             in_flight     <= 1'b0;
+            staged        <= 1'b0;
         end else begin
             readout_start <= 1'b0;
             frame_done    <= 1'b0;
@@ -177,7 +182,7 @@ module host_transmit (
                 end
             endcase
 
-            // Queue the word issued in the cycle before
+            // Read the word issued in the cycle before, queue it in the next
             in_flight <= issue;
             if (issue) begin
                 flight_header <= position != 4'd4;
@@ -186,12 +191,15 @@ module host_transmit (
                 flight_first  <= position == 4'd0;
                 flight_last   <= (position == 4'd3 && words == 0) || (position == 4'd4 && index + 1'b1 == words);
             end
-            if (in_flight) begin
-                queue[queue_tail] <= {flight_first, flight_last,
-                                      flight_header ? flight_word : flight_answer ? answer_data : word_data};
+            staged <= in_flight;
+            if (in_flight)
+                staged_word <= {flight_first, flight_last,
+                                flight_header ? flight_word : flight_answer ? answer_data : word_data};
+            if (staged) begin
+                queue[queue_tail] <= staged_word;
                 queue_tail        <= queue_tail + 1'b1;
             end
-            queue_count <= queue_count + (in_flight ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
+            queue_count <= queue_count + (staged ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
             if (pop) queue_head <= queue_head + 1'b1;
         end
     end
