@@ -96,7 +96,10 @@ module host_readout #(
     assign {head_ok, head_uncorrectable, head_words}       = frame_table[head_frame];
 
     // Buffer between the SDRAM and the transmitter, addressed as block and word in block
-    logic [31:0] buffer [BUFFER_WORDS];
+    localparam int BLOCKS = BUFFER_WORDS / 512;
+
+    logic [BLOCKS-1:0][31:0] block_data, block_held;
+    logic [1:0]              read_block, held_block;
     logic [10:0] write_pointer, read_pointer;
     logic [10:0] buffer_used;
     logic [8:0]  skip_left;
@@ -342,9 +345,24 @@ module host_readout #(
                    commit_uncorrectable || (command_read && piece_uncorrectable[piece_index]),
                    commit_words + (command_read ? piece_words[piece_index] : 9'd0)};
 
-    always_ff @(posedge clk) begin
-        if (rd_valid) buffer[write_pointer] <= rd_data;
-        if (word_read) word_data <= buffer[read_pointer];
+    // One block RAM per 512 words. Every block output is registered before the block is
+    // selected, because the block RAM output is slow, so a word is valid two cycles after
+    // its word_read.
+    for (genvar b = 0; b < BLOCKS; b++) begin : block
+        logic [31:0] words [512];
+
+        always_ff @(posedge clk) begin
+            if (rd_valid && write_pointer[10:9] == 2'(b)) words[write_pointer[8:0]] <= rd_data;
+            if (word_read) block_data[b] <= words[read_pointer[8:0]];
+        end
     end
+
+    always_ff @(posedge clk) begin
+        block_held <= block_data;
+        read_block <= read_pointer[10:9];
+        held_block <= read_block;
+    end
+
+    assign word_data = block_held[held_block];
 
 endmodule

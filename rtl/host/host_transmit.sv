@@ -75,13 +75,14 @@ module host_transmit (
     logic [15:0] data_port;
     logic [15:0] data_session, data_sequence;
 
-    // Output queue, refilled one word a cycle. A word is read in the cycle after its issue
-    // and registered in the next, because the block RAM outputs have no register of their own.
+    // Output queue, refilled through three stages: the block RAM read, a register straight
+    // after the block RAM output, which is slow, and the source selection.
     logic [3:0][33:0] queue;
     logic [1:0]       queue_head, queue_tail;
     logic [2:0]       queue_count;
-    logic             in_flight, flight_header, flight_answer, flight_first, flight_last;
-    logic [31:0]      flight_word;
+    logic [1:0]       in_flight, flight_header, flight_answer, flight_first, flight_last;
+    logic [1:0][31:0] flight_word;
+    logic [31:0]      answer_held;
     logic             staged;
     logic [33:0]      staged_word;
     logic             issue, pop;
@@ -98,7 +99,7 @@ module host_transmit (
                             7'd0, frame_offset, 7'd0, frame_count, 16'd0};
 
     assign issue = (state == ANSWER || state == DATA)
-                   && ({1'b0, queue_count} + {3'd0, in_flight} + {3'd0, staged}) <= 4'd2;
+                   && ({1'b0, queue_count} + {3'd0, in_flight[0]} + {3'd0, in_flight[1]} + {3'd0, staged}) <= 4'd2;
 
     assign answer_read    = issue && position == 4'd4;
     assign answer_address = {slot, index[7:0]};
@@ -114,7 +115,7 @@ module host_transmit (
             queue_head    <= '0;
             queue_tail    <= '0;
             queue_count   <= '0;
-            in_flight     <= 1'b0;
+            in_flight     <= '0;
             staged        <= 1'b0;
         end else begin
             readout_start <= 1'b0;
@@ -182,19 +183,26 @@ module host_transmit (
                 end
             endcase
 
-            // Read the word issued in the cycle before, queue it in the next
-            in_flight <= issue;
+            // Read the word issued, hold the block RAM output, then select the source
+            in_flight <= {in_flight[0], issue};
             if (issue) begin
-                flight_header <= position != 4'd4;
-                flight_answer <= from_answer;
-                flight_word   <= from_answer ? answer_header[3 - position[1:0]] : data_header[3 - position[1:0]];
-                flight_first  <= position == 4'd0;
-                flight_last   <= (position == 4'd3 && words == 0) || (position == 4'd4 && index + 1'b1 == words);
+                flight_header[0] <= position != 4'd4;
+                flight_answer[0] <= from_answer;
+                flight_word[0]   <= from_answer ? answer_header[3 - position[1:0]] : data_header[3 - position[1:0]];
+                flight_first[0]  <= position == 4'd0;
+                flight_last[0]   <= (position == 4'd3 && words == 0) || (position == 4'd4 && index + 1'b1 == words);
             end
-            staged <= in_flight;
-            if (in_flight)
-                staged_word <= {flight_first, flight_last,
-                                flight_header ? flight_word : flight_answer ? answer_data : word_data};
+            flight_header[1] <= flight_header[0];
+            flight_answer[1] <= flight_answer[0];
+            flight_word[1]   <= flight_word[0];
+            flight_first[1]  <= flight_first[0];
+            flight_last[1]   <= flight_last[0];
+            answer_held      <= answer_data;
+
+            staged <= in_flight[1];
+            if (in_flight[1])
+                staged_word <= {flight_first[1], flight_last[1],
+                                flight_header[1] ? flight_word[1] : flight_answer[1] ? answer_held : word_data};
             if (staged) begin
                 queue[queue_tail] <= staged_word;
                 queue_tail        <= queue_tail + 1'b1;
