@@ -2,9 +2,6 @@
 
 #include "Vhost_port.h"
 #include "verilated.h"
-#ifdef HOST_DEBUG
-#include "Vhost_port___024root.h"
-#endif
 
 #include <cstdint>
 #include <cstdio>
@@ -373,12 +370,6 @@ private:
         }
         drive_rx();
         dut_.eval();
-#ifdef HOST_DEBUG
-        static int last_state = -1;
-        int state = dut_.rootp->host_port__DOT__protocol__DOT__state;
-        if (state != last_state && getenv("HOST_DEBUG_SOLVE")) std::printf("%llu solve state %d rx_valid %d ready %d\n", (unsigned long long)solve_cycle, state, dut_.rx_valid, dut_.rx_ready);
-        last_state = state;
-#endif
     }
 
     // JTAG bridge stand-in, reading the identity and writing a source register
@@ -464,15 +455,6 @@ private:
         } else {
             dut_.mem_rst = 0;
         }
-#ifdef HOST_DEBUG
-        static int last_readout = -1;
-        int readout_state = dut_.rootp->host_port__DOT__readout__DOT__state;
-        if (readout_state != last_readout && mem_cycle < 200000)
-            std::printf("%llu readout state %d used %d open %d\n", (unsigned long long)mem_cycle, readout_state,
-                        (int)dut_.rootp->host_port__DOT__readout__DOT__buffer_used,
-                        (int)dut_.rootp->host_port__DOT__readout__DOT__frames_open);
-        last_readout = readout_state;
-#endif
 
         // Record manager, answering 2 to 4 cycles after the check
         dut_.check_done = 0;
@@ -495,8 +477,9 @@ private:
 
         // Transmit sink
         if (tx) take_word(tx_data, tx_first, tx_last, tx_mac, tx_ip, tx_port, tx_length);
+        // The MAC/IP unit's FIFO holds two whole 1,514-byte frames, Ethernet, IPv4 and UDP headers included
         if (line_rate)
-            dut_.tx_ready = fifo_bytes_ + 4 + 42 <= 2 * 1514;
+            dut_.tx_ready = fifo_bytes_ + 4 + (dut_.tx_valid && dut_.tx_first ? 42 : 0) <= 2 * 1514;
         else
             dut_.tx_ready = static_cast<int>(random_() % 100) >= stall_percent;
         dut_.eval();
@@ -1177,6 +1160,22 @@ int throughput(uint32_t frames_wanted, uint32_t seed) {
                     fail("data word differs");
         }
     if (payload != words) fail("payload words " + std::to_string(payload));
+
+    // Gaps on the wire between data frames
+    uint64_t previous_end = 0, gap_total = 0, gap_largest = 0;
+    uint32_t gaps = 0;
+    for (auto& frame : bench.frames) {
+        if (frame.opcode() != 0x85) continue;
+        if (previous_end && frame.wire_start > previous_end) {
+            uint64_t gap = frame.wire_start - previous_end;
+            ++gaps;
+            gap_total += gap;
+            gap_largest = std::max(gap_largest, gap);
+        }
+        previous_end = frame.wire_end;
+    }
+    std::printf("throughput: %u gaps between data frames on the wire, %.1f us in all, the largest %.2f us\n", gaps,
+                gap_total * 1e-6, gap_largest * 1e-6);
     double seconds = (last->wire_end - first->wire_start) * 1e-12;
     double rate = payload * 32 / seconds / 1e6;
     std::printf("throughput: %llu payload words on the wire in %.1f us, %.1f Mb/s of record data (target 900)\n",
