@@ -129,13 +129,23 @@ module host_readout #(
 
     assign push_rest = push_left > 26'(FRAME_WORDS) ? push_left - 26'(FRAME_WORDS) : '0;
 
-    assign frame_valid  = frames_open != 0 && frame_complete[head_frame] && skip_left == 0;
+
     assign frame_status = !head_ok ? STATUS_ERROR : head_uncorrectable ? STATUS_UNCORRECTABLE : STATUS_OK;
     assign frame_offset = push_offset;
     assign frame_count  = !head_ok ? 9'd0 : push_words;
     assign skip         = frame_done && !head_ok;
 
-    assign busy = state != IDLE || frames_open != 0;
+    // Register the handshake to the transmitter. A frame is not offered in the cycle of its
+    // frame_done, so a registered offer never repeats a frame that has been sent.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            frame_valid <= 1'b0;
+            busy        <= 1'b0;
+        end else begin
+            frame_valid <= !frame_done && frames_open != 0 && frame_complete[head_frame] && skip_left == 0;
+            busy        <= start || state != IDLE || frames_open != 0;
+        end
+    end
 
     localparam logic [1:0] LAST_BLOCK = 2'(BUFFER_WORDS / 512 - 1);
 
