@@ -63,7 +63,8 @@ module host_transmit (
     // Frame being sent. Answer headers are read from the held descriptor, which stays
     // still until the ack, and data frame headers from the head frame of the readout.
     logic [3:0][31:0] answer_header, data_header;
-    logic [8:0]       words, index;
+    logic [8:0]       words, index, last_index;
+    logic             final_word;
     logic [1:0]       slot;
     logic [3:0]       position;
     logic             from_answer;
@@ -101,6 +102,8 @@ module host_transmit (
     assign issue = (state == ANSWER || state == DATA)
                    && ({1'b0, queue_count} + {3'd0, in_flight[0]} + {3'd0, in_flight[1]} + {3'd0, staged}) <= 4'd2;
 
+    assign final_word = (position == 4'd3 && words == 0) || (position == 4'd4 && index == last_index);
+
     assign answer_read    = issue && position == 4'd4;
     assign answer_address = {slot, index[7:0]};
     assign word_read      = issue && position == 4'd4 && !from_answer;
@@ -134,6 +137,7 @@ module host_transmit (
                     index    <= '0;
                     if (req_synced && !answered && !(desc_readout && readout_busy)) begin
                         words       <= desc_words;
+                        last_index  <= desc_words - 1'b1;
                         slot        <= desc_slot;
                         from_answer <= 1'b1;
                         tx_dst_mac  <= desc_mac;
@@ -141,8 +145,21 @@ module host_transmit (
                         tx_dst_port <= desc_port;
                         tx_length   <= 16'd16 + {5'd0, desc_words, 2'b00};
                         state       <= ANSWER;
+
+                        // Take the range and stamp of a readout with its answer, the previous one has ended
+                        if (desc_readout) begin
+                            readout_record <= desc_record;
+                            readout_offset <= desc_offset;
+                            readout_length <= desc_length;
+                            data_mac       <= desc_mac;
+                            data_ip        <= desc_ip;
+                            data_port      <= desc_port;
+                            data_session   <= answer_header[2][31:16];
+                            data_sequence  <= answer_header[2][15:0];
+                        end
                     end else if (frame_valid && !frame_done) begin
                         words       <= frame_count;
+                        last_index  <= frame_count - 1'b1;
                         from_answer <= 1'b0;
                         tx_dst_mac  <= data_mac;
                         tx_dst_ip   <= data_ip;
@@ -160,22 +177,12 @@ module host_transmit (
                     end
 
                     // Finish the frame with its last word
-                    if ((position == 4'd3 && words == 0) || (position == 4'd4 && index + 1'b1 == words)) begin
+                    if (final_word) begin
                         state <= IDLE;
                         if (state == ANSWER) begin
-                            answered <= 1'b1;
-                            desc_ack <= 1'b1;
-                            if (desc_readout) begin
-                                readout_start  <= 1'b1;
-                                readout_record <= desc_record;
-                                readout_offset <= desc_offset;
-                                readout_length <= desc_length;
-                                data_mac       <= desc_mac;
-                                data_ip        <= desc_ip;
-                                data_port      <= desc_port;
-                                data_session   <= answer_header[2][31:16];
-                                data_sequence  <= answer_header[2][15:0];
-                            end
+                            answered      <= 1'b1;
+                            desc_ack      <= 1'b1;
+                            readout_start <= desc_readout;
                         end else begin
                             frame_done <= 1'b1;
                         end
@@ -190,7 +197,7 @@ module host_transmit (
                 flight_answer[0] <= from_answer;
                 flight_word[0]   <= from_answer ? answer_header[3 - position[1:0]] : data_header[3 - position[1:0]];
                 flight_first[0]  <= position == 4'd0;
-                flight_last[0]   <= (position == 4'd3 && words == 0) || (position == 4'd4 && index + 1'b1 == words);
+                flight_last[0]   <= final_word;
             end
             flight_header[1] <= flight_header[0];
             flight_answer[1] <= flight_answer[0];
