@@ -311,9 +311,25 @@ mem_clk reset during a readout                      The frames stop, the answers
 Resources and timing
 --------------------
 
-The figures and the out-of-context runs are recorded in the run record
-Out-of-context timing of the host port. The unit takes 5 DP16KD: two for the
-answer store and three for the readout buffer.
+The out-of-context runs place the unit with solve_clk at 120 MHz and mem_clk
+at 133 MHz. Both seeds pass, and the run record Out-of-context timing of the
+host port gives the figures.
+
+==========================  ==========
+Resource (yosys ``stat``)   Count
+==========================  ==========
+LUT4                        2,088
+CCU2C                       374
+TRELLIS_DPR16X4             21
+TRELLIS_FF                  2,464
+DP16KD                      5
+==========================  ==========
+
+Counting each CCU2C as two LUT4, the unit takes 2,836 LUT4 against a target
+of 1,800, and 5 EBR against 4. Two EBR hold the answer store and three the
+readout buffer. Every block RAM output is registered before any selection,
+because its clock-to-output time of about 4.2 ns leaves too little of the
+mem_clk period for the block and source selection.
 
 Testbench
 ---------

@@ -801,8 +801,7 @@ private:
                     // the answer's own data names the value for later steps
                 } else if (check.rfind("data=", 0) == 0) {
                     if (answer.words.at(4) != value(check.substr(5), name))
-                        fail("data " + hex(answer.words[4]) + ", expected " + check.substr(5) + " = " +
-                             hex(value(check.substr(5), name)));
+                        fail("data " + hex(answer.words[4]) + ", expected " + check.substr(5));
                 } else if (check.rfind("data>", 0) == 0) {
                     if (!(answer.words.at(4) > value(check.substr(5), name)))
                         fail("data " + hex(answer.words[4]) + " not above " + check.substr(5));
