@@ -236,7 +236,11 @@ A readout request that is executed sends its answer first. The transmitter
 then starts the readout, which runs one at a time. A second readout request
 waits in execution until the first range has been read, and so do the
 requests behind it. Register requests behind a readout are executed while its
-frames stream, and each answer leaves between two data frames.
+frames stream, and each answer leaves between two data frames. Note that the
+requests waiting behind a second readout do not restart the watchdog, so
+send the next readout request after the last frame of the previous one has
+arrived, or keep the watchdog timeout longer than the readout (a whole
+record of 2^25 words takes 1.15 s at line rate).
 
 The reader works in commands of up to one SDRAM row (1,024 words). It asks
 the record manager for the SDRAM address of offset 0 with a one-word check,
@@ -297,7 +301,8 @@ a swap is pending
 Copy of a request within the window                 Stored answer, byte for byte, no register transfer
 Copy of a readout request within the window         The acknowledgement again, no data frames
 Readout request while a readout streams             Executed after the last frame of the first range
-                                                    has been queued, with every later request behind it
+                                                    has been queued, with every later request behind it,
+                                                    and the watchdog is not restarted in that time
 Register request behind a readout                   Executed at once, answered between two data frames
 Capture overwrite against a readout read            ERROR unless the range was readable at the read
                                                     command (checked before and after it)
