@@ -240,7 +240,7 @@ frames stream, and each answer leaves between two data frames. Note that the
 requests waiting behind a second readout do not restart the watchdog, so
 send the next readout request after the last frame of the previous one has
 arrived, or keep the watchdog timeout longer than the readout (a whole
-record of 2^25 words takes 1.15 s at line rate).
+record of 2^25 words takes 1.13 s at line rate).
 
 The reader works in commands of up to one SDRAM row (1,024 words). It asks
 the record manager for the SDRAM address of offset 0 with a one-word check,
