@@ -32,11 +32,13 @@ module host_readout #(
     output logic        wr_valid,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic        wr_ready,
-    input  logic        rd_corrected,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [31:0] wr_data,
     input  logic        rd_valid,
     input  logic [31:0] rd_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic        rd_corrected,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        rd_uncorrectable,
 
     // Frames to the transmitter, in offset order
