@@ -77,7 +77,7 @@ module host_readout #(
     logic [10:0] command_words, command_left;
 
     // Pieces of one command, each inside one frame
-    logic [PIECES-1:0][8:0] piece_words;
+    logic [PIECES-1:0][8:0] piece_words, piece_length;
     logic [PIECES-1:0][2:0] piece_frame;
     logic [PIECES-1:0]      piece_first, piece_last, piece_ok, piece_uncorrectable;
     logic [2:0]             piece_count;
@@ -86,16 +86,16 @@ module host_readout #(
 
     // Frame table, a ring between planner and transmitter. The fields in distributed RAM
     // are written only when a piece is committed, the complete flags are registers.
-    logic [10:0]       frame_table [FRAMES];
+    logic [19:0]       frame_table [FRAMES];
     logic [FRAMES-1:0] frame_complete;
     logic [2:0]        plan_frame, head_frame;
     logic [3:0]        frames_open;
 
     logic        commit_ok, commit_uncorrectable, head_ok, head_uncorrectable;
-    logic [8:0]  commit_words, head_words;
+    logic [8:0]  commit_words, commit_length, head_words, head_length;
 
-    assign {commit_ok, commit_uncorrectable, commit_words} = frame_table[piece_frame[piece_index]];
-    assign {head_ok, head_uncorrectable, head_words}       = frame_table[head_frame];
+    assign {commit_ok, commit_uncorrectable, commit_words, commit_length} = frame_table[piece_frame[piece_index]];
+    assign {head_ok, head_uncorrectable, head_words, head_length}         = frame_table[head_frame];
 
     // Buffer between the SDRAM and the transmitter, addressed as block and word in block
     localparam int BLOCKS = BUFFER_WORDS / 512;
@@ -125,16 +125,13 @@ module host_readout #(
 
     // Pusher side. The words of an ERROR frame are dropped one a cycle before the next frame.
     logic [24:0] push_offset;
-    logic [25:0] push_left, push_rest;
-    logic [8:0]  push_words;
     logic        skip;
 
-    assign push_rest = push_left > 26'(FRAME_WORDS) ? push_left - 26'(FRAME_WORDS) : '0;
 
 
     assign frame_status = !head_ok ? STATUS_ERROR : head_uncorrectable ? STATUS_UNCORRECTABLE : STATUS_OK;
     assign frame_offset = push_offset;
-    assign frame_count  = !head_ok ? 9'd0 : push_words;
+    assign frame_count  = !head_ok ? 9'd0 : head_length;
     assign skip         = frame_done && !head_ok;
 
     // Register the handshake to the transmitter. A frame is not offered in the cycle of its
@@ -184,8 +181,6 @@ module host_readout #(
                     next_frame_words <= start_length > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : start_length[8:0];
                     frame_left  <= '0;
                     push_offset <= start_offset;
-                    push_left   <= start_length;
-                    push_words  <= start_length > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : start_length[8:0];
                     state       <= PROBE;
                 end
 
@@ -234,6 +229,7 @@ module host_readout #(
                     piece_first[piece_count[1:0]] <= split_first;
                     piece_last[piece_count[1:0]]  <= split_last;
                     piece_words[piece_count[1:0]] <= split_words;
+                    piece_length[piece_count[1:0]] <= open_words;
                     piece_ok[piece_count[1:0]]    <= 1'b1;
                     piece_count                   <= piece_count + 1'b1;
                     frame_left                    <= open_words - split_words;
@@ -311,8 +307,6 @@ module host_readout #(
                 frame_complete[head_frame] <= 1'b0;
                 head_frame                 <= head_frame + 1'b1;
                 push_offset                <= push_offset + 25'(FRAME_WORDS);
-                push_left                  <= push_rest;
-                push_words                 <= push_rest > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : push_rest[8:0];
                 frames_open                <= frames_open - 1'b1
                                               + ((state == COMMIT && piece_first[piece_index]) ? 4'd1 : 4'd0);
             end
@@ -352,10 +346,10 @@ module host_readout #(
         if (state == COMMIT)
             frame_table[piece_frame[piece_index]] <= piece_first[piece_index]
                 ? {piece_ok[piece_index], command_read && piece_uncorrectable[piece_index],
-                   command_read ? piece_words[piece_index] : 9'd0}
+                   command_read ? piece_words[piece_index] : 9'd0, piece_length[piece_index]}
                 : {commit_ok && piece_ok[piece_index],
                    commit_uncorrectable || (command_read && piece_uncorrectable[piece_index]),
-                   commit_words + (command_read ? piece_words[piece_index] : 9'd0)};
+                   commit_words + (command_read ? piece_words[piece_index] : 9'd0), commit_length};
 
     // One block RAM per 512 words. Every block output is registered before the block is
     // selected, because the block RAM output is slow, so a word is valid two cycles after

@@ -4,7 +4,7 @@ module register_arbiter (
     input  logic        clk,
     input  logic        reset,
 
-    // Host port master, served first
+    // Host port master, served first. It holds we, addr and wdata from its req to its ack.
     input  logic        host_req,
     input  logic        host_we,
     input  logic [19:0] host_addr,
@@ -31,9 +31,9 @@ module register_arbiter (
 
     // Hold a request that arrives while the bus is taken
     logic        host_waiting, jtag_waiting;
-    logic        host_held_we, jtag_held_we;
-    logic [19:0] host_held_addr, jtag_held_addr;
-    logic [31:0] host_held_wdata, jtag_held_wdata;
+    logic        jtag_held_we;
+    logic [19:0] jtag_held_addr;
+    logic [31:0] jtag_held_wdata;
 
     logic        host_pending, jtag_pending;
     logic        busy, owner_jtag;
@@ -51,12 +51,7 @@ module register_arbiter (
         end else begin
             bus_req <= 1'b0;
 
-            if (host_req) begin
-                host_waiting    <= 1'b1;
-                host_held_we    <= host_we;
-                host_held_addr  <= host_addr;
-                host_held_wdata <= host_wdata;
-            end
+            if (host_req) host_waiting <= 1'b1;
             if (jtag_req) begin
                 jtag_waiting    <= 1'b1;
                 jtag_held_we    <= jtag_we;
@@ -69,9 +64,9 @@ module register_arbiter (
                 busy         <= 1'b1;
                 owner_jtag   <= 1'b0;
                 bus_req      <= 1'b1;
-                bus_we       <= host_req ? host_we    : host_held_we;
-                bus_addr     <= host_req ? host_addr  : host_held_addr;
-                bus_wdata    <= host_req ? host_wdata : host_held_wdata;
+                bus_we       <= host_we;
+                bus_addr     <= host_addr;
+                bus_wdata    <= host_wdata;
                 host_waiting <= 1'b0;
             end else if (!busy && jtag_pending) begin
                 busy         <= 1'b1;
