@@ -109,10 +109,10 @@ Wiring in the image
 
 The top level connects ``jtag_bridge`` to the ``jtag_*`` ports and the
 ``bus_*`` ports to the master side of ``register_block``, so every register
-request passes the arbiter. ``swap_pending`` must be the same signal that
-status bit 1 reads, ``swap_pending || bank_write_hold`` of the plant
-sequencer, because the register block shows the pending swap from the
-request on. ``watchdog_timeout`` comes from the register block and
+request passes the arbiter. ``swap_pending`` must be ``bank_write_hold`` of
+the plant sequencer (a pending swap or a swap request on its way), which is
+what status bit 1 reads, because the register block shows the pending swap
+from the request on. ``watchdog_timeout`` comes from the register block and
 ``host_timeout`` goes to the supervisor in place of the constant 0. The
 three session outputs are for the session read-back registers in the host
 port's range 0x00060 to 0x0007F, which the MAC/IP unit decodes.
@@ -143,7 +143,8 @@ Reset                                   Effect
 ``mem_rst``                             Answers and data frames stop at once, a frame being written to
                                         the transmit FIFO is cut off, and the readout in progress
                                         ends. An answer whose descriptor is waiting is sent after the
-                                        reset. You send a new readout request for the missing range.
+                                        reset, and one that was sent just before the reset can be sent
+                                        again. You send a new readout request for the missing range.
 ======================================  ==============================================================
 
 The MAC/IP unit must drop datagrams while ``solve_rst`` is set (it sees the
