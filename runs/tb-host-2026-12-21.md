@@ -1,16 +1,16 @@
 # Unit testbench of the host port
 
 `make host-test`, `make host-full` and `make host-faults` ran on commit
-acfcf59 with Verilator 5.046 and g++ 12 at -O2. The testbench in `tb/host`
+e3aded2 with Verilator 5.046 and g++ 12 at -O2. The testbench in `tb/host`
 drives `host_port` through the datagram interface and stands in for the
 MAC/IP unit, the register block with the plant's swap and restart rules, the
 JTAG bridge, the record manager and the SDRAM arbiter.
 
 | Run | Contents | Result | Time |
 |---|---|---|---|
-| `make host-test` | 8 host cases of `tests/cases/protocol`, 10 cases of `tests/cases/host`, 3 refused cases, readout of 200 frames | 22 passed, 0 failed | 19 s with the build |
-| `make host-full` | the same cases on seeds 1 to 3, readout of 10,000 frames | 58 passed, 0 failed | 21 s |
-| `make host-faults` | 5 planted faults, each in its own copy of the RTL | 5 passed, 0 failed | 76 s |
+| `make host-test` | 8 host cases of `tests/cases/protocol`, 10 cases of `tests/cases/host`, 3 refused cases, readout of 200 frames | 22 passed, 0 failed | 23 s with the build |
+| `make host-full` | the same cases on seeds 1 to 3, readout of 10,000 frames | 58 passed, 0 failed | 23 s |
+| `make host-faults` | 5 planted faults, each in its own copy of the RTL | 5 passed, 0 failed | 121 s |
 
 The protocol cases are those that the host protocol model's counterexamples
 gave: replay without execution, the open copy that keeps the session, the
