@@ -345,7 +345,10 @@ host cases of ``tests/cases/protocol``, the cases of ``tests/cases/host`` and
 a readout of 200 frames at line rate. ``make host-full`` runs every case on
 three seeds and a readout of 10,000 frames. ``make host-faults`` plants each
 fault of ``tests/cases/host/faults.txt`` in a copy of the RTL and requires a
-case to fail.
+case to fail. ``make host-fourstate`` runs the unit under Icarus from unknown
+flip-flops through both resets and one open-session request, requires every
+control output to be 0 or 1 once the resets end, and requires a copy without
+the reset of the transmit queue count to fail.
 
 The testbench stands in for the MAC/IP unit, the register block with the
 plant's swap and restart rules, the record manager and the SDRAM arbiter.

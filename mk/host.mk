@@ -6,7 +6,7 @@ HOST_RTL   := rtl/timing/cdc_sync.sv rtl/host/host_answer_ram.sv rtl/host/regist
               rtl/host/host_transmit.sv rtl/host/host_port.sv
 HOST_TB    := $(HOST_BUILD)/tb/Vhost_port
 
-.PHONY: host-lint host-test host-full host-faults ooc-host
+.PHONY: host-lint host-test host-full host-faults host-fourstate ooc-host
 
 host-lint:
 	@echo "host-lint: verilator -Wall on $(words $(HOST_RTL)) files"
@@ -29,7 +29,11 @@ host-full: host-lint $(HOST_TB)
 host-faults:
 	$(PYTHON) tb/host/run_host_tests.py --faults tests/cases/host/faults.txt --build $(HOST_BUILD)/faults
 
-CHECK_TARGETS += host-test
+# Four-state run after reset under Icarus, and a copy with a reset left out that it must refuse
+host-fourstate:
+	$(PYTHON) tb/host/run_fourstate.py --build $(HOST_BUILD)/fourstate
+
+CHECK_TARGETS += host-test host-fourstate
 FULL_TARGETS  += host-full host-faults ooc-host
 
 # Out of context, solve_clk at 120 MHz and mem_clk at 133 MHz in one run per seed

@@ -11,6 +11,7 @@ JTAG bridge, the record manager and the SDRAM arbiter.
 | `make host-test` | 8 host cases of `tests/cases/protocol`, 10 cases of `tests/cases/host`, 3 refused cases, readout of 200 frames | 22 passed, 0 failed | 23 s with the build |
 | `make host-full` | the same cases on seeds 1 to 3, readout of 10,000 frames | 58 passed, 0 failed | 23 s |
 | `make host-faults` | 5 planted faults, each in its own copy of the RTL | 5 passed, 0 failed | 121 s |
+| `make host-fourstate` | Icarus from unknown flip-flops through both resets and an open request, and a copy without the reset of the transmit queue count | 2 passed, 0 failed (RTL 0 unknown outputs, the copy 338) | 1 s |
 
 The protocol cases are those that the host protocol model's counterexamples
 gave: replay without execution, the open copy that keeps the session, the
@@ -85,5 +86,7 @@ their real timing (for example the controller's row-burst latency and the
 round-robin mode) was not run. solve_clk and mem_clk have fixed periods of
 11.111 ns and 10 ns with no drift. The JTAG stand-in writes and reads one
 register only, so the arbiter's priority is not checked cycle by cycle.
-Line coverage was not measured, no four-state run includes the unit, and
-the unit is not in the top-level testbench.
+Line coverage was not measured. The four-state run covers the unit alone
+after reset and one request, with the resets starting unknown, because the
+translated combinational blocks of a constant input never start under
+Icarus. The unit is not in the top-level testbench.
