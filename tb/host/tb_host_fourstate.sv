@@ -51,7 +51,7 @@ module tb_host_fourstate;
 
     task automatic check(input string name, input logic value);
         if ($isunknown(value)) begin
-            $display("FAIL %s is %b at %0t ns", name, value, $time);
+            $display("FAIL %s is %b at %t", name, value, $realtime);
             failures++;
         end
     endtask
@@ -89,6 +89,7 @@ module tb_host_fourstate;
         end
 
     initial begin
+        $timeformat(-9, 1, " ns", 10);
         $display("host four-state: resets held for 20 cycles");
         repeat (20) @(posedge solve_clk);
         solve_rst <= 0;
