@@ -207,11 +207,12 @@ An open-session request with the tag of the open session gets the open
 answer again. Any other open-session request opens a new session, empties the
 four slots and sets the expected sequence to its first sequence.
 
-A slot holds the answer header in registers (opcode, status, sequence,
-argument and count) and up to 256 data words in ``host_answer_ram``. The
-session is the open one, because a new session empties the slots. The four
-slots therefore take 1,024 words, two DP16KD blocks, and hold the 4,160 bytes
-of four 1,040-byte answers.
+A slot holds the answer header in distributed RAM (opcode, status, bits 15
+to 2 of the sequence, argument and count) and up to 256 data words in
+``host_answer_ram``. The session is the open one, because a new session
+empties the slots, and bits 1 to 0 of the sequence are the slot number. The
+data words of the four slots take 1,024 words, two DP16KD blocks, so the
+store holds the 4,160 bytes of four 1,040-byte answers.
 
 BUSY
 ~~~~
