@@ -213,9 +213,8 @@ public:
     bool capture_load = false;
     uint64_t solve_cycle = 0, mem_cycle = 0;
     uint64_t last_alive = 0, timeout_rise = 0;
-    uint64_t rx_offered_at = 0, rx_last_taken = 0, alive_after_last = 0;
+    uint64_t rx_last_taken = 0, alive_after_last = 0;
     bool jtag_enabled = false;
-    uint64_t jtag_done = 0;
 
     // Register transfers made for the host port alone
     uint64_t host_transactions() const { return plant.transactions - plant.jtag_transactions; }
@@ -258,7 +257,7 @@ private:
     std::deque<std::vector<uint32_t>> pending_rx_;
     std::deque<uint32_t> rx_words_;
     std::vector<uint32_t> release_rx_;
-    size_t rx_total_ = 0, rx_sent_ = 0;
+    size_t rx_sent_ = 0;
     int reset_left_ = 0, mem_reset_left_ = 0;
 
     // Register slave
@@ -386,7 +385,6 @@ private:
             if (!jtag_waiting_) fail("JTAG ack without a request");
             if (jtag_read_ && rdata != jtag_count_) fail("JTAG read returned " + hex(rdata));
             jtag_waiting_ = false;
-            ++jtag_done;
         }
         if (jtag_enabled && !jtag_waiting_ && random_() % 6 == 0) {
             jtag_read_ = jtag_count_ != 0 && random_() % 2;
@@ -401,13 +399,11 @@ private:
 
     void start_datagram(const std::vector<uint32_t>& words) {
         rx_words_.assign(words.begin(), words.end());
-        rx_total_ = words.size();
         rx_sent_ = 0;
         dut_.rx_length = static_cast<uint16_t>(words.size() * 4);
         dut_.rx_src_mac = 0x020000C0FFEEULL;
         dut_.rx_src_ip = 0xC0A80A02;
         dut_.rx_src_port = 40000;
-        rx_offered_at = solve_cycle;
     }
 
     void drive_rx() {
@@ -607,7 +603,6 @@ struct Named {
     Request request;
     bool has_answer = false;
     Frame answer;
-    uint32_t swap_m = 0;
 };
 
 class Runner {
@@ -639,9 +634,7 @@ private:
     std::map<std::string, Named> named_;
     std::map<std::string, uint16_t> sessions_;
     std::map<std::string, uint16_t> next_sequence_;
-    std::map<std::string, std::vector<Frame>> readouts_;
     size_t seen_ = 0;
-    uint32_t last_tag_ = 0;
 
     static std::vector<std::string> split(const std::string& text) {
         std::istringstream stream(text);
@@ -730,7 +723,7 @@ private:
         return found;
     }
 
-    uint32_t value(const std::string& text, const std::string& step_name) {
+    uint32_t value(const std::string& text) {
         if (text.size() > 1 && text[0] == 'N' && isdigit(text[1])) {
             std::string name = "r" + text.substr(1);
             if (!named_.count(name) || !named_[name].has_answer) fail("no answer of " + name);
@@ -741,7 +734,6 @@ private:
             uint32_t extra = number(text.substr(5, text.size() - 6));
             return 50 * (last_swap_m_ + extra);
         }
-        (void)step_name;
         return number(text);
     }
 
@@ -800,10 +792,10 @@ private:
                 if (check.rfind("data=N", 0) == 0 && "r" + check.substr(6) == name) {
                     // the answer's own data names the value for later steps
                 } else if (check.rfind("data=", 0) == 0) {
-                    if (answer.words.at(4) != value(check.substr(5), name))
+                    if (answer.words.at(4) != value(check.substr(5)))
                         fail("data " + hex(answer.words[4]) + ", expected " + check.substr(5));
                 } else if (check.rfind("data>", 0) == 0) {
-                    if (!(answer.words.at(4) > value(check.substr(5), name)))
+                    if (!(answer.words.at(4) > value(check.substr(5))))
                         fail("data " + hex(answer.words[4]) + " not above " + check.substr(5));
                 } else if (check.rfind("bit", 0) == 0) {
                     auto equals = check.find('=');
@@ -879,7 +871,6 @@ private:
             Request request = operation(session, sequence, words, 4);
             named_[name].request = request;
             dispatch(request, at_release);
-            if (request.opcode == 4 && outcome.rfind("ok", 0) == 0) readouts_[name].clear();
             expect(name, request, outcome);
         } else if (verb == "again") {
             const std::string& name = words.at(1);
@@ -1097,7 +1088,6 @@ int throughput(uint32_t frames_wanted, uint32_t seed) {
     bench.line_rate = true;
     bench.capture_load = true;
     bench.record.base = 0x1FF000 + 17;
-    Runner runner(bench, false);
     auto make = [](uint8_t opcode, uint16_t session, uint16_t sequence, uint32_t argument,
                    std::vector<uint32_t> data, uint16_t count) {
         Request request;
@@ -1110,7 +1100,6 @@ int throughput(uint32_t frames_wanted, uint32_t seed) {
         request.words.insert(request.words.end(), data.begin(), data.end());
         return request;
     };
-    (void)runner;
 
     bench.send(make(1, 0, 0, 0x1234, {}, 0));
     if (!bench.run_while_not([&] { return !bench.frames.empty(); }, 100'000'000)) fail("no open answer");
