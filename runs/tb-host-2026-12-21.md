@@ -1,7 +1,9 @@
 # Unit testbench of the host port
 
 `make host-test`, `make host-full` and `make host-faults` ran on commit
-e3aded2 with Verilator 5.046 and g++ 12 at -O2. The testbench in `tb/host`
+e3aded2 with Verilator 5.046 and g++ 12 at -O2, and `make host-full`,
+`make host-faults` and `make host-fourstate` again on e99aba9 (same RTL,
+testbench cleaned up) with the same results. The testbench in `tb/host`
 drives `host_port` through the datagram interface and stands in for the
 MAC/IP unit, the register block with the plant's swap and restart rules, the
 JTAG bridge, the record manager and the SDRAM arbiter.
