@@ -18,7 +18,7 @@
 namespace {
 
 constexpr uint64_t SOLVE_PERIOD = 11111;  // ps, 90 MHz
-constexpr uint64_t MEM_PERIOD = 10000;    // ps, 100 MHz
+constexpr uint64_t MEM_PERIOD = 10000;    // ps, 100 MHz, changed by up to 0.3% with the seed
 constexpr uint64_t BYTE_TIME = 8000;      // ps per byte at 1 Gb/s
 constexpr int CYCLES_PER_US = 90;
 constexpr int FRAME_WORDS = 364;
@@ -179,7 +179,8 @@ struct Request {
 
 class Bench {
 public:
-    explicit Bench(uint32_t seed) : random_(seed) {
+    // Seeds 2 and 3 run mem_clk 0.3% slow and fast, so the crossings see every phase
+    explicit Bench(uint32_t seed) : random_(seed), mem_period_(MEM_PERIOD + (seed % 3 == 2 ? 30 : 0) - (seed % 3 == 0 ? 30 : 0)) {
         dut_.solve_clk = 0;
         dut_.mem_clk = 0;
         dut_.solve_rst = 1;
@@ -251,6 +252,7 @@ public:
 private:
     Vhost_port dut_;
     std::mt19937 random_;
+    uint64_t mem_period_;
     uint64_t time_ = 0, next_solve_ = 0, next_mem_ = 0;
 
     // Receive driver
@@ -294,7 +296,7 @@ private:
         }
         if (next_mem_ == next) {
             mem_edge();
-            next_mem_ += MEM_PERIOD;
+            next_mem_ += mem_period_;
         }
         wire();
     }
@@ -345,7 +347,8 @@ private:
             bus_we_ = we;
             bus_addr_ = addr;
             bus_wdata_ = wdata;
-            bus_countdown_ = (random_() % 8 == 0) ? 2 + random_() % 4 : 2;
+            // Most registers ack in 2 cycles, a scaler read waits up to 21
+            bus_countdown_ = (random_() % 8 == 0) ? 2 + random_() % 4 : (random_() % 32 == 0) ? 21 : 2;
         }
         jtag(jtag_ack, jtag_rdata, was_reset);
         plant.tick(timeout);

@@ -1,9 +1,9 @@
 # Unit testbench of the host port
 
 `make host-test`, `make host-full` and `make host-faults` ran on commit
-e3aded2 with Verilator 5.046 and g++ 12 at -O2, and `make host-full`,
-`make host-faults` and `make host-fourstate` again on e99aba9 (same RTL,
-testbench cleaned up) with the same results. The testbench in `tb/host`
+e3aded2 with Verilator 5.046 and g++ 12 at -O2, and every run below again on
+the testbench of the commit that adds this paragraph (same RTL), with the
+same results. The testbench in `tb/host`
 drives `host_port` through the datagram interface and stands in for the
 MAC/IP unit, the register block with the plant's swap and restart rules, the
 JTAG bridge, the record manager and the SDRAM arbiter.
@@ -29,7 +29,10 @@ uncorrectable word, a ring that overwrites the record during the readout,
 a mem_clk reset during a readout and the watchdog. A replay, BUSY, STALE
 and dropped request must leave the register bus without a transfer, and every
 word of an OK data frame must have been readable in the cycle of its read
-command.
+command. The register stand-in acks in 2 cycles, in 2 to 5 cycles for one
+request in 8 and in 21 cycles (a scaler read) for one in 32. The transmit
+FIFO stand-in refuses a word one cycle in five. Seeds 2 and 3 run mem_clk
+0.3% slow and fast against solve_clk.
 
 ## Readout rate
 
@@ -85,8 +88,8 @@ timeout of 20 µs, which is 90 T + 2.
 
 The MAC/IP unit, the record manager and the SDRAM arbiter are stand-ins, and
 their real timing (for example the controller's row-burst latency and the
-round-robin mode) was not run. solve_clk and mem_clk have fixed periods of
-11.111 ns and 10 ns with no drift. The JTAG stand-in writes and reads one
+round-robin mode) was not run. The clocks keep their periods through a run,
+so there is no drift within one run. The JTAG stand-in writes and reads one
 register only, so the arbiter's priority is not checked cycle by cycle.
 Line coverage was not measured. The four-state run covers the unit alone
 after reset and one request, with the resets starting unknown, because the
