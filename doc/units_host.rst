@@ -174,7 +174,11 @@ readout      2                           24
 ===========  ==========================  ==================
 
 The word address of a read or write is bits 19 to 0 of the argument, and the
-address counts on modulo 2^20 across the words of one request.
+address counts on modulo 2^20 across the words of one request. The port
+relies on ``rx_length`` to match the words delivered. A write datagram that
+ends before its count gets no answer and does not advance the expected
+sequence, and the words before its end may already have been written, as
+after a reset.
 
 =================  ==========  ====================================================  =====
 Answer             Status      Session, sequence, argument                           Count

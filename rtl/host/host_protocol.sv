@@ -180,7 +180,7 @@ module host_protocol (
 
     // Receive, judge and execute one request at a time
     assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN
-                                 || (state == WRITE_ISSUE && word_index > 9'd2));
+                                 || (state == WRITE_ISSUE && word_index > 9'd2 && !seen_last));
 
     // Keep the session counter out of the reset, so a session opened after a solve_clk
     // reset never gets the number of the session before it
@@ -357,10 +357,12 @@ module host_protocol (
                         bus_addr  <= word_address;
                         bus_wdata <= early[word_index[1:0]];
                         state     <= WRITE_WAIT;
+                    end else if (seen_last) begin
+                        // The datagram ended before its count: stop without an answer, as after a reset
+                        state <= HEADER;
                     end else if (rx_valid) begin
                         seen_last <= rx_last;
                         if (rx_last && word_index != final_index) begin
-                            // The datagram ended early: stop without an answer, as after a reset
                             state <= HEADER;
                         end else begin
                             bus_req   <= 1'b1;

@@ -172,6 +172,7 @@ struct Record {
 
 struct Request {
     std::vector<uint32_t> words;
+    uint16_t length = 0;  // rx_length to claim, 0 for the true length
     uint16_t session = 0, sequence = 0;
     uint8_t opcode = 0;
     uint32_t argument = 0;
@@ -224,7 +225,7 @@ public:
     bool in_reset() const { return dut_.solve_rst; }
     bool timeout_level() const { return dut_.host_timeout; }
 
-    void send(const Request& request) { pending_rx_.push_back(request.words); }
+    void send(const Request& request) { pending_rx_.push_back(request); }
     bool rx_idle() const { return pending_rx_.empty() && rx_words_.empty(); }
 
     void solve_reset(int cycles) { reset_left_ = cycles; }
@@ -232,7 +233,7 @@ public:
     bool mem_in_reset() const { return dut_.mem_rst; }
 
     // Present the next datagram in the first cycle after the reset ends
-    void send_at_release(const Request& request) { release_rx_ = request.words; }
+    void send_at_release(const Request& request) { release_rx_ = request; }
 
     void run_until(uint64_t ps) {
         while (time_ < ps) step();
@@ -256,9 +257,9 @@ private:
     uint64_t time_ = 0, next_solve_ = 0, next_mem_ = 0;
 
     // Receive driver
-    std::deque<std::vector<uint32_t>> pending_rx_;
+    std::deque<Request> pending_rx_;
     std::deque<uint32_t> rx_words_;
-    std::vector<uint32_t> release_rx_;
+    Request release_rx_;
     size_t rx_sent_ = 0;
     int reset_left_ = 0, mem_reset_left_ = 0;
 
@@ -363,10 +364,10 @@ private:
         if (dut_.solve_rst) {
             rx_words_.clear();
             pending_rx_.clear();
-        } else if (was_reset && !release_rx_.empty()) {
+        } else if (was_reset && !release_rx_.words.empty()) {
             start_datagram(release_rx_);
-            release_rx_.clear();
-        } else if (rx_words_.empty() && !pending_rx_.empty() && release_rx_.empty()) {
+            release_rx_ = Request{};
+        } else if (rx_words_.empty() && !pending_rx_.empty() && release_rx_.words.empty()) {
             start_datagram(pending_rx_.front());
             pending_rx_.pop_front();
         }
@@ -400,10 +401,10 @@ private:
         }
     }
 
-    void start_datagram(const std::vector<uint32_t>& words) {
-        rx_words_.assign(words.begin(), words.end());
+    void start_datagram(const Request& request) {
+        rx_words_.assign(request.words.begin(), request.words.end());
         rx_sent_ = 0;
-        dut_.rx_length = static_cast<uint16_t>(words.size() * 4);
+        dut_.rx_length = request.length ? request.length : static_cast<uint16_t>(request.words.size() * 4);
         dut_.rx_src_mac = 0x020000C0FFEEULL;
         dut_.rx_src_ip = 0xC0A80A02;
         dut_.rx_src_port = 40000;
@@ -690,10 +691,13 @@ private:
         if (op == "readout")
             return build(4, session, sequence, number(words.at(at + 1)),
                          {number(words.at(at + 2)), number(words.at(at + 3))}, 2);
-        if (op == "raw") {
-            // raw W0 W1 ...: send words as they are, for malformed datagrams
+        if (op == "raw" || op == "rawlength") {
+            // raw W0 W1 ...: send words as they are, for malformed datagrams.
+            // rawlength L W0 W1 ...: the same with rx_length L, as from a MAC/IP unit in error.
             Request request;
-            for (size_t i = at + 1; i < words.size(); ++i) request.words.push_back(number(words[i]));
+            size_t first = at + 1;
+            if (op == "rawlength") request.length = static_cast<uint16_t>(number(words.at(first++)));
+            for (size_t i = first; i < words.size(); ++i) request.words.push_back(number(words[i]));
             request.opcode = (request.words[0] >> 8) & 0xFF;
             request.session = request.words[1] >> 16;
             request.sequence = request.words[1] & 0xFFFF;
@@ -747,9 +751,10 @@ private:
         if (outcome.empty()) fail("no outcome");
         uint64_t transactions = bench_.host_transactions();
         Frame answer;
-        if (outcome[0] == "none") {
+        if (outcome[0] == "none" || outcome[0] == "cut") {
+            // cut: a datagram shorter than its count, whose first words may have been written
             if (wait_answer(request, answer, 100'000'000)) fail("answered, expected none");
-            if (bench_.host_transactions() != transactions && !bench_.in_reset())
+            if (outcome[0] == "none" && bench_.host_transactions() != transactions && !bench_.in_reset())
                 fail("a dropped request reached the register bus");
             return;
         }
