@@ -329,14 +329,14 @@ host port gives the figures.
 ==========================  ==========
 Resource (yosys ``stat``)   Count
 ==========================  ==========
-LUT4                        1,982
+LUT4                        2,018
 CCU2C                       350
 TRELLIS_DPR16X4             25
 TRELLIS_FF                  2,412
 DP16KD                      5
 ==========================  ==========
 
-Counting each CCU2C as two LUT4, the unit takes 2,682 LUT4 against a target
+Counting each CCU2C as two LUT4, the unit takes 2,718 LUT4 against a target
 of 1,800, and 5 EBR against 4. Two EBR hold the answer store and three the
 readout buffer. Every block RAM output is registered before any selection,
 because its clock-to-output time of about 4.2 ns leaves too little of the

@@ -1,6 +1,6 @@
 # Out-of-context timing of the host port
 
-`make ooc-host` ran on the RTL of commit e3aded2 for seeds 1 and 2 side by
+`make ooc-host` ran on the RTL of commit 6f755fe for seeds 1 and 2 side by
 side (yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context`
 with the heap placer, LFE5U-85F-8BG554). One run places `host_port` with
 solve_clk constrained at 120 MHz and mem_clk at 133 MHz, so it times the
@@ -10,24 +10,27 @@ port) together. Both seeds pass.
 
 | Seed | solve_clk at 120 | mem_clk at 133 | solve_clk to mem_clk | mem_clk to solve_clk |
 |---|---|---|---|---|
-| 1 | 159.39 MHz | 149.70 MHz | 4.57 ns | 1.01 ns |
-| 2 | 158.13 MHz | 150.56 MHz | 4.09 ns | 1.16 ns |
+| 1 | 154.23 MHz | 141.34 MHz | 4.77 ns | 0.96 ns |
+| 2 | 131.44 MHz | 151.61 MHz | 3.79 ns | 0.97 ns |
 
 ```
-check_ooc: PASS solve_clk: 159.39 MHz against 120 MHz
-check_ooc: PASS mem_clk: 149.70 MHz against 133 MHz
-check_ooc: cells DP16KD 5, TRELLIS_COMB 3018, TRELLIS_FF 2412, TRELLIS_RAMW 25
-check_ooc: PASS mem_clk to solve_clk: 1.01 ns against 15.0 ns
-check_ooc: PASS solve_clk to mem_clk: 4.57 ns against 15.0 ns
+check_ooc: PASS solve_clk: 154.23 MHz against 120 MHz
+check_ooc: PASS mem_clk: 141.34 MHz against 133 MHz
+check_ooc: cells DP16KD 5, TRELLIS_COMB 3054, TRELLIS_FF 2412, TRELLIS_RAMW 25
+check_ooc: PASS mem_clk to solve_clk: 0.96 ns against 15.0 ns
+check_ooc: PASS solve_clk to mem_clk: 4.77 ns against 15.0 ns
 ```
 
-The critical solve_clk path of seed 1 (6.27 ns, 1.66 ns logic and 4.61 ns
-routing) runs from the argument of a request to the load enable of the open
-session's first sequence, and that of seed 2 (6.32 ns) from the expected
-sequence through the window compare to the registered copy flag. The
-critical mem_clk path on both seeds (6.68 ns on seed 1, 2.54 ns logic and
-4.14 ns routing) runs from the registered command address through the row
-remainder and the piece measure to the words left in the command. The paths from solve_clk to mem_clk are
+The worst figure is solve_clk on seed 2, 9.5% above its 120 MHz target and
+46% above 90 MHz. Its critical path (7.61 ns, 1.66 ns logic and 5.94 ns
+routing) runs from the word index of a write through the choice between a
+pre-read word and the receive stream to the load enable of the bus write
+data. On seed 1 the critical solve_clk path (6.48 ns) runs from the open
+session's tag through the copy compare to the load enable of its first
+sequence. The critical mem_clk paths (7.07 ns on seed 1, 1.88 ns logic and
+5.20 ns routing, and 6.60 ns on seed 2) run from the piece index to the
+write data of the frame table and from the buffer occupancy through the room
+compare to the readout state. The paths from solve_clk to mem_clk are
 the descriptor fields, which are held still from before `desc_req` rises
 until the mem side has raised `desc_ack`, so they have at least the two
 synchronizer cycles.
@@ -61,10 +64,11 @@ stamp.
 | c47b5e1 | frame offer and busy flag registered | 160.03 MHz | 160.28 MHz | 137.27 MHz | 129.47 MHz |
 | acfcf59 | registered last index, readout stamp taken when its answer starts | 139.51 MHz | 142.49 MHz | 143.06 MHz | 146.18 MHz |
 | e3aded2 | frame length kept in the frame table, no copy of the host port's request in the arbiter | 159.39 MHz | 158.13 MHz | 149.70 MHz | 150.56 MHz |
+| 6f755fe | a write datagram that ends before its count stops | 154.23 MHz | 131.44 MHz | 141.34 MHz | 151.61 MHz |
 
-The solve_clk figure of acfcf59 is lower than that of c47b5e1 although the
-solve_clk logic did not change between them, which is the spread of the
-placement. Seed 2 of 23eb91c was overwritten before its figures were noted.
+The solve_clk figures of acfcf59 and of seed 2 of 6f755fe are lower than
+those of the commits before them, although the solve_clk logic changed
+little or not at all, which is the spread of the placement. Seed 2 of 23eb91c was overwritten before its figures were noted.
 
 ## Resources
 
@@ -73,16 +77,18 @@ placement. Seed 2 of 23eb91c was overwritten before its figures were noted.
 | 80176b3, first version | 2,293 | 410 | 3,113 | 0 | 2,587 | 5 |
 | acfcf59 | 2,088 | 374 | 2,836 | 21 | 2,464 | 5 |
 | e3aded2 | 1,982 | 350 | 2,682 | 25 | 2,412 | 5 |
+| 6f755fe | 2,018 | 350 | 2,718 | 25 | 2,412 | 5 |
 
 The target for this part is 1,800 LUT4 and 4 EBR, inside an allocation of
 4,000 LUT4 and 8 EBR for the MAC and the protocol together. The part is
-882 LUT4 and one EBR over its target. The stored answer headers and the
+918 LUT4 and one EBR over its target. The stored answer headers and the
 readout frame table moved into distributed RAM, the readout planning uses
 word counters instead of absolute offsets, each frame's length is kept in
 the frame table, the buffer pointers step by block, the transmitter reads
 headers from the held descriptor and the arbiter copies only the JTAG
-bridge's request. With the registers added for timing, the unit has 431
-LUT4 fewer than the first version. A transmit queue of two words instead
+bridge's request. With the registers added for timing, the unit has 395
+LUT4 fewer than the first version. The synthesis after the stop for a
+short write datagram has 36 LUT4 more than that of e3aded2. A transmit queue of two words instead
 of four would save about 40 LUT4 more, but it lowered the readout rate of
 the testbench from 932.2 to 913.7 Mb/s, so it was not kept. What remains is mostly the readout (record checks before and
 after each command, piece and frame accounting) and the 128-bit descriptor

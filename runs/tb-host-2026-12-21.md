@@ -1,9 +1,7 @@
 # Unit testbench of the host port
 
-`make host-test`, `make host-full` and `make host-faults` ran on commit
-e3aded2 with Verilator 5.046 and g++ 12 at -O2, and every run below again on
-the testbench of the commit that adds this paragraph (same RTL), with the
-same results. The testbench in `tb/host`
+Every run below was made on commit 6f755fe with Verilator 5.046, Icarus 13
+and g++ 12 at -O2. The testbench in `tb/host`
 drives `host_port` through the datagram interface and stands in for the
 MAC/IP unit, the register block with the plant's swap and restart rules, the
 JTAG bridge, the record manager and the SDRAM arbiter.
@@ -12,7 +10,7 @@ JTAG bridge, the record manager and the SDRAM arbiter.
 |---|---|---|---|
 | `make host-test` | 8 host cases of `tests/cases/protocol`, 10 cases of `tests/cases/host`, 3 refused cases, readout of 200 frames | 22 passed, 0 failed | 23 s with the build |
 | `make host-full` | the same cases on seeds 1 to 3, readout of 10,000 frames | 58 passed, 0 failed | 23 s |
-| `make host-faults` | 5 planted faults, each in its own copy of the RTL | 5 passed, 0 failed | 121 s |
+| `make host-faults` | 6 planted faults, each in its own copy of the RTL | 6 passed, 0 failed | 111 s |
 | `make host-fourstate` | Icarus from unknown flip-flops through both resets and an open request, and a copy without the reset of the transmit queue count | 2 passed, 0 failed (RTL 0 unknown outputs, the copy 338) | 1 s |
 
 The protocol cases are those that the host protocol model's counterexamples
@@ -22,7 +20,8 @@ register-domain reset with a swap pending, the delayed older open, the swap
 cutoff at offset 20 and the window counted from the oldest request. The own
 cases add the window wrap at 2^16, a restarted host, a solve_clk reset in
 the middle of a block write with requests in the first cycle after two
-resets end, 256-word block access beside JTAG traffic, malformed datagrams,
+resets end, 256-word block access beside JTAG traffic, malformed datagrams
+and write datagrams that end before their count,
 the BUSY rule for the swap bit inside block writes, ERROR for unwritten,
 overwritten, foreign and idle records, a lost data frame read again, an
 uncorrectable word, a ring that overwrites the record during the readout,
@@ -66,6 +65,12 @@ handshake as idle and replace a descriptor that mem_clk was still sending.
 The synchronizer is now outside the reset. No case reaches that window, so
 this fix is not covered by a test.
 
+The same review found that a write datagram that ended before its count
+(possible only if `rx_length` disagrees with the words delivered) left the
+port waiting for more words, so it took the next datagram's words as write
+data. It now stops without an answer. The case `block_and_malformed` sends
+such datagrams, and the sixth planted fault shows that it catches the wait.
+
 The rate first measured 936.2 Mb/s and fell to 922.1 Mb/s when a stage was
 added to the transmit pipeline. The stand-in FIFO then kept 42 bytes of
 header room for every word instead of only the first word of a frame, so the
@@ -79,6 +84,7 @@ that fixed the figure is 932.2 Mb/s.
 | the session counter restarts with the solve_clk reset | `host_register_reset` |
 | the range check after the read command is left out | `readout_overrun` |
 | a request that passes the session check does not restart the watchdog | `watchdog` |
+| a write datagram that ends before its count waits for more words | `block_and_malformed` |
 
 The watchdog case prints `host_alive 3 cycles after the last header word,
 host_timeout first high 1802 solve_clk cycles after host_alive` for a
