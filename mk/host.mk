@@ -1,0 +1,64 @@
+# Host port: unit testbench, planted faults and out-of-context timing
+
+HOST_BUILD := $(BUILD)/host
+HOST_RTL   := rtl/timing/cdc_sync.sv rtl/host/host_answer_ram.sv rtl/host/register_arbiter.sv \
+              rtl/host/host_watchdog.sv rtl/host/host_protocol.sv rtl/host/host_readout.sv \
+              rtl/host/host_transmit.sv rtl/host/host_port.sv
+HOST_TB    := $(HOST_BUILD)/tb/Vhost_port
+
+.PHONY: host-lint host-test host-full host-faults host-fourstate ooc-host
+
+host-lint:
+	@echo "host-lint: verilator -Wall on $(words $(HOST_RTL)) files"
+	verilator --lint-only -Wall --top-module host_port $(HOST_RTL)
+
+$(HOST_TB): $(HOST_RTL) tb/host/host_tb.cpp
+	@mkdir -p $(HOST_BUILD)/tb
+	rm -f $@
+	verilator --cc --exe --build -j 2 --top-module host_port --Mdir $(HOST_BUILD)/tb \
+	  -CFLAGS "-O2 -std=c++17" $(abspath $(HOST_RTL)) $(CURDIR)/tb/host/host_tb.cpp
+
+# Short form for CI
+host-test: host-lint $(HOST_TB)
+	$(PYTHON) tb/host/run_host_tests.py --bench $(HOST_TB) --short
+
+host-full: host-lint $(HOST_TB)
+	$(PYTHON) tb/host/run_host_tests.py --bench $(HOST_TB)
+
+# Plant each fault of the list in a copy of the RTL and require a failing scenario
+host-faults:
+	$(PYTHON) tb/host/run_host_tests.py --faults tests/cases/host/faults.txt --build $(HOST_BUILD)/faults
+
+# Four-state run after reset under Icarus, and a copy with a reset left out that it must refuse
+host-fourstate:
+	$(PYTHON) tb/host/run_fourstate.py --build $(HOST_BUILD)/fourstate
+
+CHECK_TARGETS += host-test host-fourstate
+FULL_TARGETS  += host-full host-faults ooc-host
+
+# Out of context, solve_clk at 120 MHz and mem_clk at 133 MHz in one run per seed
+HOST_OOC   := $(HOST_BUILD)/ooc
+HOST_SEEDS ?= 1 2
+# The static placer left one of the five DP16KD overlapping after 4,900 iterations, so the heap placer is used
+HOST_PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
+
+$(HOST_OOC)/host_port.json: $(HOST_RTL)
+	@mkdir -p $(@D)
+	@echo "ooc-host: synth_ecp5 of host_port"
+	yosys -q -l $(@D)/synth.log -p "read_slang $(abspath $(HOST_RTL)) --top host_port" \
+	  -p "synth_ecp5 -nowidelut -top host_port -json $@.new" -p "tee -q -o $(@D)/stat.txt stat"
+	mv $@.new $@
+
+$(HOST_OOC)/seed%/report.json: $(HOST_OOC)/host_port.json tb/host/ooc_clocks.py
+	@mkdir -p $(@D)
+	@echo "ooc-host: nextpnr-ecp5 seed $*"
+	$(HOST_PNR) --json $< --pre-pack $(CURDIR)/tb/host/ooc_clocks.py --seed $* \
+	  --report $@.new --log $(@D)/pnr.log > /dev/null 2>&1
+	mv $@.new $@
+
+ooc-host: $(foreach s,$(HOST_SEEDS),$(HOST_OOC)/seed$(s)/report.json)
+	@for s in $(HOST_SEEDS); do \
+	    echo "ooc-host: seed $$s"; \
+	    $(PYTHON) tb/link/check_ooc.py $(HOST_OOC)/seed$$s/report.json solve_clk=120 mem_clk=133 \
+	      --log $(HOST_OOC)/seed$$s/pnr.log --cross-max 15 || exit 1; \
+	done

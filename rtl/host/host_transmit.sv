@@ -1,0 +1,222 @@
+// Answer and data frame transmitter
+
+module host_transmit (
+    input  logic         clk,
+    input  logic         reset,
+
+    // Answer descriptor from the solve_clk side, four-phase
+    input  logic         desc_req,
+    output logic         desc_ack,
+    input  logic [127:0] desc_header,
+    input  logic [1:0]   desc_slot,
+    input  logic [8:0]   desc_words,
+    input  logic [47:0]  desc_mac,
+    input  logic [31:0]  desc_ip,
+    input  logic [15:0]  desc_port,
+    input  logic         desc_readout,
+    input  logic [31:0]  desc_record,
+    input  logic [24:0]  desc_offset,
+    input  logic [25:0]  desc_length,
+
+    // Answer store read port
+    output logic         answer_read,
+    output logic [9:0]   answer_address,
+    input  logic [31:0]  answer_data,
+
+    // Readout engine
+    output logic         readout_start,
+    output logic [31:0]  readout_record,
+    output logic [24:0]  readout_offset,
+    output logic [25:0]  readout_length,
+    input  logic         readout_busy,
+    input  logic         frame_valid,
+    input  logic [2:0]   frame_status,
+    input  logic [24:0]  frame_offset,
+    input  logic [8:0]   frame_count,
+    output logic         frame_done,
+    output logic         word_read,
+    input  logic [31:0]  word_data,
+
+    // Transmit FIFO of the MAC/IP unit
+    output logic         tx_valid,
+    input  logic         tx_ready,
+    output logic [31:0]  tx_data,
+    output logic         tx_first,
+    output logic         tx_last,
+    output logic [1:0]   tx_bytes,
+    output logic [47:0]  tx_dst_mac,
+    output logic [31:0]  tx_dst_ip,
+    output logic [15:0]  tx_dst_port,
+    output logic [15:0]  tx_length
+);
+
+    localparam logic [15:0] MAGIC   = 16'h4448;
+    localparam logic [7:0]  OP_DATA = 8'h85;
+
+    typedef enum logic [1:0] {IDLE, ANSWER, DATA} state_t;
+    state_t state;
+
+    logic req_synced;
+
+    cdc_sync req_sync (.clk, .rst(reset), .async_in(desc_req), .sync_out(req_synced));
+
+    // Frame being sent. Answer headers are read from the held descriptor, which stays
+    // still until the ack, and data frame headers from the head frame of the readout.
+    logic [3:0][31:0] answer_header, data_header;
+    logic [8:0]       words, index, last_index;
+    logic             final_word;
+    logic [1:0]       slot;
+    logic [3:0]       position;
+    logic             from_answer;
+    logic             answered;
+
+    // Destination and stamp of the running readout
+    logic [47:0] data_mac;
+    logic [31:0] data_ip;
+    logic [15:0] data_port;
+    logic [15:0] data_session, data_sequence;
+
+    // Output queue, refilled through three stages: the block RAM read, a register straight
+    // after the block RAM output, which is slow, and the source selection.
+    logic [3:0][33:0] queue;
+    logic [1:0]       queue_head, queue_tail;
+    logic [2:0]       queue_count;
+    logic [1:0]       in_flight, flight_header, flight_answer, flight_first, flight_last;
+    logic [1:0][31:0] flight_word;
+    logic [31:0]      answer_held;
+    logic             staged;
+    logic [33:0]      staged_word;
+    logic             issue, pop;
+
+    assign pop      = tx_valid && tx_ready;
+    assign tx_valid = queue_count != 0;
+    assign tx_data  = queue[queue_head][31:0];
+    assign tx_first = queue[queue_head][33];
+    assign tx_last  = queue[queue_head][32];
+    assign tx_bytes = 2'd0;
+
+    assign answer_header = desc_header;
+    assign data_header   = {MAGIC, OP_DATA, 5'd0, frame_status, data_session, data_sequence,
+                            7'd0, frame_offset, 7'd0, frame_count, 16'd0};
+
+    assign issue = (state == ANSWER || state == DATA)
+                   && ({1'b0, queue_count} + {3'd0, in_flight[0]} + {3'd0, in_flight[1]} + {3'd0, staged}) <= 4'd2;
+
+    assign final_word = (position == 4'd3 && words == 0) || (position == 4'd4 && index == last_index);
+
+    assign answer_read    = issue && position == 4'd4;
+    assign answer_address = {slot, index[7:0]};
+    assign word_read      = issue && position == 4'd4 && !from_answer;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            state         <= IDLE;
+            desc_ack      <= 1'b0;
+            answered      <= 1'b0;
+            readout_start <= 1'b0;
+            frame_done    <= 1'b0;
+            queue_head    <= '0;
+            queue_tail    <= '0;
+            queue_count   <= '0;
+            in_flight     <= '0;
+            staged        <= 1'b0;
+        end else begin
+            readout_start <= 1'b0;
+            frame_done    <= 1'b0;
+
+            // Close the handshake once the request is withdrawn
+            if (desc_ack && !req_synced) begin
+                desc_ack <= 1'b0;
+                answered <= 1'b0;
+            end
+
+            case (state)
+                // Answers go first, a readout request waits for the previous range
+                IDLE: begin
+                    position <= '0;
+                    index    <= '0;
+                    if (req_synced && !answered && !(desc_readout && readout_busy)) begin
+                        words       <= desc_words;
+                        last_index  <= desc_words - 1'b1;
+                        slot        <= desc_slot;
+                        from_answer <= 1'b1;
+                        tx_dst_mac  <= desc_mac;
+                        tx_dst_ip   <= desc_ip;
+                        tx_dst_port <= desc_port;
+                        tx_length   <= 16'd16 + {5'd0, desc_words, 2'b00};
+                        state       <= ANSWER;
+
+                        // Take the range and stamp of a readout with its answer, the previous one has ended
+                        if (desc_readout) begin
+                            readout_record <= desc_record;
+                            readout_offset <= desc_offset;
+                            readout_length <= desc_length;
+                            data_mac       <= desc_mac;
+                            data_ip        <= desc_ip;
+                            data_port      <= desc_port;
+                            data_session   <= answer_header[2][31:16];
+                            data_sequence  <= answer_header[2][15:0];
+                        end
+                    end else if (frame_valid && !frame_done) begin
+                        words       <= frame_count;
+                        last_index  <= frame_count - 1'b1;
+                        from_answer <= 1'b0;
+                        tx_dst_mac  <= data_mac;
+                        tx_dst_ip   <= data_ip;
+                        tx_dst_port <= data_port;
+                        tx_length   <= 16'd16 + {5'd0, frame_count, 2'b00};
+                        state       <= DATA;
+                    end
+                end
+
+                default: if (issue) begin
+                    if (position != 4'd4) begin
+                        position <= position + 1'b1;
+                    end else begin
+                        index <= index + 1'b1;
+                    end
+
+                    // Finish the frame with its last word
+                    if (final_word) begin
+                        state <= IDLE;
+                        if (state == ANSWER) begin
+                            answered      <= 1'b1;
+                            desc_ack      <= 1'b1;
+                            readout_start <= desc_readout;
+                        end else begin
+                            frame_done <= 1'b1;
+                        end
+                    end
+                end
+            endcase
+
+            // Read the word issued, hold the block RAM output, then select the source
+            in_flight <= {in_flight[0], issue};
+            if (issue) begin
+                flight_header[0] <= position != 4'd4;
+                flight_answer[0] <= from_answer;
+                flight_word[0]   <= from_answer ? answer_header[3 - position[1:0]] : data_header[3 - position[1:0]];
+                flight_first[0]  <= position == 4'd0;
+                flight_last[0]   <= final_word;
+            end
+            flight_header[1] <= flight_header[0];
+            flight_answer[1] <= flight_answer[0];
+            flight_word[1]   <= flight_word[0];
+            flight_first[1]  <= flight_first[0];
+            flight_last[1]   <= flight_last[0];
+            answer_held      <= answer_data;
+
+            staged <= in_flight[1];
+            if (in_flight[1])
+                staged_word <= {flight_first[1], flight_last[1],
+                                flight_header[1] ? flight_word[1] : flight_answer[1] ? answer_held : word_data};
+            if (staged) begin
+                queue[queue_tail] <= staged_word;
+                queue_tail        <= queue_tail + 1'b1;
+            end
+            queue_count <= queue_count + (staged ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
+            if (pop) queue_head <= queue_head + 1'b1;
+        end
+    end
+
+endmodule
