@@ -29,6 +29,13 @@ rtl/sdram/sdram_core.sv
 rtl/sdram/sdram_pins.sv
 rtl/sdram/sdram_registers.sv
 rtl/sdram/sdram_subsystem.sv
+rtl/host/register_arbiter.sv
+rtl/host/host_watchdog.sv
+rtl/host/host_answer_ram.sv
+rtl/host/host_protocol.sv
+rtl/host/host_transmit.sv
+rtl/host/host_readout.sv
+rtl/host/host_port.sv
 rtl/top/reset_sync.sv
 rtl/top/domain_reset.sv
 rtl/top/clock_gen.sv

@@ -116,24 +116,60 @@ module dovetail_top (
     logic [19:0] bus_addr;
     logic [31:0] bus_wdata, bus_rdata;
 
+    // Masters: the host port first, then the JTAG bridge, through the host port's arbiter
+    logic        arbiter_req, arbiter_we, arbiter_ack;
+    logic [19:0] arbiter_addr;
+    logic [31:0] arbiter_wdata;
+    logic        jtag_req, jtag_we, jtag_ack;
+    logic [19:0] jtag_addr;
+    logic [31:0] jtag_wdata, jtag_rdata;
+
 `ifdef DOVETAIL_TB
-    assign bus_req      = tb_reg_req;
-    assign bus_we       = tb_reg_we;
-    assign bus_addr     = tb_reg_addr;
-    assign bus_wdata    = tb_reg_wdata;
-    assign tb_reg_ack   = bus_ack;
+    // The testbench's direct port takes the bus ahead of the arbiter, so that the unit
+    // scenarios keep their cycle timing; a scenario never uses both at once
+    logic tb_owner;
+
+    always_ff @(posedge solve_clk)
+        if (solve_rst)
+            tb_owner <= 1'b0;
+        else if (tb_reg_req)
+            tb_owner <= 1'b1;
+        else if (arbiter_req)
+            tb_owner <= 1'b0;
+
+    always_ff @(posedge solve_clk)
+        if (!solve_rst && tb_reg_req && arbiter_req)
+            $error("testbench register request in the same cycle as the host port's");
+
+    assign bus_req      = tb_reg_req || arbiter_req;
+    assign bus_we       = tb_reg_req ? tb_reg_we    : arbiter_we;
+    assign bus_addr     = tb_reg_req ? tb_reg_addr  : arbiter_addr;
+    assign bus_wdata    = tb_reg_req ? tb_reg_wdata : arbiter_wdata;
+    assign tb_reg_ack   = bus_ack && tb_owner;
     assign tb_reg_rdata = bus_rdata;
+    assign arbiter_ack  = bus_ack && !tb_owner;
+
+    assign jtag_req   = 1'b0;
+    assign jtag_we    = 1'b0;
+    assign jtag_addr  = '0;
+    assign jtag_wdata = '0;
 `else
     jtag_bridge jtag (
         .clk   (solve_clk),
         .reset (solve_rst),
-        .req   (bus_req),
-        .we    (bus_we),
-        .addr  (bus_addr),
-        .wdata (bus_wdata),
-        .ack   (bus_ack),
-        .rdata (bus_rdata)
+        .req   (jtag_req),
+        .we    (jtag_we),
+        .addr  (jtag_addr),
+        .wdata (jtag_wdata),
+        .ack   (jtag_ack),
+        .rdata (jtag_rdata)
     );
+
+    assign bus_req     = arbiter_req;
+    assign bus_we      = arbiter_we;
+    assign bus_addr    = arbiter_addr;
+    assign bus_wdata   = arbiter_wdata;
+    assign arbiter_ack = bus_ack;
 `endif
 
     logic        slave_req, slave_we, link_ack;
@@ -402,7 +438,7 @@ module dovetail_top (
         .solve_rst     (solve_rst),
         .pll_a_locked  (pll_a_locked),
         .pll_b_locked  (pll_b_locked),
-        .host_timeout  (1'b0),
+        .host_timeout  (host_timeout),
         .plant_fault   (plant_fault),
         .shoot_engine  (shoot_engine),
         .gate_overflow (gate_overflow),
@@ -545,6 +581,87 @@ module dovetail_top (
     assign mdc         = 1'b0;
     assign phy_reset_n = 1'b0;
 
+    // ------------------------------------------------------------ host port protocol, readout and watchdog
+
+    logic        host_rx_valid, host_rx_ready, host_rx_first, host_rx_last;
+    logic [31:0] host_rx_data, host_rx_src_ip;
+    logic [1:0]  host_rx_bytes, host_tx_bytes;
+    logic [47:0] host_rx_src_mac, host_tx_dst_mac;
+    logic [15:0] host_rx_src_port, host_rx_length, host_tx_dst_port, host_tx_length;
+    logic        host_tx_valid, host_tx_ready, host_tx_first, host_tx_last;
+    logic [31:0] host_tx_data, host_tx_dst_ip;
+    logic        host_alive, host_timeout, session_open;
+    logic [15:0] session_number, session_expected;
+    logic        check_valid, check_done, check_ok;
+    logic [31:0] check_record;
+    logic [24:0] check_offset, check_base;
+    logic [10:0] check_words;
+
+    host_port #(.CYCLES_PER_US(90)) host (
+        .solve_clk        (solve_clk),
+        .solve_rst        (solve_rst),
+        .mem_clk          (mem_clk),
+        .mem_rst          (mem_rst),
+        .rx_valid         (host_rx_valid),
+        .rx_ready         (host_rx_ready),
+        .rx_data          (host_rx_data),
+        .rx_first         (host_rx_first),
+        .rx_last          (host_rx_last),
+        .rx_bytes         (host_rx_bytes),
+        .rx_src_mac       (host_rx_src_mac),
+        .rx_src_ip        (host_rx_src_ip),
+        .rx_src_port      (host_rx_src_port),
+        .rx_length        (host_rx_length),
+        .tx_valid         (host_tx_valid),
+        .tx_ready         (host_tx_ready),
+        .tx_data          (host_tx_data),
+        .tx_first         (host_tx_first),
+        .tx_last          (host_tx_last),
+        .tx_bytes         (host_tx_bytes),
+        .tx_dst_mac       (host_tx_dst_mac),
+        .tx_dst_ip        (host_tx_dst_ip),
+        .tx_dst_port      (host_tx_dst_port),
+        .tx_length        (host_tx_length),
+        .jtag_req         (jtag_req),
+        .jtag_we          (jtag_we),
+        .jtag_addr        (jtag_addr),
+        .jtag_wdata       (jtag_wdata),
+        .jtag_ack         (jtag_ack),
+        .jtag_rdata       (jtag_rdata),
+        .bus_req          (arbiter_req),
+        .bus_we           (arbiter_we),
+        .bus_addr         (arbiter_addr),
+        .bus_wdata        (arbiter_wdata),
+        .bus_ack          (arbiter_ack),
+        .bus_rdata        (bus_rdata),
+        .swap_pending     (bank_write_hold),
+        .watchdog_timeout (watchdog_timeout),
+        .host_alive       (host_alive),
+        .host_timeout     (host_timeout),
+        .session_open     (session_open),
+        .session_number   (session_number),
+        .session_expected (session_expected),
+        .check_valid      (check_valid),
+        .check_record     (check_record),
+        .check_offset     (check_offset),
+        .check_words      (check_words),
+        .check_done       (check_done),
+        .check_ok         (check_ok),
+        .check_base       (check_base),
+        .cmd_valid        (readout_cmd_valid),
+        .cmd_ready        (readout_cmd_ready),
+        .cmd_write        (readout_cmd_write),
+        .cmd_addr         (readout_cmd_addr),
+        .cmd_words        (readout_cmd_words),
+        .wr_valid         (readout_wr_valid),
+        .wr_ready         (readout_wr_ready),
+        .wr_data          (readout_wr_data),
+        .rd_valid         (readout_rd_valid),
+        .rd_data          (readout_rd_data),
+        .rd_corrected     (readout_rd_corrected),
+        .rd_uncorrectable (readout_rd_uncorrectable)
+    );
+
     // ------------------------------------------------------------ SDRAM controller, SECDED and arbiter
 
     logic        capture_cmd_valid, capture_cmd_ready, capture_cmd_write;
@@ -610,18 +727,28 @@ module dovetail_top (
         .sdram_dq                 (sdram_dq)
     );
 
-    // Capture writer and readout reader not wired yet
+    // Capture writer not wired yet
     assign capture_cmd_valid = 1'b0;
     assign capture_cmd_write = 1'b0;
     assign capture_cmd_addr  = '0;
     assign capture_cmd_words = '0;
     assign capture_wr_valid  = 1'b0;
     assign capture_wr_data   = '0;
-    assign readout_cmd_valid = 1'b0;
-    assign readout_cmd_write = 1'b0;
-    assign readout_cmd_addr  = '0;
-    assign readout_cmd_words = '0;
-    assign readout_wr_valid  = 1'b0;
-    assign readout_wr_data   = '0;
+
+    // MAC and scope record manager not wired yet
+    assign host_rx_valid    = 1'b0;
+    assign host_rx_data     = '0;
+    assign host_rx_first    = 1'b0;
+    assign host_rx_last     = 1'b0;
+    assign host_rx_bytes    = '0;
+    assign host_rx_src_mac  = '0;
+    assign host_rx_src_ip   = '0;
+    assign host_rx_src_port = '0;
+    assign host_rx_length   = '0;
+    assign host_tx_ready    = 1'b1;
+
+    always_ff @(posedge mem_clk) check_done <= check_valid;
+    assign check_ok   = 1'b0;
+    assign check_base = '0;
 
 endmodule
