@@ -1,0 +1,279 @@
+// Capture writer and record table
+
+module capture_writer #(
+    parameter int ADDR_BITS = 25
+) (
+    input  logic                 clk,
+    input  logic                 rst,
+    input  logic                 solve_lost,
+
+    input  logic                 fifo_valid,
+    input  logic [35:0]          fifo_data,
+    output logic                 fifo_take,
+    input  logic [11:0]          fifo_available,
+
+    input  logic                 end_new,
+    input  logic [27:0]          end_data,
+    input  logic                 release_new,
+    input  logic [15:0]          release_data,
+
+    output logic                 cmd_valid,
+    input  logic                 cmd_ready,
+    output logic                 cmd_write,
+    output logic [24:0]          cmd_addr,
+    output logic [10:0]          cmd_words,
+    output logic                 wr_valid,
+    input  logic                 wr_ready,
+    output logic [31:0]          wr_data,
+
+    input  logic                 check_valid,
+    input  logic [15:0]          check_record,
+    input  logic [24:0]          check_offset,
+    input  logic [10:0]          check_words,
+    output logic                 check_done,
+    output logic                 check_ok,
+    output logic [24:0]          check_address,
+
+    output logic [69:0]          mirror
+);
+
+    localparam logic [32:0] MEMORY_WORDS = 33'(1) << ADDR_BITS;
+    localparam int ROW_WORDS = 1024;
+
+    typedef enum logic [1:0] {IDLE, ARMED, TRIGGERED, HELD} record_t;
+
+    // Writer position
+    logic [ADDR_BITS-1:0] ring_address;
+    logic [31:0] sent_total;
+    logic [31:0] claimed_total;
+    logic [31:0] written_total;
+    logic [11:0] taken_position;
+
+    // Burst in progress
+    logic        bursting;
+    logic        padding;
+    logic [10:0] burst_left;
+
+    // End of the record from the solve side, as a FIFO position
+    logic        end_known;
+    logic [15:0] end_record;
+    logic [11:0] end_position;
+
+    // Record table
+    record_t     state;
+    logic [15:0] current;
+    logic [15:0] dead;
+    logic [20:0] record_depth;
+    logic [21:0] record_post;
+    logic [20:0] pre_sets;
+    logic [31:0] offset_total;
+    logic [ADDR_BITS-1:0] offset_address;
+    logic [25:0] record_words;
+
+    // Size the next command: to the end of the row, or to the end of the record
+    logic [10:0] row_left;
+    logic [11:0] end_left;
+    logic [10:0] next_words;
+    logic        can_issue;
+
+    assign row_left   = 11'(ROW_WORDS) - 11'(ring_address[9:0]);
+    assign end_left   = end_position - taken_position;
+    assign next_words = (end_known && end_left < 12'(row_left)) ? end_left[10:0] : row_left;
+    assign can_issue  = !bursting && !cmd_valid && next_words != 11'd0
+                     && fifo_available >= 12'(next_words) && !solve_lost;
+
+    assign cmd_write = 1'b1;
+    assign wr_valid  = bursting && (padding || fifo_valid);
+    assign wr_data   = padding ? 32'd0 : fifo_data[31:0];
+    assign fifo_take = bursting && !padding && fifo_valid && wr_ready;
+
+    // Gather the tag bits of each set; its flags come with word 15
+    logic [59:0] tag_bits;
+    logic        word_done;
+    logic        set_word_last;
+    logic [15:0] tag_record;
+    logic [20:0] tag_post_less;
+    logic [20:0] tag_depth;
+    logic        tag_start;
+    logic        tag_trigger;
+    logic [31:0] set_total;
+    logic [ADDR_BITS-1:0] set_address;
+
+    logic [1:0] unused_tag_pad;
+    assign unused_tag_pad = tag_bits[1:0];
+
+    assign word_done     = wr_valid && wr_ready;
+    assign set_word_last = ring_address[3:0] == 4'd15;
+    assign tag_record    = tag_bits[17:2];
+    assign tag_post_less = tag_bits[38:18];
+    assign tag_depth     = tag_bits[59:39];
+    assign tag_start     = fifo_data[32];
+    assign tag_trigger   = fifo_data[33];
+
+    always_ff @(posedge clk) begin
+        if (word_done && !padding) begin
+            tag_bits[4 * ring_address[3:0] +: 4] <= fifo_data[35:32];
+            if (ring_address[3:0] == 4'd0) begin
+                set_total   <= sent_total;
+                set_address <= ring_address;
+            end
+        end
+    end
+
+    // Keep the trigger set's position until its word 15 is written
+    logic [20:0] kept;
+    assign kept = (pre_sets < record_depth) ? pre_sets : record_depth;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ring_address   <= '0;
+            sent_total     <= '0;
+            claimed_total  <= '0;
+            written_total  <= '0;
+            taken_position <= '0;
+            bursting       <= 1'b0;
+            padding        <= 1'b0;
+            burst_left     <= '0;
+            cmd_valid      <= 1'b0;
+            cmd_addr       <= '0;
+            cmd_words      <= '0;
+            end_known      <= 1'b0;
+            end_record     <= '0;
+            end_position   <= '0;
+            state          <= IDLE;
+            current        <= '0;
+            dead           <= '0;
+            record_depth   <= '0;
+            record_post    <= '0;
+            pre_sets       <= '0;
+            offset_total   <= '0;
+            offset_address <= '0;
+            record_words   <= '0;
+        end else begin
+            // Issue a command, with data from the FIFO once it is accepted
+            if (can_issue) begin
+                cmd_valid <= 1'b1;
+                cmd_addr  <= 25'(ring_address);
+                cmd_words <= next_words;
+            end
+            if (cmd_valid && cmd_ready) begin
+                cmd_valid     <= 1'b0;
+                bursting      <= 1'b1;
+                burst_left    <= cmd_words;
+                claimed_total <= sent_total + 32'(cmd_words);
+            end
+
+            // A reset of the solve side empties the FIFO under a command, so finish it with zeros
+            if (solve_lost) begin
+                taken_position <= '0;
+                end_known      <= 1'b0;
+                state          <= IDLE;
+                if (cmd_valid || bursting) padding <= 1'b1;
+                if (!cmd_valid && !bursting) ring_address <= (ring_address + ADDR_BITS'(15)) & ~ADDR_BITS'(15);
+            end
+
+            if (word_done) begin
+                ring_address <= ring_address + 1'b1;
+                sent_total   <= sent_total + 32'd1;
+                if (!padding) taken_position <= taken_position + 12'd1;
+                burst_left   <= burst_left - 11'd1;
+                if (burst_left == 11'd1) begin
+                    bursting      <= 1'b0;
+                    padding       <= 1'b0;
+                    written_total <= sent_total + 32'd1;
+                    if (padding) ring_address <= (ring_address + ADDR_BITS'(16)) & ~ADDR_BITS'(15);
+                end
+            end
+
+            // Follow the record from the tags of each written set
+            if (word_done && !padding && set_word_last) begin
+                if (tag_start && tag_record != dead) begin
+                    state        <= ARMED;
+                    current      <= tag_record;
+                    record_depth <= tag_depth;
+                    record_post  <= 22'(tag_post_less) + 22'd1;
+                    pre_sets     <= '0;
+                    if (tag_trigger) begin
+                        state          <= TRIGGERED;
+                        offset_total   <= set_total;
+                        offset_address <= set_address;
+                        record_words   <= 26'(22'(tag_post_less) + 22'd1) << 4;
+                    end
+                end else if (state == ARMED && tag_record == current) begin
+                    if (tag_trigger) begin
+                        state          <= TRIGGERED;
+                        offset_total   <= set_total - (32'(kept) << 4);
+                        offset_address <= set_address - (ADDR_BITS'(kept) << 4);
+                        record_words   <= (26'(kept) + 26'(record_post)) << 4;
+                    end else if (pre_sets != '1) begin
+                        pre_sets <= pre_sets + 21'd1;
+                    end
+                end
+            end
+
+            // Hold the record once its last word is written
+            if (state == TRIGGERED && end_known && end_record == current && end_left == 12'd0
+                && !bursting && !cmd_valid) begin
+                state     <= HELD;
+                end_known <= 1'b0;
+            end
+
+            if (end_new && end_data[27:12] != dead) begin
+                end_known    <= 1'b1;
+                end_record   <= end_data[27:12];
+                end_position <= end_data[11:0];
+            end
+
+            if (release_new) begin
+                dead <= release_data;
+                if (current == release_data) state <= IDLE;
+                if (end_record == release_data) end_known <= 1'b0;
+            end
+        end
+    end
+
+    // Check a readout range: the current record, triggered or held, written and not overwritten
+    logic        check_taken;
+    logic [15:0] check_record_held;
+    logic [25:0] check_end;
+    logic [31:0] check_first;
+    logic [24:0] check_offset_held;
+    logic        check_empty;
+
+    always_ff @(posedge clk) begin
+        check_taken       <= !rst && check_valid;
+        check_record_held <= check_record;
+        check_offset_held <= check_offset;
+        check_end         <= 26'(check_offset) + 26'(check_words);
+        check_empty       <= check_words == 11'd0;
+        check_first       <= offset_total + 32'(check_offset);
+    end
+
+    logic [31:0] written_since;
+    logic [25:0] written_words;
+    logic [31:0] claimed_since;
+
+    assign written_since = written_total - offset_total;
+    assign written_words = (written_since > 32'(record_words)) ? record_words : 26'(written_since);
+    assign claimed_since = claimed_total - check_first;
+
+    always_ff @(posedge clk) begin
+        check_done    <= check_taken;
+        check_ok      <= check_taken && (state == TRIGGERED || state == HELD)
+                      && check_record_held == current && !check_empty
+                      && check_end <= written_words
+                      && 33'(claimed_since) <= MEMORY_WORDS;
+        check_address <= 25'(offset_address + ADDR_BITS'(check_offset_held));
+    end
+
+    // Report the table to the solve side
+    logic wrap;
+    assign wrap = 33'(offset_address) + 33'(record_words) > MEMORY_WORDS;
+
+    always_ff @(posedge clk) begin
+        mirror <= {wrap && (state == TRIGGERED || state == HELD),
+                   (state == TRIGGERED || state == HELD) ? written_words : 26'd0,
+                   25'(offset_address), current, state};
+    end
+
+endmodule

@@ -1,0 +1,418 @@
+// Scope registers, trigger and record control
+
+module scope_control (
+    input  logic              clk,
+    input  logic              rst,
+    input  logic              mem_lost,
+
+    input  logic              bus_req,
+    input  logic              bus_we,
+    input  logic [19:0]       bus_addr,
+    input  logic [31:0]       bus_wdata,
+    output logic              bus_ack,
+    output logic [31:0]       bus_rdata,
+
+    input  logic [3:0]        probe_pair,
+    output logic [1:0][7:0]   probe_source,
+    output logic [1:0][4:0]   probe_shift,
+    output logic [5:0]        trigger_pin,
+    output logic [17:0]       fault_mask,
+
+    input  logic              set_start,
+    input  logic [31:0]       set_step,
+    input  logic              set_gate_level,
+    input  logic              set_gate_rise,
+    input  logic              set_gate_fall,
+    input  logic              set_fault,
+    input  logic              word_valid,
+    input  logic [3:0]        word_index,
+    input  logic [31:0]       word_data,
+    input  logic              node_late,
+
+    output logic              fifo_write,
+    output logic [35:0]       fifo_data,
+    input  logic [11:0]       fifo_used,
+    input  logic [11:0]       fifo_pointer,
+
+    output logic              end_valid,
+    output logic [27:0]       end_data,
+    input  logic              end_sent,
+    output logic              release_valid,
+    output logic [15:0]       release_data,
+    input  logic              release_sent,
+
+    input  logic [69:0]       mirror
+);
+
+    localparam int SETS_BITS = 21;
+
+    localparam logic [19:0] COMMAND   = 20'h00020;
+    localparam logic [19:0] STATUS    = 20'h00021;
+    localparam logic [19:0] NUMBER    = 20'h00022;
+    localparam logic [19:0] DEPTH     = 20'h00023;
+    localparam logic [19:0] LENGTH    = 20'h00024;
+    localparam logic [19:0] SELECT    = 20'h00025;
+    localparam logic [19:0] THRESHOLD = 20'h00026;
+    localparam logic [19:0] MASK      = 20'h00027;
+    localparam logic [19:0] POSITION  = 20'h00028;
+    localparam logic [19:0] START     = 20'h00029;
+    localparam logic [19:0] WRITTEN   = 20'h0002A;
+    localparam logic [19:0] STEP      = 20'h0002B;
+    localparam logic [19:0] DROPPED   = 20'h0002C;
+    localparam logic [19:0] SETS      = 20'h0002D;
+
+    localparam logic [SETS_BITS:0] MAX_SETS = (SETS_BITS + 1)'(1) << SETS_BITS;
+    localparam int FIFO_WORDS = 2048;
+
+    typedef enum logic [1:0] {IDLE, ARMED, TRIGGERED, HELD} record_t;
+
+    // Configuration
+    logic [7:0]  source_table [32];
+    logic [4:0]  shift_table [32];
+    logic [SETS_BITS-1:0] depth;
+    logic [SETS_BITS:0]   length;
+    logic [1:0]  trigger_source;
+    logic [2:0]  trigger_mode;
+    logic [4:0]  trigger_probe;
+    logic signed [15:0] threshold;
+
+    // Record state
+    record_t     state;
+    logic        record_done;
+    logic [15:0] record_number;
+    logic [SETS_BITS-1:0] record_depth;
+    logic [SETS_BITS:0]   record_post;
+    logic [SETS_BITS:0]   post_left;
+    logic [SETS_BITS-1:0] pre_count;
+    logic [SETS_BITS-1:0] trigger_position;
+    logic [31:0] trigger_step;
+    logic [31:0] dropped;
+    logic        start_pending;
+    logic        trigger_pending;
+    logic        arm_refused;
+    logic        node_stale;
+    logic        record_lost;
+
+    // Mirror of the writer's record table
+    logic [1:0]  mirror_state;
+    logic [15:0] mirror_record;
+    logic [24:0] mirror_start;
+    logic [25:0] mirror_written;
+    logic        mirror_wrap;
+
+    assign {mirror_wrap, mirror_written, mirror_start, mirror_record, mirror_state} = mirror;
+
+    // Decode the bus
+    logic in_range;
+    logic probe_range;
+    logic write;
+    logic arm_command;
+    logic trigger_command;
+    logic release_command;
+    logic clear_command;
+
+    assign probe_range     = bus_addr[19:6] == 14'h000C;
+    assign in_range        = bus_addr[19:5] == 15'h0001 || probe_range;
+    assign write           = bus_req && bus_we;
+    assign arm_command     = write && bus_addr == COMMAND && bus_wdata[0];
+    assign trigger_command = write && bus_addr == COMMAND && bus_wdata[1];
+    assign release_command = write && bus_addr == COMMAND && bus_wdata[2];
+    assign clear_command   = write && bus_addr == COMMAND && bus_wdata[3];
+
+    // Store the configuration
+    always_ff @(posedge clk) begin
+        if (write && probe_range) begin
+            if (bus_addr[0]) shift_table[bus_addr[5:1]]  <= bus_wdata[4:0];
+            else             source_table[bus_addr[5:1]] <= bus_wdata[7:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            depth          <= '0;
+            length         <= MAX_SETS;
+            trigger_source <= 2'd3;
+            trigger_mode   <= 3'd0;
+            trigger_probe  <= '0;
+            trigger_pin    <= '0;
+            threshold      <= '0;
+            fault_mask     <= '0;
+        end else if (write) begin
+            case (bus_addr)
+                DEPTH:     depth <= bus_wdata[SETS_BITS-1:0];
+                LENGTH:    length <= (bus_wdata[31:SETS_BITS+1] != '0) ? MAX_SETS : bus_wdata[SETS_BITS:0];
+                SELECT: begin
+                    trigger_source <= bus_wdata[1:0];
+                    trigger_mode   <= bus_wdata[6:4];
+                    trigger_probe  <= bus_wdata[12:8];
+                    trigger_pin    <= bus_wdata[21:16];
+                end
+                THRESHOLD: threshold <= bus_wdata[15:0];
+                MASK:      fault_mask <= bus_wdata[17:0];
+                default: ;
+            endcase
+        end
+    end
+
+    assign probe_source[0] = source_table[{probe_pair, 1'b0}];
+    assign probe_source[1] = source_table[{probe_pair, 1'b1}];
+    assign probe_shift[0]  = shift_table[{probe_pair, 1'b0}];
+    assign probe_shift[1]  = shift_table[{probe_pair, 1'b1}];
+
+    // Clamp the lengths taken at arming: at least one set, the depth below the length
+    logic [SETS_BITS:0]   length_used;
+    logic [SETS_BITS-1:0] depth_used;
+
+    assign length_used = (length == '0) ? (SETS_BITS + 1)'(1) : (length > MAX_SETS) ? MAX_SETS : length;
+    assign depth_used  = ((SETS_BITS + 1)'(depth) >= length_used) ? SETS_BITS'(length_used - 1'b1) : depth;
+
+    // Evaluate the trigger probe as its word passes
+    logic        probe_word;
+    logic        probe_level;
+    logic        probe_level_held;
+    logic        probe_before;
+    logic        fault_before;
+    logic        last_word;
+
+    assign probe_word  = word_valid && word_index == trigger_probe[4:1];
+    assign probe_level = $signed(trigger_probe[0] ? word_data[31:16] : word_data[15:0]) >= threshold;
+    assign last_word   = word_valid && word_index == 4'd15;
+
+    always_ff @(posedge clk) begin
+        if (probe_word) probe_level_held <= probe_level;
+    end
+
+    logic condition_now;
+    logic condition_before;
+    logic rise;
+    logic fall;
+    logic fire;
+
+    always_comb begin
+        case (trigger_source)
+            2'd0:    begin
+                condition_now    = (probe_word && last_word) ? probe_level : probe_level_held;
+                condition_before = probe_before;
+            end
+            2'd1:    begin
+                condition_now    = set_gate_level;
+                condition_before = set_gate_level;
+            end
+            2'd2:    begin
+                condition_now    = set_fault;
+                condition_before = fault_before;
+            end
+            default: begin
+                condition_now    = 1'b0;
+                condition_before = 1'b0;
+            end
+        endcase
+        rise = (trigger_source == 2'd1) ? set_gate_rise : condition_now && !condition_before;
+        fall = (trigger_source == 2'd1) ? set_gate_fall : !condition_now && condition_before;
+        case (trigger_mode)
+            3'd0:    fire = condition_now;
+            3'd1:    fire = !condition_now;
+            3'd2:    fire = rise;
+            3'd3:    fire = fall;
+            3'd4:    fire = rise || fall;
+            default: fire = 1'b0;
+        endcase
+        if (trigger_source == 2'd3) fire = 1'b0;
+    end
+
+    // Choose at the start of each set whether it goes to the writer
+    logic pushing;
+    logic active;
+    logic room;
+
+    assign active = state == ARMED || (state == TRIGGERED && !record_done);
+    assign room   = fifo_used <= 12'(FIFO_WORDS - 16);
+
+    always_ff @(posedge clk) begin
+        if (rst || mem_lost) pushing <= 1'b0;
+        else if (set_start)  pushing <= active && room;
+    end
+
+    // Tag each set with the record number, depth and post-trigger length; the flags go last
+    logic [59:0] tag_fields;
+    logic        trigger_here;
+    logic        final_set;
+
+    assign tag_fields   = {SETS_BITS'(record_depth), SETS_BITS'(record_post - 1'b1), record_number, 2'b00};
+    assign trigger_here = state == ARMED && (fire || trigger_pending);
+    assign final_set    = (state == ARMED && trigger_here && record_post == (SETS_BITS + 1)'(1))
+                       || (state == TRIGGERED && !record_done && post_left == (SETS_BITS + 1)'(1));
+
+    logic final_push;
+
+    always_ff @(posedge clk) begin
+        if (rst || mem_lost) begin
+            fifo_write <= 1'b0;
+            final_push <= 1'b0;
+        end else begin
+            fifo_write <= word_valid && pushing;
+            final_push <= last_word && pushing && final_set;
+        end
+        if (last_word)
+            fifo_data <= {2'b00, trigger_here, start_pending, word_data};
+        else
+            fifo_data <= {tag_fields[4 * word_index +: 4], word_data};
+    end
+
+    // Number records from configuration on, never from a reset, so that a readout queued before a
+    // reset of either domain cannot match a later record
+    initial record_number = 16'd0;
+
+    // Follow the record
+    logic [15:0] next_number;
+    assign next_number = (record_number == 16'hFFFF) ? 16'd1 : record_number + 16'd1;
+
+    always_ff @(posedge clk) begin
+        if (arm_command && state == IDLE && !release_valid)
+            record_number <= next_number;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state            <= IDLE;
+            record_done      <= 1'b0;
+            record_depth     <= '0;
+            record_post      <= (SETS_BITS + 1)'(1);
+            post_left        <= '0;
+            pre_count        <= '0;
+            trigger_position <= '0;
+            trigger_step     <= '0;
+            dropped          <= '0;
+            start_pending    <= 1'b0;
+            trigger_pending  <= 1'b0;
+            arm_refused      <= 1'b0;
+            node_stale       <= 1'b0;
+            record_lost      <= 1'b0;
+            probe_before     <= 1'b0;
+            fault_before     <= 1'b0;
+            end_valid        <= 1'b0;
+            end_data         <= '0;
+            release_valid    <= 1'b0;
+            release_data     <= '0;
+        end else begin
+            if (clear_command) begin
+                arm_refused <= 1'b0;
+                node_stale  <= 1'b0;
+                record_lost <= 1'b0;
+            end
+            if (node_late) node_stale <= 1'b1;
+            if (end_sent) end_valid <= 1'b0;
+            if (release_sent) release_valid <= 1'b0;
+
+            // Count sets that found no room
+            if (set_start && active && !room && dropped != '1)
+                dropped <= dropped + 32'd1;
+
+            // Take the set's trigger decision with its last word
+            if (last_word) begin
+                probe_before <= condition_now && trigger_source == 2'd0;
+                fault_before <= set_fault;
+                if (pushing) begin
+                    start_pending <= 1'b0;
+                    if (state == ARMED) begin
+                        if (trigger_here) begin
+                            state            <= TRIGGERED;
+                            trigger_pending  <= 1'b0;
+                            trigger_position <= (pre_count < record_depth) ? pre_count : record_depth;
+                            trigger_step     <= set_step;
+                            post_left        <= record_post - 1'b1;
+                            record_done      <= final_set;
+                        end else if (pre_count != '1) begin
+                            pre_count <= pre_count + 1'b1;
+                        end
+                    end else if (state == TRIGGERED && !record_done) begin
+                        post_left   <= post_left - 1'b1;
+                        record_done <= final_set;
+                    end
+                end else if (trigger_here) begin
+                    trigger_pending <= 1'b1;
+                end
+            end
+
+            // Tell the writer where the record ends
+            if (final_push) begin
+                end_valid <= 1'b1;
+                end_data  <= {record_number, fifo_pointer + 12'd1};
+            end
+
+            // Wait for the writer to finish before holding
+            if (state == TRIGGERED && record_done && !end_valid && !final_push
+                && mirror_state == 2'd3 && mirror_record == record_number)
+                state <= HELD;
+
+            // Commands
+            if (trigger_command && state == ARMED) trigger_pending <= 1'b1;
+            if (arm_command) begin
+                if (state == IDLE && !release_valid) begin
+                    state           <= ARMED;
+                    record_done     <= 1'b0;
+                    record_depth    <= depth_used;
+                    record_post     <= length_used - (SETS_BITS + 1)'(depth_used);
+                    pre_count       <= '0;
+                    trigger_position <= '0;
+                    trigger_step    <= '0;
+                    dropped         <= '0;
+                    start_pending   <= 1'b1;
+                    trigger_pending <= 1'b0;
+                end else begin
+                    arm_refused <= 1'b1;
+                end
+            end
+            if (release_command && state != IDLE) begin
+                state           <= IDLE;
+                record_done     <= 1'b0;
+                start_pending   <= 1'b0;
+                trigger_pending <= 1'b0;
+                release_valid   <= 1'b1;
+                release_data    <= record_number;
+            end
+
+            // Drop the record when the writer's domain is reset
+            if (mem_lost) begin
+                if (state != IDLE) record_lost <= 1'b1;
+                state           <= IDLE;
+                record_done     <= 1'b0;
+                start_pending   <= 1'b0;
+                trigger_pending <= 1'b0;
+                end_valid       <= 1'b0;
+                release_valid   <= 1'b0;
+            end
+        end
+    end
+
+    // Answer the bus one cycle after the request
+    always_ff @(posedge clk) begin
+        bus_ack   <= !rst && bus_req && in_range;
+        bus_rdata <= '0;
+        if (probe_range) begin
+            if (bus_addr[0]) bus_rdata <= {27'd0, shift_table[bus_addr[5:1]]};
+            else             bus_rdata <= {24'd0, source_table[bus_addr[5:1]]};
+        end else begin
+            case (bus_addr)
+                STATUS:    bus_rdata <= {23'd0, record_lost, node_stale, mirror_wrap && state != IDLE,
+                                         dropped != '0, arm_refused, 2'd0, state};
+                NUMBER:    bus_rdata <= {16'd0, record_number};
+                DEPTH:     bus_rdata <= 32'(depth);
+                LENGTH:    bus_rdata <= 32'(length);
+                SELECT:    bus_rdata <= {10'd0, trigger_pin, 3'd0, trigger_probe, 1'b0, trigger_mode,
+                                         2'd0, trigger_source};
+                THRESHOLD: bus_rdata <= {16'd0, threshold};
+                MASK:      bus_rdata <= {14'd0, fault_mask};
+                POSITION:  bus_rdata <= 32'(trigger_position);
+                START:     bus_rdata <= {7'd0, mirror_start};
+                WRITTEN:   bus_rdata <= {6'd0, mirror_written};
+                STEP:      bus_rdata <= trigger_step;
+                DROPPED:   bus_rdata <= dropped;
+                SETS:      bus_rdata <= (state == TRIGGERED || state == HELD)
+                                      ? 32'(trigger_position) + 32'(record_post) : 32'd0;
+                default:   bus_rdata <= '0;
+            endcase
+        end
+    end
+
+endmodule
