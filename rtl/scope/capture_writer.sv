@@ -192,7 +192,7 @@ module capture_writer #(
                     current      <= tag_record;
                     record_depth <= tag_depth;
                     record_post  <= 22'(tag_post_less) + 22'd1;
-                    pre_sets     <= '0;
+                    pre_sets     <= 21'd1;
                     if (tag_trigger) begin
                         state          <= TRIGGERED;
                         offset_total   <= set_total;

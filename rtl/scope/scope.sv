@@ -60,9 +60,9 @@ module scope #(
     cdc_sync solve_reset_sync (.clk(mem_clk),   .rst(1'b0), .async_in(solve_rst), .sync_out(solve_lost));
 
     // Probe selection
-    logic [3:0]      probe_pair;
-    logic [1:0][7:0] probe_source;
-    logic [1:0][4:0] probe_shift;
+    logic [4:0]      probe_number;
+    logic [7:0]      probe_source;
+    logic [4:0]      probe_shift;
     logic [5:0]      trigger_pin;
     logic [17:0]     fault_mask;
     logic            set_start, set_gate_level, set_gate_rise, set_gate_fall, set_fault;
@@ -77,7 +77,7 @@ module scope #(
         .export_valid, .export_beat, .export_word,
         .node_valid, .node_index, .node_value, .node_step,
         .ext_value, .gate_record, .fault_status,
-        .probe_pair, .probe_source, .probe_shift, .trigger_pin, .fault_mask,
+        .probe_number, .probe_source, .probe_shift, .trigger_pin, .fault_mask,
         .set_start, .set_step, .set_gate_level, .set_gate_rise, .set_gate_fall, .set_fault,
         .word_valid, .word_index, .word_data, .node_late
     );
@@ -94,7 +94,7 @@ module scope #(
     scope_control control (
         .clk(solve_clk), .rst(solve_rst), .mem_lost,
         .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
-        .probe_pair, .probe_source, .probe_shift, .trigger_pin, .fault_mask,
+        .probe_number, .probe_source, .probe_shift, .trigger_pin, .fault_mask,
         .set_start, .set_step, .set_gate_level, .set_gate_rise, .set_gate_fall, .set_fault,
         .word_valid, .word_index, .word_data, .node_late,
         .fifo_write, .fifo_data, .fifo_used, .fifo_pointer,

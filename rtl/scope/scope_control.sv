@@ -12,9 +12,9 @@ module scope_control (
     output logic              bus_ack,
     output logic [31:0]       bus_rdata,
 
-    input  logic [3:0]        probe_pair,
-    output logic [1:0][7:0]   probe_source,
-    output logic [1:0][4:0]   probe_shift,
+    input  logic [4:0]        probe_number,
+    output logic [7:0]        probe_source,
+    output logic [4:0]        probe_shift,
     output logic [5:0]        trigger_pin,
     output logic [17:0]       fault_mask,
 
@@ -154,10 +154,8 @@ module scope_control (
         end
     end
 
-    assign probe_source[0] = source_table[{probe_pair, 1'b0}];
-    assign probe_source[1] = source_table[{probe_pair, 1'b1}];
-    assign probe_shift[0]  = shift_table[{probe_pair, 1'b0}];
-    assign probe_shift[1]  = shift_table[{probe_pair, 1'b1}];
+    assign probe_source = source_table[probe_number];
+    assign probe_shift  = shift_table[probe_number];
 
     // Clamp the lengths taken at arming: at least one set, the depth below the length
     logic [SETS_BITS:0]   length_used;
@@ -165,6 +163,24 @@ module scope_control (
 
     assign length_used = (length == '0) ? (SETS_BITS + 1)'(1) : (length > MAX_SETS) ? MAX_SETS : length;
     assign depth_used  = ((SETS_BITS + 1)'(depth) >= length_used) ? SETS_BITS'(length_used - 1'b1) : depth;
+
+    logic        armed_at_start;
+    logic [31:0] pass_step;
+    logic        pass_level;
+    logic        pass_rise;
+    logic        pass_fall;
+    logic        pass_fault;
+
+    // Keep the set's own values, because the next snapshot comes before its last word
+    always_ff @(posedge clk) begin
+        if (set_start) begin
+            pass_step  <= set_step;
+            pass_level <= set_gate_level;
+            pass_rise  <= set_gate_rise;
+            pass_fall  <= set_gate_fall;
+            pass_fault <= set_fault;
+        end
+    end
 
     // Evaluate the trigger probe as its word passes
     logic        probe_word;
@@ -195,11 +211,11 @@ module scope_control (
                 condition_before = probe_before;
             end
             2'd1:    begin
-                condition_now    = set_gate_level;
-                condition_before = set_gate_level;
+                condition_now    = pass_level;
+                condition_before = pass_level;
             end
             2'd2:    begin
-                condition_now    = set_fault;
+                condition_now    = pass_fault;
                 condition_before = fault_before;
             end
             default: begin
@@ -207,8 +223,8 @@ module scope_control (
                 condition_before = 1'b0;
             end
         endcase
-        rise = (trigger_source == 2'd1) ? set_gate_rise : condition_now && !condition_before;
-        fall = (trigger_source == 2'd1) ? set_gate_fall : !condition_now && condition_before;
+        rise = (trigger_source == 2'd1) ? pass_rise : condition_now && !condition_before;
+        fall = (trigger_source == 2'd1) ? pass_fall : !condition_now && condition_before;
         case (trigger_mode)
             3'd0:    fire = condition_now;
             3'd1:    fire = !condition_now;
@@ -229,8 +245,13 @@ module scope_control (
     assign room   = fifo_used <= 12'(FIFO_WORDS - 16);
 
     always_ff @(posedge clk) begin
-        if (rst || mem_lost) pushing <= 1'b0;
-        else if (set_start)  pushing <= active && room;
+        if (rst || mem_lost) begin
+            pushing        <= 1'b0;
+            armed_at_start <= 1'b0;
+        end else if (set_start) begin
+            pushing        <= active && room;
+            armed_at_start <= state == ARMED;
+        end
     end
 
     // Tag each set with the record number, depth and post-trigger length; the flags go last
@@ -239,7 +260,7 @@ module scope_control (
     logic        final_set;
 
     assign tag_fields   = {SETS_BITS'(record_depth), SETS_BITS'(record_post - 1'b1), record_number, 2'b00};
-    assign trigger_here = state == ARMED && (fire || trigger_pending);
+    assign trigger_here = state == ARMED && armed_at_start && (fire || trigger_pending);
     assign final_set    = (state == ARMED && trigger_here && record_post == (SETS_BITS + 1)'(1))
                        || (state == TRIGGERED && !record_done && post_left == (SETS_BITS + 1)'(1));
 
@@ -311,7 +332,7 @@ module scope_control (
             // Take the set's trigger decision with its last word
             if (last_word) begin
                 probe_before <= condition_now && trigger_source == 2'd0;
-                fault_before <= set_fault;
+                fault_before <= pass_fault;
                 if (pushing) begin
                     start_pending <= 1'b0;
                     if (state == ARMED) begin
@@ -319,7 +340,7 @@ module scope_control (
                             state            <= TRIGGERED;
                             trigger_pending  <= 1'b0;
                             trigger_position <= (pre_count < record_depth) ? pre_count : record_depth;
-                            trigger_step     <= set_step;
+                            trigger_step     <= pass_step;
                             post_left        <= record_post - 1'b1;
                             record_done      <= final_set;
                         end else if (pre_count != '1) begin

@@ -23,9 +23,9 @@ module scope_select (
     input  logic [51:0][13:0]     gate_record,
     input  logic [17:0]           fault_status,
 
-    output logic [3:0]            probe_pair,
-    input  logic [1:0][7:0]       probe_source,
-    input  logic [1:0][4:0]       probe_shift,
+    output logic [4:0]            probe_number,
+    input  logic [7:0]            probe_source,
+    input  logic [4:0]            probe_shift,
     input  logic [5:0]            trigger_pin,
     input  logic [17:0]           fault_mask,
 
@@ -42,7 +42,7 @@ module scope_select (
 );
 
     localparam logic [4:0] SNAPSHOT_PHASE = 5'd17;
-    localparam logic [4:0] PASS_PHASE     = 5'd2;
+    localparam logic [4:0] PASS_PHASE     = 5'd3;
 
     typedef enum logic [2:0] {
         KIND_ZERO, KIND_ENGINE, KIND_EXTERNAL, KIND_DUTY, KIND_NODE, KIND_GATE
@@ -79,9 +79,22 @@ module scope_select (
     assign slow_now = !step_valid ? slow_count : step_restart ? 32'd0
                     : (slow_offset == 6'd0) ? slow_count + 32'd1 : slow_count;
 
-    // Capture engine streams of the steps that form a set
-    logic [3:0][15:0][31:0] engine_state;
-    logic [3:0]             stream_open;
+    // Capture engine streams of the steps that form a set. Each engine and word lane has its
+    // own RAM, written one beat per cycle, with one half per set parity so that a pass can
+    // read one set while the stream of the next one arrives.
+    logic       set_parity;
+    logic       stream_parity;
+    logic [3:0] stream_open;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            set_parity    <= 1'b0;
+            stream_parity <= 1'b0;
+        end else if (snapshot) begin
+            set_parity    <= !set_parity;
+            stream_parity <= set_parity;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) stream_open <= '0;
@@ -90,26 +103,29 @@ module scope_select (
                 if (export_valid[e] && export_beat[e] == 2'd0) stream_open[e] <= take_stream;
     end
 
-    always_ff @(posedge clk) begin
-        for (int e = 0; e < 4; e++)
-            for (int b = 0; b < 4; b++)
-                if (export_valid[e] && export_beat[e] == 2'(b) && (b == 0 ? take_stream : stream_open[e]))
-                    for (int j = 0; j < 4; j++)
-                        engine_state[e][4 * b + j] <= export_word[e][j];
+    logic [31:0] engine_read [4][4];
+    logic [2:0]  engine_address;
+
+    for (genvar e = 0; e < 4; e++) begin : g_engine
+        for (genvar j = 0; j < 4; j++) begin : g_lane
+            logic [31:0] bank [8];
+
+            always_ff @(posedge clk) begin
+                if (export_valid[e] && (export_beat[e] == 2'd0 ? take_stream : stream_open[e]))
+                    bank[{stream_parity, export_beat[e]}] <= export_word[e][j];
+            end
+
+            assign engine_read[e][j] = bank[engine_address];
+        end
     end
 
-    // Keep two node images, one per slow-step parity, each with the step it holds. Each lane
-    // reads its own copy, so both copies take the same writes.
-    (* ram_style = "block" *) logic [31:0] node_image_0 [128];
-    (* ram_style = "block" *) logic [31:0] node_image_1 [128];
+    // Keep two node images, one per slow-step parity, each with the step it holds
+    (* ram_style = "block" *) logic [31:0] node_image [128];
     logic [1:0]       node_complete;
     logic [1:0][31:0] node_tag;
 
     always_ff @(posedge clk) begin
-        if (node_valid) begin
-            node_image_0[{node_step[0], node_index}] <= node_value;
-            node_image_1[{node_step[0], node_index}] <= node_value;
-        end
+        if (node_valid) node_image[{node_step[0], node_index}] <= node_value;
     end
 
     always_ff @(posedge clk) begin
@@ -165,16 +181,32 @@ module scope_select (
         end
     end
 
-    // Take the other sources of the set
+    // Take the other sources of the set, and copy them once more before the pass, which runs
+    // into the sub-step where the next snapshot is taken
     logic [15:0][31:0] ext_held;
     logic [51:0]       level_held;
     logic [25:0][11:0] edges_held;
+    logic [15:0][31:0] ext_pass;
+    logic [51:0]       level_pass;
+    logic [25:0][11:0] edges_pass;
+    logic              copy;
+    logic              pass_parity;
+    logic [31:0]       node_pass;
+
+    assign copy = substep_phase == PASS_PHASE - 5'd1 && pass_due[1];
 
     always_ff @(posedge clk) begin
         if (snapshot) begin
             ext_held <= ext_value;
             for (int g = 0; g < 52; g++) level_held[g] <= gate_record[g][12];
             for (int j = 0; j < 26; j++) edges_held[j] <= gate_record[2 * j][11:0];
+        end
+        if (copy) begin
+            ext_pass    <= ext_held;
+            level_pass  <= level_held;
+            edges_pass  <= edges_held;
+            pass_parity <= !set_parity;
+            node_pass   <= node_wanted;
         end
     end
 
@@ -198,7 +230,7 @@ module scope_select (
 
     // Run the pass two sub-steps after the snapshot, when the last stream beat has arrived
     logic       passing;
-    logic [3:0] pass_count;
+    logic [4:0] pass_count;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -206,15 +238,15 @@ module scope_select (
             pass_count <= '0;
         end else if (set_start) begin
             passing    <= 1'b1;
-            pass_count <= 4'd1;
+            pass_count <= 5'd1;
         end else if (passing) begin
-            pass_count <= pass_count + 4'd1;
-            if (pass_count == 4'd15) passing <= 1'b0;
+            pass_count <= pass_count + 5'd1;
+            if (pass_count == 5'd31) passing <= 1'b0;
         end
     end
 
-    assign set_start  = substep_phase == PASS_PHASE && pass_due[1];
-    assign probe_pair = set_start ? 4'd0 : pass_count;
+    assign set_start    = substep_phase == PASS_PHASE && pass_due[1];
+    assign probe_number = set_start ? 5'd0 : pass_count;
 
     // Map a duty source to the upper pin of its leg, 0x3F when the leg has no pins
     function automatic logic [5:0] duty_pin(input logic [7:0] source);
@@ -243,94 +275,95 @@ module scope_select (
     endfunction
 
     // Stage A: decode the source and read the held values
-    logic              lane_active_a;
-    logic [1:0][2:0]   kind_a;
-    logic [1:0][5:0]   engine_pick_a;
-    logic [1:0][31:0]  value_a;
-    logic [1:0][4:0]   shift_a;
-    logic [1:0]        node_ok_a;
-    logic [1:0][31:0]  node_read_b;
-    logic [3:0]        pair_a;
-    logic              reading;
+    logic        active_a;
+    kind_t       kind_a;
+    logic [31:0] value_a;
+    logic [4:0]  shift_a;
+    logic        node_ok_a;
+    logic [31:0] node_read;
+    logic [4:0]  number_a;
+    logic        reading;
 
-    assign reading = set_start || passing;
+    assign reading        = set_start || passing;
+    assign engine_address = {pass_parity, probe_source[3:2]};
 
     always_ff @(posedge clk) begin
-        lane_active_a <= !rst && reading;
-        pair_a        <= probe_pair;
-        for (int lane = 0; lane < 2; lane++) begin
-            logic [7:0] source;
-            logic [5:0] pin;
-            source = probe_source[lane];
-            pin    = duty_pin(source);
-            shift_a[lane]       <= probe_shift[lane];
-            engine_pick_a[lane] <= source[5:0];
-            node_ok_a[lane]     <= node_complete[node_wanted[0]] && node_tag[node_wanted[0]] == node_wanted;
-            value_a[lane]       <= '0;
-            if (source < 8'd64) begin
-                kind_a[lane] <= KIND_ENGINE;
-            end else if (source < 8'd80) begin
-                kind_a[lane]  <= KIND_EXTERNAL;
-                value_a[lane] <= ext_held[source[3:0]];
-            end else if (source < 8'd108) begin
-                kind_a[lane] <= KIND_DUTY;
-                if (pin != 6'h3F)
-                    value_a[lane] <= {10'd0, on_count(level_held[pin], edges_held[pin[5:1]]), 16'd0};
-            end else if (source >= 8'd128 && source < 8'd192) begin
-                kind_a[lane] <= KIND_NODE;
-            end else if (source >= 8'd192 && source < 8'd244) begin
-                kind_a[lane]  <= KIND_GATE;
-                value_a[lane] <= {15'd0, level_held[6'(source - 8'd192)], 16'd0};
-            end else begin
-                kind_a[lane] <= KIND_ZERO;
-            end
+        logic [5:0] pin;
+        pin = duty_pin(probe_source);
+
+        active_a      <= !rst && reading;
+        number_a      <= probe_number;
+        shift_a       <= probe_shift;
+        node_ok_a     <= node_complete[node_pass[0]] && node_tag[node_pass[0]] == node_pass;
+        value_a       <= '0;
+        if (probe_source < 8'd64) begin
+            kind_a  <= KIND_ENGINE;
+            value_a <= engine_read[probe_source[5:4]][probe_source[1:0]];
+        end else if (probe_source < 8'd80) begin
+            kind_a  <= KIND_EXTERNAL;
+            value_a <= ext_pass[probe_source[3:0]];
+        end else if (probe_source < 8'd108) begin
+            kind_a <= KIND_DUTY;
+            if (pin != 6'h3F)
+                value_a <= {10'd0, on_count(level_pass[pin], edges_pass[pin[5:1]]), 16'd0};
+        end else if (probe_source >= 8'd128 && probe_source < 8'd192) begin
+            kind_a <= KIND_NODE;
+        end else if (probe_source >= 8'd192 && probe_source < 8'd244) begin
+            kind_a  <= KIND_GATE;
+            value_a <= {15'd0, level_pass[6'(probe_source - 8'd192)], 16'd0};
+        end else begin
+            kind_a <= KIND_ZERO;
         end
     end
 
-    // Read the node image of the wanted slow step, registered like a block RAM
+    // Read the node image of the wanted slow step
     always_ff @(posedge clk) begin
-        node_read_b[0] <= node_image_0[{node_wanted[0], probe_source[0][5:0]}];
-        node_read_b[1] <= node_image_1[{node_wanted[0], probe_source[1][5:0]}];
+        node_read <= node_image[{node_pass[0], probe_source[5:0]}];
     end
 
-    // Stage B: engine states, one cycle after the held values
-    logic              lane_active_b;
-    logic [3:0]        pair_b;
-    logic [1:0][31:0]  value_b;
-    logic [1:0][4:0]   shift_b;
-    logic              late_b;
+    // Stage B: choose the value
+    logic        active_b;
+    logic [4:0]  number_b;
+    logic [31:0] value_b;
+    logic [4:0]  shift_b;
 
     always_ff @(posedge clk) begin
-        lane_active_b <= !rst && lane_active_a;
-        pair_b        <= pair_a;
-        shift_b       <= shift_a;
-        late_b        <= 1'b0;
-        for (int lane = 0; lane < 2; lane++) begin
-            case (kind_a[lane])
-                KIND_ENGINE: value_b[lane] <= engine_state[engine_pick_a[lane][5:4]][engine_pick_a[lane][3:0]];
-                KIND_NODE:   value_b[lane] <= node_ok_a[lane] ? node_read_b[lane] : 32'd0;
-                default:     value_b[lane] <= value_a[lane];
-            endcase
-            if (lane_active_a && kind_a[lane] == KIND_NODE && !node_ok_a[lane]) late_b <= 1'b1;
-        end
+        active_b  <= !rst && active_a;
+        number_b  <= number_a;
+        shift_b   <= shift_a;
+        node_late <= !rst && active_a && kind_a == KIND_NODE && !node_ok_a;
+        case (kind_a)
+            KIND_NODE: value_b <= node_ok_a ? node_read : 32'd0;
+            default:   value_b <= value_a;
+        endcase
     end
 
     // Stage C: take bits 31-s .. 16-s, saturating when the dropped bits are not a sign extension
-    function automatic logic [15:0] scale(input logic [31:0] value, input logic [4:0] shift);
-        logic signed [31:0] moved;
-        logic [4:0]         amount;
-        amount = (shift > 5'd16) ? 5'd0 : 5'd16 - shift;
-        moved  = $signed(value) >>> amount;
-        if (moved > 32'sd32767)       return 16'h7FFF;
-        else if (moved < -32'sd32768) return 16'h8000;
-        else                          return moved[15:0];
-    endfunction
+    logic [15:0] window;
+    logic        fits;
+    logic [4:0]  shift_used;
+
+    assign shift_used = (shift_b > 5'd16) ? 5'd16 : shift_b;
+
+    always_comb begin
+        window = value_b[31:16];
+        for (int s = 1; s <= 16; s++)
+            if (shift_used == 5'(s)) window = value_b[31 - s -: 16];
+        fits = 1'b1;
+        for (int k = 1; k <= 16; k++)
+            if (5'(k) <= shift_used && value_b[31 - k] != value_b[31]) fits = 1'b0;
+    end
+
+    logic [15:0] probe_value;
+    logic [15:0] even_value;
+
+    assign probe_value = fits ? window : (value_b[31] ? 16'h8000 : 16'h7FFF);
 
     always_ff @(posedge clk) begin
-        word_valid <= !rst && lane_active_b;
-        word_index <= pair_b;
-        word_data  <= {scale(value_b[1], shift_b[1]), scale(value_b[0], shift_b[0])};
-        node_late  <= !rst && late_b;
+        if (active_b && !number_b[0]) even_value <= probe_value;
+        word_valid <= !rst && active_b && number_b[0];
+        word_index <= number_b[4:1];
+        word_data  <= {probe_value, even_value};
     end
 
 endmodule
