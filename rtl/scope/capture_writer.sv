@@ -34,19 +34,22 @@ module capture_writer #(
     output logic                 check_ok,
     output logic [24:0]          check_address,
 
-    output logic [69:0]          mirror
+    output logic [91:0]          mirror
 );
 
-    localparam logic [32:0] MEMORY_WORDS = 33'(1) << ADDR_BITS;
+    // Count words over four memories' worth, enough for every difference the check takes
+    localparam int TOTAL = ADDR_BITS + 2;
+    localparam logic [TOTAL-1:0] MEMORY_WORDS = TOTAL'(1) << ADDR_BITS;
     localparam int ROW_WORDS = 1024;
 
     typedef enum logic [1:0] {IDLE, ARMED, TRIGGERED, HELD} record_t;
 
     // Writer position
     logic [ADDR_BITS-1:0] ring_address;
-    logic [31:0] sent_total;
-    logic [31:0] claimed_total;
-    logic [31:0] written_total;
+    logic [TOTAL-1:0] sent_total;
+    logic [TOTAL-1:0] claimed_total;
+    logic [TOTAL-1:0] written_total;
+    logic [3:0]  set_word;
     logic [11:0] taken_position;
 
     // Burst in progress
@@ -66,7 +69,7 @@ module capture_writer #(
     logic [20:0] record_depth;
     logic [21:0] record_post;
     logic [20:0] pre_sets;
-    logic [31:0] offset_total;
+    logic [TOTAL-1:0] offset_total;
     logic [ADDR_BITS-1:0] offset_address;
     logic [25:0] record_words;
 
@@ -96,14 +99,14 @@ module capture_writer #(
     logic [20:0] tag_depth;
     logic        tag_start;
     logic        tag_trigger;
-    logic [31:0] set_total;
+    logic [TOTAL-1:0] set_total;
     logic [ADDR_BITS-1:0] set_address;
 
     logic [1:0] unused_tag_pad;
     assign unused_tag_pad = tag_bits[1:0];
 
     assign word_done     = wr_valid && wr_ready;
-    assign set_word_last = ring_address[3:0] == 4'd15;
+    assign set_word_last = set_word == 4'd15;
     assign tag_record    = tag_bits[17:2];
     assign tag_post_less = tag_bits[38:18];
     assign tag_depth     = tag_bits[59:39];
@@ -112,8 +115,8 @@ module capture_writer #(
 
     always_ff @(posedge clk) begin
         if (word_done && !padding) begin
-            tag_bits[4 * ring_address[3:0] +: 4] <= fifo_data[35:32];
-            if (ring_address[3:0] == 4'd0) begin
+            tag_bits[4 * set_word +: 4] <= fifo_data[35:32];
+            if (set_word == 4'd0) begin
                 set_total   <= sent_total;
                 set_address <= ring_address;
             end
@@ -131,6 +134,7 @@ module capture_writer #(
             claimed_total  <= '0;
             written_total  <= '0;
             taken_position <= '0;
+            set_word       <= '0;
             bursting       <= 1'b0;
             padding        <= 1'b0;
             burst_left     <= '0;
@@ -160,29 +164,32 @@ module capture_writer #(
                 cmd_valid     <= 1'b0;
                 bursting      <= 1'b1;
                 burst_left    <= cmd_words;
-                claimed_total <= sent_total + 32'(cmd_words);
-            end
-
-            // A reset of the solve side empties the FIFO under a command, so finish it with zeros
-            if (solve_lost) begin
-                taken_position <= '0;
-                end_known      <= 1'b0;
-                state          <= IDLE;
-                if (cmd_valid || bursting) padding <= 1'b1;
-                if (!cmd_valid && !bursting) ring_address <= (ring_address + ADDR_BITS'(15)) & ~ADDR_BITS'(15);
+                claimed_total <= sent_total + TOTAL'(cmd_words);
             end
 
             if (word_done) begin
                 ring_address <= ring_address + 1'b1;
-                sent_total   <= sent_total + 32'd1;
-                if (!padding) taken_position <= taken_position + 12'd1;
-                burst_left   <= burst_left - 11'd1;
+                sent_total   <= sent_total + 1'b1;
+                if (!padding) begin
+                    taken_position <= taken_position + 12'd1;
+                    set_word       <= set_word + 4'd1;
+                end
+                burst_left <= burst_left - 11'd1;
                 if (burst_left == 11'd1) begin
                     bursting      <= 1'b0;
                     padding       <= 1'b0;
-                    written_total <= sent_total + 32'd1;
-                    if (padding) ring_address <= (ring_address + ADDR_BITS'(16)) & ~ADDR_BITS'(15);
+                    written_total <= claimed_total;
                 end
+            end
+
+            // A reset of the solve side empties the FIFO under a command, so finish it with zeros.
+            // The next word taken starts a set again.
+            if (solve_lost) begin
+                taken_position <= '0;
+                set_word       <= '0;
+                end_known      <= 1'b0;
+                state          <= IDLE;
+                if (cmd_valid || bursting) padding <= 1'b1;
             end
 
             // Follow the record from the tags of each written set
@@ -202,7 +209,7 @@ module capture_writer #(
                 end else if (state == ARMED && tag_record == current) begin
                     if (tag_trigger) begin
                         state          <= TRIGGERED;
-                        offset_total   <= set_total - (32'(kept) << 4);
+                        offset_total   <= set_total - (TOTAL'(kept) << 4);
                         offset_address <= set_address - (ADDR_BITS'(kept) << 4);
                         record_words   <= (26'(kept) + 26'(record_post)) << 4;
                     end else if (pre_sets != '1) begin
@@ -236,7 +243,7 @@ module capture_writer #(
     logic        check_taken;
     logic [15:0] check_record_held;
     logic [25:0] check_end;
-    logic [31:0] check_first;
+    logic [TOTAL-1:0] check_first;
     logic [24:0] check_offset_held;
     logic        check_empty;
 
@@ -246,15 +253,15 @@ module capture_writer #(
         check_offset_held <= check_offset;
         check_end         <= 26'(check_offset) + 26'(check_words);
         check_empty       <= check_words == 11'd0;
-        check_first       <= offset_total + 32'(check_offset);
+        check_first       <= offset_total + TOTAL'(check_offset);
     end
 
-    logic [31:0] written_since;
-    logic [25:0] written_words;
-    logic [31:0] claimed_since;
+    logic [TOTAL-1:0] written_since;
+    logic [25:0]      written_words;
+    logic [TOTAL-1:0] claimed_since;
 
     assign written_since = written_total - offset_total;
-    assign written_words = (written_since > 32'(record_words)) ? record_words : 26'(written_since);
+    assign written_words = (written_since > TOTAL'(record_words)) ? record_words : 26'(written_since);
     assign claimed_since = claimed_total - check_first;
 
     always_ff @(posedge clk) begin
@@ -262,17 +269,18 @@ module capture_writer #(
         check_ok      <= check_taken && (state == TRIGGERED || state == HELD)
                       && check_record_held == current && !check_empty
                       && check_end <= written_words
-                      && 33'(claimed_since) <= MEMORY_WORDS;
+                      && claimed_since <= MEMORY_WORDS;
         check_address <= 25'(offset_address + ADDR_BITS'(check_offset_held));
     end
 
     // Report the table to the solve side
     logic wrap;
-    assign wrap = 33'(offset_address) + 33'(record_words) > MEMORY_WORDS;
+    logic shown;
+    assign wrap  = TOTAL'(offset_address) + TOTAL'(record_words) > MEMORY_WORDS;
+    assign shown = state == TRIGGERED || state == HELD;
 
     always_ff @(posedge clk) begin
-        mirror <= {wrap && (state == TRIGGERED || state == HELD),
-                   (state == TRIGGERED || state == HELD) ? written_words : 26'd0,
+        mirror <= {shown ? record_words[25:4] : 22'd0, wrap && shown, shown ? written_words : 26'd0,
                    25'(offset_address), current, state};
     end
 

@@ -89,7 +89,7 @@ module scope #(
     logic        end_valid, end_sent, release_valid, release_sent;
     logic [27:0] end_data;
     logic [15:0] release_data;
-    logic [69:0] mirror_solve;
+    logic [91:0] mirror_solve;
 
     scope_control control (
         .clk(solve_clk), .rst(solve_rst), .mem_lost,
@@ -118,7 +118,7 @@ module scope #(
     logic        end_new, release_new;
     logic [27:0] end_mem;
     logic [15:0] release_mem;
-    logic [69:0] mirror_mem;
+    logic [91:0] mirror_mem;
     logic        unused_end_ready, unused_release_ready, unused_mirror_sent, unused_mirror_ready, unused_mirror_new;
 
     cdc_mailbox #(.WIDTH(28)) end_mailbox (
@@ -134,7 +134,7 @@ module scope #(
         .dst_ready(unused_release_ready), .dst_new(release_new), .dst_data(release_mem)
     );
 
-    cdc_mailbox #(.WIDTH(70)) mirror_mailbox (
+    cdc_mailbox #(.WIDTH(92)) mirror_mailbox (
         .src_clk(mem_clk), .src_rst(mem_rst), .src_valid(1'b1), .src_data(mirror_mem), .src_sent(unused_mirror_sent),
         .dst_clk(solve_clk), .dst_rst(solve_rst), .dst_take(1'b1),
         .dst_ready(unused_mirror_ready), .dst_new(unused_mirror_new), .dst_data(mirror_solve)

@@ -41,7 +41,7 @@ module scope_control (
     output logic [15:0]       release_data,
     input  logic              release_sent,
 
-    input  logic [69:0]       mirror
+    input  logic [91:0]       mirror
 );
 
     localparam int SETS_BITS = 21;
@@ -86,7 +86,7 @@ module scope_control (
     logic [SETS_BITS-1:0] pre_count;
     logic [SETS_BITS-1:0] trigger_position;
     logic [31:0] trigger_step;
-    logic [31:0] dropped;
+    logic [15:0] dropped;
     logic        start_pending;
     logic        trigger_pending;
     logic        arm_refused;
@@ -99,8 +99,9 @@ module scope_control (
     logic [24:0] mirror_start;
     logic [25:0] mirror_written;
     logic        mirror_wrap;
+    logic [21:0] mirror_length;
 
-    assign {mirror_wrap, mirror_written, mirror_start, mirror_record, mirror_state} = mirror;
+    assign {mirror_length, mirror_wrap, mirror_written, mirror_start, mirror_record, mirror_state} = mirror;
 
     // Decode the bus
     logic in_range;
@@ -327,7 +328,7 @@ module scope_control (
 
             // Count sets that found no room
             if (set_start && active && !room && dropped != '1)
-                dropped <= dropped + 32'd1;
+                dropped <= dropped + 16'd1;
 
             // Take the set's trigger decision with its last word
             if (last_word) begin
@@ -428,9 +429,8 @@ module scope_control (
                 START:     bus_rdata <= {7'd0, mirror_start};
                 WRITTEN:   bus_rdata <= {6'd0, mirror_written};
                 STEP:      bus_rdata <= trigger_step;
-                DROPPED:   bus_rdata <= dropped;
-                SETS:      bus_rdata <= (state == TRIGGERED || state == HELD)
-                                      ? 32'(trigger_position) + 32'(record_post) : 32'd0;
+                DROPPED:   bus_rdata <= {16'd0, dropped};
+                SETS:      bus_rdata <= (state == TRIGGERED || state == HELD) ? {10'd0, mirror_length} : 32'd0;
                 default:   bus_rdata <= '0;
             endcase
         end

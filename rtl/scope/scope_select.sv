@@ -54,8 +54,8 @@ module scope_select (
     logic set_before;
     logic take_stream;
     logic [1:0] pass_due;
-    logic [31:0] slow_count;
-    logic [31:0] node_wanted;
+    logic [15:0] slow_count;
+    logic [15:0] node_wanted;
 
     assign snapshot = (substep_phase == SNAPSHOT_PHASE) && !set_before && (!step_valid || !step_index[0]);
 
@@ -70,14 +70,14 @@ module scope_select (
             take_stream <= snapshot && step_valid;
             pass_due    <= {pass_due[0], snapshot};
             if (step_valid)
-                slow_count <= step_restart ? 32'd0 : (slow_offset == 6'd0) ? slow_count + 32'd1 : slow_count;
+                slow_count <= step_restart ? 16'd0 : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
         end
     end
 
     // Count the slow step of this step, the node values shown are those of the one before
-    logic [31:0] slow_now;
-    assign slow_now = !step_valid ? slow_count : step_restart ? 32'd0
-                    : (slow_offset == 6'd0) ? slow_count + 32'd1 : slow_count;
+    logic [15:0] slow_now;
+    assign slow_now = !step_valid ? slow_count : step_restart ? 16'd0
+                    : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
 
     // Capture engine streams of the steps that form a set. Each engine and word lane has its
     // own RAM, written one beat per cycle, with one half per set parity so that a pass can
@@ -122,7 +122,10 @@ module scope_select (
     // Keep two node images, one per slow-step parity, each with the step it holds
     (* ram_style = "block" *) logic [31:0] node_image [128];
     logic [1:0]       node_complete;
-    logic [1:0][31:0] node_tag;
+    logic [1:0][15:0] node_tag;
+    logic [15:0]      unused_node_step_high;
+
+    assign unused_node_step_high = node_step[31:16];
 
     always_ff @(posedge clk) begin
         if (node_valid) node_image[{node_step[0], node_index}] <= node_value;
@@ -136,7 +139,7 @@ module scope_select (
             if (node_index == 6'd0)  node_complete[node_step[0]] <= 1'b0;
             if (node_index == 6'd63) begin
                 node_complete[node_step[0]] <= 1'b1;
-                node_tag[node_step[0]]      <= node_step;
+                node_tag[node_step[0]]      <= node_step[15:0];
             end
         end
     end
@@ -191,7 +194,7 @@ module scope_select (
     logic [25:0][11:0] edges_pass;
     logic              copy;
     logic              pass_parity;
-    logic [31:0]       node_pass;
+    logic [15:0]       node_pass;
 
     assign copy = substep_phase == PASS_PHASE - 5'd1 && pass_due[1];
 
@@ -224,7 +227,7 @@ module scope_select (
             set_gate_rise  <= rise_seen || rise_now;
             set_gate_fall  <= fall_seen || fall_now;
             set_fault      <= |(fault_status & fault_mask);
-            node_wanted    <= (slow_now == 32'd0) ? 32'd0 : slow_now - 32'd1;
+            node_wanted    <= (slow_now == 16'd0) ? 16'd0 : slow_now - 16'd1;
         end
     end
 

@@ -2,6 +2,7 @@
 """Build the scope unit testbench with Verilator and run its tests."""
 
 import argparse
+import shutil
 import subprocess
 import sys
 import time
@@ -36,6 +37,59 @@ def build(build_dir, rtl_dir, addr_bits, trace=False):
     return build_dir / "tb_scope"
 
 
+def run_one(binary, run, build_dir, timeout):
+    """Run one test and return whether it passed, with its last lines."""
+    label = run[0] if run[0] != "scenario" else "scenario " + Path(run[1]).stem
+    log = build_dir / (label.replace(" ", "_") + ".log")
+    try:
+        result = subprocess.run([str(binary), *run], capture_output=True, text=True, timeout=timeout)
+        log.write_text(result.stdout + result.stderr)
+        return label, result.returncode == 0, [line for line in result.stdout.splitlines() if line.strip()]
+    except subprocess.TimeoutExpired:
+        return label, False, [f"timed out after {timeout} s"]
+
+
+def planted(args):
+    """Build each planted fault in a copy of the RTL and require its tests to fail."""
+    passed = failed = 0
+    for line in Path(args.faults).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("|")]
+        if len(fields) != 5:
+            print(f"scope-fault: FAIL unparsed line: {line}")
+            failed += 1
+            continue
+        name, file_name, text, replacement, tests = fields
+        copy = Path(args.build).resolve() / name
+        if copy.exists():
+            shutil.rmtree(copy)
+        shutil.copytree(ROOT / "rtl", copy / "rtl")
+        target = copy / file_name
+        source = target.read_text()
+        if source.count(text) != 1:
+            print(f"scope-fault: FAIL {name}: the text to replace occurs {source.count(text)} times in {file_name}")
+            failed += 1
+            continue
+        target.write_text(source.replace(text, replacement))
+        binary = build(copy, copy, args.addr_bits)
+        caught = []
+        for test in tests.split():
+            run = ["scenario", str(ROOT / f"tests/cases/protocol/{test[9:]}.txt")] if test.startswith("scenario:") else [test]
+            label, ok, _ = run_one(binary, run, copy, args.timeout)
+            print(f"scope-fault: {name}: {label} {'passed' if ok else 'failed'}", flush=True)
+            if not ok:
+                caught.append(label)
+        if caught:
+            print(f"scope-fault: PASS {name} caught by {', '.join(caught)}")
+            passed += 1
+        else:
+            print(f"scope-fault: FAIL {name} was not caught")
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True)
@@ -45,7 +99,11 @@ def main():
     parser.add_argument("--cases", nargs="*", default=[], help="scenario files")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--trace", action="store_true", help="build with VCD tracing (set SCOPE_VCD to use it)")
+    parser.add_argument("--faults", help="table of planted faults, each of which must be caught")
+    parser.add_argument("--bad-cases", nargs="*", default=[], help="scenario files that must fail")
     args = parser.parse_args()
+    if args.faults:
+        return planted(args)
 
     binary = build(Path(args.build), Path(args.rtl), args.addr_bits, args.trace)
     runs = [[name] for name in (args.tests if args.tests is not None else SHORT)]
@@ -53,22 +111,21 @@ def main():
 
     passed = failed = 0
     for run in runs:
-        label = run[0] if run[0] != "scenario" else "scenario " + Path(run[1]).stem
         start = time.time()
-        log = Path(args.build) / (label.replace(" ", "_") + ".log")
-        try:
-            result = subprocess.run([str(binary), *run], capture_output=True, text=True, timeout=args.timeout)
-            log.write_text(result.stdout + result.stderr)
-            ok = result.returncode == 0
-            tail = [line for line in result.stdout.splitlines() if line.strip()]
-        except subprocess.TimeoutExpired:
-            ok = False
-            tail = [f"timed out after {args.timeout} s"]
+        label, ok, tail = run_one(binary, run, Path(args.build), args.timeout)
         for line in tail[1:]:
             print("    " + line)
         print(f"scope-test: {'PASS' if ok else 'FAIL'} {label} ({time.time() - start:.1f} s)", flush=True)
         passed += ok
         failed += not ok
+    for case in args.bad_cases:
+        label, ok, _ = run_one(binary, ["scenario", str(Path(case).resolve())], Path(args.build), args.timeout)
+        if ok:
+            print(f"scope-test: FAIL {label} was accepted", flush=True)
+        else:
+            print(f"scope-test: PASS {label} refused as expected", flush=True)
+        passed += not ok
+        failed += ok
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
