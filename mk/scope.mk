@@ -21,7 +21,7 @@ scope-test:
 
 # Whole address space: 2^25 words, about 1.3 s of simulated capture
 scope-fulldepth:
-	$(PYTHON) tb/scope/run_scope_tests.py --build $(SCOPE_BUILD)/full --addr-bits 25 --tests fulldepth --timeout 14400
+	$(PYTHON) tb/scope/run_scope_tests.py --build $(SCOPE_BUILD)/full --addr-bits 25 --tests fulldepth --timeout 14400 --stream
 
 # The unit at solve_clk 120 MHz and mem_clk 133 MHz, two seeds side by side
 ooc-scope:

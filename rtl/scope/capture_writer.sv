@@ -44,12 +44,14 @@ module capture_writer #(
 
     typedef enum logic [1:0] {IDLE, ARMED, TRIGGERED, HELD} record_t;
 
-    // Writer position
+    // Writer position; the ring address is the low bits of the word count
     logic [ADDR_BITS-1:0] ring_address;
     logic [TOTAL-1:0] sent_total;
     logic [TOTAL-1:0] claimed_total;
     logic [TOTAL-1:0] written_total;
     logic [3:0]  set_word;
+
+    assign ring_address = sent_total[ADDR_BITS-1:0];
     logic [11:0] taken_position;
 
     // Burst in progress
@@ -71,6 +73,7 @@ module capture_writer #(
     logic [20:0] pre_sets;
     logic [TOTAL-1:0] offset_total;
     logic [ADDR_BITS-1:0] offset_address;
+    assign offset_address = offset_total[ADDR_BITS-1:0];
     logic [25:0] record_words;
 
     // Size the next command: to the end of the row, or to the end of the record
@@ -100,7 +103,6 @@ module capture_writer #(
     logic        tag_start;
     logic        tag_trigger;
     logic [TOTAL-1:0] set_total;
-    logic [ADDR_BITS-1:0] set_address;
 
     logic [1:0] unused_tag_pad;
     assign unused_tag_pad = tag_bits[1:0];
@@ -118,7 +120,6 @@ module capture_writer #(
             tag_bits[4 * set_word +: 4] <= fifo_data[35:32];
             if (set_word == 4'd0) begin
                 set_total   <= sent_total;
-                set_address <= ring_address;
             end
         end
     end
@@ -129,7 +130,6 @@ module capture_writer #(
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            ring_address   <= '0;
             sent_total     <= '0;
             claimed_total  <= '0;
             written_total  <= '0;
@@ -151,7 +151,6 @@ module capture_writer #(
             record_post    <= '0;
             pre_sets       <= '0;
             offset_total   <= '0;
-            offset_address <= '0;
             record_words   <= '0;
         end else begin
             // Issue a command, with data from the FIFO once it is accepted
@@ -168,7 +167,6 @@ module capture_writer #(
             end
 
             if (word_done) begin
-                ring_address <= ring_address + 1'b1;
                 sent_total   <= sent_total + 1'b1;
                 if (!padding) begin
                     taken_position <= taken_position + 12'd1;
@@ -203,14 +201,12 @@ module capture_writer #(
                     if (tag_trigger) begin
                         state          <= TRIGGERED;
                         offset_total   <= set_total;
-                        offset_address <= set_address;
                         record_words   <= 26'(22'(tag_post_less) + 22'd1) << 4;
                     end
                 end else if (state == ARMED && tag_record == current) begin
                     if (tag_trigger) begin
                         state          <= TRIGGERED;
                         offset_total   <= set_total - (TOTAL'(kept) << 4);
-                        offset_address <= set_address - (ADDR_BITS'(kept) << 4);
                         record_words   <= (26'(kept) + 26'(record_post)) << 4;
                     end else if (pre_sets != '1) begin
                         pre_sets <= pre_sets + 21'd1;
@@ -244,13 +240,11 @@ module capture_writer #(
     logic [15:0] check_record_held;
     logic [25:0] check_end;
     logic [TOTAL-1:0] check_first;
-    logic [24:0] check_offset_held;
     logic        check_empty;
 
     always_ff @(posedge clk) begin
         check_taken       <= !rst && check_valid;
         check_record_held <= check_record;
-        check_offset_held <= check_offset;
         check_end         <= 26'(check_offset) + 26'(check_words);
         check_empty       <= check_words == 11'd0;
         check_first       <= offset_total + TOTAL'(check_offset);
@@ -270,7 +264,7 @@ module capture_writer #(
                       && check_record_held == current && !check_empty
                       && check_end <= written_words
                       && claimed_since <= MEMORY_WORDS;
-        check_address <= 25'(offset_address + ADDR_BITS'(check_offset_held));
+        check_address <= 25'(check_first[ADDR_BITS-1:0]);
     end
 
     // Report the table to the solve side

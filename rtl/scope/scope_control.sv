@@ -81,7 +81,7 @@ module scope_control (
     logic        record_done;
     logic [15:0] record_number;
     logic [SETS_BITS-1:0] record_depth;
-    logic [SETS_BITS:0]   record_post;
+    logic [SETS_BITS-1:0] record_post_less;
     logic [SETS_BITS:0]   post_left;
     logic [SETS_BITS-1:0] pre_count;
     logic [SETS_BITS-1:0] trigger_position;
@@ -141,7 +141,8 @@ module scope_control (
         end else if (write) begin
             case (bus_addr)
                 DEPTH:     depth <= bus_wdata[SETS_BITS-1:0];
-                LENGTH:    length <= (bus_wdata[31:SETS_BITS+1] != '0) ? MAX_SETS : bus_wdata[SETS_BITS:0];
+                LENGTH:    length <= (bus_wdata[31:SETS_BITS+1] != '0 || (bus_wdata[SETS_BITS] && bus_wdata[SETS_BITS-1:0] != '0))
+                                     ? MAX_SETS : bus_wdata[SETS_BITS:0];
                 SELECT: begin
                     trigger_source <= bus_wdata[1:0];
                     trigger_mode   <= bus_wdata[6:4];
@@ -159,11 +160,11 @@ module scope_control (
     assign probe_shift  = shift_table[probe_number];
 
     // Clamp the lengths taken at arming: at least one set, the depth below the length
-    logic [SETS_BITS:0]   length_used;
+    logic [SETS_BITS-1:0] length_less;
     logic [SETS_BITS-1:0] depth_used;
 
-    assign length_used = (length == '0) ? (SETS_BITS + 1)'(1) : (length > MAX_SETS) ? MAX_SETS : length;
-    assign depth_used  = ((SETS_BITS + 1)'(depth) >= length_used) ? SETS_BITS'(length_used - 1'b1) : depth;
+    assign length_less = (length == '0) ? '0 : SETS_BITS'(length - 1'b1);
+    assign depth_used  = (depth > length_less) ? length_less : depth;
 
     logic        armed_at_start;
     logic [31:0] pass_step;
@@ -260,9 +261,9 @@ module scope_control (
     logic        trigger_here;
     logic        final_set;
 
-    assign tag_fields   = {SETS_BITS'(record_depth), SETS_BITS'(record_post - 1'b1), record_number, 2'b00};
+    assign tag_fields   = {record_depth, record_post_less, record_number, 2'b00};
     assign trigger_here = state == ARMED && armed_at_start && (fire || trigger_pending);
-    assign final_set    = (state == ARMED && trigger_here && record_post == (SETS_BITS + 1)'(1))
+    assign final_set    = (state == ARMED && trigger_here && record_post_less == '0)
                        || (state == TRIGGERED && !record_done && post_left == (SETS_BITS + 1)'(1));
 
     logic final_push;
@@ -299,7 +300,7 @@ module scope_control (
             state            <= IDLE;
             record_done      <= 1'b0;
             record_depth     <= '0;
-            record_post      <= (SETS_BITS + 1)'(1);
+            record_post_less <= '0;
             post_left        <= '0;
             pre_count        <= '0;
             trigger_position <= '0;
@@ -342,7 +343,7 @@ module scope_control (
                             trigger_pending  <= 1'b0;
                             trigger_position <= (pre_count < record_depth) ? pre_count : record_depth;
                             trigger_step     <= pass_step;
-                            post_left        <= record_post - 1'b1;
+                            post_left        <= (SETS_BITS + 1)'(record_post_less);
                             record_done      <= final_set;
                         end else if (pre_count != '1) begin
                             pre_count <= pre_count + 1'b1;
@@ -374,7 +375,7 @@ module scope_control (
                     state           <= ARMED;
                     record_done     <= 1'b0;
                     record_depth    <= depth_used;
-                    record_post     <= length_used - (SETS_BITS + 1)'(depth_used);
+                    record_post_less <= length_less - depth_used;
                     pre_count       <= '0;
                     trigger_position <= '0;
                     trigger_step    <= '0;

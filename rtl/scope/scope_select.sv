@@ -157,9 +157,17 @@ module scope_select (
     logic        edge_early;
     logic        edge_late;
 
+    // Select the pin with a registered one-hot mask, which maps to fewer LUTs than a 52-way mux
+    logic [51:0] pin_hot;
+
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < 52; g++) pin_hot[g] <= trigger_pin == 6'(g);
+    end
+
     always_comb begin
         logic [13:0] record;
-        record       = gate_record[trigger_pin < 6'd52 ? trigger_pin : 6'd0];
+        record = '0;
+        for (int g = 0; g < 52; g++) record = record | (gate_record[g] & {14{pin_hot[g]}});
         pin_overflow = record[13];
         pin_level    = record[12];
         pin_first    = record[11:6];
@@ -290,9 +298,14 @@ module scope_select (
     assign reading        = set_start || passing;
     assign engine_address = {pass_parity, probe_source[3:2]};
 
+    logic [5:0] pin;
+    logic       pin_level_read;
+
+    // Share one level selection between duty and gate sources
+    assign pin            = (probe_source < 8'd108) ? duty_pin(probe_source) : 6'(probe_source - 8'd192);
+    assign pin_level_read = level_pass[pin < 6'd52 ? pin : 6'd0];
+
     always_ff @(posedge clk) begin
-        logic [5:0] pin;
-        pin = duty_pin(probe_source);
 
         active_a      <= !rst && reading;
         number_a      <= probe_number;
@@ -308,12 +321,12 @@ module scope_select (
         end else if (probe_source < 8'd108) begin
             kind_a <= KIND_DUTY;
             if (pin != 6'h3F)
-                value_a <= {10'd0, on_count(level_pass[pin], edges_pass[pin[5:1]]), 16'd0};
+                value_a <= {10'd0, on_count(pin_level_read, edges_pass[pin[5:1]]), 16'd0};
         end else if (probe_source >= 8'd128 && probe_source < 8'd192) begin
             kind_a <= KIND_NODE;
         end else if (probe_source >= 8'd192 && probe_source < 8'd244) begin
             kind_a  <= KIND_GATE;
-            value_a <= {15'd0, level_pass[6'(probe_source - 8'd192)], 16'd0};
+            value_a <= {15'd0, pin_level_read, 16'd0};
         end else begin
             kind_a <= KIND_ZERO;
         end

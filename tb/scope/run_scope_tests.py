@@ -37,16 +37,24 @@ def build(build_dir, rtl_dir, addr_bits, trace=False):
     return build_dir / "tb_scope"
 
 
-def run_one(binary, run, build_dir, timeout):
-    """Run one test and return whether it passed, with its last lines."""
+def run_one(binary, run, build_dir, timeout, stream=False):
+    """Run one test and return whether it passed, with its output lines."""
     label = run[0] if run[0] != "scenario" else "scenario " + Path(run[1]).stem
     log = build_dir / (label.replace(" ", "_") + ".log")
-    try:
-        result = subprocess.run([str(binary), *run], capture_output=True, text=True, timeout=timeout)
-        log.write_text(result.stdout + result.stderr)
-        return label, result.returncode == 0, [line for line in result.stdout.splitlines() if line.strip()]
-    except subprocess.TimeoutExpired:
-        return label, False, [f"timed out after {timeout} s"]
+    lines = []
+    with subprocess.Popen([str(binary), *run], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as process:
+        start = time.time()
+        for line in process.stdout:
+            lines.append(line.rstrip())
+            if stream:
+                print("    " + line.rstrip(), flush=True)
+            if time.time() - start > timeout:
+                process.kill()
+                lines.append(f"timed out after {timeout} s")
+                break
+        code = process.wait()
+    log.write_text("\n".join(lines) + "\n")
+    return label, code == 0, [line for line in lines if line.strip()]
 
 
 def planted(args):
@@ -99,6 +107,7 @@ def main():
     parser.add_argument("--cases", nargs="*", default=[], help="scenario files")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--trace", action="store_true", help="build with VCD tracing (set SCOPE_VCD to use it)")
+    parser.add_argument("--stream", action="store_true", help="print each test's lines as they come")
     parser.add_argument("--faults", help="table of planted faults, each of which must be caught")
     parser.add_argument("--bad-cases", nargs="*", default=[], help="scenario files that must fail")
     args = parser.parse_args()
@@ -112,9 +121,10 @@ def main():
     passed = failed = 0
     for run in runs:
         start = time.time()
-        label, ok, tail = run_one(binary, run, Path(args.build), args.timeout)
-        for line in tail[1:]:
-            print("    " + line)
+        label, ok, tail = run_one(binary, run, Path(args.build), args.timeout, args.stream)
+        if not args.stream:
+            for line in tail[1:]:
+                print("    " + line)
         print(f"scope-test: {'PASS' if ok else 'FAIL'} {label} ({time.time() - start:.1f} s)", flush=True)
         passed += ok
         failed += not ok
