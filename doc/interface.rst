@@ -397,6 +397,32 @@ record before you arm again. The arbiter grants refresh first and then
 capture, readout and single-word host access in fixed order or round robin.
 A record holds up to 838.9 ms of 32 probes at 2.5 MS/s.
 
+Scope registers
+~~~~~~~~~~~~~~~
+
+These rows belong in the register table above. The page Scope capture and
+trigger gives every field, the record states and the range check.
+
+=====================  ====  ===================================================================
+Address                Acc.  Contents
+=====================  ====  ===================================================================
+0x00020                WO    scope command: bit 0 arm, bit 1 trigger, bit 2 release, bit 3
+                             clear of status bits 4, 7 and 8
+0x00021                RO    scope status: bits 1 to 0 record state, bit 4 arming refused, bit 5
+                             sets dropped, bit 6 record passes the top of memory, bit 7 node
+                             stream late, bit 8 record lost to a reset
+0x00022                RO    record number
+0x00023                RW    pre-trigger depth in sets
+0x00024                RW    record length in sets
+0x00025                RW    trigger source, condition, probe and gate pin
+0x00026                RW    trigger threshold
+0x00027                RW    trigger fault mask
+0x00028 to 0x0002D     RO    trigger position, record start, words written, trigger step, sets
+                             dropped, sets in the record
+0x00300 + 2p           RW    probe p source select, bits 7 to 0
+0x00301 + 2p           RW    probe p shift, bits 4 to 0
+=====================  ====  ===================================================================
+
 Analog link
 -----------
 
