@@ -69,7 +69,7 @@ Port                          Dir   Clock       Description
 ``check_record[15:0]``        in    mem_clk     Record number
 ``check_offset[24:0]``        in    mem_clk     First word, counted from offset 0 of the record
 ``check_words[10:0]``         in    mem_clk     Words in the range
-``check_done``                out   mem_clk     Answer, two cycles after ``check_valid``
+``check_done``                out   mem_clk     Answer, three cycles after ``check_valid``
 ``check_ok``                  out   mem_clk     The range is readable
 ``check_address[24:0]``       out   mem_clk     SDRAM word address of ``check_offset``
 ============================  ====  ==========  ================================================
@@ -243,7 +243,7 @@ A check of record R, offset o and w words is answered with ``check_ok`` high
 when R is the current record, the record is triggered or held, w is at least
 1, the range ends within the words written so far and within the record, and
 no word of it has been overwritten by the ring. The answer and
-``check_address`` come with ``check_done`` two cycles after ``check_valid``.
+``check_address`` come with ``check_done`` three cycles after ``check_valid``.
 Words count as written when their whole burst has been taken by port 0, and
 as overwritten from the moment port 0 takes the command that writes their
 address again.
@@ -289,9 +289,9 @@ Address            Acc.  Contents
 0x00301 + 2p       RW    probe p shift, bits 4 to 0 (not reset)
 =================  ====  ===========================================================
 
-Registers 0x00028 to 0x0002D read 0 until the record is triggered, and
-0x00029, 0x0002A and 0x0002D are copies of the writer's table that are at
-most about 0.2 µs old. Every other address in 0x00020 to 0x0003F reads 0.
+Registers 0x00028, 0x00029, 0x0002A, 0x0002B and 0x0002D read 0 until the
+record is triggered, and 0x00029, 0x0002A and 0x0002D are copies of the
+writer's table that are at most about 0.2 µs old. Every other address in 0x00020 to 0x0003F reads 0.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -85,8 +85,20 @@ module capture_writer #(
     assign row_left   = 11'(ROW_WORDS) - 11'(ring_address[9:0]);
     assign end_left   = end_position - taken_position;
     assign next_words = (end_known && end_left < 12'(row_left)) ? end_left[10:0] : row_left;
-    assign can_issue  = !bursting && !cmd_valid && next_words != 11'd0
-                     && fifo_available >= 12'(next_words) && !solve_lost;
+
+    // Decide on registered figures after two idle cycles, so that none of them is older than a
+    // burst. The FIFO's count lags the words written, which only delays a command.
+    logic [10:0] words_ready;
+    logic        enough;
+    logic [1:0]  idle;
+
+    always_ff @(posedge clk) begin
+        words_ready <= next_words;
+        enough      <= fifo_available >= 12'(next_words);
+        idle        <= rst ? 2'b00 : {idle[0], !bursting && !cmd_valid};
+    end
+
+    assign can_issue = idle == 2'b11 && !bursting && !cmd_valid && words_ready != 11'd0 && enough && !solve_lost;
 
     assign cmd_write = 1'b1;
     assign wr_valid  = bursting && (padding || fifo_valid);
@@ -157,7 +169,7 @@ module capture_writer #(
             if (can_issue) begin
                 cmd_valid <= 1'b1;
                 cmd_addr  <= 25'(ring_address);
-                cmd_words <= next_words;
+                cmd_words <= words_ready;
             end
             if (cmd_valid && cmd_ready) begin
                 cmd_valid     <= 1'b0;
@@ -236,11 +248,24 @@ module capture_writer #(
     end
 
     // Check a readout range: the current record, triggered or held, written and not overwritten
-    logic        check_taken;
-    logic [15:0] check_record_held;
-    logic [25:0] check_end;
+    logic [TOTAL-1:0] written_since;
+    logic [25:0]      written_words;
+
+    assign written_since = written_total - offset_total;
+
+    always_ff @(posedge clk) begin
+        written_words <= (written_since > TOTAL'(record_words)) ? record_words : 26'(written_since);
+    end
+
+    logic             check_taken;
+    logic             check_listed_valid;
+    logic [15:0]      check_record_held;
+    logic [25:0]      check_end;
     logic [TOTAL-1:0] check_first;
-    logic        check_empty;
+    logic             check_empty;
+    logic             check_listed;
+    logic             check_within;
+    logic [TOTAL-1:0] claimed_since;
 
     always_ff @(posedge clk) begin
         check_taken       <= !rst && check_valid;
@@ -248,23 +273,18 @@ module capture_writer #(
         check_end         <= 26'(check_offset) + 26'(check_words);
         check_empty       <= check_words == 11'd0;
         check_first       <= offset_total + TOTAL'(check_offset);
+
+        check_listed  <= check_taken && (state == TRIGGERED || state == HELD)
+                      && check_record_held == current && !check_empty;
+        check_within  <= check_end <= written_words;
+        claimed_since <= claimed_total - check_first;
+        check_address <= 25'(check_first[ADDR_BITS-1:0]);
     end
 
-    logic [TOTAL-1:0] written_since;
-    logic [25:0]      written_words;
-    logic [TOTAL-1:0] claimed_since;
-
-    assign written_since = written_total - offset_total;
-    assign written_words = (written_since > TOTAL'(record_words)) ? record_words : 26'(written_since);
-    assign claimed_since = claimed_total - check_first;
-
     always_ff @(posedge clk) begin
-        check_done    <= check_taken;
-        check_ok      <= check_taken && (state == TRIGGERED || state == HELD)
-                      && check_record_held == current && !check_empty
-                      && check_end <= written_words
-                      && claimed_since <= MEMORY_WORDS;
-        check_address <= 25'(check_first[ADDR_BITS-1:0]);
+        check_listed_valid <= !rst && check_taken;
+        check_done         <= !rst && check_listed_valid;
+        check_ok           <= check_listed && check_within && claimed_since <= MEMORY_WORDS;
     end
 
     // Report the table to the solve side
@@ -275,7 +295,7 @@ module capture_writer #(
 
     always_ff @(posedge clk) begin
         mirror <= {shown ? record_words[25:4] : 22'd0, wrap && shown, shown ? written_words : 26'd0,
-                   25'(offset_address), current, state};
+                   shown ? 25'(offset_address) : 25'd0, current, state};
     end
 
 endmodule

@@ -76,9 +76,18 @@ module scope_fifo #(
         .clk(read_clk), .rst(read_rst), .async_in(write_gray), .sync_out(write_gray_synced)
     );
 
-    assign write_seen     = from_gray(write_gray_synced);
-    assign fetch          = (write_seen != read_binary) && (!read_valid || read_take);
-    assign read_available = (write_seen - read_binary) + POINTER'(read_valid);
+    // Convert the synchronized pointer in a register of its own, which makes it a cycle late
+    always_ff @(posedge read_clk) begin
+        if (read_rst) write_seen <= '0;
+        else          write_seen <= from_gray(write_gray_synced);
+    end
+
+    assign fetch = (write_seen != read_binary) && (!read_valid || read_take);
+
+    always_ff @(posedge read_clk) begin
+        if (read_rst) read_available <= '0;
+        else          read_available <= (write_seen - read_binary) + POINTER'(read_valid);
+    end
 
     always_ff @(posedge read_clk) begin
         if (fetch) read_data <= memory[read_binary[DEPTH_BITS-1:0]];

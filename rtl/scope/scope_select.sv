@@ -42,7 +42,7 @@ module scope_select (
 );
 
     localparam logic [4:0] SNAPSHOT_PHASE = 5'd17;
-    localparam logic [4:0] PASS_PHASE     = 5'd3;
+    localparam logic [4:0] PASS_PHASE     = 5'd1;
 
     typedef enum logic [2:0] {
         KIND_ZERO, KIND_ENGINE, KIND_EXTERNAL, KIND_DUTY, KIND_NODE, KIND_GATE
@@ -204,7 +204,7 @@ module scope_select (
     logic              pass_parity;
     logic [15:0]       node_pass;
 
-    assign copy = substep_phase == PASS_PHASE - 5'd1 && pass_due[1];
+    assign copy = substep_phase == PASS_PHASE + 5'd1 && pass_due[1];
 
     always_ff @(posedge clk) begin
         if (snapshot) begin
@@ -285,7 +285,47 @@ module scope_select (
         return level ? 6'(7'd60 + low - high) : 6'(high - low);
     endfunction
 
-    // Stage A: decode the source and read the held values
+    // Stage P: read the probe's configuration
+    logic       active_p;
+    logic [4:0] number_p;
+    logic [7:0] source_p;
+    logic [4:0] shift_p;
+    logic       reading;
+
+    assign reading = set_start || passing;
+
+    always_ff @(posedge clk) begin
+        active_p <= !rst && reading;
+        number_p <= probe_number;
+        source_p <= probe_source;
+        shift_p  <= probe_shift;
+    end
+
+    // Stage D: decode the source
+    logic       active_d;
+    logic [4:0] number_d;
+    logic [4:0] shift_d;
+    kind_t      kind_d;
+    logic [5:0] index_d;
+    logic [5:0] pin_d;
+    logic       pin_used_d;
+
+    always_ff @(posedge clk) begin
+        active_d   <= !rst && active_p;
+        number_d   <= number_p;
+        shift_d    <= shift_p;
+        index_d    <= source_p[5:0];
+        pin_d      <= (source_p < 8'd108) ? duty_pin(source_p) : 6'(source_p - 8'd192);
+        pin_used_d <= duty_pin(source_p) != 6'h3F;
+        if (source_p < 8'd64)                              kind_d <= KIND_ENGINE;
+        else if (source_p < 8'd80)                         kind_d <= KIND_EXTERNAL;
+        else if (source_p < 8'd108)                        kind_d <= KIND_DUTY;
+        else if (source_p >= 8'd128 && source_p < 8'd192) kind_d <= KIND_NODE;
+        else if (source_p >= 8'd192 && source_p < 8'd244) kind_d <= KIND_GATE;
+        else                                               kind_d <= KIND_ZERO;
+    end
+
+    // Stage A: read the held values
     logic        active_a;
     kind_t       kind_a;
     logic [31:0] value_a;
@@ -293,48 +333,29 @@ module scope_select (
     logic        node_ok_a;
     logic [31:0] node_read;
     logic [4:0]  number_a;
-    logic        reading;
+    logic        pin_level_read;
 
-    assign reading        = set_start || passing;
-    assign engine_address = {pass_parity, probe_source[3:2]};
-
-    logic [5:0] pin;
-    logic       pin_level_read;
-
-    // Share one level selection between duty and gate sources
-    assign pin            = (probe_source < 8'd108) ? duty_pin(probe_source) : 6'(probe_source - 8'd192);
-    assign pin_level_read = level_pass[pin < 6'd52 ? pin : 6'd0];
+    assign engine_address = {pass_parity, index_d[3:2]};
+    assign pin_level_read = level_pass[pin_d < 6'd52 ? pin_d : 6'd0];
 
     always_ff @(posedge clk) begin
-
-        active_a      <= !rst && reading;
-        number_a      <= probe_number;
-        shift_a       <= probe_shift;
-        node_ok_a     <= node_complete[node_pass[0]] && node_tag[node_pass[0]] == node_pass;
-        value_a       <= '0;
-        if (probe_source < 8'd64) begin
-            kind_a  <= KIND_ENGINE;
-            value_a <= engine_read[probe_source[5:4]][probe_source[1:0]];
-        end else if (probe_source < 8'd80) begin
-            kind_a  <= KIND_EXTERNAL;
-            value_a <= ext_pass[probe_source[3:0]];
-        end else if (probe_source < 8'd108) begin
-            kind_a <= KIND_DUTY;
-            if (pin != 6'h3F)
-                value_a <= {10'd0, on_count(pin_level_read, edges_pass[pin[5:1]]), 16'd0};
-        end else if (probe_source >= 8'd128 && probe_source < 8'd192) begin
-            kind_a <= KIND_NODE;
-        end else if (probe_source >= 8'd192 && probe_source < 8'd244) begin
-            kind_a  <= KIND_GATE;
-            value_a <= {15'd0, pin_level_read, 16'd0};
-        end else begin
-            kind_a <= KIND_ZERO;
-        end
+        active_a  <= !rst && active_d;
+        number_a  <= number_d;
+        shift_a   <= shift_d;
+        kind_a    <= kind_d;
+        node_ok_a <= node_complete[node_pass[0]] && node_tag[node_pass[0]] == node_pass;
+        case (kind_d)
+            KIND_ENGINE:   value_a <= engine_read[index_d[5:4]][index_d[1:0]];
+            KIND_EXTERNAL: value_a <= ext_pass[index_d[3:0]];
+            KIND_DUTY:     value_a <= pin_used_d ? {10'd0, on_count(pin_level_read, edges_pass[pin_d[5:1]]), 16'd0} : 32'd0;
+            KIND_GATE:     value_a <= {15'd0, pin_level_read, 16'd0};
+            default:       value_a <= 32'd0;
+        endcase
     end
 
     // Read the node image of the wanted slow step
     always_ff @(posedge clk) begin
-        node_read <= node_image[{node_pass[0], probe_source[5:0]}];
+        node_read <= node_image[{node_pass[0], index_d}];
     end
 
     // Stage B: choose the value
@@ -362,10 +383,8 @@ module scope_select (
     assign shift_used = (shift_b > 5'd16) ? 5'd16 : shift_b;
 
     always_comb begin
-        window = value_b[31:16];
-        for (int s = 1; s <= 16; s++)
-            if (shift_used == 5'(s)) window = value_b[31 - s -: 16];
-        fits = 1'b1;
+        window = 16'($signed(value_b) >>> (5'd16 - shift_used));
+        fits   = 1'b1;
         for (int k = 1; k <= 16; k++)
             if (5'(k) <= shift_used && value_b[31 - k] != value_b[31]) fits = 1'b0;
     end

@@ -406,7 +406,7 @@ public:
     uint64_t first_set_ending_after_request() const
     {
         for (size_t k = 0; k < sets_.size(); k++)
-            if (sets_[k].pass_cycle + 34 > request_cycle_)
+            if (sets_[k].pass_cycle + 36 > request_cycle_)
                 return sets_base_ + k;
         return sets_base_ + sets_.size();
     }
@@ -608,7 +608,7 @@ private:
 
         SetSources s;
         s.substep = substep_;
-        s.pass_cycle = solve_cycles_ + 22;
+        s.pass_cycle = solve_cycles_ + 20;
         s.stepped = step_valid_;
         s.step = step_;
         if (step_valid_)
