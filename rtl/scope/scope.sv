@@ -65,7 +65,7 @@ module scope #(
     logic [4:0]      probe_shift;
     logic [5:0]      trigger_pin;
     logic [17:0]     fault_mask;
-    logic            set_start, set_gate_level, set_gate_rise, set_gate_fall, set_fault;
+    logic            set_gate_level, set_gate_rise, set_gate_fall, set_fault;
     logic [31:0]     set_step;
     logic            word_valid, node_late;
     logic [3:0]      word_index;
@@ -78,7 +78,7 @@ module scope #(
         .node_valid, .node_index, .node_value, .node_step,
         .ext_value, .gate_record, .fault_status,
         .probe_number, .probe_source, .probe_shift, .trigger_pin, .fault_mask,
-        .set_start, .set_step, .set_gate_level, .set_gate_rise, .set_gate_fall, .set_fault,
+        .set_step, .set_gate_level, .set_gate_rise, .set_gate_fall, .set_fault,
         .word_valid, .word_index, .word_data, .node_late
     );
 
@@ -95,7 +95,7 @@ module scope #(
         .clk(solve_clk), .rst(solve_rst), .mem_lost,
         .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
         .probe_number, .probe_source, .probe_shift, .trigger_pin, .fault_mask,
-        .set_start, .set_step, .set_gate_level, .set_gate_rise, .set_gate_fall, .set_fault,
+        .set_step, .set_gate_level, .set_gate_rise, .set_gate_fall, .set_fault,
         .word_valid, .word_index, .word_data, .node_late,
         .fifo_write, .fifo_data, .fifo_used, .fifo_pointer,
         .end_valid, .end_data, .end_sent, .release_valid, .release_data, .release_sent,

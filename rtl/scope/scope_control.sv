@@ -18,7 +18,6 @@ module scope_control (
     output logic [5:0]        trigger_pin,
     output logic [17:0]       fault_mask,
 
-    input  logic              set_start,
     input  logic [31:0]       set_step,
     input  logic              set_gate_level,
     input  logic              set_gate_rise,
@@ -173,9 +172,13 @@ module scope_control (
     logic        pass_fall;
     logic        pass_fault;
 
-    // Keep the set's own values, because the next snapshot comes before its last word
+    // Decide for each set with its first word, and keep the set's own values, because the next
+    // snapshot comes before its last word and the next pass starts before its last word is held
+    logic set_begin;
+    assign set_begin = word_valid && word_index == 4'd0;
+
     always_ff @(posedge clk) begin
-        if (set_start) begin
+        if (set_begin) begin
             pass_step  <= set_step;
             pass_level <= set_gate_level;
             pass_rise  <= set_gate_rise;
@@ -194,11 +197,23 @@ module scope_control (
 
     assign probe_word  = word_valid && word_index == trigger_probe[4:1];
     assign probe_level = $signed(trigger_probe[0] ? word_data[31:16] : word_data[15:0]) >= threshold;
-    assign last_word   = word_valid && word_index == 4'd15;
 
     always_ff @(posedge clk) begin
         if (probe_word) probe_level_held <= probe_level;
     end
+
+    // Hold each word one cycle, so that the set's decision uses only registered conditions
+    logic        word_valid_held;
+    logic [3:0]  word_index_held;
+    logic [31:0] word_data_held;
+
+    always_ff @(posedge clk) begin
+        word_valid_held <= !rst && word_valid;
+        word_index_held <= word_index;
+        word_data_held  <= word_data;
+    end
+
+    assign last_word = word_valid_held && word_index_held == 4'd15;
 
     logic condition_now;
     logic condition_before;
@@ -209,7 +224,7 @@ module scope_control (
     always_comb begin
         case (trigger_source)
             2'd0:    begin
-                condition_now    = (probe_word && last_word) ? probe_level : probe_level_held;
+                condition_now    = probe_level_held;
                 condition_before = probe_before;
             end
             2'd1:    begin
@@ -250,7 +265,7 @@ module scope_control (
         if (rst || mem_lost) begin
             pushing        <= 1'b0;
             armed_at_start <= 1'b0;
-        end else if (set_start) begin
+        end else if (set_begin) begin
             pushing        <= active && room;
             armed_at_start <= state == ARMED;
         end
@@ -273,13 +288,13 @@ module scope_control (
             fifo_write <= 1'b0;
             final_push <= 1'b0;
         end else begin
-            fifo_write <= word_valid && pushing;
+            fifo_write <= word_valid_held && pushing;
             final_push <= last_word && pushing && final_set;
         end
         if (last_word)
-            fifo_data <= {2'b00, trigger_here, start_pending, word_data};
+            fifo_data <= {2'b00, trigger_here, start_pending, word_data_held};
         else
-            fifo_data <= {tag_fields[4 * word_index +: 4], word_data};
+            fifo_data <= {tag_fields[4 * word_index_held +: 4], word_data_held};
     end
 
     // Number records from configuration on, never from a reset, so that a readout queued before a
@@ -328,7 +343,7 @@ module scope_control (
             if (release_sent) release_valid <= 1'b0;
 
             // Count sets that found no room
-            if (set_start && active && !room && dropped != '1)
+            if (set_begin && active && !room && dropped != '1)
                 dropped <= dropped + 16'd1;
 
             // Take the set's trigger decision with its last word

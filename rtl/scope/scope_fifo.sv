@@ -82,28 +82,35 @@ module scope_fifo #(
         else          write_seen <= from_gray(write_gray_synced);
     end
 
-    assign fetch = (write_seen != read_binary) && (!read_valid || read_take);
+    // Read through the block RAM register and one more, because the block RAM's clock-to-output
+    // time would take half of a mem_clk cycle
+    logic [WIDTH-1:0] memory_word;
+    logic             memory_valid;
+    logic             move;
+
+    assign move  = memory_valid && (!read_valid || read_take);
+    assign fetch = (write_seen != read_binary) && (!memory_valid || move);
 
     always_ff @(posedge read_clk) begin
-        if (read_rst) read_available <= '0;
-        else          read_available <= (write_seen - read_binary) + POINTER'(read_valid);
-    end
-
-    always_ff @(posedge read_clk) begin
-        if (fetch) read_data <= memory[read_binary[DEPTH_BITS-1:0]];
+        if (fetch) memory_word <= memory[read_binary[DEPTH_BITS-1:0]];
+        if (move)  read_data   <= memory_word;
     end
 
     always_ff @(posedge read_clk) begin
         if (read_rst) begin
-            read_binary <= '0;
-            read_gray   <= '0;
-            read_valid  <= 1'b0;
+            read_binary    <= '0;
+            read_gray      <= '0;
+            memory_valid   <= 1'b0;
+            read_valid     <= 1'b0;
+            read_available <= '0;
         end else begin
             if (fetch) begin
                 read_binary <= read_binary + 1'b1;
                 read_gray   <= to_gray(read_binary + 1'b1);
             end
-            read_valid <= fetch || (read_valid && !read_take);
+            memory_valid   <= fetch || (memory_valid && !move);
+            read_valid     <= move || (read_valid && !read_take);
+            read_available <= (write_seen - read_binary) + POINTER'(memory_valid) + POINTER'(read_valid);
         end
     end
 

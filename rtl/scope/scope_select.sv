@@ -29,7 +29,6 @@ module scope_select (
     input  logic [5:0]            trigger_pin,
     input  logic [17:0]           fault_mask,
 
-    output logic                  set_start,
     output logic [31:0]           set_step,
     output logic                  set_gate_level,
     output logic                  set_gate_rise,
@@ -240,6 +239,7 @@ module scope_select (
     end
 
     // Run the pass two sub-steps after the snapshot, when the last stream beat has arrived
+    logic       set_start;
     logic       passing;
     logic [4:0] pass_count;
 
