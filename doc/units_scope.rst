@@ -147,16 +147,18 @@ gate levels, the upper-pin edges, the fault condition and the wanted node
 image, and copies them once more at phase 2 two sub-steps later. The pass
 then reads one probe per cycle from phase 3, 32 cycles in all, and ends at
 phase 16 of the following sub-step. The copy is needed because the pass runs
-into the sub-step in which the next set is taken. The 16 words reach the FIFO
-from phase 7, and the last one carries the set's flags.
+into the sub-step in which the next set is taken. The 16 words go into the
+FIFO every second cycle from phase 9, and the last one, which carries the
+set's flags, in phase 4 two sub-steps later.
 
 Trigger
 -------
 
 The trigger looks at every set, armed or not, so that an edge can be found
-on the first armed set. A set counts for the trigger only if the record was
-armed when its pass started. The first such set that meets the condition is
-the trigger set, and its post-trigger part begins with it.
+on the first armed set. A set belongs to the record, and counts for the
+trigger, only if the record was armed when the set's first word was formed,
+six cycles after its pass started. The first such set that meets the
+condition is the trigger set, and its post-trigger part begins with it.
 
 =========  =============  ===============================================================
 Source     Condition c    Edges
@@ -224,8 +226,8 @@ holds the words up to the end of the current row, and when the solve side
 has sent the FIFO position of the record's last word, it also issues the last
 partial row. The record is held when that word is written.
 
-A set that finds fewer than 16 free words in the FIFO when its pass starts is
-dropped and counted (0x0002C). Status bit 5 then stays set for the record,
+A set that finds fewer than 16 free words in the FIFO when its first word is
+formed is dropped and counted (0x0002C). Status bit 5 then stays set for the record,
 and the later sets of the record follow without a gap in the ring, so its
 time base is wrong from the first dropped set on. A start or trigger flag of
 a dropped set moves to the next set written.

@@ -334,6 +334,8 @@ module scope_select (
     logic [31:0] node_read;
     logic [4:0]  number_a;
     logic        pin_level_read;
+    logic        duty_level_a;
+    logic [11:0] duty_edges_a;
 
     assign engine_address = {pass_parity, index_d[3:2]};
     assign pin_level_read = level_pass[pin_d < 6'd52 ? pin_d : 6'd0];
@@ -347,10 +349,16 @@ module scope_select (
         case (kind_d)
             KIND_ENGINE:   value_a <= engine_read[index_d[5:4]][index_d[1:0]];
             KIND_EXTERNAL: value_a <= ext_pass[index_d[3:0]];
-            KIND_DUTY:     value_a <= pin_used_d ? {10'd0, on_count(pin_level_read, edges_pass[pin_d[5:1]]), 16'd0} : 32'd0;
+            KIND_DUTY:     value_a <= 32'd0;
             KIND_GATE:     value_a <= {15'd0, pin_level_read, 16'd0};
             default:       value_a <= 32'd0;
         endcase
+    end
+
+    // Count the duty in the next stage, after the two pin selections
+    always_ff @(posedge clk) begin
+        duty_level_a <= pin_level_read && pin_used_d;
+        duty_edges_a <= pin_used_d ? edges_pass[pin_d[5:1]] : 12'hF3C;
     end
 
     // Read the node image of the wanted slow step
@@ -371,6 +379,7 @@ module scope_select (
         node_late <= !rst && active_a && kind_a == KIND_NODE && !node_ok_a;
         case (kind_a)
             KIND_NODE: value_b <= node_ok_a ? node_read : 32'd0;
+            KIND_DUTY: value_b <= {10'd0, on_count(duty_level_a, duty_edges_a), 16'd0};
             default:   value_b <= value_a;
         endcase
     end
