@@ -148,8 +148,8 @@ image, and copies them once more at phase 2 two sub-steps later. The pass
 then reads one probe per cycle from phase 3, 32 cycles in all, and ends at
 phase 16 of the following sub-step. The copy is needed because the pass runs
 into the sub-step in which the next set is taken. The 16 words go into the
-FIFO every second cycle from phase 9, and the last one, which carries the
-set's flags, in phase 4 two sub-steps later.
+FIFO every second cycle from phase 10, and the last one, which carries the
+set's flags, in phase 5 two sub-steps later.
 
 Trigger
 -------
@@ -157,7 +157,7 @@ Trigger
 The trigger looks at every set, armed or not, so that an edge can be found
 on the first armed set. A set belongs to the record, and counts for the
 trigger, only if the record was armed when the set's first word was formed,
-six cycles after its pass started. The first such set that meets the
+seven cycles after its pass started. The first such set that meets the
 condition is the trigger set, and its post-trigger part begins with it.
 
 =========  =============  ===============================================================

@@ -33,4 +33,4 @@ ooc-scope:
 	    (cd $(SCOPE_BUILD)/ooc/seed$$seed && $(SCOPE_PNR) --json ../scope.json --pre-pack $(CURDIR)/tb/scope/ooc_clocks.py \
 	        --seed $$seed --report report.json --log pnr.log > /dev/null 2>&1; echo $$? > status) & \
 	done; wait
-	$(PYTHON) tb/scope/check_ooc.py --ooc $(SCOPE_BUILD)/ooc --seeds $(SCOPE_SEEDS) solve_clk=120 mem_clk=133
+	$(PYTHON) tb/scope/check_ooc.py --ooc $(SCOPE_BUILD)/ooc solve_clk=120 mem_clk=133 --seeds $(SCOPE_SEEDS)

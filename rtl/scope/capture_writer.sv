@@ -137,8 +137,17 @@ module capture_writer #(
     end
 
     // Keep the trigger set's position until its word 15 is written
-    logic [20:0] kept;
-    assign kept = (pre_sets < record_depth) ? pre_sets : record_depth;
+    // Register the kept pre-trigger sets and the set's start, which change at least 15 words
+    // before the next word 15
+    logic [20:0]      kept;
+    logic [TOTAL-1:0] offset_next;
+    logic [25:0]      words_next;
+
+    always_ff @(posedge clk) begin
+        kept        <= (pre_sets < record_depth) ? pre_sets : record_depth;
+        offset_next <= set_total - (TOTAL'(kept) << 4);
+        words_next  <= (26'(kept) + 26'(record_post)) << 4;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -218,8 +227,8 @@ module capture_writer #(
                 end else if (state == ARMED && tag_record == current) begin
                     if (tag_trigger) begin
                         state          <= TRIGGERED;
-                        offset_total   <= set_total - (TOTAL'(kept) << 4);
-                        record_words   <= (26'(kept) + 26'(record_post)) << 4;
+                        offset_total   <= offset_next;
+                        record_words   <= words_next;
                     end else if (pre_sets != '1) begin
                         pre_sets <= pre_sets + 21'd1;
                     end
@@ -288,10 +297,16 @@ module capture_writer #(
     end
 
     // Report the table to the solve side
-    logic wrap;
-    logic shown;
-    assign wrap  = TOTAL'(offset_address) + TOTAL'(record_words) > MEMORY_WORDS;
+    logic             wrap;
+    logic             shown;
+    logic [TOTAL-1:0] record_end;
+
     assign shown = state == TRIGGERED || state == HELD;
+
+    always_ff @(posedge clk) begin
+        record_end <= TOTAL'(offset_address) + TOTAL'(record_words);
+        wrap       <= record_end > MEMORY_WORDS;
+    end
 
     always_ff @(posedge clk) begin
         mirror <= {shown ? record_words[25:4] : 22'd0, wrap && shown, shown ? written_words : 26'd0,

@@ -275,16 +275,6 @@ module scope_select (
         endcase
     endfunction
 
-    // Count samples with the gate on, the level toggling at both listed edges
-    function automatic logic [5:0] on_count(input logic level, input logic [11:0] edges);
-        logic [6:0] first, second, low, high;
-        first  = (edges[11:6] == 6'd0 || edges[11:6] >= 6'd60) ? 7'd60 : 7'(edges[11:6]);
-        second = (edges[5:0] == 6'd0 || edges[5:0] >= 6'd60) ? 7'd60 : 7'(edges[5:0]);
-        low    = (first < second) ? first : second;
-        high   = (first < second) ? second : first;
-        return level ? 6'(7'd60 + low - high) : 6'(high - low);
-    endfunction
-
     // Stage P: read the probe's configuration
     logic       active_p;
     logic [4:0] number_p;
@@ -379,9 +369,38 @@ module scope_select (
         node_late <= !rst && active_a && kind_a == KIND_NODE && !node_ok_a;
         case (kind_a)
             KIND_NODE: value_b <= node_ok_a ? node_read : 32'd0;
-            KIND_DUTY: value_b <= {10'd0, on_count(duty_level_a, duty_edges_a), 16'd0};
+            KIND_DUTY: value_b <= 32'd0;
             default:   value_b <= value_a;
         endcase
+    end
+
+    // Stage E: count the duty from edges sorted a stage before
+    logic [6:0]  duty_low;
+    logic [6:0]  duty_high;
+    logic        duty_level_b;
+    logic        duty_b;
+    logic        active_e;
+    logic [4:0]  number_e;
+    logic [4:0]  shift_e;
+    logic [31:0] value_e;
+
+    always_ff @(posedge clk) begin
+        logic [6:0] first, second;
+        first  = (duty_edges_a[11:6] == 6'd0 || duty_edges_a[11:6] >= 6'd60) ? 7'd60 : 7'(duty_edges_a[11:6]);
+        second = (duty_edges_a[5:0] == 6'd0 || duty_edges_a[5:0] >= 6'd60) ? 7'd60 : 7'(duty_edges_a[5:0]);
+        duty_low     <= (first < second) ? first : second;
+        duty_high    <= (first < second) ? second : first;
+        duty_level_b <= duty_level_a;
+        duty_b       <= kind_a == KIND_DUTY;
+    end
+
+    always_ff @(posedge clk) begin
+        logic [5:0] count;
+        count    = 6'(duty_level_b ? 7'd60 + duty_low - duty_high : duty_high - duty_low);
+        active_e <= !rst && active_b;
+        number_e <= number_b;
+        shift_e  <= shift_b;
+        value_e  <= duty_b ? {10'd0, count, 16'd0} : value_b;
     end
 
     // Stage C: take bits 31-s .. 16-s, saturating when the dropped bits are not a sign extension
@@ -389,24 +408,24 @@ module scope_select (
     logic        fits;
     logic [4:0]  shift_used;
 
-    assign shift_used = (shift_b > 5'd16) ? 5'd16 : shift_b;
+    assign shift_used = (shift_e > 5'd16) ? 5'd16 : shift_e;
 
     always_comb begin
-        window = 16'($signed(value_b) >>> (5'd16 - shift_used));
+        window = 16'($signed(value_e) >>> (5'd16 - shift_used));
         fits   = 1'b1;
         for (int k = 1; k <= 16; k++)
-            if (5'(k) <= shift_used && value_b[31 - k] != value_b[31]) fits = 1'b0;
+            if (5'(k) <= shift_used && value_e[31 - k] != value_e[31]) fits = 1'b0;
     end
 
     logic [15:0] probe_value;
     logic [15:0] even_value;
 
-    assign probe_value = fits ? window : (value_b[31] ? 16'h8000 : 16'h7FFF);
+    assign probe_value = fits ? window : (value_e[31] ? 16'h8000 : 16'h7FFF);
 
     always_ff @(posedge clk) begin
-        if (active_b && !number_b[0]) even_value <= probe_value;
-        word_valid <= !rst && active_b && number_b[0];
-        word_index <= number_b[4:1];
+        if (active_e && !number_e[0]) even_value <= probe_value;
+        word_valid <= !rst && active_e && number_e[0];
+        word_index <= number_e[4:1];
         word_data  <= {probe_value, even_value};
     end
 

@@ -71,8 +71,11 @@ def main():
         folder = root / f"seed{seed}"
         status = folder / "status"
         log = folder / "pnr.log"
-        if not status.exists() or status.read_text().strip() != "0":
-            result(False, f"seed {seed}: nextpnr did not finish (status {status.read_text().strip() if status.exists() else 'missing'})")
+        code = status.read_text().strip() if status.exists() else "missing"
+        text = log.read_text(errors="replace") if log.exists() else ""
+        # nextpnr exits with 1 when a clock misses its target, after a complete routing
+        if "Routing complete" not in text:
+            result(False, f"seed {seed}: nextpnr did not finish routing (exit status {code})")
             continue
         frequencies, crossings = last_report(log)
         if not frequencies:

@@ -397,7 +397,7 @@ public:
     uint64_t first_set_after_request() const
     {
         for (size_t k = 0; k < sets_.size(); k++)
-            if (sets_[k].pass_cycle + 6 >= request_cycle_)
+            if (sets_[k].pass_cycle + 7 >= request_cycle_)
                 return sets_base_ + k;
         return sets_base_ + sets_.size();
     }
@@ -406,7 +406,7 @@ public:
     uint64_t first_set_ending_after_request() const
     {
         for (size_t k = 0; k < sets_.size(); k++)
-            if (sets_[k].pass_cycle + 37 >= request_cycle_)
+            if (sets_[k].pass_cycle + 38 >= request_cycle_)
                 return sets_base_ + k;
         return sets_base_ + sets_.size();
     }
