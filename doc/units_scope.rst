@@ -53,7 +53,7 @@ Port                          Dir   Clock       Description
 ``bus_we``                    in    solve_clk   Write when 1
 ``bus_addr[19:0]``            in    solve_clk   Word address
 ``bus_wdata[31:0]``           in    solve_clk   Write data
-``bus_ack``                   out   solve_clk   One cycle after the request, for addresses of this unit
+``bus_ack``                   out   solve_clk   For addresses of this unit, see below
 ``bus_rdata[31:0]``           out   solve_clk   Read data with ``bus_ack``, 0 otherwise
 ``mem_clk``                   in                100 MHz
 ``mem_rst``                   in    mem_clk     Reset of the mem_clk domain
@@ -77,6 +77,9 @@ Port                          Dir   Clock       Description
 The unit claims the addresses 0x00020 to 0x0003F and 0x00300 to 0x0033F,
 acknowledges every request in them and ignores every other address, so its
 ``bus_ack`` and ``bus_rdata`` can be ORed with those of the other slaves.
+``bus_ack`` comes in the cycle after the request, and four cycles after it
+for a write of 0x00023 or 0x00024, because the clamped lengths that the next
+arm takes are worked out in three registers.
 Port 0 never reads, so ``rd_valid``, ``rd_data``, ``rd_corrected`` and
 ``rd_uncorrectable`` of port 0 stay unconnected. Both resets must be wired,
 because each side resets its part of the FIFO and the record table when the

@@ -82,9 +82,18 @@ module capture_writer #(
     logic [10:0] next_words;
     logic        can_issue;
 
-    assign row_left   = 11'(ROW_WORDS) - 11'(ring_address[9:0]);
-    assign end_left   = end_position - taken_position;
-    assign next_words = (end_known && end_left < 12'(row_left)) ? end_left[10:0] : row_left;
+    // Count the words to the end in a register, used only once the end has been known a cycle
+    logic end_settled;
+    logic end_known_before;
+
+    always_ff @(posedge clk) begin
+        end_left         <= end_position - taken_position;
+        end_known_before <= !rst && end_known;
+    end
+
+    assign end_settled = end_known && end_known_before;
+    assign row_left    = 11'(ROW_WORDS) - 11'(ring_address[9:0]);
+    assign next_words  = (end_settled && end_left < 12'(row_left)) ? end_left[10:0] : row_left;
 
     // Decide on registered figures after two idle cycles, so that none of them is older than a
     // burst. The FIFO's count lags the words written, which only delays a command.
@@ -236,8 +245,8 @@ module capture_writer #(
             end
 
             // Hold the record once its last word is written
-            if (state == TRIGGERED && end_known && end_record == current && end_left == 12'd0
-                && !bursting && !cmd_valid) begin
+            if (state == TRIGGERED && end_settled && end_record == current && end_left == 12'd0
+                && idle == 2'b11 && !bursting && !cmd_valid) begin
                 state     <= HELD;
                 end_known <= 1'b0;
             end

@@ -159,11 +159,16 @@ module scope_control (
     assign probe_shift  = shift_table[probe_number];
 
     // Clamp the lengths taken at arming: at least one set, the depth below the length
+    // Work them out in registers, a few cycles after each write and long before an arm can use them
     logic [SETS_BITS-1:0] length_less;
     logic [SETS_BITS-1:0] depth_used;
+    logic [SETS_BITS-1:0] post_less;
 
-    assign length_less = (length == '0) ? '0 : SETS_BITS'(length - 1'b1);
-    assign depth_used  = (depth > length_less) ? length_less : depth;
+    always_ff @(posedge clk) begin
+        length_less <= (length == '0) ? '0 : SETS_BITS'(length - 1'b1);
+        depth_used  <= (depth > length_less) ? length_less : depth;
+        post_less   <= length_less - depth_used;
+    end
 
     logic        armed_at_start;
     logic [31:0] pass_step;
@@ -390,7 +395,7 @@ module scope_control (
                     state           <= ARMED;
                     record_done     <= 1'b0;
                     record_depth    <= depth_used;
-                    record_post_less <= length_less - depth_used;
+                    record_post_less <= post_less;
                     pre_count       <= '0;
                     trigger_position <= '0;
                     trigger_step    <= '0;
@@ -423,9 +428,27 @@ module scope_control (
         end
     end
 
-    // Answer the bus one cycle after the request
+    // Answer the bus one cycle after the request. A write of the depth or the length is answered
+    // three cycles later than the others, when the clamped lengths that an arm takes have settled.
+    logic       settling;
+    logic [1:0] settle_count;
+
     always_ff @(posedge clk) begin
-        bus_ack   <= !rst && bus_req && in_range;
+        if (rst) begin
+            settling     <= 1'b0;
+            settle_count <= '0;
+        end else if (write && (bus_addr == DEPTH || bus_addr == LENGTH)) begin
+            settling     <= 1'b1;
+            settle_count <= 2'd1;
+        end else if (settling) begin
+            settle_count <= settle_count - 2'd1;
+            if (settle_count == 2'd0) settling <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        bus_ack   <= !rst && ((bus_req && in_range && !(write && (bus_addr == DEPTH || bus_addr == LENGTH)))
+                           || (settling && settle_count == 2'd0));
         bus_rdata <= '0;
         if (probe_range) begin
             if (bus_addr[0]) bus_rdata <= {27'd0, shift_table[bus_addr[5:1]]};

@@ -48,8 +48,17 @@ module scope_fifo #(
         .clk(write_clk), .rst(write_rst), .async_in(read_gray), .sync_out(read_gray_synced)
     );
 
-    assign read_seen     = from_gray(read_gray_synced);
-    assign write_used    = write_binary - read_seen;
+    // Convert and count in registers; the count then lags the reads, which only leaves less room
+    always_ff @(posedge write_clk) begin
+        if (write_rst) begin
+            read_seen  <= '0;
+            write_used <= '0;
+        end else begin
+            read_seen  <= from_gray(read_gray_synced);
+            write_used <= write_binary - read_seen + POINTER'(write && !full);
+        end
+    end
+
     assign write_pointer = write_binary;
     assign full          = write_used[DEPTH_BITS];
 

@@ -1,0 +1,84 @@
+# Out-of-context timing of the scope
+
+`make ooc-scope` synthesizes the whole scope (`scope`, with `ADDR_BITS` 25)
+with yosys 0.69 `synth_ecp5 -nowidelut` and places and routes it with
+nextpnr-ecp5 0.11 `--out-of-context --placer static` on the LFE5U-85F-8BG554,
+solve_clk constrained at 120 MHz and mem_clk at 133 MHz, seeds 1 and 2 side by
+side. `tb/scope/check_ooc.py` reads the cell counts and the report after
+routing. Five runs were made, each on the commit named below.
+
+| Run | Commit | Seed | solve_clk | mem_clk | LUT4 + 2 CCU2C |
+|---|---|---|---|---|---|
+| 1 | be5a368 | 1 | 49.67 MHz | 100.35 MHz | 4,364 |
+| 1 | be5a368 | 2 | 52.96 MHz | 97.67 MHz | |
+| 2 | ffc393b | 2 | 85.39 MHz | 102.44 MHz | |
+| 3 | 3f594f5 | 1 | 93.09 MHz | 125.88 MHz | |
+| 3 | 3f594f5 | 2 | 93.15 MHz | 136.15 MHz | |
+| 4 | bc5218c | 1 | 107.53 MHz | 133.17 MHz | 4,252 |
+| 4 | bc5218c | 2 | 105.42 MHz | 126.28 MHz | |
+| 5 | RUN5_COMMIT | 1 | RUN5_S1 | RUN5_M1 | RUN5_LUTS |
+| 5 | RUN5_COMMIT | 2 | RUN5_S2 | RUN5_M2 | |
+
+The log of seed 1 of run 2 was overwritten by run 3 before it was read. The
+commit message of bc5218c quotes the figures of seed 2 of run 3 before and
+after routing as if they were two seeds. The table has the figures after
+routing.
+
+## Cause and fix
+
+In run 1 the probe pass read the probe table, decoded the source, read the
+engine RAM and selected among 16 lanes in one solve_clk cycle, and the
+writer decided a command from the FIFO's synchronized pointer through a
+gray-code conversion, two subtractions and a comparison. The pass now reads
+the table, decodes and reads in three stages, starting two cycles earlier so
+that every RAM is read in the same cycles as before. The FIFO converts the
+pointer in a register of its own, and the writer decides on registered
+figures after two idle cycles.
+
+Run 2 was limited by the trigger decision, which compared the probe word with
+the threshold and updated the record state in the cycle of the set's last
+word, and by the block RAM output, whose 4.26 ns clock-to-output time fed the
+writer's tag decode. The words are now held a cycle before the decision, and
+the FIFO reads through a second register. Run 3 had the duty count in the
+same cycle as its pin selections, and the writer computed the kept
+pre-trigger sets, the record's start and its length in the cycle of the
+trigger word. Run 4 still had the count's two carry chains after the sort,
+and the wrap flag added the record length to its start before the mirror
+register. Each now has a stage of its own.
+
+Seed 1 of run 4 reported:
+
+```
+ERROR: Max frequency for clock 'solve_clk': 107.53 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock   'mem_clk': 133.17 MHz (PASS at 133.01 MHz)
+Info: Max delay posedge mem_clk   -> posedge solve_clk: 1.38 ns
+Info: Max delay posedge solve_clk -> posedge mem_clk  : 1.21 ns
+Info:           TRELLIS_COMB:    5340/  83640     6%
+Info:           TRELLIS_RAMW:     144/  10455     1%
+```
+
+## Allocation
+
+The unit takes 5 DP16KD of its 12. It does not meet its allocation of 3,500
+LUT4 with each CCU2C counted twice: run 4 has 3,476 LUT4 and 388 CCU2C, 4,252
+in all, and 144 TRELLIS_DPR16X4 besides (128 for the engine RAMs and 16 for the
+probe table), which nextpnr packs into 5,340 TRELLIS_COMB.
+
+Synthesis of variants of `scope_select` on be5a368, each with one selection
+replaced by a constant, gave the cost of the selections: the external channel
+selection (16 of 32 bits) 416 LUT4, the engine lane selection after the RAMs
+443, the duty count with its pin selections 347 and the probe scaling 306.
+The writer took 470 LUT4 and 250 CCU2C and the control 671 LUT4 and 110
+CCU2C, most of the carries in the 21- to 27-bit counts of the record. The
+first synthesis, with two probe lanes and the engine states in flip-flops,
+took 7,894 LUT4 and 540 CCU2C. One lane over double-buffered RAMs, narrower
+counts and the ring address taken from the word count brought it to the
+figures above. The remaining excess is mostly the selections, which every
+probe needs from 64 engine states, 16 channels, 28 legs and 52 pins, and the
+record arithmetic. It stays an open finding.
+
+## Not checked
+
+No hold analysis was made, and the crossings were read from the logs, not
+checked against a limit. The runs time the unit alone, with its ports
+unconstrained.
