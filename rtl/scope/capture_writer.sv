@@ -269,9 +269,19 @@ module capture_writer #(
     logic [TOTAL-1:0] written_since;
     logic [25:0]      written_words;
 
-    assign written_since = written_total - offset_total;
+    // Answer checks only once the counts below have followed the trigger
+    logic [2:0] shown_history;
+    logic       state_settled;
 
     always_ff @(posedge clk) begin
+        shown_history <= rst ? 3'b000 : {shown_history[1:0], state == TRIGGERED || state == HELD};
+    end
+
+    assign state_settled = (state == TRIGGERED || state == HELD) && shown_history == 3'b111;
+
+    // Count the written words in two registers; the count only lags the writes
+    always_ff @(posedge clk) begin
+        written_since <= written_total - offset_total;
         written_words <= (written_since > TOTAL'(record_words)) ? record_words : 26'(written_since);
     end
 
@@ -292,8 +302,7 @@ module capture_writer #(
         check_empty       <= check_words == 11'd0;
         check_first       <= offset_total + TOTAL'(check_offset);
 
-        check_listed  <= check_taken && (state == TRIGGERED || state == HELD)
-                      && check_record_held == current && !check_empty;
+        check_listed  <= check_taken && state_settled && check_record_held == current && !check_empty;
         check_within  <= check_end <= written_words;
         claimed_since <= claimed_total - check_first;
         check_address <= 25'(check_first[ADDR_BITS-1:0]);
