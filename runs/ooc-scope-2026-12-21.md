@@ -16,8 +16,12 @@ routing. Five runs were made, each on the commit named below.
 | 3 | 3f594f5 | 2 | 93.15 MHz | 136.15 MHz | |
 | 4 | bc5218c | 1 | 107.53 MHz | 133.17 MHz | 4,252 |
 | 4 | bc5218c | 2 | 105.42 MHz | 126.28 MHz | |
-| 5 | RUN5_COMMIT | 1 | RUN5_S1 | RUN5_M1 | RUN5_LUTS |
-| 5 | RUN5_COMMIT | 2 | RUN5_S2 | RUN5_M2 | |
+| 5 | cf0f04c | 1 | 102.48 MHz | 136.44 MHz | 4,231 |
+| 5 | cf0f04c | 2 | 101.37 MHz | 117.99 MHz | |
+| 6 | c169ad9 | 1 | 123.50 MHz | 130.80 MHz | 4,297 |
+| 6 | c169ad9 | 2 | 129.74 MHz | 131.80 MHz | |
+| 7 | RUN7_COMMIT | 1 | RUN7_S1 | RUN7_M1 | RUN7_LUTS |
+| 7 | RUN7_COMMIT | 2 | RUN7_S2 | RUN7_M2 | |
 
 The log of seed 1 of run 2 was overwritten by run 3 before it was read. The
 commit message of bc5218c quotes the figures of seed 2 of run 3 before and
@@ -45,6 +49,21 @@ pre-trigger sets, the record's start and its length in the cycle of the
 trigger word. Run 4 still had the count's two carry chains after the sort,
 and the wrap flag added the record length to its start before the mirror
 register. Each now has a stage of its own.
+
+Run 5 was limited on solve_clk by the clamping of the depth and length, three
+carry chains between the registers and the arm, and by the FIFO's free space,
+which converted the synchronized read pointer from gray code, subtracted it
+and compared the result in the cycle of the write decision. The clamped
+figures are now worked out in three registers, and a write of the depth or
+the length is acknowledged three cycles later than other writes so that an
+arm after it takes the new figures. The free space is counted in a register.
+On mem_clk, the words to the end of the record were subtracted and compared
+in the cycle of the hold decision. They are now counted in a register, and
+the hold waits until the end has been known for a cycle. Run 6 met solve_clk
+on both seeds and missed mem_clk on the written count of the range check, a
+subtraction and a comparison of 27 bits in one cycle. It now takes two
+registers, and the check is answered only from the third cycle of a
+triggered record on, when both have followed the trigger.
 
 Seed 1 of run 4 reported:
 
