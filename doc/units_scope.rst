@@ -324,9 +324,18 @@ Resources and timing
 
 The unit uses five DP16KD of its 12 (four for the FIFO, one for the node
 images), 128 TRELLIS_DPR16X4 for the engine RAMs and 16 for the probe table.
-The out-of-context runs and their figures are in the run record
-Out-of-context timing of the scope. The unit is over its allocation of 3,500
-LUT4, and that record says where the logic goes.
+Alone, it meets solve_clk at 120 MHz and mem_clk at 133 MHz on seeds 1 and 2,
+with mem_clk only just met on seed 2. It is over its allocation of 3,500
+LUT4 with each CCU2C counted twice. The run record Out-of-context timing of
+the scope has the figures of every run and says where the logic goes.
+
+Most of the pass is pipelined for timing: the probe table, the source
+decode, the reads, the value choice, the duty count and the scaling each
+take a stage, and the control holds every word one cycle more before its
+flags are decided. The reads of a set must stay in the phases given above,
+so a stage added before the reads must move the start of the pass one cycle
+earlier, and the copy of the held values must stay in the cycle before the
+first read.
 
 Verification
 ------------

@@ -20,8 +20,8 @@ routing. Five runs were made, each on the commit named below.
 | 5 | cf0f04c | 2 | 101.37 MHz | 117.99 MHz | |
 | 6 | c169ad9 | 1 | 123.50 MHz | 130.80 MHz | 4,297 |
 | 6 | c169ad9 | 2 | 129.74 MHz | 131.80 MHz | |
-| 7 | RUN7_COMMIT | 1 | RUN7_S1 | RUN7_M1 | RUN7_LUTS |
-| 7 | RUN7_COMMIT | 2 | RUN7_S2 | RUN7_M2 | |
+| 7 | fe4a228 | 1 | 130.68 MHz | 143.99 MHz | 4,266 |
+| 7 | fe4a228 | 2 | 131.27 MHz | 133.46 MHz | |
 
 The log of seed 1 of run 2 was overwritten by run 3 before it was read. The
 commit message of bc5218c quotes the figures of seed 2 of run 3 before and
@@ -65,23 +65,29 @@ subtraction and a comparison of 27 bits in one cycle. It now takes two
 registers, and the check is answered only from the third cycle of a
 triggered record on, when both have followed the trigger.
 
-Seed 1 of run 4 reported:
+Run 7 meets both clocks on both seeds. Seed 2 keeps only 0.3% on mem_clk
+against its 133 MHz target, which is itself a third above the 100 MHz of
+mem_clk. Seed 1 of run 7 reported:
 
 ```
-ERROR: Max frequency for clock 'solve_clk': 107.53 MHz (FAIL at 120.00 MHz)
-Info: Max frequency for clock   'mem_clk': 133.17 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock   'mem_clk': 143.99 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'solve_clk': 130.68 MHz (PASS at 120.00 MHz)
 Info: Max delay posedge mem_clk   -> posedge solve_clk: 1.38 ns
-Info: Max delay posedge solve_clk -> posedge mem_clk  : 1.21 ns
-Info:           TRELLIS_COMB:    5340/  83640     6%
+Info: Max delay posedge solve_clk -> posedge mem_clk  : 1.16 ns
+Info:           TRELLIS_COMB:    5350/  83640     6%
 Info:           TRELLIS_RAMW:     144/  10455     1%
+ooc-scope: FAIL 4266 LUT4 counting each CCU2C twice, allocation 3500 (144 TRELLIS_DPR16X4 besides)
 ```
 
 ## Allocation
 
 The unit takes 5 DP16KD of its 12. It does not meet its allocation of 3,500
-LUT4 with each CCU2C counted twice: run 4 has 3,476 LUT4 and 388 CCU2C, 4,252
-in all, and 144 TRELLIS_DPR16X4 besides (128 for the engine RAMs and 16 for the
-probe table), which nextpnr packs into 5,340 TRELLIS_COMB.
+LUT4 with each CCU2C counted twice: run 7 has 3,492 LUT4 and 387 CCU2C, 4,266
+in all (22% over), and 144 TRELLIS_DPR16X4 besides (128 for the engine RAMs
+and 16 for the probe table), which nextpnr packs with the rest into 5,350
+TRELLIS_COMB and 144 TRELLIS_RAMW. By module, `scope_select` takes 2,217
+LUT4 and 57 CCU2C, `scope_control` 716 and 98, `capture_writer` 460 and 214,
+and the FIFO and the mailboxes the rest.
 
 Synthesis of variants of `scope_select` on be5a368, each with one selection
 replaced by a constant, gave the cost of the selections: the external channel
