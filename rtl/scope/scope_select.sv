@@ -205,11 +205,22 @@ module scope_select (
 
     assign copy = substep_phase == PASS_PHASE + 5'd1 && pass_due[1];
 
+    logic [51:0]       level_now;
+    logic [25:0][11:0] edges_now;
+
+    for (genvar g = 0; g < 52; g++) begin : g_level
+        assign level_now[g] = gate_record[g][12];
+    end
+
+    for (genvar j = 0; j < 26; j++) begin : g_edges
+        assign edges_now[j] = gate_record[2 * j][11:0];
+    end
+
     always_ff @(posedge clk) begin
         if (snapshot) begin
-            ext_held <= ext_value;
-            for (int g = 0; g < 52; g++) level_held[g] <= gate_record[g][12];
-            for (int j = 0; j < 26; j++) edges_held[j] <= gate_record[2 * j][11:0];
+            ext_held   <= ext_value;
+            level_held <= level_now;
+            edges_held <= edges_now;
         end
         if (copy) begin
             ext_pass    <= ext_held;
