@@ -77,7 +77,7 @@ Port                          Dir   Clock       Description
 The unit claims the addresses 0x00020 to 0x0003F and 0x00300 to 0x0033F,
 acknowledges every request in them and ignores every other address, so its
 ``bus_ack`` and ``bus_rdata`` can be ORed with those of the other slaves.
-``bus_ack`` comes in the cycle after the request, and four cycles after it
+``bus_ack`` comes in the cycle after the request, and three cycles after it
 for a write of 0x00023 or 0x00024, because the clamped lengths that the next
 arm takes are worked out in three registers.
 Port 0 never reads, so ``rd_valid``, ``rd_data``, ``rd_corrected`` and

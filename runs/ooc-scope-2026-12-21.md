@@ -55,8 +55,8 @@ carry chains between the registers and the arm, and by the FIFO's free space,
 which converted the synchronized read pointer from gray code, subtracted it
 and compared the result in the cycle of the write decision. The clamped
 figures are now worked out in three registers, and a write of the depth or
-the length is acknowledged three cycles later than other writes so that an
-arm after it takes the new figures. The free space is counted in a register.
+the length is acknowledged three cycles after the request, two later than
+other writes, so that an arm after it takes the new figures. The free space is counted in a register.
 On mem_clk, the words to the end of the record were subtracted and compared
 in the cycle of the hold decision. They are now counted in a register, and
 the hold waits until the end has been known for a cycle. Run 6 met solve_clk
@@ -92,7 +92,10 @@ and the FIFO and the mailboxes the rest.
 Synthesis of variants of `scope_select` on be5a368, each with one selection
 replaced by a constant, gave the cost of the selections: the external channel
 selection (16 of 32 bits) 416 LUT4, the engine lane selection after the RAMs
-443, the duty count with its pin selections 347 and the probe scaling 306.
+443, the duty count with its pin selections 347 and the probe scaling 306. On
+2283e34 the 14-bit record selection of the gate trigger pin (one of 52) costs
+559 LUT4. Selecting four derived bits per pin instead would save about 100,
+because the derived bits then take about 6 LUT4 per pin.
 The writer took 470 LUT4 and 250 CCU2C and the control 671 LUT4 and 110
 CCU2C, most of the carries in the 21- to 27-bit counts of the record. The
 first synthesis, with two probe lanes and the engine states in flip-flops,
