@@ -95,19 +95,21 @@ module capture_writer #(
     assign row_left    = 11'(ROW_WORDS) - 11'(ring_address[9:0]);
     assign next_words  = (end_settled && end_left < 12'(row_left)) ? end_left[10:0] : row_left;
 
-    // Decide on registered figures after two idle cycles, so that none of them is older than a
+    // Decide on registered figures after three idle cycles, so that none of them is older than a
     // burst. The FIFO's count lags the words written, which only delays a command.
+    logic [10:0] words_early;
     logic [10:0] words_ready;
     logic        enough;
-    logic [1:0]  idle;
+    logic [2:0]  idle;
 
     always_ff @(posedge clk) begin
-        words_ready <= next_words;
-        enough      <= fifo_available >= 12'(next_words);
-        idle        <= rst ? 2'b00 : {idle[0], !bursting && !cmd_valid};
+        words_early <= next_words;
+        words_ready <= words_early;
+        enough      <= fifo_available >= 12'(words_early);
+        idle        <= rst ? 3'b000 : {idle[1:0], !bursting && !cmd_valid};
     end
 
-    assign can_issue = idle == 2'b11 && !bursting && !cmd_valid && words_ready != 11'd0 && enough && !solve_lost;
+    assign can_issue = idle == 3'b111 && !bursting && !cmd_valid && words_ready != 11'd0 && enough && !solve_lost;
 
     assign cmd_write = 1'b1;
     assign wr_valid  = bursting && (padding || fifo_valid);
@@ -143,6 +145,15 @@ module capture_writer #(
                 set_total   <= sent_total;
             end
         end
+    end
+
+    // Compare the set's record number as soon as its words 1 to 4 are in, well before word 15
+    logic record_dead;
+    logic record_current;
+
+    always_ff @(posedge clk) begin
+        record_dead    <= tag_record == dead;
+        record_current <= tag_record == current;
     end
 
     // Keep the trigger set's position until its word 15 is written
@@ -222,7 +233,7 @@ module capture_writer #(
 
             // Follow the record from the tags of each written set
             if (word_done && !padding && set_word_last) begin
-                if (tag_start && tag_record != dead) begin
+                if (tag_start && !record_dead) begin
                     state        <= ARMED;
                     current      <= tag_record;
                     record_depth <= tag_depth;
@@ -233,7 +244,7 @@ module capture_writer #(
                         offset_total   <= set_total;
                         record_words   <= 26'(22'(tag_post_less) + 22'd1) << 4;
                     end
-                end else if (state == ARMED && tag_record == current) begin
+                end else if (state == ARMED && record_current) begin
                     if (tag_trigger) begin
                         state          <= TRIGGERED;
                         offset_total   <= offset_next;
@@ -246,7 +257,7 @@ module capture_writer #(
 
             // Hold the record once its last word is written
             if (state == TRIGGERED && end_settled && end_record == current && end_left == 12'd0
-                && idle == 2'b11 && !bursting && !cmd_valid) begin
+                && idle == 3'b111 && !bursting && !cmd_valid) begin
                 state     <= HELD;
                 end_known <= 1'b0;
             end

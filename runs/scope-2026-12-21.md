@@ -9,7 +9,7 @@ arbiter of the other branch were not on main, so no run used them.
 
 ## Unit tests
 
-`make scope-test` on commit COMMIT_TESTS, memory of 2^14 words:
+`make scope-test` on commit 067861d, memory of 2^14 words:
 
 ```
 scope-test: PASS sources (0.1 s)
@@ -26,7 +26,14 @@ scope-fault: PASS no_flush caught by scenario capture_last_partial_row
 Every test compares each probe word of each record word for word with the
 testbench's own copy of the sets. The trigger tests were also run on seeds
 2 to 4 and the other tests on seeds 2, 3 and 5, all passing. The whole
-target took TIME_TESTS.
+target took 1 min 31 s while the full-depth run below used another core. The
+unit tests (21 passed) were run once more on 2283e34, which changes only the
+form of the snapshot loops.
+
+The first run of the planted faults, on the commit before 067861d, refused the
+third one, because its text no longer occurred after the hold condition was
+rewritten. The runner fails such a line rather than skipping it, and the
+line now follows the new condition.
 
 ## Faults found on the way
 
@@ -55,17 +62,23 @@ word.
 words. Every probe shows the step index, split over two probes, so each set
 names its step. The record is armed with depth 1,052,672 sets and the whole
 memory as its length, runs 918.9 ms before the trigger so that the ring has
-wrapped, and is then triggered by the host. On commit COMMIT_FULL:
+wrapped, and is then triggered by the host. On commit 067861d:
 
 ```
-FULL_LINES
+record 1: status 043, trigger set 1052672, 2097152 sets (421.1 ms pre, 417.8 ms post, 838.9 ms in all)
+start word 19911664, 33554432 words written, trigger step 4594318, wrap yes, 0 sets dropped
+read back 2097152 sets: 0 out of order, first step 2488974, trigger step matches the trigger position
+fulldepth: PASS (0 errors, 52213 commands, 53466096 words on port 0)
 ```
 
 The 2,097,152 sets were read back from the memory in record order. Each
 holds the step two after the one before it, and the trigger set is at the
-trigger position. The record holds PRE ms before and POST ms after the
-trigger, 838.9 ms in all, against the 800 ms required. The run took
-TIME_FULL.
+trigger position. The record holds 421.1 ms before and 417.8 ms after the
+trigger, 838.9 ms in all, against the 800 ms required. Its offset 0 is at
+word 19,911,664, so the record passes the top of memory and continues from
+word 0. The run took 6 min 15 s. The same run on b580128, before the
+writer's arithmetic and the pipeline were changed, gave the same figures in
+270 s.
 
 | Figure | Value |
 |---|---|
