@@ -159,14 +159,19 @@ module scope_select (
     // Select the pin with a registered one-hot mask, which maps to fewer LUTs than a 52-way mux
     logic [51:0] pin_hot;
 
+    // Register the pin's record as well; the record holds for the whole sub-step, so the copy
+    // read at phase 17 is the sub-step's own
+    logic [13:0] record;
+
     always_ff @(posedge clk) begin
+        logic [13:0] chosen;
         for (int g = 0; g < 52; g++) pin_hot[g] <= trigger_pin == 6'(g);
+        chosen = '0;
+        for (int g = 0; g < 52; g++) chosen = chosen | (gate_record[g] & {14{pin_hot[g]}});
+        record <= chosen;
     end
 
     always_comb begin
-        logic [13:0] record;
-        record = '0;
-        for (int g = 0; g < 52; g++) record = record | (gate_record[g] & {14{pin_hot[g]}});
         pin_overflow = record[13];
         pin_level    = record[12];
         pin_first    = record[11:6];

@@ -22,6 +22,10 @@ routing. Five runs were made, each on the commit named below.
 | 6 | c169ad9 | 2 | 129.74 MHz | 131.80 MHz | |
 | 7 | fe4a228 | 1 | 130.68 MHz | 143.99 MHz | 4,266 |
 | 7 | fe4a228 | 2 | 131.27 MHz | 133.46 MHz | |
+| 8 | ca75649 | 1 | 135.87 MHz | 134.50 MHz | 4,275 |
+| 8 | ca75649 | 2 | 139.37 MHz | 133.49 MHz | |
+| 9 | RUN9 | 1 | RUN9_S1 | RUN9_M1 | RUN9_LUTS |
+| 9 | RUN9 | 2 | RUN9_S2 | RUN9_M2 | |
 
 The log of seed 1 of run 2 was overwritten by run 3 before it was read. The
 commit message of bc5218c quotes the figures of seed 2 of run 3 before and
