@@ -324,9 +324,8 @@ Resources and timing
 
 The unit uses five DP16KD of its 12 (four for the FIFO, one for the node
 images), 128 TRELLIS_DPR16X4 for the engine RAMs and 16 for the probe table.
-Alone, it meets solve_clk at 120 MHz and mem_clk at 133 MHz on seeds 1 and 2,
-with mem_clk only just met on seed 2. It is over its allocation of 3,500
-LUT4 with each CCU2C counted twice. The run record Out-of-context timing of
+Alone, it meets solve_clk at 120 MHz and mem_clk at 133 MHz on seeds 1 and
+2. It is over its allocation of 3,500 LUT4 with each CCU2C counted twice. The run record Out-of-context timing of
 the scope has the figures of every run and says where the logic goes.
 
 Most of the pass is pipelined for timing: the probe table, the source

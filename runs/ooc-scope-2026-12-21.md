@@ -5,7 +5,7 @@ with yosys 0.69 `synth_ecp5 -nowidelut` and places and routes it with
 nextpnr-ecp5 0.11 `--out-of-context --placer static` on the LFE5U-85F-8BG554,
 solve_clk constrained at 120 MHz and mem_clk at 133 MHz, seeds 1 and 2 side by
 side. `tb/scope/check_ooc.py` reads the cell counts and the report after
-routing. Five runs were made, each on the commit named below.
+routing. Ten runs were made, each on the commit named below.
 
 | Run | Commit | Seed | solve_clk | mem_clk | LUT4 + 2 CCU2C |
 |---|---|---|---|---|---|
@@ -24,8 +24,10 @@ routing. Five runs were made, each on the commit named below.
 | 7 | fe4a228 | 2 | 131.27 MHz | 133.46 MHz | |
 | 8 | ca75649 | 1 | 135.87 MHz | 134.50 MHz | 4,275 |
 | 8 | ca75649 | 2 | 139.37 MHz | 133.49 MHz | |
-| 9 | RUN9 | 1 | RUN9_S1 | RUN9_M1 | RUN9_LUTS |
-| 9 | RUN9 | 2 | RUN9_S2 | RUN9_M2 | |
+| 9 | 9fc6c7c | 1 | 127.63 MHz | 167.53 MHz | 4,275 |
+| 9 | 9fc6c7c | 2 | 122.25 MHz | 166.75 MHz | |
+| 10 | 29bd98d | 1 | 133.64 MHz | 161.92 MHz | 4,332 |
+| 10 | 29bd98d | 2 | 137.70 MHz | 163.67 MHz | |
 
 The log of seed 1 of run 2 was overwritten by run 3 before it was read. The
 commit message of bc5218c quotes the figures of seed 2 of run 3 before and
@@ -69,29 +71,34 @@ subtraction and a comparison of 27 bits in one cycle. It now takes two
 registers, and the check is answered only from the third cycle of a
 triggered record on, when both have followed the trigger.
 
-Run 7 meets both clocks on both seeds. Seed 2 keeps only 0.3% on mem_clk
-against its 133 MHz target, which is itself a third above the 100 MHz of
-mem_clk. Seed 1 of run 7 reported:
+Runs 7 to 9 met both clocks on both seeds, but with as little as 0.3% on
+mem_clk (run 7, seed 2) and 1.9% on solve_clk (run 9, seed 2). The paths
+were the command size, chosen and compared with the FIFO count in one
+cycle, the comparison of each set's record number in the cycle of its last
+word, and the trigger pin's record, selected from 52 and decoded into edges
+in one cycle. Each was split by a register. Run 10, on the last RTL commit,
+keeps 11% and 15% on solve_clk and 22% and 23% on mem_clk. Seed 1 of run 10
+reported:
 
 ```
-Info: Max frequency for clock   'mem_clk': 143.99 MHz (PASS at 133.01 MHz)
-Info: Max frequency for clock 'solve_clk': 130.68 MHz (PASS at 120.00 MHz)
-Info: Max delay posedge mem_clk   -> posedge solve_clk: 1.38 ns
-Info: Max delay posedge solve_clk -> posedge mem_clk  : 1.16 ns
-Info:           TRELLIS_COMB:    5350/  83640     6%
+Info: Max frequency for clock   'mem_clk': 161.92 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'solve_clk': 133.64 MHz (PASS at 120.00 MHz)
+Info: Max delay posedge mem_clk   -> posedge solve_clk: 1.23 ns
+Info: Max delay posedge solve_clk -> posedge mem_clk  : 1.19 ns
+Info:           TRELLIS_COMB:    5420/  83640     6%
 Info:           TRELLIS_RAMW:     144/  10455     1%
-ooc-scope: FAIL 4266 LUT4 counting each CCU2C twice, allocation 3500 (144 TRELLIS_DPR16X4 besides)
+ooc-scope: FAIL 4332 LUT4 counting each CCU2C twice, allocation 3500 (144 TRELLIS_DPR16X4 besides)
 ```
 
 ## Allocation
 
 The unit takes 5 DP16KD of its 12. It does not meet its allocation of 3,500
-LUT4 with each CCU2C counted twice: run 7 has 3,492 LUT4 and 387 CCU2C, 4,266
-in all (22% over), and 144 TRELLIS_DPR16X4 besides (128 for the engine RAMs
-and 16 for the probe table), which nextpnr packs with the rest into 5,350
-TRELLIS_COMB and 144 TRELLIS_RAMW. By module, `scope_select` takes 2,217
-LUT4 and 57 CCU2C, `scope_control` 716 and 98, `capture_writer` 460 and 214,
-and the FIFO and the mailboxes the rest.
+LUT4 with each CCU2C counted twice: run 10 has 3,554 LUT4 and 389 CCU2C,
+4,332 in all (24% over), and 144 TRELLIS_DPR16X4 besides (128 for the engine
+RAMs and 16 for the probe table), which nextpnr packs with the rest into
+5,420 TRELLIS_COMB and 144 TRELLIS_RAMW. By module on fe4a228,
+`scope_select` took 2,217 LUT4 and 57 CCU2C, `scope_control` 716 and 98,
+`capture_writer` 460 and 214, and the FIFO and the mailboxes the rest.
 
 Synthesis of variants of `scope_select` on be5a368, each with one selection
 replaced by a constant, gave the cost of the selections: the external channel
