@@ -152,7 +152,7 @@ then reads one probe per cycle from phase 3, 32 cycles in all, and ends at
 phase 16 of the following sub-step. The copy is needed because the pass runs
 into the sub-step in which the next set is taken. The 16 words go into the
 FIFO every second cycle from phase 10, and the last one, which carries the
-set's flags, in phase 5 two sub-steps later.
+set's flags, in phase 4 two sub-steps later.
 
 Trigger
 -------
@@ -370,7 +370,7 @@ resets              A mem_clk reset loses the record, the next one is correct
 The arbiter steps of the scenarios (``mode``, ``check sdram drive
 conflicts``) have no meaning without the arbiter and are logged as such. A
 readout that the scenarios queue is checked when it is answered.
-``make scope-fulldepth`` runs the unit over the whole memory, the results
-of which are in the run record Full-depth capture of the scope. Not tested
+``make scope-fulldepth`` runs the unit over the whole memory, and the run
+record Scope unit testbench and full-depth capture has its results. Not tested
 here are the real arbiter and SDRAM controller, a solve_clk reset during a
 record and the dual-clock FIFO under clocks that are not frequency-locked.

@@ -9,7 +9,7 @@ arbiter of the other branch were not on main, so no run used them.
 
 ## Unit tests
 
-`make scope-test` on commit 067861d, memory of 2^14 words:
+`make scope-test` on commit e0c2a92 (RTL of 29bd98d), memory of 2^14 words:
 
 ```
 scope-test: PASS sources (0.1 s)
@@ -24,11 +24,9 @@ scope-fault: PASS no_flush caught by scenario capture_last_partial_row
 ```
 
 Every test compares each probe word of each record word for word with the
-testbench's own copy of the sets. The trigger tests were also run on seeds
-2 to 4 and the other tests on seeds 2, 3 and 5, all passing. The whole
-target took 1 min 31 s while the full-depth run below used another core. The
-unit tests (21 passed) were run once more on 2283e34, which changes only the
-form of the snapshot loops.
+testbench's own copy of the sets. Every test was also run on seeds 2 to 4
+on 9fc6c7c, and the trigger tests and `sources` again on 29bd98d, all
+passing. The whole target took 54 s.
 
 The first run of the planted faults, on the commit before 067861d, refused the
 third one, because its text no longer occurred after the hold condition was
@@ -62,7 +60,7 @@ word.
 words. Every probe shows the step index, split over two probes, so each set
 names its step. The record is armed with depth 1,052,672 sets and the whole
 memory as its length, runs 918.9 ms before the trigger so that the ring has
-wrapped, and is then triggered by the host. On commit 067861d:
+wrapped, and is then triggered by the host. On commit 29bd98d:
 
 ```
 record 1: status 043, trigger set 1052672, 2097152 sets (421.1 ms pre, 417.8 ms post, 838.9 ms in all)
@@ -76,9 +74,9 @@ holds the step two after the one before it, and the trigger set is at the
 trigger position. The record holds 421.1 ms before and 417.8 ms after the
 trigger, 838.9 ms in all, against the 800 ms required. Its offset 0 is at
 word 19,911,664, so the record passes the top of memory and continues from
-word 0. The run took 6 min 15 s. The same run on b580128, before the
-writer's arithmetic and the pipeline were changed, gave the same figures in
-270 s.
+word 0. The run took 5 min 27 s. The same run gave the same figures on
+b580128, before the writer's arithmetic and the pipeline were changed, and
+on 067861d.
 
 | Figure | Value |
 |---|---|
