@@ -365,6 +365,7 @@ ranges              Unwritten, outside and zero-length ranges, another record, t
 overwritten         A record of 1.5 memories, overwritten ranges refused
 overflow            Port 0 blocked for 120 µs, sets dropped and flagged
 resets              A mem_clk reset loses the record, the next one is correct
+solve_reset         The same for a solve_clk reset, the record number kept
 ==================  ======================================================================
 
 The arbiter steps of the scenarios (``mode``, ``check sdram drive
@@ -372,5 +373,5 @@ conflicts``) have no meaning without the arbiter and are logged as such. A
 readout that the scenarios queue is checked when it is answered.
 ``make scope-fulldepth`` runs the unit over the whole memory, and the run
 record Scope unit testbench and full-depth capture has its results. Not tested
-here are the real arbiter and SDRAM controller, a solve_clk reset during a
-record and the dual-clock FIFO under clocks that are not frequency-locked.
+here are the real arbiter and SDRAM controller and the dual-clock FIFO under
+clocks that are not frequency-locked.

@@ -14,7 +14,7 @@ RTL = ["rtl/timing/cdc_sync.sv", "rtl/timing/cdc_mailbox.sv", "rtl/scope/scope_s
        "rtl/scope/scope.sv"]
 SHORT = ["sources", "one_engine", "saturation", "beat_phases", "trigger_probe", "trigger_gate",
          "trigger_fault", "trigger_host", "pretrigger", "arm_while_held", "ranges", "overwritten",
-         "overflow", "resets"]
+         "overflow", "resets", "solve_reset"]
 
 
 def build(build_dir, rtl_dir, addr_bits, trace=False):

@@ -411,6 +411,7 @@ public:
         return sets_base_ + sets_.size();
     }
 
+    bool in_burst() const { return burst_left_ > 64; }
     uint64_t substep() const { return substep_; }
     uint32_t step_now() const { return next_step_; }
     uint64_t arbiter_commands = 0;
@@ -451,7 +452,15 @@ private:
         }
 
         if (t->solve_rst) {
+            // The unit's solve side starts again: no set before, slow steps and node images unknown
             phase_ = 17;
+            set_before_ = false;
+            slow_count_ = 0;
+            pin_end_ = rise_seen_ = fall_seen_ = false;
+            node_known_.fill(false);
+            stream_pending_.clear();
+            t->export_valid = 0;
+            t->node_valid = 0;
             return;
         }
 
@@ -1227,6 +1236,38 @@ bool test_overflow(Bench& b)
     return ok;
 }
 
+bool test_solve_reset(Bench& b)
+{
+    mixed_probes(b);
+    b.configure_probes();
+    b.write(kDepth, 10);
+    b.write(kLength, 300);
+    b.write(kSelect, 3);
+    b.write(kCommand, 1);
+    b.write(kCommand, 2);
+    b.run_for(40 * kUs);
+    uint32_t number = b.read(kNumber);
+
+    // Reset the solve side while port 0 takes a burst, so the writer must finish it without data
+    b.stall_percent = 60;
+    b.run_until([&] { return b.in_burst(); }, 100 * kUs, "a burst on port 0");
+    std::printf("  solve_clk reset during a burst\n");
+    b.top()->solve_rst = 1;
+    b.run_for(250 * 1000000ull);
+    b.top()->solve_rst = 0;
+    b.run_for(2 * kUs);
+    uint32_t status = b.read(kStatus);
+    b.stall_percent = 5;
+    bool refused = !b.check(number, 0, 16).ok;
+    std::printf("  solve_clk reset mid-record: status %03x, record %u refused %s\n", status, number, refused ? "yes" : "no");
+    bool ok = (status & 3) == 0 && refused && b.read(kNumber) == number;
+    RecordView v;
+    ok = capture_and_compare(b, 20, 200, 20 * kUs, &v) && ok;
+    ok = ok && v.number == number + 1;
+    b.write(kCommand, 4);
+    return ok;
+}
+
 bool test_resets(Bench& b)
 {
     mixed_probes(b);
@@ -1542,6 +1583,7 @@ int main(int argc, char** argv)
     else if (name == "overwritten") ok = test_overwritten(bench);
     else if (name == "overflow") ok = test_overflow(bench);
     else if (name == "resets") ok = test_resets(bench);
+    else if (name == "solve_reset") ok = test_solve_reset(bench);
     else if (name == "fulldepth") ok = test_fulldepth(bench);
     else if (name == "scenario" && argc >= 3) ok = run_scenario(bench, argv[2]);
     else {

@@ -90,7 +90,11 @@ on 067861d.
 
 The real arbiter and SDRAM controller, with their refresh and read
 turnaround, have not run with the writer. The full-depth run used the stub.
-No test resets the solve_clk domain during a record, and the dual-clock FIFO
-ran only with the two clocks frequency-locked at 90 and 100 MHz. The
+The dual-clock FIFO ran only with the two clocks frequency-locked at 90 and
+100 MHz. The test of a solve_clk reset during a record (`solve_reset`) was
+added after the runs above. It resets the solve side while port 0 still
+waits for more than 64 words of a burst, so the writer finishes the burst
+with zeros, and the next record is compared word for word. It passes on
+commit SOLVE_RESET_COMMIT, where `make scope-test` gives 22 passed. The
 top-level testbench does not yet instantiate the scope, so no probe has been
 compared with the bit-exact model itself.
