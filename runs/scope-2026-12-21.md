@@ -96,6 +96,7 @@ added after the runs above. It resets the solve side while port 0 still
 waits for more than 64 words of a burst, so the writer finishes the burst
 with zeros, and the next record is compared word for word. It passes on
 commit cb5bcfb, where `make scope-test` gives 22 passed and catches the
-three planted faults in 48 s. The
-top-level testbench does not yet instantiate the scope, so no probe has been
-compared with the bit-exact model itself.
+three planted faults in 48 s.
+
+The top-level testbench does not yet instantiate the scope, so no probe has
+been compared with the bit-exact model itself.
