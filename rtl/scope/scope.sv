@@ -14,6 +14,7 @@ module scope #(
     input  logic [3:0]            export_valid,
     input  logic [3:0][1:0]       export_beat,
     input  logic [3:0][3:0][31:0] export_word,
+    input  logic [3:0][6:0][5:0]  export_duty,
 
     input  logic                  node_valid,
     input  logic [5:0]            node_index,
@@ -74,7 +75,7 @@ module scope #(
     scope_select select (
         .clk(solve_clk), .rst(solve_rst), .substep_phase,
         .step_valid, .step_index, .step_restart, .slow_offset,
-        .export_valid, .export_beat, .export_word,
+        .export_valid, .export_beat, .export_word, .export_duty,
         .node_valid, .node_index, .node_value, .node_step,
         .ext_value, .gate_record, .fault_status,
         .probe_number, .probe_source, .probe_shift, .trigger_pin, .fault_mask,

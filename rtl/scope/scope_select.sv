@@ -13,6 +13,7 @@ module scope_select (
     input  logic [3:0]            export_valid,
     input  logic [3:0][1:0]       export_beat,
     input  logic [3:0][3:0][31:0] export_word,
+    input  logic [3:0][6:0][5:0]  export_duty,
 
     input  logic                  node_valid,
     input  logic [5:0]            node_index,
@@ -42,6 +43,7 @@ module scope_select (
 
     localparam logic [4:0] SNAPSHOT_PHASE = 5'd17;
     localparam logic [4:0] PASS_PHASE     = 5'd1;
+    localparam logic [5:0] NODE_OFFSET    = 6'd24;
 
     typedef enum logic [2:0] {
         KIND_ZERO, KIND_ENGINE, KIND_EXTERNAL, KIND_DUTY, KIND_NODE, KIND_GATE
@@ -73,7 +75,8 @@ module scope_select (
         end
     end
 
-    // Count the slow step of this step, the node values shown are those of the one before
+    // Count the slow step of this step. From offset 24 on a set shows its node values, before
+    // that those of the slow step before.
     logic [15:0] slow_now;
     assign slow_now = !step_valid ? slow_count : step_restart ? 16'd0
                     : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
@@ -100,6 +103,15 @@ module scope_select (
         else
             for (int e = 0; e < 4; e++)
                 if (export_valid[e] && export_beat[e] == 2'd0) stream_open[e] <= take_stream;
+    end
+
+    // Keep each engine's leg duties of the step with its stream, one copy per set parity
+    logic [3:0][1:0][6:0][5:0] duty_bank;
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 4; e++)
+            if (export_valid[e] && export_beat[e] == 2'd0 && take_stream)
+                duty_bank[e][stream_parity] <= export_duty[e];
     end
 
     logic [31:0] engine_read [4][4];
@@ -200,10 +212,8 @@ module scope_select (
     // into the sub-step where the next snapshot is taken
     logic [15:0][31:0] ext_held;
     logic [51:0]       level_held;
-    logic [25:0][11:0] edges_held;
     logic [15:0][31:0] ext_pass;
     logic [51:0]       level_pass;
-    logic [25:0][11:0] edges_pass;
     logic              copy;
     logic              pass_parity;
     logic [15:0]       node_pass;
@@ -211,26 +221,19 @@ module scope_select (
     assign copy = substep_phase == PASS_PHASE + 5'd1 && pass_due[1];
 
     logic [51:0]       level_now;
-    logic [25:0][11:0] edges_now;
 
     for (genvar g = 0; g < 52; g++) begin : g_level
         assign level_now[g] = gate_record[g][12];
-    end
-
-    for (genvar j = 0; j < 26; j++) begin : g_edges
-        assign edges_now[j] = gate_record[2 * j][11:0];
     end
 
     always_ff @(posedge clk) begin
         if (snapshot) begin
             ext_held   <= ext_value;
             level_held <= level_now;
-            edges_held <= edges_now;
         end
         if (copy) begin
             ext_pass    <= ext_held;
             level_pass  <= level_held;
-            edges_pass  <= edges_held;
             pass_parity <= !set_parity;
             node_pass   <= node_wanted;
         end
@@ -250,7 +253,8 @@ module scope_select (
             set_gate_rise  <= rise_seen || rise_now;
             set_gate_fall  <= fall_seen || fall_now;
             set_fault      <= |(fault_status & fault_mask);
-            node_wanted    <= (slow_now == 16'd0) ? 16'd0 : slow_now - 16'd1;
+            node_wanted    <= (slow_offset >= NODE_OFFSET) ? slow_now
+                            : (slow_now == 16'd0) ? 16'd0 : slow_now - 16'd1;
         end
     end
 
@@ -275,20 +279,14 @@ module scope_select (
     assign set_start    = substep_phase == PASS_PHASE && pass_due[1];
     assign probe_number = set_start ? 5'd0 : pass_count;
 
-    // Map a duty source to the upper pin of its leg, 0x3F when the leg has no pins
-    function automatic logic [5:0] duty_pin(input logic [7:0] source);
+    // Split a duty source into engine and leg
+    function automatic logic [4:0] duty_slot(input logic [7:0] source);
         logic [4:0] index;
         index = 5'(source - 8'd80);
-        case (index)
-            5'd6:    return 6'd48;
-            5'd13:   return 6'd50;
-            5'd20,
-            5'd27:   return 6'h3F;
-            default: return (index < 5'd7)  ? 6'(2 * index)
-                          : (index < 5'd14) ? 6'(2 * index - 2)
-                          : (index < 5'd21) ? 6'(2 * index - 4)
-                          :                   6'(2 * index - 6);
-        endcase
+        if (index < 5'd7)       return {2'd0, 3'(index)};
+        else if (index < 5'd14) return {2'd1, 3'(index - 5'd7)};
+        else if (index < 5'd21) return {2'd2, 3'(index - 5'd14)};
+        else                    return {2'd3, 3'(index - 5'd21)};
     endfunction
 
     // Stage P: read the probe's configuration
@@ -314,15 +312,15 @@ module scope_select (
     kind_t      kind_d;
     logic [5:0] index_d;
     logic [5:0] pin_d;
-    logic       pin_used_d;
+    logic [4:0] slot_d;
 
     always_ff @(posedge clk) begin
         active_d   <= !rst && active_p;
         number_d   <= number_p;
         shift_d    <= shift_p;
         index_d    <= source_p[5:0];
-        pin_d      <= (source_p < 8'd108) ? duty_pin(source_p) : 6'(source_p - 8'd192);
-        pin_used_d <= duty_pin(source_p) != 6'h3F;
+        pin_d      <= 6'(source_p - 8'd192);
+        slot_d     <= duty_slot(source_p);
         if (source_p < 8'd64)                              kind_d <= KIND_ENGINE;
         else if (source_p < 8'd80)                         kind_d <= KIND_EXTERNAL;
         else if (source_p < 8'd108)                        kind_d <= KIND_DUTY;
@@ -340,8 +338,6 @@ module scope_select (
     logic [31:0] node_read;
     logic [4:0]  number_a;
     logic        pin_level_read;
-    logic        duty_level_a;
-    logic [11:0] duty_edges_a;
 
     assign engine_address = {pass_parity, index_d[3:2]};
     assign pin_level_read = level_pass[pin_d < 6'd52 ? pin_d : 6'd0];
@@ -355,16 +351,10 @@ module scope_select (
         case (kind_d)
             KIND_ENGINE:   value_a <= engine_read[index_d[5:4]][index_d[1:0]];
             KIND_EXTERNAL: value_a <= ext_pass[index_d[3:0]];
-            KIND_DUTY:     value_a <= 32'd0;
+            KIND_DUTY:     value_a <= {10'd0, duty_bank[slot_d[4:3]][pass_parity][slot_d[2:0]], 16'd0};
             KIND_GATE:     value_a <= {15'd0, pin_level_read, 16'd0};
             default:       value_a <= 32'd0;
         endcase
-    end
-
-    // Count the duty in the next stage, after the two pin selections
-    always_ff @(posedge clk) begin
-        duty_level_a <= pin_level_read && pin_used_d;
-        duty_edges_a <= pin_used_d ? edges_pass[pin_d[5:1]] : 12'hF3C;
     end
 
     // Read the node image of the wanted slow step
@@ -385,38 +375,21 @@ module scope_select (
         node_late <= !rst && active_a && kind_a == KIND_NODE && !node_ok_a;
         case (kind_a)
             KIND_NODE: value_b <= node_ok_a ? node_read : 32'd0;
-            KIND_DUTY: value_b <= 32'd0;
             default:   value_b <= value_a;
         endcase
     end
 
-    // Stage E: count the duty from edges sorted a stage before
-    logic [6:0]  duty_low;
-    logic [6:0]  duty_high;
-    logic        duty_level_b;
-    logic        duty_b;
+    // Stage E: a spare register stage, which keeps the pass timing of the words
     logic        active_e;
     logic [4:0]  number_e;
     logic [4:0]  shift_e;
     logic [31:0] value_e;
 
     always_ff @(posedge clk) begin
-        logic [6:0] first, second;
-        first  = (duty_edges_a[11:6] == 6'd0 || duty_edges_a[11:6] >= 6'd60) ? 7'd60 : 7'(duty_edges_a[11:6]);
-        second = (duty_edges_a[5:0] == 6'd0 || duty_edges_a[5:0] >= 6'd60) ? 7'd60 : 7'(duty_edges_a[5:0]);
-        duty_low     <= (first < second) ? first : second;
-        duty_high    <= (first < second) ? second : first;
-        duty_level_b <= duty_level_a;
-        duty_b       <= kind_a == KIND_DUTY;
-    end
-
-    always_ff @(posedge clk) begin
-        logic [5:0] count;
-        count    = 6'(duty_level_b ? 7'd60 + duty_low - duty_high : duty_high - duty_low);
         active_e <= !rst && active_b;
         number_e <= number_b;
         shift_e  <= shift_b;
-        value_e  <= duty_b ? {10'd0, count, 16'd0} : value_b;
+        value_e  <= value_b;
     end
 
     // Stage C: take bits 31-s .. 16-s, saturating when the dropped bits are not a sign extension

@@ -68,6 +68,7 @@ struct SetSources {
     bool stepped = false;
     uint32_t step = 0;
     std::array<std::array<int32_t, 16>, 4> x{};
+    std::array<std::array<uint8_t, 7>, 4> duty{};
     std::array<int32_t, 16> e{};
     std::array<PinRecord, 52> record{};
     std::array<int32_t, 64> node{};
@@ -77,32 +78,14 @@ struct SetSources {
     bool fall = false;
 };
 
-int on_count(const PinRecord& r)
-{
-    int first = (r.first == 0 || r.first >= 60) ? 60 : r.first;
-    int second = (r.second == 0 || r.second >= 60) ? 60 : r.second;
-    int low = std::min(first, second), high = std::max(first, second);
-    return r.level ? 60 + low - high : high - low;
-}
-
-int duty_pin(int source)
-{
-    int index = source - 80, engine = index / 7, leg = index % 7;
-    if (leg < 6)
-        return 12 * engine + 2 * leg;
-    return engine < 2 ? 48 + 2 * engine : -1;
-}
-
 int32_t source_value(const SetSources& s, int source)
 {
     if (source < 64)
         return s.x[source >> 4][source & 15];
     if (source < 80)
         return s.e[source - 64];
-    if (source < 108) {
-        int pin = duty_pin(source);
-        return pin < 0 ? 0 : on_count(s.record[pin]) << 16;
-    }
+    if (source < 108)
+        return int32_t(s.duty[(source - 80) / 7][(source - 80) % 7]) << 16;
     if (source >= 128 && source < 192)
         return s.node_ok ? s.node[source - 128] : 0;
     if (source >= 192 && source < 244)
@@ -153,6 +136,9 @@ public:
         return int32_t(mix(seed_ + 1, e * 16 + i, n));
     };
     std::function<int32_t(int, uint32_t)> ext_of = [this](int p, uint32_t n) { return int32_t(mix(seed_ + 2, p, n)); };
+    std::function<uint8_t(int, int, uint32_t)> duty_of = [this](int e, int l, uint32_t n) {
+        return uint8_t(mix(seed_ + 6, e * 7 + l, n) % 61);
+    };
     std::function<PinRecord(int, uint64_t)> record_of = [this](int g, uint64_t t) { return random_record(g, t); };
     std::function<int32_t(int, uint32_t)> node_of = [this](int r, uint32_t m) { return int32_t(mix(seed_ + 3, r, m)); };
 
@@ -569,6 +555,20 @@ private:
         for (int e = 0; e < 4; e++)
             for (int j = 0; j < 4; j++)
                 t->export_word[e * 4 + j] = uint32_t(state_of(e, 4 * beat + j, s.step));
+
+        // The leg duties of the step come with beat 0, 42 bits per engine
+        for (int w = 0; w < 6; w++)
+            t->export_duty[w] = 0;
+        if (beat == 0)
+            for (int e = 0; e < 4; e++)
+                for (int l = 0; l < 7; l++) {
+                    uint32_t value = duty_of(e, l, s.step);
+                    for (int b2 = 0; b2 < 6; b2++)
+                        if ((value >> b2) & 1) {
+                            int position = 42 * e + 6 * l + b2;
+                            t->export_duty[position / 32] |= 1u << (position % 32);
+                        }
+                }
         if (beat == 3)
             stream_pending_.pop_front();
     }
@@ -621,13 +621,18 @@ private:
         s.stepped = step_valid_;
         s.step = step_;
         if (step_valid_)
-            for (int e = 0; e < 4; e++)
+            for (int e = 0; e < 4; e++) {
                 for (int i = 0; i < 16; i++)
                     engine_[e][i] = state_of(e, i, step_);
+                for (int l = 0; l < 7; l++)
+                    duty_[e][l] = duty_of(e, l, step_);
+            }
         s.x = engine_;
+        s.duty = duty_;
         s.e = ext_now_;
         s.record = records_now_;
-        uint32_t wanted = slow_now == 0 ? 0 : slow_now - 1;
+        uint32_t offset = step_valid_ ? step_ % 50 : 0;
+        uint32_t wanted = offset >= 24 ? slow_now : (slow_now == 0 ? 0 : slow_now - 1);
         s.node_ok = node_known_[wanted % 2] && node_values_[wanted % 2] == wanted;
         for (int r2 = 0; r2 < 64; r2++)
             s.node[r2] = node_of(r2, wanted);
@@ -798,6 +803,7 @@ private:
     uint32_t slow_count_ = 0;
     bool pin_end_ = false, rise_seen_ = false, fall_seen_ = false;
     std::array<std::array<int32_t, 16>, 4> engine_{};
+    std::array<std::array<uint8_t, 7>, 4> duty_{};
     std::deque<SetSources> sets_;
     uint64_t sets_base_ = 0;
 
