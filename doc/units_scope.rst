@@ -42,6 +42,7 @@ Port                          Dir   Clock       Description
 ``export_valid[3:0]``         in    solve_clk   Engine state stream, one bit per engine
 ``export_beat[4][1:0]``       in    solve_clk   Beat b carries rows 4b to 4b+3
 ``export_word[4][4][31:0]``   in    solve_clk   ``[e][j]`` is X_(4b+j) of engine e
+``export_duty[4][7][5:0]``    in    solve_clk   ``[e][l]`` is NU of leg l in the step, with beat 0
 ``node_valid``                in    solve_clk   Node stream word on ``node_value``
 ``node_index[5:0]``           in    solve_clk   Node r, 0 to 63 in order
 ``node_value[31:0]``          in    solve_clk   V_r(m)
@@ -101,19 +102,21 @@ Source                     Value in the set of step n
 Engine e, state i          X_i after step n, the state the model reports for step n (the
                            engine's stream of step n)
 External channel p         E_p(n), the value step n uses
-Leg duty                   Samples with the upper gate of the leg on in gate record n, 0 to 60
-Slow-network node r        V_r(m - 1), where m is the slow step of n counted from the restart,
-                           and V_r(0) while m = 0
+Leg duty                   NU of the leg in step n, 0 to 60, as the engine exports it with
+                           its stream of step n
+Slow-network node r        V_r(m) from offset 24 of slow step m on, and V_r(m - 1) before it,
+                           where m is the slow step of n counted from the restart. After a
+                           restart the nodes show V_r(0) until offset 24 of slow step 1.
 Gate pin g                 Level at sample 0 of gate record n
 =========================  =====================================================================
 
-In a sub-step without a step, the engine states are those of the last set
-that had a step, and the external channels and the gate record are those of
-the sub-step. The node values come from two images, one for each parity of
-m, each tagged with the m of its last complete stream. A probe on a node
-whose wanted image is not complete reads 0 and sets status bit 7. The slow
-solver must therefore stream V(0) before step 0 after a restart, as the
-engines do with X0.
+In a sub-step without a step, the engine states and leg duties are those of
+the last set that had a step, and the external channels and the gate record
+are those of the sub-step. The node values come from two images, one for
+each parity of m, each tagged with the m of its last complete stream. A
+probe on a node whose wanted image is not complete reads 0 and sets status
+bit 7. The slow solver must therefore stream V(m) before offset 24 of slow
+step m, and V(0) before step 0 after a restart, as the engines do with X0.
 
 Each probe has an 8-bit source select and a 5-bit shift s. The source
 coding is the one of the scaler:
@@ -130,9 +133,7 @@ Select      Source                                 32-bit value
 others                                             0
 ==========  =====================================  ===========================
 
-A leg uses the upper gate pin 12e + 2l (legs 0 to 5), 48 + 2e (leg 6 of
-engines 0 and 1) or none (leg 6 of engines 2 and 3, which reads 0). The
-probe word is bits 31 - s down to 16 - s of the value, that is
+The probe word is bits 31 - s down to 16 - s of the value, that is
 ``sat_16(value >>> (16 - s))``. Shifts above 16 act as 16.
 
 Timing of a set
@@ -140,14 +141,14 @@ Timing of a set
 
 The engine stream of step n must arrive in the sub-step after the one in
 which ``step_index`` shows n, with beat 0 in phases 1 to 17 and the last beat
-by phase 2 of the sub-step after that. The testbench runs beat 0 at phases 1,
-9, 14 and 17. The unit takes the stream only for steps that form a set, into
-sixteen small RAMs (one per engine and word lane), each with a half per set
-parity.
+by phase 2 of the sub-step after that, and ``export_duty`` must hold the
+step's leg duties in the cycle of beat 0. The testbench runs beat 0 at phases
+1, 9, 14 and 17. The unit takes the stream only for steps that form a set,
+into sixteen small RAMs (one per engine and word lane) and the duties into
+registers, each with a half per set parity.
 
 At phase 17 of the set's sub-step, the unit takes the external channels, the
-gate levels, the upper-pin edges, the fault condition and the wanted node
-image, and copies them once more at phase 2 two sub-steps later. The pass
+gate levels, the fault condition and the wanted node image, and copies them once more at phase 2 two sub-steps later. The pass
 then reads one probe per cycle from phase 3, 32 cycles in all, and ends at
 phase 16 of the following sub-step. The copy is needed because the pass runs
 into the sub-step in which the next set is taken. The 16 words go into the

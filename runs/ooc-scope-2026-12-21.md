@@ -5,7 +5,7 @@ with yosys 0.69 `synth_ecp5 -nowidelut` and places and routes it with
 nextpnr-ecp5 0.11 `--out-of-context --placer static` on the LFE5U-85F-8BG554,
 solve_clk constrained at 120 MHz and mem_clk at 133 MHz, seeds 1 and 2 side by
 side. `tb/scope/check_ooc.py` reads the cell counts and the report after
-routing. Ten runs were made, each on the commit named below.
+routing. Eleven runs were made, each on the commit named below.
 
 | Run | Commit | Seed | solve_clk | mem_clk | LUT4 + 2 CCU2C |
 |---|---|---|---|---|---|
@@ -28,6 +28,8 @@ routing. Ten runs were made, each on the commit named below.
 | 9 | 9fc6c7c | 2 | 122.25 MHz | 166.75 MHz | |
 | 10 | 29bd98d | 1 | 133.64 MHz | 161.92 MHz | 4,332 |
 | 10 | 29bd98d | 2 | 137.70 MHz | 163.67 MHz | |
+| 11 | ed33254 | 1 | 141.38 MHz | 162.05 MHz | 4,255 |
+| 11 | ed33254 | 2 | 145.05 MHz | 168.32 MHz | |
 
 The log of seed 1 of run 2 was overwritten by run 3 before it was read. The
 commit message of bc5218c quotes the figures of seed 2 of run 3 before and
@@ -76,27 +78,29 @@ mem_clk (run 7, seed 2) and 1.9% on solve_clk (run 9, seed 2). The paths
 were the command size, chosen and compared with the FIFO count in one
 cycle, the comparison of each set's record number in the cycle of its last
 word, and the trigger pin's record, selected from 52 and decoded into edges
-in one cycle. Each was split by a register. Run 10, on the last RTL commit,
-keeps 11% and 15% on solve_clk and 22% and 23% on mem_clk. Seed 1 of run 10
-reported:
+in one cycle. Each was split by a register. Run 10 kept 11% and 15% on
+solve_clk and 22% and 23% on mem_clk. Run 11 is on the last RTL commit,
+which takes the leg duties from the engines instead of counting them from
+the gate records, and keeps 18% and 21% on solve_clk and 22% and 27% on
+mem_clk. Seed 1 of run 11 reported:
 
 ```
-Info: Max frequency for clock   'mem_clk': 161.92 MHz (PASS at 133.01 MHz)
-Info: Max frequency for clock 'solve_clk': 133.64 MHz (PASS at 120.00 MHz)
-Info: Max delay posedge mem_clk   -> posedge solve_clk: 1.23 ns
-Info: Max delay posedge solve_clk -> posedge mem_clk  : 1.19 ns
-Info:           TRELLIS_COMB:    5420/  83640     6%
+Info: Max frequency for clock   'mem_clk': 162.05 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'solve_clk': 141.38 MHz (PASS at 120.00 MHz)
+Info: Max delay posedge mem_clk   -> posedge solve_clk: 1.17 ns
+Info: Max delay posedge solve_clk -> posedge mem_clk  : 1.13 ns
+Info:           TRELLIS_COMB:    5323/  83640     6%
 Info:           TRELLIS_RAMW:     144/  10455     1%
-ooc-scope: FAIL 4332 LUT4 counting each CCU2C twice, allocation 3500 (144 TRELLIS_DPR16X4 besides)
+ooc-scope: FAIL 4255 LUT4 counting each CCU2C twice, allocation 3500 (144 TRELLIS_DPR16X4 besides)
 ```
 
 ## Allocation
 
 The unit takes 5 DP16KD of its 12. It does not meet its allocation of 3,500
-LUT4 with each CCU2C counted twice: run 10 has 3,554 LUT4 and 389 CCU2C,
-4,332 in all (24% over), and 144 TRELLIS_DPR16X4 besides (128 for the engine
+LUT4 with each CCU2C counted twice: run 11 has 3,503 LUT4 and 376 CCU2C,
+4,255 in all (22% over), and 144 TRELLIS_DPR16X4 besides (128 for the engine
 RAMs and 16 for the probe table), which nextpnr packs with the rest into
-5,420 TRELLIS_COMB and 144 TRELLIS_RAMW. By module on fe4a228,
+5,323 TRELLIS_COMB and 144 TRELLIS_RAMW. By module on fe4a228,
 `scope_select` took 2,217 LUT4 and 57 CCU2C, `scope_control` 716 and 98,
 `capture_writer` 460 and 214, and the FIFO and the mailboxes the rest.
 

@@ -54,6 +54,18 @@ of the set before it, so the first record words carried the wrong tags and
 the writer never left idle. The decision is now taken with the set's first
 word.
 
+## Model definitions from main
+
+While this work ran, main gained the bit-exact model's view of every source
+select. It defines the leg duty as NU, the upper conduction count of the
+step, and shows node values V(m) from offset 24 of slow step m. The first
+version of the unit counted the samples with the upper gate on from the gate
+record and showed V(m - 1) for the whole of slow step m. On ed33254 the unit
+takes NU from the engines with their streams and follows the model's node
+offset, and the testbench's copy of the sets follows both. On ed33254 the 22
+tests pass, the three planted faults are caught (45 s) and the full-depth run
+below was made again.
+
 ## Full-depth capture
 
 `make scope-fulldepth` runs the capture writer against a memory of 2^25
