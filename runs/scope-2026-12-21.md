@@ -9,7 +9,8 @@ arbiter of the other branch were not on main, so no run used them.
 
 ## Unit tests
 
-`make scope-test` on commit e0c2a92 (RTL of 29bd98d), memory of 2^14 words:
+`make scope-test` on commit e0c2a92 (RTL of 29bd98d), memory of 2^14 words,
+before the `solve_reset` test was added:
 
 ```
 scope-test: PASS sources (0.1 s)
@@ -72,7 +73,7 @@ below was made again.
 words. Every probe shows the step index, split over two probes, so each set
 names its step. The record is armed with depth 1,052,672 sets and the whole
 memory as its length, runs 918.9 ms before the trigger so that the ring has
-wrapped, and is then triggered by the host. On commit 29bd98d:
+wrapped, and is then triggered by the host. On commit ed33254:
 
 ```
 record 1: status 043, trigger set 1052672, 2097152 sets (421.1 ms pre, 417.8 ms post, 838.9 ms in all)
@@ -86,9 +87,9 @@ holds the step two after the one before it, and the trigger set is at the
 trigger position. The record holds 421.1 ms before and 417.8 ms after the
 trigger, 838.9 ms in all, against the 800 ms required. Its offset 0 is at
 word 19,911,664, so the record passes the top of memory and continues from
-word 0. The run took 5 min 27 s. The same run gave the same figures on
-b580128, before the writer's arithmetic and the pipeline were changed, and
-on 067861d.
+word 0. The run took 5 min 13 s. The same run gave the same figures on
+b580128, before the writer's arithmetic and the pipeline were changed, and on
+067861d and 29bd98d.
 
 | Figure | Value |
 |---|---|
