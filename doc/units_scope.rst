@@ -252,7 +252,9 @@ no word of it has been overwritten by the ring. The answer and
 ``check_address`` come with ``check_done`` three cycles after ``check_valid``.
 Words count as written when their whole burst has been taken by port 0, and
 as overwritten from the moment port 0 takes the command that writes their
-address again.
+address again. The written count follows the writes two cycles late, and a
+check in the first three cycles after the trigger set is written is
+refused, because the record's start is then still being worked out.
 
 A record is never overwritten while it is current, because arming is
 accepted only from idle and a record is at most one memory long. A range
