@@ -1,0 +1,421 @@
+// Scope probe selection
+
+module scope_select (
+    input  logic                  clk,
+    input  logic                  rst,
+    input  logic [4:0]            substep_phase,
+
+    input  logic                  step_valid,
+    input  logic [31:0]           step_index,
+    input  logic                  step_restart,
+    input  logic [5:0]            slow_offset,
+
+    input  logic [3:0]            export_valid,
+    input  logic [3:0][1:0]       export_beat,
+    input  logic [3:0][3:0][31:0] export_word,
+    input  logic [3:0][6:0][5:0]  export_duty,
+
+    input  logic                  node_valid,
+    input  logic [5:0]            node_index,
+    input  logic [31:0]           node_value,
+    input  logic [31:0]           node_step,
+
+    input  logic [15:0][31:0]     ext_value,
+    input  logic [51:0][13:0]     gate_record,
+    input  logic [17:0]           fault_status,
+
+    output logic [4:0]            probe_number,
+    input  logic [7:0]            probe_source,
+    input  logic [4:0]            probe_shift,
+    input  logic [5:0]            trigger_pin,
+    input  logic [17:0]           fault_mask,
+
+    output logic [31:0]           set_step,
+    output logic                  set_gate_level,
+    output logic                  set_gate_rise,
+    output logic                  set_gate_fall,
+    output logic                  set_fault,
+    output logic                  word_valid,
+    output logic [3:0]            word_index,
+    output logic [31:0]           word_data,
+    output logic                  node_late
+);
+
+    localparam logic [4:0] SNAPSHOT_PHASE = 5'd17;
+    localparam logic [4:0] PASS_PHASE     = 5'd1;
+    localparam logic [5:0] NODE_OFFSET    = 6'd24;
+
+    typedef enum logic [2:0] {
+        KIND_ZERO, KIND_ENGINE, KIND_EXTERNAL, KIND_DUTY, KIND_NODE, KIND_GATE
+    } kind_t;
+
+    // Decide at the end of each sub-step whether it forms a sample set. A sub-step with a step
+    // forms one when its step index is even, an idle one when the previous sub-step formed none.
+    logic snapshot;
+    logic set_before;
+    logic take_stream;
+    logic [1:0] pass_due;
+    logic [15:0] slow_count;
+    logic [15:0] node_wanted;
+
+    assign snapshot = (substep_phase == SNAPSHOT_PHASE) && !set_before && (!step_valid || !step_index[0]);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            set_before  <= 1'b0;
+            take_stream <= 1'b0;
+            pass_due    <= '0;
+            slow_count  <= '0;
+        end else if (substep_phase == SNAPSHOT_PHASE) begin
+            set_before  <= snapshot;
+            take_stream <= snapshot && step_valid;
+            pass_due    <= {pass_due[0], snapshot};
+            if (step_valid)
+                slow_count <= step_restart ? 16'd0 : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
+        end
+    end
+
+    // Count the slow step of this step. From offset 24 on a set shows its node values, before
+    // that those of the slow step before.
+    logic [15:0] slow_now;
+    assign slow_now = !step_valid ? slow_count : step_restart ? 16'd0
+                    : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
+
+    // Capture engine streams of the steps that form a set. Each engine and word lane has its
+    // own RAM, written one beat per cycle, with one half per set parity so that a pass can
+    // read one set while the stream of the next one arrives.
+    logic       set_parity;
+    logic       stream_parity;
+    logic [3:0] stream_open;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            set_parity    <= 1'b0;
+            stream_parity <= 1'b0;
+        end else if (snapshot) begin
+            set_parity    <= !set_parity;
+            stream_parity <= set_parity;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) stream_open <= '0;
+        else
+            for (int e = 0; e < 4; e++)
+                if (export_valid[e] && export_beat[e] == 2'd0) stream_open[e] <= take_stream;
+    end
+
+    // Keep each engine's leg duties of the step with its stream, one copy per set parity
+    logic [3:0][1:0][6:0][5:0] duty_bank;
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 4; e++)
+            if (export_valid[e] && export_beat[e] == 2'd0 && take_stream)
+                duty_bank[e][stream_parity] <= export_duty[e];
+    end
+
+    logic [31:0] engine_read [4][4];
+    logic [2:0]  engine_address;
+
+    for (genvar e = 0; e < 4; e++) begin : g_engine
+        for (genvar j = 0; j < 4; j++) begin : g_lane
+            logic [31:0] bank [8];
+
+            always_ff @(posedge clk) begin
+                if (export_valid[e] && (export_beat[e] == 2'd0 ? take_stream : stream_open[e]))
+                    bank[{stream_parity, export_beat[e]}] <= export_word[e][j];
+            end
+
+            assign engine_read[e][j] = bank[engine_address];
+        end
+    end
+
+    // Keep two node images, one per slow-step parity, each with the step it holds
+    (* ram_style = "block" *) logic [31:0] node_image [128];
+    logic [1:0]       node_complete;
+    logic [1:0][15:0] node_tag;
+    logic [15:0]      unused_node_step_high;
+
+    assign unused_node_step_high = node_step[31:16];
+
+    always_ff @(posedge clk) begin
+        if (node_valid) node_image[{node_step[0], node_index}] <= node_value;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            node_complete <= '0;
+            node_tag      <= '0;
+        end else if (node_valid) begin
+            if (node_index == 6'd0)  node_complete[node_step[0]] <= 1'b0;
+            if (node_index == 6'd63) begin
+                node_complete[node_step[0]] <= 1'b1;
+                node_tag[node_step[0]]      <= node_step[15:0];
+            end
+        end
+    end
+
+    // Follow edges of the trigger pin in every record
+    logic        pin_level;
+    logic [5:0]  pin_first;
+    logic [5:0]  pin_second;
+    logic        pin_overflow;
+    logic        pin_end_before;
+    logic        rise_seen;
+    logic        fall_seen;
+    logic        rise_now;
+    logic        fall_now;
+    logic        edge_early;
+    logic        edge_late;
+
+    // Select the pin with a registered one-hot mask, which maps to fewer LUTs than a 52-way mux
+    logic [51:0] pin_hot;
+
+    // Register the pin's record as well; the record holds for the whole sub-step, so the copy
+    // read at phase 17 is the sub-step's own
+    logic [13:0] record;
+
+    always_ff @(posedge clk) begin
+        logic [13:0] chosen;
+        for (int g = 0; g < 52; g++) pin_hot[g] <= trigger_pin == 6'(g);
+        chosen = '0;
+        for (int g = 0; g < 52; g++) chosen = chosen | (gate_record[g] & {14{pin_hot[g]}});
+        record <= chosen;
+    end
+
+    always_comb begin
+        pin_overflow = record[13];
+        pin_level    = record[12];
+        pin_first    = record[11:6];
+        pin_second   = record[5:0];
+        edge_early   = pin_first != 6'd0 && pin_first < 6'd60;
+        edge_late    = pin_second != 6'd0 && pin_second < 6'd60;
+        rise_now     = pin_overflow || (pin_level && !pin_end_before)
+                    || (edge_early && edge_late) || ((edge_early || edge_late) && !pin_level);
+        fall_now     = pin_overflow || (!pin_level && pin_end_before)
+                    || (edge_early && edge_late) || ((edge_early || edge_late) && pin_level);
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pin_end_before <= 1'b0;
+            rise_seen      <= 1'b0;
+            fall_seen      <= 1'b0;
+        end else if (substep_phase == SNAPSHOT_PHASE) begin
+            pin_end_before <= pin_level ^ edge_early ^ edge_late;
+            rise_seen      <= !snapshot && (rise_seen || rise_now);
+            fall_seen      <= !snapshot && (fall_seen || fall_now);
+        end
+    end
+
+    // Take the other sources of the set, and copy them once more before the pass, which runs
+    // into the sub-step where the next snapshot is taken
+    logic [15:0][31:0] ext_held;
+    logic [51:0]       level_held;
+    logic [15:0][31:0] ext_pass;
+    logic [51:0]       level_pass;
+    logic              copy;
+    logic              pass_parity;
+    logic [15:0]       node_pass;
+
+    assign copy = substep_phase == PASS_PHASE + 5'd1 && pass_due[1];
+
+    logic [51:0]       level_now;
+
+    for (genvar g = 0; g < 52; g++) begin : g_level
+        assign level_now[g] = gate_record[g][12];
+    end
+
+    always_ff @(posedge clk) begin
+        if (snapshot) begin
+            ext_held   <= ext_value;
+            level_held <= level_now;
+        end
+        if (copy) begin
+            ext_pass    <= ext_held;
+            level_pass  <= level_held;
+            pass_parity <= !set_parity;
+            node_pass   <= node_wanted;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            set_step       <= '0;
+            set_gate_level <= 1'b0;
+            set_gate_rise  <= 1'b0;
+            set_gate_fall  <= 1'b0;
+            set_fault      <= 1'b0;
+            node_wanted    <= '0;
+        end else if (snapshot) begin
+            set_step       <= step_index;
+            set_gate_level <= pin_level;
+            set_gate_rise  <= rise_seen || rise_now;
+            set_gate_fall  <= fall_seen || fall_now;
+            set_fault      <= |(fault_status & fault_mask);
+            node_wanted    <= (slow_offset >= NODE_OFFSET) ? slow_now
+                            : (slow_now == 16'd0) ? 16'd0 : slow_now - 16'd1;
+        end
+    end
+
+    // Run the pass two sub-steps after the snapshot, when the last stream beat has arrived
+    logic       set_start;
+    logic       passing;
+    logic [4:0] pass_count;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            passing    <= 1'b0;
+            pass_count <= '0;
+        end else if (set_start) begin
+            passing    <= 1'b1;
+            pass_count <= 5'd1;
+        end else if (passing) begin
+            pass_count <= pass_count + 5'd1;
+            if (pass_count == 5'd31) passing <= 1'b0;
+        end
+    end
+
+    assign set_start    = substep_phase == PASS_PHASE && pass_due[1];
+    assign probe_number = set_start ? 5'd0 : pass_count;
+
+    // Split a duty source into engine and leg
+    function automatic logic [4:0] duty_slot(input logic [7:0] source);
+        logic [4:0] index;
+        index = 5'(source - 8'd80);
+        if (index < 5'd7)       return {2'd0, 3'(index)};
+        else if (index < 5'd14) return {2'd1, 3'(index - 5'd7)};
+        else if (index < 5'd21) return {2'd2, 3'(index - 5'd14)};
+        else                    return {2'd3, 3'(index - 5'd21)};
+    endfunction
+
+    // Stage P: read the probe's configuration
+    logic       active_p;
+    logic [4:0] number_p;
+    logic [7:0] source_p;
+    logic [4:0] shift_p;
+    logic       reading;
+
+    assign reading = set_start || passing;
+
+    always_ff @(posedge clk) begin
+        active_p <= !rst && reading;
+        number_p <= probe_number;
+        source_p <= probe_source;
+        shift_p  <= probe_shift;
+    end
+
+    // Stage D: decode the source
+    logic       active_d;
+    logic [4:0] number_d;
+    logic [4:0] shift_d;
+    kind_t      kind_d;
+    logic [5:0] index_d;
+    logic [5:0] pin_d;
+    logic [4:0] slot_d;
+
+    always_ff @(posedge clk) begin
+        active_d   <= !rst && active_p;
+        number_d   <= number_p;
+        shift_d    <= shift_p;
+        index_d    <= source_p[5:0];
+        pin_d      <= 6'(source_p - 8'd192);
+        slot_d     <= duty_slot(source_p);
+        if (source_p < 8'd64)                              kind_d <= KIND_ENGINE;
+        else if (source_p < 8'd80)                         kind_d <= KIND_EXTERNAL;
+        else if (source_p < 8'd108)                        kind_d <= KIND_DUTY;
+        else if (source_p >= 8'd128 && source_p < 8'd192) kind_d <= KIND_NODE;
+        else if (source_p >= 8'd192 && source_p < 8'd244) kind_d <= KIND_GATE;
+        else                                               kind_d <= KIND_ZERO;
+    end
+
+    // Stage A: read the held values
+    logic        active_a;
+    kind_t       kind_a;
+    logic [31:0] value_a;
+    logic [4:0]  shift_a;
+    logic        node_ok_a;
+    logic [31:0] node_read;
+    logic [4:0]  number_a;
+    logic        pin_level_read;
+
+    assign engine_address = {pass_parity, index_d[3:2]};
+    assign pin_level_read = level_pass[pin_d < 6'd52 ? pin_d : 6'd0];
+
+    always_ff @(posedge clk) begin
+        active_a  <= !rst && active_d;
+        number_a  <= number_d;
+        shift_a   <= shift_d;
+        kind_a    <= kind_d;
+        node_ok_a <= node_complete[node_pass[0]] && node_tag[node_pass[0]] == node_pass;
+        case (kind_d)
+            KIND_ENGINE:   value_a <= engine_read[index_d[5:4]][index_d[1:0]];
+            KIND_EXTERNAL: value_a <= ext_pass[index_d[3:0]];
+            KIND_DUTY:     value_a <= {10'd0, duty_bank[slot_d[4:3]][pass_parity][slot_d[2:0]], 16'd0};
+            KIND_GATE:     value_a <= {15'd0, pin_level_read, 16'd0};
+            default:       value_a <= 32'd0;
+        endcase
+    end
+
+    // Read the node image of the wanted slow step
+    always_ff @(posedge clk) begin
+        node_read <= node_image[{node_pass[0], index_d}];
+    end
+
+    // Stage B: choose the value
+    logic        active_b;
+    logic [4:0]  number_b;
+    logic [31:0] value_b;
+    logic [4:0]  shift_b;
+
+    always_ff @(posedge clk) begin
+        active_b  <= !rst && active_a;
+        number_b  <= number_a;
+        shift_b   <= shift_a;
+        node_late <= !rst && active_a && kind_a == KIND_NODE && !node_ok_a;
+        case (kind_a)
+            KIND_NODE: value_b <= node_ok_a ? node_read : 32'd0;
+            default:   value_b <= value_a;
+        endcase
+    end
+
+    // Stage E: a spare register stage, which keeps the pass timing of the words
+    logic        active_e;
+    logic [4:0]  number_e;
+    logic [4:0]  shift_e;
+    logic [31:0] value_e;
+
+    always_ff @(posedge clk) begin
+        active_e <= !rst && active_b;
+        number_e <= number_b;
+        shift_e  <= shift_b;
+        value_e  <= value_b;
+    end
+
+    // Stage C: take bits 31-s .. 16-s, saturating when the dropped bits are not a sign extension
+    logic [15:0] window;
+    logic        fits;
+    logic [4:0]  shift_used;
+
+    assign shift_used = (shift_e > 5'd16) ? 5'd16 : shift_e;
+
+    always_comb begin
+        window = 16'($signed(value_e) >>> (5'd16 - shift_used));
+        fits   = 1'b1;
+        for (int k = 1; k <= 16; k++)
+            if (5'(k) <= shift_used && value_e[31 - k] != value_e[31]) fits = 1'b0;
+    end
+
+    logic [15:0] probe_value;
+    logic [15:0] even_value;
+
+    assign probe_value = fits ? window : (value_e[31] ? 16'h8000 : 16'h7FFF);
+
+    always_ff @(posedge clk) begin
+        if (active_e && !number_e[0]) even_value <= probe_value;
+        word_valid <= !rst && active_e && number_e[0];
+        word_index <= number_e[4:1];
+        word_data  <= {probe_value, even_value};
+    end
+
+endmodule
