@@ -29,6 +29,11 @@ rtl/sdram/sdram_core.sv
 rtl/sdram/sdram_pins.sv
 rtl/sdram/sdram_registers.sv
 rtl/sdram/sdram_subsystem.sv
+rtl/scope/scope_select.sv
+rtl/scope/scope_control.sv
+rtl/scope/scope_fifo.sv
+rtl/scope/capture_writer.sv
+rtl/scope/scope.sv
 rtl/host/register_arbiter.sv
 rtl/host/host_watchdog.sv
 rtl/host/host_answer_ram.sv

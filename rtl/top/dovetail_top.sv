@@ -110,6 +110,38 @@ module dovetail_top (
         IDDRX1F sampler (.D(gate_in[pin]), .SCLK(gate_clk), .RST(1'b0), .Q0(gate_q0[pin]), .Q1(gate_q1[pin]));
     end
 
+    // ------------------------------------------------------------ host port and SDRAM signals
+
+    logic        host_rx_valid, host_rx_ready, host_rx_first, host_rx_last;
+    logic [31:0] host_rx_data, host_rx_src_ip;
+    logic [1:0]  host_rx_bytes, host_tx_bytes;
+    logic [47:0] host_rx_src_mac, host_tx_dst_mac;
+    logic [15:0] host_rx_src_port, host_rx_length, host_tx_dst_port, host_tx_length;
+    logic        host_tx_valid, host_tx_ready, host_tx_first, host_tx_last;
+    logic [31:0] host_tx_data, host_tx_dst_ip;
+    logic        host_alive, host_timeout, session_open;
+    logic [15:0] session_number, session_expected;
+    logic        check_valid, check_done, check_ok;
+    logic [31:0] check_record;
+    logic [24:0] check_offset, check_base;
+    logic [10:0] check_words;
+
+    logic        capture_cmd_valid, capture_cmd_ready, capture_cmd_write;
+    logic [24:0] capture_cmd_addr;
+    logic [10:0] capture_cmd_words;
+    logic        capture_wr_valid, capture_wr_ready;
+    logic [31:0] capture_wr_data;
+    logic        capture_rd_valid, capture_rd_corrected, capture_rd_uncorrectable;
+    logic [31:0] capture_rd_data;
+
+    logic        readout_cmd_valid, readout_cmd_ready, readout_cmd_write;
+    logic [24:0] readout_cmd_addr;
+    logic [10:0] readout_cmd_words;
+    logic        readout_wr_valid, readout_wr_ready;
+    logic [31:0] readout_wr_data;
+    logic        readout_rd_valid, readout_rd_corrected, readout_rd_uncorrectable;
+    logic [31:0] readout_rd_data;
+
     // ------------------------------------------------------------ register bus
 
     logic        bus_req, bus_we, bus_ack;
@@ -527,17 +559,13 @@ module dovetail_top (
         .node_step    (node_step)
     );
 
-    // Answer the ranges of units not built yet with 0, one cycle after the request
-    logic absent_scope_ack, absent_host_ack;
+    // Answer the host port's range with 0 until the MAC is wired
+    logic absent_host_ack;
 
-    always_ff @(posedge solve_clk) begin
-        absent_scope_ack <= !solve_rst && slave_req && slave_select[2];
-        absent_host_ack  <= !solve_rst && slave_req && slave_select[4];
-    end
+    always_ff @(posedge solve_clk)
+        absent_host_ack <= !solve_rst && slave_req && slave_select[4];
 
-    assign slave_ack[2]   = absent_scope_ack;
     assign slave_ack[4]   = absent_host_ack;
-    assign slave_rdata[2] = '0;
     assign slave_rdata[4] = '0;
 
     // Slow-network solver not wired yet
@@ -581,21 +609,58 @@ module dovetail_top (
     assign mdc         = 1'b0;
     assign phy_reset_n = 1'b0;
 
-    // ------------------------------------------------------------ host port protocol, readout and watchdog
+    // ------------------------------------------------------------ scope capture and trigger
 
-    logic        host_rx_valid, host_rx_ready, host_rx_first, host_rx_last;
-    logic [31:0] host_rx_data, host_rx_src_ip;
-    logic [1:0]  host_rx_bytes, host_tx_bytes;
-    logic [47:0] host_rx_src_mac, host_tx_dst_mac;
-    logic [15:0] host_rx_src_port, host_rx_length, host_tx_dst_port, host_tx_length;
-    logic        host_tx_valid, host_tx_ready, host_tx_first, host_tx_last;
-    logic [31:0] host_tx_data, host_tx_dst_ip;
-    logic        host_alive, host_timeout, session_open;
-    logic [15:0] session_number, session_expected;
-    logic        check_valid, check_done, check_ok;
-    logic [31:0] check_record;
-    logic [24:0] check_offset, check_base;
-    logic [10:0] check_words;
+    logic [24:0] check_address;
+
+    scope #(.ADDR_BITS(25)) capture (
+        .solve_clk     (solve_clk),
+        .solve_rst     (solve_rst),
+        .substep_phase (substep_phase),
+        .step_valid    (step_valid),
+        .step_index    (step_index),
+        .step_restart  (step_restart),
+        .slow_offset   (slow_offset),
+        .export_valid  (step_export_valid),
+        .export_beat   (export_beat),
+        .export_word   (export_word),
+        .export_duty   (leg_duty),
+        .node_valid    (node_valid),
+        .node_index    (node_index),
+        .node_value    (node_value),
+        .node_step     (node_step),
+        .ext_value     (ext_value),
+        .gate_record   (gate_record),
+        .fault_status  (fault_status),
+        .bus_req       (slave_req && slave_select[2]),
+        .bus_we        (slave_we),
+        .bus_addr      (slave_addr),
+        .bus_wdata     (slave_wdata),
+        .bus_ack       (slave_ack[2]),
+        .bus_rdata     (slave_rdata[2]),
+        .mem_clk       (mem_clk),
+        .mem_rst       (mem_rst),
+        .cmd_valid     (capture_cmd_valid),
+        .cmd_ready     (capture_cmd_ready),
+        .cmd_write     (capture_cmd_write),
+        .cmd_addr      (capture_cmd_addr),
+        .cmd_words     (capture_cmd_words),
+        .wr_valid      (capture_wr_valid),
+        .wr_ready      (capture_wr_ready),
+        .wr_data       (capture_wr_data),
+        .check_valid   (check_valid),
+        .check_record  (check_record[15:0]),
+        .check_offset  (check_offset),
+        .check_words   (check_words),
+        .check_done    (check_done),
+        .check_ok      (check_ok),
+        .check_address (check_address)
+    );
+
+    // The readout forms addresses from the record's base, the scope answers with the address of the offset
+    assign check_base = check_address - check_offset;
+
+    // ------------------------------------------------------------ host port protocol, readout and watchdog
 
     host_port #(.CYCLES_PER_US(90)) host (
         .solve_clk        (solve_clk),
@@ -664,22 +729,6 @@ module dovetail_top (
 
     // ------------------------------------------------------------ SDRAM controller, SECDED and arbiter
 
-    logic        capture_cmd_valid, capture_cmd_ready, capture_cmd_write;
-    logic [24:0] capture_cmd_addr;
-    logic [10:0] capture_cmd_words;
-    logic        capture_wr_valid, capture_wr_ready;
-    logic [31:0] capture_wr_data;
-    logic        capture_rd_valid, capture_rd_corrected, capture_rd_uncorrectable;
-    logic [31:0] capture_rd_data;
-
-    logic        readout_cmd_valid, readout_cmd_ready, readout_cmd_write;
-    logic [24:0] readout_cmd_addr;
-    logic [10:0] readout_cmd_words;
-    logic        readout_wr_valid, readout_wr_ready;
-    logic [31:0] readout_wr_data;
-    logic        readout_rd_valid, readout_rd_corrected, readout_rd_uncorrectable;
-    logic [31:0] readout_rd_data;
-
     sdram_subsystem sdram (
         .mem_clk                  (mem_clk),
         .mem_rst                  (mem_rst),
@@ -727,13 +776,6 @@ module dovetail_top (
         .sdram_dq                 (sdram_dq)
     );
 
-    // Capture writer not wired yet
-    assign capture_cmd_valid = 1'b0;
-    assign capture_cmd_write = 1'b0;
-    assign capture_cmd_addr  = '0;
-    assign capture_cmd_words = '0;
-    assign capture_wr_valid  = 1'b0;
-    assign capture_wr_data   = '0;
 
     // MAC and scope record manager not wired yet
     assign host_rx_valid    = 1'b0;
@@ -746,9 +788,5 @@ module dovetail_top (
     assign host_rx_src_port = '0;
     assign host_rx_length   = '0;
     assign host_tx_ready    = 1'b1;
-
-    always_ff @(posedge mem_clk) check_done <= check_valid;
-    assign check_ok   = 1'b0;
-    assign check_base = '0;
 
 endmodule

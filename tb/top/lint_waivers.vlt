@@ -55,3 +55,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'slow_writ
 // The engines' step strobes reach only the testbench probes, and the scaler takes the duties with the export stream
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'state_valid'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'duty_valid'*"
+
+// The capture writer only writes, so its read data port stays unused
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'capture_rd_*"
+
+// The scope keeps record numbers modulo 2^16, so the readout compares their low half
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'check_record'[31:16]*"
