@@ -1,0 +1,108 @@
+// Dual-clock packet FIFO
+
+module eth_fifo #(
+    parameter int WIDTH = 36,
+    parameter int DEPTH_LOG2 = 10
+) (
+    input  logic             wr_clk,
+    input  logic             wr_domain_rst,
+    output logic             wr_rst,
+    input  logic             wr_en,
+    input  logic [WIDTH-1:0] wr_data,
+    input  logic             wr_commit,
+    input  logic             wr_discard,
+    output logic             wr_full,
+
+    input  logic             rd_clk,
+    input  logic             rd_domain_rst,
+    output logic             rd_rst,
+    input  logic             rd_take,
+    output logic             rd_valid,
+    output logic [WIDTH-1:0] rd_data
+);
+
+    localparam int P = DEPTH_LOG2 + 1;
+
+    logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
+
+    logic         far_rd_rst, far_wr_rst;
+    logic [P-1:0] wr_ptr, wr_published, wr_published_gray, wr_seen;
+    logic [P-1:0] rd_ptr, rd_ptr_next, rd_gray, rd_seen;
+    logic [P-1:0] rd_gray_synced, wr_gray_synced;
+    logic         write;
+
+    function automatic logic [P-1:0] to_gray(input logic [P-1:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    function automatic logic [P-1:0] from_gray(input logic [P-1:0] value);
+        logic [P-1:0] result;
+        result[P-1] = value[P-1];
+        for (int i = P - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+        return result;
+    endfunction
+
+    // Reset both sides when either side is reset, so the pointers always restart together
+    reset_sync read_reset_in_write  (.clk(wr_clk), .async_reset(rd_domain_rst), .reset(far_rd_rst));
+    reset_sync write_reset_in_read  (.clk(rd_clk), .async_reset(wr_domain_rst), .reset(far_wr_rst));
+    assign wr_rst = wr_domain_rst || far_rd_rst;
+    assign rd_rst = rd_domain_rst || far_wr_rst;
+
+    // Write side
+    assign wr_full = (wr_ptr[P-1] != rd_seen[P-1]) && (wr_ptr[P-2:0] == rd_seen[P-2:0]);
+    assign write   = wr_en && !wr_full && !wr_rst && !wr_discard;
+
+    always_ff @(posedge wr_clk) begin
+        if (write) memory[wr_ptr[P-2:0]] <= wr_data;
+    end
+
+    always_ff @(posedge wr_clk) begin
+        if (wr_rst) begin
+            wr_ptr            <= '0;
+            wr_published      <= '0;
+            wr_published_gray <= '0;
+            rd_seen           <= '0;
+        end else begin
+            rd_seen <= from_gray(rd_gray_synced);
+            if (wr_discard) begin
+                wr_ptr <= wr_published;
+            end else begin
+                if (write) wr_ptr <= wr_ptr + P'(1);
+                if (wr_commit) begin
+                    wr_published      <= wr_ptr + P'(write);
+                    wr_published_gray <= to_gray(wr_ptr + P'(write));
+                end
+            end
+        end
+    end
+
+    cdc_sync #(.WIDTH(P)) read_pointer_sync (
+        .clk(wr_clk), .rst(wr_rst), .async_in(rd_gray), .sync_out(rd_gray_synced)
+    );
+
+    // Read side
+    cdc_sync #(.WIDTH(P)) write_pointer_sync (
+        .clk(rd_clk), .rst(rd_rst), .async_in(wr_published_gray), .sync_out(wr_gray_synced)
+    );
+
+    assign rd_valid    = !rd_rst && (rd_ptr != wr_seen);
+    assign rd_ptr_next = rd_ptr + P'(rd_take && rd_valid);
+
+    // Read the entry at the next pointer every cycle, so rd_data always shows the head
+    always_ff @(posedge rd_clk) begin
+        rd_data <= memory[rd_ptr_next[P-2:0]];
+    end
+
+    always_ff @(posedge rd_clk) begin
+        if (rd_rst) begin
+            rd_ptr  <= '0;
+            rd_gray <= '0;
+            wr_seen <= '0;
+        end else begin
+            rd_ptr  <= rd_ptr_next;
+            rd_gray <= to_gray(rd_ptr_next);
+            wr_seen <= from_gray(wr_gray_synced);
+        end
+    end
+
+endmodule

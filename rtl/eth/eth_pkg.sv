@@ -1,0 +1,27 @@
+// Ethernet constants and CRC
+
+package eth_pkg;
+
+    localparam logic [15:0] UDP_PORT      = 16'd17750;
+    localparam logic [15:0] TYPE_IPV4     = 16'h0800;
+    localparam logic [15:0] TYPE_ARP      = 16'h0806;
+    localparam logic [31:0] CRC_RESIDUE   = 32'hDEBB20E3;
+    localparam int          MAX_PAYLOAD   = 1472;
+
+    // Advance the reflected CRC-32 register by one byte, least significant bit first
+    function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
+        logic [31:0] value;
+        value = crc;
+        for (int i = 0; i < 8; i++)
+            value = (value >> 1) ^ ((value[0] ^ data[i]) ? 32'hEDB88320 : 32'h0);
+        return value;
+    endfunction
+
+    // One's complement sum of two 16-bit words
+    function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
+        logic [16:0] sum;
+        sum = {1'b0, a} + {1'b0, b};
+        return sum[15:0] + {15'd0, sum[16]};
+    endfunction
+
+endpackage

@@ -1,0 +1,121 @@
+// Host port registers and counters
+
+module eth_regs #(
+    parameter logic [47:0] MAC_ADDRESS = 48'h02_44_56_48_00_01,
+    parameter logic [31:0] IP_ADDRESS  = 32'hC0_A8_01_32
+) (
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic        bus_req,
+    input  logic        bus_we,
+    input  logic [19:0] bus_addr,
+    input  logic [31:0] bus_wdata,
+    output logic        bus_ack,
+    output logic [31:0] bus_rdata,
+
+    output logic [47:0] our_mac,
+    output logic [31:0] our_ip,
+    output logic        phy_reset_toggle,
+    input  logic        phy_in_reset,
+    input  logic [31:0] session_state,
+
+    output logic        mdio_start,
+    input  logic        mdio_busy,
+    input  logic [15:0] mdio_rdata,
+
+    // Event toggles and the resets of their source domains
+    input  logic [7:0]  rx_toggle,
+    input  logic        rx_rst,
+    input  logic [2:0]  tx_toggle,
+    input  logic        tx_rst,
+    input  logic        mem_toggle,
+    input  logic        mem_rst
+);
+
+    localparam int COUNTERS = 12;
+
+    logic                rx_held, tx_held, mem_held, phy_synced;
+    logic [COUNTERS-1:0] synced, previous, held, count;
+    logic [31:0]         counter [COUNTERS];
+    logic                hit, clear;
+    logic [4:0]          offset;
+    logic [26:0]         mdio_command;
+
+    // Events cross as toggles, and a toggle that falls because its domain was reset is not counted
+    cdc_sync #(.WIDTH(COUNTERS)) event_sync (
+        .clk(clk), .rst(rst), .async_in({mem_toggle, tx_toggle, rx_toggle}), .sync_out(synced)
+    );
+    reset_sync rx_hold  (.clk(clk), .async_reset(rx_rst),  .reset(rx_held));
+    reset_sync tx_hold  (.clk(clk), .async_reset(tx_rst),  .reset(tx_held));
+    reset_sync mem_hold (.clk(clk), .async_reset(mem_rst), .reset(mem_held));
+    cdc_sync phy_sync (.clk(clk), .rst(rst), .async_in(phy_in_reset), .sync_out(phy_synced));
+
+    assign held  = {mem_held, {3{tx_held}}, {8{rx_held}}};
+    assign count = (synced ^ previous) & ~held;
+
+    assign hit    = bus_req && bus_addr[19:5] == 15'h0003;
+    assign offset = bus_addr[4:0];
+    assign clear  = hit && bus_we && offset == 5'h06 && bus_wdata[0];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            previous <= '0;
+            for (int i = 0; i < COUNTERS; i++) counter[i] <= '0;
+        end else begin
+            previous <= synced;
+            for (int i = 0; i < COUNTERS; i++) begin
+                if (clear)         counter[i] <= '0;
+                else if (count[i]) counter[i] <= counter[i] + 32'd1;
+            end
+        end
+    end
+
+    // Register writes
+    assign mdio_start = hit && bus_we && offset == 5'h04 && !mdio_busy;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            our_mac          <= MAC_ADDRESS;
+            our_ip           <= IP_ADDRESS;
+            phy_reset_toggle <= 1'b0;
+            mdio_command     <= '0;
+        end else begin
+            if (hit && bus_we) begin
+                case (offset)
+                    5'h00: our_mac[47:32] <= bus_wdata[15:0];
+                    5'h01: our_mac[31:0]  <= bus_wdata;
+                    5'h02: our_ip         <= bus_wdata;
+                    5'h03: if (bus_wdata[0]) phy_reset_toggle <= !phy_reset_toggle;
+                    5'h04: if (!mdio_busy) mdio_command <= bus_wdata[26:0];
+                    default: ;
+                endcase
+            end
+        end
+    end
+
+    // Register reads, acknowledged in the next cycle
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            bus_ack   <= 1'b0;
+            bus_rdata <= '0;
+        end else begin
+            bus_ack   <= hit;
+            bus_rdata <= '0;
+            if (hit && !bus_we) begin
+                case (offset)
+                    5'h00:   bus_rdata <= {16'd0, our_mac[47:32]};
+                    5'h01:   bus_rdata <= our_mac[31:0];
+                    5'h02:   bus_rdata <= our_ip;
+                    5'h03:   bus_rdata <= {30'd0, mdio_busy, phy_synced};
+                    5'h04:   bus_rdata <= {5'd0, mdio_command};
+                    5'h05:   bus_rdata <= {15'd0, mdio_busy, mdio_rdata};
+                    5'h18:   bus_rdata <= session_state;
+                    default: if (offset >= 5'h08 && offset < 5'h08 + 5'(COUNTERS))
+                                 bus_rdata <= counter[4'(offset - 5'h08)];
+                endcase
+            end
+        end
+    end
+
+endmodule

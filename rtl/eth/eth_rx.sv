@@ -1,0 +1,312 @@
+// Receive MAC and frame filter
+
+module eth_rx
+    import eth_pkg::*;
+(
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic [3:0]  rxd_rise,
+    input  logic [3:0]  rxd_fall,
+    input  logic        ctl_rise,
+    input  logic        ctl_fall,
+
+    input  logic [47:0] our_mac,
+    input  logic [31:0] our_ip,
+
+    // Datagram FIFO write side
+    input  logic        fifo_rst,
+    input  logic        fifo_full,
+    output logic        fifo_write,
+    output logic [35:0] fifo_data,
+    output logic        fifo_commit,
+    output logic        fifo_discard,
+
+    // Echo buffer write port
+    output logic        echo_write,
+    output logic [8:0]  echo_address,
+    output logic [31:0] echo_data,
+
+    // Reply requests to the transmitter, held until it toggles done
+    output logic        arp_request,
+    input  logic        arp_done,
+    output logic [47:0] arp_mac,
+    output logic [31:0] arp_ip,
+    output logic        echo_request,
+    input  logic        echo_done,
+    output logic [47:0] echo_mac,
+    output logic [31:0] echo_ip,
+    output logic [15:0] echo_length,
+    output logic [15:0] echo_checksum,
+
+    // One toggle per counted event
+    output logic [7:0]  event_toggle
+);
+
+    typedef enum logic [1:0] {IDLE, PREAMBLE, FRAME, SKIP} state_t;
+
+    localparam int GOOD = 0, FCS = 1, SHORT = 2, LONG = 3, RX_ERROR = 4, DROPPED = 5, OVERFLOW = 6, UDP = 7;
+
+    state_t      state;
+    logic [7:0]  data;
+    logic        data_valid, data_error;
+    logic [10:0] position;
+    logic [31:0] crc;
+    logic        error_seen;
+
+    logic        mac_ours, mac_broadcast, ip_ours, fields_ok;
+    logic        is_ipv4, is_arp, is_udp, is_icmp, port_ours, header_checksum_ok;
+    logic [7:0]  high_byte;
+    logic [15:0] checksum;
+    logic [47:0] source_mac;
+    logic [31:0] source_ip;
+    logic [15:0] source_port, ip_total, udp_length, icmp_checksum;
+    logic [10:0] ip_end;
+    logic [23:0] pack;
+    logic [1:0]  lane;
+    logic [8:0]  word_index;
+    logic        in_body, body_last, word_ready;
+    logic [31:0] word_aligned;
+    logic        fifo_lost, echo_free_at_start;
+    logic        arp_synced, echo_synced, arp_free, echo_free;
+
+    logic        udp_ok, icmp_ok, arp_ok, length_ok;
+
+    // Register the pins
+    always_ff @(posedge clk) begin
+        data       <= {rxd_fall, rxd_rise};
+        data_valid <= ctl_rise;
+        data_error <= ctl_rise ^ ctl_fall;
+    end
+
+    cdc_sync #(.WIDTH(2)) done_sync (
+        .clk(clk), .rst(rst), .async_in({arp_done, echo_done}), .sync_out({arp_synced, echo_synced})
+    );
+    assign arp_free  = arp_request == arp_synced;
+    assign echo_free = echo_request == echo_synced;
+
+    // Body bytes run from the first byte after the UDP or ICMP header to the end of the IP datagram
+    assign in_body    = state == FRAME && data_valid && is_ipv4 && position < ip_end
+                        && (is_udp ? position >= 11'd42 : position >= 11'd34);
+    assign body_last  = position == ip_end - 11'd1;
+    assign word_ready = in_body && (lane == 2'd3 || body_last);
+
+    always_comb begin
+        word_aligned = {pack[23:0], data};
+        case (lane)
+            2'd0:    word_aligned = {data, 24'd0};
+            2'd1:    word_aligned = {pack[7:0], data, 16'd0};
+            2'd2:    word_aligned = {pack[15:0], data, 8'd0};
+            default: word_aligned = {pack[23:0], data};
+        endcase
+    end
+
+    // Frame verdicts, valid in the cycle after the last byte
+    assign length_ok = {1'b0, position} >= {1'b0, ip_end} + 12'd4;
+    assign udp_ok  = is_ipv4 && is_udp && mac_ours && ip_ours && fields_ok && header_checksum_ok && port_ours
+                     && length_ok && udp_length == ip_total - 16'd20 && udp_length > 16'd8;
+    assign icmp_ok = is_ipv4 && is_icmp && mac_ours && ip_ours && fields_ok && header_checksum_ok
+                     && length_ok && checksum == 16'hFFFF;
+    assign arp_ok  = is_arp && (mac_ours || mac_broadcast) && ip_ours && fields_ok;
+
+    // Datagram FIFO writes
+    always_comb begin
+        fifo_write = 1'b0;
+        fifo_data  = '0;
+        if (state == FRAME && data_valid && is_ipv4 && is_udp) begin
+            case (position)
+                11'd36:  begin fifo_write = 1'b1; fifo_data = {4'd0, source_mac[47:16]}; end
+                11'd37:  begin fifo_write = 1'b1; fifo_data = {4'd0, source_mac[15:0], source_port}; end
+                11'd38:  begin fifo_write = 1'b1; fifo_data = {4'd0, source_ip}; end
+                11'd40:  begin fifo_write = 1'b1; fifo_data = {4'd0, udp_length - 16'd8, 16'd0}; end
+                default: begin
+                    fifo_write = word_ready;
+                    fifo_data  = {body_last, 1'b0, lane + 2'd1, word_aligned};
+                end
+            endcase
+        end
+    end
+
+    assign fifo_commit  = state == FRAME && !data_valid && !error_seen && position >= 11'd64
+                          && position <= 11'd1518 && crc == CRC_RESIDUE && udp_ok && !fifo_lost;
+    assign fifo_discard = state == FRAME && !data_valid && !fifo_commit;
+
+    assign echo_write   = in_body && !is_udp && word_ready && echo_free_at_start;
+    assign echo_address = word_index;
+    assign echo_data    = word_aligned;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state        <= IDLE;
+            position     <= '0;
+            arp_request  <= 1'b0;
+            echo_request <= 1'b0;
+            event_toggle <= '0;
+        end else begin
+            case (state)
+                IDLE:
+                    if (data_valid) state <= data == 8'hD5 ? FRAME : data == 8'h55 ? PREAMBLE : SKIP;
+                PREAMBLE:
+                    if (!data_valid)        state <= IDLE;
+                    else if (data == 8'hD5) state <= FRAME;
+                    else if (data != 8'h55) state <= SKIP;
+                SKIP:
+                    if (!data_valid) state <= IDLE;
+                FRAME:
+                    if (!data_valid) state <= IDLE;
+            endcase
+
+            // Verdict at the end of the frame, one counter each
+            if (state == FRAME && !data_valid) begin
+                if (error_seen)                          event_toggle[RX_ERROR] <= !event_toggle[RX_ERROR];
+                else if (position < 11'd64)              event_toggle[SHORT]    <= !event_toggle[SHORT];
+                else if (position > 11'd1518)            event_toggle[LONG]     <= !event_toggle[LONG];
+                else if (crc != CRC_RESIDUE)             event_toggle[FCS]      <= !event_toggle[FCS];
+                else begin
+                    event_toggle[GOOD] <= !event_toggle[GOOD];
+                    if (udp_ok) begin
+                        if (fifo_lost) event_toggle[OVERFLOW] <= !event_toggle[OVERFLOW];
+                        else           event_toggle[UDP]      <= !event_toggle[UDP];
+                    end else if (icmp_ok) begin
+                        if (echo_free_at_start) echo_request <= !echo_request;
+                        else                    event_toggle[OVERFLOW] <= !event_toggle[OVERFLOW];
+                    end else if (arp_ok) begin
+                        if (arp_free) arp_request <= !arp_request;
+                        else          event_toggle[OVERFLOW] <= !event_toggle[OVERFLOW];
+                    end else begin
+                        event_toggle[DROPPED] <= !event_toggle[DROPPED];
+                    end
+                end
+            end
+
+            if (state != FRAME)                         position <= '0;
+            else if (data_valid && position != 11'h7FF) position <= position + 11'd1;
+        end
+    end
+
+    // Held reply fields, loaded only while the transmitter has no request of that kind
+    always_ff @(posedge clk) begin
+        if (state == FRAME && !data_valid && !error_seen && position >= 11'd64 && position <= 11'd1518
+            && crc == CRC_RESIDUE) begin
+            if (arp_ok && arp_free && !udp_ok && !icmp_ok) begin
+                arp_mac <= source_mac;
+                arp_ip  <= source_ip;
+            end
+            if (icmp_ok && echo_free_at_start && !udp_ok) begin
+                echo_mac      <= source_mac;
+                echo_ip       <= source_ip;
+                echo_length   <= ip_total - 16'd20;
+                echo_checksum <= ~ones_add(ones_add(~icmp_checksum, 16'hF7FF), 16'h0000);
+            end
+        end
+    end
+
+    // Byte parser
+    always_ff @(posedge clk) begin
+        if (state != FRAME) begin
+            crc                <= 32'hFFFFFFFF;
+            error_seen         <= 1'b0;
+            mac_ours           <= 1'b1;
+            mac_broadcast      <= 1'b1;
+            ip_ours            <= 1'b1;
+            fields_ok          <= 1'b1;
+            is_ipv4            <= 1'b0;
+            is_arp             <= 1'b0;
+            is_udp             <= 1'b0;
+            is_icmp            <= 1'b0;
+            port_ours          <= 1'b0;
+            header_checksum_ok <= 1'b0;
+            checksum           <= '0;
+            ip_total           <= '0;
+            ip_end             <= 11'h7FF;
+            lane               <= '0;
+            word_index         <= '0;
+            fifo_lost          <= fifo_rst;
+            echo_free_at_start <= echo_free;
+        end else if (data_valid) begin
+            crc        <= crc_byte(crc, data);
+            error_seen <= error_seen || data_error;
+
+            // Addresses and type
+            if (position < 11'd6) begin
+                if (data != our_mac[8*(5-position[2:0]) +: 8]) mac_ours <= 1'b0;
+                if (data != 8'hFF) mac_broadcast <= 1'b0;
+            end
+            if (position >= 11'd6 && position < 11'd12) source_mac <= {source_mac[39:0], data};
+            if (position == 11'd12) high_byte <= data;
+            if (position == 11'd13) begin
+                is_ipv4 <= {high_byte, data} == TYPE_IPV4;
+                is_arp  <= {high_byte, data} == TYPE_ARP;
+            end
+
+            // IPv4 header
+            if (is_ipv4) begin
+                case (position)
+                    11'd14: if (data != 8'h45) fields_ok <= 1'b0;
+                    11'd16: ip_total[15:8] <= data;
+                    11'd17: ip_total[7:0]  <= data;
+                    11'd18: begin
+                        ip_end <= ip_total > 16'd1500 || ip_total < 16'd28 ? 11'h7FF : 11'(ip_total) + 11'd14;
+                        if (ip_total > 16'd1500 || ip_total < 16'd28) fields_ok <= 1'b0;
+                    end
+                    11'd20: if (data[5:0] != 6'd0) fields_ok <= 1'b0;
+                    11'd21: if (data != 8'd0) fields_ok <= 1'b0;
+                    11'd23: begin
+                        is_udp  <= data == 8'd17;
+                        is_icmp <= data == 8'd1;
+                    end
+                    11'd34: if (is_icmp && data != 8'd8) fields_ok <= 1'b0;
+                    11'd35: if (is_icmp && data != 8'd0) fields_ok <= 1'b0;
+                    default: ;
+                endcase
+                if (position >= 11'd26 && position < 11'd30) source_ip <= {source_ip[23:0], data};
+                if (position >= 11'd30 && position < 11'd34 && data != our_ip[8*(33-position[5:0]) +: 8])
+                    ip_ours <= 1'b0;
+                if (position == 11'd34) header_checksum_ok <= checksum == 16'hFFFF;
+                if (position == 11'd34 || position == 11'd35) source_port <= {source_port[7:0], data};
+                if (position == 11'd36 && data != UDP_PORT[15:8]) port_ours <= 1'b0;
+                if (position == 11'd36 && data == UDP_PORT[15:8]) port_ours <= 1'b1;
+                if (position == 11'd37 && data != UDP_PORT[7:0])  port_ours <= 1'b0;
+                if (position == 11'd36 || position == 11'd37) icmp_checksum <= {icmp_checksum[7:0], data};
+                if (position == 11'd38 || position == 11'd39) udp_length <= {udp_length[7:0], data};
+
+                // Header sum over bytes 14 to 33, then the ICMP sum over the rest of the datagram
+                if (position >= 11'd14 && position < ip_end) begin
+                    if (!position[0]) begin
+                        high_byte <= data;
+                        if (position == 11'd34) checksum <= body_last ? {data, 8'd0} : 16'd0;
+                        else if (body_last)     checksum <= ones_add(checksum, {data, 8'd0});
+                    end else begin
+                        checksum <= ones_add(checksum, {high_byte, data});
+                    end
+                end
+            end
+
+            // ARP request
+            if (is_arp) begin
+                case (position)
+                    11'd14, 11'd17, 11'd20: if (data != 8'h00) fields_ok <= 1'b0;
+                    11'd15, 11'd21:         if (data != 8'h01) fields_ok <= 1'b0;
+                    11'd16:                 if (data != 8'h08) fields_ok <= 1'b0;
+                    11'd18:                 if (data != 8'h06) fields_ok <= 1'b0;
+                    11'd19:                 if (data != 8'h04) fields_ok <= 1'b0;
+                    default: ;
+                endcase
+                if (position >= 11'd22 && position < 11'd28) source_mac <= {source_mac[39:0], data};
+                if (position >= 11'd28 && position < 11'd32) source_ip <= {source_ip[23:0], data};
+                if (position >= 11'd38 && position < 11'd42 && data != our_ip[8*(41-position[5:0]) +: 8])
+                    ip_ours <= 1'b0;
+            end
+
+            // Body words
+            if (in_body) begin
+                pack <= {pack[15:0], data};
+                lane <= lane + 2'd1;
+            end
+            if (word_ready) word_index <= word_index + 9'd1;
+            if (fifo_write && fifo_full) fifo_lost <= 1'b1;
+        end
+        if (fifo_rst) fifo_lost <= 1'b1;
+    end
+
+endmodule

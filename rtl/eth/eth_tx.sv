@@ -1,0 +1,308 @@
+// Transmit MAC and frame builder
+
+module eth_tx
+    import eth_pkg::*;
+(
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic [47:0] our_mac,
+    input  logic [31:0] our_ip,
+
+    // Datagram FIFO read side
+    input  logic        fifo_rst,
+    input  logic        fifo_valid,
+    input  logic [35:0] fifo_data,
+    output logic        fifo_take,
+
+    // Echo buffer read port, the word at echo_address appears on echo_word one cycle later
+    output logic [8:0]  echo_address,
+    input  logic [31:0] echo_word,
+
+    // Reply requests from the receiver
+    input  logic        arp_request,
+    output logic        arp_done,
+    input  logic [47:0] arp_mac,
+    input  logic [31:0] arp_ip,
+    input  logic        echo_request,
+    output logic        echo_done,
+    input  logic [47:0] echo_mac,
+    input  logic [31:0] echo_ip,
+    input  logic [15:0] echo_length,
+    input  logic [15:0] echo_checksum,
+
+    // ODDRX1F inputs, rise is sent first
+    output logic [3:0]  txd_rise,
+    output logic [3:0]  txd_fall,
+    output logic        ctl_rise,
+    output logic        ctl_fall,
+
+    // ARP, ICMP and UDP frames started
+    output logic [2:0]  event_toggle
+);
+
+    typedef enum logic [2:0] {GAP, IDLE, PREAMBLE, FRAME, CHECK} state_t;
+    typedef enum logic [1:0] {KIND_ARP, KIND_ICMP, KIND_UDP} kind_t;
+
+    state_t      state;
+    kind_t       kind;
+    logic [3:0]  count;
+    logic [10:0] position, data_end, frame_end, body_start;
+    logic [1:0]  lane;
+    logic        previous_reply;
+
+    logic        arp_synced, echo_synced, arp_pending, echo_pending;
+    logic [47:0] dst_mac;
+    logic [31:0] dst_ip;
+    logic [15:0] dst_port, payload_length, ip_total, reply_checksum, header_checksum;
+    logic [17:0] sum_fixed, sum_address, our_sum;
+    logic [19:0] sum_all;
+    logic [16:0] sum_folded;
+
+    logic        in_body, body_last;
+    logic [31:0] body_word;
+    logic [7:0]  body_byte, header_byte, next_byte;
+    logic [8:0]  echo_index;
+
+    logic [7:0]  line_byte, out_byte;
+    logic        line_enable, line_data, line_check, out_enable, broken;
+    logic [31:0] crc;
+
+    cdc_sync #(.WIDTH(2)) request_sync (
+        .clk(clk), .rst(rst), .async_in({arp_request, echo_request}), .sync_out({arp_synced, echo_synced})
+    );
+    assign arp_pending  = arp_synced != arp_done;
+    assign echo_pending = echo_synced != echo_done;
+
+    // Body position and source
+    assign in_body   = state == FRAME && kind != KIND_ARP && position >= body_start && position < data_end;
+    assign body_last = position == data_end - 11'd1;
+    assign body_word = kind == KIND_UDP ? fifo_data[31:0] : echo_word;
+    assign body_byte = body_word[8*(3-32'(lane)) +: 8];
+
+    assign fifo_take    = !broken && !fifo_rst
+                          && ((state == PREAMBLE && kind == KIND_UDP && count < 4'd4)
+                              || (in_body && kind == KIND_UDP && (lane == 2'd3 || body_last)));
+    assign echo_address = echo_index + 9'(in_body && kind == KIND_ICMP && lane == 2'd3);
+
+    // Header bytes
+    always_comb begin
+        header_byte = 8'h00;
+        case (position[5:0])
+            6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
+                header_byte = dst_mac[8*(5-position[2:0]) +: 8];
+            6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:
+                header_byte = our_mac[8*(11-position[3:0]) +: 8];
+            6'd12: header_byte = 8'h08;
+            6'd13: header_byte = kind == KIND_ARP ? 8'h06 : 8'h00;
+            default: ;
+        endcase
+        if (kind == KIND_ARP) begin
+            case (position[5:0])
+                6'd15: header_byte = 8'h01;
+                6'd16: header_byte = 8'h08;
+                6'd18: header_byte = 8'h06;
+                6'd19: header_byte = 8'h04;
+                6'd21: header_byte = 8'h02;
+                6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
+                    header_byte = our_mac[8*(27-position[5:0]) +: 8];
+                6'd28, 6'd29, 6'd30, 6'd31:
+                    header_byte = our_ip[8*(31-position[5:0]) +: 8];
+                6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
+                    header_byte = dst_mac[8*(37-position[5:0]) +: 8];
+                6'd38, 6'd39, 6'd40, 6'd41:
+                    header_byte = dst_ip[8*(41-position[5:0]) +: 8];
+                default: ;
+            endcase
+        end else begin
+            case (position[5:0])
+                6'd14: header_byte = 8'h45;
+                6'd16: header_byte = ip_total[15:8];
+                6'd17: header_byte = ip_total[7:0];
+                6'd20: header_byte = 8'h40;
+                6'd22: header_byte = 8'd64;
+                6'd23: header_byte = kind == KIND_UDP ? 8'd17 : 8'd1;
+                6'd24: header_byte = header_checksum[15:8];
+                6'd25: header_byte = header_checksum[7:0];
+                6'd26, 6'd27, 6'd28, 6'd29:
+                    header_byte = our_ip[8*(29-position[5:0]) +: 8];
+                6'd30, 6'd31, 6'd32, 6'd33:
+                    header_byte = dst_ip[8*(33-position[5:0]) +: 8];
+                6'd34: header_byte = kind == KIND_UDP ? UDP_PORT[15:8] : 8'h00;
+                6'd35: header_byte = UDP_PORT[7:0];
+                6'd36: header_byte = kind == KIND_UDP ? dst_port[15:8] : reply_checksum[15:8];
+                6'd37: header_byte = kind == KIND_UDP ? dst_port[7:0] : reply_checksum[7:0];
+                6'd38: header_byte = ip_total[15:8] - 8'(ip_total[7:0] < 8'd20);
+                6'd39: header_byte = ip_total[7:0] - 8'd20;
+                default: ;
+            endcase
+        end
+    end
+
+    // ICMP type and checksum replace the echo request's bytes
+    always_comb begin
+        if (position >= data_end)
+            next_byte = 8'h00;
+        else if (in_body && !(kind == KIND_ICMP && (position == 11'd34 || position == 11'd36 || position == 11'd37)))
+            next_byte = body_byte;
+        else if (position < 11'd42)
+            next_byte = header_byte;
+        else
+            next_byte = 8'h00;
+    end
+
+    // Frame sequence
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state          <= GAP;
+            kind           <= KIND_UDP;
+            count          <= '0;
+            position       <= '0;
+            lane           <= '0;
+            echo_index     <= '0;
+            previous_reply <= 1'b0;
+            arp_done       <= 1'b0;
+            echo_done      <= 1'b0;
+            event_toggle   <= '0;
+            line_enable    <= 1'b0;
+            line_data      <= 1'b0;
+            line_check     <= 1'b0;
+            line_byte      <= '0;
+        end else begin
+            line_enable <= state == PREAMBLE || state == FRAME || state == CHECK;
+            line_data   <= state == FRAME;
+            line_check  <= state == CHECK;
+            line_byte   <= state == PREAMBLE ? (count == 4'd7 ? 8'hD5 : 8'h55) : next_byte;
+
+            case (state)
+                GAP: begin
+                    count <= count + 4'd1;
+                    if (count == 4'd10) state <= IDLE;
+                end
+
+                // Replies go first, but a waiting datagram goes next after any reply
+                IDLE: begin
+                    count      <= '0;
+                    lane       <= '0;
+                    echo_index <= '0;
+                    if (fifo_valid && previous_reply) begin
+                        kind <= KIND_UDP;
+                        previous_reply <= 1'b0;
+                        event_toggle[2] <= !event_toggle[2];
+                        state <= PREAMBLE;
+                    end else if (arp_pending) begin
+                        kind <= KIND_ARP;
+                        dst_mac <= arp_mac;
+                        dst_ip <= arp_ip;
+                        data_end <= 11'd42;
+                        previous_reply <= 1'b1;
+                        arp_done <= !arp_done;
+                        event_toggle[0] <= !event_toggle[0];
+                        state <= PREAMBLE;
+                    end else if (echo_pending) begin
+                        kind <= KIND_ICMP;
+                        dst_mac <= echo_mac;
+                        dst_ip <= echo_ip;
+                        ip_total <= echo_length + 16'd20;
+                        reply_checksum <= echo_checksum;
+                        body_start <= 11'd34;
+                        data_end <= 11'(echo_length) + 11'd34;
+                        previous_reply <= 1'b1;
+                        event_toggle[1] <= !event_toggle[1];
+                        state <= PREAMBLE;
+                    end else if (fifo_valid) begin
+                        kind <= KIND_UDP;
+                        previous_reply <= 1'b0;
+                        event_toggle[2] <= !event_toggle[2];
+                        state <= PREAMBLE;
+                    end
+                end
+
+                // Fetch the datagram's metadata and form the IP header checksum
+                PREAMBLE: begin
+                    count <= count + 4'd1;
+                    if (kind == KIND_UDP) begin
+                        case (count)
+                            4'd0: dst_mac[47:16] <= fifo_data[31:0];
+                            4'd1: {dst_mac[15:0], dst_port} <= fifo_data[31:0];
+                            4'd2: dst_ip <= fifo_data[31:0];
+                            4'd3: payload_length <= fifo_data[31:16];
+                            4'd4: begin
+                                ip_total   <= payload_length + 16'd28;
+                                body_start <= 11'd42;
+                                data_end   <= 11'(payload_length) + 11'd42;
+                            end
+                            default: ;
+                        endcase
+                    end
+                    if (count == 4'd5) begin
+                        sum_fixed   <= 18'h4500 + 18'h4000 + {2'd0, 8'd64, kind == KIND_UDP ? 8'd17 : 8'd1}
+                                       + {2'd0, ip_total};
+                        sum_address <= our_sum + {2'd0, dst_ip[31:16]} + {2'd0, dst_ip[15:0]};
+                    end
+                    if (count == 4'd6) sum_all <= {2'd0, sum_fixed} + {2'd0, sum_address};
+                    if (count == 4'd7) begin
+                        sum_folded <= {1'b0, sum_all[15:0]} + {13'd0, sum_all[19:16]};
+                        frame_end  <= data_end < 11'd60 ? 11'd60 : data_end;
+                        position   <= '0;
+                        state      <= FRAME;
+                    end
+                end
+
+                FRAME: begin
+                    position <= position + 11'd1;
+                    if (position == 11'd0) header_checksum <= ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
+                    if (in_body) lane <= lane + 2'd1;
+                    if (in_body && kind == KIND_ICMP && lane == 2'd3) echo_index <= echo_index + 9'd1;
+                    if (position == frame_end - 11'd1) begin
+                        count <= '0;
+                        state <= CHECK;
+                    end
+                end
+
+                CHECK: begin
+                    count <= count + 4'd1;
+                    if (count == 4'd3) begin
+                        count <= '0;
+                        state <= GAP;
+                        if (kind == KIND_ICMP) echo_done <= !echo_done;
+                    end
+                end
+
+                default: state <= GAP;
+            endcase
+        end
+    end
+
+    // Send a datagram whose FIFO was reset under it with a wrong FCS, so that the receiver drops it
+    always_ff @(posedge clk) begin
+        if (rst || state == IDLE)                                     broken <= 1'b0;
+        else if (fifo_rst && kind == KIND_UDP && state != GAP)         broken <= 1'b1;
+    end
+
+    always_ff @(posedge clk) our_sum <= {2'd0, our_ip[31:16]} + {2'd0, our_ip[15:0]};
+
+    // Frame check sequence and output register
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            out_enable <= 1'b0;
+            out_byte   <= '0;
+            crc        <= 32'hFFFFFFFF;
+        end else begin
+            out_enable <= line_enable;
+            if (line_check) begin
+                out_byte <= broken ? crc[7:0] : ~crc[7:0];
+                crc      <= {8'hFF, crc[31:8]};
+            end else begin
+                out_byte <= line_byte;
+                crc      <= line_data ? crc_byte(crc, line_byte) : 32'hFFFFFFFF;
+            end
+        end
+    end
+
+    assign txd_rise = out_byte[3:0];
+    assign txd_fall = out_byte[7:4];
+    assign ctl_rise = out_enable;
+    assign ctl_fall = out_enable;
+
+endmodule

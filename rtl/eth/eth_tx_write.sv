@@ -1,0 +1,114 @@
+// Datagram writer into the transmit FIFO
+
+module eth_tx_write
+    import eth_pkg::*;
+(
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic        tx_valid,
+    output logic        tx_ready,
+    input  logic [31:0] tx_data,
+    input  logic        tx_first,
+    input  logic        tx_last,
+    input  logic [1:0]  tx_bytes,
+    input  logic [47:0] tx_dst_mac,
+    input  logic [31:0] tx_dst_ip,
+    input  logic [15:0] tx_dst_port,
+    input  logic [15:0] tx_length,
+
+    input  logic        fifo_full,
+    output logic        fifo_write,
+    output logic [35:0] fifo_data,
+    output logic        fifo_commit,
+    output logic        fifo_discard,
+
+    output logic        refused_toggle
+);
+
+    typedef enum logic [2:0] {IDLE, META0, META1, META2, META3, FIRST, BODY, SKIP} state_t;
+
+    state_t      state;
+    logic [47:0] mac;
+    logic [15:0] port, length;
+    logic [31:0] ip, first_word;
+    logic        first_last;
+    logic [1:0]  first_bytes;
+    logic [9:0]  words, expected;
+    logic        length_ok, accept, start, ending;
+
+    assign length_ok = tx_length != 16'd0 && tx_length <= 16'(MAX_PAYLOAD);
+    assign expected  = 10'((length + 16'd3) >> 2);
+
+    // Accept beats while idle or in the body, and always while skipping a refused datagram
+    assign tx_ready = !rst && (state == SKIP || ((state == IDLE || state == BODY) && !fifo_full));
+    assign accept   = tx_valid && tx_ready;
+    assign start    = accept && tx_first && state != SKIP;
+    assign ending   = accept && state == BODY && !tx_first && tx_last;
+
+    always_comb begin
+        fifo_write = 1'b0;
+        fifo_data  = '0;
+        case (state)
+            META0:   begin fifo_write = 1'b1; fifo_data = {4'd0, mac[47:16]}; end
+            META1:   begin fifo_write = 1'b1; fifo_data = {4'd0, mac[15:0], port}; end
+            META2:   begin fifo_write = 1'b1; fifo_data = {4'd0, ip}; end
+            META3:   begin fifo_write = 1'b1; fifo_data = {4'd0, length, 16'd0}; end
+            FIRST:   begin fifo_write = 1'b1; fifo_data = {first_last, 1'b0, first_bytes, first_word}; end
+            BODY:    begin
+                fifo_write = accept && !tx_first && words < expected;
+                fifo_data  = {tx_last, 1'b0, tx_bytes, tx_data};
+            end
+            default: ;
+        endcase
+    end
+
+    // Publish a datagram only when its word count and last byte count match tx_length
+    assign fifo_commit  = (state == FIRST && !fifo_full && first_last && expected == 10'd1
+                           && first_bytes == length[1:0])
+                          || (ending && words + 10'd1 == expected && tx_bytes == length[1:0]);
+    assign fifo_discard = (state == FIRST && !fifo_full && first_last && !fifo_commit)
+                          || (ending && !fifo_commit) || (state == BODY && accept && tx_first);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state          <= IDLE;
+            refused_toggle <= 1'b0;
+            words          <= '0;
+        end else begin
+            if (fifo_discard) refused_toggle <= !refused_toggle;
+            case (state)
+                IDLE, BODY: begin
+                    if (accept && state == BODY && !tx_first && words != '1) words <= words + 10'd1;
+                    if (ending) state <= IDLE;
+                    if (start) begin
+                        mac         <= tx_dst_mac;
+                        port        <= tx_dst_port;
+                        ip          <= tx_dst_ip;
+                        length      <= tx_length;
+                        first_word  <= tx_data;
+                        first_last  <= tx_last;
+                        first_bytes <= tx_bytes;
+                        words       <= 10'd1;
+                        if (!length_ok) begin
+                            refused_toggle <= !refused_toggle;
+                            state <= tx_last ? IDLE : SKIP;
+                        end else begin
+                            state <= META0;
+                        end
+                    end else if (accept && state == IDLE && !tx_last) begin
+                        state <= SKIP;
+                    end
+                end
+                META0:   if (!fifo_full) state <= META1;
+                META1:   if (!fifo_full) state <= META2;
+                META2:   if (!fifo_full) state <= META3;
+                META3:   if (!fifo_full) state <= FIRST;
+                FIRST:   if (!fifo_full) state <= first_last ? IDLE : BODY;
+                SKIP:    if (accept && tx_last) state <= IDLE;
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+endmodule
