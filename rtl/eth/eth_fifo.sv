@@ -26,8 +26,8 @@ module eth_fifo #(
     logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
 
     logic         far_rd_rst, far_wr_rst;
-    logic [P-1:0] wr_ptr, wr_published, wr_published_gray, wr_seen;
-    logic [P-1:0] rd_ptr, rd_ptr_next, rd_gray, rd_seen;
+    logic [P-1:0] wr_ptr, wr_ptr_plus, wr_published, wr_published_gray, wr_seen;
+    logic [P-1:0] rd_ptr, rd_ptr_plus, rd_ptr_next, rd_gray, rd_seen, wr_after;
     logic [P-1:0] rd_gray_synced, wr_gray_synced;
     logic         write;
 
@@ -56,21 +56,29 @@ module eth_fifo #(
         if (write) memory[wr_ptr[P-2:0]] <= wr_data;
     end
 
+    // Keep the pointer plus one in a register, so no adder sits behind the write and commit decisions
+    assign wr_after = write ? wr_ptr_plus : wr_ptr;
+
     always_ff @(posedge wr_clk) begin
         if (wr_rst) begin
             wr_ptr            <= '0;
+            wr_ptr_plus       <= P'(1);
             wr_published      <= '0;
             wr_published_gray <= '0;
             rd_seen           <= '0;
         end else begin
             rd_seen <= from_gray(rd_gray_synced);
             if (wr_discard) begin
-                wr_ptr <= wr_published;
+                wr_ptr      <= wr_published;
+                wr_ptr_plus <= wr_published + P'(1);
             end else begin
-                if (write) wr_ptr <= wr_ptr + P'(1);
+                if (write) begin
+                    wr_ptr      <= wr_ptr_plus;
+                    wr_ptr_plus <= wr_ptr_plus + P'(1);
+                end
                 if (wr_commit) begin
-                    wr_published      <= wr_ptr + P'(write);
-                    wr_published_gray <= to_gray(wr_ptr + P'(write));
+                    wr_published      <= wr_after;
+                    wr_published_gray <= to_gray(wr_after);
                 end
             end
         end
@@ -86,7 +94,7 @@ module eth_fifo #(
     );
 
     assign rd_valid    = !rd_rst && (rd_ptr != wr_seen);
-    assign rd_ptr_next = rd_ptr + P'(rd_take && rd_valid);
+    assign rd_ptr_next = rd_take && rd_valid ? rd_ptr_plus : rd_ptr;
 
     // Read the entry at the next pointer every cycle, so rd_data always shows the head
     always_ff @(posedge rd_clk) begin
@@ -95,11 +103,13 @@ module eth_fifo #(
 
     always_ff @(posedge rd_clk) begin
         if (rd_rst) begin
-            rd_ptr  <= '0;
-            rd_gray <= '0;
-            wr_seen <= '0;
+            rd_ptr      <= '0;
+            rd_ptr_plus <= P'(1);
+            rd_gray     <= '0;
+            wr_seen     <= '0;
         end else begin
-            rd_ptr  <= rd_ptr_next;
+            rd_ptr      <= rd_ptr_next;
+            if (rd_take && rd_valid) rd_ptr_plus <= rd_ptr_plus + P'(1);
             rd_gray <= to_gray(rd_ptr_next);
             wr_seen <= from_gray(wr_gray_synced);
         end

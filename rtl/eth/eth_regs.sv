@@ -36,11 +36,17 @@ module eth_regs #(
     localparam int COUNTERS = 12;
 
     logic                rx_held, tx_held, mem_held, phy_synced;
-    logic [COUNTERS-1:0] synced, previous, held, count;
-    logic [31:0]         counter [COUNTERS];
-    logic                hit, clear;
+    logic [COUNTERS-1:0] synced, previous, held, count, pending;
+    logic                hit, clear, counter_read, clearing;
     logic [4:0]          offset;
     logic [26:0]         mdio_command;
+    logic [COUNTERS-1:0] candidates;
+    logic [3:0]          update_index, next_index, clear_index, write_index;
+    logic                update_go, next_valid, update_write;
+    logic [31:0]         write_value;
+
+    (* ram_style = "distributed" *) logic [31:0] update_memory [16];
+    (* ram_style = "distributed" *) logic [31:0] read_memory [16];
 
     // Events cross as toggles, and a toggle that falls because its domain was reset is not counted
     cdc_sync #(.WIDTH(COUNTERS)) event_sync (
@@ -54,19 +60,56 @@ module eth_regs #(
     assign held  = {mem_held, {3{tx_held}}, {8{rx_held}}};
     assign count = (synced ^ previous) & ~held;
 
-    assign hit    = bus_req && bus_addr[19:5] == 15'h0003;
-    assign offset = bus_addr[4:0];
-    assign clear  = hit && bus_we && offset == 5'h06 && bus_wdata[0];
+    assign hit          = bus_req && bus_addr[19:5] == 15'h0003;
+    assign offset       = bus_addr[4:0];
+    assign clear        = hit && bus_we && offset == 5'h06 && bus_wdata[0];
+    assign counter_read = hit && !bus_we && offset >= 5'h08 && offset < 5'h08 + 5'(COUNTERS);
+
+    // Counters share one adder. The index is chosen a cycle ahead, and the bus reads its own copy of the memory.
+    always_comb begin
+        candidates = pending & ~(update_go ? COUNTERS'(1) << update_index : '0);
+        next_valid = 1'b0;
+        next_index = '0;
+        for (int i = COUNTERS - 1; i >= 0; i--) begin
+            if (candidates[i]) begin
+                next_valid = 1'b1;
+                next_index = 4'(i);
+            end
+        end
+    end
+
+    assign update_write = update_go || clearing;
+    assign write_index  = clearing ? clear_index : update_index;
+    assign write_value  = clearing ? 32'd0 : update_memory[update_index] + 32'd1;
 
     always_ff @(posedge clk) begin
+        if (update_write) begin
+            update_memory[write_index] <= write_value;
+            read_memory[write_index]   <= write_value;
+        end
+    end
+
+    // Clear by a sweep of the memory, after reset and on request, with events held pending meanwhile
+    always_ff @(posedge clk) begin
         if (rst) begin
-            previous <= '0;
-            for (int i = 0; i < COUNTERS; i++) counter[i] <= '0;
+            previous     <= '0;
+            pending      <= '0;
+            update_go    <= 1'b0;
+            update_index <= '0;
+            clearing     <= 1'b1;
+            clear_index  <= '0;
         end else begin
             previous <= synced;
-            for (int i = 0; i < COUNTERS; i++) begin
-                if (clear)         counter[i] <= '0;
-                else if (count[i]) counter[i] <= counter[i] + 32'd1;
+            pending  <= (pending | count) & ~(update_go && !clearing ? COUNTERS'(1) << update_index : '0);
+            update_go    <= next_valid && !clearing && !clear;
+            update_index <= next_index;
+            if (clearing) begin
+                clear_index <= clear_index + 4'd1;
+                if (clear_index == 4'd15) clearing <= 1'b0;
+            end
+            if (clear) begin
+                clearing    <= 1'b1;
+                clear_index <= '0;
             end
         end
     end
@@ -111,8 +154,7 @@ module eth_regs #(
                     5'h04:   bus_rdata <= {5'd0, mdio_command};
                     5'h05:   bus_rdata <= {15'd0, mdio_busy, mdio_rdata};
                     5'h18:   bus_rdata <= session_state;
-                    default: if (offset >= 5'h08 && offset < 5'h08 + 5'(COUNTERS))
-                                 bus_rdata <= counter[4'(offset - 5'h08)];
+                    default: if (counter_read && !clearing) bus_rdata <= read_memory[4'(offset - 5'h08)];
                 endcase
             end
         end

@@ -43,7 +43,7 @@ module eth_rx
     output logic [7:0]  event_toggle
 );
 
-    typedef enum logic [1:0] {IDLE, PREAMBLE, FRAME, SKIP} state_t;
+    typedef enum logic [2:0] {IDLE, PREAMBLE, FRAME, FINISH, SKIP} state_t;
 
     localparam int GOOD = 0, FCS = 1, SHORT = 2, LONG = 3, RX_ERROR = 4, DROPPED = 5, OVERFLOW = 6, UDP = 7;
 
@@ -57,11 +57,12 @@ module eth_rx
     logic        mac_ours, mac_broadcast, ip_ours, fields_ok;
     logic        is_ipv4, is_arp, is_udp, is_icmp, port_ours, header_checksum_ok;
     logic [7:0]  high_byte;
-    logic [15:0] checksum;
+    logic [15:0] checksum, checksum_operand;
     logic [47:0] source_mac;
     logic [31:0] source_ip;
     logic [15:0] source_port, ip_total, udp_length, icmp_checksum;
-    logic [10:0] ip_end;
+    logic [10:0] ip_last, ip_length_end;
+    logic        ip_open, length_reached, reached_64, over_1518;
     logic [23:0] pack;
     logic [1:0]  lane;
     logic [8:0]  word_index;
@@ -70,7 +71,8 @@ module eth_rx
     logic        fifo_lost, echo_free_at_start;
     logic        arp_synced, echo_synced, arp_free, echo_free;
 
-    logic        udp_ok, icmp_ok, arp_ok, length_ok;
+    logic        udp_ok, icmp_ok, arp_ok, length_ok, frame_ok, crc_ok, checksum_ok, udp_shape_ok;
+    logic [15:0] ip_payload, reply_checksum;
 
     // Register the pins
     always_ff @(posedge clk) begin
@@ -86,10 +88,11 @@ module eth_rx
     assign echo_free = echo_request == echo_synced;
 
     // Body bytes run from the first byte after the UDP or ICMP header to the end of the IP datagram
-    assign in_body    = state == FRAME && data_valid && is_ipv4 && position < ip_end
-                        && (is_udp ? position >= 11'd42 : position >= 11'd34);
-    assign body_last  = position == ip_end - 11'd1;
+    assign in_body    = state == FRAME && data_valid && is_ipv4 && ip_open
+                        && (is_udp ? from_position(position, 42) : from_position(position, 34));
+    assign body_last  = position == ip_last;
     assign word_ready = in_body && (lane == 2'd3 || body_last);
+    assign checksum_operand = position[0] ? {high_byte, data} : {data, 8'd0};
 
     always_comb begin
         word_aligned = {pack[23:0], data};
@@ -101,12 +104,13 @@ module eth_rx
         endcase
     end
 
-    // Frame verdicts, valid in the cycle after the last byte
-    assign length_ok = {1'b0, position} >= {1'b0, ip_end} + 12'd4;
-    assign udp_ok  = is_ipv4 && is_udp && mac_ours && ip_ours && fields_ok && header_checksum_ok && port_ours
-                     && length_ok && udp_length == ip_total - 16'd20 && udp_length > 16'd8;
-    assign icmp_ok = is_ipv4 && is_icmp && mac_ours && ip_ours && fields_ok && header_checksum_ok
-                     && length_ok && checksum == 16'hFFFF;
+    // Frame verdicts, from registered flags in the cycle after the end of the frame
+    assign length_ok = length_reached;
+    assign frame_ok  = !error_seen && reached_64 && !over_1518 && crc_ok;
+    assign udp_ok    = is_ipv4 && is_udp && mac_ours && ip_ours && fields_ok && header_checksum_ok && port_ours
+                       && length_ok && udp_shape_ok;
+    assign icmp_ok   = is_ipv4 && is_icmp && mac_ours && ip_ours && fields_ok && header_checksum_ok
+                       && length_ok && checksum_ok;
     assign arp_ok  = is_arp && (mac_ours || mac_broadcast) && ip_ours && fields_ok;
 
     // Datagram FIFO writes
@@ -127,9 +131,8 @@ module eth_rx
         end
     end
 
-    assign fifo_commit  = state == FRAME && !data_valid && !error_seen && position >= 11'd64
-                          && position <= 11'd1518 && crc == CRC_RESIDUE && udp_ok && !fifo_lost;
-    assign fifo_discard = state == FRAME && !data_valid && !fifo_commit;
+    assign fifo_commit  = state == FINISH && frame_ok && udp_ok && !fifo_lost;
+    assign fifo_discard = state == FINISH && !fifo_commit;
 
     assign echo_write   = in_body && !is_udp && word_ready && echo_free_at_start;
     assign echo_address = word_index;
@@ -153,15 +156,17 @@ module eth_rx
                 SKIP:
                     if (!data_valid) state <= IDLE;
                 FRAME:
-                    if (!data_valid) state <= IDLE;
+                    if (!data_valid) state <= FINISH;
+                default:
+                    state <= IDLE;
             endcase
 
             // Verdict at the end of the frame, one counter each
-            if (state == FRAME && !data_valid) begin
+            if (state == FINISH) begin
                 if (error_seen)                          event_toggle[RX_ERROR] <= !event_toggle[RX_ERROR];
-                else if (position < 11'd64)              event_toggle[SHORT]    <= !event_toggle[SHORT];
-                else if (position > 11'd1518)            event_toggle[LONG]     <= !event_toggle[LONG];
-                else if (crc != CRC_RESIDUE)             event_toggle[FCS]      <= !event_toggle[FCS];
+                else if (!reached_64)                    event_toggle[SHORT]    <= !event_toggle[SHORT];
+                else if (over_1518)                      event_toggle[LONG]     <= !event_toggle[LONG];
+                else if (!crc_ok)                        event_toggle[FCS]      <= !event_toggle[FCS];
                 else begin
                     event_toggle[GOOD] <= !event_toggle[GOOD];
                     if (udp_ok) begin
@@ -179,15 +184,14 @@ module eth_rx
                 end
             end
 
-            if (state != FRAME)                         position <= '0;
-            else if (data_valid && position != 11'h7FF) position <= position + 11'd1;
+            if (state != FRAME)                          position <= '0;
+            else if (data_valid && !(&position))         position <= position + 11'd1;
         end
     end
 
     // Held reply fields, loaded only while the transmitter has no request of that kind
     always_ff @(posedge clk) begin
-        if (state == FRAME && !data_valid && !error_seen && position >= 11'd64 && position <= 11'd1518
-            && crc == CRC_RESIDUE) begin
+        if (state == FINISH && frame_ok) begin
             if (arp_ok && arp_free && !udp_ok && !icmp_ok) begin
                 arp_mac <= source_mac;
                 arp_ip  <= source_ip;
@@ -195,15 +199,17 @@ module eth_rx
             if (icmp_ok && echo_free_at_start && !udp_ok) begin
                 echo_mac      <= source_mac;
                 echo_ip       <= source_ip;
-                echo_length   <= ip_total - 16'd20;
-                echo_checksum <= ~ones_add(ones_add(~icmp_checksum, 16'hF7FF), 16'h0000);
+                echo_length   <= ip_payload;
+                echo_checksum <= reply_checksum;
             end
         end
     end
 
     // Byte parser
     always_ff @(posedge clk) begin
-        if (state != FRAME) begin
+        crc_ok      <= crc == CRC_RESIDUE;
+        checksum_ok <= checksum == 16'hFFFF;
+        if (state != FRAME && state != FINISH) begin
             crc                <= 32'hFFFFFFFF;
             error_seen         <= 1'b0;
             mac_ours           <= 1'b1;
@@ -216,9 +222,15 @@ module eth_rx
             is_icmp            <= 1'b0;
             port_ours          <= 1'b0;
             header_checksum_ok <= 1'b0;
+            udp_shape_ok       <= 1'b0;
             checksum           <= '0;
             ip_total           <= '0;
-            ip_end             <= 11'h7FF;
+            ip_last            <= 11'h7FE;
+            ip_length_end      <= 11'h7FE;
+            ip_open            <= 1'b1;
+            length_reached     <= 1'b0;
+            reached_64         <= 1'b0;
+            over_1518          <= 1'b0;
             lane               <= '0;
             word_index         <= '0;
             fifo_lost          <= fifo_rst;
@@ -228,11 +240,17 @@ module eth_rx
             error_seen <= error_seen || data_error;
 
             // Addresses and type
-            if (position < 11'd6) begin
+            // Lengths, each flag set as the position passes its value
+            if (position == 11'd63)          reached_64     <= 1'b1;
+            if (position == 11'd1518)        over_1518      <= 1'b1;
+            if (position == ip_last)         ip_open        <= 1'b0;
+            if (position == ip_length_end)   length_reached <= 1'b1;
+
+            if (in_span(position, 0, 6)) begin
                 if (data != our_mac[8*(5-position[2:0]) +: 8]) mac_ours <= 1'b0;
                 if (data != 8'hFF) mac_broadcast <= 1'b0;
             end
-            if (position >= 11'd6 && position < 11'd12) source_mac <= {source_mac[39:0], data};
+            if (in_span(position, 6, 12)) source_mac <= {source_mac[39:0], data};
             if (position == 11'd12) high_byte <= data;
             if (position == 11'd13) begin
                 is_ipv4 <= {high_byte, data} == TYPE_IPV4;
@@ -246,7 +264,9 @@ module eth_rx
                     11'd16: ip_total[15:8] <= data;
                     11'd17: ip_total[7:0]  <= data;
                     11'd18: begin
-                        ip_end <= ip_total > 16'd1500 || ip_total < 16'd28 ? 11'h7FF : 11'(ip_total) + 11'd14;
+                        ip_last       <= 11'(ip_total) + 11'd13;
+                        ip_payload    <= ip_total - 16'd20;
+                        ip_length_end <= 11'(ip_total) + 11'd17;
                         if (ip_total > 16'd1500 || ip_total < 16'd28) fields_ok <= 1'b0;
                     end
                     11'd20: if (data[5:0] != 6'd0) fields_ok <= 1'b0;
@@ -259,8 +279,8 @@ module eth_rx
                     11'd35: if (is_icmp && data != 8'd0) fields_ok <= 1'b0;
                     default: ;
                 endcase
-                if (position >= 11'd26 && position < 11'd30) source_ip <= {source_ip[23:0], data};
-                if (position >= 11'd30 && position < 11'd34 && data != our_ip[8*(33-position[5:0]) +: 8])
+                if (in_span(position, 26, 30)) source_ip <= {source_ip[23:0], data};
+                if (in_span(position, 30, 34) && data != our_ip[8*(33-position[5:0]) +: 8])
                     ip_ours <= 1'b0;
                 if (position == 11'd34) header_checksum_ok <= checksum == 16'hFFFF;
                 if (position == 11'd34 || position == 11'd35) source_port <= {source_port[7:0], data};
@@ -269,16 +289,16 @@ module eth_rx
                 if (position == 11'd37 && data != UDP_PORT[7:0])  port_ours <= 1'b0;
                 if (position == 11'd36 || position == 11'd37) icmp_checksum <= {icmp_checksum[7:0], data};
                 if (position == 11'd38 || position == 11'd39) udp_length <= {udp_length[7:0], data};
+                if (position == 11'd38) reply_checksum <= ~ones_add(~icmp_checksum, 16'hF7FF);
+                if (position == 11'd40)
+                    udp_shape_ok <= udp_length == ip_payload
+                                    && (udp_length[15:4] != 12'd0 || (udp_length[3] && udp_length[2:0] != 3'd0));
 
                 // Header sum over bytes 14 to 33, then the ICMP sum over the rest of the datagram
-                if (position >= 11'd14 && position < ip_end) begin
-                    if (!position[0]) begin
-                        high_byte <= data;
-                        if (position == 11'd34) checksum <= body_last ? {data, 8'd0} : 16'd0;
-                        else if (body_last)     checksum <= ones_add(checksum, {data, 8'd0});
-                    end else begin
-                        checksum <= ones_add(checksum, {high_byte, data});
-                    end
+                if (from_position(position, 14) && ip_open) begin
+                    if (!position[0]) high_byte <= data;
+                    if (position == 11'd34)                checksum <= body_last ? {data, 8'd0} : 16'd0;
+                    else if (position[0] || body_last)     checksum <= ones_add(checksum, checksum_operand);
                 end
             end
 
@@ -292,9 +312,9 @@ module eth_rx
                     11'd19:                 if (data != 8'h04) fields_ok <= 1'b0;
                     default: ;
                 endcase
-                if (position >= 11'd22 && position < 11'd28) source_mac <= {source_mac[39:0], data};
-                if (position >= 11'd28 && position < 11'd32) source_ip <= {source_ip[23:0], data};
-                if (position >= 11'd38 && position < 11'd42 && data != our_ip[8*(41-position[5:0]) +: 8])
+                if (in_span(position, 22, 28)) source_mac <= {source_mac[39:0], data};
+                if (in_span(position, 28, 32)) source_ip <= {source_ip[23:0], data};
+                if (in_span(position, 38, 42) && data != our_ip[8*(41-position[5:0]) +: 8])
                     ip_ours <= 1'b0;
             end
 

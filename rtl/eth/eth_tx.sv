@@ -47,21 +47,22 @@ module eth_tx
     state_t      state;
     kind_t       kind;
     logic [3:0]  count;
-    logic [10:0] position, data_end, frame_end, body_start;
+    logic [10:0] position, data_last, frame_last;
+    logic        data_open;
     logic [1:0]  lane;
     logic        previous_reply;
 
     logic        arp_synced, echo_synced, arp_pending, echo_pending;
     logic [47:0] dst_mac;
     logic [31:0] dst_ip;
-    logic [15:0] dst_port, payload_length, ip_total, reply_checksum, header_checksum;
+    logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, header_checksum;
     logic [17:0] sum_fixed, sum_address, our_sum;
     logic [19:0] sum_all;
     logic [16:0] sum_folded;
 
     logic        in_body, body_last;
     logic [31:0] body_word;
-    logic [7:0]  body_byte, header_byte, next_byte;
+    logic [7:0]  body_byte, next_byte;
     logic [8:0]  echo_index;
 
     logic [7:0]  line_byte, out_byte;
@@ -75,8 +76,9 @@ module eth_tx
     assign echo_pending = echo_synced != echo_done;
 
     // Body position and source
-    assign in_body   = state == FRAME && kind != KIND_ARP && position >= body_start && position < data_end;
-    assign body_last = position == data_end - 11'd1;
+    assign in_body   = state == FRAME && kind != KIND_ARP && data_open
+                       && (kind == KIND_UDP ? from_position(position, 42) : from_position(position, 34));
+    assign body_last = position == data_last;
     assign body_word = kind == KIND_UDP ? fifo_data[31:0] : echo_word;
     assign body_byte = body_word[8*(3-32'(lane)) +: 8];
 
@@ -85,70 +87,115 @@ module eth_tx
                               || (in_body && kind == KIND_UDP && (lane == 2'd3 || body_last)));
     assign echo_address = echo_index + 9'(in_body && kind == KIND_ICMP && lane == 2'd3);
 
-    // Header bytes
+    // Byte source of the next line byte, registered so the byte mux sees only a source code and the position
+    typedef enum logic [3:0] {
+        FROM_ZERO, FROM_CONSTANT, FROM_BODY, FROM_DST_MAC, FROM_OUR_MAC, FROM_OUR_IP, FROM_ARP_OUR_IP,
+        FROM_DST_IP, FROM_WORD
+    } source_t;
+
+    source_t     source, source_q;
+    logic [7:0]  constant, constant_q, body_byte_q;
+    logic [5:0]  position_q;
+    logic        icmp_q, enable_q, data_q, check_q;
+
     always_comb begin
-        header_byte = 8'h00;
-        case (position[5:0])
-            6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:
-                header_byte = dst_mac[8*(5-position[2:0]) +: 8];
-            6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:
-                header_byte = our_mac[8*(11-position[3:0]) +: 8];
-            6'd12: header_byte = 8'h08;
-            6'd13: header_byte = kind == KIND_ARP ? 8'h06 : 8'h00;
-            default: ;
-        endcase
-        if (kind == KIND_ARP) begin
+        source   = FROM_ZERO;
+        constant = 8'h00;
+        if (state == PREAMBLE) begin
+            source   = FROM_CONSTANT;
+            constant = count == 4'd7 ? 8'hD5 : 8'h55;
+        end else if (state != FRAME || !data_open) begin
+            source = FROM_ZERO;
+        end else if (in_body && !(kind == KIND_ICMP && (position == 11'd34 || position == 11'd36 || position == 11'd37))) begin
+            source = FROM_BODY;
+        end else if (!from_position(position, 42)) begin
+            source = FROM_CONSTANT;
             case (position[5:0])
-                6'd15: header_byte = 8'h01;
-                6'd16: header_byte = 8'h08;
-                6'd18: header_byte = 8'h06;
-                6'd19: header_byte = 8'h04;
-                6'd21: header_byte = 8'h02;
-                6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27:
-                    header_byte = our_mac[8*(27-position[5:0]) +: 8];
-                6'd28, 6'd29, 6'd30, 6'd31:
-                    header_byte = our_ip[8*(31-position[5:0]) +: 8];
-                6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37:
-                    header_byte = dst_mac[8*(37-position[5:0]) +: 8];
-                6'd38, 6'd39, 6'd40, 6'd41:
-                    header_byte = dst_ip[8*(41-position[5:0]) +: 8];
-                default: ;
-            endcase
-        end else begin
-            case (position[5:0])
-                6'd14: header_byte = 8'h45;
-                6'd16: header_byte = ip_total[15:8];
-                6'd17: header_byte = ip_total[7:0];
-                6'd20: header_byte = 8'h40;
-                6'd22: header_byte = 8'd64;
-                6'd23: header_byte = kind == KIND_UDP ? 8'd17 : 8'd1;
-                6'd24: header_byte = header_checksum[15:8];
-                6'd25: header_byte = header_checksum[7:0];
-                6'd26, 6'd27, 6'd28, 6'd29:
-                    header_byte = our_ip[8*(29-position[5:0]) +: 8];
-                6'd30, 6'd31, 6'd32, 6'd33:
-                    header_byte = dst_ip[8*(33-position[5:0]) +: 8];
-                6'd34: header_byte = kind == KIND_UDP ? UDP_PORT[15:8] : 8'h00;
-                6'd35: header_byte = UDP_PORT[7:0];
-                6'd36: header_byte = kind == KIND_UDP ? dst_port[15:8] : reply_checksum[15:8];
-                6'd37: header_byte = kind == KIND_UDP ? dst_port[7:0] : reply_checksum[7:0];
-                6'd38: header_byte = ip_total[15:8] - 8'(ip_total[7:0] < 8'd20);
-                6'd39: header_byte = ip_total[7:0] - 8'd20;
-                default: ;
+                6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:     source = FROM_DST_MAC;
+                6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:   source = FROM_OUR_MAC;
+                6'd12:                                  constant = 8'h08;
+                6'd13:                                  constant = kind == KIND_ARP ? 8'h06 : 8'h00;
+                default:
+                    if (kind == KIND_ARP) begin
+                        case (position[5:0])
+                            6'd15: constant = 8'h01;
+                            6'd16: constant = 8'h08;
+                            6'd18: constant = 8'h06;
+                            6'd19: constant = 8'h04;
+                            6'd21: constant = 8'h02;
+                            6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: source = FROM_OUR_MAC;
+                            6'd28, 6'd29, 6'd30, 6'd31:               source = FROM_ARP_OUR_IP;
+                            6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: source = FROM_DST_MAC;
+                            6'd38, 6'd39, 6'd40, 6'd41:               source = FROM_DST_IP;
+                            default: ;
+                        endcase
+                    end else begin
+                        case (position[5:0])
+                            6'd14:                              constant = 8'h45;
+                            6'd20:                              constant = 8'h40;
+                            6'd22:                              constant = 8'd64;
+                            6'd23:                              constant = kind == KIND_UDP ? 8'd17 : 8'd1;
+                            6'd34:                              constant = kind == KIND_UDP ? UDP_PORT[15:8] : 8'h00;
+                            6'd35:                              constant = UDP_PORT[7:0];
+                            6'd16, 6'd17, 6'd24, 6'd25, 6'd36, 6'd37, 6'd38, 6'd39:
+                                                                source = FROM_WORD;
+                            6'd26, 6'd27, 6'd28, 6'd29:         source = FROM_OUR_IP;
+                            6'd30, 6'd31, 6'd32, 6'd33:         source = FROM_DST_IP;
+                            default: ;
+                        endcase
+                    end
             endcase
         end
     end
 
-    // ICMP type and checksum replace the echo request's bytes
+    always_ff @(posedge clk) begin
+        source_q    <= source;
+        constant_q  <= constant;
+        body_byte_q <= body_byte;
+        position_q  <= position[5:0];
+        icmp_q      <= kind == KIND_ICMP;
+    end
+
+    // Byte of the selected source at the registered position
     always_comb begin
-        if (position >= data_end)
-            next_byte = 8'h00;
-        else if (in_body && !(kind == KIND_ICMP && (position == 11'd34 || position == 11'd36 || position == 11'd37)))
-            next_byte = body_byte;
-        else if (position < 11'd42)
-            next_byte = header_byte;
-        else
-            next_byte = 8'h00;
+        next_byte = 8'h00;
+        case (source_q)
+            FROM_CONSTANT: next_byte = constant_q;
+            FROM_BODY:     next_byte = body_byte_q;
+            FROM_DST_MAC:
+                case (position_q)
+                    6'd0, 6'd32: next_byte = dst_mac[47:40];
+                    6'd1, 6'd33: next_byte = dst_mac[39:32];
+                    6'd2, 6'd34: next_byte = dst_mac[31:24];
+                    6'd3, 6'd35: next_byte = dst_mac[23:16];
+                    6'd4, 6'd36: next_byte = dst_mac[15:8];
+                    default:     next_byte = dst_mac[7:0];
+                endcase
+            FROM_OUR_MAC:
+                case (position_q)
+                    6'd6, 6'd22:  next_byte = our_mac[47:40];
+                    6'd7, 6'd23:  next_byte = our_mac[39:32];
+                    6'd8, 6'd24:  next_byte = our_mac[31:24];
+                    6'd9, 6'd25:  next_byte = our_mac[23:16];
+                    6'd10, 6'd26: next_byte = our_mac[15:8];
+                    default:      next_byte = our_mac[7:0];
+                endcase
+            FROM_OUR_IP:     next_byte = our_ip[8*(3-32'(position_q[1:0] ^ 2'd2)) +: 8];
+            FROM_ARP_OUR_IP: next_byte = our_ip[8*(3-32'(position_q[1:0])) +: 8];
+            FROM_DST_IP:     next_byte = dst_ip[8*(3-32'(position_q[1:0] ^ 2'd2)) +: 8];
+            FROM_WORD:
+                case (position_q)
+                    6'd16:   next_byte = ip_total[15:8];
+                    6'd17:   next_byte = ip_total[7:0];
+                    6'd24:   next_byte = header_checksum[15:8];
+                    6'd25:   next_byte = header_checksum[7:0];
+                    6'd36:   next_byte = icmp_q ? reply_checksum[15:8] : dst_port[15:8];
+                    6'd37:   next_byte = icmp_q ? reply_checksum[7:0] : dst_port[7:0];
+                    6'd38:   next_byte = udp_length[15:8];
+                    default: next_byte = udp_length[7:0];
+                endcase
+            default: ;
+        endcase
     end
 
     // Frame sequence
@@ -158,21 +205,28 @@ module eth_tx
             kind           <= KIND_UDP;
             count          <= '0;
             position       <= '0;
+            data_open      <= 1'b0;
             lane           <= '0;
             echo_index     <= '0;
             previous_reply <= 1'b0;
             arp_done       <= 1'b0;
             echo_done      <= 1'b0;
             event_toggle   <= '0;
+            enable_q       <= 1'b0;
+            data_q         <= 1'b0;
+            check_q        <= 1'b0;
             line_enable    <= 1'b0;
             line_data      <= 1'b0;
             line_check     <= 1'b0;
             line_byte      <= '0;
         end else begin
-            line_enable <= state == PREAMBLE || state == FRAME || state == CHECK;
-            line_data   <= state == FRAME;
-            line_check  <= state == CHECK;
-            line_byte   <= state == PREAMBLE ? (count == 4'd7 ? 8'hD5 : 8'h55) : next_byte;
+            enable_q    <= state == PREAMBLE || state == FRAME || state == CHECK;
+            data_q      <= state == FRAME;
+            check_q     <= state == CHECK;
+            line_enable <= enable_q;
+            line_data   <= data_q;
+            line_check  <= check_q;
+            line_byte   <= next_byte;
 
             case (state)
                 GAP: begin
@@ -194,7 +248,7 @@ module eth_tx
                         kind <= KIND_ARP;
                         dst_mac <= arp_mac;
                         dst_ip <= arp_ip;
-                        data_end <= 11'd42;
+                        data_last <= 11'd41;
                         previous_reply <= 1'b1;
                         arp_done <= !arp_done;
                         event_toggle[0] <= !event_toggle[0];
@@ -205,8 +259,7 @@ module eth_tx
                         dst_ip <= echo_ip;
                         ip_total <= echo_length + 16'd20;
                         reply_checksum <= echo_checksum;
-                        body_start <= 11'd34;
-                        data_end <= 11'(echo_length) + 11'd34;
+                        data_last <= 11'(echo_length) + 11'd33;
                         previous_reply <= 1'b1;
                         event_toggle[1] <= !event_toggle[1];
                         state <= PREAMBLE;
@@ -229,8 +282,8 @@ module eth_tx
                             4'd3: payload_length <= fifo_data[31:16];
                             4'd4: begin
                                 ip_total   <= payload_length + 16'd28;
-                                body_start <= 11'd42;
-                                data_end   <= 11'(payload_length) + 11'd42;
+                                udp_length <= payload_length + 16'd8;
+                                data_last  <= 11'(payload_length) + 11'd41;
                             end
                             default: ;
                         endcase
@@ -243,7 +296,8 @@ module eth_tx
                     if (count == 4'd6) sum_all <= {2'd0, sum_fixed} + {2'd0, sum_address};
                     if (count == 4'd7) begin
                         sum_folded <= {1'b0, sum_all[15:0]} + {13'd0, sum_all[19:16]};
-                        frame_end  <= data_end < 11'd60 ? 11'd60 : data_end;
+                        frame_last <= data_last < 11'd59 ? 11'd59 : data_last;
+                        data_open  <= 1'b1;
                         position   <= '0;
                         state      <= FRAME;
                     end
@@ -254,7 +308,8 @@ module eth_tx
                     if (position == 11'd0) header_checksum <= ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
                     if (in_body) lane <= lane + 2'd1;
                     if (in_body && kind == KIND_ICMP && lane == 2'd3) echo_index <= echo_index + 9'd1;
-                    if (position == frame_end - 11'd1) begin
+                    if (position == data_last) data_open <= 1'b0;
+                    if (position == frame_last) begin
                         count <= '0;
                         state <= CHECK;
                     end

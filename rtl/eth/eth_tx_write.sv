@@ -34,14 +34,14 @@ module eth_tx_write
     logic [31:0] ip, first_word;
     logic        first_last;
     logic [1:0]  first_bytes;
-    logic [9:0]  words, expected;
-    logic        length_ok, accept, start, ending;
+    logic [9:0]  words, last_word;
+    logic        length_ok, accept, start, ending, counted;
+    logic [1:0]  hold;
 
     assign length_ok = tx_length != 16'd0 && tx_length <= 16'(MAX_PAYLOAD);
-    assign expected  = 10'((length + 16'd3) >> 2);
 
     // Accept beats while idle or in the body, and always while skipping a refused datagram
-    assign tx_ready = !rst && (state == SKIP || ((state == IDLE || state == BODY) && !fifo_full));
+    assign tx_ready = !rst && hold == 2'd0 && (state == SKIP || ((state == IDLE || state == BODY) && !fifo_full));
     assign accept   = tx_valid && tx_ready;
     assign start    = accept && tx_first && state != SKIP;
     assign ending   = accept && state == BODY && !tx_first && tx_last;
@@ -56,7 +56,7 @@ module eth_tx_write
             META3:   begin fifo_write = 1'b1; fifo_data = {4'd0, length, 16'd0}; end
             FIRST:   begin fifo_write = 1'b1; fifo_data = {first_last, 1'b0, first_bytes, first_word}; end
             BODY:    begin
-                fifo_write = accept && !tx_first && words < expected;
+                fifo_write = accept && !tx_first && !counted;
                 fifo_data  = {tx_last, 1'b0, tx_bytes, tx_data};
             end
             default: ;
@@ -64,9 +64,8 @@ module eth_tx_write
     end
 
     // Publish a datagram only when its word count and last byte count match tx_length
-    assign fifo_commit  = (state == FIRST && !fifo_full && first_last && expected == 10'd1
-                           && first_bytes == length[1:0])
-                          || (ending && words + 10'd1 == expected && tx_bytes == length[1:0]);
+    assign fifo_commit  = (state == FIRST && !fifo_full && first_last && counted && first_bytes == length[1:0])
+                          || (ending && !counted && words == last_word && tx_bytes == length[1:0]);
     assign fifo_discard = (state == FIRST && !fifo_full && first_last && !fifo_commit)
                           || (ending && !fifo_commit) || (state == BODY && accept && tx_first);
 
@@ -75,11 +74,21 @@ module eth_tx_write
             state          <= IDLE;
             refused_toggle <= 1'b0;
             words          <= '0;
+            hold           <= '0;
         end else begin
-            if (fifo_discard) refused_toggle <= !refused_toggle;
+            // Pause after each refusal, so that refusals reach the counter at least four cycles apart
+            if (hold != 2'd0) hold <= hold - 2'd1;
+            if (fifo_discard) begin
+                refused_toggle <= !refused_toggle;
+                hold           <= 2'd3;
+            end
             case (state)
                 IDLE, BODY: begin
-                    if (accept && state == BODY && !tx_first && words != '1) words <= words + 10'd1;
+                    // Count words written, the first one included, and note when the last one is in
+                    if (accept && state == BODY && !tx_first && !counted) begin
+                        words <= words + 10'd1;
+                        if (words == last_word) counted <= 1'b1;
+                    end
                     if (ending) state <= IDLE;
                     if (start) begin
                         mac         <= tx_dst_mac;
@@ -90,8 +99,11 @@ module eth_tx_write
                         first_last  <= tx_last;
                         first_bytes <= tx_bytes;
                         words       <= 10'd1;
+                        last_word   <= 10'((tx_length + 16'd3) >> 2) - 10'd1;
+                        counted     <= tx_length <= 16'd4;
                         if (!length_ok) begin
                             refused_toggle <= !refused_toggle;
+                            hold           <= 2'd3;
                             state <= tx_last ? IDLE : SKIP;
                         end else begin
                             state <= META0;

@@ -854,11 +854,12 @@ void scenario_transmit(Bench& bench, std::mt19937& rng)
 
     std::printf("transmit: refused datagrams\n");
     bench.run_ns(2000);
-    for (auto [bytes, length] : {std::pair<int, int>{1, 0}, {1473, 1473}, {100, 50}, {50, 100}, {9, 10}}) {
+    for (auto [bytes, length] : {std::pair<int, int>{1, 0}, {1, 0}, {1473, 1473}, {100, 50}, {50, 100}, {9, 10},
+                                 {1, 0}}) {
         bench.to_send.push_back({Bytes(bytes, 0xAA), kHostMac, kHostIp, 1, length});
-        bench.run_until([&] { return bench.to_send.empty(); }, 100, "a refused datagram");
         ++e.count[REFUSED];
     }
+    bench.run_until([&] { return bench.to_send.empty(); }, 100, "the refused datagrams");
     bench.run_ns(20000);
 
     std::printf("transmit: 40 datagrams of 1472 bytes at line rate\n");
@@ -921,8 +922,8 @@ void scenario_management(Bench& bench, std::mt19937&)
     bench.solve_cycles(8);
     if (bench.read(0x63) & 1) fail("PHY reset still reported");
 
-    std::printf("management: MDIO read of registers 1 and 3\n");
-    for (int reg : {1, 3}) {
+    std::printf("management: MDIO read of registers 2, 3 and 1\n");
+    for (int reg : {2, 3, 1}) {
         bench.write(0x64, (1u << 21) | (reg << 16));
         if (!(bench.read(0x65) & 0x10000)) fail("MDIO busy not set");
         bench.run_until([&] { return !(bench.read(0x65) & 0x10000); }, 100, "the MDIO read");
@@ -989,7 +990,8 @@ void scenario_resets(Bench& bench, std::mt19937& rng)
     bench.top.mem_rst = 0;
     bench.run_ns(50000);
 
-    std::printf("resets: Ethernet side reset\n");
+    std::printf("resets: Ethernet side reset after a counter clear\n");
+    bench.write(0x66, 1);
     bench.to_send.push_back({random_bytes(rng, 100), kHostMac, kHostIp, 8});
     bench.top.eth_reset = 1;
     bench.run_ns(300);
@@ -1016,6 +1018,9 @@ void scenario_resets(Bench& bench, std::mt19937& rng)
     bench.wait_rx_idle();
     bench.run_ns(5000);
     if (bench.sent.empty() || parse_sent(bench.sent.back(), 0).kind != Parsed::ARP) fail("no ARP reply after resets");
+    Expected e;
+    e.count[GOOD] = e.count[ARP_OUT] = e.count[UDP_OUT] = 1;
+    check_counters(bench, e);
 }
 
 }  // namespace

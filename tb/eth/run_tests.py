@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+"""Lint the host port RTL, build its Verilator bench and run the scenarios and planted faults."""
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+
+RTL = ["rtl/timing/cdc_sync.sv", "rtl/timing/cdc_mailbox.sv", "rtl/top/reset_sync.sv",
+       "rtl/eth/eth_pkg.sv", "rtl/eth/eth_fifo.sv", "rtl/eth/eth_rx.sv", "rtl/eth/eth_tx.sv",
+       "rtl/eth/eth_tx_write.sv", "rtl/eth/eth_rx_read.sv", "rtl/eth/eth_mdio.sv", "rtl/eth/eth_regs.sv",
+       "rtl/eth/eth_core.sv", "rtl/eth/eth_port.sv"]
+
+# PHY clock offset and phase against eth_tx_clk for each scenario
+RUNS = [
+    ("receive", "+ppm=0"),
+    ("receive", "+ppm=100"),
+    ("receive", "+ppm=-100 +phase=3.1"),
+    ("replies", "+ppm=100"),
+    ("replies", "+ppm=-100 +phase=5.7"),
+    ("transmit", "+ppm=-100"),
+    ("transmit", "+ppm=100 +phase=1.3"),
+    ("management", "+ppm=0"),
+    ("resets", "+ppm=100"),
+    ("resets", "+ppm=-100 +phase=2.2 +seed=7"),
+]
+
+# Planted faults: file, text, replacement, scenario that must fail
+FAULTS = [
+    ("gap of 11 byte times", "rtl/eth/eth_tx.sv",
+     "if (count == 4'd10) state <= IDLE;", "if (count == 4'd9) state <= IDLE;", "transmit"),
+    ("checksum without the end-around carry", "rtl/eth/eth_pkg.sv",
+     "return sum[15:0] + {15'd0, sum[16]};", "return sum[15:0];", "receive"),
+    ("RX_ER ignored", "rtl/eth/eth_rx.sv",
+     "error_seen <= error_seen || data_error;", "error_seen <= error_seen;", "receive"),
+    ("frames of 1,519 bytes accepted", "rtl/eth/eth_rx.sv",
+     "else if (position > 11'd1518)", "else if (position > 11'd1519)", "receive"),
+    ("replies always ahead of datagrams", "rtl/eth/eth_tx.sv",
+     "if (fifo_valid && previous_reply) begin", "if (1'b0) begin", "transmit"),
+    ("echo checksum not updated", "rtl/eth/eth_rx.sv",
+     "echo_checksum <= ~ones_add(ones_add(~icmp_checksum, 16'hF7FF), 16'h0000);",
+     "echo_checksum <= icmp_checksum;", "replies"),
+    ("counter events counted during a source reset", "rtl/eth/eth_regs.sv",
+     "assign count = (synced ^ previous) & ~held;", "assign count = synced ^ previous;", "resets"),
+    ("MDIO read sampled one bit late", "rtl/eth/eth_mdio.sv",
+     "end else if (reading && bit_index >= 7'd48) begin", "end else if (reading && bit_index >= 7'd49) begin",
+     "management"),
+]
+SHORT_FAULTS = 3
+
+
+def run(command, log, timeout, cwd=None):
+    started = time.time()
+    with open(log, "w") as out:
+        try:
+            code = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd).returncode
+        except subprocess.TimeoutExpired:
+            out.write(f"\nrun_tests: timed out after {timeout} s\n")
+            code = -1
+        except OSError as error:
+            out.write(f"\nrun_tests: cannot run {command[0]}: {error}\n")
+            code = -1
+    with open(log) as handle:
+        return code, handle.read(), time.time() - started
+
+
+def build(folder, sources, log):
+    os.makedirs(folder, exist_ok=True)
+    command = ["verilator", "--cc", "--exe", "--build", "-j", "2", "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "eth_port", "-GPHY_RESET_CYCLES=256",
+               "-y", os.path.join(ROOT, "tb", "prims"), "--Mdir", os.path.join(folder, "obj"),
+               "-CFLAGS", "-O2 -std=c++17"] + sources + [os.path.join(ROOT, "tb", "eth", "eth_tb.cpp")]
+    code, text, seconds = run(command, log, 600)
+    return code == 0, seconds
+
+
+def mutate(build_dir, name, path, text, replacement):
+    """Copy the RTL with one planted fault and return the source list."""
+    folder = os.path.join(build_dir, "faults", name.replace(" ", "_").replace(",", ""))
+    os.makedirs(folder, exist_ok=True)
+    sources = []
+    for file in RTL:
+        source = os.path.join(ROOT, file)
+        if file == path:
+            with open(source) as handle:
+                content = handle.read()
+            if content.count(text) != 1:
+                return None, folder
+            copy = os.path.join(folder, os.path.basename(file))
+            with open(copy, "w") as handle:
+                handle.write(content.replace(text, replacement))
+            source = copy
+        sources.append(source)
+    return sources, folder
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build/eth")
+    parser.add_argument("--full", action="store_true", help="plant every fault, not only the first few")
+    args = parser.parse_args()
+    build_dir = os.path.abspath(args.build)
+    os.makedirs(build_dir, exist_ok=True)
+    passed = failed = 0
+
+    def record(label, ok, detail=""):
+        nonlocal passed, failed
+        passed += ok
+        failed += not ok
+        print(f"run_tests: {'PASS' if ok else 'FAIL'} {label}{': ' + detail if detail else ''}", flush=True)
+
+    print("run_tests: lint of eth_port with verilator -Wall", flush=True)
+    sources = [os.path.join(ROOT, f) for f in RTL]
+    code, text, _ = run(["verilator", "--lint-only", "-Wall", "--timescale", "1ns/1ps", "-y",
+                         os.path.join(ROOT, "tb", "prims"), "--top-module", "eth_port",
+                         os.path.join(ROOT, "tb", "eth", "eth_lint.vlt")] + sources,
+                        os.path.join(build_dir, "lint.log"), 120)
+    record("lint", code == 0, "" if code == 0 else text.strip().splitlines()[0])
+
+    print("run_tests: lint must refuse a module with a latch", flush=True)
+    code, _, _ = run(["verilator", "--lint-only", "-Wall", os.path.join(ROOT, "tests", "cases", "eth", "lint_bad.sv")],
+                     os.path.join(build_dir, "lint_bad.log"), 120)
+    record("lint of a bad file refused", code != 0)
+
+    print("run_tests: building the bench", flush=True)
+    ok, seconds = build(os.path.join(build_dir, "tb"), sources, os.path.join(build_dir, "build.log"))
+    record("build", ok, f"{seconds:.0f} s")
+    if not ok:
+        print(f"{passed} passed, {failed} failed")
+        return 1
+    binary = os.path.join(build_dir, "tb", "obj", "Veth_port")
+
+    for scenario, options in RUNS:
+        label = f"{scenario} {options}"
+        log = os.path.join(build_dir, f"{scenario}{options.replace(' ', '').replace('+', '_')}.log")
+        code, text, seconds = run([binary, f"+scenario={scenario}"] + options.split(), log, 300)
+        summary = [line for line in text.splitlines() if line.startswith("eth_tb: PASS")]
+        rate = [line.split("rate ")[1] for line in text.splitlines() if "payload rate" in line]
+        detail = f"{seconds:.1f} s" + (f", {rate[0]}" if rate else "")
+        if code != 0 or not summary:
+            errors = [line for line in text.splitlines() if line.startswith("ERROR")]
+            detail = (errors[0] if errors else text.strip().splitlines()[-1] if text.strip() else "no output")
+        record(label, code == 0 and bool(summary), detail)
+
+    faults = FAULTS if args.full else FAULTS[:SHORT_FAULTS]
+    for name, path, text, replacement, scenario in faults:
+        sources, folder = mutate(build_dir, name, path, text, replacement)
+        if sources is None:
+            record(f"planted fault '{name}'", False, f"text not found exactly once in {path}")
+            continue
+        ok, _ = build(folder, sources, os.path.join(folder, "build.log"))
+        if not ok:
+            record(f"planted fault '{name}'", False, "does not build")
+            continue
+        code, output, _ = run([os.path.join(folder, "obj", "Veth_port"), f"+scenario={scenario}", "+ppm=100"],
+                              os.path.join(folder, f"{scenario}.log"), 300)
+        errors = [line for line in output.splitlines() if line.startswith("ERROR")]
+        caught = code != 0 and bool(errors)
+        record(f"planted fault '{name}' caught by {scenario}", caught, errors[0] if errors else "not caught")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
