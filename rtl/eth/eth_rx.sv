@@ -68,6 +68,8 @@ module eth_rx
     logic [8:0]  word_index;
     logic        in_body, body_last, word_ready;
     logic [31:0] word_aligned;
+    logic        word_write;
+    logic [35:0] word_data;
     logic        fifo_lost, echo_free_at_start;
     logic        arp_synced, echo_synced, arp_free, echo_free;
 
@@ -113,26 +115,34 @@ module eth_rx
                        && length_ok && checksum_ok;
     assign arp_ok  = is_arp && (mac_ours || mac_broadcast) && ip_ours && fields_ok;
 
-    // Datagram FIFO writes
+    // Datagram FIFO writes, registered on their way to the block RAM
     always_comb begin
-        fifo_write = 1'b0;
-        fifo_data  = '0;
+        word_write = 1'b0;
+        word_data  = '0;
         if (state == FRAME && data_valid && is_ipv4 && is_udp) begin
             case (position)
-                11'd36:  begin fifo_write = 1'b1; fifo_data = {4'd0, source_mac[47:16]}; end
-                11'd37:  begin fifo_write = 1'b1; fifo_data = {4'd0, source_mac[15:0], source_port}; end
-                11'd38:  begin fifo_write = 1'b1; fifo_data = {4'd0, source_ip}; end
-                11'd40:  begin fifo_write = 1'b1; fifo_data = {4'd0, udp_length - 16'd8, 16'd0}; end
+                11'd36:  begin word_write = 1'b1; word_data = {4'd0, source_mac[47:16]}; end
+                11'd37:  begin word_write = 1'b1; word_data = {4'd0, source_mac[15:0], source_port}; end
+                11'd38:  begin word_write = 1'b1; word_data = {4'd0, source_ip}; end
+                11'd40:  begin word_write = 1'b1; word_data = {4'd0, udp_length - 16'd8, 16'd0}; end
                 default: begin
-                    fifo_write = word_ready;
-                    fifo_data  = {body_last, 1'b0, lane + 2'd1, word_aligned};
+                    word_write = word_ready;
+                    word_data  = {body_last, 1'b0, lane + 2'd1, word_aligned};
                 end
             endcase
         end
     end
 
-    assign fifo_commit  = state == FINISH && frame_ok && udp_ok && !fifo_lost;
-    assign fifo_discard = state == FINISH && !fifo_commit;
+    always_ff @(posedge clk) begin
+        fifo_write <= word_write && !rst;
+        fifo_data  <= word_data;
+    end
+
+    // Publish or drop the datagram in the cycle after the verdict
+    always_ff @(posedge clk) begin
+        fifo_commit  <= !rst && state == FINISH && frame_ok && udp_ok && !fifo_lost;
+        fifo_discard <= !rst && state == FINISH && !(frame_ok && udp_ok && !fifo_lost);
+    end
 
     assign echo_write   = in_body && !is_udp && word_ready && echo_free_at_start;
     assign echo_address = word_index;

@@ -52,7 +52,7 @@ module eth_tx
     logic [1:0]  lane;
     logic        previous_reply;
 
-    logic        arp_synced, echo_synced, arp_pending, echo_pending;
+    logic        arp_synced, echo_synced, arp_pending, echo_pending, udp_waiting;
     logic [47:0] dst_mac;
     logic [31:0] dst_ip;
     logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, header_checksum;
@@ -60,8 +60,9 @@ module eth_tx
     logic [19:0] sum_all;
     logic [16:0] sum_folded;
 
-    logic        in_body, body_last;
-    logic [31:0] body_word;
+    logic        in_body;
+    logic [31:0] body_word, held_word;
+    logic        advance;
     logic [7:0]  body_byte, next_byte;
     logic [8:0]  echo_index;
 
@@ -72,20 +73,29 @@ module eth_tx
     cdc_sync #(.WIDTH(2)) request_sync (
         .clk(clk), .rst(rst), .async_in({arp_request, echo_request}), .sync_out({arp_synced, echo_synced})
     );
-    assign arp_pending  = arp_synced != arp_done;
-    assign echo_pending = echo_synced != echo_done;
+    // Register the requests, which change only while a frame is on the wire
+    always_ff @(posedge clk) begin
+        arp_pending  <= !rst && arp_synced != arp_done;
+        echo_pending <= !rst && echo_synced != echo_done;
+        udp_waiting  <= !rst && fifo_valid && !fifo_rst;
+    end
 
     // Body position and source
     assign in_body   = state == FRAME && kind != KIND_ARP && data_open
                        && (kind == KIND_UDP ? from_position(position, 42) : from_position(position, 34));
-    assign body_last = position == data_last;
     assign body_word = kind == KIND_UDP ? fifo_data[31:0] : echo_word;
-    assign body_byte = body_word[8*(3-32'(lane)) +: 8];
+    assign body_byte = lane == 2'd0 ? body_word[31:24] : held_word[8*(3-32'(lane)) +: 8];
+
+    // Hold each body word from its first byte on and advance its source in the next cycle, so that
+    // the block RAM read addresses come from registers
+    always_ff @(posedge clk) begin
+        if (lane == 2'd0) held_word <= body_word;
+        advance <= in_body && lane == 2'd0;
+    end
 
     assign fifo_take    = !broken && !fifo_rst
-                          && ((state == PREAMBLE && kind == KIND_UDP && count < 4'd4)
-                              || (in_body && kind == KIND_UDP && (lane == 2'd3 || body_last)));
-    assign echo_address = echo_index + 9'(in_body && kind == KIND_ICMP && lane == 2'd3);
+                          && ((state == PREAMBLE && kind == KIND_UDP && count < 4'd4) || (advance && kind == KIND_UDP));
+    assign echo_address = advance && kind == KIND_ICMP ? echo_index + 9'd1 : echo_index;
 
     // Byte source of the next line byte, registered so the byte mux sees only a source code and the position
     typedef enum logic [3:0] {
@@ -239,7 +249,7 @@ module eth_tx
                     count      <= '0;
                     lane       <= '0;
                     echo_index <= '0;
-                    if (fifo_valid && previous_reply) begin
+                    if (udp_waiting && previous_reply) begin
                         kind <= KIND_UDP;
                         previous_reply <= 1'b0;
                         event_toggle[2] <= !event_toggle[2];
@@ -263,7 +273,7 @@ module eth_tx
                         previous_reply <= 1'b1;
                         event_toggle[1] <= !event_toggle[1];
                         state <= PREAMBLE;
-                    end else if (fifo_valid) begin
+                    end else if (udp_waiting) begin
                         kind <= KIND_UDP;
                         previous_reply <= 1'b0;
                         event_toggle[2] <= !event_toggle[2];
@@ -307,9 +317,10 @@ module eth_tx
                     position <= position + 11'd1;
                     if (position == 11'd0) header_checksum <= ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
                     if (in_body) lane <= lane + 2'd1;
-                    if (in_body && kind == KIND_ICMP && lane == 2'd3) echo_index <= echo_index + 9'd1;
+                    if (advance && kind == KIND_ICMP) echo_index <= echo_index + 9'd1;
                     if (position == data_last) data_open <= 1'b0;
-                    if (position == frame_last) begin
+                    // A datagram broken by a FIFO reset ends at the minimum length, its own length is lost
+                    if (position == frame_last || (broken && from_position(position, 59))) begin
                         count <= '0;
                         state <= CHECK;
                     end

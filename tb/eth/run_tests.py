@@ -39,7 +39,7 @@ FAULTS = [
     ("frames of 1,519 bytes accepted", "rtl/eth/eth_rx.sv",
      "else if (position > 11'd1518)", "else if (position > 11'd1519)", "receive"),
     ("replies always ahead of datagrams", "rtl/eth/eth_tx.sv",
-     "if (fifo_valid && previous_reply) begin", "if (1'b0) begin", "transmit"),
+     "if (udp_waiting && previous_reply) begin", "if (1'b0) begin", "transmit"),
     ("echo checksum not updated", "rtl/eth/eth_rx.sv",
      "echo_checksum <= ~ones_add(ones_add(~icmp_checksum, 16'hF7FF), 16'h0000);",
      "echo_checksum <= icmp_checksum;", "replies"),
