@@ -68,8 +68,9 @@ module eth_rx
     logic [8:0]  word_index;
     logic        in_body, body_last, word_ready;
     logic [31:0] word_aligned;
-    logic        word_write;
-    logic [35:0] word_data;
+    logic        body_write;
+    logic [35:0] body_word;
+    logic [3:0]  meta_slot;
     logic        fifo_lost, echo_free_at_start;
     logic        arp_synced, echo_synced, arp_free, echo_free;
 
@@ -115,27 +116,26 @@ module eth_rx
                        && length_ok && checksum_ok;
     assign arp_ok  = is_arp && (mac_ours || mac_broadcast) && ip_ours && fields_ok;
 
-    // Datagram FIFO writes, registered on their way to the block RAM
-    always_comb begin
-        word_write = 1'b0;
-        word_data  = '0;
-        if (state == FRAME && data_valid && is_ipv4 && is_udp) begin
-            case (position)
-                11'd36:  begin word_write = 1'b1; word_data = {4'd0, source_mac[47:16]}; end
-                11'd37:  begin word_write = 1'b1; word_data = {4'd0, source_mac[15:0], source_port}; end
-                11'd38:  begin word_write = 1'b1; word_data = {4'd0, source_ip}; end
-                11'd40:  begin word_write = 1'b1; word_data = {4'd0, udp_length - 16'd8, 16'd0}; end
-                default: begin
-                    word_write = word_ready;
-                    word_data  = {body_last, 1'b0, lane + 2'd1, word_aligned};
-                end
-            endcase
-        end
-    end
-
+    // Datagram FIFO writes in two register stages: the body word and the metadata slot, then the FIFO word
     always_ff @(posedge clk) begin
-        fifo_write <= word_write && !rst;
-        fifo_data  <= word_data;
+        body_write <= !rst && word_ready && is_udp;
+        body_word  <= {body_last, 1'b0, lane + 2'd1, word_aligned};
+        meta_slot  <= '0;
+        if (state == FRAME && data_valid && is_ipv4 && is_udp) begin
+            meta_slot[0] <= position == 11'd36;
+            meta_slot[1] <= position == 11'd37;
+            meta_slot[2] <= position == 11'd38;
+            meta_slot[3] <= position == 11'd40;
+        end
+
+        fifo_write <= !rst && (body_write || meta_slot != 4'd0);
+        case (1'b1)
+            meta_slot[0]: fifo_data <= {4'd0, source_mac[47:16]};
+            meta_slot[1]: fifo_data <= {4'd0, source_mac[15:0], source_port};
+            meta_slot[2]: fifo_data <= {4'd0, source_ip};
+            meta_slot[3]: fifo_data <= {4'd0, udp_length - 16'd8, 16'd0};
+            default:      fifo_data <= body_word;
+        endcase
     end
 
     // Publish or drop the datagram in the cycle after the verdict

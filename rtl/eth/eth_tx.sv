@@ -99,14 +99,14 @@ module eth_tx
 
     // Byte source of the next line byte, registered so the byte mux sees only a source code and the position
     typedef enum logic [3:0] {
-        FROM_ZERO, FROM_CONSTANT, FROM_BODY, FROM_DST_MAC, FROM_OUR_MAC, FROM_OUR_IP, FROM_ARP_OUR_IP,
-        FROM_DST_IP, FROM_WORD
+        FROM_ZERO, FROM_CONSTANT, FROM_BODY, FROM_DST_MAC, FROM_OUR_MAC, FROM_OUR_IP, FROM_DST_IP, FROM_WORD
     } source_t;
 
     source_t     source, source_q;
     logic [7:0]  constant, constant_q, body_byte_q;
-    logic [5:0]  position_q;
-    logic        icmp_q, enable_q, data_q, check_q;
+    logic [7:0]  dst_mac_byte, our_mac_byte, our_ip_byte, dst_ip_byte, word_byte;
+    logic        enable_q, data_q, check_q;
+    logic [1:0]  our_ip_index, dst_ip_index;
 
     always_comb begin
         source   = FROM_ZERO;
@@ -134,7 +134,7 @@ module eth_tx
                             6'd19: constant = 8'h04;
                             6'd21: constant = 8'h02;
                             6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: source = FROM_OUR_MAC;
-                            6'd28, 6'd29, 6'd30, 6'd31:               source = FROM_ARP_OUR_IP;
+                            6'd28, 6'd29, 6'd30, 6'd31:               source = FROM_OUR_IP;
                             6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: source = FROM_DST_MAC;
                             6'd38, 6'd39, 6'd40, 6'd41:               source = FROM_DST_IP;
                             default: ;
@@ -158,53 +158,60 @@ module eth_tx
         end
     end
 
+    // Pick each field's byte at this position in parallel, then the field in the next stage.
+    // The IPv4 addresses start two bytes into a word, the ARP sender address on a word.
+    assign our_ip_index = kind == KIND_ARP ? position[1:0] : position[1:0] ^ 2'd2;
+    assign dst_ip_index = position[1:0] ^ 2'd2;
+
     always_ff @(posedge clk) begin
-        source_q    <= source;
-        constant_q  <= constant;
+        source_q   <= source;
+        constant_q <= constant;
+
+        case (position[5:0])
+            6'd0, 6'd32: dst_mac_byte <= dst_mac[47:40];
+            6'd1, 6'd33: dst_mac_byte <= dst_mac[39:32];
+            6'd2, 6'd34: dst_mac_byte <= dst_mac[31:24];
+            6'd3, 6'd35: dst_mac_byte <= dst_mac[23:16];
+            6'd4, 6'd36: dst_mac_byte <= dst_mac[15:8];
+            default:     dst_mac_byte <= dst_mac[7:0];
+        endcase
+
+        case (position[5:0])
+            6'd6, 6'd22:  our_mac_byte <= our_mac[47:40];
+            6'd7, 6'd23:  our_mac_byte <= our_mac[39:32];
+            6'd8, 6'd24:  our_mac_byte <= our_mac[31:24];
+            6'd9, 6'd25:  our_mac_byte <= our_mac[23:16];
+            6'd10, 6'd26: our_mac_byte <= our_mac[15:8];
+            default:      our_mac_byte <= our_mac[7:0];
+        endcase
+
+        our_ip_byte <= our_ip[8*(3-32'(our_ip_index)) +: 8];
+        dst_ip_byte <= dst_ip[8*(3-32'(dst_ip_index)) +: 8];
+
+        case (position[5:0])
+            6'd16:   word_byte <= ip_total[15:8];
+            6'd17:   word_byte <= ip_total[7:0];
+            6'd24:   word_byte <= header_checksum[15:8];
+            6'd25:   word_byte <= header_checksum[7:0];
+            6'd36:   word_byte <= kind == KIND_ICMP ? reply_checksum[15:8] : dst_port[15:8];
+            6'd37:   word_byte <= kind == KIND_ICMP ? reply_checksum[7:0] : dst_port[7:0];
+            6'd38:   word_byte <= udp_length[15:8];
+            default: word_byte <= udp_length[7:0];
+        endcase
+
         body_byte_q <= body_byte;
-        position_q  <= position[5:0];
-        icmp_q      <= kind == KIND_ICMP;
     end
 
-    // Byte of the selected source at the registered position
     always_comb begin
-        next_byte = 8'h00;
         case (source_q)
             FROM_CONSTANT: next_byte = constant_q;
             FROM_BODY:     next_byte = body_byte_q;
-            FROM_DST_MAC:
-                case (position_q)
-                    6'd0, 6'd32: next_byte = dst_mac[47:40];
-                    6'd1, 6'd33: next_byte = dst_mac[39:32];
-                    6'd2, 6'd34: next_byte = dst_mac[31:24];
-                    6'd3, 6'd35: next_byte = dst_mac[23:16];
-                    6'd4, 6'd36: next_byte = dst_mac[15:8];
-                    default:     next_byte = dst_mac[7:0];
-                endcase
-            FROM_OUR_MAC:
-                case (position_q)
-                    6'd6, 6'd22:  next_byte = our_mac[47:40];
-                    6'd7, 6'd23:  next_byte = our_mac[39:32];
-                    6'd8, 6'd24:  next_byte = our_mac[31:24];
-                    6'd9, 6'd25:  next_byte = our_mac[23:16];
-                    6'd10, 6'd26: next_byte = our_mac[15:8];
-                    default:      next_byte = our_mac[7:0];
-                endcase
-            FROM_OUR_IP:     next_byte = our_ip[8*(3-32'(position_q[1:0] ^ 2'd2)) +: 8];
-            FROM_ARP_OUR_IP: next_byte = our_ip[8*(3-32'(position_q[1:0])) +: 8];
-            FROM_DST_IP:     next_byte = dst_ip[8*(3-32'(position_q[1:0] ^ 2'd2)) +: 8];
-            FROM_WORD:
-                case (position_q)
-                    6'd16:   next_byte = ip_total[15:8];
-                    6'd17:   next_byte = ip_total[7:0];
-                    6'd24:   next_byte = header_checksum[15:8];
-                    6'd25:   next_byte = header_checksum[7:0];
-                    6'd36:   next_byte = icmp_q ? reply_checksum[15:8] : dst_port[15:8];
-                    6'd37:   next_byte = icmp_q ? reply_checksum[7:0] : dst_port[7:0];
-                    6'd38:   next_byte = udp_length[15:8];
-                    default: next_byte = udp_length[7:0];
-                endcase
-            default: ;
+            FROM_DST_MAC:  next_byte = dst_mac_byte;
+            FROM_OUR_MAC:  next_byte = our_mac_byte;
+            FROM_OUR_IP:   next_byte = our_ip_byte;
+            FROM_DST_IP:   next_byte = dst_ip_byte;
+            FROM_WORD:     next_byte = word_byte;
+            default:       next_byte = 8'h00;
         endcase
     end
 
