@@ -102,10 +102,11 @@ pin. The pin plan puts a pull-up on ``mdio``.
 register slaves. Every request in 0x00060 to 0x0007F is acknowledged in the
 next cycle.
 
-The stream handshakes are the usual ones: a word moves in a cycle in which
-both valid and ready are 1. ``rx_valid`` may depend on nothing but the FIFO,
-while ``tx_ready`` is low in the four cycles after ``tx_first`` is accepted,
-while the unit writes the metadata, and whenever the FIFO is full.
+A word moves on either stream in a cycle in which both valid and ready are 1.
+``rx_valid`` does not depend on ``rx_ready``. ``tx_ready`` does not depend on
+``tx_valid``, and it is low in the five cycles after ``tx_first`` is
+accepted, while the unit writes the metadata and the first word, and
+whenever the FIFO is full.
 
 Clocks and resets
 -----------------

@@ -113,7 +113,7 @@ module eth_core #(
     eth_fifo #(.WIDTH(36), .DEPTH_LOG2(RX_FIFO_LOG2)) rx_fifo (
         .wr_clk(eth_rx_clk), .wr_domain_rst(rx_rst), .wr_rst(rx_fifo_wr_rst),
         .wr_en(rx_fifo_write), .wr_data(rx_fifo_wdata), .wr_commit(rx_fifo_commit),
-        .wr_discard(rx_fifo_discard), .wr_full(rx_fifo_full),
+        .wr_discard(rx_fifo_discard), .wr_full(rx_fifo_full), .wr_room(),
         .rd_clk(solve_clk), .rd_domain_rst(solve_rst), .rd_rst(rx_fifo_rd_rst),
         .rd_take(rx_fifo_take), .rd_valid(rx_fifo_valid), .rd_data(rx_fifo_rdata)
     );
@@ -137,7 +137,7 @@ module eth_core #(
     end
 
     // Transmit path
-    logic        tx_fifo_wr_rst, tx_fifo_full, tx_fifo_write, tx_fifo_commit, tx_fifo_discard;
+    logic        tx_fifo_wr_rst, tx_fifo_room, tx_fifo_write, tx_fifo_commit, tx_fifo_discard;
     logic [35:0] tx_fifo_wdata, tx_fifo_rdata;
     logic        tx_fifo_rd_rst, tx_fifo_valid, tx_fifo_take;
     logic [2:0]  tx_events;
@@ -147,7 +147,7 @@ module eth_core #(
         .clk(mem_clk), .rst(tx_fifo_wr_rst),
         .tx_valid, .tx_ready, .tx_data, .tx_first, .tx_last, .tx_bytes,
         .tx_dst_mac, .tx_dst_ip, .tx_dst_port, .tx_length,
-        .fifo_full(tx_fifo_full), .fifo_write(tx_fifo_write), .fifo_data(tx_fifo_wdata),
+        .fifo_room(tx_fifo_room), .fifo_write(tx_fifo_write), .fifo_data(tx_fifo_wdata),
         .fifo_commit(tx_fifo_commit), .fifo_discard(tx_fifo_discard),
         .refused_toggle
     );
@@ -155,7 +155,7 @@ module eth_core #(
     eth_fifo #(.WIDTH(36), .DEPTH_LOG2(TX_FIFO_LOG2)) tx_fifo (
         .wr_clk(mem_clk), .wr_domain_rst(mem_rst), .wr_rst(tx_fifo_wr_rst),
         .wr_en(tx_fifo_write), .wr_data(tx_fifo_wdata), .wr_commit(tx_fifo_commit),
-        .wr_discard(tx_fifo_discard), .wr_full(tx_fifo_full),
+        .wr_discard(tx_fifo_discard), .wr_full(), .wr_room(tx_fifo_room),
         .rd_clk(eth_tx_clk), .rd_domain_rst(tx_rst), .rd_rst(tx_fifo_rd_rst),
         .rd_take(tx_fifo_take), .rd_valid(tx_fifo_valid), .rd_data(tx_fifo_rdata)
     );

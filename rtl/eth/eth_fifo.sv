@@ -12,6 +12,7 @@ module eth_fifo #(
     input  logic             wr_commit,
     input  logic             wr_discard,
     output logic             wr_full,
+    output logic             wr_room,
 
     input  logic             rd_clk,
     input  logic             rd_domain_rst,
@@ -29,7 +30,9 @@ module eth_fifo #(
     logic [P-1:0] wr_ptr, wr_ptr_plus, wr_published, wr_published_gray, wr_seen;
     logic [P-1:0] rd_ptr, rd_ptr_plus, rd_ptr_next, rd_gray, rd_seen, wr_after;
     logic [P-1:0] rd_gray_synced, wr_gray_synced;
-    logic         write;
+    logic         write, stored, head_move, issue, head_valid;
+    logic [WIDTH-1:0] head_data;
+    logic [P-1:0] used;
 
     function automatic logic [P-1:0] to_gray(input logic [P-1:0] value);
         return value ^ (value >> 1);
@@ -48,7 +51,8 @@ module eth_fifo #(
     assign wr_rst = wr_domain_rst || far_rd_rst;
     assign rd_rst = rd_domain_rst || far_wr_rst;
 
-    // Write side
+    // Write side. wr_room is registered and leaves one word of margin, so it allows a write in the next cycle.
+    assign used = wr_ptr - rd_seen;
     assign wr_full = (wr_ptr[P-1] != rd_seen[P-1]) && (wr_ptr[P-2:0] == rd_seen[P-2:0]);
     assign write   = wr_en && !wr_full && !wr_rst && !wr_discard;
 
@@ -66,8 +70,10 @@ module eth_fifo #(
             wr_published      <= '0;
             wr_published_gray <= '0;
             rd_seen           <= '0;
+            wr_room           <= 1'b0;
         end else begin
             rd_seen <= from_gray(rd_gray_synced);
+            wr_room <= used < P'(2**DEPTH_LOG2 - 2);
             if (wr_discard) begin
                 wr_ptr      <= wr_published;
                 wr_ptr_plus <= wr_published + P'(1);
@@ -93,12 +99,19 @@ module eth_fifo #(
         .clk(rd_clk), .rst(rd_rst), .async_in(wr_published_gray), .sync_out(wr_gray_synced)
     );
 
-    assign rd_valid    = !rd_rst && (rd_ptr != wr_seen);
-    assign rd_ptr_next = rd_take && rd_valid ? rd_ptr_plus : rd_ptr;
+    // The block RAM output has a long clock-to-output delay, so it feeds only the output register.
+    // An entry moves from the RAM to its output latch and then to rd_data, both stages kept full.
+    assign stored      = rd_ptr != wr_seen;
+    assign head_move   = head_valid && (!rd_valid || (rd_take && !rd_rst));
+    assign issue       = stored && (!head_valid || head_move) && !rd_rst;
+    assign rd_ptr_next = issue ? rd_ptr_plus : rd_ptr;
 
-    // Read the entry at the next pointer every cycle, so rd_data always shows the head
     always_ff @(posedge rd_clk) begin
-        rd_data <= memory[rd_ptr_next[P-2:0]];
+        if (issue) head_data <= memory[rd_ptr[P-2:0]];
+    end
+
+    always_ff @(posedge rd_clk) begin
+        if (head_move) rd_data <= head_data;
     end
 
     always_ff @(posedge rd_clk) begin
@@ -107,11 +120,17 @@ module eth_fifo #(
             rd_ptr_plus <= P'(1);
             rd_gray     <= '0;
             wr_seen     <= '0;
+            head_valid  <= 1'b0;
+            rd_valid    <= 1'b0;
         end else begin
-            rd_ptr      <= rd_ptr_next;
-            if (rd_take && rd_valid) rd_ptr_plus <= rd_ptr_plus + P'(1);
+            rd_ptr <= rd_ptr_next;
+            if (issue) rd_ptr_plus <= rd_ptr_plus + P'(1);
             rd_gray <= to_gray(rd_ptr_next);
             wr_seen <= from_gray(wr_gray_synced);
+            if (issue)          head_valid <= 1'b1;
+            else if (head_move) head_valid <= 1'b0;
+            if (head_move)      rd_valid <= 1'b1;
+            else if (rd_take)   rd_valid <= 1'b0;
         end
     end
 

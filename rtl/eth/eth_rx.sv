@@ -68,6 +68,8 @@ module eth_rx
     logic [8:0]  word_index;
     logic        in_body, body_last, word_ready;
     logic [31:0] word_aligned;
+    logic [7:0]  mac_match;
+    logic [3:0]  ip_match;
     logic        body_write;
     logic [35:0] body_word;
     logic [3:0]  meta_slot;
@@ -215,6 +217,13 @@ module eth_rx
         end
     end
 
+    // Compare the byte with every address byte at once, then pick the comparison by position
+    always_comb begin
+        for (int i = 0; i < 6; i++) mac_match[i] = data == our_mac[8*(5-i) +: 8];
+        mac_match[7:6] = '0;
+        for (int i = 0; i < 4; i++) ip_match[i] = data == our_ip[8*(3-i) +: 8];
+    end
+
     // Byte parser
     always_ff @(posedge clk) begin
         crc_ok      <= crc == CRC_RESIDUE;
@@ -257,7 +266,7 @@ module eth_rx
             if (position == ip_length_end)   length_reached <= 1'b1;
 
             if (in_span(position, 0, 6)) begin
-                if (data != our_mac[8*(5-position[2:0]) +: 8]) mac_ours <= 1'b0;
+                if (!mac_match[position[2:0]]) mac_ours <= 1'b0;
                 if (data != 8'hFF) mac_broadcast <= 1'b0;
             end
             if (in_span(position, 6, 12)) source_mac <= {source_mac[39:0], data};
@@ -290,8 +299,7 @@ module eth_rx
                     default: ;
                 endcase
                 if (in_span(position, 26, 30)) source_ip <= {source_ip[23:0], data};
-                if (in_span(position, 30, 34) && data != our_ip[8*(33-position[5:0]) +: 8])
-                    ip_ours <= 1'b0;
+                if (in_span(position, 30, 34) && !ip_match[position[1:0] ^ 2'd2]) ip_ours <= 1'b0;
                 if (position == 11'd34) header_checksum_ok <= checksum == 16'hFFFF;
                 if (position == 11'd34 || position == 11'd35) source_port <= {source_port[7:0], data};
                 if (position == 11'd36 && data != UDP_PORT[15:8]) port_ours <= 1'b0;
@@ -324,8 +332,7 @@ module eth_rx
                 endcase
                 if (in_span(position, 22, 28)) source_mac <= {source_mac[39:0], data};
                 if (in_span(position, 28, 32)) source_ip <= {source_ip[23:0], data};
-                if (in_span(position, 38, 42) && data != our_ip[8*(41-position[5:0]) +: 8])
-                    ip_ours <= 1'b0;
+                if (in_span(position, 38, 42) && !ip_match[position[1:0] ^ 2'd2]) ip_ours <= 1'b0;
             end
 
             // Body words

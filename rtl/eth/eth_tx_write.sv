@@ -17,7 +17,7 @@ module eth_tx_write
     input  logic [15:0] tx_dst_port,
     input  logic [15:0] tx_length,
 
-    input  logic        fifo_full,
+    input  logic        fifo_room,
     output logic        fifo_write,
     output logic [35:0] fifo_data,
     output logic        fifo_commit,
@@ -41,7 +41,7 @@ module eth_tx_write
     assign length_ok = tx_length != 16'd0 && tx_length <= 16'(MAX_PAYLOAD);
 
     // Accept beats while idle or in the body, and always while skipping a refused datagram
-    assign tx_ready = !rst && hold == 2'd0 && (state == SKIP || ((state == IDLE || state == BODY) && !fifo_full));
+    assign tx_ready = !rst && hold == 2'd0 && (state == SKIP || ((state == IDLE || state == BODY) && fifo_room));
     assign accept   = tx_valid && tx_ready;
     assign start    = accept && tx_first && state != SKIP;
     assign ending   = accept && state == BODY && !tx_first && tx_last;
@@ -50,11 +50,11 @@ module eth_tx_write
         fifo_write = 1'b0;
         fifo_data  = '0;
         case (state)
-            META0:   begin fifo_write = 1'b1; fifo_data = {4'd0, mac[47:16]}; end
-            META1:   begin fifo_write = 1'b1; fifo_data = {4'd0, mac[15:0], port}; end
-            META2:   begin fifo_write = 1'b1; fifo_data = {4'd0, ip}; end
-            META3:   begin fifo_write = 1'b1; fifo_data = {4'd0, length, 16'd0}; end
-            FIRST:   begin fifo_write = 1'b1; fifo_data = {first_last, 1'b0, first_bytes, first_word}; end
+            META0:   begin fifo_write = fifo_room; fifo_data = {4'd0, mac[47:16]}; end
+            META1:   begin fifo_write = fifo_room; fifo_data = {4'd0, mac[15:0], port}; end
+            META2:   begin fifo_write = fifo_room; fifo_data = {4'd0, ip}; end
+            META3:   begin fifo_write = fifo_room; fifo_data = {4'd0, length, 16'd0}; end
+            FIRST:   begin fifo_write = fifo_room; fifo_data = {first_last, 1'b0, first_bytes, first_word}; end
             BODY:    begin
                 fifo_write = accept && !tx_first && !counted;
                 fifo_data  = {tx_last, 1'b0, tx_bytes, tx_data};
@@ -64,9 +64,9 @@ module eth_tx_write
     end
 
     // Publish a datagram only when its word count and last byte count match tx_length
-    assign fifo_commit  = (state == FIRST && !fifo_full && first_last && counted && first_bytes == length[1:0])
+    assign fifo_commit  = (state == FIRST && fifo_room && first_last && counted && first_bytes == length[1:0])
                           || (ending && !counted && words == last_word && tx_bytes == length[1:0]);
-    assign fifo_discard = (state == FIRST && !fifo_full && first_last && !fifo_commit)
+    assign fifo_discard = (state == FIRST && fifo_room && first_last && !fifo_commit)
                           || (ending && !fifo_commit) || (state == BODY && accept && tx_first);
 
     always_ff @(posedge clk) begin
@@ -112,11 +112,11 @@ module eth_tx_write
                         state <= SKIP;
                     end
                 end
-                META0:   if (!fifo_full) state <= META1;
-                META1:   if (!fifo_full) state <= META2;
-                META2:   if (!fifo_full) state <= META3;
-                META3:   if (!fifo_full) state <= FIRST;
-                FIRST:   if (!fifo_full) state <= first_last ? IDLE : BODY;
+                META0:   if (fifo_room) state <= META1;
+                META1:   if (fifo_room) state <= META2;
+                META2:   if (fifo_room) state <= META3;
+                META3:   if (fifo_room) state <= FIRST;
+                FIRST:   if (fifo_room) state <= first_last ? IDLE : BODY;
                 SKIP:    if (accept && tx_last) state <= IDLE;
                 default: state <= IDLE;
             endcase
