@@ -43,7 +43,7 @@ module eth_rx
     output logic [7:0]  event_toggle
 );
 
-    typedef enum logic [2:0] {IDLE, PREAMBLE, FRAME, FINISH, SKIP} state_t;
+    typedef enum logic [2:0] {IDLE, PREAMBLE, FRAME, FINISH, VERDICT, SKIP} state_t;
 
     localparam int GOOD = 0, FCS = 1, SHORT = 2, LONG = 3, RX_ERROR = 4, DROPPED = 5, OVERFLOW = 6, UDP = 7;
 
@@ -68,8 +68,11 @@ module eth_rx
     logic [8:0]  word_index;
     logic        in_body, body_last, word_ready;
     logic [31:0] word_aligned;
-    logic [7:0]  mac_match;
-    logic [3:0]  ip_match;
+    logic [7:0]  mac_match, mac_match_q;
+    logic [3:0]  ip_match, ip_match_q;
+    logic [2:0]  mac_index;
+    logic [1:0]  ip_index;
+    logic        mac_check, ip_check, good_frame, udp_frame, icmp_frame, arp_frame;
     logic        body_write;
     logic [35:0] body_word;
     logic [3:0]  meta_slot;
@@ -140,10 +143,16 @@ module eth_rx
         endcase
     end
 
-    // Publish or drop the datagram in the cycle after the verdict
+    // Register the verdict terms in the cycle after the frame, act on them in the next
     always_ff @(posedge clk) begin
-        fifo_commit  <= !rst && state == FINISH && frame_ok && udp_ok && !fifo_lost;
-        fifo_discard <= !rst && state == FINISH && !(frame_ok && udp_ok && !fifo_lost);
+        if (state == FINISH) begin
+            good_frame <= frame_ok;
+            udp_frame  <= udp_ok;
+            icmp_frame <= icmp_ok;
+            arp_frame  <= arp_ok;
+        end
+        fifo_commit  <= !rst && state == VERDICT && good_frame && udp_frame && !fifo_lost;
+        fifo_discard <= !rst && state == VERDICT && !(good_frame && udp_frame && !fifo_lost);
     end
 
     assign echo_write   = in_body && !is_udp && word_ready && echo_free_at_start;
@@ -169,25 +178,27 @@ module eth_rx
                     if (!data_valid) state <= IDLE;
                 FRAME:
                     if (!data_valid) state <= FINISH;
+                FINISH:
+                    state <= VERDICT;
                 default:
                     state <= IDLE;
             endcase
 
             // Verdict at the end of the frame, one counter each
-            if (state == FINISH) begin
+            if (state == VERDICT) begin
                 if (error_seen)                          event_toggle[RX_ERROR] <= !event_toggle[RX_ERROR];
                 else if (!reached_64)                    event_toggle[SHORT]    <= !event_toggle[SHORT];
                 else if (over_1518)                      event_toggle[LONG]     <= !event_toggle[LONG];
                 else if (!crc_ok)                        event_toggle[FCS]      <= !event_toggle[FCS];
                 else begin
                     event_toggle[GOOD] <= !event_toggle[GOOD];
-                    if (udp_ok) begin
+                    if (udp_frame) begin
                         if (fifo_lost) event_toggle[OVERFLOW] <= !event_toggle[OVERFLOW];
                         else           event_toggle[UDP]      <= !event_toggle[UDP];
-                    end else if (icmp_ok) begin
+                    end else if (icmp_frame) begin
                         if (echo_free_at_start) echo_request <= !echo_request;
                         else                    event_toggle[OVERFLOW] <= !event_toggle[OVERFLOW];
-                    end else if (arp_ok) begin
+                    end else if (arp_frame) begin
                         if (arp_free) arp_request <= !arp_request;
                         else          event_toggle[OVERFLOW] <= !event_toggle[OVERFLOW];
                     end else begin
@@ -203,12 +214,12 @@ module eth_rx
 
     // Held reply fields, loaded only while the transmitter has no request of that kind
     always_ff @(posedge clk) begin
-        if (state == FINISH && frame_ok) begin
-            if (arp_ok && arp_free && !udp_ok && !icmp_ok) begin
+        if (state == VERDICT && good_frame) begin
+            if (arp_frame && arp_free && !udp_frame && !icmp_frame) begin
                 arp_mac <= source_mac;
                 arp_ip  <= source_ip;
             end
-            if (icmp_ok && echo_free_at_start && !udp_ok) begin
+            if (icmp_frame && echo_free_at_start && !udp_frame) begin
                 echo_mac      <= source_mac;
                 echo_ip       <= source_ip;
                 echo_length   <= ip_payload;
@@ -224,11 +235,21 @@ module eth_rx
         for (int i = 0; i < 4; i++) ip_match[i] = data == our_ip[8*(3-i) +: 8];
     end
 
+    always_ff @(posedge clk) begin
+        mac_match_q <= mac_match;
+        ip_match_q  <= ip_match;
+        mac_index   <= position[2:0];
+        ip_index    <= position[1:0] ^ 2'd2;
+        mac_check   <= state == FRAME && data_valid && in_span(position, 0, 6);
+        ip_check    <= state == FRAME && data_valid
+                       && ((is_ipv4 && in_span(position, 30, 34)) || (is_arp && in_span(position, 38, 42)));
+    end
+
     // Byte parser
     always_ff @(posedge clk) begin
         crc_ok      <= crc == CRC_RESIDUE;
         checksum_ok <= checksum == 16'hFFFF;
-        if (state != FRAME && state != FINISH) begin
+        if (state != FRAME && state != FINISH && state != VERDICT) begin
             crc                <= 32'hFFFFFFFF;
             error_seen         <= 1'b0;
             mac_ours           <= 1'b1;
@@ -266,7 +287,6 @@ module eth_rx
             if (position == ip_length_end)   length_reached <= 1'b1;
 
             if (in_span(position, 0, 6)) begin
-                if (!mac_match[position[2:0]]) mac_ours <= 1'b0;
                 if (data != 8'hFF) mac_broadcast <= 1'b0;
             end
             if (in_span(position, 6, 12)) source_mac <= {source_mac[39:0], data};
@@ -299,7 +319,6 @@ module eth_rx
                     default: ;
                 endcase
                 if (in_span(position, 26, 30)) source_ip <= {source_ip[23:0], data};
-                if (in_span(position, 30, 34) && !ip_match[position[1:0] ^ 2'd2]) ip_ours <= 1'b0;
                 if (position == 11'd34) header_checksum_ok <= checksum == 16'hFFFF;
                 if (position == 11'd34 || position == 11'd35) source_port <= {source_port[7:0], data};
                 if (position == 11'd36 && data != UDP_PORT[15:8]) port_ours <= 1'b0;
@@ -332,7 +351,6 @@ module eth_rx
                 endcase
                 if (in_span(position, 22, 28)) source_mac <= {source_mac[39:0], data};
                 if (in_span(position, 28, 32)) source_ip <= {source_ip[23:0], data};
-                if (in_span(position, 38, 42) && !ip_match[position[1:0] ^ 2'd2]) ip_ours <= 1'b0;
             end
 
             // Body words
@@ -344,6 +362,10 @@ module eth_rx
             if (fifo_write && fifo_full) fifo_lost <= 1'b1;
         end
         if (fifo_rst) fifo_lost <= 1'b1;
+
+        // Address comparisons land one byte late
+        if (state == FRAME && mac_check && !mac_match_q[mac_index]) mac_ours <= 1'b0;
+        if (state == FRAME && ip_check && !ip_match_q[ip_index])    ip_ours  <= 1'b0;
     end
 
 endmodule

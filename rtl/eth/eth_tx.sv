@@ -102,10 +102,12 @@ module eth_tx
         FROM_ZERO, FROM_CONSTANT, FROM_BODY, FROM_DST_MAC, FROM_OUR_MAC, FROM_OUR_IP, FROM_DST_IP, FROM_WORD
     } source_t;
 
-    source_t     source, source_q;
-    logic [7:0]  constant, constant_q, body_byte_q;
+    source_t     source, source_q, source_r;
+    logic [7:0]  constant, constant_q, constant_r, body_byte_q, body_byte_r;
+    logic [2:0]  mac_index, word_index;
+    logic        icmp_q;
     logic [7:0]  dst_mac_byte, our_mac_byte, our_ip_byte, dst_ip_byte, word_byte;
-    logic        enable_q, data_q, check_q;
+    logic        enable_q, data_q, check_q, enable_r, data_r, check_r;
     logic [1:0]  our_ip_index, dst_ip_index;
 
     always_comb begin
@@ -158,54 +160,63 @@ module eth_tx
         end
     end
 
-    // Pick each field's byte at this position in parallel, then the field in the next stage.
+    // Decode the position into small byte indexes first, then pick each field's byte, then the field.
     // The IPv4 addresses start two bytes into a word, the ARP sender address on a word.
-    assign our_ip_index = kind == KIND_ARP ? position[1:0] : position[1:0] ^ 2'd2;
-    assign dst_ip_index = position[1:0] ^ 2'd2;
+    always_ff @(posedge clk) begin
+        source_q     <= source;
+        constant_q   <= constant;
+        body_byte_q  <= body_byte;
+        icmp_q       <= kind == KIND_ICMP;
+        our_ip_index <= kind == KIND_ARP ? position[1:0] : position[1:0] ^ 2'd2;
+        dst_ip_index <= position[1:0] ^ 2'd2;
+
+        case (position[5:0])
+            6'd0, 6'd6, 6'd22, 6'd32:  mac_index <= 3'd0;
+            6'd1, 6'd7, 6'd23, 6'd33:  mac_index <= 3'd1;
+            6'd2, 6'd8, 6'd24, 6'd34:  mac_index <= 3'd2;
+            6'd3, 6'd9, 6'd25, 6'd35:  mac_index <= 3'd3;
+            6'd4, 6'd10, 6'd26, 6'd36: mac_index <= 3'd4;
+            default:                   mac_index <= 3'd5;
+        endcase
+
+        case (position[5:0])
+            6'd16:   word_index <= 3'd0;
+            6'd17:   word_index <= 3'd1;
+            6'd24:   word_index <= 3'd2;
+            6'd25:   word_index <= 3'd3;
+            6'd36:   word_index <= 3'd4;
+            6'd37:   word_index <= 3'd5;
+            6'd38:   word_index <= 3'd6;
+            default: word_index <= 3'd7;
+        endcase
+    end
 
     always_ff @(posedge clk) begin
-        source_q   <= source;
-        constant_q <= constant;
+        source_r    <= source_q;
+        constant_r  <= constant_q;
+        body_byte_r <= body_byte_q;
 
-        case (position[5:0])
-            6'd0, 6'd32: dst_mac_byte <= dst_mac[47:40];
-            6'd1, 6'd33: dst_mac_byte <= dst_mac[39:32];
-            6'd2, 6'd34: dst_mac_byte <= dst_mac[31:24];
-            6'd3, 6'd35: dst_mac_byte <= dst_mac[23:16];
-            6'd4, 6'd36: dst_mac_byte <= dst_mac[15:8];
-            default:     dst_mac_byte <= dst_mac[7:0];
-        endcase
+        dst_mac_byte <= dst_mac[8*(5-32'(mac_index)) +: 8];
+        our_mac_byte <= our_mac[8*(5-32'(mac_index)) +: 8];
+        our_ip_byte  <= our_ip[8*(3-32'(our_ip_index)) +: 8];
+        dst_ip_byte  <= dst_ip[8*(3-32'(dst_ip_index)) +: 8];
 
-        case (position[5:0])
-            6'd6, 6'd22:  our_mac_byte <= our_mac[47:40];
-            6'd7, 6'd23:  our_mac_byte <= our_mac[39:32];
-            6'd8, 6'd24:  our_mac_byte <= our_mac[31:24];
-            6'd9, 6'd25:  our_mac_byte <= our_mac[23:16];
-            6'd10, 6'd26: our_mac_byte <= our_mac[15:8];
-            default:      our_mac_byte <= our_mac[7:0];
-        endcase
-
-        our_ip_byte <= our_ip[8*(3-32'(our_ip_index)) +: 8];
-        dst_ip_byte <= dst_ip[8*(3-32'(dst_ip_index)) +: 8];
-
-        case (position[5:0])
-            6'd16:   word_byte <= ip_total[15:8];
-            6'd17:   word_byte <= ip_total[7:0];
-            6'd24:   word_byte <= header_checksum[15:8];
-            6'd25:   word_byte <= header_checksum[7:0];
-            6'd36:   word_byte <= kind == KIND_ICMP ? reply_checksum[15:8] : dst_port[15:8];
-            6'd37:   word_byte <= kind == KIND_ICMP ? reply_checksum[7:0] : dst_port[7:0];
-            6'd38:   word_byte <= udp_length[15:8];
+        case (word_index)
+            3'd0:    word_byte <= ip_total[15:8];
+            3'd1:    word_byte <= ip_total[7:0];
+            3'd2:    word_byte <= header_checksum[15:8];
+            3'd3:    word_byte <= header_checksum[7:0];
+            3'd4:    word_byte <= icmp_q ? reply_checksum[15:8] : dst_port[15:8];
+            3'd5:    word_byte <= icmp_q ? reply_checksum[7:0] : dst_port[7:0];
+            3'd6:    word_byte <= udp_length[15:8];
             default: word_byte <= udp_length[7:0];
         endcase
-
-        body_byte_q <= body_byte;
     end
 
     always_comb begin
-        case (source_q)
-            FROM_CONSTANT: next_byte = constant_q;
-            FROM_BODY:     next_byte = body_byte_q;
+        case (source_r)
+            FROM_CONSTANT: next_byte = constant_r;
+            FROM_BODY:     next_byte = body_byte_r;
             FROM_DST_MAC:  next_byte = dst_mac_byte;
             FROM_OUR_MAC:  next_byte = our_mac_byte;
             FROM_OUR_IP:   next_byte = our_ip_byte;
@@ -232,6 +243,9 @@ module eth_tx
             enable_q       <= 1'b0;
             data_q         <= 1'b0;
             check_q        <= 1'b0;
+            enable_r       <= 1'b0;
+            data_r         <= 1'b0;
+            check_r        <= 1'b0;
             line_enable    <= 1'b0;
             line_data      <= 1'b0;
             line_check     <= 1'b0;
@@ -240,9 +254,12 @@ module eth_tx
             enable_q    <= state == PREAMBLE || state == FRAME || state == CHECK;
             data_q      <= state == FRAME;
             check_q     <= state == CHECK;
-            line_enable <= enable_q;
-            line_data   <= data_q;
-            line_check  <= check_q;
+            enable_r    <= enable_q;
+            data_r      <= data_q;
+            check_r     <= check_q;
+            line_enable <= enable_r;
+            line_data   <= data_r;
+            line_check  <= check_r;
             line_byte   <= next_byte;
 
             case (state)
