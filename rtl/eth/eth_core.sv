@@ -91,7 +91,7 @@ module eth_core #(
     logic        rx_fifo_rd_rst, rx_fifo_valid, rx_fifo_take;
     logic        echo_write;
     logic [8:0]  echo_write_address, echo_read_address;
-    logic [31:0] echo_wdata, echo_word;
+    logic [31:0] echo_wdata, echo_word, echo_ram_word;
     logic        arp_request, arp_done, echo_request, echo_done;
     logic [47:0] arp_mac, echo_mac;
     logic [31:0] arp_ip, echo_ip;
@@ -132,8 +132,10 @@ module eth_core #(
         if (echo_write) echo_memory[echo_write_address] <= echo_wdata;
     end
 
+    // Register the RAM output once more, the transmitter reads each word three cycles after its address
     always_ff @(posedge eth_tx_clk) begin
-        echo_word <= echo_memory[echo_read_address];
+        echo_ram_word <= echo_memory[echo_read_address];
+        echo_word     <= echo_ram_word;
     end
 
     // Transmit path

@@ -57,7 +57,9 @@ module eth_rx
     logic        mac_ours, mac_broadcast, ip_ours, fields_ok;
     logic        is_ipv4, is_arp, is_udp, is_icmp, port_ours, header_checksum_ok;
     logic [7:0]  high_byte;
-    logic [15:0] checksum, checksum_operand;
+    logic [15:0] checksum_operand;
+    logic [25:0] sum, header_sum;
+    logic [16:0] sum_folded, header_folded;
     logic [47:0] source_mac;
     logic [31:0] source_ip;
     logic [15:0] source_port, ip_total, udp_length, icmp_checksum;
@@ -248,7 +250,11 @@ module eth_rx
     // Byte parser
     always_ff @(posedge clk) begin
         crc_ok      <= crc == CRC_RESIDUE;
-        checksum_ok <= checksum == 16'hFFFF;
+        // Fold the wide sums once. The high part stays below 1,024, so a good sum folds to exactly
+        // 0x0FFFF and a second fold is never needed.
+        sum_folded    <= {1'b0, sum[15:0]} + {7'd0, sum[25:16]};
+        checksum_ok   <= sum_folded == 17'h0FFFF;
+        header_folded <= {1'b0, header_sum[15:0]} + {7'd0, header_sum[25:16]};
         if (state != FRAME && state != FINISH && state != VERDICT) begin
             crc                <= 32'hFFFFFFFF;
             error_seen         <= 1'b0;
@@ -263,7 +269,7 @@ module eth_rx
             port_ours          <= 1'b0;
             header_checksum_ok <= 1'b0;
             udp_shape_ok       <= 1'b0;
-            checksum           <= '0;
+            sum                <= '0;
             ip_total           <= '0;
             ip_last            <= 11'h7FE;
             ip_length_end      <= 11'h7FE;
@@ -319,7 +325,9 @@ module eth_rx
                     default: ;
                 endcase
                 if (in_span(position, 26, 30)) source_ip <= {source_ip[23:0], data};
-                if (position == 11'd34) header_checksum_ok <= checksum == 16'hFFFF;
+                if (position == 11'd34) header_sum <= sum;
+                if (position == 11'd36)
+                    header_checksum_ok <= header_folded == 17'h0FFFF;
                 if (position == 11'd34 || position == 11'd35) source_port <= {source_port[7:0], data};
                 if (position == 11'd36 && data != UDP_PORT[15:8]) port_ours <= 1'b0;
                 if (position == 11'd36 && data == UDP_PORT[15:8]) port_ours <= 1'b1;
@@ -334,8 +342,8 @@ module eth_rx
                 // Header sum over bytes 14 to 33, then the ICMP sum over the rest of the datagram
                 if (from_position(position, 14) && ip_open) begin
                     if (!position[0]) high_byte <= data;
-                    if (position == 11'd34)                checksum <= body_last ? {data, 8'd0} : 16'd0;
-                    else if (position[0] || body_last)     checksum <= ones_add(checksum, checksum_operand);
+                    if (position == 11'd34)            sum <= body_last ? {10'd0, data, 8'd0} : 26'd0;
+                    else if (position[0] || body_last) sum <= sum + {10'd0, checksum_operand};
                 end
             end
 

@@ -15,7 +15,7 @@ module eth_tx
     input  logic [35:0] fifo_data,
     output logic        fifo_take,
 
-    // Echo buffer read port, the word at echo_address appears on echo_word one cycle later
+    // Echo buffer read port, the word at echo_address appears on echo_word two cycles later
     output logic [8:0]  echo_address,
     input  logic [31:0] echo_word,
 

@@ -32,8 +32,10 @@ RUNS = [
 FAULTS = [
     ("gap of 11 byte times", "rtl/eth/eth_tx.sv",
      "if (count == 4'd10) state <= IDLE;", "if (count == 4'd9) state <= IDLE;", "transmit"),
-    ("checksum without the end-around carry", "rtl/eth/eth_pkg.sv",
-     "return sum[15:0] + {15'd0, sum[16]};", "return sum[15:0];", "receive"),
+    ("header checksum not checked", "rtl/eth/eth_rx.sv",
+     "header_checksum_ok <= header_folded == 17'h0FFFF;", "header_checksum_ok <= 1'b1;", "receive"),
+    ("reply checksum without the end-around carry", "rtl/eth/eth_pkg.sv",
+     "return sum[15:0] + {15'd0, sum[16]};", "return sum[15:0];", "replies"),
     ("RX_ER ignored", "rtl/eth/eth_rx.sv",
      "error_seen <= error_seen || data_error;", "error_seen <= error_seen;", "receive"),
     ("frames of 1,519 bytes accepted", "rtl/eth/eth_rx.sv",
