@@ -60,7 +60,8 @@ module eth_fifo #(
         if (write) memory[wr_ptr[P-2:0]] <= wr_data;
     end
 
-    // Keep the pointer plus one in a register, so no adder sits behind the write and commit decisions
+    // Keep the pointer plus one in a register, so no adder sits behind the write and commit decisions.
+    // Both Gray pointers follow their binary pointers a cycle late, which only delays what the other side sees.
     assign wr_after = write ? wr_ptr_plus : wr_ptr;
 
     always_ff @(posedge wr_clk) begin
@@ -72,7 +73,8 @@ module eth_fifo #(
             rd_seen           <= '0;
             wr_room           <= 1'b0;
         end else begin
-            rd_seen <= from_gray(rd_gray_synced);
+            rd_seen           <= from_gray(rd_gray_synced);
+            wr_published_gray <= to_gray(wr_published);
             wr_room <= used < P'(2**DEPTH_LOG2 - 2);
             if (wr_discard) begin
                 wr_ptr      <= wr_published;
@@ -82,10 +84,7 @@ module eth_fifo #(
                     wr_ptr      <= wr_ptr_plus;
                     wr_ptr_plus <= wr_ptr_plus + P'(1);
                 end
-                if (wr_commit) begin
-                    wr_published      <= wr_after;
-                    wr_published_gray <= to_gray(wr_after);
-                end
+                if (wr_commit) wr_published <= wr_after;
             end
         end
     end
@@ -125,7 +124,7 @@ module eth_fifo #(
         end else begin
             rd_ptr <= rd_ptr_next;
             if (issue) rd_ptr_plus <= rd_ptr_plus + P'(1);
-            rd_gray <= to_gray(rd_ptr_next);
+            rd_gray <= to_gray(rd_ptr);
             wr_seen <= from_gray(wr_gray_synced);
             if (issue)          head_valid <= 1'b1;
             else if (head_move) head_valid <= 1'b0;
