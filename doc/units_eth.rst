@@ -358,14 +358,14 @@ the RXC edge, and samples the transmit pins on both edges of TXC. It answers
 MDIO frames from a set of PHY registers. The IDDRX1F and ODDRX1F models are
 those of ``tb/prims``. ``make eth-test`` lints the unit, builds the bench,
 runs the scenarios below and three planted faults, and checks that a report
-of a slow run is refused. ``make eth-test-full`` plants all eight faults.
+of a slow run is refused. ``make eth-test-full`` plants all nine faults.
 
 ==============  ===========================================================================
 Scenario        Checks
 ==============  ===========================================================================
 receive         Reset values, UDP payloads of 1 to 18, 1,471 and 1,472 bytes, 46 datagrams
                 at the minimum gap, a 3-byte preamble, bad FCS, short, runt, 63-byte, 1,518-
-                and 1,519-byte, jumbo and RX_ER frames, 15 kinds of frame to drop, overflow
+                and 1,519-byte, jumbo and RX_ER frames, 14 kinds of frame to drop, overflow
                 with the reader held, every counter and the counter clear
 replies         ARP requests broadcast and unicast, echo requests of 0, 1, 56, 1,000 and
                 1,472 bytes with the reply contents and checksums, an echo request while the

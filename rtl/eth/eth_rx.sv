@@ -157,9 +157,12 @@ module eth_rx
         fifo_discard <= !rst && state == VERDICT && !(good_frame && udp_frame && !fifo_lost);
     end
 
-    assign echo_write   = in_body && !is_udp && word_ready && echo_free_at_start;
-    assign echo_address = word_index;
-    assign echo_data    = word_aligned;
+    // Echo buffer writes, registered on their way to the block RAM
+    always_ff @(posedge clk) begin
+        echo_write   <= !rst && in_body && !is_udp && word_ready && echo_free_at_start;
+        echo_address <= word_index;
+        echo_data    <= word_aligned;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
