@@ -63,7 +63,8 @@ module eth_rx
     logic [47:0] source_mac;
     logic [31:0] source_ip;
     logic [15:0] source_port, ip_total, udp_length, icmp_checksum;
-    logic [10:0] ip_last, ip_length_end;
+    logic [10:0] ip_last, ip_before_last, ip_length_end;
+    logic        body_zone, at_ip_last;
     logic        ip_open, length_reached, reached_64, over_1518;
     logic [23:0] pack;
     logic [1:0]  lane;
@@ -98,9 +99,8 @@ module eth_rx
     assign echo_free = echo_request == echo_synced;
 
     // Body bytes run from the first byte after the UDP or ICMP header to the end of the IP datagram
-    assign in_body    = state == FRAME && data_valid && is_ipv4 && ip_open
-                        && (is_udp ? from_position(position, 42) : from_position(position, 34));
-    assign body_last  = position == ip_last;
+    assign in_body    = state == FRAME && data_valid && body_zone;
+    assign body_last  = at_ip_last;
     assign word_ready = in_body && (lane == 2'd3 || body_last);
     assign checksum_operand = position[0] ? {high_byte, data} : {data, 8'd0};
 
@@ -275,6 +275,9 @@ module eth_rx
             sum                <= '0;
             ip_total           <= '0;
             ip_last            <= 11'h7FE;
+            ip_before_last     <= 11'h7FE;
+            body_zone          <= 1'b0;
+            at_ip_last         <= 1'b0;
             ip_length_end      <= 11'h7FE;
             ip_open            <= 1'b1;
             length_reached     <= 1'b0;
@@ -293,6 +296,11 @@ module eth_rx
             if (position == 11'd63)          reached_64     <= 1'b1;
             if (position == 11'd1518)        over_1518      <= 1'b1;
             if (position == ip_last)         ip_open        <= 1'b0;
+
+            // Body zone and last byte, decided a byte ahead
+            if (is_ipv4 && position == (is_udp ? 11'd41 : 11'd33)) body_zone <= 1'b1;
+            if (position == ip_last)                                 body_zone <= 1'b0;
+            at_ip_last <= position == ip_before_last;
             if (position == ip_length_end)   length_reached <= 1'b1;
 
             if (in_span(position, 0, 6)) begin
@@ -313,6 +321,7 @@ module eth_rx
                     11'd17: ip_total[7:0]  <= data;
                     11'd18: begin
                         ip_last       <= 11'(ip_total) + 11'd13;
+                        ip_before_last <= 11'(ip_total) + 11'd12;
                         ip_payload    <= ip_total - 16'd20;
                         ip_length_end <= 11'(ip_total) + 11'd17;
                         if (ip_total > 16'd1500 || ip_total < 16'd28) fields_ok <= 1'b0;
