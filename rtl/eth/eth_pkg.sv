@@ -31,11 +31,4 @@ package eth_pkg;
         return position[10:6] != 5'd0 || mask[position[5:0]];
     endfunction
 
-    // One's complement sum of two 16-bit words
-    function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
-        logic [16:0] sum;
-        sum = {1'b0, a} + {1'b0, b};
-        return sum[15:0] + {15'd0, sum[16]};
-    endfunction
-
 endpackage

@@ -84,6 +84,7 @@ module eth_rx
 
     logic        udp_ok, icmp_ok, arp_ok, length_ok, frame_ok, crc_ok, checksum_ok, udp_shape_ok;
     logic [15:0] ip_payload, reply_checksum;
+    logic [16:0] reply_partial;
 
     // Register the pins
     always_ff @(posedge clk) begin
@@ -129,10 +130,10 @@ module eth_rx
         body_word  <= {body_last, 1'b0, lane + 2'd1, word_aligned};
         meta_slot  <= '0;
         if (state == FRAME && data_valid && is_ipv4 && is_udp) begin
-            meta_slot[0] <= position == 11'd36;
-            meta_slot[1] <= position == 11'd37;
-            meta_slot[2] <= position == 11'd38;
-            meta_slot[3] <= position == 11'd40;
+            meta_slot[0] <= at(6'd36);
+            meta_slot[1] <= at(6'd37);
+            meta_slot[2] <= at(6'd38);
+            meta_slot[3] <= at(6'd40);
         end
 
         fifo_write <= !rst && (body_write || meta_slot != 4'd0);
@@ -233,6 +234,11 @@ module eth_rx
         end
     end
 
+    // Header positions are decoded on six bits while the frame is in its first 64 bytes
+    function automatic logic at(input logic [5:0] n);
+        return !reached_64 && position[5:0] == n;
+    endfunction
+
     // Compare the byte with every address byte at once, then pick the comparison by position
     always_comb begin
         for (int i = 0; i < 6; i++) mac_match[i] = data == our_mac[8*(5-i) +: 8];
@@ -298,7 +304,7 @@ module eth_rx
             if (position == ip_last)         ip_open        <= 1'b0;
 
             // Body zone and last byte, decided a byte ahead
-            if (is_ipv4 && position == (is_udp ? 11'd41 : 11'd33)) body_zone <= 1'b1;
+            if (is_ipv4 && (is_udp ? at(6'd41) : at(6'd33))) body_zone <= 1'b1;
             if (position == ip_last)                                 body_zone <= 1'b0;
             at_ip_last <= position == ip_before_last;
             if (position == ip_length_end)   length_reached <= 1'b1;
@@ -307,66 +313,67 @@ module eth_rx
                 if (data != 8'hFF) mac_broadcast <= 1'b0;
             end
             if (in_span(position, 6, 12)) source_mac <= {source_mac[39:0], data};
-            if (position == 11'd12) high_byte <= data;
-            if (position == 11'd13) begin
+            if (at(6'd12)) high_byte <= data;
+            if (at(6'd13)) begin
                 is_ipv4 <= {high_byte, data} == TYPE_IPV4;
                 is_arp  <= {high_byte, data} == TYPE_ARP;
             end
 
             // IPv4 header
             if (is_ipv4) begin
-                case (position)
-                    11'd14: if (data != 8'h45) fields_ok <= 1'b0;
-                    11'd16: ip_total[15:8] <= data;
-                    11'd17: ip_total[7:0]  <= data;
-                    11'd18: begin
+                if (!reached_64) case (position[5:0])
+                    6'd14: if (data != 8'h45) fields_ok <= 1'b0;
+                    6'd16: ip_total[15:8] <= data;
+                    6'd17: ip_total[7:0]  <= data;
+                    6'd18: begin
                         ip_last       <= 11'(ip_total) + 11'd13;
                         ip_before_last <= 11'(ip_total) + 11'd12;
                         ip_payload    <= ip_total - 16'd20;
                         ip_length_end <= 11'(ip_total) + 11'd17;
                         if (ip_total > 16'd1500 || ip_total < 16'd28) fields_ok <= 1'b0;
                     end
-                    11'd20: if (data[5:0] != 6'd0) fields_ok <= 1'b0;
-                    11'd21: if (data != 8'd0) fields_ok <= 1'b0;
-                    11'd23: begin
+                    6'd20: if (data[5:0] != 6'd0) fields_ok <= 1'b0;
+                    6'd21: if (data != 8'd0) fields_ok <= 1'b0;
+                    6'd23: begin
                         is_udp  <= data == 8'd17;
                         is_icmp <= data == 8'd1;
                     end
-                    11'd34: if (is_icmp && data != 8'd8) fields_ok <= 1'b0;
-                    11'd35: if (is_icmp && data != 8'd0) fields_ok <= 1'b0;
+                    6'd34: if (is_icmp && data != 8'd8) fields_ok <= 1'b0;
+                    6'd35: if (is_icmp && data != 8'd0) fields_ok <= 1'b0;
                     default: ;
                 endcase
                 if (in_span(position, 26, 30)) source_ip <= {source_ip[23:0], data};
-                if (position == 11'd34) header_sum <= sum;
-                if (position == 11'd36)
+                if (at(6'd34)) header_sum <= sum;
+                if (at(6'd36))
                     header_checksum_ok <= header_folded == 17'h0FFFF;
-                if (position == 11'd34 || position == 11'd35) source_port <= {source_port[7:0], data};
-                if (position == 11'd36 && data != UDP_PORT[15:8]) port_ours <= 1'b0;
-                if (position == 11'd36 && data == UDP_PORT[15:8]) port_ours <= 1'b1;
-                if (position == 11'd37 && data != UDP_PORT[7:0])  port_ours <= 1'b0;
-                if (position == 11'd36 || position == 11'd37) icmp_checksum <= {icmp_checksum[7:0], data};
-                if (position == 11'd38 || position == 11'd39) udp_length <= {udp_length[7:0], data};
-                if (position == 11'd38) reply_checksum <= ~ones_add(~icmp_checksum, 16'hF7FF);
-                if (position == 11'd40)
+                if (at(6'd34) || at(6'd35)) source_port <= {source_port[7:0], data};
+                if (at(6'd36) && data != UDP_PORT[15:8]) port_ours <= 1'b0;
+                if (at(6'd36) && data == UDP_PORT[15:8]) port_ours <= 1'b1;
+                if (at(6'd37) && data != UDP_PORT[7:0])  port_ours <= 1'b0;
+                if (at(6'd36) || at(6'd37)) icmp_checksum <= {icmp_checksum[7:0], data};
+                if (at(6'd38) || at(6'd39)) udp_length <= {udp_length[7:0], data};
+                if (at(6'd38)) reply_partial <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
+                if (at(6'd39)) reply_checksum <= ~(reply_partial[15:0] + {15'd0, reply_partial[16]});
+                if (at(6'd40))
                     udp_shape_ok <= udp_length == ip_payload
                                     && (udp_length[15:4] != 12'd0 || (udp_length[3] && udp_length[2:0] != 3'd0));
 
                 // Header sum over bytes 14 to 33, then the ICMP sum over the rest of the datagram
                 if (from_position(position, 14) && ip_open) begin
                     if (!position[0]) high_byte <= data;
-                    if (position == 11'd34)            sum <= body_last ? {10'd0, data, 8'd0} : 26'd0;
+                    if (at(6'd34))            sum <= body_last ? {10'd0, data, 8'd0} : 26'd0;
                     else if (position[0] || body_last) sum <= sum + {10'd0, checksum_operand};
                 end
             end
 
             // ARP request
             if (is_arp) begin
-                case (position)
-                    11'd14, 11'd17, 11'd20: if (data != 8'h00) fields_ok <= 1'b0;
-                    11'd15, 11'd21:         if (data != 8'h01) fields_ok <= 1'b0;
-                    11'd16:                 if (data != 8'h08) fields_ok <= 1'b0;
-                    11'd18:                 if (data != 8'h06) fields_ok <= 1'b0;
-                    11'd19:                 if (data != 8'h04) fields_ok <= 1'b0;
+                if (!reached_64) case (position[5:0])
+                    6'd14, 6'd17, 6'd20: if (data != 8'h00) fields_ok <= 1'b0;
+                    6'd15, 6'd21:        if (data != 8'h01) fields_ok <= 1'b0;
+                    6'd16:               if (data != 8'h08) fields_ok <= 1'b0;
+                    6'd18:               if (data != 8'h06) fields_ok <= 1'b0;
+                    6'd19:               if (data != 8'h04) fields_ok <= 1'b0;
                     default: ;
                 endcase
                 if (in_span(position, 22, 28)) source_mac <= {source_mac[39:0], data};
