@@ -51,10 +51,11 @@ module eth_fifo #(
     assign wr_rst = wr_domain_rst || far_rd_rst;
     assign rd_rst = rd_domain_rst || far_wr_rst;
 
-    // Write side. wr_room is registered and leaves one word of margin, so it allows a write in the next cycle.
+    // Write side. wr_room is registered and leaves one word of margin, so it allows a write in the next cycle,
+    // and the last two words of the memory are never used.
     assign used = wr_ptr - rd_seen;
-    assign wr_full = (wr_ptr[P-1] != rd_seen[P-1]) && (wr_ptr[P-2:0] == rd_seen[P-2:0]);
-    assign write   = wr_en && !wr_full && !wr_rst && !wr_discard;
+    assign wr_full = !wr_room;
+    assign write   = wr_en && wr_room && !wr_rst && !wr_discard;
 
     always_ff @(posedge wr_clk) begin
         if (write) memory[wr_ptr[P-2:0]] <= wr_data;
