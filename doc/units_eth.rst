@@ -189,14 +189,20 @@ kind. Padding beyond the IP datagram is ignored, and datagrams with an empty
 UDP payload are dropped, because the stream cannot carry a datagram without
 a word.
 
-The receive FIFO holds 1,024 words of 36 bits (two EBR). Every datagram takes
-four metadata words and ``ceil(length/4)`` payload words, so a 1,472-byte
-datagram takes 372 words and the FIFO holds two of them with 280 words to
-spare. The reader on solve_clk moves up to 32 bits per cycle, about three
+The receive FIFO has 1,024 words of 36 bits (two EBR), of which 1,022 are
+used, because the registered room flag keeps a margin of two words. Every
+datagram takes four metadata words and ``ceil(length/4)`` payload words, so a
+1,472-byte datagram takes 372 words and the FIFO holds two of them with 278
+words to spare. The reader on solve_clk moves up to 32 bits per cycle, about three
 times the line rate, so the FIFO fills only while ``rx_ready`` is held low.
 A datagram is written as it arrives and published only after its FCS has been
 checked, so the reader never sees part of a datagram or a datagram from a bad
 frame.
+
+The echo buffer is one EBR of 512 words of 32 bits and holds the largest ICMP
+message of 1,480 bytes (370 words). It is written only while no echo reply is
+pending, so a new request never overwrites a reply being sent. The unit uses
+five EBR in all.
 
 Transmit
 --------
@@ -221,8 +227,8 @@ placed between two datagrams while datagrams wait, so bulk readout keeps at
 least half of the frames while replies are pending, and a reply waits at most
 one frame.
 
-The transmit FIFO holds 1,024 words of 36 bits (two EBR), which is two
-datagrams of 1,472 bytes (744 words) and 280 words of a third. A datagram is
+The transmit FIFO is built the same way and holds 1,022 words, which is two
+datagrams of 1,472 bytes (744 words) and 278 words of a third. A datagram is
 published to the transmit MAC when its last word is written, so the MAC never
 starts a frame that it cannot finish. With a datagram queued behind the frame
 on the wire, frames follow each other at the minimum gap. A frame of 1,472
