@@ -1,11 +1,12 @@
 # Unit testbench of the host port MAC
 
-`make eth-test` and `make eth-test-full` were run on the RTL of commit COMMIT
+`make eth-test` and `make eth-test-full` were run on the RTL of commit 8f81f19 with the runner of commit 77398f3
 with Verilator 5.046 (`-O2`, two build jobs). The bench drives `eth_port`
 with a PHY model on its own receive clock, a register bus master on
 solve_clk, a stream reader on solve_clk and a stream writer on mem_clk. The
 IDDRX1F and ODDRX1F models are those of `tb/prims`. The short form took
-SHORT_TIME and the full form FULL_TIME, most of it in the Verilator builds.
+63 s and the full form 153 s from an empty build folder, most of it in the
+Verilator builds.
 
 ## Results
 
@@ -16,9 +17,9 @@ SHORT_TIME and the full form FULL_TIME, most of it in the Verilator builds.
 | receive | -100 ppm, 3.1 ns phase | 385 µs | passes |
 | replies | +100 ppm | 174 µs | passes, 2 ARP and 6 echo replies |
 | replies | -100 ppm, 5.7 ns phase | 174 µs | passes |
-| transmit | -100 ppm | 706 µs | passes, 957.09 Mb/s, gap 12 byte times |
-| transmit | +100 ppm, 1.3 ns phase | 706 µs | passes, 957.09 Mb/s, gap 12 byte times |
-| management | 0 ppm | 119 µs | passes, MDC period 444.4 ns, ack after at most 2 cycles |
+| transmit | -100 ppm | 705 µs | passes, 957.09 Mb/s, gap 12 byte times |
+| transmit | +100 ppm, 1.3 ns phase | 705 µs | passes, 957.09 Mb/s, gap 12 byte times |
+| management | 0 ppm | 147 µs | passes, MDC period 444.4 ns, ack after at most 2 cycles |
 | resets | +100 ppm | 210 µs | passes |
 | resets | -100 ppm, 2.2 ns phase | 210 µs | passes |
 
@@ -43,7 +44,25 @@ scenario named. The short form plants the first three.
 
 | Fault | Scenario | First error |
 |---|---|---|
-| FAULT_ROWS |
+| TX gap of 11 byte times | transmit | `frame 1: gap of 11 byte times` |
+| IP header checksum not checked | receive | `68 datagrams received, 67 expected` |
+| Echo reply checksum without the end-around carry | replies | `frame 2: ICMP checksum` |
+| RX_ER ignored | receive | `69 datagrams received, 67 expected` |
+| Frames of 1,519 bytes accepted | receive | `counter good reads 88, expected 87` |
+| Replies always ahead of datagrams | transmit | `frames 51 and 52: two replies in a row while datagrams wait` |
+| Echo checksum not updated | replies | `frame 2: ICMP checksum` |
+| Counter events counted during a source reset | resets | `counter overflow reads 1, expected 0` |
+| MDIO read sampled one bit late | management | `MDIO read of 3 gave 0x4916` |
+
+All nine were caught:
+
+```
+run_tests: PASS planted fault 'MDIO read sampled one bit late' caught by management: ERROR: MDIO read of 3 gave 0x4916
+22 passed, 0 failed
+```
+
+`make eth-test` also runs the timing check on `tests/cases/eth/ooc_report_slow.json`,
+a report with eth_tx_clk at 158.40 MHz, and requires it to fail.
 
 ## Faults the bench found in the RTL
 
