@@ -122,7 +122,7 @@ Reset                Effect
 ===================  ===========================================================================
 ``eth_reset``        Both MACs stop at once, a frame on the wire is cut, and the PHY reset is
                      asserted and then held for ``PHY_RESET_CYCLES`` after the release. Both
-                     FIFOs and the echo buffer are emptied and pending replies are forgotten.
+                     FIFOs are emptied and pending replies are forgotten.
                      The addresses are copied again from the registers after the release.
 ``solve_rst``        Registers return to their reset values (addresses from the parameters),
                      counters read 0, an MDIO transfer is abandoned and the receive FIFO is

@@ -82,7 +82,7 @@ after a refusal, and the transmit scenario sends seven refusals back to back.
 | Check | Before | After |
 |---|---|---|
 | Refusal counter after seven refusals back to back | 4 of 5 (five in the first form of the test) | 7 of 7 |
-| Bulk datagrams sent after the refusals | 1 frame in 1,000 µs | 40 frames at 957.09 Mb/s |
+| Bulk datagrams sent after the refusals | 2 frames in the first 40 µs, fewer than 40 when the scenario timed out at 1,000 µs | 40 frames at 957.09 Mb/s |
 
 The MDIO fault (read data sampled one bit late) was first missed, because
 the registers read in turn had bit 15 equal to bit 0 of the register read
