@@ -132,7 +132,7 @@ module eth_core #(
         if (echo_write) echo_memory[echo_write_address] <= echo_wdata;
     end
 
-    // Register the RAM output once more, the transmitter reads each word three cycles after its address
+    // Register the RAM output once more, so each word appears two cycles after its address
     always_ff @(posedge eth_tx_clk) begin
         echo_ram_word <= echo_memory[echo_read_address];
         echo_word     <= echo_ram_word;

@@ -66,7 +66,7 @@ module eth_port #(
     logic [3:0] rxd_rise, rxd_fall, txd_rise, txd_fall;
     logic       rx_ctl_rise, rx_ctl_fall, tx_ctl_rise, tx_ctl_fall;
 
-    // Receive registers on the PHY clock, the PHY delays RXC by its internal delay
+    // Receive registers on the PHY clock, whose network delay places the sample inside the data eye
     for (genvar i = 0; i < 4; i++) begin : g_rxd
         IDDRX1F rxd_register (.D(rgmii_rxd[i]), .SCLK(rgmii_rxc), .RST(1'b0), .Q0(rxd_rise[i]), .Q1(rxd_fall[i]));
     end

@@ -297,21 +297,19 @@ module eth_rx
             crc        <= crc_byte(crc, data);
             error_seen <= error_seen || data_error;
 
-            // Addresses and type
             // Lengths, each flag set as the position passes its value
-            if (position == 11'd63)          reached_64     <= 1'b1;
-            if (position == 11'd1518)        over_1518      <= 1'b1;
-            if (position == ip_last)         ip_open        <= 1'b0;
+            if (position == 11'd63)        reached_64     <= 1'b1;
+            if (position == 11'd1518)      over_1518      <= 1'b1;
+            if (position == ip_last)       ip_open        <= 1'b0;
+            if (position == ip_length_end) length_reached <= 1'b1;
 
             // Body zone and last byte, decided a byte ahead
             if (is_ipv4 && (is_udp ? at(6'd41) : at(6'd33))) body_zone <= 1'b1;
-            if (position == ip_last)                                 body_zone <= 1'b0;
+            if (position == ip_last)                          body_zone <= 1'b0;
             at_ip_last <= position == ip_before_last;
-            if (position == ip_length_end)   length_reached <= 1'b1;
 
-            if (in_span(position, 0, 6)) begin
-                if (data != 8'hFF) mac_broadcast <= 1'b0;
-            end
+            // Addresses and type
+            if (in_span(position, 0, 6) && data != 8'hFF) mac_broadcast <= 1'b0;
             if (in_span(position, 6, 12)) source_mac <= {source_mac[39:0], data};
             if (at(6'd12)) high_byte <= data;
             if (at(6'd13)) begin
