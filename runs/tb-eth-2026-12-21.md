@@ -6,7 +6,9 @@ with a PHY model on its own receive clock, a register bus master on
 solve_clk, a stream reader on solve_clk and a stream writer on mem_clk. The
 IDDRX1F and ODDRX1F models are those of `tb/prims`. The short form took
 63 s and the full form 153 s from an empty build folder, most of it in the
-Verilator builds.
+Verilator builds. The short form passed again, 16 of 16, on d348f4c, whose
+RTL differs only in comments and in how three lines of the receive parser are
+grouped.
 
 ## Results
 
