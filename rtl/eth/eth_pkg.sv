@@ -1,0 +1,34 @@
+// Ethernet constants and CRC
+
+package eth_pkg;
+
+    localparam logic [15:0] UDP_PORT      = 16'd17750;
+    localparam logic [15:0] TYPE_IPV4     = 16'h0800;
+    localparam logic [15:0] TYPE_ARP      = 16'h0806;
+    localparam logic [31:0] CRC_RESIDUE   = 32'hDEBB20E3;
+    localparam int          MAX_PAYLOAD   = 1472;
+
+    // Advance the reflected CRC-32 register by one byte, least significant bit first
+    function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
+        logic [31:0] value;
+        value = crc;
+        for (int i = 0; i < 8; i++)
+            value = (value >> 1) ^ ((value[0] ^ data[i]) ? 32'hEDB88320 : 32'h0);
+        return value;
+    endfunction
+
+    // Position in lo..hi-1, both below 64, decoded from a constant mask so that no carry chain is built
+    function automatic logic in_span(input logic [10:0] position, input int lo, input int hi);
+        logic [63:0] mask;
+        mask = ((64'd1 << hi) - 64'd1) & ~((64'd1 << lo) - 64'd1);
+        return position[10:6] == 5'd0 && mask[position[5:0]];
+    endfunction
+
+    // Position at or beyond lo, below 64
+    function automatic logic from_position(input logic [10:0] position, input int lo);
+        logic [63:0] mask;
+        mask = ~((64'd1 << lo) - 64'd1);
+        return position[10:6] != 5'd0 || mask[position[5:0]];
+    endfunction
+
+endpackage

@@ -1,0 +1,396 @@
+// Receive MAC and frame filter
+
+module eth_rx
+    import eth_pkg::*;
+(
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic [3:0]  rxd_rise,
+    input  logic [3:0]  rxd_fall,
+    input  logic        ctl_rise,
+    input  logic        ctl_fall,
+
+    input  logic [47:0] our_mac,
+    input  logic [31:0] our_ip,
+
+    // Datagram FIFO write side
+    input  logic        fifo_rst,
+    input  logic        fifo_full,
+    output logic        fifo_write,
+    output logic [35:0] fifo_data,
+    output logic        fifo_commit,
+    output logic        fifo_discard,
+
+    // Echo buffer write port
+    output logic        echo_write,
+    output logic [8:0]  echo_address,
+    output logic [31:0] echo_data,
+
+    // Reply requests to the transmitter, held until it toggles done
+    output logic        arp_request,
+    input  logic        arp_done,
+    output logic [47:0] arp_mac,
+    output logic [31:0] arp_ip,
+    output logic        echo_request,
+    input  logic        echo_done,
+    output logic [47:0] echo_mac,
+    output logic [31:0] echo_ip,
+    output logic [15:0] echo_length,
+    output logic [15:0] echo_checksum,
+
+    // One toggle per counted event
+    output logic [7:0]  event_toggle
+);
+
+    typedef enum logic [2:0] {IDLE, PREAMBLE, FRAME, FINISH, VERDICT, SKIP} state_t;
+
+    localparam int GOOD = 0, FCS = 1, SHORT = 2, LONG = 3, RX_ERROR = 4, DROPPED = 5, OVERFLOW = 6, UDP = 7;
+
+    state_t      state;
+    logic [7:0]  data;
+    logic        data_valid, data_error;
+    logic [10:0] position;
+    logic [31:0] crc;
+    logic        error_seen;
+
+    logic        mac_ours, mac_broadcast, ip_ours, fields_ok;
+    logic        is_ipv4, is_arp, is_udp, is_icmp, port_ours, header_checksum_ok;
+    logic [7:0]  high_byte;
+    logic [15:0] checksum_operand;
+    logic [25:0] sum, header_sum;
+    logic [16:0] sum_folded, header_folded;
+    logic [47:0] source_mac;
+    logic [31:0] source_ip;
+    logic [15:0] source_port, ip_total, udp_length, icmp_checksum;
+    logic [10:0] ip_last, ip_before_last, ip_length_end;
+    logic        body_zone, at_ip_last;
+    logic        ip_open, length_reached, reached_64, over_1518;
+    logic [23:0] pack;
+    logic [1:0]  lane;
+    logic [8:0]  word_index;
+    logic        in_body, body_last, word_ready;
+    logic [31:0] word_aligned;
+    logic [7:0]  mac_match, mac_match_q;
+    logic [3:0]  ip_match, ip_match_q;
+    logic [2:0]  mac_index;
+    logic [1:0]  ip_index;
+    logic        mac_check, ip_check, good_frame, udp_frame, icmp_frame, arp_frame;
+    logic        body_write;
+    logic [35:0] body_word;
+    logic [3:0]  meta_slot;
+    logic        fifo_lost, echo_free_at_start;
+    logic        arp_synced, echo_synced, arp_free, echo_free;
+
+    logic        udp_ok, icmp_ok, arp_ok, length_ok, frame_ok, crc_ok, checksum_ok, udp_shape_ok;
+    logic [15:0] ip_payload, reply_checksum;
+    logic [16:0] reply_partial;
+
+    // Register the pins
+    always_ff @(posedge clk) begin
+        data       <= {rxd_fall, rxd_rise};
+        data_valid <= ctl_rise;
+        data_error <= ctl_rise ^ ctl_fall;
+    end
+
+    cdc_sync #(.WIDTH(2)) done_sync (
+        .clk(clk), .rst(rst), .async_in({arp_done, echo_done}), .sync_out({arp_synced, echo_synced})
+    );
+    assign arp_free  = arp_request == arp_synced;
+    assign echo_free = echo_request == echo_synced;
+
+    // Body bytes run from the first byte after the UDP or ICMP header to the end of the IP datagram
+    assign in_body    = state == FRAME && data_valid && body_zone;
+    assign body_last  = at_ip_last;
+    assign word_ready = in_body && (lane == 2'd3 || body_last);
+    assign checksum_operand = position[0] ? {high_byte, data} : {data, 8'd0};
+
+    always_comb begin
+        word_aligned = {pack[23:0], data};
+        case (lane)
+            2'd0:    word_aligned = {data, 24'd0};
+            2'd1:    word_aligned = {pack[7:0], data, 16'd0};
+            2'd2:    word_aligned = {pack[15:0], data, 8'd0};
+            default: word_aligned = {pack[23:0], data};
+        endcase
+    end
+
+    // Frame verdicts, from registered flags in the cycle after the end of the frame
+    assign length_ok = length_reached;
+    assign frame_ok  = !error_seen && reached_64 && !over_1518 && crc_ok;
+    assign udp_ok    = is_ipv4 && is_udp && mac_ours && ip_ours && fields_ok && header_checksum_ok && port_ours
+                       && length_ok && udp_shape_ok;
+    assign icmp_ok   = is_ipv4 && is_icmp && mac_ours && ip_ours && fields_ok && header_checksum_ok
+                       && length_ok && checksum_ok;
+    assign arp_ok  = is_arp && (mac_ours || mac_broadcast) && ip_ours && fields_ok;
+
+    // Datagram FIFO writes in two register stages: the body word and the metadata slot, then the FIFO word
+    always_ff @(posedge clk) begin
+        body_write <= !rst && word_ready && is_udp;
+        body_word  <= {body_last, 1'b0, lane + 2'd1, word_aligned};
+        meta_slot  <= '0;
+        if (state == FRAME && data_valid && is_ipv4 && is_udp) begin
+            meta_slot[0] <= at(6'd36);
+            meta_slot[1] <= at(6'd37);
+            meta_slot[2] <= at(6'd38);
+            meta_slot[3] <= at(6'd40);
+        end
+
+        fifo_write <= !rst && (body_write || meta_slot != 4'd0);
+        case (1'b1)
+            meta_slot[0]: fifo_data <= {4'd0, source_mac[47:16]};
+            meta_slot[1]: fifo_data <= {4'd0, source_mac[15:0], source_port};
+            meta_slot[2]: fifo_data <= {4'd0, source_ip};
+            meta_slot[3]: fifo_data <= {4'd0, udp_length - 16'd8, 16'd0};
+            default:      fifo_data <= body_word;
+        endcase
+    end
+
+    // Register the verdict terms in the cycle after the frame, act on them in the next
+    always_ff @(posedge clk) begin
+        if (state == FINISH) begin
+            good_frame <= frame_ok;
+            udp_frame  <= udp_ok;
+            icmp_frame <= icmp_ok;
+            arp_frame  <= arp_ok;
+        end
+        fifo_commit  <= !rst && state == VERDICT && good_frame && udp_frame && !fifo_lost;
+        fifo_discard <= !rst && state == VERDICT && !(good_frame && udp_frame && !fifo_lost);
+    end
+
+    // Echo buffer writes, registered on their way to the block RAM
+    always_ff @(posedge clk) begin
+        echo_write   <= !rst && in_body && !is_udp && word_ready && echo_free_at_start;
+        echo_address <= word_index;
+        echo_data    <= word_aligned;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state        <= IDLE;
+            position     <= '0;
+            arp_request  <= 1'b0;
+            echo_request <= 1'b0;
+            event_toggle <= '0;
+        end else begin
+            case (state)
+                IDLE:
+                    if (data_valid) state <= data == 8'hD5 ? FRAME : data == 8'h55 ? PREAMBLE : SKIP;
+                PREAMBLE:
+                    if (!data_valid)        state <= IDLE;
+                    else if (data == 8'hD5) state <= FRAME;
+                    else if (data != 8'h55) state <= SKIP;
+                SKIP:
+                    if (!data_valid) state <= IDLE;
+                FRAME:
+                    if (!data_valid) state <= FINISH;
+                FINISH:
+                    state <= VERDICT;
+                default:
+                    state <= IDLE;
+            endcase
+
+            // Verdict at the end of the frame, one counter each
+            if (state == VERDICT) begin
+                if (error_seen)                          event_toggle[RX_ERROR] <= !event_toggle[RX_ERROR];
+                else if (!reached_64)                    event_toggle[SHORT]    <= !event_toggle[SHORT];
+                else if (over_1518)                      event_toggle[LONG]     <= !event_toggle[LONG];
+                else if (!crc_ok)                        event_toggle[FCS]      <= !event_toggle[FCS];
+                else begin
+                    event_toggle[GOOD] <= !event_toggle[GOOD];
+                    if (udp_frame) begin
+                        if (fifo_lost) event_toggle[OVERFLOW] <= !event_toggle[OVERFLOW];
+                        else           event_toggle[UDP]      <= !event_toggle[UDP];
+                    end else if (icmp_frame) begin
+                        if (echo_free_at_start) echo_request <= !echo_request;
+                        else                    event_toggle[OVERFLOW] <= !event_toggle[OVERFLOW];
+                    end else if (arp_frame) begin
+                        if (arp_free) arp_request <= !arp_request;
+                        else          event_toggle[OVERFLOW] <= !event_toggle[OVERFLOW];
+                    end else begin
+                        event_toggle[DROPPED] <= !event_toggle[DROPPED];
+                    end
+                end
+            end
+
+            if (state != FRAME)                          position <= '0;
+            else if (data_valid && !(&position))         position <= position + 11'd1;
+        end
+    end
+
+    // Held reply fields, loaded only while the transmitter has no request of that kind
+    always_ff @(posedge clk) begin
+        if (state == VERDICT && good_frame) begin
+            if (arp_frame && arp_free && !udp_frame && !icmp_frame) begin
+                arp_mac <= source_mac;
+                arp_ip  <= source_ip;
+            end
+            if (icmp_frame && echo_free_at_start && !udp_frame) begin
+                echo_mac      <= source_mac;
+                echo_ip       <= source_ip;
+                echo_length   <= ip_payload;
+                echo_checksum <= reply_checksum;
+            end
+        end
+    end
+
+    // Header positions are decoded on six bits while the frame is in its first 64 bytes
+    function automatic logic at(input logic [5:0] n);
+        return !reached_64 && position[5:0] == n;
+    endfunction
+
+    // Compare the byte with every address byte at once, then pick the comparison by position
+    always_comb begin
+        for (int i = 0; i < 6; i++) mac_match[i] = data == our_mac[8*(5-i) +: 8];
+        mac_match[7:6] = '0;
+        for (int i = 0; i < 4; i++) ip_match[i] = data == our_ip[8*(3-i) +: 8];
+    end
+
+    always_ff @(posedge clk) begin
+        mac_match_q <= mac_match;
+        ip_match_q  <= ip_match;
+        mac_index   <= position[2:0];
+        ip_index    <= position[1:0] ^ 2'd2;
+        mac_check   <= state == FRAME && data_valid && in_span(position, 0, 6);
+        ip_check    <= state == FRAME && data_valid
+                       && ((is_ipv4 && in_span(position, 30, 34)) || (is_arp && in_span(position, 38, 42)));
+    end
+
+    // Byte parser
+    always_ff @(posedge clk) begin
+        crc_ok      <= crc == CRC_RESIDUE;
+        // Fold the wide sums once. The high part stays below 1,024, so a good sum folds to exactly
+        // 0x0FFFF and a second fold is never needed.
+        sum_folded    <= {1'b0, sum[15:0]} + {7'd0, sum[25:16]};
+        checksum_ok   <= sum_folded == 17'h0FFFF;
+        header_folded <= {1'b0, header_sum[15:0]} + {7'd0, header_sum[25:16]};
+        if (state != FRAME && state != FINISH && state != VERDICT) begin
+            crc                <= 32'hFFFFFFFF;
+            error_seen         <= 1'b0;
+            mac_ours           <= 1'b1;
+            mac_broadcast      <= 1'b1;
+            ip_ours            <= 1'b1;
+            fields_ok          <= 1'b1;
+            is_ipv4            <= 1'b0;
+            is_arp             <= 1'b0;
+            is_udp             <= 1'b0;
+            is_icmp            <= 1'b0;
+            port_ours          <= 1'b0;
+            header_checksum_ok <= 1'b0;
+            udp_shape_ok       <= 1'b0;
+            sum                <= '0;
+            ip_total           <= '0;
+            ip_last            <= 11'h7FE;
+            ip_before_last     <= 11'h7FE;
+            body_zone          <= 1'b0;
+            at_ip_last         <= 1'b0;
+            ip_length_end      <= 11'h7FE;
+            ip_open            <= 1'b1;
+            length_reached     <= 1'b0;
+            reached_64         <= 1'b0;
+            over_1518          <= 1'b0;
+            lane               <= '0;
+            word_index         <= '0;
+            fifo_lost          <= fifo_rst;
+            echo_free_at_start <= echo_free;
+        end else if (data_valid) begin
+            crc        <= crc_byte(crc, data);
+            error_seen <= error_seen || data_error;
+
+            // Lengths, each flag set as the position passes its value
+            if (position == 11'd63)        reached_64     <= 1'b1;
+            if (position == 11'd1518)      over_1518      <= 1'b1;
+            if (position == ip_last)       ip_open        <= 1'b0;
+            if (position == ip_length_end) length_reached <= 1'b1;
+
+            // Body zone and last byte, decided a byte ahead
+            if (is_ipv4 && (is_udp ? at(6'd41) : at(6'd33))) body_zone <= 1'b1;
+            if (position == ip_last)                          body_zone <= 1'b0;
+            at_ip_last <= position == ip_before_last;
+
+            // Addresses and type
+            if (in_span(position, 0, 6) && data != 8'hFF) mac_broadcast <= 1'b0;
+            if (in_span(position, 6, 12)) source_mac <= {source_mac[39:0], data};
+            if (at(6'd12)) high_byte <= data;
+            if (at(6'd13)) begin
+                is_ipv4 <= {high_byte, data} == TYPE_IPV4;
+                is_arp  <= {high_byte, data} == TYPE_ARP;
+            end
+
+            // IPv4 header
+            if (is_ipv4) begin
+                if (!reached_64) case (position[5:0])
+                    6'd14: if (data != 8'h45) fields_ok <= 1'b0;
+                    6'd16: ip_total[15:8] <= data;
+                    6'd17: ip_total[7:0]  <= data;
+                    6'd18: begin
+                        ip_last       <= 11'(ip_total) + 11'd13;
+                        ip_before_last <= 11'(ip_total) + 11'd12;
+                        ip_payload    <= ip_total - 16'd20;
+                        ip_length_end <= 11'(ip_total) + 11'd17;
+                        if (ip_total > 16'd1500 || ip_total < 16'd28) fields_ok <= 1'b0;
+                    end
+                    6'd20: if (data[5:0] != 6'd0) fields_ok <= 1'b0;
+                    6'd21: if (data != 8'd0) fields_ok <= 1'b0;
+                    6'd23: begin
+                        is_udp  <= data == 8'd17;
+                        is_icmp <= data == 8'd1;
+                    end
+                    6'd34: if (is_icmp && data != 8'd8) fields_ok <= 1'b0;
+                    6'd35: if (is_icmp && data != 8'd0) fields_ok <= 1'b0;
+                    default: ;
+                endcase
+                if (in_span(position, 26, 30)) source_ip <= {source_ip[23:0], data};
+                if (at(6'd34)) header_sum <= sum;
+                if (at(6'd36))
+                    header_checksum_ok <= header_folded == 17'h0FFFF;
+                if (at(6'd34) || at(6'd35)) source_port <= {source_port[7:0], data};
+                if (at(6'd36) && data != UDP_PORT[15:8]) port_ours <= 1'b0;
+                if (at(6'd36) && data == UDP_PORT[15:8]) port_ours <= 1'b1;
+                if (at(6'd37) && data != UDP_PORT[7:0])  port_ours <= 1'b0;
+                if (at(6'd36) || at(6'd37)) icmp_checksum <= {icmp_checksum[7:0], data};
+                if (at(6'd38) || at(6'd39)) udp_length <= {udp_length[7:0], data};
+                if (at(6'd38)) reply_partial <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
+                if (at(6'd39)) reply_checksum <= ~(reply_partial[15:0] + {15'd0, reply_partial[16]});
+                if (at(6'd40))
+                    udp_shape_ok <= udp_length == ip_payload
+                                    && (udp_length[15:4] != 12'd0 || (udp_length[3] && udp_length[2:0] != 3'd0));
+
+                // Header sum over bytes 14 to 33, then the ICMP sum over the rest of the datagram
+                if (from_position(position, 14) && ip_open) begin
+                    if (!position[0]) high_byte <= data;
+                    if (at(6'd34))            sum <= body_last ? {10'd0, data, 8'd0} : 26'd0;
+                    else if (position[0] || body_last) sum <= sum + {10'd0, checksum_operand};
+                end
+            end
+
+            // ARP request
+            if (is_arp) begin
+                if (!reached_64) case (position[5:0])
+                    6'd14, 6'd17, 6'd20: if (data != 8'h00) fields_ok <= 1'b0;
+                    6'd15, 6'd21:        if (data != 8'h01) fields_ok <= 1'b0;
+                    6'd16:               if (data != 8'h08) fields_ok <= 1'b0;
+                    6'd18:               if (data != 8'h06) fields_ok <= 1'b0;
+                    6'd19:               if (data != 8'h04) fields_ok <= 1'b0;
+                    default: ;
+                endcase
+                if (in_span(position, 22, 28)) source_mac <= {source_mac[39:0], data};
+                if (in_span(position, 28, 32)) source_ip <= {source_ip[23:0], data};
+            end
+
+            // Body words
+            if (in_body) begin
+                pack <= {pack[15:0], data};
+                lane <= lane + 2'd1;
+            end
+            if (word_ready) word_index <= word_index + 9'd1;
+            if (fifo_write && fifo_full) fifo_lost <= 1'b1;
+        end
+        if (fifo_rst) fifo_lost <= 1'b1;
+
+        // Address comparisons land one byte late
+        if (state == FRAME && mac_check && !mac_match_q[mac_index]) mac_ours <= 1'b0;
+        if (state == FRAME && ip_check && !ip_match_q[ip_index])    ip_ours  <= 1'b0;
+    end
+
+endmodule

@@ -1,0 +1,398 @@
+// Transmit MAC and frame builder
+
+module eth_tx
+    import eth_pkg::*;
+(
+    input  logic        clk,
+    input  logic        rst,
+
+    input  logic [47:0] our_mac,
+    input  logic [31:0] our_ip,
+
+    // Datagram FIFO read side
+    input  logic        fifo_rst,
+    input  logic        fifo_valid,
+    input  logic [35:0] fifo_data,
+    output logic        fifo_take,
+
+    // Echo buffer read port, the word at echo_address appears on echo_word two cycles later
+    output logic [8:0]  echo_address,
+    input  logic [31:0] echo_word,
+
+    // Reply requests from the receiver
+    input  logic        arp_request,
+    output logic        arp_done,
+    input  logic [47:0] arp_mac,
+    input  logic [31:0] arp_ip,
+    input  logic        echo_request,
+    output logic        echo_done,
+    input  logic [47:0] echo_mac,
+    input  logic [31:0] echo_ip,
+    input  logic [15:0] echo_length,
+    input  logic [15:0] echo_checksum,
+
+    // ODDRX1F inputs, rise is sent first
+    output logic [3:0]  txd_rise,
+    output logic [3:0]  txd_fall,
+    output logic        ctl_rise,
+    output logic        ctl_fall,
+
+    // ARP, ICMP and UDP frames started
+    output logic [2:0]  event_toggle
+);
+
+    typedef enum logic [2:0] {GAP, IDLE, PREAMBLE, FRAME, CHECK} state_t;
+    typedef enum logic [1:0] {KIND_ARP, KIND_ICMP, KIND_UDP} kind_t;
+
+    state_t      state;
+    kind_t       kind;
+    logic [3:0]  count;
+    logic [10:0] position, data_last, frame_last;
+    logic        data_open;
+    logic [1:0]  lane;
+    logic        previous_reply;
+
+    logic        arp_synced, echo_synced, arp_pending, echo_pending, udp_waiting;
+    logic [47:0] dst_mac;
+    logic [31:0] dst_ip;
+    logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, header_checksum;
+    logic [17:0] sum_fixed, sum_address, our_sum;
+    logic [19:0] sum_all;
+    logic [16:0] sum_folded;
+
+    logic        in_body;
+    logic [31:0] body_word, held_word;
+    logic        advance;
+    logic [7:0]  body_byte, next_byte;
+    logic [8:0]  echo_index;
+
+    logic [7:0]  line_byte, out_byte;
+    logic        line_enable, line_data, line_check, out_enable, broken;
+    logic [31:0] crc;
+
+    cdc_sync #(.WIDTH(2)) request_sync (
+        .clk(clk), .rst(rst), .async_in({arp_request, echo_request}), .sync_out({arp_synced, echo_synced})
+    );
+    // Register the requests, which change only while a frame is on the wire
+    always_ff @(posedge clk) begin
+        arp_pending  <= !rst && arp_synced != arp_done;
+        echo_pending <= !rst && echo_synced != echo_done;
+        udp_waiting  <= !rst && fifo_valid && !fifo_rst;
+    end
+
+    // Body position and source
+    assign in_body   = state == FRAME && kind != KIND_ARP && data_open
+                       && (kind == KIND_UDP ? from_position(position, 42) : from_position(position, 34));
+    assign body_word = kind == KIND_UDP ? fifo_data[31:0] : echo_word;
+    assign body_byte = lane == 2'd0 ? body_word[31:24] : held_word[8*(3-32'(lane)) +: 8];
+
+    // Hold each body word from its first byte on and advance its source in the next cycle, so that
+    // the block RAM read addresses come from registers
+    always_ff @(posedge clk) begin
+        if (lane == 2'd0) held_word <= body_word;
+        advance <= in_body && lane == 2'd0;
+    end
+
+    assign fifo_take    = !broken && !fifo_rst
+                          && ((state == PREAMBLE && kind == KIND_UDP && count < 4'd4) || (advance && kind == KIND_UDP));
+    assign echo_address = advance && kind == KIND_ICMP ? echo_index + 9'd1 : echo_index;
+
+    // Byte source of the next line byte, registered so the byte mux sees only a source code and the position
+    typedef enum logic [3:0] {
+        FROM_ZERO, FROM_CONSTANT, FROM_BODY, FROM_DST_MAC, FROM_OUR_MAC, FROM_OUR_IP, FROM_DST_IP, FROM_WORD
+    } source_t;
+
+    source_t     source, source_q, source_r;
+    logic [7:0]  constant, constant_q, constant_r, body_byte_q, body_byte_r;
+    logic [2:0]  mac_index, word_index;
+    logic        icmp_q;
+    logic [7:0]  dst_mac_byte, our_mac_byte, our_ip_byte, dst_ip_byte, word_byte;
+    logic        enable_q, data_q, check_q, enable_r, data_r, check_r;
+    logic [1:0]  our_ip_index, dst_ip_index;
+
+    always_comb begin
+        source   = FROM_ZERO;
+        constant = 8'h00;
+        if (state == PREAMBLE) begin
+            source   = FROM_CONSTANT;
+            constant = count == 4'd7 ? 8'hD5 : 8'h55;
+        end else if (state != FRAME || !data_open) begin
+            source = FROM_ZERO;
+        end else if (in_body && !(kind == KIND_ICMP && (position == 11'd34 || position == 11'd36 || position == 11'd37))) begin
+            source = FROM_BODY;
+        end else if (!from_position(position, 42)) begin
+            source = FROM_CONSTANT;
+            case (position[5:0])
+                6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:     source = FROM_DST_MAC;
+                6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:   source = FROM_OUR_MAC;
+                6'd12:                                  constant = 8'h08;
+                6'd13:                                  constant = kind == KIND_ARP ? 8'h06 : 8'h00;
+                default:
+                    if (kind == KIND_ARP) begin
+                        case (position[5:0])
+                            6'd15: constant = 8'h01;
+                            6'd16: constant = 8'h08;
+                            6'd18: constant = 8'h06;
+                            6'd19: constant = 8'h04;
+                            6'd21: constant = 8'h02;
+                            6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: source = FROM_OUR_MAC;
+                            6'd28, 6'd29, 6'd30, 6'd31:               source = FROM_OUR_IP;
+                            6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: source = FROM_DST_MAC;
+                            6'd38, 6'd39, 6'd40, 6'd41:               source = FROM_DST_IP;
+                            default: ;
+                        endcase
+                    end else begin
+                        case (position[5:0])
+                            6'd14:                              constant = 8'h45;
+                            6'd20:                              constant = 8'h40;
+                            6'd22:                              constant = 8'd64;
+                            6'd23:                              constant = kind == KIND_UDP ? 8'd17 : 8'd1;
+                            6'd34:                              constant = kind == KIND_UDP ? UDP_PORT[15:8] : 8'h00;
+                            6'd35:                              constant = UDP_PORT[7:0];
+                            6'd16, 6'd17, 6'd24, 6'd25, 6'd36, 6'd37, 6'd38, 6'd39:
+                                                                source = FROM_WORD;
+                            6'd26, 6'd27, 6'd28, 6'd29:         source = FROM_OUR_IP;
+                            6'd30, 6'd31, 6'd32, 6'd33:         source = FROM_DST_IP;
+                            default: ;
+                        endcase
+                    end
+            endcase
+        end
+    end
+
+    // Decode the position into small byte indexes first, then pick each field's byte, then the field.
+    // The IPv4 addresses start two bytes into a word, the ARP sender address on a word.
+    always_ff @(posedge clk) begin
+        source_q     <= source;
+        constant_q   <= constant;
+        body_byte_q  <= body_byte;
+        icmp_q       <= kind == KIND_ICMP;
+        our_ip_index <= kind == KIND_ARP ? position[1:0] : position[1:0] ^ 2'd2;
+        dst_ip_index <= position[1:0] ^ 2'd2;
+
+        case (position[5:0])
+            6'd0, 6'd6, 6'd22, 6'd32:  mac_index <= 3'd0;
+            6'd1, 6'd7, 6'd23, 6'd33:  mac_index <= 3'd1;
+            6'd2, 6'd8, 6'd24, 6'd34:  mac_index <= 3'd2;
+            6'd3, 6'd9, 6'd25, 6'd35:  mac_index <= 3'd3;
+            6'd4, 6'd10, 6'd26, 6'd36: mac_index <= 3'd4;
+            default:                   mac_index <= 3'd5;
+        endcase
+
+        case (position[5:0])
+            6'd16:   word_index <= 3'd0;
+            6'd17:   word_index <= 3'd1;
+            6'd24:   word_index <= 3'd2;
+            6'd25:   word_index <= 3'd3;
+            6'd36:   word_index <= 3'd4;
+            6'd37:   word_index <= 3'd5;
+            6'd38:   word_index <= 3'd6;
+            default: word_index <= 3'd7;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        source_r    <= source_q;
+        constant_r  <= constant_q;
+        body_byte_r <= body_byte_q;
+
+        dst_mac_byte <= dst_mac[8*(5-32'(mac_index)) +: 8];
+        our_mac_byte <= our_mac[8*(5-32'(mac_index)) +: 8];
+        our_ip_byte  <= our_ip[8*(3-32'(our_ip_index)) +: 8];
+        dst_ip_byte  <= dst_ip[8*(3-32'(dst_ip_index)) +: 8];
+
+        case (word_index)
+            3'd0:    word_byte <= ip_total[15:8];
+            3'd1:    word_byte <= ip_total[7:0];
+            3'd2:    word_byte <= header_checksum[15:8];
+            3'd3:    word_byte <= header_checksum[7:0];
+            3'd4:    word_byte <= icmp_q ? reply_checksum[15:8] : dst_port[15:8];
+            3'd5:    word_byte <= icmp_q ? reply_checksum[7:0] : dst_port[7:0];
+            3'd6:    word_byte <= udp_length[15:8];
+            default: word_byte <= udp_length[7:0];
+        endcase
+    end
+
+    always_comb begin
+        case (source_r)
+            FROM_CONSTANT: next_byte = constant_r;
+            FROM_BODY:     next_byte = body_byte_r;
+            FROM_DST_MAC:  next_byte = dst_mac_byte;
+            FROM_OUR_MAC:  next_byte = our_mac_byte;
+            FROM_OUR_IP:   next_byte = our_ip_byte;
+            FROM_DST_IP:   next_byte = dst_ip_byte;
+            FROM_WORD:     next_byte = word_byte;
+            default:       next_byte = 8'h00;
+        endcase
+    end
+
+    // Frame sequence
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state          <= GAP;
+            kind           <= KIND_UDP;
+            count          <= '0;
+            position       <= '0;
+            data_open      <= 1'b0;
+            lane           <= '0;
+            echo_index     <= '0;
+            previous_reply <= 1'b0;
+            arp_done       <= 1'b0;
+            echo_done      <= 1'b0;
+            event_toggle   <= '0;
+            enable_q       <= 1'b0;
+            data_q         <= 1'b0;
+            check_q        <= 1'b0;
+            enable_r       <= 1'b0;
+            data_r         <= 1'b0;
+            check_r        <= 1'b0;
+            line_enable    <= 1'b0;
+            line_data      <= 1'b0;
+            line_check     <= 1'b0;
+            line_byte      <= '0;
+        end else begin
+            enable_q    <= state == PREAMBLE || state == FRAME || state == CHECK;
+            data_q      <= state == FRAME;
+            check_q     <= state == CHECK;
+            enable_r    <= enable_q;
+            data_r      <= data_q;
+            check_r     <= check_q;
+            line_enable <= enable_r;
+            line_data   <= data_r;
+            line_check  <= check_r;
+            line_byte   <= next_byte;
+
+            case (state)
+                GAP: begin
+                    count <= count + 4'd1;
+                    if (count == 4'd10) state <= IDLE;
+                end
+
+                // Replies go first, but a waiting datagram goes next after any reply
+                IDLE: begin
+                    count      <= '0;
+                    lane       <= '0;
+                    echo_index <= '0;
+                    if (udp_waiting && previous_reply) begin
+                        kind <= KIND_UDP;
+                        previous_reply <= 1'b0;
+                        event_toggle[2] <= !event_toggle[2];
+                        state <= PREAMBLE;
+                    end else if (arp_pending) begin
+                        kind <= KIND_ARP;
+                        dst_mac <= arp_mac;
+                        dst_ip <= arp_ip;
+                        data_last <= 11'd41;
+                        previous_reply <= 1'b1;
+                        arp_done <= !arp_done;
+                        event_toggle[0] <= !event_toggle[0];
+                        state <= PREAMBLE;
+                    end else if (echo_pending) begin
+                        kind <= KIND_ICMP;
+                        dst_mac <= echo_mac;
+                        dst_ip <= echo_ip;
+                        ip_total <= echo_length + 16'd20;
+                        reply_checksum <= echo_checksum;
+                        data_last <= 11'(echo_length) + 11'd33;
+                        previous_reply <= 1'b1;
+                        event_toggle[1] <= !event_toggle[1];
+                        state <= PREAMBLE;
+                    end else if (udp_waiting) begin
+                        kind <= KIND_UDP;
+                        previous_reply <= 1'b0;
+                        event_toggle[2] <= !event_toggle[2];
+                        state <= PREAMBLE;
+                    end
+                end
+
+                // Fetch the datagram's metadata and form the IP header checksum
+                PREAMBLE: begin
+                    count <= count + 4'd1;
+                    if (kind == KIND_UDP) begin
+                        case (count)
+                            4'd0: dst_mac[47:16] <= fifo_data[31:0];
+                            4'd1: {dst_mac[15:0], dst_port} <= fifo_data[31:0];
+                            4'd2: dst_ip <= fifo_data[31:0];
+                            4'd3: payload_length <= fifo_data[31:16];
+                            4'd4: begin
+                                ip_total   <= payload_length + 16'd28;
+                                udp_length <= payload_length + 16'd8;
+                                data_last  <= 11'(payload_length) + 11'd41;
+                            end
+                            default: ;
+                        endcase
+                    end
+                    if (count == 4'd5) begin
+                        sum_fixed   <= 18'h4500 + 18'h4000 + {2'd0, 8'd64, kind == KIND_UDP ? 8'd17 : 8'd1}
+                                       + {2'd0, ip_total};
+                        sum_address <= our_sum + {2'd0, dst_ip[31:16]} + {2'd0, dst_ip[15:0]};
+                    end
+                    if (count == 4'd6) sum_all <= {2'd0, sum_fixed} + {2'd0, sum_address};
+                    if (count == 4'd7) begin
+                        sum_folded <= {1'b0, sum_all[15:0]} + {13'd0, sum_all[19:16]};
+                        frame_last <= data_last < 11'd59 ? 11'd59 : data_last;
+                        data_open  <= 1'b1;
+                        position   <= '0;
+                        state      <= FRAME;
+                    end
+                end
+
+                FRAME: begin
+                    position <= position + 11'd1;
+                    if (position == 11'd0) header_checksum <= ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
+                    if (in_body) lane <= lane + 2'd1;
+                    if (advance && kind == KIND_ICMP) echo_index <= echo_index + 9'd1;
+                    if (position == data_last) data_open <= 1'b0;
+                    // A datagram broken by a FIFO reset ends at the minimum length, its own length is lost
+                    if (position == frame_last || (broken && from_position(position, 59))) begin
+                        count <= '0;
+                        state <= CHECK;
+                    end
+                end
+
+                CHECK: begin
+                    count <= count + 4'd1;
+                    if (count == 4'd3) begin
+                        count <= '0;
+                        state <= GAP;
+                        if (kind == KIND_ICMP) echo_done <= !echo_done;
+                    end
+                end
+
+                default: state <= GAP;
+            endcase
+        end
+    end
+
+    // Send a datagram whose FIFO was reset under it with a wrong FCS, so that the receiver drops it
+    always_ff @(posedge clk) begin
+        if (rst || state == IDLE)                                     broken <= 1'b0;
+        else if (fifo_rst && kind == KIND_UDP && state != GAP)         broken <= 1'b1;
+    end
+
+    always_ff @(posedge clk) our_sum <= {2'd0, our_ip[31:16]} + {2'd0, our_ip[15:0]};
+
+    // Frame check sequence and output register
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            out_enable <= 1'b0;
+            out_byte   <= '0;
+            crc        <= 32'hFFFFFFFF;
+        end else begin
+            out_enable <= line_enable;
+            if (line_check) begin
+                out_byte <= broken ? crc[7:0] : ~crc[7:0];
+                crc      <= {8'hFF, crc[31:8]};
+            end else begin
+                out_byte <= line_byte;
+                crc      <= line_data ? crc_byte(crc, line_byte) : 32'hFFFFFFFF;
+            end
+        end
+    end
+
+    assign txd_rise = out_byte[3:0];
+    assign txd_fall = out_byte[7:4];
+    assign ctl_rise = out_enable;
+    assign ctl_fall = out_enable;
+
+endmodule
