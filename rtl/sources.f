@@ -29,6 +29,16 @@ rtl/sdram/sdram_core.sv
 rtl/sdram/sdram_pins.sv
 rtl/sdram/sdram_registers.sv
 rtl/sdram/sdram_subsystem.sv
+rtl/eth/eth_pkg.sv
+rtl/eth/eth_fifo.sv
+rtl/eth/eth_rx.sv
+rtl/eth/eth_tx.sv
+rtl/eth/eth_tx_write.sv
+rtl/eth/eth_rx_read.sv
+rtl/eth/eth_mdio.sv
+rtl/eth/eth_regs.sv
+rtl/eth/eth_core.sv
+rtl/eth/eth_port.sv
 rtl/scope/scope_select.sv
 rtl/scope/scope_control.sv
 rtl/scope/scope_fifo.sv

@@ -53,7 +53,7 @@ module dovetail_top (
 
     // ------------------------------------------------------------ clocks
 
-    logic gate_clk, solve_clk, mem_clk, eth_tx_clk, eth_txc_clk, eth_rx_clk, sup_clk;
+    logic gate_clk, solve_clk, mem_clk, eth_tx_clk, eth_txc_clk, sup_clk;
     logic pll_a_locked, pll_b_locked;
 
 `ifdef DOVETAIL_TB
@@ -81,7 +81,6 @@ module dovetail_top (
     );
 `endif
 
-    assign eth_rx_clk = rgmii_rxc;
 
     // ------------------------------------------------------------ resets
 
@@ -559,14 +558,7 @@ module dovetail_top (
         .node_step    (node_step)
     );
 
-    // Answer the host port's range with 0 until the MAC is wired
-    logic absent_host_ack;
 
-    always_ff @(posedge solve_clk)
-        absent_host_ack <= !solve_rst && slave_req && slave_select[4];
-
-    assign slave_ack[4]   = absent_host_ack;
-    assign slave_rdata[4] = '0;
 
     // Slow-network solver not wired yet
     assign node_valid = 1'b0;
@@ -592,22 +584,65 @@ module dovetail_top (
     assign trip_n = {2{!trip}};
     assign led_n  = {!trip, !running, !pll_b_locked, !pll_a_locked};
 
-    // ------------------------------------------------------------ Ethernet pins, idle until the host port exists
+    // ------------------------------------------------------------ Ethernet MAC, IPv4 and UDP
 
-    // Keep the receive samplers in place with their outputs unused
-    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : rgmii_rx
-        (* keep *) IDDRX1F sampler (.D(rgmii_rxd[bit_index]), .SCLK(eth_rx_clk), .RST(1'b0), .Q0(), .Q1());
-    end
-    (* keep *) IDDRX1F rx_ctl_sampler (.D(rgmii_rx_ctl), .SCLK(eth_rx_clk), .RST(1'b0), .Q0(), .Q1());
+`ifdef DOVETAIL_TB
+    localparam int PHY_RESET_CYCLES = 250;
+`else
+    localparam int PHY_RESET_CYCLES = 2**21;
+`endif
 
-    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : rgmii_tx
-        ODDRX1F driver (.SCLK(eth_tx_clk), .RST(1'b0), .D0(1'b0), .D1(1'b0), .Q(rgmii_txd[bit_index]));
-    end
-    ODDRX1F tx_ctl_driver (.SCLK(eth_tx_clk), .RST(1'b0), .D0(1'b0), .D1(1'b0), .Q(rgmii_tx_ctl));
-    ODDRX1F txc_driver (.SCLK(eth_txc_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+    logic mdio_out, mdio_oe;
 
-    assign mdc         = 1'b0;
-    assign phy_reset_n = 1'b0;
+    eth_port #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) ethernet (
+        .eth_tx_clk    (eth_tx_clk),
+        .eth_txc_clk   (eth_txc_clk),
+        .eth_reset     (board_reset || !pll_b_locked),
+        .solve_clk     (solve_clk),
+        .solve_rst     (solve_rst),
+        .mem_clk       (mem_clk),
+        .mem_rst       (mem_rst),
+        .rgmii_rxc     (rgmii_rxc),
+        .rgmii_rxd     (rgmii_rxd),
+        .rgmii_rx_ctl  (rgmii_rx_ctl),
+        .rgmii_txc     (rgmii_txc),
+        .rgmii_txd     (rgmii_txd),
+        .rgmii_tx_ctl  (rgmii_tx_ctl),
+        .mdc           (mdc),
+        .mdio_out      (mdio_out),
+        .mdio_oe       (mdio_oe),
+        .mdio_in       (mdio),
+        .phy_reset_n   (phy_reset_n),
+        .bus_req       (slave_req && slave_select[4]),
+        .bus_we        (slave_we),
+        .bus_addr      (slave_addr),
+        .bus_wdata     (slave_wdata),
+        .bus_ack       (slave_ack[4]),
+        .bus_rdata     (slave_rdata[4]),
+        .session_state (session_open ? {session_number, session_expected} : 32'd0),
+        .rx_valid      (host_rx_valid),
+        .rx_ready      (host_rx_ready),
+        .rx_data       (host_rx_data),
+        .rx_first      (host_rx_first),
+        .rx_last       (host_rx_last),
+        .rx_bytes      (host_rx_bytes),
+        .rx_src_mac    (host_rx_src_mac),
+        .rx_src_ip     (host_rx_src_ip),
+        .rx_src_port   (host_rx_src_port),
+        .rx_length     (host_rx_length),
+        .tx_valid      (host_tx_valid),
+        .tx_ready      (host_tx_ready),
+        .tx_data       (host_tx_data),
+        .tx_first      (host_tx_first),
+        .tx_last       (host_tx_last),
+        .tx_bytes      (host_tx_bytes),
+        .tx_dst_mac    (host_tx_dst_mac),
+        .tx_dst_ip     (host_tx_dst_ip),
+        .tx_dst_port   (host_tx_dst_port),
+        .tx_length     (host_tx_length)
+    );
+
+    assign mdio = mdio_oe ? mdio_out : 1'bz;
 
     // ------------------------------------------------------------ scope capture and trigger
 
@@ -776,17 +811,5 @@ module dovetail_top (
         .sdram_dq                 (sdram_dq)
     );
 
-
-    // MAC and scope record manager not wired yet
-    assign host_rx_valid    = 1'b0;
-    assign host_rx_data     = '0;
-    assign host_rx_first    = 1'b0;
-    assign host_rx_last     = 1'b0;
-    assign host_rx_bytes    = '0;
-    assign host_rx_src_mac  = '0;
-    assign host_rx_src_ip   = '0;
-    assign host_rx_src_port = '0;
-    assign host_rx_length   = '0;
-    assign host_tx_ready    = 1'b1;
 
 endmodule

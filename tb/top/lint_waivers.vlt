@@ -61,3 +61,20 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'capture_r
 
 // The scope keeps record numbers modulo 2^16, so the readout compares their low half
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'check_record'[31:16]*"
+
+// Unused handshake outputs of the MAC's address mailboxes are left open by name
+lint_off -rule PINCONNECTEMPTY -file "*rtl/eth/eth_core.sv"
+
+// The MAC's FIFO and counter crossings take the other side's reset as an asynchronous assert
+lint_off -rule SYNCASYNCNET -file "*rtl/eth/*"
+
+// The MAC's transmitter counts payload words by tx_length, so the flag bits of the FIFO word are not read
+lint_off -rule UNUSEDSIGNAL -file "*rtl/eth/eth_tx.sv" -match "*'fifo_data'[35:32]*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/eth/eth_rx_read.sv" -match "*'fifo_data'[34]*"
+
+// The host watchdog sits inside the host port, so its alive pulse leaves only for the testbench
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'host_alive'*"
+
+// In the testbench build the direct register port replaces the JTAG bridge, so the arbiter's JTAG answer goes nowhere
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'jtag_ack'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'jtag_rdata'*"
