@@ -1,0 +1,45 @@
+# Host side of the top-level testbench: PHY model, codecs, host client and their self test
+
+HOSTTB_BUILD := $(BUILD)/hosttb
+HOSTTB_CXXFLAGS := -O2 -std=c++17 -Wall -Wextra -MMD -MP -Imodel/include -Itb/top/host
+HOSTTB_COMMON := host_client protocol_cases probes selftest
+HOSTTB_PLANTED := net rgmii_phy responder
+HOSTTB_PLANTS := 1 2 3 4
+HOSTTB_COMMON_OBJECTS := $(HOSTTB_COMMON:%=$(HOSTTB_BUILD)/obj/%.o)
+
+.PHONY: hosttb-selftest
+
+$(HOSTTB_BUILD)/obj/%.o: tb/top/host/%.cpp
+	@mkdir -p $(@D)
+	g++ $(HOSTTB_CXXFLAGS) -c $< -o $@
+
+$(HOSTTB_BUILD)/selftest: $(HOSTTB_COMMON_OBJECTS) $(HOSTTB_PLANTED:%=$(HOSTTB_BUILD)/obj/%.o) $(MODEL_LIBRARY)
+	g++ -o $@ $^
+
+# Files with a planted fault are built once more for each fault
+define HOSTTB_PLANT_RULES
+$(HOSTTB_BUILD)/plant$(1)/%.o: tb/top/host/%.cpp
+	@mkdir -p $$(@D)
+	g++ $(HOSTTB_CXXFLAGS) -DHOSTTB_PLANT=$(1) -c $$< -o $$@
+
+$(HOSTTB_BUILD)/plant$(1)/selftest: $(HOSTTB_COMMON_OBJECTS) $(HOSTTB_PLANTED:%=$(HOSTTB_BUILD)/plant$(1)/%.o) $(MODEL_LIBRARY)
+	g++ -o $$@ $$^
+endef
+$(foreach plant,$(HOSTTB_PLANTS),$(eval $(call HOSTTB_PLANT_RULES,$(plant))))
+
+hosttb-selftest: $(HOSTTB_BUILD)/selftest $(HOSTTB_PLANTS:%=$(HOSTTB_BUILD)/plant%/selftest)
+	@echo "hosttb: self test of the PHY model, codecs, host client and probe words"
+	$(HOSTTB_BUILD)/selftest --cases tests/cases/protocol | tee $(HOSTTB_BUILD)/selftest.log
+	@grep -q '^[1-9][0-9]* passed, 0 failed$$' $(HOSTTB_BUILD)/selftest.log
+	@for plant in $(HOSTTB_PLANTS); do \
+	    echo "hosttb: planted fault $$plant must fail"; \
+	    if $(HOSTTB_BUILD)/plant$$plant/selftest --cases tests/cases/protocol --short > $(HOSTTB_BUILD)/plant$$plant.log 2>&1; then \
+	        echo "hosttb: FAIL planted fault $$plant passed"; exit 1; \
+	    fi; \
+	    grep -m 2 'FAIL' $(HOSTTB_BUILD)/plant$$plant.log; tail -1 $(HOSTTB_BUILD)/plant$$plant.log; \
+	done
+	@echo "hosttb: passed"
+
+CHECK_TARGETS += hosttb-selftest
+
+-include $(wildcard $(HOSTTB_BUILD)/obj/*.d $(HOSTTB_BUILD)/plant*/*.d)

@@ -1,0 +1,119 @@
+// RGMII PHY model
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <string>
+#include <vector>
+
+#include "net.hpp"
+
+namespace hosttb {
+
+constexpr int64_t kFsPerNs = 1000000;
+
+struct SendOptions {
+    bool bad_fcs = false;
+    int preamble = 7;                 // 0x55 bytes before the SFD
+    int rx_error_at = -1;             // byte after the SFD that carries RX_ER, -1 for none
+    int gap = 12;                     // idle cycles after the frame
+};
+
+// One frame seen on the transmit pins, with what was wrong with it
+struct SeenFrame {
+    Bytes data;                       // destination to payload, FCS removed
+    int preamble = 0;
+    bool sfd_ok = false;
+    bool fcs_ok = false;
+    bool length_ok = false;
+    bool gap_ok = true;
+    int gap = -1;                     // idle cycles before it, -1 for the first frame
+    bool tx_error = false;
+    int64_t start_fs = 0;
+    int64_t end_fs = 0;
+    std::vector<std::string> problems;
+    bool good() const { return problems.empty(); }
+};
+
+struct PhyCounters {
+    uint64_t sent = 0;
+    uint64_t seen = 0;
+    uint64_t seen_bad = 0;
+    uint64_t bad_fcs = 0;
+    uint64_t bad_preamble = 0;
+    uint64_t short_frames = 0;
+    uint64_t long_frames = 0;
+    uint64_t short_gaps = 0;
+    uint64_t tx_errors = 0;
+    uint64_t false_carrier = 0;
+    int min_gap = 1 << 30;
+};
+
+class RgmiiPhy {
+public:
+    // rxc runs at 125 MHz x (1 + ppm), its first rising edge at phase_fs; data changes skew_fs before each edge
+    RgmiiPhy(std::string name, double ppm = 0.0, int64_t phase_fs = 0, int64_t skew_fs = 2 * kFsPerNs);
+
+    void set_drift(double ppm);
+    double drift() const { return ppm_; }
+    uint8_t idle_nibble = 0xD;        // in-band status between frames: link up, 1000 Mb/s, full duplex
+
+    // Receive pins, driven by the model
+    bool rxc() const { return rxc_; }
+    uint8_t rxd() const { return rxd_; }
+    bool rx_ctl() const { return rx_ctl_; }
+    int64_t next_event_fs() const;
+    void advance(int64_t now_fs);
+
+    // Transmit pins, sampled on both edges of txc
+    void sample(int64_t now_fs, bool txc, uint8_t txd, bool tx_ctl);
+
+    // Queue a frame without FCS for the receive pins
+    void send(const Bytes& frame, const SendOptions& options = SendOptions());
+    bool sending() const { return !symbols_.empty() || cycle_open_; }
+    size_t queued_cycles() const { return symbols_.size(); }
+
+    std::function<void(const SeenFrame&)> on_frame;
+    PhyCounters counters;
+    std::string name;
+
+private:
+    struct Symbol {
+        uint8_t byte;
+        bool valid;
+        bool error;
+    };
+
+    int64_t edge_time(uint64_t edge) const;
+    void finish_frame(int64_t now_fs);
+    void cycle(int64_t now_fs, uint8_t byte, bool enable, bool error);
+
+    // receive generator
+    double ppm_;
+    long double origin_fs_;
+    long double half_fs_;
+    uint64_t edge_ = 0;               // next clock edge, even edges rise
+    bool data_done_ = false;          // data of edge_ already applied
+    int64_t skew_fs_;
+    std::deque<Symbol> symbols_;
+    Symbol current_{0, false, false};
+    bool cycle_open_ = false;
+    bool rxc_ = false;
+    uint8_t rxd_ = 0;
+    bool rx_ctl_ = false;
+
+    // transmit checker
+    bool txc_known_ = false;
+    bool txc_ = false;
+    uint8_t low_nibble_ = 0;
+    bool enable_ = false;
+    bool in_frame_ = false;
+    Bytes raw_;
+    bool frame_error_ = false;
+    int64_t frame_start_fs_ = 0;
+    int idle_cycles_ = 0;
+    bool seen_any_ = false;
+};
+
+}  // namespace hosttb
