@@ -7,7 +7,7 @@ HOSTTB_PLANTED := net rgmii_phy responder
 HOSTTB_PLANTS := 1 2 3 4
 HOSTTB_COMMON_OBJECTS := $(HOSTTB_COMMON:%=$(HOSTTB_BUILD)/obj/%.o)
 
-.PHONY: hosttb-selftest
+.PHONY: hosttb-selftest hosttb-scenarios-compile
 
 $(HOSTTB_BUILD)/obj/%.o: tb/top/host/%.cpp
 	@mkdir -p $(@D)
@@ -27,7 +27,12 @@ $(HOSTTB_BUILD)/plant$(1)/selftest: $(HOSTTB_COMMON_OBJECTS) $(HOSTTB_PLANTED:%=
 endef
 $(foreach plant,$(HOSTTB_PLANTS),$(eval $(call HOSTTB_PLANT_RULES,$(plant))))
 
-hosttb-selftest: $(HOSTTB_BUILD)/selftest $(HOSTTB_PLANTS:%=$(HOSTTB_BUILD)/plant%/selftest)
+# The scenarios link only with the verilated image, so the self test compiles them alone
+hosttb-scenarios-compile:
+	@echo "hosttb: compiling the top-level host scenarios against the bench header"
+	g++ $(HOSTTB_CXXFLAGS) -Itb/top -fsyntax-only tb/top/host/scenarios.cpp tb/top/host/host_bench.cpp
+
+hosttb-selftest: $(HOSTTB_BUILD)/selftest $(HOSTTB_PLANTS:%=$(HOSTTB_BUILD)/plant%/selftest) hosttb-scenarios-compile
 	@echo "hosttb: self test of the PHY model, codecs, host client and probe words"
 	$(HOSTTB_BUILD)/selftest --cases tests/cases/protocol | tee $(HOSTTB_BUILD)/selftest.log
 	@grep -q '^[1-9][0-9]* passed, 0 failed$$' $(HOSTTB_BUILD)/selftest.log

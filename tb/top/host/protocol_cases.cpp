@@ -86,6 +86,8 @@ private:
     std::map<std::string, Frame> frames_;
     std::map<std::string, Answer> answers_;
     uint64_t slow_step_ = 0;
+    uint16_t last_session_ = 0;
+    uint16_t last_sent_ = 0;
 };
 
 bool Runner::operation(const std::vector<std::string>& words, size_t at, uint16_t session, uint16_t sequence,
@@ -332,6 +334,10 @@ void Runner::line(int number_in_file, const std::string& text) {
         outcome = trim(body.substr(arrow + 2));
     }
     const auto words = split(step);
+    if (words.size() > 1 && words[0] == "send" && target_.outcomes.count(words[1])) {
+        log_("  " + words[1] + ": outcome " + target_.outcomes.at(words[1]) + " instead of " + outcome);
+        outcome = target_.outcomes.at(words[1]);
+    }
     result_.steps++;
     const std::string& kind = words[0];
 
@@ -374,6 +380,8 @@ void Runner::line(int number_in_file, const std::string& text) {
         }
         frames_[words[1]] = frame;
         last_sequence_[words[2]] = uint16_t(sequence);
+        last_session_ = frame.session;
+        last_sent_ = frame.sequence;
         const size_t from = client_.mark();
         client_.send_raw(frame.bytes);
         expect(words[1], frame, from, outcome);
@@ -425,7 +433,7 @@ void Runner::line(int number_in_file, const std::string& text) {
         return;
     }
     if (kind == "reset" && words.size() == 2 && words[1] == "solve_clk") {
-        if (target_.reset_register_domain())
+        if (target_.reset_register_domain(last_session_, uint16_t(last_sent_ + 1)))
             pass();
         else
             fail("the solve_clk reset did not start");

@@ -3,6 +3,7 @@
 
 #include <cstdint>
 #include <functional>
+#include <map>
 #include <string>
 #include <vector>
 
@@ -15,10 +16,12 @@ struct CaseTarget {
     std::function<void(int64_t)> wait;                    // let time pass
     std::function<bool(int, uint64_t*)> wait_offset;      // wait for offset s, give the slow step m
     std::function<bool()> wait_boundary;
-    std::function<bool()> reset_register_domain;          // start a solve_clk domain reset
+    // Start a solve_clk domain reset; given the session and the sequence after the last request sent
+    std::function<bool(uint16_t, uint16_t)> reset_register_domain;
     std::function<bool()> wait_reset_released;
     int64_t none_wait_fs = 100 * kUsFs;                   // how long a step waits when no answer is expected
     int64_t answer_wait_fs = 100 * kUsFs;
+    std::map<std::string, std::string> outcomes;          // outcome to use instead, by frame name
 };
 
 struct CaseResult {

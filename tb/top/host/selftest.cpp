@@ -449,7 +449,7 @@ void case_tests(const std::string& folder, bool short_run) {
                                        40 * kUsFs);
         };
         // Hold the stand-in's reset for 5 us, so that a request sent after the pulse still meets it
-        target.reset_register_domain = [&] {
+        target.reset_register_domain = [&](uint16_t, uint16_t) {
             responder.reset_register_domain(link.wire.now, 5 * kUsFs);
             return true;
         };

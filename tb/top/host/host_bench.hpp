@@ -1,0 +1,103 @@
+// Host port on the pins of the top-level bench
+#pragma once
+
+#include <cstdint>
+#include <functional>
+#include <string>
+#include <utility>
+#include <vector>
+
+#include "bench.hpp"
+#include "host_client.hpp"
+#include "probes.hpp"
+#include "rgmii_phy.hpp"
+
+namespace hosttb {
+
+// Scope registers in 0x00020..0x0003F
+struct ScopeMap {
+    uint32_t arm = 0x00020;
+    uint32_t trigger = 0x00021;
+    uint32_t release = 0x00022;
+    uint32_t record = 0x00023;
+    uint32_t pretrigger = 0x00024;            // sample sets before the trigger
+    uint32_t length = 0x00025;                // sample sets in the record
+    uint32_t position = 0x00026;              // record offset of the trigger, in words
+    uint32_t status = 0x00027;
+    uint32_t state_mask = 0x3;
+    uint32_t idle = 0, armed = 1, triggered = 2, held = 3;
+};
+
+// SDRAM controller and arbiter registers in 0x00040..0x0005F
+struct MemoryMap {
+    uint32_t mode = 0x00040;
+    uint32_t corrected = 0x00041;
+    uint32_t uncorrectable = 0x00042;
+    uint32_t last_error = 0x00043;
+    uint32_t clear = 0x00044;
+    uint32_t fixed = 0, round_robin = 1;
+};
+
+class HostBench {
+public:
+    explicit HostBench(tb::Bench& bench, double phy_ppm = 100.0, int64_t phy_phase_fs = 1300000);
+
+    // Called by the bench: the PHY's next pin change, the pins before eval, the transmit pins after it,
+    // and every model step with the record it took
+    int64_t next_event_fs() const { return phy.next_event_fs(); }
+    void before_eval(int64_t now_fs) { phy.advance(now_fs); }
+    void after_eval(int64_t now_fs, bool txc, uint8_t txd, bool tx_ctl) { phy.sample(now_fs, txc, txd, tx_ctl); }
+    void on_step(uint64_t sequence, const dovetail::StepResult& result, const dovetail::GateRecord& record);
+
+    // Set by the bench: a model write with the bench's apply rules, queued when the request is sent;
+    // a bit flip in the SDRAM word that holds a record offset; the solve_clk reset probe; the design's
+    // step index in a cycle with a tick and a step, else -1; the trip outputs
+    std::function<void(uint32_t, uint32_t, tb::Apply)> model_write;
+    std::function<bool(uint32_t, int)> flip_record_bits;
+    std::function<bool()> solve_reset;
+    std::function<int64_t()> tick_step;
+    std::function<bool()> tripped;
+
+    // Host operations through the pins
+    bool connect();
+    bool write(uint32_t address, const std::vector<uint32_t>& words, tb::Apply apply = tb::Apply::kNextStep);
+    bool write_block(const std::vector<std::pair<uint32_t, uint32_t>>& writes, tb::Apply apply = tb::Apply::kNextStep);
+    uint32_t read(uint32_t address, bool* ok = nullptr);
+    bool load_image(const std::vector<dovetail::RegisterWrite>& image);
+    bool start_plant(const std::vector<dovetail::RegisterWrite>& image);
+    bool configure_outputs(const std::vector<std::pair<int, int>>& sources, int gain);
+    bool configure_probes(const ProbeSetup& setup);
+
+    // Capture
+    bool capture(uint32_t pretrigger_sets, uint32_t length_sets, uint32_t* record, int64_t limit_fs);
+    uint32_t scope_state();
+    bool wait_scope(uint32_t state, int64_t limit_fs);
+
+    // Runs the bench without its time-out error, false when limit_fs passed
+    bool run_until(const std::function<bool()>& done, int64_t limit_fs);
+
+    tb::Bench& bench;
+    RgmiiPhy phy;
+    HostStack stack;
+    HostClient client;
+    ProbeExpect probes;
+    ScopeMap scope;
+    MemoryMap memory;
+    uint64_t model_sequence = 0;              // last model step seen
+};
+
+struct HostScenario {
+    std::string name;
+    std::function<void(tb::Bench&, HostBench&)> body;
+    bool full_only = false;
+};
+
+struct HostOptions {
+    std::string plants = "build/plants";
+    std::string cases = "tests/cases/protocol";
+    bool full = false;
+};
+
+std::vector<HostScenario> host_scenarios(const HostOptions& options);
+
+}  // namespace hosttb

@@ -1,0 +1,458 @@
+// Top-level scenarios through the host port
+
+#include <algorithm>
+#include <cstdio>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "host_bench.hpp"
+#include "protocol_cases.hpp"
+
+namespace hosttb {
+
+namespace {
+
+namespace reg = dovetail::reg;
+using tb::Bench;
+using tb::kNs;
+using tb::kUs;
+
+HostOptions options;
+
+std::vector<dovetail::RegisterWrite> plant_image(const std::string& plant) {
+    // Leave out the slow-network bank, so that both sides take the external inputs from the source registers
+    std::vector<dovetail::RegisterWrite> writes;
+    for (const auto& write : dovetail::read_load_image(options.plants + "/" + plant + ".load"))
+        if (write.address < reg::kSlowBank)
+            writes.push_back(write);
+    return writes;
+}
+
+std::vector<std::pair<int, int>> engine_sources(int engine) {
+    std::vector<std::pair<int, int>> sources;
+    for (int channel = 0; channel < 32; channel++)
+        sources.push_back({16 * engine + channel % 16, 0});
+    return sources;
+}
+
+// One probe of every source kind, and values that saturate
+ProbeSetup mixed_probes() {
+    ProbeSetup setup;
+    const int sources[kProbes] = {0,   1,   2,   3,   4,   5,   6,   7,   8,   9,   16,  31,  64,  65,  80,  81,
+                                  82,  83,  84,  85,  93,  192, 193, 194, 195, 243, 128, 191, 255, 110, 0,   0};
+    for (int probe = 0; probe < kProbes; probe++) {
+        setup.source[probe] = uint8_t(sources[probe]);
+        setup.shift[probe] = probe == 10 || probe == 11 ? 4 : 0;
+    }
+    setup.shift[30] = 16;
+    setup.shift[31] = 8;
+    return setup;
+}
+
+// Start of the record in model steps, placed by search on the words before the first skipped one
+int64_t place_record(HostBench& host, const std::vector<uint32_t>& words, uint32_t before_word) {
+    const size_t sets = std::min<size_t>(words.size(), before_word) / kSetWords;
+    if (sets < 4)
+        return -1;
+    const std::vector<uint32_t> prefix(words.begin(), words.begin() + sets * kSetWords);
+    const ProbeMatch match = host.probes.compare(prefix);
+    return match.ok ? match.first_sequence : -1;
+}
+
+// Every word of a readout against the model, apart from the listed offsets
+size_t compare_words(HostBench& host, const std::vector<uint32_t>& words, int64_t first_sequence,
+                     const std::vector<uint32_t>& skip, std::string& first_difference) {
+    size_t differences = 0;
+    const auto& sets = host.probes.sets();
+    auto it = sets.find(uint64_t(first_sequence));
+    for (size_t set = 0; set * kSetWords < words.size(); set++, ++it) {
+        if (it == sets.end()) {
+            first_difference = "the model has no sample set for record set " + std::to_string(set);
+            return differences + 1;
+        }
+        const auto expected = it->second.words();
+        for (int word = 0; word < kSetWords; word++) {
+            const uint32_t offset = uint32_t(set * kSetWords + word);
+            if (std::find(skip.begin(), skip.end(), offset) != skip.end() || expected[word] == words[offset])
+                continue;
+            if (differences++ == 0) {
+                char text[160];
+                std::snprintf(text, sizeof text, "word %u (n = %llu): record %08x, model %08x", offset,
+                              (unsigned long long)it->second.n, words[offset], expected[word]);
+                first_difference = text;
+            }
+        }
+    }
+    return differences;
+}
+
+void summary(Bench& bench, HostBench& host) {
+    std::printf("  %llu records, %llu steps, %llu frames, %llu words compared; PHY saw %llu frames, %llu bad, "
+                "shortest gap %d cycles\n",
+                (unsigned long long)bench.records_checked, (unsigned long long)bench.steps_compared,
+                (unsigned long long)bench.frames_checked, (unsigned long long)bench.words_checked,
+                (unsigned long long)host.phy.counters.seen, (unsigned long long)host.phy.counters.seen_bad,
+                host.phy.counters.min_gap == (1 << 30) ? -1 : host.phy.counters.min_gap);
+    bench.check(host.phy.counters.seen_bad == 0 && host.stack.bad_frames == 0,
+                "every frame from the image well formed (" + std::to_string(host.stack.bad_frames) + " bad" +
+                    (host.stack.problems.empty() ? std::string() : ", first: " + host.stack.problems[0]) + ")");
+}
+
+// Connect, load and start inverter_rl with its PWM over the host port, and set the probes
+bool prepare(Bench& bench, HostBench& host) {
+    if (!host.connect())
+        return false;
+    bench.calibrate();
+    host.configure_outputs(engine_sources(0), 0x4000);
+    if (!host.start_plant(plant_image("inverter_rl")))
+        return false;
+    bench.schedule_gates(dovetail::read_stimulus(options.plants + "/inverter_rl.stim").gates, bench.now());
+    return host.configure_probes(mixed_probes());
+}
+
+// ---------------------------------------------------------------- scenarios
+
+// ARP, echo, a session, and frames the MAC must drop
+void host_link(Bench& bench, HostBench& host) {
+    bench.set_drift(tb::kEth, -100);
+    if (!host.connect())
+        return;
+
+    // Each faulty frame carries a valid read, which must go unanswered
+    struct Faulty {
+        const char* what;
+        SendOptions options;
+        size_t pad;
+    };
+    SendOptions bad_fcs, rx_error, runt;
+    bad_fcs.bad_fcs = true;
+    rx_error.rx_error_at = 40;
+    std::vector<Faulty> faulty = {{"bad FCS", bad_fcs, 0}, {"RX_ER in byte 40", rx_error, 0}, {"1,530-byte frame", SendOptions(), 1472}};
+    for (const auto& item : faulty) {
+        const uint16_t sequence = host.client.next_sequence();
+        Bytes payload = host.client.request(kRead, host.client.session(), sequence, reg::kIdentity, 1);
+        Bytes frame = udp_frame(host.stack.host, host.stack.image, payload, 9, true);
+        if (item.pad)
+            frame.resize(frame.size() + item.pad, 0);
+        const size_t from = host.client.mark();
+        host.stack.send_frame(frame, item.options);
+        const Answer answer = host.client.wait_answer(host.client.session(), sequence, kRead, from, 30 * kUs);
+        bench.check(!answer.received, std::string(item.what) + " dropped by the MAC");
+    }
+
+    // A runt that would be an ARP request
+    ArpPacket arp;
+    arp.sender_mac = host.stack.host.mac;
+    arp.sender_ip = host.stack.host.ip;
+    arp.target_ip = host.stack.image.ip;
+    EthernetFrame ethernet;
+    ethernet.destination = kBroadcast;
+    ethernet.source = host.stack.host.mac;
+    ethernet.type = kTypeArp;
+    ethernet.payload = encode_arp(arp);
+    const uint64_t replies = host.stack.arp_replies;
+    host.stack.send_frame(encode_ethernet(ethernet, false));
+    host.run_until([] { return false; }, 20 * kUs);
+    bench.check(host.stack.arp_replies == replies, "a 46-byte ARP runt dropped by the MAC");
+
+    // A datagram with a wrong IPv4 checksum and one to another port
+    Bytes bad_header = udp_frame(host.stack.host, host.stack.image,
+                                 host.client.request(kRead, host.client.session(), host.client.next_sequence(), 0, 1), 10, true);
+    bad_header[14 + 10] ^= 0x40;
+    Endpoint elsewhere = host.stack.image;
+    elsewhere.port = 17751;
+    const uint16_t sequence = host.client.next_sequence();
+    const size_t from = host.client.mark();
+    host.stack.send_frame(bad_header);
+    host.stack.send_frame(udp_frame(host.stack.host, elsewhere,
+                                    host.client.request(kRead, host.client.session(), sequence, 0, 1), 11, true));
+    const Answer none = host.client.wait_answer(host.client.session(), sequence, kRead, from, 30 * kUs);
+    bench.check(!none.received, "wrong IPv4 checksum and wrong UDP port dropped");
+
+    // The link still works, and every answer is well formed
+    bool ok = false;
+    const uint32_t identity = host.client.read_word(reg::kIdentity, &ok);
+    bench.check(ok && identity == reg::kIdentityValue, "identity read after the faulty frames");
+    std::vector<uint32_t> words;
+    const Answer block = host.client.read(reg::kIdentity, 256, &words);
+    bench.check(block.ok() && words.size() == 256 && words[0] == reg::kIdentityValue,
+                "a read of 256 words answered in one datagram");
+    summary(bench, host);
+}
+
+// Plant over Ethernet, capture and readout compared with the model word for word
+void host_capture(Bench& bench, HostBench& host) {
+    uint32_t record = 0;
+    if (!prepare(bench, host) || !host.capture(64, 256, &record, 200 * kUs))
+        return;
+    const Readout readout = host.client.readout(record, 0, 256 * kSetWords);
+    bench.check(readout.complete && readout.problem.empty() &&
+                    std::all_of(readout.status.begin(), readout.status.end(), [](uint8_t s) { return s == kOk; }),
+                "record read back in " + std::to_string(readout.frames) + " data frames, every frame OK " + readout.problem);
+    const ProbeMatch match = host.probes.compare(readout.words);
+    bench.check(match.ok, "every probe sample equals the model: " + std::to_string(match.sets) + " sets from step " +
+                              std::to_string(match.first_n) + (match.ok ? "" : ", " + match.problem));
+    const uint32_t position = host.read(host.scope.position);
+    std::printf("  trigger position register %u, record placed at n = %llu\n", position,
+                (unsigned long long)match.first_n);
+
+    // Stop the design alone: the model steps only with the design, so it holds the same last step
+    host.write(reg::kControl, {0}, tb::Apply::kNever);
+    bench.run_substeps(4);
+    int differences = 0;
+    for (uint32_t state = 0; state < 16; state++)
+        differences += host.read(reg::kEngineState + state) != bench.model.read(reg::kEngineState + state);
+    bench.check(differences == 0, "engine 0 state registers read over the host port equal the model");
+    summary(bench, host);
+}
+
+// Single and double bit errors in the stored record, under both arbiter modes
+void host_sdram_errors(Bench& bench, HostBench& host) {
+    if (!host.flip_record_bits) {
+        bench.error("no SDRAM error injection hook");
+        return;
+    }
+    if (!prepare(bench, host))
+        return;
+    for (uint32_t mode : {host.memory.fixed, host.memory.round_robin}) {
+        const std::string name = mode == host.memory.fixed ? "fixed" : "round-robin";
+        host.write(host.memory.mode, {mode}, tb::Apply::kNever);
+        host.write(host.memory.clear, {1}, tb::Apply::kNever);
+        uint32_t record = 0;
+        if (!host.capture(32, 256, &record, 200 * kUs))
+            return;
+
+        // Flip bits in the stored words of the held record
+        const uint32_t single = 1000 + 3 * mode, twice = 2500 + 7 * mode;
+        bench.check(host.flip_record_bits(single, 1) && host.flip_record_bits(twice, 2),
+                    name + ": one bit flipped at offset " + std::to_string(single) + ", two at " + std::to_string(twice));
+        const Readout readout = host.client.readout(record, 0, 256 * kSetWords);
+        const uint32_t frame_start = twice / kFrameWords * kFrameWords;
+        bool statuses = readout.complete;
+        for (uint32_t offset = 0; offset < readout.status.size(); offset++) {
+            const bool in_bad_frame = offset >= frame_start && offset < frame_start + kFrameWords;
+            statuses &= readout.status[offset] == (in_bad_frame ? kUncorrectable : kOk);
+        }
+        bench.check(statuses, name + ": the frame with the double error is UNCORRECTABLE, every other OK " + readout.problem);
+
+        const int64_t start = place_record(host, readout.words, frame_start);
+        std::string difference;
+        const size_t differences = start < 0 ? 1 : compare_words(host, readout.words, start, {twice}, difference);
+        bench.check(start >= 0 && differences == 0,
+                    name + ": every other word equals the model, the corrected one included " + difference);
+
+        const uint32_t corrected = host.read(host.memory.corrected);
+        const uint32_t uncorrectable = host.read(host.memory.uncorrectable);
+        bench.check(corrected >= 1 && uncorrectable >= 1,
+                    name + ": " + std::to_string(corrected) + " corrected and " + std::to_string(uncorrectable) +
+                        " uncorrectable counted");
+        host.write(host.scope.release, {1}, tb::Apply::kNever);
+        bench.check(host.wait_scope(host.scope.idle, 20 * kUs), name + ": record released");
+    }
+    summary(bench, host);
+}
+
+// Readout against the record state: unwritten, overrun and released ranges, arming while held
+void host_readout_rules(Bench& bench, HostBench& host) {
+    if (!prepare(bench, host))
+        return;
+
+    // The end of a long record is not written yet while it is triggered
+    const uint32_t length = 1024;
+    host.write(host.scope.pretrigger, {16}, tb::Apply::kNever);
+    host.write(host.scope.length, {length}, tb::Apply::kNever);
+    host.write(host.scope.arm, {1}, tb::Apply::kNever);
+    const uint32_t record = host.read(host.scope.record);
+    bench.run_for(10 * kUs);
+    host.write(host.scope.trigger, {1}, tb::Apply::kNever);
+    const uint32_t tail = (length - 16) * kSetWords;
+    const Readout early = host.client.readout(record, tail, 16 * kSetWords);
+    bench.check(early.complete && std::all_of(early.status.begin(), early.status.end(), [](uint8_t s) { return s == kError; }),
+                "a range not yet written reads ERROR while the record is triggered");
+
+    // Past the end of the record
+    host.wait_scope(host.scope.held, 600 * kUs);
+    const Readout beyond = host.client.readout(record, length * kSetWords, 364);
+    bench.check(beyond.complete && std::all_of(beyond.status.begin(), beyond.status.end(), [](uint8_t s) { return s == kError; }),
+                "a range past the end of the record reads ERROR");
+
+    // Arming while the held record streams is refused
+    uint16_t sequence = 0;
+    const size_t from = host.client.mark();
+    const Answer ack = host.client.readout_request(record, 0, length * kSetWords, &sequence);
+    host.run_until([&] { return host.client.data_frames(host.client.session(), sequence, from).size() >= 3; }, 200 * kUs);
+    const bool armed = host.write(host.scope.arm, {1}, tb::Apply::kNever);
+    const uint32_t after = host.read(host.scope.record);
+    const uint32_t state = host.scope_state();
+    bench.check(ack.ok() && armed && after == record && state == host.scope.held,
+                "arming during readout is refused: record " + std::to_string(after) + ", state " + std::to_string(state));
+    host.run_until([&] {
+        return host.client.data_frames(host.client.session(), sequence, from).size() >= (length * kSetWords + kFrameWords - 1) / kFrameWords;
+    }, 2000 * kUs);
+    std::vector<uint32_t> words(length * kSetWords, 0);
+    bool all_ok = true;
+    size_t frames = 0;
+    for (const auto& frame : host.client.data_frames(host.client.session(), sequence, from)) {
+        frames++;
+        all_ok &= frame.message.status == kOk;
+        for (size_t index = 0; index < frame.message.words.size() && frame.message.argument + index < words.size(); index++)
+            words[frame.message.argument + index] = frame.message.words[index];
+    }
+    const ProbeMatch match = host.probes.compare(words);
+    bench.check(all_ok && match.ok, "the held record streamed on in " + std::to_string(frames) +
+                                        " frames and equals the model " + match.problem);
+
+    // A released record reads ERROR, the next one reads back
+    host.write(host.scope.release, {1}, tb::Apply::kNever);
+    uint32_t next = 0;
+    host.capture(16, 64, &next, 100 * kUs);
+    const Readout old = host.client.readout(record, 0, 728);
+    bench.check(old.complete && std::all_of(old.status.begin(), old.status.end(), [](uint8_t s) { return s == kError; }),
+                "the released record " + std::to_string(record) + " reads ERROR");
+    const Readout fresh = host.client.readout(next, 0, 64 * kSetWords);
+    const ProbeMatch fresh_match = host.probes.compare(fresh.words);
+    bench.check(fresh.complete && fresh_match.ok, "record " + std::to_string(next) + " equals the model " + fresh_match.problem);
+    summary(bench, host);
+}
+
+// Watchdog: safe frames and trip within 10 us of the time-out, restart only on a host command
+void host_watchdog(Bench& bench, HostBench& host) {
+    if (!host.connect())
+        return;
+    bench.calibrate();
+    host.configure_outputs(engine_sources(0), 0x4000);
+    if (!host.start_plant(plant_image("inverter_rl")))
+        return;
+    bench.schedule_gates(dovetail::read_stimulus(options.plants + "/inverter_rl.stim").gates, bench.now());
+
+    // Requests 10 us apart keep a 30 us watchdog quiet
+    const uint32_t timeout_us = 30;
+    host.write(reg::kWatchdog, {timeout_us}, tb::Apply::kNever);
+    int64_t last_sent = 0, last_answer = 0;
+    for (int round = 0; round < 8; round++) {
+        bench.run_for(10 * kUs);
+        last_sent = bench.now();
+        host.read(reg::kStatus);
+        last_answer = bench.now();
+    }
+    bench.check((host.read(reg::kFaults) & dovetail::fault::kWatchdog) == 0, "no watchdog fault while requests flow");
+    last_sent = bench.now();
+    host.read(reg::kStatus);
+    last_answer = bench.now();
+
+    // Fall silent
+    bench.model_checks = false;
+    bench.first_safe_frame_fs = -1;
+    bench.first_trip_fs = -1;
+    const int64_t earliest = last_sent + int64_t(timeout_us) * kUs;
+    const int64_t latest = last_answer + int64_t(timeout_us + 1) * kUs;
+    host.run_until([&] { return bench.now() >= earliest; }, 40 * kUs);
+    bench.expect_safe_state(true);
+    bench.run_for(int64_t(timeout_us) * kUs);
+    const double safe = bench.first_safe_frame_fs < 0 ? -1 : double(bench.first_safe_frame_fs - latest) / kNs;
+    const double trip = bench.first_trip_fs < 0 ? -1 : double(bench.first_trip_fs - latest) / kNs;
+    bench.check(bench.first_safe_frame_fs > earliest && safe <= 10000,
+                "first safe frame " + std::to_string(safe) + " ns after the latest time-out, limit 10000 ns");
+    bench.check(bench.first_trip_fs > earliest && trip <= 10000,
+                "trip " + std::to_string(trip) + " ns after the latest time-out, limit 10000 ns");
+
+    // Host requests alone do not restart the plant
+    const uint32_t faults = host.read(reg::kFaults);
+    bench.run_for(20 * kUs);
+    const uint32_t status = host.read(reg::kStatus);
+    bench.check((faults & dovetail::fault::kWatchdog) && (status & 1) == 0 && (status & 8),
+                "watchdog fault latched and the plant stays halted under host requests (status " + std::to_string(status) + ")");
+    bench.check(host.tripped(), "trip lines still asserted before the restart command");
+
+    // Restart on command, and compare with the model again from the restart step
+    host.write(reg::kWatchdog, {0}, tb::Apply::kNever);
+    bench.resume_at_restart = true;
+    host.write(reg::kCommand, {reg::kCommandFaultClear | reg::kCommandRestart}, tb::Apply::kAtRestart);
+    bench.expect_safe_state(false);
+    bench.run_for(20 * kUs);
+    bench.check(!bench.resume_at_restart, "model resumed at the design's restart step");
+    const uint32_t restarted = host.read(reg::kStatus);
+    bench.check((restarted & 1) && !(restarted & 8) && !host.tripped(),
+                "the plant runs again after the host's fault clear and restart");
+    summary(bench, host);
+}
+
+// Host protocol cases on the pins
+void host_cases(Bench& bench, HostBench& host, const std::vector<std::string>& names) {
+    if (!host.connect())
+        return;
+
+    // Leave the records unaligned, so the model never steps, and put a valid plant in both banks so
+    // that no restart or swap of a case faults
+    bench.model_checks = false;
+    host.load_image(plant_image("inverter_rl"));
+    host.write(reg::kControl, {1}, tb::Apply::kNever);
+    host.write(reg::kCommand, {reg::kCommandFaultClear | reg::kCommandSwap | reg::kCommandRestart}, tb::Apply::kNever);
+    bench.run_for(2 * kUs);
+    host.load_image(plant_image("inverter_rl"));
+
+    CaseTarget target;
+    target.wait = [&](int64_t duration) { bench.run_for(duration); };
+    int64_t step = -1;
+    auto at_offset = [&](int offset) {
+        step = host.tick_step();
+        return step >= 0 && step % 50 == offset;
+    };
+    target.wait_offset = [&](int offset, uint64_t* slow) {
+        const bool ok = host.run_until([&] { return at_offset(offset); }, 40 * kUs);
+        *slow = ok ? uint64_t(step) / 50 : 0;
+        return ok;
+    };
+    target.wait_boundary = [&] {
+        bench.run_for(400 * kNs);
+        return host.run_until([&] { return at_offset(0); }, 40 * kUs);
+    };
+
+    // The reset goes out as a register write of the case's session with the next sequence
+    target.reset_register_domain = [&](uint16_t session, uint16_t sequence) {
+        host.client.send_raw(host.client.request(kWrite, session, sequence, 0x00009, 1, {2}));
+        return host.run_until([&] { return host.solve_reset && host.solve_reset(); }, 20 * kUs);
+    };
+    target.wait_reset_released = [&] {
+        return host.run_until([&] { return host.solve_reset && !host.solve_reset(); }, 20 * kUs);
+    };
+
+    // A request needs 0.67 us on the wire and the reset lasts 206 ns, so it can meet the port after the reset
+    target.outcomes["r3"] = "none | stale";
+
+    for (const auto& name : names) {
+        const bool reset_case = name == "host_register_reset.txt";
+        CaseTarget used = target;
+        if (!reset_case)
+            used.outcomes.clear();
+        const CaseResult result = run_case(options.cases + "/" + name, host.client, used,
+                                           [](const std::string& text) { std::printf("%s\n", text.c_str()); });
+        bench.check(result.failed == 0 && result.passed == result.steps,
+                    name + ": " + std::to_string(result.passed) + " of " + std::to_string(result.steps) + " steps");
+    }
+    summary(bench, host);
+}
+
+}  // namespace
+
+std::vector<HostScenario> host_scenarios(const HostOptions& chosen) {
+    options = chosen;
+    auto cases = [](std::vector<std::string> names) {
+        return [names](Bench& bench, HostBench& host) { host_cases(bench, host, names); };
+    };
+    return {
+        {"host_link", host_link},
+        {"host_capture", host_capture},
+        {"host_sdram_errors", host_sdram_errors},
+        {"host_readout_rules", host_readout_rules},
+        {"host_watchdog", host_watchdog},
+        {"host_restart_cases", cases({"host_open_copy_keeps_session.txt", "host_stale_open_copy.txt",
+                                      "host_replay_not_executed.txt", "host_window_from_oldest.txt"})},
+        {"host_reset_case", cases({"host_register_reset.txt"})},
+        {"host_swap_cases", cases({"host_busy_while_halted.txt", "host_swap_cutoff.txt"})},
+        {"host_old_copy_case", cases({"host_old_copy_dropped.txt"}), true},
+    };
+}
+
+}  // namespace hosttb
