@@ -444,6 +444,14 @@ void Runner::line(int number_in_file, const std::string& text) {
 
 }  // namespace
 
+std::map<std::string, std::string> pin_outcomes(const std::string& case_name) {
+    // A request needs at least 0.67 us on the wire and a solve_clk reset lasts 206 ns, so the request
+    // sent after the reset pulse can reach the port after the reset and be answered STALE
+    if (case_name == "host_register_reset.txt")
+        return {{"r3", "none | stale"}};
+    return {};
+}
+
 CaseResult run_case(const std::string& path, HostClient& client, CaseTarget& target,
                     const std::function<void(const std::string&)>& log) {
     CaseResult result;

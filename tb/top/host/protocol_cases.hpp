@@ -32,6 +32,9 @@ struct CaseResult {
     std::vector<std::string> failures;
 };
 
+// Outcomes that a case cannot meet on the pins, by frame name
+std::map<std::string, std::string> pin_outcomes(const std::string& case_name);
+
 // Run one case file of host steps; capture steps are refused
 CaseResult run_case(const std::string& path, HostClient& client, CaseTarget& target,
                     const std::function<void(const std::string&)>& log);

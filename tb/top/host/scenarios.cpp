@@ -418,15 +418,9 @@ void host_cases(Bench& bench, HostBench& host, const std::vector<std::string>& n
         return host.run_until([&] { return host.solve_reset && !host.solve_reset(); }, 20 * kUs);
     };
 
-    // A request needs 0.67 us on the wire and the reset lasts 206 ns, so it can meet the port after the reset
-    target.outcomes["r3"] = "none | stale";
-
     for (const auto& name : names) {
-        const bool reset_case = name == "host_register_reset.txt";
-        CaseTarget used = target;
-        if (!reset_case)
-            used.outcomes.clear();
-        const CaseResult result = run_case(options.cases + "/" + name, host.client, used,
+        target.outcomes = pin_outcomes(name);
+        const CaseResult result = run_case(options.cases + "/" + name, host.client, target,
                                            [](const std::string& text) { std::printf("%s\n", text.c_str()); });
         bench.check(result.failed == 0 && result.passed == result.steps,
                     name + ": " + std::to_string(result.passed) + " of " + std::to_string(result.steps) + " steps");

@@ -413,57 +413,76 @@ void readout_tests() {
 
 // ---------------------------------------------------------------- protocol cases
 
-void case_tests(const std::string& folder, bool short_run) {
-    std::printf("host protocol cases in %s\n", folder.c_str());
+std::vector<std::string> case_files(const std::string& folder, const std::string& prefix) {
     std::vector<std::string> names;
     if (DIR* directory = opendir(folder.c_str())) {
         while (dirent* entry = readdir(directory)) {
             const std::string name = entry->d_name;
-            if (name.rfind("host_", 0) == 0 && name.size() > 4 && name.substr(name.size() - 4) == ".txt")
+            if (name.rfind(prefix, 0) == 0 && name.size() > 4 && name.substr(name.size() - 4) == ".txt")
                 names.push_back(name);
         }
         closedir(directory);
     }
     std::sort(names.begin(), names.end());
-    check(names.size() >= 8, std::to_string(names.size()) + " host cases found");
+    return names;
+}
 
+// Replay one case against the stand-in port
+CaseResult replay(const std::string& path, bool quiet) {
+    Link link;
+    Responder& responder = link.responder;
+    CaseTarget target;
+    target.wait = [&](int64_t duration) { link.wire.run_for(duration); };
+    target.wait_offset = [&](int offset, uint64_t* slow) {
+        const bool ok = link.wire.run_until([&] {
+            return responder.running() && responder.step_index() % 50 == uint64_t(offset);
+        }, 40 * kUsFs);
+        *slow = responder.step_index() / 50;
+        return ok;
+    };
+    target.wait_boundary = [&] {
+        link.wire.run_until([&] { return responder.step_index() % 50 != 0; }, 1 * kUsFs);
+        return link.wire.run_until([&] { return responder.running() && responder.step_index() % 50 == 0; },
+                                   40 * kUsFs);
+    };
+    target.reset_register_domain = [&](uint16_t, uint16_t) {
+        responder.reset_register_domain(link.wire.now);
+        return true;
+    };
+    target.wait_reset_released = [&] {
+        return link.wire.run_until([&] { return !responder.in_reset(link.wire.now); }, 20 * kUsFs);
+    };
+    target.outcomes = pin_outcomes(path.substr(path.find_last_of('/') + 1));
+    link.stack.resolve(20 * kUsFs);
+    const CaseResult result = run_case(path, link.client, target, [quiet](const std::string& text) {
+        if (!quiet)
+            std::printf("%s\n", text.c_str());
+    });
+    std::printf("  %.1f us simulated\n", double(link.wire.now) / kUsFs);
+    return result;
+}
+
+void case_tests(const std::string& folder, const std::string& bad_folder, bool short_run) {
+    std::printf("host protocol cases in %s\n", folder.c_str());
+    const auto names = case_files(folder, "host_");
+    check(names.size() >= 8, std::to_string(names.size()) + " host cases found");
     for (const auto& name : names) {
         if (short_run && name == "host_old_copy_dropped.txt") {
             std::printf("  %s left out of the short run\n", name.c_str());
             continue;
         }
-        Link link;
-        Responder& responder = link.responder;
-        CaseTarget target;
-        target.wait = [&](int64_t duration) { link.wire.run_for(duration); };
-        target.wait_offset = [&](int offset, uint64_t* slow) {
-            const bool ok = link.wire.run_until([&] {
-                return responder.running() && responder.step_index() % 50 == uint64_t(offset);
-            }, 40 * kUsFs);
-            *slow = responder.step_index() / 50;
-            return ok;
-        };
-        target.wait_boundary = [&] {
-            link.wire.run_until([&] { return responder.step_index() % 50 != 0; }, 1 * kUsFs);
-            return link.wire.run_until([&] { return responder.running() && responder.step_index() % 50 == 0; },
-                                       40 * kUsFs);
-        };
-        // Hold the stand-in's reset for 5 us, so that a request sent after the pulse still meets it
-        target.reset_register_domain = [&](uint16_t, uint16_t) {
-            responder.reset_register_domain(link.wire.now, 5 * kUsFs);
-            return true;
-        };
-        target.wait_reset_released = [&] {
-            return link.wire.run_until([&] { return !responder.in_reset(link.wire.now); }, 20 * kUsFs);
-        };
-        link.stack.resolve(20 * kUsFs);
-        const auto begin = std::chrono::steady_clock::now();
-        const CaseResult result = run_case(folder + "/" + name, link.client, target,
-                                           [](const std::string& text) { std::printf("%s\n", text.c_str()); });
-        const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+        const CaseResult result = replay(folder + "/" + name, false);
         check(result.failed == 0 && result.passed == result.steps,
-              name + ": " + std::to_string(result.passed) + " of " + std::to_string(result.steps) + " steps, " +
-                  std::to_string(double(link.wire.now) / kUsFs) + " us simulated in " + std::to_string(seconds) + " s");
+              name + ": " + std::to_string(result.passed) + " of " + std::to_string(result.steps) + " steps");
+    }
+
+    // Each bad case must fail on at least one step
+    std::printf("cases that must fail, in %s\n", bad_folder.c_str());
+    const auto bad = case_files(bad_folder, "");
+    check(bad.size() >= 7, std::to_string(bad.size()) + " bad cases found");
+    for (const auto& name : bad) {
+        const CaseResult result = replay(bad_folder + "/" + name, true);
+        check(result.failed > 0, name + " refused" + (result.failures.empty() ? "" : ": " + result.failures[0]));
     }
 }
 
@@ -526,10 +545,13 @@ void probe_tests() {
 
 int main(int argc, char** argv) {
     std::string cases = "tests/cases/protocol";
+    std::string bad_cases = "tests/cases/hosttb/bad";
     bool short_run = false;
     for (int index = 1; index < argc; index++) {
         if (!std::strcmp(argv[index], "--cases") && index + 1 < argc)
             cases = argv[++index];
+        else if (!std::strcmp(argv[index], "--bad-cases") && index + 1 < argc)
+            bad_cases = argv[++index];
         else if (!std::strcmp(argv[index], "--short"))
             short_run = true;
     }
@@ -539,7 +561,7 @@ int main(int argc, char** argv) {
     client_tests();
     readout_tests();
     probe_tests();
-    case_tests(cases, short_run);
+    case_tests(cases, bad_cases, short_run);
     const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
     std::printf("self test took %.1f s\n", seconds);
     std::printf("%d passed, %d failed\n", passed, failed);
