@@ -19,9 +19,9 @@ HostBench::HostBench(tb::Bench& top_bench, double phy_ppm, int64_t phy_phase_fs)
     client.log = [](const std::string& text) { std::printf("  host: %s\n", text.c_str()); };
 }
 
-void HostBench::on_step(uint64_t sequence, const dovetail::StepResult& result, const dovetail::GateRecord& record) {
+void HostBench::on_step(uint64_t sequence, const dovetail::StepResult& result) {
     model_sequence = sequence;
-    probes.step(sequence, result, record, bench.model.slow_voltages());
+    probes.step(sequence, result, bench.model);
 }
 
 bool HostBench::run_until(const std::function<bool()>& done, int64_t limit_fs) {

@@ -43,11 +43,11 @@ public:
     explicit HostBench(tb::Bench& bench, double phy_ppm = 100.0, int64_t phy_phase_fs = 1300000);
 
     // Called by the bench: the PHY's next pin change, the pins before eval, the transmit pins after it,
-    // and every model step with the record it took
+    // and every model step
     int64_t next_event_fs() const { return phy.next_event_fs(); }
     void before_eval(int64_t now_fs) { phy.advance(now_fs); }
     void after_eval(int64_t now_fs, bool txc, uint8_t txd, bool tx_ctl) { phy.sample(now_fs, txc, txd, tx_ctl); }
-    void on_step(uint64_t sequence, const dovetail::StepResult& result, const dovetail::GateRecord& record);
+    void on_step(uint64_t sequence, const dovetail::StepResult& result);
 
     // Set by the bench: a model write with the bench's apply rules, queued when the request is sent;
     // a bit flip in the SDRAM word that holds a record offset; the solve_clk reset probe; the design's

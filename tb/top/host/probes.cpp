@@ -22,30 +22,6 @@ uint16_t probe_word(int32_t value, int shift) {
     return uint16_t(int16_t(dovetail::sat(kept, 16)));
 }
 
-int leg_duty(const dovetail::GateRecord& record, int engine, int leg) {
-    const int pair = dovetail::leg_pair(engine, leg);
-    if (pair < 0)
-        return 0;
-    return __builtin_popcountll(record.wave(2 * pair));
-}
-
-int32_t probe_value(int source, const dovetail::StepResult& result, const dovetail::GateRecord& record,
-                    const std::array<int32_t, dovetail::kNodes>& nodes) {
-    if (source < 64)
-        return result.engine[source >> 4].x[source & 15];
-    if (source < 80)
-        return result.e[source - 64];
-    if (source < 108) {
-        const int index = source - 80;
-        return int32_t(uint32_t(leg_duty(record, index / 7, index % 7)) << 16);
-    }
-    if (source >= 128 && source < 192)
-        return nodes[source - 128];
-    if (source >= 192 && source < 244)
-        return record.pin[source - 192].level ? 0x00010000 : 0;
-    return 0;
-}
-
 std::array<uint32_t, kSetWords> SampleSet::words() const {
     std::array<uint32_t, kSetWords> packed{};
     for (int word = 0; word < kSetWords; word++)
@@ -53,15 +29,14 @@ std::array<uint32_t, kSetWords> SampleSet::words() const {
     return packed;
 }
 
-void ProbeExpect::step(uint64_t sequence, const dovetail::StepResult& result, const dovetail::GateRecord& record,
-                       const std::array<int32_t, dovetail::kNodes>& nodes) {
+void ProbeExpect::step(uint64_t sequence, const dovetail::StepResult& result, const dovetail::Model& model) {
     if (!result.stepped || (result.n & 1))
         return;
     SampleSet set;
     set.sequence = sequence;
     set.n = result.n;
     for (int probe = 0; probe < kProbes; probe++)
-        set.probe[probe] = probe_word(probe_value(setup.source[probe], result, record, nodes), setup.shift[probe]);
+        set.probe[probe] = probe_word(model.source_value(setup.source[probe]), setup.shift[probe]);
     sets_[sequence] = set;
     while (sets_.size() > keep)
         sets_.erase(sets_.begin());

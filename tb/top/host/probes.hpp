@@ -25,13 +25,6 @@ std::vector<std::pair<uint32_t, uint32_t>> probe_writes(const ProbeSetup& setup)
 // Bits (31-s)..(16-s) of the value, saturated when the dropped bits are not a sign extension
 uint16_t probe_word(int32_t value, int shift);
 
-// 32-bit value of a source select in the step that gave result, with record n and V(m)
-int32_t probe_value(int source, const dovetail::StepResult& result, const dovetail::GateRecord& record,
-                    const std::array<int32_t, dovetail::kNodes>& nodes);
-
-// Upper-gate samples of a leg in a record, 0..60
-int leg_duty(const dovetail::GateRecord& record, int engine, int leg);
-
 struct SampleSet {
     uint64_t sequence = 0;            // model steps since the bench started, never reset
     uint64_t n = 0;                   // sub-step index since the restart
@@ -53,9 +46,8 @@ class ProbeExpect {
 public:
     ProbeSetup setup;
 
-    // Call after every model step, with the record it took
-    void step(uint64_t sequence, const dovetail::StepResult& result, const dovetail::GateRecord& record,
-              const std::array<int32_t, dovetail::kNodes>& nodes);
+    // Call after every model step; the values come from the model's own source select
+    void step(uint64_t sequence, const dovetail::StepResult& result, const dovetail::Model& model);
     void clear() { sets_.clear(); }
     const std::map<uint64_t, SampleSet>& sets() const { return sets_; }
 

@@ -499,36 +499,60 @@ void probe_tests() {
     check(probe_word(int32_t(0xF0000000), 3) == 0x8000, "shift 3 saturates a large negative value");
     check(probe_word(0x003C0000, 0) == 60, "a duty count of 60 reads 60 at shift 0");
 
-    // Synthetic steps: every probe source kind, and a record found by search
+    // A one-leg plant on engine 0: leg 0 on link 0, its current in state 0 driven by the link voltage in state 15.
+    // Engines 1 to 3 hold no legs and a valid map entry, so that they step without a plant fault.
+    dovetail::Model model;
+    const std::vector<std::pair<uint32_t, uint32_t>> plant = {{0x1C000, 0x20}, {0x24000, 0x20}, {0x2C000, 0x20},
+        {0x14100, 0x11}, {0x14101, 0x00}, {0x14108, 15}, {0x14110 + 15, 1u << 26},
+        {0x14000, 0x20}, {0x14001, 0x20}, {0x10008, 64}, {0x1000E, 4},
+        {0x00010, 0x12345678}, {0x00011, 0xFEDCBA98},
+        {0x00001, 1}, {0x00002, dovetail::reg::kCommandSwap | dovetail::reg::kCommandRestart}};
+    for (const auto& [address, data] : plant)
+        model.write(address, data);
+
     ProbeExpect expect;
+    const uint8_t sources[kProbes] = {0,  15, 1,   64,  65,  80,  81,  86, 87,  107, 128, 191, 192, 193, 243, 108,
+                                      255, 0, 15,  64,  80,  192, 0,   15, 64,  80,  0,   15,  0,   80,  64,  192};
     for (int probe = 0; probe < kProbes; probe++) {
-        static const uint8_t sources[] = {0, 15, 17, 63, 64, 79, 80, 86, 87, 107, 128, 191, 192, 243, 108, 255};
-        expect.setup.source[probe] = sources[probe % 16];
-        expect.setup.shift[probe] = uint8_t(probe % 17);
+        expect.setup.source[probe] = sources[probe];
+        expect.setup.shift[probe] = uint8_t(probe < 16 ? 0 : probe % 17);
     }
-    std::array<int32_t, dovetail::kNodes> nodes{};
+
+    // Upper gate of leg 0 on for a varying part of each record
+    int differences = 0;
     for (uint64_t n = 0; n < 200; n++) {
-        dovetail::StepResult result;
-        result.n = n;
-        result.stepped = true;
-        for (int engine = 0; engine < 4; engine++)
-            for (int state = 0; state < 16; state++)
-                result.engine[engine].x[state] = int32_t(n * 1000003 + engine * 77 + state * 5);
-        for (int channel = 0; channel < 16; channel++)
-            result.e[channel] = int32_t(n * 7919 - channel * 100000);
-        for (int node = 0; node < 64; node++)
-            nodes[node] = int32_t((n / 50) * 33333 + node);
         dovetail::GateRecord record;
-        record.pin[0].level = 1;
-        record.pin[0].edge_count = 1;
-        record.pin[0].edge[0] = uint8_t(n % 60);
-        record.pin[51].level = n & 2 ? 1 : 0;
-        expect.step(n, result, record, nodes);
+        const int width = int(n * 7 % 61);
+        record.pin[0].level = width > 0;
+        record.pin[0].edge_count = width > 0 && width < 60 ? 1 : 0;
+        record.pin[0].edge[0] = uint8_t(width);
+        record.pin[51].level = (n & 2) ? 1 : 0;
+        const dovetail::StepResult result = model.step(record);
+        expect.step(n, result, model);
+        if (!result.stepped || (result.n & 1))
+            continue;
+
+        // The same words from the step's own fields, by the source coding of the interface
+        const auto& set = expect.sets().at(n);
+        const int32_t values[kProbes] = {
+            result.engine[0].x[0], result.engine[0].x[15], result.engine[0].x[1], result.e[0], result.e[1],
+            int32_t(uint32_t(result.engine[0].duty[0]) << 16), int32_t(uint32_t(result.engine[0].duty[1]) << 16),
+            int32_t(uint32_t(result.engine[0].duty[6]) << 16), int32_t(uint32_t(result.engine[1].duty[0]) << 16),
+            int32_t(uint32_t(result.engine[3].duty[6]) << 16), 0, 0, record.pin[0].level ? 0x10000 : 0, 0,
+            record.pin[51].level ? 0x10000 : 0, 0, 0, result.engine[0].x[0], result.engine[0].x[15], result.e[0],
+            int32_t(uint32_t(result.engine[0].duty[0]) << 16), record.pin[0].level ? 0x10000 : 0,
+            result.engine[0].x[0], result.engine[0].x[15], result.e[0], int32_t(uint32_t(result.engine[0].duty[0]) << 16),
+            result.engine[0].x[0], result.engine[0].x[15], result.engine[0].x[0],
+            int32_t(uint32_t(result.engine[0].duty[0]) << 16), result.e[0], record.pin[0].level ? 0x10000 : 0};
+        for (int probe = 0; probe < kProbes; probe++)
+            differences += set.probe[probe] != probe_word(values[probe], expect.setup.shift[probe]);
     }
     check(expect.sets().size() == 100, "one sample set on every even step (" + std::to_string(expect.sets().size()) + ")");
-    const auto& set = expect.sets().at(40);
-    check(set.probe[0] == probe_word(40 * 1000003, 0) && set.probe[6] == probe_word(40 << 16, 6),
-          "probe 0 holds X_0 of engine 0, probe 6 the duty of engine 0 leg 0");
+    check(differences == 0, "every probe word follows the source coding: states, channels, duties, nodes, gate levels, "
+                            "unused selects (" + std::to_string(differences) + " differ)");
+    const auto& late = expect.sets().at(198);
+    check(late.probe[5] != 0 && late.probe[0] != expect.sets().at(100).probe[0],
+          "the test plant moves: duty word " + std::to_string(late.probe[5]) + ", X_0 changes");
     std::vector<uint32_t> words;
     for (uint64_t sequence = 60; sequence < 100; sequence += 2)
         for (uint32_t word : expect.sets().at(sequence).words())
