@@ -128,7 +128,7 @@ void host_link(Bench& bench, HostBench& host) {
     SendOptions bad_fcs, rx_error, runt;
     bad_fcs.bad_fcs = true;
     rx_error.rx_error_at = 40;
-    std::vector<Faulty> faulty = {{"bad FCS", bad_fcs, 0}, {"RX_ER in byte 40", rx_error, 0}, {"1,530-byte frame", SendOptions(), 1472}};
+    std::vector<Faulty> faulty = {{"bad FCS", bad_fcs, 0}, {"RX_ER in byte 40", rx_error, 0}, {"1,536-byte frame", SendOptions(), 1472}};
     for (const auto& item : faulty) {
         const uint16_t sequence = host.client.next_sequence();
         Bytes payload = host.client.request(kRead, host.client.session(), sequence, reg::kIdentity, 1);
@@ -190,6 +190,21 @@ void host_capture(Bench& bench, HostBench& host) {
     bench.check(readout.complete && readout.problem.empty() &&
                     std::all_of(readout.status.begin(), readout.status.end(), [](uint8_t s) { return s == kOk; }),
                 "record read back in " + std::to_string(readout.frames) + " data frames, every frame OK " + readout.problem);
+
+    // Record data rate of the data frames, against the 900 Mb/s of readout that the bus budget holds
+    int64_t first_fs = -1, last_fs = -1;
+    double bits = 0;
+    for (const auto& answer : host.client.inbox())
+        if (answer.message.opcode == kData) {
+            if (first_fs < 0)
+                first_fs = answer.time_fs;
+            else
+                bits += 32.0 * double(answer.message.words.size());
+            last_fs = answer.time_fs;
+        }
+    const double rate = last_fs > first_fs ? bits * 1e9 / double(last_fs - first_fs) : 0;
+    bench.check(rate >= 900.0, "readout carries " + std::to_string(rate) + " Mb/s of record data, at least 900 Mb/s");
+
     const ProbeMatch match = host.probes.compare(readout.words);
     bench.check(match.ok, "every probe sample equals the model: " + std::to_string(match.sets) + " sets from step " +
                               std::to_string(match.first_n) + (match.ok ? "" : ", " + match.problem));
@@ -341,13 +356,15 @@ void host_watchdog(Bench& bench, HostBench& host) {
     host.read(reg::kStatus);
     last_answer = bench.now();
 
-    // Fall silent
+    // Fall silent. The time-out lies between the last request sent and its answer, plus one count of
+    // the timer, so safe frames are neither required nor refused by the bench inside that window.
     bench.model_checks = false;
     bench.first_safe_frame_fs = -1;
     bench.first_trip_fs = -1;
     const int64_t earliest = last_sent + int64_t(timeout_us) * kUs;
     const int64_t latest = last_answer + int64_t(timeout_us + 1) * kUs;
-    host.run_until([&] { return bench.now() >= earliest; }, 40 * kUs);
+    bench.safe_cleared_fs = latest - 10 * kUs;
+    host.run_until([&] { return bench.now() >= latest; }, 40 * kUs);
     bench.expect_safe_state(true);
     bench.run_for(int64_t(timeout_us) * kUs);
     const double safe = bench.first_safe_frame_fs < 0 ? -1 : double(bench.first_safe_frame_fs - latest) / kNs;

@@ -1,0 +1,161 @@
+# Host side of the top-level testbench
+
+The host side of the top-level testbench reaches the image only through its pins. A PHY model drives the RGMII receive pins and checks the transmit pins, a small network stack carries ARP, ICMP echo and UDP, and a host client speaks the register and readout protocol of the interface guide (Ports and registers, section Host port) with the rules of the host protocol page. The expected scope samples come from the bit-exact model, so a record read back over the host port is compared with the model word for word.
+
+| File | Contents |
+|---|---|
+| `rgmii_phy.hpp`, `rgmii_phy.cpp` | PHY model: receive generator on its own drifting 125 MHz clock, transmit checker |
+| `net.hpp`, `net.cpp` | Ethernet, ARP, IPv4 with header checksum, ICMP echo and UDP encode and decode, CRC-32 |
+| `host_client.hpp`, `host_client.cpp` | Host stack on a PHY and the protocol client |
+| `protocol_cases.hpp`, `protocol_cases.cpp` | Replay of the host cases in `tests/cases/protocol` |
+| `probes.hpp`, `probes.cpp` | Expected probe words and the record comparison |
+| `responder.hpp`, `responder.cpp` | Stand-in for the host port, used by the self test only |
+| `host_bench.hpp`, `host_bench.cpp` | The host side bound to a `tb::Bench` |
+| `scenarios.cpp` | Top-level scenarios through the host port |
+| `selftest.cpp` | Self test without RTL |
+
+## PHY model
+
+The receive clock `rgmii_rxc` runs at 125 MHz times (1 + ppm) from the model's own time base, with its first rising edge at the chosen phase. The model changes `rgmii_rxd` and `rgmii_rx_ctl` 2.0 ns before every clock edge, which stands in for the clock network delay that places the sampling point inside the eye on the device, because a zero-delay simulation has no such delay. On the rising edge it presents bits 3..0 and RX_DV, on the falling edge bits 7..4 and RX_DV xor RX_ER. Between frames it sends the in-band status nibble 0xD (link up, 1000 Mb/s, full duplex) on both edges with RX_DV and RX_ER low, which a MAC must ignore.
+
+A frame is queued without its FCS and leaves with 7 preamble bytes, the SFD, the FCS and 12 idle cycles. `SendOptions` give a bad FCS, another preamble length, RX_ER in one byte and a shorter gap. Too short and too long frames are queued as such, without padding.
+
+The transmit checker samples `rgmii_txd` and `rgmii_tx_ctl` on both edges of `rgmii_txc`. Every frame that the image sends must have exactly 7 bytes of 0x55 and the SFD, a good FCS, 64 to 1,518 bytes from the destination address to the FCS, no TX_ER, and at least 12 idle cycles before it. Each fault is counted in `PhyCounters` and listed with the frame.
+
+## Host client
+
+`HostStack` resolves the image's MAC with ARP, answers ARP for the host, pings, and wraps each request in UDP to port 17750 with a UDP checksum. It refuses any frame from the image with a line fault, a bad IPv4 header checksum, a TTL other than 64, DF clear, or a source port other than 17750.
+
+`HostClient` keeps the session, the tag and the next sequence. A request is resent unchanged after 30 µs without an answer, up to four times. An answer is matched by session, sequence and opcode, and an answer that matches nothing outstanding is kept in the inbox and ignored.
+
+| Operation | Behaviour |
+|---|---|
+| `open`, `open_with` | New tag per call (xorshift, seed per client), waits for the answer with that tag |
+| `read`, `write`, `command` | One sequenced request. OK, ERROR and UNCORRECTABLE advance the sequence, BUSY and STALE do not, and STALE ends the session |
+| `write_blocks` | Runs of consecutive addresses, up to 256 words per request and at most 4 requests outstanding, counted as a span from the oldest unanswered. On BUSY it waits 2 µs and resends from the busy request, and gives up after 40 µs |
+| `readout` | Sends the request, collects the data frames of its session and sequence, checks that each one sits on a 364-word boundary, is in offset order and carries the right number of words, and asks again for the missing ranges, up to four passes |
+
+A word of a readout has the status of its frame. An ERROR frame carries no words and is taken to cover the 364 words from its offset, or up to the end of the request.
+
+## Expected probe words
+
+After every model step the bench hands the step to `ProbeExpect`, which forms a sample set on every even n. Probe p takes `Model::source_value` of its source select and keeps bits (31-s)..(16-s) with s its shift, saturated to 16 bits when the dropped upper bits are not a sign extension. Word w of a set holds probe 2w in bits 15..0 and probe 2w+1 in bits 31..16. `compare` places a record by searching the model step of its first set and requires one start only, then compares every word. When the scope's trigger position gives the step of offset 0, pass it as the start instead, so that the comparison does not rest on the search.
+
+## Self test
+
+```
+make hosttb-selftest
+```
+
+The self test needs no RTL and takes about 10 s, and its build about 40 s on two cores. Two PHY models are joined pin to pin at +100 ppm and -100 ppm, and the host client talks to the stand-in port (`responder.cpp`), which is written from the interface guide. It checks the codecs against known values, 40 back-to-back frames of 60 to 1,514 bytes at the minimum gap, the drift of the two clocks, each faulty frame kind, the client's window, BUSY, STALE, replay, reordering and host restart, readout with lost frames, UNCORRECTABLE and ERROR frames, the probe words on a one-leg plant for every source kind, all eight host cases, and the seven cases in `tests/cases/hosttb/bad`, each of which must fail. It ends with `N passed, N failed`.
+
+The target then builds the self test once for each planted fault, and each build must fail.
+
+| Fault | Planted in | Caught by |
+|---|---|---|
+| 1 | the stand-in executes a copy within the window again | the replay check of the client, and two host cases |
+| 2 | the PHY's FCS leaves out the last byte | every frame check |
+| 3 | the internet checksum is not complemented | the known header checksum and every round trip |
+| 4 | the stand-in's data frames after the first are one word late | the readout frame checks |
+
+## Hooking the scenarios into the top-level testbench
+
+The scenarios run on a `tb::Bench` with the PHY on the pins. You need these changes outside this folder.
+
+In `dovetail_top`, in the `DOVETAIL_TB` build, eth_tx_clk and eth_txc_clk come from the testbench and eth_rx_clk from `rgmii_rxc` as on the device. The harness must bring out the RGMII pins and the SDRAM pins:
+
+| Harness port | Dir | Connects to |
+|---|---|---|
+| `eth_clk` | in | `tb_eth_clk` (eth_tx_clk) |
+| `eth_txc_clk` | in | a new `tb_eth_txc_clk` (eth_txc_clk), the same clock 2.0 ns later |
+| `rgmii_rxc`, `rgmii_rxd`, `rgmii_rx_ctl` | in | the pins of the same names |
+| `rgmii_txc`, `rgmii_txd`, `rgmii_tx_ctl` | out | the pins of the same names |
+| `sdram_*` | out, `sdram_dq` both | the SDRAM model, as its own guide says |
+| `probe_solve_rst`, `probe_tick`, `probe_step_valid`, `probe_step_index`, `trip_n` | out | as today |
+
+If `tb_eth_txc_clk` is not added, the checker still samples the right nibbles, because the ODDRX1F model drives its output from the clock level, but the 90 degree relation is then not simulated. Add the new clock to `Bench` with the origin and drift of `kEth` plus 2.0 ns, so that both drift together.
+
+In `Bench`, add four hooks and one method:
+
+```cpp
+std::function<int64_t()> phy_next_fs;                              // min with the clocks in step_clocks
+std::function<void(int64_t, Vtb_harness&)> phy_drive;               // just before top_->eval()
+std::function<void(int64_t, const Vtb_harness&)> phy_sample;        // just after top_->eval()
+std::function<void(uint64_t, const dovetail::StepResult&)> step_hook;  // after model.step in on_tick
+void model_write(uint32_t address, uint32_t data, Apply apply);     // a PendingWrite as drive_bus makes on an ack
+```
+
+`step_clocks` must take the minimum of `phy_next_fs()` and the next clock edge, so that a PHY edge is its own instant, and it must evaluate the design at that instant even when no bench clock changes. `model_write` queues the write for the model with the sequence of the moment it is called. The host bench calls it when it sends the request, because the answer comes back after the design has taken the write.
+
+In `tb_top.cpp`, add every entry of `hosttb::host_scenarios(options)` to the scenario table (the `full_only` ones with `--full` only), and run each one as follows:
+
+```cpp
+hosttb::HostBench host(bench);
+bench.phy_next_fs = [&] { return host.next_event_fs(); };
+bench.phy_drive = [&](int64_t now, Vtb_harness& top) {
+    host.before_eval(now);
+    top.rgmii_rxc = host.phy.rxc();
+    top.rgmii_rxd = host.phy.rxd();
+    top.rgmii_rx_ctl = host.phy.rx_ctl();
+};
+bench.phy_sample = [&](int64_t now, const Vtb_harness& top) {
+    host.after_eval(now, top.rgmii_txc, top.rgmii_txd, top.rgmii_tx_ctl);
+};
+bench.step_hook = [&](uint64_t sequence, const dovetail::StepResult& result) { host.on_step(sequence, result); };
+host.model_write = [&](uint32_t address, uint32_t data, Apply apply) { bench.model_write(address, data, apply); };
+host.solve_reset = [&] { return bool(bench.top()->probe_solve_rst); };
+host.tick_step = [&] {
+    return bench.top()->probe_tick && bench.top()->probe_step_valid ? int64_t(bench.top()->probe_step_index) : -1;
+};
+host.tripped = [&] { return bench.top()->trip_n != 3; };
+host.flip_record_bits = [&](uint32_t offset, int bits) { /* SDRAM model injection, see below */ };
+body(bench, host);
+```
+
+Clear the four bench hooks after `body` returns, because `host` goes out of scope. Add `tb/top/host/{net,rgmii_phy,host_client,protocol_cases,probes,host_bench,scenarios}.cpp` to `TB_SOURCES` and `-I$(CURDIR)/tb/top/host` to `TB_CXXFLAGS`.
+
+`flip_record_bits(offset, bits)` must flip `bits` bits (1 or 2) of the stored 40-bit word that holds record word `offset` of the held record, through the SDRAM model's injection. The record offset maps to an SDRAM word address through the ring start and wrap that the scope reports, and the word address maps to bank, row and column through the controller's address map. Both maps are given in the scope and SDRAM controller guides, so the hook belongs with the SDRAM model wiring. Until it is set, `host_sdram_errors` fails with "no SDRAM error injection hook".
+
+## Addresses and settings to confirm
+
+The image's IPv4 address and the host's addresses are build parameters of the MAC. `HostBench` uses 192.168.1.100 for the image and 192.168.1.1 with MAC 02:48:4f:53:54:01 and port 40000 for the host. Set `host.stack.image.ip` to the image's address if it differs. The MAC is learnt by ARP.
+
+The scope and SDRAM registers have their ranges in the unit interfaces but no addresses inside them yet. `ScopeMap` and `MemoryMap` hold these defaults, which you must set from the scope and SDRAM controller guides:
+
+| Register | Default address | Use in the scenarios |
+|---|---|---|
+| scope arm | 0x00020 | write 1 |
+| scope trigger | 0x00021 | write 1 |
+| scope release | 0x00022 | write 1 |
+| scope record number | 0x00023 | read, changes with every accepted arm |
+| scope pre-trigger depth | 0x00024 | sample sets |
+| scope record length | 0x00025 | sample sets |
+| scope trigger position | 0x00026 | read and printed |
+| scope status | 0x00027 | bits 1..0: 0 idle, 1 armed, 2 triggered, 3 held |
+| arbiter mode | 0x00040 | 0 fixed, 1 round robin |
+| corrected count | 0x00041 | read |
+| uncorrectable count | 0x00042 | read |
+| last error address | 0x00043 | not used yet |
+| counter clear | 0x00044 | write 1 |
+
+## Scenarios
+
+| Scenario | What it does |
+|---|---|
+| `host_link` | eth_clk at -100 ppm against the PHY at +100 ppm. ARP, echo of 56 and 1,472 bytes, open, identity. A read inside a frame with a bad FCS, with RX_ER, of 1,530 bytes, with a bad IPv4 checksum and to port 17751 gets no answer, and a 46-byte ARP runt no reply. A read of 256 words in one answer |
+| `host_capture` | `inverter_rl` loaded by block writes (every shadow word of its image) and started over the host port with its PWM, scaler outputs checked by the bench against the model as usual, 32 probes of every source kind, 64 sets before the trigger and 256 in all, readout compared word for word with the model, engine 0 state registers read over the host port after stopping |
+| `host_sdram_errors` | For fixed and round-robin arbitration, a record with one bit flipped in one word and two in another. The frame with the double error must be UNCORRECTABLE and every other OK, every word but the double one must equal the model, and both counts must rise |
+| `host_readout_rules` | The unwritten end of a triggered record, a range past its end and a released record read ERROR. An arm during the readout of a held record is refused and the streaming frames still equal the model. The next record reads back equal to the model |
+| `host_watchdog` | 30 µs timeout. No fault under requests every 10 µs. After the host falls silent, safe frames and trip within 10 µs of the latest possible time-out, the fault latched and the plant halted under further requests, and running again only after the fault clear and restart command, checked against the model from the restart step |
+| `host_restart_cases` | `host_open_copy_keeps_session`, `host_stale_open_copy`, `host_replay_not_executed`, `host_window_from_oldest` |
+| `host_reset_case` | `host_register_reset` |
+| `host_swap_cases` | `host_busy_while_halted`, `host_swap_cutoff` |
+| `host_old_copy_case` | `host_old_copy_dropped`, 65,532 requests and about 45 ms of simulated time, with `--full` only |
+
+The case scenarios load `inverter_rl` into both banks first, so that no restart or swap in a case faults, and leave the gate records unaligned, so the model does not step. A `reset solve_clk` step is sent as a write of 0x2 to 0x00009 in the case's session with the next sequence. In `host_register_reset` the request `r3` sent after the reset pulse may reach the port after the 206 ns reset has ended, because a request needs at least 0.67 µs on the wire, and the port then answers STALE. The replay accepts `none | stale` for it and prints the change.
+
+An overwritten range cannot be produced, because the ring fills in 838.9 ms of capture. The readout rules therefore use unwritten, out-of-range and released ranges for the ERROR status.
+
+## Status
+
+The self test passes. The scenarios compile against `bench.hpp` in the self test target, and were linked with a copy of the bench carrying the hooks above on the present image, which has no host port. There each of them fails at the first ARP request, as it must. They have not run against a host port yet.
