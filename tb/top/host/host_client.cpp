@@ -472,7 +472,8 @@ Readout HostClient::readout(uint32_t record, uint32_t offset, uint32_t length, i
             uint16_t sequence = 0;
             const Answer answer = readout_request(record, start, count, &sequence);
             result.requests++;
-            if (!answer.received || (answer.message.status != kOk && answer.message.status != kError)) {
+            // The status of the range travels in the data frames, so the acknowledgement itself is OK
+            if (!answer.ok()) {
                 result.problem = answer.received ? std::string(status_name(answer.message.status)) + " answer to a readout"
                                                  : "no answer to a readout request";
                 return result;

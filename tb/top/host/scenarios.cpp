@@ -156,6 +156,14 @@ void host_link(Bench& bench, HostBench& host) {
     host.run_until([] { return false; }, 20 * kUs);
     bench.check(host.stack.arp_replies == replies, "a 46-byte ARP runt dropped by the MAC");
 
+    // ARP for another address gets no reply
+    arp.target_ip = host.stack.image.ip + 1;
+    ethernet.payload = encode_arp(arp);
+    const uint64_t frames = host.phy.counters.seen;
+    host.stack.send_frame(encode_ethernet(ethernet));
+    host.run_until([] { return false; }, 20 * kUs);
+    bench.check(host.phy.counters.seen == frames, "ARP for " + format_ip(arp.target_ip) + " not answered");
+
     // A datagram with a wrong IPv4 checksum and one to another port
     Bytes bad_header = udp_frame(host.stack.host, host.stack.image,
                                  host.client.request(kRead, host.client.session(), host.client.next_sequence(), 0, 1), 10, true);
