@@ -48,3 +48,31 @@ hosttb-selftest: $(HOSTTB_BUILD)/selftest $(HOSTTB_PLANTS:%=$(HOSTTB_BUILD)/plan
 CHECK_TARGETS += hosttb-selftest
 
 -include $(wildcard $(HOSTTB_BUILD)/obj/*.d $(HOSTTB_BUILD)/plant*/*.d)
+
+# The PHY model's pin conventions against the IDDRX1F and ODDRX1F models, and a loop with swapped samples
+HOSTTB_LOOP_SOURCES := tb/top/host/rgmii_loop_test.cpp tb/top/host/rgmii_phy.cpp tb/top/host/net.cpp
+
+define HOSTTB_LOOP_BUILD
+	@mkdir -p $(1)
+	verilator --cc --exe --build -j 2 --timescale 1ns/1ps --top-module rgmii_loop -y tb/prims --Mdir $(1) \
+	  -o rgmii_loop -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/tb/top/host" $(2) $(addprefix $(CURDIR)/,$(HOSTTB_LOOP_SOURCES)) \
+	  > $(1)/verilate.log 2>&1 || { tail -20 $(1)/verilate.log; exit 1; }
+endef
+
+$(HOSTTB_BUILD)/loop/rgmii_loop: tb/top/host/rgmii_loop.sv $(HOSTTB_LOOP_SOURCES) tb/top/host/rgmii_phy.hpp tb/top/host/net.hpp
+	$(call HOSTTB_LOOP_BUILD,$(@D),tb/top/host/rgmii_loop.sv)
+
+$(HOSTTB_BUILD)/loop_swapped/rgmii_loop: tests/cases/hosttb/rgmii_loop_swapped.sv $(HOSTTB_LOOP_SOURCES) tb/top/host/rgmii_phy.hpp tb/top/host/net.hpp
+	$(call HOSTTB_LOOP_BUILD,$(@D),tests/cases/hosttb/rgmii_loop_swapped.sv)
+
+.PHONY: hosttb-loop
+hosttb-loop: $(HOSTTB_BUILD)/loop/rgmii_loop $(HOSTTB_BUILD)/loop_swapped/rgmii_loop
+	@echo "hosttb-loop: PHY model through the I/O primitive models"
+	$(HOSTTB_BUILD)/loop/rgmii_loop | tee $(HOSTTB_BUILD)/loop.log
+	@grep -q '^[1-9][0-9]* passed, 0 failed$$' $(HOSTTB_BUILD)/loop.log
+	@echo "hosttb-loop: the loop with swapped samples must fail"
+	@if $(HOSTTB_BUILD)/loop_swapped/rgmii_loop > $(HOSTTB_BUILD)/loop_swapped.log; then \
+	    echo "hosttb-loop: FAIL the swapped loop passed"; exit 1; \
+	else grep FAIL $(HOSTTB_BUILD)/loop_swapped.log; tail -1 $(HOSTTB_BUILD)/loop_swapped.log; fi
+
+CHECK_TARGETS += hosttb-loop

@@ -13,6 +13,8 @@ The host side of the top-level testbench reaches the image only through its pins
 | `host_bench.hpp`, `host_bench.cpp` | The host side bound to a `tb::Bench` |
 | `scenarios.cpp` | Top-level scenarios through the host port |
 | `selftest.cpp` | Self test without RTL |
+| `rgmii_loop.sv`, `rgmii_loop_test.cpp` | The PHY model through the IDDRX1F and ODDRX1F models |
+| `bench_hooks.patch` | The bench changes that the scenarios need, as described below |
 
 ## PHY model
 
@@ -57,6 +59,8 @@ The target then builds the self test once for each planted fault, and each build
 | 2 | the PHY's FCS leaves out the last byte | every frame check |
 | 3 | the internet checksum is not complemented | the known header checksum and every round trip |
 | 4 | the stand-in's data frames after the first are one word late | the readout frame checks |
+
+`make hosttb-loop` checks the PHY model's pin conventions against the primitive models that the top level uses. `rgmii_loop.sv` samples the receive pins with IDDRX1F on `rgmii_rxc` and sends both samples back with ODDRX1F on the same clock, with `rgmii_txc` from an ODDRX1F on a clock 2.0 ns later. The PHY model sends 24 frames of 60 to 1,514 bytes at the minimum gap, one of them with RX_ER, and must get every frame back bit for bit, with TX_ER in that frame only and the gap kept. The same loop with the two samples of each pin swapped (`tests/cases/hosttb/rgmii_loop_swapped.sv`) must fail. Both builds take about 30 s.
 
 ## Hooking the scenarios into the top-level testbench
 
