@@ -2,10 +2,14 @@
 
 HOSTTB_BUILD := $(BUILD)/hosttb
 HOSTTB_CXXFLAGS := -O2 -std=c++17 -Wall -Wextra -MMD -MP -Imodel/include -Itb/top/host
-HOSTTB_COMMON := host_client protocol_cases probes selftest
-HOSTTB_PLANTED := net rgmii_phy responder
+HOSTTB_NAMES := net rgmii_phy host_client protocol_cases probes responder selftest
+HOSTTB_OBJECTS := $(HOSTTB_NAMES:%=$(HOSTTB_BUILD)/obj/%.o)
 HOSTTB_PLANTS := 1 2 3 4
-HOSTTB_COMMON_OBJECTS := $(HOSTTB_COMMON:%=$(HOSTTB_BUILD)/obj/%.o)
+# File that holds each planted fault
+HOSTTB_PLANT_FILE_1 := responder
+HOSTTB_PLANT_FILE_2 := rgmii_phy
+HOSTTB_PLANT_FILE_3 := net
+HOSTTB_PLANT_FILE_4 := responder
 
 .PHONY: hosttb-selftest hosttb-scenarios-compile
 
@@ -13,16 +17,16 @@ $(HOSTTB_BUILD)/obj/%.o: tb/top/host/%.cpp
 	@mkdir -p $(@D)
 	g++ $(HOSTTB_CXXFLAGS) -c $< -o $@
 
-$(HOSTTB_BUILD)/selftest: $(HOSTTB_COMMON_OBJECTS) $(HOSTTB_PLANTED:%=$(HOSTTB_BUILD)/obj/%.o) $(MODEL_LIBRARY)
+$(HOSTTB_BUILD)/selftest: $(HOSTTB_OBJECTS) $(MODEL_LIBRARY)
 	g++ -o $@ $^
 
-# Files with a planted fault are built once more for each fault
+# The file with a planted fault is built once more for its fault
 define HOSTTB_PLANT_RULES
-$(HOSTTB_BUILD)/plant$(1)/%.o: tb/top/host/%.cpp
+$(HOSTTB_BUILD)/plant$(1)/$(HOSTTB_PLANT_FILE_$(1)).o: tb/top/host/$(HOSTTB_PLANT_FILE_$(1)).cpp
 	@mkdir -p $$(@D)
 	g++ $(HOSTTB_CXXFLAGS) -DHOSTTB_PLANT=$(1) -c $$< -o $$@
 
-$(HOSTTB_BUILD)/plant$(1)/selftest: $(HOSTTB_COMMON_OBJECTS) $(HOSTTB_PLANTED:%=$(HOSTTB_BUILD)/plant$(1)/%.o) $(MODEL_LIBRARY)
+$(HOSTTB_BUILD)/plant$(1)/selftest: $(filter-out %/$(HOSTTB_PLANT_FILE_$(1)).o,$(HOSTTB_OBJECTS)) $(HOSTTB_BUILD)/plant$(1)/$(HOSTTB_PLANT_FILE_$(1)).o $(MODEL_LIBRARY)
 	g++ -o $$@ $$^
 endef
 $(foreach plant,$(HOSTTB_PLANTS),$(eval $(call HOSTTB_PLANT_RULES,$(plant))))
@@ -30,7 +34,7 @@ $(foreach plant,$(HOSTTB_PLANTS),$(eval $(call HOSTTB_PLANT_RULES,$(plant))))
 # The scenarios link only with the verilated image, so the self test compiles them alone
 hosttb-scenarios-compile:
 	@echo "hosttb: compiling the top-level host scenarios against the bench header"
-	g++ $(HOSTTB_CXXFLAGS) -Itb/top -fsyntax-only tb/top/host/scenarios.cpp tb/top/host/host_bench.cpp
+	g++ $(filter-out -MMD -MP,$(HOSTTB_CXXFLAGS)) -Itb/top -fsyntax-only tb/top/host/scenarios.cpp tb/top/host/host_bench.cpp
 
 hosttb-selftest: $(HOSTTB_BUILD)/selftest $(HOSTTB_PLANTS:%=$(HOSTTB_BUILD)/plant%/selftest) hosttb-scenarios-compile
 	@echo "hosttb: self test of the PHY model, codecs, host client and probe words"
