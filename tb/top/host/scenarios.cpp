@@ -183,9 +183,25 @@ void host_link(Bench& bench, HostBench& host) {
     const uint32_t identity = host.client.read_word(reg::kIdentity, &ok);
     bench.check(ok && identity == reg::kIdentityValue, "identity read after the faulty frames");
     std::vector<uint32_t> words;
+    const uint16_t block_sequence = host.client.next_sequence();
     const Answer block = host.client.read(reg::kIdentity, 256, &words);
     bench.check(block.ok() && words.size() == 256 && words[0] == reg::kIdentityValue,
                 "a read of 256 words answered in one datagram");
+
+    // The 1,040-byte answer stays stored for three newer requests and is gone after the fourth
+    const Bytes copy = host.client.request(kRead, host.client.session(), block_sequence, reg::kIdentity, 256);
+    for (int newer = 1; newer <= 4; newer++) {
+        host.client.read_word(reg::kStatus);
+        if (newer < 3)
+            continue;
+        const size_t mark = host.client.mark();
+        host.client.send_raw(copy);
+        const Answer replay = host.client.wait_answer(host.client.session(), block_sequence, kRead, mark, 30 * kUs);
+        if (newer == 3)
+            bench.check(replay.received && replay.raw == block.raw, "a copy after 3 newer requests gets the stored 1,040-byte answer");
+        else
+            bench.check(!replay.received, "a copy after 4 newer requests is dropped");
+    }
     summary(bench, host);
 }
 

@@ -49,7 +49,7 @@ After every model step the bench hands the step to `ProbeExpect`, which forms a 
 make hosttb-selftest
 ```
 
-The self test needs no RTL and takes about 10 s, and its build about 40 s on two cores. Two PHY models are joined pin to pin at +100 ppm and -100 ppm, and the host client talks to the stand-in port (`responder.cpp`), which is written from the interface guide. It checks the codecs against known values, 40 back-to-back frames of 60 to 1,514 bytes at the minimum gap, the drift of the two clocks, each faulty frame kind, the client's window, BUSY, STALE, replay, reordering and host restart, readout with lost frames, UNCORRECTABLE and ERROR frames, the probe words on a one-leg plant for every source kind, all eight host cases, and the seven cases in `tests/cases/hosttb/bad`, each of which must fail. It ends with `N passed, N failed`.
+The self test needs no RTL. It runs in about 10 s, and the whole target takes about 55 s from clean on one core. Two PHY models are joined pin to pin at +100 ppm and -100 ppm, and the host client talks to the stand-in port (`responder.cpp`), which is written from the interface guide. It checks the codecs against known values, 40 back-to-back frames of 60 to 1,514 bytes at the minimum gap, the drift of the two clocks, each faulty frame kind, the client's window, BUSY, STALE, replay, reordering and host restart, readout with lost frames, UNCORRECTABLE and ERROR frames, the probe words on a one-leg plant for every source kind, all eight host cases, and the seven cases in `tests/cases/hosttb/bad`, each of which must fail. It ends with `N passed, N failed`.
 
 The target then builds the self test once for each planted fault, and each build must fail.
 
@@ -146,7 +146,7 @@ The scope and SDRAM registers have their ranges in the unit interfaces but no ad
 
 | Scenario | What it does |
 |---|---|
-| `host_link` | eth_clk at -100 ppm against the PHY at +100 ppm. ARP, echo of 56 and 1,472 bytes, open, identity. A read inside a frame with a bad FCS, with RX_ER, of 1,530 bytes, with a bad IPv4 checksum and to port 17751 gets no answer, and a 46-byte ARP runt no reply. A read of 256 words in one answer |
+| `host_link` | eth_clk at -100 ppm against the PHY at +100 ppm. ARP, echo of 56 and 1,472 bytes, open, identity. A read inside a frame with a bad FCS, with RX_ER, of 1,530 bytes, with a bad IPv4 checksum and to port 17751 gets no answer, and a 46-byte ARP runt no reply. A read of 256 words in one answer, whose copy gets the stored answer after 3 newer requests and is dropped after 4 |
 | `host_capture` | `inverter_rl` loaded by block writes (every shadow word of its image) and started over the host port with its PWM, scaler outputs checked by the bench against the model as usual, 32 probes of every source kind, 64 sets before the trigger and 256 in all, readout compared word for word with the model, engine 0 state registers read over the host port after stopping |
 | `host_sdram_errors` | For fixed and round-robin arbitration, a record with one bit flipped in one word and two in another. The frame with the double error must be UNCORRECTABLE and every other OK, every word but the double one must equal the model, and both counts must rise |
 | `host_readout_rules` | The unwritten end of a triggered record, a range past its end and a released record read ERROR. An arm during the readout of a held record is refused and the streaming frames still equal the model. The next record reads back equal to the model |
