@@ -26,13 +26,13 @@ The transmit checker samples `rgmii_txd` and `rgmii_tx_ctl` on both edges of `rg
 
 ## Host client
 
-`HostStack` resolves the image's MAC with ARP, answers ARP for the host, pings, and wraps each request in UDP to port 17750 with a UDP checksum. It refuses any frame from the image with a line fault, a bad IPv4 header checksum, a TTL other than 64, DF clear, or a source port other than 17750.
+`HostStack` resolves the image's MAC with ARP, answers ARP for the host, pings, and wraps each request in UDP to port 17750 with a UDP checksum. It counts as bad every frame from the image with a line fault or a bad IPv4 header checksum, and every UDP answer with a TTL other than 64, DF clear or a source port other than 17750.
 
 `HostClient` keeps the session, the tag and the next sequence. A request is resent unchanged after 30 µs without an answer, up to four times. An answer is matched by session, sequence and opcode, and an answer that matches nothing outstanding is kept in the inbox and ignored.
 
 | Operation | Behaviour |
 |---|---|
-| `open`, `open_with` | New tag per call (xorshift, seed per client), waits for the answer with that tag |
+| `open`, `open_with` | `open` draws a new tag (xorshift, seeded per client with `seed_tags`), `open_with` takes one. Both wait for the answer with that tag |
 | `read`, `write`, `command` | One sequenced request. OK, ERROR and UNCORRECTABLE advance the sequence, BUSY and STALE do not, and STALE ends the session |
 | `write_blocks` | Runs of consecutive addresses, up to 256 words per request and at most 4 requests outstanding, counted as a span from the oldest unanswered. On BUSY it waits 2 µs and resends from the busy request, and gives up after 40 µs |
 | `readout` | Sends the request, collects the data frames of its session and sequence, checks that each one sits on a 364-word boundary, is in offset order and carries the right number of words, and asks again for the missing ranges, up to four passes |
@@ -51,7 +51,7 @@ make hosttb-selftest
 
 The self test needs no RTL. It runs in about 10 s, and the whole target takes about 55 s from clean on one core. Two PHY models are joined pin to pin at +100 ppm and -100 ppm, and the host client talks to the stand-in port (`responder.cpp`), which is written from the interface guide. It checks the codecs against known values, 40 back-to-back frames of 60 to 1,514 bytes at the minimum gap, the drift of the two clocks, each faulty frame kind, the client's window, BUSY, STALE, replay, reordering and host restart, readout with lost frames, UNCORRECTABLE and ERROR frames, the probe words on a one-leg plant for every source kind, all eight host cases, and the seven cases in `tests/cases/hosttb/bad`, each of which must fail. It ends with `N passed, N failed`.
 
-The target then builds the self test once for each planted fault, and each build must fail.
+The target then builds the self test once for each planted fault, and each of these builds must fail.
 
 | Fault | Planted in | Caught by |
 |---|---|---|
