@@ -8,6 +8,21 @@ namespace hosttb {
 
 namespace reg = dovetail::reg;
 
+SdramLocation sdram_location(uint32_t word_address) {
+    return {(word_address >> 10) & 3u, (word_address >> 12) & 0x1FFFu, word_address & 0x3FFu};
+}
+
+int64_t HostBench::flip_record_bits(uint32_t offset, int bits) {
+    if (!flip_sdram_bits || !record_address)
+        return -1;
+    const int64_t address = record_address(offset);
+    if (address < 0)
+        return -1;
+    const SdramLocation location = sdram_location(uint32_t(address));
+    flip_sdram_bits(location.bank, location.row, location.column, bits == 1 ? 1ull << 5 : (1ull << 5) | (1ull << 20));
+    return address;
+}
+
 HostBench::HostBench(tb::Bench& top_bench, double phy_ppm, int64_t phy_phase_fs)
     : bench(top_bench),
       phy("phy", phy_ppm, phy_phase_fs),

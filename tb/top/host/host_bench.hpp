@@ -31,12 +31,19 @@ struct ScopeMap {
 // SDRAM controller and arbiter registers in 0x00040..0x0005F
 struct MemoryMap {
     uint32_t mode = 0x00040;
-    uint32_t corrected = 0x00041;
-    uint32_t uncorrectable = 0x00042;
-    uint32_t last_error = 0x00043;
-    uint32_t clear = 0x00044;
+    uint32_t clear = 0x00041;
+    uint32_t corrected = 0x00042;
+    uint32_t uncorrectable = 0x00043;
+    uint32_t last_corrected = 0x00044;
+    uint32_t last_uncorrectable = 0x00045;
     uint32_t fixed = 0, round_robin = 1;
 };
+
+// Bank, row and column of a 25-bit SDRAM word address: column 9..0, bank 11..10, row 24..12
+struct SdramLocation {
+    unsigned bank, row, column;
+};
+SdramLocation sdram_location(uint32_t word_address);
 
 class HostBench {
 public:
@@ -50,10 +57,12 @@ public:
     void on_step(uint64_t sequence, const dovetail::StepResult& result);
 
     // Set by the bench: a model write with the bench's apply rules, queued when the request is sent;
-    // a bit flip in the SDRAM word that holds a record offset; the solve_clk reset probe; the design's
-    // step index in a cycle with a tick and a step, else -1; the trip outputs
+    // a bit flip in the SDRAM model (bank, row, column, 40-bit mask); the SDRAM word address of a
+    // record offset, -1 if unknown; the solve_clk reset probe; the design's step index in a cycle
+    // with a tick and a step, else -1; the trip outputs
     std::function<void(uint32_t, uint32_t, tb::Apply)> model_write;
-    std::function<bool(uint32_t, int)> flip_record_bits;
+    std::function<void(unsigned, unsigned, unsigned, uint64_t)> flip_sdram_bits;
+    std::function<int64_t(uint32_t)> record_address;
     std::function<bool()> solve_reset;
     std::function<int64_t()> tick_step;
     std::function<bool()> tripped;
@@ -67,6 +76,9 @@ public:
     bool start_plant(const std::vector<dovetail::RegisterWrite>& image);
     bool configure_outputs(const std::vector<std::pair<int, int>>& sources, int gain);
     bool configure_probes(const ProbeSetup& setup);
+
+    // Flip one or two data bits of the stored word of a record offset; its SDRAM address, or -1
+    int64_t flip_record_bits(uint32_t offset, int bits);
 
     // Capture
     bool capture(uint32_t pretrigger_sets, uint32_t length_sets, uint32_t* record, int64_t limit_fs);

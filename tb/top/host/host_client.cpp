@@ -472,11 +472,17 @@ Readout HostClient::readout(uint32_t record, uint32_t offset, uint32_t length, i
             uint16_t sequence = 0;
             const Answer answer = readout_request(record, start, count, &sequence);
             result.requests++;
-            // The status of the range travels in the data frames, so the acknowledgement itself is OK
-            if (!answer.ok()) {
+            if (!answer.received || (answer.message.status != kOk && answer.message.status != kError)) {
                 result.problem = answer.received ? std::string(status_name(answer.message.status)) + " answer to a readout"
                                                  : "no answer to a readout request";
                 return result;
+            }
+
+            // A range that cannot belong to any record is refused in the acknowledgement, and no frames follow
+            if (answer.message.status == kError) {
+                for (uint32_t index = start - offset; index < start - offset + count; index++)
+                    result.status[index] = kError;
+                continue;
             }
 
             // Take the frames as they come, until the range is covered or the port falls quiet

@@ -303,6 +303,8 @@ void Responder::on_datagram(const Endpoint& from, const Bytes& payload) {
     }
 
     reply = execute(from, request);
+    if (request.opcode == kReadout && (request.words[1] == 0 || uint64_t(request.words[0]) + request.words[1] > (1u << 25)))
+        reply.status = kError;
     slot.used = true;
     slot.sequence = request.sequence;
     slot.answer = encode_message(reply);

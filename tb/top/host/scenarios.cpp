@@ -248,8 +248,8 @@ void host_capture(Bench& bench, HostBench& host) {
 
 // Single and double bit errors in the stored record, under both arbiter modes
 void host_sdram_errors(Bench& bench, HostBench& host) {
-    if (!host.flip_record_bits) {
-        bench.error("no SDRAM error injection hook");
+    if (!host.flip_sdram_bits || !host.record_address) {
+        bench.error("no SDRAM error injection or record address hook");
         return;
     }
     if (!prepare(bench, host))
@@ -257,14 +257,17 @@ void host_sdram_errors(Bench& bench, HostBench& host) {
     for (uint32_t mode : {host.memory.fixed, host.memory.round_robin}) {
         const std::string name = mode == host.memory.fixed ? "fixed" : "round-robin";
         host.write(host.memory.mode, {mode}, tb::Apply::kNever);
-        host.write(host.memory.clear, {1}, tb::Apply::kNever);
         uint32_t record = 0;
         if (!host.capture(32, 256, &record, 200 * kUs))
             return;
+        host.write(host.memory.clear, {1}, tb::Apply::kNever);
+        bench.run_for(2 * kUs);
 
         // Flip bits in the stored words of the held record
         const uint32_t single = 1000 + 3 * mode, twice = 2500 + 7 * mode;
-        bench.check(host.flip_record_bits(single, 1) && host.flip_record_bits(twice, 2),
+        const int64_t single_address = host.flip_record_bits(single, 1);
+        const int64_t twice_address = host.flip_record_bits(twice, 2);
+        bench.check(single_address >= 0 && twice_address >= 0,
                     name + ": one bit flipped at offset " + std::to_string(single) + ", two at " + std::to_string(twice));
         const Readout readout = host.client.readout(record, 0, 256 * kSetWords);
         const uint32_t frame_start = twice / kFrameWords * kFrameWords;
@@ -281,11 +284,20 @@ void host_sdram_errors(Bench& bench, HostBench& host) {
         bench.check(start >= 0 && differences == 0,
                     name + ": every other word equals the model, the corrected one included " + difference);
 
+        // One read of each word, so exactly one of each count with its address
+        bench.run_for(2 * kUs);
         const uint32_t corrected = host.read(host.memory.corrected);
         const uint32_t uncorrectable = host.read(host.memory.uncorrectable);
-        bench.check(corrected >= 1 && uncorrectable >= 1,
+        const uint32_t last_corrected = host.read(host.memory.last_corrected);
+        const uint32_t last_uncorrectable = host.read(host.memory.last_uncorrectable);
+        const bool once = readout.requests == 1;
+        bench.check(once ? corrected == 1 && uncorrectable == 1 : corrected >= 1 && uncorrectable >= 1,
                     name + ": " + std::to_string(corrected) + " corrected and " + std::to_string(uncorrectable) +
-                        " uncorrectable counted");
+                        " uncorrectable counted in " + std::to_string(readout.requests) + " readout requests");
+        bench.check(last_corrected == (0x80000000u | uint32_t(single_address)) &&
+                        last_uncorrectable == (0x80000000u | uint32_t(twice_address)),
+                    name + ": last error addresses " + std::to_string(last_corrected & 0x1FFFFFF) + " and " +
+                        std::to_string(last_uncorrectable & 0x1FFFFFF) + " name the flipped words");
         host.write(host.scope.release, {1}, tb::Apply::kNever);
         bench.check(host.wait_scope(host.scope.idle, 20 * kUs), name + ": record released");
     }

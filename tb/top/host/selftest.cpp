@@ -406,6 +406,11 @@ void readout_tests() {
     check(partly.complete && partly.status[0] == kError && partly.status[727] == kError && partly.status[1091] == kError &&
               partly.words[0] == 0,
           "frames that reach into an overwritten range are ERROR without words");
+    const uint64_t frames_before = link.responder.data_frames;
+    Readout outside = client.readout(7, (1u << 25) - 100, 200);
+    check(outside.complete && outside.frames == 0 && link.responder.data_frames == frames_before &&
+              std::all_of(outside.status.begin(), outside.status.end(), [](uint8_t s) { return s == kError; }),
+          "a range past word 2^25 is refused in the acknowledgement, without data frames");
     Readout wrong = client.readout(8, 2000, 728);
     check(wrong.complete && std::all_of(wrong.status.begin(), wrong.status.end(), [](uint8_t s) { return s == kError; }),
           "a readout of another record is ERROR");

@@ -37,7 +37,7 @@ The transmit checker samples `rgmii_txd` and `rgmii_tx_ctl` on both edges of `rg
 | `write_blocks` | Runs of consecutive addresses, up to 256 words per request and at most 4 requests outstanding, counted as a span from the oldest unanswered. On BUSY it waits 2 µs and resends from the busy request, and gives up after 40 µs |
 | `readout` | Sends the request, collects the data frames of its session and sequence, checks that each one sits on a 364-word boundary, is in offset order and carries the right number of words, and asks again for the missing ranges, up to four passes |
 
-A word of a readout has the status of its frame. An ERROR frame carries no words and is taken to cover the 364 words from its offset, or up to the end of the request.
+A word of a readout has the status of its frame. An ERROR frame carries no words and covers the 364 words from its offset, or the rest of the request. A request whose acknowledgement is ERROR (length 0, or a range past word 2^25) marks its whole range ERROR and expects no frames.
 
 ## Expected probe words
 
@@ -112,35 +112,33 @@ host.tick_step = [&] {
     return bench.top()->probe_tick && bench.top()->probe_step_valid ? int64_t(bench.top()->probe_step_index) : -1;
 };
 host.tripped = [&] { return bench.top()->trip_n != 3; };
-host.flip_record_bits = [&](uint32_t offset, int bits) { /* SDRAM model injection, see below */ };
+host.flip_sdram_bits = [&](unsigned bank, unsigned row, unsigned column, uint64_t mask) {
+    sdram.flip_bits(bank, row, column, mask);
+};
+host.record_address = [&](uint32_t offset) -> int64_t { /* SDRAM word address of a record offset, see below */ };
 body(bench, host);
 ```
 
-Clear the four bench hooks after `body` returns, because `host` goes out of scope. Add `tb/top/host/{net,rgmii_phy,host_client,protocol_cases,probes,host_bench,scenarios}.cpp` to `TB_SOURCES` and `-I$(CURDIR)/tb/top/host` to `TB_CXXFLAGS`.
+Clear the four bench hooks after `body` returns, because `host` goes out of scope. `bench_hooks.patch` makes these changes in the harness, `bench.hpp`, `bench.cpp`, `tb_top.cpp` and `mk/tb.mk` for the RGMII pins. It leaves out the SDRAM pins, the SDRAM model and `tb_eth_txc_clk`. With the patch applied, `make tb-build` builds, the 153 checks of the existing scenarios still pass, and the host scenarios fail at the first ARP request while the image has no host port.
 
-`flip_record_bits(offset, bits)` must flip `bits` bits (1 or 2) of the stored 40-bit word that holds record word `offset` of the held record, through the SDRAM model's injection. The record offset maps to an SDRAM word address through the ring start and wrap that the scope reports, and the word address maps to bank, row and column through the controller's address map. Both maps are given in the scope and SDRAM controller guides, so the hook belongs with the SDRAM model wiring. Until it is set, `host_sdram_errors` fails with "no SDRAM error injection hook".
+`flip_sdram_bits` goes straight to `sdram::Model::flip_bits` of the SDRAM model. `record_address(offset)` must give the SDRAM word address that holds word `offset` of the held record. The record manager knows it as the address of offset 0 (`check_base` of the readout check) plus the offset, modulo 2^25, so the hook can take that base from the scope's registers or from an internal signal of the harness. `HostBench::flip_record_bits` maps the address to bank, row and column with the controller's address map (column in bits 9..0, bank in bits 11..10, row in bits 24..12). It flips data bit 5 for a single error, and data bits 5 and 20 for a double error. Until both hooks are set, `host_sdram_errors` fails with "no SDRAM error injection or record address hook".
 
 ## Addresses and settings to confirm
 
 The image's IPv4 address and the host's addresses are build parameters of the MAC. `HostBench` uses 192.168.1.100 for the image and 192.168.1.1 with MAC 02:48:4f:53:54:01 and port 40000 for the host. Set `host.stack.image.ip` to the image's address if it differs. The MAC is learnt by ARP.
 
-The scope and SDRAM registers have their ranges in the unit interfaces but no addresses inside them yet. `ScopeMap` and `MemoryMap` hold these defaults, which you must set from the scope and SDRAM controller guides:
+The SDRAM registers follow the controller's register table (0x00040 mode, 0x00041 clear, 0x00042 and 0x00043 the corrected and uncorrectable counts, 0x00044 and 0x00045 the last corrected and uncorrectable word with bit 31 valid). The scope registers have their range in the unit interfaces but no addresses inside it yet. `ScopeMap` holds these defaults, which you must set from the scope's guide:
 
 | Register | Default address | Use in the scenarios |
 |---|---|---|
-| scope arm | 0x00020 | write 1 |
-| scope trigger | 0x00021 | write 1 |
-| scope release | 0x00022 | write 1 |
-| scope record number | 0x00023 | read, changes with every accepted arm |
-| scope pre-trigger depth | 0x00024 | sample sets |
-| scope record length | 0x00025 | sample sets |
-| scope trigger position | 0x00026 | read and printed |
-| scope status | 0x00027 | bits 1..0: 0 idle, 1 armed, 2 triggered, 3 held |
-| arbiter mode | 0x00040 | 0 fixed, 1 round robin |
-| corrected count | 0x00041 | read |
-| uncorrectable count | 0x00042 | read |
-| last error address | 0x00043 | not used yet |
-| counter clear | 0x00044 | write 1 |
+| arm | 0x00020 | write 1 |
+| trigger | 0x00021 | write 1 |
+| release | 0x00022 | write 1 |
+| record number | 0x00023 | read, changes with every accepted arm |
+| pre-trigger depth | 0x00024 | sample sets |
+| record length | 0x00025 | sample sets |
+| trigger position | 0x00026 | read and printed |
+| status | 0x00027 | bits 1..0: 0 idle, 1 armed, 2 triggered, 3 held |
 
 ## Scenarios
 
@@ -148,7 +146,7 @@ The scope and SDRAM registers have their ranges in the unit interfaces but no ad
 |---|---|
 | `host_link` | eth_clk at -100 ppm against the PHY at +100 ppm. ARP, echo of 56 and 1,472 bytes, open, identity. A read inside a frame with a bad FCS, with RX_ER, of 1,530 bytes, with a bad IPv4 checksum and to port 17751 gets no answer, and a 46-byte ARP runt no reply. A read of 256 words in one answer, whose copy gets the stored answer after 3 newer requests and is dropped after 4 |
 | `host_capture` | `inverter_rl` loaded by block writes (every shadow word of its image) and started over the host port with its PWM, scaler outputs checked by the bench against the model as usual, 32 probes of every source kind, 64 sets before the trigger and 256 in all, readout compared word for word with the model, engine 0 state registers read over the host port after stopping |
-| `host_sdram_errors` | For fixed and round-robin arbitration, a record with one bit flipped in one word and two in another. The frame with the double error must be UNCORRECTABLE and every other OK, every word but the double one must equal the model, and both counts must rise |
+| `host_sdram_errors` | For fixed and round-robin arbitration, a record with one bit flipped in one word and two in another. The frame with the double error must be UNCORRECTABLE and every other OK, every word but the double one must equal the model, each count must read 1 after one readout request, and the last error addresses must name the two words |
 | `host_readout_rules` | The unwritten end of a triggered record, a range past its end and a released record read ERROR. An arm during the readout of a held record is refused and the streaming frames still equal the model. The next record reads back equal to the model |
 | `host_watchdog` | 30 µs timeout. No fault under requests every 10 µs. After the host falls silent, safe frames and trip within 10 µs of the latest possible time-out, the fault latched and the plant halted under further requests, and running again only after the fault clear and restart command, checked against the model from the restart step |
 | `host_restart_cases` | `host_open_copy_keeps_session`, `host_stale_open_copy`, `host_replay_not_executed`, `host_window_from_oldest` |
