@@ -13,9 +13,10 @@ SdramLocation sdram_location(uint32_t word_address) {
 }
 
 int64_t HostBench::flip_record_bits(uint32_t offset, int bits) {
-    if (!flip_sdram_bits || !record_address)
+    if (!flip_sdram_bits)
         return -1;
-    const int64_t address = record_address(offset);
+    const int64_t address = record_address ? record_address(offset)
+                                           : int64_t((uint64_t(read(scope.start)) + offset) % memory_words);
     if (address < 0)
         return -1;
     const SdramLocation location = sdram_location(uint32_t(address));
@@ -168,19 +169,45 @@ bool HostBench::capture(uint32_t pretrigger_sets, uint32_t length_sets, uint32_t
     bool ok = write(scope.pretrigger, {pretrigger_sets}, tb::Apply::kNever);
     ok &= write(scope.length, {length_sets}, tb::Apply::kNever);
     const uint32_t before = read(scope.record);
-    ok &= write(scope.arm, {1}, tb::Apply::kNever);
+    ok &= scope_command(scope.arm);
     const uint32_t number = read(scope.record);
     bench.check(ok && number != before && scope_state() == scope.armed,
                 "scope armed, record " + std::to_string(number) + " after " + std::to_string(before));
 
     // Let the ring fill its pre-trigger part, then trigger
     bench.run_for(int64_t(pretrigger_sets) * 400 * tb::kNs + 2 * tb::kUs);
-    ok &= write(scope.trigger, {1}, tb::Apply::kNever);
+    ok &= scope_command(scope.trigger);
     const bool held = wait_scope(scope.held, limit_fs + int64_t(length_sets) * 400 * tb::kNs);
-    bench.check(held, "record " + std::to_string(number) + " held");
+    const uint32_t sets = read(scope.sets);
+    bench.check(held && sets == length_sets, "record " + std::to_string(number) + " held with " +
+                                                 std::to_string(sets) + " of " + std::to_string(length_sets) + " sets");
     if (record)
         *record = number;
     return ok && held;
+}
+
+int64_t HostBench::record_start_sequence() {
+    const uint32_t trigger_n = read(scope.trigger_step);
+    const uint32_t position = read(scope.position);
+
+    // The newest model set of the trigger step, then back by the pre-trigger sets kept
+    const auto& sets = probes.sets();
+    auto it = sets.end();
+    while (it != sets.begin()) {
+        --it;
+        if (it->second.n == trigger_n)
+            break;
+        if (it == sets.begin())
+            return -1;
+    }
+    if (it == sets.end() || it->second.n != trigger_n)
+        return -1;
+    for (uint32_t back = 0; back < position; back++) {
+        if (it == sets.begin())
+            return -1;
+        --it;
+    }
+    return int64_t(it->first);
 }
 
 }  // namespace hosttb

@@ -16,15 +16,18 @@ namespace hosttb {
 
 // Scope registers in 0x00020..0x0003F
 struct ScopeMap {
-    uint32_t arm = 0x00020;
-    uint32_t trigger = 0x00021;
-    uint32_t release = 0x00022;
-    uint32_t record = 0x00023;
-    uint32_t pretrigger = 0x00024;            // sample sets before the trigger
-    uint32_t length = 0x00025;                // sample sets in the record
-    uint32_t position = 0x00026;              // record offset of the trigger, in words
-    uint32_t status = 0x00027;
-    uint32_t state_mask = 0x3;
+    uint32_t command = 0x00020;
+    uint32_t status = 0x00021;
+    uint32_t record = 0x00022;
+    uint32_t pretrigger = 0x00023;            // sets before the trigger
+    uint32_t length = 0x00024;                // sets in all, the pre-trigger sets included
+    uint32_t trigger_select = 0x00025;
+    uint32_t position = 0x00028;              // pre-trigger sets kept
+    uint32_t start = 0x00029;                 // SDRAM word address of offset 0
+    uint32_t trigger_step = 0x0002B;          // step index of the trigger set
+    uint32_t sets = 0x0002D;
+    uint32_t arm = 1, trigger = 2, release = 4, clear_flags = 8;
+    uint32_t state_mask = 0x3, refused = 1u << 4;
     uint32_t idle = 0, armed = 1, triggered = 2, held = 3;
 };
 
@@ -62,7 +65,7 @@ public:
     // with a tick and a step, else -1; the trip outputs
     std::function<void(uint32_t, uint32_t, tb::Apply)> model_write;
     std::function<void(unsigned, unsigned, unsigned, uint64_t)> flip_sdram_bits;
-    std::function<int64_t(uint32_t)> record_address;
+    std::function<int64_t(uint32_t)> record_address;          // optional, the scope's record start otherwise
     std::function<bool()> solve_reset;
     std::function<int64_t()> tick_step;
     std::function<bool()> tripped;
@@ -81,7 +84,10 @@ public:
     int64_t flip_record_bits(uint32_t offset, int bits);
 
     // Capture
+    bool scope_command(uint32_t bits) { return write(scope.command, {bits}, tb::Apply::kNever); }
     bool capture(uint32_t pretrigger_sets, uint32_t length_sets, uint32_t* record, int64_t limit_fs);
+    // Model step of record offset 0, from the trigger step and position registers, -1 if not found
+    int64_t record_start_sequence();
     uint32_t scope_state();
     bool wait_scope(uint32_t state, int64_t limit_fs);
 
@@ -96,6 +102,7 @@ public:
     ScopeMap scope;
     MemoryMap memory;
     uint64_t model_sequence = 0;              // last model step seen
+    uint32_t memory_words = 1u << 25;         // scope ring, smaller in a build with fewer address bits
 };
 
 struct HostScenario {

@@ -229,12 +229,15 @@ void host_capture(Bench& bench, HostBench& host) {
     const double rate = last_fs > first_fs ? bits * 1e9 / double(last_fs - first_fs) : 0;
     bench.check(rate >= 900.0, "readout carries " + std::to_string(rate) + " Mb/s of record data, at least 900 Mb/s");
 
-    const ProbeMatch match = host.probes.compare(readout.words);
-    bench.check(match.ok, "every probe sample equals the model: " + std::to_string(match.sets) + " sets from step " +
-                              std::to_string(match.first_n) + (match.ok ? "" : ", " + match.problem));
-    const uint32_t position = host.read(host.scope.position);
-    std::printf("  trigger position register %u, record placed at n = %llu\n", position,
-                (unsigned long long)match.first_n);
+    // Place the record by its trigger registers, and by search as a cross-check
+    const int64_t start = host.record_start_sequence();
+    const ProbeMatch match = host.probes.compare(readout.words, start);
+    bench.check(start >= 0 && match.ok, "every probe sample equals the model: " + std::to_string(match.sets) +
+                                            " sets from step " + std::to_string(match.first_n) +
+                                            (match.ok ? "" : ", " + match.problem));
+    const ProbeMatch searched = host.probes.compare(readout.words);
+    bench.check(searched.ok && searched.first_sequence == start,
+                "the search places the record at the same step " + searched.problem);
 
     // Stop the design alone: the model steps only with the design, so it holds the same last step
     host.write(reg::kControl, {0}, tb::Apply::kNever);
@@ -248,8 +251,8 @@ void host_capture(Bench& bench, HostBench& host) {
 
 // Single and double bit errors in the stored record, under both arbiter modes
 void host_sdram_errors(Bench& bench, HostBench& host) {
-    if (!host.flip_sdram_bits || !host.record_address) {
-        bench.error("no SDRAM error injection or record address hook");
+    if (!host.flip_sdram_bits) {
+        bench.error("no SDRAM error injection hook");
         return;
     }
     if (!prepare(bench, host))
@@ -298,7 +301,7 @@ void host_sdram_errors(Bench& bench, HostBench& host) {
                         last_uncorrectable == (0x80000000u | uint32_t(twice_address)),
                     name + ": last error addresses " + std::to_string(last_corrected & 0x1FFFFFF) + " and " +
                         std::to_string(last_uncorrectable & 0x1FFFFFF) + " name the flipped words");
-        host.write(host.scope.release, {1}, tb::Apply::kNever);
+        host.scope_command(host.scope.release);
         bench.check(host.wait_scope(host.scope.idle, 20 * kUs), name + ": record released");
     }
     summary(bench, host);
@@ -313,10 +316,10 @@ void host_readout_rules(Bench& bench, HostBench& host) {
     const uint32_t length = 1024;
     host.write(host.scope.pretrigger, {16}, tb::Apply::kNever);
     host.write(host.scope.length, {length}, tb::Apply::kNever);
-    host.write(host.scope.arm, {1}, tb::Apply::kNever);
+    host.scope_command(host.scope.arm);
     const uint32_t record = host.read(host.scope.record);
     bench.run_for(10 * kUs);
-    host.write(host.scope.trigger, {1}, tb::Apply::kNever);
+    host.scope_command(host.scope.trigger);
     const uint32_t tail = (length - 16) * kSetWords;
     const Readout early = host.client.readout(record, tail, 16 * kSetWords);
     bench.check(early.complete && std::all_of(early.status.begin(), early.status.end(), [](uint8_t s) { return s == kError; }),
@@ -333,11 +336,13 @@ void host_readout_rules(Bench& bench, HostBench& host) {
     const size_t from = host.client.mark();
     const Answer ack = host.client.readout_request(record, 0, length * kSetWords, &sequence);
     host.run_until([&] { return host.client.data_frames(host.client.session(), sequence, from).size() >= 3; }, 200 * kUs);
-    const bool armed = host.write(host.scope.arm, {1}, tb::Apply::kNever);
+    const bool armed = host.scope_command(host.scope.arm);
     const uint32_t after = host.read(host.scope.record);
-    const uint32_t state = host.scope_state();
-    bench.check(ack.ok() && armed && after == record && state == host.scope.held,
-                "arming during readout is refused: record " + std::to_string(after) + ", state " + std::to_string(state));
+    const uint32_t status = host.read(host.scope.status);
+    bench.check(ack.ok() && armed && after == record && (status & host.scope.state_mask) == host.scope.held &&
+                    (status & host.scope.refused),
+                "arming during readout is refused: record " + std::to_string(after) + ", status " + std::to_string(status));
+    host.scope_command(host.scope.clear_flags);
     host.run_until([&] {
         return host.client.data_frames(host.client.session(), sequence, from).size() >= (length * kSetWords + kFrameWords - 1) / kFrameWords;
     }, 2000 * kUs);
@@ -355,7 +360,7 @@ void host_readout_rules(Bench& bench, HostBench& host) {
                                         " frames and equals the model " + match.problem);
 
     // A released record reads ERROR, the next one reads back
-    host.write(host.scope.release, {1}, tb::Apply::kNever);
+    host.scope_command(host.scope.release);
     uint32_t next = 0;
     host.capture(16, 64, &next, 100 * kUs);
     const Readout old = host.client.readout(record, 0, 728);
@@ -364,6 +369,42 @@ void host_readout_rules(Bench& bench, HostBench& host) {
     const Readout fresh = host.client.readout(next, 0, 64 * kSetWords);
     const ProbeMatch fresh_match = host.probes.compare(fresh.words);
     bench.check(fresh.complete && fresh_match.ok, "record " + std::to_string(next) + " equals the model " + fresh_match.problem);
+    summary(bench, host);
+}
+
+// A record of 1.5 memories: its overwritten start reads ERROR, its last memory equals the model
+void host_overwritten(Bench& bench, HostBench& host) {
+    if (host.memory_words > (1u << 16)) {
+        bench.error("an overwritten range needs a scope memory of at most 2^16 words, this build has " +
+                    std::to_string(host.memory_words));
+        return;
+    }
+    if (!prepare(bench, host))
+        return;
+    const uint32_t memory_sets = host.memory_words / kSetWords;
+    uint32_t record = 0;
+    if (!host.capture(16, memory_sets * 3 / 2, &record, 200 * kUs))
+        return;
+    const uint32_t status = host.read(host.scope.status);
+    const uint32_t words = host.read(host.scope.sets) * kSetWords;
+    bench.check((status & 0x40) && words > host.memory_words, "the record passes the top of memory (status " +
+                                                                   std::to_string(status) + ", " + std::to_string(words) + " words)");
+
+    const Readout old = host.client.readout(record, 0, 2 * kFrameWords);
+    bench.check(old.complete && std::all_of(old.status.begin(), old.status.end(), [](uint8_t s) { return s == kError; }),
+                "the overwritten start of the record reads ERROR");
+
+    // The newest memory of the record, placed from the trigger registers
+    const uint32_t first = words - host.memory_words;
+    const Readout kept = host.client.readout(record, first, host.memory_words);
+    int64_t start = host.record_start_sequence();
+    auto it = host.probes.sets().find(uint64_t(start));
+    for (uint32_t set = 0; start >= 0 && set < first / kSetWords; set++)
+        if (it == host.probes.sets().end() || ++it == host.probes.sets().end())
+            start = -1;
+    const ProbeMatch match = start >= 0 ? host.probes.compare(kept.words, int64_t(it->first)) : ProbeMatch();
+    bench.check(kept.complete && match.ok, "the last " + std::to_string(host.memory_words) +
+                                               " words read back and equal the model " + match.problem);
     summary(bench, host);
 }
 
@@ -493,6 +534,7 @@ std::vector<HostScenario> host_scenarios(const HostOptions& chosen) {
         {"host_capture", host_capture},
         {"host_sdram_errors", host_sdram_errors},
         {"host_readout_rules", host_readout_rules},
+        {"host_overwritten", host_overwritten},
         {"host_watchdog", host_watchdog},
         {"host_restart_cases", cases({"host_open_copy_keeps_session.txt", "host_stale_open_copy.txt",
                                       "host_replay_not_executed.txt", "host_window_from_oldest.txt"})},

@@ -115,39 +115,47 @@ host.tripped = [&] { return bench.top()->trip_n != 3; };
 host.flip_sdram_bits = [&](unsigned bank, unsigned row, unsigned column, uint64_t mask) {
     sdram.flip_bits(bank, row, column, mask);
 };
-host.record_address = [&](uint32_t offset) -> int64_t { /* SDRAM word address of a record offset, see below */ };
 body(bench, host);
 ```
 
 Clear the four bench hooks after `body` returns, because `host` goes out of scope. `bench_hooks.patch` makes these changes in the harness, `bench.hpp`, `bench.cpp`, `tb_top.cpp` and `mk/tb.mk` for the RGMII pins. It leaves out the SDRAM pins, the SDRAM model and `tb_eth_txc_clk`. With the patch applied, `make tb-build` builds, the 153 checks of the existing scenarios still pass, and the host scenarios fail at the first ARP request while the image has no host port.
 
-`flip_sdram_bits` goes straight to `sdram::Model::flip_bits` of the SDRAM model. `record_address(offset)` must give the SDRAM word address that holds word `offset` of the held record. The record manager knows it as the address of offset 0 (`check_base` of the readout check) plus the offset, modulo 2^25, so the hook can take that base from the scope's registers or from an internal signal of the harness. `HostBench::flip_record_bits` maps the address to bank, row and column with the controller's address map (column in bits 9..0, bank in bits 11..10, row in bits 24..12). It flips data bit 5 for a single error, and data bits 5 and 20 for a double error. Until both hooks are set, `host_sdram_errors` fails with "no SDRAM error injection or record address hook".
+`flip_sdram_bits` goes straight to `sdram::Model::flip_bits` of the SDRAM model. `record_address(offset)` is optional. Without it, the SDRAM word address of a record offset is taken from the scope's record start register. `HostBench::flip_record_bits` maps the address to bank, row and column with the controller's address map (column in bits 9..0, bank in bits 11..10, row in bits 24..12). It flips data bit 5 for a single error, and data bits 5 and 20 for a double error. Until `flip_sdram_bits` is set, `host_sdram_errors` fails with "no SDRAM error injection hook".
 
-## Addresses and settings to confirm
+## Addresses and registers
 
 The image's IPv4 address and the host's addresses are build parameters of the MAC. `HostBench` uses 192.168.1.100 for the image and 192.168.1.1 with MAC 02:48:4f:53:54:01 and port 40000 for the host. Set `host.stack.image.ip` to the image's address if it differs. The MAC is learnt by ARP.
 
-The SDRAM registers follow the controller's register table (0x00040 mode, 0x00041 clear, 0x00042 and 0x00043 the corrected and uncorrectable counts, 0x00044 and 0x00045 the last corrected and uncorrectable word with bit 31 valid). The scope registers have their range in the unit interfaces but no addresses inside it yet. `ScopeMap` holds these defaults, which you must set from the scope's guide:
+The scenarios use these registers of the scope and the SDRAM controller, as their register tables give them. `ScopeMap` and `MemoryMap` hold the addresses.
 
-| Register | Default address | Use in the scenarios |
+| Address | Register | Use |
 |---|---|---|
-| arm | 0x00020 | write 1 |
-| trigger | 0x00021 | write 1 |
-| release | 0x00022 | write 1 |
-| record number | 0x00023 | read, changes with every accepted arm |
-| pre-trigger depth | 0x00024 | sample sets |
-| record length | 0x00025 | sample sets |
-| trigger position | 0x00026 | read and printed |
-| status | 0x00027 | bits 1..0: 0 idle, 1 armed, 2 triggered, 3 held |
+| 0x00020 | scope command | bit 0 arm, bit 1 trigger, bit 2 release, bit 3 clear of the status flags |
+| 0x00021 | scope status | bits 1..0 state (0 idle, 1 armed, 2 triggered, 3 held), bit 4 arming refused, bit 6 past the top of memory |
+| 0x00022 | record number | must change with every accepted arm |
+| 0x00023, 0x00024 | pre-trigger depth, record length | in sets |
+| 0x00028 | trigger position | pre-trigger sets kept |
+| 0x00029 | record start | SDRAM word address of offset 0 |
+| 0x0002B | trigger step | step index of the trigger set |
+| 0x0002D | sets in the record | must equal the record length |
+| 0x00040 | arbiter mode | 0 fixed, 1 round robin |
+| 0x00041 | SDRAM clear | bit 0 error counts and last error words |
+| 0x00042, 0x00043 | corrected and uncorrectable words | one of each after one readout |
+| 0x00044, 0x00045 | last corrected and uncorrectable word | bit 31 valid, the flipped word's address |
+
+The trigger select (0x00025) keeps its reset value, the host command alone.
+
+A record is placed in the model by its registers. The set at offset 16 x position has the step index of the trigger set, and the sets before it are the model's sets before that one. `host_capture` also places the record by search and requires the same start. The SDRAM address of a record offset is the record start plus the offset, modulo the memory size in `HostBench::memory_words` (2^25 words). With the scope built for a smaller memory, set `memory_words` to match.
 
 ## Scenarios
 
 | Scenario | What it does |
 |---|---|
 | `host_link` | eth_clk at -100 ppm against the PHY at +100 ppm. ARP, echo of 56 and 1,472 bytes, open, identity. A read inside a frame with a bad FCS, with RX_ER, of 1,530 bytes, with a bad IPv4 checksum and to port 17751 gets no answer, and a 46-byte ARP runt no reply. A read of 256 words in one answer, whose copy gets the stored answer after 3 newer requests and is dropped after 4 |
-| `host_capture` | `inverter_rl` loaded by block writes (every shadow word of its image) and started over the host port with its PWM, scaler outputs checked by the bench against the model as usual, 32 probes of every source kind, 64 sets before the trigger and 256 in all, readout compared word for word with the model, engine 0 state registers read over the host port after stopping |
+| `host_capture` | `inverter_rl` loaded by block writes (every shadow word of its image) and started over the host port with its PWM, scaler outputs checked by the bench against the model as usual, 32 probes of every source kind, 64 sets before the trigger and 256 in all, readout at no less than 900 Mb/s of record data, compared word for word with the model at the place its trigger registers give, engine 0 state registers read over the host port after stopping |
 | `host_sdram_errors` | For fixed and round-robin arbitration, a record with one bit flipped in one word and two in another. The frame with the double error must be UNCORRECTABLE and every other OK, every word but the double one must equal the model, each count must read 1 after one readout request, and the last error addresses must name the two words |
 | `host_readout_rules` | The unwritten end of a triggered record, a range past its end and a released record read ERROR. An arm during the readout of a held record is refused and the streaming frames still equal the model. The next record reads back equal to the model |
+| `host_overwritten` | A record of 1.5 memories on a scope built with at most 2^16 words (14 address bits gives 2^14). The overwritten start reads ERROR and the last memory equals the model. With the full memory the scenario fails, because the ring would take 838.9 ms to wrap |
 | `host_watchdog` | 30 µs timeout. No fault under requests every 10 µs. After the host falls silent, safe frames and trip within 10 µs of the latest possible time-out, the fault latched and the plant halted under further requests, and running again only after the fault clear and restart command, checked against the model from the restart step |
 | `host_restart_cases` | `host_open_copy_keeps_session`, `host_stale_open_copy`, `host_replay_not_executed`, `host_window_from_oldest` |
 | `host_reset_case` | `host_register_reset` |
@@ -155,8 +163,6 @@ The SDRAM registers follow the controller's register table (0x00040 mode, 0x0004
 | `host_old_copy_case` | `host_old_copy_dropped`, 65,532 requests and about 45 ms of simulated time, with `--full` only |
 
 The case scenarios load `inverter_rl` into both banks first, so that no restart or swap in a case faults, and leave the gate records unaligned, so the model does not step. A `reset solve_clk` step is sent as a write of 0x2 to 0x00009 in the case's session with the next sequence. In `host_register_reset` the request `r3` sent after the reset pulse may reach the port after the 206 ns reset has ended, because a request needs at least 0.67 µs on the wire, and the port then answers STALE. The replay accepts `none | stale` for it and prints the change.
-
-An overwritten range cannot be produced, because the ring fills in 838.9 ms of capture. The readout rules therefore use unwritten, out-of-range and released ranges for the ERROR status.
 
 ## Status
 
