@@ -125,7 +125,7 @@ void host_link(Bench& bench, HostBench& host) {
         SendOptions options;
         size_t pad;
     };
-    SendOptions bad_fcs, rx_error, runt;
+    SendOptions bad_fcs, rx_error;
     bad_fcs.bad_fcs = true;
     rx_error.rx_error_at = 40;
     std::vector<Faulty> faulty = {{"bad FCS", bad_fcs, 0}, {"RX_ER in byte 40", rx_error, 0}, {"1,536-byte frame", SendOptions(), 1472}};
@@ -355,7 +355,7 @@ void host_readout_rules(Bench& bench, HostBench& host) {
         for (size_t index = 0; index < frame.message.words.size() && frame.message.argument + index < words.size(); index++)
             words[frame.message.argument + index] = frame.message.words[index];
     }
-    const ProbeMatch match = host.probes.compare(words);
+    const ProbeMatch match = host.probes.compare(words, host.record_start_sequence());
     bench.check(all_ok && match.ok, "the held record streamed on in " + std::to_string(frames) +
                                         " frames and equals the model " + match.problem);
 
@@ -367,7 +367,7 @@ void host_readout_rules(Bench& bench, HostBench& host) {
     bench.check(old.complete && std::all_of(old.status.begin(), old.status.end(), [](uint8_t s) { return s == kError; }),
                 "the released record " + std::to_string(record) + " reads ERROR");
     const Readout fresh = host.client.readout(next, 0, 64 * kSetWords);
-    const ProbeMatch fresh_match = host.probes.compare(fresh.words);
+    const ProbeMatch fresh_match = host.probes.compare(fresh.words, host.record_start_sequence());
     bench.check(fresh.complete && fresh_match.ok, "record " + std::to_string(next) + " equals the model " + fresh_match.problem);
     summary(bench, host);
 }
