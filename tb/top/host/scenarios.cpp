@@ -355,8 +355,9 @@ void host_readout_rules(Bench& bench, HostBench& host) {
         for (size_t index = 0; index < frame.message.words.size() && frame.message.argument + index < words.size(); index++)
             words[frame.message.argument + index] = frame.message.words[index];
     }
-    const ProbeMatch match = host.probes.compare(words, host.record_start_sequence());
-    bench.check(all_ok && match.ok, "the held record streamed on in " + std::to_string(frames) +
+    const int64_t start = host.record_start_sequence();
+    const ProbeMatch match = host.probes.compare(words, start);
+    bench.check(all_ok && start >= 0 && match.ok, "the held record streamed on in " + std::to_string(frames) +
                                         " frames and equals the model " + match.problem);
 
     // A released record reads ERROR, the next one reads back
@@ -367,8 +368,9 @@ void host_readout_rules(Bench& bench, HostBench& host) {
     bench.check(old.complete && std::all_of(old.status.begin(), old.status.end(), [](uint8_t s) { return s == kError; }),
                 "the released record " + std::to_string(record) + " reads ERROR");
     const Readout fresh = host.client.readout(next, 0, 64 * kSetWords);
-    const ProbeMatch fresh_match = host.probes.compare(fresh.words, host.record_start_sequence());
-    bench.check(fresh.complete && fresh_match.ok, "record " + std::to_string(next) + " equals the model " + fresh_match.problem);
+    const int64_t fresh_start = host.record_start_sequence();
+    const ProbeMatch fresh_match = host.probes.compare(fresh.words, fresh_start);
+    bench.check(fresh.complete && fresh_start >= 0 && fresh_match.ok, "record " + std::to_string(next) + " equals the model " + fresh_match.problem);
     summary(bench, host);
 }
 
