@@ -41,7 +41,7 @@ A word of a readout has the status of its frame. An ERROR frame carries no words
 
 ## Expected probe words
 
-After every model step the bench hands the step to `ProbeExpect`, which forms a sample set on every even n. Probe p takes `Model::source_value` of its source select and keeps bits (31-s)..(16-s) with s its shift, saturated to 16 bits when the dropped upper bits are not a sign extension. Word w of a set holds probe 2w in bits 15..0 and probe 2w+1 in bits 31..16. `compare` places a record by searching the model step of its first set and requires one start only, then compares every word. When the scope's trigger position gives the step of offset 0, pass it as the start instead, so that the comparison does not rest on the search.
+After every model step the bench hands the step to `ProbeExpect`, which forms a sample set on every even n. Probe p takes `Model::source_value` of its source select, so a leg duty is the model's upper conduction count NU of the step and a slow-network node is the V(m) that the model's readers see from offset 24 of slow step m. It keeps bits (31-s)..(16-s) with s its shift, saturated to 16 bits when the dropped upper bits are not a sign extension. Word w of a set holds probe 2w in bits 15..0 and probe 2w+1 in bits 31..16. `compare` takes the model step of offset 0, or searches it and then requires one start only, and compares every word. Sets form only on model steps, so a record must not span a halt of the plant, where the scope keeps forming sets.
 
 ## Self test
 
