@@ -20,11 +20,11 @@ using tb::kUs;
 
 HostOptions options;
 
-std::vector<dovetail::RegisterWrite> plant_image(const std::string& plant) {
-    // Leave out the slow-network bank, so that both sides take the external inputs from the source registers
+// Without the slow-network bank, both sides take the external inputs from the source registers
+std::vector<dovetail::RegisterWrite> plant_image(const std::string& plant, bool slow_bank = false) {
     std::vector<dovetail::RegisterWrite> writes;
     for (const auto& write : dovetail::read_load_image(options.plants + "/" + plant + ".load"))
-        if (write.address < reg::kSlowBank)
+        if (slow_bank || write.address < reg::kSlowBank)
             writes.push_back(write);
     return writes;
 }
@@ -99,16 +99,31 @@ void summary(Bench& bench, HostBench& host) {
                     (host.stack.problems.empty() ? std::string() : ", first: " + host.stack.problems[0]) + ")");
 }
 
-// Connect, load and start inverter_rl with its PWM over the host port, and set the probes
-bool prepare(Bench& bench, HostBench& host) {
+// Connect, load and start a plant with its stimulus over the host port, and set the probes
+bool prepare(Bench& bench, HostBench& host, const std::string& plant = "inverter_rl", bool slow_bank = false,
+             const std::vector<std::pair<int, int>>& sources = engine_sources(0), const ProbeSetup& probes = mixed_probes()) {
     if (!host.connect())
         return false;
     bench.calibrate();
-    host.configure_outputs(engine_sources(0), 0x4000);
-    if (!host.start_plant(plant_image("inverter_rl")))
+    host.configure_outputs(sources, 0x4000);
+    if (!host.start_plant(plant_image(plant, slow_bank)))
         return false;
-    bench.schedule_gates(dovetail::read_stimulus(options.plants + "/inverter_rl.stim").gates, bench.now());
-    return host.configure_probes(mixed_probes());
+    bench.schedule_gates(dovetail::read_stimulus(options.plants + "/" + plant + ".stim").gates, bench.now());
+    return host.configure_probes(probes);
+}
+
+// Capture a record and compare it with the model at the place its trigger registers give
+void capture_and_compare(Bench& bench, HostBench& host, uint32_t sets, const std::string& what) {
+    uint32_t record = 0;
+    if (!host.capture(16, sets, &record, 200 * kUs))
+        return;
+    const Readout readout = host.client.readout(record, 0, sets * kSetWords);
+    const int64_t start = host.record_start_sequence();
+    const ProbeMatch match = host.probes.compare(readout.words, start);
+    bench.check(readout.complete && start >= 0 && match.ok,
+                what + ": " + std::to_string(match.sets) + " sets equal the model " + readout.problem + match.problem);
+    host.scope_command(host.scope.release);
+    host.wait_scope(host.scope.idle, 20 * kUs);
 }
 
 // ---------------------------------------------------------------- scenarios
@@ -246,6 +261,33 @@ void host_capture(Bench& bench, HostBench& host) {
     for (uint32_t state = 0; state < 16; state++)
         differences += host.read(reg::kEngineState + state) != bench.model.read(reg::kEngineState + state);
     bench.check(differences == 0, "engine 0 state registers read over the host port equal the model");
+    summary(bench, host);
+}
+
+// Every link channel and every probe on engine 0, then on slow-network nodes of the coupled plant
+void host_one_source(Bench& bench, HostBench& host) {
+    ProbeSetup engine;
+    for (int probe = 0; probe < kProbes; probe++) {
+        engine.source[probe] = uint8_t(probe % 16);
+        engine.shift[probe] = probe < 16 ? 0 : 8;
+    }
+    if (!prepare(bench, host, "inverter_rl", false, engine_sources(0), engine))
+        return;
+    capture_and_compare(bench, host, 256, "32 probes and 32 link channels on engine 0");
+    summary(bench, host);
+}
+
+void host_node_sources(Bench& bench, HostBench& host) {
+    ProbeSetup nodes;
+    std::vector<std::pair<int, int>> channels;
+    for (int probe = 0; probe < kProbes; probe++) {
+        nodes.source[probe] = uint8_t(128 + probe % 8);
+        nodes.shift[probe] = uint8_t(probe < 8 ? 0 : probe < 16 ? 4 : probe < 24 ? 8 : 12);
+        channels.push_back({128 + probe % 8, 0});
+    }
+    if (!prepare(bench, host, "coupled", true, channels, nodes))
+        return;
+    capture_and_compare(bench, host, 512, "32 probes and 32 link channels on slow-network nodes");
     summary(bench, host);
 }
 
@@ -534,6 +576,8 @@ std::vector<HostScenario> host_scenarios(const HostOptions& chosen) {
     return {
         {"host_link", host_link},
         {"host_capture", host_capture},
+        {"host_one_source", host_one_source},
+        {"host_node_sources", host_node_sources},
         {"host_sdram_errors", host_sdram_errors},
         {"host_readout_rules", host_readout_rules},
         {"host_overwritten", host_overwritten},

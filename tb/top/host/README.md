@@ -153,6 +153,8 @@ A record is placed in the model by its registers. The set at offset 16 x positio
 |---|---|
 | `host_link` | eth_clk at -100 ppm against the PHY at +100 ppm. ARP, echo of 56 and 1,472 bytes, open, identity. A read inside a frame with a bad FCS, with RX_ER, of 1,530 bytes, with a bad IPv4 checksum and to port 17751 gets no answer, and a 46-byte ARP runt no reply. A read of 256 words in one answer, whose copy gets the stored answer after 3 newer requests and is dropped after 4 |
 | `host_capture` | `inverter_rl` loaded by block writes (every shadow word of its image) and started over the host port with its PWM, scaler outputs checked by the bench against the model as usual, 32 probes of every source kind, 64 sets before the trigger and 256 in all, readout at no less than 900 Mb/s of record data, compared word for word with the model at the place its trigger registers give, engine 0 state registers read over the host port after stopping |
+| `host_one_source` | Every link channel and every probe on engine 0 (states 0 to 15 at shifts 0 and 8), a record of 256 sets compared word for word with the model, and the link words checked by the bench |
+| `host_node_sources` | `coupled` with its slow-network bank, every link channel and every probe on nodes 0 to 7 at shifts 0 to 12, a record of 512 sets (20 slow steps) compared with the model |
 | `host_sdram_errors` | For fixed and round-robin arbitration, a record with one bit flipped in one word and two in another. The frame with the double error must be UNCORRECTABLE and every other OK, every word but the double one must equal the model, each count must read 1 after one readout request, and the last error addresses must name the two words |
 | `host_readout_rules` | The unwritten end of a triggered record, a range past its end and a released record read ERROR. An arm during the readout of a held record is refused and the streaming frames still equal the model. The next record reads back equal to the model |
 | `host_overwritten` | A record of 1.5 memories on a scope built with at most 2^16 words (14 address bits gives 2^14). The overwritten start reads ERROR and the last memory equals the model. With the full memory the scenario fails, because the ring would take 838.9 ms to wrap |
