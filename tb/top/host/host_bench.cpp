@@ -27,7 +27,7 @@ int64_t HostBench::flip_record_bits(uint32_t offset, int bits) {
 HostBench::HostBench(tb::Bench& top_bench, double phy_ppm, int64_t phy_phase_fs)
     : bench(top_bench),
       phy("phy", phy_ppm, phy_phase_fs),
-      stack(phy, {0x02484F535401ull, 0xC0A80101, 40000}, {0, 0xC0A80164, kPortNumber}),
+      stack(phy, {0x02484F535401ull, 0xC0A80101, 40000}, {0, 0xC0A80132, kPortNumber}),
       client(stack) {
     stack.clock = [this] { return bench.now(); };
     stack.runner = [this](const std::function<bool()>& done, int64_t limit) { return run_until(done, limit); };

@@ -124,7 +124,7 @@ Clear the four bench hooks after `body` returns, because `host` goes out of scop
 
 ## Addresses and registers
 
-The image's IPv4 address and the host's addresses are build parameters of the MAC. `HostBench` uses 192.168.1.100 for the image and 192.168.1.1 with MAC 02:48:4f:53:54:01 and port 40000 for the host. Set `host.stack.image.ip` to the image's address if it differs. The MAC is learnt by ARP.
+The image's MAC and IPv4 addresses are parameters of the MAC unit, whose defaults are 02:44:56:48:00:01 and 192.168.1.50. `HostBench` sends to 192.168.1.50 and learns the MAC by ARP, so set `host.stack.image.ip` if the top level overrides the parameter. The host is 192.168.1.1 with MAC 02:48:4f:53:54:01 and UDP port 40000.
 
 The scenarios use these registers of the scope and the SDRAM controller, as their register tables give them. `ScopeMap` and `MemoryMap` hold the addresses.
 
