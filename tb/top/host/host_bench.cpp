@@ -52,7 +52,11 @@ bool HostBench::run_until(const std::function<bool()>& done, int64_t limit_fs) {
 }
 
 bool HostBench::connect() {
-    const bool resolved = stack.resolve(50 * kUsFs);
+    // Take one step first, so that the PHY has seen its reset pin
+    bench.run_for(1);
+    const bool released = run_until([this] { return !phy.in_reset(); }, 100 * kUsFs);
+    bench.check(released, "PHY reset released");
+    const bool resolved = released && stack.resolve(50 * kUsFs);
     bench.check(resolved, "ARP gives the image's MAC " + format_mac(stack.image.mac) + " for " + format_ip(stack.image.ip));
     const bool echoed = resolved && stack.ping(1, 56, 50 * kUsFs) && stack.ping(2, 1472, 80 * kUsFs);
     bench.check(echoed, "ICMP echo of 56 and 1,472 bytes answered");

@@ -56,7 +56,10 @@ public:
     // and every model step
     int64_t next_event_fs() const { return phy.next_event_fs(); }
     void before_eval(int64_t now_fs) { phy.advance(now_fs); }
-    void after_eval(int64_t now_fs, bool txc, uint8_t txd, bool tx_ctl) { phy.sample(now_fs, txc, txd, tx_ctl); }
+    void after_eval(int64_t now_fs, bool txc, uint8_t txd, bool tx_ctl, bool phy_reset_n = true) {
+        phy.set_reset(!phy_reset_n);
+        phy.sample(now_fs, txc, txd, tx_ctl);
+    }
     void on_step(uint64_t sequence, const dovetail::StepResult& result);
 
     // Set by the bench: a model write with the bench's apply rules, queued when the request is sent;

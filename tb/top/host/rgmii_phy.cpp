@@ -43,7 +43,7 @@ void RgmiiPhy::advance(int64_t now_fs) {
         if (!data_done_) {
             // Present the data of the coming edge
             if (rising) {
-                if (!symbols_.empty()) {
+                if (!symbols_.empty() && !reset_) {
                     current_ = symbols_.front();
                     symbols_.pop_front();
                     cycle_open_ = true;
@@ -95,6 +95,12 @@ void RgmiiPhy::send(const Bytes& frame, const SendOptions& options) {
 }
 
 void RgmiiPhy::sample(int64_t now_fs, bool txc, uint8_t txd, bool tx_ctl) {
+    if (reset_) {
+        txc_known_ = false;
+        in_frame_ = false;
+        seen_any_ = false;
+        return;
+    }
     if (!txc_known_) {
         txc_known_ = true;
         txc_ = txc;

@@ -69,6 +69,10 @@ public:
     // Transmit pins, sampled on both edges of txc
     void sample(int64_t now_fs, bool txc, uint8_t txd, bool tx_ctl);
 
+    // While the reset pin is asserted the model sends idle, holds its queue and ignores the transmit pins
+    void set_reset(bool asserted) { reset_ = asserted; }
+    bool in_reset() const { return reset_; }
+
     // Queue a frame without FCS for the receive pins
     void send(const Bytes& frame, const SendOptions& options = SendOptions());
     bool sending() const { return !symbols_.empty() || cycle_open_; }
@@ -102,6 +106,8 @@ private:
     bool rxc_ = false;
     uint8_t rxd_ = 0;
     bool rx_ctl_ = false;
+
+    bool reset_ = false;
 
     // transmit checker
     bool txc_known_ = false;

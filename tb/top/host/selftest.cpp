@@ -227,6 +227,17 @@ void phy_tests() {
     wire.run_for(1 * kUsFs);
     check(seen.size() == 2 && seen[0].good() && !seen[1].gap_ok && seen[1].gap == 8, "gap of 8 cycles flagged");
 
+    // A PHY in reset holds its queue and sends it after the release
+    seen.clear();
+    wire.host.set_reset(true);
+    wire.host.send(test_frame(80, 9));
+    wire.run_for(5 * kUsFs);
+    const size_t during = seen.size();
+    wire.host.set_reset(false);
+    wire.run_until([&] { return !wire.host.sending(); }, 20 * kUsFs);
+    wire.run_for(1 * kUsFs);
+    check(during == 0 && seen.size() == 1 && seen[0].good(), "a frame queued during the PHY reset leaves after the release");
+
     // Phase and drift changes on the fly keep frames intact
     wire.host.set_drift(-100.0);
     wire.image.set_drift(+100.0);

@@ -20,6 +20,8 @@ The host side of the top-level testbench reaches the image only through its pins
 
 The receive clock `rgmii_rxc` runs at 125 MHz times (1 + ppm) from the model's own time base, with its first rising edge at the chosen phase. The model changes `rgmii_rxd` and `rgmii_rx_ctl` 2.0 ns before every clock edge, which stands in for the clock network delay that places the sampling point inside the eye on the device, because a zero-delay simulation has no such delay. On the rising edge it presents bits 3..0 and RX_DV, on the falling edge bits 7..4 and RX_DV xor RX_ER. Between frames it sends the in-band status nibble 0xD (link up, 1000 Mb/s, full duplex) on both edges with RX_DV and RX_ER low, which a MAC must ignore.
 
+While `phy_reset_n` is low the model sends idle, holds its queue and ignores the transmit pins, as a PHY in reset would. The MAC holds the PHY in reset for `PHY_RESET_CYCLES` after its own reset, so set that parameter small in the `DOVETAIL_TB` build, because `connect` waits at most 100 µs for the release. The model has no MDIO side.
+
 A frame is queued without its FCS and leaves with 7 preamble bytes, the SFD, the FCS and 12 idle cycles. `SendOptions` give a bad FCS, another preamble length, RX_ER in one byte and a shorter gap. Too short and too long frames are queued as such, without padding.
 
 The transmit checker samples `rgmii_txd` and `rgmii_tx_ctl` on both edges of `rgmii_txc`. Every frame that the image sends must have exactly 7 bytes of 0x55 and the SFD, a good FCS, 64 to 1,518 bytes from the destination address to the FCS, no TX_ER, and at least 12 idle cycles before it. Each fault is counted in `PhyCounters` and listed with the frame.
@@ -73,7 +75,7 @@ In `dovetail_top`, in the `DOVETAIL_TB` build, eth_tx_clk and eth_txc_clk come f
 | `eth_clk` | in | `tb_eth_clk` (eth_tx_clk) |
 | `eth_txc_clk` | in | a new `tb_eth_txc_clk` (eth_txc_clk), the same clock 2.0 ns later |
 | `rgmii_rxc`, `rgmii_rxd`, `rgmii_rx_ctl` | in | the pins of the same names |
-| `rgmii_txc`, `rgmii_txd`, `rgmii_tx_ctl` | out | the pins of the same names |
+| `rgmii_txc`, `rgmii_txd`, `rgmii_tx_ctl`, `phy_reset_n` | out | the pins of the same names |
 | `sdram_*` | out, `sdram_dq` both | the SDRAM model, as its own guide says |
 | `probe_solve_rst`, `probe_tick`, `probe_step_valid`, `probe_step_index`, `trip_n` | out | as today |
 
@@ -103,7 +105,7 @@ bench.phy_drive = [&](int64_t now, Vtb_harness& top) {
     top.rgmii_rx_ctl = host.phy.rx_ctl();
 };
 bench.phy_sample = [&](int64_t now, const Vtb_harness& top) {
-    host.after_eval(now, top.rgmii_txc, top.rgmii_txd, top.rgmii_tx_ctl);
+    host.after_eval(now, top.rgmii_txc, top.rgmii_txd, top.rgmii_tx_ctl, top.phy_reset_n);
 };
 bench.step_hook = [&](uint64_t sequence, const dovetail::StepResult& result) { host.on_step(sequence, result); };
 host.model_write = [&](uint32_t address, uint32_t data, Apply apply) { bench.model_write(address, data, apply); };
