@@ -42,6 +42,17 @@ struct MemoryMap {
     uint32_t fixed = 0, round_robin = 1;
 };
 
+// MAC registers in 0x00060..0x0007F
+struct MacMap {
+    uint32_t clear = 0x00066;
+    uint32_t good = 0x00068;
+    uint32_t fcs_error = 0x00069;
+    uint32_t short_frames = 0x0006A;
+    uint32_t long_frames = 0x0006B;
+    uint32_t rx_error = 0x0006C;
+    uint32_t dropped = 0x0006D;
+};
+
 // Bank, row and column of a 25-bit SDRAM word address: column 9..0, bank 11..10, row 24..12
 struct SdramLocation {
     unsigned bank, row, column;
@@ -104,6 +115,7 @@ public:
     ProbeExpect probes;
     ScopeMap scope;
     MemoryMap memory;
+    MacMap mac;
     uint64_t model_sequence = 0;              // last model step seen
     uint32_t memory_words = 1u << 25;         // scope ring, smaller in a build with fewer address bits
 };

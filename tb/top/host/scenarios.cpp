@@ -133,6 +133,8 @@ void host_link(Bench& bench, HostBench& host) {
     bench.set_drift(tb::kEth, -100);
     if (!host.connect())
         return;
+    host.write(host.mac.clear, {1}, tb::Apply::kNever);
+    bench.run_for(1 * kUs);
 
     // Each faulty frame carries a valid read, which must go unanswered
     struct Faulty {
@@ -192,6 +194,15 @@ void host_link(Bench& bench, HostBench& host) {
                                     host.client.request(kRead, host.client.session(), sequence, 0, 1), 11, true));
     const Answer none = host.client.wait_answer(host.client.session(), sequence, kRead, from, 30 * kUs);
     bench.check(!none.received, "wrong IPv4 checksum and wrong UDP port dropped");
+
+    // Each faulty frame in its own counter, and the three good frames that no rule takes as dropped
+    const uint32_t fcs = host.read(host.mac.fcs_error), rx_error = host.read(host.mac.rx_error);
+    const uint32_t too_long = host.read(host.mac.long_frames), too_short = host.read(host.mac.short_frames);
+    const uint32_t dropped = host.read(host.mac.dropped);
+    bench.check(fcs == 1 && rx_error == 1 && too_long == 1 && too_short == 1 && dropped == 3,
+                "MAC counters: " + std::to_string(fcs) + " FCS, " + std::to_string(rx_error) + " RX_ER, " +
+                    std::to_string(too_long) + " long, " + std::to_string(too_short) + " short, " +
+                    std::to_string(dropped) + " dropped (1, 1, 1, 1, 3 sent)");
 
     // The link still works, and every answer is well formed
     bool ok = false;
