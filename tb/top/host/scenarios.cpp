@@ -196,11 +196,11 @@ void host_link(Bench& bench, HostBench& host) {
     bench.check(!none.received, "wrong IPv4 checksum and wrong UDP port dropped");
 
     // Each faulty frame in its own counter, and the three good frames that no rule takes as dropped
-    const uint32_t fcs = host.read(host.mac.fcs_error), rx_error = host.read(host.mac.rx_error);
+    const uint32_t fcs = host.read(host.mac.fcs_error), receive_errors = host.read(host.mac.rx_error);
     const uint32_t too_long = host.read(host.mac.long_frames), too_short = host.read(host.mac.short_frames);
     const uint32_t dropped = host.read(host.mac.dropped);
-    bench.check(fcs == 1 && rx_error == 1 && too_long == 1 && too_short == 1 && dropped == 3,
-                "MAC counters: " + std::to_string(fcs) + " FCS, " + std::to_string(rx_error) + " RX_ER, " +
+    bench.check(fcs == 1 && receive_errors == 1 && too_long == 1 && too_short == 1 && dropped == 3,
+                "MAC counters: " + std::to_string(fcs) + " FCS, " + std::to_string(receive_errors) + " RX_ER, " +
                     std::to_string(too_long) + " long, " + std::to_string(too_short) + " short, " +
                     std::to_string(dropped) + " dropped (1, 1, 1, 1, 3 sent)");
 

@@ -128,7 +128,7 @@ Clear the four bench hooks after `body` returns, because `host` goes out of scop
 
 The image's MAC and IPv4 addresses are parameters of the MAC unit, whose defaults are 02:44:56:48:00:01 and 192.168.1.50. `HostBench` sends to 192.168.1.50 and learns the MAC by ARP, so set `host.stack.image.ip` if the top level overrides the parameter. The host is 192.168.1.1 with MAC 02:48:4f:53:54:01 and UDP port 40000.
 
-The scenarios use these registers of the scope and the SDRAM controller, as their register tables give them. `ScopeMap` and `MemoryMap` hold the addresses.
+The scenarios use these registers of the scope, the MAC and the SDRAM controller, as their register tables give them. `ScopeMap`, `MacMap` and `MemoryMap` hold the addresses.
 
 | Address | Register | Use |
 |---|---|---|
@@ -140,6 +140,8 @@ The scenarios use these registers of the scope and the SDRAM controller, as thei
 | 0x00029 | record start | SDRAM word address of offset 0 |
 | 0x0002B | trigger step | step index of the trigger set |
 | 0x0002D | sets in the record | must equal the record length |
+| 0x00066 | MAC counter clear | bit 0 |
+| 0x00069 to 0x0006D | MAC counters | FCS error, short, long, RX_ER, dropped by the filter |
 | 0x00040 | arbiter mode | 0 fixed, 1 round robin |
 | 0x00041 | SDRAM clear | bit 0 error counts and last error words |
 | 0x00042, 0x00043 | corrected and uncorrectable words | one of each after one readout |
@@ -153,7 +155,7 @@ A record is placed in the model by its registers. The set at offset 16 x positio
 
 | Scenario | What it does |
 |---|---|
-| `host_link` | eth_clk at -100 ppm against the PHY at +100 ppm. ARP, echo of 56 and 1,472 bytes, open, identity. A read inside a frame with a bad FCS, with RX_ER, of 1,530 bytes, with a bad IPv4 checksum and to port 17751 gets no answer, and a 46-byte ARP runt no reply. A read of 256 words in one answer, whose copy gets the stored answer after 3 newer requests and is dropped after 4 |
+| `host_link` | eth_clk at -100 ppm against the PHY at +100 ppm. ARP, echo of 56 and 1,472 bytes, open, identity. A read inside a frame with a bad FCS, with RX_ER, of 1,530 bytes, with a bad IPv4 checksum and to port 17751 gets no answer, and a 46-byte ARP runt and an ARP request for another address no reply. The MAC counters must show one frame each with a bad FCS, RX_ER, too long and too short, and three dropped by the filter. A read of 256 words in one answer, whose copy gets the stored answer after 3 newer requests and is dropped after 4 |
 | `host_capture` | `inverter_rl` loaded by block writes (every shadow word of its image) and started over the host port with its PWM, scaler outputs checked by the bench against the model as usual, 32 probes of every source kind, 64 sets before the trigger and 256 in all, readout at no less than 900 Mb/s of record data, compared word for word with the model at the place its trigger registers give, engine 0 state registers read over the host port after stopping |
 | `host_one_source` | Every link channel and every probe on engine 0 (states 0 to 15 at shifts 0 and 8), a record of 256 sets compared word for word with the model, and the link words checked by the bench |
 | `host_node_sources` | `coupled` with its slow-network bank, every link channel and every probe on nodes 0 to 7 at shifts 0 to 12, a record of 512 sets (20 slow steps) compared with the model |
