@@ -172,4 +172,10 @@ The case scenarios load `inverter_rl` into both banks first, so that no restart 
 
 ## Status
 
-The self test passes. The scenarios compile against `bench.hpp` in the self test target, and were linked with a copy of the bench carrying the hooks above on the present image, which has no host port. There each of them fails at the first ARP request, as it must. They have not run against a host port yet.
+| Run | Result |
+|---|---|
+| `make hosttb-selftest` | 79 passed, 0 failed. Each of the four planted faults fails (3, 27, 35 and 2 checks) |
+| `make hosttb-loop` | 3 passed, 0 failed. The swapped loop fails all 3 |
+| `bench_hooks.patch` on the present image, `tb-test` scenarios and the host scenarios | the existing scenarios keep their 153 checks passing. Every host scenario fails, at "PHY reset released" because the image holds the PHY in reset, or at its missing SDRAM hook or small memory |
+
+The scenarios have not run against a host port, scope or SDRAM controller yet, so none of their checks has passed on the image.
