@@ -4,8 +4,9 @@ TB_BUILD := $(BUILD)/tb
 TB_TOP := $(TB_BUILD)/top/Vtb_harness
 TB_DECODER := $(TB_BUILD)/decoder/decoder_test
 TB_RTL = $(shell sed -e 's/#.*//' rtl/sources.f)
-TB_SOURCES := tb/top/tb_top.cpp tb/top/bench.cpp tb/top/link_decoder.cpp
-TB_CXXFLAGS := -O2 -std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/tb/top
+TB_SOURCES := tb/top/tb_top.cpp tb/top/bench.cpp tb/top/link_decoder.cpp \
+  $(addprefix tb/top/host/,net.cpp rgmii_phy.cpp host_client.cpp protocol_cases.cpp probes.cpp host_bench.cpp scenarios.cpp)
+TB_CXXFLAGS := -O2 -std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/tb/top -I$(CURDIR)/tb/top/host
 
 .PHONY: tb-prims tb-decoder tb-build tb-test tb-full tb-coverage
 
@@ -30,7 +31,7 @@ tb-decoder: $(TB_DECODER)
 	@echo "tb-decoder: link decoder against the model's frame builder"
 	$(TB_DECODER)
 
-$(TB_TOP): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/bench.hpp tb/top/link_decoder.hpp $(MODEL_LIBRARY)
+$(TB_TOP): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/bench.hpp tb/top/link_decoder.hpp $(wildcard tb/top/host/*.hpp) $(MODEL_LIBRARY)
 	@mkdir -p $(@D)
 	@echo "tb-build: verilating dovetail_top with DOVETAIL_TB"
 	verilator --cc --exe --build -j 2 --timescale 1ns/1ps -DDOVETAIL_TB --top-module tb_harness \

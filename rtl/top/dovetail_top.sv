@@ -39,6 +39,7 @@ module dovetail_top (
     input  logic        tb_solve_clk,
     input  logic        tb_mem_clk,
     input  logic        tb_eth_clk,
+    input  logic        tb_eth_txc_clk,
     input  logic        tb_sup_clk,
     input  logic        tb_pll_a_lock,
     input  logic        tb_pll_b_lock,
@@ -61,7 +62,7 @@ module dovetail_top (
     assign solve_clk    = tb_solve_clk;
     assign mem_clk      = tb_mem_clk;
     assign eth_tx_clk   = tb_eth_clk;
-    assign eth_txc_clk  = tb_eth_clk;
+    assign eth_txc_clk  = tb_eth_txc_clk;
     assign sup_clk      = tb_sup_clk;
     assign pll_a_locked = tb_pll_a_lock;
     assign pll_b_locked = tb_pll_b_lock;

@@ -51,11 +51,14 @@ Bench::Bench(const std::string& bench_name) : name(bench_name) {
     clocks_[kSolve].half_fs = 5 * kVcoUnit;
     clocks_[kMem].half_fs = 5.0L * kNs;
     clocks_[kEth].half_fs = 4.0L * kNs;
+    clocks_[kEthTxc].half_fs = 4.0L * kNs;
     clocks_[kSup].half_fs = 1000.0L * kNs / 38.75L / 2.0L;
 
     // Start mem_clk and the free-running clocks at an arbitrary phase
     clocks_[kMem].origin = 1.3L * kNs;
     clocks_[kEth].origin = 0.7L * kNs;
+    // RGMII transmit clock, 90 degrees after the data clock as PLL B's CLKOS2 gives it
+    clocks_[kEthTxc].origin = 2.7L * kNs;
     clocks_[kSup].origin = 2.1L * kNs;
     for (auto& clock : clocks_)
         clock.next = std::llround(clock.origin + clock.half_fs);
@@ -195,6 +198,8 @@ void Bench::step_clocks() {
             next = std::min(next, clock.next);
     if (next == INT64_MAX)
         throw std::runtime_error("every clock is stopped");
+    if (phy_next_fs)
+        next = std::min(next, phy_next_fs());
 
     // Apply pin changes up to and including this instant
     while (gate_next_ < gate_events_.size() && gate_events_[gate_next_].time_fs <= next) {
@@ -227,8 +232,13 @@ void Bench::step_clocks() {
     top_->solve_clk = clocks_[kSolve].level;
     top_->mem_clk = clocks_[kMem].level;
     top_->eth_clk = clocks_[kEth].level;
+    top_->eth_txc_clk = clocks_[kEthTxc].level;
     top_->sup_clk = clocks_[kSup].level;
+    if (phy_drive)
+        phy_drive(now_, *top_);
     top_->eval();
+    if (phy_sample)
+        phy_sample(now_, *top_);
 
     if (edge[kGate])
         on_gate_edge();
@@ -647,6 +657,8 @@ void Bench::on_tick() {
     const auto& model_record = model_records_[locked_offset_].at(uint64_t(wanted));
     const auto& result = model.step(model_record);
     sequence++;
+    if (step_hook)
+        step_hook(sequence, result);
     this_tick_step = sequence;
     if (!result.stepped && model.faults() && expect_safe) {
         // The model halts after the step that raised a fault, the design once the supervisor acts
@@ -857,6 +869,15 @@ void Bench::expect_safe_state(bool safe) {
         safe_from_fs = now_;
     else
         safe_cleared_fs = now_;
+}
+
+void Bench::model_write(uint32_t address, uint32_t data, Apply apply) {
+    if (apply == Apply::kNever)
+        return;
+    PendingWrite pending{sequence + 1, apply == Apply::kAtRestart, address, data};
+    if (apply == Apply::kPlanned && top_->probe_step_valid)
+        pending.sequence = sequence + 2;
+    model_writes_.push_back(pending);
 }
 
 void Bench::restart_plant() {

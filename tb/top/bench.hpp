@@ -22,7 +22,7 @@ namespace tb {
 constexpr int64_t kNs = 1000000;      // femtoseconds
 constexpr int64_t kUs = 1000 * kNs;
 
-enum Clock { kGate, kSolve, kMem, kEth, kSup, kClockCount };
+enum Clock { kGate, kSolve, kMem, kEth, kSup, kEthTxc, kClockCount };
 
 struct ClockState {
     long double half_fs = 0;          // nominal half period
@@ -130,6 +130,15 @@ public:
 
     // Called after every clock edge, with the clock and +1 for a rising edge or -1 for a falling one
     std::function<void(Clock, int)> edge_hook;
+
+    // Host PHY: its next pin change, its pins before eval, the transmit pins after eval
+    std::function<int64_t()> phy_next_fs;
+    std::function<void(int64_t, Vtb_harness&)> phy_drive;
+    std::function<void(int64_t, const Vtb_harness&)> phy_sample;
+    // Every model step
+    std::function<void(uint64_t, const dovetail::StepResult&)> step_hook;
+    // A write that reached the design another way, handed to the model as the bus would
+    void model_write(uint32_t address, uint32_t data, Apply apply);
 
     // Checks that run all the time
     bool model_checks = true;

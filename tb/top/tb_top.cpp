@@ -14,6 +14,7 @@
 #include "Vtb_harness.h"
 #include "bench.hpp"
 #include "verilated.h"
+#include "host_bench.hpp"
 
 using namespace tb;
 using dovetail::RegisterWrite;
@@ -1035,6 +1036,42 @@ int main(int argc, char** argv) {
         {"drift", scenario_drift},
     };
 
+    // Scenarios through the host port, each on a bench with the PHY on its pins
+    hosttb::HostOptions host_options;
+    host_options.plants = options.plants;
+    host_options.full = options.full;
+    std::vector<std::pair<std::string, std::function<void(Bench&)>>> all = scenarios;
+    for (const auto& host_scenario : hosttb::host_scenarios(host_options)) {
+        if (host_scenario.full_only && !options.full)
+            continue;
+        auto body = host_scenario.body;
+        all.push_back({host_scenario.name, [body](Bench& bench) {
+            hosttb::HostBench host(bench);
+            bench.phy_next_fs = [&] { return host.next_event_fs(); };
+            bench.phy_drive = [&](int64_t now, Vtb_harness& top) {
+                host.before_eval(now);
+                top.rgmii_rxc = host.phy.rxc();
+                top.rgmii_rxd = host.phy.rxd();
+                top.rgmii_rx_ctl = host.phy.rx_ctl();
+            };
+            bench.phy_sample = [&](int64_t now, const Vtb_harness& top) {
+                host.after_eval(now, top.rgmii_txc, top.rgmii_txd, top.rgmii_tx_ctl, top.phy_reset_n);
+            };
+            bench.step_hook = [&](uint64_t sequence, const dovetail::StepResult& result) { host.on_step(sequence, result); };
+            host.model_write = [&](uint32_t address, uint32_t data, Apply apply) { bench.model_write(address, data, apply); };
+            host.solve_reset = [&] { return bool(bench.top()->probe_solve_rst); };
+            host.tick_step = [&] {
+                return bench.top()->probe_tick && bench.top()->probe_step_valid ? int64_t(bench.top()->probe_step_index) : -1;
+            };
+            host.tripped = [&] { return bench.top()->trip_n != 3; };
+            body(bench, host);
+            bench.phy_next_fs = nullptr;
+            bench.phy_drive = nullptr;
+            bench.phy_sample = nullptr;
+            bench.step_hook = nullptr;
+        }});
+    }
+
     // Each known failure names a scenario and a piece of the text of its first failure
     std::map<std::string, std::string> known;
     if (!options.known.empty()) {
@@ -1062,7 +1099,7 @@ int main(int argc, char** argv) {
     int unexpected = 0;
     std::vector<std::string> known_seen;
 
-    for (const auto& [name, body] : scenarios) {
+    for (const auto& [name, body] : all) {
         if (!options.only.empty() && std::find(options.only.begin(), options.only.end(), name) == options.only.end())
             continue;
         if (name == "full_size" && !options.full && options.only.empty())
