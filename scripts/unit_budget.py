@@ -16,12 +16,12 @@ UNITS = [
     ("fast subnet engine 1", 9000, ["engine_[1]"]),
     ("fast subnet engine 2", 9000, ["engine_[2]"]),
     ("fast subnet engine 3", 9000, ["engine_[3]"]),
-    ("slow network solver and interface", 5500, ["slow", "extrapolation"]),
+    ("slow network solver and interface", 5500, ["slow"]),
     ("gate capture", 2800, ["gates"]),
     ("analog link and scaling", 3200, ["link"]),
-    ("scope capture and trigger", 3500, ["scope"]),
+    ("scope capture and trigger", 3500, ["capture"]),
     ("SDRAM controller and arbiter", 2500, ["sdram"]),
-    ("Ethernet MAC and protocol", 4000, ["host", "mac", "arbiter", "watchdog"]),
+    ("Ethernet MAC and protocol", 4000, ["host", "ethernet"]),
     ("registers and supervision", 1500, ["registers", "supervision", "snapshot", "jtag", "sequencer",
                                          "timer", "domain_resets", "gate_reset", "solve_reset",
                                          "mem_reset", "(top)"]),
@@ -33,6 +33,18 @@ COMB_LINE = re.compile(r"TRELLIS_COMB:\s+(\d+)/\s*(\d+)\s+(\d+)%")
 def fail(message):
     print(f"budget: FAIL {message}", flush=True)
     sys.exit(1)
+
+
+def listed_miss(path):
+    try:
+        with open(path) as handle:
+            lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        fail(f"cannot read the listed miss: {error}")
+    if len(lines) != 1 or not re.fullmatch(r"packed \d+ \S.*", lines[0]):
+        fail(f"{path}: expected one line 'packed N reason'")
+    _, figure, reason = lines[0].split(" ", 2)
+    return int(figure), reason
 
 
 def packed_comb(path):
@@ -84,7 +96,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--pack", required=True, help="log of nextpnr-ecp5 --pack-only")
     parser.add_argument("--netlist", required=True, help="flattened JSON of synth_ecp5")
+    parser.add_argument("--listed", help="file holding a listed miss of the ceiling: 'packed N reason'")
     args = parser.parse_args()
+    listed = listed_miss(args.listed) if args.listed else None
 
     # Sum each unit
     print(f"budget: per-unit LUT4 from {args.netlist}", flush=True)
@@ -134,9 +148,16 @@ def main():
     for miss in misses:
         print(f"budget: miss: {miss}")
     print(f"budget: {len(misses)} misses (reported, not failing)")
+    # A listed miss holds the stage only at or below its own figure, and must go once the image fits
+    if used > CEILING and listed and used <= listed[0]:
+        print(f"budget: MISS (listed) packed TRELLIS_COMB {used} of {DEVICE_COMB} ({percent:.2f}%) is over the "
+              f"ceiling of {CEILING} ({CEILING_PERCENT}%) by {used - CEILING}; listed at {listed[0]}: {listed[1]}")
+        return 0
     if used > CEILING:
         fail(f"packed TRELLIS_COMB {used} of {DEVICE_COMB} ({percent:.2f}%) is over the ceiling of "
-             f"{CEILING} ({CEILING_PERCENT}%)")
+             f"{CEILING} ({CEILING_PERCENT}%)" + (f" and over its listed figure {listed[0]}" if listed else ""))
+    if listed:
+        fail(f"packed TRELLIS_COMB {used} is within the ceiling, so the listed miss at {listed[0]} must be removed")
     print(f"budget: PASS packed TRELLIS_COMB {used} of {DEVICE_COMB} ({percent:.2f}%), ceiling {CEILING} "
           f"({CEILING_PERCENT}%), {CEILING - used} to spare")
     return 0

@@ -42,12 +42,20 @@ def main():
          "miss: analog link and scaling 3201 LUT4 against 3200"),
         ("unbuilt units are absent", "pack_75.log", NETLIST, 0, "scope capture and trigger"),
         ("unknown instance is a miss", "pack_75.log", NETLIST, 0, "instance spare_unit not assigned"),
+        ("listed miss at its figure passes", "pack_76.log", NETLIST, 0, "MISS (listed) packed TRELLIS_COMB 63567",
+         ["--listed", os.path.join(HERE, "listed_63567.txt")]),
+        ("image grown past its listed miss fails", "pack_76.log", NETLIST, 1, "over its listed figure 63000",
+         ["--listed", os.path.join(HERE, "listed_63000.txt")]),
+        ("listed miss left after the image fits fails", "pack_75.log", NETLIST, 1, "must be removed",
+         ["--listed", os.path.join(HERE, "listed_63567.txt")]),
+        ("malformed listing fails", "pack_76.log", NETLIST, 1, "expected one line",
+         ["--listed", os.path.join(HERE, "listed_bad.txt")]),
     ]
     passed = failed = 0
-    for label, pack, netlist, code, text in cases:
+    for label, pack, netlist, code, text, *extra in cases:
         print(f"budget-test: {label}", flush=True)
-        result = subprocess.run([sys.executable, SCRIPT, "--pack", os.path.join(HERE, pack), "--netlist", netlist],
-                                capture_output=True, text=True)
+        result = subprocess.run([sys.executable, SCRIPT, "--pack", os.path.join(HERE, pack), "--netlist", netlist]
+                                + (extra[0] if extra else []), capture_output=True, text=True)
         output = result.stdout + result.stderr
         ok = result.returncode == code and text in output
         if label == "unbuilt units are absent":
