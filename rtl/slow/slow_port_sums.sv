@@ -1,0 +1,147 @@
+// Slow-network port sums
+
+module slow_port_sums (
+    input  logic                  clk,
+    input  logic                  rst,
+    input  logic                  restart,
+
+    // Engine state export
+    input  logic [3:0]            export_valid,
+    input  logic [3:0][1:0]       export_beat,
+    input  logic [3:0][3:0][31:0] export_word,
+    input  logic [3:0]            export_last,
+
+    // Current state index of every port, one set per slow step
+    input  logic                  state_load,
+    input  logic [15:0][3:0]      state_current,
+    input  logic [15:0][3:0]      state_next,
+
+    // External channel values E_p(n) from the extrapolator
+    input  logic                  e_valid,
+    input  logic [3:0]            e_channel,
+    input  logic [31:0]           e_value,
+    input  logic                  e_first,
+    input  logic                  e_parity,
+
+    // Completed sums of one slow step
+    output logic [1:0]            sums_complete,
+    input  logic                  sums_taken,
+    input  logic                  sums_parity,
+    input  logic [3:0]            read_port,
+    output logic [37:0]           current_sum,
+    output logic [37:0]           voltage_sum
+);
+
+    logic [3:0][3:0] state_index [4];
+    logic            state_ready;
+    logic [3:0][1:0] engine_done;
+
+    for (genvar e = 0; e < 4; e++) begin : g_engine
+        logic [31:0] beat_memory [4][4];
+        logic [37:0] sum_memory [8];
+        logic [5:0]  count;
+        logic        parity;
+        logic        waiting;
+        logic [2:0]  update;
+        logic        update_first;
+        logic        update_parity;
+
+        // Keep every beat of the latest stream, one memory per word lane
+        for (genvar j = 0; j < 4; j++) begin : g_lane
+            always_ff @(posedge clk)
+                if (export_valid[e]) beat_memory[j][export_beat[e]] <= export_word[e][j];
+        end
+
+        // Count the streams of this engine since the restart
+        always_ff @(posedge clk) begin
+            if (rst || restart) begin
+                count          <= '0;
+                parity         <= 1'b0;
+                waiting        <= 1'b0;
+                update         <= '0;
+                engine_done[e] <= '0;
+            end else begin
+                if (export_valid[e] && export_last[e]) begin
+                    waiting       <= !state_ready;
+                    if (state_ready) update <= 3'd4;
+                    update_first  <= (count == 6'd0);
+                    update_parity <= parity;
+                    if (count == 6'd49) begin
+                        count  <= '0;
+                        parity <= !parity;
+                    end else begin
+                        count <= count + 6'd1;
+                    end
+                end
+                if (waiting && state_ready && update == 3'd0) begin
+                    waiting <= 1'b0;
+                    update  <= 3'd4;
+                end else if (update != 3'd0 && !(export_valid[e] && export_last[e])) begin
+                    update <= update - 3'd1;
+                end
+                if (update == 3'd1 && count == 6'd0)
+                    engine_done[e][update_parity] <= 1'b1;
+                if (sums_taken)
+                    engine_done[e][sums_parity] <= 1'b0;
+            end
+        end
+
+        // Add one port of this engine per cycle
+        logic [1:0]  port;
+        logic [3:0]  state;
+        logic [31:0] word;
+
+        assign port  = 2'(3'd4 - update);
+        assign state = state_index[e][port];
+        assign word  = beat_memory[state[1:0]][state[3:2]];
+
+        always_ff @(posedge clk) begin
+            if (update != 3'd0)
+                sum_memory[{update_parity, port}] <= update_first
+                    ? 38'(signed'(word))
+                    : sum_memory[{update_parity, port}] + 38'(signed'(word));
+        end
+
+        // Swap the state indices once the last stream of a slow step is in
+        always_ff @(posedge clk) begin
+            if (state_load)
+                state_index[e] <= state_current[4*e +: 4];
+            else if (update == 3'd1 && count == 6'd0)
+                state_index[e] <= state_next[4*e +: 4];
+        end
+
+        logic [37:0] engine_sum;
+        assign engine_sum = sum_memory[{sums_parity, read_port[1:0]}];
+    end
+
+    // Hold the stream of a restart until the indices of the new bank are loaded
+    always_ff @(posedge clk) begin
+        if (rst || restart) state_ready <= 1'b0;
+        else if (state_load) state_ready <= 1'b1;
+    end
+
+    assign sums_complete[0] = engine_done[0][0] && engine_done[1][0] && engine_done[2][0] && engine_done[3][0];
+    assign sums_complete[1] = engine_done[0][1] && engine_done[1][1] && engine_done[2][1] && engine_done[3][1];
+
+    always_comb begin
+        case (read_port[3:2])
+            2'd0:    current_sum = g_engine[0].engine_sum;
+            2'd1:    current_sum = g_engine[1].engine_sum;
+            2'd2:    current_sum = g_engine[2].engine_sum;
+            default: current_sum = g_engine[3].engine_sum;
+        endcase
+    end
+
+    // Sum E_p(n) per channel, overwriting at the first step of a slow step
+    logic [37:0] voltage_memory [32];
+
+    always_ff @(posedge clk) begin
+        if (e_valid)
+            voltage_memory[{e_parity, e_channel}] <= e_first
+                ? 38'(signed'(e_value))
+                : voltage_memory[{e_parity, e_channel}] + 38'(signed'(e_value));
+    end
+
+    assign voltage_sum = voltage_memory[{sums_parity, read_port}];
+
+endmodule

@@ -1,0 +1,867 @@
+// Slow-network solver
+
+module slow_solver #(
+    parameter string SINE_FILE = "rtl/slow/sine_quarter.hex"
+) (
+    input  logic                  clk,
+    input  logic                  rst,
+
+    // Plant sequencer
+    input  logic [4:0]            substep_phase,
+    input  logic                  next_valid,
+    input  logic [31:0]           next_index,
+    input  logic [5:0]            next_offset,
+    input  logic                  next_restart,
+    input  logic                  bank_next,
+    input  logic                  swap_pending,
+    input  logic [31:0]           swap_commit_index,
+    input  logic                  engine_restart,
+    output logic                  ready,
+
+    // Engine state export
+    input  logic [3:0]            export_valid,
+    input  logic [3:0][1:0]       export_beat,
+    input  logic [3:0][3:0][31:0] export_word,
+    input  logic [3:0]            export_last,
+
+    // External channel values from the extrapolator
+    input  logic                  e_valid,
+    input  logic [3:0]            e_channel,
+    input  logic [31:0]           e_value,
+    input  logic                  e_first,
+    input  logic                  e_parity,
+
+    // Port voltages for the hand-over and the restart
+    input  logic [3:0]            port_channel,
+    output logic [15:0]           port_enable,
+    output logic [15:0]           port_ready,
+    output logic [31:0]           port_value,
+
+    // Shadow bank writes, 0x30000 to 0x3FFFF
+    input  logic                  bus_req,
+    input  logic                  bus_we,
+    input  logic [19:0]           bus_addr,
+    input  logic [31:0]           bus_wdata,
+    input  logic                  bus_hold,
+    output logic                  bus_ack,
+    output logic [31:0]           bus_rdata,
+    output logic                  bus_refused,
+
+    // Node export stream
+    output logic                  node_valid,
+    output logic [5:0]            node_index,
+    output logic [31:0]           node_value,
+    output logic [31:0]           node_step,
+
+    output logic                  overrun
+);
+
+    // ------------------------------------------------------------------ rounding helpers
+
+    function automatic logic signed [31:0] sat32(input logic signed [47:0] value);
+        if (value > 48'sh0000_7FFF_FFFF)       return 32'sh7FFF_FFFF;
+        else if (value < -48'sh0000_8000_0000) return -32'sh8000_0000;
+        else                                    return value[31:0];
+    endfunction
+
+    function automatic logic signed [17:0] sat18(input logic signed [47:0] value);
+        if (value > 48'sh1FFFF)       return 18'sh1FFFF;
+        else if (value < -48'sh20000) return -18'sh20000;
+        else                          return value[17:0];
+    endfunction
+
+    function automatic logic signed [47:0] half(input logic [4:0] shift);
+        return (shift == 5'd0) ? 48'sd0 : (48'sd1 <<< (shift - 5'd1));
+    endfunction
+
+    // ------------------------------------------------------------------ bus slave
+
+    logic        write_pending;
+    logic [19:0] write_addr;
+    logic [31:0] write_data;
+    logic        write_now;
+    logic        shadow;
+
+    // Judge the write in the cycle of its ack and apply it in the next one
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            bus_ack       <= 1'b0;
+            write_pending <= 1'b0;
+        end else begin
+            bus_ack       <= bus_req;
+            write_pending <= bus_req && bus_we;
+        end
+        if (bus_req) begin
+            write_addr <= bus_addr;
+            write_data <= bus_wdata;
+        end
+    end
+
+    assign bus_rdata   = '0;
+    assign bus_refused = write_pending && bus_hold;
+
+    always_ff @(posedge clk) write_now <= write_pending && !bus_hold && write_addr[19:16] == 4'h3;
+
+    // The shadow bank is the one the sequencer will not use next
+    always_ff @(posedge clk) shadow <= !bank_next;
+
+    logic [15:0] local_addr;
+    logic [15:0] applied_addr;
+    logic [31:0] applied_data;
+
+    always_ff @(posedge clk) begin
+        applied_addr <= write_addr[15:0];
+        applied_data <= write_data;
+    end
+
+    assign local_addr = applied_addr;
+
+    logic gi_write, gsh_write, branch_write, port_write, table_write;
+    logic [8:0] branch_offset;
+
+    assign branch_offset = 9'(local_addr - 16'h1100);
+    assign gi_write      = write_now && local_addr[15:12] == 4'h0;
+    assign gsh_write     = write_now && local_addr[15:6] == 10'h040;
+    assign branch_write  = write_now && local_addr >= 16'h1100 && local_addr < 16'h1300;
+    assign port_write    = write_now && local_addr[15:6] == 10'h04C;
+    assign table_write   = write_now && (local_addr[15:6] == 10'h050 || local_addr[15:7] == 9'h02A);
+
+    // ------------------------------------------------------------------ bank tables
+
+    // Inverse matrix, one memory per column lane: {bank, row, column[5:3]}
+    logic [7:0][9:0]  gi_addr;
+    logic [7:0][17:0] gi_data;
+    logic             bank_solve;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_gi
+        logic [17:0] memory [1024];
+
+        always_ff @(posedge clk)
+            if (gi_write && local_addr[2:0] == 3'(lane))
+                memory[{shadow, local_addr[11:6], local_addr[5:3]}] <= applied_data[17:0];
+
+        always_ff @(posedge clk) gi_data[lane] <= memory[gi_addr[lane]];
+    end
+
+    // Row shifts
+    logic [4:0] gsh_memory [128];
+
+    always_ff @(posedge clk)
+        if (gsh_write) gsh_memory[{shadow, local_addr[5:0]}] <= applied_data[4:0];
+
+    // Branch words 0 and 2 in one memory, 1 and 3 in the other: {bank, word[1], branch}
+    logic [31:0] branch_even [512];
+    logic [31:0] branch_odd [512];
+    logic [1:0]  branch_type [256];
+    logic [8:0]  branch_addr;
+    logic [31:0] even_data, odd_data;
+
+    always_ff @(posedge clk) begin
+        if (branch_write && !branch_offset[0])
+            branch_even[{shadow, branch_offset[1], branch_offset[8:2]}] <= applied_data;
+        if (branch_write && branch_offset[0])
+            branch_odd[{shadow, branch_offset[1], branch_offset[8:2]}] <= applied_data;
+        if (branch_write && branch_offset[1:0] == 2'd0)
+            branch_type[{shadow, branch_offset[8:2]}] <= applied_data[1:0];
+    end
+
+    always_ff @(posedge clk) begin
+        even_data <= branch_even[branch_addr];
+        odd_data  <= branch_odd[branch_addr];
+    end
+
+    // Port words: {bank, port}
+    logic [15:0] port_word [32];
+    logic [17:0] port_ci [32];
+    logic [17:0] port_cv [32];
+
+    always_ff @(posedge clk) begin
+        if (port_write && local_addr[1:0] == 2'd0) port_word[{shadow, local_addr[5:2]}] <= {applied_data[28:24], applied_data[19:16], applied_data[13:8], applied_data[0]};
+        if (port_write && local_addr[1:0] == 2'd1) port_ci[{shadow, local_addr[5:2]}]   <= applied_data[17:0];
+        if (port_write && local_addr[1:0] == 2'd2) port_cv[{shadow, local_addr[5:2]}]   <= applied_data[17:0];
+    end
+
+    // Initial values: V0 at {00, bank, node}, Z0 at {1, bank, branch}
+    logic [31:0] initial_memory [512];
+    logic [8:0]  initial_addr;
+    logic [31:0] initial_data;
+
+    always_ff @(posedge clk) begin
+        if (table_write) begin
+            if (local_addr[15:8] == 8'h14) initial_memory[{2'b00, shadow, local_addr[5:0]}] <= applied_data;
+            else                           initial_memory[{1'b1, shadow, local_addr[6:0]}]  <= applied_data;
+        end
+        initial_data <= initial_memory[initial_addr];
+    end
+
+    // Quarter-wave sine table
+    logic [16:0] sine_rom [1024];
+    logic [9:0]  sine_addr;
+    logic [16:0] sine_data;
+
+    initial $readmemh(SINE_FILE, sine_rom);
+
+    always_ff @(posedge clk) sine_data <= sine_rom[sine_addr];
+
+    // ------------------------------------------------------------------ run-time state
+
+    // Node voltages V(m): port A writes and reads, port B reads
+    logic [31:0] voltage [64];
+    logic        voltage_write;
+    logic [5:0]  voltage_addr_a, voltage_addr_b;
+    logic [31:0] voltage_wdata, voltage_a, voltage_b;
+
+    always_ff @(posedge clk) begin
+        if (voltage_write) voltage[voltage_addr_a] <= voltage_wdata;
+        voltage_a <= voltage[voltage_addr_a];
+        voltage_b <= voltage[voltage_addr_b];
+    end
+
+    // Branch states Z_k
+    logic [31:0] branch_state [128];
+    logic        state_write;
+    logic [6:0]  state_read_addr, state_write_addr;
+    logic [31:0] state_wdata, state_data;
+
+    always_ff @(posedge clk) begin
+        if (state_write) branch_state[state_write_addr] <= state_wdata;
+        state_data <= branch_state[state_read_addr];
+    end
+
+    // History sums W_r, reused for the injections into a_k during the branch update
+    logic signed [43:0] history [64];
+    logic signed [43:0] from_b [64];
+
+    // ------------------------------------------------------------------ sequencing
+
+    typedef enum logic [3:0] {
+        LOAD, CACHE, FILL, STREAM, BRANCH, OPERANDS, WAIT_CUTOFF,
+        HISTORY, WAIT_SUMS, CHARGES, PORT_ROWS, ROWS
+    } stage_t;
+
+    stage_t      stage;
+    logic [7:0]  count;
+    logic        stage_done;
+    logic [31:0] solution;
+    logic        cutoff_seen;
+    logic        bank_future;
+    logic        plan_edge;
+
+    assign plan_edge = substep_phase == 5'd0 && next_valid && !next_restart;
+
+    // Fix the bank of the next solution when the step at offset 20 is planned
+    always_ff @(posedge clk) begin
+        if (rst || engine_restart) begin
+            cutoff_seen <= 1'b0;
+            overrun     <= 1'b0;
+        end else begin
+            if (plan_edge && next_offset == 6'd20) begin
+                cutoff_seen <= 1'b1;
+                bank_future <= (swap_pending && swap_commit_index == next_index + 32'd30) ? !bank_next : bank_next;
+                if (cutoff_seen) overrun <= 1'b1;
+            end
+            if (stage == HISTORY && count == 8'd0) cutoff_seen <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------ port cache
+
+    // Port table of the bank that the next solution uses
+    logic [15:0] cache_enable;
+    logic [5:0]  cache_node [16];
+    logic [4:0]  cache_shift [16];
+    logic [17:0] cache_ci [16];
+    logic [17:0] cache_cv [16];
+    logic [2:0]  cache_lane [16];
+    logic [3:0]  cache_slot [16];
+    logic [3:0]  enabled_list [16];
+    logic [4:0]  enabled_count;
+    logic [7:0][4:0] lane_count;
+    logic [4:0]  group_count;
+    logic [15:0][3:0] state_current, state_next;
+    logic        state_load;
+
+    logic        scanning;
+    logic [3:0]  scan_port;
+    logic        scan_bank;
+    logic [15:0] scan_word;
+    logic        scan_enable;
+    logic [5:0]  scan_node;
+    logic [2:0]  scan_lane;
+
+    assign scanning    = (stage == CACHE || stage == HISTORY) && count < 8'd16;
+    assign scan_port   = count[3:0];
+    assign scan_bank   = (stage == HISTORY) ? bank_future : bank_solve;
+    assign scan_word   = port_word[{scan_bank, scan_port}];
+    assign scan_enable = scan_word[0];
+    assign scan_node   = scan_word[6:1];
+    assign scan_lane   = scan_node[2:0];
+
+    // Slot of each enabled port in its column lane: lane node[2:0], group by arrival order
+    logic [2:0] slot_high [8][16];
+
+    always_ff @(posedge clk) begin
+        if (scanning) begin
+            cache_enable[scan_port] <= scan_enable;
+            cache_node[scan_port]   <= scan_node;
+            cache_shift[scan_port]  <= scan_word[15:11];
+            cache_ci[scan_port]     <= port_ci[{scan_bank, scan_port}];
+            cache_cv[scan_port]     <= port_cv[{scan_bank, scan_port}];
+            cache_lane[scan_port]   <= scan_lane;
+            cache_slot[scan_port]   <= lane_count[scan_lane][3:0];
+            if (stage == CACHE) state_current[scan_port] <= scan_word[10:7];
+            else                state_next[scan_port]    <= scan_word[10:7];
+        end
+    end
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_slot
+        always_ff @(posedge clk)
+            if (scanning && scan_enable && scan_lane == 3'(lane))
+                slot_high[lane][lane_count[lane][3:0]] <= scan_node[5:3];
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_done && (stage == LOAD || stage == WAIT_CUTOFF)) begin
+            lane_count    <= '0;
+            enabled_count <= '0;
+            group_count   <= '0;
+        end else if (scanning && scan_enable) begin
+            lane_count[scan_lane]        <= lane_count[scan_lane] + 5'd1;
+            enabled_list[enabled_count[3:0]] <= scan_port;
+            enabled_count                <= enabled_count + 5'd1;
+            if (lane_count[scan_lane] + 5'd1 > group_count) group_count <= lane_count[scan_lane] + 5'd1;
+        end
+    end
+
+    assign state_load = stage == CACHE && count == 8'd16;
+
+    // ------------------------------------------------------------------ port sums
+
+    logic [1:0]  sums_complete;
+    logic        sums_taken;
+    logic [3:0]  sum_port;
+    logic [37:0] current_sum, voltage_sum;
+
+    slow_port_sums sums (
+        .clk           (clk),
+        .rst           (rst),
+        .restart       (engine_restart),
+        .export_valid  (export_valid),
+        .export_beat   (export_beat),
+        .export_word   (export_word),
+        .export_last   (export_last),
+        .state_load    (state_load),
+        .state_current (state_current),
+        .state_next    (state_next),
+        .e_valid       (e_valid),
+        .e_channel     (e_channel),
+        .e_value       (e_value),
+        .e_first       (e_first),
+        .e_parity      (e_parity),
+        .sums_complete (sums_complete),
+        .sums_taken    (sums_taken),
+        .sums_parity   (solution[0]),
+        .read_port     (sum_port),
+        .current_sum   (current_sum),
+        .voltage_sum   (voltage_sum)
+    );
+
+    // ------------------------------------------------------------------ multipliers
+
+    logic signed [17:0] mult_a [8];
+    logic signed [17:0] mult_b [8];
+    logic signed [35:0] product [8];
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_mult
+        always_ff @(posedge clk) product[lane] <= mult_a[lane] * mult_b[lane];
+    end
+
+    // ------------------------------------------------------------------ port charges Q_p
+
+    // One enabled port per cycle: products on lanes 0 and 1, then the two roundings.
+    // Index d of a delay line is the number of cycles after the issue.
+    logic        charge_issue;
+    logic [3:0]  charge_port;
+    logic [5:1]  charge_valid;
+    logic [3:0]  charge_port_d [1:5];
+    logic signed [17:0] charge_current, charge_voltage;
+    logic signed [47:0] charge_sum;
+    logic signed [47:0] charge_rounded;
+    logic signed [31:0] charge;
+    logic signed [17:0] charge_operand;
+
+    assign charge_issue = stage == CHARGES && count < 8'(enabled_count);
+    assign charge_port  = enabled_list[count[3:0]];
+    assign sum_port     = charge_port;
+
+    always_ff @(posedge clk) begin
+        charge_valid     <= (rst || engine_restart) ? 5'd0 : {charge_valid[4:1], charge_issue};
+        charge_port_d[1] <= charge_port;
+        for (int d = 2; d <= 5; d++) charge_port_d[d] <= charge_port_d[d-1];
+
+        // Take the upper 18 bits of the sums
+        charge_current <= 18'(signed'(current_sum) >>> 20);
+        charge_voltage <= 18'(signed'(voltage_sum) >>> 20);
+
+        // Add the products, then round by qsh and saturate
+        charge_sum     <= 48'(product[0]) + 48'(product[1]) + half(cache_shift[charge_port_d[2]]);
+        charge_rounded <= charge_sum >>> cache_shift[charge_port_d[3]];
+        charge         <= sat32(charge_rounded);
+    end
+
+    assign charge_operand = sat18((48'(charge) + 48'sd8192) >>> 14);
+
+    // Keep the operands per lane and slot, as the port rows read them
+    logic signed [17:0] charge_store [8][16];
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_charge
+        always_ff @(posedge clk)
+            if (charge_valid[5] && cache_lane[charge_port_d[5]] == 3'(lane))
+                charge_store[lane][cache_slot[charge_port_d[5]]] <= charge_operand;
+    end
+
+    // ------------------------------------------------------------------ row engine
+
+    // A row adds lane products over its groups, port slots for V(m) and column groups for W
+    logic        row_issue;
+    logic        row_first, row_last;
+    logic        row_history;
+    logic [5:0]  row_index;
+    logic [3:0]  row_tag;
+    logic [3:0]  row_group;
+    logic [4:0]  row_groups;
+    logic [7:0]  row_total;
+    logic [7:0]  rows_issued;
+
+    logic signed [17:0]      operand_chain [8][8];
+    logic signed [17:0]      lane_operand [8];
+    logic [7:0]              lane_valid;
+
+    assign row_history = stage == HISTORY;
+    assign row_groups  = row_history ? 5'd8 : (group_count == 5'd0 ? 5'd1 : group_count);
+    assign row_total   = (stage == PORT_ROWS) ? 8'(enabled_count) : 8'd64;
+    assign row_issue   = (stage == PORT_ROWS || stage == ROWS || stage == HISTORY) && rows_issued < row_total;
+    assign row_first   = row_group == 4'd0;
+    assign row_last    = 5'(row_group) == row_groups - 5'd1;
+    assign row_tag     = enabled_list[rows_issued[3:0]];
+    assign row_index   = (stage == PORT_ROWS) ? cache_node[row_tag] : rows_issued[5:0];
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+        logic [2:0] column_high;
+
+        assign column_high        = row_history ? row_group[2:0] : slot_high[lane][row_group];
+        assign gi_addr[lane]      = {row_history ? bank_future : bank_solve, row_index, column_high};
+        assign lane_valid[lane]   = row_history || (5'(row_group) < lane_count[lane]);
+        assign lane_operand[lane] = row_history ? operand_chain[lane][0] : charge_store[lane][row_group];
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || engine_restart || stage_done) begin
+            rows_issued <= '0;
+            row_group   <= '0;
+        end else if (row_issue) begin
+            if (row_last) begin
+                row_group   <= '0;
+                rows_issued <= rows_issued + 8'd1;
+            end else begin
+                row_group <= row_group + 4'd1;
+            end
+        end
+    end
+
+    // Align the operand with the registered read of the matrix
+    logic signed [17:0]      operand_d [8];
+    logic [7:0]              valid_d;
+    logic [6:1]              issue_d, last_d;
+    logic [5:1]              first_d;
+    logic [5:0]              index_d [1:6];
+    logic [3:0]              tag_d [1:6];
+    logic signed [43:0]      base_d [1:6];
+
+    always_ff @(posedge clk) begin
+        operand_d  <= lane_operand;
+        valid_d    <= lane_valid;
+        issue_d    <= (rst || engine_restart) ? 6'd0 : {issue_d[5:1], row_issue};
+        first_d    <= {first_d[4:1], row_first};
+        last_d     <= {last_d[5:1], row_last};
+        index_d[1] <= row_index;
+        tag_d[1]   <= row_tag;
+        base_d[1]  <= row_history ? 44'sd0 : history[row_index];
+        for (int d = 2; d <= 6; d++) begin
+            index_d[d] <= index_d[d-1];
+            tag_d[d]   <= tag_d[d-1];
+            base_d[d]  <= base_d[d-1];
+        end
+    end
+
+    // Add the eight lane products in three registered levels
+    logic signed [36:0]      level_one [4];
+    logic signed [37:0]      level_two [2];
+    logic signed [38:0]      level_three;
+    logic signed [47:0]      row_sum;
+    logic                    row_done;
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 4; i++) level_one[i] <= 37'(product[2*i]) + 37'(product[2*i+1]);
+        for (int i = 0; i < 2; i++) level_two[i] <= 38'(level_one[2*i]) + 38'(level_one[2*i+1]);
+        level_three <= 39'(level_two[0]) + 39'(level_two[1]);
+        if (issue_d[5])
+            row_sum <= (first_d[5] ? 48'(base_d[5]) : row_sum) + 48'(level_three);
+    end
+
+    assign row_done = issue_d[6] && last_d[6];
+
+    // Round by the row shift and saturate
+    logic [9:7]         final_valid;
+    logic [5:0]         final_index [7:9];
+    logic [3:0]         final_tag [7:9];
+    logic [4:0]         final_shift;
+    logic signed [47:0] final_sum, final_shifted;
+    logic signed [31:0] final_value;
+
+    always_ff @(posedge clk) begin
+        final_valid    <= (rst || engine_restart) ? 3'd0 : {final_valid[8:7], row_done && !row_history};
+        final_index[7] <= index_d[6];
+        final_tag[7]   <= tag_d[6];
+        for (int d = 8; d <= 9; d++) begin
+            final_index[d] <= final_index[d-1];
+            final_tag[d]   <= final_tag[d-1];
+        end
+        final_shift   <= gsh_memory[{bank_solve, index_d[6]}];
+        final_sum     <= row_sum + half(gsh_memory[{bank_solve, index_d[6]}]);
+        final_shifted <= final_sum >>> final_shift;
+        final_value   <= sat32(final_shifted);
+    end
+
+    // ------------------------------------------------------------------ branch update
+
+    // One inductor or capacitor per cycle, a source in two for words 2 and 3
+    logic [6:0]  branch_index;
+    logic        branch_second;
+    logic        branch_issue;
+    logic [1:0]  issue_type;
+
+    assign branch_index = count[6:0];
+    assign issue_type   = branch_type[{bank_solve, branch_index}];
+    assign branch_issue = stage == BRANCH && !count[7] && !branch_second;
+
+    always_ff @(posedge clk) begin
+        if (rst || engine_restart || stage != BRANCH) branch_second <= 1'b0;
+        else branch_second <= branch_issue && issue_type == 2'd3;
+    end
+
+    logic [9:1]  b_valid;
+    logic [1:0]  b_type [1:9];
+    logic [6:0]  b_index [1:9];
+
+    always_ff @(posedge clk) begin
+        b_valid    <= (rst || engine_restart) ? 9'd0 : {b_valid[8:1], branch_issue && issue_type != 2'd0};
+        b_type[1]  <= issue_type;
+        b_index[1] <= branch_index;
+        for (int d = 2; d <= 9; d++) begin
+            b_type[d]  <= b_type[d-1];
+            b_index[d] <= b_index[d-1];
+        end
+    end
+
+    // Words 0 and 1 and Z arrive one cycle after the issue, words 2 and 3 one later
+    logic [6:0]         b_a [2:9], b_b [2:9];
+    logic [3:0]         b_vshift [2:4];
+    logic [4:0]         b_hshift [2:7];
+    logic signed [17:0] b_coefficient [2:5];
+    logic signed [31:0] b_state [2:8];
+    logic [31:0]        b_phase [3:8];
+    logic signed [31:0] b_offset [3:8];
+
+    always_ff @(posedge clk) begin
+        b_a[2]           <= even_data[10:4];
+        b_b[2]           <= even_data[18:12];
+        b_vshift[2]      <= even_data[23:20];
+        b_hshift[2]      <= even_data[28:24];
+        b_coefficient[2] <= odd_data[17:0];
+        b_state[2]       <= state_data;
+        b_phase[3]       <= b_state[2] + odd_data;
+        b_offset[3]      <= even_data;
+        for (int d = 3; d <= 9; d++) begin
+            b_a[d] <= b_a[d-1];
+            b_b[d] <= b_b[d-1];
+        end
+        for (int d = 3; d <= 4; d++) b_vshift[d] <= b_vshift[d-1];
+        for (int d = 3; d <= 7; d++) b_hshift[d] <= b_hshift[d-1];
+        for (int d = 3; d <= 5; d++) b_coefficient[d] <= b_coefficient[d-1];
+        for (int d = 3; d <= 8; d++) b_state[d] <= b_state[d-1];
+        for (int d = 4; d <= 8; d++) begin
+            b_phase[d]  <= b_phase[d-1];
+            b_offset[d] <= b_offset[d-1];
+        end
+    end
+
+    // Branch voltage from the terminal voltages read at d = 2
+    logic signed [32:0] b_voltage;
+    logic signed [17:0] b_operand;
+    logic signed [47:0] voltage_rounded;
+
+    always_ff @(posedge clk)
+        b_voltage <= (b_a[3][6] ? 33'sd0 : 33'(signed'(voltage_a))) - (b_b[3][6] ? 33'sd0 : 33'(signed'(voltage_b)));
+
+    assign voltage_rounded = 48'(b_voltage) + half({1'b0, b_vshift[4]});
+
+    always_ff @(posedge clk) b_operand <= sat18(voltage_rounded >>> b_vshift[4]);
+
+    // Sine of the phase, one quadrant of the table mirrored
+    logic               negative;
+    logic signed [17:0] sine_value;
+
+    assign sine_addr = b_phase[3][30] ? ~b_phase[3][29:20] : b_phase[3][29:20];
+
+    always_ff @(posedge clk) begin
+        negative   <= b_phase[3][31];
+        sine_value <= negative ? -18'(sine_data) : 18'(sine_data);
+    end
+
+    // Round the product of d = 5 by hsh
+    logic signed [47:0] term_sum, term;
+
+    always_ff @(posedge clk) begin
+        term_sum <= 48'(product[0]) + half(b_hshift[6]);
+        term     <= term_sum >>> b_hshift[7];
+    end
+
+    // New state and injection at d = 8, written at d = 9
+    logic signed [31:0] new_state, injection;
+    logic signed [47:0] previous;
+
+    assign previous = (b_type[8] == 2'd1) ? 48'(b_state[8]) : -48'(b_state[8]);
+
+    always_ff @(posedge clk) begin
+        if (b_type[8] == 2'd3) begin
+            new_state <= b_phase[8];
+            injection <= sat32(48'(b_offset[8]) + term);
+        end else begin
+            new_state <= sat32(previous + term);
+            injection <= sat32(previous + term);
+        end
+    end
+
+    // Accumulate the injections into a_k and out of b_k in two memories, so a branch takes one cycle
+    logic        inject_a, inject_b;
+    logic [5:0]  node_a, node_b;
+
+    assign inject_a = b_valid[9] && !b_a[9][6];
+    assign inject_b = b_valid[9] && !b_b[9][6];
+    assign node_a   = b_a[9][5:0];
+    assign node_b   = b_b[9][5:0];
+
+    // ------------------------------------------------------------------ injection operands
+
+    logic       operand_read;
+    logic [5:0] operand_index;
+    logic       operand_push;
+    logic [2:0] operand_lane;
+    logic signed [31:0] injection_total;
+    logic signed [17:0] operand_value;
+
+    assign operand_read  = stage == OPERANDS && count < 8'd64;
+    assign operand_index = count[5:0];
+
+    always_ff @(posedge clk) begin
+        injection_total <= sat32(48'(history[operand_index]) - 48'(from_b[operand_index]));
+        operand_push    <= operand_read && !rst && !engine_restart;
+        operand_lane    <= operand_index[2:0];
+    end
+
+    assign operand_value = sat18((48'(injection_total) + 48'sd8192) >>> 14);
+
+    // Load the chains in the operand pass and rotate them by one per history group
+    for (genvar lane = 0; lane < 8; lane++) begin : g_chain
+        always_ff @(posedge clk) begin
+            if ((operand_push && operand_lane == 3'(lane)) || (row_issue && row_history)) begin
+                for (int i = 0; i < 7; i++) operand_chain[lane][i] <= operand_chain[lane][i+1];
+                operand_chain[lane][7] <= row_history ? operand_chain[lane][0] : operand_value;
+            end
+        end
+    end
+
+    // W(m+1) unrounded; the same memory then takes the injections into a_k, and clears as V(m+1) reads it
+    logic       clear_now;
+    logic [5:0] clear_index;
+
+    assign clear_now   = (stage == LOAD && count < 8'd64) || (stage == ROWS && row_issue && row_first);
+    assign clear_index = (stage == LOAD) ? count[5:0] : row_index;
+
+    always_ff @(posedge clk) begin
+        if (row_done && row_history)
+            history[index_d[6]] <= row_sum[43:0];
+        else if (clear_now)
+            history[clear_index] <= '0;
+        else if (inject_a)
+            history[node_a] <= history[node_a] + 44'(injection);
+    end
+
+    always_ff @(posedge clk) begin
+        if (inject_b)
+            from_b[node_b] <= from_b[node_b] + 44'(injection);
+        else if (operand_read)
+            from_b[operand_index] <= '0;
+        else if (stage == LOAD && count < 8'd64)
+            from_b[count[5:0]] <= '0;
+    end
+
+    // ------------------------------------------------------------------ port voltages
+
+    logic [31:0] port_voltage [16];
+    logic [15:0] port_done;
+    logic        fill_write;
+    logic [3:0]  fill_port;
+    logic        row_port_write;
+
+    assign row_port_write = final_valid[9] && stage == PORT_ROWS;
+
+    always_ff @(posedge clk) begin
+        fill_write <= stage == FILL && count < 8'd16 && !rst && !engine_restart;
+        fill_port  <= count[3:0];
+        if (fill_write)          port_voltage[fill_port] <= voltage_a;
+        else if (row_port_write) port_voltage[final_tag[9]] <= final_value;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || engine_restart || (stage == HISTORY && stage_done))
+            port_done <= '0;
+        else if (fill_write)
+            port_done[fill_port] <= 1'b1;
+        else if (row_port_write)
+            port_done[final_tag[9]] <= 1'b1;
+    end
+
+    assign port_enable = cache_enable;
+    assign port_ready  = ~cache_enable | port_done;
+    assign port_value  = port_voltage[port_channel];
+
+    // ------------------------------------------------------------------ multiplier inputs
+
+    always_comb begin
+        for (int lane = 0; lane < 8; lane++) begin
+            mult_a[lane] = gi_data[lane];
+            mult_b[lane] = valid_d[lane] ? operand_d[lane] : 18'sd0;
+        end
+        if (stage == CHARGES) begin
+            mult_a[0] = cache_ci[charge_port_d[1]];
+            mult_b[0] = charge_current;
+            mult_a[1] = cache_cv[charge_port_d[1]];
+            mult_b[1] = charge_voltage;
+        end else if (stage == BRANCH) begin
+            mult_a[0] = b_coefficient[5];
+            mult_b[0] = (b_type[5] == 2'd3) ? sine_value : b_operand;
+        end
+    end
+
+    // ------------------------------------------------------------------ stage control
+
+    logic pipes_empty;
+
+    assign pipes_empty = issue_d == '0 && final_valid == '0;
+
+    always_comb begin
+        case (stage)
+            LOAD:        stage_done = count == 8'd193;
+            CACHE:       stage_done = count == 8'd16;
+            FILL:        stage_done = count == 8'd17;
+            STREAM:      stage_done = count == 8'd65;
+            BRANCH:      stage_done = count[7] && b_valid == '0;
+            OPERANDS:    stage_done = count == 8'd66;
+            WAIT_CUTOFF: stage_done = cutoff_seen;
+            HISTORY:     stage_done = rows_issued == row_total && pipes_empty && count >= 8'd66;
+            WAIT_SUMS:   stage_done = sums_complete[solution[0]];
+            CHARGES:     stage_done = count == 8'(enabled_count) + 8'd4;
+            PORT_ROWS:   stage_done = rows_issued == row_total && pipes_empty;
+            ROWS:        stage_done = rows_issued == row_total && pipes_empty;
+            default:     stage_done = 1'b1;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || engine_restart) begin
+            stage      <= LOAD;
+            count      <= '0;
+            ready      <= 1'b0;
+            solution   <= '0;
+            bank_solve <= !rst && bank_next;
+        end else if (stage_done) begin
+            count <= '0;
+            case (stage)
+                LOAD:        stage <= CACHE;
+                CACHE:       stage <= FILL;
+                FILL:        begin stage <= STREAM; ready <= 1'b1; end
+                STREAM:      stage <= BRANCH;
+                BRANCH:      stage <= OPERANDS;
+                OPERANDS:    stage <= WAIT_CUTOFF;
+                WAIT_CUTOFF: stage <= HISTORY;
+                HISTORY:     begin stage <= WAIT_SUMS; bank_solve <= bank_future; end
+                WAIT_SUMS:   stage <= CHARGES;
+                CHARGES:     stage <= PORT_ROWS;
+                PORT_ROWS:   stage <= ROWS;
+                ROWS:        begin stage <= BRANCH; solution <= solution + 32'd1; end
+                default:     stage <= LOAD;
+            endcase
+        end else if (stage == BRANCH) begin
+            if (!count[7] && !(branch_issue && issue_type == 2'd3)) count <= count + 8'd1;
+        end else if (stage == HISTORY) begin
+            if (count != 8'hFF) count <= count + 8'd1;
+        end else if (stage != WAIT_CUTOFF && stage != WAIT_SUMS && stage != PORT_ROWS && stage != ROWS) begin
+            count <= count + 8'd1;
+        end
+    end
+
+    assign sums_taken = stage == WAIT_SUMS && stage_done;
+
+    // ------------------------------------------------------------------ memory ports
+
+    always_comb begin
+        voltage_write  = 1'b0;
+        voltage_addr_a = b_a[2][5:0];
+        voltage_addr_b = b_b[2][5:0];
+        voltage_wdata  = final_value;
+        case (stage)
+            LOAD: begin
+                voltage_write  = count >= 8'd1 && count <= 8'd64;
+                voltage_addr_a = 6'(count - 8'd1);
+                voltage_wdata  = initial_data;
+            end
+            FILL:   voltage_addr_a = cache_node[count[3:0]];
+            STREAM, HISTORY: voltage_addr_a = count[5:0];
+            ROWS: begin
+                voltage_write  = final_valid[9];
+                voltage_addr_a = final_index[9];
+            end
+            default: ;
+        endcase
+
+        // V0 in the first 64 cycles of the load, then Z0
+        initial_addr = (count < 8'd64) ? {2'b00, bank_solve, count[5:0]}
+                                       : {1'b1, bank_solve, 7'(count - 8'd64)};
+
+        state_read_addr  = branch_index;
+        state_write      = b_valid[9];
+        state_write_addr = b_index[9];
+        state_wdata      = new_state;
+        if (stage == LOAD) begin
+            state_write      = count >= 8'd65 && count <= 8'd192;
+            state_write_addr = 7'(count - 8'd65);
+            state_wdata      = initial_data;
+        end
+
+        branch_addr = {bank_solve, branch_second, branch_index};
+    end
+
+    // ------------------------------------------------------------------ node export
+
+    always_ff @(posedge clk) begin
+        node_valid <= (stage == STREAM || (stage == HISTORY && solution != '0)) && count < 8'd64
+                      && !rst && !engine_restart;
+        node_index <= count[5:0];
+    end
+
+    assign node_value = voltage_a;
+    assign node_step  = solution;
+
+endmodule
