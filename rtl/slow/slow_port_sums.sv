@@ -37,7 +37,7 @@ module slow_port_sums (
     logic [3:0][1:0] engine_done;
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
-        logic [31:0] beat_memory [4][4];
+        logic [3:0][31:0] lane_word;
         logic [37:0] sum_memory [8];
         logic [5:0]  count;
         logic        parity;
@@ -48,8 +48,12 @@ module slow_port_sums (
 
         // Keep every beat of the latest stream, one memory per word lane
         for (genvar j = 0; j < 4; j++) begin : g_lane
+            logic [31:0] beat_memory [4];
+
             always_ff @(posedge clk)
-                if (export_valid[e]) beat_memory[j][export_beat[e]] <= export_word[e][j];
+                if (export_valid[e]) beat_memory[export_beat[e]] <= export_word[e][j];
+
+            assign lane_word[j] = beat_memory[state[3:2]];
         end
 
         // Count the streams of this engine since the restart
@@ -93,7 +97,7 @@ module slow_port_sums (
 
         assign port  = 2'(3'd4 - update);
         assign state = state_index[e][port];
-        assign word  = beat_memory[state[1:0]][state[3:2]];
+        assign word  = lane_word[state[1:0]];
 
         always_ff @(posedge clk) begin
             if (update != 3'd0)

@@ -274,6 +274,7 @@ module slow_solver #(
     logic [17:0] cache_cv [16];
     logic [2:0]  cache_lane [16];
     logic [3:0]  cache_slot [16];
+    logic [3:0]  cache_port;
     logic [3:0]  enabled_list [16];
     logic [4:0]  enabled_count;
     logic [7:0][4:0] lane_count;
@@ -298,7 +299,6 @@ module slow_solver #(
     assign scan_lane   = scan_node[2:0];
 
     // Slot of each enabled port in its column lane: lane node[2:0], group by arrival order
-    logic [2:0] slot_high [8][16];
 
     always_ff @(posedge clk) begin
         if (scanning) begin
@@ -314,11 +314,6 @@ module slow_solver #(
         end
     end
 
-    for (genvar lane = 0; lane < 8; lane++) begin : g_slot
-        always_ff @(posedge clk)
-            if (scanning && scan_enable && scan_lane == 3'(lane))
-                slot_high[lane][lane_count[lane][3:0]] <= scan_node[5:3];
-    end
 
     always_ff @(posedge clk) begin
         if (stage_done && (stage == LOAD || stage == WAIT_CUTOFF)) begin
@@ -334,6 +329,12 @@ module slow_solver #(
     end
 
     assign state_load = stage == CACHE && count == 8'd16;
+
+    // One read address for the cache: the charge pass, the port rows or the restart fill
+    logic [5:0] cache_node_read;
+
+    assign cache_port      = (stage == CHARGES) ? charge_port : (stage == PORT_ROWS) ? row_tag : count[3:0];
+    assign cache_node_read = cache_node[cache_port];
 
     // ------------------------------------------------------------------ port sums
 
@@ -390,6 +391,11 @@ module slow_solver #(
     logic signed [31:0] charge;
     logic signed [17:0] charge_operand;
 
+    logic [17:0] charge_ci, charge_cv;
+    logic [4:0]  charge_shift_d [2:3];
+    logic [2:0]  charge_lane_d [1:5];
+    logic [3:0]  charge_slot_d [1:5];
+
     assign charge_issue = stage == CHARGES && count < 8'(enabled_count);
     assign charge_port  = enabled_list[count[3:0]];
     assign sum_port     = charge_port;
@@ -398,27 +404,32 @@ module slow_solver #(
         charge_valid     <= (rst || engine_restart) ? 5'd0 : {charge_valid[4:1], charge_issue};
         charge_port_d[1] <= charge_port;
         for (int d = 2; d <= 5; d++) charge_port_d[d] <= charge_port_d[d-1];
+        charge_ci         <= cache_ci[cache_port];
+        charge_cv         <= cache_cv[cache_port];
+        charge_shift_d[2] <= cache_shift_read;
+        charge_shift_d[3] <= charge_shift_d[2];
+        charge_lane_d[1]  <= cache_lane[cache_port];
+        charge_slot_d[1]  <= cache_slot[cache_port];
+        for (int d = 2; d <= 5; d++) begin
+            charge_lane_d[d] <= charge_lane_d[d-1];
+            charge_slot_d[d] <= charge_slot_d[d-1];
+        end
 
         // Take the upper 18 bits of the sums
         charge_current <= 18'(signed'(current_sum) >>> 20);
         charge_voltage <= 18'(signed'(voltage_sum) >>> 20);
 
         // Add the products, then round by qsh and saturate
-        charge_sum     <= 48'(product[0]) + 48'(product[1]) + half(cache_shift[charge_port_d[2]]);
-        charge_rounded <= charge_sum >>> cache_shift[charge_port_d[3]];
+        charge_sum     <= 48'(product[0]) + 48'(product[1]) + half(charge_shift_d[2]);
+        charge_rounded <= charge_sum >>> charge_shift_d[3];
         charge         <= sat32(charge_rounded);
     end
 
     assign charge_operand = sat18((48'(charge) + 48'sd8192) >>> 14);
 
-    // Keep the operands per lane and slot, as the port rows read them
-    logic signed [17:0] charge_store [8][16];
-
-    for (genvar lane = 0; lane < 8; lane++) begin : g_charge
-        always_ff @(posedge clk)
-            if (charge_valid[5] && cache_lane[charge_port_d[5]] == 3'(lane))
-                charge_store[lane][cache_slot[charge_port_d[5]]] <= charge_operand;
-    end
+    // The shift is needed one cycle after the products, so it is read one cycle late
+    logic [4:0] cache_shift_read;
+    always_ff @(posedge clk) cache_shift_read <= cache_shift[cache_port];
 
     // ------------------------------------------------------------------ row engine
 
@@ -444,15 +455,25 @@ module slow_solver #(
     assign row_first   = row_group == 4'd0;
     assign row_last    = 5'(row_group) == row_groups - 5'd1;
     assign row_tag     = enabled_list[rows_issued[3:0]];
-    assign row_index   = (stage == PORT_ROWS) ? cache_node[row_tag] : rows_issued[5:0];
+    assign row_index   = (stage == PORT_ROWS) ? cache_node_read : rows_issued[5:0];
 
+    // Slots and charges per lane, as the port rows read them
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-        logic [2:0] column_high;
+        logic [2:0]         slot_high [16];
+        logic signed [17:0] charge_store [16];
+        logic [2:0]         column_high;
 
-        assign column_high        = row_history ? row_group[2:0] : slot_high[lane][row_group];
+        always_ff @(posedge clk) begin
+            if (scanning && scan_enable && scan_lane == 3'(lane))
+                slot_high[lane_count[lane][3:0]] <= scan_node[5:3];
+            if (charge_valid[5] && charge_lane_d[5] == 3'(lane))
+                charge_store[charge_slot_d[5]] <= charge_operand;
+        end
+
+        assign column_high        = row_history ? row_group[2:0] : slot_high[row_group];
         assign gi_addr[lane]      = {row_history ? bank_future : bank_solve, row_index, column_high};
         assign lane_valid[lane]   = row_history || (5'(row_group) < lane_count[lane]);
-        assign lane_operand[lane] = row_history ? operand_chain[lane][0] : charge_store[lane][row_group];
+        assign lane_operand[lane] = row_history ? operand_chain[lane][0] : charge_store[row_group];
     end
 
     always_ff @(posedge clk) begin
@@ -486,7 +507,7 @@ module slow_solver #(
         last_d     <= {last_d[5:1], row_last};
         index_d[1] <= row_index;
         tag_d[1]   <= row_tag;
-        base_d[1]  <= row_history ? 44'sd0 : history[row_index];
+        base_d[1]  <= row_history ? 44'sd0 : history_read;
         for (int d = 2; d <= 6; d++) begin
             index_d[d] <= index_d[d-1];
             tag_d[d]   <= tag_d[d-1];
@@ -518,6 +539,9 @@ module slow_solver #(
     logic [4:0]         final_shift;
     logic signed [47:0] final_sum, final_shifted;
     logic signed [31:0] final_value;
+    logic [4:0]         row_shift;
+
+    assign row_shift = gsh_memory[{bank_solve, index_d[6]}];
 
     always_ff @(posedge clk) begin
         final_valid    <= (rst || engine_restart) ? 3'd0 : {final_valid[8:7], row_done && !row_history};
@@ -527,8 +551,8 @@ module slow_solver #(
             final_index[d] <= final_index[d-1];
             final_tag[d]   <= final_tag[d-1];
         end
-        final_shift   <= gsh_memory[{bank_solve, index_d[6]}];
-        final_sum     <= row_sum + half(gsh_memory[{bank_solve, index_d[6]}]);
+        final_shift   <= row_shift;
+        final_sum     <= row_sum + half(row_shift);
         final_shifted <= final_sum >>> final_shift;
         final_value   <= sat32(final_shifted);
     end
@@ -665,7 +689,7 @@ module slow_solver #(
     assign operand_index = count[5:0];
 
     always_ff @(posedge clk) begin
-        injection_total <= sat32(48'(history[operand_index]) - 48'(from_b[operand_index]));
+        injection_total <= sat32(48'(history_read) - 48'(from_b_read));
         operand_push    <= operand_read && !rst && !engine_restart;
         operand_lane    <= operand_index[2:0];
     end
@@ -689,22 +713,50 @@ module slow_solver #(
     assign clear_now   = (stage == LOAD && count < 8'd64) || (stage == ROWS && row_issue && row_first);
     assign clear_index = (stage == LOAD) ? count[5:0] : row_index;
 
-    always_ff @(posedge clk) begin
-        if (row_done && row_history)
-            history[index_d[6]] <= row_sum[43:0];
-        else if (clear_now)
-            history[clear_index] <= '0;
-        else if (inject_a)
-            history[node_a] <= history[node_a] + 44'(injection);
+    // One read and one write port on each memory
+    logic [5:0]         history_read_addr, history_write_addr, from_b_read_addr, from_b_write_addr;
+    logic signed [43:0] history_read, from_b_read, history_wdata, from_b_wdata;
+    logic               history_write, from_b_write;
+
+    always_comb begin
+        history_read_addr = row_index;
+        from_b_read_addr  = node_b;
+        if (stage == OPERANDS) begin
+            history_read_addr = operand_index;
+            from_b_read_addr  = operand_index;
+        end else if (stage == BRANCH) begin
+            history_read_addr = node_a;
+        end
+
+        history_write      = 1'b1;
+        history_write_addr = node_a;
+        history_wdata      = history_read + 44'(injection);
+        if (row_done && row_history) begin
+            history_write_addr = index_d[6];
+            history_wdata      = row_sum[43:0];
+        end else if (clear_now) begin
+            history_write_addr = clear_index;
+            history_wdata      = '0;
+        end else if (!inject_a) begin
+            history_write = 1'b0;
+        end
+
+        from_b_write      = 1'b1;
+        from_b_write_addr = node_b;
+        from_b_wdata      = from_b_read + 44'(injection);
+        if (!inject_b) begin
+            from_b_write_addr = (stage == LOAD) ? count[5:0] : operand_index;
+            from_b_wdata      = '0;
+            from_b_write      = operand_read || (stage == LOAD && count < 8'd64);
+        end
     end
 
+    assign history_read = history[history_read_addr];
+    assign from_b_read  = from_b[from_b_read_addr];
+
     always_ff @(posedge clk) begin
-        if (inject_b)
-            from_b[node_b] <= from_b[node_b] + 44'(injection);
-        else if (operand_read)
-            from_b[operand_index] <= '0;
-        else if (stage == LOAD && count < 8'd64)
-            from_b[count[5:0]] <= '0;
+        if (history_write) history[history_write_addr] <= history_wdata;
+        if (from_b_write)  from_b[from_b_write_addr]   <= from_b_wdata;
     end
 
     // ------------------------------------------------------------------ port voltages
@@ -745,9 +797,9 @@ module slow_solver #(
             mult_b[lane] = valid_d[lane] ? operand_d[lane] : 18'sd0;
         end
         if (stage == CHARGES) begin
-            mult_a[0] = cache_ci[charge_port_d[1]];
+            mult_a[0] = charge_ci;
             mult_b[0] = charge_current;
-            mult_a[1] = cache_cv[charge_port_d[1]];
+            mult_a[1] = charge_cv;
             mult_b[1] = charge_voltage;
         end else if (stage == BRANCH) begin
             mult_a[0] = b_coefficient[5];
@@ -827,7 +879,7 @@ module slow_solver #(
                 voltage_addr_a = 6'(count - 8'd1);
                 voltage_wdata  = initial_data;
             end
-            FILL:   voltage_addr_a = cache_node[count[3:0]];
+            FILL:   voltage_addr_a = cache_node_read;
             STREAM, HISTORY: voltage_addr_a = count[5:0];
             ROWS: begin
                 voltage_write  = final_valid[9];
