@@ -38,6 +38,9 @@ module slow_port_sums (
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
         logic [3:0][31:0] lane_word;
+        logic [1:0]  port;
+        logic [3:0]  state;
+        logic [31:0] word;
         logic [37:0] sum_memory [8];
         logic [5:0]  count;
         logic        parity;
@@ -91,10 +94,6 @@ module slow_port_sums (
         end
 
         // Add one port of this engine per cycle
-        logic [1:0]  port;
-        logic [3:0]  state;
-        logic [31:0] word;
-
         assign port  = 2'(3'd4 - update);
         assign state = state_index[e][port];
         assign word  = lane_word[state[1:0]];

@@ -231,6 +231,12 @@ module slow_solver #(
     // History sums W_r, reused for the injections into a_k during the branch update
     logic signed [43:0] history [64];
     logic signed [43:0] from_b [64];
+    logic signed [43:0] history_read, from_b_read;
+
+    // Port selected by the charge pass and by the port rows
+    logic [3:0]  charge_port;
+    logic [3:0]  row_tag;
+    logic [4:0]  cache_shift_read;
 
     // ------------------------------------------------------------------ sequencing
 
@@ -382,7 +388,6 @@ module slow_solver #(
     // One enabled port per cycle: products on lanes 0 and 1, then the two roundings.
     // Index d of a delay line is the number of cycles after the issue.
     logic        charge_issue;
-    logic [3:0]  charge_port;
     logic [5:1]  charge_valid;
     logic [3:0]  charge_port_d [1:5];
     logic signed [17:0] charge_current, charge_voltage;
@@ -428,7 +433,6 @@ module slow_solver #(
     assign charge_operand = sat18((48'(charge) + 48'sd8192) >>> 14);
 
     // The shift is needed one cycle after the products, so it is read one cycle late
-    logic [4:0] cache_shift_read;
     always_ff @(posedge clk) cache_shift_read <= cache_shift[cache_port];
 
     // ------------------------------------------------------------------ row engine
@@ -438,7 +442,6 @@ module slow_solver #(
     logic        row_first, row_last;
     logic        row_history;
     logic [5:0]  row_index;
-    logic [3:0]  row_tag;
     logic [3:0]  row_group;
     logic [4:0]  row_groups;
     logic [7:0]  row_total;
@@ -715,7 +718,7 @@ module slow_solver #(
 
     // One read and one write port on each memory
     logic [5:0]         history_read_addr, history_write_addr, from_b_read_addr, from_b_write_addr;
-    logic signed [43:0] history_read, from_b_read, history_wdata, from_b_wdata;
+    logic signed [43:0] history_wdata, from_b_wdata;
     logic               history_write, from_b_write;
 
     always_comb begin

@@ -445,13 +445,16 @@ bool scenario_full_size(Bench& bench, int length)
     return check_counts(bench, uint64_t(length / 50) - 1);
 }
 
-// Swap to the full-size plant with a request at offset 19, which commits at the next
+// Swap to the other plant with a request at offset 19, which commits at the next
 // boundary, and back to the coupled plant with one at offset 20, which waits a slow step
+std::string other_plant = "full_size";
+int hold_substeps = 0;
+
 bool scenario_swap(Bench& bench, int length)
 {
     start_plant(bench, "coupled");
     bench.run_steps(150);
-    bench.load_image("full_size");
+    bench.load_image(other_plant);
 
     bench.wait_plan(18);
     bench.wait_phase(5);
@@ -493,7 +496,7 @@ bool scenario_restart_swap(Bench& bench, int length)
 {
     start_plant(bench, "coupled");
     bench.run_steps(120);
-    bench.load_image("full_size");
+    bench.load_image(other_plant);
     bench.wait_plan(30);
     bench.wait_phase(5);
     bench.command(0x2);
@@ -505,6 +508,34 @@ bool scenario_restart_swap(Bench& bench, int length)
     bench.run_steps(length);
     if (bench.model().active_bank() != 0)
         bench.fail("model did not take the new bank");
+    return check_counts(bench, uint64_t(length / 50) - 1);
+}
+
+// The full-size network with all 16 ports enabled on distinct nodes, eight column lanes
+// taking two ports each, so the port rows take two groups
+bool scenario_ports16(Bench& bench, int length)
+{
+    bench.load_image("full_size");
+    for (int p = 0; p < 16; ++p) {
+        const uint32_t node = uint32_t(p);
+        const uint32_t state = (p % 4 == 0) ? 0 : uint32_t(p % 4);
+        bench.bus_write(0x31300 + 4 * uint32_t(p), 1u | (node << 8) | (state << 16) | (12u << 24));
+        bench.bus_write(0x31301 + 4 * uint32_t(p), 0x3F000);
+        bench.bus_write(0x31302 + 4 * uint32_t(p), 0x00400);
+    }
+    bench.set_run(true);
+    bench.command(0x3);
+
+    // Optionally stop the plant for a few sub-steps after each boundary, which gives the
+    // port rows the time that they need with 16 ports
+    while (bench.steps_run() < uint64_t(length)) {
+        bench.wait_plan(1);
+        if (hold_substeps > 0) {
+            bench.top().run = 0;
+            bench.run_cycles(18 * uint64_t(hold_substeps));
+            bench.top().run = 1;
+        }
+    }
     return check_counts(bench, uint64_t(length / 50) - 1);
 }
 
@@ -526,6 +557,10 @@ int main(int argc, char** argv)
             length = std::atoi(argv[++i]);
         else if (arg == "--beat-phase" && i + 1 < argc)
             beat_phase = std::atoi(argv[++i]);
+        else if (arg == "--other" && i + 1 < argc)
+            other_plant = argv[++i];
+        else if (arg == "--hold" && i + 1 < argc)
+            hold_substeps = std::atoi(argv[++i]);
         else if (arg[0] != '+')
             names.push_back(arg);
     }
@@ -535,10 +570,12 @@ int main(int argc, char** argv)
         {"full_size", {scenario_full_size, 400}},
         {"swap", {scenario_swap, 400}},
         {"restart_swap", {scenario_restart_swap, 300}},
+        {"ports16", {scenario_ports16, 300}},
     };
     if (names.empty())
         for (const auto& entry : scenarios)
-            names.push_back(entry.first);
+            if (entry.first != "ports16")
+                names.push_back(entry.first);
 
     int passed = 0, failed = 0;
     for (const auto& name : names) {
