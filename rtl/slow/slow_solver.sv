@@ -391,8 +391,8 @@ module slow_solver #(
     logic [5:1]  charge_valid;
     logic [3:0]  charge_port_d [1:5];
     logic signed [17:0] charge_current, charge_voltage;
-    logic signed [47:0] charge_sum;
-    logic signed [47:0] charge_rounded;
+    logic signed [37:0] charge_sum;
+    logic signed [37:0] charge_rounded;
     logic signed [31:0] charge;
     logic signed [17:0] charge_operand;
 
@@ -425,9 +425,9 @@ module slow_solver #(
         charge_voltage <= 18'(signed'(voltage_sum) >>> 20);
 
         // Add the products, then round by qsh and saturate
-        charge_sum     <= 48'(product[0]) + 48'(product[1]) + half(charge_shift_d[2]);
+        charge_sum     <= 38'(product[0]) + 38'(product[1]) + 38'(half(charge_shift_d[2]));
         charge_rounded <= charge_sum >>> charge_shift_d[3];
-        charge         <= sat32(charge_rounded);
+        charge         <= sat32(48'(charge_rounded));
     end
 
     assign charge_operand = sat18((48'(charge) + 48'sd8192) >>> 14);
@@ -540,7 +540,7 @@ module slow_solver #(
     logic [5:0]         final_index [7:9];
     logic [3:0]         final_tag [7:9];
     logic [4:0]         final_shift;
-    logic signed [47:0] final_sum, final_shifted;
+    logic signed [44:0] final_sum, final_shifted;
     logic signed [31:0] final_value;
     logic [4:0]         row_shift;
 
@@ -555,9 +555,9 @@ module slow_solver #(
             final_tag[d]   <= final_tag[d-1];
         end
         final_shift   <= row_shift;
-        final_sum     <= row_sum + half(row_shift);
+        final_sum     <= 45'(row_sum) + 45'(half(row_shift));
         final_shifted <= final_sum >>> final_shift;
-        final_value   <= sat32(final_shifted);
+        final_value   <= sat32(48'(final_shifted));
     end
 
     // ------------------------------------------------------------------ branch update
@@ -626,14 +626,14 @@ module slow_solver #(
     // Branch voltage from the terminal voltages read at d = 2
     logic signed [32:0] b_voltage;
     logic signed [17:0] b_operand;
-    logic signed [47:0] voltage_rounded;
+    logic signed [33:0] voltage_rounded;
 
     always_ff @(posedge clk)
         b_voltage <= (b_a[3][6] ? 33'sd0 : 33'(signed'(voltage_a))) - (b_b[3][6] ? 33'sd0 : 33'(signed'(voltage_b)));
 
-    assign voltage_rounded = 48'(b_voltage) + half({1'b0, b_vshift[4]});
+    assign voltage_rounded = 34'(b_voltage) + 34'(half({1'b0, b_vshift[4]}));
 
-    always_ff @(posedge clk) b_operand <= sat18(voltage_rounded >>> b_vshift[4]);
+    always_ff @(posedge clk) b_operand <= sat18(48'(voltage_rounded >>> b_vshift[4]));
 
     // Sine of the phase, one quadrant of the table mirrored
     logic               negative;
@@ -647,10 +647,10 @@ module slow_solver #(
     end
 
     // Round the product of d = 5 by hsh
-    logic signed [47:0] term_sum, term;
+    logic signed [36:0] term_sum, term;
 
     always_ff @(posedge clk) begin
-        term_sum <= 48'(product[0]) + half(b_hshift[6]);
+        term_sum <= 37'(product[0]) + 37'(half(b_hshift[6]));
         term     <= term_sum >>> b_hshift[7];
     end
 
@@ -663,10 +663,10 @@ module slow_solver #(
     always_ff @(posedge clk) begin
         if (b_type[8] == 2'd3) begin
             new_state <= b_phase[8];
-            injection <= sat32(48'(b_offset[8]) + term);
+            injection <= sat32(48'(b_offset[8]) + 48'(term));
         end else begin
-            new_state <= sat32(previous + term);
-            injection <= sat32(previous + term);
+            new_state <= sat32(previous + 48'(term));
+            injection <= sat32(previous + 48'(term));
         end
     end
 
