@@ -136,11 +136,14 @@ module channel_extrapolator (
 
     assign ext_next_ready = substep_phase == 5'd17;
 
-    assign e_valid   = store;
-    assign e_channel = store_channel;
-    assign e_value   = store_estimate;
-    assign e_first   = store_first;
-    assign e_parity  = store_parity;
+    // Hand every value to the port sums one cycle later
+    always_ff @(posedge solve_clk) begin
+        e_valid   <= store && !solve_rst;
+        e_channel <= store_channel;
+        e_value   <= store_estimate;
+        e_first   <= store_first;
+        e_parity  <= store_parity;
+    end
 
     // ------------------------------------------------------------------ sources at the hand-over
 
@@ -199,27 +202,34 @@ module channel_extrapolator (
     logic [27:0]        stage_increment;
     logic [15:0]        stage_pending;
     logic [15:0]        stage_candidates;
+    logic               stage_pick;
+    logic [3:0]         pick_channel;
     logic               stage_issue;
 
     assign stage_candidates = stage_pending & port_ready;
-    assign stage_issue      = stage_candidates != '0;
-    assign staging          = stage_pending != '0;
+    assign stage_pick       = stage_candidates != '0;
+    assign staging          = stage_pending != '0 || stage_issue;
 
+    // Pick the lowest ready channel, and read it in the next cycle
     always_comb begin
-        stage_channel = '0;
+        pick_channel = '0;
         for (int p = 15; p >= 0; p--)
-            if (stage_candidates[p]) stage_channel = 4'(p);
+            if (stage_candidates[p]) pick_channel = 4'(p);
     end
 
+    // A pick in phase 12 of the sub-step that plans the hand-over would write after E moves on
     always_ff @(posedge solve_clk) begin
         if (solve_rst) begin
             stage_pending <= '0;
+            stage_issue   <= 1'b0;
             handover_late <= 1'b0;
         end else begin
-            if (stage_start)      stage_pending <= '1;
-            else if (stage_issue) stage_pending[stage_channel] <= 1'b0;
-            if (substep_phase == 5'd13 && mode_held == HANDOVER && staging) handover_late <= 1'b1;
+            if (stage_start)     stage_pending <= '1;
+            else if (stage_pick) stage_pending[pick_channel] <= 1'b0;
+            stage_issue <= stage_pick && !stage_start;
+            if (substep_phase == 5'd12 && mode_held == HANDOVER && stage_pending != '0) handover_late <= 1'b1;
         end
+        stage_channel <= pick_channel;
     end
 
     always_ff @(posedge solve_clk) begin

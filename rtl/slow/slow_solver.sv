@@ -282,6 +282,7 @@ module slow_solver #(
     logic [3:0]  cache_slot [16];
     logic [3:0]  cache_port;
     logic [3:0]  enabled_list [16];
+    logic [5:0]  enabled_node [16];
     logic [4:0]  enabled_count;
     logic [7:0][4:0] lane_count;
     logic [4:0]  group_count;
@@ -329,6 +330,7 @@ module slow_solver #(
         end else if (scanning && scan_enable) begin
             lane_count[scan_lane]        <= lane_count[scan_lane] + 5'd1;
             enabled_list[enabled_count[3:0]] <= scan_port;
+            enabled_node[enabled_count[3:0]] <= scan_node;
             enabled_count                <= enabled_count + 5'd1;
             if (lane_count[scan_lane] + 5'd1 > group_count) group_count <= lane_count[scan_lane] + 5'd1;
         end
@@ -339,7 +341,7 @@ module slow_solver #(
     // One read address for the cache: the charge pass, the port rows or the restart fill
     logic [5:0] cache_node_read;
 
-    assign cache_port      = (stage == CHARGES) ? charge_port : (stage == PORT_ROWS) ? row_tag : count[3:0];
+    assign cache_port      = (stage == CHARGES) ? charge_port : count[3:0];
     assign cache_node_read = cache_node[cache_port];
 
     // ------------------------------------------------------------------ port sums
@@ -458,7 +460,23 @@ module slow_solver #(
     assign row_first   = row_group == 4'd0;
     assign row_last    = 5'(row_group) == row_groups - 5'd1;
     assign row_tag     = enabled_list[rows_issued[3:0]];
-    assign row_index   = (stage == PORT_ROWS) ? cache_node_read : rows_issued[5:0];
+    assign row_index   = (stage == PORT_ROWS) ? enabled_node[rows_issued[3:0]] : rows_issued[5:0];
+
+    // Register the row, group and tag, so the memory reads start from flip-flops
+    logic        issue_valid, issue_first, issue_last, issue_history;
+    logic [5:0]  issue_index;
+    logic [3:0]  issue_tag;
+    logic [3:0]  issue_group;
+
+    always_ff @(posedge clk) begin
+        issue_valid   <= row_issue && !rst && !engine_restart;
+        issue_first   <= row_first;
+        issue_last    <= row_last;
+        issue_history <= row_history;
+        issue_index   <= row_index;
+        issue_tag     <= row_tag;
+        issue_group   <= row_group;
+    end
 
     // Slots and charges per lane, as the port rows read them
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -473,10 +491,10 @@ module slow_solver #(
                 charge_store[charge_slot_d[5]] <= charge_operand;
         end
 
-        assign column_high        = row_history ? row_group[2:0] : slot_high[row_group];
-        assign gi_addr[lane]      = {row_history ? bank_future : bank_solve, row_index, column_high};
-        assign lane_valid[lane]   = row_history || (5'(row_group) < lane_count[lane]);
-        assign lane_operand[lane] = row_history ? operand_chain[lane][0] : charge_store[row_group];
+        assign column_high        = issue_history ? issue_group[2:0] : slot_high[issue_group];
+        assign gi_addr[lane]      = {issue_history ? bank_future : bank_solve, issue_index, column_high};
+        assign lane_valid[lane]   = issue_history || (5'(issue_group) < lane_count[lane]);
+        assign lane_operand[lane] = issue_history ? operand_chain[lane][0] : charge_store[issue_group];
     end
 
     always_ff @(posedge clk) begin
@@ -505,12 +523,12 @@ module slow_solver #(
     always_ff @(posedge clk) begin
         operand_d  <= lane_operand;
         valid_d    <= lane_valid;
-        issue_d    <= (rst || engine_restart) ? 6'd0 : {issue_d[5:1], row_issue};
-        first_d    <= {first_d[4:1], row_first};
-        last_d     <= {last_d[5:1], row_last};
-        index_d[1] <= row_index;
-        tag_d[1]   <= row_tag;
-        base_d[1]  <= row_history ? 44'sd0 : history_read;
+        issue_d    <= (rst || engine_restart) ? 6'd0 : {issue_d[5:1], issue_valid};
+        first_d    <= {first_d[4:1], issue_first};
+        last_d     <= {last_d[5:1], issue_last};
+        index_d[1] <= issue_index;
+        tag_d[1]   <= issue_tag;
+        base_d[1]  <= issue_history ? 44'sd0 : history_read;
         for (int d = 2; d <= 6; d++) begin
             index_d[d] <= index_d[d-1];
             tag_d[d]   <= tag_d[d-1];
@@ -577,28 +595,28 @@ module slow_solver #(
         else branch_second <= branch_issue && issue_type == 2'd3;
     end
 
-    logic [9:1]  b_valid;
-    logic [1:0]  b_type [1:9];
-    logic [6:0]  b_index [1:9];
+    logic [11:1] b_valid;
+    logic [1:0]  b_type [1:10];
+    logic [6:0]  b_index [1:10];
 
     always_ff @(posedge clk) begin
-        b_valid    <= (rst || engine_restart) ? 9'd0 : {b_valid[8:1], branch_issue && issue_type != 2'd0};
+        b_valid    <= (rst || engine_restart) ? 11'd0 : {b_valid[10:1], branch_issue && issue_type != 2'd0};
         b_type[1]  <= issue_type;
         b_index[1] <= branch_index;
-        for (int d = 2; d <= 9; d++) begin
+        for (int d = 2; d <= 10; d++) begin
             b_type[d]  <= b_type[d-1];
             b_index[d] <= b_index[d-1];
         end
     end
 
     // Words 0 and 1 and Z arrive one cycle after the issue, words 2 and 3 one later
-    logic [6:0]         b_a [2:9], b_b [2:9];
-    logic [3:0]         b_vshift [2:4];
-    logic [4:0]         b_hshift [2:7];
-    logic signed [17:0] b_coefficient [2:5];
+    logic [6:0]         b_a [2:11], b_b [2:11];
+    logic [3:0]         b_vshift [2:5];
+    logic [4:0]         b_hshift [2:8];
+    logic signed [17:0] b_coefficient [2:6];
     logic signed [31:0] b_state [2:8];
-    logic [31:0]        b_phase [3:8];
-    logic signed [31:0] b_offset [3:8];
+    logic [31:0]        b_phase [3:9];
+    logic signed [31:0] b_offset [3:9];
 
     always_ff @(posedge clk) begin
         b_a[2]           <= even_data[10:4];
@@ -609,15 +627,15 @@ module slow_solver #(
         b_state[2]       <= state_data;
         b_phase[3]       <= b_state[2] + odd_data;
         b_offset[3]      <= even_data;
-        for (int d = 3; d <= 9; d++) begin
+        for (int d = 3; d <= 11; d++) begin
             b_a[d] <= b_a[d-1];
             b_b[d] <= b_b[d-1];
         end
-        for (int d = 3; d <= 4; d++) b_vshift[d] <= b_vshift[d-1];
-        for (int d = 3; d <= 7; d++) b_hshift[d] <= b_hshift[d-1];
-        for (int d = 3; d <= 5; d++) b_coefficient[d] <= b_coefficient[d-1];
+        for (int d = 3; d <= 5; d++) b_vshift[d] <= b_vshift[d-1];
+        for (int d = 3; d <= 8; d++) b_hshift[d] <= b_hshift[d-1];
+        for (int d = 3; d <= 6; d++) b_coefficient[d] <= b_coefficient[d-1];
         for (int d = 3; d <= 8; d++) b_state[d] <= b_state[d-1];
-        for (int d = 4; d <= 8; d++) begin
+        for (int d = 4; d <= 9; d++) begin
             b_phase[d]  <= b_phase[d-1];
             b_offset[d] <= b_offset[d-1];
         end
@@ -631,42 +649,48 @@ module slow_solver #(
     always_ff @(posedge clk)
         b_voltage <= (b_a[3][6] ? 33'sd0 : 33'(signed'(voltage_a))) - (b_b[3][6] ? 33'sd0 : 33'(signed'(voltage_b)));
 
-    assign voltage_rounded = 34'(b_voltage) + 34'(half({1'b0, b_vshift[4]}));
-
-    always_ff @(posedge clk) b_operand <= sat18(48'(voltage_rounded >>> b_vshift[4]));
+    always_ff @(posedge clk) begin
+        voltage_rounded <= 34'(b_voltage) + 34'(half({1'b0, b_vshift[4]}));
+        b_operand       <= sat18(48'(voltage_rounded >>> b_vshift[5]));
+    end
 
     // Sine of the phase, one quadrant of the table mirrored
     logic               negative;
-    logic signed [17:0] sine_value;
+    logic signed [17:0] sine_value, sine_delayed;
 
     assign sine_addr = b_phase[3][30] ? ~b_phase[3][29:20] : b_phase[3][29:20];
 
     always_ff @(posedge clk) begin
         negative   <= b_phase[3][31];
-        sine_value <= negative ? -18'(sine_data) : 18'(sine_data);
+        sine_value   <= negative ? -18'(sine_data) : 18'(sine_data);
+        sine_delayed <= sine_value;
     end
 
-    // Round the product of d = 5 by hsh
+    // Round the product of d = 6 by hsh
     logic signed [36:0] term_sum, term;
 
     always_ff @(posedge clk) begin
-        term_sum <= 37'(product[0]) + 37'(half(b_hshift[6]));
-        term     <= term_sum >>> b_hshift[7];
+        term_sum <= 37'(product[0]) + 37'(half(b_hshift[7]));
+        term     <= term_sum >>> b_hshift[8];
     end
 
-    // New state and injection at d = 8, written at d = 9
+    // New state and injection at d = 9, written at d = 10
     logic signed [31:0] new_state, injection;
-    logic signed [47:0] previous;
-
-    assign previous = (b_type[8] == 2'd1) ? 48'(b_state[8]) : -48'(b_state[8]);
+    logic signed [32:0] previous;
+    logic signed [31:0] source_offset;
 
     always_ff @(posedge clk) begin
-        if (b_type[8] == 2'd3) begin
-            new_state <= b_phase[8];
-            injection <= sat32(48'(b_offset[8]) + 48'(term));
+        previous      <= (b_type[8] == 2'd1) ? 33'(b_state[8]) : -33'(b_state[8]);
+        source_offset <= b_offset[8];
+    end
+
+    always_ff @(posedge clk) begin
+        if (b_type[9] == 2'd3) begin
+            new_state <= b_phase[9];
+            injection <= sat32(48'(source_offset) + 48'(term));
         end else begin
-            new_state <= sat32(previous + 48'(term));
-            injection <= sat32(previous + 48'(term));
+            new_state <= sat32(48'(previous) + 48'(term));
+            injection <= sat32(48'(previous) + 48'(term));
         end
     end
 
@@ -674,10 +698,35 @@ module slow_solver #(
     logic        inject_a, inject_b;
     logic [5:0]  node_a, node_b;
 
-    assign inject_a = b_valid[9] && !b_a[9][6];
-    assign inject_b = b_valid[9] && !b_b[9][6];
-    assign node_a   = b_a[9][5:0];
-    assign node_b   = b_b[9][5:0];
+    assign inject_a = b_valid[10] && !b_a[10][6];
+    assign inject_b = b_valid[10] && !b_b[10][6];
+    assign node_a   = b_a[10][5:0];
+    assign node_b   = b_b[10][5:0];
+
+    // Add in the cycle after the read; a write of the cycle before is forwarded
+    logic               add_a, add_b, wrote_a, wrote_b;
+    logic [5:0]         add_node_a, add_node_b, wrote_node_a, wrote_node_b;
+    logic signed [43:0] add_base_a, add_base_b, wrote_sum_a, wrote_sum_b, sum_a, sum_b;
+    logic signed [31:0] add_injection;
+
+    always_ff @(posedge clk) begin
+        add_a         <= inject_a && !rst && !engine_restart;
+        add_b         <= inject_b && !rst && !engine_restart;
+        add_node_a    <= node_a;
+        add_node_b    <= node_b;
+        add_base_a    <= history_read;
+        add_base_b    <= from_b_read;
+        add_injection <= injection;
+        wrote_a       <= add_a;
+        wrote_b       <= add_b;
+        wrote_node_a  <= add_node_a;
+        wrote_node_b  <= add_node_b;
+        wrote_sum_a   <= sum_a;
+        wrote_sum_b   <= sum_b;
+    end
+
+    assign sum_a = ((wrote_a && wrote_node_a == add_node_a) ? wrote_sum_a : add_base_a) + 44'(add_injection);
+    assign sum_b = ((wrote_b && wrote_node_b == add_node_b) ? wrote_sum_b : add_base_b) + 44'(add_injection);
 
     // ------------------------------------------------------------------ injection operands
 
@@ -691,10 +740,18 @@ module slow_solver #(
     assign operand_read  = stage == OPERANDS && count < 8'd64;
     assign operand_index = count[5:0];
 
+    logic signed [43:0] into_a, out_of_b;
+    logic               operand_fetched;
+    logic [2:0]         operand_fetched_lane;
+
     always_ff @(posedge clk) begin
-        injection_total <= sat32(48'(history_read) - 48'(from_b_read));
-        operand_push    <= operand_read && !rst && !engine_restart;
-        operand_lane    <= operand_index[2:0];
+        into_a               <= history_read;
+        out_of_b             <= from_b_read;
+        operand_fetched      <= operand_read && !rst && !engine_restart;
+        operand_fetched_lane <= operand_index[2:0];
+        injection_total      <= sat32(48'(into_a) - 48'(out_of_b));
+        operand_push         <= operand_fetched && !rst && !engine_restart;
+        operand_lane         <= operand_fetched_lane;
     end
 
     assign operand_value = sat18((48'(injection_total) + 48'sd8192) >>> 14);
@@ -702,9 +759,9 @@ module slow_solver #(
     // Load the chains in the operand pass and rotate them by one per history group
     for (genvar lane = 0; lane < 8; lane++) begin : g_chain
         always_ff @(posedge clk) begin
-            if ((operand_push && operand_lane == 3'(lane)) || (row_issue && row_history)) begin
+            if ((operand_push && operand_lane == 3'(lane)) || (issue_valid && issue_history)) begin
                 for (int i = 0; i < 7; i++) operand_chain[lane][i] <= operand_chain[lane][i+1];
-                operand_chain[lane][7] <= row_history ? operand_chain[lane][0] : operand_value;
+                operand_chain[lane][7] <= issue_history ? operand_chain[lane][0] : operand_value;
             end
         end
     end
@@ -713,8 +770,8 @@ module slow_solver #(
     logic       clear_now;
     logic [5:0] clear_index;
 
-    assign clear_now   = (stage == LOAD && count < 8'd64) || (stage == ROWS && row_issue && row_first);
-    assign clear_index = (stage == LOAD) ? count[5:0] : row_index;
+    assign clear_now   = (stage == LOAD && count < 8'd64) || (stage == ROWS && issue_valid && issue_first);
+    assign clear_index = (stage == LOAD) ? count[5:0] : issue_index;
 
     // One read and one write port on each memory
     logic [5:0]         history_read_addr, history_write_addr, from_b_read_addr, from_b_write_addr;
@@ -722,7 +779,7 @@ module slow_solver #(
     logic               history_write, from_b_write;
 
     always_comb begin
-        history_read_addr = row_index;
+        history_read_addr = issue_index;
         from_b_read_addr  = node_b;
         if (stage == OPERANDS) begin
             history_read_addr = operand_index;
@@ -732,22 +789,22 @@ module slow_solver #(
         end
 
         history_write      = 1'b1;
-        history_write_addr = node_a;
-        history_wdata      = history_read + 44'(injection);
+        history_write_addr = add_node_a;
+        history_wdata      = sum_a;
         if (row_done && row_history) begin
             history_write_addr = index_d[6];
             history_wdata      = row_sum[43:0];
         end else if (clear_now) begin
             history_write_addr = clear_index;
             history_wdata      = '0;
-        end else if (!inject_a) begin
+        end else if (!add_a) begin
             history_write = 1'b0;
         end
 
         from_b_write      = 1'b1;
-        from_b_write_addr = node_b;
-        from_b_wdata      = from_b_read + 44'(injection);
-        if (!inject_b) begin
+        from_b_write_addr = add_node_b;
+        from_b_wdata      = sum_b;
+        if (!add_b) begin
             from_b_write_addr = (stage == LOAD) ? count[5:0] : operand_index;
             from_b_wdata      = '0;
             from_b_write      = operand_read || (stage == LOAD && count < 8'd64);
@@ -789,7 +846,7 @@ module slow_solver #(
     end
 
     assign port_enable = cache_enable;
-    assign port_ready  = ~cache_enable | port_done;
+    assign port_ready  = ~cache_enable | port_done | (row_port_write ? 16'd1 << final_tag[9] : 16'd0);
     assign port_value  = port_voltage[port_channel];
 
     // ------------------------------------------------------------------ multiplier inputs
@@ -805,8 +862,8 @@ module slow_solver #(
             mult_a[1] = charge_cv;
             mult_b[1] = charge_voltage;
         end else if (stage == BRANCH) begin
-            mult_a[0] = b_coefficient[5];
-            mult_b[0] = (b_type[5] == 2'd3) ? sine_value : b_operand;
+            mult_a[0] = b_coefficient[6];
+            mult_b[0] = (b_type[6] == 2'd3) ? sine_delayed : b_operand;
         end
     end
 
@@ -814,7 +871,7 @@ module slow_solver #(
 
     logic pipes_empty;
 
-    assign pipes_empty = issue_d == '0 && final_valid == '0;
+    assign pipes_empty = !issue_valid && issue_d == '0 && final_valid == '0;
 
     always_comb begin
         case (stage)
@@ -822,12 +879,12 @@ module slow_solver #(
             CACHE:       stage_done = count == 8'd16;
             FILL:        stage_done = count == 8'd17;
             STREAM:      stage_done = count == 8'd65;
-            BRANCH:      stage_done = count[7] && b_valid == '0;
-            OPERANDS:    stage_done = count == 8'd66;
+            BRANCH:      stage_done = count[7] && b_valid == '0 && !add_a && !add_b;
+            OPERANDS:    stage_done = count == 8'd67;
             WAIT_CUTOFF: stage_done = cutoff_seen;
             HISTORY:     stage_done = rows_issued == row_total && pipes_empty && count >= 8'd66;
             WAIT_SUMS:   stage_done = sums_complete[solution[0]];
-            CHARGES:     stage_done = count == 8'(enabled_count) + 8'd4;
+            CHARGES:     stage_done = count == 8'(enabled_count) + 8'd3;
             PORT_ROWS:   stage_done = rows_issued == row_total && pipes_empty;
             ROWS:        stage_done = rows_issued == row_total && pipes_empty;
             default:     stage_done = 1'b1;
@@ -896,8 +953,8 @@ module slow_solver #(
                                        : {1'b1, bank_solve, 7'(count - 8'd64)};
 
         state_read_addr  = branch_index;
-        state_write      = b_valid[9];
-        state_write_addr = b_index[9];
+        state_write      = b_valid[10];
+        state_write_addr = b_index[10];
         state_wdata      = new_state;
         if (stage == LOAD) begin
             state_write      = count >= 8'd65 && count <= 8'd192;
