@@ -205,8 +205,10 @@ module slow_solver #(
 
     // ------------------------------------------------------------------ run-time state
 
-    // Node voltages V(m): port A writes and reads, port B reads
+    // Node voltages V(m) in one DP16KD, and a distributed copy for the second terminal of a
+    // branch, because a second read port would duplicate the DP16KD
     logic [31:0] voltage [64];
+    (* ram_style = "distributed" *) logic [31:0] voltage_copy [64];
     logic        voltage_write;
     logic [5:0]  voltage_addr_a, voltage_addr_b;
     logic [31:0] voltage_wdata, voltage_a, voltage_b;
@@ -214,7 +216,11 @@ module slow_solver #(
     always_ff @(posedge clk) begin
         if (voltage_write) voltage[voltage_addr_a] <= voltage_wdata;
         voltage_a <= voltage[voltage_addr_a];
-        voltage_b <= voltage[voltage_addr_b];
+    end
+
+    always_ff @(posedge clk) begin
+        if (voltage_write) voltage_copy[voltage_addr_a] <= voltage_wdata;
+        voltage_b <= voltage_copy[voltage_addr_b];
     end
 
     // Branch states Z_k
