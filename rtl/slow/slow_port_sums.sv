@@ -16,6 +16,9 @@ module slow_port_sums (
     input  logic [15:0][3:0]      state_current,
     input  logic [15:0][3:0]      state_next,
 
+    // Ports of the next solution; the sums are complete once its last port is added
+    input  logic [15:0]           port_enable,
+
     // External channel values E_p(n) from the extrapolator
     input  logic                  e_valid,
     input  logic [3:0]            e_channel,
@@ -86,14 +89,22 @@ module slow_port_sums (
                 end else if (update != 3'd0 && !(export_valid[e] && export_last[e])) begin
                     update <= update - 3'd1;
                 end
-                if (update == 3'd1 && count == 6'd0)
+                if (update != 3'd0 && port == last_port && count == 6'd0)
                     engine_done[e][update_parity] <= 1'b1;
                 if (sums_taken)
                     engine_done[e][sums_parity] <= 1'b0;
             end
         end
 
-        // Add one port of this engine per cycle
+        // Add one port of this engine per cycle, the last enabled one closing the slow step
+        logic [1:0] last_port;
+
+        always_comb begin
+            last_port = 2'd0;
+            for (int q = 0; q < 4; q++)
+                if (port_enable[4*e + q]) last_port = 2'(q);
+        end
+
         assign port  = 2'(3'd4 - update);
         assign state = state_index[e][port];
         assign word  = lane_word[state[1:0]];

@@ -368,6 +368,7 @@ module slow_solver #(
         .state_load    (state_load),
         .state_current (state_current),
         .state_next    (state_next),
+        .port_enable   (cache_enable),
         .e_valid       (e_valid),
         .e_channel     (e_channel),
         .e_value       (e_value),
@@ -387,8 +388,15 @@ module slow_solver #(
     logic signed [17:0] mult_b [8];
     logic signed [35:0] product [8];
 
+    // Register the operands ahead of the multiplier, so a matrix read never reaches it directly
     for (genvar lane = 0; lane < 8; lane++) begin : g_mult
-        always_ff @(posedge clk) product[lane] <= mult_a[lane] * mult_b[lane];
+        logic signed [17:0] operand_a, operand_b;
+
+        always_ff @(posedge clk) begin
+            operand_a     <= mult_a[lane];
+            operand_b     <= mult_b[lane];
+            product[lane] <= operand_a * operand_b;
+        end
     end
 
     // ------------------------------------------------------------------ port charges Q_p
@@ -396,8 +404,8 @@ module slow_solver #(
     // One enabled port per cycle: products on lanes 0 and 1, then the two roundings.
     // Index d of a delay line is the number of cycles after the issue.
     logic        charge_issue;
-    logic [5:1]  charge_valid;
-    logic [3:0]  charge_port_d [1:5];
+    logic [6:1]  charge_valid;
+    logic [3:0]  charge_port_d [1:6];
     logic signed [17:0] charge_current, charge_voltage;
     logic signed [37:0] charge_sum;
     logic signed [37:0] charge_rounded;
@@ -405,25 +413,26 @@ module slow_solver #(
     logic signed [17:0] charge_operand;
 
     logic [17:0] charge_ci, charge_cv;
-    logic [4:0]  charge_shift_d [2:3];
-    logic [2:0]  charge_lane_d [1:5];
-    logic [3:0]  charge_slot_d [1:5];
+    logic [4:0]  charge_shift_d [2:4];
+    logic [2:0]  charge_lane_d [1:6];
+    logic [3:0]  charge_slot_d [1:6];
 
     assign charge_issue = stage == CHARGES && count < 8'(enabled_count);
     assign charge_port  = enabled_list[count[3:0]];
     assign sum_port     = charge_port;
 
     always_ff @(posedge clk) begin
-        charge_valid     <= (rst || engine_restart) ? 5'd0 : {charge_valid[4:1], charge_issue};
+        charge_valid     <= (rst || engine_restart) ? 6'd0 : {charge_valid[5:1], charge_issue};
         charge_port_d[1] <= charge_port;
-        for (int d = 2; d <= 5; d++) charge_port_d[d] <= charge_port_d[d-1];
+        for (int d = 2; d <= 6; d++) charge_port_d[d] <= charge_port_d[d-1];
         charge_ci         <= cache_ci[cache_port];
         charge_cv         <= cache_cv[cache_port];
         charge_shift_d[2] <= cache_shift_read;
         charge_shift_d[3] <= charge_shift_d[2];
+        charge_shift_d[4] <= charge_shift_d[3];
         charge_lane_d[1]  <= cache_lane[cache_port];
         charge_slot_d[1]  <= cache_slot[cache_port];
-        for (int d = 2; d <= 5; d++) begin
+        for (int d = 2; d <= 6; d++) begin
             charge_lane_d[d] <= charge_lane_d[d-1];
             charge_slot_d[d] <= charge_slot_d[d-1];
         end
@@ -433,8 +442,8 @@ module slow_solver #(
         charge_voltage <= 18'(signed'(voltage_sum) >>> 20);
 
         // Add the products, then round by qsh and saturate
-        charge_sum     <= 38'(product[0]) + 38'(product[1]) + 38'(half(charge_shift_d[2]));
-        charge_rounded <= charge_sum >>> charge_shift_d[3];
+        charge_sum     <= 38'(product[0]) + 38'(product[1]) + 38'(half(charge_shift_d[3]));
+        charge_rounded <= charge_sum >>> charge_shift_d[4];
         charge         <= sat32(48'(charge_rounded));
     end
 
@@ -493,8 +502,8 @@ module slow_solver #(
         always_ff @(posedge clk) begin
             if (scanning && scan_enable && scan_lane == 3'(lane))
                 slot_high[lane_count[lane][3:0]] <= scan_node[5:3];
-            if (charge_valid[5] && charge_lane_d[5] == 3'(lane))
-                charge_store[charge_slot_d[5]] <= charge_operand;
+            if (charge_valid[6] && charge_lane_d[6] == 3'(lane))
+                charge_store[charge_slot_d[6]] <= charge_operand;
         end
 
         assign column_high        = issue_history ? issue_group[2:0] : slot_high[issue_group];
@@ -520,22 +529,22 @@ module slow_solver #(
     // Align the operand with the registered read of the matrix
     logic signed [17:0]      operand_d [8];
     logic [7:0]              valid_d;
-    logic [6:1]              issue_d, last_d;
-    logic [5:1]              first_d;
-    logic [5:0]              index_d [1:6];
-    logic [3:0]              tag_d [1:6];
-    logic signed [43:0]      base_d [1:6];
+    logic [7:1]              issue_d, last_d;
+    logic [6:1]              first_d;
+    logic [5:0]              index_d [1:7];
+    logic [3:0]              tag_d [1:7];
+    logic signed [43:0]      base_d [1:7];
 
     always_ff @(posedge clk) begin
         operand_d  <= lane_operand;
         valid_d    <= lane_valid;
-        issue_d    <= (rst || engine_restart) ? 6'd0 : {issue_d[5:1], issue_valid};
-        first_d    <= {first_d[4:1], issue_first};
-        last_d     <= {last_d[5:1], issue_last};
+        issue_d    <= (rst || engine_restart) ? 7'd0 : {issue_d[6:1], issue_valid};
+        first_d    <= {first_d[5:1], issue_first};
+        last_d     <= {last_d[6:1], issue_last};
         index_d[1] <= issue_index;
         tag_d[1]   <= issue_tag;
         base_d[1]  <= issue_history ? 44'sd0 : history_read;
-        for (int d = 2; d <= 6; d++) begin
+        for (int d = 2; d <= 7; d++) begin
             index_d[d] <= index_d[d-1];
             tag_d[d]   <= tag_d[d-1];
             base_d[d]  <= base_d[d-1];
@@ -553,11 +562,11 @@ module slow_solver #(
         for (int i = 0; i < 4; i++) level_one[i] <= 37'(product[2*i]) + 37'(product[2*i+1]);
         for (int i = 0; i < 2; i++) level_two[i] <= 38'(level_one[2*i]) + 38'(level_one[2*i+1]);
         level_three <= 39'(level_two[0]) + 39'(level_two[1]);
-        if (issue_d[5])
-            row_sum <= (first_d[5] ? 48'(base_d[5]) : row_sum) + 48'(level_three);
+        if (issue_d[6])
+            row_sum <= (first_d[6] ? 48'(base_d[6]) : row_sum) + 48'(level_three);
     end
 
-    assign row_done = issue_d[6] && last_d[6];
+    assign row_done = issue_d[7] && last_d[7];
 
     // Round by the row shift and saturate
     logic [9:7]         final_valid;
@@ -568,12 +577,12 @@ module slow_solver #(
     logic signed [31:0] final_value;
     logic [4:0]         row_shift;
 
-    assign row_shift = gsh_memory[{bank_solve, index_d[6]}];
+    assign row_shift = gsh_memory[{bank_solve, index_d[7]}];
 
     always_ff @(posedge clk) begin
         final_valid    <= (rst || engine_restart) ? 3'd0 : {final_valid[8:7], row_done && !row_history};
-        final_index[7] <= index_d[6];
-        final_tag[7]   <= tag_d[6];
+        final_index[7] <= index_d[7];
+        final_tag[7]   <= tag_d[7];
         for (int d = 8; d <= 9; d++) begin
             final_index[d] <= final_index[d-1];
             final_tag[d]   <= final_tag[d-1];
@@ -601,28 +610,28 @@ module slow_solver #(
         else branch_second <= branch_issue && issue_type == 2'd3;
     end
 
-    logic [11:1] b_valid;
-    logic [1:0]  b_type [1:10];
-    logic [6:0]  b_index [1:10];
+    logic [12:1] b_valid;
+    logic [1:0]  b_type [1:11];
+    logic [6:0]  b_index [1:11];
 
     always_ff @(posedge clk) begin
-        b_valid    <= (rst || engine_restart) ? 11'd0 : {b_valid[10:1], branch_issue && issue_type != 2'd0};
+        b_valid    <= (rst || engine_restart) ? 12'd0 : {b_valid[11:1], branch_issue && issue_type != 2'd0};
         b_type[1]  <= issue_type;
         b_index[1] <= branch_index;
-        for (int d = 2; d <= 10; d++) begin
+        for (int d = 2; d <= 11; d++) begin
             b_type[d]  <= b_type[d-1];
             b_index[d] <= b_index[d-1];
         end
     end
 
     // Words 0 and 1 and Z arrive one cycle after the issue, words 2 and 3 one later
-    logic [6:0]         b_a [2:11], b_b [2:11];
+    logic [6:0]         b_a [2:12], b_b [2:12];
     logic [3:0]         b_vshift [2:5];
-    logic [4:0]         b_hshift [2:8];
+    logic [4:0]         b_hshift [2:9];
     logic signed [17:0] b_coefficient [2:6];
-    logic signed [31:0] b_state [2:8];
-    logic [31:0]        b_phase [3:9];
-    logic signed [31:0] b_offset [3:9];
+    logic signed [31:0] b_state [2:9];
+    logic [31:0]        b_phase [3:10];
+    logic signed [31:0] b_offset [3:10];
 
     always_ff @(posedge clk) begin
         b_a[2]           <= even_data[10:4];
@@ -633,15 +642,15 @@ module slow_solver #(
         b_state[2]       <= state_data;
         b_phase[3]       <= b_state[2] + odd_data;
         b_offset[3]      <= even_data;
-        for (int d = 3; d <= 11; d++) begin
+        for (int d = 3; d <= 12; d++) begin
             b_a[d] <= b_a[d-1];
             b_b[d] <= b_b[d-1];
         end
         for (int d = 3; d <= 5; d++) b_vshift[d] <= b_vshift[d-1];
-        for (int d = 3; d <= 8; d++) b_hshift[d] <= b_hshift[d-1];
+        for (int d = 3; d <= 9; d++) b_hshift[d] <= b_hshift[d-1];
         for (int d = 3; d <= 6; d++) b_coefficient[d] <= b_coefficient[d-1];
-        for (int d = 3; d <= 8; d++) b_state[d] <= b_state[d-1];
-        for (int d = 4; d <= 9; d++) begin
+        for (int d = 3; d <= 9; d++) b_state[d] <= b_state[d-1];
+        for (int d = 4; d <= 10; d++) begin
             b_phase[d]  <= b_phase[d-1];
             b_offset[d] <= b_offset[d-1];
         end
@@ -672,27 +681,27 @@ module slow_solver #(
         sine_delayed <= sine_value;
     end
 
-    // Round the product of d = 6 by hsh
+    // Round the product of d = 6, which arrives at d = 8, by hsh
     logic signed [36:0] term_sum, term;
 
     always_ff @(posedge clk) begin
-        term_sum <= 37'(product[0]) + 37'(half(b_hshift[7]));
-        term     <= term_sum >>> b_hshift[8];
+        term_sum <= 37'(product[0]) + 37'(half(b_hshift[8]));
+        term     <= term_sum >>> b_hshift[9];
     end
 
-    // New state and injection at d = 9, written at d = 10
+    // New state and injection at d = 10, written at d = 11
     logic signed [31:0] new_state, injection;
     logic signed [32:0] previous;
     logic signed [31:0] source_offset;
 
     always_ff @(posedge clk) begin
-        previous      <= (b_type[8] == 2'd1) ? 33'(b_state[8]) : -33'(b_state[8]);
-        source_offset <= b_offset[8];
+        previous      <= (b_type[9] == 2'd1) ? 33'(b_state[9]) : -33'(b_state[9]);
+        source_offset <= b_offset[9];
     end
 
     always_ff @(posedge clk) begin
-        if (b_type[9] == 2'd3) begin
-            new_state <= b_phase[9];
+        if (b_type[10] == 2'd3) begin
+            new_state <= b_phase[10];
             injection <= sat32(48'(source_offset) + 48'(term));
         end else begin
             new_state <= sat32(48'(previous) + 48'(term));
@@ -704,10 +713,10 @@ module slow_solver #(
     logic        inject_a, inject_b;
     logic [5:0]  node_a, node_b;
 
-    assign inject_a = b_valid[10] && !b_a[10][6];
-    assign inject_b = b_valid[10] && !b_b[10][6];
-    assign node_a   = b_a[10][5:0];
-    assign node_b   = b_b[10][5:0];
+    assign inject_a = b_valid[11] && !b_a[11][6];
+    assign inject_b = b_valid[11] && !b_b[11][6];
+    assign node_a   = b_a[11][5:0];
+    assign node_b   = b_b[11][5:0];
 
     // Add in the cycle after the read; a write of the cycle before is forwarded
     logic               add_a, add_b, wrote_a, wrote_b;
@@ -798,7 +807,7 @@ module slow_solver #(
         history_write_addr = add_node_a;
         history_wdata      = sum_a;
         if (row_done && row_history) begin
-            history_write_addr = index_d[6];
+            history_write_addr = index_d[7];
             history_wdata      = row_sum[43:0];
         end else if (clear_now) begin
             history_write_addr = clear_index;
@@ -890,7 +899,7 @@ module slow_solver #(
             WAIT_CUTOFF: stage_done = cutoff_seen;
             HISTORY:     stage_done = rows_issued == row_total && pipes_empty && count >= 8'd66;
             WAIT_SUMS:   stage_done = sums_complete[solution[0]];
-            CHARGES:     stage_done = count == 8'(enabled_count) + 8'd3;
+            CHARGES:     stage_done = count == 8'(enabled_count) + 8'd4;
             PORT_ROWS:   stage_done = rows_issued == row_total && pipes_empty;
             ROWS:        stage_done = rows_issued == row_total && pipes_empty;
             default:     stage_done = 1'b1;
@@ -959,8 +968,8 @@ module slow_solver #(
                                        : {1'b1, bank_solve, 7'(count - 8'd64)};
 
         state_read_addr  = branch_index;
-        state_write      = b_valid[10];
-        state_write_addr = b_index[10];
+        state_write      = b_valid[11];
+        state_write_addr = b_index[11];
         state_wdata      = new_state;
         if (stage == LOAD) begin
             state_write      = count >= 8'd65 && count <= 8'd192;
