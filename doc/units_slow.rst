@@ -29,19 +29,21 @@ export stream of the slow step has been added to the port sums.
 Stage                 Starts                            Cycles         Work
 ====================  ================================  =============  ========================================
 Port charges          port sums complete                P + 5          Q_p and its operand for each enabled port
-Port rows             after the charges                 P G + 10       row ``node_p`` of V(m), to the extrapolator
-Rows                  after the port rows               64 G + 10      every row of V(m)
-Branch update         after the rows                    128 + S + 9    Z_k and the injections into a_k and b_k
-Injection operands    after the branch update           66             J_c, rounded, into eight operand chains
-History sum           plan of the step at offset 20     520            W(m+1) with the bank fixed at offset 20
+Port rows             after the charges                 P G + 12       row ``node_p`` of V(m), to the extrapolator
+Rows                  after the port rows               64 G + 12      every row of V(m)
+Branch update         after the rows                    129 + S        Z_k and the injections into a_k and b_k
+Injection operands    after the branch update           68             J_c, rounded, into eight operand chains
+History sum           plan of the step at offset 20     521            W(m+1) with the bank fixed at offset 20
 ====================  ================================  =============  ========================================
 
 P is the number of enabled ports and S the number of sources. During the
 history sum the unit also streams V(m) and reads the port table of the bank
-of the next solution. For the full-size plant (P = 8, G = 1, 64 branches) a
-slow step takes 841 of its 900 cycles, and the stages before the history sum
-end 38 cycles before offset 20. With 128 branches of which none is a source
-the stages before the history sum take 309 of the 342 cycles up to offset 20.
+of the next solution. The branch update passes over all 128 branch slots, so
+its length does not depend on how many are used. For the full-size plant
+(P = 8, G = 1, one source) the testbench traced 828 busy cycles per slow step
+of 900, and the stages before the history sum ended 39 cycles before offset
+20. With 16 ports and G = 2 those stages take about 413 cycles, more than the
+342 up to offset 20.
 
 The injections into a_k and b_k accumulate in two distributed memories, so
 a branch takes one cycle. The one into a_k reuses the memory of W, which is

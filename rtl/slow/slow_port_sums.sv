@@ -44,6 +44,7 @@ module slow_port_sums (
         logic [1:0]  port;
         logic [3:0]  state;
         logic [31:0] word;
+        logic [1:0]  last_port;
         logic [37:0] sum_memory [8];
         logic [5:0]  count;
         logic        parity;
@@ -97,8 +98,6 @@ module slow_port_sums (
         end
 
         // Add one port of this engine per cycle, the last enabled one closing the slow step
-        logic [1:0] last_port;
-
         always_comb begin
             last_port = 2'd0;
             for (int q = 0; q < 4; q++)

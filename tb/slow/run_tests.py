@@ -87,6 +87,16 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    # Elaborate with read_slang as synthesis does, which refuses a use before a declaration
+    print("slow-test: read_slang elaboration of slow_unit", flush=True)
+    code, output = run(["yosys", "-q", "-p", "read_slang " + " ".join(RTL[2:]) + " --top slow_unit",
+                        "-p", "hierarchy -top slow_unit"], ROOT, 300)
+    if code == 0:
+        passed += 1
+    else:
+        failed += 1
+        print("slow-test: FAIL read_slang: " + "; ".join(l for l in output.splitlines() if "error" in l)[:500])
+
     # Build and run the design as committed
     bench_dir = build_dir / "bench"
     bench_dir.mkdir(parents=True, exist_ok=True)
