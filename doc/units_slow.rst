@@ -93,10 +93,10 @@ source of any other channel.
 Source writes
 ~~~~~~~~~~~~~
 
-A source write strobed by phase 12 of a sub-step counts for the step planned
+A source write strobed by phase 11 of a sub-step counts for the step planned
 at the end of that sub-step, both at a hand-over and at a restart, and a
 later one counts from the next step. The register block strobes a write two
-cycles after its request, so a request issued by phase 10 is taken.
+cycles after its request, so a request issued by phase 9 is taken.
 
 Hand-over timing
 ----------------

@@ -75,6 +75,7 @@ module slow_port_sums (
                 if (export_valid[e] && export_last[e]) begin
                     waiting       <= !state_ready;
                     if (state_ready) update <= 3'd4;
+                    port          <= 2'd0;
                     update_first  <= (count == 6'd0);
                     update_parity <= parity;
                     if (count == 6'd49) begin
@@ -87,8 +88,10 @@ module slow_port_sums (
                 if (waiting && state_ready && update == 3'd0) begin
                     waiting <= 1'b0;
                     update  <= 3'd4;
+                    port    <= 2'd0;
                 end else if (update != 3'd0 && !(export_valid[e] && export_last[e])) begin
                     update <= update - 3'd1;
+                    port   <= port + 2'd1;
                 end
                 if (update != 3'd0 && port == last_port && count == 6'd0)
                     engine_done[e][update_parity] <= 1'b1;
@@ -104,8 +107,10 @@ module slow_port_sums (
                 if (port_enable[4*e + q]) last_port = 2'(q);
         end
 
-        assign port  = 2'(3'd4 - update);
-        assign state = state_index[e][port];
+        // The state index of the next port is taken a cycle ahead, off the path into the sum
+        always_ff @(posedge clk)
+            state <= (update == 3'd0 || (export_valid[e] && export_last[e])) ? state_index[e][0]
+                                                                             : state_index[e][port + 2'd1];
         assign word  = lane_word[state[1:0]];
 
         always_ff @(posedge clk) begin

@@ -299,17 +299,28 @@ module slow_solver #(
     logic [3:0]  scan_port;
     logic        scan_bank;
     logic [15:0] scan_word;
+    logic [17:0] scan_ci, scan_cv;
     logic        scan_enable;
     logic [5:0]  scan_node;
     logic [2:0]  scan_lane;
+    logic        scan_current;
+    logic [4:0]  scan_slot;
 
-    assign scanning    = (stage == CACHE || stage == HISTORY) && count < 8'd16;
-    assign scan_port   = count[3:0];
+    // Read the port words in one cycle and sort them into the lanes in the next
+    always_ff @(posedge clk) begin
+        scanning     <= (stage == CACHE || stage == HISTORY) && count < 8'd16 && !rst && !engine_restart;
+        scan_port    <= count[3:0];
+        scan_word    <= port_word[{scan_bank, count[3:0]}];
+        scan_ci      <= port_ci[{scan_bank, count[3:0]}];
+        scan_cv      <= port_cv[{scan_bank, count[3:0]}];
+        scan_current <= stage == CACHE;
+    end
+
     assign scan_bank   = (stage == HISTORY) ? bank_future : bank_solve;
-    assign scan_word   = port_word[{scan_bank, scan_port}];
     assign scan_enable = scan_word[0];
     assign scan_node   = scan_word[6:1];
     assign scan_lane   = scan_node[2:0];
+    assign scan_slot   = lane_count[scan_lane];
 
     // Slot of each enabled port in its column lane: lane node[2:0], group by arrival order
 
@@ -318,12 +329,12 @@ module slow_solver #(
             cache_enable[scan_port] <= scan_enable;
             cache_node[scan_port]   <= scan_node;
             cache_shift[scan_port]  <= scan_word[15:11];
-            cache_ci[scan_port]     <= port_ci[{scan_bank, scan_port}];
-            cache_cv[scan_port]     <= port_cv[{scan_bank, scan_port}];
+            cache_ci[scan_port]     <= scan_ci;
+            cache_cv[scan_port]     <= scan_cv;
             cache_lane[scan_port]   <= scan_lane;
-            cache_slot[scan_port]   <= lane_count[scan_lane][3:0];
-            if (stage == CACHE) state_current[scan_port] <= scan_word[10:7];
-            else                state_next[scan_port]    <= scan_word[10:7];
+            cache_slot[scan_port]   <= scan_slot[3:0];
+            if (scan_current) state_current[scan_port] <= scan_word[10:7];
+            else              state_next[scan_port]    <= scan_word[10:7];
         end
     end
 
@@ -334,15 +345,15 @@ module slow_solver #(
             enabled_count <= '0;
             group_count   <= '0;
         end else if (scanning && scan_enable) begin
-            lane_count[scan_lane]        <= lane_count[scan_lane] + 5'd1;
+            lane_count[scan_lane]            <= scan_slot + 5'd1;
             enabled_list[enabled_count[3:0]] <= scan_port;
             enabled_node[enabled_count[3:0]] <= scan_node;
-            enabled_count                <= enabled_count + 5'd1;
-            if (lane_count[scan_lane] + 5'd1 > group_count) group_count <= lane_count[scan_lane] + 5'd1;
+            enabled_count                    <= enabled_count + 5'd1;
+            if (scan_slot >= group_count) group_count <= scan_slot + 5'd1;
         end
     end
 
-    assign state_load = stage == CACHE && count == 8'd16;
+    assign state_load = stage == CACHE && count == 8'd17;
 
     // One read address for the cache: the charge pass, the port rows or the restart fill
     logic [5:0] cache_node_read;
@@ -501,7 +512,7 @@ module slow_solver #(
 
         always_ff @(posedge clk) begin
             if (scanning && scan_enable && scan_lane == 3'(lane))
-                slot_high[lane_count[lane][3:0]] <= scan_node[5:3];
+                slot_high[scan_slot[3:0]] <= scan_node[5:3];
             if (charge_valid[6] && charge_lane_d[6] == 3'(lane))
                 charge_store[charge_slot_d[6]] <= charge_operand;
         end
@@ -891,7 +902,7 @@ module slow_solver #(
     always_comb begin
         case (stage)
             LOAD:        stage_done = count == 8'd193;
-            CACHE:       stage_done = count == 8'd16;
+            CACHE:       stage_done = count == 8'd17;
             FILL:        stage_done = count == 8'd17;
             STREAM:      stage_done = count == 8'd65;
             BRANCH:      stage_done = count[7] && b_valid == '0 && !add_a && !add_b;
