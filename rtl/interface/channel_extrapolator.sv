@@ -170,14 +170,22 @@ module channel_extrapolator (
     logic [27:0] pass_increment;
     logic [31:0] pass_source;
     logic [3:0]  stage_channel;
+    logic        stage_issue;
     logic [3:0]  read_channel;
     logic [31:0] source_read;
 
     assign pass_channel = substep_phase[3:0];
     assign pass_read    = substep_phase <= 5'd15 && (mode_now == ADVANCE || mode_now == RESTART);
-    assign read_channel = staging ? stage_channel : pass_channel;
+    // Select from flip-flops only: the stager's pick and the enable of the channel are registered
+    logic stage_enable, pass_enable;
+    logic [3:0] pass_next;
+
+    assign pass_next    = (substep_phase == 5'd17) ? 4'd0 : 4'(substep_phase + 5'd1);
+    assign read_channel = stage_issue ? stage_channel : pass_channel;
     assign port_channel = read_channel;
-    assign source_read  = port_enable[read_channel] ? port_value : snapshot[read_channel];
+    assign source_read  = (stage_issue ? stage_enable : pass_enable) ? port_value : snapshot[read_channel];
+
+    always_ff @(posedge solve_clk) pass_enable <= port_enable[pass_next];
 
     always_ff @(posedge solve_clk) begin
         pass_valid     <= pass_read && !solve_rst;
@@ -204,7 +212,6 @@ module channel_extrapolator (
     logic [15:0]        stage_candidates;
     logic               stage_pick;
     logic [3:0]         pick_channel;
-    logic               stage_issue;
 
     assign stage_candidates = stage_pending & port_ready;
     assign stage_pick       = stage_candidates != '0;
@@ -230,6 +237,7 @@ module channel_extrapolator (
             if (substep_phase == 5'd12 && mode_held == HANDOVER && stage_pending != '0) handover_late <= 1'b1;
         end
         stage_channel <= pick_channel;
+        stage_enable  <= port_enable[pick_channel];
     end
 
     always_ff @(posedge solve_clk) begin

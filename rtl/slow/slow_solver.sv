@@ -588,7 +588,8 @@ module slow_solver #(
     logic signed [31:0] final_value;
     logic [4:0]         row_shift;
 
-    assign row_shift = gsh_memory[{bank_solve, index_d[7]}];
+    // Read the row shift a cycle before the row sum is final
+    always_ff @(posedge clk) row_shift <= gsh_memory[{bank_solve, index_d[6]}];
 
     always_ff @(posedge clk) begin
         final_valid    <= (rst || engine_restart) ? 3'd0 : {final_valid[8:7], row_done && !row_history};
