@@ -900,18 +900,45 @@ module slow_solver #(
 
     assign pipes_empty = !issue_valid && issue_d == '0 && final_valid == '0;
 
+    // Each counted stage ends when the count reaches a limit loaded as the stage begins
+    stage_t     stage_next;
+    logic [7:0] count_limit, limit_next;
+    logic       at_limit;
+
+    assign at_limit = count == count_limit;
+
     always_comb begin
         case (stage)
-            LOAD:        stage_done = count == 8'd193;
-            CACHE:       stage_done = count == 8'd17;
-            FILL:        stage_done = count == 8'd17;
-            STREAM:      stage_done = count == 8'd65;
+            LOAD:        stage_next = CACHE;
+            CACHE:       stage_next = FILL;
+            FILL:        stage_next = STREAM;
+            STREAM:      stage_next = BRANCH;
+            BRANCH:      stage_next = OPERANDS;
+            OPERANDS:    stage_next = WAIT_CUTOFF;
+            WAIT_CUTOFF: stage_next = HISTORY;
+            HISTORY:     stage_next = WAIT_SUMS;
+            WAIT_SUMS:   stage_next = CHARGES;
+            CHARGES:     stage_next = PORT_ROWS;
+            PORT_ROWS:   stage_next = ROWS;
+            ROWS:        stage_next = BRANCH;
+            default:     stage_next = LOAD;
+        endcase
+
+        case (stage_next)
+            CACHE, FILL: limit_next = 8'd17;
+            STREAM:      limit_next = 8'd65;
+            OPERANDS:    limit_next = 8'd67;
+            CHARGES:     limit_next = 8'(enabled_count) + 8'd4;
+            default:     limit_next = 8'hFF;
+        endcase
+
+        case (stage)
+            LOAD, CACHE, FILL, STREAM, OPERANDS, CHARGES:
+                         stage_done = at_limit;
             BRANCH:      stage_done = count[7] && b_valid == '0 && !add_a && !add_b;
-            OPERANDS:    stage_done = count == 8'd67;
             WAIT_CUTOFF: stage_done = cutoff_seen;
-            HISTORY:     stage_done = rows_issued == row_total && pipes_empty && count >= 8'd66;
+            HISTORY:     stage_done = rows_issued == row_total && pipes_empty && count[7];
             WAIT_SUMS:   stage_done = sums_complete[solution[0]];
-            CHARGES:     stage_done = count == 8'(enabled_count) + 8'd4;
             PORT_ROWS:   stage_done = rows_issued == row_total && pipes_empty;
             ROWS:        stage_done = rows_issued == row_total && pipes_empty;
             default:     stage_done = 1'b1;
@@ -920,28 +947,19 @@ module slow_solver #(
 
     always_ff @(posedge clk) begin
         if (rst || engine_restart) begin
-            stage      <= LOAD;
-            count      <= '0;
-            ready      <= 1'b0;
-            solution   <= '0;
-            bank_solve <= !rst && bank_next;
+            stage       <= LOAD;
+            count       <= '0;
+            count_limit <= 8'd193;
+            ready       <= 1'b0;
+            solution    <= '0;
+            bank_solve  <= !rst && bank_next;
         end else if (stage_done) begin
-            count <= '0;
-            case (stage)
-                LOAD:        stage <= CACHE;
-                CACHE:       stage <= FILL;
-                FILL:        begin stage <= STREAM; ready <= 1'b1; end
-                STREAM:      stage <= BRANCH;
-                BRANCH:      stage <= OPERANDS;
-                OPERANDS:    stage <= WAIT_CUTOFF;
-                WAIT_CUTOFF: stage <= HISTORY;
-                HISTORY:     begin stage <= WAIT_SUMS; bank_solve <= bank_future; end
-                WAIT_SUMS:   stage <= CHARGES;
-                CHARGES:     stage <= PORT_ROWS;
-                PORT_ROWS:   stage <= ROWS;
-                ROWS:        begin stage <= BRANCH; solution <= solution + 32'd1; end
-                default:     stage <= LOAD;
-            endcase
+            stage       <= stage_next;
+            count       <= '0;
+            count_limit <= limit_next;
+            if (stage == FILL)    ready      <= 1'b1;
+            if (stage == HISTORY) bank_solve <= bank_future;
+            if (stage == ROWS)    solution   <= solution + 32'd1;
         end else if (stage == BRANCH) begin
             if (!count[7] && !(branch_issue && issue_type == 2'd3)) count <= count + 8'd1;
         end else if (stage == HISTORY) begin
