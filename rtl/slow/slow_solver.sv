@@ -614,8 +614,17 @@ module slow_solver #(
     logic [1:0]  issue_type;
 
     assign branch_index = count[6:0];
-    assign issue_type   = branch_type[{bank_solve, branch_index}];
     assign branch_issue = stage == BRANCH && !count[7] && !branch_second;
+
+    // Keep the type of the branch at the count in a register, read as the count moves on
+    logic branch_step;
+    logic [6:0] type_addr;
+
+    assign branch_step = stage == BRANCH && !count[7] && !(branch_issue && issue_type == 2'd3);
+    assign type_addr   = (stage == BRANCH) ? branch_index + 7'd1 : 7'd0;
+
+    always_ff @(posedge clk)
+        if (stage != BRANCH || branch_step) issue_type <= branch_type[{bank_solve, type_addr}];
 
     always_ff @(posedge clk) begin
         if (rst || engine_restart || stage != BRANCH) branch_second <= 1'b0;
@@ -868,12 +877,13 @@ module slow_solver #(
             port_done <= '0;
         else if (fill_write)
             port_done[fill_port] <= 1'b1;
-        else if (row_port_write)
-            port_done[final_tag[9]] <= 1'b1;
+        else if (final_valid[8] && stage == PORT_ROWS)
+            port_done[final_tag[8]] <= 1'b1;
     end
 
     assign port_enable = cache_enable;
-    assign port_ready  = ~cache_enable | port_done | (row_port_write ? 16'd1 << final_tag[9] : 16'd0);
+    // A port reads as ready in the cycle its voltage is written, so the stager reads it in the next
+    assign port_ready  = ~cache_enable | port_done;
     assign port_value  = port_voltage[port_channel];
 
     // ------------------------------------------------------------------ multiplier inputs
@@ -961,7 +971,7 @@ module slow_solver #(
             if (stage == HISTORY) bank_solve <= bank_future;
             if (stage == ROWS)    solution   <= solution + 32'd1;
         end else if (stage == BRANCH) begin
-            if (!count[7] && !(branch_issue && issue_type == 2'd3)) count <= count + 8'd1;
+            if (branch_step) count <= count + 8'd1;
         end else if (stage == HISTORY) begin
             if (count != 8'hFF) count <= count + 8'd1;
         end else if (stage != WAIT_CUTOFF && stage != WAIT_SUMS && stage != PORT_ROWS && stage != ROWS) begin
