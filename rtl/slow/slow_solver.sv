@@ -251,7 +251,7 @@ module slow_solver #(
         HISTORY, WAIT_SUMS, CHARGES, PORT_ROWS, ROWS
     } stage_t;
 
-    stage_t      stage;
+    stage_t      stage, stage_next;
     logic [7:0]  count;
     logic        stage_done;
     logic [31:0] solution;
@@ -340,7 +340,7 @@ module slow_solver #(
 
 
     always_ff @(posedge clk) begin
-        if (stage_done && (stage == LOAD || stage == WAIT_CUTOFF)) begin
+        if ((stage == CACHE || stage == HISTORY) && count == 8'd0) begin
             lane_count    <= '0;
             enabled_count <= '0;
             group_count   <= '0;
@@ -474,6 +474,7 @@ module slow_solver #(
     logic [4:0]  row_groups;
     logic [7:0]  row_total;
     logic [7:0]  rows_issued;
+    logic        rows_done;
 
     logic signed [17:0]      operand_chain [8][8];
     logic signed [17:0]      lane_operand [8];
@@ -482,7 +483,7 @@ module slow_solver #(
     assign row_history = stage == HISTORY;
     assign row_groups  = row_history ? 5'd8 : (group_count == 5'd0 ? 5'd1 : group_count);
     assign row_total   = (stage == PORT_ROWS) ? 8'(enabled_count) : 8'd64;
-    assign row_issue   = (stage == PORT_ROWS || stage == ROWS || stage == HISTORY) && rows_issued < row_total;
+    assign row_issue   = (stage == PORT_ROWS || stage == ROWS || stage == HISTORY) && !rows_done;
     assign row_first   = row_group == 4'd0;
     assign row_last    = 5'(row_group) == row_groups - 5'd1;
     assign row_tag     = enabled_list[rows_issued[3:0]];
@@ -521,6 +522,16 @@ module slow_solver #(
         assign gi_addr[lane]      = {issue_history ? bank_future : bank_solve, issue_index, column_high};
         assign lane_valid[lane]   = issue_history || (5'(issue_group) < lane_count[lane]);
         assign lane_operand[lane] = issue_history ? operand_chain[lane][0] : charge_store[issue_group];
+    end
+
+    // Mark the last row issued, so no stage decision waits on a comparison of the row count
+    always_ff @(posedge clk) begin
+        if (rst || engine_restart)
+            rows_done <= 1'b0;
+        else if (stage_done)
+            rows_done <= stage_next == PORT_ROWS && enabled_count == 5'd0;
+        else if (row_issue && row_last && rows_issued == row_total - 8'd1)
+            rows_done <= 1'b1;
     end
 
     always_ff @(posedge clk) begin
@@ -740,8 +751,8 @@ module slow_solver #(
     assign node_b   = b_b[11][5:0];
 
     // Add in the cycle after the read; a write of the cycle before is forwarded
-    logic               add_a, add_b, wrote_a, wrote_b;
-    logic [5:0]         add_node_a, add_node_b, wrote_node_a, wrote_node_b;
+    logic               add_a, add_b, forward_a, forward_b;
+    logic [5:0]         add_node_a, add_node_b;
     logic signed [43:0] add_base_a, add_base_b, wrote_sum_a, wrote_sum_b, sum_a, sum_b;
     logic signed [31:0] add_injection;
 
@@ -753,16 +764,14 @@ module slow_solver #(
         add_base_a    <= history_read;
         add_base_b    <= from_b_read;
         add_injection <= injection;
-        wrote_a       <= add_a;
-        wrote_b       <= add_b;
-        wrote_node_a  <= add_node_a;
-        wrote_node_b  <= add_node_b;
+        forward_a     <= add_a && add_node_a == node_a;
+        forward_b     <= add_b && add_node_b == node_b;
         wrote_sum_a   <= sum_a;
         wrote_sum_b   <= sum_b;
     end
 
-    assign sum_a = ((wrote_a && wrote_node_a == add_node_a) ? wrote_sum_a : add_base_a) + 44'(add_injection);
-    assign sum_b = ((wrote_b && wrote_node_b == add_node_b) ? wrote_sum_b : add_base_b) + 44'(add_injection);
+    assign sum_a = (forward_a ? wrote_sum_a : add_base_a) + 44'(add_injection);
+    assign sum_b = (forward_b ? wrote_sum_b : add_base_b) + 44'(add_injection);
 
     // ------------------------------------------------------------------ injection operands
 
@@ -911,7 +920,6 @@ module slow_solver #(
     assign pipes_empty = !issue_valid && issue_d == '0 && final_valid == '0;
 
     // Each counted stage ends when the count reaches a limit loaded as the stage begins
-    stage_t     stage_next;
     logic [7:0] count_limit, limit_next;
     logic       at_limit;
 
@@ -947,10 +955,10 @@ module slow_solver #(
                          stage_done = at_limit;
             BRANCH:      stage_done = count[7] && b_valid == '0 && !add_a && !add_b;
             WAIT_CUTOFF: stage_done = cutoff_seen;
-            HISTORY:     stage_done = rows_issued == row_total && pipes_empty && count[7];
+            HISTORY:     stage_done = rows_done && pipes_empty && count[7];
             WAIT_SUMS:   stage_done = sums_complete[solution[0]];
-            PORT_ROWS:   stage_done = rows_issued == row_total && pipes_empty;
-            ROWS:        stage_done = rows_issued == row_total && pipes_empty;
+            PORT_ROWS:   stage_done = rows_done && pipes_empty;
+            ROWS:        stage_done = rows_done && pipes_empty;
             default:     stage_done = 1'b1;
         endcase
     end
