@@ -207,10 +207,12 @@ module slow_solver #(
 
     // Node voltages V(m) in one DP16KD, and a distributed copy for the second terminal of a
     // branch, because a second read port would duplicate the DP16KD
-    logic [31:0] voltage [64];
+    logic [31:0] voltage [128];
     (* ram_style = "distributed" *) logic [31:0] voltage_copy [64];
     logic        voltage_write;
-    logic [5:0]  voltage_addr_a, voltage_addr_b;
+    logic [6:0]  voltage_addr_a;
+    logic [5:0]  voltage_addr_b;
+    logic        voltage_b_ground;
     logic [31:0] voltage_wdata, voltage_a, voltage_b;
 
     always_ff @(posedge clk) begin
@@ -218,9 +220,10 @@ module slow_solver #(
         voltage_a <= voltage[voltage_addr_a];
     end
 
+    // A ground terminal reads the zero word at address 64 of the DP16KD, and zero from the copy
     always_ff @(posedge clk) begin
-        if (voltage_write) voltage_copy[voltage_addr_a] <= voltage_wdata;
-        voltage_b <= voltage_copy[voltage_addr_b];
+        if (voltage_write && !voltage_addr_a[6]) voltage_copy[voltage_addr_a[5:0]] <= voltage_wdata;
+        voltage_b <= voltage_b_ground ? '0 : voltage_copy[voltage_addr_b];
     end
 
     // Branch states Z_k
@@ -471,8 +474,6 @@ module slow_solver #(
     logic        row_history;
     logic [5:0]  row_index;
     logic [3:0]  row_group;
-    logic [4:0]  row_groups;
-    logic [7:0]  row_total;
     logic [7:0]  rows_issued;
     logic        rows_done;
 
@@ -480,12 +481,21 @@ module slow_solver #(
     logic signed [17:0]      lane_operand [8];
     logic [7:0]              lane_valid;
 
+    // The last group and the last row of a stage are loaded as it begins
+    logic [3:0] group_last;
+    logic [7:0] row_final;
+
+    always_ff @(posedge clk) begin
+        if (stage_done) begin
+            group_last <= (stage_next == HISTORY) ? 4'd7 : (group_count == 5'd0) ? 4'd0 : 4'(group_count - 5'd1);
+            row_final  <= (stage_next == PORT_ROWS) ? 8'(enabled_count) - 8'd1 : 8'd63;
+        end
+    end
+
     assign row_history = stage == HISTORY;
-    assign row_groups  = row_history ? 5'd8 : (group_count == 5'd0 ? 5'd1 : group_count);
-    assign row_total   = (stage == PORT_ROWS) ? 8'(enabled_count) : 8'd64;
     assign row_issue   = (stage == PORT_ROWS || stage == ROWS || stage == HISTORY) && !rows_done;
     assign row_first   = row_group == 4'd0;
-    assign row_last    = 5'(row_group) == row_groups - 5'd1;
+    assign row_last    = row_group == group_last;
     assign row_tag     = enabled_list[rows_issued[3:0]];
     assign row_index   = (stage == PORT_ROWS) ? enabled_node[rows_issued[3:0]] : rows_issued[5:0];
 
@@ -530,7 +540,7 @@ module slow_solver #(
             rows_done <= 1'b0;
         else if (stage_done)
             rows_done <= stage_next == PORT_ROWS && enabled_count == 5'd0;
-        else if (row_issue && row_last && rows_issued == row_total - 8'd1)
+        else if (row_issue && row_last && rows_issued == row_final)
             rows_done <= 1'b1;
     end
 
@@ -694,7 +704,7 @@ module slow_solver #(
     logic signed [33:0] voltage_rounded;
 
     always_ff @(posedge clk)
-        b_voltage <= (b_a[3][6] ? 33'sd0 : 33'(signed'(voltage_a))) - (b_b[3][6] ? 33'sd0 : 33'(signed'(voltage_b)));
+        b_voltage <= 33'(signed'(voltage_a)) - 33'(signed'(voltage_b));
 
     always_ff @(posedge clk) begin
         voltage_rounded <= 34'(b_voltage) + 34'(half({1'b0, b_vshift[4]}));
@@ -992,21 +1002,22 @@ module slow_solver #(
     // ------------------------------------------------------------------ memory ports
 
     always_comb begin
-        voltage_write  = 1'b0;
-        voltage_addr_a = b_a[2][5:0];
-        voltage_addr_b = b_b[2][5:0];
-        voltage_wdata  = final_value;
+        voltage_write    = 1'b0;
+        voltage_addr_a   = b_a[2][6] ? 7'd64 : {1'b0, b_a[2][5:0]};
+        voltage_addr_b   = b_b[2][5:0];
+        voltage_b_ground = b_b[2][6];
+        voltage_wdata    = final_value;
         case (stage)
             LOAD: begin
-                voltage_write  = count >= 8'd1 && count <= 8'd64;
-                voltage_addr_a = 6'(count - 8'd1);
-                voltage_wdata  = initial_data;
+                voltage_write  = count >= 8'd1 && count <= 8'd65;
+                voltage_addr_a = 7'(count - 8'd1);
+                voltage_wdata  = (count == 8'd65) ? '0 : initial_data;
             end
-            FILL:   voltage_addr_a = cache_node_read;
-            STREAM, HISTORY: voltage_addr_a = count[5:0];
+            FILL:   voltage_addr_a = {1'b0, cache_node_read};
+            STREAM, HISTORY: voltage_addr_a = {1'b0, count[5:0]};
             ROWS: begin
                 voltage_write  = final_valid[9];
-                voltage_addr_a = final_index[9];
+                voltage_addr_a = {1'b0, final_index[9]};
             end
             default: ;
         endcase
