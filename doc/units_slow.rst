@@ -227,7 +227,26 @@ Port                                Dir  Meaning
 Resources
 ---------
 
-The figures are from the out-of-context run record of the unit.
+The unit was synthesized with ``synth_ecp5 -nowidelut`` and the
+extrapolator alone the same way. The solver's row is the difference. Placed
+and routed out of context, the unit reached 121.39 and 124.84 MHz on seeds 1
+and 2 against 120 MHz, in 9,968 TRELLIS_COMB and 497 TRELLIS_RAMW.
+
+==============  ======  =====  ================  ========  ======  ==========  =====
+Part            LUT4    CCU2C  LUT4 + 2 CCU2C    DPR16X4   DP16KD  MULT18X18D  FF
+==============  ======  =====  ================  ========  ======  ==========  =====
+Solver          4,323   683    5,689             474       14      8           5,363
+Extrapolator    793     106    1,005             23        0       0           2,493
+Unit            5,116   789    6,694             497       14      8           7,856
+Allocation                     5,500                       14      8
+==============  ======  =====  ================  ========  ======  ==========  =====
+
+The unit is 1,194 LUT4 over its allocation. The extrapolator took 3,474
+(2,358 LUT4 and 558 CCU2C) with four lanes. The largest parts of the solver
+are the four rounding shifters, the saturations, the lane muxes of the port
+sums, the read muxes of the deeper distributed memories and the operand muxes
+of multiplier lanes 0 and 1. The 497 distributed RAMs are not in the LUT4
+figure, although they pack into logic cells as well.
 
 Unit testbench
 --------------
@@ -271,3 +290,4 @@ Limits
   the staged values of the hand-over step while no step runs.
 - ``ext_operand_next`` is complete only in phase 17, where the four-lane
   extrapolator had it from phase 10.
+- The unit is over its LUT4 allocation, as given under `Resources`_.
