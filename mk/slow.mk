@@ -7,18 +7,24 @@ SLOW_TB := tb/slow/tb_slow_harness.sv tb/slow/tb_slow.cpp tb/slow/run_tests.py t
 
 .PHONY: slow-test slow-test-full ooc-slow
 
-# CI form: the coupled plant and swaps against a plant without a slow network, planted faults
-slow-test: $(MODEL_LIBRARY) $(PLANT_DIR)/coupled.load $(PLANT_DIR)/inverter_rl.load $(PLANT_DIR)/coupled.stim
+# CI form: the coupled plant, swaps against a plant without a slow network, part of a period
+# of the slow AC source, and the planted faults
+slow-test: $(MODEL_LIBRARY) $(PLANT_DIR)/coupled.load $(PLANT_DIR)/inverter_rl.load $(PLANT_DIR)/coupled.stim \
+           $(PLANT_DIR)/slow_ac_check.load
+	@echo "slow-test: sine table against its generator"
+	$(PYTHON) rtl/slow/make_sine_rom.py $(SLOW_BUILD)/sine_quarter.hex
+	cmp rtl/slow/sine_quarter.hex $(SLOW_BUILD)/sine_quarter.hex
 	@echo "slow-test: out-of-context checker on committed bad reports"
 	$(PYTHON) tb/slow/check_ooc.py --selftest tests/cases/slow
 	@echo "slow-test: unit testbench against the model"
 	$(PYTHON) tb/slow/run_tests.py --build $(SLOW_BUILD)/ci --model $(MODEL_LIBRARY) --other inverter_rl \
-	  --scenarios coupled swap restart_swap
+	  --scenarios coupled swap restart_swap slow_ac
 
-# Full form: the 64-node network of the full-size plant, and the swaps with it
-slow-test-full: $(MODEL_LIBRARY) $(PLANT_DIR)/coupled.load $(PLANT_DIR)/full_size.load $(PLANT_DIR)/coupled.stim
+# Full form: the 64-node network of the full-size plant, the swaps with it, a whole period
+slow-test-full: $(MODEL_LIBRARY) $(PLANT_DIR)/coupled.load $(PLANT_DIR)/full_size.load $(PLANT_DIR)/coupled.stim \
+                $(PLANT_DIR)/slow_ac_check.load
 	$(PYTHON) tb/slow/run_tests.py --build $(SLOW_BUILD)/full --model $(MODEL_LIBRARY) --other full_size \
-	  --scenarios coupled full_size swap restart_swap --no-faults
+	  --scenarios coupled full_size swap restart_swap slow_ac_period --no-faults
 
 CHECK_TARGETS += slow-test
 FULL_TARGETS += slow-test-full ooc-slow

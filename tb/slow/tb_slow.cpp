@@ -511,6 +511,14 @@ bool scenario_restart_swap(Bench& bench, int length)
     return check_counts(bench, uint64_t(length / 50) - 1);
 }
 
+// A slow network with an AC source, so the sine table is read in every quadrant over a period
+bool scenario_slow_ac(Bench& bench, int length)
+{
+    start_plant(bench, "slow_ac_check");
+    bench.run_steps(length);
+    return check_counts(bench, uint64_t(length / 50) - 1);
+}
+
 // The full-size network with all 16 ports enabled on distinct nodes, eight column lanes
 // taking two ports each, so the port rows take two groups
 bool scenario_ports16(Bench& bench, int length)
@@ -571,10 +579,12 @@ int main(int argc, char** argv)
         {"swap", {scenario_swap, 400}},
         {"restart_swap", {scenario_restart_swap, 300}},
         {"ports16", {scenario_ports16, 300}},
+        {"slow_ac", {scenario_slow_ac, 20000}},
+        {"slow_ac_period", {scenario_slow_ac, 100000}},
     };
     if (names.empty())
         for (const auto& entry : scenarios)
-            if (entry.first != "ports16")
+            if (entry.first != "ports16" && entry.first != "slow_ac_period")
                 names.push_back(entry.first);
 
     int passed = 0, failed = 0;

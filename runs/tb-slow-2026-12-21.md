@@ -22,6 +22,14 @@ it.
 | `restart_swap` | `full_size` | 742 | 11,872 | 960 (15) | 0 | passed |
 | `swap` | `inverter_rl` | 1,173 | 18,768 | 1,472 (23) | 2 of 2 | passed |
 | `restart_swap` | `inverter_rl` | 742 | 11,872 | 960 (15) | 0 | passed |
+| `slow_ac` | | 20,000 | 320,000 | 25,600 (400) | 0 | passed |
+| `slow_ac_period` | | 100,000 | 1,600,000 | 128,000 (2,000) | 0 | passed |
+
+`slow_ac` runs `slow_ac_check`, whose slow network holds a 50 Hz source, so
+the sine table is read from 30 to 102 degrees, and `slow_ac_period` runs a
+whole period. The AC sources of the full-size plant are in the engines, so
+before these two scenarios no run had read the sine table with an amplitude
+other than 0.
 
 In `swap` the sequencer reported the two requests as the scenario placed
 them:
@@ -31,22 +39,25 @@ them:
   request registered at offset 20 (step 970) commits at step 1050
 ```
 
-`make slow-test` runs the three scenarios with `inverter_rl` and then the
-four planted faults of `tests/cases/slow/bad_designs.txt`, each in its own
-copy of the RTL. Each was caught by its scenario:
+`make slow-test` checks the sine table against its generator, runs the four
+scenarios of CI (`coupled`, `swap` and `restart_swap` with `inverter_rl`,
+`slow_ac`) and then the five planted faults of
+`tests/cases/slow/bad_designs.txt`, each in its own copy of the RTL. Each was
+caught by its scenario:
 
 ```
 slow-test: fault 0 caught: FAIL cycle 7045: step 102 E_12 is 1375872627, model 1375832255
 slow-test: fault 1 caught: FAIL cycle 14245: step 502 E_0 is 838753787, model -33557348
 slow-test: fault 2 caught: FAIL cycle 7045: step 102 E_0 is 838756858, model 838756859
 slow-test: fault 3 caught: FAIL cycle 6145: step 52 E_0 is 1684444033, model 838812126
-7 passed, 0 failed
+slow-test: fault 4 caught: FAIL cycle 306217: V(334) node 1 is 707790, model 306709000
+10 passed, 0 failed
 ```
 
-On 29efc76 `make slow-test` also elaborates the unit with `read_slang` first
-and ends with `8 passed, 0 failed` after 1 min 24 s, most of it the five
-Verilator builds. The scenarios themselves run in under a second, and
-`make slow-test-full` (the four scenarios with `full_size`) took 17 s. The
+The runner also elaborates the unit with `read_slang` first. `make
+slow-test` took 1 min 28 s, most of it the six Verilator builds, and `make
+slow-test-full` (the four scenarios with `full_size` and `slow_ac_period`)
+took 8 s on a built bench. The
 `read_slang` step exists because Verilator accepts a use before a
 declaration and `read_slang` does not: two such uses reached synthesis and
 failed it (`error: identifier 'last_port' used before its declaration`).
