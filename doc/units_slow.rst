@@ -271,12 +271,15 @@ Scenario          What it does
                   write during each
 ``restart_swap``  a swap requested at offset 30, then a restart while it waits
 ``ports16``       the full-size network with all 16 ports enabled (outside CI)
+``slow_ac``         ``slow_ac_check``, whose slow network has a 50 Hz source, for
+                  20,000 steps (``slow_ac_period``: 100,000 steps, a period)
 ================  ==============================================================
 
-You run ``make slow-test`` for the CI form, which swaps with ``inverter_rl``
-and then requires each planted fault of ``tests/cases/slow/bad_designs.txt``
-to fail its scenario, and ``make slow-test-full`` for the full-size plant and
-the swaps with it. ``tb/slow/run_tests.py --beat-phase N`` moves the export
+You run ``make slow-test`` for the CI form, which swaps with ``inverter_rl``,
+runs ``slow_ac`` and then requires each planted fault of
+``tests/cases/slow/bad_designs.txt`` to fail its scenario, and ``make
+slow-test-full`` for the full-size plant, the swaps with it and
+``slow_ac_period``. ``tb/slow/run_tests.py --beat-phase N`` moves the export
 beats, and ``--hold N`` stops the plant for N sub-steps after each boundary in
 the ``ports16`` scenario.
 
