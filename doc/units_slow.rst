@@ -271,7 +271,7 @@ Scenario          What it does
                   write during each
 ``restart_swap``  a swap requested at offset 30, then a restart while it waits
 ``ports16``       the full-size network with all 16 ports enabled (outside CI)
-``slow_ac``         ``slow_ac_check``, whose slow network has a 50 Hz source, for
+``slow_ac``       ``slow_ac_check``, whose slow network has a 50 Hz source, for
                   20,000 steps (``slow_ac_period``: 100,000 steps, a period)
 ================  ==============================================================
 
