@@ -110,18 +110,18 @@ export beat 0 at which every word still matches the model:
 ===========================  ======  ==  =====================  =====================
 Plant                        P       G   Passes with beat 0 at  Fails with beat 0 at
 ===========================  ======  ==  =====================  =====================
-coupled                      2       1   0 to 12                none tried
+coupled                      2       1   0 to 12                none
 full-size                    8       1   0 to 9                 10 to 12
-full-size, all ports on      16      2   none                   0 to 12
+full-size, all ports on      16      2   none tried             0 and 9
 ===========================  ======  ==  =====================  =====================
 
 A beat 0 at phase 9 puts the last beat at phase 12, three cycles after
 ``state_valid``, the latest the engines may send it. With 16 ports the port
 rows need 19 to 36 more cycles: the words match when the plant stops for two
 sub-steps after each boundary and do not for one. The extrapolator raises
-``slow_late`` when the staging is still under way in phase 13 of the sub-step
-that plans the hand-over step, and the solver raises it when a history sum
-has not started by the next offset 20.
+``slow_late`` when a channel still waits for the stager in phase 12 of the
+sub-step that plans the hand-over step, and the solver raises it when a
+history sum has not started by the next offset 20.
 
 Banks, swaps and restarts
 -------------------------

@@ -100,8 +100,8 @@ At phase 10 the first failure is the last port channel of the hand-over:
 Before the port sums were updated in the cycle after the last beat and the
 port rows started in the cycle after the last charge, the full-size plant
 failed from phase 7. `ports16` enables all 16 ports of the full-size network
-on nodes 0 to 15, two per column lane. It fails at every beat phase, passes
-with `--hold 2` (the plant stopped for two sub-steps after each boundary) and
+on nodes 0 to 15, two per column lane. It fails with beat 0 at phases 0 and
+9, the two tried, passes with `--hold 2` (the plant stopped for two sub-steps after each boundary) and
 fails with `--hold 1`, so 16 ports need 19 to 36 more cycles than the
 hand-over at offset 2 leaves.
 
