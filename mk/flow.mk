@@ -2,6 +2,8 @@
 
 FLOW_DIR      := $(BUILD)/flow
 RTL_SOURCES    = $(shell sed -e 's/#.*//' rtl/sources.f)
+# Memory images read by $$readmemh, named relative to the top of the tree
+RTL_DATA       = rtl/slow/sine_quarter.hex
 LPF_FILES      = $(wildcard constraints/*.lpf)
 ECP5_CELLS    := -v /usr/local/share/yosys/ecp5/cells_bb.v -v /usr/local/share/yosys/ecp5/cells_sim.v
 DEVICE_FLAGS  := --85k --package CABGA554 --speed 8
@@ -21,12 +23,13 @@ FORCE:
 # Redo a stage only when the content of its inputs changes
 $(FLOW_DIR)/synth.sig: FORCE
 	@mkdir -p $(@D)
-	@cat rtl/sources.f $(RTL_SOURCES) flow/synth.ys | sha256sum > $@.new
+	@cat rtl/sources.f $(RTL_SOURCES) $(RTL_DATA) flow/synth.ys | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
 $(FLOW_DIR)/dovetail.json: $(FLOW_DIR)/synth.sig
 	@echo "synth: yosys synth_ecp5 on $(words $(RTL_SOURCES)) files"
+	ln -sfn $(CURDIR)/rtl $(FLOW_DIR)/rtl
 	cd $(FLOW_DIR) && TMPDIR=/tmp yosys -q -l synth.log \
 	    -p "read_slang --allow-lib-module-redef $(ECP5_CELLS) $(addprefix $(CURDIR)/,$(RTL_SOURCES)) --top dovetail_top" \
 	    -p "script $(CURDIR)/flow/synth.ys"

@@ -11,7 +11,10 @@ rtl/timing/substep_timer.sv
 rtl/timing/plant_sequencer.sv
 rtl/gate/gate_capture.sv
 rtl/gate/gate_capture_unit.sv
-rtl/interface/extrapolator.sv
+rtl/interface/channel_extrapolator.sv
+rtl/slow/slow_port_sums.sv
+rtl/slow/slow_solver.sv
+rtl/slow/slow_unit.sv
 rtl/supervisor/clock_monitor.sv
 rtl/supervisor/supervisor.sv
 rtl/link/link_sync.sv

@@ -299,7 +299,7 @@ module dovetail_top (
         .solve_clk         (solve_clk),
         .solve_rst         (solve_rst),
         .substep_last      (substep_last),
-        .run               (run && engines_ready),
+        .run               (run && engines_ready && slow_ready),
         .restart_cmd       (restart_cmd),
         .swap_cmd          (swap_cmd),
         .halt              (solve_halt),
@@ -319,7 +319,7 @@ module dovetail_top (
         .last_swap_index   (last_swap_index),
         .bank_write_hold   (bank_write_hold),
         .running           (running),
-        .engine_restart    (),
+        .engine_restart    (engine_restart),
         .engine_start      (engine_start)
     );
 
@@ -359,25 +359,7 @@ module dovetail_top (
     logic [15:0][31:0] ext_value;
     logic [15:0][17:0] ext_operand, ext_operand_next;
     logic              ext_next_ready;
-
-    extrapolator extrapolation (
-        .solve_clk        (solve_clk),
-        .solve_rst        (solve_rst),
-        .substep_phase    (substep_phase),
-        .next_valid       (next_valid),
-        .next_offset      (next_offset),
-        .next_restart     (next_restart),
-        .source_write     (source_write),
-        .source_channel   (source_channel),
-        .source_data      (source_data),
-        .source_value     (source_value),
-        .slow_select      ('0),
-        .slow_value       ('0),
-        .ext_value        (ext_value),
-        .ext_operand      (ext_operand),
-        .ext_operand_next (ext_operand_next),
-        .ext_next_ready   (ext_next_ready)
-    );
+    logic              slow_ready, slow_late, engine_restart;
 
     // ------------------------------------------------------------ fast engines
 
@@ -455,6 +437,49 @@ module dovetail_top (
             .read_state   ()
         );
     end
+
+    // ------------------------------------------------------------ slow-network solver and external channels
+
+    slow_unit slow (
+        .solve_clk         (solve_clk),
+        .solve_rst         (solve_rst),
+        .substep_phase     (substep_phase),
+        .next_valid        (next_valid),
+        .next_index        (next_index),
+        .next_offset       (next_offset),
+        .next_restart      (next_restart),
+        .bank_next         (bank_next),
+        .swap_pending      (swap_pending),
+        .swap_commit_index (swap_commit_index),
+        .engine_restart    (engine_restart),
+        .slow_ready        (slow_ready),
+        .export_valid      (export_valid),
+        .export_beat       (export_beat),
+        .export_word       (export_word),
+        .export_last       (export_last),
+        .source_write      (source_write),
+        .source_channel    (source_channel),
+        .source_data       (source_data),
+        .source_value      (source_value),
+        // The register block judges a bank write at its ack and passes on only those it keeps
+        .bus_req           (slow_write),
+        .bus_we            (1'b1),
+        .bus_addr          ({4'h3, engine_offset}),
+        .bus_wdata         (engine_data),
+        .bus_hold          (1'b0),
+        .bus_ack           (),
+        .bus_rdata         (),
+        .bus_refused       (),
+        .ext_value         (ext_value),
+        .ext_operand       (ext_operand),
+        .ext_operand_next  (ext_operand_next),
+        .ext_next_ready    (ext_next_ready),
+        .node_valid        (node_valid),
+        .node_index        (node_index),
+        .node_value        (node_value),
+        .node_step         (node_step),
+        .slow_late         (slow_late)
+    );
 
     // ------------------------------------------------------------ supervisor
 
@@ -561,11 +586,6 @@ module dovetail_top (
 
 
 
-    // Slow-network solver not wired yet
-    assign node_valid = 1'b0;
-    assign node_index = '0;
-    assign node_value = '0;
-    assign node_step  = '0;
 
     // Drive the LVDS pairs, released to high impedance when the supervisor cuts the link
     logic [9:0] link_q;

@@ -78,3 +78,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'host_aliv
 // In the testbench build the direct register port replaces the JTAG bridge, so the arbiter's JTAG answer goes nowhere
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'jtag_ack'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'jtag_rdata'*"
+
+// The slow unit's late flag is a timing assertion that only the testbench watches
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'slow_late'*"

@@ -116,6 +116,11 @@ module tb_harness (
     assign link_clk     = link_clk_pin;
     assign link_frame   = link_frame_pin;
 
+    // The external channels must never wait for the slow solver's hand-over
+    always @(posedge solve_clk)
+        if (dut.slow_late)
+            $error("slow solver late for the hand-over at phase 12");
+
     // Internal probes, read only
     assign probe_tick         = dut.substep_tick;
     assign probe_phase        = dut.substep_phase;
