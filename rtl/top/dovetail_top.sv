@@ -110,7 +110,9 @@ module dovetail_top (
         IDDRX1F sampler (.D(gate_in[pin]), .SCLK(gate_clk), .RST(1'b0), .Q0(gate_q0[pin]), .Q1(gate_q1[pin]));
     end
 
-    // ------------------------------------------------------------ host port and SDRAM signals
+    // ------------------------------------------------------------ slow unit, host port and SDRAM signals
+
+    logic        slow_ready, slow_late, engine_restart;
 
     logic        host_rx_valid, host_rx_ready, host_rx_first, host_rx_last;
     logic [31:0] host_rx_data, host_rx_src_ip;
@@ -359,7 +361,6 @@ module dovetail_top (
     logic [15:0][31:0] ext_value;
     logic [15:0][17:0] ext_operand, ext_operand_next;
     logic              ext_next_ready;
-    logic              slow_ready, slow_late, engine_restart;
 
     // ------------------------------------------------------------ fast engines
 
