@@ -594,7 +594,8 @@ void scenario_held_writes(Bench& bench) {
     bench.model_checks = false;
     bench.write(reg::kControl, 1);
     bench.write(reg::kCommand, reg::kCommandRestart, Apply::kAtRestart);
-    bench.run_substeps(8);
+    // The slow unit's restart load takes about 13 sub-steps before the restart step
+    bench.run_substeps(20);
     const uint32_t restarted = bench.read(reg::kStatus);
     bench.check((restarted & reg::kStatusSwapPending) == 0 && (restarted & reg::kStatusRefused) &&
                     (bench.model.read(reg::kStatus) & reg::kStatusRefused),
@@ -845,7 +846,7 @@ void scenario_resets(Bench& bench) {
         const uint64_t steps_before = bench.steps_compared;
         const uint64_t words_before = bench.words_checked;
         bench.schedule_gates(stimulus("inverter_rl").gates, bench.now() + 10 * kNs);
-        bench.run_substeps(60);
+        bench.run_substeps(75);
         const uint64_t steps = bench.steps_compared - steps_before;
         const uint64_t words = bench.words_checked - words_before;
         bench.check(steps >= 50 && words >= 700, std::string("after the ") + name + " reset the model compared " +
@@ -863,11 +864,20 @@ void scenario_restart_swap(Bench& bench) {
     bench.load_image(image("coupled"));
     bench.run_substeps(20);
 
-    // Step by 100 ns, and by one solve_clk cycle around the restart step
+    // Find where the restart step falls, since the slow unit's load sets it
+    bench.restart_plant();
+    const int64_t probe_fs = bench.now();
+    bench.run_until([&] { return bench.top()->probe_tick && bench.top()->probe_step_valid &&
+                                 bench.top()->probe_step_restart; }, 10 * kUs, "restart step");
+    const int restart_ns = int((bench.now() - probe_fs) / kNs);
+    std::printf("  restart step %d ns after the restart request\n", restart_ns);
+    bench.run_substeps(20);
+
+    // Step by 200 ns, and by one solve_clk cycle around the restart step
     std::vector<int> delays;
-    for (int delay = 0; delay <= 1600; delay += 100)
+    for (int delay = 0; delay <= restart_ns + 600; delay += 200)
         delays.push_back(delay);
-    for (int delay = 950; delay <= 1150; delay += 11)
+    for (int delay = restart_ns - 50; delay <= restart_ns + 150; delay += 11)
         delays.push_back(delay);
     for (int delay : delays) {
         const uint64_t steps_before = bench.steps_compared;
@@ -881,7 +891,7 @@ void scenario_restart_swap(Bench& bench) {
                 restart_step_fs = bench.now();
             return false;
         };
-        bench.run_until([&] { watch(); return bench.now() >= restart_fs + delay * kNs; }, 5 * kUs, "swap time");
+        bench.run_until([&] { watch(); return bench.now() >= restart_fs + delay * kNs; }, 10 * kUs, "swap time");
         auto swap = bench.post(true, reg::kCommand, reg::kCommandSwap, Apply::kNextStep, 400);
         bench.run_until([&] { watch(); return swap->done; }, 10 * kUs, "swap request ack");
         const int64_t swap_fs = swap->acked_fs;
@@ -889,7 +899,7 @@ void scenario_restart_swap(Bench& bench) {
         // A swap before the restart step joins it, a later one commits at step 50
         bench.run_until([&] { watch(); return bench.now() >= swap_fs + 400 * kNs; }, 1 * kUs, "swap request");
         bench.run_until([&] { watch(); return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
-        bench.run_substeps(20);
+        bench.run_substeps(30);
         const bool joined = restart_step_fs < 0 || restart_step_fs > swap_fs;
         const uint32_t index = bench.read(reg::kLastSwap);
         const uint32_t model_index = bench.model.read(reg::kLastSwap);
