@@ -34,12 +34,7 @@ int total_passed = 0;
 int total_failed = 0;
 
 std::vector<RegisterWrite> image(const std::string& plant) {
-    // Drop the slow-network bank, so both sides take external inputs from the source registers
-    std::vector<RegisterWrite> writes;
-    for (const auto& write : dovetail::read_load_image(options.plants + "/" + plant + ".load"))
-        if (write.address < reg::kSlowBank)
-            writes.push_back(write);
-    return writes;
+    return dovetail::read_load_image(options.plants + "/" + plant + ".load");
 }
 
 dovetail::Stimulus stimulus(const std::string& plant) {
@@ -172,6 +167,38 @@ void scenario_coupled(Bench& bench) {
 
 void scenario_full_size(Bench& bench) {
     plant_run(bench, "full_size", "coupled", 10000, {0, 1, 2, 3}, true);
+}
+
+// Swap requests on both sides of the cutoff, with the slow network in the image
+void scenario_swap_cutoff(Bench& bench) {
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0, 1}), 0x4000);
+    bench.start_plant(image("coupled"));
+    const int64_t start = bench.now();
+    bench.schedule_gates(stimulus("coupled").gates, start);
+    bench.run_substeps(60);
+
+    for (int offset : {19, 20}) {
+        bench.load_image(image("coupled"));
+        // A request issued while step n runs reaches the step planned next, n + 2
+        wait_offset(bench, offset - 2);
+        const uint32_t step = bench.top()->probe_step_index + 2;
+        // Issue the request in phase 4, where the bench knows which step it reaches first
+        bench.run_until([&] { return bench.top()->probe_phase == 4 && bench.top()->solve_clk; }, 1 * kUs, "phase 4");
+        bench.write(reg::kCommand, reg::kCommandSwap, Apply::kPlanned);
+        bench.run_until([&] { return bench.top()->probe_swap_pending; }, 1 * kUs, "swap pending");
+        bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
+        bench.run_substeps(2);
+        const uint32_t index = bench.read(reg::kLastSwap);
+        const uint32_t boundary = (step / 50 + (offset < 20 ? 1 : 2)) * 50;
+        bench.check(index == bench.model.read(reg::kLastSwap) && index == boundary,
+                    "swap requested at offset " + std::to_string(offset) + ", reaching step " +
+                        std::to_string(step) + " committed at step " + std::to_string(index) + ", model " +
+                        std::to_string(bench.model.read(reg::kLastSwap)) + ", expected " + std::to_string(boundary));
+        bench.run_substeps(120);
+    }
+    compare_states(bench, {0, 1});
+    summary(bench);
 }
 
 // Trace points seen by one bench around one gate edge
@@ -1035,6 +1062,7 @@ int main(int argc, char** argv) {
         {"buck_boost", scenario_buck_boost},
         {"coupled", scenario_coupled},
         {"full_size", scenario_full_size},
+        {"swap_cutoff", scenario_swap_cutoff},
         {"latency", scenario_latency},
         {"solve_stop", scenario_solve_stop},
         {"pll_b", scenario_pll_b},
