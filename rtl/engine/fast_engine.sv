@@ -650,10 +650,16 @@ module fast_engine
     return (factor[0] ? 16'(value) : 16'd0) + (factor[1] ? 16'({value, 1'b0}) : 16'd0);
   endfunction
 
-  // Multiply a signed 32-bit value by two bits of a count
-  function automatic logic signed [33:0] pair_wide(input logic [1:0] factor,
-                                                  input logic signed [31:0] value);
-    return (factor[0] ? 34'(value) : 34'sd0) + (factor[1] ? (34'(value) <<< 1) : 34'sd0);
+  // Take 0, 1, 2 or 3 times a signed value for one radix-4 digit of a count
+  function automatic logic signed [33:0] digit_wide(input logic [1:0] digit,
+                                                   input logic signed [31:0] value,
+                                                   input logic signed [33:0] triple);
+    case (digit)
+      2'd0:    return 34'sd0;
+      2'd1:    return 34'(value);
+      2'd2:    return 34'(value) <<< 1;
+      default: return triple;
+    endcase
   endfunction
 
   // Saturate a 34-bit prediction, flagging the side it clipped
@@ -724,6 +730,7 @@ module fast_engine
   logic        diff_valid, diff_used, diff_link;
   logic [2:0]  diff_leg;
   logic [31:0] diff_state, diff_terminal, diff_rail;
+  logic signed [33:0] diff_triple;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] diff_value;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -748,6 +755,7 @@ module fast_engine
     diff_link     <= fetch_link;
     diff_state    <= fetch_state;
     diff_terminal <= fetch_terminal;
+    diff_triple   <= 34'(signed'(fetch_terminal)) + (34'(signed'(fetch_terminal)) <<< 1);
     diff_value    <= 33'(signed'(fetch_state)) - 33'(signed'(fetch_previous));
     diff_low      <= fetch_state[13:0] + 14'((fetch_state[14:0] - fetch_previous[14:0]) >> 1);
     diff_nu       <= diode_upper ? fetch_upper : fetch_lower;
@@ -827,7 +835,7 @@ module fast_engine
     split_low   <= top == 3'b100 || top == 3'b101 || top == 3'b110;
     for (int part = 0; part < 3; part++) begin
       split_current[part] <= pair_low(diff_nu[2 * part +: 2], diff_low);
-      split_product[part] <= pair_wide(diff_np[2 * part +: 2], diff_terminal);
+      split_product[part] <= digit_wide(diff_np[2 * part +: 2], diff_terminal, diff_triple);
     end
   end
 
@@ -843,6 +851,18 @@ module fast_engine
   logic [19:0] sum_current;
   logic signed [37:0] sum_terminal;
   logic [2:0][15:0]   sum_voltage;
+  logic [19:0] current_upper, current_total;
+  logic [37:0] terminal_upper, terminal_total;
+
+  // Add the partial products on two chains each
+  engine_adder #(.WIDTH(20)) current_first (
+    .a(20'(split_current[1]) << 2), .b(20'(split_current[2]) << 4), .y(current_upper));
+  engine_adder #(.WIDTH(20)) current_second (
+    .a(current_upper), .b(20'(split_current[0])), .y(current_total));
+  engine_adder #(.WIDTH(38)) terminal_first (
+    .a(38'(split_product[1]) <<< 2), .b(38'(split_product[2]) <<< 4), .y(terminal_upper));
+  engine_adder #(.WIDTH(38)) terminal_second (
+    .a(terminal_upper), .b(38'(split_product[0])), .y(terminal_total));
 
   // Finish NU times the low current bits and NP times T, start NU times the low link bits
   always_ff @(posedge clk) begin
@@ -857,10 +877,8 @@ module fast_engine
     else if (split_low)
       sum_current <= '0;
     else
-      sum_current <= 20'(split_current[0]) + (20'(split_current[1]) << 2)
-                     + (20'(split_current[2]) << 4);
-    sum_terminal <= 38'(split_product[0]) + (38'(split_product[1]) <<< 2)
-                    + (38'(split_product[2]) <<< 4);
+      sum_current <= current_total;
+    sum_terminal <= terminal_total;
     for (int part = 0; part < 3; part++)
       sum_voltage[part] <= pair_low(split_nu[2 * part +: 2], rail_low);
   end
@@ -874,8 +892,17 @@ module fast_engine
 
   logic        low_valid;
   logic [2:0]  low_leg;
-  logic [19:0] low_voltage;
-  logic signed [37:0] low_terminal;
+  logic [19:0] voltage_upper, voltage_total;
+  logic [39:0] low_total, low_sum;
+
+  engine_adder #(.WIDTH(20)) voltage_first (
+    .a(20'(sum_voltage[1]) << 2), .b(20'(sum_voltage[2]) << 4), .y(voltage_upper));
+  engine_adder #(.WIDTH(20)) voltage_second (
+    .a(voltage_upper), .b(20'(sum_voltage[0])), .y(voltage_total));
+
+  // Add NP times T to the low voltage bits here, so the column sum has two operands
+  engine_adder #(.WIDTH(40)) low_terms (
+    .a(40'(voltage_total)), .b(40'(sum_terminal)), .y(low_total));
   logic signed [27:0] link_high [2];
   logic [22:0]        link_low  [2];
 
@@ -883,8 +910,7 @@ module fast_engine
   always_ff @(posedge clk) begin
     low_valid    <= sum_valid && sum_used;
     low_leg      <= sum_leg;
-    low_voltage  <= 20'(sum_voltage[0]) + (20'(sum_voltage[1]) << 2) + (20'(sum_voltage[2]) << 4);
-    low_terminal <= sum_terminal;
+    low_sum      <= low_total;
 
     for (int link = 0; link < 2; link++) begin
       if (at[1]) begin
@@ -906,7 +932,7 @@ module fast_engine
 
     if (low_valid)
       column_operand[low_leg] <= operand_of((42'(signed'(voltage_high[23:0])) <<< 14)
-                                            + 42'(low_voltage) + 42'(low_terminal));
+                                            + 42'(signed'(low_sum)));
 
     if (at[9]) begin
       column_operand[7] <= (links_now != 3'd0)
