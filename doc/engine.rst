@@ -16,72 +16,90 @@ writes into the shadow bank. Each row adds both lane products into a 40-bit fabr
 accumulator, which is exact for 28 columns of 18-bit by 18-bit products.
 
 Eight shifters apply ``rnd_sh`` to the finished sums, each one shared by rows ``i`` and
-``i + 8``. The rounding bit enters the state adder as a carry, so no rounding adder is
-needed. The state adder saturates to 32 bits, zeroes terminal rows and applies the diode
-clamp of the data formats page. Each row keeps the saturated sum next to its state,
-because a terminal row gives ``T`` from it.
+``i + 8``. A guard bit is shifted along with the sum and lands on the rounding bit, which
+enters the state adder as a carry. The state adder saturates to 32 bits, zeroes terminal
+rows and applies the diode clamp of the data formats page. Rows 0 to 6 hold the leg
+currents, so only they carry the clamp marks, and each of them also keeps ``T`` of its
+leg. ``T`` is loaded from the saturated sum when the row is a terminal row of a used leg
+and holds otherwise.
 
-The data formats page fixes the rows of the pass. The current of leg ``l`` is row ``l``,
-and the voltage of DC link ``q`` is row ``15 - q``. Two pass lanes read these rows after
-each step, form the half-step predictions and the leg counts ``NU`` and ``NP``, and
-multiply them in fabric with radix-4 digits. Each lane takes one row in each of four
-slots through a small multiplexer.
+The leg and link pass runs between two steps and forms the operands of columns 16 to 23.
+It reads the leg rows one a cycle, leg ``l`` in phase ``16 + l``, and the link rows 15 and
+14 directly. For each used leg it forms the half-step prediction of the current, the
+diode choice and ``NU`` and ``NP``. The products ``NU * P(V_link)`` and ``NU * P(I_l)`` are
+split at bit 14 of the 32-bit value. The upper 18 bits go through two MULT18X18D of the
+engine's own (voltage and current), and the lower 14 bits and ``NP * T`` are formed in
+fabric from two-bit partial products. Each link keeps the upper and lower sums of its
+leg currents apart until the column is written, which is exact because the lower sum is
+never negative and the final shift is a floor.
 
-====  ======================================  ============================
-Slot  Lane 0                                  Lane 1
-====  ======================================  ============================
-0     column 22: row 6 (leg 6) when           column 23: row 15 (link 0)
-      ``n_legs = 7``, else row 14 (link 1)
-1     column 16: row 0                        column 17: row 1
-2     column 18: row 2                        column 19: row 3
-3     column 20: row 4                        column 21: row 5
-====  ======================================  ============================
-
-Only rows 0 to 6 can hold a leg current, so only they carry the diode clamp marks.
 The topology map (256 x 6) and the initial states (32 x 32) sit in distributed RAM, and
 the other descriptor fields in registers.
-
-A read port gives the register bus one state. The engine registers ``read_row``, selects
-that row of ``state`` and registers it on ``read_state``, two cycles after ``read_row``.
-The register block reads every state of all four engines through these ports, so 32 bits
-of each engine reach it.
 
 Step schedule
 -------------
 
 A step takes exactly 18 cycles whatever the plant uses. The phase counter is reset by
 ``substep_tick``, which must arrive at phase 8 of the previous step, so step ``t`` issues
-its first word 10 cycles after tick ``t``. Phase ``p`` below is counted from that first
-issue.
+its first word 10 cycles after tick ``t``. Phase ``p`` below is the value of the engine's
+phase counter, in which the tick arrives at phase 8 and the first word of a step is
+loaded in phase 17.
 
 =========  ===========================================================================
 Phase      Action
 =========  ===========================================================================
-0 to 7     Issue words 0 to 7 (state columns 2w and 2w+1)
+17 to 6    Issue words 0 to 7 (state columns ``2w`` and ``2w+1``)
+7 to 10    Issue words 8 to 11 (leg and DC-link columns)
 8          Tick of the next step: record, ``E(t+1)`` and ``bank`` are captured
-8 to 11    Issue words 8 to 11 (leg and DC-link columns)
 9 to 13    Count the gate samples, decide the next leg modes, read the topology map
 12         Latch ``sh`` and ``term`` of every row from word 14
 14         Shift rows 0 to 7, commit the modes of the next step
-15         Shift rows 8 to 15, add rows 0 to 7
-16         Add rows 8 to 15, issue word 12 (external columns 24, 25) of the next step
-17         Issue word 13 (external columns 26, 27) of the next step
-17 to 2    Pass lanes fetch the leg and link rows of the next step
+15         Shift rows 8 to 15, add rows 0 to 7, issue word 12 (columns 24, 25)
+16         Add rows 8 to 15, issue word 13 (columns 26, 27)
+16 to 4   Pass fetches legs 0 to 6
+3 to 9     Pass writes the leg columns, the link columns at phase 9
 =========  ===========================================================================
 
-The loop closes as follows. Word 11 is issued at phase 11 and reaches the accumulator at
-the end of phase 13. Rows 0 and 1 are shifted in phase 14 and added in phase 15, so the
-next step could issue its word 0 at phase 17, and 17 of the 18 cycles are used. The loop
-holds six registers: operand, multiplier input, multiplier output, accumulator, shifter
-and state. A five-register loop would need the 40-bit five-level shifter and the 35-bit
-state adder in one cycle, which does not fit 120 MHz on this device, so the shifter takes
-the spare cycle.
+The loop holds six registers: operand, multiplier input, multiplier output, accumulator,
+shifter and state. Word 11 reaches the accumulator at the end of phase 13, and rows 0 and
+1 are added in phase 15, one cycle before word 0 of the next step could use them. A
+five-register loop would need the 40-bit five-level shifter and the 35-bit state adder in
+one cycle, which does not fit 120 MHz on this device, so the shifter takes the spare cycle.
 
-The external columns are issued at phases 16 and 17 with the topology, bank and ``E`` of
+The pass has no spare cycle. Leg ``l`` is fetched in phase ``16 + l``, its current
+product reaches the link sum at the end of phase ``2 + l`` and its voltage column is
+written at the end of phase ``3 + l``. The column pair of legs 0 and 1 is loaded into the
+operand register in phase 7, so the last leg of every pair is written exactly in time.
+The low 14 bits of the current prediction depend only on the low 15 bits of the state
+and its last value, so the pass forms them a cycle before the full prediction and
+starts the lower product one cycle earlier. Leg 6 then reaches its link sum at the end of
+phase 8 and the link columns are written at phase 9.
+
+The external columns are issued at phases 15 and 16 with the topology, bank and ``E`` of
 the step they belong to. The topology of step ``t+1`` is known at phase 11 of step
 ``t``, because it depends only on record ``t+1``, ``X(t)``, ``X(t-1)``, ``T(t)`` and the
-modes. The decision takes phases 9 to 13, and a missing map entry cancels the step at
-phase 13, before its external columns are issued.
+modes. A missing map entry cancels the step at phase 13, before its external columns are
+issued.
+
+State export
+~~~~~~~~~~~~
+
+Each step that runs streams ``X(n+1)`` in four beats on consecutive cycles. Beat ``b``
+carries rows ``4b`` to ``4b + 3`` on ``export_word[0]`` to ``export_word[3]``. Beat 0 comes
+in phase 17, in the same cycle as ``state_valid``, and beat 3 with ``export_last`` in
+phase 2, three cycles after ``state_valid``.
+
+After a restart the engine streams the initial state ``X0`` once, starting 19 cycles
+after the restart pulse, when the rows have loaded it. No beat is sent while the initial
+state is loading, and a restart ends a stream at once. The first stream after a restart
+is therefore ``X0``, and the next one is that of step 0.
+
+``duty[l]`` is ``NU`` of leg ``l`` in the step whose state is being streamed, a count of
+0 to 60 samples, and 0 for a leg the plant does not use. It changes and
+``duty_valid`` pulses in the cycle of beat 0. ``X0`` comes without ``duty_valid``.
+
+You must capture the beats you need in the cycle they arrive. ``export_word`` changes
+every cycle, and only the cycles with ``export_valid`` carry a beat.
 
 Latency
 ~~~~~~~
@@ -120,9 +138,19 @@ Port                   Dir.   Meaning
 ``ready``              out    The initial state is loaded and the first pass has run
 ``plant_fault``        out    Sticky, cleared by ``restart``
 ``tick_error``         out    Sticky, a tick arrived out of phase while stepping
+``export_valid``       out    A beat is on ``export_word`` in this cycle
+``export_beat``        out    Beat 0 to 3 of the stream
+``export_word``        out    ``[j][31:0]``, ``X_(4b+j)``
+``export_last``        out    With beat 3
+``duty_valid``         out    One cycle with beat 0 of a step
+``duty``               out    ``[l][5:0]``, ``NU_l`` of that step
 ``read_row``           in     State index of the read port
 ``read_state``         out    ``state[read_row]`` of two cycles before
 =====================  =====  ======================================================
+
+``state``, ``read_row`` and ``read_state`` remain until every reader takes the stream.
+``state`` is a plain wire bundle of the row registers and costs no logic, and the read
+port is a registered 16:1 multiplexer.
 
 Leg ``l`` of engine ``e`` takes pins ``12e + 2l`` and ``12e + 2l + 1`` for ``l < 6``, and
 leg 6 of engines 0 and 1 takes pins 48/49 and 50/51. You tie the record of leg 6 of
@@ -135,9 +163,17 @@ Control
 
 After ``rst`` the engine does nothing until you pulse ``restart``. The restart loads the
 initial states of the bank on ``bank`` in 18 cycles, clears the modes, ``pref`` and
-``T``, and runs one pass on the initial state at the next phase 17. ``ready`` then rises,
+``T``, and runs one pass on the initial state at the next phase 15. ``ready`` then rises,
 and the first tick with ``run`` set starts step 0. A restart in the middle of a step
 abandons that step.
+
+The clears of the modes, the leg flags, ``T`` and the clamp marks come from flip-flops
+set a cycle after the restart pulse and held until the load ends. The enables of the
+rows are decoded a cycle ahead from the next phase and the next restart count and
+registered inside each row, so no wide reset or enable net leaves a LUT. Note that the
+clears act one cycle later than the pulse. Nothing reads the cleared registers in that
+cycle, and ``terminal`` is written as zero while they clear, so the outputs are those of
+a clear in the pulse cycle.
 
 A stopped engine (``run`` low or ``halt`` high at the tick) keeps its state, modes and
 ``T``. The decision for the next step is remade at every tick from the newest record, so
@@ -166,9 +202,7 @@ The engine refuses a descriptor with any of these:
 - a used link ``q`` whose voltage row is not ``15 - q``.
 
 Fields of unused legs and links are not checked. Only a mismatch flag of each row field
-is stored, because the rows themselves are fixed. Both banks therefore place the leg
-currents and link voltages alike, and the leg-mode decision of the swap step, whose flags
-the pass of the step before forms, reads them as the data formats page says.
+is stored, because the rows themselves are fixed.
 
 Verification
 ------------
@@ -182,53 +216,67 @@ terminal rows, random records cover edges at sample 0, zero-width pulses and sho
 through, and the random cases stop, halt, swap and restart the plant. The capacity cases
 run 7 legs with 1 link and 6 legs with 2 links, all 16 states and 4 externals, and check
 that every step delivers its states 27 cycles after its tick and 18 cycles after the
-previous step. A corrupted expectation and a three-link descriptor must be reported.
+previous step.
 
-Every plant of the testbench uses the fixed rows. Further cases load a leg or a link off
-its row, which the engine and the model must both refuse at the first step, and swap and
-restart into such banks mid-run, where the engine must fault at the same step as the
-model. One case fills the fields of unused legs and links, which must not be refused.
-The read port is compared in every cycle of every case, with a random row each cycle.
+The state export is compared in every cycle. Every step must start a stream in its
+``state_valid`` cycle, the four beats must follow on consecutive cycles with
+``export_last`` on beat 3, and every word must equal the model's ``X(n+1)``. Every
+restart must stream the model's state after the restart within 36 cycles. The duty
+counts are checked for range only (at most 60, and 0 for unused legs), because the model
+does not report ``NU``.
+
+A corrupted state expectation, a corrupted export expectation and a three-link
+descriptor must be reported. Further cases load a leg or a link off its row, which the
+engine and the model must both refuse at the first step, and swap and restart into such
+banks mid-run. One case fills the fields of unused legs and links, which must not be
+refused. The read port is compared in every cycle of every case, with a random row each
+cycle. The ``terminal`` output is compared 7 cycles after every step only, not during a
+restart.
 
 The synthesis view (``SYNTHESIS`` defined, as ``read_slang`` does) instantiates DP16KD and
 MULT18X18D, and the simulation view uses behavioural models of the same latency. The
 primitives themselves are not simulated, because the installed yosys cell library
 declares them as black boxes.
 
-Lint waives four warnings. ``PINMISSING`` is off for the unused cascade ports of
-MULT18X18D, ``UNUSEDSIGNAL`` for the overflow bit of the record and for the phases
-without an event, and ``SPECIFYIGN`` for the specify blocks of the installed cell files,
-which are read for their port lists only.
-
 Resources and timing
 --------------------
 
 ``make ooc-engine`` synthesizes one engine with ``synth_ecp5 -nowidelut`` and places it
 out of context with ``nextpnr-ecp5 --placer static`` at 120 MHz on seeds 1 and 2, one
-core each. The checker fails unless the synthesis report holds exactly 32 MULT18X18D and
-32 DP16KD and both seeds reach 120 MHz.
+core each. ``flow/ooc_engine/check_ooc.py`` fails unless the synthesis report holds
+exactly 34 MULT18X18D and 32 DP16KD and both seeds reach 120 MHz.
+``flow/ooc_engine/loop_timing.py`` then reads each seed's ``--detailed-timing-report`` and
+fails on an ALU54B, on a multiplier input that is not a timed endpoint, on a multiplier
+without its input and output registers, or on a register group of the loop without timed
+inputs or with negative slack.
 
-The last run gave these figures.
+The last run (commit 8ae08f6) gave these figures with ``-nowidelut``.
 
 ==========================  ====================================================
 Figure                      Value
 ==========================  ====================================================
-LUT4 (CCU2C counted twice)  12,377 (9,631 LUT4 and 1,373 CCU2C)
-TRELLIS_COMB after packing  13,251 of 83,640 (16%)
-TRELLIS_FF                  6,397
-MULT18X18D                  32, input and output registers in the block
+LUT4 (CCU2C counted twice)  10,023 (7,097 LUT4 and 1,463 CCU2C)
+TRELLIS_COMB after packing  10,777 of 83,640 (12.9%)
+TRELLIS_FF                  5,387
+MULT18X18D                  34, input and output registers in the block
 DP16KD                      32
 Distributed RAM             48 TRELLIS_DPR16X4 (topology map, initial states)
-Seed 1                      132.42 MHz against 120 MHz
-Seed 2                      134.05 MHz against 120 MHz
+Seed 1                      125.90 MHz against 120 MHz
+Seed 2                      123.09 MHz against 120 MHz
 ==========================  ====================================================
 
-The out-of-context runs do not report hold time, which the full image run checks.
+The out-of-context runs do not report hold time, which the full image run checks. The
+engine is above the 9,000 LUT4 of its allocation. The largest parts are the 16 rows with
+their accumulators and state adders (about 186 LUT4 each), the eight shared shifters, the
+fabric part of the duty products, the export multiplexer and the read port.
 
-The engine is larger than the 6,000 LUTs per engine of the requirements' estimate, so
-four engines take about 49,500 of the 83,640 LUTs of the device. The largest parts are
-the 16 rows with their accumulators and state adders, the 8 shared shifters and the
-fabric products of ``NU`` and ``NP``. The fixed rows removed the two 16:1 fetch muxes
-(2,652 LUT4 with the clamp marks), and the read port adds 408 LUT4, which the register
-block saves in its own 64:1 mux. Synthesis with wide LUTs would lower the cost of every
-remaining mux.
+The accumulators stay in fabric. The lane products of each row are added on a carry
+chain of their own before the accumulator, which ``engine_adder`` builds from CCU2C
+cells. You must read CCU2C as a black box and define ``ENGINE_CARRY_CELLS`` when you
+synthesize the engine::
+
+   read_slang --allow-lib-module-redef --blackboxed-module CCU2C -DENGINE_CARRY_CELLS ...
+
+Without both, ``engine_adder`` is a plain add, which synthesis merges into a
+three-operand sum with a LUT compressor on every bit. The engine then works the same but
+takes about 1,400 LUT4 more.

@@ -1,7 +1,7 @@
 # Fast subnet engine: lint, unit testbench and out-of-context timing
 
 ENGINE_BUILD := $(BUILD)/engine
-ENGINE_RTL := rtl/engine/engine_pkg.sv rtl/engine/engine_mult.sv rtl/engine/engine_adder.sv rtl/engine/engine_ram.sv \
+ENGINE_RTL := rtl/engine/engine_pkg.sv rtl/engine/engine_mult.sv rtl/engine/engine_ram.sv \
               rtl/engine/engine_row.sv rtl/engine/fast_engine.sv
 ENGINE_TB := $(ENGINE_BUILD)/tb/Vfast_engine
 
