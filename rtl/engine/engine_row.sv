@@ -153,6 +153,7 @@ endmodule
 
 // Two-operand carry-chain adder, kept in this file so the source list stays as it is
 
+/* verilator lint_off DECLFILENAME */
 module engine_adder #(
   parameter int WIDTH = 40
 )
@@ -203,3 +204,4 @@ module engine_adder #(
 `endif
 
 endmodule
+/* verilator lint_on DECLFILENAME */
