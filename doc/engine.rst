@@ -56,7 +56,7 @@ Phase      Action
 14         Shift rows 0 to 7, commit the modes of the next step
 15         Shift rows 8 to 15, add rows 0 to 7, issue word 12 (columns 24, 25)
 16         Add rows 8 to 15, issue word 13 (columns 26, 27)
-16 to 4   Pass fetches legs 0 to 6
+16 to 4    Pass fetches legs 0 to 6
 3 to 9     Pass writes the leg columns, the link columns at phase 9
 =========  ===========================================================================
 
@@ -68,8 +68,9 @@ one cycle, which does not fit 120 MHz on this device, so the shifter takes the s
 
 The pass has no spare cycle. Leg ``l`` is fetched in phase ``16 + l``, its current
 product reaches the link sum at the end of phase ``2 + l`` and its voltage column is
-written at the end of phase ``3 + l``. The column pair of legs 0 and 1 is loaded into the
-operand register in phase 7, so the last leg of every pair is written exactly in time.
+written at the end of phase ``3 + l``. The column pairs are loaded into the operand
+register in phases 7 to 10, so the columns of legs 5 and 6 are written in the cycle
+before their pair is loaded.
 The low 14 bits of the current prediction depend only on the low 15 bits of the state
 and its last value, so the pass forms them a cycle before the full prediction and
 starts the lower product one cycle earlier. Leg 6 then reaches its link sum at the end of
@@ -279,4 +280,4 @@ synthesize the engine::
 
 Without both, ``engine_adder`` is a plain add, which synthesis merges into a
 three-operand sum with a LUT compressor on every bit. The engine then works the same but
-takes about 1,400 LUT4 more.
+takes about 770 LUT4 more.
