@@ -98,10 +98,23 @@ sums of the pass on carry chains, and added the low voltage terms a stage before
 column sum, which left that sum, the worst path of the earlier runs, with two operands
 (170 less).
 
-What remains is mostly the 16 rows (about 186 LUT4 each with their accumulators, state
-adders, saturation and initial-load select), the eight shifters, the fabric part of the
-duty products, the export multiplexer (about 384) and the read port (about 350), which
-goes when its readers take the stream.
+What remains was measured on 8ae08f6 by synthesizing copies with one part removed:
+
+| Part | LUT4 + 2 x CCU2C |
+|---|---|
+| 16 rows, with accumulators, state adders, saturation and initial-load select | about 2,980 (186 each, row alone) |
+| Eight shifters, five levels each | 1,637 |
+| State export (4:1 select of 128 bits and its control) | 454 |
+| Read port | 393 |
+| Edge sorting and first samples of the 14 pins | 513 |
+
+Without the read port, which goes when its readers take the stream, the engine is 9,630.
+Two further attempts gained nothing and were not kept: a plain difference instead of
+the compare in the first-sample function (10,022), and the guard-bit rounding noted
+above. Sharing one shifter between four rows would fit the loop, because the
+accumulators hold their sums from phase 14 to 17, but the link rows, the export beats and
+`state_valid` at phase 17 all need their rows by phase 16 or 17, which four groups of four
+rows cannot give.
 
 ## Restart clears and enables
 
