@@ -219,6 +219,10 @@ run 7 legs with 1 link and 6 legs with 2 links, all 16 states and 4 externals, a
 that every step delivers its states 27 cycles after its tick and 18 cycles after the
 previous step.
 
+The eight leg and link operands (columns 16 to 23) are read from the engine at every
+``state_valid`` and compared with the model's operands of that step, because a one-count
+error in an operand often vanishes in the shifted state.
+
 The state export is compared in every cycle. Every step must start a stream in its
 ``state_valid`` cycle, the four beats must follow on consecutive cycles with
 ``export_last`` on beat 3, and every word must equal the model's ``X(n+1)``. Every
@@ -226,8 +230,8 @@ restart must stream the model's state after the restart within 36 cycles. The du
 counts are checked for range only (at most 60, and 0 for unused legs), because the model
 does not report ``NU``.
 
-A corrupted state expectation, a corrupted export expectation and a three-link
-descriptor must be reported. Further cases load a leg or a link off its row, which the
+A corrupted state expectation, a corrupted operand expectation, a corrupted export
+expectation and a three-link descriptor must be reported. Further cases load a leg or a link off its row, which the
 engine and the model must both refuse at the first step, and swap and restart into such
 banks mid-run. One case fills the fields of unused legs and links, which must not be
 refused. The read port is compared in every cycle of every case, with a random row each

@@ -10,6 +10,7 @@
 #include <string>
 
 #include "Vfast_engine.h"
+#include "Vfast_engine___024root.h"
 #include "verilated.h"
 
 #include "dovetail/model.hpp"
@@ -31,12 +32,14 @@ struct Options {
     std::string scenario = "random";
     int corrupt = -1;
     int corrupt_export = -1;
+    int corrupt_operand = -1;
 };
 
 struct Expectation {
     uint64_t cycle;
     std::array<int32_t, kStates> x;
     std::array<int32_t, kLegs> t;
+    std::array<int32_t, 8> columns;
     uint64_t step;
 };
 
@@ -123,6 +126,7 @@ private:
     uint64_t swap_faults_ = 0;
     uint64_t reads_checked_ = 0;
     uint64_t streams_checked_ = 0;
+    uint64_t operands_checked_ = 0;
     uint64_t initial_streams_ = 0;
     uint64_t duty_checked_ = 0;
     std::array<int32_t, kStates> stream_x_{};
@@ -281,6 +285,23 @@ void Bench::check_outputs()
                     fail(text);
                 }
             }
+            // The leg and link operands of the step are still in place when its states arrive
+            for (int c = 0; c < 8; ++c) {
+                const uint32_t field = (get_word(top_.rootp->fast_engine__DOT__column_operand, (18 * c) >> 5) >>
+                                        ((18 * c) & 31)) |
+                                       (((18 * c) & 31) > 14 ? get_word(top_.rootp->fast_engine__DOT__column_operand,
+                                                                         ((18 * c) >> 5) + 1)
+                                                                     << (32 - ((18 * c) & 31))
+                                                               : 0u);
+                const int32_t got = int32_t((field & 0x3FFFF) << 14) >> 14;
+                if (got != e.columns[c]) {
+                    char text[160];
+                    std::snprintf(text, sizeof text, "step %llu: column %d operand = %d, model %d",
+                                  (unsigned long long)e.step, 16 + c, got, e.columns[c]);
+                    fail(text);
+                }
+            }
+            ++operands_checked_;
             if (last_state_cycle_ != 0 && cycle_ - last_state_cycle_ == kStepCycles)
                 ++back_to_back_;
             last_state_cycle_ = cycle_;
@@ -558,6 +579,10 @@ void Bench::tick()
             if (int64_t(result.n) == options_.corrupt)
                 e.x[5] ^= 1 << 9;
             e.t = view.t;
+            for (int c = 0; c < 8; ++c)
+                e.columns[c] = view.operand[16 + c];
+            if (int64_t(result.n) == options_.corrupt_operand)
+                e.columns[7] ^= 1;
             e.step = result.n;
             expected_.push_back(e);
         }
@@ -672,6 +697,8 @@ int Bench::run()
                 (unsigned long long)back_to_back_, (unsigned long long)swaps_,
                 (unsigned long long)restarts_, (unsigned long long)faults_seen_);
     std::printf("engine_tb: %llu read port cycles compared\n", (unsigned long long)reads_checked_);
+    std::printf("engine_tb: %llu steps of leg and link operands compared\n",
+                (unsigned long long)operands_checked_);
     std::printf("engine_tb: %llu export streams compared, %llu of them initial states, %llu duty sets\n",
                 (unsigned long long)streams_checked_, (unsigned long long)initial_streams_,
                 (unsigned long long)duty_checked_);
@@ -726,6 +753,8 @@ int main(int argc, char** argv)
             options.links = std::atoi(v);
         else if (const char* v = value("--scenario"))
             options.scenario = v;
+        else if (const char* v = value("--corrupt-operand"))
+            options.corrupt_operand = std::atoi(v);
         else if (const char* v = value("--corrupt-export"))
             options.corrupt_export = std::atoi(v);
         else if (const char* v = value("--corrupt"))

@@ -38,6 +38,7 @@ CASES = [
     ("stops, swaps and restarts, 6 legs and 2 links", ["--scenario", "random", "--legs", "6", "--links", "2", "--steps", "20000", "--seed", "13"], 0),
     ("missing topologies raise the plant fault", ["--scenario", "fault", "--legs", "5", "--links", "1", "--steps", "10000", "--seed", "3"], 0),
     ("a corrupted expectation is reported", ["--scenario", "capacity", "--legs", "7", "--links", "1", "--steps", "200", "--corrupt", "57"], 1),
+    ("a corrupted link operand is reported", ["--scenario", "capacity", "--legs", "7", "--links", "1", "--steps", "200", "--corrupt-operand", "57"], 1),
     ("a corrupted export beat is reported", ["--scenario", "capacity", "--legs", "7", "--links", "1", "--steps", "200", "--corrupt-export", "57"], 1),
     ("a descriptor with three links is refused", ["--scenario", "badlinks", "--legs", "4", "--links", "3", "--steps", "50"], 0),
     ("a leg current off its fixed row is refused", ["--scenario", "badrows", "--legs", "4", "--links", "1", "--steps", "50"], 0),

@@ -165,6 +165,22 @@ The slack of a group is the clock period less the latest arrival at its inputs, 
 not subtracted. The worst path of seed 2 is the serial count into `drive_upper`, which is
 not on the loop.
 
+## Testbench
+
+A planted fault that dropped the half-step difference from the low 14 bits of the current
+prediction passed the capacity case of `make engine-test` for 2,000 steps, because a
+one-count error in a link operand rarely survives the row shift into a state. The random
+cases caught it. The testbench now reads the eight leg and link operands at every
+`state_valid` and compares them with the model, which reports the same fault at step 5:
+
+```
+FAIL cycle 33280: step 5: column 23 operand = -34979, model -34978
+```
+
+A corrupted operand expectation is a committed case. After the change, 24 further random
+runs (seeds 21 to 26, 7/1, 6/2, 2/2 and 5/1 legs and links, 20,000 sub-steps each) and two
+capacity runs of 20,000 sub-steps passed.
+
 ## Top-level testbench
 
 `make tb-test` on 7a75752 passed with 153 passed, 0 failed, the count of the last
