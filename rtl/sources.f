@@ -2,7 +2,6 @@
 rtl/engine/engine_pkg.sv
 rtl/engine/engine_mult.sv
 rtl/engine/engine_ram.sv
-rtl/engine/engine_adder.sv
 rtl/engine/engine_row.sv
 rtl/engine/fast_engine.sv
 rtl/timing/cdc_sync.sv
