@@ -4,28 +4,18 @@ Ports and registers
 The image talks to four things outside the FPGA: the controller under test
 through 52 gate inputs and two trip outputs, the analog card through ten
 LVDS pairs, the host through an RGMII gigabit PHY, and five SDR SDRAMs that
-hold the capture record. The host reaches the registers and the shadow
-matrix banks through the register bus, which the JTAG bridge drives today
-and the host port will drive once it exists.
+hold the capture record. The host reaches the registers, the shadow matrix
+banks and the capture record through the host port (Ethernet, IPv4 and UDP),
+and the registers also through the JTAG bridge. Both masters share the
+register bus, the host port first.
 
-Parts of the image are not built yet. The RTL contains the gate capture, the
-sub-step timer and sequencer, the extrapolator, the four fast engines, the
-scaler and analog link, the supervisor, the register block and the JTAG
-bridge. These parts are not built:
-
-* the host port (Ethernet MAC, ARP, ICMP, UDP and the host protocol),
-* the SDRAM controller, SECDED and arbiter,
-* the scope capture and trigger,
-* the slow-network solver (the external channels take their source
-  registers only),
-* the host watchdog timer (register 0x00008 is kept, but its expiry is tied
-  off).
-
-Their pins are held idle, as the port table says. This guide specifies them
-all the same, so that you can build and verify them against it. The rules on
-ordering and replay of the host protocol and of capture and readout are on
-the page Host protocol and capture ordering. The data formats and arithmetic
-behind every register are on the page Data formats and arithmetic.
+Every part of the image is built. The unit guides (Fast subnet engine, Slow
+network and external channels, Gate capture, Analog link, Scope capture,
+SDRAM controller, Ethernet MAC and Host port) give each unit's ports and
+timing. The rules on ordering and replay of the host protocol and of capture
+and readout are on the page Host protocol and capture ordering. The data
+formats and arithmetic behind every register are on the page Data formats
+and arithmetic.
 
 Top-level ports
 ---------------
@@ -69,10 +59,10 @@ Port                  Dir    Bits  Clock        Function
 ``sdram_dq``          inout  40    mem_clk      Data bits 0 to 31 and SECDED check bits 32 to 39
 ====================  =====  ====  ===========  ================================================
 
-While a part is not built, its pins are held as follows: ``rgmii_txd`` and
-``rgmii_tx_ctl`` send 0 with ``rgmii_txc`` running, ``mdc`` is 0 and
-``phy_reset_n`` holds the PHY in reset. The SDRAM sees ``sdram_clk``
-running, CKE low and the devices deselected, and ``sdram_dq`` is not driven.
+While its domain is in reset, the MAC sends no frame with ``rgmii_txc``
+running and holds the PHY in reset for its reset time. The SDRAM sees
+``sdram_clk`` running, CKE low and the devices deselected until the
+controller's initialization, and ``sdram_dq`` is driven only during writes.
 
 The LVDS pairs are released to high impedance while the supervisor's
 ``link_disable`` is set. It is set while a loss of PLL B or a stopped mem_clk
@@ -152,7 +142,7 @@ Address                Acc.  Contents
 0x10000 + 0x8000 e     WO    shadow coefficient of engine e, offset ``i<<10 | L<<9 | k<<4 | w``
 0x14000 + 0x8000 e     WO    shadow map entry M (0 to 127) of engine e, at offset M
 0x14100 + 0x8000 e     WO    shadow descriptor word (0 to 63) of engine e
-0x30000 to 0x3FFFF     WO    slow-network shadow bank (not built, writes are ignored today)
+0x30000 to 0x3FFFF     WO    slow-network shadow bank, in the layout of the data formats page
 =====================  ====  ===================================================================
 
 The layouts of the engine and slow-network shadow banks, the scaler, the
@@ -287,7 +277,7 @@ Fault clear against a domain reset             Bit 17 stays latched if the clear
                                                cycles after it. A clear written 0.5 µs after the
                                                write of 0x00009 removes it.
 Counter clear against an increment in the      The clear wins and the increment counts after it, so
-same cycle                                     the counter reads 1 (SECDED error counts, not built)
+same cycle                                     the counter reads 1 (SECDED error counts)
 Source register write against the hand-over    A write applied before step 50m + 2 is taken at
 at offset 2                                    offset 2 of slow step m, a later one in the next
 Safe value write against a frame               The value reaches the frame table within 2.2 µs. A
@@ -344,12 +334,11 @@ two cycles after the request.
 Host port
 ---------
 
-The host port is not built yet, and this section is its specification. The
-MAC runs RGMII at 1000 Mb/s only, full duplex, and answers ARP for its own
-IPv4 address and ICMP echo. Everything else arrives as UDP datagrams on
+The MAC runs RGMII at 1000 Mb/s only, full duplex, and answers ARP for its
+own IPv4 address and ICMP echo. Everything else arrives as UDP datagrams on
 port 17750 (0x4556). The port answers to the source address and port of the
-request. The MAC and IPv4 addresses are build parameters until registers are
-assigned for them.
+request. The MAC and IPv4 addresses are registers 0x00060 to 0x00062, reset
+to 02:44:56:48:00:01 and 192.168.1.50 (Ethernet MAC registers below).
 
 Every datagram starts with a 16-byte header, with all fields big-endian:
 
@@ -418,12 +407,13 @@ At line rate the frames carry at most 1,456 / 1,538 x 1,000 = 946.7 Mb/s of
 record data.
 
 The host watchdog restarts on every request that passes the session check.
+It counts on solve_clk, so a solve_clk reset, which also clears register
+0x00008, stops it. The unit guide Host port gives its detection time.
 
 Capture and readout
 -------------------
 
-The scope capture, the SDRAM controller and the arbiter are not built. The
-host arms the capture, which gives the record a new record number and starts
+The host arms the capture, which gives the record a new record number and starts
 the writer on the pre-trigger ring. A trigger starts the post-trigger part,
 and when it is written the record is held until the host releases it.
 Readout is allowed while the record is triggered or held. Arming is accepted

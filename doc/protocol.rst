@@ -6,9 +6,9 @@ through one UDP port. Register requests run inside a session, carry a
 sequence number and are executed exactly in the host's order, at most once.
 Readout of the capture record goes through the SDRAM arbiter, where capture
 writes and readout reads of one record meet. Both sets of rules below come
-from a Murphi model of each protocol, made before the RTL. The host
-port, the SDRAM controller and the scope capture are not built yet, so the
-cases in ``tests/cases/protocol`` are the test plan for them.
+from a Murphi model of each protocol, made before the RTL. The cases in
+``tests/cases/protocol`` are replayed against the host port's RTL in its unit
+testbench and, through the RGMII pins, in the top-level testbench.
 
 The frame layout, the opcodes and the status codes are given in the interface
 guide (Ports and registers, section Host protocol). This page gives the rules

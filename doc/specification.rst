@@ -521,8 +521,7 @@ grant is latched, and a change of arbiter mode takes effect at the next grant
 decision. A mem_clk reset returns the record table to idle and
 marks a held record invalid. These rules were checked in the capture and
 readout model, and the page Host protocol and capture ordering lists them
-with what the model leaves out. The SDRAM controller and the scope capture
-are not built yet.
+with what the model leaves out.
 
 Host port and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,8 +608,7 @@ reset of the register domain only open-session is accepted. A shadow-bank
 write or a second swap request while a swap is pending gets BUSY and does not
 advance the sequence. These rules were checked in the host protocol model
 with loss, duplication, reordering, host restart and register-domain reset,
-and the page Host protocol and capture ordering gives them in full. The host
-port is not built yet.
+and the page Host protocol and capture ordering gives them in full.
 
 Supervision and safe state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -654,11 +652,11 @@ mem_clk       100 MHz    PLL B CLKOS   500 MHz   5      SDRAM, arbiter, capture,
                                                         frame builder and serializer
 eth_txc_clk   125 MHz    PLL B CLKOS2  500 MHz   4      RGMII TXC at 90 degrees (2 ns, one
                                                         VCO period)
-mem_rd_clk    100 MHz    PLL B CLKOS3  500 MHz   5      SDRAM read capture, phase set by
-                                                        the read timing budget
+mem_rd_clk    100 MHz    PLL B CLKOS3  500 MHz   5      unused: the SDRAM data pins sample
+                                                        on mem_clk (SDRAM controller guide)
 sup_clk       38.75 MHz  OSCG          310 MHz   8      supervisor, trip outputs
 eth_rx_clk    125 MHz    rgmii_rxc     none      none   MAC receive
-ref_clk       25 MHz     pin A2        none      none   PLL references, host watchdog timer
+ref_clk       25 MHz     pin A2        none      none   PLL references
 ============  =========  ============  ========  =====  ==================================
 
 PLL A feeds back from CLKOP with a feedback divider of 6 (25 MHz x 6 =
@@ -678,13 +676,12 @@ once all of its sources are inactive.
 ============  ==============================================
 Domain        Reset sources
 ============  ==============================================
-ref_clk       reset_n
 sup_clk       reset_n
 gate_clk      reset_n, PLL A not locked
 solve_clk     reset_n, PLL A not locked
-mem_clk       reset_n, PLL B not locked (also mem_rd_clk)
+mem_clk       reset_n, PLL B not locked
 eth_tx_clk    reset_n, PLL B not locked (also eth_txc_clk)
-eth_rx_clk    reset_n
+eth_rx_clk    reset_n, PLL B not locked
 ============  ==============================================
 
 No port accepts a transfer while the logic behind it is in reset. A sender
@@ -695,8 +692,6 @@ while the others run, does the following:
 ============  ================================================================================
 Domain        Reset of this domain alone
 ============  ================================================================================
-ref_clk       The watchdog timer is held at zero and cannot expire. On release it starts a
-              full timeout.
 sup_clk       The trip outputs assert and the safe-state and halt requests are active while
               in reset. After release no fault is latched for a PLL that locks in time, and
               the supervisor stays tripped until both PLLs have held lock and the host
@@ -711,7 +706,8 @@ solve_clk     The plant stops and the registers return to their reset values (ru
               drops register requests, so the host retries them. The scaled values stop.
               Coefficient memories are not cleared, but the host must
               load the plant again before a restart. After release only the open-session
-              request is accepted.
+              request is accepted. The host watchdog counts on solve_clk and stops, because
+              its timeout register returns to 0.
 mem_clk       The link holds the frame pair low and the clock pair still, so the card sees
               loss of frame. The SDRAM sees deselect commands, capture and readout take no
               transfer, any held record is marked invalid and its reads return the error
