@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reading concrete cases through
 it and recomputing its budgets. A second reading of the plan against the
-requirements added the cases R11 to R16. Each row gives the failing case,
+requirements added the cases R11 to R16. After the first routed image the
+budget and engine sections of the plan changed, and a reading of the changed
+plan against the requirements, the measured figures and the built engine
+added R17 to R19. Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that covers
 it. A row whose cover is not built or not yet run says so, and the same item
 stands in the known-issues list of the README.
@@ -45,7 +48,7 @@ stands in the known-issues list of the README.
      - high
      - Always-accepted open-session request, modulo compare within a window,
        only open-session accepted after a register-domain reset.
-     - Host protocol model, with loss, duplication, reordering, host restart and register-domain reset (run record Protocol models in Murphi). The host port is not built, so the directed cases in tests/cases/protocol are its test plan.
+     - Host protocol model, with loss, duplication, reordering, host restart and register-domain reset (run record Protocol models in Murphi). Every host case of tests/cases/protocol replayed against the host port's RTL in its unit testbench (make host-test, run record Host port protocol testbench) and through the RGMII pins in the top-level testbench (run record Top-level testbench on the pins).
    * - R4
      - With G_p folded into G and the raw port current injected, the node
        solves (G_s + G_p) v = j - i_f, so the interface voltage is low by
@@ -86,7 +89,7 @@ stands in the known-issues list of the README.
      - Refresh in bursts of eight every 62.5 us, grants at least one row
        long, single-word host access held off while capture and readout both
        run, occupancy counting every cycle that cannot take a command.
-     - Occupancy derived in the specification, 69.60% against 70% with assumed device figures. The full-rate run is not made, because the SDRAM controller is not built.
+     - Occupancy derived in the specification, 69.60% against 70% with assumed device figures. Full-rate run of the controller and arbiter with 1.28 Gb/s of capture and 900 Mb/s of readout under both arbiter modes, 10 ms each: 69.37% against 70%, no capture word lost (run record SDRAM full-rate run). Synthetic masters only, no host access mixed in.
    * - R9
      - Sixteen topologies cannot hold two three-phase bridges, which reach
        25 combinations at a gate inhibit.
@@ -100,7 +103,7 @@ stands in the known-issues list of the README.
      - medium
      - Arming refused while a record is held. A read of an unwritten or
        overwritten range returns an error status.
-     - Capture and readout model (arming only from idle, run record Protocol models in Murphi). The scope capture is not built, so the directed cases are its test plan.
+     - Capture and readout model (arming only from idle, run record Protocol models in Murphi). Scope unit testbench: arming while held refused, unwritten, outside and overwritten ranges refused, every capture case of tests/cases/protocol (make scope-test, run record Scope capture testbench). Top-level scenario host_readout_rules over the pins (run record Top-level testbench on the pins).
    * - R11
      - A grid converter at rest with every gate off, the link at 0 V and a
        400 V grid. The diodes must charge the link, but an open leg only
@@ -156,7 +159,11 @@ stands in the known-issues list of the README.
        later, and the new bank serves the whole solution after the boundary,
        history sum included.
      - Sequencer unit testbench: requests on both sides of the cutoff.
-       Model tests of the cutoff. The slow-network RTL is not built.
+       Model tests of the cutoff. Slow unit testbench: requests at offsets
+       19 and 20 against the model (run record Slow-network solver
+       testbench). Top-level scenario swap_cutoff with the slow network in
+       the image: requests reaching offsets 19 and 20 commit at the next and
+       the second boundary in the design and the model alike.
    * - R16
      - Two subnets on one slow node, each port with k = -0.7. Each port is
        in range alone, but the node sees a gain of -1.4 and diverges.
@@ -167,3 +174,46 @@ stands in the known-issues list of the README.
      - Stability tests two_ports_on_one_node_refused and
        two_ports_each_in_range_jointly_refused. Compiler refusal
        cable_resonance.
+   * - R17
+     - The 16 row accumulators moved into ALU54B slices. nextpnr-ecp5 gives
+       every ALU54B port the untimed class, so the accumulator outputs into
+       the shared shifters and the opcode nets appear in no report, while a
+       comparable net took 3.17 ns of routing in an 8.33 ns cycle.
+     - high
+     - The accumulators stay in fabric. An ALU54B may replace one only with
+       fabric registers on both sides, a script checking the routed nets
+       against the data sheet's figures and an out-of-context run showing
+       the packing. The duty products moved onto two multipliers per engine
+       instead.
+     - Engine out of context at 120 MHz on two seeds with the loop check,
+       which lists every register-to-register path of the recurrence with its
+       slack and fails on an untimed one (run record Fast subnet engine size,
+       export and registered clears). No ALU54B is used.
+   * - R18
+     - The first allocations pack to 75.9 to 77.4% of the device, while the
+       image at 75.8% routed on one seed of four.
+     - high
+     - Allocations cut to 59,000 LUT4, duty products on the engines'
+       multipliers, the complete image at or below 75% of TRELLIS_COMB until a
+       four-seed run shows that a denser image routes on two seeds.
+     - CI stage budget: the packed image against 62,730 cells, with each
+       unit's LUT4 beside its allocation (budget-test refuses an image one
+       cell over). The complete image is over the ceiling and stands as a
+       listed miss (README known issues). Four-seed run of the complete image
+       (run record Place and route of the complete image).
+   * - R19
+     - All 32 channels and all 32 probes on engine 0 need 48 reads per
+       sub-step against 36 slots of two ports, and a pass longer than 17
+       cycles mixes X(n) and X(n+1); a pass moved to the next sub-step gives
+       1,623.9 ns.
+     - high
+     - No 16-state bus leaves an engine. Each engine streams X(n) in four
+       beats once per step, and every reader (scaler, scope, register
+       snapshot, port sums of the slow solver) keeps its own consistent copy;
+       the slow solver streams its nodes the same way.
+     - Link unit testbench with every channel on one engine's last beat and
+       on nodes while node streams overlap passes (run record Analog link on
+       the state streams). Top-level scenarios host_one_source and
+       host_node_sources (every channel and probe on one engine, then on
+       slow-network nodes) and the latency sweep on the new export (run record
+       Top-level testbench on the pins).
