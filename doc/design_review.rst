@@ -48,7 +48,7 @@ stands in the known-issues list of the README.
      - high
      - Always-accepted open-session request, modulo compare within a window,
        only open-session accepted after a register-domain reset.
-     - Host protocol model, with loss, duplication, reordering, host restart and register-domain reset (run record Protocol models in Murphi). Every host case of tests/cases/protocol replayed against the host port's RTL in its unit testbench (make host-test, run record Host port protocol testbench) and through the RGMII pins in the top-level testbench (run record Top-level testbench on the pins).
+     - Host protocol model, with loss, duplication, reordering, host restart and register-domain reset (run record Protocol models in Murphi). Every host case of tests/cases/protocol replayed against the host port's RTL in its unit testbench (make host-test, run record Unit testbench of the host port) and through the RGMII pins in the top-level testbench (run record Top-level testbench on the pins).
    * - R4
      - With G_p folded into G and the raw port current injected, the node
        solves (G_s + G_p) v = j - i_f, so the interface voltage is low by
@@ -89,7 +89,7 @@ stands in the known-issues list of the README.
      - Refresh in bursts of eight every 62.5 us, grants at least one row
        long, single-word host access held off while capture and readout both
        run, occupancy counting every cycle that cannot take a command.
-     - Occupancy derived in the specification, 69.60% against 70% with assumed device figures. Full-rate run of the controller and arbiter with 1.28 Gb/s of capture and 900 Mb/s of readout under both arbiter modes, 10 ms each: 69.37% against 70%, no capture word lost (run record SDRAM full-rate run). Synthetic masters only, no host access mixed in.
+     - Occupancy derived in the specification, 69.60% against 70% with assumed device figures. Full-rate run of the controller and arbiter with 1.28 Gb/s of capture and 900 Mb/s of readout under both arbiter modes, 10 ms each: 69.37% against 70%, no capture word lost (run record SDRAM at full rate: capture and readout together). Synthetic masters only, no host access mixed in.
    * - R9
      - Sixteen topologies cannot hold two three-phase bridges, which reach
        25 combinations at a gate inhibit.
@@ -103,7 +103,7 @@ stands in the known-issues list of the README.
      - medium
      - Arming refused while a record is held. A read of an unwritten or
        overwritten range returns an error status.
-     - Capture and readout model (arming only from idle, run record Protocol models in Murphi). Scope unit testbench: arming while held refused, unwritten, outside and overwritten ranges refused, every capture case of tests/cases/protocol (make scope-test, run record Scope capture testbench). Top-level scenario host_readout_rules over the pins (run record Top-level testbench on the pins).
+     - Capture and readout model (arming only from idle, run record Protocol models in Murphi). Scope unit testbench: arming while held refused, unwritten, outside and overwritten ranges refused, every capture case of tests/cases/protocol (make scope-test, run record Scope unit testbench and full-depth capture). Top-level scenario host_readout_rules over the pins (run record Top-level testbench on the pins).
    * - R11
      - A grid converter at rest with every gate off, the link at 0 V and a
        400 V grid. The diodes must charge the link, but an open leg only
@@ -160,8 +160,7 @@ stands in the known-issues list of the README.
        history sum included.
      - Sequencer unit testbench: requests on both sides of the cutoff.
        Model tests of the cutoff. Slow unit testbench: requests at offsets
-       19 and 20 against the model (run record Slow-network solver
-       testbench). Top-level scenario swap_cutoff with the slow network in
+       19 and 20 against the model (run record Slow unit testbench against the bit-exact model). Top-level scenario swap_cutoff with the slow network in
        the image: requests reaching offsets 19 and 20 commit at the next and
        the second boundary in the design and the model alike.
    * - R16
@@ -187,8 +186,7 @@ stands in the known-issues list of the README.
        instead.
      - Engine out of context at 120 MHz on two seeds with the loop check,
        which lists every register-to-register path of the recurrence with its
-       slack and fails on an untimed one (run record Fast subnet engine size,
-       export and registered clears). No ALU54B is used.
+       slack and fails on an untimed one (run record Engine size, state export and registered restart clears). No ALU54B is used.
    * - R18
      - The first allocations pack to 75.9 to 77.4% of the device, while the
        image at 75.8% routed on one seed of four.
@@ -212,8 +210,7 @@ stands in the known-issues list of the README.
        snapshot, port sums of the slow solver) keeps its own consistent copy;
        the slow solver streams its nodes the same way.
      - Link unit testbench with every channel on one engine's last beat and
-       on nodes while node streams overlap passes (run record Analog link on
-       the state streams). Top-level scenarios host_one_source and
+       on nodes while node streams overlap passes (run record Scaler on the engine and node streams). Top-level scenarios host_one_source and
        host_node_sources (every channel and probe on one engine, then on
        slow-network nodes) and the latency sweep on the new export (run record
        Top-level testbench on the pins).
