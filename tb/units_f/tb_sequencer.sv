@@ -41,16 +41,26 @@ module tb_sequencer;
     logic [3:0]                source_channel = '0;
     logic [31:0]               source_data = '0;
     logic [CHANNELS-1:0][31:0] source_value;
-    logic [CHANNELS-1:0]       slow_select = '0;
-    logic [CHANNELS-1:0][31:0] slow_value = '0;
     logic [CHANNELS-1:0][31:0] ext_value;
     logic [CHANNELS-1:0][17:0] ext_operand;
     logic [CHANNELS-1:0][17:0] ext_operand_next;
     logic                      ext_next_ready;
+    logic                      handover_late;
+
+    // No port channels, so every channel follows its source register
+    logic [3:0]                port_channel;
+    logic [CHANNELS-1:0]       port_enable = '0;
+    logic [CHANNELS-1:0]       port_ready = '1;
+    logic [31:0]               port_value = '0;
+    logic                      e_valid;
+    logic [3:0]                e_channel;
+    logic [31:0]               e_value;
+    logic                      e_first;
+    logic                      e_parity;
 
     substep_timer timer (.*);
     plant_sequencer sequencer (.*);
-    extrapolator #(.CHANNELS(CHANNELS)) extrapolate (.*);
+    channel_extrapolator extrapolate (.*);
 
     initial forever #5555 solve_clk = !solve_clk;
 
@@ -72,6 +82,7 @@ module tb_sequencer;
     longint increment [CHANNELS];
     longint estimate [CHANNELS];
     longint sampled [CHANNELS];
+    longint staged [CHANNELS];
 
     function automatic longint saturate(longint value);
         if (value > 64'sd2147483647) return 64'sd2147483647;
@@ -92,7 +103,7 @@ module tb_sequencer;
                 estimate[p] = sampled[p];
             end else if (offset == 2) begin
                 value_before[p] = value_now[p];
-                value_now[p] = sampled[p];
+                value_now[p] = staged[p];
                 increment[p] = floor_shift((value_now[p] - value_before[p]) * 1311, 16);
                 estimate[p] = saturate(value_now[p] + 2 * increment[p]);
             end else begin
@@ -114,6 +125,11 @@ module tb_sequencer;
     int     early_requests = 0;
     int     late_requests = 0;
     int     restart_commits = 0;
+    int     write_phase = -1;
+    longint write_substep = -1;
+    longint substeps = 0;
+    int     edge_writes_taken = 0;
+    int     edge_writes_left = 0;
 
     function automatic longint commit_for(longint index);
         longint offset = index % 50;
@@ -127,18 +143,35 @@ module tb_sequencer;
             if (step_valid) begin
                 steps_run++;
                 if (!step_restart) begin
-                    if (step_index != 32'(last_step + 1)) begin errors++; $display("mismatch at line 124, time %0t", $time); end
-                end else if (step_index != 0) begin errors++; $display("mismatch at line 125, time %0t", $time); end
-                if (slow_offset != 6'(step_index % 50)) begin errors++; $display("mismatch at line 126, time %0t", $time); end
+                    if (step_index != 32'(last_step + 1)) begin errors++; $display("step index does not follow, time %0t", $time); end
+                end else if (step_index != 0) begin errors++; $display("restart step not at index 0, time %0t", $time); end
+                if (slow_offset != 6'(step_index % 50)) begin errors++; $display("slow offset, time %0t", $time); end
                 last_step = step_index;
                 for (int p = 0; p < CHANNELS; p++)
                     if (ext_value[p] != 32'(estimate[p])) begin
                         errors++;
                         if (errors < 5) $display("ext_value %0d: %0d expected %0d", p, $signed(ext_value[p]), estimate[p]);
                     end
-                if (bank != bank_next_before) begin errors++; $display("mismatch at line 133, time %0t", $time); end
+                if (bank != bank_next_before) begin errors++; $display("bank at the tick, time %0t", $time); end
             end
+            if (handover_late) begin errors++; $display("handover_late at %0t", $time); end
+        end
+
+        // Take the sources as written by phase 11, and keep them for a hand-over planned next
+        if (!solve_rst && substep_phase == 5'd12) begin
             for (int p = 0; p < CHANNELS; p++) sampled[p] = longint'($signed(source_value[p]));
+            if (next_valid && !next_restart && next_offset == 6'd1) begin
+                for (int p = 0; p < CHANNELS; p++) staged[p] = sampled[p];
+                if (write_substep == substeps && write_phase == 11) edge_writes_taken++;
+                if (write_substep == substeps && write_phase == 12) edge_writes_left++;
+            end
+        end
+
+        if (!solve_rst && substep_phase == 5'd17) substeps++;
+
+        if (!solve_rst && ext_next_ready != (substep_phase == 5'd17)) begin
+            errors++;
+            $display("ext_next_ready %b in phase %0d", ext_next_ready, substep_phase);
         end
 
         if (!solve_rst && substep_phase == 5'd1) begin
@@ -149,7 +182,7 @@ module tb_sequencer;
                     late_requests++;
                 else
                     early_requests++;
-                if (!request_since_edge) begin errors++; $display("mismatch at line 142, time %0t", $time); end
+                if (!request_since_edge) begin errors++; $display("swap waiting without a request, time %0t", $time); end
                 if (longint'(swap_commit_index) != expected_commit) begin
                     errors++;
                     $display("commit index %0d expected %0d", swap_commit_index, expected_commit);
@@ -158,7 +191,7 @@ module tb_sequencer;
             if (bank_next != bank_next_before) begin
                 swaps_committed++;
                 if (next_restart) begin
-                    if (!(waiting_before || request_since_edge)) begin errors++; $display("mismatch at line 151, time %0t", $time); end
+                    if (!(waiting_before || request_since_edge)) begin errors++; $display("restart committed a swap that was not requested, time %0t", $time); end
                     expected_last_swap = 0;
                     restart_commits++;
                 end else begin
@@ -178,7 +211,8 @@ module tb_sequencer;
             request_since_edge = 1'b0;
         end
 
-        if (!solve_rst && substep_phase == 5'd11 && next_valid) begin
+        // The operands of the planned step are complete in phase 17 only
+        if (!solve_rst && substep_phase == 5'd17 && next_valid) begin
             for (int p = 0; p < CHANNELS; p++) begin
                 if (estimate[p] == 64'sd2147483647 || estimate[p] == -64'sd2147483648) saturations++;
                 if (ext_operand_next[p] != 18'(estimate[p] >>> 14)) begin
@@ -186,11 +220,14 @@ module tb_sequencer;
                     if (errors < 5) $display("operand %0d: %h expected %h", p, ext_operand_next[p], 18'(estimate[p] >>> 14));
                 end
             end
+        end
+
+        if (!solve_rst && substep_phase == 5'd11 && next_valid) begin
             if (longint'(last_swap_index) != expected_last_swap) begin
                 errors++;
                 $display("last swap %0d expected %0d", last_swap_index, expected_last_swap);
             end
-            if (sequencer.swap_waiting && !bank_write_hold) begin errors++; $display("mismatch at line 182, time %0t", $time); end
+            if (sequencer.swap_waiting && !bank_write_hold) begin errors++; $display("bank writes open while a swap waits, time %0t", $time); end
         end
     end
 
@@ -241,6 +278,26 @@ module tb_sequencer;
     task automatic write_source(int channel, logic [31:0] value);
         @(negedge solve_clk);
         while (substep_phase <= 5'd5) @(negedge solve_clk);
+        strobe_source(channel, value);
+    endtask
+
+    // Write in phase 11 or 12 of the sub-step that plans step 50m + 1, either side of the source sampling
+    task automatic write_before_handover(int channel, logic [31:0] value);
+        logic [4:0] phase;
+        int waited;
+        phase = $urandom_range(1) ? 5'd11 : 5'd12;
+        waited = 0;
+        @(negedge solve_clk);
+        while (!(substep_phase == phase && next_valid && !next_restart && next_offset == 6'd1) && waited < 18 * 60) begin
+            @(negedge solve_clk);
+            waited++;
+        end
+        strobe_source(channel, value);
+    endtask
+
+    task automatic strobe_source(int channel, logic [31:0] value);
+        write_phase = int'(substep_phase);
+        write_substep = substeps;
         source_write = 1'b1;
         source_channel = 4'(channel);
         source_data = value;
@@ -272,7 +329,8 @@ module tb_sequencer;
         for (int round = 0; round < 60; round++) begin
             int action;
             action = $urandom_range(9);
-            if (action < 4) write_source($urandom_range(CHANNELS - 1), random_value());
+            if (action < 2) write_source($urandom_range(CHANNELS - 1), random_value());
+            else if (action < 4) write_before_handover($urandom_range(CHANNELS - 1), random_value());
             else if (action < 6) request_swap();
             else if (action == 6 && $urandom_range(3) == 0) begin
                 @(negedge solve_clk);
@@ -321,6 +379,8 @@ module tb_sequencer;
         expect_that(saturations > 0, "saturation exercised");
         $display("%0d requests before the cutoff, %0d after, %0d swaps committed by a restart", early_requests, late_requests, restart_commits);
         expect_that(early_requests > 0 && late_requests > 0, "requests on both sides of the cutoff");
+        $display("%0d source writes in phase 11 before a hand-over, %0d in phase 12", edge_writes_taken, edge_writes_left);
+        expect_that(edge_writes_taken > 0 && edge_writes_left > 0, "source writes on both sides of the sampling phase");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
