@@ -1,4 +1,4 @@
-# Gate capture, sub-step timing, extrapolator and supervisor
+# Gate capture, sub-step timing, channel extrapolator and supervisor
 
 GATE_BUILD := $(BUILD)/gate
 
@@ -13,20 +13,20 @@ FULL_TARGETS += ooc-gate
 # Out-of-context place and route of each unit, a third above its clocks
 GATE_OOC   := $(GATE_BUILD)/ooc
 GATE_SEEDS ?= 1 2 3 4
-GATE_UNITS := gate_capture_unit plant_sequencer extrapolator supervisor
+GATE_UNITS := gate_capture_unit plant_sequencer channel_extrapolator supervisor
 GATE_COMMA := ,
 
 GATE_RTL_gate_capture_unit := rtl/timing/cdc_sync.sv rtl/timing/cdc_mailbox.sv rtl/gate/gate_capture.sv \
                               rtl/gate/gate_capture_unit.sv
 GATE_RTL_plant_sequencer   := rtl/timing/plant_sequencer.sv
-GATE_RTL_extrapolator      := rtl/interface/extrapolator.sv
+GATE_RTL_channel_extrapolator := rtl/interface/channel_extrapolator.sv
 GATE_RTL_supervisor        := rtl/timing/cdc_sync.sv rtl/timing/cdc_mailbox.sv rtl/supervisor/clock_monitor.sv \
                               rtl/supervisor/supervisor.sv
 
 # sup_clk is 38.75 MHz +15% and mem_clk 100 MHz, each with a third of margin
 GATE_CLOCKS_gate_capture_unit := gate_clk=200,solve_clk=120
 GATE_CLOCKS_plant_sequencer   := solve_clk=120
-GATE_CLOCKS_extrapolator      := solve_clk=120
+GATE_CLOCKS_channel_extrapolator := solve_clk=120
 GATE_CLOCKS_supervisor        := sup_clk=60,gate_clk=200,solve_clk=120,mem_clk=134
 
 define GATE_OOC_UNIT
