@@ -4,7 +4,7 @@ Gate capture, timing and supervision
 Five units turn the controller's gate pins into one gate record per sub-step,
 count the plant's steps and choose its bank, extrapolate the external
 channels, and watch the clocks and faults. Gate capture runs on gate_clk, the
-timer, sequencer and extrapolator on solve_clk, and the supervisor on sup_clk.
+timer and sequencer on solve_clk, and the supervisor on sup_clk.
 Every signal that passes between these clocks goes through a synchronizer or
 a handshake mailbox, as listed under `Clock crossings`_.
 
@@ -203,50 +203,9 @@ All ports are on solve_clk.
 Extrapolator
 ------------
 
-``extrapolator`` holds the 16 source registers and computes ``E_p`` for the
-planned step during the sub-step before it, by the linear extrapolation of
-the data formats page. The sources (or the slow network's values where
-``slow_select`` is set) are sampled four channels per cycle, channel p in
-phase 1 + (p div 4) of the sub-step in which the step is planned. A source
-write strobed no later than the tick cycle of the sub-step in which step k - 1
-runs therefore counts for step k, one cycle more than a command gets. A write strobed in
-phases 1 to 3 reaches only the channels sampled after it. The product by 1311 is
-built from shifts and adds, and the unit uses no multiplier. At a hand-over
-the unit loads V(m) and adds the new increment twice, which saturates exactly
-as ``V(m) + 2 inc`` does.
-
-=========  ==============================================================
-Phase      Work
-=========  ==============================================================
-0          the plan for the next step is read
-1..4       sources sampled, V(m) - V(m-1) formed, four channels per cycle
-2..6       products by 1311 and the new increments
-7          E loaded with V(m) at a hand-over or restart
-8, 9       increment added (twice at a hand-over)
-10..17     ``ext_operand_next`` valid
-end of 17  E moves to ``ext_value`` and ``ext_operand``
-=========  ==============================================================
-
-================================  ===  =========================================================
-Port                              Dir  Meaning
-================================  ===  =========================================================
-``substep_phase[4:0]``            in   from ``substep_timer``
-``next_valid``                    in   from the sequencer
-``next_offset[5:0]``              in   from the sequencer
-``next_restart``                  in   from the sequencer
-``source_write``                  in   write strobe of register 0x00010 + p
-``source_channel[3:0]``           in   p
-``source_data[31:0]``             in   write data
-``source_value[15:0][31:0]``      out  register read-back
-``slow_select[15:0]``             in   take V(m) from the slow network (tie to 0)
-``slow_value[15:0][31:0]``        in   V(m) from the slow network (tie to 0)
-``ext_value[15:0][31:0]``         out  E(n) of the current step, for the scaler
-``ext_operand[15:0][17:0]``       out  E(n) >>> 14 of the current step
-``ext_operand_next[15:0][17:0]``  out  E(n+1) >>> 14 of the planned step
-``ext_next_ready``                out  high in phases 10..17, when ``ext_operand_next`` is valid
-================================  ===  =========================================================
-
-All ports are on solve_clk.
+The external channels are formed by ``channel_extrapolator``, one channel
+per cycle, inside the slow unit. Its phases, ports and source sampling rule
+are in the guide Slow network and external channels.
 
 Supervisor
 ----------

@@ -72,7 +72,7 @@ module channel_extrapolator (
             mode_plan   = RESTART;
             parity_plan = 1'b0;
         end else if (next_valid) begin
-            mode_plan   = (next_offset == 6'd2) ? HANDOVER : ADVANCE;
+            mode_plan   = mode_t'((next_offset == 6'd2) ? HANDOVER : ADVANCE);
             parity_plan = (next_offset == 6'd0) ? !parity : parity;
         end
         first_plan = next_valid && (next_restart || next_offset == 6'd0);
@@ -90,7 +90,7 @@ module channel_extrapolator (
     end
 
     // The pass starts in phase 0, so channel 15 is written by phase 16
-    assign mode_now    = (substep_phase == 5'd0) ? mode_plan : mode_held;
+    assign mode_now    = mode_t'((substep_phase == 5'd0) ? mode_plan : mode_held);
     assign parity_step = (substep_phase == 5'd0) ? parity_plan : parity;
 
     // ------------------------------------------------------------------ channel state

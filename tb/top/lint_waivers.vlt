@@ -21,12 +21,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'step_coun
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'terminal'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'safe_active'*"
 
-// Sequencer and extrapolator outputs that only the unit testbenches use
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'step_restart'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'bank_next'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'next_index'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'swap_commit_index'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'slow_offset'*"
+// Extrapolator outputs that only the unit testbenches use
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'ext_operand_next'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/dovetail_top.sv" -match "*'ext_next_ready'*"
 

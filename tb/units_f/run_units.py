@@ -21,9 +21,6 @@ ALL_RTL = [f for group in RTL.values() for f in group]
 
 LINT_TOPS = ["gate_capture_unit", "substep_timer", "plant_sequencer", "channel_extrapolator", "supervisor"]
 
-# channel_extrapolator belongs to the slow unit and does not elaborate under Icarus 13 (an enum ternary
-# without a cast), so its result is printed every run but not counted here
-ICARUS_SHOWN_ONLY = ["channel_extrapolator"]
 
 BENCHES = {
     "tb_gate_capture": ["rtl/timing/cdc_sync.sv", "rtl/gate/gate_capture.sv"],
@@ -164,12 +161,9 @@ def main():
     passed += len(LINT_TOPS) - lint_failures
     failed += lint_failures
 
-    counted = [top for top in LINT_TOPS if top not in ICARUS_SHOWN_ONLY]
-    elaborated = icarus(ROOT, build_dir, counted, "units")
+    elaborated = icarus(ROOT, build_dir, LINT_TOPS, "units")
     passed += elaborated
     failed += not elaborated
-    if not icarus(ROOT, build_dir, ICARUS_SHOWN_ONLY, "shown"):
-        print("  not counted: the owner of " + " ".join(ICARUS_SHOWN_ONLY) + " must add the casts", flush=True)
 
     for bench in BENCHES:
         print(f"build {bench}", flush=True)
