@@ -94,6 +94,10 @@ Bench::~Bench() {
     if (const char* folder = std::getenv("TB_COVERAGE_DIR"))
         context_->coveragep()->write((std::string(folder) + "/bench" + std::to_string(count++) + ".dat").c_str());
 #endif
+    // Keep the model and its context alive until the process ends: deleting them once hung in
+    // VerilatedContextImp::scopeErase on the context mutex (Verilator 5.046), which stalls a whole run
+    static_cast<void>(top_.release());
+    static_cast<void>(context_.release());
 }
 
 void Bench::check(bool ok, const std::string& what) {
