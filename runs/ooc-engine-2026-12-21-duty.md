@@ -192,6 +192,21 @@ not build, because Verilator stops on PINMISSING for each new port:
 %Warning-PINMISSING: rtl/top/dovetail_top.sv:339:21: Instance has missing pin: 'export_valid'
 ```
 
+## Whole image
+
+`make synth pack` on a98ba76, whose flow reads CCU2C from its simulation model, so the
+lane adders fall back to plain adds:
+
+```
+synth: LUT equivalent   52397 of  83640 ( 62.6%)
+synth: MULT18X18D      138 of    156 ( 88.5%)
+pack: TRELLIS_COMB     54633/  83640  65%
+```
+
+The continuous-integration record of 5da3901 had 60,514 and 63,486. With `read_slang
+--blackboxed-module CCU2C -DENGINE_CARRY_CELLS` in the whole-image flow each engine would
+take about 770 LUT4 less again. The image was not placed and routed.
+
 ## Not checked
 
 The duty output is checked for range only, because the model does not report `NU`. No
