@@ -23,7 +23,7 @@ engine-lint:
 $(ENGINE_TB): $(ENGINE_RTL) tb/engine/engine_tb.cpp $(ENGINE_MODEL)
 	@mkdir -p $(ENGINE_BUILD)/tb
 	rm -f $@
-	verilator --cc --exe --build -j 2 --top-module fast_engine --Mdir $$(realpath $(ENGINE_BUILD)/tb) \
+	verilator --cc --exe --build -j 2 -DENGINE_TB --top-module fast_engine --Mdir $$(realpath $(ENGINE_BUILD)/tb) \
 	  -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model/include" \
 	  -LDFLAGS "$(abspath $(ENGINE_MODEL))" \
 	  $(ENGINE_RTL) $(CURDIR)/tb/engine/engine_tb.cpp

@@ -507,7 +507,12 @@ module fast_engine
   logic [4:0]        row_shift [16];
   logic [7:0][33:0]  unit_delta;
   logic [7:0]        unit_round, unit_big, unit_sign;
+  // The unit testbench reads the column operands of every step
+`ifdef ENGINE_TB
   logic [7:0][17:0]  column_operand /* verilator public_flat_rd */;
+`else
+  logic [7:0][17:0]  column_operand;
+`endif
   logic [17:0]       operand [2];
   logic [31:0]       init_value;
   logic              low_early, high_early, prev_early;
