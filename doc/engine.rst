@@ -219,8 +219,8 @@ run 7 legs with 1 link and 6 legs with 2 links, all 16 states and 4 externals, a
 that every step delivers its states 27 cycles after its tick and 18 cycles after the
 previous step.
 
-The eight leg and link operands (columns 16 to 23) are read from the engine at every
-``state_valid`` and compared with the model's operands of that step, because a one-count
+The eight leg and link operands (columns 16 to 23) are read from the engine (public to
+Verilator only when ``ENGINE_TB`` is defined) at every ``state_valid`` and compared with the model's operands of that step, because a one-count
 error in an operand often vanishes in the shifted state.
 
 The state export is compared in every cycle. Every step must start a stream in its

@@ -183,9 +183,13 @@ capacity runs of 20,000 sub-steps passed.
 
 ## Top-level testbench
 
-`make tb-test` on 7a75752 passed with 153 passed, 0 failed, the count of the last
-record, with the six new engine ports left open (`.export_valid ()` and so on) in a
-local copy of `rtl/top/dovetail_top.sv` that was not committed. Without them the top does
+`make tb-test` passed on 7a75752 and again on 9308b42 with 153 passed, 0 failed, the
+count of the last record, with the six new engine ports left open (`.export_valid ()`
+and so on) in a local copy of `rtl/top/dovetail_top.sv` that was not committed. On
+d353d63, where the column operands carried a `public_flat_rd` attribute in every build,
+the top-level testbench stopped twice after the checks of the `latency` scenario with
+every thread waiting on a futex, and was ended by hand. The cause was not found. Since
+9308b42 the attribute applies only to the unit testbench build (`-DENGINE_TB`). Without them the top does
 not build, because Verilator stops on PINMISSING for each new port:
 
 ```
