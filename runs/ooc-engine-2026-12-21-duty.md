@@ -183,14 +183,33 @@ capacity runs of 20,000 sub-steps passed.
 
 ## Top-level testbench
 
-`make tb-test` on 7a75752 passed with 153 passed, 0 failed, the count of the last
-record, with the six new engine ports left open (`.export_valid ()` and so on) in a
-local copy of `rtl/top/dovetail_top.sv` that was not committed. Without them the top does
+`make tb-test` passed on 7a75752 and again on 9308b42 with 153 passed, 0 failed, the
+count of the last record, with the six new engine ports left open (`.export_valid ()`
+and so on) in a local copy of `rtl/top/dovetail_top.sv` that was not committed. On
+d353d63, where the column operands carried a `public_flat_rd` attribute in every build,
+the top-level testbench stopped twice after the checks of the `latency` scenario with
+every thread waiting on a futex, and was ended by hand. The cause was not found. Since
+9308b42 the attribute applies only to the unit testbench build (`-DENGINE_TB`). Without them the top does
 not build, because Verilator stops on PINMISSING for each new port:
 
 ```
 %Warning-PINMISSING: rtl/top/dovetail_top.sv:339:21: Instance has missing pin: 'export_valid'
 ```
+
+## Whole image
+
+`make synth pack` on a98ba76, whose flow reads CCU2C from its simulation model, so the
+lane adders fall back to plain adds:
+
+```
+synth: LUT equivalent   52397 of  83640 ( 62.6%)
+synth: MULT18X18D      138 of    156 ( 88.5%)
+pack: TRELLIS_COMB     54633/  83640  65%
+```
+
+The continuous-integration record of 5da3901 had 60,514 and 63,486. With `read_slang
+--blackboxed-module CCU2C -DENGINE_CARRY_CELLS` in the whole-image flow each engine would
+take about 770 LUT4 less again. The image was not placed and routed.
 
 ## Not checked
 
