@@ -2,6 +2,9 @@
 
 FLOW_DIR      := $(BUILD)/flow
 RTL_SOURCES    = $(shell sed -e 's/#.*//' rtl/sources.f)
+# The engine builds its row adders from CCU2C cells that synthesis must keep as they are
+SYNTH_DEFINES := --blackboxed-module CCU2C -DENGINE_CARRY_CELLS
+
 # Memory images read by $$readmemh, named relative to the top of the tree
 RTL_DATA       = rtl/slow/sine_quarter.hex
 LPF_FILES      = $(wildcard constraints/*.lpf)
@@ -23,7 +26,7 @@ FORCE:
 # Redo a stage only when the content of its inputs changes
 $(FLOW_DIR)/synth.sig: FORCE
 	@mkdir -p $(@D)
-	@cat rtl/sources.f $(RTL_SOURCES) $(RTL_DATA) flow/synth.ys | sha256sum > $@.new
+	@{ cat rtl/sources.f $(RTL_SOURCES) $(RTL_DATA) flow/synth.ys; echo '$(SYNTH_DEFINES)'; } | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -31,7 +34,7 @@ $(FLOW_DIR)/dovetail.json: $(FLOW_DIR)/synth.sig
 	@echo "synth: yosys synth_ecp5 on $(words $(RTL_SOURCES)) files"
 	ln -sfn $(CURDIR)/rtl $(FLOW_DIR)/rtl
 	cd $(FLOW_DIR) && TMPDIR=/tmp yosys -q -l synth.log \
-	    -p "read_slang --allow-lib-module-redef $(ECP5_CELLS) $(addprefix $(CURDIR)/,$(RTL_SOURCES)) --top dovetail_top" \
+	    -p "read_slang --allow-lib-module-redef $(SYNTH_DEFINES) $(ECP5_CELLS) $(addprefix $(CURDIR)/,$(RTL_SOURCES)) --top dovetail_top" \
 	    -p "script $(CURDIR)/flow/synth.ys"
 	$(PYTHON) scripts/flow_report.py synth $(FLOW_DIR)/synth.log
 
