@@ -13,5 +13,5 @@ budget-test:
 
 budget: $(BUDGET_PACK)
 	@mkdir -p $(BUDGET_BUILD)
-	$(PYTHON) scripts/unit_budget.py --pack $(BUDGET_PACK) --netlist $(BUILD)/flow/dovetail.json \
+	$(PYTHON) scripts/unit_budget.py --pack $(BUDGET_PACK) --netlist $(BUILD)/flow/dovetail.json --listed flow/budget_miss.txt \
 	    > $(BUDGET_BUILD)/budget.txt; status=$$?; cat $(BUDGET_BUILD)/budget.txt; exit $$status

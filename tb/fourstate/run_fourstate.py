@@ -78,6 +78,10 @@ def plant(fault, work):
 def build(root, work, timeouts):
     """Elaborate the RTL with slang into plain Verilog, then compile it with Icarus."""
     os.makedirs(work, exist_ok=True)
+    # Memory images are named relative to the top of the tree, as the synthesis flow sees them
+    link = os.path.join(work, "rtl")
+    if not os.path.islink(link):
+        os.symlink(os.path.join(root, "rtl"), link)
     sources = " ".join(read_sources(root))
     elaborated = os.path.join(work, "dovetail_top.v")
     script = (f"read_slang --no-proc --keep-hierarchy -U SYNTHESIS --allow-lib-module-redef -v {CELLS_BB} "
