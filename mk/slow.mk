@@ -12,6 +12,7 @@ SLOW_TB := tb/slow/tb_slow_harness.sv tb/slow/tb_slow.cpp tb/slow/run_tests.py t
 slow-test: $(MODEL_LIBRARY) $(PLANT_DIR)/coupled.load $(PLANT_DIR)/inverter_rl.load $(PLANT_DIR)/coupled.stim \
            $(PLANT_DIR)/slow_ac_check.load
 	@echo "slow-test: sine table against its generator"
+	@mkdir -p $(SLOW_BUILD)
 	$(PYTHON) rtl/slow/make_sine_rom.py $(SLOW_BUILD)/sine_quarter.hex
 	cmp rtl/slow/sine_quarter.hex $(SLOW_BUILD)/sine_quarter.hex
 	@echo "slow-test: out-of-context checker on committed bad reports"
