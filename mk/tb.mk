@@ -4,9 +4,9 @@ TB_BUILD := $(BUILD)/tb
 TB_TOP := $(TB_BUILD)/top/Vtb_harness
 TB_DECODER := $(TB_BUILD)/decoder/decoder_test
 TB_RTL = $(shell sed -e 's/#.*//' rtl/sources.f)
-TB_SOURCES := tb/top/tb_top.cpp tb/top/bench.cpp tb/top/link_decoder.cpp \
+TB_SOURCES := tb/top/tb_top.cpp tb/top/bench.cpp tb/top/link_decoder.cpp tb/sdram/sdram_model.cpp \
   $(addprefix tb/top/host/,net.cpp rgmii_phy.cpp host_client.cpp protocol_cases.cpp probes.cpp host_bench.cpp scenarios.cpp)
-TB_CXXFLAGS := -O2 -std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/tb/top -I$(CURDIR)/tb/top/host
+TB_CXXFLAGS := -O2 -std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/tb/top -I$(CURDIR)/tb/top/host -I$(CURDIR)/tb/sdram
 
 .PHONY: tb-prims tb-decoder tb-build tb-test tb-full tb-coverage
 
@@ -31,7 +31,7 @@ tb-decoder: $(TB_DECODER)
 	@echo "tb-decoder: link decoder against the model's frame builder"
 	$(TB_DECODER)
 
-$(TB_TOP): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/bench.hpp tb/top/link_decoder.hpp $(wildcard tb/top/host/*.hpp) $(MODEL_LIBRARY)
+$(TB_TOP): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/bench.hpp tb/top/link_decoder.hpp tb/sdram/sdram_model.hpp $(wildcard tb/top/host/*.hpp) $(MODEL_LIBRARY)
 	@mkdir -p $(@D)
 	@echo "tb-build: verilating dovetail_top with DOVETAIL_TB"
 	verilator --cc --exe --build -j 2 --timescale 1ns/1ps -DDOVETAIL_TB --top-module tb_harness \
@@ -41,6 +41,18 @@ $(TB_TOP): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/ben
 	  || { tail -40 $(@D)/verilate.log; exit 1; }
 
 tb-build: $(TB_TOP)
+
+# Same image with a scope ring of 2^14 words, for the overwritten-record scenario
+TB_SMALL := $(TB_BUILD)/small/Vtb_harness
+
+$(TB_SMALL): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/bench.hpp tb/top/link_decoder.hpp tb/sdram/sdram_model.hpp $(wildcard tb/top/host/*.hpp) $(MODEL_LIBRARY)
+	@mkdir -p $(@D)
+	@echo "tb-build: verilating dovetail_top with a 2^14-word scope ring"
+	verilator --cc --exe --build -j 2 --timescale 1ns/1ps -DDOVETAIL_TB -DTB_SCOPE_ADDR_BITS=14 --top-module tb_harness \
+	  -y tb/prims --Mdir $(@D) -o Vtb_harness \
+	  -CFLAGS "$(TB_CXXFLAGS) -DTB_SCOPE_ADDR_BITS=14" -LDFLAGS "$(abspath $(MODEL_LIBRARY))" \
+	  $(TB_RTL) tb/top/tb_harness.sv $(addprefix $(CURDIR)/,$(TB_SOURCES)) > $(@D)/verilate.log 2>&1 \
+	  || { tail -40 $(@D)/verilate.log; exit 1; }
 
 tb-test: tb-prims tb-decoder $(TB_TOP) plants
 	@echo "tb-test: short runs of every scenario"
@@ -53,7 +65,7 @@ tb-full: tb-prims tb-decoder $(TB_TOP) plants plants-full
 # Line coverage of the RTL over the short scenarios
 TB_COVERAGE := $(TB_BUILD)/coverage
 
-$(TB_COVERAGE)/Vtb_harness: $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/bench.hpp tb/top/link_decoder.hpp $(MODEL_LIBRARY)
+$(TB_COVERAGE)/Vtb_harness: $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/bench.hpp tb/top/link_decoder.hpp tb/sdram/sdram_model.hpp $(MODEL_LIBRARY)
 	@mkdir -p $(@D)
 	@echo "tb-coverage: verilating with line coverage"
 	verilator --cc --exe --build -j 2 --coverage-line --timescale 1ns/1ps -DDOVETAIL_TB --top-module tb_harness \

@@ -151,6 +151,8 @@ void Bench::set_drift(Clock clock, double ppm) {
     std::vector<Clock> group{clock};
     if (clock == kGate || clock == kSolve)
         group = {kGate, kSolve};
+    if (clock == kEth || clock == kEthTxc)
+        group = {kEth, kEthTxc};
     for (Clock member : group) {
         ClockState& state = clocks_[member];
         state.origin = state.origin + state.edges * state.half_fs * state.scale;
@@ -161,9 +163,15 @@ void Bench::set_drift(Clock clock, double ppm) {
 }
 
 void Bench::shift_phase(Clock clock, int64_t delta_fs) {
-    ClockState& state = clocks_[clock];
-    state.origin += delta_fs;
-    state.next = std::llround(state.origin + (state.edges + 1) * state.half_fs * state.scale);
+    // Move the RGMII transmit clock with eth_clk, to keep its 90 degrees
+    std::vector<Clock> group{clock};
+    if (clock == kEth || clock == kEthTxc)
+        group = {kEth, kEthTxc};
+    for (Clock member : group) {
+        ClockState& state = clocks_[member];
+        state.origin += delta_fs;
+        state.next = std::llround(state.origin + (state.edges + 1) * state.half_fs * state.scale);
+    }
 }
 
 void Bench::stop_clock(Clock clock) {
@@ -236,9 +244,28 @@ void Bench::step_clocks() {
     top_->sup_clk = clocks_[kSup].level;
     if (phy_drive)
         phy_drive(now_, *top_);
+    uint64_t dq = 0;
+    top_->sdram_model_drives = sdram.dq_output(uint64_t(now_ / 1000), dq);
+    top_->sdram_model_dq = dq;
     top_->eval();
     if (phy_sample)
         phy_sample(now_, *top_);
+
+    // Clock the SDRAM model on sdram_clk rising, which is mem_clk falling
+    if (edge[kMem] < 0) {
+        sdram::Pins pins;
+        pins.cke = top_->sdram_cke;
+        pins.cs_n = top_->sdram_cs_n;
+        pins.ras_n = top_->sdram_ras_n;
+        pins.cas_n = top_->sdram_cas_n;
+        pins.we_n = top_->sdram_we_n;
+        pins.dqm = top_->sdram_dqm;
+        pins.ba = top_->sdram_ba;
+        pins.a = top_->sdram_a;
+        pins.dq = top_->sdram_dq_pins;
+        pins.fpga_drives = top_->sdram_fpga_drives;
+        sdram.clock_edge(uint64_t(now_ / 1000), pins);
+    }
 
     if (edge[kGate])
         on_gate_edge();
@@ -882,6 +909,13 @@ void Bench::model_write(uint32_t address, uint32_t data, Apply apply) {
 
 void Bench::restart_plant() {
     write(dovetail::reg::kCommand, dovetail::reg::kCommandRestart, Apply::kAtRestart);
+}
+
+bool Bench::sdram_clean(int shown) {
+    const auto& list = sdram.errors();
+    for (size_t index = 0; index < list.size() && index < size_t(shown); index++)
+        std::printf("  SDRAM model: %s\n", list[index].c_str());
+    return sdram.error_count() == 0;
 }
 
 }  // namespace tb

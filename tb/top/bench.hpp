@@ -13,6 +13,7 @@
 
 #include "dovetail/model.hpp"
 #include "link_decoder.hpp"
+#include "sdram_model.hpp"
 
 class Vtb_harness;
 class VerilatedContext;
@@ -154,6 +155,8 @@ public:
     int64_t last_good_frame_fs = -1;
 
     dovetail::Model model;
+    sdram::Model sdram;
+    bool sdram_clean(int shown = 5);
     dovetail::FrameBuilder safe_table;
     std::vector<Word> words;
     std::map<uint64_t, int64_t> step_tick_fs;            // sequence -> tick time

@@ -21,6 +21,20 @@ module tb_harness (
     output logic        rgmii_tx_ctl,
     output logic        phy_reset_n,
 
+    output logic        sdram_clk,
+    output logic        sdram_cke,
+    output logic        sdram_cs_n,
+    output logic        sdram_ras_n,
+    output logic        sdram_cas_n,
+    output logic        sdram_we_n,
+    output logic        sdram_dqm,
+    output logic [1:0]  sdram_ba,
+    output logic [12:0] sdram_a,
+    input  logic [39:0] sdram_model_dq,
+    input  logic        sdram_model_drives,
+    output logic [39:0] sdram_dq_pins,
+    output logic        sdram_fpga_drives,
+
     input  logic        reg_req,
     input  logic        reg_we,
     input  logic [19:0] reg_addr,
@@ -57,7 +71,9 @@ module tb_harness (
     output logic        probe_set_taken,
     output logic [15:0] probe_live_word0,
     output logic [5:0]  probe_frame_position,
-    output logic [3:0]  probe_deglitch_gate
+    output logic [3:0]  probe_deglitch_gate,
+    output logic        probe_host_alive,
+    output logic        probe_host_timeout
 );
 
     wire [7:0] link_data_pins;
@@ -84,15 +100,15 @@ module tb_harness (
         .mdc          (),
         .mdio         (mdio),
         .phy_reset_n  (phy_reset_n),
-        .sdram_clk    (),
-        .sdram_cke    (),
-        .sdram_cs_n   (),
-        .sdram_ras_n  (),
-        .sdram_cas_n  (),
-        .sdram_we_n   (),
-        .sdram_dqm    (),
-        .sdram_ba     (),
-        .sdram_a      (),
+        .sdram_clk    (sdram_clk),
+        .sdram_cke    (sdram_cke),
+        .sdram_cs_n   (sdram_cs_n),
+        .sdram_ras_n  (sdram_ras_n),
+        .sdram_cas_n  (sdram_cas_n),
+        .sdram_we_n   (sdram_we_n),
+        .sdram_dqm    (sdram_dqm),
+        .sdram_ba     (sdram_ba),
+        .sdram_a      (sdram_a),
         .sdram_dq     (sdram_dq),
         .tb_gate_clk   (gate_clk),
         .tb_solve_clk  (solve_clk),
@@ -110,11 +126,21 @@ module tb_harness (
         .tb_reg_rdata  (reg_rdata)
     );
 
+`ifdef TB_SCOPE_ADDR_BITS
+    // Shrink the scope's ring so that a record can pass the top of memory in a short run
+    defparam dut.capture.ADDR_BITS = `TB_SCOPE_ADDR_BITS;
+`endif
+
     // Two-state simulation cannot see high impedance, so take the enable from the driver
     assign link_enabled = !dut.link_disable;
     assign link_data    = link_data_pins;
     assign link_clk     = link_clk_pin;
     assign link_frame   = link_frame_pin;
+
+    // SDRAM data bus, driven by the model when it reads and by the controller's pin cells otherwise
+    assign sdram_dq          = sdram_model_drives ? sdram_model_dq : 40'bz;
+    assign sdram_dq_pins     = sdram_dq;
+    assign sdram_fpga_drives = dut.sdram.pins.dq_enable[0];
 
     // Internal probes, read only
     assign probe_tick         = dut.substep_tick;
@@ -144,6 +170,10 @@ module tb_harness (
     assign probe_live_word0     = dut.link.set_cdc.live_word[0];
     assign probe_frame_position = dut.link.tx.builder.position;
     assign probe_deglitch_gate  = dut.gates.deglitch_gate;
+
+    // Host watchdog
+    assign probe_host_alive   = dut.host_alive;
+    assign probe_host_timeout = dut.host_timeout;
 
     for (genvar engine = 0; engine < 4; engine++) begin : engine_probe
         assign probe_step_done[engine]  = dut.engine_[engine].step_done;

@@ -33,11 +33,11 @@ Options options;
 int total_passed = 0;
 int total_failed = 0;
 
-std::vector<RegisterWrite> image(const std::string& plant) {
+std::vector<RegisterWrite> image(const std::string& plant, bool slow_bank = false) {
     // Drop the slow-network bank, so both sides take external inputs from the source registers
     std::vector<RegisterWrite> writes;
     for (const auto& write : dovetail::read_load_image(options.plants + "/" + plant + ".load"))
-        if (write.address < reg::kSlowBank)
+        if (slow_bank || write.address < reg::kSlowBank)
             writes.push_back(write);
     return writes;
 }
@@ -198,6 +198,7 @@ struct LatencyStages {
     int stamp = -1;
     int channels = 0;
     int64_t state_change = 0;
+    uint32_t changed = 0;           // channels whose words differ, one bit each
 };
 
 void watch_strobes(Bench& bench, LatencyTrace& trace) {
@@ -229,14 +230,15 @@ void watch_strobes(Bench& bench, LatencyTrace& trace) {
 // benches, open pin 0 just before the given sample of a record. Every point
 // starts from a restart, so the two benches hold equal states up to the edge.
 void latency_script(Bench& bench, bool with_edge, const std::vector<LatencyPoint>& plan,
-                    const std::function<void(size_t, LatencyTrace&)>& done) {
+                    const std::function<void(size_t, LatencyTrace&)>& done,
+                    const std::vector<std::pair<int, int>>& sources = {{0, 0}}) {
     LatencyTrace trace;
     watch_strobes(bench, trace);
     const auto plant = image("inverter_rl");
 
     bench.set_deglitch(15);
     bench.calibrate();
-    bench.configure_outputs({{0, 0}}, 0x1ffff);
+    bench.configure_outputs(sources, 0x1ffff);
     bench.start_plant(plant);
 
     std::string condition = plan.front().condition;
@@ -257,7 +259,7 @@ void latency_script(Bench& bench, bool with_edge, const std::vector<LatencyPoint
                     // The registers are back at their reset values and the plant must be loaded again
                     bench.model = dovetail::Model();
                     bench.set_deglitch(15);
-                    bench.configure_outputs({{0, 0}}, 0x1ffff);
+                    bench.configure_outputs(sources, 0x1ffff);
                 }
                 bench.calibrate();
                 bench.start_plant(plant);
@@ -346,13 +348,16 @@ LatencyStages trace_latency(const LatencyTrace& with, const LatencyTrace& withou
             changed[key.first] = key.second;
     }
     stages.first = INT64_MAX;
-    for (int64_t start : changed)
+    for (int channel = 0; channel < 32; channel++) {
+        const int64_t start = changed[channel];
         if (start > 0) {
+            stages.changed |= 1u << channel;
             stages.channels++;
             stages.word_start = std::max(stages.word_start, start);
             stages.first = std::min(stages.first, start + 16 * 5 * kNs - edge);
             stages.last = std::max(stages.last, start + 16 * 5 * kNs - edge);
         }
+    }
     if (!stages.channels)
         stages.first = 0;
     return stages;
@@ -1003,6 +1008,74 @@ void scenario_drift(Bench& bench) {
     summary(bench);
 }
 
+// Every link channel on the states of engine 0, word for word with the model
+void scenario_export_link(Bench& bench) {
+    plant_run(bench, "inverter_rl", "", options.full ? 4000 : 400, {0}, false);
+}
+
+// Gate-to-analog latency with every link channel on the states of engine 0, traced as in the latency scenario
+void scenario_export_latency(Bench& bench) {
+    const auto plan = latency_plan(false);
+    const auto sources = state_sources({0});
+    std::printf("  %zu edge positions at D = 15, channel c on state c mod 16 of engine 0\n", plan.size());
+
+    std::printf("  run without the edges\n");
+    Bench reference("export latency reference");
+    std::vector<LatencyTrace> without(plan.size());
+    latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); },
+                   sources);
+    bench.absorb(reference);
+
+    std::printf("  run with the edges\n");
+    int64_t worst = 0, best = INT64_MAX;
+    int bad = 0;
+    uint32_t changed = 0;
+    latency_script(bench, true, plan, [&](size_t index, LatencyTrace& trace) {
+        const LatencyPoint& point = plan[index];
+        const LatencyStages stages = trace_latency(trace, without[index]);
+        const bool traced = stages.close && stages.read && stages.state && stages.set && stages.take;
+        // Channels 0 and 16 read leg A current, which the edge changes in the first step after it
+        const bool ok = traced && (stages.changed & 0x10001) == 0x10001 && stages.stamp == point.position &&
+                        stages.last <= 1500 * kNs;
+        char text[240];
+        std::snprintf(text, sizeof text, "%s sample %d: %d channels changed (mask %08x), first word ends %.1f, last %.1f ns",
+                      point.condition.c_str(), point.position, stages.channels, stages.changed,
+                      double(stages.first) / kNs, double(stages.last) / kNs);
+        if (!ok) {
+            bad++;
+            bench.error(std::string("export latency ") + text);
+        } else {
+            std::printf("  latency %s\n", text);
+        }
+        changed |= stages.changed;
+        worst = std::max(worst, stages.last);
+        best = std::min(best, stages.last);
+    });
+    char text[200];
+    std::snprintf(text, sizeof text, "latency with 32 channels on engine 0 over %zu points: %.1f to %.1f ns, limit 1500 ns",
+                  plan.size(), double(best) / kNs, double(worst) / kNs);
+    bench.check(bad == 0 && worst > 0 && worst <= 1500 * kNs, text);
+    std::printf("  channels changed by an edge in some point: mask %08x\n", changed);
+    summary(bench);
+}
+
+// Every link channel on a node of the coupled plant's slow network, word for word with the model
+void scenario_export_nodes(Bench& bench) {
+    std::vector<std::pair<int, int>> nodes;
+    for (int channel = 0; channel < 32; channel++)
+        nodes.push_back({128 + channel % 7, 0});
+    bench.calibrate();
+    bench.configure_outputs(nodes, 0x4000);
+    bench.start_plant(image("coupled", true));
+    bench.schedule_gates(stimulus("coupled").gates, bench.now());
+    const int substeps = options.full ? 4000 : 400;
+    std::printf("  running coupled with its slow network for %d sub-steps, channel c on node c mod 7\n", substeps);
+    bench.run_substeps(substeps);
+    bench.check(bench.link_interruptions() == 0,
+                "link kept its frames (" + std::to_string(bench.link_interruptions()) + " interruptions)");
+    summary(bench);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1034,6 +1107,9 @@ int main(int argc, char** argv) {
         {"restart_swap", scenario_restart_swap},
         {"deglitch", scenario_deglitch},
         {"drift", scenario_drift},
+        {"export_link", scenario_export_link},
+        {"export_latency", scenario_export_latency},
+        {"export_nodes", scenario_export_nodes},
     };
 
     // Scenarios through the host port, each on a bench with the PHY on its pins
@@ -1064,11 +1140,22 @@ int main(int argc, char** argv) {
                 return bench.top()->probe_tick && bench.top()->probe_step_valid ? int64_t(bench.top()->probe_step_index) : -1;
             };
             host.tripped = [&] { return bench.top()->trip_n != 3; };
+#ifdef TB_SCOPE_ADDR_BITS
+            host.memory_words = 1u << TB_SCOPE_ADDR_BITS;
+#endif
+            host.alive = [&] { return bool(bench.top()->probe_host_alive); };
+            host.timed_out = [&] { return bool(bench.top()->probe_host_timeout); };
+            host.flip_sdram_bits = [&](unsigned bank, unsigned row, unsigned column, uint64_t mask) {
+                bench.sdram.flip_bits(bank, row, column, mask);
+            };
             body(bench, host);
+            bench.check(bench.sdram_clean(), "SDRAM model saw no timing or command fault (" +
+                                                 std::to_string(bench.sdram.error_count()) + " found)");
             bench.phy_next_fs = nullptr;
             bench.phy_drive = nullptr;
             bench.phy_sample = nullptr;
             bench.step_hook = nullptr;
+            bench.edge_hook = nullptr;
         }});
     }
 

@@ -139,9 +139,12 @@ bool HostBench::configure_outputs(const std::vector<std::pair<int, int>>& source
         scaler.push_back({0x103u + 4 * channel, 0});
         safe.push_back({0x200u + channel, uint32_t(0x0800 + 0x0111 * channel)});
     }
-    bool ok = write_block(scaler) && write_block(safe);
+    // Note the new safe values before they go out, because the design shows each one as soon as it
+    // takes it, and hold the nibble check off until the last one has gone out
     for (int channel = 0; channel < 32; channel++)
         bench.note_safe_value(channel, uint16_t(safe[size_t(channel)].second), INT64_MAX);
+    bench.safe_values_written_fs = INT64_MAX / 2;
+    bool ok = write_block(scaler) && write_block(safe);
 
     // The old safe values may show until 2.2 us after the last answer
     for (int channel = 0; channel < 32; channel++)

@@ -83,6 +83,8 @@ public:
     std::function<bool()> solve_reset;
     std::function<int64_t()> tick_step;
     std::function<bool()> tripped;
+    std::function<bool()> alive;              // host_alive in this solve_clk cycle
+    std::function<bool()> timed_out;          // host_timeout
 
     // Host operations through the pins
     bool connect();

@@ -1,6 +1,7 @@
 // Top-level scenarios through the host port
 
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <map>
 #include <string>
@@ -473,6 +474,17 @@ void host_watchdog(Bench& bench, HostBench& host) {
         return;
     bench.schedule_gates(dovetail::read_stimulus(options.plants + "/inverter_rl.stim").gates, bench.now());
 
+    // Watch the last host_alive pulse and the rise of host_timeout on solve_clk
+    int64_t last_alive_fs = -1, detection_fs = -1;
+    bench.edge_hook = [&](tb::Clock clock, int direction) {
+        if (clock != tb::kSolve || direction < 0)
+            return;
+        if (host.alive && host.alive())
+            last_alive_fs = bench.now();
+        if (host.timed_out && host.timed_out() && detection_fs < 0)
+            detection_fs = bench.now();
+    };
+
     // Requests 10 us apart keep a 30 us watchdog quiet
     const uint32_t timeout_us = 30;
     host.write(reg::kWatchdog, {timeout_us}, tb::Apply::kNever);
@@ -483,7 +495,8 @@ void host_watchdog(Bench& bench, HostBench& host) {
         host.read(reg::kStatus);
         last_answer = bench.now();
     }
-    bench.check((host.read(reg::kFaults) & dovetail::fault::kWatchdog) == 0, "no watchdog fault while requests flow");
+    bench.check((host.read(reg::kFaults) & dovetail::fault::kWatchdog) == 0 && detection_fs < 0,
+                "no watchdog fault and no host_timeout while requests flow");
     last_sent = bench.now();
     host.read(reg::kStatus);
     last_answer = bench.now();
@@ -499,12 +512,18 @@ void host_watchdog(Bench& bench, HostBench& host) {
     host.run_until([&] { return bench.now() >= latest; }, 40 * kUs);
     bench.expect_safe_state(true);
     bench.run_for(int64_t(timeout_us) * kUs);
-    const double safe = bench.first_safe_frame_fs < 0 ? -1 : double(bench.first_safe_frame_fs - latest) / kNs;
-    const double trip = bench.first_trip_fs < 0 ? -1 : double(bench.first_trip_fs - latest) / kNs;
-    bench.check(bench.first_safe_frame_fs > earliest && safe <= 10000,
-                "first safe frame " + std::to_string(safe) + " ns after the latest time-out, limit 10000 ns");
-    bench.check(bench.first_trip_fs > earliest && trip <= 10000,
-                "trip " + std::to_string(trip) + " ns after the latest time-out, limit 10000 ns");
+    bench.edge_hook = nullptr;
+
+    // Detection is the cycle in which host_timeout rises, 90 T + 2 cycles after the last host_alive
+    const double cycle_ns = 1000.0 / 90.0;
+    const double counted = detection_fs < 0 || last_alive_fs < 0 ? -1 : double(detection_fs - last_alive_fs) / kNs / cycle_ns;
+    bench.check(detection_fs > earliest && std::abs(counted - (90.0 * timeout_us + 2)) < 0.5,
+                "host_timeout rose " + std::to_string(counted) + " solve_clk cycles after the last host_alive, " +
+                    std::to_string(90 * timeout_us + 2) + " expected");
+    const double safe = bench.first_safe_frame_fs < 0 || detection_fs < 0 ? -1 : double(bench.first_safe_frame_fs - detection_fs) / kNs;
+    const double trip = bench.first_trip_fs < 0 || detection_fs < 0 ? -1 : double(bench.first_trip_fs - detection_fs) / kNs;
+    bench.check(safe >= 0 && safe <= 10000, "first safe frame " + std::to_string(safe) + " ns after detection, limit 10000 ns");
+    bench.check(trip >= 0 && trip <= 10000, "trip " + std::to_string(trip) + " ns after detection, limit 10000 ns");
 
     // Host requests alone do not restart the plant
     const uint32_t faults = host.read(reg::kFaults);
@@ -516,9 +535,10 @@ void host_watchdog(Bench& bench, HostBench& host) {
 
     // Restart on command, and compare with the model again from the restart step
     host.write(reg::kWatchdog, {0}, tb::Apply::kNever);
+    // Clear the safe expectation first, because the restart ends the safe frames before its answer arrives
     bench.resume_at_restart = true;
-    host.write(reg::kCommand, {reg::kCommandFaultClear | reg::kCommandRestart}, tb::Apply::kAtRestart);
     bench.expect_safe_state(false);
+    host.write(reg::kCommand, {reg::kCommandFaultClear | reg::kCommandRestart}, tb::Apply::kAtRestart);
     bench.run_for(20 * kUs);
     bench.check(!bench.resume_at_restart, "model resumed at the design's restart step");
     const uint32_t restarted = host.read(reg::kStatus);
@@ -533,13 +553,16 @@ void host_cases(Bench& bench, HostBench& host, const std::vector<std::string>& n
         return;
 
     // Leave the records unaligned, so the model never steps, and put a valid plant in both banks so
-    // that no restart or swap of a case faults
+    // that no restart or swap of a case faults. Swap twice, because the cases start from bank 0 active
+    // as after a reset.
     bench.model_checks = false;
-    host.load_image(plant_image("inverter_rl"));
     host.write(reg::kControl, {1}, tb::Apply::kNever);
-    host.write(reg::kCommand, {reg::kCommandFaultClear | reg::kCommandSwap | reg::kCommandRestart}, tb::Apply::kNever);
-    bench.run_for(2 * kUs);
-    host.load_image(plant_image("inverter_rl"));
+    for (int bank = 0; bank < 2; bank++) {
+        host.load_image(plant_image("inverter_rl"));
+        host.write(reg::kCommand, {reg::kCommandFaultClear | reg::kCommandSwap | reg::kCommandRestart}, tb::Apply::kNever);
+        bench.run_for(2 * kUs);
+    }
+    bench.check((host.read(reg::kStatus) & 0x4) == 0, "both banks loaded and bank 0 active before the cases");
 
     CaseTarget target;
     target.wait = [&](int64_t duration) { bench.run_for(duration); };
