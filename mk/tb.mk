@@ -42,25 +42,31 @@ $(TB_TOP): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/ben
 
 tb-build: $(TB_TOP)
 
-# Same image with a scope ring of 2^14 words, for the overwritten-record scenario
+# Same image with a scope ring of 2^14 words, for the overwritten-record scenario. Verilator takes no
+# defparam two levels down, so the top level is copied with the scope's parameter changed.
 TB_SMALL := $(TB_BUILD)/small/Vtb_harness
+TB_SMALL_RTL = $(filter-out rtl/top/dovetail_top.sv,$(TB_RTL)) $(TB_BUILD)/small/dovetail_top.sv
 
 $(TB_SMALL): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/bench.hpp tb/top/link_decoder.hpp tb/sdram/sdram_model.hpp $(wildcard tb/top/host/*.hpp) $(MODEL_LIBRARY)
 	@mkdir -p $(@D)
 	@echo "tb-build: verilating dovetail_top with a 2^14-word scope ring"
-	verilator --cc --exe --build -j 2 --timescale 1ns/1ps -DDOVETAIL_TB -DTB_SCOPE_ADDR_BITS=14 --top-module tb_harness \
+	sed -e 's/scope #(.ADDR_BITS(25))/scope #(.ADDR_BITS(14))/' rtl/top/dovetail_top.sv > $(@D)/dovetail_top.sv
+	@grep -q 'scope #(.ADDR_BITS(14))' $(@D)/dovetail_top.sv || { echo "tb-build: FAIL no scope #(.ADDR_BITS(25)) in rtl/top/dovetail_top.sv"; exit 1; }
+	verilator --cc --exe --build -j 2 --timescale 1ns/1ps -DDOVETAIL_TB --top-module tb_harness \
 	  -y tb/prims --Mdir $(@D) -o Vtb_harness \
 	  -CFLAGS "$(TB_CXXFLAGS) -DTB_SCOPE_ADDR_BITS=14" -LDFLAGS "$(abspath $(MODEL_LIBRARY))" \
-	  $(TB_RTL) tb/top/tb_harness.sv $(addprefix $(CURDIR)/,$(TB_SOURCES)) > $(@D)/verilate.log 2>&1 \
+	  $(TB_SMALL_RTL) tb/top/tb_harness.sv $(addprefix $(CURDIR)/,$(TB_SOURCES)) > $(@D)/verilate.log 2>&1 \
 	  || { tail -40 $(@D)/verilate.log; exit 1; }
 
 tb-test: tb-prims tb-decoder $(TB_TOP) plants
 	@echo "tb-test: short runs of every scenario"
 	$(TB_TOP) --plants $(BUILD)/plants
 
-tb-full: tb-prims tb-decoder $(TB_TOP) plants plants-full
+tb-full: tb-prims tb-decoder $(TB_TOP) $(TB_SMALL) plants plants-full
 	@echo "tb-full: full-length runs"
 	$(TB_TOP) --plants $(BUILD)/plants --full
+	@echo "tb-full: a record past the top of a 2^14-word scope ring"
+	$(TB_SMALL) --plants $(BUILD)/plants host_overwritten
 
 # Line coverage of the RTL over the short scenarios
 TB_COVERAGE := $(TB_BUILD)/coverage

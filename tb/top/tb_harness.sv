@@ -126,11 +126,6 @@ module tb_harness (
         .tb_reg_rdata  (reg_rdata)
     );
 
-`ifdef TB_SCOPE_ADDR_BITS
-    // Shrink the scope's ring so that a record can pass the top of memory in a short run
-    defparam dut.capture.ADDR_BITS = `TB_SCOPE_ADDR_BITS;
-`endif
-
     // Two-state simulation cannot see high impedance, so take the enable from the driver
     assign link_enabled = !dut.link_disable;
     assign link_data    = link_data_pins;

@@ -1120,6 +1120,11 @@ int main(int argc, char** argv) {
     for (const auto& host_scenario : hosttb::host_scenarios(host_options)) {
         if (host_scenario.full_only && !options.full)
             continue;
+#ifndef TB_SCOPE_ADDR_BITS
+        // A record passes the top of memory only on the build with a small scope ring
+        if (host_scenario.name == "host_overwritten")
+            continue;
+#endif
         auto body = host_scenario.body;
         all.push_back({host_scenario.name, [body](Bench& bench) {
             hosttb::HostBench host(bench);

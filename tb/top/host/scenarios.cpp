@@ -234,10 +234,11 @@ void host_link(Bench& bench, HostBench& host) {
 
 // Plant over Ethernet, capture and readout compared with the model word for word
 void host_capture(Bench& bench, HostBench& host) {
+    const uint32_t length = options.full ? 4096 : 256;
     uint32_t record = 0;
-    if (!prepare(bench, host) || !host.capture(64, 256, &record, 200 * kUs))
+    if (!prepare(bench, host) || !host.capture(64, length, &record, 200 * kUs))
         return;
-    const Readout readout = host.client.readout(record, 0, 256 * kSetWords);
+    const Readout readout = host.client.readout(record, 0, length * kSetWords);
     bench.check(readout.complete && readout.problem.empty() &&
                     std::all_of(readout.status.begin(), readout.status.end(), [](uint8_t s) { return s == kOk; }),
                 "record read back in " + std::to_string(readout.frames) + " data frames, every frame OK " + readout.problem);
