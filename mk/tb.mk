@@ -8,7 +8,7 @@ TB_SOURCES := tb/top/tb_top.cpp tb/top/bench.cpp tb/top/link_decoder.cpp tb/sdra
   $(addprefix tb/top/host/,net.cpp rgmii_phy.cpp host_client.cpp protocol_cases.cpp probes.cpp host_bench.cpp scenarios.cpp)
 TB_CXXFLAGS := -O2 -std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/tb/top -I$(CURDIR)/tb/top/host -I$(CURDIR)/tb/sdram
 
-.PHONY: tb-prims tb-decoder tb-build tb-test tb-full tb-coverage
+.PHONY: tb-prims tb-decoder tb-build tb-test tb-full tb-coverage tb-bad-host
 
 tb-prims:
 	@mkdir -p $(TB_BUILD)/prims
@@ -61,6 +61,10 @@ $(TB_SMALL): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/b
 tb-test: tb-prims tb-decoder $(TB_TOP) plants
 	@echo "tb-test: short runs of every scenario"
 	$(TB_TOP) --plants $(BUILD)/plants
+	@echo "tb-test: a listed scenario that passes must fail the run"
+	@if $(TB_TOP) --plants $(BUILD)/plants --known tests/cases/hosttb/known_but_passing.txt host_link > $(TB_BUILD)/known_but_passing.log; then \
+	    echo "tb-test: FAIL host_link listed as a known failure and the run passed"; exit 1; \
+	else grep 'listed as a known failure' $(TB_BUILD)/known_but_passing.log; fi
 
 tb-full: tb-prims tb-decoder $(TB_TOP) $(TB_SMALL) plants plants-full
 	@echo "tb-full: full-length runs"
@@ -86,5 +90,12 @@ tb-coverage: $(TB_COVERAGE)/Vtb_harness plants
 	verilator_coverage --write-info $(TB_COVERAGE)/coverage.info $(TB_COVERAGE)/data/*.dat
 	$(PYTHON) tb/top/coverage.py $(TB_COVERAGE)/coverage.info
 
+# Planted faults that the host, SDRAM and state export scenarios must catch
+tb-bad-host: $(MODEL_LIBRARY) plants
+	@mkdir -p $(TB_BUILD)/bad_host
+	@echo "tb-bad-host: every row of tests/cases/hosttb/bad_designs.txt"
+	$(PYTHON) tb/top/bad_designs.py --table tests/cases/hosttb/bad_designs.txt --build $(TB_BUILD)/bad_host \
+	  --plants $(BUILD)/plants --model-include model/include --model-library $(MODEL_LIBRARY)
+
 CHECK_TARGETS += tb-test
-FULL_TARGETS += tb-full tb-coverage
+FULL_TARGETS += tb-full tb-coverage tb-bad-host

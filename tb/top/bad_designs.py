@@ -24,7 +24,7 @@ def read_rows(path):
 
 def plant(root, row):
     # Copy the design and the testbench, then change the one line
-    for folder in ("rtl", "tb/top", "tb/prims"):
+    for folder in ("rtl", "tb/top", "tb/prims", "tb/sdram"):
         shutil.copytree(folder, os.path.join(root, folder))
     path = os.path.join(root, row["file"])
     with open(path) as source:
@@ -46,11 +46,15 @@ def build(root, model_include, model_library):
             line = line.split("#")[0].strip()
             if line:
                 sources.append(line)
-    flags = f"-O2 -std=c++17 -I{model_include} -I{os.path.join(root, 'tb/top')}"
+    flags = (f"-O2 -std=c++17 -I{model_include} -I{os.path.join(root, 'tb/top')} "
+             f"-I{os.path.join(root, 'tb/top/host')} -I{os.path.join(root, 'tb/sdram')}")
     command = ["verilator", "--cc", "--exe", "--build", "-j", "2", "--timescale", "1ns/1ps", "-DDOVETAIL_TB",
                "--top-module", "tb_harness", "-y", "tb/prims", "--Mdir", "obj", "-o", "Vtb_harness",
                "-CFLAGS", flags, "-LDFLAGS", model_library] + sources + ["tb/top/tb_harness.sv"]
     command += [os.path.join(root, "tb/top", name) for name in ("tb_top.cpp", "bench.cpp", "link_decoder.cpp")]
+    command += [os.path.join(root, "tb/sdram/sdram_model.cpp")]
+    command += [os.path.join(root, "tb/top/host", name + ".cpp")
+                for name in ("net", "rgmii_phy", "host_client", "protocol_cases", "probes", "host_bench", "scenarios")]
     with open(os.path.join(root, "verilate.log"), "w") as log:
         return subprocess.run(command, cwd=root, stdout=log, stderr=subprocess.STDOUT).returncode
 

@@ -20,9 +20,10 @@ constexpr long double kVcoUnit = 200.0L * kNs / 180.0L;
 constexpr int64_t kWordBits = 16;
 constexpr int64_t kBitFs = 5 * kNs;
 
-// A step reaches the first bit of a word 574 to 584 ns after its tick (states
-// 300 ns, scaler 222 ns, crossing 31 to 41 ns, frame builder 20 ns). The window
-// is wider on both sides, and the newest step older than it is tried as well.
+// A step reaches the first bit of a word 607 to 617 ns after its tick (states
+// 300 ns, state export and scaler 256 ns, crossing 31 to 41 ns, frame builder
+// 20 ns). The window is wider on both sides, and the newest step older than it
+// is tried as well.
 constexpr int64_t kWordEarliest = 300 * kNs;
 constexpr int64_t kWordLatest = 700 * kNs;
 

@@ -1189,6 +1189,7 @@ int main(int argc, char** argv) {
         std::fclose(file);
     }
     int unexpected = 0;
+    int known_failed = 0;
     std::vector<std::string> known_seen;
 
     for (const auto& [name, body] : all) {
@@ -1203,18 +1204,20 @@ int main(int argc, char** argv) {
             Bench bench(name);
             body(bench);
             total_passed += bench.passed();
-            total_failed += bench.failed();
             auto entry = known.find(name);
             if (bench.failed() > 0) {
                 if (entry != known.end() && bench.first_failure.find(entry->second) != std::string::npos) {
                     std::printf("  known failure: %s\n", entry->second.c_str());
                     known_seen.push_back(name);
+                    known_failed += bench.failed();
                 } else {
+                    total_failed += bench.failed();
                     std::printf("  new failure: %s\n", bench.first_failure.c_str());
                     unexpected++;
                 }
             } else if (entry != known.end()) {
-                std::printf("  listed as a known failure but passed, remove it from %s\n", options.known.c_str());
+                std::printf("  FAIL listed as a known failure but passed, remove it from %s\n", options.known.c_str());
+                total_failed++;
                 unexpected++;
             }
             const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
@@ -1228,8 +1231,8 @@ int main(int argc, char** argv) {
         std::fflush(stdout);
     }
 
-    std::printf("%zu scenarios fail as listed in %s, %d fail otherwise\n", known_seen.size(), options.known.c_str(),
-                unexpected);
+    std::printf("%zu scenarios fail as listed in %s (%d checks), %d fail otherwise\n", known_seen.size(),
+                options.known.c_str(), known_failed, unexpected);
     std::printf("%d passed, %d failed\n", total_passed, total_failed);
     return unexpected == 0 && total_passed > 0 ? 0 : 1;
 }

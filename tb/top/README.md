@@ -1,8 +1,8 @@
 # Top-level testbench
 
-The testbench runs the whole image, `dovetail_top` built with `DOVETAIL_TB`, in Verilator and scores it against the bit-exact model in `model/`. A SystemVerilog harness (`tb_harness.sv`) wraps the top level and brings out a few internal signals as read-only probes. The C++ bench (`bench.cpp`) drives the clocks, the lock inputs, the 52 gate pins and the register bus, decodes the ten LVDS pairs back into frames, and steps a `dovetail::Model` once for every step that the design runs. Every scenario builds a fresh bench, so one scenario cannot leave state behind for the next.
+The testbench runs the whole image, `dovetail_top` built with `DOVETAIL_TB`, in Verilator and scores it against the bit-exact model in `model/`. A SystemVerilog harness (`tb_harness.sv`) wraps the top level and brings out a few internal signals as read-only probes. The C++ bench (`bench.cpp`) drives the clocks, the lock inputs, the 52 gate pins and the register bus, decodes the ten LVDS pairs back into frames, and steps a `dovetail::Model` once for every step that the design runs. The SDRAM pins go to the SDRAM model of `tb/sdram` (`sdram::Model`), and the host scenarios put a PHY model on the RGMII pins (see `host/README.md`). Every scenario builds a fresh bench, so one scenario cannot leave state behind for the next.
 
-You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text. `make tb-bad-holds` does the same for the held-write faults of `tests/cases/holds/bad_designs.txt`, and `make tb-bad-latency` for `tests/cases/latency/bad_designs.txt` and the latency and deglitch scenarios. Plant images come from `make plants` (and `make plants-full` for the full-size image).
+You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text. `make tb-bad-holds` does the same for the held-write faults of `tests/cases/holds/bad_designs.txt`, and `make tb-bad-latency` for `tests/cases/latency/bad_designs.txt` and the latency and deglitch scenarios. `make tb-bad-host` (part of `tb-full`) does the same for the watchdog, SDRAM hook and state export faults of `tests/cases/hosttb/bad_designs.txt`. Plant images come from `make plants` (and `make plants-full` for the full-size image).
 
 ## Stimulus
 
@@ -14,9 +14,12 @@ The bench keeps its own time in femtoseconds and evaluates the model at every cl
 | `tb_solve_clk` | 90 MHz | 5 units of the same, so 30 and 18 cycles make exactly one sub-step |
 | `tb_mem_clk` | 100 MHz | own origin, drift and phase steps |
 | `tb_eth_clk` | 125 MHz | own origin and drift |
+| `tb_eth_txc_clk` | 125 MHz | 2.0 ns after `tb_eth_clk`, with the same drift and phase steps (the RGMII transmit clock at 90 degrees) |
 | `tb_sup_clk` | 38.75 MHz | own origin and drift |
 
 gate_clk and solve_clk always drift together, because they share a VCO in the device. A stopped clock stops low. Gate pins change between clock edges, and the bench records the pin word at every gate_clk edge, which gives the 300 Msample/s sample stream that the model's gate capture takes. The pin stimulus is either a stimulus file from the matrix compiler (`G` lines, shifted to the start of the plant) or pins set by the scenario.
+
+The SDRAM model is clocked at every falling edge of mem_clk, which is the rising edge of `sdram_clk` at the pins, with the command, address and data pins of that instant. Before every evaluation the bench asks the model what it drives on DQ at that time and drives the harness's input side of the bus with it. The controller's output enable (`dut.sdram.pins.dq_enable`) is read through the hierarchy, because a two-state simulation cannot see the bus released. Every host scenario ends with a check that the model reported no timing or command fault.
 
 The register bus master issues one request at a time and waits for its ack, with a time-out per request. The design holds no request without an ack, so the held-write checks give their requests time-outs of 12 to 20 cycles. The master never issues a request while the solve_clk reset probe is high, so the first request after that reset goes out in the first cycle after release.
 
@@ -38,7 +41,7 @@ The record that the design presents at a sub-step tick is matched to the pin sam
 | Safe state | A frame with the safe flag carries the safe value of every channel, or its previous value until 2.2 µs after a safe-value write; the flag must be set within 10 µs of a fault that the model raises or that the scenario causes, and must not be set otherwise |
 | Registers | After the plant is stopped, step index and all engine state registers equal the model. Status bit 6 (shadow write refused) equals the model's after each refused or taken shadow write in `errors` and `held_writes` |
 
-A sample word may carry the values of a step whose tick lies between 300 ns and 700 ns before the word's first bit, or of the newest step older than that. The states of step n are valid 27 solve_clk cycles (300 ns) after its tick, the scaler publishes all 32 channels 20 cycles (222 ns) later, the crossing into mem_clk takes 31 to 41 ns, and the frame builder loads a word 20 ns before its first bit. The newest step can therefore reach a word from 574 ns after its tick and has reached every word that starts 584 ns after it. mem_clk has an unknown phase, so the window holds two or three steps. Words before the first compared step are counted and not checked.
+A sample word may carry the values of a step whose tick lies between 300 ns and 700 ns before the word's first bit, or of the newest step older than that. The states of step n are valid 27 solve_clk cycles (300 ns) after its tick, the scaler publishes all 32 channels from the state export 23 cycles (255.6 ns) later, the crossing into mem_clk takes 31 to 41 ns, and the frame builder loads a word 20 ns before its first bit. The newest step can therefore reach a word from 607 ns after its tick and has reached every word that starts 617 ns after it. mem_clk has an unknown phase, so the window holds two or three steps. Words before the first compared step are counted and not checked.
 
 Register writes reach the model at the step at which the design applies them:
 
@@ -70,12 +73,16 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `restart_swap` | A swap requested 0 to 1.6 µs after a restart request, in steps of 100 ns and of one solve_clk cycle around the restart step, between `inverter_rl` and `coupled`, whose initial states differ. Before the restart step the swap must join the restart, after it commit at step 50 | |
 | `deglitch` | Twelve changes of D, written at twelve phases of the sub-step, while `inverter_rl` runs its PWM and ten upper pins of engines 2 and 3 carry pulses of 1 to 30 samples at least 75 samples apart, so that level runs are under way at the boundaries. At each change pins 44 and 46 rise so that a run of the old D would be accepted at the last and the second-to-last sample before it. It also requires every new D to reach gate capture by gate phase 25 (`tb-full`: 240 random settings from 0 to 15) | 130 sub-steps |
 | `drift` | mem_clk at +300 ppm, eth_clk at -250 ppm, sup_clk at +900 ppm, and six phase steps of mem_clk | 360 sub-steps |
+| `export_link` | `inverter_rl` with channel c on state c mod 16 of engine 0, so that all 16 states of the state export reach the link, every word compared with the model (`tb-full`: 4,000 sub-steps) | 400 sub-steps |
+| `export_latency` | The 10 short latency points, traced as in `latency`, with channel c on state c mod 16 of engine 0. Channels 0 and 16 (leg A current) must change at every point and the last changed word must end within 1,500 ns | 10 edges |
+| `export_nodes` | `coupled` with its slow-network bank and channel c on node c mod 7, every word compared with the model (`tb-full`: 4,000 sub-steps) | 400 sub-steps |
+| `host_*` | The scenarios through the host port, listed in `host/README.md`. `host_capture` takes a record of 4,096 sets in `tb-full`, `host_old_copy_case` runs in `tb-full` only, and `host_overwritten` runs in `tb-full` on a second build whose scope ring holds 2^14 words (`build/tb/small`, the top level copied with the scope's `ADDR_BITS` changed, because Verilator takes no `defparam` two levels down) | |
 
-The latency is measured without the model. Two benches run the same script, and in one of them pin 0 opens just after a given sample while legs A and B of engine 0 conduct. Every point starts from a restart, so that both benches hold equal states up to the edge. Every scaler channel reads the leg A current at a gain of 0x1FFFF. The first word of a channel that differs between the two runs is that channel's first affected word, and the check takes the end of the last bit of the last channel to change. Between points the bench steps mem_clk by 20 ns at a time to move the frame against the sub-step grid. The bench also times each stage from internal strobes: the gate-side record close that holds the edge (whose stamp must equal the sample), the tick that reads it, the first engine 0 state, scaled set and set taken on mem_clk that differ between the benches, and the word. A point fails if any stage is missing, if not all 32 channels change, or above 1,500 ns. The slow-network bank (0x30000 and up) is left out of every image, because the design does not build it and the model would otherwise drive the external inputs from it.
+The latency is measured without the model. Two benches run the same script, and in one of them pin 0 opens just after a given sample while legs A and B of engine 0 conduct. Every point starts from a restart, so that both benches hold equal states up to the edge. Every scaler channel reads the leg A current at a gain of 0x1FFFF. The first word of a channel that differs between the two runs is that channel's first affected word, and the check takes the end of the last bit of the last channel to change. Between points the bench steps mem_clk by 20 ns at a time to move the frame against the sub-step grid. The bench also times each stage from internal strobes: the gate-side record close that holds the edge (whose stamp must equal the sample), the tick that reads it, the first engine 0 state, scaled set and set taken on mem_clk that differ between the benches, and the word. A point fails if any stage is missing, if not all 32 channels change, or above 1,500 ns. The slow-network bank (0x30000 and up) is left out of every image except in `export_nodes` and `host_node_sources`, because the model would otherwise drive the external inputs from the slow network.
 
 ## Known failures
 
-`known_failures.txt` lists the scenarios that fail on the current design, each with the text of its first failure and a reason. The testbench exits with 0 only when every failing scenario is listed with its first failure, and it fails when a listed scenario passes, so you must take the entry out when the design is fixed. Every failure is still printed and counted in the closing line. Set `TB_VERBOSE=1` to print all failures rather than the first twenty of a scenario.
+`known_failures.txt` lists the scenarios that fail on the current design, each with the text of its first failure and a reason. The testbench exits with 0 only when every failing scenario is listed with its first failure, and it fails when a listed scenario passes, so you must take the entry out when the design is fixed. The failures of a listed scenario are still printed, and their number is given on the line before the closing line, which counts the other failures only. `tb-test` also runs `host_link` with `tests/cases/hosttb/known_but_passing.txt` as the list and requires that run to fail. Set `TB_VERBOSE=1` to print all failures rather than the first twenty of a scenario.
 
 ## Primitive models
 

@@ -120,7 +120,7 @@ host.flip_sdram_bits = [&](unsigned bank, unsigned row, unsigned column, uint64_
 body(bench, host);
 ```
 
-Clear the four bench hooks after `body` returns, because `host` goes out of scope. `bench_hooks.patch` makes these changes in the harness, `bench.hpp`, `bench.cpp`, `tb_top.cpp` and `mk/tb.mk` for the RGMII pins. It leaves out the SDRAM pins, the SDRAM model and `tb_eth_txc_clk`. With the patch applied, `make tb-build` builds, the 153 checks of the existing scenarios still pass, and the host scenarios fail at the first ARP request while the image has no host port.
+Clear the four bench hooks after `body` returns, because `host` goes out of scope. `bench_hooks.patch` made these changes in the harness, `bench.hpp`, `bench.cpp`, `tb_top.cpp` and `mk/tb.mk` for the RGMII pins, and it is applied. The SDRAM pins, the SDRAM model (a member `sdram` of `Bench`) and `tb_eth_txc_clk` are now in the bench as well, and `set_drift` and `shift_phase` move `tb_eth_txc_clk` with `tb_eth_clk`. Without that, the transmit clock slips against the data at 100 ppm and the checker loses the nibbles of a long frame after about 20 µs. The bench also sets `alive` and `timed_out` from the `host_alive` and `host_timeout` probes, which `host_watchdog` uses to find the detection time.
 
 `flip_sdram_bits` goes straight to `sdram::Model::flip_bits` of the SDRAM model. `record_address(offset)` is optional. Without it, the SDRAM word address of a record offset is taken from the scope's record start register. `HostBench::flip_record_bits` maps the address to bank, row and column with the controller's address map (column in bits 9..0, bank in bits 11..10, row in bits 24..12). It flips data bit 5 for a single error, and data bits 5 and 20 for a double error. Until `flip_sdram_bits` is set, `host_sdram_errors` fails with "no SDRAM error injection hook".
 
@@ -162,7 +162,7 @@ A record is placed in the model by its registers. The set at offset 16 x positio
 | `host_sdram_errors` | For fixed and round-robin arbitration, a record with one bit flipped in one word and two in another. The frame with the double error must be UNCORRECTABLE and every other OK, every word but the double one must equal the model, each count must read 1 after one readout request, and the last error addresses must name the two words |
 | `host_readout_rules` | The unwritten end of a triggered record, a range past its end and a released record read ERROR. An arm during the readout of a held record is refused and the streaming frames still equal the model. The next record reads back equal to the model |
 | `host_overwritten` | A record of 1.5 memories on a scope built with at most 2^16 words (14 address bits gives 2^14). The overwritten start reads ERROR and the last memory equals the model. With the full memory the scenario fails, because the ring would take 838.9 ms to wrap |
-| `host_watchdog` | 30 µs timeout. No fault under requests every 10 µs. After the host falls silent, safe frames and trip within 10 µs of the latest possible time-out, the fault latched and the plant halted under further requests, and running again only after the fault clear and restart command, checked against the model from the restart step |
+| `host_watchdog` | 30 µs timeout. No fault and no `host_timeout` under requests every 10 µs. After the host falls silent, `host_timeout` must rise exactly 90 T + 2 solve_clk cycles after the last `host_alive` pulse (the detection time), and the first safe frame and the trip must follow within 10 µs of it. The fault stays latched and the plant halted under further requests, and the plant runs again only after the fault clear and restart command, checked against the model from the restart step |
 | `host_restart_cases` | `host_open_copy_keeps_session`, `host_stale_open_copy`, `host_replay_not_executed`, `host_window_from_oldest` |
 | `host_reset_case` | `host_register_reset` |
 | `host_swap_cases` | `host_busy_while_halted`, `host_swap_cutoff` |
@@ -176,6 +176,7 @@ The case scenarios load `inverter_rl` into both banks first, so that no restart 
 |---|---|
 | `make hosttb-selftest` | 79 passed, 0 failed. Each of the four planted faults fails (3, 27, 35 and 2 checks) |
 | `make hosttb-loop` | 3 passed, 0 failed. The swapped loop fails all 3 |
-| `bench_hooks.patch` on the present image, `tb-test` scenarios and the host scenarios | the existing scenarios keep their 153 checks passing. Every host scenario fails, at "PHY reset released" because the image holds the PHY in reset, or at its missing SDRAM hook or small memory |
+| Host scenarios in `make tb-test` on the integrated image | every one passes apart from `host_node_sources`, which is listed in `known_failures.txt` until the slow-network solver is in the image |
+| `host_overwritten` on the 2^14-word build | 14 passed, 0 failed |
 
-The scenarios have not run against a host port, scope or SDRAM controller yet, so none of their checks has passed on the image.
+The three testbench faults found on the first run against the image are described in the run record of the pin-level bench.
