@@ -1032,14 +1032,34 @@ void scenario_export_latency(Bench& bench) {
     uint32_t changed = 0;
     latency_script(bench, true, plan, [&](size_t index, LatencyTrace& trace) {
         const LatencyPoint& point = plan[index];
+        if (trace.edge != without[index].edge) {
+            bench.error("edge times differ between the benches at point " + std::to_string(index));
+            return;
+        }
         const LatencyStages stages = trace_latency(trace, without[index]);
         const bool traced = stages.close && stages.read && stages.state && stages.set && stages.take;
+
+        // Find the earliest word that differs, which must leave after the changed set was taken
+        int64_t earliest_start = INT64_MAX;
+        int earliest_channel = -1;
+        for (const auto& [key, value] : trace.words) {
+            auto match = without[index].words.find(key);
+            if (match != without[index].words.end() && match->second != value && key.second < earliest_start) {
+                earliest_start = key.second;
+                earliest_channel = key.first;
+            }
+        }
+        const bool causal = earliest_channel >= 0 && stages.take && earliest_start > stages.take;
+
         // Channels 0 and 16 read leg A current, which the edge changes in the first step after it
-        const bool ok = traced && (stages.changed & 0x10001) == 0x10001 && stages.stamp == point.position &&
+        const bool ok = traced && causal && (stages.changed & 0x10001) == 0x10001 && stages.stamp == point.position &&
                         stages.last <= 1500 * kNs;
-        char text[240];
-        std::snprintf(text, sizeof text, "%s sample %d: %d channels changed (mask %08x), first word ends %.1f, last %.1f ns",
-                      point.condition.c_str(), point.position, stages.channels, stages.changed,
+        char text[280];
+        std::snprintf(text, sizeof text,
+                      "%s sample %d: %d channels changed (mask %08x), earliest channel %d from %.1f ns, set taken at %.1f ns, "
+                      "first word ends %.1f, last %.1f ns",
+                      point.condition.c_str(), point.position, stages.channels, stages.changed, earliest_channel,
+                      double(earliest_start - trace.edge) / kNs, double(stages.take - trace.edge) / kNs,
                       double(stages.first) / kNs, double(stages.last) / kNs);
         if (!ok) {
             bad++;
@@ -1050,7 +1070,7 @@ void scenario_export_latency(Bench& bench) {
         changed |= stages.changed;
         worst = std::max(worst, stages.last);
         best = std::min(best, stages.last);
-    });
+    }, sources);
     char text[200];
     std::snprintf(text, sizeof text, "latency with 32 channels on engine 0 over %zu points: %.1f to %.1f ns, limit 1500 ns",
                   plan.size(), double(best) / kNs, double(worst) / kNs);
