@@ -1008,9 +1008,13 @@ void scenario_drift(Bench& bench) {
     summary(bench);
 }
 
-// Every link channel on the states of engine 0, word for word with the model
+// Every link channel on the states of engine 0, word for word with the model. Only the full-size
+// plant fills all 16 rows, so the long run takes it.
 void scenario_export_link(Bench& bench) {
-    plant_run(bench, "inverter_rl", "", options.full ? 4000 : 400, {0}, false);
+    if (options.full)
+        plant_run(bench, "full_size", "", 2000, {0}, true);
+    else
+        plant_run(bench, "inverter_rl", "", 400, {0}, false);
 }
 
 // Gate-to-analog latency with every link channel on the states of engine 0, traced as in the latency scenario

@@ -73,7 +73,7 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `restart_swap` | A swap requested 0 to 1.6 µs after a restart request, in steps of 100 ns and of one solve_clk cycle around the restart step, between `inverter_rl` and `coupled`, whose initial states differ. Before the restart step the swap must join the restart, after it commit at step 50 | |
 | `deglitch` | Twelve changes of D, written at twelve phases of the sub-step, while `inverter_rl` runs its PWM and ten upper pins of engines 2 and 3 carry pulses of 1 to 30 samples at least 75 samples apart, so that level runs are under way at the boundaries. At each change pins 44 and 46 rise so that a run of the old D would be accepted at the last and the second-to-last sample before it. It also requires every new D to reach gate capture by gate phase 25 (`tb-full`: 240 random settings from 0 to 15) | 130 sub-steps |
 | `drift` | mem_clk at +300 ppm, eth_clk at -250 ppm, sup_clk at +900 ppm, and six phase steps of mem_clk | 360 sub-steps |
-| `export_link` | `inverter_rl` with channel c on state c mod 16 of engine 0, so that all 16 states of the state export reach the link, every word compared with the model (`tb-full`: 4,000 sub-steps) | 400 sub-steps |
+| `export_link` | `inverter_rl` with channel c on state c mod 16 of engine 0, so that every beat of the state export reaches the link, every word compared with the model (`tb-full`: the full-size plant, whose engine 0 fills all 16 rows, for 2,000 sub-steps) | 400 sub-steps |
 | `export_latency` | The 10 short latency points, traced as in `latency`, with channel c on state c mod 16 of engine 0. Channels 0 and 16 (leg A current) must change at every point, the earliest changed word must leave after the changed set was taken on mem_clk, and the last changed word must end within 1,500 ns | 10 edges |
 | `export_nodes` | `coupled` with its slow-network bank and channel c on node c mod 7, every word compared with the model (`tb-full`: 4,000 sub-steps) | 400 sub-steps |
 | `host_*` | The scenarios through the host port, listed in `host/README.md`. `host_capture` takes a record of 4,096 sets in `tb-full`, `host_old_copy_case` runs in `tb-full` only, and `host_overwritten` runs in `tb-full` on a second build whose scope ring holds 2^14 words (`build/tb/small`, the top level copied with the scope's `ADDR_BITS` changed, because Verilator takes no `defparam` two levels down) | |
