@@ -45,7 +45,13 @@ No fault of the RTL was found in any scenario that the image can pass.
 | `export_latency` | | 8 passed | `tb-test` | 458.1 µs | 4.0 s |
 | `export_nodes` | | listed, needs the slow-network solver | `tb-test` | 351.6 µs | 1.5 s |
 
-`make tb-test` with the testbench rebuilt took 1 min 44 s of wall time, and its scenarios pass apart from the two listed ones: 316 checks passed, and 2 scenarios failed as listed. `host_old_copy_case` and the 4,096-set `host_capture` belong to `tb-full`.
+`make tb-test` with the testbench rebuilt took 1 min 44 s of wall time, and 1 min 25 s without the rebuild, of which the scenarios took 82.6 s. Its scenarios pass apart from the two listed ones: 316 checks passed, and 2 scenarios failed as listed (50,110 checks). Every host scenario runs in `tb-test` except these, which belong to `tb-full`:
+
+| Scenario | Result | Simulated | Run time |
+|---|---|---|---|
+| `host_capture` with a 4,096-set record | 16 passed, 181 data frames, 946.4 Mb/s of record data | 4,359.8 µs | 205.7 s |
+| `host_old_copy_case` | 9 passed | 45,943.4 µs | 220.7 s |
+| `host_overwritten` on the 2^14-word build | 14 passed | 1,651.1 µs | 20.7 s |
 
 The scenarios that need the slow-network solver fail on their first step, because the port states of both engines integrate the source registers while the model integrates V0 = 0 from the slow network:
 
@@ -62,7 +68,7 @@ With a timeout of 30 µs, `host_timeout` rose 2,702 solve_clk cycles after the l
 
 ## State export on the link
 
-`export_link` puts channel c on state c mod 16 of engine 0, so that every beat of the state export reaches the link, and compares every word with the model: 7,448 words over 468 steps. `inverter_rl` has seven states on engine 0, so rows 7 to 15 carry 0 and only the first two beats carry plant values.
+`export_link` puts channel c on state c mod 16 of engine 0, so that every beat of the state export reaches the link, and compares every word with the model. `inverter_rl` has seven states on engine 0, so in the short run (7,448 words over 468 steps) rows 7 to 15 carry 0 and only the first two beats carry plant values. The `tb-full` run takes the full-size plant, whose engine 0 fills all 16 rows, and compared 33,792 words over 2,115 steps without a difference (9.9 s).
 
 `export_latency` traces the ten short latency points with the same channels. In each point four channels changed (0, 1, 16 and 17, the leg A and leg B currents), and the last changed word ended 1,142.6 to 1,409.3 ns after the edge. The other 28 channels read states that the edge does not move within the window, so their words were compared with the model but gave no latency. The channel's position in the frame, not its state row, sets its latency, because the scaler starts its pass only after the last beat of the last engine, and `latency` covers every position with all channels on state 0.
 
@@ -119,4 +125,4 @@ A known-failure list that names `host_link`, which passes, makes the run fail, a
 
 ## Not run or not checked
 
-`host_old_copy_case` (about 45 ms of simulated time) and the 4,096-set `host_capture` were not run in this record. The slow-network scenarios cannot pass on this image. The planted-fault runs of the reset, held-write and latency tables were not repeated, although their build in `bad_designs.py` now includes the host and SDRAM sources.
+`make tb-full` was not run as one target. Its parts were run one by one: the latency sweep, the three `tb-full` host scenarios above and the full-size `export_link`. The full-length plant scenarios (`inverter`, `buck_boost`, `coupled` and `full_size` at 20,000 sub-steps) and `tb-coverage` were not run on this image. The slow-network scenarios cannot pass on this image. The planted-fault runs of the reset, held-write and latency tables were not repeated, although their build in `bad_designs.py` now includes the host and SDRAM sources, without which it could not build `tb_top.cpp` since the host bench hooks went in. The four rows of the host table were run in three batches while the table grew, not in one `make tb-bad-host`.
