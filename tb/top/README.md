@@ -2,7 +2,7 @@
 
 The testbench runs the whole image, `dovetail_top` built with `DOVETAIL_TB`, in Verilator and scores it against the bit-exact model in `model/`. A SystemVerilog harness (`tb_harness.sv`) wraps the top level and brings out a few internal signals as read-only probes. The C++ bench (`bench.cpp`) drives the clocks, the lock inputs, the 52 gate pins and the register bus, decodes the ten LVDS pairs back into frames, and steps a `dovetail::Model` once for every step that the design runs. The SDRAM pins go to the SDRAM model of `tb/sdram` (`sdram::Model`), and the host scenarios put a PHY model on the RGMII pins (see `host/README.md`). Every scenario builds a fresh bench, so one scenario cannot leave state behind for the next.
 
-You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text. `make tb-bad-holds` does the same for the held-write faults of `tests/cases/holds/bad_designs.txt`, and `make tb-bad-latency` for `tests/cases/latency/bad_designs.txt` and the latency and deglitch scenarios. `make tb-bad-host` (part of `tb-full`) does the same for the watchdog, SDRAM hook and state export faults of `tests/cases/hosttb/bad_designs.txt`. Plant images come from `make plants` (and `make plants-full` for the full-size image).
+You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text. `make tb-bad-holds` does the same for the held-write faults of `tests/cases/holds/bad_designs.txt`, and `make tb-bad-latency` for `tests/cases/latency/bad_designs.txt` and the latency and deglitch scenarios. `make tb-bad-host` (part of `make full`) does the same for the watchdog, SDRAM hook and state export faults of `tests/cases/hosttb/bad_designs.txt`. Plant images come from `make plants` (and `make plants-full` for the full-size image).
 
 ## Stimulus
 

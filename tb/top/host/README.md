@@ -178,5 +178,6 @@ The case scenarios load `inverter_rl` into both banks first, so that no restart 
 | `make hosttb-loop` | 3 passed, 0 failed. The swapped loop fails all 3 |
 | Host scenarios in `make tb-test` on the integrated image | every one passes apart from `host_node_sources`, which is listed in `known_failures.txt` until the slow-network solver is in the image |
 | `host_overwritten` on the 2^14-word build | 14 passed, 0 failed |
+| `host_capture` with 4,096 sets and `host_old_copy_case` (`--full`) | 16 and 9 passed, 0 failed |
 
 The three testbench faults found on the first run against the image are described in the run record of the pin-level bench.
