@@ -45,7 +45,7 @@ No fault of the RTL was found in any scenario that the image can pass.
 | `export_latency` | | 8 passed | `tb-test` | 458.1 µs | 4.0 s |
 | `export_nodes` | | listed, needs the slow-network solver | `tb-test` | 351.6 µs | 1.5 s |
 
-`make tb-test` with the testbench rebuilt took 1 min 44 s of wall time, and 1 min 25 s without the rebuild, of which the scenarios took 82.6 s. Its scenarios pass apart from the two listed ones: 316 checks passed, and 2 scenarios failed as listed (50,110 checks). Every host scenario runs in `tb-test` except these, which belong to `tb-full`:
+`make tb-test` from an empty build folder (model library, plant images, Verilator build with two jobs, scenarios) took 3 min 14 s of wall time, and 1 min 25 s with everything built, of which the scenarios took 82.6 s. Its scenarios pass apart from the two listed ones: 316 checks passed, and 2 scenarios failed as listed (50,110 checks). Every host scenario runs in `tb-test` except these, which belong to `tb-full`:
 
 | Scenario | Result | Simulated | Run time |
 |---|---|---|---|
