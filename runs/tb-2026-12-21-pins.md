@@ -109,7 +109,7 @@ The 3 cycles of the export add 33.3 ns to every point. The best point did not mo
 
 ## Planted faults
 
-`make tb-bad-host` plants each row of the hosttb bad designs table in its own copy and requires the named scenario to fail with the given text.
+`make tb-bad-host` plants each row of the hosttb bad designs table in its own copy and requires the named scenario to fail with the given text. It ended with 5 passed, 0 failed, in 8 min 16 s.
 
 | Fault | Scenario | Caught by |
 |---|---|---|
@@ -125,4 +125,4 @@ A known-failure list that names `host_link`, which passes, makes the run fail, a
 
 ## Not run or not checked
 
-`make tb-full` was not run as one target. Its parts were run one by one: the latency sweep, the three `tb-full` host scenarios above and the full-size `export_link`. The full-length plant scenarios (`inverter`, `buck_boost`, `coupled` and `full_size` at 20,000 sub-steps) and `tb-coverage` were not run on this image. The slow-network scenarios cannot pass on this image. The planted-fault runs of the reset, held-write and latency tables were not repeated, although their build in `bad_designs.py` now includes the host and SDRAM sources, without which it could not build `tb_top.cpp` since the host bench hooks went in. The four rows of the host table were run in three batches while the table grew, not in one `make tb-bad-host`.
+`make tb-full` was not run as one target. Its parts were run one by one: the latency sweep, the three `tb-full` host scenarios above and the full-size `export_link`. The full-length plant scenarios (`inverter`, `buck_boost`, `coupled` and `full_size` at 20,000 sub-steps) and `tb-coverage` were not run on this image. The slow-network scenarios cannot pass on this image. The planted-fault runs of the reset, held-write and latency tables were not repeated, although their build in `bad_designs.py` now includes the host and SDRAM sources, without which it could not build `tb_top.cpp` since the host bench hooks went in.

@@ -180,4 +180,4 @@ The case scenarios load `inverter_rl` into both banks first, so that no restart 
 | `host_overwritten` on the 2^14-word build | 14 passed, 0 failed |
 | `host_capture` with 4,096 sets and `host_old_copy_case` (`--full`) | 16 and 9 passed, 0 failed |
 
-The three testbench faults found on the first run against the image are described in the run record of the pin-level bench.
+The testbench faults found on the first runs against the image are described in the run record of the pin-level bench.
