@@ -20,9 +20,10 @@ constexpr long double kVcoUnit = 200.0L * kNs / 180.0L;
 constexpr int64_t kWordBits = 16;
 constexpr int64_t kBitFs = 5 * kNs;
 
-// A step reaches the first bit of a word 574 to 584 ns after its tick (states
-// 300 ns, scaler 222 ns, crossing 31 to 41 ns, frame builder 20 ns). The window
-// is wider on both sides, and the newest step older than it is tried as well.
+// A step reaches the first bit of a word 607 to 617 ns after its tick (states
+// 300 ns, state export and scaler 256 ns, crossing 31 to 41 ns, frame builder
+// 20 ns). The window is wider on both sides, and the newest step older than it
+// is tried as well.
 constexpr int64_t kWordEarliest = 300 * kNs;
 constexpr int64_t kWordLatest = 700 * kNs;
 
@@ -155,6 +156,8 @@ void Bench::set_drift(Clock clock, double ppm) {
     std::vector<Clock> group{clock};
     if (clock == kGate || clock == kSolve)
         group = {kGate, kSolve};
+    if (clock == kEth || clock == kEthTxc)
+        group = {kEth, kEthTxc};
     for (Clock member : group) {
         ClockState& state = clocks_[member];
         state.origin = state.origin + state.edges * state.half_fs * state.scale;
@@ -165,9 +168,15 @@ void Bench::set_drift(Clock clock, double ppm) {
 }
 
 void Bench::shift_phase(Clock clock, int64_t delta_fs) {
-    ClockState& state = clocks_[clock];
-    state.origin += delta_fs;
-    state.next = std::llround(state.origin + (state.edges + 1) * state.half_fs * state.scale);
+    // Move the RGMII transmit clock with eth_clk, to keep its 90 degrees
+    std::vector<Clock> group{clock};
+    if (clock == kEth || clock == kEthTxc)
+        group = {kEth, kEthTxc};
+    for (Clock member : group) {
+        ClockState& state = clocks_[member];
+        state.origin += delta_fs;
+        state.next = std::llround(state.origin + (state.edges + 1) * state.half_fs * state.scale);
+    }
 }
 
 void Bench::stop_clock(Clock clock) {
@@ -240,9 +249,28 @@ void Bench::step_clocks() {
     top_->sup_clk = clocks_[kSup].level;
     if (phy_drive)
         phy_drive(now_, *top_);
+    uint64_t dq = 0;
+    top_->sdram_model_drives = sdram.dq_output(uint64_t(now_ / 1000), dq);
+    top_->sdram_model_dq = dq;
     top_->eval();
     if (phy_sample)
         phy_sample(now_, *top_);
+
+    // Clock the SDRAM model on sdram_clk rising, which is mem_clk falling
+    if (edge[kMem] < 0) {
+        sdram::Pins pins;
+        pins.cke = top_->sdram_cke;
+        pins.cs_n = top_->sdram_cs_n;
+        pins.ras_n = top_->sdram_ras_n;
+        pins.cas_n = top_->sdram_cas_n;
+        pins.we_n = top_->sdram_we_n;
+        pins.dqm = top_->sdram_dqm;
+        pins.ba = top_->sdram_ba;
+        pins.a = top_->sdram_a;
+        pins.dq = top_->sdram_dq_pins;
+        pins.fpga_drives = top_->sdram_fpga_drives;
+        sdram.clock_edge(uint64_t(now_ / 1000), pins);
+    }
 
     if (edge[kGate])
         on_gate_edge();
@@ -886,6 +914,13 @@ void Bench::model_write(uint32_t address, uint32_t data, Apply apply) {
 
 void Bench::restart_plant() {
     write(dovetail::reg::kCommand, dovetail::reg::kCommandRestart, Apply::kAtRestart);
+}
+
+bool Bench::sdram_clean(int shown) {
+    const auto& list = sdram.errors();
+    for (size_t index = 0; index < list.size() && index < size_t(shown); index++)
+        std::printf("  SDRAM model: %s\n", list[index].c_str());
+    return sdram.error_count() == 0;
 }
 
 }  // namespace tb
