@@ -113,6 +113,7 @@ module dovetail_top (
     // ------------------------------------------------------------ slow unit, host port and SDRAM signals
 
     logic        slow_ready, slow_late, engine_restart;
+    logic        nodes_streamed;
 
     logic        host_rx_valid, host_rx_ready, host_rx_first, host_rx_last;
     logic [31:0] host_rx_data, host_rx_src_ip;
@@ -301,7 +302,7 @@ module dovetail_top (
         .solve_clk         (solve_clk),
         .solve_rst         (solve_rst),
         .substep_last      (substep_last),
-        .run               (run && engines_ready && slow_ready),
+        .run               (run && engines_ready && slow_ready && nodes_streamed),
         .restart_cmd       (restart_cmd),
         .swap_cmd          (swap_cmd),
         .halt              (solve_halt),
@@ -481,6 +482,13 @@ module dovetail_top (
         .node_step         (node_step),
         .slow_late         (slow_late)
     );
+
+    // Hold the first step of a restart until V0 has been streamed, so that every reader shows it from step 0
+    always_ff @(posedge solve_clk)
+        if (solve_rst || engine_restart)
+            nodes_streamed <= 1'b0;
+        else if (node_valid && node_index == 6'd63)
+            nodes_streamed <= 1'b1;
 
     // ------------------------------------------------------------ supervisor
 
