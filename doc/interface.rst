@@ -227,6 +227,10 @@ to the new shadow bank. A restart with a swap pending commits the swap at
 the end of the restart's drain, 36 solve_clk cycles after the ack of the
 restart command.
 
+The first step of a restart waits until the engines have loaded X0 and the
+slow unit has loaded V0 and Z0 and streamed V0, so step 0 starts about 4 us
+after the ack of the restart command (3,977 ns in the top-level testbench).
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 

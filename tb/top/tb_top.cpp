@@ -305,8 +305,11 @@ void latency_script(Bench& bench, bool with_edge, const std::vector<LatencyPoint
             bench.run_substeps(1);
         }
 
+        // Place the edge a few steps after the restart step, which waits for the slow unit's load
         if (point.restart) {
             bench.restart_plant();
+            bench.run_until([&] { return bench.top()->probe_tick && bench.top()->probe_step_valid &&
+                                         bench.top()->probe_step_restart; }, 10 * kUs, "restart step");
             bench.run_substeps(4);
         }
         bench.set_pin(0, 1);
