@@ -210,7 +210,10 @@ stands in the known-issues list of the README.
        snapshot, port sums of the slow solver) keeps its own consistent copy;
        the slow solver streams its nodes the same way.
      - Link unit testbench with every channel on one engine's last beat and
-       on nodes while node streams overlap passes (run record Scaler on the engine and node streams). Top-level scenarios host_one_source and
-       host_node_sources (every channel and probe on one engine, then on
-       slow-network nodes) and the latency sweep on the new export (run record
-       Top-level testbench on the pins).
+       on nodes while node streams overlap passes (run record Scaler on the engine and node streams). Top-level scenarios
+       host_one_source and export_link (every channel and probe on one
+       engine, word for word) and the 961-point latency sweep on the new
+       export, worst 1,449.7 ns (run record Top-level testbench on the pins).
+       With every channel on slow-network nodes (host_node_sources,
+       export_nodes) the link shows a new solution three sub-steps before
+       the model does; both are listed failures (README known issues).

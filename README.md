@@ -58,7 +58,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Interface voltages within 2% | worst 0.085% | same | met |
 | RTL equals the model word for word, with a swap mid-run | inverter, buck-boost, coupled (slow network in the RTL) and full-size plants with their swaps, swap requests reaching offsets 19 and 20 (commit one and two boundaries later, design and model alike), restart with a swap pending; every link word compared | Top-level testbench on the pins; `tb-test` | met, except slow-network nodes on the link (see the known issues) |
 | Every probe sample of a record read back over Ethernet equals the model | 256-set record in CI, 4,096-set record in `tb-full`, 946.4 Mb/s of record data | Top-level testbench on the pins | met |
-| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,112.6 to 1,445.6 ns over 961 edge positions with the state export; derived worst case 1,457.2 ns | Top-level testbench on the pins | met |
+| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,119.3 to 1,449.7 ns over 961 edge positions on the complete image (f9e3463); derived worst case 1,457.2 ns | Top-level testbench on the pins | met |
 | Safe values and trip within 10 µs | solve_clk stopped: first safe frame 1,034.6 ns, trip 424.1 ns. PLL B unlocked: frames stop at once, trip 62.9 ns. Host watchdog: first safe frame 512.4 ns and trip 69.7 ns after detection, restart only on a host command | Top-level testbench, first runs; Top-level testbench on the pins | met |
 | Capture plus 900 Mb/s of readout within 70% of the SDRAM bus | 69.37% under both arbiter modes, no capture word lost (synthetic masters) | SDRAM at full rate: capture and readout together | met |
 | 800 ms of pre- and post-trigger record | 838.9 ms (2,097,152 sets), trigger position and wrap shown; run against a memory stub, not the controller | Scope unit testbench and full-depth capture | partly met |

@@ -126,3 +126,16 @@ A known-failure list that names `host_link`, which passes, makes the run fail, a
 ## Not run or not checked
 
 `make tb-full` was not run as one target. Its parts were run one by one: the latency sweep, the three `tb-full` host scenarios above and the full-size `export_link`. The full-length plant scenarios (`inverter`, `buck_boost`, `coupled` and `full_size` at 20,000 sub-steps) and `tb-coverage` were not run on this image. The slow-network scenarios cannot pass on this image. The planted-fault runs of the reset, held-write and latency tables were not repeated, although their build in `bad_designs.py` now includes the host and SDRAM sources, without which it could not build `tb_top.cpp` since the host bench hooks went in.
+
+## On the complete image
+
+After the slow-network solver was wired (commit f9e3463), a restart waits for the slow unit's load and for the V0 stream, and step 0 comes 3,977 ns after the restart command. The latency points after a restart now wait for the restart step before the edge is placed; placed at a fixed 0.8 µs, as before, the edge reached a plant that had not started, and `latency` and `export_latency` failed with 900 ns from read to states. The 961-point sweep on f9e3463 (`Vtb_harness --full latency`, 86 s):
+
+```
+PASS latency after a cold start at D = 15 over 1 points: 1429.3 to 1429.3 ns, worst at sample 0, limit 1500 ns
+PASS latency after a restart at D = 15 over 320 points: 1119.3 to 1445.5 ns, worst at sample 0, limit 1500 ns
+PASS latency after a gate_clk reset at D = 15 over 320 points: 1127.3 to 1445.3 ns, worst at sample 0, limit 1500 ns
+PASS latency after a solve_clk reset at D = 15 over 320 points: 1158.6 to 1449.7 ns, worst at sample 0, limit 1500 ns
+```
+
+The worst point, 1,449.7 ns, stays under the derived 1,453.2 ns without the pad and 50.3 ns under the limit. With the solver in the image, `host_node_sources` and `export_nodes` no longer fail on the port states: they fail because the link words carry a new node set from step 50m + 21, three sub-steps before the model shows it. Both stay listed with their new first failure.
