@@ -75,7 +75,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 
 Every missed target, failing test, unbuilt part and known weakness is listed here with its reason.
 
-1. **The complete image is far over the logic ceiling and does not route.** It packs to 73,408 TRELLIS_COMB (87.77%) against the plan's 75% (62,730). The CI budget stage therefore runs against a listed miss (`flow/budget_miss.txt`): it passes only while the image stays at or below that figure, and fails once the image fits and the listing is still there. Units over their allocations (LUT4 with CCU2C counted twice, whole-image synthesis): engines 9,369 to 9,515 against 9,000 each, slow unit 6,626 against 5,500, scope 4,116 against 3,500, MAC and host port 5,603 against 4,000, registers, snapshot and supervision 2,136 against 1,500. About 9,000 further cells are distributed RAM (1,208 TRELLIS_RAMW, mainly in the slow unit, the scaler, the scope and the snapshot), which the allocations do not count. None of the four seeds finished routing (record Place and route of the complete image).
+1. **The complete image is far over the logic ceiling and does not route.** It packs to 73,408 TRELLIS_COMB (87.77%) at 1b15651 and 73,361 at f9e3463, against the plan's 75% (62,730). The CI budget stage therefore runs against a listed miss (`flow/budget_miss.txt`): it passes only while the image stays at or below that figure, and fails once the image fits and the listing is still there. Units over their allocations (LUT4 with CCU2C counted twice, whole-image synthesis): engines 9,369 to 9,515 against 9,000 each, slow unit 6,626 against 5,500, scope 4,116 against 3,500, MAC and host port 5,603 against 4,000, registers, snapshot and supervision 2,136 against 1,500. About 9,000 further cells are distributed RAM (1,208 TRELLIS_RAMW, mainly in the slow unit, the scaler, the scope and the snapshot), which the allocations do not count. None of the four seeds finished routing (record Place and route of the complete image).
 2. **Whole-image timing.** The placement estimates miss gate_clk (117.8 to 129.8 MHz against 150), solve_clk (63.4 to 70.0 against 90) and on three seeds mem_clk; the routed figures of the earlier image (seed 2 of b11cf9c, 75.8%) were 116.17 and 85.15 MHz. The mailbox and restart fixes are in, but no routed figure exists for them.
 3. **The engine misses its allocation.** 10,023 LUT4 out of context against 9,000: the 16 rows take about 2,980, the eight shifters 1,637, the export 454, the old read port 393 (no longer connected in the image) and edge sorting 513. The row accumulators stay in fabric by the plan's rule on ALU54B.
 4. **Slow-network nodes reach the link three sub-steps early.** With every link channel on slow-network nodes, the words carry V(m) from step 50m + 21, while the model shows it from step 50m + 24, so `export_nodes` and `host_node_sources` stand in `tb/top/known_failures.txt`. The scaler publishes a node set as soon as it is streamed; the cause of the three-step lead was not found. Probes on nodes follow the model's rule in the scope unit testbench, but the top-level comparison of node probes is part of the listed scenario.
