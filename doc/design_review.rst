@@ -214,6 +214,6 @@ stands in the known-issues list of the README.
        host_one_source and export_link (every channel and probe on one
        engine, word for word) and the 961-point latency sweep on the new
        export, worst 1,449.7 ns (run record Top-level testbench on the pins).
-       With every channel on slow-network nodes (host_node_sources,
-       export_nodes) the link shows a new solution three sub-steps before
-       the model does; both are listed failures (README known issues).
+       Every channel and probe on slow-network nodes (host_node_sources,
+       export_nodes), word for word after the scaler publishes a node set
+       only at the release of step 50m + 25.

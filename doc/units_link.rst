@@ -56,6 +56,7 @@ Port                   Dir   Clock       Description
 ``export_last[3:0]``   in    solve_clk   With beat 3
 ``leg_duty[4][7]``     in    solve_clk   ``[e][l]`` duty count NU_l (6 bits), valid with ``export_last[e]``
 ``node_valid``         in    solve_clk   A node word is on ``node_value``
+``node_release``       in    solve_clk   Publish the newest complete node set
 ``node_index[5:0]``    in    solve_clk   Node r, 0 to 63 in order on consecutive cycles
 ``node_value[31:0]``   in    solve_clk   V_r(m), signed
 ``substep_tick``       in    solve_clk   Start of sub-step n, ``ext_value`` and ``gate_level`` hold E(n) and record n
@@ -130,9 +131,13 @@ per engine that holds the four words of a beat side by side, written at
 every complete stream, so a pass reads the buffer of the newest complete
 stream while the next stream fills another one. The slow-network nodes go
 into one block RAM per lane with four buffers of 64 words. A complete node
-stream is published in the first cycle that is neither a pass cycle nor the
+stream waits for a ``node_release`` pulse that comes after its last word, and
+is then published in the first cycle that is neither a pass cycle nor the
 cycle that starts a pass, so one pass never mixes two slow steps, whatever
-the phase of the node stream. Node channels read 0 until the first node
+the phase of the node stream. The top level pulses ``node_release`` at the
+tick of step 50m + 25 and of the restart step, so the pass of step 50m + 24
+is the first to show V(m), as the model does. A stream that ends after the
+pulse waits for the next one. Node channels read 0 until the first node
 stream has been published after configuration. The leg duties are held per
 engine from its last complete stream. At every ``substep_tick`` the scaler
 copies bits 31..14 of the 16 external channels and the 52 gate levels and

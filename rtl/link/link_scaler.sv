@@ -13,6 +13,7 @@ module link_scaler #(
   input  logic [3:0]            export_last,
   input  logic [3:0][6:0][5:0]  leg_duty,
   input  logic                  node_valid,
+  input  logic                  node_release,
   input  logic [5:0]            node_index,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]           node_value,
@@ -182,17 +183,28 @@ module link_scaler #(
     end
   end
 
+  // Publish a set only at a release that comes after the set is complete, so that the
+  // solver's own timing never decides which pass first sees it
+  logic node_released;
+
+  initial node_released = 1'b0;
+
   // Keep the published buffer through a reset, as the other copies are kept
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    if (node_release)
+      node_released <= 1'b1;
     if (node_complete && !rst) begin
       node_newest_bank <= node_write_bank;
       node_write_bank  <= node_write_bank + 2'd1;
       node_published   <= 1'b0;
-    end else if (!node_published && !pass_active && !step_ready) begin
+      node_released    <= node_release;
+    end else if (!node_published && node_released && !pass_active && !step_ready) begin
       node_read_bank <= node_newest_bank;
       node_published <= 1'b1;
       node_loaded    <= 1'b1;
+      node_released  <= node_release;
     end
+  end
 
   // Configuration memories, one set per lane. The source select is read one cycle
   // ahead of the pass so that the node buffer can be addressed from it.

@@ -529,6 +529,12 @@ module dovetail_top (
     logic        frame_d0, frame_d1, clock_d0, clock_d1, safe_active;
     logic [51:0] gate_level;
     logic [3:0]  step_export_valid;
+    logic        node_release;
+
+    // Release the newest node set to the scaler at the tick of step 50m + 25, so that the pass
+    // of step 50m + 24 is the first to show V(m) as in the model, and at the restart step for V0
+    always_ff @(posedge solve_clk)
+        node_release <= !solve_rst && substep_tick && step_valid && (slow_offset == 6'd25 || step_restart);
 
     // Scale only the streams of steps that ran: the stream of X0 after a restart comes while ready is low
     assign step_export_valid = export_valid & engine_ready;
@@ -554,6 +560,7 @@ module dovetail_top (
         .export_last  (export_last),
         .leg_duty     (leg_duty),
         .node_valid   (node_valid),
+        .node_release (node_release),
         .node_index   (node_index),
         .node_value   (node_value),
         .substep_tick (substep_tick),

@@ -13,6 +13,8 @@ module tb_link_scaler;
   logic [3:0]            export_last = '0;
   logic [3:0][6:0][5:0]  leg_duty = '0;
   logic                  node_valid = 1'b0;
+  // Release every node set at once, the top level times the release
+  logic                  node_release = 1'b1;
   logic [5:0]            node_index = '0;
   logic [31:0]           node_value = '0;
   logic                  substep_tick = 1'b0;
@@ -32,7 +34,7 @@ module tb_link_scaler;
 
   link_scaler #(.EXT_LAG(1)) dut (
     .clk, .rst, .export_valid, .export_beat, .export_word, .export_last, .leg_duty,
-    .node_valid, .node_index, .node_value, .substep_tick, .ext_value, .gate_level,
+    .node_valid, .node_release, .node_index, .node_value, .substep_tick, .ext_value, .gate_level,
     .cfg_write, .cfg_read, .cfg_channel, .cfg_field, .cfg_wdata, .cfg_rvalid, .cfg_rdata,
     .set_done, .set_word
   );

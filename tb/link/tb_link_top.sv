@@ -24,6 +24,8 @@ module tb_link_top;
   logic [3:0]            export_last = '0;
   logic [3:0][6:0][5:0]  leg_duty = '0;
   logic                  node_valid = 1'b0;
+  // Release every node set at once, the top level times the release
+  logic                  node_release = 1'b1;
   logic [5:0]            node_index = '0;
   logic [31:0]           node_value = '0;
   logic                  substep_tick = 1'b0;
@@ -36,7 +38,7 @@ module tb_link_top;
   link_top #(.EXT_LAG(1)) dut (
     .solve_clk, .solve_rst, .mem_clk, .mem_rst, .bus_req, .bus_we, .bus_addr, .bus_wdata,
     .bus_ack, .bus_rdata, .export_valid, .export_beat, .export_word, .export_last, .leg_duty,
-    .node_valid, .node_index, .node_value, .substep_tick, .ext_value, .gate_level, .safe_request,
+    .node_valid, .node_release, .node_index, .node_value, .substep_tick, .ext_value, .gate_level, .safe_request,
     .data_d0, .data_d1, .frame_d0, .frame_d1, .clock_d0, .clock_d1, .safe_active
   );
 

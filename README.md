@@ -56,7 +56,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 |---|---|---|---|
 | Phase currents within 1% of peak | 8 of 9 cases pass, worst 0.599%. grid_rest misses at 1.061% on one leg | Accuracy of the bit-exact model against the reference (66a167c) | open |
 | Interface voltages within 2% | worst 0.085% | same | met |
-| RTL equals the model word for word, with a swap mid-run | inverter, buck-boost, coupled (slow network in the RTL) and full-size plants with their swaps, swap requests reaching offsets 19 and 20 (commit one and two boundaries later, design and model alike), restart with a swap pending; every link word compared | Top-level testbench on the pins; `tb-test` | met, except slow-network nodes on the link (see the known issues) |
+| RTL equals the model word for word, with a swap mid-run | inverter, buck-boost, coupled (slow network in the RTL) and full-size plants with their swaps, swap requests reaching offsets 19 and 20 (commit one and two boundaries later, design and model alike), restart with a swap pending; every link word compared; all 32 channels and 32 probes on one engine's states, then on slow-network nodes | Top-level testbench on the pins; `tb-test` | met |
 | Every probe sample of a record read back over Ethernet equals the model | 256-set record in CI, 4,096-set record in `tb-full`, 946.4 Mb/s of record data | Top-level testbench on the pins | met |
 | Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,119.3 to 1,449.7 ns over 961 edge positions on the complete image (f9e3463); derived worst case 1,457.2 ns | Top-level testbench on the pins | met |
 | Safe values and trip within 10 µs | solve_clk stopped: first safe frame 1,034.6 ns, trip 424.1 ns. PLL B unlocked: frames stop at once, trip 62.9 ns. Host watchdog: first safe frame 512.4 ns and trip 69.7 ns after detection, restart only on a host command | Top-level testbench, first runs; Top-level testbench on the pins | met |
@@ -75,18 +75,17 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 
 Every missed target, failing test, unbuilt part and known weakness is listed here with its reason.
 
-1. **The complete image is far over the logic ceiling and does not route.** It packs to 73,408 TRELLIS_COMB (87.77%) at 1b15651 and 73,361 at f9e3463, against the plan's 75% (62,730). The CI budget stage therefore runs against a listed miss (`flow/budget_miss.txt`): it passes only while the image stays at or below that figure, and fails once the image fits and the listing is still there. Units over their allocations (LUT4 with CCU2C counted twice, whole-image synthesis): engines 9,369 to 9,515 against 9,000 each, slow unit 6,626 against 5,500, scope 4,116 against 3,500, MAC and host port 5,603 against 4,000, registers, snapshot and supervision 2,136 against 1,500. About 9,000 further cells are distributed RAM (1,208 TRELLIS_RAMW, mainly in the slow unit, the scaler, the scope and the snapshot), which the allocations do not count. None of the four seeds finished routing (record Place and route of the complete image).
+1. **The complete image is far over the logic ceiling and does not route.** It packs to 73,408 TRELLIS_COMB (87.77%) at 1b15651 and 73,370 at the head, against the plan's 75% (62,730). The CI budget stage therefore runs against a listed miss (`flow/budget_miss.txt`): it passes only while the image stays at or below that figure, and fails once the image fits and the listing is still there. Units over their allocations (LUT4 with CCU2C counted twice, whole-image synthesis): engines 9,369 to 9,515 against 9,000 each, slow unit 6,626 against 5,500, scope 4,116 against 3,500, MAC and host port 5,603 against 4,000, registers, snapshot and supervision 2,136 against 1,500. About 9,000 further cells are distributed RAM (1,208 TRELLIS_RAMW, mainly in the slow unit, the scaler, the scope and the snapshot), which the allocations do not count. None of the four seeds finished routing (record Place and route of the complete image).
 2. **Whole-image timing.** The placement estimates miss gate_clk (117.8 to 129.8 MHz against 150), solve_clk (63.4 to 70.0 against 90) and on three seeds mem_clk; the routed figures of the earlier image (seed 2 of b11cf9c, 75.8%) were 116.17 and 85.15 MHz. The mailbox and restart fixes are in, but no routed figure exists for them.
 3. **The engine misses its allocation.** 10,023 LUT4 out of context against 9,000: the 16 rows take about 2,980, the eight shifters 1,637, the export 454, the old read port 393 (no longer connected in the image) and edge sorting 513. The row accumulators stay in fabric by the plan's rule on ALU54B.
-4. **Slow-network nodes reach the link three sub-steps early.** With every link channel on slow-network nodes, the words carry V(m) from step 50m + 21, while the model shows it from step 50m + 24, so `export_nodes` and `host_node_sources` stand in `tb/top/known_failures.txt`. The scaler publishes a node set as soon as it is streamed; the cause of the three-step lead was not found. Probes on nodes follow the model's rule in the scope unit testbench, but the top-level comparison of node probes is part of the listed scenario.
-5. **16 interface ports do not fit the slow step.** With 16 enabled ports, or two port nodes in one lane, the hand-over at offset 2 is late and the slow step needs about 924 cycles of 900. Plants with up to 8 ports in distinct lanes (the full-size plant) run exactly. The unit raises `slow_late`, which the testbench treats as an error.
-6. **grid_rest misses 1% on leg a.** After a restart every terminal voltage is 0, so diode conduction starts two sub-steps late, and leg a ends its 1.66 A pulse 0.0176 A low (1.061% of its own peak). Fixing it needs a change of the restart definition in the data formats, the model and the engine, which was not made.
-7. **Full-depth capture not run on the controller.** `make scope-fulldepth` ran the writer over the whole address space against a memory stub; the SDRAM model with the real controller was used only in the full-rate run (10 ms per mode) and the top-level records.
-8. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap at the end of the restart's drain, and shadow-bank writes are refused (status bit 6) until then. The model applies the restart at once, so no testbench compares writes in that window.
-9. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached (66.7 ns measured), and latency was measured at D = 15 only.
-10. **PLL lock time assumed.** A PLL that never locks latches its loss bit 2^20 sup_clk cycles after the power-on hold, set against an assumed lock time of at most 15 ms. Lock chatter after a PLL is armed is not tested.
-11. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing; the hold estimate models no clock skew and leaves out block RAM, multiplier and I/O register inputs. The RGMII receive budget depends on an assumed clock-network delay of 2.0 ns (positive margins from 0.8 to 3.1 ns), and the SDRAM read window (data sampled on mem_clk, not mem_rd_clk, because an I/O cell takes one clock) rests on assumed device and board figures. The OSCG tolerance is assumed as ±15%.
-12. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
-13. **Four-state run.** The planted fault that leaves the SDRAM controller's CKE without a reset is not caught: the pins read known from the start. The cause was not found.
-14. **Host port limits.** A readout request queued behind a second readout does not restart the watchdog, so a timeout shorter than a whole readout trips. Record numbers are compared modulo 2^16 between the readout and the scope. Datagrams with an empty payload are dropped, the UDP checksum is not checked on receive, and one ARP and one echo reply can be pending at a time.
-15. **Release items not done.** The netlist smoke test (its Verilator build did not finish at 90,502 cells), every clock met on the committed seed and one other, the bitstream pack of the full image, line coverage on the complete image, the full-length plant runs of `tb-full` on the complete image, and the closure run of the later change with four more gates.
+4. **16 interface ports do not fit the slow step.** With 16 enabled ports, or two port nodes in one lane, the hand-over at offset 2 is late and the slow step needs about 924 cycles of 900. A node set that is streamed after offset 25 would also reach the scaler a slow step late, because the scaler publishes a set only at the release of step 50m + 25 that follows its stream. Plants with up to 8 ports in distinct lanes (the full-size plant) run exactly. The unit raises `slow_late`, which the testbench treats as an error.
+5. **grid_rest misses 1% on leg a.** After a restart every terminal voltage is 0, so diode conduction starts two sub-steps late, and leg a ends its 1.66 A pulse 0.0176 A low (1.061% of its own peak). Fixing it needs a change of the restart definition in the data formats, the model and the engine, which was not made.
+6. **Full-depth capture not run on the controller.** `make scope-fulldepth` ran the writer over the whole address space against a memory stub; the SDRAM model with the real controller was used only in the full-rate run (10 ms per mode) and the top-level records.
+7. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap at the end of the restart's drain, and shadow-bank writes are refused (status bit 6) until then. The model applies the restart at once, so no testbench compares writes in that window.
+8. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached (66.7 ns measured), and latency was measured at D = 15 only.
+9. **PLL lock time assumed.** A PLL that never locks latches its loss bit 2^20 sup_clk cycles after the power-on hold, set against an assumed lock time of at most 15 ms. Lock chatter after a PLL is armed is not tested.
+10. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing; the hold estimate models no clock skew and leaves out block RAM, multiplier and I/O register inputs. The RGMII receive budget depends on an assumed clock-network delay of 2.0 ns (positive margins from 0.8 to 3.1 ns), and the SDRAM read window (data sampled on mem_clk, not mem_rd_clk, because an I/O cell takes one clock) rests on assumed device and board figures. The OSCG tolerance is assumed as ±15%.
+11. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
+12. **Four-state run.** The planted fault that leaves the SDRAM controller's CKE without a reset is not caught: the pins read known from the start. The cause was not found.
+13. **Host port limits.** A readout request queued behind a second readout does not restart the watchdog, so a timeout shorter than a whole readout trips. Record numbers are compared modulo 2^16 between the readout and the scope. Datagrams with an empty payload are dropped, the UDP checksum is not checked on receive, and one ARP and one echo reply can be pending at a time.
+14. **Release items not done.** The netlist smoke test (its Verilator build did not finish at 90,502 cells), every clock met on the committed seed and one other, the bitstream pack of the full image, line coverage on the complete image, the full-length plant runs of `tb-full` on the complete image, and the closure run of the later change with four more gates.

@@ -138,4 +138,4 @@ PASS latency after a gate_clk reset at D = 15 over 320 points: 1127.3 to 1445.3 
 PASS latency after a solve_clk reset at D = 15 over 320 points: 1158.6 to 1449.7 ns, worst at sample 0, limit 1500 ns
 ```
 
-The worst point, 1,449.7 ns, stays under the derived 1,453.2 ns without the pad and 50.3 ns under the limit. With the solver in the image, `host_node_sources` and `export_nodes` no longer fail on the port states: they fail because the link words carry a new node set from step 50m + 21, three sub-steps before the model shows it. Both stay listed with their new first failure.
+The worst point, 1,449.7 ns, stays under the derived 1,453.2 ns without the pad and 50.3 ns under the limit. With the solver in the image, `host_node_sources` and `export_nodes` no longer fail on the port states: they fail because the link words carry a new node set from step 50m + 21, three sub-steps before the model shows it. The scaler published a node set as soon as its stream was complete, around offset 22, so the passes of steps 50m + 21 to 50m + 23 already showed V(m). A first attempt, a release pulse at the tick of step 50m + 25, changed nothing, because a release that came before the set was complete stayed latched until the set arrived. The scaler now takes a release only when it follows the set's stream. Both scenarios then pass, every link word and every probe sample on nodes equal to the model, and they leave the known failures.
