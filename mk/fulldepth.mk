@@ -1,0 +1,18 @@
+# Scope full-depth capture through the SDRAM controller onto the SDRAM model
+
+FULLDEPTH_BUILD := $(BUILD)/fulldepth
+
+FULL_TARGETS += scope-fulldepth-sdram scope-fulldepth-sdram-planted
+
+.PHONY: scope-fulldepth-sdram scope-fulldepth-sdram-planted
+
+# Whole address space, 2^21 sets of 16 words, about 1.34 s simulated
+scope-fulldepth-sdram:
+	$(PYTHON) tb/fulldepth/run_fulldepth.py --build $(FULLDEPTH_BUILD)/full --timeout 2400
+
+# A short record with each planted fault, which must fail
+scope-fulldepth-sdram-planted:
+	$(PYTHON) tb/fulldepth/run_fulldepth.py --build $(FULLDEPTH_BUILD)/planted --expect-fail -- \
+	    --length=65536 --armed-ms=40 --plant=flip
+	$(PYTHON) tb/fulldepth/run_fulldepth.py --build $(FULLDEPTH_BUILD)/planted --expect-fail -- \
+	    --length=65536 --armed-ms=40 --plant=trigger
