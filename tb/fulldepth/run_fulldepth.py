@@ -20,7 +20,7 @@ BENCH = ["tb/fulldepth/tb_fulldepth.cpp", "tb/sdram/sdram_model.cpp"]
 
 def build(build_dir):
     obj = build_dir / "obj"
-    command = ["verilator", "--cc", "--exe", "--build", "-j", "3", "-O2", "--timescale", "1ns/1ps", "-Wno-fatal",
+    command = ["verilator", "--cc", "--exe", "--build", "-j", "2", "-O2", "--timescale", "1ns/1ps", "-Wno-fatal",
                str(ROOT / "tb/sdram/sdram_lint.vlt"), "-y", str(ROOT / "tb/prims"), "--top-module", "tb_fulldepth",
                "--Mdir", str(obj), "-o", "Vtb_fulldepth",
                "-CFLAGS", f"-O2 -std=c++17 -I{ROOT / 'tb/sdram'}", "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1",

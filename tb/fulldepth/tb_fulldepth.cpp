@@ -417,23 +417,25 @@ RecordCheck check_record(const sdram::Model& model, uint32_t start, uint32_t set
             result.first_step = step_of(data0);
         uint32_t want_step = result.first_step + 2 * k;
         uint32_t want = (want_step & 0x7FFF) | ((want_step >> 15) << 16);
-        bool ok = true;
+        int bad_word = -1;
         for (int w = 0; w < 16; w++) {
             uint64_t word = stored(model, (base + w) % kMemoryWords);
             uint32_t data = uint32_t(word);
             uint8_t check = uint8_t(word >> 32);
-            if (check != check_byte(data)) {
+            if (check != check_byte(data))
                 result.bad_check_bytes++;
-                ok = false;
-            }
-            if (data != want)
-                ok = false;
+            if ((check != check_byte(data) || data != want) && bad_word < 0)
+                bad_word = w;
         }
-        if (!ok) {
+        if (bad_word >= 0) {
             if (result.bad_sets == 0)
                 result.first_bad = k;
-            if (report && result.bad_sets < 5)
-                std::printf("  set %u at word %u holds step %u, expected step %u\n", k, base, step_of(data0), want_step);
+            if (report && result.bad_sets < 5) {
+                uint32_t address = (base + bad_word) % kMemoryWords;
+                uint64_t word = stored(model, address);
+                std::printf("  set %u word %d at %u holds %010llx, expected step %u as %08x with check byte %02x\n", k,
+                            bad_word, address, (unsigned long long)word, want_step, want, check_byte(want));
+            }
             result.bad_sets++;
         }
     }
