@@ -550,7 +550,6 @@ int main(int argc, char** argv)
                        std::to_string(counts.writes) + " WRITE commands at the devices");
 
     // SDRAM counters
-    uint32_t corrected = bench.sdram_read(kCorrected), uncorrectable = bench.sdram_read(kUncorrectable);
     uint32_t occupied = bench.sdram_read(kOccupied), window = bench.sdram_read(kWindow);
     uint32_t bursts = bench.sdram_read(kRefreshBursts);
     uint64_t refreshes = counts.refreshes - init_refreshes;
@@ -562,11 +561,18 @@ int main(int argc, char** argv)
                    std::to_string(refreshes) + " AUTO REFRESH in " + std::to_string(bursts) + " bursts, " +
                        std::to_string(uint64_t(needed)) + " needed at 8,192 in 64 ms");
 
-    // Read the first, trigger and last rows back through port 1
+    // Read back through port 1 the rows of the start, the trigger, the end and both sides of the top of memory
     bool readback_ok = true;
     uint32_t trigger_word = (start + position * 16) % kMemoryWords;
     uint32_t last_word = (start + sets * 16 - 1) % kMemoryWords;
-    for (uint32_t address : {start, trigger_word, last_word}) {
+    std::vector<uint32_t> rows = {start & ~1023u, trigger_word & ~1023u, last_word & ~1023u};
+    if (wraps) {
+        rows.push_back(kMemoryWords - 1024);
+        rows.push_back(0);
+    }
+    std::sort(rows.begin(), rows.end());
+    rows.erase(std::unique(rows.begin(), rows.end()), rows.end());
+    for (uint32_t address : rows) {
         uint32_t row = address & ~1023u;
         auto words = bench.readout(row, 1024);
         bool ok = words.size() == 1024;
@@ -576,8 +582,10 @@ int main(int argc, char** argv)
         readback_ok = readback_ok && ok;
         std::printf("  readout of row at word %u: %zu words, %s\n", row, words.size(), ok ? "as stored" : "DIFFERS");
     }
+    bench.run_for(2 * kUs);
+    uint32_t corrected = bench.sdram_read(kCorrected), uncorrectable = bench.sdram_read(kUncorrectable);
     results.record(readback_ok && corrected == 0 && uncorrectable == 0,
-                   "3 rows read back through port 1, " + std::to_string(corrected) + " corrected, " +
+                   std::to_string(rows.size()) + " rows read back through port 1, " + std::to_string(corrected) + " corrected, " +
                        std::to_string(uncorrectable) + " uncorrectable");
 
     // Planted faults given on the command line go into the main check
