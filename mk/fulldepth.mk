@@ -10,9 +10,9 @@ FULL_TARGETS += scope-fulldepth-sdram scope-fulldepth-sdram-planted
 scope-fulldepth-sdram:
 	$(PYTHON) tb/fulldepth/run_fulldepth.py --build $(FULLDEPTH_BUILD)/full --timeout 2400
 
-# A short record with each planted fault, which must fail
+# A short record with each planted fault, which must fail its own check
 scope-fulldepth-sdram-planted:
-	$(PYTHON) tb/fulldepth/run_fulldepth.py --build $(FULLDEPTH_BUILD)/planted --expect-fail -- \
+	$(PYTHON) tb/fulldepth/run_fulldepth.py --build $(FULLDEPTH_BUILD)/planted --expect-fail "wrong or out of order" -- \
 	    --length=65536 --armed-ms=40 --plant=flip
-	$(PYTHON) tb/fulldepth/run_fulldepth.py --build $(FULLDEPTH_BUILD)/planted --expect-fail -- \
+	$(PYTHON) tb/fulldepth/run_fulldepth.py --build $(FULLDEPTH_BUILD)/planted --expect-fail "trigger step" -- \
 	    --length=65536 --armed-ms=40 --plant=trigger

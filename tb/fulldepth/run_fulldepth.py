@@ -43,7 +43,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--timeout", type=float, default=2700, help="wall-clock limit of the run, s")
-    parser.add_argument("--expect-fail", action="store_true", help="the run must fail, as with a planted fault")
+    parser.add_argument("--expect-fail", metavar="TEXT",
+                        help="the run must fail on exactly one check, whose line contains TEXT (a planted fault)")
     parser.add_argument("arguments", nargs="*", help="passed to the testbench, e.g. --length=65536 --plant=flip")
     args = parser.parse_args()
 
@@ -73,7 +74,9 @@ def main():
     elif not tally:
         ok, reason = False, f"no result line, exit code {code}"
     elif args.expect_fail:
-        ok, reason = code != 0 and not tally[-1].endswith(" 0 failed"), f"planted fault, testbench says {tally[-1]}"
+        failures = [line for line in lines if line.startswith("FAIL ")]
+        ok = code != 0 and len(failures) == 1 and args.expect_fail in failures[0]
+        reason = f"planted fault, expected one failure on '{args.expect_fail}', got {len(failures)}: {'; '.join(failures)}"
     else:
         ok, reason = code == 0 and tally[-1].endswith(" 0 failed"), f"testbench says {tally[-1]}"
     print(f"fulldepth-sdram: {'PASS' if ok else 'FAIL'} {reason}, {time.time() - start:.0f} s wall")
