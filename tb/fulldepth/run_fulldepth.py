@@ -44,7 +44,7 @@ def main():
     parser.add_argument("--build", type=Path, required=True)
     parser.add_argument("--timeout", type=float, default=2700, help="wall-clock limit of the run, s")
     parser.add_argument("--expect-fail", metavar="TEXT",
-                        help="the run must fail on exactly one check, whose line contains TEXT (a planted fault)")
+                        help="a planted fault: the run must fail exactly the checks named by TEXT, one per '|'")
     parser.add_argument("arguments", nargs="*", help="passed to the testbench, e.g. --length=65536 --plant=flip")
     args = parser.parse_args()
 
@@ -75,8 +75,10 @@ def main():
         ok, reason = False, f"no result line, exit code {code}"
     elif args.expect_fail:
         failures = [line for line in lines if line.startswith("FAIL ")]
-        ok = code != 0 and len(failures) == 1 and args.expect_fail in failures[0]
-        reason = f"planted fault, expected one failure on '{args.expect_fail}', got {len(failures)}: {'; '.join(failures)}"
+        wanted = args.expect_fail.split("|")
+        ok = code != 0 and len(failures) == len(wanted) and all(
+            any(text in line for line in failures) for text in wanted)
+        reason = f"planted fault, expected failures on '{args.expect_fail}', got {len(failures)}: {'; '.join(failures)}"
     else:
         ok, reason = code == 0 and tally[-1].endswith(" 0 failed"), f"testbench says {tally[-1]}"
     print(f"fulldepth-sdram: {'PASS' if ok else 'FAIL'} {reason}, {time.time() - start:.0f} s wall")

@@ -251,8 +251,10 @@ private:
 
     void before_mem_rising()
     {
-        if (top_.capture_cmd_valid && top_.capture_cmd_ready)
+        if (top_.capture_cmd_valid && top_.capture_cmd_ready) {
             capture_commands_++;
+            capture_address_ = top_.capture_cmd_addr;
+        }
         if (top_.capture_wr_valid && top_.capture_wr_ready)
             capture_words_++;
         read_fire_ = top_.readout_cmd_valid && top_.readout_cmd_ready;
@@ -260,14 +262,33 @@ private:
 
     void after_mem_rising()
     {
-        if (top_.readout_rd_valid)
+        if (top_.readout_rd_valid && background_busy_)
+            background_word();
+        else if (top_.readout_rd_valid)
             read_words_.push_back({top_.readout_rd_data, bool(top_.readout_rd_corrected),
                                    bool(top_.readout_rd_uncorrectable)});
         if (read_fire_) {
             read_fire_ = false;
             top_.readout_cmd_valid = 0;
         }
-        if (read_pending_) {
+        if (background_period_ && !background_busy_ && !read_pending_ && !top_.readout_cmd_valid &&
+            now_ >= background_next_ && capture_words_ > 16 * 1024) {
+            background_next_ = now_ + background_period_;
+            background_busy_ = true;
+            background_address_ = ((capture_address_ & ~1023u) + kMemoryWords - 8 * 1024) % kMemoryWords;
+            background_left_ = 1024;
+            background_rows++;
+
+            // Upset one word late in the row before its READ reaches it, and repair it once read
+            if (plant_background && planted_address_ == kNone && background_rows == 2) {
+                planted_address_ = background_address_ + 1000;
+                model_.flip_bits((planted_address_ >> 10) & 3, planted_address_ >> 12, planted_address_ & 1023, 0x3);
+                std::printf("  planted: bits 0 and 1 of word %u flipped before its background read\n", planted_address_);
+            }
+            top_.readout_cmd_valid = 1;
+            top_.readout_cmd_addr = background_address_;
+            top_.readout_cmd_words = 1024;
+        } else if (read_pending_ && !background_busy_) {
             read_pending_ = false;
             top_.readout_cmd_valid = 1;
             top_.readout_cmd_addr = read_address_;
@@ -275,6 +296,40 @@ private:
         }
     }
 
+    // Compare a background word with the array, eight rows behind the writer
+    void background_word()
+    {
+        uint32_t address = background_address_++;
+        uint64_t word = model_.peek((address >> 10) & 3, address >> 12, address & 1023);
+        background_words++;
+        if (top_.readout_rd_corrected || top_.readout_rd_uncorrectable || top_.readout_rd_data != uint32_t(word)) {
+            if (background_errors < 5)
+                std::printf("  background read of word %u: %08x flags %d%d, array %010llx\n", address,
+                            top_.readout_rd_data, top_.readout_rd_corrected, top_.readout_rd_uncorrectable,
+                            (unsigned long long)word);
+            background_errors++;
+        }
+        if (address == planted_address_) {
+            model_.flip_bits((address >> 10) & 3, address >> 12, address & 1023, 0x3);
+            planted_address_ = kDone;
+        }
+        if (--background_left_ == 0)
+            background_busy_ = false;
+    }
+
+public:
+    uint64_t background_rows = 0, background_words = 0, background_errors = 0;
+    bool plant_background = false;
+
+    void background_reads(uint64_t period)
+    {
+        background_period_ = period;
+        background_next_ = now_ + period;
+    }
+
+    bool background_idle() const { return !background_busy_ && !top_.readout_cmd_valid; }
+
+private:
     // ------------------------------------------------------------ solve side
 
     void after_solve_rising()
@@ -385,6 +440,13 @@ private:
     int bus_wait_ = 0;
 
     uint64_t capture_words_ = 0, capture_commands_ = 0;
+    uint32_t capture_address_ = 0;
+    uint64_t background_period_ = 0, background_next_ = 0;
+    bool background_busy_ = false;
+    uint32_t background_address_ = 0;
+    static constexpr uint32_t kNone = 0xFFFFFFFF, kDone = 0xFFFFFFFE;
+    uint32_t planted_address_ = kNone;
+    unsigned background_left_ = 0;
     bool read_pending_ = false, read_fire_ = false;
     uint32_t read_address_ = 0;
     unsigned read_count_ = 0;
@@ -447,6 +509,7 @@ struct Options {
     uint32_t length = kMemoryWords / 16;
     uint32_t depth = 0;
     std::string plant = "none";
+    double readout_us = 0;
 };
 
 }  // namespace
@@ -467,6 +530,8 @@ int main(int argc, char** argv)
             options.length = uint32_t(std::strtoul(text, nullptr, 0));
         else if (const char* text = value("--depth="))
             options.depth = uint32_t(std::strtoul(text, nullptr, 0));
+        else if (const char* text = value("--readout-us="))
+            options.readout_us = std::atof(text);
         else if (const char* text = value("--plant="))
             options.plant = text;
         else {
@@ -478,13 +543,15 @@ int main(int argc, char** argv)
         options.depth = options.length / 2 + 4096;
     if (options.armed_ms < 0)
         options.armed_ms = options.length * kSetUs / 1000 + 80;
-    if (options.plant != "none" && options.plant != "trigger" && options.plant != "flip") {
+    if (options.plant != "none" && options.plant != "trigger" && options.plant != "flip" &&
+        options.plant != "background") {
         std::fprintf(stderr, "unknown planted fault %s\n", options.plant.c_str());
         return 2;
     }
 
     Results results;
     Bench bench;
+    bench.plant_background = options.plant == "background";
     bench.release_resets();
 
     // Wait for the SDRAM initialization
@@ -509,6 +576,10 @@ int main(int argc, char** argv)
     uint64_t armed_at = bench.now();
     std::printf("  armed: depth %u sets, length %u sets, %.1f ms before the trigger\n", options.depth,
                 options.length, options.armed_ms);
+    if (options.readout_us > 0) {
+        std::printf("  reading one row through port 1 every %.1f us\n", options.readout_us);
+        bench.background_reads(uint64_t(options.readout_us * kUs));
+    }
     std::fflush(stdout);
     uint64_t slice = 50 * kMs;
     bench.run_reporting(uint64_t(options.armed_ms * kMs), slice, "armed");
@@ -520,7 +591,15 @@ int main(int argc, char** argv)
     bench.run_reporting(post, slice, "triggered");
     bool held = bench.run_until([&] { return (bench.scope_read(kStatus) & 3) == 3; }, 10 * kMs);
     results.record(held, "record held " + std::to_string((bench.now() - triggered_at) / kUs) + " us after the trigger");
+    bench.background_reads(0);
+    bench.run_until([&] { return bench.background_idle(); }, 100 * kUs);
     bench.run_for(10 * kUs);
+    if (options.readout_us > 0)
+        results.record(bench.background_rows > 0 && bench.background_errors == 0 &&
+                           bench.background_words == bench.background_rows * 1024,
+                       std::to_string(bench.background_rows) + " rows read during the capture, " +
+                           std::to_string(bench.background_words) + " words, " +
+                           std::to_string(bench.background_errors) + " differ from the array or flagged");
 
     // Record registers
     uint32_t status = bench.scope_read(kStatus), number = bench.scope_read(kNumber);

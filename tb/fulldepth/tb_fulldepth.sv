@@ -27,6 +27,7 @@ module tb_fulldepth (
 
     output logic                  capture_cmd_valid,
     output logic                  capture_cmd_ready,
+    output logic [24:0]           capture_cmd_addr,
     output logic                  capture_wr_valid,
     output logic                  capture_wr_ready,
 
@@ -54,7 +55,6 @@ module tb_fulldepth (
 );
 
     logic        cmd_write;
-    logic [24:0] cmd_addr;
     logic [10:0] cmd_words;
     logic [31:0] wr_data;
     logic        sdram_clk;
@@ -79,7 +79,9 @@ module tb_fulldepth (
         .mem_clk, .mem_rst,
         .cmd_valid    (capture_cmd_valid),
         .cmd_ready    (capture_cmd_ready),
-        .cmd_write, .cmd_addr, .cmd_words,
+        .cmd_write,
+        .cmd_addr     (capture_cmd_addr),
+        .cmd_words,
         .wr_valid     (capture_wr_valid),
         .wr_ready     (capture_wr_ready),
         .wr_data,
@@ -102,7 +104,7 @@ module tb_fulldepth (
         .reg_rdata                (sdram_rdata),
         .capture_cmd_valid, .capture_cmd_ready,
         .capture_cmd_write        (cmd_write),
-        .capture_cmd_addr         (cmd_addr),
+        .capture_cmd_addr,
         .capture_cmd_words        (cmd_words),
         .capture_wr_valid, .capture_wr_ready,
         .capture_wr_data          (wr_data),
