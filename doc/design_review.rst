@@ -103,7 +103,7 @@ stands in the known-issues list of the README.
      - medium
      - Arming refused while a record is held. A read of an unwritten or
        overwritten range returns an error status.
-     - Capture and readout model (arming only from idle, run record Protocol models in Murphi). Scope unit testbench: arming while held refused, unwritten, outside and overwritten ranges refused, every capture case of tests/cases/protocol (make scope-test, run record Scope unit testbench and full-depth capture). Top-level scenario host_readout_rules over the pins (run record Top-level testbench on the pins).
+     - Capture and readout model (arming only from idle, run record Protocol models in Murphi). Scope unit testbench: arming while held refused, unwritten, outside and overwritten ranges refused, every capture case of tests/cases/protocol (make scope-test, run record Scope unit testbench and full-depth capture). Top-level scenario host_readout_rules over the pins (run record Top-level testbench on the pins). A whole-memory record written through the SDRAM controller while port 1 reads rows behind the writer, every word equal (run record Scope full-depth capture through the SDRAM controller).
    * - R11
      - A grid converter at rest with every gate off, the link at 0 V and a
        400 V grid. The diodes must charge the link, but an open leg only

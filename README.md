@@ -39,7 +39,7 @@ Runs outside CI:
 | `make tb-coverage` | Line coverage of the RTL under the short testbench runs |
 | `make tb-bad-designs`, `make tb-bad-holds`, `make tb-bad-latency`, `make tb-bad-host` | Planted faults in the reset, held-write, latency and host paths, each of which a top-level scenario must catch |
 | `make ooc-engine`, `ooc-slow`, `ooc-gate`, `ooc-link`, `ooc-scope`, `ooc-sdram`, `ooc-eth`, `ooc-host` | Out-of-context timing of each unit on two seeds |
-| `make sdram-fullrate`, `make scope-fulldepth`, `make sdram-refresh-long` | Capture and readout at full rate, a record over the whole address space, 70 ms of refresh |
+| `make sdram-fullrate`, `make scope-fulldepth-sdram`, `make scope-fulldepth`, `make sdram-refresh-long` | Capture and readout at full rate, a record over the whole address space through the controller (or a memory stub), 70 ms of refresh |
 | `make slow-test-full`, `make host-full`, `make eth-test-full` | Long forms of the unit testbenches |
 | `make model` | The Murphi models of the host protocol and of capture and readout ordering |
 | `make fourstate` | Four-state run of the whole image under Icarus after reset, with four planted faults |
@@ -61,7 +61,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,119.3 to 1,449.7 ns over 961 edge positions on the complete image (f9e3463); derived worst case 1,457.2 ns | Top-level testbench on the pins | met |
 | Safe values and trip within 10 µs | solve_clk stopped: first safe frame 1,034.6 ns, trip 424.1 ns. PLL B unlocked: frames stop at once, trip 62.9 ns. Host watchdog: first safe frame 512.4 ns and trip 69.7 ns after detection, restart only on a host command | Top-level testbench, first runs; Top-level testbench on the pins | met |
 | Capture plus 900 Mb/s of readout within 70% of the SDRAM bus | 69.37% under both arbiter modes, no capture word lost (synthetic masters) | SDRAM at full rate: capture and readout together | met |
-| 800 ms of pre- and post-trigger record | 838.9 ms (2,097,152 sets), trigger position and wrap shown; run against a memory stub, not the controller | Scope unit testbench and full-depth capture | partly met |
+| 800 ms of pre- and post-trigger record | 838.9 ms (2,097,152 sets, 421.1 ms before and 417.8 ms after the trigger) written by the capture writer through the SDRAM controller onto the SDRAM model, with the wrap, no set dropped and no timing fault | Scope full-depth capture through the SDRAM controller | met |
 | Engine step in 18 cycles at full capacity | every step 18 cycles apart in the engine and top-level testbenches | Engine size, state export and registered restart clears | met |
 | Engine at most 9,000 LUT4 (CCU2C counted twice) | 10,023 out of context; 9,369 to 9,515 in the whole image with the CCU2C row adders kept | same; Logic budget check of the whole image | open |
 | Units alone a third above their clocks, two seeds | engine 125.90 / 123.09 MHz (120), slow unit 121.39 / 124.84 (120), gate capture 220.46 / 225.73 (200), scaler 149.50 / 149.41 (120), MAC 167.00 and up (166), SDRAM 152.04 / 148.28 (133), scope 141.4 / 145.1 (120) and 162.1 / 168.3 (133), host port 131.44 and up (120) and 141.34 and up (133) | each unit's out-of-context record | met |
@@ -80,12 +80,11 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 3. **The engine misses its allocation.** 10,023 LUT4 out of context against 9,000: the 16 rows take about 2,980, the eight shifters 1,637, the export 454, the old read port 393 (no longer connected in the image) and edge sorting 513. The row accumulators stay in fabric by the plan's rule on ALU54B.
 4. **16 interface ports do not fit the slow step.** With 16 enabled ports, or two port nodes in one lane, the hand-over at offset 2 is late and the slow step needs about 924 cycles of 900. A node set that is streamed after offset 25 would also reach the scaler a slow step late, because the scaler publishes a set only at the release of step 50m + 25 that follows its stream. Plants with up to 8 ports in distinct lanes (the full-size plant) run exactly. The unit raises `slow_late`, which the testbench treats as an error.
 5. **grid_rest misses 1% on leg a.** After a restart every terminal voltage is 0, so diode conduction starts two sub-steps late, and leg a ends its 1.66 A pulse 0.0176 A low (1.061% of its own peak). Fixing it needs a change of the restart definition in the data formats, the model and the engine, which was not made.
-6. **Full-depth capture not run on the controller.** `make scope-fulldepth` ran the writer over the whole address space against a memory stub; the SDRAM model with the real controller was used only in the full-rate run (10 ms per mode) and the top-level records.
-7. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap at the end of the restart's drain, and shadow-bank writes are refused (status bit 6) until then. The model applies the restart at once, so no testbench compares writes in that window.
-8. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached (66.7 ns measured), and latency was measured at D = 15 only.
-9. **PLL lock time assumed.** A PLL that never locks latches its loss bit 2^20 sup_clk cycles after the power-on hold, set against an assumed lock time of at most 15 ms. Lock chatter after a PLL is armed is not tested.
-10. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing; the hold estimate models no clock skew and leaves out block RAM, multiplier and I/O register inputs. The RGMII receive budget depends on an assumed clock-network delay of 2.0 ns (positive margins from 0.8 to 3.1 ns), and the SDRAM read window (data sampled on mem_clk, not mem_rd_clk, because an I/O cell takes one clock) rests on assumed device and board figures. The OSCG tolerance is assumed as ±15%.
-11. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
-12. **Four-state run.** The planted fault that leaves the SDRAM controller's CKE without a reset is not caught: the pins read known from the start. The cause was not found.
-13. **Host port limits.** A readout request queued behind a second readout does not restart the watchdog, so a timeout shorter than a whole readout trips. Record numbers are compared modulo 2^16 between the readout and the scope. Datagrams with an empty payload are dropped, the UDP checksum is not checked on receive, and one ARP and one echo reply can be pending at a time.
-14. **Release items not done.** The netlist smoke test (its Verilator build did not finish at 90,502 cells), every clock met on the committed seed and one other, the bitstream pack of the full image, line coverage on the complete image, the full-length plant runs of `tb-full` on the complete image, and the closure run of the later change with four more gates.
+6. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap at the end of the restart's drain, and shadow-bank writes are refused (status bit 6) until then. The model applies the restart at once, so no testbench compares writes in that window.
+7. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached (66.7 ns measured), and latency was measured at D = 15 only.
+8. **PLL lock time assumed.** A PLL that never locks latches its loss bit 2^20 sup_clk cycles after the power-on hold, set against an assumed lock time of at most 15 ms. Lock chatter after a PLL is armed is not tested.
+9. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing; the hold estimate models no clock skew and leaves out block RAM, multiplier and I/O register inputs. The RGMII receive budget depends on an assumed clock-network delay of 2.0 ns (positive margins from 0.8 to 3.1 ns), and the SDRAM read window (data sampled on mem_clk, not mem_rd_clk, because an I/O cell takes one clock) rests on assumed device and board figures. The OSCG tolerance is assumed as ±15%.
+10. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
+11. **Four-state run.** The planted fault that leaves the SDRAM controller's CKE without a reset is not caught: the pins read known from the start. The cause was not found.
+12. **Host port limits.** A readout request queued behind a second readout does not restart the watchdog, so a timeout shorter than a whole readout trips. Record numbers are compared modulo 2^16 between the readout and the scope. Datagrams with an empty payload are dropped, the UDP checksum is not checked on receive, and one ARP and one echo reply can be pending at a time.
+13. **Release items not done.** The netlist smoke test (its Verilator build did not finish at 90,502 cells), every clock met on the committed seed and one other, the bitstream pack of the full image, line coverage on the complete image, the full-length plant runs of `tb-full` on the complete image, and the closure run of the later change with four more gates.
