@@ -34,7 +34,7 @@ $(foreach plant,$(HOSTTB_PLANTS),$(eval $(call HOSTTB_PLANT_RULES,$(plant))))
 # The scenarios link only with the verilated image, so the self test compiles them alone
 hosttb-scenarios-compile:
 	@echo "hosttb: compiling the top-level host scenarios against the bench header"
-	g++ $(filter-out -MMD -MP,$(HOSTTB_CXXFLAGS)) -Itb/top -fsyntax-only tb/top/host/scenarios.cpp tb/top/host/host_bench.cpp
+	g++ $(filter-out -MMD -MP,$(HOSTTB_CXXFLAGS)) -Itb/top -Itb/sdram -fsyntax-only tb/top/host/scenarios.cpp tb/top/host/host_bench.cpp
 
 hosttb-selftest: $(HOSTTB_BUILD)/selftest $(HOSTTB_PLANTS:%=$(HOSTTB_BUILD)/plant%/selftest) hosttb-scenarios-compile
 	@echo "hosttb: self test of the PHY model, codecs, host client and probe words"
