@@ -27,7 +27,7 @@ The test command is:
 make check
 ```
 
-It runs 30 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC and host port (with its four-state check), the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair. It ends with a line `N passed, 0 failed`, one for each stage. The figures of the last clean-clone run are in the record Continuous integration on a clean clone.
+It runs 30 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC and host port (with its four-state check), the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 05f25ee with an empty HOME passed all 30 stages in 32 minutes 51 seconds, over the twenty minutes that CI aims at (record Continuous integration on a clean clone).
 
 Runs outside CI:
 
@@ -69,6 +69,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Every clock of the whole image, hold included | not routed on any of four seeds at 87.8%; placement estimates gate_clk 117.8 to 129.8 MHz, solve_clk 63.4 to 70.0 MHz | Place and route of the complete image | open |
 | No unknown control output after reset (four-state run) | none in the scenarios locked, early and second_reset with every unit wired; 3 of 4 planted faults caught (see the known issues) | Place and route of the complete image (four-state section) | open |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
+| CI within twenty minutes | 32 min 51 s on a clean clone of 05f25ee, 30 stages passed | Continuous integration on a clean clone | open |
 | Protocol models | host protocol and capture ordering checked, 10 broken variants caught; every case replayed on the RTL | Protocol models in Murphi; Unit testbench of the host port | met |
 
 ## Known issues
@@ -87,4 +88,5 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 10. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
 11. **Four-state run.** The planted fault that leaves the SDRAM controller's CKE without a reset is not caught: the pins read known from the start. The cause was not found.
 12. **Host port limits.** A readout request queued behind a second readout does not restart the watchdog, so a timeout shorter than a whole readout trips. Record numbers are compared modulo 2^16 between the readout and the scope. Datagrams with an empty payload are dropped, the UDP checksum is not checked on receive, and one ARP and one echo reply can be pending at a time.
-13. **Release items not done.** The netlist smoke test (its Verilator build did not finish at 90,502 cells), every clock met on the committed seed and one other, the bitstream pack of the full image, line coverage on the complete image, the full-length plant runs of `tb-full` on the complete image, and the closure run of the later change with four more gates.
+13. **CI takes 33 minutes.** The stages run one after another, and the whole-image synthesis takes about ten of them.
+14. **Release items not done.** The top-level scenarios written before the host port still drive the register bus directly through the testbench port, not through the RGMII pins. The netlist smoke test (its Verilator build did not finish at 90,502 cells), every clock met on the committed seed and one other, the bitstream pack of the full image, line coverage on the complete image, the full-length plant runs of `tb-full` on the complete image, and the closure run of the later change with four more gates.

@@ -40,3 +40,22 @@ mutate: m02 caught by tb-test in 63 s
 ```
 
 A run on commit b553a8d before it failed one stage, `model-mutants`: the planted stamp fault no longer matched a line of the reworked gate capture model ("MISSED the expression no longer matches model/src/gate.cpp"). The row now plants the same fault in the edge list. The commits after 5da3901 change run records and the README, except 14c6b14, which decodes three repeated conditions once in the sub-step timer, the sequencer and the JTAG bridge. On 14c6b14 `make lint`, `gate-test`, `tb-test` (153 passed), `mutants`, `synth` (60,519 LUTs counting carry cells), `pack`, `docs-check` and the four-state run (7 of 7) passed; the whole of `.ci/run` was not run again.
+
+## Runs on the complete image
+
+The first clean-clone run of the complete image, on commit 0ee3656, failed one stage of 30 after 41 minutes: `hosttb-selftest` compiles the host scenarios against the bench header, which now includes the SDRAM model's header, and its compile line lacked that folder. The worktrees where the stage had passed still held the header from an earlier build path. The fix added `-Itb/sdram` to the compile line (commit 05f25ee). Every other stage passed in that run.
+
+`bash .ci/run` then ran the same way on a fresh clone of commit 05f25ee, with an empty HOME, while four place-and-route runs and a full-depth SDRAM simulation shared the machine. It passed all 30 stages in 32 minutes 51 seconds, over the twenty minutes that CI aims at: the whole-image synthesis alone takes about ten minutes, and the stages run one after another.
+
+```
+check: every stage passed: model-test model-mutants budget-test budget lint mutants compiler-test plants docs-check engine-test eth-test synth pack hold-routed-test gate-test host-test host-fourstate hosttb-selftest hosttb-loop link-test snapshot-test protocol-cases pins-check pins-pnr reference-test accuracy-smoke scope-test sdram-test slow-test tb-test
+30 passed, 0 failed
+ci: make check passed (1971 s)
+synth: LUT equivalent   68095 of  83640 ( 81.4%)
+pack: TRELLIS_COMB     73370/  83640  87%
+budget: MISS (listed) packed TRELLIS_COMB 73370 of 83640 (87.72%) is over the ceiling of 62730 (75%) by 10640
+0 scenarios fail as listed in tb/top/known_failures.txt (0 checks), 0 fail otherwise
+mutate: m02 caught by tb-test in 78 s
+```
+
+The budget stage passes only because the image's miss of the 75% ceiling is listed at exactly this figure; a larger image fails it. The later commits on main change only documents and run records.
