@@ -59,7 +59,7 @@ No seed finished routing in the time of this record. router1 started every seed 
 | 3 | 337,849 | 244,745 | 6,559 s |
 | 4 | 338,010 | 219,024 | 6,234 s |
 
-The image of b11cf9c (75.8%) routed completely on its seed 2 in 6,367 s. At the same time into routing, the best seed of this image still has about 40% of its arcs to route, and the others about 65 to 70%, so none of them will finish within the hours that one run may take. No routed timing, hold estimate or crossing delay exists for this image.
+The image of b11cf9c (75.8%) routed completely on its seed 2 in 6,367 s. At the same time into routing, the best seed of this image still has about 40% of its arcs to route, and the others about 65 to 70%, so none of them will finish within the hours that one run may take. The four runs were stopped at these figures. No routed timing, hold estimate or crossing delay exists for this image.
 
 ## Causes and what limits the image
 
