@@ -63,9 +63,9 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Capture plus 900 Mb/s of readout within 70% of the SDRAM bus | 69.37% under both arbiter modes, no capture word lost (synthetic masters) | SDRAM at full rate: capture and readout together | met |
 | 800 ms of pre- and post-trigger record | 838.9 ms (2,097,152 sets, 421.1 ms before and 417.8 ms after the trigger) written by the capture writer through the SDRAM controller onto the SDRAM model, with the wrap, no set dropped and no timing fault | Scope full-depth capture through the SDRAM controller | met |
 | Engine step in 18 cycles at full capacity | every step 18 cycles apart in the engine and top-level testbenches | Engine size, state export and registered restart clears | met |
-| Engine at most 9,000 LUT4 (CCU2C counted twice) | 10,023 out of context; 9,369 to 9,515 in the whole image with the CCU2C row adders kept | same; Logic budget check of the whole image | open |
+| Engine at most 9,000 LUT4 (CCU2C counted twice) | 10,023 out of context; 9,369 to 9,515 in the whole image with the CCU2C row adders kept (1b15651) | same; Place and route of the complete image | open |
 | Units alone a third above their clocks, two seeds | engine 125.90 / 123.09 MHz (120), slow unit 121.39 / 124.84 (120), gate capture 220.46 / 225.73 (200), scaler 149.50 / 149.41 (120), MAC 167.00 and up (166), SDRAM 152.04 / 148.28 (133), scope 141.4 / 145.1 (120) and 162.1 / 168.3 (133), host port 131.44 and up (120) and 141.34 and up (133) | each unit's out-of-context record | met |
-| Whole image at or below 75% of TRELLIS_COMB | 73,408 packed cells, 87.77% | Logic budget check of the whole image; Place and route of the complete image | open, listed miss |
+| Whole image at or below 75% of TRELLIS_COMB | 73,408 packed cells, 87.77% (1b15651); 73,370 (05f25ee) | Place and route of the complete image; Continuous integration on a clean clone | open, listed miss |
 | Every clock of the whole image, hold included | not routed on any of four seeds at 87.8%; placement estimates gate_clk 117.8 to 129.8 MHz, solve_clk 63.4 to 70.0 MHz | Place and route of the complete image | open |
 | No unknown control output after reset (four-state run) | none in the scenarios locked, early and second_reset with every unit wired; 3 of 4 planted faults caught (see the known issues) | Place and route of the complete image (four-state section) | open |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
@@ -76,7 +76,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 
 Every missed target, failing test, unbuilt part and known weakness is listed here with its reason.
 
-1. **The complete image is far over the logic ceiling and does not route.** It packs to 73,408 TRELLIS_COMB (87.77%) at 1b15651 and 73,370 at the head, against the plan's 75% (62,730). The CI budget stage therefore runs against a listed miss (`flow/budget_miss.txt`): it passes only while the image stays at or below that figure, and fails once the image fits and the listing is still there. Units over their allocations (LUT4 with CCU2C counted twice, whole-image synthesis): engines 9,369 to 9,515 against 9,000 each, slow unit 6,626 against 5,500, scope 4,116 against 3,500, MAC and host port 5,603 against 4,000, registers, snapshot and supervision 2,136 against 1,500. About 9,000 further cells are distributed RAM (1,208 TRELLIS_RAMW, mainly in the slow unit, the scaler, the scope and the snapshot), which the allocations do not count. None of the four seeds finished routing (record Place and route of the complete image).
+1. **The complete image is far over the logic ceiling and does not route.** It packs to 73,408 TRELLIS_COMB (87.77%) at 1b15651 and 73,370 at 05f25ee (records Place and route of the complete image; Continuous integration on a clean clone), against the plan's 75% (62,730). The CI budget stage therefore runs against a listed miss (`flow/budget_miss.txt`): it passes only while the image stays at or below that figure, and fails once the image fits and the listing is still there. Units over their allocations (LUT4 with CCU2C counted twice, whole-image synthesis): engines 9,369 to 9,515 against 9,000 each, slow unit 6,626 against 5,500 (so `make ooc-slow`, which checks the allocation, fails), scope 4,116 against 3,500, MAC and host port 5,603 against 4,000, registers, snapshot and supervision 2,136 against 1,500. About 9,000 further cells are distributed RAM (1,208 TRELLIS_RAMW, mainly in the slow unit, the scaler, the scope and the snapshot), which the allocations do not count. None of the four seeds finished routing (record Place and route of the complete image).
 2. **Whole-image timing.** The placement estimates miss gate_clk (117.8 to 129.8 MHz against 150), solve_clk (63.4 to 70.0 against 90) and on three seeds mem_clk; the routed figures of the earlier image (seed 2 of b11cf9c, 75.8%) were 116.17 and 85.15 MHz. The mailbox and restart fixes are in, but no routed figure exists for them.
 3. **The engine misses its allocation.** 10,023 LUT4 out of context against 9,000: the 16 rows take about 2,980, the eight shifters 1,637, the export 454, the old read port 393 (no longer connected in the image) and edge sorting 513. The row accumulators stay in fabric by the plan's rule on ALU54B.
 4. **16 interface ports do not fit the slow step.** With 16 enabled ports, or two port nodes in one lane, the hand-over at offset 2 is late and the slow step needs about 924 cycles of 900. A node set that is streamed after offset 25 would also reach the scaler a slow step late, because the scaler publishes a set only at the release of step 50m + 25 that follows its stream. Plants with up to 8 ports in distinct lanes (the full-size plant) run exactly. The unit raises `slow_late`, which the testbench treats as an error.
@@ -88,5 +88,6 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 10. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
 11. **Four-state run.** The planted fault that leaves the SDRAM controller's CKE without a reset is not caught: the pins read known from the start. The cause was not found.
 12. **Host port limits.** A readout request queued behind a second readout does not restart the watchdog, so a timeout shorter than a whole readout trips. Record numbers are compared modulo 2^16 between the readout and the scope. Datagrams with an empty payload are dropped, the UDP checksum is not checked on receive, and one ARP and one echo reply can be pending at a time.
-13. **CI takes 33 minutes.** The stages run one after another, and the whole-image synthesis takes about ten of them.
-14. **Release items not done.** The top-level scenarios written before the host port still drive the register bus directly through the testbench port, not through the RGMII pins. The netlist smoke test (its Verilator build did not finish at 90,502 cells), every clock met on the committed seed and one other, the bitstream pack of the full image, line coverage on the complete image, the full-length plant runs of `tb-full` on the complete image, and the closure run of the later change with four more gates.
+13. **Left over from the integration.** Each engine keeps its old state read port and 16-state output, which nothing in the image reads any more (synthesis removes them, but the engine's out-of-context figure still counts the 393 LUT4 of the read port). The slow unit keeps its own shadow-bank refusal, which the top level disables because the register block judges those writes, and the register block's `slow_write_ready` input is tied high.
+14. **CI takes 33 minutes.** The stages run one after another, and the whole-image synthesis takes about ten of them.
+15. **Release items not done.** The top-level scenarios written before the host port still drive the register bus directly through the testbench port, not through the RGMII pins. The netlist smoke test (its Verilator build did not finish at 90,502 cells), every clock met on the committed seed and one other, the bitstream pack of the full image, line coverage on the complete image, the full-length plant runs of `tb-full` on the complete image, and the closure run of the later change with four more gates.
