@@ -122,8 +122,13 @@ step 0 after a restart into it and step ``n_s`` after a swap to it. The
 restart itself still loads its ``X0``.
 
 After a restart: ``X(n) = X(n-1) = X(n-2) = X0`` (the active bank's initial
-state), every leg ``OPEN`` with ``pref = 0``, every ``T = 0``, extrapolator
-histories cleared to the source values.
+state), every leg ``OPEN`` with ``pref = 0``, ``T_l(n) = T_l(n-1) = T0_l``
+for a used leg and 0 for the others, extrapolator histories cleared to the
+source values. The mode decisions of steps 0 and 1 therefore read ``T0``, so a
+diode that the initial state forward-biases conducts from step 0. The
+compiler writes ``T0_l`` as the open-circuit terminal voltage of the leg at
+the initial state, and a descriptor with every ``T0_l = 0`` keeps the earlier
+behaviour.
 
 Plant swap. A swap requested before the cutoff of slow step m commits at the
 first sub-step of slow step m+1, index ``n_s = 50 (m+1)``. Steps
@@ -397,6 +402,7 @@ word 0     bits 2..0 ``n_legs``, bits 6..4 ``n_links`` (at most 2)
 word 1+l   leg l: bits 3..0 current state index, bits 6..4 DC link index
 word 8+q   DC link q: bits 3..0 voltage state index
 word 16+i  ``X0_i``, initial state i
+word 32+l  ``T0_l``, initial terminal voltage of leg l, in the scale of ``T_l``
 =========  ====================================================================
 
 The rows of the leg currents and link voltages are fixed. The current of
