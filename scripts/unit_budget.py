@@ -9,6 +9,9 @@ DEVICE_COMB = 83640
 CEILING_PERCENT = 75
 CEILING = DEVICE_COMB * CEILING_PERCENT // 100
 
+# A DPR16X4 fills two slices of logic cells, four RAM LUTs and the two of its RAMW slice
+DPR_LUT4 = 6
+
 # Unit, allocation in LUT4, top-level instance prefixes. The first prefix names the
 # unit's own instance; without it the unit is reported as absent.
 UNITS = [
@@ -118,7 +121,7 @@ def main():
             lut4 += entry["LUT4"]
             ccu2c += entry["CCU2C"]
             ram += entry["TRELLIS_DPR16X4"]
-        total = lut4 + 2 * ccu2c
+        total = lut4 + 2 * ccu2c + DPR_LUT4 * ram
         if not present:
             status = "absent" if total == 0 else f"absent ({prefixes[0]}), others {total}"
         elif total > allocation:
@@ -138,7 +141,7 @@ def main():
     # Report instances the table does not name
     for instance in sorted(set(counts) - assigned):
         entry = counts[instance]
-        total = entry["LUT4"] + 2 * entry["CCU2C"]
+        total = entry["LUT4"] + 2 * entry["CCU2C"] + DPR_LUT4 * entry["TRELLIS_DPR16X4"]
         print(f"budget: instance {instance} in no unit of the table, {total} LUT4")
         misses.append(f"instance {instance} not assigned ({total} LUT4)")
 

@@ -23,6 +23,12 @@ def main():
     top = {"attributes": {"top": "00000000000000000000000000000001"}, "cells": cells}
     with open(over, "w") as handle:
         json.dump({"creator": "tests/cases/budget/run_cases.py", "modules": {"dovetail_top": top}}, handle)
+    ram = os.path.join(args.build, "netlist_link_ram.json")
+    ram_cells = {f"link.scaler.n{k}_LUT4_Z": {"type": "LUT4"} for k in range(3195)}
+    ram_cells["link.scaler.bank_DPR16X4"] = {"type": "TRELLIS_DPR16X4"}
+    with open(ram, "w") as handle:
+        json.dump({"creator": "tests/cases/budget/run_cases.py",
+                   "modules": {"dovetail_top": {"attributes": top["attributes"], "cells": ram_cells}}}, handle)
     no_top = os.path.join(args.build, "netlist_no_top.json")
     with open(no_top, "w") as handle:
         json.dump({"creator": "tests/cases/budget/run_cases.py", "modules": {"dovetail_top": {"cells": cells}}},
@@ -39,6 +45,8 @@ def main():
          "cannot read the netlist"),
         ("netlist without a top module fails", "pack_75.log", no_top, 1, "expected one top module"),
         ("unit over its allocation is a miss that passes", "pack_75.log", over, 0,
+         "miss: analog link and scaling 3201 LUT4 against 3200"),
+        ("distributed RAM counts six LUT4 per DPR16X4", "pack_75.log", ram, 0,
          "miss: analog link and scaling 3201 LUT4 against 3200"),
         ("unbuilt units are absent", "pack_75.log", NETLIST, 0, "scope capture and trigger"),
         ("unknown instance is a miss", "pack_75.log", NETLIST, 0, "instance spare_unit not assigned"),

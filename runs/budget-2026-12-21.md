@@ -67,3 +67,7 @@ PASS  unknown instance is a miss  exit 0
 ## Not checked
 
 The instance names of the units not yet built (`slow`, `scope`, `sdram`, `host`, `mac`, `arbiter`, `watchdog`, `snapshot`) are expected names, and the table in `scripts/unit_budget.py` must follow the names the top level gives them. The budget stage was not run inside a full `make check`, and not on a clean clone.
+
+## Distributed RAM counted in each unit
+
+From commit after 44e75e1 the script adds six LUT4 for every TRELLIS_DPR16X4 to its unit's total, because a distributed RAM fills the four LUTs of two slices and the two of its RAMW slice, and the packed image showed those cells missing from every allocation. The same netlist of 05f25ee then gives a sum of 70,511 LUT4 against the allocations' 59,000, where the earlier count gave 63,263. The slow unit (497 DPR16X4) moves from 1,236 to 4,218 over its allocation, the scope from 619 to 1,483 and the registers and snapshot from 532 to 1,300. `make budget-test` holds a case with 3,195 LUT4 and one DPR16X4 in the link, which must read 3,201 and be reported over.
