@@ -24,7 +24,7 @@ You need yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11 with the Trellis databa
 The test command is:
 
 ```
-make check
+make -j"$(nproc)" --output-sync=target check
 ```
 
 It runs 30 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC and host port (with its four-state check), the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 05f25ee with an empty HOME passed all 30 stages in 32 minutes 51 seconds, over the twenty minutes that CI aims at (record Continuous integration on a clean clone).
