@@ -7,6 +7,8 @@ NETLIST_VERILOG := $(NETLIST_BUILD)/netlist.v
 NETLIST_SIM     := $(NETLIST_BUILD)/sim/Vtb_harness
 NETLIST_SCENARIO ?= start
 NETLIST_JOBS    ?= 2
+# The netlist's C++ is too large for -O2 in useful time, so the model code is built at -O0
+NETLIST_OPT     ?= -O0
 
 .PHONY: netlist-synth netlist-smoke
 
@@ -16,6 +18,7 @@ FULL_TARGETS += netlist-smoke
 $(NETLIST_VERILOG): $(NETLIST_RTL) rtl/sources.f flow/synth.ys flow/netlist/probes.ys
 	@mkdir -p $(@D)
 	@echo "netlist-synth: synth_ecp5 of the DOVETAIL_TB view"
+	ln -sfn $(CURDIR)/rtl $(@D)/rtl
 	cd $(@D) && TMPDIR=/tmp yosys -q -l synth.log \
 	    -p "read_slang -DDOVETAIL_TB --allow-lib-module-redef -v $(NETLIST_CELLS)/cells_bb.v -v $(NETLIST_CELLS)/cells_sim.v \
 	        $(addprefix $(CURDIR)/,$(NETLIST_RTL)) --top dovetail_top" \
@@ -42,6 +45,7 @@ define netlist_verilate
 	verilator --cc --exe --build -j $(NETLIST_JOBS) --timescale 1ns/1ps --top-module tb_harness --output-split 20000 \
 	  -Wno-fatal -Wno-MODDUP -Wno-SPECIFYIGN -Wno-PINMISSING -y tb/prims -I$(NETLIST_CELLS) --Mdir $(@D) -o Vtb_harness \
 	  -CFLAGS "$(TB_CXXFLAGS)" -LDFLAGS "$(abspath $(MODEL_LIBRARY))" \
+	  -MAKEFLAGS "OPT_FAST=$(NETLIST_OPT) OPT_SLOW=$(NETLIST_OPT) OPT_GLOBAL=-O2" \
 	  $(1) -v $(NETLIST_CELLS)/cells_sim.v -v /usr/local/share/yosys/simcells.v $(NETLIST_VERILOG) \
 	  tb/netlist/tb_harness.sv $(addprefix $(CURDIR)/,$(TB_SOURCES)) > $(@D)/verilate.log 2>&1 \
 	  || { tail -40 $(@D)/verilate.log; exit 1; }

@@ -172,9 +172,11 @@ module dovetail_top (
         else if (arbiter_req)
             tb_owner <= 1'b0;
 
+`ifndef SYNTHESIS
     always_ff @(posedge solve_clk)
         if (!solve_rst && tb_reg_req && arbiter_req)
             $error("testbench register request in the same cycle as the host port's");
+`endif
 
     assign bus_req      = tb_reg_req || arbiter_req;
     assign bus_we       = tb_reg_req ? tb_reg_we    : arbiter_we;
