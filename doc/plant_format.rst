@@ -154,6 +154,35 @@ row. The row gives the switch-node voltage at the end of the step, with the
 LSB of the leg's link voltage, so that the mode logic can compare it with the
 link state directly.
 
+Initial terminal voltage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every leg is open after a restart, and the mode decisions of steps 0 and 1
+read the initial terminal voltage ``T0_l`` that the compiler places in
+descriptor word ``32 + l``. The compiler solves the topology with every leg
+open (after the forced openings below) and takes the voltage of the far node
+of the leg inductor against ``gnd`` at the initial state ``X0``. The
+external inputs take the values they have after a restart, which is ``V0``
+of the port node for a port-driven input and the rounded source register
+value otherwise. Open legs carry no current, so the leg and link columns are
+zero. The result is rounded to the LSB of the leg's link voltage, so ``T0``
+is the value that the leg's terminal row would give at ``t = 0`` and uses
+the same sign. A leg whose ``T0`` lies above its link voltage conducts
+through the upper diode from step 0, and one whose ``T0`` is negative
+through the lower diode.
+
+The far node is the second node of the leg inductor, and a far node at
+``gnd`` gives ``T0 = 0``. A ``T0`` outside the signed 32-bit range is
+refused, with the leg and its voltage. A load image written before the
+descriptor had these words holds ``T0 = 0`` for every leg, which gives the
+earlier restart in which no leg can conduct before step 2.
+
+As an example, ``grid_rest`` (a 326.6 V grid star behind three open legs
+onto a discharged link) gets ``T0 = 0``, -282.84 V and +282.84 V for legs
+a, b and c at the 2^-20 V LSB of its 1 kV link, so legs b and c conduct
+from step 0. An inverter whose three-wire load floats on an 800 V link gets
+400 V plus the back-EMF of each phase, which keeps every leg open.
+
 Open legs and floating groups
 -----------------------------
 
@@ -393,8 +422,9 @@ Key                  Contents
                      ``full_scale`` and ``initial`` (integer) of each state,
                      in row order
 ``legs``             ``index``, ``name``, ``pins``, ``current_state`` (the
-                     row, equal to the leg index), ``link`` and
-                     ``voltage_column``
+                     row, equal to the leg index), ``link``,
+                     ``voltage_column`` and ``initial_terminal`` (``T0``
+                     as an integer)
 ``links``            ``index``, ``name``, ``voltage_state`` (the row,
                      ``15 - index``) and ``current_column``
 ``external``         ``input``, ``channel``, ``name``, ``lsb`` and either

@@ -28,6 +28,7 @@ CASES = {
     "three_links": "3 DC links exceed the engine's 2",
     "shared_leg_current": "inductor l_bridge already carries the current of leg a",
     "shared_link_state": "every DC link needs a voltage state of its own",
+    "terminal_overflow": "initial terminal voltage 3000 V does not fit 32 bits",
 }
 
 

@@ -4,7 +4,7 @@ import json
 import os
 
 from . import image, interface, slow
-from .engine import compile_engine
+from .engine import compile_engine, initial_terminal
 from .interface import port_sign
 from .netlist import MAX_ENGINES, PlantError, load
 from .subnet import STEP, lsb_for
@@ -41,7 +41,23 @@ def compile_plant(plant, log=print):
     if plant.slow is not None:
         tables = slow.build(plant, port_states(plant, compiled), log)
         check = interface.check(plant, compiled, tables, log)
+    for engine in compiled:
+        engine.initial_terminal = initial_terminal(engine, restart_inputs(engine, tables, ext_lsb))
     return compiled, tables, check, ext_lsb
+
+
+def restart_inputs(engine, tables, ext_lsb):
+    """Volts on each external input of an engine after a restart, as the channels load them."""
+    ports = {p.channel: p for p in tables.ports} if tables else {}
+    volts = {}
+    for item in engine.subnet.elements:
+        if item.type == "V" and item.kind == "external":
+            port = ports.get(4 * engine.subnet.index + item.input)
+            if port is None:
+                volts[item.input] = round(item.value / ext_lsb) * ext_lsb
+            else:
+                volts[item.input] = tables.v0[port.node] * tables.voltage_lsb
+    return volts
 
 
 def source_registers(plant, compiled, ext_lsb):
@@ -80,7 +96,7 @@ def metadata(plant, path, compiled, tables, check, ext_lsb):
                               for i, s in enumerate(engine.states)), key=lambda s: s["index"]),
             "legs": [{"index": l, "name": leg.name, "pins": list(leg.pins),
                       "current_state": engine.row(leg.inductor), "link": leg.link,
-                      "voltage_column": 16 + l}
+                      "voltage_column": 16 + l, "initial_terminal": engine.initial_terminal[l]}
                      for l, leg in enumerate(subnet.legs)],
             "links": [{"index": q, "name": link.name, "voltage_state": engine.row(link.state),
                        "current_column": 23 - q}

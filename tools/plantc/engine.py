@@ -6,7 +6,7 @@ import numpy as np
 
 from . import fixed
 from .netlist import MAX_STATES, PlantError
-from .subnet import LEG_COLUMN, Circuit, build_states
+from .subnet import COLUMNS, EXTERNAL_COLUMN, LEG_COLUMN, Circuit, build_states
 
 MAX_MATRICES = 32
 MAP_ENTRIES = 128
@@ -32,6 +32,7 @@ class CompiledEngine:
     radius: float
     circuit: object
     rows: list = field(default_factory=list)
+    initial_terminal: list = field(default_factory=list)
 
     def row(self, name):
         """Engine row of the state with this name."""
@@ -153,3 +154,34 @@ def compile_engine(subnet, external_lsb, log=print):
                                  "(an inductor cut set or a capacitor loop)" % where)
     initial = [int(round(s.initial / s.lsb)) for s in states]
     return CompiledEngine(subnet, states, columns, matrices, topology_map, initial, radius, circuit, placement)
+
+
+def initial_terminal(engine, external_volts):
+    """T0 of every leg in the LSB of its link voltage, with all legs open at the initial state.
+
+    external_volts maps an external input to its value at a restart. The far
+    node of an open leg's inductor carries the leg's terminal voltage against
+    the negative rail, which is the same row the terminal rows step forward.
+    """
+    subnet = engine.subnet
+    states = engine.states
+    everything = (1 << len(subnet.legs)) - 1
+    topology = engine.circuit.topology(engine.circuit.effective_open(everything))
+    x0 = np.array([s.initial for s in states])
+    u0 = np.zeros(COLUMNS - LEG_COLUMN)
+    for item in subnet.elements:
+        if item.type == "V" and item.kind == "external":
+            u0[EXTERNAL_COLUMN + item.input - LEG_COLUMN] = external_volts.get(item.input, 0.0)
+
+    index = {s.name: i for i, s in enumerate(states)}
+    values = []
+    for l, leg in enumerate(subnet.legs):
+        row_x, row_u = topology.open_voltage[l]
+        volts = float(row_x @ x0 + row_u @ u0)
+        lsb = states[index[subnet.links[leg.link].state]].lsb
+        code = int(round(volts / lsb))
+        if not -(1 << 31) <= code < (1 << 31):
+            raise PlantError("engine %s leg %s: initial terminal voltage %.6g V does not fit "
+                             "32 bits of the link voltage LSB" % (subnet.name, leg.name, volts))
+        values.append(code)
+    return values

@@ -46,6 +46,8 @@ def engine_writes(index, compiled):
             descriptor[8 + q] = compiled.row(link.state)
         for i, value in enumerate(compiled.initial):
             descriptor[16 + compiled.rows[i]] = word32(value)
+        for l, value in enumerate(compiled.initial_terminal):
+            descriptor[32 + l] = word32(value)
     writes.append(("engine %d descriptor" % index, None))
     writes += [(base + DESCRIPTOR_OFFSET + w, value) for w, value in enumerate(descriptor)]
 

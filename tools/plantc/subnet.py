@@ -39,6 +39,7 @@ class Topology:
     terminal: dict
     delta: np.ndarray
     constraints: np.ndarray
+    open_voltage: dict = None
 
 
 def lsb_for(full_scale):
@@ -304,6 +305,7 @@ class Circuit:
         delta[:nx, :nx] = ad - np.eye(nx)
         delta[:nx, LEG_COLUMN:] = bd
         terminal = {}
+        open_voltage = {}
         for l in sorted(open_legs):
             i = self.index[subnet.legs[l].inductor]
             row_x = np.zeros(nx)
@@ -315,7 +317,8 @@ class Circuit:
             delta[i, :nx] = row_x @ ad
             delta[i, LEG_COLUMN:] = row_x @ bd + row_u
             terminal[l] = i
-        return Topology(frozenset(open_legs), a, b, terminal, delta, constraints)
+            open_voltage[l] = (row_x, row_u)
+        return Topology(frozenset(open_legs), a, b, terminal, delta, constraints, open_voltage)
 
     def oscillator_weights(self, item):
         cos = self.index[next(s.name for s in self.states
