@@ -9,3 +9,7 @@
 | l_1, amplitude in the last 2 ms over the first 2 ms | 0.1648 | 0.1656 | below 0.9999 | pass |
 
 The ringing decays in the model as in the reference, slightly faster. The compiler reported a largest switched-step radius of exactly 1.000000000000 for this plant, and the run shows no growth over 100,000 sub-steps.
+
+## Initial terminal voltage
+
+The case was run again with `make accuracy` on 44e75e1 and on 0659d9e, which loads each leg's initial terminal voltage at a restart. The leg gets T0 = 300 V and conducts from step 0 on its gate, so only the held T value changes, and every figure above is the same in both runs.

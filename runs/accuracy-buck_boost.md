@@ -10,3 +10,7 @@ Between the two runs the plant was retuned from a 400 V battery behind 0.05 Ohm 
 | 2557615 | 300 V, 0.5 Ohm | 0.42 | 0.012% (0.0048 A of 39.80 A) | 0.030% (0.0116 A of 38.91 A) | 1% | pass |
 
 Every gate edge of this stimulus falls on a 3.33 ns sample, so the run does not exercise the placement error of unaligned edges. The inverter cases do. The plant has no interface ports.
+
+## Initial terminal voltage
+
+The case was run again with `make accuracy` on 44e75e1 and on 0659d9e, which loads each leg's initial terminal voltage at a restart. Both legs get T0 = 300 V (the battery), inside the 800 V link, and the figures stay at 0.012% and 0.030%.

@@ -82,3 +82,7 @@ The coupled cases moved to duty 0.42 with the plant. Full run on a clean export 
 | coupled_damped | E0, E4 | 0.126%, 0.048% | 2% | pass |
 
 coupled_damped keeps the original 400 V battery behind 0.05 Ohm at duty 0.51, so it still shows the slow-network bias. It stays as a listed miss until the model rounds the three operands, and must then be run again.
+
+## Initial terminal voltage
+
+The three cases were run again with `make accuracy` on 44e75e1 and on 0659d9e, which loads each leg's initial terminal voltage at a restart. Every T0 of both engines lies inside its link, and every figure is the same in both runs: coupled 0.118% and 0.046%, coupled_open 0.036% and 0.055%, coupled_damped 0.599% and 0.085% (worst phase current and worst interface voltage).

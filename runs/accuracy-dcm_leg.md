@@ -18,3 +18,7 @@ sub-step   reference   model at d5ba6f1   error
 ```
 
 The reference opens the leg 120 ns into sub-step 2317. The model decides the mode of a step from the currents of the two steps before it, so it kept the leg conducting, its lower diode drove the current to -0.048 A, and the upper diode brought it back in the next step before the leg opened. The error was bounded by the freewheeling slope times one sub-step (300 V / 500 uH x 200 ns = 0.12 A), whatever the peak. The data formats page now clamps the current of a leg that conducts through its diode alone at zero, so the current stops where the diode blocks while the mode still changes one step later. That removed the miss.
+
+## Initial terminal voltage
+
+The case was run again with `make accuracy` on 44e75e1 and on 0659d9e, which loads each leg's initial terminal voltage at a restart. The leg gets T0 = 300 V, inside the 400 V link, and the error stays at 0.002% (0.0000338 A).

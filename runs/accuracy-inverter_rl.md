@@ -14,3 +14,7 @@ In the inhibit window the freewheeling diodes carry the currents to zero and eve
 | inverter_inhibit | l_c | 0.0578 A | 125.6 A | 0.046% | 1% | pass |
 
 The plant has no interface ports, so no interface voltage was compared. The link capacitor voltage was not held to a limit. Its mean error was +0.007 V at 799 V.
+
+## Initial terminal voltage
+
+Both cases were run again with `make accuracy` on clean exports of 44e75e1 and on 0659d9e, which loads each leg's initial terminal voltage at a restart. T0 is 400 V, 183.5 V and 616.5 V for legs a, b and c, inside the 800 V link, so no leg changes mode and every figure above is unchanged (inverter 0.022%, 0.033%, 0.023%, inverter_inhibit 0.033%, 0.025%, 0.046%).

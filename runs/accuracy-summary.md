@@ -1,5 +1,30 @@
 # Accuracy of the bit-exact model against the reference
 
+The latest full run of `make accuracy` checks the initial terminal voltage T0, which a restart now loads from the descriptor and which the compiler computes for every leg. It ran on a clean export of 44e75e1 (before) and on the worktree at 0659d9e (after, the model and compiler change). Limits are 1% of each phase current's own peak and 2% of each interface or state voltage's peak. The figures are the worst over each case's signals.
+
+| Case | Phase current, before | Phase current, after | Voltage, before | Voltage, after | Result after |
+|---|---|---|---|---|---|
+| inverter | 0.033% | 0.033% | | | pass |
+| inverter_inhibit | 0.046% | 0.046% | | | pass |
+| buck_boost | 0.030% | 0.030% | | | pass |
+| coupled | 0.118% | 0.118% | 0.046% | 0.046% | pass |
+| coupled_open | 0.036% | 0.036% | 0.055% | 0.055% | pass |
+| coupled_damped | 0.599% | 0.599% | 0.085% | 0.085% | pass |
+| dcm_turn_on | 0.002% | 0.002% | | | pass |
+| battery_ring | 0.100% | 0.100% | 0.020% | 0.020% | pass |
+| grid_rest | 1.061% (listed miss) | 0.095% | 0.031% | 0.021% | pass |
+
+```
+grid_rest            pass  phase current 0.095%, state voltage 0.021%  (listed as a miss but passes, remove it from the list)
+inverter             pass  phase current 0.033%
+inverter_inhibit     pass  phase current 0.046%
+9 passed, 0 failed
+```
+
+grid_rest passes, and its line in the list of known misses was removed after this run. Only grid_rest has a T0 outside its link's rails, so it is the only case whose states or mode events changed. In every other case the model's states, events, outputs, channels and slow solutions are the same file before and after, except the T column of battery_ring, where the leg conducts from step 0 and so keeps its T0 of 300 V instead of 0 without using it. The battery_ring decay ratio is 16.478% against the reference's 16.557% in both runs.
+
+## Run on 66a167c
+
 Full-length run of `make accuracy` on commit 66a167c, after two model changes: the diode clamp of a diode-only leg (data formats page, "Diode clamp") and the rounded slow-network operands. Each case compiles its plant, runs `hilmodel` and the double-precision reference with exact switching times, and compares every sub-step. Limits are 1% of each phase current's own peak and 2% of each interface or state voltage's peak.
 
 | Case | Phase current | Interface or state voltage | Result | Before the two changes (d5ba6f1 and 2557615) |
