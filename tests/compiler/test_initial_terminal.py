@@ -1,3 +1,5 @@
+"""Initial terminal voltages in the descriptor"""
+
 import json
 import math
 import os

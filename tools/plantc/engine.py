@@ -157,22 +157,20 @@ def compile_engine(subnet, external_lsb, log=print):
 
 
 def initial_terminal(engine, external_volts):
-    """T0 of every leg in the LSB of its link voltage, with all legs open at the initial state.
-
-    external_volts maps an external input to its value at a restart. The far
-    node of an open leg's inductor carries the leg's terminal voltage against
-    the negative rail, which is the same row the terminal rows step forward.
-    """
+    """T0 of every leg in its link voltage LSB, with every leg open at X0 and the restart inputs."""
     subnet = engine.subnet
     states = engine.states
     everything = (1 << len(subnet.legs)) - 1
     topology = engine.circuit.topology(engine.circuit.effective_open(everything))
     x0 = np.array([s.initial for s in states])
+
+    # Set the external inputs of a restart
     u0 = np.zeros(COLUMNS - LEG_COLUMN)
     for item in subnet.elements:
         if item.type == "V" and item.kind == "external":
             u0[EXTERNAL_COLUMN + item.input - LEG_COLUMN] = external_volts.get(item.input, 0.0)
 
+    # Round the far-node voltage of each open leg inductor
     index = {s.name: i for i, s in enumerate(states)}
     values = []
     for l, leg in enumerate(subnet.legs):
