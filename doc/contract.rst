@@ -119,7 +119,8 @@ below). The engine then raises its plant fault bit in ``0x00004`` in step n
 and keeps ``X(n)``, ``T(n)``, its modes and its pref bits until a restart. A
 refused bank therefore faults at the first step that runs with it, which is
 step 0 after a restart into it and step ``n_s`` after a swap to it. The
-restart itself still loads its ``X0``.
+restart itself still loads its ``X0`` and the ``T0`` of the legs its
+``n_legs`` field counts.
 
 After a restart: ``X(n) = X(n-1) = X(n-2) = X0`` (the active bank's initial
 state), every leg ``OPEN`` with ``pref = 0``, ``T_l(n) = T_l(n-1) = T0_l``
@@ -137,8 +138,8 @@ descriptor, including the external columns issued early and the topology
 map of step ``n_s``. The leg-mode decision of step ``n_s`` still reads the leg
 currents, terminal voltages and link voltages through the old descriptor,
 because they are gathered in the step before. The state, modes,
-pref bits and ``T`` carry over. The initial state of the new bank is used at
-the next restart only.
+pref bits and ``T`` carry over. The initial state and ``T0`` of the new bank
+are used at the next restart only.
 
 External inputs and extrapolation
 ---------------------------------
