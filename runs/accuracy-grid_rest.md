@@ -66,4 +66,4 @@ rectifier.c_link                   state voltage           0.21718       1054.6 
 grid_rest            pass  phase current 0.095%, state voltage 0.021%
 ```
 
-The first attempt met the limit, so no second one was made. grid_rest has left the list of known misses, and the smoke run (10,000 sub-steps) gives 0.095% and 0.001%. Leg a still enters two sub-steps after the reference, because its T0 is exactly 0 and neither rail test fires until T(1) exists. Its current is a few microamperes then, and the remaining 0.0016 A error is at its opening. The engine RTL does not load T0 yet, so the top-level and engine testbenches were not run against this model change.
+The first attempt met the limit, so no second one was made. grid_rest has left the list of known misses, and the smoke run (10,000 sub-steps) gives 0.095% and 0.001%. Leg a still enters two sub-steps after the reference, because its T0 is exactly 0 and neither rail test fires until T(1) exists. Its current is a few microamperes then, and the remaining 0.0016 A error is at its opening. The engine RTL does not load T0 yet. `make tb-test` (330 passed, 0 failed) and `make engine-test` (26 passed, 0 failed) still pass against the new model at f4102cb, because none of their plants has a T0 outside its rails. The model's outputs for the inverter_rl, buck_boost and coupled stimuli are the same files with the compiled T0 and with words 32 to 38 cleared. The RTL was not run on grid_rest.
