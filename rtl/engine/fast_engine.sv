@@ -28,7 +28,6 @@ module fast_engine
   output logic                      write_ready,
 
   output logic                      state_valid,
-  output logic [15:0][31:0]         state,
   output logic [6:0][31:0]          terminal,
   output logic [31:0]               step_count,
   output logic                      step_done,
@@ -41,10 +40,7 @@ module fast_engine
   output logic [3:0][31:0]          export_word,
   output logic                      export_last,
   output logic                      duty_valid,
-  output logic [6:0][5:0]           duty,
-
-  input  logic [3:0]                read_row,
-  output logic [31:0]               read_state
+  output logic [6:0][5:0]           duty
 );
 
   // ---------------------------------------------------------------- phase
@@ -969,8 +965,14 @@ module fast_engine
     end
   end
 
-  assign state     = row_state;
   assign step_done = state_valid;
+
+  // Keep the row states under one name for hierarchical probes, nothing in the image reads them
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0][31:0] state;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign state = row_state;
 
   // Stream X(n) in four beats from phase 17, and X0 once after a restart has loaded it
   logic       export_start;
@@ -1005,18 +1007,6 @@ module fast_engine
     duty_valid <= !rst && !restart && at[16] && live;
     if (at[16] && live)
       duty <= duty_next;
-  end
-
-  logic [15:0] read_hot;
-
-  // Read one state for the register bus, the row is registered first to keep the path local
-  always_ff @(posedge clk) begin
-    logic [31:0] value;
-    value = '0;
-    for (int row = 0; row < 16; row++)
-      value |= {32{read_hot[row]}} & row_state[row];
-    read_hot   <= 16'd1 << read_row;
-    read_state <= value;
   end
 
 endmodule

@@ -423,7 +423,6 @@ module dovetail_top (
             .write_ready  (engine_write_ready[engine]),
             .ready        (engine_ready[engine]),
             .state_valid  (state_valid[engine]),
-            .state        (),
             .terminal     (terminal),
             .step_count   (step_count),
             .step_done    (step_done),
@@ -434,9 +433,7 @@ module dovetail_top (
             .export_word  (export_word[engine]),
             .export_last  (export_last[engine]),
             .duty_valid   (duty_valid[engine]),
-            .duty         (leg_duty[engine]),
-            .read_row     (4'd0),
-            .read_state   ()
+            .duty         (leg_duty[engine])
         );
     end
 

@@ -80,7 +80,6 @@ private:
     // Clock and checks
     void clock();
     void check_outputs();
-    void check_read_port(int row);
     void check_export(const Expectation* step);
     void fail(const char* what);
 
@@ -124,7 +123,6 @@ private:
     uint64_t terminal_checked_ = 0;
     uint64_t faults_seen_ = 0;
     uint64_t swap_faults_ = 0;
-    uint64_t reads_checked_ = 0;
     uint64_t streams_checked_ = 0;
     uint64_t operands_checked_ = 0;
     uint64_t initial_streams_ = 0;
@@ -134,9 +132,6 @@ private:
     bool initial_pending_ = false;
     std::array<int32_t, kStates> initial_x_{};
     uint64_t initial_deadline_ = 0;
-    std::array<int32_t, kStates> read_states_{};
-    int read_row_ = 0;
-    bool read_history_ = false;
     uint64_t swaps_ = 0;
     uint64_t restarts_ = 0;
     uint64_t back_to_back_ = 0;
@@ -153,12 +148,10 @@ void Bench::fail(const char* what)
 
 void Bench::clock()
 {
-    const int row = top_.read_row;
     top_.clk = 1;
     top_.eval();
     ++cycle_;
     check_outputs();
-    check_read_port(row);
     top_.clk = 0;
     top_.eval();
 
@@ -169,24 +162,6 @@ void Bench::clock()
     top_.coef_write = 0;
     top_.map_write = 0;
     top_.desc_write = 0;
-}
-
-// The read port returns the state that a row presented a cycle earlier selected
-void Bench::check_read_port(int row)
-{
-    if (read_history_ && int32_t(top_.read_state) != read_states_[read_row_]) {
-        char text[160];
-        std::snprintf(text, sizeof text, "read port gave %d for X%d, state was %d", int32_t(top_.read_state),
-                      read_row_, read_states_[read_row_]);
-        fail(text);
-    }
-    if (read_history_)
-        ++reads_checked_;
-    for (int i = 0; i < kStates; ++i)
-        read_states_[i] = int32_t(get_word(top_.state, i));
-    read_row_ = row;
-    read_history_ = true;
-    top_.read_row = uint8_t(rng_() % kStates);
 }
 
 // Every step streams X(n) in beats 0 to 3 from its state_valid cycle, and a restart streams X0 once
@@ -275,15 +250,6 @@ void Bench::check_outputs()
                               (unsigned long long)e.step, (unsigned long long)cycle_,
                               (unsigned long long)e.cycle);
                 fail(text);
-            }
-            for (int i = 0; i < kStates; ++i) {
-                const int32_t got = int32_t(get_word(top_.state, i));
-                if (got != e.x[i]) {
-                    char text[160];
-                    std::snprintf(text, sizeof text, "step %llu: X%d = %d, model %d",
-                                  (unsigned long long)e.step, i, got, e.x[i]);
-                    fail(text);
-                }
             }
             // The leg and link operands of the step are still in place when its states arrive
             for (int c = 0; c < 8; ++c) {
@@ -696,7 +662,6 @@ int Bench::run()
                 (unsigned long long)steps_checked_, (unsigned long long)terminal_checked_,
                 (unsigned long long)back_to_back_, (unsigned long long)swaps_,
                 (unsigned long long)restarts_, (unsigned long long)faults_seen_);
-    std::printf("engine_tb: %llu read port cycles compared\n", (unsigned long long)reads_checked_);
     std::printf("engine_tb: %llu steps of leg and link operands compared\n",
                 (unsigned long long)operands_checked_);
     std::printf("engine_tb: %llu export streams compared, %llu of them initial states, %llu duty sets\n",
@@ -704,8 +669,6 @@ int Bench::run()
                 (unsigned long long)duty_checked_);
     if (streams_checked_ == 0 || initial_streams_ == 0)
         fail("export stream never compared");
-    if (reads_checked_ == 0)
-        fail("read port never compared");
 
     // Every step at full capacity completes in its own 18-cycle slot
     if (refused_plant()) {
