@@ -23,6 +23,7 @@ struct EngineBank {
     int leg_link(int leg) const { return int((desc[1 + leg] >> 4) & 7); }
     int link_voltage(int link) const { return int(desc[8 + link] & 15); }
     int32_t initial(int state) const { return int32_t(desc[16 + state]); }
+    int32_t initial_terminal(int leg) const { return leg < legs() ? int32_t(desc[32 + leg]) : 0; }
 
     // Refuse a descriptor outside the two-link datapath or off the fixed rows
     bool refused() const
@@ -293,8 +294,8 @@ void Model::Impl::restart()
         EngineState& state = engine[e];
         for (int i = 0; i < kStates; ++i)
             state.x[i] = state.x1[i] = state.x2[i] = bank.initial(i);
-        state.t.fill(0);
-        state.t1.fill(0);
+        for (int l = 0; l < kLegs; ++l)
+            state.t[l] = state.t1[l] = bank.initial_terminal(l);
         state.mode.fill(LegMode::Open);
         state.mode_before.fill(LegMode::Open);
         state.pref.fill(0);

@@ -145,6 +145,51 @@ TEST(rail_test_entering_conduction)
     }
 }
 
+TEST(restart_loads_initial_terminal)
+{
+    // T0 above the rail or below zero conducts from step 0, T0 between them stays open
+    struct Case {
+        int32_t initial;
+        LegMode mode;
+        int pref;
+        int32_t operand;
+    };
+    for (const Case& c : {Case{kRail + 1, LegMode::Cond, 1, 960}, Case{-1, LegMode::Cond, 0, 0},
+                          Case{kRail, LegMode::Open, 0, 0}}) {
+        Model model;
+        one_leg(model, 0, 0);
+        bench::descriptor(model, 0, 32, uint32_t(c.initial));
+        bench::descriptor(model, 0, 33, uint32_t(-1));
+        bench::activate(model);
+        const StepResult& first = model.step(bench::quiet());
+        EXPECT_EQ(int(first.engine[0].mode[0]), int(c.mode));
+        EXPECT_EQ(first.engine[0].pref[0], c.pref);
+        EXPECT_EQ(first.engine[0].operand[16], c.operand);
+        EXPECT_EQ(first.engine[0].t[1], 0);
+        if (c.mode == LegMode::Cond)
+            EXPECT_EQ(first.engine[0].t[0], c.initial);
+    }
+
+    // A restart loads T0 again after an open step has cleared T
+    Model model;
+    one_leg(model, 0, 0);
+    bench::descriptor(model, 0, 32, uint32_t(kRail + 1));
+    bench::activate(model);
+    int open_step = -1;
+    for (int n = 0; n < 8 && open_step < 0; ++n) {
+        const StepResult& result = model.step(bench::quiet());
+        if (result.engine[0].mode[0] == LegMode::Open) {
+            open_step = n;
+            EXPECT_EQ(result.engine[0].t[0], 0);
+        }
+    }
+    EXPECT_EQ(open_step, 2);
+    bench::write(model, reg::kCommand, reg::kCommandRestart);
+    const StepResult& again = model.step(bench::quiet());
+    EXPECT_EQ(int(again.engine[0].mode[0]), int(LegMode::Cond));
+    EXPECT_EQ(again.engine[0].pref[0], 1);
+}
+
 TEST(zero_cross_entering_open)
 {
     // Current falls by 60 per step from 100 and crosses zero in step 1

@@ -63,7 +63,7 @@ States are X(n+1) of step n, so row n of `states.csv` belongs to time 200 (n + 1
 
 `make model-test` builds everything and runs three checks, and `make model-mutants` a fourth:
 
-1. The unit tests, with hand-computed expectations for rounding, saturation, the half-step predictor, gate counts and leg modes, the topology fault, the descriptor refusal at a restart and at a swap, the swap index and its cutoff, the extrapolator, the scaler, the slow network, gate capture, CRC-8 and the auxiliary nibble.
+1. The unit tests, with hand-computed expectations for rounding, saturation, the half-step predictor, gate counts and leg modes, the initial terminal voltages loaded at a restart, the topology fault, the descriptor refusal at a restart and at a swap, the swap index and its cutoff, the extrapolator, the scaler, the slow network, gate capture, CRC-8 and the auxiliary nibble.
 2. The same tests with every expectation offset by one (`MODEL_TEST_MUTATE=1`), which must fail all of them. This shows in every run that each test can fail.
 3. hilmodel on the handwritten one-leg case in tests/cases/model, with a swap at offset 10, checked by `model/tests/check_cli_outputs.py` against formulas of its own. The same check must reject a run without the second bank. hilmodel must halt with a plant fault at step 0 on `refused_rows.img`, whose leg current and link voltage sit off their fixed rows, and it must refuse a stimulus with gates out of order and an image with a short address.
 4. Each fault listed in `model/tests/mutants.txt` is planted in a copy of the model, and the test named beside it must fail. A row whose expression no longer matches its file counts as missed, so a renamed line is noticed. `tests/cases/model/mutants_bad.txt` holds two rows that the check must reject.
