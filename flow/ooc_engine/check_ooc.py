@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-EXPECTED = {"MULT18X18D": 34, "DP16KD": 32}
+EXPECTED = {"MULT18X18D": 34, "DP16KD": 34}
 FORBIDDEN = ("$mul", "$__MUL18X18", "ALU54B")
 FREQUENCY = re.compile(r"Max frequency for clock +'([^']+)': +([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 UTILISATION = re.compile(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|MULT18X18D|DP16KD|TRELLIS_RAMW):\s+(\d+)/\s*(\d+)")

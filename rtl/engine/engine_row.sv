@@ -18,8 +18,7 @@ module engine_row
   input  logic               shift_load_early,
   input  logic               shift_clear_early,
   input  logic               add_load_early,
-  input  logic               add_init_early,
-  input  logic        [31:0] init_value,
+  input  logic               add_zero_early,
   input  logic               delta_early,
   input  logic               prev_load_early,
   input  logic               block_up,
@@ -27,6 +26,7 @@ module engine_row
   // Used only by the leg rows
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic               leg_used,
+  input  logic               terminal_load_early,
   input  logic               terminal_clear_early,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -68,9 +68,9 @@ module engine_row
 
   logic signed [39:0] lane_sum;
   logic clear;
-  logic shift_load, shift_clear, add_load, add_init, delta_en, prev_load;
+  logic shift_load, shift_clear, add_load, add_zero, delta_en, prev_load;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic terminal_clear;
+  logic terminal_load, terminal_clear;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Register the controls, decoded a cycle ahead, so that every row drives its own enables
@@ -78,9 +78,10 @@ module engine_row
     shift_load     <= shift_load_early;
     shift_clear    <= shift_clear_early;
     add_load       <= add_load_early;
-    add_init       <= add_init_early;
+    add_zero       <= add_zero_early;
     delta_en       <= delta_early;
     prev_load      <= prev_load_early;
+    terminal_load  <= terminal_load_early;
     terminal_clear <= terminal_clear_early;
   end
 
@@ -111,12 +112,13 @@ module engine_row
     end
   end
 
-  // Prepare the state addend, zero for a terminal row
+  // Prepare the state addend, zero for a terminal row and through a restart, whose
+  // initial values arrive as the delta
   always_ff @(posedge clk) begin
-    if (add_init)
-      addend <= init_value;
+    if (add_zero || (add_load && terminal))
+      addend <= '0;
     else if (add_load)
-      addend <= terminal ? 32'd0 : state;
+      addend <= state;
   end
 
   // Add the rounded delta and saturate into the state, stopping a blocked diode current at zero
@@ -142,7 +144,7 @@ module engine_row
     always_ff @(posedge clk) begin
       if (terminal_clear)
         terminal_value <= '0;
-      else if (delta_en && terminal && leg_used)
+      else if (terminal_load || (delta_en && terminal && leg_used))
         terminal_value <= saturated;
     end
   end else begin : g_no_terminal

@@ -104,15 +104,16 @@ module fast_engine
 
   assign write_ready = !(substep_tick && swap_at_tick) && hold_count == 0;
 
-  // Keep the map in distributed RAM, since its read is registered synthesis would take a block
-  (* ram_style = "distributed" *) logic [5:0]  map_memory  [256];
-  logic [31:0] init_memory [32];
+  // Keep the topology map and descriptor words 16 to 47 in block RAM. Reads and writes
+  // never meet on one word, because writes go to the shadow bank.
+  (* ram_style = "block", no_rw_check *) logic [5:0]  map_memory  [256];
+  (* ram_style = "block", no_rw_check *) logic [31:0] init_memory [64];
 
   always_ff @(posedge clk) begin
     if (map_write)
       map_memory[{shadow, map_index}] <= map_data;
-    if (desc_write && desc_index[5:4] == 2'b01)
-      init_memory[{shadow, desc_index[3:0]}] <= desc_data;
+    if (desc_write && desc_index[5] != desc_index[4])
+      init_memory[{shadow, desc_index[5], desc_index[3:0]}] <= desc_data;
   end
 
   // Descriptor fields per bank. The state rows are fixed, so only a mismatch flag is kept
@@ -165,13 +166,13 @@ module fast_engine
   // ---------------------------------------------------------------- control
 
   logic        pending, live, fault;
-  logic        restart_busy, prime_pending, prime_active, pass_commit;
+  logic        restart_busy, terminal_busy, prime_pending, prime_active, pass_commit;
   logic [4:0]  restart_count;
   logic        restart_bank;
   logic        bad_plant;
   logic [5:0]  map_entry;
 
-  logic [6:0]  open_now, open_before, pref_now, open_next, pref_next, mask_next;
+  logic [6:0]  open_now, open_before, pref_now, open_next, pref_next;
   logic [6:0]  gate_now, gate_next;
   logic [6:0][5:0] start_now, drive_upper, drive_lower;
   logic [6:0][5:0] start_next;
@@ -185,8 +186,6 @@ module fast_engine
   logic [6:0][1:0] history;
   logic [6:0]      leg_block_up, leg_block_down;
   logic [15:0]     row_block_up, row_block_down;
-
-  assign map_entry = map_memory[{bank_next, mask_next}];
 
   logic [1:0] bank_refused;
 
@@ -218,6 +217,7 @@ module fast_engine
       fault         <= 1'b0;
       tick_error    <= 1'b0;
       restart_busy  <= 1'b0;
+      terminal_busy <= 1'b0;
       restart_count <= '0;
       restart_bank  <= 1'b0;
       prime_pending <= 1'b0;
@@ -230,20 +230,23 @@ module fast_engine
       fault         <= 1'b0;
       tick_error    <= 1'b0;
       restart_busy  <= 1'b1;
+      terminal_busy <= 1'b0;
       restart_count <= '0;
       restart_bank  <= bank;
       prime_pending <= 1'b0;
       prime_active  <= 1'b0;
       pass_commit   <= 1'b0;
     end else begin
-      // Load the initial state through the row adders
-      if (restart_busy) begin
+      // Load the initial states, then the initial terminal voltages, through the row adders
+      if (restart_busy || terminal_busy)
         restart_count <= restart_count + 5'd1;
-        if (restart_count == 5'd17) begin
-          restart_busy  <= 1'b0;
-          prime_pending <= 1'b1;
-        end
+      if (restart_busy && restart_count == 5'd17) begin
+        restart_busy  <= 1'b0;
+        terminal_busy <= 1'b1;
+        prime_pending <= 1'b1;
       end
+      if (terminal_busy && restart_count == 5'd23)
+        terminal_busy <= 1'b0;
 
       // Run one pass on the initial state before the first step
       if (at[15]) begin
@@ -318,38 +321,46 @@ module fast_engine
     end
   end
 
-  // Choose the modes of the next step
+  logic [6:0] open_decided, pref_decided, mask_decided;
+
+  // Choose the modes of the next step. The map address comes straight from this logic,
+  // because the block RAM registers it.
+  always_comb begin
+    for (int leg = 0; leg < LEGS; leg++) begin
+      open_decided[leg] = open_now[leg];
+      pref_decided[leg] = pref_now[leg];
+      if (!leg_used[leg]) begin
+        open_decided[leg] = open_now[leg];
+      end else if (gate_seen[leg]) begin
+        open_decided[leg] = 1'b0;
+        if (open_now[leg])
+          pref_decided[leg] = lower_leads[leg];
+      end else if (open_now[leg]) begin
+        if (rise_up[leg]) begin
+          open_decided[leg] = 1'b0;
+          pref_decided[leg] = 1'b1;
+        end else if (rise_down[leg]) begin
+          open_decided[leg] = 1'b0;
+          pref_decided[leg] = 1'b0;
+        end
+      end else begin
+        open_decided[leg] = zero_cross[leg] && !(both_zero[leg] && open_before[leg]);
+      end
+      mask_decided[leg] = open_decided[leg] && leg_used[leg];
+    end
+  end
+
+  always_ff @(posedge clk)
+    map_entry <= map_memory[{bank_next, mask_decided}];
+
   always_ff @(posedge clk) begin
     if (at[11]) begin
       for (int leg = 0; leg < LEGS; leg++) begin
-        logic open_mode, pref_mode;
-
-        open_mode = open_now[leg];
-        pref_mode = pref_now[leg];
-        if (!leg_used[leg]) begin
-          open_mode = open_now[leg];
-        end else if (gate_seen[leg]) begin
-          open_mode = 1'b0;
-          if (open_now[leg])
-            pref_mode = lower_leads[leg];
-        end else if (open_now[leg]) begin
-          if (rise_up[leg]) begin
-            open_mode = 1'b0;
-            pref_mode = 1'b1;
-          end else if (rise_down[leg]) begin
-            open_mode = 1'b0;
-            pref_mode = 1'b0;
-          end
-        end else begin
-          open_mode = zero_cross[leg] && !(both_zero[leg] && open_before[leg]);
-        end
-
-        open_next[leg]  <= open_mode;
-        pref_next[leg]  <= pref_mode;
+        open_next[leg]  <= open_decided[leg];
+        pref_next[leg]  <= pref_decided[leg];
         gate_next[leg]  <= gate_seen[leg];
-        start_next[leg] <= (leg_used[leg] && open_now[leg] && !open_mode && gate_seen[leg])
+        start_next[leg] <= (leg_used[leg] && open_now[leg] && !open_decided[leg] && gate_seen[leg])
                            ? first_sample[leg] : 6'd0;
-        mask_next[leg]  <= open_mode && leg_used[leg];
       end
     end
 
@@ -363,7 +374,7 @@ module fast_engine
   // Decode the restart clears and the commit a cycle ahead, so wide resets and enables leave
   // flip-flops. A clear acts from the cycle after the restart pulse to the end of the load,
   // one cycle later than the pulse itself, which nothing reads before the first pass.
-  logic        busy_next, live_next, commit;
+  logic        busy_next, loading_next, live_next, commit;
   logic [4:0]  count_next;
 
   // Only the phases of registered enables are decoded ahead
@@ -372,9 +383,10 @@ module fast_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic        clear_early, clear_modes, clear_flags, clear_marks;
 
-  assign busy_next   = !rst && (restart || (restart_busy && restart_count != 5'd17));
-  assign count_next  = (rst || restart) ? 5'd0
-                       : restart_busy ? restart_count + 5'd1 : restart_count;
+  assign busy_next    = !rst && (restart || (restart_busy && restart_count != 5'd17));
+  assign loading_next = !rst && (restart || restart_busy || (terminal_busy && restart_count != 5'd23));
+  assign count_next   = (rst || restart) ? 5'd0
+                        : (restart_busy || terminal_busy) ? restart_count + 5'd1 : restart_count;
   assign live_next   = !rst && !restart && ((phase == 5'(STEP_CYCLES - 1)) ? pending : live);
   assign at_next     = rst ? 18'd1 : 18'd1 << phase_next;
   assign clear_early = rst || busy_next;
@@ -512,11 +524,19 @@ module fast_engine
   logic [17:0]       operand [2];
   logic [31:0]       init_value;
   logic              low_early, high_early, prev_early;
+  logic [6:0]        leg_live;
 
-  assign init_value    = init_memory[{restart_bank, restart_count[3:0]}];
-  assign low_early     = (at_next[15] && live_next) || (busy_next && count_next == 5'd16);
-  assign high_early    = (at_next[16] && live_next) || (busy_next && count_next == 5'd16);
-  assign prev_early    = busy_next && count_next == 5'd17;
+  // Read X0 of row r for cycle r of the load and T0 of leg l for cycle 16 + l
+  always_ff @(posedge clk)
+    init_value <= init_memory[{restart ? bank : restart_bank, count_next}];
+
+  assign low_early  = at_next[15] && live_next;
+  assign high_early = at_next[16] && live_next;
+  assign prev_early = busy_next && count_next == 5'd17;
+
+  for (genvar leg = 0; leg < LEGS; leg++) begin : g_live
+    assign leg_live[leg] = 3'(leg) < leg_count[restart_bank];
+  end
 
   // Mark the current rows of legs that conduct through a diode alone. Row l holds the current
   // of leg l, so rows 7 to 15 are never marked. Only a running step may change the marks,
@@ -539,12 +559,20 @@ module fast_engine
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] terminal_value;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic        row_used;
+    logic        row_used, terminal_load, terminal_clear;
 
+    // Give leg row l its T0 in cycle 17 + l of the load, or zero for an unused leg
     if (row < LEGS) begin : g_used
-      assign row_used = 3'(row) < legs_now;
+      logic terminal_slot;
+
+      assign row_used       = 3'(row) < legs_now;
+      assign terminal_slot  = loading_next && count_next == 5'(17 + row);
+      assign terminal_load  = terminal_slot && leg_live[row];
+      assign terminal_clear = rst || (terminal_slot && !leg_live[row]);
     end else begin : g_unused
-      assign row_used = 1'b0;
+      assign row_used       = 1'b0;
+      assign terminal_load  = 1'b0;
+      assign terminal_clear = 1'b0;
     end
 
     engine_row #(.LEG_ROW(row < LEGS)) row_unit (
@@ -558,14 +586,15 @@ module fast_engine
       .shift_load_early  (at_next[12] && !busy_next),
       .shift_clear_early (busy_next),
       .add_load_early    (at_next[13] && !busy_next),
-      .add_init_early    (busy_next && count_next == 5'(row)),
-      .init_value     (init_value),
-      .delta_early    (row < 8 ? low_early : high_early),
+      .add_zero_early    (loading_next),
+      .delta_early    ((row < 8 ? low_early : high_early)
+                       || (loading_next && count_next == 5'(row + 1))),
       .prev_load_early (prev_early),
       .block_up       (row_block_up[row]),
       .block_down     (row_block_down[row]),
       .leg_used       (row_used),
-      .terminal_clear_early (clear_early),
+      .terminal_load_early  (terminal_load),
+      .terminal_clear_early (terminal_clear),
       .acc            (row_acc[row]),
       .shift          (row_shift[row]),
       .delta          (unit_delta[row % 8]),
@@ -587,7 +616,7 @@ module fast_engine
     logic signed [39:0] value;
     logic signed [40:0] shifted;
     logic [4:0]         amount;
-    logic               high;
+    logic               high, loading;
 
     // Give every shifter its own select flop, one flop for all eight cost 3 ns of routing.
     // Keep stops synthesis from merging the eight flops, which all register at[14].
@@ -597,15 +626,19 @@ module fast_engine
     (* keep *) always_ff @(posedge clk)
       high <= at[14];
 
+    (* keep *) always_ff @(posedge clk)
+      loading <= loading_next;
+
     // Shift one guard bit along, it lands on the rounding bit of rnd_sh
     assign value   = high ? row_acc[unit + 8] : row_acc[unit];
     assign shifted = signed'({value, 1'b0}) >>> amount;
 
-    // Keep 34 bits of the shifted sum, big marks a value that saturates any state
+    // Keep 34 bits of the shifted sum, big marks a value that saturates any state. During a
+    // restart the initial values take the place of the sum, so the rows need no load mux.
     always_ff @(posedge clk) begin
-      unit_delta[unit] <= shifted[34:1];
-      unit_round[unit] <= shifted[0];
-      unit_big[unit]   <= !(shifted[40:34] == 7'h00 || shifted[40:34] == 7'h7f);
+      unit_delta[unit] <= loading ? 34'(signed'(init_value)) : shifted[34:1];
+      unit_round[unit] <= !loading && shifted[0];
+      unit_big[unit]   <= !loading && !(shifted[40:34] == 7'h00 || shifted[40:34] == 7'h7f);
       unit_sign[unit]  <= value[39];
     end
   end
@@ -943,9 +976,9 @@ module fast_engine
     end
   end
 
-  // Copy the terminal voltages for the output, as zero while the rows clear theirs
+  // Copy the terminal voltages for the output, as zero while a restart loads them
   always_ff @(posedge clk)
-    if (at[5] && clear_marks)
+    if (at[5] && (clear_marks || terminal_busy))
       terminal <= '0;
     else if (at[5])
       terminal <= row_terminal;

@@ -33,6 +33,8 @@ struct Options {
     int corrupt = -1;
     int corrupt_export = -1;
     int corrupt_operand = -1;
+    bool zero_terminal = false;
+    bool skew_terminal = false;
 };
 
 struct Expectation {
@@ -387,6 +389,13 @@ void Bench::queue_plant(int variant, bool valid_map)
         int32_t value = int32_t(plant() % (uint64_t(1) << magnitude));
         desc[16 + i] = uint32_t((plant() & 1) ? -value : value);
     }
+
+    // Initial terminal voltages, unused legs included, which the engine must load as zero
+    for (int l = 0; l < kLegs && !options_.zero_terminal; ++l) {
+        const int magnitude = pick(0, 30);
+        int32_t value = int32_t(plant() % (uint64_t(1) << magnitude));
+        desc[32 + l] = uint32_t((plant() & 1) ? -value : value);
+    }
     for (int w = 0; w < 64; ++w)
         writes_.push_back({kBankWindow + 0x4100 + uint32_t(w), desc[w]});
 }
@@ -432,6 +441,10 @@ void Bench::issue_write(const PendingWrite& w)
         top_.desc_write = 1;
         top_.desc_index = offset - 0x4100;
         top_.desc_data = w.data;
+
+        // Give the engine alone a wrong T0 of leg 0
+        if (options_.skew_terminal && offset == 0x4100 + 32)
+            top_.desc_data = ~w.data;
     }
 }
 
@@ -722,6 +735,10 @@ int main(int argc, char** argv)
             options.corrupt_export = std::atoi(v);
         else if (const char* v = value("--corrupt"))
             options.corrupt = std::atoi(v);
+        else if (arg == "--zero-terminal")
+            options.zero_terminal = true;
+        else if (arg == "--skew-terminal")
+            options.skew_terminal = true;
         else if (arg.rfind("+verilator", 0) == 0)
             continue;
         else {

@@ -46,6 +46,8 @@ CASES = [
     ("a link voltage off its fixed row is refused", ["--scenario", "badlinkrow", "--legs", "6", "--links", "2", "--steps", "50"], 0),
     ("a swap or restart into a bank off the fixed rows faults at its first step", ["--scenario", "badswap", "--legs", "5", "--links", "1", "--steps", "20000", "--seed", "15"], 0),
     ("fields of unused legs and links are not checked", ["--scenario", "unusedrows", "--legs", "4", "--links", "1", "--steps", "5000", "--seed", "14"], 0),
+    ("initial terminal voltages of zero, stops, swaps and restarts", ["--scenario", "random", "--legs", "5", "--links", "2", "--steps", "20000", "--seed", "16", "--zero-terminal"], 0),
+    ("a wrong initial terminal voltage is reported", ["--scenario", "random", "--legs", "7", "--links", "1", "--steps", "20000", "--seed", "11", "--skew-terminal"], 1),
 ]
 
 
