@@ -290,17 +290,17 @@ module fast_engine
   logic [6:0][11:0] upper_edges, lower_edges;
   logic [6:0][5:0]  upper_first, lower_first;
 
-  // Sort the edges of every pin and find its first sample on
+  // Keep the edges of every pin and find its first sample on, the counts follow leg by leg
   always_ff @(posedge clk) begin
     if (at[9]) begin
       for (int leg = 0; leg < LEGS; leg++) begin
-        logic [11:0] upper_sorted, lower_sorted;
-        upper_sorted     = pin_edges(record[leg][0][11:6], record[leg][0][5:0]);
-        lower_sorted     = pin_edges(record[leg][1][11:6], record[leg][1][5:0]);
-        upper_edges[leg] <= upper_sorted;
-        lower_edges[leg] <= lower_sorted;
-        upper_first[leg] <= first_on(record[leg][0][12], upper_sorted);
-        lower_first[leg] <= first_on(record[leg][1][12], lower_sorted);
+        logic [11:0] upper_pair, lower_pair;
+        upper_pair       = pin_edges(record[leg][0][11:6], record[leg][0][5:0]);
+        lower_pair       = pin_edges(record[leg][1][11:6], record[leg][1][5:0]);
+        upper_edges[leg] <= upper_pair;
+        lower_edges[leg] <= lower_pair;
+        upper_first[leg] <= first_on(record[leg][0][12], upper_pair);
+        lower_first[leg] <= first_on(record[leg][1][12], lower_pair);
       end
     end
   end
@@ -1026,14 +1026,33 @@ module fast_engine
     end
   end
 
+  logic [3:0]            export_hot;
+  logic [3:0][3:0][31:0] export_term;
+
   // Capture four rows every cycle, the select runs ahead of the start so it leaves a flop
   always_ff @(posedge clk) begin
     export_select <= ((at_next[16] && live_next) || (busy_next && count_next == 5'd17))
                      ? 2'd0 : export_select + 2'd1;
+    if (rst)
+      export_hot <= '0;
+    else if ((at_next[16] && live_next) || (busy_next && count_next == 5'd17))
+      export_hot <= 4'b0001;
+    else
+      export_hot <= {export_hot[2:0], export_hot[3]};
     export_beat   <= export_select;
-    for (int word = 0; word < 4; word++)
-      export_word[word] <= row_state[{export_select, 2'(word)}];
   end
+
+  // Hold each beat's rows in flops that clear when their beat is not selected, so the
+  // 4:1 select becomes a 4-input OR. The clear maps onto the flops' own reset.
+  always_ff @(posedge clk)
+    for (int beat = 0; beat < 4; beat++)
+      for (int word = 0; word < 4; word++)
+        export_term[beat][word] <= export_hot[beat] ? row_state[4 * beat + word] : '0;
+
+  always_comb
+    for (int word = 0; word < 4; word++)
+      export_word[word] = export_term[0][word] | export_term[1][word]
+                          | export_term[2][word] | export_term[3][word];
 
   // Show the duty counts of the step just streamed
   always_ff @(posedge clk) begin
