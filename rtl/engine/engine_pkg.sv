@@ -41,28 +41,28 @@ package engine_pkg;
     return (factor[0] ? wide : 36'sd0) + (factor[1] ? (wide <<< 1) : 36'sd0);
   endfunction
 
-  // Sort the two edges of a pin, an index of 0 is already in the level and 60 means none
+  // Move an edge at sample 0, which is already in the level, and a missing edge to 60
   function automatic logic [11:0] pin_edges(input logic [5:0] e1, input logic [5:0] e2);
     logic [5:0] first, second;
     first  = (e1 == 6'd0 || e1 >= 6'(SAMPLES)) ? 6'(SAMPLES) : e1;
     second = (e2 == 6'd0 || e2 >= 6'(SAMPLES)) ? 6'(SAMPLES) : e2;
-    return (first > second) ? {second, first} : {first, second};
+    return {first, second};
   endfunction
 
-  // Count samples with the gate on, the level toggling at both edges
+  // Count samples with the gate on, the level toggling at both edges in either order
   function automatic logic [6:0] on_count(input logic level, input logic [11:0] edges);
-    logic [6:0] first, second;
-    first  = 7'(edges[11:6]);
-    second = 7'(edges[5:0]);
-    return level ? 7'(7'd60 + first - second) : 7'(second - first);
+    logic [6:0] span;
+    span = (edges[11:6] < edges[5:0]) ? 7'(edges[5:0] - edges[11:6])
+                                      : 7'(edges[11:6] - edges[5:0]);
+    return level ? 7'(7'd60 - span) : span;
   endfunction
 
   // Find the first sample with the gate on, 60 when a pulse has no width
   function automatic logic [5:0] first_on(input logic level, input logic [11:0] edges);
-    if (level)
-      return 6'd0;
+    if (level || edges[11:6] == edges[5:0])
+      return level ? 6'd0 : 6'(SAMPLES);
     else
-      return (edges[11:6] < edges[5:0]) ? edges[11:6] : 6'(SAMPLES);
+      return (edges[11:6] < edges[5:0]) ? edges[11:6] : edges[5:0];
   endfunction
 
 endpackage
