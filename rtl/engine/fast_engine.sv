@@ -734,31 +734,36 @@ module fast_engine
   logic [2:0]  fetch_leg;
   logic [31:0] fetch_state, fetch_previous, fetch_terminal;
   logic [5:0]  fetch_upper, fetch_lower, fetch_start;
+  logic [6:0][85:0] leg_term;
 
-  // Fetch the current, its last value, T and the leg settings
+  // Fetch the current through a select, because its zero test follows in the next stage
   always_ff @(posedge clk) begin
-    logic [31:0] state_value, previous_value, terminal_value;
-    state_value    = '0;
-    previous_value = '0;
-    terminal_value = '0;
-    for (int leg = 0; leg < LEGS; leg++) begin
-      state_value    |= {32{walk_hot[leg]}} & row_state[leg];
-      previous_value |= {32{walk_hot[leg]}} & row_previous[leg];
-      terminal_value |= {32{walk_hot[leg]}} & row_terminal[leg];
-    end
-    fetch_valid    <= walk_go;
-    fetch_leg      <= walk_leg;
-    fetch_used     <= walk_leg < legs_now;
-    fetch_state    <= state_value;
-    fetch_previous <= previous_value;
-    fetch_terminal <= terminal_value;
-    fetch_upper    <= drive_upper[walk_leg];
-    fetch_lower    <= drive_lower[walk_leg];
-    fetch_start    <= start_now[walk_leg];
-    fetch_link     <= leg_link_now[walk_leg][0];
-    fetch_pref     <= pref_now[walk_leg];
-    fetch_open     <= open_now[walk_leg];
-    fetch_gate     <= gate_now[walk_leg];
+    logic [31:0] state_value;
+    state_value = '0;
+    for (int leg = 0; leg < LEGS; leg++)
+      state_value |= {32{walk_hot[leg]}} & row_state[leg];
+    fetch_valid <= walk_go;
+    fetch_leg   <= walk_leg;
+    fetch_used  <= walk_leg < legs_now;
+    fetch_state <= state_value;
+  end
+
+  // Hold the other fields of each leg in flops that clear outside its fetch cycle, so the
+  // fetch is an OR of seven terms. The clear maps onto the flops' own reset.
+  always_ff @(posedge clk)
+    for (int leg = 0; leg < LEGS; leg++)
+      leg_term[leg] <= walk_hot[leg] ? {row_previous[leg], row_terminal[leg], drive_upper[leg],
+                                        drive_lower[leg], start_now[leg], leg_link_now[leg][0],
+                                        pref_now[leg], open_now[leg], gate_now[leg]}
+                                     : '0;
+
+  always_comb begin
+    logic [85:0] fields;
+    fields = '0;
+    for (int leg = 0; leg < LEGS; leg++)
+      fields |= leg_term[leg];
+    {fetch_previous, fetch_terminal, fetch_upper, fetch_lower, fetch_start, fetch_link,
+     fetch_pref, fetch_open, fetch_gate} = fields;
   end
 
   logic        diff_valid, diff_used, diff_link;
