@@ -190,6 +190,40 @@ TEST(restart_loads_initial_terminal)
     EXPECT_EQ(again.engine[0].pref[0], 1);
 }
 
+TEST(initial_terminal_at_refusal_and_swap)
+{
+    // A refused bank still loads T0 and holds it with X0
+    Model refused;
+    one_leg(refused, 0, 0);
+    bench::descriptor(refused, 0, 1, 2);
+    bench::descriptor(refused, 0, 32, 12345);
+    bench::activate(refused);
+    const StepResult& fault = refused.step(bench::quiet());
+    EXPECT_EQ(fault.engine[0].plant_fault, true);
+    EXPECT_EQ(fault.engine[0].t[0], 12345);
+
+    // A swap keeps T, and the new bank's T0 waits for the next restart
+    Model model;
+    one_leg(model, 0, 0);
+    bench::descriptor(model, 0, 32, uint32_t(kRail / 2));
+    bench::activate(model);
+    one_leg(model, 0, 0);
+    bench::descriptor(model, 0, 32, uint32_t(kRail + 1));
+    while (model.substep() < 10)
+        model.step(bench::quiet());
+    bench::write(model, reg::kCommand, reg::kCommandSwap);
+    while (model.substep() < 50)
+        model.step(bench::quiet());
+    const StepResult& swap = model.step(bench::quiet());
+    EXPECT_EQ(swap.swap_committed, true);
+    EXPECT_EQ(int(swap.engine[0].mode[0]), int(LegMode::Open));
+    EXPECT_EQ(swap.engine[0].t[0], 0);
+    bench::write(model, reg::kCommand, reg::kCommandRestart);
+    const StepResult& again = model.step(bench::quiet());
+    EXPECT_EQ(int(again.engine[0].mode[0]), int(LegMode::Cond));
+    EXPECT_EQ(again.engine[0].pref[0], 1);
+}
+
 TEST(zero_cross_entering_open)
 {
     // Current falls by 60 per step from 100 and crosses zero in step 1
