@@ -109,6 +109,14 @@ module fast_engine
   (* ram_style = "block", no_rw_check *) logic [5:0]  map_memory  [256];
   (* ram_style = "block", no_rw_check *) logic [31:0] init_memory [64];
 
+  // Start both memories from zero, as a block RAM does after configuration
+  initial begin
+    for (int entry = 0; entry < 256; entry++)
+      map_memory[entry] = '0;
+    for (int word = 0; word < 64; word++)
+      init_memory[word] = '0;
+  end
+
   always_ff @(posedge clk) begin
     if (map_write)
       map_memory[{shadow, map_index}] <= map_data;
@@ -425,51 +433,56 @@ module fast_engine
   // Count the gate and diode samples one leg a cycle, leg l in phases 14 + l and 15 + l.
   // The pass fetches the counts of leg l in phase 16 + l, and nothing reads them earlier,
   // so they follow the commit of phase 14 leg by leg.
-  logic [6:0]  count_hot, count_done;
-  logic        committed, count_open;
-  logic [6:0]  count_upper, count_lower;
-  logic [5:0]  count_start;
+  logic [6:0]        count_hot, count_done;
+  logic              committed, count_open;
+  logic [6:0]        count_upper, count_rest;
+  logic [5:0]        count_start;
+  logic [6:0][32:0]  count_term;
 
+  // Hold each leg's edges, levels, first sample and mode in flops that clear outside the
+  // cycle before its count, so the count stage starts from an OR of seven terms
+  always_ff @(posedge clk)
+    for (int leg = 0; leg < LEGS; leg++)
+      count_term[leg] <= at[(leg + 13) % STEP_CYCLES]
+                         ? {record[leg][0][12], record[leg][1][12], upper_edges[leg],
+                            lower_edges[leg], start_next[leg], open_next[leg]}
+                         : '0;
+
+  // Count the upper samples and the samples the lower gate leaves free
   always_ff @(posedge clk) begin
-    logic [11:0] upper_sorted, lower_sorted;
-    logic        upper_level, lower_level;
-    upper_sorted = '0;
-    lower_sorted = '0;
-    upper_level  = 1'b0;
-    lower_level  = 1'b0;
-    for (int leg = 0; leg < LEGS; leg++) begin
+    logic [32:0] fields;
+    logic        upper_level, lower_level, open_mode;
+    logic [11:0] upper_pair, lower_pair;
+    logic [5:0]  start;
+    fields = '0;
+    for (int leg = 0; leg < LEGS; leg++)
+      fields |= count_term[leg];
+    {upper_level, lower_level, upper_pair, lower_pair, start, open_mode} = fields;
+
+    for (int leg = 0; leg < LEGS; leg++)
       count_hot[leg] <= at[(leg + 13) % STEP_CYCLES];
-      upper_sorted |= {12{count_hot[leg]}} & upper_edges[leg];
-      lower_sorted |= {12{count_hot[leg]}} & lower_edges[leg];
-      upper_level  |= count_hot[leg] && record[leg][0][12];
-      lower_level  |= count_hot[leg] && record[leg][1][12];
-    end
     if (at[14])
       committed <= commit;
     count_done  <= count_hot;
-    count_upper <= on_count(upper_level, upper_sorted);
-    count_lower <= on_count(lower_level, lower_sorted);
-    count_start <= start_next[0];
-    count_open  <= 1'b0;
-    for (int leg = 0; leg < LEGS; leg++)
-      if (count_hot[leg]) begin
-        count_start <= start_next[leg];
-        count_open  <= open_next[leg];
-      end
+    count_upper <= on_count(upper_level, upper_pair);
+    count_rest  <= on_count(!lower_level, lower_pair);
+    count_start <= start;
+    count_open  <= open_mode;
   end
 
+  // Take the upper count plus the diode samples, which is the larger of the upper count
+  // and the samples left after the lower gate and the open start
   always_ff @(posedge clk) begin
-    logic signed [8:0] spare;
-    logic [5:0]        diode;
-    spare = 9'sd60 - 9'(count_upper) - 9'(count_lower) - 9'(count_start);
-    diode = (spare < 0) ? 6'd0 : spare[5:0];
+    logic signed [7:0] rest;
+    rest = signed'(8'(count_rest)) - signed'(8'(count_start));
     if (clear_modes) begin
       drive_upper <= '0;
       drive_lower <= '0;
     end else if (committed) begin
       for (int leg = 0; leg < LEGS; leg++)
         if (count_done[leg]) begin
-          drive_upper[leg] <= count_open ? 6'd0 : count_upper[5:0] + diode;
+          drive_upper[leg] <= count_open ? 6'd0
+                              : (rest > signed'(8'(count_upper))) ? rest[5:0] : count_upper[5:0];
           drive_lower[leg] <= count_open ? 6'd0 : count_upper[5:0];
         end
     end
