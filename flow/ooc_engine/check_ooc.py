@@ -6,6 +6,7 @@ import re
 import sys
 
 EXPECTED = {"MULT18X18D": 34, "DP16KD": 34}
+ALLOCATION = 9000
 FORBIDDEN = ("$mul", "$__MUL18X18", "ALU54B")
 FREQUENCY = re.compile(r"Max frequency for clock +'([^']+)': +([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 UTILISATION = re.compile(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|MULT18X18D|DP16KD|TRELLIS_RAMW):\s+(\d+)/\s*(\d+)")
@@ -21,11 +22,19 @@ def read_stat(path):
     return counts
 
 
+def allocation_luts(counts):
+    # Count each CCU2C twice and each 16 x 4 LUT RAM as its four RAM and two write LUTs
+    return counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0) + 6 * counts.get("TRELLIS_DPR16X4", 0)
+
+
 def check_stat(path):
     errors = []
     counts = read_stat(path)
     if "LUT4" not in counts:
         return counts, [f"{path}: no cell counts found"]
+    if allocation_luts(counts) > ALLOCATION:
+        errors.append(f"{path}: {allocation_luts(counts)} LUT4 with carries and LUT RAM, "
+                      f"above the allocation of {ALLOCATION}")
     for cell, number in EXPECTED.items():
         if counts.get(cell, 0) != number:
             errors.append(f"{path}: {counts.get(cell, 0)} {cell}, expected {number}")
@@ -61,9 +70,9 @@ def main():
 
     passed = failed = 0
     counts, errors = check_stat(args.stat)
-    luts = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0)
-    print(f"synthesis: {counts.get('LUT4', 0)} LUT4, {counts.get('CCU2C', 0)} CCU2C "
-          f"({luts} LUT4 in all), {counts.get('TRELLIS_FF', 0)} FF, "
+    print(f"synthesis: {counts.get('LUT4', 0)} LUT4, {counts.get('CCU2C', 0)} CCU2C, "
+          f"{counts.get('TRELLIS_DPR16X4', 0)} TRELLIS_DPR16X4 ({allocation_luts(counts)} LUT4 in all, "
+          f"allocation {ALLOCATION}), {counts.get('TRELLIS_FF', 0)} FF, "
           f"{counts.get('MULT18X18D', 0)} MULT18X18D, {counts.get('DP16KD', 0)} DP16KD")
     for error in errors:
         print("FAIL " + error)

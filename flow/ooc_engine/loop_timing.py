@@ -12,7 +12,7 @@ LOOP_GROUPS = [
     ("row accumulators", re.compile(r"^g_row\[\d+\]\.row_unit\.acc")),
     ("shifter outputs", re.compile(r"^unit_(delta|round|big|sign)")),
     ("row states", re.compile(r"^g_row\[\d+\]\.row_unit\.state")),
-    ("pass fetch", re.compile(r"^fetch_")),
+    ("pass fetch", re.compile(r"^(fetch_|leg_term)")),
     ("column operands", re.compile(r"^column_operand")),
 ]
 MULT_PORT = re.compile(r"^[ABP]\d+$")

@@ -18,6 +18,8 @@ CHECKER_CASES = [
     ("out-of-context checker rejects a 35th multiplier", ["--stat", "tests/cases/engine/stat_extra_mult.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
     ("out-of-context checker rejects duty products left in fabric", ["--stat", "tests/cases/engine/stat_fabric_duty.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
     ("out-of-context checker rejects a missing log", ["--stat", STAT, "--freq", "120", "tests/cases/engine/no_such.log"], 1),
+    ("out-of-context checker rejects an engine over its allocation", ["--stat", "tests/cases/engine/stat_over_allocation.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
+    ("out-of-context checker counts LUT RAM against the allocation", ["--stat", "tests/cases/engine/stat_lut_ram.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
 ]
 
 # Loop timing checker cases: name, netlist, report, expected exit code
