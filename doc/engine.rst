@@ -17,9 +17,11 @@ accumulator, which is exact for 28 columns of 18-bit by 18-bit products.
 
 Eight shifters apply ``rnd_sh`` to the finished sums, each one shared by rows ``i`` and
 ``i + 8``. A guard bit is shifted along with the sum and lands on the rounding bit, which
-enters the state adder as a carry. The state adder saturates to 32 bits, zeroes terminal
-rows and applies the diode clamp of the data formats page. Rows 0 to 6 hold the leg
-currents, so only they carry the clamp marks, and each of them also keeps ``T`` of its
+enters the state adder as a carry. During a restart the shifters pass the initial values
+from the descriptor memory instead, so the rows load ``X0`` and ``T0`` through their own
+state adders and need no load multiplexer. The state adder saturates to 32 bits, zeroes
+terminal rows and applies the diode clamp of the data formats page. Rows 0 to 6 hold the
+leg currents, so only they carry the clamp marks, and each of them also keeps ``T`` of its
 leg. ``T`` is loaded from the saturated sum when the row is a terminal row of a used leg
 and holds otherwise.
 
@@ -33,8 +35,19 @@ fabric from two-bit partial products. Each link keeps the upper and lower sums o
 leg currents apart until the column is written, which is exact because the lower sum is
 never negative and the final shift is a floor.
 
-The topology map (256 x 6) and the initial states (32 x 32) sit in distributed RAM, and
-the other descriptor fields in registers.
+The topology map of both banks (256 x 6) sits in one DP16KD, and descriptor words 16 to
+47 of both banks (``X0`` and ``T0``) in another, used as 512 x 36. Both are written through
+port B like the coefficient memories and read synchronously, so the map address comes
+straight from the mode decision and the memory registers it. The other descriptor fields
+are kept in registers. Host writes go to the shadow bank only, so a read never meets a
+write on one word, and the memories are marked so that synthesis adds no collision logic.
+
+Several selects are built from flip-flops that clear when their source is not selected,
+followed by an OR: the four beats of the state export, the edges and flags that the serial
+gate count takes one leg a cycle, and in the pass fetch the last current value, ``T``, the
+counts and the leg flags of the seven legs. The clear uses the flip-flop's own synchronous
+reset, so a 4:1 or 7:1 select costs one or two LUT4 per bit. The fetched current itself
+still goes through an AND-OR select, because its zero test follows in the next stage.
 
 Step schedule
 -------------
@@ -131,8 +144,7 @@ Port                   Dir.   Meaning
 ``map_write``          in     Shadow topology map write, index ``M``, data ``{valid, k}``
 ``desc_write``         in     Shadow descriptor write, word 0 to 63, 32-bit data
 ``write_ready``        out    Host writes are accepted while 1
-``state_valid``        out    One cycle, ``state`` holds ``X(n+1)``
-``state``              out    ``[i][31:0]``, held until the next step
+``state_valid``        out    One cycle, the export stream of ``X(n+1)`` starts with it
 ``terminal``           out    ``[l][31:0]``, ``T_l(n+1)``
 ``step_count``         out    Steps since the last restart
 ``step_done``          out    Same as ``state_valid``
@@ -145,13 +157,12 @@ Port                   Dir.   Meaning
 ``export_last``        out    With beat 3
 ``duty_valid``         out    One cycle with beat 0 of a step
 ``duty``               out    ``[l][5:0]``, ``NU_l`` of that step
-``read_row``           in     State index of the read port
-``read_state``         out    ``state[read_row]`` of two cycles before
 =====================  =====  ======================================================
 
-``state``, ``read_row`` and ``read_state`` remain until every reader takes the stream.
-``state`` is a plain wire bundle of the row registers and costs no logic, and the read
-port is a registered 16:1 multiplexer.
+Every reader of the states takes them from the export stream. The row states also stay
+visible inside the engine under the name ``state`` for hierarchical probes of a
+testbench, and synthesis removes that bundle. ``export_word`` is the OR of four registered
+terms, not a register of its own, so it reaches the consumer one LUT after a flip-flop.
 
 Leg ``l`` of engine ``e`` takes pins ``12e + 2l`` and ``12e + 2l + 1`` for ``l < 6``, and
 leg 6 of engines 0 and 1 takes pins 48/49 and 50/51. You tie the record of leg 6 of
@@ -163,18 +174,25 @@ Control
 -------
 
 After ``rst`` the engine does nothing until you pulse ``restart``. The restart loads the
-initial states of the bank on ``bank`` in 18 cycles, clears the modes, ``pref`` and
-``T``, and runs one pass on the initial state at the next phase 15. ``ready`` then rises,
-and the first tick with ``run`` set starts step 0. A restart in the middle of a step
-abandons that step.
+initial states of the bank on ``bank`` in 18 cycles and clears the modes and ``pref``.
+Counting the pulse as cycle 0, row ``r`` is written with ``X0_r`` at the end of cycle
+``r + 2``, and leg ``l`` with ``T0_l`` (descriptor word ``32 + l``) at the end of cycle
+``18 + l``, or with 0 when the bank does not use the leg. The engine keeps one ``T`` per
+leg, and the first mode decisions read it through the pass on the initial state, which
+gives ``T(0) = T(-1) = T0`` of the data formats page. The pass runs at the first phase 15
+after the state load, and its fetch of leg ``l`` comes at least one cycle after ``T0_l``
+is written. ``ready`` then rises, and the first tick with ``run`` set starts step 0. A
+restart in the middle of a step abandons that step. A restart with a swap pending loads
+the new bank, because the plant sequencer changes ``bank`` in the cycle of the restart
+pulse.
 
-The clears of the modes, the leg flags, ``T`` and the clamp marks come from flip-flops
+The clears of the modes, the leg flags and the clamp marks come from flip-flops
 set a cycle after the restart pulse and held until the load ends. The enables of the
 rows are decoded a cycle ahead from the next phase and the next restart count and
 registered inside each row, so no wide reset or enable net leaves a LUT. Note that the
 clears act one cycle later than the pulse. Nothing reads the cleared registers in that
-cycle, and ``terminal`` is written as zero while they clear, so the outputs are those of
-a clear in the pulse cycle.
+cycle, and ``terminal`` is written as zero while the restart loads ``T``, so the outputs
+are those of a clear in the pulse cycle.
 
 A stopped engine (``run`` low or ``halt`` high at the tick) keeps its state, modes and
 ``T``. The decision for the next step is remade at every tick from the newest record, so
@@ -193,7 +211,7 @@ Faults
 step has no valid map entry, or when the descriptor of the bank of that step is refused.
 The engine then holds its state until a restart, as the model does for the faulting
 engine. A refused bank therefore faults at step 0 after a restart into it, or at the
-swap step after a swap to it. The restart itself still loads the initial state.
+swap step after a swap to it. The restart itself still loads ``X0`` and ``T0``.
 
 The engine refuses a descriptor with any of these:
 
@@ -208,10 +226,10 @@ is stored, because the rows themselves are fixed.
 Verification
 ------------
 
-``make engine-test`` lints the simulation and synthesis views with
-``verilator --lint-only -Wall`` and runs ``tb/engine/engine_tb.cpp`` under Verilator. The
-testbench drives the engine and the bit-exact model from the same host writes, gate
-records and external operands, and compares all 16 states after every step and ``T``
+``make engine-test`` lints the simulation and synthesis views with ``verilator --lint-only
+-Wall`` and runs ``tb/engine/engine_tb.cpp`` under Verilator. The testbench drives the
+engine and the bit-exact model from the same host writes, gate records and external
+operands, and compares all 16 states of every step through the state export and ``T``
 after every step. Random coefficients cover every shift from 0 to 31, saturation and
 terminal rows, random records cover edges at sample 0, zero-width pulses and shoot
 through, and the random cases stop, halt, swap and restart the plant. The capacity cases
@@ -220,8 +238,9 @@ that every step delivers its states 27 cycles after its tick and 18 cycles after
 previous step.
 
 The eight leg and link operands (columns 16 to 23) are read from the engine (public to
-Verilator only when ``ENGINE_TB`` is defined) at every ``state_valid`` and compared with the model's operands of that step, because a one-count
-error in an operand often vanishes in the shifted state.
+Verilator only when ``ENGINE_TB`` is defined) at every ``state_valid`` and compared with
+the model's operands of that step, because a one-count error in an operand often vanishes
+in the shifted state.
 
 The state export is compared in every cycle. Every step must start a stream in its
 ``state_valid`` cycle, the four beats must follow on consecutive cycles with
@@ -231,17 +250,24 @@ counts are checked for range only (at most 60, and 0 for unused legs), because t
 does not report ``NU``.
 
 A corrupted state expectation, a corrupted operand expectation, a corrupted export
-expectation and a three-link descriptor must be reported. Further cases load a leg or a link off its row, which the
-engine and the model must both refuse at the first step, and swap and restart into such
-banks mid-run. One case fills the fields of unused legs and links, which must not be
-refused. The read port is compared in every cycle of every case, with a random row each
-cycle. The ``terminal`` output is compared 7 cycles after every step only, not during a
-restart.
+expectation and a three-link descriptor must be reported. Further cases load a leg or a
+link off its row, which the engine and the model must both refuse at the first step, and
+swap and restart into such banks mid-run. One case fills the fields of unused legs and
+links, which must not be refused. The ``terminal`` output is compared 7 cycles after
+every step only, not during a restart.
+
+Every plant of the testbench carries random ``T0`` values in words 32 to 38, unused legs
+included, so the first mode decisions after each restart depend on them. One random case
+runs with every ``T0`` at 0, which is the behaviour before ``T0`` existed. In a planted
+case the engine alone receives the complement of ``T0`` of leg 0, and the testbench must
+report it.
 
 The synthesis view (``SYNTHESIS`` defined, as ``read_slang`` does) instantiates DP16KD and
-MULT18X18D, and the simulation view uses behavioural models of the same latency. The
-primitives themselves are not simulated, because the installed yosys cell library
-declares them as black boxes.
+MULT18X18D for the coefficient memories and the multipliers, and the simulation view uses
+behavioural models of the same latency. The primitives themselves are not simulated,
+because the installed yosys cell library declares them as black boxes. The topology map
+and the descriptor memory are inferred from the same code in both views, and the
+synthesis log must show them mapped through ``$__DP16KD_`` and ``$__PDPW16KD_``.
 
 Resources and timing
 --------------------
@@ -249,31 +275,33 @@ Resources and timing
 ``make ooc-engine`` synthesizes one engine with ``synth_ecp5 -nowidelut`` and places it
 out of context with ``nextpnr-ecp5 --placer static`` at 120 MHz on seeds 1 and 2, one
 core each. ``flow/ooc_engine/check_ooc.py`` fails unless the synthesis report holds
-exactly 34 MULT18X18D and 32 DP16KD and both seeds reach 120 MHz.
+exactly 34 MULT18X18D and 34 DP16KD, the engine stays within its allocation of 9,000 LUT4
+(each CCU2C counted twice and each TRELLIS_DPR16X4 six times), and both seeds reach
+120 MHz.
 ``flow/ooc_engine/loop_timing.py`` then reads each seed's ``--detailed-timing-report`` and
 fails on an ALU54B, on a multiplier input that is not a timed endpoint, on a multiplier
 without its input and output registers, or on a register group of the loop without timed
 inputs or with negative slack.
 
-The last run (commit 8ae08f6) gave these figures with ``-nowidelut``.
+The last run (commit c4299d3) gave these figures with ``-nowidelut``.
 
 ==========================  ====================================================
 Figure                      Value
 ==========================  ====================================================
-LUT4 (CCU2C counted twice)  10,023 (7,097 LUT4 and 1,463 CCU2C)
-TRELLIS_COMB after packing  10,777 of 83,640 (12.9%)
-TRELLIS_FF                  5,387
+LUT4 (CCU2C counted twice)  8,660 (5,734 LUT4 and 1,463 CCU2C)
+TRELLIS_COMB after packing  9,132 of 83,640 (10.9%)
+TRELLIS_FF                  6,487
 MULT18X18D                  34, input and output registers in the block
-DP16KD                      32
-Distributed RAM             48 TRELLIS_DPR16X4 (topology map, initial states)
-Seed 1                      125.90 MHz against 120 MHz
-Seed 2                      123.09 MHz against 120 MHz
+DP16KD                      34 (32 coefficient memories, topology map, descriptor)
+Distributed RAM             none
+Seed 1                      132.14 MHz against 120 MHz
+Seed 2                      132.03 MHz against 120 MHz
 ==========================  ====================================================
 
 The out-of-context runs do not report hold time, which the full image run checks. The
-engine is above the 9,000 LUT4 of its allocation. The largest parts are the 16 rows with
-their accumulators and state adders (about 186 LUT4 each), the eight shared shifters, the
-fabric part of the duty products, the export multiplexer and the read port.
+engine is 340 LUT4 inside its allocation of 9,000. The largest parts are the 16 rows with
+their accumulators and state adders, the eight shared shifters and the fabric part of the
+duty products. The self-clearing selects trade LUTs for flip-flops, about 1,100 of them.
 
 The accumulators stay in fabric. The lane products of each row are added on a carry
 chain of their own before the accumulator, which ``engine_adder`` builds from CCU2C
