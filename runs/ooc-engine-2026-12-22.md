@@ -120,6 +120,10 @@ testbench reports it at the first step:
 FAIL cycle 33190: export beat 0 word 0 = 435, model X0 = 442
 ```
 
+On c4299d3 `make tb-test` passed (330 passed, 0 failed, 3 min 39 s), and so did
+`make lint` and `make model-test`. The model's `T0` load at a restart is on this branch as
+e37fd5b and e0eb64e, and the unit testbench compares against it.
+
 The out-of-context checker now fails an engine above its allocation. Two committed stat
 files, the start figures of this round and a stat with 60 LUT RAMs on top of the final
 figures (9,062), are both refused.
