@@ -25,8 +25,11 @@ for the start, without the LUT RAMs. The start figures of place and route are th
 8ae08f6 in that record and were not run again. The steps marked "not run" were measured
 by synthesis only, and the next placed step times their logic.
 
-A lane adder of 37 bits instead of 40 (two 36-bit products need no more) gave 8,695
-against 8,702 and was not kept.
+Two further changes were measured and not kept. A lane adder of 37 bits instead of 40
+(two 36-bit products need no more) gave 8,695 against 8,702. The operand select of the
+issue built from self-clearing flops gave 8,606 against 8,660, with 468 flip-flops more
+and a LUT level added in front of every multiplier input, which was not worth the risk to
+timing.
 
 ## Causes and fixes
 
@@ -119,6 +122,10 @@ testbench reports it at the first step:
 ```
 FAIL cycle 33190: export beat 0 word 0 = 435, model X0 = 442
 ```
+
+Beyond the committed cases, 48 random runs (seeds 21 to 28, with 7/1, 6/2, 2/2, 5/1, 1/1
+and 4/2 legs and links, 20,000 sub-steps each) and two capacity and two refused-swap runs
+of 20,000 sub-steps passed with random `T0`.
 
 On c4299d3 `make tb-test` passed (330 passed, 0 failed, 3 min 39 s), and so did
 `make lint` and `make model-test`. The model's `T0` load at a restart is on this branch as
