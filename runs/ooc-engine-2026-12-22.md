@@ -112,6 +112,22 @@ PASS column operands: 162 timed inputs, latest arrival 7.57 ns, slack 0.76 ns
 10 passed, 0 failed
 ```
 
+## Whole image
+
+`make pack` on c4299d3 (the other units as on main) and `scripts/unit_budget.py` on its
+netlist put the four engines at 8,255 to 8,366 LUT4 with CCU2C counted twice, no LUT RAM,
+against 9,345 to 9,530 and 48 DPR16X4 each at 05f25ee:
+
+```
+synth: DP16KD          168 of    208 ( 80.8%)
+pack: TRELLIS_COMB     68138/  83640  81%
+budget: fast subnet engine 0                    5480   1443       0    8366    9000  within
+budget: fast subnet engine 3                    5400   1434       0    8268    9000  within
+```
+
+The image packs 5,232 cells smaller than the 73,370 of 05f25ee and stays above the 75%
+ceiling. It was not placed.
+
 ## Tests
 
 `make engine-test` gives 30 passed, 0 failed. Every plant of the unit testbench now carries
@@ -138,8 +154,8 @@ figures (9,062), are both refused.
 ## Not checked
 
 Hold time is not reported out of context. The breakdown of the remaining LUTs by part was
-not measured again. The whole image was not synthesized on this branch, so the in-image
-figure of the engine is left to the merged run. The restart path from the descriptor
+not measured again. The four-state run, the netlist smoke test and the planted-fault table
+(`make mutants`) were not run on this branch. The restart path from the descriptor
 memory has the least slack on seed 1. The top-level plants on this branch carry `T0 = 0`,
 because the compiler's `T0` commits were not taken, so `tb-test` exercises the new load
 only with zeros.
