@@ -112,8 +112,8 @@ is therefore ``X0``, and the next one is that of step 0.
 0 to 60 samples, and 0 for a leg the plant does not use. It changes and
 ``duty_valid`` pulses in the cycle of beat 0. ``X0`` comes without ``duty_valid``.
 
-You must capture the beats you need in the cycle they arrive. ``export_word`` changes
-every cycle, and only the cycles with ``export_valid`` carry a beat.
+You must capture the beats you need in the cycle they arrive. ``export_word`` can change
+in every cycle, and only the cycles with ``export_valid`` carry a beat.
 
 Latency
 ~~~~~~~
@@ -133,7 +133,7 @@ Port                   Dir.   Meaning
 ``clk``, ``rst``       in     ``solve_clk`` and its synchronous reset
 ``run``                in     Sampled at each tick, the step of that tick runs while 1
 ``halt``               in     Sampled at each tick, no step runs while 1
-``restart``            in     One-cycle pulse, load the initial state of ``bank``
+``restart``            in     One-cycle pulse, load ``X0`` and ``T0`` of ``bank``
 ``bank``               in     Active bank, sampled at each tick for the step of that tick
 ``swap_at_tick``       in     Asserted with the tick of the first step in the new bank
 ``substep_tick``       in     One cycle every 18 cycles, at phase 8
