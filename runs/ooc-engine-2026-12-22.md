@@ -145,7 +145,8 @@ of 20,000 sub-steps passed with random `T0`.
 
 On c4299d3 `make tb-test` passed (330 passed, 0 failed, 3 min 39 s), and so did
 `make lint` and `make model-test`. The model's `T0` load at a restart is on this branch as
-e37fd5b and e0eb64e, and the unit testbench compares against it.
+e37fd5b and e0eb64e, and the unit testbench compares against it. `make mutants` caught all
+three rows, the engine row's `shift_clear` inversion (m02) by `tb-test` in 122 s.
 
 The out-of-context checker now fails an engine above its allocation. Two committed stat
 files, the start figures of this round and a stat with 60 LUT RAMs on top of the final
@@ -154,8 +155,8 @@ figures (9,062), are both refused.
 ## Not checked
 
 Hold time is not reported out of context. The breakdown of the remaining LUTs by part was
-not measured again. The four-state run, the netlist smoke test and the planted-fault table
-(`make mutants`) were not run on this branch. The restart path from the descriptor
+not measured again. The four-state run and the netlist smoke test were not run on this
+branch. The restart path from the descriptor
 memory has the least slack on seed 1. The top-level plants on this branch carry `T0 = 0`,
 because the compiler's `T0` commits were not taken, so `tb-test` exercises the new load
 only with zeros.
