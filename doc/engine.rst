@@ -253,8 +253,9 @@ A corrupted state expectation, a corrupted operand expectation, a corrupted expo
 expectation and a three-link descriptor must be reported. Further cases load a leg or a
 link off its row, which the engine and the model must both refuse at the first step, and
 swap and restart into such banks mid-run. One case fills the fields of unused legs and
-links, which must not be refused. The ``terminal`` output is compared 7 cycles after
-every step only, not during a restart.
+links, which must not be refused. The ``terminal`` output of all seven legs, unused legs
+included, is compared 7 cycles after every step only, not during a restart, and a
+corrupted ``T`` expectation of an unused leg must be reported.
 
 Every plant of the testbench carries random ``T0`` values in words 32 to 38, unused legs
 included, so the first mode decisions after each restart depend on them. One random case

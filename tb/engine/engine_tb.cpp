@@ -33,6 +33,7 @@ struct Options {
     int corrupt = -1;
     int corrupt_export = -1;
     int corrupt_operand = -1;
+    int corrupt_terminal = -1;
     bool zero_terminal = false;
     bool skew_terminal = false;
 };
@@ -282,7 +283,8 @@ void Bench::check_outputs()
 
     while (!terminal_checks_.empty() && terminal_checks_.front().cycle == cycle_) {
         const Expectation& e = terminal_checks_.front();
-        for (int l = 0; l < options_.legs; ++l) {
+        // Unused legs too, which a restart sets to zero whatever their T0
+        for (int l = 0; l < kLegs; ++l) {
             const int32_t got = int32_t(get_word(top_.terminal, l));
             if (got != e.t[l]) {
                 char text[160];
@@ -558,6 +560,8 @@ void Bench::tick()
             if (int64_t(result.n) == options_.corrupt)
                 e.x[5] ^= 1 << 9;
             e.t = view.t;
+            if (int64_t(result.n) == options_.corrupt_terminal)
+                e.t[kLegs - 1] ^= 1;
             for (int c = 0; c < 8; ++c)
                 e.columns[c] = view.operand[16 + c];
             if (int64_t(result.n) == options_.corrupt_operand)
@@ -731,6 +735,8 @@ int main(int argc, char** argv)
             options.scenario = v;
         else if (const char* v = value("--corrupt-operand"))
             options.corrupt_operand = std::atoi(v);
+        else if (const char* v = value("--corrupt-terminal"))
+            options.corrupt_terminal = std::atoi(v);
         else if (const char* v = value("--corrupt-export"))
             options.corrupt_export = std::atoi(v);
         else if (const char* v = value("--corrupt"))

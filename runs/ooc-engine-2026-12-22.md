@@ -130,7 +130,7 @@ ceiling. It was not placed.
 
 ## Tests
 
-`make engine-test` gives 30 passed, 0 failed. Every plant of the unit testbench now carries
+`make engine-test` gives 31 passed, 0 failed. Every plant of the unit testbench now carries
 random `T0` values, unused legs included, and a random case with every `T0` at 0 passes as
 before. A planted case gives the engine alone the complement of `T0` of leg 0, and the
 testbench reports it at the first step:
@@ -138,6 +138,12 @@ testbench reports it at the first step:
 ```
 FAIL cycle 33190: export beat 0 word 0 = 435, model X0 = 442
 ```
+
+`T` is now compared on all seven legs, because an unused leg must read 0 after a restart
+whatever its `T0`. A copy of the engine that loaded `T0` into unused legs passed the old
+comparison and failed the new one at step 0 (`FAIL cycle 33197: step 0: T3 = -133978,
+model 0` with three legs). That copy is not committed, and a corrupted `T` expectation of
+an unused leg is the committed case.
 
 Beyond the committed cases, 48 random runs (seeds 21 to 28, with 7/1, 6/2, 2/2, 5/1, 1/1
 and 4/2 legs and links, 20,000 sub-steps each) and two capacity and two refused-swap runs
