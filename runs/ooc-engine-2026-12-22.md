@@ -164,8 +164,8 @@ Hold time is not reported out of context. The breakdown of the remaining LUTs by
 not measured again. The netlist smoke test was not run. The four-state run (`make
 fourstate`) passed its scenarios locked, early and second_reset and caught three of its
 four planted faults. The fourth, CKE of the SDRAM controller left without a reset, was
-not caught, as already listed among the known issues, so the stage fails as it does
-without this change. The restart path from the descriptor
+not caught, which the known issues already list for the complete image, so the stage
+fails. It was not run on main for comparison. The restart path from the descriptor
 memory has the least slack on seed 1. The top-level plants on this branch carry `T0 = 0`,
 because the compiler's `T0` commits were not taken, so `tb-test` exercises the new load
 only with zeros.
