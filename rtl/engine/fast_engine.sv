@@ -28,7 +28,6 @@ module fast_engine
   output logic                      write_ready,
 
   output logic                      state_valid,
-  output logic [15:0][31:0]         state,
   output logic [6:0][31:0]          terminal,
   output logic [31:0]               step_count,
   output logic                      step_done,
@@ -41,10 +40,7 @@ module fast_engine
   output logic [3:0][31:0]          export_word,
   output logic                      export_last,
   output logic                      duty_valid,
-  output logic [6:0][5:0]           duty,
-
-  input  logic [3:0]                read_row,
-  output logic [31:0]               read_state
+  output logic [6:0][5:0]           duty
 );
 
   // ---------------------------------------------------------------- phase
@@ -108,15 +104,24 @@ module fast_engine
 
   assign write_ready = !(substep_tick && swap_at_tick) && hold_count == 0;
 
-  // Keep the map in distributed RAM, since its read is registered synthesis would take a block
-  (* ram_style = "distributed" *) logic [5:0]  map_memory  [256];
-  logic [31:0] init_memory [32];
+  // Keep the topology map and descriptor words 16 to 47 in block RAM. Reads and writes
+  // never meet on one word, because writes go to the shadow bank.
+  (* ram_style = "block", no_rw_check *) logic [5:0]  map_memory  [256];
+  (* ram_style = "block", no_rw_check *) logic [31:0] init_memory [64];
+
+  // Start both memories from zero, as a block RAM does after configuration
+  initial begin
+    for (int entry = 0; entry < 256; entry++)
+      map_memory[entry] = '0;
+    for (int word = 0; word < 64; word++)
+      init_memory[word] = '0;
+  end
 
   always_ff @(posedge clk) begin
     if (map_write)
       map_memory[{shadow, map_index}] <= map_data;
-    if (desc_write && desc_index[5:4] == 2'b01)
-      init_memory[{shadow, desc_index[3:0]}] <= desc_data;
+    if (desc_write && desc_index[5] != desc_index[4])
+      init_memory[{shadow, desc_index[5], desc_index[3:0]}] <= desc_data;
   end
 
   // Descriptor fields per bank. The state rows are fixed, so only a mismatch flag is kept
@@ -169,13 +174,13 @@ module fast_engine
   // ---------------------------------------------------------------- control
 
   logic        pending, live, fault;
-  logic        restart_busy, prime_pending, prime_active, pass_commit;
+  logic        restart_busy, terminal_busy, prime_pending, prime_active, pass_commit;
   logic [4:0]  restart_count;
   logic        restart_bank;
   logic        bad_plant;
   logic [5:0]  map_entry;
 
-  logic [6:0]  open_now, open_before, pref_now, open_next, pref_next, mask_next;
+  logic [6:0]  open_now, open_before, pref_now, open_next, pref_next;
   logic [6:0]  gate_now, gate_next;
   logic [6:0][5:0] start_now, drive_upper, drive_lower;
   logic [6:0][5:0] start_next;
@@ -189,8 +194,6 @@ module fast_engine
   logic [6:0][1:0] history;
   logic [6:0]      leg_block_up, leg_block_down;
   logic [15:0]     row_block_up, row_block_down;
-
-  assign map_entry = map_memory[{bank_next, mask_next}];
 
   logic [1:0] bank_refused;
 
@@ -222,6 +225,7 @@ module fast_engine
       fault         <= 1'b0;
       tick_error    <= 1'b0;
       restart_busy  <= 1'b0;
+      terminal_busy <= 1'b0;
       restart_count <= '0;
       restart_bank  <= 1'b0;
       prime_pending <= 1'b0;
@@ -234,20 +238,23 @@ module fast_engine
       fault         <= 1'b0;
       tick_error    <= 1'b0;
       restart_busy  <= 1'b1;
+      terminal_busy <= 1'b0;
       restart_count <= '0;
       restart_bank  <= bank;
       prime_pending <= 1'b0;
       prime_active  <= 1'b0;
       pass_commit   <= 1'b0;
     end else begin
-      // Load the initial state through the row adders
-      if (restart_busy) begin
+      // Load the initial states, then the initial terminal voltages, through the row adders
+      if (restart_busy || terminal_busy)
         restart_count <= restart_count + 5'd1;
-        if (restart_count == 5'd17) begin
-          restart_busy  <= 1'b0;
-          prime_pending <= 1'b1;
-        end
+      if (restart_busy && restart_count == 5'd17) begin
+        restart_busy  <= 1'b0;
+        terminal_busy <= 1'b1;
+        prime_pending <= 1'b1;
       end
+      if (terminal_busy && restart_count == 5'd23)
+        terminal_busy <= 1'b0;
 
       // Run one pass on the initial state before the first step
       if (at[15]) begin
@@ -291,17 +298,17 @@ module fast_engine
   logic [6:0][11:0] upper_edges, lower_edges;
   logic [6:0][5:0]  upper_first, lower_first;
 
-  // Sort the edges of every pin and find its first sample on
+  // Keep the edges of every pin and find its first sample on, the counts follow leg by leg
   always_ff @(posedge clk) begin
     if (at[9]) begin
       for (int leg = 0; leg < LEGS; leg++) begin
-        logic [11:0] upper_sorted, lower_sorted;
-        upper_sorted     = pin_edges(record[leg][0][11:6], record[leg][0][5:0]);
-        lower_sorted     = pin_edges(record[leg][1][11:6], record[leg][1][5:0]);
-        upper_edges[leg] <= upper_sorted;
-        lower_edges[leg] <= lower_sorted;
-        upper_first[leg] <= first_on(record[leg][0][12], upper_sorted);
-        lower_first[leg] <= first_on(record[leg][1][12], lower_sorted);
+        logic [11:0] upper_pair, lower_pair;
+        upper_pair       = pin_edges(record[leg][0][11:6], record[leg][0][5:0]);
+        lower_pair       = pin_edges(record[leg][1][11:6], record[leg][1][5:0]);
+        upper_edges[leg] <= upper_pair;
+        lower_edges[leg] <= lower_pair;
+        upper_first[leg] <= first_on(record[leg][0][12], upper_pair);
+        lower_first[leg] <= first_on(record[leg][1][12], lower_pair);
       end
     end
   end
@@ -322,38 +329,46 @@ module fast_engine
     end
   end
 
-  // Choose the modes of the next step
+  logic [6:0] open_decided, pref_decided, mask_decided;
+
+  // Choose the modes of the next step. The map address comes straight from this logic,
+  // because the block RAM registers it.
+  always_comb begin
+    for (int leg = 0; leg < LEGS; leg++) begin
+      open_decided[leg] = open_now[leg];
+      pref_decided[leg] = pref_now[leg];
+      if (!leg_used[leg]) begin
+        open_decided[leg] = open_now[leg];
+      end else if (gate_seen[leg]) begin
+        open_decided[leg] = 1'b0;
+        if (open_now[leg])
+          pref_decided[leg] = lower_leads[leg];
+      end else if (open_now[leg]) begin
+        if (rise_up[leg]) begin
+          open_decided[leg] = 1'b0;
+          pref_decided[leg] = 1'b1;
+        end else if (rise_down[leg]) begin
+          open_decided[leg] = 1'b0;
+          pref_decided[leg] = 1'b0;
+        end
+      end else begin
+        open_decided[leg] = zero_cross[leg] && !(both_zero[leg] && open_before[leg]);
+      end
+      mask_decided[leg] = open_decided[leg] && leg_used[leg];
+    end
+  end
+
+  always_ff @(posedge clk)
+    map_entry <= map_memory[{bank_next, mask_decided}];
+
   always_ff @(posedge clk) begin
     if (at[11]) begin
       for (int leg = 0; leg < LEGS; leg++) begin
-        logic open_mode, pref_mode;
-
-        open_mode = open_now[leg];
-        pref_mode = pref_now[leg];
-        if (!leg_used[leg]) begin
-          open_mode = open_now[leg];
-        end else if (gate_seen[leg]) begin
-          open_mode = 1'b0;
-          if (open_now[leg])
-            pref_mode = lower_leads[leg];
-        end else if (open_now[leg]) begin
-          if (rise_up[leg]) begin
-            open_mode = 1'b0;
-            pref_mode = 1'b1;
-          end else if (rise_down[leg]) begin
-            open_mode = 1'b0;
-            pref_mode = 1'b0;
-          end
-        end else begin
-          open_mode = zero_cross[leg] && !(both_zero[leg] && open_before[leg]);
-        end
-
-        open_next[leg]  <= open_mode;
-        pref_next[leg]  <= pref_mode;
+        open_next[leg]  <= open_decided[leg];
+        pref_next[leg]  <= pref_decided[leg];
         gate_next[leg]  <= gate_seen[leg];
-        start_next[leg] <= (leg_used[leg] && open_now[leg] && !open_mode && gate_seen[leg])
+        start_next[leg] <= (leg_used[leg] && open_now[leg] && !open_decided[leg] && gate_seen[leg])
                            ? first_sample[leg] : 6'd0;
-        mask_next[leg]  <= open_mode && leg_used[leg];
       end
     end
 
@@ -367,7 +382,7 @@ module fast_engine
   // Decode the restart clears and the commit a cycle ahead, so wide resets and enables leave
   // flip-flops. A clear acts from the cycle after the restart pulse to the end of the load,
   // one cycle later than the pulse itself, which nothing reads before the first pass.
-  logic        busy_next, live_next, commit;
+  logic        busy_next, loading_next, live_next, commit;
   logic [4:0]  count_next;
 
   // Only the phases of registered enables are decoded ahead
@@ -376,9 +391,10 @@ module fast_engine
   /* verilator lint_on UNUSEDSIGNAL */
   logic        clear_early, clear_modes, clear_flags, clear_marks;
 
-  assign busy_next   = !rst && (restart || (restart_busy && restart_count != 5'd17));
-  assign count_next  = (rst || restart) ? 5'd0
-                       : restart_busy ? restart_count + 5'd1 : restart_count;
+  assign busy_next    = !rst && (restart || (restart_busy && restart_count != 5'd17));
+  assign loading_next = !rst && (restart || restart_busy || (terminal_busy && restart_count != 5'd23));
+  assign count_next   = (rst || restart) ? 5'd0
+                        : (restart_busy || terminal_busy) ? restart_count + 5'd1 : restart_count;
   assign live_next   = !rst && !restart && ((phase == 5'(STEP_CYCLES - 1)) ? pending : live);
   assign at_next     = rst ? 18'd1 : 18'd1 << phase_next;
   assign clear_early = rst || busy_next;
@@ -417,51 +433,56 @@ module fast_engine
   // Count the gate and diode samples one leg a cycle, leg l in phases 14 + l and 15 + l.
   // The pass fetches the counts of leg l in phase 16 + l, and nothing reads them earlier,
   // so they follow the commit of phase 14 leg by leg.
-  logic [6:0]  count_hot, count_done;
-  logic        committed, count_open;
-  logic [6:0]  count_upper, count_lower;
-  logic [5:0]  count_start;
+  logic [6:0]        count_hot, count_done;
+  logic              committed, count_open;
+  logic [6:0]        count_upper, count_rest;
+  logic [5:0]        count_start;
+  logic [6:0][32:0]  count_term;
 
+  // Hold each leg's edges, levels, first sample and mode in flops that clear outside the
+  // cycle before its count, so the count stage starts from an OR of seven terms
+  always_ff @(posedge clk)
+    for (int leg = 0; leg < LEGS; leg++)
+      count_term[leg] <= at[(leg + 13) % STEP_CYCLES]
+                         ? {record[leg][0][12], record[leg][1][12], upper_edges[leg],
+                            lower_edges[leg], start_next[leg], open_next[leg]}
+                         : '0;
+
+  // Count the upper samples and the samples the lower gate leaves free
   always_ff @(posedge clk) begin
-    logic [11:0] upper_sorted, lower_sorted;
-    logic        upper_level, lower_level;
-    upper_sorted = '0;
-    lower_sorted = '0;
-    upper_level  = 1'b0;
-    lower_level  = 1'b0;
-    for (int leg = 0; leg < LEGS; leg++) begin
+    logic [32:0] fields;
+    logic        upper_level, lower_level, open_mode;
+    logic [11:0] upper_pair, lower_pair;
+    logic [5:0]  start;
+    fields = '0;
+    for (int leg = 0; leg < LEGS; leg++)
+      fields |= count_term[leg];
+    {upper_level, lower_level, upper_pair, lower_pair, start, open_mode} = fields;
+
+    for (int leg = 0; leg < LEGS; leg++)
       count_hot[leg] <= at[(leg + 13) % STEP_CYCLES];
-      upper_sorted |= {12{count_hot[leg]}} & upper_edges[leg];
-      lower_sorted |= {12{count_hot[leg]}} & lower_edges[leg];
-      upper_level  |= count_hot[leg] && record[leg][0][12];
-      lower_level  |= count_hot[leg] && record[leg][1][12];
-    end
     if (at[14])
       committed <= commit;
     count_done  <= count_hot;
-    count_upper <= on_count(upper_level, upper_sorted);
-    count_lower <= on_count(lower_level, lower_sorted);
-    count_start <= start_next[0];
-    count_open  <= 1'b0;
-    for (int leg = 0; leg < LEGS; leg++)
-      if (count_hot[leg]) begin
-        count_start <= start_next[leg];
-        count_open  <= open_next[leg];
-      end
+    count_upper <= on_count(upper_level, upper_pair);
+    count_rest  <= on_count(!lower_level, lower_pair);
+    count_start <= start;
+    count_open  <= open_mode;
   end
 
+  // Take the upper count plus the diode samples, which is the larger of the upper count
+  // and the samples left after the lower gate and the open start
   always_ff @(posedge clk) begin
-    logic signed [8:0] spare;
-    logic [5:0]        diode;
-    spare = 9'sd60 - 9'(count_upper) - 9'(count_lower) - 9'(count_start);
-    diode = (spare < 0) ? 6'd0 : spare[5:0];
+    logic signed [7:0] rest;
+    rest = signed'(8'(count_rest)) - signed'(8'(count_start));
     if (clear_modes) begin
       drive_upper <= '0;
       drive_lower <= '0;
     end else if (committed) begin
       for (int leg = 0; leg < LEGS; leg++)
         if (count_done[leg]) begin
-          drive_upper[leg] <= count_open ? 6'd0 : count_upper[5:0] + diode;
+          drive_upper[leg] <= count_open ? 6'd0
+                              : (rest > signed'(8'(count_upper))) ? rest[5:0] : count_upper[5:0];
           drive_lower[leg] <= count_open ? 6'd0 : count_upper[5:0];
         end
     end
@@ -516,11 +537,19 @@ module fast_engine
   logic [17:0]       operand [2];
   logic [31:0]       init_value;
   logic              low_early, high_early, prev_early;
+  logic [6:0]        leg_live;
 
-  assign init_value    = init_memory[{restart_bank, restart_count[3:0]}];
-  assign low_early     = (at_next[15] && live_next) || (busy_next && count_next == 5'd16);
-  assign high_early    = (at_next[16] && live_next) || (busy_next && count_next == 5'd16);
-  assign prev_early    = busy_next && count_next == 5'd17;
+  // Read X0 of row r for cycle r of the load and T0 of leg l for cycle 16 + l
+  always_ff @(posedge clk)
+    init_value <= init_memory[{restart ? bank : restart_bank, count_next}];
+
+  assign low_early  = at_next[15] && live_next;
+  assign high_early = at_next[16] && live_next;
+  assign prev_early = busy_next && count_next == 5'd17;
+
+  for (genvar leg = 0; leg < LEGS; leg++) begin : g_live
+    assign leg_live[leg] = 3'(leg) < leg_count[restart_bank];
+  end
 
   // Mark the current rows of legs that conduct through a diode alone. Row l holds the current
   // of leg l, so rows 7 to 15 are never marked. Only a running step may change the marks,
@@ -543,12 +572,20 @@ module fast_engine
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] terminal_value;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic        row_used;
+    logic        row_used, terminal_load, terminal_clear;
 
+    // Give leg row l its T0 in cycle 17 + l of the load, or zero for an unused leg
     if (row < LEGS) begin : g_used
-      assign row_used = 3'(row) < legs_now;
+      logic terminal_slot;
+
+      assign row_used       = 3'(row) < legs_now;
+      assign terminal_slot  = loading_next && count_next == 5'(17 + row);
+      assign terminal_load  = terminal_slot && leg_live[row];
+      assign terminal_clear = rst || (terminal_slot && !leg_live[row]);
     end else begin : g_unused
-      assign row_used = 1'b0;
+      assign row_used       = 1'b0;
+      assign terminal_load  = 1'b0;
+      assign terminal_clear = 1'b0;
     end
 
     engine_row #(.LEG_ROW(row < LEGS)) row_unit (
@@ -562,14 +599,15 @@ module fast_engine
       .shift_load_early  (at_next[12] && !busy_next),
       .shift_clear_early (busy_next),
       .add_load_early    (at_next[13] && !busy_next),
-      .add_init_early    (busy_next && count_next == 5'(row)),
-      .init_value     (init_value),
-      .delta_early    (row < 8 ? low_early : high_early),
+      .add_zero_early    (loading_next),
+      .delta_early    ((row < 8 ? low_early : high_early)
+                       || (loading_next && count_next == 5'(row + 1))),
       .prev_load_early (prev_early),
       .block_up       (row_block_up[row]),
       .block_down     (row_block_down[row]),
       .leg_used       (row_used),
-      .terminal_clear_early (clear_early),
+      .terminal_load_early  (terminal_load),
+      .terminal_clear_early (terminal_clear),
       .acc            (row_acc[row]),
       .shift          (row_shift[row]),
       .delta          (unit_delta[row % 8]),
@@ -591,7 +629,7 @@ module fast_engine
     logic signed [39:0] value;
     logic signed [40:0] shifted;
     logic [4:0]         amount;
-    logic               high;
+    logic               high, loading;
 
     // Give every shifter its own select flop, one flop for all eight cost 3 ns of routing.
     // Keep stops synthesis from merging the eight flops, which all register at[14].
@@ -601,15 +639,19 @@ module fast_engine
     (* keep *) always_ff @(posedge clk)
       high <= at[14];
 
+    (* keep *) always_ff @(posedge clk)
+      loading <= loading_next;
+
     // Shift one guard bit along, it lands on the rounding bit of rnd_sh
     assign value   = high ? row_acc[unit + 8] : row_acc[unit];
     assign shifted = signed'({value, 1'b0}) >>> amount;
 
-    // Keep 34 bits of the shifted sum, big marks a value that saturates any state
+    // Keep 34 bits of the shifted sum, big marks a value that saturates any state. During a
+    // restart the initial values take the place of the sum, so the rows need no load mux.
     always_ff @(posedge clk) begin
-      unit_delta[unit] <= shifted[34:1];
-      unit_round[unit] <= shifted[0];
-      unit_big[unit]   <= !(shifted[40:34] == 7'h00 || shifted[40:34] == 7'h7f);
+      unit_delta[unit] <= loading ? 34'(signed'(init_value)) : shifted[34:1];
+      unit_round[unit] <= !loading && shifted[0];
+      unit_big[unit]   <= !loading && !(shifted[40:34] == 7'h00 || shifted[40:34] == 7'h7f);
       unit_sign[unit]  <= value[39];
     end
   end
@@ -705,31 +747,36 @@ module fast_engine
   logic [2:0]  fetch_leg;
   logic [31:0] fetch_state, fetch_previous, fetch_terminal;
   logic [5:0]  fetch_upper, fetch_lower, fetch_start;
+  logic [6:0][85:0] leg_term;
 
-  // Fetch the current, its last value, T and the leg settings
+  // Fetch the current through a select, because its zero test follows in the next stage
   always_ff @(posedge clk) begin
-    logic [31:0] state_value, previous_value, terminal_value;
-    state_value    = '0;
-    previous_value = '0;
-    terminal_value = '0;
-    for (int leg = 0; leg < LEGS; leg++) begin
-      state_value    |= {32{walk_hot[leg]}} & row_state[leg];
-      previous_value |= {32{walk_hot[leg]}} & row_previous[leg];
-      terminal_value |= {32{walk_hot[leg]}} & row_terminal[leg];
-    end
-    fetch_valid    <= walk_go;
-    fetch_leg      <= walk_leg;
-    fetch_used     <= walk_leg < legs_now;
-    fetch_state    <= state_value;
-    fetch_previous <= previous_value;
-    fetch_terminal <= terminal_value;
-    fetch_upper    <= drive_upper[walk_leg];
-    fetch_lower    <= drive_lower[walk_leg];
-    fetch_start    <= start_now[walk_leg];
-    fetch_link     <= leg_link_now[walk_leg][0];
-    fetch_pref     <= pref_now[walk_leg];
-    fetch_open     <= open_now[walk_leg];
-    fetch_gate     <= gate_now[walk_leg];
+    logic [31:0] state_value;
+    state_value = '0;
+    for (int leg = 0; leg < LEGS; leg++)
+      state_value |= {32{walk_hot[leg]}} & row_state[leg];
+    fetch_valid <= walk_go;
+    fetch_leg   <= walk_leg;
+    fetch_used  <= walk_leg < legs_now;
+    fetch_state <= state_value;
+  end
+
+  // Hold the other fields of each leg in flops that clear outside its fetch cycle, so the
+  // fetch is an OR of seven terms. The clear maps onto the flops' own reset.
+  always_ff @(posedge clk)
+    for (int leg = 0; leg < LEGS; leg++)
+      leg_term[leg] <= walk_hot[leg] ? {row_previous[leg], row_terminal[leg], drive_upper[leg],
+                                        drive_lower[leg], start_now[leg], leg_link_now[leg][0],
+                                        pref_now[leg], open_now[leg], gate_now[leg]}
+                                     : '0;
+
+  always_comb begin
+    logic [85:0] fields;
+    fields = '0;
+    for (int leg = 0; leg < LEGS; leg++)
+      fields |= leg_term[leg];
+    {fetch_previous, fetch_terminal, fetch_upper, fetch_lower, fetch_start, fetch_link,
+     fetch_pref, fetch_open, fetch_gate} = fields;
   end
 
   logic        diff_valid, diff_used, diff_link;
@@ -947,9 +994,9 @@ module fast_engine
     end
   end
 
-  // Copy the terminal voltages for the output, as zero while the rows clear theirs
+  // Copy the terminal voltages for the output, as zero while a restart loads them
   always_ff @(posedge clk)
-    if (at[5] && clear_marks)
+    if (at[5] && (clear_marks || terminal_busy))
       terminal <= '0;
     else if (at[5])
       terminal <= row_terminal;
@@ -969,8 +1016,14 @@ module fast_engine
     end
   end
 
-  assign state     = row_state;
   assign step_done = state_valid;
+
+  // Keep the row states under one name for hierarchical probes, nothing in the image reads them
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0][31:0] state;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign state = row_state;
 
   // Stream X(n) in four beats from phase 17, and X0 once after a restart has loaded it
   logic       export_start;
@@ -991,32 +1044,39 @@ module fast_engine
     end
   end
 
+  logic [3:0]            export_hot;
+  logic [3:0][3:0][31:0] export_term;
+
   // Capture four rows every cycle, the select runs ahead of the start so it leaves a flop
   always_ff @(posedge clk) begin
     export_select <= ((at_next[16] && live_next) || (busy_next && count_next == 5'd17))
                      ? 2'd0 : export_select + 2'd1;
+    if (rst)
+      export_hot <= '0;
+    else if ((at_next[16] && live_next) || (busy_next && count_next == 5'd17))
+      export_hot <= 4'b0001;
+    else
+      export_hot <= {export_hot[2:0], export_hot[3]};
     export_beat   <= export_select;
-    for (int word = 0; word < 4; word++)
-      export_word[word] <= row_state[{export_select, 2'(word)}];
   end
+
+  // Hold each beat's rows in flops that clear when their beat is not selected, so the
+  // 4:1 select becomes a 4-input OR. The clear maps onto the flops' own reset.
+  always_ff @(posedge clk)
+    for (int beat = 0; beat < 4; beat++)
+      for (int word = 0; word < 4; word++)
+        export_term[beat][word] <= export_hot[beat] ? row_state[4 * beat + word] : '0;
+
+  always_comb
+    for (int word = 0; word < 4; word++)
+      export_word[word] = export_term[0][word] | export_term[1][word]
+                          | export_term[2][word] | export_term[3][word];
 
   // Show the duty counts of the step just streamed
   always_ff @(posedge clk) begin
     duty_valid <= !rst && !restart && at[16] && live;
     if (at[16] && live)
       duty <= duty_next;
-  end
-
-  logic [15:0] read_hot;
-
-  // Read one state for the register bus, the row is registered first to keep the path local
-  always_ff @(posedge clk) begin
-    logic [31:0] value;
-    value = '0;
-    for (int row = 0; row < 16; row++)
-      value |= {32{read_hot[row]}} & row_state[row];
-    read_hot   <= 16'd1 << read_row;
-    read_state <= value;
   end
 
 endmodule

@@ -33,6 +33,9 @@ struct Options {
     int corrupt = -1;
     int corrupt_export = -1;
     int corrupt_operand = -1;
+    int corrupt_terminal = -1;
+    bool zero_terminal = false;
+    bool skew_terminal = false;
 };
 
 struct Expectation {
@@ -80,7 +83,6 @@ private:
     // Clock and checks
     void clock();
     void check_outputs();
-    void check_read_port(int row);
     void check_export(const Expectation* step);
     void fail(const char* what);
 
@@ -124,7 +126,6 @@ private:
     uint64_t terminal_checked_ = 0;
     uint64_t faults_seen_ = 0;
     uint64_t swap_faults_ = 0;
-    uint64_t reads_checked_ = 0;
     uint64_t streams_checked_ = 0;
     uint64_t operands_checked_ = 0;
     uint64_t initial_streams_ = 0;
@@ -134,9 +135,6 @@ private:
     bool initial_pending_ = false;
     std::array<int32_t, kStates> initial_x_{};
     uint64_t initial_deadline_ = 0;
-    std::array<int32_t, kStates> read_states_{};
-    int read_row_ = 0;
-    bool read_history_ = false;
     uint64_t swaps_ = 0;
     uint64_t restarts_ = 0;
     uint64_t back_to_back_ = 0;
@@ -153,12 +151,10 @@ void Bench::fail(const char* what)
 
 void Bench::clock()
 {
-    const int row = top_.read_row;
     top_.clk = 1;
     top_.eval();
     ++cycle_;
     check_outputs();
-    check_read_port(row);
     top_.clk = 0;
     top_.eval();
 
@@ -169,24 +165,6 @@ void Bench::clock()
     top_.coef_write = 0;
     top_.map_write = 0;
     top_.desc_write = 0;
-}
-
-// The read port returns the state that a row presented a cycle earlier selected
-void Bench::check_read_port(int row)
-{
-    if (read_history_ && int32_t(top_.read_state) != read_states_[read_row_]) {
-        char text[160];
-        std::snprintf(text, sizeof text, "read port gave %d for X%d, state was %d", int32_t(top_.read_state),
-                      read_row_, read_states_[read_row_]);
-        fail(text);
-    }
-    if (read_history_)
-        ++reads_checked_;
-    for (int i = 0; i < kStates; ++i)
-        read_states_[i] = int32_t(get_word(top_.state, i));
-    read_row_ = row;
-    read_history_ = true;
-    top_.read_row = uint8_t(rng_() % kStates);
 }
 
 // Every step streams X(n) in beats 0 to 3 from its state_valid cycle, and a restart streams X0 once
@@ -276,15 +254,6 @@ void Bench::check_outputs()
                               (unsigned long long)e.cycle);
                 fail(text);
             }
-            for (int i = 0; i < kStates; ++i) {
-                const int32_t got = int32_t(get_word(top_.state, i));
-                if (got != e.x[i]) {
-                    char text[160];
-                    std::snprintf(text, sizeof text, "step %llu: X%d = %d, model %d",
-                                  (unsigned long long)e.step, i, got, e.x[i]);
-                    fail(text);
-                }
-            }
             // The leg and link operands of the step are still in place when its states arrive
             for (int c = 0; c < 8; ++c) {
                 const uint32_t field = (get_word(top_.rootp->fast_engine__DOT__column_operand, (18 * c) >> 5) >>
@@ -314,7 +283,8 @@ void Bench::check_outputs()
 
     while (!terminal_checks_.empty() && terminal_checks_.front().cycle == cycle_) {
         const Expectation& e = terminal_checks_.front();
-        for (int l = 0; l < options_.legs; ++l) {
+        // Unused legs too, which a restart sets to zero whatever their T0
+        for (int l = 0; l < kLegs; ++l) {
             const int32_t got = int32_t(get_word(top_.terminal, l));
             if (got != e.t[l]) {
                 char text[160];
@@ -421,6 +391,13 @@ void Bench::queue_plant(int variant, bool valid_map)
         int32_t value = int32_t(plant() % (uint64_t(1) << magnitude));
         desc[16 + i] = uint32_t((plant() & 1) ? -value : value);
     }
+
+    // Initial terminal voltages, unused legs included, which the engine must load as zero
+    for (int l = 0; l < kLegs && !options_.zero_terminal; ++l) {
+        const int magnitude = pick(0, 30);
+        int32_t value = int32_t(plant() % (uint64_t(1) << magnitude));
+        desc[32 + l] = uint32_t((plant() & 1) ? -value : value);
+    }
     for (int w = 0; w < 64; ++w)
         writes_.push_back({kBankWindow + 0x4100 + uint32_t(w), desc[w]});
 }
@@ -466,6 +443,10 @@ void Bench::issue_write(const PendingWrite& w)
         top_.desc_write = 1;
         top_.desc_index = offset - 0x4100;
         top_.desc_data = w.data;
+
+        // Give the engine alone a wrong T0 of leg 0
+        if (options_.skew_terminal && offset == 0x4100 + 32)
+            top_.desc_data = ~w.data;
     }
 }
 
@@ -579,6 +560,8 @@ void Bench::tick()
             if (int64_t(result.n) == options_.corrupt)
                 e.x[5] ^= 1 << 9;
             e.t = view.t;
+            if (int64_t(result.n) == options_.corrupt_terminal)
+                e.t[kLegs - 1] ^= 1;
             for (int c = 0; c < 8; ++c)
                 e.columns[c] = view.operand[16 + c];
             if (int64_t(result.n) == options_.corrupt_operand)
@@ -696,7 +679,6 @@ int Bench::run()
                 (unsigned long long)steps_checked_, (unsigned long long)terminal_checked_,
                 (unsigned long long)back_to_back_, (unsigned long long)swaps_,
                 (unsigned long long)restarts_, (unsigned long long)faults_seen_);
-    std::printf("engine_tb: %llu read port cycles compared\n", (unsigned long long)reads_checked_);
     std::printf("engine_tb: %llu steps of leg and link operands compared\n",
                 (unsigned long long)operands_checked_);
     std::printf("engine_tb: %llu export streams compared, %llu of them initial states, %llu duty sets\n",
@@ -704,8 +686,6 @@ int Bench::run()
                 (unsigned long long)duty_checked_);
     if (streams_checked_ == 0 || initial_streams_ == 0)
         fail("export stream never compared");
-    if (reads_checked_ == 0)
-        fail("read port never compared");
 
     // Every step at full capacity completes in its own 18-cycle slot
     if (refused_plant()) {
@@ -755,10 +735,16 @@ int main(int argc, char** argv)
             options.scenario = v;
         else if (const char* v = value("--corrupt-operand"))
             options.corrupt_operand = std::atoi(v);
+        else if (const char* v = value("--corrupt-terminal"))
+            options.corrupt_terminal = std::atoi(v);
         else if (const char* v = value("--corrupt-export"))
             options.corrupt_export = std::atoi(v);
         else if (const char* v = value("--corrupt"))
             options.corrupt = std::atoi(v);
+        else if (arg == "--zero-terminal")
+            options.zero_terminal = true;
+        else if (arg == "--skew-terminal")
+            options.skew_terminal = true;
         else if (arg.rfind("+verilator", 0) == 0)
             continue;
         else {

@@ -18,6 +18,8 @@ CHECKER_CASES = [
     ("out-of-context checker rejects a 35th multiplier", ["--stat", "tests/cases/engine/stat_extra_mult.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
     ("out-of-context checker rejects duty products left in fabric", ["--stat", "tests/cases/engine/stat_fabric_duty.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
     ("out-of-context checker rejects a missing log", ["--stat", STAT, "--freq", "120", "tests/cases/engine/no_such.log"], 1),
+    ("out-of-context checker rejects an engine over its allocation", ["--stat", "tests/cases/engine/stat_over_allocation.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
+    ("out-of-context checker counts LUT RAM against the allocation", ["--stat", "tests/cases/engine/stat_lut_ram.txt", "--freq", "120", "tests/cases/engine/pnr_fast.log"], 1),
 ]
 
 # Loop timing checker cases: name, netlist, report, expected exit code
@@ -40,12 +42,15 @@ CASES = [
     ("a corrupted expectation is reported", ["--scenario", "capacity", "--legs", "7", "--links", "1", "--steps", "200", "--corrupt", "57"], 1),
     ("a corrupted link operand is reported", ["--scenario", "capacity", "--legs", "7", "--links", "1", "--steps", "200", "--corrupt-operand", "57"], 1),
     ("a corrupted export beat is reported", ["--scenario", "capacity", "--legs", "7", "--links", "1", "--steps", "200", "--corrupt-export", "57"], 1),
+    ("a corrupted T of an unused leg is reported", ["--scenario", "capacity", "--legs", "4", "--links", "1", "--steps", "200", "--corrupt-terminal", "57"], 1),
     ("a descriptor with three links is refused", ["--scenario", "badlinks", "--legs", "4", "--links", "3", "--steps", "50"], 0),
     ("a leg current off its fixed row is refused", ["--scenario", "badrows", "--legs", "4", "--links", "1", "--steps", "50"], 0),
     ("a leg on a link the descriptor does not have is refused", ["--scenario", "badleglink", "--legs", "3", "--links", "1", "--steps", "50"], 0),
     ("a link voltage off its fixed row is refused", ["--scenario", "badlinkrow", "--legs", "6", "--links", "2", "--steps", "50"], 0),
     ("a swap or restart into a bank off the fixed rows faults at its first step", ["--scenario", "badswap", "--legs", "5", "--links", "1", "--steps", "20000", "--seed", "15"], 0),
     ("fields of unused legs and links are not checked", ["--scenario", "unusedrows", "--legs", "4", "--links", "1", "--steps", "5000", "--seed", "14"], 0),
+    ("initial terminal voltages of zero, stops, swaps and restarts", ["--scenario", "random", "--legs", "5", "--links", "2", "--steps", "20000", "--seed", "16", "--zero-terminal"], 0),
+    ("a wrong initial terminal voltage is reported", ["--scenario", "random", "--legs", "7", "--links", "1", "--steps", "20000", "--seed", "11", "--skew-terminal"], 1),
 ]
 
 
