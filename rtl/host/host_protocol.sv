@@ -172,6 +172,27 @@ module host_protocol (
     assign readout_ok  = early[1] != 0 && early[0][31:25] == 0 && early[1][31:26] == 0
                          && readout_end <= 27'h200_0000;
 
+    // Answer header from the held request fields
+    // The request fields, the slot RAM and the session registers stay still from SEND until the ack, because no
+    // request is taken meanwhile, so the mem_clk side reads the header and destination straight from them.
+    logic       answer_open, answer_copy;
+    logic [2:0] answer_status;
+    logic [8:0] answer_count;
+
+    assign desc_header = {MAGIC, 5'b10000, answer_copy ? slot_opcode : opcode[2:0],
+                          5'd0, answer_copy ? (slot_error ? STATUS_ERROR : STATUS_OK) : answer_status,
+                          answer_open ? session_id : session, answer_open ? open_first : sequence_number,
+                          answer_copy ? slot_argument : argument,
+                          7'd0, desc_words, 16'd0};
+    assign desc_words  = answer_copy ? slot_count : answer_count;
+    assign desc_slot   = slot;
+    assign desc_mac    = source_mac;
+    assign desc_ip     = source_ip;
+    assign desc_port   = source_port;
+    assign desc_record = argument;
+    assign desc_offset = early[0][24:0];
+    assign desc_length = early[1][25:0];
+
     // Store the answer header
     always_ff @(posedge clk)
         if (state == FINISH)
@@ -274,20 +295,16 @@ module host_protocol (
                     slot         <= sequence_number[1:0];
                     word_index   <= '0;
                     word_address <= argument[19:0];
-                    desc_slot    <= sequence_number[1:0];
-                    desc_words   <= '0;
-                    desc_readout <= 1'b0;
-                    desc_mac     <= source_mac;
-                    desc_ip      <= source_ip;
-                    desc_port    <= source_port;
-                    desc_header  <= {MAGIC, opcode | 8'h80, 8'd0, session, sequence_number, argument, 32'd0};
+                    desc_readout  <= 1'b0;
+                    answer_open   <= opcode == OP_OPEN;
+                    answer_copy   <= 1'b0;
+                    answer_status <= STATUS_OK;
+                    answer_count  <= '0;
 
                     if (opcode == OP_OPEN) begin
                         host_alive  <= 1'b1;
                         send_needed <= 1'b1;
-                        if (session_open && argument == open_tag) begin
-                            desc_header <= {MAGIC, 8'h81, 8'd0, session_id, open_first, open_tag, 32'd0};
-                        end else begin
+                        if (!(session_open && argument == open_tag)) begin
                             // Skip session number 0, which open requests carry
                             session_counter <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1;
                             session_id      <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1;
@@ -296,28 +313,22 @@ module host_protocol (
                             open_first      <= sequence_number;
                             expected        <= sequence_number;
                             slot_valid      <= '0;
-                            desc_header     <= {MAGIC, 8'h81, 8'd0,
-                                                session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1,
-                                                sequence_number, argument, 32'd0};
                         end
                         state <= seen_last ? SEND : DRAIN;
                     end else if (!judged_session) begin
-                        desc_header[103:96] <= {5'd0, STATUS_STALE};
-                        send_needed         <= 1'b1;
+                        answer_status <= STATUS_STALE;
+                        send_needed   <= 1'b1;
                         state               <= seen_last ? SEND : DRAIN;
                     end else begin
                         host_alive <= 1'b1;
                         if (judged_in_order && busy) begin
-                            desc_header[103:96] <= {5'd0, STATUS_BUSY};
-                            send_needed         <= 1'b1;
+                            answer_status <= STATUS_BUSY;
+                            send_needed   <= 1'b1;
                             state               <= seen_last ? SEND : DRAIN;
                         end else if (judged_in_order) begin
                             state <= EXECUTE;
                         end else if (judged_copy) begin
-                            desc_header <= {MAGIC, 5'b10000, slot_opcode,
-                                            5'd0, slot_error ? STATUS_ERROR : STATUS_OK, session_id, sequence_number,
-                                            slot_argument, 7'd0, slot_count, 16'd0};
-                            desc_words  <= slot_count;
+                            answer_copy <= 1'b1;
                             send_needed <= 1'b1;
                             state       <= seen_last ? SEND : DRAIN;
                         end else begin
@@ -386,15 +397,9 @@ module host_protocol (
                     slot_valid[slot] <= 1'b1;
                     expected         <= expected + 1'b1;
 
-                    desc_header  <= {MAGIC, opcode | 8'h80,
-                                     5'd0, (opcode == OP_READOUT && !readout_ok) ? STATUS_ERROR : STATUS_OK,
-                                     session_id, sequence_number, argument,
-                                     opcode == OP_READ ? count : 16'd0, 16'd0};
-                    desc_words   <= opcode == OP_READ ? count[8:0] : 9'd0;
-                    desc_readout <= opcode == OP_READOUT && readout_ok;
-                    desc_record  <= argument;
-                    desc_offset  <= early[0][24:0];
-                    desc_length  <= early[1][25:0];
+                    answer_status <= opcode == OP_READOUT && !readout_ok ? STATUS_ERROR : STATUS_OK;
+                    answer_count  <= opcode == OP_READ ? count[8:0] : 9'd0;
+                    desc_readout  <= opcode == OP_READOUT && readout_ok;
                     send_needed  <= 1'b1;
                     state        <= seen_last ? SEND : DRAIN;
                 end
