@@ -78,7 +78,7 @@ module host_transmit (
 
     // Output queue, refilled through three stages: the block RAM read, a register straight
     // after the block RAM output, which is slow, and the source selection.
-    logic [3:0][33:0] queue;
+    (* ram_style = "distributed" *) logic [33:0] queue [4];
     logic [1:0]       queue_head, queue_tail;
     logic [2:0]       queue_count;
     logic [1:0]       in_flight, flight_header, flight_answer, flight_first, flight_last;
@@ -87,6 +87,9 @@ module host_transmit (
     logic             staged;
     logic [33:0]      staged_word;
     logic             issue, pop;
+
+    always_ff @(posedge clk)
+        if (staged) queue[queue_tail] <= staged_word;
 
     assign pop      = tx_valid && tx_ready;
     assign tx_valid = queue_count != 0;
@@ -210,10 +213,7 @@ module host_transmit (
             if (in_flight[1])
                 staged_word <= {flight_first[1], flight_last[1],
                                 flight_header[1] ? flight_word[1] : flight_answer[1] ? answer_held : word_data};
-            if (staged) begin
-                queue[queue_tail] <= staged_word;
-                queue_tail        <= queue_tail + 1'b1;
-            end
+            if (staged) queue_tail <= queue_tail + 1'b1;
             queue_count <= queue_count + (staged ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
             if (pop) queue_head <= queue_head + 1'b1;
         end
