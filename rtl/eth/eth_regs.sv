@@ -37,16 +37,15 @@ module eth_regs #(
 
     logic                rx_held, tx_held, mem_held, phy_synced;
     logic [COUNTERS-1:0] synced, previous, held, count, pending;
-    logic                hit, clear, counter_read, clearing;
+    logic                hit, clear, counter_read, clearing, counter_ack;
     logic [4:0]          offset;
     logic [26:0]         mdio_command;
-    logic [COUNTERS-1:0] candidates;
-    logic [3:0]          update_index, next_index, clear_index, write_index;
-    logic                update_go, next_valid, update_write;
-    logic [31:0]         write_value;
+    logic [COUNTERS-1:0] candidates, taken, read_mask, write_mask;
+    logic [3:0]          next_index, clear_index, read_index, write_index, memory_address;
+    logic                next_valid, take, read_valid, write_valid, memory_write;
+    logic [31:0]         memory_data, held_count, register_data;
 
-    (* ram_style = "distributed" *) logic [31:0] update_memory [16];
-    (* ram_style = "distributed" *) logic [31:0] read_memory [16];
+    (* ram_style = "block", no_rw_check *) logic [31:0] counts [16];
 
     // Events cross as toggles, and a toggle that falls because its domain was reset is not counted
     cdc_sync #(.WIDTH(COUNTERS)) event_sync (
@@ -65,9 +64,10 @@ module eth_regs #(
     assign clear        = hit && bus_we && offset == 5'h06 && bus_wdata[0];
     assign counter_read = hit && !bus_we && offset >= 5'h08 && offset < 5'h08 + 5'(COUNTERS);
 
-    // Counters share one adder. The index is chosen a cycle ahead, and the bus reads its own copy of the memory.
+    // Counters share one adder and one block RAM read port, which a bus read takes first. A counter is read,
+    // held a cycle and written back plus one, so the two counters in flight are kept out of the next choice.
     always_comb begin
-        candidates = pending & ~(update_go ? COUNTERS'(1) << update_index : '0);
+        candidates = pending & ~read_mask & ~write_mask;
         next_valid = 1'b0;
         next_index = '0;
         for (int i = COUNTERS - 1; i >= 0; i--) begin
@@ -78,31 +78,37 @@ module eth_regs #(
         end
     end
 
-    assign update_write = update_go || clearing;
-    assign write_index  = clearing ? clear_index : update_index;
-    assign write_value  = clearing ? 32'd0 : update_memory[update_index] + 32'd1;
+    assign take           = next_valid && !clearing && !clear && !counter_read;
+    assign taken          = take ? COUNTERS'(1) << next_index : '0;
+    assign memory_address = counter_read ? 4'(offset - 5'h08) : next_index;
+    assign memory_write   = write_valid || clearing;
 
     always_ff @(posedge clk) begin
-        if (update_write) begin
-            update_memory[write_index] <= write_value;
-            read_memory[write_index]   <= write_value;
-        end
+        memory_data <= counts[memory_address];
+        if (memory_write) counts[clearing ? clear_index : write_index] <= clearing ? 32'd0 : held_count + 32'd1;
     end
 
     // Clear by a sweep of the memory, after reset and on request, with events held pending meanwhile
     always_ff @(posedge clk) begin
         if (rst) begin
-            previous     <= '0;
-            pending      <= '0;
-            update_go    <= 1'b0;
-            update_index <= '0;
-            clearing     <= 1'b1;
-            clear_index  <= '0;
+            previous    <= '0;
+            pending     <= '0;
+            read_valid  <= 1'b0;
+            write_valid <= 1'b0;
+            read_mask   <= '0;
+            write_mask  <= '0;
+            clearing    <= 1'b1;
+            clear_index <= '0;
         end else begin
-            previous <= synced;
-            pending  <= (pending | count) & ~(update_go && !clearing ? COUNTERS'(1) << update_index : '0);
-            update_go    <= next_valid && !clearing && !clear;
-            update_index <= next_index;
+            previous    <= synced;
+            pending     <= (pending & ~taken) | count;
+            read_valid  <= take;
+            read_index  <= next_index;
+            read_mask   <= taken;
+            write_valid <= read_valid && !clearing;
+            write_index <= read_index;
+            write_mask  <= read_mask;
+            held_count  <= memory_data;
             if (clearing) begin
                 clear_index <= clear_index + 4'd1;
                 if (clear_index == 4'd15) clearing <= 1'b0;
@@ -138,23 +144,28 @@ module eth_regs #(
     end
 
     // Register reads, acknowledged in the next cycle
+    // A counter read leaves the block RAM in the ack cycle and is merged after its output register
+    assign bus_rdata = register_data | (counter_ack ? memory_data : 32'd0);
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            bus_ack   <= 1'b0;
-            bus_rdata <= '0;
+            bus_ack       <= 1'b0;
+            counter_ack   <= 1'b0;
+            register_data <= '0;
         end else begin
-            bus_ack   <= hit;
-            bus_rdata <= '0;
+            bus_ack       <= hit;
+            counter_ack   <= counter_read && !clearing;
+            register_data <= '0;
             if (hit && !bus_we) begin
                 case (offset)
-                    5'h00:   bus_rdata <= {16'd0, our_mac[47:32]};
-                    5'h01:   bus_rdata <= our_mac[31:0];
-                    5'h02:   bus_rdata <= our_ip;
-                    5'h03:   bus_rdata <= {30'd0, mdio_busy, phy_synced};
-                    5'h04:   bus_rdata <= {5'd0, mdio_command};
-                    5'h05:   bus_rdata <= {15'd0, mdio_busy, mdio_rdata};
-                    5'h18:   bus_rdata <= session_state;
-                    default: if (counter_read && !clearing) bus_rdata <= read_memory[4'(offset - 5'h08)];
+                    5'h00:   register_data <= {16'd0, our_mac[47:32]};
+                    5'h01:   register_data <= our_mac[31:0];
+                    5'h02:   register_data <= our_ip;
+                    5'h03:   register_data <= {30'd0, mdio_busy, phy_synced};
+                    5'h04:   register_data <= {5'd0, mdio_command};
+                    5'h05:   register_data <= {15'd0, mdio_busy, mdio_rdata};
+                    5'h18:   register_data <= session_state;
+                    default: ;
                 endcase
             end
         end
