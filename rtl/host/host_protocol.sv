@@ -68,7 +68,7 @@ module host_protocol (
 
     typedef enum logic [3:0] {
         HEADER, CHECK, PREREAD, DECIDE, EXECUTE, READ_ISSUE, READ_WAIT,
-        WRITE_ISSUE, WRITE_WAIT, FINISH, DRAIN, SEND, SEND_WAIT
+        WRITE_ISSUE, WRITE_WAIT, FINISH, STORE, DRAIN, SEND, SEND_WAIT
     } state_t;
     state_t state;
 
@@ -99,17 +99,21 @@ module host_protocol (
     logic [31:0] open_tag;
     logic [15:0] session_counter;
 
-    // Stored answer headers, one per slot q mod 4, in distributed RAM. The slot index is
-    // bits 1..0 of the sequence, so only bits 15..2 are kept.
+    // Stored answer headers, one per slot q mod 4, two words each in block RAM: the argument, and
+    // bits 15..2 of the sequence with the opcode, error flag and count. The slot index is bits 1..0
+    // of the sequence. The second word is read while the header arrives and held in CHECK, and the
+    // argument is read from CHECK on.
+    (* ram_style = "block", no_rw_check *) logic [31:0] slot_store [8];
+
     logic [3:0]  slot_valid;
-    logic [58:0] slot_header [4];
+    logic [31:0] slot_word, slot_argument;
     logic [13:0] slot_sequence;
     logic [2:0]  slot_opcode;
     logic        slot_error;
-    logic [31:0] slot_argument;
     logic [8:0]  slot_count;
 
-    assign {slot_sequence, slot_opcode, slot_error, slot_argument, slot_count} = slot_header[sequence_number[1:0]];
+    assign slot_sequence = slot_word[26:13];
+    assign slot_argument = slot_word;
 
     // Execution
     logic [1:0]  slot;
@@ -193,11 +197,14 @@ module host_protocol (
     assign desc_offset = early[0][24:0];
     assign desc_length = early[1][25:0];
 
-    // Store the answer header
-    always_ff @(posedge clk)
-        if (state == FINISH)
-            slot_header[slot] <= {sequence_number[15:2], opcode[2:0], opcode == OP_READOUT && !readout_ok,
-                                  argument, opcode == OP_READ ? count[8:0] : 9'd0};
+    // Store the answer header, the argument in FINISH and the rest in STORE
+    always_ff @(posedge clk) begin
+        slot_word <= slot_store[{sequence_number[1:0], state != HEADER}];
+        if (state == FINISH || state == STORE)
+            slot_store[{slot, state == FINISH}] <= state == FINISH ? argument
+                : {5'd0, sequence_number[15:2], opcode[2:0], opcode == OP_READOUT && !readout_ok,
+                   opcode == OP_READ ? count[8:0] : 9'd0};
+    end
 
     // Receive, judge and execute one request at a time
     assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN
@@ -264,6 +271,9 @@ module host_protocol (
                     judged_in_order <= in_order;
                     judged_copy     <= recent && slot_valid[sequence_number[1:0]]
                                        && slot_sequence == sequence_number[15:2];
+                    slot_opcode     <= slot_word[12:10];
+                    slot_error      <= slot_word[9];
+                    slot_count      <= slot_word[8:0];
                     judged_shadow   <= writes_shadow;
                     judged_command  <= writes_command;
                     final_index     <= count[8:0] - 1'b1;
@@ -401,8 +411,10 @@ module host_protocol (
                     answer_count  <= opcode == OP_READ ? count[8:0] : 9'd0;
                     desc_readout  <= opcode == OP_READOUT && readout_ok;
                     send_needed  <= 1'b1;
-                    state        <= seen_last ? SEND : DRAIN;
+                    state        <= STORE;
                 end
+
+                STORE: state <= seen_last ? SEND : DRAIN;
 
                 DRAIN: if (rx_valid && rx_last) state <= send_needed ? SEND : HEADER;
 

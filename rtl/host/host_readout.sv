@@ -103,7 +103,7 @@ module host_readout #(
     logic [BLOCKS-1:0][31:0] block_data, block_held;
     logic [1:0]              read_block, held_block;
     logic [10:0] write_pointer, read_pointer;
-    logic [10:0] buffer_used;
+    logic [10:0] buffer_free;
     logic [8:0]  skip_left;
     logic        read_step;
     logic [10:0] received;
@@ -146,6 +146,12 @@ module host_readout #(
         end
     end
 
+    // Words of the next frame, the rest of the range up to a whole frame. The high bits are tested apart
+    // from the low nine, so no 26-bit comparator is built.
+    function automatic logic [8:0] frame_cut(input logic [25:0] words);
+        return words[25:9] != 0 || words[8:0] > 9'(FRAME_WORDS) ? 9'(FRAME_WORDS) : words[8:0];
+    endfunction
+
     localparam logic [1:0] LAST_BLOCK = 2'(BUFFER_WORDS / 512 - 1);
 
     function automatic logic [10:0] advance(input logic [10:0] pointer);
@@ -165,7 +171,7 @@ module host_readout #(
             head_frame     <= '0;
             write_pointer  <= '0;
             read_pointer   <= '0;
-            buffer_used    <= '0;
+            buffer_free    <= 11'(BUFFER_WORDS);
             skip_left      <= '0;
             received       <= '0;
             frame_complete <= '0;
@@ -178,7 +184,7 @@ module host_readout #(
                     next_offset <= start_offset;
                     range_left  <= start_length;
                     plan_left   <= start_length;
-                    next_frame_words <= start_length > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : start_length[8:0];
+                    next_frame_words <= frame_cut(start_length);
                     frame_left  <= '0;
                     push_offset <= start_offset;
                     state       <= PROBE;
@@ -212,7 +218,7 @@ module host_readout #(
                 end
 
                 // Wait for room in the buffer and in the frame ring
-                ROOM: if (frames_open <= 4'(FRAMES - PIECES) && 11'(BUFFER_WORDS) - buffer_used >= command_words)
+                ROOM: if (frames_open <= 4'(FRAMES - PIECES) && buffer_free >= command_words)
                     state <= MEASURE;
 
                 MEASURE: begin
@@ -236,7 +242,7 @@ module host_readout #(
                     command_left                  <= command_left - {2'b0, split_words};
                     if (split_first) begin
                         plan_left        <= plan_rest;
-                        next_frame_words <= plan_rest > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : plan_rest[8:0];
+                        next_frame_words <= frame_cut(plan_rest);
                     end
                     if (split_last) plan_frame <= plan_frame + 1'b1;
                     state <= MEASURE;
@@ -312,9 +318,9 @@ module host_readout #(
             end
 
             // Reserve buffer room at the command, free it as words leave
-            buffer_used <= buffer_used
-                           + ((state == ISSUE && cmd_valid && cmd_ready) ? command_words : 11'd0)
-                           - (read_step ? 11'd1 : 11'd0);
+            buffer_free <= buffer_free
+                           - ((state == ISSUE && cmd_valid && cmd_ready) ? command_words : 11'd0)
+                           + (read_step ? 11'd1 : 11'd0);
             if (read_step) read_pointer <= advance(read_pointer);
             if (skip)      skip_left <= head_words;
             else if (skip_left != 0) skip_left <= skip_left - 1'b1;
