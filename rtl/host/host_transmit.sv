@@ -111,6 +111,12 @@ module host_transmit (
     assign answer_address = {slot, index[7:0]};
     assign word_read      = issue && position == 4'd4 && !from_answer;
 
+    logic       answer_next;
+    logic [8:0] next_words;
+
+    assign answer_next = req_synced && !answered && !(desc_readout && readout_busy);
+    assign next_words  = answer_next ? desc_words : frame_count;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             state         <= IDLE;
@@ -138,15 +144,12 @@ module host_transmit (
                 IDLE: begin
                     position <= '0;
                     index    <= '0;
-                    if (req_synced && !answered && !(desc_readout && readout_busy)) begin
-                        words       <= desc_words;
-                        last_index  <= desc_words - 1'b1;
+                    if (answer_next) begin
                         slot        <= desc_slot;
                         from_answer <= 1'b1;
                         tx_dst_mac  <= desc_mac;
                         tx_dst_ip   <= desc_ip;
                         tx_dst_port <= desc_port;
-                        tx_length   <= 16'd16 + {5'd0, desc_words, 2'b00};
                         state       <= ANSWER;
 
                         // Take the range and stamp of a readout with its answer, the previous one has ended
@@ -161,15 +164,17 @@ module host_transmit (
                             data_sequence  <= answer_header[2][15:0];
                         end
                     end else if (frame_valid && !frame_done) begin
-                        words       <= frame_count;
-                        last_index  <= frame_count - 1'b1;
                         from_answer <= 1'b0;
                         tx_dst_mac  <= data_mac;
                         tx_dst_ip   <= data_ip;
                         tx_dst_port <= data_port;
-                        tx_length   <= 16'd16 + {5'd0, frame_count, 2'b00};
                         state       <= DATA;
                     end
+
+                    // Size the frame from whichever source goes next, four header words and the data words
+                    words      <= next_words;
+                    last_index <= next_words - 1'b1;
+                    tx_length  <= {5'd0, next_words + 9'd4, 2'b00};
                 end
 
                 default: if (issue) begin

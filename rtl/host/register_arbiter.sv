@@ -12,7 +12,7 @@ module register_arbiter (
     output logic        host_ack,
     output logic [31:0] host_rdata,
 
-    // JTAG bridge master
+    // JTAG bridge master, which also holds we, addr and wdata from its req to its ack
     input  logic        jtag_req,
     input  logic        jtag_we,
     input  logic [19:0] jtag_addr,
@@ -29,11 +29,8 @@ module register_arbiter (
     input  logic [31:0] bus_rdata
 );
 
-    // Hold a request that arrives while the bus is taken
+    // Note a request that arrives while the bus is taken
     logic        host_waiting, jtag_waiting;
-    logic        jtag_held_we;
-    logic [19:0] jtag_held_addr;
-    logic [31:0] jtag_held_wdata;
 
     logic        host_pending, jtag_pending;
     logic        busy, owner_jtag;
@@ -52,12 +49,7 @@ module register_arbiter (
             bus_req <= 1'b0;
 
             if (host_req) host_waiting <= 1'b1;
-            if (jtag_req) begin
-                jtag_waiting    <= 1'b1;
-                jtag_held_we    <= jtag_we;
-                jtag_held_addr  <= jtag_addr;
-                jtag_held_wdata <= jtag_wdata;
-            end
+            if (jtag_req) jtag_waiting <= 1'b1;
 
             // Grant the next request, host port first
             if (!busy && host_pending) begin
@@ -72,9 +64,9 @@ module register_arbiter (
                 busy         <= 1'b1;
                 owner_jtag   <= 1'b1;
                 bus_req      <= 1'b1;
-                bus_we       <= jtag_req ? jtag_we    : jtag_held_we;
-                bus_addr     <= jtag_req ? jtag_addr  : jtag_held_addr;
-                bus_wdata    <= jtag_req ? jtag_wdata : jtag_held_wdata;
+                bus_we       <= jtag_we;
+                bus_addr     <= jtag_addr;
+                bus_wdata    <= jtag_wdata;
                 jtag_waiting <= 1'b0;
             end
 
