@@ -58,8 +58,8 @@ module eth_rx
     logic        is_ipv4, is_arp, is_udp, is_icmp, port_ours, header_checksum_ok;
     logic [7:0]  high_byte;
     logic [15:0] checksum_operand;
-    logic [25:0] sum, header_sum;
-    logic [16:0] sum_folded, header_folded;
+    logic [25:0] sum;
+    logic [16:0] sum_folded;
     logic [47:0] source_mac;
     logic [31:0] source_ip;
     logic [15:0] source_port, ip_total, udp_length, icmp_checksum;
@@ -259,11 +259,10 @@ module eth_rx
     // Byte parser
     always_ff @(posedge clk) begin
         crc_ok      <= crc == CRC_RESIDUE;
-        // Fold the wide sums once. The high part stays below 1,024, so a good sum folds to exactly
+        // Fold the wide sum once. The high part stays below 1,024, so a good sum folds to exactly
         // 0x0FFFF and a second fold is never needed.
         sum_folded    <= {1'b0, sum[15:0]} + {7'd0, sum[25:16]};
         checksum_ok   <= sum_folded == 17'h0FFFF;
-        header_folded <= {1'b0, header_sum[15:0]} + {7'd0, header_sum[25:16]};
         if (state != FRAME && state != FINISH && state != VERDICT) begin
             crc                <= 32'hFFFFFFFF;
             error_seen         <= 1'b0;
@@ -341,9 +340,9 @@ module eth_rx
                     default: ;
                 endcase
                 if (in_span(position, 26, 30)) source_ip <= {source_ip[23:0], data};
-                if (at(6'd34)) header_sum <= sum;
-                if (at(6'd36))
-                    header_checksum_ok <= header_folded == 17'h0FFFF;
+                // The fold register holds the header sum over bytes 14 to 33 while byte 35 arrives
+                if (at(6'd35))
+                    header_checksum_ok <= sum_folded == 17'h0FFFF;
                 if (at(6'd34) || at(6'd35)) source_port <= {source_port[7:0], data};
                 if (at(6'd36) && data != UDP_PORT[15:8]) port_ours <= 1'b0;
                 if (at(6'd36) && data == UDP_PORT[15:8]) port_ours <= 1'b1;
