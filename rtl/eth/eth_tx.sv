@@ -102,7 +102,7 @@ module eth_tx
         FROM_ZERO, FROM_CONSTANT, FROM_BODY, FROM_DST_MAC, FROM_OUR_MAC, FROM_OUR_IP, FROM_DST_IP, FROM_WORD
     } source_t;
 
-    source_t     source, source_q, source_r;
+    source_t     source, source_q;
     logic [7:0]  constant, constant_q, constant_r, body_byte_q, body_byte_r;
     logic [2:0]  mac_index, word_index;
     logic        icmp_q;
@@ -191,17 +191,18 @@ module eth_tx
         endcase
     end
 
+    // Clear every field byte but the chosen one, so the last stage is an OR instead of a multiplexer.
+    // The constant is already 0 unless it is the source.
     always_ff @(posedge clk) begin
-        source_r    <= source_q;
-        constant_r  <= constant_q;
-        body_byte_r <= body_byte_q;
+        constant_r   <= constant_q;
+        body_byte_r  <= source_q == FROM_BODY ? body_byte_q : 8'h00;
+        dst_mac_byte <= source_q == FROM_DST_MAC ? dst_mac[8*(5-32'(mac_index)) +: 8] : 8'h00;
+        our_mac_byte <= source_q == FROM_OUR_MAC ? our_mac[8*(5-32'(mac_index)) +: 8] : 8'h00;
+        our_ip_byte  <= source_q == FROM_OUR_IP ? our_ip[8*(3-32'(our_ip_index)) +: 8] : 8'h00;
+        dst_ip_byte  <= source_q == FROM_DST_IP ? dst_ip[8*(3-32'(dst_ip_index)) +: 8] : 8'h00;
 
-        dst_mac_byte <= dst_mac[8*(5-32'(mac_index)) +: 8];
-        our_mac_byte <= our_mac[8*(5-32'(mac_index)) +: 8];
-        our_ip_byte  <= our_ip[8*(3-32'(our_ip_index)) +: 8];
-        dst_ip_byte  <= dst_ip[8*(3-32'(dst_ip_index)) +: 8];
-
-        case (word_index)
+        if (source_q != FROM_WORD) word_byte <= 8'h00;
+        else case (word_index)
             3'd0:    word_byte <= ip_total[15:8];
             3'd1:    word_byte <= ip_total[7:0];
             3'd2:    word_byte <= header_checksum[15:8];
@@ -213,18 +214,7 @@ module eth_tx
         endcase
     end
 
-    always_comb begin
-        case (source_r)
-            FROM_CONSTANT: next_byte = constant_r;
-            FROM_BODY:     next_byte = body_byte_r;
-            FROM_DST_MAC:  next_byte = dst_mac_byte;
-            FROM_OUR_MAC:  next_byte = our_mac_byte;
-            FROM_OUR_IP:   next_byte = our_ip_byte;
-            FROM_DST_IP:   next_byte = dst_ip_byte;
-            FROM_WORD:     next_byte = word_byte;
-            default:       next_byte = 8'h00;
-        endcase
-    end
+    assign next_byte = constant_r | body_byte_r | dst_mac_byte | our_mac_byte | our_ip_byte | dst_ip_byte | word_byte;
 
     // Frame sequence
     always_ff @(posedge clk) begin
