@@ -101,7 +101,7 @@ module host_readout #(
     localparam int BLOCKS = BUFFER_WORDS / 512;
 
     logic [BLOCKS-1:0][31:0] block_data, block_held;
-    logic [1:0]              read_block, held_block;
+    logic [1:0]              read_block;
     logic [10:0] write_pointer, read_pointer;
     logic [10:0] buffer_free;
     logic [8:0]  skip_left;
@@ -369,12 +369,15 @@ module host_readout #(
         end
     end
 
+    // Keep only the chosen block's word in its holding register, so the blocks meet in an OR
     always_ff @(posedge clk) begin
-        block_held <= block_data;
+        for (int b = 0; b < BLOCKS; b++) block_held[b] <= read_block == 2'(b) ? block_data[b] : 32'd0;
         read_block <= read_pointer[10:9];
-        held_block <= read_block;
     end
 
-    assign word_data = block_held[held_block];
+    always_comb begin
+        word_data = '0;
+        for (int b = 0; b < BLOCKS; b++) word_data |= block_held[b];
+    end
 
 endmodule

@@ -81,9 +81,11 @@ module host_transmit (
     (* ram_style = "distributed" *) logic [33:0] queue [4];
     logic [1:0]       queue_head, queue_tail;
     logic [2:0]       queue_count;
-    logic [1:0]       in_flight, flight_header, flight_answer, flight_first, flight_last;
+    logic [1:0]       in_flight, flight_first, flight_last;
+    logic             flight_header, flight_answer;
     logic [1:0][31:0] flight_word;
     logic [31:0]      answer_held;
+    logic             data_select;
     logic             staged;
     logic [33:0]      staged_word;
     logic             issue, pop;
@@ -201,23 +203,22 @@ module host_transmit (
             // Read the word issued, hold the block RAM output, then select the source
             in_flight <= {in_flight[0], issue};
             if (issue) begin
-                flight_header[0] <= position != 4'd4;
-                flight_answer[0] <= from_answer;
+                flight_header <= position != 4'd4;
+                flight_answer <= from_answer;
                 flight_word[0]   <= from_answer ? answer_header[3 - position[1:0]] : data_header[3 - position[1:0]];
                 flight_first[0]  <= position == 4'd0;
                 flight_last[0]   <= final_word;
             end
-            flight_header[1] <= flight_header[0];
-            flight_answer[1] <= flight_answer[0];
-            flight_word[1]   <= flight_word[0];
+            flight_word[1]   <= flight_header ? flight_word[0] : 32'd0;
             flight_first[1]  <= flight_first[0];
             flight_last[1]   <= flight_last[0];
-            answer_held      <= answer_data;
+            answer_held      <= flight_answer && !flight_header ? answer_data : 32'd0;
+            data_select      <= !flight_answer && !flight_header;
 
             staged <= in_flight[1];
             if (in_flight[1])
                 staged_word <= {flight_first[1], flight_last[1],
-                                flight_header[1] ? flight_word[1] : flight_answer[1] ? answer_held : word_data};
+                                flight_word[1] | answer_held | (data_select ? word_data : 32'd0)};
             if (staged) queue_tail <= queue_tail + 1'b1;
             queue_count <= queue_count + (staged ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
             if (pop) queue_head <= queue_head + 1'b1;
