@@ -124,19 +124,23 @@ module host_protocol (
     // Judge the received header, the count against the length as the count arrives
     logic        opcode_known, count_fits, length_ok, header_ok;
     logic [15:0] arriving_count;
-    logic [16:0] write_length;
+    logic [10:0] write_length;
     logic [8:0]  final_index;
 
+    // Compare with constants bit by bit, so that no carry chain is built for them
+    logic count_small;
+
     assign arriving_count = rx_data[31:16];
-    assign write_length   = 17'd16 + {arriving_count[14:0], 2'b00};
+    assign count_small    = arriving_count[15:9] == 0 && (!arriving_count[8] || arriving_count[7:0] == 0);
+    assign write_length   = 11'd16 + {arriving_count[8:0], 2'b00};
     assign opcode_known   = opcode == OP_OPEN || opcode == OP_READ || opcode == OP_WRITE || opcode == OP_READOUT;
 
     always_comb begin
         case (opcode)
             OP_OPEN:    count_fits = arriving_count == 0 && length == 16'd16;
-            OP_READ:    count_fits = arriving_count != 0 && arriving_count <= 16'd256 && length == 16'd16;
-            OP_WRITE:   count_fits = arriving_count != 0 && arriving_count <= 16'd256
-                                     && {1'b0, length} == write_length;
+            OP_READ:    count_fits = arriving_count != 0 && count_small && length == 16'd16;
+            OP_WRITE:   count_fits = arriving_count != 0 && count_small
+                                     && length[15:11] == 0 && length[10:0] == write_length;
             OP_READOUT: count_fits = arriving_count == 16'd2 && length == 16'd24;
             default:    count_fits = 1'b0;
         endcase
@@ -150,7 +154,7 @@ module host_protocol (
 
     assign distance = sequence_number - expected;
     assign in_order = distance == 16'd0;
-    assign recent   = distance >= 16'hFFFC;
+    assign recent   = &distance[15:2];
 
     // Refuse shadow writes and swap requests while a swap is pending
     logic [20:0] write_first, write_end;
@@ -158,8 +162,9 @@ module host_protocol (
 
     assign write_first    = {1'b0, argument[19:0]};
     assign write_end      = write_first + {12'b0, count[8:0]};
-    assign writes_shadow  = write_first <= 21'h3FFFF && write_end > 21'h10000;
-    assign writes_command = write_first <= 21'h2 && write_end > 21'h2;
+    assign writes_shadow  = write_first[20:18] == 0 && (write_end[20:17] != 0 || (write_end[16] && write_end[15:0] != 0));
+    assign writes_command = write_first[20:2] == 0 && write_first[1:0] != 2'd3
+                            && (write_end[20:2] != 0 || write_end[1:0] == 2'd3);
 
     // Judge the header in CHECK, which is at least a cycle before DECIDE, so the decision
     // takes registered terms only
@@ -174,7 +179,7 @@ module host_protocol (
 
     assign readout_end = {2'b0, early[0][24:0]} + {1'b0, early[1][25:0]};
     assign readout_ok  = early[1] != 0 && early[0][31:25] == 0 && early[1][31:26] == 0
-                         && readout_end <= 27'h200_0000;
+                         && !readout_end[26] && (!readout_end[25] || readout_end[24:0] == 0);
 
     // Answer header from the held request fields
     // The request fields, the slot RAM and the session registers stay still from SEND until the ack, because no
@@ -281,7 +286,7 @@ module host_protocol (
                     early_index  <= '0;
                     send_needed  <= 1'b0;
                     early_total  <= opcode == OP_READOUT ? 2'd2
-                                  : opcode == OP_WRITE   ? (count > 16'd2 ? 2'd3 : count[1:0]) : 2'd0;
+                                  : opcode == OP_WRITE   ? (count[15:2] != 0 || count[1:0] == 2'd3 ? 2'd3 : count[1:0]) : 2'd0;
                     if (!header_ok)
                         state <= seen_last ? HEADER : DRAIN;
                     else if (opcode == OP_WRITE || opcode == OP_READOUT)
