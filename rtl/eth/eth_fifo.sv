@@ -76,7 +76,7 @@ module eth_fifo #(
         end else begin
             rd_seen           <= from_gray(rd_gray_synced);
             wr_published_gray <= to_gray(wr_published);
-            wr_room <= used < P'(2**DEPTH_LOG2 - 2);
+            wr_room <= !used[P-1] && !(&used[P-2:1]);
             if (wr_discard) begin
                 wr_ptr      <= wr_published;
                 wr_ptr_plus <= wr_published + P'(1);

@@ -17,6 +17,18 @@ package eth_pkg;
         return value;
     endfunction
 
+    // Value below a constant bound, from the bits alone so that no carry chain is built
+    function automatic logic below(input logic [15:0] value, input logic [15:0] bound);
+        logic result, equal;
+        result = 1'b0;
+        equal  = 1'b1;
+        for (int i = 15; i >= 0; i--) begin
+            result = result | (equal & !value[i] & bound[i]);
+            equal  = equal & (value[i] == bound[i]);
+        end
+        return result;
+    endfunction
+
     // Position in lo..hi-1, both below 64, decoded from a constant mask so that no carry chain is built
     function automatic logic in_span(input logic [10:0] position, input int lo, input int hi);
         logic [63:0] mask;

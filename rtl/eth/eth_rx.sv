@@ -327,7 +327,7 @@ module eth_rx
                         ip_before_last <= 11'(ip_total) + 11'd12;
                         ip_payload    <= ip_total - 16'd20;
                         ip_length_end <= 11'(ip_total) + 11'd17;
-                        if (ip_total > 16'd1500 || ip_total < 16'd28) fields_ok <= 1'b0;
+                        if (!below(ip_total, 16'd1501) || below(ip_total, 16'd28)) fields_ok <= 1'b0;
                     end
                     6'd20: if (data[5:0] != 6'd0) fields_ok <= 1'b0;
                     6'd21: if (data != 8'd0) fields_ok <= 1'b0;

@@ -38,7 +38,7 @@ module eth_tx_write
     logic        length_ok, accept, start, ending, counted;
     logic [1:0]  hold;
 
-    assign length_ok = tx_length != 16'd0 && tx_length <= 16'(MAX_PAYLOAD);
+    assign length_ok = tx_length != 16'd0 && below(tx_length, 16'(MAX_PAYLOAD + 1));
 
     // Accept beats while idle or in the body, and always while skipping a refused datagram
     assign tx_ready = !rst && hold == 2'd0 && (state == SKIP || ((state == IDLE || state == BODY) && fifo_room));
@@ -100,7 +100,7 @@ module eth_tx_write
                         first_bytes <= tx_bytes;
                         words       <= 10'd1;
                         last_word   <= 10'((tx_length + 16'd3) >> 2) - 10'd1;
-                        counted     <= tx_length <= 16'd4;
+                        counted     <= below(tx_length, 16'd5);
                         if (!length_ok) begin
                             refused_toggle <= !refused_toggle;
                             hold           <= 2'd3;
