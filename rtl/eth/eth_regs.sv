@@ -85,7 +85,10 @@ module eth_regs #(
 
     always_ff @(posedge clk) begin
         memory_data <= counts[memory_address];
-        if (memory_write) counts[clearing ? clear_index : write_index] <= clearing ? 32'd0 : held_count + 32'd1;
+        if (memory_write) counts[clearing ? clear_index : write_index] <= held_count + 32'd1;
+
+        // Hold all ones through a clear, so the shared adder writes the zeros of the sweep
+        held_count <= rst || clear || clearing ? 32'hFFFFFFFF : memory_data;
     end
 
     // Clear by a sweep of the memory, after reset and on request, with events held pending meanwhile
@@ -108,7 +111,6 @@ module eth_regs #(
             write_valid <= read_valid && !clearing;
             write_index <= read_index;
             write_mask  <= read_mask;
-            held_count  <= memory_data;
             if (clearing) begin
                 clear_index <= clear_index + 4'd1;
                 if (clear_index == 4'd15) clearing <= 1'b0;
