@@ -55,10 +55,8 @@ module eth_tx
     logic        arp_synced, echo_synced, arp_pending, echo_pending, udp_waiting;
     logic [47:0] dst_mac;
     logic [31:0] dst_ip;
-    logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, header_checksum;
-    logic [17:0] sum_fixed, sum_address, our_sum;
-    logic [19:0] sum_all;
-    logic [16:0] sum_folded;
+    logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, sum_term;
+    logic [19:0] ip_sum;
 
     logic        in_body;
     logic [31:0] body_word, held_word;
@@ -94,7 +92,7 @@ module eth_tx
     end
 
     assign fifo_take    = !broken && !fifo_rst
-                          && ((state == PREAMBLE && kind == KIND_UDP && count < 4'd4) || (advance && kind == KIND_UDP));
+                          && ((state == PREAMBLE && kind == KIND_UDP && count[3:2] == 2'd0) || (advance && kind == KIND_UDP));
     assign echo_address = advance && kind == KIND_ICMP ? echo_index + 9'd1 : echo_index;
 
     // Byte source of the next line byte, registered so the byte mux sees only a source code and the position
@@ -205,8 +203,8 @@ module eth_tx
         else case (word_index)
             3'd0:    word_byte <= ip_total[15:8];
             3'd1:    word_byte <= ip_total[7:0];
-            3'd2:    word_byte <= header_checksum[15:8];
-            3'd3:    word_byte <= header_checksum[7:0];
+            3'd2:    word_byte <= ~ip_sum[15:8];
+            3'd3:    word_byte <= ~ip_sum[7:0];
             3'd4:    word_byte <= icmp_q ? reply_checksum[15:8] : dst_port[15:8];
             3'd5:    word_byte <= icmp_q ? reply_checksum[7:0] : dst_port[7:0];
             3'd6:    word_byte <= udp_length[15:8];
@@ -312,15 +310,8 @@ module eth_tx
                             default: ;
                         endcase
                     end
-                    if (count == 4'd5) begin
-                        sum_fixed   <= 18'h4500 + 18'h4000 + {2'd0, 8'd64, kind == KIND_UDP ? 8'd17 : 8'd1}
-                                       + {2'd0, ip_total};
-                        sum_address <= our_sum + {2'd0, dst_ip[31:16]} + {2'd0, dst_ip[15:0]};
-                    end
-                    if (count == 4'd6) sum_all <= {2'd0, sum_fixed} + {2'd0, sum_address};
                     if (count == 4'd7) begin
-                        sum_folded <= {1'b0, sum_all[15:0]} + {13'd0, sum_all[19:16]};
-                        frame_last <= data_last < 11'd59 ? 11'd59 : data_last;
+                        frame_last <= below(16'(data_last), 16'd59) ? 11'd59 : data_last;
                         data_open  <= 1'b1;
                         position   <= '0;
                         state      <= FRAME;
@@ -329,7 +320,6 @@ module eth_tx
 
                 FRAME: begin
                     position <= position + 11'd1;
-                    if (position == 11'd0) header_checksum <= ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
                     if (in_body) lane <= lane + 2'd1;
                     if (advance && kind == KIND_ICMP) echo_index <= echo_index + 9'd1;
                     if (position == data_last) data_open <= 1'b0;
@@ -360,7 +350,25 @@ module eth_tx
         else if (fifo_rst && kind == KIND_UDP && state != GAP)         broken <= 1'b1;
     end
 
-    always_ff @(posedge clk) our_sum <= {2'd0, our_ip[31:16]} + {2'd0, our_ip[15:0]};
+    // IP header checksum, one term a cycle through the preamble and folded twice at its end. The
+    // constant holds version, length, flags, TTL and protocol. The UDP terms arrive by count 4.
+    always_comb begin
+        case (count)
+            4'd1:    sum_term = our_ip[31:16];
+            4'd2:    sum_term = our_ip[15:0];
+            4'd3:    sum_term = dst_ip[31:16];
+            4'd4:    sum_term = dst_ip[15:0];
+            4'd5:    sum_term = ip_total;
+            default: sum_term = {12'd0, ip_sum[19:16]};
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (state == PREAMBLE) begin
+            if (count == 4'd0) ip_sum <= kind == KIND_UDP ? 20'h0C511 : 20'h0C501;
+            else ip_sum <= (count[2:1] == 2'b11 ? {4'd0, ip_sum[15:0]} : ip_sum) + {4'd0, sum_term};
+        end
+    end
 
     // Frame check sequence and output register
     always_ff @(posedge clk) begin
