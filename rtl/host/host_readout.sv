@@ -64,7 +64,7 @@ module host_readout #(
     assign wr_data   = '0;
 
     typedef enum logic [4:0] {
-        IDLE, PROBE, PROBE_WAIT, ADDRESS, PLAN, ROOM, MEASURE, SPLIT, BEFORE, BEFORE_WAIT, ISSUE,
+        IDLE, PROBE, PROBE_ISSUE, PROBE_WAIT, ADDRESS, PLAN, ROOM, MEASURE, SPLIT, BEFORE, BEFORE_WAIT, ISSUE,
         AFTER, AFTER_WAIT, RECEIVE, COMMIT, DRAINING
     } state_t;
     state_t state;
@@ -154,12 +154,18 @@ module host_readout #(
 
     localparam logic [1:0] LAST_BLOCK = 2'(BUFFER_WORDS / 512 - 1);
 
+    // Step the word in its block, and the block at the block end
     function automatic logic [10:0] advance(input logic [10:0] pointer);
-        if (pointer[8:0] != 9'h1FF) return pointer + 1'b1;
-        return {pointer[10:9] == LAST_BLOCK ? 2'd0 : pointer[10:9] + 1'b1, 9'd0};
+        logic [1:0] block;
+        block = pointer[10:9] == LAST_BLOCK ? 2'd0 : pointer[10:9] + 2'd1;
+        return {&pointer[8:0] ? block : pointer[10:9], pointer[8:0] + 9'd1};
     endfunction
 
-    assign read_step = word_read || skip_left != 0;
+    assign read_step    = word_read || skip_left != 0;
+    assign check_record = record;
+
+    // The record manager reads the offset while the check runs, and the position moves only at check_done
+    assign check_offset = check_position;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -192,11 +198,14 @@ module host_readout #(
 
                 // Learn where the record starts in the SDRAM
                 PROBE: begin
-                    check_valid  <= 1'b1;
-                    check_record <= record;
-                    check_offset <= next_offset;
-                    check_words  <= 11'd1;
-                    state        <= PROBE_WAIT;
+                    check_position <= next_offset;
+                    check_words    <= 11'd1;
+                    state          <= PROBE_ISSUE;
+                end
+
+                PROBE_ISSUE: begin
+                    check_valid <= 1'b1;
+                    state       <= PROBE_WAIT;
                 end
 
                 PROBE_WAIT: if (check_done) begin
@@ -256,8 +265,6 @@ module host_readout #(
                 // Check every piece before the read command and again after it
                 BEFORE, AFTER: begin
                     check_valid  <= 1'b1;
-                    check_record <= record;
-                    check_offset <= check_position;
                     check_words  <= {2'b0, piece_words[piece_index]};
                     state        <= state == BEFORE ? BEFORE_WAIT : AFTER_WAIT;
                 end
