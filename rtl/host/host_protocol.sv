@@ -102,17 +102,17 @@ module host_protocol (
     // Stored answer headers, one per slot q mod 4, two words each in block RAM: the argument, and
     // bits 15..2 of the sequence with the opcode, error flag and count. The slot index is bits 1..0
     // of the sequence. The second word is read while the header arrives and held in CHECK, and the
-    // argument is read from CHECK on.
+    // argument is read from CHECK on. The sequence compare is registered behind the block RAM output,
+    // which is valid from the third header word on.
     (* ram_style = "block", no_rw_check *) logic [31:0] slot_store [8];
 
     logic [3:0]  slot_valid;
     logic [31:0] slot_word, slot_argument;
-    logic [13:0] slot_sequence;
+    logic        slot_match;
     logic [2:0]  slot_opcode;
     logic        slot_error;
     logic [8:0]  slot_count;
 
-    assign slot_sequence = slot_word[26:13];
     assign slot_argument = slot_word;
 
     // Execution
@@ -204,7 +204,8 @@ module host_protocol (
 
     // Store the answer header, the argument in FINISH and the rest in STORE
     always_ff @(posedge clk) begin
-        slot_word <= slot_store[{sequence_number[1:0], state != HEADER}];
+        slot_word  <= slot_store[{sequence_number[1:0], state != HEADER}];
+        slot_match <= slot_word[26:13] == sequence_number[15:2];
         if (state == FINISH || state == STORE)
             slot_store[{slot, state == FINISH}] <= state == FINISH ? argument
                 : {5'd0, sequence_number[15:2], opcode[2:0], opcode == OP_READOUT && !readout_ok,
@@ -275,7 +276,7 @@ module host_protocol (
                     judged_session  <= session_open && session == session_id;
                     judged_in_order <= in_order;
                     judged_copy     <= recent && slot_valid[sequence_number[1:0]]
-                                       && slot_sequence == sequence_number[15:2];
+                                       && slot_match;
                     slot_opcode     <= slot_word[12:10];
                     slot_error      <= slot_word[9];
                     slot_count      <= slot_word[8:0];
