@@ -102,12 +102,14 @@ module host_protocol (
     // Stored answer headers, one per slot q mod 4, two words each in block RAM: the argument, and
     // bits 15..2 of the sequence with the opcode, error flag and count. The slot index is bits 1..0
     // of the sequence. The second word is read while the header arrives and held in CHECK, and the
-    // argument is read from CHECK on. The sequence compare is registered behind the block RAM output,
-    // which is valid from the third header word on.
+    // argument is read from CHECK on. The slot is addressed from the arriving sequence word, so the
+    // block RAM output can be held in a register before the sequence compare and still be judged in CHECK.
     (* ram_style = "block", no_rw_check *) logic [31:0] slot_store [8];
 
     logic [3:0]  slot_valid;
     logic [31:0] slot_word, slot_argument;
+    logic [26:0] slot_held;
+    logic [1:0]  slot_read;
     logic        slot_match;
     logic [2:0]  slot_opcode;
     logic        slot_error;
@@ -202,10 +204,13 @@ module host_protocol (
     assign desc_offset = early[0][24:0];
     assign desc_length = early[1][25:0];
 
+    assign slot_read = state == HEADER && header_index == 2'd1 ? rx_data[1:0] : sequence_number[1:0];
+
     // Store the answer header, the argument in FINISH and the rest in STORE
     always_ff @(posedge clk) begin
-        slot_word  <= slot_store[{sequence_number[1:0], state != HEADER}];
-        slot_match <= slot_word[26:13] == sequence_number[15:2];
+        slot_word  <= slot_store[{slot_read, state != HEADER}];
+        slot_held  <= slot_word[26:0];
+        slot_match <= slot_held[26:13] == sequence_number[15:2];
         if (state == FINISH || state == STORE)
             slot_store[{slot, state == FINISH}] <= state == FINISH ? argument
                 : {5'd0, sequence_number[15:2], opcode[2:0], opcode == OP_READOUT && !readout_ok,
@@ -277,9 +282,9 @@ module host_protocol (
                     judged_in_order <= in_order;
                     judged_copy     <= recent && slot_valid[sequence_number[1:0]]
                                        && slot_match;
-                    slot_opcode     <= slot_word[12:10];
-                    slot_error      <= slot_word[9];
-                    slot_count      <= slot_word[8:0];
+                    slot_opcode     <= slot_held[12:10];
+                    slot_error      <= slot_held[9];
+                    slot_count      <= slot_held[8:0];
                     judged_shadow   <= writes_shadow;
                     judged_command  <= writes_command;
                     final_index     <= count[8:0] - 1'b1;
