@@ -6,7 +6,7 @@ HOST_RTL   := rtl/timing/cdc_sync.sv rtl/host/host_answer_ram.sv rtl/host/regist
               rtl/host/host_transmit.sv rtl/host/host_port.sv
 HOST_TB    := $(HOST_BUILD)/tb/Vhost_port
 
-.PHONY: host-lint host-test host-full host-faults host-fourstate ooc-host
+.PHONY: host-lint host-test host-full host-faults host-fourstate ooc-host host-budget
 
 host-lint:
 	@echo "host-lint: verilator -Wall on $(words $(HOST_RTL)) files"
@@ -18,9 +18,17 @@ $(HOST_TB): $(HOST_RTL) tb/host/host_tb.cpp
 	verilator --cc --exe --build -j 2 --top-module host_port --Mdir $(HOST_BUILD)/tb \
 	  -CFLAGS "-O2 -std=c++17" $(abspath $(HOST_RTL)) $(CURDIR)/tb/host/host_tb.cpp
 
-# Short form for CI
+# Short form for CI, then the budget check on stat excerpts over, within and without figures
 host-test: host-lint $(HOST_TB)
 	$(PYTHON) tb/host/run_host_tests.py --bench $(HOST_TB) --short
+	@for case in over unparsed; do \
+	    if $(PYTHON) tb/host/check_budget.py tests/cases/host/budget/$${case}_stat.txt --lut-limit 4000 --ebr-limit 12 \
+	        > $(HOST_BUILD)/budget_$$case.log; then echo "host-test: FAIL budget_$$case accepted"; exit 1; \
+	    else echo "host-test: budget_$$case refused as expected"; fi; \
+	done
+	@if $(PYTHON) tb/host/check_budget.py tests/cases/host/budget/within_stat.txt --lut-limit 4000 --ebr-limit 12 \
+	    > $(HOST_BUILD)/budget_within.log; then echo "host-test: budget_within accepted as expected"; \
+	else echo "host-test: FAIL budget_within refused"; exit 1; fi
 
 host-full: host-lint $(HOST_TB)
 	$(PYTHON) tb/host/run_host_tests.py --bench $(HOST_TB)
@@ -34,7 +42,7 @@ host-fourstate:
 	$(PYTHON) tb/host/run_fourstate.py --build $(HOST_BUILD)/fourstate
 
 CHECK_TARGETS += host-test host-fourstate
-FULL_TARGETS  += host-full host-faults ooc-host
+FULL_TARGETS  += host-full host-faults ooc-host host-budget
 
 # Out of context, solve_clk at 120 MHz and mem_clk at 133 MHz in one run per seed
 HOST_OOC   := $(HOST_BUILD)/ooc
@@ -62,3 +70,17 @@ ooc-host: $(foreach s,$(HOST_SEEDS),$(HOST_OOC)/seed$(s)/report.json)
 	    $(PYTHON) tb/link/check_ooc.py $(HOST_OOC)/seed$$s/report.json solve_clk=120 mem_clk=133 \
 	      --log $(HOST_OOC)/seed$$s/pnr.log --cross-max 15 || exit 1; \
 	done
+
+# The MAC and the host port together against their shared allocation, each CCU2C counted twice
+# and each DPR16X4 six times
+HOST_BUDGET := $(HOST_BUILD)/budget
+
+$(HOST_BUDGET)/eth_stat.txt: $(ETH_RTL)
+	@mkdir -p $(@D)
+	@echo "host-budget: synth_ecp5 of eth_core"
+	yosys -q -l $(@D)/eth_synth.log -p "read_slang $(ETH_RTL) --top eth_core" \
+	  -p "synth_ecp5 -nowidelut -top eth_core" -p "tee -q -o $@.new stat"
+	mv $@.new $@
+
+host-budget: $(HOST_BUDGET)/eth_stat.txt $(HOST_OOC)/host_port.json
+	$(PYTHON) tb/host/check_budget.py $(HOST_BUDGET)/eth_stat.txt $(HOST_OOC)/stat.txt --lut-limit 4000 --ebr-limit 12
