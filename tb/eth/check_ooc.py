@@ -16,7 +16,8 @@ def main():
     parser.add_argument("targets", nargs="+", help="CLOCK=MHZ")
     parser.add_argument("--stat", help="yosys stat output, for LUT4 and CCU2C counts")
     parser.add_argument("--log", help="nextpnr log, for the delays between clocks")
-    parser.add_argument("--lut-limit", type=int, help="largest allowed LUT4 count with each CCU2C counted twice")
+    parser.add_argument("--lut-limit", type=int,
+                        help="largest allowed LUT4 count with each CCU2C counted twice and each DPR16X4 six times")
     parser.add_argument("--ebr-limit", type=int, help="largest allowed DP16KD count")
     args = parser.parse_args()
 
@@ -45,12 +46,13 @@ def main():
         try:
             with open(args.stat) as handle:
                 cells = {name: int(count) for count, name in CELL.findall(handle.read())}
-            luts = cells["LUT4"] + 2 * cells.get("CCU2C", 0)
+            luts = cells["LUT4"] + 2 * cells.get("CCU2C", 0) + 6 * cells.get("TRELLIS_DPR16X4", 0)
         except (OSError, KeyError) as error:
             print(f"check_ooc: FAIL cannot read the synthesis figures ({error})")
             return 1
         print(f"check_ooc: LUT4 {cells['LUT4']}, CCU2C {cells.get('CCU2C', 0)}, "
-              f"{luts} LUT4 with each CCU2C counted twice, DP16KD {cells.get('DP16KD', 0)}, "
+              f"DPR16X4 {cells.get('TRELLIS_DPR16X4', 0)}, {luts} LUT4 with each CCU2C counted twice "
+              f"and each DPR16X4 six times, DP16KD {cells.get('DP16KD', 0)}, "
               f"TRELLIS_FF {cells.get('TRELLIS_FF', 0)}")
         if args.lut_limit is not None:
             verdict = "PASS" if luts <= args.lut_limit else "FAIL"
