@@ -177,11 +177,14 @@ module host_protocol (
 
     // Check a readout range against the size of the SDRAM
     logic [26:0] readout_end;
-    logic        readout_ok;
+    logic        readout_ok, range_ok;
 
     assign readout_end = {2'b0, early[0][24:0]} + {1'b0, early[1][25:0]};
-    assign readout_ok  = early[1] != 0 && early[0][31:25] == 0 && early[1][31:26] == 0
+    assign range_ok    = early[1] != 0 && early[0][31:25] == 0 && early[1][31:26] == 0
                          && !readout_end[26] && (!readout_end[25] || readout_end[24:0] == 0);
+
+    // Register the verdict, which FINISH uses at least two cycles after the last range word
+    always_ff @(posedge clk) readout_ok <= range_ok;
 
     // Answer header from the held request fields
     // The request fields, the slot RAM and the session registers stay still from SEND until the ack, because no
