@@ -201,8 +201,8 @@ frame.
 
 The echo buffer is one EBR of 512 words of 32 bits and holds the largest ICMP
 message of 1,480 bytes (370 words). It is written only while no echo reply is
-pending, so a new request never overwrites a reply being sent. The unit uses
-five EBR in all.
+pending, so a new request never overwrites a reply being sent. With the
+counter memory of the registers, the unit uses six EBR in all.
 
 Transmit
 --------
@@ -282,12 +282,19 @@ frame in progress can see the old or the new address but never a mix,
 because each side holds a whole copy taken through a handshake mailbox.
 
 Each counted event leaves its own domain as a toggle, is synchronized into
-solve_clk and is added to a counter in distributed RAM through one shared
-adder. Events of one counter come at least 84 byte times apart on the
-Ethernet side and at least four mem_clk cycles apart from the writer, and the
-adder serves one counter per cycle, so no event is lost. While a source
-domain is in reset its toggles are not counted, because the reset clears
-them. A counter clear takes 16 cycles, and reads in that time return 0.
+solve_clk and waits as a pending bit until its counter is updated. The
+counters are one EBR with a single read port. An update reads the counter,
+holds the word for a cycle and writes it back plus one through a shared
+adder, so the port serves a different counter every cycle and the same
+counter every third cycle. A bus read of a counter takes the port in its own
+cycle, and its data leaves the EBR output in the ack cycle. Events of one
+counter come at least 84 byte times apart on the Ethernet side and at least
+four mem_clk cycles (3.6 solve_clk cycles) apart from the writer. Note that
+two refusals that close together can merge into one count when other
+counters and a counter read take the port in between, and no test reaches
+that case. While a source domain is in reset its toggles are not counted,
+because the reset clears them. A counter clear sweeps the 16 words in 16
+cycles, and reads in that time return 0.
 
 MDIO and PHY reset
 ------------------
@@ -387,5 +394,6 @@ resets          solve_clk reset during receive, mem_clk reset during transmit, E
 ==============  ===========================================================================
 
 The run records Unit testbench of the host port MAC and Out-of-context
-timing of the host port MAC give the results, the planted faults and the
-resources.
+timing of the host port MAC give the results and the planted faults. The
+run record Logic of the MAC and host port against their allocation gives the
+present resources and timing.

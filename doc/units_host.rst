@@ -60,9 +60,9 @@ Port                         Dir   Clock       Description
 ``tx_dst_port[15:0]``        out   mem_clk     Destination, valid with ``tx_first``
 ``tx_length[15:0]``          out   mem_clk     UDP payload bytes, 16 + 4 x count
 ``jtag_req``                 in    solve_clk   JTAG bridge request, one cycle
-``jtag_we``                  in    solve_clk   JTAG bridge write
-``jtag_addr[19:0]``          in    solve_clk   JTAG bridge word address
-``jtag_wdata[31:0]``         in    solve_clk   JTAG bridge write data
+``jtag_we``                  in    solve_clk   JTAG bridge write, held until ``jtag_ack``
+``jtag_addr[19:0]``          in    solve_clk   JTAG bridge word address, held until ``jtag_ack``
+``jtag_wdata[31:0]``         in    solve_clk   JTAG bridge write data, held until ``jtag_ack``
 ``jtag_ack``                 out   solve_clk   Ack of the JTAG bridge's request
 ``jtag_rdata[31:0]``         out   solve_clk   Read data with ``jtag_ack``
 ``bus_req``                  out   solve_clk   Register bus request to the register block
@@ -109,7 +109,10 @@ Wiring in the image
 
 The top level connects ``jtag_bridge`` to the ``jtag_*`` ports and the
 ``bus_*`` ports to the master side of ``register_block``, so every register
-request passes the arbiter. ``swap_pending`` must be ``bank_write_hold`` of
+request passes the arbiter. The arbiter keeps no copy of a JTAG request and
+issues ``jtag_we``, ``jtag_addr`` and ``jtag_wdata`` from the ports, so the
+bridge must hold them from ``jtag_req`` until ``jtag_ack``, as
+``jtag_bridge`` does. ``swap_pending`` must be ``bank_write_hold`` of
 the plant sequencer (a pending swap or a swap request on its way), which is
 what status bit 1 reads, because the register block shows the pending swap
 from the request on. ``watchdog_timeout`` comes from the register block and
@@ -123,8 +126,10 @@ Clocks and resets
 ``host_protocol``, ``register_arbiter`` and ``host_watchdog`` run on
 solve_clk and are reset by ``solve_rst``. ``host_transmit`` and
 ``host_readout`` run on mem_clk and are reset by ``mem_rst``. The only
-crossing is the answer descriptor. The solve side holds the descriptor
-fields still, raises ``desc_req`` and waits for ``desc_ack`` through a
+crossing is the answer descriptor. Its fields are the registers of the
+request being answered (header, sender, slot words and session), which the
+protocol engine leaves unchanged while it waits, because it takes no request
+then. The solve side raises ``desc_req`` and waits for ``desc_ack`` through a
 two-register synchronizer. The mem side sees ``desc_req`` through its own
 synchronizer, sends the answer from the held fields and the answer store,
 raises ``desc_ack`` and drops it when ``desc_req`` has fallen. The solve side
@@ -211,9 +216,9 @@ An open-session request with the tag of the open session gets the open
 answer again. Any other open-session request opens a new session, empties the
 four slots and sets the expected sequence to its first sequence.
 
-A slot holds the answer header in distributed RAM (opcode, status, bits 15
-to 2 of the sequence, argument and count) and up to 256 data words in
-``host_answer_ram``. The session is the open one, because a new session
+A slot holds the answer header as two words in an EBR of its own (the
+argument, and the opcode, error flag, bits 15 to 2 of the sequence and count)
+and up to 256 data words in ``host_answer_ram``. The session is the open one, because a new session
 empties the slots, and bits 1 to 0 of the sequence are the slot number. The
 data words of the four slots take 1,024 words, two DP16KD blocks, so the
 store holds the 4,160 bytes of four 1,040-byte answers.
@@ -299,7 +304,7 @@ Requests                                            Outcome
 ==================================================  ======================================================
 Host port and JTAG bridge request in one cycle      The host port's request is issued first, the JTAG
                                                     bridge's next, each with its own ack
-JTAG request while a host port request runs         Held in the arbiter and issued after the ack
+JTAG request while a host port request runs         Noted in the arbiter and issued after the ack
 Shadow write or swap request of the host port       Answered BUSY before any transfer, status bit 6 is
 while a swap is pending                             not set
 Block write to 0x00001 and 0x00002 with 0x5 while   Executed, the restart commits the swap
@@ -323,34 +328,47 @@ Resources and timing
 --------------------
 
 The out-of-context runs place the unit with solve_clk at 120 MHz and mem_clk
-at 133 MHz. Both seeds pass, and the run record Out-of-context timing of the
-host port gives the figures.
+at 133 MHz, and seeds 1 to 3 pass. The run record Logic of the MAC and host
+port against their allocation gives the figures.
 
 ==========================  ==========
 Resource (yosys ``stat``)   Count
 ==========================  ==========
-LUT4                        2,018
-CCU2C                       350
-TRELLIS_DPR16X4             25
-TRELLIS_FF                  2,412
-DP16KD                      5
+LUT4                        1,735
+CCU2C                       277
+TRELLIS_DPR16X4             19
+TRELLIS_FF                  1,941
+DP16KD                      6
 ==========================  ==========
 
-Counting each CCU2C as two LUT4, the unit takes 2,718 LUT4 against a target
-of 1,800, and 5 EBR against 4. Two EBR hold the answer store and three the
-readout buffer. Every block RAM output is registered before any selection,
-because its clock-to-output time of about 4.2 ns leaves too little of the
-mem_clk period for the block and source selection.
+Counting each CCU2C as two LUT4 and each DPR16X4 as six, the unit takes
+2,403 LUT4. With the MAC/IP unit's 2,755 that is 5,158 against the shared
+allocation of 4,000, and 12 EBR against 12. Two EBR hold the answer store,
+three the readout buffer and one the stored answer headers. The readout
+frame table (10 DPR16X4) and the transmit queue (9) are distributed RAM.
+``make host-budget`` checks the two units together and fails while they are
+over.
+
+Every block RAM output of the answer store and the readout buffer is
+registered before any selection, because its clock-to-output time of about
+4.2 ns leaves too little of the mem_clk period for the block and source
+selection. The two words are cleared in their holding registers unless
+chosen, so the selection is an OR. The slot header RAM on solve_clk is
+addressed from the arriving sequence word and its output is held a cycle
+before the sequence compare. Its argument word goes straight into the
+answer header, which mem_clk reads only while the handshake holds it still.
 
 Testbench
 ---------
 
 ``make host-test`` builds the Verilator testbench in ``tb/host`` and runs the
 host cases of ``tests/cases/protocol``, the cases of ``tests/cases/host`` and
-a readout of 200 frames at line rate. ``make host-full`` runs every case on
-three seeds and a readout of 10,000 frames. ``make host-faults`` plants each
-fault of ``tests/cases/host/faults.txt`` in a copy of the RTL and requires a
-case to fail. ``make host-fourstate`` runs the unit under Icarus from unknown
+a readout of 200 frames at line rate, and then requires the budget check to
+refuse the stat excerpts in ``tests/cases/host/budget`` that are over the
+limit or have no LUT4 line and to accept the one within it. ``make
+host-full`` runs every case on three seeds and a readout of 10,000 frames.
+``make host-faults`` plants each fault of ``tests/cases/host/faults.txt`` in a
+copy of the RTL and requires a case to fail. ``make host-fourstate`` runs the unit under Icarus from unknown
 flip-flops through both resets and one open-session request, requires every
 control output to be 0 or 1 once the resets end, and requires a copy without
 the reset of the transmit queue count to fail.
