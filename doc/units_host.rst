@@ -218,10 +218,11 @@ four slots and sets the expected sequence to its first sequence.
 
 A slot holds the answer header as two words in an EBR of its own (the
 argument, and the opcode, error flag, bits 15 to 2 of the sequence and count)
-and up to 256 data words in ``host_answer_ram``. The session is the open one, because a new session
-empties the slots, and bits 1 to 0 of the sequence are the slot number. The
-data words of the four slots take 1,024 words, two DP16KD blocks, so the
-store holds the 4,160 bytes of four 1,040-byte answers.
+and up to 256 data words in ``host_answer_ram``. The session is the open one,
+because a new session empties the slots, and bits 1 to 0 of the sequence are
+the slot number. The data words of the four slots take 1,024 words, two
+DP16KD blocks, so the store holds the 4,160 bytes of four 1,040-byte
+answers.
 
 BUSY
 ~~~~
