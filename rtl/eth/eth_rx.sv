@@ -62,7 +62,7 @@ module eth_rx
     logic [16:0] sum_folded;
     logic [47:0] source_mac;
     logic [31:0] source_ip;
-    logic [15:0] ip_total, udp_length, icmp_checksum;
+    logic [15:0] source_port, ip_total, udp_length, icmp_checksum;
     logic [10:0] ip_last, ip_before_last, ip_length_end;
     logic        body_zone, at_ip_last;
     logic        ip_open, length_reached, reached_64, over_1518;
@@ -78,8 +78,7 @@ module eth_rx
     logic        mac_check, ip_check, good_frame, udp_frame, icmp_frame, arp_frame;
     logic        body_write;
     logic [35:0] body_word;
-    logic        meta_write;
-    logic [31:0] meta_pack;
+    logic [3:0]  meta_slot;
     logic        fifo_lost, echo_free_at_start;
     logic        arp_synced, echo_synced, arp_free, echo_free;
 
@@ -125,18 +124,26 @@ module eth_rx
                        && length_ok && checksum_ok;
     assign arp_ok  = is_arp && (mac_ours || mac_broadcast) && ip_ours && fields_ok;
 
-    // Datagram FIFO writes in two register stages: the body word or a metadata word, then the FIFO word.
-    // The metadata bytes are packed in the order they arrive (source MAC, source IP, source port, UDP
-    // length) and a word is written as soon as it is full. The first word is written before the frame
-    // type is known, and a frame that is not passed discards it with the rest.
+    // Datagram FIFO writes in two register stages: the body word and the metadata slot, then the FIFO word
     always_ff @(posedge clk) begin
         body_write <= !rst && word_ready && is_udp;
         body_word  <= {body_last, 1'b0, lane + 2'd1, word_aligned};
-        meta_write <= state == FRAME && data_valid
-                      && (at(6'd9) || (is_ipv4 && is_udp && (at(6'd27) || at(6'd35) || at(6'd39))));
+        meta_slot  <= '0;
+        if (state == FRAME && data_valid && is_ipv4 && is_udp) begin
+            meta_slot[0] <= at(6'd36);
+            meta_slot[1] <= at(6'd37);
+            meta_slot[2] <= at(6'd38);
+            meta_slot[3] <= at(6'd40);
+        end
 
-        fifo_write <= !rst && (body_write || meta_write);
-        fifo_data  <= meta_write ? {4'd0, meta_pack} : body_word;
+        fifo_write <= !rst && (body_write || meta_slot != 4'd0);
+        case (1'b1)
+            meta_slot[0]: fifo_data <= {4'd0, source_mac[47:16]};
+            meta_slot[1]: fifo_data <= {4'd0, source_mac[15:0], source_port};
+            meta_slot[2]: fifo_data <= {4'd0, source_ip};
+            meta_slot[3]: fifo_data <= {4'd0, udp_length - 16'd8, 16'd0};
+            default:      fifo_data <= body_word;
+        endcase
     end
 
     // Register the verdict terms in the cycle after the frame, act on them in the next
@@ -301,9 +308,6 @@ module eth_rx
             at_ip_last <= position == ip_before_last;
 
             // Addresses and type
-            if (in_span(position, 6, 12) || in_span(position, 26, 30) || in_span(position, 34, 36)
-                || in_span(position, 38, 40))
-                meta_pack <= {meta_pack[23:0], data};
             if (in_span(position, 0, 6) && data != 8'hFF) mac_broadcast <= 1'b0;
             if (in_span(position, 6, 12)) source_mac <= {source_mac[39:0], data};
             if (at(6'd12)) high_byte <= data;
@@ -339,6 +343,7 @@ module eth_rx
                 // The fold register holds the header sum over bytes 14 to 33 while byte 35 arrives
                 if (at(6'd35))
                     header_checksum_ok <= sum_folded == 17'h0FFFF;
+                if (at(6'd34) || at(6'd35)) source_port <= {source_port[7:0], data};
                 if (at(6'd36) && data != UDP_PORT[15:8]) port_ours <= 1'b0;
                 if (at(6'd36) && data == UDP_PORT[15:8]) port_ours <= 1'b1;
                 if (at(6'd37) && data != UDP_PORT[7:0])  port_ours <= 1'b0;
