@@ -40,7 +40,7 @@ FAULTS = [
     ("RX_ER ignored", "rtl/eth/eth_rx.sv",
      "error_seen <= error_seen || data_error;", "error_seen <= error_seen;", "receive"),
     ("frames of 1,519 bytes accepted", "rtl/eth/eth_rx.sv",
-     "if (position == 11'd1518)        over_1518", "if (position == 11'd1519)        over_1518", "receive"),
+     "if (position == 11'd1518)      over_1518", "if (position == 11'd1519)      over_1518", "receive"),
     ("replies always ahead of datagrams", "rtl/eth/eth_tx.sv",
      "if (udp_waiting && previous_reply) begin", "if (1'b0) begin", "transmit"),
     ("echo checksum not updated", "rtl/eth/eth_rx.sv",
