@@ -149,12 +149,15 @@ The allocation is missed by 1,158 LUT4-eq. `make host-budget`, which checks
 both units together, fails for that reason. The remaining logic is spread
 over the readout planning (25- and 26-bit offset, range and plan adders, the
 piece and frame bookkeeping, about 1,100), the two header datapaths of the
-MAC (about 900 and 860) and the protocol engine (about 730). One further
-change was measured and not kept: carrying the datagram length in the flag
-bits of three metadata words instead of a fourth word saved only 18 LUT4-eq
-for a change of the FIFO format. Meeting the allocation needs a smaller
-design of the readout planner and of the MAC header paths, not further
-local changes.
+MAC (about 900 and 860) and the protocol engine (about 730). Two further
+changes were measured and not kept. Carrying the datagram length in the flag
+bits of three metadata words instead of a fourth word saved 18 LUT4-eq for a
+change of the FIFO format. Packing the receive metadata bytes into one
+register in the order they arrive saved 28 LUT4-eq in the unit, and then
+seed 2 of `ooc-eth` failed eth_rx_clk at 131.87 MHz on the load enable of
+`udp_length` (7.58 ns, 6.11 ns of it routing), so it was reverted. Meeting
+the allocation needs a smaller design of the readout planner and of the MAC
+header paths, not further local changes.
 
 The figure of the whole image, which is the one that counts, was not
 measured here. A counter read now leaves the counter EBR's output in the ack
@@ -170,5 +173,23 @@ counter every third cycle instead of every second, so two refusals four
 mem_clk cycles apart can merge when other counters and a counter read take
 the port between them. No bench reaches that case.
 
-Not run: the in-image synthesis and place and route, `make host-full`,
-`make host-faults` and `make eth-test-full`.
+## Tests
+
+On the final RTL `make eth-test` (16 passed), `host-test` (22 passed and the
+three budget excerpts judged as expected), `host-fourstate`,
+`hosttb-selftest`, `hosttb-loop`, `lint` and `tb-test` (330 passed, 3 min 1 s
+on two cores) pass. `make host-full` passes 58 runs, its readout of 10,000
+frames at 931.9 Mb/s of record data. `make host-faults` catches all 6
+planted faults, and `make eth-test-full` catches all 9. The planted fault of a 1,519-byte frame
+had not been planted before, because its text did not match the receiver
+line, and its text was corrected. `make host-budget` fails, as it must
+while the units are over:
+
+```
+check_budget: build/host/budget/eth_stat.txt: LUT4 2277, CCU2C 239, DPR16X4 0, 2755 LUT4-eq, DP16KD 6
+check_budget: build/host/ooc/stat.txt: LUT4 1735, CCU2C 277, DPR16X4 19, 2403 LUT4-eq, DP16KD 6
+check_budget: FAIL 5158 LUT4-eq against 4000
+check_budget: PASS 12 DP16KD against 12
+```
+
+Not run: the in-image synthesis and place and route.
