@@ -99,11 +99,10 @@ module host_protocol (
     logic [31:0] open_tag;
     logic [15:0] session_counter;
 
-    // Stored answer headers, one per slot q mod 4, two words each in block RAM: the argument, and
-    // bits 15..2 of the sequence with the opcode, error flag and count. The slot index is bits 1..0
-    // of the sequence. The second word is read while the header arrives and held in CHECK, and the
-    // argument is read from CHECK on. The slot is addressed from the arriving sequence word, so the
-    // block RAM output can be held in a register before the sequence compare and still be judged in CHECK.
+    // Stored answer headers, one per slot q mod 4, as two block RAM words: the argument, and bits 15..2
+    // of the sequence with the opcode, error flag and count. The slot is addressed from the arriving
+    // sequence word, so the slow RAM output can be held a cycle before the compare and still be judged
+    // in CHECK. The argument word is read from CHECK on.
     (* ram_style = "block", no_rw_check *) logic [31:0] slot_store [8];
 
     logic [3:0]  slot_valid;
@@ -164,7 +163,8 @@ module host_protocol (
 
     assign write_first    = {1'b0, argument[19:0]};
     assign write_end      = write_first + {12'b0, count[8:0]};
-    assign writes_shadow  = write_first[20:18] == 0 && (write_end[20:17] != 0 || (write_end[16] && write_end[15:0] != 0));
+    assign writes_shadow  = write_first[20:18] == 0
+                            && (write_end[20:17] != 0 || (write_end[16] && write_end[15:0] != 0));
     assign writes_command = write_first[20:2] == 0 && write_first[1:0] != 2'd3
                             && (write_end[20:2] != 0 || write_end[1:0] == 2'd3);
 
@@ -186,9 +186,8 @@ module host_protocol (
     // Register the verdict, which FINISH uses at least two cycles after the last range word
     always_ff @(posedge clk) readout_ok <= range_ok;
 
-    // Answer header from the held request fields
-    // The request fields, the slot RAM and the session registers stay still from SEND until the ack, because no
-    // request is taken meanwhile, so the mem_clk side reads the header and destination straight from them.
+    // Answer header and destination. mem_clk reads them straight from the request's registers, the slot
+    // RAM and the session registers, which stay still from SEND until the ack because no request is taken.
     logic       answer_open, answer_copy;
     logic [2:0] answer_status;
     logic [8:0] answer_count;
@@ -295,7 +294,8 @@ module host_protocol (
                     early_index  <= '0;
                     send_needed  <= 1'b0;
                     early_total  <= opcode == OP_READOUT ? 2'd2
-                                  : opcode == OP_WRITE   ? (count[15:2] != 0 || count[1:0] == 2'd3 ? 2'd3 : count[1:0]) : 2'd0;
+                                  : opcode == OP_WRITE   ? (count[15:2] != 0 || count[1:0] == 2'd3 ? 2'd3 : count[1:0])
+                                  : 2'd0;
                     if (!header_ok)
                         state <= seen_last ? HEADER : DRAIN;
                     else if (opcode == OP_WRITE || opcode == OP_READOUT)
@@ -342,13 +342,13 @@ module host_protocol (
                     end else if (!judged_session) begin
                         answer_status <= STATUS_STALE;
                         send_needed   <= 1'b1;
-                        state               <= seen_last ? SEND : DRAIN;
+                        state         <= seen_last ? SEND : DRAIN;
                     end else begin
                         host_alive <= 1'b1;
                         if (judged_in_order && busy) begin
                             answer_status <= STATUS_BUSY;
                             send_needed   <= 1'b1;
-                            state               <= seen_last ? SEND : DRAIN;
+                            state         <= seen_last ? SEND : DRAIN;
                         end else if (judged_in_order) begin
                             state <= EXECUTE;
                         end else if (judged_copy) begin
@@ -424,8 +424,8 @@ module host_protocol (
                     answer_status <= opcode == OP_READOUT && !readout_ok ? STATUS_ERROR : STATUS_OK;
                     answer_count  <= opcode == OP_READ ? count[8:0] : 9'd0;
                     desc_readout  <= opcode == OP_READOUT && readout_ok;
-                    send_needed  <= 1'b1;
-                    state        <= STORE;
+                    send_needed   <= 1'b1;
+                    state         <= STORE;
                 end
 
                 STORE: state <= seen_last ? SEND : DRAIN;
