@@ -159,11 +159,22 @@ seed 2 of `ooc-eth` failed eth_rx_clk at 131.87 MHz on the load enable of
 the allocation needs a smaller design of the readout planner and of the MAC
 header paths, not further local changes.
 
-The figure of the whole image, which is the one that counts, was not
-measured here. A counter read now leaves the counter EBR's output in the ack
+In the whole image (`make budget` on 8bdec40, the other units as on
+44e75e1) the two units take 3,923 LUT4, 531 CCU2C and 19 DPR16X4, which is
+5,099 LUT4-eq against the 5,859 (5,613 and 41 DPR16X4) of 05f25ee, and the
+image packs to 72,639 TRELLIS_COMB (86.85%) against 73,370:
+
+```
+budget: Ethernet MAC and protocol               3923    531      19    4985    4000  OVER by 985
+budget: MISS (listed) packed TRELLIS_COMB 72639 of 83640 (86.85%) is over the ceiling of 62730 (75%) by 9909; listed at 73370
+```
+
+The `total` column of that listing counts each CCU2C twice but leaves the
+DPR16X4 out. A counter read now leaves the counter EBR's output in the ack
 cycle and passes one LUT on its way to `bus_rdata`, so in the image the path
-from that EBR into the register block's read multiplexer is new and was not
-timed. Out of context the output port is not timed.
+from that EBR into the register block's read multiplexer is new. No place and
+route of the image was run, so it was not timed. Out of context the output
+port is not timed.
 
 Behaviour that changed where no other unit sees it: an answer leaves one
 solve_clk cycle later (the STORE state), a readout command is checked one
@@ -192,4 +203,4 @@ check_budget: FAIL 5158 LUT4-eq against 4000
 check_budget: PASS 12 DP16KD against 12
 ```
 
-Not run: the in-image synthesis and place and route.
+Not run: place and route of the whole image.
