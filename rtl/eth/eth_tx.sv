@@ -55,10 +55,8 @@ module eth_tx
     logic        arp_synced, echo_synced, arp_pending, echo_pending, udp_waiting;
     logic [47:0] dst_mac;
     logic [31:0] dst_ip;
-    logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, header_checksum;
-    logic [17:0] sum_fixed, sum_address, our_sum;
-    logic [19:0] sum_all;
-    logic [16:0] sum_folded;
+    logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, sum_term;
+    logic [19:0] ip_sum;
 
     logic        in_body;
     logic [31:0] body_word, held_word;
@@ -94,7 +92,7 @@ module eth_tx
     end
 
     assign fifo_take    = !broken && !fifo_rst
-                          && ((state == PREAMBLE && kind == KIND_UDP && count < 4'd4) || (advance && kind == KIND_UDP));
+                          && ((state == PREAMBLE && kind == KIND_UDP && count[3:2] == 2'd0) || (advance && kind == KIND_UDP));
     assign echo_address = advance && kind == KIND_ICMP ? echo_index + 9'd1 : echo_index;
 
     // Byte source of the next line byte, registered so the byte mux sees only a source code and the position
@@ -102,7 +100,7 @@ module eth_tx
         FROM_ZERO, FROM_CONSTANT, FROM_BODY, FROM_DST_MAC, FROM_OUR_MAC, FROM_OUR_IP, FROM_DST_IP, FROM_WORD
     } source_t;
 
-    source_t     source, source_q, source_r;
+    source_t     source, source_q;
     logic [7:0]  constant, constant_q, constant_r, body_byte_q, body_byte_r;
     logic [2:0]  mac_index, word_index;
     logic        icmp_q;
@@ -191,21 +189,22 @@ module eth_tx
         endcase
     end
 
+    // Clear every field byte but the chosen one, so the last stage is an OR instead of a multiplexer.
+    // The constant is already 0 unless it is the source.
     always_ff @(posedge clk) begin
-        source_r    <= source_q;
-        constant_r  <= constant_q;
-        body_byte_r <= body_byte_q;
+        constant_r   <= constant_q;
+        body_byte_r  <= source_q == FROM_BODY ? body_byte_q : 8'h00;
+        dst_mac_byte <= source_q == FROM_DST_MAC ? dst_mac[8*(5-32'(mac_index)) +: 8] : 8'h00;
+        our_mac_byte <= source_q == FROM_OUR_MAC ? our_mac[8*(5-32'(mac_index)) +: 8] : 8'h00;
+        our_ip_byte  <= source_q == FROM_OUR_IP ? our_ip[8*(3-32'(our_ip_index)) +: 8] : 8'h00;
+        dst_ip_byte  <= source_q == FROM_DST_IP ? dst_ip[8*(3-32'(dst_ip_index)) +: 8] : 8'h00;
 
-        dst_mac_byte <= dst_mac[8*(5-32'(mac_index)) +: 8];
-        our_mac_byte <= our_mac[8*(5-32'(mac_index)) +: 8];
-        our_ip_byte  <= our_ip[8*(3-32'(our_ip_index)) +: 8];
-        dst_ip_byte  <= dst_ip[8*(3-32'(dst_ip_index)) +: 8];
-
-        case (word_index)
+        if (source_q != FROM_WORD) word_byte <= 8'h00;
+        else case (word_index)
             3'd0:    word_byte <= ip_total[15:8];
             3'd1:    word_byte <= ip_total[7:0];
-            3'd2:    word_byte <= header_checksum[15:8];
-            3'd3:    word_byte <= header_checksum[7:0];
+            3'd2:    word_byte <= ~ip_sum[15:8];
+            3'd3:    word_byte <= ~ip_sum[7:0];
             3'd4:    word_byte <= icmp_q ? reply_checksum[15:8] : dst_port[15:8];
             3'd5:    word_byte <= icmp_q ? reply_checksum[7:0] : dst_port[7:0];
             3'd6:    word_byte <= udp_length[15:8];
@@ -213,18 +212,7 @@ module eth_tx
         endcase
     end
 
-    always_comb begin
-        case (source_r)
-            FROM_CONSTANT: next_byte = constant_r;
-            FROM_BODY:     next_byte = body_byte_r;
-            FROM_DST_MAC:  next_byte = dst_mac_byte;
-            FROM_OUR_MAC:  next_byte = our_mac_byte;
-            FROM_OUR_IP:   next_byte = our_ip_byte;
-            FROM_DST_IP:   next_byte = dst_ip_byte;
-            FROM_WORD:     next_byte = word_byte;
-            default:       next_byte = 8'h00;
-        endcase
-    end
+    assign next_byte = constant_r | body_byte_r | dst_mac_byte | our_mac_byte | our_ip_byte | dst_ip_byte | word_byte;
 
     // Frame sequence
     always_ff @(posedge clk) begin
@@ -322,15 +310,8 @@ module eth_tx
                             default: ;
                         endcase
                     end
-                    if (count == 4'd5) begin
-                        sum_fixed   <= 18'h4500 + 18'h4000 + {2'd0, 8'd64, kind == KIND_UDP ? 8'd17 : 8'd1}
-                                       + {2'd0, ip_total};
-                        sum_address <= our_sum + {2'd0, dst_ip[31:16]} + {2'd0, dst_ip[15:0]};
-                    end
-                    if (count == 4'd6) sum_all <= {2'd0, sum_fixed} + {2'd0, sum_address};
                     if (count == 4'd7) begin
-                        sum_folded <= {1'b0, sum_all[15:0]} + {13'd0, sum_all[19:16]};
-                        frame_last <= data_last < 11'd59 ? 11'd59 : data_last;
+                        frame_last <= below(16'(data_last), 16'd59) ? 11'd59 : data_last;
                         data_open  <= 1'b1;
                         position   <= '0;
                         state      <= FRAME;
@@ -339,7 +320,6 @@ module eth_tx
 
                 FRAME: begin
                     position <= position + 11'd1;
-                    if (position == 11'd0) header_checksum <= ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
                     if (in_body) lane <= lane + 2'd1;
                     if (advance && kind == KIND_ICMP) echo_index <= echo_index + 9'd1;
                     if (position == data_last) data_open <= 1'b0;
@@ -370,7 +350,25 @@ module eth_tx
         else if (fifo_rst && kind == KIND_UDP && state != GAP)         broken <= 1'b1;
     end
 
-    always_ff @(posedge clk) our_sum <= {2'd0, our_ip[31:16]} + {2'd0, our_ip[15:0]};
+    // IP header checksum, one term a cycle through the preamble and folded twice at its end. The
+    // constant holds version, length, flags, TTL and protocol. The UDP terms arrive by count 4.
+    always_comb begin
+        case (count)
+            4'd1:    sum_term = our_ip[31:16];
+            4'd2:    sum_term = our_ip[15:0];
+            4'd3:    sum_term = dst_ip[31:16];
+            4'd4:    sum_term = dst_ip[15:0];
+            4'd5:    sum_term = ip_total;
+            default: sum_term = {12'd0, ip_sum[19:16]};
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (state == PREAMBLE) begin
+            if (count == 4'd0) ip_sum <= kind == KIND_UDP ? 20'h0C511 : 20'h0C501;
+            else ip_sum <= (count[2:1] == 2'b11 ? {4'd0, ip_sum[15:0]} : ip_sum) + {4'd0, sum_term};
+        end
+    end
 
     // Frame check sequence and output register
     always_ff @(posedge clk) begin

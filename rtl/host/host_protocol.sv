@@ -68,7 +68,7 @@ module host_protocol (
 
     typedef enum logic [3:0] {
         HEADER, CHECK, PREREAD, DECIDE, EXECUTE, READ_ISSUE, READ_WAIT,
-        WRITE_ISSUE, WRITE_WAIT, FINISH, DRAIN, SEND, SEND_WAIT
+        WRITE_ISSUE, WRITE_WAIT, FINISH, STORE, DRAIN, SEND, SEND_WAIT
     } state_t;
     state_t state;
 
@@ -99,17 +99,22 @@ module host_protocol (
     logic [31:0] open_tag;
     logic [15:0] session_counter;
 
-    // Stored answer headers, one per slot q mod 4, in distributed RAM. The slot index is
-    // bits 1..0 of the sequence, so only bits 15..2 are kept.
+    // Stored answer headers, one per slot q mod 4, as two block RAM words: the argument, and bits 15..2
+    // of the sequence with the opcode, error flag and count. The slot is addressed from the arriving
+    // sequence word, so the slow RAM output can be held a cycle before the compare and still be judged
+    // in CHECK. The argument word is read from CHECK on.
+    (* ram_style = "block", no_rw_check *) logic [31:0] slot_store [8];
+
     logic [3:0]  slot_valid;
-    logic [58:0] slot_header [4];
-    logic [13:0] slot_sequence;
+    logic [31:0] slot_word, slot_argument;
+    logic [26:0] slot_held;
+    logic [1:0]  slot_read;
+    logic        slot_match;
     logic [2:0]  slot_opcode;
     logic        slot_error;
-    logic [31:0] slot_argument;
     logic [8:0]  slot_count;
 
-    assign {slot_sequence, slot_opcode, slot_error, slot_argument, slot_count} = slot_header[sequence_number[1:0]];
+    assign slot_argument = slot_word;
 
     // Execution
     logic [1:0]  slot;
@@ -120,19 +125,23 @@ module host_protocol (
     // Judge the received header, the count against the length as the count arrives
     logic        opcode_known, count_fits, length_ok, header_ok;
     logic [15:0] arriving_count;
-    logic [16:0] write_length;
+    logic [10:0] write_length;
     logic [8:0]  final_index;
 
+    // Compare with constants bit by bit, so that no carry chain is built for them
+    logic count_small;
+
     assign arriving_count = rx_data[31:16];
-    assign write_length   = 17'd16 + {arriving_count[14:0], 2'b00};
+    assign count_small    = arriving_count[15:9] == 0 && (!arriving_count[8] || arriving_count[7:0] == 0);
+    assign write_length   = 11'd16 + {arriving_count[8:0], 2'b00};
     assign opcode_known   = opcode == OP_OPEN || opcode == OP_READ || opcode == OP_WRITE || opcode == OP_READOUT;
 
     always_comb begin
         case (opcode)
             OP_OPEN:    count_fits = arriving_count == 0 && length == 16'd16;
-            OP_READ:    count_fits = arriving_count != 0 && arriving_count <= 16'd256 && length == 16'd16;
-            OP_WRITE:   count_fits = arriving_count != 0 && arriving_count <= 16'd256
-                                     && {1'b0, length} == write_length;
+            OP_READ:    count_fits = arriving_count != 0 && count_small && length == 16'd16;
+            OP_WRITE:   count_fits = arriving_count != 0 && count_small
+                                     && length[15:11] == 0 && length[10:0] == write_length;
             OP_READOUT: count_fits = arriving_count == 16'd2 && length == 16'd24;
             default:    count_fits = 1'b0;
         endcase
@@ -146,7 +155,7 @@ module host_protocol (
 
     assign distance = sequence_number - expected;
     assign in_order = distance == 16'd0;
-    assign recent   = distance >= 16'hFFFC;
+    assign recent   = &distance[15:2];
 
     // Refuse shadow writes and swap requests while a swap is pending
     logic [20:0] write_first, write_end;
@@ -154,8 +163,10 @@ module host_protocol (
 
     assign write_first    = {1'b0, argument[19:0]};
     assign write_end      = write_first + {12'b0, count[8:0]};
-    assign writes_shadow  = write_first <= 21'h3FFFF && write_end > 21'h10000;
-    assign writes_command = write_first <= 21'h2 && write_end > 21'h2;
+    assign writes_shadow  = write_first[20:18] == 0
+                            && (write_end[20:17] != 0 || (write_end[16] && write_end[15:0] != 0));
+    assign writes_command = write_first[20:2] == 0 && write_first[1:0] != 2'd3
+                            && (write_end[20:2] != 0 || write_end[1:0] == 2'd3);
 
     // Judge the header in CHECK, which is at least a cycle before DECIDE, so the decision
     // takes registered terms only
@@ -166,17 +177,47 @@ module host_protocol (
 
     // Check a readout range against the size of the SDRAM
     logic [26:0] readout_end;
-    logic        readout_ok;
+    logic        readout_ok, range_ok;
 
     assign readout_end = {2'b0, early[0][24:0]} + {1'b0, early[1][25:0]};
-    assign readout_ok  = early[1] != 0 && early[0][31:25] == 0 && early[1][31:26] == 0
-                         && readout_end <= 27'h200_0000;
+    assign range_ok    = early[1] != 0 && early[0][31:25] == 0 && early[1][31:26] == 0
+                         && !readout_end[26] && (!readout_end[25] || readout_end[24:0] == 0);
 
-    // Store the answer header
-    always_ff @(posedge clk)
-        if (state == FINISH)
-            slot_header[slot] <= {sequence_number[15:2], opcode[2:0], opcode == OP_READOUT && !readout_ok,
-                                  argument, opcode == OP_READ ? count[8:0] : 9'd0};
+    // Register the verdict, which FINISH uses at least two cycles after the last range word
+    always_ff @(posedge clk) readout_ok <= range_ok;
+
+    // Answer header and destination. mem_clk reads them straight from the request's registers, the slot
+    // RAM and the session registers, which stay still from SEND until the ack because no request is taken.
+    logic       answer_open, answer_copy;
+    logic [2:0] answer_status;
+    logic [8:0] answer_count;
+
+    assign desc_header = {MAGIC, 5'b10000, answer_copy ? slot_opcode : opcode[2:0],
+                          5'd0, answer_copy ? (slot_error ? STATUS_ERROR : STATUS_OK) : answer_status,
+                          answer_open ? session_id : session, answer_open ? open_first : sequence_number,
+                          answer_copy ? slot_argument : argument,
+                          7'd0, desc_words, 16'd0};
+    assign desc_words  = answer_copy ? slot_count : answer_count;
+    assign desc_slot   = slot;
+    assign desc_mac    = source_mac;
+    assign desc_ip     = source_ip;
+    assign desc_port   = source_port;
+    assign desc_record = argument;
+    assign desc_offset = early[0][24:0];
+    assign desc_length = early[1][25:0];
+
+    assign slot_read = state == HEADER && header_index == 2'd1 ? rx_data[1:0] : sequence_number[1:0];
+
+    // Store the answer header, the argument in FINISH and the rest in STORE
+    always_ff @(posedge clk) begin
+        slot_word  <= slot_store[{slot_read, state != HEADER}];
+        slot_held  <= slot_word[26:0];
+        slot_match <= slot_held[26:13] == sequence_number[15:2];
+        if (state == FINISH || state == STORE)
+            slot_store[{slot, state == FINISH}] <= state == FINISH ? argument
+                : {5'd0, sequence_number[15:2], opcode[2:0], opcode == OP_READOUT && !readout_ok,
+                   opcode == OP_READ ? count[8:0] : 9'd0};
+    end
 
     // Receive, judge and execute one request at a time
     assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN
@@ -242,7 +283,10 @@ module host_protocol (
                     judged_session  <= session_open && session == session_id;
                     judged_in_order <= in_order;
                     judged_copy     <= recent && slot_valid[sequence_number[1:0]]
-                                       && slot_sequence == sequence_number[15:2];
+                                       && slot_match;
+                    slot_opcode     <= slot_held[12:10];
+                    slot_error      <= slot_held[9];
+                    slot_count      <= slot_held[8:0];
                     judged_shadow   <= writes_shadow;
                     judged_command  <= writes_command;
                     final_index     <= count[8:0] - 1'b1;
@@ -250,7 +294,8 @@ module host_protocol (
                     early_index  <= '0;
                     send_needed  <= 1'b0;
                     early_total  <= opcode == OP_READOUT ? 2'd2
-                                  : opcode == OP_WRITE   ? (count > 16'd2 ? 2'd3 : count[1:0]) : 2'd0;
+                                  : opcode == OP_WRITE   ? (count[15:2] != 0 || count[1:0] == 2'd3 ? 2'd3 : count[1:0])
+                                  : 2'd0;
                     if (!header_ok)
                         state <= seen_last ? HEADER : DRAIN;
                     else if (opcode == OP_WRITE || opcode == OP_READOUT)
@@ -274,20 +319,16 @@ module host_protocol (
                     slot         <= sequence_number[1:0];
                     word_index   <= '0;
                     word_address <= argument[19:0];
-                    desc_slot    <= sequence_number[1:0];
-                    desc_words   <= '0;
-                    desc_readout <= 1'b0;
-                    desc_mac     <= source_mac;
-                    desc_ip      <= source_ip;
-                    desc_port    <= source_port;
-                    desc_header  <= {MAGIC, opcode | 8'h80, 8'd0, session, sequence_number, argument, 32'd0};
+                    desc_readout  <= 1'b0;
+                    answer_open   <= opcode == OP_OPEN;
+                    answer_copy   <= 1'b0;
+                    answer_status <= STATUS_OK;
+                    answer_count  <= '0;
 
                     if (opcode == OP_OPEN) begin
                         host_alive  <= 1'b1;
                         send_needed <= 1'b1;
-                        if (session_open && argument == open_tag) begin
-                            desc_header <= {MAGIC, 8'h81, 8'd0, session_id, open_first, open_tag, 32'd0};
-                        end else begin
+                        if (!(session_open && argument == open_tag)) begin
                             // Skip session number 0, which open requests carry
                             session_counter <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1;
                             session_id      <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1;
@@ -296,28 +337,22 @@ module host_protocol (
                             open_first      <= sequence_number;
                             expected        <= sequence_number;
                             slot_valid      <= '0;
-                            desc_header     <= {MAGIC, 8'h81, 8'd0,
-                                                session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1,
-                                                sequence_number, argument, 32'd0};
                         end
                         state <= seen_last ? SEND : DRAIN;
                     end else if (!judged_session) begin
-                        desc_header[103:96] <= {5'd0, STATUS_STALE};
-                        send_needed         <= 1'b1;
-                        state               <= seen_last ? SEND : DRAIN;
+                        answer_status <= STATUS_STALE;
+                        send_needed   <= 1'b1;
+                        state         <= seen_last ? SEND : DRAIN;
                     end else begin
                         host_alive <= 1'b1;
                         if (judged_in_order && busy) begin
-                            desc_header[103:96] <= {5'd0, STATUS_BUSY};
-                            send_needed         <= 1'b1;
-                            state               <= seen_last ? SEND : DRAIN;
+                            answer_status <= STATUS_BUSY;
+                            send_needed   <= 1'b1;
+                            state         <= seen_last ? SEND : DRAIN;
                         end else if (judged_in_order) begin
                             state <= EXECUTE;
                         end else if (judged_copy) begin
-                            desc_header <= {MAGIC, 5'b10000, slot_opcode,
-                                            5'd0, slot_error ? STATUS_ERROR : STATUS_OK, session_id, sequence_number,
-                                            slot_argument, 7'd0, slot_count, 16'd0};
-                            desc_words  <= slot_count;
+                            answer_copy <= 1'b1;
                             send_needed <= 1'b1;
                             state       <= seen_last ? SEND : DRAIN;
                         end else begin
@@ -386,18 +421,14 @@ module host_protocol (
                     slot_valid[slot] <= 1'b1;
                     expected         <= expected + 1'b1;
 
-                    desc_header  <= {MAGIC, opcode | 8'h80,
-                                     5'd0, (opcode == OP_READOUT && !readout_ok) ? STATUS_ERROR : STATUS_OK,
-                                     session_id, sequence_number, argument,
-                                     opcode == OP_READ ? count : 16'd0, 16'd0};
-                    desc_words   <= opcode == OP_READ ? count[8:0] : 9'd0;
-                    desc_readout <= opcode == OP_READOUT && readout_ok;
-                    desc_record  <= argument;
-                    desc_offset  <= early[0][24:0];
-                    desc_length  <= early[1][25:0];
-                    send_needed  <= 1'b1;
-                    state        <= seen_last ? SEND : DRAIN;
+                    answer_status <= opcode == OP_READOUT && !readout_ok ? STATUS_ERROR : STATUS_OK;
+                    answer_count  <= opcode == OP_READ ? count[8:0] : 9'd0;
+                    desc_readout  <= opcode == OP_READOUT && readout_ok;
+                    send_needed   <= 1'b1;
+                    state         <= STORE;
                 end
+
+                STORE: state <= seen_last ? SEND : DRAIN;
 
                 DRAIN: if (rx_valid && rx_last) state <= send_needed ? SEND : HEADER;
 

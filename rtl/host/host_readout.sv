@@ -64,7 +64,7 @@ module host_readout #(
     assign wr_data   = '0;
 
     typedef enum logic [4:0] {
-        IDLE, PROBE, PROBE_WAIT, ADDRESS, PLAN, ROOM, MEASURE, SPLIT, BEFORE, BEFORE_WAIT, ISSUE,
+        IDLE, PROBE, PROBE_ISSUE, PROBE_WAIT, ADDRESS, PLAN, ROOM, MEASURE, SPLIT, BEFORE, BEFORE_WAIT, ISSUE,
         AFTER, AFTER_WAIT, RECEIVE, COMMIT, DRAINING
     } state_t;
     state_t state;
@@ -101,9 +101,9 @@ module host_readout #(
     localparam int BLOCKS = BUFFER_WORDS / 512;
 
     logic [BLOCKS-1:0][31:0] block_data, block_held;
-    logic [1:0]              read_block, held_block;
+    logic [1:0]              read_block;
     logic [10:0] write_pointer, read_pointer;
-    logic [10:0] buffer_used;
+    logic [10:0] buffer_free;
     logic [8:0]  skip_left;
     logic        read_step;
     logic [10:0] received;
@@ -146,14 +146,26 @@ module host_readout #(
         end
     end
 
-    localparam logic [1:0] LAST_BLOCK = 2'(BUFFER_WORDS / 512 - 1);
-
-    function automatic logic [10:0] advance(input logic [10:0] pointer);
-        if (pointer[8:0] != 9'h1FF) return pointer + 1'b1;
-        return {pointer[10:9] == LAST_BLOCK ? 2'd0 : pointer[10:9] + 1'b1, 9'd0};
+    // Words of the next frame, the rest of the range up to a whole frame. The high bits are tested apart
+    // from the low nine, so no 26-bit comparator is built.
+    function automatic logic [8:0] frame_cut(input logic [25:0] words);
+        return words[25:9] != 0 || words[8:0] > 9'(FRAME_WORDS) ? 9'(FRAME_WORDS) : words[8:0];
     endfunction
 
-    assign read_step = word_read || skip_left != 0;
+    localparam logic [1:0] LAST_BLOCK = 2'(BUFFER_WORDS / 512 - 1);
+
+    // Step the word in its block, and the block at the block end
+    function automatic logic [10:0] advance(input logic [10:0] pointer);
+        logic [1:0] block;
+        block = pointer[10:9] == LAST_BLOCK ? 2'd0 : pointer[10:9] + 2'd1;
+        return {&pointer[8:0] ? block : pointer[10:9], pointer[8:0] + 9'd1};
+    endfunction
+
+    assign read_step    = word_read || skip_left != 0;
+    assign check_record = record;
+
+    // The record manager reads the offset while the check runs, and the position moves only at check_done
+    assign check_offset = check_position;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -165,7 +177,7 @@ module host_readout #(
             head_frame     <= '0;
             write_pointer  <= '0;
             read_pointer   <= '0;
-            buffer_used    <= '0;
+            buffer_free    <= 11'(BUFFER_WORDS);
             skip_left      <= '0;
             received       <= '0;
             frame_complete <= '0;
@@ -178,7 +190,7 @@ module host_readout #(
                     next_offset <= start_offset;
                     range_left  <= start_length;
                     plan_left   <= start_length;
-                    next_frame_words <= start_length > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : start_length[8:0];
+                    next_frame_words <= frame_cut(start_length);
                     frame_left  <= '0;
                     push_offset <= start_offset;
                     state       <= PROBE;
@@ -186,11 +198,14 @@ module host_readout #(
 
                 // Learn where the record starts in the SDRAM
                 PROBE: begin
-                    check_valid  <= 1'b1;
-                    check_record <= record;
-                    check_offset <= next_offset;
-                    check_words  <= 11'd1;
-                    state        <= PROBE_WAIT;
+                    check_position <= next_offset;
+                    check_words    <= 11'd1;
+                    state          <= PROBE_ISSUE;
+                end
+
+                PROBE_ISSUE: begin
+                    check_valid <= 1'b1;
+                    state       <= PROBE_WAIT;
                 end
 
                 PROBE_WAIT: if (check_done) begin
@@ -212,7 +227,7 @@ module host_readout #(
                 end
 
                 // Wait for room in the buffer and in the frame ring
-                ROOM: if (frames_open <= 4'(FRAMES - PIECES) && 11'(BUFFER_WORDS) - buffer_used >= command_words)
+                ROOM: if (frames_open <= 4'(FRAMES - PIECES) && buffer_free >= command_words)
                     state <= MEASURE;
 
                 MEASURE: begin
@@ -236,7 +251,7 @@ module host_readout #(
                     command_left                  <= command_left - {2'b0, split_words};
                     if (split_first) begin
                         plan_left        <= plan_rest;
-                        next_frame_words <= plan_rest > 26'(FRAME_WORDS) ? 9'(FRAME_WORDS) : plan_rest[8:0];
+                        next_frame_words <= frame_cut(plan_rest);
                     end
                     if (split_last) plan_frame <= plan_frame + 1'b1;
                     state <= MEASURE;
@@ -250,8 +265,6 @@ module host_readout #(
                 // Check every piece before the read command and again after it
                 BEFORE, AFTER: begin
                     check_valid  <= 1'b1;
-                    check_record <= record;
-                    check_offset <= check_position;
                     check_words  <= {2'b0, piece_words[piece_index]};
                     state        <= state == BEFORE ? BEFORE_WAIT : AFTER_WAIT;
                 end
@@ -312,9 +325,9 @@ module host_readout #(
             end
 
             // Reserve buffer room at the command, free it as words leave
-            buffer_used <= buffer_used
-                           + ((state == ISSUE && cmd_valid && cmd_ready) ? command_words : 11'd0)
-                           - (read_step ? 11'd1 : 11'd0);
+            buffer_free <= buffer_free
+                           - ((state == ISSUE && cmd_valid && cmd_ready) ? command_words : 11'd0)
+                           + (read_step ? 11'd1 : 11'd0);
             if (read_step) read_pointer <= advance(read_pointer);
             if (skip)      skip_left <= head_words;
             else if (skip_left != 0) skip_left <= skip_left - 1'b1;
@@ -363,12 +376,15 @@ module host_readout #(
         end
     end
 
+    // Keep only the chosen block's word in its holding register, so the blocks meet in an OR
     always_ff @(posedge clk) begin
-        block_held <= block_data;
+        for (int b = 0; b < BLOCKS; b++) block_held[b] <= read_block == 2'(b) ? block_data[b] : 32'd0;
         read_block <= read_pointer[10:9];
-        held_block <= read_block;
     end
 
-    assign word_data = block_held[held_block];
+    always_comb begin
+        word_data = '0;
+        for (int b = 0; b < BLOCKS; b++) word_data |= block_held[b];
+    end
 
 endmodule

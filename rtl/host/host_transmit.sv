@@ -78,15 +78,20 @@ module host_transmit (
 
     // Output queue, refilled through three stages: the block RAM read, a register straight
     // after the block RAM output, which is slow, and the source selection.
-    logic [3:0][33:0] queue;
+    (* ram_style = "distributed" *) logic [33:0] queue [4];
     logic [1:0]       queue_head, queue_tail;
     logic [2:0]       queue_count;
-    logic [1:0]       in_flight, flight_header, flight_answer, flight_first, flight_last;
+    logic [1:0]       in_flight, flight_first, flight_last;
+    logic             flight_header, flight_answer;
     logic [1:0][31:0] flight_word;
     logic [31:0]      answer_held;
+    logic             data_select;
     logic             staged;
     logic [33:0]      staged_word;
     logic             issue, pop;
+
+    always_ff @(posedge clk)
+        if (staged) queue[queue_tail] <= staged_word;
 
     assign pop      = tx_valid && tx_ready;
     assign tx_valid = queue_count != 0;
@@ -107,6 +112,12 @@ module host_transmit (
     assign answer_read    = issue && position == 4'd4;
     assign answer_address = {slot, index[7:0]};
     assign word_read      = issue && position == 4'd4 && !from_answer;
+
+    logic       answer_next;
+    logic [8:0] next_words;
+
+    assign answer_next = req_synced && !answered && !(desc_readout && readout_busy);
+    assign next_words  = answer_next ? desc_words : frame_count;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -135,15 +146,12 @@ module host_transmit (
                 IDLE: begin
                     position <= '0;
                     index    <= '0;
-                    if (req_synced && !answered && !(desc_readout && readout_busy)) begin
-                        words       <= desc_words;
-                        last_index  <= desc_words - 1'b1;
+                    if (answer_next) begin
                         slot        <= desc_slot;
                         from_answer <= 1'b1;
                         tx_dst_mac  <= desc_mac;
                         tx_dst_ip   <= desc_ip;
                         tx_dst_port <= desc_port;
-                        tx_length   <= 16'd16 + {5'd0, desc_words, 2'b00};
                         state       <= ANSWER;
 
                         // Take the range and stamp of a readout with its answer, the previous one has ended
@@ -158,15 +166,17 @@ module host_transmit (
                             data_sequence  <= answer_header[2][15:0];
                         end
                     end else if (frame_valid && !frame_done) begin
-                        words       <= frame_count;
-                        last_index  <= frame_count - 1'b1;
                         from_answer <= 1'b0;
                         tx_dst_mac  <= data_mac;
                         tx_dst_ip   <= data_ip;
                         tx_dst_port <= data_port;
-                        tx_length   <= 16'd16 + {5'd0, frame_count, 2'b00};
                         state       <= DATA;
                     end
+
+                    // Size the frame from whichever source goes next, four header words and the data words
+                    words      <= next_words;
+                    last_index <= next_words - 1'b1;
+                    tx_length  <= {5'd0, next_words + 9'd4, 2'b00};
                 end
 
                 default: if (issue) begin
@@ -193,27 +203,23 @@ module host_transmit (
             // Read the word issued, hold the block RAM output, then select the source
             in_flight <= {in_flight[0], issue};
             if (issue) begin
-                flight_header[0] <= position != 4'd4;
-                flight_answer[0] <= from_answer;
+                flight_header <= position != 4'd4;
+                flight_answer <= from_answer;
                 flight_word[0]   <= from_answer ? answer_header[3 - position[1:0]] : data_header[3 - position[1:0]];
                 flight_first[0]  <= position == 4'd0;
                 flight_last[0]   <= final_word;
             end
-            flight_header[1] <= flight_header[0];
-            flight_answer[1] <= flight_answer[0];
-            flight_word[1]   <= flight_word[0];
+            flight_word[1]   <= flight_header ? flight_word[0] : 32'd0;
             flight_first[1]  <= flight_first[0];
             flight_last[1]   <= flight_last[0];
-            answer_held      <= answer_data;
+            answer_held      <= flight_answer && !flight_header ? answer_data : 32'd0;
+            data_select      <= !flight_answer && !flight_header;
 
             staged <= in_flight[1];
             if (in_flight[1])
                 staged_word <= {flight_first[1], flight_last[1],
-                                flight_header[1] ? flight_word[1] : flight_answer[1] ? answer_held : word_data};
-            if (staged) begin
-                queue[queue_tail] <= staged_word;
-                queue_tail        <= queue_tail + 1'b1;
-            end
+                                flight_word[1] | answer_held | (data_select ? word_data : 32'd0)};
+            if (staged) queue_tail <= queue_tail + 1'b1;
             queue_count <= queue_count + (staged ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
             if (pop) queue_head <= queue_head + 1'b1;
         end
