@@ -54,7 +54,8 @@ module scope_select (
     logic snapshot;
     logic set_before;
     logic take_stream;
-    logic [1:0] pass_due;
+    logic [2:0] pass_due;
+    logic       pass_parity;
     logic [15:0] slow_count;
     logic [15:0] node_wanted;
 
@@ -69,7 +70,7 @@ module scope_select (
         end else if (substep_phase == SNAPSHOT_PHASE) begin
             set_before  <= snapshot;
             take_stream <= snapshot && step_valid;
-            pass_due    <= {pass_due[0], snapshot};
+            pass_due    <= {pass_due[1:0], snapshot};
             if (step_valid)
                 slow_count <= step_restart ? 16'd0 : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
         end
@@ -114,19 +115,63 @@ module scope_select (
                 duty_bank[e][stream_parity] <= export_duty[e];
     end
 
-    logic [31:0] engine_read [4][4];
-    logic [2:0]  engine_address;
+    // Delay lane j of each engine by 4j cycles, so the four lanes of a stream reach the engine's
+    // block RAM one word per cycle, in 16 cycles from beat 0
+    logic [3:0]        stream_take;
+    logic [3:0][31:0]  engine_read;
+    logic              engine_kind_d;
+    logic [5:0]        index_d;
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
-        for (genvar j = 0; j < 4; j++) begin : g_lane
-            logic [31:0] bank [8];
+        logic [12:0]      line_valid;
+        logic [12:0][2:0] line_slot;
+        logic [3:0][31:0] tap;
+        logic             write_enable;
+        logic [4:0]       write_address;
+
+        assign stream_take[e] = export_valid[e] && (export_beat[e] == 2'd0 ? take_stream : stream_open[e]);
+
+        always_ff @(posedge clk) begin
+            line_valid <= {line_valid[11:0], !rst && stream_take[e]};
+            line_slot  <= {line_slot[11:0], stream_parity, export_beat[e]};
+        end
+
+        always_ff @(posedge clk) begin
+            tap[0] <= stream_take[e] ? export_word[e][0] : 32'd0;
+        end
+
+        for (genvar j = 1; j < 4; j++) begin : g_lane
+            logic [4*j-1:0][31:0] line;
 
             always_ff @(posedge clk) begin
-                if (export_valid[e] && (export_beat[e] == 2'd0 ? take_stream : stream_open[e]))
-                    bank[{stream_parity, export_beat[e]}] <= export_word[e][j];
+                line[0] <= export_word[e][j];
+                for (int k = 1; k < 4 * j; k++) line[k] <= line[k-1];
+                tap[j] <= line_valid[4*j-1] ? line[4*j-1] : 32'd0;
             end
+        end
 
-            assign engine_read[e][j] = bank[engine_address];
+        // Address each word by slot {parity, beat} and lane, which is {parity, state index}
+        always_comb begin
+            write_enable  = 1'b1;
+            if (line_valid[0])       write_address = {line_slot[0], 2'd0};
+            else if (line_valid[4])  write_address = {line_slot[4], 2'd1};
+            else if (line_valid[8])  write_address = {line_slot[8], 2'd2};
+            else begin
+                write_address = {line_slot[12], 2'd3};
+                write_enable  = line_valid[12];
+            end
+        end
+
+        // Reads and writes of a bank never meet, because the stream that reuses a parity half
+        // starts after the pass on it has ended
+        (* ram_style = "block", no_rw_check *) logic [31:0] bank [32];
+
+        always_ff @(posedge clk) begin
+            if (write_enable) bank[write_address] <= tap[0] | tap[1] | tap[2] | tap[3];
+        end
+
+        always_ff @(posedge clk) begin
+            engine_read[e] <= (engine_kind_d && index_d[5:4] == 2'(e)) ? bank[{pass_parity, index_d[3:0]}] : 32'd0;
         end
     end
 
@@ -208,17 +253,22 @@ module scope_select (
         end
     end
 
-    // Take the other sources of the set, and copy them once more before the pass, which runs
-    // into the sub-step where the next snapshot is taken
+    // Take the other sources of the set, and copy them once more for the pass, which starts
+    // after the next snapshot has been taken
     logic [15:0][31:0] ext_held;
     logic [51:0]       level_held;
     logic [15:0][31:0] ext_pass;
     logic [51:0]       level_pass;
     logic              copy;
-    logic              pass_parity;
     logic [15:0]       node_pass;
+    logic [31:0]       step_held;
+    logic              gate_level_held;
+    logic              gate_rise_held;
+    logic              gate_fall_held;
+    logic              fault_held;
 
-    assign copy = substep_phase == PASS_PHASE + 5'd1 && pass_due[1];
+    // Copy in the cycle of the next snapshot, which still sees the held values of this set
+    assign copy = substep_phase == SNAPSHOT_PHASE && pass_due[1];
 
     logic [51:0]       level_now;
 
@@ -241,24 +291,40 @@ module scope_select (
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            step_held       <= '0;
+            gate_level_held <= 1'b0;
+            gate_rise_held  <= 1'b0;
+            gate_fall_held  <= 1'b0;
+            fault_held      <= 1'b0;
+            node_wanted     <= '0;
+        end else if (snapshot) begin
+            step_held       <= step_index;
+            gate_level_held <= pin_level;
+            gate_rise_held  <= rise_seen || rise_now;
+            gate_fall_held  <= fall_seen || fall_now;
+            fault_held      <= |(fault_status & fault_mask);
+            node_wanted     <= (slow_offset >= NODE_OFFSET) ? slow_now
+                             : (slow_now == 16'd0) ? 16'd0 : slow_now - 16'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
             set_step       <= '0;
             set_gate_level <= 1'b0;
             set_gate_rise  <= 1'b0;
             set_gate_fall  <= 1'b0;
             set_fault      <= 1'b0;
-            node_wanted    <= '0;
-        end else if (snapshot) begin
-            set_step       <= step_index;
-            set_gate_level <= pin_level;
-            set_gate_rise  <= rise_seen || rise_now;
-            set_gate_fall  <= fall_seen || fall_now;
-            set_fault      <= |(fault_status & fault_mask);
-            node_wanted    <= (slow_offset >= NODE_OFFSET) ? slow_now
-                            : (slow_now == 16'd0) ? 16'd0 : slow_now - 16'd1;
+        end else if (copy) begin
+            set_step       <= step_held;
+            set_gate_level <= gate_level_held;
+            set_gate_rise  <= gate_rise_held;
+            set_gate_fall  <= gate_fall_held;
+            set_fault      <= fault_held;
         end
     end
 
-    // Run the pass two sub-steps after the snapshot, when the last stream beat has arrived
+    // Run the pass three sub-steps after the snapshot, when the delayed lanes are in the RAMs
     logic       set_start;
     logic       passing;
     logic [4:0] pass_count;
@@ -276,7 +342,7 @@ module scope_select (
         end
     end
 
-    assign set_start    = substep_phase == PASS_PHASE && pass_due[1];
+    assign set_start    = substep_phase == PASS_PHASE && pass_due[2];
     assign probe_number = set_start ? 5'd0 : pass_count;
 
     // Split a duty source into engine and leg
@@ -310,7 +376,6 @@ module scope_select (
     logic [4:0] number_d;
     logic [4:0] shift_d;
     kind_t      kind_d;
-    logic [5:0] index_d;
     logic [5:0] pin_d;
     logic [4:0] slot_d;
 
@@ -319,6 +384,7 @@ module scope_select (
         number_d   <= number_p;
         shift_d    <= shift_p;
         index_d    <= source_p[5:0];
+        engine_kind_d <= source_p < 8'd64;
         pin_d      <= 6'(source_p - 8'd192);
         slot_d     <= duty_slot(source_p);
         if (source_p < 8'd64)                              kind_d <= KIND_ENGINE;
@@ -339,7 +405,6 @@ module scope_select (
     logic [4:0]  number_a;
     logic        pin_level_read;
 
-    assign engine_address = {pass_parity, index_d[3:2]};
     assign pin_level_read = level_pass[pin_d < 6'd52 ? pin_d : 6'd0];
 
     always_ff @(posedge clk) begin
@@ -349,7 +414,6 @@ module scope_select (
         kind_a    <= kind_d;
         node_ok_a <= node_complete[node_pass[0]] && node_tag[node_pass[0]] == node_pass;
         case (kind_d)
-            KIND_ENGINE:   value_a <= engine_read[index_d[5:4]][index_d[1:0]];
             KIND_EXTERNAL: value_a <= ext_pass[index_d[3:0]];
             KIND_DUTY:     value_a <= {10'd0, duty_bank[slot_d[4:3]][pass_parity][slot_d[2:0]], 16'd0};
             KIND_GATE:     value_a <= {15'd0, pin_level_read, 16'd0};
@@ -373,10 +437,8 @@ module scope_select (
         number_b  <= number_a;
         shift_b   <= shift_a;
         node_late <= !rst && active_a && kind_a == KIND_NODE && !node_ok_a;
-        case (kind_a)
-            KIND_NODE: value_b <= node_ok_a ? node_read : 32'd0;
-            default:   value_b <= value_a;
-        endcase
+        value_b   <= engine_read[0] | engine_read[1] | engine_read[2] | engine_read[3]
+                   | ((kind_a == KIND_NODE && node_ok_a) ? node_read : value_a);
     end
 
     // Stage E: a spare register stage, which keeps the pass timing of the words

@@ -617,7 +617,7 @@ private:
 
         SetSources s;
         s.substep = substep_;
-        s.pass_cycle = solve_cycles_ + 20;
+        s.pass_cycle = solve_cycles_ + 38;
         s.stepped = step_valid_;
         s.step = step_;
         if (step_valid_)
