@@ -106,13 +106,13 @@ module scope_select (
                 if (export_valid[e] && export_beat[e] == 2'd0) stream_open[e] <= take_stream;
     end
 
-    // Keep each engine's leg duties of the step with its stream, one copy per set parity
-    logic [3:0][1:0][6:0][5:0] duty_bank;
+    // Keep each engine's leg duties of the step with its stream
+    logic [3:0][6:0][5:0] duty_held;
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < 4; e++)
             if (export_valid[e] && export_beat[e] == 2'd0 && take_stream)
-                duty_bank[e][stream_parity] <= export_duty[e];
+                duty_held[e] <= export_duty[e];
     end
 
     // Delay lane j of each engine by 4j cycles, so the four lanes of a stream reach the engine's
@@ -257,7 +257,6 @@ module scope_select (
     // after the next snapshot has been taken
     logic [15:0][31:0] ext_held;
     logic [51:0]       level_held;
-    logic [15:0][31:0] ext_pass;
     logic [51:0]       level_pass;
     logic              copy;
     logic [15:0]       node_pass;
@@ -282,7 +281,6 @@ module scope_select (
             level_held <= level_now;
         end
         if (copy) begin
-            ext_pass    <= ext_held;
             level_pass  <= level_held;
             pass_parity <= !set_parity;
             node_pass   <= node_wanted;
@@ -324,6 +322,61 @@ module scope_select (
         end
     end
 
+    // Write the external channels and, for a set with a step, the leg duties into a block RAM half
+    // per set parity. The channels go in cycles 1 to 16 after the snapshot, the duties, two legs
+    // a word, in cycles 19 to 32, after beat 0 has been taken in phase 17 at the latest.
+    logic [31:0]       fill_slot;
+    logic [5:0]        fill_count;
+    logic              fill_duty;
+    logic [15:0][31:0] ext_word;
+    logic [13:0][11:0] duty_word;
+    logic [27:0][5:0]  duty_leg;
+    logic              held_write;
+    logic [4:0]        held_index;
+    logic [31:0]       held_data;
+
+    assign duty_leg = duty_held;
+
+    always_ff @(posedge clk) begin
+        fill_slot <= {fill_slot[30:0], snapshot};
+        if (rst) begin
+            fill_count <= 6'd33;
+            fill_duty  <= 1'b0;
+        end else if (snapshot) begin
+            fill_count <= '0;
+            fill_duty  <= step_valid;
+        end else if (fill_count != 6'd33) begin
+            fill_count <= fill_count + 6'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 16; p++)
+            ext_word[p] <= fill_slot[p] ? ext_held[p] : 32'd0;
+        for (int w = 0; w < 14; w++)
+            duty_word[w] <= (fill_slot[18 + w] && fill_duty) ? {duty_leg[2*w+1], duty_leg[2*w]} : 12'd0;
+    end
+
+    always_comb begin
+        held_data = '0;
+        for (int p = 0; p < 16; p++) held_data = held_data | ext_word[p];
+        for (int w = 0; w < 14; w++) held_data[27:16] = held_data[27:16] | duty_word[w];
+    end
+
+    always_ff @(posedge clk) begin
+        if (snapshot) held_index <= '0;
+        else if (held_write) held_index <= held_index + 5'd1;
+    end
+
+    assign held_write = (fill_count >= 6'd1 && fill_count <= 6'd16) || (fill_count >= 6'd19 && fill_count <= 6'd32 && fill_duty);
+
+    // Reads and writes never meet, for the same reason as in the engine RAMs
+    (* ram_style = "block", no_rw_check *) logic [31:0] held_ram [64];
+
+    always_ff @(posedge clk) begin
+        if (held_write) held_ram[{stream_parity, held_index}] <= held_data;
+    end
+
     // Run the pass three sub-steps after the snapshot, when the delayed lanes are in the RAMs
     logic       set_start;
     logic       passing;
@@ -344,16 +397,6 @@ module scope_select (
 
     assign set_start    = substep_phase == PASS_PHASE && pass_due[2];
     assign probe_number = set_start ? 5'd0 : pass_count;
-
-    // Split a duty source into engine and leg
-    function automatic logic [4:0] duty_slot(input logic [7:0] source);
-        logic [4:0] index;
-        index = 5'(source - 8'd80);
-        if (index < 5'd7)       return {2'd0, 3'(index)};
-        else if (index < 5'd14) return {2'd1, 3'(index - 5'd7)};
-        else if (index < 5'd21) return {2'd2, 3'(index - 5'd14)};
-        else                    return {2'd3, 3'(index - 5'd21)};
-    endfunction
 
     // Stage P: read the probe's configuration
     logic       active_p;
@@ -378,6 +421,7 @@ module scope_select (
     kind_t      kind_d;
     logic [5:0] pin_d;
     logic [4:0] slot_d;
+    logic       held_kind_d;
 
     always_ff @(posedge clk) begin
         active_d   <= !rst && active_p;
@@ -386,7 +430,8 @@ module scope_select (
         index_d    <= source_p[5:0];
         engine_kind_d <= source_p < 8'd64;
         pin_d      <= 6'(source_p - 8'd192);
-        slot_d     <= duty_slot(source_p);
+        slot_d     <= 5'(source_p - 8'd80);
+        held_kind_d <= source_p >= 8'd64 && source_p < 8'd108;
         if (source_p < 8'd64)                              kind_d <= KIND_ENGINE;
         else if (source_p < 8'd80)                         kind_d <= KIND_EXTERNAL;
         else if (source_p < 8'd108)                        kind_d <= KIND_DUTY;
@@ -404,6 +449,10 @@ module scope_select (
     logic [31:0] node_read;
     logic [4:0]  number_a;
     logic        pin_level_read;
+    logic        duty_a;
+    logic        second_a;
+    logic [31:0] held_read;
+    logic [31:0] held_value;
 
     assign pin_level_read = level_pass[pin_d < 6'd52 ? pin_d : 6'd0];
 
@@ -413,17 +462,29 @@ module scope_select (
         shift_a   <= shift_d;
         kind_a    <= kind_d;
         node_ok_a <= node_complete[node_pass[0]] && node_tag[node_pass[0]] == node_pass;
-        case (kind_d)
-            KIND_EXTERNAL: value_a <= ext_pass[index_d[3:0]];
-            KIND_DUTY:     value_a <= {10'd0, duty_bank[slot_d[4:3]][pass_parity][slot_d[2:0]], 16'd0};
-            KIND_GATE:     value_a <= {15'd0, pin_level_read, 16'd0};
-            default:       value_a <= 32'd0;
-        endcase
+        duty_a    <= kind_d == KIND_DUTY;
+        second_a  <= slot_d[0];
+        value_a   <= {15'd0, kind_d == KIND_GATE && pin_level_read, 16'd0};
+    end
+
+    // Read a channel, or the word with the wanted leg
+    always_ff @(posedge clk) begin
+        held_read <= held_kind_d ? held_ram[{pass_parity, kind_d == KIND_DUTY, kind_d == KIND_DUTY ? slot_d[4:1] : index_d[3:0]}]
+                                 : 32'd0;
     end
 
     // Read the node image of the wanted slow step
     always_ff @(posedge clk) begin
         node_read <= node_image[{node_pass[0], index_d}];
+    end
+
+    // Move the second leg of a duty word into place
+    always_comb begin
+        held_value = held_read;
+        if (duty_a) begin
+            held_value[27:22] = 6'd0;
+            if (second_a) held_value[21:16] = held_read[27:22];
+        end
     end
 
     // Stage B: choose the value
@@ -437,7 +498,7 @@ module scope_select (
         number_b  <= number_a;
         shift_b   <= shift_a;
         node_late <= !rst && active_a && kind_a == KIND_NODE && !node_ok_a;
-        value_b   <= engine_read[0] | engine_read[1] | engine_read[2] | engine_read[3]
+        value_b   <= engine_read[0] | engine_read[1] | engine_read[2] | engine_read[3] | held_value
                    | ((kind_a == KIND_NODE && node_ok_a) ? node_read : value_a);
     end
 
