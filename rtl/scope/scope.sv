@@ -62,6 +62,7 @@ module scope #(
 
     // Probe selection
     logic [4:0]      probe_number;
+    logic            probe_read;
     logic [7:0]      probe_source;
     logic [4:0]      probe_shift;
     logic [5:0]      trigger_pin;
@@ -78,7 +79,7 @@ module scope #(
         .export_valid, .export_beat, .export_word, .export_duty,
         .node_valid, .node_index, .node_value, .node_step,
         .ext_value, .gate_record, .fault_status,
-        .probe_number, .probe_source, .probe_shift, .trigger_pin, .fault_mask,
+        .probe_number, .probe_read, .probe_source, .probe_shift, .trigger_pin, .fault_mask,
         .set_step, .set_gate_level, .set_gate_rise, .set_gate_fall, .set_fault,
         .word_valid, .word_index, .word_data, .node_late
     );
@@ -95,7 +96,7 @@ module scope #(
     scope_control control (
         .clk(solve_clk), .rst(solve_rst), .mem_lost,
         .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
-        .probe_number, .probe_source, .probe_shift, .trigger_pin, .fault_mask,
+        .probe_number, .probe_read, .probe_source, .probe_shift, .trigger_pin, .fault_mask,
         .set_step, .set_gate_level, .set_gate_rise, .set_gate_fall, .set_fault,
         .word_valid, .word_index, .word_data, .node_late,
         .fifo_write, .fifo_data, .fifo_used, .fifo_pointer,

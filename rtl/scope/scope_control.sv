@@ -13,6 +13,7 @@ module scope_control (
     output logic [31:0]       bus_rdata,
 
     input  logic [4:0]        probe_number,
+    input  logic              probe_read,
     output logic [7:0]        probe_source,
     output logic [4:0]        probe_shift,
     output logic [5:0]        trigger_pin,
@@ -66,8 +67,8 @@ module scope_control (
     typedef enum logic [1:0] {IDLE, ARMED, TRIGGERED, HELD} record_t;
 
     // Configuration
-    logic [7:0]  source_table [32];
-    logic [4:0]  shift_table [32];
+    logic [17:0] table_bus;
+    logic [17:0] table_pass;
     logic [SETS_BITS-1:0] depth;
     logic [SETS_BITS:0]   length;
     logic [1:0]  trigger_source;
@@ -119,12 +120,46 @@ module scope_control (
     assign release_command = write && bus_addr == COMMAND && bus_wdata[2];
     assign clear_command   = write && bus_addr == COMMAND && bus_wdata[3];
 
-    // Store the configuration
+    // Keep the probe table in a block RAM, the source in byte 0 and the shift in byte 1 of each word.
+    // One port serves the bus, the other reads a probe per cycle for the pass.
+    (* ram_style = "block", no_rw_check *) logic [17:0] probe_table [32];
+    logic [4:0] unused_table_bits;
+
+    assign unused_table_bits = {table_bus[17:14], table_bus[8]} ^ {table_pass[17:14], table_pass[8]};
+
+    // Hold a probe write for a cycle when the pass reads the same probe in its cycle, because
+    // the block RAM returns an undefined word for a read that meets a write of the other port
+    logic       table_write;
+    logic       table_held;
+    logic [4:0] table_address;
+    logic [4:0] held_address;
+    logic       held_high;
+    logic [7:0] held_data;
+    logic       table_high_write;
+    logic [7:0] table_data;
+    logic       table_meets_pass;
+
+    assign table_address    = table_held ? held_address : bus_addr[5:1];
+    assign table_high_write = table_held ? held_high : bus_addr[0];
+    assign table_data       = table_held ? held_data : bus_wdata[7:0];
+    assign table_meets_pass = write && probe_range && probe_read && probe_number == bus_addr[5:1];
+    assign table_write      = table_held || (write && probe_range && !table_meets_pass);
+
     always_ff @(posedge clk) begin
-        if (write && probe_range) begin
-            if (bus_addr[0]) shift_table[bus_addr[5:1]]  <= bus_wdata[4:0];
-            else             source_table[bus_addr[5:1]] <= bus_wdata[7:0];
-        end
+        table_held   <= !rst && table_meets_pass;
+        held_address <= bus_addr[5:1];
+        held_high    <= bus_addr[0];
+        held_data    <= bus_wdata[7:0];
+    end
+
+    always_ff @(posedge clk) begin
+        if (table_write && !table_high_write) probe_table[table_address][8:0]  <= {1'b0, table_data};
+        if (table_write && table_high_write)  probe_table[table_address][17:9] <= {4'd0, table_data[4:0]};
+        table_bus <= probe_table[table_address];
+    end
+
+    always_ff @(posedge clk) begin
+        table_pass <= probe_table[probe_number];
     end
 
     always_ff @(posedge clk) begin
@@ -155,8 +190,8 @@ module scope_control (
         end
     end
 
-    assign probe_source = source_table[probe_number];
-    assign probe_shift  = shift_table[probe_number];
+    assign probe_source = table_pass[7:0];
+    assign probe_shift  = table_pass[13:9];
 
     // Clamp the lengths taken at arming: at least one set, the depth below the length
     // Work them out in registers, a few cycles after each write and long before an arm can use them
@@ -428,8 +463,9 @@ module scope_control (
         end
     end
 
-    // Answer the bus one cycle after the request. A write of the depth or the length is answered
-    // three cycles later than the others, when the clamped lengths that an arm takes have settled.
+    // Answer the bus one cycle after the request. A read of the probe table is answered a cycle
+    // later, from the block RAM. A write of the depth or the length is answered three cycles after
+    // the request, when the clamped lengths that an arm takes have settled.
     logic       settling;
     logic [1:0] settle_count;
 
@@ -446,14 +482,23 @@ module scope_control (
         end
     end
 
+    logic table_read;
+    logic table_high;
+
     always_ff @(posedge clk) begin
-        bus_ack   <= !rst && ((bus_req && in_range && !(write && (bus_addr == DEPTH || bus_addr == LENGTH)))
-                           || (settling && settle_count == 2'd0));
+        table_read <= !rst && bus_req && !bus_we && probe_range;
+        table_high <= bus_addr[0];
+    end
+
+    always_ff @(posedge clk) begin
+        bus_ack   <= !rst && ((bus_req && in_range && !(write && (bus_addr == DEPTH || bus_addr == LENGTH))
+                               && !(!bus_we && probe_range) && !table_meets_pass)
+                           || (settling && settle_count == 2'd0) || table_read || table_held);
         bus_rdata <= '0;
-        if (probe_range) begin
-            if (bus_addr[0]) bus_rdata <= {27'd0, shift_table[bus_addr[5:1]]};
-            else             bus_rdata <= {24'd0, source_table[bus_addr[5:1]]};
-        end else begin
+        if (table_read) begin
+            if (table_high) bus_rdata <= {27'd0, table_bus[13:9]};
+            else            bus_rdata <= {24'd0, table_bus[7:0]};
+        end else if (!probe_range) begin
             case (bus_addr)
                 STATUS:    bus_rdata <= {23'd0, record_lost, node_stale, mirror_wrap && state != IDLE,
                                          dropped != '0, arm_refused, 2'd0, state};

@@ -25,6 +25,7 @@ module scope_select (
     input  logic [17:0]           fault_status,
 
     output logic [4:0]            probe_number,
+    output logic                  probe_read,
     input  logic [7:0]            probe_source,
     input  logic [4:0]            probe_shift,
     input  logic [5:0]            trigger_pin,
@@ -398,20 +399,21 @@ module scope_select (
     assign set_start    = substep_phase == PASS_PHASE && pass_due[2];
     assign probe_number = set_start ? 5'd0 : pass_count;
 
-    // Stage P: read the probe's configuration
+    // Stage P: read the probe's configuration, registered in the table's block RAM
     logic       active_p;
     logic [4:0] number_p;
     logic [7:0] source_p;
     logic [4:0] shift_p;
     logic       reading;
 
-    assign reading = set_start || passing;
+    assign reading    = set_start || passing;
+    assign probe_read = reading;
+    assign source_p = probe_source;
+    assign shift_p  = probe_shift;
 
     always_ff @(posedge clk) begin
         active_p <= !rst && reading;
         number_p <= probe_number;
-        source_p <= probe_source;
-        shift_p  <= probe_shift;
     end
 
     // Stage D: decode the source
