@@ -112,13 +112,23 @@ module scope_control (
     logic release_command;
     logic clear_command;
 
+    logic control_range;
+    logic [4:0] register;
+    logic command_write;
+    logic length_write;
+
+    // Decode the register from the low five address bits once the block is known
     assign probe_range     = bus_addr[19:6] == 14'h000C;
-    assign in_range        = bus_addr[19:5] == 15'h0001 || probe_range;
+    assign control_range   = bus_addr[19:5] == 15'h0001;
+    assign in_range        = control_range || probe_range;
+    assign register        = bus_addr[4:0];
     assign write           = bus_req && bus_we;
-    assign arm_command     = write && bus_addr == COMMAND && bus_wdata[0];
-    assign trigger_command = write && bus_addr == COMMAND && bus_wdata[1];
-    assign release_command = write && bus_addr == COMMAND && bus_wdata[2];
-    assign clear_command   = write && bus_addr == COMMAND && bus_wdata[3];
+    assign command_write   = write && control_range && register == COMMAND[4:0];
+    assign length_write    = write && control_range && (register == DEPTH[4:0] || register == LENGTH[4:0]);
+    assign arm_command     = command_write && bus_wdata[0];
+    assign trigger_command = command_write && bus_wdata[1];
+    assign release_command = command_write && bus_wdata[2];
+    assign clear_command   = command_write && bus_wdata[3];
 
     // Keep the probe table in a block RAM, the source in byte 0 and the shift in byte 1 of each word.
     // One port serves the bus, the other reads a probe per cycle for the pass.
@@ -172,19 +182,19 @@ module scope_control (
             trigger_pin    <= '0;
             threshold      <= '0;
             fault_mask     <= '0;
-        end else if (write) begin
-            case (bus_addr)
-                DEPTH:     depth <= bus_wdata[SETS_BITS-1:0];
-                LENGTH:    length <= (bus_wdata[31:SETS_BITS+1] != '0 || (bus_wdata[SETS_BITS] && bus_wdata[SETS_BITS-1:0] != '0))
+        end else if (write && control_range) begin
+            case (register)
+                DEPTH[4:0]:     depth <= bus_wdata[SETS_BITS-1:0];
+                LENGTH[4:0]:    length <= (bus_wdata[31:SETS_BITS+1] != '0 || (bus_wdata[SETS_BITS] && bus_wdata[SETS_BITS-1:0] != '0))
                                      ? MAX_SETS : bus_wdata[SETS_BITS:0];
-                SELECT: begin
+                SELECT[4:0]: begin
                     trigger_source <= bus_wdata[1:0];
                     trigger_mode   <= bus_wdata[6:4];
                     trigger_probe  <= bus_wdata[12:8];
                     trigger_pin    <= bus_wdata[21:16];
                 end
-                THRESHOLD: threshold <= bus_wdata[15:0];
-                MASK:      fault_mask <= bus_wdata[17:0];
+                THRESHOLD[4:0]: threshold <= bus_wdata[15:0];
+                MASK[4:0]:      fault_mask <= bus_wdata[17:0];
                 default: ;
             endcase
         end
@@ -463,9 +473,9 @@ module scope_control (
         end
     end
 
-    // Answer the bus one cycle after the request. A read of the probe table is answered a cycle
-    // later, from the block RAM. A write of the depth or the length is answered three cycles after
-    // the request, when the clamped lengths that an arm takes have settled.
+    // Answer a write one cycle after the request and a read two cycles after it. A write of the
+    // depth or the length is answered three cycles after the request, when the clamped lengths
+    // that an arm takes have settled.
     logic       settling;
     logic [1:0] settle_count;
 
@@ -473,7 +483,7 @@ module scope_control (
         if (rst) begin
             settling     <= 1'b0;
             settle_count <= '0;
-        end else if (write && (bus_addr == DEPTH || bus_addr == LENGTH)) begin
+        end else if (length_write) begin
             settling     <= 1'b1;
             settle_count <= 2'd1;
         end else if (settling) begin
@@ -482,42 +492,53 @@ module scope_control (
         end
     end
 
-    logic table_read;
-    logic table_high;
+    // List the readable registers by their low address bits
+    logic [15:0][31:0] read_value;
+
+    always_comb begin
+        read_value = '0;
+        read_value[STATUS[3:0]]    = {23'd0, record_lost, node_stale, mirror_wrap && state != IDLE,
+                                      dropped != '0, arm_refused, 2'd0, state};
+        read_value[NUMBER[3:0]]    = {16'd0, record_number};
+        read_value[DEPTH[3:0]]     = 32'(depth);
+        read_value[LENGTH[3:0]]    = 32'(length);
+        read_value[SELECT[3:0]]    = {10'd0, trigger_pin, 3'd0, trigger_probe, 1'b0, trigger_mode, 2'd0, trigger_source};
+        read_value[THRESHOLD[3:0]] = {16'd0, threshold};
+        read_value[MASK[3:0]]      = {14'd0, fault_mask};
+        read_value[POSITION[3:0]]  = 32'(trigger_position);
+        read_value[START[3:0]]     = {7'd0, mirror_start};
+        read_value[WRITTEN[3:0]]   = {6'd0, mirror_written};
+        read_value[STEP[3:0]]      = trigger_step;
+        read_value[DROPPED[3:0]]   = {16'd0, dropped};
+        read_value[SETS[3:0]]      = (state == TRIGGERED || state == HELD) ? {10'd0, mirror_length} : 32'd0;
+    end
+
+    // Take the addressed register into its own copy, clearing every other copy in its register,
+    // which costs no LUT, and OR the copies in the next cycle
+    logic              control_read;
+    logic              table_read;
+    logic              table_high;
+    logic [15:0][31:0] read_copy;
+    logic [31:0]       read_any;
 
     always_ff @(posedge clk) begin
-        table_read <= !rst && bus_req && !bus_we && probe_range;
-        table_high <= bus_addr[0];
+        control_read <= !rst && bus_req && !bus_we && control_range;
+        table_read   <= !rst && bus_req && !bus_we && probe_range;
+        table_high   <= bus_addr[0];
+        for (int r = 0; r < 16; r++)
+            read_copy[r] <= (bus_req && !bus_we && control_range && register == 5'(r)) ? read_value[r] : 32'd0;
+    end
+
+    always_comb begin
+        read_any = '0;
+        for (int r = 0; r < 16; r++) read_any = read_any | read_copy[r];
+        if (table_read) read_any[7:0] = read_any[7:0] | (table_high ? {3'd0, table_bus[13:9]} : table_bus[7:0]);
     end
 
     always_ff @(posedge clk) begin
-        bus_ack   <= !rst && ((bus_req && in_range && !(write && (bus_addr == DEPTH || bus_addr == LENGTH))
-                               && !(!bus_we && probe_range) && !table_meets_pass)
-                           || (settling && settle_count == 2'd0) || table_read || table_held);
-        bus_rdata <= '0;
-        if (table_read) begin
-            if (table_high) bus_rdata <= {27'd0, table_bus[13:9]};
-            else            bus_rdata <= {24'd0, table_bus[7:0]};
-        end else if (!probe_range) begin
-            case (bus_addr)
-                STATUS:    bus_rdata <= {23'd0, record_lost, node_stale, mirror_wrap && state != IDLE,
-                                         dropped != '0, arm_refused, 2'd0, state};
-                NUMBER:    bus_rdata <= {16'd0, record_number};
-                DEPTH:     bus_rdata <= 32'(depth);
-                LENGTH:    bus_rdata <= 32'(length);
-                SELECT:    bus_rdata <= {10'd0, trigger_pin, 3'd0, trigger_probe, 1'b0, trigger_mode,
-                                         2'd0, trigger_source};
-                THRESHOLD: bus_rdata <= {16'd0, threshold};
-                MASK:      bus_rdata <= {14'd0, fault_mask};
-                POSITION:  bus_rdata <= 32'(trigger_position);
-                START:     bus_rdata <= {7'd0, mirror_start};
-                WRITTEN:   bus_rdata <= {6'd0, mirror_written};
-                STEP:      bus_rdata <= trigger_step;
-                DROPPED:   bus_rdata <= {16'd0, dropped};
-                SETS:      bus_rdata <= (state == TRIGGERED || state == HELD) ? {10'd0, mirror_length} : 32'd0;
-                default:   bus_rdata <= '0;
-            endcase
-        end
+        bus_ack   <= !rst && ((write && in_range && !length_write && !table_meets_pass)
+                           || (settling && settle_count == 2'd0) || table_read || table_held || control_read);
+        bus_rdata <= read_any;
     end
 
 endmodule

@@ -214,18 +214,24 @@ module scope_select (
     logic        edge_early;
     logic        edge_late;
 
-    // Select the pin with a registered one-hot mask, which maps to fewer LUTs than a 52-way mux
-    logic [51:0] pin_hot;
+    // Select the pin by clearing every other pin's record in its register, which costs no LUT,
+    // and ORing the 52 registers. The record holds from phase 0, so the copy read at phase 17,
+    // two cycles after the gate, is still the sub-step's own.
+    logic [51:0]       pin_hot;
+    logic [51:0][13:0] pin_record;
+    logic [13:0]       record;
 
-    // Register the pin's record as well; the record holds for the whole sub-step, so the copy
-    // read at phase 17 is the sub-step's own
-    logic [13:0] record;
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < 52; g++) begin
+            pin_hot[g]    <= trigger_pin == 6'(g);
+            pin_record[g] <= pin_hot[g] ? gate_record[g] : 14'd0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         logic [13:0] chosen;
-        for (int g = 0; g < 52; g++) pin_hot[g] <= trigger_pin == 6'(g);
         chosen = '0;
-        for (int g = 0; g < 52; g++) chosen = chosen | (gate_record[g] & {14{pin_hot[g]}});
+        for (int g = 0; g < 52; g++) chosen = chosen | pin_record[g];
         record <= chosen;
     end
 
