@@ -28,6 +28,9 @@ ooc-scope:
 	@if $(PYTHON) tb/scope/check_ooc.py --ooc tests/cases/scope/ooc_unrouted solve_clk=120 mem_clk=133 --seeds 1 \
 	    > /dev/null; then echo "ooc-scope: FAIL an unrouted run was accepted"; exit 1; \
 	else echo "ooc-scope: unrouted run and a carry count over the allocation refused as expected"; fi
+	@if $(PYTHON) tb/scope/check_ooc.py --ooc tests/cases/scope/ooc_ram_count solve_clk=120 mem_clk=133 --seeds 1 \
+	    > /dev/null; then echo "ooc-scope: FAIL a distributed RAM count over the allocation was accepted"; exit 1; \
+	else echo "ooc-scope: distributed RAM count over the allocation refused as expected"; fi
 	mkdir -p $(SCOPE_BUILD)/ooc
 	cd $(SCOPE_BUILD)/ooc && yosys -q -l synth.log \
 	    -p "read_slang $(SCOPE_RTL) --top scope; synth_ecp5 -nowidelut -top scope -json scope.json; tee -q -o stat.txt stat"

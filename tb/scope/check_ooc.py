@@ -9,6 +9,9 @@ from pathlib import Path
 LUT_ALLOCATION = 3500
 EBR_ALLOCATION = 12
 
+# A TRELLIS_DPR16X4 takes four RAM LUTs and two RAMW LUTs of the logic cells
+DPR_LUTS = 6
+
 FREQUENCY = re.compile(r"Max frequency for clock\s+'(\w+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 CROSSING = re.compile(r"Max delay posedge (\w+)\s+-> posedge (\w+)\s*: ([\d.]+) ns")
 CELL = re.compile(r"^\s+(\d+)\s+(LUT4|CCU2C|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|MULT18X18D)\s*$")
@@ -60,11 +63,11 @@ def main():
     if "LUT4" not in cells:
         result(False, f"no cell counts in {stat}")
     else:
-        luts = cells["LUT4"] + 2 * cells.get("CCU2C", 0)
+        luts = cells["LUT4"] + 2 * cells.get("CCU2C", 0) + DPR_LUTS * cells.get("TRELLIS_DPR16X4", 0)
         ebr = cells.get("DP16KD", 0)
         print("ooc-scope: " + ", ".join(f"{count} {cell}" for cell, count in sorted(cells.items())))
-        result(luts <= LUT_ALLOCATION, f"{luts} LUT4 counting each CCU2C twice, allocation {LUT_ALLOCATION}"
-               f" ({cells.get('TRELLIS_DPR16X4', 0)} TRELLIS_DPR16X4 besides)")
+        result(luts <= LUT_ALLOCATION, f"{luts} LUT4 counting each CCU2C twice and each TRELLIS_DPR16X4 as"
+               f" {DPR_LUTS}, allocation {LUT_ALLOCATION}")
         result(ebr <= EBR_ALLOCATION, f"{ebr} DP16KD, allocation {EBR_ALLOCATION}")
 
     for seed in args.seeds:
