@@ -162,6 +162,13 @@ module scope_control (
         held_data    <= bus_wdata[7:0];
     end
 
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+        if (!rst && table_write && probe_read && probe_number == table_address)
+            $fatal(1, "scope_control: probe %0d written while the pass reads it", probe_number);
+    end
+`endif
+
     always_ff @(posedge clk) begin
         if (table_write && !table_high_write) probe_table[table_address][8:0]  <= {1'b0, table_data};
         if (table_write && table_high_write)  probe_table[table_address][17:9] <= {4'd0, table_data[4:0]};

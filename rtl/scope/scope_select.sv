@@ -122,6 +122,11 @@ module scope_select (
     logic [3:0][31:0]  engine_read;
     logic              engine_kind_d;
     logic [5:0]        index_d;
+    logic              active_d;
+    logic              held_kind_d;
+    logic [4:0]        bank_address;
+
+    assign bank_address = {pass_parity, index_d[3:0]};
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
         logic [12:0]      line_valid;
@@ -172,8 +177,17 @@ module scope_select (
         end
 
         always_ff @(posedge clk) begin
-            engine_read[e] <= (engine_kind_d && index_d[5:4] == 2'(e)) ? bank[{pass_parity, index_d[3:0]}] : 32'd0;
+            engine_read[e] <= (engine_kind_d && index_d[5:4] == 2'(e)) ? bank[bank_address] : 32'd0;
         end
+
+`ifndef SYNTHESIS
+        // Stop the simulation when a pass reads a half that is being written
+        always_ff @(posedge clk) begin
+            if (!rst && active_d && engine_kind_d && index_d[5:4] == 2'(e) && write_enable
+                && write_address[4] == bank_address[4])
+                $fatal(1, "scope_select: engine %0d RAM half read while written", e);
+        end
+`endif
     end
 
     // Keep two node images, one per slow-step parity, each with the step it holds
@@ -380,9 +394,20 @@ module scope_select (
     // Reads and writes never meet, for the same reason as in the engine RAMs
     (* ram_style = "block", no_rw_check *) logic [31:0] held_ram [64];
 
+    logic [5:0] held_address;
+
+    assign held_address = {stream_parity, held_index};
+
     always_ff @(posedge clk) begin
-        if (held_write) held_ram[{stream_parity, held_index}] <= held_data;
+        if (held_write) held_ram[held_address] <= held_data;
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+        if (!rst && active_d && held_kind_d && held_write && held_address[5] == pass_parity)
+            $fatal(1, "scope_select: channel RAM half read while written");
+    end
+`endif
 
     // Run the pass three sub-steps after the snapshot, when the delayed lanes are in the RAMs
     logic       set_start;
@@ -423,13 +448,11 @@ module scope_select (
     end
 
     // Stage D: decode the source
-    logic       active_d;
     logic [4:0] number_d;
     logic [4:0] shift_d;
     kind_t      kind_d;
     logic [5:0] pin_d;
     logic [4:0] slot_d;
-    logic       held_kind_d;
 
     always_ff @(posedge clk) begin
         active_d   <= !rst && active_p;
