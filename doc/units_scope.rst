@@ -16,8 +16,8 @@ Units
 Module                 Clock      Function
 =====================  =========  ==========================================================
 ``scope``              both       The units below, the reset crossings and three mailboxes
-``scope_select``       solve_clk  Source buffers, snapshots and the probe pass
-``scope_control``      solve_clk  Registers, trigger, record control and the FIFO writes
+``scope_select``       solve_clk  Source RAMs, snapshots and the probe pass
+``scope_control``      solve_clk  Registers, probe table, trigger, record control and the FIFO writes
 ``scope_fifo``         both       2,048 x 36 dual-clock FIFO in four DP16KD
 ``capture_writer``     mem_clk    Row commands on arbiter port 0, record table, range check
 =====================  =========  ==========================================================
@@ -78,9 +78,21 @@ Port                          Dir   Clock       Description
 The unit claims the addresses 0x00020 to 0x0003F and 0x00300 to 0x0033F,
 acknowledges every request in them and ignores every other address, so its
 ``bus_ack`` and ``bus_rdata`` can be ORed with those of the other slaves.
-``bus_ack`` comes in the cycle after the request, and three cycles after it
-for a write of 0x00023 or 0x00024, because the clamped lengths that the next
-arm takes are worked out in three registers.
+``bus_rdata`` is 0 outside the cycle of a read's ``bus_ack``. The ack comes
+this many cycles after the request:
+
+===========================================  ======
+Request                                      Cycles
+===========================================  ======
+Write                                        1
+Read                                         2
+Write of 0x00023 or 0x00024                  3
+Probe write in the cycle the pass reads it   2
+===========================================  ======
+
+A read takes two cycles because the addressed register is first copied into
+a register of its own. A depth or length write waits for the clamped lengths
+that the next arm takes, which are worked out in three registers.
 Port 0 never reads, so ``rd_valid``, ``rd_data``, ``rd_corrected`` and
 ``rd_uncorrectable`` of port 0 stay unconnected. Both resets must be wired,
 because each side resets its part of the FIFO and the record table when the
@@ -143,17 +155,30 @@ The engine stream of step n must arrive in the sub-step after the one in
 which ``step_index`` shows n, with beat 0 in phases 1 to 17 and the last beat
 by phase 2 of the sub-step after that, and ``export_duty`` must hold the
 step's leg duties in the cycle of beat 0. The testbench runs beat 0 at phases
-1, 9, 14 and 17. The unit takes the stream only for steps that form a set,
-into sixteen small RAMs (one per engine and word lane) and the duties into
-registers, each with a half per set parity.
+1, 9, 14 and 17. The unit takes the stream only for steps that form a set.
+Each engine has a block RAM of its own, with a half per set parity. Word
+lane j of the stream waits 4j cycles in a line of registers, so the RAM
+takes one word per cycle, in the 16 cycles after beat 0, and the four
+engines can stream in the same cycles. The duties are held in registers
+until they are written.
 
 At phase 17 of the set's sub-step, the unit takes the external channels, the
-gate levels, the fault condition and the wanted node image, and copies them once more at phase 2 two sub-steps later. The pass
-then reads one probe per cycle from phase 3, 32 cycles in all, and ends at
-phase 16 of the following sub-step. The copy is needed because the pass runs
-into the sub-step in which the next set is taken. The 16 words go into the
-FIFO every second cycle from phase 10, and the last one, which carries the
-set's flags, in phase 4 two sub-steps later.
+gate levels, the fault condition and the wanted node image. A fifth block
+RAM, also with a half per set parity, receives the 16 external channels in
+phases 1 to 16 of the next sub-step and, for a set with a step, the 28 leg
+duties (two legs a word) in phases 1 to 14 of the sub-step after that. The
+gate levels, the trigger flags and the node image are copied once more at
+phase 17 two sub-steps later, in the same cycle as the next snapshot, which
+does not yet overwrite them. The pass then reads one probe per cycle from
+phase 3 of the third sub-step, 32 cycles in all, and ends at phase 16 of the
+sub-step after it. The 16 words go into the FIFO every second cycle from
+phase 10 of the third sub-step, and the last one, which carries the set's
+flags, in phase 4 two sub-steps later.
+
+A pass never reads a RAM half while it is written. The stream and the
+channels of the next set go into the other half, and the set after that
+writes this half only from phase 1 of the sub-step after the pass has
+ended.
 
 Trigger
 -------
@@ -320,24 +345,44 @@ Check of a record just released                May still pass for about 0.2 µs,
                                                is unchanged
 Arm, trigger and release in one write          Arm, then trigger, then release, each against the
                                                state before the write
+Probe write in the cycle the pass reads that   The write is held a cycle, so the set takes the
+probe                                          old value, and the ack comes a cycle later
 =============================================  ===================================================
 
 Resources and timing
 --------------------
 
-The unit uses five DP16KD of its 12 (four for the FIFO, one for the node
-images), 128 TRELLIS_DPR16X4 for the engine RAMs and 16 for the probe table.
-Alone, it meets solve_clk at 120 MHz and mem_clk at 133 MHz on seeds 1 and
-2. It is over its allocation of 3,500 LUT4 with each CCU2C counted twice. The run record Out-of-context timing of
-the scope has the figures of every run and says where the logic goes.
+The unit uses 11 DP16KD of its 12 and no distributed RAM:
 
-Most of the pass is pipelined for timing: the probe table, the source
-decode, the reads, the value choice, the duty count and the scaling each
-take a stage, and the control holds every word one cycle more before its
-flags are decided. The reads of a set must stay in the phases given above,
-so a stage added before the reads must move the start of the pass one cycle
-earlier, and the copy of the held values must stay in the cycle before the
-first read.
+==================================  ======
+Use                                 DP16KD
+==================================  ======
+FIFO                                4
+Engine states, one per engine       4
+External channels and leg duties    1
+Node images                         1
+Probe table                         1
+==================================  ======
+
+Its allocation is 3,500 LUT4, with each CCU2C counted twice and each
+TRELLIS_DPR16X4 as 6. The run record Out-of-context timing of the scope
+gives the figures, the clocks reached on each seed and where the logic
+goes.
+
+Most of the pass is pipelined for timing: the probe table read (registered
+in its block RAM), the source decode, the RAM reads, the value choice and
+the scaling each take a stage, and the control holds every word one cycle
+more before its flags are decided. The reads of a set must stay in the
+phases given above, so a stage added before the reads must move the start
+of the pass one cycle earlier.
+
+Three selections are made by clearing registers instead of with
+multiplexers. Each gate pin's record has a register that is cleared unless
+the pin is the trigger pin, and the 52 registers are ORed. The lanes of the
+engine streams and the words of the channel RAM are cleared in their
+registers outside their write cycle. A register read copies the addressed
+register and clears the other copies. A clear uses the reset input of the
+flip-flop, so it costs no LUT.
 
 Verification
 ------------
@@ -348,8 +393,12 @@ after a random delay, stalls write data in 5% of cycles and blocks the port
 for 11 µs every 30 µs. The testbench keeps its own copy of every set formed
 and compares every probe word of every record word for word. It runs these
 tests, the capture scenarios of ``tests/cases/protocol``, a bad scenario
-that must be refused, and three planted faults, each of which must fail a
-test:
+that must be refused, and the eight planted faults of
+``tests/cases/scope/planted_faults.txt``, each of which must fail a test.
+In simulation the RTL also stops with an error when a pass reads a RAM half
+that is being written, or when the probe table is written at the probe that
+the pass reads in that cycle. The tests write probes while passes run, so
+the held table write is exercised in every test.
 
 ==================  ======================================================================
 Test                What it checks
