@@ -116,17 +116,19 @@ module scope_select (
                 duty_held[e] <= export_duty[e];
     end
 
+    // Pass stage D, as the RAM reads use it
+    logic              active_d;
+    logic              engine_kind_d;
+    logic              held_kind_d;
+    logic [5:0]        index_d;
+    logic [4:0]        bank_address;
+
+    assign bank_address = {pass_parity, index_d[3:0]};
+
     // Delay lane j of each engine by 4j cycles, so the four lanes of a stream reach the engine's
     // block RAM one word per cycle, in 16 cycles from beat 0
     logic [3:0]        stream_take;
     logic [3:0][31:0]  engine_read;
-    logic              engine_kind_d;
-    logic [5:0]        index_d;
-    logic              active_d;
-    logic              held_kind_d;
-    logic [4:0]        bank_address;
-
-    assign bank_address = {pass_parity, index_d[3:0]};
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
         logic [12:0]      line_valid;
@@ -228,9 +230,8 @@ module scope_select (
     logic        edge_early;
     logic        edge_late;
 
-    // Select the pin by clearing every other pin's record in its register, which costs no LUT,
-    // and ORing the 52 registers. The record holds from phase 0, so the copy read at phase 17,
-    // two cycles after the gate, is still the sub-step's own.
+    // Select the pin by clearing the other pins' records in their registers, which costs no LUT.
+    // The record holds from phase 0, so the OR read at phase 17 is still the sub-step's own.
     logic [51:0]       pin_hot;
     logic [51:0][13:0] pin_record;
     logic [13:0]       record;
@@ -389,7 +390,8 @@ module scope_select (
         else if (held_write) held_index <= held_index + 5'd1;
     end
 
-    assign held_write = (fill_count >= 6'd1 && fill_count <= 6'd16) || (fill_count >= 6'd19 && fill_count <= 6'd32 && fill_duty);
+    assign held_write = (fill_count >= 6'd1 && fill_count <= 6'd16)
+                     || (fill_count >= 6'd19 && fill_count <= 6'd32 && fill_duty);
 
     // Reads and writes never meet, for the same reason as in the engine RAMs
     (* ram_style = "block", no_rw_check *) logic [31:0] held_ram [64];
@@ -439,8 +441,8 @@ module scope_select (
 
     assign reading    = set_start || passing;
     assign probe_read = reading;
-    assign source_p = probe_source;
-    assign shift_p  = probe_shift;
+    assign source_p   = probe_source;
+    assign shift_p    = probe_shift;
 
     always_ff @(posedge clk) begin
         active_p <= !rst && reading;
@@ -455,14 +457,14 @@ module scope_select (
     logic [4:0] slot_d;
 
     always_ff @(posedge clk) begin
-        active_d   <= !rst && active_p;
-        number_d   <= number_p;
-        shift_d    <= shift_p;
-        index_d    <= source_p[5:0];
+        active_d      <= !rst && active_p;
+        number_d      <= number_p;
+        shift_d       <= shift_p;
+        index_d       <= source_p[5:0];
         engine_kind_d <= source_p < 8'd64;
-        pin_d      <= 6'(source_p - 8'd192);
-        slot_d     <= 5'(source_p - 8'd80);
-        held_kind_d <= source_p >= 8'd64 && source_p < 8'd108;
+        held_kind_d   <= source_p >= 8'd64 && source_p < 8'd108;
+        pin_d         <= 6'(source_p - 8'd192);
+        slot_d        <= 5'(source_p - 8'd80);
         if (source_p < 8'd64)                              kind_d <= KIND_ENGINE;
         else if (source_p < 8'd80)                         kind_d <= KIND_EXTERNAL;
         else if (source_p < 8'd108)                        kind_d <= KIND_DUTY;
@@ -499,9 +501,13 @@ module scope_select (
     end
 
     // Read a channel, or the word with the wanted leg
+    logic [5:0] held_read_address;
+
+    assign held_read_address = (kind_d == KIND_DUTY) ? {pass_parity, 1'b1, slot_d[4:1]}
+                                                     : {pass_parity, 1'b0, index_d[3:0]};
+
     always_ff @(posedge clk) begin
-        held_read <= held_kind_d ? held_ram[{pass_parity, kind_d == KIND_DUTY, kind_d == KIND_DUTY ? slot_d[4:1] : index_d[3:0]}]
-                                 : 32'd0;
+        held_read <= held_kind_d ? held_ram[held_read_address] : 32'd0;
     end
 
     // Read the node image of the wanted slow step
