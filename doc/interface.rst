@@ -430,7 +430,10 @@ Scope registers
 ~~~~~~~~~~~~~~~
 
 These rows belong in the register table above. The page Scope capture and
-trigger gives every field, the record states and the range check.
+trigger gives every field, the record states and the range check. At its
+own port the unit answers a write one cycle after the request and a read two
+cycles after it, and the register block adds its own cycles. A write of
+0x00023 or 0x00024 is answered after three cycles.
 
 =====================  ====  ===================================================================
 Address                Acc.  Contents
