@@ -57,6 +57,7 @@ module scope_select (
     logic take_stream;
     logic [2:0] pass_due;
     logic       pass_parity;
+    logic       pass_state_parity;
     logic [15:0] slow_count;
     logic [15:0] node_wanted;
 
@@ -83,20 +84,23 @@ module scope_select (
     assign slow_now = !step_valid ? slow_count : step_restart ? 16'd0
                     : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
 
-    // Capture engine streams of the steps that form a set. Each engine and word lane has its
-    // own RAM, written one beat per cycle, with one half per set parity so that a pass can
-    // read one set while the stream of the next one arrives.
+    // Count the RAM halves, so that a pass reads one set while the next one is written. The
+    // channel RAM turns to the other half with every set, the engine RAMs only with a set that
+    // has a step, so a set without a step reads the states of the last set with one.
     logic       set_parity;
     logic       stream_parity;
+    logic       state_parity;
     logic [3:0] stream_open;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             set_parity    <= 1'b0;
             stream_parity <= 1'b0;
+            state_parity  <= 1'b0;
         end else if (snapshot) begin
             set_parity    <= !set_parity;
             stream_parity <= set_parity;
+            if (step_valid) state_parity <= !state_parity;
         end
     end
 
@@ -123,7 +127,7 @@ module scope_select (
     logic [5:0]        index_d;
     logic [4:0]        bank_address;
 
-    assign bank_address = {pass_parity, index_d[3:0]};
+    assign bank_address = {pass_state_parity, index_d[3:0]};
 
     // Delay lane j of each engine by 4j cycles, so the four lanes of a stream reach the engine's
     // block RAM one word per cycle, in 16 cycles from beat 0
@@ -141,7 +145,7 @@ module scope_select (
 
         always_ff @(posedge clk) begin
             line_valid <= {line_valid[11:0], !rst && stream_take[e]};
-            line_slot  <= {line_slot[11:0], stream_parity, export_beat[e]};
+            line_slot  <= {line_slot[11:0], state_parity, export_beat[e]};
         end
 
         always_ff @(posedge clk) begin
@@ -303,9 +307,10 @@ module scope_select (
             level_held <= level_now;
         end
         if (copy) begin
-            level_pass  <= level_held;
-            pass_parity <= !set_parity;
-            node_pass   <= node_wanted;
+            level_pass        <= level_held;
+            pass_parity       <= !set_parity;
+            pass_state_parity <= state_parity;
+            node_pass         <= node_wanted;
         end
     end
 
@@ -344,12 +349,11 @@ module scope_select (
         end
     end
 
-    // Write the external channels and, for a set with a step, the leg duties into a block RAM half
-    // per set parity. The channels go in cycles 1 to 16 after the snapshot, the duties, two legs
+    // Write the external channels and the leg duties of the last set with a step into the half of
+    // the channel RAM. The channels go in cycles 1 to 16 after the snapshot, the duties, two legs
     // a word, in cycles 19 to 32, after beat 0 has been taken in phase 17 at the latest.
     logic [31:0]       fill_slot;
     logic [5:0]        fill_count;
-    logic              fill_duty;
     logic [15:0][31:0] ext_word;
     logic [13:0][11:0] duty_word;
     logic [27:0][5:0]  duty_leg;
@@ -361,22 +365,19 @@ module scope_select (
 
     always_ff @(posedge clk) begin
         fill_slot <= {fill_slot[30:0], snapshot};
-        if (rst) begin
+        if (rst)
             fill_count <= 6'd33;
-            fill_duty  <= 1'b0;
-        end else if (snapshot) begin
+        else if (snapshot)
             fill_count <= '0;
-            fill_duty  <= step_valid;
-        end else if (fill_count != 6'd33) begin
+        else if (fill_count != 6'd33)
             fill_count <= fill_count + 6'd1;
-        end
     end
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < 16; p++)
             ext_word[p] <= fill_slot[p] ? ext_held[p] : 32'd0;
         for (int w = 0; w < 14; w++)
-            duty_word[w] <= (fill_slot[18 + w] && fill_duty) ? {duty_leg[2*w+1], duty_leg[2*w]} : 12'd0;
+            duty_word[w] <= fill_slot[18 + w] ? {duty_leg[2*w+1], duty_leg[2*w]} : 12'd0;
     end
 
     always_comb begin
@@ -391,7 +392,7 @@ module scope_select (
     end
 
     assign held_write = (fill_count >= 6'd1 && fill_count <= 6'd16)
-                     || (fill_count >= 6'd19 && fill_count <= 6'd32 && fill_duty);
+                     || (fill_count >= 6'd19 && fill_count <= 6'd32);
 
     // Reads and writes never meet, for the same reason as in the engine RAMs
     (* ram_style = "block", no_rw_check *) logic [31:0] held_ram [64];

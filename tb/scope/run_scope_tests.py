@@ -12,9 +12,9 @@ ROOT = Path(__file__).resolve().parents[2]
 RTL = ["rtl/timing/cdc_sync.sv", "rtl/timing/cdc_mailbox.sv", "rtl/scope/scope_select.sv",
        "rtl/scope/scope_control.sv", "rtl/scope/scope_fifo.sv", "rtl/scope/capture_writer.sv",
        "rtl/scope/scope.sv"]
-SHORT = ["sources", "one_engine", "saturation", "beat_phases", "trigger_probe", "trigger_gate",
-         "trigger_fault", "trigger_host", "pretrigger", "arm_while_held", "ranges", "overwritten",
-         "overflow", "resets", "solve_reset"]
+SHORT = ["sources", "one_engine", "saturation", "beat_phases", "restart_gap", "trigger_probe",
+         "trigger_gate", "trigger_fault", "trigger_host", "pretrigger", "arm_while_held", "ranges",
+         "overwritten", "overflow", "resets", "solve_reset"]
 
 
 def build(build_dir, rtl_dir, addr_bits, trace=False):

@@ -917,6 +917,18 @@ bool test_one_engine(Bench& b)
     return capture_and_compare(b, 40, 200, 30 * kUs);
 }
 
+// Sets in a restart's gap show the states and duties of the last set with a step
+bool test_restart_gap(Bench& b)
+{
+    for (int p = 0; p < 32; p++)
+        b.probes()[p] = {uint8_t(p < 16 ? 32 + p : 80 + 2 * (p - 16)), uint8_t(p < 8 ? 0 : 16)};
+    b.configure_probes();
+    b.run_for(5 * kUs);
+    std::printf("  restart with a gap of four sub-steps\n");
+    b.restart();
+    return capture_and_compare(b, 100, 200, 30 * kUs);
+}
+
 bool test_saturation(Bench& b)
 {
     // Engine 1 state i carries edge cases of the shift window
@@ -1579,6 +1591,7 @@ int main(int argc, char** argv)
     else if (name == "one_engine") ok = test_one_engine(bench);
     else if (name == "saturation") ok = test_saturation(bench);
     else if (name == "beat_phases") ok = test_beat_phases(bench);
+    else if (name == "restart_gap") ok = test_restart_gap(bench);
     else if (name == "trigger_probe") ok = test_trigger_probe(bench);
     else if (name == "trigger_gate") ok = test_trigger_gate(bench);
     else if (name == "trigger_fault") ok = test_trigger_fault(bench);
