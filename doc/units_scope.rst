@@ -156,17 +156,18 @@ which ``step_index`` shows n, with beat 0 in phases 1 to 17 and the last beat
 by phase 2 of the sub-step after that, and ``export_duty`` must hold the
 step's leg duties in the cycle of beat 0. The testbench runs beat 0 at phases
 1, 9, 14 and 17. The unit takes the stream only for steps that form a set.
-Each engine has a block RAM of its own, with a half per set parity. Word
-lane j of the stream waits 4j cycles in a line of registers, so the RAM
-takes one word per cycle, in the 16 cycles after beat 0, and the four
-engines can stream in the same cycles. The duties are held in registers
-until they are written.
+Each engine has a block RAM of its own with two halves, and every set with a
+step writes the half that the set with a step before it did not, so a set
+without a step reads the states of the last set with one. Word lane j of the
+stream waits 4j cycles in a line of registers, so the RAM takes one word per
+cycle, in the 16 cycles after beat 0, and the four engines can stream in the
+same cycles. The duties are held in registers until they are written.
 
 At phase 17 of the set's sub-step, the unit takes the external channels, the
 gate levels, the fault condition and the wanted node image. A fifth block
-RAM, also with a half per set parity, receives the 16 external channels in
-phases 1 to 16 of the next sub-step and, for a set with a step, the 28 leg
-duties (two legs a word) in phases 1 to 14 of the sub-step after that. The
+RAM, with a half per set parity, receives the 16 external channels in
+phases 1 to 16 of the next sub-step and the 28 leg duties of the last set
+with a step (two legs a word) in phases 1 to 14 of the sub-step after that. The
 gate levels, the trigger flags and the node image are copied once more at
 phase 17 two sub-steps later, in the same cycle as the next snapshot, which
 does not yet overwrite them. The pass then reads one probe per cycle from
@@ -175,10 +176,10 @@ sub-step after it. The 16 words go into the FIFO every second cycle from
 phase 10 of the third sub-step, and the last one, which carries the set's
 flags, in phase 4 two sub-steps later.
 
-A pass never reads a RAM half while it is written. The stream and the
-channels of the next set go into the other half, and the set after that
-writes this half only from phase 1 of the sub-step after the pass has
-ended.
+A pass never reads a RAM half while it is written. The next set (for the
+engine RAMs, the next set with a step) writes the other half, and the one
+after it writes this half only from phase 1 of the sub-step after the pass
+has ended.
 
 Trigger
 -------
@@ -393,7 +394,7 @@ after a random delay, stalls write data in 5% of cycles and blocks the port
 for 11 µs every 30 µs. The testbench keeps its own copy of every set formed
 and compares every probe word of every record word for word. It runs these
 tests, the capture scenarios of ``tests/cases/protocol``, a bad scenario
-that must be refused, and the eight planted faults of
+that must be refused, and the nine planted faults of
 ``tests/cases/scope/planted_faults.txt``, each of which must fail a test.
 In simulation the RTL also stops with an error when a pass reads a RAM half
 that is being written, or when the probe table is written at the probe that
@@ -407,6 +408,7 @@ sources             Every source kind, other codes and shifts from 0 to 20
 one_engine          All 32 probes on engine 2
 saturation          Edge values of the shift window on every shift
 beat_phases         Engine streams with beat 0 at phases 1, 9 and 17
+restart_gap         Sets without a step in a restart's gap, engine states and leg duties
 trigger_probe       Every condition on an even and an odd probe, the trigger set exact
 trigger_gate        Every condition on gate pins 7 and 50
 trigger_fault       A masked fault fires, an unmasked one does not
