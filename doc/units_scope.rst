@@ -171,10 +171,14 @@ with a step (two legs a word) in phases 1 to 14 of the sub-step after that. The
 gate levels, the trigger flags and the node image are copied once more at
 phase 17 two sub-steps later, in the same cycle as the next snapshot, which
 does not yet overwrite them. The pass then reads one probe per cycle from
-phase 3 of the third sub-step, 32 cycles in all, and ends at phase 16 of the
-sub-step after it. The 16 words go into the FIFO every second cycle from
-phase 10 of the third sub-step, and the last one, which carries the set's
-flags, in phase 4 two sub-steps later.
+phase 3 of the third sub-step after the set's own, 32 cycles in all, and
+ends at phase 16 of the sub-step after it. The 16 words go into the FIFO
+every second cycle from phase 10 of that third sub-step, and the last one,
+which carries the set's flags, in phase 4 two sub-steps later.
+
+The trigger pin's record is taken at phase 15 and used at phase 17, so the
+gate record must hold from phase 15 to the end of its sub-step. The gate
+capture unit holds it from phase 0.
 
 A pass never reads a RAM half while it is written. The next set (for the
 engine RAMs, the next set with a step) writes the other half, and the one
@@ -366,7 +370,7 @@ Probe table                         1
 ==================================  ======
 
 Its allocation is 3,500 LUT4, with each CCU2C counted twice and each
-TRELLIS_DPR16X4 as 6. The run record Out-of-context timing of the scope
+TRELLIS_DPR16X4 as 6. The run record Scope size and timing out of context
 gives the figures, the clocks reached on each seed and where the logic
 goes.
 

@@ -1,0 +1,167 @@
+# Scope size and timing out of context
+
+The scope was 22% over its allocation of 3,500 LUT4 and also held 144
+TRELLIS_DPR16X4, which the budget now counts as 6 LUT4 each. Out of context
+the starting RTL (scope files as on 44e75e1) came to 5,119 LUT4-equivalent.
+Four RTL changes bring it to 3,233 with the function of before, and
+`make ooc-scope` meets both clocks on seeds 1, 2 and 3. A fifth change
+corrects the sets that form without a step (section Sets without a step)
+and brings the unit to 3,247.
+
+Every figure below is from yosys 0.69 `synth_ecp5 -nowidelut` of the whole
+unit (`scope`, `ADDR_BITS` 25) as `make ooc-scope` runs it. LUT4-eq is LUT4 +
+2 x CCU2C + 6 x TRELLIS_DPR16X4. The by-module figures come from the same
+synthesis with each module as the top.
+
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | LUT4-eq | DP16KD | TRELLIS_FF |
+|---|---|---|---|---|---|---|---|
+| 44e75e1 | starting point | 3,503 | 376 | 144 | 5,119 | 5 | 3,836 |
+| 4d2f004 | engine states in four block RAMs | 3,266 | 376 | 16 | 4,114 | 9 | 7,627 |
+| 6bc2248 | channels and leg duties in a block RAM | 2,794 | 381 | 16 | 3,652 | 10 | 7,639 |
+| 56c91ff | probe table in a block RAM | 2,799 | 381 | 0 | 3,561 | 11 | 7,642 |
+| 74331be | trigger pin and register reads by cleared registers | 2,481 | 381 | 0 | 3,243 | 11 | 8,629 |
+| 15ca5c4 | simulation checks, shared read addresses | 2,471 | 381 | 0 | 3,233 | 11 | 8,629 |
+| 1a43ff2 | engine RAM halves turn only with a step | 2,485 | 381 | 0 | 3,247 | 11 | 8,630 |
+
+| Module | LUT4-eq before | LUT4-eq after |
+|---|---|---|
+| `scope_select` | 3,073 (2,213 LUT4, 46 CCU2C, 128 DPR16X4) | 1,415 (1,313 LUT4, 51 CCU2C) |
+| `scope_control` | 1,008 (716 LUT4, 98 CCU2C, 16 DPR16X4) | 781 (585 LUT4, 98 CCU2C) |
+| `capture_writer` | 872 (444 LUT4, 214 CCU2C) | 872, unchanged |
+| `scope_fifo` | 152 (104 LUT4, 24 CCU2C) | 152, unchanged |
+
+## Cause and fix
+
+The engine states sat in sixteen 8 x 32 RAMs (128 DPR16X4), one per engine
+and word lane, because the four engines stream four words each in the same
+cycle, and a 16-way selection of 32 bits followed the read. Each engine now
+has a DP16KD. Word lane j passes a line of 4j registers, so its RAM takes
+one word per cycle in the 16 cycles after beat 0, and the four lane outputs
+are cleared outside their write cycle and ORed. The last word is then
+written up to 16 cycles later than before, so the pass runs one sub-step
+later (pass start moved from phase 1 of the second to phase 1 of the third
+sub-step after the snapshot). The gate levels, trigger flags and node image
+are copied in the snapshot cycle of the next set, and the set's step and
+gate flags now go with that copy.
+
+Variants of `scope_select` on 4d2f004, each with one source replaced by a
+constant, put the external channel selection at 451 LUT4, the leg duties
+(two copies of 4 x 7 x 6 bits) at 311 and the trigger pin's record (14 of 52
+x 14 bits, one-hot) at 558. The channels and the duties now go into a fifth
+DP16KD with a half per set parity: the 16 channels in the 16 cycles after
+the snapshot and, for a set with a step, the duties two legs a word in
+cycles 19 to 32, each word from a register that is cleared outside its
+cycle. The duty in the upper half of a word is moved into bits 21 to 16
+after the read.
+
+The probe table had 16 DPR16X4, two copies for its two read ports. It is now
+one DP16KD with byte enables, the bus on one port and the pass on the other.
+A write that lands in the cycle in which the pass reads the same probe is
+held a cycle, because a DP16KD read that meets a write of the other port
+returns an undefined word. A read of the table is answered a cycle later.
+
+On 44e75e1, with the read data replaced by a constant, `scope_control` lost
+358 LUT4 and 8 DPR16X4, so the register reads, probe table included, cost
+about that much. The trigger pin's record and the register reads now both
+select by clearing: every candidate is copied into a register whose reset
+is held unless it is selected, and the copies are ORed. The reset input
+costs no LUT. This saved 215 LUT4 in `scope_select` and 92 in
+`scope_control`, for 987 more flip-flops. Register reads are answered two
+cycles after the request instead of one (the register block waits up to 15
+cycles for a unit's ack).
+
+## Sets without a step
+
+While the RAM halves were reworked, a test was written for the sets that
+form in the four idle sub-steps of a restart, which no test covered. The
+page states that such a set shows the engine states and leg duties of the
+last set with a step. On the RTL of 44e75e1, run with the unit testbench of
+that commit and the new test added, one of the two idle sets showed the
+states of the set two before (15 of its words differed) and, with the
+probes on duties, one word differed. The halves turned with every set, so
+the set whose parity differed from the last set with a step read a stale
+half. On 1a43ff2 the engine RAMs turn their half only with a set that has a
+step, and the duties are written into the channel RAM with every set, from
+the copy of the last set with a step. `restart_gap` is now one of the
+unit tests, and the planted fault `idle_state_half` brings the old halves
+back and is caught by it. The top-level testbench compares only sets with
+a step, so it did not see this.
+
+## Timing
+
+`make ooc-scope` (nextpnr-ecp5 0.11 `--out-of-context --placer static`,
+solve_clk 120 MHz, mem_clk 133 MHz) ran seeds 1 and 2 side by side, and
+`make ooc-scope SCOPE_SEEDS=3` ran the third seed alone:
+
+| Commit | Seed | solve_clk | mem_clk | mem_clk to solve_clk | solve_clk to mem_clk |
+|---|---|---|---|---|---|
+| 74331be | 1 | 134.61 MHz | 170.88 MHz | 1.32 ns | 1.20 ns |
+| 74331be | 2 | 134.83 MHz | 158.10 MHz | 1.12 ns | 1.20 ns |
+| f1127e1 | 3 | 136.17 MHz | 168.80 MHz | 1.41 ns | 1.34 ns |
+| 15ca5c4 | 1 | 131.13 MHz | 181.82 MHz | 1.17 ns | 1.16 ns |
+| 15ca5c4 | 2 | 133.17 MHz | 175.93 MHz | 1.20 ns | 1.39 ns |
+| 15ca5c4 | 3 | 130.07 MHz | 179.69 MHz | 1.19 ns | 1.24 ns |
+| 1a43ff2 | 1 | 135.65 MHz | 173.16 MHz | 1.23 ns | 1.13 ns |
+| 1a43ff2 | 2 | 132.89 MHz | 182.78 MHz | 1.19 ns | 1.13 ns |
+| 1a43ff2 | 3 | 131.68 MHz | 184.20 MHz | 1.33 ns | 1.13 ns |
+
+On 1a43ff2, seeds 1 and 2:
+
+```
+ooc-scope: 381 CCU2C, 11 DP16KD, 2485 LUT4, 8630 TRELLIS_FF
+ooc-scope: PASS 3247 LUT4 counting each CCU2C twice and each TRELLIS_DPR16X4 as 6, allocation 3500
+ooc-scope: PASS 11 DP16KD, allocation 12
+ooc-scope: PASS seed 1: solve_clk 135.65 MHz against 120
+ooc-scope: PASS seed 1: mem_clk 173.16 MHz against 133
+ooc-scope: PASS seed 2: solve_clk 132.89 MHz against 120
+ooc-scope: PASS seed 2: mem_clk 182.78 MHz against 133
+6 passed, 0 failed
+```
+
+solve_clk keeps 8% to 13% over 120 MHz over the nine runs, against 18% and
+21% on ed33254. Its worst path on seed 1 of 15ca5c4 and on seed 2 of
+1a43ff2 starts at the probe table's block RAM output, whose clock-to-output
+time is 4.26 ns of about 7.6 ns, and ends in the source decode of stage D.
+Two seeds side by side took 2 min 10 s to 2 min 15 s, a third alone about
+2 min.
+
+## In the image
+
+`make synth` of the whole image on 1a43ff2 (every other unit as on 44e75e1),
+counted per instance with the function `instance_counts` of
+`scripts/unit_budget.py`, gives the scope instance `capture` 2,387 LUT4 and
+365 CCU2C, 3,117 LUT4-eq, and no DPR16X4. The known issues of the README
+give the scope 4,116 in the image before this work, with its 144 DPR16X4
+besides. On 15ca5c4 the same count was 3,110. The whole image reported:
+
+```
+synth: LUT4          46650, CCU2C 7829, TRELLIS_DPR16X4 1064
+synth: LUT equivalent   66564 of  83640 ( 79.6%)
+synth: TRELLIS_FF    52226 of  83640 ( 62.4%)
+synth: DP16KD          166 of    208 ( 79.8%)
+```
+
+## Tests
+
+`make scope-test` on 1a43ff2 gives 23 passed, 0 failed, and catches the
+nine planted faults (9 passed, 0 failed). Four of the faults are new for
+the paths above (second duty leg, lane delay, channel RAM parity, halves of
+the sets without a step). Two more, the engine RAM read parity and the
+table write hold removed, each stop the run through a simulation check that
+a pass never reads a RAM half under write and never meets a table write.
+`make lint` passed. `make tb-test` passed on f1127e1 and again on 1a43ff2
+(330 passed, 0 failed, 2 min 52 s with the build), and every probe sample
+of its records equals the model. `check_ooc.py` now counts DPR16X4, and the
+committed case `tests/cases/scope/ooc_ram_count` (3,000 LUT4, 100 CCU2C, 60
+DPR16X4) is refused at 3,560.
+
+## Not checked
+
+The image was synthesized but not packed, so its TRELLIS_COMB count was not
+measured. The flip-flops of the unit rose from 3,836 to 8,630, mostly the
+lane lines with their outputs (3,584) and the cleared copies, and the image
+has 52,226 (62.4%). No hold analysis was made, and the crossings were read
+from the logs. The Verilator model of the block RAMs returns the old word
+on a collision, so the undefined word of a real DP16KD is kept away by the
+design and the simulation checks, not simulated. The full-depth run
+(`make scope-fulldepth`) was not made again.
