@@ -133,9 +133,9 @@ module scope_control (
     // Keep the probe table in a block RAM, the source in byte 0 and the shift in byte 1 of each word.
     // One port serves the bus, the other reads a probe per cycle for the pass.
     (* ram_style = "block", no_rw_check *) logic [17:0] probe_table [32];
-    logic [4:0] unused_table_bits;
+    logic [9:0] unused_table_bits;
 
-    assign unused_table_bits = {table_bus[17:14], table_bus[8]} ^ {table_pass[17:14], table_pass[8]};
+    assign unused_table_bits = {table_bus[17:14], table_bus[8], table_pass[17:14], table_pass[8]};
 
     // Hold a probe write for a cycle when the pass reads the same probe in its cycle, because
     // the block RAM returns an undefined word for a read that meets a write of the other port
