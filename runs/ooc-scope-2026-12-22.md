@@ -155,6 +155,16 @@ of its records equals the model. `check_ooc.py` now counts DPR16X4, and the
 committed case `tests/cases/scope/ooc_ram_count` (3,000 LUT4, 100 CCU2C, 60
 DPR16X4) is refused at 3,560.
 
+`make scope-fulldepth` on 1a43ff2 (stub port 0, 2^25 words) gave the same
+record as on ed33254, in 5 min 49 s:
+
+```
+record 1: status 043, trigger set 1052672, 2097152 sets (421.1 ms pre, 417.8 ms post, 838.9 ms in all)
+start word 19911664, 33554432 words written, trigger step 4594318, wrap yes, 0 sets dropped
+read back 2097152 sets: 0 out of order, first step 2488974, trigger step matches the trigger position
+fulldepth: PASS (0 errors, 52213 commands, 53466096 words on port 0)
+```
+
 ## Not checked
 
 The image was synthesized but not packed, so its TRELLIS_COMB count was not
@@ -163,5 +173,4 @@ lane lines with their outputs (3,584) and the cleared copies, and the image
 has 52,226 (62.4%). No hold analysis was made, and the crossings were read
 from the logs. The Verilator model of the block RAMs returns the old word
 on a collision, so the undefined word of a real DP16KD is kept away by the
-design and the simulation checks, not simulated. The full-depth run
-(`make scope-fulldepth`) was not made again.
+design and the simulation checks, not simulated.
