@@ -13,6 +13,7 @@ module scope_control (
     output logic [31:0]       bus_rdata,
 
     input  logic [4:0]        probe_number,
+    input  logic              probe_read,
     output logic [7:0]        probe_source,
     output logic [4:0]        probe_shift,
     output logic [5:0]        trigger_pin,
@@ -66,8 +67,8 @@ module scope_control (
     typedef enum logic [1:0] {IDLE, ARMED, TRIGGERED, HELD} record_t;
 
     // Configuration
-    logic [7:0]  source_table [32];
-    logic [4:0]  shift_table [32];
+    logic [17:0] table_bus;
+    logic [17:0] table_pass;
     logic [SETS_BITS-1:0] depth;
     logic [SETS_BITS:0]   length;
     logic [1:0]  trigger_source;
@@ -111,20 +112,71 @@ module scope_control (
     logic release_command;
     logic clear_command;
 
-    assign probe_range     = bus_addr[19:6] == 14'h000C;
-    assign in_range        = bus_addr[19:5] == 15'h0001 || probe_range;
-    assign write           = bus_req && bus_we;
-    assign arm_command     = write && bus_addr == COMMAND && bus_wdata[0];
-    assign trigger_command = write && bus_addr == COMMAND && bus_wdata[1];
-    assign release_command = write && bus_addr == COMMAND && bus_wdata[2];
-    assign clear_command   = write && bus_addr == COMMAND && bus_wdata[3];
+    logic control_range;
+    logic [4:0] register;
+    logic command_write;
+    logic length_write;
 
-    // Store the configuration
+    // Decode the register from the low five address bits once the block is known
+    assign probe_range     = bus_addr[19:6] == 14'h000C;
+    assign control_range   = bus_addr[19:5] == 15'h0001;
+    assign in_range        = control_range || probe_range;
+    assign register        = bus_addr[4:0];
+    assign write           = bus_req && bus_we;
+    assign command_write   = write && control_range && register == COMMAND[4:0];
+    assign length_write    = write && control_range && (register == DEPTH[4:0] || register == LENGTH[4:0]);
+    assign arm_command     = command_write && bus_wdata[0];
+    assign trigger_command = command_write && bus_wdata[1];
+    assign release_command = command_write && bus_wdata[2];
+    assign clear_command   = command_write && bus_wdata[3];
+
+    // Keep the probe table in a block RAM, the source in byte 0 and the shift in byte 1 of each word.
+    // One port serves the bus, the other reads a probe per cycle for the pass.
+    (* ram_style = "block", no_rw_check *) logic [17:0] probe_table [32];
+    logic [9:0] unused_table_bits;
+
+    assign unused_table_bits = {table_bus[17:14], table_bus[8], table_pass[17:14], table_pass[8]};
+
+    // Hold a probe write for a cycle when the pass reads the same probe in its cycle, because
+    // the block RAM returns an undefined word for a read that meets a write of the other port
+    logic       table_write;
+    logic       table_held;
+    logic [4:0] table_address;
+    logic [4:0] held_address;
+    logic       held_high;
+    logic [7:0] held_data;
+    logic       table_high_write;
+    logic [7:0] table_data;
+    logic       table_meets_pass;
+
+    assign table_address    = table_held ? held_address : bus_addr[5:1];
+    assign table_high_write = table_held ? held_high : bus_addr[0];
+    assign table_data       = table_held ? held_data : bus_wdata[7:0];
+    assign table_meets_pass = write && probe_range && probe_read && probe_number == bus_addr[5:1];
+    assign table_write      = table_held || (write && probe_range && !table_meets_pass);
+
     always_ff @(posedge clk) begin
-        if (write && probe_range) begin
-            if (bus_addr[0]) shift_table[bus_addr[5:1]]  <= bus_wdata[4:0];
-            else             source_table[bus_addr[5:1]] <= bus_wdata[7:0];
-        end
+        table_held   <= !rst && table_meets_pass;
+        held_address <= bus_addr[5:1];
+        held_high    <= bus_addr[0];
+        held_data    <= bus_wdata[7:0];
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+        if (!rst && table_write && probe_read && probe_number == table_address)
+            $fatal(1, "scope_control: probe %0d written while the pass reads it", probe_number);
+    end
+`endif
+
+    always_ff @(posedge clk) begin
+        if (table_write && !table_high_write) probe_table[table_address][8:0]  <= {1'b0, table_data};
+        if (table_write && table_high_write)  probe_table[table_address][17:9] <= {4'd0, table_data[4:0]};
+        table_bus <= probe_table[table_address];
+    end
+
+    always_ff @(posedge clk) begin
+        table_pass <= probe_table[probe_number];
     end
 
     always_ff @(posedge clk) begin
@@ -137,26 +189,26 @@ module scope_control (
             trigger_pin    <= '0;
             threshold      <= '0;
             fault_mask     <= '0;
-        end else if (write) begin
-            case (bus_addr)
-                DEPTH:     depth <= bus_wdata[SETS_BITS-1:0];
-                LENGTH:    length <= (bus_wdata[31:SETS_BITS+1] != '0 || (bus_wdata[SETS_BITS] && bus_wdata[SETS_BITS-1:0] != '0))
+        end else if (write && control_range) begin
+            case (register)
+                DEPTH[4:0]:     depth <= bus_wdata[SETS_BITS-1:0];
+                LENGTH[4:0]:    length <= (bus_wdata[31:SETS_BITS+1] != '0 || (bus_wdata[SETS_BITS] && bus_wdata[SETS_BITS-1:0] != '0))
                                      ? MAX_SETS : bus_wdata[SETS_BITS:0];
-                SELECT: begin
+                SELECT[4:0]: begin
                     trigger_source <= bus_wdata[1:0];
                     trigger_mode   <= bus_wdata[6:4];
                     trigger_probe  <= bus_wdata[12:8];
                     trigger_pin    <= bus_wdata[21:16];
                 end
-                THRESHOLD: threshold <= bus_wdata[15:0];
-                MASK:      fault_mask <= bus_wdata[17:0];
+                THRESHOLD[4:0]: threshold <= bus_wdata[15:0];
+                MASK[4:0]:      fault_mask <= bus_wdata[17:0];
                 default: ;
             endcase
         end
     end
 
-    assign probe_source = source_table[probe_number];
-    assign probe_shift  = shift_table[probe_number];
+    assign probe_source = table_pass[7:0];
+    assign probe_shift  = table_pass[13:9];
 
     // Clamp the lengths taken at arming: at least one set, the depth below the length
     // Work them out in registers, a few cycles after each write and long before an arm can use them
@@ -428,8 +480,9 @@ module scope_control (
         end
     end
 
-    // Answer the bus one cycle after the request. A write of the depth or the length is answered
-    // three cycles later than the others, when the clamped lengths that an arm takes have settled.
+    // Answer a write one cycle after the request and a read two cycles after it. A write of the
+    // depth or the length is answered three cycles after the request, when the clamped lengths
+    // that an arm takes have settled.
     logic       settling;
     logic [1:0] settle_count;
 
@@ -437,7 +490,7 @@ module scope_control (
         if (rst) begin
             settling     <= 1'b0;
             settle_count <= '0;
-        end else if (write && (bus_addr == DEPTH || bus_addr == LENGTH)) begin
+        end else if (length_write) begin
             settling     <= 1'b1;
             settle_count <= 2'd1;
         end else if (settling) begin
@@ -446,33 +499,53 @@ module scope_control (
         end
     end
 
+    // List the readable registers by their low address bits
+    logic [15:0][31:0] read_value;
+
+    always_comb begin
+        read_value = '0;
+        read_value[STATUS[3:0]]    = {23'd0, record_lost, node_stale, mirror_wrap && state != IDLE,
+                                      dropped != '0, arm_refused, 2'd0, state};
+        read_value[NUMBER[3:0]]    = {16'd0, record_number};
+        read_value[DEPTH[3:0]]     = 32'(depth);
+        read_value[LENGTH[3:0]]    = 32'(length);
+        read_value[SELECT[3:0]]    = {10'd0, trigger_pin, 3'd0, trigger_probe, 1'b0, trigger_mode, 2'd0, trigger_source};
+        read_value[THRESHOLD[3:0]] = {16'd0, threshold};
+        read_value[MASK[3:0]]      = {14'd0, fault_mask};
+        read_value[POSITION[3:0]]  = 32'(trigger_position);
+        read_value[START[3:0]]     = {7'd0, mirror_start};
+        read_value[WRITTEN[3:0]]   = {6'd0, mirror_written};
+        read_value[STEP[3:0]]      = trigger_step;
+        read_value[DROPPED[3:0]]   = {16'd0, dropped};
+        read_value[SETS[3:0]]      = (state == TRIGGERED || state == HELD) ? {10'd0, mirror_length} : 32'd0;
+    end
+
+    // Take the addressed register into its own copy, clearing every other copy in its register,
+    // which costs no LUT, and OR the copies in the next cycle
+    logic              control_read;
+    logic              table_read;
+    logic              table_high;
+    logic [15:0][31:0] read_copy;
+    logic [31:0]       read_any;
+
     always_ff @(posedge clk) begin
-        bus_ack   <= !rst && ((bus_req && in_range && !(write && (bus_addr == DEPTH || bus_addr == LENGTH)))
-                           || (settling && settle_count == 2'd0));
-        bus_rdata <= '0;
-        if (probe_range) begin
-            if (bus_addr[0]) bus_rdata <= {27'd0, shift_table[bus_addr[5:1]]};
-            else             bus_rdata <= {24'd0, source_table[bus_addr[5:1]]};
-        end else begin
-            case (bus_addr)
-                STATUS:    bus_rdata <= {23'd0, record_lost, node_stale, mirror_wrap && state != IDLE,
-                                         dropped != '0, arm_refused, 2'd0, state};
-                NUMBER:    bus_rdata <= {16'd0, record_number};
-                DEPTH:     bus_rdata <= 32'(depth);
-                LENGTH:    bus_rdata <= 32'(length);
-                SELECT:    bus_rdata <= {10'd0, trigger_pin, 3'd0, trigger_probe, 1'b0, trigger_mode,
-                                         2'd0, trigger_source};
-                THRESHOLD: bus_rdata <= {16'd0, threshold};
-                MASK:      bus_rdata <= {14'd0, fault_mask};
-                POSITION:  bus_rdata <= 32'(trigger_position);
-                START:     bus_rdata <= {7'd0, mirror_start};
-                WRITTEN:   bus_rdata <= {6'd0, mirror_written};
-                STEP:      bus_rdata <= trigger_step;
-                DROPPED:   bus_rdata <= {16'd0, dropped};
-                SETS:      bus_rdata <= (state == TRIGGERED || state == HELD) ? {10'd0, mirror_length} : 32'd0;
-                default:   bus_rdata <= '0;
-            endcase
-        end
+        control_read <= !rst && bus_req && !bus_we && control_range;
+        table_read   <= !rst && bus_req && !bus_we && probe_range;
+        table_high   <= bus_addr[0];
+        for (int r = 0; r < 16; r++)
+            read_copy[r] <= (bus_req && !bus_we && control_range && register == 5'(r)) ? read_value[r] : 32'd0;
+    end
+
+    always_comb begin
+        read_any = '0;
+        for (int r = 0; r < 16; r++) read_any = read_any | read_copy[r];
+        if (table_read) read_any[7:0] = read_any[7:0] | (table_high ? {3'd0, table_bus[13:9]} : table_bus[7:0]);
+    end
+
+    always_ff @(posedge clk) begin
+        bus_ack   <= !rst && ((write && in_range && !length_write && !table_meets_pass)
+                           || (settling && settle_count == 2'd0) || table_read || table_held || control_read);
+        bus_rdata <= read_any;
     end
 
 endmodule

@@ -25,6 +25,7 @@ module scope_select (
     input  logic [17:0]           fault_status,
 
     output logic [4:0]            probe_number,
+    output logic                  probe_read,
     input  logic [7:0]            probe_source,
     input  logic [4:0]            probe_shift,
     input  logic [5:0]            trigger_pin,
@@ -54,7 +55,9 @@ module scope_select (
     logic snapshot;
     logic set_before;
     logic take_stream;
-    logic [1:0] pass_due;
+    logic [2:0] pass_due;
+    logic       pass_parity;
+    logic       pass_state_parity;
     logic [15:0] slow_count;
     logic [15:0] node_wanted;
 
@@ -69,7 +72,7 @@ module scope_select (
         end else if (substep_phase == SNAPSHOT_PHASE) begin
             set_before  <= snapshot;
             take_stream <= snapshot && step_valid;
-            pass_due    <= {pass_due[0], snapshot};
+            pass_due    <= {pass_due[1:0], snapshot};
             if (step_valid)
                 slow_count <= step_restart ? 16'd0 : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
         end
@@ -81,20 +84,23 @@ module scope_select (
     assign slow_now = !step_valid ? slow_count : step_restart ? 16'd0
                     : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
 
-    // Capture engine streams of the steps that form a set. Each engine and word lane has its
-    // own RAM, written one beat per cycle, with one half per set parity so that a pass can
-    // read one set while the stream of the next one arrives.
+    // Count the RAM halves, so that a pass reads one set while the next one is written. The
+    // channel RAM turns to the other half with every set, the engine RAMs only with a set that
+    // has a step, so a set without a step reads the states of the last set with one.
     logic       set_parity;
     logic       stream_parity;
+    logic       state_parity;
     logic [3:0] stream_open;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             set_parity    <= 1'b0;
             stream_parity <= 1'b0;
+            state_parity  <= 1'b0;
         end else if (snapshot) begin
             set_parity    <= !set_parity;
             stream_parity <= set_parity;
+            if (step_valid) state_parity <= !state_parity;
         end
     end
 
@@ -105,29 +111,89 @@ module scope_select (
                 if (export_valid[e] && export_beat[e] == 2'd0) stream_open[e] <= take_stream;
     end
 
-    // Keep each engine's leg duties of the step with its stream, one copy per set parity
-    logic [3:0][1:0][6:0][5:0] duty_bank;
+    // Keep each engine's leg duties of the step with its stream
+    logic [3:0][6:0][5:0] duty_held;
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < 4; e++)
             if (export_valid[e] && export_beat[e] == 2'd0 && take_stream)
-                duty_bank[e][stream_parity] <= export_duty[e];
+                duty_held[e] <= export_duty[e];
     end
 
-    logic [31:0] engine_read [4][4];
-    logic [2:0]  engine_address;
+    // Pass stage D, as the RAM reads use it
+    logic              active_d;
+    logic              engine_kind_d;
+    logic              held_kind_d;
+    logic [5:0]        index_d;
+    logic [4:0]        bank_address;
+
+    assign bank_address = {pass_state_parity, index_d[3:0]};
+
+    // Delay lane j of each engine by 4j cycles, so the four lanes of a stream reach the engine's
+    // block RAM one word per cycle, in 16 cycles from beat 0
+    logic [3:0]        stream_take;
+    logic [3:0][31:0]  engine_read;
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
-        for (genvar j = 0; j < 4; j++) begin : g_lane
-            logic [31:0] bank [8];
+        logic [12:0]      line_valid;
+        logic [12:0][2:0] line_slot;
+        logic [3:0][31:0] tap;
+        logic             write_enable;
+        logic [4:0]       write_address;
+
+        assign stream_take[e] = export_valid[e] && (export_beat[e] == 2'd0 ? take_stream : stream_open[e]);
+
+        always_ff @(posedge clk) begin
+            line_valid <= {line_valid[11:0], !rst && stream_take[e]};
+            line_slot  <= {line_slot[11:0], state_parity, export_beat[e]};
+        end
+
+        always_ff @(posedge clk) begin
+            tap[0] <= stream_take[e] ? export_word[e][0] : 32'd0;
+        end
+
+        for (genvar j = 1; j < 4; j++) begin : g_lane
+            logic [4*j-1:0][31:0] line;
 
             always_ff @(posedge clk) begin
-                if (export_valid[e] && (export_beat[e] == 2'd0 ? take_stream : stream_open[e]))
-                    bank[{stream_parity, export_beat[e]}] <= export_word[e][j];
+                line[0] <= export_word[e][j];
+                for (int k = 1; k < 4 * j; k++) line[k] <= line[k-1];
+                tap[j] <= line_valid[4*j-1] ? line[4*j-1] : 32'd0;
             end
-
-            assign engine_read[e][j] = bank[engine_address];
         end
+
+        // Address each word by slot {parity, beat} and lane, which is {parity, state index}
+        always_comb begin
+            write_enable  = 1'b1;
+            if (line_valid[0])       write_address = {line_slot[0], 2'd0};
+            else if (line_valid[4])  write_address = {line_slot[4], 2'd1};
+            else if (line_valid[8])  write_address = {line_slot[8], 2'd2};
+            else begin
+                write_address = {line_slot[12], 2'd3};
+                write_enable  = line_valid[12];
+            end
+        end
+
+        // Reads and writes of a bank never meet, because the stream that reuses a parity half
+        // starts after the pass on it has ended
+        (* ram_style = "block", no_rw_check *) logic [31:0] bank [32];
+
+        always_ff @(posedge clk) begin
+            if (write_enable) bank[write_address] <= tap[0] | tap[1] | tap[2] | tap[3];
+        end
+
+        always_ff @(posedge clk) begin
+            engine_read[e] <= (engine_kind_d && index_d[5:4] == 2'(e)) ? bank[bank_address] : 32'd0;
+        end
+
+`ifndef SYNTHESIS
+        // Stop the simulation when a pass reads a half that is being written
+        always_ff @(posedge clk) begin
+            if (!rst && active_d && engine_kind_d && index_d[5:4] == 2'(e) && write_enable
+                && write_address[4] == bank_address[4])
+                $fatal(1, "scope_select: engine %0d RAM half read while written", e);
+        end
+`endif
     end
 
     // Keep two node images, one per slow-step parity, each with the step it holds
@@ -168,18 +234,23 @@ module scope_select (
     logic        edge_early;
     logic        edge_late;
 
-    // Select the pin with a registered one-hot mask, which maps to fewer LUTs than a 52-way mux
-    logic [51:0] pin_hot;
+    // Select the pin by clearing the other pins' records in their registers, which costs no LUT.
+    // The record holds from phase 0, so the OR read at phase 17 is still the sub-step's own.
+    logic [51:0]       pin_hot;
+    logic [51:0][13:0] pin_record;
+    logic [13:0]       record;
 
-    // Register the pin's record as well; the record holds for the whole sub-step, so the copy
-    // read at phase 17 is the sub-step's own
-    logic [13:0] record;
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < 52; g++) begin
+            pin_hot[g]    <= trigger_pin == 6'(g);
+            pin_record[g] <= pin_hot[g] ? gate_record[g] : 14'd0;
+        end
+    end
 
     always_ff @(posedge clk) begin
         logic [13:0] chosen;
-        for (int g = 0; g < 52; g++) pin_hot[g] <= trigger_pin == 6'(g);
         chosen = '0;
-        for (int g = 0; g < 52; g++) chosen = chosen | (gate_record[g] & {14{pin_hot[g]}});
+        for (int g = 0; g < 52; g++) chosen = chosen | pin_record[g];
         record <= chosen;
     end
 
@@ -208,17 +279,21 @@ module scope_select (
         end
     end
 
-    // Take the other sources of the set, and copy them once more before the pass, which runs
-    // into the sub-step where the next snapshot is taken
+    // Take the other sources of the set, and copy them once more for the pass, which starts
+    // after the next snapshot has been taken
     logic [15:0][31:0] ext_held;
     logic [51:0]       level_held;
-    logic [15:0][31:0] ext_pass;
     logic [51:0]       level_pass;
     logic              copy;
-    logic              pass_parity;
     logic [15:0]       node_pass;
+    logic [31:0]       step_held;
+    logic              gate_level_held;
+    logic              gate_rise_held;
+    logic              gate_fall_held;
+    logic              fault_held;
 
-    assign copy = substep_phase == PASS_PHASE + 5'd1 && pass_due[1];
+    // Copy in the cycle of the next snapshot, which still sees the held values of this set
+    assign copy = substep_phase == SNAPSHOT_PHASE && pass_due[1];
 
     logic [51:0]       level_now;
 
@@ -232,10 +307,29 @@ module scope_select (
             level_held <= level_now;
         end
         if (copy) begin
-            ext_pass    <= ext_held;
-            level_pass  <= level_held;
-            pass_parity <= !set_parity;
-            node_pass   <= node_wanted;
+            level_pass        <= level_held;
+            pass_parity       <= !set_parity;
+            pass_state_parity <= state_parity;
+            node_pass         <= node_wanted;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            step_held       <= '0;
+            gate_level_held <= 1'b0;
+            gate_rise_held  <= 1'b0;
+            gate_fall_held  <= 1'b0;
+            fault_held      <= 1'b0;
+            node_wanted     <= '0;
+        end else if (snapshot) begin
+            step_held       <= step_index;
+            gate_level_held <= pin_level;
+            gate_rise_held  <= rise_seen || rise_now;
+            gate_fall_held  <= fall_seen || fall_now;
+            fault_held      <= |(fault_status & fault_mask);
+            node_wanted     <= (slow_offset >= NODE_OFFSET) ? slow_now
+                             : (slow_now == 16'd0) ? 16'd0 : slow_now - 16'd1;
         end
     end
 
@@ -246,19 +340,79 @@ module scope_select (
             set_gate_rise  <= 1'b0;
             set_gate_fall  <= 1'b0;
             set_fault      <= 1'b0;
-            node_wanted    <= '0;
-        end else if (snapshot) begin
-            set_step       <= step_index;
-            set_gate_level <= pin_level;
-            set_gate_rise  <= rise_seen || rise_now;
-            set_gate_fall  <= fall_seen || fall_now;
-            set_fault      <= |(fault_status & fault_mask);
-            node_wanted    <= (slow_offset >= NODE_OFFSET) ? slow_now
-                            : (slow_now == 16'd0) ? 16'd0 : slow_now - 16'd1;
+        end else if (copy) begin
+            set_step       <= step_held;
+            set_gate_level <= gate_level_held;
+            set_gate_rise  <= gate_rise_held;
+            set_gate_fall  <= gate_fall_held;
+            set_fault      <= fault_held;
         end
     end
 
-    // Run the pass two sub-steps after the snapshot, when the last stream beat has arrived
+    // Write the external channels and the leg duties of the last set with a step into the half of
+    // the channel RAM. The channels go in cycles 1 to 16 after the snapshot, the duties, two legs
+    // a word, in cycles 19 to 32, after beat 0 has been taken in phase 17 at the latest.
+    logic [31:0]       fill_slot;
+    logic [5:0]        fill_count;
+    logic [15:0][31:0] ext_word;
+    logic [13:0][11:0] duty_word;
+    logic [27:0][5:0]  duty_leg;
+    logic              held_write;
+    logic [4:0]        held_index;
+    logic [31:0]       held_data;
+
+    assign duty_leg = duty_held;
+
+    always_ff @(posedge clk) begin
+        fill_slot <= {fill_slot[30:0], snapshot};
+        if (rst)
+            fill_count <= 6'd33;
+        else if (snapshot)
+            fill_count <= '0;
+        else if (fill_count != 6'd33)
+            fill_count <= fill_count + 6'd1;
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 16; p++)
+            ext_word[p] <= fill_slot[p] ? ext_held[p] : 32'd0;
+        for (int w = 0; w < 14; w++)
+            duty_word[w] <= fill_slot[18 + w] ? {duty_leg[2*w+1], duty_leg[2*w]} : 12'd0;
+    end
+
+    always_comb begin
+        held_data = '0;
+        for (int p = 0; p < 16; p++) held_data = held_data | ext_word[p];
+        for (int w = 0; w < 14; w++) held_data[27:16] = held_data[27:16] | duty_word[w];
+    end
+
+    always_ff @(posedge clk) begin
+        if (snapshot) held_index <= '0;
+        else if (held_write) held_index <= held_index + 5'd1;
+    end
+
+    assign held_write = (fill_count >= 6'd1 && fill_count <= 6'd16)
+                     || (fill_count >= 6'd19 && fill_count <= 6'd32);
+
+    // Reads and writes never meet, for the same reason as in the engine RAMs
+    (* ram_style = "block", no_rw_check *) logic [31:0] held_ram [64];
+
+    logic [5:0] held_address;
+
+    assign held_address = {stream_parity, held_index};
+
+    always_ff @(posedge clk) begin
+        if (held_write) held_ram[held_address] <= held_data;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+        if (!rst && active_d && held_kind_d && held_write && held_address[5] == pass_parity)
+            $fatal(1, "scope_select: channel RAM half read while written");
+    end
+`endif
+
+    // Run the pass three sub-steps after the snapshot, when the delayed lanes are in the RAMs
     logic       set_start;
     logic       passing;
     logic [4:0] pass_count;
@@ -276,51 +430,42 @@ module scope_select (
         end
     end
 
-    assign set_start    = substep_phase == PASS_PHASE && pass_due[1];
+    assign set_start    = substep_phase == PASS_PHASE && pass_due[2];
     assign probe_number = set_start ? 5'd0 : pass_count;
 
-    // Split a duty source into engine and leg
-    function automatic logic [4:0] duty_slot(input logic [7:0] source);
-        logic [4:0] index;
-        index = 5'(source - 8'd80);
-        if (index < 5'd7)       return {2'd0, 3'(index)};
-        else if (index < 5'd14) return {2'd1, 3'(index - 5'd7)};
-        else if (index < 5'd21) return {2'd2, 3'(index - 5'd14)};
-        else                    return {2'd3, 3'(index - 5'd21)};
-    endfunction
-
-    // Stage P: read the probe's configuration
+    // Stage P: read the probe's configuration, registered in the table's block RAM
     logic       active_p;
     logic [4:0] number_p;
     logic [7:0] source_p;
     logic [4:0] shift_p;
     logic       reading;
 
-    assign reading = set_start || passing;
+    assign reading    = set_start || passing;
+    assign probe_read = reading;
+    assign source_p   = probe_source;
+    assign shift_p    = probe_shift;
 
     always_ff @(posedge clk) begin
         active_p <= !rst && reading;
         number_p <= probe_number;
-        source_p <= probe_source;
-        shift_p  <= probe_shift;
     end
 
     // Stage D: decode the source
-    logic       active_d;
     logic [4:0] number_d;
     logic [4:0] shift_d;
     kind_t      kind_d;
-    logic [5:0] index_d;
     logic [5:0] pin_d;
     logic [4:0] slot_d;
 
     always_ff @(posedge clk) begin
-        active_d   <= !rst && active_p;
-        number_d   <= number_p;
-        shift_d    <= shift_p;
-        index_d    <= source_p[5:0];
-        pin_d      <= 6'(source_p - 8'd192);
-        slot_d     <= duty_slot(source_p);
+        active_d      <= !rst && active_p;
+        number_d      <= number_p;
+        shift_d       <= shift_p;
+        index_d       <= source_p[5:0];
+        engine_kind_d <= source_p < 8'd64;
+        held_kind_d   <= source_p >= 8'd64 && source_p < 8'd108;
+        pin_d         <= 6'(source_p - 8'd192);
+        slot_d        <= 5'(source_p - 8'd80);
         if (source_p < 8'd64)                              kind_d <= KIND_ENGINE;
         else if (source_p < 8'd80)                         kind_d <= KIND_EXTERNAL;
         else if (source_p < 8'd108)                        kind_d <= KIND_DUTY;
@@ -338,8 +483,11 @@ module scope_select (
     logic [31:0] node_read;
     logic [4:0]  number_a;
     logic        pin_level_read;
+    logic        duty_a;
+    logic        second_a;
+    logic [31:0] held_read;
+    logic [31:0] held_value;
 
-    assign engine_address = {pass_parity, index_d[3:2]};
     assign pin_level_read = level_pass[pin_d < 6'd52 ? pin_d : 6'd0];
 
     always_ff @(posedge clk) begin
@@ -348,18 +496,33 @@ module scope_select (
         shift_a   <= shift_d;
         kind_a    <= kind_d;
         node_ok_a <= node_complete[node_pass[0]] && node_tag[node_pass[0]] == node_pass;
-        case (kind_d)
-            KIND_ENGINE:   value_a <= engine_read[index_d[5:4]][index_d[1:0]];
-            KIND_EXTERNAL: value_a <= ext_pass[index_d[3:0]];
-            KIND_DUTY:     value_a <= {10'd0, duty_bank[slot_d[4:3]][pass_parity][slot_d[2:0]], 16'd0};
-            KIND_GATE:     value_a <= {15'd0, pin_level_read, 16'd0};
-            default:       value_a <= 32'd0;
-        endcase
+        duty_a    <= kind_d == KIND_DUTY;
+        second_a  <= slot_d[0];
+        value_a   <= {15'd0, kind_d == KIND_GATE && pin_level_read, 16'd0};
+    end
+
+    // Read a channel, or the word with the wanted leg
+    logic [5:0] held_read_address;
+
+    assign held_read_address = (kind_d == KIND_DUTY) ? {pass_parity, 1'b1, slot_d[4:1]}
+                                                     : {pass_parity, 1'b0, index_d[3:0]};
+
+    always_ff @(posedge clk) begin
+        held_read <= held_kind_d ? held_ram[held_read_address] : 32'd0;
     end
 
     // Read the node image of the wanted slow step
     always_ff @(posedge clk) begin
         node_read <= node_image[{node_pass[0], index_d}];
+    end
+
+    // Move the second leg of a duty word into place
+    always_comb begin
+        held_value = held_read;
+        if (duty_a) begin
+            held_value[27:22] = 6'd0;
+            if (second_a) held_value[21:16] = held_read[27:22];
+        end
     end
 
     // Stage B: choose the value
@@ -373,10 +536,8 @@ module scope_select (
         number_b  <= number_a;
         shift_b   <= shift_a;
         node_late <= !rst && active_a && kind_a == KIND_NODE && !node_ok_a;
-        case (kind_a)
-            KIND_NODE: value_b <= node_ok_a ? node_read : 32'd0;
-            default:   value_b <= value_a;
-        endcase
+        value_b   <= engine_read[0] | engine_read[1] | engine_read[2] | engine_read[3] | held_value
+                   | ((kind_a == KIND_NODE && node_ok_a) ? node_read : value_a);
     end
 
     // Stage E: a spare register stage, which keeps the pass timing of the words
