@@ -32,8 +32,9 @@ module state_snapshot (
   // snapshot; a 0 in either bit lets that buffer follow its stream again
   logic state_frozen, state_pending, node_frozen, node_pending;
   logic state_write, node_write;
+  logic [3:0] state_drain;
 
-  assign state_write = !state_frozen;
+  assign state_write = !state_frozen && state_drain == 4'd0;
   assign node_write  = !node_frozen;
 
   // Restart the stream checks at a control write, so that a snapshot never holds a
@@ -102,20 +103,27 @@ module state_snapshot (
 
   initial node_step_held = '0;
 
-  // Freeze a buffer at the first complete set after a request
+  // Freeze a buffer at the first complete set after a request. The state buffer stops
+  // taking beats at once but reports frozen only once the delayed words have landed.
   always_ff @(posedge clk) begin
     if (rst) begin
       state_frozen  <= 1'b0;
       state_pending <= 1'b0;
+      state_drain   <= '0;
       node_frozen   <= 1'b0;
       node_pending  <= 1'b0;
     end else if (control_write) begin
       state_frozen  <= 1'b0;
       state_pending <= bus_wdata[0];
+      state_drain   <= '0;
       node_frozen   <= 1'b0;
       node_pending  <= bus_wdata[1];
     end else begin
-      if (state_pending && set_complete) begin
+      if (state_pending && state_drain == 4'd0 && set_complete)
+        state_drain <= 4'd11;
+      if (state_drain != 4'd0)
+        state_drain <= state_drain - 4'd1;
+      if (state_drain == 4'd1) begin
         state_frozen  <= 1'b1;
         state_pending <= 1'b0;
       end
@@ -126,21 +134,53 @@ module state_snapshot (
     end
   end
 
-  // Keep the states in distributed RAM, one memory per engine and word of a beat
+  // Keep each engine's rows in one 16-word distributed RAM. Word j of a beat is delayed
+  // by 4j + 1 cycles, so an engine writes one word a cycle. Beats of one stream are 1 to
+  // 3 cycles apart and streams at least 13, so the delayed words never meet.
   logic [3:0]  read_address;
-  logic [31:0] state_read [4][4];
+  logic [31:0] state_read [4];
 
   for (genvar engine = 0; engine < 4; engine++) begin : state_bank
-    for (genvar word = 0; word < 4; word++) begin : state_word
-      logic [31:0] rows [4];
+    logic        take;
+    logic [2:0]  tag [13];
+    logic [31:0] word_0 [1], word_1 [5], word_2 [9], word_3 [13];
+    logic [31:0] rows [16];
+    logic [31:0] write_word;
+    logic [3:0]  write_row;
+    logic        write_enable;
 
-      initial for (int i = 0; i < 4; i++) rows[i] = '0;
+    assign take = state_write && export_valid[engine];
 
-      always_ff @(posedge clk)
-        if (state_write && export_valid[engine]) rows[export_beat[engine]] <= export_word[engine][word];
-
-      assign state_read[engine][word] = rows[read_address[3:2]];
+    initial begin
+      for (int k = 0; k < 13; k++) tag[k] = '0;
+      for (int i = 0; i < 16; i++) rows[i] = '0;
     end
+
+    // Gate each word into its delay line
+    always_ff @(posedge clk) begin
+      tag[0]    <= take ? {1'b1, export_beat[engine]} : 3'd0;
+      word_0[0] <= take ? export_word[engine][0] : '0;
+      word_1[0] <= take ? export_word[engine][1] : '0;
+      word_2[0] <= take ? export_word[engine][2] : '0;
+      word_3[0] <= take ? export_word[engine][3] : '0;
+      for (int k = 1; k < 13; k++) tag[k] <= tag[k - 1];
+      for (int k = 1; k < 5; k++)  word_1[k] <= word_1[k - 1];
+      for (int k = 1; k < 9; k++)  word_2[k] <= word_2[k - 1];
+      for (int k = 1; k < 13; k++) word_3[k] <= word_3[k - 1];
+    end
+
+    // Merge the four taps, at most one of which is valid
+    assign write_enable = tag[0][2] || tag[4][2] || tag[8][2] || tag[12][2];
+    assign write_word   = word_0[0] | word_1[4] | word_2[8] | word_3[12];
+    assign write_row    = (tag[0][2]  ? {tag[0][1:0],  2'd0} : 4'd0)
+                        | (tag[4][2]  ? {tag[4][1:0],  2'd1} : 4'd0)
+                        | (tag[8][2]  ? {tag[8][1:0],  2'd2} : 4'd0)
+                        | (tag[12][2] ? {tag[12][1:0], 2'd3} : 4'd0);
+
+    always_ff @(posedge clk)
+      if (write_enable) rows[write_row] <= write_word;
+
+    assign state_read[engine] = rows[read_address];
   end
 
   // Keep the nodes in block RAM, read in the cycle after the request
@@ -180,7 +220,7 @@ module state_snapshot (
 
   always_ff @(posedge clk) begin
     bus_rdata <= '0;
-    if (read_state)  bus_rdata <= state_read[read_engine][read_address[1:0]];
+    if (read_state)  bus_rdata <= state_read[read_engine];
     if (read_node)   bus_rdata <= node_read;
     if (read_status) bus_rdata <= {28'd0, node_pending, state_pending, node_frozen, state_frozen};
     if (read_step)   bus_rdata <= node_step_held;
