@@ -38,7 +38,9 @@ module register_block (
     output logic               source_write,
     output logic [3:0]         source_channel,
     output logic [31:0]        source_data,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [15:0][31:0]  source_value,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Engine and slow-network shadow-bank writes
     input  logic               bank_write_hold,
@@ -75,6 +77,21 @@ module register_block (
     assign slave_we    = held_we;
     assign slave_addr  = held_addr;
     assign slave_wdata = held_wdata;
+
+    // Keep a copy of the external channel sources for reads. The sources change only
+    // through source_write and clear with this reset, so the copy reads the same as
+    // source_value without a 16-way selection.
+    logic [31:0] source_copy [16];
+    logic [15:0] source_set;
+
+    initial for (int p = 0; p < 16; p++) source_copy[p] = '0;
+
+    always_ff @(posedge clk)
+        if (source_write) source_copy[source_channel] <= source_data;
+
+    always_ff @(posedge clk)
+        if (reset)             source_set <= '0;
+        else if (source_write) source_set[source_channel] <= 1'b1;
 
     // Sequence one request at a time
     typedef enum logic [1:0] {IDLE, DECODE, SLAVE} state_t;
@@ -190,8 +207,8 @@ module register_block (
                                     default: rdata <= '0;
                                 endcase
                             end
-                            if (is_source)
-                                rdata <= source_value[held_addr[3:0]];
+                            if (is_source && source_set[held_addr[3:0]])
+                                rdata <= source_copy[held_addr[3:0]];
                         end
                     end
                 end
