@@ -83,19 +83,13 @@ module link_scaler #(
     end
   end
 
-  // Capture external channels and gate levels at every tick
-  logic signed [17:0] ext_now [16], ext_before [16], ext_copy [16];
-  logic [51:0]        level_now, level_before, level_copy;
-  logic [3:0]         seen, seen_next;
-  logic [1:0]         group_age;
-  logic               step_ready, stale;
+  // Capture gate levels at every tick
+  logic [51:0] level_now, level_before, level_copy;
+  logic [3:0]  seen, seen_next;
+  logic [1:0]  group_age;
+  logic        step_ready, stale;
 
   initial begin
-    for (int p = 0; p < 16; p++) begin
-      ext_now[p]    = '0;
-      ext_before[p] = '0;
-      ext_copy[p]   = '0;
-    end
     level_now    = '0;
     level_before = '0;
     level_copy   = '0;
@@ -106,25 +100,63 @@ module link_scaler #(
   assign seen_next  = (stale ? 4'h0 : seen) | complete;
   assign step_ready = seen_next == 4'hf;
 
-  for (genvar p = 0; p < 16; p++) begin : ext_capture
-    always_ff @(posedge clk)
-      if (substep_tick) begin
-        ext_now[p]    <= ext_value[p][31:14];
-        ext_before[p] <= ext_now[p];
-      end
-  end
-
   always_ff @(posedge clk) begin
     if (substep_tick) begin
       level_now    <= gate_level;
       level_before <= level_now;
     end
 
-    if (step_ready && !rst) begin
-      for (int p = 0; p < 16; p++) ext_copy[p] <= EXT_LAG == 0 ? ext_now[p] : ext_before[p];
+    if (step_ready && !rst)
       level_copy <= EXT_LAG == 0 ? level_now : level_before;
+  end
+
+  // Write the external channels of every tick into one block RAM buffer per tick, one
+  // channel a cycle. Channel p is delayed by p + 1 cycles, so the buffer is complete 17
+  // cycles after its tick, and ticks at least 16 cycles apart never overlap.
+  logic [1:0]  ext_newest, ext_buffer, ext_read_buffer;
+  logic [3:0]  ext_channel;
+  logic        ext_writing;
+  logic [17:0] ext_tap [16];
+  logic [17:0] ext_write_value;
+
+  initial begin
+    ext_newest  = '0;
+    ext_channel = '0;
+    ext_writing = 1'b0;
+  end
+
+  for (genvar p = 0; p < 16; p++) begin : ext_delay
+    logic [17:0] stage [p + 1];
+
+    initial for (int k = 0; k <= p; k++) stage[k] = '0;
+
+    always_ff @(posedge clk) begin
+      stage[0] <= substep_tick ? ext_value[p][31:14] : '0;
+      for (int k = 1; k <= p; k++) stage[k] <= stage[k - 1];
+    end
+
+    assign ext_tap[p] = stage[p];
+  end
+
+  always_comb begin
+    ext_write_value = '0;
+    for (int p = 0; p < 16; p++) ext_write_value |= ext_tap[p];
+  end
+
+  // Count ticks and channels without a reset, as the other copies are kept through one
+  always_ff @(posedge clk) begin
+    if (substep_tick) begin
+      ext_newest  <= ext_newest + 2'd1;
+      ext_channel <= '0;
+      ext_writing <= 1'b1;
+    end else if (ext_writing) begin
+      ext_channel <= ext_channel + 4'd1;
+      ext_writing <= ext_channel != 4'd15;
     end
   end
+
+  // Pick the tick buffer EXT_LAG before the newest one when a pass starts
+  assign ext_read_buffer = step_ready ? ext_newest - 2'(EXT_LAG) : ext_buffer;
 
   // Pass control
   logic       pass_active;
@@ -137,6 +169,7 @@ module link_scaler #(
       pass_active <= 1'b0;
       pass_index  <= '0;
       pass_buffer <= '0;
+      ext_buffer  <= '0;
     end else begin
       seen      <= step_ready ? 4'h0 : seen_next;
       group_age <= step_ready || seen_next == 4'h0 ? 2'd0
@@ -145,6 +178,7 @@ module link_scaler #(
       if (step_ready) begin
         pass_active <= 1'b1;
         pass_index  <= '0;
+        ext_buffer  <= ext_read_buffer;
         for (int engine = 0; engine < 4; engine++)
           pass_buffer[engine] <= complete[engine] ? write_buffer[engine] : read_buffer[engine];
       end else if (pass_active) begin
@@ -297,7 +331,7 @@ module link_scaler #(
     logic [7:0]         source_now;
     logic [17:0]        state_read [4][4];
     logic signed [17:0] bank_value [4];
-    logic signed [17:0] ext_1, node_read, node_1;
+    logic signed [17:0] ext_read, ext_1, node_read, node_1;
     logic [5:0]         duty_1;
     logic               level_1, zero_1;
     logic [2:0]         bank_1;
@@ -338,6 +372,16 @@ module link_scaler #(
       node_read <= nodes[{node_read_bank, source_rd[lane][5:0]}];
     end
 
+    // Keep the external channel buffers in a second block RAM, read like the nodes
+    (* ram_style = "block" *) logic [17:0] ext_ram [64];
+
+    initial for (int i = 0; i < 64; i++) ext_ram[i] = '0;
+
+    always_ff @(posedge clk) begin
+      if (ext_writing) ext_ram[{ext_newest, ext_channel}] <= ext_write_value;
+      ext_read <= ext_ram[{ext_read_buffer, source_rd[lane][3:0]}];
+    end
+
     assign duty_index = {source_now[5], source_now[3:0]};
 
     // Take the source select of this pass cycle
@@ -347,7 +391,7 @@ module link_scaler #(
     always_ff @(posedge clk) begin
       for (int engine = 0; engine < 4; engine++)
         bank_value[engine] <= state_read[engine][source_now[1:0]];
-      ext_1    <= ext_copy[source_now[3:0]];
+      ext_1    <= ext_read;
       node_1   <= node_read;
       duty_1   <= duty_index < 5'd28 ? duty_held[duty_index] : 6'd0;
       level_1  <= source_now[5:0] < 6'd52 ? level_copy[source_now[5:0]] : 1'b0;
@@ -390,9 +434,9 @@ module link_scaler #(
     // Shift, add offset and saturate
     assign sum = 21'(product >>> 16) + 21'(offset_3);
 
-    assign result = sum > 21'sd32767  ? 16'h7fff
-                  : sum < -21'sd32768 ? 16'h8000
-                  : sum[15:0];
+    assign result = sum[20:15] == 6'h00 || sum[20:15] == 6'h3f ? sum[15:0]
+                  : sum[20]                                 ? 16'h8000
+                  :                                           16'h7fff;
 
     always_ff @(posedge clk)
       if (stage_valid[3]) begin
