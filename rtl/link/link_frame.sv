@@ -3,7 +3,8 @@
 module link_frame (
   input  logic        clk,
   input  logic        rst,
-  input  logic [15:0] live_word [32],
+  output logic [1:0]  word_select,
+  input  logic [15:0] pair_word [8],
   input  logic        table_write,
   input  logic [4:0]  table_index,
   input  logic [15:0] table_value,
@@ -40,6 +41,7 @@ module link_frame (
   assign word_next   = frame_end ? 2'd0 : position[4:3] + 2'd1;
   assign next_safe   = frame_end ? safe_sync : safe_frame;
   assign read_index  = status_load ? frame_count[3:2] : word_next;
+  assign word_select = word_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -76,7 +78,7 @@ module link_frame (
         safe_table[table_index[1:0]] <= table_value;
 
     assign table_read = safe_table[read_index];
-    assign sample     = next_safe ? table_read : live_word[4 * pair + int'(word_next)];
+    assign sample     = next_safe ? table_read : pair_word[pair];
 
     // Take nibble f mod 4, most significant first
     assign nibble = 4'(table_read >> {~frame_count[1:0], 2'b00});

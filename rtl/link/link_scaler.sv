@@ -30,8 +30,10 @@ module link_scaler #(
   input  logic [17:0]           cfg_wdata,
   output logic                  cfg_rvalid,
   output logic [17:0]           cfg_rdata,
-  output logic                  set_done,
-  output logic [15:0]           set_word [32]
+  output logic                  result_valid,
+  output logic [3:0]            result_index,
+  output logic [15:0]           result_word [2],
+  output logic                  set_done
 );
 
   // Check each engine's stream for four beats in order on consecutive cycles
@@ -83,41 +85,25 @@ module link_scaler #(
     end
   end
 
-  // Capture gate levels at every tick
-  logic [51:0] level_now, level_before, level_copy;
-  logic [3:0]  seen, seen_next;
-  logic [1:0]  group_age;
-  logic        step_ready, stale;
-
-  initial begin
-    level_now    = '0;
-    level_before = '0;
-    level_copy   = '0;
-  end
+  // Group the streams of one step
+  logic [3:0] seen, seen_next;
+  logic [1:0] group_age;
+  logic       step_ready, stale;
 
   // Drop a group still incomplete three cycles after its first stream, such as one split by a reset.
   assign stale      = group_age == 2'd3;
   assign seen_next  = (stale ? 4'h0 : seen) | complete;
   assign step_ready = seen_next == 4'hf;
 
-  always_ff @(posedge clk) begin
-    if (substep_tick) begin
-      level_now    <= gate_level;
-      level_before <= level_now;
-    end
-
-    if (step_ready && !rst)
-      level_copy <= EXT_LAG == 0 ? level_now : level_before;
-  end
-
-  // Write the external channels of every tick into one block RAM buffer per tick, one
-  // channel a cycle. Channel p is delayed by p + 1 cycles, so the buffer is complete 17
-  // cycles after its tick, and ticks at least 16 cycles apart never overlap.
+  // Write the external channels and gate levels of every tick into one block RAM buffer
+  // per tick, one word a cycle. Word p holds channel p and the levels of gates p, p + 16,
+  // p + 32 and p + 48. It is delayed by p + 1 cycles, so the buffer is complete 17 cycles
+  // after its tick, and ticks at least 16 cycles apart never overlap.
   logic [1:0]  ext_newest, ext_buffer, ext_read_buffer;
   logic [3:0]  ext_channel;
   logic        ext_writing;
-  logic [17:0] ext_tap [16];
-  logic [17:0] ext_write_value;
+  logic [21:0] ext_tap [16];
+  logic [21:0] ext_write_value;
 
   initial begin
     ext_newest  = '0;
@@ -126,12 +112,15 @@ module link_scaler #(
   end
 
   for (genvar p = 0; p < 16; p++) begin : ext_delay
-    logic [17:0] stage [p + 1];
+    logic [21:0] stage [p + 1];
+    logic [3:0]  levels;
 
     initial for (int k = 0; k <= p; k++) stage[k] = '0;
 
+    assign levels = {p < 4 ? gate_level[48 + p % 4] : 1'b0, gate_level[32 + p], gate_level[16 + p], gate_level[p]};
+
     always_ff @(posedge clk) begin
-      stage[0] <= substep_tick ? ext_value[p][31:14] : '0;
+      stage[0] <= substep_tick ? {levels, ext_value[p][31:14]} : '0;
       for (int k = 1; k <= p; k++) stage[k] <= stage[k - 1];
     end
 
@@ -249,8 +238,8 @@ module link_scaler #(
   logic       read_blocked;
 
   assign read_blocked  = pass_active || step_ready;
-  assign cfg_address   = pass_active ? pass_index : read_channel[4:1];
-  assign fetch_address = step_ready ? 4'd0 : pass_active ? pass_index + 4'd1 : read_channel[4:1];
+  assign cfg_address   = pass_active ? pass_index : read_channel[3:0];
+  assign fetch_address = step_ready ? 4'd0 : pass_active ? pass_index + 4'd1 : read_channel[3:0];
 
   logic [7:0]         source_rd [2];
   logic signed [17:0] gain_rd   [2];
@@ -269,12 +258,12 @@ module link_scaler #(
         offset_mem[i] = '0;
       end
 
-    assign lane_write = cfg_write && cfg_channel[0] == 1'(lane);
+    assign lane_write = cfg_write && cfg_channel[4] == 1'(lane);
 
     always_ff @(posedge clk) begin
-      if (lane_write && cfg_field == 2'd0) source_mem[cfg_channel[4:1]] <= cfg_wdata[7:0];
-      if (lane_write && cfg_field == 2'd1) gain_mem[cfg_channel[4:1]]   <= cfg_wdata;
-      if (lane_write && cfg_field == 2'd2) offset_mem[cfg_channel[4:1]] <= cfg_wdata[15:0];
+      if (lane_write && cfg_field == 2'd0) source_mem[cfg_channel[3:0]] <= cfg_wdata[7:0];
+      if (lane_write && cfg_field == 2'd1) gain_mem[cfg_channel[3:0]]   <= cfg_wdata;
+      if (lane_write && cfg_field == 2'd2) offset_mem[cfg_channel[3:0]] <= cfg_wdata[15:0];
     end
 
     assign source_rd[lane] = source_mem[fetch_address];
@@ -295,16 +284,17 @@ module link_scaler #(
       read_pending <= 1'b0;
       cfg_rvalid   <= 1'b1;
       case (read_field)
-        2'd0:    cfg_rdata <= 18'(source_rd[read_channel[0]]);
-        2'd1:    cfg_rdata <= gain_rd[read_channel[0]];
-        2'd2:    cfg_rdata <= 18'(unsigned'(offset_rd[read_channel[0]]));
+        2'd0:    cfg_rdata <= 18'(source_rd[read_channel[4]]);
+        2'd1:    cfg_rdata <= gain_rd[read_channel[4]];
+        2'd2:    cfg_rdata <= 18'(unsigned'(offset_rd[read_channel[4]]));
         default: cfg_rdata <= '0;
       endcase
     end
   end
 
-  // Pipeline valid and last flags
-  logic [3:1] stage_valid, stage_last;
+  // Pipeline valid, last and index of each pass cycle
+  logic [3:1]      stage_valid, stage_last;
+  logic [3:1][3:0] stage_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -316,7 +306,11 @@ module link_scaler #(
       stage_last  <= {stage_last[2:1], pass_active && pass_index == 4'd15};
       set_done    <= stage_valid[3] && stage_last[3];
     end
+    stage_index <= {stage_index[2:1], pass_index};
   end
+
+  assign result_valid = stage_valid[3];
+  assign result_index = stage_index[3];
 
   // Bank codes of the operand select
   localparam logic [2:0] BANK_EXT  = 3'd4;
@@ -325,13 +319,14 @@ module link_scaler #(
   localparam logic [2:0] BANK_GATE = 3'd7;
 
   // Multiplier lanes
-  logic [15:0] staging [2][16];
 
   for (genvar lane = 0; lane < 2; lane++) begin : multiply_lane
     logic [7:0]         source_now;
     logic [17:0]        state_read [4][4];
     logic signed [17:0] bank_value [4];
-    logic signed [17:0] ext_read, ext_1, node_read, node_1;
+    logic [21:0]        ext_read;
+    logic [3:0]         ext_levels;
+    logic signed [17:0] ext_1, node_read, node_1;
     logic [5:0]         duty_1;
     logic               level_1, zero_1;
     logic [2:0]         bank_1;
@@ -373,7 +368,7 @@ module link_scaler #(
     end
 
     // Keep the external channel buffers in a second block RAM, read like the nodes
-    (* ram_style = "block" *) logic [17:0] ext_ram [64];
+    (* ram_style = "block" *) logic [21:0] ext_ram [64];
 
     initial for (int i = 0; i < 64; i++) ext_ram[i] = '0;
 
@@ -382,6 +377,8 @@ module link_scaler #(
       ext_read <= ext_ram[{ext_read_buffer, source_rd[lane][3:0]}];
     end
 
+    // Gates 52 to 63 read 0 from the unused top bit of words 4 to 15
+    assign ext_levels = ext_read[21:18];
     assign duty_index = {source_now[5], source_now[3:0]};
 
     // Take the source select of this pass cycle
@@ -391,10 +388,10 @@ module link_scaler #(
     always_ff @(posedge clk) begin
       for (int engine = 0; engine < 4; engine++)
         bank_value[engine] <= state_read[engine][source_now[1:0]];
-      ext_1    <= ext_read;
+      ext_1    <= ext_read[17:0];
       node_1   <= node_read;
       duty_1   <= duty_index < 5'd28 ? duty_held[duty_index] : 6'd0;
-      level_1  <= source_now[5:0] < 6'd52 ? level_copy[source_now[5:0]] : 1'b0;
+      level_1  <= ext_levels[source_now[5:4]];
       gain_1   <= gain_rd[lane];
       offset_1 <= offset_rd[lane];
       casez (source_now)
@@ -438,15 +435,7 @@ module link_scaler #(
                   : sum[20]                                 ? 16'h8000
                   :                                           16'h7fff;
 
-    always_ff @(posedge clk)
-      if (stage_valid[3]) begin
-        for (int i = 0; i < 15; i++) staging[lane][i] <= staging[lane][i + 1];
-        staging[lane][15] <= result;
-      end
-  end
-
-  for (genvar channel = 0; channel < 32; channel++) begin : output_word
-    assign set_word[channel] = staging[channel % 2][channel / 2];
+    assign result_word[lane] = result;
   end
 
 endmodule

@@ -3,43 +3,67 @@
 module link_set_cdc (
   input  logic        solve_clk,
   input  logic        solve_rst,
+  input  logic        set_write,
+  input  logic [3:0]  set_index,
+  input  logic [15:0] set_value [2],
   input  logic        set_done,
-  input  logic [15:0] set_word [32],
   input  logic        mem_clk,
   input  logic        mem_rst,
-  output logic [15:0] live_word [32]
+  input  logic [1:0]  word_select,
+  output logic [15:0] pair_word [8]
 );
 
-  // The toggles have no reset, so a reset of either side never makes a half-taken set look complete.
-  logic        request, acknowledge;
-  logic        request_sync, acknowledge_sync;
-  logic [15:0] hold [32];
+  // The toggles and buffer numbers have no reset, so a reset of either side never makes
+  // a half-written set look complete.
+  logic       request, acknowledge;
+  logic       request_sync, acknowledge_sync;
+  logic [1:0] sent, fill, write_buffer, live;
+  logic       publish;
 
   initial begin
     request     = 1'b0;
     acknowledge = 1'b0;
-    for (int i = 0; i < 32; i++) begin
-      hold[i]      = '0;
-      live_word[i] = '0;
-    end
+    sent        = 2'd0;
+    fill        = 2'd1;
+    live        = 2'd0;
   end
 
   link_sync acknowledge_cell (.clk(solve_clk), .level_in(acknowledge), .level_out(acknowledge_sync));
   link_sync request_cell (.clk(mem_clk), .level_in(request), .level_out(request_sync));
 
-  // Publish a finished set when the last one has been taken
+  // Publish a finished set when the last one has been taken. A pass that follows 16
+  // cycles behind the previous one writes its first result in the cycle of the publish,
+  // so that write already goes to the next buffer.
+  assign publish      = !solve_rst && set_done && request == acknowledge_sync;
+  assign write_buffer = publish ? fill + 2'd1 : fill;
+
   always_ff @(posedge solve_clk)
-    if (!solve_rst && set_done && request == acknowledge_sync) begin
-      for (int i = 0; i < 32; i++) hold[i] <= set_word[i];
+    if (publish) begin
+      sent    <= fill;
+      fill    <= fill + 2'd1;
       request <= ~request;
     end
 
-  // Take the set on mem_clk
-  always_ff @(posedge mem_clk) begin
+  // Take the published buffer on mem_clk
+  always_ff @(posedge mem_clk)
     if (!mem_rst && request_sync != acknowledge) begin
-      for (int i = 0; i < 32; i++) live_word[i] <= hold[i];
+      live        <= sent;
       acknowledge <= request_sync;
     end
+
+  // Keep four sets in one distributed RAM per pair, written on solve_clk and read on
+  // mem_clk. Lane 0 fills pairs 0 to 3 and lane 1 pairs 4 to 7. The buffer being filled
+  // is never the live one nor the one in flight.
+  for (genvar pair = 0; pair < 8; pair++) begin : pair_bank
+    logic [15:0] words [16];
+
+    initial for (int i = 0; i < 16; i++) words[i] = '0;
+
+    always_ff @(posedge solve_clk)
+      if (set_write && set_index[3:2] == 2'(pair % 4))
+        words[{write_buffer, set_index[1:0]}] <= set_value[pair / 4];
+
+    assign pair_word[pair] = words[{live, word_select}];
   end
 
 endmodule

@@ -72,8 +72,9 @@ module link_top #(
                    : 32'h0;
 
   // Scaler
-  logic        set_done;
-  logic [15:0] set_word [32];
+  logic        result_valid, set_done;
+  logic [3:0]  result_index;
+  logic [15:0] result_word [2];
 
   link_scaler #(.EXT_LAG(EXT_LAG)) scaler (
     .clk          (solve_clk),
@@ -97,19 +98,30 @@ module link_top #(
     .cfg_wdata    (bus_wdata[17:0]),
     .cfg_rvalid   (cfg_rvalid),
     .cfg_rdata    (cfg_rdata),
-    .set_done     (set_done),
-    .set_word     (set_word)
+    .result_valid (result_valid),
+    .result_index (result_index),
+    .result_word  (result_word),
+    .set_done     (set_done)
   );
 
   // Crossings into mem_clk
-  logic [15:0] live_word [32];
+  logic [1:0]  word_select;
+  logic [15:0] pair_word [8];
   logic        table_write;
   logic [4:0]  table_index;
   logic [15:0] table_value;
 
   link_set_cdc set_cdc (
-    .solve_clk, .solve_rst, .set_done, .set_word,
-    .mem_clk, .mem_rst, .live_word
+    .solve_clk    (solve_clk),
+    .solve_rst    (solve_rst),
+    .set_write    (result_valid),
+    .set_index    (result_index),
+    .set_value    (result_word),
+    .set_done     (set_done),
+    .mem_clk      (mem_clk),
+    .mem_rst      (mem_rst),
+    .word_select  (word_select),
+    .pair_word    (pair_word)
   );
 
   link_safe_cdc safe_cdc (
@@ -132,7 +144,8 @@ module link_top #(
   link_tx tx (
     .clk          (mem_clk),
     .rst          (mem_rst),
-    .live_word    (live_word),
+    .word_select  (word_select),
+    .pair_word    (pair_word),
     .table_write  (table_write),
     .table_index  (table_index),
     .table_value  (table_value),

@@ -3,7 +3,8 @@
 module link_tx (
   input  logic        clk,
   input  logic        rst,
-  input  logic [15:0] live_word [32],
+  output logic [1:0]  word_select,
+  input  logic [15:0] pair_word [8],
   input  logic        table_write,
   input  logic [4:0]  table_index,
   input  logic [15:0] table_value,
@@ -21,7 +22,7 @@ module link_tx (
   logic       frame_even, frame_odd;
 
   link_frame builder (
-    .clk, .rst, .live_word, .table_write, .table_index, .table_value, .safe_request,
+    .clk, .rst, .word_select, .pair_word, .table_write, .table_index, .table_value, .safe_request,
     .bit_even, .bit_odd, .frame_even, .frame_odd, .safe_active
   );
 

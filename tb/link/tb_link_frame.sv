@@ -10,6 +10,8 @@ module tb_link_frame;
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic [15:0] live_word [32];
+  logic [1:0]  word_select;
+  logic [15:0] pair_word [8];
   logic        table_write = 1'b0;
   logic [4:0]  table_index = '0;
   logic [15:0] table_value = '0;
@@ -19,8 +21,12 @@ module tb_link_frame;
 
   always #5 clk = ~clk;
 
+  // Serve each pair's word of the live set as the set crossing does
+  always_comb
+    for (int pair = 0; pair < 8; pair++) pair_word[pair] = live_word[4 * pair + int'(word_select)];
+
   link_tx dut (
-    .clk, .rst, .live_word, .table_write, .table_index, .table_value, .safe_request,
+    .clk, .rst, .word_select, .pair_word, .table_write, .table_index, .table_value, .safe_request,
     .data_d0, .data_d1, .frame_d0, .frame_d1, .clock_d0, .clock_d1, .safe_active
   );
 

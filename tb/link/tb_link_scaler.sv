@@ -27,7 +27,9 @@ module tb_link_scaler;
   logic [17:0]           cfg_wdata = '0;
   logic                  cfg_rvalid;
   logic [17:0]           cfg_rdata;
-  logic                  set_done;
+  logic                  result_valid, set_done;
+  logic [3:0]            result_index;
+  logic [15:0]           result_word [2];
   logic [15:0]           set_word [32];
 
   always #5.5555 clk = ~clk;
@@ -36,7 +38,7 @@ module tb_link_scaler;
     .clk, .rst, .export_valid, .export_beat, .export_word, .export_last, .leg_duty,
     .node_valid, .node_release, .node_index, .node_value, .substep_tick, .ext_value, .gate_level,
     .cfg_write, .cfg_read, .cfg_channel, .cfg_field, .cfg_wdata, .cfg_rvalid, .cfg_rdata,
-    .set_done, .set_word
+    .result_valid, .result_index, .result_word, .set_done
   );
 
   string plant;
@@ -240,6 +242,13 @@ module tb_link_scaler;
       else if (pass_left > 0) pass_left--;
     end
   end
+
+  // Collect the results of a pass, lane 0 for channels 0 to 15 and lane 1 for 16 to 31
+  always @(posedge clk)
+    if (result_valid) begin
+      set_word[result_index]      = result_word[0];
+      set_word[16 + result_index] = result_word[1];
+    end
 
   // Scoreboard
   always @(posedge clk) begin

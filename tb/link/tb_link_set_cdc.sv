@@ -8,12 +8,16 @@ module tb_link_set_cdc;
   logic        mem_clk = 1'b0;
   logic        solve_rst = 1'b1;
   logic        mem_rst = 1'b1;
+  logic        set_write = 1'b0;
+  logic [3:0]  set_index = '0;
+  logic [15:0] set_value [2];
   logic        set_done = 1'b0;
-  logic [15:0] set_word [32];
-  logic [15:0] live_word [32];
+  logic [1:0]  word_select = '0;
+  logic [15:0] pair_word [8];
 
   link_set_cdc dut (
-    .solve_clk, .solve_rst, .set_done, .set_word, .mem_clk, .mem_rst, .live_word
+    .solve_clk, .solve_rst, .set_write, .set_index, .set_value, .set_done,
+    .mem_clk, .mem_rst, .word_select, .pair_word
   );
 
   string plant;
@@ -72,10 +76,17 @@ module tb_link_set_cdc;
   logic [15:0] previous_word [32];
   realtime     previous_edge = 0;
 
-  always @(posedge mem_clk) begin
+  always @(posedge mem_clk) previous_edge = $realtime;
+
+  // Read all 32 words in the middle of each mem_clk cycle through the word select
+  always @(negedge mem_clk) begin
     logic changed;
     logic [15:0] seen [32];
-    seen = live_word;
+    for (int w = 0; w < 4; w++) begin
+      word_select = 2'(w);
+      #0.01;
+      for (int pair = 0; pair < 8; pair++) seen[4 * pair + w] = pair_word[pair];
+    end
     if (plant == "tear" && delivered == 100) seen[7] = seen[7] ^ 16'h0400;
     changed = 1'b0;
     for (int c = 0; c < 32; c++) if (seen[c] !== previous_word[c]) changed = 1'b1;
@@ -103,31 +114,39 @@ module tb_link_set_cdc;
         $display("tb_link_set_cdc: %0d sets delivered, %0d errors", delivered, errors);
     end
     previous_word = seen;
-    previous_edge = $realtime;
   end
 
-  // Solve side: one set every 18 cycles
+  // Write channels t and 16 + t of the next set, as the scaler's lanes do
+  task automatic write_word(input int t);
+    set_write    = 1'b1;
+    set_index    = 4'(t);
+    set_value[0] = {11'(sequence_number + 1), 5'(t)};
+    set_value[1] = {11'(sequence_number + 1), 5'(16 + t)};
+  endtask
+
+  // Solve side: one set every 18 cycles, written in cycles 1 to 16 and finished in cycle 17
   task automatic solve_cycles(input int count);
     for (int k = 0; k < count; k++) begin
       @(negedge solve_clk);
-      set_done = 1'b0;
+      set_done  = 1'b0;
+      set_write = 1'b0;
+      if (k % 18 >= 1 && k % 18 <= 16) write_word(k % 18 - 1);
       if (k % 18 == 17) begin
         sequence_number++;
-        for (int c = 0; c < 32; c++) set_word[c] = {11'(sequence_number), 5'(c)};
         set_done = 1'b1;
       end
     end
     @(negedge solve_clk);
-    set_done = 1'b0;
+    set_done  = 1'b0;
+    set_write = 1'b0;
   endtask
 
   // Reset one side while the other runs
   initial begin
     if (!$value$plusargs("plant=%s", plant)) plant = "";
-    for (int c = 0; c < 32; c++) begin
-      set_word[c] = '0;
-      previous_word[c] = '0;
-    end
+    for (int c = 0; c < 32; c++) previous_word[c] = '0;
+    set_value[0] = '0;
+    set_value[1] = '0;
     #40;
     @(negedge mem_clk) mem_rst = 1'b0;
     @(negedge solve_clk) solve_rst = 1'b0;
@@ -136,13 +155,17 @@ module tb_link_set_cdc;
       solve_cycles(2000 + $urandom_range(0, 17));
       case (round % 4)
         0: begin
-          // solve reset, then a set in its first cycle
+          // solve reset with a set written during it, then that set finished in its first cycle
           @(negedge solve_clk);
           solve_rst = 1'b1;
+          for (int t = 0; t < 16; t++) begin
+            write_word(t);
+            @(negedge solve_clk);
+          end
+          set_write = 1'b0;
           repeat ($urandom_range(1, 9)) @(negedge solve_clk);
           solve_rst = 1'b0;
           sequence_number++;
-          for (int c = 0; c < 32; c++) set_word[c] = {11'(sequence_number), 5'(c)};
           set_done = 1'b1;
         end
         1: begin
