@@ -85,22 +85,35 @@ module link_frame (
 
     assign crc_next = crc_bit(crc_bit(crc, shift[15]), shift[14]);
 
+    // Clear the low byte through the register reset, because the status and CRC loads
+    // leave it zero
     always_ff @(posedge clk) begin
-      if (rst) begin
-        shift <= '0;
-        crc   <= '0;
-      end else if (word_load) begin
-        shift <= sample;
-        crc   <= frame_end ? 8'h00 : crc_next;
-      end else if (status_load) begin
-        shift <= {safe_frame, frame_count[2:0], nibble, 8'h00};
-        crc   <= crc_next;
-      end else if (crc_load) begin
-        shift <= {crc_next, 8'h00};
-      end else begin
-        shift <= {shift[13:0], 2'b00};
-        crc   <= crc_next;
-      end
+      if (rst || status_load || crc_load)
+        shift[7:0] <= '0;
+      else if (word_load)
+        shift[7:0] <= sample[7:0];
+      else
+        shift[7:0] <= {shift[5:0], 2'b00};
+
+      if (rst)
+        shift[15:8] <= '0;
+      else if (word_load)
+        shift[15:8] <= sample[15:8];
+      else if (status_load)
+        shift[15:8] <= {safe_frame, frame_count[2:0], nibble};
+      else if (crc_load)
+        shift[15:8] <= crc_next;
+      else
+        shift[15:8] <= shift[13:6];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        crc <= '0;
+      else if (word_load && frame_end)
+        crc <= '0;
+      else if (!crc_load)
+        crc <= crc_next;
     end
 
     assign bit_even[pair] = shift[15];
