@@ -312,12 +312,6 @@ module link_scaler #(
   assign result_valid = stage_valid[3];
   assign result_index = stage_index[3];
 
-  // Bank codes of the operand select
-  localparam logic [2:0] BANK_EXT  = 3'd4;
-  localparam logic [2:0] BANK_DUTY = 3'd5;
-  localparam logic [2:0] BANK_NODE = 3'd6;
-  localparam logic [2:0] BANK_GATE = 3'd7;
-
   // Multiplier lanes
 
   for (genvar lane = 0; lane < 2; lane++) begin : multiply_lane
@@ -328,8 +322,7 @@ module link_scaler #(
     logic [3:0]         ext_levels;
     logic signed [17:0] ext_1, node_read, node_1;
     logic [5:0]         duty_1;
-    logic               level_1, zero_1;
-    logic [2:0]         bank_1;
+    logic               level_1;
     logic signed [17:0] gain_1, gain_2;
     logic signed [15:0] offset_1, offset_2, offset_3;
     logic signed [17:0] operand;
@@ -384,40 +377,45 @@ module link_scaler #(
     // Take the source select of this pass cycle
     always_ff @(posedge clk) source_now <= source_rd[lane];
 
-    // Select the value within each bank
-    always_ff @(posedge clk) begin
-      for (int engine = 0; engine < 4; engine++)
-        bank_value[engine] <= state_read[engine][source_now[1:0]];
-      ext_1    <= ext_read[17:0];
-      node_1   <= node_read;
-      duty_1   <= duty_index < 5'd28 ? duty_held[duty_index] : 6'd0;
-      level_1  <= ext_levels[source_now[5:4]];
-      gain_1   <= gain_rd[lane];
-      offset_1 <= offset_rd[lane];
+    // Decode the bank of this pass cycle
+    logic [3:0] take_state;
+    logic       take_ext, take_duty, take_node, take_gate;
+
+    always_comb begin
+      take_state = '0;
+      take_ext   = 1'b0;
+      take_duty  = 1'b0;
+      take_node  = 1'b0;
+      take_gate  = 1'b0;
       casez (source_now)
-        8'b00??_????: begin bank_1 <= {1'b0, source_now[5:4]}; zero_1 <= 1'b0; end
-        8'b0100_????: begin bank_1 <= BANK_EXT;  zero_1 <= 1'b0; end
+        8'b00??_????: take_state[source_now[5:4]] = 1'b1;
+        8'b0100_????: take_ext  = 1'b1;
         8'b0101_????,
-        8'b0110_????: begin bank_1 <= BANK_DUTY; zero_1 <= 1'b0; end
-        8'b10??_????: begin bank_1 <= BANK_NODE; zero_1 <= !node_loaded; end
-        8'b11??_????: begin bank_1 <= BANK_GATE; zero_1 <= 1'b0; end
-        default:      begin bank_1 <= BANK_EXT;  zero_1 <= 1'b1; end
+        8'b0110_????: take_duty = duty_index < 5'd28;
+        8'b10??_????: take_node = node_loaded;
+        8'b11??_????: take_gate = 1'b1;
+        default:      ;
       endcase
     end
 
-    // Select the bank. A duty count sits in value bits 21..16 and a gate level in bit 16,
+    // Select the value within each bank and clear every bank but the chosen one, so that
+    // the next stage only merges them. The clears map onto the register resets.
+    always_ff @(posedge clk) begin
+      for (int engine = 0; engine < 4; engine++)
+        bank_value[engine] <= take_state[engine] ? state_read[engine][source_now[1:0]] : '0;
+      ext_1    <= take_ext  ? ext_read[17:0] : '0;
+      node_1   <= take_node ? node_read : '0;
+      duty_1   <= take_duty ? duty_held[duty_index] : 6'd0;
+      level_1  <= take_gate && ext_levels[source_now[5:4]];
+      gain_1   <= gain_rd[lane];
+      offset_1 <= offset_rd[lane];
+    end
+
+    // Merge the banks. A duty count sits in value bits 21..16 and a gate level in bit 16,
     // so their operands are the count and the level times 4.
     always_ff @(posedge clk) begin
-      if (zero_1)
-        operand <= '0;
-      else
-        case (bank_1)
-          BANK_EXT:  operand <= ext_1;
-          BANK_DUTY: operand <= {10'd0, duty_1, 2'd0};
-          BANK_NODE: operand <= node_1;
-          BANK_GATE: operand <= {15'd0, level_1, 2'd0};
-          default:   operand <= bank_value[bank_1[1:0]];
-        endcase
+      operand  <= bank_value[0] | bank_value[1] | bank_value[2] | bank_value[3] | ext_1 | node_1
+                | {10'd0, duty_1, 2'd0} | {15'd0, level_1, 2'd0};
       gain_2   <= gain_1;
       offset_2 <= offset_1;
     end
