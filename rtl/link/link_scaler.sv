@@ -351,7 +351,7 @@ module link_scaler #(
     end
 
     // Keep four node buffers in one block RAM and read one cycle ahead of the lane
-    (* ram_style = "block" *) logic [17:0] nodes [256];
+    (* ram_style = "block", no_rw_check *) logic [17:0] nodes [256];
 
     initial for (int i = 0; i < 256; i++) nodes[i] = '0;
 
@@ -361,7 +361,7 @@ module link_scaler #(
     end
 
     // Keep the external channel buffers in a second block RAM, read like the nodes
-    (* ram_style = "block" *) logic [21:0] ext_ram [64];
+    (* ram_style = "block", no_rw_check *) logic [21:0] ext_ram [64];
 
     initial for (int i = 0; i < 64; i++) ext_ram[i] = '0;
 
