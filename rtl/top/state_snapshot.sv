@@ -120,7 +120,7 @@ module state_snapshot (
       node_pending  <= bus_wdata[1];
     end else begin
       if (state_pending && state_drain == 4'd0 && set_complete)
-        state_drain <= 4'd11;
+        state_drain <= 4'd12;
       if (state_drain != 4'd0)
         state_drain <= state_drain - 4'd1;
       if (state_drain == 4'd1) begin
@@ -137,7 +137,6 @@ module state_snapshot (
   // Keep each engine's rows in one 16-word distributed RAM. Word j of a beat is delayed
   // by 4j + 1 cycles, so an engine writes one word a cycle. Beats of one stream are 1 to
   // 3 cycles apart and streams at least 13, so the delayed words never meet.
-  logic [3:0]  read_address;
   logic [31:0] state_read [4];
 
   for (genvar engine = 0; engine < 4; engine++) begin : state_bank
@@ -180,7 +179,7 @@ module state_snapshot (
     always_ff @(posedge clk)
       if (write_enable) rows[write_row] <= write_word;
 
-    assign state_read[engine] = rows[read_address];
+    assign state_read[engine] = rows[bus_addr[3:0]];
   end
 
   // Keep the nodes in block RAM, read in the cycle after the request
@@ -194,37 +193,38 @@ module state_snapshot (
     node_read <= nodes[bus_addr[5:0]];
   end
 
-  // Answer two cycles after the request
-  logic       read_state, read_node, read_status, read_step, answer;
-  logic [1:0] read_engine;
+  // Answer two cycles after the request. The state words are read in the cycle of the
+  // request, and every register but the chosen one is cleared, so the answer is an OR.
+  logic              read_node, read_status, read_step, answer;
+  logic [3:0][31:0]  state_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_state  <= 1'b0;
       read_node   <= 1'b0;
       read_status <= 1'b0;
       read_step   <= 1'b0;
       answer      <= 1'b0;
       bus_ack     <= 1'b0;
     end else begin
-      read_state  <= state_hit && !bus_we && !bus_addr[4];
       read_status <= state_hit && !bus_we && bus_addr[6:0] == 7'h10;
       read_step   <= state_hit && !bus_we && bus_addr[6:0] == 7'h11;
       read_node   <= node_hit && !bus_we;
       answer      <= state_hit || node_hit;
       bus_ack     <= answer;
     end
-    read_engine  <= bus_addr[6:5];
-    read_address <= bus_addr[3:0];
+
+    for (int engine = 0; engine < 4; engine++)
+      state_word[engine] <= !rst && state_hit && !bus_we && !bus_addr[4] && bus_addr[6:5] == 2'(engine)
+                            ? state_read[engine] : '0;
   end
 
-  always_ff @(posedge clk) begin
-    bus_rdata <= '0;
-    if (read_state)  bus_rdata <= state_read[read_engine];
-    if (read_node)   bus_rdata <= node_read;
-    if (read_status) bus_rdata <= {28'd0, node_pending, state_pending, node_frozen, state_frozen};
-    if (read_step)   bus_rdata <= node_step_held;
-    if (rst || !answer) bus_rdata <= '0;
-  end
+  always_ff @(posedge clk)
+    if (rst || !answer)
+      bus_rdata <= '0;
+    else
+      bus_rdata <= state_word[0] | state_word[1] | state_word[2] | state_word[3]
+                 | (read_node ? node_read : '0)
+                 | (read_step ? node_step_held : '0)
+                 | (read_status ? {28'd0, node_pending, state_pending, node_frozen, state_frozen} : '0);
 
 endmodule

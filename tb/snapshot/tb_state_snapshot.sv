@@ -209,14 +209,17 @@ module tb_state_snapshot;
       return;
     end
     expected = step_values[chosen];
+    // Read the last-written words of every engine first, right after the status bit, then in order
     for (int pass = 0; pass < 2; pass++) begin
-      for (int e = 0; e < 4; e++)
-        for (int i = 0; i < 16; i++) begin
-          bus_read(20'h00400 + 20'(32 * e + i), value);
-          checks++;
-          if (value !== expected[e][i])
-            fail($sformatf("snapshot engine %0d state %0d: %08h, expected %08h", e, i, value, expected[e][i]));
-        end
+      for (int k = 0; k < 64; k++) begin
+        int e, i;
+        e = pass == 0 ? k % 4 : k / 16;
+        i = pass == 0 ? 15 - k / 4 : k % 16;
+        bus_read(20'h00400 + 20'(32 * e + i), value);
+        checks++;
+        if (value !== expected[e][i])
+          fail($sformatf("snapshot engine %0d state %0d: %08h, expected %08h", e, i, value, expected[e][i]));
+      end
       repeat ($urandom_range(20, 80)) @(negedge clk);
     end
     state_snapshots++;
