@@ -34,7 +34,13 @@ module link_set_cdc (
   // Publish a finished set when the last one has been taken. A pass that follows 16
   // cycles behind the previous one writes its first result in the cycle of the publish,
   // so that write already goes to the next buffer.
-  assign publish      = !solve_rst && set_done && request == acknowledge_sync;
+  always_comb begin
+    publish = 1'b0;
+    if (!solve_rst && set_done && request == acknowledge_sync) begin
+      publish = 1'b1;
+    end
+  end
+
   assign write_buffer = publish ? fill + 2'd1 : fill;
 
   always_ff @(posedge solve_clk)

@@ -103,27 +103,26 @@ module supervisor #(
         .watched_clk(mem_clk), .sup_clk, .sup_rst, .stopped(mem_stopped)
     );
 
-    // Stretch solve_clk faults so that the slowest sup_clk sees them
-    logic [8:0]      solve_faults;
-    logic [8:0][3:0] stretch_count;
-    logic [8:0]      stretched;
-    logic [8:0]      plant_synced;
+    // Stretch solve_clk faults so that the slowest sup_clk sees them. Each fault keeps its
+    // last STRETCH cycles in a shift register, which costs no counter logic.
+    logic [8:0]                  solve_faults;
+    logic [8:0][STRETCH-1:0]     fault_history;
+    logic [8:0]                  stretched;
+    logic [8:0]                  plant_synced;
 
     assign solve_faults = {gate_overflow, shoot_engine, plant_fault};
 
     always_ff @(posedge solve_clk) begin
         if (solve_rst) begin
-            stretch_count <= '0;
+            fault_history <= '0;
         end else begin
-            for (int i = 0; i < 9; i++) begin
-                if (solve_faults[i])               stretch_count[i] <= 4'(STRETCH);
-                else if (stretch_count[i] != 4'd0) stretch_count[i] <= stretch_count[i] - 4'd1;
-            end
+            for (int i = 0; i < 9; i++)
+                fault_history[i] <= (fault_history[i] << 1) | STRETCH'(solve_faults[i]);
         end
     end
 
     always_ff @(posedge solve_clk) begin
-        for (int i = 0; i < 9; i++) stretched[i] <= (stretch_count[i] != 4'd0) || solve_faults[i];
+        for (int i = 0; i < 9; i++) stretched[i] <= (|fault_history[i]) || solve_faults[i];
     end
 
     cdc_sync #(.WIDTH(9)) plant_sync (
