@@ -114,7 +114,6 @@ module register_block (
         if (reset) begin
             state               <= IDLE;
             ack                 <= 1'b0;
-            rdata               <= '0;
             held_addr           <= '0;
             held_wdata          <= '0;
             held_we             <= 1'b0;
@@ -157,7 +156,6 @@ module register_block (
                 end
 
                 DECODE: begin
-                    rdata <= '0;
                     slave_select <= is_slave;
                     slave_wait   <= '0;
                     if (|is_slave) begin
@@ -191,24 +189,6 @@ module register_block (
                                 shadow_addr    <= held_addr;
                                 engine_data    <= held_wdata;
                             end
-                        end else begin
-                            if (is_global) begin
-                                case (held_addr[3:0])
-                                    4'h0: rdata <= IDENTITY;
-                                    4'h1: rdata <= {31'b0, run};
-                                    // Show the swap pending from the request on, as the refusal sees it
-                                    4'h3: rdata <= {25'b0, refused, status[5:2],
-                                                    status[1] || bank_write_hold, status[0]};
-                                    4'h4: rdata <= {14'b0, fault_status};
-                                    4'h5: rdata <= {28'b0, deglitch};
-                                    4'h6: rdata <= step_index;
-                                    4'h7: rdata <= last_swap_index;
-                                    4'h8: rdata <= watchdog_timeout;
-                                    default: rdata <= '0;
-                                endcase
-                            end
-                            if (is_source && source_set[held_addr[3:0]])
-                                rdata <= source_copy[held_addr[3:0]];
                         end
                     end
                 end
@@ -217,9 +197,6 @@ module register_block (
                 SLAVE: begin
                     slave_wait <= slave_wait + 4'd1;
                     if (|(slave_ack & slave_select) || &slave_wait) begin
-                        rdata        <= '0;
-                        for (int unit = 0; unit < 5; unit++)
-                            if (slave_select[unit] && slave_ack[unit]) rdata <= slave_rdata[unit];
                         ack          <= 1'b1;
                         slave_select <= '0;
                         state        <= IDLE;
@@ -243,6 +220,63 @@ module register_block (
                 end
             end
         end
+    end
+
+    // Decode a read of the block's own registers in the request cycle, so that the answer
+    // in the next cycle is an OR of the chosen register with nothing else
+    typedef enum int {READ_IDENTITY, READ_RUN, READ_STATUS, READ_FAULT, READ_DEGLITCH, READ_STEP,
+                      READ_SWAP, READ_WATCHDOG, READ_SOURCE, READ_COUNT} read_t;
+    logic [READ_COUNT-1:0] read_local;
+
+    always_ff @(posedge clk) begin
+        read_local <= '0;
+        if (state == IDLE && req && !we && addr[19:4] == 16'h0000)
+            case (addr[3:0])
+                4'h0: read_local[READ_IDENTITY] <= 1'b1;
+                4'h1: read_local[READ_RUN]      <= 1'b1;
+                4'h3: read_local[READ_STATUS]   <= 1'b1;
+                4'h4: read_local[READ_FAULT]    <= 1'b1;
+                4'h5: read_local[READ_DEGLITCH] <= 1'b1;
+                4'h6: read_local[READ_STEP]     <= 1'b1;
+                4'h7: read_local[READ_SWAP]     <= 1'b1;
+                4'h8: read_local[READ_WATCHDOG] <= 1'b1;
+                default: ;
+            endcase
+        if (state == IDLE && req && !we && addr[19:4] == 16'h0001)
+            read_local[READ_SOURCE] <= 1'b1;
+    end
+
+    // Keep every readable value in its own register, cleared unless it is the answer of
+    // this cycle. The clears map onto the register resets, so the answer is only an OR.
+    logic              answer_local, answer_slave;
+    logic [7:0][31:0]  local_word;
+    logic [31:0]       source_word;
+    logic [4:0][31:0]  slave_word;
+
+    assign answer_local = !reset && state == DECODE;
+    assign answer_slave = !reset && state == SLAVE && (|(slave_ack & slave_select) || &slave_wait);
+
+    // Show the swap pending from the request on, as the refusal sees it
+    always_ff @(posedge clk) begin
+        local_word[0] <= answer_local && read_local[READ_IDENTITY] ? IDENTITY : '0;
+        local_word[1] <= answer_local && read_local[READ_RUN] ? {31'b0, run} : '0;
+        local_word[2] <= answer_local && read_local[READ_STATUS]
+                         ? {25'b0, refused, status[5:2], status[1] || bank_write_hold, status[0]} : '0;
+        local_word[3] <= answer_local && read_local[READ_FAULT] ? {14'b0, fault_status} : '0;
+        local_word[4] <= answer_local && read_local[READ_DEGLITCH] ? {28'b0, deglitch} : '0;
+        local_word[5] <= answer_local && read_local[READ_STEP] ? step_index : '0;
+        local_word[6] <= answer_local && read_local[READ_SWAP] ? last_swap_index : '0;
+        local_word[7] <= answer_local && read_local[READ_WATCHDOG] ? watchdog_timeout : '0;
+        source_word   <= answer_local && read_local[READ_SOURCE] && source_set[held_addr[3:0]]
+                         ? source_copy[held_addr[3:0]] : '0;
+        for (int unit = 0; unit < 5; unit++)
+            slave_word[unit] <= answer_slave && slave_select[unit] && slave_ack[unit] ? slave_rdata[unit] : '0;
+    end
+
+    always_comb begin
+        rdata = source_word;
+        for (int k = 0; k < 8; k++) rdata |= local_word[k];
+        for (int unit = 0; unit < 5; unit++) rdata |= slave_word[unit];
     end
 
     // Keep the domain reset toggles out of the solve_clk reset, because a
