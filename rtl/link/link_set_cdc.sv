@@ -72,4 +72,12 @@ module link_set_cdc (
     assign pair_word[pair] = words[{live, word_select}];
   end
 
+  // Show channel 0 of the live set to the top-level latency trace. Nothing in the image
+  // reads it, so synthesis removes the second read port.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] live_word [1];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign live_word[0] = pair_bank[0].words[{live, 2'd0}];
+
 endmodule

@@ -104,6 +104,17 @@ module link_top #(
     .set_done     (set_done)
   );
 
+  // Keep channel 0 of the newest set for the top-level latency trace. Nothing in the
+  // image reads it, so synthesis removes it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] set_word [1];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  initial set_word[0] = '0;
+
+  always_ff @(posedge solve_clk)
+    if (result_valid && result_index == 4'd0) set_word[0] <= result_word[0];
+
   // Crossings into mem_clk
   logic [1:0]  word_select;
   logic [15:0] pair_word [8];
