@@ -22,7 +22,7 @@ Module                 Clock      Function
 =====================  =========  ==================================================
 ``link_top``           both       Register decode and the units below
 ``link_scaler``        solve_clk  Stream capture, node buffers, channel configuration, two multiplier lanes
-``link_set_cdc``       both       Double-buffered 32-word set with a toggle handshake
+``link_set_cdc``       both       Four sets in pair RAMs, buffer number sent with a toggle handshake
 ``link_safe_cdc``      both       Safe-value shadow and its copy into the mem_clk table
 ``link_tx``            mem_clk    Frame builder and serializer
 ``link_frame``         mem_clk    Frames, safe-value table, CRC, status, safe switching
@@ -139,25 +139,35 @@ tick of step 50m + 25 and of the restart step, so the pass of step 50m + 24
 is the first to show V(m), as the model does. A stream that ends after the
 pulse waits for the next one. Node channels read 0 until the first node
 stream has been published after configuration. The leg duties are held per
-engine from its last complete stream. At every ``substep_tick`` the scaler
-copies bits 31..14 of the 16 external channels and the 52 gate levels and
-keeps the previous tick's copy. In the cycle in which the last engine of a
-step completes its stream, it takes the copy chosen by ``EXT_LAG`` and starts
-a pass.
+engine from its last complete stream.
+
+The external channels and gate levels go into a third block RAM per lane,
+one buffer of 16 words for every ``substep_tick``. Word p holds bits 31..14
+of channel p and the levels of gates p, p + 16, p + 32 and p + 48. A delay
+line of p + 1 registers feeds word p, so the buffer is written one word a
+cycle and is complete 17 cycles after its tick. Ticks must therefore come at
+least 16 cycles apart, and the pass must start at least 17 cycles after the
+tick it uses. In the cycle in which the last engine of a step completes its
+stream, the scaler takes the buffer chosen by ``EXT_LAG`` and starts a pass.
+With the image's timing (one tick every 18 cycles, ``EXT_LAG`` = 1) both
+conditions always hold.
 
 Every memory keeps bits 31..14 of a value, which is the operand ``a`` of the
 scaling. A duty count enters as ``a = 4 NU`` and a gate level as ``a = 4``,
 because their values sit in bits 21..16 and bit 16.
 
-A pass takes 16 cycles and handles channels 2t and 2t+1 in cycle t, one on
-each MULT18X18D. The source select of each pair is read from the
-configuration one cycle ahead, which addresses the node RAM in time. Each
-lane then has four pipeline stages: the value within each source bank (the
-state memories with a 4-to-1 selection over the words of a beat, the
-external, duty and gate copies, the node RAM output), the bank, the product,
-and the shift, offset and saturation. The results shift into a staging
-register, and one cycle after the last result ``set_done`` publishes all 32
-words to the crossing.
+A pass takes 16 cycles and handles channels t and 16 + t in cycle t, lane 0
+taking channels 0 to 15 and lane 1 channels 16 to 31, one on each
+MULT18X18D. The source select of each channel is read from the
+configuration one cycle ahead, which addresses the node and external RAMs
+in time. Each lane then has four pipeline stages: the value within each
+source bank (the state memories with a 4-to-1 selection over the words of a
+beat, the duty copies, the node and external RAM outputs), the merge of the
+banks, the product, and the shift, offset and saturation. In the first stage
+every bank register except the one of the source is cleared, so the second
+stage merges the banks with an OR. Each result is written into the crossing
+as it leaves the lane, and one cycle after the last result ``set_done``
+publishes the set.
 
 ===========================================  =========================
 Event                                        Cycle
@@ -166,7 +176,7 @@ Last beat of the last engine of step n       0
 Source select of channels 0 and 1 read       0
 First pass cycle (channels 0 and 1)          1
 Last pass cycle (channels 30 and 31)         16
-Last result in the staging register          19 (end)
+Last result written into the crossing        19 (end)
 ``set_done``, set handed to the crossing     20
 ===========================================  =========================
 
@@ -187,22 +197,31 @@ configuration, the copies and the published node buffer are not cleared.
 Sample set crossing
 -------------------
 
-``link_set_cdc`` holds one published set on solve_clk and one live set on
-mem_clk. When ``set_done`` comes and the previous set has been taken, the
-solve side copies the staging register into its hold register and toggles
-the request. The mem side sees the toggle through a synchronizer, copies all
-32 words into ``live_word`` in one cycle and toggles the acknowledge back.
+``link_set_cdc`` keeps four sets in eight distributed RAMs, one per data
+pair, each holding the four words of its pair for every set. The RAMs are
+written on solve_clk as the results leave the lanes and read on mem_clk.
+When ``set_done`` comes and the previous set has been taken, the solve side
+publishes the buffer it has just filled and toggles the request. The mem
+side sees the toggle through a synchronizer, takes the published buffer
+number as its live buffer in one cycle and toggles the acknowledge back.
 The frame builder therefore always reads a complete set, the newest one that
 has arrived. The round trip takes about 6 solve_clk cycles, well inside the
 18-cycle step, so no set is refused in normal operation.
 
-The two toggles have no reset. A reset of either side leaves the handshake
-where it was, so a reset can neither show a half-taken set nor take one
-twice. While the mem side is in reset or its clock is stopped, the hold
-register keeps the set in flight and newer sets are refused. After the reset
-ends, that held set is taken first, so words that start within 600 ns after
-a mem_clk reset ends can carry a set from before the reset. The supervisor latches a
-fault on PLL B loss, so in practice those frames are safe frames.
+The solve side fills the buffer after the last one published, so it never
+writes the live buffer nor the one in flight. A pass that starts 16 cycles
+after the previous one writes its first result in the cycle of the publish,
+and that result already goes to the next buffer. A refused set is
+overwritten by the next pass.
+
+The two toggles and the buffer numbers have no reset. A reset of either side
+leaves the handshake where it was, so a reset can neither show a half-written
+set nor take one twice. While the mem side is in reset or its clock is
+stopped, the published buffer stays in flight and newer sets are refused.
+After the reset ends, that buffer is taken first, so words that start within
+600 ns after a mem_clk reset ends can carry a set from before the reset. The
+supervisor latches a fault on PLL B loss, so in practice those frames are
+safe frames.
 
 Safe-value crossing
 -------------------
@@ -233,9 +252,9 @@ Position   Load at the end of this cycle
 35         CRC of bits 0 to 71
 =========  ==========================================================
 
-Each word is taken from ``live_word``, or from the safe-value table in a safe
-frame, at the edge that ends its load position, which is the start of the
-word. ``safe_request`` passes a two-register synchronizer and is sampled once
+Each word is taken from the live buffer of its pair RAM, or from the
+safe-value table in a safe frame, at the edge that ends its load position,
+which is the start of the word. ``safe_request`` passes a two-register synchronizer and is sampled once
 per frame at position 39. A frame is therefore either all live with the safe
 flag 0 or all safe with the flag 1. The frame count is 0 for the first frame
 after a mem_clk reset.
@@ -283,13 +302,14 @@ Signal                     From         To          Method and bound
 ``safe_request``           sup_clk      mem_clk     Level, ``link_sync``
 Set request toggle         solve_clk    mem_clk     ``link_sync``
 Set acknowledge toggle     mem_clk      solve_clk   ``link_sync``
-Hold register, 512 bits    solve_clk    mem_clk     Stable from the toggle until the acknowledge
+Published buffer number    solve_clk    mem_clk     Stable from the toggle until the acknowledge
+Pair RAM words             solve_clk    mem_clk     Buffer not written while live or in flight
 Safe request toggle        solve_clk    mem_clk     ``link_sync``
 Safe acknowledge toggle    mem_clk      solve_clk   ``link_sync``
 Safe index and value       solve_clk    mem_clk     Stable from the toggle until the acknowledge
 =========================  ===========  ==========  ==============================================
 
-The mem side copies the hold register or the safe index and value on the
+The mem side copies the buffer number or the safe index and value on the
 second mem_clk edge after the first synchronizer register has caught the
 toggle. The routed delay of those data paths must therefore stay below
 15 ns, which leaves 5 ns of the two 10 ns periods for skew and the toggle's
@@ -368,7 +388,7 @@ Latency
 -------
 
 The link's share of the path in the specification's latency derivation
-starts at the last beat of the engine streams. The set reaches ``live_word``
+starts at the last beat of the engine streams. The set becomes the live buffer
 on mem_clk 21 solve_clk cycles (233 ns) plus at most three mem_clk edges
 after that beat, which the derivation counts as 222.2 ns of scaling and
 41.1 ns of crossing. Then follow the wait for the channel's next word (at
@@ -394,9 +414,11 @@ Testbench            What it checks
                      beat 1, a reset in a pass, a one-cycle reset between the streams of a step,
                      beat 0 and a write in the first cycle after reset, and configuration reads
                      during passes
-``tb_link_set_cdc``  Sets delivered whole, in order and once, under a drifting mem_clk phase,
-                     resets of either side and of both, a stopped mem_clk, and a set in the first
-                     cycle after a solve_clk reset, with the crossing latency
+``tb_link_set_cdc``  Sets written word by word as the lanes write them and read back through the
+                     word select in every mem_clk cycle: delivered whole, in order and once,
+                     under a drifting mem_clk phase, resets of either side and of both, a
+                     stopped mem_clk, and a set written during a solve_clk reset and finished in
+                     the first cycle after it, with the crossing latency
 ``tb_link_frame``    Every bit of every frame from the recorded inputs: words at their start,
                      status, auxiliary nibble, CRC (its reference first checked against committed
                      vectors), frame pair, clock pair, safe switching and mem_clk resets
@@ -422,14 +444,22 @@ State snapshot
 engine states (0x00400 + 32e + i) and the slow-network nodes (0x00480 + r)
 from its own copies of the two streams. It replaces the engines' old read
 ports. The control, status and address rules are on the interface page,
-section State snapshot. The states are kept in 16 distributed RAMs of four
-32-bit words, one per engine and word of a beat, and the nodes in one block
-RAM. While a buffer follows its stream, every beat or node word is written
-as it arrives. A write to 0x00400 restarts the stream checks, so only a set
+section State snapshot. The states are kept in one 16-word distributed RAM
+per engine and the nodes in one block RAM. A beat brings four words at once,
+so word j of a beat passes a delay line of 4j + 1 registers and each engine
+writes one word a cycle. The beats of one stream are 1 to 3 cycles apart and
+those of two streams at least 13, so two delayed words never meet. While a
+buffer follows its stream, every beat is taken as it arrives and lands in
+the RAM 1 to 13 cycles later, and every node word is written as it arrives. A write to 0x00400 restarts the stream checks, so only a set
 whose streams all begin after the write can complete. The buffer stops
 taking words at the end of the first complete set after a snapshot request:
 all four engines of one step, grouped as in the scaler, or nodes 0 to 63 on
-consecutive cycles. The node step ``m`` is taken with node 0.
+consecutive cycles. The node step ``m`` is taken with node 0. The state
+status bit is set 13 cycles after the last beat of the set, when its last
+word has landed, and the pending bit stays set until then. A state snapshot
+is therefore ready at most 36 cycles (400 ns) after the write. The state
+words are read from the RAMs in the cycle of the request, so a read issued in
+the cycle that the status read is acknowledged already sees the whole set.
 
 =====================  ====  ==========  =========================================================
 Port                   Dir   Clock       Description
@@ -452,15 +482,37 @@ Port                   Dir   Clock       Description
 =====================  ====  ==========  =========================================================
 
 A reset clears the control and status and lets both buffers follow their
-streams, and it leaves their contents. The unit alone reached 150.38 MHz at
-120 MHz out of context. ``make snapshot-test`` lints the unit
+streams, and it leaves their contents. Words still in the delay lines are
+written after a reset as they would have been without it. ``make snapshot-test`` lints the unit
 and runs ``tb/snapshot/tb_state_snapshot.sv``, which drives streams with a
 skew of 0 to 2 cycles between engines, broken streams and node streams at
 random times. It takes 48 state snapshots (half of them requested while the
 previous one is frozen) and 24 node snapshots, reads each back against the
 first complete set that began after the request, reads live words, unused
-words and foreign addresses, and requires every ack within 4 cycles. It
-also runs once with its reference one set late and must fail.
+words and foreign addresses, and requires every ack within 4 cycles. Right
+after the status bit it reads word 15 of every engine first, the last words
+to land, so a status bit set two cycles early fails the bench. It also runs
+once with its reference one set late and must fail.
+
+Register block and supervisor
+-----------------------------
+
+``register_block`` keeps its ports, addresses, access and ack times as the
+interface page gives them. It decodes a read of its own registers in the
+request cycle. In the next cycle every readable value (the global registers,
+the source copy and the answer of each slave) is loaded into its own
+register, which is cleared unless it holds the answer, and ``rdata`` is the
+OR of these registers. ``rdata`` is therefore valid in the cycle of ``ack``
+and reads 0 in every other cycle. The external channel sources are read from
+a 16-word distributed RAM copy that ``source_write`` fills, together with a
+bit per channel that the reset clears, instead of from ``source_value``. The
+copy equals ``source_value`` as long as the sources change only through
+``source_write`` and clear with the solve_clk reset, which is how the
+extrapolator holds them.
+
+The supervisor stretches each solve_clk fault with a shift register of its
+last ``STRETCH`` cycles, so a fault stays visible for ``STRETCH`` + 1
+cycles as before.
 
 Known limits
 ------------

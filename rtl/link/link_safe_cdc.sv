@@ -43,7 +43,7 @@ module link_safe_cdc (
 
   always_ff @(posedge solve_clk) begin
     value_rvalid <= value_read && !solve_rst;
-    if (value_read) value_rdata <= shadow_read;
+    value_rdata  <= value_read && !solve_rst ? shadow_read : '0;
   end
 
   // Copy every entry in turn, yielding the read port to the register bus

@@ -271,26 +271,39 @@ module link_scaler #(
     assign offset_rd[lane] = offset_mem[cfg_address];
   end
 
-  // Serve register reads between passes
+  // Serve register reads between passes. Each lane and field has its own answer
+  // register, cleared unless it answers, so cfg_rdata is an OR of them.
+  logic                 answer;
+  logic [1:0][2:0][17:0] answer_word;
+
+  assign answer = !rst && !cfg_read && read_pending && !read_blocked;
+
   always_ff @(posedge clk) begin
-    cfg_rvalid <= 1'b0;
+    cfg_rvalid <= answer;
     if (rst) begin
       read_pending <= 1'b0;
     end else if (cfg_read) begin
       read_pending <= 1'b1;
       read_channel <= cfg_channel;
       read_field   <= cfg_field;
-    end else if (read_pending && !read_blocked) begin
+    end else if (answer) begin
       read_pending <= 1'b0;
-      cfg_rvalid   <= 1'b1;
-      case (read_field)
-        2'd0:    cfg_rdata <= 18'(source_rd[read_channel[4]]);
-        2'd1:    cfg_rdata <= gain_rd[read_channel[4]];
-        2'd2:    cfg_rdata <= 18'(unsigned'(offset_rd[read_channel[4]]));
-        default: cfg_rdata <= '0;
-      endcase
     end
   end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : config_answer
+    always_ff @(posedge clk) begin
+      answer_word[lane][0] <= answer && read_channel[4] == 1'(lane) && read_field == 2'd0
+                              ? 18'(source_rd[lane]) : '0;
+      answer_word[lane][1] <= answer && read_channel[4] == 1'(lane) && read_field == 2'd1
+                              ? gain_rd[lane] : '0;
+      answer_word[lane][2] <= answer && read_channel[4] == 1'(lane) && read_field == 2'd2
+                              ? 18'(unsigned'(offset_rd[lane])) : '0;
+    end
+  end
+
+  assign cfg_rdata = answer_word[0][0] | answer_word[0][1] | answer_word[0][2]
+                   | answer_word[1][0] | answer_word[1][1] | answer_word[1][2];
 
   // Pipeline valid, last and index of each pass cycle
   logic [3:1]      stage_valid, stage_last;

@@ -66,10 +66,8 @@ module link_top #(
   end
 
   assign bus_ack   = !solve_rst && (quick_ack || cfg_rvalid || value_rvalid);
-  assign bus_rdata = !bus_ack     ? 32'h0
-                   : cfg_rvalid   ? 32'(cfg_rdata)
-                   : value_rvalid ? 32'(value_rdata)
-                   : 32'h0;
+  // Both answers are 0 unless valid, so they are merged with an OR
+  assign bus_rdata = solve_rst ? 32'h0 : 32'(cfg_rdata) | 32'(value_rdata);
 
   // Scaler
   logic        result_valid, set_done;
