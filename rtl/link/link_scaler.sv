@@ -330,11 +330,13 @@ module link_scaler #(
   for (genvar lane = 0; lane < 2; lane++) begin : multiply_lane
     logic [7:0]         source_now;
     logic [17:0]        state_read [4][4];
-    logic signed [17:0] bank_value [4];
+    logic [17:0]        state_1 [16];
+    logic [17:0]        state_merge [17];
+    logic [5:0]         duty_1 [28];
+    logic [5:0]         duty_merge [29];
     logic [21:0]        ext_read;
     logic [3:0]         ext_levels;
     logic signed [17:0] ext_1, node_read, node_1;
-    logic [5:0]         duty_1;
     logic               level_1;
     logic signed [17:0] gain_1, gain_2;
     logic signed [15:0] offset_1, offset_2, offset_3;
@@ -404,21 +406,37 @@ module link_scaler #(
         8'b00??_????: take_state[source_now[5:4]] = 1'b1;
         8'b0100_????: take_ext  = 1'b1;
         8'b0101_????,
-        8'b0110_????: take_duty = duty_index < 5'd28;
+        8'b0110_????: take_duty = 1'b1;
         8'b10??_????: take_node = node_loaded;
         8'b11??_????: take_gate = 1'b1;
         default:      ;
       endcase
     end
 
-    // Select the value within each bank and clear every bank but the chosen one, so that
-    // the next stage only merges them. The clears map onto the register resets.
+    // Register every candidate word and clear all but the chosen one, so that the next
+    // stage only merges them. The clears map onto the register resets, which costs far
+    // less than selecting in logic.
+    for (genvar row = 0; row < 16; row++) begin : state_take
+      always_ff @(posedge clk)
+        state_1[row] <= take_state[row / 4] && source_now[1:0] == 2'(row % 4)
+                        ? state_read[row / 4][row % 4] : '0;
+
+      assign state_merge[row + 1] = state_merge[row] | state_1[row];
+    end
+
+    for (genvar i = 0; i < 28; i++) begin : duty_take
+      always_ff @(posedge clk)
+        duty_1[i] <= take_duty && duty_index == 5'(i) ? duty_held[i] : 6'd0;
+
+      assign duty_merge[i + 1] = duty_merge[i] | duty_1[i];
+    end
+
+    assign state_merge[0] = '0;
+    assign duty_merge[0]  = '0;
+
     always_ff @(posedge clk) begin
-      for (int engine = 0; engine < 4; engine++)
-        bank_value[engine] <= take_state[engine] ? state_read[engine][source_now[1:0]] : '0;
       ext_1    <= take_ext  ? ext_read[17:0] : '0;
       node_1   <= take_node ? node_read : '0;
-      duty_1   <= take_duty ? duty_held[duty_index] : 6'd0;
       level_1  <= take_gate && ext_levels[source_now[5:4]];
       gain_1   <= gain_rd[lane];
       offset_1 <= offset_rd[lane];
@@ -427,8 +445,7 @@ module link_scaler #(
     // Merge the banks. A duty count sits in value bits 21..16 and a gate level in bit 16,
     // so their operands are the count and the level times 4.
     always_ff @(posedge clk) begin
-      operand  <= bank_value[0] | bank_value[1] | bank_value[2] | bank_value[3] | ext_1 | node_1
-                | {10'd0, duty_1, 2'd0} | {15'd0, level_1, 2'd0};
+      operand  <= state_merge[16] | ext_1 | node_1 | {10'd0, duty_merge[28], 2'd0} | {15'd0, level_1, 2'd0};
       gain_2   <= gain_1;
       offset_2 <= offset_1;
     end
