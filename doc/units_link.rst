@@ -160,12 +160,13 @@ A pass takes 16 cycles and handles channels t and 16 + t in cycle t, lane 0
 taking channels 0 to 15 and lane 1 channels 16 to 31, one on each
 MULT18X18D. The source select of each channel is read from the
 configuration one cycle ahead, which addresses the node and external RAMs
-in time. Each lane then has four pipeline stages: the value within each
-source bank (the state memories with a 4-to-1 selection over the words of a
-beat, the duty copies, the node and external RAM outputs), the merge of the
-banks, the product, and the shift, offset and saturation. In the first stage
-every bank register except the one of the source is cleared, so the second
-stage merges the banks with an OR. Each result is written into the crossing
+in time. Each lane then has four pipeline stages: the candidate words, their
+merge, the product, and the shift, offset and saturation. The first stage
+registers every word the source could name (the 16 words of the four state
+memories at the chosen beat, the 28 duties, the node and external RAM outputs
+and the gate level) and clears every register but the one of the source.
+The clears use the registers' reset inputs, so the second stage merges the
+candidates with an OR and no selection is built in logic. Each result is written into the crossing
 as it leaves the lane, and one cycle after the last result ``set_done``
 publishes the set.
 
@@ -430,7 +431,7 @@ Testbench            What it checks
 ===================  ==========================================================================
 
 ``make link-coverage`` runs the same Verilator benches with line coverage.
-They hit all 248 line points of ``rtl/link/``.
+They hit all 275 line points of ``rtl/link/``.
 
 ``make ooc-link`` places and routes out of context the frame builder with
 the serializer at 133 MHz, the scaler at 120 MHz and then the whole unit with
@@ -517,18 +518,18 @@ cycles as before.
 Known limits
 ------------
 
-The unit takes 2,707 LUT4 and 59 CCU2C (2,825 counted as the unit budget
-counts them, against 3,200), 206 distributed RAMs, two block RAMs and two
-multipliers. Each distributed RAM also takes six logic cells when packed, so
-the unit packs into 4,099 logic cells out of context, as many as the earlier
-form with two 80-to-1 selections in logic. The state memories hold
-each engine's rows twice, once per lane, because a distributed RAM has one
-read port.
+Out of context the unit takes 1,311 LUT4, 31 CCU2C, 238 distributed RAMs,
+four block RAMs and two multipliers, which the unit budget counts as 2,801
+LUT4 against 3,200, and it packs into 2,823 logic cells. The state memories
+hold each engine's rows twice, once per lane, because a distributed RAM has
+one read port. The registers that replace the selections add about 1,100
+flip-flops to the unit.
 
-The leg duties come from a port that the engines must add (``leg_duty``,
-the duty count NU of each leg with the last beat). The streams are checked
-only by the unit benches, which drive them by the rules above, and no
-top-level run has yet driven the link from the engines and the slow solver.
+The external channel buffers need ticks at least 16 cycles apart and a pass
+at least 17 cycles after the tick it uses, which the image meets by a wide
+margin. With ``EXT_LAG`` = 0 the last beat of a step would have to come at
+least 17 cycles after its own tick, so that setting no longer suits an
+engine whose streams end within a sub-step of the tick.
 
 The card's rules and the external timing figures marked A are not verified
 here. The crossing data-path bound is checked only on the unit's own

@@ -365,7 +365,9 @@ module link_scaler #(
       assign row_read = rows[{pass_buffer[engine], source_now[3:2]}];
     end
 
-    // Keep four node buffers in one block RAM and read one cycle ahead of the lane
+    // Keep four node buffers in one block RAM and read one cycle ahead of the lane. A pass
+    // never reads the buffer being written, so this RAM and the next carry no_rw_check,
+    // which spares the collision logic synthesis would otherwise add around the read.
     (* ram_style = "block", no_rw_check *) logic [17:0] nodes [256];
 
     initial for (int i = 0; i < 256; i++) nodes[i] = '0;
