@@ -56,12 +56,13 @@ yosys 0.69 `synth_ecp5 -nowidelut` and `stat` on each unit alone.
 
 ## Out-of-context timing
 
-`make ooc-link LINK_SEED=1` and `LINK_SEED=2` on the RTL of commit 46b82c9 (nextpnr-ecp5 0.11 `--out-of-context --placer static`), which times the units at 133 MHz for mem_clk and 120 MHz for solve_clk, a third above their clocks. Both passed.
+`make ooc-link LINK_SEED=1`, `2` and `3` on the RTL of commit 46b82c9 (nextpnr-ecp5 0.11 `--out-of-context --placer static`), which times the units at 133 MHz for mem_clk and 120 MHz for solve_clk, a third above their clocks. All three passed.
 
 | Seed | link_tx at 133 | link_scaler at 120 | link_top solve_clk at 120 | link_top mem_clk at 133 | Largest delay between clocks |
 |---|---|---|---|---|---|
 | 1 | 143.53 MHz | 159.92 MHz | 129.08 MHz | 145.05 MHz | 1.63 ns |
 | 2 | 143.10 MHz | 144.82 MHz | 128.97 MHz | 141.90 MHz | 1.41 ns |
+| 3 | 143.33 MHz | 164.23 MHz | 140.73 MHz | 139.90 MHz | 1.34 ns |
 
 ```
 check_ooc: PASS solve_clk: 129.08 MHz against 120 MHz
@@ -70,7 +71,7 @@ check_ooc: cells DP16KD 4, MULT18X18D 2, TRELLIS_COMB 2823, TRELLIS_FF 4772, TRE
 check_ooc: PASS solve_clk to mem_clk: 1.63 ns against 15.0 ns
 ```
 
-`link_top` packs into 2,823 logic cells against 4,099 in the record of 2026-12-21. Its solve_clk side is slower than before (129.08 and 128.97 MHz against 143.82 and 141.70) and keeps 7% over its 120 MHz target. The critical path on seed 1 (7.75 ns, 1.94 ns logic) runs from the stream check through `step_ready` and the configuration read's answer enable to the reset inputs of the 108 answer registers. The same runs on the commit before the cleared state registers gave 137.06 and 139.26 MHz. Registering the answer enable would shorten the path if a later change needs it.
+`link_top` packs into 2,823 logic cells against 4,099 in the record of 2026-12-21. Its solve_clk side is slower than before on seeds 1 and 2 (129.08 and 128.97 MHz against 143.82 and 141.70) and keeps 7% over its 120 MHz target. The critical path on seed 1 (7.75 ns, 1.94 ns logic) runs from the stream check through `step_ready` and the configuration read's answer enable to the reset inputs of the 108 answer registers. The same runs on the commit before the cleared state registers gave 137.06 and 139.26 MHz. Registering the answer enable would shorten the path if a later change needs it.
 
 ## Tests
 
@@ -80,6 +81,8 @@ The snapshot bench did not notice a status bit set too early, because it read th
 
 `make tb-test` passes 330 of 330 checks on the RTL of 46b82c9. Its 20 latency lines equal those of the CI run of 05f25ee word for word (for example `latency cold start sample 0: ... set 255.6, taken 34.1, ... last of 32 1429.3 ns`), so the scaler's pass and the publish keep their cycle positions at the pins.
 
+`make fourstate` on the same RTL passes the scenarios locked, early and second_reset with no unknown control output after reset, and catches the planted faults `latched_without_reset`, `safe_flag_cut` and `pll_loss_at_reset`. It misses `sdram_cke_unassigned` (`not caught with 'sdram_cke is x'`), the open issue that the README lists for the SDRAM controller, so the run ends with 6 passed, 1 failed.
+
 ## Not checked
 
-A third seed of `make ooc-link` was not run. `jtag_bridge` was not synthesized alone, because its `JTAGG` has no model in that run. The planted faults of `tests/cases/holds/bad_designs.txt` and `tests/cases/latency/bad_designs.txt` that edit these files were not run. The first of them that edits the register block (`judged_before_ack`) already names a `shadow_busy` line that differs from the committed one.
+`jtag_bridge` was not synthesized alone, because its `JTAGG` has no model in that run. The planted faults of `tests/cases/holds/bad_designs.txt` and `tests/cases/latency/bad_designs.txt` that edit these files were not run. The first of them that edits the register block (`judged_before_ack`) already names a `shadow_busy` line that differs from the committed one.
