@@ -384,9 +384,22 @@ void Bench::set_deglitch(int deglitch) {
         capture->set_deglitch(deglitch);
 }
 
-int64_t Bench::change_deglitch(int deglitch) {
+int64_t Bench::change_deglitch(int deglitch, int phase) {
     if (!aligned())
         throw std::runtime_error("a change of D needs aligned records");
+    if (!direct_bus) {
+        // The captures must know the record that takes D before the host's answer comes back
+        int64_t record = -1;
+        auto access = port->post(true, dovetail::reg::kDeglitch, uint32_t(deglitch), Apply::kNextStep, phase);
+        access->on_ack = [this, deglitch, &record](Access& acked) {
+            deglitch_next_ = deglitch;
+            deglitch_record_ = int64_t(acked.ticks) + 1 + deglitch_ticks + locked_shift_;
+            record = deglitch_record_;
+        };
+        run_until([&] { return access->done; }, 20 * kUs, "deglitch write on the register bus");
+        access->on_ack = nullptr;
+        return record;
+    }
     write(dovetail::reg::kDeglitch, uint32_t(deglitch));
     // The write is sent at the next tick and applies from the record read deglitch_ticks later
     deglitch_next_ = deglitch;
@@ -443,6 +456,8 @@ void Bench::calibrate() {
 // ---------------------------------------------------------------- register bus
 
 std::shared_ptr<Access> Bench::post(bool is_write, uint32_t address, uint32_t data, Apply apply, int timeout_cycles) {
+    if (!direct_bus)
+        return port->post(is_write, address, data, apply, -1);
     auto access = std::make_shared<Access>();
     access->write = is_write;
     access->address = address;
@@ -454,6 +469,10 @@ std::shared_ptr<Access> Bench::post(bool is_write, uint32_t address, uint32_t da
 }
 
 uint32_t Bench::read(uint32_t address, int timeout_cycles) {
+    if (!direct_bus) {
+        bool ok = false;
+        return port->read(address, &ok);
+    }
     auto access = post(false, address, 0, Apply::kNever, timeout_cycles);
     run_until([&] { return access->done; }, int64_t(timeout_cycles + 100) * 12 * kNs + 20 * kUs,
               "read " + std::to_string(address));
@@ -463,6 +482,8 @@ uint32_t Bench::read(uint32_t address, int timeout_cycles) {
 }
 
 bool Bench::write(uint32_t address, uint32_t data, Apply apply, int timeout_cycles) {
+    if (!direct_bus)
+        return port->write(address, {data}, apply);
     auto access = post(true, address, data, apply, timeout_cycles);
     run_until([&] { return access->done; }, int64_t(timeout_cycles + 100) * 12 * kNs + 20 * kUs,
               "write " + std::to_string(address));
@@ -471,11 +492,24 @@ bool Bench::write(uint32_t address, uint32_t data, Apply apply, int timeout_cycl
     return access->acked;
 }
 
+std::shared_ptr<Access> Bench::post_in_phase(bool is_write, uint32_t address, uint32_t data, Apply apply, int phase) {
+    return port->post(is_write, address, data, apply, phase);
+}
+
 bool Bench::bus_idle() const {
     return !outstanding_ && bus_queue_.empty();
 }
 
 void Bench::load_image(const std::vector<dovetail::RegisterWrite>& image) {
+    if (!direct_bus) {
+        std::vector<std::pair<uint32_t, uint32_t>> writes;
+        for (const auto& entry : image)
+            writes.push_back({entry.address, entry.data});
+        const int64_t start = now_;
+        port->write_block(writes, Apply::kNextStep);
+        std::printf("  %zu words loaded over the host port in %.1f us\n", writes.size(), double(now_ - start) / kUs);
+        return;
+    }
     for (const auto& entry : image)
         post(true, entry.address, entry.data, Apply::kNextStep, 400);
     run_until([this] { return bus_idle(); }, int64_t(image.size()) * 200 * kNs + 100 * kUs, "image load");
@@ -520,6 +554,88 @@ void Bench::drive_bus() {
         top_->reg_wdata = outstanding_->data;
         request_high_ = true;
     }
+}
+
+std::shared_ptr<Access> Bench::expect(bool is_write, uint32_t address, uint32_t data, Apply apply) {
+    auto access = std::make_shared<Access>();
+    access->write = is_write;
+    access->address = address;
+    access->data = data;
+    access->apply = apply;
+    expected_.push_back(access);
+    return access;
+}
+
+void Bench::forget(const std::shared_ptr<Access>& access) {
+    expected_.erase(std::remove(expected_.begin(), expected_.end(), access), expected_.end());
+}
+
+int64_t Bench::solve_cycle_fs() const {
+    return std::llround(2.0L * clocks_[kSolve].half_fs * clocks_[kSolve].scale);
+}
+
+int64_t Bench::phase_send_time(int phase, int64_t latency_fs) const {
+    // Sub-steps follow the last tick every 18 solve_clk cycles
+    const int64_t cycle = solve_cycle_fs();
+    const int64_t substep = 18 * cycle;
+    int64_t target = last_tick_fs_ + phase * cycle;
+    while (target - latency_fs < now_ + cycle)
+        target += substep;
+    return target - latency_fs;
+}
+
+// Follow the register bus: the arbiter raises req for one cycle and holds the rest until the ack
+void Bench::observe_bus() {
+    if (top_->probe_solve_rst) {
+        solve_reset_seen_ = true;
+        transfer_open_ = false;
+        return;
+    }
+    if (top_->probe_bus_req) {
+        transfer_ = Transfer();
+        transfer_.write = top_->probe_bus_we;
+        transfer_.address = top_->probe_bus_addr;
+        transfer_.data = top_->probe_bus_wdata;
+        transfer_.request_fs = now_;
+        transfer_.solve_reset_before = solve_reset_seen_;
+        solve_reset_seen_ = false;
+        transfer_open_ = true;
+    }
+    if (!top_->probe_bus_ack || !transfer_open_)
+        return;
+    transfer_open_ = false;
+    transfer_.result = top_->probe_bus_rdata;
+    transfer_.ack_fs = now_;
+    transfer_.phase = top_->probe_phase;
+    transfers.push_back(transfer_);
+    if (transfers.size() > 4096)
+        transfers.pop_front();
+    if (direct_bus)
+        return;
+
+    // Hand an expected write to the model at the step the design applies it
+    for (auto it = expected_.begin(); it != expected_.end(); ++it) {
+        Access& access = **it;
+        if (access.write != transfer_.write || access.address != transfer_.address ||
+            (access.write && access.data != transfer_.data))
+            continue;
+        access.done = true;
+        access.acked = true;
+        access.issued_fs = transfer_.request_fs;
+        access.acked_fs = now_;
+        access.result = transfer_.result;
+        access.phase = transfer_.phase;
+        access.ticks = ticks;
+        if (access.write)
+            model_write(access.address, access.data, access.apply);
+        auto keep = *it;
+        expected_.erase(it);
+        if (keep->on_ack)
+            keep->on_ack(*keep);
+        return;
+    }
+    if (transfer_.write)
+        unexpected_writes++;
 }
 
 // ---------------------------------------------------------------- solve side
@@ -587,7 +703,9 @@ void Bench::on_solve_rise() {
             error("engine " + std::to_string(engine) + " raised its tick error");
     }
 
-    drive_bus();
+    observe_bus();
+    if (direct_bus)
+        drive_bus();
 }
 
 void Bench::apply_model_writes(bool restart_step) {
@@ -867,10 +985,33 @@ void Bench::start_plant(const std::vector<dovetail::RegisterWrite>& image) {
     run_for(2 * kUs);
     resume_at_restart = true;
     restart_plant();
-    run_until([this] { return !resume_at_restart; }, 5 * kUs, "restart step");
+    run_until([this] { return !resume_at_restart; }, 10 * kUs, "restart step");
 }
 
 void Bench::configure_outputs(const std::vector<std::pair<int, int>>& sources, int gain) {
+    if (!direct_bus) {
+        std::vector<std::pair<uint32_t, uint32_t>> scaler, safe;
+        for (int channel = 0; channel < 32; channel++) {
+            const auto [select, offset] = sources[size_t(channel) % sources.size()];
+            scaler.push_back({0x100u + 4 * channel, uint32_t(select)});
+            scaler.push_back({0x101u + 4 * channel, uint32_t(gain) & 0x3ffff});
+            scaler.push_back({0x102u + 4 * channel, uint32_t(offset) & 0xffff});
+            scaler.push_back({0x103u + 4 * channel, 0});
+            safe.push_back({0x200u + channel, uint32_t(0x0800 + 0x0111 * channel)});
+        }
+
+        // Note the new safe values before they go out, because the design shows each one as soon as it
+        // takes it, and hold the nibble check off until the last one has gone out
+        for (int channel = 0; channel < 32; channel++)
+            note_safe_value(channel, uint16_t(safe[size_t(channel)].second), INT64_MAX);
+        safe_values_written_fs = INT64_MAX / 2;
+        port->write_block(scaler, Apply::kNextStep);
+        port->write_block(safe, Apply::kNextStep);
+        for (int channel = 0; channel < 32; channel++)
+            safe_due_fs[channel] = now_ + 2200 * kNs;
+        safe_values_written_fs = now_;
+        return;
+    }
     for (int channel = 0; channel < 32; channel++) {
         const auto [select, offset] = sources[channel % sources.size()];
         post(true, 0x100 + 4 * channel, uint32_t(select), Apply::kNextStep, 400);

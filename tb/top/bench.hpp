@@ -55,6 +55,36 @@ struct Access {
     uint32_t result = 0;
     int64_t issued_fs = 0;
     int64_t acked_fs = 0;
+    int phase = -1;                   // sub-step phase of the ack
+    uint64_t ticks = 0;               // ticks seen up to the ack
+    int answer = -1;                  // status of the host's answer, once collected
+    std::function<void(Access&)> on_ack;
+};
+
+// One request and ack on the register bus behind the host port's arbiter
+struct Transfer {
+    bool write = false;
+    uint32_t address = 0;
+    uint32_t data = 0;
+    uint32_t result = 0;
+    int64_t request_fs = 0;
+    int64_t ack_fs = 0;
+    int phase = -1;
+    bool solve_reset_before = false;  // a solve_clk reset ended since the previous transfer
+};
+
+// Register access through the image's pins
+class RegisterPort {
+public:
+    virtual ~RegisterPort() = default;
+    virtual uint32_t read(uint32_t address, bool* ok) = 0;
+    virtual bool write(uint32_t address, const std::vector<uint32_t>& words, Apply apply) = 0;
+    virtual bool write_block(const std::vector<std::pair<uint32_t, uint32_t>>& writes, Apply apply) = 0;
+    // Send one request without waiting for its answer; with a phase, time it to be acked in that
+    // solve_clk cycle of a sub-step. The access is done at the ack on the register bus.
+    virtual std::shared_ptr<Access> post(bool write, uint32_t address, uint32_t data, Apply apply, int phase) = 0;
+    // Wait for the answers of the posted requests
+    virtual void settle() = 0;
 };
 
 struct PendingWrite {
@@ -98,12 +128,24 @@ public:
     void set_lock(bool pll_a, bool locked);
     void set_board_reset(bool asserted);
 
-    // Register bus
+    // Register access through the pins
+    RegisterPort* port = nullptr;
+    bool direct_bus = false;
     uint32_t read(uint32_t address, int timeout_cycles = 400);
     bool write(uint32_t address, uint32_t data, Apply apply = Apply::kNextStep, int timeout_cycles = 400);
     std::shared_ptr<Access> post(bool write, uint32_t address, uint32_t data, Apply apply, int timeout_cycles);
+    std::shared_ptr<Access> post_in_phase(bool write, uint32_t address, uint32_t data, Apply apply, int phase);
     void load_image(const std::vector<dovetail::RegisterWrite>& image);
     bool bus_idle() const;
+
+    // Register bus as the host port drives it; an expected access reaches the model at its ack
+    std::shared_ptr<Access> expect(bool write, uint32_t address, uint32_t data, Apply apply);
+    void forget(const std::shared_ptr<Access>& access);
+    std::deque<Transfer> transfers;
+    uint64_t unexpected_writes = 0;
+    // Earliest time from now at which a request that takes latency_fs is acked in the given phase
+    int64_t phase_send_time(int phase, int64_t latency_fs) const;
+    int64_t solve_cycle_fs() const;
 
     // Gate pins
     void schedule_gates(const std::vector<dovetail::GateEvent>& events, int64_t offset_fs);
@@ -123,7 +165,7 @@ public:
     void set_deglitch(int deglitch);
     // Write D while the plant runs; the model captures take it from the record that the design uses,
     // whose number is returned
-    int64_t change_deglitch(int deglitch);
+    int64_t change_deglitch(int deglitch, int phase = -1);
     int deglitch_ticks = 2;              // record read this many ticks after the tick that sends D
     void start_plant(const std::vector<dovetail::RegisterWrite>& image);
     void configure_outputs(const std::vector<std::pair<int, int>>& sources, int gain);
@@ -217,6 +259,11 @@ private:
     int outstanding_cycles_ = 0;
     bool request_high_ = false;
     std::vector<PendingWrite> model_writes_;
+    std::deque<std::shared_ptr<Access>> expected_;
+    Transfer transfer_;
+    bool transfer_open_ = false;
+    bool solve_reset_seen_ = false;
+    void observe_bus();
 
     // pins and samples
     std::vector<dovetail::GateEvent> gate_events_;

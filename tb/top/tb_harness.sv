@@ -73,7 +73,13 @@ module tb_harness (
     output logic [5:0]  probe_frame_position,
     output logic [3:0]  probe_deglitch_gate,
     output logic        probe_host_alive,
-    output logic        probe_host_timeout
+    output logic        probe_host_timeout,
+    output logic        probe_bus_req,
+    output logic        probe_bus_we,
+    output logic [19:0] probe_bus_addr,
+    output logic [31:0] probe_bus_wdata,
+    output logic        probe_bus_ack,
+    output logic [31:0] probe_bus_rdata
 );
 
     wire [7:0] link_data_pins;
@@ -174,6 +180,14 @@ module tb_harness (
     // Host watchdog
     assign probe_host_alive   = dut.host_alive;
     assign probe_host_timeout = dut.host_timeout;
+
+    // Register bus behind the host port's arbiter
+    assign probe_bus_req   = dut.bus_req;
+    assign probe_bus_we    = dut.bus_we;
+    assign probe_bus_addr  = dut.bus_addr;
+    assign probe_bus_wdata = dut.bus_wdata;
+    assign probe_bus_ack   = dut.bus_ack;
+    assign probe_bus_rdata = dut.bus_rdata;
 
     for (genvar engine = 0; engine < 4; engine++) begin : engine_probe
         assign probe_step_done[engine]  = dut.engine_[engine].step_done;

@@ -33,6 +33,62 @@ Options options;
 int total_passed = 0;
 int total_failed = 0;
 
+// The host side on a bench's pins, with the bench's register access routed through it
+struct HostAttachment {
+    explicit HostAttachment(Bench& attached) : bench(attached), host(attached) {
+        bench.phy_next_fs = [this] { return host.next_event_fs(); };
+        bench.phy_drive = [this](int64_t now, Vtb_harness& top) {
+            host.before_eval(now);
+            top.rgmii_rxc = host.phy.rxc();
+            top.rgmii_rxd = host.phy.rxd();
+            top.rgmii_rx_ctl = host.phy.rx_ctl();
+        };
+        bench.phy_sample = [this](int64_t now, const Vtb_harness& top) {
+            host.after_eval(now, top.rgmii_txc, top.rgmii_txd, top.rgmii_tx_ctl, top.phy_reset_n);
+        };
+        bench.step_hook = [this](uint64_t sequence, const dovetail::StepResult& result) { host.on_step(sequence, result); };
+        bench.port = &host;
+        host.solve_reset = [this] { return bool(bench.top()->probe_solve_rst); };
+        host.tick_step = [this] {
+            return bench.top()->probe_tick && bench.top()->probe_step_valid ? int64_t(bench.top()->probe_step_index) : -1;
+        };
+        host.tripped = [this] { return bench.top()->trip_n != 3; };
+#ifdef TB_SCOPE_ADDR_BITS
+        host.memory_words = 1u << TB_SCOPE_ADDR_BITS;
+#endif
+        host.alive = [this] { return bool(bench.top()->probe_host_alive); };
+        host.timed_out = [this] { return bool(bench.top()->probe_host_timeout); };
+        host.flip_sdram_bits = [this](unsigned bank, unsigned row, unsigned column, uint64_t mask) {
+            bench.sdram.flip_bits(bank, row, column, mask);
+        };
+    }
+    ~HostAttachment() {
+        bench.phy_next_fs = nullptr;
+        bench.phy_drive = nullptr;
+        bench.phy_sample = nullptr;
+        bench.step_hook = nullptr;
+        bench.edge_hook = nullptr;
+        bench.port = nullptr;
+    }
+    Bench& bench;
+    hosttb::HostBench host;
+};
+
+// Scenarios that still drive the register bus through the testbench port
+const std::vector<std::string> direct_scenarios = {
+    "start", "inverter", "buck_boost", "coupled", "full_size", "swap_cutoff", "latency", "solve_stop", "pll_b",
+    "errors", "held_writes", "resets", "restart_swap", "deglitch", "drift", "export_link", "export_latency", "export_nodes",
+};
+
+// Connect the host, or keep a scenario on the testbench port
+void open_port(Bench& bench, HostAttachment& attachment, const std::string& scenario) {
+    if (std::find(direct_scenarios.begin(), direct_scenarios.end(), scenario) != direct_scenarios.end()) {
+        bench.direct_bus = true;
+        return;
+    }
+    attachment.host.connect(false);
+}
+
 std::vector<RegisterWrite> image(const std::string& plant, bool slow_bank = true) {
     // Without the slow-network bank both sides take external inputs from the source registers
     std::vector<RegisterWrite> writes;
@@ -427,7 +483,11 @@ void scenario_latency(Bench& bench) {
     std::printf("  run without the edges\n");
     Bench reference("latency reference");
     std::vector<LatencyTrace> without(plan.size());
-    latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); });
+    {
+        HostAttachment attachment(reference);
+        open_port(reference, attachment, "latency");
+        latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); });
+    }
     bench.absorb(reference);
 
     std::printf("  run with the edges\n");
@@ -1071,8 +1131,12 @@ void scenario_export_latency(Bench& bench) {
     std::printf("  run without the edges\n");
     Bench reference("export latency reference");
     std::vector<LatencyTrace> without(plan.size());
-    latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); },
-                   sources);
+    {
+        HostAttachment attachment(reference);
+        open_port(reference, attachment, "export_latency");
+        latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); },
+                       sources);
+    }
     bench.absorb(reference);
 
     std::printf("  run with the edges\n");
@@ -1186,7 +1250,14 @@ int main(int argc, char** argv) {
     hosttb::HostOptions host_options;
     host_options.plants = options.plants;
     host_options.full = options.full;
-    std::vector<std::pair<std::string, std::function<void(Bench&)>>> all = scenarios;
+    std::vector<std::pair<std::string, std::function<void(Bench&)>>> all;
+    for (const auto& [name, body] : scenarios)
+        all.push_back({name, [name = name, body = body](Bench& bench) {
+            HostAttachment attachment(bench);
+            open_port(bench, attachment, name);
+            body(bench);
+            bench.port->settle();
+        }});
     for (const auto& host_scenario : hosttb::host_scenarios(host_options)) {
         if (host_scenario.full_only && !options.full)
             continue;
@@ -1197,40 +1268,10 @@ int main(int argc, char** argv) {
 #endif
         auto body = host_scenario.body;
         all.push_back({host_scenario.name, [body](Bench& bench) {
-            hosttb::HostBench host(bench);
-            bench.phy_next_fs = [&] { return host.next_event_fs(); };
-            bench.phy_drive = [&](int64_t now, Vtb_harness& top) {
-                host.before_eval(now);
-                top.rgmii_rxc = host.phy.rxc();
-                top.rgmii_rxd = host.phy.rxd();
-                top.rgmii_rx_ctl = host.phy.rx_ctl();
-            };
-            bench.phy_sample = [&](int64_t now, const Vtb_harness& top) {
-                host.after_eval(now, top.rgmii_txc, top.rgmii_txd, top.rgmii_tx_ctl, top.phy_reset_n);
-            };
-            bench.step_hook = [&](uint64_t sequence, const dovetail::StepResult& result) { host.on_step(sequence, result); };
-            host.model_write = [&](uint32_t address, uint32_t data, Apply apply) { bench.model_write(address, data, apply); };
-            host.solve_reset = [&] { return bool(bench.top()->probe_solve_rst); };
-            host.tick_step = [&] {
-                return bench.top()->probe_tick && bench.top()->probe_step_valid ? int64_t(bench.top()->probe_step_index) : -1;
-            };
-            host.tripped = [&] { return bench.top()->trip_n != 3; };
-#ifdef TB_SCOPE_ADDR_BITS
-            host.memory_words = 1u << TB_SCOPE_ADDR_BITS;
-#endif
-            host.alive = [&] { return bool(bench.top()->probe_host_alive); };
-            host.timed_out = [&] { return bool(bench.top()->probe_host_timeout); };
-            host.flip_sdram_bits = [&](unsigned bank, unsigned row, unsigned column, uint64_t mask) {
-                bench.sdram.flip_bits(bank, row, column, mask);
-            };
-            body(bench, host);
+            HostAttachment attachment(bench);
+            body(bench, attachment.host);
             bench.check(bench.sdram_clean(), "SDRAM model saw no timing or command fault (" +
                                                  std::to_string(bench.sdram.error_count()) + " found)");
-            bench.phy_next_fs = nullptr;
-            bench.phy_drive = nullptr;
-            bench.phy_sample = nullptr;
-            bench.step_hook = nullptr;
-            bench.edge_hook = nullptr;
         }});
     }
 

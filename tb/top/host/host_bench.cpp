@@ -51,53 +51,159 @@ bool HostBench::run_until(const std::function<bool()>& done, int64_t limit_fs) {
     return true;
 }
 
-bool HostBench::connect() {
+bool HostBench::connect(bool echo) {
     // Take one step first, so that the PHY has seen its reset pin
     bench.run_for(1);
     const bool released = run_until([this] { return !phy.in_reset(); }, 100 * kUsFs);
     bench.check(released, "PHY reset released");
     const bool resolved = released && stack.resolve(50 * kUsFs);
     bench.check(resolved, "ARP gives the image's MAC " + format_mac(stack.image.mac) + " for " + format_ip(stack.image.ip));
-    const bool echoed = resolved && stack.ping(1, 56, 50 * kUsFs) && stack.ping(2, 1472, 80 * kUsFs);
-    bench.check(echoed, "ICMP echo of 56 and 1,472 bytes answered");
+    bool echoed = true;
+    if (echo) {
+        echoed = resolved && stack.ping(1, 56, 50 * kUsFs) && stack.ping(2, 1472, 80 * kUsFs);
+        bench.check(echoed, "ICMP echo of 56 and 1,472 bytes answered");
+    }
     const Answer opened = client.open(0);
     bench.check(opened.ok() && client.session_open(), "session " + std::to_string(client.session()) + " opened");
     bool ok = false;
     const uint32_t identity = client.read_word(reg::kIdentity, &ok);
     bench.check(ok && identity == reg::kIdentityValue, "identity read over the host port");
-    return resolved && echoed && ok && identity == reg::kIdentityValue;
+
+    // Time a one-word read and a write that the identity register ignores, for requests placed in a phase
+    for (const bool is_write : {false, true}) {
+        auto access = post(is_write, reg::kIdentity, 0, tb::Apply::kNever, -1);
+        run_until([&] { return access->done; }, 20 * kUsFs);
+        settle();
+    }
+    std::printf("  host request to register ack: read %.1f ns, write %.1f ns\n", double(latency_fs[0]) / tb::kNs,
+                double(latency_fs[1]) / tb::kNs);
+    return resolved && echoed && ok && identity == reg::kIdentityValue && latency_fs[0] > 0 && latency_fs[1] > 0;
+}
+
+bool HostBench::reopen() {
+    const Answer opened = client.open(0);
+    const bool ok = opened.ok() && client.session_open();
+    if (ok)
+        std::printf("  host: session %u opened again\n", unsigned(client.session()));
+    else
+        bench.error("host session could not be opened again");
+    return ok;
+}
+
+// Forget the accesses that never reached the bus; an OK answer means that every word did
+bool HostBench::finish(std::vector<std::shared_ptr<tb::Access>>& accesses, bool answered_ok, const std::string& what) {
+    size_t missing = 0;
+    for (const auto& access : accesses)
+        if (!access->done) {
+            missing++;
+            bench.forget(access);
+        }
+    if (answered_ok && missing)
+        bench.error(what + " answered OK, but " + std::to_string(missing) + " of its " + std::to_string(accesses.size()) +
+                    " words never reached the register bus");
+    return missing == 0;
 }
 
 bool HostBench::write(uint32_t address, const std::vector<uint32_t>& words, tb::Apply apply) {
-    if (model_write && apply != tb::Apply::kNever)
-        for (size_t index = 0; index < words.size(); index++)
-            model_write(address + uint32_t(index), words[index], apply);
-    const Answer answer = client.write(address, words);
+    settle();
+    std::vector<std::shared_ptr<tb::Access>> accesses;
+    for (size_t index = 0; index < words.size(); index++)
+        accesses.push_back(bench.expect(true, address + uint32_t(index), words[index], apply));
+    Answer answer = client.write(address, words);
+    if (answer.received && answer.message.status == kStale && reopen())
+        answer = client.write(address, words);
+    char what[64];
+    std::snprintf(what, sizeof what, "host write of 0x%05x", address);
+    finish(accesses, answer.ok(), what);
     if (!answer.ok())
-        bench.error("host write of " + std::to_string(address) + ": " +
-                    (answer.received ? status_name(answer.message.status) : "no answer"));
+        bench.error(std::string(what) + ": " + (answer.received ? status_name(answer.message.status) : "no answer"));
     return answer.ok();
 }
 
 bool HostBench::write_block(const std::vector<std::pair<uint32_t, uint32_t>>& writes, tb::Apply apply) {
-    if (model_write && apply != tb::Apply::kNever)
-        for (const auto& [address, data] : writes)
-            model_write(address, data, apply);
+    settle();
+    std::vector<std::shared_ptr<tb::Access>> accesses;
+    for (const auto& [address, data] : writes)
+        accesses.push_back(bench.expect(true, address, data, apply));
     std::string why;
     const bool ok = client.write_blocks(writes, &why);
+    finish(accesses, ok, "host block write");
     if (!ok)
         bench.error("host block write: " + why);
     return ok;
 }
 
 uint32_t HostBench::read(uint32_t address, bool* ok) {
+    settle();
     bool good = false;
-    const uint32_t value = client.read_word(address, &good);
-    if (!good)
-        bench.error("host read of " + std::to_string(address) + " failed");
+    uint32_t value = client.read_word(address, &good);
+    if (!good && !client.session_open() && reopen())
+        value = client.read_word(address, &good);
+    if (!good) {
+        char what[64];
+        std::snprintf(what, sizeof what, "host read of 0x%05x failed", address);
+        bench.error(what);
+    }
     if (ok)
         *ok = good;
     return value;
+}
+
+std::shared_ptr<tb::Access> HostBench::post(bool is_write, uint32_t address, uint32_t data, tb::Apply apply, int phase) {
+    // Start from an idle PHY, so that the request leaves at once
+    run_until([this] { return !phy.sending(); }, 50 * kUsFs);
+    for (const auto& item : posted_)
+        learn(item);
+    if (phase >= 0) {
+        const int64_t latency = latency_fs[is_write] > 0 ? latency_fs[is_write] : 1000 * tb::kNs;
+        bench.run_for(bench.phase_send_time(phase, latency) - bench.now());
+    }
+    Posted item;
+    item.opcode = is_write ? kWrite : kRead;
+    item.access = bench.expect(is_write, address, data, apply);
+    item.from = client.mark();
+    item.sent_fs = bench.now();
+    const std::vector<uint32_t> words = is_write ? std::vector<uint32_t>{data} : std::vector<uint32_t>{};
+    item.sequence = client.post(item.opcode, address, 1, words);
+    item.request = client.request(item.opcode, client.session(), item.sequence, address, 1, words);
+    posted_.push_back(item);
+    return item.access;
+}
+
+void HostBench::learn(const Posted& item) {
+    if (item.access->done && item.access->acked_fs > item.sent_fs)
+        latency_fs[item.opcode == kWrite] = item.access->acked_fs - item.sent_fs;
+}
+
+// Collect the answers of the posted requests. The first one that was not executed ends the run of
+// sequences, so the client goes back to its sequence and the later ones are dropped by the port.
+void HostBench::settle() {
+    std::vector<Posted> items;
+    items.swap(posted_);
+    for (size_t index = 0; index < items.size(); index++) {
+        Posted& item = items[index];
+        Answer answer;
+        auto answered = [&] {
+            answer = client.find_answer(client.session(), item.sequence, item.opcode, item.from);
+            return answer.received;
+        };
+        for (int attempt = 0; attempt < 3 && !run_until(answered, 40 * kUsFs); attempt++)
+            if (item.access->done)
+                client.send_raw(item.request);
+        learn(item);
+        const bool refused = answer.received && (answer.message.status == kBusy || answer.message.status == kStale);
+        bench.forget(item.access);
+        if (answer.received)
+            item.access->answer = answer.message.status;
+        if (!refused && (answer.received || item.access->done))
+            continue;
+        for (size_t later = index; later < items.size(); later++)
+            bench.forget(items[later].access);
+        client.rewind(item.sequence);
+        if (answer.received && answer.message.status == kStale)
+            reopen();
+        break;
+    }
 }
 
 bool HostBench::load_image(const std::vector<dovetail::RegisterWrite>& image) {
@@ -130,27 +236,9 @@ bool HostBench::start_plant(const std::vector<dovetail::RegisterWrite>& image) {
 }
 
 bool HostBench::configure_outputs(const std::vector<std::pair<int, int>>& sources, int gain) {
-    std::vector<std::pair<uint32_t, uint32_t>> scaler, safe;
-    for (int channel = 0; channel < 32; channel++) {
-        const auto [select, offset] = sources[size_t(channel) % sources.size()];
-        scaler.push_back({0x100u + 4 * channel, uint32_t(select)});
-        scaler.push_back({0x101u + 4 * channel, uint32_t(gain) & 0x3FFFF});
-        scaler.push_back({0x102u + 4 * channel, uint32_t(offset) & 0xFFFF});
-        scaler.push_back({0x103u + 4 * channel, 0});
-        safe.push_back({0x200u + channel, uint32_t(0x0800 + 0x0111 * channel)});
-    }
-    // Note the new safe values before they go out, because the design shows each one as soon as it
-    // takes it, and hold the nibble check off until the last one has gone out
-    for (int channel = 0; channel < 32; channel++)
-        bench.note_safe_value(channel, uint16_t(safe[size_t(channel)].second), INT64_MAX);
-    bench.safe_values_written_fs = INT64_MAX / 2;
-    bool ok = write_block(scaler) && write_block(safe);
-
-    // The old safe values may show until 2.2 us after the last answer
-    for (int channel = 0; channel < 32; channel++)
-        bench.safe_due_fs[size_t(channel)] = bench.now() + 2200 * tb::kNs;
-    bench.safe_values_written_fs = bench.now();
-    return ok;
+    const int failures = bench.failed();
+    bench.configure_outputs(sources, gain);
+    return bench.failed() == failures;
 }
 
 bool HostBench::configure_probes(const ProbeSetup& setup) {

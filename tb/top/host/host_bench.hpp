@@ -3,6 +3,7 @@
 
 #include <cstdint>
 #include <functional>
+#include <memory>
 #include <string>
 #include <utility>
 #include <vector>
@@ -59,7 +60,7 @@ struct SdramLocation {
 };
 SdramLocation sdram_location(uint32_t word_address);
 
-class HostBench {
+class HostBench : public tb::RegisterPort {
 public:
     explicit HostBench(tb::Bench& bench, double phy_ppm = 100.0, int64_t phy_phase_fs = 1300000);
 
@@ -73,11 +74,9 @@ public:
     }
     void on_step(uint64_t sequence, const dovetail::StepResult& result);
 
-    // Set by the bench: a model write with the bench's apply rules, queued when the request is sent;
-    // a bit flip in the SDRAM model (bank, row, column, 40-bit mask); the SDRAM word address of a
-    // record offset, -1 if unknown; the solve_clk reset probe; the design's step index in a cycle
-    // with a tick and a step, else -1; the trip outputs
-    std::function<void(uint32_t, uint32_t, tb::Apply)> model_write;
+    // Set by the bench: a bit flip in the SDRAM model (bank, row, column, 40-bit mask); the SDRAM word
+    // address of a record offset, -1 if unknown; the solve_clk reset probe; the design's step index in
+    // a cycle with a tick and a step, else -1; the trip outputs
     std::function<void(unsigned, unsigned, unsigned, uint64_t)> flip_sdram_bits;
     std::function<int64_t(uint32_t)> record_address;          // optional, the scope's record start otherwise
     std::function<bool()> solve_reset;
@@ -86,11 +85,17 @@ public:
     std::function<bool()> alive;              // host_alive in this solve_clk cycle
     std::function<bool()> timed_out;          // host_timeout
 
-    // Host operations through the pins
-    bool connect();
-    bool write(uint32_t address, const std::vector<uint32_t>& words, tb::Apply apply = tb::Apply::kNextStep);
-    bool write_block(const std::vector<std::pair<uint32_t, uint32_t>>& writes, tb::Apply apply = tb::Apply::kNextStep);
-    uint32_t read(uint32_t address, bool* ok = nullptr);
+    // Host operations through the pins. A write reaches the model when the register bus acks it.
+    bool connect(bool echo = true);
+    bool write(uint32_t address, const std::vector<uint32_t>& words, tb::Apply apply = tb::Apply::kNextStep) override;
+    bool write_block(const std::vector<std::pair<uint32_t, uint32_t>>& writes,
+                     tb::Apply apply = tb::Apply::kNextStep) override;
+    uint32_t read(uint32_t address, bool* ok = nullptr) override;
+    std::shared_ptr<tb::Access> post(bool write, uint32_t address, uint32_t data, tb::Apply apply, int phase) override;
+    void settle() override;
+    bool reopen();
+    // Time from handing a one-word request to the PHY to its ack on the register bus, read and write
+    int64_t latency_fs[2] = {0, 0};
     bool load_image(const std::vector<dovetail::RegisterWrite>& image);
     bool start_plant(const std::vector<dovetail::RegisterWrite>& image);
     bool configure_outputs(const std::vector<std::pair<int, int>>& sources, int gain);
@@ -120,6 +125,19 @@ public:
     MacMap mac;
     uint64_t model_sequence = 0;              // last model step seen
     uint32_t memory_words = 1u << 25;         // scope ring, smaller in a build with fewer address bits
+
+private:
+    struct Posted {
+        uint16_t sequence = 0;
+        uint8_t opcode = 0;
+        size_t from = 0;
+        int64_t sent_fs = 0;
+        Bytes request;
+        std::shared_ptr<tb::Access> access;
+    };
+    bool finish(std::vector<std::shared_ptr<tb::Access>>& accesses, bool answered_ok, const std::string& what);
+    void learn(const Posted& item);
+    std::vector<Posted> posted_;
 };
 
 struct HostScenario {

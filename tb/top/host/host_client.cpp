@@ -319,6 +319,13 @@ Answer HostClient::sequenced(uint8_t opcode, uint32_t argument, uint16_t count, 
     return answer;
 }
 
+uint16_t HostClient::post(uint8_t opcode, uint32_t argument, uint16_t count, const std::vector<uint32_t>& words) {
+    const uint16_t sequence = next_++;
+    transport_.send(request(opcode, session_, sequence, argument, count, words));
+    sent++;
+    return sequence;
+}
+
 Answer HostClient::read(uint32_t address, uint16_t count, std::vector<uint32_t>* words) {
     Answer answer = sequenced(kRead, address, count, {});
     if (words && answer.ok())

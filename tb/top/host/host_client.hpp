@@ -143,6 +143,10 @@ public:
     uint32_t read_word(uint32_t address, bool* ok = nullptr);
     Answer write(uint32_t address, const std::vector<uint32_t>& words);
     Answer command(uint32_t bits) { return write(0x00002, {bits}); }
+    // One sequenced request sent once without waiting, its sequence returned. Its answer is left in
+    // the inbox; rewind to its sequence if it was not executed.
+    uint16_t post(uint8_t opcode, uint32_t argument, uint16_t count, const std::vector<uint32_t>& words = {});
+    void rewind(uint16_t sequence) { next_ = sequence; }
 
     // Block writes of (address, data) pairs, grouped into runs of consecutive
     // addresses, with up to kWindow requests outstanding; BUSY waits for the commit
