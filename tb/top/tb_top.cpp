@@ -76,8 +76,8 @@ struct HostAttachment {
 
 // Scenarios that still drive the register bus through the testbench port
 const std::vector<std::string> direct_scenarios = {
-    "start", "inverter", "buck_boost", "coupled", "full_size", "swap_cutoff", "latency", "solve_stop", "pll_b",
-    "errors", "held_writes", "resets", "restart_swap", "deglitch", "drift", "export_link", "export_latency", "export_nodes",
+    "coupled", "full_size", "swap_cutoff", "latency",
+    "errors", "held_writes", "resets", "restart_swap", "deglitch", "export_latency",
 };
 
 // Connect the host, or keep a scenario on the testbench port
