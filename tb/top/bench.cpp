@@ -390,7 +390,8 @@ int64_t Bench::change_deglitch(int deglitch, int phase) {
     if (!direct_bus) {
         // The captures must know the record that takes D before the host's answer comes back
         int64_t record = -1;
-        auto access = port->post(true, dovetail::reg::kDeglitch, uint32_t(deglitch), Apply::kNextStep, phase);
+        auto access = phase < 0 ? port->post(true, dovetail::reg::kDeglitch, uint32_t(deglitch), Apply::kNextStep, 0)
+                                : post_in_phase(true, dovetail::reg::kDeglitch, uint32_t(deglitch), Apply::kNextStep, phase);
         access->on_ack = [this, deglitch, &record](Access& acked) {
             deglitch_next_ = deglitch;
             deglitch_record_ = int64_t(acked.ticks) + 1 + deglitch_ticks + locked_shift_;
@@ -457,7 +458,7 @@ void Bench::calibrate() {
 
 std::shared_ptr<Access> Bench::post(bool is_write, uint32_t address, uint32_t data, Apply apply, int timeout_cycles) {
     if (!direct_bus)
-        return port->post(is_write, address, data, apply, -1);
+        return port->post(is_write, address, data, apply, 0);
     auto access = std::make_shared<Access>();
     access->write = is_write;
     access->address = address;
@@ -492,8 +493,15 @@ bool Bench::write(uint32_t address, uint32_t data, Apply apply, int timeout_cycl
     return access->acked;
 }
 
-std::shared_ptr<Access> Bench::post_in_phase(bool is_write, uint32_t address, uint32_t data, Apply apply, int phase) {
-    return port->post(is_write, address, data, apply, phase);
+std::shared_ptr<Access> Bench::post_in_phase(bool is_write, uint32_t address, uint32_t data, Apply apply, int phase,
+                                             int substeps_ahead) {
+    int ahead = substeps_ahead;
+    if (ahead < 0) {
+        ahead = 0;
+        while (phase_time(phase, ahead) - port->latency(is_write) < now_ + solve_cycle_fs())
+            ahead++;
+    }
+    return port->post(is_write, address, data, apply, phase_time(phase, ahead));
 }
 
 bool Bench::bus_idle() const {
@@ -574,14 +582,9 @@ int64_t Bench::solve_cycle_fs() const {
     return std::llround(2.0L * clocks_[kSolve].half_fs * clocks_[kSolve].scale);
 }
 
-int64_t Bench::phase_send_time(int phase, int64_t latency_fs) const {
+int64_t Bench::phase_time(int phase, int substeps_ahead) const {
     // Sub-steps follow the last tick every 18 solve_clk cycles
-    const int64_t cycle = solve_cycle_fs();
-    const int64_t substep = 18 * cycle;
-    int64_t target = last_tick_fs_ + phase * cycle;
-    while (target - latency_fs < now_ + cycle)
-        target += substep;
-    return target - latency_fs;
+    return last_tick_fs_ + (int64_t(substeps_ahead) * 18 + phase) * solve_cycle_fs();
 }
 
 // Follow the register bus: the arbiter raises req for one cycle and holds the rest until the ack
@@ -626,6 +629,7 @@ void Bench::observe_bus() {
         access.result = transfer_.result;
         access.phase = transfer_.phase;
         access.ticks = ticks;
+        access.step = top_->probe_step_valid ? int64_t(top_->probe_step_index) : -1;
         if (access.write)
             model_write(access.address, access.data, access.apply);
         auto keep = *it;

@@ -58,6 +58,7 @@ struct Access {
     int phase = -1;                   // sub-step phase of the ack
     uint64_t ticks = 0;               // ticks seen up to the ack
     int answer = -1;                  // status of the host's answer, once collected
+    int64_t step = -1;                // design step index at the ack, while the plant runs
     std::function<void(Access&)> on_ack;
 };
 
@@ -80,9 +81,11 @@ public:
     virtual uint32_t read(uint32_t address, bool* ok) = 0;
     virtual bool write(uint32_t address, const std::vector<uint32_t>& words, Apply apply) = 0;
     virtual bool write_block(const std::vector<std::pair<uint32_t, uint32_t>>& writes, Apply apply) = 0;
-    // Send one request without waiting for its answer; with a phase, time it to be acked in that
-    // solve_clk cycle of a sub-step. The access is done at the ack on the register bus.
-    virtual std::shared_ptr<Access> post(bool write, uint32_t address, uint32_t data, Apply apply, int phase) = 0;
+    // Send one request without waiting for its answer, timed for an ack at ack_fs when that is given.
+    // The access is done at the ack on the register bus.
+    virtual std::shared_ptr<Access> post(bool write, uint32_t address, uint32_t data, Apply apply, int64_t ack_fs) = 0;
+    // Time from handing a one-word request to the PHY to its ack on the register bus
+    virtual int64_t latency(bool write) const = 0;
     // Wait for the answers of the posted requests
     virtual void settle() = 0;
 };
@@ -134,7 +137,10 @@ public:
     uint32_t read(uint32_t address, int timeout_cycles = 400);
     bool write(uint32_t address, uint32_t data, Apply apply = Apply::kNextStep, int timeout_cycles = 400);
     std::shared_ptr<Access> post(bool write, uint32_t address, uint32_t data, Apply apply, int timeout_cycles);
-    std::shared_ptr<Access> post_in_phase(bool write, uint32_t address, uint32_t data, Apply apply, int phase);
+    // Acked in the given phase of the first sub-step that the host can reach, or of the sub-step the
+    // given number of sub-steps after the last tick
+    std::shared_ptr<Access> post_in_phase(bool write, uint32_t address, uint32_t data, Apply apply, int phase,
+                                          int substeps_ahead = -1);
     void load_image(const std::vector<dovetail::RegisterWrite>& image);
     bool bus_idle() const;
 
@@ -143,8 +149,7 @@ public:
     void forget(const std::shared_ptr<Access>& access);
     std::deque<Transfer> transfers;
     uint64_t unexpected_writes = 0;
-    // Earliest time from now at which a request that takes latency_fs is acked in the given phase
-    int64_t phase_send_time(int phase, int64_t latency_fs) const;
+    int64_t phase_time(int phase, int substeps_ahead) const;
     int64_t solve_cycle_fs() const;
 
     // Gate pins

@@ -76,7 +76,7 @@ struct HostAttachment {
 
 // Scenarios that still drive the register bus through the testbench port
 const std::vector<std::string> direct_scenarios = {
-    "coupled", "full_size", "swap_cutoff", "latency",
+    "latency",
     "errors", "held_writes", "resets", "restart_swap", "deglitch", "export_latency",
 };
 
@@ -120,6 +120,8 @@ void summary(Bench& bench) {
     bench.check(bench.records_checked > 0 && bench.words_checked > 0, "records and words were compared");
 }
 
+constexpr int kSourcePhase = 5;
+
 // Wait until the design's step index sits at the given offset in its slow step
 void wait_offset(Bench& bench, int offset) {
     bench.run_until([&] {
@@ -148,6 +150,16 @@ void compare_states(Bench& bench, std::vector<int> engines) {
     bench.check(mismatches == 0, "state registers equal the model (" + std::to_string(mismatches) + " differ)");
 }
 
+// Have a source write acked early in a sub-step, so that the snapshot of phase 12 takes it for the
+// step planned at the end of that sub-step, as the model does
+void write_source(Bench& bench, int channel, uint32_t value) {
+    auto access = bench.post_in_phase(true, reg::kSource + uint32_t(channel), value, Apply::kPlanned, kSourcePhase);
+    bench.run_until([&] { return access->done; }, 20 * kUs, "source write on the register bus");
+    if (access->done && (access->phase < 2 || access->phase > 9))
+        bench.error("source " + std::to_string(channel) + " written in phase " + std::to_string(access->phase) +
+                    ", outside phases 2 to 9");
+}
+
 // ---------------------------------------------------------------- scenarios
 
 void plant_run(Bench& bench, const std::string& plant, const std::string& second, int substeps,
@@ -163,12 +175,9 @@ void plant_run(Bench& bench, const std::string& plant, const std::string& second
     auto drive_sources = [&](int round) {
         if (!sources)
             return;
-        // Issue each write in phase 4, so that its strobe misses the channels sampled in phases 1 to 3
-        for (int channel = 0; channel < 16; channel++) {
-            bench.run_until([&] { return bench.top()->probe_phase == 4 && bench.top()->solve_clk; }, 1 * kUs, "phase 4");
-            bench.write(reg::kSource + channel, uint32_t(0x30000000 + channel * 0x01000000 + round * 0x00400000),
-                        Apply::kPlanned);
-        }
+        for (int channel = 0; channel < 16; channel++)
+            write_source(bench, channel, uint32_t(0x30000000 + channel * 0x01000000 + round * 0x00400000));
+        bench.port->settle();
     };
     drive_sources(0);
 
@@ -241,12 +250,17 @@ void scenario_swap_cutoff(Bench& bench) {
 
     for (int offset : {19, 20}) {
         bench.load_image(image("coupled"));
-        // A request issued while step n runs reaches the step planned next, n + 2
-        wait_offset(bench, offset - 2);
-        const uint32_t step = bench.top()->probe_step_index + 2;
-        // Issue the request in phase 4, where the bench knows which step it reaches first
-        bench.run_until([&] { return bench.top()->probe_phase == 4 && bench.top()->solve_clk; }, 1 * kUs, "phase 4");
-        bench.write(reg::kCommand, reg::kCommandSwap, Apply::kPlanned);
+        // A request acked while step n runs reaches the step planned next, n + 2. Send it early enough
+        // to be acked in the sub-step of step offset - 2.
+        const int ahead = int(bench.port->latency(true) / (200 * kNs)) + 2;
+        wait_offset(bench, offset - 2 - ahead);
+        auto request = bench.post_in_phase(true, reg::kCommand, reg::kCommandSwap, Apply::kPlanned, kSourcePhase, ahead);
+        bench.run_until([&] { return request->done; }, 20 * kUs, "swap request on the register bus");
+        const uint32_t step = uint32_t(request->step + 2);
+        bench.check(request->step >= 0 && request->step % 50 == offset - 2,
+                    "swap request acked in phase " + std::to_string(request->phase) + " of step " +
+                        std::to_string(request->step));
+        bench.port->settle();
         bench.run_until([&] { return bench.top()->probe_swap_pending; }, 1 * kUs, "swap pending");
         bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
         bench.run_substeps(2);

@@ -71,7 +71,7 @@ bool HostBench::connect(bool echo) {
 
     // Time a one-word read and a write that the identity register ignores, for requests placed in a phase
     for (const bool is_write : {false, true}) {
-        auto access = post(is_write, reg::kIdentity, 0, tb::Apply::kNever, -1);
+        auto access = post(is_write, reg::kIdentity, 0, tb::Apply::kNever, 0);
         run_until([&] { return access->done; }, 20 * kUsFs);
         settle();
     }
@@ -149,14 +149,17 @@ uint32_t HostBench::read(uint32_t address, bool* ok) {
     return value;
 }
 
-std::shared_ptr<tb::Access> HostBench::post(bool is_write, uint32_t address, uint32_t data, tb::Apply apply, int phase) {
+std::shared_ptr<tb::Access> HostBench::post(bool is_write, uint32_t address, uint32_t data, tb::Apply apply, int64_t ack_fs) {
     // Start from an idle PHY, so that the request leaves at once
     run_until([this] { return !phy.sending(); }, 50 * kUsFs);
     for (const auto& item : posted_)
         learn(item);
-    if (phase >= 0) {
-        const int64_t latency = latency_fs[is_write] > 0 ? latency_fs[is_write] : 1000 * tb::kNs;
-        bench.run_for(bench.phase_send_time(phase, latency) - bench.now());
+    if (ack_fs > 0) {
+        const int64_t send = ack_fs - latency(is_write);
+        if (send < bench.now())
+            bench.error("a request for an ack at " + std::to_string(double(ack_fs) / kUsFs) + " us is sent too late");
+        else
+            bench.run_for(send - bench.now());
     }
     Posted item;
     item.opcode = is_write ? kWrite : kRead;

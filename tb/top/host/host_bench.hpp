@@ -91,7 +91,8 @@ public:
     bool write_block(const std::vector<std::pair<uint32_t, uint32_t>>& writes,
                      tb::Apply apply = tb::Apply::kNextStep) override;
     uint32_t read(uint32_t address, bool* ok = nullptr) override;
-    std::shared_ptr<tb::Access> post(bool write, uint32_t address, uint32_t data, tb::Apply apply, int phase) override;
+    std::shared_ptr<tb::Access> post(bool write, uint32_t address, uint32_t data, tb::Apply apply, int64_t ack_fs) override;
+    int64_t latency(bool write) const override { return latency_fs[write] > 0 ? latency_fs[write] : 1000 * tb::kNs; }
     void settle() override;
     bool reopen();
     // Time from handing a one-word request to the PHY to its ack on the register bus, read and write
