@@ -22,6 +22,21 @@ module tb_fourstate;
 
     always #20 ref_clk = ~ref_clk;
 
+    // Icarus starts every reset synchronizer unknown, and its process can miss the rise of the
+    // asynchronous reset at time 0. The domain resets then stayed x until the first clock edge, where
+    // every synchronous reset took the else branch, so a flop without a reset became known there.
+    // Hold the three synchronizer inputs low for the first picosecond, so that each sees the rise
+    // as the device's level-sensitive set does.
+    initial begin
+        force dut.gate_reset.async_reset = 1'b0;
+        force dut.solve_reset.async_reset = 1'b0;
+        force dut.mem_reset.async_reset = 1'b0;
+        #0.001;
+        release dut.gate_reset.async_reset;
+        release dut.solve_reset.async_reset;
+        release dut.mem_reset.async_reset;
+    end
+
     dovetail_top dut (
         .ref_clk      (ref_clk),
         .reset_n      (reset_n),

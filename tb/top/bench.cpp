@@ -979,6 +979,10 @@ void Bench::start_plant(const std::vector<dovetail::RegisterWrite>& image) {
     if (!check_start)
         model_checks = false;
     load_image(image);
+
+    // The safe frames end at the fault clear, about two host round trips before the run bit
+    if (!direct_bus)
+        expect_safe_state(false);
     write(dovetail::reg::kCommand, dovetail::reg::kCommandFaultClear);
     write(dovetail::reg::kCommand, dovetail::reg::kCommandSwap | dovetail::reg::kCommandRestart);
     write(dovetail::reg::kControl, 1);

@@ -76,8 +76,7 @@ struct HostAttachment {
 
 // Scenarios that still drive the register bus through the testbench port
 const std::vector<std::string> direct_scenarios = {
-    "latency",
-    "errors", "held_writes", "resets", "restart_swap", "deglitch", "export_latency",
+    "errors", "held_writes", "resets", "restart_swap", "deglitch",
 };
 
 // Connect the host, or keep a scenario on the testbench port
@@ -357,14 +356,21 @@ void latency_script(Bench& bench, bool with_edge, const std::vector<LatencyPoint
                 bench.expect_safe_state(true);
                 bench.write(0x00009, 1u << domain, Apply::kNever);
                 bench.run_substeps(30);
+                bench.calibrate();
                 if (domain == 1) {
                     // The registers are back at their reset values and the plant must be loaded again
                     bench.model = dovetail::Model();
                     bench.set_deglitch(15);
                     bench.configure_outputs(sources, 0x1ffff);
+                    bench.start_plant(plant);
+                } else {
+                    // The active bank still holds the plant, so a fault clear and restart bring it back
+                    bench.expect_safe_state(false);
+                    bench.resume_at_restart = true;
+                    bench.write(reg::kCommand, reg::kCommandFaultClear);
+                    bench.restart_plant();
+                    bench.run_until([&] { return !bench.resume_at_restart; }, 10 * kUs, "restart step");
                 }
-                bench.calibrate();
-                bench.start_plant(plant);
                 bench.run_substeps(20);
             }
         }

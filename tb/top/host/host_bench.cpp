@@ -2,6 +2,7 @@
 
 #include "host_bench.hpp"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace hosttb {
@@ -110,14 +111,22 @@ bool HostBench::write(uint32_t address, const std::vector<uint32_t>& words, tb::
     for (size_t index = 0; index < words.size(); index++)
         accesses.push_back(bench.expect(true, address + uint32_t(index), words[index], apply));
     Answer answer = client.write(address, words);
-    if (answer.received && answer.message.status == kStale && reopen())
+    bool ok = answer.ok();
+    const bool executed = std::any_of(accesses.begin(), accesses.end(), [](const auto& access) { return access->done; });
+
+    // A solve_clk reset ends the session, so send the write again only if it was not executed. A write
+    // that resets the register domain itself can lose its answer.
+    if (!ok && answer.received && answer.message.status == kStale && reopen() && !executed) {
         answer = client.write(address, words);
+        ok = answer.ok();
+    }
+    ok = ok || executed;
     char what[64];
     std::snprintf(what, sizeof what, "host write of 0x%05x", address);
-    finish(accesses, answer.ok(), what);
-    if (!answer.ok())
+    finish(accesses, ok, what);
+    if (!ok)
         bench.error(std::string(what) + ": " + (answer.received ? status_name(answer.message.status) : "no answer"));
-    return answer.ok();
+    return ok;
 }
 
 bool HostBench::write_block(const std::vector<std::pair<uint32_t, uint32_t>>& writes, tb::Apply apply) {
