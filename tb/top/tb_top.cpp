@@ -76,7 +76,7 @@ struct HostAttachment {
 
 // Scenarios that still drive the register bus through the testbench port
 const std::vector<std::string> direct_scenarios = {
-    "errors", "held_writes", "resets", "restart_swap", "deglitch",
+    "errors", "held_writes", "resets", "deglitch",
 };
 
 // Connect the host, or keep a scenario on the testbench port
@@ -984,42 +984,58 @@ void scenario_restart_swap(Bench& bench) {
     bench.load_image(image("coupled"));
     bench.run_substeps(20);
 
+    // Note the first restart step after each restart request
+    int64_t restart_step_fs = -1;
+    bench.edge_hook = [&](Clock clock, int direction) {
+        if (clock == kSolve && direction > 0 && restart_step_fs < 0 && bench.top()->probe_tick &&
+            bench.top()->probe_step_valid && bench.top()->probe_step_restart)
+            restart_step_fs = bench.now();
+    };
+
     // Find where the restart step falls, since the slow unit's load sets it
-    bench.restart_plant();
-    const int64_t probe_fs = bench.now();
-    bench.run_until([&] { return bench.top()->probe_tick && bench.top()->probe_step_valid &&
-                                 bench.top()->probe_step_restart; }, 10 * kUs, "restart step");
-    const int restart_ns = int((bench.now() - probe_fs) / kNs);
+    auto probe = bench.post(true, reg::kCommand, reg::kCommandRestart, Apply::kAtRestart, 0);
+    bench.run_until([&] { return probe->done; }, 20 * kUs, "restart request");
+    restart_step_fs = -1;
+    bench.run_until([&] { return restart_step_fs >= 0; }, 10 * kUs, "restart step");
+    const int restart_ns = int((restart_step_fs - probe->acked_fs) / kNs);
     std::printf("  restart step %d ns after the restart request\n", restart_ns);
+    bench.port->settle();
     bench.run_substeps(20);
 
+    // The swap request follows the restart request on the wire, so the shortest delay is one datagram
+    const int64_t latency = bench.port->latency(true);
+    auto swap_after = [&](int64_t delay_fs, std::shared_ptr<Access>& restart) {
+        const int64_t restart_ack = bench.now() + latency + 2 * kUs;
+        restart = bench.port->post(true, reg::kCommand, reg::kCommandRestart, Apply::kAtRestart, restart_ack);
+        restart_step_fs = -1;
+        return bench.port->post(true, reg::kCommand, reg::kCommandSwap, Apply::kNextStep, delay_fs ? restart_ack + delay_fs : 0);
+    };
+
     // Step by 200 ns, and by one solve_clk cycle around the restart step
-    std::vector<int> delays;
-    for (int delay = 0; delay <= restart_ns + 600; delay += 200)
+    std::vector<int> delays = {0};
+    for (int delay = 1000; delay <= restart_ns + 600; delay += 200)
         delays.push_back(delay);
     for (int delay = restart_ns - 50; delay <= restart_ns + 150; delay += 11)
         delays.push_back(delay);
+    int shortest = -1;
     for (int delay : delays) {
         const uint64_t steps_before = bench.steps_compared;
         const uint64_t states_before = bench.states_compared;
-        bench.restart_plant();
-        const int64_t restart_fs = bench.now();
-        int64_t restart_step_fs = -1;
-        auto watch = [&] {
-            if (restart_step_fs < 0 && bench.top()->probe_tick && bench.top()->probe_step_valid &&
-                bench.top()->probe_step_restart)
-                restart_step_fs = bench.now();
-            return false;
-        };
-        bench.run_until([&] { watch(); return bench.now() >= restart_fs + delay * kNs; }, 10 * kUs, "swap time");
-        auto swap = bench.post(true, reg::kCommand, reg::kCommandSwap, Apply::kNextStep, 400);
-        bench.run_until([&] { watch(); return swap->done; }, 10 * kUs, "swap request ack");
+        std::shared_ptr<Access> restart;
+        auto swap = swap_after(int64_t(delay) * kNs, restart);
+        bench.run_until([&] { return swap->done && restart->done; }, 20 * kUs, "restart and swap requests");
         const int64_t swap_fs = swap->acked_fs;
+        const int64_t restart_fs = restart->acked_fs;
+        if (delay == 0) {
+            shortest = int((swap_fs - restart_fs) / kNs);
+            std::printf("  shortest delay from restart to swap request over the pins: %d ns\n", shortest);
+        }
 
         // A swap before the restart step joins it, a later one commits at step 50
-        bench.run_until([&] { watch(); return bench.now() >= swap_fs + 400 * kNs; }, 1 * kUs, "swap request");
-        bench.run_until([&] { watch(); return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
+        bench.run_until([&] { return bench.now() >= swap_fs + 400 * kNs; }, 1 * kUs, "swap request");
+        bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
         bench.run_substeps(30);
+        bench.port->settle();
         const bool joined = restart_step_fs < 0 || restart_step_fs > swap_fs;
         const uint32_t index = bench.read(reg::kLastSwap);
         const uint32_t model_index = bench.model.read(reg::kLastSwap);
@@ -1030,6 +1046,7 @@ void scenario_restart_swap(Bench& bench) {
                         std::to_string(index) + ", model " + std::to_string(model_index) + ", " +
                         std::to_string(bench.steps_compared - steps_before) + " steps compared");
     }
+    bench.edge_hook = nullptr;
     compare_states(bench, {0, 1});
     summary(bench);
 }
