@@ -76,7 +76,7 @@ struct HostAttachment {
 
 // Scenarios that still drive the register bus through the testbench port
 const std::vector<std::string> direct_scenarios = {
-    "errors", "held_writes", "resets", "deglitch",
+    "errors", "held_writes", "resets",
 };
 
 // Connect the host, or keep a scenario on the testbench port
@@ -1103,10 +1103,10 @@ void scenario_deglitch(Bench& bench) {
     // Write each setting at another phase of the sub-step
     for (size_t index = 0; index < settings.size(); index++) {
         bench.run_substeps(9);
-        bench.run_for(int64_t(index % 12) * 17 * kNs);
         const uint64_t before = bench.records_checked;
         const int old_length = std::max(1, index ? settings[index - 1] : 4);
-        const int64_t boundary = bench.record_start_fs(uint64_t(bench.change_deglitch(settings[index])));
+        const int phase = int(index % 12) * 3 / 2;
+        const int64_t boundary = bench.record_start_fs(uint64_t(bench.change_deglitch(settings[index], phase)));
 
         // Complete a run of the old D at the last sample before the change on pin 44, and one sample earlier on pin 46
         for (const auto& [pin, first] : {std::pair<int, int>{44, old_length}, {46, old_length + 1}}) {
@@ -1114,7 +1114,7 @@ void scenario_deglitch(Bench& bench) {
             bench.schedule_gates({{rise, pin, 1}, {rise + 40 * sample_fs, pin, 0}}, 0);
         }
         bench.run_substeps(1);
-        std::printf("  D = %d written, %llu records compared so far\n", settings[index],
+        std::printf("  D = %d written for phase %d, %llu records compared so far\n", settings[index], phase,
                     (unsigned long long)before);
     }
     bench.run_substeps(10);
