@@ -84,6 +84,9 @@ public:
     // Send one request without waiting for its answer, timed for an ack at ack_fs when that is given.
     // The access is done at the ack on the register bus.
     virtual std::shared_ptr<Access> post(bool write, uint32_t address, uint32_t data, Apply apply, int64_t ack_fs) = 0;
+    // Several consecutive words in one request, the first timed for an ack at ack_fs
+    virtual std::vector<std::shared_ptr<Access>> post_words(uint32_t address, const std::vector<uint32_t>& words,
+                                                            Apply apply, int64_t ack_fs) = 0;
     // Time from handing a one-word request to the PHY to its ack on the register bus
     virtual int64_t latency(bool write) const = 0;
     // Wait for the answers of the posted requests

@@ -76,7 +76,7 @@ struct HostAttachment {
 
 // Scenarios that still drive the register bus through the testbench port
 const std::vector<std::string> direct_scenarios = {
-    "errors", "held_writes", "resets",
+    "direct_held_writes", "resets",
 };
 
 // Connect the host, or keep a scenario on the testbench port
@@ -120,6 +120,10 @@ void summary(Bench& bench) {
 }
 
 constexpr int kSourcePhase = 5;
+
+hosttb::HostClient& host_client(Bench& bench) {
+    return static_cast<hosttb::HostBench*>(bench.port)->client;
+}
 
 // Wait until the design's step index sits at the given offset in its slow step
 void wait_offset(Bench& bench, int offset) {
@@ -626,46 +630,39 @@ void scenario_errors(Bench& bench) {
     bench.write(reg::kIdentity, 0x12345678, Apply::kNever);
     bench.check(bench.read(reg::kIdentity) == reg::kIdentityValue, "write to a read-only register is ignored");
 
-    // A shadow write right after a swap request is refused at once and flagged in status bit 6
+    // A shadow write right behind a swap request is answered BUSY by the host port and never reaches the bus
     bench.load_image(plant);
     wait_offset(bench, 3);
-    bench.write(reg::kCommand, reg::kCommandSwap);
-    auto refused = bench.post(true, reg::kEngineBank + 0x4000 + 0x7f, 0x20, Apply::kNextStep, 20);
-    bench.run_until([&] { return refused->done; }, 2 * kUs, "refused shadow write");
-    bench.check(refused->acked, refused->acked ? "shadow write right after a swap request acked in " +
-                                                     std::to_string((refused->acked_fs - refused->issued_fs) / kNs) + " ns"
-                                               : "shadow write right after a swap request not acked");
-    bench.run_substeps(2);
+    auto swap = bench.post(true, reg::kCommand, reg::kCommandSwap, Apply::kNextStep, 0);
+    auto refused = bench.post(true, reg::kEngineBank + 0x4000 + 0x7f, 0x20, Apply::kNextStep, 0);
+    bench.port->settle();
+    bench.check(swap->acked && !refused->done && refused->answer == hosttb::kBusy,
+                std::string("shadow write one datagram behind a swap request answered ") +
+                    (refused->answer >= 0 ? hosttb::status_name(refused->answer) : "nothing") +
+                    (refused->done ? ", and it reached the register bus" : ", and it never reached the register bus"));
     const uint32_t flagged = bench.read(reg::kStatus);
-    bench.check((flagged & reg::kStatusRefused) && (flagged & reg::kStatusSwapPending) &&
-                    (bench.model.read(reg::kStatus) & reg::kStatusRefused),
-                "status " + hex(flagged) + " shows the refusal and the pending swap, as the model does");
+    bench.check((flagged & reg::kStatusSwapPending) && !(flagged & reg::kStatusRefused) &&
+                    !(bench.model.read(reg::kStatus) & reg::kStatusRefused),
+                "status " + hex(flagged) + " shows the pending swap and no refused write, as the model does");
 
-    // Once the status shows the swap pending, a shadow write is refused the same way
-    std::printf("  shadow write after swap pending is visible\n");
-    bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
-    bench.write(reg::kCommand, reg::kCommandRefusedClear);
-    bench.load_image(plant);
-    wait_offset(bench, 3);
-    bench.write(reg::kCommand, reg::kCommandSwap);
-    bench.run_until([&] { return bench.top()->probe_swap_pending; }, 1 * kUs, "swap pending");
+    // A block write to the shadow bank while the swap waits is answered BUSY, sent again and taken after the commit
+    std::printf("  shadow bank load during a pending swap\n");
     const uint32_t before = bench.read(reg::kLastSwap);
-    auto late = bench.post(true, reg::kEngineBank + 0x4000 + 0x7e, 0x21, Apply::kNextStep, 20);
-    bench.run_until([&] { return late->done; }, 2 * kUs, "refused shadow write");
-    const uint32_t unchanged = bench.read(reg::kLastSwap);
-    bench.run_substeps(2);
-    bench.check(late->acked && unchanged == before && (bench.read(reg::kStatus) & reg::kStatusRefused),
-                "shadow write while the swap was pending acked before the commit and refused");
-    bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
+    const uint64_t busy_before = host_client(bench).busy_answers;
+    bench.load_image(plant);
+    const uint32_t after = bench.read(reg::kLastSwap);
+    bench.check(host_client(bench).busy_answers > busy_before && after != before && after == bench.model.read(reg::kLastSwap) &&
+                    !bench.top()->probe_swap_pending,
+                std::to_string(host_client(bench).busy_answers - busy_before) + " BUSY answers while the swap was pending, "
+                    "the load taken after the commit at step " + std::to_string(after));
     bench.write(reg::kCommand, reg::kCommandRefusedClear);
     bench.run_substeps(2);
     bench.check((bench.read(reg::kStatus) & reg::kStatusRefused) == 0 &&
                     (bench.model.read(reg::kStatus) & reg::kStatusRefused) == 0,
-                "command bit 3 clears status bit 6 in the design and the model");
+                "status bit 6 stays clear in the design and the model");
 
     // Take away the map entry of the all-conducting mask in the shadow bank, swap it in
     std::printf("  invalid topology map entry\n");
-    bench.load_image(plant);
     bench.write(reg::kEngineBank + 0x4000 + 0, 0x00, Apply::kNextStep);
     wait_offset(bench, 3);
     bench.write(reg::kCommand, reg::kCommandSwap);
@@ -682,10 +679,190 @@ void scenario_errors(Bench& bench) {
     summary(bench);
 }
 
+// Writes that the register block must not hold, through the host port: a shadow write while a swap
+// waits on a stopped plant, shadow writes timed around the commit, and safe values right after a
+// mem_clk reset and after PLL B was lost
+void scenario_held_writes(Bench& bench) {
+    constexpr uint32_t kShadowWord = reg::kEngineBank + 0x4000 + 0x7d;
+    const int64_t cycle = bench.solve_cycle_fs();
+
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0}), 0x4000);
+    auto plant = image("inverter_rl");
+    bench.start_plant(plant);
+    bench.schedule_gates(stimulus("inverter_rl").gates, bench.now());
+    bench.run_substeps(20);
+
+    // A swap on a stopped plant waits for the restart, and the host port answers a shadow write BUSY at once
+    std::printf("  shadow write while a swap waits on a stopped plant\n");
+    bench.load_image(plant);
+    bench.write(reg::kControl, 0, Apply::kPlanned);
+    bench.run_substeps(4);
+    bench.write(reg::kCommand, reg::kCommandSwap);
+    bench.run_substeps(60);
+    const int64_t sent_fs = bench.now();
+    auto stuck = bench.post(true, kShadowWord, 0x20, Apply::kNextStep, 0);
+    bench.port->settle();
+    const uint32_t waiting = bench.read(reg::kStatus);
+    bench.check(!stuck->done && stuck->answer == hosttb::kBusy && (waiting & reg::kStatusSwapPending) &&
+                    !(waiting & reg::kStatusRefused),
+                "shadow write during a swap on a stopped plant answered " +
+                    std::string(stuck->answer >= 0 ? hosttb::status_name(stuck->answer) : "nothing") + " within " +
+                    std::to_string((bench.now() - sent_fs) / kNs) + " ns, " +
+                    (stuck->done ? "and it reached the register bus" : "without reaching the register bus") +
+                    " (status " + hex(waiting) + ")");
+    bench.resume_at_restart = true;
+    bench.model_checks = false;
+    bench.write(reg::kControl, 1);
+    bench.write(reg::kCommand, reg::kCommandRestart, Apply::kAtRestart);
+    // The slow unit's restart load takes about 13 sub-steps before the restart step
+    bench.run_substeps(20);
+    const uint32_t restarted = bench.read(reg::kStatus);
+    bench.check((restarted & reg::kStatusSwapPending) == 0 && (restarted & reg::kStatusRefused) == 0 &&
+                    (bench.model.read(reg::kStatus) & reg::kStatusRefused) == 0,
+                "the restart committed the swap, and bit 6 is clear in the design and the model (status " +
+                    hex(restarted) + ")");
+    bench.write(kShadowWord, 0x20);
+    bench.run_substeps(2);
+    bench.check((bench.read(reg::kStatus) & reg::kStatusRefused) == 0 &&
+                    (bench.model.read(reg::kStatus) & reg::kStatusRefused) == 0,
+                "after the commit the same write is taken");
+
+    // Shadow writes timed for acks from 5 cycles before to 4 cycles after the first cycle of the commit
+    // step. The host port judges a request before it reaches the bus, so one timed for the last cycles
+    // before the commit is answered BUSY, and no shadow write may reach the bus before the commit.
+    std::printf("  shadow writes timed around the commit\n");
+    int busy = 0, taken = 0, early = 0;
+    int earliest_taken = 99;
+    const int ahead = int(bench.port->latency(true) / (200 * kNs)) + 2;
+    for (int offset = -5; offset <= 31; offset += 3) {
+        wait_offset(bench, 3);
+        bench.write(reg::kCommand, reg::kCommandSwap);
+        const uint32_t commit = (bench.top()->probe_step_index / 50 + 1) * 50;
+        bench.run_until([&] {
+            return bench.top()->probe_tick && bench.top()->probe_step_valid && bench.top()->probe_step_index == commit - ahead;
+        }, 15 * kUs, "step " + std::to_string(commit - ahead));
+        const int64_t target = bench.phase_time(0, ahead) + offset * cycle;
+        int64_t tick_fs = -1;
+        bench.edge_hook = [&](Clock clock, int direction) {
+            if (clock == kSolve && direction > 0 && tick_fs < 0 && bench.top()->probe_tick &&
+                bench.top()->probe_step_index == commit)
+                tick_fs = bench.now();
+        };
+        auto access = bench.port->post(true, kShadowWord, 0x20, Apply::kNextStep, target);
+        bench.port->settle();
+        bench.edge_hook = nullptr;
+        bench.run_substeps(2);
+        const bool refused = bench.read(reg::kStatus) & reg::kStatusRefused;
+        const bool model_refused = bench.model.read(reg::kStatus) & reg::kStatusRefused;
+        const int acked = access->done ? int(std::llround(double(access->acked_fs - tick_fs) / double(cycle))) : 99;
+        if (access->done) {
+            taken++;
+            earliest_taken = std::min(earliest_taken, acked);
+            early += acked < 0;
+        } else if (access->answer == hosttb::kBusy) {
+            busy++;
+        }
+        bench.check(tick_fs > 0 && !refused && !model_refused && (access->done || access->answer == hosttb::kBusy) &&
+                        (!access->done || acked >= 0),
+                    "shadow write timed " + std::to_string(offset) + " cycles from the commit step: " +
+                        (access->done ? "taken, acked " + std::to_string(acked) + " cycles from it"
+                                      : std::string("answered ") +
+                                            (access->answer >= 0 ? hosttb::status_name(access->answer) : "nothing")) +
+                        ", bit 6 " + (refused ? "set" : "clear") + " in the design and " + (model_refused ? "set" : "clear") +
+                        " in the model");
+    }
+    bench.check(busy > 0 && taken > 0 && early == 0,
+                std::to_string(busy) + " writes answered BUSY and " + std::to_string(taken) +
+                    " taken, the earliest " + std::to_string(earliest_taken) + " cycles after the commit step began");
+    compare_states(bench, {0});
+
+    // Safe values one datagram behind a mem_clk reset request
+    std::printf("  safe-value writes right after a mem_clk reset\n");
+    bench.expect_safe_state(true);
+    bench.model_checks = false;
+    int64_t rise_fs = -1, release_fs = -1;
+    bench.edge_hook = [&](Clock clock, int direction) {
+        if (clock != kSolve || direction < 0)
+            return;
+        if (rise_fs < 0 && bench.top()->probe_mem_rst)
+            rise_fs = bench.now();
+        if (rise_fs >= 0 && release_fs < 0 && !bench.top()->probe_mem_rst)
+            release_fs = bench.now();
+    };
+    std::vector<uint32_t> values;
+    for (int round = 0; round < 8; round++)
+        values.push_back(uint32_t(0x9000 + 0x0123 * round));
+    for (size_t index = 0; index < values.size(); index++)
+        bench.note_safe_value(int(index) + 1, uint16_t(values[index]), INT64_MAX);
+    bench.safe_values_written_fs = INT64_MAX / 2;
+    auto reset = bench.port->post(true, 0x00009, 1u << 2, Apply::kNever, 0);
+    auto safe = bench.port->post_words(0x200 + 1, values, Apply::kNever, 0);
+    bench.port->settle();
+    bench.edge_hook = nullptr;
+    int slow_acks = 0, in_reset = 0;
+    int64_t last_ack = 0;
+    for (const auto& transfer : bench.transfers)
+        if (transfer.write && transfer.address > 0x200 && transfer.address <= 0x208 && transfer.ack_fs >= reset->acked_fs) {
+            slow_acks += transfer.ack_fs - transfer.request_fs > 6 * cycle;
+            in_reset += transfer.ack_fs >= rise_fs && transfer.ack_fs < release_fs;
+            last_ack = std::max(last_ack, transfer.ack_fs);
+        }
+    const bool all_acked = std::all_of(safe.begin(), safe.end(), [](const auto& access) { return access->done; });
+    for (size_t index = 0; index < values.size(); index++)
+        bench.safe_due_fs[index + 1] = last_ack + 2200 * kNs;
+    bench.safe_values_written_fs = last_ack;
+    bench.check(all_acked && slow_acks == 0 && rise_fs > 0 && release_fs > rise_fs,
+                std::to_string(values.size()) + " safe-value writes from " +
+                    std::to_string((safe.front()->acked_fs - reset->acked_fs) / kNs) +
+                    " ns after the reset request, " + std::to_string(slow_acks) + " without an ack within 6 cycles, " +
+                    std::to_string(in_reset) + " in the reset (" + std::to_string((rise_fs - reset->acked_fs) / kNs) +
+                    " to " + std::to_string((release_fs - reset->acked_fs) / kNs) + " ns after the request)");
+    bench.run_until([&] { return bench.now() >= last_ack + 2200 * kNs; }, 10 * kUs, "2.2 us after the last safe value");
+    bench.first_safe_frame_fs = -1;
+    bench.run_for(3 * kUs);
+    int read_back = 0;
+    for (size_t index = 0; index < values.size(); index++)
+        read_back += bench.read(0x200 + 1 + uint32_t(index)) == values[index];
+    bench.check(bench.first_safe_frame_fs > last_ack && read_back == int(values.size()),
+                "safe frames 2.2 us after the last ack carry the new values, and " + std::to_string(read_back) + " of " +
+                    std::to_string(values.size()) + " read back");
+
+    // With PLL B lost the MAC holds the PHY in reset, so a request waits in the PHY until the lock
+    std::printf("  host request while PLL B is lost\n");
+    bench.set_lock(false, false);
+    bench.run_until([&] { return bench.top()->probe_mem_rst; }, 5 * kUs, "mem_clk reset from PLL B");
+    bench.run_for(2 * kUs);
+    bench.note_safe_value(7, 0x5a5a, INT64_MAX);
+    bench.safe_values_written_fs = INT64_MAX / 2;
+    auto lost = bench.port->post(true, 0x200 + 7, 0x5a5a, Apply::kNever, 0);
+    bench.run_for(10 * kUs);
+    const bool executed = lost->done;
+    bench.set_lock(false, true);
+    const int64_t lock_fs = bench.now();
+    bench.run_until([&] { return !bench.top()->probe_mem_rst; }, 10 * kUs, "mem_clk release after PLL B lock");
+    bench.port->settle();
+    bench.safe_due_fs[7] = lost->acked_fs + 2200 * kNs;
+    bench.safe_values_written_fs = lost->acked_fs;
+    const uint32_t seven = bench.read(0x200 + 7);
+    bench.check(!executed && lost->done && seven == 0x5a5a,
+                std::string("a safe-value write sent while PLL B was lost ") +
+                    (executed ? "reached the register bus during the loss"
+                              : "reached the register bus " + std::to_string(double(lost->acked_fs - lock_fs) / kUs) +
+                                    " us after the lock") +
+                    " (channel 7 reads " + hex(seven) + ")");
+    bench.write(reg::kCommand, reg::kCommandFaultClear, Apply::kNever);
+    bench.run_for(2200 * kNs);
+    bench.first_safe_frame_fs = -1;
+    bench.run_for(5 * kUs);
+    bench.check(bench.first_safe_frame_fs > 0, "safe frames again after PLL B locked, with channel 7 at 0x5a5a");
+    summary(bench);
+}
+
 // Writes that the design used to hold without an ack: a shadow write while a swap waits on a
 // stopped plant, shadow writes acked around the commit, and safe values during a mem_clk reset
 // and while PLL B is lost
-void scenario_held_writes(Bench& bench) {
+void scenario_direct_held_writes(Bench& bench) {
     constexpr uint32_t kShadowWord = reg::kEngineBank + 0x4000 + 0x7d;
     const int64_t cycle = 200 * kNs / 18;
 
@@ -1274,6 +1451,7 @@ int main(int argc, char** argv) {
         {"pll_b", scenario_pll_b},
         {"errors", scenario_errors},
         {"held_writes", scenario_held_writes},
+        {"direct_held_writes", scenario_direct_held_writes},
         {"resets", scenario_resets},
         {"restart_swap", scenario_restart_swap},
         {"deglitch", scenario_deglitch},

@@ -159,32 +159,68 @@ uint32_t HostBench::read(uint32_t address, bool* ok) {
 }
 
 std::shared_ptr<tb::Access> HostBench::post(bool is_write, uint32_t address, uint32_t data, tb::Apply apply, int64_t ack_fs) {
+    if (is_write)
+        return post_words(address, {data}, apply, ack_fs).front();
+
     // Start from an idle PHY, so that the request leaves at once
+    run_until([this] { return !phy.sending(); }, 50 * kUsFs);
+    if (ack_fs > 0 && ack_fs - latency(false) >= bench.now())
+        bench.run_for(ack_fs - latency(false) - bench.now());
+    else if (ack_fs > 0)
+        bench.error("a read for an ack at " + std::to_string(double(ack_fs) / kUsFs) + " us is sent too late");
+    Posted item;
+    item.opcode = kRead;
+    item.accesses.push_back(bench.expect(false, address, 0, apply));
+    item.from = client.mark();
+    item.sent_fs = bench.now();
+    item.sequence = client.post(kRead, address, 1);
+    item.request = client.request(kRead, client.session(), item.sequence, address, 1);
+    posted_.push_back(item);
+    return item.accesses.front();
+}
+
+int64_t HostBench::latency_words(size_t words) const {
+    auto known = write_latency_.find(words);
+    if (known != write_latency_.end())
+        return known->second;
+    // Four more bytes on the wire for every further word
+    return latency(true) + int64_t(words - 1) * 32 * tb::kNs;
+}
+
+std::vector<std::shared_ptr<tb::Access>> HostBench::post_words(uint32_t address, const std::vector<uint32_t>& words,
+                                                               tb::Apply apply, int64_t ack_fs) {
     run_until([this] { return !phy.sending(); }, 50 * kUsFs);
     for (const auto& item : posted_)
         learn(item);
     if (ack_fs > 0) {
-        const int64_t send = ack_fs - latency(is_write);
+        const int64_t send = ack_fs - latency_words(words.size());
         if (send < bench.now())
             bench.error("a request for an ack at " + std::to_string(double(ack_fs) / kUsFs) + " us is sent too late");
         else
             bench.run_for(send - bench.now());
     }
     Posted item;
-    item.opcode = is_write ? kWrite : kRead;
-    item.access = bench.expect(is_write, address, data, apply);
+    item.opcode = kWrite;
+    for (size_t index = 0; index < words.size(); index++)
+        item.accesses.push_back(bench.expect(true, address + uint32_t(index), words[index], apply));
     item.from = client.mark();
     item.sent_fs = bench.now();
-    const std::vector<uint32_t> words = is_write ? std::vector<uint32_t>{data} : std::vector<uint32_t>{};
-    item.sequence = client.post(item.opcode, address, 1, words);
-    item.request = client.request(item.opcode, client.session(), item.sequence, address, 1, words);
+    item.sequence = client.post(kWrite, address, uint16_t(words.size()), words);
+    item.request = client.request(kWrite, client.session(), item.sequence, address, uint16_t(words.size()), words);
     posted_.push_back(item);
-    return item.access;
+    return item.accesses;
 }
 
 void HostBench::learn(const Posted& item) {
-    if (item.access->done && item.access->acked_fs > item.sent_fs)
-        latency_fs[item.opcode == kWrite] = item.access->acked_fs - item.sent_fs;
+    const auto& first = *item.accesses.front();
+    if (!first.done || first.acked_fs <= item.sent_fs)
+        return;
+    if (item.opcode == kRead)
+        latency_fs[0] = first.acked_fs - item.sent_fs;
+    else if (item.accesses.size() == 1)
+        latency_fs[1] = first.acked_fs - item.sent_fs;
+    if (item.opcode == kWrite)
+        write_latency_[item.accesses.size()] = first.acked_fs - item.sent_fs;
 }
 
 // Collect the answers of the posted requests. The first one that was not executed ends the run of
@@ -194,23 +230,27 @@ void HostBench::settle() {
     items.swap(posted_);
     for (size_t index = 0; index < items.size(); index++) {
         Posted& item = items[index];
+        const auto& first = item.accesses.front();
         Answer answer;
         auto answered = [&] {
             answer = client.find_answer(client.session(), item.sequence, item.opcode, item.from);
             return answer.received;
         };
         for (int attempt = 0; attempt < 3 && !run_until(answered, 40 * kUsFs); attempt++)
-            if (item.access->done)
+            if (first->done)
                 client.send_raw(item.request);
         learn(item);
         const bool refused = answer.received && (answer.message.status == kBusy || answer.message.status == kStale);
-        bench.forget(item.access);
-        if (answer.received)
-            item.access->answer = answer.message.status;
-        if (!refused && (answer.received || item.access->done))
+        for (const auto& access : item.accesses) {
+            bench.forget(access);
+            if (answer.received)
+                access->answer = answer.message.status;
+        }
+        if (!refused && (answer.received || first->done))
             continue;
         for (size_t later = index; later < items.size(); later++)
-            bench.forget(items[later].access);
+            for (const auto& access : items[later].accesses)
+                bench.forget(access);
         client.rewind(item.sequence);
         if (answer.received && answer.message.status == kStale)
             reopen();

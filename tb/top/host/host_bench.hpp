@@ -3,6 +3,7 @@
 
 #include <cstdint>
 #include <functional>
+#include <map>
 #include <memory>
 #include <string>
 #include <utility>
@@ -92,7 +93,10 @@ public:
                      tb::Apply apply = tb::Apply::kNextStep) override;
     uint32_t read(uint32_t address, bool* ok = nullptr) override;
     std::shared_ptr<tb::Access> post(bool write, uint32_t address, uint32_t data, tb::Apply apply, int64_t ack_fs) override;
+    std::vector<std::shared_ptr<tb::Access>> post_words(uint32_t address, const std::vector<uint32_t>& words, tb::Apply apply,
+                                                        int64_t ack_fs) override;
     int64_t latency(bool write) const override { return latency_fs[write] > 0 ? latency_fs[write] : 1000 * tb::kNs; }
+    int64_t latency_words(size_t words) const;
     void settle() override;
     bool reopen();
     // Time from handing a one-word request to the PHY to its ack on the register bus, read and write
@@ -134,8 +138,9 @@ private:
         size_t from = 0;
         int64_t sent_fs = 0;
         Bytes request;
-        std::shared_ptr<tb::Access> access;
+        std::vector<std::shared_ptr<tb::Access>> accesses;
     };
+    std::map<size_t, int64_t> write_latency_;
     bool finish(std::vector<std::shared_ptr<tb::Access>>& accesses, bool answered_ok, const std::string& what);
     void learn(const Posted& item);
     std::vector<Posted> posted_;
