@@ -76,7 +76,7 @@ struct HostAttachment {
 
 // Scenarios that still drive the register bus through the testbench port
 const std::vector<std::string> direct_scenarios = {
-    "direct_held_writes", "resets",
+    "direct_held_writes", "direct_resets",
 };
 
 // Connect the host, or keep a scenario on the testbench port
@@ -120,6 +120,7 @@ void summary(Bench& bench) {
 }
 
 constexpr int kSourcePhase = 5;
+constexpr uint32_t kDomainResetFault = 1u << 17;
 
 hosttb::HostClient& host_client(Bench& bench) {
     return static_cast<hosttb::HostBench*>(bench.port)->client;
@@ -1005,10 +1006,126 @@ void scenario_direct_held_writes(Bench& bench) {
     summary(bench);
 }
 
+// Reset each domain alone while host traffic runs, then clear the fault one datagram behind a second
+// reset request and bring the plant back
+void scenario_resets(Bench& bench) {
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0}), 0x4000);
+    auto plant = image("inverter_rl");
+    bench.start_plant(plant);
+    bench.run_substeps(20);
+
+    for (int domain : {0, 2, 1}) {
+        const char* name = domain == 0 ? "gate_clk" : domain == 1 ? "solve_clk" : "mem_clk";
+        std::printf("  reset of %s alone during traffic\n", name);
+        bench.expect_safe_state(true);
+        bench.model_checks = false;
+
+        // Keep reads of the identity register and safe-value writes going through the reset
+        int good = 0, bad = 0;
+        const auto pulses_before = bench.reset_pulses;
+        bench.first_trip_fs = -1;
+        bench.first_safe_frame_fs = -1;
+        const int failures_before = bench.failed();
+        auto request = bench.port->post(true, 0x00009, 1u << domain, Apply::kNever, 0);
+        bench.run_until([&] { return request->done; }, 20 * kUs, std::string(name) + " reset request");
+        const int64_t reset_fs = request->acked_fs;
+        for (int round = 0; bench.now() < reset_fs + 12 * kUs; round++) {
+            const uint32_t identity = bench.read(reg::kIdentity);
+            bench.write(0x200 + uint32_t(round % 32), bench.safe_table.safe_value(round % 32), Apply::kNever);
+            identity == reg::kIdentityValue ? good++ : bad++;
+        }
+        const double trip = bench.first_trip_fs < 0 ? -1 : double(bench.first_trip_fs - reset_fs) / kNs;
+        bench.check(trip > 0 && trip <= 10000, std::string(name) + " reset: trip asserted " + std::to_string(trip) +
+                                                   " ns after the reset request, limit 10000 ns");
+        if (domain != 1)
+            bench.check((bench.read(reg::kStatus) & 1) == 0, std::string(name) + " reset halted the plant");
+
+        std::string others;
+        for (int other = 0; other < 3; other++)
+            others += " " + std::to_string(bench.reset_pulses[other] - pulses_before[other]);
+        bench.check(bench.reset_pulses[domain] - pulses_before[domain] == 1 &&
+                        bench.reset_pulses[0] + bench.reset_pulses[1] + bench.reset_pulses[2] ==
+                            pulses_before[0] + pulses_before[1] + pulses_before[2] + 1,
+                    std::string(name) + " reset alone (gate_clk, solve_clk and mem_clk resets:" + others + ")");
+        bench.check(bad == 0 && good > 0 && bench.failed() == failures_before,
+                    std::string(name) + " reset: " + std::to_string(good) + " host reads good, " + std::to_string(bad) +
+                        " wrong, every safe-value write answered" + (domain == 1 ? " after the session was opened again" : ""));
+
+        // A fault clear one datagram behind a second reset request removes the fault
+        int64_t rise_fs = -1, release_fs = -1;
+        auto in_reset = [&] {
+            return domain == 0 ? bench.top()->probe_gate_rst : domain == 1 ? bench.top()->probe_solve_rst : bench.top()->probe_mem_rst;
+        };
+        bench.edge_hook = [&](Clock clock, int direction) {
+            if (clock != kSolve || direction < 0)
+                return;
+            if (rise_fs < 0 && in_reset())
+                rise_fs = bench.now();
+            if (rise_fs >= 0 && release_fs < 0 && !in_reset())
+                release_fs = bench.now();
+        };
+        if (domain == 2)
+            bench.set_drift(kSup, 1e6 / 0.85 - 1e6);
+        auto second = bench.port->post(true, 0x00009, 1u << domain, Apply::kNever, 0);
+        auto clear = bench.port->post(true, reg::kCommand, reg::kCommandFaultClear, Apply::kNever, 0);
+        bench.run_until([&] { return clear->done || bench.now() > second->issued_fs + 50 * kUs; }, 60 * kUs, "fault clear");
+        bench.port->settle();
+        bench.edge_hook = nullptr;
+        bench.set_drift(kSup, 0);
+        bench.run_for(1 * kUs);
+        const uint32_t left = bench.read(reg::kFaults);
+        if (domain == 1) {
+            // The clear was sent in the old session, which the reset ended, so it must not have run
+            bench.check(!clear->done && left == kDomainResetFault,
+                        "a fault clear one datagram behind the solve_clk reset request was " +
+                            std::string(clear->done ? "executed" : "not executed") + " (faults " + hex(left) + ")");
+            bench.write(reg::kCommand, reg::kCommandFaultClear, Apply::kNever);
+            bench.run_for(1 * kUs);
+            const uint32_t cleared = bench.read(reg::kFaults);
+            bench.check(cleared == 0, "a fault clear in the new session leaves no fault (faults " + hex(cleared) + ")");
+            bench.model = dovetail::Model();
+            bench.configure_outputs(state_sources({0}), 0x4000);
+        } else {
+            bench.check(clear->done && rise_fs > 0 && release_fs > rise_fs && clear->acked_fs > release_fs && left == 0,
+                        std::string("fault clear acked ") + std::to_string((clear->acked_fs - second->acked_fs) / kNs) +
+                            " ns after the " + name + " reset request and " +
+                            std::to_string((clear->acked_fs - release_fs) / kNs) + " ns after the release" +
+                            (domain == 2 ? " with sup_clk 15% slow" : "") + " leaves no fault (faults " + hex(left) + ")");
+        }
+
+        // Drop what is left of the previous stimulus, so that the pins are idle for the alignment burst
+        bench.clear_gate_events();
+        for (int pin = 0; pin < 52; pin++)
+            bench.set_pin(pin, 0);
+        bench.run_substeps(2);
+
+        // Bring the plant back; the safe state may end only with the fault clear and restart
+        bench.calibrate();
+        if (domain == 1)
+            bench.start_plant(plant);
+        else {
+            // The design may take a step after the reset that the model never takes, so compare again from the restart step
+            bench.resume_at_restart = true;
+            bench.expect_safe_state(false);
+            bench.write(reg::kCommand, reg::kCommandFaultClear);
+            bench.write(reg::kCommand, reg::kCommandRestart, Apply::kAtRestart);
+        }
+        const uint64_t steps_before = bench.steps_compared;
+        const uint64_t words_before = bench.words_checked;
+        bench.schedule_gates(stimulus("inverter_rl").gates, bench.now() + 10 * kNs);
+        bench.run_substeps(75);
+        const uint64_t steps = bench.steps_compared - steps_before;
+        const uint64_t words = bench.words_checked - words_before;
+        bench.check(steps >= 50 && words >= 700, std::string("after the ") + name + " reset the model compared " +
+                                                      std::to_string(steps) + " steps and " + std::to_string(words) + " words");
+    }
+    summary(bench);
+}
+
 // Reset each domain alone while register traffic runs, and issue a request in
 // the first cycle after the reset ends
-void scenario_resets(Bench& bench) {
-    constexpr uint32_t kDomainResetFault = 1u << 17;
+void scenario_direct_resets(Bench& bench) {
 
     bench.calibrate();
     bench.configure_outputs(state_sources({0}), 0x4000);
@@ -1453,6 +1570,7 @@ int main(int argc, char** argv) {
         {"held_writes", scenario_held_writes},
         {"direct_held_writes", scenario_direct_held_writes},
         {"resets", scenario_resets},
+        {"direct_resets", scenario_direct_resets},
         {"restart_swap", scenario_restart_swap},
         {"deglitch", scenario_deglitch},
         {"drift", scenario_drift},
