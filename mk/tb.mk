@@ -58,6 +58,24 @@ $(TB_SMALL): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SOURCES) tb/top/b
 	  $(TB_SMALL_RTL) tb/top/tb_harness.sv $(addprefix $(CURDIR)/,$(TB_SOURCES)) > $(@D)/verilate.log 2>&1 \
 	  || { tail -40 $(@D)/verilate.log; exit 1; }
 
+# The register block's own bus timing, on the testbench port that only this build connects
+TB_DIRECT := $(TB_BUILD)/direct/Vtb_harness
+TB_DIRECT_SOURCES := $(TB_SOURCES) tb/top/direct_port.cpp
+
+$(TB_DIRECT): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_DIRECT_SOURCES) tb/top/bench.hpp tb/top/direct_port.hpp tb/top/link_decoder.hpp tb/sdram/sdram_model.hpp $(wildcard tb/top/host/*.hpp) $(MODEL_LIBRARY)
+	@mkdir -p $(@D)
+	@echo "tb-build: verilating dovetail_top with the testbench port of the register bus"
+	verilator --cc --exe --build -j 2 --timescale 1ns/1ps -DDOVETAIL_TB -DTB_DIRECT_REGISTERS --top-module tb_harness \
+	  -y tb/prims --Mdir $(@D) -o Vtb_harness \
+	  -CFLAGS "$(TB_CXXFLAGS) -DTB_DIRECT_REGISTERS" -LDFLAGS "$(abspath $(MODEL_LIBRARY))" \
+	  $(TB_RTL) tb/top/tb_harness.sv $(addprefix $(CURDIR)/,$(TB_DIRECT_SOURCES)) > $(@D)/verilate.log 2>&1 \
+	  || { tail -40 $(@D)/verilate.log; exit 1; }
+
+.PHONY: tb-direct
+tb-direct: $(TB_DIRECT) plants
+	@echo "tb-direct: register block checks on the testbench port"
+	$(TB_DIRECT) --plants $(BUILD)/plants
+
 tb-test: tb-prims tb-decoder $(TB_TOP) plants
 	@echo "tb-test: short runs of every scenario"
 	$(TB_TOP) --plants $(BUILD)/plants
@@ -97,5 +115,5 @@ tb-bad-host: $(MODEL_LIBRARY) plants
 	$(PYTHON) tb/top/bad_designs.py --table tests/cases/hosttb/bad_designs.txt --build $(TB_BUILD)/bad_host \
 	  --plants $(BUILD)/plants --model-include model/include --model-library $(MODEL_LIBRARY)
 
-CHECK_TARGETS += tb-test
+CHECK_TARGETS += tb-test tb-direct
 FULL_TARGETS += tb-full tb-coverage tb-bad-host

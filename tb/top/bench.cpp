@@ -75,7 +75,6 @@ Bench::Bench(const std::string& bench_name) : name(bench_name) {
     top_->pll_a_lock = 0;
     top_->pll_b_lock = 0;
     top_->gate_in = 0;
-    top_->reg_req = 0;
     top_->eval();
 
     // Release the board reset, then lock both PLLs
@@ -387,25 +386,20 @@ void Bench::set_deglitch(int deglitch) {
 int64_t Bench::change_deglitch(int deglitch, int phase) {
     if (!aligned())
         throw std::runtime_error("a change of D needs aligned records");
-    if (!direct_bus) {
-        // The captures must know the record that takes D before the host's answer comes back
-        int64_t record = -1;
-        auto access = phase < 0 ? port->post(true, dovetail::reg::kDeglitch, uint32_t(deglitch), Apply::kNextStep, 0)
-                                : post_in_phase(true, dovetail::reg::kDeglitch, uint32_t(deglitch), Apply::kNextStep, phase);
-        access->on_ack = [this, deglitch, &record](Access& acked) {
-            deglitch_next_ = deglitch;
-            deglitch_record_ = int64_t(acked.ticks) + 1 + deglitch_ticks + locked_shift_;
-            record = deglitch_record_;
-        };
-        run_until([&] { return access->done; }, 20 * kUs, "deglitch write on the register bus");
-        access->on_ack = nullptr;
-        return record;
-    }
-    write(dovetail::reg::kDeglitch, uint32_t(deglitch));
-    // The write is sent at the next tick and applies from the record read deglitch_ticks later
-    deglitch_next_ = deglitch;
-    deglitch_record_ = int64_t(ticks) + 1 + deglitch_ticks + locked_shift_;
-    return deglitch_record_;
+
+    // The register block sends D at the next tick, and the captures must know the record that takes
+    // it before the host's answer comes back
+    int64_t record = -1;
+    auto access = phase < 0 ? port->post(true, dovetail::reg::kDeglitch, uint32_t(deglitch), Apply::kNextStep, 0)
+                            : post_in_phase(true, dovetail::reg::kDeglitch, uint32_t(deglitch), Apply::kNextStep, phase);
+    access->on_ack = [this, deglitch, &record](Access& acked) {
+        deglitch_next_ = deglitch;
+        deglitch_record_ = int64_t(acked.ticks) + 1 + deglitch_ticks + locked_shift_;
+        record = deglitch_record_;
+    };
+    run_until([&] { return access->done; }, 20 * kUs, "deglitch write on the register bus");
+    access->on_ack = nullptr;
+    return record;
 }
 
 int64_t Bench::sample_time(uint64_t sample) const {
@@ -457,40 +451,19 @@ void Bench::calibrate() {
 // ---------------------------------------------------------------- register bus
 
 std::shared_ptr<Access> Bench::post(bool is_write, uint32_t address, uint32_t data, Apply apply, int timeout_cycles) {
-    if (!direct_bus)
-        return port->post(is_write, address, data, apply, 0);
-    auto access = std::make_shared<Access>();
-    access->write = is_write;
-    access->address = address;
-    access->data = data;
-    access->apply = apply;
-    access->timeout_cycles = timeout_cycles;
-    bus_queue_.push_back(access);
-    return access;
+    request_timeout_cycles = timeout_cycles;
+    return port->post(is_write, address, data, apply, 0);
 }
 
 uint32_t Bench::read(uint32_t address, int timeout_cycles) {
-    if (!direct_bus) {
-        bool ok = false;
-        return port->read(address, &ok);
-    }
-    auto access = post(false, address, 0, Apply::kNever, timeout_cycles);
-    run_until([&] { return access->done; }, int64_t(timeout_cycles + 100) * 12 * kNs + 20 * kUs,
-              "read " + std::to_string(address));
-    if (!access->acked)
-        error("no ack for a read of " + std::to_string(address));
-    return access->result;
+    request_timeout_cycles = timeout_cycles;
+    bool ok = false;
+    return port->read(address, &ok);
 }
 
 bool Bench::write(uint32_t address, uint32_t data, Apply apply, int timeout_cycles) {
-    if (!direct_bus)
-        return port->write(address, {data}, apply);
-    auto access = post(true, address, data, apply, timeout_cycles);
-    run_until([&] { return access->done; }, int64_t(timeout_cycles + 100) * 12 * kNs + 20 * kUs,
-              "write " + std::to_string(address));
-    if (!access->acked)
-        error("no ack for a write of " + std::to_string(address));
-    return access->acked;
+    request_timeout_cycles = timeout_cycles;
+    return port->write(address, {data}, apply);
 }
 
 std::shared_ptr<Access> Bench::post_in_phase(bool is_write, uint32_t address, uint32_t data, Apply apply, int phase,
@@ -504,64 +477,13 @@ std::shared_ptr<Access> Bench::post_in_phase(bool is_write, uint32_t address, ui
     return port->post(is_write, address, data, apply, phase_time(phase, ahead));
 }
 
-bool Bench::bus_idle() const {
-    return !outstanding_ && bus_queue_.empty();
-}
-
 void Bench::load_image(const std::vector<dovetail::RegisterWrite>& image) {
-    if (!direct_bus) {
-        std::vector<std::pair<uint32_t, uint32_t>> writes;
-        for (const auto& entry : image)
-            writes.push_back({entry.address, entry.data});
-        const int64_t start = now_;
-        port->write_block(writes, Apply::kNextStep);
-        std::printf("  %zu words loaded over the host port in %.1f us\n", writes.size(), double(now_ - start) / kUs);
-        return;
-    }
+    std::vector<std::pair<uint32_t, uint32_t>> writes;
     for (const auto& entry : image)
-        post(true, entry.address, entry.data, Apply::kNextStep, 400);
-    run_until([this] { return bus_idle(); }, int64_t(image.size()) * 200 * kNs + 100 * kUs, "image load");
-}
-
-void Bench::drive_bus() {
-    if (request_high_) {
-        top_->reg_req = 0;
-        request_high_ = false;
-    }
-
-    if (outstanding_) {
-        if (top_->reg_ack) {
-            outstanding_->acked = true;
-            outstanding_->done = true;
-            outstanding_->result = top_->reg_rdata;
-            outstanding_->acked_fs = now_;
-
-            // Hand the write to the model at the step the design will apply it
-            const auto& access = *outstanding_;
-            if (access.write && access.apply != Apply::kNever) {
-                PendingWrite pending{sequence + 1, access.apply == Apply::kAtRestart, access.address, access.data};
-                if (access.apply == Apply::kPlanned && top_->probe_step_valid)
-                    pending.sequence = sequence + 2;
-                model_writes_.push_back(pending);
-            }
-            outstanding_.reset();
-        } else if (++outstanding_cycles_ > outstanding_->timeout_cycles) {
-            outstanding_->done = true;
-            outstanding_.reset();
-        }
-    }
-
-    if (!outstanding_ && !bus_queue_.empty() && !top_->probe_solve_rst) {
-        outstanding_ = bus_queue_.front();
-        bus_queue_.pop_front();
-        outstanding_->issued_fs = now_;
-        outstanding_cycles_ = 0;
-        top_->reg_req = 1;
-        top_->reg_we = outstanding_->write;
-        top_->reg_addr = outstanding_->address;
-        top_->reg_wdata = outstanding_->data;
-        request_high_ = true;
-    }
+        writes.push_back({entry.address, entry.data});
+    const int64_t start = now_;
+    port->write_block(writes, Apply::kNextStep);
+    std::printf("  %zu words loaded in %.1f us\n", writes.size(), double(now_ - start) / kUs);
 }
 
 std::shared_ptr<Access> Bench::expect(bool is_write, uint32_t address, uint32_t data, Apply apply) {
@@ -613,8 +535,6 @@ void Bench::observe_bus() {
     transfers.push_back(transfer_);
     if (transfers.size() > 4096)
         transfers.pop_front();
-    if (direct_bus)
-        return;
 
     // Hand an expected write to the model at the step the design applies it
     for (auto it = expected_.begin(); it != expected_.end(); ++it) {
@@ -624,7 +544,8 @@ void Bench::observe_bus() {
             continue;
         access.done = true;
         access.acked = true;
-        access.issued_fs = transfer_.request_fs;
+        if (!access.issued_fs)
+            access.issued_fs = transfer_.request_fs;
         access.acked_fs = now_;
         access.result = transfer_.result;
         access.phase = transfer_.phase;
@@ -708,8 +629,8 @@ void Bench::on_solve_rise() {
     }
 
     observe_bus();
-    if (direct_bus)
-        drive_bus();
+    if (bus_master)
+        bus_master();
 }
 
 void Bench::apply_model_writes(bool restart_step) {
@@ -981,8 +902,7 @@ void Bench::start_plant(const std::vector<dovetail::RegisterWrite>& image) {
     load_image(image);
 
     // The safe frames end at the fault clear, about two host round trips before the run bit
-    if (!direct_bus)
-        expect_safe_state(false);
+    expect_safe_state(false);
     write(dovetail::reg::kCommand, dovetail::reg::kCommandFaultClear);
     write(dovetail::reg::kCommand, dovetail::reg::kCommandSwap | dovetail::reg::kCommandRestart);
     write(dovetail::reg::kControl, 1);
@@ -997,39 +917,23 @@ void Bench::start_plant(const std::vector<dovetail::RegisterWrite>& image) {
 }
 
 void Bench::configure_outputs(const std::vector<std::pair<int, int>>& sources, int gain) {
-    if (!direct_bus) {
-        std::vector<std::pair<uint32_t, uint32_t>> scaler, safe;
-        for (int channel = 0; channel < 32; channel++) {
-            const auto [select, offset] = sources[size_t(channel) % sources.size()];
-            scaler.push_back({0x100u + 4 * channel, uint32_t(select)});
-            scaler.push_back({0x101u + 4 * channel, uint32_t(gain) & 0x3ffff});
-            scaler.push_back({0x102u + 4 * channel, uint32_t(offset) & 0xffff});
-            scaler.push_back({0x103u + 4 * channel, 0});
-            safe.push_back({0x200u + channel, uint32_t(0x0800 + 0x0111 * channel)});
-        }
-
-        // Note the new safe values before they go out, because the design shows each one as soon as it
-        // takes it, and hold the nibble check off until the last one has gone out
-        for (int channel = 0; channel < 32; channel++)
-            note_safe_value(channel, uint16_t(safe[size_t(channel)].second), INT64_MAX);
-        safe_values_written_fs = INT64_MAX / 2;
-        port->write_block(scaler, Apply::kNextStep);
-        port->write_block(safe, Apply::kNextStep);
-        for (int channel = 0; channel < 32; channel++)
-            safe_due_fs[channel] = now_ + 2200 * kNs;
-        safe_values_written_fs = now_;
-        return;
-    }
+    std::vector<std::pair<uint32_t, uint32_t>> scaler, safe;
     for (int channel = 0; channel < 32; channel++) {
-        const auto [select, offset] = sources[channel % sources.size()];
-        post(true, 0x100 + 4 * channel, uint32_t(select), Apply::kNextStep, 400);
-        post(true, 0x101 + 4 * channel, uint32_t(gain) & 0x3ffff, Apply::kNextStep, 400);
-        post(true, 0x102 + 4 * channel, uint32_t(offset) & 0xffff, Apply::kNextStep, 400);
-        const uint16_t safe = uint16_t(0x0800 + 0x0111 * channel);
-        post(true, 0x200 + channel, safe, Apply::kNextStep, 400);
-        note_safe_value(channel, safe, INT64_MAX);
+        const auto [select, offset] = sources[size_t(channel) % sources.size()];
+        scaler.push_back({0x100u + 4 * channel, uint32_t(select)});
+        scaler.push_back({0x101u + 4 * channel, uint32_t(gain) & 0x3ffff});
+        scaler.push_back({0x102u + 4 * channel, uint32_t(offset) & 0xffff});
+        scaler.push_back({0x103u + 4 * channel, 0});
+        safe.push_back({0x200u + channel, uint32_t(0x0800 + 0x0111 * channel)});
     }
-    run_until([this] { return bus_idle(); }, 200 * kUs, "output configuration");
+
+    // Note the new safe values before they go out, because the design shows each one as soon as it
+    // takes it, and hold the nibble check off until the last one has gone out
+    for (int channel = 0; channel < 32; channel++)
+        note_safe_value(channel, uint16_t(safe[size_t(channel)].second), INT64_MAX);
+    safe_values_written_fs = INT64_MAX / 2;
+    port->write_block(scaler, Apply::kNextStep);
+    port->write_block(safe, Apply::kNextStep);
 
     // Accept the old safe values until 2.2 us after the last ack, since safe frames run from the reset on
     for (int channel = 0; channel < 32; channel++)

@@ -134,9 +134,10 @@ public:
     void set_lock(bool pll_a, bool locked);
     void set_board_reset(bool asserted);
 
-    // Register access through the pins
+    // Register access through the port that the scenario runs on; the time-out counts for the
+    // testbench port only
     RegisterPort* port = nullptr;
-    bool direct_bus = false;
+    int request_timeout_cycles = 400;
     uint32_t read(uint32_t address, int timeout_cycles = 400);
     bool write(uint32_t address, uint32_t data, Apply apply = Apply::kNextStep, int timeout_cycles = 400);
     std::shared_ptr<Access> post(bool write, uint32_t address, uint32_t data, Apply apply, int timeout_cycles);
@@ -145,7 +146,8 @@ public:
     std::shared_ptr<Access> post_in_phase(bool write, uint32_t address, uint32_t data, Apply apply, int phase,
                                           int substeps_ahead = -1);
     void load_image(const std::vector<dovetail::RegisterWrite>& image);
-    bool bus_idle() const;
+    // Called at every solve_clk rise after the bus is observed, for a master on the testbench port
+    std::function<void()> bus_master;
 
     // Register bus as the host port drives it; an expected access reaches the model at its ack
     std::shared_ptr<Access> expect(bool write, uint32_t address, uint32_t data, Apply apply);
@@ -246,7 +248,6 @@ private:
     void on_solve_rise();
     void on_mem_edge();
     void on_tick();
-    void drive_bus();
     void on_frame(const ReceivedFrame& frame);
     void check_word(const Word& word);
     void apply_model_writes(bool restart_step);
@@ -261,11 +262,6 @@ private:
     int failed_ = 0;
     int errors_reported_ = 0;
 
-    // bus
-    std::deque<std::shared_ptr<Access>> bus_queue_;
-    std::shared_ptr<Access> outstanding_;
-    int outstanding_cycles_ = 0;
-    bool request_high_ = false;
     std::vector<PendingWrite> model_writes_;
     std::deque<std::shared_ptr<Access>> expected_;
     Transfer transfer_;

@@ -35,13 +35,6 @@ module tb_harness (
     output logic [39:0] sdram_dq_pins,
     output logic        sdram_fpga_drives,
 
-    input  logic        reg_req,
-    input  logic        reg_we,
-    input  logic [19:0] reg_addr,
-    input  logic [31:0] reg_wdata,
-    output logic        reg_ack,
-    output logic [31:0] reg_rdata,
-
     output logic [7:0]  link_data,
     output logic        link_clk,
     output logic        link_frame,
@@ -80,6 +73,16 @@ module tb_harness (
     output logic [31:0] probe_bus_wdata,
     output logic        probe_bus_ack,
     output logic [31:0] probe_bus_rdata
+
+`ifdef TB_DIRECT_REGISTERS
+    ,
+    input  logic        reg_req,
+    input  logic        reg_we,
+    input  logic [19:0] reg_addr,
+    input  logic [31:0] reg_wdata,
+    output logic        reg_ack,
+    output logic [31:0] reg_rdata
+`endif
 );
 
     wire [7:0] link_data_pins;
@@ -124,12 +127,22 @@ module tb_harness (
         .tb_sup_clk    (sup_clk),
         .tb_pll_a_lock (pll_a_lock),
         .tb_pll_b_lock (pll_b_lock),
+`ifdef TB_DIRECT_REGISTERS
         .tb_reg_req    (reg_req),
         .tb_reg_we     (reg_we),
         .tb_reg_addr   (reg_addr),
         .tb_reg_wdata  (reg_wdata),
         .tb_reg_ack    (reg_ack),
         .tb_reg_rdata  (reg_rdata)
+`else
+        // Scenarios reach the registers through the RGMII pins only
+        .tb_reg_req    (1'b0),
+        .tb_reg_we     (1'b0),
+        .tb_reg_addr   (20'h0),
+        .tb_reg_wdata  (32'h0),
+        .tb_reg_ack    (),
+        .tb_reg_rdata  ()
+`endif
     );
 
     // Two-state simulation cannot see high impedance, so take the enable from the driver

@@ -15,6 +15,9 @@
 #include "bench.hpp"
 #include "verilated.h"
 #include "host_bench.hpp"
+#ifdef TB_DIRECT_REGISTERS
+#include "direct_port.hpp"
+#endif
 
 using namespace tb;
 using dovetail::RegisterWrite;
@@ -73,20 +76,6 @@ struct HostAttachment {
     Bench& bench;
     hosttb::HostBench host;
 };
-
-// Scenarios that still drive the register bus through the testbench port
-const std::vector<std::string> direct_scenarios = {
-    "direct_held_writes", "direct_resets",
-};
-
-// Connect the host, or keep a scenario on the testbench port
-void open_port(Bench& bench, HostAttachment& attachment, const std::string& scenario) {
-    if (std::find(direct_scenarios.begin(), direct_scenarios.end(), scenario) != direct_scenarios.end()) {
-        bench.direct_bus = true;
-        return;
-    }
-    attachment.host.connect(false);
-}
 
 std::vector<RegisterWrite> image(const std::string& plant, bool slow_bank = true) {
     // Without the slow-network bank both sides take external inputs from the source registers
@@ -510,7 +499,7 @@ void scenario_latency(Bench& bench) {
     std::vector<LatencyTrace> without(plan.size());
     {
         HostAttachment attachment(reference);
-        open_port(reference, attachment, "latency");
+        attachment.host.connect(false);
         latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); });
     }
     bench.absorb(reference);
@@ -860,6 +849,7 @@ void scenario_held_writes(Bench& bench) {
     summary(bench);
 }
 
+#ifdef TB_DIRECT_REGISTERS
 // Writes that the design used to hold without an ack: a shadow write while a swap waits on a
 // stopped plant, shadow writes acked around the commit, and safe values during a mem_clk reset
 // and while PLL B is lost
@@ -1006,6 +996,8 @@ void scenario_direct_held_writes(Bench& bench) {
     summary(bench);
 }
 
+#endif
+
 // Reset each domain alone while host traffic runs, then clear the fault one datagram behind a second
 // reset request and bring the plant back
 void scenario_resets(Bench& bench) {
@@ -1123,6 +1115,7 @@ void scenario_resets(Bench& bench) {
     summary(bench);
 }
 
+#ifdef TB_DIRECT_REGISTERS
 // Reset each domain alone while register traffic runs, and issue a request in
 // the first cycle after the reset ends
 void scenario_direct_resets(Bench& bench) {
@@ -1268,6 +1261,8 @@ void scenario_direct_resets(Bench& bench) {
     }
     summary(bench);
 }
+
+#endif
 
 // Restart, then request a swap after a range of delays: during the drain, between the drain and the
 // restart step, and after the restart step. The two banks start from different initial states.
@@ -1464,7 +1459,7 @@ void scenario_export_latency(Bench& bench) {
     std::vector<LatencyTrace> without(plan.size());
     {
         HostAttachment attachment(reference);
-        open_port(reference, attachment, "export_latency");
+        attachment.host.connect(false);
         latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); },
                        sources);
     }
@@ -1568,9 +1563,7 @@ int main(int argc, char** argv) {
         {"pll_b", scenario_pll_b},
         {"errors", scenario_errors},
         {"held_writes", scenario_held_writes},
-        {"direct_held_writes", scenario_direct_held_writes},
         {"resets", scenario_resets},
-        {"direct_resets", scenario_direct_resets},
         {"restart_swap", scenario_restart_swap},
         {"deglitch", scenario_deglitch},
         {"drift", scenario_drift},
@@ -1584,10 +1577,22 @@ int main(int argc, char** argv) {
     host_options.plants = options.plants;
     host_options.full = options.full;
     std::vector<std::pair<std::string, std::function<void(Bench&)>>> all;
+#ifdef TB_DIRECT_REGISTERS
+    // Checks of the register block that need the timing of a single bus cycle, on the testbench port
+    const std::vector<std::pair<std::string, std::function<void(Bench&)>>> direct_scenarios = {
+        {"direct_held_writes", scenario_direct_held_writes},
+        {"direct_resets", scenario_direct_resets},
+    };
+    for (const auto& [name, body] : direct_scenarios)
+        all.push_back({name, [body = body](Bench& bench) {
+            DirectPort direct(bench);
+            body(bench);
+        }});
+#else
     for (const auto& [name, body] : scenarios)
-        all.push_back({name, [name = name, body = body](Bench& bench) {
+        all.push_back({name, [body = body](Bench& bench) {
             HostAttachment attachment(bench);
-            open_port(bench, attachment, name);
+            attachment.host.connect(false);
             body(bench);
             bench.port->settle();
         }});
@@ -1607,6 +1612,8 @@ int main(int argc, char** argv) {
                                                  std::to_string(bench.sdram.error_count()) + " found)");
         }});
     }
+
+#endif
 
     // Each known failure names a scenario and a piece of the text of its first failure
     std::map<std::string, std::string> known;
