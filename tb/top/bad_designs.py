@@ -39,7 +39,7 @@ def plant(root, row):
     return None
 
 
-def build(root, model_include, model_library):
+def build(root, model_include, model_library, direct=False):
     sources = []
     with open(os.path.join(root, "rtl/sources.f")) as listing:
         for line in listing:
@@ -48,10 +48,15 @@ def build(root, model_include, model_library):
                 sources.append(line)
     flags = (f"-O2 -std=c++17 -I{model_include} -I{os.path.join(root, 'tb/top')} "
              f"-I{os.path.join(root, 'tb/top/host')} -I{os.path.join(root, 'tb/sdram')}")
-    command = ["verilator", "--cc", "--exe", "--build", "-j", "2", "--timescale", "1ns/1ps", "-DDOVETAIL_TB",
+    # The scenarios on the testbench port of the register bus exist only in the build that connects it
+    defines = ["-DDOVETAIL_TB"] + (["-DTB_DIRECT_REGISTERS"] if direct else [])
+    if direct:
+        flags += " -DTB_DIRECT_REGISTERS"
+    command = ["verilator", "--cc", "--exe", "--build", "-j", "2", "--timescale", "1ns/1ps"] + defines + [
                "--top-module", "tb_harness", "-y", "tb/prims", "--Mdir", "obj", "-o", "Vtb_harness",
                "-CFLAGS", flags, "-LDFLAGS", model_library] + sources + ["tb/top/tb_harness.sv"]
-    command += [os.path.join(root, "tb/top", name) for name in ("tb_top.cpp", "bench.cpp", "link_decoder.cpp")]
+    names = ("tb_top.cpp", "bench.cpp", "link_decoder.cpp") + (("direct_port.cpp",) if direct else ())
+    command += [os.path.join(root, "tb/top", name) for name in names]
     command += [os.path.join(root, "tb/sdram/sdram_model.cpp")]
     command += [os.path.join(root, "tb/top/host", name + ".cpp")
                 for name in ("net", "rgmii_phy", "host_client", "protocol_cases", "probes", "host_bench", "scenarios")]
@@ -79,7 +84,8 @@ def main():
         problem = plant(root, row)
         if problem is None:
             print(f"{row['name']}: verilating", flush=True)
-            if build(root, os.path.abspath(arguments.model_include), os.path.abspath(arguments.model_library)):
+            if build(root, os.path.abspath(arguments.model_include), os.path.abspath(arguments.model_library),
+                     row["scenario"].startswith("direct_")):
                 problem = f"build failed, see {root}/verilate.log"
         if problem is None:
             # Run with an empty list of known failures, so every failure counts

@@ -26,6 +26,8 @@ The ECP5 primitives come from `tb/prims/` (`EHXPLLL`, `OSCG`, `JTAGG`, `IDDRX1F`
 | `early` | `reset_n` released at 200 ns, before the PLLs lock, as at power-up. Checking starts at the lock, then the same fault clear and frames as `locked` |
 | `second_reset` | `locked` with a read and a write of deglitch D (7) before the second reset, which makes the write the fifth and last command. After the reset the faults must read 0 and D its reset value 4, which it would not if the JTAG bridge repeated its last command |
 
+Each of the three domain reset synchronizers (`dut.gate_reset`, `dut.solve_reset`, `dut.mem_reset`) has its asynchronous reset input forced low for the first picosecond and then released. Its flops start as x, and Icarus can run the `always @(posedge clk or posedge async_reset)` process only after the input has already risen at time 0, so the rise was missed and the domain reset stayed x until the first clock edge. At that edge every `if (rst)` took the else branch, so a flop whose reset branch had lost its assignment was loaded with its run value there and read known from then on. The device sets the synchronizer from the level of its reset, which the release at 1 ps reproduces. The synchronizers inside the MAC and the supervisor's are left as they are.
+
 The JTAG bridge is reached by forcing `TCK`, `TMS` and `TDI` of the `JTAGG` model inside the image (`dut.jtag.tap`) at 25 MHz, with the ER1 instruction (0x32) and 54-bit scans as the interface guide gives them.
 
 | Check | Rule |
@@ -45,9 +47,11 @@ A run line `RESULT PASS` needs no `FAIL` line. The runner fails on any other out
 
 | Fault | Change | Expected failure |
 |---|---|---|
-| `sdram_cke_unassigned` | The SDRAM idle register never assigns `sdram_cke` | `sdram_cke is x` |
+| `sdram_cke_unassigned` | The SDRAM controller's reset branch does not assign `cke` | `sdram_cke is x` |
 | `latched_without_reset` | The supervisor's `latched` has no reset | `link_disable is x` |
 | `safe_flag_cut` | The link's `safe_request` is tied to 0 | `without the safe flag` |
 | `pll_loss_at_reset` | The supervisor arms both PLLs' loss bits at the end of its power-on hold, before its lock synchronizer holds the lock | `link released 2 us after the reset with PLL B locked` |
 
 With `latched` unknown, `link_disable` turns unknown when PLL B is armed, 0.9 µs after the release, so the x reaches the link pins long before the fault register is read. The bench prints only its first 20 failures, so the TDO check of that read no longer shows among them. `pll_loss_at_reset` also reads the fault register as 0x00000003 when the JTAG bridge answers.
+
+Without the forced release, `sdram_cke_unassigned` was not caught. `mem_rst` read x at the first mem_clk edge (61 ns), the controller took its run branch and set `cke` to 1, and the pin was x for one mem_clk cycle only, long before the checks start at the release of `reset_n`. With the release, `mem_rst` is 1 from the first edge, `cke` stays x through the reset, and the run fails at the first check (910 ns). The three scenarios still pass on the committed design, and the first known `led_n` moves from 71.1 ns to 61.1 ns.

@@ -1,8 +1,8 @@
 # Top-level testbench
 
-The testbench runs the whole image, `dovetail_top` built with `DOVETAIL_TB`, in Verilator and scores it against the bit-exact model in `model/`. A SystemVerilog harness (`tb_harness.sv`) wraps the top level and brings out a few internal signals as read-only probes. The C++ bench (`bench.cpp`) drives the clocks, the lock inputs, the 52 gate pins and the register bus, decodes the ten LVDS pairs back into frames, and steps a `dovetail::Model` once for every step that the design runs. The SDRAM pins go to the SDRAM model of `tb/sdram` (`sdram::Model`), and the host scenarios put a PHY model on the RGMII pins (see `host/README.md`). Every scenario builds a fresh bench, so one scenario cannot leave state behind for the next.
+The testbench runs the whole image, `dovetail_top` built with `DOVETAIL_TB`, in Verilator and scores it against the bit-exact model in `model/`. A SystemVerilog harness (`tb_harness.sv`) wraps the top level and brings out a few internal signals as read-only probes. The C++ bench (`bench.cpp`) drives the clocks, the lock inputs and the 52 gate pins, decodes the ten LVDS pairs back into frames, and steps a `dovetail::Model` once for every step that the design runs. A PHY model on the RGMII pins carries every register access of every scenario through the host port (see `host/README.md` and Register access below), and the SDRAM pins go to the SDRAM model of `tb/sdram` (`sdram::Model`). Every scenario builds a fresh bench, so one scenario cannot leave state behind for the next.
 
-You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text. `make tb-bad-holds` does the same for the held-write faults of `tests/cases/holds/bad_designs.txt`, and `make tb-bad-latency` for `tests/cases/latency/bad_designs.txt` and the latency and deglitch scenarios. `make tb-bad-host` (part of `make full`) does the same for the watchdog, SDRAM hook and state export faults of `tests/cases/hosttb/bad_designs.txt`. Plant images come from `make plants` (and `make plants-full` for the full-size image).
+You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-direct` (also part of `make check`) runs the two register-block checks that need the timing of a single bus cycle on a second build, described under Testbench port. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text. `make tb-bad-holds` does the same for the held-write faults of `tests/cases/holds/bad_designs.txt`, and `make tb-bad-latency` for `tests/cases/latency/bad_designs.txt` and the latency and deglitch scenarios. `make tb-bad-host` (part of `make full`) does the same for the watchdog, SDRAM hook and state export faults of `tests/cases/hosttb/bad_designs.txt`. Plant images come from `make plants` (and `make plants-full` for the full-size image).
 
 ## Stimulus
 
@@ -21,7 +21,21 @@ gate_clk and solve_clk always drift together, because they share a VCO in the de
 
 The SDRAM model is clocked at every falling edge of mem_clk, which is the rising edge of `sdram_clk` at the pins, with the command, address and data pins of that instant. Before every evaluation the bench asks the model what it drives on DQ at that time and drives the harness's input side of the bus with it. The controller's output enable (`dut.sdram.pins.dq_enable`) is read through the hierarchy, because a two-state simulation cannot see the bus released. Every host scenario ends with a check that the model reported no timing or command fault.
 
-The register bus master issues one request at a time and waits for its ack, with a time-out per request. The design holds no request without an ack, so the held-write checks give their requests time-outs of 12 to 20 cycles. The master never issues a request while the solve_clk reset probe is high, so the first request after that reset goes out in the first cycle after release.
+## Register access
+
+Every read and write of a scenario is a datagram from the host client through the PHY model, the MAC and the host port, so the harness ties the testbench port of the register block off. The bench follows the register bus behind the host port's arbiter (`probe_bus_*`) at every solve_clk rise and logs each request and ack in `Bench::transfers`. A host write is announced to the bench before it is sent (`Bench::expect`), and the bench hands it to the model when the register bus acks it, with the rules of the table below. A write that is answered BUSY or STALE never reaches the bus, so the model never sees it, and a write answered OK whose words did not all reach the bus is an error.
+
+Simulated time is spent mostly on the wire. A one-word request takes about 880 ns from the host to its ack on the register bus, a second request can follow the first at the earliest 688 ns later (one datagram and the gap), and the plant images of these scenarios (9,776 words with the slow-network bank) take 647 µs to load.
+
+| Operation | Behaviour |
+|---|---|
+| `read`, `write`, `load_image`, `configure_outputs` | Blocking requests of the host client. A STALE answer after a solve_clk reset opens a new session, and the request is sent again only if it was not executed |
+| `post` | Sends one request and returns at once. The access is done at its ack on the register bus, and `settle` collects the answers, going back to the first sequence that was not executed |
+| `post_in_phase` | Times a posted request to be acked in a given solve_clk cycle of a sub-step, from the time it took the last request of the same size (learned at `connect` and from every posted request). The ack itself is checked, because the delay through the clock crossings varies by a cycle |
+
+Source registers are written with their ack in phase 5, so that the snapshot of phase 12 takes them for the step planned at the end of that sub-step, and a source write acked outside phases 2 to 9 is an error. Swap requests of `swap_cutoff` are timed the same way to the sub-step of step offset - 2, and the step of the ack is checked.
+
+The host port answers BUSY to a shadow write and a swap request while a swap is pending, so through the pins the register block's own refusal (status bit 6) is never reached. `errors` and `held_writes` check that such writes are answered BUSY, never reach the bus, and that bit 6 stays clear in the design and the model.
 
 ## Record alignment
 
@@ -39,17 +53,17 @@ The record that the design presents at a sub-step tick is matched to the pin sam
 | Auxiliary nibble | Equal to the programmed safe values, from 10 µs after they were written |
 | Sample words | Each word equals the model's y_c(n) for a step n in the window below, and n never decreases on a channel |
 | Safe state | A frame with the safe flag carries the safe value of every channel, or its previous value until 2.2 µs after a safe-value write; the flag must be set within 10 µs of a fault that the model raises or that the scenario causes, and must not be set otherwise |
-| Registers | After the plant is stopped, step index and all engine state registers equal the model. Status bit 6 (shadow write refused) equals the model's after each refused or taken shadow write in `errors` and `held_writes` |
+| Registers | After the plant is stopped, step index and all engine state registers equal the model, read over the host port. Status bit 6 (shadow write refused) equals the model's after each refused or taken shadow write in `errors`, `held_writes` and `direct_held_writes` |
 
 A sample word may carry the values of a step whose tick lies between 300 ns and 700 ns before the word's first bit, or of the newest step older than that. The states of step n are valid 27 solve_clk cycles (300 ns) after its tick, the scaler publishes all 32 channels from the state export 23 cycles (255.6 ns) later, the crossing into mem_clk takes 31 to 41 ns, and the frame builder loads a word 20 ns before its first bit. The newest step can therefore reach a word from 607 ns after its tick and has reached every word that starts 617 ns after it. mem_clk has an unknown phase, so the window holds two or three steps. Words before the first compared step are counted and not checked.
 
-Register writes reach the model at the step at which the design applies them:
+Register writes reach the model at the step at which the design applies them, counted from their ack on the register bus:
 
 | Write | Model step |
 |---|---|
 | Plant image, scaler, safe values, deglitch, commands while stopped | before the next step |
 | Deglitch while running | the model's gate capture takes it from the record read two ticks after the tick that follows the ack |
-| Run bit and source registers while running | the second step after the sub-step of the ack (the step planned at the end of that sub-step); source writes are issued in phase 4 |
+| Run bit and source registers while running | the second step after the sub-step of the ack (the step planned at the end of that sub-step); source writes are acked in phase 5 |
 | Swap request, shadow writes | the step after the sub-step of the ack |
 | Restart | before the design's next restart step |
 
@@ -67,18 +81,24 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `latency` | Gate pin to the end of the last affected word at D = 15, after a cold start, a restart, a gate_clk reset and a solve_clk reset, each stage timed (`tb-full`: every sample of a sub-step at four frame phases and sample 0 at 80 frame phases, 961 edges) | 10 edges |
 | `solve_stop` | solve_clk stopped mid-run: first safe frame and trip against 10 µs | 15 µs |
 | `pll_b` | PLL B unlocked mid-run: last frame and trip against 10 µs, no frame after | 15 µs |
-| `errors` | Unused and read-only addresses, shadow writes refused during a pending swap and the clear of status bit 6, a plant fault from a map entry without its valid bit | |
-| `held_writes` | A shadow write during a swap on a stopped plant, which must be refused at once so that the restart can be written. Shadow writes acked from 5 cycles before to 4 cycles after the first cycle of the commit step, each refused or taken as the model does. Safe-value writes all through a mem_clk reset, which must be acked within 6 cycles and reach the safe frames 2.2 µs after the release, and one while PLL B is lost | |
-| `resets` | Each domain reset alone during register traffic, no other domain reset, trip within 10 µs, plant halted, then a restart compared for 60 sub-steps. For gate_clk and mem_clk, a fault clear during the reset leaves bit 17 latched, and one at the first solve_clk edge after the reset, or 0.5 µs after the request with sup_clk 15% slow, clears it. For solve_clk, a read and a fault clear queued during the reset go out at the first edge after it | |
-| `restart_swap` | A swap requested 0 to 1.6 µs after a restart request, in steps of 100 ns and of one solve_clk cycle around the restart step, between `inverter_rl` and `coupled`, whose initial states differ. Before the restart step the swap must join the restart, after it commit at step 50 | |
+| `errors` | Unused and read-only addresses, a shadow write one datagram behind a swap request (answered BUSY, never on the bus), a block load of the shadow bank during the pending swap (BUSY, sent again and taken after the commit), status bit 6 clear in the design and the model, a plant fault from a map entry without its valid bit | |
+| `held_writes` | A shadow write during a swap on a stopped plant, which must be answered BUSY at once so that the restart can be written. Shadow writes timed for acks from 5 cycles before to 31 cycles after the first cycle of the commit step, each answered BUSY or taken after the commit, never on the bus before it, with both outcomes seen. Eight safe values one datagram behind a mem_clk reset request, each acked within 6 cycles, in the safe frames 2.2 µs after the last ack. A request sent while PLL B is lost, which the PHY holds while the MAC keeps it in reset and which may reach the bus only after the lock | |
+| `resets` | Each domain reset alone during host reads and safe-value writes (a new session after the solve_clk reset), no other domain reset, trip within 10 µs, plant halted, then a restart compared for 60 sub-steps. A fault clear one datagram behind a second reset request removes bit 17 for gate_clk and mem_clk (mem_clk with sup_clk 15% slow), and is not executed after a solve_clk reset, whose session it belonged to | |
+| `restart_swap` | A swap request acked 688 ns (the shortest spacing of two datagrams) to 4.6 µs after a restart request, in steps of 200 ns and of one solve_clk cycle around the restart step, between `inverter_rl` and `coupled`, whose initial states differ. Before the restart step the swap must join the restart, after it commit at step 50 | |
 | `deglitch` | Twelve changes of D, written at twelve phases of the sub-step, while `inverter_rl` runs its PWM and ten upper pins of engines 2 and 3 carry pulses of 1 to 30 samples at least 75 samples apart, so that level runs are under way at the boundaries. At each change pins 44 and 46 rise so that a run of the old D would be accepted at the last and the second-to-last sample before it. It also requires every new D to reach gate capture by gate phase 25 (`tb-full`: 240 random settings from 0 to 15) | 130 sub-steps |
 | `drift` | mem_clk at +300 ppm, eth_clk at -250 ppm, sup_clk at +900 ppm, and six phase steps of mem_clk | 360 sub-steps |
 | `export_link` | `inverter_rl` with channel c on state c mod 16 of engine 0, so that every beat of the state export reaches the link, every word compared with the model (`tb-full`: the full-size plant, whose engine 0 fills all 16 rows, for 2,000 sub-steps) | 400 sub-steps |
 | `export_latency` | The 10 short latency points, traced as in `latency`, with channel c on state c mod 16 of engine 0. Channels 0 and 16 (leg A current) must change at every point, the earliest changed word must leave after the changed set was taken on mem_clk, and the last changed word must end within 1,500 ns | 10 edges |
 | `export_nodes` | `coupled` with its slow-network bank and channel c on node c mod 7, every word compared with the model (`tb-full`: 4,000 sub-steps) | 400 sub-steps |
+| `direct_held_writes` | `held_writes` on the testbench port, cycle for cycle: the register block's refusal of shadow writes acked 5 cycles before to 4 after the commit, its clear, safe-value writes acked within 6 cycles all through a mem_clk reset, and a write and two reads acked while PLL B is lost (`tb-direct` only) | |
+| `direct_resets` | `resets` on the testbench port: a fault clear inside the gate_clk and mem_clk reset leaves bit 17 latched, one at the first solve_clk edge after the reset or 0.5 µs after the request clears it, and requests queued during the solve_clk reset go out at the first edge after it (`tb-direct` only) | |
 | `host_*` | The scenarios through the host port, listed in `host/README.md`. `host_capture` takes a record of 4,096 sets in `tb-full`, `host_old_copy_case` runs in `tb-full` only, and `host_overwritten` runs in `tb-full` on a second build whose scope ring holds 2^14 words (`build/tb/small`, the top level copied with the scope's `ADDR_BITS` changed, because Verilator takes no `defparam` two levels down) | |
 
 The latency is measured without the model. Two benches run the same script, and in one of them pin 0 opens just after a given sample while legs A and B of engine 0 conduct. Every point starts from a restart, so that both benches hold equal states up to the edge. Every scaler channel reads the leg A current at a gain of 0x1FFFF. The first word of a channel that differs between the two runs is that channel's first affected word, and the check takes the end of the last bit of the last channel to change. Between points the bench steps mem_clk by 20 ns at a time to move the frame against the sub-step grid. The bench also times each stage from internal strobes: the gate-side record close that holds the edge (whose stamp must equal the sample), the tick that reads it, the first engine 0 state, scaled set and set taken on mem_clk that differ between the benches, and the word. A point fails if any stage is missing, if not all 32 channels change, or above 1,500 ns. The slow-network bank (0x30000 and up) is left out of every image except in `export_nodes` and `host_node_sources`, because the model would otherwise drive the external inputs from the slow network.
+
+## Testbench port
+
+`dovetail_top` keeps a testbench port of the register bus in its `DOVETAIL_TB` view. `tb_harness.sv` connects it only when `TB_DIRECT_REGISTERS` is defined and ties it off otherwise, so no scenario of `tb-test`, `tb-full` or `tb-coverage` can reach it. `make tb-direct` builds the image a second time with the define (`build/tb/direct`) and runs `direct_held_writes` and `direct_resets` on `DirectPort` (`direct_port.cpp`), which issues one request at a time with a time-out per request and never while the solve_clk reset probe is high. These checks stay on the testbench port because the pins cannot time a request to the cycle inside a domain reset that ends 330 ns after its request, while the next request arrives at the earliest 688 ns after it, and because the host port is itself held in the solve_clk reset and answers BUSY before any shadow write reaches the register block during a pending swap. `bad_designs.py` builds a row on the second build when its scenario starts with `direct_`.
 
 ## Known failures
 
@@ -96,7 +116,7 @@ The latency is measured without the model. Two benches run the same script, and 
 | `EHXPLLL` | Measures CLKI, runs the VCO at CLKI x CLKFB_DIV x feedback divider / CLKI_DIV, divides it for each output with CPHASE in whole and FPHASE in half VCO periods, and locks after 16 steady reference periods |
 | `JTAGG` | TAP controller with IDCODE, ER1 (0x32) and ER2 (0x38), with JCE, JSHIFT, JUPDATE, JRTI and JRSTN as the device decodes them |
 
-In the `DOVETAIL_TB` build the PLLs and the oscillator are bypassed by the bench clocks, so only `IDDRX1F` and `ODDRX1F` take part in the top-level runs. The JTAG register bridge is not exercised there, because the bench drives the register bus directly.
+In the `DOVETAIL_TB` build the PLLs and the oscillator are bypassed by the bench clocks, so only `IDDRX1F` and `ODDRX1F` take part in the top-level runs. The JTAG register bridge is not in that build, so the host port is the only master of the register bus.
 
 ## Lint and planted faults
 

@@ -14,7 +14,6 @@ The host side of the top-level testbench reaches the image only through its pins
 | `scenarios.cpp` | Top-level scenarios through the host port |
 | `selftest.cpp` | Self test without RTL |
 | `rgmii_loop.sv`, `rgmii_loop_test.cpp` | The PHY model through the IDDRX1F and ODDRX1F models |
-| `bench_hooks.patch` | The bench changes that the scenarios need, as described below |
 
 ## PHY model
 
@@ -64,63 +63,20 @@ The target then builds the self test once for each planted fault, and each of th
 
 `make hosttb-loop` checks the PHY model's pin conventions against the primitive models that the top level uses. `rgmii_loop.sv` samples the receive pins with IDDRX1F on `rgmii_rxc` and sends both samples back with ODDRX1F on the same clock, with `rgmii_txc` from an ODDRX1F on a clock 2.0 ns later. The PHY model sends 24 frames of 60 to 1,514 bytes at the minimum gap, one of them with RX_ER, and must get every frame back bit for bit, with TX_ER in that frame only and the gap kept. The same loop with the two samples of each pin swapped (`tests/cases/hosttb/rgmii_loop_swapped.sv`) must fail. Both builds take about 30 s.
 
-## Hooking the scenarios into the top-level testbench
+## Binding to the top-level bench
 
-The scenarios run on a `tb::Bench` with the PHY on the pins. You need these changes outside this folder.
+`HostBench` is the `tb::RegisterPort` of every top-level scenario, and `HostAttachment` in `tb_top.cpp` binds it to a `tb::Bench`. The bench calls the PHY through four hooks:
 
-In `dovetail_top`, in the `DOVETAIL_TB` build, eth_tx_clk and eth_txc_clk come from the testbench and eth_rx_clk from `rgmii_rxc` as on the device. The harness must bring out the RGMII pins and the SDRAM pins:
+| Hook | Use |
+|---|---|
+| `phy_next_fs` | The PHY's next pin change, taken with the next clock edge in `step_clocks`, so that a PHY edge is its own instant |
+| `phy_drive` | The receive pins, set just before `eval` |
+| `phy_sample` | The transmit pins and `phy_reset_n`, sampled just after `eval` |
+| `step_hook` | Every model step, for the expected probe words |
 
-| Harness port | Dir | Connects to |
-|---|---|---|
-| `eth_clk` | in | `tb_eth_clk` (eth_tx_clk) |
-| `eth_txc_clk` | in | a new `tb_eth_txc_clk` (eth_txc_clk), the same clock 2.0 ns later |
-| `rgmii_rxc`, `rgmii_rxd`, `rgmii_rx_ctl` | in | the pins of the same names |
-| `rgmii_txc`, `rgmii_txd`, `rgmii_tx_ctl`, `phy_reset_n` | out | the pins of the same names |
-| `sdram_*` | out, `sdram_dq` both | the SDRAM model, as its own guide says |
-| `probe_solve_rst`, `probe_tick`, `probe_step_valid`, `probe_step_index`, `trip_n` | out | as today |
+The attachment also sets `solve_reset`, `tick_step`, `tripped`, `alive`, `timed_out` and `flip_sdram_bits` from the harness probes and the SDRAM model, and clears the hooks when it goes out of scope. In the `DOVETAIL_TB` build eth_tx_clk and eth_txc_clk come from the bench (`tb_eth_clk` and `tb_eth_txc_clk`, 2.0 ns apart, drifting and shifting together) and eth_rx_clk from `rgmii_rxc`, as on the device.
 
-If `tb_eth_txc_clk` is not added, the checker still samples the right nibbles, because the ODDRX1F model drives its output from the clock level, but the 90 degree relation is then not simulated. Add the new clock to `Bench` with the origin and drift of `kEth` plus 2.0 ns, so that both drift together.
-
-In `Bench`, add four hooks and one method:
-
-```cpp
-std::function<int64_t()> phy_next_fs;                              // min with the clocks in step_clocks
-std::function<void(int64_t, Vtb_harness&)> phy_drive;               // just before top_->eval()
-std::function<void(int64_t, const Vtb_harness&)> phy_sample;        // just after top_->eval()
-std::function<void(uint64_t, const dovetail::StepResult&)> step_hook;  // after model.step in on_tick
-void model_write(uint32_t address, uint32_t data, Apply apply);     // a PendingWrite as drive_bus makes on an ack
-```
-
-`step_clocks` must take the minimum of `phy_next_fs()` and the next clock edge, so that a PHY edge is its own instant, and it must evaluate the design at that instant even when no bench clock changes. `model_write` queues the write for the model with the sequence of the moment it is called. The host bench calls it when it sends the request, because the answer comes back after the design has taken the write.
-
-In `tb_top.cpp`, add every entry of `hosttb::host_scenarios(options)` to the scenario table (the `full_only` ones with `--full` only), and run each one as follows:
-
-```cpp
-hosttb::HostBench host(bench);
-bench.phy_next_fs = [&] { return host.next_event_fs(); };
-bench.phy_drive = [&](int64_t now, Vtb_harness& top) {
-    host.before_eval(now);
-    top.rgmii_rxc = host.phy.rxc();
-    top.rgmii_rxd = host.phy.rxd();
-    top.rgmii_rx_ctl = host.phy.rx_ctl();
-};
-bench.phy_sample = [&](int64_t now, const Vtb_harness& top) {
-    host.after_eval(now, top.rgmii_txc, top.rgmii_txd, top.rgmii_tx_ctl, top.phy_reset_n);
-};
-bench.step_hook = [&](uint64_t sequence, const dovetail::StepResult& result) { host.on_step(sequence, result); };
-host.model_write = [&](uint32_t address, uint32_t data, Apply apply) { bench.model_write(address, data, apply); };
-host.solve_reset = [&] { return bool(bench.top()->probe_solve_rst); };
-host.tick_step = [&] {
-    return bench.top()->probe_tick && bench.top()->probe_step_valid ? int64_t(bench.top()->probe_step_index) : -1;
-};
-host.tripped = [&] { return bench.top()->trip_n != 3; };
-host.flip_sdram_bits = [&](unsigned bank, unsigned row, unsigned column, uint64_t mask) {
-    sdram.flip_bits(bank, row, column, mask);
-};
-body(bench, host);
-```
-
-Clear the four bench hooks after `body` returns, because `host` goes out of scope. `bench_hooks.patch` made these changes in the harness, `bench.hpp`, `bench.cpp`, `tb_top.cpp` and `mk/tb.mk` for the RGMII pins, and it is applied. The SDRAM pins, the SDRAM model (a member `sdram` of `Bench`) and `tb_eth_txc_clk` are now in the bench as well, and `set_drift` and `shift_phase` move `tb_eth_txc_clk` with `tb_eth_clk`. Without that, the transmit clock slips against the data at 100 ppm and the checker loses the nibbles of a long frame after about 20 µs. The bench also sets `alive` and `timed_out` from the `host_alive` and `host_timeout` probes, which `host_watchdog` uses to find the detection time.
+Every word that `HostBench` writes is announced to the bench with `Bench::expect` before the request goes out. The bench hands the write to the model when it sees the ack on the register bus, so the model takes it at the step at which the design does, whatever time the request spent on the wire. `post` and `post_words` send a request without waiting, optionally timed for an ack at a given time, and `settle` collects their answers. When a posted request was answered BUSY or STALE, or got no answer and never reached the bus, `settle` sends the client back to its sequence, because the port does not execute the requests after it either. A STALE answer opens a new session.
 
 `flip_sdram_bits` goes straight to `sdram::Model::flip_bits` of the SDRAM model. `record_address(offset)` is optional. Without it, the SDRAM word address of a record offset is taken from the scope's record start register. `HostBench::flip_record_bits` maps the address to bank, row and column with the controller's address map (column in bits 9..0, bank in bits 11..10, row in bits 24..12). It flips data bit 5 for a single error, and data bits 5 and 20 for a double error. Until `flip_sdram_bits` is set, `host_sdram_errors` fails with "no SDRAM error injection hook".
 
@@ -176,7 +132,7 @@ The case scenarios load `inverter_rl` into both banks first, so that no restart 
 |---|---|
 | `make hosttb-selftest` | 79 passed, 0 failed. Each of the four planted faults fails (3, 27, 35 and 2 checks) |
 | `make hosttb-loop` | 3 passed, 0 failed. The swapped loop fails all 3 |
-| Host scenarios in `make tb-test` on the integrated image | every one passes apart from `host_node_sources`, which is listed in `known_failures.txt` until the slow-network solver is in the image |
+| Host scenarios in `make tb-test` on the complete image | every one passes |
 | `host_overwritten` on the 2^14-word build | 14 passed, 0 failed |
 | `host_capture` with 4,096 sets and `host_old_copy_case` (`--full`) | 16 and 9 passed, 0 failed |
 
