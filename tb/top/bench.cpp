@@ -512,7 +512,6 @@ int64_t Bench::phase_time(int phase, int substeps_ahead) const {
 // Follow the register bus: the arbiter raises req for one cycle and holds the rest until the ack
 void Bench::observe_bus() {
     if (top_->probe_solve_rst) {
-        solve_reset_seen_ = true;
         transfer_open_ = false;
         return;
     }
@@ -522,8 +521,6 @@ void Bench::observe_bus() {
         transfer_.address = top_->probe_bus_addr;
         transfer_.data = top_->probe_bus_wdata;
         transfer_.request_fs = now_;
-        transfer_.solve_reset_before = solve_reset_seen_;
-        solve_reset_seen_ = false;
         transfer_open_ = true;
     }
     if (!top_->probe_bus_ack || !transfer_open_)
@@ -559,8 +556,6 @@ void Bench::observe_bus() {
             keep->on_ack(*keep);
         return;
     }
-    if (transfer_.write)
-        unexpected_writes++;
 }
 
 // ---------------------------------------------------------------- solve side

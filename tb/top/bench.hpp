@@ -71,10 +71,9 @@ struct Transfer {
     int64_t request_fs = 0;
     int64_t ack_fs = 0;
     int phase = -1;
-    bool solve_reset_before = false;  // a solve_clk reset ended since the previous transfer
 };
 
-// Register access through the image's pins
+// A master of the register bus for the scenarios: the host port on the pins, or the testbench port
 class RegisterPort {
 public:
     virtual ~RegisterPort() = default;
@@ -153,7 +152,6 @@ public:
     std::shared_ptr<Access> expect(bool write, uint32_t address, uint32_t data, Apply apply);
     void forget(const std::shared_ptr<Access>& access);
     std::deque<Transfer> transfers;
-    uint64_t unexpected_writes = 0;
     int64_t phase_time(int phase, int substeps_ahead) const;
     int64_t solve_cycle_fs() const;
 
@@ -266,7 +264,6 @@ private:
     std::deque<std::shared_ptr<Access>> expected_;
     Transfer transfer_;
     bool transfer_open_ = false;
-    bool solve_reset_seen_ = false;
     void observe_bus();
 
     // pins and samples

@@ -718,9 +718,9 @@ void scenario_held_writes(Bench& bench) {
                     (bench.model.read(reg::kStatus) & reg::kStatusRefused) == 0,
                 "after the commit the same write is taken");
 
-    // Shadow writes timed for acks from 5 cycles before to 4 cycles after the first cycle of the commit
-    // step. The host port judges a request before it reaches the bus, so one timed for the last cycles
-    // before the commit is answered BUSY, and no shadow write may reach the bus before the commit.
+    // Shadow writes timed for acks 3 cycles apart from 5 cycles before to 31 cycles after the first cycle
+    // of the commit step. The host port judges a request before it reaches the bus, so one timed for the
+    // first cycles after the commit is still answered BUSY, and no shadow write may reach the bus before it.
     std::printf("  shadow writes timed around the commit\n");
     int busy = 0, taken = 0, early = 0;
     int earliest_taken = 99;
