@@ -92,7 +92,7 @@ bool HostBench::reopen() {
 }
 
 // Forget the accesses that never reached the bus; an OK answer means that every word did
-bool HostBench::finish(std::vector<std::shared_ptr<tb::Access>>& accesses, bool answered_ok, const std::string& what) {
+void HostBench::finish(std::vector<std::shared_ptr<tb::Access>>& accesses, bool answered_ok, const std::string& what) {
     size_t missing = 0;
     for (const auto& access : accesses)
         if (!access->done) {
@@ -102,7 +102,6 @@ bool HostBench::finish(std::vector<std::shared_ptr<tb::Access>>& accesses, bool 
     if (answered_ok && missing)
         bench.error(what + " answered OK, but " + std::to_string(missing) + " of its " + std::to_string(accesses.size()) +
                     " words never reached the register bus");
-    return missing == 0;
 }
 
 bool HostBench::write(uint32_t address, const std::vector<uint32_t>& words, tb::Apply apply) {

@@ -141,7 +141,7 @@ private:
         std::vector<std::shared_ptr<tb::Access>> accesses;
     };
     std::map<size_t, int64_t> write_latency_;
-    bool finish(std::vector<std::shared_ptr<tb::Access>>& accesses, bool answered_ok, const std::string& what);
+    void finish(std::vector<std::shared_ptr<tb::Access>>& accesses, bool answered_ok, const std::string& what);
     void learn(const Posted& item);
     std::vector<Posted> posted_;
 };

@@ -72,6 +72,24 @@ The latency points moved with the new frame phases, and all stay under the limit
 | gate_clk reset | 1,369.3 to 1,429.3 | 1,372.6 to 1,409.3 |
 | solve_clk reset | 1,302.6 to 1,442.6 | 1,379.3 to 1,416.0 |
 
+Parts of `tb-full` were run one by one through the pins on the full-length stimuli:
+
+| Run | Result | Simulated | Run time |
+|---|---|---|---|
+| `full_size` (56,880 words loaded in 4,085.6 µs, swap to `coupled` at step 9050) | 11 passed | 7,098.9 µs | 31.9 s |
+| `inverter`, `buck_boost`, `coupled` at 20,000 sub-steps | 11, 11 and 10 passed | 5,395.4, 5,398.2 and 4,935.9 µs | 28.8, 24.0 and 17.9 s |
+| `export_link` on the full-size plant | 10 passed | 4,633.9 µs | 21.9 s |
+| `latency`, 961 points | 20 passed | 11,960.7 µs | 104.5 s |
+| `host_capture` with a 4,096-set record | 16 passed | 4,366.6 µs | 163.3 s |
+
+```
+  PASS latency after a restart at D = 15 over 320 points: 1122.6 to 1445.5 ns, worst at sample 0, limit 1500 ns
+  PASS latency after a gate_clk reset at D = 15 over 320 points: 1127.3 to 1445.3 ns, worst at sample 0, limit 1500 ns
+  PASS latency after a solve_clk reset at D = 15 over 320 points: 1192.0 to 1450.1 ns, worst at sample 0, limit 1500 ns
+```
+
+The worst point, 1,450.1 ns, is 0.4 ns above the 1,449.7 ns of the sweep on the complete image and below the derived 1,453.2 ns without the pad.
+
 ## Planted faults for the new checks
 
 Four rows were added to the host table of planted faults and run alone with `bad_designs.py` (4 passed, 0 failed):
@@ -110,4 +128,4 @@ The first known `led_n` moved from 71.1 ns to 61.1 ns. The reset synchronizers i
 
 ## Not run or not checked
 
-`make tb-full` was not run, so `full_size` (which writes its sources and swap the same way as `coupled`), the long runs and the 961-point latency sweep through the pins are unchecked. `make tb-coverage`, `tb-bad-designs`, `tb-bad-holds`, `tb-bad-latency`, `tb-bad-host` as a whole and `netlist-smoke` were not run. The rows of the held-write and reset tables that expect the register block's refusal, writes inside the mem_clk reset or clears inside a reset name `held_writes` and `resets`, which no longer reach those cases, so they will fail until they name `direct_held_writes` and `direct_resets`. The netlist harness does not bring out the register bus probes that the bench now reads.
+`make tb-full` was not run as one target: `deglitch` with 240 settings, `export_nodes` and `export_latency` at full length, `host_old_copy_case` and `host_overwritten` on the small build were not run. `make tb-coverage`, `tb-bad-designs`, `tb-bad-holds`, `tb-bad-latency`, `tb-bad-host` as a whole and `netlist-smoke` were not run. The rows of the held-write and reset tables that expect the register block's refusal, writes inside the mem_clk reset or clears inside a reset name `held_writes` and `resets`, which no longer reach those cases, so they will fail until they name `direct_held_writes` and `direct_resets`. The netlist harness does not bring out the register bus probes that the bench now reads.
