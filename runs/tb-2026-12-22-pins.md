@@ -90,6 +90,15 @@ Parts of `tb-full` were run one by one through the pins on the full-length stimu
 
 The worst point, 1,450.1 ns, is 0.4 ns above the 1,449.7 ns of the sweep on the complete image and below the derived 1,453.2 ns without the pad.
 
+`make tb-coverage` ran the short scenarios, all through the pins, on the complete image (6 min 44 s with its build):
+
+```
+total                                                4013   3831   95.5
+coverage: 95.5% of RTL lines against 90%
+```
+
+The lowest files are `eth_mdio.sv` (34.3%), `register_arbiter.sv` (65.6%, its JTAG branch has no master in this build) and `sdram_registers.sv` (77.8%). `register_block.sv` reaches 97.5% without the testbench port.
+
 ## Planted faults for the new checks
 
 Four rows were added to the host table of planted faults and run alone with `bad_designs.py` (4 passed, 0 failed):
@@ -128,4 +137,4 @@ The first known `led_n` moved from 71.1 ns to 61.1 ns. The reset synchronizers i
 
 ## Not run or not checked
 
-`make tb-full` was not run as one target: `deglitch` with 240 settings, `export_nodes` and `export_latency` at full length, `host_old_copy_case` and `host_overwritten` on the small build were not run. `make tb-coverage`, `tb-bad-designs`, `tb-bad-holds`, `tb-bad-latency`, `tb-bad-host` as a whole and `netlist-smoke` were not run. The rows of the held-write and reset tables that expect the register block's refusal, writes inside the mem_clk reset or clears inside a reset name `held_writes` and `resets`, which no longer reach those cases, so they will fail until they name `direct_held_writes` and `direct_resets`. The netlist harness does not bring out the register bus probes that the bench now reads.
+`make tb-full` was not run as one target: `deglitch` with 240 settings, `export_nodes` and `export_latency` at full length, `host_old_copy_case` and `host_overwritten` on the small build were not run. `tb-bad-designs`, `tb-bad-holds`, `tb-bad-latency`, `tb-bad-host` as a whole and `netlist-smoke` were not run. The rows of the held-write and reset tables that expect the register block's refusal, writes inside the mem_clk reset or clears inside a reset name `held_writes` and `resets`, which no longer reach those cases, so they will fail until they name `direct_held_writes` and `direct_resets`. The netlist harness does not bring out the register bus probes that the bench now reads.
