@@ -72,15 +72,16 @@ The latency points moved with the new frame phases, and all stay under the limit
 | gate_clk reset | 1,369.3 to 1,429.3 | 1,372.6 to 1,409.3 |
 | solve_clk reset | 1,302.6 to 1,442.6 | 1,379.3 to 1,416.0 |
 
-Parts of `tb-full` were run one by one through the pins on the full-length stimuli:
+`make tb-full` passed through the pins in 12 min 51 s (424 passed, 0 failed, and 14 passed for `host_overwritten` on the 2^14-word build), with the plant images already built. Its longest parts:
 
 | Run | Result | Simulated | Run time |
 |---|---|---|---|
-| `full_size` (56,880 words loaded in 4,085.6 µs, swap to `coupled` at step 9050) | 11 passed | 7,098.9 µs | 31.9 s |
-| `inverter`, `buck_boost`, `coupled` at 20,000 sub-steps | 11, 11 and 10 passed | 5,395.4, 5,398.2 and 4,935.9 µs | 28.8, 24.0 and 17.9 s |
-| `export_link` on the full-size plant | 10 passed | 4,633.9 µs | 21.9 s |
-| `latency`, 961 points | 20 passed | 11,960.7 µs | 104.5 s |
-| `host_capture` with a 4,096-set record | 16 passed | 4,366.6 µs | 163.3 s |
+| `full_size` (56,880 words loaded in 4,085.6 µs, swap to `coupled` at step 9050) | 11 passed | 7,098.9 µs | 32.6 s |
+| `inverter`, `buck_boost`, `coupled` at 20,000 sub-steps | 11, 11 and 10 passed | 5,395.4, 5,398.2 and 4,935.9 µs | 23.4, 17.6 and 18.8 s |
+| `export_link` on the full-size plant | 10 passed | 4,633.9 µs | 17.4 s |
+| `latency`, 961 points | 20 passed | 11,960.7 µs | 105.4 s |
+| `host_capture` with a 4,096-set record (946.4 Mb/s of record data) | 16 passed | 4,366.6 µs | 136.7 s |
+| `host_old_copy_case` | 9 passed | 45,946.9 µs | 178.8 s |
 
 ```
   PASS latency after a restart at D = 15 over 320 points: 1122.6 to 1445.5 ns, worst at sample 0, limit 1500 ns
@@ -137,4 +138,4 @@ The first known `led_n` moved from 71.1 ns to 61.1 ns. The reset synchronizers i
 
 ## Not run or not checked
 
-`make tb-full` was not run as one target: `deglitch` with 240 settings, `export_nodes` and `export_latency` at full length, `host_old_copy_case` and `host_overwritten` on the small build were not run. `tb-bad-designs`, `tb-bad-holds`, `tb-bad-latency`, `tb-bad-host` as a whole and `netlist-smoke` were not run. The rows of the held-write and reset tables that expect the register block's refusal, writes inside the mem_clk reset or clears inside a reset name `held_writes` and `resets`, which no longer reach those cases, so they will fail until they name `direct_held_writes` and `direct_resets`. The netlist harness does not bring out the register bus probes that the bench now reads.
+`tb-bad-designs`, `tb-bad-holds`, `tb-bad-latency`, `tb-bad-host` as a whole and `netlist-smoke` were not run, and neither was `.ci/run` on a clean clone. The rows of the held-write and reset tables that expect the register block's refusal, writes inside the mem_clk reset or clears inside a reset name `held_writes` and `resets`, which no longer reach those cases, so they will fail until they name `direct_held_writes` and `direct_resets`. The netlist harness does not bring out the register bus probes that the bench now reads. No plant is loaded once and reused across scenarios, so every scenario pays for its own load.
