@@ -113,6 +113,17 @@ Four rows were added to the host table of planted faults and run alone with `bad
 
 The source row is caught by the phase check only. Because `coupled` loads its slow-network bank, the external inputs come from the slow network and the source registers do not reach the plant, so no phase from 0 to 17 made the model comparison fail. The window of phases 2 to 9 follows from the extrapolator's snapshot in phase 12 and was not measured.
 
+The rows of the held-write table and the `resets` rows of the reset table were run once more against `direct_held_writes` and `direct_resets` (5 passed, 1 failed):
+
+| Fault | Caught by |
+|---|---|
+| `refusal_not_flagged` | `shadow write during a swap on a stopped plant acked in 22 ns and refused (status 0x00036)` |
+| `safe_write_stalls` | `3 safe-value writes during the mem_clk reset, 1 without an ack within 6 cycles, the last one acked 55 ns before the release` |
+| `toggles_in_reset` | `solve_clk reset alone (gate_clk, solve_clk and mem_clk resets: 1 1 0)` |
+| `slow_reset_release` | `fault clear issued 2.222222 ns after the gate_clk reset ended leaves no fault (faults 0x20000)` |
+| `reset_not_a_fault` | `fault clear during the gate_clk reset leaves bit 17 latched (faults 0x00000)` |
+| `judged_before_ack` | not planted: its line is no longer in `register_block.sv` |
+
 ## Four-state run: the missing CKE reset
 
 `make fourstate` caught 3 of 4 planted faults. A run of the `sdram_cke_unassigned` copy with a monitor on the controller showed the cause:
@@ -138,4 +149,4 @@ The first known `led_n` moved from 71.1 ns to 61.1 ns. The reset synchronizers i
 
 ## Not run or not checked
 
-`tb-bad-designs`, `tb-bad-holds`, `tb-bad-latency`, `tb-bad-host` as a whole and `netlist-smoke` were not run, and neither was `.ci/run` on a clean clone. The rows of the held-write and reset tables that expect the register block's refusal, writes inside the mem_clk reset or clears inside a reset name `held_writes` and `resets`, which no longer reach those cases, so they will fail until they name `direct_held_writes` and `direct_resets`. The netlist harness does not bring out the register bus probes that the bench now reads. No plant is loaded once and reused across scenarios, so every scenario pays for its own load.
+`tb-bad-designs`, `tb-bad-holds`, `tb-bad-latency`, `tb-bad-host` as a whole and `netlist-smoke` were not run, and neither was `.ci/run` on a clean clone. The rows of the held-write and reset tables listed above still name `held_writes` and `resets`, which no longer reach those cases, so `tb-bad-holds` and `tb-bad-designs` will fail on them until they name `direct_held_writes` and `direct_resets`, and `judged_before_ack` fails before that because its line has changed. The netlist harness does not bring out the register bus probes that the bench now reads. No plant is loaded once and reused across scenarios, so every scenario pays for its own load.
