@@ -16,7 +16,7 @@ The bench follows the register bus behind the host port's arbiter and hands each
 
 Writes that must land in a given solve_clk cycle are posted ahead by the measured time and their ack is checked afterwards. The delay varies by one cycle between requests, so source writes aim at phase 5 and are accepted in phases 2 to 9, and `swap_cutoff` checks the step of each ack (`swap request acked in phase 5 of step 3867`, committed at 3900 for offset 19 and at 7950 for offset 20, as the model does).
 
-Three older checks could not be reproduced through the pins:
+Three kinds of older check could not be reproduced through the pins:
 
 - The host port answers BUSY to a shadow write or a swap request while a swap is pending, so no shadow write reaches the register block during a swap and its own refusal (status bit 6) cannot be reached. Through the pins, `errors` and `held_writes` now require BUSY, no bus transfer, and bit 6 clear in the design and the model.
 - A domain reset ends about 310 to 330 ns after its request, but a second datagram arrives at the earliest 688 ns after the first. Writes inside the reset, a fault clear inside it or at its first solve_clk edge, and a clear 0.5 µs after the request are out of reach.
