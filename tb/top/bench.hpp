@@ -55,6 +55,41 @@ struct Access {
     uint32_t result = 0;
     int64_t issued_fs = 0;
     int64_t acked_fs = 0;
+    int phase = -1;                   // sub-step phase of the ack
+    uint64_t ticks = 0;               // ticks seen up to the ack
+    int answer = -1;                  // status of the host's answer, once collected
+    int64_t step = -1;                // design step index at the ack, while the plant runs
+    std::function<void(Access&)> on_ack;
+};
+
+// One request and ack on the register bus behind the host port's arbiter
+struct Transfer {
+    bool write = false;
+    uint32_t address = 0;
+    uint32_t data = 0;
+    uint32_t result = 0;
+    int64_t request_fs = 0;
+    int64_t ack_fs = 0;
+    int phase = -1;
+};
+
+// A master of the register bus for the scenarios: the host port on the pins, or the testbench port
+class RegisterPort {
+public:
+    virtual ~RegisterPort() = default;
+    virtual uint32_t read(uint32_t address, bool* ok) = 0;
+    virtual bool write(uint32_t address, const std::vector<uint32_t>& words, Apply apply) = 0;
+    virtual bool write_block(const std::vector<std::pair<uint32_t, uint32_t>>& writes, Apply apply) = 0;
+    // Send one request without waiting for its answer, timed for an ack at ack_fs when that is given.
+    // The access is done at the ack on the register bus.
+    virtual std::shared_ptr<Access> post(bool write, uint32_t address, uint32_t data, Apply apply, int64_t ack_fs) = 0;
+    // Several consecutive words in one request, the first timed for an ack at ack_fs
+    virtual std::vector<std::shared_ptr<Access>> post_words(uint32_t address, const std::vector<uint32_t>& words,
+                                                            Apply apply, int64_t ack_fs) = 0;
+    // Time from handing a one-word request to the PHY to its ack on the register bus
+    virtual int64_t latency(bool write) const = 0;
+    // Wait for the answers of the posted requests
+    virtual void settle() = 0;
 };
 
 struct PendingWrite {
@@ -98,12 +133,27 @@ public:
     void set_lock(bool pll_a, bool locked);
     void set_board_reset(bool asserted);
 
-    // Register bus
+    // Register access through the port that the scenario runs on; the time-out counts for the
+    // testbench port only
+    RegisterPort* port = nullptr;
+    int request_timeout_cycles = 400;
     uint32_t read(uint32_t address, int timeout_cycles = 400);
     bool write(uint32_t address, uint32_t data, Apply apply = Apply::kNextStep, int timeout_cycles = 400);
     std::shared_ptr<Access> post(bool write, uint32_t address, uint32_t data, Apply apply, int timeout_cycles);
+    // Acked in the given phase of the first sub-step that the host can reach, or of the sub-step the
+    // given number of sub-steps after the last tick
+    std::shared_ptr<Access> post_in_phase(bool write, uint32_t address, uint32_t data, Apply apply, int phase,
+                                          int substeps_ahead = -1);
     void load_image(const std::vector<dovetail::RegisterWrite>& image);
-    bool bus_idle() const;
+    // Called at every solve_clk rise after the bus is observed, for a master on the testbench port
+    std::function<void()> bus_master;
+
+    // Register bus as the host port drives it; an expected access reaches the model at its ack
+    std::shared_ptr<Access> expect(bool write, uint32_t address, uint32_t data, Apply apply);
+    void forget(const std::shared_ptr<Access>& access);
+    std::deque<Transfer> transfers;
+    int64_t phase_time(int phase, int substeps_ahead) const;
+    int64_t solve_cycle_fs() const;
 
     // Gate pins
     void schedule_gates(const std::vector<dovetail::GateEvent>& events, int64_t offset_fs);
@@ -123,7 +173,7 @@ public:
     void set_deglitch(int deglitch);
     // Write D while the plant runs; the model captures take it from the record that the design uses,
     // whose number is returned
-    int64_t change_deglitch(int deglitch);
+    int64_t change_deglitch(int deglitch, int phase = -1);
     int deglitch_ticks = 2;              // record read this many ticks after the tick that sends D
     void start_plant(const std::vector<dovetail::RegisterWrite>& image);
     void configure_outputs(const std::vector<std::pair<int, int>>& sources, int gain);
@@ -196,7 +246,6 @@ private:
     void on_solve_rise();
     void on_mem_edge();
     void on_tick();
-    void drive_bus();
     void on_frame(const ReceivedFrame& frame);
     void check_word(const Word& word);
     void apply_model_writes(bool restart_step);
@@ -211,12 +260,11 @@ private:
     int failed_ = 0;
     int errors_reported_ = 0;
 
-    // bus
-    std::deque<std::shared_ptr<Access>> bus_queue_;
-    std::shared_ptr<Access> outstanding_;
-    int outstanding_cycles_ = 0;
-    bool request_high_ = false;
     std::vector<PendingWrite> model_writes_;
+    std::deque<std::shared_ptr<Access>> expected_;
+    Transfer transfer_;
+    bool transfer_open_ = false;
+    void observe_bus();
 
     // pins and samples
     std::vector<dovetail::GateEvent> gate_events_;

@@ -15,6 +15,9 @@
 #include "bench.hpp"
 #include "verilated.h"
 #include "host_bench.hpp"
+#ifdef TB_DIRECT_REGISTERS
+#include "direct_port.hpp"
+#endif
 
 using namespace tb;
 using dovetail::RegisterWrite;
@@ -32,6 +35,47 @@ struct Options {
 Options options;
 int total_passed = 0;
 int total_failed = 0;
+
+// The host side on a bench's pins, with the bench's register access routed through it
+struct HostAttachment {
+    explicit HostAttachment(Bench& attached) : bench(attached), host(attached) {
+        bench.phy_next_fs = [this] { return host.next_event_fs(); };
+        bench.phy_drive = [this](int64_t now, Vtb_harness& top) {
+            host.before_eval(now);
+            top.rgmii_rxc = host.phy.rxc();
+            top.rgmii_rxd = host.phy.rxd();
+            top.rgmii_rx_ctl = host.phy.rx_ctl();
+        };
+        bench.phy_sample = [this](int64_t now, const Vtb_harness& top) {
+            host.after_eval(now, top.rgmii_txc, top.rgmii_txd, top.rgmii_tx_ctl, top.phy_reset_n);
+        };
+        bench.step_hook = [this](uint64_t sequence, const dovetail::StepResult& result) { host.on_step(sequence, result); };
+        bench.port = &host;
+        host.solve_reset = [this] { return bool(bench.top()->probe_solve_rst); };
+        host.tick_step = [this] {
+            return bench.top()->probe_tick && bench.top()->probe_step_valid ? int64_t(bench.top()->probe_step_index) : -1;
+        };
+        host.tripped = [this] { return bench.top()->trip_n != 3; };
+#ifdef TB_SCOPE_ADDR_BITS
+        host.memory_words = 1u << TB_SCOPE_ADDR_BITS;
+#endif
+        host.alive = [this] { return bool(bench.top()->probe_host_alive); };
+        host.timed_out = [this] { return bool(bench.top()->probe_host_timeout); };
+        host.flip_sdram_bits = [this](unsigned bank, unsigned row, unsigned column, uint64_t mask) {
+            bench.sdram.flip_bits(bank, row, column, mask);
+        };
+    }
+    ~HostAttachment() {
+        bench.phy_next_fs = nullptr;
+        bench.phy_drive = nullptr;
+        bench.phy_sample = nullptr;
+        bench.step_hook = nullptr;
+        bench.edge_hook = nullptr;
+        bench.port = nullptr;
+    }
+    Bench& bench;
+    hosttb::HostBench host;
+};
 
 std::vector<RegisterWrite> image(const std::string& plant, bool slow_bank = true) {
     // Without the slow-network bank both sides take external inputs from the source registers
@@ -64,6 +108,13 @@ void summary(Bench& bench) {
     bench.check(bench.records_checked > 0 && bench.words_checked > 0, "records and words were compared");
 }
 
+constexpr int kSourcePhase = 5;
+constexpr uint32_t kDomainResetFault = 1u << 17;
+
+hosttb::HostClient& host_client(Bench& bench) {
+    return static_cast<hosttb::HostBench*>(bench.port)->client;
+}
+
 // Wait until the design's step index sits at the given offset in its slow step
 void wait_offset(Bench& bench, int offset) {
     bench.run_until([&] {
@@ -92,6 +143,16 @@ void compare_states(Bench& bench, std::vector<int> engines) {
     bench.check(mismatches == 0, "state registers equal the model (" + std::to_string(mismatches) + " differ)");
 }
 
+// Have a source write acked early in a sub-step, so that the snapshot of phase 12 takes it for the
+// step planned at the end of that sub-step, as the model does
+void write_source(Bench& bench, int channel, uint32_t value) {
+    auto access = bench.post_in_phase(true, reg::kSource + uint32_t(channel), value, Apply::kPlanned, kSourcePhase);
+    bench.run_until([&] { return access->done; }, 20 * kUs, "source write on the register bus");
+    if (access->done && (access->phase < 2 || access->phase > 9))
+        bench.error("source " + std::to_string(channel) + " written in phase " + std::to_string(access->phase) +
+                    ", outside phases 2 to 9");
+}
+
 // ---------------------------------------------------------------- scenarios
 
 void plant_run(Bench& bench, const std::string& plant, const std::string& second, int substeps,
@@ -107,12 +168,9 @@ void plant_run(Bench& bench, const std::string& plant, const std::string& second
     auto drive_sources = [&](int round) {
         if (!sources)
             return;
-        // Issue each write in phase 4, so that its strobe misses the channels sampled in phases 1 to 3
-        for (int channel = 0; channel < 16; channel++) {
-            bench.run_until([&] { return bench.top()->probe_phase == 4 && bench.top()->solve_clk; }, 1 * kUs, "phase 4");
-            bench.write(reg::kSource + channel, uint32_t(0x30000000 + channel * 0x01000000 + round * 0x00400000),
-                        Apply::kPlanned);
-        }
+        for (int channel = 0; channel < 16; channel++)
+            write_source(bench, channel, uint32_t(0x30000000 + channel * 0x01000000 + round * 0x00400000));
+        bench.port->settle();
     };
     drive_sources(0);
 
@@ -185,12 +243,17 @@ void scenario_swap_cutoff(Bench& bench) {
 
     for (int offset : {19, 20}) {
         bench.load_image(image("coupled"));
-        // A request issued while step n runs reaches the step planned next, n + 2
-        wait_offset(bench, offset - 2);
-        const uint32_t step = bench.top()->probe_step_index + 2;
-        // Issue the request in phase 4, where the bench knows which step it reaches first
-        bench.run_until([&] { return bench.top()->probe_phase == 4 && bench.top()->solve_clk; }, 1 * kUs, "phase 4");
-        bench.write(reg::kCommand, reg::kCommandSwap, Apply::kPlanned);
+        // A request acked while step n runs reaches the step planned next, n + 2. Send it early enough
+        // to be acked in the sub-step of step offset - 2.
+        const int ahead = int(bench.port->latency(true) / (200 * kNs)) + 2;
+        wait_offset(bench, offset - 2 - ahead);
+        auto request = bench.post_in_phase(true, reg::kCommand, reg::kCommandSwap, Apply::kPlanned, kSourcePhase, ahead);
+        bench.run_until([&] { return request->done; }, 20 * kUs, "swap request on the register bus");
+        const uint32_t step = uint32_t(request->step + 2);
+        bench.check(request->step >= 0 && request->step % 50 == offset - 2,
+                    "swap request acked in phase " + std::to_string(request->phase) + " of step " +
+                        std::to_string(request->step));
+        bench.port->settle();
         bench.run_until([&] { return bench.top()->probe_swap_pending; }, 1 * kUs, "swap pending");
         bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
         bench.run_substeps(2);
@@ -287,14 +350,21 @@ void latency_script(Bench& bench, bool with_edge, const std::vector<LatencyPoint
                 bench.expect_safe_state(true);
                 bench.write(0x00009, 1u << domain, Apply::kNever);
                 bench.run_substeps(30);
+                bench.calibrate();
                 if (domain == 1) {
                     // The registers are back at their reset values and the plant must be loaded again
                     bench.model = dovetail::Model();
                     bench.set_deglitch(15);
                     bench.configure_outputs(sources, 0x1ffff);
+                    bench.start_plant(plant);
+                } else {
+                    // The active bank still holds the plant, so a fault clear and restart bring it back
+                    bench.expect_safe_state(false);
+                    bench.resume_at_restart = true;
+                    bench.write(reg::kCommand, reg::kCommandFaultClear);
+                    bench.restart_plant();
+                    bench.run_until([&] { return !bench.resume_at_restart; }, 10 * kUs, "restart step");
                 }
-                bench.calibrate();
-                bench.start_plant(plant);
                 bench.run_substeps(20);
             }
         }
@@ -427,7 +497,11 @@ void scenario_latency(Bench& bench) {
     std::printf("  run without the edges\n");
     Bench reference("latency reference");
     std::vector<LatencyTrace> without(plan.size());
-    latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); });
+    {
+        HostAttachment attachment(reference);
+        attachment.host.connect(false);
+        latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); });
+    }
     bench.absorb(reference);
 
     std::printf("  run with the edges\n");
@@ -546,46 +620,39 @@ void scenario_errors(Bench& bench) {
     bench.write(reg::kIdentity, 0x12345678, Apply::kNever);
     bench.check(bench.read(reg::kIdentity) == reg::kIdentityValue, "write to a read-only register is ignored");
 
-    // A shadow write right after a swap request is refused at once and flagged in status bit 6
+    // A shadow write right behind a swap request is answered BUSY by the host port and never reaches the bus
     bench.load_image(plant);
     wait_offset(bench, 3);
-    bench.write(reg::kCommand, reg::kCommandSwap);
-    auto refused = bench.post(true, reg::kEngineBank + 0x4000 + 0x7f, 0x20, Apply::kNextStep, 20);
-    bench.run_until([&] { return refused->done; }, 2 * kUs, "refused shadow write");
-    bench.check(refused->acked, refused->acked ? "shadow write right after a swap request acked in " +
-                                                     std::to_string((refused->acked_fs - refused->issued_fs) / kNs) + " ns"
-                                               : "shadow write right after a swap request not acked");
-    bench.run_substeps(2);
+    auto swap = bench.post(true, reg::kCommand, reg::kCommandSwap, Apply::kNextStep, 0);
+    auto refused = bench.post(true, reg::kEngineBank + 0x4000 + 0x7f, 0x20, Apply::kNextStep, 0);
+    bench.port->settle();
+    bench.check(swap->acked && !refused->done && refused->answer == hosttb::kBusy,
+                std::string("shadow write one datagram behind a swap request answered ") +
+                    (refused->answer >= 0 ? hosttb::status_name(refused->answer) : "nothing") +
+                    (refused->done ? ", and it reached the register bus" : ", and it never reached the register bus"));
     const uint32_t flagged = bench.read(reg::kStatus);
-    bench.check((flagged & reg::kStatusRefused) && (flagged & reg::kStatusSwapPending) &&
-                    (bench.model.read(reg::kStatus) & reg::kStatusRefused),
-                "status " + hex(flagged) + " shows the refusal and the pending swap, as the model does");
+    bench.check((flagged & reg::kStatusSwapPending) && !(flagged & reg::kStatusRefused) &&
+                    !(bench.model.read(reg::kStatus) & reg::kStatusRefused),
+                "status " + hex(flagged) + " shows the pending swap and no refused write, as the model does");
 
-    // Once the status shows the swap pending, a shadow write is refused the same way
-    std::printf("  shadow write after swap pending is visible\n");
-    bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
-    bench.write(reg::kCommand, reg::kCommandRefusedClear);
-    bench.load_image(plant);
-    wait_offset(bench, 3);
-    bench.write(reg::kCommand, reg::kCommandSwap);
-    bench.run_until([&] { return bench.top()->probe_swap_pending; }, 1 * kUs, "swap pending");
+    // A block write to the shadow bank while the swap waits is answered BUSY, sent again and taken after the commit
+    std::printf("  shadow bank load during a pending swap\n");
     const uint32_t before = bench.read(reg::kLastSwap);
-    auto late = bench.post(true, reg::kEngineBank + 0x4000 + 0x7e, 0x21, Apply::kNextStep, 20);
-    bench.run_until([&] { return late->done; }, 2 * kUs, "refused shadow write");
-    const uint32_t unchanged = bench.read(reg::kLastSwap);
-    bench.run_substeps(2);
-    bench.check(late->acked && unchanged == before && (bench.read(reg::kStatus) & reg::kStatusRefused),
-                "shadow write while the swap was pending acked before the commit and refused");
-    bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
+    const uint64_t busy_before = host_client(bench).busy_answers;
+    bench.load_image(plant);
+    const uint32_t after = bench.read(reg::kLastSwap);
+    bench.check(host_client(bench).busy_answers > busy_before && after != before && after == bench.model.read(reg::kLastSwap) &&
+                    !bench.top()->probe_swap_pending,
+                std::to_string(host_client(bench).busy_answers - busy_before) + " BUSY answers while the swap was pending, "
+                    "the load taken after the commit at step " + std::to_string(after));
     bench.write(reg::kCommand, reg::kCommandRefusedClear);
     bench.run_substeps(2);
     bench.check((bench.read(reg::kStatus) & reg::kStatusRefused) == 0 &&
                     (bench.model.read(reg::kStatus) & reg::kStatusRefused) == 0,
-                "command bit 3 clears status bit 6 in the design and the model");
+                "status bit 6 stays clear in the design and the model");
 
     // Take away the map entry of the all-conducting mask in the shadow bank, swap it in
     std::printf("  invalid topology map entry\n");
-    bench.load_image(plant);
     bench.write(reg::kEngineBank + 0x4000 + 0, 0x00, Apply::kNextStep);
     wait_offset(bench, 3);
     bench.write(reg::kCommand, reg::kCommandSwap);
@@ -602,10 +669,191 @@ void scenario_errors(Bench& bench) {
     summary(bench);
 }
 
+// Writes that the register block must not hold, through the host port: a shadow write while a swap
+// waits on a stopped plant, shadow writes timed around the commit, and safe values right after a
+// mem_clk reset and after PLL B was lost
+void scenario_held_writes(Bench& bench) {
+    constexpr uint32_t kShadowWord = reg::kEngineBank + 0x4000 + 0x7d;
+    const int64_t cycle = bench.solve_cycle_fs();
+
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0}), 0x4000);
+    auto plant = image("inverter_rl");
+    bench.start_plant(plant);
+    bench.schedule_gates(stimulus("inverter_rl").gates, bench.now());
+    bench.run_substeps(20);
+
+    // A swap on a stopped plant waits for the restart, and the host port answers a shadow write BUSY at once
+    std::printf("  shadow write while a swap waits on a stopped plant\n");
+    bench.load_image(plant);
+    bench.write(reg::kControl, 0, Apply::kPlanned);
+    bench.run_substeps(4);
+    bench.write(reg::kCommand, reg::kCommandSwap);
+    bench.run_substeps(60);
+    const int64_t sent_fs = bench.now();
+    auto stuck = bench.post(true, kShadowWord, 0x20, Apply::kNextStep, 0);
+    bench.port->settle();
+    const uint32_t waiting = bench.read(reg::kStatus);
+    bench.check(!stuck->done && stuck->answer == hosttb::kBusy && (waiting & reg::kStatusSwapPending) &&
+                    !(waiting & reg::kStatusRefused),
+                "shadow write during a swap on a stopped plant answered " +
+                    std::string(stuck->answer >= 0 ? hosttb::status_name(stuck->answer) : "nothing") + " within " +
+                    std::to_string((bench.now() - sent_fs) / kNs) + " ns, " +
+                    (stuck->done ? "and it reached the register bus" : "without reaching the register bus") +
+                    " (status " + hex(waiting) + ")");
+    bench.resume_at_restart = true;
+    bench.model_checks = false;
+    bench.write(reg::kControl, 1);
+    bench.write(reg::kCommand, reg::kCommandRestart, Apply::kAtRestart);
+    // The slow unit's restart load takes about 13 sub-steps before the restart step
+    bench.run_substeps(20);
+    const uint32_t restarted = bench.read(reg::kStatus);
+    bench.check((restarted & reg::kStatusSwapPending) == 0 && (restarted & reg::kStatusRefused) == 0 &&
+                    (bench.model.read(reg::kStatus) & reg::kStatusRefused) == 0,
+                "the restart committed the swap, and bit 6 is clear in the design and the model (status " +
+                    hex(restarted) + ")");
+    bench.write(kShadowWord, 0x20);
+    bench.run_substeps(2);
+    bench.check((bench.read(reg::kStatus) & reg::kStatusRefused) == 0 &&
+                    (bench.model.read(reg::kStatus) & reg::kStatusRefused) == 0,
+                "after the commit the same write is taken");
+
+    // Shadow writes timed for acks 3 cycles apart from 5 cycles before to 31 cycles after the first cycle
+    // of the commit step. The host port judges a request before it reaches the bus, so one timed for the
+    // first cycles after the commit is still answered BUSY, and no shadow write may reach the bus before it.
+    std::printf("  shadow writes timed around the commit\n");
+    int busy = 0, taken = 0, early = 0;
+    int earliest_taken = 99;
+    const int ahead = int(bench.port->latency(true) / (200 * kNs)) + 2;
+    for (int offset = -5; offset <= 31; offset += 3) {
+        wait_offset(bench, 3);
+        bench.write(reg::kCommand, reg::kCommandSwap);
+        const uint32_t commit = (bench.top()->probe_step_index / 50 + 1) * 50;
+        bench.run_until([&] {
+            return bench.top()->probe_tick && bench.top()->probe_step_valid && bench.top()->probe_step_index == commit - ahead;
+        }, 15 * kUs, "step " + std::to_string(commit - ahead));
+        const int64_t target = bench.phase_time(0, ahead) + offset * cycle;
+        int64_t tick_fs = -1;
+        bench.edge_hook = [&](Clock clock, int direction) {
+            if (clock == kSolve && direction > 0 && tick_fs < 0 && bench.top()->probe_tick &&
+                bench.top()->probe_step_index == commit)
+                tick_fs = bench.now();
+        };
+        auto access = bench.port->post(true, kShadowWord, 0x20, Apply::kNextStep, target);
+        bench.port->settle();
+        bench.edge_hook = nullptr;
+        bench.run_substeps(2);
+        const bool refused = bench.read(reg::kStatus) & reg::kStatusRefused;
+        const bool model_refused = bench.model.read(reg::kStatus) & reg::kStatusRefused;
+        const int acked = access->done ? int(std::llround(double(access->acked_fs - tick_fs) / double(cycle))) : 99;
+        if (access->done) {
+            taken++;
+            earliest_taken = std::min(earliest_taken, acked);
+            early += acked < 0;
+        } else if (access->answer == hosttb::kBusy) {
+            busy++;
+        }
+        bench.check(tick_fs > 0 && !refused && !model_refused && (access->done || access->answer == hosttb::kBusy) &&
+                        (!access->done || acked >= 0),
+                    "shadow write timed " + std::to_string(offset) + " cycles from the commit step: " +
+                        (access->done ? "taken, acked " + std::to_string(acked) + " cycles from it"
+                                      : std::string("answered ") +
+                                            (access->answer >= 0 ? hosttb::status_name(access->answer) : "nothing")) +
+                        ", bit 6 " + (refused ? "set" : "clear") + " in the design and " + (model_refused ? "set" : "clear") +
+                        " in the model");
+    }
+    bench.check(busy > 0 && taken > 0 && early == 0,
+                std::to_string(busy) + " writes answered BUSY and " + std::to_string(taken) +
+                    " taken, the earliest " + std::to_string(earliest_taken) + " cycles after the commit step began");
+    compare_states(bench, {0});
+
+    // Safe values one datagram behind a mem_clk reset request
+    std::printf("  safe-value writes right after a mem_clk reset\n");
+    bench.expect_safe_state(true);
+    bench.model_checks = false;
+    int64_t rise_fs = -1, release_fs = -1;
+    bench.edge_hook = [&](Clock clock, int direction) {
+        if (clock != kSolve || direction < 0)
+            return;
+        if (rise_fs < 0 && bench.top()->probe_mem_rst)
+            rise_fs = bench.now();
+        if (rise_fs >= 0 && release_fs < 0 && !bench.top()->probe_mem_rst)
+            release_fs = bench.now();
+    };
+    std::vector<uint32_t> values;
+    for (int round = 0; round < 8; round++)
+        values.push_back(uint32_t(0x9000 + 0x0123 * round));
+    for (size_t index = 0; index < values.size(); index++)
+        bench.note_safe_value(int(index) + 1, uint16_t(values[index]), INT64_MAX);
+    bench.safe_values_written_fs = INT64_MAX / 2;
+    auto reset = bench.port->post(true, 0x00009, 1u << 2, Apply::kNever, 0);
+    auto safe = bench.port->post_words(0x200 + 1, values, Apply::kNever, 0);
+    bench.port->settle();
+    bench.edge_hook = nullptr;
+    int slow_acks = 0, in_reset = 0;
+    int64_t last_ack = 0;
+    for (const auto& transfer : bench.transfers)
+        if (transfer.write && transfer.address > 0x200 && transfer.address <= 0x208 && transfer.ack_fs >= reset->acked_fs) {
+            slow_acks += transfer.ack_fs - transfer.request_fs > 6 * cycle;
+            in_reset += transfer.ack_fs >= rise_fs && transfer.ack_fs < release_fs;
+            last_ack = std::max(last_ack, transfer.ack_fs);
+        }
+    const bool all_acked = std::all_of(safe.begin(), safe.end(), [](const auto& access) { return access->done; });
+    for (size_t index = 0; index < values.size(); index++)
+        bench.safe_due_fs[index + 1] = last_ack + 2200 * kNs;
+    bench.safe_values_written_fs = last_ack;
+    bench.check(all_acked && slow_acks == 0 && rise_fs > 0 && release_fs > rise_fs,
+                std::to_string(values.size()) + " safe-value writes from " +
+                    std::to_string((safe.front()->acked_fs - reset->acked_fs) / kNs) +
+                    " ns after the reset request, " + std::to_string(slow_acks) + " without an ack within 6 cycles, " +
+                    std::to_string(in_reset) + " in the reset (" + std::to_string((rise_fs - reset->acked_fs) / kNs) +
+                    " to " + std::to_string((release_fs - reset->acked_fs) / kNs) + " ns after the request)");
+    bench.run_until([&] { return bench.now() >= last_ack + 2200 * kNs; }, 10 * kUs, "2.2 us after the last safe value");
+    bench.first_safe_frame_fs = -1;
+    bench.run_for(3 * kUs);
+    int read_back = 0;
+    for (size_t index = 0; index < values.size(); index++)
+        read_back += bench.read(0x200 + 1 + uint32_t(index)) == values[index];
+    bench.check(bench.first_safe_frame_fs > last_ack && read_back == int(values.size()),
+                "safe frames 2.2 us after the last ack carry the new values, and " + std::to_string(read_back) + " of " +
+                    std::to_string(values.size()) + " read back");
+
+    // With PLL B lost the MAC holds the PHY in reset, so a request waits in the PHY until the lock
+    std::printf("  host request while PLL B is lost\n");
+    bench.set_lock(false, false);
+    bench.run_until([&] { return bench.top()->probe_mem_rst; }, 5 * kUs, "mem_clk reset from PLL B");
+    bench.run_for(2 * kUs);
+    bench.note_safe_value(7, 0x5a5a, INT64_MAX);
+    bench.safe_values_written_fs = INT64_MAX / 2;
+    auto lost = bench.port->post(true, 0x200 + 7, 0x5a5a, Apply::kNever, 0);
+    bench.run_for(10 * kUs);
+    const bool executed = lost->done;
+    bench.set_lock(false, true);
+    const int64_t lock_fs = bench.now();
+    bench.run_until([&] { return !bench.top()->probe_mem_rst; }, 10 * kUs, "mem_clk release after PLL B lock");
+    bench.port->settle();
+    bench.safe_due_fs[7] = lost->acked_fs + 2200 * kNs;
+    bench.safe_values_written_fs = lost->acked_fs;
+    const uint32_t seven = bench.read(0x200 + 7);
+    bench.check(!executed && lost->done && seven == 0x5a5a,
+                std::string("a safe-value write sent while PLL B was lost ") +
+                    (executed ? "reached the register bus during the loss"
+                              : "reached the register bus " + std::to_string(double(lost->acked_fs - lock_fs) / kUs) +
+                                    " us after the lock") +
+                    " (channel 7 reads " + hex(seven) + ")");
+    bench.write(reg::kCommand, reg::kCommandFaultClear, Apply::kNever);
+    bench.run_for(2200 * kNs);
+    bench.first_safe_frame_fs = -1;
+    bench.run_for(5 * kUs);
+    bench.check(bench.first_safe_frame_fs > 0, "safe frames again after PLL B locked, with channel 7 at 0x5a5a");
+    summary(bench);
+}
+
+#ifdef TB_DIRECT_REGISTERS
 // Writes that the design used to hold without an ack: a shadow write while a swap waits on a
 // stopped plant, shadow writes acked around the commit, and safe values during a mem_clk reset
 // and while PLL B is lost
-void scenario_held_writes(Bench& bench) {
+void scenario_direct_held_writes(Bench& bench) {
     constexpr uint32_t kShadowWord = reg::kEngineBank + 0x4000 + 0x7d;
     const int64_t cycle = 200 * kNs / 18;
 
@@ -748,10 +996,129 @@ void scenario_held_writes(Bench& bench) {
     summary(bench);
 }
 
+#endif
+
+// Reset each domain alone while host traffic runs, then clear the fault one datagram behind a second
+// reset request and bring the plant back
+void scenario_resets(Bench& bench) {
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0}), 0x4000);
+    auto plant = image("inverter_rl");
+    bench.start_plant(plant);
+    bench.run_substeps(20);
+
+    for (int domain : {0, 2, 1}) {
+        const char* name = domain == 0 ? "gate_clk" : domain == 1 ? "solve_clk" : "mem_clk";
+        std::printf("  reset of %s alone during traffic\n", name);
+        bench.expect_safe_state(true);
+        bench.model_checks = false;
+
+        // Keep reads of the identity register and safe-value writes going through the reset
+        int good = 0, bad = 0;
+        const auto pulses_before = bench.reset_pulses;
+        bench.first_trip_fs = -1;
+        bench.first_safe_frame_fs = -1;
+        const int failures_before = bench.failed();
+        auto request = bench.port->post(true, 0x00009, 1u << domain, Apply::kNever, 0);
+        bench.run_until([&] { return request->done; }, 20 * kUs, std::string(name) + " reset request");
+        const int64_t reset_fs = request->acked_fs;
+        for (int round = 0; bench.now() < reset_fs + 12 * kUs; round++) {
+            const uint32_t identity = bench.read(reg::kIdentity);
+            bench.write(0x200 + uint32_t(round % 32), bench.safe_table.safe_value(round % 32), Apply::kNever);
+            identity == reg::kIdentityValue ? good++ : bad++;
+        }
+        const double trip = bench.first_trip_fs < 0 ? -1 : double(bench.first_trip_fs - reset_fs) / kNs;
+        bench.check(trip > 0 && trip <= 10000, std::string(name) + " reset: trip asserted " + std::to_string(trip) +
+                                                   " ns after the reset request, limit 10000 ns");
+        if (domain != 1)
+            bench.check((bench.read(reg::kStatus) & 1) == 0, std::string(name) + " reset halted the plant");
+
+        std::string others;
+        for (int other = 0; other < 3; other++)
+            others += " " + std::to_string(bench.reset_pulses[other] - pulses_before[other]);
+        bench.check(bench.reset_pulses[domain] - pulses_before[domain] == 1 &&
+                        bench.reset_pulses[0] + bench.reset_pulses[1] + bench.reset_pulses[2] ==
+                            pulses_before[0] + pulses_before[1] + pulses_before[2] + 1,
+                    std::string(name) + " reset alone (gate_clk, solve_clk and mem_clk resets:" + others + ")");
+        bench.check(bad == 0 && good > 0 && bench.failed() == failures_before,
+                    std::string(name) + " reset: " + std::to_string(good) + " host reads good, " + std::to_string(bad) +
+                        " wrong, every safe-value write answered" + (domain == 1 ? " after the session was opened again" : ""));
+
+        // A fault clear one datagram behind a second reset request removes the fault
+        int64_t rise_fs = -1, release_fs = -1;
+        auto in_reset = [&] {
+            return domain == 0 ? bench.top()->probe_gate_rst : domain == 1 ? bench.top()->probe_solve_rst : bench.top()->probe_mem_rst;
+        };
+        bench.edge_hook = [&](Clock clock, int direction) {
+            if (clock != kSolve || direction < 0)
+                return;
+            if (rise_fs < 0 && in_reset())
+                rise_fs = bench.now();
+            if (rise_fs >= 0 && release_fs < 0 && !in_reset())
+                release_fs = bench.now();
+        };
+        if (domain == 2)
+            bench.set_drift(kSup, 1e6 / 0.85 - 1e6);
+        auto second = bench.port->post(true, 0x00009, 1u << domain, Apply::kNever, 0);
+        auto clear = bench.port->post(true, reg::kCommand, reg::kCommandFaultClear, Apply::kNever, 0);
+        bench.run_until([&] { return clear->done || bench.now() > second->issued_fs + 50 * kUs; }, 60 * kUs, "fault clear");
+        bench.port->settle();
+        bench.edge_hook = nullptr;
+        bench.set_drift(kSup, 0);
+        bench.run_for(1 * kUs);
+        const uint32_t left = bench.read(reg::kFaults);
+        if (domain == 1) {
+            // The clear was sent in the old session, which the reset ended, so it must not have run
+            bench.check(!clear->done && left == kDomainResetFault,
+                        "a fault clear one datagram behind the solve_clk reset request was " +
+                            std::string(clear->done ? "executed" : "not executed") + " (faults " + hex(left) + ")");
+            bench.write(reg::kCommand, reg::kCommandFaultClear, Apply::kNever);
+            bench.run_for(1 * kUs);
+            const uint32_t cleared = bench.read(reg::kFaults);
+            bench.check(cleared == 0, "a fault clear in the new session leaves no fault (faults " + hex(cleared) + ")");
+            bench.model = dovetail::Model();
+            bench.configure_outputs(state_sources({0}), 0x4000);
+        } else {
+            bench.check(clear->done && rise_fs > 0 && release_fs > rise_fs && clear->acked_fs > release_fs && left == 0,
+                        std::string("fault clear acked ") + std::to_string((clear->acked_fs - second->acked_fs) / kNs) +
+                            " ns after the " + name + " reset request and " +
+                            std::to_string((clear->acked_fs - release_fs) / kNs) + " ns after the release" +
+                            (domain == 2 ? " with sup_clk 15% slow" : "") + " leaves no fault (faults " + hex(left) + ")");
+        }
+
+        // Drop what is left of the previous stimulus, so that the pins are idle for the alignment burst
+        bench.clear_gate_events();
+        for (int pin = 0; pin < 52; pin++)
+            bench.set_pin(pin, 0);
+        bench.run_substeps(2);
+
+        // Bring the plant back; the safe state may end only with the fault clear and restart
+        bench.calibrate();
+        if (domain == 1)
+            bench.start_plant(plant);
+        else {
+            // The design may take a step after the reset that the model never takes, so compare again from the restart step
+            bench.resume_at_restart = true;
+            bench.expect_safe_state(false);
+            bench.write(reg::kCommand, reg::kCommandFaultClear);
+            bench.write(reg::kCommand, reg::kCommandRestart, Apply::kAtRestart);
+        }
+        const uint64_t steps_before = bench.steps_compared;
+        const uint64_t words_before = bench.words_checked;
+        bench.schedule_gates(stimulus("inverter_rl").gates, bench.now() + 10 * kNs);
+        bench.run_substeps(75);
+        const uint64_t steps = bench.steps_compared - steps_before;
+        const uint64_t words = bench.words_checked - words_before;
+        bench.check(steps >= 50 && words >= 700, std::string("after the ") + name + " reset the model compared " +
+                                                      std::to_string(steps) + " steps and " + std::to_string(words) + " words");
+    }
+    summary(bench);
+}
+
+#ifdef TB_DIRECT_REGISTERS
 // Reset each domain alone while register traffic runs, and issue a request in
 // the first cycle after the reset ends
-void scenario_resets(Bench& bench) {
-    constexpr uint32_t kDomainResetFault = 1u << 17;
+void scenario_direct_resets(Bench& bench) {
 
     bench.calibrate();
     bench.configure_outputs(state_sources({0}), 0x4000);
@@ -895,6 +1262,8 @@ void scenario_resets(Bench& bench) {
     summary(bench);
 }
 
+#endif
+
 // Restart, then request a swap after a range of delays: during the drain, between the drain and the
 // restart step, and after the restart step. The two banks start from different initial states.
 void scenario_restart_swap(Bench& bench) {
@@ -904,42 +1273,58 @@ void scenario_restart_swap(Bench& bench) {
     bench.load_image(image("coupled"));
     bench.run_substeps(20);
 
+    // Note the first restart step after each restart request
+    int64_t restart_step_fs = -1;
+    bench.edge_hook = [&](Clock clock, int direction) {
+        if (clock == kSolve && direction > 0 && restart_step_fs < 0 && bench.top()->probe_tick &&
+            bench.top()->probe_step_valid && bench.top()->probe_step_restart)
+            restart_step_fs = bench.now();
+    };
+
     // Find where the restart step falls, since the slow unit's load sets it
-    bench.restart_plant();
-    const int64_t probe_fs = bench.now();
-    bench.run_until([&] { return bench.top()->probe_tick && bench.top()->probe_step_valid &&
-                                 bench.top()->probe_step_restart; }, 10 * kUs, "restart step");
-    const int restart_ns = int((bench.now() - probe_fs) / kNs);
+    auto probe = bench.post(true, reg::kCommand, reg::kCommandRestart, Apply::kAtRestart, 0);
+    bench.run_until([&] { return probe->done; }, 20 * kUs, "restart request");
+    restart_step_fs = -1;
+    bench.run_until([&] { return restart_step_fs >= 0; }, 10 * kUs, "restart step");
+    const int restart_ns = int((restart_step_fs - probe->acked_fs) / kNs);
     std::printf("  restart step %d ns after the restart request\n", restart_ns);
+    bench.port->settle();
     bench.run_substeps(20);
 
+    // The swap request follows the restart request on the wire, so the shortest delay is one datagram
+    const int64_t latency = bench.port->latency(true);
+    auto swap_after = [&](int64_t delay_fs, std::shared_ptr<Access>& restart) {
+        const int64_t restart_ack = bench.now() + latency + 2 * kUs;
+        restart = bench.port->post(true, reg::kCommand, reg::kCommandRestart, Apply::kAtRestart, restart_ack);
+        restart_step_fs = -1;
+        return bench.port->post(true, reg::kCommand, reg::kCommandSwap, Apply::kNextStep, delay_fs ? restart_ack + delay_fs : 0);
+    };
+
     // Step by 200 ns, and by one solve_clk cycle around the restart step
-    std::vector<int> delays;
-    for (int delay = 0; delay <= restart_ns + 600; delay += 200)
+    std::vector<int> delays = {0};
+    for (int delay = 1000; delay <= restart_ns + 600; delay += 200)
         delays.push_back(delay);
     for (int delay = restart_ns - 50; delay <= restart_ns + 150; delay += 11)
         delays.push_back(delay);
+    int shortest = -1;
     for (int delay : delays) {
         const uint64_t steps_before = bench.steps_compared;
         const uint64_t states_before = bench.states_compared;
-        bench.restart_plant();
-        const int64_t restart_fs = bench.now();
-        int64_t restart_step_fs = -1;
-        auto watch = [&] {
-            if (restart_step_fs < 0 && bench.top()->probe_tick && bench.top()->probe_step_valid &&
-                bench.top()->probe_step_restart)
-                restart_step_fs = bench.now();
-            return false;
-        };
-        bench.run_until([&] { watch(); return bench.now() >= restart_fs + delay * kNs; }, 10 * kUs, "swap time");
-        auto swap = bench.post(true, reg::kCommand, reg::kCommandSwap, Apply::kNextStep, 400);
-        bench.run_until([&] { watch(); return swap->done; }, 10 * kUs, "swap request ack");
+        std::shared_ptr<Access> restart;
+        auto swap = swap_after(int64_t(delay) * kNs, restart);
+        bench.run_until([&] { return swap->done && restart->done; }, 20 * kUs, "restart and swap requests");
         const int64_t swap_fs = swap->acked_fs;
+        const int64_t restart_fs = restart->acked_fs;
+        if (delay == 0) {
+            shortest = int((swap_fs - restart_fs) / kNs);
+            std::printf("  shortest delay from restart to swap request over the pins: %d ns\n", shortest);
+        }
 
         // A swap before the restart step joins it, a later one commits at step 50
-        bench.run_until([&] { watch(); return bench.now() >= swap_fs + 400 * kNs; }, 1 * kUs, "swap request");
-        bench.run_until([&] { watch(); return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
+        bench.run_until([&] { return bench.now() >= swap_fs + 400 * kNs; }, 1 * kUs, "swap request");
+        bench.run_until([&] { return !bench.top()->probe_swap_pending; }, 30 * kUs, "swap commit");
         bench.run_substeps(30);
+        bench.port->settle();
         const bool joined = restart_step_fs < 0 || restart_step_fs > swap_fs;
         const uint32_t index = bench.read(reg::kLastSwap);
         const uint32_t model_index = bench.model.read(reg::kLastSwap);
@@ -950,6 +1335,7 @@ void scenario_restart_swap(Bench& bench) {
                         std::to_string(index) + ", model " + std::to_string(model_index) + ", " +
                         std::to_string(bench.steps_compared - steps_before) + " steps compared");
     }
+    bench.edge_hook = nullptr;
     compare_states(bench, {0, 1});
     summary(bench);
 }
@@ -1006,10 +1392,10 @@ void scenario_deglitch(Bench& bench) {
     // Write each setting at another phase of the sub-step
     for (size_t index = 0; index < settings.size(); index++) {
         bench.run_substeps(9);
-        bench.run_for(int64_t(index % 12) * 17 * kNs);
         const uint64_t before = bench.records_checked;
         const int old_length = std::max(1, index ? settings[index - 1] : 4);
-        const int64_t boundary = bench.record_start_fs(uint64_t(bench.change_deglitch(settings[index])));
+        const int phase = int(index % 12) * 3 / 2;
+        const int64_t boundary = bench.record_start_fs(uint64_t(bench.change_deglitch(settings[index], phase)));
 
         // Complete a run of the old D at the last sample before the change on pin 44, and one sample earlier on pin 46
         for (const auto& [pin, first] : {std::pair<int, int>{44, old_length}, {46, old_length + 1}}) {
@@ -1017,7 +1403,7 @@ void scenario_deglitch(Bench& bench) {
             bench.schedule_gates({{rise, pin, 1}, {rise + 40 * sample_fs, pin, 0}}, 0);
         }
         bench.run_substeps(1);
-        std::printf("  D = %d written, %llu records compared so far\n", settings[index],
+        std::printf("  D = %d written for phase %d, %llu records compared so far\n", settings[index], phase,
                     (unsigned long long)before);
     }
     bench.run_substeps(10);
@@ -1071,8 +1457,12 @@ void scenario_export_latency(Bench& bench) {
     std::printf("  run without the edges\n");
     Bench reference("export latency reference");
     std::vector<LatencyTrace> without(plan.size());
-    latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); },
-                   sources);
+    {
+        HostAttachment attachment(reference);
+        attachment.host.connect(false);
+        latency_script(reference, false, plan, [&](size_t index, LatencyTrace& trace) { without[index] = std::move(trace); },
+                       sources);
+    }
     bench.absorb(reference);
 
     std::printf("  run with the edges\n");
@@ -1186,7 +1576,26 @@ int main(int argc, char** argv) {
     hosttb::HostOptions host_options;
     host_options.plants = options.plants;
     host_options.full = options.full;
-    std::vector<std::pair<std::string, std::function<void(Bench&)>>> all = scenarios;
+    std::vector<std::pair<std::string, std::function<void(Bench&)>>> all;
+#ifdef TB_DIRECT_REGISTERS
+    // Checks of the register block that need the timing of a single bus cycle, on the testbench port
+    const std::vector<std::pair<std::string, std::function<void(Bench&)>>> direct_scenarios = {
+        {"direct_held_writes", scenario_direct_held_writes},
+        {"direct_resets", scenario_direct_resets},
+    };
+    for (const auto& [name, body] : direct_scenarios)
+        all.push_back({name, [body = body](Bench& bench) {
+            DirectPort direct(bench);
+            body(bench);
+        }});
+#else
+    for (const auto& [name, body] : scenarios)
+        all.push_back({name, [body = body](Bench& bench) {
+            HostAttachment attachment(bench);
+            attachment.host.connect(false);
+            body(bench);
+            bench.port->settle();
+        }});
     for (const auto& host_scenario : hosttb::host_scenarios(host_options)) {
         if (host_scenario.full_only && !options.full)
             continue;
@@ -1197,42 +1606,14 @@ int main(int argc, char** argv) {
 #endif
         auto body = host_scenario.body;
         all.push_back({host_scenario.name, [body](Bench& bench) {
-            hosttb::HostBench host(bench);
-            bench.phy_next_fs = [&] { return host.next_event_fs(); };
-            bench.phy_drive = [&](int64_t now, Vtb_harness& top) {
-                host.before_eval(now);
-                top.rgmii_rxc = host.phy.rxc();
-                top.rgmii_rxd = host.phy.rxd();
-                top.rgmii_rx_ctl = host.phy.rx_ctl();
-            };
-            bench.phy_sample = [&](int64_t now, const Vtb_harness& top) {
-                host.after_eval(now, top.rgmii_txc, top.rgmii_txd, top.rgmii_tx_ctl, top.phy_reset_n);
-            };
-            bench.step_hook = [&](uint64_t sequence, const dovetail::StepResult& result) { host.on_step(sequence, result); };
-            host.model_write = [&](uint32_t address, uint32_t data, Apply apply) { bench.model_write(address, data, apply); };
-            host.solve_reset = [&] { return bool(bench.top()->probe_solve_rst); };
-            host.tick_step = [&] {
-                return bench.top()->probe_tick && bench.top()->probe_step_valid ? int64_t(bench.top()->probe_step_index) : -1;
-            };
-            host.tripped = [&] { return bench.top()->trip_n != 3; };
-#ifdef TB_SCOPE_ADDR_BITS
-            host.memory_words = 1u << TB_SCOPE_ADDR_BITS;
-#endif
-            host.alive = [&] { return bool(bench.top()->probe_host_alive); };
-            host.timed_out = [&] { return bool(bench.top()->probe_host_timeout); };
-            host.flip_sdram_bits = [&](unsigned bank, unsigned row, unsigned column, uint64_t mask) {
-                bench.sdram.flip_bits(bank, row, column, mask);
-            };
-            body(bench, host);
+            HostAttachment attachment(bench);
+            body(bench, attachment.host);
             bench.check(bench.sdram_clean(), "SDRAM model saw no timing or command fault (" +
                                                  std::to_string(bench.sdram.error_count()) + " found)");
-            bench.phy_next_fs = nullptr;
-            bench.phy_drive = nullptr;
-            bench.phy_sample = nullptr;
-            bench.step_hook = nullptr;
-            bench.edge_hook = nullptr;
         }});
     }
+
+#endif
 
     // Each known failure names a scenario and a piece of the text of its first failure
     std::map<std::string, std::string> known;
