@@ -143,12 +143,6 @@ module slow_solver #(
         always_ff @(posedge clk) gi_data[lane] <= memory[gi_addr[lane]];
     end
 
-    // Row shifts
-    logic [4:0] gsh_memory [128];
-
-    always_ff @(posedge clk)
-        if (gsh_write) gsh_memory[{shadow, local_addr[5:0]}] <= applied_data[4:0];
-
     // Branch words 0 and 2 in one memory, 1 and 3 in the other: {bank, word[1], branch}
     logic [31:0] branch_even [512];
     logic [31:0] branch_odd [512];
@@ -172,25 +166,31 @@ module slow_solver #(
 
     // Port words: {bank, port}
     logic [15:0] port_word [32];
-    logic [17:0] port_ci [32];
-    logic [17:0] port_cv [32];
+    (* ram_style = "block" *) logic [35:0] port_coefficient [32];
 
     always_ff @(posedge clk) begin
         if (port_write && local_addr[1:0] == 2'd0) port_word[{shadow, local_addr[5:2]}] <= {applied_data[28:24], applied_data[19:16], applied_data[13:8], applied_data[0]};
-        if (port_write && local_addr[1:0] == 2'd1) port_ci[{shadow, local_addr[5:2]}]   <= applied_data[17:0];
-        if (port_write && local_addr[1:0] == 2'd2) port_cv[{shadow, local_addr[5:2]}]   <= applied_data[17:0];
     end
 
-    // Initial values: V0 at {00, bank, node}, Z0 at {1, bank, branch}
+    // Write ci and cv as two halves of one word, on the byte enables of the block RAM
+    always_ff @(posedge clk) begin
+        if (port_write && local_addr[1:0] == 2'd1) port_coefficient[{shadow, local_addr[5:2]}][17:0]  <= applied_data[17:0];
+        if (port_write && local_addr[1:0] == 2'd2) port_coefficient[{shadow, local_addr[5:2]}][35:18] <= applied_data[17:0];
+    end
+
+    // Initial values and row shifts: V0 at {00, bank, node}, gsh at {01, bank, node}, Z0 at {1, bank, branch}
     logic [31:0] initial_memory [512];
-    logic [8:0]  initial_addr;
+    logic [8:0]  initial_addr, initial_write_addr;
     logic [31:0] initial_data;
 
+    always_comb begin
+        if (gsh_write)                       initial_write_addr = {2'b01, shadow, local_addr[5:0]};
+        else if (local_addr[15:8] == 8'h14) initial_write_addr = {2'b00, shadow, local_addr[5:0]};
+        else                                 initial_write_addr = {1'b1, shadow, local_addr[6:0]};
+    end
+
     always_ff @(posedge clk) begin
-        if (table_write) begin
-            if (local_addr[15:8] == 8'h14) initial_memory[{2'b00, shadow, local_addr[5:0]}] <= applied_data;
-            else                           initial_memory[{1'b1, shadow, local_addr[6:0]}]  <= applied_data;
-        end
+        if (table_write || gsh_write) initial_memory[initial_write_addr] <= applied_data;
         initial_data <= initial_memory[initial_addr];
     end
 
@@ -205,14 +205,12 @@ module slow_solver #(
 
     // ------------------------------------------------------------------ run-time state
 
-    // Node voltages V(m) in one DP16KD, and a distributed copy for the second terminal of a
-    // branch, because a second read port would duplicate the DP16KD
+    // Node voltages V(m), and a copy for the second terminal of a branch. The copy is read only
+    // in the branch update, when nothing writes V, so it needs no collision logic.
     logic [31:0] voltage [128];
-    (* ram_style = "distributed" *) logic [31:0] voltage_copy [64];
+    (* ram_style = "block", no_rw_check *) logic [31:0] voltage_copy [128];
     logic        voltage_write;
-    logic [6:0]  voltage_addr_a;
-    logic [5:0]  voltage_addr_b;
-    logic        voltage_b_ground;
+    logic [6:0]  voltage_addr_a, voltage_addr_b;
     logic [31:0] voltage_wdata, voltage_a, voltage_b;
 
     always_ff @(posedge clk) begin
@@ -220,10 +218,10 @@ module slow_solver #(
         voltage_a <= voltage[voltage_addr_a];
     end
 
-    // A ground terminal reads the zero word at address 64 of the DP16KD, and zero from the copy
+    // A ground terminal reads the zero word at address 64
     always_ff @(posedge clk) begin
-        if (voltage_write && !voltage_addr_a[6]) voltage_copy[voltage_addr_a[5:0]] <= voltage_wdata;
-        voltage_b <= voltage_b_ground ? '0 : voltage_copy[voltage_addr_b];
+        if (voltage_write) voltage_copy[voltage_addr_a] <= voltage_wdata;
+        voltage_b <= voltage_copy[voltage_addr_b];
     end
 
     // Branch states Z_k
@@ -237,9 +235,11 @@ module slow_solver #(
         state_data <= branch_state[state_read_addr];
     end
 
-    // History sums W_r, reused for the injections into a_k during the branch update
-    logic signed [43:0] history [64];
-    logic signed [43:0] from_b [64];
+    // History sums W_r, reused for the injections into a_k during the branch update. No read
+    // whose word is used ever meets a write to the same address, so the block RAMs need no
+    // collision logic.
+    (* ram_style = "block", no_rw_check *) logic signed [43:0] history [64];
+    (* ram_style = "block", no_rw_check *) logic signed [43:0] from_b [64];
     logic signed [43:0] history_read, from_b_read;
 
     // Port selected by the charge pass and by the port rows
@@ -314,8 +314,7 @@ module slow_solver #(
         scanning     <= (stage == CACHE || stage == HISTORY) && count < 8'd16 && !rst && !engine_restart;
         scan_port    <= count[3:0];
         scan_word    <= port_word[{scan_bank, count[3:0]}];
-        scan_ci      <= port_ci[{scan_bank, count[3:0]}];
-        scan_cv      <= port_cv[{scan_bank, count[3:0]}];
+        {scan_cv, scan_ci} <= port_coefficient[{scan_bank, count[3:0]}];
         scan_current <= stage == CACHE;
     end
 
@@ -567,6 +566,8 @@ module slow_solver #(
     logic [3:0]              tag_d [1:7];
     logic signed [43:0]      base_d [1:7];
 
+    assign base_d[1] = history_read;
+
     always_ff @(posedge clk) begin
         operand_d  <= lane_operand;
         valid_d    <= lane_valid;
@@ -575,7 +576,6 @@ module slow_solver #(
         last_d     <= {last_d[6:1], issue_last};
         index_d[1] <= issue_index;
         tag_d[1]   <= issue_tag;
-        base_d[1]  <= issue_history ? 44'sd0 : history_read;
         for (int d = 2; d <= 7; d++) begin
             index_d[d] <= index_d[d-1];
             tag_d[d]   <= tag_d[d-1];
@@ -609,8 +609,8 @@ module slow_solver #(
     logic signed [31:0] final_value;
     logic [4:0]         row_shift;
 
-    // Read the row shift a cycle before the row sum is final
-    always_ff @(posedge clk) row_shift <= gsh_memory[{bank_solve, index_d[6]}];
+    // Read the row shift two cycles before the row sum is final, and register it off the block RAM
+    always_ff @(posedge clk) row_shift <= initial_data[4:0];
 
     always_ff @(posedge clk) begin
         final_valid    <= (rst || engine_restart) ? 3'd0 : {final_valid[8:7], row_done && !row_history};
@@ -771,8 +771,6 @@ module slow_solver #(
         add_b         <= inject_b && !rst && !engine_restart;
         add_node_a    <= node_a;
         add_node_b    <= node_b;
-        add_base_a    <= history_read;
-        add_base_b    <= from_b_read;
         add_injection <= injection;
         forward_a     <= add_a && add_node_a == node_a;
         forward_b     <= add_b && add_node_b == node_b;
@@ -780,8 +778,10 @@ module slow_solver #(
         wrote_sum_b   <= sum_b;
     end
 
-    assign sum_a = (forward_a ? wrote_sum_a : add_base_a) + 44'(add_injection);
-    assign sum_b = (forward_b ? wrote_sum_b : add_base_b) + 44'(add_injection);
+    assign add_base_a = history_read;
+    assign add_base_b = from_b_read;
+    assign sum_a      = (forward_a ? wrote_sum_a : add_base_a) + 44'(add_injection);
+    assign sum_b      = (forward_b ? wrote_sum_b : add_base_b) + 44'(add_injection);
 
     // ------------------------------------------------------------------ injection operands
 
@@ -796,14 +796,17 @@ module slow_solver #(
     assign operand_index = count[5:0];
 
     logic signed [43:0] into_a, out_of_b;
+
+    assign into_a   = history_read;
+    assign out_of_b = from_b_read;
     logic               operand_fetched;
     logic [2:0]         operand_fetched_lane;
+    logic [5:0]         operand_cleared;
 
     always_ff @(posedge clk) begin
-        into_a               <= history_read;
-        out_of_b             <= from_b_read;
         operand_fetched      <= operand_read && !rst && !engine_restart;
         operand_fetched_lane <= operand_index[2:0];
+        operand_cleared      <= operand_index;
         injection_total      <= sat32(48'(into_a) - 48'(out_of_b));
         operand_push         <= operand_fetched && !rst && !engine_restart;
         operand_lane         <= operand_fetched_lane;
@@ -821,12 +824,19 @@ module slow_solver #(
         end
     end
 
-    // W(m+1) unrounded; the same memory then takes the injections into a_k, and clears as V(m+1) reads it
-    logic       clear_now;
-    logic [5:0] clear_index;
+    // W(m+1) unrounded; the same memory then takes the injections into a_k, and clears as V(m+1) reads it.
+    // Clear a row and a pair of sums one cycle after their read, because a block RAM returns no
+    // defined word when the other port writes the same address.
+    logic       clear_now, clear_row;
+    logic [5:0] clear_index, cleared_row;
 
-    assign clear_now   = (stage == LOAD && count < 8'd64) || (stage == ROWS && issue_valid && issue_first);
-    assign clear_index = (stage == LOAD) ? count[5:0] : issue_index;
+    always_ff @(posedge clk) begin
+        clear_row   <= stage == ROWS && issue_valid && issue_first && !rst && !engine_restart;
+        cleared_row <= issue_index;
+    end
+
+    assign clear_now   = (stage == LOAD && count < 8'd64) || clear_row;
+    assign clear_index = (stage == LOAD) ? count[5:0] : cleared_row;
 
     // One read and one write port on each memory
     logic [5:0]         history_read_addr, history_write_addr, from_b_read_addr, from_b_write_addr;
@@ -860,14 +870,18 @@ module slow_solver #(
         from_b_write_addr = add_node_b;
         from_b_wdata      = sum_b;
         if (!add_b) begin
-            from_b_write_addr = (stage == LOAD) ? count[5:0] : operand_index;
+            from_b_write_addr = (stage == LOAD) ? count[5:0] : operand_cleared;
             from_b_wdata      = '0;
-            from_b_write      = operand_read || (stage == LOAD && count < 8'd64);
+            from_b_write      = operand_fetched || (stage == LOAD && count < 8'd64);
         end
     end
 
-    assign history_read = history[history_read_addr];
-    assign from_b_read  = from_b[from_b_read_addr];
+    // Read the history as zero for a history row, which starts its sum from nothing
+    always_ff @(posedge clk) begin
+        if (issue_history) history_read <= '0;
+        else               history_read <= history[history_read_addr];
+        from_b_read <= from_b[from_b_read_addr];
+    end
 
     always_ff @(posedge clk) begin
         if (history_write) history[history_write_addr] <= history_wdata;
@@ -1004,8 +1018,7 @@ module slow_solver #(
     always_comb begin
         voltage_write    = 1'b0;
         voltage_addr_a   = b_a[2][6] ? 7'd64 : {1'b0, b_a[2][5:0]};
-        voltage_addr_b   = b_b[2][5:0];
-        voltage_b_ground = b_b[2][6];
+        voltage_addr_b   = b_b[2][6] ? 7'd64 : {1'b0, b_b[2][5:0]};
         voltage_wdata    = final_value;
         case (stage)
             LOAD: begin
@@ -1022,9 +1035,10 @@ module slow_solver #(
             default: ;
         endcase
 
-        // V0 in the first 64 cycles of the load, then Z0
-        initial_addr = (count < 8'd64) ? {2'b00, bank_solve, count[5:0]}
-                                       : {1'b1, bank_solve, 7'(count - 8'd64)};
+        // V0 in the first 64 cycles of the load, then Z0, and the row shifts in every other stage
+        if (stage != LOAD)       initial_addr = {2'b01, bank_solve, index_d[5]};
+        else if (count < 8'd64)  initial_addr = {2'b00, bank_solve, count[5:0]};
+        else                     initial_addr = {1'b1, bank_solve, 7'(count - 8'd64)};
 
         state_read_addr  = branch_index;
         state_write      = b_valid[11];
