@@ -6,9 +6,12 @@ import re
 import sys
 from pathlib import Path
 
-# Allocation of the slow solver with the extrapolator
+# Allocation of the slow solver with the extrapolator. A carry cell counts as two LUT4 and a
+# distributed RAM as six, the four RAM LUTs and two RAMW LUTs it takes from the logic cells.
 LUT_ALLOCATION = 5500
-EBR_ALLOCATION = 14
+CARRY_WEIGHT = 2
+DPR_WEIGHT = 6
+EBR_ALLOCATION = 20
 MULT_ALLOCATION = 8
 
 FREQUENCY = re.compile(r"Max frequency for clock +'([^']+)': +([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
@@ -35,10 +38,12 @@ def check_stat(path):
         return None, [f"{path}: {error}"]
     if "LUT4" not in counts:
         return None, [f"{path}: no cell counts found"]
-    luts = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0)
+    luts = (counts.get("LUT4", 0) + CARRY_WEIGHT * counts.get("CCU2C", 0)
+            + DPR_WEIGHT * counts.get("TRELLIS_DPR16X4", 0))
     errors = []
     if luts > LUT_ALLOCATION:
-        errors.append(f"{path}: {luts} LUT4 with carry cells counted twice, allocation {LUT_ALLOCATION}")
+        errors.append(f"{path}: {luts} LUT4 with carry cells counted twice and distributed RAMs six times, "
+                      f"allocation {LUT_ALLOCATION}")
     if counts.get("DP16KD", 0) > EBR_ALLOCATION:
         errors.append(f"{path}: {counts['DP16KD']} DP16KD, allocation {EBR_ALLOCATION}")
     if counts.get("MULT18X18D", 0) > MULT_ALLOCATION:
@@ -73,6 +78,8 @@ def selftest(folder):
         ("good stat", lambda: check_stat(folder / "ooc_good_stat.txt"), True),
         ("good log", lambda: check_log(folder / "ooc_good_log.txt", 120), True),
         ("stat over the EBR allocation", lambda: check_stat(folder / "ooc_bad_ebr_stat.txt"), False),
+        ("stat over the allocation through its DPR16X4",
+         lambda: check_stat(folder / "ooc_bad_dpr_stat.txt"), False),
         ("log below 120 MHz", lambda: check_log(folder / "ooc_slow_log.txt", 120), False),
         ("log without a timing line", lambda: check_log(folder / "ooc_unfinished_log.txt", 120), False),
         ("missing log", lambda: check_log(folder / "no_such_log.txt", 120), False),
@@ -105,8 +112,9 @@ def main():
     result, errors = check_stat(args.stat)
     if result:
         counts, luts = result
-        print(f"check_ooc: {luts} LUT4 counting carry cells twice ({counts.get('LUT4', 0)} LUT4, "
-              f"{counts.get('CCU2C', 0)} CCU2C), {counts.get('TRELLIS_DPR16X4', 0)} TRELLIS_DPR16X4, "
+        print(f"check_ooc: {luts} LUT4 counting carry cells twice and distributed RAMs six times "
+              f"({counts.get('LUT4', 0)} LUT4, {counts.get('CCU2C', 0)} CCU2C, "
+              f"{counts.get('TRELLIS_DPR16X4', 0)} TRELLIS_DPR16X4), "
               f"{counts.get('DP16KD', 0)} DP16KD, {counts.get('MULT18X18D', 0)} MULT18X18D, "
               f"{counts.get('TRELLIS_FF', 0)} TRELLIS_FF")
     for error in errors:
