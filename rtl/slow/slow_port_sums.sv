@@ -41,11 +41,13 @@ module slow_port_sums (
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
         logic [3:0][31:0] lane_word;
+        logic [3:0][2:0]  lane_addr;
         logic [1:0]  port;
-        logic [3:0]  state;
+        logic [3:0]  state_next_port;
         logic [31:0] word;
         logic [1:0]  last_port;
-        logic [37:0] sum_memory [8];
+        logic [37:0] sum_memory [16];
+        logic [3:0]  sum_read_addr;
         logic [5:0]  count;
         logic        parity;
         logic        waiting;
@@ -53,14 +55,18 @@ module slow_port_sums (
         logic        update_first;
         logic        update_parity;
 
-        // Keep every beat of the latest stream, one memory per word lane
+        // Keep every beat of the latest stream, one memory per word lane. A lane that does not
+        // hold the word reads address 4, which is never written and stays zero, so the lanes
+        // combine with an OR instead of a multiplexer.
         for (genvar j = 0; j < 4; j++) begin : g_lane
-            logic [31:0] beat_memory [4];
+            logic [31:0] beat_memory [8];
+
+            initial for (int i = 0; i < 8; i++) beat_memory[i] = '0;
 
             always_ff @(posedge clk)
-                if (export_valid[e]) beat_memory[export_beat[e]] <= export_word[e][j];
+                if (export_valid[e]) beat_memory[{1'b0, export_beat[e]}] <= export_word[e][j];
 
-            assign lane_word[j] = beat_memory[state[3:2]];
+            assign lane_word[j] = beat_memory[lane_addr[j]];
         end
 
         // Count the streams of this engine since the restart
@@ -107,18 +113,24 @@ module slow_port_sums (
                 if (port_enable[4*e + q]) last_port = 2'(q);
         end
 
-        // The state index of the next port is taken a cycle ahead, off the path into the sum
-        always_ff @(posedge clk)
-            state <= (update == 3'd0 || (export_valid[e] && export_last[e])) ? state_index[e][0]
-                                                                             : state_index[e][port + 2'd1];
-        assign word  = lane_word[state[1:0]];
+        // Take the lane addresses of the next port a cycle ahead, off the path into the sum
+        assign state_next_port = (update == 3'd0 || (export_valid[e] && export_last[e])) ? state_index[e][0]
+                                                                                        : state_index[e][port + 2'd1];
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge clk)
+            for (int j = 0; j < 4; j++)
+                lane_addr[j] <= (state_next_port[1:0] == 2'(j)) ? {1'b0, state_next_port[3:2]} : 3'd4;
+
+        assign word = lane_word[0] | lane_word[1] | lane_word[2] | lane_word[3];
+
+        // Start a slow step from the zero words at addresses 8 to 15, which are never written
+        initial for (int i = 0; i < 16; i++) sum_memory[i] = '0;
+
+        assign sum_read_addr = update_first ? 4'd8 : {1'b0, update_parity, port};
+
+        always_ff @(posedge clk)
             if (update != 3'd0)
-                sum_memory[{update_parity, port}] <= update_first
-                    ? 38'(signed'(word))
-                    : sum_memory[{update_parity, port}] + 38'(signed'(word));
-        end
+                sum_memory[{1'b0, update_parity, port}] <= sum_memory[sum_read_addr] + 38'(signed'(word));
 
         // Swap the state indices once the last stream of a slow step is in
         always_ff @(posedge clk) begin
@@ -128,8 +140,9 @@ module slow_port_sums (
                 state_index[e] <= state_next[4*e +: 4];
         end
 
+        // Read zero unless this engine holds the port, so the engines combine with an OR
         logic [37:0] engine_sum;
-        assign engine_sum = sum_memory[{sums_parity, read_port[1:0]}];
+        assign engine_sum = sum_memory[(read_port[3:2] == 2'(e)) ? {1'b0, sums_parity, read_port[1:0]} : 4'd8];
     end
 
     // Hold the stream of a restart until the indices of the new bank are loaded
@@ -141,14 +154,8 @@ module slow_port_sums (
     assign sums_complete[0] = engine_done[0][0] && engine_done[1][0] && engine_done[2][0] && engine_done[3][0];
     assign sums_complete[1] = engine_done[0][1] && engine_done[1][1] && engine_done[2][1] && engine_done[3][1];
 
-    always_comb begin
-        case (read_port[3:2])
-            2'd0:    current_sum = g_engine[0].engine_sum;
-            2'd1:    current_sum = g_engine[1].engine_sum;
-            2'd2:    current_sum = g_engine[2].engine_sum;
-            default: current_sum = g_engine[3].engine_sum;
-        endcase
-    end
+    assign current_sum = g_engine[0].engine_sum | g_engine[1].engine_sum | g_engine[2].engine_sum
+                         | g_engine[3].engine_sum;
 
     // Sum E_p(n) per channel, overwriting at the first step of a slow step
     logic [37:0] voltage_memory [32];

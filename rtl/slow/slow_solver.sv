@@ -58,16 +58,15 @@ module slow_solver #(
 
     // ------------------------------------------------------------------ rounding helpers
 
+    // Saturate on the sign bits rather than with two comparisons, which would map to carry chains
     function automatic logic signed [31:0] sat32(input logic signed [47:0] value);
-        if (value > 48'sh0000_7FFF_FFFF)       return 32'sh7FFF_FFFF;
-        else if (value < -48'sh0000_8000_0000) return -32'sh8000_0000;
-        else                                    return value[31:0];
+        if (value[47:31] == '0 || value[47:31] == '1) return value[31:0];
+        else                                          return {value[47], {31{!value[47]}}};
     endfunction
 
     function automatic logic signed [17:0] sat18(input logic signed [47:0] value);
-        if (value > 48'sh1FFFF)       return 18'sh1FFFF;
-        else if (value < -48'sh20000) return -18'sh20000;
-        else                          return value[17:0];
+        if (value[47:17] == '0 || value[47:17] == '1) return value[17:0];
+        else                                          return {value[47], {17{!value[47]}}};
     endfunction
 
     function automatic logic signed [47:0] half(input logic [4:0] shift);
@@ -207,7 +206,7 @@ module slow_solver #(
 
     // Node voltages V(m), and a copy for the second terminal of a branch. The copy is read only
     // in the branch update, when nothing writes V, so it needs no collision logic.
-    logic [31:0] voltage [128];
+    (* no_rw_check *) logic [31:0] voltage [128];
     (* ram_style = "block", no_rw_check *) logic [31:0] voltage_copy [128];
     logic        voltage_write;
     logic [6:0]  voltage_addr_a, voltage_addr_b;
@@ -224,8 +223,9 @@ module slow_solver #(
         voltage_b <= voltage_copy[voltage_addr_b];
     end
 
-    // Branch states Z_k
-    logic [31:0] branch_state [128];
+    // Branch states Z_k. The update reads a branch eleven cycles before it writes it, and the
+    // load writes without reading, so no used read meets a write.
+    (* no_rw_check *) logic [31:0] branch_state [128];
     logic        state_write;
     logic [6:0]  state_read_addr, state_write_addr;
     logic [31:0] state_wdata, state_data;
@@ -401,16 +401,28 @@ module slow_solver #(
     logic signed [17:0] mult_b [8];
     logic signed [35:0] product [8];
 
-    // Register the operands ahead of the multiplier, so a matrix read never reaches it directly
+    logic [7:0] mult_zero;
+
+    // Register the operands ahead of the multiplier, so a matrix read never reaches it directly.
+    // An idle lane clears its operand b through the register's reset, which costs no LUT.
     for (genvar lane = 0; lane < 8; lane++) begin : g_mult
         logic signed [17:0] operand_a, operand_b;
 
         always_ff @(posedge clk) begin
-            operand_a     <= mult_a[lane];
-            operand_b     <= mult_b[lane];
+            operand_a <= mult_a[lane];
+            if (mult_zero[lane]) operand_b <= '0;
+            else                 operand_b <= mult_b[lane];
             product[lane] <= operand_a * operand_b;
         end
     end
+
+    // Rounding shared by the rows, the charges and the branch update
+    logic               round_branch;
+    logic signed [37:0] shared_shifted;
+    logic signed [36:0] term_sum, term;
+    logic signed [33:0] voltage_rounded;
+    logic [3:0]         b_vshift [2:5];
+    logic [4:0]         b_hshift [2:9];
 
     // ------------------------------------------------------------------ port charges Q_p
 
@@ -421,7 +433,7 @@ module slow_solver #(
     logic [3:0]  charge_port_d [1:6];
     logic signed [17:0] charge_current, charge_voltage;
     logic signed [37:0] charge_sum;
-    logic signed [37:0] charge_rounded;
+    logic signed [31:0] charge_rounded;
     logic signed [31:0] charge;
     logic signed [17:0] charge_operand;
 
@@ -456,8 +468,8 @@ module slow_solver #(
 
         // Add the products, then round by qsh and saturate
         charge_sum     <= 38'(product[0]) + 38'(product[1]) + 38'(half(charge_shift_d[3]));
-        charge_rounded <= charge_sum >>> charge_shift_d[4];
-        charge         <= sat32(48'(charge_rounded));
+        charge_rounded <= sat32(48'(shared_shifted));
+        charge         <= charge_rounded;
     end
 
     assign charge_operand = sat18((48'(charge) + 48'sd8192) >>> 14);
@@ -622,9 +634,16 @@ module slow_solver #(
         end
         final_shift   <= row_shift;
         final_sum     <= 45'(row_sum) + 45'(half(row_shift));
-        final_shifted <= final_sum >>> final_shift;
+        final_shifted <= (round_branch ? 45'(term_sum) : final_sum) >>> (round_branch ? b_hshift[9] : final_shift);
         final_value   <= sat32(48'(final_shifted));
     end
+
+    // Share two shifters between the stages: the row result with the hsh term, and the charge
+    // with the branch voltage. The branch update never overlaps the rows or the charges.
+    always_ff @(posedge clk) round_branch <= stage == BRANCH;
+
+    assign shared_shifted = (round_branch ? 38'(voltage_rounded) : charge_sum)
+                            >>> (round_branch ? {1'b0, b_vshift[5]} : charge_shift_d[4]);
 
     // ------------------------------------------------------------------ branch update
 
@@ -668,8 +687,6 @@ module slow_solver #(
 
     // Words 0 and 1 and Z arrive one cycle after the issue, words 2 and 3 one later
     logic [6:0]         b_a [2:12], b_b [2:12];
-    logic [3:0]         b_vshift [2:5];
-    logic [4:0]         b_hshift [2:9];
     logic signed [17:0] b_coefficient [2:6];
     logic signed [31:0] b_state [2:9];
     logic [31:0]        b_phase [3:10];
@@ -701,14 +718,13 @@ module slow_solver #(
     // Branch voltage from the terminal voltages read at d = 2
     logic signed [32:0] b_voltage;
     logic signed [17:0] b_operand;
-    logic signed [33:0] voltage_rounded;
 
     always_ff @(posedge clk)
         b_voltage <= 33'(signed'(voltage_a)) - 33'(signed'(voltage_b));
 
     always_ff @(posedge clk) begin
         voltage_rounded <= 34'(b_voltage) + 34'(half({1'b0, b_vshift[4]}));
-        b_operand       <= sat18(48'(voltage_rounded >>> b_vshift[5]));
+        b_operand       <= sat18(48'(shared_shifted));
     end
 
     // Sine of the phase, one quadrant of the table mirrored
@@ -724,12 +740,9 @@ module slow_solver #(
     end
 
     // Round the product of d = 6, which arrives at d = 8, by hsh
-    logic signed [36:0] term_sum, term;
+    always_ff @(posedge clk) term_sum <= 37'(product[0]) + 37'(half(b_hshift[8]));
 
-    always_ff @(posedge clk) begin
-        term_sum <= 37'(product[0]) + 37'(half(b_hshift[8]));
-        term     <= term_sum >>> b_hshift[9];
-    end
+    assign term = final_shifted[36:0];
 
     // New state and injection at d = 10, written at d = 11
     logic signed [31:0] new_state, injection;
@@ -760,28 +773,39 @@ module slow_solver #(
     assign node_a   = b_a[11][5:0];
     assign node_b   = b_b[11][5:0];
 
-    // Add in the cycle after the read; a write of the cycle before is forwarded
-    logic               add_a, add_b, forward_a, forward_b;
-    logic [5:0]         add_node_a, add_node_b;
-    logic signed [43:0] add_base_a, add_base_b, wrote_sum_a, wrote_sum_b, sum_a, sum_b;
+    // The block RAMs are read a cycle before the injection and their word is registered, so the
+    // sums of the two branches before are forwarded: the last one is not yet written, and the
+    // one before meets the read in the same cycle.
+    logic               add_a, add_b, forward_a, forward_b, older_a, older_b, forward_older_a, forward_older_b;
+    logic [5:0]         add_node_a, add_node_b, older_node_a, older_node_b;
+    logic signed [43:0] add_base_a, add_base_b, wrote_sum_a, wrote_sum_b, older_sum_a, older_sum_b;
+    logic signed [43:0] sum_a, sum_b;
     logic signed [31:0] add_injection;
 
     always_ff @(posedge clk) begin
-        add_a         <= inject_a && !rst && !engine_restart;
-        add_b         <= inject_b && !rst && !engine_restart;
-        add_node_a    <= node_a;
-        add_node_b    <= node_b;
-        add_injection <= injection;
-        forward_a     <= add_a && add_node_a == node_a;
-        forward_b     <= add_b && add_node_b == node_b;
-        wrote_sum_a   <= sum_a;
-        wrote_sum_b   <= sum_b;
+        add_a           <= inject_a && !rst && !engine_restart;
+        add_b           <= inject_b && !rst && !engine_restart;
+        add_node_a      <= node_a;
+        add_node_b      <= node_b;
+        add_base_a      <= history_read;
+        add_base_b      <= from_b_read;
+        add_injection   <= injection;
+        forward_a       <= add_a && add_node_a == node_a;
+        forward_b       <= add_b && add_node_b == node_b;
+        forward_older_a <= older_a && older_node_a == node_a;
+        forward_older_b <= older_b && older_node_b == node_b;
+        older_a         <= add_a && !rst && !engine_restart;
+        older_b         <= add_b && !rst && !engine_restart;
+        older_node_a    <= add_node_a;
+        older_node_b    <= add_node_b;
+        wrote_sum_a     <= sum_a;
+        wrote_sum_b     <= sum_b;
+        older_sum_a     <= wrote_sum_a;
+        older_sum_b     <= wrote_sum_b;
     end
 
-    assign add_base_a = history_read;
-    assign add_base_b = from_b_read;
-    assign sum_a      = (forward_a ? wrote_sum_a : add_base_a) + 44'(add_injection);
-    assign sum_b      = (forward_b ? wrote_sum_b : add_base_b) + 44'(add_injection);
+    assign sum_a = (forward_a ? wrote_sum_a : forward_older_a ? older_sum_a : add_base_a) + 44'(add_injection);
+    assign sum_b = (forward_b ? wrote_sum_b : forward_older_b ? older_sum_b : add_base_b) + 44'(add_injection);
 
     // ------------------------------------------------------------------ injection operands
 
@@ -796,20 +820,21 @@ module slow_solver #(
     assign operand_index = count[5:0];
 
     logic signed [43:0] into_a, out_of_b;
-
-    assign into_a   = history_read;
-    assign out_of_b = from_b_read;
-    logic               operand_fetched;
-    logic [2:0]         operand_fetched_lane;
+    logic               operand_fetched, operand_loaded;
+    logic [2:0]         operand_fetched_lane, operand_loaded_lane;
     logic [5:0]         operand_cleared;
 
     always_ff @(posedge clk) begin
         operand_fetched      <= operand_read && !rst && !engine_restart;
         operand_fetched_lane <= operand_index[2:0];
         operand_cleared      <= operand_index;
+        into_a               <= history_read;
+        out_of_b             <= from_b_read;
+        operand_loaded       <= operand_fetched && !rst && !engine_restart;
+        operand_loaded_lane  <= operand_fetched_lane;
         injection_total      <= sat32(48'(into_a) - 48'(out_of_b));
-        operand_push         <= operand_fetched && !rst && !engine_restart;
-        operand_lane         <= operand_fetched_lane;
+        operand_push         <= operand_loaded && !rst && !engine_restart;
+        operand_lane         <= operand_loaded_lane;
     end
 
     assign operand_value = sat18((48'(injection_total) + 48'sd8192) >>> 14);
@@ -850,7 +875,8 @@ module slow_solver #(
             history_read_addr = operand_index;
             from_b_read_addr  = operand_index;
         end else if (stage == BRANCH) begin
-            history_read_addr = node_a;
+            history_read_addr = b_a[10][5:0];
+            from_b_read_addr  = b_b[10][5:0];
         end
 
         history_write      = 1'b1;
@@ -923,17 +949,21 @@ module slow_solver #(
 
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
-            mult_a[lane] = gi_data[lane];
-            mult_b[lane] = valid_d[lane] ? operand_d[lane] : 18'sd0;
+            mult_a[lane]    = gi_data[lane];
+            mult_b[lane]    = operand_d[lane];
+            mult_zero[lane] = !valid_d[lane];
         end
         if (stage == CHARGES) begin
-            mult_a[0] = charge_ci;
-            mult_b[0] = charge_current;
-            mult_a[1] = charge_cv;
-            mult_b[1] = charge_voltage;
+            mult_a[0]    = charge_ci;
+            mult_b[0]    = charge_current;
+            mult_zero[0] = 1'b0;
+            mult_a[1]    = charge_cv;
+            mult_b[1]    = charge_voltage;
+            mult_zero[1] = 1'b0;
         end else if (stage == BRANCH) begin
-            mult_a[0] = b_coefficient[6];
-            mult_b[0] = (b_type[6] == 2'd3) ? sine_delayed : b_operand;
+            mult_a[0]    = b_coefficient[6];
+            mult_b[0]    = (b_type[6] == 2'd3) ? sine_delayed : b_operand;
+            mult_zero[0] = 1'b0;
         end
     end
 
