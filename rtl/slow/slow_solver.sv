@@ -145,7 +145,6 @@ module slow_solver #(
     // Branch words 0 and 2 in one memory, 1 and 3 in the other: {bank, word[1], branch}
     logic [31:0] branch_even [512];
     logic [31:0] branch_odd [512];
-    logic [1:0]  branch_type [256];
     logic [8:0]  branch_addr;
     logic [31:0] even_data, odd_data;
 
@@ -154,8 +153,6 @@ module slow_solver #(
             branch_even[{shadow, branch_offset[1], branch_offset[8:2]}] <= applied_data;
         if (branch_write && branch_offset[0])
             branch_odd[{shadow, branch_offset[1], branch_offset[8:2]}] <= applied_data;
-        if (branch_write && branch_offset[1:0] == 2'd0)
-            branch_type[{shadow, branch_offset[8:2]}] <= applied_data[1:0];
     end
 
     always_ff @(posedge clk) begin
@@ -165,16 +162,26 @@ module slow_solver #(
 
     // Port words: {bank, port}
     logic [15:0] port_word [32];
-    (* ram_style = "block" *) logic [35:0] port_coefficient [32];
 
     always_ff @(posedge clk) begin
         if (port_write && local_addr[1:0] == 2'd0) port_word[{shadow, local_addr[5:2]}] <= {applied_data[28:24], applied_data[19:16], applied_data[13:8], applied_data[0]};
     end
 
-    // Write ci and cv as two halves of one word, on the byte enables of the block RAM
+    // Port coefficients and branch types in one block RAM: ci and cv as the two halves of
+    // {0000, bank, port}, the type of a branch in the low half of {1, bank, branch}
+    (* ram_style = "block" *) logic [35:0] port_table [512];
+    logic [8:0]  port_table_write_addr, port_table_read_addr;
+    logic        port_table_low, port_table_high;
+    logic [35:0] port_table_data;
+
+    assign port_table_write_addr = port_write ? {4'b0000, shadow, local_addr[5:2]} : {1'b1, shadow, branch_offset[8:2]};
+    assign port_table_low        = (port_write && local_addr[1:0] == 2'd1) || (branch_write && branch_offset[1:0] == 2'd0);
+    assign port_table_high       = port_write && local_addr[1:0] == 2'd2;
+
+    // Write the halves on the byte enables of the block RAM
     always_ff @(posedge clk) begin
-        if (port_write && local_addr[1:0] == 2'd1) port_coefficient[{shadow, local_addr[5:2]}][17:0]  <= applied_data[17:0];
-        if (port_write && local_addr[1:0] == 2'd2) port_coefficient[{shadow, local_addr[5:2]}][35:18] <= applied_data[17:0];
+        if (port_table_low)  port_table[port_table_write_addr][17:0]  <= applied_data[17:0];
+        if (port_table_high) port_table[port_table_write_addr][35:18] <= applied_data[17:0];
     end
 
     // Initial values and row shifts: V0 at {00, bank, node}, gsh at {01, bank, node}, Z0 at {1, bank, branch}
@@ -314,11 +321,12 @@ module slow_solver #(
         scanning     <= (stage == CACHE || stage == HISTORY) && count < 8'd16 && !rst && !engine_restart;
         scan_port    <= count[3:0];
         scan_word    <= port_word[{scan_bank, count[3:0]}];
-        {scan_cv, scan_ci} <= port_coefficient[{scan_bank, count[3:0]}];
         scan_current <= stage == CACHE;
     end
 
     assign scan_bank   = (stage == HISTORY) ? bank_future : bank_solve;
+    assign scan_ci     = port_table_data[17:0];
+    assign scan_cv     = port_table_data[35:18];
     assign scan_enable = scan_word[0];
     assign scan_node   = scan_word[6:1];
     assign scan_lane   = scan_node[2:0];
@@ -418,11 +426,11 @@ module slow_solver #(
 
     // Rounding shared by the rows, the charges and the branch update
     logic               round_branch;
-    logic signed [37:0] shared_shifted;
-    logic signed [36:0] term_sum, term;
-    logic signed [33:0] voltage_rounded;
-    logic [3:0]         b_vshift [2:5];
-    logic [4:0]         b_hshift [2:9];
+    logic signed [37:0] rounding_sum, shared_shifted;
+    logic [4:0]         rounding_shift;
+    logic signed [36:0] term;
+    logic [3:0]         b_vshift [2:4];
+    logic [4:0]         b_hshift [2:8];
 
     // ------------------------------------------------------------------ port charges Q_p
 
@@ -432,7 +440,6 @@ module slow_solver #(
     logic [6:1]  charge_valid;
     logic [3:0]  charge_port_d [1:6];
     logic signed [17:0] charge_current, charge_voltage;
-    logic signed [37:0] charge_sum;
     logic signed [31:0] charge_rounded;
     logic signed [31:0] charge;
     logic signed [17:0] charge_operand;
@@ -467,7 +474,6 @@ module slow_solver #(
         charge_voltage <= 18'(signed'(voltage_sum) >>> 20);
 
         // Add the products, then round by qsh and saturate
-        charge_sum     <= 38'(product[0]) + 38'(product[1]) + 38'(half(charge_shift_d[3]));
         charge_rounded <= sat32(48'(shared_shifted));
         charge         <= charge_rounded;
     end
@@ -632,18 +638,9 @@ module slow_solver #(
             final_index[d] <= final_index[d-1];
             final_tag[d]   <= final_tag[d-1];
         end
-        final_shift   <= row_shift;
-        final_sum     <= 45'(row_sum) + 45'(half(row_shift));
-        final_shifted <= (round_branch ? 45'(term_sum) : final_sum) >>> (round_branch ? b_hshift[9] : final_shift);
+        final_shifted <= final_sum >>> final_shift;
         final_value   <= sat32(48'(final_shifted));
     end
-
-    // Share two shifters between the stages: the row result with the hsh term, and the charge
-    // with the branch voltage. The branch update never overlaps the rows or the charges.
-    always_ff @(posedge clk) round_branch <= stage == BRANCH;
-
-    assign shared_shifted = (round_branch ? 38'(voltage_rounded) : charge_sum)
-                            >>> (round_branch ? {1'b0, b_vshift[5]} : charge_shift_d[4]);
 
     // ------------------------------------------------------------------ branch update
 
@@ -663,8 +660,15 @@ module slow_solver #(
     assign branch_step = stage == BRANCH && !count[7] && !(branch_issue && issue_type == 2'd3);
     assign type_addr   = (stage == BRANCH) ? branch_index + 7'd1 : 7'd0;
 
+    // The scans read the port coefficients, every other stage the branch types. The read holds
+    // while a source takes its second cycle.
+    assign port_table_read_addr = (stage == CACHE || stage == HISTORY) ? {4'b0000, scan_bank, count[3:0]}
+                                                                       : {1'b1, bank_solve, type_addr};
+
     always_ff @(posedge clk)
-        if (stage != BRANCH || branch_step) issue_type <= branch_type[{bank_solve, type_addr}];
+        if (stage != BRANCH || branch_step) port_table_data <= port_table[port_table_read_addr];
+
+    assign issue_type = port_table_data[1:0];
 
     always_ff @(posedge clk) begin
         if (rst || engine_restart || stage != BRANCH) branch_second <= 1'b0;
@@ -705,8 +709,8 @@ module slow_solver #(
             b_a[d] <= b_a[d-1];
             b_b[d] <= b_b[d-1];
         end
-        for (int d = 3; d <= 5; d++) b_vshift[d] <= b_vshift[d-1];
-        for (int d = 3; d <= 9; d++) b_hshift[d] <= b_hshift[d-1];
+        for (int d = 3; d <= 4; d++) b_vshift[d] <= b_vshift[d-1];
+        for (int d = 3; d <= 8; d++) b_hshift[d] <= b_hshift[d-1];
         for (int d = 3; d <= 6; d++) b_coefficient[d] <= b_coefficient[d-1];
         for (int d = 3; d <= 9; d++) b_state[d] <= b_state[d-1];
         for (int d = 4; d <= 10; d++) begin
@@ -722,10 +726,27 @@ module slow_solver #(
     always_ff @(posedge clk)
         b_voltage <= 33'(signed'(voltage_a)) - 33'(signed'(voltage_b));
 
+    // Share two rounding shifters between the stages: the row result with the hsh term, and the
+    // charge with the branch voltage. The branch update never overlaps the rows or the charges,
+    // so the sum registers take the operands of whichever stage runs.
+    always_ff @(posedge clk) round_branch <= stage == BRANCH;
+
     always_ff @(posedge clk) begin
-        voltage_rounded <= 34'(b_voltage) + 34'(half({1'b0, b_vshift[4]}));
-        b_operand       <= sat18(48'(shared_shifted));
+        if (round_branch) begin
+            rounding_sum   <= 38'(b_voltage) + 38'(half({1'b0, b_vshift[4]}));
+            rounding_shift <= {1'b0, b_vshift[4]};
+            final_sum      <= 45'(product[0]) + 45'(half(b_hshift[8]));
+            final_shift    <= b_hshift[8];
+        end else begin
+            rounding_sum   <= 38'(product[0]) + 38'(product[1]) + 38'(half(charge_shift_d[3]));
+            rounding_shift <= charge_shift_d[3];
+            final_sum      <= 45'(row_sum) + 45'(half(row_shift));
+            final_shift    <= row_shift;
+        end
+        b_operand <= sat18(48'(shared_shifted));
     end
+
+    assign shared_shifted = rounding_sum >>> rounding_shift;
 
     // Sine of the phase, one quadrant of the table mirrored
     logic               negative;
@@ -739,9 +760,7 @@ module slow_solver #(
         sine_delayed <= sine_value;
     end
 
-    // Round the product of d = 6, which arrives at d = 8, by hsh
-    always_ff @(posedge clk) term_sum <= 37'(product[0]) + 37'(half(b_hshift[8]));
-
+    // The product of d = 6 arrives at d = 8 and is rounded by hsh in the row shifter
     assign term = final_shifted[36:0];
 
     // New state and injection at d = 10, written at d = 11
