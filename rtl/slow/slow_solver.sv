@@ -69,8 +69,9 @@ module slow_solver #(
         else                                          return {value[47], {17{!value[47]}}};
     endfunction
 
+    // Decode without a subtraction, which would map to a carry chain
     function automatic logic signed [47:0] half(input logic [4:0] shift);
-        return (shift == 5'd0) ? 48'sd0 : (48'sd1 <<< (shift - 5'd1));
+        return 48'((49'd1 << shift) >> 1);
     endfunction
 
     // ------------------------------------------------------------------ bus slave
@@ -426,6 +427,8 @@ module slow_solver #(
 
     // Rounding shared by the rows, the charges and the branch update
     logic               round_branch;
+    logic signed [37:0] voltage_half, charge_half;
+    logic signed [44:0] term_half;
     logic signed [37:0] rounding_sum, shared_shifted;
     logic [4:0]         rounding_shift;
     logic signed [36:0] term;
@@ -445,7 +448,7 @@ module slow_solver #(
     logic signed [17:0] charge_operand;
 
     logic [17:0] charge_ci, charge_cv;
-    logic [4:0]  charge_shift_d [2:4];
+    logic [4:0]  charge_shift_d [2:3];
     logic [2:0]  charge_lane_d [1:6];
     logic [3:0]  charge_slot_d [1:6];
 
@@ -461,7 +464,6 @@ module slow_solver #(
         charge_cv         <= cache_cv[cache_port];
         charge_shift_d[2] <= cache_shift_read;
         charge_shift_d[3] <= charge_shift_d[2];
-        charge_shift_d[4] <= charge_shift_d[3];
         charge_lane_d[1]  <= cache_lane[cache_port];
         charge_slot_d[1]  <= cache_slot[cache_port];
         for (int d = 2; d <= 6; d++) begin
@@ -626,9 +628,13 @@ module slow_solver #(
     logic signed [44:0] final_sum, final_shifted;
     logic signed [31:0] final_value;
     logic [4:0]         row_shift;
+    logic signed [44:0] row_half;
 
     // Read the row shift two cycles before the row sum is final, and register it off the block RAM
-    always_ff @(posedge clk) row_shift <= initial_data[4:0];
+    always_ff @(posedge clk) begin
+        row_shift <= initial_data[4:0];
+        row_half  <= 45'(half(initial_data[4:0]));
+    end
 
     always_ff @(posedge clk) begin
         final_valid    <= (rst || engine_restart) ? 3'd0 : {final_valid[8:7], row_done && !row_history};
@@ -729,18 +735,24 @@ module slow_solver #(
     // Share two rounding shifters between the stages: the row result with the hsh term, and the
     // charge with the branch voltage. The branch update never overlaps the rows or the charges,
     // so the sum registers take the operands of whichever stage runs.
-    always_ff @(posedge clk) round_branch <= stage == BRANCH;
+    // Decode each rounding half a cycle ahead of its add
+    always_ff @(posedge clk) begin
+        round_branch <= stage == BRANCH;
+        voltage_half <= 38'(half({1'b0, b_vshift[3]}));
+        charge_half  <= 38'(half(charge_shift_d[2]));
+        term_half    <= 45'(half(b_hshift[7]));
+    end
 
     always_ff @(posedge clk) begin
         if (round_branch) begin
-            rounding_sum   <= 38'(b_voltage) + 38'(half({1'b0, b_vshift[4]}));
+            rounding_sum   <= 38'(b_voltage) + voltage_half;
             rounding_shift <= {1'b0, b_vshift[4]};
-            final_sum      <= 45'(product[0]) + 45'(half(b_hshift[8]));
+            final_sum      <= 45'(product[0]) + term_half;
             final_shift    <= b_hshift[8];
         end else begin
-            rounding_sum   <= 38'(product[0]) + 38'(product[1]) + 38'(half(charge_shift_d[3]));
+            rounding_sum   <= 38'(product[0]) + 38'(product[1]) + charge_half;
             rounding_shift <= charge_shift_d[3];
-            final_sum      <= 45'(row_sum) + 45'(half(row_shift));
+            final_sum      <= 45'(row_sum) + row_half;
             final_shift    <= row_shift;
         end
         b_operand <= sat18(48'(shared_shifted));
