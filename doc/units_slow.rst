@@ -45,10 +45,39 @@ of 900, and the stages before the history sum ended 39 cycles before offset
 20. With 16 ports and G = 2 those stages take about 413 cycles, more than the
 342 up to offset 20.
 
-The injections into a_k and b_k accumulate in two distributed memories, so
-a branch takes one cycle. The one into a_k reuses the memory of W, which is
-free once the rows of V(m) have read it. The branch states, the voltages, the
-branch tables, the initial values and the sine table are in DP16KD.
+The injections into a_k and b_k accumulate in two memories, so a branch takes
+one cycle. The one into a_k reuses the memory of W, which is free once the
+rows of V(m) have read it. Both are DP16KD and are read a cycle before the
+injection, so the adder starts from a register. The sums of the two branches
+before are forwarded, because the last one is not yet written and the one
+before is written in the cycle of the read.
+
+Every memory of more than 32 words is a DP16KD:
+
+=====================================  ======  =============================================
+Memory                                 DP16KD  Contents
+=====================================  ======  =============================================
+G^-1, one per column lane              8       ``{bank, row, column div 8}``
+Branch words 0 and 2, words 1 and 3    2       ``{bank, word[1], branch}``
+Initial values and row shifts          1       V0 at ``{00, bank, node}``, gsh at
+                                               ``{01, bank, node}``, Z0 at ``{1, bank, branch}``
+Port coefficients and branch types     1       ci and cv as the two halves of
+                                               ``{0000, bank, port}``, the type at ``{1, bank, branch}``
+Sine quarter                           1       1,024 words of 17 bits
+V(m) and its copy                      2       node r at r, the zero word at 64
+Branch states Z_k                      1       branch k at k
+W and the injections into a_k          2       44 bits, node r at r
+Injections out of b_k                  2       44 bits, node r at r
+=====================================  ======  =============================================
+
+A DP16KD returns no defined word when its other port writes the same address
+in the same cycle. The run-time memories (V(m), its copy, Z_k and the two
+sums) never use such a word: a row of V(m) clears its W a cycle after the
+read, the operand pass clears the sums out of b_k a cycle after the read, the
+branch update reads a branch eleven cycles before it writes it, and the
+forwarding covers the injections. They are therefore built without collision
+logic. The bank tables keep it, because a shadow write can in principle meet a
+read of the same word.
 
 Port sums
 ~~~~~~~~~
@@ -60,6 +89,13 @@ engine, cleared by the restart, assigns each stream to its slow step, so the
 stream of X0 after a restart is X(0). SV_p is summed from the values that the
 extrapolator writes. Both sums are kept for two slow steps, so a new slow step
 can start while the charges read the last one.
+
+The lane memories, the sums SI_p and their read for the charges are
+distributed RAMs with spare words that are never written and stay zero. A lane
+that does not hold the word of the port, an engine that does not hold the
+port read for the charges, and the first stream of a slow step read a zero
+word, so the lanes and the engines combine with an OR and the first stream
+needs no select ahead of its adder.
 
 Extrapolator
 ------------
