@@ -75,9 +75,12 @@ in the same cycle. The run-time memories (V(m), its copy, Z_k and the two
 sums) never use such a word: a row of V(m) clears its W a cycle after the
 read, the operand pass clears the sums out of b_k a cycle after the read, the
 branch update reads a branch eleven cycles before it writes it, and the
-forwarding covers the injections. They are therefore built without collision
-logic. The bank tables keep it, because a shadow write can in principle meet a
-read of the same word.
+forwarding covers the injections. The bank tables are written in the shadow
+bank only, and the solver reads the bank of V(m) or of V(m+1), which is the
+shadow bank only while a swap waits, when the register block refuses shadow
+writes. No memory of the unit therefore has collision logic, which saved 343
+LUT4 and 130 flip-flops out of context. A change to the hold rule of the
+shadow writes must be checked against this.
 
 Port sums
 ~~~~~~~~~

@@ -149,15 +149,45 @@ module channel_extrapolator (
 
     // Take the sources at phase 12 of the sub-step that plans step 50m + 1, and keep them
     // through a restart pass, which reads them in phases 0 to 15
-    logic [31:0] snapshot [16];
     logic        staging;
     logic        stage_start;
+    logic        snapshot_now;
 
-    assign stage_start = substep_phase == SNAPSHOT_PHASE && next_valid && !next_restart && next_offset == 6'd1;
+    assign stage_start  = substep_phase == SNAPSHOT_PHASE && next_valid && !next_restart && next_offset == 6'd1;
+    assign snapshot_now = substep_phase == SNAPSHOT_PHASE && mode_held != RESTART && !staging;
+
+    // Keep two words per channel in a distributed RAM instead of copying sixteen registers: a
+    // write goes to the word that is not the snapshot, and a snapshot only flips the pointer of
+    // each channel written since the last one. The reset value of zero is held in flags, because
+    // a reset cannot clear the RAM.
+    logic [31:0] mirror [32];
+    logic [15:0] snapshot_entry, snapshot_zero, newer, live_zero;
+    logic        write_entry;
+
+    always_ff @(posedge solve_clk) begin
+        for (int p = 0; p < 16; p++) begin
+            if (snapshot_now && newer[p]) begin
+                snapshot_entry[p] <= !snapshot_entry[p];
+                snapshot_zero[p]  <= live_zero[p];
+            end
+            if (solve_rst) begin
+                newer[p]     <= 1'b1;
+                live_zero[p] <= 1'b1;
+            end else if (source_write && source_channel == 4'(p)) begin
+                newer[p]     <= 1'b1;
+                live_zero[p] <= 1'b0;
+            end else if (snapshot_now) begin
+                newer[p] <= 1'b0;
+            end
+        end
+    end
+
+    // Write the word that stays live after a snapshot in the same cycle
+    assign write_entry = (snapshot_now && newer[source_channel]) ? snapshot_entry[source_channel]
+                                                                 : !snapshot_entry[source_channel];
 
     always_ff @(posedge solve_clk)
-        if (substep_phase == SNAPSHOT_PHASE && mode_held != RESTART && !staging)
-            for (int p = 0; p < 16; p++) snapshot[p] <= source_store[p];
+        if (source_write && !solve_rst) mirror[{write_entry, source_channel}] <= source_data;
 
     // ------------------------------------------------------------------ advance and restart pass
 
@@ -183,7 +213,8 @@ module channel_extrapolator (
     assign pass_next    = (substep_phase == 5'd17) ? 4'd0 : 4'(substep_phase + 5'd1);
     assign read_channel = stage_issue ? stage_channel : pass_channel;
     assign port_channel = read_channel;
-    assign source_read  = (stage_issue ? stage_enable : pass_enable) ? port_value : snapshot[read_channel];
+    assign source_read  = (stage_issue ? stage_enable : pass_enable) ? port_value
+                        : snapshot_zero[read_channel] ? '0 : mirror[{snapshot_entry[read_channel], read_channel}];
 
     always_ff @(posedge solve_clk) pass_enable <= port_enable[pass_next];
 

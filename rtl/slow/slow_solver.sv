@@ -128,13 +128,17 @@ module slow_solver #(
 
     // ------------------------------------------------------------------ bank tables
 
+    // Writes go to the shadow bank only, the solver reads the bank of V(m) or V(m+1), and the
+    // register block refuses shadow writes while a swap waits, so a table never needs a word
+    // read in the cycle of a write to it. The tables are built without collision logic.
+
     // Inverse matrix, one memory per column lane: {bank, row, column[5:3]}
     logic [7:0][9:0]  gi_addr;
     logic [7:0][17:0] gi_data;
     logic             bank_solve;
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_gi
-        logic [17:0] memory [1024];
+        (* no_rw_check *) logic [17:0] memory [1024];
 
         always_ff @(posedge clk)
             if (gi_write && local_addr[2:0] == 3'(lane))
@@ -144,8 +148,8 @@ module slow_solver #(
     end
 
     // Branch words 0 and 2 in one memory, 1 and 3 in the other: {bank, word[1], branch}
-    logic [31:0] branch_even [512];
-    logic [31:0] branch_odd [512];
+    (* no_rw_check *) logic [31:0] branch_even [512];
+    (* no_rw_check *) logic [31:0] branch_odd [512];
     logic [8:0]  branch_addr;
     logic [31:0] even_data, odd_data;
 
@@ -170,7 +174,7 @@ module slow_solver #(
 
     // Port coefficients and branch types in one block RAM: ci and cv as the two halves of
     // {0000, bank, port}, the type of a branch in the low half of {1, bank, branch}
-    (* ram_style = "block" *) logic [35:0] port_table [512];
+    (* ram_style = "block", no_rw_check *) logic [35:0] port_table [512];
     logic [8:0]  port_table_write_addr, port_table_read_addr;
     logic        port_table_low, port_table_high;
     logic [35:0] port_table_data;
@@ -186,7 +190,7 @@ module slow_solver #(
     end
 
     // Initial values and row shifts: V0 at {00, bank, node}, gsh at {01, bank, node}, Z0 at {1, bank, branch}
-    logic [31:0] initial_memory [512];
+    (* no_rw_check *) logic [31:0] initial_memory [512];
     logic [8:0]  initial_addr, initial_write_addr;
     logic [31:0] initial_data;
 
