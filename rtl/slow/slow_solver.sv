@@ -294,13 +294,18 @@ module slow_solver #(
     // ------------------------------------------------------------------ port cache
 
     // Port table of the bank that the next solution uses
+    // One distributed RAM for the fields read together, so no field rounds up to its own cells
+    typedef struct packed {
+        logic [17:0] ci;
+        logic [17:0] cv;
+        logic [5:0]  node;
+        logic [4:0]  shift;
+        logic [3:0]  slot;
+    } cache_t;
+
     logic [15:0] cache_enable;
-    logic [5:0]  cache_node [16];
-    logic [4:0]  cache_shift [16];
-    logic [17:0] cache_ci [16];
-    logic [17:0] cache_cv [16];
-    logic [2:0]  cache_lane [16];
-    logic [3:0]  cache_slot [16];
+    cache_t      cache [16];
+    cache_t      cache_read;
     logic [3:0]  cache_port;
     logic [3:0]  enabled_list [16];
     logic [5:0]  enabled_node [16];
@@ -342,12 +347,8 @@ module slow_solver #(
     always_ff @(posedge clk) begin
         if (scanning) begin
             cache_enable[scan_port] <= scan_enable;
-            cache_node[scan_port]   <= scan_node;
-            cache_shift[scan_port]  <= scan_word[15:11];
-            cache_ci[scan_port]     <= scan_ci;
-            cache_cv[scan_port]     <= scan_cv;
-            cache_lane[scan_port]   <= scan_lane;
-            cache_slot[scan_port]   <= scan_slot[3:0];
+            cache[scan_port]        <= '{ci: scan_ci, cv: scan_cv, node: scan_node, shift: scan_word[15:11],
+                                         slot: scan_slot[3:0]};
             if (scan_current) state_current[scan_port] <= scan_word[10:7];
             else              state_next[scan_port]    <= scan_word[10:7];
         end
@@ -374,7 +375,8 @@ module slow_solver #(
     logic [5:0] cache_node_read;
 
     assign cache_port      = (stage == CHARGES) ? charge_port : count[3:0];
-    assign cache_node_read = cache_node[cache_port];
+    assign cache_read      = cache[cache_port];
+    assign cache_node_read = cache_read.node;
 
     // ------------------------------------------------------------------ port sums
 
@@ -464,12 +466,12 @@ module slow_solver #(
         charge_valid     <= (rst || engine_restart) ? 6'd0 : {charge_valid[5:1], charge_issue};
         charge_port_d[1] <= charge_port;
         for (int d = 2; d <= 6; d++) charge_port_d[d] <= charge_port_d[d-1];
-        charge_ci         <= cache_ci[cache_port];
-        charge_cv         <= cache_cv[cache_port];
+        charge_ci         <= cache_read.ci;
+        charge_cv         <= cache_read.cv;
         charge_shift_d[2] <= cache_shift_read;
         charge_shift_d[3] <= charge_shift_d[2];
-        charge_lane_d[1]  <= cache_lane[cache_port];
-        charge_slot_d[1]  <= cache_slot[cache_port];
+        charge_lane_d[1]  <= cache_read.node[2:0];
+        charge_slot_d[1]  <= cache_read.slot;
         for (int d = 2; d <= 6; d++) begin
             charge_lane_d[d] <= charge_lane_d[d-1];
             charge_slot_d[d] <= charge_slot_d[d-1];
@@ -487,7 +489,7 @@ module slow_solver #(
     assign charge_operand = sat18((48'(charge) + 48'sd8192) >>> 14);
 
     // The shift is needed one cycle after the products, so it is read one cycle late
-    always_ff @(posedge clk) cache_shift_read <= cache_shift[cache_port];
+    always_ff @(posedge clk) cache_shift_read <= cache_read.shift;
 
     // ------------------------------------------------------------------ row engine
 
@@ -704,7 +706,7 @@ module slow_solver #(
     logic signed [17:0] b_coefficient [2:6];
     logic signed [31:0] b_state [2:9];
     logic [31:0]        b_phase [3:10];
-    logic signed [31:0] b_offset [3:10];
+    logic signed [31:0] b_offset [3:9];
 
     always_ff @(posedge clk) begin
         b_a[2]           <= even_data[10:4];
@@ -723,10 +725,8 @@ module slow_solver #(
         for (int d = 3; d <= 8; d++) b_hshift[d] <= b_hshift[d-1];
         for (int d = 3; d <= 6; d++) b_coefficient[d] <= b_coefficient[d-1];
         for (int d = 3; d <= 9; d++) b_state[d] <= b_state[d-1];
-        for (int d = 4; d <= 10; d++) begin
-            b_phase[d]  <= b_phase[d-1];
-            b_offset[d] <= b_offset[d-1];
-        end
+        for (int d = 4; d <= 10; d++) b_phase[d] <= b_phase[d-1];
+        for (int d = 4; d <= 9; d++) b_offset[d] <= b_offset[d-1];
     end
 
     // Branch voltage from the terminal voltages read at d = 2
@@ -779,24 +779,21 @@ module slow_solver #(
     // The product of d = 6 arrives at d = 8 and is rounded by hsh in the row shifter
     assign term = final_shifted[36:0];
 
-    // New state and injection at d = 10, written at d = 11
-    logic signed [31:0] new_state, injection;
-    logic signed [32:0] previous;
-    logic signed [31:0] source_offset;
+    // New state and injection at d = 10, written at d = 11. A source adds the term to its offset,
+    // every other branch to its signed previous state, so one adder serves both.
+    logic signed [31:0] new_state, injection, branch_total;
+    logic signed [32:0] addend;
+
+    always_ff @(posedge clk)
+        if (b_type[9] == 2'd3)      addend <= 33'(b_offset[9]);
+        else if (b_type[9] == 2'd1) addend <= 33'(b_state[9]);
+        else                        addend <= -33'(b_state[9]);
+
+    assign branch_total = sat32(48'(addend) + 48'(term));
 
     always_ff @(posedge clk) begin
-        previous      <= (b_type[9] == 2'd1) ? 33'(b_state[9]) : -33'(b_state[9]);
-        source_offset <= b_offset[9];
-    end
-
-    always_ff @(posedge clk) begin
-        if (b_type[10] == 2'd3) begin
-            new_state <= b_phase[10];
-            injection <= sat32(48'(source_offset) + 48'(term));
-        end else begin
-            new_state <= sat32(48'(previous) + 48'(term));
-            injection <= sat32(48'(previous) + 48'(term));
-        end
+        new_state <= (b_type[10] == 2'd3) ? b_phase[10] : branch_total;
+        injection <= branch_total;
     end
 
     // Accumulate the injections into a_k and out of b_k in two memories, so a branch takes one cycle
