@@ -343,14 +343,25 @@ module slow_solver #(
     assign scan_slot   = lane_count[scan_lane];
 
     // Slot of each enabled port in its column lane: lane node[2:0], group by arrival order
+    always_ff @(posedge clk)
+        if (scanning)
+            cache[scan_port] <= '{ci: scan_ci, cv: scan_cv, node: scan_node, shift: scan_word[15:11],
+                                  slot: scan_slot[3:0]};
+
+    // Shift the enables and state indices in as the ports pass, and publish all sixteen with the
+    // last port instead of decoding a write enable per port. No reader uses them during a scan.
+    logic [15:0]      scan_enables;
+    logic [15:0][3:0] scan_states;
 
     always_ff @(posedge clk) begin
         if (scanning) begin
-            cache_enable[scan_port] <= scan_enable;
-            cache[scan_port]        <= '{ci: scan_ci, cv: scan_cv, node: scan_node, shift: scan_word[15:11],
-                                         slot: scan_slot[3:0]};
-            if (scan_current) state_current[scan_port] <= scan_word[10:7];
-            else              state_next[scan_port]    <= scan_word[10:7];
+            scan_enables <= {scan_enable, scan_enables[15:1]};
+            scan_states  <= {scan_word[10:7], scan_states[15:1]};
+        end
+        if (scanning && scan_port == 4'd15) begin
+            cache_enable <= {scan_enable, scan_enables[15:1]};
+            if (scan_current) state_current <= {scan_word[10:7], scan_states[15:1]};
+            else              state_next    <= {scan_word[10:7], scan_states[15:1]};
         end
     end
 
@@ -436,6 +447,7 @@ module slow_solver #(
     logic signed [37:0] voltage_half, charge_half;
     logic signed [44:0] term_half;
     logic signed [37:0] rounding_sum, shared_shifted;
+    logic signed [37:0] rounded;
     logic [4:0]         rounding_shift;
     logic signed [36:0] term;
     logic [3:0]         b_vshift [2:4];
@@ -449,7 +461,6 @@ module slow_solver #(
     logic [6:1]  charge_valid;
     logic [3:0]  charge_port_d [1:6];
     logic signed [17:0] charge_current, charge_voltage;
-    logic signed [31:0] charge_rounded;
     logic signed [31:0] charge;
     logic signed [17:0] charge_operand;
 
@@ -482,8 +493,7 @@ module slow_solver #(
         charge_voltage <= 18'(signed'(voltage_sum) >>> 20);
 
         // Add the products, then round by qsh and saturate
-        charge_rounded <= sat32(48'(shared_shifted));
-        charge         <= charge_rounded;
+        charge         <= sat32(48'(rounded));
     end
 
     assign charge_operand = sat18((48'(charge) + 48'sd8192) >>> 14);
@@ -759,10 +769,13 @@ module slow_solver #(
             final_sum      <= 45'(row_sum) + row_half;
             final_shift    <= row_shift;
         end
-        b_operand <= sat18(48'(shared_shifted));
+        rounded <= shared_shifted;
     end
 
+    // Register the shift and saturate in the next cycle, where the charge and the multiplier
+    // operand take the result
     assign shared_shifted = rounding_sum >>> rounding_shift;
+    assign b_operand      = sat18(48'(rounded));
 
     // Sine of the phase, one quadrant of the table mirrored
     logic               negative;
