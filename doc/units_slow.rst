@@ -266,26 +266,36 @@ Port                                Dir  Meaning
 Resources
 ---------
 
-The unit was synthesized with ``synth_ecp5 -nowidelut`` and the
-extrapolator alone the same way. The solver's row is the difference. Placed
-and routed out of context, the unit reached 121.39 and 124.84 MHz on seeds 1
-and 2 against 120 MHz, in 9,968 TRELLIS_COMB and 497 TRELLIS_RAMW.
+The allocation counts LUT4, each CCU2C as two and each TRELLIS_DPR16X4 as
+six, because a 16 x 4 distributed RAM takes four RAM LUTs and two RAMW LUTs
+of the logic cells. The unit was synthesized with ``synth_ecp5 -nowidelut``
+and the extrapolator alone the same way. The solver's row is the difference.
 
-==============  ======  =====  ================  ========  ======  ==========  =====
-Part            LUT4    CCU2C  LUT4 + 2 CCU2C    DPR16X4   DP16KD  MULT18X18D  FF
-==============  ======  =====  ================  ========  ======  ==========  =====
-Solver          4,323   683    5,689             474       14      8           5,363
-Extrapolator    793     106    1,005             23        0       0           2,493
-Unit            5,116   789    6,694             497       14      8           7,856
-Allocation                     5,500                       14      8
-==============  ======  =====  ================  ========  ======  ==========  =====
+==============  ======  =====  ========  ==============  ======  ==========  =====
+Part            LUT4    CCU2C  DPR16X4   LUT4 weighted   DP16KD  MULT18X18D  FF
+==============  ======  =====  ========  ==============  ======  ==========  =====
+Solver          2,885   594    299       5,867           20      8           5,160
+Extrapolator    515     106    39        961             0       0           2,045
+Unit            3,400   700    338       6,828           20      8           7,205
+Allocation                               5,500           20      8
+==============  ======  =====  ========  ==============  ======  ==========  =====
 
-The unit is 1,194 LUT4 over its allocation. The extrapolator took 3,474
-(2,358 LUT4 and 558 CCU2C) with four lanes. The largest parts of the solver
-are the four rounding shifters, the saturations, the lane muxes of the port
-sums, the read muxes of the deeper distributed memories and the operand muxes
-of multiplier lanes 0 and 1. The 497 distributed RAMs are not in the LUT4
-figure, although they pack into logic cells as well.
+Placed and routed out of context, the unit reaches 134.90 and 135.15 MHz on
+seeds 1 and 2 against 120 MHz, in 7,066 TRELLIS_COMB and 338 TRELLIS_RAMW.
+
+The unit is 1,328 over its allocation. The distributed RAMs take 2,028 of the
+weighted figure, and 1,308 of them are in the port sums: the four beat lanes
+of each engine (128 DPR16X4), the sums SI_p with their read for the charges
+(60) and the sums SV_p (30). These memories are written and read in the same
+cycle on the path to the hand-over, so a DP16KD, whose read is registered,
+would make the hand-over late. The next largest parts are the adder tree of
+the row (about 310), the two rounding shifters (about 450), the charge store
+of the port rows (40 DPR16X4) and the multiplier operand selects of lanes 0
+and 1.
+
+The plan gives the unit 14 DP16KD. It uses 20. The change that filled the six
+more (and moved the row shifts into the spare quarter of the initial-value
+DP16KD) took 1,338 off the weighted figure, 156 DPR16X4 and 402 LUT4.
 
 Unit testbench
 --------------
@@ -332,4 +342,4 @@ Limits
   the staged values of the hand-over step while no step runs.
 - ``ext_operand_next`` is complete only in phase 17, where the four-lane
   extrapolator had it from phase 10.
-- The unit is over its LUT4 allocation, as given under `Resources`_.
+- The unit is over its allocation, as given under `Resources`_.
