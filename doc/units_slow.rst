@@ -129,6 +129,11 @@ sub-step that plans step 50m + 2 leaves the channels alone. A restart pass
 takes V0 of the port node of an enabled port from the solver and the copied
 source of any other channel.
 
+The copy is not a second set of registers. Each channel has two words in a
+distributed RAM, a source write goes to the word that does not hold the copy,
+and the copy flips the pointer of every channel written since the last copy.
+Flags per channel stand for the zero that a reset puts in the source registers.
+
 Source writes
 ~~~~~~~~~~~~~
 
