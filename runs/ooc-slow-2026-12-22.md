@@ -97,6 +97,23 @@ The extrapolator alone now takes 515 LUT4, 106 CCU2C and 39 DPR16X4 (961
 weighted, 1,143 before). The six DP16KD beyond the plan's 14 bought 1,338
 weighted in the step that filled them.
 
+## In the whole image
+
+`make synth` and `make pack` on 44ca96b (yosys 8 min 25 s) and
+`scripts/unit_budget.py` on its netlist give the unit, in the flattened image:
+
+```
+budget: slow network solver and interface       3289    702     338    4693    5500  within
+pack: TRELLIS_COMB     70494/  83640  84%
+pack: TRELLIS_RAMW      1049/  10455  10%
+```
+
+The budget script's total adds the carry cells but not the distributed RAMs.
+Weighted, the unit is 3,289 + 2 x 702 + 6 x 338 = 6,721 in the image, against
+6,736 + 6 x 497 = 9,718 at 05f25ee. The whole image packs to 70,494
+TRELLIS_COMB (84.28%) against 73,370 at 05f25ee, with every other unit as on
+main.
+
 ## Function
 
 Every commit above passed the CI scenarios of the unit testbench (`coupled`,
@@ -110,11 +127,11 @@ at phase 12, and `ports16` fails with `--hold 1` and passes with `--hold 2`.
 
 ## Not met and not checked
 
-- The unit is 1,328 weighted over its allocation, so `make ooc-slow` still
-  fails on the allocation. 2,028 of the figure are distributed RAM, 1,308 of it
-  in the port sums, whose memories are read and written in the cycle of the
-  update on the path to the hand-over.
-- The figure in the whole image was not measured here.
+- The unit is 1,328 weighted over its allocation out of context and 1,221 in
+  the image, so `make ooc-slow` still fails on the allocation. 2,028 of the
+  figure are distributed RAM, 1,308 of it in the port sums, whose memories are
+  read and written in the cycle of the update on the path to the hand-over.
+- The whole image was synthesized and packed, not placed and routed.
 - The runs time solve_clk inside the unit only, as before.
 - The argument that no shadow write meets a read of the same bank-table word
   rests on the register block refusing shadow writes while a swap waits. The
