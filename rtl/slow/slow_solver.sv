@@ -512,7 +512,6 @@ module slow_solver #(
     logic [7:0]  rows_issued;
     logic        rows_done;
 
-    logic signed [17:0]      operand_chain [8][8];
     logic signed [17:0]      lane_operand [8];
     logic [7:0]              lane_valid;
 
@@ -550,23 +549,39 @@ module slow_solver #(
         issue_group   <= row_group;
     end
 
-    // Slots and charges per lane, as the port rows read them
+    // One operand memory per lane holds the charges from the charge pass to the last row of V(m),
+    // and the injection operands of W, node 8 g + lane at g, from the operand pass to the end of
+    // the history sum. The two never live at the same time.
+    logic               operand_push;
+    logic [5:0]         operand_node;
+    logic signed [17:0] operand_value;
+    logic               store_write;
+    logic [2:0]         store_lane;
+    logic [3:0]         store_slot;
+    logic signed [17:0] store_value;
+
+    assign store_write = charge_valid[6] || operand_push;
+    assign store_lane  = operand_push ? operand_node[2:0] : charge_lane_d[6];
+    assign store_slot  = operand_push ? {1'b0, operand_node[5:3]} : charge_slot_d[6];
+    assign store_value = operand_push ? operand_value : charge_operand;
+
+    // Slots and operands per lane, as the rows read them
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
         logic [2:0]         slot_high [16];
-        logic signed [17:0] charge_store [16];
+        logic signed [17:0] operand_store [16];
         logic [2:0]         column_high;
 
         always_ff @(posedge clk) begin
             if (scanning && scan_enable && scan_lane == 3'(lane))
                 slot_high[scan_slot[3:0]] <= scan_node[5:3];
-            if (charge_valid[6] && charge_lane_d[6] == 3'(lane))
-                charge_store[charge_slot_d[6]] <= charge_operand;
+            if (store_write && store_lane == 3'(lane))
+                operand_store[store_slot] <= store_value;
         end
 
         assign column_high        = issue_history ? issue_group[2:0] : slot_high[issue_group];
         assign gi_addr[lane]      = {issue_history ? bank_future : bank_solve, issue_index, column_high};
         assign lane_valid[lane]   = issue_history || (5'(issue_group) < lane_count[lane]);
-        assign lane_operand[lane] = issue_history ? operand_chain[lane][0] : charge_store[issue_group];
+        assign lane_operand[lane] = operand_store[issue_group];
     end
 
     // Mark the last row issued, so no stage decision waits on a comparison of the row count
@@ -856,43 +871,30 @@ module slow_solver #(
 
     logic       operand_read;
     logic [5:0] operand_index;
-    logic       operand_push;
-    logic [2:0] operand_lane;
     logic signed [31:0] injection_total;
-    logic signed [17:0] operand_value;
 
     assign operand_read  = stage == OPERANDS && count < 8'd64;
     assign operand_index = count[5:0];
 
     logic signed [43:0] into_a, out_of_b;
     logic               operand_fetched, operand_loaded;
-    logic [2:0]         operand_fetched_lane, operand_loaded_lane;
+    logic [5:0]         operand_fetched_node, operand_loaded_node;
     logic [5:0]         operand_cleared;
 
     always_ff @(posedge clk) begin
         operand_fetched      <= operand_read && !rst && !engine_restart;
-        operand_fetched_lane <= operand_index[2:0];
+        operand_fetched_node <= operand_index;
         operand_cleared      <= operand_index;
         into_a               <= history_read;
         out_of_b             <= from_b_read;
         operand_loaded       <= operand_fetched && !rst && !engine_restart;
-        operand_loaded_lane  <= operand_fetched_lane;
+        operand_loaded_node  <= operand_fetched_node;
         injection_total      <= sat32(48'(into_a) - 48'(out_of_b));
         operand_push         <= operand_loaded && !rst && !engine_restart;
-        operand_lane         <= operand_loaded_lane;
+        operand_node         <= operand_loaded_node;
     end
 
     assign operand_value = sat18((48'(injection_total) + 48'sd8192) >>> 14);
-
-    // Load the chains in the operand pass and rotate them by one per history group
-    for (genvar lane = 0; lane < 8; lane++) begin : g_chain
-        always_ff @(posedge clk) begin
-            if ((operand_push && operand_lane == 3'(lane)) || (issue_valid && issue_history)) begin
-                for (int i = 0; i < 7; i++) operand_chain[lane][i] <= operand_chain[lane][i+1];
-                operand_chain[lane][7] <= issue_history ? operand_chain[lane][0] : operand_value;
-            end
-        end
-    end
 
     // W(m+1) unrounded; the same memory then takes the injections into a_k, and clears as V(m+1) reads it.
     // Clear a row and a pair of sums one cycle after their read, because a block RAM returns no
