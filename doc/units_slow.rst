@@ -22,6 +22,13 @@ takes 8 cycles. For the port part a group is one port per lane: port p sits
 in lane ``node_p mod 8``, and a row takes G cycles, where G is the largest
 number of enabled ports that share one lane.
 
+Each lane reads its operand at the group of the row from a 16-word operand
+memory in distributed RAM. The charge pass writes the charge of the port in
+slot s of the lane at s, and the operand pass writes the operand of node
+8 g + lane at g. The charges are read until the last row of V(m) and the
+operands until the end of the history sum, and neither pass starts before the
+other's last read.
+
 Each slow step runs the stages below. The port charges start when the 50th
 export stream of the slow step has been added to the port sums.
 
@@ -32,7 +39,7 @@ Port charges          port sums complete                P + 5          Q_p and i
 Port rows             after the charges                 P G + 12       row ``node_p`` of V(m), to the extrapolator
 Rows                  after the port rows               64 G + 12      every row of V(m)
 Branch update         after the rows                    129 + S        Z_k and the injections into a_k and b_k
-Injection operands    after the branch update           68             J_c, rounded, into eight operand chains
+Injection operands    after the branch update           68             J_c, rounded, into the operand memories
 History sum           plan of the step at offset 20     521            W(m+1) with the bank fixed at offset 20
 ====================  ================================  =============  ========================================
 
@@ -296,8 +303,8 @@ of each engine (128 DPR16X4), the sums SI_p with their read for the charges
 (60) and the sums SV_p (30). These memories are written and read in the same
 cycle on the path to the hand-over, so a DP16KD, whose read is registered,
 would make the hand-over late. The next largest parts are the adder tree of
-the row (about 310), the two rounding shifters (about 450), the charge store
-of the port rows (40 DPR16X4) and the multiplier operand selects of lanes 0
+the row (about 310), the two rounding shifters (about 450), the lane operand
+memories (40 DPR16X4) and the multiplier operand selects of lanes 0
 and 1.
 
 The plan gives the unit 14 DP16KD. It uses 20. The change that filled the six
