@@ -350,18 +350,18 @@ module slow_solver #(
 
     // Shift the enables and state indices in as the ports pass, and publish all sixteen with the
     // last port instead of decoding a write enable per port. No reader uses them during a scan.
-    logic [15:0]      scan_enables;
-    logic [15:0][3:0] scan_states;
+    logic [14:0]      scan_enables;
+    logic [14:0][3:0] scan_states;
 
     always_ff @(posedge clk) begin
         if (scanning) begin
-            scan_enables <= {scan_enable, scan_enables[15:1]};
-            scan_states  <= {scan_word[10:7], scan_states[15:1]};
+            scan_enables <= {scan_enable, scan_enables[14:1]};
+            scan_states  <= {scan_word[10:7], scan_states[14:1]};
         end
         if (scanning && scan_port == 4'd15) begin
-            cache_enable <= {scan_enable, scan_enables[15:1]};
-            if (scan_current) state_current <= {scan_word[10:7], scan_states[15:1]};
-            else              state_next    <= {scan_word[10:7], scan_states[15:1]};
+            cache_enable <= {scan_enable, scan_enables};
+            if (scan_current) state_current <= {scan_word[10:7], scan_states};
+            else              state_next    <= {scan_word[10:7], scan_states};
         end
     end
 
