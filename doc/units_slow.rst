@@ -286,18 +286,18 @@ and the extrapolator alone the same way. The solver's row is the difference.
 ==============  ======  =====  ========  ==============  ======  ==========  =====
 Part            LUT4    CCU2C  DPR16X4   LUT4 weighted   DP16KD  MULT18X18D  FF
 ==============  ======  =====  ========  ==============  ======  ==========  =====
-Solver          2,885   594    299       5,867           20      8           5,160
+Solver          2,629   594    299       5,611           20      8           4,008
 Extrapolator    515     106    39        961             0       0           2,045
-Unit            3,400   700    338       6,828           20      8           7,205
+Unit            3,144   700    338       6,572           20      8           6,053
 Allocation                               5,500           20      8
 ==============  ======  =====  ========  ==============  ======  ==========  =====
 
-Placed and routed out of context, the unit reaches 134.90 and 135.15 MHz on
-seeds 1 and 2 against 120 MHz, in 7,066 TRELLIS_COMB and 338 TRELLIS_RAMW. In
+Placed and routed out of context, the unit reaches 126.97 and 136.17 MHz on
+seeds 1 and 2 against 120 MHz, in 6,810 TRELLIS_COMB and 338 TRELLIS_RAMW. In
 the synthesis of the whole image it takes 3,289 LUT4, 702 CCU2C and 338
 DPR16X4, 6,721 weighted.
 
-The unit is 1,328 over its allocation. The distributed RAMs take 2,028 of the
+The unit is 1,072 over its allocation. The distributed RAMs take 2,028 of the
 weighted figure, and 1,308 of them are in the port sums: the four beat lanes
 of each engine (128 DPR16X4), the sums SI_p with their read for the charges
 (60) and the sums SV_p (30). These memories are written and read in the same

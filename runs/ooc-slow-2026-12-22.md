@@ -63,18 +63,29 @@ The logic was then cut where the netlist showed it:
   three flags per channel.
 - The port scan shifts the enables and state indices in and publishes them with
   the last port, and the port cache is one distributed RAM.
+- The injection operands of W were held in eight rotating chains of eight
+  flip-flop words with a select per lane. They now share the per-lane memory
+  of the charges, which are dead from the branch update to the next charge
+  pass, so a lane reads one memory at the group of its row. This took 268
+  LUT4 and 1,152 flip-flops.
 
 After the shared shifter reached seed 2 at 119.02 MHz (shift and saturation in
 one cycle), the shift is registered and the saturation follows in the next
-cycle, inside the latency the charge and the branch operand already had. On
-44ca96b both seeds pass:
+cycle, inside the latency the charge and the branch operand already had.
+`make ooc-slow` on d43f006 gives:
 
 ```
-check_ooc: 6828 LUT4 counting carry cells twice and distributed RAMs six times (3400 LUT4, 700 CCU2C, 338 TRELLIS_DPR16X4), 20 DP16KD, 8 MULT18X18D, 7205 TRELLIS_FF
-check_ooc: FAIL build/s9/stat.txt: 6828 LUT4 with carry cells counted twice and distributed RAMs six times, allocation 5500
-Info: Max frequency for clock 'solve_clk': 134.90 MHz (PASS at 120.00 MHz)
-Info: Max frequency for clock 'solve_clk': 135.15 MHz (PASS at 120.00 MHz)
+check_ooc: 6572 LUT4 counting carry cells twice and distributed RAMs six times (3144 LUT4, 700 CCU2C, 338 TRELLIS_DPR16X4), 20 DP16KD, 8 MULT18X18D, 6053 TRELLIS_FF
+check_ooc: FAIL build/slow/ooc/stat.txt: 6572 LUT4 with carry cells counted twice and distributed RAMs six times, allocation 5500
+check_ooc: build/slow/ooc/seed1/pnr.log: 126.97 MHz, 6810 TRELLIS_COMB, 338 TRELLIS_RAMW
+check_ooc: build/slow/ooc/seed2/pnr.log: 136.17 MHz, 6810 TRELLIS_COMB, 338 TRELLIS_RAMW
+2 passed, 1 failed
 ```
+
+Two further changes, tried together on 9dea450, raised the figure by 8 and
+were taken back: leaving out the 32-bit saturation of Q_p and J_c ahead of
+their 18-bit rounding (which gives the same operand but widens the rounding
+adders), and one adder for the pass and the hand-over in the extrapolator.
 
 ## Before and after
 
@@ -92,6 +103,8 @@ synthesis, and its frequencies are those of 29efc76 in the record of
 | 4c0d81e | no collision logic, source snapshot in distributed RAM | 131.87 MHz | 124.69 MHz | 3,501 | 718 | 341 | 6,983 | 20 | 7,147 |
 | b2df0df | one branch adder, one port cache | 122.97 MHz | 119.02 MHz | 3,466 | 700 | 338 | 6,894 | 20 | 7,129 |
 | 44ca96b | scan shifted in, shift registered | 134.90 MHz | 135.15 MHz | 3,400 | 700 | 338 | 6,828 | 20 | 7,205 |
+| 9dea450 | injection operands in the charge memories | 130.80 MHz | 132.96 MHz | 3,132 | 700 | 338 | 6,560 | 20 | 6,053 |
+| d43f006 | scan registers one word shorter (lint), `make ooc-slow` | 126.97 MHz | 136.17 MHz | 3,144 | 700 | 338 | 6,572 | 20 | 6,053 |
 
 The extrapolator alone now takes 515 LUT4, 106 CCU2C and 39 DPR16X4 (961
 weighted, 1,143 before). The six DP16KD beyond the plan's 14 bought 1,338
@@ -123,7 +136,13 @@ Every commit above passed the CI scenarios of the unit testbench (`coupled`,
 snapshot pointer never flips). The hand-over margin is as before: the full-size
 plant passes with beat 0 at phase 9 and fails at phase 10 with the same first
 failure (`step 52 E_13 is 838860800, model 838862546`), the coupled plant passes
-at phase 12, and `ports16` fails with `--hold 1` and passes with `--hold 2`.
+at phase 12, and `ports16` fails with `--hold 1` and passes with `--hold 2`
+(checked on d43f006).
+
+On d43f006 `make lint` passed and `make tb-test` passed 330 checks with 0
+failed in 2 min 51 s, the listed-but-passing case refused as before. The
+tb-test run on 44ca96b also passed. `make lint` failed from 44ca96b to 9dea450
+on the unused bit 0 of the scan shift registers, which d43f006 removes.
 
 ## Not met and not checked
 
