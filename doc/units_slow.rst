@@ -294,8 +294,8 @@ Allocation                               5,500           20      8
 
 Placed and routed out of context, the unit reaches 126.97 and 136.17 MHz on
 seeds 1 and 2 against 120 MHz, in 6,810 TRELLIS_COMB and 338 TRELLIS_RAMW. In
-the synthesis of the whole image it takes 3,289 LUT4, 702 CCU2C and 338
-DPR16X4, 6,721 weighted.
+the synthesis of the whole image it takes 3,070 LUT4, 686 CCU2C and 338
+DPR16X4, 6,470 weighted.
 
 The unit is 1,072 over its allocation. The distributed RAMs take 2,028 of the
 weighted figure, and 1,308 of them are in the port sums: the four beat lanes

@@ -112,20 +112,20 @@ weighted in the step that filled them.
 
 ## In the whole image
 
-`make synth` and `make pack` on 44ca96b (yosys 8 min 25 s) and
+`make synth` and `make pack` on d43f006 (yosys 7 min 50 s) and
 `scripts/unit_budget.py` on its netlist give the unit, in the flattened image:
 
 ```
-budget: slow network solver and interface       3289    702     338    4693    5500  within
-pack: TRELLIS_COMB     70494/  83640  84%
+budget: slow network solver and interface       3070    686     338    4442    5500  within
+pack: TRELLIS_COMB     70231/  83640  83%
 pack: TRELLIS_RAMW      1049/  10455  10%
 ```
 
 The budget script's total adds the carry cells but not the distributed RAMs.
-Weighted, the unit is 3,289 + 2 x 702 + 6 x 338 = 6,721 in the image, against
-6,736 + 6 x 497 = 9,718 at 05f25ee. The whole image packs to 70,494
-TRELLIS_COMB (84.28%) against 73,370 at 05f25ee, with every other unit as on
-main.
+Weighted, the unit is 3,070 + 2 x 686 + 6 x 338 = 6,470 in the image, against
+6,736 + 6 x 497 = 9,718 at 05f25ee. The whole image packs to 70,231
+TRELLIS_COMB (83.97%) against 73,370 at 05f25ee, with every other unit as on
+main. On 44ca96b the same steps gave 6,721 weighted and 70,494 TRELLIS_COMB.
 
 ## Function
 
@@ -146,7 +146,7 @@ on the unused bit 0 of the scan shift registers, which d43f006 removes.
 
 ## Not met and not checked
 
-- The unit is 1,328 weighted over its allocation out of context and 1,221 in
+- The unit is 1,072 weighted over its allocation out of context and 970 in
   the image, so `make ooc-slow` still fails on the allocation. 2,028 of the
   figure are distributed RAM, 1,308 of it in the port sums, whose memories are
   read and written in the cycle of the update on the path to the hand-over.
