@@ -22,6 +22,13 @@ takes 8 cycles. For the port part a group is one port per lane: port p sits
 in lane ``node_p mod 8``, and a row takes G cycles, where G is the largest
 number of enabled ports that share one lane.
 
+Each lane reads its operand at the group of the row from a 16-word operand
+memory in distributed RAM. The charge pass writes the charge of the port in
+slot s of the lane at s, and the operand pass writes the operand of node
+8 g + lane at g. The charges are read until the last row of V(m) and the
+operands until the end of the history sum, and neither pass starts before the
+other's last read.
+
 Each slow step runs the stages below. The port charges start when the 50th
 export stream of the slow step has been added to the port sums.
 
@@ -32,7 +39,7 @@ Port charges          port sums complete                P + 5          Q_p and i
 Port rows             after the charges                 P G + 12       row ``node_p`` of V(m), to the extrapolator
 Rows                  after the port rows               64 G + 12      every row of V(m)
 Branch update         after the rows                    129 + S        Z_k and the injections into a_k and b_k
-Injection operands    after the branch update           68             J_c, rounded, into eight operand chains
+Injection operands    after the branch update           68             J_c, rounded, into the operand memories
 History sum           plan of the step at offset 20     521            W(m+1) with the bank fixed at offset 20
 ====================  ================================  =============  ========================================
 
@@ -45,10 +52,42 @@ of 900, and the stages before the history sum ended 39 cycles before offset
 20. With 16 ports and G = 2 those stages take about 413 cycles, more than the
 342 up to offset 20.
 
-The injections into a_k and b_k accumulate in two distributed memories, so
-a branch takes one cycle. The one into a_k reuses the memory of W, which is
-free once the rows of V(m) have read it. The branch states, the voltages, the
-branch tables, the initial values and the sine table are in DP16KD.
+The injections into a_k and b_k accumulate in two memories, so a branch takes
+one cycle. The one into a_k reuses the memory of W, which is free once the
+rows of V(m) have read it. Both are DP16KD and are read a cycle before the
+injection, so the adder starts from a register. The sums of the two branches
+before are forwarded, because the last one is not yet written and the one
+before is written in the cycle of the read.
+
+Every memory of more than 32 words is a DP16KD:
+
+=====================================  ======  =============================================
+Memory                                 DP16KD  Contents
+=====================================  ======  =============================================
+G^-1, one per column lane              8       ``{bank, row, column div 8}``
+Branch words 0 and 2, words 1 and 3    2       ``{bank, word[1], branch}``
+Initial values and row shifts          1       V0 at ``{00, bank, node}``, gsh at
+                                               ``{01, bank, node}``, Z0 at ``{1, bank, branch}``
+Port coefficients and branch types     1       ci and cv as the two halves of
+                                               ``{0000, bank, port}``, the type at ``{1, bank, branch}``
+Sine quarter                           1       1,024 words of 17 bits
+V(m) and its copy                      2       node r at r, the zero word at 64
+Branch states Z_k                      1       branch k at k
+W and the injections into a_k          2       44 bits, node r at r
+Injections out of b_k                  2       44 bits, node r at r
+=====================================  ======  =============================================
+
+A DP16KD returns no defined word when its other port writes the same address
+in the same cycle. The run-time memories (V(m), its copy, Z_k and the two
+sums) never use such a word: a row of V(m) clears its W a cycle after the
+read, the operand pass clears the sums out of b_k a cycle after the read, the
+branch update reads a branch eleven cycles before it writes it, and the
+forwarding covers the injections. The bank tables are written in the shadow
+bank only, and the solver reads the bank of V(m) or of V(m+1), which is the
+shadow bank only while a swap waits, when the register block refuses shadow
+writes. No memory of the unit therefore has collision logic, which saved 343
+LUT4 and 130 flip-flops out of context. A change to the hold rule of the
+shadow writes must be checked against this.
 
 Port sums
 ~~~~~~~~~
@@ -60,6 +99,13 @@ engine, cleared by the restart, assigns each stream to its slow step, so the
 stream of X0 after a restart is X(0). SV_p is summed from the values that the
 extrapolator writes. Both sums are kept for two slow steps, so a new slow step
 can start while the charges read the last one.
+
+The lane memories, the sums SI_p and their read for the charges are
+distributed RAMs with spare words that are never written and stay zero. A lane
+that does not hold the word of the port, an engine that does not hold the
+port read for the charges, and the first stream of a slow step read a zero
+word, so the lanes and the engines combine with an OR and the first stream
+needs no select ahead of its adder.
 
 Extrapolator
 ------------
@@ -89,6 +135,11 @@ end of phase 17 on, after E of step 50m + 1 has moved on, and the pass of the
 sub-step that plans step 50m + 2 leaves the channels alone. A restart pass
 takes V0 of the port node of an enabled port from the solver and the copied
 source of any other channel.
+
+The copy is not a second set of registers. Each channel has two words in a
+distributed RAM, a source write goes to the word that does not hold the copy,
+and the copy flips the pointer of every channel written since the last copy.
+Flags per channel stand for the zero that a reset puts in the source registers.
 
 Source writes
 ~~~~~~~~~~~~~
@@ -227,26 +278,38 @@ Port                                Dir  Meaning
 Resources
 ---------
 
-The unit was synthesized with ``synth_ecp5 -nowidelut`` and the
-extrapolator alone the same way. The solver's row is the difference. Placed
-and routed out of context, the unit reached 121.39 and 124.84 MHz on seeds 1
-and 2 against 120 MHz, in 9,968 TRELLIS_COMB and 497 TRELLIS_RAMW.
+The allocation counts LUT4, each CCU2C as two and each TRELLIS_DPR16X4 as
+six, because a 16 x 4 distributed RAM takes four RAM LUTs and two RAMW LUTs
+of the logic cells. The unit was synthesized with ``synth_ecp5 -nowidelut``
+and the extrapolator alone the same way. The solver's row is the difference.
 
-==============  ======  =====  ================  ========  ======  ==========  =====
-Part            LUT4    CCU2C  LUT4 + 2 CCU2C    DPR16X4   DP16KD  MULT18X18D  FF
-==============  ======  =====  ================  ========  ======  ==========  =====
-Solver          4,323   683    5,689             474       14      8           5,363
-Extrapolator    793     106    1,005             23        0       0           2,493
-Unit            5,116   789    6,694             497       14      8           7,856
-Allocation                     5,500                       14      8
-==============  ======  =====  ================  ========  ======  ==========  =====
+==============  ======  =====  ========  ==============  ======  ==========  =====
+Part            LUT4    CCU2C  DPR16X4   LUT4 weighted   DP16KD  MULT18X18D  FF
+==============  ======  =====  ========  ==============  ======  ==========  =====
+Solver          2,629   594    299       5,611           20      8           4,008
+Extrapolator    515     106    39        961             0       0           2,045
+Unit            3,144   700    338       6,572           20      8           6,053
+Allocation                               5,500           20      8
+==============  ======  =====  ========  ==============  ======  ==========  =====
 
-The unit is 1,194 LUT4 over its allocation. The extrapolator took 3,474
-(2,358 LUT4 and 558 CCU2C) with four lanes. The largest parts of the solver
-are the four rounding shifters, the saturations, the lane muxes of the port
-sums, the read muxes of the deeper distributed memories and the operand muxes
-of multiplier lanes 0 and 1. The 497 distributed RAMs are not in the LUT4
-figure, although they pack into logic cells as well.
+Placed and routed out of context, the unit reaches 126.97 and 136.17 MHz on
+seeds 1 and 2 against 120 MHz, in 6,810 TRELLIS_COMB and 338 TRELLIS_RAMW. In
+the synthesis of the whole image it takes 3,070 LUT4, 686 CCU2C and 338
+DPR16X4, 6,470 weighted.
+
+The unit is 1,072 over its allocation. The distributed RAMs take 2,028 of the
+weighted figure, and 1,308 of them are in the port sums: the four beat lanes
+of each engine (128 DPR16X4), the sums SI_p with their read for the charges
+(60) and the sums SV_p (30). These memories are written and read in the same
+cycle on the path to the hand-over, so a DP16KD, whose read is registered,
+would make the hand-over late. The next largest parts are the adder tree of
+the row (about 310), the two rounding shifters (about 450), the lane operand
+memories (40 DPR16X4) and the multiplier operand selects of lanes 0
+and 1.
+
+The plan gives the unit 14 DP16KD. It uses 20. The change that filled the six
+more (and moved the row shifts into the spare quarter of the initial-value
+DP16KD) took 1,338 off the weighted figure, 156 DPR16X4 and 402 LUT4.
 
 Unit testbench
 --------------
@@ -293,4 +356,4 @@ Limits
   the staged values of the hand-over step while no step runs.
 - ``ext_operand_next`` is complete only in phase 17, where the four-lane
   extrapolator had it from phase 10.
-- The unit is over its LUT4 allocation, as given under `Resources`_.
+- The unit is over its allocation, as given under `Resources`_.

@@ -58,20 +58,20 @@ module slow_solver #(
 
     // ------------------------------------------------------------------ rounding helpers
 
+    // Saturate on the sign bits rather than with two comparisons, which would map to carry chains
     function automatic logic signed [31:0] sat32(input logic signed [47:0] value);
-        if (value > 48'sh0000_7FFF_FFFF)       return 32'sh7FFF_FFFF;
-        else if (value < -48'sh0000_8000_0000) return -32'sh8000_0000;
-        else                                    return value[31:0];
+        if (value[47:31] == '0 || value[47:31] == '1) return value[31:0];
+        else                                          return {value[47], {31{!value[47]}}};
     endfunction
 
     function automatic logic signed [17:0] sat18(input logic signed [47:0] value);
-        if (value > 48'sh1FFFF)       return 18'sh1FFFF;
-        else if (value < -48'sh20000) return -18'sh20000;
-        else                          return value[17:0];
+        if (value[47:17] == '0 || value[47:17] == '1) return value[17:0];
+        else                                          return {value[47], {17{!value[47]}}};
     endfunction
 
+    // Decode without a subtraction, which would map to a carry chain
     function automatic logic signed [47:0] half(input logic [4:0] shift);
-        return (shift == 5'd0) ? 48'sd0 : (48'sd1 <<< (shift - 5'd1));
+        return 48'((49'd1 << shift) >> 1);
     endfunction
 
     // ------------------------------------------------------------------ bus slave
@@ -128,13 +128,17 @@ module slow_solver #(
 
     // ------------------------------------------------------------------ bank tables
 
+    // Writes go to the shadow bank only, the solver reads the bank of V(m) or V(m+1), and the
+    // register block refuses shadow writes while a swap waits, so a table never needs a word
+    // read in the cycle of a write to it. The tables are built without collision logic.
+
     // Inverse matrix, one memory per column lane: {bank, row, column[5:3]}
     logic [7:0][9:0]  gi_addr;
     logic [7:0][17:0] gi_data;
     logic             bank_solve;
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_gi
-        logic [17:0] memory [1024];
+        (* no_rw_check *) logic [17:0] memory [1024];
 
         always_ff @(posedge clk)
             if (gi_write && local_addr[2:0] == 3'(lane))
@@ -143,16 +147,9 @@ module slow_solver #(
         always_ff @(posedge clk) gi_data[lane] <= memory[gi_addr[lane]];
     end
 
-    // Row shifts
-    logic [4:0] gsh_memory [128];
-
-    always_ff @(posedge clk)
-        if (gsh_write) gsh_memory[{shadow, local_addr[5:0]}] <= applied_data[4:0];
-
     // Branch words 0 and 2 in one memory, 1 and 3 in the other: {bank, word[1], branch}
-    logic [31:0] branch_even [512];
-    logic [31:0] branch_odd [512];
-    logic [1:0]  branch_type [256];
+    (* no_rw_check *) logic [31:0] branch_even [512];
+    (* no_rw_check *) logic [31:0] branch_odd [512];
     logic [8:0]  branch_addr;
     logic [31:0] even_data, odd_data;
 
@@ -161,8 +158,6 @@ module slow_solver #(
             branch_even[{shadow, branch_offset[1], branch_offset[8:2]}] <= applied_data;
         if (branch_write && branch_offset[0])
             branch_odd[{shadow, branch_offset[1], branch_offset[8:2]}] <= applied_data;
-        if (branch_write && branch_offset[1:0] == 2'd0)
-            branch_type[{shadow, branch_offset[8:2]}] <= applied_data[1:0];
     end
 
     always_ff @(posedge clk) begin
@@ -172,25 +167,41 @@ module slow_solver #(
 
     // Port words: {bank, port}
     logic [15:0] port_word [32];
-    logic [17:0] port_ci [32];
-    logic [17:0] port_cv [32];
 
     always_ff @(posedge clk) begin
         if (port_write && local_addr[1:0] == 2'd0) port_word[{shadow, local_addr[5:2]}] <= {applied_data[28:24], applied_data[19:16], applied_data[13:8], applied_data[0]};
-        if (port_write && local_addr[1:0] == 2'd1) port_ci[{shadow, local_addr[5:2]}]   <= applied_data[17:0];
-        if (port_write && local_addr[1:0] == 2'd2) port_cv[{shadow, local_addr[5:2]}]   <= applied_data[17:0];
     end
 
-    // Initial values: V0 at {00, bank, node}, Z0 at {1, bank, branch}
-    logic [31:0] initial_memory [512];
-    logic [8:0]  initial_addr;
+    // Port coefficients and branch types in one block RAM: ci and cv as the two halves of
+    // {0000, bank, port}, the type of a branch in the low half of {1, bank, branch}
+    (* ram_style = "block", no_rw_check *) logic [35:0] port_table [512];
+    logic [8:0]  port_table_write_addr, port_table_read_addr;
+    logic        port_table_low, port_table_high;
+    logic [35:0] port_table_data;
+
+    assign port_table_write_addr = port_write ? {4'b0000, shadow, local_addr[5:2]} : {1'b1, shadow, branch_offset[8:2]};
+    assign port_table_low        = (port_write && local_addr[1:0] == 2'd1) || (branch_write && branch_offset[1:0] == 2'd0);
+    assign port_table_high       = port_write && local_addr[1:0] == 2'd2;
+
+    // Write the halves on the byte enables of the block RAM
+    always_ff @(posedge clk) begin
+        if (port_table_low)  port_table[port_table_write_addr][17:0]  <= applied_data[17:0];
+        if (port_table_high) port_table[port_table_write_addr][35:18] <= applied_data[17:0];
+    end
+
+    // Initial values and row shifts: V0 at {00, bank, node}, gsh at {01, bank, node}, Z0 at {1, bank, branch}
+    (* no_rw_check *) logic [31:0] initial_memory [512];
+    logic [8:0]  initial_addr, initial_write_addr;
     logic [31:0] initial_data;
 
+    always_comb begin
+        if (gsh_write)                       initial_write_addr = {2'b01, shadow, local_addr[5:0]};
+        else if (local_addr[15:8] == 8'h14) initial_write_addr = {2'b00, shadow, local_addr[5:0]};
+        else                                 initial_write_addr = {1'b1, shadow, local_addr[6:0]};
+    end
+
     always_ff @(posedge clk) begin
-        if (table_write) begin
-            if (local_addr[15:8] == 8'h14) initial_memory[{2'b00, shadow, local_addr[5:0]}] <= applied_data;
-            else                           initial_memory[{1'b1, shadow, local_addr[6:0]}]  <= applied_data;
-        end
+        if (table_write || gsh_write) initial_memory[initial_write_addr] <= applied_data;
         initial_data <= initial_memory[initial_addr];
     end
 
@@ -205,14 +216,12 @@ module slow_solver #(
 
     // ------------------------------------------------------------------ run-time state
 
-    // Node voltages V(m) in one DP16KD, and a distributed copy for the second terminal of a
-    // branch, because a second read port would duplicate the DP16KD
-    logic [31:0] voltage [128];
-    (* ram_style = "distributed" *) logic [31:0] voltage_copy [64];
+    // Node voltages V(m), and a copy for the second terminal of a branch. The copy is read only
+    // in the branch update, when nothing writes V, so it needs no collision logic.
+    (* no_rw_check *) logic [31:0] voltage [128];
+    (* ram_style = "block", no_rw_check *) logic [31:0] voltage_copy [128];
     logic        voltage_write;
-    logic [6:0]  voltage_addr_a;
-    logic [5:0]  voltage_addr_b;
-    logic        voltage_b_ground;
+    logic [6:0]  voltage_addr_a, voltage_addr_b;
     logic [31:0] voltage_wdata, voltage_a, voltage_b;
 
     always_ff @(posedge clk) begin
@@ -220,14 +229,15 @@ module slow_solver #(
         voltage_a <= voltage[voltage_addr_a];
     end
 
-    // A ground terminal reads the zero word at address 64 of the DP16KD, and zero from the copy
+    // A ground terminal reads the zero word at address 64
     always_ff @(posedge clk) begin
-        if (voltage_write && !voltage_addr_a[6]) voltage_copy[voltage_addr_a[5:0]] <= voltage_wdata;
-        voltage_b <= voltage_b_ground ? '0 : voltage_copy[voltage_addr_b];
+        if (voltage_write) voltage_copy[voltage_addr_a] <= voltage_wdata;
+        voltage_b <= voltage_copy[voltage_addr_b];
     end
 
-    // Branch states Z_k
-    logic [31:0] branch_state [128];
+    // Branch states Z_k. The update reads a branch eleven cycles before it writes it, and the
+    // load writes without reading, so no used read meets a write.
+    (* no_rw_check *) logic [31:0] branch_state [128];
     logic        state_write;
     logic [6:0]  state_read_addr, state_write_addr;
     logic [31:0] state_wdata, state_data;
@@ -237,9 +247,11 @@ module slow_solver #(
         state_data <= branch_state[state_read_addr];
     end
 
-    // History sums W_r, reused for the injections into a_k during the branch update
-    logic signed [43:0] history [64];
-    logic signed [43:0] from_b [64];
+    // History sums W_r, reused for the injections into a_k during the branch update. No read
+    // whose word is used ever meets a write to the same address, so the block RAMs need no
+    // collision logic.
+    (* ram_style = "block", no_rw_check *) logic signed [43:0] history [64];
+    (* ram_style = "block", no_rw_check *) logic signed [43:0] from_b [64];
     logic signed [43:0] history_read, from_b_read;
 
     // Port selected by the charge pass and by the port rows
@@ -282,13 +294,18 @@ module slow_solver #(
     // ------------------------------------------------------------------ port cache
 
     // Port table of the bank that the next solution uses
+    // One distributed RAM for the fields read together, so no field rounds up to its own cells
+    typedef struct packed {
+        logic [17:0] ci;
+        logic [17:0] cv;
+        logic [5:0]  node;
+        logic [4:0]  shift;
+        logic [3:0]  slot;
+    } cache_t;
+
     logic [15:0] cache_enable;
-    logic [5:0]  cache_node [16];
-    logic [4:0]  cache_shift [16];
-    logic [17:0] cache_ci [16];
-    logic [17:0] cache_cv [16];
-    logic [2:0]  cache_lane [16];
-    logic [3:0]  cache_slot [16];
+    cache_t      cache [16];
+    cache_t      cache_read;
     logic [3:0]  cache_port;
     logic [3:0]  enabled_list [16];
     logic [5:0]  enabled_node [16];
@@ -314,30 +331,37 @@ module slow_solver #(
         scanning     <= (stage == CACHE || stage == HISTORY) && count < 8'd16 && !rst && !engine_restart;
         scan_port    <= count[3:0];
         scan_word    <= port_word[{scan_bank, count[3:0]}];
-        scan_ci      <= port_ci[{scan_bank, count[3:0]}];
-        scan_cv      <= port_cv[{scan_bank, count[3:0]}];
         scan_current <= stage == CACHE;
     end
 
     assign scan_bank   = (stage == HISTORY) ? bank_future : bank_solve;
+    assign scan_ci     = port_table_data[17:0];
+    assign scan_cv     = port_table_data[35:18];
     assign scan_enable = scan_word[0];
     assign scan_node   = scan_word[6:1];
     assign scan_lane   = scan_node[2:0];
     assign scan_slot   = lane_count[scan_lane];
 
     // Slot of each enabled port in its column lane: lane node[2:0], group by arrival order
+    always_ff @(posedge clk)
+        if (scanning)
+            cache[scan_port] <= '{ci: scan_ci, cv: scan_cv, node: scan_node, shift: scan_word[15:11],
+                                  slot: scan_slot[3:0]};
+
+    // Shift the enables and state indices in as the ports pass, and publish all sixteen with the
+    // last port instead of decoding a write enable per port. No reader uses them during a scan.
+    logic [14:0]      scan_enables;
+    logic [14:0][3:0] scan_states;
 
     always_ff @(posedge clk) begin
         if (scanning) begin
-            cache_enable[scan_port] <= scan_enable;
-            cache_node[scan_port]   <= scan_node;
-            cache_shift[scan_port]  <= scan_word[15:11];
-            cache_ci[scan_port]     <= scan_ci;
-            cache_cv[scan_port]     <= scan_cv;
-            cache_lane[scan_port]   <= scan_lane;
-            cache_slot[scan_port]   <= scan_slot[3:0];
-            if (scan_current) state_current[scan_port] <= scan_word[10:7];
-            else              state_next[scan_port]    <= scan_word[10:7];
+            scan_enables <= {scan_enable, scan_enables[14:1]};
+            scan_states  <= {scan_word[10:7], scan_states[14:1]};
+        end
+        if (scanning && scan_port == 4'd15) begin
+            cache_enable <= {scan_enable, scan_enables};
+            if (scan_current) state_current <= {scan_word[10:7], scan_states};
+            else              state_next    <= {scan_word[10:7], scan_states};
         end
     end
 
@@ -362,7 +386,8 @@ module slow_solver #(
     logic [5:0] cache_node_read;
 
     assign cache_port      = (stage == CHARGES) ? charge_port : count[3:0];
-    assign cache_node_read = cache_node[cache_port];
+    assign cache_read      = cache[cache_port];
+    assign cache_node_read = cache_read.node;
 
     // ------------------------------------------------------------------ port sums
 
@@ -402,16 +427,31 @@ module slow_solver #(
     logic signed [17:0] mult_b [8];
     logic signed [35:0] product [8];
 
-    // Register the operands ahead of the multiplier, so a matrix read never reaches it directly
+    logic [7:0] mult_zero;
+
+    // Register the operands ahead of the multiplier, so a matrix read never reaches it directly.
+    // An idle lane clears its operand b through the register's reset, which costs no LUT.
     for (genvar lane = 0; lane < 8; lane++) begin : g_mult
         logic signed [17:0] operand_a, operand_b;
 
         always_ff @(posedge clk) begin
-            operand_a     <= mult_a[lane];
-            operand_b     <= mult_b[lane];
+            operand_a <= mult_a[lane];
+            if (mult_zero[lane]) operand_b <= '0;
+            else                 operand_b <= mult_b[lane];
             product[lane] <= operand_a * operand_b;
         end
     end
+
+    // Rounding shared by the rows, the charges and the branch update
+    logic               round_branch;
+    logic signed [37:0] voltage_half, charge_half;
+    logic signed [44:0] term_half;
+    logic signed [37:0] rounding_sum, shared_shifted;
+    logic signed [37:0] rounded;
+    logic [4:0]         rounding_shift;
+    logic signed [36:0] term;
+    logic [3:0]         b_vshift [2:4];
+    logic [4:0]         b_hshift [2:8];
 
     // ------------------------------------------------------------------ port charges Q_p
 
@@ -421,13 +461,11 @@ module slow_solver #(
     logic [6:1]  charge_valid;
     logic [3:0]  charge_port_d [1:6];
     logic signed [17:0] charge_current, charge_voltage;
-    logic signed [37:0] charge_sum;
-    logic signed [37:0] charge_rounded;
     logic signed [31:0] charge;
     logic signed [17:0] charge_operand;
 
     logic [17:0] charge_ci, charge_cv;
-    logic [4:0]  charge_shift_d [2:4];
+    logic [4:0]  charge_shift_d [2:3];
     logic [2:0]  charge_lane_d [1:6];
     logic [3:0]  charge_slot_d [1:6];
 
@@ -439,13 +477,12 @@ module slow_solver #(
         charge_valid     <= (rst || engine_restart) ? 6'd0 : {charge_valid[5:1], charge_issue};
         charge_port_d[1] <= charge_port;
         for (int d = 2; d <= 6; d++) charge_port_d[d] <= charge_port_d[d-1];
-        charge_ci         <= cache_ci[cache_port];
-        charge_cv         <= cache_cv[cache_port];
+        charge_ci         <= cache_read.ci;
+        charge_cv         <= cache_read.cv;
         charge_shift_d[2] <= cache_shift_read;
         charge_shift_d[3] <= charge_shift_d[2];
-        charge_shift_d[4] <= charge_shift_d[3];
-        charge_lane_d[1]  <= cache_lane[cache_port];
-        charge_slot_d[1]  <= cache_slot[cache_port];
+        charge_lane_d[1]  <= cache_read.node[2:0];
+        charge_slot_d[1]  <= cache_read.slot;
         for (int d = 2; d <= 6; d++) begin
             charge_lane_d[d] <= charge_lane_d[d-1];
             charge_slot_d[d] <= charge_slot_d[d-1];
@@ -456,15 +493,13 @@ module slow_solver #(
         charge_voltage <= 18'(signed'(voltage_sum) >>> 20);
 
         // Add the products, then round by qsh and saturate
-        charge_sum     <= 38'(product[0]) + 38'(product[1]) + 38'(half(charge_shift_d[3]));
-        charge_rounded <= charge_sum >>> charge_shift_d[4];
-        charge         <= sat32(48'(charge_rounded));
+        charge         <= sat32(48'(rounded));
     end
 
     assign charge_operand = sat18((48'(charge) + 48'sd8192) >>> 14);
 
     // The shift is needed one cycle after the products, so it is read one cycle late
-    always_ff @(posedge clk) cache_shift_read <= cache_shift[cache_port];
+    always_ff @(posedge clk) cache_shift_read <= cache_read.shift;
 
     // ------------------------------------------------------------------ row engine
 
@@ -477,7 +512,6 @@ module slow_solver #(
     logic [7:0]  rows_issued;
     logic        rows_done;
 
-    logic signed [17:0]      operand_chain [8][8];
     logic signed [17:0]      lane_operand [8];
     logic [7:0]              lane_valid;
 
@@ -515,23 +549,39 @@ module slow_solver #(
         issue_group   <= row_group;
     end
 
-    // Slots and charges per lane, as the port rows read them
+    // One operand memory per lane holds the charges from the charge pass to the last row of V(m),
+    // and the injection operands of W, node 8 g + lane at g, from the operand pass to the end of
+    // the history sum. The two never live at the same time.
+    logic               operand_push;
+    logic [5:0]         operand_node;
+    logic signed [17:0] operand_value;
+    logic               store_write;
+    logic [2:0]         store_lane;
+    logic [3:0]         store_slot;
+    logic signed [17:0] store_value;
+
+    assign store_write = charge_valid[6] || operand_push;
+    assign store_lane  = operand_push ? operand_node[2:0] : charge_lane_d[6];
+    assign store_slot  = operand_push ? {1'b0, operand_node[5:3]} : charge_slot_d[6];
+    assign store_value = operand_push ? operand_value : charge_operand;
+
+    // Slots and operands per lane, as the rows read them
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
         logic [2:0]         slot_high [16];
-        logic signed [17:0] charge_store [16];
+        logic signed [17:0] operand_store [16];
         logic [2:0]         column_high;
 
         always_ff @(posedge clk) begin
             if (scanning && scan_enable && scan_lane == 3'(lane))
                 slot_high[scan_slot[3:0]] <= scan_node[5:3];
-            if (charge_valid[6] && charge_lane_d[6] == 3'(lane))
-                charge_store[charge_slot_d[6]] <= charge_operand;
+            if (store_write && store_lane == 3'(lane))
+                operand_store[store_slot] <= store_value;
         end
 
         assign column_high        = issue_history ? issue_group[2:0] : slot_high[issue_group];
         assign gi_addr[lane]      = {issue_history ? bank_future : bank_solve, issue_index, column_high};
         assign lane_valid[lane]   = issue_history || (5'(issue_group) < lane_count[lane]);
-        assign lane_operand[lane] = issue_history ? operand_chain[lane][0] : charge_store[issue_group];
+        assign lane_operand[lane] = operand_store[issue_group];
     end
 
     // Mark the last row issued, so no stage decision waits on a comparison of the row count
@@ -567,6 +617,8 @@ module slow_solver #(
     logic [3:0]              tag_d [1:7];
     logic signed [43:0]      base_d [1:7];
 
+    assign base_d[1] = history_read;
+
     always_ff @(posedge clk) begin
         operand_d  <= lane_operand;
         valid_d    <= lane_valid;
@@ -575,7 +627,6 @@ module slow_solver #(
         last_d     <= {last_d[6:1], issue_last};
         index_d[1] <= issue_index;
         tag_d[1]   <= issue_tag;
-        base_d[1]  <= issue_history ? 44'sd0 : history_read;
         for (int d = 2; d <= 7; d++) begin
             index_d[d] <= index_d[d-1];
             tag_d[d]   <= tag_d[d-1];
@@ -608,9 +659,13 @@ module slow_solver #(
     logic signed [44:0] final_sum, final_shifted;
     logic signed [31:0] final_value;
     logic [4:0]         row_shift;
+    logic signed [44:0] row_half;
 
-    // Read the row shift a cycle before the row sum is final
-    always_ff @(posedge clk) row_shift <= gsh_memory[{bank_solve, index_d[6]}];
+    // Read the row shift two cycles before the row sum is final, and register it off the block RAM
+    always_ff @(posedge clk) begin
+        row_shift <= initial_data[4:0];
+        row_half  <= 45'(half(initial_data[4:0]));
+    end
 
     always_ff @(posedge clk) begin
         final_valid    <= (rst || engine_restart) ? 3'd0 : {final_valid[8:7], row_done && !row_history};
@@ -620,8 +675,6 @@ module slow_solver #(
             final_index[d] <= final_index[d-1];
             final_tag[d]   <= final_tag[d-1];
         end
-        final_shift   <= row_shift;
-        final_sum     <= 45'(row_sum) + 45'(half(row_shift));
         final_shifted <= final_sum >>> final_shift;
         final_value   <= sat32(48'(final_shifted));
     end
@@ -644,8 +697,15 @@ module slow_solver #(
     assign branch_step = stage == BRANCH && !count[7] && !(branch_issue && issue_type == 2'd3);
     assign type_addr   = (stage == BRANCH) ? branch_index + 7'd1 : 7'd0;
 
+    // The scans read the port coefficients, every other stage the branch types. The read holds
+    // while a source takes its second cycle.
+    assign port_table_read_addr = (stage == CACHE || stage == HISTORY) ? {4'b0000, scan_bank, count[3:0]}
+                                                                       : {1'b1, bank_solve, type_addr};
+
     always_ff @(posedge clk)
-        if (stage != BRANCH || branch_step) issue_type <= branch_type[{bank_solve, type_addr}];
+        if (stage != BRANCH || branch_step) port_table_data <= port_table[port_table_read_addr];
+
+    assign issue_type = port_table_data[1:0];
 
     always_ff @(posedge clk) begin
         if (rst || engine_restart || stage != BRANCH) branch_second <= 1'b0;
@@ -668,12 +728,10 @@ module slow_solver #(
 
     // Words 0 and 1 and Z arrive one cycle after the issue, words 2 and 3 one later
     logic [6:0]         b_a [2:12], b_b [2:12];
-    logic [3:0]         b_vshift [2:5];
-    logic [4:0]         b_hshift [2:9];
     logic signed [17:0] b_coefficient [2:6];
     logic signed [31:0] b_state [2:9];
     logic [31:0]        b_phase [3:10];
-    logic signed [31:0] b_offset [3:10];
+    logic signed [31:0] b_offset [3:9];
 
     always_ff @(posedge clk) begin
         b_a[2]           <= even_data[10:4];
@@ -688,28 +746,51 @@ module slow_solver #(
             b_a[d] <= b_a[d-1];
             b_b[d] <= b_b[d-1];
         end
-        for (int d = 3; d <= 5; d++) b_vshift[d] <= b_vshift[d-1];
-        for (int d = 3; d <= 9; d++) b_hshift[d] <= b_hshift[d-1];
+        for (int d = 3; d <= 4; d++) b_vshift[d] <= b_vshift[d-1];
+        for (int d = 3; d <= 8; d++) b_hshift[d] <= b_hshift[d-1];
         for (int d = 3; d <= 6; d++) b_coefficient[d] <= b_coefficient[d-1];
         for (int d = 3; d <= 9; d++) b_state[d] <= b_state[d-1];
-        for (int d = 4; d <= 10; d++) begin
-            b_phase[d]  <= b_phase[d-1];
-            b_offset[d] <= b_offset[d-1];
-        end
+        for (int d = 4; d <= 10; d++) b_phase[d] <= b_phase[d-1];
+        for (int d = 4; d <= 9; d++) b_offset[d] <= b_offset[d-1];
     end
 
     // Branch voltage from the terminal voltages read at d = 2
     logic signed [32:0] b_voltage;
     logic signed [17:0] b_operand;
-    logic signed [33:0] voltage_rounded;
 
     always_ff @(posedge clk)
         b_voltage <= 33'(signed'(voltage_a)) - 33'(signed'(voltage_b));
 
+    // Share two rounding shifters between the stages: the row result with the hsh term, and the
+    // charge with the branch voltage. The branch update never overlaps the rows or the charges,
+    // so the sum registers take the operands of whichever stage runs.
+    // Decode each rounding half a cycle ahead of its add
     always_ff @(posedge clk) begin
-        voltage_rounded <= 34'(b_voltage) + 34'(half({1'b0, b_vshift[4]}));
-        b_operand       <= sat18(48'(voltage_rounded >>> b_vshift[5]));
+        round_branch <= stage == BRANCH;
+        voltage_half <= 38'(half({1'b0, b_vshift[3]}));
+        charge_half  <= 38'(half(charge_shift_d[2]));
+        term_half    <= 45'(half(b_hshift[7]));
     end
+
+    always_ff @(posedge clk) begin
+        if (round_branch) begin
+            rounding_sum   <= 38'(b_voltage) + voltage_half;
+            rounding_shift <= {1'b0, b_vshift[4]};
+            final_sum      <= 45'(product[0]) + term_half;
+            final_shift    <= b_hshift[8];
+        end else begin
+            rounding_sum   <= 38'(product[0]) + 38'(product[1]) + charge_half;
+            rounding_shift <= charge_shift_d[3];
+            final_sum      <= 45'(row_sum) + row_half;
+            final_shift    <= row_shift;
+        end
+        rounded <= shared_shifted;
+    end
+
+    // Register the shift and saturate in the next cycle, where the charge and the multiplier
+    // operand take the result
+    assign shared_shifted = rounding_sum >>> rounding_shift;
+    assign b_operand      = sat18(48'(rounded));
 
     // Sine of the phase, one quadrant of the table mirrored
     logic               negative;
@@ -723,32 +804,24 @@ module slow_solver #(
         sine_delayed <= sine_value;
     end
 
-    // Round the product of d = 6, which arrives at d = 8, by hsh
-    logic signed [36:0] term_sum, term;
+    // The product of d = 6 arrives at d = 8 and is rounded by hsh in the row shifter
+    assign term = final_shifted[36:0];
+
+    // New state and injection at d = 10, written at d = 11. A source adds the term to its offset,
+    // every other branch to its signed previous state, so one adder serves both.
+    logic signed [31:0] new_state, injection, branch_total;
+    logic signed [32:0] addend;
+
+    always_ff @(posedge clk)
+        if (b_type[9] == 2'd3)      addend <= 33'(b_offset[9]);
+        else if (b_type[9] == 2'd1) addend <= 33'(b_state[9]);
+        else                        addend <= -33'(b_state[9]);
+
+    assign branch_total = sat32(48'(addend) + 48'(term));
 
     always_ff @(posedge clk) begin
-        term_sum <= 37'(product[0]) + 37'(half(b_hshift[8]));
-        term     <= term_sum >>> b_hshift[9];
-    end
-
-    // New state and injection at d = 10, written at d = 11
-    logic signed [31:0] new_state, injection;
-    logic signed [32:0] previous;
-    logic signed [31:0] source_offset;
-
-    always_ff @(posedge clk) begin
-        previous      <= (b_type[9] == 2'd1) ? 33'(b_state[9]) : -33'(b_state[9]);
-        source_offset <= b_offset[9];
-    end
-
-    always_ff @(posedge clk) begin
-        if (b_type[10] == 2'd3) begin
-            new_state <= b_phase[10];
-            injection <= sat32(48'(source_offset) + 48'(term));
-        end else begin
-            new_state <= sat32(48'(previous) + 48'(term));
-            injection <= sat32(48'(previous) + 48'(term));
-        end
+        new_state <= (b_type[10] == 2'd3) ? b_phase[10] : branch_total;
+        injection <= branch_total;
     end
 
     // Accumulate the injections into a_k and out of b_k in two memories, so a branch takes one cycle
@@ -760,73 +833,82 @@ module slow_solver #(
     assign node_a   = b_a[11][5:0];
     assign node_b   = b_b[11][5:0];
 
-    // Add in the cycle after the read; a write of the cycle before is forwarded
-    logic               add_a, add_b, forward_a, forward_b;
-    logic [5:0]         add_node_a, add_node_b;
-    logic signed [43:0] add_base_a, add_base_b, wrote_sum_a, wrote_sum_b, sum_a, sum_b;
+    // The block RAMs are read a cycle before the injection and their word is registered, so the
+    // sums of the two branches before are forwarded: the last one is not yet written, and the
+    // one before meets the read in the same cycle.
+    logic               add_a, add_b, forward_a, forward_b, older_a, older_b, forward_older_a, forward_older_b;
+    logic [5:0]         add_node_a, add_node_b, older_node_a, older_node_b;
+    logic signed [43:0] add_base_a, add_base_b, wrote_sum_a, wrote_sum_b, older_sum_a, older_sum_b;
+    logic signed [43:0] sum_a, sum_b;
     logic signed [31:0] add_injection;
 
     always_ff @(posedge clk) begin
-        add_a         <= inject_a && !rst && !engine_restart;
-        add_b         <= inject_b && !rst && !engine_restart;
-        add_node_a    <= node_a;
-        add_node_b    <= node_b;
-        add_base_a    <= history_read;
-        add_base_b    <= from_b_read;
-        add_injection <= injection;
-        forward_a     <= add_a && add_node_a == node_a;
-        forward_b     <= add_b && add_node_b == node_b;
-        wrote_sum_a   <= sum_a;
-        wrote_sum_b   <= sum_b;
+        add_a           <= inject_a && !rst && !engine_restart;
+        add_b           <= inject_b && !rst && !engine_restart;
+        add_node_a      <= node_a;
+        add_node_b      <= node_b;
+        add_base_a      <= history_read;
+        add_base_b      <= from_b_read;
+        add_injection   <= injection;
+        forward_a       <= add_a && add_node_a == node_a;
+        forward_b       <= add_b && add_node_b == node_b;
+        forward_older_a <= older_a && older_node_a == node_a;
+        forward_older_b <= older_b && older_node_b == node_b;
+        older_a         <= add_a && !rst && !engine_restart;
+        older_b         <= add_b && !rst && !engine_restart;
+        older_node_a    <= add_node_a;
+        older_node_b    <= add_node_b;
+        wrote_sum_a     <= sum_a;
+        wrote_sum_b     <= sum_b;
+        older_sum_a     <= wrote_sum_a;
+        older_sum_b     <= wrote_sum_b;
     end
 
-    assign sum_a = (forward_a ? wrote_sum_a : add_base_a) + 44'(add_injection);
-    assign sum_b = (forward_b ? wrote_sum_b : add_base_b) + 44'(add_injection);
+    assign sum_a = (forward_a ? wrote_sum_a : forward_older_a ? older_sum_a : add_base_a) + 44'(add_injection);
+    assign sum_b = (forward_b ? wrote_sum_b : forward_older_b ? older_sum_b : add_base_b) + 44'(add_injection);
 
     // ------------------------------------------------------------------ injection operands
 
     logic       operand_read;
     logic [5:0] operand_index;
-    logic       operand_push;
-    logic [2:0] operand_lane;
     logic signed [31:0] injection_total;
-    logic signed [17:0] operand_value;
 
     assign operand_read  = stage == OPERANDS && count < 8'd64;
     assign operand_index = count[5:0];
 
     logic signed [43:0] into_a, out_of_b;
-    logic               operand_fetched;
-    logic [2:0]         operand_fetched_lane;
+    logic               operand_fetched, operand_loaded;
+    logic [5:0]         operand_fetched_node, operand_loaded_node;
+    logic [5:0]         operand_cleared;
 
     always_ff @(posedge clk) begin
+        operand_fetched      <= operand_read && !rst && !engine_restart;
+        operand_fetched_node <= operand_index;
+        operand_cleared      <= operand_index;
         into_a               <= history_read;
         out_of_b             <= from_b_read;
-        operand_fetched      <= operand_read && !rst && !engine_restart;
-        operand_fetched_lane <= operand_index[2:0];
+        operand_loaded       <= operand_fetched && !rst && !engine_restart;
+        operand_loaded_node  <= operand_fetched_node;
         injection_total      <= sat32(48'(into_a) - 48'(out_of_b));
-        operand_push         <= operand_fetched && !rst && !engine_restart;
-        operand_lane         <= operand_fetched_lane;
+        operand_push         <= operand_loaded && !rst && !engine_restart;
+        operand_node         <= operand_loaded_node;
     end
 
     assign operand_value = sat18((48'(injection_total) + 48'sd8192) >>> 14);
 
-    // Load the chains in the operand pass and rotate them by one per history group
-    for (genvar lane = 0; lane < 8; lane++) begin : g_chain
-        always_ff @(posedge clk) begin
-            if ((operand_push && operand_lane == 3'(lane)) || (issue_valid && issue_history)) begin
-                for (int i = 0; i < 7; i++) operand_chain[lane][i] <= operand_chain[lane][i+1];
-                operand_chain[lane][7] <= issue_history ? operand_chain[lane][0] : operand_value;
-            end
-        end
+    // W(m+1) unrounded; the same memory then takes the injections into a_k, and clears as V(m+1) reads it.
+    // Clear a row and a pair of sums one cycle after their read, because a block RAM returns no
+    // defined word when the other port writes the same address.
+    logic       clear_now, clear_row;
+    logic [5:0] clear_index, cleared_row;
+
+    always_ff @(posedge clk) begin
+        clear_row   <= stage == ROWS && issue_valid && issue_first && !rst && !engine_restart;
+        cleared_row <= issue_index;
     end
 
-    // W(m+1) unrounded; the same memory then takes the injections into a_k, and clears as V(m+1) reads it
-    logic       clear_now;
-    logic [5:0] clear_index;
-
-    assign clear_now   = (stage == LOAD && count < 8'd64) || (stage == ROWS && issue_valid && issue_first);
-    assign clear_index = (stage == LOAD) ? count[5:0] : issue_index;
+    assign clear_now   = (stage == LOAD && count < 8'd64) || clear_row;
+    assign clear_index = (stage == LOAD) ? count[5:0] : cleared_row;
 
     // One read and one write port on each memory
     logic [5:0]         history_read_addr, history_write_addr, from_b_read_addr, from_b_write_addr;
@@ -840,7 +922,8 @@ module slow_solver #(
             history_read_addr = operand_index;
             from_b_read_addr  = operand_index;
         end else if (stage == BRANCH) begin
-            history_read_addr = node_a;
+            history_read_addr = b_a[10][5:0];
+            from_b_read_addr  = b_b[10][5:0];
         end
 
         history_write      = 1'b1;
@@ -860,14 +943,18 @@ module slow_solver #(
         from_b_write_addr = add_node_b;
         from_b_wdata      = sum_b;
         if (!add_b) begin
-            from_b_write_addr = (stage == LOAD) ? count[5:0] : operand_index;
+            from_b_write_addr = (stage == LOAD) ? count[5:0] : operand_cleared;
             from_b_wdata      = '0;
-            from_b_write      = operand_read || (stage == LOAD && count < 8'd64);
+            from_b_write      = operand_fetched || (stage == LOAD && count < 8'd64);
         end
     end
 
-    assign history_read = history[history_read_addr];
-    assign from_b_read  = from_b[from_b_read_addr];
+    // Read the history as zero for a history row, which starts its sum from nothing
+    always_ff @(posedge clk) begin
+        if (issue_history) history_read <= '0;
+        else               history_read <= history[history_read_addr];
+        from_b_read <= from_b[from_b_read_addr];
+    end
 
     always_ff @(posedge clk) begin
         if (history_write) history[history_write_addr] <= history_wdata;
@@ -909,17 +996,21 @@ module slow_solver #(
 
     always_comb begin
         for (int lane = 0; lane < 8; lane++) begin
-            mult_a[lane] = gi_data[lane];
-            mult_b[lane] = valid_d[lane] ? operand_d[lane] : 18'sd0;
+            mult_a[lane]    = gi_data[lane];
+            mult_b[lane]    = operand_d[lane];
+            mult_zero[lane] = !valid_d[lane];
         end
         if (stage == CHARGES) begin
-            mult_a[0] = charge_ci;
-            mult_b[0] = charge_current;
-            mult_a[1] = charge_cv;
-            mult_b[1] = charge_voltage;
+            mult_a[0]    = charge_ci;
+            mult_b[0]    = charge_current;
+            mult_zero[0] = 1'b0;
+            mult_a[1]    = charge_cv;
+            mult_b[1]    = charge_voltage;
+            mult_zero[1] = 1'b0;
         end else if (stage == BRANCH) begin
-            mult_a[0] = b_coefficient[6];
-            mult_b[0] = (b_type[6] == 2'd3) ? sine_delayed : b_operand;
+            mult_a[0]    = b_coefficient[6];
+            mult_b[0]    = (b_type[6] == 2'd3) ? sine_delayed : b_operand;
+            mult_zero[0] = 1'b0;
         end
     end
 
@@ -1004,8 +1095,7 @@ module slow_solver #(
     always_comb begin
         voltage_write    = 1'b0;
         voltage_addr_a   = b_a[2][6] ? 7'd64 : {1'b0, b_a[2][5:0]};
-        voltage_addr_b   = b_b[2][5:0];
-        voltage_b_ground = b_b[2][6];
+        voltage_addr_b   = b_b[2][6] ? 7'd64 : {1'b0, b_b[2][5:0]};
         voltage_wdata    = final_value;
         case (stage)
             LOAD: begin
@@ -1022,9 +1112,10 @@ module slow_solver #(
             default: ;
         endcase
 
-        // V0 in the first 64 cycles of the load, then Z0
-        initial_addr = (count < 8'd64) ? {2'b00, bank_solve, count[5:0]}
-                                       : {1'b1, bank_solve, 7'(count - 8'd64)};
+        // V0 in the first 64 cycles of the load, then Z0, and the row shifts in every other stage
+        if (stage != LOAD)       initial_addr = {2'b01, bank_solve, index_d[5]};
+        else if (count < 8'd64)  initial_addr = {2'b00, bank_solve, count[5:0]};
+        else                     initial_addr = {1'b1, bank_solve, 7'(count - 8'd64)};
 
         state_read_addr  = branch_index;
         state_write      = b_valid[11];
