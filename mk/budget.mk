@@ -11,7 +11,8 @@ CHECK_TARGETS += budget-test budget
 budget-test:
 	$(PYTHON) tests/cases/budget/run_cases.py --build $(BUDGET_BUILD)
 
+# A listed miss of the ceiling goes in a file passed with --listed; the image fits, so none is passed
 budget: $(BUDGET_PACK)
 	@mkdir -p $(BUDGET_BUILD)
-	$(PYTHON) scripts/unit_budget.py --pack $(BUDGET_PACK) --netlist $(BUILD)/flow/dovetail.json --listed flow/budget_miss.txt \
+	$(PYTHON) scripts/unit_budget.py --pack $(BUDGET_PACK) --netlist $(BUILD)/flow/dovetail.json \
 	    > $(BUDGET_BUILD)/budget.txt; status=$$?; cat $(BUDGET_BUILD)/budget.txt; exit $$status
