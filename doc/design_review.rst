@@ -115,9 +115,10 @@ stands in the known-issues list of the README.
        and the leg conducts through the upper or lower diode when that
        voltage passes a rail. The zero-current clause waits until the leg
        conducted in step n-2.
-     - Accuracy case grid_rest: the link charges to 1,054.6 V within 0.031%.
-       Leg a ends its first pulse 1.061% of its own 1.66 A peak low, a listed
-       miss.
+     - Accuracy case grid_rest: the link charges to 1,054.6 V within 0.021%,
+       and leg a is within 0.095% of its own 1.66 A peak, since a restart
+       loads each leg's initial terminal voltage (run record Accuracy:
+       grid_rest).
    * - R12
      - A battery leg with its upper switch on, 50 uH, 10 uF and 10 mOhm. The
        products of duty and link voltage and of duty and leg current use
@@ -186,7 +187,7 @@ stands in the known-issues list of the README.
        instead.
      - Engine out of context at 120 MHz on two seeds with the loop check,
        which lists every register-to-register path of the recurrence with its
-       slack and fails on an untimed one (run record Engine size, state export and registered restart clears). No ALU54B is used.
+       slack and fails on an untimed one (run records Engine size, state export and registered restart clears; Engine allocation and the T0 restart load, 132.14 and 132.03 MHz at 8,660 LUT4). No ALU54B is used.
    * - R18
      - The first allocations pack to 75.9 to 77.4% of the device, while the
        image at 75.8% routed on one seed of four.
@@ -196,9 +197,11 @@ stands in the known-issues list of the README.
        four-seed run shows that a denser image routes on two seeds.
      - CI stage budget: the packed image against 62,730 cells, with each
        unit's LUT4 beside its allocation (budget-test refuses an image one
-       cell over). The complete image is over the ceiling and stands as a
-       listed miss (README known issues). Four-seed run of the complete image
-       (run record Place and route of the complete image).
+       cell over). The complete image packs to 59,851 cells (71.6%) at
+       7b6c5e8, with the slow unit, the scope and the host port still over
+       their allocations (README known issues). Four-seed runs of the
+       complete image at 87.8% and at 71.6% (run records Place and route of
+       the complete image; Place and route inside the ceiling).
    * - R19
      - All 32 channels and all 32 probes on engine 0 need 48 reads per
        sub-step against 36 slots of two ports, and a pass longer than 17

@@ -193,8 +193,11 @@ mode is entered one sub-step late as a result, and the bit-exact model does
 the same.
 
 After a restart ``X(n) = X(n-1) = X(n-2) = X0`` of the active bank, every leg
-is ``OPEN`` with ``pref = 0``, every ``T`` is 0 and the extrapolator
-histories hold the source values.
+is ``OPEN`` with ``pref = 0``, ``T`` and its previous value of each used leg
+are ``T0`` of the active bank (0 for the other legs), and the extrapolator
+histories hold the source values. The compiler writes ``T0`` as each leg's
+open-circuit terminal voltage at the initial state, so a diode that the
+initial state forward-biases conducts from step 0.
 
 A swap requested before the cutoff of slow step m (offset 20, see the slow
 network below) commits at sub-step ``n_s = 50 (m+1)``. From step ``n_s`` on, the engine uses the new bank's
@@ -229,6 +232,7 @@ word 0        bits 2 to 0 ``n_legs``, bits 6 to 4 ``n_links``
 word 1 + l    leg l: bits 3 to 0 current state index (always l), bits 6 to 4 DC link index
 word 8 + q    DC link q: bits 3 to 0 voltage state index (always ``15 - q``)
 word 16 + i   ``X0_i``, initial value of state i
+word 32 + l   ``T0_l``, initial terminal voltage of leg l
 ============  =================================================================
 
 The current of leg l is always held in state row l and the voltage of DC
