@@ -27,7 +27,7 @@ The test command is:
 make -j"$(nproc)" --output-sync=target check
 ```
 
-It runs 30 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC and host port (with its four-state check), the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 05f25ee with an empty HOME passed all 30 stages in 32 minutes 51 seconds, over the twenty minutes that CI aims at (record Continuous integration on a clean clone).
+It runs 31 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC and host port (with its four-state check), the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair. The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 7b6c5e8 with an empty HOME passed all 31 stages in 10 minutes 49 seconds (record Continuous integration on a clean clone).
 
 Runs outside CI:
 
@@ -69,7 +69,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Every clock of the whole image, hold included | not routed on any of four seeds at 87.8%; placement estimates gate_clk 117.8 to 129.8 MHz, solve_clk 63.4 to 70.0 MHz | Place and route of the complete image | open |
 | No unknown control output after reset (four-state run) | none in the scenarios locked, early and second_reset with every unit wired; 3 of 4 planted faults caught (see the known issues) | Place and route of the complete image (four-state section) | open |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
-| CI within twenty minutes | 32 min 51 s on a clean clone of 05f25ee, 30 stages passed | Continuous integration on a clean clone | open |
+| CI within twenty minutes | 10 min 49 s on a clean clone of 7b6c5e8, 31 stages passed side by side | Continuous integration on a clean clone | met |
 | Protocol models | host protocol and capture ordering checked, 10 broken variants caught; every case replayed on the RTL | Protocol models in Murphi; Unit testbench of the host port | met |
 
 ## Known issues

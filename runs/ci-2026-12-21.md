@@ -59,3 +59,24 @@ mutate: m02 caught by tb-test in 78 s
 ```
 
 The budget stage passes only because the image's miss of the 75% ceiling is listed at exactly this figure; a larger image fails it. The later commits on main change only documents and run records.
+
+## Stages side by side
+
+`.ci/run` now calls `make -k -j"$(nproc)" --output-sync=target check`, so the stages run side by side and each stage's output stays together in the log. A first trial with eight jobs, `make` called directly on a clean clone of 44e75e1 at lower priority while seven unit builds shared the machine, passed all 30 stages in 749 s.
+
+`bash .ci/run` then ran on a fresh clone of commit 7b6c5e8 (the engines, slow unit, link, registers, scope and host port cut to fit the ceiling, every top-level scenario on the pins) with an empty HOME and no standard input, while four place-and-route runs and three unit builds shared the machine. It passed all 31 stages in 10 minutes 49 seconds with 15 jobs.
+
+```
+ci: make check with 15 jobs (2 s)
+mutate: m01 caught by pins-check in 1 s
+mutate: m02 caught by tb-test in 75 s
+mutate: m03 caught by pins-check in 0 s
+synth: LUT equivalent   55848 of  83640 ( 66.8%)
+pack: TRELLIS_COMB     59851/  83640  71%
+budget: PASS packed TRELLIS_COMB 59851 of 83640 (71.56%), ceiling 62730 (75%), 2879 to spare
+check: every stage passed: model-test model-mutants budget-test budget lint mutants compiler-test plants docs-check engine-test eth-test synth pack hold-routed-test gate-test host-test host-fourstate hosttb-selftest hosttb-loop link-test snapshot-test protocol-cases pins-check pins-pnr reference-test accuracy-smoke scope-test sdram-test slow-test tb-test tb-direct
+31 passed, 0 failed
+ci: make check passed (649 s)
+```
+
+The whole-image synthesis is now the longest stage, and the stages that wait for it (pack, budget) set the run's length.
