@@ -163,10 +163,12 @@ module scope_control (
     end
 
 `ifndef SYNTHESIS
+`ifndef FOURSTATE
     always_ff @(posedge clk) begin
         if (!rst && table_write && probe_read && probe_number == table_address)
             $fatal(1, "scope_control: probe %0d written while the pass reads it", probe_number);
     end
+`endif
 `endif
 
     always_ff @(posedge clk) begin

@@ -187,12 +187,14 @@ module scope_select (
         end
 
 `ifndef SYNTHESIS
+`ifndef FOURSTATE
         // Stop the simulation when a pass reads a half that is being written
         always_ff @(posedge clk) begin
             if (!rst && active_d && engine_kind_d && index_d[5:4] == 2'(e) && write_enable
                 && write_address[4] == bank_address[4])
                 $fatal(1, "scope_select: engine %0d RAM half read while written", e);
         end
+`endif
 `endif
     end
 
@@ -406,10 +408,12 @@ module scope_select (
     end
 
 `ifndef SYNTHESIS
+`ifndef FOURSTATE
     always_ff @(posedge clk) begin
         if (!rst && active_d && held_kind_d && held_write && held_address[5] == pass_parity)
             $fatal(1, "scope_select: channel RAM half read while written");
     end
+`endif
 `endif
 
     // Run the pass three sub-steps after the snapshot, when the delayed lanes are in the RAMs

@@ -84,7 +84,8 @@ def build(root, work, timeouts):
         os.symlink(os.path.join(root, "rtl"), link)
     sources = " ".join(read_sources(root))
     elaborated = os.path.join(work, "dovetail_top.v")
-    script = (f"read_slang --no-proc --keep-hierarchy -U SYNTHESIS --allow-lib-module-redef -v {CELLS_BB} "
+    # yosys writes back no system tasks, so the RTL's simulation stops are left out with FOURSTATE
+    script = (f"read_slang --no-proc --keep-hierarchy -U SYNTHESIS -D FOURSTATE --allow-lib-module-redef -v {CELLS_BB} "
               f"{sources} --top dovetail_top; bwmuxmap; write_verilog -noattr {elaborated}")
     code, text, seconds = run(["yosys", "-q", "-l", "elaborate.log", "-p", script], work, timeouts["elaborate"])
     if code != 0:
