@@ -71,3 +71,36 @@ The instance names of the units not yet built (`slow`, `scope`, `sdram`, `host`,
 ## Distributed RAM counted in each unit
 
 From commit after 44e75e1 the script adds six LUT4 for every TRELLIS_DPR16X4 to its unit's total, because a distributed RAM fills the four LUTs of two slices and the two of its RAMW slice, and the packed image showed those cells missing from every allocation. The same netlist of 05f25ee then gives a sum of 70,511 LUT4 against the allocations' 59,000, where the earlier count gave 63,263. The slow unit (497 DPR16X4) moves from 1,236 to 4,218 over its allocation, the scope from 619 to 1,483 and the registers and snapshot from 532 to 1,300. `make budget-test` holds a case with 3,195 LUT4 and one DPR16X4 in the link, which must read 3,201 and be reported over.
+
+## Image inside the ceiling
+
+The budget stage of the clean-clone CI run of 7b6c5e8, after the engines, the slow unit, the link, the registers and snapshot, the scope and the host port were cut in their own branches (each unit's run record dated 2026-12-22 gives its steps), reads:
+
+```
+budget: per-unit LUT4 from build/flow/dovetail.json
+budget: unit                                    LUT4  CCU2C DPR16X4   total   alloc  status
+budget: fast subnet engine 0                    5477   1443       0    8363    9000  within
+budget: fast subnet engine 1                    5458   1443       0    8344    9000  within
+budget: fast subnet engine 2                    5395   1434       0    8263    9000  within
+budget: fast subnet engine 3                    5387   1437       0    8261    9000  within
+budget: slow network solver and interface       3128    682     338    6520    5500  OVER by 1020
+budget: gate capture                            2648      6       0    2660    2800  within
+budget: analog link and scaling                 1299     28     238    2783    3200  within
+budget: scope capture and trigger               2950    365       0    3680    3500  OVER by 180
+budget: SDRAM controller and arbiter            1403    105       0    1613    2500  within
+budget: Ethernet MAC and protocol               4109    537      19    5297    4000  OVER by 1297
+budget: registers and supervision                912     91      40    1334    1500  within
+budget: sum                                                           57118   59000
+budget: 3 misses (reported, not failing)
+budget: PASS packed TRELLIS_COMB 59851 of 83640 (71.56%), ceiling 62730 (75%), 2879 to spare
+```
+
+| Figure | 05f25ee | 7b6c5e8 |
+|---|---|---|
+| TRELLIS_COMB after packing | 73,370 (87.72%) | 59,851 (71.56%) |
+| Sum of the units, distributed RAM counted | 70,511 | 57,118 |
+| TRELLIS_DPR16X4 | 1,208 | 635 |
+| TRELLIS_FF | 47,442 (56.7%) | 59,278 (70.9%) |
+| DP16KD | 160 | 184 |
+
+The image fits the ceiling with 2,879 cells to spare, so the listed miss was removed and the stage now fails an image over 62,730 cells outright. The slow unit, the scope and the MAC with the host port are still over their allocations and are reported as misses. The cuts traded logic cells for flip-flops (delay lines that feed one block RAM port a word a cycle, registers cleared and merged with an OR instead of wide selections), so TRELLIS_FF rose by 11,836.
