@@ -36,7 +36,7 @@ netlist-synth: $(NETLIST_VERILOG)
 # duplicate declaration is waived. The tri-state buffers of the link pins come from simcells.v.
 NETLIST_MODELS := tb/netlist/cells/DP16KD.v tb/netlist/cells/MULT18X18D.v
 NETLIST_DEPENDS = $(NETLIST_VERILOG) tb/netlist/tb_harness.sv $(TB_SOURCES) tb/top/bench.hpp \
-                  tb/top/link_decoder.hpp $(MODEL_LIBRARY)
+                  tb/top/link_decoder.hpp tb/sdram/sdram_model.hpp $(wildcard tb/top/host/*.hpp) $(MODEL_LIBRARY)
 
 define netlist_verilate
 	@mkdir -p $(@D)
@@ -59,7 +59,8 @@ netlist-smoke: $(NETLIST_SIM) plants
 	/usr/bin/time -f "netlist-smoke: %e s elapsed" $(NETLIST_SIM) $(NETLIST_SCENARIO) --plants $(BUILD)/plants
 
 # The same netlist with a multiplier model that ignores the sign inputs must fail the
-# scenario. It takes a second build, so it runs on its own.
+# scenario. It takes a second build, so it runs on its own. Only a run that reaches the
+# scenario's summary line with failed checks counts, because a crash proves nothing.
 NETLIST_BAD := $(NETLIST_BUILD)/bad
 
 $(NETLIST_BAD)/MULT18X18D.v: tb/netlist/cells/MULT18X18D.v tests/cases/netlist/unsigned_mult.sed
@@ -73,7 +74,10 @@ $(NETLIST_BAD)/sim/Vtb_harness: $(NETLIST_DEPENDS) $(NETLIST_BAD)/MULT18X18D.v t
 .PHONY: netlist-smoke-bad
 netlist-smoke-bad: $(NETLIST_BAD)/sim/Vtb_harness plants
 	@echo "netlist-smoke-bad: scenario $(NETLIST_SCENARIO) with unsigned multipliers must fail"
-	@if $(NETLIST_BAD)/sim/Vtb_harness $(NETLIST_SCENARIO) --plants $(BUILD)/plants > $(NETLIST_BAD)/run.log 2>&1; then \
-	    echo "netlist-smoke-bad: FAIL the unsigned multipliers passed"; exit 1; \
-	else grep -m5 -i 'fail' $(NETLIST_BAD)/run.log; tail -1 $(NETLIST_BAD)/run.log; \
-	    echo "netlist-smoke-bad: unsigned multipliers refused as expected"; fi
+	@if /usr/bin/time -f "netlist-smoke-bad: %e s elapsed" $(NETLIST_BAD)/sim/Vtb_harness $(NETLIST_SCENARIO) \
+	    --plants $(BUILD)/plants > $(NETLIST_BAD)/run.log 2>&1; then \
+	    echo "netlist-smoke-bad: FAIL the unsigned multipliers passed"; exit 1; fi
+	@grep -m5 'FAIL' $(NETLIST_BAD)/run.log; tail -2 $(NETLIST_BAD)/run.log
+	@if grep -Eq '^  $(NETLIST_SCENARIO): [0-9]+ passed, [1-9][0-9]* failed' $(NETLIST_BAD)/run.log; then \
+	    echo "netlist-smoke-bad: unsigned multipliers refused as expected"; \
+	else echo "netlist-smoke-bad: FAIL the run ended without a failed check of $(NETLIST_SCENARIO)"; exit 1; fi
