@@ -13,9 +13,22 @@ script flow/synth.ys
 write_verilog -noattr netlist.v
 ```
 
-`probes.ys` turns each net that the RTL harness reads inside the design into an output port named after its probe (`substep_tick` becomes `probe_tick`), so synthesis keeps it and `tb/netlist/tb_harness.sv` connects it without a hierarchical reference. `flow/synth.ys` is the release script, unchanged.
+`probes.ys` flattens the design and turns each net that the RTL harness reads inside it into an output port named `probe_*`, so synthesis keeps it and `tb/netlist/tb_harness.sv` connects it without a hierarchical reference. `flow/synth.ys` is the release script, unchanged. It flattens the design as well, so flattening earlier only makes the inner nets reachable by name. The netlist harness has exactly the ports of `tb/top/tb_harness.sv`, so the same C++ bench builds on both, and it ties the testbench register port off unless `TB_DIRECT_REGISTERS` is defined, as the RTL harness does.
 
-The netlist differs from the release netlist in three ways. The PLLs, the oscillator and the JTAG bridge are replaced by the bench ports, so the clock and lock wiring and `jtag_bridge` are not in it. The probe nets are kept as ports, which can keep logic that synthesis would otherwise merge. And the netlist is written before placement, so it carries no routing delays. The cell counts of both are in the run record.
+| RTL harness reads | Netlist port |
+|---|---|
+| `substep_tick`, `substep_phase`, `step_*`, `gate_*`, `safe_active`, `swap_pending`, the domain resets, `state_valid` | same name with `probe_` |
+| `engine_[e].core.state` | `probe_state_0` to `probe_state_3` |
+| `engine_[e].step_done`, `engine_[e].tick_error` | `probe_step_done_e`, `probe_tick_error_e` |
+| `bus_*`, `host_alive`, `host_timeout` | `probe_bus_*`, `probe_host_alive`, `probe_host_timeout` |
+| `link_disable`, `slow_late`, `sdram.pins.dq_enable` | `probe_link_disable`, `probe_slow_late`, `probe_dq_enable` |
+| `gates.capture.record_valid`, `gates.capture.record_pins`, `gates.deglitch_gate` | `probe_record_close`, `probe_record_pins`, `probe_deglitch_gate` |
+| `link.set_done`, `link.set_cdc.acknowledge`, `link.set_cdc.live_word`, `link.tx.builder.position` | `probe_set_done`, `probe_set_taken`, `probe_live_word`, `probe_frame_position` |
+| `link.set_word[0]` | rebuilt in the harness from `probe_result_valid`, `probe_result_index` and `probe_result_word` |
+
+`core.state` is only another name for the outputs of the state rows, and synthesis keeps no such net, so the states are exposed before synthesis and all 2,048 bits stay as ports. The link's own copy of channel 0 of the newest set (`link.set_word`) is a one-word memory that nothing in the image reads, so synthesis removes it and `expose` cannot reach it. The harness rebuilds it on solve_clk from the scaler result with the same condition. Element 0 of the unpacked `result_word` is the upper half of the flattened port. Only the latency scenarios read that probe.
+
+The netlist differs from the release netlist in three ways. The PLLs, the oscillator and the JTAG bridge are replaced by the bench ports, so the clock and lock wiring and `jtag_bridge` are not in it. The probe nets are kept as ports, which keeps logic that synthesis would otherwise merge or remove, such as the engine state bits that only the export reads. And the netlist is written before placement, so it carries no routing delays. The cell counts of both are in the run record.
 
 ## Cell models
 
@@ -28,3 +41,7 @@ The netlist differs from the release netlist in three ways. The PLLs, the oscill
 | `MULT18X18D` | `tb/netlist/cells/MULT18X18D.v`, signed or unsigned 18x18 with input, pipeline and output registers on `CLK0`, `CE0` and `RST0` |
 
 The installed `cells_sim.v` declares `DP16KD` as an empty black box and has no `MULT18X18D`, so the two models are written here for the settings that the netlist uses, with the byte-enable and `INITVAL` layout that the yosys memory mapping assumes. They have not been compared with a vendor model. They stop the simulation with `$fatal` on any setting they leave out, and `netlist-synth` fails on an inverted block pin. The `DP16KD` model is listed ahead of `cells_sim.v`, and Verilator's warning about the duplicate declaration is waived.
+
+## Planted fault
+
+`make netlist-smoke-bad` builds the same netlist a second time with a multiplier model that ignores `SIGNEDA` and `SIGNEDB` (`tests/cases/netlist/unsigned_mult.sed`, which must change the model) and runs the same scenario. It passes only when the scenario reaches its summary line with at least one failed check. A pass of the scenario, a crash, a `$fatal` of a cell model or a stop of the scenario fails the target.
