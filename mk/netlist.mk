@@ -26,10 +26,22 @@ $(NETLIST_VERILOG): $(NETLIST_RTL) rtl/sources.f flow/synth.ys flow/netlist/prob
 	    -p "script $(CURDIR)/flow/synth.ys" \
 	    -p "write_verilog -noattr netlist.v.new"
 	grep -E '^ +[0-9]+ +[A-Z$$]' $(@D)/utilization.txt
-	@if grep -q 'MUX("INV")' $@.new; then echo "netlist-synth: FAIL an inverted block pin, which the cell models leave out"; exit 1; fi
+	awk -f flow/netlist/inverted_pins.awk $@.new || { echo "netlist-synth: FAIL an inverted block pin, which the cell models leave out"; exit 1; }
 	mv $@.new $@
 
 netlist-synth: $(NETLIST_VERILOG)
+
+# Check the inverted-pin filter on a flip-flop it must pass and a multiplier it must refuse
+.PHONY: netlist-pins-check
+CHECK_TARGETS += netlist-pins-check
+
+netlist-pins-check:
+	@echo "netlist-pins-check: an inverted flip-flop enable must pass"
+	awk -f flow/netlist/inverted_pins.awk tests/cases/netlist/inverted_ff.v
+	@echo "netlist-pins-check: an inverted multiplier enable must be refused"
+	@if awk -f flow/netlist/inverted_pins.awk tests/cases/netlist/inverted_block_pin.v; then \
+	    echo "netlist-pins-check: FAIL the inverted multiplier pin passed"; exit 1; \
+	else echo "netlist-pins-check: inverted multiplier pin refused as expected"; fi
 
 # Verilate the netlist with the installed cell models and the memory and multiplier models.
 # cells_sim.v declares DP16KD as an empty black box, so the model files come first and the
