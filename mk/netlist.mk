@@ -14,13 +14,13 @@ NETLIST_OPT     ?= -O0
 
 FULL_TARGETS += netlist-smoke
 
-# Synthesize the testbench view with the release script, probes brought out as ports
-$(NETLIST_VERILOG): $(NETLIST_RTL) rtl/sources.f flow/synth.ys flow/netlist/probes.ys
+# Synthesize the testbench view with the release script and read options, probes brought out as ports
+$(NETLIST_VERILOG): $(NETLIST_RTL) rtl/sources.f flow/synth.ys flow/netlist/probes.ys mk/flow.mk
 	@mkdir -p $(@D)
 	@echo "netlist-synth: synth_ecp5 of the DOVETAIL_TB view"
 	ln -sfn $(CURDIR)/rtl $(@D)/rtl
 	cd $(@D) && TMPDIR=/tmp yosys -q -l synth.log \
-	    -p "read_slang -DDOVETAIL_TB --allow-lib-module-redef -v $(NETLIST_CELLS)/cells_bb.v -v $(NETLIST_CELLS)/cells_sim.v \
+	    -p "read_slang -DDOVETAIL_TB --allow-lib-module-redef $(SYNTH_DEFINES) -v $(NETLIST_CELLS)/cells_bb.v -v $(NETLIST_CELLS)/cells_sim.v \
 	        $(addprefix $(CURDIR)/,$(NETLIST_RTL)) --top dovetail_top" \
 	    -p "script $(CURDIR)/flow/netlist/probes.ys" \
 	    -p "script $(CURDIR)/flow/synth.ys" \
