@@ -4,10 +4,10 @@ The smoke test runs one scenario of the top-level testbench on the synthesized n
 
 ## Netlist
 
-The bench drives the clocks, the lock inputs and the register bus through the `DOVETAIL_TB` ports and reads a few internal nets, so the netlist is synthesized from the `DOVETAIL_TB` view. `make netlist-synth` runs, in `build/netlist/`:
+The bench drives the clocks and the lock inputs through the `DOVETAIL_TB` ports, reaches the registers through the RGMII pins and reads a few internal nets, so the netlist is synthesized from the `DOVETAIL_TB` view. It is read with the release options of `mk/flow.mk` (`SYNTH_DEFINES`), so the engines' row adders are the hand-built `CCU2C` chains of the release netlist. `make netlist-synth` runs, in `build/netlist/`:
 
 ```
-read_slang -DDOVETAIL_TB --allow-lib-module-redef -v cells_bb.v -v cells_sim.v <rtl/sources.f> --top dovetail_top
+read_slang -DDOVETAIL_TB --allow-lib-module-redef $(SYNTH_DEFINES) -v cells_bb.v -v cells_sim.v <rtl/sources.f> --top dovetail_top
 script flow/netlist/probes.ys
 script flow/synth.ys
 write_verilog -noattr netlist.v
@@ -40,7 +40,7 @@ The netlist differs from the release netlist in three ways. The PLLs, the oscill
 | `DP16KD` | `tb/netlist/cells/DP16KD.v`, 18-bit ports with byte enables, optional output register, synchronous reset, `WRITEMODE` `NORMAL` and `INITVAL` |
 | `MULT18X18D` | `tb/netlist/cells/MULT18X18D.v`, signed or unsigned 18x18 with input, pipeline and output registers on `CLK0`, `CE0` and `RST0` |
 
-The installed `cells_sim.v` declares `DP16KD` as an empty black box and has no `MULT18X18D`, so the two models are written here for the settings that the netlist uses, with the byte-enable and `INITVAL` layout that the yosys memory mapping assumes. They have not been compared with a vendor model. They stop the simulation with `$fatal` on any setting they leave out, and `netlist-synth` fails on an inverted block pin. The `DP16KD` model is listed ahead of `cells_sim.v`, and Verilator's warning about the duplicate declaration is waived.
+The installed `cells_sim.v` declares `DP16KD` as an empty black box and has no `MULT18X18D`, so the two models are written here for the settings that the netlist uses, with the byte-enable and `INITVAL` layout that the yosys memory mapping assumes. They have not been compared with a vendor model. They stop the simulation with `$fatal` on any setting they leave out, and `netlist-synth` fails on an inverted pin of any cell but `TRELLIS_FF` (`flow/netlist/inverted_pins.awk`). The installed flip-flop model inverts its own clock enable, which synthesis sets on a few hundred flip-flops. `make netlist-pins-check` (part of `make check`) shows the filter passing an inverted flip-flop enable and refusing an inverted multiplier enable. The `DP16KD` model is listed ahead of `cells_sim.v`, and Verilator's warning about the duplicate declaration is waived.
 
 ## Planted fault
 
