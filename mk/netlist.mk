@@ -89,7 +89,7 @@ netlist-smoke-bad: $(NETLIST_BAD)/sim/Vtb_harness plants
 	@if /usr/bin/time -f "netlist-smoke-bad: %e s elapsed" $(NETLIST_BAD)/sim/Vtb_harness $(NETLIST_SCENARIO) \
 	    --plants $(BUILD)/plants > $(NETLIST_BAD)/run.log 2>&1; then \
 	    echo "netlist-smoke-bad: FAIL the unsigned multipliers passed"; exit 1; fi
-	@grep -m5 'FAIL' $(NETLIST_BAD)/run.log; tail -2 $(NETLIST_BAD)/run.log
+	@grep -m5 FAIL $(NETLIST_BAD)/run.log; grep -E "passed, [0-9]+ failed|elapsed" $(NETLIST_BAD)/run.log
 	@if grep -Eq '^  $(NETLIST_SCENARIO): [0-9]+ passed, [1-9][0-9]* failed' $(NETLIST_BAD)/run.log; then \
 	    echo "netlist-smoke-bad: unsigned multipliers refused as expected"; \
 	else echo "netlist-smoke-bad: FAIL the run ended without a failed check of $(NETLIST_SCENARIO)"; exit 1; fi
