@@ -93,3 +93,37 @@ netlist-smoke-bad: $(NETLIST_BAD)/sim/Vtb_harness plants
 	@if grep -Eq '^  $(NETLIST_SCENARIO): [0-9]+ passed, [1-9][0-9]* failed' $(NETLIST_BAD)/run.log; then \
 	    echo "netlist-smoke-bad: unsigned multipliers refused as expected"; \
 	else echo "netlist-smoke-bad: FAIL the run ended without a failed check of $(NETLIST_SCENARIO)"; exit 1; fi
+
+# DP16KD model against the memories that yosys maps to its three inferred settings
+# (9 and 18 bits read-before-write, 36-bit simple dual port), and a model that reads the
+# wrong 9-bit half, which must fail
+NETLIST_DP16KD := $(NETLIST_BUILD)/dp16kd
+
+.PHONY: netlist-dp16kd
+CHECK_TARGETS += netlist-dp16kd
+
+define netlist_dp16kd_build
+	verilator --binary --timing -j 1 -Wno-fatal -Wno-MODDUP -Wno-lint -Wno-style -Wno-SPECIFYIGN -I$(NETLIST_CELLS) \
+	  --top-module dp16kd_tb --Mdir $(1) -o dp16kd_tb $(2) $(NETLIST_CELLS)/cells_sim.v \
+	  tests/cases/netlist/dp16kd_memories.v $(NETLIST_DP16KD)/mapped.v tb/netlist/dp16kd_tb.sv > $(1).log 2>&1 \
+	  || { tail -20 $(1).log; exit 1; }
+endef
+
+netlist-dp16kd: tests/cases/netlist/dp16kd_memories.v tests/cases/netlist/swapped_halves.sed tb/netlist/dp16kd_tb.sv tb/netlist/cells/DP16KD.v
+	@mkdir -p $(NETLIST_DP16KD)
+	@echo "netlist-dp16kd: mapping the test memories with synth_ecp5"
+	yosys -q -l $(NETLIST_DP16KD)/synth.log -p "read_verilog tests/cases/netlist/dp16kd_memories.v" \
+	    -p "synth_ecp5 -top dp16kd_memories -nowidelut" -p "rename dp16kd_memories dp16kd_mapped" \
+	    -p "write_verilog -noattr $(NETLIST_DP16KD)/mapped.v"
+	@echo "netlist-dp16kd: model against the memories"
+	$(call netlist_dp16kd_build,$(NETLIST_DP16KD)/good,tb/netlist/cells/DP16KD.v)
+	$(NETLIST_DP16KD)/good/dp16kd_tb | tee $(NETLIST_DP16KD)/good.run
+	@grep -q '^1 passed, 0 failed$$' $(NETLIST_DP16KD)/good.run
+	@echo "netlist-dp16kd: a model that reads the wrong 9-bit half must fail"
+	sed -f tests/cases/netlist/swapped_halves.sed tb/netlist/cells/DP16KD.v > $(NETLIST_DP16KD)/DP16KD_swapped.v
+	@if cmp -s tb/netlist/cells/DP16KD.v $(NETLIST_DP16KD)/DP16KD_swapped.v; then echo "netlist-dp16kd: FAIL the sed script changed nothing"; exit 1; fi
+	$(call netlist_dp16kd_build,$(NETLIST_DP16KD)/bad,$(NETLIST_DP16KD)/DP16KD_swapped.v)
+	$(NETLIST_DP16KD)/bad/dp16kd_tb > $(NETLIST_DP16KD)/bad.run
+	@if grep -q '^0 passed, 1 failed$$' $(NETLIST_DP16KD)/bad.run; then \
+	    grep -m2 FAIL $(NETLIST_DP16KD)/bad.run; echo "netlist-dp16kd: swapped halves refused as expected"; \
+	else echo "netlist-dp16kd: FAIL the swapped model was not refused"; exit 1; fi

@@ -88,28 +88,33 @@ module DP16KD (
         INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00};
 
     // Refuse what the model leaves out, so that a new use of the block cannot pass unseen
+    localparam WIDE = DATA_WIDTH_A == 36;
+
     initial begin
-        if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18)
-            $fatal(1, "DP16KD model: only 18-bit ports, got %0d and %0d", DATA_WIDTH_A, DATA_WIDTH_B);
+        if (!(DATA_WIDTH_A == DATA_WIDTH_B && (DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36)))
+            $fatal(1, "DP16KD model: only equal port widths of 9, 18 or 36, got %0d and %0d", DATA_WIDTH_A, DATA_WIDTH_B);
         if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
             $fatal(1, "DP16KD model: only CSDECODE 0b000");
         if (CLKAMUX != "CLKA" || CLKBMUX != "CLKB" || CEAMUX != "CEA" || CEBMUX != "CEB" ||
             OCEAMUX != "OCEA" || OCEBMUX != "OCEB" || WEAMUX != "WEA" || WEBMUX != "WEB" ||
             RSTAMUX != "RSTA" || RSTBMUX != "RSTB")
             $fatal(1, "DP16KD model: no inverted or tied control pins");
-        if (RESETMODE != "SYNC")
-            $fatal(1, "DP16KD model: only synchronous output reset");
-        if (WRITEMODE_A != "NORMAL" || WRITEMODE_B != "NORMAL")
-            $fatal(1, "DP16KD model: only WRITEMODE NORMAL");
+        if (RESETMODE != "SYNC" && RESETMODE != "ASYNC")
+            $fatal(1, "DP16KD model: RESETMODE SYNC or ASYNC only");
+        if ((WRITEMODE_A != "NORMAL" && WRITEMODE_A != "READBEFOREWRITE" && WRITEMODE_A != "WRITETHROUGH") ||
+            (WRITEMODE_B != "NORMAL" && WRITEMODE_B != "READBEFOREWRITE" && WRITEMODE_B != "WRITETHROUGH"))
+            $fatal(1, "DP16KD model: unknown WRITEMODE");
+        if (WIDE && (REGMODE_A != "NOREG" || REGMODE_B != "NOREG"))
+            $fatal(1, "DP16KD model: no output register in 36-bit mode");
     end
 
-    // 1,024 words of 18 bits, INITVAL_xx holding words 16xx to 16xx + 15 in 20-bit slots
+    // 1,024 rows of 18 bits, INITVAL_xx holding rows 16xx to 16xx + 15 in 20-bit slots
     reg [17:0] memory [0:1023];
 
-    integer word;
+    integer row;
     initial
-        for (word = 0; word < 1024; word = word + 1)
-            memory[word] = INIT[word * 20 +: 18];
+        for (row = 0; row < 1024; row = row + 1)
+            memory[row] = INIT[row * 20 +: 18];
 
     wire [17:0] data_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
                           DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
@@ -120,32 +125,95 @@ module DP16KD (
     wire        select_a = {CSA2, CSA1, CSA0} == 3'b000;
     wire        select_b = {CSB2, CSB1, CSB0} == 3'b000;
 
+    // Apply an asynchronous output reset only in ASYNC mode
+    wire async_a = RESETMODE == "ASYNC" && RSTA;
+    wire async_b = RESETMODE == "ASYNC" && RSTB;
+    wire sync_a  = RESETMODE == "SYNC" && RSTA;
+    wire sync_b  = RESETMODE == "SYNC" && RSTB;
+
     reg [17:0] latch_a = 18'h0, latch_b = 18'h0;
     reg [17:0] output_a = 18'h0, output_b = 18'h0;
 
-    // In 18-bit mode AD[13:4] is the word and AD[1:0] enable the two 9-bit bytes of a write
-    always @(posedge CLKA) begin
-        if (CEA && select_a) begin
-            if (WEA) begin
-                if (address_a[0]) memory[address_a[13:4]][8:0]  <= data_a[8:0];
-                if (address_a[1]) memory[address_a[13:4]][17:9] <= data_a[17:9];
-            end else begin
-                latch_a <= memory[address_a[13:4]];
-            end
+    // Read one row, or the addressed 9-bit half of it in the upper bits cleared
+    function [17:0] fetch(input [13:0] address, input integer width);
+        reg [17:0] whole;
+        begin
+            whole = memory[address[13:4]];
+            if (width == 9)
+                fetch = address[3] ? {9'h0, whole[17:9]} : {9'h0, whole[8:0]};
+            else
+                fetch = whole;
         end
-        if (RSTA) latch_a <= 18'h0;
+    endfunction
+
+    // Port A, or the write port in 36-bit mode
+    // In 18-bit mode AD[1:0] enable the two 9-bit bytes of a write. In 36-bit mode AD[3:0]
+    // enable the four bytes of rows 2w and 2w + 1 (w = AD[13:5]), DIA carrying the lower row.
+    always @(posedge CLKA or posedge async_a) begin
+        if (async_a) begin
+            latch_a <= 18'h0;
+        end else begin
+            if (CEA && select_a) begin
+                if (WIDE) begin
+                    if (WEA) begin
+                        if (address_a[0]) memory[{address_a[13:5], 1'b0}][8:0]  <= data_a[8:0];
+                        if (address_a[1]) memory[{address_a[13:5], 1'b0}][17:9] <= data_a[17:9];
+                        if (address_a[2]) memory[{address_a[13:5], 1'b1}][8:0]  <= data_b[8:0];
+                        if (address_a[3]) memory[{address_a[13:5], 1'b1}][17:9] <= data_b[17:9];
+                    end
+                end else if (WEA) begin
+                    if (DATA_WIDTH_A == 9) begin
+                        if (address_a[3]) memory[address_a[13:4]][17:9] <= data_a[8:0];
+                        else              memory[address_a[13:4]][8:0]  <= data_a[8:0];
+                    end else begin
+                        if (address_a[0]) memory[address_a[13:4]][8:0]  <= data_a[8:0];
+                        if (address_a[1]) memory[address_a[13:4]][17:9] <= data_a[17:9];
+                    end
+                    if (WRITEMODE_A == "READBEFOREWRITE")
+                        latch_a <= fetch(address_a, DATA_WIDTH_A);
+                    else if (WRITEMODE_A == "WRITETHROUGH")
+                        latch_a <= DATA_WIDTH_A == 9 ? {9'h0, data_a[8:0]} : data_a;
+                end else begin
+                    latch_a <= fetch(address_a, DATA_WIDTH_A);
+                end
+            end
+            if (sync_a) latch_a <= 18'h0;
+        end
     end
 
-    always @(posedge CLKB) begin
-        if (CEB && select_b) begin
-            if (WEB) begin
-                if (address_b[0]) memory[address_b[13:4]][8:0]  <= data_b[8:0];
-                if (address_b[1]) memory[address_b[13:4]][17:9] <= data_b[17:9];
-            end else begin
-                latch_b <= memory[address_b[13:4]];
+    // Port B, or the read port in 36-bit mode
+    reg [17:0] wide_low = 18'h0;
+
+    always @(posedge CLKB or posedge async_b) begin
+        if (async_b) begin
+            latch_b  <= 18'h0;
+            wide_low <= 18'h0;
+        end else begin
+            if (CEB && select_b) begin
+                if (WIDE) begin
+                    wide_low <= memory[{address_b[13:5], 1'b0}];
+                    latch_b  <= memory[{address_b[13:5], 1'b1}];
+                end else if (WEB) begin
+                    if (DATA_WIDTH_B == 9) begin
+                        if (address_b[3]) memory[address_b[13:4]][17:9] <= data_b[8:0];
+                        else              memory[address_b[13:4]][8:0]  <= data_b[8:0];
+                    end else begin
+                        if (address_b[0]) memory[address_b[13:4]][8:0]  <= data_b[8:0];
+                        if (address_b[1]) memory[address_b[13:4]][17:9] <= data_b[17:9];
+                    end
+                    if (WRITEMODE_B == "READBEFOREWRITE")
+                        latch_b <= fetch(address_b, DATA_WIDTH_B);
+                    else if (WRITEMODE_B == "WRITETHROUGH")
+                        latch_b <= DATA_WIDTH_B == 9 ? {9'h0, data_b[8:0]} : data_b;
+                end else begin
+                    latch_b <= fetch(address_b, DATA_WIDTH_B);
+                end
+            end
+            if (sync_b) begin
+                latch_b  <= 18'h0;
+                wide_low <= 18'h0;
             end
         end
-        if (RSTB) latch_b <= 18'h0;
     end
 
     // Optional output register
@@ -157,7 +225,7 @@ module DP16KD (
         if (RSTB) output_b <= 18'h0;
         else if (OCEB) output_b <= latch_b;
 
-    wire [17:0] read_a = REGMODE_A == "OUTREG" ? output_a : latch_a;
+    wire [17:0] read_a = WIDE ? wide_low : REGMODE_A == "OUTREG" ? output_a : latch_a;
     wire [17:0] read_b = REGMODE_B == "OUTREG" ? output_b : latch_b;
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,

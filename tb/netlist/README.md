@@ -37,10 +37,12 @@ The netlist differs from the release netlist in three ways. The PLLs, the oscill
 | `LUT4`, `CCU2C`, `TRELLIS_FF`, `TRELLIS_DPR16X4` | installed `cells_sim.v` of yosys |
 | `$_TBUF_` (link pins) | installed `simcells.v` of yosys |
 | `IDDRX1F`, `ODDRX1F` | `tb/prims/` |
-| `DP16KD` | `tb/netlist/cells/DP16KD.v`, 18-bit ports with byte enables, optional output register, synchronous reset, `WRITEMODE` `NORMAL` and `INITVAL` |
+| `DP16KD` | `tb/netlist/cells/DP16KD.v`, 9-bit and 18-bit true dual port (byte enables at 18 bits), 36-bit simple dual port (write on A, read on B), optional output register, synchronous or asynchronous output reset, `WRITEMODE` `NORMAL`, `READBEFOREWRITE` and `WRITETHROUGH`, and `INITVAL` |
 | `MULT18X18D` | `tb/netlist/cells/MULT18X18D.v`, signed or unsigned 18x18 with input, pipeline and output registers on `CLK0`, `CE0` and `RST0` |
 
-The installed `cells_sim.v` declares `DP16KD` as an empty black box and has no `MULT18X18D`, so the two models are written here for the settings that the netlist uses, with the byte-enable and `INITVAL` layout that the yosys memory mapping assumes. They have not been compared with a vendor model. They stop the simulation with `$fatal` on any setting they leave out, and `netlist-synth` fails on an inverted pin of any cell but `TRELLIS_FF` (`flow/netlist/inverted_pins.awk`). The installed flip-flop model inverts its own clock enable, which synthesis sets on a few hundred flip-flops. `make netlist-pins-check` (part of `make check`) shows the filter passing an inverted flip-flop enable and refusing an inverted multiplier enable. The `DP16KD` model is listed ahead of `cells_sim.v`, and Verilator's warning about the duplicate declaration is waived.
+The installed `cells_sim.v` declares `DP16KD` as an empty black box and has no `MULT18X18D`, so the two models are written here for the settings that the netlist uses, with the byte-enable, address and `INITVAL` layout that the yosys memory mapping assumes. They have not been compared with a vendor model.
+
+The netlist holds 178 `DP16KD`. The 128 coefficient memories of the engines are instantiated in the RTL (18 bits, output register on port A). The other 50 are inferred: 18 of 18 bits and 8 of 9 bits read-before-write, and 24 simple dual ports of 36 bits, 5 of them with a synchronous read reset. `make netlist-dp16kd` (part of `make check`) maps three small memories of these inferred kinds with `synth_ecp5` and compares the model with the RTL for 40,000 cycles of random reads and writes, after reading every initial word. It also requires a model that reads the wrong 9-bit half to fail. The read reset, the 18-bit byte enables and the output register are not exercised by that test. They stop the simulation with `$fatal` on any setting they leave out, and `netlist-synth` fails on an inverted pin of any cell but `TRELLIS_FF` (`flow/netlist/inverted_pins.awk`). The installed flip-flop model inverts its own clock enable, which synthesis sets on a few hundred flip-flops. `make netlist-pins-check` (part of `make check`) shows the filter passing an inverted flip-flop enable and refusing an inverted multiplier enable. The `DP16KD` model is listed ahead of `cells_sim.v`, and Verilator's warning about the duplicate declaration is waived.
 
 ## Planted fault
 
