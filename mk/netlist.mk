@@ -70,24 +70,18 @@ netlist-smoke: $(NETLIST_SIM) plants
 	@echo "netlist-smoke: scenario $(NETLIST_SCENARIO) on the netlist"
 	/usr/bin/time -f "netlist-smoke: %e s elapsed" $(NETLIST_SIM) $(NETLIST_SCENARIO) --plants $(BUILD)/plants
 
-# The same netlist with a multiplier model that ignores the sign inputs must fail the
-# scenario. It takes a second build, so it runs on its own. Only a run that reaches the
-# scenario's summary line with failed checks counts, because a crash proves nothing.
+# The same netlist with multipliers that ignore their sign inputs must fail the scenario.
+# The fault is switched on at run time (+unsigned_multipliers), so no second build is needed.
+# Only a run that reaches the scenario's summary line with failed checks counts, because a
+# crash proves nothing.
 NETLIST_BAD := $(NETLIST_BUILD)/bad
 
-$(NETLIST_BAD)/MULT18X18D.v: tb/netlist/cells/MULT18X18D.v tests/cases/netlist/unsigned_mult.sed
-	@mkdir -p $(@D)
-	sed -f tests/cases/netlist/unsigned_mult.sed $< > $@
-	@if cmp -s $< $@; then echo "netlist-smoke-bad: FAIL the sed script changed nothing"; exit 1; fi
-
-$(NETLIST_BAD)/sim/Vtb_harness: $(NETLIST_DEPENDS) $(NETLIST_BAD)/MULT18X18D.v tb/netlist/cells/DP16KD.v
-	$(call netlist_verilate,tb/netlist/cells/DP16KD.v $(NETLIST_BAD)/MULT18X18D.v)
-
 .PHONY: netlist-smoke-bad
-netlist-smoke-bad: $(NETLIST_BAD)/sim/Vtb_harness plants
+netlist-smoke-bad: $(NETLIST_SIM) plants
+	@mkdir -p $(NETLIST_BAD)
 	@echo "netlist-smoke-bad: scenario $(NETLIST_SCENARIO) with unsigned multipliers must fail"
-	@if /usr/bin/time -f "netlist-smoke-bad: %e s elapsed" $(NETLIST_BAD)/sim/Vtb_harness $(NETLIST_SCENARIO) \
-	    --plants $(BUILD)/plants > $(NETLIST_BAD)/run.log 2>&1; then \
+	@if /usr/bin/time -f "netlist-smoke-bad: %e s elapsed" $(NETLIST_SIM) $(NETLIST_SCENARIO) --plants $(BUILD)/plants \
+	    +unsigned_multipliers > $(NETLIST_BAD)/run.log 2>&1; then \
 	    echo "netlist-smoke-bad: FAIL the unsigned multipliers passed"; exit 1; fi
 	@grep -m5 FAIL $(NETLIST_BAD)/run.log; grep -E "passed, [0-9]+ failed|elapsed" $(NETLIST_BAD)/run.log
 	@if grep -Eq '^  $(NETLIST_SCENARIO): [0-9]+ passed, [1-9][0-9]* failed' $(NETLIST_BAD)/run.log; then \

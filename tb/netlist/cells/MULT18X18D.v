@@ -94,9 +94,15 @@ module MULT18X18D (
     wire        a_signed = REG_INPUTA_CLK == "NONE" ? SIGNEDA : signed_a_reg;
     wire        b_signed = REG_INPUTB_CLK == "NONE" ? SIGNEDB : signed_b_reg;
 
+    // Ignore the sign flags under +unsigned_multipliers, the planted fault of netlist-smoke-bad
+    // It is a run-time switch so that the planted run needs no second build of the netlist.
+    reg ignore_sign = 1'b0;
+
+    initial ignore_sign = $test$plusargs("unsigned_multipliers");
+
     // Extend each operand by its sign flag and multiply
-    wire [35:0] a_wide = {{18{a_signed & a_used[17]}}, a_used};
-    wire [35:0] b_wide = {{18{b_signed & b_used[17]}}, b_used};
+    wire [35:0] a_wide = {{18{a_signed & !ignore_sign & a_used[17]}}, a_used};
+    wire [35:0] b_wide = {{18{b_signed & !ignore_sign & b_used[17]}}, b_used};
     wire [35:0] product = a_wide * b_wide;
     wire        product_signed = a_signed | b_signed;
 

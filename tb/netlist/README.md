@@ -46,4 +46,4 @@ The netlist holds 178 `DP16KD`. The 128 coefficient memories of the engines are 
 
 ## Planted fault
 
-`make netlist-smoke-bad` builds the same netlist a second time with a multiplier model that ignores `SIGNEDA` and `SIGNEDB` (`tests/cases/netlist/unsigned_mult.sed`, which must change the model) and runs the same scenario. It passes only when the scenario reaches its summary line with at least one failed check. A pass of the scenario, a crash, a `$fatal` of a cell model or a stop of the scenario fails the target.
+`make netlist-smoke-bad` runs the same scenario on the same build with `+unsigned_multipliers`, which makes every `MULT18X18D` model ignore `SIGNEDA` and `SIGNEDB`. The fault is a run-time switch so that the planted run needs no second build of the netlist. The target passes only when the scenario reaches its summary line with at least one failed check. A pass of the scenario, a crash, a `$fatal` of a cell model or a stop of the scenario fails the target (`tests/cases/netlist/stopped_bench.sh` is a stand-in bench for the stopped case).
