@@ -12,7 +12,7 @@ NETLIST_OPT     ?= -O0
 
 .PHONY: netlist-synth netlist-smoke
 
-FULL_TARGETS += netlist-smoke
+FULL_TARGETS += netlist-smoke netlist-smoke-bad
 
 # Synthesize the testbench view with the release script and read options, probes brought out as ports
 $(NETLIST_VERILOG): $(NETLIST_RTL) rtl/sources.f flow/synth.ys flow/netlist/probes.ys mk/flow.mk
