@@ -46,7 +46,7 @@ netlist-pins-check:
 # Verilate the netlist with the installed cell models and the memory and multiplier models.
 # cells_sim.v declares DP16KD as an empty black box, so the model files come first and the
 # duplicate declaration is waived. The tri-state buffers of the link pins come from simcells.v.
-NETLIST_MODELS := tb/netlist/cells/DP16KD.v tb/netlist/cells/MULT18X18D.v
+NETLIST_MODELS := tb/netlist/cells/DP16KD.v tb/netlist/cells/MULT18X18D.v tb/netlist/fault_switch.cpp
 NETLIST_DEPENDS = $(NETLIST_VERILOG) tb/netlist/tb_harness.sv $(TB_SOURCES) tb/top/bench.hpp \
                   tb/top/link_decoder.hpp tb/sdram/sdram_model.hpp $(wildcard tb/top/host/*.hpp) $(MODEL_LIBRARY)
 
@@ -58,7 +58,7 @@ define netlist_verilate
 	  -Wno-fatal -Wno-MODDUP -Wno-SPECIFYIGN -Wno-PINMISSING -y tb/prims -I$(NETLIST_CELLS) --Mdir $(@D) -o Vtb_harness \
 	  -CFLAGS "$(TB_CXXFLAGS)" -LDFLAGS "$(abspath $(MODEL_LIBRARY))" \
 	  -MAKEFLAGS "OPT_FAST=$(NETLIST_OPT) OPT_SLOW=$(NETLIST_OPT) OPT_GLOBAL=-O2" \
-	  $(1) -v $(NETLIST_CELLS)/cells_sim.v -v /usr/local/share/yosys/simcells.v $(NETLIST_VERILOG) \
+	  $(addprefix $(CURDIR)/,$(1)) -v $(NETLIST_CELLS)/cells_sim.v -v /usr/local/share/yosys/simcells.v $(NETLIST_VERILOG) \
 	  tb/netlist/tb_harness.sv $(addprefix $(CURDIR)/,$(TB_SOURCES)) > $(@D)/verilate.log 2>&1 \
 	  || { tail -40 $(@D)/verilate.log; exit 1; }
 endef
@@ -71,7 +71,7 @@ netlist-smoke: $(NETLIST_SIM) plants
 	/usr/bin/time -f "netlist-smoke: %e s elapsed" $(NETLIST_SIM) $(NETLIST_SCENARIO) --plants $(BUILD)/plants
 
 # The same netlist with multipliers that ignore their sign inputs must fail the scenario.
-# The fault is switched on at run time (+unsigned_multipliers), so no second build is needed.
+# The fault is switched on at run time (NETLIST_UNSIGNED_MULTIPLIERS=1), so no second build is needed.
 # Only a run that reaches the scenario's summary line with failed checks counts, because a
 # crash proves nothing.
 NETLIST_BAD := $(NETLIST_BUILD)/bad
@@ -80,8 +80,8 @@ NETLIST_BAD := $(NETLIST_BUILD)/bad
 netlist-smoke-bad: $(NETLIST_SIM) plants
 	@mkdir -p $(NETLIST_BAD)
 	@echo "netlist-smoke-bad: scenario $(NETLIST_SCENARIO) with unsigned multipliers must fail"
-	@if /usr/bin/time -f "netlist-smoke-bad: %e s elapsed" $(NETLIST_SIM) $(NETLIST_SCENARIO) --plants $(BUILD)/plants \
-	    +unsigned_multipliers > $(NETLIST_BAD)/run.log 2>&1; then \
+	@if NETLIST_UNSIGNED_MULTIPLIERS=1 /usr/bin/time -f "netlist-smoke-bad: %e s elapsed" $(NETLIST_SIM) \
+	    $(NETLIST_SCENARIO) --plants $(BUILD)/plants > $(NETLIST_BAD)/run.log 2>&1; then \
 	    echo "netlist-smoke-bad: FAIL the unsigned multipliers passed"; exit 1; fi
 	@grep -m5 FAIL $(NETLIST_BAD)/run.log; grep -E "passed, [0-9]+ failed|elapsed" $(NETLIST_BAD)/run.log
 	@if grep -Eq '^  $(NETLIST_SCENARIO): [0-9]+ passed, [1-9][0-9]* failed' $(NETLIST_BAD)/run.log; then \

@@ -94,11 +94,13 @@ module MULT18X18D (
     wire        a_signed = REG_INPUTA_CLK == "NONE" ? SIGNEDA : signed_a_reg;
     wire        b_signed = REG_INPUTB_CLK == "NONE" ? SIGNEDB : signed_b_reg;
 
-    // Ignore the sign flags under +unsigned_multipliers, the planted fault of netlist-smoke-bad
+    // Ignore the sign flags when NETLIST_UNSIGNED_MULTIPLIERS=1, the planted fault of netlist-smoke-bad
     // It is a run-time switch so that the planted run needs no second build of the netlist.
+    import "DPI-C" function int netlist_unsigned_multipliers();
+
     reg ignore_sign = 1'b0;
 
-    initial ignore_sign = $test$plusargs("unsigned_multipliers");
+    initial ignore_sign = netlist_unsigned_multipliers() != 0;
 
     // Extend each operand by its sign flag and multiply
     wire [35:0] a_wide = {{18{a_signed & !ignore_sign & a_used[17]}}, a_used};

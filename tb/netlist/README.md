@@ -46,4 +46,4 @@ The netlist holds 178 `DP16KD`. The 128 coefficient memories of the engines are 
 
 ## Planted fault
 
-`make netlist-smoke-bad` runs the same scenario on the same build with `+unsigned_multipliers`, which makes every `MULT18X18D` model ignore `SIGNEDA` and `SIGNEDB`. The fault is a run-time switch so that the planted run needs no second build of the netlist. The target passes only when the scenario reaches its summary line with at least one failed check. A pass of the scenario, a crash, a `$fatal` of a cell model or a stop of the scenario fails the target (`tests/cases/netlist/stopped_bench.sh` is a stand-in bench for the stopped case).
+`make netlist-smoke-bad` runs the same scenario on the same build with `NETLIST_UNSIGNED_MULTIPLIERS=1` in the environment, which makes every `MULT18X18D` model ignore `SIGNEDA` and `SIGNEDB`. The fault is a run-time switch so that the planted run needs no second build of the netlist. The model reads it through a DPI function (`tb/netlist/fault_switch.cpp`) rather than a plusarg, because the bench gives every scenario its own Verilator context without the command line. The target passes only when the scenario reaches its summary line with at least one failed check. A pass of the scenario, a crash, a `$fatal` of a cell model or a stop of the scenario fails the target (`tests/cases/netlist/stopped_bench.sh` is a stand-in bench for the stopped case).
