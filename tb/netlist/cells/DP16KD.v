@@ -134,7 +134,7 @@ module DP16KD (
     reg [17:0] latch_a = 18'h0, latch_b = 18'h0;
     reg [17:0] output_a = 18'h0, output_b = 18'h0;
 
-    // Read one row, or the addressed 9-bit half of it in the upper bits cleared
+    // Read one row, or the addressed 9-bit half of it with the upper bits cleared
     function [17:0] fetch(input [13:0] address, input integer width);
         reg [17:0] whole;
         begin
