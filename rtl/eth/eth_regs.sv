@@ -37,6 +37,8 @@ module eth_regs #(
 
     logic                rx_held, tx_held, mem_held, phy_synced;
     logic [COUNTERS-1:0] synced, previous, held, count, pending;
+    logic [COUNTERS-1:0][2:0] waiting;
+    logic [2:0]          next_amount, read_amount, write_amount;
     logic                hit, clear, counter_read, clearing, counter_ack;
     logic [4:0]          offset;
     logic [26:0]         mdio_command;
@@ -65,15 +67,19 @@ module eth_regs #(
     assign counter_read = hit && !bus_we && offset >= 5'h08 && offset < 5'h08 + 5'(COUNTERS);
 
     // Counters share one adder and one block RAM read port, which a bus read takes first. A counter is read,
-    // held a cycle and written back plus one, so the two counters in flight are kept out of the next choice.
+    // held a cycle and written back plus its waiting events, so the two counters in flight are kept out of
+    // the next choice. The refusal counter goes first, because its events come every 3.6 cycles.
     always_comb begin
-        candidates = pending & ~read_mask & ~write_mask;
-        next_valid = 1'b0;
-        next_index = '0;
-        for (int i = COUNTERS - 1; i >= 0; i--) begin
+        for (int i = 0; i < COUNTERS; i++) pending[i] = waiting[i] != 3'd0;
+        candidates  = pending & ~read_mask & ~write_mask;
+        next_valid  = 1'b0;
+        next_index  = '0;
+        next_amount = '0;
+        for (int i = 0; i < COUNTERS; i++) begin
             if (candidates[i]) begin
-                next_valid = 1'b1;
-                next_index = 4'(i);
+                next_valid  = 1'b1;
+                next_index  = 4'(i);
+                next_amount = waiting[i];
             end
         end
     end
@@ -85,17 +91,26 @@ module eth_regs #(
 
     always_ff @(posedge clk) begin
         memory_data <= counts[memory_address];
-        if (memory_write) counts[clearing ? clear_index : write_index] <= held_count + 32'd1;
+        if (memory_write) counts[clearing ? clear_index : write_index] <= held_count + {29'd0, write_amount};
 
-        // Hold all ones through a clear, so the shared adder writes the zeros of the sweep
-        held_count <= rst || clear || clearing ? 32'hFFFFFFFF : memory_data;
+        // Hold all ones and an amount of one through a clear, so the shared adder writes the zeros of the sweep
+        held_count   <= rst || clear || clearing ? 32'hFFFFFFFF : memory_data;
+        write_amount <= rst || clear || clearing ? 3'd1 : read_amount;
     end
 
-    // Clear by a sweep of the memory, after reset and on request, with events held pending meanwhile
+    // Count events per counter until its update takes them all. A clear drops the events waiting at its
+    // request, as it drops the update in flight, and those of the sweep wait for its end.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < COUNTERS; i++) begin
+            if (rst || clear || taken[i]) waiting[i] <= {2'd0, count[i] && !rst};
+            else                          waiting[i] <= waiting[i] + {2'd0, count[i]};
+        end
+    end
+
+    // Clear by a sweep of the memory, after reset and on request
     always_ff @(posedge clk) begin
         if (rst) begin
             previous    <= '0;
-            pending     <= '0;
             read_valid  <= 1'b0;
             write_valid <= 1'b0;
             read_mask   <= '0;
@@ -104,9 +119,9 @@ module eth_regs #(
             clear_index <= '0;
         end else begin
             previous    <= synced;
-            pending     <= (pending & ~taken) | count;
             read_valid  <= take;
             read_index  <= next_index;
+            read_amount <= next_amount;
             read_mask   <= taken;
             write_valid <= read_valid && !clearing;
             write_index <= read_index;

@@ -53,6 +53,11 @@ FAULTS = [
 ]
 SHORT_FAULTS = 3
 
+# Event counter bench, run on the RTL and on a copy whose waiting events merge into one
+REGS_RTL = ["rtl/timing/cdc_sync.sv", "rtl/top/reset_sync.sv", "rtl/eth/eth_regs.sv"]
+REGS_MERGE = ("else                          waiting[i] <= waiting[i] + {2'd0, count[i]};",
+              "else                          waiting[i] <= waiting[i] | {2'd0, count[i]};")
+
 
 def run(command, log, timeout, cwd=None):
     started = time.time()
@@ -77,6 +82,20 @@ def build(folder, sources, log):
                "-CFLAGS", "-O2 -std=c++17"] + sources + [os.path.join(ROOT, "tb", "eth", "eth_tb.cpp")]
     code, text, seconds = run(command, log, 600)
     return code == 0, seconds
+
+
+def counter_bench(folder, sources, log):
+    """Build and run the event counter bench; return (built, passed, text)."""
+    os.makedirs(folder, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "tb_eth_regs", "--Mdir", os.path.join(folder, "obj"), "-CFLAGS", "-O2"] \
+        + sources + [os.path.join(ROOT, "tb", "eth", "tb_eth_regs.sv")]
+    code, text, _ = run(command, log, 600)
+    if code != 0:
+        return False, False, text
+    code, text, _ = run([os.path.join(folder, "obj", "Vtb_eth_regs")], log.replace(".log", "_run.log"), 120)
+    summary = [line for line in text.splitlines() if line.endswith("failed") and "passed" in line]
+    return True, code == 0 and summary == ["4 passed, 0 failed"], text
 
 
 def mutate(build_dir, name, path, text, replacement):
@@ -146,6 +165,30 @@ def main():
             errors = [line for line in text.splitlines() if line.startswith("ERROR")]
             detail = (errors[0] if errors else text.strip().splitlines()[-1] if text.strip() else "no output")
         record(label, code == 0 and bool(summary), detail)
+
+    print("run_tests: event counter bench", flush=True)
+    folder = os.path.join(build_dir, "regs")
+    built, ok, text = counter_bench(folder, [os.path.join(ROOT, f) for f in REGS_RTL],
+                                    os.path.join(folder, "build.log"))
+    failures = [line for line in text.splitlines() if "FAIL" in line]
+    record("event counters", built and ok, "" if ok else (failures[0] if failures else text.strip()[-200:]))
+
+    print("run_tests: event counter bench on a copy that merges waiting events", flush=True)
+    merged = os.path.join(build_dir, "regs_merged")
+    os.makedirs(merged, exist_ok=True)
+    with open(os.path.join(ROOT, "rtl", "eth", "eth_regs.sv")) as handle:
+        content = handle.read()
+    if content.count(REGS_MERGE[0]) != 1:
+        record("planted fault 'waiting events merge'", False, "text not found exactly once in eth_regs.sv")
+    else:
+        copy = os.path.join(merged, "eth_regs.sv")
+        with open(copy, "w") as handle:
+            handle.write(content.replace(*REGS_MERGE))
+        built, ok, text = counter_bench(merged, [os.path.join(ROOT, f) for f in REGS_RTL[:2]] + [copy],
+                                        os.path.join(merged, "build.log"))
+        failures = [line for line in text.splitlines() if "FAIL" in line]
+        record("planted fault 'waiting events merge' caught by the counter bench", built and not ok and bool(failures),
+               failures[0] if failures else "not caught")
 
     faults = FAULTS if args.full else FAULTS[:SHORT_FAULTS]
     for name, path, text, replacement, scenario in faults:
