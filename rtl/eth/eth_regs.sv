@@ -37,8 +37,8 @@ module eth_regs #(
 
     logic                rx_held, tx_held, mem_held, phy_synced;
     logic [COUNTERS-1:0] synced, previous, held, count, pending;
-    logic [COUNTERS-1:0][2:0] waiting;
-    logic [2:0]          next_amount, read_amount, write_amount;
+    logic [COUNTERS-2:0] waiting;
+    logic [2:0]          refusals, next_amount, read_amount, write_amount;
     logic                hit, clear, counter_read, clearing, counter_ack;
     logic [4:0]          offset;
     logic [26:0]         mdio_command;
@@ -67,21 +67,20 @@ module eth_regs #(
     assign counter_read = hit && !bus_we && offset >= 5'h08 && offset < 5'h08 + 5'(COUNTERS);
 
     // Counters share one adder and one block RAM read port, which a bus read takes first. A counter is read,
-    // held a cycle and written back plus its waiting events, so the two counters in flight are kept out of
-    // the next choice. The refusal counter goes first, because its events come every 3.6 cycles.
+    // held a cycle and written back plus its events, so the two counters in flight are kept out of the next
+    // choice. The refusal counter goes first and adds every refusal that waited, because its events come
+    // every 3.6 cycles. An Ethernet counter waits at most about 45 cycles and its events are 60 apart.
     always_comb begin
-        for (int i = 0; i < COUNTERS; i++) pending[i] = waiting[i] != 3'd0;
-        candidates  = pending & ~read_mask & ~write_mask;
-        next_valid  = 1'b0;
-        next_index  = '0;
-        next_amount = '0;
+        candidates = pending & ~read_mask & ~write_mask;
+        next_valid = 1'b0;
+        next_index = '0;
         for (int i = 0; i < COUNTERS; i++) begin
             if (candidates[i]) begin
-                next_valid  = 1'b1;
-                next_index  = 4'(i);
-                next_amount = waiting[i];
+                next_valid = 1'b1;
+                next_index = 4'(i);
             end
         end
+        next_amount = next_index == 4'(COUNTERS - 1) ? refusals : 3'd1;
     end
 
     assign take           = next_valid && !clearing && !clear && !counter_read;
@@ -98,12 +97,18 @@ module eth_regs #(
         write_amount <= rst || clear || clearing ? 3'd1 : read_amount;
     end
 
-    // Count events per counter until its update takes them all. A clear drops the events waiting at its
-    // request, as it drops the update in flight, and those of the sweep wait for its end.
+    // Hold events until their update. A clear drops the events waiting at its request, as it drops the
+    // update in flight, and those of the sweep wait for its end.
+    assign pending[COUNTERS-2:0] = waiting;
+    assign pending[COUNTERS-1]   = refusals != 3'd0;
+
     always_ff @(posedge clk) begin
-        for (int i = 0; i < COUNTERS; i++) begin
-            if (rst || clear || taken[i]) waiting[i] <= {2'd0, count[i] && !rst};
-            else                          waiting[i] <= waiting[i] + {2'd0, count[i]};
+        if (rst || clear) begin
+            waiting  <= rst ? '0 : count[COUNTERS-2:0];
+            refusals <= {2'd0, count[COUNTERS-1] && !rst};
+        end else begin
+            waiting  <= (waiting & ~taken[COUNTERS-2:0]) | count[COUNTERS-2:0];
+            refusals <= (taken[COUNTERS-1] ? 3'd0 : refusals) + {2'd0, count[COUNTERS-1]};
         end
     end
 

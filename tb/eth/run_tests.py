@@ -53,10 +53,10 @@ FAULTS = [
 ]
 SHORT_FAULTS = 3
 
-# Event counter bench, run on the RTL and on a copy whose waiting events merge into one
+# Event counter bench, run on the RTL and on a copy whose waiting refusals merge into one
 REGS_RTL = ["rtl/timing/cdc_sync.sv", "rtl/top/reset_sync.sv", "rtl/eth/eth_regs.sv"]
-REGS_MERGE = ("else                          waiting[i] <= waiting[i] + {2'd0, count[i]};",
-              "else                          waiting[i] <= waiting[i] | {2'd0, count[i]};")
+REGS_MERGE = ("refusals <= (taken[COUNTERS-1] ? 3'd0 : refusals) + {2'd0, count[COUNTERS-1]};",
+              "refusals <= (taken[COUNTERS-1] ? 3'd0 : refusals) | {2'd0, count[COUNTERS-1]};")
 
 
 def run(command, log, timeout, cwd=None):
