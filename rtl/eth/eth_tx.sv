@@ -55,7 +55,8 @@ module eth_tx
     logic        arp_synced, echo_synced, arp_pending, echo_pending, udp_waiting;
     logic [47:0] dst_mac;
     logic [31:0] dst_ip;
-    logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, sum_term;
+    logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, sum_term, length_sum;
+    logic [5:0]  length_offset;
     logic [19:0] ip_sum;
 
     logic        in_body;
@@ -279,9 +280,8 @@ module eth_tx
                         kind <= KIND_ICMP;
                         dst_mac <= echo_mac;
                         dst_ip <= echo_ip;
-                        ip_total <= echo_length + 16'd20;
+                        payload_length <= echo_length;
                         reply_checksum <= echo_checksum;
-                        data_last <= 11'(echo_length) + 11'd33;
                         previous_reply <= 1'b1;
                         event_toggle[1] <= !event_toggle[1];
                         state <= PREAMBLE;
@@ -302,11 +302,16 @@ module eth_tx
                             4'd1: {dst_mac[15:0], dst_port} <= fifo_data[31:0];
                             4'd2: dst_ip <= fifo_data[31:0];
                             4'd3: payload_length <= fifo_data[31:16];
-                            4'd4: begin
-                                ip_total   <= payload_length + 16'd28;
-                                udp_length <= payload_length + 16'd8;
-                                data_last  <= 11'(payload_length) + 11'd41;
-                            end
+                            default: ;
+                        endcase
+                    end
+
+                    // Form the lengths one a cycle through one adder
+                    if (kind != KIND_ARP) begin
+                        case (count)
+                            4'd4:    ip_total   <= length_sum;
+                            4'd5:    udp_length <= length_sum;
+                            4'd6:    data_last  <= length_sum[10:0];
                             default: ;
                         endcase
                     end
@@ -343,6 +348,17 @@ module eth_tx
             endcase
         end
     end
+
+    // Header lengths above the payload, and the last data byte's position
+    always_comb begin
+        case (count[1:0])
+            2'd0:    length_offset = kind == KIND_UDP ? 6'd28 : 6'd20;
+            2'd1:    length_offset = 6'd8;
+            default: length_offset = kind == KIND_UDP ? 6'd41 : 6'd33;
+        endcase
+    end
+
+    assign length_sum = payload_length + {10'd0, length_offset};
 
     // Send a datagram whose FIFO was reset under it with a wrong FCS, so that the receiver drops it
     always_ff @(posedge clk) begin
