@@ -63,7 +63,7 @@ module eth_rx
     logic [47:0] source_mac;
     logic [31:0] source_ip;
     logic [15:0] source_port, ip_total, udp_length, icmp_checksum;
-    logic [10:0] ip_last, ip_before_last, ip_length_end;
+    logic [10:0] ip_left;
     logic        body_zone, at_ip_last;
     logic        ip_open, length_reached, reached_64, over_1518;
     logic [23:0] pack;
@@ -279,11 +279,9 @@ module eth_rx
             udp_shape_ok       <= 1'b0;
             sum                <= '0;
             ip_total           <= '0;
-            ip_last            <= 11'h7FE;
-            ip_before_last     <= 11'h7FE;
+            ip_left            <= 11'h400;
             body_zone          <= 1'b0;
             at_ip_last         <= 1'b0;
-            ip_length_end      <= 11'h7FE;
             ip_open            <= 1'b1;
             length_reached     <= 1'b0;
             reached_64         <= 1'b0;
@@ -296,16 +294,18 @@ module eth_rx
             crc        <= crc_byte(crc, data);
             error_seen <= error_seen || data_error;
 
-            // Lengths, each flag set as the position passes its value
+            // Lengths, each flag set as the position passes its value. Bytes left to the last IP byte
+            // count down with the position, from a start that cannot reach 0 before the load at byte 18.
             if (position == 11'd63)        reached_64     <= 1'b1;
             if (position == 11'd1518)      over_1518      <= 1'b1;
-            if (position == ip_last)       ip_open        <= 1'b0;
-            if (position == ip_length_end) length_reached <= 1'b1;
+            if (ip_left == 11'd0)          ip_open        <= 1'b0;
+            if (ip_left == 11'h7FC)        length_reached <= 1'b1;
+            if (!(&position))              ip_left        <= ip_left - 11'd1;
 
             // Body zone and last byte, decided a byte ahead
             if (is_ipv4 && (is_udp ? at(6'd41) : at(6'd33))) body_zone <= 1'b1;
-            if (position == ip_last)                          body_zone <= 1'b0;
-            at_ip_last <= position == ip_before_last;
+            if (ip_left == 11'd0)                             body_zone <= 1'b0;
+            at_ip_last <= ip_left == 11'd1;
 
             // Addresses and type
             if (in_span(position, 0, 6) && data != 8'hFF) mac_broadcast <= 1'b0;
@@ -323,10 +323,8 @@ module eth_rx
                     6'd16: ip_total[15:8] <= data;
                     6'd17: ip_total[7:0]  <= data;
                     6'd18: begin
-                        ip_last       <= 11'(ip_total) + 11'd13;
-                        ip_before_last <= 11'(ip_total) + 11'd12;
-                        ip_payload    <= ip_total - 16'd20;
-                        ip_length_end <= 11'(ip_total) + 11'd17;
+                        ip_left    <= 11'(ip_total) - 11'd6;
+                        ip_payload <= ip_total - 16'd20;
                         if (!below(ip_total, 16'd1501) || below(ip_total, 16'd28)) fields_ok <= 1'b0;
                     end
                     6'd20: if (data[5:0] != 6'd0) fields_ok <= 1'b0;
