@@ -275,9 +275,8 @@ module host_readout #(
                     check_position        <= check_position + {16'd0, piece_words[piece_index]};
                     state                 <= state == BEFORE_WAIT ? BEFORE : AFTER;
                     if (checks_done) begin
-                        piece_index    <= '0;
-                        check_position <= next_offset;
-                        state          <= state == BEFORE_WAIT ? ISSUE : RECEIVE;
+                        piece_index <= '0;
+                        state       <= state == BEFORE_WAIT ? ISSUE : RECEIVE;
                     end
                 end
 
@@ -287,8 +286,9 @@ module host_readout #(
                     if (piece_ok == 0) begin
                         state <= COMMIT;
                     end else if (cmd_valid && cmd_ready) begin
-                        cmd_valid <= 1'b0;
-                        state     <= AFTER;
+                        cmd_valid      <= 1'b0;
+                        check_position <= next_offset;
+                        state          <= AFTER;
                     end else begin
                         cmd_valid <= 1'b1;
                         cmd_addr  <= command_address;
@@ -303,8 +303,9 @@ module host_readout #(
                     if (piece_last[piece_index]) frame_complete[piece_frame[piece_index]] <= 1'b1;
                     if (piece_first[piece_index]) frames_open <= frames_open + 1'b1;
                     piece_index <= piece_index + 1'b1;
+                    // The checks have moved the position over every piece of the command
                     if ({1'b0, piece_index} + 3'd1 == piece_count) begin
-                        next_offset <= next_offset + {14'd0, command_words};
+                        next_offset <= check_position;
                         range_left  <= range_left - {15'd0, command_words};
                         state       <= range_left == {15'd0, command_words} ? DRAINING : PROBE;
                     end
