@@ -85,8 +85,11 @@ module host_readout #(
     logic                   command_read, checks_done;
 
     // Frame table, a ring between planner and transmitter. The fields in distributed RAM
-    // are written only when a piece is committed, the complete flags are registers.
+    // are written only when a piece is committed, the complete flags are registers. A piece
+    // that does not start its frame continues the frame of the piece committed before it, so
+    // the merge reads that entry from a register copy instead of a second RAM read port.
     logic [19:0]       frame_table [FRAMES];
+    logic [19:0]       commit_entry, open_entry;
     logic [FRAMES-1:0] frame_complete;
     logic [2:0]        plan_frame, head_frame;
     logic [3:0]        frames_open;
@@ -94,7 +97,7 @@ module host_readout #(
     logic        commit_ok, commit_uncorrectable, head_ok, head_uncorrectable;
     logic [8:0]  commit_words, commit_length, head_words, head_length;
 
-    assign {commit_ok, commit_uncorrectable, commit_words, commit_length} = frame_table[piece_frame[piece_index]];
+    assign {commit_ok, commit_uncorrectable, commit_words, commit_length} = open_entry;
     assign {head_ok, head_uncorrectable, head_words, head_length}         = frame_table[head_frame];
 
     // Buffer between the SDRAM and the transmitter, addressed as block and word in block
@@ -356,14 +359,19 @@ module host_readout #(
     assign checks_done = {1'b0, piece_index} + 3'd1 == piece_count;
 
     // Merge a committed piece into its frame, the first piece of a frame starts it
-    always_ff @(posedge clk)
-        if (state == COMMIT)
-            frame_table[piece_frame[piece_index]] <= piece_first[piece_index]
-                ? {piece_ok[piece_index], command_read && piece_uncorrectable[piece_index],
-                   command_read ? piece_words[piece_index] : 9'd0, piece_length[piece_index]}
-                : {commit_ok && piece_ok[piece_index],
-                   commit_uncorrectable || (command_read && piece_uncorrectable[piece_index]),
-                   commit_words + (command_read ? piece_words[piece_index] : 9'd0), commit_length};
+    assign commit_entry = piece_first[piece_index]
+        ? {piece_ok[piece_index], command_read && piece_uncorrectable[piece_index],
+           command_read ? piece_words[piece_index] : 9'd0, piece_length[piece_index]}
+        : {commit_ok && piece_ok[piece_index],
+           commit_uncorrectable || (command_read && piece_uncorrectable[piece_index]),
+           commit_words + (command_read ? piece_words[piece_index] : 9'd0), commit_length};
+
+    always_ff @(posedge clk) begin
+        if (state == COMMIT) begin
+            frame_table[piece_frame[piece_index]] <= commit_entry;
+            open_entry                            <= commit_entry;
+        end
+    end
 
     // One block RAM per 512 words. Every block output is registered before the block is
     // selected, because the block RAM output is slow, so a word is valid two cycles after
