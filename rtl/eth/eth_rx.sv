@@ -62,14 +62,14 @@ module eth_rx
     logic [16:0] sum_folded;
     logic [47:0] source_mac;
     logic [31:0] source_ip;
-    logic [15:0] source_port, ip_total, udp_length, icmp_checksum;
+    logic [15:0] ip_total, udp_length, icmp_checksum;
     logic [10:0] ip_left;
     logic        body_zone, at_ip_last;
     logic        ip_open, length_reached, reached_64, over_1518;
     logic [23:0] pack;
     logic [1:0]  lane;
     logic [8:0]  word_index;
-    logic        in_body, body_last, word_ready;
+    logic        in_body, body_last, word_ready, meta_byte, meta_ready;
     logic [31:0] word_aligned;
     logic [7:0]  mac_match, mac_match_q;
     logic [3:0]  ip_match, ip_match_q;
@@ -78,7 +78,7 @@ module eth_rx
     logic        mac_check, ip_check, good_frame, udp_frame, icmp_frame, arp_frame;
     logic        body_write;
     logic [35:0] body_word;
-    logic [3:0]  meta_slot;
+    logic [1:0]  meta_slot;
     logic        fifo_lost, echo_free_at_start;
     logic        arp_synced, echo_synced, arp_free, echo_free;
 
@@ -103,6 +103,11 @@ module eth_rx
     assign in_body    = state == FRAME && data_valid && body_zone;
     assign body_last  = at_ip_last;
     assign word_ready = in_body && (lane == 2'd3 || body_last);
+
+    // The source IP, the ports and the UDP length pass through the body packer as two metadata words
+    assign meta_byte  = state == FRAME && data_valid && is_ipv4 && is_udp
+                        && (in_span(position, 26, 30) || at(6'd34) || at(6'd35) || at(6'd38) || at(6'd39));
+    assign meta_ready = meta_byte && lane == 2'd3;
     assign checksum_operand = position[0] ? {high_byte, data} : {data, 8'd0};
 
     always_comb begin
@@ -124,24 +129,21 @@ module eth_rx
                        && length_ok && checksum_ok;
     assign arp_ok  = is_arp && (mac_ours || mac_broadcast) && ip_ours && fields_ok;
 
-    // Datagram FIFO writes in two register stages: the body word and the metadata slot, then the FIFO word
+    // Datagram FIFO writes in two register stages: the packed word or the MAC address slot, then the
+    // FIFO word. The address words go first, at bytes 24 and 25, once the frame is known to be UDP.
     always_ff @(posedge clk) begin
-        body_write <= !rst && word_ready && is_udp;
+        body_write <= !rst && ((word_ready && is_udp) || meta_ready);
         body_word  <= {body_last, 1'b0, lane + 2'd1, word_aligned};
         meta_slot  <= '0;
         if (state == FRAME && data_valid && is_ipv4 && is_udp) begin
-            meta_slot[0] <= at(6'd36);
-            meta_slot[1] <= at(6'd37);
-            meta_slot[2] <= at(6'd38);
-            meta_slot[3] <= at(6'd40);
+            meta_slot[0] <= at(6'd24);
+            meta_slot[1] <= at(6'd25);
         end
 
-        fifo_write <= !rst && (body_write || meta_slot != 4'd0);
+        fifo_write <= !rst && (body_write || meta_slot != 2'd0);
         case (1'b1)
             meta_slot[0]: fifo_data <= {4'd0, source_mac[47:16]};
-            meta_slot[1]: fifo_data <= {4'd0, source_mac[15:0], source_port};
-            meta_slot[2]: fifo_data <= {4'd0, source_ip};
-            meta_slot[3]: fifo_data <= {4'd0, udp_length - 16'd8, 16'd0};
+            meta_slot[1]: fifo_data <= {4'd0, source_mac[15:0], 16'd0};
             default:      fifo_data <= body_word;
         endcase
     end
@@ -341,7 +343,6 @@ module eth_rx
                 // The fold register holds the header sum over bytes 14 to 33 while byte 35 arrives
                 if (at(6'd35))
                     header_checksum_ok <= sum_folded == 17'h0FFFF;
-                if (at(6'd34) || at(6'd35)) source_port <= {source_port[7:0], data};
                 if (at(6'd36) && data != UDP_PORT[15:8]) port_ours <= 1'b0;
                 if (at(6'd36) && data == UDP_PORT[15:8]) port_ours <= 1'b1;
                 if (at(6'd37) && data != UDP_PORT[7:0])  port_ours <= 1'b0;
@@ -376,7 +377,7 @@ module eth_rx
             end
 
             // Body words
-            if (in_body) begin
+            if (in_body || meta_byte) begin
                 pack <= {pack[15:0], data};
                 lane <= lane + 2'd1;
             end

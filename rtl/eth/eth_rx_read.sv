@@ -22,7 +22,8 @@ module eth_rx_read (
 
     logic [2:0] meta;
 
-    // Four metadata words precede every datagram's payload
+    // Four metadata words precede every datagram's payload: the MAC address, the IP address, then the
+    // source port with the UDP length
     assign rx_valid  = fifo_valid && meta == 3'd4;
     assign rx_data   = fifo_data[31:0];
     assign rx_last   = fifo_data[35];
@@ -36,9 +37,9 @@ module eth_rx_read (
         end else if (fifo_take) begin
             case (meta)
                 3'd0: rx_src_mac[47:16] <= fifo_data[31:0];
-                3'd1: {rx_src_mac[15:0], rx_src_port} <= fifo_data[31:0];
+                3'd1: rx_src_mac[15:0] <= fifo_data[31:16];
                 3'd2: rx_src_ip <= fifo_data[31:0];
-                3'd3: rx_length <= fifo_data[31:16];
+                3'd3: {rx_src_port, rx_length} <= {fifo_data[31:16], fifo_data[15:0] - 16'd8};
                 default: ;
             endcase
             if (meta != 3'd4)  meta <= meta + 3'd1;
