@@ -78,11 +78,19 @@ module host_readout #(
 
     // Pieces of one command, each inside one frame
     logic [PIECES-1:0][8:0] piece_words, piece_length;
-    logic [PIECES-1:0][2:0] piece_frame;
-    logic [PIECES-1:0]      piece_first, piece_last, piece_ok, piece_uncorrectable;
+    logic [PIECES-1:0]      piece_ok, piece_uncorrectable;
     logic [2:0]             piece_count;
+
     logic [1:0]             piece_index;
     logic                   command_read, checks_done;
+
+    // Every piece but the last ends its frame, so the next one starts the following frame
+    logic [2:0]             command_frame, piece_frame;
+    logic                   command_first, command_last, piece_first, piece_last;
+
+    assign piece_frame = command_frame + {1'b0, piece_index};
+    assign piece_first = piece_index != 2'd0 || command_first;
+    assign piece_last  = {1'b0, piece_index} + 3'd1 != piece_count || command_last;
 
     // Frame table, a ring between planner and transmitter. The fields in distributed RAM
     // are written only when a piece is committed, the complete flags are registers. A piece
@@ -109,8 +117,7 @@ module host_readout #(
     logic [10:0] buffer_free;
     logic [8:0]  skip_left;
     logic        read_step;
-    logic [10:0] received;
-    logic [1:0]  receive_piece;
+    logic [2:0]  receive_piece;
     logic [8:0]  receive_count;
 
     // Plan the next command up to the row end or the range end
@@ -182,7 +189,6 @@ module host_readout #(
             read_pointer   <= '0;
             buffer_free    <= 11'(BUFFER_WORDS);
             skip_left      <= '0;
-            received       <= '0;
             frame_complete <= '0;
         end else begin
             check_valid <= 1'b0;
@@ -243,9 +249,11 @@ module host_readout #(
                 end
 
                 SPLIT: begin
-                    piece_frame[piece_count[1:0]] <= plan_frame;
-                    piece_first[piece_count[1:0]] <= split_first;
-                    piece_last[piece_count[1:0]]  <= split_last;
+                    if (piece_count == 3'd0) begin
+                        command_frame <= plan_frame;
+                        command_first <= split_first;
+                    end
+                    command_last                  <= split_last;
                     piece_words[piece_count[1:0]] <= split_words;
                     piece_length[piece_count[1:0]] <= open_words;
                     piece_ok[piece_count[1:0]]    <= 1'b1;
@@ -299,12 +307,12 @@ module host_readout #(
                     end
                 end
 
-                RECEIVE: if (received == command_words) state <= COMMIT;
+                RECEIVE: if (receive_piece == piece_count) state <= COMMIT;
 
                 // Enter each piece into its frame
                 COMMIT: begin
-                    if (piece_last[piece_index]) frame_complete[piece_frame[piece_index]] <= 1'b1;
-                    if (piece_first[piece_index]) frames_open <= frames_open + 1'b1;
+                    if (piece_last) frame_complete[piece_frame] <= 1'b1;
+                    if (piece_first) frames_open <= frames_open + 1'b1;
                     piece_index <= piece_index + 1'b1;
                     // The checks have moved the position over every piece of the command
                     if ({1'b0, piece_index} + 3'd1 == piece_count) begin
@@ -325,7 +333,7 @@ module host_readout #(
                 head_frame                 <= head_frame + 1'b1;
                 push_offset                <= push_offset + 25'(FRAME_WORDS);
                 frames_open                <= frames_open - 1'b1
-                                              + ((state == COMMIT && piece_first[piece_index]) ? 4'd1 : 4'd0);
+                                              + ((state == COMMIT && piece_first) ? 4'd1 : 4'd0);
             end
 
             // Reserve buffer room at the command, free it as words leave
@@ -338,15 +346,13 @@ module host_readout #(
 
             // Store read data and note uncorrectable words per piece
             if (state == ISSUE && cmd_valid && cmd_ready) begin
-                received            <= '0;
                 receive_piece       <= '0;
                 receive_count       <= '0;
                 piece_uncorrectable <= '0;
             end else if (rd_valid) begin
-                received      <= received + 1'b1;
                 write_pointer <= advance(write_pointer);
-                if (rd_uncorrectable) piece_uncorrectable[receive_piece] <= 1'b1;
-                if (receive_count + 1'b1 == piece_words[receive_piece]) begin
+                if (rd_uncorrectable) piece_uncorrectable[receive_piece[1:0]] <= 1'b1;
+                if (receive_count + 1'b1 == piece_words[receive_piece[1:0]]) begin
                     receive_count <= '0;
                     receive_piece <= receive_piece + 1'b1;
                 end else begin
@@ -359,7 +365,7 @@ module host_readout #(
     assign checks_done = {1'b0, piece_index} + 3'd1 == piece_count;
 
     // Merge a committed piece into its frame, the first piece of a frame starts it
-    assign commit_entry = piece_first[piece_index]
+    assign commit_entry = piece_first
         ? {piece_ok[piece_index], command_read && piece_uncorrectable[piece_index],
            command_read ? piece_words[piece_index] : 9'd0, piece_length[piece_index]}
         : {commit_ok && piece_ok[piece_index],
@@ -368,7 +374,7 @@ module host_readout #(
 
     always_ff @(posedge clk) begin
         if (state == COMMIT) begin
-            frame_table[piece_frame[piece_index]] <= commit_entry;
+            frame_table[piece_frame] <= commit_entry;
             open_entry                            <= commit_entry;
         end
     end
