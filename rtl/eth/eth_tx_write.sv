@@ -99,7 +99,7 @@ module eth_tx_write
                         first_last  <= tx_last;
                         first_bytes <= tx_bytes;
                         words       <= 10'd1;
-                        last_word   <= 10'((tx_length + 16'd3) >> 2) - 10'd1;
+                        last_word   <= 10'((tx_length - 16'd1) >> 2);
                         counted     <= below(tx_length, 16'd5);
                         if (!length_ok) begin
                             refused_toggle <= !refused_toggle;
