@@ -158,15 +158,27 @@ module host_protocol (
     assign recent   = &distance[15:2];
 
     // Refuse shadow writes and swap requests while a swap is pending
-    logic [20:0] write_first, write_end;
+    logic [19:0] write_first;
+    logic [9:0]  write_low;
+    logic [10:0] write_high;
+    logic        high_above, high_at, high_below, ends_above;
     logic        writes_shadow, writes_command, sets_swap, busy;
 
-    assign write_first    = {1'b0, argument[19:0]};
-    assign write_end      = write_first + {12'b0, count[8:0]};
-    assign writes_shadow  = write_first[20:18] == 0
-                            && (write_end[20:17] != 0 || (write_end[16] && write_end[15:0] != 0));
-    assign writes_command = write_first[20:2] == 0 && write_first[1:0] != 2'd3
-                            && (write_end[20:2] != 0 || write_end[1:0] == 2'd3);
+    // Add the count to the low nine bits only and judge the end from their carry and the high bits
+    assign write_first = argument[19:0];
+    assign write_low   = {1'b0, write_first[8:0]} + {1'b0, count[8:0]};
+    assign write_high  = write_first[19:9];
+    assign high_above  = write_high[10:8] != 0 || (write_high[7] && write_high[6:0] != 0);
+    assign high_at     = write_high == 11'h080;
+    assign high_below  = write_high == 11'h07F;
+
+    // The last word written lies above 0x10000 when the end is beyond it
+    assign ends_above  = high_above || (high_at && write_low[9])
+                         || (((high_at && !write_low[9]) || (high_below && write_low[9])) && write_low[8:0] != 0);
+
+    assign writes_shadow  = write_first[19:18] == 0 && ends_above;
+    assign writes_command = write_first[19:2] == 0 && write_first[1:0] != 2'd3
+                            && (write_low[9:2] != 0 || write_low[1:0] == 2'd3);
 
     // Judge the header in CHECK, which is at least a cycle before DECIDE, so the decision
     // takes registered terms only
