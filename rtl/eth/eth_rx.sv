@@ -58,8 +58,8 @@ module eth_rx
     logic        is_ipv4, is_arp, is_udp, is_icmp, port_ours, header_checksum_ok;
     logic [7:0]  high_byte;
     logic [15:0] checksum_operand;
-    logic [25:0] sum;
-    logic [16:0] sum_folded;
+    logic [16:0] sum;
+    logic        sum_ones;
     logic [47:0] source_mac;
     logic [31:0] source_ip;
     logic [15:0] ip_total, udp_length, icmp_checksum;
@@ -261,10 +261,10 @@ module eth_rx
     // Byte parser
     always_ff @(posedge clk) begin
         crc_ok      <= crc == CRC_RESIDUE;
-        // Fold the wide sum once. The high part stays below 1,024, so a good sum folds to exactly
-        // 0x0FFFF and a second fold is never needed.
-        sum_folded    <= {1'b0, sum[15:0]} + {7'd0, sum[25:16]};
-        checksum_ok   <= sum_folded == 17'h0FFFF;
+        // The sum carries its end-around carry into the next term, so a good sum is 0x0FFFF, or 0x1FFFE
+        // with the last carry still pending. It never returns to 0 once a term was not 0.
+        sum_ones    <= sum == 17'h0FFFF || sum == 17'h1FFFE;
+        checksum_ok <= sum_ones;
         if (state != FRAME && state != FINISH && state != VERDICT) begin
             crc                <= 32'hFFFFFFFF;
             error_seen         <= 1'b0;
@@ -340,9 +340,9 @@ module eth_rx
                     default: ;
                 endcase
                 if (in_span(position, 26, 30)) source_ip <= {source_ip[23:0], data};
-                // The fold register holds the header sum over bytes 14 to 33 while byte 35 arrives
+                // The flag holds the judgement of the header sum over bytes 14 to 33 while byte 35 arrives
                 if (at(6'd35))
-                    header_checksum_ok <= sum_folded == 17'h0FFFF;
+                    header_checksum_ok <= sum_ones;
                 if (at(6'd36) && data != UDP_PORT[15:8]) port_ours <= 1'b0;
                 if (at(6'd36) && data == UDP_PORT[15:8]) port_ours <= 1'b1;
                 if (at(6'd37) && data != UDP_PORT[7:0])  port_ours <= 1'b0;
@@ -357,8 +357,9 @@ module eth_rx
                 // Header sum over bytes 14 to 33, then the ICMP sum over the rest of the datagram
                 if (from_position(position, 14) && ip_open) begin
                     if (!position[0]) high_byte <= data;
-                    if (at(6'd34))            sum <= body_last ? {10'd0, data, 8'd0} : 26'd0;
-                    else if (position[0] || body_last) sum <= sum + {10'd0, checksum_operand};
+                    if (at(6'd34))            sum <= body_last ? {1'b0, data, 8'd0} : 17'd0;
+                    else if (position[0] || body_last)
+                        sum <= {1'b0, sum[15:0]} + {1'b0, checksum_operand} + {16'd0, sum[16]};
                 end
             end
 

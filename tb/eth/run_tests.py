@@ -33,7 +33,7 @@ FAULTS = [
     ("gap of 11 byte times", "rtl/eth/eth_tx.sv",
      "if (count == 4'd10) state <= IDLE;", "if (count == 4'd9) state <= IDLE;", "transmit"),
     ("header checksum not checked", "rtl/eth/eth_rx.sv",
-     "header_checksum_ok <= sum_folded == 17'h0FFFF;", "header_checksum_ok <= 1'b1;", "receive"),
+     "header_checksum_ok <= sum_ones;", "header_checksum_ok <= 1'b1;", "receive"),
     ("reply checksum without the end-around carry", "rtl/eth/eth_rx.sv",
      "reply_checksum <= ~(reply_partial[15:0] + {15'd0, reply_partial[16]});",
      "reply_checksum <= ~reply_partial[15:0];", "replies"),
