@@ -83,12 +83,28 @@ module host_transmit (
     logic [2:0]       queue_count;
     logic [1:0]       in_flight, flight_first, flight_last;
     logic             flight_header, flight_answer;
-    logic [1:0][31:0] flight_word;
+    logic [31:0]      header_word, flight_word;
+    logic [3:0][31:0] answer_word, data_word;
     logic [31:0]      answer_held;
     logic             data_select;
     logic             staged;
     logic [33:0]      staged_word;
     logic             issue, pop;
+
+    // Copy the header word being issued and clear the other copies, so the words meet in an OR
+    always_ff @(posedge clk) begin
+        if (issue) begin
+            for (int w = 0; w < 4; w++) begin
+                answer_word[w] <= from_answer && position == 4'(3 - w) ? answer_header[w] : 32'd0;
+                data_word[w]   <= !from_answer && position == 4'(3 - w) ? data_header[w] : 32'd0;
+            end
+        end
+    end
+
+    always_comb begin
+        header_word = '0;
+        for (int w = 0; w < 4; w++) header_word |= answer_word[w] | data_word[w];
+    end
 
     always_ff @(posedge clk)
         if (staged) queue[queue_tail] <= staged_word;
@@ -205,11 +221,10 @@ module host_transmit (
             if (issue) begin
                 flight_header <= position != 4'd4;
                 flight_answer <= from_answer;
-                flight_word[0]   <= from_answer ? answer_header[3 - position[1:0]] : data_header[3 - position[1:0]];
                 flight_first[0]  <= position == 4'd0;
                 flight_last[0]   <= final_word;
             end
-            flight_word[1]   <= flight_header ? flight_word[0] : 32'd0;
+            flight_word      <= header_word;
             flight_first[1]  <= flight_first[0];
             flight_last[1]   <= flight_last[0];
             answer_held      <= flight_answer && !flight_header ? answer_data : 32'd0;
@@ -218,7 +233,7 @@ module host_transmit (
             staged <= in_flight[1];
             if (in_flight[1])
                 staged_word <= {flight_first[1], flight_last[1],
-                                flight_word[1] | answer_held | (data_select ? word_data : 32'd0)};
+                                flight_word | answer_held | (data_select ? word_data : 32'd0)};
             if (staged) queue_tail <= queue_tail + 1'b1;
             queue_count <= queue_count + (staged ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
             if (pop) queue_head <= queue_head + 1'b1;
