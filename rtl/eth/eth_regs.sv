@@ -45,7 +45,7 @@ module eth_regs #(
     logic [COUNTERS-1:0] candidates, taken, read_mask, write_mask;
     logic [3:0]          next_index, clear_index, read_index, write_index, memory_address;
     logic                next_valid, take, read_valid, write_valid, memory_write;
-    logic [31:0]         memory_data, held_count, register_data;
+    logic [31:0]         memory_data, held_count;
 
     (* ram_style = "block", no_rw_check *) logic [31:0] counts [16];
 
@@ -165,31 +165,38 @@ module eth_regs #(
         end
     end
 
-    // Register reads, acknowledged in the next cycle
-    // A counter read leaves the block RAM in the ack cycle and is merged after its output register
-    assign bus_rdata = register_data | (counter_ack ? memory_data : 32'd0);
+    // Register reads, acknowledged in the next cycle. Each readable value is copied into its own register,
+    // cleared unless it is the answer, so the answer is an OR. A counter read leaves the block RAM in the
+    // ack cycle and joins the OR after its output register.
+    logic        read_hit;
+    logic [15:0] read_mac_high;
+    logic [31:0] read_mac_low, read_ip, read_session;
+    logic [1:0]  read_status;
+    logic [26:0] read_command;
+    logic [16:0] read_result;
+
+    assign read_hit  = hit && !bus_we && !rst;
+    assign bus_rdata = {16'd0, read_mac_high} | read_mac_low | read_ip | {30'd0, read_status}
+                       | {5'd0, read_command} | {15'd0, read_result} | read_session
+                       | (counter_ack ? memory_data : 32'd0);
+
+    always_ff @(posedge clk) begin
+        read_mac_high <= read_hit && offset == 5'h00 ? our_mac[47:32] : '0;
+        read_mac_low  <= read_hit && offset == 5'h01 ? our_mac[31:0] : '0;
+        read_ip       <= read_hit && offset == 5'h02 ? our_ip : '0;
+        read_status   <= read_hit && offset == 5'h03 ? {mdio_busy, phy_synced} : '0;
+        read_command  <= read_hit && offset == 5'h04 ? mdio_command : '0;
+        read_result   <= read_hit && offset == 5'h05 ? {mdio_busy, mdio_rdata} : '0;
+        read_session  <= read_hit && offset == 5'h18 ? session_state : '0;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            bus_ack       <= 1'b0;
-            counter_ack   <= 1'b0;
-            register_data <= '0;
+            bus_ack     <= 1'b0;
+            counter_ack <= 1'b0;
         end else begin
-            bus_ack       <= hit;
-            counter_ack   <= counter_read && !clearing;
-            register_data <= '0;
-            if (hit && !bus_we) begin
-                case (offset)
-                    5'h00:   register_data <= {16'd0, our_mac[47:32]};
-                    5'h01:   register_data <= our_mac[31:0];
-                    5'h02:   register_data <= our_ip;
-                    5'h03:   register_data <= {30'd0, mdio_busy, phy_synced};
-                    5'h04:   register_data <= {5'd0, mdio_command};
-                    5'h05:   register_data <= {15'd0, mdio_busy, mdio_rdata};
-                    5'h18:   register_data <= session_state;
-                    default: ;
-                endcase
-            end
+            bus_ack     <= hit;
+            counter_ack <= counter_read && !clearing;
         end
     end
 
