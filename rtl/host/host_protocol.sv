@@ -231,6 +231,23 @@ module host_protocol (
                    opcode == OP_READ ? count[8:0] : 9'd0};
     end
 
+    // Copy the word to write into its own register and clear the others, so the write data is an OR
+    logic              write_early, write_received;
+    logic [2:0][31:0]  early_data;
+    logic [31:0]       received_data;
+
+    assign write_early    = state == WRITE_ISSUE && word_index < 9'd3;
+    assign write_received = state == WRITE_ISSUE && !write_early && !seen_last && rx_valid
+                            && !(rx_last && word_index != final_index);
+    assign bus_wdata      = early_data[0] | early_data[1] | early_data[2] | received_data;
+
+    always_ff @(posedge clk) begin
+        if (write_early || write_received) begin
+            for (int i = 0; i < 3; i++) early_data[i] <= write_early && word_index[1:0] == 2'(i) ? early[i] : 32'd0;
+            received_data <= write_received ? rx_data : 32'd0;
+        end
+    end
+
     // Receive, judge and execute one request at a time
     assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN
                                  || (state == WRITE_ISSUE && word_index > 9'd2 && !seen_last));
@@ -402,7 +419,6 @@ module host_protocol (
                         bus_req   <= 1'b1;
                         bus_we    <= 1'b1;
                         bus_addr  <= word_address;
-                        bus_wdata <= early[word_index[1:0]];
                         state     <= WRITE_WAIT;
                     end else if (seen_last) begin
                         // The datagram ended before its count: stop without an answer, as after a reset
@@ -415,7 +431,6 @@ module host_protocol (
                             bus_req   <= 1'b1;
                             bus_we    <= 1'b1;
                             bus_addr  <= word_address;
-                            bus_wdata <= rx_data;
                             state     <= WRITE_WAIT;
                         end
                     end
