@@ -162,6 +162,8 @@ module host_readout #(
         return words[25:9] != 0 || words[8:0] > 9'(FRAME_WORDS) ? 9'(FRAME_WORDS) : words[8:0];
     endfunction
 
+    assign next_frame_words = frame_cut(plan_left);
+
     localparam logic [1:0] LAST_BLOCK = 2'(BUFFER_WORDS / 512 - 1);
 
     // Step the word in its block, and the block at the block end
@@ -199,7 +201,6 @@ module host_readout #(
                     next_offset <= start_offset;
                     range_left  <= start_length;
                     plan_left   <= start_length;
-                    next_frame_words <= frame_cut(start_length);
                     frame_left  <= '0;
                     push_offset <= start_offset;
                     state       <= PROBE;
@@ -262,7 +263,6 @@ module host_readout #(
                     command_left                  <= command_left - {2'b0, split_words};
                     if (split_first) begin
                         plan_left        <= plan_rest;
-                        next_frame_words <= frame_cut(plan_rest);
                     end
                     if (split_last) plan_frame <= plan_frame + 1'b1;
                     state <= MEASURE;
