@@ -57,7 +57,8 @@ module eth_tx
     logic [31:0] dst_ip;
     logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, sum_term, length_sum;
     logic [5:0]  length_offset;
-    logic [19:0] ip_sum;
+    logic [16:0] ip_sum;
+    logic [4:0][15:0] ip_term;
 
     logic        in_body;
     logic [31:0] body_word, held_word;
@@ -366,24 +367,26 @@ module eth_tx
         else if (fifo_rst && kind == KIND_UDP && state != GAP)         broken <= 1'b1;
     end
 
-    // IP header checksum, one term a cycle through the preamble and folded twice at its end. The
-    // constant holds version, length, flags, TTL and protocol. The UDP terms arrive by count 4.
-    always_comb begin
-        case (count)
-            4'd1:    sum_term = our_ip[31:16];
-            4'd2:    sum_term = our_ip[15:0];
-            4'd3:    sum_term = dst_ip[31:16];
-            4'd4:    sum_term = dst_ip[15:0];
-            4'd5:    sum_term = ip_total;
-            default: sum_term = {12'd0, ip_sum[19:16]};
-        endcase
+    // IP header checksum, one term a cycle from count 1 of the preamble to the first frame byte. Each term
+    // is copied into its own register a cycle ahead, cleared unless it is the next term, so the terms meet
+    // in an OR. The end-around carry goes into the next term, and the last two steps add no term to settle
+    // it. The constant holds version, length, flags, TTL and protocol. The UDP address arrives at count 2
+    // and the total length at count 4.
+    always_ff @(posedge clk) begin
+        ip_term[0] <= state == PREAMBLE && count == 4'd0 ? our_ip[31:16] : 16'd0;
+        ip_term[1] <= state == PREAMBLE && count == 4'd1 ? our_ip[15:0] : 16'd0;
+        ip_term[2] <= state == PREAMBLE && count == 4'd3 ? dst_ip[31:16] : 16'd0;
+        ip_term[3] <= state == PREAMBLE && count == 4'd4 ? dst_ip[15:0] : 16'd0;
+        ip_term[4] <= state == PREAMBLE && count == 4'd5 ? ip_total : 16'd0;
     end
 
+    assign sum_term = ip_term[0] | ip_term[1] | ip_term[2] | ip_term[3] | ip_term[4];
+
     always_ff @(posedge clk) begin
-        if (state == PREAMBLE) begin
-            if (count == 4'd0) ip_sum <= kind == KIND_UDP ? 20'h0C511 : 20'h0C501;
-            else ip_sum <= (count[2:1] == 2'b11 ? {4'd0, ip_sum[15:0]} : ip_sum) + {4'd0, sum_term};
-        end
+        if (state == PREAMBLE && count == 4'd0)
+            ip_sum <= kind == KIND_UDP ? 17'h0C511 : 17'h0C501;
+        else if (state == PREAMBLE || (state == FRAME && position == 11'd0))
+            ip_sum <= {1'b0, ip_sum[15:0]} + {1'b0, sum_term} + {16'd0, ip_sum[16]};
     end
 
     // Frame check sequence and output register
