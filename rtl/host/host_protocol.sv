@@ -231,20 +231,19 @@ module host_protocol (
                    opcode == OP_READ ? count[8:0] : 9'd0};
     end
 
-    // Copy the word to write into its own register and clear the others, so the write data is an OR
-    logic              write_early, write_received;
+    // Copy the word to write into its own register and clear the others, so the write data is an OR.
+    // The copies follow their sources all through WRITE_ISSUE and hold from the request to the ack.
+    logic              write_early;
     logic [2:0][31:0]  early_data;
     logic [31:0]       received_data;
 
-    assign write_early    = state == WRITE_ISSUE && word_index < 9'd3;
-    assign write_received = state == WRITE_ISSUE && !write_early && !seen_last && rx_valid
-                            && !(rx_last && word_index != final_index);
-    assign bus_wdata      = early_data[0] | early_data[1] | early_data[2] | received_data;
+    assign write_early = word_index < 9'd3;
+    assign bus_wdata   = early_data[0] | early_data[1] | early_data[2] | received_data;
 
     always_ff @(posedge clk) begin
-        if (write_early || write_received) begin
+        if (state == WRITE_ISSUE) begin
             for (int i = 0; i < 3; i++) early_data[i] <= write_early && word_index[1:0] == 2'(i) ? early[i] : 32'd0;
-            received_data <= write_received ? rx_data : 32'd0;
+            received_data <= write_early ? 32'd0 : rx_data;
         end
     end
 
