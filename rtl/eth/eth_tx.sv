@@ -106,7 +106,6 @@ module eth_tx
     logic [7:0]  constant, constant_q, constant_r, body_byte_q, body_byte_r;
     logic [2:0]  mac_index, word_index;
     logic        icmp_q;
-    logic [7:0]  dst_mac_byte, our_mac_byte, our_ip_byte, dst_ip_byte, word_byte;
     logic        enable_q, data_q, check_q, enable_r, data_r, check_r;
     logic [1:0]  our_ip_index, dst_ip_index;
 
@@ -191,30 +190,47 @@ module eth_tx
         endcase
     end
 
-    // Clear every field byte but the chosen one, so the last stage is an OR instead of a multiplexer.
-    // The constant is already 0 unless it is the source.
-    always_ff @(posedge clk) begin
-        constant_r   <= constant_q;
-        body_byte_r  <= source_q == FROM_BODY ? body_byte_q : 8'h00;
-        dst_mac_byte <= source_q == FROM_DST_MAC ? dst_mac[8*(5-32'(mac_index)) +: 8] : 8'h00;
-        our_mac_byte <= source_q == FROM_OUR_MAC ? our_mac[8*(5-32'(mac_index)) +: 8] : 8'h00;
-        our_ip_byte  <= source_q == FROM_OUR_IP ? our_ip[8*(3-32'(our_ip_index)) +: 8] : 8'h00;
-        dst_ip_byte  <= source_q == FROM_DST_IP ? dst_ip[8*(3-32'(dst_ip_index)) +: 8] : 8'h00;
+    // Copy every header byte into its own register, cleared unless it is the byte chosen, so the last stage
+    // is one OR of all of them. The constant is already 0 unless it is the source.
+    logic [5:0][7:0]  dst_mac_bytes, our_mac_bytes;
+    logic [3:0][7:0]  our_ip_bytes, dst_ip_bytes;
+    logic [9:0][7:0]  word_bytes;
+    logic [9:0][7:0]  word_sources;
+    logic [9:0]       word_chosen;
 
-        if (source_q != FROM_WORD) word_byte <= 8'h00;
-        else case (word_index)
-            3'd0:    word_byte <= ip_total[15:8];
-            3'd1:    word_byte <= ip_total[7:0];
-            3'd2:    word_byte <= ~ip_sum[15:8];
-            3'd3:    word_byte <= ~ip_sum[7:0];
-            3'd4:    word_byte <= icmp_q ? reply_checksum[15:8] : dst_port[15:8];
-            3'd5:    word_byte <= icmp_q ? reply_checksum[7:0] : dst_port[7:0];
-            3'd6:    word_byte <= udp_length[15:8];
-            default: word_byte <= udp_length[7:0];
-        endcase
+    assign word_sources = {ip_total, ~ip_sum[15:0], reply_checksum, dst_port, udp_length};
+
+    always_comb begin
+        for (int w = 0; w < 4; w++) word_chosen[9-w] = word_index == 3'(w);
+        word_chosen[5] = word_index == 3'd4 && icmp_q;
+        word_chosen[4] = word_index == 3'd5 && icmp_q;
+        word_chosen[3] = word_index == 3'd4 && !icmp_q;
+        word_chosen[2] = word_index == 3'd5 && !icmp_q;
+        word_chosen[1] = word_index == 3'd6;
+        word_chosen[0] = word_index == 3'd7;
     end
 
-    assign next_byte = constant_r | body_byte_r | dst_mac_byte | our_mac_byte | our_ip_byte | dst_ip_byte | word_byte;
+    always_ff @(posedge clk) begin
+        constant_r  <= constant_q;
+        body_byte_r <= source_q == FROM_BODY ? body_byte_q : 8'h00;
+        for (int k = 0; k < 6; k++) begin
+            dst_mac_bytes[k] <= source_q == FROM_DST_MAC && mac_index == 3'(k) ? dst_mac[8*(5-k) +: 8] : 8'h00;
+            our_mac_bytes[k] <= source_q == FROM_OUR_MAC && mac_index == 3'(k) ? our_mac[8*(5-k) +: 8] : 8'h00;
+        end
+        for (int k = 0; k < 4; k++) begin
+            our_ip_bytes[k] <= source_q == FROM_OUR_IP && our_ip_index == 2'(k) ? our_ip[8*(3-k) +: 8] : 8'h00;
+            dst_ip_bytes[k] <= source_q == FROM_DST_IP && dst_ip_index == 2'(k) ? dst_ip[8*(3-k) +: 8] : 8'h00;
+        end
+        for (int k = 0; k < 10; k++)
+            word_bytes[k] <= source_q == FROM_WORD && word_chosen[k] ? word_sources[k] : 8'h00;
+    end
+
+    always_comb begin
+        next_byte = constant_r | body_byte_r;
+        for (int k = 0; k < 6; k++)  next_byte |= dst_mac_bytes[k] | our_mac_bytes[k];
+        for (int k = 0; k < 4; k++)  next_byte |= our_ip_bytes[k] | dst_ip_bytes[k];
+        for (int k = 0; k < 10; k++) next_byte |= word_bytes[k];
+    end
 
     // Frame sequence
     always_ff @(posedge clk) begin
