@@ -27,7 +27,7 @@ module eth_fifo #(
     logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
 
     logic         far_rd_rst, far_wr_rst;
-    logic [P-1:0] wr_ptr, wr_ptr_plus, wr_published, wr_published_gray, wr_seen;
+    logic [P-1:0] wr_ptr, wr_published, wr_published_gray, wr_seen;
     logic [P-1:0] rd_ptr, rd_ptr_plus, rd_ptr_next, rd_gray, rd_seen, wr_after;
     logic [P-1:0] rd_gray_synced, wr_gray_synced;
     logic         write, stored, head_move, issue, head_valid;
@@ -61,14 +61,12 @@ module eth_fifo #(
         if (write) memory[wr_ptr[P-2:0]] <= wr_data;
     end
 
-    // Keep the pointer plus one in a register, so no adder sits behind the write and commit decisions.
-    // Both Gray pointers follow their binary pointers a cycle late, which only delays what the other side sees.
-    assign wr_after = write ? wr_ptr_plus : wr_ptr;
+    // Both Gray pointers follow their binary pointers a cycle late, which only delays what the other side sees
+    assign wr_after = wr_ptr + {{(P-1){1'b0}}, write};
 
     always_ff @(posedge wr_clk) begin
         if (wr_rst) begin
             wr_ptr            <= '0;
-            wr_ptr_plus       <= P'(1);
             wr_published      <= '0;
             wr_published_gray <= '0;
             rd_seen           <= '0;
@@ -78,13 +76,9 @@ module eth_fifo #(
             wr_published_gray <= to_gray(wr_published);
             wr_room <= !used[P-1] && !(&used[P-2:1]);
             if (wr_discard) begin
-                wr_ptr      <= wr_published;
-                wr_ptr_plus <= wr_published + P'(1);
+                wr_ptr <= wr_published;
             end else begin
-                if (write) begin
-                    wr_ptr      <= wr_ptr_plus;
-                    wr_ptr_plus <= wr_ptr_plus + P'(1);
-                end
+                wr_ptr <= wr_after;
                 if (wr_commit) wr_published <= wr_after;
             end
         end
@@ -99,6 +93,7 @@ module eth_fifo #(
         .clk(rd_clk), .rst(rd_rst), .async_in(wr_published_gray), .sync_out(wr_gray_synced)
     );
 
+    // Keep the read pointer plus one in a register, so no adder sits behind the issue decision.
     // The block RAM output has a long clock-to-output delay, so it feeds only the output register.
     // An entry moves from the RAM to its output latch and then to rd_data, both stages kept full.
     // Compare in Gray code, which is one to one, so the write pointer is never converted back

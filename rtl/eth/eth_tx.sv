@@ -48,6 +48,7 @@ module eth_tx
     kind_t       kind;
     logic [3:0]  count;
     logic [10:0] position, data_last, frame_last;
+    logic        frame_end;
     logic        data_open;
     logic [1:0]  lane;
     logic        previous_reply;
@@ -346,7 +347,7 @@ module eth_tx
                     if (advance && kind == KIND_ICMP) echo_index <= echo_index + 9'd1;
                     if (position == data_last) data_open <= 1'b0;
                     // A datagram broken by a FIFO reset ends at the minimum length, its own length is lost
-                    if (position == frame_last || (broken && from_position(position, 59))) begin
+                    if (frame_end || (broken && from_position(position, 59))) begin
                         count <= '0;
                         state <= CHECK;
                     end
@@ -376,6 +377,10 @@ module eth_tx
     end
 
     assign length_sum = payload_length + {10'd0, length_offset};
+
+    // Register the end of the frame a byte ahead from the next position, which keeps the compare off the
+    // state enable
+    always_ff @(posedge clk) frame_end <= state == FRAME && position + 11'd1 == frame_last;
 
     // Send a datagram whose FIFO was reset under it with a wrong FCS, so that the receiver drops it
     always_ff @(posedge clk) begin
