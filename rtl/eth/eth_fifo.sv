@@ -96,8 +96,7 @@ module eth_fifo #(
     // Keep the read pointer plus one in a register, so no adder sits behind the issue decision.
     // The block RAM output has a long clock-to-output delay, so it feeds only the output register.
     // An entry moves from the RAM to its output latch and then to rd_data, both stages kept full.
-    // Compare in Gray code, which is one to one, so the write pointer is never converted back
-    assign stored      = to_gray(rd_ptr) != wr_seen;
+    assign stored      = rd_ptr != wr_seen;
     assign head_move   = head_valid && (!rd_valid || (rd_take && !rd_rst));
     assign issue       = stored && (!head_valid || head_move) && !rd_rst;
     assign rd_ptr_next = issue ? rd_ptr_plus : rd_ptr;
@@ -122,7 +121,7 @@ module eth_fifo #(
             rd_ptr <= rd_ptr_next;
             if (issue) rd_ptr_plus <= rd_ptr_plus + P'(1);
             rd_gray <= to_gray(rd_ptr);
-            wr_seen <= wr_gray_synced;
+            wr_seen <= from_gray(wr_gray_synced);
             if (issue)          head_valid <= 1'b1;
             else if (head_move) head_valid <= 1'b0;
             if (head_move)      rd_valid <= 1'b1;

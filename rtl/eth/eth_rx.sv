@@ -54,7 +54,7 @@ module eth_rx
     logic [31:0] crc;
     logic        error_seen;
 
-    logic        mac_ours, mac_broadcast, ip_ours, fields_ok;
+    logic        mac_ours, mac_broadcast, ip_ours, fields_ok, field_bad;
     logic        is_ipv4, is_arp, is_udp, is_icmp, port_ours, header_checksum_ok;
     logic [7:0]  high_byte;
     logic [15:0] checksum_operand;
@@ -86,11 +86,25 @@ module eth_rx
     logic [15:0] ip_payload, reply_checksum;
     logic [16:0] reply_partial;
 
-    // Register the pins
+    // Register the pins, and compare the byte with the constants of the header checks on its way in,
+    // which keeps those compares off the paths into the field flags
+    logic [7:0] pin_byte;
+    logic       data_00, data_01, data_04, data_06, data_08, data_11, data_45, data_low_zero;
+
+    assign pin_byte = {rxd_fall, rxd_rise};
+
     always_ff @(posedge clk) begin
-        data       <= {rxd_fall, rxd_rise};
-        data_valid <= ctl_rise;
-        data_error <= ctl_rise ^ ctl_fall;
+        data          <= pin_byte;
+        data_valid    <= ctl_rise;
+        data_error    <= ctl_rise ^ ctl_fall;
+        data_00       <= pin_byte == 8'h00;
+        data_01       <= pin_byte == 8'h01;
+        data_04       <= pin_byte == 8'h04;
+        data_06       <= pin_byte == 8'h06;
+        data_08       <= pin_byte == 8'h08;
+        data_11       <= pin_byte == 8'h11;
+        data_45       <= pin_byte == 8'h45;
+        data_low_zero <= pin_byte[5:0] == 6'd0;
     end
 
     cdc_sync #(.WIDTH(2)) done_sync (
@@ -272,6 +286,7 @@ module eth_rx
             mac_broadcast      <= 1'b1;
             ip_ours            <= 1'b1;
             fields_ok          <= 1'b1;
+            field_bad          <= 1'b0;
             is_ipv4            <= 1'b0;
             is_arp             <= 1'b0;
             is_udp             <= 1'b0;
@@ -293,6 +308,7 @@ module eth_rx
             fifo_lost          <= fifo_rst;
             echo_free_at_start <= echo_free;
         end else if (data_valid) begin
+            field_bad  <= 1'b0;
             crc        <= crc_byte(crc, data);
             error_seen <= error_seen || data_error;
 
@@ -321,22 +337,22 @@ module eth_rx
             // IPv4 header
             if (is_ipv4) begin
                 if (!reached_64) case (position[5:0])
-                    6'd14: if (data != 8'h45) fields_ok <= 1'b0;
+                    6'd14: if (!data_45) field_bad <= 1'b1;
                     6'd16: ip_total[15:8] <= data;
                     6'd17: ip_total[7:0]  <= data;
                     6'd18: begin
                         ip_left    <= 11'(ip_total) - 11'd6;
                         ip_payload <= ip_total - 16'd20;
-                        if (!below(ip_total, 16'd1501) || below(ip_total, 16'd28)) fields_ok <= 1'b0;
+                        if (!below(ip_total, 16'd1501) || below(ip_total, 16'd28)) field_bad <= 1'b1;
                     end
-                    6'd20: if (data[5:0] != 6'd0) fields_ok <= 1'b0;
-                    6'd21: if (data != 8'd0) fields_ok <= 1'b0;
+                    6'd20: if (!data_low_zero) field_bad <= 1'b1;
+                    6'd21: if (!data_00) field_bad <= 1'b1;
                     6'd23: begin
-                        is_udp  <= data == 8'd17;
-                        is_icmp <= data == 8'd1;
+                        is_udp  <= data_11;
+                        is_icmp <= data_01;
                     end
-                    6'd34: if (is_icmp && data != 8'd8) fields_ok <= 1'b0;
-                    6'd35: if (is_icmp && data != 8'd0) fields_ok <= 1'b0;
+                    6'd34: if (is_icmp && !data_08) field_bad <= 1'b1;
+                    6'd35: if (is_icmp && !data_00) field_bad <= 1'b1;
                     default: ;
                 endcase
                 if (in_span(position, 26, 30)) source_ip <= {source_ip[23:0], data};
@@ -366,11 +382,11 @@ module eth_rx
             // ARP request
             if (is_arp) begin
                 if (!reached_64) case (position[5:0])
-                    6'd14, 6'd17, 6'd20: if (data != 8'h00) fields_ok <= 1'b0;
-                    6'd15, 6'd21:        if (data != 8'h01) fields_ok <= 1'b0;
-                    6'd16:               if (data != 8'h08) fields_ok <= 1'b0;
-                    6'd18:               if (data != 8'h06) fields_ok <= 1'b0;
-                    6'd19:               if (data != 8'h04) fields_ok <= 1'b0;
+                    6'd14, 6'd17, 6'd20: if (!data_00) field_bad <= 1'b1;
+                    6'd15, 6'd21:        if (!data_01) field_bad <= 1'b1;
+                    6'd16:               if (!data_08) field_bad <= 1'b1;
+                    6'd18:               if (!data_06) field_bad <= 1'b1;
+                    6'd19:               if (!data_04) field_bad <= 1'b1;
                     default: ;
                 endcase
                 if (in_span(position, 22, 28)) source_mac <= {source_mac[39:0], data};
@@ -387,7 +403,8 @@ module eth_rx
         end
         if (fifo_rst) fifo_lost <= 1'b1;
 
-        // Address comparisons land one byte late
+        // Header field checks and address comparisons land one byte late
+        if ((state == FRAME || state == FINISH || state == VERDICT) && field_bad) fields_ok <= 1'b0;
         if (state == FRAME && mac_check && !mac_match_q[mac_index]) mac_ours <= 1'b0;
         if (state == FRAME && ip_check && !ip_match_q[ip_index])    ip_ours  <= 1'b0;
     end

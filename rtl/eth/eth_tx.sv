@@ -111,11 +111,9 @@ module eth_tx
     logic [1:0]  our_ip_index, dst_ip_index;
 
     always_comb begin
-        source   = FROM_ZERO;
-        constant = 8'h00;
+        source = FROM_ZERO;
         if (state == PREAMBLE) begin
-            source   = FROM_CONSTANT;
-            constant = count == 4'd7 ? 8'hD5 : 8'h55;
+            source = FROM_CONSTANT;
         end else if (state != FRAME || !data_open) begin
             source = FROM_ZERO;
         end else if (in_body && !(kind == KIND_ICMP && (position == 11'd34 || position == 11'd36 || position == 11'd37))) begin
@@ -125,16 +123,9 @@ module eth_tx
             case (position[5:0])
                 6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:     source = FROM_DST_MAC;
                 6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:   source = FROM_OUR_MAC;
-                6'd12:                                  constant = 8'h08;
-                6'd13:                                  constant = kind == KIND_ARP ? 8'h06 : 8'h00;
                 default:
                     if (kind == KIND_ARP) begin
                         case (position[5:0])
-                            6'd15: constant = 8'h01;
-                            6'd16: constant = 8'h08;
-                            6'd18: constant = 8'h06;
-                            6'd19: constant = 8'h04;
-                            6'd21: constant = 8'h02;
                             6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: source = FROM_OUR_MAC;
                             6'd28, 6'd29, 6'd30, 6'd31:               source = FROM_OUR_IP;
                             6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: source = FROM_DST_MAC;
@@ -143,16 +134,45 @@ module eth_tx
                         endcase
                     end else begin
                         case (position[5:0])
-                            6'd14:                              constant = 8'h45;
-                            6'd20:                              constant = 8'h40;
-                            6'd22:                              constant = 8'd64;
-                            6'd23:                              constant = kind == KIND_UDP ? 8'd17 : 8'd1;
-                            6'd34:                              constant = kind == KIND_UDP ? UDP_PORT[15:8] : 8'h00;
-                            6'd35:                              constant = UDP_PORT[7:0];
                             6'd16, 6'd17, 6'd24, 6'd25, 6'd36, 6'd37, 6'd38, 6'd39:
                                                                 source = FROM_WORD;
                             6'd26, 6'd27, 6'd28, 6'd29:         source = FROM_OUR_IP;
                             6'd30, 6'd31, 6'd32, 6'd33:         source = FROM_DST_IP;
+                            default: ;
+                        endcase
+                    end
+            endcase
+        end
+    end
+
+    // Decode the constant bytes apart from the source, without the body test, which is slow. The only
+    // constant inside an ICMP body is the UDP port byte at 35, so it is given for UDP alone.
+    always_comb begin
+        constant = 8'h00;
+        if (state == PREAMBLE) begin
+            constant = count == 4'd7 ? 8'hD5 : 8'h55;
+        end else if (state == FRAME && data_open && !from_position(position, 42)) begin
+            case (position[5:0])
+                6'd12: constant = 8'h08;
+                6'd13: constant = kind == KIND_ARP ? 8'h06 : 8'h00;
+                default:
+                    if (kind == KIND_ARP) begin
+                        case (position[5:0])
+                            6'd15: constant = 8'h01;
+                            6'd16: constant = 8'h08;
+                            6'd18: constant = 8'h06;
+                            6'd19: constant = 8'h04;
+                            6'd21: constant = 8'h02;
+                            default: ;
+                        endcase
+                    end else begin
+                        case (position[5:0])
+                            6'd14: constant = 8'h45;
+                            6'd20: constant = 8'h40;
+                            6'd22: constant = 8'd64;
+                            6'd23: constant = kind == KIND_UDP ? 8'd17 : 8'd1;
+                            6'd34: constant = kind == KIND_UDP ? UDP_PORT[15:8] : 8'h00;
+                            6'd35: constant = kind == KIND_UDP ? UDP_PORT[7:0] : 8'h00;
                             default: ;
                         endcase
                     end
