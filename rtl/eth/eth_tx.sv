@@ -54,8 +54,9 @@ module eth_tx
     logic        previous_reply;
 
     logic        arp_synced, echo_synced, arp_pending, echo_pending, udp_waiting;
-    logic [47:0] dst_mac;
-    logic [31:0] dst_ip;
+    logic [47:0] dst_mac, arp_dst_mac, echo_dst_mac, udp_dst_mac;
+    logic [31:0] dst_ip, arp_dst_ip, echo_dst_ip, udp_dst_ip;
+    logic        frame_start, arp_start, echo_start;
     logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, sum_term, length_sum;
     logic [5:0]  length_offset;
     logic [16:0] ip_sum;
@@ -307,8 +308,6 @@ module eth_tx
                         state <= PREAMBLE;
                     end else if (arp_pending) begin
                         kind <= KIND_ARP;
-                        dst_mac <= arp_mac;
-                        dst_ip <= arp_ip;
                         data_last <= 11'd41;
                         previous_reply <= 1'b1;
                         arp_done <= !arp_done;
@@ -316,8 +315,6 @@ module eth_tx
                         state <= PREAMBLE;
                     end else if (echo_pending) begin
                         kind <= KIND_ICMP;
-                        dst_mac <= echo_mac;
-                        dst_ip <= echo_ip;
                         payload_length <= echo_length;
                         reply_checksum <= echo_checksum;
                         previous_reply <= 1'b1;
@@ -336,9 +333,7 @@ module eth_tx
                     count <= count + 4'd1;
                     if (kind == KIND_UDP) begin
                         case (count)
-                            4'd0: dst_mac[47:16] <= fifo_data[31:0];
-                            4'd1: {dst_mac[15:0], dst_port} <= fifo_data[31:0];
-                            4'd2: dst_ip <= fifo_data[31:0];
+                            4'd1: dst_port <= fifo_data[15:0];
                             4'd3: payload_length <= fifo_data[31:16];
                             default: ;
                         endcase
@@ -401,6 +396,33 @@ module eth_tx
     // Register the end of the frame a byte ahead from the next position, which keeps the compare off the
     // state enable
     always_ff @(posedge clk) frame_end <= state == FRAME && position + 11'd1 == frame_last;
+
+    // Destination of the frame, one copy per source, cleared unless it is the source of the frame, so the
+    // copies meet in an OR. The reply fields must be copied, because the receiver may replace them once
+    // the reply has started.
+    assign frame_start = state == IDLE && (udp_waiting || arp_pending || echo_pending);
+    assign arp_start   = state == IDLE && !(udp_waiting && previous_reply) && arp_pending;
+    assign echo_start  = state == IDLE && !(udp_waiting && previous_reply) && !arp_pending && echo_pending;
+    assign dst_mac     = arp_dst_mac | echo_dst_mac | udp_dst_mac;
+    assign dst_ip      = arp_dst_ip | echo_dst_ip | udp_dst_ip;
+
+    always_ff @(posedge clk) begin
+        if (frame_start) begin
+            arp_dst_mac  <= arp_start ? arp_mac : 48'd0;
+            arp_dst_ip   <= arp_start ? arp_ip : 32'd0;
+            echo_dst_mac <= echo_start ? echo_mac : 48'd0;
+            echo_dst_ip  <= echo_start ? echo_ip : 32'd0;
+            udp_dst_mac  <= 48'd0;
+            udp_dst_ip   <= 32'd0;
+        end else if (state == PREAMBLE && kind == KIND_UDP) begin
+            case (count)
+                4'd0:    udp_dst_mac[47:16] <= fifo_data[31:0];
+                4'd1:    udp_dst_mac[15:0]  <= fifo_data[31:16];
+                4'd2:    udp_dst_ip         <= fifo_data[31:0];
+                default: ;
+            endcase
+        end
+    end
 
     // Send a datagram whose FIFO was reset under it with a wrong FCS, so that the receiver drops it
     always_ff @(posedge clk) begin
