@@ -282,19 +282,28 @@ frame in progress can see the old or the new address but never a mix,
 because each side holds a whole copy taken through a handshake mailbox.
 
 Each counted event leaves its own domain as a toggle, is synchronized into
-solve_clk and waits as a pending bit until its counter is updated. The
-counters are one EBR with a single read port. An update reads the counter,
-holds the word for a cycle and writes it back plus one through a shared
-adder, so the port serves a different counter every cycle and the same
-counter every third cycle. A bus read of a counter takes the port in its own
-cycle, and its data leaves the EBR output in the ack cycle. Events of one
-counter come at least 84 byte times apart on the Ethernet side and at least
-four mem_clk cycles (3.6 solve_clk cycles) apart from the writer. Note that
-two refusals that close together can merge into one count when other
-counters and a counter read take the port in between, and no test reaches
-that case. While a source domain is in reset its toggles are not counted,
-because the reset clears them. A counter clear sweeps the 16 words in 16
-cycles, and reads in that time return 0.
+solve_clk and waits until its counter is updated. The counters are one EBR
+with a single read port. An update reads the counter, holds the word for a
+cycle and writes it back plus its waiting events through a shared adder, so
+the port serves a different counter every cycle and the same counter every
+third cycle. A bus read of a counter takes the port in its own cycle, and its
+data leaves the EBR output in the ack cycle.
+
+Refusals come as often as every four mem_clk cycles (3.6 solve_clk cycles),
+so the refusal counter is served first and keeps a count of up to 7 waiting
+refusals, which one update adds at once. At most 6 can wait, during a clear
+sweep. An Ethernet counter keeps one waiting event, because its events come
+at least 84 byte times (60 solve_clk cycles) apart and it waits at most about
+45 cycles for the port: the 17 cycles of a clear, then the refusal counter in
+every third cycle, a bus read in every fourth (as the register block issues
+them) and the other ten Ethernet counters. Every event is therefore counted
+once.
+
+A clear drops the events that wait at its request, as it drops an update in
+flight, and the events that arrive during the sweep are counted after it.
+The sweep writes the 16 words in 16 cycles, and reads in that time return 0.
+While a source domain is in reset its toggles are not counted, because the
+reset clears them.
 
 MDIO and PHY reset
 ------------------
@@ -392,6 +401,14 @@ management      PHY reset after ``eth_reset`` and on request, MDIO reads and wri
 resets          solve_clk reset during receive, mem_clk reset during transmit, Ethernet reset,
                 no transfer accepted in reset, no partial datagram, counters after the resets
 ==============  ===========================================================================
+
+The event counters have a testbench of their own, ``tb/eth/tb_eth_regs.sv``,
+which ``make eth-test`` builds with Verilator against ``eth_regs`` alone. It
+sends 50 refusals four mem_clk cycles apart, then 2,000 more while every
+Ethernet counter counts at once every 84 byte times and counter reads come
+every other cycle, then 12 refusals through a counter clear, and compares
+every counter with the events sent. A copy of ``eth_regs`` whose waiting
+refusals merge into one must fail it.
 
 The run records Unit testbench of the host port MAC and Out-of-context
 timing of the host port MAC give the results and the planted faults. The

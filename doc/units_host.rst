@@ -335,18 +335,20 @@ port against their allocation gives the figures.
 ==========================  ==========
 Resource (yosys ``stat``)   Count
 ==========================  ==========
-LUT4                        1,735
-CCU2C                       277
-TRELLIS_DPR16X4             19
-TRELLIS_FF                  1,941
+LUT4                        1,586
+CCU2C                       251
+TRELLIS_DPR16X4             14
+TRELLIS_FF                  2,139
 DP16KD                      6
 ==========================  ==========
 
 Counting each CCU2C as two LUT4 and each DPR16X4 as six, the unit takes
-2,403 LUT4. With the MAC/IP unit's 2,755 that is 5,158 against the shared
+2,172 LUT4. With the MAC/IP unit's 2,300 that is 4,472 against the shared
 allocation of 4,000, and 12 EBR against 12. Two EBR hold the answer store,
 three the readout buffer and one the stored answer headers. The readout
-frame table (10 DPR16X4) and the transmit queue (9) are distributed RAM.
+frame table (5 DPR16X4) and the transmit queue (9) are distributed RAM. The
+frame table has a single read port, for the head frame, because a piece that
+continues a frame merges into a register copy of the entry committed last.
 ``make host-budget`` checks the two units together and fails while they are
 over.
 
@@ -354,7 +356,10 @@ Every block RAM output of the answer store and the readout buffer is
 registered before any selection, because its clock-to-output time of about
 4.2 ns leaves too little of the mem_clk period for the block and source
 selection. The two words are cleared in their holding registers unless
-chosen, so the selection is an OR. The slot header RAM on solve_clk is
+chosen, so the selection is an OR. The transmitter copies each header word
+into a register of its own as the word is issued and clears the others, and
+the protocol engine does the same with the write data, so those selections
+are ORs as well. The slot header RAM on solve_clk is
 addressed from the arriving sequence word and its output is held a cycle
 before the sequence compare. Its argument word goes straight into the
 answer header, which mem_clk reads only while the handshake holds it still.
