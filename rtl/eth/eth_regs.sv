@@ -37,13 +37,15 @@ module eth_regs #(
 
     logic                rx_held, tx_held, mem_held, phy_synced;
     logic [COUNTERS-1:0] synced, previous, held, count, pending;
+    logic [COUNTERS-2:0] waiting;
+    logic [2:0]          refusals, next_amount, read_amount, write_amount;
     logic                hit, clear, counter_read, clearing, counter_ack;
     logic [4:0]          offset;
     logic [26:0]         mdio_command;
     logic [COUNTERS-1:0] candidates, taken, read_mask, write_mask;
     logic [3:0]          next_index, clear_index, read_index, write_index, memory_address;
     logic                next_valid, take, read_valid, write_valid, memory_write;
-    logic [31:0]         memory_data, held_count, register_data;
+    logic [31:0]         memory_data, held_count;
 
     (* ram_style = "block", no_rw_check *) logic [31:0] counts [16];
 
@@ -65,17 +67,20 @@ module eth_regs #(
     assign counter_read = hit && !bus_we && offset >= 5'h08 && offset < 5'h08 + 5'(COUNTERS);
 
     // Counters share one adder and one block RAM read port, which a bus read takes first. A counter is read,
-    // held a cycle and written back plus one, so the two counters in flight are kept out of the next choice.
+    // held a cycle and written back plus its events, so the two counters in flight are kept out of the next
+    // choice. The refusal counter goes first and adds every refusal that waited, because its events come
+    // every 3.6 cycles. An Ethernet counter waits at most about 45 cycles and its events are 60 apart.
     always_comb begin
         candidates = pending & ~read_mask & ~write_mask;
         next_valid = 1'b0;
         next_index = '0;
-        for (int i = COUNTERS - 1; i >= 0; i--) begin
+        for (int i = 0; i < COUNTERS; i++) begin
             if (candidates[i]) begin
                 next_valid = 1'b1;
                 next_index = 4'(i);
             end
         end
+        next_amount = next_index == 4'(COUNTERS - 1) ? refusals : 3'd1;
     end
 
     assign take           = next_valid && !clearing && !clear && !counter_read;
@@ -85,17 +90,32 @@ module eth_regs #(
 
     always_ff @(posedge clk) begin
         memory_data <= counts[memory_address];
-        if (memory_write) counts[clearing ? clear_index : write_index] <= held_count + 32'd1;
+        if (memory_write) counts[clearing ? clear_index : write_index] <= held_count + {29'd0, write_amount};
 
-        // Hold all ones through a clear, so the shared adder writes the zeros of the sweep
-        held_count <= rst || clear || clearing ? 32'hFFFFFFFF : memory_data;
+        // Hold all ones and an amount of one through a clear, so the shared adder writes the zeros of the sweep
+        held_count   <= rst || clear || clearing ? 32'hFFFFFFFF : memory_data;
+        write_amount <= rst || clear || clearing ? 3'd1 : read_amount;
     end
 
-    // Clear by a sweep of the memory, after reset and on request, with events held pending meanwhile
+    // Hold events until their update. A clear drops the events waiting at its request, as it drops the
+    // update in flight, and those of the sweep wait for its end.
+    assign pending[COUNTERS-2:0] = waiting;
+    assign pending[COUNTERS-1]   = refusals != 3'd0;
+
+    always_ff @(posedge clk) begin
+        if (rst || clear) begin
+            waiting  <= rst ? '0 : count[COUNTERS-2:0];
+            refusals <= {2'd0, count[COUNTERS-1] && !rst};
+        end else begin
+            waiting  <= (waiting & ~taken[COUNTERS-2:0]) | count[COUNTERS-2:0];
+            refusals <= (taken[COUNTERS-1] ? 3'd0 : refusals) + {2'd0, count[COUNTERS-1]};
+        end
+    end
+
+    // Clear by a sweep of the memory, after reset and on request
     always_ff @(posedge clk) begin
         if (rst) begin
             previous    <= '0;
-            pending     <= '0;
             read_valid  <= 1'b0;
             write_valid <= 1'b0;
             read_mask   <= '0;
@@ -104,9 +124,9 @@ module eth_regs #(
             clear_index <= '0;
         end else begin
             previous    <= synced;
-            pending     <= (pending & ~taken) | count;
             read_valid  <= take;
             read_index  <= next_index;
+            read_amount <= next_amount;
             read_mask   <= taken;
             write_valid <= read_valid && !clearing;
             write_index <= read_index;
@@ -145,31 +165,38 @@ module eth_regs #(
         end
     end
 
-    // Register reads, acknowledged in the next cycle
-    // A counter read leaves the block RAM in the ack cycle and is merged after its output register
-    assign bus_rdata = register_data | (counter_ack ? memory_data : 32'd0);
+    // Register reads, acknowledged in the next cycle. Each readable value is copied into its own register,
+    // cleared unless it is the answer, so the answer is an OR. A counter read leaves the block RAM in the
+    // ack cycle and joins the OR after its output register.
+    logic        read_hit;
+    logic [15:0] read_mac_high;
+    logic [31:0] read_mac_low, read_ip, read_session;
+    logic [1:0]  read_status;
+    logic [26:0] read_command;
+    logic [16:0] read_result;
+
+    assign read_hit  = hit && !bus_we && !rst;
+    assign bus_rdata = {16'd0, read_mac_high} | read_mac_low | read_ip | {30'd0, read_status}
+                       | {5'd0, read_command} | {15'd0, read_result} | read_session
+                       | (counter_ack ? memory_data : 32'd0);
+
+    always_ff @(posedge clk) begin
+        read_mac_high <= read_hit && offset == 5'h00 ? our_mac[47:32] : '0;
+        read_mac_low  <= read_hit && offset == 5'h01 ? our_mac[31:0] : '0;
+        read_ip       <= read_hit && offset == 5'h02 ? our_ip : '0;
+        read_status   <= read_hit && offset == 5'h03 ? {mdio_busy, phy_synced} : '0;
+        read_command  <= read_hit && offset == 5'h04 ? mdio_command : '0;
+        read_result   <= read_hit && offset == 5'h05 ? {mdio_busy, mdio_rdata} : '0;
+        read_session  <= read_hit && offset == 5'h18 ? session_state : '0;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            bus_ack       <= 1'b0;
-            counter_ack   <= 1'b0;
-            register_data <= '0;
+            bus_ack     <= 1'b0;
+            counter_ack <= 1'b0;
         end else begin
-            bus_ack       <= hit;
-            counter_ack   <= counter_read && !clearing;
-            register_data <= '0;
-            if (hit && !bus_we) begin
-                case (offset)
-                    5'h00:   register_data <= {16'd0, our_mac[47:32]};
-                    5'h01:   register_data <= our_mac[31:0];
-                    5'h02:   register_data <= our_ip;
-                    5'h03:   register_data <= {30'd0, mdio_busy, phy_synced};
-                    5'h04:   register_data <= {5'd0, mdio_command};
-                    5'h05:   register_data <= {15'd0, mdio_busy, mdio_rdata};
-                    5'h18:   register_data <= session_state;
-                    default: ;
-                endcase
-            end
+            bus_ack     <= hit;
+            counter_ack <= counter_read && !clearing;
         end
     end
 

@@ -54,22 +54,22 @@ module eth_rx
     logic [31:0] crc;
     logic        error_seen;
 
-    logic        mac_ours, mac_broadcast, ip_ours, fields_ok;
+    logic        mac_ours, mac_broadcast, ip_ours, fields_ok, field_bad;
     logic        is_ipv4, is_arp, is_udp, is_icmp, port_ours, header_checksum_ok;
     logic [7:0]  high_byte;
     logic [15:0] checksum_operand;
-    logic [25:0] sum;
-    logic [16:0] sum_folded;
+    logic [16:0] sum;
+    logic        sum_ones;
     logic [47:0] source_mac;
     logic [31:0] source_ip;
-    logic [15:0] source_port, ip_total, udp_length, icmp_checksum;
-    logic [10:0] ip_last, ip_before_last, ip_length_end;
+    logic [15:0] ip_total, udp_length, icmp_checksum;
+    logic [10:0] ip_left;
     logic        body_zone, at_ip_last;
     logic        ip_open, length_reached, reached_64, over_1518;
     logic [23:0] pack;
     logic [1:0]  lane;
     logic [8:0]  word_index;
-    logic        in_body, body_last, word_ready;
+    logic        in_body, body_last, word_ready, meta_byte, meta_ready;
     logic [31:0] word_aligned;
     logic [7:0]  mac_match, mac_match_q;
     logic [3:0]  ip_match, ip_match_q;
@@ -78,7 +78,7 @@ module eth_rx
     logic        mac_check, ip_check, good_frame, udp_frame, icmp_frame, arp_frame;
     logic        body_write;
     logic [35:0] body_word;
-    logic [3:0]  meta_slot;
+    logic [1:0]  meta_slot;
     logic        fifo_lost, echo_free_at_start;
     logic        arp_synced, echo_synced, arp_free, echo_free;
 
@@ -86,11 +86,25 @@ module eth_rx
     logic [15:0] ip_payload, reply_checksum;
     logic [16:0] reply_partial;
 
-    // Register the pins
+    // Register the pins, and compare the byte with the constants of the header checks on its way in,
+    // which keeps those compares off the paths into the field flags
+    logic [7:0] pin_byte;
+    logic       data_00, data_01, data_04, data_06, data_08, data_11, data_45, data_low_zero;
+
+    assign pin_byte = {rxd_fall, rxd_rise};
+
     always_ff @(posedge clk) begin
-        data       <= {rxd_fall, rxd_rise};
-        data_valid <= ctl_rise;
-        data_error <= ctl_rise ^ ctl_fall;
+        data          <= pin_byte;
+        data_valid    <= ctl_rise;
+        data_error    <= ctl_rise ^ ctl_fall;
+        data_00       <= pin_byte == 8'h00;
+        data_01       <= pin_byte == 8'h01;
+        data_04       <= pin_byte == 8'h04;
+        data_06       <= pin_byte == 8'h06;
+        data_08       <= pin_byte == 8'h08;
+        data_11       <= pin_byte == 8'h11;
+        data_45       <= pin_byte == 8'h45;
+        data_low_zero <= pin_byte[5:0] == 6'd0;
     end
 
     cdc_sync #(.WIDTH(2)) done_sync (
@@ -103,6 +117,11 @@ module eth_rx
     assign in_body    = state == FRAME && data_valid && body_zone;
     assign body_last  = at_ip_last;
     assign word_ready = in_body && (lane == 2'd3 || body_last);
+
+    // The source IP, the ports and the UDP length pass through the body packer as two metadata words
+    assign meta_byte  = state == FRAME && data_valid && is_ipv4 && is_udp
+                        && (in_span(position, 26, 30) || at(6'd34) || at(6'd35) || at(6'd38) || at(6'd39));
+    assign meta_ready = meta_byte && lane == 2'd3;
     assign checksum_operand = position[0] ? {high_byte, data} : {data, 8'd0};
 
     always_comb begin
@@ -124,24 +143,21 @@ module eth_rx
                        && length_ok && checksum_ok;
     assign arp_ok  = is_arp && (mac_ours || mac_broadcast) && ip_ours && fields_ok;
 
-    // Datagram FIFO writes in two register stages: the body word and the metadata slot, then the FIFO word
+    // Datagram FIFO writes in two register stages: the packed word or the MAC address slot, then the
+    // FIFO word. The address words go first, at bytes 24 and 25, once the frame is known to be UDP.
     always_ff @(posedge clk) begin
-        body_write <= !rst && word_ready && is_udp;
+        body_write <= !rst && ((word_ready && is_udp) || meta_ready);
         body_word  <= {body_last, 1'b0, lane + 2'd1, word_aligned};
         meta_slot  <= '0;
         if (state == FRAME && data_valid && is_ipv4 && is_udp) begin
-            meta_slot[0] <= at(6'd36);
-            meta_slot[1] <= at(6'd37);
-            meta_slot[2] <= at(6'd38);
-            meta_slot[3] <= at(6'd40);
+            meta_slot[0] <= at(6'd24);
+            meta_slot[1] <= at(6'd25);
         end
 
-        fifo_write <= !rst && (body_write || meta_slot != 4'd0);
+        fifo_write <= !rst && (body_write || meta_slot != 2'd0);
         case (1'b1)
             meta_slot[0]: fifo_data <= {4'd0, source_mac[47:16]};
-            meta_slot[1]: fifo_data <= {4'd0, source_mac[15:0], source_port};
-            meta_slot[2]: fifo_data <= {4'd0, source_ip};
-            meta_slot[3]: fifo_data <= {4'd0, udp_length - 16'd8, 16'd0};
+            meta_slot[1]: fifo_data <= {4'd0, source_mac[15:0], 16'd0};
             default:      fifo_data <= body_word;
         endcase
     end
@@ -259,10 +275,10 @@ module eth_rx
     // Byte parser
     always_ff @(posedge clk) begin
         crc_ok      <= crc == CRC_RESIDUE;
-        // Fold the wide sum once. The high part stays below 1,024, so a good sum folds to exactly
-        // 0x0FFFF and a second fold is never needed.
-        sum_folded    <= {1'b0, sum[15:0]} + {7'd0, sum[25:16]};
-        checksum_ok   <= sum_folded == 17'h0FFFF;
+        // The sum carries its end-around carry into the next term, so a good sum is 0x0FFFF, or 0x1FFFE
+        // with the last carry still pending. It never returns to 0 once a term was not 0.
+        sum_ones    <= sum == 17'h0FFFF || sum == 17'h1FFFE;
+        checksum_ok <= sum_ones;
         if (state != FRAME && state != FINISH && state != VERDICT) begin
             crc                <= 32'hFFFFFFFF;
             error_seen         <= 1'b0;
@@ -270,6 +286,7 @@ module eth_rx
             mac_broadcast      <= 1'b1;
             ip_ours            <= 1'b1;
             fields_ok          <= 1'b1;
+            field_bad          <= 1'b0;
             is_ipv4            <= 1'b0;
             is_arp             <= 1'b0;
             is_udp             <= 1'b0;
@@ -279,11 +296,9 @@ module eth_rx
             udp_shape_ok       <= 1'b0;
             sum                <= '0;
             ip_total           <= '0;
-            ip_last            <= 11'h7FE;
-            ip_before_last     <= 11'h7FE;
+            ip_left            <= 11'h400;
             body_zone          <= 1'b0;
             at_ip_last         <= 1'b0;
-            ip_length_end      <= 11'h7FE;
             ip_open            <= 1'b1;
             length_reached     <= 1'b0;
             reached_64         <= 1'b0;
@@ -293,19 +308,22 @@ module eth_rx
             fifo_lost          <= fifo_rst;
             echo_free_at_start <= echo_free;
         end else if (data_valid) begin
+            field_bad  <= 1'b0;
             crc        <= crc_byte(crc, data);
             error_seen <= error_seen || data_error;
 
-            // Lengths, each flag set as the position passes its value
+            // Lengths, each flag set as the position passes its value. Bytes left to the last IP byte
+            // count down with the position, from a start that cannot reach 0 before the load at byte 18.
             if (position == 11'd63)        reached_64     <= 1'b1;
             if (position == 11'd1518)      over_1518      <= 1'b1;
-            if (position == ip_last)       ip_open        <= 1'b0;
-            if (position == ip_length_end) length_reached <= 1'b1;
+            if (ip_left == 11'd0)          ip_open        <= 1'b0;
+            if (ip_left == 11'h7FC)        length_reached <= 1'b1;
+            if (!(&position))              ip_left        <= ip_left - 11'd1;
 
             // Body zone and last byte, decided a byte ahead
             if (is_ipv4 && (is_udp ? at(6'd41) : at(6'd33))) body_zone <= 1'b1;
-            if (position == ip_last)                          body_zone <= 1'b0;
-            at_ip_last <= position == ip_before_last;
+            if (ip_left == 11'd0)                             body_zone <= 1'b0;
+            at_ip_last <= ip_left == 11'd1;
 
             // Addresses and type
             if (in_span(position, 0, 6) && data != 8'hFF) mac_broadcast <= 1'b0;
@@ -319,31 +337,28 @@ module eth_rx
             // IPv4 header
             if (is_ipv4) begin
                 if (!reached_64) case (position[5:0])
-                    6'd14: if (data != 8'h45) fields_ok <= 1'b0;
+                    6'd14: if (!data_45) field_bad <= 1'b1;
                     6'd16: ip_total[15:8] <= data;
                     6'd17: ip_total[7:0]  <= data;
                     6'd18: begin
-                        ip_last       <= 11'(ip_total) + 11'd13;
-                        ip_before_last <= 11'(ip_total) + 11'd12;
-                        ip_payload    <= ip_total - 16'd20;
-                        ip_length_end <= 11'(ip_total) + 11'd17;
-                        if (!below(ip_total, 16'd1501) || below(ip_total, 16'd28)) fields_ok <= 1'b0;
+                        ip_left    <= 11'(ip_total) - 11'd6;
+                        ip_payload <= ip_total - 16'd20;
+                        if (!below(ip_total, 16'd1501) || below(ip_total, 16'd28)) field_bad <= 1'b1;
                     end
-                    6'd20: if (data[5:0] != 6'd0) fields_ok <= 1'b0;
-                    6'd21: if (data != 8'd0) fields_ok <= 1'b0;
+                    6'd20: if (!data_low_zero) field_bad <= 1'b1;
+                    6'd21: if (!data_00) field_bad <= 1'b1;
                     6'd23: begin
-                        is_udp  <= data == 8'd17;
-                        is_icmp <= data == 8'd1;
+                        is_udp  <= data_11;
+                        is_icmp <= data_01;
                     end
-                    6'd34: if (is_icmp && data != 8'd8) fields_ok <= 1'b0;
-                    6'd35: if (is_icmp && data != 8'd0) fields_ok <= 1'b0;
+                    6'd34: if (is_icmp && !data_08) field_bad <= 1'b1;
+                    6'd35: if (is_icmp && !data_00) field_bad <= 1'b1;
                     default: ;
                 endcase
                 if (in_span(position, 26, 30)) source_ip <= {source_ip[23:0], data};
-                // The fold register holds the header sum over bytes 14 to 33 while byte 35 arrives
+                // The flag holds the judgement of the header sum over bytes 14 to 33 while byte 35 arrives
                 if (at(6'd35))
-                    header_checksum_ok <= sum_folded == 17'h0FFFF;
-                if (at(6'd34) || at(6'd35)) source_port <= {source_port[7:0], data};
+                    header_checksum_ok <= sum_ones;
                 if (at(6'd36) && data != UDP_PORT[15:8]) port_ours <= 1'b0;
                 if (at(6'd36) && data == UDP_PORT[15:8]) port_ours <= 1'b1;
                 if (at(6'd37) && data != UDP_PORT[7:0])  port_ours <= 1'b0;
@@ -358,19 +373,20 @@ module eth_rx
                 // Header sum over bytes 14 to 33, then the ICMP sum over the rest of the datagram
                 if (from_position(position, 14) && ip_open) begin
                     if (!position[0]) high_byte <= data;
-                    if (at(6'd34))            sum <= body_last ? {10'd0, data, 8'd0} : 26'd0;
-                    else if (position[0] || body_last) sum <= sum + {10'd0, checksum_operand};
+                    if (at(6'd34))            sum <= body_last ? {1'b0, data, 8'd0} : 17'd0;
+                    else if (position[0] || body_last)
+                        sum <= {1'b0, sum[15:0]} + {1'b0, checksum_operand} + {16'd0, sum[16]};
                 end
             end
 
             // ARP request
             if (is_arp) begin
                 if (!reached_64) case (position[5:0])
-                    6'd14, 6'd17, 6'd20: if (data != 8'h00) fields_ok <= 1'b0;
-                    6'd15, 6'd21:        if (data != 8'h01) fields_ok <= 1'b0;
-                    6'd16:               if (data != 8'h08) fields_ok <= 1'b0;
-                    6'd18:               if (data != 8'h06) fields_ok <= 1'b0;
-                    6'd19:               if (data != 8'h04) fields_ok <= 1'b0;
+                    6'd14, 6'd17, 6'd20: if (!data_00) field_bad <= 1'b1;
+                    6'd15, 6'd21:        if (!data_01) field_bad <= 1'b1;
+                    6'd16:               if (!data_08) field_bad <= 1'b1;
+                    6'd18:               if (!data_06) field_bad <= 1'b1;
+                    6'd19:               if (!data_04) field_bad <= 1'b1;
                     default: ;
                 endcase
                 if (in_span(position, 22, 28)) source_mac <= {source_mac[39:0], data};
@@ -378,7 +394,7 @@ module eth_rx
             end
 
             // Body words
-            if (in_body) begin
+            if (in_body || meta_byte) begin
                 pack <= {pack[15:0], data};
                 lane <= lane + 2'd1;
             end
@@ -387,7 +403,8 @@ module eth_rx
         end
         if (fifo_rst) fifo_lost <= 1'b1;
 
-        // Address comparisons land one byte late
+        // Header field checks and address comparisons land one byte late
+        if ((state == FRAME || state == FINISH || state == VERDICT) && field_bad) fields_ok <= 1'b0;
         if (state == FRAME && mac_check && !mac_match_q[mac_index]) mac_ours <= 1'b0;
         if (state == FRAME && ip_check && !ip_match_q[ip_index])    ip_ours  <= 1'b0;
     end

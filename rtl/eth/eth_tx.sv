@@ -48,15 +48,19 @@ module eth_tx
     kind_t       kind;
     logic [3:0]  count;
     logic [10:0] position, data_last, frame_last;
+    logic        frame_end;
     logic        data_open;
     logic [1:0]  lane;
     logic        previous_reply;
 
     logic        arp_synced, echo_synced, arp_pending, echo_pending, udp_waiting;
-    logic [47:0] dst_mac;
-    logic [31:0] dst_ip;
-    logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, sum_term;
-    logic [19:0] ip_sum;
+    logic [47:0] dst_mac, arp_dst_mac, echo_dst_mac, udp_dst_mac;
+    logic [31:0] dst_ip, arp_dst_ip, echo_dst_ip, udp_dst_ip;
+    logic        frame_start, arp_start, echo_start;
+    logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, sum_term, length_sum;
+    logic [5:0]  length_offset;
+    logic [16:0] ip_sum;
+    logic [4:0][15:0] ip_term;
 
     logic        in_body;
     logic [31:0] body_word, held_word;
@@ -104,16 +108,13 @@ module eth_tx
     logic [7:0]  constant, constant_q, constant_r, body_byte_q, body_byte_r;
     logic [2:0]  mac_index, word_index;
     logic        icmp_q;
-    logic [7:0]  dst_mac_byte, our_mac_byte, our_ip_byte, dst_ip_byte, word_byte;
     logic        enable_q, data_q, check_q, enable_r, data_r, check_r;
     logic [1:0]  our_ip_index, dst_ip_index;
 
     always_comb begin
-        source   = FROM_ZERO;
-        constant = 8'h00;
+        source = FROM_ZERO;
         if (state == PREAMBLE) begin
-            source   = FROM_CONSTANT;
-            constant = count == 4'd7 ? 8'hD5 : 8'h55;
+            source = FROM_CONSTANT;
         end else if (state != FRAME || !data_open) begin
             source = FROM_ZERO;
         end else if (in_body && !(kind == KIND_ICMP && (position == 11'd34 || position == 11'd36 || position == 11'd37))) begin
@@ -123,16 +124,9 @@ module eth_tx
             case (position[5:0])
                 6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:     source = FROM_DST_MAC;
                 6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11:   source = FROM_OUR_MAC;
-                6'd12:                                  constant = 8'h08;
-                6'd13:                                  constant = kind == KIND_ARP ? 8'h06 : 8'h00;
                 default:
                     if (kind == KIND_ARP) begin
                         case (position[5:0])
-                            6'd15: constant = 8'h01;
-                            6'd16: constant = 8'h08;
-                            6'd18: constant = 8'h06;
-                            6'd19: constant = 8'h04;
-                            6'd21: constant = 8'h02;
                             6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27: source = FROM_OUR_MAC;
                             6'd28, 6'd29, 6'd30, 6'd31:               source = FROM_OUR_IP;
                             6'd32, 6'd33, 6'd34, 6'd35, 6'd36, 6'd37: source = FROM_DST_MAC;
@@ -141,16 +135,45 @@ module eth_tx
                         endcase
                     end else begin
                         case (position[5:0])
-                            6'd14:                              constant = 8'h45;
-                            6'd20:                              constant = 8'h40;
-                            6'd22:                              constant = 8'd64;
-                            6'd23:                              constant = kind == KIND_UDP ? 8'd17 : 8'd1;
-                            6'd34:                              constant = kind == KIND_UDP ? UDP_PORT[15:8] : 8'h00;
-                            6'd35:                              constant = UDP_PORT[7:0];
                             6'd16, 6'd17, 6'd24, 6'd25, 6'd36, 6'd37, 6'd38, 6'd39:
                                                                 source = FROM_WORD;
                             6'd26, 6'd27, 6'd28, 6'd29:         source = FROM_OUR_IP;
                             6'd30, 6'd31, 6'd32, 6'd33:         source = FROM_DST_IP;
+                            default: ;
+                        endcase
+                    end
+            endcase
+        end
+    end
+
+    // Decode the constant bytes apart from the source, without the body test, which is slow. The only
+    // constant inside an ICMP body is the UDP port byte at 35, so it is given for UDP alone.
+    always_comb begin
+        constant = 8'h00;
+        if (state == PREAMBLE) begin
+            constant = count == 4'd7 ? 8'hD5 : 8'h55;
+        end else if (state == FRAME && data_open && !from_position(position, 42)) begin
+            case (position[5:0])
+                6'd12: constant = 8'h08;
+                6'd13: constant = kind == KIND_ARP ? 8'h06 : 8'h00;
+                default:
+                    if (kind == KIND_ARP) begin
+                        case (position[5:0])
+                            6'd15: constant = 8'h01;
+                            6'd16: constant = 8'h08;
+                            6'd18: constant = 8'h06;
+                            6'd19: constant = 8'h04;
+                            6'd21: constant = 8'h02;
+                            default: ;
+                        endcase
+                    end else begin
+                        case (position[5:0])
+                            6'd14: constant = 8'h45;
+                            6'd20: constant = 8'h40;
+                            6'd22: constant = 8'd64;
+                            6'd23: constant = kind == KIND_UDP ? 8'd17 : 8'd1;
+                            6'd34: constant = kind == KIND_UDP ? UDP_PORT[15:8] : 8'h00;
+                            6'd35: constant = kind == KIND_UDP ? UDP_PORT[7:0] : 8'h00;
                             default: ;
                         endcase
                     end
@@ -189,30 +212,47 @@ module eth_tx
         endcase
     end
 
-    // Clear every field byte but the chosen one, so the last stage is an OR instead of a multiplexer.
-    // The constant is already 0 unless it is the source.
-    always_ff @(posedge clk) begin
-        constant_r   <= constant_q;
-        body_byte_r  <= source_q == FROM_BODY ? body_byte_q : 8'h00;
-        dst_mac_byte <= source_q == FROM_DST_MAC ? dst_mac[8*(5-32'(mac_index)) +: 8] : 8'h00;
-        our_mac_byte <= source_q == FROM_OUR_MAC ? our_mac[8*(5-32'(mac_index)) +: 8] : 8'h00;
-        our_ip_byte  <= source_q == FROM_OUR_IP ? our_ip[8*(3-32'(our_ip_index)) +: 8] : 8'h00;
-        dst_ip_byte  <= source_q == FROM_DST_IP ? dst_ip[8*(3-32'(dst_ip_index)) +: 8] : 8'h00;
+    // Copy every header byte into its own register, cleared unless it is the byte chosen, so the last stage
+    // is one OR of all of them. The constant is already 0 unless it is the source.
+    logic [5:0][7:0]  dst_mac_bytes, our_mac_bytes;
+    logic [3:0][7:0]  our_ip_bytes, dst_ip_bytes;
+    logic [9:0][7:0]  word_bytes;
+    logic [9:0][7:0]  word_sources;
+    logic [9:0]       word_chosen;
 
-        if (source_q != FROM_WORD) word_byte <= 8'h00;
-        else case (word_index)
-            3'd0:    word_byte <= ip_total[15:8];
-            3'd1:    word_byte <= ip_total[7:0];
-            3'd2:    word_byte <= ~ip_sum[15:8];
-            3'd3:    word_byte <= ~ip_sum[7:0];
-            3'd4:    word_byte <= icmp_q ? reply_checksum[15:8] : dst_port[15:8];
-            3'd5:    word_byte <= icmp_q ? reply_checksum[7:0] : dst_port[7:0];
-            3'd6:    word_byte <= udp_length[15:8];
-            default: word_byte <= udp_length[7:0];
-        endcase
+    assign word_sources = {ip_total, ~ip_sum[15:0], reply_checksum, dst_port, udp_length};
+
+    always_comb begin
+        for (int w = 0; w < 4; w++) word_chosen[9-w] = word_index == 3'(w);
+        word_chosen[5] = word_index == 3'd4 && icmp_q;
+        word_chosen[4] = word_index == 3'd5 && icmp_q;
+        word_chosen[3] = word_index == 3'd4 && !icmp_q;
+        word_chosen[2] = word_index == 3'd5 && !icmp_q;
+        word_chosen[1] = word_index == 3'd6;
+        word_chosen[0] = word_index == 3'd7;
     end
 
-    assign next_byte = constant_r | body_byte_r | dst_mac_byte | our_mac_byte | our_ip_byte | dst_ip_byte | word_byte;
+    always_ff @(posedge clk) begin
+        constant_r  <= constant_q;
+        body_byte_r <= source_q == FROM_BODY ? body_byte_q : 8'h00;
+        for (int k = 0; k < 6; k++) begin
+            dst_mac_bytes[k] <= source_q == FROM_DST_MAC && mac_index == 3'(k) ? dst_mac[8*(5-k) +: 8] : 8'h00;
+            our_mac_bytes[k] <= source_q == FROM_OUR_MAC && mac_index == 3'(k) ? our_mac[8*(5-k) +: 8] : 8'h00;
+        end
+        for (int k = 0; k < 4; k++) begin
+            our_ip_bytes[k] <= source_q == FROM_OUR_IP && our_ip_index == 2'(k) ? our_ip[8*(3-k) +: 8] : 8'h00;
+            dst_ip_bytes[k] <= source_q == FROM_DST_IP && dst_ip_index == 2'(k) ? dst_ip[8*(3-k) +: 8] : 8'h00;
+        end
+        for (int k = 0; k < 10; k++)
+            word_bytes[k] <= source_q == FROM_WORD && word_chosen[k] ? word_sources[k] : 8'h00;
+    end
+
+    always_comb begin
+        next_byte = constant_r | body_byte_r;
+        for (int k = 0; k < 6; k++)  next_byte |= dst_mac_bytes[k] | our_mac_bytes[k];
+        for (int k = 0; k < 4; k++)  next_byte |= our_ip_bytes[k] | dst_ip_bytes[k];
+        for (int k = 0; k < 10; k++) next_byte |= word_bytes[k];
+    end
 
     // Frame sequence
     always_ff @(posedge clk) begin
@@ -268,8 +308,6 @@ module eth_tx
                         state <= PREAMBLE;
                     end else if (arp_pending) begin
                         kind <= KIND_ARP;
-                        dst_mac <= arp_mac;
-                        dst_ip <= arp_ip;
                         data_last <= 11'd41;
                         previous_reply <= 1'b1;
                         arp_done <= !arp_done;
@@ -277,11 +315,8 @@ module eth_tx
                         state <= PREAMBLE;
                     end else if (echo_pending) begin
                         kind <= KIND_ICMP;
-                        dst_mac <= echo_mac;
-                        dst_ip <= echo_ip;
-                        ip_total <= echo_length + 16'd20;
+                        payload_length <= echo_length;
                         reply_checksum <= echo_checksum;
-                        data_last <= 11'(echo_length) + 11'd33;
                         previous_reply <= 1'b1;
                         event_toggle[1] <= !event_toggle[1];
                         state <= PREAMBLE;
@@ -298,15 +333,18 @@ module eth_tx
                     count <= count + 4'd1;
                     if (kind == KIND_UDP) begin
                         case (count)
-                            4'd0: dst_mac[47:16] <= fifo_data[31:0];
-                            4'd1: {dst_mac[15:0], dst_port} <= fifo_data[31:0];
-                            4'd2: dst_ip <= fifo_data[31:0];
+                            4'd1: dst_port <= fifo_data[15:0];
                             4'd3: payload_length <= fifo_data[31:16];
-                            4'd4: begin
-                                ip_total   <= payload_length + 16'd28;
-                                udp_length <= payload_length + 16'd8;
-                                data_last  <= 11'(payload_length) + 11'd41;
-                            end
+                            default: ;
+                        endcase
+                    end
+
+                    // Form the lengths one a cycle through one adder
+                    if (kind != KIND_ARP) begin
+                        case (count)
+                            4'd4:    ip_total   <= length_sum;
+                            4'd5:    udp_length <= length_sum;
+                            4'd6:    data_last  <= length_sum[10:0];
                             default: ;
                         endcase
                     end
@@ -324,7 +362,7 @@ module eth_tx
                     if (advance && kind == KIND_ICMP) echo_index <= echo_index + 9'd1;
                     if (position == data_last) data_open <= 1'b0;
                     // A datagram broken by a FIFO reset ends at the minimum length, its own length is lost
-                    if (position == frame_last || (broken && from_position(position, 59))) begin
+                    if (frame_end || (broken && from_position(position, 59))) begin
                         count <= '0;
                         state <= CHECK;
                     end
@@ -344,30 +382,74 @@ module eth_tx
         end
     end
 
+    // Header lengths above the payload, and the last data byte's position
+    always_comb begin
+        case (count[1:0])
+            2'd0:    length_offset = kind == KIND_UDP ? 6'd28 : 6'd20;
+            2'd1:    length_offset = 6'd8;
+            default: length_offset = kind == KIND_UDP ? 6'd41 : 6'd33;
+        endcase
+    end
+
+    assign length_sum = payload_length + {10'd0, length_offset};
+
+    // Register the end of the frame a byte ahead from the next position, which keeps the compare off the
+    // state enable
+    always_ff @(posedge clk) frame_end <= state == FRAME && position + 11'd1 == frame_last;
+
+    // Destination of the frame, one copy per source, cleared unless it is the source of the frame, so the
+    // copies meet in an OR. The reply fields must be copied, because the receiver may replace them once
+    // the reply has started.
+    assign frame_start = state == IDLE && (udp_waiting || arp_pending || echo_pending);
+    assign arp_start   = state == IDLE && !(udp_waiting && previous_reply) && arp_pending;
+    assign echo_start  = state == IDLE && !(udp_waiting && previous_reply) && !arp_pending && echo_pending;
+    assign dst_mac     = arp_dst_mac | echo_dst_mac | udp_dst_mac;
+    assign dst_ip      = arp_dst_ip | echo_dst_ip | udp_dst_ip;
+
+    always_ff @(posedge clk) begin
+        if (frame_start) begin
+            arp_dst_mac  <= arp_start ? arp_mac : 48'd0;
+            arp_dst_ip   <= arp_start ? arp_ip : 32'd0;
+            echo_dst_mac <= echo_start ? echo_mac : 48'd0;
+            echo_dst_ip  <= echo_start ? echo_ip : 32'd0;
+            udp_dst_mac  <= 48'd0;
+            udp_dst_ip   <= 32'd0;
+        end else if (state == PREAMBLE && kind == KIND_UDP) begin
+            case (count)
+                4'd0:    udp_dst_mac[47:16] <= fifo_data[31:0];
+                4'd1:    udp_dst_mac[15:0]  <= fifo_data[31:16];
+                4'd2:    udp_dst_ip         <= fifo_data[31:0];
+                default: ;
+            endcase
+        end
+    end
+
     // Send a datagram whose FIFO was reset under it with a wrong FCS, so that the receiver drops it
     always_ff @(posedge clk) begin
         if (rst || state == IDLE)                                     broken <= 1'b0;
         else if (fifo_rst && kind == KIND_UDP && state != GAP)         broken <= 1'b1;
     end
 
-    // IP header checksum, one term a cycle through the preamble and folded twice at its end. The
-    // constant holds version, length, flags, TTL and protocol. The UDP terms arrive by count 4.
-    always_comb begin
-        case (count)
-            4'd1:    sum_term = our_ip[31:16];
-            4'd2:    sum_term = our_ip[15:0];
-            4'd3:    sum_term = dst_ip[31:16];
-            4'd4:    sum_term = dst_ip[15:0];
-            4'd5:    sum_term = ip_total;
-            default: sum_term = {12'd0, ip_sum[19:16]};
-        endcase
+    // IP header checksum, one term a cycle from count 1 of the preamble to the first frame byte. Each term
+    // is copied into its own register a cycle ahead, cleared unless it is the next term, so the terms meet
+    // in an OR. The end-around carry goes into the next term, and the last two steps add no term to settle
+    // it. The constant holds version, length, flags, TTL and protocol. The UDP address arrives at count 2
+    // and the total length at count 4.
+    always_ff @(posedge clk) begin
+        ip_term[0] <= state == PREAMBLE && count == 4'd0 ? our_ip[31:16] : 16'd0;
+        ip_term[1] <= state == PREAMBLE && count == 4'd1 ? our_ip[15:0] : 16'd0;
+        ip_term[2] <= state == PREAMBLE && count == 4'd3 ? dst_ip[31:16] : 16'd0;
+        ip_term[3] <= state == PREAMBLE && count == 4'd4 ? dst_ip[15:0] : 16'd0;
+        ip_term[4] <= state == PREAMBLE && count == 4'd5 ? ip_total : 16'd0;
     end
 
+    assign sum_term = ip_term[0] | ip_term[1] | ip_term[2] | ip_term[3] | ip_term[4];
+
     always_ff @(posedge clk) begin
-        if (state == PREAMBLE) begin
-            if (count == 4'd0) ip_sum <= kind == KIND_UDP ? 20'h0C511 : 20'h0C501;
-            else ip_sum <= (count[2:1] == 2'b11 ? {4'd0, ip_sum[15:0]} : ip_sum) + {4'd0, sum_term};
-        end
+        if (state == PREAMBLE && count == 4'd0)
+            ip_sum <= kind == KIND_UDP ? 17'h0C511 : 17'h0C501;
+        else if (state == PREAMBLE || (state == FRAME && position == 11'd0))
+            ip_sum <= {1'b0, ip_sum[15:0]} + {1'b0, sum_term} + {16'd0, ip_sum[16]};
     end
 
     // Frame check sequence and output register

@@ -158,15 +158,27 @@ module host_protocol (
     assign recent   = &distance[15:2];
 
     // Refuse shadow writes and swap requests while a swap is pending
-    logic [20:0] write_first, write_end;
+    logic [19:0] write_first;
+    logic [9:0]  write_low;
+    logic [10:0] write_high;
+    logic        high_above, high_at, high_below, ends_above;
     logic        writes_shadow, writes_command, sets_swap, busy;
 
-    assign write_first    = {1'b0, argument[19:0]};
-    assign write_end      = write_first + {12'b0, count[8:0]};
-    assign writes_shadow  = write_first[20:18] == 0
-                            && (write_end[20:17] != 0 || (write_end[16] && write_end[15:0] != 0));
-    assign writes_command = write_first[20:2] == 0 && write_first[1:0] != 2'd3
-                            && (write_end[20:2] != 0 || write_end[1:0] == 2'd3);
+    // Add the count to the low nine bits only and judge the end from their carry and the high bits
+    assign write_first = argument[19:0];
+    assign write_low   = {1'b0, write_first[8:0]} + {1'b0, count[8:0]};
+    assign write_high  = write_first[19:9];
+    assign high_above  = write_high[10:8] != 0 || (write_high[7] && write_high[6:0] != 0);
+    assign high_at     = write_high == 11'h080;
+    assign high_below  = write_high == 11'h07F;
+
+    // The last word written lies above 0x10000 when the end is beyond it
+    assign ends_above  = high_above || (high_at && write_low[9])
+                         || (((high_at && !write_low[9]) || (high_below && write_low[9])) && write_low[8:0] != 0);
+
+    assign writes_shadow  = write_first[19:18] == 0 && ends_above;
+    assign writes_command = write_first[19:2] == 0 && write_first[1:0] != 2'd3
+                            && (write_low[9:2] != 0 || write_low[1:0] == 2'd3);
 
     // Judge the header in CHECK, which is at least a cycle before DECIDE, so the decision
     // takes registered terms only
@@ -217,6 +229,22 @@ module host_protocol (
             slot_store[{slot, state == FINISH}] <= state == FINISH ? argument
                 : {5'd0, sequence_number[15:2], opcode[2:0], opcode == OP_READOUT && !readout_ok,
                    opcode == OP_READ ? count[8:0] : 9'd0};
+    end
+
+    // Copy the word to write into its own register and clear the others, so the write data is an OR.
+    // The copies follow their sources all through WRITE_ISSUE and hold from the request to the ack.
+    logic              write_early;
+    logic [2:0][31:0]  early_data;
+    logic [31:0]       received_data;
+
+    assign write_early = word_index < 9'd3;
+    assign bus_wdata   = early_data[0] | early_data[1] | early_data[2] | received_data;
+
+    always_ff @(posedge clk) begin
+        if (state == WRITE_ISSUE) begin
+            for (int i = 0; i < 3; i++) early_data[i] <= write_early && word_index[1:0] == 2'(i) ? early[i] : 32'd0;
+            received_data <= write_early ? 32'd0 : rx_data;
+        end
     end
 
     // Receive, judge and execute one request at a time
@@ -390,7 +418,6 @@ module host_protocol (
                         bus_req   <= 1'b1;
                         bus_we    <= 1'b1;
                         bus_addr  <= word_address;
-                        bus_wdata <= early[word_index[1:0]];
                         state     <= WRITE_WAIT;
                     end else if (seen_last) begin
                         // The datagram ended before its count: stop without an answer, as after a reset
@@ -403,7 +430,6 @@ module host_protocol (
                             bus_req   <= 1'b1;
                             bus_we    <= 1'b1;
                             bus_addr  <= word_address;
-                            bus_wdata <= rx_data;
                             state     <= WRITE_WAIT;
                         end
                     end
