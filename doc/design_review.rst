@@ -200,8 +200,10 @@ stands in the known-issues list of the README.
        cell over). The complete image packs to 59,851 cells (71.6%) at
        7b6c5e8, with the slow unit, the scope and the host port still over
        their allocations (README known issues). Four-seed runs of the
-       complete image at 87.8% and at 71.6% (run records Place and route of
-       the complete image; Place and route inside the ceiling).
+       complete image at 87.8%, which placed but did not route, and at 71.6%,
+       which did not legalise its placement because its flip-flops need
+       74.8% of the logic tiles (run records Place and route of the complete
+       image; Place and route inside the ceiling).
    * - R19
      - All 32 channels and all 32 probes on engine 0 need 48 reads per
        sub-step against 36 slots of two ports, and a pass longer than 17
