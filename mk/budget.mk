@@ -10,9 +10,14 @@ CHECK_TARGETS += budget-test budget
 
 budget-test:
 	$(PYTHON) tests/cases/budget/run_cases.py --build $(BUDGET_BUILD)
+	$(PYTHON) tests/cases/fftiles/run_cases.py --build $(BUDGET_BUILD)/fftiles
 
 # A listed miss of the ceiling goes in a file passed with --listed; the image fits, so none is passed
 budget: $(BUDGET_PACK)
 	@mkdir -p $(BUDGET_BUILD)
 	$(PYTHON) scripts/unit_budget.py --pack $(BUDGET_PACK) --netlist $(BUILD)/flow/dovetail.json \
-	    > $(BUDGET_BUILD)/budget.txt; status=$$?; cat $(BUDGET_BUILD)/budget.txt; exit $$status
+	    > $(BUDGET_BUILD)/budget.txt; status=$$?; cat $(BUDGET_BUILD)/budget.txt; test $$status = 0
+	$(PYTHON) scripts/ff_tiles.py $(BUILD)/flow/dovetail.json --ceiling $(FF_TILE_CEILING) --listed flow/ff_tiles_miss.txt
+
+# The flip-flops' tile bound of the last image that legalised its placement (1b15651) was 59.7%
+FF_TILE_CEILING := 60

@@ -4,16 +4,34 @@ import argparse
 import collections
 import json
 import math
+import re
 import sys
 
 DEVICE_TILES = 10455
+
+
+def listed_miss(path):
+    try:
+        with open(path) as handle:
+            lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        print(f"ff_tiles: FAIL cannot read the listed miss: {error}")
+        sys.exit(1)
+    if len(lines) != 1 or not re.fullmatch(r"tiles \d+ \S.*", lines[0]):
+        print(f"ff_tiles: FAIL {path}: expected one line 'tiles N reason'")
+        sys.exit(1)
+    _, figure, reason = lines[0].split(" ", 2)
+    return int(figure), reason
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="flattened JSON of synth_ecp5")
     parser.add_argument("--top", type=int, default=10, help="owners to list")
+    parser.add_argument("--ceiling", type=float, help="percent of the tiles that the bound must not pass")
+    parser.add_argument("--listed", help="file holding a listed miss of the ceiling: 'tiles N reason'")
     args = parser.parse_args()
+    listed = listed_miss(args.listed) if args.listed else None
     try:
         with open(args.netlist) as handle:
             design = json.load(handle)
@@ -61,7 +79,25 @@ def main():
     print(f"ff_tiles: {flip_flops} flip-flops in {len(groups)} clock and LSR groups")
     for owner, count in by_owner.most_common(args.top):
         print(f"ff_tiles:   {owner:24s} {count:6d} tiles")
-    print(f"ff_tiles: at least {tiles} of {DEVICE_TILES} logic tiles ({100.0 * tiles / DEVICE_TILES:.1f}%)")
+    percent = 100.0 * tiles / DEVICE_TILES
+    print(f"ff_tiles: at least {tiles} of {DEVICE_TILES} logic tiles ({percent:.1f}%)")
+    if args.ceiling is None:
+        return 0
+
+    # Hold the bound under its ceiling, or at or below a listed miss until the image fits
+    limit = math.floor(DEVICE_TILES * args.ceiling / 100)
+    if tiles > limit and listed and tiles <= listed[0]:
+        print(f"ff_tiles: MISS (listed) {tiles} tiles is over the ceiling of {limit} ({args.ceiling:g}%); "
+              f"listed at {listed[0]}: {listed[1]}")
+        return 0
+    if tiles > limit:
+        print(f"ff_tiles: FAIL {tiles} tiles is over the ceiling of {limit} ({args.ceiling:g}%)"
+              + (f" and over its listed figure {listed[0]}" if listed else ""))
+        return 1
+    if listed:
+        print(f"ff_tiles: FAIL {tiles} tiles is within the ceiling, so the listed miss at {listed[0]} must be removed")
+        return 1
+    print(f"ff_tiles: PASS {tiles} tiles, ceiling {limit} ({args.ceiling:g}%)")
     return 0
 
 
