@@ -413,11 +413,11 @@ module scope_control (
                         if (trigger_here) begin
                             state            <= TRIGGERED;
                             trigger_pending  <= 1'b0;
-                            trigger_position <= (pre_count < record_depth) ? pre_count : record_depth;
+                            trigger_position <= pre_count;
                             trigger_step     <= pass_step;
                             post_left        <= (SETS_BITS + 1)'(record_post_less);
                             record_done      <= final_set;
-                        end else if (pre_count != '1) begin
+                        end else if (pre_count != record_depth) begin
                             pre_count <= pre_count + 1'b1;
                         end
                     end else if (state == TRIGGERED && !record_done) begin

@@ -43,6 +43,7 @@ module scope_fifo #(
     logic [POINTER-1:0] read_gray_synced;
     logic [POINTER-1:0] read_seen;
     logic               full;
+    logic [POINTER-1:0] write_next;
 
     cdc_sync #(.WIDTH(POINTER)) read_pointer_sync (
         .clk(write_clk), .rst(write_rst), .async_in(read_gray), .sync_out(read_gray_synced)
@@ -55,12 +56,13 @@ module scope_fifo #(
             write_used <= '0;
         end else begin
             read_seen  <= from_gray(read_gray_synced);
-            write_used <= write_binary - read_seen + POINTER'(write && !full);
+            write_used <= write_next - read_seen;
         end
     end
 
     assign write_pointer = write_binary;
     assign full          = write_used[DEPTH_BITS];
+    assign write_next    = write_binary + POINTER'(write && !full);
 
     always_ff @(posedge write_clk) begin
         if (write && !full) memory[write_binary[DEPTH_BITS-1:0]] <= write_data;
@@ -70,9 +72,9 @@ module scope_fifo #(
         if (write_rst) begin
             write_binary <= '0;
             write_gray   <= '0;
-        end else if (write && !full) begin
-            write_binary <= write_binary + 1'b1;
-            write_gray   <= to_gray(write_binary + 1'b1);
+        end else begin
+            write_binary <= write_next;
+            write_gray   <= to_gray(write_next);
         end
     end
 
@@ -119,7 +121,7 @@ module scope_fifo #(
             end
             memory_valid   <= fetch || (memory_valid && !move);
             read_valid     <= move || (read_valid && !read_take);
-            read_available <= (write_seen - read_binary) + POINTER'(memory_valid) + POINTER'(read_valid);
+            read_available <= (write_seen - read_binary) + POINTER'({memory_valid && read_valid, memory_valid ^ read_valid});
         end
     end
 

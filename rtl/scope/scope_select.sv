@@ -136,6 +136,7 @@ module scope_select (
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
         logic [12:0]      line_valid;
+        logic [11:0]      line_idle;
         logic [12:0][2:0] line_slot;
         logic [3:0][31:0] tap;
         logic             write_enable;
@@ -145,6 +146,7 @@ module scope_select (
 
         always_ff @(posedge clk) begin
             line_valid <= {line_valid[11:0], !rst && stream_take[e]};
+            line_idle  <= {line_idle[10:0], rst || !stream_take[e]};
             line_slot  <= {line_slot[11:0], state_parity, export_beat[e]};
         end
 
@@ -158,7 +160,7 @@ module scope_select (
             always_ff @(posedge clk) begin
                 line[0] <= export_word[e][j];
                 for (int k = 1; k < 4 * j; k++) line[k] <= line[k-1];
-                tap[j] <= line_valid[4*j-1] ? line[4*j-1] : 32'd0;
+                tap[j] <= line_idle[4*j-1] ? 32'd0 : line[4*j-1];
             end
         end
 
@@ -234,16 +236,17 @@ module scope_select (
     logic        edge_early;
     logic        edge_late;
 
-    // Select the pin by clearing the other pins' records in their registers, which costs no LUT.
+    // Select the pin by clearing the other pins' records in their registers. The clear is held
+    // active high (pin_other), because synthesis puts an inverter LUT on an active-low reset.
     // The record holds from phase 0, so the OR read at phase 17 is still the sub-step's own.
-    logic [51:0]       pin_hot;
+    logic [51:0]       pin_other;
     logic [51:0][13:0] pin_record;
     logic [13:0]       record;
 
     always_ff @(posedge clk) begin
         for (int g = 0; g < 52; g++) begin
-            pin_hot[g]    <= trigger_pin == 6'(g);
-            pin_record[g] <= pin_hot[g] ? gate_record[g] : 14'd0;
+            pin_other[g]  <= trigger_pin != 6'(g);
+            pin_record[g] <= pin_other[g] ? 14'd0 : gate_record[g];
         end
     end
 
@@ -352,7 +355,7 @@ module scope_select (
     // Write the external channels and the leg duties of the last set with a step into the half of
     // the channel RAM. The channels go in cycles 1 to 16 after the snapshot, the duties, two legs
     // a word, in cycles 19 to 32, after beat 0 has been taken in phase 17 at the latest.
-    logic [31:0]       fill_slot;
+    logic [31:0]       fill_gap;
     logic [5:0]        fill_count;
     logic [15:0][31:0] ext_word;
     logic [13:0][11:0] duty_word;
@@ -364,7 +367,7 @@ module scope_select (
     assign duty_leg = duty_held;
 
     always_ff @(posedge clk) begin
-        fill_slot <= {fill_slot[30:0], snapshot};
+        fill_gap <= {fill_gap[30:0], !snapshot};
         if (rst)
             fill_count <= 6'd33;
         else if (snapshot)
@@ -375,9 +378,9 @@ module scope_select (
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < 16; p++)
-            ext_word[p] <= fill_slot[p] ? ext_held[p] : 32'd0;
+            ext_word[p] <= fill_gap[p] ? 32'd0 : ext_held[p];
         for (int w = 0; w < 14; w++)
-            duty_word[w] <= fill_slot[18 + w] ? {duty_leg[2*w+1], duty_leg[2*w]} : 12'd0;
+            duty_word[w] <= fill_gap[18 + w] ? 12'd0 : {duty_leg[2*w+1], duty_leg[2*w]};
     end
 
     always_comb begin
