@@ -43,7 +43,7 @@ module scope_select (
 );
 
     localparam logic [4:0] SNAPSHOT_PHASE = 5'd17;
-    localparam logic [4:0] PASS_PHASE     = 5'd1;
+    localparam logic [4:0] PASS_PHASE     = 5'd0;
     localparam logic [5:0] NODE_OFFSET    = 6'd24;
 
     typedef enum logic [2:0] {
@@ -439,18 +439,28 @@ module scope_select (
     // Stage P: read the probe's configuration, registered in the table's block RAM
     logic       active_p;
     logic [4:0] number_p;
-    logic [7:0] source_p;
-    logic [4:0] shift_p;
     logic       reading;
 
     assign reading    = set_start || passing;
     assign probe_read = reading;
-    assign source_p   = probe_source;
-    assign shift_p    = probe_shift;
 
     always_ff @(posedge clk) begin
         active_p <= !rst && reading;
         number_p <= probe_number;
+    end
+
+    // Stage Q: take the table word into the fabric before it is decoded, because the block
+    // RAM's clock-to-output time leaves too little of the cycle for the decode
+    logic       active_q;
+    logic [4:0] number_q;
+    logic [7:0] source_q;
+    logic [4:0] shift_q;
+
+    always_ff @(posedge clk) begin
+        active_q <= !rst && active_p;
+        number_q <= number_p;
+        source_q <= probe_source;
+        shift_q  <= probe_shift;
     end
 
     // Stage D: decode the source
@@ -461,19 +471,19 @@ module scope_select (
     logic [4:0] slot_d;
 
     always_ff @(posedge clk) begin
-        active_d      <= !rst && active_p;
-        number_d      <= number_p;
-        shift_d       <= shift_p;
-        index_d       <= source_p[5:0];
-        engine_kind_d <= source_p < 8'd64;
-        held_kind_d   <= source_p >= 8'd64 && source_p < 8'd108;
-        pin_d         <= 6'(source_p - 8'd192);
-        slot_d        <= 5'(source_p - 8'd80);
-        if (source_p < 8'd64)                              kind_d <= KIND_ENGINE;
-        else if (source_p < 8'd80)                         kind_d <= KIND_EXTERNAL;
-        else if (source_p < 8'd108)                        kind_d <= KIND_DUTY;
-        else if (source_p >= 8'd128 && source_p < 8'd192) kind_d <= KIND_NODE;
-        else if (source_p >= 8'd192 && source_p < 8'd244) kind_d <= KIND_GATE;
+        active_d      <= !rst && active_q;
+        number_d      <= number_q;
+        shift_d       <= shift_q;
+        index_d       <= source_q[5:0];
+        engine_kind_d <= source_q < 8'd64;
+        held_kind_d   <= source_q >= 8'd64 && source_q < 8'd108;
+        pin_d         <= 6'(source_q - 8'd192);
+        slot_d        <= 5'(source_q - 8'd80);
+        if (source_q < 8'd64)                              kind_d <= KIND_ENGINE;
+        else if (source_q < 8'd80)                         kind_d <= KIND_EXTERNAL;
+        else if (source_q < 8'd108)                        kind_d <= KIND_DUTY;
+        else if (source_q >= 8'd128 && source_q < 8'd192) kind_d <= KIND_NODE;
+        else if (source_q >= 8'd192 && source_q < 8'd244) kind_d <= KIND_GATE;
         else                                               kind_d <= KIND_ZERO;
     end
 
@@ -528,22 +538,25 @@ module scope_select (
         end
     end
 
-    // Stage B: choose the value
-    logic        active_b;
-    logic [4:0]  number_b;
-    logic [31:0] value_b;
-    logic [4:0]  shift_b;
+    // Stage B: take the block RAM outputs into the fabric before they are combined
+    logic             active_b;
+    logic [4:0]       number_b;
+    logic [4:0]       shift_b;
+    logic [3:0][31:0] engine_b;
+    logic [31:0]      held_b;
+    logic [31:0]      other_b;
 
     always_ff @(posedge clk) begin
         active_b  <= !rst && active_a;
         number_b  <= number_a;
         shift_b   <= shift_a;
         node_late <= !rst && active_a && kind_a == KIND_NODE && !node_ok_a;
-        value_b   <= engine_read[0] | engine_read[1] | engine_read[2] | engine_read[3] | held_value
-                   | ((kind_a == KIND_NODE && node_ok_a) ? node_read : value_a);
+        engine_b  <= engine_read;
+        held_b    <= held_value;
+        other_b   <= (kind_a == KIND_NODE && node_ok_a) ? node_read : value_a;
     end
 
-    // Stage E: a spare register stage, which keeps the pass timing of the words
+    // Stage E: choose the value
     logic        active_e;
     logic [4:0]  number_e;
     logic [4:0]  shift_e;
@@ -553,7 +566,7 @@ module scope_select (
         active_e <= !rst && active_b;
         number_e <= number_b;
         shift_e  <= shift_b;
-        value_e  <= value_b;
+        value_e  <= engine_b[0] | engine_b[1] | engine_b[2] | engine_b[3] | held_b | other_b;
     end
 
     // Stage C: take bits 31-s .. 16-s, saturating when the dropped bits are not a sign extension
