@@ -164,7 +164,7 @@ module capture_writer #(
     logic [25:0]      words_next;
 
     always_ff @(posedge clk) begin
-        kept        <= (pre_sets < record_depth) ? pre_sets : record_depth;
+        kept        <= pre_sets;
         offset_next <= set_total - (TOTAL'(kept) << 4);
         words_next  <= (26'(kept) + 26'(record_post)) << 4;
     end
@@ -238,7 +238,8 @@ module capture_writer #(
                     current      <= tag_record;
                     record_depth <= tag_depth;
                     record_post  <= 22'(tag_post_less) + 22'd1;
-                    pre_sets     <= 21'd1;
+                    // A depth of 0 keeps no set, so the count starts at 0 and stays there
+                    pre_sets     <= 21'(tag_depth != '0);
                     if (tag_trigger) begin
                         state          <= TRIGGERED;
                         offset_total   <= set_total;
@@ -249,7 +250,7 @@ module capture_writer #(
                         state          <= TRIGGERED;
                         offset_total   <= offset_next;
                         record_words   <= words_next;
-                    end else if (pre_sets != '1) begin
+                    end else if (pre_sets != record_depth) begin
                         pre_sets <= pre_sets + 21'd1;
                     end
                 end

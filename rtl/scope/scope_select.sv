@@ -59,6 +59,8 @@ module scope_select (
     logic       pass_parity;
     logic       pass_state_parity;
     logic [15:0] slow_count;
+    logic [15:0] slow_before;
+    logic        slow_wrap;
     logic [15:0] node_wanted;
 
     assign snapshot = (substep_phase == SNAPSHOT_PHASE) && !set_before && (!step_valid || !step_index[0]);
@@ -69,20 +71,30 @@ module scope_select (
             take_stream <= 1'b0;
             pass_due    <= '0;
             slow_count  <= '0;
+            slow_before <= '0;
         end else if (substep_phase == SNAPSHOT_PHASE) begin
             set_before  <= snapshot;
             take_stream <= snapshot && step_valid;
             pass_due    <= {pass_due[1:0], snapshot};
-            if (step_valid)
-                slow_count <= step_restart ? 16'd0 : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
+            if (step_valid && step_restart) begin
+                slow_count  <= '0;
+                slow_before <= '0;
+            end else if (step_valid && slow_offset == 6'd0) begin
+                slow_count  <= slow_count + 16'd1;
+                slow_before <= slow_wrap ? 16'd0 : slow_count;
+            end
         end
     end
 
     // Count the slow step of this step. From offset 24 on a set shows its node values, before
-    // that those of the slow step before.
-    logic [15:0] slow_now;
-    assign slow_now = !step_valid ? slow_count : step_restart ? 16'd0
-                    : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
+    // that those of the slow step before. slow_before follows slow_count less one, stopping at 0,
+    // so that the choice needs no subtraction.
+    logic [15:0] slow_wanted;
+
+    assign slow_wrap   = slow_count == 16'hFFFF;
+    assign slow_wanted = (step_valid && step_restart) ? 16'd0
+                       : (step_valid && slow_offset == 6'd0) ? (slow_wrap ? 16'd0 : slow_count)
+                       : (slow_offset >= NODE_OFFSET) ? slow_count : slow_before;
 
     // Count the RAM halves, so that a pass reads one set while the next one is written. The
     // channel RAM turns to the other half with every set, the engine RAMs only with a set that
@@ -331,8 +343,7 @@ module scope_select (
             gate_rise_held  <= rise_seen || rise_now;
             gate_fall_held  <= fall_seen || fall_now;
             fault_held      <= |(fault_status & fault_mask);
-            node_wanted     <= (slow_offset >= NODE_OFFSET) ? slow_now
-                             : (slow_now == 16'd0) ? 16'd0 : slow_now - 16'd1;
+            node_wanted     <= slow_wanted;
         end
     end
 
