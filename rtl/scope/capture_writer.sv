@@ -169,6 +169,30 @@ module capture_writer #(
         words_next  <= (26'(kept) + 26'(record_post)) << 4;
     end
 
+    // Count the pre-trigger sets kept, up to the depth. The start set clears the count through the
+    // reset input and then sets bit 0, unless the depth is 0 and no set is kept.
+    logic set_tags;
+    logic start_set;
+    logic pre_step;
+
+    assign set_tags  = word_done && !padding && set_word_last;
+    assign start_set = set_tags && tag_start && !record_dead;
+    assign pre_step  = set_tags && !start_set && state == ARMED && record_current && !tag_trigger
+                    && pre_sets != record_depth;
+
+    always_ff @(posedge clk) begin
+        if (rst || start_set)
+            pre_sets[20:1] <= '0;
+        else if (pre_step)
+            pre_sets[20:1] <= pre_sets[20:1] + 20'(pre_sets[0]);
+        if (rst)
+            pre_sets[0] <= 1'b0;
+        else if (start_set)
+            pre_sets[0] <= tag_depth != '0;
+        else if (pre_step)
+            pre_sets[0] <= !pre_sets[0];
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             sent_total     <= '0;
@@ -190,7 +214,6 @@ module capture_writer #(
             dead           <= '0;
             record_depth   <= '0;
             record_post    <= '0;
-            pre_sets       <= '0;
             offset_total   <= '0;
             record_words   <= '0;
         end else begin
@@ -238,8 +261,6 @@ module capture_writer #(
                     current      <= tag_record;
                     record_depth <= tag_depth;
                     record_post  <= 22'(tag_post_less) + 22'd1;
-                    // A depth of 0 keeps no set, so the count starts at 0 and stays there
-                    pre_sets     <= 21'(tag_depth != '0);
                     if (tag_trigger) begin
                         state          <= TRIGGERED;
                         offset_total   <= set_total;
@@ -250,8 +271,6 @@ module capture_writer #(
                         state          <= TRIGGERED;
                         offset_total   <= offset_next;
                         record_words   <= words_next;
-                    end else if (pre_sets != record_depth) begin
-                        pre_sets <= pre_sets + 21'd1;
                     end
                 end
             end

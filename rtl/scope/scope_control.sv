@@ -182,7 +182,6 @@ module scope_control (
     always_ff @(posedge clk) begin
         if (rst) begin
             depth          <= '0;
-            length         <= MAX_SETS;
             trigger_source <= 2'd3;
             trigger_mode   <= 3'd0;
             trigger_probe  <= '0;
@@ -192,8 +191,6 @@ module scope_control (
         end else if (write && control_range) begin
             case (register)
                 DEPTH[4:0]:     depth <= bus_wdata[SETS_BITS-1:0];
-                LENGTH[4:0]:    length <= (bus_wdata[31:SETS_BITS+1] != '0 || (bus_wdata[SETS_BITS] && bus_wdata[SETS_BITS-1:0] != '0))
-                                     ? MAX_SETS : bus_wdata[SETS_BITS:0];
                 SELECT[4:0]: begin
                     trigger_source <= bus_wdata[1:0];
                     trigger_mode   <= bus_wdata[6:4];
@@ -205,6 +202,19 @@ module scope_control (
                 default: ;
             endcase
         end
+    end
+
+    // Load a length above the maximum as the maximum through the register's reset input, which
+    // also gives the reset value
+    logic length_over;
+
+    assign length_over = bus_wdata[31:SETS_BITS+1] != '0 || (bus_wdata[SETS_BITS] && bus_wdata[SETS_BITS-1:0] != '0);
+
+    always_ff @(posedge clk) begin
+        if (rst || (write && control_range && register == LENGTH[4:0] && length_over))
+            length <= MAX_SETS;
+        else if (write && control_range && register == LENGTH[4:0])
+            length <= bus_wdata[SETS_BITS:0];
     end
 
     assign probe_source = table_pass[7:0];

@@ -254,10 +254,21 @@ module scope_select (
     logic [51:0]       pin_other;
     logic [51:0][13:0] pin_record;
     logic [13:0]       record;
+    logic [7:0]        group_other;
+    logic [7:0]        member_other;
+
+    // Decode the pin as group and member of eight, and let the member term set the register, so
+    // that each pin's flag takes no LUT of its own
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            group_other[i]  = trigger_pin[5:3] != 3'(i);
+            member_other[i] = trigger_pin[2:0] != 3'(i);
+        end
+    end
 
     always_ff @(posedge clk) begin
         for (int g = 0; g < 52; g++) begin
-            pin_other[g]  <= trigger_pin != 6'(g);
+            pin_other[g]  <= member_other[g % 8] ? 1'b1 : group_other[g / 8];
             pin_record[g] <= pin_other[g] ? 14'd0 : gate_record[g];
         end
     end
@@ -484,7 +495,7 @@ module scope_select (
     always_ff @(posedge clk) begin
         active_d      <= !rst && active_q;
         number_d      <= number_q;
-        shift_d       <= shift_q;
+        shift_d       <= (shift_q > 5'd16) ? 5'd16 : shift_q;
         index_d       <= source_q[5:0];
         engine_kind_d <= source_q < 8'd64;
         held_kind_d   <= source_q >= 8'd64 && source_q < 8'd108;
@@ -580,18 +591,20 @@ module scope_select (
         value_e  <= engine_b[0] | engine_b[1] | engine_b[2] | engine_b[3] | held_b | other_b;
     end
 
-    // Stage C: take bits 31-s .. 16-s, saturating when the dropped bits are not a sign extension
+    // Stage C: take bits 31-s .. 16-s, saturating when the dropped bits are not a sign extension.
+    // The shift was limited to 16 in stage D.
+    logic [15:0] moved;
+    logic [15:0] unused_moved_low;
     logic [15:0] window;
     logic        fits;
-    logic [4:0]  shift_used;
 
-    assign shift_used = (shift_e > 5'd16) ? 5'd16 : shift_e;
+    assign {moved, unused_moved_low} = value_e << shift_e[3:0];
+    assign window = shift_e[4] ? value_e[15:0] : moved;
 
     always_comb begin
-        window = 16'($signed(value_e) >>> (5'd16 - shift_used));
-        fits   = 1'b1;
+        fits = 1'b1;
         for (int k = 1; k <= 16; k++)
-            if (5'(k) <= shift_used && value_e[31 - k] != value_e[31]) fits = 1'b0;
+            if (5'(k) <= shift_e && value_e[31 - k] != value_e[31]) fits = 1'b0;
     end
 
     logic [15:0] probe_value;
