@@ -191,7 +191,7 @@ Trigger
 The trigger looks at every set, armed or not, so that an edge can be found
 on the first armed set. A set belongs to the record, and counts for the
 trigger, only if the record was armed when the set's first word was formed,
-seven cycles after its pass started. The first such set that meets the
+eight cycles after its pass started. The first such set that meets the
 condition is the trigger set, and its post-trigger part begins with it.
 
 =========  =============  ===============================================================
@@ -372,14 +372,19 @@ Probe table                         1
 Its allocation is 3,500 LUT4, with each CCU2C counted twice and each
 TRELLIS_DPR16X4 as 6. The run record Scope size and timing out of context
 gives the figures, the clocks reached on each seed and where the logic
-goes.
+goes. Note that the count of the whole image also charges the scope with
+the 512 LUT4 that OR the engines' export terms, because those cells are
+named after the scope's input net ``export_word``.
 
-Most of the pass is pipelined for timing: the probe table read (registered
-in its block RAM), the source decode, the RAM reads, the value choice and
-the scaling each take a stage, and the control holds every word one cycle
+The pass is pipelined for timing. The probe table is read at phase 0, and
+its word is taken into fabric registers before the source is decoded,
+because the block RAM's clock-to-output time (4.26 ns) leaves too little
+of a 120 MHz cycle for the decode. The RAM reads follow at phase 3, and
+their outputs are also registered in the fabric before they are ORed into
+the value, which is then scaled. The control holds every word one cycle
 more before its flags are decided. The reads of a set must stay in the
 phases given above, so a stage added before the reads must move the start
-of the pass one cycle earlier.
+of the pass earlier.
 
 Three selections are made by clearing registers instead of with
 multiplexers. Each gate pin's record has a register that is cleared unless
@@ -387,7 +392,10 @@ the pin is the trigger pin, and the 52 registers are ORed. The lanes of the
 engine streams and the words of the channel RAM are cleared in their
 registers outside their write cycle. A register read copies the addressed
 register and clears the other copies. A clear uses the reset input of the
-flip-flop, so it costs no LUT.
+flip-flop and costs no LUT as long as it is active high, so each clear is
+held in a register of that polarity. The flag that clears a gate pin's
+register is built the same way: a group term (pin / 8) drives its data
+input and a member term (pin mod 8) its set input.
 
 Verification
 ------------

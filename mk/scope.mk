@@ -8,9 +8,9 @@ SCOPE_PNR    := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context
 SCOPE_SEEDS  ?= 1 2
 
 CHECK_TARGETS += scope-test
-FULL_TARGETS  += scope-fulldepth ooc-scope
+FULL_TARGETS  += scope-fulldepth ooc-scope scope-image
 
-.PHONY: scope-test scope-fulldepth ooc-scope
+.PHONY: scope-test scope-fulldepth ooc-scope scope-image
 
 scope-test:
 	@echo "scope-test: unit tests, capture scenarios and a refused bad scenario"
@@ -40,3 +40,14 @@ ooc-scope:
 	        --seed $$seed --report report.json --log pnr.log > /dev/null 2>&1; echo $$? > status) & \
 	done; wait
 	$(PYTHON) tb/scope/check_ooc.py --ooc $(SCOPE_BUILD)/ooc solve_clk=120 mem_clk=133 --seeds $(SCOPE_SEEDS)
+
+# The scope's cells in the synthesized image against the unit alone, by submodule
+scope-image: $(FLOW_DIR)/dovetail.json
+	@if $(PYTHON) tb/scope/image_cells.py --image tests/cases/scope/image_over/image.json \
+	    --ooc tests/cases/scope/image_over/alone.json --allocation 3 > /dev/null; then \
+	    echo "scope-image: FAIL a unit over its allocation in the image was accepted"; exit 1; \
+	else echo "scope-image: unit over its allocation in the image refused as expected"; fi
+	mkdir -p $(SCOPE_BUILD)/image
+	cd $(SCOPE_BUILD)/image && yosys -q -l synth.log \
+	    -p "read_slang $(SCOPE_RTL) --top scope; synth_ecp5 -nowidelut -top scope -json scope.json"
+	$(PYTHON) tb/scope/image_cells.py --image $(FLOW_DIR)/dovetail.json --ooc $(SCOPE_BUILD)/image/scope.json
