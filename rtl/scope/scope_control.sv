@@ -385,9 +385,6 @@ module scope_control (
             record_post_less <= '0;
             post_left        <= '0;
             pre_count        <= '0;
-            trigger_position <= '0;
-            trigger_step     <= '0;
-            dropped          <= '0;
             start_pending    <= 1'b0;
             trigger_pending  <= 1'b0;
             arm_refused      <= 1'b0;
@@ -409,10 +406,6 @@ module scope_control (
             if (end_sent) end_valid <= 1'b0;
             if (release_sent) release_valid <= 1'b0;
 
-            // Count sets that found no room
-            if (set_begin && active && !room && dropped != '1)
-                dropped <= dropped + 16'd1;
-
             // Take the set's trigger decision with its last word
             if (last_word) begin
                 probe_before <= condition_now && trigger_source == 2'd0;
@@ -423,8 +416,6 @@ module scope_control (
                         if (trigger_here) begin
                             state            <= TRIGGERED;
                             trigger_pending  <= 1'b0;
-                            trigger_position <= pre_count;
-                            trigger_step     <= pass_step;
                             post_left        <= (SETS_BITS + 1)'(record_post_less);
                             record_done      <= final_set;
                         end else if (pre_count != record_depth) begin
@@ -459,9 +450,6 @@ module scope_control (
                     record_depth    <= depth_used;
                     record_post_less <= post_less;
                     pre_count       <= '0;
-                    trigger_position <= '0;
-                    trigger_step    <= '0;
-                    dropped         <= '0;
                     start_pending   <= 1'b1;
                     trigger_pending <= 1'b0;
                 end else begin
@@ -487,6 +475,29 @@ module scope_control (
                 end_valid       <= 1'b0;
                 release_valid   <= 1'b0;
             end
+        end
+    end
+
+    // Clear the trigger figures and the dropped count at an accepted arm through the reset input,
+    // so that their loads need no LUT
+    logic arm_accepted;
+    logic trigger_taken;
+
+    assign arm_accepted  = arm_command && state == IDLE && !release_valid;
+    assign trigger_taken = last_word && pushing && state == ARMED && trigger_here;
+
+    always_ff @(posedge clk) begin
+        if (rst || arm_accepted) begin
+            trigger_position <= '0;
+            trigger_step     <= '0;
+            dropped          <= '0;
+        end else begin
+            if (trigger_taken) begin
+                trigger_position <= pre_count;
+                trigger_step     <= pass_step;
+            end
+            if (set_begin && active && !room && dropped != '1)
+                dropped <= dropped + 16'd1;
         end
     end
 

@@ -70,20 +70,29 @@ module scope_select (
             set_before  <= 1'b0;
             take_stream <= 1'b0;
             pass_due    <= '0;
-            slow_count  <= '0;
-            slow_before <= '0;
         end else if (substep_phase == SNAPSHOT_PHASE) begin
             set_before  <= snapshot;
             take_stream <= snapshot && step_valid;
             pass_due    <= {pass_due[1:0], snapshot};
-            if (step_valid && step_restart) begin
-                slow_count  <= '0;
-                slow_before <= '0;
-            end else if (step_valid && slow_offset == 6'd0) begin
-                slow_count  <= slow_count + 16'd1;
-                slow_before <= slow_wrap ? 16'd0 : slow_count;
-            end
         end
+    end
+
+    // Clear the counts through the reset input, so that their loads need no LUT
+    logic slow_restart;
+    logic slow_next;
+
+    assign slow_restart = substep_phase == SNAPSHOT_PHASE && step_valid && step_restart;
+    assign slow_next    = substep_phase == SNAPSHOT_PHASE && step_valid && slow_offset == 6'd0;
+
+    always_ff @(posedge clk) begin
+        if (rst || slow_restart)
+            slow_count <= '0;
+        else if (slow_next)
+            slow_count <= slow_count + 16'd1;
+        if (rst || slow_restart || (slow_next && slow_wrap))
+            slow_before <= '0;
+        else if (slow_next)
+            slow_before <= slow_count;
     end
 
     // Count the slow step of this step. From offset 24 on a set shows its node values, before
