@@ -587,17 +587,22 @@ module scope_select (
         other_b   <= (kind_a == KIND_NODE && node_ok_a) ? node_read : value_a;
     end
 
-    // Stage E: choose the value
+    // Stage E: choose the value, and shift it by whole nibbles for stage C
     logic        active_e;
     logic [4:0]  number_e;
     logic [4:0]  shift_e;
+    logic [31:0] value_chosen;
     logic [31:0] value_e;
+    logic [31:0] nibbles_e;
+
+    assign value_chosen = engine_b[0] | engine_b[1] | engine_b[2] | engine_b[3] | held_b | other_b;
 
     always_ff @(posedge clk) begin
-        active_e <= !rst && active_b;
-        number_e <= number_b;
-        shift_e  <= shift_b;
-        value_e  <= engine_b[0] | engine_b[1] | engine_b[2] | engine_b[3] | held_b | other_b;
+        active_e  <= !rst && active_b;
+        number_e  <= number_b;
+        shift_e   <= shift_b;
+        value_e   <= value_chosen;
+        nibbles_e <= value_chosen << {shift_b[3:2], 2'b00};
     end
 
     // Stage C: take bits 31-s .. 16-s, saturating when the dropped bits are not a sign extension.
@@ -607,7 +612,7 @@ module scope_select (
     logic [15:0] window;
     logic        fits;
 
-    assign {moved, unused_moved_low} = value_e << shift_e[3:0];
+    assign {moved, unused_moved_low} = nibbles_e << shift_e[1:0];
     assign window = shift_e[4] ? value_e[15:0] : moved;
 
     always_comb begin
