@@ -396,6 +396,8 @@ module scope_control (
             end_data         <= '0;
             release_valid    <= 1'b0;
             release_data     <= '0;
+            trigger_position <= '0;
+            trigger_step     <= '0;
         end else begin
             if (clear_command) begin
                 arm_refused <= 1'b0;
@@ -416,6 +418,8 @@ module scope_control (
                         if (trigger_here) begin
                             state            <= TRIGGERED;
                             trigger_pending  <= 1'b0;
+                            trigger_position <= pre_count;
+                            trigger_step     <= pass_step;
                             post_left        <= (SETS_BITS + 1)'(record_post_less);
                             record_done      <= final_set;
                         end else if (pre_count != record_depth) begin
@@ -450,6 +454,8 @@ module scope_control (
                     record_depth    <= depth_used;
                     record_post_less <= post_less;
                     pre_count       <= '0;
+                    trigger_position <= '0;
+                    trigger_step    <= '0;
                     start_pending   <= 1'b1;
                     trigger_pending <= 1'b0;
                 end else begin
@@ -478,27 +484,18 @@ module scope_control (
         end
     end
 
-    // Clear the trigger figures and the dropped count at an accepted arm through the reset input,
-    // so that their loads need no LUT
+    // Clear the dropped count at an accepted arm through the reset input, so that its load needs
+    // no LUT. The trigger figures stay in the record's block, because a clock enable from the
+    // trigger decision was the slowest solve_clk path.
     logic arm_accepted;
-    logic trigger_taken;
 
-    assign arm_accepted  = arm_command && state == IDLE && !release_valid;
-    assign trigger_taken = last_word && pushing && state == ARMED && trigger_here;
+    assign arm_accepted = arm_command && state == IDLE && !release_valid;
 
     always_ff @(posedge clk) begin
-        if (rst || arm_accepted) begin
-            trigger_position <= '0;
-            trigger_step     <= '0;
-            dropped          <= '0;
-        end else begin
-            if (trigger_taken) begin
-                trigger_position <= pre_count;
-                trigger_step     <= pass_step;
-            end
-            if (set_begin && active && !room && dropped != '1)
-                dropped <= dropped + 16'd1;
-        end
+        if (rst || arm_accepted)
+            dropped <= '0;
+        else if (set_begin && active && !room && dropped != '1)
+            dropped <= dropped + 16'd1;
     end
 
     // Answer a write one cycle after the request and a read two cycles after it. A write of the
