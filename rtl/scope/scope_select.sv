@@ -590,35 +590,40 @@ module scope_select (
     // Stage E: choose the value, and shift it by whole nibbles for stage C
     logic        active_e;
     logic [4:0]  number_e;
-    logic [4:0]  shift_e;
+    logic        whole_e;
+    logic [1:0]  shift_e;
     logic [31:0] value_chosen;
     logic [31:0] value_e;
     logic [31:0] nibbles_e;
+    logic [14:0] reach_e;
 
     assign value_chosen = engine_b[0] | engine_b[1] | engine_b[2] | engine_b[3] | held_b | other_b;
 
     always_ff @(posedge clk) begin
         active_e  <= !rst && active_b;
         number_e  <= number_b;
-        shift_e   <= shift_b;
+        whole_e   <= shift_b[4];
+        shift_e   <= shift_b[1:0];
         value_e   <= value_chosen;
         nibbles_e <= value_chosen << {shift_b[3:2], 2'b00};
+        reach_e   <= ~(15'h7FFF << shift_b[3:0]);
     end
 
     // Stage C: take bits 31-s .. 16-s, saturating when the dropped bits are not a sign extension.
-    // The shift was limited to 16 in stage D.
+    // The shift was limited to 16 in stage D, whole_e marks a shift of 16, and reach_e[k-1]
+    // marks k <= s for k up to 15.
     logic [15:0] moved;
     logic [15:0] unused_moved_low;
     logic [15:0] window;
     logic        fits;
 
-    assign {moved, unused_moved_low} = nibbles_e << shift_e[1:0];
-    assign window = shift_e[4] ? value_e[15:0] : moved;
+    assign {moved, unused_moved_low} = nibbles_e << shift_e;
+    assign window = whole_e ? value_e[15:0] : moved;
 
     always_comb begin
-        fits = 1'b1;
-        for (int k = 1; k <= 16; k++)
-            if (5'(k) <= shift_e && value_e[31 - k] != value_e[31]) fits = 1'b0;
+        fits = !(whole_e && value_e[15] != value_e[31]);
+        for (int k = 1; k < 16; k++)
+            if ((whole_e || reach_e[k - 1]) && value_e[31 - k] != value_e[31]) fits = 1'b0;
     end
 
     logic [15:0] probe_value;
