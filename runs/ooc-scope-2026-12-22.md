@@ -174,3 +174,171 @@ has 52,226 (62.4%). No hold analysis was made, and the crossings were read
 from the logs. The Verilator model of the block RAMs returns the old word
 on a collision, so the undefined word of a real DP16KD is kept away by the
 design and the simulation checks, not simulated.
+
+## The count in the whole image and the probe table path
+
+This section covers the work from 4fd927d (scope RTL as on 1a43ff2) to
+8ab1345. Figures out of context are from `synth_ecp5 -nowidelut` of the
+unit, as `make ooc-scope` runs it. Figures in the image are from `make
+synth budget` in the worktree, which counts every cell whose name starts
+with the instance `capture`.
+
+### Cause
+
+The image at 4fd927d gave `capture` 2,950 LUT4 and 365 CCU2C (3,680
+LUT4-eq), although the same RTL comes to 3,243 alone. The netlist used here
+for 4fd927d is the integration build of 7b6c5e8, whose `rtl/` is identical,
+because the worktree's own first synthesis was stopped to free its core.
+`make scope-image` on that netlist gives, per submodule:
+
+```
+scope-image: part                   alone   image
+scope-image: (unit)                   123       0
+scope-image: control                  683     681
+scope-image: fifo                     209     187
+scope-image: select                  1414    1919
+scope-image: writer                   756     830
+scope-image: total                   3243    3680
+scope-image: 128 LUT4 under capture. drive a net of engine_[3] from engine_[3] alone
+...
+scope-image: PASS 3168 LUT4-eq without the 512 LUT4 of other instances
+```
+
+The 512 extra cells in `select` are named `capture.select.export_word_LUT4_Z*`.
+Each is the four-input OR of an engine's `export_term` registers, which
+`fast_engine` places in front of its `export_word` port, one per bit of the
+4 x 4 x 32 export words. After flattening, each such net carries the names
+`engine_[e].core.export_word`, `export_word`, `capture.export_word` and
+`capture.select.export_word`, and the cell is named after the last of them.
+Among names of equal rank yosys keeps the one that sorts first, and
+`capture` sorts before `engine_`. The cells are therefore counted in the
+scope and missing from the engines (128 each). The other direction also
+occurs: cells named after the scope's own ports out of context (`wr_data`,
+`check_offset`, `check_words`, `bus_we`, 123 LUT4-eq) are merged with or
+named after logic of other instances in the image. Without the engines'
+cells the scope was 3,168 in the image at 4fd927d, below its allocation.
+
+The count can be corrected only in `scripts/unit_budget.py`, which this
+unit does not own. A LUT4 whose inputs all come from one other instance and
+whose output net is also a net of that instance should be charged to that
+instance. `tb/scope/image_cells.py` applies that rule for the scope.
+
+### Fix
+
+The scope itself was cut, so that it meets the allocation under the present
+count as well. Every change keeps the function word for word, and the tests
+below compare it.
+
+| Commit | Change | LUT4 | CCU2C | LUT4-eq | In the image |
+|---|---|---|---|---|---|
+| 4fd927d | start | 2,481 | 381 | 3,243 | 3,680 |
+| 4f141fe | active-high clears, pre-trigger count stops at the depth, FIFO counts from the next pointer | 2,352 | 377 | 3,106 | |
+| 634639b | probe table word and block RAM outputs registered in the fabric | 2,351 | 377 | 3,105 | 3,502 |
+| f37adc3 | writer's kept count stops at the depth, wanted node image without adder | 2,363 | 359 | 3,081 | |
+| 059b1b5 | trigger pin flags through the set input, length clamp and writer count through the reset input | 2,269 | 355 | 2,979 | 3,449 |
+| da82e19 | trigger figures, dropped count and slow-step counts clear through the reset input | 2,188 | 355 | 2,898 | 3,342 |
+| 56d4a5e | stage E shifts by whole nibbles | 2,185 | 355 | 2,895 | |
+| 91507ec | trigger figures back in the record's block (timing) | 2,231 | 355 | 2,941 | 3,454 |
+| 8ab1345 | dropped bits of the shift from a table in stage E | 2,256 | 341 | 2,938 | 3,465 |
+
+No DPR16X4 is used, DP16KD stays at 11 of 12, and TRELLIS_FF rose from
+8,630 to 8,905.
+
+Synthesis put an inverter LUT in front of every flip-flop reset that was
+active low (`pin_hot`, the fill slots of the channel RAM and the lane
+valids), 94 LUT4 in all, so those selects are now held inverted. The flag
+that clears a gate pin's register was a six-bit comparison per pin (65
+LUT4). It is now the group term (pin / 8) on the data input and the member
+term (pin mod 8) on the set input, so only 16 shared LUT4 decode it. Where a
+register was cleared by a condition besides its reset, a LUT sat in front of
+every bit, and those clears now share the reset input. Two clamps,
+min(count, depth) at the trigger in the control and in the writer, were
+replaced by counts that stop at the depth.
+
+The probe table's block RAM output, with 4.26 ns clock-to-output, fed the
+source decode directly. Its word now goes into fabric registers first
+(stage Q) and the pass starts at phase 0 instead of 1, so the RAM reads and
+the FIFO words keep their cycles. The worst path then ran from an engine
+RAM output into the value OR, so all RAM outputs are registered in the
+fabric in stage B, and the former spare stage E does the OR and the nibble
+shift. A clock enable from the trigger decision on `trigger_step` and
+`trigger_position` (da82e19) gave seed 1 only 128.16 MHz on 56d4a5e, so
+91507ec puts those loads back where they were.
+
+### Timing
+
+| Commit | Seed | solve_clk | mem_clk | Worst solve_clk path |
+|---|---|---|---|---|
+| 1a43ff2 | 1, 2, 3 | 135.65, 132.89, 131.68 MHz | 173.16, 182.78, 184.20 MHz | probe table RAM to source decode |
+| 4f141fe and stage Q | 1 | 141.54 MHz | 184.06 MHz | engine RAM output to value OR |
+| 4f141fe and stage Q | 2 | 142.63 MHz | 164.37 MHz | engine RAM output to value OR |
+| 634639b | 1 | 146.24 MHz | 160.31 MHz | stage C |
+| 634639b | 2 | 145.60 MHz | 156.94 MHz | trigger decision |
+| 059b1b5 | 1 | 149.03 MHz | 158.55 MHz | trigger decision |
+| 059b1b5 | 2 | 153.78 MHz | 153.85 MHz | trigger decision |
+| 91507ec | 1 | 144.70 MHz | 171.17 MHz | trigger decision |
+| 91507ec | 2 | 139.24 MHz | 175.96 MHz | stage C |
+| 8ab1345 | 1 | 140.11 MHz | 164.34 MHz | trigger decision |
+| 8ab1345 | 2 | 141.16 MHz | 176.12 MHz | trigger decision |
+
+The second row pair was a working tree between 4f141fe and 634639b with
+stage Q only. On 8ab1345 each seed ran alone, because the image was being
+synthesized on the other core:
+
+```
+ooc-scope: PASS 2938 LUT4 counting each CCU2C twice and each TRELLIS_DPR16X4 as 6, allocation 3500
+ooc-scope: PASS seed 1: solve_clk 140.11 MHz against 120
+ooc-scope: PASS seed 1: mem_clk 164.34 MHz against 133
+ooc-scope: PASS seed 2: solve_clk 141.16 MHz against 120
+ooc-scope: PASS seed 2: mem_clk 176.12 MHz against 133
+```
+
+solve_clk keeps 17% to 18% over 120 MHz on 8ab1345, and no path from a
+block RAM output is left among the worst. The worst path (7.08 to 7.14 ns)
+now runs from the trigger configuration through the trigger decision into
+the loads of `trigger_step`, eight LUT levels with about 5 ns of routing.
+059b1b5, with the same decision logic, placed it at 6.50 to 6.71 ns, so
+the spread is mostly placement.
+
+### In the image
+
+`make budget scope-image` on 8ab1345:
+
+```
+synth: LUT4          37919, CCU2C 7529, TRELLIS_DPR16X4 635
+pack: TRELLIS_COMB     59474/  83640  71%
+budget: scope capture and trigger               2773    346       0    3465    3500  within
+budget: PASS packed TRELLIS_COMB 59474 of 83640 (71.11%), ceiling 62730 (75%), 3256 to spare
+scope-image: select                  1225    1742
+scope-image: writer                   721     845
+scope-image: total                   2938    3465
+scope-image: PASS 3465 LUT4-eq under capture. in the image, allocation 3500
+scope-image: PASS 2950 LUT4-eq without the 515 LUT4 of other instances
+```
+
+The scope is within its allocation under the present count by only 35
+LUT4-eq, and 512 of the LUT4 counted are still the engines' export OR.
+Charged by the rule above, the scope is 2,950 in the image. The image as a
+whole, with this worktree's other units as on 4fd927d, packs to 59,474
+TRELLIS_COMB.
+
+### Tests
+
+On 8ab1345 `make scope-test` gives 23 passed, 0 failed, and catches the
+nine planted faults (9 passed, 0 failed). The fault `lane_delay` now
+replaces the text of the inverted lane clear. `make lint` passed. `make tb-test` passed (405 passed, 0 failed, 5 min 26 s
+with the build), and its listed known failure that passes still fails the run
+as intended.
+`make scope-image` refuses the committed case
+`tests/cases/scope/image_over` (5 LUT4-eq under `capture`, 2 of them an
+engine's, allocation 3), and on the netlist of 4fd927d it fails with 3,680
+against 3,500, as shown above.
+
+### Not checked
+
+`make scope-fulldepth` was not run after these changes. The trigger cone is
+the worst solve_clk path and was not restructured, because the ways found
+would change which set a register write reaches in a window of one cycle.
+The in-image figure moved by up to 112 LUT4-eq between commits whose
+figures out of context differ by 46, so it should be read with that spread.
+No hold analysis was made.
