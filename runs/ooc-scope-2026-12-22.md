@@ -334,9 +334,18 @@ as intended.
 engine's, allocation 3), and on the netlist of 4fd927d it fails with 3,680
 against 3,500, as shown above.
 
+`make scope-fulldepth` on 8ab1345 gave the same record as on 1a43ff2, in
+7 min 0 s with the build:
+
+```
+record 1: status 043, trigger set 1052672, 2097152 sets (421.1 ms pre, 417.8 ms post, 838.9 ms in all)
+start word 19911664, 33554432 words written, trigger step 4594318, wrap yes, 0 sets dropped
+fulldepth: PASS (0 errors, 52213 commands, 53466096 words on port 0)
+```
+
 ### Not checked
 
-`make scope-fulldepth` was not run after these changes. The trigger cone is
+The trigger cone is
 the worst solve_clk path and was not restructured, because the ways found
 would change which set a register write reaches in a window of one cycle.
 The in-image figure moved by up to 112 LUT4-eq between commits whose
