@@ -326,13 +326,14 @@ TRELLIS_COMB.
 
 On 8ab1345 `make scope-test` gives 23 passed, 0 failed, and catches the
 nine planted faults (9 passed, 0 failed). The fault `lane_delay` now
-replaces the text of the inverted lane clear. `make lint` passed. `make tb-test` passed (405 passed, 0 failed, 5 min 26 s
-with the build), and its listed known failure that passes still fails the run
-as intended.
+replaces the text of the inverted lane clear. `make lint` passed. `make
+tb-test` passed (405 passed, 0 failed, 5 min 26 s with the build), and its
+listed known failure that passes still fails the run as intended.
+
 `make scope-image` refuses the committed case
 `tests/cases/scope/image_over` (5 LUT4-eq under `capture`, 2 of them an
-engine's, allocation 3), and on the netlist of 4fd927d it fails with 3,680
-against 3,500, as shown above.
+engine's, allocation 3). `tb/scope/image_cells.py` run on the netlist of
+4fd927d fails with 3,680 against 3,500, as shown above.
 
 `make scope-fulldepth` on 8ab1345 gave the same record as on 1a43ff2, in
 7 min 0 s with the build:
@@ -345,9 +346,9 @@ fulldepth: PASS (0 errors, 52213 commands, 53466096 words on port 0)
 
 ### Not checked
 
-The trigger cone is
-the worst solve_clk path and was not restructured, because the ways found
-would change which set a register write reaches in a window of one cycle.
+The trigger cone is the worst solve_clk path and was not restructured,
+because the ways found would change which set a register write reaches in
+a window of one cycle.
 The in-image figure moved by up to 112 LUT4-eq between commits whose
 figures out of context differ by 46, so it should be read with that spread.
 No hold analysis was made.
