@@ -184,7 +184,6 @@ module scope_control (
     always_ff @(posedge clk) begin
         if (rst) begin
             depth          <= '0;
-            length         <= MAX_SETS;
             trigger_source <= 2'd3;
             trigger_mode   <= 3'd0;
             trigger_probe  <= '0;
@@ -194,8 +193,6 @@ module scope_control (
         end else if (write && control_range) begin
             case (register)
                 DEPTH[4:0]:     depth <= bus_wdata[SETS_BITS-1:0];
-                LENGTH[4:0]:    length <= (bus_wdata[31:SETS_BITS+1] != '0 || (bus_wdata[SETS_BITS] && bus_wdata[SETS_BITS-1:0] != '0))
-                                     ? MAX_SETS : bus_wdata[SETS_BITS:0];
                 SELECT[4:0]: begin
                     trigger_source <= bus_wdata[1:0];
                     trigger_mode   <= bus_wdata[6:4];
@@ -207,6 +204,19 @@ module scope_control (
                 default: ;
             endcase
         end
+    end
+
+    // Load a length above the maximum as the maximum through the register's reset input, which
+    // also gives the reset value
+    logic length_over;
+
+    assign length_over = bus_wdata[31:SETS_BITS+1] != '0 || (bus_wdata[SETS_BITS] && bus_wdata[SETS_BITS-1:0] != '0);
+
+    always_ff @(posedge clk) begin
+        if (rst || (write && control_range && register == LENGTH[4:0] && length_over))
+            length <= MAX_SETS;
+        else if (write && control_range && register == LENGTH[4:0])
+            length <= bus_wdata[SETS_BITS:0];
     end
 
     assign probe_source = table_pass[7:0];
@@ -377,9 +387,6 @@ module scope_control (
             record_post_less <= '0;
             post_left        <= '0;
             pre_count        <= '0;
-            trigger_position <= '0;
-            trigger_step     <= '0;
-            dropped          <= '0;
             start_pending    <= 1'b0;
             trigger_pending  <= 1'b0;
             arm_refused      <= 1'b0;
@@ -391,6 +398,8 @@ module scope_control (
             end_data         <= '0;
             release_valid    <= 1'b0;
             release_data     <= '0;
+            trigger_position <= '0;
+            trigger_step     <= '0;
         end else begin
             if (clear_command) begin
                 arm_refused <= 1'b0;
@@ -400,10 +409,6 @@ module scope_control (
             if (node_late) node_stale <= 1'b1;
             if (end_sent) end_valid <= 1'b0;
             if (release_sent) release_valid <= 1'b0;
-
-            // Count sets that found no room
-            if (set_begin && active && !room && dropped != '1)
-                dropped <= dropped + 16'd1;
 
             // Take the set's trigger decision with its last word
             if (last_word) begin
@@ -415,11 +420,11 @@ module scope_control (
                         if (trigger_here) begin
                             state            <= TRIGGERED;
                             trigger_pending  <= 1'b0;
-                            trigger_position <= (pre_count < record_depth) ? pre_count : record_depth;
+                            trigger_position <= pre_count;
                             trigger_step     <= pass_step;
                             post_left        <= (SETS_BITS + 1)'(record_post_less);
                             record_done      <= final_set;
-                        end else if (pre_count != '1) begin
+                        end else if (pre_count != record_depth) begin
                             pre_count <= pre_count + 1'b1;
                         end
                     end else if (state == TRIGGERED && !record_done) begin
@@ -453,7 +458,6 @@ module scope_control (
                     pre_count       <= '0;
                     trigger_position <= '0;
                     trigger_step    <= '0;
-                    dropped         <= '0;
                     start_pending   <= 1'b1;
                     trigger_pending <= 1'b0;
                 end else begin
@@ -480,6 +484,20 @@ module scope_control (
                 release_valid   <= 1'b0;
             end
         end
+    end
+
+    // Clear the dropped count at an accepted arm through the reset input, so that its load needs
+    // no LUT. The trigger figures stay in the record's block, because a clock enable from the
+    // trigger decision was the slowest solve_clk path.
+    logic arm_accepted;
+
+    assign arm_accepted = arm_command && state == IDLE && !release_valid;
+
+    always_ff @(posedge clk) begin
+        if (rst || arm_accepted)
+            dropped <= '0;
+        else if (set_begin && active && !room && dropped != '1)
+            dropped <= dropped + 16'd1;
     end
 
     // Answer a write one cycle after the request and a read two cycles after it. A write of the

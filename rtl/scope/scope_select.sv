@@ -43,7 +43,7 @@ module scope_select (
 );
 
     localparam logic [4:0] SNAPSHOT_PHASE = 5'd17;
-    localparam logic [4:0] PASS_PHASE     = 5'd1;
+    localparam logic [4:0] PASS_PHASE     = 5'd0;
     localparam logic [5:0] NODE_OFFSET    = 6'd24;
 
     typedef enum logic [2:0] {
@@ -59,6 +59,8 @@ module scope_select (
     logic       pass_parity;
     logic       pass_state_parity;
     logic [15:0] slow_count;
+    logic [15:0] slow_before;
+    logic        slow_wrap;
     logic [15:0] node_wanted;
 
     assign snapshot = (substep_phase == SNAPSHOT_PHASE) && !set_before && (!step_valid || !step_index[0]);
@@ -68,21 +70,40 @@ module scope_select (
             set_before  <= 1'b0;
             take_stream <= 1'b0;
             pass_due    <= '0;
-            slow_count  <= '0;
         end else if (substep_phase == SNAPSHOT_PHASE) begin
             set_before  <= snapshot;
             take_stream <= snapshot && step_valid;
             pass_due    <= {pass_due[1:0], snapshot};
-            if (step_valid)
-                slow_count <= step_restart ? 16'd0 : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
         end
     end
 
+    // Clear the counts through the reset input, so that their loads need no LUT
+    logic slow_restart;
+    logic slow_next;
+
+    assign slow_restart = substep_phase == SNAPSHOT_PHASE && step_valid && step_restart;
+    assign slow_next    = substep_phase == SNAPSHOT_PHASE && step_valid && slow_offset == 6'd0;
+
+    always_ff @(posedge clk) begin
+        if (rst || slow_restart)
+            slow_count <= '0;
+        else if (slow_next)
+            slow_count <= slow_count + 16'd1;
+        if (rst || slow_restart || (slow_next && slow_wrap))
+            slow_before <= '0;
+        else if (slow_next)
+            slow_before <= slow_count;
+    end
+
     // Count the slow step of this step. From offset 24 on a set shows its node values, before
-    // that those of the slow step before.
-    logic [15:0] slow_now;
-    assign slow_now = !step_valid ? slow_count : step_restart ? 16'd0
-                    : (slow_offset == 6'd0) ? slow_count + 16'd1 : slow_count;
+    // that those of the slow step before. slow_before follows slow_count less one, stopping at 0,
+    // so that the choice needs no subtraction.
+    logic [15:0] slow_wanted;
+
+    assign slow_wrap   = slow_count == 16'hFFFF;
+    assign slow_wanted = (step_valid && step_restart) ? 16'd0
+                       : (step_valid && slow_offset == 6'd0) ? (slow_wrap ? 16'd0 : slow_count)
+                       : (slow_offset >= NODE_OFFSET) ? slow_count : slow_before;
 
     // Count the RAM halves, so that a pass reads one set while the next one is written. The
     // channel RAM turns to the other half with every set, the engine RAMs only with a set that
@@ -136,6 +157,7 @@ module scope_select (
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
         logic [12:0]      line_valid;
+        logic [11:0]      line_idle;
         logic [12:0][2:0] line_slot;
         logic [3:0][31:0] tap;
         logic             write_enable;
@@ -145,6 +167,7 @@ module scope_select (
 
         always_ff @(posedge clk) begin
             line_valid <= {line_valid[11:0], !rst && stream_take[e]};
+            line_idle  <= {line_idle[10:0], rst || !stream_take[e]};
             line_slot  <= {line_slot[11:0], state_parity, export_beat[e]};
         end
 
@@ -158,7 +181,7 @@ module scope_select (
             always_ff @(posedge clk) begin
                 line[0] <= export_word[e][j];
                 for (int k = 1; k < 4 * j; k++) line[k] <= line[k-1];
-                tap[j] <= line_valid[4*j-1] ? line[4*j-1] : 32'd0;
+                tap[j] <= line_idle[4*j-1] ? 32'd0 : line[4*j-1];
             end
         end
 
@@ -236,16 +259,28 @@ module scope_select (
     logic        edge_early;
     logic        edge_late;
 
-    // Select the pin by clearing the other pins' records in their registers, which costs no LUT.
+    // Select the pin by clearing the other pins' records in their registers. The clear is held
+    // active high (pin_other), because synthesis puts an inverter LUT on an active-low reset.
     // The record holds from phase 0, so the OR read at phase 17 is still the sub-step's own.
-    logic [51:0]       pin_hot;
+    logic [51:0]       pin_other;
     logic [51:0][13:0] pin_record;
     logic [13:0]       record;
+    logic [7:0]        group_other;
+    logic [7:0]        member_other;
+
+    // Decode the pin as group and member of eight, and let the member term set the register, so
+    // that each pin's flag takes no LUT of its own
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            group_other[i]  = trigger_pin[5:3] != 3'(i);
+            member_other[i] = trigger_pin[2:0] != 3'(i);
+        end
+    end
 
     always_ff @(posedge clk) begin
         for (int g = 0; g < 52; g++) begin
-            pin_hot[g]    <= trigger_pin == 6'(g);
-            pin_record[g] <= pin_hot[g] ? gate_record[g] : 14'd0;
+            pin_other[g]  <= member_other[g % 8] ? 1'b1 : group_other[g / 8];
+            pin_record[g] <= pin_other[g] ? 14'd0 : gate_record[g];
         end
     end
 
@@ -330,8 +365,7 @@ module scope_select (
             gate_rise_held  <= rise_seen || rise_now;
             gate_fall_held  <= fall_seen || fall_now;
             fault_held      <= |(fault_status & fault_mask);
-            node_wanted     <= (slow_offset >= NODE_OFFSET) ? slow_now
-                             : (slow_now == 16'd0) ? 16'd0 : slow_now - 16'd1;
+            node_wanted     <= slow_wanted;
         end
     end
 
@@ -354,7 +388,7 @@ module scope_select (
     // Write the external channels and the leg duties of the last set with a step into the half of
     // the channel RAM. The channels go in cycles 1 to 16 after the snapshot, the duties, two legs
     // a word, in cycles 19 to 32, after beat 0 has been taken in phase 17 at the latest.
-    logic [31:0]       fill_slot;
+    logic [31:0]       fill_gap;
     logic [5:0]        fill_count;
     logic [15:0][31:0] ext_word;
     logic [13:0][11:0] duty_word;
@@ -366,7 +400,7 @@ module scope_select (
     assign duty_leg = duty_held;
 
     always_ff @(posedge clk) begin
-        fill_slot <= {fill_slot[30:0], snapshot};
+        fill_gap <= {fill_gap[30:0], !snapshot};
         if (rst)
             fill_count <= 6'd33;
         else if (snapshot)
@@ -377,9 +411,9 @@ module scope_select (
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < 16; p++)
-            ext_word[p] <= fill_slot[p] ? ext_held[p] : 32'd0;
+            ext_word[p] <= fill_gap[p] ? 32'd0 : ext_held[p];
         for (int w = 0; w < 14; w++)
-            duty_word[w] <= fill_slot[18 + w] ? {duty_leg[2*w+1], duty_leg[2*w]} : 12'd0;
+            duty_word[w] <= fill_gap[18 + w] ? 12'd0 : {duty_leg[2*w+1], duty_leg[2*w]};
     end
 
     always_comb begin
@@ -440,18 +474,28 @@ module scope_select (
     // Stage P: read the probe's configuration, registered in the table's block RAM
     logic       active_p;
     logic [4:0] number_p;
-    logic [7:0] source_p;
-    logic [4:0] shift_p;
     logic       reading;
 
     assign reading    = set_start || passing;
     assign probe_read = reading;
-    assign source_p   = probe_source;
-    assign shift_p    = probe_shift;
 
     always_ff @(posedge clk) begin
         active_p <= !rst && reading;
         number_p <= probe_number;
+    end
+
+    // Stage Q: take the table word into the fabric before it is decoded, because the block
+    // RAM's clock-to-output time leaves too little of the cycle for the decode
+    logic       active_q;
+    logic [4:0] number_q;
+    logic [7:0] source_q;
+    logic [4:0] shift_q;
+
+    always_ff @(posedge clk) begin
+        active_q <= !rst && active_p;
+        number_q <= number_p;
+        source_q <= probe_source;
+        shift_q  <= probe_shift;
     end
 
     // Stage D: decode the source
@@ -462,19 +506,19 @@ module scope_select (
     logic [4:0] slot_d;
 
     always_ff @(posedge clk) begin
-        active_d      <= !rst && active_p;
-        number_d      <= number_p;
-        shift_d       <= shift_p;
-        index_d       <= source_p[5:0];
-        engine_kind_d <= source_p < 8'd64;
-        held_kind_d   <= source_p >= 8'd64 && source_p < 8'd108;
-        pin_d         <= 6'(source_p - 8'd192);
-        slot_d        <= 5'(source_p - 8'd80);
-        if (source_p < 8'd64)                              kind_d <= KIND_ENGINE;
-        else if (source_p < 8'd80)                         kind_d <= KIND_EXTERNAL;
-        else if (source_p < 8'd108)                        kind_d <= KIND_DUTY;
-        else if (source_p >= 8'd128 && source_p < 8'd192) kind_d <= KIND_NODE;
-        else if (source_p >= 8'd192 && source_p < 8'd244) kind_d <= KIND_GATE;
+        active_d      <= !rst && active_q;
+        number_d      <= number_q;
+        shift_d       <= (shift_q > 5'd16) ? 5'd16 : shift_q;
+        index_d       <= source_q[5:0];
+        engine_kind_d <= source_q < 8'd64;
+        held_kind_d   <= source_q >= 8'd64 && source_q < 8'd108;
+        pin_d         <= 6'(source_q - 8'd192);
+        slot_d        <= 5'(source_q - 8'd80);
+        if (source_q < 8'd64)                              kind_d <= KIND_ENGINE;
+        else if (source_q < 8'd80)                         kind_d <= KIND_EXTERNAL;
+        else if (source_q < 8'd108)                        kind_d <= KIND_DUTY;
+        else if (source_q >= 8'd128 && source_q < 8'd192) kind_d <= KIND_NODE;
+        else if (source_q >= 8'd192 && source_q < 8'd244) kind_d <= KIND_GATE;
         else                                               kind_d <= KIND_ZERO;
     end
 
@@ -529,46 +573,61 @@ module scope_select (
         end
     end
 
-    // Stage B: choose the value
-    logic        active_b;
-    logic [4:0]  number_b;
-    logic [31:0] value_b;
-    logic [4:0]  shift_b;
+    // Stage B: take the block RAM outputs into the fabric before they are combined
+    logic             active_b;
+    logic [4:0]       number_b;
+    logic [4:0]       shift_b;
+    logic [3:0][31:0] engine_b;
+    logic [31:0]      held_b;
+    logic [31:0]      other_b;
 
     always_ff @(posedge clk) begin
         active_b  <= !rst && active_a;
         number_b  <= number_a;
         shift_b   <= shift_a;
         node_late <= !rst && active_a && kind_a == KIND_NODE && !node_ok_a;
-        value_b   <= engine_read[0] | engine_read[1] | engine_read[2] | engine_read[3] | held_value
-                   | ((kind_a == KIND_NODE && node_ok_a) ? node_read : value_a);
+        engine_b  <= engine_read;
+        held_b    <= held_value;
+        other_b   <= (kind_a == KIND_NODE && node_ok_a) ? node_read : value_a;
     end
 
-    // Stage E: a spare register stage, which keeps the pass timing of the words
+    // Stage E: choose the value, and shift it by whole nibbles for stage C
     logic        active_e;
     logic [4:0]  number_e;
-    logic [4:0]  shift_e;
+    logic        whole_e;
+    logic [1:0]  shift_e;
+    logic [31:0] value_chosen;
     logic [31:0] value_e;
+    logic [31:0] nibbles_e;
+    logic [14:0] reach_e;
+
+    assign value_chosen = engine_b[0] | engine_b[1] | engine_b[2] | engine_b[3] | held_b | other_b;
 
     always_ff @(posedge clk) begin
-        active_e <= !rst && active_b;
-        number_e <= number_b;
-        shift_e  <= shift_b;
-        value_e  <= value_b;
+        active_e  <= !rst && active_b;
+        number_e  <= number_b;
+        whole_e   <= shift_b[4];
+        shift_e   <= shift_b[1:0];
+        value_e   <= value_chosen;
+        nibbles_e <= value_chosen << {shift_b[3:2], 2'b00};
+        reach_e   <= ~(15'h7FFF << shift_b[3:0]);
     end
 
-    // Stage C: take bits 31-s .. 16-s, saturating when the dropped bits are not a sign extension
+    // Stage C: take bits 31-s .. 16-s, saturating when the dropped bits are not a sign extension.
+    // The shift was limited to 16 in stage D, whole_e marks a shift of 16, and reach_e[k-1]
+    // marks k <= s for k up to 15.
+    logic [15:0] moved;
+    logic [15:0] unused_moved_low;
     logic [15:0] window;
     logic        fits;
-    logic [4:0]  shift_used;
 
-    assign shift_used = (shift_e > 5'd16) ? 5'd16 : shift_e;
+    assign {moved, unused_moved_low} = nibbles_e << shift_e;
+    assign window = whole_e ? value_e[15:0] : moved;
 
     always_comb begin
-        window = 16'($signed(value_e) >>> (5'd16 - shift_used));
-        fits   = 1'b1;
-        for (int k = 1; k <= 16; k++)
-            if (5'(k) <= shift_used && value_e[31 - k] != value_e[31]) fits = 1'b0;
+        fits = !(whole_e && value_e[15] != value_e[31]);
+        for (int k = 1; k < 16; k++)
+            if ((whole_e || reach_e[k - 1]) && value_e[31 - k] != value_e[31]) fits = 1'b0;
     end
 
     logic [15:0] probe_value;
