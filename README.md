@@ -50,24 +50,27 @@ Every result is rebuilt from committed files into `build/`. A stage is redone wh
 
 ## Status
 
-Figures come from the run records in `runs/`, each of which names the commit it ran on. The complete image (every unit wired) is commit 1b15651 and later; the place-and-route figures are from 1b15651.
+Figures come from the run records in `runs/`, each of which names the commit it ran on. The image inside the logic ceiling is commit 7b6c5e8 and later. It did not place (record Place and route inside the ceiling), so the latest placement figures are those of 1b15651 at 87.8%, and the latest routed ones those of b11cf9c.
 
 | Requirement | Figure | Record | Status |
 |---|---|---|---|
-| Phase currents within 1% of peak | 8 of 9 cases pass, worst 0.599%. grid_rest misses at 1.061% on one leg | Accuracy of the bit-exact model against the reference (66a167c) | open |
+| Phase currents within 1% of peak | 9 of 9 cases pass, worst 0.599% (coupled_damped); grid_rest 0.095% with each leg's initial terminal voltage loaded at a restart | Accuracy of the bit-exact model against the reference (0659d9e) | met |
 | Interface voltages within 2% | worst 0.085% | same | met |
-| RTL equals the model word for word, with a swap mid-run | inverter, buck-boost, coupled (slow network in the RTL) and full-size plants with their swaps, swap requests reaching offsets 19 and 20 (commit one and two boundaries later, design and model alike), restart with a swap pending; every link word compared; all 32 channels and 32 probes on one engine's states, then on slow-network nodes | Top-level testbench on the pins; `tb-test` | met |
+| RTL equals the model word for word, with a swap mid-run | every top-level scenario driven through the RGMII pins: inverter, buck-boost, coupled (slow network in the RTL) and full-size plants with their swaps, swap requests reaching offsets 19 and 20 (commit one and two boundaries later, design and model alike), restart with a swap pending; every link word compared; all 32 channels and 32 probes on one engine's states, then on slow-network nodes | Top-level testbench on the pins; `tb-test` | met |
 | Every probe sample of a record read back over Ethernet equals the model | 256-set record in CI, 4,096-set record in `tb-full`, 946.4 Mb/s of record data | Top-level testbench on the pins | met |
-| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,119.3 to 1,449.7 ns over 961 edge positions on the complete image (f9e3463); derived worst case 1,457.2 ns | Top-level testbench on the pins | met |
+| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,122.6 to 1,448.1 ns over 961 edge positions on the image inside the ceiling (7b6c5e8) | Long testbench runs on the image inside the ceiling | met |
 | Safe values and trip within 10 µs | solve_clk stopped: first safe frame 1,034.6 ns, trip 424.1 ns. PLL B unlocked: frames stop at once, trip 62.9 ns. Host watchdog: first safe frame 512.4 ns and trip 69.7 ns after detection, restart only on a host command | Top-level testbench, first runs; Top-level testbench on the pins | met |
 | Capture plus 900 Mb/s of readout within 70% of the SDRAM bus | 69.37% under both arbiter modes, no capture word lost (synthetic masters) | SDRAM at full rate: capture and readout together | met |
 | 800 ms of pre- and post-trigger record | 838.9 ms (2,097,152 sets, 421.1 ms before and 417.8 ms after the trigger) written by the capture writer through the SDRAM controller onto the SDRAM model, with the wrap, no set dropped and no timing fault | Scope full-depth capture through the SDRAM controller | met |
 | Engine step in 18 cycles at full capacity | every step 18 cycles apart in the engine and top-level testbenches | Engine size, state export and registered restart clears | met |
-| Engine at most 9,000 LUT4 (CCU2C counted twice) | 10,023 out of context; 9,369 to 9,515 in the whole image with the CCU2C row adders kept (1b15651) | same; Place and route of the complete image | open |
-| Units alone a third above their clocks, two seeds | engine 125.90 / 123.09 MHz (120), slow unit 121.39 / 124.84 (120), gate capture 220.46 / 225.73 (200), scaler 149.50 / 149.41 (120), MAC 167.00 and up (166), SDRAM 152.04 / 148.28 (133), scope 141.4 / 145.1 (120) and 162.1 / 168.3 (133), host port 131.44 and up (120) and 141.34 and up (133) | each unit's out-of-context record | met |
-| Whole image at or below 75% of TRELLIS_COMB | 73,408 packed cells, 87.77% (1b15651); 73,370 (05f25ee) | Place and route of the complete image; Continuous integration on a clean clone | open, listed miss |
-| Every clock of the whole image, hold included | not routed on any of four seeds at 87.8%; placement estimates gate_clk 117.8 to 129.8 MHz, solve_clk 63.4 to 70.0 MHz | Place and route of the complete image | open |
-| No unknown control output after reset (four-state run) | none in the scenarios locked, early and second_reset with every unit wired; 3 of 4 planted faults caught (see the known issues) | Place and route of the complete image (four-state section) | open |
+| Engine at most 9,000 LUT4 (CCU2C counted twice, distributed RAM as six) | 8,660 out of context (c4299d3); 8,246 to 8,395 in the whole image (44fedc5) | Engine allocation and the T0 restart load; CI budget stage | met |
+| Every unit inside its allocation | engines, gate capture, link, scope (3,391), SDRAM controller, registers within; slow unit 6,450 against 5,500, MAC and host port 4,535 against 4,000 (44fedc5) | CI budget stage; Logic budget check of the whole image | open |
+| Units alone a third above their clocks, two seeds | engine 132.14 / 132.03 MHz (120), slow unit 126.97 / 136.17 (120), gate capture 220.46 / 225.73 (200), link solve_clk 129.08 / 128.97 (120) and mem_clk 145.05 / 141.90 (133), scaler 159.92 / 144.82 (120), MAC receive 182.02 / 178.28 and transmit 172.50 / 174.06 (166), SDRAM 152.04 / 148.28 (133), scope 135.65 / 132.89 (120) and 173.16 / 182.78 (133), host port 167.95 / 171.73 (120) and 153.42 / 141.00 (133) | each unit's out-of-context record (2026-12-22 for every unit but gate capture and the SDRAM controller) | met |
+| Whole image at or below 75% of TRELLIS_COMB | 58,772 packed cells, 70.27% (44fedc5); 59,851 (7b6c5e8) | Logic budget check of the whole image; Continuous integration on a clean clone | met |
+| Flip-flops' logic tiles at or below 60% (the last image that placed) | at least 7,948 of 10,455 tiles, 76.0% (44fedc5), a listed miss | Place and route inside the ceiling | open |
+| Every clock of the whole image, hold included | no seed of 7b6c5e8 legalised its placement with the static or the heap placer; the flip-flops need at least 74.8% of the logic tiles under nextpnr-ecp5's one-clock, one-LSR tile rule | Place and route inside the ceiling | open |
+| No unknown control output after reset (four-state run) | none in the scenarios locked, early and second_reset; 4 of 4 planted faults caught, 7 passed (4c25300) | Long testbench runs on the image inside the ceiling | met |
+| Testbench covers 90% of the RTL's lines | 96.1% (7b6c5e8) | same | met |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
 | CI within twenty minutes | 10 min 49 s on a clean clone of 7b6c5e8, 31 stages passed side by side | Continuous integration on a clean clone | met |
 | Protocol models | host protocol and capture ordering checked, 10 broken variants caught; every case replayed on the RTL | Protocol models in Murphi; Unit testbench of the host port | met |
@@ -76,18 +79,17 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 
 Every missed target, failing test, unbuilt part and known weakness is listed here with its reason.
 
-1. **The complete image is far over the logic ceiling and does not route.** It packs to 73,408 TRELLIS_COMB (87.77%) at 1b15651 and 73,370 at 05f25ee (records Place and route of the complete image; Continuous integration on a clean clone), against the plan's 75% (62,730). The CI budget stage therefore runs against a listed miss (`flow/budget_miss.txt`): it passes only while the image stays at or below that figure, and fails once the image fits and the listing is still there. Units over their allocations (LUT4 with CCU2C counted twice, whole-image synthesis): engines 9,369 to 9,515 against 9,000 each, slow unit 6,626 against 5,500 (so `make ooc-slow`, which checks the allocation, fails), scope 4,116 against 3,500, MAC and host port 5,603 against 4,000, registers, snapshot and supervision 2,136 against 1,500. About 9,000 further cells are distributed RAM (1,208 TRELLIS_RAMW, mainly in the slow unit, the scaler, the scope and the snapshot), which the allocations do not count. None of the four seeds finished routing (record Place and route of the complete image).
-2. **Whole-image timing.** The placement estimates miss gate_clk (117.8 to 129.8 MHz against 150), solve_clk (63.4 to 70.0 against 90) and on three seeds mem_clk; the routed figures of the earlier image (seed 2 of b11cf9c, 75.8%) were 116.17 and 85.15 MHz. The mailbox and restart fixes are in, but no routed figure exists for them.
-3. **The engine misses its allocation.** 10,023 LUT4 out of context against 9,000: the 16 rows take about 2,980, the eight shifters 1,637, the export 454, the old read port 393 (no longer connected in the image) and edge sorting 513. The row accumulators stay in fabric by the plan's rule on ALU54B.
+1. **Two units are over their allocations.** In the whole image of 44fedc5 (LUT4 with each CCU2C counted twice and each distributed RAM as six, CI budget stage) the slow unit takes 6,450 against 5,500 and the MAC and host port 4,535 against 4,000. The slow unit's port sums keep most of the rest in distributed RAM, because they are read and written in the same cycle on the hand-over path (record Out-of-context size and timing of the slow unit); a rework that brings the unit to 5,291 raises the flip-flop tile bound that stops placement (below) and was not merged. The host port's readout planner is the largest part left (record MAC and host port, second cut, and event counters that never merge). The budget script charges the scope with each engine's export OR (512 LUT4 that synthesis names after the scope's input net), so the scope's own logic is about 512 below the 3,391 shown and each engine about 128 above its figure. The image as a whole packs inside the ceiling, and `make ooc-slow` and `make host-budget`, which check the allocations, fail.
+2. **Block RAM beyond the plan.** The image uses 184 of the 208 DP16KD against the plan's 176: the slow unit 20 (plan 14), the MAC and host port 12 (plan 8), the link 4 (plan 2) and the snapshot 1 (plan none), each bought back logic cells as its record gives. The EBR rows of the plan's floorplan were not rechecked against this count.
+3. **The image does not place.** Neither placer legalised 7b6c5e8 on any seed in hours (record Place and route inside the ceiling). nextpnr-ecp5 takes one clock and one LSR net per logic tile, and this round's size cuts put many registers on synchronous clears through the LSR input (the engines' row registers, the scope's and link's cleared read registers, delay lines), so the flip-flops need at least 7,816 of the 10,455 tiles (74.8% on 7b6c5e8, `scripts/ff_tiles.py`) against 59.7% for the last image that legalised. Moving those clears into logic would cost about 25,000 LUT4, so the image fits neither way as built. The budget stage now bounds the flip-flop tiles at 60% and carries the present 76.0% (44fedc5) as a listed miss (`flow/ff_tiles_miss.txt`), which fails the stage if the bound grows. A rework of the slow unit's port sums that meets its allocation raised the bound to 80.9% and was not merged. No routed figure, hold estimate, crossing delay, placement picture or bitstream exists for the image inside the ceiling, and the routed figures of the older image b11cf9c (gate_clk 116.17 MHz against 150, solve_clk 85.15 against 90) are the last routed ones.
 4. **16 interface ports do not fit the slow step.** With 16 enabled ports, or two port nodes in one lane, the hand-over at offset 2 is late and the slow step needs about 924 cycles of 900. A node set that is streamed after offset 25 would also reach the scaler a slow step late, because the scaler publishes a set only at the release of step 50m + 25 that follows its stream. Plants with up to 8 ports in distinct lanes (the full-size plant) run exactly. The unit raises `slow_late`, which the testbench treats as an error.
-5. **grid_rest misses 1% on leg a.** After a restart every terminal voltage is 0, so diode conduction starts two sub-steps late, and leg a ends its 1.66 A pulse 0.0176 A low (1.061% of its own peak). Fixing it needs a change of the restart definition in the data formats, the model and the engine, which was not made.
-6. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap at the end of the restart's drain, and shadow-bank writes are refused (status bit 6) until then. The model applies the restart at once, so no testbench compares writes in that window.
-7. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached (66.7 ns measured), and latency was measured at D = 15 only.
-8. **PLL lock time assumed.** A PLL that never locks latches its loss bit 2^20 sup_clk cycles after the power-on hold, set against an assumed lock time of at most 15 ms. Lock chatter after a PLL is armed is not tested.
-9. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing; the hold estimate models no clock skew and leaves out block RAM, multiplier and I/O register inputs. The RGMII receive budget depends on an assumed clock-network delay of 2.0 ns (positive margins from 0.8 to 3.1 ns), and the SDRAM read window (data sampled on mem_clk, not mem_rd_clk, because an I/O cell takes one clock) rests on assumed device and board figures. The OSCG tolerance is assumed as ±15%.
-10. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
-11. **Four-state run.** The planted fault that leaves the SDRAM controller's CKE without a reset is not caught: the pins read known from the start. The cause was not found.
-12. **Host port limits.** A readout request queued behind a second readout does not restart the watchdog, so a timeout shorter than a whole readout trips. Record numbers are compared modulo 2^16 between the readout and the scope. Datagrams with an empty payload are dropped, the UDP checksum is not checked on receive, and one ARP and one echo reply can be pending at a time.
-13. **Left over from the integration.** Each engine keeps its old state read port and 16-state output, which nothing in the image reads any more (synthesis removes them, but the engine's out-of-context figure still counts the 393 LUT4 of the read port). The slow unit keeps its own shadow-bank refusal, which the top level disables because the register block judges those writes, and the register block's `slow_write_ready` input is tied high.
-14. **CI takes 33 minutes.** The stages run one after another, and the whole-image synthesis takes about ten of them.
-15. **Release items not done.** The top-level scenarios written before the host port still drive the register bus directly through the testbench port, not through the RGMII pins. The netlist smoke test (its Verilator build did not finish at 90,502 cells), every clock met on the committed seed and one other, the bitstream pack of the full image, line coverage on the complete image, the full-length plant runs of `tb-full` on the complete image, and the closure run of the later change with four more gates.
+5. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap at the end of the restart's drain, and shadow-bank writes are refused until then. The model applies the restart at once, so no testbench compares writes in that window.
+6. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached (66.7 ns measured), and latency was measured at D = 15 only. The worst of 961 edges is 1,450.1 ns, 49.9 ns inside the limit.
+7. **PLL lock time assumed.** A PLL that never locks latches its loss bit 2^20 sup_clk cycles after the power-on hold, set against an assumed lock time of at most 15 ms. Lock chatter after a PLL is armed is not tested.
+8. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing; the hold estimate models no clock skew and leaves out block RAM, multiplier and I/O register inputs. The RGMII receive budget depends on an assumed clock-network delay of 2.0 ns (positive margins from 0.8 to 3.1 ns), and the SDRAM read window (data sampled on mem_clk, not mem_rd_clk, because an I/O cell takes one clock) rests on assumed device and board figures. The OSCG tolerance is assumed as ±15%. The out-of-context margins of the link (7% over 120 MHz on two seeds, the configuration-read enable into 108 reset inputs) and the scope (8 to 13%, the probe table's block RAM output into the source decode) are below the third that the full device takes back.
+9. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
+10. **Host port limits.** A readout request queued behind a second readout does not restart the watchdog, so a timeout shorter than a whole readout trips. Record numbers are compared modulo 2^16 between the readout and the scope. Datagrams with an empty payload are dropped, the UDP checksum is not checked on receive, and one ARP and one echo reply can be pending at a time. A counter clear also drops the events waiting to be counted at that moment, and the Ethernet counters hold one waiting event each, which assumes at most one register read every four cycles.
+11. **Reliance on write rules.** The slow unit's bank tables and two of the link's block RAMs are built without read-write collision logic. They are correct only because the register block refuses shadow writes while a swap is pending and a link pass never reads the buffer being written; the unit testbenches drive those rules from their own sequencers, not through the register block.
+12. **Left over from the integration.** The slow unit keeps its own shadow-bank refusal, which the top level disables because the register block judges those writes, and the register block's `slow_write_ready` input is tied high.
+13. **Two register-block checks stay on the direct port.** The register block's own refusal of a shadow write (status bit 6) and the acks inside a domain reset cannot be reached through the pins, because the host port answers BUSY first and a second datagram arrives 688 ns after the first. They run in the `tb-direct` build, the only one that connects the testbench's register port. The four-state bench fixes only the three top-level reset synchronizers' initial values, so a fault hidden the same way in the MAC's or the supervisor's synchronizers could still be missed.
+14. **Release items not done.** Every clock met on the committed seed and one other, hold included, and the bitstream of the full image wait for a placement. The netlist smoke test has not yet run to its end: the harness, probes and cell models now match the top-level bench and the netlist model builds in about 36 minutes with four jobs, but no build has finished a run of the `start` scenario, so it has been seen neither to pass nor to fail on the unsigned-multiplier model (record Netlist smoke test on the current top-level harness). The closure run of the later change with four more gates was not made.
