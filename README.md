@@ -27,7 +27,7 @@ The test command is:
 make -j"$(nproc)" --output-sync=target check
 ```
 
-It runs 31 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC and host port (with its four-state check), the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair. The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 7b6c5e8 with an empty HOME passed all 31 stages in 10 minutes 49 seconds (record Continuous integration on a clean clone).
+It runs 33 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC and host port (with its four-state check), the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the netlist flow's own checks of its inverted-pin filter and block RAM model, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair. The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit bb9708b with an empty HOME passed all 33 stages in 10 minutes 21 seconds (record Continuous integration on a clean clone).
 
 Runs outside CI:
 
@@ -71,8 +71,9 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Every clock of the whole image, hold included | no seed of 7b6c5e8 legalised its placement with the static or the heap placer; the flip-flops need at least 74.8% of the logic tiles under nextpnr-ecp5's one-clock, one-LSR tile rule | Place and route inside the ceiling | open |
 | No unknown control output after reset (four-state run) | none in the scenarios locked, early and second_reset; 4 of 4 planted faults caught, 7 passed (4c25300) | Long testbench runs on the image inside the ceiling | met |
 | Testbench covers 90% of the RTL's lines | 96.1% (7b6c5e8) | same | met |
+| Smoke test passes on the synthesized netlist | `start` passes on the netlist of 7b6c5e8's RTL and fails with unsigned multipliers | Netlist smoke test on the current top-level harness | met on 7b6c5e8 |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
-| CI within twenty minutes | 10 min 49 s on a clean clone of 7b6c5e8, 31 stages passed side by side | Continuous integration on a clean clone | met |
+| CI within twenty minutes | 10 min 21 s on a clean clone of bb9708b, 33 stages passed side by side | Continuous integration on a clean clone | met |
 | Protocol models | host protocol and capture ordering checked, 10 broken variants caught; every case replayed on the RTL | Protocol models in Murphi; Unit testbench of the host port | met |
 
 ## Known issues
@@ -92,4 +93,4 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 11. **Reliance on write rules.** The slow unit's bank tables and two of the link's block RAMs are built without read-write collision logic. They are correct only because the register block refuses shadow writes while a swap is pending and a link pass never reads the buffer being written; the unit testbenches drive those rules from their own sequencers, not through the register block.
 12. **Left over from the integration.** The slow unit keeps its own shadow-bank refusal, which the top level disables because the register block judges those writes, and the register block's `slow_write_ready` input is tied high.
 13. **Two register-block checks stay on the direct port.** The register block's own refusal of a shadow write (status bit 6) and the acks inside a domain reset cannot be reached through the pins, because the host port answers BUSY first and a second datagram arrives 688 ns after the first. They run in the `tb-direct` build, the only one that connects the testbench's register port. The four-state bench fixes only the three top-level reset synchronizers' initial values, so a fault hidden the same way in the MAC's or the supervisor's synchronizers could still be missed.
-14. **Release items not done.** Every clock met on the committed seed and one other, hold included, and the bitstream of the full image wait for a placement. The netlist smoke test has not yet run to its end: the harness, probes and cell models now match the top-level bench and the netlist model builds in about 36 minutes with four jobs, but no build has finished a run of the `start` scenario, so it has been seen neither to pass nor to fail on the unsigned-multiplier model (record Netlist smoke test on the current top-level harness). The closure run of the later change with four more gates was not made.
+14. **Release items not done.** Every clock met on the committed seed and one other, hold included, and the bitstream of the full image wait for a placement. The netlist smoke test passed on the RTL of 7b6c5e8 (8 passed on the netlist, 1,313 failures with the multipliers' sign inputs ignored, record Netlist smoke test on the current top-level harness) but was not repeated on the later RTL of the second host and scope cuts; its build takes 42 minutes. The closure run of the later change with four more gates was not made.

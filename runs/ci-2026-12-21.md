@@ -80,3 +80,14 @@ ci: make check passed (649 s)
 ```
 
 The whole-image synthesis is now the longest stage, and the stages that wait for it (pack, budget) set the run's length.
+
+`bash .ci/run` ran the same way on a fresh clone of commit bb9708b (the second cuts of the host port and the scope, the flip-flop tile bound in the budget stage, the netlist flow's own checks) while a netlist build shared the machine. It passed all 33 stages in 10 minutes 21 seconds.
+
+```
+pack: TRELLIS_COMB     58772/  83640  70%
+budget: PASS packed TRELLIS_COMB 58772 of 83640 (70.27%), ceiling 62730 (75%), 3958 to spare
+ff_tiles: MISS (listed) 7948 tiles is over the ceiling of 6273 (60%); listed at 7948
+check: every stage passed: model-test model-mutants budget-test budget lint mutants compiler-test plants docs-check engine-test eth-test synth pack hold-routed-test gate-test host-test host-fourstate hosttb-selftest hosttb-loop link-test snapshot-test protocol-cases netlist-pins-check netlist-dp16kd pins-check pins-pnr reference-test accuracy-smoke scope-test sdram-test slow-test tb-test tb-direct
+33 passed, 0 failed
+ci: make check passed (621 s)
+```

@@ -87,3 +87,25 @@ The next run is `make netlist-smoke NETLIST_JOBS=4` followed by `make netlist-sm
 ## Not checked
 
 The smoke test and its planted fault are still to be run. Only `start` is set up for the netlist. The netlist is written before placement, so it carries no routing delays. The `DP16KD` and `MULT18X18D` models have not been compared with a vendor model, and the `DP16KD` test does not drive the read reset, the 18-bit byte enables or the output register.
+
+## First run to the end
+
+`make netlist-smoke NETLIST_JOBS=4` then ran on main at commit 1be2c41, whose RTL synthesizes as that of 7b6c5e8 (the image inside the ceiling), while a clean-clone CI run and other builds shared the machine. The netlist has 38,105 LUT4, 7,564 CCU2C, 59,037 TRELLIS_FF, 184 DP16KD and 146 MULT18X18D. Verilating took 457 s and the whole build 2,502 s (41 min 42 s) with four jobs, and the `start` scenario passed on the netlist:
+
+```
+  9776 words loaded in 646.9 us
+  PASS stopped after step 25, model after step 25 (model register 25)
+  PASS state registers equal the model (0 differ)
+  4059 records, 34 steps, 16448 frames, 10260 words compared (396 not compared: before the first checked step)
+  start: 8 passed, 0 failed, 824.2 us simulated in 87.4 s
+```
+
+The same binary with the multipliers' sign inputs ignored (`NETLIST_UNSIGNED_MULTIPLIERS=1`, the command of `make netlist-smoke-bad` run by hand, because the make target would first have rebuilt the netlist from the later RTL) fails the scenario at the first compared step:
+
+```
+  FAIL at 694.517 us: engine 0 state 4 after step 0: design 1048831997, model 1048575997
+  start: 7 passed, 1313 failed, 824.2 us simulated in 94.3 s
+netlist-smoke-bad: 94.37 s elapsed
+```
+
+The RTL of the later commits (the second cuts of the host port and the scope, from 50e245a) was not run as a netlist.
