@@ -1,6 +1,6 @@
 # Netlist smoke test on the current top-level harness
 
-The runs below were made on branch `netlist-s4` from commit 0552bf6 onwards, with yosys 0.69, Verilator 5.046 and g++ 12, while other synthesis and simulation runs shared the machine. The netlist was built with `make netlist-smoke NETLIST_JOBS=4`, which uses at most four cores.
+The runs below were made on a branch from commit 0552bf6 onwards, with yosys 0.69, Verilator 5.046 and g++ 12, while other synthesis and simulation runs shared the machine. The netlist was built with `make netlist-smoke NETLIST_JOBS=4`, which uses at most four cores.
 
 ## Harness and probes
 

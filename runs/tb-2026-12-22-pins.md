@@ -1,6 +1,6 @@
 # Top-level scenarios through the RGMII pins, and the four-state CKE fault
 
-The runs below were made on branch `tbtop-s4` from commit 44e75e1 of main onwards, with Verilator 5.046, Icarus Verilog 13, yosys 0.69 and g++ 12 at -O2, while other place-and-route and simulation runs shared the machine. The figures of the top-level testbench are from `make tb-test`, `make tb-direct` and single runs of `build/tb/top/Vtb_harness` with scenario names.
+The runs below were made on a branch from commit 44e75e1 of main onwards, with Verilator 5.046, Icarus Verilog 13, yosys 0.69 and g++ 12 at -O2, while other place-and-route and simulation runs shared the machine. The figures of the top-level testbench are from `make tb-test`, `make tb-direct` and single runs of `build/tb/top/Vtb_harness` with scenario names.
 
 ## Register access through the host port
 
