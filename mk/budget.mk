@@ -12,7 +12,7 @@ budget-test:
 	$(PYTHON) tests/cases/budget/run_cases.py --build $(BUDGET_BUILD)
 	$(PYTHON) tests/cases/fftiles/run_cases.py --build $(BUDGET_BUILD)/fftiles
 
-# A listed miss of the ceiling goes in a file passed with --listed; the image fits, so none is passed
+# The logic cells fit their ceiling, so no listed miss is passed for them; the flip-flop tiles carry one
 budget: $(BUDGET_PACK)
 	@mkdir -p $(BUDGET_BUILD)
 	$(PYTHON) scripts/unit_budget.py --pack $(BUDGET_PACK) --netlist $(BUILD)/flow/dovetail.json \

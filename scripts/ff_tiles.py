@@ -2,26 +2,12 @@
 """Lower bound of logic tiles that the flip-flops of a netlist need"""
 import argparse
 import collections
-import json
 import math
-import re
 import sys
 
+import budget_inputs
+
 DEVICE_TILES = 10455
-
-
-def listed_miss(path):
-    try:
-        with open(path) as handle:
-            lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    except OSError as error:
-        print(f"ff_tiles: FAIL cannot read the listed miss: {error}")
-        sys.exit(1)
-    if len(lines) != 1 or not re.fullmatch(r"tiles \d+ \S.*", lines[0]):
-        print(f"ff_tiles: FAIL {path}: expected one line 'tiles N reason'")
-        sys.exit(1)
-    _, figure, reason = lines[0].split(" ", 2)
-    return int(figure), reason
 
 
 def main():
@@ -31,18 +17,12 @@ def main():
     parser.add_argument("--ceiling", type=float, help="percent of the tiles that the bound must not pass")
     parser.add_argument("--listed", help="file holding a listed miss of the ceiling: 'tiles N reason'")
     args = parser.parse_args()
-    listed = listed_miss(args.listed) if args.listed else None
     try:
-        with open(args.netlist) as handle:
-            design = json.load(handle)
-    except (OSError, ValueError) as error:
-        print(f"ff_tiles: FAIL cannot read the netlist: {error}")
+        listed = budget_inputs.listed_miss(args.listed, "tiles") if args.listed else None
+        top = budget_inputs.top_module(args.netlist)
+    except budget_inputs.InputError as error:
+        print(f"ff_tiles: FAIL {error}")
         return 1
-    tops = [m for m in design.get("modules", {}).values() if m.get("attributes", {}).get("top")]
-    if len(tops) != 1:
-        print(f"ff_tiles: FAIL expected one top module, found {len(tops)}")
-        return 1
-    top = tops[0]
     names = {}
     for name, net in top.get("netnames", {}).items():
         for bit in net["bits"]:

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Logic budget of the whole image"""
 import argparse
-import json
 import re
 import sys
+
+import budget_inputs
 
 DEVICE_COMB = 83640
 CEILING_PERCENT = 75
@@ -40,14 +41,9 @@ def fail(message):
 
 def listed_miss(path):
     try:
-        with open(path) as handle:
-            lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    except OSError as error:
-        fail(f"cannot read the listed miss: {error}")
-    if len(lines) != 1 or not re.fullmatch(r"packed \d+ \S.*", lines[0]):
-        fail(f"{path}: expected one line 'packed N reason'")
-    _, figure, reason = lines[0].split(" ", 2)
-    return int(figure), reason
+        return budget_inputs.listed_miss(path, "packed")
+    except budget_inputs.InputError as error:
+        fail(str(error))
 
 
 def packed_comb(path):
@@ -74,16 +70,11 @@ def instance_counts(path):
     instance path, so the first component of a cell name is the top-level instance.
     """
     try:
-        with open(path) as handle:
-            design = json.load(handle)
-    except (OSError, ValueError) as error:
-        fail(f"cannot read the netlist: {error}")
-    modules = design.get("modules", {})
-    tops = [m for m in modules.values() if m.get("attributes", {}).get("top")]
-    if len(tops) != 1:
-        fail(f"{path}: expected one top module, found {len(tops)}")
+        top = budget_inputs.top_module(path)
+    except budget_inputs.InputError as error:
+        fail(str(error))
     counts = {}
-    for name, cell in tops[0].get("cells", {}).items():
+    for name, cell in top.get("cells", {}).items():
         kind = cell.get("type")
         if kind not in ("LUT4", "CCU2C", "TRELLIS_DPR16X4"):
             continue
