@@ -63,8 +63,8 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Capture plus 900 Mb/s of readout within 70% of the SDRAM bus | 69.37% under both arbiter modes, no capture word lost (synthetic masters) | SDRAM at full rate: capture and readout together | met |
 | 800 ms of pre- and post-trigger record | 838.9 ms (2,097,152 sets, 421.1 ms before and 417.8 ms after the trigger) written by the capture writer through the SDRAM controller onto the SDRAM model, with the wrap, no set dropped and no timing fault | Scope full-depth capture through the SDRAM controller | met |
 | Engine step in 18 cycles at full capacity | every step 18 cycles apart in the engine and top-level testbenches | Engine size, state export and registered restart clears | met |
-| Engine at most 9,000 LUT4 (CCU2C counted twice, distributed RAM as six) | 8,660 out of context (c4299d3); 8,246 to 8,395 in the whole image (44fedc5) | Engine allocation and the T0 restart load; CI budget stage | met |
-| Every unit inside its allocation | engines, gate capture, link, scope (3,391), SDRAM controller, registers within; slow unit 6,450 against 5,500, MAC and host port 4,535 against 4,000 (44fedc5) | CI budget stage; Logic budget check of the whole image | open |
+| Engine at most 9,000 LUT4 (CCU2C counted twice, distributed RAM as six) | 8,660 out of context (c4299d3); 8,246 to 8,395 in the whole image (44fedc5) | Engine allocation and the T0 restart load; Logic budget check of the whole image (run on bb9708b) | met |
+| Every unit inside its allocation | engines, gate capture, link, scope (3,391), SDRAM controller, registers within; slow unit 6,450 against 5,500, MAC and host port 4,535 against 4,000 (44fedc5) | Logic budget check of the whole image (run on bb9708b) | open |
 | Units alone a third above their clocks, two seeds | engine 132.14 / 132.03 MHz (120), slow unit 126.97 / 136.17 (120), gate capture 220.46 / 225.73 (200), link solve_clk 129.08 / 128.97 (120) and mem_clk 145.05 / 141.90 (133), scaler 159.92 / 144.82 (120), MAC receive 170.2 / 168.3 and transmit 180.9 / 175.0 (166), SDRAM 152.04 / 148.28 (133), scope 140.11 / 141.16 (120) and 164.34 / 176.12 (133), host port 151.7 / 150.6 (120) and 144.5 / 146.5 (133) | each unit's out-of-context record (2026-12-22 for every unit but gate capture and the SDRAM controller) | met |
 | Whole image at or below 75% of TRELLIS_COMB | 58,772 packed cells, 70.27% (44fedc5); 59,851 (7b6c5e8) | Logic budget check of the whole image; Continuous integration on a clean clone | met |
 | Flip-flops' logic tiles at or below 60% (the last image that placed) | at least 7,948 of 10,455 tiles, 76.0% (44fedc5), a listed miss | Place and route inside the ceiling | open |
@@ -80,7 +80,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 
 Every missed target, failing test, unbuilt part and known weakness is listed here with its reason.
 
-1. **Two units are over their allocations.** In the whole image of 44fedc5 (LUT4 with each CCU2C counted twice and each distributed RAM as six, CI budget stage) the slow unit takes 6,450 against 5,500 and the MAC and host port 4,535 against 4,000. The slow unit's port sums keep most of the rest in distributed RAM, because they are read and written in the same cycle on the hand-over path (record Out-of-context size and timing of the slow unit); a rework that brings the unit to 5,291 raises the flip-flop tile bound that stops placement (below) and was not merged. The host port's readout planner is the largest part left (record MAC and host port, second cut, and event counters that never merge). The budget script charges the scope with each engine's export OR (512 LUT4 that synthesis names after the scope's input net), so the scope's own logic is about 512 below the 3,391 shown and each engine about 128 above its figure. The image as a whole packs inside the ceiling, and `make ooc-slow` and `make host-budget`, which check the allocations, fail.
+1. **Two units are over their allocations.** In the whole image of 44fedc5 (LUT4 with each CCU2C counted twice and each distributed RAM as six, record Logic budget check of the whole image, run on bb9708b) the slow unit takes 6,450 against 5,500 and the MAC and host port 4,535 against 4,000. The slow unit's port sums keep most of the rest in distributed RAM, because they are read and written in the same cycle on the hand-over path (record Out-of-context size and timing of the slow unit); a rework that brings the unit to 5,291 raises the flip-flop tile bound that stops placement (below) and was not merged. The host port's readout planner is the largest part left (record MAC and host port, second cut, and event counters that never merge). The budget script charges the scope with each engine's export OR (512 LUT4 that synthesis names after the scope's input net), so the scope's own logic is about 512 below the 3,391 shown and each engine about 128 above its figure. The image as a whole packs inside the ceiling, and `make ooc-slow` and `make host-budget`, which check the allocations, fail.
 2. **Block RAM beyond the plan.** The image uses 184 of the 208 DP16KD against the plan's 176: the slow unit 20 (plan 14), the MAC and host port 12 (plan 8), the link 4 (plan 2) and the snapshot 1 (plan none), each bought back logic cells as its record gives. The EBR rows of the plan's floorplan were not rechecked against this count.
 3. **The image does not place.** Neither placer legalised 7b6c5e8 on any seed in hours (record Place and route inside the ceiling). nextpnr-ecp5 takes one clock and one LSR net per logic tile, and this round's size cuts put many registers on synchronous clears through the LSR input (the engines' row registers, the scope's and link's cleared read registers, delay lines), so the flip-flops need at least 7,816 of the 10,455 tiles (74.8% on 7b6c5e8, `scripts/ff_tiles.py`) against 59.7% for the last image that legalised. Moving those clears into logic would cost about 25,000 LUT4, so the image fits neither way as built. The budget stage now bounds the flip-flop tiles at 60% and carries the present 76.0% (44fedc5) as a listed miss (`flow/ff_tiles_miss.txt`), which fails the stage if the bound grows. A rework of the slow unit's port sums that meets its allocation raised the bound to 80.9% and was not merged. No routed figure, hold estimate, crossing delay, placement picture or bitstream exists for the image inside the ceiling, and the routed figures of the older image b11cf9c (gate_clk 116.17 MHz against 150, solve_clk 85.15 against 90) are the last routed ones.
 4. **16 interface ports do not fit the slow step.** With 16 enabled ports, or two port nodes in one lane, the hand-over at offset 2 is late and the slow step needs about 924 cycles of 900. A node set that is streamed after offset 25 would also reach the scaler a slow step late, because the scaler publishes a set only at the release of step 50m + 25 that follows its stream. Plants with up to 8 ports in distinct lanes (the full-size plant) run exactly. The unit raises `slow_late`, which the testbench treats as an error. 16 ports on 16 nodes put at least two ports in one of the 8 lanes, so their columns need at least 32 issue cycles against the 21 left before the hand-over; 16 ports need the hand-over two sub-steps later (offset 4, extrapolated four sub-steps ahead), a change of the data formats, the model and the stability range that was not made.
@@ -93,4 +93,4 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 11. **Reliance on write rules.** The slow unit's bank tables and two of the link's block RAMs are built without read-write collision logic. They are correct only because the register block refuses shadow writes while a swap is pending and a link pass never reads the buffer being written; the unit testbenches drive those rules from their own sequencers, not through the register block.
 12. **Left over from the integration.** The slow unit keeps its own shadow-bank refusal, which the top level disables because the register block judges those writes, and the register block's `slow_write_ready` input is tied high.
 13. **Two register-block checks stay on the direct port.** The register block's own refusal of a shadow write (status bit 6) and the acks inside a domain reset cannot be reached through the pins, because the host port answers BUSY first and a second datagram arrives 688 ns after the first. They run in the `tb-direct` build, the only one that connects the testbench's register port. The four-state bench fixes only the three top-level reset synchronizers' initial values, so a fault hidden the same way in the MAC's or the supervisor's synchronizers could still be missed.
-14. **Release items not done.** Every clock met on the committed seed and one other, hold included, and the bitstream of the full image wait for a placement. The netlist smoke test passed on the RTL of 7b6c5e8 (8 passed on the netlist, 1,313 failures with the multipliers' sign inputs ignored, record Netlist smoke test on the current top-level harness) but was not repeated on the later RTL of the second host and scope cuts; its build takes 42 minutes. The closure run of the later change with four more gates was not made.
+14. **Release items not done.** Every clock met on the committed seed and one other, hold included, and the bitstream of the full image wait for a placement. The netlist smoke test passed on the RTL of 7b6c5e8 (8 passed on the netlist, 1,313 failures with the multipliers' sign inputs ignored, record Netlist smoke test on the current top-level harness) but was not repeated on the later RTL of the second host and scope cuts; its build takes 42 minutes. The planted-fault tables of the reset, held-write, latency and host paths (`make tb-bad-designs`, `tb-bad-holds`, `tb-bad-latency`, `tb-bad-host`) were not run on the image inside the ceiling; their rows were only checked to match a line of its RTL (record Long testbench runs on the image inside the ceiling). The closure run of the later change with four more gates was not made.

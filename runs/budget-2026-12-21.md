@@ -104,3 +104,30 @@ budget: PASS packed TRELLIS_COMB 59851 of 83640 (71.56%), ceiling 62730 (75%), 2
 | DP16KD | 160 | 184 |
 
 The image fits the ceiling with 2,879 cells to spare, so the listed miss was removed and the stage now fails an image over 62,730 cells outright. The slow unit, the scope and the MAC with the host port are still over their allocations and are reported as misses. The cuts traded logic cells for flip-flops (delay lines that feed one block RAM port a word a cycle, registers cleared and merged with an OR instead of wide selections), so TRELLIS_FF rose by 11,836.
+
+## Run on bb9708b
+
+The budget stage of the clean-clone CI run of bb9708b (the RTL of 44fedc5, after the second cuts of the host port and the scope) reads:
+
+```
+budget: per-unit LUT4 from build/flow/dovetail.json
+budget: unit                                    LUT4  CCU2C DPR16X4   total   alloc  status
+budget: fast subnet engine 0                    5503   1446       0    8395    9000  within
+budget: fast subnet engine 1                    5464   1442       0    8348    9000  within
+budget: fast subnet engine 2                    5379   1434       0    8247    9000  within
+budget: fast subnet engine 3                    5380   1433       0    8246    9000  within
+budget: slow network solver and interface       3058    682     338    6450    5500  OVER by 950
+budget: gate capture                            2648      6       0    2660    2800  within
+budget: analog link and scaling                 1336     28     238    2820    3200  within
+budget: scope capture and trigger               2725    333       0    3391    3500  within
+budget: SDRAM controller and arbiter            1386    105       0    1596    2500  within
+budget: Ethernet MAC and protocol               3545    453      14    4535    4000  OVER by 535
+budget: registers and supervision               1041     83      40    1447    1500  within
+budget: sum                                                           56135   59000
+budget: 2 misses (reported, not failing)
+budget: PASS packed TRELLIS_COMB 58772 of 83640 (70.27%), ceiling 62730 (75%), 3958 to spare
+ff_tiles: at least 7948 of 10455 logic tiles (76.0%)
+ff_tiles: MISS (listed) 7948 tiles is over the ceiling of 6273 (60%); listed at 7948: the flip-flops need 76.0
+```
+
+The scope is inside its allocation and the MAC and host port are 535 over it. The figure of the scope holds 512 LUT4 of the engines' export OR, which synthesis names after the scope's input net, so each engine shows 128 LUT4 less than its own logic.
