@@ -74,7 +74,7 @@ stands in the known-issues list of the README.
      - One-record mailbox, newest record taken each step, sub-step counters
        started from one pulse and realigned when either domain leaves reset,
        at least two cycles of read-slot margin.
-     - Top-level latency scenario at D = 15 after a cold start, a restart, a gate_clk reset and a solve_clk reset, 1,341.6 ns at most against 1,500 ns. Mailbox unit testbench under each reset alone and drifting phase.
+     - Top-level latency scenario at D = 15 after a cold start, a restart, a gate_clk reset and a solve_clk reset, each point below 1,453.2 ns (1,500 ns at the pin less the pad). Mailbox unit testbench under each reset alone and drifting phase.
    * - R7
      - 4 engines of 6 legs give 48 gates, so the 52 of the later change need
        a seventh leg, 13 issue cycles and a 19-cycle step.

@@ -32,6 +32,9 @@ struct Options {
     std::vector<std::string> only;
 };
 
+// The specification's limit without the 4 ns pad, which the bench does not model
+constexpr int64_t kLatencyLimit = 1453200 * kNs / 1000;
+
 Options options;
 int total_passed = 0;
 int total_failed = 0;
@@ -517,7 +520,7 @@ void scenario_latency(Bench& bench) {
         const LatencyStages stages = trace_latency(trace, without[index]);
         auto ns = [&](int64_t from, int64_t to) { return from && to ? double(to - from) / kNs : -1.0; };
         const bool traced = stages.close && stages.read && stages.state && stages.set && stages.take;
-        const bool ok = stages.channels == 32 && traced && stages.stamp == point.position && stages.last <= 1500 * kNs;
+        const bool ok = stages.channels == 32 && traced && stages.stamp == point.position && stages.last < kLatencyLimit;
         char text[320];
         std::snprintf(text, sizeof text,
                       "%s sample %d: close %.1f, read %.1f, states %.1f, set %.1f, taken %.1f, last word starts %.1f, "
@@ -547,11 +550,11 @@ void scenario_latency(Bench& bench) {
         const LatencyPoint& point = plan[entry.index];
         char text[240];
         std::snprintf(text, sizeof text,
-                      "latency after a %s at D = 15 over %d points: %.1f to %.1f ns, worst at sample %d, limit 1500 ns",
+                      "latency after a %s at D = 15 over %d points: %.1f to %.1f ns, worst at sample %d, limit 1453.2 ns",
                       condition, entry.count, double(entry.least) / kNs, double(entry.latency) / kNs, point.position);
-        bench.check(entry.count > 0 && entry.latency > 0 && entry.latency <= 1500 * kNs, text);
+        bench.check(entry.count > 0 && entry.latency > 0 && entry.latency < kLatencyLimit, text);
     }
-    bench.check(bad == 0, "every point traced, stamped at its sample and within 1500 ns (" + std::to_string(bad) + " not)");
+    bench.check(bad == 0, "every point traced, stamped at its sample and below 1453.2 ns (" + std::to_string(bad) + " not)");
     summary(bench);
 }
 
@@ -1492,7 +1495,7 @@ void scenario_export_latency(Bench& bench) {
 
         // Channels 0 and 16 read leg A current, which the edge changes in the first step after it
         const bool ok = traced && causal && (stages.changed & 0x10001) == 0x10001 && stages.stamp == point.position &&
-                        stages.last <= 1500 * kNs;
+                        stages.last < kLatencyLimit;
         char text[280];
         std::snprintf(text, sizeof text,
                       "%s sample %d: %d channels changed (mask %08x), earliest channel %d from %.1f ns, set taken at %.1f ns, "
@@ -1511,9 +1514,9 @@ void scenario_export_latency(Bench& bench) {
         best = std::min(best, stages.last);
     }, sources);
     char text[200];
-    std::snprintf(text, sizeof text, "latency with 32 channels on engine 0 over %zu points: %.1f to %.1f ns, limit 1500 ns",
+    std::snprintf(text, sizeof text, "latency with 32 channels on engine 0 over %zu points: %.1f to %.1f ns, limit 1453.2 ns",
                   plan.size(), double(best) / kNs, double(worst) / kNs);
-    bench.check(bad == 0 && worst > 0 && worst <= 1500 * kNs, text);
+    bench.check(bad == 0 && worst > 0 && worst < kLatencyLimit, text);
     std::printf("  channels changed by an edge in some point: mask %08x\n", changed);
     summary(bench);
 }
