@@ -8,7 +8,6 @@ FREQUENCY NET "solve_clk" 90 MHZ;
 FREQUENCY NET "eth_tx_clk" 125 MHZ;
 FREQUENCY NET "mem_clk" 100 MHZ;
 FREQUENCY NET "eth_txc_clk" 125 MHZ;
-FREQUENCY NET "mem_rd_clk" 100 MHZ;
 
 # OSCG divided by 8, nominal 310 MHz / 8 (38.75 MHz)
 # Constrain the fast corner of the assumed +-15% OSCG tolerance, because the

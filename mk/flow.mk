@@ -16,11 +16,11 @@ PNR_SEEDS     ?= 1 2 3 4
 
 TRELLIS_TIMING ?= /usr/local/share/trellis/database/ECP5/timing/speed_8
 
-CHECK_TARGETS += synth pack hold-routed-test
-FULL_TARGETS  += pnr
+CHECK_TARGETS += synth pack hold-routed-test flow-report-test
+FULL_TARGETS  += pnr-release
 
-.PHONY: synth pack pnr pnr-seeds hold-routed-test FORCE
-.PRECIOUS: $(FLOW_DIR)/seed%/report.json
+.PHONY: synth pack pnr pnr-seeds pnr-release flow-report-test hold-routed-test FORCE
+.PRECIOUS: $(FLOW_DIR)/seed%/verdict.json
 FORCE:
 
 # Redo a stage only when the content of its inputs changes
@@ -50,30 +50,48 @@ $(FLOW_DIR)/pack.log: $(FLOW_DIR)/dovetail.json $(LPF_FILES)
 pack: $(FLOW_DIR)/pack.log
 
 # Full place and route, outside CI; seeds run side by side with make -j.
-# A recording run keeps going past a missed clock so its figures and paths are
-# written, and flow_report.py still fails the stage; a release run sets
-# PNR_TIMING empty.
-PNR_TIMING  ?= --timing-allow-fail
+# A seed's rule records its verdict and figures even when nextpnr fails, so
+# that every seed is reported; pnr and pnr-release then judge the verdicts.
+# A recording run that must write its paths past a missed clock can set
+# PNR_TIMING=--timing-allow-fail, and its verdict then fails.
+PNR_TIMING  ?=
 PNR_ROUTER  ?= router1
+PNR_CLOCKS  := flow/clocks.txt
 
-$(FLOW_DIR)/seed%/report.json: $(FLOW_DIR)/dovetail.json $(LPF_FILES)
+$(FLOW_DIR)/seed%/verdict.json: $(FLOW_DIR)/dovetail.json $(LPF_FILES) $(PNR_CLOCKS)
 	@mkdir -p $(@D)
+	@rm -f $(@D)/routed.json $(@D)/report.json $(@D)/hold.status
 	@echo "pnr: seed $*"
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
 	    --placer static --router $(PNR_ROUTER) --seed $* --threads 1 $(PNR_TIMING) \
-	    --report $(@D)/report.json.new --write $(@D)/routed.json \
-	    --textcfg $(@D)/dovetail.config --log $(@D)/pnr.log > /dev/null
-	mv $(@D)/report.json.new $@
-	$(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png
-	HOLD_CELLS=$(TRELLIS_TIMING)/cells.json HOLD_OUT=$(@D)/hold.txt nextpnr-ecp5 $(DEVICE_FLAGS) \
-	    --json $(@D)/routed.json --run scripts/hold_routed.py > $(@D)/hold.log 2>&1; \
-	    echo $$? > $(@D)/hold.status; cat $(@D)/hold.txt
-	$(PYTHON) scripts/flow_report.py pnr $(@D)/pnr.log --report $@
-	@test "$$(cat $(@D)/hold.status)" = 0
+	    --report $(@D)/report.json --write $(@D)/routed.json \
+	    --textcfg $(@D)/dovetail.config --log $(@D)/pnr.log > /dev/null; \
+	    echo $$? > $(@D)/pnr.status
+	if [ -s $(@D)/routed.json ]; then \
+	    $(PYTHON) scripts/placement_png.py $(@D)/routed.json $(@D)/placement.png; \
+	    HOLD_CELLS=$(TRELLIS_TIMING)/cells.json HOLD_OUT=$(@D)/hold.txt nextpnr-ecp5 $(DEVICE_FLAGS) \
+	        --json $(@D)/routed.json --run scripts/hold_routed.py > $(@D)/hold.log 2>&1; \
+	        echo $$? > $(@D)/hold.status; cat $(@D)/hold.txt; \
+	fi
+	$(PYTHON) scripts/flow_report.py pnr $(@D)/pnr.log --report $(@D)/report.json \
+	    $(addprefix --lpf ,$(LPF_FILES)) --clocks $(PNR_CLOCKS) --status $$(cat $(@D)/pnr.status) \
+	    --options="$(PNR_TIMING)" --verdict $@
 
-pnr: $(FLOW_DIR)/seed$(SEED)/report.json
+# The committed seed alone, failing on any miss
+pnr: $(FLOW_DIR)/seed$(SEED)/verdict.json
+	$(PYTHON) scripts/flow_report.py release --committed $(SEED) --seeds $(SEED) --flow $(FLOW_DIR) --alone
 
-pnr-seeds: $(foreach seed,$(PNR_SEEDS),$(FLOW_DIR)/seed$(seed)/report.json)
+# The release: the committed seed and at least one other meet every clock and hold
+pnr-release: $(foreach seed,$(PNR_SEEDS),$(FLOW_DIR)/seed$(seed)/verdict.json)
+	$(PYTHON) scripts/flow_report.py release --committed $(SEED) --seeds $(PNR_SEEDS) --flow $(FLOW_DIR)
+
+pnr-seeds: pnr-release
+
+# Release verdicts on hand-written log excerpts, each bad one refused
+
+flow-report-test:
+	$(PYTHON) tests/cases/flowreport/run_cases.py \
+	    $(addprefix --lpf ,$(LPF_FILES)) --clocks $(PNR_CLOCKS) --build $(BUILD)/flowreport
 
 # Routed hold estimate on a register pair, and its refusal of a hold time above the route
 HOLD_TEST := $(BUILD)/hold

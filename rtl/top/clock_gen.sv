@@ -58,7 +58,7 @@ module clock_gen (
 
     // PLL B: VCO 500 MHz, Ethernet 125 MHz (and at 90 degrees), SDRAM 100 MHz
     // Its reference reaches it over the primary clock network
-    // CLKOS3 lags mem_clk by two VCO periods (4 ns), the SDRAM read capture phase
+    // CLKOS3 (mem_rd_clk) runs but has no load, because the SDRAM data pins sample on mem_clk
     (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "100",
        FREQUENCY_PIN_CLKOS2 = "125", FREQUENCY_PIN_CLKOS3 = "100" *)
     EHXPLLL #(

@@ -27,13 +27,13 @@ The test command is:
 make -j"$(nproc)" --output-sync=target check
 ```
 
-It runs 33 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC and host port (with its four-state check), the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the netlist flow's own checks of its inverted-pin filter and block RAM model, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair. The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit bb9708b with an empty HOME passed all 33 stages in 10 minutes 21 seconds (record Continuous integration on a clean clone).
+It runs 33 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC and host port (with its four-state check), the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the netlist flow's own checks of its inverted-pin filter and block RAM model, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair, with the place-and-route verdicts' own test on written log excerpts (`flow-report-test`). The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit bb9708b with an empty HOME passed all 33 stages in 10 minutes 21 seconds (record Continuous integration on a clean clone).
 
 Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr`, `make -j4 pnr-seeds` | Place and route of the whole image on the committed seed (2), or on seeds 1 to 4, with a report, figures, a hold estimate and a placement picture per seed in `build/flow/seed<N>/` |
+| `make pnr`, `make -j4 pnr-release` | Place and route of the whole image without `--timing-allow-fail`, on the committed seed (2) alone or on seeds 1 to 4, with a report, figures, a hold estimate, a placement picture and a verdict per seed in `build/flow/seed<N>/`. A seed passes when every clock of `flow/clocks.txt` is constrained to its figure in `constraints/`, meets it (or, for the forwarded `eth_txc_clk`, has no interior path) and the hold estimate passes. The release needs the committed seed and at least one other to pass |
 | `make accuracy` | Full-length comparison of the bit-exact model with the double-precision reference (about 5 minutes) |
 | `make tb-full` | Long top-level runs: full-size plant, 961-point latency sweep, a 4,096-set capture read back over Ethernet, the overwritten-range case on a small scope ring |
 | `make tb-coverage` | Line coverage of the RTL under the short testbench runs |
