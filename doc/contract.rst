@@ -99,7 +99,8 @@ Leg modes for step n, decided before the step's first issue from record n,
    lower one (the current after the pulse flows in the upper diode), else 0.
 2. else if ``mode_l(n-1) = OPEN``: ``COND`` with ``pref_l = 1`` if
    ``T_l(n-1) > X_link(n-1)``; ``COND`` with ``pref_l = 0`` if
-   ``T_l(n-1) < 0``; otherwise ``OPEN``.
+   ``T_l(n-1) < 0``; otherwise ``OPEN``. The first of these that holds
+   applies.
 3. else (``COND``): ``OPEN`` when the current reached zero, that is
    ``a = I_l(n-2)``, ``b = I_l(n-1)`` and (``a > 0`` and ``b <= 0``) or
    (``a < 0`` and ``b >= 0``) or (``a = 0`` and ``b = 0`` and
@@ -137,7 +138,9 @@ first sub-step of slow step m+1, index ``n_s = 50 (m+1)``. Steps
 descriptor, including the external columns issued early and the topology
 map of step ``n_s``. The leg-mode decision of step ``n_s`` still reads the leg
 currents, terminal voltages and link voltages through the old descriptor,
-because they are gathered in the step before. The state, modes,
+because they are gathered in the step before. It decides the legs below the
+new bank's ``n_legs``, and a leg at or above it keeps its mode and pref (OPEN
+with pref 0 after a restart). The state, modes,
 pref bits and ``T`` carry over. The initial state and ``T0`` of the new bank
 are used at the next restart only.
 
@@ -376,10 +379,11 @@ stamped at sample 0 is already in the level at sample 0, and it is still
 listed with index 0 and counts towards the overflow. Shoot-through
 is flagged per leg pair when both deglitched levels are 1 in one sample.
 
-A write of D applied before sub-step n takes effect from the record of
-sub-step n + 1. No level change is accepted at the last sample of the record
-of sub-step n, and from sample 0 of the record of sub-step n + 1 every pin
-counts its run of equal samples again with the new D. Each record therefore
+A write of D that reaches the register while step j runs (from the tick of
+step j to the tick of step j + 1) takes effect from the record of step j + 3.
+No level change is accepted at the last sample of the record of step j + 2,
+and from sample 0 of the record of step j + 3 every pin counts its run of
+equal samples again with the new D. Each record therefore
 uses one D throughout and stays well formed, and a level change that was
 under way at the boundary is stamped at sample 0 of the new record or later.
 A write of the D already in use changes nothing.

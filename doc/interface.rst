@@ -133,7 +133,7 @@ Address                Acc.  Contents
 0x00009                WO    domain reset: a 1 in bit 0, 1 or 2 resets the gate_clk, solve_clk
                              or mem_clk domain alone for 8 sup_clk cycles (206 ns nominal)
 0x00010 + p            RW    source register of external channel p (0 to 15)
-0x00100 + 4c           RW    scaler channel c (0 to 31), bits 6 to 0 source select
+0x00100 + 4c           RW    scaler channel c (0 to 31), bits 7 to 0 source select
 0x00101 + 4c           RW    scaler channel c, bits 17 to 0 gain
 0x00102 + 4c           RW    scaler channel c, bits 15 to 0 offset
 0x00103 + 4c           RO    reads 0
@@ -147,9 +147,6 @@ Address                Acc.  Contents
 
 The layouts of the engine and slow-network shadow banks, the scaler, the
 descriptor and the map are given on the page Data formats and arithmetic.
-The registers that the scope, the SDRAM controller and the host port will
-need (arming, trigger, release, record number, arbiter mode, error counts,
-last error address, network addresses) have no addresses yet.
 
 A write of 0x00009 resets the domain through a pulse on sup_clk, and the
 specification says what each domain does in a reset of its own. A reset of
@@ -157,9 +154,9 @@ gate_clk, solve_clk or mem_clk alone halts the plant and latches fault bit
 17, and the status shows the safe state until you clear the fault and
 restart. Only the domain that you name is reset. After a gate_clk or mem_clk
 reset the plant image is kept, so a fault clear and a restart bring the
-plant back. After a solve_clk reset every register is back at its reset
-value, and you must load the plant, the scaler channels and the deglitch
-setting again before the restart. The safe values are kept.
+plant back. A solve_clk reset keeps the scaler channels, the safe values and
+the probe table, and every other register is back at its reset value, so you
+must load the plant and the deglitch setting again before the restart.
 
 Bit 17 is a present condition from the start of the reset until 3 sup_clk
 cycles after the domain leaves it, so a fault clear that reaches the
@@ -344,7 +341,8 @@ port 17750 (0x4556). The port answers to the source address and port of the
 request. The MAC and IPv4 addresses are registers 0x00060 to 0x00062, reset
 to 02:44:56:48:00:01 and 192.168.1.50 (Ethernet MAC registers below).
 
-Every datagram starts with a 16-byte header, with all fields big-endian:
+Every datagram starts with a 16-byte header. The header fields and the data
+words that follow it are big-endian.
 
 ========  ========  ================================================================
 Bytes     Field     Contents
@@ -484,7 +482,10 @@ Frame f carries nibble ``f mod 4`` (most significant first) of the safe value
 of channel ``4p + (f mod 16) div 4``. A safe value that you write reaches the
 rotation within 2.2 µs. In a safe frame every word is the channel's safe
 value and the safe flag is 1, and the timing and the rotation continue. The
-frame count starts at 0 with the first frame after a mem_clk reset.
+frame count starts at 0 with the first frame after a mem_clk reset. After a
+board reset the pins are driven only about 0.88 µs after reset_n rises, later
+than the mem_clk release, so the first frame on the pins has a count above 0
+and may be cut short.
 
 The analog card must keep its own copy of the 32 safe values and follow
 these rules:
@@ -600,18 +601,32 @@ Device input setup and hold (tIS, tIH)                      -1.5 A      -0.8 A
 Margin                                                      2.6         3.3
 ==========================================================  ==========  ==========
 
-Read data is captured on mem_rd_clk. The data of one clock edge is valid at
-the FPGA pins from tAC (5.4 ns A) after that edge until tOH (3.0 ns A) after
-the next, a window of 10.0 - 5.4 + 3.0 = 7.6 ns. The sampling edge must sit
-in the middle of the window, 9.2 ns after the SDRAM clock edge. The SDRAM
-clock edge reaches the device 5.0 ns + 4.0 ns (A, output delay) after the
-mem_clk edge, the read data takes 0.5 ns (A) back over the board and 1.0 ns
-(A) through the input buffer, and mem_rd_clk is taken to have the same
-clock network delay as mem_clk. The mem_rd_clk edge therefore belongs
-9.2 + 9.0 + 1.5 = 19.7 ns after a mem_clk edge, which is a phase of 9.7 ns
-(349 degrees) in the second cycle. Jitter and the capture register's setup
-and hold (0.2 ns + 0.5 ns A) leave 3.1 ns of margin on each side. The phase
-of PLL B CLKOS3 must be set from this arithmetic with the real figures.
+Read data is sampled by the IDDRX1F of each DQ pin on mem_clk. A READ's word
+is valid at the IDDRX1F from 26.4 ns to 34.0 ns after the mem_clk edge that
+launches the command. sdram_clk rises 5.0 ns after that edge and reaches the
+devices after 4.0 ns (A) of clock-to-pad delay and 0.5 ns (A) of board. The
+devices drive the word from tAC (5.4 ns A) after the next clock edge until
+tOH (3.0 ns A) after the one after it, and the word takes 0.5 ns (A) back over
+the board and 1.0 ns (A) through the input buffer. The third mem_clk edge
+after the launch samples it at 30.0 ns, 0.2 ns before the centre of the
+window, which leaves 30.0 - 26.4 = 3.6 ns to its start and 34.0 - 30.0 =
+4.0 ns to its end. The launching ODDRX1F and the IDDRX1F are on the same clock network,
+so its delay is taken to be equal at both.
+
+==========================================================  ==========  ==========
+Read term                                                   Setup, ns   Hold, ns
+==========================================================  ==========  ==========
+Sampling edge against the window edges                      3.6         4.0
+PLL B jitter                                                -0.2 A      -0.2 A
+IDDRX1F setup and hold                                      -0.2 A      -0.5 A
+Margin                                                      3.2         3.3
+==========================================================  ==========  ==========
+
+If the real figures move the window earlier than the hold margin allows, an
+input delay (DELAYG) on the DQ inputs moves the data later against the
+sampling edge. If they move it later than the setup margin allows, the
+IDDRX1F must take the word one mem_clk edge later, which changes the read
+latency of the controller.
 
 SDRAM controller registers
 --------------------------

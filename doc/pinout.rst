@@ -157,13 +157,12 @@ solve_clk     90 MHz     PLL A CLKOS
 eth_tx_clk    125 MHz    PLL B CLKOP
 mem_clk       100 MHz    PLL B CLKOS
 eth_txc_clk   125 MHz    PLL B CLKOS2, 90 degrees
-mem_rd_clk    100 MHz    PLL B CLKOS3
+mem_rd_clk    100 MHz    PLL B CLKOS3, no load
 sup_clk       38.75 MHz  OSCG, divide by 8
 ============  =========  =================================
 
-sup_clk is constrained at its nominal frequency. The OSCG frequency is not
-trimmed, so you should raise the constraint by the oscillator tolerance from
-the device data sheet before sign-off.
+sup_clk is constrained at 44.6 MHz, its nominal frequency raised by the
+assumed OSCG tolerance of 15%, because the oscillator is not trimmed.
 
 Board requirements
 ------------------

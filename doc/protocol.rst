@@ -95,8 +95,9 @@ expected after loss and duplication.
 While the solve_clk domain is in reset, the port drops every request, the
 open-session request included. After the reset ends, the session is gone and
 only an open-session request is accepted. A pending swap is lost with the
-reset, and every register is back at its reset value, so after such a reset
-you must reload the plant. Any request that had no OK answer before the
+reset, and every register except the scaler channels, the safe values and
+the probe table is back at its reset value, so after such a reset you must
+reload the plant. Any request that had no OK answer before the
 reset may or may not have executed.
 
 Swap requests and shadow-bank writes

@@ -336,7 +336,7 @@ The solution for boundary ``50 (m+1)`` is formed with exact sums:
       SI_p = sum of X_(st_p)(n) of engine p div 4
       SV_p = sum of E_p(n)
 
-   branch update with v_k = V_a(m) - V_b(m) (33 bits) and ov_k = sat_18(v_k >>> vsh_k):
+   branch update with v_k = V_a(m) - V_b(m) (33 bits) and ov_k = sat_18(rnd_sh(v_k, vsh_k)):
       inductor:   Z_k = sat_32( Z_k + rnd_sh(g_k * ov_k, hsh_k))
       capacitor:  Z_k = sat_32(-Z_k + rnd_sh(g_k * ov_k, hsh_k))
       source:     Z_k = (Z_k + f_k) mod 2^32
@@ -346,13 +346,13 @@ The solution for boundary ``50 (m+1)`` is formed with exact sums:
       J_c = sat_32(sum of Y_k over a_k = c  -  sum of Y_k over b_k = c)
 
    history sum:
-      W_r = sum over c = 0..63 of Gi[r][c] * (J_c >>> 14)
+      W_r = sum over c = 0..63 of Gi[r][c] * sat_18(rnd_sh(J_c, 14))
 
    port injection, enabled ports only:
       Q_p = sat_32(rnd_sh(ci_p * (SI_p >>> 20) + cv_p * (SV_p >>> 20), qsh_p))
 
    solution:
-      V_r(m+1) = sat_32(rnd_sh(W_r + sum over enabled p of Gi[r][node_p] * (Q_p >>> 14), gsh_r))
+      V_r(m+1) = sat_32(rnd_sh(W_r + sum over enabled p of Gi[r][node_p] * sat_18(rnd_sh(Q_p, 14)), gsh_r))
 
 ``SI_p`` and ``SV_p`` fit in 38 bits, so both operands shifted by 20 fit in
 18 bits. The port sums restart from 0 for the next slow step.
@@ -565,7 +565,7 @@ Address                                        Acc.  Contents
 0x00007                                        RO    sub-step index of the last committed swap
 0x00008                                        RW    host watchdog timeout in microseconds, 0 disables
 0x00010 + p                                    RW    source register of external channel p (0 to 15)
-0x00100 + 4c                                   RW    scaler channel c, bits 6 to 0 source select
+0x00100 + 4c                                   RW    scaler channel c, bits 7 to 0 source select
 0x00101 + 4c                                   RW    scaler channel c, bits 17 to 0 gain
 0x00102 + 4c                                   RW    scaler channel c, bits 15 to 0 offset
 0x00200 + c                                    RW    safe value of channel c, bits 15 to 0
@@ -701,12 +701,13 @@ sup_clk       The trip outputs assert and the safe-state and halt requests are a
               the supervisor stays tripped until both PLLs have held lock and the host
               restarts the plant. Power-up is such a reset.
 gate_clk      All deglitched levels read 0 and the mailbox offers no record. An engine step
-              that finds no new record before the plant halts uses a record with every gate
-              off. On release the gate sub-step counter is realigned to the solve_clk
+              that finds no new record before the plant halts repeats the previous record.
+              On release the gate sub-step counter is realigned to the solve_clk
               counter, and the first record completed after the realignment is the first
               one used.
 solve_clk     The plant stops and the registers return to their reset values (run 0, bank 0
-              active, deglitch 4). The register bus takes no request, and the Ethernet side
+              active, deglitch 4), except the scaler channels, the safe values and the
+              probe table, which are kept. The register bus takes no request, and the Ethernet side
               drops register requests, so the host retries them. The scaled values stop.
               Coefficient memories are not cleared, but the host must
               load the plant again before a restart. After release only the open-session

@@ -125,8 +125,9 @@ The deglitch register crosses into gate_clk once a sub-step, in the cycle of
 ``substep_last``, and reaches gate capture in gate phase 23. Gate capture
 takes it at the end of phase 27 and applies it from phase 0, where the
 deglitch stage sees sample 0 of the record that is read two ticks after the
-one that sent it. This gives the rule of the data formats page: a write
-applied before sub-step n takes effect from the record of sub-step n + 1.
+tick that sent D across. A write that reaches the register while step j runs
+crosses at the tick of step j + 1, which gives the rule of the data formats
+page: it takes effect from the record of step j + 3.
 Four gate_clk cycles separate the arrival from phase 27, so a realignment by
 one cycle after a reset does not move the change.
 

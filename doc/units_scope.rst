@@ -247,7 +247,8 @@ pass the top of memory (status bit 6). A record of the whole memory is
 A mem_clk reset returns the record table to idle and the record is lost
 (status bit 8). A solve_clk reset does the same on the writer's side, and all
 registers return to their reset values, except the probe table, which is not
-reset. Write every probe before you arm after a reset.
+reset. The status then reads 0, because bit 8 marks only a record lost to a
+mem_clk reset. Write every probe before you arm after a reset.
 
 Capture writer
 --------------

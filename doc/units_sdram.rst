@@ -318,9 +318,9 @@ Address    Acc.  Contents
 Every word that any port reads counts, including host reads. For a host
 access, write the address (and the data), then the start, and poll 0x0004D
 until bit 0 is 1. Bit 0 reads 0 from the start until the result of that
-access has reached the solve_clk copy. A start written while the previous
-access is still running is queued behind it, and one written while a start is
-already queued is ignored.
+access has reached the solve_clk copy. Two starts can wait behind a running
+access, one in the request mailbox and one in the register, and they run in
+the order written. A start written while two wait is ignored.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
