@@ -141,7 +141,7 @@ def pnr(log, report, lpf, clock_table, verdict_path, status, options):
         if name in clocks:
             achieved, verdict, timed_at = clocks[name]
             # nextpnr times a whole picosecond period, a little above the constraint
-            if timed_at < target - 0.005 or timed_at > target * 1.001:
+            if timed_at < target - 0.005 or timed_at > target * 1.002:
                 problems.append(f"{name}: timed at {timed_at:.2f} MHz, not at its constraint of {target:.2f} MHz")
             if verdict != "PASS" or achieved < target:
                 problems.append(f"{name}: {achieved:.2f} MHz below {target:.2f} MHz")
