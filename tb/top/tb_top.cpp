@@ -1538,6 +1538,128 @@ void scenario_export_nodes(Bench& bench) {
     summary(bench);
 }
 
+constexpr uint32_t kSnapshotNodes = 2;
+constexpr uint32_t kSnapshotStatus = 0x00410;
+constexpr uint32_t kSnapshotSlowStep = 0x00411;
+constexpr uint32_t kNodeRegisters = 0x00480;
+constexpr uint32_t kScopeFaultMask = 0x00027;
+constexpr uint32_t kScopeTriggerFault = 2;
+
+std::string word_hex(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "%08x", value);
+    return text;
+}
+
+// The model's node solutions by slow step, kept for as long as this object lives
+struct Solutions {
+    explicit Solutions(Bench& watched) : bench(watched), host_hook(watched.step_hook) {
+        bench.step_hook = [this](uint64_t sequence, const dovetail::StepResult& result) {
+            if (host_hook)
+                host_hook(sequence, result);
+            if (result.slow_solved)
+                voltages[result.n / 50] = bench.model.slow_voltages();
+        };
+    }
+    ~Solutions() { bench.step_hook = host_hook; }
+    Solutions(const Solutions&) = delete;
+    Solutions& operator=(const Solutions&) = delete;
+
+    Bench& bench;
+    std::function<void(uint64_t, const dovetail::StepResult&)> host_hook;
+    std::map<uint64_t, std::array<int32_t, dovetail::kNodes>> voltages;
+};
+
+// Clear run so that the last step sits at the given offset of its slow step, and check that the design
+// and the model stand after the same step. The run bit reaches the step planned at the end of the
+// sub-step of its ack, so the ack is placed in the sub-step of offset - 1. With own_words the bench
+// stops comparing link words before the last step can reach the link, and the scenario compares them.
+uint32_t pause_at(Bench& bench, int offset, bool own_words = false) {
+    const int ahead = int(bench.port->latency(true) / (200 * kNs)) + 2;
+    wait_offset(bench, offset - 1 - ahead);
+    auto request = bench.post_in_phase(true, reg::kControl, 0, Apply::kPlanned, kSourcePhase, ahead);
+    bench.run_until([&] { return request->done; }, 20 * kUs, "run bit cleared on the register bus");
+    const uint32_t last = uint32_t(request->step + 1);
+    bench.run_until([&] { return bench.step_index.count(bench.sequence) && bench.step_index[bench.sequence] == last; },
+                    1 * kUs, "step " + std::to_string(last));
+    if (own_words) {
+        bench.run_for(300 * kNs);
+        bench.model_checks = false;
+    }
+    bench.port->settle();
+    bench.run_substeps(2);
+
+    const uint32_t design = bench.read(reg::kSubstep);
+    const uint64_t model = bench.step_index[bench.sequence];
+    bench.check(request->step % 50 == offset - 1 && design == last && model == last,
+                "run cleared in phase " + std::to_string(request->phase) + " of step " + std::to_string(request->step) +
+                    ", the design stands after step " + std::to_string(design) + ", the model after step " +
+                    std::to_string(model));
+    return design;
+}
+
+// Stop the coupled plant after step 50m + 47, 49 and 48 in turn, stand still for 30 us and resume. The
+// solution V(m + 1) and every step after it must equal the model, as without the stop. Offset 48 comes
+// last, because a wrong solution spoils every later step.
+void scenario_pause_solution(Bench& bench) {
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0, 1}), 0x4000);
+    bench.start_plant(image("coupled"));
+    bench.schedule_gates(stimulus("coupled").gates, bench.now());
+    Solutions solutions(bench);
+    bench.run_substeps(60);
+
+    for (int offset : {47, 49, 48}) {
+        // Ask for a node snapshot before the stop, so that the buffer takes the next stream, V(m + 1)
+        wait_offset(bench, 25);
+        bench.write(reg::kEngineState, kSnapshotNodes, Apply::kNever);
+        const uint32_t last = pause_at(bench, offset);
+        const uint64_t next = last / 50 + 1;
+        std::printf("  standing still after step %u for 30 us\n", last);
+        bench.run_for(30 * kUs);
+
+        // Read the nodes before the bench compares the steps that use them, so that a wrong solution
+        // is the first failure
+        bench.model_checks = false;
+        bench.write(reg::kControl, 1);
+        uint32_t status = 0;
+        for (int poll = 0; poll < 30 && !(status & 2); poll++)
+            status = bench.read(kSnapshotStatus);
+        const uint32_t slow = bench.read(kSnapshotSlowStep);
+        std::vector<uint32_t> nodes;
+        host_client(bench).read(kNodeRegisters, dovetail::kNodes, &nodes);
+
+        // Compare every node of the snapshot with the model's solution
+        const auto found = solutions.voltages.find(next);
+        int differ = 0;
+        std::string first;
+        for (size_t node = 0; found != solutions.voltages.end() && node < nodes.size(); node++) {
+            const uint32_t model = uint32_t(found->second[node]);
+            if (nodes[node] == model)
+                continue;
+            if (differ++ == 0)
+                first = ", first node " + std::to_string(node) + " reads " + word_hex(nodes[node]) + ", model " +
+                        word_hex(model);
+        }
+        bench.check((status & 2) && slow == next && found != solutions.voltages.end() &&
+                        nodes.size() == dovetail::kNodes && differ == 0,
+                    "nodes of slow step " + std::to_string(next) + " after a stop at step " + std::to_string(last) +
+                        ", offset " + std::to_string(offset) + ": snapshot of slow step " + std::to_string(slow) +
+                        " (status " + hex(status) + "), " + std::to_string(differ) + " of " +
+                        std::to_string(nodes.size()) + " differ from the model" + first);
+
+        // Compare every step again from the next one on
+        bench.checks_from_sequence = bench.sequence + 1;
+        bench.model_checks = true;
+        const uint64_t states_before = bench.states_compared;
+        bench.run_substeps(100);
+        bench.check(bench.states_compared - states_before >= 90,
+                    std::to_string(bench.states_compared - states_before) + " engine states compared after the resume");
+    }
+    compare_states(bench, {0, 1});
+    summary(bench);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1573,6 +1695,7 @@ int main(int argc, char** argv) {
         {"export_link", scenario_export_link},
         {"export_latency", scenario_export_latency},
         {"export_nodes", scenario_export_nodes},
+        {"pause_solution", scenario_pause_solution},
     };
 
     // Scenarios through the host port, each on a bench with the PHY on its pins

@@ -90,11 +90,12 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `export_link` | `inverter_rl` with channel c on state c mod 16 of engine 0, so that every beat of the state export reaches the link, every word compared with the model (`tb-full`: the full-size plant, whose engine 0 fills all 16 rows, for 2,000 sub-steps) | 400 sub-steps |
 | `export_latency` | The 10 short latency points, traced as in `latency`, with channel c on state c mod 16 of engine 0. Channels 0 and 16 (leg A current) must change at every point, the earliest changed word must leave after the changed set was taken on mem_clk, and the last changed word must end before 1,453.2 ns | 10 edges |
 | `export_nodes` | `coupled` with its slow-network bank and channel c on node c mod 7, every word compared with the model (`tb-full`: 4,000 sub-steps) | 400 sub-steps |
+| `pause_solution` | `coupled` stopped with run cleared after step 50m + 47, 50m + 49 and 50m + 48 in turn, each time for 30 µs. A node snapshot requested at offset 25 before each stop must hold V(m + 1) equal to the model, and every step after the resume is compared | 3 stops |
 | `direct_held_writes` | `held_writes` on the testbench port, cycle for cycle: the register block's refusal of shadow writes acked 5 cycles before to 4 after the commit, its clear, safe-value writes acked within 6 cycles all through a mem_clk reset, and a write and two reads acked while PLL B is lost (`tb-direct` only) | |
 | `direct_resets` | `resets` on the testbench port: a fault clear inside the gate_clk and mem_clk reset leaves bit 17 latched, one at the first solve_clk edge after the reset or 0.5 µs after the request clears it, and requests queued during the solve_clk reset go out at the first edge after it (`tb-direct` only) | |
 | `host_*` | The scenarios through the host port, listed in `host/README.md`. `host_capture` takes a record of 4,096 sets in `tb-full`, `host_old_copy_case` runs in `tb-full` only, and `host_overwritten` runs in `tb-full` on a second build whose scope ring holds 2^14 words (`build/tb/small`, the top level copied with the scope's `ADDR_BITS` changed, because Verilator takes no `defparam` two levels down) | |
 
-The latency is measured without the model. Two benches run the same script, and in one of them pin 0 opens just after a given sample while legs A and B of engine 0 conduct. Every point starts from a restart, so that both benches hold equal states up to the edge. Every scaler channel reads the leg A current at a gain of 0x1FFFF. The first word of a channel that differs between the two runs is that channel's first affected word, and the check takes the end of the last bit of the last channel to change. Between points the bench steps mem_clk by 20 ns at a time to move the frame against the sub-step grid. The bench also times each stage from internal strobes: the gate-side record close that holds the edge (whose stamp must equal the sample), the tick that reads it, the first engine 0 state, scaled set and set taken on mem_clk that differ between the benches, and the word. A point fails if any stage is missing, if not all 32 channels change, or at or above 1,453.2 ns, the specification's limit without the pad. The slow-network bank (0x30000 and up) is left out of every image except in `export_nodes` and `host_node_sources`, because the model would otherwise drive the external inputs from the slow network.
+The latency is measured without the model. Two benches run the same script, and in one of them pin 0 opens just after a given sample while legs A and B of engine 0 conduct. Every point starts from a restart, so that both benches hold equal states up to the edge. Every scaler channel reads the leg A current at a gain of 0x1FFFF. The first word of a channel that differs between the two runs is that channel's first affected word, and the check takes the end of the last bit of the last channel to change. Between points the bench steps mem_clk by 20 ns at a time to move the frame against the sub-step grid. The bench also times each stage from internal strobes: the gate-side record close that holds the edge (whose stamp must equal the sample), the tick that reads it, the first engine 0 state, scaled set and set taken on mem_clk that differ between the benches, and the word. A point fails if any stage is missing, if not all 32 channels change, or at or above 1,453.2 ns, the specification's limit without the pad. The host scenarios leave the slow-network bank (0x30000 and up) out of every image except in `host_node_sources`, so that both sides take the external inputs from the source registers. The scenarios of `tb_top.cpp` load it with every image that has one.
 
 ## Testbench port
 
