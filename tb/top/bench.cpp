@@ -582,6 +582,9 @@ void Bench::on_solve_rise() {
     if (top_->probe_tick)
         on_tick();
 
+    if (top_->probe_state_valid && previous_tick_step != 0)
+        last_states_sequence = previous_tick_step;
+
     // Compare engine states when they become valid, one sub-step after their tick
     for (int engine = 0; engine < 4 && model_checks; engine++) {
         if (!((top_->probe_state_valid >> engine) & 1) || previous_tick_step == 0)

@@ -214,6 +214,7 @@ public:
     std::map<uint64_t, uint64_t> step_index;             // sequence -> n
     std::map<uint64_t, std::array<std::array<int32_t, 16>, 4>> states; // sequence -> X(n+1)
     uint64_t states_compared = 0;
+    uint64_t last_states_sequence = 0;  // model step of the last state pulse, compared or not
     uint64_t previous_tick_step = 0;     // sequence stepped at the previous tick, 0 if none
     uint64_t this_tick_step = 0;
     uint64_t sequence = 0;                                // model steps so far

@@ -1660,6 +1660,160 @@ void scenario_pause_solution(Bench& bench) {
     summary(bench);
 }
 
+// Halt the plant with the host watchdog between the plan of a step and its tick. The halt is timed
+// for the middle of the sub-step of an odd step k, so that the step planned before it, k + 1, is even
+// and would form a scope set. The register 0x00006, the state registers and the scope record must
+// all show step k as the last one run.
+void scenario_watchdog_halt(Bench& bench) {
+    auto& host = *static_cast<hosttb::HostBench*>(bench.port);
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0}), 0x4000);
+    bench.start_plant(image("inverter_rl"));
+    bench.schedule_gates(stimulus("inverter_rl").gates, bench.now());
+
+    // Check that 0x00006 names the last step whose states the engines delivered, and that the state
+    // registers hold the model's states after it
+    auto check_last_step = [&](const std::string& when) {
+        const uint32_t design_n = bench.read(reg::kSubstep);
+        const uint32_t ran = uint32_t(bench.step_index[bench.last_states_sequence]);
+        std::vector<uint32_t> registers;
+        host_client(bench).read(reg::kEngineState, 16, &registers);
+        int64_t held_states = -1;
+        for (auto it = bench.states.rbegin(); it != bench.states.rend() && bench.step_index[it->first] + 8 > ran; ++it) {
+            bool same = registers.size() == 16;
+            for (size_t state = 0; same && state < 16; state++)
+                same = int32_t(registers[state]) == it->second[0][state];
+            if (same) {
+                held_states = int64_t(bench.step_index[it->first]);
+                break;
+            }
+        }
+        bench.check(design_n == ran && held_states == int64_t(ran),
+                    "0x00006 reads " + std::to_string(design_n) + " " + when +
+                        ", the engines last delivered states for step " + std::to_string(ran) +
+                        ", and the state registers equal the model after step " + std::to_string(held_states));
+        return ran;
+    };
+
+    // Try the check on a plain stop first
+    bench.run_substeps(40);
+    bench.write(reg::kControl, 0, Apply::kPlanned);
+    bench.run_substeps(4);
+    check_last_step("after run was cleared");
+    bench.write(reg::kControl, 1);
+
+    // Probe the states of engine 0 at shifts 0 and 12
+    hosttb::ProbeSetup probes;
+    for (int probe = 0; probe < hosttb::kProbes; probe++) {
+        probes.source[probe] = uint8_t(probe % 16);
+        probes.shift[probe] = probe < 16 ? 0 : 12;
+    }
+    host.configure_probes(probes);
+
+    // Trigger on the watchdog fault, with 20 of 50 sets before it
+    bench.write(host.scope.pretrigger, 20, Apply::kNever);
+    bench.write(host.scope.length, 50, Apply::kNever);
+    bench.write(host.scope.trigger_select, kScopeTriggerFault, Apply::kNever);
+    bench.write(kScopeFaultMask, dovetail::fault::kWatchdog, Apply::kNever);
+    host.scope_command(host.scope.arm);
+    bench.check(host.scope_state() == host.scope.armed, "scope armed on the watchdog fault");
+    bench.run_substeps(40);
+
+    // Note the last host_alive, the rise of host_timeout and the trip, each with its step and phase
+    struct Mark {
+        int64_t fs = -1;
+        uint32_t step = 0;
+        int phase = -1;
+        bool valid = false;
+    };
+    Mark alive, timeout, trip;
+    auto mark = [&](Mark& at) {
+        at.fs = bench.now();
+        at.step = bench.top()->probe_step_index;
+        at.phase = bench.top()->probe_phase;
+        at.valid = bench.top()->probe_step_valid;
+    };
+    bench.edge_hook = [&](Clock clock, int direction) {
+        if (clock != kSolve || direction < 0)
+            return;
+        if (bench.top()->probe_host_alive)
+            mark(alive);
+        if (bench.top()->probe_host_timeout && timeout.fs < 0)
+            mark(timeout);
+        if (bench.top()->trip_n != 3 && trip.fs < 0)
+            mark(trip);
+    };
+
+    // Measure how long a read's ack follows its host_alive
+    const int64_t cycle = bench.solve_cycle_fs();
+    auto first = bench.post_in_phase(false, reg::kIdentity, 0, Apply::kNever, 9);
+    bench.run_until([&] { return first->done; }, 20 * kUs, "identity read on the register bus");
+    bench.port->settle();
+    const int lead = int(std::llround(double(first->acked_fs - alive.fs) / double(cycle)));
+    std::printf("  a read is acked %d cycles after its host_alive\n", lead);
+
+    // host_timeout rises 90 T + 2 = 272 cycles (15 sub-steps and 2 cycles) after the last host_alive.
+    // A read after the timeout write places that host_alive in phase 0 of an even step, so that the
+    // timeout rises in phase 2 of an odd step and the halt follows within the same sub-step.
+    bench.write(reg::kWatchdog, 3, Apply::kNever);
+    const int ahead = int(bench.port->latency(false) / (200 * kNs)) + 2 + lead / 18;
+    bench.run_until([&] {
+        return bench.top()->probe_tick && bench.top()->probe_step_valid &&
+               (bench.top()->probe_step_index + uint32_t(ahead - lead / 18)) % 2 == 0;
+    }, 1 * kUs, "a tick of the right parity");
+    auto last = bench.post_in_phase(false, reg::kIdentity, 0, Apply::kNever, lead % 18, ahead);
+    bench.run_until([&] { return last->done; }, 20 * kUs, "identity read on the register bus");
+    bench.expect_safe_state(true);
+    bench.model_checks = false;
+    bench.port->settle();
+
+    // Send nothing until the trip
+    bench.run_until([&] { return trip.fs >= 0; }, 10 * kUs, "watchdog trip");
+    bench.edge_hook = nullptr;
+    std::printf("  host_alive in phase %d of step %u, host_timeout in phase %d of step %u, trip in phase %d of step %u\n",
+                alive.phase, alive.step, timeout.phase, timeout.step, trip.phase, trip.step);
+    bench.check(trip.valid && trip.step % 2 == 1 && trip.phase >= 1 && trip.phase <= 14,
+                "trip seen in phase " + std::to_string(trip.phase) + " of step " + std::to_string(trip.step) +
+                    ", so the halt reaches the sequencer after the plan of step " + std::to_string(trip.step + 1) +
+                    " and before its tick");
+
+    // Let the record fill, then read the step count and the states
+    const bool held = host.wait_scope(host.scope.held, 40 * kUs);
+    const uint32_t ran = check_last_step("after the halt");
+
+    // Every set from the trigger on repeats the last set that had a step
+    const uint32_t trigger_n = bench.read(host.scope.trigger_step);
+    const uint32_t position = bench.read(host.scope.position);
+    const uint32_t record = bench.read(host.scope.record);
+    const hosttb::Readout readout = host_client(bench).readout(record, 0, 50 * hosttb::kSetWords);
+    const uint64_t wanted = ran & ~1u;
+    std::map<uint64_t, std::array<uint32_t, hosttb::kSetWords>> model_sets;
+    for (const auto& [sequence, set] : host.probes.sets())
+        if (set.n + 16 > wanted)
+            model_sets[set.n] = set.words();
+    int stale = 0;
+    std::string seen;
+    for (uint32_t set = position; readout.complete && set < 50; set++) {
+        std::array<uint32_t, hosttb::kSetWords> got{};
+        std::copy_n(readout.words.begin() + set * hosttb::kSetWords, hosttb::kSetWords, got.begin());
+        if (model_sets.count(wanted) && got == model_sets[wanted])
+            continue;
+        if (stale++ == 0) {
+            seen = "matches no model set";
+            for (const auto& [n, expected] : model_sets)
+                if (expected == got)
+                    seen = "equals the set of step " + std::to_string(n);
+            seen = ", the first other one (offset " + std::to_string(set) + ") " + seen;
+        }
+    }
+    bench.check(held && readout.complete && trigger_n <= ran && position < 50 && stale == 0,
+                "record " + std::to_string(record) + (held ? " held" : " not held") + ", trigger set of step " +
+                    std::to_string(trigger_n) + " at offset " + std::to_string(position) + ", " +
+                    std::to_string(stale) + " of the sets from it on differ from the set of step " +
+                    std::to_string(wanted) + seen + readout.problem);
+    summary(bench);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1696,6 +1850,7 @@ int main(int argc, char** argv) {
         {"export_latency", scenario_export_latency},
         {"export_nodes", scenario_export_nodes},
         {"pause_solution", scenario_pause_solution},
+        {"watchdog_halt", scenario_watchdog_halt},
     };
 
     // Scenarios through the host port, each on a bench with the PHY on its pins
