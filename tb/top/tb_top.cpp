@@ -1814,6 +1814,80 @@ void scenario_watchdog_halt(Bench& bench) {
     summary(bench);
 }
 
+// Stop the coupled plant after step 50m + 23, 25 and 24 in turn. While it stands still, the link must
+// repeat the model's set of the last step, whose node channels show V(m) from offset 24 on. Channels 0 to
+// 15 read nodes 0 to 3 at unit gain, less 32768, and channels 16 to 31 the states of engine 0.
+void scenario_pause_nodes(Bench& bench) {
+    constexpr int kNodeGain = 0x10000;
+    constexpr int kNodeOffset = -32768;
+    std::vector<std::pair<int, int>> sources;
+    for (int channel = 0; channel < 32; channel++)
+        sources.push_back(channel < 16 ? std::pair<int, int>{128 + channel % 4, kNodeOffset}
+                                       : std::pair<int, int>{channel % 16, 0});
+    bench.calibrate();
+    bench.configure_outputs(sources, 0x4000);
+    std::vector<std::pair<uint32_t, uint32_t>> gains;
+    for (int channel = 0; channel < 16; channel++)
+        gains.push_back({reg::kScaler + 1 + 4u * channel, uint32_t(kNodeGain)});
+    bench.port->write_block(gains, Apply::kNextStep);
+    bench.start_plant(image("coupled"));
+    bench.schedule_gates(stimulus("coupled").gates, bench.now());
+    Solutions solutions(bench);
+    bench.run_substeps(60);
+
+    // The word that a node channel carries for a set of node values
+    auto node_word = [&](uint64_t m, int channel) -> int {
+        const auto found = solutions.voltages.find(m);
+        if (found == solutions.voltages.end())
+            return -99999;
+        const int64_t a = dovetail::asr(found->second[size_t(channel % 4)], 14);
+        return dovetail::sat16(dovetail::asr(a * kNodeGain, 16) + kNodeOffset);
+    };
+
+    for (int offset : {23, 25, 24}) {
+        const uint32_t last = pause_at(bench, offset, true);
+        const uint64_t sequence = bench.sequence;
+        const uint64_t m = last / 50;
+        const int64_t from = bench.step_tick_fs[sequence] + 700 * kNs;
+        std::printf("  standing still after step %u for 5 us\n", last);
+        bench.run_for(5 * kUs);
+
+        // Every word of the held frames against the model's set of the last step
+        int node_words = 0, state_words = 0, node_differ = 0, state_differ = 0;
+        std::string first;
+        for (const auto& word : bench.words) {
+            if (word.start_fs < from)
+                continue;
+            const bool node = word.channel < 16;
+            (node ? node_words : state_words)++;
+            const int expected = bench.outputs[sequence][word.channel];
+            if (word.value == expected)
+                continue;
+            (node ? node_differ : state_differ)++;
+            if (!first.empty())
+                continue;
+            first = ", first channel " + std::to_string(word.channel) + " with " + std::to_string(word.value) +
+                    ", model " + std::to_string(expected);
+            if (node)
+                first += " (V(" + std::to_string(m) + ") gives " + std::to_string(node_word(m, word.channel)) +
+                         ", V(" + std::to_string(m - 1) + ") " + std::to_string(node_word(m - 1, word.channel)) + ")";
+        }
+        bench.check(node_words > 0 && state_words > 0 && node_differ == 0 && state_differ == 0,
+                    "standing after step " + std::to_string(last) + ", offset " + std::to_string(offset) + " of slow step " +
+                        std::to_string(m) + ": " + std::to_string(node_differ) + " of " +
+                        std::to_string(node_words) + " node words and " + std::to_string(state_differ) + " of " +
+                        std::to_string(state_words) + " state words differ from the model" + first);
+
+        // Resume, and compare every word and step again
+        bench.checks_from_sequence = bench.sequence + 1;
+        bench.model_checks = true;
+        bench.write(reg::kControl, 1);
+        bench.run_substeps(100);
+    }
+    compare_states(bench, {0, 1});
+    summary(bench);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1851,6 +1925,7 @@ int main(int argc, char** argv) {
         {"export_nodes", scenario_export_nodes},
         {"pause_solution", scenario_pause_solution},
         {"watchdog_halt", scenario_watchdog_halt},
+        {"pause_nodes", scenario_pause_nodes},
     };
 
     // Scenarios through the host port, each on a bench with the PHY on its pins
