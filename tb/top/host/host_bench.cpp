@@ -52,6 +52,10 @@ bool HostBench::run_until(const std::function<bool()>& done, int64_t limit_fs) {
     return true;
 }
 
+bool HostBench::after_rxc_rise() {
+    return run_until([this] { return !phy.rxc(); }, 10 * tb::kNs) && run_until([this] { return phy.rxc(); }, 10 * tb::kNs);
+}
+
 bool HostBench::connect(bool echo) {
     // Take one step first, so that the PHY has seen its reset pin
     bench.run_for(1);

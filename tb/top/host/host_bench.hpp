@@ -26,6 +26,7 @@ struct ScopeMap {
     uint32_t trigger_select = 0x00025;
     uint32_t position = 0x00028;              // pre-trigger sets kept
     uint32_t start = 0x00029;                 // SDRAM word address of offset 0
+    uint32_t words = 0x0002A;                 // words of the record written
     uint32_t trigger_step = 0x0002B;          // step index of the trigger set
     uint32_t sets = 0x0002D;
     uint32_t arm = 1, trigger = 2, release = 4, clear_flags = 8;
@@ -41,6 +42,7 @@ struct MemoryMap {
     uint32_t uncorrectable = 0x00043;
     uint32_t last_corrected = 0x00044;
     uint32_t last_uncorrectable = 0x00045;
+    uint32_t status = 0x00049;                // bit 0 initialization done
     uint32_t fixed = 0, round_robin = 1;
 };
 
@@ -119,6 +121,8 @@ public:
 
     // Runs the bench without its time-out error, false when limit_fs passed
     bool run_until(const std::function<bool()>& done, int64_t limit_fs);
+    // Runs to just after a rise of rgmii_rxc, so that a frame queued on an idle PHY starts 6 ns later
+    bool after_rxc_rise();
 
     tb::Bench& bench;
     RgmiiPhy phy;

@@ -1,6 +1,7 @@
 // Top-level scenarios through the host port
 
 #include <algorithm>
+#include <array>
 #include <cmath>
 #include <cstdio>
 #include <map>
@@ -548,6 +549,497 @@ void host_watchdog(Bench& bench, HostBench& host) {
     summary(bench, host);
 }
 
+// host_alive, host_timeout and the trip lines at every solve_clk rise
+struct WatchdogTrace {
+    uint64_t alive_pulses = 0;
+    int64_t last_alive_fs = -1;
+    int64_t rise_fs = -1;
+    int64_t fall_fs = -1;
+    int64_t trip_fs = -1;
+    int rises = 0;
+    bool high = false;
+
+    void attach(Bench& bench, HostBench& host) {
+        bench.edge_hook = [this, &bench, &host](tb::Clock clock, int direction) {
+            if (clock != tb::kSolve || direction < 0)
+                return;
+            if (host.alive()) {
+                alive_pulses++;
+                last_alive_fs = bench.now();
+            }
+            const bool level = host.timed_out();
+            if (level && !high) {
+                rises++;
+                if (rise_fs < 0)
+                    rise_fs = bench.now();
+            }
+            if (!level && high && rise_fs >= 0 && fall_fs < 0)
+                fall_fs = bench.now();
+            high = level;
+            if (trip_fs < 0 && host.tripped())
+                trip_fs = bench.now();
+        };
+    }
+    void clear() {
+        rise_fs = fall_fs = trip_fs = -1;
+        rises = 0;
+    }
+};
+
+std::string microseconds(int64_t fs) {
+    char text[32];
+    std::snprintf(text, sizeof text, "%.3f us", double(fs) / kUs);
+    return text;
+}
+
+std::string hex5(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "%05x", value);
+    return text;
+}
+
+// Data frames of one readout request, placed into a range of words
+struct Streamed {
+    std::vector<uint32_t> words;
+    size_t frames = 0;
+    size_t error_frames = 0;
+    size_t other_frames = 0;
+    int64_t first_error_offset = -1;
+};
+
+Streamed streamed(HostBench& host, uint16_t sequence, size_t from, uint32_t offset, uint32_t length) {
+    Streamed result;
+    result.words.assign(length, 0);
+    for (const auto& frame : host.client.data_frames(host.client.session(), sequence, from)) {
+        result.frames++;
+        const Message& message = frame.message;
+        if (message.status == kError) {
+            result.error_frames++;
+            if (result.first_error_offset < 0)
+                result.first_error_offset = message.argument;
+        } else if (message.status != kOk) {
+            result.other_frames++;
+        }
+        for (size_t index = 0; index < message.words.size(); index++)
+            if (message.argument + index >= offset && message.argument + index < offset + length)
+                result.words[message.argument + index - offset] = message.words[index];
+    }
+    return result;
+}
+
+size_t frames_of(uint32_t length) {
+    return (length + kFrameWords - 1) / kFrameWords;
+}
+
+// A held record, a mem_clk reset, then a record that must be written whole
+void host_record_after_reset(Bench& bench, HostBench& host) {
+    if (!prepare(bench, host))
+        return;
+
+    // Hold a record and read it back
+    const uint32_t first_sets = 40, second_sets = 120;
+    uint32_t first = 0;
+    if (!host.capture(8, first_sets, &first, 100 * kUs))
+        return;
+    bench.run_for(1 * kUs);
+    const uint32_t first_words = host.read(host.scope.words);
+    const Readout before = host.client.readout(first, 0, first_sets * kSetWords);
+    const int64_t before_start = host.record_start_sequence();
+    const ProbeMatch before_match = host.probes.compare(before.words, before_start);
+    const bool before_ok = before.complete && std::all_of(before.status.begin(), before.status.end(), [](uint8_t s) { return s == kOk; });
+    bench.check(first_words == first_sets * kSetWords && before_ok && before_match.ok,
+                "record " + std::to_string(first) + " before the reset: " + std::to_string(first_words) + " of " +
+                    std::to_string(first_sets * kSetWords) + " words written, every frame OK and equal to the model " +
+                    before.problem + before_match.problem);
+
+    // Reset mem_clk alone while the record is held. The SDRAM model has no power-down, so a fresh
+    // model takes over at the first complaint about CKE low, and any other complaint is reported.
+    std::printf("  mem_clk reset with record %u held\n", first);
+    bench.model_checks = false;
+    bench.expect_safe_state(true);
+    bool fresh_memory = false;
+    bench.edge_hook = [&](tb::Clock clock, int) {
+        const auto& seen = bench.sdram.errors();
+        if (clock != tb::kMem || fresh_memory || seen.empty() || seen.back().find("CKE low") == std::string::npos)
+            return;
+        for (const auto& text : seen)
+            if (text.find("CKE low") == std::string::npos)
+                bench.error("SDRAM model before the mem_clk reset: " + text);
+        bench.sdram = sdram::Model();
+        fresh_memory = true;
+    };
+    host.write(0x00009, {4}, tb::Apply::kNever);
+    bool initialized = false;
+    for (int poll = 0; poll < 100 && !initialized; poll++) {
+        bench.run_for(2 * kUs);
+        initialized = host.read(host.memory.status) & 1;
+    }
+    bench.edge_hook = nullptr;
+    bench.check(initialized && fresh_memory, "SDRAM initialized again after the mem_clk reset");
+    host.scope_command(host.scope.clear_flags);
+
+    // Clear the fault and restart, with the model compared again from the restart step
+    bench.resume_at_restart = true;
+    bench.expect_safe_state(false);
+    host.write(reg::kCommand, {reg::kCommandFaultClear});
+    host.write(reg::kCommand, {reg::kCommandRestart}, tb::Apply::kAtRestart);
+    bench.check(host.run_until([&] { return !bench.resume_at_restart; }, 10 * kUs), "plant restarted after the mem_clk reset");
+
+    // The next record, triggered about 6 us after its arm
+    uint32_t second = 0;
+    if (!host.capture(8, second_sets, &second, 100 * kUs))
+        return;
+    bench.run_for(1 * kUs);
+    const uint32_t written = host.read(host.scope.words);
+    bench.check(written == second_sets * kSetWords,
+                "record " + std::to_string(second) + " after the mem_clk reset held with " + std::to_string(written) +
+                    " words written, " + std::to_string(second_sets * kSetWords) + " expected");
+
+    // Every frame of it must be OK and equal to the model
+    const Readout after = host.client.readout(second, 0, second_sets * kSetWords);
+    size_t error_words = 0;
+    int64_t first_error = -1;
+    for (size_t offset = 0; offset < after.status.size(); offset++)
+        if (after.status[offset] != kOk) {
+            error_words++;
+            if (first_error < 0)
+                first_error = int64_t(offset);
+        }
+    const int64_t after_start = host.record_start_sequence();
+    const ProbeMatch after_match = host.probes.compare(after.words, after_start);
+    bench.check(after.complete && error_words == 0 && after_match.ok,
+                "record " + std::to_string(second) + " read back in " + std::to_string(after.frames) + " frames, " +
+                    std::to_string(error_words) + " words not OK" +
+                    (first_error < 0 ? std::string() : " from word " + std::to_string(first_error)) +
+                    ", equal to the model " + after.problem + after_match.problem);
+    host.scope_command(host.scope.release);
+    summary(bench, host);
+}
+
+// Scaler fields read back while the plant steps, at varied moments and request sizes
+void host_scaler_reads(Bench& bench, HostBench& host) {
+    if (!host.connect())
+        return;
+    bench.calibrate();
+
+    // Give every channel a select, gain and offset of its own, none of them 0
+    std::vector<std::pair<int, int>> sources;
+    for (int channel = 0; channel < 32; channel++)
+        sources.push_back({16 * (channel / 16) + 1 + channel % 15, 0x0101 * (channel + 1)});
+    host.configure_outputs(sources, 0x4000);
+    std::vector<std::pair<uint32_t, uint32_t>> gains;
+    std::vector<uint32_t> written(128, 0);
+    for (int channel = 0; channel < 32; channel++) {
+        const uint32_t base = 4 * uint32_t(channel);
+        gains.push_back({reg::kScaler + base + 1, 0x2000u + 0x80u * uint32_t(channel)});
+        written[base] = uint32_t(sources[size_t(channel)].first);
+        written[base + 1] = gains.back().second;
+        written[base + 2] = uint32_t(sources[size_t(channel)].second);
+    }
+    host.write_block(gains, tb::Apply::kNextStep);
+
+    // Requests of 1 to 12 words at random places in the scaler range, each after a random pause
+    uint32_t seed = 0x2F6B1C35u;
+    auto draw = [&seed](uint32_t range) {
+        seed ^= seed << 13;
+        seed ^= seed >> 17;
+        seed ^= seed << 5;
+        return seed % range;
+    };
+    const char* fields[4] = {"select", "gain", "offset", "reserved"};
+    auto read_fields = [&](int requests, const std::string& when) {
+        int wrong_words = 0, wrong_requests = 0, wrong_first = 0, words_read = 0;
+        std::string first_wrong;
+        for (int request = 0; request < requests; request++) {
+            const uint32_t count = 1 + draw(12);
+            const uint32_t start = draw(128 - count + 1);
+            bench.run_for(int64_t(draw(1000)) * kNs);
+            std::vector<uint32_t> words;
+            const Answer answer = host.client.read(reg::kScaler + start, uint16_t(count), &words);
+            if (!answer.ok() || words.size() != count) {
+                bench.error("scaler read of " + std::to_string(count) + " words at 0x" + hex5(reg::kScaler + start) +
+                            (answer.received ? std::string(" answered ") + status_name(answer.message.status) : " not answered"));
+                return;
+            }
+            bool request_wrong = false;
+            for (uint32_t index = 0; index < count; index++) {
+                words_read++;
+                const uint32_t offset = start + index;
+                if (words[index] == written[offset])
+                    continue;
+                wrong_words++;
+                request_wrong = true;
+                wrong_first += index == 0;
+                if (first_wrong.empty()) {
+                    char text[160];
+                    std::snprintf(text, sizeof text, ", first at 0x%05x (channel %u %s), word %u of %u: read %08x, written %08x",
+                                  reg::kScaler + offset, offset / 4, fields[offset % 4], index, count, words[index],
+                                  written[offset]);
+                    first_wrong = text;
+                }
+            }
+            wrong_requests += request_wrong;
+        }
+        std::printf("  %d scaler requests %s, %d of %d words wrong\n", requests, when.c_str(), wrong_words, words_read);
+        bench.check(wrong_words == 0, "every scaler field read " + when + " equals the written one: " +
+                                          std::to_string(wrong_words) + " of " + std::to_string(words_read) + " words wrong in " +
+                                          std::to_string(wrong_requests) + " of " + std::to_string(requests) + " requests (" +
+                                          std::to_string(wrong_first) + " of them first words)" + first_wrong);
+    };
+    read_fields(24, "with the plant stopped");
+
+    // Start the plant and read again
+    if (!host.start_plant(plant_image("inverter_rl")))
+        return;
+    bench.schedule_gates(dovetail::read_stimulus(options.plants + "/inverter_rl.stim").gates, bench.now());
+    const uint64_t steps = bench.steps_compared;
+    read_fields(80, "while the plant steps");
+    const uint32_t status = host.read(reg::kStatus);
+    bench.check((status & 1) && bench.steps_compared > steps + 200,
+                "the plant stepped through the reads (" + std::to_string(bench.steps_compared - steps) + " steps, status " +
+                    hex5(status) + ")");
+    summary(bench, host);
+}
+
+// Requests waiting behind a second readout must restart the watchdog as they arrive
+void host_watchdog_readout(Bench& bench, HostBench& host) {
+    if (!prepare(bench, host))
+        return;
+    const uint32_t sets = 400;
+    uint32_t record = 0;
+    if (!host.capture(0, sets, &record, 200 * kUs))
+        return;
+
+    WatchdogTrace trace;
+    trace.attach(bench, host);
+
+    // The watchdog trips at the end on purpose, so the bench's safe-state checks stand aside
+    bench.model_checks = false;
+    bench.safe_cleared_fs = INT64_MAX / 4;
+    const uint32_t timeout_us = 20;
+    host.write(reg::kWatchdog, {timeout_us}, tb::Apply::kNever);
+
+    // Twelve frames, a second readout 0.7 us later, and reads 10 us and 20 us after the first
+    const uint32_t first_length = 12 * kFrameWords, second_length = kFrameWords;
+    const size_t from = host.client.mark();
+    const int64_t t0 = bench.now();
+    const uint16_t first = host.client.post(kReadout, record, 2, {0, first_length});
+    bench.run_for(700 * kNs);
+    const uint16_t second = host.client.post(kReadout, record, 2, {first_length, second_length});
+    std::vector<uint16_t> reads;
+    for (const int64_t at : {10 * kUs, 20 * kUs}) {
+        bench.run_for(t0 + at - bench.now());
+        reads.push_back(host.client.post(kRead, reg::kIdentity, 1));
+    }
+    const int64_t last_sent = bench.now();
+    std::printf("  readouts at t0 = %s and t0 + 0.7 us, reads at t0 + 10 us and t0 + %.3f us\n", microseconds(t0).c_str(),
+                double(last_sent - t0) / kUs);
+
+    // Nothing may trip while the watchdog runs from the last request
+    const int64_t quiet_end = last_sent + int64_t(timeout_us) * kUs;
+    bench.run_for(quiet_end - bench.now());
+    auto since_t0 = [&](int64_t fs) { return fs < 0 ? std::string("never") : "t0 + " + microseconds(fs - t0); };
+    const bool quiet = (trace.rise_fs < 0 || trace.rise_fs >= quiet_end) && (trace.trip_fs < 0 || trace.trip_fs >= quiet_end);
+    bench.check(quiet, "no host_timeout and no trip before the " + std::to_string(timeout_us) +
+                           " us watchdog ran out after the last request (sent at t0 + " + microseconds(last_sent - t0) +
+                           "): host_timeout rose " + since_t0(trace.rise_fs) + ", trip " + since_t0(trace.trip_fs));
+
+    // The host falls silent, so the watchdog must trip from the last request
+    bench.run_for(quiet_end + 12 * kUs - bench.now());
+    const bool timely = trace.rise_fs >= quiet_end && trace.rise_fs <= quiet_end + 2 * kUs && trace.trip_fs >= trace.rise_fs &&
+                        trace.trip_fs <= trace.rise_fs + 10 * kUs;
+    bench.check(timely, "host_timeout rose within 2 us after the watchdog ran out from the last request and the trip "
+                        "followed within 10 us: host_timeout " + since_t0(trace.rise_fs) + ", trip " + since_t0(trace.trip_fs));
+
+    // Both readouts and both reads are answered in full
+    auto all_in = [&] {
+        bool answered = host.client.find_answer(host.client.session(), second, kReadout, from).received;
+        for (uint16_t sequence : reads)
+            answered &= host.client.find_answer(host.client.session(), sequence, kRead, from).received;
+        return answered && host.client.data_frames(host.client.session(), first, from).size() >= frames_of(first_length) &&
+               host.client.data_frames(host.client.session(), second, from).size() >= frames_of(second_length);
+    };
+    host.run_until(all_in, 400 * kUs);
+    bench.edge_hook = nullptr;
+    const Streamed one = streamed(host, first, from, 0, first_length);
+    const Streamed two = streamed(host, second, from, first_length, second_length);
+    int reads_ok = 0;
+    for (uint16_t sequence : reads) {
+        const Answer answer = host.client.find_answer(host.client.session(), sequence, kRead, from);
+        reads_ok += answer.ok() && answer.message.words.size() == 1 && answer.message.words[0] == reg::kIdentityValue;
+    }
+    std::vector<uint32_t> words = one.words;
+    words.insert(words.end(), two.words.begin(), two.words.end());
+    words.resize(words.size() / kSetWords * kSetWords);
+    const int64_t start = host.record_start_sequence();
+    const ProbeMatch match = host.probes.compare(words, start);
+    bench.check(one.frames == frames_of(first_length) && two.frames == frames_of(second_length) && one.error_frames + two.error_frames +
+                        one.other_frames + two.other_frames == 0 && reads_ok == 2 && match.ok,
+                "both readouts streamed (" + std::to_string(one.frames) + " and " + std::to_string(two.frames) +
+                    " frames, every one OK), both reads answered, record equal to the model " + match.problem);
+    host.write(reg::kWatchdog, {0}, tb::Apply::kNever);
+    summary(bench, host);
+}
+
+// Host_timeout pulses of one or two solve_clk cycles, each of which must trip
+void host_watchdog_pulse(Bench& bench, HostBench& host) {
+    if (!host.connect())
+        return;
+    bench.calibrate();
+    host.configure_outputs(engine_sources(0), 0x4000);
+    if (!host.start_plant(plant_image("inverter_rl")))
+        return;
+    bench.schedule_gates(dovetail::read_stimulus(options.plants + "/inverter_rl.stim").gates, bench.now());
+
+    WatchdogTrace trace;
+    trace.attach(bench, host);
+    const int64_t cycle = bench.solve_cycle_fs();
+
+    // Time from queueing a one-word read just after an rxc rise to its host_alive pulse
+    std::vector<int64_t> latencies;
+    auto timed_read = [&] {
+        host.run_until([&] { return !host.phy.sending(); }, 20 * kUs);
+        host.after_rxc_rise();
+        const int64_t sent = bench.now();
+        const uint64_t pulses = trace.alive_pulses;
+        host.client.post(kRead, reg::kIdentity, 1);
+        host.run_until([&] { return trace.alive_pulses > pulses; }, 5 * kUs);
+        return trace.last_alive_fs - sent;
+    };
+    for (int sample = 0; sample < 8; sample++) {
+        latencies.push_back(timed_read());
+        bench.run_for(int64_t(300 + 70 * sample) * kNs);
+    }
+    auto mean_latency = [&] {
+        int64_t sum = 0;
+        for (int64_t value : latencies)
+            sum += value;
+        return sum / int64_t(latencies.size());
+    };
+    std::printf("  host_alive %.1f ns after an aligned one-word read, on average\n", double(mean_latency()) / kNs);
+
+    int trials = 0, released = 0;
+    std::array<int, 4> pulses_of{}, tripped_of{};
+    for (; trials < 40 && pulses_of[1] < 16; trials++) {
+        const uint32_t timeout_us = 1 + uint32_t(trials % 5);
+        bench.model_checks = false;
+        bench.expect_safe_state(false);
+        bench.safe_cleared_fs = INT64_MAX / 4;
+        bench.first_safe_frame_fs = -1;
+        trace.clear();
+        released += !host.tripped();
+
+        // Set T and send A one datagram behind it
+        host.run_until([&] { return !host.phy.sending(); }, 20 * kUs);
+        const uint64_t pulses = trace.alive_pulses;
+        host.client.post(kWrite, reg::kWatchdog, 1, {timeout_us});
+        host.client.post(kRead, reg::kIdentity, 1);
+        host.run_until([&] { return trace.alive_pulses >= pulses + 2; }, 5 * kUs);
+        const int64_t alive_a = trace.last_alive_fs;
+
+        // Aim B's host_alive at the cycle in which host_timeout rises, which drops it one cycle later.
+        // The watchdog is switched off right behind B, so that no second time-out can stand in for a
+        // missed trip.
+        const int64_t rise_due = alive_a + (90 * int64_t(timeout_us) + 2) * cycle;
+        const int64_t send_b = rise_due - mean_latency();
+        bench.run_for(send_b - 4 * kNs - bench.now());
+        host.after_rxc_rise();
+        const int64_t sent_b = bench.now();
+        const uint64_t before_b = trace.alive_pulses;
+        host.client.post(kRead, reg::kIdentity, 1);
+        host.client.post(kWrite, reg::kWatchdog, 1, {0});
+        host.run_until([&] { return trace.alive_pulses > before_b; }, 5 * kUs);
+        const int64_t alive_b = trace.last_alive_fs;
+        latencies.push_back(alive_b - sent_b);
+        const int after_a = int((alive_b - alive_a + cycle / 2) / cycle) - 90 * int(timeout_us);
+
+        // Trip and safe frames within 10 us of the detection
+        host.run_until([&] { return trace.rise_fs >= 0 && bench.now() > trace.rise_fs + 10 * kUs + 100 * kNs; }, 12 * kUs);
+        const int width = trace.rise_fs < 0 ? 0 : trace.fall_fs < 0 ? 3 : int((trace.fall_fs - trace.rise_fs + cycle / 2) / cycle);
+        const bool tripped = trace.rise_fs >= 0 && trace.trip_fs >= 0 && trace.trip_fs <= trace.rise_fs + 10 * kUs;
+        const bool safe = trace.rise_fs >= 0 && bench.first_safe_frame_fs >= 0 && bench.first_safe_frame_fs <= trace.rise_fs + 10 * kUs;
+        const uint32_t faults = host.read(reg::kFaults);
+        pulses_of[size_t(std::min(width, 3))]++;
+        tripped_of[size_t(std::min(width, 3))] += tripped && safe;
+        std::printf("  trial %d: T = %u us, B's host_alive 90 T + %d cycles after A's, host_timeout high for %d cycles, %s\n",
+                    trials, timeout_us, after_a, width, tripped ? "tripped" : "no trip");
+        if (trace.rise_fs >= 0) {
+            char text[240];
+            std::snprintf(text, sizeof text,
+                          "host_timeout high for %.1f ns from %.3f us with T = %u us: trip %s and safe frames %s "
+                          "within 10 us of the detection (faults %05x)",
+                          double(trace.fall_fs - trace.rise_fs) / kNs, double(trace.rise_fs) / kUs, timeout_us,
+                          tripped ? "asserted" : "missing", safe ? "sent" : "missing", faults);
+            bench.check(tripped && safe && trace.rises == 1 && (faults & dovetail::fault::kWatchdog), text);
+        }
+
+        // Clear and restart, with the model compared again from the restart step
+        bench.expect_safe_state(false);
+        bench.resume_at_restart = true;
+        host.write(reg::kCommand, {reg::kCommandFaultClear | reg::kCommandRestart}, tb::Apply::kAtRestart);
+        host.run_until([&] { return !bench.resume_at_restart && !host.tripped(); }, 20 * kUs);
+
+        // Move on by an odd pause, so that sup_clk meets the next pulse at another phase
+        bench.run_for(int64_t(150 + 97 * (trials % 11)) * kNs);
+    }
+    bench.edge_hook = nullptr;
+    std::printf("  %d trials: %d without a time-out, %d, %d and %d pulses of 1, 2 and 3 or more cycles, of which %d, %d and %d tripped\n",
+                trials, pulses_of[0], pulses_of[1], pulses_of[2], pulses_of[3], tripped_of[1], tripped_of[2], tripped_of[3]);
+    bench.check(pulses_of[1] >= 16 && released == trials,
+                std::to_string(pulses_of[1]) + " pulses of one cycle provoked in " + std::to_string(trials) +
+                    " trials (16 needed), trip lines released before " + std::to_string(released) + " of them");
+    summary(bench, host);
+}
+
+// Fault clear, swap and restart in one write after a plant fault from a refused descriptor
+void host_clear_restart(Bench& bench, HostBench& host) {
+    if (!host.connect())
+        return;
+    bench.calibrate();
+    host.configure_outputs(engine_sources(0), 0x4000);
+
+    // Restart into a bank whose engine 0 descriptor claims three DC links. The model never sees
+    // this bank, so it starts later from the good plant alone.
+    std::vector<std::pair<uint32_t, uint32_t>> refused;
+    for (const auto& write : plant_image("inverter_rl"))
+        refused.push_back({write.address, write.address == reg::kEngineBank + 0x4100 ? (write.data & ~0x70u) | 0x30u : write.data});
+    bench.model_checks = false;
+    host.write_block(refused, tb::Apply::kNever);
+    host.write(reg::kControl, {1});
+    host.write(reg::kCommand, {reg::kCommandFaultClear}, tb::Apply::kNever);
+    host.write(reg::kCommand, {reg::kCommandSwap | reg::kCommandRestart}, tb::Apply::kNever);
+    bench.run_for(10 * kUs);
+    const uint32_t plant_fault = host.read(reg::kFaults);
+    const uint32_t halted = host.read(reg::kStatus);
+    bench.check(plant_fault == (1u << dovetail::fault::kPlantShift) && (halted & 8) && host.tripped(),
+                "restart into the refused bank: faults " + hex5(plant_fault) + ", status " + hex5(halted) +
+                    ", trip asserted " + (host.tripped() ? "yes" : "no"));
+
+    // A good plant in the other bank, then clear, swap and restart in one write
+    host.load_image(plant_image("inverter_rl"));
+    bench.resume_at_restart = true;
+    bench.expect_safe_state(false);
+    host.write(reg::kCommand, {reg::kCommandFaultClear | reg::kCommandSwap | reg::kCommandRestart}, tb::Apply::kAtRestart);
+    bench.run_for(5 * kUs);
+    std::vector<uint32_t> words;
+    host.client.read(reg::kStatus, 2, &words);
+    const uint32_t status = words.size() == 2 ? words[0] : 0xFFFFF, faults = words.size() == 2 ? words[1] : 0xFFFFF;
+    const bool runs = !bench.resume_at_restart && faults == 0 && (status & 1) && !(status & 8) && !host.tripped();
+    bench.check(runs, "one write of 0x7 after the plant fault restarts the plant: faults " + hex5(faults) + ", status " +
+                          hex5(status) + ", trip " + (host.tripped() ? "asserted" : "released") + ", restart step " +
+                          (bench.resume_at_restart ? "not seen" : "seen"));
+    if (!runs)
+        return;
+
+    // Run the good plant against the model
+    bench.schedule_gates(dovetail::read_stimulus(options.plants + "/inverter_rl.stim").gates, bench.now());
+    const uint64_t steps = bench.steps_compared;
+    bench.run_substeps(100);
+    bench.check(bench.steps_compared >= steps + 90, std::to_string(bench.steps_compared - steps) +
+                                                        " steps of the good plant compared with the model");
+    summary(bench, host);
+}
+
 // Host protocol cases on the pins
 void host_cases(Bench& bench, HostBench& host, const std::vector<std::string>& names) {
     if (!host.connect())
@@ -617,6 +1109,11 @@ std::vector<HostScenario> host_scenarios(const HostOptions& chosen) {
         {"host_readout_rules", host_readout_rules},
         {"host_overwritten", host_overwritten},
         {"host_watchdog", host_watchdog},
+        {"host_record_after_reset", host_record_after_reset},
+        {"host_scaler_reads", host_scaler_reads},
+        {"host_watchdog_readout", host_watchdog_readout},
+        {"host_watchdog_pulse", host_watchdog_pulse},
+        {"host_clear_restart", host_clear_restart},
         {"host_restart_cases", cases({"host_open_copy_keeps_session.txt", "host_stale_open_copy.txt",
                                       "host_replay_not_executed.txt", "host_window_from_oldest.txt"})},
         {"host_reset_case", cases({"host_register_reset.txt"})},

@@ -119,10 +119,17 @@ A record is placed in the model by its registers. The set at offset 16 x positio
 | `host_readout_rules` | The unwritten end of a triggered record, a range past its end and a released record read ERROR. An arm during the readout of a held record is refused and the streaming frames still equal the model. The next record reads back equal to the model |
 | `host_overwritten` | A record of 1.5 memories on a scope built with at most 2^16 words (14 address bits gives 2^14). The overwritten start reads ERROR and the last memory equals the model. With the full memory the scenario fails, because the ring would take 838.9 ms to wrap |
 | `host_watchdog` | 30 µs timeout. No fault and no `host_timeout` under requests every 10 µs. After the host falls silent, `host_timeout` must rise exactly 90 T + 2 solve_clk cycles after the last `host_alive` pulse (the detection time), and the first safe frame and the trip must follow within 10 µs of it. The fault stays latched and the plant halted under further requests, and the plant runs again only after the fault clear and restart command, checked against the model from the restart step |
+| `host_record_after_reset` | A record of 40 sets held and read back, a mem_clk reset, the fault clear and restart once 0x00049 shows the SDRAM initialized, then a record of 120 sets triggered about 6 µs after its arm. It must show 1,920 words written in 0x0002A, and every frame must be OK and equal to the model. The SDRAM model has no power-down, so a fresh one takes over at its first complaint about CKE low in the reset |
+| `host_scaler_reads` | Every scaler channel written with its own non-zero select, gain and offset, then reads of 1 to 12 words at random places in 0x00100 to 0x0017F, each after a random pause of up to 1 µs. The 24 requests with the plant stopped and the 80 while `inverter_rl` steps must all return the written fields |
+| `host_watchdog_readout` | A 20 µs watchdog, a readout of 12 frames at t0, a second readout of one frame 0.7 µs later and reads at t0 + 10 µs and t0 + 20 µs. Neither `host_timeout` nor the trip may come within 20 µs of the last request, `host_timeout` must rise within 2 µs after that, and the trip must follow within 10 µs. Both readouts must stream in full and equal the model |
+| `host_watchdog_pulse` | Trials with T of 1 to 5 µs, each with a read A and a read B whose `host_alive` falls in the cycle in which `host_timeout` rises, so that `host_timeout` is high for one solve_clk cycle. Every rise must bring the trip and the safe frames within 10 µs, and 16 one-cycle pulses must be provoked in at most 40 trials |
+| `host_clear_restart` | A restart into a bank whose engine 0 descriptor has three DC links (plant fault, bit 8), `inverter_rl` loaded into the other bank, then one write of 0x7 to 0x00002. The plant must run with no fault latched, and is then compared with the model for 100 sub-steps |
 | `host_restart_cases` | `host_open_copy_keeps_session`, `host_stale_open_copy`, `host_replay_not_executed`, `host_window_from_oldest` |
 | `host_reset_case` | `host_register_reset` |
 | `host_swap_cases` | `host_busy_while_halted`, `host_swap_cutoff` |
 | `host_old_copy_case` | `host_old_copy_dropped`, 65,532 requests and about 45 ms of simulated time, with `--full` only |
+
+A request can be timed to within about one solve_clk cycle of its `host_alive` pulse. `after_rxc_rise` runs the bench to just after a rise of `rgmii_rxc`, so that a frame queued on the idle PHY starts 6 ns later, and what is left is the crossing into solve_clk. `host_watchdog_pulse` takes the mean time from such a one-word read to its `host_alive` pulse over eight reads and every B (about 802 ns), and sends B that long before the cycle it aims at. `WatchdogTrace` in `scenarios.cpp` follows `host_alive`, `host_timeout` and the trip lines at every solve_clk rise.
 
 The case scenarios load `inverter_rl` into both banks first, so that no restart or swap in a case faults, and leave the gate records unaligned, so the model does not step. A `reset solve_clk` step is sent as a write of 0x2 to 0x00009 in the case's session with the next sequence. In `host_register_reset` the request `r3` sent after the reset pulse may reach the port after the 206 ns reset has ended, because a request needs at least 0.67 µs on the wire, and the port then answers STALE. The replay accepts `none | stale` for it and prints the change.
 
@@ -132,7 +139,7 @@ The case scenarios load `inverter_rl` into both banks first, so that no restart 
 |---|---|
 | `make hosttb-selftest` | 79 passed, 0 failed. Each of the four planted faults fails (3, 27, 35 and 2 checks) |
 | `make hosttb-loop` | 3 passed, 0 failed. The swapped loop fails all 3 |
-| Host scenarios in `make tb-test` on the complete image | every one passes |
+| Host scenarios in `make tb-test` on the complete image | every one passes, apart from the five listed in `known_failures.txt`, which fail with the listed text |
 | `host_overwritten` on the 2^14-word build | 14 passed, 0 failed |
 | `host_capture` with 4,096 sets and `host_old_copy_case` (`--full`) | 16 and 9 passed, 0 failed |
 
