@@ -627,32 +627,13 @@ size_t frames_of(uint32_t length) {
     return (length + kFrameWords - 1) / kFrameWords;
 }
 
-// A held record, a mem_clk reset, then a record that must be written whole
-void host_record_after_reset(Bench& bench, HostBench& host) {
-    if (!prepare(bench, host))
-        return;
-
-    // Hold a record and read it back
-    const uint32_t first_sets = 40, second_sets = 120;
-    uint32_t first = 0;
-    if (!host.capture(8, first_sets, &first, 100 * kUs))
-        return;
-    bench.run_for(1 * kUs);
-    const uint32_t first_words = host.read(host.scope.words);
-    const Readout before = host.client.readout(first, 0, first_sets * kSetWords);
-    const int64_t before_start = host.record_start_sequence();
-    const ProbeMatch before_match = host.probes.compare(before.words, before_start);
-    const bool before_ok = before.complete && std::all_of(before.status.begin(), before.status.end(), [](uint8_t s) { return s == kOk; });
-    bench.check(first_words == first_sets * kSetWords && before_ok && before_match.ok,
-                "record " + std::to_string(first) + " before the reset: " + std::to_string(first_words) + " of " +
-                    std::to_string(first_sets * kSetWords) + " words written, every frame OK and equal to the model " +
-                    before.problem + before_match.problem);
-
-    // Reset mem_clk alone while the record is held. The SDRAM model has no power-down, so a fresh
-    // model takes over at the first complaint about CKE low, and any other complaint is reported.
-    std::printf("  mem_clk reset with record %u held\n", first);
+// Reset mem_clk alone, then clear the fault and restart once the SDRAM is initialized again
+void reset_memory_domain(Bench& bench, HostBench& host) {
     bench.model_checks = false;
     bench.expect_safe_state(true);
+
+    // The SDRAM model has no power-down, so a fresh model takes over at the first complaint about
+    // CKE low, and any other complaint is reported
     bool fresh_memory = false;
     bench.edge_hook = [&](tb::Clock clock, int) {
         const auto& seen = bench.sdram.errors();
@@ -674,41 +655,82 @@ void host_record_after_reset(Bench& bench, HostBench& host) {
     bench.check(initialized, "SDRAM initialized again after the mem_clk reset");
     host.scope_command(host.scope.clear_flags);
 
-    // Clear the fault and restart, with the model compared again from the restart step
+    // Compare with the model again from the restart step
     bench.resume_at_restart = true;
     bench.expect_safe_state(false);
     host.write(reg::kCommand, {reg::kCommandFaultClear});
     host.write(reg::kCommand, {reg::kCommandRestart}, tb::Apply::kAtRestart);
     bench.check(host.run_until([&] { return !bench.resume_at_restart; }, 10 * kUs), "plant restarted after the mem_clk reset");
+}
 
-    // The next record, triggered about 6 us after its arm
-    uint32_t second = 0;
-    if (!host.capture(8, second_sets, &second, 100 * kUs))
+// Capture a record of 120 sets, triggered about 6 us after its arm, which must be written whole
+void whole_record(Bench& bench, HostBench& host, const std::string& condition) {
+    const uint32_t sets = 120;
+    uint32_t record = 0;
+    if (!host.capture(8, sets, &record, 100 * kUs))
         return;
     bench.run_for(1 * kUs);
     const uint32_t written = host.read(host.scope.words);
-    bench.check(written == second_sets * kSetWords,
-                "record " + std::to_string(second) + " after the mem_clk reset held with " + std::to_string(written) +
-                    " words written, " + std::to_string(second_sets * kSetWords) + " expected");
+    bench.check(written == sets * kSetWords, "record " + std::to_string(record) + " (" + condition + "): " +
+                                                 std::to_string(written) + " of " + std::to_string(sets * kSetWords) +
+                                                 " words written");
 
-    // Every frame of it must be OK and equal to the model
-    const Readout after = host.client.readout(second, 0, second_sets * kSetWords);
+    // Every frame must be OK and equal to the model
+    const Readout readout = host.client.readout(record, 0, sets * kSetWords);
     size_t error_words = 0;
     int64_t first_error = -1;
-    for (size_t offset = 0; offset < after.status.size(); offset++)
-        if (after.status[offset] != kOk) {
+    for (size_t offset = 0; offset < readout.status.size(); offset++)
+        if (readout.status[offset] != kOk) {
             error_words++;
             if (first_error < 0)
                 first_error = int64_t(offset);
         }
-    const int64_t after_start = host.record_start_sequence();
-    const ProbeMatch after_match = host.probes.compare(after.words, after_start);
-    bench.check(after.complete && error_words == 0 && after_match.ok,
-                "record " + std::to_string(second) + " read back in " + std::to_string(after.frames) + " frames, " +
-                    std::to_string(error_words) + " words not OK" +
+    const int64_t start = host.record_start_sequence();
+    const ProbeMatch match = host.probes.compare(readout.words, start);
+    bench.check(readout.complete && error_words == 0 && match.ok,
+                "record " + std::to_string(record) + " (" + condition + ") read back in " + std::to_string(readout.frames) +
+                    " frames, " + std::to_string(error_words) + " words not OK" +
                     (first_error < 0 ? std::string() : " from word " + std::to_string(first_error)) +
-                    ", equal to the model " + after.problem + after_match.problem);
+                    ", equal to the model " + readout.problem + match.problem);
     host.scope_command(host.scope.release);
+    host.wait_scope(host.scope.idle, 20 * kUs);
+}
+
+// Records after a mem_clk reset with a record held, and with one armed after a triggered record
+void host_record_after_reset(Bench& bench, HostBench& host) {
+    if (!prepare(bench, host))
+        return;
+
+    // Hold a record and read it back
+    const uint32_t sets = 40;
+    uint32_t first = 0;
+    if (!host.capture(8, sets, &first, 100 * kUs))
+        return;
+    bench.run_for(1 * kUs);
+    const uint32_t written = host.read(host.scope.words);
+    const Readout readout = host.client.readout(first, 0, sets * kSetWords);
+    const int64_t start = host.record_start_sequence();
+    const ProbeMatch match = host.probes.compare(readout.words, start);
+    const bool all_ok = readout.complete && std::all_of(readout.status.begin(), readout.status.end(), [](uint8_t s) { return s == kOk; });
+    bench.check(written == sets * kSetWords && all_ok && match.ok,
+                "record " + std::to_string(first) + " before the reset: " + std::to_string(written) + " of " +
+                    std::to_string(sets * kSetWords) + " words written, every frame OK and equal to the model " +
+                    readout.problem + match.problem);
+
+    // Reset while it is held
+    std::printf("  mem_clk reset with record %u held\n", first);
+    reset_memory_domain(bench, host);
+    whole_record(bench, host, "after a mem_clk reset with record " + std::to_string(first) + " held");
+
+    // Reset a few microseconds after an arm
+    host.write(host.scope.pretrigger, {8}, tb::Apply::kNever);
+    host.write(host.scope.length, {sets}, tb::Apply::kNever);
+    host.scope_command(host.scope.arm);
+    const uint32_t armed = host.read(host.scope.record);
+    bench.run_for(4 * kUs);
+    std::printf("  mem_clk reset with record %u armed\n", armed);
+    reset_memory_domain(bench, host);
+    whole_record(bench, host, "after a mem_clk reset with record " + std::to_string(armed) + " armed");
     summary(bench, host);
 }
 
