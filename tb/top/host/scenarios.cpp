@@ -675,7 +675,7 @@ void whole_record(Bench& bench, HostBench& host, const std::string& condition) {
                                                  std::to_string(written) + " of " + std::to_string(sets * kSetWords) +
                                                  " words written");
 
-    // Every frame must be OK and equal to the model
+    // Read it back against the model
     const Readout readout = host.client.readout(record, 0, sets * kSetWords);
     size_t error_words = 0;
     int64_t first_error = -1;
@@ -756,7 +756,7 @@ void host_scaler_reads(Bench& bench, HostBench& host) {
     }
     host.write_block(gains, tb::Apply::kNextStep);
 
-    // Requests of 1 to 12 words at random places in the scaler range, each after a random pause
+    // Read 1 to 12 words at random places in the scaler range, each after a random pause
     uint32_t seed = 0x2F6B1C35u;
     auto draw = [&seed](uint32_t range) {
         seed ^= seed << 13;
@@ -837,7 +837,7 @@ void host_watchdog_readout(Bench& bench, HostBench& host) {
     const uint32_t timeout_us = 20;
     host.write(reg::kWatchdog, {timeout_us}, tb::Apply::kNever);
 
-    // Twelve frames, a second readout 0.7 us later, and reads 10 us and 20 us after the first
+    // Ask for twelve frames at t0, a second readout 0.7 us later, and reads at t0 + 10 us and t0 + 20 us
     const uint32_t first_length = 12 * kFrameWords, second_length = kFrameWords;
     const size_t from = host.client.mark();
     const int64_t t0 = bench.now();
@@ -853,7 +853,7 @@ void host_watchdog_readout(Bench& bench, HostBench& host) {
     std::printf("  readouts at t0 = %s and t0 + 0.7 us, reads at t0 + 10 us and t0 + %.3f us\n", microseconds(t0).c_str(),
                 double(last_sent - t0) / kUs);
 
-    // Nothing may trip while the watchdog runs from the last request
+    // Check that nothing trips while the watchdog runs from the last request
     const int64_t quiet_end = last_sent + int64_t(timeout_us) * kUs;
     bench.run_for(quiet_end - bench.now());
     auto since_t0 = [&](int64_t fs) { return fs < 0 ? std::string("never") : "t0 + " + microseconds(fs - t0); };
@@ -862,14 +862,14 @@ void host_watchdog_readout(Bench& bench, HostBench& host) {
                            " us watchdog ran out after the last request (sent at t0 + " + microseconds(last_sent - t0) +
                            "): host_timeout rose " + since_t0(trace.rise_fs) + ", trip " + since_t0(trace.trip_fs));
 
-    // The host falls silent, so the watchdog must trip from the last request
+    // Fall silent, so that the watchdog trips from the last request
     bench.run_for(quiet_end + 12 * kUs - bench.now());
     const bool timely = trace.rise_fs >= quiet_end && trace.rise_fs <= quiet_end + 2 * kUs && trace.trip_fs >= trace.rise_fs &&
                         trace.trip_fs <= trace.rise_fs + 10 * kUs;
     bench.check(timely, "host_timeout rose within 2 us after the watchdog ran out from the last request and the trip "
                         "followed within 10 us: host_timeout " + since_t0(trace.rise_fs) + ", trip " + since_t0(trace.trip_fs));
 
-    // Both readouts and both reads are answered in full
+    // Collect both readouts and both reads
     auto all_in = [&] {
         bool answered = host.client.find_answer(host.client.session(), second, kReadout, from).received;
         for (uint16_t sequence : reads)
@@ -913,7 +913,7 @@ void host_watchdog_pulse(Bench& bench, HostBench& host) {
     trace.attach(bench, host);
     const int64_t cycle = bench.solve_cycle_fs();
 
-    // Time from queueing a one-word read just after an rxc rise to its host_alive pulse
+    // Time a one-word read queued just after an rxc rise to its host_alive pulse
     std::vector<int64_t> latencies;
     auto timed_read = [&] {
         host.run_until([&] { return !host.phy.sending(); }, 20 * kUs);
@@ -971,7 +971,7 @@ void host_watchdog_pulse(Bench& bench, HostBench& host) {
         const int64_t alive_b = trace.last_alive_fs;
         latencies.push_back(alive_b - sent_b);
 
-        // Trip and safe frames within 10 us of the detection
+        // Look for the trip and the safe frames within 10 us of the detection
         host.run_until([&] { return trace.rise_fs >= 0 && bench.now() > trace.rise_fs + 10 * kUs + 100 * kNs; }, 12 * kUs);
         const int lag = trace.rise_fs < 0 ? -1 : int((alive_b - trace.rise_fs + cycle / 2) / cycle);
         const bool tripped = trace.rise_fs >= 0 && trace.trip_fs >= 0 && trace.trip_fs <= trace.rise_fs + 10 * kUs;
@@ -1044,7 +1044,7 @@ void host_clear_restart(Bench& bench, HostBench& host) {
                 "restart into the refused bank: faults " + hex5(plant_fault) + ", status " + hex5(halted) +
                     ", trip asserted " + (host.tripped() ? "yes" : "no"));
 
-    // A good plant in the other bank, then clear, swap and restart in one write
+    // Load a good plant into the other bank, then clear, swap and restart in one write
     host.load_image(plant_image("inverter_rl"));
     bench.resume_at_restart = true;
     bench.expect_safe_state(false);
