@@ -746,17 +746,20 @@ void host_scaler_reads(Bench& bench, HostBench& host) {
         sources.push_back({16 * (channel / 16) + 1 + channel % 15, 0x0101 * (channel + 1)});
     host.configure_outputs(sources, 0x4000);
     std::vector<std::pair<uint32_t, uint32_t>> gains;
-    std::vector<uint32_t> written(128, 0);
+    std::map<uint32_t, uint32_t> written;
     for (int channel = 0; channel < 32; channel++) {
-        const uint32_t base = 4 * uint32_t(channel);
-        gains.push_back({reg::kScaler + base + 1, 0x2000u + 0x80u * uint32_t(channel)});
+        const uint32_t base = reg::kScaler + 4 * uint32_t(channel);
+        gains.push_back({base + 1, 0x2000u + 0x80u * uint32_t(channel)});
         written[base] = uint32_t(sources[size_t(channel)].first);
         written[base + 1] = gains.back().second;
         written[base + 2] = uint32_t(sources[size_t(channel)].second);
+        written[base + 3] = 0;
+        written[reg::kSafeValue + uint32_t(channel)] = uint16_t(bench.safe_table.safe_value(channel));
     }
     host.write_block(gains, tb::Apply::kNextStep);
 
-    // Read 1 to 12 words at random places in the scaler range, each after a random pause
+    // Read 1 to 12 words at random places in the scaler range, and every fourth request in the
+    // safe values, which the link unit also answers, each after a random pause
     uint32_t seed = 0x2F6B1C35u;
     auto draw = [&seed](uint32_t range) {
         seed ^= seed << 13;
@@ -764,42 +767,52 @@ void host_scaler_reads(Bench& bench, HostBench& host) {
         seed ^= seed << 5;
         return seed % range;
     };
-    const char* fields[4] = {"select", "gain", "offset", "reserved"};
+    auto field_name = [](uint32_t address) {
+        const char* fields[4] = {"select", "gain", "offset", "reserved"};
+        char text[40];
+        if (address >= reg::kSafeValue)
+            std::snprintf(text, sizeof text, "safe value %u", address - reg::kSafeValue);
+        else
+            std::snprintf(text, sizeof text, "channel %u %s", (address - reg::kScaler) / 4, fields[address % 4]);
+        return std::string(text);
+    };
     auto read_fields = [&](int requests, const std::string& when) {
-        int wrong_words = 0, wrong_requests = 0, wrong_first = 0, words_read = 0;
+        int wrong_words = 0, wrong_requests = 0, wrong_first = 0, wrong_safe = 0, words_read = 0;
         std::string first_wrong;
         for (int request = 0; request < requests; request++) {
             const uint32_t count = 1 + draw(12);
-            const uint32_t start = draw(128 - count + 1);
+            const bool safe = draw(4) == 0;
+            const uint32_t address = safe ? reg::kSafeValue + draw(32 - count + 1) : reg::kScaler + draw(128 - count + 1);
             bench.run_for(int64_t(draw(1000)) * kNs);
             std::vector<uint32_t> words;
-            const Answer answer = host.client.read(reg::kScaler + start, uint16_t(count), &words);
+            const Answer answer = host.client.read(address, uint16_t(count), &words);
             if (!answer.ok() || words.size() != count) {
-                bench.error("scaler read of " + std::to_string(count) + " words at 0x" + hex5(reg::kScaler + start) +
+                bench.error("read of " + std::to_string(count) + " words at 0x" + hex5(address) +
                             (answer.received ? std::string(" answered ") + status_name(answer.message.status) : " not answered"));
                 return;
             }
             bool request_wrong = false;
             for (uint32_t index = 0; index < count; index++) {
                 words_read++;
-                const uint32_t offset = start + index;
-                if (words[index] == written[offset])
+                if (words[index] == written[address + index])
                     continue;
                 wrong_words++;
                 request_wrong = true;
                 wrong_first += index == 0;
+                wrong_safe += safe;
                 if (first_wrong.empty()) {
                     char text[160];
-                    std::snprintf(text, sizeof text, ", first at 0x%05x (channel %u %s), word %u of %u: read %08x, written %08x",
-                                  reg::kScaler + offset, offset / 4, fields[offset % 4], index, count, words[index],
-                                  written[offset]);
+                    std::snprintf(text, sizeof text, ", first at 0x%05x (%s), word %u of %u: read %08x, written %08x",
+                                  address + index, field_name(address + index).c_str(), index, count, words[index],
+                                  written[address + index]);
                     first_wrong = text;
                 }
             }
             wrong_requests += request_wrong;
         }
-        std::printf("  %d scaler requests %s, %d of %d words wrong\n", requests, when.c_str(), wrong_words, words_read);
-        bench.check(wrong_words == 0, "every scaler field read " + when + " equals the written one: " +
+        std::printf("  %d requests %s, %d of %d words wrong, %d of them safe values\n", requests, when.c_str(), wrong_words,
+                    words_read, wrong_safe);
+        bench.check(wrong_words == 0, "every scaler field and safe value read " + when + " equals the written one: " +
                                           std::to_string(wrong_words) + " of " + std::to_string(words_read) + " words wrong in " +
                                           std::to_string(wrong_requests) + " of " + std::to_string(requests) + " requests (" +
                                           std::to_string(wrong_first) + " of them first words)" + first_wrong);
@@ -811,7 +824,7 @@ void host_scaler_reads(Bench& bench, HostBench& host) {
         return;
     bench.schedule_gates(dovetail::read_stimulus(options.plants + "/inverter_rl.stim").gates, bench.now());
     const uint64_t steps = bench.steps_compared;
-    read_fields(80, "while the plant steps");
+    read_fields(100, "while the plant steps");
     const uint32_t status = host.read(reg::kStatus);
     bench.check((status & 1) && bench.steps_compared > steps + 200,
                 "the plant stepped through the reads (" + std::to_string(bench.steps_compared - steps) + " steps, status " +

@@ -120,7 +120,7 @@ A record is placed in the model by its registers. The set at offset 16 x positio
 | `host_overwritten` | A record of 1.5 memories on a scope built with at most 2^16 words (14 address bits gives 2^14). The overwritten start reads ERROR and the last memory equals the model. With the full memory the scenario fails, because the ring would take 838.9 ms to wrap |
 | `host_watchdog` | 30 µs timeout. No fault and no `host_timeout` under requests every 10 µs. After the host falls silent, `host_timeout` must rise exactly 90 T + 2 solve_clk cycles after the last `host_alive` pulse (the detection time), and the first safe frame and the trip must follow within 10 µs of it. The fault stays latched and the plant halted under further requests, and the plant runs again only after the fault clear and restart command, checked against the model from the restart step |
 | `host_record_after_reset` | A record of 40 sets held and read back, then two rounds of a mem_clk reset, the fault clear and restart once 0x00049 shows the SDRAM initialized, and a record of 120 sets triggered about 6 µs after its arm. The first reset comes while the record is held, the second 4 µs after an arm that follows a held record. Each record after a reset must show 1,920 words written in 0x0002A, and every frame must be OK and equal to the model. The SDRAM model has no power-down, so a fresh one takes over at its first complaint about CKE low in the reset |
-| `host_scaler_reads` | Every scaler channel written with its own non-zero select, gain and offset, then reads of 1 to 12 words at random places in 0x00100 to 0x0017F, each after a random pause of up to 1 µs. The 24 requests with the plant stopped and the 80 while `inverter_rl` steps must all return the written fields |
+| `host_scaler_reads` | Every scaler channel written with its own non-zero select, gain and offset, then reads of 1 to 12 words at random places in 0x00100 to 0x0017F, and in one request of four in the safe values (0x00200 to 0x0021F), each after a random pause of up to 1 µs. The 24 requests with the plant stopped and the 100 while `inverter_rl` steps must all return the written words |
 | `host_watchdog_readout` | A 20 µs watchdog, a readout of 12 frames at t0, a second readout of one frame 0.7 µs later and reads at t0 + 10 µs and t0 + 20 µs. Neither `host_timeout` nor the trip may come within 20 µs of the last request, `host_timeout` must rise within 2 µs after that, and the trip must follow within 10 µs. Both readouts must stream in full and equal the model |
 | `host_watchdog_pulse` | Trials with T of 1 to 5 µs, each with a read A and a read B whose `host_alive` is aimed at the cycle in which `host_timeout` rises, so that `host_timeout` is high for one or two solve_clk cycles. Every rise must bring the trip and the safe frames within 10 µs of it. B must land in the first two cycles of `host_timeout` in 24 of at most 48 trials, and the aim moves by 0.3 cycles after a trial that misses them |
 | `host_clear_restart` | A restart into a bank whose engine 0 descriptor has three DC links (plant fault, bit 8), `inverter_rl` loaded into the other bank, then one write of 0x7 to 0x00002. The plant must run with no fault latched, and is then compared with the model for 100 sub-steps |
