@@ -1,6 +1,7 @@
 // Top-level scenarios through the host port
 
 #include <algorithm>
+#include <array>
 #include <cmath>
 #include <cstdio>
 #include <map>
@@ -548,6 +549,539 @@ void host_watchdog(Bench& bench, HostBench& host) {
     summary(bench, host);
 }
 
+// host_alive, host_timeout and the trip lines at every solve_clk rise
+struct WatchdogTrace {
+    uint64_t alive_pulses = 0;
+    int64_t last_alive_fs = -1;
+    int64_t rise_fs = -1;
+    int64_t fall_fs = -1;
+    int64_t trip_fs = -1;
+    int rises = 0;
+    bool high = false;
+
+    void attach(Bench& bench, HostBench& host) {
+        bench.edge_hook = [this, &bench, &host](tb::Clock clock, int direction) {
+            if (clock != tb::kSolve || direction < 0)
+                return;
+            if (host.alive()) {
+                alive_pulses++;
+                last_alive_fs = bench.now();
+            }
+            const bool level = host.timed_out();
+            if (level && !high) {
+                rises++;
+                if (rise_fs < 0)
+                    rise_fs = bench.now();
+            }
+            if (!level && high && rise_fs >= 0 && fall_fs < 0)
+                fall_fs = bench.now();
+            high = level;
+            if (trip_fs < 0 && host.tripped())
+                trip_fs = bench.now();
+        };
+    }
+    void clear() {
+        rise_fs = fall_fs = trip_fs = -1;
+        rises = 0;
+    }
+};
+
+std::string microseconds(int64_t fs) {
+    char text[32];
+    std::snprintf(text, sizeof text, "%.3f us", double(fs) / kUs);
+    return text;
+}
+
+std::string hex5(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "%05x", value);
+    return text;
+}
+
+// Data frames of one readout request, placed into a range of words
+struct Streamed {
+    std::vector<uint32_t> words;
+    size_t frames = 0;
+    size_t error_frames = 0;
+    size_t other_frames = 0;
+};
+
+Streamed streamed(HostBench& host, uint16_t sequence, size_t from, uint32_t offset, uint32_t length) {
+    Streamed result;
+    result.words.assign(length, 0);
+    for (const auto& frame : host.client.data_frames(host.client.session(), sequence, from)) {
+        result.frames++;
+        const Message& message = frame.message;
+        if (message.status == kError)
+            result.error_frames++;
+        else if (message.status != kOk)
+            result.other_frames++;
+        for (size_t index = 0; index < message.words.size(); index++)
+            if (message.argument + index >= offset && message.argument + index < offset + length)
+                result.words[message.argument + index - offset] = message.words[index];
+    }
+    return result;
+}
+
+size_t frames_of(uint32_t length) {
+    return (length + kFrameWords - 1) / kFrameWords;
+}
+
+// Reset mem_clk alone, then clear the fault and restart once the SDRAM is initialized again
+void reset_memory_domain(Bench& bench, HostBench& host) {
+    bench.model_checks = false;
+    bench.expect_safe_state(true);
+
+    // The SDRAM model has no power-down, so a fresh model takes over at the first complaint about
+    // CKE low, and any other complaint is reported
+    bool fresh_memory = false;
+    bench.edge_hook = [&](tb::Clock clock, int) {
+        const auto& seen = bench.sdram.errors();
+        if (clock != tb::kMem || fresh_memory || seen.empty() || seen.back().find("CKE low") == std::string::npos)
+            return;
+        for (const auto& text : seen)
+            if (text.find("CKE low") == std::string::npos)
+                bench.error("SDRAM model before the mem_clk reset: " + text);
+        bench.sdram = sdram::Model();
+        fresh_memory = true;
+    };
+    host.write(0x00009, {4}, tb::Apply::kNever);
+    bool initialized = false;
+    for (int poll = 0; poll < 100 && !initialized; poll++) {
+        bench.run_for(2 * kUs);
+        initialized = host.read(host.memory.status) & 1;
+    }
+    bench.edge_hook = nullptr;
+    bench.check(initialized, "SDRAM initialized again after the mem_clk reset");
+    host.scope_command(host.scope.clear_flags);
+
+    // Compare with the model again from the restart step
+    bench.resume_at_restart = true;
+    bench.expect_safe_state(false);
+    host.write(reg::kCommand, {reg::kCommandFaultClear});
+    host.write(reg::kCommand, {reg::kCommandRestart}, tb::Apply::kAtRestart);
+    bench.check(host.run_until([&] { return !bench.resume_at_restart; }, 10 * kUs), "plant restarted after the mem_clk reset");
+}
+
+// Capture a record of 120 sets, triggered about 6 us after its arm, which must be written whole
+void whole_record(Bench& bench, HostBench& host, const std::string& condition) {
+    const uint32_t sets = 120;
+    uint32_t record = 0;
+    if (!host.capture(8, sets, &record, 100 * kUs))
+        return;
+    bench.run_for(1 * kUs);
+    const uint32_t written = host.read(host.scope.words);
+    bench.check(written == sets * kSetWords, "record " + std::to_string(record) + " (" + condition + "): " +
+                                                 std::to_string(written) + " of " + std::to_string(sets * kSetWords) +
+                                                 " words written");
+
+    // Read it back against the model
+    const Readout readout = host.client.readout(record, 0, sets * kSetWords);
+    size_t error_words = 0;
+    int64_t first_error = -1;
+    for (size_t offset = 0; offset < readout.status.size(); offset++)
+        if (readout.status[offset] != kOk) {
+            error_words++;
+            if (first_error < 0)
+                first_error = int64_t(offset);
+        }
+    const int64_t start = host.record_start_sequence();
+    const ProbeMatch match = host.probes.compare(readout.words, start);
+    bench.check(readout.complete && error_words == 0 && match.ok,
+                "record " + std::to_string(record) + " (" + condition + ") read back in " + std::to_string(readout.frames) +
+                    " frames, " + std::to_string(error_words) + " words not OK" +
+                    (first_error < 0 ? std::string() : " from word " + std::to_string(first_error)) +
+                    ", equal to the model " + readout.problem + match.problem);
+    host.scope_command(host.scope.release);
+    host.wait_scope(host.scope.idle, 20 * kUs);
+}
+
+// Records after a mem_clk reset with a record held, and with one armed after a triggered record
+void host_record_after_reset(Bench& bench, HostBench& host) {
+    if (!prepare(bench, host))
+        return;
+
+    // Hold a record and read it back
+    const uint32_t sets = 40;
+    uint32_t first = 0;
+    if (!host.capture(8, sets, &first, 100 * kUs))
+        return;
+    bench.run_for(1 * kUs);
+    const uint32_t written = host.read(host.scope.words);
+    const Readout readout = host.client.readout(first, 0, sets * kSetWords);
+    const int64_t start = host.record_start_sequence();
+    const ProbeMatch match = host.probes.compare(readout.words, start);
+    const bool all_ok = readout.complete && std::all_of(readout.status.begin(), readout.status.end(), [](uint8_t s) { return s == kOk; });
+    bench.check(written == sets * kSetWords && all_ok && match.ok,
+                "record " + std::to_string(first) + " before the reset: " + std::to_string(written) + " of " +
+                    std::to_string(sets * kSetWords) + " words written, every frame OK and equal to the model " +
+                    readout.problem + match.problem);
+
+    // Reset while it is held
+    std::printf("  mem_clk reset with record %u held\n", first);
+    reset_memory_domain(bench, host);
+    whole_record(bench, host, "after a mem_clk reset with record " + std::to_string(first) + " held");
+
+    // Reset a few microseconds after an arm
+    host.write(host.scope.pretrigger, {8}, tb::Apply::kNever);
+    host.write(host.scope.length, {sets}, tb::Apply::kNever);
+    host.scope_command(host.scope.arm);
+    const uint32_t armed = host.read(host.scope.record);
+    bench.run_for(4 * kUs);
+    std::printf("  mem_clk reset with record %u armed\n", armed);
+    reset_memory_domain(bench, host);
+    whole_record(bench, host, "after a mem_clk reset with record " + std::to_string(armed) + " armed");
+    summary(bench, host);
+}
+
+// Scaler fields read back while the plant steps, at varied moments and request sizes
+void host_scaler_reads(Bench& bench, HostBench& host) {
+    if (!host.connect())
+        return;
+    bench.calibrate();
+
+    // Give every channel a select, gain and offset of its own, none of them 0
+    std::vector<std::pair<int, int>> sources;
+    for (int channel = 0; channel < 32; channel++)
+        sources.push_back({16 * (channel / 16) + 1 + channel % 15, 0x0101 * (channel + 1)});
+    host.configure_outputs(sources, 0x4000);
+    std::vector<std::pair<uint32_t, uint32_t>> gains;
+    std::map<uint32_t, uint32_t> written;
+    for (int channel = 0; channel < 32; channel++) {
+        const uint32_t base = reg::kScaler + 4 * uint32_t(channel);
+        gains.push_back({base + 1, 0x2000u + 0x80u * uint32_t(channel)});
+        written[base] = uint32_t(sources[size_t(channel)].first);
+        written[base + 1] = gains.back().second;
+        written[base + 2] = uint32_t(sources[size_t(channel)].second);
+        written[base + 3] = 0;
+        written[reg::kSafeValue + uint32_t(channel)] = uint16_t(bench.safe_table.safe_value(channel));
+    }
+    host.write_block(gains, tb::Apply::kNextStep);
+
+    // Read 1 to 12 words at random places in the scaler range, and every fourth request in the
+    // safe values, which the link unit also answers, each after a random pause
+    uint32_t seed = 0x2F6B1C35u;
+    auto draw = [&seed](uint32_t range) {
+        seed ^= seed << 13;
+        seed ^= seed >> 17;
+        seed ^= seed << 5;
+        return seed % range;
+    };
+    auto field_name = [](uint32_t address) {
+        const char* fields[4] = {"select", "gain", "offset", "reserved"};
+        char text[40];
+        if (address >= reg::kSafeValue)
+            std::snprintf(text, sizeof text, "safe value %u", address - reg::kSafeValue);
+        else
+            std::snprintf(text, sizeof text, "channel %u %s", (address - reg::kScaler) / 4, fields[address % 4]);
+        return std::string(text);
+    };
+    auto read_fields = [&](int requests, const std::string& when) {
+        int wrong_words = 0, wrong_requests = 0, wrong_first = 0, wrong_safe = 0, words_read = 0;
+        std::string first_wrong;
+        for (int request = 0; request < requests; request++) {
+            const uint32_t count = 1 + draw(12);
+            const bool safe = draw(4) == 0;
+            const uint32_t address = safe ? reg::kSafeValue + draw(32 - count + 1) : reg::kScaler + draw(128 - count + 1);
+            bench.run_for(int64_t(draw(1000)) * kNs);
+            std::vector<uint32_t> words;
+            const Answer answer = host.client.read(address, uint16_t(count), &words);
+            if (!answer.ok() || words.size() != count) {
+                bench.error("read of " + std::to_string(count) + " words at 0x" + hex5(address) +
+                            (answer.received ? std::string(" answered ") + status_name(answer.message.status) : " not answered"));
+                return;
+            }
+            bool request_wrong = false;
+            for (uint32_t index = 0; index < count; index++) {
+                words_read++;
+                if (words[index] == written[address + index])
+                    continue;
+                wrong_words++;
+                request_wrong = true;
+                wrong_first += index == 0;
+                wrong_safe += safe;
+                if (first_wrong.empty()) {
+                    char text[160];
+                    std::snprintf(text, sizeof text, ", first at 0x%05x (%s), word %u of %u: read %08x, written %08x",
+                                  address + index, field_name(address + index).c_str(), index, count, words[index],
+                                  written[address + index]);
+                    first_wrong = text;
+                }
+            }
+            wrong_requests += request_wrong;
+        }
+        std::printf("  %d requests %s, %d of %d words wrong, %d of them safe values\n", requests, when.c_str(), wrong_words,
+                    words_read, wrong_safe);
+        bench.check(wrong_words == 0, "every scaler field and safe value read " + when + " equals the written one: " +
+                                          std::to_string(wrong_words) + " of " + std::to_string(words_read) + " words wrong in " +
+                                          std::to_string(wrong_requests) + " of " + std::to_string(requests) + " requests (" +
+                                          std::to_string(wrong_first) + " of them first words)" + first_wrong);
+    };
+    read_fields(24, "with the plant stopped");
+
+    // Start the plant and read again
+    if (!host.start_plant(plant_image("inverter_rl")))
+        return;
+    bench.schedule_gates(dovetail::read_stimulus(options.plants + "/inverter_rl.stim").gates, bench.now());
+    const uint64_t steps = bench.steps_compared;
+    read_fields(100, "while the plant steps");
+    const uint32_t status = host.read(reg::kStatus);
+    bench.check((status & 1) && bench.steps_compared > steps + 200,
+                "the plant stepped through the reads (" + std::to_string(bench.steps_compared - steps) + " steps, status " +
+                    hex5(status) + ")");
+    summary(bench, host);
+}
+
+// Requests waiting behind a second readout must restart the watchdog as they arrive
+void host_watchdog_readout(Bench& bench, HostBench& host) {
+    if (!prepare(bench, host))
+        return;
+    const uint32_t sets = 400;
+    uint32_t record = 0;
+    if (!host.capture(0, sets, &record, 200 * kUs))
+        return;
+
+    WatchdogTrace trace;
+    trace.attach(bench, host);
+
+    // The watchdog trips at the end on purpose, so the bench's safe-state checks stand aside
+    bench.model_checks = false;
+    bench.safe_cleared_fs = INT64_MAX / 4;
+    const uint32_t timeout_us = 20;
+    host.write(reg::kWatchdog, {timeout_us}, tb::Apply::kNever);
+
+    // Ask for twelve frames at t0, a second readout 0.7 us later, and reads at t0 + 10 us and t0 + 20 us
+    const uint32_t first_length = 12 * kFrameWords, second_length = kFrameWords;
+    const size_t from = host.client.mark();
+    const int64_t t0 = bench.now();
+    const uint16_t first = host.client.post(kReadout, record, 2, {0, first_length});
+    bench.run_for(700 * kNs);
+    const uint16_t second = host.client.post(kReadout, record, 2, {first_length, second_length});
+    std::vector<uint16_t> reads;
+    for (const int64_t at : {10 * kUs, 20 * kUs}) {
+        bench.run_for(t0 + at - bench.now());
+        reads.push_back(host.client.post(kRead, reg::kIdentity, 1));
+    }
+    const int64_t last_sent = bench.now();
+    std::printf("  readouts at t0 = %s and t0 + 0.7 us, reads at t0 + 10 us and t0 + %.3f us\n", microseconds(t0).c_str(),
+                double(last_sent - t0) / kUs);
+
+    // Check that nothing trips while the watchdog runs from the last request
+    const int64_t quiet_end = last_sent + int64_t(timeout_us) * kUs;
+    bench.run_for(quiet_end - bench.now());
+    auto since_t0 = [&](int64_t fs) { return fs < 0 ? std::string("never") : "t0 + " + microseconds(fs - t0); };
+    const bool quiet = (trace.rise_fs < 0 || trace.rise_fs >= quiet_end) && (trace.trip_fs < 0 || trace.trip_fs >= quiet_end);
+    bench.check(quiet, "no host_timeout and no trip before the " + std::to_string(timeout_us) +
+                           " us watchdog ran out after the last request (sent at t0 + " + microseconds(last_sent - t0) +
+                           "): host_timeout rose " + since_t0(trace.rise_fs) + ", trip " + since_t0(trace.trip_fs));
+
+    // Fall silent, so that the watchdog trips from the last request
+    bench.run_for(quiet_end + 12 * kUs - bench.now());
+    const bool timely = trace.rise_fs >= quiet_end && trace.rise_fs <= quiet_end + 2 * kUs && trace.trip_fs >= trace.rise_fs &&
+                        trace.trip_fs <= trace.rise_fs + 10 * kUs;
+    bench.check(timely, "host_timeout rose within 2 us after the watchdog ran out from the last request and the trip "
+                        "followed within 10 us: host_timeout " + since_t0(trace.rise_fs) + ", trip " + since_t0(trace.trip_fs));
+
+    // Collect both readouts and both reads
+    auto all_in = [&] {
+        bool answered = host.client.find_answer(host.client.session(), second, kReadout, from).received;
+        for (uint16_t sequence : reads)
+            answered &= host.client.find_answer(host.client.session(), sequence, kRead, from).received;
+        return answered && host.client.data_frames(host.client.session(), first, from).size() >= frames_of(first_length) &&
+               host.client.data_frames(host.client.session(), second, from).size() >= frames_of(second_length);
+    };
+    host.run_until(all_in, 400 * kUs);
+    bench.edge_hook = nullptr;
+    const Streamed one = streamed(host, first, from, 0, first_length);
+    const Streamed two = streamed(host, second, from, first_length, second_length);
+    int reads_ok = 0;
+    for (uint16_t sequence : reads) {
+        const Answer answer = host.client.find_answer(host.client.session(), sequence, kRead, from);
+        reads_ok += answer.ok() && answer.message.words.size() == 1 && answer.message.words[0] == reg::kIdentityValue;
+    }
+    std::vector<uint32_t> words = one.words;
+    words.insert(words.end(), two.words.begin(), two.words.end());
+    words.resize(words.size() / kSetWords * kSetWords);
+    const int64_t start = host.record_start_sequence();
+    const ProbeMatch match = host.probes.compare(words, start);
+    bench.check(one.frames == frames_of(first_length) && two.frames == frames_of(second_length) && one.error_frames + two.error_frames +
+                        one.other_frames + two.other_frames == 0 && reads_ok == 2 && match.ok,
+                "both readouts streamed (" + std::to_string(one.frames) + " and " + std::to_string(two.frames) +
+                    " frames, every one OK), both reads answered, record equal to the model " + match.problem);
+    host.write(reg::kWatchdog, {0}, tb::Apply::kNever);
+    summary(bench, host);
+}
+
+// host_timeout pulses of one solve_clk cycle, each of which must trip
+void host_watchdog_pulse(Bench& bench, HostBench& host) {
+    if (!host.connect())
+        return;
+    bench.calibrate();
+    host.configure_outputs(engine_sources(0), 0x4000);
+    if (!host.start_plant(plant_image("inverter_rl")))
+        return;
+    bench.schedule_gates(dovetail::read_stimulus(options.plants + "/inverter_rl.stim").gates, bench.now());
+
+    WatchdogTrace trace;
+    trace.attach(bench, host);
+    const int64_t cycle = bench.solve_cycle_fs();
+
+    // Time a one-word read queued just after an rxc rise to its host_alive pulse
+    std::vector<int64_t> latencies;
+    auto timed_read = [&] {
+        host.run_until([&] { return !host.phy.sending(); }, 20 * kUs);
+        host.after_rxc_rise();
+        const int64_t sent = bench.now();
+        const uint64_t pulses = trace.alive_pulses;
+        host.client.post(kRead, reg::kIdentity, 1);
+        host.run_until([&] { return trace.alive_pulses > pulses; }, 5 * kUs);
+        return trace.last_alive_fs - sent;
+    };
+    for (int sample = 0; sample < 8; sample++) {
+        latencies.push_back(timed_read());
+        bench.run_for(int64_t(300 + 70 * sample) * kNs);
+    }
+    auto mean_latency = [&] {
+        int64_t sum = 0;
+        for (int64_t value : latencies)
+            sum += value;
+        return sum / int64_t(latencies.size());
+    };
+    std::printf("  host_alive %.1f ns after an aligned one-word read, on average\n", double(mean_latency()) / kNs);
+
+    // B counts when its host_alive comes in the first or second cycle in which host_timeout is high.
+    // The aim moves by 0.3 cycles after a trial that falls outside, to follow a cycle more or less of
+    // delay in the design.
+    int trials = 0, provoked = 0, provoked_tripped = 0, early = 0, late = 0, released = 0;
+    int64_t aim = 0;
+    for (; trials < 48 && provoked < 24; trials++) {
+        const uint32_t timeout_us = 1 + uint32_t(trials % 5);
+        bench.model_checks = false;
+        bench.expect_safe_state(false);
+        bench.safe_cleared_fs = INT64_MAX / 4;
+        bench.first_safe_frame_fs = -1;
+        trace.clear();
+        released += !host.tripped();
+
+        // Set T and send A one datagram behind it
+        host.run_until([&] { return !host.phy.sending(); }, 20 * kUs);
+        const uint64_t pulses = trace.alive_pulses;
+        host.client.post(kWrite, reg::kWatchdog, 1, {timeout_us});
+        host.client.post(kRead, reg::kIdentity, 1);
+        host.run_until([&] { return trace.alive_pulses >= pulses + 2; }, 5 * kUs);
+        const int64_t alive_a = trace.last_alive_fs;
+
+        // Send B for the rise of host_timeout, and switch the watchdog off right behind it, so that no
+        // second time-out can stand in for a missed trip
+        const int64_t rise_due = alive_a + (90 * int64_t(timeout_us) + 2) * cycle;
+        bench.run_for(rise_due + aim - mean_latency() - 4 * kNs - bench.now());
+        host.after_rxc_rise();
+        const int64_t sent_b = bench.now();
+        const uint64_t before_b = trace.alive_pulses;
+        host.client.post(kRead, reg::kIdentity, 1);
+        host.client.post(kWrite, reg::kWatchdog, 1, {0});
+        host.run_until([&] { return trace.alive_pulses > before_b; }, 5 * kUs);
+        const int64_t alive_b = trace.last_alive_fs;
+        latencies.push_back(alive_b - sent_b);
+
+        // Look for the trip and the safe frames within 10 us of the detection
+        host.run_until([&] { return trace.rise_fs >= 0 && bench.now() > trace.rise_fs + 10 * kUs + 100 * kNs; }, 12 * kUs);
+        const int lag = trace.rise_fs < 0 ? -1 : int((alive_b - trace.rise_fs + cycle / 2) / cycle);
+        const bool tripped = trace.rise_fs >= 0 && trace.trip_fs >= 0 && trace.trip_fs <= trace.rise_fs + 10 * kUs;
+        const bool safe = trace.rise_fs >= 0 && bench.first_safe_frame_fs >= 0 && bench.first_safe_frame_fs <= trace.rise_fs + 10 * kUs;
+        const double width_ns = trace.fall_fs < 0 ? -1 : double(trace.fall_fs - trace.rise_fs) / kNs;
+        const uint32_t faults = host.read(reg::kFaults);
+        if (lag < 0) {
+            early++;
+            aim += 3 * cycle / 10;
+        } else if (lag > 1) {
+            late++;
+            aim -= 3 * cycle / 10;
+        } else {
+            provoked++;
+            provoked_tripped += tripped && safe;
+        }
+        if (trace.rise_fs < 0) {
+            std::printf("  trial %d: T = %u us, B's host_alive before host_timeout could rise\n", trials, timeout_us);
+        } else {
+            std::printf("  trial %d: T = %u us, B's host_alive %d cycles after the rise, host_timeout high for %.1f ns, %s\n",
+                        trials, timeout_us, lag, width_ns, tripped ? "tripped" : "no trip");
+            char text[240];
+            std::snprintf(text, sizeof text,
+                          "host_timeout high for %.1f ns from %.3f us with T = %u us: trip %s and safe frames %s "
+                          "within 10 us of the detection (faults %05x)",
+                          width_ns, double(trace.rise_fs) / kUs, timeout_us, tripped ? "asserted" : "missing",
+                          safe ? "sent" : "missing", faults);
+            bench.check(tripped && safe && trace.rises == 1 && (faults & dovetail::fault::kWatchdog), text);
+        }
+
+        // Clear and restart, with the model compared again from the restart step
+        bench.expect_safe_state(false);
+        bench.resume_at_restart = true;
+        host.write(reg::kCommand, {reg::kCommandFaultClear | reg::kCommandRestart}, tb::Apply::kAtRestart);
+        host.run_until([&] { return !bench.resume_at_restart && !host.tripped(); }, 20 * kUs);
+
+        // Move on by an odd pause, so that sup_clk meets the next pulse at another phase
+        bench.run_for(int64_t(150 + 97 * (trials % 11)) * kNs);
+    }
+    bench.edge_hook = nullptr;
+    std::printf("  %d trials: %d with B in the first two cycles of host_timeout, %d of them tripped, %d with B before the "
+                "rise, %d later\n", trials, provoked, provoked_tripped, early, late);
+    bench.check(provoked >= 24 && released == trials,
+                std::to_string(provoked) + " trials with B in the first two cycles of host_timeout out of " +
+                    std::to_string(trials) + " (24 needed), trip lines released before " + std::to_string(released) + " of them");
+    summary(bench, host);
+}
+
+// Fault clear, swap and restart in one write after a plant fault from a refused descriptor
+void host_clear_restart(Bench& bench, HostBench& host) {
+    if (!host.connect())
+        return;
+    bench.calibrate();
+    host.configure_outputs(engine_sources(0), 0x4000);
+
+    // Restart into a bank whose engine 0 descriptor claims three DC links. The model never sees
+    // this bank, so it starts later from the good plant alone.
+    std::vector<std::pair<uint32_t, uint32_t>> refused;
+    for (const auto& write : plant_image("inverter_rl"))
+        refused.push_back({write.address, write.address == reg::kEngineBank + 0x4100 ? (write.data & ~0x70u) | 0x30u : write.data});
+    bench.model_checks = false;
+    host.write_block(refused, tb::Apply::kNever);
+    host.write(reg::kControl, {1});
+    host.write(reg::kCommand, {reg::kCommandFaultClear}, tb::Apply::kNever);
+    host.write(reg::kCommand, {reg::kCommandSwap | reg::kCommandRestart}, tb::Apply::kNever);
+    bench.run_for(10 * kUs);
+    const uint32_t plant_fault = host.read(reg::kFaults);
+    const uint32_t halted = host.read(reg::kStatus);
+    bench.check(plant_fault == (1u << dovetail::fault::kPlantShift) && (halted & 8) && host.tripped(),
+                "restart into the refused bank: faults " + hex5(plant_fault) + ", status " + hex5(halted) +
+                    ", trip asserted " + (host.tripped() ? "yes" : "no"));
+
+    // Load a good plant into the other bank, then clear, swap and restart in one write
+    host.load_image(plant_image("inverter_rl"));
+    bench.resume_at_restart = true;
+    bench.expect_safe_state(false);
+    host.write(reg::kCommand, {reg::kCommandFaultClear | reg::kCommandSwap | reg::kCommandRestart}, tb::Apply::kAtRestart);
+    bench.run_for(5 * kUs);
+    std::vector<uint32_t> words;
+    host.client.read(reg::kStatus, 2, &words);
+    const uint32_t status = words.size() == 2 ? words[0] : 0xFFFFF, faults = words.size() == 2 ? words[1] : 0xFFFFF;
+    const bool runs = !bench.resume_at_restart && faults == 0 && (status & 1) && !(status & 8) && !host.tripped();
+    bench.check(runs, "one write of 0x7 after the plant fault restarts the plant: faults " + hex5(faults) + ", status " +
+                          hex5(status) + ", trip " + (host.tripped() ? "asserted" : "released") + ", restart step " +
+                          (bench.resume_at_restart ? "not seen" : "seen"));
+    if (!runs)
+        return;
+
+    // Run the good plant against the model
+    bench.schedule_gates(dovetail::read_stimulus(options.plants + "/inverter_rl.stim").gates, bench.now());
+    const uint64_t steps = bench.steps_compared;
+    bench.run_substeps(100);
+    bench.check(bench.steps_compared >= steps + 90, std::to_string(bench.steps_compared - steps) +
+                                                        " steps of the good plant compared with the model");
+    summary(bench, host);
+}
+
 // Host protocol cases on the pins
 void host_cases(Bench& bench, HostBench& host, const std::vector<std::string>& names) {
     if (!host.connect())
@@ -617,6 +1151,11 @@ std::vector<HostScenario> host_scenarios(const HostOptions& chosen) {
         {"host_readout_rules", host_readout_rules},
         {"host_overwritten", host_overwritten},
         {"host_watchdog", host_watchdog},
+        {"host_record_after_reset", host_record_after_reset},
+        {"host_scaler_reads", host_scaler_reads},
+        {"host_watchdog_readout", host_watchdog_readout},
+        {"host_watchdog_pulse", host_watchdog_pulse},
+        {"host_clear_restart", host_clear_restart},
         {"host_restart_cases", cases({"host_open_copy_keeps_session.txt", "host_stale_open_copy.txt",
                                       "host_replay_not_executed.txt", "host_window_from_oldest.txt"})},
         {"host_reset_case", cases({"host_register_reset.txt"})},
