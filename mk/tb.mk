@@ -5,7 +5,7 @@ TB_TOP := $(TB_BUILD)/top/Vtb_harness
 TB_DECODER := $(TB_BUILD)/decoder/decoder_test
 TB_RTL = $(shell sed -e 's/#.*//' rtl/sources.f)
 TB_SOURCES := tb/top/tb_top.cpp tb/top/bench.cpp tb/top/link_decoder.cpp tb/sdram/sdram_model.cpp \
-  $(addprefix tb/top/host/,net.cpp rgmii_phy.cpp host_client.cpp protocol_cases.cpp probes.cpp host_bench.cpp scenarios.cpp)
+  $(addprefix tb/top/host/,net.cpp rgmii_phy.cpp host_client.cpp protocol_cases.cpp probes.cpp host_bench.cpp scenarios.cpp scenarios_eth.cpp)
 TB_CXXFLAGS := -O2 -std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/tb/top -I$(CURDIR)/tb/top/host -I$(CURDIR)/tb/sdram
 
 .PHONY: tb-prims tb-decoder tb-build tb-test tb-full tb-coverage tb-bad-host

@@ -20,6 +20,11 @@ module tb_harness (
     output logic [3:0]  rgmii_txd,
     output logic        rgmii_tx_ctl,
     output logic        phy_reset_n,
+    output logic        mdc,
+    output logic        mdio_level,
+    output logic        mdio_image_drives,
+    input  logic        mdio_phy_drives,
+    input  logic        mdio_phy_level,
 
     output logic        sdram_clk,
     output logic        sdram_cke,
@@ -106,7 +111,7 @@ module tb_harness (
         .rgmii_txc    (rgmii_txc),
         .rgmii_txd    (rgmii_txd),
         .rgmii_tx_ctl (rgmii_tx_ctl),
-        .mdc          (),
+        .mdc          (mdc),
         .mdio         (mdio),
         .phy_reset_n  (phy_reset_n),
         .sdram_clk    (sdram_clk),
@@ -155,6 +160,12 @@ module tb_harness (
     always @(posedge solve_clk)
         if (dut.slow_late)
             $error("slow solver late for the hand-over at phase 12");
+
+    // MDIO with the board's pull-up, driven by the PHY model only while it answers a read
+    assign mdio              = mdio_phy_drives ? mdio_phy_level : 1'bz;
+    pullup (mdio);
+    assign mdio_level        = mdio;
+    assign mdio_image_drives = dut.mdio_oe;
 
     // SDRAM data bus, driven by the model when it reads and by the controller's pin cells otherwise
     assign sdram_dq          = sdram_model_drives ? sdram_model_dq : 40'bz;

@@ -4,6 +4,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdio>
 
 #ifndef HOSTTB_PLANT
 #define HOSTTB_PLANT 0
@@ -205,6 +206,95 @@ void RgmiiPhy::finish_frame(int64_t now_fs) {
         counters.seen_bad++;
     if (on_frame)
         on_frame(frame);
+}
+
+// ---------------------------------------------------------------- MDIO
+
+MdioPhy::MdioPhy(int phy_address) : address(phy_address) {
+    reset();
+}
+
+void MdioPhy::reset() {
+    registers.fill(0);
+    registers[0] = 0x1140;
+    registers[1] = 0x796D;
+    drive_ = false;
+    level_ = true;
+    ones_ = 0;
+    bits_ = 0;
+}
+
+void MdioPhy::sample(int64_t now_fs, bool mdc, bool level, bool image_drives, bool phy_reset) {
+    if (phy_reset) {
+        reset();
+        mdc_ = mdc;
+        return;
+    }
+    if (drive_ && image_drives)
+        contention++;
+    const bool rising = mdc && !mdc_;
+    mdc_ = mdc;
+    if (!rising)
+        return;
+    rising_edges++;
+
+    // Look for 32 ones and the first start bit
+    if (bits_ == 0) {
+        if (level) {
+            ones_++;
+        } else if (ones_ >= 32) {
+            bits_ = 1;
+            shift_ = 0;
+            answer_ = false;
+            frame_start_fs_ = now_fs;
+        } else {
+            ones_ = 0;
+        }
+        return;
+    }
+    shift_ = shift_ << 1 | uint32_t(level);
+    bits_++;
+
+    // A second start bit of 0 is no clause 22 frame
+    if (bits_ == 2 && !level) {
+        bits_ = 0;
+        ones_ = 0;
+        return;
+    }
+    if (bits_ == 14)
+        answer_ = (shift_ >> 10 & 3) == 2 && int(shift_ >> 5 & 31) == address;
+
+    // Turnaround and read data, each bit set up after the rising edge before it
+    if (answer_ && bits_ >= 15 && bits_ < 32) {
+        drive_ = true;
+        level_ = bits_ == 15 ? false : (registers[shift_ >> (bits_ - 14) & 31] >> (31 - bits_)) & 1;
+        return;
+    }
+    if (bits_ < 32)
+        return;
+
+    // Frame complete
+    drive_ = false;
+    level_ = true;
+    Frame frame;
+    frame.start_fs = frame_start_fs_;
+    frame.operation = int(shift_ >> 28) & 3;
+    frame.phy = int(shift_ >> 23) & 31;
+    frame.reg = int(shift_ >> 18) & 31;
+    frame.turnaround = int(shift_ >> 16) & 3;
+    frame.data = uint16_t(shift_);
+    frames.push_back(frame);
+    if (frame.operation == 1 && frame.phy == address && !(read_only >> frame.reg & 1))
+        registers[size_t(frame.reg)] = frame.data;
+    if (log) {
+        char text[120];
+        std::snprintf(text, sizeof text, "MDIO %s PHY %d register %d, turnaround %d%d, data %04x",
+                      frame.operation == 2 ? "read" : frame.operation == 1 ? "write" : "frame with operation 00 or 11",
+                      frame.phy, frame.reg, frame.turnaround >> 1, frame.turnaround & 1, frame.data);
+        log(text);
+    }
+    bits_ = 0;
+    ones_ = 0;
 }
 
 }  // namespace hosttb

@@ -1,6 +1,7 @@
 // RGMII PHY model
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <deque>
 #include <functional>
@@ -120,6 +121,47 @@ private:
     int64_t frame_start_fs_ = 0;
     int idle_cycles_ = 0;
     bool seen_any_ = false;
+};
+
+// Clause 22 management side of the PHY. A frame is taken bit by bit on the rising edges of MDC after
+// 32 preamble ones, and a frame that stops part way is continued by whatever bits come next.
+class MdioPhy {
+public:
+    explicit MdioPhy(int address = 1);
+
+    // Pins after every change, and the PHY's own reset
+    void sample(int64_t now_fs, bool mdc, bool level, bool image_drives, bool phy_reset);
+    bool drives() const { return drive_; }
+    bool level() const { return level_; }
+
+    // Registers and framing back to their state after a PHY reset
+    void reset();
+
+    struct Frame {
+        int64_t start_fs = 0;
+        int operation = 0;            // 2 read, 1 write, others taken by no PHY
+        int phy = 0;
+        int reg = 0;
+        int turnaround = 0;
+        uint16_t data = 0;
+    };
+    std::vector<Frame> frames;        // every whole frame, for any address
+    std::array<uint16_t, 32> registers{};
+    uint32_t read_only = 0xE;         // registers 1 to 3
+    int address;
+    uint64_t rising_edges = 0;
+    uint64_t contention = 0;          // cycles in which the image and the PHY both drive MDIO
+    std::function<void(const std::string&)> log;
+
+private:
+    bool mdc_ = false;
+    bool drive_ = false;
+    bool level_ = true;
+    int ones_ = 0;
+    int bits_ = 0;                    // bits of the frame so far, 0 while looking for a preamble
+    uint32_t shift_ = 0;
+    bool answer_ = false;             // a read of this PHY
+    int64_t frame_start_fs_ = 0;
 };
 
 }  // namespace hosttb

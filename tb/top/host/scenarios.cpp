@@ -603,7 +603,18 @@ void host_cases(Bench& bench, HostBench& host, const std::vector<std::string>& n
 
 }  // namespace
 
+std::vector<HostScenario> eth_scenarios(const HostOptions& chosen);
+std::vector<HostScenario> port_scenarios(const HostOptions& chosen);
+
+// Scenarios of this file, then those of the Ethernet side
 std::vector<HostScenario> host_scenarios(const HostOptions& chosen) {
+    std::vector<HostScenario> scenarios = port_scenarios(chosen);
+    const std::vector<HostScenario> eth = eth_scenarios(chosen);
+    scenarios.insert(scenarios.end(), eth.begin(), eth.end());
+    return scenarios;
+}
+
+std::vector<HostScenario> port_scenarios(const HostOptions& chosen) {
     options = chosen;
     auto cases = [](std::vector<std::string> names) {
         return [names](Bench& bench, HostBench& host) { host_cases(bench, host, names); };

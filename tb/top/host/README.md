@@ -4,7 +4,7 @@ The host side of the top-level testbench reaches the image only through its pins
 
 | File | Contents |
 |---|---|
-| `rgmii_phy.hpp`, `rgmii_phy.cpp` | PHY model: receive generator on its own drifting 125 MHz clock, transmit checker |
+| `rgmii_phy.hpp`, `rgmii_phy.cpp` | PHY model: receive generator on its own drifting 125 MHz clock, transmit checker, MDIO side |
 | `net.hpp`, `net.cpp` | Ethernet, ARP, IPv4 with header checksum, ICMP echo and UDP encode and decode, CRC-32 |
 | `host_client.hpp`, `host_client.cpp` | Host stack on a PHY and the protocol client |
 | `protocol_cases.hpp`, `protocol_cases.cpp` | Replay of the host cases in `tests/cases/protocol` |
@@ -12,6 +12,7 @@ The host side of the top-level testbench reaches the image only through its pins
 | `responder.hpp`, `responder.cpp` | Stand-in for the host port, used by the self test only |
 | `host_bench.hpp`, `host_bench.cpp` | The host side bound to a `tb::Bench` |
 | `scenarios.cpp` | Top-level scenarios through the host port |
+| `scenarios_eth.cpp` | Top-level scenarios of the Ethernet side |
 | `selftest.cpp` | Self test without RTL |
 | `rgmii_loop.sv`, `rgmii_loop_test.cpp` | The PHY model through the IDDRX1F and ODDRX1F models |
 
@@ -19,11 +20,33 @@ The host side of the top-level testbench reaches the image only through its pins
 
 The receive clock `rgmii_rxc` runs at 125 MHz times (1 + ppm) from the model's own time base, with its first rising edge at the chosen phase. The model changes `rgmii_rxd` and `rgmii_rx_ctl` 2.0 ns before every clock edge, which stands in for the clock network delay that places the sampling point inside the eye on the device, because a zero-delay simulation has no such delay. On the rising edge it presents bits 3..0 and RX_DV, on the falling edge bits 7..4 and RX_DV xor RX_ER. Between frames it sends the in-band status nibble 0xD (link up, 1000 Mb/s, full duplex) on both edges with RX_DV and RX_ER low, which a MAC must ignore.
 
-While `phy_reset_n` is low the model sends idle, holds its queue and ignores the transmit pins, as a PHY in reset would. The MAC holds the PHY in reset for `PHY_RESET_CYCLES` after its own reset, so set that parameter small in the `DOVETAIL_TB` build, because `connect` waits at most 100 µs for the release. The model has no MDIO side.
+While `phy_reset_n` is low the model sends idle, holds its queue and ignores the transmit pins, as a PHY in reset would. The MAC holds the PHY in reset for `PHY_RESET_CYCLES` after its own reset, so set that parameter small in the `DOVETAIL_TB` build, because `connect` waits at most 100 µs for the release.
 
 A frame is queued without its FCS and leaves with 7 preamble bytes, the SFD, the FCS and 12 idle cycles. `SendOptions` give a bad FCS, another preamble length, RX_ER in one byte and a shorter gap. Too short and too long frames are queued as such, without padding.
 
 The transmit checker samples `rgmii_txd` and `rgmii_tx_ctl` on both edges of `rgmii_txc`. Every frame that the image sends must have exactly 7 bytes of 0x55 and the SFD, a good FCS, 64 to 1,518 bytes from the destination address to the FCS, no TX_ER, and at least 12 idle cycles before it. Each fault is counted in `PhyCounters` and listed with the frame.
+
+## MDIO side
+
+`MdioPhy` is the management side of a clause 22 PHY at address 1 (IEEE 802.3, clause 22). It samples `mdio` at every rising edge of `mdc`, waits for 32 ones, and takes the next 0 and the 31 bits after it as one frame, however long MDC stops in between, because a clause 22 PHY has no time-out. A frame whose second start bit is 0 is dropped. The count of preamble ones starts again after every frame, so ones that complete a cut frame do not count towards the next preamble. A read of its own address is answered with 0 in the second turnaround bit and then the 16 data bits, each bit set up after the rising edge before it. A write of its own address is taken whatever its turnaround bits. Every whole frame is logged with its fields in `frames`.
+
+| Register | Reset value | Access |
+|---|---|---|
+| 0 | 0x1140 | read and write |
+| 1 | 0x796D | read only |
+| 2, 3 | 0 | read only |
+| 4 to 31 | 0 | read and write |
+
+`phy_reset_n` low returns the registers to these values and the frame search to its start. The harness brings the pin out as follows, and a `pullup` on `mdio` stands for the board's pull-up, so the pin reads 1 while neither side drives it.
+
+| Harness signal | Direction | Use |
+|---|---|---|
+| `mdc` | out | MDC pin |
+| `mdio_level` | out | Level of the `mdio` pin |
+| `mdio_image_drives` | out | Output enable of the image's `mdio` driver (`dut.mdio_oe`) |
+| `mdio_phy_drives`, `mdio_phy_level` | in | Drive of `mdio` by the PHY model |
+
+The bench has no MDIO hook, so `host_mdio_cut` steps the model from `Bench::edge_hook` after every solve_clk edge, the only edges on which MDC changes, and the model's drive reaches the pin at the next evaluation.
 
 ## Host client
 
@@ -123,6 +146,7 @@ A record is placed in the model by its registers. The set at offset 16 x positio
 | `host_reset_case` | `host_register_reset` |
 | `host_swap_cases` | `host_busy_while_halted`, `host_swap_cutoff` |
 | `host_old_copy_case` | `host_old_copy_dropped`, 65,532 requests and about 45 ms of simulated time, with `--full` only |
+| `host_mdio_cut` | A write of df5b to PHY register 9, then a write of its complement 20a4 cut by a solve_clk reset (2 written to 0x00009) at ten points from the preamble to the last data bit. After a new session, a read of register 1 and a write to register 10, register 9 must hold df5b or 20a4, the read must return 796d, register 10 must hold the value written and the PHY must have taken no write that was not sent whole. The MDIO model is reset before each cut |
 
 The case scenarios load `inverter_rl` into both banks first, so that no restart or swap in a case faults, and leave the gate records unaligned, so the model does not step. A `reset solve_clk` step is sent as a write of 0x2 to 0x00009 in the case's session with the next sequence. In `host_register_reset` the request `r3` sent after the reset pulse may reach the port after the 206 ns reset has ended, because a request needs at least 0.67 µs on the wire, and the port then answers STALE. The replay accepts `none | stale` for it and prints the change.
 
@@ -132,7 +156,8 @@ The case scenarios load `inverter_rl` into both banks first, so that no restart 
 |---|---|
 | `make hosttb-selftest` | 79 passed, 0 failed. Each of the four planted faults fails (3, 27, 35 and 2 checks) |
 | `make hosttb-loop` | 3 passed, 0 failed. The swapped loop fails all 3 |
-| Host scenarios in `make tb-test` on the complete image | every one passes |
+| Host scenarios in `make tb-test` on the complete image | every one passes apart from the one below |
+| `host_mdio_cut` | 37 passed, 20 failed. Every cut after the preamble loses the read of register 1 (ffff), and every cut from the turnaround on leaves register 9 with ffff, 3fff, 20ff, 20a7 or 20a5 |
 | `host_overwritten` on the 2^14-word build | 14 passed, 0 failed |
 | `host_capture` with 4,096 sets and `host_old_copy_case` (`--full`) | 16 and 9 passed, 0 failed |
 
