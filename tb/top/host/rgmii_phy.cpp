@@ -3,6 +3,7 @@
 #include "rgmii_phy.hpp"
 
 #include <algorithm>
+#include <climits>
 #include <cmath>
 #include <cstdio>
 
@@ -34,6 +35,8 @@ void RgmiiPhy::set_drift(double ppm) {
 }
 
 int64_t RgmiiPhy::next_event_fs() const {
+    if (stopped_)
+        return INT64_MAX;
     const int64_t edge = edge_time(edge_);
     return data_done_ ? edge : edge - skew_fs_;
 }
@@ -41,6 +44,17 @@ int64_t RgmiiPhy::next_event_fs() const {
 void RgmiiPhy::advance(int64_t now_fs) {
     while (next_event_fs() <= now_fs) {
         const bool rising = (edge_ & 1) == 0;
+
+        // A rising edge whose data is already out is dropped too, so no edge follows stop_clock
+        if (rising && stopping_) {
+            stopping_ = false;
+            stopped_ = true;
+            data_done_ = false;
+            cycle_open_ = false;
+            rxd_ = idle_nibble;
+            rx_ctl_ = false;
+            break;
+        }
         if (!data_done_) {
             // Present the data of the coming edge
             if (rising) {
@@ -66,6 +80,15 @@ void RgmiiPhy::advance(int64_t now_fs) {
         edge_++;
         data_done_ = false;
     }
+}
+
+void RgmiiPhy::start_clock(int64_t now_fs) {
+    stopping_ = false;
+    if (!stopped_)
+        return;
+    stopped_ = false;
+    data_done_ = false;
+    origin_fs_ = (long double)(now_fs + 8 * kFsPerNs) - (long double)edge_ * half_fs_;
 }
 
 void RgmiiPhy::send(const Bytes& frame, const SendOptions& options) {
@@ -96,7 +119,7 @@ void RgmiiPhy::send(const Bytes& frame, const SendOptions& options) {
 }
 
 void RgmiiPhy::sample(int64_t now_fs, bool txc, uint8_t txd, bool tx_ctl) {
-    if (reset_) {
+    if (reset_ && !check_in_reset) {
         txc_known_ = false;
         in_frame_ = false;
         seen_any_ = false;
@@ -125,6 +148,7 @@ void RgmiiPhy::cycle(int64_t now_fs, uint8_t byte, bool enable, bool error) {
             raw_.assign(1, byte);
             frame_error_ = error;
             frame_start_fs_ = now_fs;
+            frame_in_reset_ = reset_;
             return;
         }
         if (error)
@@ -149,6 +173,7 @@ void RgmiiPhy::finish_frame(int64_t now_fs) {
     frame.start_fs = frame_start_fs_;
     frame.end_fs = now_fs;
     frame.tx_error = frame_error_;
+    frame.phy_in_reset = frame_in_reset_;
 
     // Preamble and SFD
     size_t index = 0;

@@ -31,6 +31,7 @@ struct SeenFrame {
     bool gap_ok = true;
     int gap = -1;                     // idle cycles before it, -1 for the first frame
     bool tx_error = false;
+    bool phy_in_reset = false;        // started while phy_reset_n was low
     int64_t start_fs = 0;
     int64_t end_fs = 0;
     std::vector<std::string> problems;
@@ -73,6 +74,12 @@ public:
     // While the reset pin is asserted the model sends idle, holds its queue and ignores the transmit pins
     void set_reset(bool asserted) { reset_ = asserted; }
     bool in_reset() const { return reset_; }
+    bool check_in_reset = false;      // check the transmit pins in reset too
+
+    // Stop rxc low before its next rising edge, and start it again with a rising edge 8 ns after now_fs
+    void stop_clock() { stopping_ = true; }
+    void start_clock(int64_t now_fs);
+    bool clock_stopped() const { return stopped_; }
 
     // Queue a frame without FCS for the receive pins
     void send(const Bytes& frame, const SendOptions& options = SendOptions());
@@ -107,6 +114,8 @@ private:
     bool rxc_ = false;
     uint8_t rxd_ = 0;
     bool rx_ctl_ = false;
+    bool stopping_ = false;
+    bool stopped_ = false;
 
     bool reset_ = false;
 
@@ -121,6 +130,7 @@ private:
     int64_t frame_start_fs_ = 0;
     int idle_cycles_ = 0;
     bool seen_any_ = false;
+    bool frame_in_reset_ = false;
 };
 
 // Clause 22 management side of the PHY. A frame is taken bit by bit on the rising edges of MDC after

@@ -203,11 +203,93 @@ void host_mdio_cut(Bench& bench, HostBench& host) {
     summary(bench, host);
 }
 
+// ---------------------------------------------------------------- replies after a board reset
+
+// One ARP and one echo answered, then a board reset with rgmii_rxc stopped as a PHY in reset would
+void host_replies_after_reset(Bench& bench, HostBench& host) {
+    if (!host.connect(false))
+        return;
+    bench.check(host.stack.ping(1, 56, 20 * kUs), "echo answered after the ARP of the connection");
+
+    // Log every frame on the transmit pins, those sent while phy_reset_n is low included
+    struct Seen {
+        int64_t end_fs;
+        std::string what;
+    };
+    std::vector<Seen> seen;
+    host.phy.check_in_reset = true;
+    const auto stack_frame = host.phy.on_frame;
+    host.phy.on_frame = [&](const SeenFrame& frame) {
+        const ParsedFrame parsed = parse_frame(frame.data);
+        std::string what = !frame.good()             ? "faulty frame"
+                           : parsed.is_arp           ? "ARP reply to " + format_ip(parsed.arp.target_ip)
+                           : parsed.is_icmp          ? "echo reply to " + format_ip(parsed.ip.destination)
+                           : parsed.is_udp           ? "datagram to " + format_ip(parsed.ip.destination)
+                                                     : "frame";
+        if (frame.phy_in_reset)
+            what += " in PHY reset";
+        seen.push_back({frame.end_fs, what});
+        stack_frame(frame);
+    };
+
+    struct Round {
+        int64_t hold_fs;
+        int64_t restart_fs;
+    };
+    const Round rounds[] = {{1 * kUs, 2 * kUs}, {2500 * kNs, 5 * kUs}, {4 * kUs, 8 * kUs}, {3 * kUs, 3 * kUs}};
+    for (const auto& round : rounds) {
+        const std::string name = "reset " + microseconds(round.hold_fs) + ", rgmii_rxc again " +
+                                 microseconds(round.restart_fs) + " after the release";
+
+        // Board reset with the PHY's clock stopped, then nothing sent for 40 us. The SDRAM model is
+        // replaced at the release, because it has no power-down and the controller holds CKE low in reset.
+        bench.check(bench.sdram_clean(), name + ": SDRAM model saw no fault before the reset");
+        const size_t before = seen.size();
+        bench.set_board_reset(true);
+        host.phy.stop_clock();
+        bench.run_for(round.hold_fs);
+        bench.sdram = sdram::Model();
+        bench.set_board_reset(false);
+        const int64_t release_fs = bench.now();
+        bench.run_for(round.restart_fs);
+        host.phy.start_clock(bench.now());
+        bench.run_for(40 * kUs);
+        std::string listed;
+        for (size_t index = before; index < seen.size(); index++)
+            listed += (listed.empty() ? ": " : ", ") + seen[index].what + " " +
+                      microseconds(seen[index].end_fs - release_fs) + " after the release";
+        bench.check(seen.size() == before, name + ": " + std::to_string(seen.size() - before) +
+                                               " frames left the image without a request" + listed);
+
+        // Send a new request of each kind. Each must get one reply, and the pair is what the next reset finds answered.
+        host.run_until([&] { return !host.phy.sending(); }, 20 * kUs);
+        const size_t quiet = seen.size();
+        const bool arp = host.stack.resolve(20 * kUs);
+        host.run_until([&] { return !host.phy.sending(); }, 20 * kUs);
+        bench.run_for(5 * kUs);
+        const bool echo = host.stack.ping(2, 56, 20 * kUs);
+        bench.run_for(5 * kUs);
+        listed.clear();
+        for (size_t index = quiet; index < seen.size(); index++)
+            listed += (listed.empty() ? "" : ", ") + seen[index].what;
+        bench.check(arp && echo && seen.size() == quiet + 2,
+                    name + ": a new ARP and echo request get one reply each (" + listed + ")");
+    }
+
+    // The register protocol works after the last reset
+    host.phy.check_in_reset = false;
+    host.phy.on_frame = stack_frame;
+    bench.check(host.reopen() && host.client.read_word(dovetail::reg::kIdentity) == dovetail::reg::kIdentityValue,
+                "identity read in a new session after the board resets");
+    summary(bench, host);
+}
+
 }  // namespace
 
 std::vector<HostScenario> eth_scenarios(const HostOptions&) {
     return {
         {"host_mdio_cut", host_mdio_cut},
+        {"host_replies_after_reset", host_replies_after_reset},
     };
 }
 

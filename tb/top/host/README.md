@@ -20,7 +20,9 @@ The host side of the top-level testbench reaches the image only through its pins
 
 The receive clock `rgmii_rxc` runs at 125 MHz times (1 + ppm) from the model's own time base, with its first rising edge at the chosen phase. The model changes `rgmii_rxd` and `rgmii_rx_ctl` 2.0 ns before every clock edge, which stands in for the clock network delay that places the sampling point inside the eye on the device, because a zero-delay simulation has no such delay. On the rising edge it presents bits 3..0 and RX_DV, on the falling edge bits 7..4 and RX_DV xor RX_ER. Between frames it sends the in-band status nibble 0xD (link up, 1000 Mb/s, full duplex) on both edges with RX_DV and RX_ER low, which a MAC must ignore.
 
-While `phy_reset_n` is low the model sends idle, holds its queue and ignores the transmit pins, as a PHY in reset would. The MAC holds the PHY in reset for `PHY_RESET_CYCLES` after its own reset, so set that parameter small in the `DOVETAIL_TB` build, because `connect` waits at most 100 µs for the release.
+While `phy_reset_n` is low the model sends idle, holds its queue and ignores the transmit pins, as a PHY in reset would. The MAC holds the PHY in reset for `PHY_RESET_CYCLES` after its own reset, so set that parameter small in the `DOVETAIL_TB` build, because `connect` waits at most 100 µs for the release. Set `check_in_reset` to check the transmit pins in reset as well, and every frame seen there is marked `phy_in_reset`.
+
+`stop_clock` holds `rgmii_rxc` low from its next rising edge, and drops that edge even when its data is already on the pins. `start_clock` starts the clock again with a rising edge 8 ns later. A PHY whose own reset follows the board reset is modelled this way.
 
 A frame is queued without its FCS and leaves with 7 preamble bytes, the SFD, the FCS and 12 idle cycles. `SendOptions` give a bad FCS, another preamble length, RX_ER in one byte and a shorter gap. Too short and too long frames are queued as such, without padding.
 
@@ -147,6 +149,7 @@ A record is placed in the model by its registers. The set at offset 16 x positio
 | `host_swap_cases` | `host_busy_while_halted`, `host_swap_cutoff` |
 | `host_old_copy_case` | `host_old_copy_dropped`, 65,532 requests and about 45 ms of simulated time, with `--full` only |
 | `host_mdio_cut` | A write of df5b to PHY register 9, then a write of its complement 20a4 cut by a solve_clk reset (2 written to 0x00009) at ten points from the preamble to the last data bit. After a new session, a read of register 1 and a write to register 10, register 9 must hold df5b or 20a4, the read must return 796d, register 10 must hold the value written and the PHY must have taken no write that was not sent whole. The MDIO model is reset before each cut |
+| `host_replies_after_reset` | One ARP and one echo request answered, then four board resets of 1 to 4 µs with `rgmii_rxc` stopped from the fall of `reset_n` until 2 to 8 µs after the release. No frame may appear on the transmit pins for 40 µs, whatever `phy_reset_n` is, and a new ARP and echo request must then get one reply each. The SDRAM model is replaced at each release, because it models no power-down and the controller holds CKE low in reset |
 
 The case scenarios load `inverter_rl` into both banks first, so that no restart or swap in a case faults, and leave the gate records unaligned, so the model does not step. A `reset solve_clk` step is sent as a write of 0x2 to 0x00009 in the case's session with the next sequence. In `host_register_reset` the request `r3` sent after the reset pulse may reach the port after the 206 ns reset has ended, because a request needs at least 0.67 µs on the wire, and the port then answers STALE. The replay accepts `none | stale` for it and prints the change.
 
@@ -156,8 +159,9 @@ The case scenarios load `inverter_rl` into both banks first, so that no restart 
 |---|---|
 | `make hosttb-selftest` | 79 passed, 0 failed. Each of the four planted faults fails (3, 27, 35 and 2 checks) |
 | `make hosttb-loop` | 3 passed, 0 failed. The swapped loop fails all 3 |
-| Host scenarios in `make tb-test` on the complete image | every one passes apart from the one below |
+| Host scenarios in `make tb-test` on the complete image | every one passes apart from the two below |
 | `host_mdio_cut` | 37 passed, 20 failed. Every cut after the preamble loses the read of register 1 (ffff), and every cut from the turnaround on leaves register 9 with ffff, 3fff, 20ff, 20a7 or 20a5 |
+| `host_replies_after_reset` | 16 passed, 4 failed. Every reset sends an ARP and an echo reply 0.74 and 1.71 µs after the release, in PHY reset, and both again when `rgmii_rxc` runs |
 | `host_overwritten` on the 2^14-word build | 14 passed, 0 failed |
 | `host_capture` with 4,096 sets and `host_old_copy_case` (`--full`) | 16 and 9 passed, 0 failed |
 
