@@ -284,12 +284,53 @@ void host_replies_after_reset(Bench& bench, HostBench& host) {
     summary(bench, host);
 }
 
+// ---------------------------------------------------------------- counters after a solve_clk reset
+
+// 0x00068 after a solve_clk reset, with an even and then an odd count of good frames before it
+void host_counter_after_reset(Bench& bench, HostBench& host) {
+    if (!host.connect(false))
+        return;
+
+    // Every frame the PHY sends is good, so the count since the board reset is the PHY's own
+    uint64_t counted_from = 0;
+    for (const bool odd : {false, true}) {
+        const std::string name = odd ? "odd count before the reset" : "even count before the reset";
+        const uint32_t before = host.read(host.mac.good);
+        bench.check(before == host.phy.counters.sent - counted_from,
+                    name + ": 0x00068 reads " + std::to_string(before) + " before the reset, " +
+                        std::to_string(host.phy.counters.sent - counted_from) + " frames sent");
+
+        // A datagram to another port is good and gets no answer, so it sets the parity alone
+        if (((host.phy.counters.sent + 1) & 1) != uint64_t(odd)) {
+            Endpoint elsewhere = host.stack.image;
+            elsewhere.port = kPortNumber + 1;
+            host.stack.send_frame(udp_frame(host.stack.host, elsewhere, Bytes(16, 0), 20, true));
+            host.run_until([&] { return !host.phy.sending(); }, 20 * kUs);
+            bench.run_for(2 * kUs);
+        }
+        const uint64_t total = host.phy.counters.sent + 1;
+        if (!reset_solve_domain(host))
+            return;
+        counted_from = host.phy.counters.sent;
+
+        // Open a session and read 0x00068, whose own request is counted by then
+        host.reopen();
+        const uint32_t after = host.read(host.mac.good);
+        const uint64_t frames = host.phy.counters.sent - counted_from;
+        bench.check(after == frames, name + " (" + std::to_string(total) + " frames): 0x00068 reads " +
+                                         std::to_string(after) + " for " + std::to_string(frames) +
+                                         " frames since the solve_clk reset");
+    }
+    summary(bench, host);
+}
+
 }  // namespace
 
 std::vector<HostScenario> eth_scenarios(const HostOptions&) {
     return {
         {"host_mdio_cut", host_mdio_cut},
         {"host_replies_after_reset", host_replies_after_reset},
+        {"host_counter_after_reset", host_counter_after_reset},
     };
 }
 

@@ -12,7 +12,7 @@ The host side of the top-level testbench reaches the image only through its pins
 | `responder.hpp`, `responder.cpp` | Stand-in for the host port, used by the self test only |
 | `host_bench.hpp`, `host_bench.cpp` | The host side bound to a `tb::Bench` |
 | `scenarios.cpp` | Top-level scenarios through the host port |
-| `scenarios_eth.cpp` | Top-level scenarios of the Ethernet side |
+| `scenarios_eth.cpp` | Top-level scenarios of the Ethernet side: MDIO, board reset, MAC counters |
 | `selftest.cpp` | Self test without RTL |
 | `rgmii_loop.sv`, `rgmii_loop_test.cpp` | The PHY model through the IDDRX1F and ODDRX1F models |
 
@@ -150,6 +150,7 @@ A record is placed in the model by its registers. The set at offset 16 x positio
 | `host_old_copy_case` | `host_old_copy_dropped`, 65,532 requests and about 45 ms of simulated time, with `--full` only |
 | `host_mdio_cut` | A write of df5b to PHY register 9, then a write of its complement 20a4 cut by a solve_clk reset (2 written to 0x00009) at ten points from the preamble to the last data bit. After a new session, a read of register 1 and a write to register 10, register 9 must hold df5b or 20a4, the read must return 796d, register 10 must hold the value written and the PHY must have taken no write that was not sent whole. The MDIO model is reset before each cut |
 | `host_replies_after_reset` | One ARP and one echo request answered, then four board resets of 1 to 4 µs with `rgmii_rxc` stopped from the fall of `reset_n` until 2 to 8 µs after the release. No frame may appear on the transmit pins for 40 µs, whatever `phy_reset_n` is, and a new ARP and echo request must then get one reply each. The SDRAM model is replaced at each release, because it models no power-down and the controller holds CKE low in reset |
+| `host_counter_after_reset` | 0x00068 after a solve_clk reset, first with an even and then with an odd number of good frames since the board reset, the write of 0x00009 included. It must count exactly the frames sent after the reset, the request that reads it included, and before each reset it must equal the frames sent since the last one |
 
 The case scenarios load `inverter_rl` into both banks first, so that no restart or swap in a case faults, and leave the gate records unaligned, so the model does not step. A `reset solve_clk` step is sent as a write of 0x2 to 0x00009 in the case's session with the next sequence. In `host_register_reset` the request `r3` sent after the reset pulse may reach the port after the 206 ns reset has ended, because a request needs at least 0.67 µs on the wire, and the port then answers STALE. The replay accepts `none | stale` for it and prints the change.
 
@@ -159,9 +160,10 @@ The case scenarios load `inverter_rl` into both banks first, so that no restart 
 |---|---|
 | `make hosttb-selftest` | 79 passed, 0 failed. Each of the four planted faults fails (3, 27, 35 and 2 checks) |
 | `make hosttb-loop` | 3 passed, 0 failed. The swapped loop fails all 3 |
-| Host scenarios in `make tb-test` on the complete image | every one passes apart from the two below |
+| Host scenarios in `make tb-test` on the complete image | every one passes apart from the three below |
 | `host_mdio_cut` | 37 passed, 20 failed. Every cut after the preamble loses the read of register 1 (ffff), and every cut from the turnaround on leaves register 9 with ffff, 3fff, 20ff, 20a7 or 20a5 |
 | `host_replies_after_reset` | 16 passed, 4 failed. Every reset sends an ARP and an echo reply 0.74 and 1.71 µs after the release, in PHY reset, and both again when `rgmii_rxc` runs |
+| `host_counter_after_reset` | 9 passed, 1 failed. 0x00068 reads 3 for 2 frames after an odd count, and 2 for 2 after an even one |
 | `host_overwritten` on the 2^14-word build | 14 passed, 0 failed |
 | `host_capture` with 4,096 sets and `host_old_copy_case` (`--full`) | 16 and 9 passed, 0 failed |
 
