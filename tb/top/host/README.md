@@ -4,7 +4,7 @@ The host side of the top-level testbench reaches the image only through its pins
 
 | File | Contents |
 |---|---|
-| `rgmii_phy.hpp`, `rgmii_phy.cpp` | PHY model: receive generator on its own drifting 125 MHz clock, transmit checker |
+| `rgmii_phy.hpp`, `rgmii_phy.cpp` | PHY model: receive generator on its own drifting 125 MHz clock, transmit checker, MDIO side |
 | `net.hpp`, `net.cpp` | Ethernet, ARP, IPv4 with header checksum, ICMP echo and UDP encode and decode, CRC-32 |
 | `host_client.hpp`, `host_client.cpp` | Host stack on a PHY and the protocol client |
 | `protocol_cases.hpp`, `protocol_cases.cpp` | Replay of the host cases in `tests/cases/protocol` |
@@ -12,6 +12,7 @@ The host side of the top-level testbench reaches the image only through its pins
 | `responder.hpp`, `responder.cpp` | Stand-in for the host port, used by the self test only |
 | `host_bench.hpp`, `host_bench.cpp` | The host side bound to a `tb::Bench` |
 | `scenarios.cpp` | Top-level scenarios through the host port |
+| `scenarios_eth.cpp` | Top-level scenarios of the Ethernet side: MDIO, board reset, MAC counters |
 | `selftest.cpp` | Self test without RTL |
 | `rgmii_loop.sv`, `rgmii_loop_test.cpp` | The PHY model through the IDDRX1F and ODDRX1F models |
 
@@ -19,11 +20,35 @@ The host side of the top-level testbench reaches the image only through its pins
 
 The receive clock `rgmii_rxc` runs at 125 MHz times (1 + ppm) from the model's own time base, with its first rising edge at the chosen phase. The model changes `rgmii_rxd` and `rgmii_rx_ctl` 2.0 ns before every clock edge, which stands in for the clock network delay that places the sampling point inside the eye on the device, because a zero-delay simulation has no such delay. On the rising edge it presents bits 3..0 and RX_DV, on the falling edge bits 7..4 and RX_DV xor RX_ER. Between frames it sends the in-band status nibble 0xD (link up, 1000 Mb/s, full duplex) on both edges with RX_DV and RX_ER low, which a MAC must ignore.
 
-While `phy_reset_n` is low the model sends idle, holds its queue and ignores the transmit pins, as a PHY in reset would. The MAC holds the PHY in reset for `PHY_RESET_CYCLES` after its own reset, so set that parameter small in the `DOVETAIL_TB` build, because `connect` waits at most 100 µs for the release. The model has no MDIO side.
+While `phy_reset_n` is low the model sends idle, holds its queue and ignores the transmit pins, as a PHY in reset would. The MAC holds the PHY in reset for `PHY_RESET_CYCLES` after its own reset, so set that parameter small in the `DOVETAIL_TB` build, because `connect` waits at most 100 µs for the release. Set `check_in_reset` to check the transmit pins in reset as well, and every frame seen there is marked `phy_in_reset`.
+
+`stop_clock` holds `rgmii_rxc` low from its next rising edge, and drops that edge even when its data is already on the pins. `start_clock` starts the clock again with a rising edge 8 ns later. A PHY whose own reset follows the board reset is modelled this way.
 
 A frame is queued without its FCS and leaves with 7 preamble bytes, the SFD, the FCS and 12 idle cycles. `SendOptions` give a bad FCS, another preamble length, RX_ER in one byte and a shorter gap. Too short and too long frames are queued as such, without padding.
 
 The transmit checker samples `rgmii_txd` and `rgmii_tx_ctl` on both edges of `rgmii_txc`. Every frame that the image sends must have exactly 7 bytes of 0x55 and the SFD, a good FCS, 64 to 1,518 bytes from the destination address to the FCS, no TX_ER, and at least 12 idle cycles before it. Each fault is counted in `PhyCounters` and listed with the frame.
+
+## MDIO side
+
+`MdioPhy` is the management side of a clause 22 PHY at address 1 (IEEE 802.3, clause 22). It samples `mdio` at every rising edge of `mdc`, waits for 32 ones, and takes the next 0 and the 31 bits after it as one frame, however long MDC stops in between, because a clause 22 PHY has no time-out. A frame whose second start bit is 0 is dropped. The count of preamble ones starts again after every frame, so ones that complete a cut frame do not count towards the next preamble. A read of its own address is answered with 0 in the second turnaround bit and then the 16 data bits, each bit set up after the rising edge before it. A write of its own address is taken whatever its turnaround bits. Every whole frame is logged with its fields in `frames`.
+
+| Register | Reset value | Access |
+|---|---|---|
+| 0 | 0x1140 | read and write |
+| 1 | 0x796D | read only |
+| 2, 3 | 0 | read only |
+| 4 to 31 | 0 | read and write |
+
+`phy_reset_n` low returns the registers to these values and the frame search to its start. The harness brings the pin out as follows, and a `pullup` on `mdio` stands for the board's pull-up, so the pin reads 1 while neither side drives it.
+
+| Harness signal | Direction | Use |
+|---|---|---|
+| `mdc` | out | MDC pin |
+| `mdio_level` | out | Level of the `mdio` pin |
+| `mdio_image_drives` | out | Output enable of the image's `mdio` driver (`dut.mdio_oe`) |
+| `mdio_phy_drives`, `mdio_phy_level` | in | Drive of `mdio` by the PHY model |
+
+The bench has no MDIO hook, so `host_mdio_cut` steps the model from `Bench::edge_hook` after every solve_clk edge, the only edges on which MDC changes, and the model's drive reaches the pin at the next evaluation.
 
 ## Host client
 
@@ -128,6 +153,9 @@ A record is placed in the model by its registers. The set at offset 16 x positio
 | `host_reset_case` | `host_register_reset` |
 | `host_swap_cases` | `host_busy_while_halted`, `host_swap_cutoff` |
 | `host_old_copy_case` | `host_old_copy_dropped`, 65,532 requests and about 45 ms of simulated time, with `--full` only |
+| `host_mdio_cut` | A write of df5b to PHY register 9, then a write of its complement 20a4 cut by a solve_clk reset (2 written to 0x00009) at ten points from the preamble to the last data bit. After a new session, a read of register 1 and a write to register 10, register 9 must hold df5b or 20a4, the read must return 796d, register 10 must hold the value written and the PHY must have taken no write that was not sent whole. The MDIO model is reset before each cut |
+| `host_replies_after_reset` | One ARP and one echo request answered, then four board resets of 1 to 4 µs with `rgmii_rxc` stopped from the fall of `reset_n` until 2 to 8 µs after the release. No frame may appear on the transmit pins for 40 µs, whatever `phy_reset_n` is, and a new ARP and echo request must then get one reply each. The SDRAM model is replaced at each release, because it models no power-down and the controller holds CKE low in reset |
+| `host_counter_after_reset` | 0x00068 after a solve_clk reset, first with an even and then with an odd number of good frames since the board reset, the write of 0x00009 included. It must count exactly the frames sent after the reset, the request that reads it included, and before each reset it must equal the frames sent since the last one |
 
 A request can be timed to within about one solve_clk cycle of its `host_alive` pulse. `after_rxc_rise` runs the bench to just after a rise of `rgmii_rxc`, so that a frame queued on the idle PHY starts 6 ns later, and what is left is the crossing into solve_clk. `host_watchdog_pulse` takes the mean time from such a one-word read to its `host_alive` pulse over eight reads and every B (about 802 ns), and sends B that long before the cycle it aims at. `WatchdogTrace` in `scenarios.cpp` follows `host_alive`, `host_timeout` and the trip lines at every solve_clk rise.
 
