@@ -324,6 +324,20 @@ write with several bits set acts in the order fault clear, swap request,
 restart, so one write of bits 1 and 0 starts the plant loaded in the shadow
 bank.
 
+Halt
+~~~~
+
+A plant stops and resumes only between two steps. Whether step n runs is
+decided once, from one sample of the run bit and of the supervisor's halt,
+and every user counts the same steps. A step that runs is stepped by every
+engine not held in a plant fault, gives a sample set when n is even, and
+sets ``0x00006`` to n. A step that does not run changes none of them.
+
+The model stops after the step that raised a fault and runs no further step.
+The image stops once the supervisor's halt reaches the plan of the next
+step, so it runs one or two more steps after the faulting one, and the
+testbench compares only the steps that both run.
+
 Table layout
 ~~~~~~~~~~~~
 

@@ -132,7 +132,6 @@ Port                   Dir.   Meaning
 =====================  =====  ======================================================
 ``clk``, ``rst``       in     ``solve_clk`` and its synchronous reset
 ``run``                in     Sampled at each tick, the step of that tick runs while 1
-``halt``               in     Sampled at each tick, no step runs while 1
 ``restart``            in     One-cycle pulse, load ``X0`` and ``T0`` of ``bank``
 ``bank``               in     Active bank, sampled at each tick for the step of that tick
 ``swap_at_tick``       in     Asserted with the tick of the first step in the new bank
@@ -194,9 +193,11 @@ clears act one cycle later than the pulse. Nothing reads the cleared registers i
 cycle, and ``terminal`` is written as zero while the restart loads ``T``, so the outputs
 are those of a clear in the pulse cycle.
 
-A stopped engine (``run`` low or ``halt`` high at the tick) keeps its state, modes and
-``T``. The decision for the next step is remade at every tick from the newest record, so
-the first step after a stop uses the record of the tick at which it runs.
+A stopped engine (``run`` low at the tick) keeps its state, modes and ``T``. The decision
+for the next step is remade at every tick from the newest record, so the first step after a
+stop uses the record of the tick at which it runs. The engine has no halt input. You drive
+``run`` with the plant sequencer's ``step_valid``, which already carries the supervisor's
+halt, so that the engines run exactly the steps that the sequencer counts.
 
 For a plant swap you change ``bank`` in the cycle of the tick of step ``n_s`` and assert
 ``swap_at_tick`` with it. The old bank is still read until phase 10, so ``write_ready``
@@ -232,7 +233,7 @@ engine and the bit-exact model from the same host writes, gate records and exter
 operands, and compares all 16 states of every step through the state export and ``T``
 after every step. Random coefficients cover every shift from 0 to 31, saturation and
 terminal rows, random records cover edges at sample 0, zero-width pulses and shoot
-through, and the random cases stop, halt, swap and restart the plant. The capacity cases
+through, and the random cases stop, swap and restart the plant. The capacity cases
 run 7 legs with 1 link and 6 legs with 2 links, all 16 states and 4 externals, and check
 that every step delivers its states 27 cycles after its tick and 18 cycles after the
 previous step.

@@ -151,6 +151,12 @@ planned. A step is planned only while ``run`` is 1 and ``halt`` is 0. After a
 solve_clk reset a restart is pending, so the first step is always a restart
 step.
 
+The plan is the only sample of ``run`` and ``halt``. The engines take
+``step_valid`` as their ``run`` and have no halt input, and the slow unit, the
+scope and the scaler follow the same plan, so every unit counts the same
+steps. A halt that arrives after step n + 2 has been planned therefore lets
+that step run, and the plant stops after it.
+
 A swap command that arrives in sub-step j acts on the plan made at the end of
 that sub-step. It counts at the offset s of step n + 2 and commits at
 ``50 (m+1)`` for s < 20, otherwise at ``50 (m+2)``. In the terms of the data
@@ -349,10 +355,10 @@ Testbench            What it checks
 ===================  ====================================================================================================================================================================================================================================================
 ``tb_gate_capture``  records of 52 pins against a reference that applies the contract rule to the logged samples, D = 1, 2, 3, 4, 7, 8, 14 and 15, with a reset between lengths
 ``tb_gate_mailbox``  every record read equals a closed gate-side record, newest first, none skipped, read margin at least 2 and latency at most 345 ns, the holding register loaded only at the edge after a request toggle, over five clock phases and D = 1 and 15, gate reset alone, solve reset alone, both, and drift of 360 ppm each way
-``tb_sequencer``     step count, offsets, swap commit index before and after the cutoff, restarts that drop the planned steps, restart with a swap pending, and E against a reference, with saturation, halts and a solve reset
+``tb_sequencer``     step count, offsets, swap commit index before and after the cutoff, restarts that drop the planned steps, restart with a swap pending, and E against a reference, with saturation, halts and a solve reset. At every tick the step equals the plan of the edge before, and a halt raised in each of phases 1 to 17 lets the planned step run
 ``tb_supervisor``    each fault's time to trip (bit 17 included), safe request, halt and link disable, latch, clear and restart order, at sup_clk -15%, nominal and +15%
 ===================  ====================================================================================================================================================================================================================================================
 
-Eleven planted faults in tests/cases/gate_mutants.txt must each make one of
+Twelve planted faults in tests/cases/gate_mutants.txt must each make one of
 these testbenches fail, and the timing checker must reject the results in
 tests/cases/gate_ooc.

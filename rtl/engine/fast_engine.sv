@@ -8,7 +8,6 @@ module fast_engine
 
   input  logic                      run,
   input  logic                      restart,
-  input  logic                      halt,
   input  logic                      bank,
   input  logic                      swap_at_tick,
 
@@ -269,9 +268,11 @@ module fast_engine
         ready        <= 1'b1;
       end
 
-      // Decide at the tick whether the next step runs
+      // Decide at the tick whether the next step runs. Take no halt here, because run already
+      // carries the halt that the sequencer sampled when it planned the step, and a later sample
+      // would skip a step that the sequencer and every reader count as run.
       if (substep_tick) begin
-        pending <= run && !halt && ready && !fault && !restart_busy;
+        pending <= run && ready && !fault && !restart_busy;
         if (aligned && phase != 5'(TICK_PHASE) && (pending || live)) begin
           tick_error <= 1'b1;
           pending    <= 1'b0;

@@ -60,6 +60,9 @@ module plant_sequencer (
     // A swap requested after the engines loaded a restart's initial state, and before its
     // restart step, restarts them again from the new bank.
     assign reload      = fresh && !draining && !restart_cmd && (swap_cmd || swap_request);
+
+    // Sample run and halt here only. The engines, the slow unit, the scope and the scaler all
+    // follow this plan, so a halt that rises before the tick must not cancel the planned step.
     assign go          = run && !halt && !draining && !reload;
     assign restart_now = restart_pending || restart_cmd;
     assign swap_now    = swap_request || swap_cmd;

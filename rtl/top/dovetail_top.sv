@@ -407,7 +407,6 @@ module dovetail_top (
             .rst          (solve_rst),
             .run          (step_valid),
             .restart      (engine_start[engine]),
-            .halt         (solve_halt),
             .bank         (bank),
             .swap_at_tick (swap_at_tick),
             .substep_tick (engine_tick[engine]),

@@ -113,7 +113,6 @@ private:
     uint64_t ticks_ = 0;
     int bank_ = 0;
     bool run_ = true;
-    bool halt_ = false;
     bool stopped_on_fault_ = false;
     bool expect_fault_ = false;
     uint64_t fault_deadline_ = 0;
@@ -527,7 +526,7 @@ GateRecord Bench::random_record()
 
 void Bench::tick()
 {
-    const bool steps = run_ && !halt_ && top_.ready && !top_.plant_fault && !stopped_on_fault_;
+    const bool steps = run_ && top_.ready && !top_.plant_fault && !stopped_on_fault_;
     GateRecord record = random_record();
 
     if (steps && options_.scenario == "badlinks") {
@@ -588,7 +587,6 @@ void Bench::tick()
 
     top_.bank = bank_;
     top_.run = run_;
-    top_.halt = halt_;
     top_.substep_tick = 1;
     ++ticks_;
     for (int c = 0; c < kStepCycles; ++c) {
@@ -642,12 +640,11 @@ int Bench::run()
     int progress = std::max(1, options_.steps / 10);
     for (int s = 0; s < options_.steps; ++s) {
         if (options_.scenario != "capacity" && !refused_plant()) {
-            // Stop, halt, swap, restart and change sources now and then
+            // Stop, swap, restart and change sources now and then. A halt reaches the engine
+            // only through run, which the sequencer drives with its planned step.
             const int dice = int(rng_() % 1000);
-            if (dice < 20)
+            if (dice < 25)
                 run_ = !run_;
-            else if (dice < 25)
-                halt_ = !halt_;
             else if (dice < 28)
                 request_swap();
             else if (dice < 30 && !model_.swap_pending())
@@ -656,10 +653,8 @@ int Bench::run()
                 restart_both();
             if (dice > 990)
                 model_.write(reg::kSource + uint32_t(rng_() % kChannels), uint32_t(rng_()));
-            if (s % 200 == 199) {
+            if (s % 200 == 199)
                 run_ = true;
-                halt_ = false;
-            }
         }
         if (stopped_on_fault_ && !expect_fault_ && expected_.empty() && !refused_plant()) {
             restart_both();

@@ -136,9 +136,30 @@ module tb_sequencer;
         return index - offset + ((offset < 20) ? 50 : 100);
     endfunction
 
+    // Note the plan taken at each plan edge
+    bit     planned = 1'b0;
+    longint planned_index = 0;
+    int     halt_cases = 0;
+
+    always @(posedge solve_clk) begin
+        if (solve_rst) begin
+            planned = 1'b0;
+        end else if (substep_last) begin
+            planned       = next_valid && !restart_cmd && !sequencer.reload;
+            planned_index = longint'(next_index);
+        end
+    end
+
     // Check every sub-step
     always @(negedge solve_clk) begin
         if (!solve_rst && substep_phase == 5'd0) begin
+            // Run exactly the planned step, whatever run and halt did since the plan
+            if (step_valid != planned || (planned && longint'(step_index) != planned_index)) begin
+                errors++;
+                $display("step %b index %0d at the tick, planned %b index %0d, time %0t",
+                         step_valid, step_index, planned, planned_index, $time);
+            end
+
             // Tick: the planned step is now current
             if (step_valid) begin
                 steps_run++;
@@ -253,6 +274,30 @@ module tb_sequencer;
         expect_that(!swap_pending && !step_valid, "drain ends with the swap committed and no step");
     endtask
 
+    // Raise the halt in a given phase after a plan edge. The step planned at that edge still
+    // runs at the next tick, and no step is planned after it.
+    task automatic halt_after_plan(logic [4:0] phase);
+        longint index;
+        int     waited;
+        waited = 0;
+        @(negedge solve_clk);
+        while (!(substep_phase == phase && next_valid && !sequencer.draining) && waited < 18 * 60) begin
+            @(negedge solve_clk);
+            waited++;
+        end
+        index = longint'(next_index);
+        halt = 1'b1;
+        halt_cases++;
+        @(negedge solve_clk);
+        while (substep_phase != 5'd0) @(negedge solve_clk);
+        expect_that(step_valid && longint'(step_index) == index && !next_valid,
+                    $sformatf("halt in phase %0d: the planned step %0d runs and none follows", phase, index));
+        repeat (18) @(negedge solve_clk);
+        expect_that(!step_valid && longint'(step_index) == index,
+                    $sformatf("halt in phase %0d: the plant stops after step %0d", phase, index));
+        halt = 1'b0;
+    endtask
+
     // Follow a swap committed at the end of a restart drain
     bit bank_next_last = 1'b0;
     bit draining_last = 1'b0;
@@ -342,6 +387,8 @@ module tb_sequencer;
                 halt = 1'b1;
                 repeat (18 * $urandom_range(3, 1)) @(negedge solve_clk);
                 halt = 1'b0;
+            end else if (action == 7) begin
+                halt_after_plan(5'($urandom_range(17, 1)));
             end
             repeat (18 * $urandom_range(40, 1)) @(posedge solve_clk);
         end
@@ -373,7 +420,14 @@ module tb_sequencer;
         expect_that(ext_value[3] == 32'h1234_5678, "restart takes the source value written after the reset");
         repeat (18 * 60) @(posedge solve_clk);
 
-        $display("%0d steps, %0d swaps committed, %0d saturated estimates", steps_run, swaps_committed, saturations);
+        // Halt once more in every phase after the plan edge
+        for (int phase = 1; phase <= 17; phase++) begin
+            halt_after_plan(5'(phase));
+            repeat (18 * 3) @(posedge solve_clk);
+        end
+
+        $display("%0d steps, %0d swaps committed, %0d saturated estimates, %0d halts after a plan", steps_run,
+                 swaps_committed, saturations, halt_cases);
         expect_that(errors == 0, $sformatf("%0d mismatches against the reference", errors));
         expect_that(swaps_committed >= 5, "swaps committed");
         expect_that(saturations > 0, "saturation exercised");
