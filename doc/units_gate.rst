@@ -155,7 +155,10 @@ The plan is the only sample of ``run`` and ``halt``. The engines take
 ``step_valid`` as their ``run`` and have no halt input, and the slow unit, the
 scope and the scaler follow the same plan, so every unit counts the same
 steps. A halt that arrives after step n + 2 has been planned therefore lets
-that step run, and the plant stops after it.
+that step run, and the plant stops after it. ``step_index`` keeps the index
+of the last step that ran. A restart command sets it to 0 at the end of the
+sub-step in which the command arrives, and it stays 0 until the restart step
+runs.
 
 A swap command that arrives in sub-step j acts on the plan made at the end of
 that sub-step. It counts at the offset s of step n + 2 and commits at
@@ -186,7 +189,7 @@ Port                         Dir  Meaning
 ``swap_cmd``                 in   one-cycle pulse, command bit 1
 ``halt``                     in   ``solve_halt`` from the supervisor
 ``step_valid``               out  a step runs in this sub-step (status bit 0)
-``step_index[31:0]``         out  its index n (register 0x00006)
+``step_index[31:0]``         out  index n of the last step that ran (register 0x00006)
 ``slow_offset[5:0]``         out  s = n mod 50
 ``step_restart``             out  the step starts from the initial state
 ``bank``                     out  active bank of the step (status bit 2)
@@ -355,10 +358,10 @@ Testbench            What it checks
 ===================  ====================================================================================================================================================================================================================================================
 ``tb_gate_capture``  records of 52 pins against a reference that applies the contract rule to the logged samples, D = 1, 2, 3, 4, 7, 8, 14 and 15, with a reset between lengths
 ``tb_gate_mailbox``  every record read equals a closed gate-side record, newest first, none skipped, read margin at least 2 and latency at most 345 ns, the holding register loaded only at the edge after a request toggle, over five clock phases and D = 1 and 15, gate reset alone, solve reset alone, both, and drift of 360 ppm each way
-``tb_sequencer``     step count, offsets, swap commit index before and after the cutoff, restarts that drop the planned steps, restart with a swap pending, and E against a reference, with saturation, halts and a solve reset. At every tick the step equals the plan of the edge before, and a halt raised in each of phases 1 to 17 lets the planned step run
+``tb_sequencer``     step count, offsets, swap commit index before and after the cutoff, restarts that drop the planned steps, restart with a swap pending, and E against a reference, with saturation, halts and a solve reset. At every tick the step equals the plan of the edge before, a halt raised in each of phases 1 to 17 lets the planned step run, and the step index reads 0 after a restart
 ``tb_supervisor``    each fault's time to trip (bit 17 included), safe request, halt and link disable, latch, clear and restart order, at sup_clk -15%, nominal and +15%
 ===================  ====================================================================================================================================================================================================================================================
 
-Twelve planted faults in tests/cases/gate_mutants.txt must each make one of
+Thirteen planted faults in tests/cases/gate_mutants.txt must each make one of
 these testbenches fail, and the timing checker must reject the results in
 tests/cases/gate_ooc.

@@ -108,10 +108,14 @@ module plant_sequencer (
             if (next_valid && next_restart && !restart_cmd && !reload) fresh <= 1'b0;
             step_restart <= next_restart;
             bank         <= bank_next;
-            if (next_valid) begin
-                step_index  <= next_index;
-                slow_offset <= next_offset;
-            end
+
+            if (next_valid) slow_offset <= next_offset;
+
+            // Keep the index of the last step that ran, and 0 once a restart has dropped the plan
+            if (next_valid && !restart_cmd && !reload)
+                step_index <= next_index;
+            else if (restart_cmd || restart_pending)
+                step_index <= '0;
 
             next_valid   <= plan_valid;
             next_restart <= plan_restart;

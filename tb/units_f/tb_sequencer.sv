@@ -136,17 +136,25 @@ module tb_sequencer;
         return index - offset + ((offset < 20) ? 50 : 100);
     endfunction
 
-    // Note the plan taken at each plan edge
+    // Note the plan taken at each plan edge, and whether a restart has dropped it since
     bit     planned = 1'b0;
+    bit     restart_gap = 1'b1;
+    bit     restarted = 1'b1;
     longint planned_index = 0;
     int     halt_cases = 0;
 
     always @(posedge solve_clk) begin
         if (solve_rst) begin
-            planned = 1'b0;
-        end else if (substep_last) begin
-            planned       = next_valid && !restart_cmd && !sequencer.reload;
-            planned_index = longint'(next_index);
+            planned   = 1'b0;
+            restarted = 1'b1;
+        end else begin
+            if (restart_cmd) restarted = 1'b1;
+            if (substep_last) begin
+                planned       = next_valid && !restart_cmd && !sequencer.reload;
+                planned_index = longint'(next_index);
+                restart_gap   = restarted && !planned;
+                if (planned) restarted = 1'b0;
+            end
         end
     end
 
@@ -159,6 +167,7 @@ module tb_sequencer;
                 $display("step %b index %0d at the tick, planned %b index %0d, time %0t",
                          step_valid, step_index, planned, planned_index, $time);
             end
+            if (restart_gap && step_index != 0) begin errors++; $display("step index %0d after a restart, time %0t", step_index, $time); end
 
             // Tick: the planned step is now current
             if (step_valid) begin
@@ -272,6 +281,7 @@ module tb_sequencer;
         expect_that(!next_valid, "restart drops the planned step");
         while (!sequencer.engine_restart) @(negedge solve_clk);
         expect_that(!swap_pending && !step_valid, "drain ends with the swap committed and no step");
+        expect_that(step_index == 0, "a restart clears the step index");
     endtask
 
     // Raise the halt in a given phase after a plan edge. The step planned at that edge still
