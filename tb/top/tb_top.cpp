@@ -1538,6 +1538,356 @@ void scenario_export_nodes(Bench& bench) {
     summary(bench);
 }
 
+constexpr uint32_t kSnapshotNodes = 2;
+constexpr uint32_t kSnapshotStatus = 0x00410;
+constexpr uint32_t kSnapshotSlowStep = 0x00411;
+constexpr uint32_t kNodeRegisters = 0x00480;
+constexpr uint32_t kScopeFaultMask = 0x00027;
+constexpr uint32_t kScopeTriggerFault = 2;
+
+std::string word_hex(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "%08x", value);
+    return text;
+}
+
+// The model's node solutions by slow step, kept for as long as this object lives
+struct Solutions {
+    explicit Solutions(Bench& watched) : bench(watched), host_hook(watched.step_hook) {
+        bench.step_hook = [this](uint64_t sequence, const dovetail::StepResult& result) {
+            if (host_hook)
+                host_hook(sequence, result);
+            if (result.slow_solved)
+                voltages[result.n / 50] = bench.model.slow_voltages();
+        };
+    }
+    ~Solutions() { bench.step_hook = host_hook; }
+    Solutions(const Solutions&) = delete;
+    Solutions& operator=(const Solutions&) = delete;
+
+    Bench& bench;
+    std::function<void(uint64_t, const dovetail::StepResult&)> host_hook;
+    std::map<uint64_t, std::array<int32_t, dovetail::kNodes>> voltages;
+};
+
+// Clear run so that the last step sits at the given offset of its slow step, and check that the design
+// and the model stand after the same step. The run bit reaches the step planned at the end of the
+// sub-step of its ack, so the ack is placed in the sub-step of offset - 1. With own_words the bench
+// stops comparing link words before the last step can reach the link, and the scenario compares them.
+uint32_t pause_at(Bench& bench, int offset, bool own_words = false) {
+    const int ahead = int(bench.port->latency(true) / (200 * kNs)) + 2;
+    wait_offset(bench, offset - 1 - ahead);
+    auto request = bench.post_in_phase(true, reg::kControl, 0, Apply::kPlanned, kSourcePhase, ahead);
+    bench.run_until([&] { return request->done; }, 20 * kUs, "run bit cleared on the register bus");
+    const uint32_t last = uint32_t(request->step + 1);
+    bench.run_until([&] { return bench.step_index.count(bench.sequence) && bench.step_index[bench.sequence] == last; },
+                    1 * kUs, "step " + std::to_string(last));
+    if (own_words) {
+        bench.run_for(300 * kNs);
+        bench.model_checks = false;
+    }
+    bench.port->settle();
+    bench.run_substeps(2);
+
+    const uint32_t design = bench.read(reg::kSubstep);
+    const uint64_t model = bench.step_index[bench.sequence];
+    bench.check(request->step % 50 == offset - 1 && design == last && model == last,
+                "run cleared in phase " + std::to_string(request->phase) + " of step " + std::to_string(request->step) +
+                    ", the design stands after step " + std::to_string(design) + ", the model after step " +
+                    std::to_string(model));
+    return design;
+}
+
+// Stop the coupled plant after step 50m + 47, 49 and 48 in turn, stand still for 30 us and resume. The
+// solution V(m + 1) and every step after it must equal the model, as without the stop. Offset 48 comes
+// last, because a wrong solution spoils every later step.
+void scenario_pause_solution(Bench& bench) {
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0, 1}), 0x4000);
+    bench.start_plant(image("coupled"));
+    bench.schedule_gates(stimulus("coupled").gates, bench.now());
+    Solutions solutions(bench);
+    bench.run_substeps(60);
+
+    for (int offset : {47, 49, 48}) {
+        // Ask for a node snapshot before the stop, so that the buffer takes the next stream, V(m + 1)
+        wait_offset(bench, 25);
+        bench.write(reg::kEngineState, kSnapshotNodes, Apply::kNever);
+        const uint32_t last = pause_at(bench, offset);
+        const uint64_t next = last / 50 + 1;
+        std::printf("  standing still after step %u for 30 us\n", last);
+        bench.run_for(30 * kUs);
+
+        // Read the nodes before the bench compares the steps that use them, so that a wrong solution
+        // is the first failure
+        bench.model_checks = false;
+        bench.write(reg::kControl, 1);
+        uint32_t status = 0;
+        for (int poll = 0; poll < 30 && !(status & 2); poll++)
+            status = bench.read(kSnapshotStatus);
+        const uint32_t slow = bench.read(kSnapshotSlowStep);
+        std::vector<uint32_t> nodes;
+        host_client(bench).read(kNodeRegisters, dovetail::kNodes, &nodes);
+
+        // Compare every node of the snapshot with the model's solution
+        const auto found = solutions.voltages.find(next);
+        int differ = 0;
+        std::string first;
+        for (size_t node = 0; found != solutions.voltages.end() && node < nodes.size(); node++) {
+            const uint32_t model = uint32_t(found->second[node]);
+            if (nodes[node] == model)
+                continue;
+            if (differ++ == 0)
+                first = ", first node " + std::to_string(node) + " reads " + word_hex(nodes[node]) + ", model " +
+                        word_hex(model);
+        }
+        bench.check((status & 2) && slow == next && found != solutions.voltages.end() &&
+                        nodes.size() == dovetail::kNodes && differ == 0,
+                    "nodes of slow step " + std::to_string(next) + " after a stop at step " + std::to_string(last) +
+                        ", offset " + std::to_string(offset) + ": snapshot of slow step " + std::to_string(slow) +
+                        " (status " + hex(status) + "), " + std::to_string(differ) + " of " +
+                        std::to_string(nodes.size()) + " differ from the model" + first);
+
+        // Compare every step again from the next one on
+        bench.checks_from_sequence = bench.sequence + 1;
+        bench.model_checks = true;
+        const uint64_t states_before = bench.states_compared;
+        bench.run_substeps(100);
+        bench.check(bench.states_compared - states_before >= 90,
+                    std::to_string(bench.states_compared - states_before) + " engine states compared after the resume");
+    }
+    compare_states(bench, {0, 1});
+    summary(bench);
+}
+
+// Halt the plant with the host watchdog between the plan of a step and its tick. The halt is timed
+// for the middle of the sub-step of an odd step k, so that the step planned before it, k + 1, is even
+// and would form a scope set. The register 0x00006, the state registers and the scope record must
+// all show step k as the last one run.
+void scenario_watchdog_halt(Bench& bench) {
+    auto& host = *static_cast<hosttb::HostBench*>(bench.port);
+    bench.calibrate();
+    bench.configure_outputs(state_sources({0}), 0x4000);
+    bench.start_plant(image("inverter_rl"));
+    bench.schedule_gates(stimulus("inverter_rl").gates, bench.now());
+
+    // Check that 0x00006 names the last step whose states the engines delivered, and that the state
+    // registers hold the model's states after it
+    auto check_last_step = [&](const std::string& when) {
+        const uint32_t design_n = bench.read(reg::kSubstep);
+        const uint32_t ran = uint32_t(bench.step_index[bench.last_states_sequence]);
+        std::vector<uint32_t> registers;
+        host_client(bench).read(reg::kEngineState, 16, &registers);
+        int64_t held_states = -1;
+        for (auto it = bench.states.rbegin(); it != bench.states.rend() && bench.step_index[it->first] + 8 > ran; ++it) {
+            bool same = registers.size() == 16;
+            for (size_t state = 0; same && state < 16; state++)
+                same = int32_t(registers[state]) == it->second[0][state];
+            if (same) {
+                held_states = int64_t(bench.step_index[it->first]);
+                break;
+            }
+        }
+        bench.check(design_n == ran && held_states == int64_t(ran),
+                    "0x00006 reads " + std::to_string(design_n) + " " + when +
+                        ", the engines last delivered states for step " + std::to_string(ran) +
+                        ", and the state registers equal the model after step " + std::to_string(held_states));
+        return ran;
+    };
+
+    // Try the check on a plain stop first
+    bench.run_substeps(40);
+    bench.write(reg::kControl, 0, Apply::kPlanned);
+    bench.run_substeps(4);
+    check_last_step("after run was cleared");
+    bench.write(reg::kControl, 1);
+
+    // Probe the states of engine 0 at shifts 0 and 12
+    hosttb::ProbeSetup probes;
+    for (int probe = 0; probe < hosttb::kProbes; probe++) {
+        probes.source[probe] = uint8_t(probe % 16);
+        probes.shift[probe] = probe < 16 ? 0 : 12;
+    }
+    host.configure_probes(probes);
+
+    // Trigger on the watchdog fault, with 20 of 50 sets before it
+    bench.write(host.scope.pretrigger, 20, Apply::kNever);
+    bench.write(host.scope.length, 50, Apply::kNever);
+    bench.write(host.scope.trigger_select, kScopeTriggerFault, Apply::kNever);
+    bench.write(kScopeFaultMask, dovetail::fault::kWatchdog, Apply::kNever);
+    host.scope_command(host.scope.arm);
+    bench.check(host.scope_state() == host.scope.armed, "scope armed on the watchdog fault");
+    bench.run_substeps(40);
+
+    // Note the last host_alive, the rise of host_timeout and the trip, each with its step and phase
+    struct Mark {
+        int64_t fs = -1;
+        uint32_t step = 0;
+        int phase = -1;
+        bool valid = false;
+    };
+    Mark alive, timeout, trip;
+    auto mark = [&](Mark& at) {
+        at.fs = bench.now();
+        at.step = bench.top()->probe_step_index;
+        at.phase = bench.top()->probe_phase;
+        at.valid = bench.top()->probe_step_valid;
+    };
+    bench.edge_hook = [&](Clock clock, int direction) {
+        if (clock != kSolve || direction < 0)
+            return;
+        if (bench.top()->probe_host_alive)
+            mark(alive);
+        if (bench.top()->probe_host_timeout && timeout.fs < 0)
+            mark(timeout);
+        if (bench.top()->trip_n != 3 && trip.fs < 0)
+            mark(trip);
+    };
+
+    // Measure how long a read's ack follows its host_alive
+    const int64_t cycle = bench.solve_cycle_fs();
+    auto first = bench.post_in_phase(false, reg::kIdentity, 0, Apply::kNever, 9);
+    bench.run_until([&] { return first->done; }, 20 * kUs, "identity read on the register bus");
+    bench.port->settle();
+    const int lead = int(std::llround(double(first->acked_fs - alive.fs) / double(cycle)));
+    std::printf("  a read is acked %d cycles after its host_alive\n", lead);
+
+    // host_timeout rises 90 T + 2 = 272 cycles (15 sub-steps and 2 cycles) after the last host_alive.
+    // A read after the timeout write places that host_alive in phase 0 of an even step, so that the
+    // timeout rises in phase 2 of an odd step and the halt follows within the same sub-step.
+    bench.write(reg::kWatchdog, 3, Apply::kNever);
+    const int ahead = int(bench.port->latency(false) / (200 * kNs)) + 2 + lead / 18;
+    bench.run_until([&] {
+        return bench.top()->probe_tick && bench.top()->probe_step_valid &&
+               (bench.top()->probe_step_index + uint32_t(ahead - lead / 18)) % 2 == 0;
+    }, 1 * kUs, "a tick of the right parity");
+    auto last = bench.post_in_phase(false, reg::kIdentity, 0, Apply::kNever, lead % 18, ahead);
+    bench.run_until([&] { return last->done; }, 20 * kUs, "identity read on the register bus");
+    bench.expect_safe_state(true);
+    bench.model_checks = false;
+    bench.port->settle();
+
+    // Send nothing until the trip
+    bench.run_until([&] { return trip.fs >= 0; }, 10 * kUs, "watchdog trip");
+    bench.edge_hook = nullptr;
+    std::printf("  host_alive in phase %d of step %u, host_timeout in phase %d of step %u, trip in phase %d of step %u\n",
+                alive.phase, alive.step, timeout.phase, timeout.step, trip.phase, trip.step);
+    bench.check(trip.valid && trip.step % 2 == 1 && trip.phase >= 1 && trip.phase <= 14,
+                "trip seen in phase " + std::to_string(trip.phase) + " of step " + std::to_string(trip.step) +
+                    ", so the halt reaches the sequencer after the plan of step " + std::to_string(trip.step + 1) +
+                    " and before its tick");
+
+    // Let the record fill, then read the step count and the states
+    const bool held = host.wait_scope(host.scope.held, 40 * kUs);
+    const uint32_t ran = check_last_step("after the halt");
+
+    // Every set from the trigger on repeats the last set that had a step
+    const uint32_t trigger_n = bench.read(host.scope.trigger_step);
+    const uint32_t position = bench.read(host.scope.position);
+    const uint32_t record = bench.read(host.scope.record);
+    const hosttb::Readout readout = host_client(bench).readout(record, 0, 50 * hosttb::kSetWords);
+    const uint64_t wanted = ran & ~1u;
+    std::map<uint64_t, std::array<uint32_t, hosttb::kSetWords>> model_sets;
+    for (const auto& [sequence, set] : host.probes.sets())
+        if (set.n + 16 > wanted)
+            model_sets[set.n] = set.words();
+    int stale = 0;
+    std::string seen;
+    for (uint32_t set = position; readout.complete && set < 50; set++) {
+        std::array<uint32_t, hosttb::kSetWords> got{};
+        std::copy_n(readout.words.begin() + set * hosttb::kSetWords, hosttb::kSetWords, got.begin());
+        if (model_sets.count(wanted) && got == model_sets[wanted])
+            continue;
+        if (stale++ == 0) {
+            seen = "matches no model set";
+            for (const auto& [n, expected] : model_sets)
+                if (expected == got)
+                    seen = "equals the set of step " + std::to_string(n);
+            seen = ", the first other one (offset " + std::to_string(set) + ") " + seen;
+        }
+    }
+    bench.check(held && readout.complete && trigger_n <= ran && position < 50 && stale == 0,
+                "record " + std::to_string(record) + (held ? " held" : " not held") + ", trigger set of step " +
+                    std::to_string(trigger_n) + " at offset " + std::to_string(position) + ", " +
+                    std::to_string(stale) + " of the sets from it on differ from the set of step " +
+                    std::to_string(wanted) + seen + readout.problem);
+    summary(bench);
+}
+
+// Stop the coupled plant after step 50m + 23, 25 and 24 in turn. While it stands still, the link must
+// repeat the model's set of the last step, whose node channels show V(m) from offset 24 on. Channels 0 to
+// 15 read nodes 0 to 3 at unit gain, less 32768, and channels 16 to 31 the states of engine 0.
+void scenario_pause_nodes(Bench& bench) {
+    constexpr int kNodeGain = 0x10000;
+    constexpr int kNodeOffset = -32768;
+    std::vector<std::pair<int, int>> sources;
+    for (int channel = 0; channel < 32; channel++)
+        sources.push_back(channel < 16 ? std::pair<int, int>{128 + channel % 4, kNodeOffset}
+                                       : std::pair<int, int>{channel % 16, 0});
+    bench.calibrate();
+    bench.configure_outputs(sources, 0x4000);
+    std::vector<std::pair<uint32_t, uint32_t>> gains;
+    for (int channel = 0; channel < 16; channel++)
+        gains.push_back({reg::kScaler + 1 + 4u * channel, uint32_t(kNodeGain)});
+    bench.port->write_block(gains, Apply::kNextStep);
+    bench.start_plant(image("coupled"));
+    bench.schedule_gates(stimulus("coupled").gates, bench.now());
+    Solutions solutions(bench);
+    bench.run_substeps(60);
+
+    // The word that a node channel carries for a set of node values
+    auto node_word = [&](uint64_t m, int channel) -> int {
+        const auto found = solutions.voltages.find(m);
+        if (found == solutions.voltages.end())
+            return -99999;
+        const int64_t a = dovetail::asr(found->second[size_t(channel % 4)], 14);
+        return dovetail::sat16(dovetail::asr(a * kNodeGain, 16) + kNodeOffset);
+    };
+
+    for (int offset : {23, 25, 24}) {
+        const uint32_t last = pause_at(bench, offset, true);
+        const uint64_t sequence = bench.sequence;
+        const uint64_t m = last / 50;
+        const int64_t from = bench.step_tick_fs[sequence] + 700 * kNs;
+        std::printf("  standing still after step %u for 5 us\n", last);
+        bench.run_for(5 * kUs);
+
+        // Every word of the held frames against the model's set of the last step
+        int node_words = 0, state_words = 0, node_differ = 0, state_differ = 0;
+        std::string first;
+        for (const auto& word : bench.words) {
+            if (word.start_fs < from)
+                continue;
+            const bool node = word.channel < 16;
+            (node ? node_words : state_words)++;
+            const int expected = bench.outputs[sequence][word.channel];
+            if (word.value == expected)
+                continue;
+            (node ? node_differ : state_differ)++;
+            if (!first.empty())
+                continue;
+            first = ", first channel " + std::to_string(word.channel) + " with " + std::to_string(word.value) +
+                    ", model " + std::to_string(expected);
+            if (node)
+                first += " (V(" + std::to_string(m) + ") gives " + std::to_string(node_word(m, word.channel)) +
+                         ", V(" + std::to_string(m - 1) + ") " + std::to_string(node_word(m - 1, word.channel)) + ")";
+        }
+        bench.check(node_words > 0 && state_words > 0 && node_differ == 0 && state_differ == 0,
+                    "standing after step " + std::to_string(last) + ", offset " + std::to_string(offset) + " of slow step " +
+                        std::to_string(m) + ": " + std::to_string(node_differ) + " of " +
+                        std::to_string(node_words) + " node words and " + std::to_string(state_differ) + " of " +
+                        std::to_string(state_words) + " state words differ from the model" + first);
+
+        // Resume, and compare every word and step again
+        bench.checks_from_sequence = bench.sequence + 1;
+        bench.model_checks = true;
+        bench.write(reg::kControl, 1);
+        bench.run_substeps(100);
+    }
+    compare_states(bench, {0, 1});
+    summary(bench);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1573,6 +1923,9 @@ int main(int argc, char** argv) {
         {"export_link", scenario_export_link},
         {"export_latency", scenario_export_latency},
         {"export_nodes", scenario_export_nodes},
+        {"pause_solution", scenario_pause_solution},
+        {"watchdog_halt", scenario_watchdog_halt},
+        {"pause_nodes", scenario_pause_nodes},
     };
 
     // Scenarios through the host port, each on a bench with the PHY on its pins
