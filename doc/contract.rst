@@ -322,7 +322,7 @@ pending commits the swap first, so the restart loads the new bank and
 before step 0 also commits with the restart. A command
 write with several bits set acts in the order fault clear, swap request,
 restart, so one write of bits 1 and 0 starts the plant loaded in the shadow
-bank. ``0x00006`` reads 0 from the restart until step 0 has run.
+bank.
 
 Halt
 ~~~~
