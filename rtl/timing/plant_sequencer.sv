@@ -60,6 +60,9 @@ module plant_sequencer (
     // A swap requested after the engines loaded a restart's initial state, and before its
     // restart step, restarts them again from the new bank.
     assign reload      = fresh && !draining && !restart_cmd && (swap_cmd || swap_request);
+
+    // Sample run and halt here only. The engines, the slow unit, the scope and the scaler all
+    // follow this plan, so a halt that rises before the tick must not cancel the planned step.
     assign go          = run && !halt && !draining && !reload;
     assign restart_now = restart_pending || restart_cmd;
     assign swap_now    = swap_request || swap_cmd;
@@ -105,10 +108,14 @@ module plant_sequencer (
             if (next_valid && next_restart && !restart_cmd && !reload) fresh <= 1'b0;
             step_restart <= next_restart;
             bank         <= bank_next;
-            if (next_valid) begin
-                step_index  <= next_index;
-                slow_offset <= next_offset;
-            end
+
+            if (next_valid) slow_offset <= next_offset;
+
+            // Keep the index of the last step that ran, and 0 once a restart has dropped the plan
+            if (next_valid && !restart_cmd && !reload)
+                step_index <= next_index;
+            else if (restart_cmd || restart_pending)
+                step_index <= '0;
 
             next_valid   <= plan_valid;
             next_restart <= plan_restart;
