@@ -303,7 +303,9 @@ A clear drops the events that wait at its request, as it drops an update in
 flight, and the events that arrive during the sweep are counted after it.
 The sweep writes the 16 words in 16 cycles, and reads in that time return 0.
 While a source domain is in reset its toggles are not counted, because the
-reset clears them.
+reset clears them. The toggle synchronizers keep running through
+``solve_rst``, so after it each counter counts only the events that follow
+the release, whatever level a toggle was left at.
 
 MDIO and PHY reset
 ------------------
@@ -406,9 +408,10 @@ The event counters have a testbench of their own, ``tb/eth/tb_eth_regs.sv``,
 which ``make eth-test`` builds with Verilator against ``eth_regs`` alone. It
 sends 50 refusals four mem_clk cycles apart, then 2,000 more while every
 Ethernet counter counts at once every 84 byte times and counter reads come
-every other cycle, then 12 refusals through a counter clear, and compares
-every counter with the events sent. A copy of ``eth_regs`` whose waiting
-refusals merge into one must fail it.
+every other cycle, then 12 refusals through a counter clear, then three
+events on every toggle after a solve_clk reset that found every toggle high,
+and compares every counter with the events sent. A copy of ``eth_regs``
+whose waiting refusals merge into one must fail it.
 
 The run records Unit testbench of the host port MAC and Out-of-context
 timing of the host port MAC give the results and the planted faults. The

@@ -49,14 +49,16 @@ module eth_regs #(
 
     (* ram_style = "block", no_rw_check *) logic [31:0] counts [16];
 
-    // Events cross as toggles, and a toggle that falls because its domain was reset is not counted
+    // Events cross as toggles, and a toggle that falls because its domain was reset is not counted. The
+    // synchronizer and the previous levels run through solve_rst, so a toggle level from before the reset is
+    // never taken for an event.
     cdc_sync #(.WIDTH(COUNTERS)) event_sync (
-        .clk(clk), .rst(rst), .async_in({mem_toggle, tx_toggle, rx_toggle}), .sync_out(synced)
+        .clk(clk), .rst(1'b0), .async_in({mem_toggle, tx_toggle, rx_toggle}), .sync_out(synced)
     );
     reset_sync rx_hold  (.clk(clk), .async_reset(rx_rst),  .reset(rx_held));
     reset_sync tx_hold  (.clk(clk), .async_reset(tx_rst),  .reset(tx_held));
     reset_sync mem_hold (.clk(clk), .async_reset(mem_rst), .reset(mem_held));
-    cdc_sync phy_sync (.clk(clk), .rst(rst), .async_in(phy_in_reset), .sync_out(phy_synced));
+    cdc_sync phy_sync (.clk(clk), .rst(1'b0), .async_in(phy_in_reset), .sync_out(phy_synced));
 
     assign held  = {mem_held, {3{tx_held}}, {8{rx_held}}};
     assign count = (synced ^ previous) & ~held;
@@ -114,8 +116,8 @@ module eth_regs #(
 
     // Clear by a sweep of the memory, after reset and on request
     always_ff @(posedge clk) begin
+        previous <= synced;
         if (rst) begin
-            previous    <= '0;
             read_valid  <= 1'b0;
             write_valid <= 1'b0;
             read_mask   <= '0;
@@ -123,7 +125,6 @@ module eth_regs #(
             clearing    <= 1'b1;
             clear_index <= '0;
         end else begin
-            previous    <= synced;
             read_valid  <= take;
             read_index  <= next_index;
             read_amount <= next_amount;

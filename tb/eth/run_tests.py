@@ -95,7 +95,7 @@ def counter_bench(folder, sources, log):
         return False, False, text
     code, text, _ = run([os.path.join(folder, "obj", "Vtb_eth_regs")], log.replace(".log", "_run.log"), 120)
     summary = [line for line in text.splitlines() if line.endswith("failed") and "passed" in line]
-    return True, code == 0 and summary == ["4 passed, 0 failed"], text
+    return True, code == 0 and summary == ["5 passed, 0 failed"], text
 
 
 def mutate(build_dir, name, path, text, replacement):

@@ -133,6 +133,27 @@ module tb_eth_regs;
         read_counters("after a clear");
 
         $display("%0d passed, %0d failed", passed, failed);
+        $display("tb_eth_regs: toggles left high through a solve_clk reset, then three events each");
+        rx_toggle  <= '1;
+        tx_toggle  <= '1;
+        mem_toggle <= 1'b1;
+        repeat (20) @(posedge solve_clk);
+        rst <= 1'b1;
+        repeat (8) @(posedge solve_clk);
+        rst <= 1'b0;
+        for (int i = 0; i < COUNTERS; i++) expected[i] = 0;
+        repeat (40) @(posedge solve_clk);
+        for (int n = 0; n < 3; n++) begin
+            @(posedge eth_clk);
+            rx_toggle  <= ~rx_toggle;
+            tx_toggle  <= ~tx_toggle;
+            mem_toggle <= !mem_toggle;
+            for (int i = 0; i < COUNTERS; i++) expected[i]++;
+            repeat (83) @(posedge eth_clk);
+        end
+        repeat (40) @(posedge solve_clk);
+        read_counters("after a solve_clk reset");
+
         if (failed != 0) $fatal(1, "tb_eth_regs: %0d checks failed", failed);
         $finish;
     end
