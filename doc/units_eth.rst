@@ -121,13 +121,15 @@ either side empties it and the pointers restart together.
 Reset                Effect
 ===================  ===========================================================================
 ``eth_reset``        Both MACs stop at once, a frame on the wire is cut, and the PHY reset is
-                     asserted and then held for ``PHY_RESET_CYCLES`` after the release. Both
-                     FIFOs are emptied and pending replies are forgotten.
-                     The addresses are copied again from the registers after the release.
+                     asserted and then held for ``PHY_RESET_CYCLES`` after the release. An MDIO
+                     frame is cut as well. Both FIFOs are emptied and pending replies are
+                     forgotten. The addresses are copied again from the registers after the
+                     release.
 ``solve_rst``        Registers return to their reset values (addresses from the parameters),
-                     counters read 0, an MDIO transfer is abandoned and the receive FIFO is
-                     emptied. A frame being received into it is dropped. ARP and ICMP are
-                     answered throughout, and the parameter addresses apply after the release.
+                     counters read 0 and the receive FIFO is emptied. A frame being received
+                     into it is dropped. An MDIO frame on the wire is finished. ARP and ICMP
+                     are answered throughout, and the parameter addresses apply after the
+                     release.
 ``mem_rst``          The transmit FIFO is emptied. A datagram that the transmit MAC is sending
                      is finished with its FCS inverted, so that the PHY and the host drop it.
                      The writer forgets a half-written datagram, and words of it that arrive
@@ -255,10 +257,11 @@ Address             Acc.  Contents
 0x00062             RW    IPv4 address
 0x00063             RW    Write bit 0 = 1: assert the PHY reset for ``PHY_RESET_CYCLES``. Read:
                           bit 0 PHY reset asserted, bit 1 MDIO transfer in progress
-0x00064             RW    MDIO command. A write starts a transfer unless one is in progress:
-                          bits 15..0 data to write, bits 20..16 register, bits 25..21 PHY
-                          address, bit 26 write (1) or read (0). Reads return the last command
-0x00065             RO    MDIO result: bits 15..0 data of the last read, bit 16 busy
+0x00064             RW    MDIO command, taken unless bit 16 of 0x00065 is set: bits 15..0
+                          data to write, bits 20..16 register, bits 25..21 PHY address, bit 26
+                          write (1) or read (0). Reads return the last command taken
+0x00065             RO    MDIO result: bits 15..0 data of the last read, bit 16 busy from the
+                          command until the end of its frame
 0x00066             WO    Bit 0 = 1 clears every counter
 0x00068             RO    Good frames
 0x00069             RO    Frames with an FCS error
@@ -315,8 +318,20 @@ fields, the turnaround and 16 data bits, on an MDC of solve_clk / 40
 (2.25 MHz, at most 2.5 MHz). MDIO changes after the falling edge of MDC, and
 read data is sampled at the rising edge through a two-register synchronizer.
 A transfer takes 64 MDC periods (28.4 µs), so poll bit 16 of 0x00065 before
-the next command. The PHY's status (register 1) and any other register are
-read this way.
+the next command, because a command written while the bit is set is ignored.
+The PHY's status (register 1) and any other register are read this way.
+
+A clause-22 PHY has no time-out, and it would take the preamble of the next
+frame as the missing bits of a cut one. The MDIO master is therefore reset
+only with the Ethernet side (``eth_reset``), which asserts the PHY reset at
+the same time, and a frame that has started is always finished otherwise. A
+frame that is on the wire at a ``solve_rst`` belongs to no command after the
+reset. Bit 16 reads 0 after the reset, a command is taken as usual, and its
+frame follows the old one. Allow for a command written in the first
+28.4 µs after a ``solve_rst`` to take up to twice as long. A command written
+during ``solve_rst`` is not acknowledged and is not taken. A command taken
+during ``eth_reset`` is sent after the release, while the PHY is still held
+in reset, so it has no effect.
 
 ``phy_reset_n`` is low from ``eth_reset`` until ``PHY_RESET_CYCLES`` after
 its release, and again for the same time after a write of 1 to bit 0 of

@@ -198,22 +198,26 @@ module eth_core #(
     end
 
     // Registers and management
-    logic        mdio_start, mdio_busy;
+    logic        mdio_start, mdio_busy, mdio_rst;
+    logic [26:0] mdio_command;
     logic [15:0] mdio_rdata;
+
+    // Reset the MDIO master with the Ethernet side, which also resets the PHY, and never with solve_rst
+    reset_sync mdio_reset (.clk(solve_clk), .async_reset(tx_rst), .reset(mdio_rst));
 
     eth_regs #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) registers (
         .clk(solve_clk), .rst(solve_rst),
         .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
         .our_mac(solve_mac), .our_ip(solve_ip), .phy_reset_toggle, .phy_in_reset(!phy_reset_n), .session_state,
-        .mdio_start, .mdio_busy, .mdio_rdata,
+        .mdio_start, .mdio_command, .mdio_busy, .mdio_rdata,
         .rx_toggle(rx_events), .rx_rst(rx_rst), .tx_toggle(tx_events), .tx_rst(tx_rst),
         .mem_toggle(refused_toggle), .mem_rst(tx_fifo_wr_rst)
     );
 
     eth_mdio #(.HALF_PERIOD(MDC_HALF_PERIOD)) management (
-        .clk(solve_clk), .rst(solve_rst),
-        .start(mdio_start), .write(bus_wdata[26]), .phy(bus_wdata[25:21]), .register(bus_wdata[20:16]),
-        .wdata(bus_wdata[15:0]), .busy(mdio_busy), .rdata(mdio_rdata),
+        .clk(solve_clk), .rst(solve_rst), .line_rst(mdio_rst),
+        .start(mdio_start), .write(mdio_command[26]), .phy(mdio_command[25:21]), .register(mdio_command[20:16]),
+        .wdata(mdio_command[15:0]), .busy(mdio_busy), .rdata(mdio_rdata),
         .mdc, .mdio_out, .mdio_oe, .mdio_in
     );
 

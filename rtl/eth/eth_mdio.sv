@@ -5,6 +5,7 @@ module eth_mdio #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        line_rst,
 
     input  logic        start,
     input  logic        write,
@@ -23,24 +24,38 @@ module eth_mdio #(
     logic [$clog2(HALF_PERIOD)-1:0] divider;
     logic [6:0]  bit_index;
     logic [31:0] frame;
-    logic        reading, mdio_synced;
+    logic        active, queued, launch, step, finish, reading, mdio_synced;
 
-    cdc_sync sample_sync (.clk(clk), .rst(rst), .async_in(mdio_in), .sync_out(mdio_synced));
+    cdc_sync sample_sync (.clk(clk), .rst(1'b0), .async_in(mdio_in), .sync_out(mdio_synced));
 
-    // A frame is 32 preamble bits and 32 command bits, each bit launched after a falling MDC edge
+    assign step   = 32'(divider) == HALF_PERIOD - 1;
+    assign finish = active && step && mdc && bit_index == 7'd63;
+    assign launch = queued && !active && !line_rst;
+
+    // Queue the command until the line is free. A frame that was on the line at a solve_clk reset belongs to
+    // no command, so its end does not clear busy.
     always_ff @(posedge clk) begin
         if (rst) begin
-            busy      <= 1'b0;
-            mdc       <= 1'b0;
-            mdio_out  <= 1'b1;
-            mdio_oe   <= 1'b0;
-            divider   <= '0;
-            bit_index <= '0;
-        end else if (!busy) begin
+            busy   <= 1'b0;
+            queued <= 1'b0;
+        end else begin
+            busy   <= start || (busy && !((finish || line_rst) && !queued));
+            queued <= start || (queued && !launch);
+        end
+    end
+
+    // Send 32 preamble bits and 32 command bits, each bit launched after a falling MDC edge. Only line_rst
+    // cuts a frame, because the PHY reset comes with it.
+    always_ff @(posedge clk) begin
+        if (line_rst) begin
+            active  <= 1'b0;
             mdc     <= 1'b0;
             mdio_oe <= 1'b0;
-            if (start) begin
-                busy      <= 1'b1;
+        end else if (!active) begin
+            mdc     <= 1'b0;
+            mdio_oe <= 1'b0;
+            if (launch) begin
+                active    <= 1'b1;
                 reading   <= !write;
                 frame     <= {2'b01, write ? 2'b01 : 2'b10, phy, register, 2'b10, write ? wdata : 16'd0};
                 bit_index <= '0;
@@ -50,13 +65,13 @@ module eth_mdio #(
             end
         end else begin
             divider <= divider + 1'b1;
-            if (32'(divider) == HALF_PERIOD - 1) begin
+            if (step) begin
                 divider <= '0;
                 mdc     <= !mdc;
                 if (mdc) begin
                     bit_index <= bit_index + 7'd1;
                     if (bit_index == 7'd63) begin
-                        busy    <= 1'b0;
+                        active  <= 1'b0;
                         mdio_oe <= 1'b0;
                     end else if (bit_index >= 7'd31) begin
                         mdio_out <= frame[31];

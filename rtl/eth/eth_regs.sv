@@ -21,6 +21,7 @@ module eth_regs #(
     input  logic [31:0] session_state,
 
     output logic        mdio_start,
+    output logic [26:0] mdio_command,
     input  logic        mdio_busy,
     input  logic [15:0] mdio_rdata,
 
@@ -41,7 +42,6 @@ module eth_regs #(
     logic [2:0]          refusals, next_amount, read_amount, write_amount;
     logic                hit, clear, counter_read, clearing, counter_ack;
     logic [4:0]          offset;
-    logic [26:0]         mdio_command;
     logic [COUNTERS-1:0] candidates, taken, read_mask, write_mask;
     logic [3:0]          next_index, clear_index, read_index, write_index, memory_address;
     logic                next_valid, take, read_valid, write_valid, memory_write;

@@ -938,6 +938,35 @@ void scenario_management(Bench& bench, std::mt19937&)
     bench.write(0x64, (1u << 21) | (4u << 16));
     bench.run_until([&] { return !(bench.read(0x65) & 0x10000); }, 100, "the MDIO read back");
     if ((bench.read(0x65) & 0xFFFF) != 0x01E1) fail("read back of register 4");
+
+    auto mdio_wait = [&](const char* what) {
+        bench.run_until([&] { return !(bench.read(0x65) & 0x10000); }, 100, what);
+    };
+    std::printf("management: MDIO writes cut by a solve_clk reset, each followed at once by a read and a write\n");
+    for (int cut_us : {3, 15, 21, 26}) {
+        const uint16_t first = uint16_t(0x20A4 + cut_us), second = uint16_t(~first), third = uint16_t(0x5A00 + cut_us);
+        bench.write(0x64, (1u << 26) | (1u << 21) | (9u << 16) | first);
+        mdio_wait("the first write");
+        bench.write(0x64, (1u << 26) | (1u << 21) | (9u << 16) | second);
+        bench.run_ns(cut_us * 1000.0);
+        bench.top.solve_rst = 1;
+        bench.solve_cycles(6);
+        bench.top.solve_rst = 0;
+        bench.solve_cycles(2);
+        if (bench.read(0x65) & 0x10000) fail("MDIO busy after a solve_clk reset at %d us", cut_us);
+        bench.write(0x64, (1u << 21) | (1u << 16));
+        if (!(bench.read(0x65) & 0x10000)) fail("MDIO read after a reset at %d us not taken", cut_us);
+        mdio_wait("the read after the reset");
+        const uint16_t status = uint16_t(bench.read(0x65));
+        bench.write(0x64, (1u << 26) | (1u << 21) | (10u << 16) | third);
+        mdio_wait("the write after the reset");
+        std::printf("  cut at %2d us: register 9 holds 0x%04x, register 1 reads 0x%04x, register 10 holds 0x%04x\n",
+                    cut_us, bench.phy_registers[9], status, bench.phy_registers[10]);
+        if (bench.phy_registers[9] != first && bench.phy_registers[9] != second)
+            fail("register 9 holds 0x%04x after writes of 0x%04x and 0x%04x", bench.phy_registers[9], first, second);
+        if (status != bench.phy_registers[1]) fail("read of register 1 after the reset gave 0x%04x", status);
+        if (bench.phy_registers[10] != third) fail("register 10 holds 0x%04x, 0x%04x written", bench.phy_registers[10], third);
+    }
     if (bench.mdio_errors) fail("MDIO driven by both sides in %d cycles", bench.mdio_errors);
 
     std::printf("management: MDC period\n");

@@ -21,6 +21,7 @@ module tb_eth_regs;
     logic [47:0] our_mac;
     logic [31:0] our_ip;
     logic        phy_reset_toggle, mdio_start;
+    logic [26:0] mdio_command;
     /* verilator lint_on UNUSEDSIGNAL */
 
     int expected [COUNTERS];
@@ -35,7 +36,7 @@ module tb_eth_regs;
     eth_regs dut (
         .clk(solve_clk), .rst, .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata,
         .our_mac, .our_ip, .phy_reset_toggle, .phy_in_reset(1'b0), .session_state(32'h0),
-        .mdio_start, .mdio_busy(1'b0), .mdio_rdata(16'h0),
+        .mdio_start, .mdio_command, .mdio_busy(1'b0), .mdio_rdata(16'h0),
         .rx_toggle, .rx_rst(1'b0), .tx_toggle, .tx_rst(1'b0), .mem_toggle, .mem_rst(1'b0)
     );
 
@@ -132,7 +133,6 @@ module tb_eth_regs;
         repeat (40) @(posedge solve_clk);
         read_counters("after a clear");
 
-        $display("%0d passed, %0d failed", passed, failed);
         $display("tb_eth_regs: toggles left high through a solve_clk reset, then three events each");
         rx_toggle  <= '1;
         tx_toggle  <= '1;
@@ -154,6 +154,7 @@ module tb_eth_regs;
         repeat (40) @(posedge solve_clk);
         read_counters("after a solve_clk reset");
 
+        $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "tb_eth_regs: %0d checks failed", failed);
         $finish;
     end
