@@ -139,9 +139,17 @@ Reset                Effect
 No port accepts a transfer while the logic behind it is in reset:
 ``rx_valid`` is 0 while the receive FIFO is in reset from either side,
 ``tx_ready`` is 0 while the transmit FIFO is in reset from either side, and
-``bus_ack`` is 0 during ``solve_rst``. Note that the PHY reset is kept out of
-solve_rst, because a reset of the register domain should not drop the link
-and start a new auto-negotiation.
+``bus_ack`` is 0 during ``solve_rst``. Note that the PHY reset, the PHY reset
+request of 0x00063 and the MDIO master are kept out of solve_rst, because a
+reset of the register domain should not drop the link and start a new
+auto-negotiation.
+
+The receive side is reset on ``rgmii_rxc``, which stops while the PHY is held
+in reset, so it can leave its reset several microseconds after the transmit
+side. The transmit MAC therefore sends no ARP or echo reply until the receive
+side has been reset, and the request and done toggles of both replies start
+from 0 on both sides. No reply answers a request from before the reset, and
+after power-up no reply is sent until a request arrives.
 
 Receive
 -------
@@ -394,10 +402,11 @@ the PHY, the register bus master and both stream partners. The PHY model
 drives RGMII receive on its own clock with an offset of 0 or ±100 ppm and a
 phase of up to 5.7 ns against eth_tx_clk, launches each nibble 2.0 ns before
 the RXC edge, and samples the transmit pins on both edges of TXC. It answers
-MDIO frames from a set of PHY registers. The IDDRX1F and ODDRX1F models are
-those of ``tb/prims``. ``make eth-test`` lints the unit, builds the bench,
-runs the scenarios below and three planted faults, and checks that a report
-of a slow run is refused. ``make eth-test-full`` plants all nine faults.
+MDIO frames from a set of PHY registers and can stop RXC, as a PHY in reset
+does. The IDDRX1F and ODDRX1F models are those of ``tb/prims``. ``make
+eth-test`` lints the unit, builds the bench, runs the scenarios below and
+three planted faults, and checks that a report of a slow run is refused.
+``make eth-test-full`` plants all eleven faults.
 
 ==============  ===========================================================================
 Scenario        Checks
@@ -413,10 +422,17 @@ transmit        Datagrams of 1 to 9 and 1,472 bytes with every header field, pad
                 seven refused datagrams back to back, 40 datagrams of 1,472 bytes at line
                 rate with the payload rate and the gap measured, replies between bulk
                 datagrams against the source rule, every counter
-management      PHY reset after ``eth_reset`` and on request, MDIO reads and writes, MDC
-                period, address registers, bus acknowledge within 4 cycles
+management      PHY reset after ``eth_reset`` and on request, MDIO reads and writes, MDIO
+                writes cut by a solve_clk reset 3, 15, 21 and 26 µs into the frame and each
+                followed at once by a read and a write, no PHY reset from a solve_clk reset
+                after a request, MDC period, address registers, bus acknowledge within 4
+                cycles
 resets          solve_clk reset during receive, mem_clk reset during transmit, Ethernet reset,
                 no transfer accepted in reset, no partial datagram, counters after the resets
+stopped         Flip-flops in random states at power-up (``+verilator+rand+reset+2``) with RXC
+                stopped until 20 µs after the reset, then an ARP and an echo request, two
+                Ethernet resets with RXC stopped through them and 2 and 8 µs after, and no
+                frame until the next request
 ==============  ===========================================================================
 
 The event counters have a testbench of their own, ``tb/eth/tb_eth_regs.sv``,

@@ -67,13 +67,18 @@ module eth_core #(
     input  logic [15:0] tx_length
 );
 
-    logic        rx_rst, tx_rst;
+    logic        rx_rst, tx_rst, rx_held_tx;
     logic [47:0] solve_mac, rx_mac, tx_mac;
     logic [31:0] solve_ip, rx_ip, tx_ip;
 
     // Ethernet side resets
     reset_sync rx_reset (.clk(eth_rx_clk), .async_reset(eth_reset), .reset(rx_rst));
     reset_sync tx_reset (.clk(eth_tx_clk), .async_reset(eth_reset), .reset(tx_rst));
+
+    // Hold the replies until the receive side has cleared its requests, which takes rgmii_rxc edges, and a PHY
+    // in reset drives no RXC. The requests clear two RXC cycles before rx_rst falls, and the third stage makes
+    // its fall arrive after theirs. The chain needs no reset, because tx_rst outlasts it when eth_reset rises.
+    cdc_sync #(.STAGES(3)) rx_reset_tx (.clk(eth_tx_clk), .rst(1'b0), .async_in(rx_rst), .sync_out(rx_held_tx));
 
     // Addresses, resent continuously so each side holds a whole copy
     cdc_mailbox #(.WIDTH(80), .RESET_VALUE({MAC_ADDRESS, IP_ADDRESS})) rx_address (
@@ -163,7 +168,7 @@ module eth_core #(
     );
 
     eth_tx transmitter (
-        .clk(eth_tx_clk), .rst(tx_rst),
+        .clk(eth_tx_clk), .rst(tx_rst), .rx_held(rx_held_tx),
         .our_mac(tx_mac), .our_ip(tx_ip),
         .fifo_rst(tx_fifo_rd_rst), .fifo_valid(tx_fifo_valid), .fifo_data(tx_fifo_rdata), .fifo_take(tx_fifo_take),
         .echo_address(echo_read_address), .echo_word,

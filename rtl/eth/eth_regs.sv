@@ -148,22 +148,29 @@ module eth_regs #(
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            our_mac          <= MAC_ADDRESS;
-            our_ip           <= IP_ADDRESS;
-            phy_reset_toggle <= 1'b0;
-            mdio_command     <= '0;
+            our_mac      <= MAC_ADDRESS;
+            our_ip       <= IP_ADDRESS;
+            mdio_command <= '0;
         end else begin
             if (hit && bus_we) begin
                 case (offset)
                     5'h00: our_mac[47:32] <= bus_wdata[15:0];
                     5'h01: our_mac[31:0]  <= bus_wdata;
                     5'h02: our_ip         <= bus_wdata;
-                    5'h03: if (bus_wdata[0]) phy_reset_toggle <= !phy_reset_toggle;
                     5'h04: if (!mdio_busy) mdio_command <= bus_wdata[26:0];
                     default: ;
                 endcase
             end
         end
+    end
+
+    // Reset the PHY reset request with the transmit side, which holds its own copy, and not with solve_rst.
+    // A toggle cleared by solve_rst alone would reset the PHY.
+    always_ff @(posedge clk) begin
+        if (tx_held)
+            phy_reset_toggle <= 1'b0;
+        else if (hit && bus_we && offset == 5'h03 && bus_wdata[0] && !rst)
+            phy_reset_toggle <= !phy_reset_toggle;
     end
 
     // Register reads, acknowledged in the next cycle. Each readable value is copied into its own register,

@@ -5,6 +5,7 @@ module eth_tx
 (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rx_held,
 
     input  logic [47:0] our_mac,
     input  logic [31:0] our_ip,
@@ -75,10 +76,11 @@ module eth_tx
     cdc_sync #(.WIDTH(2)) request_sync (
         .clk(clk), .rst(rst), .async_in({arp_request, echo_request}), .sync_out({arp_synced, echo_synced})
     );
-    // Register the requests, which change only while a frame is on the wire
+    // Register the requests, which change only while a frame is on the wire. Ignore them while the receive
+    // side is in reset, because its toggles are stale until rgmii_rxc runs.
     always_ff @(posedge clk) begin
-        arp_pending  <= !rst && arp_synced != arp_done;
-        echo_pending <= !rst && echo_synced != echo_done;
+        arp_pending  <= !rst && !rx_held && arp_synced != arp_done;
+        echo_pending <= !rst && !rx_held && echo_synced != echo_done;
         udp_waiting  <= !rst && fifo_valid && !fifo_rst;
     end
 

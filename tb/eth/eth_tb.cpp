@@ -204,6 +204,7 @@ public:
     std::deque<Datagram> received;
     std::deque<Datagram> to_send;
     bool rx_hold = false;
+    bool rxc_stopped = false;
     int tx_words_sent = 0;
 
     explicit Bench(double ppm, double phase_ns)
@@ -211,6 +212,11 @@ public:
         phy_period = 8000.0 * (1.0 + ppm * 1e-6);
         phy_phase = phase_ns * 1000.0;
         top.eth_tx_clk = top.eth_txc_clk = top.solve_clk = top.mem_clk = top.rgmii_rxc = 0;
+
+        // Raise eth_reset after the first evaluation, because Verilator runs an asynchronous set only on an
+        // edge, and the device sets the reset synchronizers from the level even while rgmii_rxc is stopped
+        top.eth_reset = 0;
+        top.eval();
         top.eth_reset = 1;
         top.solve_rst = 1;
         top.mem_rst = 1;
@@ -320,6 +326,8 @@ private:
     bool phy_high = false;
     Symbol phy_symbol{0, false, false};
 
+    // The ack register holds its power-up value until the first edge
+    long solve_edges = 0;
     bool bus_pending = false, bus_write = false, bus_done = false, bus_waiting = false;
     uint32_t bus_address = 0, bus_data = 0, bus_result = 0;
     int bus_wait = 0;
@@ -347,6 +355,15 @@ private:
     void phy_event()
     {
         const double launch = phy_period / 2 - 2000;
+
+        // Hold RXC low and send nothing while stopped, as a PHY in reset does
+        if (rxc_stopped && !phy_high && !phy_launch_done) {
+            top.rgmii_rx_ctl = 0;
+            top.eval();
+            next_phy += phy_period / 2;
+            return;
+        }
+
         if (!phy_launch_done) {
             if (!phy_high) {
                 if (!rx_symbols.empty()) {
@@ -453,6 +470,7 @@ private:
         const int rx_bytes = top.rx_bytes ? top.rx_bytes : 4;
         top.solve_clk = 1;
         top.eval();
+        ++solve_edges;
         if (top.solve_rst) rx_length = 0;
         if (top.mdc && !mdc_level) {
             if (mdc_rise >= 0) mdc_period_min = std::min(mdc_period_min, now - mdc_rise);
@@ -474,7 +492,7 @@ private:
                 bus_done = true;
                 bus_waiting = false;
             }
-        } else if (ack) {
+        } else if (ack && solve_edges > 1) {
             fail("ack without a request");
         }
         if (bus_pending) {
@@ -981,6 +999,16 @@ void scenario_management(Bench& bench, std::mt19937&)
     std::printf("  held for %.0f ns\n", (bench.now - low) / 1000);
     if (bench.now - low < kPhyResetCycles * 8000.0) fail("PHY reset too short");
 
+    std::printf("management: no PHY reset from a solve_clk reset after a request\n");
+    bench.top.solve_rst = 1;
+    bench.solve_cycles(6);
+    bench.top.solve_rst = 0;
+    bool phy_reset_seen = false;
+    const double watch_end = bench.now + 5e6;
+    bench.run_until([&] { phy_reset_seen |= !bench.top.phy_reset_n; return bench.now > watch_end; }, 10,
+                    "the end of the watch");
+    if (phy_reset_seen) fail("PHY reset asserted by a solve_clk reset");
+
     std::printf("management: address registers\n");
     bench.write(0x62, 0xC0A80133);
     bench.write(0x60, 0xFFFF0244);
@@ -1052,6 +1080,53 @@ void scenario_resets(Bench& bench, std::mt19937& rng)
     check_counters(bench, e);
 }
 
+// Replies across Ethernet resets with RXC stopped, from power-up on
+void scenario_stopped(Bench& bench, std::mt19937& rng)
+{
+    std::printf("stopped: RXC stopped from power-up to 20 us after the reset\n");
+    bench.run_ns(20000);
+    bench.rxc_stopped = false;
+    bench.run_ns(20000);
+
+    // Skip what the transmit pins show before the first eth_tx_clk edge, when they hold their power-up values
+    auto power_up = [](const SentFrame& frame) { return frame.start_ps < 100000; };
+    bench.sent.erase(std::remove_if(bench.sent.begin(), bench.sent.end(), power_up), bench.sent.end());
+    if (!bench.sent.empty()) fail("%zu frames sent before any request", bench.sent.size());
+
+    std::printf("stopped: ARP and echo requests answered\n");
+    bench.send(finish(arp_frame(kOurIp)));
+    bench.send(finish(icmp_frame(random_bytes(rng, 56))));
+    bench.wait_rx_idle();
+    bench.run_ns(10000);
+    if (bench.sent.size() != 2) fail("%zu replies to two requests", bench.sent.size());
+
+    for (double stopped_ns : {2000.0, 8000.0}) {
+        std::printf("stopped: Ethernet reset with RXC stopped through it and %.0f us after\n", stopped_ns / 1000);
+        const size_t before = bench.sent.size();
+        bench.rxc_stopped = true;
+        bench.top.eth_reset = 1;
+        bench.run_ns(1000 + stopped_ns / 4);
+        bench.top.eth_reset = 0;
+        bench.run_ns(stopped_ns);
+        bench.rxc_stopped = false;
+        bench.run_ns(30000);
+        if (bench.sent.size() != before)
+            fail("%zu frames after the reset without a request", bench.sent.size() - before);
+    }
+
+    std::printf("stopped: a new ARP request answered\n");
+    bench.send(finish(arp_frame(kOurIp)));
+    bench.wait_rx_idle();
+    bench.run_ns(5000);
+    if (bench.sent.size() != 3 || parse_sent(bench.sent.back(), 2).kind != Parsed::ARP)
+        fail("%zu frames, expected the two replies and one ARP reply", bench.sent.size());
+    Expected e;
+    e.count[GOOD] = 3;
+    e.count[ARP_OUT] = 2;
+    e.count[ICMP_OUT] = 1;
+    check_counters(bench, e);
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -1071,6 +1146,7 @@ int main(int argc, char** argv)
                 seed);
     std::mt19937 rng(seed);
     Bench bench(ppm, phase);
+    bench.rxc_stopped = scenario == "stopped";
     start(bench);
 
     if (scenario == "receive") scenario_receive(bench, rng);
@@ -1078,6 +1154,7 @@ int main(int argc, char** argv)
     else if (scenario == "transmit") scenario_transmit(bench, rng);
     else if (scenario == "management") scenario_management(bench, rng);
     else if (scenario == "resets") scenario_resets(bench, rng);
+    else if (scenario == "stopped") scenario_stopped(bench, rng);
     else fail("unknown scenario %s", scenario.c_str());
 
     std::printf("eth_tb: %s at %.1f us, %d errors\n", failures ? "FAIL" : "PASS", bench.now / 1e6, failures);

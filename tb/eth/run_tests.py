@@ -26,6 +26,8 @@ RUNS = [
     ("management", "+ppm=0"),
     ("resets", "+ppm=100"),
     ("resets", "+ppm=-100 +phase=2.2 +seed=7"),
+    ("stopped", "+ppm=100 +verilator+rand+reset+2 +verilator+seed+5"),
+    ("stopped", "+ppm=-100 +phase=4.4 +verilator+rand+reset+2 +verilator+seed+7"),
 ]
 
 # Planted faults: file, text, replacement, scenario that must fail
@@ -50,6 +52,11 @@ FAULTS = [
     ("MDIO read sampled one bit late", "rtl/eth/eth_mdio.sv",
      "end else if (reading && bit_index >= 7'd48) begin", "end else if (reading && bit_index >= 7'd49) begin",
      "management"),
+    ("replies before the receive side is reset", "rtl/eth/eth_tx.sv",
+     "arp_pending  <= !rst && !rx_held && arp_synced != arp_done;", "arp_pending  <= !rst && arp_synced != arp_done;",
+     "stopped"),
+    ("MDIO master reset by solve_rst", "rtl/eth/eth_core.sv",
+     ".rst(solve_rst), .line_rst(mdio_rst),", ".rst(solve_rst), .line_rst(solve_rst),", "management"),
 ]
 SHORT_FAULTS = 3
 
