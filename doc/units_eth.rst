@@ -121,13 +121,15 @@ either side empties it and the pointers restart together.
 Reset                Effect
 ===================  ===========================================================================
 ``eth_reset``        Both MACs stop at once, a frame on the wire is cut, and the PHY reset is
-                     asserted and then held for ``PHY_RESET_CYCLES`` after the release. Both
-                     FIFOs are emptied and pending replies are forgotten.
-                     The addresses are copied again from the registers after the release.
+                     asserted and then held for ``PHY_RESET_CYCLES`` after the release. An MDIO
+                     frame is cut as well. Both FIFOs are emptied and pending replies are
+                     forgotten. The addresses are copied again from the registers after the
+                     release.
 ``solve_rst``        Registers return to their reset values (addresses from the parameters),
-                     counters read 0, an MDIO transfer is abandoned and the receive FIFO is
-                     emptied. A frame being received into it is dropped. ARP and ICMP are
-                     answered throughout, and the parameter addresses apply after the release.
+                     counters read 0 and the receive FIFO is emptied. A frame being received
+                     into it is dropped. An MDIO frame on the wire is finished. ARP and ICMP
+                     are answered throughout, and the parameter addresses apply after the
+                     release.
 ``mem_rst``          The transmit FIFO is emptied. A datagram that the transmit MAC is sending
                      is finished with its FCS inverted, so that the PHY and the host drop it.
                      The writer forgets a half-written datagram, and words of it that arrive
@@ -137,9 +139,17 @@ Reset                Effect
 No port accepts a transfer while the logic behind it is in reset:
 ``rx_valid`` is 0 while the receive FIFO is in reset from either side,
 ``tx_ready`` is 0 while the transmit FIFO is in reset from either side, and
-``bus_ack`` is 0 during ``solve_rst``. Note that the PHY reset is kept out of
-solve_rst, because a reset of the register domain should not drop the link
-and start a new auto-negotiation.
+``bus_ack`` is 0 during ``solve_rst``. Note that the PHY reset, the PHY reset
+request of 0x00063 and the MDIO master are kept out of solve_rst, because a
+reset of the register domain should not drop the link and start a new
+auto-negotiation.
+
+The receive side is reset on ``rgmii_rxc``, which stops while the PHY is held
+in reset, so it can leave its reset several microseconds after the transmit
+side. The transmit MAC therefore sends no ARP or echo reply until the receive
+side has been reset, and the request and done toggles of both replies start
+from 0 on both sides. No reply answers a request from before the reset, and
+after power-up no reply is sent until a request arrives.
 
 Receive
 -------
@@ -255,10 +265,11 @@ Address             Acc.  Contents
 0x00062             RW    IPv4 address
 0x00063             RW    Write bit 0 = 1: assert the PHY reset for ``PHY_RESET_CYCLES``. Read:
                           bit 0 PHY reset asserted, bit 1 MDIO transfer in progress
-0x00064             RW    MDIO command. A write starts a transfer unless one is in progress:
-                          bits 15..0 data to write, bits 20..16 register, bits 25..21 PHY
-                          address, bit 26 write (1) or read (0). Reads return the last command
-0x00065             RO    MDIO result: bits 15..0 data of the last read, bit 16 busy
+0x00064             RW    MDIO command, taken unless bit 16 of 0x00065 is set: bits 15..0
+                          data to write, bits 20..16 register, bits 25..21 PHY address, bit 26
+                          write (1) or read (0). Reads return the last command taken
+0x00065             RO    MDIO result: bits 15..0 data of the last read, bit 16 busy from the
+                          command until the end of its frame
 0x00066             WO    Bit 0 = 1 clears every counter
 0x00068             RO    Good frames
 0x00069             RO    Frames with an FCS error
@@ -303,7 +314,9 @@ A clear drops the events that wait at its request, as it drops an update in
 flight, and the events that arrive during the sweep are counted after it.
 The sweep writes the 16 words in 16 cycles, and reads in that time return 0.
 While a source domain is in reset its toggles are not counted, because the
-reset clears them.
+reset clears them. The toggle synchronizers keep running through
+``solve_rst``, so after it each counter counts only the events that follow
+the release, whatever level a toggle was left at.
 
 MDIO and PHY reset
 ------------------
@@ -313,8 +326,20 @@ fields, the turnaround and 16 data bits, on an MDC of solve_clk / 40
 (2.25 MHz, at most 2.5 MHz). MDIO changes after the falling edge of MDC, and
 read data is sampled at the rising edge through a two-register synchronizer.
 A transfer takes 64 MDC periods (28.4 µs), so poll bit 16 of 0x00065 before
-the next command. The PHY's status (register 1) and any other register are
-read this way.
+the next command, because a command written while the bit is set is ignored.
+The PHY's status (register 1) and any other register are read this way.
+
+A clause-22 PHY has no time-out, and it would take the preamble of the next
+frame as the missing bits of a cut one. The MDIO master is therefore reset
+only with the Ethernet side (``eth_reset``), which asserts the PHY reset at
+the same time, and a frame that has started is always finished otherwise. A
+frame that is on the wire at a ``solve_rst`` belongs to no command after the
+reset. Bit 16 reads 0 after the reset, a command is taken as usual, and its
+frame follows the old one. Allow for a command written in the first
+28.4 µs after a ``solve_rst`` to take up to twice as long. A command written
+during ``solve_rst`` is not acknowledged and is not taken. A command taken
+during ``eth_reset`` is sent after the release, while the PHY is still held
+in reset, so it has no effect.
 
 ``phy_reset_n`` is low from ``eth_reset`` until ``PHY_RESET_CYCLES`` after
 its release, and again for the same time after a write of 1 to bit 0 of
@@ -377,10 +402,11 @@ the PHY, the register bus master and both stream partners. The PHY model
 drives RGMII receive on its own clock with an offset of 0 or ±100 ppm and a
 phase of up to 5.7 ns against eth_tx_clk, launches each nibble 2.0 ns before
 the RXC edge, and samples the transmit pins on both edges of TXC. It answers
-MDIO frames from a set of PHY registers. The IDDRX1F and ODDRX1F models are
-those of ``tb/prims``. ``make eth-test`` lints the unit, builds the bench,
-runs the scenarios below and three planted faults, and checks that a report
-of a slow run is refused. ``make eth-test-full`` plants all nine faults.
+MDIO frames from a set of PHY registers and can stop RXC, as a PHY in reset
+does. The IDDRX1F and ODDRX1F models are those of ``tb/prims``. ``make
+eth-test`` lints the unit, builds the bench, runs the scenarios below and
+three planted faults, and checks that a report of a slow run is refused.
+``make eth-test-full`` plants all eleven faults.
 
 ==============  ===========================================================================
 Scenario        Checks
@@ -396,19 +422,27 @@ transmit        Datagrams of 1 to 9 and 1,472 bytes with every header field, pad
                 seven refused datagrams back to back, 40 datagrams of 1,472 bytes at line
                 rate with the payload rate and the gap measured, replies between bulk
                 datagrams against the source rule, every counter
-management      PHY reset after ``eth_reset`` and on request, MDIO reads and writes, MDC
-                period, address registers, bus acknowledge within 4 cycles
+management      PHY reset after ``eth_reset`` and on request, MDIO reads and writes, MDIO
+                writes cut by a solve_clk reset 3, 15, 21 and 26 µs into the frame and each
+                followed at once by a read and a write, no PHY reset from a solve_clk reset
+                after a request, MDC period, address registers, bus acknowledge within 4
+                cycles
 resets          solve_clk reset during receive, mem_clk reset during transmit, Ethernet reset,
                 no transfer accepted in reset, no partial datagram, counters after the resets
+stopped         Flip-flops in random states at power-up (``+verilator+rand+reset+2``) with RXC
+                stopped until 20 µs after the reset, then an ARP and an echo request, two
+                Ethernet resets with RXC stopped through them and 2 and 8 µs after, and no
+                frame until the next request
 ==============  ===========================================================================
 
 The event counters have a testbench of their own, ``tb/eth/tb_eth_regs.sv``,
 which ``make eth-test`` builds with Verilator against ``eth_regs`` alone. It
 sends 50 refusals four mem_clk cycles apart, then 2,000 more while every
 Ethernet counter counts at once every 84 byte times and counter reads come
-every other cycle, then 12 refusals through a counter clear, and compares
-every counter with the events sent. A copy of ``eth_regs`` whose waiting
-refusals merge into one must fail it.
+every other cycle, then 12 refusals through a counter clear, then three
+events on every toggle after a solve_clk reset that found every toggle high,
+and compares every counter with the events sent. A copy of ``eth_regs``
+whose waiting refusals merge into one must fail it.
 
 The run records Unit testbench of the host port MAC and Out-of-context
 timing of the host port MAC give the results and the planted faults. The

@@ -21,6 +21,7 @@ module eth_regs #(
     input  logic [31:0] session_state,
 
     output logic        mdio_start,
+    output logic [26:0] mdio_command,
     input  logic        mdio_busy,
     input  logic [15:0] mdio_rdata,
 
@@ -41,7 +42,6 @@ module eth_regs #(
     logic [2:0]          refusals, next_amount, read_amount, write_amount;
     logic                hit, clear, counter_read, clearing, counter_ack;
     logic [4:0]          offset;
-    logic [26:0]         mdio_command;
     logic [COUNTERS-1:0] candidates, taken, read_mask, write_mask;
     logic [3:0]          next_index, clear_index, read_index, write_index, memory_address;
     logic                next_valid, take, read_valid, write_valid, memory_write;
@@ -49,14 +49,16 @@ module eth_regs #(
 
     (* ram_style = "block", no_rw_check *) logic [31:0] counts [16];
 
-    // Events cross as toggles, and a toggle that falls because its domain was reset is not counted
+    // Events cross as toggles, and a toggle that falls because its domain was reset is not counted. The
+    // synchronizer and the previous levels run through solve_rst, so a toggle level from before the reset is
+    // never taken for an event.
     cdc_sync #(.WIDTH(COUNTERS)) event_sync (
-        .clk(clk), .rst(rst), .async_in({mem_toggle, tx_toggle, rx_toggle}), .sync_out(synced)
+        .clk(clk), .rst(1'b0), .async_in({mem_toggle, tx_toggle, rx_toggle}), .sync_out(synced)
     );
     reset_sync rx_hold  (.clk(clk), .async_reset(rx_rst),  .reset(rx_held));
     reset_sync tx_hold  (.clk(clk), .async_reset(tx_rst),  .reset(tx_held));
     reset_sync mem_hold (.clk(clk), .async_reset(mem_rst), .reset(mem_held));
-    cdc_sync phy_sync (.clk(clk), .rst(rst), .async_in(phy_in_reset), .sync_out(phy_synced));
+    cdc_sync phy_sync (.clk(clk), .rst(1'b0), .async_in(phy_in_reset), .sync_out(phy_synced));
 
     assign held  = {mem_held, {3{tx_held}}, {8{rx_held}}};
     assign count = (synced ^ previous) & ~held;
@@ -114,8 +116,8 @@ module eth_regs #(
 
     // Clear by a sweep of the memory, after reset and on request
     always_ff @(posedge clk) begin
+        previous <= synced;
         if (rst) begin
-            previous    <= '0;
             read_valid  <= 1'b0;
             write_valid <= 1'b0;
             read_mask   <= '0;
@@ -123,7 +125,6 @@ module eth_regs #(
             clearing    <= 1'b1;
             clear_index <= '0;
         end else begin
-            previous    <= synced;
             read_valid  <= take;
             read_index  <= next_index;
             read_amount <= next_amount;
@@ -147,22 +148,29 @@ module eth_regs #(
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            our_mac          <= MAC_ADDRESS;
-            our_ip           <= IP_ADDRESS;
-            phy_reset_toggle <= 1'b0;
-            mdio_command     <= '0;
+            our_mac      <= MAC_ADDRESS;
+            our_ip       <= IP_ADDRESS;
+            mdio_command <= '0;
         end else begin
             if (hit && bus_we) begin
                 case (offset)
                     5'h00: our_mac[47:32] <= bus_wdata[15:0];
                     5'h01: our_mac[31:0]  <= bus_wdata;
                     5'h02: our_ip         <= bus_wdata;
-                    5'h03: if (bus_wdata[0]) phy_reset_toggle <= !phy_reset_toggle;
                     5'h04: if (!mdio_busy) mdio_command <= bus_wdata[26:0];
                     default: ;
                 endcase
             end
         end
+    end
+
+    // Reset the PHY reset request with the transmit side, which holds its own copy, and not with solve_rst.
+    // A toggle cleared by solve_rst alone would reset the PHY.
+    always_ff @(posedge clk) begin
+        if (tx_held)
+            phy_reset_toggle <= 1'b0;
+        else if (hit && bus_we && offset == 5'h03 && bus_wdata[0] && !rst)
+            phy_reset_toggle <= !phy_reset_toggle;
     end
 
     // Register reads, acknowledged in the next cycle. Each readable value is copied into its own register,
