@@ -29,8 +29,8 @@ slot s of the lane at s, and the operand pass writes the operand of node
 operands until the end of the history sum, and neither pass starts before the
 other's last read.
 
-Each slow step runs the stages below. The port charges start when the 50th
-export stream of the slow step has been added to the port sums.
+Each slow step runs the stages below. The port charges start when the port
+sums of the slow step are complete, as described under `Port sums`_.
 
 ====================  ================================  =============  ========================================
 Stage                 Starts                            Cycles         Work
@@ -99,6 +99,15 @@ engine, cleared by the restart, assigns each stream to its slow step, so the
 stream of X0 after a restart is X(0). SV_p is summed from the values that the
 extrapolator writes. Both sums are kept for two slow steps, so a new slow step
 can start while the charges read the last one.
+
+The sums of slow step m are complete when every engine has added its 50th
+stream, X(50m + 49), and the extrapolator has written its 50th value of
+channel 15, which every pass writes last. The two come in either order. While
+the plant runs, E of step 50m + 49 is formed a sub-step before the stream of
+step 50m + 48 arrives. If the plant stops after step 50m + 48, the stream
+still comes, but E of step 50m + 49 is formed only when that step is planned
+after run is set again, and the charges wait for it. A stop therefore delays
+a solution without changing it.
 
 The lane memories, the sums SI_p and their read for the charges are
 distributed RAMs with spare words that are never written and stay zero. A lane
@@ -334,12 +343,14 @@ Scenario          What it does
                   write during each
 ``restart_swap``  a swap requested at offset 30, then a restart while it waits
 ``ports16``       the full-size network with all 16 ports enabled (outside CI)
+``pauses``        coupled, stopped after a step at each of the 50 offsets in turn,
+                  for 15 sub-steps in a first round and for one in a second
 ``slow_ac``       ``slow_ac_check``, whose slow network has a 50 Hz source, for
                   20,000 steps (``slow_ac_period``: 100,000 steps, a period)
 ================  ==============================================================
 
 You run ``make slow-test`` for the CI form, which swaps with ``inverter_rl``,
-runs ``slow_ac`` and then requires each planted fault of
+runs ``pauses`` and ``slow_ac`` and then requires each planted fault of
 ``tests/cases/slow/bad_designs.txt`` to fail its scenario, and ``make
 slow-test-full`` for the full-size plant, the swaps with it and
 ``slow_ac_period``. ``tb/slow/run_tests.py --beat-phase N`` moves the export

@@ -7,8 +7,8 @@ SLOW_TB := tb/slow/tb_slow_harness.sv tb/slow/tb_slow.cpp tb/slow/run_tests.py t
 
 .PHONY: slow-test slow-test-full ooc-slow
 
-# CI form: the coupled plant, swaps against a plant without a slow network, part of a period
-# of the slow AC source, and the planted faults
+# CI form: the coupled plant, swaps against a plant without a slow network, stops after every
+# offset, part of a period of the slow AC source, and the planted faults
 slow-test: $(MODEL_LIBRARY) $(PLANT_DIR)/coupled.load $(PLANT_DIR)/inverter_rl.load $(PLANT_DIR)/coupled.stim \
            $(PLANT_DIR)/slow_ac_check.load
 	@echo "slow-test: sine table against its generator"
@@ -19,7 +19,7 @@ slow-test: $(MODEL_LIBRARY) $(PLANT_DIR)/coupled.load $(PLANT_DIR)/inverter_rl.l
 	$(PYTHON) tb/slow/check_ooc.py --selftest tests/cases/slow
 	@echo "slow-test: unit testbench against the model"
 	$(PYTHON) tb/slow/run_tests.py --build $(SLOW_BUILD)/ci --model $(MODEL_LIBRARY) --other inverter_rl \
-	  --scenarios coupled swap restart_swap slow_ac
+	  --scenarios coupled swap restart_swap pauses slow_ac
 
 # Full form: the 64-node network of the full-size plant, the swaps with it, a whole period
 slow-test-full: $(MODEL_LIBRARY) $(PLANT_DIR)/coupled.load $(PLANT_DIR)/full_size.load $(PLANT_DIR)/coupled.stim \

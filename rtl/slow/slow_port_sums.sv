@@ -38,6 +38,7 @@ module slow_port_sums (
     logic [3:0][3:0] state_index [4];
     logic            state_ready;
     logic [3:0][1:0] engine_done;
+    logic [1:0]      voltage_done;
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
         logic [3:0][31:0] lane_word;
@@ -151,8 +152,10 @@ module slow_port_sums (
         else if (state_load) state_ready <= 1'b1;
     end
 
-    assign sums_complete[0] = engine_done[0][0] && engine_done[1][0] && engine_done[2][0] && engine_done[3][0];
-    assign sums_complete[1] = engine_done[0][1] && engine_done[1][1] && engine_done[2][1] && engine_done[3][1];
+    assign sums_complete[0] = engine_done[0][0] && engine_done[1][0] && engine_done[2][0] && engine_done[3][0]
+                              && voltage_done[0];
+    assign sums_complete[1] = engine_done[0][1] && engine_done[1][1] && engine_done[2][1] && engine_done[3][1]
+                              && voltage_done[1];
 
     assign current_sum = g_engine[0].engine_sum | g_engine[1].engine_sum | g_engine[2].engine_sum
                          | g_engine[3].engine_sum;
@@ -168,5 +171,25 @@ module slow_port_sums (
     end
 
     assign voltage_sum = voltage_memory[{sums_parity, read_port}];
+
+    // Close the voltage sums with the 50th value of channel 15, the last channel of every pass.
+    // That value comes with the plan of step 50m + 49, which a stop after step 50m + 48 holds
+    // back until after the last stream.
+    logic [5:0] voltage_count;
+
+    always_ff @(posedge clk) begin
+        if (rst || restart) begin
+            voltage_count <= '0;
+            voltage_done  <= '0;
+        end else begin
+            if (e_valid && e_channel == 4'd15) begin
+                voltage_count <= e_first ? 6'd1 : voltage_count + 6'd1;
+                if (!e_first && voltage_count == 6'd49)
+                    voltage_done[e_parity] <= 1'b1;
+            end
+            if (sums_taken)
+                voltage_done[sums_parity] <= 1'b0;
+        end
+    end
 
 endmodule

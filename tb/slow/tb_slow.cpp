@@ -547,6 +547,29 @@ bool scenario_ports16(Bench& bench, int length)
     return check_counts(bench, uint64_t(length / 50) - 1);
 }
 
+// Stop the coupled plant after a step at each offset of the slow step in turn, for 15
+// sub-steps in the first round and for one in the second. A stop after offset 48 leaves E of
+// step 50m + 49 out of the port sums unless the sums wait for it.
+bool scenario_pauses(Bench& bench, int length)
+{
+    start_plant(bench, "coupled");
+    bench.run_steps(60);
+    int offset = 48;
+    for (int pause = 0; pause < length; ++pause) {
+        bench.wait_plan(offset);
+        bench.top().run = 0;
+        bench.run_cycles(18 * uint64_t(pause < 50 ? 15 : 1));
+        bench.top().run = 1;
+        if (pause % 10 == 9) {
+            std::printf("  %d stops, %llu steps\n", pause + 1, (unsigned long long)bench.steps_run());
+            std::fflush(stdout);
+        }
+        offset = (offset + 23) % 50;
+    }
+    bench.run_steps(120);
+    return check_counts(bench, bench.steps_run() / 50 - 2);
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -579,6 +602,7 @@ int main(int argc, char** argv)
         {"swap", {scenario_swap, 400}},
         {"restart_swap", {scenario_restart_swap, 300}},
         {"ports16", {scenario_ports16, 300}},
+        {"pauses", {scenario_pauses, 100}},
         {"slow_ac", {scenario_slow_ac, 20000}},
         {"slow_ac_period", {scenario_slow_ac, 100000}},
     };
