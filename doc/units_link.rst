@@ -135,9 +135,11 @@ stream waits for a ``node_release`` pulse that comes after its last word, and
 is then published in the first cycle that is neither a pass cycle nor the
 cycle that starts a pass, so one pass never mixes two slow steps, whatever
 the phase of the node stream. The top level pulses ``node_release`` at the
-tick of step 50m + 25 and of the restart step, so the pass of step 50m + 24
-is the first to show V(m), as the model does. A stream that ends after the
-pulse waits for the next one. Node channels read 0 until the first node
+first sub-step tick after the tick of step 50m + 24, whether or not a step
+runs at it, and at the tick of the restart step. The pass of step 50m + 24 is
+therefore the first to show V(m), as the model does, also when the plant
+stops after that step. A stream that ends after the pulse waits for the next
+one. Node channels read 0 until the first node
 stream has been published after configuration. The leg duties are held per
 engine from its last complete stream.
 

@@ -529,11 +529,20 @@ module dovetail_top (
     logic [51:0] gate_level;
     logic [3:0]  step_export_valid;
     logic        node_release;
+    logic        view_step;
 
-    // Release the newest node set to the scaler at the tick of step 50m + 25, so that the pass
-    // of step 50m + 24 is the first to show V(m) as in the model, and at the restart step for V0
+    // Release the newest node set to the scaler at the first tick after step 50m + 24, so that
+    // the pass of step 50m + 24 is the first to show V(m) as in the model, and at the restart
+    // step for V0. The tick after step 50m + 24 comes whether or not a step runs at it, so a
+    // plant stopped there still shows V(m).
     always_ff @(posedge solve_clk)
-        node_release <= !solve_rst && substep_tick && step_valid && (slow_offset == 6'd25 || step_restart);
+        if (solve_rst)
+            view_step <= 1'b0;
+        else if (substep_tick)
+            view_step <= step_valid && slow_offset == 6'd24;
+
+    always_ff @(posedge solve_clk)
+        node_release <= !solve_rst && substep_tick && (view_step || (step_valid && step_restart));
 
     // Scale only the streams of steps that ran: the stream of X0 after a restart comes while ready is low
     assign step_export_valid = export_valid & engine_ready;
