@@ -101,8 +101,8 @@ extrapolator writes. Both sums are kept for two slow steps, so a new slow step
 can start while the charges read the last one.
 
 The sums of slow step m are complete when every engine has added its 50th
-stream, X(50m + 49), and the extrapolator has written its 50th value of
-channel 15, which every pass writes last. The two come in either order. While
+stream, X(50m + 49), and the extrapolator has written channel 15 of step
+50m + 49, the last value of its pass. The two come in either order. While
 the plant runs, E of step 50m + 49 is formed a sub-step before the stream of
 step 50m + 48 arrives. If the plant stops after step 50m + 48, the stream
 still comes, but E of step 50m + 49 is formed only when that step is planned

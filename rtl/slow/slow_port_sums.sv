@@ -25,6 +25,7 @@ module slow_port_sums (
     input  logic [31:0]           e_value,
     input  logic                  e_first,
     input  logic                  e_parity,
+    input  logic                  e_last,
 
     // Completed sums of one slow step
     output logic [1:0]            sums_complete,
@@ -172,24 +173,15 @@ module slow_port_sums (
 
     assign voltage_sum = voltage_memory[{sums_parity, read_port}];
 
-    // Close the voltage sums with the 50th value of channel 15, the last channel of every pass.
-    // That value comes with the plan of step 50m + 49, which a stop after step 50m + 48 holds
-    // back until after the last stream.
-    logic [5:0] voltage_count;
-
+    // Close the voltage sums with channel 15 of step 50m + 49, the last value of the slow step.
+    // That step is planned only when the plant runs, so a stop after step 50m + 48 holds the
+    // sums open after the last stream has come. The next value of the same parity, two slow
+    // steps later, opens them again.
     always_ff @(posedge clk) begin
-        if (rst || restart) begin
-            voltage_count <= '0;
-            voltage_done  <= '0;
-        end else begin
-            if (e_valid && e_channel == 4'd15) begin
-                voltage_count <= e_first ? 6'd1 : voltage_count + 6'd1;
-                if (!e_first && voltage_count == 6'd49)
-                    voltage_done[e_parity] <= 1'b1;
-            end
-            if (sums_taken)
-                voltage_done[sums_parity] <= 1'b0;
-        end
+        if (rst)
+            voltage_done <= '0;
+        else if (e_valid && e_channel == 4'd15)
+            voltage_done[e_parity] <= e_last;
     end
 
 endmodule

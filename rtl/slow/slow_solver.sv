@@ -276,6 +276,12 @@ module slow_solver #(
 
     assign plan_edge = substep_phase == 5'd0 && next_valid && !next_restart;
 
+    // Mark the extrapolator's pass of step 50m + 49, which ends in the sub-step of its plan
+    logic pass_last;
+
+    always_ff @(posedge clk)
+        if (substep_phase == 5'd0) pass_last <= plan_edge && next_offset == 6'd49;
+
     // Fix the bank of the next solution when the step at offset 20 is planned
     always_ff @(posedge clk) begin
         if (rst || engine_restart) begin
@@ -413,6 +419,7 @@ module slow_solver #(
         .e_value       (e_value),
         .e_first       (e_first),
         .e_parity      (e_parity),
+        .e_last        (pass_last),
         .sums_complete (sums_complete),
         .sums_taken    (sums_taken),
         .sums_parity   (solution[0]),
