@@ -295,16 +295,16 @@ and the extrapolator alone the same way. The solver's row is the difference.
 ==============  ======  =====  ========  ==============  ======  ==========  =====
 Part            LUT4    CCU2C  DPR16X4   LUT4 weighted   DP16KD  MULT18X18D  FF
 ==============  ======  =====  ========  ==============  ======  ==========  =====
-Solver          2,629   594    299       5,611           20      8           4,008
+Solver          2,629   594    299       5,611           20      8           4,011
 Extrapolator    515     106    39        961             0       0           2,045
-Unit            3,144   700    338       6,572           20      8           6,053
+Unit            3,144   700    338       6,572           20      8           6,056
 Allocation                               5,500           20      8
 ==============  ======  =====  ========  ==============  ======  ==========  =====
 
-Placed and routed out of context, the unit reaches 126.97 and 136.17 MHz on
+Placed and routed out of context, the unit reaches 125.33 and 130.38 MHz on
 seeds 1 and 2 against 120 MHz, in 6,810 TRELLIS_COMB and 338 TRELLIS_RAMW. In
-the synthesis of the whole image it takes 3,070 LUT4, 686 CCU2C and 338
-DPR16X4, 6,470 weighted.
+the synthesis of the whole image it takes 3,050 LUT4, 682 CCU2C and 338
+DPR16X4, 6,442 weighted.
 
 The unit is 1,072 over its allocation. The distributed RAMs take 2,028 of the
 weighted figure, and 1,308 of them are in the port sums: the four beat lanes
