@@ -27,6 +27,9 @@ check_ooc: build/slow/ooc/seed2/pnr.log: 130.38 MHz, 6810 TRELLIS_COMB, 338 TREL
 | `pause_solution` | 15 passed, 441 failed | 17 passed, 0 failed |
 | `pause_nodes` | 13 passed, 1 failed | 14 passed, 0 failed |
 | `make tb-test` | not run | 30 scenarios, 445 checks passed, `watchdog_halt` failing as listed |
+| `Vtb_harness --full` (`make tb-full` without `host_overwritten`) | not run | 32 scenarios, 465 checks passed, `watchdog_halt` failing as listed, 7 min 49 s |
+| `make slow-test-full` | not run | 5 passed, 0 failed (full-size plant 400 steps, `slow_ac_period` 100,000 steps) |
+| `make fourstate` | not run | 7 passed, 0 failed in 4 min 5 s |
 | `make synth`: LUT4, CCU2C, TRELLIS_FF | 37,465, 7,445, 60,245 | 37,461, 7,447, 60,249 |
 | Packed TRELLIS_COMB | 58,772 (70.27%) | 58,778 (70.27%) |
 | Flip-flop tile bound | 7,948, listed | 7,948, listed |
@@ -37,4 +40,4 @@ Neither critical path of `ooc-slow` passes through the new flip-flops (seed 1 en
 
 ## Not run
 
-`make tb-full`, `make slow-test-full` with the full-size plant, the four-state run and place and route of the whole image were not run. The stops were tried on the coupled plant only.
+Place and route of the whole image was not run, nor `host_overwritten` on the 2^14-word build. The stops were tried on the coupled plant only, so a stop with the full-size plant, whose hand-over has the least margin, is not covered. The `ports16` scenario (outside CI) still fails as the slow network guide says.
