@@ -29,8 +29,8 @@ slot s of the lane at s, and the operand pass writes the operand of node
 operands until the end of the history sum, and neither pass starts before the
 other's last read.
 
-Each slow step runs the stages below. The port charges start when the 50th
-export stream of the slow step has been added to the port sums.
+Each slow step runs the stages below. The port charges start when the port
+sums of the slow step are complete, as described under `Port sums`_.
 
 ====================  ================================  =============  ========================================
 Stage                 Starts                            Cycles         Work
@@ -99,6 +99,15 @@ engine, cleared by the restart, assigns each stream to its slow step, so the
 stream of X0 after a restart is X(0). SV_p is summed from the values that the
 extrapolator writes. Both sums are kept for two slow steps, so a new slow step
 can start while the charges read the last one.
+
+The sums of slow step m are complete when every engine has added its 50th
+stream, X(50m + 49), and the extrapolator has written channel 15 of step
+50m + 49, the last value of its pass. The two come in either order. While
+the plant runs, E of step 50m + 49 is formed a sub-step before the stream of
+step 50m + 48 arrives. If the plant stops after step 50m + 48, the stream
+still comes, but E of step 50m + 49 is formed only when that step is planned
+after run is set again, and the charges wait for it. A stop therefore delays
+a solution without changing it.
 
 The lane memories, the sums SI_p and their read for the charges are
 distributed RAMs with spare words that are never written and stay zero. A lane
@@ -286,16 +295,16 @@ and the extrapolator alone the same way. The solver's row is the difference.
 ==============  ======  =====  ========  ==============  ======  ==========  =====
 Part            LUT4    CCU2C  DPR16X4   LUT4 weighted   DP16KD  MULT18X18D  FF
 ==============  ======  =====  ========  ==============  ======  ==========  =====
-Solver          2,629   594    299       5,611           20      8           4,008
+Solver          2,629   594    299       5,611           20      8           4,011
 Extrapolator    515     106    39        961             0       0           2,045
-Unit            3,144   700    338       6,572           20      8           6,053
+Unit            3,144   700    338       6,572           20      8           6,056
 Allocation                               5,500           20      8
 ==============  ======  =====  ========  ==============  ======  ==========  =====
 
-Placed and routed out of context, the unit reaches 126.97 and 136.17 MHz on
+Placed and routed out of context, the unit reaches 125.33 and 130.38 MHz on
 seeds 1 and 2 against 120 MHz, in 6,810 TRELLIS_COMB and 338 TRELLIS_RAMW. In
-the synthesis of the whole image it takes 3,070 LUT4, 686 CCU2C and 338
-DPR16X4, 6,470 weighted.
+the synthesis of the whole image it takes 3,050 LUT4, 682 CCU2C and 338
+DPR16X4, 6,442 weighted.
 
 The unit is 1,072 over its allocation. The distributed RAMs take 2,028 of the
 weighted figure, and 1,308 of them are in the port sums: the four beat lanes
@@ -334,12 +343,14 @@ Scenario          What it does
                   write during each
 ``restart_swap``  a swap requested at offset 30, then a restart while it waits
 ``ports16``       the full-size network with all 16 ports enabled (outside CI)
+``pauses``        coupled, stopped after a step at each of the 50 offsets in turn,
+                  for 15 sub-steps in a first round and for one in a second
 ``slow_ac``       ``slow_ac_check``, whose slow network has a 50 Hz source, for
                   20,000 steps (``slow_ac_period``: 100,000 steps, a period)
 ================  ==============================================================
 
 You run ``make slow-test`` for the CI form, which swaps with ``inverter_rl``,
-runs ``slow_ac`` and then requires each planted fault of
+runs ``pauses`` and ``slow_ac`` and then requires each planted fault of
 ``tests/cases/slow/bad_designs.txt`` to fail its scenario, and ``make
 slow-test-full`` for the full-size plant, the swaps with it and
 ``slow_ac_period``. ``tb/slow/run_tests.py --beat-phase N`` moves the export

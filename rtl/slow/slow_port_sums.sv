@@ -25,6 +25,7 @@ module slow_port_sums (
     input  logic [31:0]           e_value,
     input  logic                  e_first,
     input  logic                  e_parity,
+    input  logic                  e_last,
 
     // Completed sums of one slow step
     output logic [1:0]            sums_complete,
@@ -38,6 +39,7 @@ module slow_port_sums (
     logic [3:0][3:0] state_index [4];
     logic            state_ready;
     logic [3:0][1:0] engine_done;
+    logic [1:0]      voltage_done;
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
         logic [3:0][31:0] lane_word;
@@ -151,8 +153,10 @@ module slow_port_sums (
         else if (state_load) state_ready <= 1'b1;
     end
 
-    assign sums_complete[0] = engine_done[0][0] && engine_done[1][0] && engine_done[2][0] && engine_done[3][0];
-    assign sums_complete[1] = engine_done[0][1] && engine_done[1][1] && engine_done[2][1] && engine_done[3][1];
+    assign sums_complete[0] = engine_done[0][0] && engine_done[1][0] && engine_done[2][0] && engine_done[3][0]
+                              && voltage_done[0];
+    assign sums_complete[1] = engine_done[0][1] && engine_done[1][1] && engine_done[2][1] && engine_done[3][1]
+                              && voltage_done[1];
 
     assign current_sum = g_engine[0].engine_sum | g_engine[1].engine_sum | g_engine[2].engine_sum
                          | g_engine[3].engine_sum;
@@ -168,5 +172,16 @@ module slow_port_sums (
     end
 
     assign voltage_sum = voltage_memory[{sums_parity, read_port}];
+
+    // Close the voltage sums with channel 15 of step 50m + 49, the last value of the slow step.
+    // That step is planned only when the plant runs, so a stop after step 50m + 48 holds the
+    // sums open after the last stream has come. The next value of the same parity, two slow
+    // steps later, opens them again.
+    always_ff @(posedge clk) begin
+        if (rst)
+            voltage_done <= '0;
+        else if (e_valid && e_channel == 4'd15)
+            voltage_done[e_parity] <= e_last;
+    end
 
 endmodule
