@@ -45,9 +45,12 @@ module cdc_mailbox #(
     assign src_busy = !src_armed || (request != ack_synced);
     assign src_sent = src_valid && !src_busy;
 
+    // Keep the request toggle through a source reset. Clearing it alone would set it apart from
+    // the acknowledge and deliver the held word a second time.
+    initial request = 1'b0;
+
     always_ff @(posedge src_clk) begin
         if (src_rst) begin
-            request   <= 1'b0;
             src_guard <= '0;
             src_armed <= 1'b0;
         end else begin
@@ -66,6 +69,7 @@ module cdc_mailbox #(
 
         logic request_copy;
         logic slice_sent;
+        logic slice_toggle;
 
         if (SPREAD) begin : g_spread
             // Take registered copies of the flags into the slice and decide there a cycle
@@ -80,13 +84,17 @@ module cdc_mailbox #(
             end
 
             assign slice_sent = valid_copy && armed_copy && (request_copy == ack_copy);
+            assign slice_toggle = slice_sent;
         end else begin : g_local
-            assign slice_sent = src_valid && src_armed && (request_copy == ack_synced);
+            assign slice_sent   = src_valid && src_armed && (request_copy == ack_synced);
+            assign slice_toggle = slice_sent && !src_rst;
         end
 
+        // Toggle the copy exactly when the request toggles, a cycle later in the spread form
+        initial request_copy = 1'b0;
+
         (* keep *) always_ff @(posedge src_clk) begin
-            if (src_rst)         request_copy <= 1'b0;
-            else if (slice_sent) request_copy <= !request_copy;
+            if (slice_toggle) request_copy <= !request_copy;
         end
 
         always_ff @(posedge src_clk) begin
@@ -101,13 +109,16 @@ module cdc_mailbox #(
 
     assign dst_ready = dst_armed && (request_synced != acknowledge);
 
+    // Keep the acknowledge through a destination reset for the same reason. A word sent before
+    // the reset or during it waits and is taken once after it.
+    initial acknowledge = 1'b0;
+
     always_ff @(posedge dst_clk) begin
         if (dst_rst) begin
-            acknowledge <= 1'b0;
-            dst_guard   <= '0;
-            dst_armed   <= 1'b0;
-            dst_new     <= 1'b0;
-            dst_data    <= RESET_VALUE;
+            dst_guard <= '0;
+            dst_armed <= 1'b0;
+            dst_new   <= 1'b0;
+            dst_data  <= RESET_VALUE;
         end else begin
             if (!dst_armed) dst_guard <= dst_guard + 4'd1;
             if (dst_guard == 4'(GUARD - 1)) dst_armed <= 1'b1;

@@ -15,6 +15,8 @@ RTL = ["rtl/timing/cdc_sync.sv", "rtl/timing/cdc_mailbox.sv", "rtl/scope/scope_s
 SHORT = ["sources", "one_engine", "saturation", "beat_phases", "restart_gap", "trigger_probe",
          "trigger_gate", "trigger_fault", "trigger_host", "pretrigger", "arm_while_held", "ranges",
          "overwritten", "overflow", "resets", "solve_reset"]
+# Mailbox benches, in the single-cycle and the spread form
+MAILBOX = {"mailbox": 0, "mailbox_spread": 1}
 
 
 def build(build_dir, rtl_dir, addr_bits, trace=False):
@@ -37,12 +39,31 @@ def build(build_dir, rtl_dir, addr_bits, trace=False):
     return build_dir / "tb_scope"
 
 
+def build_mailbox(build_dir, rtl_dir, spread):
+    build_dir = build_dir.resolve() / f"mailbox_{spread}"
+    build_dir.mkdir(parents=True, exist_ok=True)
+    sources = [str(rtl_dir / name) for name in RTL[:2]]
+    command = ["verilator", "--cc", "--exe", "--build", "-j", "2", "-Wno-fatal", "--top-module", "cdc_mailbox",
+               "-GWIDTH=32", f"-GSPREAD={spread}", "--Mdir", str(build_dir / "obj"), "-o", str(build_dir / "tb_mailbox"),
+               "-CFLAGS", "-O2 -std=c++17", *sources, str(ROOT / "tb/scope/tb_mailbox.cpp")]
+    print(f"scope-test: building the mailbox testbench, SPREAD={spread}", flush=True)
+    log = build_dir / "build.log"
+    with open(log, "w") as output:
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        print(f"scope-test: FAIL mailbox build, see {log}")
+        sys.exit(1)
+    return build_dir / "tb_mailbox"
+
+
 def run_one(binary, run, build_dir, timeout, stream=False):
     """Run one test and return whether it passed, with its output lines."""
     label = run[0] if run[0] != "scenario" else "scenario " + Path(run[1]).stem
     log = build_dir / (label.replace(" ", "_") + ".log")
     lines = []
-    with subprocess.Popen([str(binary), *run], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as process:
+    arguments = [] if label in MAILBOX else run
+    with subprocess.Popen([str(binary), *arguments], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                          text=True) as process:
         start = time.time()
         for line in process.stdout:
             lines.append(line.rstrip())
@@ -80,11 +101,13 @@ def planted(args):
             failed += 1
             continue
         target.write_text(source.replace(text, replacement))
-        binary = build(copy, copy, args.addr_bits)
+        names = tests.split()
+        binary = build(copy, copy, args.addr_bits) if any(name not in MAILBOX for name in names) else None
         caught = []
-        for test in tests.split():
+        for test in names:
             run = ["scenario", str(ROOT / f"tests/cases/protocol/{test[9:]}.txt")] if test.startswith("scenario:") else [test]
-            label, ok, _ = run_one(binary, run, copy, args.timeout)
+            tested = build_mailbox(copy, copy, MAILBOX[test]) if test in MAILBOX else binary
+            label, ok, _ = run_one(tested, run, copy, args.timeout)
             print(f"scope-fault: {name}: {label} {'passed' if ok else 'failed'}", flush=True)
             if not ok:
                 caught.append(label)
@@ -114,14 +137,17 @@ def main():
     if args.faults:
         return planted(args)
 
+    names = args.tests if args.tests is not None else [*MAILBOX, *SHORT]
     binary = build(Path(args.build), Path(args.rtl), args.addr_bits, args.trace)
-    runs = [[name] for name in (args.tests if args.tests is not None else SHORT)]
+    mailboxes = {name: build_mailbox(Path(args.build), Path(args.rtl), MAILBOX[name]) for name in names if name in MAILBOX}
+    runs = [[name] for name in names]
     runs += [["scenario", str(Path(case).resolve())] for case in args.cases]
 
     passed = failed = 0
     for run in runs:
         start = time.time()
-        label, ok, tail = run_one(binary, run, Path(args.build), args.timeout, args.stream)
+        tested = mailboxes.get(run[0], binary)
+        label, ok, tail = run_one(tested, run, Path(args.build), args.timeout, args.stream)
         if not args.stream:
             for line in tail[1:]:
                 print("    " + line)
