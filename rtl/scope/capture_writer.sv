@@ -83,15 +83,20 @@ module capture_writer #(
     logic        can_issue;
 
     // Count the words to the end in a register, used only once the end has been known a cycle
+    // with no new end taken. While a record is followed only its own end counts. Otherwise any
+    // end counts, because a record shorter than the row needs it before its start set is written.
     logic end_settled;
-    logic end_known_before;
+    logic end_checked;
+    logic following;
+
+    assign following = state == ARMED || state == TRIGGERED;
 
     always_ff @(posedge clk) begin
-        end_left         <= end_position - taken_position;
-        end_known_before <= !rst && end_known;
+        end_left    <= end_position - taken_position;
+        end_checked <= !rst && end_known && !end_new && (!following || end_record == current);
     end
 
-    assign end_settled = end_known && end_known_before;
+    assign end_settled = end_known && end_checked;
     assign row_left    = 11'(ROW_WORDS) - 11'(ring_address[9:0]);
     assign next_words  = (end_settled && end_left < 12'(row_left)) ? end_left[10:0] : row_left;
 
@@ -282,7 +287,7 @@ module capture_writer #(
                 end_known <= 1'b0;
             end
 
-            if (end_new && end_data[27:12] != dead) begin
+            if (end_new && end_data[27:12] != dead && !(release_new && end_data[27:12] == release_data)) begin
                 end_known    <= 1'b1;
                 end_record   <= end_data[27:12];
                 end_position <= end_data[11:0];

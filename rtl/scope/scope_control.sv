@@ -379,6 +379,18 @@ module scope_control (
             record_number <= next_number;
     end
 
+    // Release the record once at the start of a writer reset, or as this side leaves its own
+    // reset during one. An end already in the mailbox then reaches the writer after the reset
+    // and must be refused there.
+    logic mem_lost_before;
+    logic mem_lost_start;
+
+    always_ff @(posedge clk) begin
+        mem_lost_before <= !rst && mem_lost;
+    end
+
+    assign mem_lost_start = mem_lost && !mem_lost_before;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             state            <= IDLE;
@@ -481,7 +493,10 @@ module scope_control (
                 start_pending   <= 1'b0;
                 trigger_pending <= 1'b0;
                 end_valid       <= 1'b0;
-                release_valid   <= 1'b0;
+            end
+            if (mem_lost_start) begin
+                release_valid <= 1'b1;
+                release_data  <= record_number;
             end
         end
     end

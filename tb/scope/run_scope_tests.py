@@ -14,7 +14,7 @@ RTL = ["rtl/timing/cdc_sync.sv", "rtl/timing/cdc_mailbox.sv", "rtl/scope/scope_s
        "rtl/scope/scope.sv"]
 SHORT = ["sources", "one_engine", "saturation", "beat_phases", "restart_gap", "trigger_probe",
          "trigger_gate", "trigger_fault", "trigger_host", "pretrigger", "arm_while_held", "ranges",
-         "overwritten", "overflow", "resets", "solve_reset"]
+         "overwritten", "overflow", "resets", "solve_reset", "reset_after_hold"]
 # Mailbox benches, in the single-cycle and the spread form
 MAILBOX = {"mailbox": 0, "mailbox_spread": 1}
 

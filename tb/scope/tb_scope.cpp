@@ -1312,6 +1312,41 @@ bool test_resets(Bench& b)
     return ok;
 }
 
+bool test_reset_after_hold(Bench& b)
+{
+    mixed_probes(b);
+    b.configure_probes();
+
+    // Hold a record first, so that its end has crossed to the writer before the reset
+    RecordView v;
+    bool ok = capture_and_compare(b, 8, 40, 10 * kUs, &v);
+    std::printf("  mem_clk reset with record %u held\n", v.number);
+    b.top()->mem_rst = 1;
+    b.run_for(250 * 1000000ull);
+    b.top()->mem_rst = 0;
+    b.run_for(2 * kUs);
+    b.write(kCommand, 8);
+
+    // Check that the first record after the reset is written to its last word
+    ok = capture_and_compare(b, 8, 120, 6 * kUs, &v) && ok;
+    std::printf("  first record after the mem_clk reset: %u sets, %u words written\n", v.sets, v.written);
+    ok = ok && v.sets == 120 && v.written == 1920;
+
+    // Repeat with a solve_clk reset after a release
+    b.write(kCommand, 4);
+    b.run_for(2 * kUs);
+    std::printf("  solve_clk reset after record %u was released\n", v.number);
+    b.top()->solve_rst = 1;
+    b.run_for(250 * 1000000ull);
+    b.top()->solve_rst = 0;
+    b.run_for(2 * kUs);
+    ok = capture_and_compare(b, 8, 120, 6 * kUs, &v) && ok;
+    std::printf("  first record after the solve_clk reset: %u sets, %u words written\n", v.sets, v.written);
+    ok = ok && v.sets == 120 && v.written == 1920;
+    b.write(kCommand, 4);
+    return ok;
+}
+
 // ---------------------------------------------------------------- scenarios
 
 struct Outcome {
@@ -1603,6 +1638,7 @@ int main(int argc, char** argv)
     else if (name == "overflow") ok = test_overflow(bench);
     else if (name == "resets") ok = test_resets(bench);
     else if (name == "solve_reset") ok = test_solve_reset(bench);
+    else if (name == "reset_after_hold") ok = test_reset_after_hold(bench);
     else if (name == "fulldepth") ok = test_fulldepth(bench);
     else if (name == "scenario" && argc >= 3) ok = run_scenario(bench, argv[2]);
     else {
