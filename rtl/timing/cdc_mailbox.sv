@@ -69,7 +69,6 @@ module cdc_mailbox #(
 
         logic request_copy;
         logic slice_sent;
-        logic slice_toggle;
 
         if (SPREAD) begin : g_spread
             // Take registered copies of the flags into the slice and decide there a cycle
@@ -78,23 +77,23 @@ module cdc_mailbox #(
             logic armed_copy, valid_copy, ack_copy;
 
             (* keep *) always_ff @(posedge src_clk) begin
-                armed_copy <= !src_rst && src_armed;
-                valid_copy <= !src_rst && src_valid;
-                ack_copy   <= ack_synced;
+                armed_copy   <= !src_rst && src_armed;
+                valid_copy   <= !src_rst && src_valid;
+                ack_copy     <= ack_synced;
+                request_copy <= request;
             end
 
             assign slice_sent = valid_copy && armed_copy && (request_copy == ack_copy);
-            assign slice_toggle = slice_sent;
         end else begin : g_local
-            assign slice_sent   = src_valid && src_armed && (request_copy == ack_synced);
-            assign slice_toggle = slice_sent && !src_rst;
-        end
+            // Toggle the copy with the request, so that the two are equal in every cycle. Reload it
+            // from the request in reset, which changes nothing in the device and clears an unknown
+            // start in a four-state simulation.
+            (* keep *) always_ff @(posedge src_clk) begin
+                if (src_rst)         request_copy <= request;
+                else if (slice_sent) request_copy <= !request_copy;
+            end
 
-        // Toggle the copy exactly when the request toggles, a cycle later in the spread form
-        initial request_copy = 1'b0;
-
-        (* keep *) always_ff @(posedge src_clk) begin
-            if (slice_toggle) request_copy <= !request_copy;
+            assign slice_sent = src_valid && src_armed && (request_copy == ack_synced);
         end
 
         always_ff @(posedge src_clk) begin
