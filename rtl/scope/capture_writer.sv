@@ -287,7 +287,9 @@ module capture_writer #(
                 end_known <= 1'b0;
             end
 
-            if (end_new && end_data[27:12] != dead && !(release_new && end_data[27:12] == release_data)) begin
+            // Refuse an end that comes with a release, because such an end always belongs to a
+            // released record
+            if (end_new && !release_new && end_data[27:12] != dead) begin
                 end_known    <= 1'b1;
                 end_record   <= end_data[27:12];
                 end_position <= end_data[11:0];
