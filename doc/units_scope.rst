@@ -247,7 +247,9 @@ pass the top of memory (status bit 6). A record of the whole memory is
 A mem_clk reset returns the record table to idle and the record is lost
 (status bit 8). A solve_clk reset does the same on the writer's side, and all
 registers return to their reset values, except the probe table, which is not
-reset. Write every probe before you arm after a reset.
+reset. Write every probe before you arm after a reset. At the start of a
+mem_clk reset the solve side also releases the record to the writer, and an
+arm waits for that release as after any other.
 
 Capture writer
 --------------
@@ -259,6 +261,21 @@ trigger position are exact in the ring. It issues a command when the FIFO
 holds the words up to the end of the current row, and when the solve side
 has sent the FIFO position of the record's last word, it also issues the last
 partial row. The record is held when that word is written.
+
+The end position is used from the second cycle after it arrives, when the
+count of words to the end has followed it. While the writer follows a record
+(armed or triggered), only that record's end counts. Before it reaches a
+start set any end counts, because a record shorter than the rest of the row
+can only be written up to its end. The end of a released record is refused,
+and so is any end that arrives in the same cycle as a release, because such
+an end always belongs to a released record.
+
+The end and the release cross into mem_clk through handshake mailboxes. A
+mailbox keeps its request and acknowledge toggles through a reset of either
+side, so every word it takes is delivered exactly once, after the reset when
+one comes between. An end that is on its way when mem_clk is reset therefore
+reaches the new writer, and the release sent at the start of the reset makes
+the writer refuse it.
 
 A set that finds fewer than 16 free words in the FIFO when its first word is
 formed is dropped and counted (0x0002C). Status bit 5 then stays set for the record,
@@ -339,8 +356,8 @@ Requests                                       Outcome
 =============================================  ===================================================
 Arm while a record is armed, triggered or      Refused, status bit 4 set, the record is unchanged
 held
-Arm in the cycles after a release              Refused until the release has been sent to the
-                                               writer (a few cycles)
+Arm in the cycles after a release or after     Refused until the release has been sent to the
+the start of a mem_clk reset                   writer (a few cycles)
 Arm during a set's pass                        That set is not written, the next one starts the
                                                record
 Trigger command while not armed                Ignored
@@ -406,8 +423,11 @@ after a random delay, stalls write data in 5% of cycles and blocks the port
 for 11 µs every 30 µs. The testbench keeps its own copy of every set formed
 and compares every probe word of every record word for word. It runs these
 tests, the capture scenarios of ``tests/cases/protocol``, a bad scenario
-that must be refused, and the nine planted faults of
+that must be refused, and the twelve planted faults of
 ``tests/cases/scope/planted_faults.txt``, each of which must fail a test.
+``tb/scope/tb_mailbox.cpp`` tests ``cdc_mailbox`` alone, in the single-cycle
+and the spread form, at 90 and 100 MHz in both directions, with random
+valid, take and resets of 3 to 40 cycles on each side.
 In simulation the RTL also stops with an error when a pass reads a RAM half
 that is being written, or when the probe table is written at the probe that
 the pass reads in that cycle. The tests write probes while passes run, so
@@ -432,6 +452,11 @@ overwritten         A record of 1.5 memories, overwritten ranges refused
 overflow            Port 0 blocked for 120 µs, sets dropped and flagged
 resets              A mem_clk reset loses the record, the next one is correct
 solve_reset         The same for a solve_clk reset, the record number kept
+reset_after_hold    A record held, a mem_clk reset, then a record of 120 sets written to its
+                    last word, and the same after a release and a solve_clk reset
+mailbox             Every accepted word delivered exactly once and in order, about 1,200
+                    resets on each side per run
+mailbox_spread      The same with the holding register loaded in the spread form
 ==================  ======================================================================
 
 The arbiter steps of the scenarios (``mode``, ``check sdram drive
