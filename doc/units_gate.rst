@@ -229,8 +229,11 @@ PLLs lock and you clear them.
 Each watched clock drives a free-running divide-by-16 counter without reset,
 so that a reset of its domain is not taken for a stop. Its top bit is
 synchronized into sup_clk, and the clock counts as stopped when that bit has
-not changed for 16 sup_clk cycles. Solve-side faults are stretched to at
-least 9 solve_clk cycles, which the slowest sup_clk samples at least twice.
+not changed for 16 sup_clk cycles. Solve-side faults and ``host_timeout``
+are stretched to at least 9 solve_clk cycles, which the slowest sup_clk
+samples at least twice. ``host_timeout`` falls at the next request that passes
+the session check, which can be a single solve_clk cycle after it rose, and
+the stretch makes sure that such a pulse still trips.
 
 ========================  ===  =========  =================================================
 Port                      Dir  Clock      Meaning
@@ -243,7 +246,7 @@ Port                      Dir  Clock      Meaning
 ``solve_rst``             in   solve_clk  reset of the solve_clk side
 ``pll_a_locked``          in   async      PLL A LOCK
 ``pll_b_locked``          in   async      PLL B LOCK
-``host_timeout``          in   async      host watchdog expired (tie to 0)
+``host_timeout``          in   solve_clk  host watchdog expired, level or pulse
 ``plant_fault[3:0]``      in   solve_clk  per engine, pulse or level
 ``shoot_engine[3:0]``     in   solve_clk  from gate capture
 ``gate_overflow``         in   solve_clk  from gate capture
@@ -273,8 +276,8 @@ still fit, and no false stop is reported below a sup_clk of about 160 MHz.
 ======================================================  ==============================================  ==============
 Fault                                                   Bound                                           Worst measured
 ======================================================  ==============================================  ==============
-PLL A or B lock lost, host watchdog, a domain in reset  4 sup_clk cycles, 122 ns                        88 ns
-Plant fault, shoot-through, overflow                    1 solve_clk and 4 sup_clk cycles, 133 ns        108 ns
+PLL A or B lock lost, a domain in reset                 4 sup_clk cycles, 122 ns                        88 ns
+Host watchdog, plant fault, shoot-through, overflow     1 solve_clk and 4 sup_clk cycles, 133 ns        108 ns
 gate_clk, solve_clk or mem_clk stopped                  8 watched cycles and 20 sup_clk cycles, 697 ns  597 ns
 ======================================================  ==============================================  ==============
 
@@ -308,9 +311,9 @@ gate record, 754 bits                    gate_clk                      solve_clk
 clear and restart                        solve_clk                     sup_clk    handshake mailbox, 2 bits                    3 sup_clk cycles
 faults, locks, trip state                sup_clk                       solve_clk  handshake mailbox, 21 bits                   4 sup_clk and 3 solve_clk cycles
 halt                                     sup_clk                       solve_clk  2-flop synchronizer                          3 solve_clk cycles
-plant fault, shoot-through, overflow     solve_clk                     sup_clk    stretch to 9 cycles, 2-flop synchronizer     4 sup_clk cycles
+host watchdog, plant and gate faults     solve_clk                     sup_clk    stretch to 9 cycles, 2-flop synchronizer     4 sup_clk cycles
 clock activity                           gate_clk, solve_clk, mem_clk  sup_clk    divide-by-16 bit, 2-flop synchronizer        see detection bounds
-PLL locks, host watchdog, domain resets  asynchronous                  sup_clk    2-flop synchronizer                          3 sup_clk cycles
+PLL locks, domain resets                 asynchronous                  sup_clk    2-flop synchronizer                          3 sup_clk cycles
 ``trip``, ``link_disable``               sup_clk                       pins       register                                     none
 ``safe_request``                         sup_clk                       mem_clk    register, synchronized by the frame builder  frame builder
 =======================================  ============================  =========  ===========================================  ==================================================

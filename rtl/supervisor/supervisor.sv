@@ -48,15 +48,14 @@ module supervisor #(
 
     assign sup_rst = (power_on != 4'hF);
 
-    // Synchronize lock and watchdog
+    // Synchronize the locks
     logic pll_a_synced;
     logic pll_b_synced;
-    logic timeout_synced;
 
-    cdc_sync #(.WIDTH(3)) level_sync (
+    cdc_sync #(.WIDTH(2)) level_sync (
         .clk(sup_clk), .rst(sup_rst),
-        .async_in({host_timeout, pll_b_locked, pll_a_locked}),
-        .sync_out({timeout_synced, pll_b_synced, pll_a_synced})
+        .async_in({pll_b_locked, pll_a_locked}),
+        .sync_out({pll_b_synced, pll_a_synced})
     );
 
     // Arm each PLL's loss bit once it has held lock for STOP_LIMIT cycles, or when the lock time runs out.
@@ -104,29 +103,31 @@ module supervisor #(
     );
 
     // Stretch solve_clk faults so that the slowest sup_clk sees them. Each fault keeps its
-    // last STRETCH cycles in a shift register, which costs no counter logic.
-    logic [8:0]                  solve_faults;
-    logic [8:0][STRETCH-1:0]     fault_history;
-    logic [8:0]                  stretched;
+    // last STRETCH cycles in a shift register, which costs no counter logic. The watchdog
+    // level is stretched too, because the next request drops it after as little as a cycle.
+    logic [9:0]                  solve_faults;
+    logic [9:0][STRETCH-1:0]     fault_history;
+    logic [9:0]                  stretched;
     logic [8:0]                  plant_synced;
+    logic                        timeout_synced;
 
-    assign solve_faults = {gate_overflow, shoot_engine, plant_fault};
+    assign solve_faults = {host_timeout, gate_overflow, shoot_engine, plant_fault};
 
     always_ff @(posedge solve_clk) begin
         if (solve_rst) begin
             fault_history <= '0;
         end else begin
-            for (int i = 0; i < 9; i++)
+            for (int i = 0; i < 10; i++)
                 fault_history[i] <= (fault_history[i] << 1) | STRETCH'(solve_faults[i]);
         end
     end
 
     always_ff @(posedge solve_clk) begin
-        for (int i = 0; i < 9; i++) stretched[i] <= (|fault_history[i]) || solve_faults[i];
+        for (int i = 0; i < 10; i++) stretched[i] <= (|fault_history[i]) || solve_faults[i];
     end
 
-    cdc_sync #(.WIDTH(9)) plant_sync (
-        .clk(sup_clk), .rst(sup_rst), .async_in(stretched), .sync_out(plant_synced)
+    cdc_sync #(.WIDTH(10)) plant_sync (
+        .clk(sup_clk), .rst(sup_rst), .async_in(stretched), .sync_out({timeout_synced, plant_synced[8:0]})
     );
 
     // Cross host commands from solve_clk, keeping both bits of one write together

@@ -118,6 +118,7 @@ module tb_supervisor;
             "solve":    solve_run = 1'b0;
             "mem":      mem_run = 1'b0;
             "watchdog": host_timeout = 1'b1;
+            "pulse":    begin @(posedge solve_clk); host_timeout <= 1'b1; @(posedge solve_clk); host_timeout <= 1'b0; end
             "plant":    begin @(posedge solve_clk); plant_fault[2] <= 1'b1; @(posedge solve_clk); plant_fault[2] <= 1'b0; end
             "shoot":    begin @(posedge solve_clk); shoot_engine[1] <= 1'b1; repeat (18) @(posedge solve_clk); shoot_engine[1] <= 1'b0; end
             "overflow": begin @(posedge solve_clk); gate_overflow <= 1'b1; repeat (18) @(posedge solve_clk); gate_overflow <= 1'b0; end
@@ -276,6 +277,7 @@ module tb_supervisor;
         check_fault("solve", 3, 1'b0);
         check_fault("mem", 4, 1'b1);
         check_fault("watchdog", 5, 1'b0);
+        check_fault("pulse", 5, 1'b0);
         check_fault("plant", 10, 1'b0);
         check_fault("shoot", 13, 1'b0);
         check_fault("overflow", 16, 1'b0);
