@@ -226,6 +226,17 @@ clear is applied first, so you can clear and restart with one write. After
 configuration the unit starts tripped, with the clock faults latched until the
 PLLs lock and you clear them.
 
+An engine's plant fault stays set until the engine restarts, which happens
+after the sequencer's drain, later than the command reaches sup_clk. A write
+that carries both the clear and the restart therefore hides the plant fault
+of every engine from the supervisor, from the cycle of the write until that
+engine's flag falls, and empties its stretch register. The clear then finds
+bits 8 to 11 without a present condition, and the restart of the same write
+releases the trip. A restart into a bank that faults again raises the flag
+after the engine's restart, and that fault latches and trips as usual. A
+restart alone, or a clear alone, hides nothing, so a restart is still
+refused while any fault is latched.
+
 Each watched clock drives a free-running divide-by-16 counter without reset,
 so that a reset of its domain is not taken for a stop. Its top bit is
 synchronized into sup_clk, and the clock counts as stopped when that bit has

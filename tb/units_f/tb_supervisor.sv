@@ -152,6 +152,46 @@ module tb_supervisor;
         expect_that(trip === 1'b0 && solve_halt === 1'b0 && status_safe === 1'b0, {name, ": restart releases the trip"});
     endtask
 
+    // Send a restart as an engine sees it. Engine 1 drops its plant fault when it restarts
+    // after the 36-cycle drain, and raises it again at once when its bank is refused again.
+    task automatic engine_restart(input bit clear, input bit refault);
+        @(posedge solve_clk);
+        fault_clear <= clear;
+        restart_cmd <= 1'b1;
+        @(posedge solve_clk);
+        fault_clear <= 1'b0;
+        restart_cmd <= 1'b0;
+        repeat (36) @(posedge solve_clk);
+        plant_fault[1] <= 1'b0;
+        if (refault) begin
+            @(posedge solve_clk);
+            plant_fault[1] <= 1'b1;
+        end
+        #(2_000_000);
+    endtask
+
+    // Plant fault that stays set until the engine's own restart
+    task automatic sticky_plant_fault;
+        expect_that(trip === 1'b0, "sticky plant fault: healthy before");
+        @(posedge solve_clk);
+        plant_fault[1] <= 1'b1;
+        #(2_000_000);
+        expect_that(trip === 1'b1 && fault_status[9] === 1'b1, "sticky plant fault: tripped and latched");
+
+        engine_restart(1'b1, 1'b1);
+        expect_that(trip === 1'b1 && fault_status[9] === 1'b1, "sticky plant fault: trips again when the restart faults");
+
+        engine_restart(1'b0, 1'b0);
+        expect_that(trip === 1'b1 && fault_status[9] === 1'b1, "sticky plant fault: a restart alone keeps the trip");
+
+        @(posedge solve_clk);
+        plant_fault[1] <= 1'b1;
+        #(2_000_000);
+        engine_restart(1'b1, 1'b0);
+        expect_that(trip === 1'b0 && fault_status === '0,
+                    $sformatf("sticky plant fault: clear and restart in one write (%05h)", fault_status));
+    endtask
+
     // Pulse the board reset with the solve side in reset, as the top level holds it
     task automatic board_reset;
         sup_reset = 1'b1;
@@ -297,6 +337,7 @@ module tb_supervisor;
         #(2_000_000);
         expect_that(trip === 1'b0 && solve_halt === 1'b0, "clear and restart in the first cycle after a solve reset");
 
+        sticky_plant_fault;
         reset_while_locked;
         reset_while_locking;
         if ($test$plusargs("never_locked")) reset_never_locked;
