@@ -80,17 +80,29 @@ for a read, ``rdata`` in the same cycle. A master issues no request until it
 has the ack of the previous one. Writes to read-only addresses are ignored
 and reads of unused addresses return 0.
 
-===========================================  =====================================
-Access                                       Ack after the request
-===========================================  =====================================
-Registers 0x00000 to 0x0001F and 0x00400+    2 cycles
-Scaler channel write, safe value             4 cycles
-Scaler channel read                          5 to 21 cycles (waits for a scaler pass)
-Shadow bank write                            2 cycles
-===========================================  =====================================
+=================================================  ======================================
+Access                                             Ack after the request
+=================================================  ======================================
+Registers 0x00000 to 0x0001F                       2 cycles
+Shadow bank write                                  2 cycles
+Scaler channel write, safe value write and read    4 cycles
+Word 0x00103 + 4c                                  4 cycles
+SDRAM controller and Ethernet MAC registers        4 cycles
+Scope register write                               4 or 5 cycles, 6 for 0x00023 and 0x00024
+Scope register read                                5 cycles
+State snapshot (0x00400 to 0x004BF)                5 cycles
+Scaler channel read                                5 to 22 cycles (waits for a scaler pass)
+=================================================  ======================================
 
 Every request is acknowledged within these times, whatever the state of the
-plant and of the mem_clk domain. A safe-value write during a mem_clk reset
+plant and of the mem_clk domain. The register block passes a request to the
+unit that owns the address two cycles after the request and acknowledges the
+master one cycle after the unit does, so these times are the unit's own
+answer time plus 3 cycles. A unit that has not answered within 31 cycles of
+getting the request is answered 0, 34 cycles after the request, which no
+access above comes near. Its late answer is then discarded, and the next
+request to that unit is held until the late answer has come, so no request
+takes the answer of an earlier one. A safe-value write during a mem_clk reset
 is kept in the solve_clk copy of the table and reaches the frame table
 within 2.2 µs after the reset ends. A shadow-bank write while a swap is
 pending is acknowledged but refused, as Loading a shadow bank describes.

@@ -41,7 +41,21 @@ host-faults:
 host-fourstate:
 	$(PYTHON) tb/host/run_fourstate.py --build $(HOST_BUILD)/fourstate
 
-CHECK_TARGETS += host-test host-fourstate
+# Register block against stand-in units with set answer times, a too-late one included
+REGISTERS_BUILD := $(BUILD)/registers
+
+.PHONY: registers-test
+
+registers-test:
+	@mkdir -p $(REGISTERS_BUILD)
+	@echo "registers-test: verilator --binary of tb_register_block"
+	verilator --binary --timing --timescale 1ns/1ps -j 2 --top-module tb_register_block --Mdir $(REGISTERS_BUILD)/obj \
+	  $(CURDIR)/rtl/top/register_block.sv $(CURDIR)/tb/registers/tb_register_block.sv > $(REGISTERS_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(REGISTERS_BUILD)/build.log; echo "registers-test: FAIL build"; exit 1; }
+	$(REGISTERS_BUILD)/obj/Vtb_register_block | tee $(REGISTERS_BUILD)/run.log
+	@grep -q "^[1-9][0-9]* passed, 0 failed" $(REGISTERS_BUILD)/run.log || { echo "registers-test: FAIL"; exit 1; }
+
+CHECK_TARGETS += host-test host-fourstate registers-test
 FULL_TARGETS  += host-full host-faults ooc-host host-budget
 
 # Out of context, solve_clk at 120 MHz and mem_clk at 133 MHz in one run per seed

@@ -101,7 +101,7 @@ module register_block (
     // cycle of the commit step goes to the new shadow bank, as in the model. The
     // write itself lands one cycle after the ack.
     logic        shadow_pending, shadow_busy, refused;
-    logic [3:0]  slave_wait;
+    logic [4:0]  slave_wait;
     logic [19:0] shadow_addr;
     logic [1:0]  shadow_engine;
 
@@ -109,6 +109,20 @@ module register_block (
     assign shadow_busy   = bank_write_hold || (shadow_addr[19:16] == 4'h3 ? !slow_write_ready
                                                                           : !engine_write_ready[shadow_engine]);
     assign shadow_offset = shadow_addr[15:0];
+
+    // Mark a slave that still owes the answer to a timed-out request. Its late ack is
+    // never taken as an answer, and its next request waits in SLAVE until that ack.
+    // Only the slave in listen can answer, which keeps the ack path a plain AND-OR.
+    logic [4:0] late, late_open, listen, answered;
+    logic       timed_out;
+
+    assign late_open = late & ~slave_ack;
+    assign answered  = slave_ack & listen;
+    assign timed_out = state == SLAVE && &slave_wait && !(|answered);
+
+    always_ff @(posedge clk)
+        if (reset) late <= '0;
+        else       late <= late_open | (timed_out ? listen : '0);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -120,6 +134,7 @@ module register_block (
             slave_req           <= 1'b0;
             slave_select        <= '0;
             slave_wait          <= '0;
+            listen              <= '0;
             run                 <= 1'b0;
             restart_cmd         <= 1'b0;
             swap_cmd            <= 1'b0;
@@ -158,8 +173,9 @@ module register_block (
                 DECODE: begin
                     slave_select <= is_slave;
                     slave_wait   <= '0;
+                    listen       <= is_slave & ~late_open;
                     if (|is_slave) begin
-                        slave_req <= 1'b1;
+                        slave_req <= !(|(is_slave & late_open));
                         state     <= SLAVE;
                     end else begin
                         ack   <= 1'b1;
@@ -193,12 +209,16 @@ module register_block (
                     end
                 end
 
-                // Answer 0 for a slave that does not ack in 15 cycles, so the bus never stalls
+                // Answer 0 for a slave that does not ack in 31 cycles, so the bus never stalls
                 SLAVE: begin
-                    slave_wait <= slave_wait + 4'd1;
-                    if (|(slave_ack & slave_select) || &slave_wait) begin
+                    slave_wait <= slave_wait + 5'd1;
+                    listen     <= slave_select & ~late_open;
+                    if (|(slave_select & late & slave_ack) && !(&slave_wait))
+                        slave_req <= 1'b1;
+                    if (|answered || &slave_wait) begin
                         ack          <= 1'b1;
                         slave_select <= '0;
+                        listen       <= '0;
                         state        <= IDLE;
                     end
                 end
@@ -254,7 +274,7 @@ module register_block (
     logic [4:0][31:0]  slave_word;
 
     assign answer_local = !reset && state == DECODE;
-    assign answer_slave = !reset && state == SLAVE && (|(slave_ack & slave_select) || &slave_wait);
+    assign answer_slave = !reset && state == SLAVE && (|answered || &slave_wait);
 
     // Show the swap pending from the request on, as the refusal sees it
     always_ff @(posedge clk) begin
@@ -270,7 +290,7 @@ module register_block (
         source_word   <= answer_local && read_local[READ_SOURCE] && source_set[held_addr[3:0]]
                          ? source_copy[held_addr[3:0]] : '0;
         for (int unit = 0; unit < 5; unit++)
-            slave_word[unit] <= answer_slave && slave_select[unit] && slave_ack[unit] ? slave_rdata[unit] : '0;
+            slave_word[unit] <= answer_slave && answered[unit] ? slave_rdata[unit] : '0;
     end
 
     always_comb begin
