@@ -125,16 +125,22 @@ Clocks and resets
 
 ``host_protocol``, ``register_arbiter`` and ``host_watchdog`` run on
 solve_clk and are reset by ``solve_rst``. ``host_transmit`` and
-``host_readout`` run on mem_clk and are reset by ``mem_rst``. The only
-crossing is the answer descriptor. Its fields are the registers of the
+``host_readout`` run on mem_clk and are reset by ``mem_rst``. The answer
+descriptor is the main crossing. Its fields are the registers of the
 request being answered (header, sender, slot words and session), which the
-protocol engine leaves unchanged while it waits, because it takes no request
-then. The solve side raises ``desc_req`` and waits for ``desc_ack`` through a
-two-register synchronizer. The mem side sees ``desc_req`` through its own
-synchronizer, sends the answer from the held fields and the answer store,
-raises ``desc_ack`` and drops it when ``desc_req`` has fallen. The solve side
-writes the answer store only while the handshake is idle, so the mem side
-never reads a slot that is being written.
+protocol engine leaves unchanged while it waits, because it executes no
+request then. The solve side raises ``desc_req`` and waits for ``desc_ack``
+through a two-register synchronizer. The mem side sees ``desc_req`` through
+its own synchronizer, sends the answer from the held fields and the answer
+store, raises ``desc_ack`` and drops it when ``desc_req`` has fallen. The
+solve side writes the answer store only while the handshake is idle, so the
+mem side never reads a slot that is being written.
+
+The transmitter also sends a registered level, ``range_wait``, that is high
+while the descriptor is a readout answer held back by the range before it.
+The protocol engine reads it through a two-register synchronizer and screens
+the arriving requests while it is high (Bulk readout). Screening writes only
+registers of its own, so the held descriptor stays still.
 
 ======================================  ==============================================================
 Reset                                   Effect
@@ -245,14 +251,22 @@ Bulk readout
 ~~~~~~~~~~~~
 
 A readout request that is executed sends its answer first. The transmitter
-then starts the readout, which runs one at a time. A second readout request
-waits in execution until the first range has been read, and so do the
-requests behind it. Register requests behind a readout are executed while its
-frames stream, and each answer leaves between two data frames. Note that the
-requests waiting behind a second readout do not restart the watchdog, so
-send the next readout request after the last frame of the previous one has
-arrived, or keep the watchdog timeout longer than the readout (a whole
-record of 2^25 words takes 1.13 s at line rate).
+then starts the readout, which runs one at a time. Register requests behind a
+readout are executed while its frames stream, and each answer leaves between
+two data frames.
+
+A second readout request is executed while the first range streams, but its
+answer, and with it its range, waits until the first range has been read (a
+whole record of 2^25 words takes 1.13 s at line rate). While that answer
+waits, the engine screens every request that arrives. It checks the header
+and the session as usual, pulses ``host_alive`` for a request that passes,
+and then drops the request without an answer, as if it had been lost. The
+requests you send behind a second readout therefore keep the watchdog
+running, and you resend them once the second readout is answered. Requests
+that arrive while the engine executes a request, or while an answer waits
+only for the data frame in progress, are not screened. They stay in the
+receive FIFO, are executed after it and restart the watchdog when the engine
+takes them.
 
 The reader works in commands of up to one SDRAM row (1,024 words). It asks
 the record manager for the SDRAM address of offset 0 with a one-word check,
@@ -285,7 +299,9 @@ answered BUSY or dropped by the window. STALE requests and malformed
 datagrams do not count. ``host_alive`` is high 3 cycles after the cycle in
 which the port takes the fourth header word of an open or read request, and
 2 cycles after the cycle in which it takes the last of the first min(count,
-3) data words of a write, or the second data word of a readout.
+3) data words of a write, or the second data word of a readout. A request
+that is screened behind a waiting readout answer pulses ``host_alive`` 2
+cycles after its fourth header word.
 
 With a timeout of T microseconds in 0x00008, ``host_timeout`` rises in the
 cycle 90 T + 2 solve_clk cycles after the cycle of the last ``host_alive``
@@ -312,9 +328,10 @@ Block write to 0x00001 and 0x00002 with 0x5 while   Executed, the restart commit
 a swap is pending
 Copy of a request within the window                 Stored answer, byte for byte, no register transfer
 Copy of a readout request within the window         The acknowledgement again, no data frames
-Readout request while a readout streams             Executed after the last frame of the first range
-                                                    has been queued, with every later request behind it,
-                                                    and the watchdog is not restarted in that time
+Readout request while a readout streams             Executed at once, answered and streamed after the
+                                                    last frame of the first range has been queued
+Request while a readout answer waits for the        Restarts the watchdog if it passes the session
+range before it                                     check, and is dropped without an answer
 Register request behind a readout                   Executed at once, answered between two data frames
 Capture overwrite against a readout read            ERROR unless the range was readable at the read
                                                     command (checked before and after it)

@@ -29,6 +29,9 @@ module host_protocol (
     input  logic         swap_pending,
     output logic         host_alive,
 
+    // A readout answer waits for the range before it [mem_clk]
+    input  logic         range_wait,
+
     // Session state for read-back
     output logic         session_open,
     output logic [15:0]  session_id,
@@ -136,16 +139,18 @@ module host_protocol (
     assign write_length   = 11'd16 + {arriving_count[8:0], 2'b00};
     assign opcode_known   = opcode == OP_OPEN || opcode == OP_READ || opcode == OP_WRITE || opcode == OP_READOUT;
 
-    always_comb begin
-        case (opcode)
-            OP_OPEN:    count_fits = arriving_count == 0 && length == 16'd16;
-            OP_READ:    count_fits = arriving_count != 0 && count_small && length == 16'd16;
-            OP_WRITE:   count_fits = arriving_count != 0 && count_small
-                                     && length[15:11] == 0 && length[10:0] == write_length;
-            OP_READOUT: count_fits = arriving_count == 16'd2 && length == 16'd24;
-            default:    count_fits = 1'b0;
+    function automatic logic fits(input logic [7:0] code, input logic [15:0] words, input logic in_range,
+                                  input logic [10:0] words_length, input logic [15:0] total);
+        case (code)
+            OP_OPEN:    fits = words == 0 && total == 16'd16;
+            OP_READ:    fits = words != 0 && in_range && total == 16'd16;
+            OP_WRITE:   fits = words != 0 && in_range && total[15:11] == 0 && total[10:0] == words_length;
+            OP_READOUT: fits = words == 16'd2 && total == 16'd24;
+            default:    fits = 1'b0;
         endcase
-    end
+    endfunction
+
+    assign count_fits = fits(opcode, arriving_count, count_small, write_length, length);
 
     assign header_ok = magic == MAGIC && opcode_known && length_ok;
 
@@ -247,8 +252,51 @@ module host_protocol (
         end
     end
 
+    // Screen the requests that arrive while a readout answer waits for the range before it.
+    // The registers of the waiting answer cannot take them, so each is dropped after its
+    // header, and one that passes the session check still restarts the watchdog.
+    logic       wait_synced, screening, screen_judge;
+    logic [1:0] screen_index;
+    logic       screen_skip, screen_valid, screen_open, screen_session, screen_length;
+    logic [7:0] screen_opcode;
+
+    cdc_sync wait_sync (.clk, .rst(reset), .async_in(range_wait), .sync_out(wait_synced));
+
+    assign screening = state == SEND_WAIT && wait_synced;
+
+    always_ff @(posedge clk) begin
+        screen_judge <= 1'b0;
+        if (reset || state != SEND_WAIT) begin
+            screen_index <= '0;
+            screen_skip  <= 1'b0;
+        end else if (screening && rx_valid) begin
+            screen_index <= screen_index + 1'b1;
+            if (screen_index == 2'd3) screen_skip <= 1'b1;
+            if (rx_last) begin
+                screen_index <= '0;
+                screen_skip  <= 1'b0;
+            end
+
+            // Check the header words, and only the header words
+            if (!screen_skip)
+                case (screen_index)
+                    2'd0: begin
+                        screen_valid  <= rx_first && rx_data[31:16] == MAGIC;
+                        screen_open   <= rx_data[15:8] == OP_OPEN;
+                        screen_opcode <= rx_data[15:8];
+                    end
+                    2'd1: screen_session <= session_open && rx_data[31:16] == session_id;
+                    2'd2: ;
+                    default: begin
+                        screen_length <= fits(screen_opcode, arriving_count, count_small, write_length, rx_length);
+                        screen_judge  <= 1'b1;
+                    end
+                endcase
+        end
+    end
+
     // Receive, judge and execute one request at a time
-    assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN
+    assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN || screening
                                  || (state == WRITE_ISSUE && word_index > 9'd2 && !seen_last));
 
     // Keep the session counter out of the reset, so a session opened after a solve_clk
@@ -470,6 +518,9 @@ module host_protocol (
 
                 default: state <= HEADER;
             endcase
+
+            if (screen_judge && screen_valid && screen_length && (screen_open || screen_session))
+                host_alive <= 1'b1;
 
             if (state == READ_WAIT && bus_ack) begin
                 word_index   <= word_index + 1'b1;

@@ -17,6 +17,7 @@ module host_transmit (
     input  logic [31:0]  desc_record,
     input  logic [24:0]  desc_offset,
     input  logic [25:0]  desc_length,
+    output logic         range_wait,
 
     // Answer store read port
     output logic         answer_read,
@@ -134,6 +135,10 @@ module host_transmit (
 
     assign answer_next = req_synced && !answered && !(desc_readout && readout_busy);
     assign next_words  = answer_next ? desc_words : frame_count;
+
+    // Tell the solve side that a readout answer waits for the range before it
+    always_ff @(posedge clk)
+        range_wait <= !reset && req_synced && !answered && desc_readout && readout_busy;
 
     always_ff @(posedge clk) begin
         if (reset) begin
