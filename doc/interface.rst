@@ -418,11 +418,13 @@ the SDRAM. The stored answer of a readout request is its acknowledgement
 only, so a copy of the request gets the acknowledgement again and no data.
 When frames are missing, send a new readout request for the missing ranges.
 Readout requests run one at a time in sequence order, and register requests
-that follow a readout are executed while its frames stream. The answer of a
-readout request that comes while a range streams is sent when that range has
-been read. A request that arrives while such an answer waits is checked
-against the session and then dropped without an answer, so you resend it
-after that answer has come.
+that follow a readout are executed while its frames stream. A readout
+request that comes while a range streams is answered at once, and its range
+follows the streaming one. One range can wait. The answer of a third readout
+request is sent when the waiting range has started, and a read or readout
+four sequences after the waiting readout is executed then. A request that
+arrives while either of these waits is checked against the session and then
+dropped without an answer, so you resend it after the waiting answer has come.
 At line rate the frames carry at most 1,456 / 1,538 x 1,000 = 946.7 Mb/s of
 record data.
 

@@ -136,11 +136,12 @@ store, raises ``desc_ack`` and drops it when ``desc_req`` has fallen. The
 solve side writes the answer store only while the handshake is idle, so the
 mem side never reads a slot that is being written.
 
-The transmitter also sends a registered level, ``range_wait``, that is high
-while the descriptor is a readout answer held back by the range before it.
-The protocol engine reads it through a two-register synchronizer and screens
-the arriving requests while it is high (Bulk readout). Screening writes only
-registers of its own, so the held descriptor stays still.
+The transmitter also sends three registered signals: ``range_pending``, high
+while a readout range waits to start, ``pending_slot``, the slot that keeps
+that range, and ``range_wait``, high while the descriptor is a readout answer
+held back because a range already waits. ``pending_slot`` is set many cycles
+before ``range_pending`` rises and holds while it is high. The protocol
+engine reads the three through a two-register synchronizer (Bulk readout).
 
 ======================================  ==============================================================
 Reset                                   Effect
@@ -255,18 +256,33 @@ then starts the readout, which runs one at a time. Register requests behind a
 readout are executed while its frames stream, and each answer leaves between
 two data frames.
 
-A second readout request is executed while the first range streams, but its
-answer, and with it its range, waits until the first range has been read (a
-whole record of 2^25 words takes 1.13 s at line rate). While that answer
-waits, the engine screens every request that arrives. It checks the header
-and the session as usual, pulses ``host_alive`` for a request that passes,
-and then drops the request without an answer, as if it had been lost. The
-requests you send behind a second readout therefore keep the watchdog
-running, and you resend them once the second readout is answered. Requests
-that arrive while the engine executes a request, or while an answer waits
-only for the data frame in progress, are not screened. They stay in the
-receive FIFO, are executed after it and restart the watchdog when the engine
-takes them.
+Every readout request writes its record number, range, sender and stamp
+into the data words of its slot (seven words, which its answer does not
+use). A readout request that comes while a range streams is answered at
+once, like a register request, and its range waits. The transmitter loads
+the waiting range from the slot when the streaming one has been read (a
+whole record of 2^25 words takes 1.13 s at line rate) and then streams it.
+Requests behind the second readout are executed and answered meanwhile.
+
+One range can wait. Two cases still hold a request for as long as the range
+before it streams:
+
+* A third readout request while one range streams and one waits. Its answer
+  is held until the waiting range has started.
+* A read or readout request whose slot keeps the waiting range (four
+  sequences after that readout). It waits in execution until the range has
+  been loaded.
+
+While a request is held in one of these ways, the engine screens every
+request that arrives. It checks the header and the session as usual, pulses
+``host_alive`` for a request that passes, and then drops the request without
+an answer, as if it had been lost. Requests behind a held request therefore
+keep the watchdog running, and you resend them once the held request is
+answered. Requests that arrive while the engine executes a request, or while
+an answer waits only for the data frame in progress, are not screened. They
+stay in the receive FIFO, are executed after it and restart the watchdog
+when the engine takes them. A ``mem_rst`` forgets a waiting range, so you
+send its readout request again.
 
 The reader works in commands of up to one SDRAM row (1,024 words). It asks
 the record manager for the SDRAM address of offset 0 with a one-word check,
@@ -300,8 +316,8 @@ datagrams do not count. ``host_alive`` is high 3 cycles after the cycle in
 which the port takes the fourth header word of an open or read request, and
 2 cycles after the cycle in which it takes the last of the first min(count,
 3) data words of a write, or the second data word of a readout. A request
-that is screened behind a waiting readout answer pulses ``host_alive`` 2
-cycles after its fourth header word.
+that is screened behind a held request pulses ``host_alive`` 2 cycles after
+its fourth header word.
 
 With a timeout of T microseconds in 0x00008, ``host_timeout`` rises in the
 cycle 90 T + 2 solve_clk cycles after the cycle of the last ``host_alive``
@@ -328,10 +344,13 @@ Block write to 0x00001 and 0x00002 with 0x5 while   Executed, the restart commit
 a swap is pending
 Copy of a request within the window                 Stored answer, byte for byte, no register transfer
 Copy of a readout request within the window         The acknowledgement again, no data frames
-Readout request while a readout streams             Executed at once, answered and streamed after the
+Readout request while a readout streams             Executed and answered at once, streamed after the
                                                     last frame of the first range has been queued
-Request while a readout answer waits for the        Restarts the watchdog if it passes the session
-range before it                                     check, and is dropped without an answer
+Readout request while one range streams and one     Executed, answered when the waiting range has
+waits                                               started
+Read or readout into the slot of a waiting range    Waits in execution until the range has started
+Request while a request is held for a range         Restarts the watchdog if it passes the session
+                                                    check, and is dropped without an answer
 Register request behind a readout                   Executed at once, answered between two data frames
 Capture overwrite against a readout read            ERROR unless the range was readable at the read
                                                     command (checked before and after it)

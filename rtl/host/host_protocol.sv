@@ -29,8 +29,10 @@ module host_protocol (
     input  logic         swap_pending,
     output logic         host_alive,
 
-    // A readout answer waits for the range before it [mem_clk]
+    // Readout ranges waiting in the transmitter [mem_clk]
     input  logic         range_wait,
+    input  logic         range_pending,
+    input  logic [1:0]   pending_slot,
 
     // Session state for read-back
     output logic         session_open,
@@ -71,7 +73,7 @@ module host_protocol (
 
     typedef enum logic [3:0] {
         HEADER, CHECK, PREREAD, DECIDE, EXECUTE, READ_ISSUE, READ_WAIT,
-        WRITE_ISSUE, WRITE_WAIT, FINISH, STORE, DRAIN, SEND, SEND_WAIT
+        WRITE_ISSUE, WRITE_WAIT, RANGE, FINISH, STORE, DRAIN, SEND, SEND_WAIT
     } state_t;
     state_t state;
 
@@ -252,21 +254,31 @@ module host_protocol (
         end
     end
 
-    // Screen the requests that arrive while a readout answer waits for the range before it.
-    // The registers of the waiting answer cannot take them, so each is dropped after its
-    // header, and one that passes the session check still restarts the watchdog.
-    logic       wait_synced, screening, screen_judge;
+    // Hold a read or readout whose slot still keeps the range of a waiting readout, because
+    // its answer words would overwrite that range before the transmitter loads it
+    logic       wait_synced, pending_synced, slot_pending;
+    logic [1:0] pending_slot_synced;
+
+    cdc_sync #(.WIDTH(4)) range_sync (
+        .clk, .rst(reset), .async_in({range_wait, range_pending, pending_slot}),
+        .sync_out({wait_synced, pending_synced, pending_slot_synced})
+    );
+
+    assign slot_pending = pending_synced && pending_slot_synced == slot && (opcode == OP_READ || opcode == OP_READOUT);
+
+    // Screen the requests that arrive while a readout answer or a held request waits for a
+    // range to start. The waiting request's registers cannot take them, so each is dropped
+    // after its header, and one that passes the session check still restarts the watchdog.
+    logic       screening, screen_judge;
     logic [1:0] screen_index;
     logic       screen_skip, screen_valid, screen_open, screen_session, screen_length;
     logic [7:0] screen_opcode;
 
-    cdc_sync wait_sync (.clk, .rst(reset), .async_in(range_wait), .sync_out(wait_synced));
-
-    assign screening = state == SEND_WAIT && wait_synced;
+    assign screening = (state == SEND_WAIT && wait_synced) || (state == EXECUTE && slot_pending);
 
     always_ff @(posedge clk) begin
         screen_judge <= 1'b0;
-        if (reset || state != SEND_WAIT) begin
+        if (reset || (state != SEND_WAIT && state != EXECUTE)) begin
             screen_index <= '0;
             screen_skip  <= 1'b0;
         end else if (screening && rx_valid) begin
@@ -438,12 +450,31 @@ module host_protocol (
                 end
 
                 // Keep the answer store still while the mem_clk side reads it
-                EXECUTE: if (handshake_idle) begin
+                EXECUTE: if (handshake_idle && !slot_pending) begin
                     case (opcode)
-                        OP_READ:  state <= READ_ISSUE;
-                        OP_WRITE: state <= WRITE_ISSUE;
-                        default:  state <= FINISH;
+                        OP_READ:    state <= READ_ISSUE;
+                        OP_WRITE:   state <= WRITE_ISSUE;
+                        OP_READOUT: state <= RANGE;
+                        default:    state <= FINISH;
                     endcase
+                end
+
+                // Keep a readout's range and stamp in the data words of its slot, where the
+                // transmitter finds them if the range has to wait
+                RANGE: begin
+                    answer_write   <= 1'b1;
+                    answer_address <= {slot, word_index[7:0]};
+                    case (word_index[2:0])
+                        3'd0:    answer_data <= argument;
+                        3'd1:    answer_data <= early[0];
+                        3'd2:    answer_data <= early[1];
+                        3'd3:    answer_data <= source_mac[47:16];
+                        3'd4:    answer_data <= {source_mac[15:0], source_port};
+                        3'd5:    answer_data <= source_ip;
+                        default: answer_data <= {session, sequence_number};
+                    endcase
+                    word_index <= word_index + 1'b1;
+                    if (word_index == 9'd6) state <= FINISH;
                 end
 
                 READ_ISSUE: begin

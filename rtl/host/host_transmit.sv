@@ -18,6 +18,8 @@ module host_transmit (
     input  logic [24:0]  desc_offset,
     input  logic [25:0]  desc_length,
     output logic         range_wait,
+    output logic         range_pending,
+    output logic [1:0]   pending_slot,
 
     // Answer store read port
     output logic         answer_read,
@@ -54,7 +56,7 @@ module host_transmit (
     localparam logic [15:0] MAGIC   = 16'h4448;
     localparam logic [7:0]  OP_DATA = 8'h85;
 
-    typedef enum logic [1:0] {IDLE, ANSWER, DATA} state_t;
+    typedef enum logic [1:0] {IDLE, ANSWER, DATA, LOAD} state_t;
     state_t state;
 
     logic req_synced;
@@ -126,25 +128,34 @@ module host_transmit (
 
     assign final_word = (position == 4'd3 && words == 0) || (position == 4'd4 && index == last_index);
 
-    assign answer_read    = issue && position == 4'd4;
+    assign answer_read    = (issue && position == 4'd4) || state == LOAD;
     assign answer_address = {slot, index[7:0]};
     assign word_read      = issue && position == 4'd4 && !from_answer;
 
-    logic       answer_next;
+    // A readout answered while a range streams leaves its range in the data words of its
+    // slot, and the range is loaded from there when the streaming one ends. One range can
+    // wait this way, so a further readout answer waits until that range has started.
+    logic       answer_next, range_busy, defer;
     logic [8:0] next_words;
+    logic [31:0] load_word;
 
-    assign answer_next = req_synced && !answered && !(desc_readout && readout_busy);
+    assign range_busy  = readout_busy || readout_start;
+    assign answer_next = req_synced && !answered && !(desc_readout && range_pending);
     assign next_words  = answer_next ? desc_words : frame_count;
+
+    always_ff @(posedge clk) load_word <= answer_data;
 
     // Tell the solve side that a readout answer waits for the range before it
     always_ff @(posedge clk)
-        range_wait <= !reset && req_synced && !answered && desc_readout && readout_busy;
+        range_wait <= !reset && req_synced && !answered && desc_readout && range_pending;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             state         <= IDLE;
             desc_ack      <= 1'b0;
             answered      <= 1'b0;
+            range_pending <= 1'b0;
+            defer         <= 1'b0;
             readout_start <= 1'b0;
             frame_done    <= 1'b0;
             queue_head    <= '0;
@@ -175,8 +186,10 @@ module host_transmit (
                         tx_dst_port <= desc_port;
                         state       <= ANSWER;
 
-                        // Take the range and stamp of a readout with its answer, the previous one has ended
-                        if (desc_readout) begin
+                        // Take the range and stamp of a readout with its answer when no range streams
+                        defer <= desc_readout && range_busy;
+                        if (desc_readout && range_busy) pending_slot <= desc_slot;
+                        if (desc_readout && !range_busy) begin
                             readout_record <= desc_record;
                             readout_offset <= desc_offset;
                             readout_length <= desc_length;
@@ -186,6 +199,9 @@ module host_transmit (
                             data_session   <= answer_header[2][31:16];
                             data_sequence  <= answer_header[2][15:0];
                         end
+                    end else if (range_pending && !range_busy) begin
+                        slot  <= pending_slot;
+                        state <= LOAD;
                     end else if (frame_valid && !frame_done) begin
                         from_answer <= 1'b0;
                         tx_dst_mac  <= data_mac;
@@ -198,6 +214,27 @@ module host_transmit (
                     words      <= next_words;
                     last_index <= next_words - 1'b1;
                     tx_length  <= {5'd0, next_words + 9'd4, 2'b00};
+                end
+
+                // Read the waiting range from its slot, one word a cycle, each taken two cycles
+                // after its address because the block RAM output is registered first
+                LOAD: begin
+                    index <= index + 1'b1;
+                    case (index)
+                        9'd2: readout_record <= load_word;
+                        9'd3: readout_offset <= load_word[24:0];
+                        9'd4: readout_length <= load_word[25:0];
+                        9'd5: data_mac[47:16] <= load_word;
+                        9'd6: {data_mac[15:0], data_port} <= load_word;
+                        9'd7: data_ip <= load_word;
+                        9'd8: begin
+                            {data_session, data_sequence} <= load_word;
+                            range_pending <= 1'b0;
+                            readout_start <= 1'b1;
+                            state         <= IDLE;
+                        end
+                        default: ;
+                    endcase
                 end
 
                 default: if (issue) begin
@@ -213,7 +250,8 @@ module host_transmit (
                         if (state == ANSWER) begin
                             answered      <= 1'b1;
                             desc_ack      <= 1'b1;
-                            readout_start <= desc_readout;
+                            readout_start <= desc_readout && !defer;
+                            if (desc_readout && defer) range_pending <= 1'b1;
                         end else begin
                             frame_done <= 1'b1;
                         end
