@@ -255,7 +255,9 @@ module host_protocol (
     end
 
     // Hold a read or readout whose slot still keeps the range of a waiting readout, because
-    // its answer words would overwrite that range before the transmitter loads it
+    // its answer words would overwrite that range before the transmitter loads it. The
+    // verdict is registered from the sequence word, which is still from HEADER on, so that
+    // rx_ready stays a shallow decode.
     logic       wait_synced, pending_synced, slot_pending;
     logic [1:0] pending_slot_synced;
 
@@ -264,7 +266,9 @@ module host_protocol (
         .sync_out({wait_synced, pending_synced, pending_slot_synced})
     );
 
-    assign slot_pending = pending_synced && pending_slot_synced == slot && (opcode == OP_READ || opcode == OP_READOUT);
+    always_ff @(posedge clk)
+        slot_pending <= !reset && pending_synced && pending_slot_synced == sequence_number[1:0]
+                        && (opcode == OP_READ || opcode == OP_READOUT);
 
     // Screen the requests that arrive while a readout answer or a held request waits for a
     // range to start. The waiting request's registers cannot take them, so each is dropped

@@ -145,7 +145,7 @@ module host_transmit (
 
     always_ff @(posedge clk) load_word <= answer_data;
 
-    // Tell the solve side that a readout answer waits for the range before it
+    // Tell the solve side that a readout answer waits because a range already waits
     always_ff @(posedge clk)
         range_wait <= !reset && req_synced && !answered && desc_readout && range_pending;
 
