@@ -229,10 +229,12 @@ PLLs lock and you clear them.
 An engine's plant fault stays set until the engine restarts, which happens
 after the sequencer's drain, later than the command reaches sup_clk. A write
 that carries both the clear and the restart therefore hides the plant fault
-of every engine from the supervisor, from the cycle of the write until that
-engine's flag falls, and empties its stretch register. The clear then finds
-bits 8 to 11 without a present condition, and the restart of the same write
-releases the trip. A restart into a bank that faults again raises the flag
+of every engine, and its stretch, from the supervisor, from the cycle of the
+write until that engine's flag falls. The stretched fault falls one
+solve_clk cycle after the write, a cycle before the command mailbox toggles
+its request, and both cross through two-register synchronizers, so the clear
+finds bits 8 to 11 without a present condition, and the restart of the same
+write releases the trip. A restart into a bank that faults again raises the flag
 after the engine's restart, and that fault latches and trips as usual. A
 restart alone, or a clear alone, hides nothing, so a restart is still
 refused while any fault is latched.

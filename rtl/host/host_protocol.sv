@@ -273,42 +273,50 @@ module host_protocol (
     // Screen the requests that arrive while a readout answer or a held request waits for a
     // range to start. The waiting request's registers cannot take them, so each is dropped
     // after its header, and one that passes the session check still restarts the watchdog.
-    logic       screening, screen_judge;
-    logic [1:0] screen_index;
-    logic       screen_skip, screen_valid, screen_open, screen_session, screen_length;
-    logic [7:0] screen_opcode;
+    logic       screening, screen_take, screen_judge;
+    logic [2:0] screen_position, screen_index;
+    logic       screen_valid, screen_session, screen_length;
+    logic [2:0] screen_code;
 
-    assign screening = (state == SEND_WAIT && wait_synced) || (state == EXECUTE && slot_pending);
+    assign screening   = (state == SEND_WAIT && wait_synced) || (state == EXECUTE && slot_pending);
+    assign screen_take = screening && rx_valid;
+
+    // Count the words of each screened datagram from its first word and stop at 4. The counts
+    // are masked rather than reset, so the screen adds no reset nets of its own.
+    assign screen_index = rx_first ? 3'd0 : screen_position;
 
     always_ff @(posedge clk) begin
-        screen_judge <= 1'b0;
-        if (reset || (state != SEND_WAIT && state != EXECUTE)) begin
-            screen_index <= '0;
-            screen_skip  <= 1'b0;
-        end else if (screening && rx_valid) begin
-            screen_index <= screen_index + 1'b1;
-            if (screen_index == 2'd3) screen_skip <= 1'b1;
-            if (rx_last) begin
-                screen_index <= '0;
-                screen_skip  <= 1'b0;
-            end
+        if (screen_take)
+            screen_position <= {3{!rx_last}} & (screen_index[2] ? screen_index : screen_index + 3'd1);
+        screen_judge <= screen_take && screen_index == 3'd3;
+    end
 
-            // Check the header words, and only the header words
-            if (!screen_skip)
-                case (screen_index)
-                    2'd0: begin
-                        screen_valid  <= rx_first && rx_data[31:16] == MAGIC;
-                        screen_open   <= rx_data[15:8] == OP_OPEN;
-                        screen_opcode <= rx_data[15:8];
-                    end
-                    2'd1: screen_session <= session_open && rx_data[31:16] == session_id;
-                    2'd2: ;
-                    default: begin
-                        screen_length <= fits(screen_opcode, arriving_count, count_small, write_length, rx_length);
-                        screen_judge  <= 1'b1;
-                    end
-                endcase
+    // Check the header words, and only the header words
+    always_ff @(posedge clk) begin
+        if (screen_take && screen_index == 3'd0) begin
+            screen_valid <= rx_first && rx_data[31:16] == MAGIC && rx_data[15:11] == 0 && rx_data[10:8] != 0
+                            && rx_data[10:8] <= 3'd4;
+            screen_code  <= rx_data[10:8];
         end
+        if (screen_take && screen_index == 3'd1)
+            screen_session <= session_open && rx_data[31:16] == session_id;
+        if (screen_take && screen_index == 3'd3)
+            screen_length <= fits({5'd0, screen_code}, arriving_count, count_small, write_length, rx_length);
+    end
+
+    // Select the range word without a constant, so the answer data keeps its plain enable
+    logic [31:0] range_word;
+
+    always_comb begin
+        case (word_index[2:0])
+            3'd0:    range_word = argument;
+            3'd1:    range_word = early[0];
+            3'd2:    range_word = early[1];
+            3'd3:    range_word = source_mac[47:16];
+            3'd4:    range_word = {source_mac[15:0], source_port};
+            3'd5:    range_word = source_ip;
+            default: range_word = {session, sequence_number};
+        endcase
     end
 
     // Receive, judge and execute one request at a time
@@ -333,7 +341,6 @@ module host_protocol (
             send_needed  <= 1'b0;
         end else begin
             bus_req      <= 1'b0;
-            host_alive   <= 1'b0;
             answer_write <= 1'b0;
 
             case (state)
@@ -418,7 +425,6 @@ module host_protocol (
                     answer_count  <= '0;
 
                     if (opcode == OP_OPEN) begin
-                        host_alive  <= 1'b1;
                         send_needed <= 1'b1;
                         if (!(session_open && argument == open_tag)) begin
                             // Skip session number 0, which open requests carry
@@ -436,7 +442,6 @@ module host_protocol (
                         send_needed   <= 1'b1;
                         state         <= seen_last ? SEND : DRAIN;
                     end else begin
-                        host_alive <= 1'b1;
                         if (judged_in_order && busy) begin
                             answer_status <= STATUS_BUSY;
                             send_needed   <= 1'b1;
@@ -468,16 +473,8 @@ module host_protocol (
                 RANGE: begin
                     answer_write   <= 1'b1;
                     answer_address <= {slot, word_index[7:0]};
-                    case (word_index[2:0])
-                        3'd0:    answer_data <= argument;
-                        3'd1:    answer_data <= early[0];
-                        3'd2:    answer_data <= early[1];
-                        3'd3:    answer_data <= source_mac[47:16];
-                        3'd4:    answer_data <= {source_mac[15:0], source_port};
-                        3'd5:    answer_data <= source_ip;
-                        default: answer_data <= {session, sequence_number};
-                    endcase
-                    word_index <= word_index + 1'b1;
+                    answer_data    <= range_word;
+                    word_index     <= word_index + 1'b1;
                     if (word_index == 9'd6) state <= FINISH;
                 end
 
@@ -554,8 +551,9 @@ module host_protocol (
                 default: state <= HEADER;
             endcase
 
-            if (screen_judge && screen_valid && screen_length && (screen_open || screen_session))
-                host_alive <= 1'b1;
+            // Pulse host_alive for a request that passes the session check, taken or screened
+            host_alive <= (state == DECIDE && (opcode == OP_OPEN || judged_session))
+                          || (screen_judge && screen_valid && screen_length && (screen_code == 3'd1 || screen_session));
 
             if (state == READ_WAIT && bus_ack) begin
                 word_index   <= word_index + 1'b1;

@@ -135,15 +135,15 @@ module host_transmit (
     // A readout answered while a range streams leaves its range in the data words of its
     // slot, and the range is loaded from there when the streaming one ends. One range can
     // wait this way, so a further readout answer waits until that range has started.
-    logic       answer_next, range_busy, defer;
+    logic       answer_next, range_busy, defer, answer_done, load_done;
     logic [8:0] next_words;
-    logic [31:0] load_word;
+
+    assign answer_done = state == ANSWER && issue && final_word;
+    assign load_done   = state == LOAD && index == 9'd8;
 
     assign range_busy  = readout_busy || readout_start;
     assign answer_next = req_synced && !answered && !(desc_readout && range_pending);
     assign next_words  = answer_next ? desc_words : frame_count;
-
-    always_ff @(posedge clk) load_word <= answer_data;
 
     // Tell the solve side that a readout answer waits because a range already waits
     always_ff @(posedge clk)
@@ -155,7 +155,6 @@ module host_transmit (
             desc_ack      <= 1'b0;
             answered      <= 1'b0;
             range_pending <= 1'b0;
-            defer         <= 1'b0;
             readout_start <= 1'b0;
             frame_done    <= 1'b0;
             queue_head    <= '0;
@@ -164,7 +163,6 @@ module host_transmit (
             in_flight     <= '0;
             staged        <= 1'b0;
         end else begin
-            readout_start <= 1'b0;
             frame_done    <= 1'b0;
 
             // Close the handshake once the request is withdrawn
@@ -217,21 +215,19 @@ module host_transmit (
                 end
 
                 // Read the waiting range from its slot, one word a cycle, each taken two cycles
-                // after its address because the block RAM output is registered first
+                // after its address from answer_held, which holds the block RAM output first
                 LOAD: begin
                     index <= index + 1'b1;
                     case (index)
-                        9'd2: readout_record <= load_word;
-                        9'd3: readout_offset <= load_word[24:0];
-                        9'd4: readout_length <= load_word[25:0];
-                        9'd5: data_mac[47:16] <= load_word;
-                        9'd6: {data_mac[15:0], data_port} <= load_word;
-                        9'd7: data_ip <= load_word;
+                        9'd2: readout_record <= answer_held;
+                        9'd3: readout_offset <= answer_held[24:0];
+                        9'd4: readout_length <= answer_held[25:0];
+                        9'd5: data_mac[47:16] <= answer_held;
+                        9'd6: {data_mac[15:0], data_port} <= answer_held;
+                        9'd7: data_ip <= answer_held;
                         9'd8: begin
-                            {data_session, data_sequence} <= load_word;
-                            range_pending <= 1'b0;
-                            readout_start <= 1'b1;
-                            state         <= IDLE;
+                            {data_session, data_sequence} <= answer_held;
+                            state <= IDLE;
                         end
                         default: ;
                     endcase
@@ -250,14 +246,17 @@ module host_transmit (
                         if (state == ANSWER) begin
                             answered      <= 1'b1;
                             desc_ack      <= 1'b1;
-                            readout_start <= desc_readout && !defer;
-                            if (desc_readout && defer) range_pending <= 1'b1;
                         end else begin
                             frame_done <= 1'b1;
                         end
                     end
                 end
             endcase
+
+            // Start a range at the end of its answer, or when a waiting range has been loaded.
+            // Both are plain terms rather than cleared flags, to keep the flags on the reset net.
+            readout_start <= (answer_done && desc_readout && !defer) || load_done;
+            range_pending <= (range_pending && !load_done) || (answer_done && desc_readout && defer);
 
             // Read the word issued, hold the block RAM output, then select the source
             in_flight <= {in_flight[0], issue};
@@ -266,6 +265,12 @@ module host_transmit (
                 flight_answer <= from_answer;
                 flight_first[0]  <= position == 4'd0;
                 flight_last[0]   <= final_word;
+            end
+
+            // Pass the answer store output through answer_held while a waiting range loads
+            if (state == LOAD) begin
+                flight_header <= 1'b0;
+                flight_answer <= 1'b1;
             end
             flight_word      <= header_word;
             flight_first[1]  <= flight_first[0];

@@ -102,9 +102,10 @@ module supervisor #(
         .watched_clk(mem_clk), .sup_clk, .sup_rst, .stopped(mem_stopped)
     );
 
-    // Hide an engine's plant fault from a write that clears and restarts, until the engine's own
-    // restart drops it. The flag stays set until that restart, which comes after the drain, and
-    // would keep bit 8 latched against the clear.
+    // Hide an engine's plant fault, and its stretch, from a write that clears and restarts,
+    // until the engine's own restart drops it. The flag stays set until that restart, which
+    // comes after the 36-cycle drain, and would keep bit 8 latched against the clear. The
+    // stretch has emptied by then, because the hidden flag shifts in as 0.
     logic       clear_restart;
     logic [3:0] plant_hidden;
     logic [3:0] plant_shown;
@@ -121,26 +122,27 @@ module supervisor #(
     // last STRETCH cycles in a shift register, which costs no counter logic. The watchdog
     // level is stretched too, because the next request drops it after as little as a cycle.
     logic [9:0]                  solve_faults;
-    logic [9:0]                  history_clear;
+    logic [9:0]                  history_hidden;
     logic [9:0][STRETCH-1:0]     fault_history;
     logic [9:0]                  stretched;
     logic [8:0]                  plant_synced;
     logic                        timeout_synced;
 
-    assign solve_faults  = {host_timeout, gate_overflow, shoot_engine, plant_shown};
-    assign history_clear = {6'd0, {4{clear_restart}}};
+    assign solve_faults   = {host_timeout, gate_overflow, shoot_engine, plant_shown};
+    assign history_hidden = {6'd0, plant_hidden | {4{clear_restart}}};
 
     always_ff @(posedge solve_clk) begin
         if (solve_rst) begin
             fault_history <= '0;
         end else begin
             for (int i = 0; i < 10; i++)
-                fault_history[i] <= history_clear[i] ? '0 : (fault_history[i] << 1) | STRETCH'(solve_faults[i]);
+                fault_history[i] <= (fault_history[i] << 1) | STRETCH'(solve_faults[i]);
         end
     end
 
     always_ff @(posedge solve_clk) begin
-        for (int i = 0; i < 10; i++) stretched[i] <= (|fault_history[i]) || solve_faults[i];
+        for (int i = 0; i < 10; i++)
+            stretched[i] <= ((|fault_history[i]) && !history_hidden[i]) || solve_faults[i];
     end
 
     cdc_sync #(.WIDTH(10)) plant_sync (

@@ -111,18 +111,18 @@ module register_block (
     assign shadow_offset = shadow_addr[15:0];
 
     // Mark a slave that still owes the answer to a timed-out request. Its late ack is
-    // never taken as an answer, and its next request waits in SLAVE until that ack.
-    // Only the slave in listen can answer, which keeps the ack path a plain AND-OR.
-    logic [4:0] late, late_open, listen, answered;
+    // never taken as an answer, and its next request waits in SLAVE until that ack, with
+    // its slave_select bit low, so the ack path stays a plain AND-OR.
+    logic [4:0] late, late_open, answered;
     logic       timed_out;
 
     assign late_open = late & ~slave_ack;
-    assign answered  = slave_ack & listen;
+    assign answered  = slave_ack & slave_select;
     assign timed_out = state == SLAVE && &slave_wait && !(|answered);
 
     always_ff @(posedge clk)
         if (reset) late <= '0;
-        else       late <= late_open | (timed_out ? listen : '0);
+        else       late <= late_open | (timed_out ? slave_select : '0);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -134,7 +134,6 @@ module register_block (
             slave_req           <= 1'b0;
             slave_select        <= '0;
             slave_wait          <= '0;
-            listen              <= '0;
             run                 <= 1'b0;
             restart_cmd         <= 1'b0;
             swap_cmd            <= 1'b0;
@@ -171,9 +170,8 @@ module register_block (
                 end
 
                 DECODE: begin
-                    slave_select <= is_slave;
+                    slave_select <= is_slave & ~late_open;
                     slave_wait   <= '0;
-                    listen       <= is_slave & ~late_open;
                     if (|is_slave) begin
                         slave_req <= !(|(is_slave & late_open));
                         state     <= SLAVE;
@@ -212,13 +210,12 @@ module register_block (
                 // Answer 0 for a slave that does not ack in 31 cycles, so the bus never stalls
                 SLAVE: begin
                     slave_wait <= slave_wait + 5'd1;
-                    listen     <= slave_select & ~late_open;
-                    if (|(slave_select & late & slave_ack) && !(&slave_wait))
+                    slave_select <= is_slave & ~late_open;
+                    if (|(is_slave & late & slave_ack) && !(&slave_wait))
                         slave_req <= 1'b1;
                     if (|answered || &slave_wait) begin
                         ack          <= 1'b1;
                         slave_select <= '0;
-                        listen       <= '0;
                         state        <= IDLE;
                     end
                 end
