@@ -228,9 +228,9 @@ PLLs lock and you clear them.
 
 An engine's plant fault stays set until the engine restarts, which happens
 after the sequencer's drain, later than the command reaches sup_clk. A write
-that carries both the clear and the restart therefore hides the plant fault
-of every engine, and its stretch, from the supervisor, from the cycle of the
-write until that engine's flag falls. The stretched fault falls one
+that carries both the clear and the restart therefore hides the plant faults
+of all engines, and their stretch, from the supervisor, from the cycle of the
+write until every engine's flag has fallen. The engines restart together. The stretched fault falls one
 solve_clk cycle after the write, a cycle before the command mailbox toggles
 its request, and both cross through two-register synchronizers, so the clear
 finds bits 8 to 11 without a present condition, and the restart of the same
@@ -242,11 +242,11 @@ refused while any fault is latched.
 Each watched clock drives a free-running divide-by-16 counter without reset,
 so that a reset of its domain is not taken for a stop. Its top bit is
 synchronized into sup_clk, and the clock counts as stopped when that bit has
-not changed for 16 sup_clk cycles. Solve-side faults and ``host_timeout``
-are stretched to at least 9 solve_clk cycles, which the slowest sup_clk
-samples at least twice. ``host_timeout`` falls at the next request that passes
-the session check, which can be a single solve_clk cycle after it rose, and
-the stretch makes sure that such a pulse still trips.
+not changed for 16 sup_clk cycles. Solve-side faults are stretched to at
+least 9 solve_clk cycles and ``host_timeout`` to at least 8, which the
+slowest sup_clk samples at least twice. ``host_timeout`` falls at the next
+request that passes the session check, which can be a single solve_clk cycle
+after it rose, and the stretch makes sure that such a pulse still trips.
 
 ========================  ===  =========  =================================================
 Port                      Dir  Clock      Meaning
@@ -324,7 +324,7 @@ gate record, 754 bits                    gate_clk                      solve_clk
 clear and restart                        solve_clk                     sup_clk    handshake mailbox, 2 bits                    3 sup_clk cycles
 faults, locks, trip state                sup_clk                       solve_clk  handshake mailbox, 21 bits                   4 sup_clk and 3 solve_clk cycles
 halt                                     sup_clk                       solve_clk  2-flop synchronizer                          3 solve_clk cycles
-host watchdog, plant and gate faults     solve_clk                     sup_clk    stretch to 9 cycles, 2-flop synchronizer     4 sup_clk cycles
+host watchdog, plant and gate faults     solve_clk                     sup_clk    stretch, 2-flop synchronizer                 4 sup_clk cycles
 clock activity                           gate_clk, solve_clk, mem_clk  sup_clk    divide-by-16 bit, 2-flop synchronizer        see detection bounds
 PLL locks, domain resets                 asynchronous                  sup_clk    2-flop synchronizer                          3 sup_clk cycles
 ``trip``, ``link_disable``               sup_clk                       pins       register                                     none

@@ -136,12 +136,12 @@ store, raises ``desc_ack`` and drops it when ``desc_req`` has fallen. The
 solve side writes the answer store only while the handshake is idle, so the
 mem side never reads a slot that is being written.
 
-The transmitter also sends three registered signals: ``range_pending``, high
-while a readout range waits to start, ``pending_slot``, the slot that keeps
-that range, and ``range_wait``, high while the descriptor is a readout answer
-held back because a range already waits. ``pending_slot`` is set many cycles
-before ``range_pending`` rises and holds while it is high. The protocol
-engine reads the three through a two-register synchronizer (Bulk readout).
+The transmitter also sends two registered levels: ``range_pending``, high
+while a readout range waits to start, and ``range_wait``, high while the
+descriptor is a readout answer held back because a range already waits. The
+protocol engine reads both through a two-register synchronizer (Bulk
+readout). A range waits only for the newest readout that was answered, so the
+engine knows the slot that keeps it without a crossing.
 
 ======================================  ==============================================================
 Reset                                   Effect

@@ -91,7 +91,6 @@ module host_port #(
     logic [9:0]   answer_write_address;
     logic [31:0]  answer_write_data;
     logic         desc_req, desc_ack, desc_readout, range_wait, range_pending;
-    logic [1:0]   pending_slot;
     logic [127:0] desc_header;
     logic [1:0]   desc_slot;
     logic [8:0]   desc_words;
@@ -114,7 +113,7 @@ module host_port #(
         .bus_rdata      (port_rdata),
         .swap_pending,
         .host_alive,
-        .range_wait, .range_pending, .pending_slot,
+        .range_wait, .range_pending,
         .session_open,
         .session_id     (session_number),
         .expected       (session_expected),
@@ -179,7 +178,7 @@ module host_port #(
         .reset          (mem_rst),
         .desc_req, .desc_ack, .desc_header, .desc_slot, .desc_words,
         .desc_mac, .desc_ip, .desc_port,
-        .desc_readout, .desc_record, .desc_offset, .desc_length, .range_wait, .range_pending, .pending_slot,
+        .desc_readout, .desc_record, .desc_offset, .desc_length, .range_wait, .range_pending,
         .answer_read,
         .answer_address (answer_read_address),
         .answer_data    (answer_read_data),

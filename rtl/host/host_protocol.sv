@@ -32,7 +32,6 @@ module host_protocol (
     // Readout ranges waiting in the transmitter [mem_clk]
     input  logic         range_wait,
     input  logic         range_pending,
-    input  logic [1:0]   pending_slot,
 
     // Session state for read-back
     output logic         session_open,
@@ -255,28 +254,29 @@ module host_protocol (
     end
 
     // Hold a read or readout whose slot still keeps the range of a waiting readout, because
-    // its answer words would overwrite that range before the transmitter loads it. The
-    // verdict is registered from the sequence word, which is still from HEADER on, so that
-    // rx_ready stays a shallow decode.
+    // its answer words would overwrite that range before the transmitter loads it. A range
+    // waits only for the newest readout answered, so the slot is the one of the last readout
+    // executed here. The verdict is registered from the sequence word, which is still from
+    // HEADER on, so that rx_ready stays a shallow decode.
     logic       wait_synced, pending_synced, slot_pending;
-    logic [1:0] pending_slot_synced;
+    logic [1:0] readout_slot;
 
-    cdc_sync #(.WIDTH(4)) range_sync (
-        .clk, .rst(reset), .async_in({range_wait, range_pending, pending_slot}),
-        .sync_out({wait_synced, pending_synced, pending_slot_synced})
+    cdc_sync #(.WIDTH(2)) range_sync (
+        .clk, .rst(reset), .async_in({range_wait, range_pending}), .sync_out({wait_synced, pending_synced})
     );
 
-    always_ff @(posedge clk)
-        slot_pending <= !reset && pending_synced && pending_slot_synced == sequence_number[1:0]
+    always_ff @(posedge clk) begin
+        if (reset)                             readout_slot <= '0;
+        else if (state == RANGE && readout_ok) readout_slot <= slot;
+        slot_pending <= !reset && pending_synced && readout_slot == sequence_number[1:0]
                         && (opcode == OP_READ || opcode == OP_READOUT);
+    end
 
     // Screen the requests that arrive while a readout answer or a held request waits for a
     // range to start. The waiting request's registers cannot take them, so each is dropped
     // after its header, and one that passes the session check still restarts the watchdog.
-    logic       screening, screen_take, screen_judge;
-    logic [2:0] screen_position, screen_index;
-    logic       screen_valid, screen_session, screen_length;
-    logic [2:0] screen_code;
+    logic       screening, screen_take, screen_ok, screen_alive;
+    logic [2:0] screen_position, screen_index, screen_code;
 
     assign screening   = (state == SEND_WAIT && wait_synced) || (state == EXECUTE && slot_pending);
     assign screen_take = screening && rx_valid;
@@ -288,20 +288,19 @@ module host_protocol (
     always_ff @(posedge clk) begin
         if (screen_take)
             screen_position <= {3{!rx_last}} & (screen_index[2] ? screen_index : screen_index + 3'd1);
-        screen_judge <= screen_take && screen_index == 3'd3;
     end
 
-    // Check the header words, and only the header words
+    // Check magic and opcode, then the session, then the count against the length
     always_ff @(posedge clk) begin
         if (screen_take && screen_index == 3'd0) begin
-            screen_valid <= rx_first && rx_data[31:16] == MAGIC && rx_data[15:11] == 0 && rx_data[10:8] != 0
-                            && rx_data[10:8] <= 3'd4;
-            screen_code  <= rx_data[10:8];
+            screen_ok   <= rx_first && rx_data[31:16] == MAGIC && rx_data[15:11] == 0 && rx_data[10:8] != 0
+                           && rx_data[10:8] <= 3'd4;
+            screen_code <= rx_data[10:8];
         end
         if (screen_take && screen_index == 3'd1)
-            screen_session <= session_open && rx_data[31:16] == session_id;
-        if (screen_take && screen_index == 3'd3)
-            screen_length <= fits({5'd0, screen_code}, arriving_count, count_small, write_length, rx_length);
+            screen_ok <= screen_ok && (screen_code == 3'd1 || (session_open && rx_data[31:16] == session_id));
+        screen_alive <= screen_take && screen_index == 3'd3 && screen_ok
+                        && fits({5'd0, screen_code}, arriving_count, count_small, write_length, rx_length);
     end
 
     // Select the range word without a constant, so the answer data keeps its plain enable
@@ -552,8 +551,7 @@ module host_protocol (
             endcase
 
             // Pulse host_alive for a request that passes the session check, taken or screened
-            host_alive <= (state == DECIDE && (opcode == OP_OPEN || judged_session))
-                          || (screen_judge && screen_valid && screen_length && (screen_code == 3'd1 || screen_session));
+            host_alive <= (state == DECIDE && (opcode == OP_OPEN || judged_session)) || screen_alive;
 
             if (state == READ_WAIT && bus_ack) begin
                 word_index   <= word_index + 1'b1;

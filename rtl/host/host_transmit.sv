@@ -19,7 +19,6 @@ module host_transmit (
     input  logic [25:0]  desc_length,
     output logic         range_wait,
     output logic         range_pending,
-    output logic [1:0]   pending_slot,
 
     // Answer store read port
     output logic         answer_read,
@@ -135,7 +134,8 @@ module host_transmit (
     // A readout answered while a range streams leaves its range in the data words of its
     // slot, and the range is loaded from there when the streaming one ends. One range can
     // wait this way, so a further readout answer waits until that range has started.
-    logic       answer_next, range_busy, defer, answer_done, load_done;
+    logic       answer_next, range_busy, answer_done, load_done;
+    logic [1:0] pending_slot;
     logic [8:0] next_words;
 
     assign answer_done = state == ANSWER && issue && final_word;
@@ -183,20 +183,6 @@ module host_transmit (
                         tx_dst_ip   <= desc_ip;
                         tx_dst_port <= desc_port;
                         state       <= ANSWER;
-
-                        // Take the range and stamp of a readout with its answer when no range streams
-                        defer <= desc_readout && range_busy;
-                        if (desc_readout && range_busy) pending_slot <= desc_slot;
-                        if (desc_readout && !range_busy) begin
-                            readout_record <= desc_record;
-                            readout_offset <= desc_offset;
-                            readout_length <= desc_length;
-                            data_mac       <= desc_mac;
-                            data_ip        <= desc_ip;
-                            data_port      <= desc_port;
-                            data_session   <= answer_header[2][31:16];
-                            data_sequence  <= answer_header[2][15:0];
-                        end
                     end else if (range_pending && !range_busy) begin
                         slot  <= pending_slot;
                         state <= LOAD;
@@ -246,6 +232,20 @@ module host_transmit (
                         if (state == ANSWER) begin
                             answered      <= 1'b1;
                             desc_ack      <= 1'b1;
+
+                            // Take the range and stamp of a readout from its descriptor, which is
+                            // still held, when no range streams, or else leave it in its slot
+                            if (desc_readout && range_busy) pending_slot <= slot;
+                            if (desc_readout && !range_busy) begin
+                                readout_record <= desc_record;
+                                readout_offset <= desc_offset;
+                                readout_length <= desc_length;
+                                data_mac       <= desc_mac;
+                                data_ip        <= desc_ip;
+                                data_port      <= desc_port;
+                                data_session   <= answer_header[2][31:16];
+                                data_sequence  <= answer_header[2][15:0];
+                            end
                         end else begin
                             frame_done <= 1'b1;
                         end
@@ -255,8 +255,8 @@ module host_transmit (
 
             // Start a range at the end of its answer, or when a waiting range has been loaded.
             // Both are plain terms rather than cleared flags, to keep the flags on the reset net.
-            readout_start <= (answer_done && desc_readout && !defer) || load_done;
-            range_pending <= (range_pending && !load_done) || (answer_done && desc_readout && defer);
+            readout_start <= (answer_done && desc_readout && !range_busy) || load_done;
+            range_pending <= (range_pending && !load_done) || (answer_done && desc_readout && range_busy);
 
             // Read the word issued, hold the block RAM output, then select the source
             in_flight <= {in_flight[0], issue};
@@ -266,16 +266,10 @@ module host_transmit (
                 flight_first[0]  <= position == 4'd0;
                 flight_last[0]   <= final_word;
             end
-
-            // Pass the answer store output through answer_held while a waiting range loads
-            if (state == LOAD) begin
-                flight_header <= 1'b0;
-                flight_answer <= 1'b1;
-            end
             flight_word      <= header_word;
             flight_first[1]  <= flight_first[0];
             flight_last[1]   <= flight_last[0];
-            answer_held      <= flight_answer && !flight_header ? answer_data : 32'd0;
+            answer_held      <= (flight_answer && !flight_header) || state == LOAD ? answer_data : 32'd0;
             data_select      <= !flight_answer && !flight_header;
 
             staged <= in_flight[1];

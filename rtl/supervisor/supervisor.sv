@@ -107,42 +107,53 @@ module supervisor #(
     // comes after the 36-cycle drain, and would keep bit 8 latched against the clear. The
     // stretch has emptied by then, because the hidden flag shifts in as 0.
     logic       clear_restart;
-    logic [3:0] plant_hidden;
+    logic       plant_hidden;
     logic [3:0] plant_shown;
 
     assign clear_restart = fault_clear && restart_cmd;
-    assign plant_shown   = plant_fault & ~plant_hidden & ~{4{clear_restart}};
+    assign plant_shown   = plant_fault & ~{4{plant_hidden || clear_restart}};
 
+    // All engines restart together, so one flag serves them
     always_ff @(posedge solve_clk) begin
-        if (solve_rst) plant_hidden <= '0;
-        else           plant_hidden <= (plant_hidden | {4{clear_restart}}) & plant_fault;
+        if (solve_rst) plant_hidden <= 1'b0;
+        else           plant_hidden <= (plant_hidden || clear_restart) && |plant_fault;
     end
 
     // Stretch solve_clk faults so that the slowest sup_clk sees them. Each fault keeps its
-    // last STRETCH cycles in a shift register, which costs no counter logic. The watchdog
-    // level is stretched too, because the next request drops it after as little as a cycle.
-    logic [9:0]                  solve_faults;
-    logic [9:0]                  history_hidden;
-    logic [9:0][STRETCH-1:0]     fault_history;
+    // last STRETCH cycles in a shift register, which costs no counter logic.
+    logic [8:0]                  solve_faults;
+    logic [8:0]                  history_hidden;
+    logic [8:0][STRETCH-1:0]     fault_history;
     logic [9:0]                  stretched;
     logic [8:0]                  plant_synced;
     logic                        timeout_synced;
 
-    assign solve_faults   = {host_timeout, gate_overflow, shoot_engine, plant_shown};
-    assign history_hidden = {6'd0, plant_hidden | {4{clear_restart}}};
+    assign solve_faults   = {gate_overflow, shoot_engine, plant_shown};
+    assign history_hidden = {5'd0, {4{plant_hidden || clear_restart}}};
 
     always_ff @(posedge solve_clk) begin
         if (solve_rst) begin
             fault_history <= '0;
         end else begin
-            for (int i = 0; i < 10; i++)
+            for (int i = 0; i < 9; i++)
                 fault_history[i] <= (fault_history[i] << 1) | STRETCH'(solve_faults[i]);
         end
     end
 
     always_ff @(posedge solve_clk) begin
-        for (int i = 0; i < 10; i++)
+        for (int i = 0; i < 9; i++)
             stretched[i] <= ((|fault_history[i]) && !history_hidden[i]) || solve_faults[i];
+    end
+
+    // Stretch host_timeout as long, with a counter, because the next request drops it after
+    // as little as a cycle. The counter reloads while the level is high and is masked, not
+    // reset, so it needs no reset net of its own.
+    logic [2:0] timeout_hold;
+
+    always_ff @(posedge solve_clk) begin
+        if (solve_rst) timeout_hold <= '0;
+        else           timeout_hold <= {3{host_timeout}} | (timeout_hold - 3'(timeout_hold != 0));
+        stretched[9] <= host_timeout || timeout_hold != 0;
     end
 
     cdc_sync #(.WIDTH(10)) plant_sync (
