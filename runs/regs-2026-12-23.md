@@ -20,16 +20,16 @@ The supervisor stretches `host_timeout` for 8 solve_clk cycles with a counter. A
 
 | Run | 71e7ebc | Now |
 |---|---|---|
-| `host_scaler_reads` | fails, 21 of 483 words read 0 | 12 passed |
+| `host_scaler_reads` | fails, 21 of 483 words read 0 | 12 passed, safe values read as well |
 | `host_watchdog_readout` | fails, trip 21.7 µs after t0 | 14 passed |
-| `host_watchdog_pulse` | fails, 7 of 16 pulses without a trip | 26 passed |
+| `host_watchdog_pulse` | fails, 7 of 16 pulses without a trip | 34 passed, 24 of 24 trials tripped |
 | `host_clear_restart` | fails, faults 00100 after the write | 11 passed |
 | `make registers-test` | 6 passed, 7 failed | 13 passed |
 | `tb_supervisor` with the new checks, three sup_clk periods | 2, 8 and 2 failed | 124, 124 and 131 passed |
 | `make host-test` | | 24 passed |
 | `make host-faults` | | 7 of 7 caught |
 | `make gate-test` | | 46 passed |
-| `make tb-test` | | 484 passed, 1 scenario failing as listed |
+| `make tb-test` | | 498 passed, 1 scenario (not of these mends) failing as listed |
 | `make tb-direct` | | 48 passed |
 
 The figures of the four scenarios on 71e7ebc are those that the testbench branch recorded with them, and they were not run again here. The new host cases fail on 71e7ebc, because the third readout and the held read are answered at once there. On 71e7ebc `registers-test` shows the late answer taken by the next request:
