@@ -80,17 +80,29 @@ for a read, ``rdata`` in the same cycle. A master issues no request until it
 has the ack of the previous one. Writes to read-only addresses are ignored
 and reads of unused addresses return 0.
 
-===========================================  =====================================
-Access                                       Ack after the request
-===========================================  =====================================
-Registers 0x00000 to 0x0001F and 0x00400+    2 cycles
-Scaler channel write, safe value             4 cycles
-Scaler channel read                          5 to 21 cycles (waits for a scaler pass)
-Shadow bank write                            2 cycles
-===========================================  =====================================
+=================================================  ======================================
+Access                                             Ack after the request
+=================================================  ======================================
+Registers 0x00000 to 0x0001F                       2 cycles
+Shadow bank write                                  2 cycles
+Scaler channel write, safe value write and read    4 cycles
+Word 0x00103 + 4c                                  4 cycles
+SDRAM controller and Ethernet MAC registers        4 cycles
+Scope register write                               4 or 5 cycles, 6 for 0x00023 and 0x00024
+Scope register read                                5 cycles
+State snapshot (0x00400 to 0x004BF)                5 cycles
+Scaler channel read                                5 to 22 cycles (waits for a scaler pass)
+=================================================  ======================================
 
 Every request is acknowledged within these times, whatever the state of the
-plant and of the mem_clk domain. A safe-value write during a mem_clk reset
+plant and of the mem_clk domain. The register block passes a request to the
+unit that owns the address two cycles after the request and acknowledges the
+master one cycle after the unit does, so these times are the unit's own
+answer time plus 3 cycles. A unit that has not answered within 31 cycles of
+getting the request is answered 0, 34 cycles after the request, which no
+access above comes near. Its late answer is then discarded, and the next
+request to that unit is held until the late answer has come, so no request
+takes the answer of an earlier one. A safe-value write during a mem_clk reset
 is kept in the solve_clk copy of the table and reaches the frame table
 within 2.2 µs after the reset ends. A shadow-bank write while a swap is
 pending is acknowledged but refused, as Loading a shadow bank describes.
@@ -404,11 +416,18 @@ the SDRAM. The stored answer of a readout request is its acknowledgement
 only, so a copy of the request gets the acknowledgement again and no data.
 When frames are missing, send a new readout request for the missing ranges.
 Readout requests run one at a time in sequence order, and register requests
-that follow a readout are executed while its frames stream.
+that follow a readout are executed while its frames stream. A readout
+request that comes while a range streams is answered at once, and its range
+follows the streaming one. One range can wait. The answer of a third readout
+request is sent when the waiting range has started, and a read or readout
+four sequences after the waiting readout is executed then. A request that
+arrives while either of these waits is checked against the session and then
+dropped without an answer, so you resend it after the waiting answer has come.
 At line rate the frames carry at most 1,456 / 1,538 x 1,000 = 946.7 Mb/s of
 record data.
 
-The host watchdog restarts on every request that passes the session check.
+The host watchdog restarts on every request that passes the session check,
+the dropped ones included.
 It counts on solve_clk, so a solve_clk reset, which also clears register
 0x00008, stops it. The unit guide Host port gives its detection time.
 

@@ -29,6 +29,10 @@ module host_protocol (
     input  logic         swap_pending,
     output logic         host_alive,
 
+    // Readout ranges waiting in the transmitter [mem_clk]
+    input  logic         range_wait,
+    input  logic         range_pending,
+
     // Session state for read-back
     output logic         session_open,
     output logic [15:0]  session_id,
@@ -68,7 +72,7 @@ module host_protocol (
 
     typedef enum logic [3:0] {
         HEADER, CHECK, PREREAD, DECIDE, EXECUTE, READ_ISSUE, READ_WAIT,
-        WRITE_ISSUE, WRITE_WAIT, FINISH, STORE, DRAIN, SEND, SEND_WAIT
+        WRITE_ISSUE, WRITE_WAIT, RANGE, FINISH, STORE, DRAIN, SEND, SEND_WAIT
     } state_t;
     state_t state;
 
@@ -136,16 +140,18 @@ module host_protocol (
     assign write_length   = 11'd16 + {arriving_count[8:0], 2'b00};
     assign opcode_known   = opcode == OP_OPEN || opcode == OP_READ || opcode == OP_WRITE || opcode == OP_READOUT;
 
-    always_comb begin
-        case (opcode)
-            OP_OPEN:    count_fits = arriving_count == 0 && length == 16'd16;
-            OP_READ:    count_fits = arriving_count != 0 && count_small && length == 16'd16;
-            OP_WRITE:   count_fits = arriving_count != 0 && count_small
-                                     && length[15:11] == 0 && length[10:0] == write_length;
-            OP_READOUT: count_fits = arriving_count == 16'd2 && length == 16'd24;
-            default:    count_fits = 1'b0;
+    function automatic logic fits(input logic [7:0] code, input logic [15:0] words, input logic in_range,
+                                  input logic [10:0] words_length, input logic [15:0] total);
+        case (code)
+            OP_OPEN:    fits = words == 0 && total == 16'd16;
+            OP_READ:    fits = words != 0 && in_range && total == 16'd16;
+            OP_WRITE:   fits = words != 0 && in_range && total[15:11] == 0 && total[10:0] == words_length;
+            OP_READOUT: fits = words == 16'd2 && total == 16'd24;
+            default:    fits = 1'b0;
         endcase
-    end
+    endfunction
+
+    assign count_fits = fits(opcode, arriving_count, count_small, write_length, length);
 
     assign header_ok = magic == MAGIC && opcode_known && length_ok;
 
@@ -247,8 +253,73 @@ module host_protocol (
         end
     end
 
+    // Hold a read or readout whose slot still keeps the range of a waiting readout, because
+    // its answer words would overwrite that range before the transmitter loads it. A range
+    // waits only for the newest readout answered, so the slot is the one of the last readout
+    // executed here. The verdict is registered from the sequence word, which is still from
+    // HEADER on, so that rx_ready stays a shallow decode.
+    logic       wait_synced, pending_synced, slot_pending;
+    logic [1:0] readout_slot;
+
+    cdc_sync #(.WIDTH(2)) range_sync (
+        .clk, .rst(reset), .async_in({range_wait, range_pending}), .sync_out({wait_synced, pending_synced})
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset)                             readout_slot <= '0;
+        else if (state == RANGE && readout_ok) readout_slot <= slot;
+        slot_pending <= !reset && pending_synced && readout_slot == sequence_number[1:0]
+                        && (opcode == OP_READ || opcode == OP_READOUT);
+    end
+
+    // Screen the requests that arrive while a readout answer or a held request waits for a
+    // range to start. The waiting request's registers cannot take them, so each is dropped
+    // after its header, and one that passes the session check still restarts the watchdog.
+    logic       screening, screen_take, screen_ok, screen_alive;
+    logic [2:0] screen_position, screen_index, screen_code;
+
+    assign screening   = (state == SEND_WAIT && wait_synced) || (state == EXECUTE && slot_pending);
+    assign screen_take = screening && rx_valid;
+
+    // Count the words of each screened datagram from its first word and stop at 4. The counts
+    // are masked rather than reset, so the screen adds no reset nets of its own.
+    assign screen_index = rx_first ? 3'd0 : screen_position;
+
+    always_ff @(posedge clk) begin
+        if (screen_take)
+            screen_position <= {3{!rx_last}} & (screen_index[2] ? screen_index : screen_index + 3'd1);
+    end
+
+    // Check magic and opcode, then the session, then the count against the length
+    always_ff @(posedge clk) begin
+        if (screen_take && screen_index == 3'd0) begin
+            screen_ok   <= rx_first && rx_data[31:16] == MAGIC && rx_data[15:11] == 0 && rx_data[10:8] != 0
+                           && rx_data[10:8] <= 3'd4;
+            screen_code <= rx_data[10:8];
+        end
+        if (screen_take && screen_index == 3'd1)
+            screen_ok <= screen_ok && (screen_code == 3'd1 || (session_open && rx_data[31:16] == session_id));
+        screen_alive <= screen_take && screen_index == 3'd3 && screen_ok
+                        && fits({5'd0, screen_code}, arriving_count, count_small, write_length, rx_length);
+    end
+
+    // Select the range word without a constant, so the answer data keeps its plain enable
+    logic [31:0] range_word;
+
+    always_comb begin
+        case (word_index[2:0])
+            3'd0:    range_word = argument;
+            3'd1:    range_word = early[0];
+            3'd2:    range_word = early[1];
+            3'd3:    range_word = source_mac[47:16];
+            3'd4:    range_word = {source_mac[15:0], source_port};
+            3'd5:    range_word = source_ip;
+            default: range_word = {session, sequence_number};
+        endcase
+    end
+
     // Receive, judge and execute one request at a time
-    assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN
+    assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN || screening
                                  || (state == WRITE_ISSUE && word_index > 9'd2 && !seen_last));
 
     // Keep the session counter out of the reset, so a session opened after a solve_clk
@@ -269,7 +340,6 @@ module host_protocol (
             send_needed  <= 1'b0;
         end else begin
             bus_req      <= 1'b0;
-            host_alive   <= 1'b0;
             answer_write <= 1'b0;
 
             case (state)
@@ -354,7 +424,6 @@ module host_protocol (
                     answer_count  <= '0;
 
                     if (opcode == OP_OPEN) begin
-                        host_alive  <= 1'b1;
                         send_needed <= 1'b1;
                         if (!(session_open && argument == open_tag)) begin
                             // Skip session number 0, which open requests carry
@@ -372,7 +441,6 @@ module host_protocol (
                         send_needed   <= 1'b1;
                         state         <= seen_last ? SEND : DRAIN;
                     end else begin
-                        host_alive <= 1'b1;
                         if (judged_in_order && busy) begin
                             answer_status <= STATUS_BUSY;
                             send_needed   <= 1'b1;
@@ -390,12 +458,23 @@ module host_protocol (
                 end
 
                 // Keep the answer store still while the mem_clk side reads it
-                EXECUTE: if (handshake_idle) begin
+                EXECUTE: if (handshake_idle && !slot_pending) begin
                     case (opcode)
-                        OP_READ:  state <= READ_ISSUE;
-                        OP_WRITE: state <= WRITE_ISSUE;
-                        default:  state <= FINISH;
+                        OP_READ:    state <= READ_ISSUE;
+                        OP_WRITE:   state <= WRITE_ISSUE;
+                        OP_READOUT: state <= RANGE;
+                        default:    state <= FINISH;
                     endcase
+                end
+
+                // Keep a readout's range and stamp in the data words of its slot, where the
+                // transmitter finds them if the range has to wait
+                RANGE: begin
+                    answer_write   <= 1'b1;
+                    answer_address <= {slot, word_index[7:0]};
+                    answer_data    <= range_word;
+                    word_index     <= word_index + 1'b1;
+                    if (word_index == 9'd6) state <= FINISH;
                 end
 
                 READ_ISSUE: begin
@@ -470,6 +549,9 @@ module host_protocol (
 
                 default: state <= HEADER;
             endcase
+
+            // Pulse host_alive for a request that passes the session check, taken or screened
+            host_alive <= (state == DECIDE && (opcode == OP_OPEN || judged_session)) || screen_alive;
 
             if (state == READ_WAIT && bus_ack) begin
                 word_index   <= word_index + 1'b1;

@@ -17,6 +17,8 @@ module host_transmit (
     input  logic [31:0]  desc_record,
     input  logic [24:0]  desc_offset,
     input  logic [25:0]  desc_length,
+    output logic         range_wait,
+    output logic         range_pending,
 
     // Answer store read port
     output logic         answer_read,
@@ -53,7 +55,7 @@ module host_transmit (
     localparam logic [15:0] MAGIC   = 16'h4448;
     localparam logic [7:0]  OP_DATA = 8'h85;
 
-    typedef enum logic [1:0] {IDLE, ANSWER, DATA} state_t;
+    typedef enum logic [1:0] {IDLE, ANSWER, DATA, LOAD} state_t;
     state_t state;
 
     logic req_synced;
@@ -125,21 +127,34 @@ module host_transmit (
 
     assign final_word = (position == 4'd3 && words == 0) || (position == 4'd4 && index == last_index);
 
-    assign answer_read    = issue && position == 4'd4;
+    assign answer_read    = (issue && position == 4'd4) || state == LOAD;
     assign answer_address = {slot, index[7:0]};
     assign word_read      = issue && position == 4'd4 && !from_answer;
 
-    logic       answer_next;
+    // A readout answered while a range streams leaves its range in the data words of its
+    // slot, and the range is loaded from there when the streaming one ends. One range can
+    // wait this way, so a further readout answer waits until that range has started.
+    logic       answer_next, range_busy, answer_done, load_done;
+    logic [1:0] pending_slot;
     logic [8:0] next_words;
 
-    assign answer_next = req_synced && !answered && !(desc_readout && readout_busy);
+    assign answer_done = state == ANSWER && issue && final_word;
+    assign load_done   = state == LOAD && index == 9'd8;
+
+    assign range_busy  = readout_busy || readout_start;
+    assign answer_next = req_synced && !answered && !(desc_readout && range_pending);
     assign next_words  = answer_next ? desc_words : frame_count;
+
+    // Tell the solve side that a readout answer waits because a range already waits
+    always_ff @(posedge clk)
+        range_wait <= !reset && req_synced && !answered && desc_readout && range_pending;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             state         <= IDLE;
             desc_ack      <= 1'b0;
             answered      <= 1'b0;
+            range_pending <= 1'b0;
             readout_start <= 1'b0;
             frame_done    <= 1'b0;
             queue_head    <= '0;
@@ -148,7 +163,6 @@ module host_transmit (
             in_flight     <= '0;
             staged        <= 1'b0;
         end else begin
-            readout_start <= 1'b0;
             frame_done    <= 1'b0;
 
             // Close the handshake once the request is withdrawn
@@ -169,18 +183,9 @@ module host_transmit (
                         tx_dst_ip   <= desc_ip;
                         tx_dst_port <= desc_port;
                         state       <= ANSWER;
-
-                        // Take the range and stamp of a readout with its answer, the previous one has ended
-                        if (desc_readout) begin
-                            readout_record <= desc_record;
-                            readout_offset <= desc_offset;
-                            readout_length <= desc_length;
-                            data_mac       <= desc_mac;
-                            data_ip        <= desc_ip;
-                            data_port      <= desc_port;
-                            data_session   <= answer_header[2][31:16];
-                            data_sequence  <= answer_header[2][15:0];
-                        end
+                    end else if (range_pending && !range_busy) begin
+                        slot  <= pending_slot;
+                        state <= LOAD;
                     end else if (frame_valid && !frame_done) begin
                         from_answer <= 1'b0;
                         tx_dst_mac  <= data_mac;
@@ -193,6 +198,25 @@ module host_transmit (
                     words      <= next_words;
                     last_index <= next_words - 1'b1;
                     tx_length  <= {5'd0, next_words + 9'd4, 2'b00};
+                end
+
+                // Read the waiting range from its slot, one word a cycle, each taken two cycles
+                // after its address from answer_held, which holds the block RAM output first
+                LOAD: begin
+                    index <= index + 1'b1;
+                    case (index)
+                        9'd2: readout_record <= answer_held;
+                        9'd3: readout_offset <= answer_held[24:0];
+                        9'd4: readout_length <= answer_held[25:0];
+                        9'd5: data_mac[47:16] <= answer_held;
+                        9'd6: {data_mac[15:0], data_port} <= answer_held;
+                        9'd7: data_ip <= answer_held;
+                        9'd8: begin
+                            {data_session, data_sequence} <= answer_held;
+                            state <= IDLE;
+                        end
+                        default: ;
+                    endcase
                 end
 
                 default: if (issue) begin
@@ -208,13 +232,31 @@ module host_transmit (
                         if (state == ANSWER) begin
                             answered      <= 1'b1;
                             desc_ack      <= 1'b1;
-                            readout_start <= desc_readout;
+
+                            // Take the range and stamp of a readout from its descriptor, which is
+                            // still held, when no range streams, or else leave it in its slot
+                            if (desc_readout && range_busy) pending_slot <= slot;
+                            if (desc_readout && !range_busy) begin
+                                readout_record <= desc_record;
+                                readout_offset <= desc_offset;
+                                readout_length <= desc_length;
+                                data_mac       <= desc_mac;
+                                data_ip        <= desc_ip;
+                                data_port      <= desc_port;
+                                data_session   <= answer_header[2][31:16];
+                                data_sequence  <= answer_header[2][15:0];
+                            end
                         end else begin
                             frame_done <= 1'b1;
                         end
                     end
                 end
             endcase
+
+            // Start a range at the end of its answer, or when a waiting range has been loaded.
+            // Both are plain terms rather than cleared flags, to keep the flags on the reset net.
+            readout_start <= (answer_done && desc_readout && !range_busy) || load_done;
+            range_pending <= (range_pending && !load_done) || (answer_done && desc_readout && range_busy);
 
             // Read the word issued, hold the block RAM output, then select the source
             in_flight <= {in_flight[0], issue};
@@ -227,7 +269,7 @@ module host_transmit (
             flight_word      <= header_word;
             flight_first[1]  <= flight_first[0];
             flight_last[1]   <= flight_last[0];
-            answer_held      <= flight_answer && !flight_header ? answer_data : 32'd0;
+            answer_held      <= (flight_answer && !flight_header) || state == LOAD ? answer_data : 32'd0;
             data_select      <= !flight_answer && !flight_header;
 
             staged <= in_flight[1];

@@ -48,15 +48,14 @@ module supervisor #(
 
     assign sup_rst = (power_on != 4'hF);
 
-    // Synchronize lock and watchdog
+    // Synchronize the locks
     logic pll_a_synced;
     logic pll_b_synced;
-    logic timeout_synced;
 
-    cdc_sync #(.WIDTH(3)) level_sync (
+    cdc_sync #(.WIDTH(2)) level_sync (
         .clk(sup_clk), .rst(sup_rst),
-        .async_in({host_timeout, pll_b_locked, pll_a_locked}),
-        .sync_out({timeout_synced, pll_b_synced, pll_a_synced})
+        .async_in({pll_b_locked, pll_a_locked}),
+        .sync_out({pll_b_synced, pll_a_synced})
     );
 
     // Arm each PLL's loss bit once it has held lock for STOP_LIMIT cycles, or when the lock time runs out.
@@ -103,14 +102,34 @@ module supervisor #(
         .watched_clk(mem_clk), .sup_clk, .sup_rst, .stopped(mem_stopped)
     );
 
+    // Hide an engine's plant fault, and its stretch, from a write that clears and restarts,
+    // until the engine's own restart drops it. The flag stays set until that restart, which
+    // comes after the 36-cycle drain, and would keep bit 8 latched against the clear. The
+    // stretch has emptied by then, because the hidden flag shifts in as 0.
+    logic       clear_restart;
+    logic       plant_hidden;
+    logic [3:0] plant_shown;
+
+    assign clear_restart = fault_clear && restart_cmd;
+    assign plant_shown   = plant_fault & ~{4{plant_hidden || clear_restart}};
+
+    // All engines restart together, so one flag serves them
+    always_ff @(posedge solve_clk) begin
+        if (solve_rst) plant_hidden <= 1'b0;
+        else           plant_hidden <= (plant_hidden || clear_restart) && |plant_fault;
+    end
+
     // Stretch solve_clk faults so that the slowest sup_clk sees them. Each fault keeps its
     // last STRETCH cycles in a shift register, which costs no counter logic.
     logic [8:0]                  solve_faults;
+    logic [8:0]                  history_hidden;
     logic [8:0][STRETCH-1:0]     fault_history;
-    logic [8:0]                  stretched;
+    logic [9:0]                  stretched;
     logic [8:0]                  plant_synced;
+    logic                        timeout_synced;
 
-    assign solve_faults = {gate_overflow, shoot_engine, plant_fault};
+    assign solve_faults   = {gate_overflow, shoot_engine, plant_shown};
+    assign history_hidden = {5'd0, {4{plant_hidden || clear_restart}}};
 
     always_ff @(posedge solve_clk) begin
         if (solve_rst) begin
@@ -122,11 +141,23 @@ module supervisor #(
     end
 
     always_ff @(posedge solve_clk) begin
-        for (int i = 0; i < 9; i++) stretched[i] <= (|fault_history[i]) || solve_faults[i];
+        for (int i = 0; i < 9; i++)
+            stretched[i] <= ((|fault_history[i]) && !history_hidden[i]) || solve_faults[i];
     end
 
-    cdc_sync #(.WIDTH(9)) plant_sync (
-        .clk(sup_clk), .rst(sup_rst), .async_in(stretched), .sync_out(plant_synced)
+    // Stretch host_timeout as long, with a counter, because the next request drops it after
+    // as little as a cycle. The counter reloads while the level is high and is masked, not
+    // reset, so it needs no reset net of its own.
+    logic [2:0] timeout_hold;
+
+    always_ff @(posedge solve_clk) begin
+        if (solve_rst) timeout_hold <= '0;
+        else           timeout_hold <= {3{host_timeout}} | (timeout_hold - 3'(timeout_hold != 0));
+        stretched[9] <= host_timeout || timeout_hold != 0;
+    end
+
+    cdc_sync #(.WIDTH(10)) plant_sync (
+        .clk(sup_clk), .rst(sup_rst), .async_in(stretched), .sync_out({timeout_synced, plant_synced[8:0]})
     );
 
     // Cross host commands from solve_clk, keeping both bits of one write together
