@@ -221,4 +221,4 @@ stands in the known-issues list of the README.
        export, worst 1,449.7 ns (run record Top-level testbench on the pins).
        Every channel and probe on slow-network nodes (host_node_sources,
        export_nodes), word for word after the scaler publishes a node set
-       only at the release of step 50m + 25.
+       only at the release that follows step 50m + 24.

@@ -83,7 +83,7 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 1. **Two units are over their allocations.** In the whole image of 44fedc5 (LUT4 with each CCU2C counted twice and each distributed RAM as six, record Logic budget check of the whole image, run on bb9708b) the slow unit takes 6,450 against 5,500 and the MAC and host port 4,535 against 4,000. The slow unit's port sums keep most of the rest in distributed RAM, because they are read and written in the same cycle on the hand-over path (record Out-of-context size and timing of the slow unit); a rework that brings the unit to 5,291 raises the flip-flop tile bound that stops placement (below) and was not merged. The host port's readout planner is the largest part left (record MAC and host port, second cut, and event counters that never merge). The budget script charges the scope with each engine's export OR (512 LUT4 that synthesis names after the scope's input net), so the scope's own logic is about 512 below the 3,391 shown and each engine about 128 above its figure. The image as a whole packs inside the ceiling, and `make ooc-slow` and `make host-budget`, which check the allocations, fail.
 2. **Block RAM beyond the plan.** The image uses 184 of the 208 DP16KD against the plan's 176: the slow unit 20 (plan 14), the MAC and host port 12 (plan 8), the link 4 (plan 2) and the snapshot 1 (plan none), each bought back logic cells as its record gives. The EBR rows of the plan's floorplan were not rechecked against this count.
 3. **The image does not place.** Neither placer legalised 7b6c5e8 on any seed in hours (record Place and route inside the ceiling). nextpnr-ecp5 takes one clock and one LSR net per logic tile, and this round's size cuts put many registers on synchronous clears through the LSR input (the engines' row registers, the scope's and link's cleared read registers, delay lines), so the flip-flops need at least 7,816 of the 10,455 tiles (74.8% on 7b6c5e8, `scripts/ff_tiles.py`) against 59.7% for the last image that legalised. Moving those clears into logic would cost about 25,000 LUT4, so the image fits neither way as built. The budget stage now bounds the flip-flop tiles at 60% and carries the present 76.0% (44fedc5) as a listed miss (`flow/ff_tiles_miss.txt`), which fails the stage if the bound grows. A rework of the slow unit's port sums that meets its allocation raised the bound to 80.9% and was not merged. No routed figure, hold estimate, crossing delay, placement picture or bitstream exists for the image inside the ceiling, and the routed figures of the older image b11cf9c (gate_clk 116.17 MHz against 150, solve_clk 85.15 against 90) are the last routed ones.
-4. **16 interface ports do not fit the slow step.** With 16 enabled ports, or two port nodes in one lane, the hand-over at offset 2 is late and the slow step needs about 924 cycles of 900. A node set that is streamed after offset 25 would also reach the scaler a slow step late, because the scaler publishes a set only at the release of step 50m + 25 that follows its stream. Plants with up to 8 ports in distinct lanes (the full-size plant) run exactly. The unit raises `slow_late`, which the testbench treats as an error. 16 ports on 16 nodes put at least two ports in one of the 8 lanes, so their columns need at least 32 issue cycles against the 21 left before the hand-over; 16 ports need the hand-over two sub-steps later (offset 4, extrapolated four sub-steps ahead), a change of the data formats, the model and the stability range that was not made.
+4. **16 interface ports do not fit the slow step.** With 16 enabled ports, or two port nodes in one lane, the hand-over at offset 2 is late and the slow step needs about 924 cycles of 900. A node set that is streamed after offset 25 would also reach the scaler a slow step late, because the scaler publishes a set only at the release that follows step 50m + 24 after its stream. Plants with up to 8 ports in distinct lanes (the full-size plant) run exactly. The unit raises `slow_late`, which the testbench treats as an error. 16 ports on 16 nodes put at least two ports in one of the 8 lanes, so their columns need at least 32 issue cycles against the 21 left before the hand-over; 16 ports need the hand-over two sub-steps later (offset 4, extrapolated four sub-steps ahead), a change of the data formats, the model and the stability range that was not made.
 5. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap at the end of the restart's drain, and shadow-bank writes are refused until then. The model applies the restart at once, so no testbench compares writes in that window.
 6. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached (66.7 ns measured), and latency was measured at D = 15 only. The worst of 961 edges is 1,448.1 ns on 7b6c5e8, 51.9 ns inside the limit.
 7. **PLL lock time assumed.** A PLL that never locks latches its loss bit 2^20 sup_clk cycles after the power-on hold, set against an assumed lock time of at most 15 ms. Lock chatter after a PLL is armed is not tested.
