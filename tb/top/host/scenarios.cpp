@@ -553,6 +553,7 @@ void host_watchdog(Bench& bench, HostBench& host) {
 struct WatchdogTrace {
     uint64_t alive_pulses = 0;
     int64_t last_alive_fs = -1;
+    int64_t alive_before_rise_fs = -1;
     int64_t rise_fs = -1;
     int64_t fall_fs = -1;
     int64_t trip_fs = -1;
@@ -570,8 +571,10 @@ struct WatchdogTrace {
             const bool level = host.timed_out();
             if (level && !high) {
                 rises++;
-                if (rise_fs < 0)
+                if (rise_fs < 0) {
                     rise_fs = bench.now();
+                    alive_before_rise_fs = last_alive_fs;
+                }
             }
             if (!level && high && rise_fs >= 0 && fall_fs < 0)
                 fall_fs = bench.now();
@@ -581,7 +584,7 @@ struct WatchdogTrace {
         };
     }
     void clear() {
-        rise_fs = fall_fs = trip_fs = -1;
+        alive_before_rise_fs = rise_fs = fall_fs = trip_fs = -1;
         rises = 0;
     }
 };
@@ -912,6 +915,141 @@ void host_watchdog_readout(Bench& bench, HostBench& host) {
     summary(bench, host);
 }
 
+// Requests that arrive while a long read executes must restart the watchdog as they arrive
+void host_watchdog_busy(Bench& bench, HostBench& host) {
+    // Give every channel a select and offset of its own
+    std::vector<std::pair<int, int>> sources;
+    for (int channel = 0; channel < 32; channel++)
+        sources.push_back({16 * (channel / 16) + 1 + channel % 15, 0x0101 * (channel + 1)});
+    if (!prepare(bench, host, "inverter_rl", false, sources))
+        return;
+
+    // Read 256 words from 0x00100, because every scaler field read waits for a scaler pass while the
+    // plant steps. Above 0x0017F the addresses are unused and read 0.
+    const uint32_t gain = 0x4000;
+    std::vector<uint32_t> expected(kMaxWords, 0);
+    for (size_t index = 0; index < 128; index++) {
+        const auto& [select, offset] = sources[index / 4];
+        const uint32_t fields[4] = {uint32_t(select), gain, uint32_t(offset) & 0xFFFFu, 0};
+        expected[index] = fields[index % 4];
+    }
+
+    WatchdogTrace trace;
+    trace.attach(bench, host);
+
+    // The watchdog trips at the end on purpose, so the bench's safe-state checks stand aside
+    bench.model_checks = false;
+    bench.safe_cleared_fs = INT64_MAX / 4;
+    const uint32_t timeout_us = 10;
+    const int64_t timeout = int64_t(timeout_us) * kUs;
+    host.write(reg::kWatchdog, {timeout_us}, tb::Apply::kNever);
+
+    // Send the long read at t0
+    const size_t from = host.client.mark();
+    const int64_t t0 = bench.now();
+    const uint16_t long_read = host.client.post(kRead, reg::kScaler, kMaxWords);
+    std::vector<int64_t> sent = {t0};
+    std::vector<uint16_t> reads;
+    auto answered = [&](uint16_t sequence) {
+        return host.client.find_answer(host.client.session(), sequence, kRead, from).received;
+    };
+    auto unanswered = [&] {
+        std::vector<uint16_t> waiting;
+        for (uint16_t sequence : reads)
+            if (!answered(sequence))
+                waiting.push_back(sequence);
+        return waiting;
+    };
+    auto all_answered = [&] { return answered(long_read) && reads.size() == 3 && unanswered().empty(); };
+    auto send_again = [&](uint16_t sequence) {
+        host.client.send_raw(host.client.request(kRead, host.client.session(), sequence, reg::kIdentity, 1));
+        sent.push_back(bench.now());
+    };
+
+    // Send a read of 0x00000 every T/2 until every request is answered. Three reads fill the window of
+    // four, so the oldest one waiting goes out again until the long read is answered, and then every
+    // read still waiting, in case the port dropped it.
+    for (int64_t tick = t0 + timeout / 2; !host.run_until(all_answered, tick - bench.now()); tick += timeout / 2) {
+        if (tick > t0 + 20 * timeout) {
+            bench.error("the long read and the reads behind it not answered within " + microseconds(20 * timeout));
+            break;
+        }
+        const std::vector<uint16_t> waiting = unanswered();
+        if (reads.size() < 3) {
+            reads.push_back(host.client.post(kRead, reg::kIdentity, 1));
+            sent.push_back(bench.now());
+        } else if (!answered(long_read)) {
+            send_again(waiting.front());
+        } else {
+            for (uint16_t sequence : waiting)
+                send_again(sequence);
+        }
+    }
+    const Answer long_answer = host.client.find_answer(host.client.session(), long_read, kRead, from);
+    auto since_t0 = [&](int64_t fs) { return fs < 0 ? std::string("never") : "t0 + " + microseconds(fs - t0); };
+    std::printf("  %zu requests from t0 = %s to %s, long read answered at %s\n", sent.size(), microseconds(t0).c_str(),
+                since_t0(sent.back()).c_str(), since_t0(long_answer.received ? long_answer.time_fs : -1).c_str());
+
+    // Check that host_timeout stays low until T after the last request
+    const int64_t quiet_end = sent.back() + timeout;
+    bench.run_for(std::max<int64_t>(0, quiet_end - bench.now()));
+    int64_t request_before_rise = -1;
+    for (int64_t at : sent)
+        if (trace.rise_fs >= 0 && at < trace.rise_fs)
+            request_before_rise = at;
+    const bool quiet = (trace.rise_fs < 0 || trace.rise_fs >= quiet_end) && (trace.trip_fs < 0 || trace.trip_fs >= quiet_end);
+    std::string early;
+    if (trace.rise_fs >= 0 && trace.rise_fs < quiet_end)
+        early = ", " + microseconds(trace.rise_fs - request_before_rise) + " after the request sent at " +
+                since_t0(request_before_rise) + ", last host_alive before it at " + since_t0(trace.alive_before_rise_fs);
+    bench.check(quiet, "no host_timeout and no trip within " + std::to_string(timeout_us) +
+                           " us of a request, with a request every " + microseconds(timeout / 2) + " until " +
+                           since_t0(sent.back()) + ": host_timeout rose " + since_t0(trace.rise_fs) + early + ", trip " +
+                           since_t0(trace.trip_fs));
+
+    // Fall silent, so that the watchdog runs out from the last request
+    trace.clear();
+    host.run_until([&] { return trace.rise_fs >= 0 && bench.now() > trace.rise_fs + 10 * kUs + 100 * kNs; },
+                   2 * timeout + 12 * kUs);
+    bench.edge_hook = nullptr;
+    const double counted = trace.rise_fs < 0 || trace.alive_before_rise_fs < 0
+                               ? -1
+                               : double(trace.rise_fs - trace.alive_before_rise_fs) / double(bench.solve_cycle_fs());
+    bench.check(trace.rise_fs >= quiet_end && std::abs(counted - (90.0 * timeout_us + 2)) < 0.5,
+                "host_timeout rose " + since_t0(trace.rise_fs) + ", " + std::to_string(counted) +
+                    " solve_clk cycles after the last host_alive, " + std::to_string(90 * timeout_us + 2) + " expected");
+    std::string trip = "never";
+    if (trace.trip_fs >= 0 && trace.rise_fs >= 0)
+        trip = trace.trip_fs < trace.rise_fs ? "already asserted before it"
+                                             : std::to_string(double(trace.trip_fs - trace.rise_fs) / kNs) + " ns after it";
+    bench.check(trace.rise_fs >= 0 && trace.trip_fs >= trace.rise_fs && trace.trip_fs <= trace.rise_fs + 10 * kUs,
+                "trip within 10 us of the detection: " + trip);
+
+    // Check every answer
+    size_t wrong = 0;
+    std::string first_wrong;
+    for (size_t index = 0; long_answer.ok() && index < long_answer.message.words.size() && index < expected.size(); index++)
+        if (long_answer.message.words[index] != expected[index] && wrong++ == 0) {
+            char text[96];
+            std::snprintf(text, sizeof text, ", first at 0x%05x: read %08x, written %08x", reg::kScaler + uint32_t(index),
+                          long_answer.message.words[index], expected[index]);
+            first_wrong = text;
+        }
+    bench.check(long_answer.ok() && long_answer.message.words.size() == expected.size() && wrong == 0,
+                "long read answered " + std::string(long_answer.received ? status_name(long_answer.message.status) : "never") +
+                    " with " + std::to_string(long_answer.message.words.size()) + " words, " + std::to_string(wrong) +
+                    " of them wrong" + first_wrong);
+    int reads_ok = 0;
+    for (uint16_t sequence : reads) {
+        const Answer answer = host.client.find_answer(host.client.session(), sequence, kRead, from);
+        reads_ok += answer.ok() && answer.message.words.size() == 1 && answer.message.words[0] == reg::kIdentityValue;
+    }
+    bench.check(reads.size() == 3 && reads_ok == 3,
+                std::to_string(reads_ok) + " of " + std::to_string(reads.size()) + " reads of 0x00000 answered with the identity");
+    host.write(reg::kWatchdog, {0}, tb::Apply::kNever);
+    summary(bench, host);
+}
+
 // host_timeout pulses of one solve_clk cycle, each of which must trip
 void host_watchdog_pulse(Bench& bench, HostBench& host) {
     if (!host.connect())
@@ -1165,6 +1303,7 @@ std::vector<HostScenario> port_scenarios(const HostOptions& chosen) {
         {"host_record_after_reset", host_record_after_reset},
         {"host_scaler_reads", host_scaler_reads},
         {"host_watchdog_readout", host_watchdog_readout},
+        {"host_watchdog_busy", host_watchdog_busy},
         {"host_watchdog_pulse", host_watchdog_pulse},
         {"host_clear_restart", host_clear_restart},
         {"host_restart_cases", cases({"host_open_copy_keeps_session.txt", "host_stale_open_copy.txt",

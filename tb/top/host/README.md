@@ -147,6 +147,7 @@ A record is placed in the model by its registers. The set at offset 16 x positio
 | `host_record_after_reset` | A record of 40 sets held and read back, then two rounds of a mem_clk reset, the fault clear and restart once 0x00049 shows the SDRAM initialized, and a record of 120 sets triggered about 6 µs after its arm. The first reset comes while the record is held, the second 4 µs after an arm that follows a held record. Each record after a reset must show 1,920 words written in 0x0002A, and every frame must be OK and equal to the model. The SDRAM model has no power-down, so a fresh one takes over at its first complaint about CKE low in the reset |
 | `host_scaler_reads` | Every scaler channel written with its own non-zero select, gain and offset, then reads of 1 to 12 words at random places in 0x00100 to 0x0017F, and in one request of four in the safe values (0x00200 to 0x0021F), each after a random pause of up to 1 µs. The 24 requests with the plant stopped and the 100 while `inverter_rl` steps must all return the written words |
 | `host_watchdog_readout` | A 20 µs watchdog, a readout of 12 frames at t0, a second readout of one frame 0.7 µs later and reads at t0 + 10 µs and t0 + 20 µs. Neither `host_timeout` nor the trip may come within 20 µs of the last request, `host_timeout` must rise within 2 µs after that, and the trip must follow within 10 µs. Both readouts must stream in full and equal the model |
+| `host_watchdog_busy` | A 10 µs watchdog, a read of 256 words from 0x00100 at t0 while the plant steps, so that every scaler field in it waits for a scaler pass, and a read of 0x00000 every 5 µs until every request is answered. Three reads fill the window, so the oldest one unanswered is sent again until the long read is answered. Neither `host_timeout` nor the trip may come within 10 µs of a request. After the host falls silent, `host_timeout` must rise 90 T + 2 solve_clk cycles after the last `host_alive` pulse, and the trip must follow within 10 µs. The long read must return the scaler fields and 0 from 0x00180 on, and every short read the identity |
 | `host_watchdog_pulse` | Trials with T of 1 to 5 µs, each with a read A and a read B whose `host_alive` is aimed at the cycle in which `host_timeout` rises, so that `host_timeout` is high for one or two solve_clk cycles. Every rise must bring the trip and the safe frames within 10 µs of it. B must land in the first two cycles of `host_timeout` in 24 of at most 48 trials, and the aim moves by 0.3 cycles after a trial that misses them |
 | `host_clear_restart` | A restart into a bank whose engine 0 descriptor has three DC links (plant fault, bit 8), `inverter_rl` loaded into the other bank, then one write of 0x7 to 0x00002. The plant must run with no fault latched, and is then compared with the model for 100 sub-steps |
 | `host_restart_cases` | `host_open_copy_keeps_session`, `host_stale_open_copy`, `host_replay_not_executed`, `host_window_from_oldest` |
@@ -167,7 +168,7 @@ The case scenarios load `inverter_rl` into both banks first, so that no restart 
 |---|---|
 | `make hosttb-selftest` | 79 passed, 0 failed. Each of the four planted faults fails (3, 27, 35 and 2 checks) |
 | `make hosttb-loop` | 3 passed, 0 failed. The swapped loop fails all 3 |
-| Host scenarios in `make tb-test` on the complete image | every one passes, apart from the five listed in `known_failures.txt`, which fail with the listed text |
+| Host scenarios in `make tb-test` on the complete image | every one passes, apart from those listed in `known_failures.txt`, which fail with the listed text |
 | `host_overwritten` on the 2^14-word build | 14 passed, 0 failed |
 | `host_capture` with 4,096 sets and `host_old_copy_case` (`--full`) | 16 and 9 passed, 0 failed |
 
