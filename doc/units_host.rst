@@ -281,8 +281,10 @@ keep the watchdog running, and you resend them once the held request is
 answered. Requests that arrive while the engine executes a request, or while
 an answer waits only for the data frame in progress, are not screened. They
 stay in the receive FIFO, are executed after it and restart the watchdog
-when the engine takes them. A ``mem_rst`` forgets a waiting range, so you
-send its readout request again.
+when the engine takes them (Watchdog). A datagram that finds the receive
+FIFO full is lost at the MAC/IP unit, counted as overflowed, and restarts
+nothing. A ``mem_rst`` forgets a waiting range, so you send its readout
+request again.
 
 The reader works in commands of up to one SDRAM row (1,024 words). It asks
 the record manager for the SDRAM address of offset 0 with a one-word check,
@@ -319,15 +321,29 @@ which the port takes the fourth header word of an open or read request, and
 that is screened behind a held request pulses ``host_alive`` 2 cycles after
 its fourth header word.
 
-With a timeout of T microseconds in 0x00008, ``host_timeout`` rises in the
-cycle 90 T + 2 solve_clk cycles after the cycle of the last ``host_alive``
-pulse, T µs + 22.2 ns at 90 MHz. That cycle is the detection time for the
-safe-value and trip limit of 10 µs. ``host_timeout`` stays high until the next
-request that passes the session check, so the supervisor's bit 5 can be
-cleared only after the host is back. A write of 0 disables the watchdog and
-lowers ``host_timeout``. A solve_clk reset returns 0x00008 to 0, so the
-watchdog is off until you write the timeout again. The watchdog stops with
-solve_clk, and the supervisor's clock monitor reports that case.
+With a timeout of T microseconds in 0x00008, the count starts from the later
+of two cycles: the cycle of the last ``host_alive`` pulse, and the last cycle
+in which 0x00008 read 0. ``host_timeout`` rises 90 T + 2 solve_clk cycles
+after that cycle, T µs + 22.2 ns at 90 MHz. That cycle is the detection time
+for the safe-value and trip limit of 10 µs. Note that the write which arms
+the watchdog from 0 starts the count when the register block takes the
+value, some cycles after the write's own ``host_alive``, so with no request
+after it ``host_timeout`` rises more than 90 T + 2 cycles after that pulse.
+Changing T from one nonzero value to another does not restart the count.
+
+``host_timeout`` stays high until the next request that passes the session
+check, so the supervisor's bit 5 can be cleared only after the host is back.
+A write of 0 disables the watchdog and lowers ``host_timeout``. A solve_clk
+reset returns 0x00008 to 0, so the watchdog is off until you write the
+timeout again. The watchdog stops with solve_clk, and the supervisor's clock
+monitor reports that case.
+
+The engine pulses ``host_alive`` only for a request that it takes or
+screens. A request that waits in the receive FIFO behind a request in
+execution, or behind an answer that waits for the data frame in progress,
+restarts the watchdog only when the engine takes it. A read of 256 scaler
+words can execute for tens of microseconds, so with a shorter T the watchdog
+can run out while valid requests wait.
 
 Where requests meet
 -------------------

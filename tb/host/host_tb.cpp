@@ -3,6 +3,7 @@
 #include "Vhost_port.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -214,7 +215,7 @@ public:
     int data_frames_seen = 0;
     bool capture_load = false;
     uint64_t solve_cycle = 0, mem_cycle = 0;
-    uint64_t last_alive = 0, timeout_rise = 0;
+    uint64_t last_alive = 0, last_disarmed = 0, timeout_rise = 0;
     uint64_t rx_last_taken = 0, alive_after_last = 0;
     bool jtag_enabled = false;
 
@@ -311,6 +312,7 @@ private:
         bool req = dut_.bus_req, we = dut_.bus_we;
         uint32_t addr = dut_.bus_addr, wdata = dut_.bus_wdata;
         bool alive = dut_.host_alive;
+        bool disarmed = dut_.watchdog_timeout == 0;
         bool timeout = dut_.host_timeout;
         bool jtag_ack = dut_.jtag_ack;
         uint32_t jtag_rdata = dut_.jtag_rdata;
@@ -324,6 +326,7 @@ private:
             last_alive = solve_cycle;
             alive_after_last = solve_cycle - rx_last_taken;
         }
+        if (disarmed) last_disarmed = solve_cycle;
         if (!timeout && dut_.host_timeout) timeout_rise = solve_cycle;
 
         // Domain reset
@@ -1066,16 +1069,19 @@ private:
         } else if (words.at(1) == "timeout=1") {
             if (!bench_.timeout_level()) fail("host_timeout not raised");
             if (words.size() == 4 && words[2] == "after") {
-                // check timeout=1 after T: raised exactly 90 T + 1 cycles after the last host_alive
-                uint64_t expected = bench_.last_alive + CYCLES_PER_US * number(words[3]) + 1;
+                // check timeout=1 after T: raised exactly 90 T + 1 cycles after the last host_alive, or after
+                // the last cycle in which 0x00008 still read 0 when the watchdog was armed later than that
+                uint64_t start = std::max(bench_.last_alive, bench_.last_disarmed);
+                uint64_t expected = start + CYCLES_PER_US * number(words[3]) + 1;
                 if (bench_.timeout_rise != expected)
-                    fail("host_timeout rose " + std::to_string(bench_.timeout_rise - bench_.last_alive) +
-                         " cycles after host_alive, expected " + std::to_string(expected - bench_.last_alive));
+                    fail("host_timeout rose " + std::to_string(bench_.timeout_rise - start) +
+                         " cycles after the start of the count, expected " + std::to_string(expected - start));
                 // Both counts are from the cycle in which the earlier signal is high
                 std::printf("    host_alive %llu cycles after the last header word, host_timeout first high %llu "
-                            "solve_clk cycles after host_alive\n",
+                            "solve_clk cycles after host_alive and %llu after the start of the count\n",
                             static_cast<unsigned long long>(bench_.alive_after_last),
-                            static_cast<unsigned long long>(bench_.timeout_rise - bench_.last_alive + 1));
+                            static_cast<unsigned long long>(bench_.timeout_rise - bench_.last_alive + 1),
+                            static_cast<unsigned long long>(bench_.timeout_rise - start + 1));
             }
         } else if (words.at(1) == "fault5=1") {
             if (!(bench_.plant.faults & 0x20)) fail("fault bit 5 not latched");
