@@ -32,8 +32,12 @@ FAIL tests/cases/host/watchdog_armed.txt: line 5: check  timeout=1 after 3: host
 | `host_watchdog` | 17 passed | 17 passed |
 | `host_watchdog_readout` | 14 passed | 14 passed |
 | `host_watchdog_pulse` | 34 passed, `host_alive` 801.9 ns after a read | 34 passed, `host_alive` 659.6 ns after a read |
-| `make tb-test` | 641 passed, one listed scenario failing | not run |
-| `make host-test` | 25 passed | not run |
+| `make tb-test` | 641 passed, one listed scenario failing | 643 passed, the scenario's line removed |
+| `make host-test` | 25 passed | 25 passed, the bench standing in for the screen's pulse |
+| `make eth-test` | not run | 20 passed |
+| `make host-fourstate` | not run | 2 passed |
+| `tb_host_screen`, the screen alone | | 12 passed, and 2 failed with the session check removed |
+| `make host-faults` | not run | 6 of 6 caught |
 
 | Figure | fb9dffa | Trial with the screen |
 |---|---|---|
@@ -46,4 +50,4 @@ The budget stage fails on fb9dffa, because the bound of 7,950 tiles is above the
 
 ## Not checked
 
-The trial was not run through `make tb-test`, the unit testbench (which would have to drive the new pulse), the four-state run or the out-of-context timing. Its session compare reads the solve_clk session number on eth_rx_clk without a synchronizer, which rests on the number changing only when an open request is executed, and no testbench assertion covers that crossing.
+The trial was not timed out of context and `make host-full` was not run. Its fault list loses the row for the engine's pulse, whose logic is gone, and has none yet for the screen. Its session compare reads the solve_clk session number on eth_rx_clk without a synchronizer, which rests on the number changing only when an open request is executed, and no testbench assertion covers that crossing.
