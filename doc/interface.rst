@@ -421,13 +421,13 @@ request that comes while a range streams is answered at once, and its range
 follows the streaming one. One range can wait. The answer of a third readout
 request is sent when the waiting range has started, and a read or readout
 four sequences after the waiting readout is executed then. A request that
-arrives while either of these waits is checked against the session and then
-dropped without an answer, so you resend it after the waiting answer has come.
+arrives while either of these waits is dropped without an answer, so you
+resend it after the waiting answer has come.
 At line rate the frames carry at most 1,456 / 1,538 x 1,000 = 946.7 Mb/s of
 record data.
 
-The host watchdog restarts on every request that passes the session check,
-the dropped ones included.
+The host watchdog restarts on every request that passes the session check
+as it arrives, whatever the port is executing, the dropped ones included.
 It counts on solve_clk, so a solve_clk reset, which also clears register
 0x00008, stops it. The unit guide Host port gives its detection time.
 

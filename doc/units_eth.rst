@@ -67,7 +67,9 @@ Port                     Dir   Clock        Description
 ``bus_wdata[31:0]``      in    solve_clk    Write data
 ``bus_ack``              out   solve_clk    One cycle, only for 0x00060 to 0x0007F
 ``bus_rdata[31:0]``      out   solve_clk    Read data with ``bus_ack``, 0 otherwise
-``session_state[31:0]``  in    solve_clk    Read back at 0x00078 for the protocol engine
+``session_state[31:0]``  in    solve_clk    Read back at 0x00078 for the protocol engine, and the
+                                               session number for the watchdog screen
+``request_arrived``      out   solve_clk    One cycle for each request that passes the screen
 ``rx_valid``             out   solve_clk    A payload word is on ``rx_data``
 ``rx_ready``             in    solve_clk    The reader takes the word
 ``rx_data[31:0]``        out   solve_clk    Payload, first byte in bits 31..24
@@ -116,6 +118,12 @@ The receive side runs on ``rgmii_rxc`` and the transmit side on
 register side runs on solve_clk and the datagram writer on mem_clk, each with
 its own domain reset. A FIFO is reset from both of its sides, so a reset of
 either side empties it and the pointers restart together.
+
+``eth_core`` also holds the host port's watchdog screen (``host_screen``) at
+the write side of the receive FIFO. Its only crossings are the arrival
+toggle, synchronized into solve_clk, and the session number, which it reads
+unsynchronized because the number changes only when the host port executes
+an open request (Host port guide, Watchdog).
 
 ===================  ===========================================================================
 Reset                Effect

@@ -22,6 +22,7 @@ Module                  Clock      Function
 ``host_protocol``       solve_clk  Receive, session and window checks, execution, answer slots
 ``register_arbiter``    solve_clk  Fixed priority between the host port and the JTAG bridge
 ``host_watchdog``       solve_clk  Host timeout in microseconds
+``host_screen``         both       Watchdog screen at the receive FIFO, placed in ``eth_core``
 ``host_answer_ram``     both       Data words of the four stored answers, 1,024 x 32 bits
 ``host_transmit``       mem_clk    Answer and data frames into the transmit FIFO
 ``host_readout``        mem_clk    Record checks, SDRAM reads and the readout buffer
@@ -73,8 +74,10 @@ Port                         Dir   Clock       Description
 ``bus_rdata[31:0]``          in    solve_clk   Register bus read data
 ``swap_pending``             in    solve_clk   Status bit 1 as the register block reads it
 ``watchdog_timeout[31:0]``   in    solve_clk   Register 0x00008, microseconds, 0 disables
-``host_alive``               out   solve_clk   One cycle for every request that passes the
-                                                 session check
+``request_arrived``          in    solve_clk   One cycle for every request that passes the
+                                                 screen, from ``eth_core``
+``host_alive``               out   solve_clk   ``request_arrived``, to the watchdog and the
+                                                 testbench
 ``host_timeout``             out   solve_clk   Level, to the supervisor's ``host_timeout``
 ``session_open``             out   solve_clk   A session is open
 ``session_number[15:0]``     out   solve_clk   Number of the open session
@@ -116,7 +119,10 @@ bridge must hold them from ``jtag_req`` until ``jtag_ack``, as
 the plant sequencer (a pending swap or a swap request on its way), which is
 what status bit 1 reads, because the register block shows the pending swap
 from the request on. ``watchdog_timeout`` comes from the register block and
-``host_timeout`` goes to the supervisor in place of the constant 0. The
+``host_timeout`` goes to the supervisor in place of the constant 0.
+``eth_core`` places ``host_screen`` at the write side of its receive FIFO,
+gives it the session number of ``session_state`` and passes its pulse out as
+``request_arrived``. The
 three session outputs are for the session read-back registers in the host
 port's range 0x00060 to 0x0007F, which the MAC/IP unit decodes.
 
@@ -273,18 +279,16 @@ before it streams:
   sequences after that readout). It waits in execution until the range has
   been loaded.
 
-While a request is held in one of these ways, the engine screens every
-request that arrives. It checks the header and the session as usual, pulses
-``host_alive`` for a request that passes, and then drops the request without
-an answer, as if it had been lost. Requests behind a held request therefore
-keep the watchdog running, and you resend them once the held request is
-answered. Requests that arrive while the engine executes a request, or while
-an answer waits only for the data frame in progress, are not screened. They
-stay in the receive FIFO, are executed after it and restart the watchdog
-when the engine takes them (Watchdog). A datagram that finds the receive
-FIFO full is lost at the MAC/IP unit, counted as overflowed, and restarts
-nothing. A ``mem_rst`` forgets a waiting range, so you send its readout
-request again.
+While a request is held in one of these ways, the engine drops every
+request that arrives, without an answer, as if it had been lost, and you
+resend it once the held request is answered. The screen has already counted
+it for the watchdog. The engine drops these requests because a hold can
+last a whole record, and the receive FIFO would fill with the resends.
+Requests that arrive while the engine executes a request, or while an answer
+waits only for the data frame in progress, stay in the receive FIFO and are
+executed after it. A datagram that finds the receive FIFO full is lost at the
+MAC/IP unit, counted as overflowed, and restarts nothing. A ``mem_rst``
+forgets a waiting range, so you send its readout request again.
 
 The reader works in commands of up to one SDRAM row (1,024 words). It asks
 the record manager for the SDRAM address of offset 0 with a one-word check,
@@ -310,16 +314,27 @@ backpressure.
 Watchdog
 --------
 
-The watchdog counts on solve_clk. Every request that passes the session check
-pulses ``host_alive``: every open-session request, and every read, write or
-readout request of the open session, whether it is executed, replayed,
-answered BUSY or dropped by the window. STALE requests and malformed
-datagrams do not count. ``host_alive`` is high 3 cycles after the cycle in
-which the port takes the fourth header word of an open or read request, and
-2 cycles after the cycle in which it takes the last of the first min(count,
-3) data words of a write, or the second data word of a readout. A request
-that is screened behind a held request pulses ``host_alive`` 2 cycles after
-its fourth header word.
+The watchdog counts on solve_clk and restarts on every request that passes
+the screen. ``host_screen`` sits at the write side of the receive FIFO, so it
+sees each datagram as it arrives, whatever the protocol engine is executing.
+It checks the magic and the opcode (1 to 4) in the first header word and,
+for every opcode but open, the session in the second header word against the
+session that is open at that moment. When the MAC/IP unit commits a datagram
+that passed, a toggle crosses into solve_clk and ``host_alive`` is high for
+one cycle. A request therefore counts once, whether it is executed, replayed,
+answered BUSY, dropped by the window or dropped behind a held request. STALE
+requests, datagrams with a wrong header and datagrams lost at a full receive
+FIFO do not count. The screen does not compare the count with the length, so
+a datagram of the open session that the engine drops as malformed still
+counts. A request of the old session that arrives behind a waiting open
+request counts as well, and is answered STALE.
+
+``host_alive`` rises with the third solve_clk edge after the eth_rx_clk edge
+that commits the datagram, or with the fourth when the first of those edges
+falls too close to the toggle. The session number reaches the screen without
+a synchronizer. It changes only when the engine executes an open request,
+and a request that carries the new number can only be sent after the answer
+to that open request, so no counted request meets the change.
 
 With a timeout of T microseconds in 0x00008, the count starts from the later
 of two cycles: the cycle of the last ``host_alive`` pulse, and the last cycle
@@ -337,13 +352,6 @@ A write of 0 disables the watchdog and lowers ``host_timeout``. A solve_clk
 reset returns 0x00008 to 0, so the watchdog is off until you write the
 timeout again. The watchdog stops with solve_clk, and the supervisor's clock
 monitor reports that case.
-
-The engine pulses ``host_alive`` only for a request that it takes or
-screens. A request that waits in the receive FIFO behind a request in
-execution, or behind an answer that waits for the data frame in progress,
-restarts the watchdog only when the engine takes it. A read of 256 scaler
-words can execute for tens of microseconds, so with a shorter T the watchdog
-can run out while valid requests wait.
 
 Where requests meet
 -------------------
@@ -425,7 +433,9 @@ a readout of 200 frames at line rate, and then requires the budget check to
 refuse the stat excerpts in ``tests/cases/host/budget`` that are over the
 limit or have no LUT4 line and to accept the one within it. ``make
 host-full`` runs every case on three seeds and a readout of 10,000 frames.
-``make host-faults`` plants each fault of ``tests/cases/host/faults.txt`` in a
+``make host-screen-test`` runs ``host_screen`` alone against datagrams of
+the open session, of another session, with a wrong header, cut short,
+discarded, in a row and across both resets. ``make host-faults`` plants each fault of ``tests/cases/host/faults.txt`` in a
 copy of the RTL and requires a case to fail. ``make host-fourstate`` runs the unit under Icarus from unknown
 flip-flops through both resets and one open-session request, requires every
 control output to be 0 or 1 once the resets end, and requires a copy without

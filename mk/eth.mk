@@ -3,7 +3,7 @@
 ETH_BUILD := $(BUILD)/eth
 ETH_RTL   := $(addprefix $(CURDIR)/,rtl/timing/cdc_sync.sv rtl/timing/cdc_mailbox.sv rtl/top/reset_sync.sv \
                rtl/eth/eth_pkg.sv rtl/eth/eth_fifo.sv rtl/eth/eth_rx.sv rtl/eth/eth_tx.sv rtl/eth/eth_tx_write.sv \
-               rtl/eth/eth_rx_read.sv rtl/eth/eth_mdio.sv rtl/eth/eth_regs.sv rtl/eth/eth_core.sv)
+               rtl/eth/eth_rx_read.sv rtl/eth/eth_mdio.sv rtl/eth/eth_regs.sv rtl/host/host_screen.sv rtl/eth/eth_core.sv)
 ETH_PNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static
 ETH_SEED  ?= 1
 ETH_OOC   := $(ETH_BUILD)/ooc-seed$(ETH_SEED)

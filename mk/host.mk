@@ -55,7 +55,22 @@ registers-test:
 	$(REGISTERS_BUILD)/obj/Vtb_register_block | tee $(REGISTERS_BUILD)/run.log
 	@grep -q "^[1-9][0-9]* passed, 0 failed" $(REGISTERS_BUILD)/run.log || { echo "registers-test: FAIL"; exit 1; }
 
-CHECK_TARGETS += host-test host-fourstate registers-test
+# Request screen alone, with both of its clocks. The testbench drives its stimulus with
+# nonblocking assignments from initial blocks, which INITIALDLY would refuse.
+SCREEN_BUILD := $(BUILD)/screen
+
+.PHONY: host-screen-test
+
+host-screen-test:
+	@mkdir -p $(SCREEN_BUILD)
+	@echo "host-screen-test: verilator --binary of tb_host_screen"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-INITIALDLY -j 2 --top-module tb_host_screen --Mdir $(SCREEN_BUILD)/obj \
+	  $(CURDIR)/rtl/timing/cdc_sync.sv $(CURDIR)/rtl/host/host_screen.sv $(CURDIR)/tb/host/tb_host_screen.sv \
+	  > $(SCREEN_BUILD)/build.log 2>&1 || { tail -20 $(SCREEN_BUILD)/build.log; echo "host-screen-test: FAIL build"; exit 1; }
+	$(SCREEN_BUILD)/obj/Vtb_host_screen | tee $(SCREEN_BUILD)/run.log
+	@grep -q "^[1-9][0-9]* passed, 0 failed" $(SCREEN_BUILD)/run.log || { echo "host-screen-test: FAIL"; exit 1; }
+
+CHECK_TARGETS += host-test host-fourstate host-screen-test registers-test
 FULL_TARGETS  += host-full host-faults ooc-host host-budget
 
 # Out of context, solve_clk at 120 MHz and mem_clk at 133 MHz in one run per seed

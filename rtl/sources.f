@@ -39,6 +39,7 @@ rtl/eth/eth_tx_write.sv
 rtl/eth/eth_rx_read.sv
 rtl/eth/eth_mdio.sv
 rtl/eth/eth_regs.sv
+rtl/host/host_screen.sv
 rtl/eth/eth_core.sv
 rtl/eth/eth_port.sv
 rtl/scope/scope_select.sv

@@ -41,6 +41,7 @@ module eth_core #(
     output logic        bus_ack,
     output logic [31:0] bus_rdata,
     input  logic [31:0] session_state,
+    output logic        request_arrived,
 
     // Received datagrams
     output logic        rx_valid,
@@ -121,6 +122,13 @@ module eth_core #(
         .wr_discard(rx_fifo_discard), .wr_full(rx_fifo_full), .wr_room(),
         .rd_clk(solve_clk), .rd_domain_rst(solve_rst), .rd_rst(rx_fifo_rd_rst),
         .rd_take(rx_fifo_take), .rd_valid(rx_fifo_valid), .rd_data(rx_fifo_rdata)
+    );
+
+    host_screen screen (
+        .rx_clk(eth_rx_clk), .rx_rst,
+        .fifo_write(rx_fifo_write), .fifo_data(rx_fifo_wdata[31:8]), .fifo_commit(rx_fifo_commit),
+        .fifo_discard(rx_fifo_discard),
+        .clk(solve_clk), .reset(solve_rst), .session(session_state[31:16]), .host_alive(request_arrived)
     );
 
     eth_rx_read reader (

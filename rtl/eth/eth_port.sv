@@ -37,6 +37,7 @@ module eth_port #(
     output logic        bus_ack,
     output logic [31:0] bus_rdata,
     input  logic [31:0] session_state,
+    output logic        request_arrived,
 
     // Received datagrams
     output logic        rx_valid,
@@ -86,7 +87,7 @@ module eth_port #(
         .eth_rx_clk(rgmii_rxc), .eth_tx_clk, .eth_reset, .solve_clk, .solve_rst, .mem_clk, .mem_rst,
         .rxd_rise, .rxd_fall, .rx_ctl_rise, .rx_ctl_fall, .txd_rise, .txd_fall, .tx_ctl_rise, .tx_ctl_fall,
         .mdc, .mdio_out, .mdio_oe, .mdio_in, .phy_reset_n,
-        .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .session_state,
+        .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata, .session_state, .request_arrived,
         .rx_valid, .rx_ready, .rx_data, .rx_first, .rx_last, .rx_bytes,
         .rx_src_mac, .rx_src_ip, .rx_src_port, .rx_length,
         .tx_valid, .tx_ready, .tx_data, .tx_first, .tx_last, .tx_bytes,

@@ -51,6 +51,7 @@ module host_port #(
     // Plant and supervisor [solve_clk]
     input  logic        swap_pending,
     input  logic [31:0] watchdog_timeout,
+    input  logic        request_arrived,
     output logic        host_alive,
     output logic        host_timeout,
 
@@ -112,7 +113,6 @@ module host_port #(
         .bus_ack        (port_ack),
         .bus_rdata      (port_rdata),
         .swap_pending,
-        .host_alive,
         .range_wait, .range_pending,
         .session_open,
         .session_id     (session_number),
@@ -137,6 +137,8 @@ module host_port #(
         .jtag_req, .jtag_we, .jtag_addr, .jtag_wdata, .jtag_ack, .jtag_rdata,
         .bus_req, .bus_we, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata
     );
+
+    assign host_alive = request_arrived;
 
     host_watchdog #(.CYCLES_PER_US(CYCLES_PER_US)) watchdog (
         .clk        (solve_clk),

@@ -27,7 +27,6 @@ module host_protocol (
     input  logic [31:0]  bus_rdata,
 
     input  logic         swap_pending,
-    output logic         host_alive,
 
     // Readout ranges waiting in the transmitter [mem_clk]
     input  logic         range_wait,
@@ -272,36 +271,12 @@ module host_protocol (
                         && (opcode == OP_READ || opcode == OP_READOUT);
     end
 
-    // Screen the requests that arrive while a readout answer or a held request waits for a
-    // range to start. The waiting request's registers cannot take them, so each is dropped
-    // after its header, and one that passes the session check still restarts the watchdog.
-    logic       screening, screen_take, screen_ok, screen_alive;
-    logic [2:0] screen_position, screen_index, screen_code;
+    // Drop the requests that arrive while a readout answer or a held request waits for a
+    // range to start. The waiting request's registers cannot take them, and the receive
+    // FIFO would fill behind a hold that can last a whole record.
+    logic dropping;
 
-    assign screening   = (state == SEND_WAIT && wait_synced) || (state == EXECUTE && slot_pending);
-    assign screen_take = screening && rx_valid;
-
-    // Count the words of each screened datagram from its first word and stop at 4. The counts
-    // are masked rather than reset, so the screen adds no reset nets of its own.
-    assign screen_index = rx_first ? 3'd0 : screen_position;
-
-    always_ff @(posedge clk) begin
-        if (screen_take)
-            screen_position <= {3{!rx_last}} & (screen_index[2] ? screen_index : screen_index + 3'd1);
-    end
-
-    // Check magic and opcode, then the session, then the count against the length
-    always_ff @(posedge clk) begin
-        if (screen_take && screen_index == 3'd0) begin
-            screen_ok   <= rx_first && rx_data[31:16] == MAGIC && rx_data[15:11] == 0 && rx_data[10:8] != 0
-                           && rx_data[10:8] <= 3'd4;
-            screen_code <= rx_data[10:8];
-        end
-        if (screen_take && screen_index == 3'd1)
-            screen_ok <= screen_ok && (screen_code == 3'd1 || (session_open && rx_data[31:16] == session_id));
-        screen_alive <= screen_take && screen_index == 3'd3 && screen_ok
-                        && fits({5'd0, screen_code}, arriving_count, count_small, write_length, rx_length);
-    end
+    assign dropping = (state == SEND_WAIT && wait_synced) || (state == EXECUTE && slot_pending);
 
     // Select the range word without a constant, so the answer data keeps its plain enable
     logic [31:0] range_word;
@@ -319,7 +294,7 @@ module host_protocol (
     end
 
     // Receive, judge and execute one request at a time
-    assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN || screening
+    assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN || dropping
                                  || (state == WRITE_ISSUE && word_index > 9'd2 && !seen_last));
 
     // Keep the session counter out of the reset, so a session opened after a solve_clk
@@ -334,7 +309,6 @@ module host_protocol (
             session_open <= 1'b0;
             slot_valid   <= '0;
             bus_req      <= 1'b0;
-            host_alive   <= 1'b0;
             answer_write <= 1'b0;
             desc_req     <= 1'b0;
             send_needed  <= 1'b0;
@@ -549,9 +523,6 @@ module host_protocol (
 
                 default: state <= HEADER;
             endcase
-
-            // Pulse host_alive for a request that passes the session check, taken or screened
-            host_alive <= (state == DECIDE && (opcode == OP_OPEN || judged_session)) || screen_alive;
 
             if (state == READ_WAIT && bus_ack) begin
                 word_index   <= word_index + 1'b1;

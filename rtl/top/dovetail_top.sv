@@ -122,7 +122,7 @@ module dovetail_top (
     logic [15:0] host_rx_src_port, host_rx_length, host_tx_dst_port, host_tx_length;
     logic        host_tx_valid, host_tx_ready, host_tx_first, host_tx_last;
     logic [31:0] host_tx_data, host_tx_dst_ip;
-    logic        host_alive, host_timeout, session_open;
+    logic        host_alive, host_timeout, session_open, request_arrived;
     logic [15:0] session_number, session_expected;
     logic        check_valid, check_done, check_ok;
     logic [31:0] check_record;
@@ -664,6 +664,7 @@ module dovetail_top (
         .bus_ack       (slave_ack[4]),
         .bus_rdata     (slave_rdata[4]),
         .session_state (session_open ? {session_number, session_expected} : 32'd0),
+        .request_arrived (request_arrived),
         .rx_valid      (host_rx_valid),
         .rx_ready      (host_rx_ready),
         .rx_data       (host_rx_data),
@@ -780,6 +781,7 @@ module dovetail_top (
         .bus_rdata        (bus_rdata),
         .swap_pending     (bank_write_hold),
         .watchdog_timeout (watchdog_timeout),
+        .request_arrived  (request_arrived),
         .host_alive       (host_alive),
         .host_timeout     (host_timeout),
         .session_open     (session_open),

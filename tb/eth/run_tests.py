@@ -12,6 +12,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 RTL = ["rtl/timing/cdc_sync.sv", "rtl/timing/cdc_mailbox.sv", "rtl/top/reset_sync.sv",
        "rtl/eth/eth_pkg.sv", "rtl/eth/eth_fifo.sv", "rtl/eth/eth_rx.sv", "rtl/eth/eth_tx.sv",
        "rtl/eth/eth_tx_write.sv", "rtl/eth/eth_rx_read.sv", "rtl/eth/eth_mdio.sv", "rtl/eth/eth_regs.sv",
+       "rtl/host/host_screen.sv",
        "rtl/eth/eth_core.sv", "rtl/eth/eth_port.sv"]
 
 # PHY clock offset and phase against eth_tx_clk for each scenario

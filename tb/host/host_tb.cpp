@@ -226,7 +226,17 @@ public:
     bool in_reset() const { return dut_.solve_rst; }
     bool timeout_level() const { return dut_.host_timeout; }
 
-    void send(const Request& request) { pending_rx_.push_back(request); }
+    // Stand in for the screen at the receive FIFO, which pulses request_arrived a few cycles
+    // after a datagram with a good header and the open session arrives
+    void send(const Request& request) {
+        pending_rx_.push_back(request);
+        if (dut_.solve_rst || request.words.size() < 2) return;
+        uint32_t head = request.words[0];
+        uint32_t code = (head >> 8) & 0xFF;
+        bool header = (head >> 16) == 0x4448 && code >= 1 && code <= 4;
+        bool session = code == 1 || (dut_.session_open && (request.words[1] >> 16) == dut_.session_number);
+        if (header && session) arrivals_.push_back(solve_cycle + 3);
+    }
     bool rx_idle() const { return pending_rx_.empty() && rx_words_.empty(); }
 
     void solve_reset(int cycles) { reset_left_ = cycles; }
@@ -259,6 +269,7 @@ private:
 
     // Receive driver
     std::deque<Request> pending_rx_;
+    std::deque<uint64_t> arrivals_;
     std::deque<uint32_t> rx_words_;
     Request release_rx_;
     size_t rx_sent_ = 0;
@@ -355,6 +366,9 @@ private:
             bus_countdown_ = (random_() % 8 == 0) ? 2 + random_() % 4 : (random_() % 32 == 0) ? 21 : 2;
         }
         jtag(jtag_ack, jtag_rdata, was_reset);
+        dut_.request_arrived = !arrivals_.empty() && arrivals_.front() <= solve_cycle;
+        if (dut_.request_arrived) arrivals_.pop_front();
+        if (dut_.solve_rst) arrivals_.clear();
         plant.tick(timeout);
         dut_.swap_pending = plant.pending;
         dut_.watchdog_timeout = plant.timeout;

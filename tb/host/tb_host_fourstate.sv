@@ -36,7 +36,7 @@ module tb_host_fourstate;
         .tx_dst_mac(), .tx_dst_ip(), .tx_dst_port(), .tx_length(),
         .jtag_req(1'b0), .jtag_we(1'b0), .jtag_addr(20'd0), .jtag_wdata(32'd0), .jtag_ack, .jtag_rdata(),
         .bus_req, .bus_we, .bus_addr(), .bus_wdata(), .bus_ack, .bus_rdata,
-        .swap_pending(1'b0), .watchdog_timeout, .host_alive, .host_timeout,
+        .swap_pending(1'b0), .watchdog_timeout, .request_arrived(1'b0), .host_alive, .host_timeout,
         .session_open, .session_number(), .session_expected(),
         .check_valid, .check_record(), .check_offset(), .check_words(),
         .check_done(1'b0), .check_ok(1'b0), .check_base(25'd0),
