@@ -3,6 +3,7 @@
 #include "Vhost_port.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -214,7 +215,7 @@ public:
     int data_frames_seen = 0;
     bool capture_load = false;
     uint64_t solve_cycle = 0, mem_cycle = 0;
-    uint64_t last_alive = 0, timeout_rise = 0;
+    uint64_t last_alive = 0, last_disarmed = 0, timeout_rise = 0;
     uint64_t rx_last_taken = 0, alive_after_last = 0;
     bool jtag_enabled = false;
 
@@ -225,7 +226,17 @@ public:
     bool in_reset() const { return dut_.solve_rst; }
     bool timeout_level() const { return dut_.host_timeout; }
 
-    void send(const Request& request) { pending_rx_.push_back(request); }
+    // Stand in for the screen at the receive FIFO, which pulses request_arrived a few cycles
+    // after a datagram with a good header and the open session arrives
+    void send(const Request& request) {
+        pending_rx_.push_back(request);
+        if (dut_.solve_rst || request.words.size() < 2) return;
+        uint32_t head = request.words[0];
+        uint32_t code = (head >> 8) & 0xFF;
+        bool header = (head >> 16) == 0x4448 && code >= 1 && code <= 4;
+        bool session = code == 1 || (dut_.session_open && (request.words[1] >> 16) == dut_.session_number);
+        if (header && session) arrivals_.push_back(solve_cycle + 3);
+    }
     bool rx_idle() const { return pending_rx_.empty() && rx_words_.empty(); }
 
     void solve_reset(int cycles) { reset_left_ = cycles; }
@@ -258,6 +269,7 @@ private:
 
     // Receive driver
     std::deque<Request> pending_rx_;
+    std::deque<uint64_t> arrivals_;
     std::deque<uint32_t> rx_words_;
     Request release_rx_;
     size_t rx_sent_ = 0;
@@ -311,6 +323,7 @@ private:
         bool req = dut_.bus_req, we = dut_.bus_we;
         uint32_t addr = dut_.bus_addr, wdata = dut_.bus_wdata;
         bool alive = dut_.host_alive;
+        bool disarmed = dut_.watchdog_timeout == 0;
         bool timeout = dut_.host_timeout;
         bool jtag_ack = dut_.jtag_ack;
         uint32_t jtag_rdata = dut_.jtag_rdata;
@@ -324,6 +337,7 @@ private:
             last_alive = solve_cycle;
             alive_after_last = solve_cycle - rx_last_taken;
         }
+        if (disarmed) last_disarmed = solve_cycle;
         if (!timeout && dut_.host_timeout) timeout_rise = solve_cycle;
 
         // Domain reset
@@ -352,6 +366,9 @@ private:
             bus_countdown_ = (random_() % 8 == 0) ? 2 + random_() % 4 : (random_() % 32 == 0) ? 21 : 2;
         }
         jtag(jtag_ack, jtag_rdata, was_reset);
+        dut_.request_arrived = !arrivals_.empty() && arrivals_.front() <= solve_cycle;
+        if (dut_.request_arrived) arrivals_.pop_front();
+        if (dut_.solve_rst) arrivals_.clear();
         plant.tick(timeout);
         dut_.swap_pending = plant.pending;
         dut_.watchdog_timeout = plant.timeout;
@@ -1066,16 +1083,19 @@ private:
         } else if (words.at(1) == "timeout=1") {
             if (!bench_.timeout_level()) fail("host_timeout not raised");
             if (words.size() == 4 && words[2] == "after") {
-                // check timeout=1 after T: raised exactly 90 T + 1 cycles after the last host_alive
-                uint64_t expected = bench_.last_alive + CYCLES_PER_US * number(words[3]) + 1;
+                // check timeout=1 after T: raised exactly 90 T + 1 cycles after the last host_alive, or after
+                // the last cycle in which 0x00008 still read 0 when the watchdog was armed later than that
+                uint64_t start = std::max(bench_.last_alive, bench_.last_disarmed);
+                uint64_t expected = start + CYCLES_PER_US * number(words[3]) + 1;
                 if (bench_.timeout_rise != expected)
-                    fail("host_timeout rose " + std::to_string(bench_.timeout_rise - bench_.last_alive) +
-                         " cycles after host_alive, expected " + std::to_string(expected - bench_.last_alive));
+                    fail("host_timeout rose " + std::to_string(bench_.timeout_rise - start) +
+                         " cycles after the start of the count, expected " + std::to_string(expected - start));
                 // Both counts are from the cycle in which the earlier signal is high
                 std::printf("    host_alive %llu cycles after the last header word, host_timeout first high %llu "
-                            "solve_clk cycles after host_alive\n",
+                            "solve_clk cycles after host_alive and %llu after the start of the count\n",
                             static_cast<unsigned long long>(bench_.alive_after_last),
-                            static_cast<unsigned long long>(bench_.timeout_rise - bench_.last_alive + 1));
+                            static_cast<unsigned long long>(bench_.timeout_rise - bench_.last_alive + 1),
+                            static_cast<unsigned long long>(bench_.timeout_rise - start + 1));
             }
         } else if (words.at(1) == "fault5=1") {
             if (!(bench_.plant.faults & 0x20)) fail("fault bit 5 not latched");
