@@ -12,7 +12,7 @@ expose w:host_alive w:host_timeout w:bus_req w:bus_we w:bus_addr w:bus_wdata w:b
 expose w:engine_[0].step_done w:engine_[1].step_done w:engine_[2].step_done w:engine_[3].step_done
 expose w:engine_[0].tick_error w:engine_[1].tick_error w:engine_[2].tick_error w:engine_[3].tick_error
 expose w:engine_[0].core.state w:engine_[1].core.state w:engine_[2].core.state w:engine_[3].core.state
-expose w:sdram.pins.dq_enable w:gates.capture.record_valid w:gates.capture.record_pins w:gates.deglitch_gate
+expose w:mdio_oe w:sdram.pins.dq_enable w:gates.capture.record_valid w:gates.capture.record_pins w:gates.deglitch_gate
 expose w:link.result_valid w:link.result_index w:link.result_word w:link.set_done
 expose w:link.set_cdc.acknowledge w:link.set_cdc.live_word w:link.tx.builder.position
 
@@ -55,6 +55,7 @@ rename engine_[1].core.state probe_state_1
 rename engine_[2].core.state probe_state_2
 rename engine_[3].core.state probe_state_3
 rename sdram.pins.dq_enable probe_dq_enable
+rename mdio_oe probe_mdio_enable
 rename gates.capture.record_valid probe_record_close
 rename gates.capture.record_pins probe_record_pins
 rename gates.deglitch_gate probe_deglitch_gate

@@ -20,6 +20,11 @@ module tb_harness (
     output logic [3:0]  rgmii_txd,
     output logic        rgmii_tx_ctl,
     output logic        phy_reset_n,
+    output logic        mdc,
+    output logic        mdio_level,
+    output logic        mdio_image_drives,
+    input  logic        mdio_phy_drives,
+    input  logic        mdio_phy_level,
 
     output logic        sdram_clk,
     output logic        sdram_cke,
@@ -92,6 +97,7 @@ module tb_harness (
     wire [39:0] sdram_dq;
     logic       link_disable, slow_late;
     logic [39:0] dq_enable;
+    logic        mdio_enable;
     logic [51:0][13:0] record_pins;
     logic       result_valid;
     logic [3:0] result_index;
@@ -113,7 +119,7 @@ module tb_harness (
         .rgmii_txc    (rgmii_txc),
         .rgmii_txd    (rgmii_txd),
         .rgmii_tx_ctl (rgmii_tx_ctl),
-        .mdc          (),
+        .mdc          (mdc),
         .mdio         (mdio),
         .phy_reset_n  (phy_reset_n),
         .sdram_clk    (sdram_clk),
@@ -179,6 +185,7 @@ module tb_harness (
         .probe_link_disable (link_disable),
         .probe_slow_late    (slow_late),
         .probe_dq_enable    (dq_enable),
+        .probe_mdio_enable  (mdio_enable),
         .probe_record_close (probe_record_close),
         .probe_record_pins  (record_pins),
         .probe_deglitch_gate (probe_deglitch_gate),
@@ -209,6 +216,12 @@ module tb_harness (
     always @(posedge solve_clk)
         if (slow_late)
             $error("slow solver late for the hand-over at phase 12");
+
+    // MDIO with the board's pull-up, driven by the PHY model only while it answers a read
+    assign mdio              = mdio_phy_drives ? mdio_phy_level : 1'bz;
+    pullup (mdio);
+    assign mdio_level        = mdio;
+    assign mdio_image_drives = mdio_enable;
 
     // Drive the SDRAM data bus
     assign sdram_dq          = sdram_model_drives ? sdram_model_dq : 40'bz;
