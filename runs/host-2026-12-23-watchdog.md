@@ -12,9 +12,9 @@ FAIL no host_timeout and no trip within 10 us of a request, with a request every
 
 ## Where the screen has to sit
 
-The host port sees only the head of the receive FIFO. A request that waits behind one in execution can be checked only as the MAC/IP unit writes it into the FIFO. Taking it out of the FIFO early either loses it, as the screen behind a held request does, or needs a second receive buffer, and the twelve EBR of the MAC and the host port are all used. The mend therefore needs the write side of the receive FIFO, which means new ports on `eth_core`, `eth_port` and `dovetail_top`. This branch changes none of them, so it carries no RTL change and the scenario stays in the known failures.
+The host port sees only the head of the receive FIFO. A request that waits behind one in execution can be checked only as the MAC/IP unit writes it into the FIFO. Taking it out of the FIFO early either loses it, as the screen behind a held request does, or needs a second receive buffer, and the twelve EBR of the MAC and the host port are all used. The mend therefore needs the write side of the receive FIFO, which means new ports on `eth_core`, `eth_port` and `dovetail_top`.
 
-A trial build placed a screen beside the receive FIFO on eth_rx_clk. It counts the words of each datagram, checks magic and opcode in the first header word and the session in the second, and flips a toggle when the datagram is committed. On solve_clk the synchronized toggle pulses `host_alive`, and the engine no longer pulses it. The engine still drops the requests that arrive behind a held request, because a hold can last a whole record (1.13 s) and the 1,022 words of the FIFO would fill with the host's resends, after which the MAC drops datagrams without any check. The trial screen does not compare the count with the length.
+The mend, first built as a trial and then committed as 49baa42, places a screen beside the receive FIFO on eth_rx_clk. It counts the words of each datagram, checks magic and opcode in the first header word and the session in the second, and flips a toggle when the datagram is committed. On solve_clk the synchronized toggle pulses `host_alive`, and the engine no longer pulses it. The engine still drops the requests that arrive behind a held request, because a hold can last a whole record (1.13 s) and the 1,022 words of the FIFO would fill with the host's resends, after which the MAC drops datagrams without any check. The screen does not compare the count with the length.
 
 ## Watchdog timing
 
@@ -26,7 +26,7 @@ FAIL tests/cases/host/watchdog_armed.txt: line 5: check  timeout=1 after 3: host
 
 ## Results
 
-| Run | This branch (RTL of fb9dffa) | Trial with the screen |
+| Run | RTL of fb9dffa | With the screen (49baa42) |
 |---|---|---|
 | `host_watchdog_busy` | 12 passed, 2 failed, as listed | 14 passed |
 | `host_watchdog` | 17 passed | 17 passed |
@@ -39,7 +39,7 @@ FAIL tests/cases/host/watchdog_armed.txt: line 5: check  timeout=1 after 3: host
 | `tb_host_screen`, the screen alone | | 12 passed, and 2 failed with the session check removed |
 | `make host-faults` | not run | 6 of 6 caught |
 
-| Figure | fb9dffa | Trial with the screen |
+| Figure | fb9dffa | With the screen |
 |---|---|---|
 | TRELLIS_COMB after packing | 59,379 | 59,346 |
 | TRELLIS_FF | 60,286 | 60,287 |
@@ -50,4 +50,4 @@ The budget stage fails on fb9dffa, because the bound of 7,950 tiles is above the
 
 ## Not checked
 
-The trial was not timed out of context and `make host-full` was not run. Its fault list loses the row for the engine's pulse, whose logic is gone, and has none yet for the screen. Its session compare reads the solve_clk session number on eth_rx_clk without a synchronizer, which rests on the number changing only when an open request is executed, and no testbench assertion covers that crossing.
+The screen was not timed out of context and `make host-full` was not run. The host fault list loses the row for the engine's pulse, whose logic is gone, and has none yet for the screen. The session compare reads the solve_clk session number on eth_rx_clk without a synchronizer, which rests on the number changing only when an open request is executed, and no testbench assertion covers that crossing.
