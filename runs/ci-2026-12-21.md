@@ -91,3 +91,16 @@ check: every stage passed: model-test model-mutants budget-test budget lint muta
 33 passed, 0 failed
 ci: make check passed (621 s)
 ```
+
+## Run on commit 13385d2
+
+`bash .ci/run` ran the same way on a fresh clone of commit 13385d2 (the reset, pause, halt, register bus, watchdog, Ethernet and document mends, the release place-and-route verdicts) on a new machine, while a netlist build shared it. Python's packages were already installed, so the install step did nothing. It passed all 36 stages in 5 minutes 49 seconds. The three new stages are `flow-report-test`, `registers-test` and `host-screen-test`.
+
+```
+pack: TRELLIS_COMB     59333/  83640  70%
+budget: PASS packed TRELLIS_COMB 59333 of 83640 (70.94%), ceiling 62730 (75%), 3397 to spare
+ff_tiles: MISS (listed) 7949 tiles is over the ceiling of 6273 (60%); listed at 7949
+mutate: m02 caught by tb-test in 44 s
+36 passed, 0 failed
+ci: make check passed (349 s)
+```
