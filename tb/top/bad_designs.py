@@ -59,7 +59,7 @@ def build(root, model_include, model_library, direct=False):
     command += [os.path.join(root, "tb/top", name) for name in names]
     command += [os.path.join(root, "tb/sdram/sdram_model.cpp")]
     command += [os.path.join(root, "tb/top/host", name + ".cpp")
-                for name in ("net", "rgmii_phy", "host_client", "protocol_cases", "probes", "host_bench", "scenarios")]
+                for name in ("net", "rgmii_phy", "host_client", "protocol_cases", "probes", "host_bench", "scenarios", "scenarios_eth")]
     with open(os.path.join(root, "verilate.log"), "w") as log:
         return subprocess.run(command, cwd=root, stdout=log, stderr=subprocess.STDOUT).returncode
 
