@@ -93,7 +93,7 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 11. **Reliance on write rules.** The slow unit's bank tables and two of the link's block RAMs are built without read-write collision logic. They are correct only because the register block refuses shadow writes while a swap is pending and a link pass never reads the buffer being written; the unit testbenches drive those rules from their own sequencers, not through the register block.
 12. **Left over from the integration.** The slow unit keeps its own shadow-bank refusal, which the top level disables because the register block judges those writes, and the register block's `slow_write_ready` input is tied high.
 13. **Two register-block checks stay on the direct port.** The register block's own refusal of a shadow write (status bit 6) and the acks inside a domain reset cannot be reached through the pins, because the host port answers BUSY first and a second datagram arrives 688 ns after the first. They run in the `tb-direct` build, the only one that connects the testbench's register port. The four-state bench fixes only the three top-level reset synchronizers' initial values, so a fault hidden the same way in the MAC's or the supervisor's synchronizers could still be missed.
-14. **Release items not done.** Every clock met on the committed seed and one other, hold included, and the bitstream of the full image wait for a placement. `make pnr-release` judges each seed against the clocks of `flow/clocks.txt` without `--timing-allow-fail`; its verdicts were tested only on written log excerpts. `eth_txc_clk` drives only the TXC output register with constant data, so nextpnr reports no interior path for it and the release check accepts that for this clock alone. The netlist smoke test passed on the RTL of 7b6c5e8 (8 passed on the netlist, 1,313 failures with the multipliers' sign inputs ignored, record Netlist smoke test on the current top-level harness) and is repeated on the netlist of 946a34f in record Long testbench runs after the reset and pause mends; its build takes 42 minutes. The planted-fault tables of the reset, held-write, latency and host paths (`make tb-bad-designs`, `tb-bad-holds`, `tb-bad-latency`, `tb-bad-host`) were not run on the image inside the ceiling; their rows were only checked to match a line of its RTL (record Long testbench runs on the image inside the ceiling). The closure run of the later change with four more gates was not made.
+14. **Release items not done.** Every clock met on the committed seed and one other, hold included, and the bitstream of the full image wait for a placement. `make pnr-release` judges each seed against the clocks of `flow/clocks.txt` without `--timing-allow-fail`; its verdicts were tested only on written log excerpts. `eth_txc_clk` drives only the TXC output register with constant data, so nextpnr reports no interior path for it and the release check accepts that for this clock alone. The netlist smoke test passed on the RTL of 7b6c5e8 (8 passed on the netlist, 1,313 failures with the multipliers' sign inputs ignored, record Netlist smoke test on the current top-level harness) and is repeated on the netlist of 946a34f in record Long testbench runs after the reset and pause mends; its build takes 42 minutes. The planted-fault tables of the reset, held-write, latency and host paths ran on 2730a84 (record Long testbench runs after the reset and pause mends): 20 of 21 rows were caught with their listed text, and the reset row `no_reload` was caught by 20 failures whose first text had moved from state 0 to state 3 of the same check, so its listed text now names the restart step's state mismatch; that row was not run again with the new text. The closure run of the later change with four more gates was not made.
 15. **A plant fault leaves its step without a stream.** An engine that refuses its descriptor cancels its own step at phase 13 and sends no state stream while `step_valid` stays high, so in that step the scope and the scaler get no stream from that engine, while the model reports its held states. No scenario records across a plant fault (found by reading the RTL).
 16. **Limits found around a pause.** The extrapolator copies the source registers when step 50m + 1 is planned, so a source write during a stop after step 50m + 1 is missed, where the data formats page takes the value written before step 50m + 2 (the slow network guide lists it). The link's set crossing drops a finished set if the one before is not yet acknowledged, which a mem_clk reset can cause, and a stopped plant would then not show its newest set until it steps again.
 17. **Clear and restart after a refused restart.** A write that clears and restarts hides the engines' plant faults until their own restart drops them. If the restart itself is refused (a PLL still locking), the plant fault stays hidden from the fault register until a later restart reaches the engines; the trip stays asserted meanwhile (found by reading the RTL, not simulated).
