@@ -71,7 +71,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Every clock of the whole image, hold included, on the committed seed and one other without `--timing-allow-fail` (`make pnr-release`) | no seed of 7b6c5e8 legalised its placement with the static or the heap placer; the flip-flops need at least 74.8% of the logic tiles under nextpnr-ecp5's one-clock, one-LSR tile rule. `make pnr-release` was not run on 49ed152 | Place and route inside the ceiling | open |
 | No unknown control output after reset (four-state run) | none in the scenarios locked, early and second_reset; 4 of 4 planted faults caught, 7 passed (45b71bf) | Long testbench runs after the reset and pause mends | met |
 | Testbench covers 90% of the RTL's lines | 97.1% (45b71bf) | Long testbench runs after the reset and pause mends | met |
-| Smoke test passes on the synthesized netlist | `start` passes on the netlist of 7b6c5e8's RTL and fails with unsigned multipliers | Netlist smoke test on the current top-level harness | met on 7b6c5e8 |
+| Smoke test passes on the synthesized netlist | `start` passes on the netlist of 946a34f (8 passed); on 7b6c5e8 it also failed with unsigned multipliers, which was not repeated | Long testbench runs after the reset and pause mends; Netlist smoke test on the current top-level harness | met on 946a34f |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
 | CI within twenty minutes | 5 min 49 s on a clean clone of 13385d2, 36 stages passed side by side | Continuous integration on a clean clone | met |
 | Protocol models | host protocol and capture ordering checked, 10 broken variants caught; every case replayed on the RTL | Protocol models in Murphi; Unit testbench of the host port | met |
