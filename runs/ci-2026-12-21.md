@@ -104,3 +104,10 @@ mutate: m02 caught by tb-test in 44 s
 36 passed, 0 failed
 ci: make check passed (349 s)
 ```
+
+The same run on a fresh clone of a4aeb03 (records, README and the planted-fault runner's source list since 13385d2) passed all 36 stages in 5 minutes 24 seconds.
+
+```
+36 passed, 0 failed
+ci: make check passed (324 s)
+```
