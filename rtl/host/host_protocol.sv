@@ -139,18 +139,16 @@ module host_protocol (
     assign write_length   = 11'd16 + {arriving_count[8:0], 2'b00};
     assign opcode_known   = opcode == OP_OPEN || opcode == OP_READ || opcode == OP_WRITE || opcode == OP_READOUT;
 
-    function automatic logic fits(input logic [7:0] code, input logic [15:0] words, input logic in_range,
-                                  input logic [10:0] words_length, input logic [15:0] total);
-        case (code)
-            OP_OPEN:    fits = words == 0 && total == 16'd16;
-            OP_READ:    fits = words != 0 && in_range && total == 16'd16;
-            OP_WRITE:   fits = words != 0 && in_range && total[15:11] == 0 && total[10:0] == words_length;
-            OP_READOUT: fits = words == 16'd2 && total == 16'd24;
-            default:    fits = 1'b0;
+    always_comb begin
+        case (opcode)
+            OP_OPEN:    count_fits = arriving_count == 0 && length == 16'd16;
+            OP_READ:    count_fits = arriving_count != 0 && count_small && length == 16'd16;
+            OP_WRITE:   count_fits = arriving_count != 0 && count_small
+                                     && length[15:11] == 0 && length[10:0] == write_length;
+            OP_READOUT: count_fits = arriving_count == 16'd2 && length == 16'd24;
+            default:    count_fits = 1'b0;
         endcase
-    endfunction
-
-    assign count_fits = fits(opcode, arriving_count, count_small, write_length, length);
+    end
 
     assign header_ok = magic == MAGIC && opcode_known && length_ok;
 
