@@ -64,10 +64,10 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | 800 ms of pre- and post-trigger record | 838.9 ms (2,097,152 sets, 421.1 ms before and 417.8 ms after the trigger) written by the capture writer through the SDRAM controller onto the SDRAM model, with the wrap, no set dropped and no timing fault | Scope full-depth capture through the SDRAM controller | met |
 | Engine step in 18 cycles at full capacity | every step 18 cycles apart in the engine and top-level testbenches | Engine size, state export and registered restart clears | met |
 | Engine at most 9,000 LUT4 (CCU2C counted twice, distributed RAM as six) | 8,660 out of context (c4299d3); 8,246 to 8,395 in the whole image (44fedc5) | Engine allocation and the T0 restart load; Logic budget check of the whole image (run on bb9708b) | met |
-| Every unit inside its allocation | engines, gate capture, link, scope (3,373), SDRAM controller within; slow unit 6,522 against 5,500, MAC and host port 4,998 against 4,000, registers and supervision 1,525 against 1,500 (49ed152) | `make budget` in the integration run of 49ed152 | open |
+| Every unit inside its allocation | engines, gate capture, link, scope (3,373), SDRAM controller within; slow unit 6,522 against 5,500, MAC and host port 4,998 against 4,000, registers and supervision 1,525 against 1,500 (49ed152) | Long testbench runs after the reset and pause mends (`make budget` of 49ed152) | open |
 | Units alone a third above their clocks, two seeds | engine 132.14 / 132.03 MHz (120), slow unit 126.97 / 136.17 (120), gate capture 220.46 / 225.73 (200), link solve_clk 129.08 / 128.97 (120) and mem_clk 145.05 / 141.90 (133), scaler 159.92 / 144.82 (120), MAC receive 170.2 / 168.3 and transmit 180.9 / 175.0 (166), SDRAM 152.04 / 148.28 (133), scope 140.11 / 141.16 (120) and 164.34 / 176.12 (133), host port 151.7 / 150.6 (120) and 144.5 / 146.5 (133) | each unit's out-of-context record (2026-12-22 for every unit but gate capture and the SDRAM controller) | met |
-| Whole image at or below 75% of TRELLIS_COMB | 59,333 packed cells, 70.94% (49ed152) | `make budget` in the integration run of 49ed152 | met |
-| Flip-flops' logic tiles at or below 60% (the last image that placed) | at least 7,949 of 10,455 tiles, 76.0% (49ed152), a listed miss | Place and route inside the ceiling; `make budget` | open |
+| Whole image at or below 75% of TRELLIS_COMB | 59,333 packed cells, 70.94% (49ed152) | Long testbench runs after the reset and pause mends (`make budget` of 49ed152) | met |
+| Flip-flops' logic tiles at or below 60% (the last image that placed) | at least 7,949 of 10,455 tiles, 76.0% (49ed152), a listed miss | Place and route inside the ceiling; Long testbench runs after the reset and pause mends | open |
 | Every clock of the whole image, hold included, on the committed seed and one other without `--timing-allow-fail` (`make pnr-release`) | no seed of 7b6c5e8 legalised its placement with the static or the heap placer; the flip-flops need at least 74.8% of the logic tiles under nextpnr-ecp5's one-clock, one-LSR tile rule. `make pnr-release` was not run on 49ed152 | Place and route inside the ceiling | open |
 | No unknown control output after reset (four-state run) | none in the scenarios locked, early and second_reset; 4 of 4 planted faults caught, 7 passed (45b71bf) | Long testbench runs after the reset and pause mends | met |
 | Testbench covers 90% of the RTL's lines | 97.1% (45b71bf) | Long testbench runs after the reset and pause mends | met |
@@ -80,7 +80,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 
 Every missed target, failing test, unbuilt part and known weakness is listed here with its reason.
 
-1. **Three units are over their allocations.** In the whole image of 49ed152 (LUT4 with each CCU2C counted twice and each distributed RAM as six, `make budget`) the slow unit takes 6,522 against 5,500, the MAC and host port 4,998 against 4,000 and the registers and supervision 1,525 against 1,500. The register block's late-answer marks, the supervisor's timeout stretch and plant-fault mask, the host port's waiting-range slot and the request screen added about 600 LUT4 to the last two; the per-unit figures move by about 100 between similar runs, because synthesis names shared logic after either side. The slow unit's port sums keep most of the rest in distributed RAM, because they are read and written in the same cycle on the hand-over path (record Out-of-context size and timing of the slow unit); a rework that brings the unit to 5,291 raises the flip-flop tile bound that stops placement (below) and was not merged. The host port's readout planner is the largest part left (record MAC and host port, second cut, and event counters that never merge). The budget script charges the scope with each engine's export OR (512 LUT4 that synthesis names after the scope's input net), so the scope's own logic is about 512 below the 3,391 shown and each engine about 128 above its figure. The image as a whole packs inside the ceiling, and `make ooc-slow` and `make host-budget`, which check the allocations, fail.
+1. **Three units are over their allocations.** In the whole image of 49ed152 (LUT4 with each CCU2C counted twice and each distributed RAM as six, `make budget`, record Long testbench runs after the reset and pause mends) the slow unit takes 6,522 against 5,500, the MAC and host port 4,998 against 4,000 and the registers and supervision 1,525 against 1,500. The register block's late-answer marks, the supervisor's timeout stretch and plant-fault mask, the host port's waiting-range slot and the request screen added about 600 LUT4 to the last two; the per-unit figures move by about 100 between similar runs, because synthesis names shared logic after either side. The slow unit's port sums keep most of the rest in distributed RAM, because they are read and written in the same cycle on the hand-over path (record Out-of-context size and timing of the slow unit); a rework that brings the unit to 5,291 raises the flip-flop tile bound that stops placement (below) and was not merged. The host port's readout planner is the largest part left (record MAC and host port, second cut, and event counters that never merge). The budget script charges the scope with each engine's export OR (512 LUT4 that synthesis names after the scope's input net), so the scope's own logic is about 512 below the 3,391 shown and each engine about 128 above its figure. The image as a whole packs inside the ceiling, and `make ooc-slow` and `make host-budget`, which check the allocations, fail.
 2. **Block RAM beyond the plan.** The image uses 184 of the 208 DP16KD against the plan's 176: the slow unit 20 (plan 14), the MAC and host port 12 (plan 8), the link 4 (plan 2) and the snapshot 1 (plan none), each bought back logic cells as its record gives. The EBR rows of the plan's floorplan were not rechecked against this count.
 3. **The image does not place.** Neither placer legalised 7b6c5e8 on any seed in hours (record Place and route inside the ceiling). nextpnr-ecp5 takes one clock and one LSR net per logic tile, and this round's size cuts put many registers on synchronous clears through the LSR input (the engines' row registers, the scope's and link's cleared read registers, delay lines), so the flip-flops need at least 7,816 of the 10,455 tiles (74.8% on 7b6c5e8, `scripts/ff_tiles.py`) against 59.7% for the last image that legalised. The count alone is part of the cause: the 60,287 flip-flops of 49ed152 fill 7,536 tiles (72.1%) even when packed eight to a tile, so the image needs register arrays moved into block or distributed RAM (the scope's capture path holds 8,838, each engine about 6,200, the state snapshot 4,036), not only fewer clear nets. Moving those clears into logic would cost about 25,000 LUT4, so the image fits neither way as built. The budget stage bounds the flip-flop tiles at 60% and carries the present 7,949 tiles (76.0%, 49ed152) as a listed miss (`flow/ff_tiles_miss.txt`), which fails the stage if the bound grows. A rework of the slow unit's port sums that meets its allocation raised the bound to 80.9% and was not merged. No routed figure, hold estimate, crossing delay, placement picture or bitstream exists for the image inside the ceiling, and the routed figures of the older image b11cf9c (gate_clk 116.17 MHz against 150, solve_clk 85.15 against 90) are the last routed ones.
 4. **16 interface ports do not fit the slow step.** With 16 enabled ports, or two port nodes in one lane, the hand-over at offset 2 is late and the slow step needs about 924 cycles of 900. A node set that is streamed after offset 25 would also reach the scaler a slow step late, because the scaler publishes a set only at the release that follows step 50m + 24 after its stream. Plants with up to 8 ports in distinct lanes (the full-size plant) run exactly. The unit raises `slow_late`, which the testbench treats as an error. 16 ports on 16 nodes put at least two ports in one of the 8 lanes, so their columns need at least 32 issue cycles against the 21 left before the hand-over; 16 ports need the hand-over two sub-steps later (offset 4, extrapolated four sub-steps ahead), a change of the data formats, the model and the stability range that was not made.

@@ -29,6 +29,7 @@ ff_tiles: FAIL 7949 tiles is over the ceiling of 6273 (60%) and over its listed 
 | Slow unit, weighted LUT4 | 6,450 | 6,522 |
 | MAC and host port, weighted LUT4 | 4,535 | 4,998 |
 | Registers and supervision, weighted LUT4 | 1,447 | 1,525 |
+| Scope, weighted LUT4 | 3,391 | 3,373 |
 
 Each branch held the tile bound at 7,948 alone, and together they take one tile more. The listed figure moved to 7,949 with the mends; the 60% ceiling is unchanged and missed.
 
