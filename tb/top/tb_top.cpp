@@ -1814,6 +1814,196 @@ void scenario_watchdog_halt(Bench& bench) {
     summary(bench);
 }
 
+// Swap into a bank whose engine 0 descriptor is refused, with the scope armed on the plant fault. From
+// the set of the commit step on, engine 0's probe words must be its held states and engine 1's its own.
+void scenario_plant_fault_record(Bench& bench) {
+    auto& host = *static_cast<hosttb::HostBench*>(bench.port);
+    constexpr uint32_t kPretrigger = 10;
+    constexpr uint32_t kLength = 20;
+    constexpr uint32_t kRefusedDescriptor = 0x33;
+    constexpr uint32_t kRising = 2u << 4;
+    const uint32_t plant_fault = 1u << dovetail::fault::kPlantShift;
+
+    // Keep the model stepping with the fault latched. The design runs one or two steps after the fault
+    // step, and engine 1 steps in them, so their states and sets can then be compared as well.
+    bench.model.set_halt_on_fault(false);
+
+    // Start coupled on engines 0 and 1 with constant gates
+    bench.calibrate();
+    for (int pin : {0, 3, 5, 12, 15})
+        bench.set_pin(pin, 1);
+    bench.configure_outputs(state_sources({0, 1}), 0x4000);
+    const auto plant = image("coupled", false);
+    bench.start_plant(plant);
+    bench.run_substeps(20);
+
+    // Load the same plant into the shadow bank, then refuse its engine 0 descriptor
+    std::printf("  loading coupled into the shadow bank, engine 0 descriptor %#x\n", kRefusedDescriptor);
+    bench.load_image(plant);
+    bench.write(reg::kEngineBank + 0x4100, kRefusedDescriptor);
+
+    // Probe states 0 to 15 of engine 0 and of engine 1
+    hosttb::ProbeSetup probes;
+    for (int probe = 0; probe < hosttb::kProbes; probe++)
+        probes.source[probe] = uint8_t(probe);
+    host.configure_probes(probes);
+
+    // Trigger on the rise of engine 0's plant fault
+    bench.write(host.scope.pretrigger, kPretrigger, Apply::kNever);
+    bench.write(host.scope.length, kLength, Apply::kNever);
+    bench.write(host.scope.trigger_select, kScopeTriggerFault | kRising, Apply::kNever);
+    bench.write(kScopeFaultMask, plant_fault, Apply::kNever);
+    host.scope_command(host.scope.arm);
+    bench.check(host.scope_state() == host.scope.armed, "scope armed on the plant fault of engine 0");
+    bench.run_substeps(2 * kPretrigger + 4);
+
+    // Request the swap and wait for the record
+    std::printf("  swap request\n");
+    bench.write(reg::kCommand, reg::kCommandSwap);
+    const bool held = host.wait_scope(host.scope.held, 60 * kUs);
+    const uint32_t swap_step = bench.read(reg::kLastSwap);
+    const uint32_t faults = bench.read(reg::kFaults);
+    bench.check(swap_step == bench.model.read(reg::kLastSwap) && faults == plant_fault &&
+                    bench.model.faults() == plant_fault,
+                "swap committed at step " + std::to_string(swap_step) + ", model " +
+                    std::to_string(bench.model.read(reg::kLastSwap)) + ", faults " + hex(faults) + ", model " +
+                    hex(bench.model.faults()));
+
+    // Compare 0x00006 and the state registers after the halt
+    const uint32_t last = bench.read(reg::kSubstep);
+    const uint64_t model_last = bench.step_index[bench.sequence];
+    int differ = 0;
+    std::string first;
+    for (int engine = 0; engine < 4; engine++)
+        for (int state = 0; state < 16; state++) {
+            const uint32_t address = reg::kEngineState + 32 * engine + state;
+            const uint32_t design = bench.read(address);
+            if (design != bench.model.read(address) && differ++ == 0)
+                first = ", first engine " + std::to_string(engine) + " state " + std::to_string(state) + ": " +
+                        word_hex(design) + ", model " + word_hex(bench.model.read(address));
+        }
+    bench.check(last == model_last && last > swap_step && differ == 0,
+                "halted after step " + std::to_string(last) + ", model after step " + std::to_string(model_last) +
+                    ", " + std::to_string(differ) + " state registers differ from the model" + first);
+
+    // Read the record back
+    const uint32_t record = bench.read(host.scope.record);
+    const uint32_t trigger_n = bench.read(host.scope.trigger_step);
+    const uint32_t position = bench.read(host.scope.position);
+    const uint32_t sets = bench.read(host.scope.sets);
+    const hosttb::Readout readout = host_client(bench).readout(record, 0, sets * hosttb::kSetWords);
+    bench.check(held && readout.complete && trigger_n >= swap_step && trigger_n <= last && position == kPretrigger &&
+                    sets == kLength,
+                "record " + std::to_string(record) + (held ? " held" : " not held") + ", trigger set at offset " +
+                    std::to_string(position) + " with step index " + std::to_string(trigger_n) + ", " +
+                    std::to_string(sets) + " sets" + readout.problem);
+    if (!readout.complete || sets != kLength || position != kPretrigger || trigger_n < swap_step || trigger_n > last)
+        return;
+
+    // Place the record by its registers. An odd trigger index marks a set without a step after the
+    // halt, which follows the set of the step before it.
+    const uint64_t anchor_step = trigger_n & ~1u;
+    const int64_t anchor_offset = int64_t(position) - int64_t(trigger_n & 1);
+    auto step_of = [&](uint32_t offset) { return int64_t(anchor_step) + 2 * (int64_t(offset) - anchor_offset); };
+
+    // Take the model's sets by step index, the latest restart winning. A set without a step repeats
+    // the engine states of the last set with one.
+    std::map<uint64_t, std::array<uint32_t, hosttb::kSetWords>> model_sets;
+    for (const auto& [sequence, set] : host.probes.sets())
+        model_sets[set.n] = set.words();
+    auto expected = [&](uint32_t offset) -> const std::array<uint32_t, hosttb::kSetWords>* {
+        const int64_t n = std::min<int64_t>(step_of(offset), int64_t(last & ~1u));
+        const auto found = model_sets.find(uint64_t(std::max<int64_t>(n, 0)));
+        return n < 0 || found == model_sets.end() ? nullptr : &found->second;
+    };
+
+    // Engine words of a state vector, probes 16e to 16e + 15 at shift 0
+    auto engine_words = [](const std::array<int32_t, 16>& x) {
+        std::array<uint32_t, 8> words{};
+        for (int word = 0; word < 8; word++)
+            words[size_t(word)] = uint32_t(hosttb::probe_word(x[size_t(2 * word)], 0)) |
+                                  uint32_t(hosttb::probe_word(x[size_t(2 * word + 1)], 0)) << 16;
+        return words;
+    };
+
+    // Find the latest step before the fault after which engine 0's states give these words
+    auto states_of = [&](const uint32_t* words) -> int64_t {
+        for (auto it = bench.states.rbegin(); it != bench.states.rend(); ++it) {
+            const auto index = bench.step_index.find(it->first);
+            if (index != bench.step_index.end() && index->second < swap_step &&
+                std::equal(words, words + 8, engine_words(it->second[0]).begin()))
+                return int64_t(index->second);
+        }
+        return -1;
+    };
+    auto relative = [&](int64_t step) {
+        if (step < 0)
+            return std::string("of no step");
+        const int64_t delta = step - int64_t(swap_step);
+        return "after step n_s " + std::string(delta < 0 ? "- " : "+ ") + std::to_string(std::llabs(delta)) +
+               " (" + std::to_string(step) + ")";
+    };
+
+    // Compare every word, split into the sets before the fault step and each engine's words after it
+    int before_sets = 0, before_differ = 0, after_sets = 0, engine1_differ = 0, engine0_differ = 0;
+    std::string before_first, engine1_first, engine0_first;
+    for (uint32_t offset = 0; offset < sets; offset++) {
+        const auto* want = expected(offset);
+        const uint32_t* got = readout.words.data() + offset * hosttb::kSetWords;
+        const int64_t n = step_of(offset);
+        const bool before = n < int64_t(swap_step);
+        (before ? before_sets : after_sets)++;
+        bool engine0_seen = false;
+        for (int word = 0; word < hosttb::kSetWords; word++) {
+            const uint32_t model_word = want ? (*want)[size_t(word)] : 0xdeadbeef;
+            if (got[word] == model_word)
+                continue;
+            const std::string where = "offset " + std::to_string(offset) + " (" +
+                                      (n <= int64_t(last) ? "step " + std::to_string(n) : std::string("no step")) +
+                                      ") word " + std::to_string(word) + ": record " + word_hex(got[word]) +
+                                      ", model " + word_hex(model_word);
+            if (before) {
+                if (before_differ++ == 0)
+                    before_first = ", first " + where;
+            } else if (word >= 8) {
+                if (engine1_differ++ == 0)
+                    engine1_first = ", first " + where;
+            } else if (!engine0_seen) {
+                engine0_seen = true;
+                if (engine0_differ++ == 0)
+                    engine0_first = ", first " + where + ". The record's engine 0 words are its states " +
+                                    relative(states_of(got)) + ", the model's its states " +
+                                    relative(want ? states_of(want->data()) : -1);
+            }
+        }
+    }
+    bench.check(before_sets > 0 && before_differ == 0,
+                std::to_string(before_differ) + " words of the " + std::to_string(before_sets) +
+                    " sets before the fault step differ from the model" + before_first);
+    bench.check(engine1_differ == 0, std::to_string(engine1_differ) + " engine 1 words of the " +
+                                         std::to_string(after_sets) + " sets from the fault step on differ from the model" +
+                                         engine1_first);
+
+    // The last check can tell the held states from older ones only if they give other words
+    const auto* held_set = expected(position);
+    const int64_t held_after = held_set ? states_of(held_set->data()) : -1;
+    bool distinct = false;
+    for (auto it = bench.states.rbegin(); held_set && it != bench.states.rend(); ++it) {
+        const auto index = bench.step_index.find(it->first);
+        if (index != bench.step_index.end() && index->second == swap_step - 4) {
+            distinct = !std::equal(held_set->begin(), held_set->begin() + 8, engine_words(it->second[0]).begin());
+            break;
+        }
+    }
+    bench.check(held_after == int64_t(swap_step) - 1 && distinct,
+                "the model holds engine 0 at its states " + relative(held_after) + ", whose words " +
+                    (distinct ? "differ" : "do not differ") + " from those after step n_s - 4");
+    bench.check(engine0_differ == 0, std::to_string(engine0_differ) + " of the " + std::to_string(after_sets) +
+                                         " sets from the fault step on carry engine 0 words other than its held states" +
+                                         engine0_first);
+    summary(bench);
+}
+
 // Stop the coupled plant after step 50m + 23, 25 and 24 in turn. While it stands still, the link must
 // repeat the model's set of the last step, whose node channels show V(m) from offset 24 on. Channels 0 to
 // 15 read nodes 0 to 3 at unit gain, less 32768, and channels 16 to 31 the states of engine 0.
@@ -1925,6 +2115,7 @@ int main(int argc, char** argv) {
         {"export_nodes", scenario_export_nodes},
         {"pause_solution", scenario_pause_solution},
         {"watchdog_halt", scenario_watchdog_halt},
+        {"plant_fault_record", scenario_plant_fault_record},
         {"pause_nodes", scenario_pause_nodes},
     };
 

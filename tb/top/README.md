@@ -92,6 +92,7 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `export_nodes` | `coupled` with its slow-network bank and channel c on node c mod 7, every word compared with the model (`tb-full`: 4,000 sub-steps) | 400 sub-steps |
 | `pause_solution` | `coupled` stopped with run cleared after step 50m + 47, 50m + 49 and 50m + 48 in turn, each time for 30 µs. A node snapshot requested at offset 25 before each stop must hold V(m + 1) equal to the model, and every step after the resume is compared | 3 stops |
 | `watchdog_halt` | `inverter_rl` with the scope armed on the watchdog fault (20 of 50 sets before the trigger, probes on the states of engine 0) and a 3 µs watchdog. The last read is placed so that the trip comes in the middle of the sub-step of an odd step, between the plan of the next step and its tick. 0x00006 must name the last step whose states the engines delivered, the state registers must hold the model's states after it, the trigger step must not be later, and every set from the trigger on must equal the model's set of the last even step that ran. The register check is made first on a plain stop | 1 halt |
+| `plant_fault_record` | `coupled` without its slow-network bank on constant gates, the same plant loaded into the shadow bank with the engine 0 descriptor refused (0x14100 = 0x33), probes on states 0 to 15 of engines 0 and 1, the scope armed on the rise of engine 0's plant fault (10 of 20 sets before the trigger), then a swap request. Engine 0 faults at the commit step n_s. 0x00006, the state registers and every word of the record must equal the model, which keeps stepping with the fault latched, so engine 0's words from the set of n_s on are its states after step n_s - 1. The trigger set is the first set that sees the fault in 0x00004, and an odd trigger step marks a set without a step after the halt | 1 fault |
 | `pause_nodes` | `coupled` with channels 0 to 15 on nodes 0 to 3 (unit gain, offset -32768) and channels 16 to 31 on the states of engine 0, stopped after step 50m + 23, 50m + 25 and 50m + 24 in turn. Every word of the held frames from 700 ns after the last tick must equal the model's y of that step, whose node channels show V(m) from offset 24 on | 3 stops |
 | `direct_held_writes` | `held_writes` on the testbench port, cycle for cycle: the register block's refusal of shadow writes acked 5 cycles before to 4 after the commit, its clear, safe-value writes acked within 6 cycles all through a mem_clk reset, and a write and two reads acked while PLL B is lost (`tb-direct` only) | |
 | `direct_resets` | `resets` on the testbench port: a fault clear inside the gate_clk and mem_clk reset leaves bit 17 latched, one at the first solve_clk edge after the reset or 0.5 µs after the request clears it, and requests queued during the solve_clk reset go out at the first edge after it (`tb-direct` only) | |
