@@ -257,7 +257,7 @@ module fast_engine
 
       // Run one pass on the initial state before the first step
       if (at[15]) begin
-        pass_commit <= pending || (prime_pending && !restart_busy);
+        pass_commit <= (pending && !fault) || (prime_pending && !restart_busy);
         if (prime_pending && !restart_busy) begin
           prime_pending <= 1'b0;
           prime_active  <= 1'b1;
@@ -270,9 +270,10 @@ module fast_engine
 
       // Decide at the tick whether the next step runs. Take no halt here, because run already
       // carries the halt that the sequencer sampled when it planned the step, and a later sample
-      // would skip a step that the sequencer and every reader count as run.
+      // would skip a step that the sequencer and every reader count as run. A step of a faulted
+      // engine is still pending, so that it streams the held states, but never commits.
       if (substep_tick) begin
-        pending <= run && ready && !fault && !restart_busy;
+        pending <= run && ready && !restart_busy;
         if (aligned && phase != 5'(TICK_PHASE) && (pending || live)) begin
           tick_error <= 1'b1;
           pending    <= 1'b0;
@@ -280,13 +281,11 @@ module fast_engine
       end
 
       // Stop on a missing topology or an unsupported descriptor
-      if (at[13] && pending && (!topo_valid || plant_refused)) begin
-        fault   <= 1'b1;
-        pending <= 1'b0;
-      end
+      if (at[13] && pending && (!topo_valid || plant_refused))
+        fault <= 1'b1;
 
       if (phase == 5'(STEP_CYCLES - 1)) begin
-        live    <= pending;
+        live    <= pending && !fault;
         pending <= 1'b0;
       end
     end
@@ -396,7 +395,7 @@ module fast_engine
   assign loading_next = !rst && (restart || restart_busy || (terminal_busy && restart_count != 5'd23));
   assign count_next   = (rst || restart) ? 5'd0
                         : (restart_busy || terminal_busy) ? restart_count + 5'd1 : restart_count;
-  assign live_next   = !rst && !restart && ((phase == 5'(STEP_CYCLES - 1)) ? pending : live);
+  assign live_next   = !rst && !restart && ((phase == 5'(STEP_CYCLES - 1)) ? pending && !fault : live);
   assign at_next     = rst ? 18'd1 : 18'd1 << phase_next;
   assign clear_early = rst || busy_next;
 
@@ -409,9 +408,10 @@ module fast_engine
   (* keep *) always_ff @(posedge clk)
     clear_marks <= clear_early;
 
-  // A step commits at phase 14 when it is still pending after the fault check of phase 13
+  // A step commits at phase 14 when it is pending and neither an earlier fault nor the check of
+  // phase 13 holds the engine
   always_ff @(posedge clk)
-    commit <= !rst && !restart && !substep_tick && at[13] && pending
+    commit <= !rst && !restart && !substep_tick && at[13] && pending && !fault
               && topo_valid && !plant_refused;
 
   // Commit the decision for the step that runs next
@@ -833,10 +833,10 @@ module fast_engine
     diff_rail <= rail;
   end
 
-  // Keep NU of every leg for the duty output
+  // Keep NU of every leg for the duty output, zero while the engine is held in a fault
   always_ff @(posedge clk)
     if (diff_valid)
-      duty_next[diff_leg] <= diff_used ? diff_nu : 6'd0;
+      duty_next[diff_leg] <= (diff_used && !fault) ? diff_nu : 6'd0;
 
   // Compare T with the link voltage for the open-mode rules
   always_ff @(posedge clk) begin
@@ -1004,12 +1004,25 @@ module fast_engine
 
   // ---------------------------------------------------------------- outputs
 
+  // Stream the held states for every step that runs while a plant fault holds the engine, so
+  // that each reader still gets one stream per step. The clear acts a cycle after a restart
+  // pulse, so the fault, which the pulse clears at once, gates the flag as well.
+  logic held, streaming;
+
+  always_ff @(posedge clk)
+    if (clear_flags)
+      held <= 1'b0;
+    else if (at[17])
+      held <= pending && fault;
+
+  assign streaming = live || (held && fault);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state_valid <= 1'b0;
       step_count  <= '0;
     end else begin
-      state_valid <= at[16] && live && !restart;
+      state_valid <= at[16] && streaming && !restart;
       if (restart)
         step_count <= '0;
       else if (at[15] && live)
@@ -1030,7 +1043,7 @@ module fast_engine
   logic       export_start;
   logic [1:0] export_select;
 
-  assign export_start = !restart && ((at[16] && live) || (restart_busy && restart_count == 5'd17));
+  assign export_start = !restart && ((at[16] && streaming) || (restart_busy && restart_count == 5'd17));
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -1050,11 +1063,11 @@ module fast_engine
 
   // Capture four rows every cycle, the select runs ahead of the start so it leaves a flop
   always_ff @(posedge clk) begin
-    export_select <= ((at_next[16] && live_next) || (busy_next && count_next == 5'd17))
+    export_select <= ((at_next[16] && (live_next || held)) || (busy_next && count_next == 5'd17))
                      ? 2'd0 : export_select + 2'd1;
     if (rst)
       export_hot <= '0;
-    else if ((at_next[16] && live_next) || (busy_next && count_next == 5'd17))
+    else if ((at_next[16] && (live_next || held)) || (busy_next && count_next == 5'd17))
       export_hot <= 4'b0001;
     else
       export_hot <= {export_hot[2:0], export_hot[3]};
@@ -1075,8 +1088,8 @@ module fast_engine
 
   // Show the duty counts of the step just streamed
   always_ff @(posedge clk) begin
-    duty_valid <= !rst && !restart && at[16] && live;
-    if (at[16] && live)
+    duty_valid <= !rst && !restart && at[16] && streaming;
+    if (at[16] && streaming)
       duty <= duty_next;
   end
 

@@ -34,6 +34,7 @@ struct Options {
     int corrupt_export = -1;
     int corrupt_operand = -1;
     int corrupt_terminal = -1;
+    int corrupt_held = -1;
     bool zero_terminal = false;
     bool skew_terminal = false;
 };
@@ -44,6 +45,8 @@ struct Expectation {
     std::array<int32_t, kLegs> t;
     std::array<int32_t, 8> columns;
     uint64_t step;
+    bool held = false;
+    bool terminal_known = true;
 };
 
 struct PendingWrite {
@@ -118,6 +121,9 @@ private:
     uint64_t fault_deadline_ = 0;
     std::deque<Expectation> expected_;
     std::deque<Expectation> terminal_checks_;
+    Expectation held_{};
+    uint64_t held_since_fault_ = 0;
+    int64_t held_expected_ = 0;
     std::deque<PendingWrite> writes_;
     uint64_t last_state_cycle_ = 0;
 
@@ -129,6 +135,7 @@ private:
     uint64_t operands_checked_ = 0;
     uint64_t initial_streams_ = 0;
     uint64_t duty_checked_ = 0;
+    uint64_t held_checked_ = 0;
     std::array<int32_t, kStates> stream_x_{};
     int stream_beat_ = -1;
     bool initial_pending_ = false;
@@ -225,6 +232,8 @@ void Bench::check_export(const Expectation* step)
             const uint32_t count = (top_.duty >> (6 * l)) & 0x3F;
             if (count > 60 || (l >= options_.legs && count != 0))
                 fail("duty count out of range");
+            if (step && step->held && count != 0)
+                fail("duty count of a held step is not zero");
         }
         ++duty_checked_;
     } else if (step) {
@@ -254,7 +263,7 @@ void Bench::check_outputs()
                 fail(text);
             }
             // The leg and link operands of the step are still in place when its states arrive
-            for (int c = 0; c < 8; ++c) {
+            for (int c = 0; c < 8 && !e.held; ++c) {
                 const uint32_t field = (get_word(top_.rootp->fast_engine__DOT__column_operand, (18 * c) >> 5) >>
                                         ((18 * c) & 31)) |
                                        (((18 * c) & 31) > 14 ? get_word(top_.rootp->fast_engine__DOT__column_operand,
@@ -269,14 +278,20 @@ void Bench::check_outputs()
                     fail(text);
                 }
             }
-            ++operands_checked_;
-            if (last_state_cycle_ != 0 && cycle_ - last_state_cycle_ == kStepCycles)
-                ++back_to_back_;
-            last_state_cycle_ = cycle_;
-            ++steps_checked_;
+            if (e.held) {
+                ++held_checked_;
+                ++held_since_fault_;
+            } else {
+                ++operands_checked_;
+                if (last_state_cycle_ != 0 && cycle_ - last_state_cycle_ == kStepCycles)
+                    ++back_to_back_;
+                last_state_cycle_ = cycle_;
+                ++steps_checked_;
+            }
             Expectation t = e;
             t.cycle = cycle_ + kStateToTerminal;
-            terminal_checks_.push_back(t);
+            if (e.terminal_known)
+                terminal_checks_.push_back(t);
         }
     }
 
@@ -477,6 +492,7 @@ void Bench::restart_rtl()
     terminal_checks_.clear();
     expect_fault_ = false;
     stopped_on_fault_ = false;
+    held_since_fault_ = 0;
     last_state_cycle_ = 0;
     ++restarts_;
 }
@@ -529,11 +545,26 @@ void Bench::tick()
     const bool steps = run_ && top_.ready && !top_.plant_fault && !stopped_on_fault_;
     GateRecord record = random_record();
 
+    // A faulted engine streams its held states, with no duty, for every step that runs
+    auto expect_held = [&](uint64_t step) {
+        held_.cycle = cycle_ + kTickToState;
+        held_.step = step;
+        held_.held = true;
+        expected_.push_back(held_);
+        if (held_expected_++ == options_.corrupt_held)
+            expected_.back().x[2] ^= 1 << 4;
+    };
+
     if (steps && options_.scenario == "badlinks") {
         // The RTL must refuse this descriptor at its first step, whatever the model computes
         expect_fault_ = true;
         fault_deadline_ = cycle_ + kTickToState;
         stopped_on_fault_ = true;
+        held_.x = initial_x_;
+        held_.terminal_known = false;
+        expect_held(0);
+    } else if (run_ && top_.plant_fault) {
+        expect_held(held_.step + 1);
     } else if (steps) {
         const StepResult& result = model_.step(record);
         if (model_.active_bank() != bank_) {
@@ -552,6 +583,10 @@ void Bench::tick()
             expect_fault_ = true;
             fault_deadline_ = cycle_ + kTickToState;
             stopped_on_fault_ = true;
+            held_.x = view.x;
+            held_.t = view.t;
+            held_.terminal_known = true;
+            expect_held(result.n);
         } else {
             Expectation e;
             e.cycle = cycle_ + kTickToState;
@@ -656,7 +691,9 @@ int Bench::run()
             if (s % 200 == 199)
                 run_ = true;
         }
-        if (stopped_on_fault_ && !expect_fault_ && expected_.empty() && !refused_plant()) {
+        // Restart once the plan stops or two held streams have been compared
+        if (stopped_on_fault_ && !expect_fault_ && (expected_.empty() || held_since_fault_ >= 2)
+            && !refused_plant()) {
             restart_both();
             for (int c = 0; c < 4 * kStepCycles && !top_.ready; ++c)
                 clock();
@@ -679,6 +716,7 @@ int Bench::run()
     std::printf("engine_tb: %llu export streams compared, %llu of them initial states, %llu duty sets\n",
                 (unsigned long long)streams_checked_, (unsigned long long)initial_streams_,
                 (unsigned long long)duty_checked_);
+    std::printf("engine_tb: %llu held streams of a faulted engine compared\n", (unsigned long long)held_checked_);
     if (streams_checked_ == 0 || initial_streams_ == 0)
         fail("export stream never compared");
 
@@ -694,6 +732,8 @@ int Bench::run()
         fail("no step was compared");
     if ((options_.scenario == "fault" || options_.scenario == "badswap") && faults_seen_ == 0)
         fail("fault scenario raised no plant fault");
+    if ((options_.scenario == "fault" || options_.scenario == "badswap" || refused_plant()) && held_checked_ == 0)
+        fail("no held stream of a faulted engine compared");
     if (options_.scenario == "badswap") {
         std::printf("engine_tb: %llu faults at a step after the first\n", (unsigned long long)swap_faults_);
         if (swap_faults_ == 0)
@@ -732,6 +772,8 @@ int main(int argc, char** argv)
             options.corrupt_operand = std::atoi(v);
         else if (const char* v = value("--corrupt-terminal"))
             options.corrupt_terminal = std::atoi(v);
+        else if (const char* v = value("--corrupt-held"))
+            options.corrupt_held = std::atoi(v);
         else if (const char* v = value("--corrupt-export"))
             options.corrupt_export = std::atoi(v);
         else if (const char* v = value("--corrupt"))

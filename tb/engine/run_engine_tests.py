@@ -43,6 +43,7 @@ CASES = [
     ("a corrupted link operand is reported", ["--scenario", "capacity", "--legs", "7", "--links", "1", "--steps", "200", "--corrupt-operand", "57"], 1),
     ("a corrupted export beat is reported", ["--scenario", "capacity", "--legs", "7", "--links", "1", "--steps", "200", "--corrupt-export", "57"], 1),
     ("a corrupted T of an unused leg is reported", ["--scenario", "capacity", "--legs", "4", "--links", "1", "--steps", "200", "--corrupt-terminal", "57"], 1),
+    ("a corrupted held state of a faulted engine is reported", ["--scenario", "fault", "--legs", "5", "--links", "1", "--steps", "10000", "--seed", "3", "--corrupt-held", "3"], 1),
     ("a descriptor with three links is refused", ["--scenario", "badlinks", "--legs", "4", "--links", "3", "--steps", "50"], 0),
     ("a leg current off its fixed row is refused", ["--scenario", "badrows", "--legs", "4", "--links", "1", "--steps", "50"], 0),
     ("a leg on a link the descriptor does not have is refused", ["--scenario", "badleglink", "--legs", "3", "--links", "1", "--steps", "50"], 0),
