@@ -117,7 +117,10 @@ map gives ``k(n) = map[M]``.
 Plant fault. Step n is not run when ``map[M]`` lacks its valid bit or when
 the descriptor of the bank that step n uses is refused (see the descriptor
 below). The engine then raises its plant fault bit in ``0x00004`` in step n
-and keeps ``X(n)``, ``T(n)``, its modes and its pref bits until a restart. A
+and keeps ``X(n)``, ``T(n)``, its modes and its pref bits until a restart.
+Every reader of its states (the scaler, the scope, the port sums and the
+snapshot at ``0x00400``) takes ``X(n+1) = X(n)`` in step n and in every later
+step that runs, and the engine's duty counts ``NU_l`` are 0 in those steps. A
 refused bank therefore faults at the first step that runs with it, which is
 step 0 after a restart into it and step ``n_s`` after a swap to it. The
 restart itself still loads its ``X0`` and the ``T0`` of the legs its

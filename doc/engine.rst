@@ -92,8 +92,8 @@ phase 8 and the link columns are written at phase 9.
 The external columns are issued at phases 15 and 16 with the topology, bank and ``E`` of
 the step they belong to. The topology of step ``t+1`` is known at phase 11 of step
 ``t``, because it depends only on record ``t+1``, ``X(t)``, ``X(t-1)``, ``T(t)`` and the
-modes. A missing map entry cancels the step at phase 13, before its external columns are
-issued.
+modes. A missing map entry stops the step at phase 13, before it commits, and the sums of
+a step that does not commit never reach the rows.
 
 State export
 ~~~~~~~~~~~~
@@ -101,7 +101,9 @@ State export
 Each step that runs streams ``X(n+1)`` in four beats on consecutive cycles. Beat ``b``
 carries rows ``4b`` to ``4b + 3`` on ``export_word[0]`` to ``export_word[3]``. Beat 0 comes
 in phase 17, in the same cycle as ``state_valid``, and beat 3 with ``export_last`` in
-phase 2, three cycles after ``state_valid``.
+phase 2, three cycles after ``state_valid``. A step that runs while a plant fault holds the
+engine, the fault step included, streams the held states at the same time, so every reader
+gets one stream from each engine for every step that runs.
 
 After a restart the engine streams the initial state ``X0`` once, starting 19 cycles
 after the restart pulse, when the rows have loaded it. No beat is sent while the initial
@@ -109,7 +111,8 @@ state is loading, and a restart ends a stream at once. The first stream after a 
 is therefore ``X0``, and the next one is that of step 0.
 
 ``duty[l]`` is ``NU`` of leg ``l`` in the step whose state is being streamed, a count of
-0 to 60 samples, and 0 for a leg the plant does not use. It changes and
+0 to 60 samples, and 0 for a leg the plant does not use and for every leg while the engine
+is faulted. It changes and
 ``duty_valid`` pulses in the cycle of beat 0. ``X0`` comes without ``duty_valid``.
 
 You must capture the beats you need in the cycle they arrive. ``export_word`` can change
@@ -208,11 +211,17 @@ the bank that is not ``bank``.
 Faults
 ------
 
-``plant_fault`` is set, and the step of that tick does not run, when the open mask of the
-step has no valid map entry, or when the descriptor of the bank of that step is refused.
-The engine then holds its state until a restart, as the model does for the faulting
-engine. A refused bank therefore faults at step 0 after a restart into it, or at the
-swap step after a swap to it. The restart itself still loads ``X0`` and ``T0``.
+``plant_fault`` is set at phase 13, and the step of that tick does not commit, when the open
+mask of the step has no valid map entry, or when the descriptor of the bank of that step
+is refused. The engine then holds its state, ``T``, modes and ``pref`` until a restart, as
+the model does for the faulting engine. A refused bank therefore faults at step 0 after a
+restart into it, or at the swap step after a swap to it. The restart itself still loads
+``X0`` and ``T0``.
+
+A held engine still counts every step whose tick has ``run`` set. That step commits
+nothing, but it sends ``state_valid``, the stream of the held states and ``duty_valid``
+with every duty 0, 27 cycles after its tick like any other step. The model shows the same
+states and zero duties for a faulting engine.
 
 The engine refuses a descriptor with any of these:
 
@@ -236,7 +245,8 @@ terminal rows, random records cover edges at sample 0, zero-width pulses and sho
 through, and the random cases stop, swap and restart the plant. The capacity cases
 run 7 legs with 1 link and 6 legs with 2 links, all 16 states and 4 externals, and check
 that every step delivers its states 27 cycles after its tick and 18 cycles after the
-previous step.
+previous step. After a plant fault the testbench expects the held states with zero duties
+in every step that runs, and a case that corrupts one held state must fail.
 
 The eight leg and link operands (columns 16 to 23) are read from the engine (public to
 Verilator only when ``ENGINE_TB`` is defined) at every ``state_valid`` and compared with

@@ -83,7 +83,9 @@ four consecutive cycles with ``export_last`` on beat 3. The last beats of the
 four engines of one step must arrive within 2 cycles of each other, and a
 step's last beats must come at least 16 cycles after those of the previous
 step. A group of streams that is still incomplete 3 cycles after its first
-complete stream is dropped, so no set is made from two different steps. The
+complete stream is dropped, so no set is made from two different steps. Every
+engine streams in every step that runs, one held in a plant fault with its
+held states, so every such step completes its group. The
 node stream counts when it brings nodes 0 to 63 on 64 consecutive cycles.
 ``node_step`` of the slow solver is not used by the link.
 

@@ -124,7 +124,8 @@ Gate pin g                 Level at sample 0 of gate record n
 
 In a sub-step without a step, the engine states and leg duties are those of
 the last set that had a step, and the external channels and the gate record
-are those of the sub-step. The node values come from two images, one for
+are those of the sub-step. An engine held in a plant fault shows its held
+states and zero duties from the set of its fault step on. The node values come from two images, one for
 each parity of m, each tagged with the m of its last complete stream. A
 probe on a node whose wanted image is not complete reads 0 and sets status
 bit 7. The slow solver must therefore stream V(m) before offset 24 of slow
@@ -158,7 +159,9 @@ step's leg duties in the cycle of beat 0. The testbench runs beat 0 at phases
 1, 9, 14 and 17. The unit takes the stream only for steps that form a set.
 Each engine has a block RAM of its own with two halves, and every set with a
 step writes the half that the set with a step before it did not, so a set
-without a step reads the states of the last set with one. Word lane j of the
+without a step reads the states of the last set with one. The four RAMs turn
+their halves together, so every engine must stream in every step that runs,
+and a faulted engine does so with its held states. Word lane j of the
 stream waits 4j cycles in a line of registers, so the RAM takes one word per
 cycle, in the 16 cycles after beat 0, and the four engines can stream in the
 same cycles. The duties are held in registers until they are written.
