@@ -246,7 +246,8 @@ through, and the random cases stop, swap and restart the plant. The capacity cas
 run 7 legs with 1 link and 6 legs with 2 links, all 16 states and 4 externals, and check
 that every step delivers its states 27 cycles after its tick and 18 cycles after the
 previous step. After a plant fault the testbench expects the held states with zero duties
-in every step that runs, and a case that corrupts one held state must fail.
+in every step that runs, then restarts the engine at a random phase of the sub-step, and a
+case that corrupts one held state must fail.
 
 The eight leg and link operands (columns 16 to 23) are read from the engine (public to
 Verilator only when ``ENGINE_TB`` is defined) at every ``state_valid`` and compared with

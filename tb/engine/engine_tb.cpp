@@ -691,9 +691,12 @@ int Bench::run()
             if (s % 200 == 199)
                 run_ = true;
         }
-        // Restart once the plan stops or two held streams have been compared
+        // Restart once the plan stops or two held streams have been compared, at any phase,
+        // so that some restarts land in the cycle before a held stream would start
         if (stopped_on_fault_ && !expect_fault_ && (expected_.empty() || held_since_fault_ >= 2)
             && !refused_plant()) {
+            for (int c = int(rng_() % kStepCycles); c > 0; --c)
+                clock();
             restart_both();
             for (int c = 0; c < 4 * kStepCycles && !top_.ready; ++c)
                 clock();
