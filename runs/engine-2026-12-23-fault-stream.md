@@ -81,9 +81,11 @@ ten checks on both seeds.
 
 ## Not checked
 
-No bench restarts a faulted engine in the middle of a sub-step, where the
-fault gate on `held` matters. The engine testbench restarts only at a tick,
-and in the image `held` has cleared before the engines restart, because the
-sequencer plans no step during the 36-cycle drain that precedes the restart. The effect on the scaler, the port sums and the snapshot was not
-observed in any bench. The netlist smoke test and place and route were not
-run.
+The engine testbench first restarted a faulted engine only at a tick, where
+the fault gate on `held` never matters. It now restarts it at a random phase
+of the sub-step, and an engine without the gate then fails both fault cases
+with `state_valid without an expected step`. In the image `held` has cleared
+before the engines restart, because the sequencer plans no step during the
+36-cycle drain that precedes the restart. The effect on the scaler, the port
+sums and the snapshot was not observed in any bench. The netlist smoke test
+and place and route were not run.
