@@ -125,8 +125,9 @@ Gate pin g                 Level at sample 0 of gate record n
 In a sub-step without a step, the engine states and leg duties are those of
 the last set that had a step, and the external channels and the gate record
 are those of the sub-step. An engine held in a plant fault shows its held
-states and zero duties from the set of its fault step on. The node values come from two images, one for
-each parity of m, each tagged with the m of its last complete stream. A
+states and zero duties from the set of its fault step on. The node values
+come from two images, one for each parity of m, each tagged with the m of its
+last complete stream. A
 probe on a node whose wanted image is not complete reads 0 and sets status
 bit 7. The slow solver must therefore stream V(m) before offset 24 of slow
 step m, and V(0) before step 0 after a restart, as the engines do with X0.
