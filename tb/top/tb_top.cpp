@@ -1874,14 +1874,17 @@ void scenario_plant_fault_record(Bench& bench) {
     const uint64_t model_last = bench.step_index[bench.sequence];
     int differ = 0;
     std::string first;
-    for (int engine = 0; engine < 4; engine++)
+    for (int engine = 0; engine < 4; engine++) {
+        std::vector<uint32_t> registers;
+        host_client(bench).read(reg::kEngineState + 32 * engine, 16, &registers);
+        registers.resize(16, 0xdeadbeef);
         for (int state = 0; state < 16; state++) {
-            const uint32_t address = reg::kEngineState + 32 * engine + state;
-            const uint32_t design = bench.read(address);
-            if (design != bench.model.read(address) && differ++ == 0)
+            const uint32_t model = bench.model.read(reg::kEngineState + 32 * engine + state);
+            if (registers[size_t(state)] != model && differ++ == 0)
                 first = ", first engine " + std::to_string(engine) + " state " + std::to_string(state) + ": " +
-                        word_hex(design) + ", model " + word_hex(bench.model.read(address));
+                        word_hex(registers[size_t(state)]) + ", model " + word_hex(model);
         }
+    }
     bench.check(last == model_last && last > swap_step && differ == 0,
                 "halted after step " + std::to_string(last) + ", model after step " + std::to_string(model_last) +
                     ", " + std::to_string(differ) + " state registers differ from the model" + first);
