@@ -15,6 +15,7 @@ module channel_extrapolator (
     output logic [15:0][31:0]  source_value,
 
     // Port voltages from the slow solver
+    input  logic               solver_ready,
     output logic [3:0]         port_channel,
     input  logic [15:0]        port_enable,
     input  logic [15:0]        port_ready,
@@ -64,6 +65,7 @@ module channel_extrapolator (
     mode_t mode_plan, mode_held, mode_now;
     logic  parity, parity_step, first_step;
     logic  parity_plan, first_plan;
+    logic  handover_wait;
 
     always_comb begin
         mode_plan   = IDLE;
@@ -89,6 +91,12 @@ module channel_extrapolator (
         end
     end
 
+    // Wait for the hand-over from the plan of step 50m + 1 until the next plan. The solver is
+    // not ready for some 200 cycles after a reset or a restart, which ends the wait, so no
+    // staging reaches the pass of a restart step and the flag needs no reset of its own.
+    always_ff @(posedge solve_clk)
+        if (substep_phase == 5'd0) handover_wait <= next_valid ? next_offset == 6'd1 : handover_wait && solver_ready;
+
     // The pass starts in phase 0, so channel 15 is written by phase 16
     assign mode_now    = mode_t'((substep_phase == 5'd0) ? mode_plan : mode_held);
     assign parity_step = (substep_phase == 5'd0) ? parity_plan : parity;
@@ -109,6 +117,7 @@ module channel_extrapolator (
     logic        store_value_too;
     logic        store_first;
     logic        store_parity;
+    logic        store_counted;
 
     always_ff @(posedge solve_clk) begin
         if (store) begin
@@ -125,7 +134,8 @@ module channel_extrapolator (
                 estimate_now[p]  <= '0;
             end else begin
                 if (store && store_channel == 4'(p)) estimate_next[p] <= store_estimate;
-                if (substep_phase == 5'd17) estimate_now[p] <= estimate_next[p];
+                // Keep E of the last step while none is planned, as a stop may follow the staging
+                if (substep_phase == 5'd17 && next_valid) estimate_now[p] <= estimate_next[p];
             end
         end
 
@@ -138,7 +148,7 @@ module channel_extrapolator (
 
     // Hand every value to the port sums one cycle later
     always_ff @(posedge solve_clk) begin
-        e_valid   <= store && !solve_rst;
+        e_valid   <= store && store_counted && !solve_rst;
         e_channel <= store_channel;
         e_value   <= store_estimate;
         e_first   <= store_first;
@@ -147,14 +157,16 @@ module channel_extrapolator (
 
     // ------------------------------------------------------------------ sources at the hand-over
 
-    // Take the sources at phase 12 of the sub-step that plans step 50m + 1, and keep them
-    // through a restart pass, which reads them in phases 0 to 15
+    // Take the sources at phase 12 of the sub-step that plans step 50m + 1, and again in every
+    // sub-step that the plant then stands still, and keep them through a restart pass, which
+    // reads them in phases 0 to 15. A new round of the stager drops the old one, so its copy
+    // may be replaced while a port channel still waits.
     logic        staging;
     logic        stage_start;
     logic        snapshot_now;
 
-    assign stage_start  = substep_phase == SNAPSHOT_PHASE && next_valid && !next_restart && next_offset == 6'd1;
-    assign snapshot_now = substep_phase == SNAPSHOT_PHASE && mode_held != RESTART && !staging;
+    assign stage_start  = substep_phase == SNAPSHOT_PHASE && handover_wait && solver_ready;
+    assign snapshot_now = stage_start || (substep_phase == SNAPSHOT_PHASE && mode_held != RESTART && !staging);
 
     // Keep two words per channel in a distributed RAM instead of copying sixteen registers: a
     // write goes to the word that is not the snapshot, and a snapshot only flips the pointer of
@@ -305,13 +317,17 @@ module channel_extrapolator (
         store_value_too = pass_restart;
         store_first     = first_step;
         store_parity    = parity_step;
+        store_counted   = 1'b1;
+        // A staged value only counts in the sub-step that plans the hand-over. Until then it is
+        // formed again in each sub-step, so V(m - 1) must stay in place.
         if (stage_valid[4]) begin
             store_channel   = stage_slot[4];
             store_estimate  = sat32(handed);
             store_increment = stage_increment;
             store_value     = stage_value[4];
-            store_value_too = 1'b1;
+            store_value_too = mode_now == HANDOVER;
             store_first     = 1'b0;
+            store_counted   = mode_now == HANDOVER;
         end
     end
 

@@ -113,6 +113,7 @@ module slow_unit (
         .source_channel   (source_channel),
         .source_data      (source_data),
         .source_value     (source_value),
+        .solver_ready     (slow_ready),
         .port_channel     (port_channel),
         .port_enable      (port_enable),
         .port_ready       (port_ready),

@@ -152,6 +152,7 @@ public:
         if (bits & 1) {
             model_.write(kCommand, bits);
             ++model_epoch_;
+            standing_ = false;
         } else {
             deferred_.push_back({-1, {kCommand, bits}});
         }
@@ -281,6 +282,8 @@ private:
         if (phase() == 0) {
             if (top_->step_valid)
                 take_step();
+            else if (standing_)
+                check_standing();
             if (top_->next_valid)
                 for (auto& deferred : deferred_)
                     if (deferred.step < 0)
@@ -323,6 +326,8 @@ private:
         }
 
         // E_p(n) and the operand the engines latch at this tick
+        last_e_ = result.e;
+        standing_ = true;
         for (int p = 0; p < 16; ++p) {
             const int32_t expected = result.e[p];
             const int32_t value = int32_t(top_->ext_value[p]);
@@ -349,6 +354,18 @@ private:
             for (int i = 0; i < 16; ++i)
                 stream.words[e][i] = result.engine[e].x[i];
         streams_.push_back(stream);
+    }
+
+    // While no step runs, E_p stays at the value of the last step, as the model keeps it
+    void check_standing()
+    {
+        for (int p = 0; p < 16; ++p) {
+            const int32_t value = int32_t(top_->ext_value[p]);
+            if (value != last_e_[p])
+                fail("standing after step " + std::to_string(top_->step_index) + " E_" + std::to_string(p) +
+                     " is " + std::to_string(value) + ", last step " + std::to_string(last_e_[p]));
+            ++operands_checked_;
+        }
     }
 
     void compare_nodes(const Key& key, const std::vector<int32_t>& values)
@@ -387,6 +404,8 @@ private:
     uint64_t refused_writes_ = 0;
     int rtl_epoch_ = 0;
     int model_epoch_ = 0;
+    bool standing_ = false;
+    std::array<int32_t, 16> last_e_{};
     std::map<Key, std::vector<int32_t>> rtl_nodes_;
     std::map<Key, std::array<int32_t, 64>> model_nodes_;
     std::map<Key, bool> compared_;
@@ -547,18 +566,20 @@ bool scenario_ports16(Bench& bench, int length)
     return check_counts(bench, uint64_t(length / 50) - 1);
 }
 
-// Stop the coupled plant after a step at each offset of the slow step in turn, for 15
-// sub-steps in the first round and for one in the second. A stop after offset 48 leaves E of
-// step 50m + 49 out of the port sums unless the sums wait for it.
-bool scenario_pauses(Bench& bench, int length)
+// Stop the plant after a step at each offset of the slow step in turn, for 15 sub-steps in the
+// first round and for one in the second, and write an unused source in the first sub-step
+// without a plan. A stop after offset 48 leaves E of step 50m + 49 out of the port sums unless
+// the sums wait for it, and a stop after offset 1 misses the write unless the hand-over is
+// staged again.
+void stop_at_every_offset(Bench& bench, std::mt19937& random, int length)
 {
-    start_plant(bench, "coupled");
-    bench.run_steps(60);
     int offset = 48;
     for (int pause = 0; pause < length; ++pause) {
         bench.wait_plan(offset);
         bench.top().run = 0;
-        bench.run_cycles(18 * uint64_t(pause < 50 ? 15 : 1));
+        bench.run_cycles(18);
+        bench.source_write(10 + pause % 2 + 4 * (pause / 2 % 2), random());
+        bench.run_cycles(18 * uint64_t(pause < 50 ? 14 : 0));
         bench.top().run = 1;
         if (pause % 10 == 9) {
             std::printf("  %d stops, %llu steps\n", pause + 1, (unsigned long long)bench.steps_run());
@@ -567,7 +588,31 @@ bool scenario_pauses(Bench& bench, int length)
         offset = (offset + 23) % 50;
     }
     bench.run_steps(120);
-    return check_counts(bench, bench.steps_run() / 50 - 2);
+}
+
+// Stops on the coupled plant, a restart while it stands after step 50m + 1, then stops on the
+// full-size plant, whose port rows end last
+bool scenario_pauses(Bench& bench, int length)
+{
+    std::mt19937 random(11);
+    start_plant(bench, "coupled");
+    bench.run_steps(60);
+    stop_at_every_offset(bench, random, length);
+
+    // Restart with the staging of the hand-over under way, which must end before the restart pass
+    bench.wait_plan(1);
+    bench.top().run = 0;
+    bench.run_cycles(18);
+    bench.source_write(14, random());
+    bench.command(0x1);
+    bench.run_cycles(18 * 4);
+    bench.top().run = 1;
+    bench.run_steps(120);
+
+    start_plant(bench, "full_size");
+    bench.run_steps(60);
+    stop_at_every_offset(bench, random, length);
+    return check_counts(bench, bench.steps_run() / 50 - 6);
 }
 
 }  // namespace
