@@ -1576,7 +1576,7 @@ struct Solutions {
 // stops comparing link words before the last step can reach the link, and the scenario compares them.
 uint32_t pause_at(Bench& bench, int offset, bool own_words = false) {
     const int ahead = int(bench.port->latency(true) / (200 * kNs)) + 2;
-    wait_offset(bench, offset - 1 - ahead);
+    wait_offset(bench, (offset + 49 - ahead) % 50);
     auto request = bench.post_in_phase(true, reg::kControl, 0, Apply::kPlanned, kSourcePhase, ahead);
     bench.run_until([&] { return request->done; }, 20 * kUs, "run bit cleared on the register bus");
     const uint32_t last = uint32_t(request->step + 1);
@@ -1591,7 +1591,7 @@ uint32_t pause_at(Bench& bench, int offset, bool own_words = false) {
 
     const uint32_t design = bench.read(reg::kSubstep);
     const uint64_t model = bench.step_index[bench.sequence];
-    bench.check(request->step % 50 == offset - 1 && design == last && model == last,
+    bench.check(request->step % 50 == (offset + 49) % 50 && design == last && model == last,
                 "run cleared in phase " + std::to_string(request->phase) + " of step " + std::to_string(request->step) +
                     ", the design stands after step " + std::to_string(design) + ", the model after step " +
                     std::to_string(model));
@@ -1888,6 +1888,123 @@ void scenario_pause_nodes(Bench& bench) {
     summary(bench);
 }
 
+// Write source 0 while coupled stands still after step 50m + 0, 50m + 49 and 50m + 1, run 20 steps and
+// stop again. Both sides take the external inputs from the source registers, and the model takes the
+// write at the next hand-over (offset 2). Channels 0 to 15 read the states of engine 0 and channels 16
+// to 31 read E_0. Offset 1 comes last and is repeated after a restart, because a late hand-over leaves
+// the two sides apart.
+void scenario_pause_source(Bench& bench) {
+    constexpr uint32_t kHighSource = 0x32000000;    // 800 V
+    constexpr uint32_t kLowSource = 0x2e000000;     // 736 V
+    constexpr int kGain = 0x4000;
+    std::vector<std::pair<int, int>> sources;
+    for (int channel = 0; channel < 32; channel++)
+        sources.push_back({channel < 16 ? channel : 64, 0});
+    bench.calibrate();
+    bench.configure_outputs(sources, kGain);
+    bench.write(reg::kSource + 0, kHighSource);
+    bench.write(reg::kSource + 4, kHighSource);
+    bench.start_plant(image("coupled", false));
+    bench.schedule_gates(stimulus("coupled").gates, bench.now());
+    bench.run_substeps(120);
+
+    // Keep the states that engine 0 delivers for each model step
+    std::map<uint64_t, std::array<int32_t, 16>> delivered;
+    bench.edge_hook = [&](Clock clock, int direction) {
+        if (clock != kSolve || direction < 0 || !(bench.top()->probe_state_valid & 1) || !bench.previous_tick_step)
+            return;
+        auto& x = delivered[bench.previous_tick_step];
+        for (int state = 0; state < 16; state++)
+            x[size_t(state)] = int32_t(bench.top()->probe_state[state]);
+    };
+    auto word = [&](uint32_t value) {
+        return int(dovetail::sat16(dovetail::asr(dovetail::asr(int32_t(value), 14) * kGain, 16)));
+    };
+
+    uint32_t source = kHighSource;
+    for (int offset : {0, 49, 1, 1}) {
+        const uint32_t last = pause_at(bench, offset);
+        const uint32_t handover = last / 50 * 50 + (offset < 2 ? 2 : 52);
+
+        // Write the new value while the plant stands still, then run 20 steps with the bench's checks off
+        const uint32_t old = source;
+        source = source == kHighSource ? kLowSource : kHighSource;
+        bench.model_checks = false;
+        bench.write(reg::kSource + 0, source, Apply::kPlanned);
+        std::printf("  source 0 written while standing after step %u, offset %d\n", last, offset);
+        const uint64_t first = bench.sequence + 1;
+        bench.write(reg::kControl, 1);
+        const uint32_t end = pause_at(bench, (offset + 20) % 50);
+        bench.run_for(3 * kUs);
+
+        // Find the first step whose states differ from the model
+        int64_t apart_from = -1;
+        int missing = 0;
+        for (uint64_t sequence = first; sequence <= bench.sequence && apart_from < 0; sequence++) {
+            const auto got = delivered.find(sequence);
+            const auto wanted = bench.states.find(sequence);
+            if (got == delivered.end() || wanted == bench.states.end())
+                missing++;
+            else if (!std::equal(got->second.begin(), got->second.end(), wanted->second[0].begin()))
+                apart_from = int64_t(bench.step_index[sequence]);
+        }
+
+        // Compare the E_0 words of the held frames with the model's y of the last step
+        const int64_t from = bench.step_tick_fs[bench.sequence] + 700 * kNs;
+        const int expected = bench.outputs[bench.sequence][16];
+        int held = 0, wrong = 0, seen = expected;
+        for (const auto& link_word : bench.words) {
+            if (link_word.start_fs < from || link_word.channel < 16)
+                continue;
+            held++;
+            if (link_word.value != expected && wrong++ == 0)
+                seen = link_word.value;
+        }
+
+        // Read the state registers of engines 0 and 1
+        int registers = 0, registers_differ = 0;
+        for (int engine = 0; engine < 2; engine++) {
+            std::vector<uint32_t> words;
+            const uint32_t address = reg::kEngineState + 32u * uint32_t(engine);
+            host_client(bench).read(address, 16, &words);
+            for (size_t state = 0; state < words.size(); state++, registers++)
+                registers_differ += words[state] != bench.model.read(address + uint32_t(state));
+        }
+
+        const bool apart = apart_from >= 0;
+        std::string states = "engine 0 states equal the model at every step";
+        if (apart)
+            states = "engine 0 states differ from the model from " +
+                     (apart_from == handover ? "the hand-over at offset 2" : "step " + std::to_string(apart_from)) + " on";
+        const std::string link = seen == word(old) && seen != expected ? "E_0 on the link holds the old source value"
+                                                                       : "E_0 on the link holds " + std::to_string(seen);
+        bench.check(!apart && missing == 0 && held > 0 && wrong == 0 && expected != word(old) &&
+                        registers == 32 && registers_differ == 0,
+                    "source 0 written while standing at offset " + std::to_string(offset) + ": " + states + ", " + link +
+                        " (stop after step " + std::to_string(last) + ", hand-over at step " + std::to_string(handover) +
+                        ", stop again after step " + std::to_string(end) + ", " + std::to_string(wrong) + " of " +
+                        std::to_string(held) + " E_0 words differ from the model's " + std::to_string(expected) +
+                        ", old source gives " + std::to_string(word(old)) + ", " + std::to_string(registers_differ) +
+                        " of " + std::to_string(registers) + " state registers differ, " + std::to_string(missing) +
+                        " steps without states)");
+
+        // Resume and compare every step again, through a restart where the two sides parted
+        bench.write(reg::kControl, 1);
+        if (apart) {
+            bench.resume_at_restart = true;
+            bench.restart_plant();
+            bench.run_until([&] { return !bench.resume_at_restart; }, 10 * kUs, "restart step");
+        } else {
+            bench.checks_from_sequence = bench.sequence + 1;
+            bench.model_checks = true;
+        }
+        bench.run_substeps(100);
+    }
+    bench.edge_hook = nullptr;
+    compare_states(bench, {0, 1});
+    summary(bench);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1926,6 +2043,7 @@ int main(int argc, char** argv) {
         {"pause_solution", scenario_pause_solution},
         {"watchdog_halt", scenario_watchdog_halt},
         {"pause_nodes", scenario_pause_nodes},
+        {"pause_source", scenario_pause_source},
     };
 
     // Scenarios through the host port, each on a bench with the PHY on its pins
