@@ -1978,8 +1978,9 @@ void scenario_pause_source(Bench& bench) {
                      (apart_from == handover ? "the hand-over at offset 2" : "step " + std::to_string(apart_from)) + " on";
         const std::string link = seen == word(old) && seen != expected ? "E_0 on the link holds the old source value"
                                                                        : "E_0 on the link holds " + std::to_string(seen);
-        bench.check(!apart && missing == 0 && held > 0 && wrong == 0 && expected != word(old) &&
-                        registers == 32 && registers_differ == 0,
+        const bool ok = !apart && missing == 0 && held > 0 && wrong == 0 && expected != word(old) && registers == 32 &&
+                        registers_differ == 0;
+        bench.check(ok,
                     "source 0 written while standing at offset " + std::to_string(offset) + ": " + states + ", " + link +
                         " (stop after step " + std::to_string(last) + ", hand-over at step " + std::to_string(handover) +
                         ", stop again after step " + std::to_string(end) + ", " + std::to_string(wrong) + " of " +
@@ -1990,7 +1991,7 @@ void scenario_pause_source(Bench& bench) {
 
         // Resume and compare every step again, through a restart where the two sides parted
         bench.write(reg::kControl, 1);
-        if (apart) {
+        if (!ok) {
             bench.resume_at_restart = true;
             bench.restart_plant();
             bench.run_until([&] { return !bench.resume_at_restart; }, 10 * kUs, "restart step");

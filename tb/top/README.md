@@ -93,6 +93,7 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `pause_solution` | `coupled` stopped with run cleared after step 50m + 47, 50m + 49 and 50m + 48 in turn, each time for 30 µs. A node snapshot requested at offset 25 before each stop must hold V(m + 1) equal to the model, and every step after the resume is compared | 3 stops |
 | `watchdog_halt` | `inverter_rl` with the scope armed on the watchdog fault (20 of 50 sets before the trigger, probes on the states of engine 0) and a 3 µs watchdog. The last read is placed so that the trip comes in the middle of the sub-step of an odd step, between the plan of the next step and its tick. 0x00006 must name the last step whose states the engines delivered, the state registers must hold the model's states after it, the trigger step must not be later, and every set from the trigger on must equal the model's set of the last even step that ran. The register check is made first on a plain stop | 1 halt |
 | `pause_nodes` | `coupled` with channels 0 to 15 on nodes 0 to 3 (unit gain, offset -32768) and channels 16 to 31 on the states of engine 0, stopped after step 50m + 23, 50m + 25 and 50m + 24 in turn. Every word of the held frames from 700 ns after the last tick must equal the model's y of that step, whose node channels show V(m) from offset 24 on | 3 stops |
+| `pause_source` | `coupled` without its slow-network bank, channels 0 to 15 on the states of engine 0 and 16 to 31 on E_0, stopped after step 50m + 0, 50m + 49 and 50m + 1, the last twice with a restart between. Source 0 is written while the plant stands still, and the plant then runs 20 steps and stops again. The states of every step, the E_0 words of the held frames and the state registers of engines 0 and 1 must equal the model, which takes the write at the hand-over of step 50m + 2 | 4 stops |
 | `direct_held_writes` | `held_writes` on the testbench port, cycle for cycle: the register block's refusal of shadow writes acked 5 cycles before to 4 after the commit, its clear, safe-value writes acked within 6 cycles all through a mem_clk reset, and a write and two reads acked while PLL B is lost (`tb-direct` only) | |
 | `direct_resets` | `resets` on the testbench port: a fault clear inside the gate_clk and mem_clk reset leaves bit 17 latched, one at the first solve_clk edge after the reset or 0.5 µs after the request clears it, and requests queued during the solve_clk reset go out at the first edge after it (`tb-direct` only) | |
 | `host_*` | The scenarios through the host port, listed in `host/README.md`. `host_capture` takes a record of 4,096 sets in `tb-full`, `host_old_copy_case` runs in `tb-full` only, and `host_overwritten` runs in `tb-full` on a second build whose scope ring holds 2^14 words (`build/tb/small`, the top level copied with the scope's `ADDR_BITS` changed, because Verilator takes no `defparam` two levels down) | |
