@@ -121,8 +121,11 @@ Extrapolator
 
 The extrapolator reads the plan in phase 0 and passes through the channels,
 channel p in phase p, so channel 15 is written by the end of phase 16. E
-moves to ``ext_value`` and ``ext_operand`` at the end of phase 17, and the
-engines and the scaler take it at the tick as before.
+moves to ``ext_value`` and ``ext_operand`` at the end of phase 17 of a
+sub-step that plans a step, and the engines and the scaler take it at the
+tick. In a sub-step without a plan E stays where it is, so while the plant
+stands still the scaler and the scope show E of the last step, as the model
+does.
 
 =========  ====================================================================
 Phase      Work
@@ -131,7 +134,7 @@ Phase      Work
 0..15      channel p read in phase p, E_p + inc_p saturated, or the restart value
 1..16      channel p written one cycle after its read
 17         ``ext_next_ready`` high, ``ext_operand_next`` holds the new operands
-end of 17  E moves to ``ext_value`` and ``ext_operand``
+end of 17  E moves to ``ext_value`` and ``ext_operand`` if a step is planned
 =========  ====================================================================
 
 The hand-over multiplies by 1311 with shifts and adds in a five-cycle
@@ -139,11 +142,22 @@ pipeline, which does not fit behind the pass. It is therefore staged one
 sub-step early: in phase 12 of the sub-step in which step 50m + 1 is planned
 the sources are copied, and from phase 13 the stager forms V(m), inc_p and
 V(m) + 2 inc_p for every channel, the source channels first and each port
-channel as soon as the solver has its row. It writes the results from the
-end of phase 17 on, after E of step 50m + 1 has moved on, and the pass of the
-sub-step that plans step 50m + 2 leaves the channels alone. A restart pass
-takes V0 of the port node of an enabled port from the solver and the copied
-source of any other channel.
+channel as soon as the solver has its row. It writes the results from phase
+0 of the next sub-step on, after E of step 50m + 1 has moved on, and the pass
+of the sub-step that plans step 50m + 2 leaves the channels alone. A restart
+pass takes V0 of the port node of an enabled port from the solver and the
+copied source of any other channel.
+
+If the plant stops after step 50m + 1, the sources can change before step
+50m + 2 is planned. The stager therefore starts again in phase 12 of every
+sub-step without a plan, with a fresh copy, until the next step is planned.
+Its results count only when they are written in the sub-step that plans step
+50m + 2: only there does V(m) replace V(m-1) as the history of the channel,
+and only there is E passed to the port sums. A round written in a sub-step
+without a plan is replaced by the next one, and the last round before the
+plan is the one that counts. While the solver is not ready, after a reset or
+a restart, no round starts and the wait ends, because the stager shares its
+read and write ports with the pass of a restart step.
 
 The copy is not a second set of registers. Each channel has two words in a
 distributed RAM, a source write goes to the word that does not hold the copy,
@@ -155,7 +169,8 @@ Source writes
 
 A source write strobed by phase 11 of a sub-step counts for the step planned
 at the end of that sub-step, both at a hand-over and at a restart, and a
-later one counts from the next step. The register block strobes a write two
+later one counts from the next step. This holds whether or not the plant
+stood still before that step. The register block strobes a write two
 cycles after its request, so a request issued by phase 9 is taken.
 
 Hand-over timing
@@ -295,18 +310,18 @@ and the extrapolator alone the same way. The solver's row is the difference.
 ==============  ======  =====  ========  ==============  ======  ==========  =====
 Part            LUT4    CCU2C  DPR16X4   LUT4 weighted   DP16KD  MULT18X18D  FF
 ==============  ======  =====  ========  ==============  ======  ==========  =====
-Solver          2,629   594    299       5,611           20      8           4,011
-Extrapolator    515     106    39        961             0       0           2,045
-Unit            3,144   700    338       6,572           20      8           6,056
+Solver          2,620   594    299       5,602           20      8           4,011
+Extrapolator    513     106    39        959             0       0           2,046
+Unit            3,133   700    338       6,561           20      8           6,057
 Allocation                               5,500           20      8
 ==============  ======  =====  ========  ==============  ======  ==========  =====
 
-Placed and routed out of context, the unit reaches 125.33 and 130.38 MHz on
-seeds 1 and 2 against 120 MHz, in 6,810 TRELLIS_COMB and 338 TRELLIS_RAMW. In
-the synthesis of the whole image it takes 3,050 LUT4, 682 CCU2C and 338
-DPR16X4, 6,442 weighted.
+Placed and routed out of context, the unit reaches 133.17 and 128.30 MHz on
+seeds 1 and 2 against 120 MHz, in 6,799 TRELLIS_COMB and 338 TRELLIS_RAMW. In
+the synthesis of the whole image it takes 3,067 LUT4, 682 CCU2C and 338
+DPR16X4, 6,459 weighted.
 
-The unit is 1,072 over its allocation. The distributed RAMs take 2,028 of the
+The unit is 1,061 over its allocation. The distributed RAMs take 2,028 of the
 weighted figure, and 1,308 of them are in the port sums: the four beat lanes
 of each engine (128 DPR16X4), the sums SI_p with their read for the charges
 (60) and the sums SV_p (30). These memories are written and read in the same
@@ -328,8 +343,9 @@ Unit testbench
 every step that the sequencer runs. The bench feeds each engine's export
 stream from the model's states, four beats from a chosen phase of the next
 sub-step, and X0 20 cycles after each restart pulse. It compares E_p(n) and
-the operand of every channel at every tick, and every node of every solution
-in the node stream with the model's V(m). Slow-bank writes go through the
+the operand of every channel at every tick, E_p of the last step at every
+tick without a step, and every node of every solution in the node stream
+with the model's V(m). Slow-bank writes go through the
 slave port, and the refusal of each one is compared with the model's.
 
 ================  ==============================================================
@@ -344,7 +360,10 @@ Scenario          What it does
 ``restart_swap``  a swap requested at offset 30, then a restart while it waits
 ``ports16``       the full-size network with all 16 ports enabled (outside CI)
 ``pauses``        coupled, stopped after a step at each of the 50 offsets in turn,
-                  for 15 sub-steps in a first round and for one in a second
+                  for 15 sub-steps in a first round and for one in a second, with
+                  a source write in the first sub-step without a plan, then a
+                  restart while it stands after step 50m + 1, then the same
+                  stops on the full-size plant
 ``slow_ac``       ``slow_ac_check``, whose slow network has a 50 Hz source, for
                   20,000 steps (``slow_ac_period``: 100,000 steps, a period)
 ================  ==============================================================
@@ -362,9 +381,6 @@ Limits
 
 - The hand-over is late with more than eight ports, or when two enabled port
   nodes share a lane, as measured above.
-- If the plant stops between the plans of steps 50m + 1 and 50m + 2, the
-  hand-over keeps the sources copied before the stop, and ``ext_value`` shows
-  the staged values of the hand-over step while no step runs.
 - ``ext_operand_next`` is complete only in phase 17, where the four-lane
   extrapolator had it from phase 10.
 - The unit is over its allocation, as given under `Resources`_.
