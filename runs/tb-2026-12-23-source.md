@@ -30,6 +30,8 @@ The unit bench's `pauses` scenario was extended to cover each part of the fix, a
 | `make slow-test` | not run | 13 passed, 0 failed (7 planted faults caught) |
 | `ports16 --hold 2` and `--hold 1` | both fail (`--hold 2` only on E of the staged step while stopped) | pass and fail, as the slow network guide gives |
 | `make tb-test` | not run | 663 passed, 0 failed, nothing listed fails |
+| `Vtb_harness --full` (`make tb-full` without `host_overwritten`) | not run | 683 passed, 0 failed in 9 min 8 s |
+| `make slow-test-full` | not run | 6 passed, 0 failed |
 | `make fourstate` | not run | 7 passed, 0 failed |
 | `make lint` | not run | passed |
 | Slow unit in the image, weighted LUT4 | 6,465 | 6,459 |
@@ -43,4 +45,4 @@ The per-unit figures of other units moved between the two images (registers and 
 
 ## Not run
 
-Place and route of the whole image, `make tb-full`, `make slow-test-full` and the netlist smoke test were not run. `pauses` with export beats from phase 12 fails on its full-size part, as the full-size plant does without stops. The 3d39901 figures of `make ooc-slow` are those of the slow network guide and were not rerun. `pause_source` stops only the coupled plant without its slow-network bank, so the top-level bench has no stop after step 50m + 1 with an enabled port.
+Place and route of the whole image, `host_overwritten` on the 2^14-word build and the netlist smoke test were not run. `pauses` with export beats from phase 12 fails on its full-size part, as the full-size plant does without stops. The 3d39901 figures of `make ooc-slow` are those of the slow network guide and were not rerun. `pause_source` stops only the coupled plant without its slow-network bank, so the top-level bench has no stop after step 50m + 1 with an enabled port.
