@@ -63,6 +63,28 @@ def packed_comb(path):
     return used
 
 
+def listed_units(path):
+    """Read the units listed over their allocation, one line 'unit name|figure|reason' each"""
+    try:
+        with open(path) as handle:
+            lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        fail(f"cannot read the listed units: {error}")
+    known = {unit for unit, _, _ in UNITS}
+    listed = {}
+    for line in lines:
+        fields = line.split("|")
+        if len(fields) != 3 or not fields[1].isdigit() or not fields[2].strip():
+            fail(f"{path}: expected 'unit name|figure|reason', found '{line}'")
+        unit, figure, reason = fields[0].strip(), int(fields[1]), fields[2].strip()
+        if unit not in known:
+            fail(f"{path}: no unit named '{unit}'")
+        if unit in listed:
+            fail(f"{path}: unit '{unit}' listed twice")
+        listed[unit] = (figure, reason)
+    return listed
+
+
 def instance_counts(path):
     """Count LUT4, CCU2C and distributed RAM per top-level instance of the flattened netlist.
 
@@ -91,14 +113,17 @@ def main():
     parser.add_argument("--pack", required=True, help="log of nextpnr-ecp5 --pack-only")
     parser.add_argument("--netlist", required=True, help="flattened JSON of synth_ecp5")
     parser.add_argument("--listed", help="file holding a listed miss of the ceiling: 'packed N reason'")
+    parser.add_argument("--listed-units", help="file of units listed over their allocation: 'unit name|figure|reason'")
     args = parser.parse_args()
     listed = listed_miss(args.listed) if args.listed else None
+    units_listed = listed_units(args.listed_units) if args.listed_units else {}
 
     # Sum each unit
     print(f"budget: per-unit LUT4 from {args.netlist}", flush=True)
     counts = instance_counts(args.netlist)
     assigned = set()
     misses = []
+    errors = []
     rows = []
     for unit, allocation, prefixes in UNITS:
         lut4 = ccu2c = ram = 0
@@ -113,11 +138,21 @@ def main():
             ccu2c += entry["CCU2C"]
             ram += entry["TRELLIS_DPR16X4"]
         total = lut4 + 2 * ccu2c + DPR_LUT4 * ram
+        figure = units_listed.get(unit, (None, ""))[0]
         if not present:
             status = "absent" if total == 0 else f"absent ({prefixes[0]}), others {total}"
+        elif total > allocation and figure is None:
+            status = f"OVER by {total - allocation}, not listed"
+            errors.append(f"{unit} {total} LUT4 is over its allocation of {allocation} and not listed")
+        elif total > allocation and total > figure:
+            status = f"OVER by {total - allocation}, above its listed {figure}"
+            errors.append(f"{unit} {total} LUT4 is above its listed figure {figure} (allocation {allocation})")
         elif total > allocation:
-            status = f"OVER by {total - allocation}"
-            misses.append(f"{unit} {total} LUT4 against {allocation}")
+            status = f"OVER by {total - allocation}, listed at {figure}"
+            misses.append(f"{unit} {total} LUT4 against {allocation}, listed at {figure}: {units_listed[unit][1]}")
+        elif figure is not None:
+            status = f"within, still listed at {figure}"
+            errors.append(f"{unit} {total} LUT4 is within its allocation of {allocation}, so its listing must be removed")
         else:
             status = "within"
         rows.append((unit, lut4, ccu2c, ram, total, allocation, status))
@@ -134,28 +169,33 @@ def main():
         entry = counts[instance]
         total = entry["LUT4"] + 2 * entry["CCU2C"] + DPR_LUT4 * entry["TRELLIS_DPR16X4"]
         print(f"budget: instance {instance} in no unit of the table, {total} LUT4")
-        misses.append(f"instance {instance} not assigned ({total} LUT4)")
+        errors.append(f"instance {instance} not assigned to a unit ({total} LUT4)")
 
-    # Check the packed image against the ceiling
+    # Report the units' verdicts
+    for miss in misses:
+        print(f"budget: listed miss: {miss}")
+    for error in errors:
+        print(f"budget: FAIL {error}")
+    print(f"budget: {len(misses)} listed misses, {len(errors)} units or instances failing")
+
+    # Check the packed image against the ceiling, where a listed miss holds the stage only at or
+    # below its own figure and must go once the image fits
     used = packed_comb(args.pack)
     percent = 100.0 * used / DEVICE_COMB
-    for miss in misses:
-        print(f"budget: miss: {miss}")
-    print(f"budget: {len(misses)} misses (reported, not failing)")
-    # A listed miss holds the stage only at or below its own figure, and must go once the image fits
     if used > CEILING and listed and used <= listed[0]:
         print(f"budget: MISS (listed) packed TRELLIS_COMB {used} of {DEVICE_COMB} ({percent:.2f}%) is over the "
               f"ceiling of {CEILING} ({CEILING_PERCENT}%) by {used - CEILING}; listed at {listed[0]}: {listed[1]}")
-        return 0
-    if used > CEILING:
+    elif used > CEILING:
         fail(f"packed TRELLIS_COMB {used} of {DEVICE_COMB} ({percent:.2f}%) is over the ceiling of "
              f"{CEILING} ({CEILING_PERCENT}%)" + (f" and over its listed figure {listed[0]}" if listed else ""))
-    if listed:
+    elif listed:
         fail(f"packed TRELLIS_COMB {used} is within the ceiling, so the listed miss at {listed[0]} must be removed")
-    print(f"budget: PASS packed TRELLIS_COMB {used} of {DEVICE_COMB} ({percent:.2f}%), ceiling {CEILING} "
-          f"({CEILING_PERCENT}%), {CEILING - used} to spare")
+    if errors:
+        fail(f"{len(errors)} units or instances outside their allocation or listing")
+    if used <= CEILING:
+        print(f"budget: PASS packed TRELLIS_COMB {used} of {DEVICE_COMB} ({percent:.2f}%), ceiling {CEILING} "
+              f"({CEILING_PERCENT}%), {CEILING - used} to spare")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -9,6 +9,8 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 SCRIPT = os.path.join(HERE, "..", "..", "..", "scripts", "unit_budget.py")
 NETLIST = os.path.join(HERE, "netlist.json")
+UNITS_3201 = ["--listed-units", os.path.join(HERE, "units_link_3201.txt")]
+UNITS_3200 = ["--listed-units", os.path.join(HERE, "units_link_3200.txt")]
 
 
 def main():
@@ -29,6 +31,17 @@ def main():
     with open(ram, "w") as handle:
         json.dump({"creator": "tests/cases/budget/run_cases.py",
                    "modules": {"dovetail_top": {"attributes": top["attributes"], "cells": ram_cells}}}, handle)
+    within = os.path.join(args.build, "netlist_link_within.json")
+    with open(within, "w") as handle:
+        json.dump({"creator": "tests/cases/budget/run_cases.py",
+                   "modules": {"dovetail_top": {"attributes": top["attributes"], "cells": dict(list(cells.items())[:3195])}}},
+                  handle)
+    spare = os.path.join(args.build, "netlist_spare.json")
+    with open(NETLIST) as handle:
+        design = json.load(handle)
+    design["modules"]["dovetail_top"]["cells"]["spare_unit.select_LUT4_Z"] = {"type": "LUT4"}
+    with open(spare, "w") as handle:
+        json.dump(design, handle)
     no_top = os.path.join(args.build, "netlist_no_top.json")
     with open(no_top, "w") as handle:
         json.dump({"creator": "tests/cases/budget/run_cases.py", "modules": {"dovetail_top": {"cells": cells}}},
@@ -44,12 +57,26 @@ def main():
         ("missing netlist fails", "pack_75.log", os.path.join(args.build, "no_such.json"), 1,
          "cannot read the netlist"),
         ("netlist without a top module fails", "pack_75.log", no_top, 1, "expected one top module"),
-        ("unit over its allocation is a miss that passes", "pack_75.log", over, 0,
-         "miss: analog link and scaling 3201 LUT4 against 3200"),
-        ("distributed RAM counts six LUT4 per DPR16X4", "pack_75.log", ram, 0,
-         "miss: analog link and scaling 3201 LUT4 against 3200"),
+        ("unit over its allocation and not listed fails", "pack_75.log", over, 1,
+         "analog link and scaling 3201 LUT4 is over its allocation of 3200 and not listed"),
+        ("listed unit at its figure passes", "pack_75.log", over, 0,
+         "listed miss: analog link and scaling 3201 LUT4 against 3200, listed at 3201", UNITS_3201),
+        ("listed unit above its figure fails", "pack_75.log", over, 1,
+         "analog link and scaling 3201 LUT4 is above its listed figure 3200", UNITS_3200),
+        ("listed unit back within its allocation fails", "pack_75.log", within, 1,
+         "its listing must be removed", UNITS_3201),
+        ("listing of an unknown unit fails", "pack_75.log", over, 1, "no unit named 'analog link'",
+         ["--listed-units", os.path.join(HERE, "units_unknown.txt")]),
+        ("malformed unit listing fails", "pack_75.log", over, 1, "expected 'unit name|figure|reason'",
+         ["--listed-units", os.path.join(HERE, "units_bad.txt")]),
+        ("unit listed twice fails", "pack_75.log", over, 1, "listed twice",
+         ["--listed-units", os.path.join(HERE, "units_twice.txt")]),
+        ("missing unit listing fails", "pack_75.log", over, 1, "cannot read the listed units",
+         ["--listed-units", os.path.join(args.build, "no_such.txt")]),
+        ("distributed RAM counts six LUT4 per DPR16X4", "pack_75.log", ram, 1,
+         "analog link and scaling 3201 LUT4 is over its allocation of 3200"),
         ("unbuilt units are absent", "pack_75.log", NETLIST, 0, "scope capture and trigger"),
-        ("unknown instance is a miss", "pack_75.log", NETLIST, 0, "instance spare_unit not assigned"),
+        ("unknown instance fails", "pack_75.log", spare, 1, "instance spare_unit not assigned"),
         ("listed miss at its figure passes", "pack_76.log", NETLIST, 0, "MISS (listed) packed TRELLIS_COMB 63567",
          ["--listed", os.path.join(HERE, "listed_63567.txt")]),
         ("image grown past its listed miss fails", "pack_76.log", NETLIST, 1, "over its listed figure 63000",
