@@ -85,24 +85,82 @@ def listed_units(path):
     return listed
 
 
+# Names that synth_ecp5's autoname derives from a cell's type and port, as opposed to names from the RTL
+DERIVED = re.compile(r"_(LUT4|CCU2C|PFUMX|L6MUX21|TRELLIS_[A-Z0-9]+|DP16KD|MULT18X18D|ALU54B)_")
+COMBINATIONAL = ("LUT4", "CCU2C", "PFUMX", "L6MUX21")
+WEIGHTS = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": DPR_LUT4}
+
+
+def instance_of(name):
+    return name.split(".", 1)[0] if "." in name else "(top)"
+
+
 def instance_counts(path):
     """Count LUT4, CCU2C and distributed RAM per top-level instance of the flattened netlist.
 
-    synth_ecp5 names every cell after the net it drives, and a flattened net keeps its
-    instance path, so the first component of a cell name is the top-level instance.
+    synth_ecp5 names every cell after a net it touches, and a flattened net keeps its instance
+    path, so the first component of a cell name is a top-level instance. Where the net that a
+    logic cell drives has no name from the RTL, autoname names the cell by walking from the
+    nearest named net, which can be an input of another unit, and a small change elsewhere moves
+    whole cones of logic between units. Such a cell is therefore given to the units of the cells
+    it drives, shared equally among them, and only a cell that drives a net named in the RTL, or
+    a flip-flop, RAM or other primitive, keeps the instance of its own name.
     """
     try:
         top = budget_inputs.top_module(path)
     except budget_inputs.InputError as error:
         fail(str(error))
+    cells = top.get("cells", {})
+
+    # Index the RTL names and the loads of every net bit
+    named = set()
+    for name, net in top.get("netnames", {}).items():
+        if not DERIVED.search(name + "_"):
+            named.update(bit for bit in net.get("bits", []) if isinstance(bit, int))
+    loads = {}
+    for name, cell in cells.items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell.get("connections", {}).items():
+            if directions.get(port) == "input":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        loads.setdefault(bit, set()).add(name)
+
+    # Give each logic cell the units of its loads, unless it drives an RTL name
+    owners = {}
+
+    def owner(name):
+        if name in owners:
+            return owners[name]
+        cell = cells[name]
+        own = {instance_of(name): 1.0}
+        owners[name] = own
+        if cell.get("type") not in COMBINATIONAL:
+            return own
+        directions = cell.get("port_directions", {})
+        driven = [bit for port, bits in cell.get("connections", {}).items() if directions.get(port) == "output"
+                  for bit in bits if isinstance(bit, int)]
+        targets = set().union(*(loads.get(bit, set()) for bit in driven)) if driven else set()
+        if not targets or any(bit in named for bit in driven):
+            return own
+        shares = {}
+        for target in targets:
+            for instance, share in owner(target).items():
+                shares[instance] = shares.get(instance, 0.0) + share / len(targets)
+        owners[name] = shares
+        return shares
+
+    sys.setrecursionlimit(max(10000, sys.getrecursionlimit()))
     counts = {}
-    for name, cell in top.get("cells", {}).items():
+    for name, cell in cells.items():
         kind = cell.get("type")
-        if kind not in ("LUT4", "CCU2C", "TRELLIS_DPR16X4"):
+        if kind not in WEIGHTS:
             continue
-        instance = name.split(".", 1)[0] if "." in name else "(top)"
-        entry = counts.setdefault(instance, {"LUT4": 0, "CCU2C": 0, "TRELLIS_DPR16X4": 0})
+        entry = counts.setdefault(instance_of(name), {"LUT4": 0, "CCU2C": 0, "TRELLIS_DPR16X4": 0, "shared": 0.0})
         entry[kind] += 1
+        for instance, share in owner(name).items():
+            counts.setdefault(instance, {"LUT4": 0, "CCU2C": 0, "TRELLIS_DPR16X4": 0, "shared": 0.0})
+            counts[instance]["shared"] += WEIGHTS[kind] * share
     if not counts:
         fail(f"{path}: no LUT4 or CCU2C cells")
     return counts
@@ -127,6 +185,7 @@ def main():
     rows = []
     for unit, allocation, prefixes in UNITS:
         lut4 = ccu2c = ram = 0
+        shared = 0.0
         present = False
         for instance, entry in counts.items():
             matched = [p for p in prefixes if instance == p or instance.startswith(p)]
@@ -137,7 +196,9 @@ def main():
             lut4 += entry["LUT4"]
             ccu2c += entry["CCU2C"]
             ram += entry["TRELLIS_DPR16X4"]
-        total = lut4 + 2 * ccu2c + DPR_LUT4 * ram
+            shared += entry["shared"]
+        by_name = lut4 + 2 * ccu2c + DPR_LUT4 * ram
+        total = round(shared)
         figure = units_listed.get(unit, (None, ""))[0]
         if not present:
             status = "absent" if total == 0 else f"absent ({prefixes[0]}), others {total}"
@@ -155,19 +216,20 @@ def main():
             errors.append(f"{unit} {total} LUT4 is within its allocation of {allocation}, so its listing must be removed")
         else:
             status = "within"
-        rows.append((unit, lut4, ccu2c, ram, total, allocation, status))
+        rows.append((unit, lut4, ccu2c, ram, by_name, total, allocation, status))
 
-    print(f"budget: {'unit':36s} {'LUT4':>7s} {'CCU2C':>6s} {'DPR16X4':>7s} {'total':>7s} {'alloc':>7s}  status")
-    for unit, lut4, ccu2c, ram, total, allocation, status in rows:
-        print(f"budget: {unit:36s} {lut4:7d} {ccu2c:6d} {ram:7d} {total:7d} {allocation:7d}  {status}")
-    sum_total = sum(row[4] for row in rows)
-    sum_allocation = sum(row[5] for row in rows)
-    print(f"budget: {'sum':36s} {'':7s} {'':6s} {'':7s} {sum_total:7d} {sum_allocation:7d}")
+    # The cell columns and the by-name sum follow the cell names; the total, which is judged,
+    # gives a logic cell without an RTL name to the units it drives
+    print(f"budget: {'unit':36s} {'LUT4':>7s} {'CCU2C':>6s} {'DPR16X4':>7s} {'by name':>7s} {'total':>7s} "
+          f"{'alloc':>7s}  status")
+    for unit, lut4, ccu2c, ram, by_name, total, allocation, status in rows:
+        print(f"budget: {unit:36s} {lut4:7d} {ccu2c:6d} {ram:7d} {by_name:7d} {total:7d} {allocation:7d}  {status}")
+    print(f"budget: {'sum':36s} {'':7s} {'':6s} {'':7s} {sum(row[4] for row in rows):7d} "
+          f"{sum(row[5] for row in rows):7d} {sum(row[6] for row in rows):7d}")
 
     # Report instances the table does not name
     for instance in sorted(set(counts) - assigned):
-        entry = counts[instance]
-        total = entry["LUT4"] + 2 * entry["CCU2C"] + DPR_LUT4 * entry["TRELLIS_DPR16X4"]
+        total = round(counts[instance]["shared"])
         print(f"budget: instance {instance} in no unit of the table, {total} LUT4")
         errors.append(f"instance {instance} not assigned to a unit ({total} LUT4)")
 

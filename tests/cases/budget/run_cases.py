@@ -36,6 +36,23 @@ def main():
         json.dump({"creator": "tests/cases/budget/run_cases.py",
                    "modules": {"dovetail_top": {"attributes": top["attributes"], "cells": dict(list(cells.items())[:3195])}}},
                   handle)
+    # Write a netlist where a cell named after a register-block net drives a link flip-flop through
+    # a net without an RTL name, and another drives a net with one
+    driven = os.path.join(args.build, "netlist_link_driven.json")
+    driven_cells = {f"link.scaler.n{k}_LUT4_Z": {"type": "LUT4"} for k in range(3200)}
+    driven_cells["registers.ack_LUT4_D"] = {
+        "type": "LUT4", "port_directions": {"A": "input", "Z": "output"}, "connections": {"A": [2], "Z": [3]}}
+    driven_cells["registers.ready_LUT4_Z"] = {
+        "type": "LUT4", "port_directions": {"A": "input", "Z": "output"}, "connections": {"A": [2], "Z": [4]}}
+    driven_cells["link.scaler.hold_TRELLIS_FF_Q"] = {
+        "type": "TRELLIS_FF", "port_directions": {"DI": "input", "Q": "output", "LSR": "input"},
+        "connections": {"DI": [3], "LSR": [4], "Q": [5]}}
+    netnames = {"registers.ack": {"bits": [2]}, "registers.ack_LUT4_D_Z": {"bits": [3]},
+                "registers.ready": {"bits": [4]}, "link.scaler.hold": {"bits": [5]}}
+    with open(driven, "w") as handle:
+        json.dump({"creator": "tests/cases/budget/run_cases.py",
+                   "modules": {"dovetail_top": {"attributes": top["attributes"], "cells": driven_cells,
+                                                "netnames": netnames}}}, handle)
     spare = os.path.join(args.build, "netlist_spare.json")
     with open(NETLIST) as handle:
         design = json.load(handle)
@@ -75,6 +92,8 @@ def main():
          ["--listed-units", os.path.join(args.build, "no_such.txt")]),
         ("distributed RAM counts six LUT4 per DPR16X4", "pack_75.log", ram, 1,
          "analog link and scaling 3201 LUT4 is over its allocation of 3200"),
+        ("logic without an RTL name counts in the unit it drives", "pack_75.log", driven, 1,
+         "analog link and scaling 3201 LUT4 is over its allocation of 3200 and not listed"),
         ("unbuilt units are absent", "pack_75.log", NETLIST, 0, "scope capture and trigger"),
         ("unknown instance fails", "pack_75.log", spare, 1, "instance spare_unit not assigned"),
         ("listed miss at its figure passes", "pack_76.log", NETLIST, 0, "MISS (listed) packed TRELLIS_COMB 63567",
@@ -93,6 +112,9 @@ def main():
                                 + (extra[0] if extra else []), capture_output=True, text=True)
         output = result.stdout + result.stderr
         ok = result.returncode == code and text in output
+        if label == "logic without an RTL name counts in the unit it drives":
+            ok = ok and any(line.startswith("budget: registers and supervision") and " 2       1 " in line
+                            for line in output.splitlines())
         if label == "unbuilt units are absent":
             ok = ok and any(line.startswith("budget: scope capture and trigger") and line.endswith("absent")
                             for line in output.splitlines())
