@@ -90,7 +90,7 @@ Word 0x00103 + 4c                                  4 cycles
 SDRAM controller and Ethernet MAC registers        4 cycles
 Scope register write                               4 or 5 cycles, 6 for 0x00023 and 0x00024
 Scope register read                                5 cycles
-State snapshot (0x00400 to 0x004BF)                5 cycles
+State snapshot (0x00400 to 0x004BF)                5 cycles, 6 for a node read that meets its write
 Scaler channel read                                5 to 22 cycles (waits for a scaler pass)
 =================================================  ======================================
 
@@ -342,7 +342,8 @@ Address             Acc.  Contents
 ==================  ====  ==========================================================
 
 Every other word of 0x00400 to 0x004BF reads 0. Each access is acknowledged
-two cycles after the request.
+two cycles after the request. A node read in the cycle in which the stream
+writes the same node is acknowledged a cycle later and returns the new value.
 
 Host port
 ---------

@@ -463,6 +463,9 @@ word has landed, and the pending bit stays set until then. A state snapshot
 is therefore ready at most 36 cycles (400 ns) after the write. The state
 words are read from the RAMs in the cycle of the request, so a read issued in
 the cycle that the status read is acknowledged already sees the whole set.
+A block RAM read that meets a write of the same word on the other port returns
+an undefined word. A node read that meets the stream's write of its node is
+therefore read again in the next cycle and acknowledged a cycle later.
 
 =====================  ====  ==========  =========================================================
 Port                   Dir   Clock       Description
@@ -472,7 +475,7 @@ Port                   Dir   Clock       Description
 ``bus_we``             in    solve_clk   Write when 1
 ``bus_addr[19:0]``     in    solve_clk   Word address
 ``bus_wdata[31:0]``    in    solve_clk   Write data, bits 1..0 used
-``bus_ack``            out   solve_clk   Two cycles after the request, only for 0x00400 to 0x004BF
+``bus_ack``            out   solve_clk   Two cycles after the request, three for a node read that meets its write, only for 0x00400 to 0x004BF
 ``bus_rdata[31:0]``    out   solve_clk   Read data with ``bus_ack``, 0 otherwise
 ``export_valid[3:0]``  in    solve_clk   Engine state streams, as for ``link_top``
 ``export_beat[4][2]``  in    solve_clk

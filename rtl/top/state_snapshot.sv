@@ -61,22 +61,27 @@ module state_snapshot (
 
   // Group the four engines of one step as the scaler does
   logic [3:0] seen, seen_next;
-  logic [1:0] group_age;
-  logic       stale, set_complete;
+  logic [1:0] group_age, age_next;
+  logic       stale, set_complete, group_open, group_first;
 
   assign stale        = group_age == 2'd3;
-  assign seen_next    = (stale ? 4'h0 : seen) | complete;
+  assign seen_next    = (seen & {4{!stale}}) | complete;
   assign set_complete = seen_next == 4'hf;
+
+  // Count the age of an open group. The terms are masked rather than selected against
+  // constants, so that these flops share the reset of the stream checks.
+  assign group_open  = !set_complete && seen_next != 4'h0;
+  assign group_first = seen == 4'h0 || stale;
+  assign age_next    = {group_open && !group_first && (group_age[1] ^ group_age[0]),
+                        group_open && (group_first || !group_age[0])};
 
   always_ff @(posedge clk) begin
     if (rst || control_write) begin
       seen      <= '0;
       group_age <= '0;
     end else begin
-      seen      <= set_complete ? 4'h0 : seen_next;
-      group_age <= set_complete || seen_next == 4'h0 ? 2'd0
-                 : seen == 4'h0 || stale             ? 2'd1
-                 : group_age + 2'd1;
+      seen      <= seen_next & {4{!set_complete}};
+      group_age <= age_next;
     end
   end
 
@@ -157,7 +162,7 @@ module state_snapshot (
 
     // Gate each word into its delay line
     always_ff @(posedge clk) begin
-      tag[0]    <= take ? {1'b1, export_beat[engine]} : 3'd0;
+      tag[0]    <= {take, export_beat[engine]};
       word_0[0] <= take ? export_word[engine][0] : '0;
       word_1[0] <= take ? export_word[engine][1] : '0;
       word_2[0] <= take ? export_word[engine][2] : '0;
@@ -182,34 +187,45 @@ module state_snapshot (
     assign state_read[engine] = rows[bus_addr[3:0]];
   end
 
-  // Keep the nodes in block RAM, read in the cycle after the request
-  (* ram_style = "block" *) logic [31:0] nodes [64];
+  // Keep the nodes in block RAM. A read port that meets a write of the same word on the
+  // other port returns an undefined word, so a node read that meets the stream's write of
+  // its node is taken again in the next cycle, when the word has landed.
+  (* ram_style = "block", no_rw_check *) logic [31:0] nodes [64];
   logic [31:0] node_read;
+  logic        node_asked, node_collide, node_take, node_retry;
 
   initial for (int r = 0; r < 64; r++) nodes[r] = '0;
 
-  always_ff @(posedge clk) begin
-    if (node_valid && node_write) nodes[node_index] <= node_value;
-    node_read <= nodes[bus_addr[5:0]];
-  end
+  assign node_asked   = (node_hit && !bus_we) || node_retry;
+  assign node_collide = node_valid && node_write && node_index == bus_addr[5:0];
+  assign node_take    = node_asked && !node_collide;
 
-  // Answer two cycles after the request. The state words are read in the cycle of the
-  // request, and every register but the chosen one is cleared, so the answer is an OR.
-  logic              read_node, read_status, read_step, answer;
+  always_ff @(posedge clk)
+    if (node_valid && node_write) nodes[node_index] <= node_value;
+
+  // Clear the read port unless it serves a read, so the answer needs no select for it
+  always_ff @(posedge clk)
+    if (!node_take) node_read <= '0;
+    else            node_read <= nodes[bus_addr[5:0]];
+
+  // Answer two cycles after the request, three after a retried node read. The state words
+  // are read in the cycle of the request, and every register but the chosen one is
+  // cleared, so the answer is an OR.
+  logic              read_status, read_step, answer;
   logic [3:0][31:0]  state_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_node   <= 1'b0;
       read_status <= 1'b0;
       read_step   <= 1'b0;
+      node_retry  <= 1'b0;
       answer      <= 1'b0;
       bus_ack     <= 1'b0;
     end else begin
       read_status <= state_hit && !bus_we && bus_addr[6:0] == 7'h10;
       read_step   <= state_hit && !bus_we && bus_addr[6:0] == 7'h11;
-      read_node   <= node_hit && !bus_we;
-      answer      <= state_hit || node_hit;
+      node_retry  <= node_asked && node_collide;
+      answer      <= state_hit || (node_hit && bus_we) || node_take;
       bus_ack     <= answer;
     end
 
@@ -222,8 +238,7 @@ module state_snapshot (
     if (rst || !answer)
       bus_rdata <= '0;
     else
-      bus_rdata <= state_word[0] | state_word[1] | state_word[2] | state_word[3]
-                 | (read_node ? node_read : '0)
+      bus_rdata <= state_word[0] | state_word[1] | state_word[2] | state_word[3] | node_read
                  | (read_step ? node_step_held : '0)
                  | (read_status ? {28'd0, node_pending, state_pending, node_frozen, state_frozen} : '0);
 
