@@ -116,9 +116,15 @@ module register_block (
     logic [4:0] late, late_open, answered;
     logic       timed_out;
 
+    logic local_done, local_write, slave_done;
+
     assign late_open = late & ~slave_ack;
     assign answered  = slave_ack & slave_select;
     assign timed_out = state == SLAVE && &slave_wait && !(|answered);
+
+    assign local_done  = state == DECODE && !(|is_slave);
+    assign local_write = local_done && held_we;
+    assign slave_done  = state == SLAVE && (|answered || &slave_wait);
 
     always_ff @(posedge clk)
         if (reset) late <= '0;
@@ -126,41 +132,18 @@ module register_block (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            state               <= IDLE;
-            ack                 <= 1'b0;
-            held_addr           <= '0;
-            held_wdata          <= '0;
-            held_we             <= 1'b0;
-            slave_req           <= 1'b0;
-            slave_select        <= '0;
-            slave_wait          <= '0;
-            run                 <= 1'b0;
-            restart_cmd         <= 1'b0;
-            swap_cmd            <= 1'b0;
-            fault_clear         <= 1'b0;
-            deglitch            <= 4'd4;
-            watchdog_timeout    <= '0;
-            source_write        <= 1'b0;
-            source_channel      <= '0;
-            source_data         <= '0;
-            coef_write          <= '0;
-            map_write           <= '0;
-            desc_write          <= '0;
-            slow_write          <= 1'b0;
-            shadow_pending      <= 1'b0;
-            refused             <= 1'b0;
+            state            <= IDLE;
+            held_addr        <= '0;
+            held_wdata       <= '0;
+            held_we          <= 1'b0;
+            slave_select     <= '0;
+            slave_wait       <= '0;
+            run              <= 1'b0;
+            deglitch         <= 4'd4;
+            watchdog_timeout <= '0;
+            source_channel   <= '0;
+            source_data      <= '0;
         end else begin
-            ack          <= 1'b0;
-            slave_req    <= 1'b0;
-            restart_cmd  <= 1'b0;
-            swap_cmd     <= 1'b0;
-            fault_clear  <= 1'b0;
-            source_write <= 1'b0;
-            coef_write   <= '0;
-            map_write    <= '0;
-            desc_write   <= '0;
-            slow_write   <= 1'b0;
-
             case (state)
                 IDLE: if (req) begin
                     held_addr  <= addr;
@@ -172,120 +155,123 @@ module register_block (
                 DECODE: begin
                     slave_select <= is_slave & ~late_open;
                     slave_wait   <= '0;
-                    if (|is_slave) begin
-                        slave_req <= !(|(is_slave & late_open));
-                        state     <= SLAVE;
-                    end else begin
-                        ack   <= 1'b1;
-                        state <= IDLE;
-                        if (held_we) begin
-                            if (is_global) begin
-                                case (held_addr[3:0])
-                                    4'h1: run <= held_wdata[0];
-                                    4'h2: begin
-                                        restart_cmd <= held_wdata[0];
-                                        swap_cmd    <= held_wdata[1];
-                                        fault_clear <= held_wdata[2];
-                                        if (held_wdata[3]) refused <= 1'b0;
-                                    end
-                                    4'h5: deglitch <= held_wdata[3:0];
-                                    4'h8: watchdog_timeout <= held_wdata;
-                                    default: ;
-                                endcase
-                            end
-                            if (is_source) begin
-                                source_write   <= 1'b1;
-                                source_channel <= held_addr[3:0];
-                                source_data    <= held_wdata;
-                            end
-                            if (is_shadow) begin
-                                shadow_pending <= 1'b1;
-                                shadow_addr    <= held_addr;
-                                engine_data    <= held_wdata;
-                            end
-                        end
+                    state        <= |is_slave ? SLAVE : IDLE;
+                    if (local_write && is_global) begin
+                        if (held_addr[3:0] == 4'h1) run              <= held_wdata[0];
+                        if (held_addr[3:0] == 4'h5) deglitch         <= held_wdata[3:0];
+                        if (held_addr[3:0] == 4'h8) watchdog_timeout <= held_wdata;
+                    end
+                    if (local_write && is_source) begin
+                        source_channel <= held_addr[3:0];
+                        source_data    <= held_wdata;
+                    end
+                    if (local_write && is_shadow) begin
+                        shadow_addr <= held_addr;
+                        engine_data <= held_wdata;
                     end
                 end
 
                 // Answer 0 for a slave that does not ack in 31 cycles, so the bus never stalls
                 SLAVE: begin
-                    slave_wait <= slave_wait + 5'd1;
-                    slave_select <= is_slave & ~late_open;
-                    if (|(is_slave & late & slave_ack) && !(&slave_wait))
-                        slave_req <= 1'b1;
-                    if (|answered || &slave_wait) begin
-                        ack          <= 1'b1;
-                        slave_select <= '0;
-                        state        <= IDLE;
-                    end
+                    slave_wait   <= slave_wait + 5'd1;
+                    slave_select <= slave_done ? '0 : is_slave & ~late_open;
+                    if (slave_done) state <= IDLE;
                 end
 
                 default: state <= IDLE;
             endcase
+        end
+    end
+
+    // Form the pulses and flags as plain terms under the common reset. Selecting them
+    // against constants would give each its own reset net, and a logic tile of its own.
+    logic command_write, shadow_write;
+
+    assign command_write = local_write && is_global && held_addr[3:0] == 4'h2;
+    assign shadow_write  = shadow_pending && !shadow_busy;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            ack            <= 1'b0;
+            slave_req      <= 1'b0;
+            restart_cmd    <= 1'b0;
+            swap_cmd       <= 1'b0;
+            fault_clear    <= 1'b0;
+            source_write   <= 1'b0;
+            shadow_pending <= 1'b0;
+            refused        <= 1'b0;
+            slow_write     <= 1'b0;
+            coef_write     <= '0;
+            map_write      <= '0;
+            desc_write     <= '0;
+        end else begin
+            ack            <= local_done || slave_done;
+            slave_req      <= (state == DECODE && |is_slave && !(|(is_slave & late_open)))
+                              || (state == SLAVE && |(is_slave & late & slave_ack) && !(&slave_wait));
+            restart_cmd    <= command_write && held_wdata[0];
+            swap_cmd       <= command_write && held_wdata[1];
+            fault_clear    <= command_write && held_wdata[2];
+            source_write   <= local_write && is_source;
+            shadow_pending <= local_write && is_shadow;
 
             // Write or refuse the shadow write acked in the cycle before
-            if (shadow_pending) begin
-                shadow_pending <= 1'b0;
-                if (shadow_busy) begin
-                    refused <= 1'b1;
-                end else if (shadow_addr[19:16] == 4'h3) begin
-                    slow_write <= 1'b1;
-                end else begin
-                    coef_write[shadow_engine] <= shadow_addr[14] == 1'b0;
-                    map_write[shadow_engine]  <= shadow_addr[14:7] == 8'h80;
-                    desc_write[shadow_engine] <= shadow_addr[14:6] == 9'h104;
-                end
+            if (shadow_pending && shadow_busy) refused <= 1'b1;
+            else refused <= refused && !(command_write && held_wdata[3]);
+            slow_write <= shadow_write && shadow_addr[19:16] == 4'h3;
+            for (int engine = 0; engine < 4; engine++) begin
+                coef_write[engine] <= shadow_write && shadow_addr[19:16] != 4'h3 && shadow_engine == 2'(engine)
+                                      && shadow_addr[14] == 1'b0;
+                map_write[engine]  <= shadow_write && shadow_addr[19:16] != 4'h3 && shadow_engine == 2'(engine)
+                                      && shadow_addr[14:7] == 8'h80;
+                desc_write[engine] <= shadow_write && shadow_addr[19:16] != 4'h3 && shadow_engine == 2'(engine)
+                                      && shadow_addr[14:6] == 9'h104;
             end
         end
     end
 
     // Decode a read of the block's own registers in the request cycle, so that the answer
-    // in the next cycle is an OR of the chosen register with nothing else
+    // in the next cycle is an OR of the chosen register with nothing else. A request
+    // taken in IDLE is always in DECODE in the next cycle, so a set bit also times the answer.
     typedef enum int {READ_IDENTITY, READ_RUN, READ_STATUS, READ_FAULT, READ_DEGLITCH, READ_STEP,
                       READ_SWAP, READ_WATCHDOG, READ_SOURCE, READ_COUNT} read_t;
+    localparam logic [3:0] READ_OFFSET [READ_SOURCE] = '{4'h0, 4'h1, 4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8};
+
     logic [READ_COUNT-1:0] read_local;
+    logic                  read_request;
+
+    assign read_request = state == IDLE && req && !we;
 
     always_ff @(posedge clk) begin
-        read_local <= '0;
-        if (state == IDLE && req && !we && addr[19:4] == 16'h0000)
-            case (addr[3:0])
-                4'h0: read_local[READ_IDENTITY] <= 1'b1;
-                4'h1: read_local[READ_RUN]      <= 1'b1;
-                4'h3: read_local[READ_STATUS]   <= 1'b1;
-                4'h4: read_local[READ_FAULT]    <= 1'b1;
-                4'h5: read_local[READ_DEGLITCH] <= 1'b1;
-                4'h6: read_local[READ_STEP]     <= 1'b1;
-                4'h7: read_local[READ_SWAP]     <= 1'b1;
-                4'h8: read_local[READ_WATCHDOG] <= 1'b1;
-                default: ;
-            endcase
-        if (state == IDLE && req && !we && addr[19:4] == 16'h0001)
-            read_local[READ_SOURCE] <= 1'b1;
+        if (reset) begin
+            read_local <= '0;
+        end else begin
+            for (int k = 0; k < READ_SOURCE; k++)
+                read_local[k] <= read_request && addr[19:4] == 16'h0000 && addr[3:0] == READ_OFFSET[k];
+            read_local[READ_SOURCE] <= read_request && addr[19:4] == 16'h0001;
+        end
     end
 
     // Keep every readable value in its own register, cleared unless it is the answer of
     // this cycle. The clears map onto the register resets, so the answer is only an OR.
-    logic              answer_local, answer_slave;
+    logic              answer_slave;
     logic [7:0][31:0]  local_word;
     logic [31:0]       source_word;
     logic [4:0][31:0]  slave_word;
 
-    assign answer_local = !reset && state == DECODE;
-    assign answer_slave = !reset && state == SLAVE && (|answered || &slave_wait);
+    assign answer_slave = !reset && slave_done;
 
     // Show the swap pending from the request on, as the refusal sees it
     always_ff @(posedge clk) begin
-        local_word[0] <= answer_local && read_local[READ_IDENTITY] ? IDENTITY : '0;
-        local_word[1] <= answer_local && read_local[READ_RUN] ? {31'b0, run} : '0;
-        local_word[2] <= answer_local && read_local[READ_STATUS]
+        local_word[0] <= read_local[READ_IDENTITY] ? IDENTITY : '0;
+        local_word[1] <= read_local[READ_RUN] ? {31'b0, run} : '0;
+        local_word[2] <= read_local[READ_STATUS]
                          ? {25'b0, refused, status[5:2], status[1] || bank_write_hold, status[0]} : '0;
-        local_word[3] <= answer_local && read_local[READ_FAULT] ? {14'b0, fault_status} : '0;
-        local_word[4] <= answer_local && read_local[READ_DEGLITCH] ? {28'b0, deglitch} : '0;
-        local_word[5] <= answer_local && read_local[READ_STEP] ? step_index : '0;
-        local_word[6] <= answer_local && read_local[READ_SWAP] ? last_swap_index : '0;
-        local_word[7] <= answer_local && read_local[READ_WATCHDOG] ? watchdog_timeout : '0;
-        source_word   <= answer_local && read_local[READ_SOURCE] && source_set[held_addr[3:0]]
-                         ? source_copy[held_addr[3:0]] : '0;
+        local_word[3] <= read_local[READ_FAULT] ? {14'b0, fault_status} : '0;
+        local_word[4] <= read_local[READ_DEGLITCH] ? {28'b0, deglitch} : '0;
+        local_word[5] <= read_local[READ_STEP] ? step_index : '0;
+        local_word[6] <= read_local[READ_SWAP] ? last_swap_index : '0;
+        local_word[7] <= read_local[READ_WATCHDOG] ? watchdog_timeout : '0;
+        source_word   <= read_local[READ_SOURCE] && source_set[held_addr[3:0]] ? source_copy[held_addr[3:0]] : '0;
         for (int unit = 0; unit < 5; unit++)
             slave_word[unit] <= answer_slave && answered[unit] ? slave_rdata[unit] : '0;
     end
