@@ -25,17 +25,18 @@ module clock_monitor #(
         .clk(sup_clk), .rst(sup_rst), .async_in(divider[3]), .sync_out(toggle_synced)
     );
 
+    // Mask the count with the toggle rather than clear it, to keep the common reset net.
+    // It stops at STOP_LIMIT, so the stop is a threshold.
     always_ff @(posedge sup_clk) begin
         if (sup_rst) begin
             toggle_last <= 1'b0;
             quiet       <= '0;
         end else begin
             toggle_last <= toggle_synced;
-            if (toggle_synced != toggle_last)   quiet <= '0;
-            else if (quiet != 5'(STOP_LIMIT))  quiet <= quiet + 5'd1;
+            quiet       <= (quiet + 5'(!stopped)) & {5{toggle_synced == toggle_last}};
         end
     end
 
-    assign stopped = (quiet == 5'(STOP_LIMIT));
+    assign stopped = quiet >= 5'(STOP_LIMIT);
 
 endmodule

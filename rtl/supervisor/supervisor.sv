@@ -69,8 +69,10 @@ module supervisor #(
     logic [1:0][4:0]      lock_held;
     logic [1:0]           lock_armed;
 
+    // The wait stops at its limit, so reaching it is a plain threshold. The held counts are
+    // masked by the lock rather than cleared, to keep the common reset net.
     assign lock_synced  = {pll_b_synced, pll_a_synced};
-    assign lock_expired = (lock_wait == WAIT_BITS'(LOCK_LIMIT));
+    assign lock_expired = lock_wait >= WAIT_BITS'(LOCK_LIMIT);
 
     always_ff @(posedge sup_clk) begin
         if (sup_rst) begin
@@ -80,8 +82,7 @@ module supervisor #(
         end else begin
             if (!lock_expired) lock_wait <= lock_wait + 1'b1;
             for (int p = 0; p < 2; p++) begin
-                if (!lock_synced[p])                      lock_held[p] <= '0;
-                else if (lock_held[p] != 5'(STOP_LIMIT)) lock_held[p] <= lock_held[p] + 5'd1;
+                lock_held[p] <= (lock_held[p] + 5'(lock_held[p] != 5'(STOP_LIMIT))) & {5{lock_synced[p]}};
                 if (lock_held[p] == 5'(STOP_LIMIT) || lock_expired) lock_armed[p] <= 1'b1;
             end
         end
@@ -211,9 +212,8 @@ module supervisor #(
             tripped      <= 1'b1;
             link_disable <= 1'b1;
         end else begin
-            latched <= latched_next;
-            if (|latched_next || lock_armed != 2'b11) tripped <= 1'b1;
-            else if (restart_now)                     tripped <= 1'b0;
+            latched      <= latched_next;
+            tripped      <= |latched_next || lock_armed != 2'b11 || (tripped && !restart_now);
             link_disable <= latched_next[1] || latched_next[4] || !lock_armed[1];
         end
     end

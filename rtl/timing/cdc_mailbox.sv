@@ -21,6 +21,7 @@ module cdc_mailbox #(
 );
 
     localparam int GUARD = STAGES + 2;
+    localparam int GUARD_BITS = $clog2(GUARD);
     localparam int SLICE = 64;
     localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
@@ -28,11 +29,11 @@ module cdc_mailbox #(
     logic             acknowledge;
     logic             ack_synced;
     logic [WIDTH-1:0] holding;
-    logic [3:0]       src_guard;
+    logic [GUARD_BITS-1:0] src_guard;
     logic             src_armed;
     logic             src_busy;
     logic             request_synced;
-    logic [3:0]       dst_guard;
+    logic [GUARD_BITS-1:0] dst_guard;
     logic             dst_armed;
 
     // Source side
@@ -54,8 +55,8 @@ module cdc_mailbox #(
             src_guard <= '0;
             src_armed <= 1'b0;
         end else begin
-            if (!src_armed) src_guard <= src_guard + 4'd1;
-            if (src_guard == 4'(GUARD - 1)) src_armed <= 1'b1;
+            if (!src_armed) src_guard <= src_guard + 1'b1;
+            if (src_guard == GUARD_BITS'(GUARD - 1)) src_armed <= 1'b1;
             if (src_sent) request <= !request;
         end
     end
@@ -119,8 +120,8 @@ module cdc_mailbox #(
             dst_new   <= 1'b0;
             dst_data  <= RESET_VALUE;
         end else begin
-            if (!dst_armed) dst_guard <= dst_guard + 4'd1;
-            if (dst_guard == 4'(GUARD - 1)) dst_armed <= 1'b1;
+            if (!dst_armed) dst_guard <= dst_guard + 1'b1;
+            if (dst_guard == GUARD_BITS'(GUARD - 1)) dst_armed <= 1'b1;
             dst_new <= dst_take && dst_ready;
             if (dst_take && dst_ready) begin
                 dst_data    <= holding;
