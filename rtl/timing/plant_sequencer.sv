@@ -54,6 +54,7 @@ module plant_sequencer (
 
     logic        draining;
     logic [5:0]  drain_count;
+    logic        drain_commit;
     logic        fresh;
     logic        reload;
 
@@ -68,14 +69,15 @@ module plant_sequencer (
     assign swap_now    = swap_request || swap_cmd;
 
     always_comb begin
-        plan_valid   = go;
-        plan_restart = go && restart_now;
-        plan_index   = plan_restart ? 32'd0 : count_index;
-        plan_offset  = plan_restart ? 6'd0 : count_offset;
-
         // A request counts at the offset of the step planned with it
         base_index  = restart_now ? 32'd0 : count_index;
         base_offset = restart_now ? 6'd0 : count_offset;
+
+        // The plan is read only while go is set, when it starts from the same base
+        plan_valid   = go;
+        plan_restart = go && restart_now;
+        plan_index   = base_index;
+        plan_offset  = base_offset;
 
         // A restart commits a pending swap first
         commit = 1'b0;
@@ -97,8 +99,6 @@ module plant_sequencer (
             bank_next         <= 1'b0;
             restart_pending   <= 1'b1;
             fresh             <= 1'b1;
-            swap_request      <= 1'b0;
-            swap_waiting      <= 1'b0;
             swap_commit_index <= '0;
             last_swap_index   <= '0;
             count_index       <= '0;
@@ -133,18 +133,14 @@ module plant_sequencer (
             end
             if (restart_cmd) fresh <= 1'b1;
 
-            swap_request <= 1'b0;
             if (commit) begin
                 bank_next       <= !bank_next;
-                swap_waiting    <= 1'b0;
                 last_swap_index <= plan_index;
             end else if (swap_now && !swap_waiting) begin
-                swap_waiting      <= 1'b1;
                 swap_commit_index <= base_index - 32'(base_offset)
                                    + ((base_offset < SWAP_CUTOFF) ? 32'd50 : 32'd100);
             end
         end else begin
-            if (swap_cmd) swap_request <= 1'b1;
             if (restart_cmd || reload) begin
                 next_valid      <= 1'b0;
                 next_restart    <= 1'b0;
@@ -154,12 +150,25 @@ module plant_sequencer (
         end
 
         // Commit a waiting swap at the end of the drain, so the engines load the new bank
-        if (!solve_rst && draining && drain_count == 6'd1 && (swap_waiting || swap_request || swap_cmd)) begin
+        if (!solve_rst && drain_commit) begin
             bank            <= !bank_next;
             bank_next       <= !bank_next;
-            swap_waiting    <= 1'b0;
-            swap_request    <= 1'b0;
             last_swap_index <= '0;
+        end
+    end
+
+    // Keep the swap request and the waiting swap as plain terms under the reset, so that
+    // neither takes a reset net of its own. A tick takes the request, and a commit, at the
+    // tick or at the end of a drain, ends the wait.
+    assign drain_commit = draining && drain_count == 6'd1 && (swap_waiting || swap_request || swap_cmd);
+
+    always_ff @(posedge solve_clk) begin
+        if (solve_rst) begin
+            swap_request <= 1'b0;
+            swap_waiting <= 1'b0;
+        end else begin
+            swap_request <= !drain_commit && !substep_last && (swap_request || swap_cmd);
+            swap_waiting <= !drain_commit && (substep_last ? !commit && (swap_waiting || swap_now) : swap_waiting);
         end
     end
 
