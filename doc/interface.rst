@@ -117,8 +117,9 @@ JTAG port. You shift 54 bits, least significant first: bit 0 set to 1
 starts a request, bits 32 to 1 are the write data, bits 52 to 33 the address
 and bit 53 is 1 for a write. Update-DR launches the request. The next
 Capture-DR returns bit 0 set when the ack has come and the read data in bits
-32 to 1. A request that is launched before the previous one has its ack is
-lost, so poll bit 0 before you launch the next.
+32 to 1, while bits 53 to 33 return what the previous scan shifted in. A
+request that is launched before the previous one has its ack is lost, so poll
+bit 0 before you launch the next.
 
 Registers
 ---------

@@ -20,17 +20,15 @@ module domain_reset #(
         count  = '0;
     end
 
-    // Stretch each request toggle into a pulse of LENGTH sup_clk cycles
+    // Stretch each request toggle into a pulse of LENGTH sup_clk cycles. The load is an OR
+    // of masked terms, because a load against constants gives each count a reset net of its own.
     always_ff @(posedge sup_clk) begin
         meta   <= request_toggle;
         synced <= meta;
+        seen   <= synced;
         for (int d = 0; d < DOMAINS; d++) begin
-            if (synced[d] != seen[d]) begin
-                seen[d]  <= synced[d];
-                count[d] <= 4'(LENGTH);
-            end else if (count[d] != 0) begin
-                count[d] <= count[d] - 4'd1;
-            end
+            count[d] <= ((count[d] - 4'(count[d] != 0)) & {4{synced[d] == seen[d]}})
+                        | (4'(LENGTH) & {4{synced[d] != seen[d]}});
             reset_pulse[d] <= count[d] != 0;
         end
     end

@@ -30,7 +30,8 @@ module jtag_bridge (
         .JCE2()
     );
 
-    // Shift register: {we, addr, data, busy} in, {data, done} captured out
+    // Shift register: {we, addr, data, busy} in, {data, done} captured out. Capture loads
+    // the low 33 bits only, so the address bits shift without a select.
     logic [WIDTH-1:0] shift;
     logic [WIDTH-1:0] command;
     logic             command_toggle;
@@ -44,7 +45,7 @@ module jtag_bridge (
         end else if (jce1 && jshift) begin
             shift <= {jtdi, shift[WIDTH-1:1]};
         end else if (jce1) begin
-            shift <= {21'b0, result_sync, done_sync};
+            shift[32:0] <= {result_sync, done_sync};
         end
     end
 
@@ -97,16 +98,15 @@ module jtag_bridge (
             req <= 1'b0;
             if (accept) begin
                 // The command word is stable for many solve_clk cycles before its toggle arrives
-                we      <= command[WIDTH-1];
-                addr    <= command[WIDTH-2 -: 20];
-                wdata   <= command[WIDTH-22 -: 32];
-                req     <= 1'b1;
-                pending <= 1'b1;
+                we    <= command[WIDTH-1];
+                addr  <= command[WIDTH-2 -: 20];
+                wdata <= command[WIDTH-22 -: 32];
+                req   <= 1'b1;
             end
-            if (pending && ack) begin
-                result  <= rdata;
-                pending <= 1'b0;
-            end
+            if (pending && ack) result <= rdata;
+
+            // Accept only while idle, so the term needs no clear of its own
+            pending <= accept || (pending && !ack);
         end
     end
 
