@@ -56,9 +56,10 @@ module register_block (
 
     localparam logic [31:0] IDENTITY = 32'h4456_4831;
 
-    // Decode the request
+    // Decode the request. The unit decode is taken from the request and held with it, so
+    // the slave request and selects start from flops.
     logic        is_global, is_source, is_shadow;
-    logic [4:0]  is_slave;
+    logic [4:0]  is_slave, unit_hit;
     logic [19:0] held_addr;
     logic [31:0] held_wdata;
     logic        held_we;
@@ -66,12 +67,12 @@ module register_block (
     always_comb begin
         is_global = held_addr[19:4] == 16'h0000;
         is_source = held_addr[19:4] == 16'h0001;
-        is_slave[0] = held_addr[19:7] == 13'h0002 || held_addr[19:5] == 15'h0010;
-        is_slave[1] = held_addr[19:8] == 12'h004 && held_addr[7:6] != 2'b11;
-        is_slave[2] = held_addr[19:5] == 15'h0001 || held_addr[19:6] == 14'h000c;
-        is_slave[3] = held_addr[19:5] == 15'h0002;
-        is_slave[4] = held_addr[19:5] == 15'h0003;
         is_shadow = held_addr[19:16] == 4'h1 || held_addr[19:16] == 4'h2 || held_addr[19:16] == 4'h3;
+        unit_hit[0] = addr[19:7] == 13'h0002 || addr[19:5] == 15'h0010;
+        unit_hit[1] = addr[19:8] == 12'h004 && addr[7:6] != 2'b11;
+        unit_hit[2] = addr[19:5] == 15'h0001 || addr[19:6] == 14'h000c;
+        unit_hit[3] = addr[19:5] == 15'h0002;
+        unit_hit[4] = addr[19:5] == 15'h0003;
     end
 
     assign slave_we    = held_we;
@@ -122,8 +123,10 @@ module register_block (
     assign answered  = slave_ack & slave_select;
     assign timed_out = state == SLAVE && &slave_wait && !(|answered);
 
+    // The block's own ranges lie outside every unit's range, so a local write needs no
+    // unit decode, which keeps it off the path through is_slave
     assign local_done  = state == DECODE && !(|is_slave);
-    assign local_write = local_done && held_we;
+    assign local_write = state == DECODE && held_we;
     assign slave_done  = state == SLAVE && (|answered || &slave_wait);
 
     always_ff @(posedge clk)
@@ -136,6 +139,7 @@ module register_block (
             held_addr        <= '0;
             held_wdata       <= '0;
             held_we          <= 1'b0;
+            is_slave         <= '0;
             slave_select     <= '0;
             slave_wait       <= '0;
             run              <= 1'b0;
@@ -149,6 +153,7 @@ module register_block (
                     held_addr  <= addr;
                     held_wdata <= wdata;
                     held_we    <= we;
+                    is_slave   <= unit_hit;
                     state      <= DECODE;
                 end
 
