@@ -220,8 +220,10 @@ module register_block (
             shadow_pending <= local_write && is_shadow;
 
             // Write or refuse the shadow write acked in the cycle before
-            if (shadow_pending && shadow_busy) refused <= 1'b1;
-            else refused <= refused && !(command_write && held_wdata[3]);
+            if (shadow_pending && shadow_busy)
+                refused <= 1'b1;
+            else
+                refused <= refused && !(command_write && held_wdata[3]);
             slow_write <= shadow_write && shadow_addr[19:16] == 4'h3;
             for (int engine = 0; engine < 4; engine++) begin
                 coef_write[engine] <= shadow_write && shadow_addr[19:16] != 4'h3 && shadow_engine == 2'(engine)
