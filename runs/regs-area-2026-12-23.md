@@ -44,7 +44,7 @@ The MAC and host figure rises with no change to its RTL. About 85 LUT4 of the re
 | `plant_sequencer`, seeds 1 and 2 | 145.4, 137.2 MHz | 160.7, 167.6 MHz |
 | `supervisor`, sup_clk at 60 MHz, seeds 1 and 2 | 235.9, 226.6 MHz | 249.3, 244.6 MHz |
 
-The snapshot's deepest path, from the node RAM to the answer, went from three LUTs to two. `make tb-test` passed 643 checks in 39 scenarios, among them `host_scaler_reads`, `host_watchdog_pulse`, `host_clear_restart`, `watchdog_halt`, `pause_solution`, `pause_nodes` and `host_record_after_reset`. `make tb-direct` passed 48, `make registers-test` 13, `make snapshot-test` 3, `make gate-test` 48 with its planted faults, `make fourstate` 7 (three scenarios and four planted faults caught), and `make lint` passed.
+The snapshot's deepest path, from the node RAM to the answer, went from three LUTs to two. `make tb-test` passed 643 checks in 39 scenarios, among them `host_scaler_reads`, `host_watchdog_pulse`, `host_clear_restart`, `watchdog_halt`, `pause_solution`, `pause_nodes` and `host_record_after_reset`. `make tb-direct` passed 48, `make registers-test` 13, `make snapshot-test` 3, `make gate-test` 48 with its planted faults, `make scope-test` 26 with its 12 planted faults (three of them in the mailbox), `make fourstate` 7 (three scenarios and four planted faults caught), and `make lint` passed. The seven rows of the held-write, reset and host-bench fault tables that plant in these files were run alone with `tb/top/bad_designs.py`, and each was caught. The first such run found that the term form of the refusal had hidden the line that two rows replace, so that line was put back on its own.
 
 ## Not checked
 
