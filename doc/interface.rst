@@ -90,7 +90,7 @@ Word 0x00103 + 4c                                  4 cycles
 SDRAM controller and Ethernet MAC registers        4 cycles
 Scope register write                               4 or 5 cycles, 6 for 0x00023 and 0x00024
 Scope register read                                5 cycles
-State snapshot (0x00400 to 0x004BF)                5 cycles
+State snapshot (0x00400 to 0x004BF)                5 cycles, 6 for a node read that meets its write
 Scaler channel read                                5 to 22 cycles (waits for a scaler pass)
 =================================================  ======================================
 
@@ -117,8 +117,9 @@ JTAG port. You shift 54 bits, least significant first: bit 0 set to 1
 starts a request, bits 32 to 1 are the write data, bits 52 to 33 the address
 and bit 53 is 1 for a write. Update-DR launches the request. The next
 Capture-DR returns bit 0 set when the ack has come and the read data in bits
-32 to 1. A request that is launched before the previous one has its ack is
-lost, so poll bit 0 before you launch the next.
+32 to 1, while bits 53 to 33 return what the previous scan shifted in. A
+request that is launched before the previous one has its ack is lost, so poll
+bit 0 before you launch the next.
 
 Registers
 ---------
@@ -342,7 +343,8 @@ Address             Acc.  Contents
 ==================  ====  ==========================================================
 
 Every other word of 0x00400 to 0x004BF reads 0. Each access is acknowledged
-two cycles after the request.
+two cycles after the request. A node read in the cycle in which the stream
+writes the same node is acknowledged a cycle later and returns the new value.
 
 Host port
 ---------
