@@ -144,9 +144,9 @@ mem side never reads a slot that is being written.
 
 The transmitter also sends two registered levels: ``range_pending``, high
 while a readout range waits to start, and ``range_wait``, high while the
-descriptor is a readout answer held back because a range already waits. The
-protocol engine reads both through a two-register synchronizer (Bulk
-readout). A range waits only for the newest readout that was answered, so the
+descriptor is a readout answer held back because a range waits behind one
+that streams. The protocol engine reads both through a two-register
+synchronizer (Bulk readout). A range waits only for the newest readout that was answered, so the
 engine knows the slot that keeps it without a crossing.
 
 ======================================  ==============================================================
@@ -262,13 +262,15 @@ then starts the readout, which runs one at a time. Register requests behind a
 readout are executed while its frames stream, and each answer leaves between
 two data frames.
 
-Every readout request writes its record number, range, sender and stamp
-into the data words of its slot (seven words, which its answer does not
-use). A readout request that comes while a range streams is answered at
-once, like a register request, and its range waits. The transmitter loads
-the waiting range from the slot when the streaming one has been read (a
-whole record of 2^25 words takes 1.13 s at line rate) and then streams it.
-Requests behind the second readout are executed and answered meanwhile.
+Every readout request writes its sender and stamp into the first four data
+words of its slot, which its answer does not use. At the end of the answer
+the transmitter takes the record number and range from the descriptor, and
+once no range streams it loads the sender and stamp from the slot and starts
+the range. A readout request that comes while a range streams is therefore
+answered at once, like a register request, and its range waits until the
+streaming one has been read (a whole record of 2^25 words takes 1.13 s at
+line rate). Requests behind the second readout are executed and answered
+meanwhile.
 
 One range can wait. Two cases still hold a request for as long as the range
 before it streams:

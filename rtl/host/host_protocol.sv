@@ -276,18 +276,15 @@ module host_protocol (
 
     assign dropping = (state == SEND_WAIT && wait_synced) || (state == EXECUTE && slot_pending);
 
-    // Select the range word without a constant, so the answer data keeps its plain enable
-    logic [31:0] range_word;
+    // Select the stamp word without a constant, so the answer data keeps its plain enable
+    logic [31:0] stamp_word;
 
     always_comb begin
-        case (word_index[2:0])
-            3'd0:    range_word = argument;
-            3'd1:    range_word = early[0];
-            3'd2:    range_word = early[1];
-            3'd3:    range_word = source_mac[47:16];
-            3'd4:    range_word = {source_mac[15:0], source_port};
-            3'd5:    range_word = source_ip;
-            default: range_word = {session, sequence_number};
+        case (word_index[1:0])
+            2'd0:    stamp_word = source_mac[47:16];
+            2'd1:    stamp_word = {source_mac[15:0], source_port};
+            2'd2:    stamp_word = source_ip;
+            default: stamp_word = {session, sequence_number};
         endcase
     end
 
@@ -439,14 +436,14 @@ module host_protocol (
                     endcase
                 end
 
-                // Keep a readout's range and stamp in the data words of its slot, where the
-                // transmitter finds them if the range has to wait
+                // Keep a readout's sender and stamp in the data words of its slot, where the
+                // transmitter loads them once no range streams
                 RANGE: begin
                     answer_write   <= 1'b1;
                     answer_address <= {slot, word_index[7:0]};
-                    answer_data    <= range_word;
+                    answer_data    <= stamp_word;
                     word_index     <= word_index + 1'b1;
-                    if (word_index == 9'd6) state <= FINISH;
+                    if (word_index[1:0] == 2'd3) state <= FINISH;
                 end
 
                 READ_ISSUE: begin

@@ -131,23 +131,26 @@ module host_transmit (
     assign answer_address = {slot, index[7:0]};
     assign word_read      = issue && position == 4'd4 && !from_answer;
 
-    // A readout answered while a range streams leaves its range in the data words of its
-    // slot, and the range is loaded from there when the streaming one ends. One range can
-    // wait this way, so a further readout answer waits until that range has started.
+    // A readout answer takes its range from the descriptor, which the range start reads no
+    // more once it has passed, and leaves its sender and stamp in the data words of its
+    // slot, which the data frames of the streaming range still need. The stamp is loaded
+    // from there once no range streams. One range can wait this way, so a further readout
+    // answer waits until that range has started.
     logic       answer_next, range_busy, answer_done, load_done;
     logic [1:0] pending_slot;
     logic [8:0] next_words;
 
     assign answer_done = state == ANSWER && issue && final_word;
-    assign load_done   = state == LOAD && index == 9'd8;
+    assign load_done   = state == LOAD && index == 9'd5;
 
     assign range_busy  = readout_busy || readout_start;
     assign answer_next = req_synced && !answered && !(desc_readout && range_pending);
     assign next_words  = answer_next ? desc_words : frame_count;
 
-    // Tell the solve side that a readout answer waits because a range already waits
+    // Tell the solve side that a readout answer waits behind a streaming range. The load
+    // itself takes a few cycles only, so the answer waits for it without any drop.
     always_ff @(posedge clk)
-        range_wait <= !reset && req_synced && !answered && desc_readout && range_pending;
+        range_wait <= !reset && req_synced && !answered && desc_readout && range_pending && range_busy;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -200,18 +203,15 @@ module host_transmit (
                     tx_length  <= {5'd0, next_words + 9'd4, 2'b00};
                 end
 
-                // Read the waiting range from its slot, one word a cycle, each taken two cycles
-                // after its address from answer_held, which holds the block RAM output first
+                // Read the stamp from its slot, one word a cycle, each taken two cycles after
+                // its address from answer_held, which holds the block RAM output first
                 LOAD: begin
                     index <= index + 1'b1;
                     case (index)
-                        9'd2: readout_record <= answer_held;
-                        9'd3: readout_offset <= answer_held[24:0];
-                        9'd4: readout_length <= answer_held[25:0];
-                        9'd5: data_mac[47:16] <= answer_held;
-                        9'd6: {data_mac[15:0], data_port} <= answer_held;
-                        9'd7: data_ip <= answer_held;
-                        9'd8: begin
+                        9'd2: data_mac[47:16] <= answer_held;
+                        9'd3: {data_mac[15:0], data_port} <= answer_held;
+                        9'd4: data_ip <= answer_held;
+                        9'd5: begin
                             {data_session, data_sequence} <= answer_held;
                             state <= IDLE;
                         end
@@ -230,21 +230,13 @@ module host_transmit (
                     if (final_word) begin
                         state <= IDLE;
                         if (state == ANSWER) begin
-                            answered      <= 1'b1;
-                            desc_ack      <= 1'b1;
-
-                            // Take the range and stamp of a readout from its descriptor, which is
-                            // still held, when no range streams, or else leave it in its slot
-                            if (desc_readout && range_busy) pending_slot <= slot;
-                            if (desc_readout && !range_busy) begin
+                            answered <= 1'b1;
+                            desc_ack <= 1'b1;
+                            if (desc_readout) begin
+                                pending_slot   <= slot;
                                 readout_record <= desc_record;
                                 readout_offset <= desc_offset;
                                 readout_length <= desc_length;
-                                data_mac       <= desc_mac;
-                                data_ip        <= desc_ip;
-                                data_port      <= desc_port;
-                                data_session   <= answer_header[2][31:16];
-                                data_sequence  <= answer_header[2][15:0];
                             end
                         end else begin
                             frame_done <= 1'b1;
@@ -253,10 +245,10 @@ module host_transmit (
                 end
             endcase
 
-            // Start a range at the end of its answer, or when a waiting range has been loaded.
-            // Both are plain terms rather than cleared flags, to keep the flags on the reset net.
-            readout_start <= (answer_done && desc_readout && !range_busy) || load_done;
-            range_pending <= (range_pending && !load_done) || (answer_done && desc_readout && range_busy);
+            // Start a range once its stamp has been loaded. Both are plain terms rather than cleared
+            // flags, to keep the flags on the reset net.
+            readout_start <= load_done;
+            range_pending <= (range_pending && !load_done) || (answer_done && desc_readout);
 
             // Read the word issued, hold the block RAM output, then select the source
             in_flight <= {in_flight[0], issue};
