@@ -139,16 +139,13 @@ module host_protocol (
     assign write_length   = 11'd16 + {arriving_count[8:0], 2'b00};
     assign opcode_known   = opcode == OP_OPEN || opcode == OP_READ || opcode == OP_WRITE || opcode == OP_READOUT;
 
-    always_comb begin
-        case (opcode)
-            OP_OPEN:    count_fits = arriving_count == 0 && length == 16'd16;
-            OP_READ:    count_fits = arriving_count != 0 && count_small && length == 16'd16;
-            OP_WRITE:   count_fits = arriving_count != 0 && count_small
-                                     && length[15:11] == 0 && length[10:0] == write_length;
-            OP_READOUT: count_fits = arriving_count == 16'd2 && length == 16'd24;
-            default:    count_fits = 1'b0;
-        endcase
-    end
+    // Judge the count as plain terms. A case with a default gives length_ok a synchronous
+    // clear of its own, which takes a whole tile.
+    assign count_fits = (opcode == OP_OPEN && arriving_count == 0 && length == 16'd16)
+                        || (opcode == OP_READ && arriving_count != 0 && count_small && length == 16'd16)
+                        || (opcode == OP_WRITE && arriving_count != 0 && count_small
+                            && length[15:11] == 0 && length[10:0] == write_length)
+                        || (opcode == OP_READOUT && arriving_count == 16'd2 && length == 16'd24);
 
     assign header_ok = magic == MAGIC && opcode_known && length_ok;
 
@@ -236,11 +233,12 @@ module host_protocol (
 
     // Copy the word to write into its own register and clear the others, so the write data is an OR.
     // The copies follow their sources all through WRITE_ISSUE and hold from the request to the ack.
-    logic              write_early;
+    logic              write_early, write_ready;
     logic [2:0][31:0]  early_data;
     logic [31:0]       received_data;
 
     assign write_early = word_index < 9'd3;
+    assign write_ready = write_early || (!seen_last && rx_valid && !(rx_last && word_index != final_index));
     assign bus_wdata   = early_data[0] | early_data[1] | early_data[2] | received_data;
 
     always_ff @(posedge clk) begin
@@ -308,8 +306,12 @@ module host_protocol (
             desc_req     <= 1'b0;
             send_needed  <= 1'b0;
         end else begin
-            bus_req      <= 1'b0;
-            answer_write <= 1'b0;
+            bus_req      <= state == READ_ISSUE || (state == WRITE_ISSUE && write_ready);
+            answer_write <= state == RANGE || (state == READ_WAIT && bus_ack);
+
+            // Count the early words from CHECK on
+            if (state == CHECK || (state == PREREAD && rx_valid))
+                early_index <= {2{state == PREREAD}} & (early_index + 1'b1);
 
             case (state)
                 HEADER: if (rx_valid) begin
@@ -358,11 +360,9 @@ module host_protocol (
                     judged_command  <= writes_command;
                     final_index     <= count[8:0] - 1'b1;
                     header_index    <= '0;
-                    early_index  <= '0;
                     send_needed  <= 1'b0;
-                    early_total  <= opcode == OP_READOUT ? 2'd2
-                                  : opcode == OP_WRITE   ? (count[15:2] != 0 || count[1:0] == 2'd3 ? 2'd3 : count[1:0])
-                                  : 2'd0;
+                    early_total  <= {opcode == OP_READOUT || (opcode == OP_WRITE && count[15:1] != 0),
+                                     opcode == OP_WRITE && (count[15:2] != 0 || count[0])};
                     if (!header_ok)
                         state <= seen_last ? HEADER : DRAIN;
                     else if (opcode == OP_WRITE || opcode == OP_READOUT)
@@ -374,7 +374,6 @@ module host_protocol (
                 // Take the first data words, which decide BUSY and hold the readout range
                 PREREAD: if (rx_valid) begin
                     early[early_index] <= rx_data;
-                    early_index        <= early_index + 1'b1;
                     seen_last          <= rx_last;
                     if (early_index + 1'b1 == early_total)
                         state <= DECIDE;
@@ -388,7 +387,7 @@ module host_protocol (
                     word_address <= argument[19:0];
                     desc_readout  <= 1'b0;
                     answer_open   <= opcode == OP_OPEN;
-                    answer_copy   <= 1'b0;
+                    answer_copy   <= opcode != OP_OPEN && judged_session && !judged_in_order && judged_copy;
                     answer_status <= STATUS_OK;
                     answer_count  <= '0;
 
@@ -417,7 +416,6 @@ module host_protocol (
                         end else if (judged_in_order) begin
                             state <= EXECUTE;
                         end else if (judged_copy) begin
-                            answer_copy <= 1'b1;
                             send_needed <= 1'b1;
                             state       <= seen_last ? SEND : DRAIN;
                         end else begin
@@ -439,7 +437,6 @@ module host_protocol (
                 // Keep a readout's sender and stamp in the data words of its slot, where the
                 // transmitter loads them once no range streams
                 RANGE: begin
-                    answer_write   <= 1'b1;
                     answer_address <= {slot, word_index[7:0]};
                     answer_data    <= stamp_word;
                     word_index     <= word_index + 1'b1;
@@ -447,14 +444,12 @@ module host_protocol (
                 end
 
                 READ_ISSUE: begin
-                    bus_req  <= 1'b1;
                     bus_we   <= 1'b0;
                     bus_addr <= word_address;
                     state    <= READ_WAIT;
                 end
 
                 READ_WAIT: if (bus_ack) begin
-                    answer_write   <= 1'b1;
                     answer_address <= {slot, word_index[7:0]};
                     answer_data    <= bus_rdata;
                     state        <= READ_ISSUE;
@@ -463,7 +458,6 @@ module host_protocol (
 
                 WRITE_ISSUE: begin
                     if (word_index < 9'd3) begin
-                        bus_req   <= 1'b1;
                         bus_we    <= 1'b1;
                         bus_addr  <= word_address;
                         state     <= WRITE_WAIT;
@@ -475,7 +469,6 @@ module host_protocol (
                         if (rx_last && word_index != final_index) begin
                             state <= HEADER;
                         end else begin
-                            bus_req   <= 1'b1;
                             bus_we    <= 1'b1;
                             bus_addr  <= word_address;
                             state     <= WRITE_WAIT;

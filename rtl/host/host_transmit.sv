@@ -166,7 +166,7 @@ module host_transmit (
             in_flight     <= '0;
             staged        <= 1'b0;
         end else begin
-            frame_done    <= 1'b0;
+            frame_done <= state == DATA && issue && final_word;
 
             // Close the handshake once the request is withdrawn
             if (desc_ack && !req_synced) begin
@@ -177,11 +177,11 @@ module host_transmit (
             case (state)
                 // Answers go first, a readout request waits for the previous range
                 IDLE: begin
-                    position <= '0;
-                    index    <= '0;
+                    position    <= '0;
+                    index       <= '0;
+                    from_answer <= answer_next;
                     if (answer_next) begin
                         slot        <= desc_slot;
-                        from_answer <= 1'b1;
                         tx_dst_mac  <= desc_mac;
                         tx_dst_ip   <= desc_ip;
                         tx_dst_port <= desc_port;
@@ -190,7 +190,6 @@ module host_transmit (
                         slot  <= pending_slot;
                         state <= LOAD;
                     end else if (frame_valid && !frame_done) begin
-                        from_answer <= 1'b0;
                         tx_dst_mac  <= data_mac;
                         tx_dst_ip   <= data_ip;
                         tx_dst_port <= data_port;
@@ -238,8 +237,6 @@ module host_transmit (
                                 readout_offset <= desc_offset;
                                 readout_length <= desc_length;
                             end
-                        end else begin
-                            frame_done <= 1'b1;
                         end
                     end
                 end

@@ -38,39 +38,34 @@ module register_arbiter (
     assign host_pending = host_req || host_waiting;
     assign jtag_pending = jtag_req || jtag_waiting;
 
+    // Keep the flags as plain terms under the reset, so that they share its clear
     always_ff @(posedge clk) begin
         if (reset) begin
             host_waiting <= 1'b0;
             jtag_waiting <= 1'b0;
             busy         <= 1'b0;
-            owner_jtag   <= 1'b0;
             bus_req      <= 1'b0;
         end else begin
-            bus_req <= 1'b0;
+            host_waiting <= host_pending && busy;
+            jtag_waiting <= jtag_pending && (busy || host_pending);
+            busy         <= busy ? !bus_ack : host_pending || jtag_pending;
+            bus_req      <= !busy && (host_pending || jtag_pending);
+        end
+    end
 
-            if (host_req) host_waiting <= 1'b1;
-            if (jtag_req) jtag_waiting <= 1'b1;
-
-            // Grant the next request, host port first
-            if (!busy && host_pending) begin
-                busy         <= 1'b1;
-                owner_jtag   <= 1'b0;
-                bus_req      <= 1'b1;
-                bus_we       <= host_we;
-                bus_addr     <= host_addr;
-                bus_wdata    <= host_wdata;
-                host_waiting <= 1'b0;
-            end else if (!busy && jtag_pending) begin
-                busy         <= 1'b1;
-                owner_jtag   <= 1'b1;
-                bus_req      <= 1'b1;
-                bus_we       <= jtag_we;
-                bus_addr     <= jtag_addr;
-                bus_wdata    <= jtag_wdata;
-                jtag_waiting <= 1'b0;
+    // Grant the next request, host port first
+    always_ff @(posedge clk) begin
+        if (!busy) begin
+            owner_jtag <= !host_pending;
+            if (host_pending) begin
+                bus_we    <= host_we;
+                bus_addr  <= host_addr;
+                bus_wdata <= host_wdata;
+            end else if (jtag_pending) begin
+                bus_we    <= jtag_we;
+                bus_addr  <= jtag_addr;
+                bus_wdata <= jtag_wdata;
             end
-
-            if (busy && bus_ack) busy <= 1'b0;
         end
     end
 
