@@ -106,9 +106,12 @@ next cycle.
 
 A word moves on either stream in a cycle in which both valid and ready are 1.
 ``rx_valid`` does not depend on ``rx_ready``. ``tx_ready`` does not depend on
-``tx_valid``, and it is low in the five cycles after ``tx_first`` is
-accepted, while the unit writes the metadata and the first word, and
-whenever the FIFO is full.
+``tx_valid``. It is low while a word with ``tx_first`` waits, for at least
+five cycles, while the unit writes the metadata straight from ``tx_dst_mac``,
+``tx_dst_ip``, ``tx_dst_port`` and ``tx_length``, and it is low whenever the
+FIFO is full. The destination fields and ``tx_length`` must therefore stay
+unchanged until the first word has been taken, as the data of any waiting
+word does.
 
 Clocks and resets
 -----------------
@@ -260,7 +263,7 @@ byte count of the last word do not match ``tx_length``. A refused datagram is
 taken and dropped to its ``tx_last``, and ``tx_ready`` stays low for three
 cycles after each refusal, so that refusals reach the counter at least four
 mem_clk cycles apart. A ``tx_first`` inside a datagram drops the unfinished
-datagram, counts it as refused and starts the new one.
+datagram, counts it as refused and starts the new one after the pause.
 
 Registers
 ---------

@@ -29,34 +29,32 @@ module eth_tx_write
     typedef enum logic [2:0] {IDLE, META0, META1, META2, META3, FIRST, BODY, SKIP} state_t;
 
     state_t      state;
-    logic [47:0] mac;
-    logic [15:0] port, length;
-    logic [31:0] ip, first_word;
-    logic        first_last;
-    logic [1:0]  first_bytes;
+    logic [1:0]  length_bytes;
     logic [9:0]  words, last_word;
-    logic        length_ok, accept, start, ending, counted;
+    logic        length_ok, heading, accept, ending, counted;
     logic [1:0]  hold;
 
     assign length_ok = tx_length != 16'd0 && below(tx_length, 16'(MAX_PAYLOAD + 1));
 
-    // Accept beats while idle or in the body, and always while skipping a refused datagram
-    assign tx_ready = !rst && hold == 2'd0 && (state == SKIP || ((state == IDLE || state == BODY) && fifo_room));
+    // Leave the first word of a datagram waiting until its metadata is written, so that the
+    // destination and length are written straight from the stream, which holds them with it.
+    // Take beats in the body and always while skipping a refused datagram.
+    assign heading  = tx_valid && tx_first && hold == 2'd0;
+    assign tx_ready = !rst && hold == 2'd0
+                      && (state == SKIP || ((state == FIRST || (state == BODY && !tx_first)) && fifo_room));
     assign accept   = tx_valid && tx_ready;
-    assign start    = accept && tx_first && state != SKIP;
-    assign ending   = accept && state == BODY && !tx_first && tx_last;
+    assign ending   = accept && state == BODY && tx_last;
 
     always_comb begin
         fifo_write = 1'b0;
         fifo_data  = '0;
         case (state)
-            META0:   begin fifo_write = fifo_room; fifo_data = {4'd0, mac[47:16]}; end
-            META1:   begin fifo_write = fifo_room; fifo_data = {4'd0, mac[15:0], port}; end
-            META2:   begin fifo_write = fifo_room; fifo_data = {4'd0, ip}; end
-            META3:   begin fifo_write = fifo_room; fifo_data = {4'd0, length, 16'd0}; end
-            FIRST:   begin fifo_write = fifo_room; fifo_data = {first_last, 1'b0, first_bytes, first_word}; end
-            BODY:    begin
-                fifo_write = accept && !tx_first && !counted;
+            META0:       begin fifo_write = fifo_room; fifo_data = {4'd0, tx_dst_mac[47:16]}; end
+            META1:       begin fifo_write = fifo_room; fifo_data = {4'd0, tx_dst_mac[15:0], tx_dst_port}; end
+            META2:       begin fifo_write = fifo_room; fifo_data = {4'd0, tx_dst_ip}; end
+            META3:       begin fifo_write = fifo_room; fifo_data = {4'd0, tx_length, 16'd0}; end
+            FIRST, BODY: begin
+                fifo_write = accept && (state == FIRST || !counted);
                 fifo_data  = {tx_last, 1'b0, tx_bytes, tx_data};
             end
             default: ;
@@ -64,10 +62,10 @@ module eth_tx_write
     end
 
     // Publish a datagram only when its word count and last byte count match tx_length
-    assign fifo_commit  = (state == FIRST && fifo_room && first_last && counted && first_bytes == length[1:0])
-                          || (ending && !counted && words == last_word && tx_bytes == length[1:0]);
-    assign fifo_discard = (state == FIRST && fifo_room && first_last && !fifo_commit)
-                          || (ending && !fifo_commit) || (state == BODY && accept && tx_first);
+    assign fifo_commit  = accept && tx_last && tx_bytes == length_bytes
+                          && ((state == FIRST && counted) || (state == BODY && !counted && words == last_word));
+    assign fifo_discard = (accept && tx_last && (state == FIRST || state == BODY) && !fifo_commit)
+                          || (state == BODY && heading);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -83,32 +81,19 @@ module eth_tx_write
                 hold           <= 2'd3;
             end
             case (state)
-                IDLE, BODY: begin
-                    // Count words written, the first one included, and note when the last one is in
-                    if (accept && state == BODY && !tx_first && !counted) begin
-                        words <= words + 10'd1;
-                        if (words == last_word) counted <= 1'b1;
-                    end
-                    if (ending) state <= IDLE;
-                    if (start) begin
-                        mac         <= tx_dst_mac;
-                        port        <= tx_dst_port;
-                        ip          <= tx_dst_ip;
-                        length      <= tx_length;
-                        first_word  <= tx_data;
-                        first_last  <= tx_last;
-                        first_bytes <= tx_bytes;
-                        words       <= 10'd1;
-                        last_word   <= 10'((tx_length - 16'd1) >> 2);
-                        counted     <= below(tx_length, 16'd5);
-                        if (!length_ok) begin
+                // Judge the length of a new datagram, and drop words outside a datagram
+                IDLE: if (tx_valid && hold == 2'd0) begin
+                    length_bytes <= tx_length[1:0];
+                    words        <= 10'd1;
+                    last_word    <= 10'((tx_length - 16'd1) >> 2);
+                    counted      <= below(tx_length, 16'd5);
+                    if (tx_first && length_ok) begin
+                        state <= META0;
+                    end else begin
+                        if (tx_first) begin
                             refused_toggle <= !refused_toggle;
                             hold           <= 2'd3;
-                            state <= tx_last ? IDLE : SKIP;
-                        end else begin
-                            state <= META0;
                         end
-                    end else if (accept && state == IDLE && !tx_last) begin
                         state <= SKIP;
                     end
                 end
@@ -116,7 +101,17 @@ module eth_tx_write
                 META1:   if (fifo_room) state <= META2;
                 META2:   if (fifo_room) state <= META3;
                 META3:   if (fifo_room) state <= FIRST;
-                FIRST:   if (fifo_room) state <= first_last ? IDLE : BODY;
+                FIRST:   if (accept) state <= tx_last ? IDLE : BODY;
+
+                // Count words written, the first one included, and note when the last one is in.
+                // A new datagram inside the body drops the unfinished one.
+                BODY: begin
+                    if (accept && !counted) begin
+                        words <= words + 10'd1;
+                        if (words == last_word) counted <= 1'b1;
+                    end
+                    if (ending || heading) state <= IDLE;
+                end
                 SKIP:    if (accept && tx_last) state <= IDLE;
                 default: state <= IDLE;
             endcase
