@@ -381,9 +381,11 @@ module host_readout #(
 
     // One block RAM per 512 words. Every block output is registered before the block is
     // selected, because the block RAM output is slow, so a word is valid two cycles after
-    // its word_read.
+    // its word_read. A word is read only after its frame is complete and written again only
+    // after it has been read, so no read meets a write of its word and the RAMs carry
+    // no_rw_check, which keeps synthesis from adding a bypass around them.
     for (genvar b = 0; b < BLOCKS; b++) begin : block
-        logic [31:0] words [512];
+        (* no_rw_check *) logic [31:0] words [512];
 
         always_ff @(posedge clk) begin
             if (rd_valid && write_pointer[10:9] == 2'(b)) words[write_pointer[8:0]] <= rd_data;
