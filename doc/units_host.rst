@@ -262,15 +262,15 @@ then starts the readout, which runs one at a time. Register requests behind a
 readout are executed while its frames stream, and each answer leaves between
 two data frames.
 
-Every readout request writes its sender and stamp into the first four data
-words of its slot, which its answer does not use. At the end of the answer
-the transmitter takes the record number and range from the descriptor, and
-once no range streams it loads the sender and stamp from the slot and starts
-the range. A readout request that comes while a range streams is therefore
-answered at once, like a register request, and its range waits until the
-streaming one has been read (a whole record of 2^25 words takes 1.13 s at
-line rate). Requests behind the second readout are executed and answered
-meanwhile.
+Every readout request writes its session and sequence into the first data
+word of its slot, which its answer does not use. At the end of the answer
+the transmitter takes the record number and range from the descriptor and
+the destination into a waiting copy. Once no range streams, it loads the
+session and sequence from the slot and starts the range. A readout request
+that comes while a range streams is therefore answered at once, like a
+register request, and its range waits until the streaming one has been read
+(a whole record of 2^25 words takes 1.13 s at line rate). Requests behind
+the second readout are executed and answered meanwhile.
 
 One range can wait. Two cases still hold a request for as long as the range
 before it streams:

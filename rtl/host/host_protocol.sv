@@ -274,18 +274,6 @@ module host_protocol (
 
     assign dropping = (state == SEND_WAIT && wait_synced) || (state == EXECUTE && slot_pending);
 
-    // Select the stamp word without a constant, so the answer data keeps its plain enable
-    logic [31:0] stamp_word;
-
-    always_comb begin
-        case (word_index[1:0])
-            2'd0:    stamp_word = source_mac[47:16];
-            2'd1:    stamp_word = {source_mac[15:0], source_port};
-            2'd2:    stamp_word = source_ip;
-            default: stamp_word = {session, sequence_number};
-        endcase
-    end
-
     // Receive, judge and execute one request at a time
     assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN || dropping
                                  || (state == WRITE_ISSUE && word_index > 9'd2 && !seen_last));
@@ -434,13 +422,12 @@ module host_protocol (
                     endcase
                 end
 
-                // Keep a readout's sender and stamp in the data words of its slot, where the
-                // transmitter loads them once no range streams
+                // Keep a readout's session and sequence in the first data word of its slot, where
+                // the transmitter loads them once no range streams
                 RANGE: begin
-                    answer_address <= {slot, word_index[7:0]};
-                    answer_data    <= stamp_word;
-                    word_index     <= word_index + 1'b1;
-                    if (word_index[1:0] == 2'd3) state <= FINISH;
+                    answer_address <= {slot, 8'd0};
+                    answer_data    <= {session, sequence_number};
+                    state          <= FINISH;
                 end
 
                 READ_ISSUE: begin

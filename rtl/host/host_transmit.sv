@@ -72,10 +72,11 @@ module host_transmit (
     logic             from_answer;
     logic             answered;
 
-    // Destination and stamp of the running readout
-    logic [47:0] data_mac;
-    logic [31:0] data_ip;
-    logic [15:0] data_port;
+    // Destination and stamp of the running readout, and the destination of the range that
+    // waits for it
+    logic [47:0] data_mac, waiting_mac;
+    logic [31:0] data_ip, waiting_ip;
+    logic [15:0] data_port, waiting_port;
     logic [15:0] data_session, data_sequence;
 
     // Output queue, refilled through three stages: the block RAM read, a register straight
@@ -132,23 +133,23 @@ module host_transmit (
     assign word_read      = issue && position == 4'd4 && !from_answer;
 
     // A readout answer takes its range from the descriptor, which the range start reads no
-    // more once it has passed, and leaves its sender and stamp in the data words of its
-    // slot, which the data frames of the streaming range still need. The stamp is loaded
-    // from there once no range streams. One range can wait this way, so a further readout
-    // answer waits until that range has started.
+    // more once it has passed, and its destination into the waiting copies, which the frames
+    // of a streaming range do not use. Its session and sequence wait in the first data word
+    // of its slot and are loaded from there once no range streams. One range can wait this
+    // way, so a further readout answer waits until that range has started.
     logic       answer_next, range_busy, answer_done, load_done;
     logic [1:0] pending_slot;
     logic [8:0] next_words;
 
     assign answer_done = state == ANSWER && issue && final_word;
-    assign load_done   = state == LOAD && index == 9'd5;
+    assign load_done   = state == LOAD && index == 9'd2;
 
     assign range_busy  = readout_busy || readout_start;
     assign answer_next = req_synced && !answered && !(desc_readout && range_pending);
     assign next_words  = answer_next ? desc_words : frame_count;
 
     // Tell the solve side that a readout answer waits behind a streaming range. The load
-    // itself takes a few cycles only, so the answer waits for it without any drop.
+    // itself takes three cycles only, so the answer waits for it without any drop.
     always_ff @(posedge clk)
         range_wait <= !reset && req_synced && !answered && desc_readout && range_pending && range_busy;
 
@@ -202,20 +203,17 @@ module host_transmit (
                     tx_length  <= {5'd0, next_words + 9'd4, 2'b00};
                 end
 
-                // Read the stamp from its slot, one word a cycle, each taken two cycles after
-                // its address from answer_held, which holds the block RAM output first
+                // Read the session and sequence from the slot, taken two cycles after the address
+                // from answer_held, which holds the block RAM output first
                 LOAD: begin
                     index <= index + 1'b1;
-                    case (index)
-                        9'd2: data_mac[47:16] <= answer_held;
-                        9'd3: {data_mac[15:0], data_port} <= answer_held;
-                        9'd4: data_ip <= answer_held;
-                        9'd5: begin
-                            {data_session, data_sequence} <= answer_held;
-                            state <= IDLE;
-                        end
-                        default: ;
-                    endcase
+                    if (load_done) begin
+                        data_mac                      <= waiting_mac;
+                        data_ip                       <= waiting_ip;
+                        data_port                     <= waiting_port;
+                        {data_session, data_sequence} <= answer_held;
+                        state                         <= IDLE;
+                    end
                 end
 
                 default: if (issue) begin
@@ -236,6 +234,9 @@ module host_transmit (
                                 readout_record <= desc_record;
                                 readout_offset <= desc_offset;
                                 readout_length <= desc_length;
+                                waiting_mac    <= tx_dst_mac;
+                                waiting_ip     <= tx_dst_ip;
+                                waiting_port   <= tx_dst_port;
                             end
                         end
                     end
