@@ -45,29 +45,26 @@ module eth_mdio #(
     end
 
     // Send 32 preamble bits and 32 command bits, each bit launched after a falling MDC edge. Only line_rst
-    // cuts a frame, because the PHY reset comes with it.
+    // cuts a frame, because the PHY reset comes with it. MDC and the divider are plain terms, so that they
+    // need no clear of their own.
     always_ff @(posedge clk) begin
+        mdc     <= active && !line_rst && (mdc ^ step);
+        divider <= {$bits(divider){active && !line_rst && !step}} & (divider + 1'b1);
         if (line_rst) begin
             active  <= 1'b0;
-            mdc     <= 1'b0;
             mdio_oe <= 1'b0;
         end else if (!active) begin
-            mdc     <= 1'b0;
             mdio_oe <= 1'b0;
             if (launch) begin
                 active    <= 1'b1;
                 reading   <= !write;
                 frame     <= {2'b01, write ? 2'b01 : 2'b10, phy, register, 2'b10, write ? wdata : 16'd0};
                 bit_index <= '0;
-                divider   <= '0;
                 mdio_out  <= 1'b1;
                 mdio_oe   <= 1'b1;
             end
         end else begin
-            divider <= divider + 1'b1;
             if (step) begin
-                divider <= '0;
-                mdc     <= !mdc;
                 if (mdc) begin
                     bit_index <= bit_index + 7'd1;
                     if (bit_index == 7'd63) begin

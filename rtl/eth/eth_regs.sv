@@ -82,7 +82,7 @@ module eth_regs #(
                 next_index = 4'(i);
             end
         end
-        next_amount = next_index == 4'(COUNTERS - 1) ? refusals : 3'd1;
+        next_amount = {{2{next_index == 4'(COUNTERS - 1)}} & refusals[2:1], next_index != 4'(COUNTERS - 1) || refusals[0]};
     end
 
     assign take           = next_valid && !clearing && !clear && !counter_read;
@@ -166,12 +166,8 @@ module eth_regs #(
 
     // Reset the PHY reset request with the transmit side, which holds its own copy, and not with solve_rst.
     // A toggle cleared by solve_rst alone would reset the PHY.
-    always_ff @(posedge clk) begin
-        if (tx_held)
-            phy_reset_toggle <= 1'b0;
-        else if (hit && bus_we && offset == 5'h03 && bus_wdata[0] && !rst)
-            phy_reset_toggle <= !phy_reset_toggle;
-    end
+    always_ff @(posedge clk)
+        phy_reset_toggle <= !tx_held && (phy_reset_toggle ^ (hit && bus_we && offset == 5'h03 && bus_wdata[0] && !rst));
 
     // Register reads, acknowledged in the next cycle. Each readable value is copied into its own register,
     // cleared unless it is the answer, so the answer is an OR. A counter read leaves the block RAM in the
@@ -192,7 +188,7 @@ module eth_regs #(
         read_mac_high <= read_hit && offset == 5'h00 ? our_mac[47:32] : '0;
         read_mac_low  <= read_hit && offset == 5'h01 ? our_mac[31:0] : '0;
         read_ip       <= read_hit && offset == 5'h02 ? our_ip : '0;
-        read_status   <= read_hit && offset == 5'h03 ? {mdio_busy, phy_synced} : '0;
+        read_status   <= {2{read_hit && offset == 5'h03}} & {mdio_busy, phy_synced};
         read_command  <= read_hit && offset == 5'h04 ? mdio_command : '0;
         read_result   <= read_hit && offset == 5'h05 ? {mdio_busy, mdio_rdata} : '0;
         read_session  <= read_hit && offset == 5'h18 ? session_state : '0;

@@ -427,10 +427,8 @@ module eth_tx
     end
 
     // Send a datagram whose FIFO was reset under it with a wrong FCS, so that the receiver drops it
-    always_ff @(posedge clk) begin
-        if (rst || state == IDLE)                                     broken <= 1'b0;
-        else if (fifo_rst && kind == KIND_UDP && state != GAP)         broken <= 1'b1;
-    end
+    always_ff @(posedge clk)
+        broken <= !rst && state != IDLE && (broken || (fifo_rst && kind == KIND_UDP && state != GAP));
 
     // IP header checksum, one term a cycle from count 1 of the preamble to the first frame byte. Each term
     // is copied into its own register a cycle ahead, cleared unless it is the next term, so the terms meet

@@ -107,8 +107,8 @@ module eth_tx_write
                 // A new datagram inside the body drops the unfinished one.
                 BODY: begin
                     if (accept && !counted) begin
-                        words <= words + 10'd1;
-                        if (words == last_word) counted <= 1'b1;
+                        words   <= words + 10'd1;
+                        counted <= words == last_word;
                     end
                     if (ending || heading) state <= IDLE;
                 end
