@@ -88,7 +88,6 @@ module host_protocol (
     logic [15:0] magic, session, sequence_number, count;
     logic [7:0]  opcode;
     logic [31:0] argument;
-    logic [15:0] length;
     logic [47:0] source_mac;
     logic [31:0] source_ip;
     logic [15:0] source_port;
@@ -141,11 +140,11 @@ module host_protocol (
 
     // Judge the count as plain terms. A case with a default gives length_ok a synchronous
     // clear of its own, which takes a whole tile.
-    assign count_fits = (opcode == OP_OPEN && arriving_count == 0 && length == 16'd16)
-                        || (opcode == OP_READ && arriving_count != 0 && count_small && length == 16'd16)
+    assign count_fits = (opcode == OP_OPEN && arriving_count == 0 && rx_length == 16'd16)
+                        || (opcode == OP_READ && arriving_count != 0 && count_small && rx_length == 16'd16)
                         || (opcode == OP_WRITE && arriving_count != 0 && count_small
-                            && length[15:11] == 0 && length[10:0] == write_length)
-                        || (opcode == OP_READOUT && arriving_count == 16'd2 && length == 16'd24);
+                            && rx_length[15:11] == 0 && rx_length[10:0] == write_length)
+                        || (opcode == OP_READOUT && arriving_count == 16'd2 && rx_length == 16'd24);
 
     assign header_ok = magic == MAGIC && opcode_known && length_ok;
 
@@ -241,6 +240,11 @@ module host_protocol (
     assign write_ready = write_early || (!seen_last && rx_valid && !(rx_last && word_index != final_index));
     assign bus_wdata   = early_data[0] | early_data[1] | early_data[2] | received_data;
 
+    // Issue the address and direction straight from the request, which moves the address only
+    // at an ack
+    assign bus_addr = word_address;
+    assign bus_we   = opcode == OP_WRITE;
+
     always_ff @(posedge clk) begin
         if (state == WRITE_ISSUE) begin
             for (int i = 0; i < 3; i++) early_data[i] <= write_early && word_index[1:0] == 2'(i) ? early[i] : 32'd0;
@@ -312,7 +316,6 @@ module host_protocol (
                             source_mac  <= rx_src_mac;
                             source_ip   <= rx_src_ip;
                             source_port <= rx_src_port;
-                            length      <= rx_length;
                         end
                         2'd1: {session, sequence_number} <= rx_data;
                         2'd2: argument <= rx_data;
@@ -430,11 +433,7 @@ module host_protocol (
                     state          <= FINISH;
                 end
 
-                READ_ISSUE: begin
-                    bus_we   <= 1'b0;
-                    bus_addr <= word_address;
-                    state    <= READ_WAIT;
-                end
+                READ_ISSUE: state <= READ_WAIT;
 
                 READ_WAIT: if (bus_ack) begin
                     answer_address <= {slot, word_index[7:0]};
@@ -445,9 +444,7 @@ module host_protocol (
 
                 WRITE_ISSUE: begin
                     if (word_index < 9'd3) begin
-                        bus_we    <= 1'b1;
-                        bus_addr  <= word_address;
-                        state     <= WRITE_WAIT;
+                        state <= WRITE_WAIT;
                     end else if (seen_last) begin
                         // The datagram ended before its count: stop without an answer, as after a reset
                         state <= HEADER;
@@ -456,9 +453,7 @@ module host_protocol (
                         if (rx_last && word_index != final_index) begin
                             state <= HEADER;
                         end else begin
-                            bus_we    <= 1'b1;
-                            bus_addr  <= word_address;
-                            state     <= WRITE_WAIT;
+                            state <= WRITE_WAIT;
                         end
                     end
                 end
