@@ -31,17 +31,28 @@ module host_screen (
 
     // Check magic and opcode in word 4, then the session in word 5. The session is read as it
     // stands, because it changes only when an open request is executed, and a request that
-    // carries the new number can only follow the answer to that open request.
+    // carries the new number can only follow the answer to that open request. Each word is
+    // compared as it is written and judged from the registered compares a cycle later, so
+    // that no compare sits on the path into the verdict. The verdict is then ready two cycles
+    // after word 5, and the receiver commits a datagram at least six cycles after its last word.
+    logic header_seen, session_seen, header_good, opening_word, session_good;
     logic passed, opening;
 
     always_ff @(posedge rx_clk) begin
-        if (fifo_write && position == 3'd4) begin
-            passed  <= fifo_data[31:16] == MAGIC && fifo_data[15:11] == 0 && fifo_data[10:8] != 0
-                       && fifo_data[10:8] <= 3'd4;
-            opening <= fifo_data[10:8] == 3'd1;
+        header_seen  <= fifo_write && position == 3'd4;
+        session_seen <= fifo_write && position == 3'd5;
+        header_good  <= fifo_data[31:16] == MAGIC && fifo_data[15:11] == 0 && fifo_data[10:8] != 0
+                        && fifo_data[10:8] <= 3'd4;
+        opening_word <= fifo_data[10:8] == 3'd1;
+        session_good <= session != 0 && fifo_data[31:16] == session;
+    end
+
+    always_ff @(posedge rx_clk) begin
+        if (header_seen) begin
+            passed  <= header_good;
+            opening <= opening_word;
         end
-        if (fifo_write && position == 3'd5)
-            passed <= passed && (opening || (session != 0 && fifo_data[31:16] == session));
+        if (session_seen) passed <= passed && (opening || session_good);
     end
 
     // Flip the arrival toggle when a datagram that passed is committed. It keeps its level
