@@ -137,7 +137,7 @@ module host_transmit (
     // of a streaming range do not use. Its session and sequence wait in the first data word
     // of its slot and are loaded from there once no range streams. One range can wait this
     // way, so a further readout answer waits until that range has started.
-    logic       answer_next, range_busy, answer_done, load_done;
+    logic       answer_next, range_busy, answer_done, readout_capture, load_done;
     logic [1:0] pending_slot;
     logic [8:0] next_words;
 
@@ -153,12 +153,28 @@ module host_transmit (
     always_ff @(posedge clk)
         range_wait <= !reset && req_synced && !answered && desc_readout && range_pending && range_busy;
 
+    // Take the range and destination in the cycle after the answer, from the descriptor, which
+    // is held until the ack has crossed, and from tx_dst, which changes at the end of that cycle
+    // at the soonest. The registered enable keeps the answer's end off the enable of 180 flops.
+    always_ff @(posedge clk) begin
+        if (readout_capture) begin
+            pending_slot   <= slot;
+            readout_record <= desc_record;
+            readout_offset <= desc_offset;
+            readout_length <= desc_length;
+            waiting_mac    <= tx_dst_mac;
+            waiting_ip     <= tx_dst_ip;
+            waiting_port   <= tx_dst_port;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             state         <= IDLE;
             desc_ack      <= 1'b0;
             answered      <= 1'b0;
-            range_pending <= 1'b0;
+            range_pending   <= 1'b0;
+            readout_capture <= 1'b0;
             readout_start <= 1'b0;
             frame_done    <= 1'b0;
             queue_head    <= '0;
@@ -229,24 +245,16 @@ module host_transmit (
                         if (state == ANSWER) begin
                             answered <= 1'b1;
                             desc_ack <= 1'b1;
-                            if (desc_readout) begin
-                                pending_slot   <= slot;
-                                readout_record <= desc_record;
-                                readout_offset <= desc_offset;
-                                readout_length <= desc_length;
-                                waiting_mac    <= tx_dst_mac;
-                                waiting_ip     <= tx_dst_ip;
-                                waiting_port   <= tx_dst_port;
-                            end
                         end
                     end
                 end
             endcase
 
-            // Start a range once its stamp has been loaded. Both are plain terms rather than cleared
-            // flags, to keep the flags on the reset net.
-            readout_start <= load_done;
-            range_pending <= (range_pending && !load_done) || (answer_done && desc_readout);
+            // Start a range once its stamp has been loaded. The flags are plain terms rather than
+            // cleared flags, to keep them on the reset net.
+            readout_start   <= load_done;
+            readout_capture <= answer_done && desc_readout;
+            range_pending   <= (range_pending && !load_done) || readout_capture;
 
             // Read the word issued, hold the block RAM output, then select the source
             in_flight <= {in_flight[0], issue};
