@@ -390,22 +390,22 @@ mem_clk reset during a readout                      The frames stop, the answers
 Resources and timing
 --------------------
 
-The out-of-context runs place the unit with solve_clk at 120 MHz and mem_clk
-at 133 MHz, and seeds 1 to 3 pass. The run record Logic of the MAC and host
-port against their allocation gives the figures.
+The out-of-context run places the unit with solve_clk at 120 MHz and mem_clk
+at 133 MHz, and seed 1 passes. The run record Logic of the MAC and host port
+after the readout and watchdog mends gives the figures.
 
 ==========================  ==========
 Resource (yosys ``stat``)   Count
 ==========================  ==========
-LUT4                        1,586
+LUT4                        1,520
 CCU2C                       251
 TRELLIS_DPR16X4             14
-TRELLIS_FF                  2,139
+TRELLIS_FF                  2,131
 DP16KD                      6
 ==========================  ==========
 
 Counting each CCU2C as two LUT4 and each DPR16X4 as six, the unit takes
-2,172 LUT4. With the MAC/IP unit's 2,300 that is 4,472 against the shared
+2,106 LUT4. With the MAC/IP unit's 2,317 that is 4,423 against the shared
 allocation of 4,000, and 12 EBR against 12. Two EBR hold the answer store,
 three the readout buffer and one the stored answer headers. The readout
 frame table (5 DPR16X4) and the transmit queue (9) are distributed RAM. The

@@ -1,0 +1,51 @@
+# Logic of the MAC and host port after the readout and watchdog mends
+
+The runs used yosys 0.69 with nextpnr-ecp5 (`make synth budget`, `make ooc-host HOST_SEEDS=1`, `make ooc-eth ETH_SEED=1`) and Verilator 5.046 (`make host-test`, `make eth-test`, `make host-screen-test`, `make tb-test`). The base is main at 3d39901, where the budget stage gave the Ethernet MAC and protocol 5,041 weighted LUT4 against 4,535 before the mends, and the flip-flop tile bound was 7,949 against the listed 7,948.
+
+## Cause
+
+Most of the growth sat in the waiting readout range. The protocol wrote seven words of range and stamp into the slot through an eight-way selection into the answer data, 208 LUT4 on its own, and the transmitter loaded its range and destination registers either from the descriptor or from the slot, a two-way selection on 211 bits. The rest came from flags that synthesis gave a synchronous clear of their own (a `case` with a default, or a flag set and cleared by separate `if`s), each of which takes a whole tile in the bound.
+
+Two older structures were found on the way. The three readout buffer RAMs carried no `no_rw_check`, so synthesis built a read-during-write bypass around them (96 LUT4 and 79 flip-flops) although a word is never read in the cycle it is written. The transmit FIFO writer kept copies of the destination, the length and the first word (145 flip-flops), which the stream already holds while its first word waits.
+
+## Fixes
+
+- The range (record, offset, length) is taken from the descriptor at the end of every readout answer, because the range start has read the registers by then. The destination goes into waiting copies in the transmitter, and only the session and sequence wait in the slot, one data word. The slot hold for a read four sequences later is unchanged.
+- The readout buffer RAMs carry `no_rw_check`.
+- The writer leaves the first word waiting while it writes the metadata straight from `tx_dst_*` and `tx_length`.
+- Flags are plain terms under their domain reset (protocol, arbiter, transmitter, MDIO, PHY reset request, writer, counter copies). The protocol issues `bus_addr` and `bus_we` from `word_address` and the opcode and judges the length from `rx_length`.
+- Two paths that the changes made critical out of context were registered: the screen's header compares (eth_rx_clk at 149.1 MHz, eight LUT levels in a chain) and the enable of the range capture (mem_clk at 135.7 MHz).
+
+## Results
+
+| Commit | MAC and protocol | Registers and supervision | Tile bound |
+|---|---|---|---|
+| 3d39901 (main) | 5,041 | 1,516 | 7,949 |
+| c31857e range from the descriptor | 4,667 | 1,524 | 7,949 |
+| bf7d1ab flags, writer | 4,689 | 1,450 | 7,923 |
+| 85d1d95 readout RAMs | 4,620 | 1,475 | 7,913 |
+| bb4712d waiting copies | 4,520 | 1,455 | 7,926 |
+| 6713ad1 Ethernet flags, bus fields | 4,499 | 1,488 | 7,917 |
+| 0b60cd2 registered compares | 4,447 | 1,594 | 7,917 |
+
+```
+budget: Ethernet MAC and protocol               3455    454      14    4447    4000  OVER by 447
+budget: PASS packed TRELLIS_COMB 58852 of 83640 (70.36%), ceiling 62730 (75%), 3878 to spare
+ff_tiles: at least 7917 of 10455 logic tiles (75.7%)
+```
+
+The unit holds 5,026 flip-flops in the image against 5,178, and 18 of its clock and LSR groups hold one or two flip-flops against 32. The split between units moves by up to about 100 LUT4 between runs of the same logic, because cells are named after nets of either side of a boundary. The swing of registers and supervision in the last row sits in `sequencer` and in top-level cells (`nodes_streamed`), outside this unit.
+
+| Out of context, seed 1 | 3d39901 | 0b60cd2 |
+|---|---|---|
+| `host_port`, LUT4-eq / flip-flops | 2,634 / 2,150 | 2,106 / 2,131 |
+| `eth_core`, LUT4-eq / flip-flops | 2,328 / 3,070 | 2,317 / 2,930 |
+| `host_port` solve_clk / mem_clk | 140.25 / 138.56 MHz | 152.95 / 142.67 MHz |
+| `eth_core` eth_rx_clk / eth_tx_clk | 172.15 / 172.18 MHz | 166.31 / 174.73 MHz |
+| `eth_core` solve_clk / mem_clk | 163.35 / 144.03 MHz | 180.05 / 142.31 MHz |
+
+The eth_rx_clk path at 166.31 MHz is the receiver's own header decode, which no change touched. It passes by 0.2%, and the margin on that clock has moved by several MHz between placements before.
+
+## Not checked
+
+Seeds 2 and 3 of the out-of-context runs and the full place and route were not run. The new combinational path from the transmit queue's `tx_first` into the writer's `tx_ready` lies between the two units, so neither out-of-context run times it; it is no deeper than the existing path from `tx_first` into the FIFO write enable.
