@@ -155,7 +155,8 @@ module host_transmit (
 
     // Take the range and destination in the cycle after the answer, from the descriptor, which
     // is held until the ack has crossed, and from tx_dst, which changes at the end of that cycle
-    // at the soonest. The registered enable keeps the answer's end off the enable of 180 flops.
+    // at the soonest. The registered enable keeps the answer's end off the enable of about 180
+    // flip-flops.
     always_ff @(posedge clk) begin
         if (readout_capture) begin
             pending_slot   <= slot;
@@ -173,8 +174,7 @@ module host_transmit (
             state         <= IDLE;
             desc_ack      <= 1'b0;
             answered      <= 1'b0;
-            range_pending   <= 1'b0;
-            readout_capture <= 1'b0;
+            range_pending <= 1'b0;
             readout_start <= 1'b0;
             frame_done    <= 1'b0;
             queue_head    <= '0;
@@ -182,6 +182,7 @@ module host_transmit (
             queue_count   <= '0;
             in_flight     <= '0;
             staged        <= 1'b0;
+            readout_capture <= 1'b0;
         end else begin
             frame_done <= state == DATA && issue && final_word;
 
