@@ -26,7 +26,7 @@ Two older structures were found on the way. The three readout buffer RAMs carrie
 | 85d1d95 readout RAMs | 4,620 | 1,475 | 7,913 |
 | bb4712d waiting copies | 4,520 | 1,455 | 7,926 |
 | 6713ad1 Ethernet flags, bus fields | 4,499 | 1,488 | 7,917 |
-| 0b60cd2 registered compares | 4,447 | 1,594 | 7,917 |
+| 0b60cd2 registered compares, and a48d8da | 4,447 | 1,594 | 7,917 |
 
 ```
 budget: Ethernet MAC and protocol               3455    454      14    4447    4000  OVER by 447
@@ -45,6 +45,16 @@ The unit holds 5,026 flip-flops in the image against 5,178, and 18 of its clock 
 | `eth_core` solve_clk / mem_clk | 163.35 / 144.03 MHz | 180.05 / 142.31 MHz |
 
 The eth_rx_clk path at 166.31 MHz is the receiver's own header decode, which no change touched. It passes by 0.2%, and the margin on that clock has moved by several MHz between placements before.
+
+| Run on 0b60cd2 or a48d8da, which differ in a comment and a reset block's order | Result |
+|---|---|
+| `make tb-test` | 642 passed (main 643), no listed failures |
+| `host_watchdog_readout`, `host_watchdog_busy`, `host_replies_after_reset`, `host_counter_after_reset`, `host_mdio_cut`, `host_record_after_reset` | 14, 14, 20, 10, 57 and 24 passed, as on main |
+| `make host-test`, `make eth-test` | 25 passed, 20 passed |
+| `make host-screen-test`, `make host-fourstate`, `make lint` | 12 passed, 2 passed, passed |
+| `make host-faults`, `make eth-test-full` | 6 of 6 caught, 28 passed |
+
+`restart_swap` passes with 46 checks against 47 on main. Its plant load takes 655.6 µs against 646.9 µs, because each answer datagram now waits a mem_clk cycle more in the writer, so the restart step falls at another phase and the scenario's sweep of swap requests around it holds one point less.
 
 ## Not checked
 
