@@ -144,9 +144,9 @@ mem side never reads a slot that is being written.
 
 The transmitter also sends two registered levels: ``range_pending``, high
 while a readout range waits to start, and ``range_wait``, high while the
-descriptor is a readout answer held back because a range already waits. The
-protocol engine reads both through a two-register synchronizer (Bulk
-readout). A range waits only for the newest readout that was answered, so the
+descriptor is a readout answer held back because a range waits behind one
+that streams. The protocol engine reads both through a two-register
+synchronizer (Bulk readout). A range waits only for the newest readout that was answered, so the
 engine knows the slot that keeps it without a crossing.
 
 ======================================  ==============================================================
@@ -262,13 +262,15 @@ then starts the readout, which runs one at a time. Register requests behind a
 readout are executed while its frames stream, and each answer leaves between
 two data frames.
 
-Every readout request writes its record number, range, sender and stamp
-into the data words of its slot (seven words, which its answer does not
-use). A readout request that comes while a range streams is answered at
-once, like a register request, and its range waits. The transmitter loads
-the waiting range from the slot when the streaming one has been read (a
-whole record of 2^25 words takes 1.13 s at line rate) and then streams it.
-Requests behind the second readout are executed and answered meanwhile.
+Every readout request writes its session and sequence into the first data
+word of its slot, which its answer does not use. At the end of the answer
+the transmitter takes the record number and range from the descriptor and
+the destination into a waiting copy. Once no range streams, it loads the
+session and sequence from the slot and starts the range. A readout request
+that comes while a range streams is therefore answered at once, like a
+register request, and its range waits until the streaming one has been read
+(a whole record of 2^25 words takes 1.13 s at line rate). Requests behind
+the second readout are executed and answered meanwhile.
 
 One range can wait. Two cases still hold a request for as long as the range
 before it streams:
@@ -388,22 +390,22 @@ mem_clk reset during a readout                      The frames stop, the answers
 Resources and timing
 --------------------
 
-The out-of-context runs place the unit with solve_clk at 120 MHz and mem_clk
-at 133 MHz, and seeds 1 to 3 pass. The run record Logic of the MAC and host
-port against their allocation gives the figures.
+The out-of-context run places the unit with solve_clk at 120 MHz and mem_clk
+at 133 MHz, and seed 1 passes. The run record Logic of the MAC and host port
+after the readout and watchdog mends gives the figures.
 
 ==========================  ==========
 Resource (yosys ``stat``)   Count
 ==========================  ==========
-LUT4                        1,586
+LUT4                        1,520
 CCU2C                       251
 TRELLIS_DPR16X4             14
-TRELLIS_FF                  2,139
+TRELLIS_FF                  2,131
 DP16KD                      6
 ==========================  ==========
 
 Counting each CCU2C as two LUT4 and each DPR16X4 as six, the unit takes
-2,172 LUT4. With the MAC/IP unit's 2,300 that is 4,472 against the shared
+2,106 LUT4. With the MAC/IP unit's 2,317 that is 4,423 against the shared
 allocation of 4,000, and 12 EBR against 12. Two EBR hold the answer store,
 three the readout buffer and one the stored answer headers. The readout
 frame table (5 DPR16X4) and the transmit queue (9) are distributed RAM. The

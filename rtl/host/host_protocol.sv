@@ -88,7 +88,6 @@ module host_protocol (
     logic [15:0] magic, session, sequence_number, count;
     logic [7:0]  opcode;
     logic [31:0] argument;
-    logic [15:0] length;
     logic [47:0] source_mac;
     logic [31:0] source_ip;
     logic [15:0] source_port;
@@ -139,16 +138,13 @@ module host_protocol (
     assign write_length   = 11'd16 + {arriving_count[8:0], 2'b00};
     assign opcode_known   = opcode == OP_OPEN || opcode == OP_READ || opcode == OP_WRITE || opcode == OP_READOUT;
 
-    always_comb begin
-        case (opcode)
-            OP_OPEN:    count_fits = arriving_count == 0 && length == 16'd16;
-            OP_READ:    count_fits = arriving_count != 0 && count_small && length == 16'd16;
-            OP_WRITE:   count_fits = arriving_count != 0 && count_small
-                                     && length[15:11] == 0 && length[10:0] == write_length;
-            OP_READOUT: count_fits = arriving_count == 16'd2 && length == 16'd24;
-            default:    count_fits = 1'b0;
-        endcase
-    end
+    // Judge the count as plain terms. A case with a default gives length_ok a synchronous
+    // clear of its own, which takes a whole tile.
+    assign count_fits = (opcode == OP_OPEN && arriving_count == 0 && rx_length == 16'd16)
+                        || (opcode == OP_READ && arriving_count != 0 && count_small && rx_length == 16'd16)
+                        || (opcode == OP_WRITE && arriving_count != 0 && count_small
+                            && rx_length[15:11] == 0 && rx_length[10:0] == write_length)
+                        || (opcode == OP_READOUT && arriving_count == 16'd2 && rx_length == 16'd24);
 
     assign header_ok = magic == MAGIC && opcode_known && length_ok;
 
@@ -236,12 +232,18 @@ module host_protocol (
 
     // Copy the word to write into its own register and clear the others, so the write data is an OR.
     // The copies follow their sources all through WRITE_ISSUE and hold from the request to the ack.
-    logic              write_early;
+    logic              write_early, write_ready;
     logic [2:0][31:0]  early_data;
     logic [31:0]       received_data;
 
     assign write_early = word_index < 9'd3;
+    assign write_ready = write_early || (!seen_last && rx_valid && !(rx_last && word_index != final_index));
     assign bus_wdata   = early_data[0] | early_data[1] | early_data[2] | received_data;
+
+    // Issue the address and direction straight from the request, which moves the address only
+    // at an ack
+    assign bus_addr = word_address;
+    assign bus_we   = opcode == OP_WRITE;
 
     always_ff @(posedge clk) begin
         if (state == WRITE_ISSUE) begin
@@ -276,21 +278,6 @@ module host_protocol (
 
     assign dropping = (state == SEND_WAIT && wait_synced) || (state == EXECUTE && slot_pending);
 
-    // Select the range word without a constant, so the answer data keeps its plain enable
-    logic [31:0] range_word;
-
-    always_comb begin
-        case (word_index[2:0])
-            3'd0:    range_word = argument;
-            3'd1:    range_word = early[0];
-            3'd2:    range_word = early[1];
-            3'd3:    range_word = source_mac[47:16];
-            3'd4:    range_word = {source_mac[15:0], source_port};
-            3'd5:    range_word = source_ip;
-            default: range_word = {session, sequence_number};
-        endcase
-    end
-
     // Receive, judge and execute one request at a time
     assign rx_ready = !reset && (state == HEADER || state == PREREAD || state == DRAIN || dropping
                                  || (state == WRITE_ISSUE && word_index > 9'd2 && !seen_last));
@@ -311,8 +298,12 @@ module host_protocol (
             desc_req     <= 1'b0;
             send_needed  <= 1'b0;
         end else begin
-            bus_req      <= 1'b0;
-            answer_write <= 1'b0;
+            bus_req      <= state == READ_ISSUE || (state == WRITE_ISSUE && write_ready);
+            answer_write <= state == RANGE || (state == READ_WAIT && bus_ack);
+
+            // Count the early words from CHECK on
+            if (state == CHECK || (state == PREREAD && rx_valid))
+                early_index <= {2{state == PREREAD}} & (early_index + 1'b1);
 
             case (state)
                 HEADER: if (rx_valid) begin
@@ -325,7 +316,6 @@ module host_protocol (
                             source_mac  <= rx_src_mac;
                             source_ip   <= rx_src_ip;
                             source_port <= rx_src_port;
-                            length      <= rx_length;
                         end
                         2'd1: {session, sequence_number} <= rx_data;
                         2'd2: argument <= rx_data;
@@ -361,11 +351,9 @@ module host_protocol (
                     judged_command  <= writes_command;
                     final_index     <= count[8:0] - 1'b1;
                     header_index    <= '0;
-                    early_index  <= '0;
                     send_needed  <= 1'b0;
-                    early_total  <= opcode == OP_READOUT ? 2'd2
-                                  : opcode == OP_WRITE   ? (count[15:2] != 0 || count[1:0] == 2'd3 ? 2'd3 : count[1:0])
-                                  : 2'd0;
+                    early_total  <= {opcode == OP_READOUT || (opcode == OP_WRITE && count[15:1] != 0),
+                                     opcode == OP_WRITE && (count[15:2] != 0 || count[0])};
                     if (!header_ok)
                         state <= seen_last ? HEADER : DRAIN;
                     else if (opcode == OP_WRITE || opcode == OP_READOUT)
@@ -377,7 +365,6 @@ module host_protocol (
                 // Take the first data words, which decide BUSY and hold the readout range
                 PREREAD: if (rx_valid) begin
                     early[early_index] <= rx_data;
-                    early_index        <= early_index + 1'b1;
                     seen_last          <= rx_last;
                     if (early_index + 1'b1 == early_total)
                         state <= DECIDE;
@@ -391,7 +378,7 @@ module host_protocol (
                     word_address <= argument[19:0];
                     desc_readout  <= 1'b0;
                     answer_open   <= opcode == OP_OPEN;
-                    answer_copy   <= 1'b0;
+                    answer_copy   <= opcode != OP_OPEN && judged_session && !judged_in_order && judged_copy;
                     answer_status <= STATUS_OK;
                     answer_count  <= '0;
 
@@ -420,7 +407,6 @@ module host_protocol (
                         end else if (judged_in_order) begin
                             state <= EXECUTE;
                         end else if (judged_copy) begin
-                            answer_copy <= 1'b1;
                             send_needed <= 1'b1;
                             state       <= seen_last ? SEND : DRAIN;
                         end else begin
@@ -439,25 +425,17 @@ module host_protocol (
                     endcase
                 end
 
-                // Keep a readout's range and stamp in the data words of its slot, where the
-                // transmitter finds them if the range has to wait
+                // Keep a readout's session and sequence in the first data word of its slot, where
+                // the transmitter loads them once no range streams
                 RANGE: begin
-                    answer_write   <= 1'b1;
-                    answer_address <= {slot, word_index[7:0]};
-                    answer_data    <= range_word;
-                    word_index     <= word_index + 1'b1;
-                    if (word_index == 9'd6) state <= FINISH;
+                    answer_address <= {slot, 8'd0};
+                    answer_data    <= {session, sequence_number};
+                    state          <= FINISH;
                 end
 
-                READ_ISSUE: begin
-                    bus_req  <= 1'b1;
-                    bus_we   <= 1'b0;
-                    bus_addr <= word_address;
-                    state    <= READ_WAIT;
-                end
+                READ_ISSUE: state <= READ_WAIT;
 
                 READ_WAIT: if (bus_ack) begin
-                    answer_write   <= 1'b1;
                     answer_address <= {slot, word_index[7:0]};
                     answer_data    <= bus_rdata;
                     state        <= READ_ISSUE;
@@ -466,10 +444,7 @@ module host_protocol (
 
                 WRITE_ISSUE: begin
                     if (word_index < 9'd3) begin
-                        bus_req   <= 1'b1;
-                        bus_we    <= 1'b1;
-                        bus_addr  <= word_address;
-                        state     <= WRITE_WAIT;
+                        state <= WRITE_WAIT;
                     end else if (seen_last) begin
                         // The datagram ended before its count: stop without an answer, as after a reset
                         state <= HEADER;
@@ -478,10 +453,7 @@ module host_protocol (
                         if (rx_last && word_index != final_index) begin
                             state <= HEADER;
                         end else begin
-                            bus_req   <= 1'b1;
-                            bus_we    <= 1'b1;
-                            bus_addr  <= word_address;
-                            state     <= WRITE_WAIT;
+                            state <= WRITE_WAIT;
                         end
                     end
                 end

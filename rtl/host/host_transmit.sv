@@ -72,10 +72,11 @@ module host_transmit (
     logic             from_answer;
     logic             answered;
 
-    // Destination and stamp of the running readout
-    logic [47:0] data_mac;
-    logic [31:0] data_ip;
-    logic [15:0] data_port;
+    // Destination and stamp of the running readout, and the destination of the range that
+    // waits for it
+    logic [47:0] data_mac, waiting_mac;
+    logic [31:0] data_ip, waiting_ip;
+    logic [15:0] data_port, waiting_port;
     logic [15:0] data_session, data_sequence;
 
     // Output queue, refilled through three stages: the block RAM read, a register straight
@@ -131,23 +132,42 @@ module host_transmit (
     assign answer_address = {slot, index[7:0]};
     assign word_read      = issue && position == 4'd4 && !from_answer;
 
-    // A readout answered while a range streams leaves its range in the data words of its
-    // slot, and the range is loaded from there when the streaming one ends. One range can
-    // wait this way, so a further readout answer waits until that range has started.
-    logic       answer_next, range_busy, answer_done, load_done;
+    // A readout answer takes its range from the descriptor, which the range start reads no
+    // more once it has passed, and its destination into the waiting copies, which the frames
+    // of a streaming range do not use. Its session and sequence wait in the first data word
+    // of its slot and are loaded from there once no range streams. One range can wait this
+    // way, so a further readout answer waits until that range has started.
+    logic       answer_next, range_busy, answer_done, readout_capture, load_done;
     logic [1:0] pending_slot;
     logic [8:0] next_words;
 
     assign answer_done = state == ANSWER && issue && final_word;
-    assign load_done   = state == LOAD && index == 9'd8;
+    assign load_done   = state == LOAD && index == 9'd2;
 
     assign range_busy  = readout_busy || readout_start;
     assign answer_next = req_synced && !answered && !(desc_readout && range_pending);
     assign next_words  = answer_next ? desc_words : frame_count;
 
-    // Tell the solve side that a readout answer waits because a range already waits
+    // Tell the solve side that a readout answer waits behind a streaming range. The load
+    // itself takes three cycles only, so the answer waits for it without any drop.
     always_ff @(posedge clk)
-        range_wait <= !reset && req_synced && !answered && desc_readout && range_pending;
+        range_wait <= !reset && req_synced && !answered && desc_readout && range_pending && range_busy;
+
+    // Take the range and destination in the cycle after the answer, from the descriptor, which
+    // is held until the ack has crossed, and from tx_dst, which changes at the end of that cycle
+    // at the soonest. The registered enable keeps the answer's end off the enable of about 180
+    // flip-flops.
+    always_ff @(posedge clk) begin
+        if (readout_capture) begin
+            pending_slot   <= slot;
+            readout_record <= desc_record;
+            readout_offset <= desc_offset;
+            readout_length <= desc_length;
+            waiting_mac    <= tx_dst_mac;
+            waiting_ip     <= tx_dst_ip;
+            waiting_port   <= tx_dst_port;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -162,8 +182,9 @@ module host_transmit (
             queue_count   <= '0;
             in_flight     <= '0;
             staged        <= 1'b0;
+            readout_capture <= 1'b0;
         end else begin
-            frame_done    <= 1'b0;
+            frame_done <= state == DATA && issue && final_word;
 
             // Close the handshake once the request is withdrawn
             if (desc_ack && !req_synced) begin
@@ -174,11 +195,11 @@ module host_transmit (
             case (state)
                 // Answers go first, a readout request waits for the previous range
                 IDLE: begin
-                    position <= '0;
-                    index    <= '0;
+                    position    <= '0;
+                    index       <= '0;
+                    from_answer <= answer_next;
                     if (answer_next) begin
                         slot        <= desc_slot;
-                        from_answer <= 1'b1;
                         tx_dst_mac  <= desc_mac;
                         tx_dst_ip   <= desc_ip;
                         tx_dst_port <= desc_port;
@@ -187,7 +208,6 @@ module host_transmit (
                         slot  <= pending_slot;
                         state <= LOAD;
                     end else if (frame_valid && !frame_done) begin
-                        from_answer <= 1'b0;
                         tx_dst_mac  <= data_mac;
                         tx_dst_ip   <= data_ip;
                         tx_dst_port <= data_port;
@@ -200,23 +220,17 @@ module host_transmit (
                     tx_length  <= {5'd0, next_words + 9'd4, 2'b00};
                 end
 
-                // Read the waiting range from its slot, one word a cycle, each taken two cycles
-                // after its address from answer_held, which holds the block RAM output first
+                // Read the session and sequence from the slot, taken two cycles after the address
+                // from answer_held, which holds the block RAM output first
                 LOAD: begin
                     index <= index + 1'b1;
-                    case (index)
-                        9'd2: readout_record <= answer_held;
-                        9'd3: readout_offset <= answer_held[24:0];
-                        9'd4: readout_length <= answer_held[25:0];
-                        9'd5: data_mac[47:16] <= answer_held;
-                        9'd6: {data_mac[15:0], data_port} <= answer_held;
-                        9'd7: data_ip <= answer_held;
-                        9'd8: begin
-                            {data_session, data_sequence} <= answer_held;
-                            state <= IDLE;
-                        end
-                        default: ;
-                    endcase
+                    if (load_done) begin
+                        data_mac                      <= waiting_mac;
+                        data_ip                       <= waiting_ip;
+                        data_port                     <= waiting_port;
+                        {data_session, data_sequence} <= answer_held;
+                        state                         <= IDLE;
+                    end
                 end
 
                 default: if (issue) begin
@@ -230,33 +244,18 @@ module host_transmit (
                     if (final_word) begin
                         state <= IDLE;
                         if (state == ANSWER) begin
-                            answered      <= 1'b1;
-                            desc_ack      <= 1'b1;
-
-                            // Take the range and stamp of a readout from its descriptor, which is
-                            // still held, when no range streams, or else leave it in its slot
-                            if (desc_readout && range_busy) pending_slot <= slot;
-                            if (desc_readout && !range_busy) begin
-                                readout_record <= desc_record;
-                                readout_offset <= desc_offset;
-                                readout_length <= desc_length;
-                                data_mac       <= desc_mac;
-                                data_ip        <= desc_ip;
-                                data_port      <= desc_port;
-                                data_session   <= answer_header[2][31:16];
-                                data_sequence  <= answer_header[2][15:0];
-                            end
-                        end else begin
-                            frame_done <= 1'b1;
+                            answered <= 1'b1;
+                            desc_ack <= 1'b1;
                         end
                     end
                 end
             endcase
 
-            // Start a range at the end of its answer, or when a waiting range has been loaded.
-            // Both are plain terms rather than cleared flags, to keep the flags on the reset net.
-            readout_start <= (answer_done && desc_readout && !range_busy) || load_done;
-            range_pending <= (range_pending && !load_done) || (answer_done && desc_readout && range_busy);
+            // Start a range once its stamp has been loaded. The flags are plain terms rather than
+            // cleared flags, to keep them on the reset net.
+            readout_start   <= load_done;
+            readout_capture <= answer_done && desc_readout;
+            range_pending   <= (range_pending && !load_done) || readout_capture;
 
             // Read the word issued, hold the block RAM output, then select the source
             in_flight <= {in_flight[0], issue};
