@@ -46,6 +46,7 @@ module tb_sequencer;
     logic [CHANNELS-1:0][17:0] ext_operand_next;
     logic                      ext_next_ready;
     logic                      handover_late;
+    logic                      solver_ready = 1'b1;
 
     // No port channels, so every channel follows its source register
     logic [3:0]                port_channel;
