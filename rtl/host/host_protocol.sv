@@ -283,8 +283,11 @@ module host_protocol (
                                  || (state == WRITE_ISSUE && word_index > 9'd2 && !seen_last));
 
     // Keep the session counter out of the reset, so a session opened after a solve_clk
-    // reset never gets the number of the session before it
+    // reset never gets the number of the session before it. The open session has the
+    // number last counted.
     initial session_counter = '0;
+
+    assign session_id = session_counter;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -387,7 +390,6 @@ module host_protocol (
                         if (!(session_open && argument == open_tag)) begin
                             // Skip session number 0, which open requests carry
                             session_counter <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1;
-                            session_id      <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1;
                             session_open    <= 1'b1;
                             open_tag        <= argument;
                             open_first      <= sequence_number;

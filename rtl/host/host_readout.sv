@@ -72,7 +72,7 @@ module host_readout #(
     // Range being planned
     logic [31:0] record;
     logic [24:0] next_offset, base, check_position;
-    logic [25:0] range_left, plan_left, plan_rest;
+    logic [25:0] plan_left;
     logic [8:0]  frame_left;
     logic [10:0] command_words, command_left;
 
@@ -120,16 +120,33 @@ module host_readout #(
     logic [2:0]  receive_piece;
     logic [8:0]  receive_count;
 
-    // Plan the next command up to the row end or the range end
+    // Plan the next command up to the row end or the range end. Between commands the words
+    // left in the range are those not yet planned into a frame and the room left in the open
+    // frame, which is at most a frame, so only their low bits are added.
     logic [24:0] command_address;
     logic [10:0] row_left, plan_words;
+    logic [11:0] range_low;
+    logic        range_short, range_ends, command_final;
 
-    assign row_left        = 11'(ROW_WORDS) - {1'b0, command_address[9:0]};
-    assign plan_words      = range_left[25:11] == 0 && range_left[10:0] < row_left ? range_left[10:0] : row_left;
+    always_ff @(posedge clk) begin
+        range_low   <= {1'b0, plan_left[10:0]} + {3'b0, frame_left};
+        range_short <= plan_left[25:11] == 0;
+    end
 
-    // Cut the piece at the end of its frame or of the command, measured a cycle before the cut
-    logic [8:0] next_frame_words, open_words, split_words;
-    logic       split_first, split_last, split_end;
+    assign row_left   = 11'(ROW_WORDS) - {1'b0, command_address[9:0]};
+    assign range_ends = range_short && !range_low[11] && range_low[10:0] <= row_left;
+    assign plan_words = range_ends ? range_low[10:0] : row_left;
+
+    // Cut the piece at the end of its frame or of the command, measured a cycle before the cut.
+    // MEASURE changes none of the inputs of measure_rest, so SPLIT takes the rest of the command
+    // from it. After the last piece the rest is not a word count, but it is not read again
+    // before PLAN.
+    logic [8:0]  next_frame_words, measure_words, open_words, split_words;
+    logic [11:0] measure_rest;
+    logic        split_first, split_last, split_end;
+
+    assign measure_words = frame_left == 0 ? next_frame_words : frame_left;
+    assign measure_rest  = {1'b0, command_left} - {3'b0, measure_words};
 
     assign split_words = split_last ? open_words : command_left[8:0];
 
@@ -176,6 +193,10 @@ module host_readout #(
     assign read_step    = word_read || skip_left != 0;
     assign check_record = record;
 
+    // Issue the command straight from the plan, which holds it until the command is taken
+    assign cmd_addr  = command_address;
+    assign cmd_words = command_words;
+
     // The record manager reads the offset while the check runs, and the position moves only at check_done
     assign check_offset = check_position;
 
@@ -199,7 +220,6 @@ module host_readout #(
                 IDLE: if (start) begin
                     record      <= start_record;
                     next_offset <= start_offset;
-                    range_left  <= start_length;
                     plan_left   <= start_length;
                     frame_left  <= '0;
                     push_offset <= start_offset;
@@ -232,6 +252,7 @@ module host_readout #(
                 PLAN: begin
                     command_words <= plan_words;
                     command_left  <= plan_words;
+                    command_final <= range_ends;
                     piece_count   <= '0;
                     state         <= ROOM;
                 end
@@ -242,10 +263,9 @@ module host_readout #(
 
                 MEASURE: begin
                     split_first <= frame_left == 0;
-                    open_words  <= frame_left == 0 ? next_frame_words : frame_left;
-                    split_last  <= {2'b0, (frame_left == 0 ? next_frame_words : frame_left)} <= command_left;
-                    split_end   <= {2'b0, (frame_left == 0 ? next_frame_words : frame_left)} >= command_left;
-                    plan_rest   <= plan_left - {17'd0, next_frame_words};
+                    open_words  <= measure_words;
+                    split_last  <= !measure_rest[11];
+                    split_end   <= measure_rest[11] || measure_rest[10:0] == 0;
                     state       <= SPLIT;
                 end
 
@@ -260,16 +280,13 @@ module host_readout #(
                     piece_ok[piece_count[1:0]]    <= 1'b1;
                     piece_count                   <= piece_count + 1'b1;
                     frame_left                    <= open_words - split_words;
-                    command_left                  <= command_left - {2'b0, split_words};
-                    if (split_first) begin
-                        plan_left        <= plan_rest;
-                    end
+                    command_left                  <= measure_rest[10:0];
+                    if (split_first) plan_left <= plan_left - {17'd0, next_frame_words};
                     if (split_last) plan_frame <= plan_frame + 1'b1;
                     state <= MEASURE;
                     if (split_end) begin
-                        piece_index    <= '0;
-                        check_position <= next_offset;
-                        state          <= BEFORE;
+                        piece_index <= '0;
+                        state       <= BEFORE;
                     end
                 end
 
@@ -302,8 +319,6 @@ module host_readout #(
                         state          <= AFTER;
                     end else begin
                         cmd_valid <= 1'b1;
-                        cmd_addr  <= command_address;
-                        cmd_words <= command_words;
                     end
                 end
 
@@ -317,8 +332,7 @@ module host_readout #(
                     // The checks have moved the position over every piece of the command
                     if ({1'b0, piece_index} + 3'd1 == piece_count) begin
                         next_offset <= check_position;
-                        range_left  <= range_left - {15'd0, command_words};
-                        state       <= range_left == {15'd0, command_words} ? DRAINING : PROBE;
+                        state       <= command_final ? DRAINING : PROBE;
                     end
                 end
 
