@@ -121,7 +121,6 @@ module host_protocol (
     // Execution
     logic [1:0]  slot;
     logic [8:0]  word_index;
-    logic [19:0] word_address;
     logic        send_needed;
 
     // Judge the received header, the count against the length as the count arrives
@@ -240,9 +239,9 @@ module host_protocol (
     assign write_ready = write_early || (!seen_last && rx_valid && !(rx_last && word_index != final_index));
     assign bus_wdata   = early_data[0] | early_data[1] | early_data[2] | received_data;
 
-    // Issue the address and direction straight from the request, which moves the address only
+    // Issue the address and direction straight from the request, whose word index moves only
     // at an ack
-    assign bus_addr = word_address;
+    assign bus_addr = argument[19:0] + {11'd0, word_index};
     assign bus_we   = opcode == OP_WRITE;
 
     always_ff @(posedge clk) begin
@@ -378,7 +377,6 @@ module host_protocol (
                 DECIDE: begin
                     slot         <= sequence_number[1:0];
                     word_index   <= '0;
-                    word_address <= argument[19:0];
                     desc_readout  <= 1'b0;
                     answer_open   <= opcode == OP_OPEN;
                     answer_copy   <= opcode != OP_OPEN && judged_session && !judged_in_order && judged_copy;
@@ -462,7 +460,6 @@ module host_protocol (
 
                 WRITE_WAIT: if (bus_ack) begin
                     word_index   <= word_index + 1'b1;
-                    word_address <= word_address + 1'b1;
                     state        <= WRITE_ISSUE;
                     if (word_index == final_index) state <= FINISH;
                 end
@@ -496,10 +493,7 @@ module host_protocol (
                 default: state <= HEADER;
             endcase
 
-            if (state == READ_WAIT && bus_ack) begin
-                word_index   <= word_index + 1'b1;
-                word_address <= word_address + 1'b1;
-            end
+            if (state == READ_WAIT && bus_ack) word_index <= word_index + 1'b1;
         end
     end
 

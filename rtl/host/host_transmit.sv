@@ -129,6 +129,13 @@ module host_transmit (
     assign final_word = (position == 4'd3 && words == 0) || (position == 4'd4 && index == last_index);
 
     assign answer_read    = (issue && position == 4'd4) || state == LOAD;
+
+    // Address the frame from the source it is sent from. from_answer moves only in IDLE, after
+    // the last word of a frame, and the writer takes the destination while the first word
+    // waits, before the fourth word can be issued.
+    assign tx_dst_mac  = from_answer ? desc_mac : data_mac;
+    assign tx_dst_ip   = from_answer ? desc_ip : data_ip;
+    assign tx_dst_port = from_answer ? desc_port : data_port;
     assign answer_address = {slot, index[7:0]};
     assign word_read      = issue && position == 4'd4 && !from_answer;
 
@@ -153,19 +160,18 @@ module host_transmit (
     always_ff @(posedge clk)
         range_wait <= !reset && req_synced && !answered && desc_readout && range_pending && range_busy;
 
-    // Take the range and destination in the cycle after the answer, from the descriptor, which
-    // is held until the ack has crossed, and from tx_dst, which changes at the end of that cycle
-    // at the soonest. The registered enable keeps the answer's end off the enable of about 180
-    // flip-flops.
+    // Take the range and destination in the cycle after the answer from the descriptor, which
+    // is held until the ack has crossed. The registered enable keeps the answer's end off the
+    // enable of about 180 flip-flops.
     always_ff @(posedge clk) begin
         if (readout_capture) begin
             pending_slot   <= slot;
             readout_record <= desc_record;
             readout_offset <= desc_offset;
             readout_length <= desc_length;
-            waiting_mac    <= tx_dst_mac;
-            waiting_ip     <= tx_dst_ip;
-            waiting_port   <= tx_dst_port;
+            waiting_mac    <= desc_mac;
+            waiting_ip     <= desc_ip;
+            waiting_port   <= desc_port;
         end
     end
 
@@ -199,19 +205,13 @@ module host_transmit (
                     index       <= '0;
                     from_answer <= answer_next;
                     if (answer_next) begin
-                        slot        <= desc_slot;
-                        tx_dst_mac  <= desc_mac;
-                        tx_dst_ip   <= desc_ip;
-                        tx_dst_port <= desc_port;
-                        state       <= ANSWER;
+                        slot  <= desc_slot;
+                        state <= ANSWER;
                     end else if (range_pending && !range_busy) begin
                         slot  <= pending_slot;
                         state <= LOAD;
                     end else if (frame_valid && !frame_done) begin
-                        tx_dst_mac  <= data_mac;
-                        tx_dst_ip   <= data_ip;
-                        tx_dst_port <= data_port;
-                        state       <= DATA;
+                        state <= DATA;
                     end
 
                     // Size the frame from whichever source goes next, four header words and the data words
