@@ -127,7 +127,8 @@ module host_protocol (
     logic        opcode_known, count_fits, length_ok, header_ok;
     logic [15:0] arriving_count;
     logic [10:0] write_length;
-    logic [8:0]  final_index;
+    logic [8:0]  next_index;
+    logic        final_word;
 
     // Compare with constants bit by bit, so that no carry chain is built for them
     logic count_small;
@@ -235,8 +236,12 @@ module host_protocol (
     logic [2:0][31:0]  early_data;
     logic [31:0]       received_data;
 
+    // Judge the last word from the index that the ack will step to
+    assign next_index  = word_index + 1'b1;
+    assign final_word  = next_index == count[8:0];
+
     assign write_early = word_index < 9'd3;
-    assign write_ready = write_early || (!seen_last && rx_valid && !(rx_last && word_index != final_index));
+    assign write_ready = write_early || (!seen_last && rx_valid && !(rx_last && !final_word));
     assign bus_wdata   = early_data[0] | early_data[1] | early_data[2] | received_data;
 
     // Issue the address and direction straight from the request, whose word index moves only
@@ -351,7 +356,6 @@ module host_protocol (
                     slot_count      <= slot_held[8:0];
                     judged_shadow   <= writes_shadow;
                     judged_command  <= writes_command;
-                    final_index     <= count[8:0] - 1'b1;
                     header_index    <= '0;
                     send_needed  <= 1'b0;
                     early_total  <= {opcode == OP_READOUT || (opcode == OP_WRITE && count[15:1] != 0),
@@ -439,7 +443,7 @@ module host_protocol (
                     answer_address <= {slot, word_index[7:0]};
                     answer_data    <= bus_rdata;
                     state        <= READ_ISSUE;
-                    if (word_index == final_index) state <= FINISH;
+                    if (final_word) state <= FINISH;
                 end
 
                 WRITE_ISSUE: begin
@@ -450,7 +454,7 @@ module host_protocol (
                         state <= HEADER;
                     end else if (rx_valid) begin
                         seen_last <= rx_last;
-                        if (rx_last && word_index != final_index) begin
+                        if (rx_last && !final_word) begin
                             state <= HEADER;
                         end else begin
                             state <= WRITE_WAIT;
@@ -459,9 +463,9 @@ module host_protocol (
                 end
 
                 WRITE_WAIT: if (bus_ack) begin
-                    word_index   <= word_index + 1'b1;
+                    word_index   <= next_index;
                     state        <= WRITE_ISSUE;
-                    if (word_index == final_index) state <= FINISH;
+                    if (final_word) state <= FINISH;
                 end
 
                 // Store the answer in its slot and advance the expected sequence_number
@@ -493,7 +497,7 @@ module host_protocol (
                 default: state <= HEADER;
             endcase
 
-            if (state == READ_WAIT && bus_ack) word_index <= word_index + 1'b1;
+            if (state == READ_WAIT && bus_ack) word_index <= next_index;
         end
     end
 

@@ -265,7 +265,7 @@ module host_readout #(
                     split_first <= frame_left == 0;
                     open_words  <= measure_words;
                     split_last  <= !measure_rest[11];
-                    split_end   <= measure_rest[11] || measure_rest[10:0] == 0;
+                    split_end   <= {2'b0, measure_words} >= command_left;
                     state       <= SPLIT;
                 end
 
