@@ -100,6 +100,7 @@ module host_protocol (
     logic [15:0] open_first;
     logic [31:0] open_tag;
     logic [15:0] session_counter;
+    logic [15:1] session_step;
 
     // Stored answer headers, one per slot q mod 4, as two block RAM words: the argument, and bits 15..2
     // of the sequence with the opcode, error flag and count. The slot is addressed from the arriving
@@ -291,7 +292,8 @@ module host_protocol (
     // number last counted.
     initial session_counter = '0;
 
-    assign session_id = session_counter;
+    assign session_id   = session_counter;
+    assign session_step = session_counter[15:1] + 15'(session_counter[0]);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -390,8 +392,9 @@ module host_protocol (
                     if (opcode == OP_OPEN) begin
                         send_needed <= 1'b1;
                         if (!(session_open && argument == open_tag)) begin
-                            // Skip session number 0, which open requests carry
-                            session_counter <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1;
+                            // Skip session number 0, which open requests carry. Only bit 0 needs the wrap,
+                            // so the counter is not given a clear of its own.
+                            session_counter <= {session_step, !session_counter[0] || &session_counter[15:1]};
                             session_open    <= 1'b1;
                             open_tag        <= argument;
                             open_first      <= sequence_number;
