@@ -397,15 +397,15 @@ after the readout and watchdog mends gives the figures.
 ==========================  ==========
 Resource (yosys ``stat``)   Count
 ==========================  ==========
-LUT4                        1,520
-CCU2C                       251
+LUT4                        1,465
+CCU2C                       234
 TRELLIS_DPR16X4             14
-TRELLIS_FF                  2,131
+TRELLIS_FF                  1,916
 DP16KD                      6
 ==========================  ==========
 
 Counting each CCU2C as two LUT4 and each DPR16X4 as six, the unit takes
-2,106 LUT4. With the MAC/IP unit's 2,317 that is 4,423 against the shared
+2,017 LUT4. With the MAC/IP unit's 2,317 that is 4,334 against the shared
 allocation of 4,000, and 12 EBR against 12. Two EBR hold the answer store,
 three the readout buffer and one the stored answer headers. The readout
 frame table (5 DPR16X4) and the transmit queue (9) are distributed RAM. The

@@ -59,3 +59,47 @@ The eth_rx_clk path at 166.31 MHz is the receiver's own header decode, which no 
 ## Not checked
 
 Seeds 2 and 3 of the out-of-context runs and the full place and route were not run. The new combinational path from the transmit queue's `tx_first` into the writer's `tx_ready` lies between the two units, so neither out-of-context run times it; it is no deeper than the existing path from `tx_first` into the FIFO write enable.
+
+## Second round
+
+The budget stage now judges a total that gives a logic cell without an RTL name to the units it drives. On the integration commit 6e8ce92 that total put the unit at 4,552 against its listed 4,535 (4,485 by name), so the stage failed by 17. The aim was 4,480 or less, to leave room for the noise of the split.
+
+What remained was mostly duplicated state in the readout planner and in the host port's registers:
+
+- The planner kept a 26-bit count of the words left in the range beside `plan_left`. Between commands that count is `plan_left` plus the room left in the open frame (at most 364 words), so the planner now adds the low eleven bits in ADDRESS and registers at PLAN whether the command ends the range. The count, its subtractor and its 26-bit compare are gone.
+- The piece cut takes `split_last` and the rest of the command from one subtractor, and SPLIT cuts `plan_left` from the terms that MEASURE used, without the `plan_rest` copy. `cmd_addr` and `cmd_words` are the plan's own registers, which hold still until the arbiter takes the command.
+- The transmitter's `tx_dst` copies are gone. The destination is selected from the descriptor or the readout's destination by `from_answer`, which moves only in IDLE after the last word of a frame, and the writer takes it while the first word waits.
+- The protocol drops `session_id` (always equal to the session counter), the 20-bit word address (the address is now `argument` plus `word_index`) and `final_index` (the last word is judged from the index the ack steps to).
+
+Two of these changes moved a critical path out of context on seed 1. The zero test behind the cut's subtractor made `split_end` the mem_clk path at 7.24 ns, so `split_end` keeps its own compare. The session counter's wrap had been given a clear of its own, and its enable became the solve_clk path at 143.2 MHz. The counter now wraps on bit 0 alone.
+
+| Commit | By name | Judged total | Tile bound |
+|---|---|---|---|
+| 6e8ce92 (start) | 4,485 | 4,552 | 7,895 |
+| 819c803 planner, session number | 4,448 | 4,485 | 7,885 |
+| fb7a7ad destination select, bus address | 4,444 | 4,427 | 7,871 |
+| 42334de last word, `split_end` compare | 4,414 | 4,425 | 7,870 |
+| 7c09454 session counter wrap | 4,430 | 4,421 | 7,869 |
+
+```
+budget: Ethernet MAC and protocol               3476    435      14    4430    4421    4000  OVER by 421, listed at 4535
+budget: slow network solver and interface       3082    682     338    6474    6564    5500  OVER by 1064, above its listed 6557
+ff_tiles: at least 7869 of 10455 logic tiles (75.3%)
+```
+
+The budget stage still fails, on the slow unit. Its RTL is unchanged, and its judged total moved from 6,552 to between 6,562 and 6,564 on every netlist of this round, because synthesis maps the whole image at once.
+
+| Out of context, seed 1 | 6e8ce92 | 7c09454 |
+|---|---|---|
+| `host_port`, LUT4-eq / flip-flops | 2,106 / 2,131 | 2,017 / 1,916 |
+| `host_port` solve_clk / mem_clk | 152.95 / 142.67 MHz | 154.15 / 141.82 MHz |
+
+The mem_clk path is the same in both, from `plan_left` through the frame cut into `split_end`. The solve_clk path of 7c09454 runs from `word_index` through the step to the next index into the state enable, 6.49 ns against 6.54 ns for the open-tag compare that was critical before.
+
+| Run on 7c09454 | Result |
+|---|---|
+| `make tb-test` | 676 passed, 0 failed, the same count in every scenario as on 819c803 (`restart_swap` 46) |
+| `make host-test`, `make eth-test`, `make host-screen-test` | 25, 20 and 12 passed |
+| `make host-fourstate`, `make host-faults`, `make lint` | 2 passed, 6 of 6 caught, passed |
+
+The eth RTL is unchanged, so `make ooc-eth` was not run again. The new path from `from_answer` through the destination select into the writer's FIFO data lies between the two units, so neither out-of-context run times it; it adds at most one LUT level to the writer's metadata selection. Seeds 2 and 3, the full place and route and `make tb-test` on the commits between 819c803 and 7c09454 were not run.
