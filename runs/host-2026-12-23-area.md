@@ -102,4 +102,4 @@ The mem_clk path is the same in both, from `plan_left` through the frame cut int
 | `make host-test`, `make eth-test`, `make host-screen-test` | 25, 20 and 12 passed |
 | `make host-fourstate`, `make host-faults`, `make lint` | 2 passed, 6 of 6 caught, passed |
 
-The eth RTL is unchanged, so `make ooc-eth` was not run again. The new path from `from_answer` through the destination select into the writer's FIFO data lies between the two units, so neither out-of-context run times it; it adds at most one LUT level to the writer's metadata selection. Seeds 2 and 3, the full place and route and `make tb-test` on the commits between 819c803 and 7c09454 were not run.
+The eth RTL is unchanged, so `make ooc-eth` was not run again. The new path from `from_answer` through the destination select into the writer's FIFO data lies between the two units, so neither out-of-context run times it; it adds at most one LUT level to the writer's metadata selection. The bench of `make tb-test` also ran on 819c803 and fb7a7ad (676 passed each), and 42334de was checked with `make host-test` alone. Seeds 2 and 3 and the full place and route were not run.
