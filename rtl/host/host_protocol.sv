@@ -100,6 +100,7 @@ module host_protocol (
     logic [15:0] open_first;
     logic [31:0] open_tag;
     logic [15:0] session_counter;
+    logic [15:1] session_step;
 
     // Stored answer headers, one per slot q mod 4, as two block RAM words: the argument, and bits 15..2
     // of the sequence with the opcode, error flag and count. The slot is addressed from the arriving
@@ -121,14 +122,14 @@ module host_protocol (
     // Execution
     logic [1:0]  slot;
     logic [8:0]  word_index;
-    logic [19:0] word_address;
     logic        send_needed;
 
     // Judge the received header, the count against the length as the count arrives
     logic        opcode_known, count_fits, length_ok, header_ok;
     logic [15:0] arriving_count;
     logic [10:0] write_length;
-    logic [8:0]  final_index;
+    logic [8:0]  next_index;
+    logic        final_word;
 
     // Compare with constants bit by bit, so that no carry chain is built for them
     logic count_small;
@@ -236,13 +237,17 @@ module host_protocol (
     logic [2:0][31:0]  early_data;
     logic [31:0]       received_data;
 
+    // Judge the last word from the index that the ack will step to
+    assign next_index  = word_index + 1'b1;
+    assign final_word  = next_index == count[8:0];
+
     assign write_early = word_index < 9'd3;
-    assign write_ready = write_early || (!seen_last && rx_valid && !(rx_last && word_index != final_index));
+    assign write_ready = write_early || (!seen_last && rx_valid && !(rx_last && !final_word));
     assign bus_wdata   = early_data[0] | early_data[1] | early_data[2] | received_data;
 
-    // Issue the address and direction straight from the request, which moves the address only
+    // Issue the address and direction straight from the request, whose word index moves only
     // at an ack
-    assign bus_addr = word_address;
+    assign bus_addr = argument[19:0] + {11'd0, word_index};
     assign bus_we   = opcode == OP_WRITE;
 
     always_ff @(posedge clk) begin
@@ -283,8 +288,12 @@ module host_protocol (
                                  || (state == WRITE_ISSUE && word_index > 9'd2 && !seen_last));
 
     // Keep the session counter out of the reset, so a session opened after a solve_clk
-    // reset never gets the number of the session before it
+    // reset never gets the number of the session before it. The open session has the
+    // number last counted.
     initial session_counter = '0;
+
+    assign session_id   = session_counter;
+    assign session_step = session_counter[15:1] + 15'(session_counter[0]);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -349,7 +358,6 @@ module host_protocol (
                     slot_count      <= slot_held[8:0];
                     judged_shadow   <= writes_shadow;
                     judged_command  <= writes_command;
-                    final_index     <= count[8:0] - 1'b1;
                     header_index    <= '0;
                     send_needed  <= 1'b0;
                     early_total  <= {opcode == OP_READOUT || (opcode == OP_WRITE && count[15:1] != 0),
@@ -375,7 +383,6 @@ module host_protocol (
                 DECIDE: begin
                     slot         <= sequence_number[1:0];
                     word_index   <= '0;
-                    word_address <= argument[19:0];
                     desc_readout  <= 1'b0;
                     answer_open   <= opcode == OP_OPEN;
                     answer_copy   <= opcode != OP_OPEN && judged_session && !judged_in_order && judged_copy;
@@ -385,9 +392,9 @@ module host_protocol (
                     if (opcode == OP_OPEN) begin
                         send_needed <= 1'b1;
                         if (!(session_open && argument == open_tag)) begin
-                            // Skip session number 0, which open requests carry
-                            session_counter <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1;
-                            session_id      <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 1'b1;
+                            // Skip session number 0, which open requests carry. Only bit 0 needs the wrap,
+                            // so the counter is not given a clear of its own.
+                            session_counter <= {session_step, !session_counter[0] || &session_counter[15:1]};
                             session_open    <= 1'b1;
                             open_tag        <= argument;
                             open_first      <= sequence_number;
@@ -439,7 +446,7 @@ module host_protocol (
                     answer_address <= {slot, word_index[7:0]};
                     answer_data    <= bus_rdata;
                     state        <= READ_ISSUE;
-                    if (word_index == final_index) state <= FINISH;
+                    if (final_word) state <= FINISH;
                 end
 
                 WRITE_ISSUE: begin
@@ -450,7 +457,7 @@ module host_protocol (
                         state <= HEADER;
                     end else if (rx_valid) begin
                         seen_last <= rx_last;
-                        if (rx_last && word_index != final_index) begin
+                        if (rx_last && !final_word) begin
                             state <= HEADER;
                         end else begin
                             state <= WRITE_WAIT;
@@ -459,10 +466,9 @@ module host_protocol (
                 end
 
                 WRITE_WAIT: if (bus_ack) begin
-                    word_index   <= word_index + 1'b1;
-                    word_address <= word_address + 1'b1;
+                    word_index   <= next_index;
                     state        <= WRITE_ISSUE;
-                    if (word_index == final_index) state <= FINISH;
+                    if (final_word) state <= FINISH;
                 end
 
                 // Store the answer in its slot and advance the expected sequence_number
@@ -494,10 +500,7 @@ module host_protocol (
                 default: state <= HEADER;
             endcase
 
-            if (state == READ_WAIT && bus_ack) begin
-                word_index   <= word_index + 1'b1;
-                word_address <= word_address + 1'b1;
-            end
+            if (state == READ_WAIT && bus_ack) word_index <= next_index;
         end
     end
 
