@@ -50,27 +50,27 @@ Every result is rebuilt from committed files into `build/`. A stage is redone wh
 
 ## Status
 
-Figures come from the run records in `runs/`, each of which names the commit it ran on. The image inside the logic ceiling is commit 7b6c5e8 and later, and the mends of the reset, pause, halt, register bus, watchdog and Ethernet faults are in from 49ed152. It did not place (record Place and route inside the ceiling), so the latest placement figures are those of 1b15651 at 87.8%, and the latest routed ones those of b11cf9c.
+Figures come from the run records in `runs/`, each of which names the commit it ran on. The image inside the logic ceiling is commit 7b6c5e8 and later, the mends of the reset, pause, halt, register bus, watchdog and Ethernet faults are in from 49ed152, and the held stream of a faulted engine, the source copy during a stop and the area recovered in the host port and the register block are in from 249a5ec. It did not place (record Place and route inside the ceiling), so the latest placement figures are those of 1b15651 at 87.8%, and the latest routed ones those of b11cf9c.
 
 | Requirement | Figure | Record | Status |
 |---|---|---|---|
 | Phase currents within 1% of peak | 9 of 9 cases pass, worst 0.599% (coupled_damped); grid_rest 0.095% with each leg's initial terminal voltage loaded at a restart | Accuracy of the bit-exact model against the reference (0659d9e) | met |
 | Interface voltages within 2% | worst 0.085% | same | met |
-| RTL equals the model word for word, with a swap mid-run | every top-level scenario driven through the RGMII pins: inverter, buck-boost, coupled (slow network in the RTL) and full-size plants with their swaps, swap requests reaching offsets 19 and 20 (commit one and two boundaries later, design and model alike), restart with a swap pending; every link word compared; all 32 channels and 32 probes on one engine's states, then on slow-network nodes | Top-level testbench on the pins; `tb-test` | met |
+| RTL equals the model word for word, with a swap mid-run | every top-level scenario driven through the RGMII pins: inverter, buck-boost, coupled (slow network in the RTL) and full-size plants with their swaps, swap requests reaching offsets 19 and 20 (commit one and two boundaries later, design and model alike), restart with a swap pending, a plant fault during a record (`plant_fault_record`), source writes while the plant stands after steps 50m + 0, 50m + 1 and 50m + 49 (`pause_source`); every link word compared; all 32 channels and 32 probes on one engine's states, then on slow-network nodes | Top-level testbench on the pins; `tb-test` | met |
 | Every probe sample of a record read back over Ethernet equals the model | 256-set record in CI, 4,096-set record in `tb-full`, 946.4 Mb/s of record data | Top-level testbench on the pins | met |
-| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,122.6 to 1,448.1 ns over 961 edge positions without the pad, against the testbench's 1,453.2 ns (45b71bf) | Long testbench runs after the reset and pause mends | met |
+| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,119.3 to 1,448.1 ns over 961 edge positions without the pad, against the testbench's 1,453.2 ns (fcef74a) | Long runs after the held-stream, source-copy and area mends | met |
 | Safe values and trip within 10 µs | solve_clk stopped: first safe frame 1,034.6 ns, trip 424.1 ns. PLL B unlocked: frames stop at once, trip 62.9 ns. Host watchdog: first safe frame 512.4 ns and trip 69.7 ns after detection, restart only on a host command; every one of 24 one-cycle `host_timeout` pulses trips; requests behind a second readout or a busy engine keep the watchdog running | Top-level testbench, first runs; Top-level testbench on the pins; Register bus time-out, host watchdog and supervisor commands; Host watchdog behind a busy protocol engine | met |
 | Capture plus 900 Mb/s of readout within 70% of the SDRAM bus | 69.37% under both arbiter modes, no capture word lost (synthetic masters) | SDRAM at full rate: capture and readout together | met |
 | 800 ms of pre- and post-trigger record | 838.9 ms (2,097,152 sets, 421.1 ms before and 417.8 ms after the trigger) written by the capture writer through the SDRAM controller onto the SDRAM model, with the wrap, no set dropped and no timing fault | Scope full-depth capture through the SDRAM controller | met |
 | Engine step in 18 cycles at full capacity | every step 18 cycles apart in the engine and top-level testbenches | Engine size, state export and registered restart clears | met |
-| Engine at most 9,000 LUT4 (CCU2C counted twice, distributed RAM as six) | 8,660 out of context (c4299d3); 8,246 to 8,395 in the whole image (44fedc5) | Engine allocation and the T0 restart load; Logic budget check of the whole image (run on bb9708b) | met |
-| Every unit inside its allocation | engines, gate capture, link, scope (3,373), SDRAM controller within; slow unit 6,522 against 5,500, MAC and host port 4,998 against 4,000, registers and supervision 1,525 against 1,500 (49ed152) | Long testbench runs after the reset and pause mends (`make budget` of 49ed152) | open |
-| Units alone a third above their clocks, two seeds | engine 132.14 / 132.03 MHz (120), slow unit 126.97 / 136.17 (120), gate capture 220.46 / 225.73 (200), link solve_clk 129.08 / 128.97 (120) and mem_clk 145.05 / 141.90 (133), scaler 159.92 / 144.82 (120), MAC receive 170.2 / 168.3 and transmit 180.9 / 175.0 (166), SDRAM 152.04 / 148.28 (133), scope 140.11 / 141.16 (120) and 164.34 / 176.12 (133), host port 151.7 / 150.6 (120) and 144.5 / 146.5 (133) | each unit's out-of-context record (2026-12-22 for every unit but gate capture and the SDRAM controller) | met |
-| Whole image at or below 75% of TRELLIS_COMB | 59,333 packed cells, 70.94% (49ed152) | Long testbench runs after the reset and pause mends (`make budget` of 49ed152) | met |
-| Flip-flops' logic tiles at or below 60% (the last image that placed) | at least 7,949 of 10,455 tiles, 76.0% (49ed152), a listed miss | Place and route inside the ceiling; Long testbench runs after the reset and pause mends | open |
-| Every clock of the whole image, hold included, on the committed seed and one other without `--timing-allow-fail` (`make pnr-release`) | no seed of 7b6c5e8 legalised its placement with the static or the heap placer; the flip-flops need at least 74.8% of the logic tiles under nextpnr-ecp5's one-clock, one-LSR tile rule. `make pnr-release` was not run on 49ed152 | Place and route inside the ceiling | open |
-| No unknown control output after reset (four-state run) | none in the scenarios locked, early and second_reset; 4 of 4 planted faults caught, 7 passed (45b71bf) | Long testbench runs after the reset and pause mends | met |
-| Testbench covers 90% of the RTL's lines | 97.1% (45b71bf) | Long testbench runs after the reset and pause mends | met |
+| Engine at most 9,000 LUT4 (CCU2C counted twice, distributed RAM as six) | 8,625 out of context (record Held states of a faulted engine); 8,250 to 8,366 in the whole image (249a5ec) | Held states of a faulted engine; Budget stage judges every unit | met |
+| Every unit inside its allocation | engines, gate capture, link, scope (3,401), SDRAM controller, registers and supervision (1,346 against 1,500) within; slow unit 6,564 against 5,500 and MAC and host port 4,421 against 4,000, both listed misses (249a5ec, judged totals) | Budget stage judges every unit (`make budget` of 249a5ec) | open |
+| Units alone a third above their clocks, two seeds | engine 127.86 / 129.35 MHz (120), slow unit 133.17 / 128.30 (120), gate capture 220.46 / 225.73 (200), link solve_clk 129.08 / 128.97 (120) and mem_clk 145.05 / 141.90 (133), scaler 159.92 / 144.82 (120), MAC receive 170.2 / 168.3 and transmit 180.9 / 175.0 (166), SDRAM 152.04 / 148.28 (133), scope 140.11 / 141.16 (120) and 164.34 / 176.12 (133), host port 151.7 / 150.6 (120) and 144.5 / 146.5 (133) | each unit's out-of-context record (2026-12-22 for every unit but gate capture and the SDRAM controller, 2026-12-23 for the engine) | met |
+| Whole image at or below 75% of TRELLIS_COMB | 58,607 packed cells, 70.07% (249a5ec) | Budget stage judges every unit (`make budget` of 249a5ec) | met |
+| Flip-flops' logic tiles at or below 60% (the last image that placed) | at least 7,869 of 10,455 tiles, 75.3% (249a5ec), a listed miss at 7,948 | Place and route inside the ceiling; Budget stage judges every unit | open |
+| Every clock of the whole image, hold included, on the committed seed and one other without `--timing-allow-fail` (`make pnr-release`) | no seed of 7b6c5e8 legalised its placement with the static or the heap placer; the flip-flops need at least 74.8% of the logic tiles under nextpnr-ecp5's one-clock, one-LSR tile rule. `make pnr-release` was not run on 49ed152 or later | Place and route inside the ceiling | open |
+| No unknown control output after reset (four-state run) | none in the scenarios locked, early and second_reset; 4 of 4 planted faults caught, 7 passed (fcef74a) | Long runs after the held-stream, source-copy and area mends | met |
+| Testbench covers 90% of the RTL's lines | 97.4% (fcef74a) | Long runs after the held-stream, source-copy and area mends | met |
 | Smoke test passes on the synthesized netlist | `start` passes on the netlist of 946a34f (8 passed); on 7b6c5e8 it also failed with unsigned multipliers, which was not repeated | Long testbench runs after the reset and pause mends; Netlist smoke test on the current top-level harness | met on 946a34f |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
 | CI within twenty minutes | 5 min 24 s on a clean clone of a4aeb03, 36 stages passed side by side | Continuous integration on a clean clone | met |
@@ -80,20 +80,22 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 
 Every missed target, failing test, unbuilt part and known weakness is listed here with its reason.
 
-1. **Three units are over their allocations.** In the whole image of 49ed152 (LUT4 with each CCU2C counted twice and each distributed RAM as six, `make budget`, record Long testbench runs after the reset and pause mends) the slow unit takes 6,522 against 5,500, the MAC and host port 4,998 against 4,000 and the registers and supervision 1,525 against 1,500. The register block's late-answer marks, the supervisor's timeout stretch and plant-fault mask, the host port's waiting-range slot and the request screen added about 600 LUT4 to the last two; the per-unit figures move by about 100 between similar runs, because synthesis names shared logic after either side. The slow unit's port sums keep most of the rest in distributed RAM, because they are read and written in the same cycle on the hand-over path (record Out-of-context size and timing of the slow unit); a rework that brings the unit to 5,291 raises the flip-flop tile bound that stops placement (below) and was not merged. The host port's readout planner is the largest part left (record MAC and host port, second cut, and event counters that never merge). The budget script charges the scope with each engine's export OR (512 LUT4 that synthesis names after the scope's input net), so the scope's own logic is about 512 below the 3,391 shown and each engine about 128 above its figure. The image as a whole packs inside the ceiling, and `make ooc-slow` and `make host-budget`, which check the allocations, fail.
+1. **Two units are over their allocations.** In the whole image of 249a5ec (LUT4 with each CCU2C counted twice and each distributed RAM as six, `make budget`, record Budget stage judges every unit) the slow unit takes 6,564 against 5,500 and the MAC and host port 4,421 against 4,000. `flow/unit_misses.txt` lists both, the slow unit at 6,564 and the MAC and host port at 4,535, its size before the watchdog and readout mends, and the stage fails on a listed unit above its figure and on any other unit over its allocation. The stage judges a total that gives a logic cell whose output has no RTL name to the units it drives, shared equally, because synthesis names such a cell after whichever named net it reaches first, and the by-name figures, printed beside the totals, moved up to 266 LUT4 between the host port and the register block in builds that changed neither. The sharing is a convention, and the totals still move by about 12 LUT4 per unit between builds that change other units (the slow unit gave 6,552 to 6,564 this round with its RTL fixed), so a change anywhere can cross a listed figure. The slow unit's port sums keep most of the rest in distributed RAM, because they are read and written in the same cycle on the hand-over path (record Out-of-context size and timing of the slow unit); a rework that brings the unit to 5,291 raises the flip-flop tile bound that stops placement (below) and was not merged. The host port's readout planner is the largest part left (record MAC and host port, second cut, and event counters that never merge). The budget script charges the scope with each engine's export OR (512 LUT4 that drive the scope's named input net), so the scope's own logic is about 512 below the 3,401 shown and each engine about 128 above its figure. The image as a whole packs inside the ceiling, and `make ooc-slow` and `make host-budget`, which check the allocations, fail.
 2. **Block RAM beyond the plan.** The image uses 184 of the 208 DP16KD against the plan's 176: the slow unit 20 (plan 14), the MAC and host port 12 (plan 8), the link 4 (plan 2) and the snapshot 1 (plan none), each bought back logic cells as its record gives. The EBR rows of the plan's floorplan were not rechecked against this count.
-3. **The image does not place.** Neither placer legalised 7b6c5e8 on any seed in hours (record Place and route inside the ceiling). nextpnr-ecp5 takes one clock and one LSR net per logic tile, and this round's size cuts put many registers on synchronous clears through the LSR input (the engines' row registers, the scope's and link's cleared read registers, delay lines), so the flip-flops need at least 7,816 of the 10,455 tiles (74.8% on 7b6c5e8, `scripts/ff_tiles.py`) against 59.7% for the last image that legalised. The count alone is part of the cause: the 60,287 flip-flops of 49ed152 fill 7,536 tiles (72.1%) even when packed eight to a tile, so the image needs register arrays moved into block or distributed RAM (the scope's capture path holds 8,838, each engine about 6,200, the state snapshot 4,036), not only fewer clear nets. Moving those clears into logic would cost about 25,000 LUT4, so the image fits neither way as built. The budget stage bounds the flip-flop tiles at 60% and carries the present 7,949 tiles (76.0%, 49ed152) as a listed miss (`flow/ff_tiles_miss.txt`), which fails the stage if the bound grows. A rework of the slow unit's port sums that meets its allocation raised the bound to 80.9% and was not merged. No routed figure, hold estimate, crossing delay, placement picture or bitstream exists for the image inside the ceiling, and the routed figures of the older image b11cf9c (gate_clk 116.17 MHz against 150, solve_clk 85.15 against 90) are the last routed ones.
+3. **The image does not place.** Neither placer legalised 7b6c5e8 on any seed in hours (record Place and route inside the ceiling). nextpnr-ecp5 takes one clock and one LSR net per logic tile, and this round's size cuts put many registers on synchronous clears through the LSR input (the engines' row registers, the scope's and link's cleared read registers, delay lines), so the flip-flops need at least 7,816 of the 10,455 tiles (74.8% on 7b6c5e8, `scripts/ff_tiles.py`) against 59.7% for the last image that legalised. The count alone is part of the cause: the 59,884 flip-flops of 249a5ec fill 7,486 tiles (71.6%) even when packed eight to a tile, so the image needs register arrays moved into block or distributed RAM (the scope's capture path holds 8,838, each engine about 6,200, the state snapshot 4,036), not only fewer clear nets. Moving those clears into logic would cost about 25,000 LUT4, so the image fits neither way as built. The budget stage bounds the flip-flop tiles at 60% and carries 7,948 tiles (76.0%) as a listed miss (`flow/ff_tiles_miss.txt`), which fails the stage if the bound grows past it; 249a5ec needs 7,869 (75.3%) for its 59,884 flip-flops. A rework of the slow unit's port sums that meets its allocation raised the bound to 80.9% and was not merged. No routed figure, hold estimate, crossing delay, placement picture or bitstream exists for the image inside the ceiling, and the routed figures of the older image b11cf9c (gate_clk 116.17 MHz against 150, solve_clk 85.15 against 90) are the last routed ones.
 4. **16 interface ports do not fit the slow step.** With 16 enabled ports, or two port nodes in one lane, the hand-over at offset 2 is late and the slow step needs about 924 cycles of 900. A node set that is streamed after offset 25 would also reach the scaler a slow step late, because the scaler publishes a set only at the release that follows step 50m + 24 after its stream. Plants with up to 8 ports in distinct lanes (the full-size plant) run exactly. The unit raises `slow_late`, which the testbench treats as an error. 16 ports on 16 nodes put at least two ports in one of the 8 lanes, so their columns need at least 32 issue cycles against the 21 left before the hand-over; 16 ports need the hand-over two sub-steps later (offset 4, extrapolated four sub-steps ahead), a change of the data formats, the model and the stability range that was not made.
 5. **Shadow writes in a restart's drain are not compared with the model.** A restart with a swap pending commits the swap at the end of the restart's drain, and shadow-bank writes are refused until then. The model applies the restart at once, so no testbench compares writes in that window.
-6. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached (66.7 ns measured), and latency was measured at D = 15 only. The worst of 961 edges is 1,448.1 ns (45b71bf), 5.1 ns inside the testbench's 1,453.2 ns, which is the specification's 1.5 µs less the 4 ns pad and the derivation's 42.8 ns margin; a cycle more anywhere on the path would miss it.
+6. **Latency derivation partly assumed.** The 4 ns pad delay is assumed and not simulated, the mailbox row's 73.3 ns bound was never reached (66.7 ns measured), and latency was measured at D = 15 only. The worst of 961 edges is 1,448.1 ns (fcef74a), 5.1 ns inside the testbench's 1,453.2 ns, which is the specification's 1.5 µs less the 4 ns pad and the derivation's 42.8 ns margin; a cycle more anywhere on the path would miss it.
 7. **PLL lock time assumed.** A PLL that never locks latches its loss bit 2^20 sup_clk cycles after the power-on hold, set against an assumed lock time of at most 15 ms. Lock chatter after a PLL is armed is not tested.
 8. **Timing only partly analysed.** nextpnr reports no hold slack and no I/O timing; the hold estimate models no clock skew and leaves out block RAM, multiplier and I/O register inputs. The RGMII receive budget depends on an assumed clock-network delay of 2.0 ns (positive margins from 0.8 to 3.1 ns), and the SDRAM read window (data sampled on mem_clk, not mem_rd_clk, because an I/O cell takes one clock) rests on assumed device and board figures. The OSCG tolerance is assumed as ±15%. Some out-of-context margins are below the third that the full device takes back: the link's solve_clk 7% over 120 MHz on two seeds (the configuration-read enable into 108 reset inputs), the scope's 17 to 18% (the trigger decision) and its mem_clk 23 to 32% over 133 MHz, and the MAC's receive clock 1.4% over 166 MHz on one seed (the receive header decode).
 9. **Interface checks are partial.** The stability checks try duties 0 and 1 only, the lifted check merges port models that agree to 7 digits, and it checks 2,048 frequencies. The reference cannot run a plant swap or a restart mid-run.
 10. **Host port limits.** A third readout while one range streams and one waits, or a read into the waiting range's slot, is held, and the requests that arrive meanwhile are dropped without an answer (they still restart the watchdog), so the host sends them again. The watchdog screen does not compare a datagram's count with its length, so a malformed datagram of the open session restarts the watchdog, and it reads the session number across clocks without a synchronizer, which rests on the number changing only when an open request executes (no assertion covers it). Record numbers are compared modulo 2^16 between the readout and the scope. Datagrams with an empty payload are dropped, the UDP checksum is not checked on receive, and one ARP and one echo reply can be pending at a time. A counter clear also drops the events waiting to be counted at that moment, and the Ethernet counters hold one waiting event each, which assumes at most one register read every four cycles.
-11. **Reliance on write rules.** The slow unit's bank tables and two of the link's block RAMs are built without read-write collision logic. They are correct only because the register block refuses shadow writes while a swap is pending and a link pass never reads the buffer being written; the unit testbenches drive those rules from their own sequencers, not through the register block.
+11. **Reliance on write rules.** The slow unit's bank tables and two of the link's block RAMs are built without read-write collision logic. They are correct only because the register block refuses shadow writes while a swap is pending and a link pass never reads the buffer being written. The host port's three readout buffers are built the same way and rely on the readout reading a word only after its frame is complete; the unit testbenches drive those rules from their own sequencers, not through the register block.
 12. **Left over from the integration.** The slow unit keeps its own shadow-bank refusal, which the top level disables because the register block judges those writes, and the register block's `slow_write_ready` input is tied high.
 13. **Two register-block checks stay on the direct port.** The register block's own refusal of a shadow write (status bit 6) and the acks inside a domain reset cannot be reached through the pins, because the host port answers BUSY first and a second datagram arrives 688 ns after the first. They run in the `tb-direct` build, the only one that connects the testbench's register port. The four-state bench fixes only the three top-level reset synchronizers' initial values, so a fault hidden the same way in the MAC's or the supervisor's synchronizers could still be missed.
-14. **Release items not done.** Every clock met on the committed seed and one other, hold included, and the bitstream of the full image wait for a placement. `make pnr-release` judges each seed against the clocks of `flow/clocks.txt` without `--timing-allow-fail`; its verdicts were tested only on written log excerpts. `eth_txc_clk` drives only the TXC output register with constant data, so nextpnr reports no interior path for it and the release check accepts that for this clock alone. The netlist smoke test passed on the RTL of 7b6c5e8 (8 passed on the netlist, 1,313 failures with the multipliers' sign inputs ignored, record Netlist smoke test on the current top-level harness) and is repeated on the netlist of 946a34f in record Long testbench runs after the reset and pause mends; its build takes 42 minutes. The planted-fault tables of the reset, held-write, latency and host paths ran on 2730a84 (record Long testbench runs after the reset and pause mends): 20 of 21 rows were caught with their listed text, and the reset row `no_reload` was caught by 20 failures whose first text had moved from state 0 to state 3 of the same check, so its listed text now names the restart step's state mismatch; that row was not run again with the new text. The closure run of the later change with four more gates was not made.
-15. **A plant fault leaves its step without a stream.** An engine that refuses its descriptor cancels its own step at phase 13 and sends no state stream while `step_valid` stays high, so in that step the scope and the scaler get no stream from that engine, while the model reports its held states. No scenario records across a plant fault (found by reading the RTL).
-16. **Limits found around a pause.** The extrapolator copies the source registers when step 50m + 1 is planned, so a source write during a stop after step 50m + 1 is missed, where the data formats page takes the value written before step 50m + 2 (the slow network guide lists it). The link's set crossing drops a finished set if the one before is not yet acknowledged, which a mem_clk reset can cause, and a stopped plant would then not show its newest set until it steps again.
-17. **Clear and restart after a refused restart.** A write that clears and restarts hides the engines' plant faults until their own restart drops them. If the restart itself is refused (a PLL still locking), the plant fault stays hidden from the fault register until a later restart reaches the engines; the trip stays asserted meanwhile (found by reading the RTL, not simulated).
+14. **Release items not done.** Every clock met on the committed seed and one other, hold included, and the bitstream of the full image wait for a placement. `make pnr-release` judges each seed against the clocks of `flow/clocks.txt` without `--timing-allow-fail`; its verdicts were tested only on written log excerpts. `eth_txc_clk` drives only the TXC output register with constant data, so nextpnr reports no interior path for it and the release check accepts that for this clock alone. The netlist smoke test passed on the RTL of 7b6c5e8 (8 passed on the netlist, 1,313 failures with the multipliers' sign inputs ignored, record Netlist smoke test on the current top-level harness) and is repeated on the netlist of 946a34f in record Long testbench runs after the reset and pause mends; its build takes 42 minutes. The planted-fault tables of the reset, held-write, latency and host paths ran on fcef74a (record Long runs after the held-stream, source-copy and area mends), and all 21 rows were caught with their listed text. The closure run of the later change with four more gates was not made.
+15. **A limit found around a pause.** The link's set crossing drops a finished set if the one before is not yet acknowledged, which a mem_clk reset can cause, and a stopped plant would then not show its newest set until it steps again.
+16. **Clear and restart after a refused restart.** A write that clears and restarts hides the engines' plant faults until their own restart drops them. If the restart itself is refused (a PLL still locking), the plant fault stays hidden from the fault register until a later restart reaches the engines; the trip stays asserted meanwhile (found by reading the RTL, not simulated).
+17. **A faulted engine's stream is seen at the pins only in the scope.** From its fault step on, an engine streams its held states with zero duties, so the scope, the link scaler, the slow unit's port sums and the state snapshot each get one stream per step (record Held states of a faulted engine). Only the record of `plant_fault_record` shows it through the pins, because the safe frames replace the link words before the fault step's set reaches them and the plant halts within two steps. The scaler, the port sums and the snapshot were checked by reading the RTL and in the engine testbench, and a restart in the middle of a held sub-step runs only in that testbench.
+18. **A fault trigger fires one set late.** In `plant_fault_record` the plant fault of step n_s reaches the trigger in the first set after the set of step n_s (0x0002B reads n_s + 1), presumably because the fault bit reaches the scope's copy of 0x00004 after the set of its own step is formed (the path through the supervisor was not traced). The scope guide does not fix which set sees a fault, and the scenario accepts a trigger step from n_s to the last step run.
+19. **The JTAG bridge has no testbench.** The bridge captures only its 33 answer bits, so bits 53 to 33 of a scan return what the scan before shifted in (Ports and registers). The change was compared with the bridge before it over 3,000 scans in a bench that is not in the repository, and `make tb-coverage` does not instantiate the bridge.
