@@ -8,9 +8,9 @@ SLOW_TB := tb/slow/tb_slow_harness.sv tb/slow/tb_slow.cpp tb/slow/run_tests.py t
 .PHONY: slow-test slow-test-full ooc-slow
 
 # CI form: the coupled plant, swaps against a plant without a slow network, stops after every
-# offset, part of a period of the slow AC source, and the planted faults
+# offset (on the full-size plant too), part of a period of the slow AC source, and the planted faults
 slow-test: $(MODEL_LIBRARY) $(PLANT_DIR)/coupled.load $(PLANT_DIR)/inverter_rl.load $(PLANT_DIR)/coupled.stim \
-           $(PLANT_DIR)/slow_ac_check.load
+           $(PLANT_DIR)/slow_ac_check.load $(PLANT_DIR)/full_size.load
 	@echo "slow-test: sine table against its generator"
 	@mkdir -p $(SLOW_BUILD)
 	$(PYTHON) rtl/slow/make_sine_rom.py $(SLOW_BUILD)/sine_quarter.hex
