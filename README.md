@@ -27,7 +27,7 @@ The test command is:
 make -j"$(nproc)" --output-sync=target check
 ```
 
-It runs 36 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC, register block, host port (with its four-state check) and the host port's request screen, the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the netlist flow's own checks of its inverted-pin filter and block RAM model, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair, with the place-and-route verdicts' own test on written log excerpts (`flow-report-test`). The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit a4aeb03 with an empty HOME passed all 36 stages in 5 minutes 24 seconds (record Continuous integration on a clean clone).
+It runs 36 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC, register block, host port (with its four-state check) and the host port's request screen, the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the netlist flow's own checks of its inverted-pin filter and block RAM model, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair, with the place-and-route verdicts' own test on written log excerpts (`flow-report-test`). The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 0f85fe9 with an empty HOME passed all 36 stages in 5 minutes 47 seconds (record Continuous integration on a clean clone).
 
 Runs outside CI:
 
@@ -65,7 +65,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Engine step in 18 cycles at full capacity | every step 18 cycles apart in the engine and top-level testbenches | Engine size, state export and registered restart clears | met |
 | Engine at most 9,000 LUT4 (CCU2C counted twice, distributed RAM as six) | 8,625 out of context (record Held states of a faulted engine); 8,250 to 8,366 in the whole image (249a5ec) | Held states of a faulted engine; Budget stage judges every unit | met |
 | Every unit inside its allocation | engines, gate capture, link, scope (3,401), SDRAM controller, registers and supervision (1,346 against 1,500) within; slow unit 6,564 against 5,500 and MAC and host port 4,421 against 4,000, both listed misses (249a5ec, judged totals) | Budget stage judges every unit (`make budget` of 249a5ec) | open |
-| Units alone a third above their clocks, two seeds | engine 127.86 / 129.35 MHz (120), slow unit 133.17 / 128.30 (120), gate capture 220.46 / 225.73 (200), link solve_clk 129.08 / 128.97 (120) and mem_clk 145.05 / 141.90 (133), scaler 159.92 / 144.82 (120), MAC receive 170.2 / 168.3 and transmit 180.9 / 175.0 (166), SDRAM 152.04 / 148.28 (133), scope 140.11 / 141.16 (120) and 164.34 / 176.12 (133), host port 151.7 / 150.6 (120) and 144.5 / 146.5 (133) | each unit's out-of-context record (2026-12-22 for every unit but gate capture and the SDRAM controller, 2026-12-23 for the engine) | met |
+| Units alone a third above their clocks, two seeds | engine 127.86 / 129.35 MHz (120), slow unit 133.17 / 128.30 (120), gate capture 220.46 / 225.73 (200), link solve_clk 129.08 / 128.97 (120) and mem_clk 145.05 / 141.90 (133), scaler 159.92 / 144.82 (120), MAC receive 155.45 / 161.84 and transmit 147.82 / 179.73 (166) on 0f85fe9, which fail, SDRAM 152.04 / 148.28 (133), scope 140.11 / 141.16 (120) and 164.34 / 176.12 (133), host port 154.15 / 158.35 (120) and 141.82 / 143.39 (133) on 0f85fe9 | each unit's out-of-context record (2026-12-22 for every unit but gate capture and the SDRAM controller, 2026-12-23 for the engine, the slow unit and the host port); Long runs after the held-stream, source-copy and area mends for the MAC | open |
 | Whole image at or below 75% of TRELLIS_COMB | 58,607 packed cells, 70.07% (249a5ec) | Budget stage judges every unit (`make budget` of 249a5ec) | met |
 | Flip-flops' logic tiles at or below 60% (the last image that placed) | at least 7,869 of 10,455 tiles, 75.3% (249a5ec), a listed miss at 7,948 | Place and route inside the ceiling; Budget stage judges every unit | open |
 | Every clock of the whole image, hold included, on the committed seed and one other without `--timing-allow-fail` (`make pnr-release`) | no seed of 7b6c5e8 legalised its placement with the static or the heap placer; the flip-flops need at least 74.8% of the logic tiles under nextpnr-ecp5's one-clock, one-LSR tile rule. `make pnr-release` was not run on 49ed152 or later | Place and route inside the ceiling | open |
@@ -73,7 +73,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Testbench covers 90% of the RTL's lines | 97.4% (fcef74a) | Long runs after the held-stream, source-copy and area mends | met |
 | Smoke test passes on the synthesized netlist | `start` passes on the netlist of 946a34f (8 passed); on 7b6c5e8 it also failed with unsigned multipliers, which was not repeated | Long testbench runs after the reset and pause mends; Netlist smoke test on the current top-level harness | met on 946a34f |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
-| CI within twenty minutes | 5 min 24 s on a clean clone of a4aeb03, 36 stages passed side by side | Continuous integration on a clean clone | met |
+| CI within twenty minutes | 5 min 47 s on a clean clone of 0f85fe9, 36 stages passed side by side | Continuous integration on a clean clone | met |
 | Protocol models | host protocol and capture ordering checked, 10 broken variants caught; every case replayed on the RTL | Protocol models in Murphi; Unit testbench of the host port | met |
 
 ## Known issues
@@ -99,3 +99,4 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 17. **A faulted engine's stream is seen at the pins only in the scope.** From its fault step on, an engine streams its held states with zero duties, so the scope, the link scaler, the slow unit's port sums and the state snapshot each get one stream per step (record Held states of a faulted engine). Only the record of `plant_fault_record` shows it through the pins, because the safe frames replace the link words before the fault step's set reaches them and the plant halts within two steps. The scaler, the port sums and the snapshot were checked by reading the RTL and in the engine testbench, and a restart in the middle of a held sub-step runs only in that testbench.
 18. **A fault trigger fires one set late.** In `plant_fault_record` the plant fault of step n_s reaches the trigger in the first set after the set of step n_s (0x0002B reads n_s + 1), presumably because the fault bit reaches the scope's copy of 0x00004 after the set of its own step is formed (the path through the supervisor was not traced). The scope guide does not fix which set sees a fault, and the scenario accepts a trigger step from n_s to the last step run.
 19. **The JTAG bridge has no testbench.** The bridge captures only its 33 answer bits, so bits 53 to 33 of a scan return what the scan before shifted in (Ports and registers). The change was compared with the bridge before it over 3,000 scans in a bench that is not in the repository, and `make tb-coverage` does not instantiate the bridge.
+20. **The MAC misses its out-of-context clocks.** `make ooc-eth` on 0f85fe9 gives eth_rx_clk 155.45 and 161.84 MHz and eth_tx_clk 147.82 and 179.73 MHz on seeds 1 and 2 against 166 MHz, where 3d39901 gave 172.15 and 172.18 MHz on seed 1. The failing paths run through seven to nine LUT levels of the receiver's header decode and of the transmitter's FIFO read enable, and they move by more than 10 MHz with small changes elsewhere in eth_core (the mailbox guard of the register-block round alone took seed 1 from 166.31 to 155.45 MHz on eth_rx_clk).

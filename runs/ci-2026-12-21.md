@@ -111,3 +111,17 @@ The same run on a fresh clone of a4aeb03 (records, README and the planted-fault 
 36 passed, 0 failed
 ci: make check passed (324 s)
 ```
+
+A clean clone of 2d8d953, the merge of the held-stream, source-copy and area mends, failed in `slow-test`: the slow unit's `pauses` scenario now also stops the full-size plant, whose image only `tb-full` had built in the working build folders.
+
+```
+  FAIL /var/cache/dovetail-hil/ci-clone/build/plants/full_size.load: cannot open
+pauses: FAILED
+```
+
+`slow-test` now builds that image first (0f85fe9), which adds its 77-second compile to the stage. A clean clone of 0f85fe9 passed all 36 stages in 5 minutes 47 seconds, with the same budget figures as the working build (slow unit 6,564, MAC and host port 4,421, registers and supervision 1,346, 58,607 packed cells, 7,869 tiles).
+
+```
+36 passed, 0 failed
+ci: make check passed (347 s)
+```

@@ -24,6 +24,16 @@ The reset row `no_reload`, whose listed text had been changed without a run, is 
 
 `restart_swap` holds 46 checks against 47 before the host port's first round, because each answer datagram now waits a mem_clk cycle more in the transmit FIFO writer, the plant load takes 655.6 µs instead of 646.9 µs, and the restart step falls where the scenario's sweep of swap requests around it has one point less.
 
+## Out-of-context runs on 0f85fe9
+
+| Unit | Seed 1 | Seed 2 | Target |
+|---|---|---|---|
+| Host port, solve_clk / mem_clk | 154.15 / 141.82 MHz | 158.35 / 143.39 MHz | 120 / 133 MHz |
+| MAC, eth_rx_clk / eth_tx_clk | 155.45 / 147.82 MHz | 161.84 / 179.73 MHz | 166 MHz |
+| MAC, solve_clk / mem_clk | 167.73 / 146.18 MHz | 154.73 / 136.91 MHz | 120 / 133 MHz |
+
+The MAC fails both seeds. Its eth_rx_clk path runs from `receiver.position` through nine LUT levels into `receiver.ip_check` on seed 1 and seven into the clock enable of `receiver.pack` on seed 2, and its eth_tx_clk path on seed 1 from `transmitter.kind` through seven levels into the transmit FIFO's read enable. The receiver did not change this round. On seed 1 the same paths gave 166.31 and 174.73 MHz on 0b60cd2, before the mailbox guard of the register-block round changed eth_core's netlist, and 172.15 and 172.18 MHz on 3d39901.
+
 ## Not checked
 
 Place and route of the whole image, `make pnr-release` and the Murphi models were not run. The planted-fault tables, coverage, the four-state run and the netlist smoke test ran before the host port's second round.
