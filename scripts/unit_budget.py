@@ -13,6 +13,11 @@ CEILING = DEVICE_COMB * CEILING_PERCENT // 100
 # A DPR16X4 fills two slices of logic cells, four RAM LUTs and the two of its RAMW slice
 DPR_LUT4 = 6
 
+# A listed unit fails only beyond its figure plus this many LUT4. With its RTL unchanged, the
+# slow unit's judged total moved over 16 LUT4 (6,552 to 6,568) as other units changed, because
+# synthesis maps the flattened image at once. The allocations themselves have no such margin.
+LISTED_VARIATION = 20
+
 # Unit, allocation in LUT4, top-level instance prefixes. The first prefix names the
 # unit's own instance; without it the unit is reported as absent.
 UNITS = [
@@ -205,9 +210,10 @@ def main():
         elif total > allocation and figure is None:
             status = f"OVER by {total - allocation}, not listed"
             errors.append(f"{unit} {total} LUT4 is over its allocation of {allocation} and not listed")
-        elif total > allocation and total > figure:
+        elif total > allocation and total > figure + LISTED_VARIATION:
             status = f"OVER by {total - allocation}, above its listed {figure}"
-            errors.append(f"{unit} {total} LUT4 is above its listed figure {figure} (allocation {allocation})")
+            errors.append(f"{unit} {total} LUT4 is above its listed figure {figure} by more than "
+                          f"{LISTED_VARIATION} (allocation {allocation})")
         elif total > allocation:
             status = f"OVER by {total - allocation}, listed at {figure}"
             misses.append(f"{unit} {total} LUT4 against {allocation}, listed at {figure}: {units_listed[unit][1]}")

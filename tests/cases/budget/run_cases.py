@@ -11,6 +11,7 @@ SCRIPT = os.path.join(HERE, "..", "..", "..", "scripts", "unit_budget.py")
 NETLIST = os.path.join(HERE, "netlist.json")
 UNITS_3201 = ["--listed-units", os.path.join(HERE, "units_link_3201.txt")]
 UNITS_3200 = ["--listed-units", os.path.join(HERE, "units_link_3200.txt")]
+UNITS_3180 = ["--listed-units", os.path.join(HERE, "units_link_3180.txt")]
 
 
 def main():
@@ -78,8 +79,10 @@ def main():
          "analog link and scaling 3201 LUT4 is over its allocation of 3200 and not listed"),
         ("listed unit at its figure passes", "pack_75.log", over, 0,
          "listed miss: analog link and scaling 3201 LUT4 against 3200, listed at 3201", UNITS_3201),
-        ("listed unit above its figure fails", "pack_75.log", over, 1,
-         "analog link and scaling 3201 LUT4 is above its listed figure 3200", UNITS_3200),
+        ("listed unit one above its figure passes inside the synthesis variation", "pack_75.log", over, 0,
+         "listed miss: analog link and scaling 3201 LUT4 against 3200, listed at 3200", UNITS_3200),
+        ("listed unit beyond its figure and the variation fails", "pack_75.log", over, 1,
+         "analog link and scaling 3201 LUT4 is above its listed figure 3180 by more than 20", UNITS_3180),
         ("listed unit back within its allocation fails", "pack_75.log", within, 1,
          "its listing must be removed", UNITS_3201),
         ("listing of an unknown unit fails", "pack_75.log", over, 1, "no unit named 'analog link'",
