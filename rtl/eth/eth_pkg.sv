@@ -3,8 +3,6 @@
 package eth_pkg;
 
     localparam logic [15:0] UDP_PORT      = 16'd17750;
-    localparam logic [15:0] TYPE_IPV4     = 16'h0800;
-    localparam logic [15:0] TYPE_ARP      = 16'h0806;
     localparam logic [31:0] CRC_RESIDUE   = 32'hDEBB20E3;
     localparam int          MAX_PAYLOAD   = 1472;
 

@@ -51,12 +51,15 @@ module eth_rx
     logic [7:0]  data;
     logic        data_valid, data_error;
     logic [10:0] position;
+    logic [7:0]  position_group, position_offset;
+    logic        position_1518;
     logic [31:0] crc;
     logic        error_seen;
 
     logic        mac_ours, mac_broadcast, ip_ours, fields_ok, field_bad;
     logic        is_ipv4, is_arp, is_udp, is_icmp, port_ours, header_checksum_ok;
     logic [7:0]  high_byte;
+    logic        type_high, total_bad;
     logic [15:0] checksum_operand;
     logic [16:0] sum;
     logic        sum_ones;
@@ -90,6 +93,7 @@ module eth_rx
     // which keeps those compares off the paths into the field flags
     logic [7:0] pin_byte;
     logic       data_00, data_01, data_04, data_06, data_08, data_11, data_45, data_low_zero;
+    logic       data_ff, data_port_high, data_port_low;
 
     assign pin_byte = {rxd_fall, rxd_rise};
 
@@ -105,6 +109,9 @@ module eth_rx
         data_11       <= pin_byte == 8'h11;
         data_45       <= pin_byte == 8'h45;
         data_low_zero <= pin_byte[5:0] == 6'd0;
+        data_ff        <= pin_byte == 8'hFF;
+        data_port_high <= pin_byte == UDP_PORT[15:8];
+        data_port_low  <= pin_byte == UDP_PORT[7:0];
     end
 
     cdc_sync #(.WIDTH(2)) done_sync (
@@ -120,7 +127,7 @@ module eth_rx
 
     // The source IP, the ports and the UDP length pass through the body packer as two metadata words
     assign meta_byte  = state == FRAME && data_valid && is_ipv4 && is_udp
-                        && (in_span(position, 26, 30) || at(6'd34) || at(6'd35) || at(6'd38) || at(6'd39));
+                        && (between(26, 30) || at(34) || at(35) || at(38) || at(39));
     assign meta_ready = meta_byte && lane == 2'd3;
     assign checksum_operand = position[0] ? {high_byte, data} : {data, 8'd0};
 
@@ -150,8 +157,8 @@ module eth_rx
         body_word  <= {body_last, 1'b0, lane + 2'd1, word_aligned};
         meta_slot  <= '0;
         if (state == FRAME && data_valid && is_ipv4 && is_udp) begin
-            meta_slot[0] <= at(6'd24);
-            meta_slot[1] <= at(6'd25);
+            meta_slot[0] <= at(24);
+            meta_slot[1] <= at(25);
         end
 
         fifo_write <= !rst && (body_write || meta_slot != 2'd0);
@@ -184,7 +191,6 @@ module eth_rx
     always_ff @(posedge clk) begin
         if (rst) begin
             state        <= IDLE;
-            position     <= '0;
             arp_request  <= 1'b0;
             echo_request <= 1'b0;
             event_toggle <= '0;
@@ -229,10 +235,27 @@ module eth_rx
                 end
             end
 
-            if (state != FRAME)                          position <= '0;
-            else if (data_valid && !(&position))         position <= position + 11'd1;
         end
     end
+
+    // Keep the position below 64 also as one-hot groups of eight, so that every header position is a
+    // two-input term. The offset turns with every byte and the group with every eighth, and the group
+    // runs out to 0 at 64, so neither needs the saturation of the count.
+    always_ff @(posedge clk) begin
+        if (rst || state != FRAME) begin
+            position        <= '0;
+            position_group  <= 8'd1;
+            position_offset <= 8'd1;
+        end else if (data_valid) begin
+            if (!(&position)) position <= position + 11'd1;
+            position_offset <= {position_offset[6:0], position_offset[7]};
+            if (position_offset[7]) position_group <= {position_group[6:0], 1'b0};
+        end
+    end
+
+    // Flag position 1518 as it is reached
+    always_ff @(posedge clk)
+        position_1518 <= !rst && state == FRAME && (data_valid ? position == 11'd1517 : position == 11'd1518);
 
     // Held reply fields, loaded only while the transmitter has no request of that kind
     always_ff @(posedge clk) begin
@@ -250,9 +273,28 @@ module eth_rx
         end
     end
 
-    // Header positions are decoded on six bits while the frame is in its first 64 bytes
-    function automatic logic at(input logic [5:0] n);
-        return !reached_64 && position[5:0] == n;
+    // Header positions from the one-hot groups. A span takes the offsets inside it or the complement of
+    // those outside, whichever is narrower, which holds because exactly one offset bit is set.
+    function automatic logic at(input int n);
+        return position_group[n / 8] && position_offset[n % 8];
+    endfunction
+
+    function automatic logic between(input int lo, input int hi);
+        logic [63:0] mask;
+        logic [7:0]  part;
+        logic        result;
+        mask   = ((64'd1 << hi) - 64'd1) & ~((64'd1 << lo) - 64'd1);
+        result = 1'b0;
+        for (int g = 0; g < 8; g++) begin
+            part = mask[8*g +: 8];
+            if (part == 8'hFF)
+                result = result | position_group[g];
+            else if ($countones(part) > 4)
+                result = result | (position_group[g] && !(|(position_offset & ~part)));
+            else if (part != 8'h00)
+                result = result | (position_group[g] && |(position_offset & part));
+        end
+        return result;
     endfunction
 
     // Compare the byte with every address byte at once, then pick the comparison by position
@@ -267,9 +309,9 @@ module eth_rx
         ip_match_q  <= ip_match;
         mac_index   <= position[2:0];
         ip_index    <= position[1:0] ^ 2'd2;
-        mac_check   <= state == FRAME && data_valid && in_span(position, 0, 6);
+        mac_check   <= state == FRAME && data_valid && between(0, 6);
         ip_check    <= state == FRAME && data_valid
-                       && ((is_ipv4 && in_span(position, 30, 34)) || (is_arp && in_span(position, 38, 42)));
+                       && ((is_ipv4 && between(30, 34)) || (is_arp && between(38, 42)));
     end
 
     // Byte parser
@@ -279,6 +321,7 @@ module eth_rx
         // with the last carry still pending. It never returns to 0 once a term was not 0.
         sum_ones    <= sum == 17'h0FFFF || sum == 17'h1FFFE;
         checksum_ok <= sum_ones;
+        total_bad   <= !below(ip_total, 16'd1501) || below(ip_total, 16'd28);
         if (state != FRAME && state != FINISH && state != VERDICT) begin
             crc                <= 32'hFFFFFFFF;
             error_seen         <= 1'b0;
@@ -314,66 +357,63 @@ module eth_rx
 
             // Lengths, each flag set as the position passes its value. Bytes left to the last IP byte
             // count down with the position, from a start that cannot reach 0 before the load at byte 18.
-            if (position == 11'd63)        reached_64     <= 1'b1;
-            if (position == 11'd1518)      over_1518      <= 1'b1;
+            if (at(63))                    reached_64     <= 1'b1;
+            if (position_1518)             over_1518      <= 1'b1;
             if (ip_left == 11'd0)          ip_open        <= 1'b0;
             if (ip_left == 11'h7FC)        length_reached <= 1'b1;
             if (!(&position))              ip_left        <= ip_left - 11'd1;
 
             // Body zone and last byte, decided a byte ahead
-            if (is_ipv4 && (is_udp ? at(6'd41) : at(6'd33))) body_zone <= 1'b1;
+            if (is_ipv4 && (is_udp ? at(41) : at(33)))        body_zone <= 1'b1;
             if (ip_left == 11'd0)                             body_zone <= 1'b0;
             at_ip_last <= ip_left == 11'd1;
 
             // Addresses and type
-            if (in_span(position, 0, 6) && data != 8'hFF) mac_broadcast <= 1'b0;
-            if (in_span(position, 6, 12)) source_mac <= {source_mac[39:0], data};
-            if (at(6'd12)) high_byte <= data;
-            if (at(6'd13)) begin
-                is_ipv4 <= {high_byte, data} == TYPE_IPV4;
-                is_arp  <= {high_byte, data} == TYPE_ARP;
+            if (between(0, 6) && !data_ff) mac_broadcast <= 1'b0;
+            if (between(6, 12)) source_mac <= {source_mac[39:0], data};
+            if (at(12)) type_high <= data_08;
+            if (at(13)) begin
+                is_ipv4 <= type_high && data_00;
+                is_arp  <= type_high && data_06;
             end
 
             // IPv4 header
             if (is_ipv4) begin
-                if (!reached_64) case (position[5:0])
-                    6'd14: if (!data_45) field_bad <= 1'b1;
-                    6'd16: ip_total[15:8] <= data;
-                    6'd17: ip_total[7:0]  <= data;
-                    6'd18: begin
-                        ip_left    <= 11'(ip_total) - 11'd6;
-                        ip_payload <= ip_total - 16'd20;
-                        if (!below(ip_total, 16'd1501) || below(ip_total, 16'd28)) field_bad <= 1'b1;
-                    end
-                    6'd20: if (!data_low_zero) field_bad <= 1'b1;
-                    6'd21: if (!data_00) field_bad <= 1'b1;
-                    6'd23: begin
-                        is_udp  <= data_11;
-                        is_icmp <= data_01;
-                    end
-                    6'd34: if (is_icmp && !data_08) field_bad <= 1'b1;
-                    6'd35: if (is_icmp && !data_00) field_bad <= 1'b1;
-                    default: ;
-                endcase
-                if (in_span(position, 26, 30)) source_ip <= {source_ip[23:0], data};
+                if (at(14) && !data_45) field_bad <= 1'b1;
+                if (at(16)) ip_total[15:8] <= data;
+                if (at(17)) ip_total[7:0]  <= data;
+                if (at(18)) begin
+                    ip_left    <= 11'(ip_total) - 11'd6;
+                    ip_payload <= ip_total - 16'd20;
+                end
+                // The total length is judged a byte after it is complete, from its registered range check
+                if (at(19) && total_bad) field_bad <= 1'b1;
+                if (at(20) && !data_low_zero) field_bad <= 1'b1;
+                if (at(21) && !data_00) field_bad <= 1'b1;
+                if (at(23)) begin
+                    is_udp  <= data_11;
+                    is_icmp <= data_01;
+                end
+                if (at(34) && is_icmp && !data_08) field_bad <= 1'b1;
+                if (at(35) && is_icmp && !data_00) field_bad <= 1'b1;
+                if (between(26, 30)) source_ip <= {source_ip[23:0], data};
                 // The flag holds the judgement of the header sum over bytes 14 to 33 while byte 35 arrives
-                if (at(6'd35))
+                if (at(35))
                     header_checksum_ok <= sum_ones;
-                if (at(6'd36) && data != UDP_PORT[15:8]) port_ours <= 1'b0;
-                if (at(6'd36) && data == UDP_PORT[15:8]) port_ours <= 1'b1;
-                if (at(6'd37) && data != UDP_PORT[7:0])  port_ours <= 1'b0;
-                if (at(6'd36) || at(6'd37)) icmp_checksum <= {icmp_checksum[7:0], data};
-                if (at(6'd38) || at(6'd39)) udp_length <= {udp_length[7:0], data};
-                if (at(6'd38)) reply_partial <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
-                if (at(6'd39)) reply_checksum <= ~(reply_partial[15:0] + {15'd0, reply_partial[16]});
-                if (at(6'd40))
+                if (at(36)) port_ours <= data_port_high;
+                if (at(37) && !data_port_low) port_ours <= 1'b0;
+                if (at(36) || at(37)) icmp_checksum <= {icmp_checksum[7:0], data};
+                if (at(38) || at(39)) udp_length <= {udp_length[7:0], data};
+                if (at(38)) reply_partial <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
+                if (at(39)) reply_checksum <= ~(reply_partial[15:0] + {15'd0, reply_partial[16]});
+                if (at(40))
                     udp_shape_ok <= udp_length == ip_payload
                                     && (udp_length[15:4] != 12'd0 || (udp_length[3] && udp_length[2:0] != 3'd0));
 
                 // Header sum over bytes 14 to 33, then the ICMP sum over the rest of the datagram
-                if (from_position(position, 14) && ip_open) begin
+                if (!between(0, 14) && ip_open) begin
                     if (!position[0]) high_byte <= data;
-                    if (at(6'd34))            sum <= body_last ? {1'b0, data, 8'd0} : 17'd0;
+                    if (at(34))            sum <= body_last ? {1'b0, data, 8'd0} : 17'd0;
                     else if (position[0] || body_last)
                         sum <= {1'b0, sum[15:0]} + {1'b0, checksum_operand} + {16'd0, sum[16]};
                 end
@@ -381,16 +421,13 @@ module eth_rx
 
             // ARP request
             if (is_arp) begin
-                if (!reached_64) case (position[5:0])
-                    6'd14, 6'd17, 6'd20: if (!data_00) field_bad <= 1'b1;
-                    6'd15, 6'd21:        if (!data_01) field_bad <= 1'b1;
-                    6'd16:               if (!data_08) field_bad <= 1'b1;
-                    6'd18:               if (!data_06) field_bad <= 1'b1;
-                    6'd19:               if (!data_04) field_bad <= 1'b1;
-                    default: ;
-                endcase
-                if (in_span(position, 22, 28)) source_mac <= {source_mac[39:0], data};
-                if (in_span(position, 28, 32)) source_ip <= {source_ip[23:0], data};
+                if ((at(14) || at(17) || at(20)) && !data_00) field_bad <= 1'b1;
+                if ((at(15) || at(21)) && !data_01)         field_bad <= 1'b1;
+                if (at(16) && !data_08)                     field_bad <= 1'b1;
+                if (at(18) && !data_06)                     field_bad <= 1'b1;
+                if (at(19) && !data_04)                     field_bad <= 1'b1;
+                if (between(22, 28)) source_mac <= {source_mac[39:0], data};
+                if (between(28, 32)) source_ip <= {source_ip[23:0], data};
             end
 
             // Body words
