@@ -48,8 +48,8 @@ module eth_tx
     state_t      state;
     kind_t       kind;
     logic [3:0]  count;
-    logic [10:0] position, data_last, frame_last;
-    logic        frame_end;
+    logic [10:0] position, data_last, frame_second_last;
+    logic        frame_end, past_minimum;
     logic        data_open;
     logic [1:0]  lane;
     logic        previous_reply;
@@ -65,7 +65,7 @@ module eth_tx
 
     logic        in_body;
     logic [31:0] body_word, held_word;
-    logic        advance;
+    logic        advance, advance_udp, fetch, udp_take;
     logic [7:0]  body_byte, next_byte;
     logic [8:0]  echo_index;
 
@@ -94,11 +94,14 @@ module eth_tx
     // the block RAM read addresses come from registers
     always_ff @(posedge clk) begin
         if (lane == 2'd0) held_word <= body_word;
-        advance <= in_body && lane == 2'd0;
+        advance     <= in_body && lane == 2'd0;
+        advance_udp <= in_body && lane == 2'd0 && kind == KIND_UDP;
     end
 
-    assign fifo_take    = !broken && !fifo_rst
-                          && ((state == PREAMBLE && kind == KIND_UDP && count[3:2] == 2'd0) || (advance && kind == KIND_UDP));
+    // Take the four metadata words in the first four preamble cycles and each body word as it advances.
+    // Both terms are registered a cycle ahead, because the FIFO's read enable sits behind this one.
+    assign udp_take     = fetch || advance_udp;
+    assign fifo_take    = !broken && !fifo_rst && udp_take;
     assign echo_address = advance && kind == KIND_ICMP ? echo_index + 9'd1 : echo_index;
 
     // Byte source of the next line byte, registered so the byte mux sees only a source code and the position
@@ -280,7 +283,9 @@ module eth_tx
             line_data      <= 1'b0;
             line_check     <= 1'b0;
             line_byte      <= '0;
+            fetch          <= 1'b0;
         end else begin
+            fetch       <= state == PREAMBLE && kind == KIND_UDP && count < 4'd3;
             enable_q    <= state == PREAMBLE || state == FRAME || state == CHECK;
             data_q      <= state == FRAME;
             check_q     <= state == CHECK;
@@ -305,6 +310,7 @@ module eth_tx
                     echo_index <= '0;
                     if (udp_waiting && previous_reply) begin
                         kind <= KIND_UDP;
+                        fetch <= 1'b1;
                         previous_reply <= 1'b0;
                         event_toggle[2] <= !event_toggle[2];
                         state <= PREAMBLE;
@@ -324,6 +330,7 @@ module eth_tx
                         state <= PREAMBLE;
                     end else if (udp_waiting) begin
                         kind <= KIND_UDP;
+                        fetch <= 1'b1;
                         previous_reply <= 1'b0;
                         event_toggle[2] <= !event_toggle[2];
                         state <= PREAMBLE;
@@ -351,7 +358,7 @@ module eth_tx
                         endcase
                     end
                     if (count == 4'd7) begin
-                        frame_last <= below(16'(data_last), 16'd59) ? 11'd59 : data_last;
+                        frame_second_last <= below(16'(data_last), 16'd59) ? 11'd58 : data_last - 11'd1;
                         data_open  <= 1'b1;
                         position   <= '0;
                         state      <= FRAME;
@@ -364,7 +371,7 @@ module eth_tx
                     if (advance && kind == KIND_ICMP) echo_index <= echo_index + 9'd1;
                     if (position == data_last) data_open <= 1'b0;
                     // A datagram broken by a FIFO reset ends at the minimum length, its own length is lost
-                    if (frame_end || (broken && from_position(position, 59))) begin
+                    if (frame_end || (broken && past_minimum)) begin
                         count <= '0;
                         state <= CHECK;
                     end
@@ -395,9 +402,12 @@ module eth_tx
 
     assign length_sum = payload_length + {10'd0, length_offset};
 
-    // Register the end of the frame a byte ahead from the next position, which keeps the compare off the
-    // state enable
-    always_ff @(posedge clk) frame_end <= state == FRAME && position + 11'd1 == frame_last;
+    // Register the end of the frame a byte ahead, which keeps the compare off the state enable. The
+    // compare is on the present position, so it does not sit behind the position's own next value.
+    always_ff @(posedge clk) begin
+        frame_end    <= state == FRAME && position == frame_second_last;
+        past_minimum <= state == FRAME && from_position(position, 58);
+    end
 
     // Destination of the frame, one copy per source, cleared unless it is the source of the frame, so the
     // copies meet in an OR. The reply fields must be copied, because the receiver may replace them once
