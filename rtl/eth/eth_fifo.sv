@@ -38,10 +38,11 @@ module eth_fifo #(
         return value ^ (value >> 1);
     endfunction
 
+    // Each bit is the parity of the bits above it, written as its own reduction so that synthesis does
+    // not chain the bits through each other
     function automatic logic [P-1:0] from_gray(input logic [P-1:0] value);
         logic [P-1:0] result;
-        result[P-1] = value[P-1];
-        for (int i = P - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+        for (int i = 0; i < P; i++) result[i] = ^(value >> i);
         return result;
     endfunction
 
