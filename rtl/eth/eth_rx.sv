@@ -48,6 +48,7 @@ module eth_rx
     localparam int GOOD = 0, FCS = 1, SHORT = 2, LONG = 3, RX_ERROR = 4, DROPPED = 5, OVERFLOW = 6, UDP = 7;
 
     state_t      state;
+    logic        sfd_seen, parsing, parse_byte, frame_byte;
     logic [7:0]  data;
     logic        data_valid, data_error;
     logic [10:0] position;
@@ -72,7 +73,7 @@ module eth_rx
     logic [23:0] pack;
     logic [1:0]  lane;
     logic [8:0]  word_index;
-    logic        in_body, body_last, word_ready, meta_byte, meta_ready;
+    logic        in_body, body_last, word_ready, udp_meta, meta_byte, meta_ready;
     logic [31:0] word_aligned;
     logic [7:0]  mac_match, mac_match_q;
     logic [3:0]  ip_match, ip_match_q;
@@ -93,7 +94,7 @@ module eth_rx
     // which keeps those compares off the paths into the field flags
     logic [7:0] pin_byte;
     logic       data_00, data_01, data_04, data_06, data_08, data_11, data_45, data_low_zero;
-    logic       data_ff, data_port_high, data_port_low;
+    logic       data_d5, data_ff, data_port_high, data_port_low;
 
     assign pin_byte = {rxd_fall, rxd_rise};
 
@@ -109,6 +110,7 @@ module eth_rx
         data_11       <= pin_byte == 8'h11;
         data_45       <= pin_byte == 8'h45;
         data_low_zero <= pin_byte[5:0] == 6'd0;
+        data_d5        <= pin_byte == 8'hD5;
         data_ff        <= pin_byte == 8'hFF;
         data_port_high <= pin_byte == UDP_PORT[15:8];
         data_port_low  <= pin_byte == UDP_PORT[7:0];
@@ -121,13 +123,17 @@ module eth_rx
     assign echo_free = echo_request == echo_synced;
 
     // Body bytes run from the first byte after the UDP or ICMP header to the end of the IP datagram
-    assign in_body    = state == FRAME && data_valid && body_zone;
+    assign in_body    = frame_byte && body_zone;
     assign body_last  = at_ip_last;
     assign word_ready = in_body && (lane == 2'd3 || body_last);
 
-    // The source IP, the ports and the UDP length pass through the body packer as two metadata words
-    assign meta_byte  = state == FRAME && data_valid && is_ipv4 && is_udp
-                        && (between(26, 30) || at(34) || at(35) || at(38) || at(39));
+    // The source IP, the ports and the UDP length pass through the body packer as two metadata words.
+    // Their positions are flagged a byte ahead, which keeps the decode off the packer's enable.
+    always_ff @(posedge clk)
+        udp_meta <= frame_byte && is_ipv4 && is_udp
+                    && (between(25, 29) || at(33) || at(34) || at(37) || at(38));
+
+    assign meta_byte  = frame_byte && udp_meta;
     assign meta_ready = meta_byte && lane == 2'd3;
     assign checksum_operand = position[0] ? {high_byte, data} : {data, 8'd0};
 
@@ -156,7 +162,7 @@ module eth_rx
         body_write <= !rst && ((word_ready && is_udp) || meta_ready);
         body_word  <= {body_last, 1'b0, lane + 2'd1, word_aligned};
         meta_slot  <= '0;
-        if (state == FRAME && data_valid && is_ipv4 && is_udp) begin
+        if (frame_byte && is_ipv4 && is_udp) begin
             meta_slot[0] <= at(24);
             meta_slot[1] <= at(25);
         end
@@ -197,10 +203,10 @@ module eth_rx
         end else begin
             case (state)
                 IDLE:
-                    if (data_valid) state <= data == 8'hD5 ? FRAME : data == 8'h55 ? PREAMBLE : SKIP;
+                    if (data_valid) state <= data_d5 ? FRAME : data == 8'h55 ? PREAMBLE : SKIP;
                 PREAMBLE:
                     if (!data_valid)        state <= IDLE;
-                    else if (data == 8'hD5) state <= FRAME;
+                    else if (data_d5)       state <= FRAME;
                     else if (data != 8'h55) state <= SKIP;
                 SKIP:
                     if (!data_valid) state <= IDLE;
@@ -236,6 +242,16 @@ module eth_rx
             end
 
         end
+    end
+
+    // Flag the parser's states, its bytes and the frame's bytes from the next state and the pin, so that
+    // each enable of the parser is one registered term
+    assign sfd_seen = (state == IDLE || state == PREAMBLE) && data_valid && data_d5;
+
+    always_ff @(posedge clk) begin
+        parsing    <= !rst && (sfd_seen || state == FRAME || state == FINISH);
+        parse_byte <= !rst && ctl_rise && (sfd_seen || state == FRAME || state == FINISH);
+        frame_byte <= !rst && ctl_rise && (sfd_seen || (state == FRAME && data_valid));
     end
 
     // Keep the position below 64 also as one-hot groups of eight, so that every header position is a
@@ -309,8 +325,8 @@ module eth_rx
         ip_match_q  <= ip_match;
         mac_index   <= position[2:0];
         ip_index    <= position[1:0] ^ 2'd2;
-        mac_check   <= state == FRAME && data_valid && between(0, 6);
-        ip_check    <= state == FRAME && data_valid
+        mac_check   <= frame_byte && between(0, 6);
+        ip_check    <= frame_byte
                        && ((is_ipv4 && between(30, 34)) || (is_arp && between(38, 42)));
     end
 
@@ -322,7 +338,7 @@ module eth_rx
         sum_ones    <= sum == 17'h0FFFF || sum == 17'h1FFFE;
         checksum_ok <= sum_ones;
         total_bad   <= !below(ip_total, 16'd1501) || below(ip_total, 16'd28);
-        if (state != FRAME && state != FINISH && state != VERDICT) begin
+        if (!parsing) begin
             crc                <= 32'hFFFFFFFF;
             error_seen         <= 1'b0;
             mac_ours           <= 1'b1;
@@ -350,7 +366,7 @@ module eth_rx
             word_index         <= '0;
             fifo_lost          <= fifo_rst;
             echo_free_at_start <= echo_free;
-        end else if (data_valid) begin
+        end else if (parse_byte) begin
             field_bad  <= 1'b0;
             crc        <= crc_byte(crc, data);
             error_seen <= error_seen || data_error;
@@ -441,7 +457,7 @@ module eth_rx
         if (fifo_rst) fifo_lost <= 1'b1;
 
         // Header field checks and address comparisons land one byte late
-        if ((state == FRAME || state == FINISH || state == VERDICT) && field_bad) fields_ok <= 1'b0;
+        if (parsing && field_bad) fields_ok <= 1'b0;
         if (state == FRAME && mac_check && !mac_match_q[mac_index]) mac_ours <= 1'b0;
         if (state == FRAME && ip_check && !ip_match_q[ip_index])    ip_ours  <= 1'b0;
     end
