@@ -49,7 +49,7 @@ module eth_tx
     kind_t       kind;
     logic [3:0]  count;
     logic [10:0] position, data_last, frame_second_last;
-    logic        frame_end, past_minimum;
+    logic        frame_end, past_minimum, past_udp_header, past_icmp_header, icmp_fields;
     logic        data_open;
     logic [1:0]  lane;
     logic        previous_reply;
@@ -57,7 +57,7 @@ module eth_tx
     logic        arp_synced, echo_synced, arp_pending, echo_pending, udp_waiting;
     logic [47:0] dst_mac, arp_dst_mac, echo_dst_mac, udp_dst_mac;
     logic [31:0] dst_ip, arp_dst_ip, echo_dst_ip, udp_dst_ip;
-    logic        frame_start, arp_start, echo_start;
+    logic        arp_start, echo_start;
     logic [15:0] dst_port, payload_length, ip_total, udp_length, reply_checksum, sum_term, length_sum;
     logic [5:0]  length_offset;
     logic [16:0] ip_sum;
@@ -86,7 +86,7 @@ module eth_tx
 
     // Body position and source
     assign in_body   = state == FRAME && kind != KIND_ARP && data_open
-                       && (kind == KIND_UDP ? from_position(position, 42) : from_position(position, 34));
+                       && (kind == KIND_UDP ? past_udp_header : past_icmp_header);
     assign body_word = kind == KIND_UDP ? fifo_data[31:0] : echo_word;
     assign body_byte = lane == 2'd0 ? body_word[31:24] : held_word[8*(3-32'(lane)) +: 8];
 
@@ -122,9 +122,9 @@ module eth_tx
             source = FROM_CONSTANT;
         end else if (state != FRAME || !data_open) begin
             source = FROM_ZERO;
-        end else if (in_body && !(kind == KIND_ICMP && (position == 11'd34 || position == 11'd36 || position == 11'd37))) begin
+        end else if (in_body && !(kind == KIND_ICMP && icmp_fields)) begin
             source = FROM_BODY;
-        end else if (!from_position(position, 42)) begin
+        end else if (!past_udp_header) begin
             source = FROM_CONSTANT;
             case (position[5:0])
                 6'd0, 6'd1, 6'd2, 6'd3, 6'd4, 6'd5:     source = FROM_DST_MAC;
@@ -157,7 +157,7 @@ module eth_tx
         constant = 8'h00;
         if (state == PREAMBLE) begin
             constant = count == 4'd7 ? 8'hD5 : 8'h55;
-        end else if (state == FRAME && data_open && !from_position(position, 42)) begin
+        end else if (state == FRAME && data_open && !past_udp_header) begin
             case (position[5:0])
                 6'd12: constant = 8'h08;
                 6'd13: constant = kind == KIND_ARP ? 8'h06 : 8'h00;
@@ -402,24 +402,28 @@ module eth_tx
 
     assign length_sum = payload_length + {10'd0, length_offset};
 
-    // Register the end of the frame a byte ahead, which keeps the compare off the state enable. The
-    // compare is on the present position, so it does not sit behind the position's own next value.
+    // Register the end of the frame and the header boundaries a byte ahead, which keeps the compares off
+    // the state enable and the byte source. The position moves every cycle in FRAME and starts it at 0,
+    // so each flag is valid in FRAME alone.
     always_ff @(posedge clk) begin
-        frame_end    <= state == FRAME && position == frame_second_last;
-        past_minimum <= state == FRAME && from_position(position, 58);
+        frame_end        <= state == FRAME && position == frame_second_last;
+        past_minimum     <= state == FRAME && from_position(position, 58);
+        past_udp_header  <= state == FRAME && from_position(position, 41);
+        past_icmp_header <= state == FRAME && from_position(position, 33);
+        icmp_fields      <= state == FRAME && (position == 11'd33 || position == 11'd35 || position == 11'd36);
     end
 
     // Destination of the frame, one copy per source, cleared unless it is the source of the frame, so the
     // copies meet in an OR. The reply fields must be copied, because the receiver may replace them once
-    // the reply has started.
-    assign frame_start = state == IDLE && (udp_waiting || arp_pending || echo_pending);
+    // the reply has started. The copies load in every IDLE cycle, where nothing reads them, so that their
+    // clear does not wait for the start decision.
     assign arp_start   = state == IDLE && !(udp_waiting && previous_reply) && arp_pending;
     assign echo_start  = state == IDLE && !(udp_waiting && previous_reply) && !arp_pending && echo_pending;
     assign dst_mac     = arp_dst_mac | echo_dst_mac | udp_dst_mac;
     assign dst_ip      = arp_dst_ip | echo_dst_ip | udp_dst_ip;
 
     always_ff @(posedge clk) begin
-        if (frame_start) begin
+        if (state == IDLE) begin
             arp_dst_mac  <= arp_start ? arp_mac : 48'd0;
             arp_dst_ip   <= arp_start ? arp_ip : 32'd0;
             echo_dst_mac <= echo_start ? echo_mac : 48'd0;
