@@ -458,4 +458,14 @@ whose waiting refusals merge into one must fail it.
 The run records Unit testbench of the host port MAC and Out-of-context
 timing of the host port MAC give the results and the planted faults. The
 run record Logic of the MAC and host port against their allocation gives the
-present resources and timing.
+present resources, and Out-of-context timing of the MAC header decode gives
+the present timing on seeds 1, 2 and 3.
+
+Out of context, the receive and transmit paths are kept short by decoding
+the byte position a byte ahead into registered flags. The receiver holds the
+position below 64 as two one-hot groups of eight and registers its parser
+enables from the next state, and the transmitter registers the terms of the
+transmit FIFO's read enable. If you add a header test, build it from these
+flags rather than from a compare of the position, because a compare of six
+position bits behind the parser's own enable was the critical path of
+eth_rx_clk.
