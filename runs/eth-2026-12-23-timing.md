@@ -60,8 +60,18 @@ ff_tiles: at least 7867 of 10455 logic tiles (75.2%)
 pack: TRELLIS_COMB     58597/  83640  70%
 ```
 
-The MAC and protocol unit is judged at 4,410 LUT4 (4,399 by name) against 4,421 (4,430) on main, and the tile bound is 7,867 against 7,869. The 24 new flip-flops are registered flags without an enable of their own, beside flags of the same kind. The budget stage fails on the slow unit, whose RTL is unchanged, at 6,568 against its listed 6,564, the same drift between whole-image runs that the previous rounds recorded.
+`make synth budget` was also run on a copy of 0f85fe9 in a build folder of its own, for the figures of main on the same tools.
+
+| Figure | 0f85fe9 | 9ad6e9d |
+|---|---|---|
+| MAC and protocol, judged (by name) | 4,421 (4,430) | 4,410 (4,399) |
+| Slow unit, judged, listed at 6,564 | 6,564 | 6,568 |
+| Packed TRELLIS_COMB | 58,607 | 58,597 |
+| Flip-flop tile bound | 7,869 | 7,867 |
+| Tiles of the eth_rx_clk and eth_tx_clk groups | 119 and 149 | 117 and 149 |
+
+The 24 new flip-flops (18 on eth_rx_clk, 6 on eth_tx_clk) are flags that share the reset and clear of the registers beside them, and the two Ethernet clocks need two tiles fewer. `ff_tiles` gives the ethernet owner 249 tiles against 234, because it names each solve_clk group after its LSR net and some of those nets took names from the Ethernet side in this netlist. The budget stage fails on the slow unit, whose RTL is unchanged, at 6,568 against its listed 6,564. That is the drift between whole-image runs that the previous rounds recorded.
 
 ## Not checked
 
-Seeds 4 and up and the full place and route of the image were not run. Between the intermediate commits the figures moved by up to 20 MHz on one seed with no change on that clock's own paths, so a single seed says little about the margin. The pin-level behaviour was checked by simulation (`make eth-test`, `make eth-test-full` and the top-level bench), and no formal equivalence check against 0f85fe9 was run.
+Seed 4, run once on 9ad6e9d, gave eth_rx_clk 197.98, eth_tx_clk 180.86, solve_clk 163.45 and mem_clk 152.77 MHz. Seeds 5 and up and the full place and route of the image were not run. Between the intermediate commits the figures moved by up to 20 MHz on one seed with no change on that clock's own paths, so a single seed says little about the margin. The pin-level behaviour was checked by simulation (`make eth-test`, `make eth-test-full` and the top-level bench), and no formal equivalence check against 0f85fe9 was run.
