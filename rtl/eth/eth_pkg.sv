@@ -27,13 +27,6 @@ package eth_pkg;
         return result;
     endfunction
 
-    // Position in lo..hi-1, both below 64, decoded from a constant mask so that no carry chain is built
-    function automatic logic in_span(input logic [10:0] position, input int lo, input int hi);
-        logic [63:0] mask;
-        mask = ((64'd1 << hi) - 64'd1) & ~((64'd1 << lo) - 64'd1);
-        return position[10:6] == 5'd0 && mask[position[5:0]];
-    endfunction
-
     // Position at or beyond lo, below 64
     function automatic logic from_position(input logic [10:0] position, input int lo);
         logic [63:0] mask;
