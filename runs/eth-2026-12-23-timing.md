@@ -47,7 +47,7 @@ eth_tx_clk on seed 2 stays below the aim of 175 MHz. Its path is a single net fr
 
 ## Tests and budget
 
-| Run on 9ad6e9d | Result |
+| Run on 9ad6e9d (`make tb-test` and the budget again on 26a0382, with the same results) | Result |
 |---|---|
 | `make eth-test`, `make eth-test-full` | 20 passed, 28 passed (all eleven planted faults caught) |
 | `make host-test`, `make host-screen-test`, `make lint` | 25 passed, 12 passed, passed |
