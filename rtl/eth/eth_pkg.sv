@@ -3,8 +3,6 @@
 package eth_pkg;
 
     localparam logic [15:0] UDP_PORT      = 16'd17750;
-    localparam logic [15:0] TYPE_IPV4     = 16'h0800;
-    localparam logic [15:0] TYPE_ARP      = 16'h0806;
     localparam logic [31:0] CRC_RESIDUE   = 32'hDEBB20E3;
     localparam int          MAX_PAYLOAD   = 1472;
 
@@ -27,13 +25,6 @@ package eth_pkg;
             equal  = equal & (value[i] == bound[i]);
         end
         return result;
-    endfunction
-
-    // Position in lo..hi-1, both below 64, decoded from a constant mask so that no carry chain is built
-    function automatic logic in_span(input logic [10:0] position, input int lo, input int hi);
-        logic [63:0] mask;
-        mask = ((64'd1 << hi) - 64'd1) & ~((64'd1 << lo) - 64'd1);
-        return position[10:6] == 5'd0 && mask[position[5:0]];
     endfunction
 
     // Position at or beyond lo, below 64
