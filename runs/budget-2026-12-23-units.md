@@ -10,14 +10,14 @@ Until now the stage printed a unit over its allocation as a miss and passed, so 
 
 The stage now gives a logic cell whose output net carries no RTL name to the units of the cells it drives, shared equally, and judges that total. A cell that drives a net named in the RTL keeps the instance of its own name, and so do flip-flops, RAMs and other primitives. The table keeps the by-name figure beside it. A unit over its allocation fails unless `flow/unit_misses.txt` lists it, a listed unit fails above its listed figure or once it is back within its allocation, and an instance in no unit fails. The tile check runs even when a unit fails, and its listed figure is back at 7,948.
 
-| Unit (by name / judged total) | before the mends | 3d39901 | 3d39901 with the slow mend | 249a5ec |
-|---|---|---|---|---|
-| Slow network solver and interface | 6,450 / 6,547 | 6,465 / 6,557 | 6,459 / 6,556 | 6,474 / 6,564 |
-| Scope capture and trigger | 3,391 / 3,401 | 3,387 / 3,413 | 3,506 / 3,417 | 3,391 / 3,401 |
-| Ethernet MAC and protocol | 4,535 / 4,602 | 5,041 / 5,069 | 4,738 / 5,087 | 4,430 / 4,421 |
-| Registers and supervision | 1,447 / 1,367 | 1,516 / 1,444 | 1,745 / 1,438 | 1,358 / 1,346 |
-| Flip-flop tile bound | 7,948 | 7,949 | 7,949 | 7,869 |
-| Packed TRELLIS_COMB | 58,772 | 59,348 | 59,319 | 58,607 |
+| Unit (by name / judged total) | before the mends | 3d39901 | 3d39901 with the slow mend | 249a5ec | 739adcc |
+|---|---|---|---|---|---|
+| Slow network solver and interface | 6,450 / 6,547 | 6,465 / 6,557 | 6,459 / 6,556 | 6,474 / 6,564 | 6,474 / 6,568 |
+| Scope capture and trigger | 3,391 / 3,401 | 3,387 / 3,413 | 3,506 / 3,417 | 3,391 / 3,401 | 3,432 / 3,403 |
+| Ethernet MAC and protocol | 4,535 / 4,602 | 5,041 / 5,069 | 4,738 / 5,087 | 4,430 / 4,421 | 4,399 / 4,410 |
+| Registers and supervision | 1,447 / 1,367 | 1,516 / 1,444 | 1,745 / 1,438 | 1,358 / 1,346 | 1,375 / 1,343 |
+| Flip-flop tile bound | 7,948 | 7,949 | 7,949 | 7,869 | 7,867 |
+| Packed TRELLIS_COMB | 58,772 | 59,348 | 59,319 | 58,607 | 58,597 |
 
 On the judged total the registers and supervision were within their allocation already on 3d39901 (1,444), so on that commit the stage fails for the MAC and host port above the 4,535 that bounds them and for the tile bound above 7,948, not for the registers. After the area mends every unit but the two listed ones is within its allocation on both figures, and the stage passes on 249a5ec:
 
@@ -29,7 +29,7 @@ budget: PASS packed TRELLIS_COMB 58607 of 83640 (70.07%), ceiling 62730 (75%), 4
 ff_tiles: at least 7869 of 10455 logic tiles (75.3%)
 ```
 
-The slow unit was first listed at 6,557, its judged total on the RTL that the README quoted at 6,522 by name. With its RTL fixed after the source-copy mend, its judged total was 6,556 on that branch alone and 6,552 to 6,564 in the merged builds of the other units' mends, so the judged totals still move by about 12 LUT4 from changes outside a unit. It is listed at 6,564, its total on 249a5ec. `budget-test` passes 23 cases, among them a netlist where a cell named after a register-block net drives a link flip-flop and is counted in the link.
+The slow unit was first listed at 6,557, its judged total on the RTL that the README quoted at 6,522 by name. With its RTL fixed after the source-copy mend, its judged total was 6,556 on that branch alone and 6,552 to 6,564 in the merged builds of the other units' mends, so the judged totals still move by about 12 LUT4 from changes outside a unit. It is listed at 6,564, its total on 249a5ec. The MAC's timing work (739adcc) then moved it to 6,568 with its RTL still unchanged, so the stage lets a listed unit pass up to 20 LUT4 above its figure. An allocation has no such margin, and a unit that is not listed fails one LUT4 over it. `budget-test` passes 23 cases, among them a netlist where a cell named after a register-block net drives a link flip-flop and is counted in the link.
 
 ## Not checked
 

@@ -32,7 +32,7 @@ The reset row `no_reload`, whose listed text had been changed without a run, is 
 | MAC, eth_rx_clk / eth_tx_clk | 155.45 / 147.82 MHz | 161.84 / 179.73 MHz | 166 MHz |
 | MAC, solve_clk / mem_clk | 167.73 / 146.18 MHz | 154.73 / 136.91 MHz | 120 / 133 MHz |
 
-The MAC fails both seeds. Its eth_rx_clk path runs from `receiver.position` through nine LUT levels into `receiver.ip_check` on seed 1 and seven into the clock enable of `receiver.pack` on seed 2, and its eth_tx_clk path on seed 1 from `transmitter.kind` through seven levels into the transmit FIFO's read enable. The receiver did not change this round. On seed 1 the same paths gave 166.31 and 174.73 MHz on 0b60cd2, before the mailbox guard of the register-block round changed eth_core's netlist, and 172.15 and 172.18 MHz on 3d39901.
+The MAC fails both seeds. Its eth_rx_clk path runs from `receiver.position` through nine LUT levels into `receiver.ip_check` on seed 1 and seven into the clock enable of `receiver.pack` on seed 2, and its eth_tx_clk path on seed 1 from `transmitter.kind` through seven levels into the transmit FIFO's read enable. The receiver did not change this round. On seed 1 the same paths gave 166.31 and 174.73 MHz on 0b60cd2, before the mailbox guard of the register-block round changed eth_core's netlist, and 172.15 and 172.18 MHz on 3d39901, where seed 2 also failed eth_rx_clk at 162.71 MHz. The registered header decode of 739adcc passes seeds 1 to 4 (record Out-of-context timing of the MAC header decode), and on 739adcc `make check` passed all 36 stages again.
 
 ## Not checked
 
