@@ -27,7 +27,7 @@ The test command is:
 make -j"$(nproc)" --output-sync=target check
 ```
 
-It runs 36 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC, register block, host port (with its four-state check) and the host port's request screen, the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the netlist flow's own checks of its inverted-pin filter and block RAM model, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair, with the place-and-route verdicts' own test on written log excerpts (`flow-report-test`). The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 0f85fe9 with an empty HOME passed all 36 stages in 5 minutes 47 seconds (record Continuous integration on a clean clone).
+It runs 36 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC, register block, host port (with its four-state check) and the host port's request screen, the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the netlist flow's own checks of its inverted-pin filter and block RAM model, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair, with the place-and-route verdicts' own test on written log excerpts (`flow-report-test`). The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 2c7db56 with an empty HOME passed all 36 stages in 5 minutes 41 seconds (record Continuous integration on a clean clone).
 
 Runs outside CI:
 
@@ -58,7 +58,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Interface voltages within 2% | worst 0.085% | same | met |
 | RTL equals the model word for word, with a swap mid-run | every top-level scenario driven through the RGMII pins: inverter, buck-boost, coupled (slow network in the RTL) and full-size plants with their swaps, swap requests reaching offsets 19 and 20 (commit one and two boundaries later, design and model alike), restart with a swap pending, a plant fault during a record (`plant_fault_record`), source writes while the plant stands after steps 50m + 0, 50m + 1 and 50m + 49 (`pause_source`); every link word compared; all 32 channels and 32 probes on one engine's states, then on slow-network nodes | Top-level testbench on the pins; `tb-test` | met |
 | Every probe sample of a record read back over Ethernet equals the model | 256-set record in CI, 4,096-set record in `tb-full`, 946.4 Mb/s of record data | Top-level testbench on the pins | met |
-| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,119.3 to 1,448.1 ns over 961 edge positions without the pad, against the testbench's 1,453.2 ns (fcef74a) | Long runs after the held-stream, source-copy and area mends | met |
+| Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,119.3 to 1,448.1 ns over 961 edge positions without the pad, against the testbench's 1,453.2 ns (fcef74a and 2c7db56) | Long runs after the held-stream, source-copy and area mends | met |
 | Safe values and trip within 10 µs | solve_clk stopped: first safe frame 1,034.6 ns, trip 424.1 ns. PLL B unlocked: frames stop at once, trip 62.9 ns. Host watchdog: first safe frame 512.4 ns and trip 69.7 ns after detection, restart only on a host command; every one of 24 one-cycle `host_timeout` pulses trips; requests behind a second readout or a busy engine keep the watchdog running | Top-level testbench, first runs; Top-level testbench on the pins; Register bus time-out, host watchdog and supervisor commands; Host watchdog behind a busy protocol engine | met |
 | Capture plus 900 Mb/s of readout within 70% of the SDRAM bus | 69.37% under both arbiter modes, no capture word lost (synthetic masters) | SDRAM at full rate: capture and readout together | met |
 | 800 ms of pre- and post-trigger record | 838.9 ms (2,097,152 sets, 421.1 ms before and 417.8 ms after the trigger) written by the capture writer through the SDRAM controller onto the SDRAM model, with the wrap, no set dropped and no timing fault | Scope full-depth capture through the SDRAM controller | met |
@@ -73,7 +73,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Testbench covers 90% of the RTL's lines | 97.4% (fcef74a) | Long runs after the held-stream, source-copy and area mends | met |
 | Smoke test passes on the synthesized netlist | `start` passes on the netlist of 946a34f (8 passed); on 7b6c5e8 it also failed with unsigned multipliers, which was not repeated | Long testbench runs after the reset and pause mends; Netlist smoke test on the current top-level harness | met on 946a34f |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
-| CI within twenty minutes | 5 min 47 s on a clean clone of 0f85fe9, 36 stages passed side by side | Continuous integration on a clean clone | met |
+| CI within twenty minutes | 5 min 41 s on a clean clone of 2c7db56, 36 stages passed side by side | Continuous integration on a clean clone | met |
 | Protocol models | host protocol and capture ordering checked, 10 broken variants caught; every case replayed on the RTL | Protocol models in Murphi; Unit testbench of the host port | met |
 
 ## Known issues

@@ -125,3 +125,10 @@ pauses: FAILED
 36 passed, 0 failed
 ci: make check passed (347 s)
 ```
+
+A clean clone of 2c7db56, which adds the MAC's registered header decode and the listing margin of the budget stage, passed all 36 stages in 5 minutes 41 seconds.
+
+```
+36 passed, 0 failed
+ci: make check passed (341 s)
+```

@@ -13,6 +13,7 @@ The long runs used the merged image of fcef74a, which holds the engine's held st
 | `make netlist-smoke` | fcef74a | `start` 8 passed on the netlist, 71.3 s |
 | `tb-bad-designs`, `tb-bad-holds`, `tb-bad-latency`, `tb-bad-host` | fcef74a | 4, 3, 5 and 9 rows caught with their listed text, 21 of 21 |
 | `make check` | 249a5ec with the slow unit's listing | 36 of 36 stages |
+| `make tb-full`, latency sweep, `tb-bad-host` | 2c7db56, with the MAC's header decode | 696 and 14 passed, the same latency figures, 9 of 9 host rows caught |
 
 ```
   PASS latency after a solve_clk reset at D = 15 over 320 points: 1182.0 to 1448.1 ns, worst at sample 0, limit 1453.2 ns
@@ -36,4 +37,4 @@ The MAC fails both seeds. Its eth_rx_clk path runs from `receiver.position` thro
 
 ## Not checked
 
-Place and route of the whole image, `make pnr-release` and the Murphi models were not run. The planted-fault tables, coverage, the four-state run and the netlist smoke test ran before the host port's second round.
+Place and route of the whole image, `make pnr-release` and the Murphi models were not run. Coverage, the four-state run, the netlist smoke test and the reset, held-write and latency tables ran before the host port's second round and the MAC's header decode; `tb-full` and the host table were repeated on 2c7db56.
