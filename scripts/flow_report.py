@@ -25,6 +25,11 @@ def synth(log):
     text = read(log)
     if "End of script" not in text:
         fail("synthesis log has no end of script")
+
+    # Refuse a net with two drivers, which synthesis resolves to one of them with a warning only
+    conflicts = re.findall(r"^Warning: ((?:multiple conflicting drivers|Driver-driver conflict) for .*)$", text, re.M)
+    if conflicts:
+        fail(f"{len(conflicts)} conflicting-driver warnings in synthesis, first: {conflicts[0]}")
     blocks = text.split("=== dovetail_top ===")
     if len(blocks) < 2:
         fail("synthesis log has no statistics of dovetail_top")

@@ -119,6 +119,30 @@ def main():
         passed += good
         failed += not good
 
+    # Synthesis logs with and without a net driven twice
+    statistics = "=== dovetail_top ===\n\n     58000   LUT4\n     59900   TRELLIS_FF\n      3000   CCU2C\n"
+    conflict = "Warning: multiple conflicting drivers for dovetail_top.\\ethernet.core.receiver.position [0]:\n"
+    syntheses = [
+        ("synthesis log without warnings passes", statistics + "End of script.\n", 0, "LUT equivalent"),
+        ("synthesis log with a net driven twice fails", conflict + statistics + "End of script.\n", 1,
+         "1 conflicting-driver warnings"),
+        ("synthesis log with a driver resolved to a constant fails",
+         "Warning: Driver-driver conflict for \\position [1] between cell a.Q and constant 1'0 in eth_rx: "
+         "Resolved using constant.\n" + statistics + "End of script.\n", 1, "Driver-driver conflict"),
+    ]
+    for number, (label, text, code, expected) in enumerate(syntheses):
+        log = os.path.join(args.build, f"synth{number + 1}.log")
+        with open(log, "w") as handle:
+            handle.write(text)
+        result = subprocess.run([sys.executable, SCRIPT, "synth", log], capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        good = result.returncode == code and expected in output
+        print(f"flow-report-test: {'PASS' if good else 'FAIL'} {label}")
+        if not good:
+            print(output)
+        passed += good
+        failed += not good
+
     print(f"flow-report-test: {passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 

@@ -99,4 +99,3 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 17. **A faulted engine's stream is seen at the pins only in the scope.** From its fault step on, an engine streams its held states with zero duties, so the scope, the link scaler, the slow unit's port sums and the state snapshot each get one stream per step (record Held states of a faulted engine). Only the record of `plant_fault_record` shows it through the pins, because the safe frames replace the link words before the fault step's set reaches them and the plant halts within two steps. The scaler, the port sums and the snapshot were checked by reading the RTL and in the engine testbench, and a restart in the middle of a held sub-step runs only in that testbench.
 18. **A fault trigger fires one set late.** In `plant_fault_record` the plant fault of step n_s reaches the trigger in the first set after the set of step n_s (0x0002B reads n_s + 1), presumably because the fault bit reaches the scope's copy of 0x00004 after the set of its own step is formed (the path through the supervisor was not traced). The scope guide does not fix which set sees a fault, and the scenario accepts a trigger step from n_s to the last step run.
 19. **The JTAG bridge has no testbench.** The bridge captures only its 33 answer bits, so bits 53 to 33 of a scan return what the scan before shifted in (Ports and registers). The change was compared with the bridge before it over 3,000 scans in a bench that is not in the repository, and `make tb-coverage` does not instantiate the bridge.
-20. **Synthesis warnings are not judged.** A signal driven from two blocks passed `make lint` and both simulations during the MAC's timing work, and yosys resolved it to a constant with a warning about conflicting drivers, so `make ooc-eth` passed a receiver with most of its logic removed (record Out-of-context timing of the MAC header decode). Neither the out-of-context checks nor the synthesis stage of the whole image refuse such a warning.
