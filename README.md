@@ -27,7 +27,7 @@ The test command is:
 make -j"$(nproc)" --output-sync=target check
 ```
 
-It runs 36 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC, register block, host port (with its four-state check) and the host port's request screen, the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the netlist flow's own checks of its inverted-pin filter and block RAM model, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair, with the place-and-route verdicts' own test on written log excerpts (`flow-report-test`). The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 2c7db56 with an empty HOME passed all 36 stages in 5 minutes 41 seconds (record Continuous integration on a clean clone).
+It runs 36 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC, register block, host port (with its four-state check) and the host port's request screen, the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the netlist flow's own checks of its inverted-pin filter and block RAM model, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair, with the place-and-route verdicts' own test on written log excerpts (`flow-report-test`). The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 75f3729 with an empty HOME passed all 36 stages in 4 minutes 41 seconds (record Continuous integration on a clean clone).
 
 Runs outside CI:
 
@@ -73,7 +73,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Testbench covers 90% of the RTL's lines | 97.4% (fcef74a) | Long runs after the held-stream, source-copy and area mends | met |
 | Smoke test passes on the synthesized netlist | `start` passes on the netlist of 946a34f (8 passed); on 7b6c5e8 it also failed with unsigned multipliers, which was not repeated | Long testbench runs after the reset and pause mends; Netlist smoke test on the current top-level harness | met on 946a34f |
 | Pin and bank plan | 15 checks pass, 21 bad plans refused | Continuous integration on a clean clone | met |
-| CI within twenty minutes | 5 min 41 s on a clean clone of 2c7db56, 36 stages passed side by side | Continuous integration on a clean clone | met |
+| CI within twenty minutes | 4 min 41 s on a clean clone of 75f3729, 36 stages passed side by side | Continuous integration on a clean clone | met |
 | Protocol models | host protocol and capture ordering checked, 10 broken variants caught; every case replayed on the RTL | Protocol models in Murphi; Unit testbench of the host port | met |
 
 ## Known issues

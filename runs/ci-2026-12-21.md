@@ -132,3 +132,10 @@ A clean clone of 2c7db56, which adds the MAC's registered header decode and the 
 36 passed, 0 failed
 ci: make check passed (341 s)
 ```
+
+A clean clone of 75f3729, whose synthesis stage also refuses conflicting-driver warnings, passed all 36 stages in 4 minutes 41 seconds.
+
+```
+36 passed, 0 failed
+ci: make check passed (281 s)
+```
