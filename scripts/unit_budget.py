@@ -69,25 +69,10 @@ def packed_comb(path):
 
 
 def listed_units(path):
-    """Read the units listed over their allocation, one line 'unit name|figure|reason' each"""
     try:
-        with open(path) as handle:
-            lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
-    except OSError as error:
-        fail(f"cannot read the listed units: {error}")
-    known = {unit for unit, _, _ in UNITS}
-    listed = {}
-    for line in lines:
-        fields = line.split("|")
-        if len(fields) != 3 or not fields[1].isdigit() or not fields[2].strip():
-            fail(f"{path}: expected 'unit name|figure|reason', found '{line}'")
-        unit, figure, reason = fields[0].strip(), int(fields[1]), fields[2].strip()
-        if unit not in known:
-            fail(f"{path}: no unit named '{unit}'")
-        if unit in listed:
-            fail(f"{path}: unit '{unit}' listed twice")
-        listed[unit] = (figure, reason)
-    return listed
+        return budget_inputs.listed_units(path, {unit for unit, _, _ in UNITS})
+    except budget_inputs.InputError as error:
+        fail(str(error))
 
 
 # Names that synth_ecp5's autoname derives from a cell's type and port, as opposed to names from the RTL
@@ -264,6 +249,7 @@ def main():
         print(f"budget: PASS packed TRELLIS_COMB {used} of {DEVICE_COMB} ({percent:.2f}%), ceiling {CEILING} "
               f"({CEILING_PERCENT}%), {CEILING - used} to spare")
     return 0
+
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -14,33 +14,36 @@ UNITS_3200 = ["--listed-units", os.path.join(HERE, "units_link_3200.txt")]
 UNITS_3180 = ["--listed-units", os.path.join(HERE, "units_link_3180.txt")]
 
 
+def write_netlist(folder, name, cells, netnames=None, top=True):
+    """Write a flattened netlist of one module holding the given cells"""
+    module = {"cells": cells}
+    if top:
+        module["attributes"] = {"top": "00000000000000000000000000000001"}
+    if netnames:
+        module["netnames"] = netnames
+    path = os.path.join(folder, name)
+    with open(path, "w") as handle:
+        json.dump({"creator": "tests/cases/budget/run_cases.py", "modules": {"dovetail_top": module}}, handle)
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True)
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
 
-    # Write a netlist whose link is one LUT4 over its allocation
-    over = os.path.join(args.build, "netlist_link_over.json")
+    # Write a netlist whose link is one LUT4 over its allocation, and its variants
     cells = {f"link.scaler.n{k}_LUT4_Z": {"type": "LUT4"} for k in range(3201)}
-    top = {"attributes": {"top": "00000000000000000000000000000001"}, "cells": cells}
-    with open(over, "w") as handle:
-        json.dump({"creator": "tests/cases/budget/run_cases.py", "modules": {"dovetail_top": top}}, handle)
-    ram = os.path.join(args.build, "netlist_link_ram.json")
-    ram_cells = {f"link.scaler.n{k}_LUT4_Z": {"type": "LUT4"} for k in range(3195)}
+    over = write_netlist(args.build, "netlist_link_over.json", cells)
+    ram_cells = dict(list(cells.items())[:3195])
     ram_cells["link.scaler.bank_DPR16X4"] = {"type": "TRELLIS_DPR16X4"}
-    with open(ram, "w") as handle:
-        json.dump({"creator": "tests/cases/budget/run_cases.py",
-                   "modules": {"dovetail_top": {"attributes": top["attributes"], "cells": ram_cells}}}, handle)
-    within = os.path.join(args.build, "netlist_link_within.json")
-    with open(within, "w") as handle:
-        json.dump({"creator": "tests/cases/budget/run_cases.py",
-                   "modules": {"dovetail_top": {"attributes": top["attributes"], "cells": dict(list(cells.items())[:3195])}}},
-                  handle)
+    ram = write_netlist(args.build, "netlist_link_ram.json", ram_cells)
+    within = write_netlist(args.build, "netlist_link_within.json", dict(list(cells.items())[:3195]))
+
     # Write a netlist where a cell named after a register-block net drives a link flip-flop through
     # a net without an RTL name, and another drives a net with one
-    driven = os.path.join(args.build, "netlist_link_driven.json")
-    driven_cells = {f"link.scaler.n{k}_LUT4_Z": {"type": "LUT4"} for k in range(3200)}
+    driven_cells = dict(list(cells.items())[:3200])
     driven_cells["registers.ack_LUT4_D"] = {
         "type": "LUT4", "port_directions": {"A": "input", "Z": "output"}, "connections": {"A": [2], "Z": [3]}}
     driven_cells["registers.ready_LUT4_Z"] = {
@@ -48,22 +51,16 @@ def main():
     driven_cells["link.scaler.hold_TRELLIS_FF_Q"] = {
         "type": "TRELLIS_FF", "port_directions": {"DI": "input", "Q": "output", "LSR": "input"},
         "connections": {"DI": [3], "LSR": [4], "Q": [5]}}
-    netnames = {"registers.ack": {"bits": [2]}, "registers.ack_LUT4_D_Z": {"bits": [3]},
-                "registers.ready": {"bits": [4]}, "link.scaler.hold": {"bits": [5]}}
-    with open(driven, "w") as handle:
-        json.dump({"creator": "tests/cases/budget/run_cases.py",
-                   "modules": {"dovetail_top": {"attributes": top["attributes"], "cells": driven_cells,
-                                                "netnames": netnames}}}, handle)
+    driven = write_netlist(args.build, "netlist_link_driven.json", driven_cells,
+                           {"registers.ack": {"bits": [2]}, "registers.ack_LUT4_D_Z": {"bits": [3]},
+                            "registers.ready": {"bits": [4]}, "link.scaler.hold": {"bits": [5]}})
     spare = os.path.join(args.build, "netlist_spare.json")
     with open(NETLIST) as handle:
         design = json.load(handle)
     design["modules"]["dovetail_top"]["cells"]["spare_unit.select_LUT4_Z"] = {"type": "LUT4"}
     with open(spare, "w") as handle:
         json.dump(design, handle)
-    no_top = os.path.join(args.build, "netlist_no_top.json")
-    with open(no_top, "w") as handle:
-        json.dump({"creator": "tests/cases/budget/run_cases.py", "modules": {"dovetail_top": {"cells": cells}}},
-                  handle)
+    no_top = write_netlist(args.build, "netlist_no_top.json", cells, top=False)
 
     # label, pack log, netlist, expected exit code, text the output must contain
     cases = [

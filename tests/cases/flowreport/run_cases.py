@@ -38,6 +38,17 @@ def log_text(drop=None, slow=None, idle=None, unconstrained=None, extra=""):
     return "\n".join(lines) + "\n"
 
 
+def judged(label, arguments, code, text):
+    """Run the report script, and tell whether it exits with code and prints text"""
+    result = subprocess.run([sys.executable, SCRIPT] + arguments, capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    good = result.returncode == code and text in output
+    print(f"flow-report-test: {'PASS' if good else 'FAIL'} {label}")
+    if not good:
+        print(output)
+    return good
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True)
@@ -109,13 +120,7 @@ def main():
         ("seed that was never run does not count", ["--committed", "1", "--seeds", "1", "9"], 1, "cannot read"),
     ]
     for label, options, code, text in releases:
-        result = subprocess.run([sys.executable, SCRIPT, "release", "--flow", args.build] + options,
-                                capture_output=True, text=True)
-        output = result.stdout + result.stderr
-        good = result.returncode == code and text in output
-        print(f"flow-report-test: {'PASS' if good else 'FAIL'} {label}")
-        if not good:
-            print(output)
+        good = judged(label, ["release", "--flow", args.build] + options, code, text)
         passed += good
         failed += not good
 
@@ -134,12 +139,7 @@ def main():
         log = os.path.join(args.build, f"synth{number + 1}.log")
         with open(log, "w") as handle:
             handle.write(text)
-        result = subprocess.run([sys.executable, SCRIPT, "synth", log], capture_output=True, text=True)
-        output = result.stdout + result.stderr
-        good = result.returncode == code and expected in output
-        print(f"flow-report-test: {'PASS' if good else 'FAIL'} {label}")
-        if not good:
-            print(output)
+        good = judged(label, ["synth", log], code, expected)
         passed += good
         failed += not good
 
