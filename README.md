@@ -65,7 +65,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 | Engine step in 18 cycles at full capacity | every step 18 cycles apart in the engine and top-level testbenches | Engine size, state export and registered restart clears | met |
 | Engine at most 9,000 LUT4 (CCU2C counted twice, distributed RAM as six) | 8,625 out of context (record Held states of a faulted engine); 8,252 to 8,370 in the whole image (739adcc) | Held states of a faulted engine; Budget stage judges every unit | met |
 | Every unit inside its allocation | engines, gate capture, link, scope (3,403), SDRAM controller, registers and supervision (1,343 against 1,500) within; slow unit 6,568 against 5,500 and MAC and host port 4,410 against 4,000, both listed misses (739adcc, judged totals) | Budget stage judges every unit (`make budget` of 739adcc) | open |
-| Units alone a third above their clocks, two seeds | engine 127.86 / 129.35 MHz (120), slow unit 133.17 / 128.30 (120), gate capture 220.46 / 225.73 (200), link solve_clk 129.08 / 128.97 (120) and mem_clk 145.05 / 141.90 (133), scaler 159.92 / 144.82 (120), MAC receive 199.36 / 198.26 and transmit 186.92 / 173.01 (166) on 9ad6e9d, SDRAM 152.04 / 148.28 (133), scope 140.11 / 141.16 (120) and 164.34 / 176.12 (133), host port 154.15 / 158.35 (120) and 141.82 / 143.39 (133) on 0f85fe9 | each unit's out-of-context record (2026-12-22 for every unit but gate capture and the SDRAM controller, 2026-12-23 for the engine, the slow unit, the host port and the MAC) | met |
+| Units alone a third above their clocks, two seeds | engine 127.86 / 129.35 MHz (120), slow unit 133.17 / 128.30 (120), gate capture 220.46 / 225.73 (200), link solve_clk 129.08 / 128.97 (120) and mem_clk 145.05 / 141.90 (133), scaler 159.92 / 144.82 (120), MAC receive 199.36 / 198.26 and transmit 186.92 / 173.01 (166) on 9ad6e9d, SDRAM 152.04 / 148.28 (133), scope 140.11 / 141.16 (120) and 164.34 / 176.12 (133), host port 154.15 / 158.35 (120) and 141.82 / 143.39 (133) on 0f85fe9 | each unit's out-of-context record (2026-12-22 for every unit but gate capture and the SDRAM controller, 2026-12-23 for the engine, the slow unit, the host port and the MAC); the host port's figures in Long runs after the held-stream, source-copy and area mends | met |
 | Whole image at or below 75% of TRELLIS_COMB | 58,597 packed cells, 70.06% (739adcc) | Budget stage judges every unit (`make budget` of 739adcc) | met |
 | Flip-flops' logic tiles at or below 60% (the last image that placed) | at least 7,867 of 10,455 tiles, 75.2% (739adcc), a listed miss at 7,948 | Place and route inside the ceiling; Budget stage judges every unit | open |
 | Every clock of the whole image, hold included, on the committed seed and one other without `--timing-allow-fail` (`make pnr-release`) | no seed of 7b6c5e8 legalised its placement with the static or the heap placer; the flip-flops need at least 74.8% of the logic tiles under nextpnr-ecp5's one-clock, one-LSR tile rule. `make pnr-release` was not run on 49ed152 or later | Place and route inside the ceiling | open |

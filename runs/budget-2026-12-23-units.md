@@ -18,6 +18,7 @@ The stage now gives a logic cell whose output net carries no RTL name to the uni
 | Registers and supervision | 1,447 / 1,367 | 1,516 / 1,444 | 1,745 / 1,438 | 1,358 / 1,346 | 1,375 / 1,343 |
 | Flip-flop tile bound | 7,948 | 7,949 | 7,949 | 7,869 | 7,867 |
 | Packed TRELLIS_COMB | 58,772 | 59,348 | 59,319 | 58,607 | 58,597 |
+| Fast subnet engines 0 to 3, judged totals | | 8,261 to 8,364 | | 8,250 to 8,366 | 8,252 to 8,370 |
 
 On the judged total the registers and supervision were within their allocation already on 3d39901 (1,444), so on that commit the stage fails for the MAC and host port above the 4,535 that bounds them and for the tile bound above 7,948, not for the registers. After the area mends every unit but the two listed ones is within its allocation on both figures, and the stage passes on 249a5ec:
 
