@@ -22,6 +22,8 @@ OPERATORS = {
                         lambda m: {"<": ">", ">": "<", "<=": ">=", ">=": "<="}[m.group("x")]),
     "equality": (r"(?P<x>==|!=)", lambda m: "!=" if m.group("x") == "==" else "=="),
     "logic_operator": (r"(?P<x>&&|\|\|)", lambda m: "||" if m.group("x") == "&&" else "&&"),
+    "bound": (r"(?<=[\w\]\)] )(?P<x><=|>=|<|>)(?= [\w(])",
+              lambda m: {"<": "<=", "<=": "<", ">": ">=", ">=": ">"}[m.group("x")]),
     "off_by_one": (r"(?<![\w.'])(?P<w>\d+'[dD])?(?P<x>\d+)(?![\w.'])",
                    lambda m: f"{m.group('w') or ''}{int(m.group('x')) + 1}"),
     "drop_reset_term": (r"\bif \((?P<x>!?\w*(rst|reset)\w*)\)", lambda m: "if (1'b0)"),
@@ -33,7 +35,7 @@ OPERATORS = {
 }
 
 KINDS = {
-    "rtl": ["invert_condition", "swap_comparison", "equality", "logic_operator", "off_by_one", "drop_reset_term"],
+    "rtl": ["invert_condition", "swap_comparison", "bound", "equality", "logic_operator", "off_by_one", "drop_reset_term"],
     "constraints": ["io_type", "site"],
     "flow": ["device", "package"],
 }
@@ -128,33 +130,64 @@ def draw(count, seed):
         if (name, anchor) in taken:
             continue
         operator = rng.choice(usable)
-        found = matches(lines[index], operator, kind)
-        occurrence = rng.randrange(len(found))
-        match = found[occurrence]
-        before, after = context(lines, index)
-        row = {
-            "id": f"m{len(table['rows']) + 1:02d}",
-            "kind": kind,
-            "file": name,
-            "line": index + 1,
-            "anchor": anchor,
-            "before": before,
-            "after": after,
-            "operator": operator,
-            "fragment": match.group(0),
-            "replacement": OPERATORS[operator][1](match),
-            "occurrence": occurrence,
-            "status": "active",
-            "note": "",
-        }
+        occurrence = rng.randrange(len(matches(lines[index], operator, kind)))
+        row = make_row(table, kind, name, lines, index, operator, occurrence, "")
         table["rows"].append(row)
         taken.add((name, anchor))
         added += 1
         print(f"mutate: drew {row['id']} {name}:{index + 1} {operator}: {row['fragment']} -> {row['replacement']}")
+    write_table(table)
+
+
+def make_row(table, kind, name, lines, index, operator, occurrence, note):
+    match = matches(lines[index], operator, kind)[occurrence]
+    before, after = context(lines, index)
+    return {
+        "id": f"m{len(table['rows']) + 1:02d}",
+        "kind": kind,
+        "file": name,
+        "line": index + 1,
+        "anchor": lines[index].strip(),
+        "before": before,
+        "after": after,
+        "operator": operator,
+        "fragment": match.group(0),
+        "replacement": OPERATORS[operator][1](match),
+        "occurrence": occurrence,
+        "status": "active",
+        "note": note,
+    }
+
+
+def write_table(table):
     TABLE.parent.mkdir(parents=True, exist_ok=True)
     with open(TABLE, "w", encoding="utf-8") as handle:
         json.dump(table, handle, indent=2)
         handle.write("\n")
+
+
+def add(name, anchor, operator, occurrence, note):
+    """Add a chosen fault: the committed line whose text is anchor, in file name"""
+    table = load_table()
+    kind = kind_of(name)
+    if operator not in KINDS[kind]:
+        raise SystemExit(f"mutate: operator {operator} does not apply to {kind} files")
+    lines = read_head(name).splitlines()
+    hits = [index for index, line in enumerate(lines) if line.strip() == anchor.strip()]
+    if len(hits) != 1:
+        raise SystemExit(f"mutate: the line is in {name} {len(hits)} times, not once")
+    index = hits[0]
+    found = matches(lines[index], operator, kind)
+    if occurrence >= len(found):
+        raise SystemExit(f"mutate: {operator} matches {len(found)} times in that line")
+    if any(row["file"] == name and row["anchor"] == lines[index].strip() for row in table["rows"]):
+        raise SystemExit("mutate: the table already has a row on that line")
+    if not note:
+        raise SystemExit("mutate: a chosen row needs a note giving its reason")
+    row = make_row(table, kind, name, lines, index, operator, occurrence, note)
+    table["rows"].append(row)
+    write_table(table)
+    print(f"mutate: added {row['id']} {name}:{index + 1} {operator}: {row['fragment']} -> {row['replacement']}")
 
 
 # ---------------------------------------------------------------- finding a row again
@@ -367,10 +400,19 @@ def main():
     running.add_argument("--build", type=Path, required=True)
     running.add_argument("--shared", type=Path, help="build folder whose checks passed on the unmutated tree")
     running.add_argument("rows", nargs="*")
+    adding = sub.add_parser("add")
+    adding.add_argument("--file", required=True)
+    adding.add_argument("--line", required=True, help="text of the committed line")
+    adding.add_argument("--operator", required=True, choices=sorted(OPERATORS))
+    adding.add_argument("--occurrence", type=int, default=0)
+    adding.add_argument("--note", required=True)
     sub.add_parser("selftest")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.count, args.seed)
+        return 0
+    if args.command == "add":
+        add(args.file, args.line, args.operator, args.occurrence, args.note)
         return 0
     if args.command == "run":
         return run(args.build.resolve(), args.rows, args.shared.resolve() if args.shared else None)
