@@ -452,6 +452,9 @@ Plant                  Contents
 ``coupled``            both on one bus through an LC filter and a cable in
                        the slow network, with an RC damper at the cable end
 ``two_bridges``        two three-phase bridges on one engine (25 matrices)
+``seven_legs``         engines 0 and 1 with seven legs on one link each, a
+                       machine bridge and two H-bridge loads (20 matrices
+                       each), leg 6 on pins 48, 49 and 50, 51
 ``full_size``          four engines of 16 states and six legs (pins 0..47)
                        on a 64-node feeder, written by
                        ``python3 -m plantc fullsize``
@@ -463,4 +466,9 @@ Plant                  Contents
 ``make plants`` runs the inverter with 10 kHz PWM and a gate inhibit from 2.5
 to 3.0 ms, the charger at 20 kHz with a duty step from 0.42 to 0.43 at 2 ms
 and an inhibit from 3.0 to 3.3 ms, and the coupled plant with both, each for
-4 ms. The ``tests/cases/plants/bad`` folder holds one plant for each refusal.
+4 ms. The seven-leg plant runs the inverter's PWM on the machine bridge of
+engine 0 and 12 kHz PWM on that of engine 1. Each of their H-bridge legs has
+a fixed duty of its own at 20 to 40 kHz, so pins 48 to 51 switch unlike pins
+12/13, 24/25 and 36/37. The bridges of engines 2 and 3 get PWM at 8 to 15 kHz
+although the plant leaves both engines empty, and the inverter's inhibit
+from 2.5 to 3.0 ms holds all 52 pins off. The ``tests/cases/plants/bad`` folder holds one plant for each refusal.

@@ -10,7 +10,7 @@ from plantc.compiler import external_lsb, port_states
 from plantc.engine import compile_engine
 from plantc.netlist import load
 
-GOOD = ["inverter_rl", "buck_boost", "coupled", "two_bridges", "rl_check", "slow_ac_check"]
+GOOD = ["inverter_rl", "buck_boost", "coupled", "two_bridges", "seven_legs", "rl_check", "slow_ac_check"]
 LINE = re.compile(r"^[0-9A-F]{5} [0-9A-F]{8}$")
 
 
@@ -58,6 +58,23 @@ def test_one_conducting_leg_shares_the_open_matrix(built):
     for mask in (0b011, 0b101, 0b110):
         assert topology[str(mask)] == topology[str(0b111)]
     assert len({topology[str(m)] for m in (0b001, 0b010, 0b100, 0b000, 0b111)}) == 5
+
+
+def test_seven_legs_take_the_reserved_pins(built):
+    targets, _, meta = built["seven_legs"]
+    descriptors = {}
+    with open(targets[0]) as handle:
+        for line in handle:
+            if not line.startswith("#"):
+                address, data = (int(field, 16) for field in line.split())
+                descriptors[address] = data
+    for engine, reserved in ((0, [48, 49]), (1, [50, 51])):
+        entry = meta["engines"][engine]
+        print("engine %d legs %s" % (engine, [leg["pins"] for leg in entry["legs"]]))
+        assert [leg["pins"] for leg in entry["legs"]][6] == reserved
+        assert entry["matrices"] == 20 and len(entry["topology_map"]) == 128
+        # Descriptor word 0: seven legs on one link
+        assert descriptors[0x14100 + 0x8000 * engine] == 0x17
 
 
 def test_full_size_fills_every_engine():

@@ -29,6 +29,7 @@ CASES = {
     "shared_leg_current": "inductor l_bridge already carries the current of leg a",
     "shared_link_state": "every DC link needs a voltage state of its own",
     "terminal_overflow": "initial terminal voltage 3000 V does not fit 32 bits",
+    "seven_legs_on_engine_2": "engine 2 has no gate pins for leg 6",
 }
 
 

@@ -9,7 +9,7 @@ from plantc.engine import compile_engine
 from plantc.netlist import load
 from plants import compile_into, plant_path
 
-GOOD = ["inverter_rl", "buck_boost", "coupled", "two_bridges", "rl_check", "slow_ac_check"]
+GOOD = ["inverter_rl", "buck_boost", "coupled", "two_bridges", "seven_legs", "rl_check", "slow_ac_check"]
 
 
 @pytest.fixture(scope="module")
