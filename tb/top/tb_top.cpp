@@ -2199,6 +2199,146 @@ void scenario_pause_source(Bench& bench) {
     summary(bench);
 }
 
+// ---------------------------------------------------------------- seventh legs
+
+constexpr int kLegDuty = 80;        // select of the duty count of engine e, leg l: 80 + 7 e + l
+constexpr int kGateLevel = 192;     // select of the level of pin g: 192 + g
+
+// Place the compiled blocks of engines 0 and 1 on engines 2 and 3 as well. The compiler refuses seven
+// legs on engines 2 and 3, but their descriptors take them, so only a rewritten image reaches them.
+std::vector<RegisterWrite> copied_to_engines_2_and_3(const std::vector<RegisterWrite>& compiled) {
+    const uint32_t upper = reg::kEngineBank + 2 * reg::kEngineStride;
+    std::vector<RegisterWrite> writes, copies;
+    for (const auto& write : compiled) {
+        if (write.address >= upper && write.address < reg::kSlowBank)
+            continue;
+        writes.push_back(write);
+        if (write.address >= reg::kEngineBank && write.address < upper)
+            copies.push_back({write.address + 2 * reg::kEngineStride, write.data});
+    }
+    writes.insert(writes.end(), copies.begin(), copies.end());
+    return writes;
+}
+
+// Link channels of the seventh-leg runs
+std::vector<std::pair<int, int>> seventh_leg_sources() {
+    std::vector<std::pair<int, int>> sources;
+
+    // Channels 0 to 15: leg currents and link voltage of engines 0 and 1
+    for (int engine : {0, 1}) {
+        for (int leg = 0; leg < 7; leg++)
+            sources.push_back({16 * engine + leg, 0});
+        sources.push_back({16 * engine + 15, 0});
+    }
+
+    // Channels 16 to 27: leg 6 duty counts, levels of pins 48 to 51, leg 0 duty counts
+    for (int engine = 0; engine < 4; engine++)
+        sources.push_back({kLegDuty + 7 * engine + 6, 0});
+    for (int pin = 48; pin < 52; pin++)
+        sources.push_back({kGateLevel + pin, 0});
+    for (int engine = 0; engine < 4; engine++)
+        sources.push_back({kLegDuty + 7 * engine, 0});
+
+    // Channels 28 to 31: currents of legs 5 and 6 of engines 2 and 3
+    for (int engine : {2, 3})
+        for (int leg : {5, 6})
+            sources.push_back({16 * engine + leg, 0});
+    return sources;
+}
+
+// Words seen on each link channel since a given time, and how many of them were not zero
+struct ChannelCounts {
+    std::array<int64_t, 32> last_start{};
+    std::array<int, 32> words{};
+    std::array<int, 32> nonzero{};
+
+    explicit ChannelCounts(int64_t from) { last_start.fill(from); }
+
+    // Words of one channel arrive in time order, so the newest start seen marks where to go on
+    void scan(const std::vector<Word>& received) {
+        for (const auto& word : received) {
+            if (word.start_fs <= last_start[size_t(word.channel)])
+                continue;
+            last_start[size_t(word.channel)] = word.start_fs;
+            words[size_t(word.channel)]++;
+            nonzero[size_t(word.channel)] += word.value != 0;
+        }
+    }
+};
+
+// seven_legs with its stimulus on all 52 pins, every word and every step compared with the model. With
+// copies set, engines 2 and 3 run seven-leg copies of engines 0 and 1, whose leg 6 has no gate pins.
+void seventh_leg_run(Bench& bench, bool copies, int substeps) {
+    const auto compiled = image("seven_legs");
+    const auto plant = copies ? copied_to_engines_2_and_3(compiled) : compiled;
+    bench.calibrate();
+    bench.configure_outputs(seventh_leg_sources(), 0x4000);
+    bench.start_plant(plant);
+    const int64_t start = bench.now();
+    bench.schedule_gates(stimulus("seven_legs").gates, start);
+
+    // Count the words in slices of 100 sub-steps, well inside what the bench keeps of them
+    ChannelCounts counts(start);
+    std::printf("  running seven_legs%s for %d sub-steps\n", copies ? " with engines 2 and 3 as copies" : "",
+                substeps);
+    for (int done = 0; done < substeps; done += 100) {
+        bench.run_substeps(100);
+        counts.scan(bench.words);
+    }
+    bench.run_substeps(60);
+    counts.scan(bench.words);
+
+    // Show what reached the ports
+    auto listed = [&](int first, int count) {
+        std::string text;
+        for (int channel = first; channel < first + count; channel++)
+            text += " " + std::to_string(counts.nonzero[size_t(channel)]) + "/" + std::to_string(counts.words[size_t(channel)]);
+        return text;
+    };
+    std::printf("  nonzero words of leg 6 duty, pins 48 to 51, leg 0 duty, legs 5 and 6 of engines 2 and 3:%s |%s |%s |%s\n",
+                listed(16, 4).c_str(), listed(20, 4).c_str(), listed(24, 4).c_str(), listed(28, 4).c_str());
+
+    // Check leg 6 of engines 0 and 1 gated, and pins 48 to 51 at both levels
+    for (int engine : {0, 1})
+        bench.check(counts.nonzero[size_t(16 + engine)] > 0,
+                    "leg 6 of engine " + std::to_string(engine) + " shows a duty count in " +
+                        std::to_string(counts.nonzero[size_t(16 + engine)]) + " words");
+    for (int pin = 48; pin < 52; pin++) {
+        const size_t channel = size_t(20 + pin - 48);
+        bench.check(counts.nonzero[channel] > 0 && counts.nonzero[channel] < counts.words[channel],
+                    "pin " + std::to_string(pin) + " high in " + std::to_string(counts.nonzero[channel]) + " of " +
+                        std::to_string(counts.words[channel]) + " words");
+    }
+
+    // Check leg 6 of engines 2 and 3 idle. In the copies it has no pins and its terminal stays between the
+    // rails, so it never conducts, and leg 5 then has no return path.
+    int idle_nonzero = counts.nonzero[18] + counts.nonzero[19];
+    for (size_t channel = 28; channel < 32; channel++)
+        idle_nonzero += counts.nonzero[channel];
+    bench.check(idle_nonzero == 0 && counts.words[18] > 0 && counts.words[28] > 0,
+                "leg 6 of engines 2 and 3 never conducted (" + std::to_string(idle_nonzero) +
+                    " nonzero duty and current words)");
+    if (copies)
+        bench.check(counts.nonzero[26] > 0 && counts.nonzero[27] > 0,
+                    "leg 0 of engines 2 and 3 gated in the copies (" + std::to_string(counts.nonzero[26]) + " and " +
+                        std::to_string(counts.nonzero[27]) + " nonzero duty words)");
+
+    compare_states(bench, copies ? std::vector<int>{0, 1, 2, 3} : std::vector<int>{0, 1});
+    bench.check(bench.link_interruptions() == 0, "link kept its frames (" + std::to_string(bench.link_interruptions()) + " interruptions)");
+    bench.check(bench.step_intervals > 0 && bench.step_interval_min == 18 && bench.step_interval_max == 18,
+                "every engine step took 18 cycles (" + std::to_string(bench.step_intervals) + " intervals, " +
+                    std::to_string(bench.step_interval_min) + ".." + std::to_string(bench.step_interval_max) + ")");
+    summary(bench);
+}
+
+void scenario_seventh_leg(Bench& bench) {
+    seventh_leg_run(bench, false, options.full ? 20000 : 1500);
+}
+
+void scenario_seventh_leg_ungated(Bench& bench) {
+    seventh_leg_run(bench, true, options.full ? 20000 : 1500);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -2239,6 +2379,8 @@ int main(int argc, char** argv) {
         {"plant_fault_record", scenario_plant_fault_record},
         {"pause_nodes", scenario_pause_nodes},
         {"pause_source", scenario_pause_source},
+        {"seventh_leg", scenario_seventh_leg},
+        {"seventh_leg_ungated", scenario_seventh_leg_ungated},
     };
 
     // Scenarios through the host port, each on a bench with the PHY on its pins
