@@ -8,7 +8,7 @@ TB_SOURCES := tb/top/tb_top.cpp tb/top/bench.cpp tb/top/link_decoder.cpp tb/sdra
   $(addprefix tb/top/host/,net.cpp rgmii_phy.cpp host_client.cpp protocol_cases.cpp probes.cpp host_bench.cpp scenarios.cpp scenarios_eth.cpp)
 TB_CXXFLAGS := -O2 -std=c++17 -I$(CURDIR)/model/include -I$(CURDIR)/tb/top -I$(CURDIR)/tb/top/host -I$(CURDIR)/tb/sdram
 
-.PHONY: tb-prims tb-decoder tb-build tb-test tb-full tb-coverage tb-bad-host
+.PHONY: tb-prims tb-decoder tb-build tb-test tb-full tb-coverage tb-bad-host tb-bad-legs
 
 tb-prims:
 	@mkdir -p $(TB_BUILD)/prims
@@ -115,5 +115,12 @@ tb-bad-host: $(MODEL_LIBRARY) plants
 	$(PYTHON) tb/top/bad_designs.py --table tests/cases/hosttb/bad_designs.txt --build $(TB_BUILD)/bad_host \
 	  --plants $(BUILD)/plants --model-include model/include --model-library $(MODEL_LIBRARY)
 
+# Planted faults in the gate pins of leg 6
+tb-bad-legs: $(MODEL_LIBRARY) plants
+	@mkdir -p $(TB_BUILD)/bad_legs
+	@echo "tb-bad-legs: every row of tests/cases/legs/bad_designs.txt"
+	$(PYTHON) tb/top/bad_designs.py --table tests/cases/legs/bad_designs.txt --build $(TB_BUILD)/bad_legs \
+	  --plants $(BUILD)/plants --model-include model/include --model-library $(MODEL_LIBRARY)
+
 CHECK_TARGETS += tb-test tb-direct
-FULL_TARGETS += tb-full tb-coverage tb-bad-host
+FULL_TARGETS += tb-full tb-coverage tb-bad-host tb-bad-legs

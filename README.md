@@ -37,7 +37,7 @@ Runs outside CI:
 | `make accuracy` | Full-length comparison of the bit-exact model with the double-precision reference (about 5 minutes) |
 | `make tb-full` | Long top-level runs: full-size plant, 961-point latency sweep, a 4,096-set capture read back over Ethernet, the overwritten-range case on a small scope ring |
 | `make tb-coverage` | Line coverage of the RTL under the short testbench runs |
-| `make tb-bad-designs`, `make tb-bad-holds`, `make tb-bad-latency`, `make tb-bad-host` | Planted faults in the reset, held-write, latency and host paths, each of which a top-level scenario must catch |
+| `make tb-bad-designs`, `make tb-bad-holds`, `make tb-bad-latency`, `make tb-bad-host`, `make tb-bad-legs` | Planted faults in the reset, held-write, latency and host paths and in the gate pins of leg 6, each of which a top-level scenario must catch |
 | `make ooc-engine`, `ooc-slow`, `ooc-gate`, `ooc-link`, `ooc-scope`, `ooc-sdram`, `ooc-eth`, `ooc-host` | Out-of-context timing of each unit on two seeds |
 | `make sdram-fullrate`, `make scope-fulldepth-sdram`, `make scope-fulldepth`, `make sdram-refresh-long` | Capture and readout at full rate, a record over the whole address space through the controller (or a memory stub), 70 ms of refresh |
 | `make slow-test-full`, `make host-full`, `make eth-test-full` | Long forms of the unit testbenches |
@@ -56,7 +56,7 @@ Figures come from the run records in `runs/`, each of which names the commit it 
 |---|---|---|---|
 | Phase currents within 1% of peak | 9 of 9 cases pass, worst 0.599% (coupled_damped); grid_rest 0.095% with each leg's initial terminal voltage loaded at a restart | Accuracy of the bit-exact model against the reference (0659d9e) | met |
 | Interface voltages within 2% | worst 0.085% | same | met |
-| RTL equals the model word for word, with a swap mid-run | every top-level scenario driven through the RGMII pins: inverter, buck-boost, coupled (slow network in the RTL) and full-size plants with their swaps, swap requests reaching offsets 19 and 20 (commit one and two boundaries later, design and model alike), restart with a swap pending, a plant fault during a record (`plant_fault_record`), source writes while the plant stands after steps 50m + 0, 50m + 1 and 50m + 49 (`pause_source`); every link word compared; all 32 channels and 32 probes on one engine's states, then on slow-network nodes | Top-level testbench on the pins; `tb-test` | met |
+| RTL equals the model word for word, with a swap mid-run | every top-level scenario driven through the RGMII pins: inverter, buck-boost, coupled (slow network in the RTL) and full-size plants with their swaps, swap requests reaching offsets 19 and 20 (commit one and two boundaries later, design and model alike), restart with a swap pending, a plant fault during a record (`plant_fault_record`), source writes while the plant stands after steps 50m + 0, 50m + 1 and 50m + 49 (`pause_source`), seven legs on engines 0 and 1 with leg 6 on pins 48 to 51 and seven-leg copies on engines 2 and 3 whose leg 6 has no pins (`seventh_leg`, `seventh_leg_ungated`); every link word compared; all 32 channels and 32 probes on one engine's states, then on slow-network nodes | Top-level testbench on the pins; `tb-test` | met |
 | Every probe sample of a record read back over Ethernet equals the model | 256-set record in CI, 4,096-set record in `tb-full`, 946.4 Mb/s of record data | Top-level testbench on the pins | met |
 | Gate pin to analog word within 1.5 µs at the largest deglitch (D = 15) | 1,119.3 to 1,448.1 ns over 961 edge positions without the pad, against the testbench's 1,453.2 ns (fcef74a and 2c7db56) | Long runs after the held-stream, source-copy and area mends | met |
 | Safe values and trip within 10 µs | solve_clk stopped: first safe frame 1,034.6 ns, trip 424.1 ns. PLL B unlocked: frames stop at once, trip 62.9 ns. Host watchdog: first safe frame 512.4 ns and trip 69.7 ns after detection, restart only on a host command; every one of 24 one-cycle `host_timeout` pulses trips; requests behind a second readout or a busy engine keep the watchdog running | Top-level testbench, first runs; Top-level testbench on the pins; Register bus time-out, host watchdog and supervisor commands; Host watchdog behind a busy protocol engine | met |

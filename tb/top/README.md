@@ -2,7 +2,7 @@
 
 The testbench runs the whole image, `dovetail_top` built with `DOVETAIL_TB`, in Verilator and scores it against the bit-exact model in `model/`. A SystemVerilog harness (`tb_harness.sv`) wraps the top level and brings out a few internal signals as read-only probes. The C++ bench (`bench.cpp`) drives the clocks, the lock inputs and the 52 gate pins, decodes the ten LVDS pairs back into frames, and steps a `dovetail::Model` once for every step that the design runs. A PHY model on the RGMII pins carries every register access of every scenario through the host port (see `host/README.md` and Register access below), and the SDRAM pins go to the SDRAM model of `tb/sdram` (`sdram::Model`). Every scenario builds a fresh bench, so one scenario cannot leave state behind for the next.
 
-You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-direct` (also part of `make check`) runs the two register-block checks that need the timing of a single bus cycle on a second build, described under Testbench port. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text. `make tb-bad-holds` does the same for the held-write faults of `tests/cases/holds/bad_designs.txt`, and `make tb-bad-latency` for `tests/cases/latency/bad_designs.txt` and the latency and deglitch scenarios. `make tb-bad-host` (part of `make full`) does the same for the watchdog, SDRAM hook and state export faults of `tests/cases/hosttb/bad_designs.txt`. Plant images come from `make plants` (and `make plants-full` for the full-size image).
+You run the short scenarios with `make tb-test` (part of `make check`) and the long ones, including the full-size plant, with `make tb-full`. `make tb-direct` (also part of `make check`) runs the two register-block checks that need the timing of a single bus cycle on a second build, described under Testbench port. `make tb-coverage` runs the short scenarios with Verilator line coverage and fails below 90% of the RTL lines. `make tb-prims` and `make tb-decoder` run the primitive models and the link decoder on their own, and both are part of `tb-test`. `make tb-bad-designs` (outside CI) plants each one-line design fault of `tests/cases/resets/bad_designs.txt` in its own copy of the RTL and requires the named scenario to fail with the given text. `make tb-bad-holds` does the same for the held-write faults of `tests/cases/holds/bad_designs.txt`, and `make tb-bad-latency` for `tests/cases/latency/bad_designs.txt` and the latency and deglitch scenarios. `make tb-bad-host` (part of `make full`) does the same for the watchdog, SDRAM hook and state export faults of `tests/cases/hosttb/bad_designs.txt`. `make tb-bad-legs` (also part of `make full`) does the same for the wrong gate pins of leg 6 in `tests/cases/legs/bad_designs.txt` and the two seventh-leg scenarios. Plant images come from `make plants` (and `make plants-full` for the full-size image).
 
 ## Stimulus
 
@@ -95,6 +95,8 @@ Only the `start` scenario compares the start that the data formats page gives (s
 | `plant_fault_record` | `coupled` without its slow-network bank on constant gates, the same plant loaded into the shadow bank with the engine 0 descriptor refused (0x14100 = 0x33), probes on states 0 to 15 of engines 0 and 1, the scope armed on the rise of engine 0's plant fault (10 of 20 sets before the trigger), then a swap request. Engine 0 faults at the commit step n_s. 0x00006, the state registers and every word of the record must equal the model, which keeps stepping with the fault latched, so engine 0's words from the set of n_s on are its states after step n_s - 1. The trigger set is the first set that sees the fault in 0x00004, and an odd trigger step marks a set without a step after the halt | 1 fault |
 | `pause_nodes` | `coupled` with channels 0 to 15 on nodes 0 to 3 (unit gain, offset -32768) and channels 16 to 31 on the states of engine 0, stopped after step 50m + 23, 50m + 25 and 50m + 24 in turn. Every word of the held frames from 700 ns after the last tick must equal the model's y of that step, whose node channels show V(m) from offset 24 on | 3 stops |
 | `pause_source` | `coupled` without its slow-network bank, channels 0 to 15 on the states of engine 0 and 16 to 31 on E_0, stopped after step 50m + 0, 50m + 49 and 50m + 1, the last twice with a restart between. Source 0 is written while the plant stands still, and the plant then runs 20 steps and stops again. The states of every step, the E_0 words of the held frames and the state registers of engines 0 and 1 must equal the model, which takes the write at the hand-over of step 50m + 2 | 4 stops |
+| `seventh_leg` | `seven_legs` with leg 6 of engines 0 and 1 on pins 48 to 51 and the bridges of the empty engines 2 and 3 switching. Channels 0 to 15 carry the seven leg currents and the link voltage of engines 0 and 1, 16 to 19 the leg 6 duty counts of every engine, 20 to 23 the levels of pins 48 to 51, 24 to 27 the leg 0 duty counts and 28 to 31 the currents of legs 5 and 6 of engines 2 and 3. Besides the word and state comparison, leg 6 of engines 0 and 1 must show nonzero duty words, each of pins 48 to 51 must be seen at both levels, and every word of legs 5 and 6 of engines 2 and 3 must be 0 (`tb-full`: 20,000 sub-steps with the inhibit) | 1,500 sub-steps |
+| `seventh_leg_ungated` | `seventh_leg` with the compiled blocks of engines 0 and 1 also written to engines 2 and 3 (address plus 0x10000), an image that the compiler cannot write, so that both run a seven-leg descriptor whose leg 6 has no gate pins while pins 36/37 and 48/49 switch. The leg 6 duty and the currents of legs 5 and 6 of engines 2 and 3 must stay 0 in every word, and the states of all four engines are compared | 1,500 sub-steps |
 | `direct_held_writes` | `held_writes` on the testbench port, cycle for cycle: the register block's refusal of shadow writes acked 5 cycles before to 4 after the commit, its clear, safe-value writes acked within 6 cycles all through a mem_clk reset, and a write and two reads acked while PLL B is lost (`tb-direct` only) | |
 | `direct_resets` | `resets` on the testbench port: a fault clear inside the gate_clk and mem_clk reset leaves bit 17 latched, one at the first solve_clk edge after the reset or 0.5 µs after the request clears it, and requests queued during the solve_clk reset go out at the first edge after it (`tb-direct` only) | |
 | `host_*` | The scenarios through the host port, listed in `host/README.md`. `host_capture` takes a record of 4,096 sets in `tb-full`, `host_old_copy_case` runs in `tb-full` only, and `host_overwritten` runs in `tb-full` on a second build whose scope ring holds 2^14 words (`build/tb/small`, the top level copied with the scope's `ADDR_BITS` changed, because Verilator takes no `defparam` two levels down) | |
