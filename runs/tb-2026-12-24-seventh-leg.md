@@ -25,12 +25,13 @@ upper_engines_on_leg0_pin: caught: FAIL leg 6 of engines 2 and 3 never conducted
 | Short runs of the other scenarios (those of b3d1201) | 676 passed, 0 failed | 676 passed, 0 failed |
 | `seventh_leg` | 17 passed, 0 failed, 8.0 s | 16 passed, 9,846 failed, first `engine 0 state 5 after step 6: design -245917, model 0` |
 | `seventh_leg_ungated` | 18 passed, 0 failed, 14.4 s | 16 passed, 20,372 failed, first `engine 0 state 5 after step 6: design -245917, model 0` |
-| `make -j2 tb-test` | 711 passed, 0 failed in 3 min 33 s | not run |
+| `make -j4 tb-test` | 711 passed, 0 failed in 3 min 6 s | not run |
+| `Vtb_harness --full seventh_leg seventh_leg_ungated` (20,000 sub-steps with the inhibit) | 35 passed, 0 failed in 49 s | not run |
 | `make tb-bad-legs` | 7 passed, 0 failed in 8 min 8 s | |
-| `make -j2 plants compiler-test lint` | 85 passed, 0 failed, lint passed | |
+| `make -j4 plants compiler-test lint` | 85 passed, 0 failed, lint passed | |
 
 The lines above give the failure that each row of `make tb-bad-legs` matched. The first failure of every run is a state of engine 0, 1 or 2 against the model (leg 5, whose current needs leg 6 to conduct). The three rows that gate leg 6 of engines 2 and 3 also fail the direct check that legs 5 and 6 of those engines keep zero current and zero duty, which does not depend on the model.
 
 ## Not run
 
-`make tb-full`, so the 20,000 sub-step forms of both scenarios with the gate inhibit, `make tb-coverage` and `make check` as a whole were not run. The scope probes were not put on the leg 6 duty counts or on pins 48 to 51, so leg 6 reaches the ports through the link channels and the state registers only. A planted fault in the model alone, or the same fault in the model and the RTL, was not tried. The state comparison against the model would not see it, and only the direct checks of `seventh_leg_ungated` would catch a leg 6 on engine 2 or 3 that is gated in both.
+`make tb-full` as a whole, `make tb-coverage` and `make check` as a whole were not run. The long forms of the two new scenarios ran on their own. The scope probes were not put on the leg 6 duty counts or on pins 48 to 51, so leg 6 reaches the ports through the link channels and the state registers only. A planted fault in the model alone, or the same fault in the model and the RTL, was not tried. The state comparison against the model would not see it, and only the direct checks of `seventh_leg_ungated` would catch a leg 6 on engine 2 or 3 that is gated in both.
