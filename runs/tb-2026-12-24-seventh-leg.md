@@ -32,6 +32,8 @@ upper_engines_on_leg0_pin: caught: FAIL leg 6 of engines 2 and 3 never conducted
 
 The lines above give the failure that each row of `make tb-bad-legs` matched. The first failure of every run is a state of engine 0, 1 or 2 against the model (leg 5, whose current needs leg 6 to conduct). The three rows that gate leg 6 of engines 2 and 3 also fail the direct check that legs 5 and 6 of those engines keep zero current and zero duty, which does not depend on the model.
 
+The other direct checks were seen to fail on a stimulus without the events of pins 24 to 51, run as `seventh_leg_ungated` on the committed RTL (11 passed, 7 failed). Leg 6 of engines 0 and 1 then shows no duty count, pins 48 to 51 are never high, and leg 0 of engines 2 and 3 is never gated.
+
 ## Not run
 
 `make tb-full` as a whole, `make tb-coverage` and `make check` as a whole were not run. The long forms of the two new scenarios ran on their own. The scope probes were not put on the leg 6 duty counts or on pins 48 to 51, so leg 6 reaches the ports through the link channels and the state registers only. A planted fault in the model alone, or the same fault in the model and the RTL, was not tried. The state comparison against the model would not see it, and only the direct checks of `seventh_leg_ungated` would catch a leg 6 on engine 2 or 3 that is gated in both.
