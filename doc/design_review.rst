@@ -81,7 +81,7 @@ stands in the known-issues list of the README.
      - medium
      - Up to 7 legs with leg plus DC-link columns at most 8. The 52 gates
        map as 7, 7, 6 and 6 legs.
-     - Not run: the closure run of the later change. The engine testbench runs 7 legs and 1 link at full capacity.
+     - Not run: the closure run of the later change. The engine testbench runs 7 legs and 1 link at full capacity. Top-level scenarios seventh_leg and seventh_leg_ungated map the 52 pins as 7, 7, 6 and 6 legs through the image, with seven-leg descriptors on engines 2 and 3 whose leg 6 stays ungated.
    * - R8
      - Distributed refresh costs about 1.4%, and turnarounds and bank
        switches push capture plus readout to 70.4 to 70.7%.
