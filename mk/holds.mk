@@ -8,6 +8,6 @@ tb-bad-holds: $(MODEL_LIBRARY) plants
 	@echo "tb-bad-holds: every row of tests/cases/holds/bad_designs.txt must fail held_writes"
 	@mkdir -p $(HOLDS_BAD_BUILD)
 	$(PYTHON) tb/top/bad_designs.py --table tests/cases/holds/bad_designs.txt --build $(HOLDS_BAD_BUILD) \
-	  --plants $(BUILD)/plants --model-include model/include --model-library $(MODEL_LIBRARY)
+	  --plants $(PLANT_DIR) --model-include model/include --model-library $(MODEL_LIBRARY)
 
 FULL_TARGETS += tb-bad-holds

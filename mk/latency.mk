@@ -8,6 +8,6 @@ tb-bad-latency: $(MODEL_LIBRARY) plants
 	@mkdir -p $(TB_BAD_LATENCY)
 	@echo "tb-bad-latency: every row of tests/cases/latency/bad_designs.txt"
 	$(PYTHON) tb/top/bad_designs.py --table tests/cases/latency/bad_designs.txt --build $(TB_BAD_LATENCY) \
-	  --plants $(BUILD)/plants --model-include model/include --model-library $(MODEL_LIBRARY)
+	  --plants $(PLANT_DIR) --model-include model/include --model-library $(MODEL_LIBRARY)
 
 FULL_TARGETS += tb-bad-latency

@@ -68,7 +68,7 @@ $(NETLIST_SIM): $(NETLIST_DEPENDS) $(NETLIST_MODELS)
 
 netlist-smoke: $(NETLIST_SIM) plants
 	@echo "netlist-smoke: scenario $(NETLIST_SCENARIO) on the netlist"
-	/usr/bin/time -f "netlist-smoke: %e s elapsed" $(NETLIST_SIM) $(NETLIST_SCENARIO) --plants $(BUILD)/plants
+	/usr/bin/time -f "netlist-smoke: %e s elapsed" $(NETLIST_SIM) $(NETLIST_SCENARIO) --plants $(PLANT_DIR)
 
 # The same netlist with multipliers that ignore their sign inputs must fail the scenario.
 # The fault is switched on at run time (NETLIST_UNSIGNED_MULTIPLIERS=1), so no second build is needed.
@@ -81,7 +81,7 @@ netlist-smoke-bad: $(NETLIST_SIM) plants
 	@mkdir -p $(NETLIST_BAD)
 	@echo "netlist-smoke-bad: scenario $(NETLIST_SCENARIO) with unsigned multipliers must fail"
 	@if NETLIST_UNSIGNED_MULTIPLIERS=1 /usr/bin/time -f "netlist-smoke-bad: %e s elapsed" $(NETLIST_SIM) \
-	    $(NETLIST_SCENARIO) --plants $(BUILD)/plants > $(NETLIST_BAD)/run.log 2>&1; then \
+	    $(NETLIST_SCENARIO) --plants $(PLANT_DIR) > $(NETLIST_BAD)/run.log 2>&1; then \
 	    echo "netlist-smoke-bad: FAIL the unsigned multipliers passed"; exit 1; fi
 	@grep -m5 FAIL $(NETLIST_BAD)/run.log; grep -E "passed, [0-9]+ failed|elapsed" $(NETLIST_BAD)/run.log
 	@if grep -Eq '^  $(NETLIST_SCENARIO): [0-9]+ passed, [1-9][0-9]* failed' $(NETLIST_BAD)/run.log; then \

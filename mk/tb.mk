@@ -74,21 +74,21 @@ $(TB_DIRECT): $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_DIRECT_SOURCES) 
 .PHONY: tb-direct
 tb-direct: $(TB_DIRECT) plants
 	@echo "tb-direct: register block checks on the testbench port"
-	$(TB_DIRECT) --plants $(BUILD)/plants
+	$(TB_DIRECT) --plants $(PLANT_DIR)
 
 tb-test: tb-prims tb-decoder $(TB_TOP) plants
 	@echo "tb-test: short runs of every scenario"
-	$(TB_TOP) --plants $(BUILD)/plants
+	$(TB_TOP) --plants $(PLANT_DIR)
 	@echo "tb-test: a listed scenario that passes must fail the run"
-	@if $(TB_TOP) --plants $(BUILD)/plants --known tests/cases/hosttb/known_but_passing.txt host_link > $(TB_BUILD)/known_but_passing.log; then \
+	@if $(TB_TOP) --plants $(PLANT_DIR) --known tests/cases/hosttb/known_but_passing.txt host_link > $(TB_BUILD)/known_but_passing.log; then \
 	    echo "tb-test: FAIL host_link listed as a known failure and the run passed"; exit 1; \
 	else grep 'listed as a known failure' $(TB_BUILD)/known_but_passing.log; fi
 
 tb-full: tb-prims tb-decoder $(TB_TOP) $(TB_SMALL) plants plants-full
 	@echo "tb-full: full-length runs"
-	$(TB_TOP) --plants $(BUILD)/plants --full
+	$(TB_TOP) --plants $(PLANT_DIR) --full
 	@echo "tb-full: a record past the top of a 2^14-word scope ring"
-	$(TB_SMALL) --plants $(BUILD)/plants host_overwritten
+	$(TB_SMALL) --plants $(PLANT_DIR) host_overwritten
 
 # Line coverage of the RTL over the short scenarios
 TB_COVERAGE := $(TB_BUILD)/coverage
@@ -104,7 +104,7 @@ $(TB_COVERAGE)/Vtb_harness: $(TB_RTL) rtl/sources.f tb/top/tb_harness.sv $(TB_SO
 
 tb-coverage: $(TB_COVERAGE)/Vtb_harness plants
 	@rm -rf $(TB_COVERAGE)/data && mkdir -p $(TB_COVERAGE)/data
-	TB_COVERAGE_DIR=$(TB_COVERAGE)/data $(TB_COVERAGE)/Vtb_harness --plants $(BUILD)/plants > $(TB_COVERAGE)/run.log
+	TB_COVERAGE_DIR=$(TB_COVERAGE)/data $(TB_COVERAGE)/Vtb_harness --plants $(PLANT_DIR) > $(TB_COVERAGE)/run.log
 	verilator_coverage --write-info $(TB_COVERAGE)/coverage.info $(TB_COVERAGE)/data/*.dat
 	$(PYTHON) tb/top/coverage.py $(TB_COVERAGE)/coverage.info
 
@@ -113,14 +113,14 @@ tb-bad-host: $(MODEL_LIBRARY) plants
 	@mkdir -p $(TB_BUILD)/bad_host
 	@echo "tb-bad-host: every row of tests/cases/hosttb/bad_designs.txt"
 	$(PYTHON) tb/top/bad_designs.py --table tests/cases/hosttb/bad_designs.txt --build $(TB_BUILD)/bad_host \
-	  --plants $(BUILD)/plants --model-include model/include --model-library $(MODEL_LIBRARY)
+	  --plants $(PLANT_DIR) --model-include model/include --model-library $(MODEL_LIBRARY)
 
 # Planted faults in the gate pins of leg 6
 tb-bad-legs: $(MODEL_LIBRARY) plants
 	@mkdir -p $(TB_BUILD)/bad_legs
 	@echo "tb-bad-legs: every row of tests/cases/legs/bad_designs.txt"
 	$(PYTHON) tb/top/bad_designs.py --table tests/cases/legs/bad_designs.txt --build $(TB_BUILD)/bad_legs \
-	  --plants $(BUILD)/plants --model-include model/include --model-library $(MODEL_LIBRARY)
+	  --plants $(PLANT_DIR) --model-include model/include --model-library $(MODEL_LIBRARY)
 
 CHECK_TARGETS += tb-test tb-direct
 FULL_TARGETS += tb-full tb-coverage tb-bad-host tb-bad-legs

@@ -48,6 +48,10 @@ CHECKS = {
 }
 
 
+# A failed check whose log holds one of these was stopped by its set-up, not by the fault
+UNJUDGED = ("cannot open", "No such file or directory", "command not found", "No rule to make target")
+
+
 def read_head(name):
     return subprocess.run(["git", "show", f"HEAD:{name}"], cwd=ROOT, capture_output=True, text=True,
                           check=True).stdout
@@ -348,11 +352,15 @@ def run(build_root, only, shared_build):
             continue
         status = make(source, build, plan["checks"], log, shared)
         seconds = time.time() - start
-        if status != 0:
+        lines = log.read_text(encoding="utf-8").splitlines()
+        unjudged = [line for line in lines if any(text in line for text in UNJUDGED)]
+        if status != 0 and unjudged:
+            print(f"mutate: {row['id']} NOT JUDGED, its checks could not run: {unjudged[0].strip()[:150]}")
+            missed += 1
+        elif status != 0:
             print(f"mutate: {row['id']} caught by {' '.join(plan['checks'])} in {seconds:.0f} s")
-            lines = log.read_text(encoding="utf-8").splitlines()
-            evidence = [line for line in lines if "new failure" in line or "fail otherwise" in line][:3]
-            evidence = evidence or [line for line in lines if "FAIL" in line][-3:]
+            evidence = [line for line in lines if "new failure" in line or "fail otherwise" in line][:1]
+            evidence += [line for line in lines if line.strip().startswith("FAIL")][-2:]
             for line in evidence:
                 print(f"mutate:   {line.strip()[:150]}")
             caught += 1
