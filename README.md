@@ -99,3 +99,4 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 17. **A faulted engine's stream is seen at the pins only in the scope.** From its fault step on, an engine streams its held states with zero duties, so the scope, the link scaler, the slow unit's port sums and the state snapshot each get one stream per step (record Held states of a faulted engine). Only the record of `plant_fault_record` shows it through the pins, because the safe frames replace the link words before the fault step's set reaches them and the plant halts within two steps. The scaler, the port sums and the snapshot were checked by reading the RTL and in the engine testbench, and a restart in the middle of a held sub-step runs only in that testbench.
 18. **A fault trigger fires one set late.** In `plant_fault_record` the plant fault of step n_s reaches the trigger in the first set after the set of step n_s (0x0002B reads n_s + 1), presumably because the fault bit reaches the scope's copy of 0x00004 after the set of its own step is formed (the path through the supervisor was not traced). The scope guide does not fix which set sees a fault, and the scenario accepts a trigger step from n_s to the last step run.
 19. **The JTAG bridge has no testbench.** The bridge captures only its 33 answer bits, so bits 53 to 33 of a scan return what the scan before shifted in (Ports and registers). The change was compared with the bridge before it over 3,000 scans in a bench that is not in the repository, and `make tb-coverage` does not instantiate the bridge.
+20. **Leg 6 reaches the pins through the link and the state registers only.** `seventh_leg` and `seventh_leg_ungated` put the leg 6 duty counts and the levels of pins 48 to 51 on link channels and compare every state with the model, but no scenario records them with the scope. The host scenarios probe the leg 6 duty of engine 1 and pin 51 with a plant of six legs, where both stay 0. The check that leg 6 of engines 2 and 3 never conducts holds only because the seven-leg copies leave leg 5 without a return path, and in `seventh_leg`, whose engines 2 and 3 are empty, it is met trivially (record Leg 6 of every engine at the pins).

@@ -129,4 +129,4 @@ In the `DOVETAIL_TB` build the PLLs and the oscillator are bypassed by the bench
 
 `make lint` runs `verilator --lint-only -Wall` on every file of `rtl/sources.f` without a top module, so that a unit left out of the hierarchy shows up as MULTITOP, and again on the `DOVETAIL_TB` view. It fails on any warning that `lint_waivers.vlt` does not waive. Every waiver there has a reason above it, and `check_waivers.py` refuses a waiver without one.
 
-`make mutants` plants each row of `mutations/table.json` in its own copy of the committed tree (`build/mutants/<row>/src`) and runs the checks for its kind of file, which must fail. RTL rows are checked by `tb-build` and `tb-test`, constraint rows by `pins-check`, and flow rows by `pack`. The same checks must first pass on the tree itself (`mutants` depends on `tb-test` and `pins-check`), otherwise no row can be judged. `scripts/mutate.py run` without `--shared` runs them on an unmutated copy instead. `scripts/mutate.py draw --count N` adds rows, drawing lines and operators with the table's fixed seed. `scripts/mutate.py add --file F --line TEXT --operator OP --note REASON` adds a chosen fault on the committed line whose text is TEXT, and its note gives the reason it was chosen. A row is found again by its line text in its file, then by the same text in another design file, then by the most similar line that still holds the fragment to change (line and context similarity of 0.6 at least). A row that cannot be found counts as missed.
+`make mutants` plants each row of `mutations/table.json` in its own copy of the committed tree (`build/mutants/<row>/src`) and runs the checks for its kind of file, which must fail. RTL rows are checked by `tb-build` and `tb-test`, constraint rows by `pins-check`, and flow rows by `pack`. The same checks must first pass on the tree itself (`mutants` depends on `tb-test` and `pins-check`), otherwise no row can be judged. `scripts/mutate.py run` without `--shared` runs them on an unmutated copy instead. `scripts/mutate.py draw --count N` adds rows, drawing lines and operators with the table's fixed seed. `scripts/mutate.py add --file F --line TEXT --operator OP --note REASON` adds a chosen fault on the committed line whose text is TEXT, and its note gives the reason it was chosen. A row is found again by its line text in its file, then by the same text in another design file, then by the most similar line that still holds the fragment to change (line and context similarity of 0.6 at least). A row that cannot be found counts as missed, and so does a row whose checks fail on a missing file, make target or command, because such a failure says nothing of the fault. The rows' builds read the model library and the plant images of the shared build (`MODEL_BUILD` and `PLANT_DIR`), which every top-level testbench target takes its plants from.
