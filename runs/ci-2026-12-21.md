@@ -139,3 +139,12 @@ A clean clone of 75f3729, whose synthesis stage also refuses conflicting-driver 
 36 passed, 0 failed
 ci: make check passed (281 s)
 ```
+
+A clean clone of 209328c, which adds the seventh-leg scenarios, planted-fault row m04 and the plant path of the rows' builds, passed all 36 stages in 11 minutes 44 seconds. The RTL rows of `make mutants` now run `tb-test` on their fault instead of stopping on a missing plant image.
+
+```
+mutate: m02 caught by tb-test in 210 s
+mutate: m04 caught by tb-test in 237 s
+36 passed, 0 failed
+ci: make check passed (704 s)
+```
