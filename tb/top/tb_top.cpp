@@ -156,6 +156,16 @@ void write_source(Bench& bench, int channel, uint32_t value) {
                     ", outside phases 2 to 9");
 }
 
+// Compare the states, then check the link frames and the step spacing of the whole run
+void finish_run(Bench& bench, const std::vector<int>& engines) {
+    compare_states(bench, engines);
+    bench.check(bench.link_interruptions() == 0, "link kept its frames (" + std::to_string(bench.link_interruptions()) + " interruptions)");
+    bench.check(bench.step_intervals > 0 && bench.step_interval_min == 18 && bench.step_interval_max == 18,
+                "every engine step took 18 cycles (" + std::to_string(bench.step_intervals) + " intervals, " +
+                    std::to_string(bench.step_interval_min) + ".." + std::to_string(bench.step_interval_max) + ")");
+    summary(bench);
+}
+
 // ---------------------------------------------------------------- scenarios
 
 void plant_run(Bench& bench, const std::string& plant, const std::string& second, int substeps,
@@ -200,12 +210,7 @@ void plant_run(Bench& bench, const std::string& plant, const std::string& second
     drive_sources(2);
     bench.run_substeps(60);
 
-    compare_states(bench, engines);
-    bench.check(bench.link_interruptions() == 0, "link kept its frames (" + std::to_string(bench.link_interruptions()) + " interruptions)");
-    bench.check(bench.step_intervals > 0 && bench.step_interval_min == 18 && bench.step_interval_max == 18,
-                "every engine step took 18 cycles (" + std::to_string(bench.step_intervals) + " intervals, " +
-                    std::to_string(bench.step_interval_min) + ".." + std::to_string(bench.step_interval_max) + ")");
-    summary(bench);
+    finish_run(bench, engines);
 }
 
 // Start as the data formats page says: swap and restart in one command
@@ -2323,12 +2328,7 @@ void seventh_leg_run(Bench& bench, bool copies, int substeps) {
                     "leg 0 of engines 2 and 3 gated in the copies (" + std::to_string(counts.nonzero[26]) + " and " +
                         std::to_string(counts.nonzero[27]) + " nonzero duty words)");
 
-    compare_states(bench, copies ? std::vector<int>{0, 1, 2, 3} : std::vector<int>{0, 1});
-    bench.check(bench.link_interruptions() == 0, "link kept its frames (" + std::to_string(bench.link_interruptions()) + " interruptions)");
-    bench.check(bench.step_intervals > 0 && bench.step_interval_min == 18 && bench.step_interval_max == 18,
-                "every engine step took 18 cycles (" + std::to_string(bench.step_intervals) + " intervals, " +
-                    std::to_string(bench.step_interval_min) + ".." + std::to_string(bench.step_interval_max) + ")");
-    summary(bench);
+    finish_run(bench, copies ? std::vector<int>{0, 1, 2, 3} : std::vector<int>{0, 1});
 }
 
 void scenario_seventh_leg(Bench& bench) {
