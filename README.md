@@ -27,7 +27,7 @@ The test command is:
 make -j"$(nproc)" --output-sync=target check
 ```
 
-It runs 36 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC, register block, host port (with its four-state check) and the host port's request screen, the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the netlist flow's own checks of its inverted-pin filter and block RAM model, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair, with the place-and-route verdicts' own test on written log excerpts (`flow-report-test`). The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit 209328c with an empty HOME passed all 36 stages in 11 minutes 44 seconds (record Continuous integration on a clean clone). Most of the growth since 75f3729 (4 minutes 41 seconds) is the planted-fault table, whose two RTL rows now each run the whole of `tb-test` on their own fault (about 3.5 minutes each, one after the other) instead of failing at once on a missing plant image (record Planted-fault rows of the RTL judged on their own fault).
+It runs 36 stages: the model's unit tests and planted faults, lint, the planted-fault table (`make mutants`), the compiler and reference tests, a short accuracy comparison, the unit testbenches of the engine, slow unit, gate capture, link, state snapshot, scope, SDRAM controller, MAC, register block, host port (with its four-state check) and the host port's request screen, the host testbench's own self tests, the top-level testbench through the RGMII and SDRAM pins (`tb-test`), the two register-block checks that need the testbench's direct register port (`tb-direct`), the netlist flow's own checks of its inverted-pin filter and block RAM model, the pin check, the document check, synthesis of the whole image with `synth_ecp5`, `nextpnr-ecp5 --pack-only` for the LFE5U-85F-8 CABGA554, the logic budget against the 75% ceiling and the routed hold check on a register pair, with the place-and-route verdicts' own test on written log excerpts (`flow-report-test`). The stages run side by side, one job per core, each stage's output kept together. It ends with a line `N passed, 0 failed`, one for each stage. `bash .ci/run` on a clean clone of commit db5abb0 with an empty HOME passed all 36 stages in 12 minutes 27 seconds, and on 209328c in 11 minutes 44 seconds (record Continuous integration on a clean clone). Most of the growth since 75f3729 (4 minutes 41 seconds) is the planted-fault table, whose two RTL rows now each run the whole of `tb-test` on their own fault (about 3.5 minutes each, one after the other) instead of failing at once on a missing plant image (record Planted-fault rows of the RTL judged on their own fault).
 
 Runs outside CI:
 

@@ -148,3 +148,12 @@ mutate: m04 caught by tb-test in 237 s
 36 passed, 0 failed
 ci: make check passed (704 s)
 ```
+
+A clean clone of db5abb0, whose top-level testbench ends its plant runs through one function, passed all 36 stages in 12 minutes 27 seconds while `make tb-bad-legs` ran beside it in the working build (7 of 7 rows caught).
+
+```
+mutate: m02 caught by tb-test in 234 s
+mutate: m04 caught by tb-test in 233 s
+36 passed, 0 failed
+ci: make check passed (747 s)
+```

@@ -37,3 +37,7 @@ The other direct checks were seen to fail on a stimulus without the events of pi
 ## Not run
 
 `make tb-full` as a whole, `make tb-coverage` and `make check` as a whole were not run. The long forms of the two new scenarios ran on their own. The scope probes were not put on the leg 6 duty counts or on pins 48 to 51, so leg 6 reaches the ports through the link channels and the state registers only. A planted fault in the model alone, or the same fault in the model and the RTL, was not tried. The state comparison against the model would not see it, and only the direct checks of `seventh_leg_ungated` would catch a leg 6 on engine 2 or 3 that is gated in both.
+
+## On main
+
+`make tb-bad-legs` on db5abb0 (the same RTL, the scenarios ending through the testbench's shared `finish_run`) caught 7 of 7 rows again. In CI the planted-fault row m04 plants the same line and `tb-test` fails on it (record Planted-fault rows of the RTL judged on their own fault).
