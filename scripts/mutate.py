@@ -15,14 +15,18 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "mutations" / "table.json"
 
+# Relational operator between two operands. It also matches a nonblocking assignment, whose
+# mutated row does not build and is refused when it is run.
+COMPARISON = r"(?<=[\w\]\)] )(?P<x><=|>=|<|>)(?= [\w(])"
+
 # Each operator finds fragments in a line and gives their replacement
 OPERATORS = {
     "invert_condition": (r"\bif \((?P<x>[^()]*(?:\([^()]*\)[^()]*)*)\)", lambda m: f"if (!({m.group('x')}))"),
-    "swap_comparison": (r"(?<=[\w\]\)] )(?P<x><=|>=|<|>)(?= [\w(])",
+    "swap_comparison": (COMPARISON,
                         lambda m: {"<": ">", ">": "<", "<=": ">=", ">=": "<="}[m.group("x")]),
     "equality": (r"(?P<x>==|!=)", lambda m: "!=" if m.group("x") == "==" else "=="),
     "logic_operator": (r"(?P<x>&&|\|\|)", lambda m: "||" if m.group("x") == "&&" else "&&"),
-    "bound": (r"(?<=[\w\]\)] )(?P<x><=|>=|<|>)(?= [\w(])",
+    "bound": (COMPARISON,
               lambda m: {"<": "<=", "<=": "<", ">": ">=", ">=": ">"}[m.group("x")]),
     "off_by_one": (r"(?<![\w.'])(?P<w>\d+'[dD])?(?P<x>\d+)(?![\w.'])",
                    lambda m: f"{m.group('w') or ''}{int(m.group('x')) + 1}"),
